@@ -1,0 +1,208 @@
+// -----------------------------------------------------------------------------
+// async_fifo.v  Dual-clock FIFO reset as one unit
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module async_fifo #(
+    parameter WIDTH      = 48,
+    parameter ADDR_WIDTH = 12,
+    parameter RAM_STYLE  = "block"
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_rst,
+    input  wire                  wr_valid,
+    output wire                  wr_ready,
+    input  wire [WIDTH-1:0]      wr_data,
+    output wire [ADDR_WIDTH:0]   wr_free,
+    output wire                  wr_in_reset,
+
+    input  wire                  rd_clk,
+    input  wire                  rd_rst,
+    output wire                  rd_valid,
+    input  wire                  rd_ready,
+    output wire [WIDTH-1:0]      rd_data,
+    output wire [ADDR_WIDTH:0]   rd_level,
+    output wire                  rd_in_reset
+);
+
+    localparam DEPTH = 1 << ADDR_WIDTH;
+
+    // =========================================================================
+    // Reset handshake
+    // =========================================================================
+
+    // A reset on either side raises that side's request, which the other
+    // side sees as a reset of its own. Pointers are cleared only once the
+    // other side has acknowledged, because a pointer that jumps while the
+    // other side is still sampling it is not a Gray step.
+    reg  wr_request, wr_pending, wr_hold;
+    reg  rd_request, rd_pending, rd_hold;
+    wire wr_sees_rd_request, wr_acknowledged;
+    wire rd_sees_wr_request, rd_acknowledged;
+
+    sync_bits #(.WIDTH(1)) rd_request_to_wr (
+        .clk (wr_clk), .rst (wr_rst), .d (rd_request), .q (wr_sees_rd_request));
+
+    sync_bits #(.WIDTH(1)) wr_request_to_rd (
+        .clk (rd_clk), .rst (rd_rst), .d (wr_request), .q (rd_sees_wr_request));
+
+    // Acknowledge paths carry no reset, so a stale acknowledge can never be
+    // forced low while the other side still sees the request.
+    sync_bits #(.WIDTH(1)) wr_acknowledge (
+        .clk (wr_clk), .rst (1'b0), .d (rd_sees_wr_request), .q (wr_acknowledged));
+
+    sync_bits #(.WIDTH(1)) rd_acknowledge (
+        .clk (rd_clk), .rst (1'b0), .d (wr_sees_rd_request), .q (rd_acknowledged));
+
+    always @(posedge wr_clk) begin
+        if (wr_rst)
+            wr_pending <= 1'b1;
+        else if (wr_request)
+            wr_pending <= 1'b0;
+
+        if (!wr_acknowledged && (wr_rst || wr_pending))
+            wr_request <= 1'b1;
+        else if (wr_request && wr_acknowledged && !wr_rst && !wr_pending)
+            wr_request <= 1'b0;
+
+        wr_hold <= wr_rst | wr_pending | wr_request | wr_acknowledged | wr_sees_rd_request;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_rst)
+            rd_pending <= 1'b1;
+        else if (rd_request)
+            rd_pending <= 1'b0;
+
+        if (!rd_acknowledged && (rd_rst || rd_pending))
+            rd_request <= 1'b1;
+        else if (rd_request && rd_acknowledged && !rd_rst && !rd_pending)
+            rd_request <= 1'b0;
+
+        rd_hold <= rd_rst | rd_pending | rd_request | rd_acknowledged | rd_sees_wr_request;
+    end
+
+    wire wr_busy  = wr_rst | wr_pending | wr_request | wr_acknowledged | wr_sees_rd_request | wr_hold;
+    wire rd_busy  = rd_rst | rd_pending | rd_request | rd_acknowledged | rd_sees_wr_request | rd_hold;
+    wire wr_clear = (wr_request & wr_acknowledged) | wr_sees_rd_request;
+    wire rd_clear = (rd_request & rd_acknowledged) | rd_sees_wr_request;
+
+    assign wr_in_reset = wr_busy;
+    assign rd_in_reset = rd_busy;
+
+    // =========================================================================
+    // Write side
+    // =========================================================================
+
+    reg  [ADDR_WIDTH:0] wr_pointer;
+    reg  [ADDR_WIDTH:0] wr_pointer_gray;
+    wire [ADDR_WIDTH:0] wr_read_pointer;
+    wire [ADDR_WIDTH:0] wr_used = wr_pointer - wr_read_pointer;
+    wire                wr_push = wr_valid & wr_ready;
+
+    assign wr_ready = !wr_busy && (wr_used != DEPTH[ADDR_WIDTH:0]);
+    assign wr_free  = wr_busy ? {(ADDR_WIDTH+1){1'b0}} : DEPTH[ADDR_WIDTH:0] - wr_used;
+
+    always @(posedge wr_clk) begin
+        if (wr_clear) begin
+            wr_pointer      <= {(ADDR_WIDTH+1){1'b0}};
+            wr_pointer_gray <= {(ADDR_WIDTH+1){1'b0}};
+        end else if (wr_push) begin
+            wr_pointer      <= wr_pointer + 1'b1;
+            wr_pointer_gray <= (wr_pointer + 1'b1) ^ ((wr_pointer + 1'b1) >> 1);
+        end
+    end
+
+    // =========================================================================
+    // Read side
+    // =========================================================================
+
+    reg  [ADDR_WIDTH:0] rd_pointer;
+    reg  [ADDR_WIDTH:0] rd_pointer_gray;
+    wire [ADDR_WIDTH:0] rd_write_pointer;
+    reg                 rd_output_valid;
+    wire                rd_empty = (rd_write_pointer == rd_pointer);
+    wire                rd_fetch = !rd_busy && !rd_empty && (!rd_output_valid || rd_ready);
+
+    assign rd_valid = rd_output_valid & !rd_busy;
+    assign rd_level = rd_busy ? {(ADDR_WIDTH+1){1'b0}}
+                              : rd_write_pointer - rd_pointer + {{ADDR_WIDTH{1'b0}}, rd_output_valid};
+
+    always @(posedge rd_clk) begin
+        if (rd_clear) begin
+            rd_pointer      <= {(ADDR_WIDTH+1){1'b0}};
+            rd_pointer_gray <= {(ADDR_WIDTH+1){1'b0}};
+        end else if (rd_fetch) begin
+            rd_pointer      <= rd_pointer + 1'b1;
+            rd_pointer_gray <= (rd_pointer + 1'b1) ^ ((rd_pointer + 1'b1) >> 1);
+        end
+
+        if (rd_busy)
+            rd_output_valid <= 1'b0;
+        else if (rd_fetch)
+            rd_output_valid <= 1'b1;
+        else if (rd_ready)
+            rd_output_valid <= 1'b0;
+    end
+
+    // =========================================================================
+    // Pointer crossings
+    // =========================================================================
+
+    wire [ADDR_WIDTH:0] rd_pointer_gray_unused;
+    wire [ADDR_WIDTH:0] wr_pointer_gray_unused;
+
+    gray_sync #(.WIDTH(ADDR_WIDTH + 1)) read_pointer_to_wr (
+        .dst_clk    (wr_clk),
+        .dst_rst    (wr_busy),
+        .src_gray   (rd_pointer_gray),
+        .dst_gray   (rd_pointer_gray_unused),
+        .dst_binary (wr_read_pointer)
+    );
+
+    gray_sync #(.WIDTH(ADDR_WIDTH + 1)) write_pointer_to_rd (
+        .dst_clk    (rd_clk),
+        .dst_rst    (rd_busy),
+        .src_gray   (wr_pointer_gray),
+        .dst_gray   (wr_pointer_gray_unused),
+        .dst_binary (rd_write_pointer)
+    );
+
+    // =========================================================================
+    // Storage
+    // =========================================================================
+
+    wire [ADDR_WIDTH-1:0] wr_address = wr_pointer[ADDR_WIDTH-1:0];
+    wire [ADDR_WIDTH-1:0] rd_address = rd_pointer[ADDR_WIDTH-1:0];
+    reg  [WIDTH-1:0]      rd_output;
+
+    generate
+        if (RAM_STYLE == "block") begin : block_storage
+            (* ram_style = "block" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (wr_push)
+                    memory[wr_address] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (rd_fetch)
+                    rd_output <= memory[rd_address];
+        end else begin : lut_storage
+            (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (wr_push)
+                    memory[wr_address] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (rd_fetch)
+                    rd_output <= memory[rd_address];
+        end
+    endgenerate
+
+    assign rd_data = rd_output;
+
+endmodule
+
+`default_nettype wire
