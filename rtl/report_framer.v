@@ -1,0 +1,117 @@
+// -----------------------------------------------------------------------------
+// report_framer.v  Report batches from the report FIFO
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module report_framer #(
+    parameter BATCH_MAX    = 45,
+    parameter CYCLES_PER_US = 125
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         fifo_valid,
+    input  wire [255:0] fifo_data,
+    input  wire [9:0]   fifo_level,
+    input  wire         fifo_in_reset,
+    output wire         fifo_pop,
+
+    input  wire [15:0]  flush_us,
+    input  wire [15:0]  dropped,
+
+    output wire         batch_ready,
+    input  wire         batch_start,
+    input  wire         byte_take,
+    output wire [7:0]   byte_data,
+    output wire         byte_last,
+    output wire         byte_abort
+);
+
+    localparam [9:0] BATCH_LIMIT = BATCH_MAX;
+
+    // =========================================================================
+    // Flush timer
+    // =========================================================================
+
+    reg  [6:0]  prescale;
+    reg  [16:0] elapsed;
+    reg         active;
+
+    always @(posedge clk) begin
+        if (rst || active || fifo_level == 10'd0) begin
+            prescale <= 7'd0;
+            elapsed  <= 17'd0;
+        end else if (prescale == CYCLES_PER_US - 1) begin
+            prescale <= 7'd0;
+            if (!elapsed[16])
+                elapsed <= elapsed + 1'b1;
+        end else begin
+            prescale <= prescale + 1'b1;
+        end
+    end
+
+    assign batch_ready = !active && !fifo_in_reset && fifo_level != 10'd0 &&
+                         (fifo_level >= BATCH_LIMIT || elapsed >= {1'b0, flush_us});
+
+    // =========================================================================
+    // Batch stream
+    // =========================================================================
+
+    reg  [15:0]  sequence_number;
+    reg  [63:0]  header_shift;
+    reg  [255:0] report_shift;
+    reg          in_header;
+    reg  [4:0]   byte_index;
+    reg  [5:0]   remaining;
+
+    wire [9:0] batch_count = (fifo_level >= BATCH_LIMIT) ? BATCH_LIMIT : fifo_level;
+    wire       header_end  = in_header && byte_index == 5'd7;
+    wire       report_end  = !in_header && byte_index == 5'd31;
+    wire       batch_end   = report_end && remaining == 6'd1;
+    wire       load_next   = header_end || (report_end && !batch_end);
+
+    // A FIFO reset mid-batch ends the frame early with a bad FCS
+    wire       aborting    = active && (fifo_in_reset || (load_next && !fifo_valid));
+
+    assign byte_data  = aborting ? 8'h00 : in_header ? header_shift[63:56] : report_shift[255:248];
+    assign byte_last  = aborting || batch_end;
+    assign byte_abort = aborting;
+    assign fifo_pop   = active && !aborting && byte_take && load_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            active          <= 1'b0;
+            sequence_number <= 16'd0;
+        end else if (!active) begin
+            if (batch_start) begin
+                active          <= 1'b1;
+                in_header       <= 1'b1;
+                byte_index      <= 5'd0;
+                remaining       <= batch_count[5:0];
+                header_shift    <= {8'h82, 8'h00, sequence_number, 6'd0, batch_count, dropped};
+                sequence_number <= sequence_number + 1'b1;
+            end
+        end else if (byte_take) begin
+            if (aborting || batch_end)
+                active <= 1'b0;
+
+            byte_index   <= byte_index + 1'b1;
+            header_shift <= {header_shift[55:0], 8'h00};
+            report_shift <= {report_shift[247:0], 8'h00};
+
+            // Next report straight from the FIFO head as it is popped
+            if (fifo_pop) begin
+                report_shift <= fifo_data;
+                byte_index   <= 5'd0;
+                in_header    <= 1'b0;
+            end
+
+            if (report_end)
+                remaining <= remaining - 1'b1;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

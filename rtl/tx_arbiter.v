@@ -1,0 +1,136 @@
+// -----------------------------------------------------------------------------
+// tx_arbiter.v  Response and report frame selection
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module tx_arbiter (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire [47:0] engine_mac,
+    input  wire [47:0] host_mac,
+
+    input  wire        resp_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Bits 34:32 are spare flags of the response FIFO word
+    input  wire [35:0] resp_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire        resp_in_reset,
+    input  wire [8:0]  resp_frames_written,
+    output wire        resp_pop,
+
+    input  wire        batch_ready,
+    output reg         batch_start,
+    output wire        batch_take,
+    input  wire [7:0]  batch_byte,
+    input  wire        batch_last,
+    input  wire        batch_abort,
+
+    output wire        out_valid,
+    output reg  [7:0]  out_data,
+    output reg         out_last,
+    output reg         out_abort,
+    input  wire        out_ready
+);
+
+    localparam [1:0] S_IDLE     = 2'd0,
+                     S_HEADER   = 2'd1,
+                     S_RESPONSE = 2'd2,
+                     S_REPORT   = 2'd3;
+
+    localparam [15:0] ETHER_TYPE = 16'h88B5;
+
+    reg  [1:0]   state;
+    reg          body_is_report;
+    reg          last_was_report;
+    reg  [111:0] header_shift;
+    reg  [3:0]   header_count;
+    reg  [1:0]   byte_index;
+    reg  [8:0]   frames_read;
+
+    wire resp_pending   = !resp_in_reset && resp_frames_written != frames_read;
+    wire choose_report  = batch_ready && (!resp_pending || !last_was_report);
+    wire choose_resp    = resp_pending && !choose_report;
+    wire resp_aborting  = resp_in_reset || !resp_valid;
+    wire resp_word_last = resp_data[35] && byte_index == 2'd3;
+
+    assign out_valid  = (state != S_IDLE);
+    assign batch_take = (state == S_REPORT) && out_ready;
+    assign resp_pop   = (state == S_RESPONSE) && out_ready && !resp_aborting && byte_index == 2'd3;
+
+    // Byte presented to the MAC
+    always @(*) begin
+        out_last  = 1'b0;
+        out_abort = 1'b0;
+        case (state)
+            S_RESPONSE: begin
+                case (byte_index)
+                    2'd0:    out_data = resp_data[31:24];
+                    2'd1:    out_data = resp_data[23:16];
+                    2'd2:    out_data = resp_data[15:8];
+                    default: out_data = resp_data[7:0];
+                endcase
+                out_last  = resp_aborting || resp_word_last;
+                out_abort = resp_aborting;
+            end
+            S_REPORT: begin
+                out_data  = batch_byte;
+                out_last  = batch_last;
+                out_abort = batch_abort;
+            end
+            default:
+                out_data = header_shift[111:104];
+        endcase
+    end
+
+    always @(posedge clk) begin
+        batch_start <= 1'b0;
+
+        if (rst || resp_in_reset)
+            frames_read <= 9'd0;
+        else if (resp_pop && resp_data[35])
+            frames_read <= frames_read + 1'b1;
+
+        if (rst) begin
+            state           <= S_IDLE;
+            last_was_report <= 1'b0;
+        end else begin
+            case (state)
+                // Alternate when both sources wait
+                S_IDLE:
+                    if (choose_report || choose_resp) begin
+                        state           <= S_HEADER;
+                        body_is_report  <= choose_report;
+                        last_was_report <= choose_report;
+                        batch_start     <= choose_report;
+                        header_shift    <= {host_mac, engine_mac, ETHER_TYPE};
+                        header_count    <= 4'd0;
+                        byte_index      <= 2'd0;
+                    end
+
+                S_HEADER:
+                    if (out_ready) begin
+                        header_shift <= {header_shift[103:0], 8'h00};
+                        header_count <= header_count + 1'b1;
+                        if (header_count == 4'd13)
+                            state <= body_is_report ? S_REPORT : S_RESPONSE;
+                    end
+
+                S_RESPONSE:
+                    if (out_ready) begin
+                        byte_index <= byte_index + 1'b1;
+                        if (resp_aborting || resp_word_last)
+                            state <= S_IDLE;
+                    end
+
+                default:
+                    if (out_ready && batch_last)
+                        state <= S_IDLE;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
