@@ -1,0 +1,88 @@
+Clock and reset plan
+--------------------
+
+The engine runs in six clock domains. The data path runs on proc, which one PLL
+makes from the 25 MHz oscillator together with the transmit clock of the
+Ethernet MAC. Each link has its own forwarded clock, and the register bus and
+reset sequencer run on the oscillator directly, so they keep running while the
+PLL is out of lock. Every pair of domains is asynchronous, including the two
+PLL outputs.
+
+Clocks
+~~~~~~
+
+The clocks and their constraints are listed below. The constraint column names
+the LPF FREQUENCY statement that sets each clock's period for place and route.
+
+============  ==================================  ===  ===================
+Clock         Source                              MHz  Constraint
+============  ==================================  ===  ===================
+ctrl          clk_osc_25 pin, no PLL              25   PORT clk_osc_25
+proc          PLL CLKOP                           100  NET clk_proc
+eth_tx        PLL CLKOS                           125  NET clk_eth_tx
+eth_rx        rgmii_rxc pin, general routing      125  PORT rgmii_rxc
+link_l_eclk   link_l_clk pin, ECLKSYNCB           200  PORT link_l_clk
+link_l        CLKDIVF, link_l_eclk divided by 2   100  NET clk_link_l
+link_r_eclk   link_r_clk pin, ECLKSYNCB           200  PORT link_r_clk
+link_r        CLKDIVF, link_r_eclk divided by 2   100  NET clk_link_r
+============  ==================================  ===  ===================
+
+The edge clocks load only the IDDRX2F deserializers. The eth_rx clock reaches
+its DCCA buffer through general routing (see the pin plan), and the route is
+fixed before routing so that every seed sees the same clock insertion delay.
+
+PLL
+~~~
+
+The PLL takes the oscillator as its reference and feeds back from CLKOP. The
+settings are listed below. The phase frequency detector runs at 25 MHz, the
+VCO at 25 x 4 x 5 = 500 MHz, CLKOP at 500 / 5 = 100 MHz and CLKOS at
+500 / 4 = 125 MHz.
+
+============  =====
+Parameter     Value
+============  =====
+CLKI_DIV      1
+CLKFB_DIV     4
+CLKOP_DIV     5
+CLKOS_DIV     4
+CLKOP_CPHASE  4
+CLKOS_CPHASE  3
+FEEDBK_PATH   CLKOP
+VCO (MHz)     500
+============  =====
+
+The PLL reset input is not used. Loss of lock is handled by the reset sequencer.
+
+Resets
+~~~~~~
+
+Every domain has one reset, synchronous and active high, from its own
+synchronizer in the top level. The synchronizer asserts its output at once,
+without a clock, and releases it on the third rising edge of its clock after
+the request ends. A domain whose clock has stopped is therefore already in
+reset when the clock returns.
+
+The reset sequencer runs on ctrl. A power-on counter holds every domain in
+reset for 256 ctrl cycles after configuration. The PLL lock output is then
+synchronized into ctrl and must stay high for 256 ctrl cycles before proc and
+eth_tx are released. A link domain is released once the PLL is stable and the
+clock monitor in proc has reported its forwarded clock running for 256 ctrl
+cycles. Loss of lock or of a link clock asserts the affected resets again at
+once. The conditions are listed below.
+
+======  ======  ==========  ============================================================
+Domain  Clock   Reset       Held while
+======  ======  ==========  ============================================================
+ctrl    ctrl    rst_ctrl    power-on count running
+eth_rx  eth_rx  rst_eth_rx  power-on count running
+proc    proc    rst_proc    PLL lock not yet stable for 256 ctrl cycles
+eth_tx  eth_tx  rst_eth_tx  PLL lock not yet stable for 256 ctrl cycles
+link_l  link_l  rst_link_l  PLL not stable, or link_l clock not running for 256 ctrl cycles
+link_r  link_r  rst_link_r  PLL not stable, or link_r clock not running for 256 ctrl cycles
+======  ======  ==========  ============================================================
+
+Release from power-up therefore takes 256 ctrl cycles, the PLL lock time and a
+further 256 ctrl cycles, plus three cycles of the domain's own clock. The
+power-on counter and its done flag are the only registers that take a value
+from configuration.

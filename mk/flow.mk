@@ -1,0 +1,90 @@
+# -----------------------------------------------------------------------------
+# flow.mk  Synthesis, packing, place and route and run records
+# -----------------------------------------------------------------------------
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_RTL   := $(sort $(wildcard rtl/*.v))
+TABLES     := $(sort $(wildcard rtl/tables/*.hex))
+
+# ==== Device =================================================================
+
+NEXTPNR_DEVICE := --85k
+PACKAGE        := CABGA554
+SPEED          := 8
+LPF            := constraints/shamisen_ta.lpf
+NEXTPNR        := nextpnr-ecp5 $(NEXTPNR_DEVICE) --package $(PACKAGE) --speed $(SPEED)
+
+# ==== Synthesis ==============================================================
+
+.PHONY: synth pack-check pnr pnr-seeds ooc model test-constraints test-pack
+
+synth: $(FLOW_BUILD)/synth/top.json
+
+$(FLOW_BUILD)/synth/top.json: $(FLOW_RTL) $(TABLES) flow/synth.tcl
+	mkdir -p $(FLOW_BUILD)/synth
+	FLOW_OUT=$(FLOW_BUILD)/synth yosys -q -l $(FLOW_BUILD)/synth/yosys.log -c flow/synth.tcl
+
+# ==== Packing for CI =========================================================
+
+pack-check: $(FLOW_BUILD)/synth/top.json $(LPF)
+	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only --log $(FLOW_BUILD)/synth/pack.log
+	$(PYTHON) tools/pnr_report.py --stage pack --log $(FLOW_BUILD)/synth/pack.log
+
+# ==== Place and route ========================================================
+
+SEED      := 1
+PNR_SEEDS := 1 2 3 4
+COMMIT    := $(shell git rev-parse --short=12 HEAD 2>/dev/null)
+PNR_RUN   := runs/pnr-$(COMMIT)
+PNR_WORK  := $(FLOW_BUILD)/pnr-$(COMMIT)
+
+pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py
+	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
+	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
+	    --pre-route flow/fix_rxc_route.py \
+	    --report $(PNR_WORK)/seed$(SEED)/report.json --detailed-timing-report \
+	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --textcfg $(PNR_WORK)/seed$(SEED)/top.config \
+	    --log $(PNR_WORK)/seed$(SEED)/nextpnr.log
+	ecppack --compress $(PNR_WORK)/seed$(SEED)/top.config $(PNR_WORK)/seed$(SEED)/top.bit
+	$(PYTHON) tools/pnr_report.py --stage route --log $(PNR_WORK)/seed$(SEED)/nextpnr.log \
+	    --report $(PNR_WORK)/seed$(SEED)/report.json --out $(PNR_RUN)/seed$(SEED)-summary.txt
+	$(PYTHON) tools/cdc_delays.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --report $(PNR_WORK)/seed$(SEED)/report.json --lpf $(LPF) --out $(PNR_RUN)/seed$(SEED)-crossings.txt
+	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-placement.png
+
+# Four seeds side by side, each with its own work folder
+pnr-seeds:
+	$(MAKE) -j 4 $(addprefix pnr-seed-,$(PNR_SEEDS))
+
+pnr-seed-%:
+	$(MAKE) pnr SEED=$*
+
+# ==== Out-of-context runs ====================================================
+
+OOC_FREQ ?= 133
+OOC_WORK := $(FLOW_BUILD)/ooc/$(UNIT)
+
+ooc:
+	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
+	mkdir -p $(OOC_WORK)
+	FLOW_OUT=$(OOC_WORK) FLOW_TOP=$(UNIT) yosys -q -l $(OOC_WORK)/yosys.log -c flow/synth.tcl
+	$(NEXTPNR) --json $(OOC_WORK)/top.json --out-of-context --freq $(OOC_FREQ) \
+	    --report $(OOC_WORK)/report.json --log $(OOC_WORK)/nextpnr.log
+	$(PYTHON) tools/pnr_report.py --stage route --ooc --log $(OOC_WORK)/nextpnr.log \
+	    --report $(OOC_WORK)/report.json --out $(OOC_WORK)/summary.txt
+
+# ==== Models =================================================================
+
+model: $(MODEL_TARGETS)
+
+# ==== CI checks ==============================================================
+
+TEST_TARGETS += test-constraints test-pack
+
+test-constraints:
+	$(PYTHON) tools/check_constraints.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flow
+
+test-pack: pack-check

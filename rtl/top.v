@@ -1,0 +1,692 @@
+// -----------------------------------------------------------------------------
+// top.v  Timing-advance and SINR engine top level
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module top (
+    input  wire        clk_osc_25,
+    input  wire        pps_in,
+    input  wire        link_l_clk,
+    input  wire        link_l_frame,
+    input  wire [11:0] link_l_data,
+    input  wire        link_r_clk,
+    input  wire        link_r_frame,
+    input  wire [11:0] link_r_data,
+    input  wire        rgmii_rxc,
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    output wire        mdc,
+    inout  wire        mdio
+);
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+
+    wire clk_ctrl = clk_osc_25;
+    wire clk_proc;
+    wire clk_eth_tx;
+    wire clk_eth_rx;
+    wire clk_link_l;
+    wire clk_link_r;
+    wire pll_lock;
+
+    // VCO 500 MHz, CLKOP 100 MHz for proc, CLKOS 125 MHz for eth_tx
+    EHXPLLL #(
+        .CLKI_DIV     (1),
+        .CLKFB_DIV    (4),
+        .CLKOP_DIV    (5),
+        .CLKOS_DIV    (4),
+        .CLKOP_CPHASE (4),
+        .CLKOS_CPHASE (3),
+        .CLKOP_ENABLE ("ENABLED"),
+        .CLKOS_ENABLE ("ENABLED"),
+        .FEEDBK_PATH  ("CLKOP")
+    ) u_pll (
+        .CLKI         (clk_osc_25),
+        .CLKFB        (clk_proc),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (clk_proc),
+        .CLKOS        (clk_eth_tx),
+        .LOCK         (pll_lock)
+    );
+
+    // RXC has no clock-capable pin in its bank. The buffer and the route from
+    // the pad are fixed before routing by flow/fix_rxc_route.py.
+    DCCA u_rxc_buffer (
+        .CLKI (rgmii_rxc),
+        .CE   (1'b1),
+        .CLKO (clk_eth_rx)
+    );
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    wire rst_ctrl_request;
+    wire rst_proc_request;
+    wire rst_eth_tx_request;
+    wire rst_eth_rx_request;
+    wire rst_link_l_request;
+    wire rst_link_r_request;
+    wire pll_locked;
+
+    reset_seq u_reset_seq (
+        .clk                (clk_ctrl),
+        .pll_lock           (pll_lock),
+        .clk_link_l         (clk_link_l),
+        .clk_link_r         (clk_link_r),
+        .rst_ctrl_request   (rst_ctrl_request),
+        .rst_proc_request   (rst_proc_request),
+        .rst_eth_tx_request (rst_eth_tx_request),
+        .rst_eth_rx_request (rst_eth_rx_request),
+        .rst_link_l_request (rst_link_l_request),
+        .rst_link_r_request (rst_link_r_request),
+        .pll_locked         (pll_locked)
+    );
+
+    wire rst_ctrl;
+    wire rst_proc;
+    wire rst_eth_tx;
+    wire rst_eth_rx;
+    wire rst_link_l;
+    wire rst_link_r;
+
+    reset_sync u_rst_ctrl   (.clk(clk_ctrl),   .rst_request(rst_ctrl_request),   .rst(rst_ctrl));
+    reset_sync u_rst_proc   (.clk(clk_proc),   .rst_request(rst_proc_request),   .rst(rst_proc));
+    reset_sync u_rst_eth_tx (.clk(clk_eth_tx), .rst_request(rst_eth_tx_request), .rst(rst_eth_tx));
+    reset_sync u_rst_eth_rx (.clk(clk_eth_rx), .rst_request(rst_eth_rx_request), .rst(rst_eth_rx));
+    reset_sync u_rst_link_l (.clk(clk_link_l), .rst_request(rst_link_l_request), .rst(rst_link_l));
+    reset_sync u_rst_link_r (.clk(clk_link_r), .rst_request(rst_link_r_request), .rst(rst_link_r));
+
+    // =========================================================================
+    // Timebase
+    // =========================================================================
+
+    wire [1:0]   slot_setting;
+    wire [15:0]  epoch_slot;
+    wire         timebase_we;
+    wire         timebase_re;
+    wire [3:0]   timebase_addr;
+    wire [31:0]  timebase_wdata;
+    wire [31:0]  timebase_rdata;
+    wire         steer_valid;
+    wire signed [15:0] steer_error;
+    wire [31:0]  tick;
+    wire [31:0]  tick_gray;
+    wire [15:0]  slot;
+    wire         slot_start;
+    wire [31:0]  slot_tick;
+    wire [1:0]   slot_setting_q;
+    wire [16:0]  slot_length;
+    wire [63:0]  period_count;
+    wire         step;
+    wire         holdover;
+    wire         pps_valid;
+
+    timebase u_timebase (
+        .clk            (clk_proc),
+        .rst            (rst_proc),
+        .pps_in         (pps_in),
+        .slot_setting   (slot_setting),
+        .epoch_slot     (epoch_slot),
+        .reg_we         (timebase_we),
+        .reg_addr       (timebase_addr),
+        .reg_wdata      (timebase_wdata),
+        .reg_rdata      (timebase_rdata),
+        .steer_valid    (steer_valid),
+        .steer_error    (steer_error),
+        .tick           (tick),
+        .tick_gray      (tick_gray),
+        .slot           (slot),
+        .slot_start     (slot_start),
+        .slot_tick      (slot_tick),
+        .slot_setting_q (slot_setting_q),
+        .slot_length    (slot_length),
+        .period_count   (period_count),
+        .step           (step),
+        .holdover       (holdover),
+        .pps_valid      (pps_valid)
+    );
+
+    // =========================================================================
+    // Links
+    // =========================================================================
+
+    wire         link_l_rec_valid;
+    wire         link_l_rec_ready;
+    wire [84:0]  link_l_rec_data;
+    wire         link_l_hev_valid;
+    wire         link_l_hev_ready;
+    wire [54:0]  link_l_hev_data;
+    wire         link_l_dat_valid;
+    wire         link_l_dat_ready;
+    wire [47:0]  link_l_dat_data;
+    wire         link_l_running;
+    wire         link_l_fifo_in_reset;
+    wire [12:0]  link_l_data_level;
+    wire         link_l_trained;
+    wire         link_l_frame_locked;
+    wire         link_l_up;
+    wire         link_l_reg_req;
+    wire         link_l_reg_we;
+    wire [7:0]   link_l_reg_addr;
+    wire [31:0]  link_l_reg_wdata;
+    wire         link_l_reg_ack;
+    wire         link_l_reg_error;
+    wire [31:0]  link_l_reg_rdata;
+
+    link_rx u_link_l (
+        .lvds_clk          (link_l_clk),
+        .lvds_frame        (link_l_frame),
+        .lvds_data         (link_l_data),
+        .link_clk          (clk_link_l),
+        .rst_link          (rst_link_l),
+        .reg_req           (link_l_reg_req),
+        .reg_we            (link_l_reg_we),
+        .reg_addr          (link_l_reg_addr),
+        .reg_wdata         (link_l_reg_wdata),
+        .reg_ack           (link_l_reg_ack),
+        .reg_rdata         (link_l_reg_rdata),
+        .clk_proc          (clk_proc),
+        .rst_proc          (rst_proc),
+        .tick_gray         (tick_gray),
+        .data_valid        (link_l_dat_valid),
+        .data_ready        (link_l_dat_ready),
+        .data_word         (link_l_dat_data),
+        .data_level        (link_l_data_level),
+        .record_valid      (link_l_rec_valid),
+        .record_ready      (link_l_rec_ready),
+        .record_crc_ok     (link_l_rec_data[84]),
+        .record_slot       (link_l_rec_data[83:68]),
+        .record_index      (link_l_rec_data[67:62]),
+        .record_n          (link_l_rec_data[61:51]),
+        .record_comb       (link_l_rec_data[50:49]),
+        .record_win_offset (link_l_rec_data[48:33]),
+        .record_stamp      (link_l_rec_data[32:0]),
+        .event_valid       (link_l_hev_valid),
+        .event_ready       (link_l_hev_ready),
+        .event_slot        (link_l_hev_data[54:39]),
+        .event_index       (link_l_hev_data[38:33]),
+        .event_stamp       (link_l_hev_data[32:0]),
+        .fifo_in_reset     (link_l_fifo_in_reset),
+        .clock_running     (link_l_running),
+        .trained           (link_l_trained),
+        .frame_locked      (link_l_frame_locked),
+        .link_up           (link_l_up)
+    );
+
+    // The link register target has no address error, so BAD_ADDRESS is never returned for it
+    assign link_l_reg_error = 1'b0;
+
+    wire         link_r_rec_valid;
+    wire         link_r_rec_ready;
+    wire [84:0]  link_r_rec_data;
+    wire         link_r_hev_valid;
+    wire         link_r_hev_ready;
+    wire [54:0]  link_r_hev_data;
+    wire         link_r_dat_valid;
+    wire         link_r_dat_ready;
+    wire [47:0]  link_r_dat_data;
+    wire         link_r_running;
+    wire         link_r_fifo_in_reset;
+    wire [12:0]  link_r_data_level;
+    wire         link_r_trained;
+    wire         link_r_frame_locked;
+    wire         link_r_up;
+    wire         link_r_reg_req;
+    wire         link_r_reg_we;
+    wire [7:0]   link_r_reg_addr;
+    wire [31:0]  link_r_reg_wdata;
+    wire         link_r_reg_ack;
+    wire         link_r_reg_error;
+    wire [31:0]  link_r_reg_rdata;
+
+    link_rx u_link_r (
+        .lvds_clk          (link_r_clk),
+        .lvds_frame        (link_r_frame),
+        .lvds_data         (link_r_data),
+        .link_clk          (clk_link_r),
+        .rst_link          (rst_link_r),
+        .reg_req           (link_r_reg_req),
+        .reg_we            (link_r_reg_we),
+        .reg_addr          (link_r_reg_addr),
+        .reg_wdata         (link_r_reg_wdata),
+        .reg_ack           (link_r_reg_ack),
+        .reg_rdata         (link_r_reg_rdata),
+        .clk_proc          (clk_proc),
+        .rst_proc          (rst_proc),
+        .tick_gray         (tick_gray),
+        .data_valid        (link_r_dat_valid),
+        .data_ready        (link_r_dat_ready),
+        .data_word         (link_r_dat_data),
+        .data_level        (link_r_data_level),
+        .record_valid      (link_r_rec_valid),
+        .record_ready      (link_r_rec_ready),
+        .record_crc_ok     (link_r_rec_data[84]),
+        .record_slot       (link_r_rec_data[83:68]),
+        .record_index      (link_r_rec_data[67:62]),
+        .record_n          (link_r_rec_data[61:51]),
+        .record_comb       (link_r_rec_data[50:49]),
+        .record_win_offset (link_r_rec_data[48:33]),
+        .record_stamp      (link_r_rec_data[32:0]),
+        .event_valid       (link_r_hev_valid),
+        .event_ready       (link_r_hev_ready),
+        .event_slot        (link_r_hev_data[54:39]),
+        .event_index       (link_r_hev_data[38:33]),
+        .event_stamp       (link_r_hev_data[32:0]),
+        .fifo_in_reset     (link_r_fifo_in_reset),
+        .clock_running     (link_r_running),
+        .trained           (link_r_trained),
+        .frame_locked      (link_r_frame_locked),
+        .link_up           (link_r_up)
+    );
+
+    // The link register target has no address error, so BAD_ADDRESS is never returned for it
+    assign link_r_reg_error = 1'b0;
+
+    // =========================================================================
+    // Symbol alignment
+    // =========================================================================
+
+    wire         engine_enable;
+    wire         link_l_enable;
+    wire         link_r_enable;
+    wire         lane_valid;
+    wire         lane_frame_b;
+    wire [9:0]   lane_pos;
+    wire [5:0]   lane_index;
+    wire         lane_bank;
+    wire [10:0]  lane_n;
+    wire [23:0]  lane_sample_0;
+    wire [23:0]  lane_sample_1;
+    wire [23:0]  lane_sample_2;
+    wire [23:0]  lane_sample_3;
+    wire [31:0]  desc_p0;
+    wire [31:0]  desc_d1;
+    wire [31:0]  desc_d2;
+    wire         order_valid;
+    wire         order_ready;
+    wire [72:0]  order_data;
+    wire         release_end;
+    wire [1:0]   release_lost;
+    wire         item_done;
+    wire         item_bank;
+    wire         flush_due;
+    wire         commit_valid;
+    wire [15:0]  commit_slot;
+    wire         commit_pending;
+    wire         active_bank;
+    wire         tbl_we;
+    wire [15:0]  tbl_addr;
+    wire [31:0]  tbl_wdata;
+    wire         tbl_bank;
+    wire [1:0]   link_l_state;
+    wire [1:0]   link_r_state;
+    wire [7:0]   align_count_inc;
+
+    symbol_align u_symbol_align (
+        .clk                  (clk_proc),
+        .rst                  (rst_proc),
+        .clk_ctrl             (clk_ctrl),
+        .rst_ctrl             (rst_ctrl),
+        .link_l_rec_valid     (link_l_rec_valid),
+        .link_l_rec_ready     (link_l_rec_ready),
+        .link_l_rec_data      (link_l_rec_data),
+        .link_l_hev_valid     (link_l_hev_valid),
+        .link_l_hev_ready     (link_l_hev_ready),
+        .link_l_hev_data      (link_l_hev_data),
+        .link_l_dat_valid     (link_l_dat_valid),
+        .link_l_dat_ready     (link_l_dat_ready),
+        .link_l_dat_data      (link_l_dat_data),
+        .link_l_fifo_in_reset (link_l_fifo_in_reset),
+        .link_l_up            (link_l_up),
+        .link_l_running       (link_l_running),
+        .link_l_enable        (link_l_enable),
+        .link_r_rec_valid     (link_r_rec_valid),
+        .link_r_rec_ready     (link_r_rec_ready),
+        .link_r_rec_data      (link_r_rec_data),
+        .link_r_hev_valid     (link_r_hev_valid),
+        .link_r_hev_ready     (link_r_hev_ready),
+        .link_r_hev_data      (link_r_hev_data),
+        .link_r_dat_valid     (link_r_dat_valid),
+        .link_r_dat_ready     (link_r_dat_ready),
+        .link_r_dat_data      (link_r_dat_data),
+        .link_r_fifo_in_reset (link_r_fifo_in_reset),
+        .link_r_up            (link_r_up),
+        .link_r_running       (link_r_running),
+        .link_r_enable        (link_r_enable),
+        .engine_enable        (engine_enable),
+        .tick                 (tick),
+        .slot                 (slot),
+        .slot_start           (slot_start),
+        .slot_tick            (slot_tick),
+        .slot_length          (slot_length),
+        .holdover             (holdover),
+        .steer_valid          (steer_valid),
+        .steer_error          (steer_error),
+        .lane_valid           (lane_valid),
+        .lane_frame_b         (lane_frame_b),
+        .lane_pos             (lane_pos),
+        .lane_index           (lane_index),
+        .lane_bank            (lane_bank),
+        .lane_n               (lane_n),
+        .lane_sample_0        (lane_sample_0),
+        .lane_sample_1        (lane_sample_1),
+        .lane_sample_2        (lane_sample_2),
+        .lane_sample_3        (lane_sample_3),
+        .desc_p0              (desc_p0),
+        .desc_d1              (desc_d1),
+        .desc_d2              (desc_d2),
+        .order_valid          (order_valid),
+        .order_ready          (order_ready),
+        .order_data           (order_data),
+        .release_end          (release_end),
+        .release_lost         (release_lost),
+        .item_done            (item_done),
+        .item_bank            (item_bank),
+        .flush_due            (flush_due),
+        .commit_valid         (commit_valid),
+        .commit_slot          (commit_slot),
+        .commit_pending       (commit_pending),
+        .active_bank          (active_bank),
+        .tbl_we               (tbl_we),
+        .tbl_addr             (tbl_addr),
+        .tbl_wdata            (tbl_wdata),
+        .tbl_bank             (tbl_bank),
+        .link_l_state         (link_l_state),
+        .link_r_state         (link_r_state),
+        .count_inc            (align_count_inc)
+    );
+
+    // =========================================================================
+    // Lanes
+    // =========================================================================
+
+    wire [3:0]   sum_valid;
+    wire [9:0]   sum_t      [0:3];
+    wire [5:0]   sum_index  [0:3];
+    wire [3:0]   sum_bank;
+    wire [36:0]  lane_sum   [0:3];
+    wire [23:0]  lane_sample [0:3];
+
+    assign lane_sample[0] = lane_sample_0;
+    assign lane_sample[1] = lane_sample_1;
+    assign lane_sample[2] = lane_sample_2;
+    assign lane_sample[3] = lane_sample_3;
+
+    genvar lane_number;
+    generate
+        for (lane_number = 0; lane_number < 4; lane_number = lane_number + 1) begin : g_lane
+            lane u_lane (
+                .clk          (clk_proc),
+                .rst          (rst_proc),
+                .lane_valid   (lane_valid),
+                .lane_frame_b (lane_frame_b),
+                .lane_pos     (lane_pos),
+                .lane_index   (lane_index),
+                .lane_bank    (lane_bank),
+                .lane_n       (lane_n),
+                .lane_sample  (lane_sample[lane_number]),
+                .desc_p0      (desc_p0),
+                .desc_d1      (desc_d1),
+                .desc_d2      (desc_d2),
+                .sum_valid    (sum_valid[lane_number]),
+                .sum_t        (sum_t[lane_number]),
+                .sum_index    (sum_index[lane_number]),
+                .sum_bank     (sum_bank[lane_number]),
+                .lane_sum     (lane_sum[lane_number])
+            );
+        end
+    endgenerate
+
+    // =========================================================================
+    // Window map, accumulator and estimator
+    // =========================================================================
+
+    wire         ta_confirm_valid;
+    wire [8:0]   ta_confirm_user;
+    wire [15:0]  ta_confirm_slot;
+    wire         ta_cancel_valid;
+    wire [8:0]   ta_cancel_user;
+    wire         user_release_valid;
+    wire [8:0]   user_release_user;
+    wire         upd_valid;
+    wire [8:0]   upd_user;
+    wire [5:0]   upd_block;
+    wire [35:0]  upd_power;
+    wire         upd_restart;
+    wire         upd_last;
+    wire [3:0]   upd_row;
+    wire         upd_batch_end;
+    wire         meta_valid;
+    wire [3:0]   meta_row;
+    wire [152:0] meta_data;
+    wire [1:0]   map_count_inc;
+
+    window_map u_window_map (
+        .clk                (clk_proc),
+        .rst                (rst_proc),
+        .clk_ctrl           (clk_ctrl),
+        .rst_ctrl           (rst_ctrl),
+        .tbl_we             (tbl_we),
+        .tbl_addr           (tbl_addr),
+        .tbl_wdata          (tbl_wdata),
+        .tbl_bank           (tbl_bank),
+        .order_valid        (order_valid),
+        .order_ready        (order_ready),
+        .order_data         (order_data),
+        .release_end        (release_end),
+        .release_lost       (release_lost),
+        .item_done          (item_done),
+        .item_bank          (item_bank),
+        .flush_due          (flush_due),
+        .sum_valid          (sum_valid[0]),
+        .sum_t              (sum_t[0]),
+        .lane_sum_0         (lane_sum[0]),
+        .lane_sum_1         (lane_sum[1]),
+        .lane_sum_2         (lane_sum[2]),
+        .lane_sum_3         (lane_sum[3]),
+        .slot               (slot),
+        .slot_start         (slot_start),
+        .period_count       (period_count),
+        .step               (step),
+        .ta_confirm_valid   (ta_confirm_valid),
+        .ta_confirm_user    (ta_confirm_user),
+        .ta_confirm_slot    (ta_confirm_slot),
+        .ta_cancel_valid    (ta_cancel_valid),
+        .ta_cancel_user     (ta_cancel_user),
+        .user_release_valid (user_release_valid),
+        .user_release_user  (user_release_user),
+        .upd_valid          (upd_valid),
+        .upd_user           (upd_user),
+        .upd_block          (upd_block),
+        .upd_power          (upd_power),
+        .upd_restart        (upd_restart),
+        .upd_last           (upd_last),
+        .upd_row            (upd_row),
+        .upd_batch_end      (upd_batch_end),
+        .meta_valid         (meta_valid),
+        .meta_row           (meta_row),
+        .meta_data          (meta_data),
+        .count_inc          (map_count_inc)
+    );
+
+    wire         emit_valid;
+    wire [3:0]   emit_row;
+    wire [5:0]   emit_block;
+    wire [35:0]  emit_value;
+    wire         emit_batch_end;
+
+    profile_acc u_profile_acc (
+        .clk            (clk_proc),
+        .rst            (rst_proc),
+        .upd_valid      (upd_valid),
+        .upd_user       (upd_user),
+        .upd_block      (upd_block),
+        .upd_power      (upd_power),
+        .upd_restart    (upd_restart),
+        .upd_last       (upd_last),
+        .upd_row        (upd_row),
+        .upd_batch_end  (upd_batch_end),
+        .emit_valid     (emit_valid),
+        .emit_row       (emit_row),
+        .emit_block     (emit_block),
+        .emit_value     (emit_value),
+        .emit_batch_end (emit_batch_end)
+    );
+
+    wire         est_valid;
+    wire [255:0] est_data;
+
+    estimator u_estimator (
+        .clk            (clk_proc),
+        .rst            (rst_proc),
+        .emit_valid     (emit_valid),
+        .emit_row       (emit_row),
+        .emit_block     (emit_block),
+        .emit_value     (emit_value),
+        .emit_batch_end (emit_batch_end),
+        .meta_valid     (meta_valid),
+        .meta_row       (meta_row),
+        .meta_data      (meta_data),
+        .est_valid      (est_valid),
+        .est_data       (est_data)
+    );
+
+    // =========================================================================
+    // Timing loop
+    // =========================================================================
+
+    wire         report_valid;
+    wire [255:0] report_data;
+
+    ta_loop u_ta_loop (
+        .clk              (clk_proc),
+        .rst              (rst_proc),
+        .slot             (slot),
+        .est_valid        (est_valid),
+        .est_data         (est_data),
+        .ta_confirm_valid (ta_confirm_valid),
+        .ta_confirm_user  (ta_confirm_user),
+        .ta_confirm_slot  (ta_confirm_slot),
+        .ta_cancel_valid  (ta_cancel_valid),
+        .ta_cancel_user   (ta_cancel_user),
+        .report_valid     (report_valid),
+        .report_data      (report_data)
+    );
+
+    // =========================================================================
+    // Host interface
+    // =========================================================================
+
+    wire mdio_o;
+    wire mdio_oe;
+
+    host_if u_host_if (
+        .clk_ctrl           (clk_ctrl),
+        .rst_ctrl           (rst_ctrl),
+        .clk_proc           (clk_proc),
+        .rst_proc           (rst_proc),
+        .clk_eth_rx         (clk_eth_rx),
+        .rst_eth_rx         (rst_eth_rx),
+        .clk_eth_tx         (clk_eth_tx),
+        .rst_eth_tx         (rst_eth_tx),
+        .clk_link_l         (clk_link_l),
+        .rst_link_l         (rst_link_l),
+        .clk_link_r         (clk_link_r),
+        .rst_link_r         (rst_link_r),
+        .rgmii_rx_ctl       (rgmii_rx_ctl),
+        .rgmii_rxd          (rgmii_rxd),
+        .rgmii_txc          (rgmii_txc),
+        .rgmii_tx_ctl       (rgmii_tx_ctl),
+        .rgmii_txd          (rgmii_txd),
+        .mdc                (mdc),
+        .mdio_o             (mdio_o),
+        .mdio_oe            (mdio_oe),
+        .mdio_i             (mdio),
+        .pll_locked         (pll_locked),
+        .link_l_running     (link_l_running),
+        .link_l_up          (link_l_up),
+        .link_r_running     (link_r_running),
+        .link_r_up          (link_r_up),
+        .pps_valid          (pps_valid),
+        .holdover           (holdover),
+        .engine_enable      (engine_enable),
+        .link_l_enable      (link_l_enable),
+        .link_r_enable      (link_r_enable),
+        .slot_setting       (slot_setting),
+        .epoch_slot         (epoch_slot),
+        .slot_number        (slot),
+        .commit_valid       (commit_valid),
+        .commit_slot        (commit_slot),
+        .commit_pending     (commit_pending),
+        .active_bank        (active_bank),
+        .ta_confirm_valid   (ta_confirm_valid),
+        .ta_confirm_user    (ta_confirm_user),
+        .ta_confirm_slot    (ta_confirm_slot),
+        .ta_cancel_valid    (ta_cancel_valid),
+        .ta_cancel_user     (ta_cancel_user),
+        .user_release_valid (user_release_valid),
+        .user_release_user  (user_release_user),
+        .timebase_we        (timebase_we),
+        .timebase_re        (timebase_re),
+        .timebase_addr      (timebase_addr),
+        .timebase_wdata     (timebase_wdata),
+        .timebase_rdata     (timebase_rdata),
+        .count_inc          ({4'b0000, map_count_inc, align_count_inc}),
+        .report_valid       (report_valid),
+        .report_data        (report_data),
+        .tbl_we             (tbl_we),
+        .tbl_addr           (tbl_addr),
+        .tbl_wdata          (tbl_wdata),
+        .tbl_bank           (tbl_bank),
+        .link_l_reg_req     (link_l_reg_req),
+        .link_l_reg_we      (link_l_reg_we),
+        .link_l_reg_addr    (link_l_reg_addr),
+        .link_l_reg_wdata   (link_l_reg_wdata),
+        .link_l_reg_ack     (link_l_reg_ack),
+        .link_l_reg_error   (link_l_reg_error),
+        .link_l_reg_rdata   (link_l_reg_rdata),
+        .link_r_reg_req     (link_r_reg_req),
+        .link_r_reg_we      (link_r_reg_we),
+        .link_r_reg_addr    (link_r_reg_addr),
+        .link_r_reg_wdata   (link_r_reg_wdata),
+        .link_r_reg_ack     (link_r_reg_ack),
+        .link_r_reg_error   (link_r_reg_error),
+        .link_r_reg_rdata   (link_r_reg_rdata)
+    );
+
+    assign mdio = mdio_oe ? mdio_o : 1'bz;
+
+    // =========================================================================
+    // Unused outputs
+    // =========================================================================
+
+    // Lanes run in lockstep, so only lane 0's tags are read downstream
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = ^{timebase_re, slot_setting_q, link_l_state, link_r_state,
+                    link_l_data_level, link_l_trained, link_l_frame_locked,
+                    link_r_data_level, link_r_trained, link_r_frame_locked,
+                    sum_valid[3:1], sum_t[1], sum_t[2], sum_t[3],
+                    sum_index[0], sum_index[1], sum_index[2], sum_index[3], sum_bank};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
+
+`default_nettype wire
