@@ -23,26 +23,27 @@ module ref_corr #(
 
     // Input registers
     reg [9:0]         pos_1;
-    reg               keep_1;
+    reg               first_1, keep_1;
     reg signed [11:0] xi_1, xq_1;
     reg [31:0]        p0_1, d1_1, d2_1;
 
     always @(posedge clk) begin
-        pos_1  <= lane_pos;
-        keep_1 <= lane_valid && ({1'b0, lane_pos} < lane_n);
-        xi_1   <= lane_sample[23:12];
-        xq_1   <= lane_sample[11:0];
-        p0_1   <= desc_p0;
-        d1_1   <= desc_d1;
-        d2_1   <= desc_d2;
+        pos_1   <= lane_pos;
+        first_1 <= (lane_pos == 10'd0);
+        keep_1  <= lane_valid && ({1'b0, lane_pos} < lane_n);
+        xi_1    <= lane_sample[23:12];
+        xq_1    <= lane_sample[11:0];
+        p0_1    <= desc_p0;
+        d1_1    <= desc_d1;
+        d2_1    <= desc_d2;
     end
 
     // Phase recursion
     // The recursion restarts at n = 0 of every frame, so the A and B frames
     // see the same sequence.
     reg  [31:0] theta, delta;
-    wire [31:0] theta_now = (pos_1 == 10'd0) ? p0_1 : theta;
-    wire [31:0] delta_now = (pos_1 == 10'd0) ? d1_1 : delta;
+    wire [31:0] theta_now = first_1 ? p0_1 : theta;
+    wire [31:0] delta_now = first_1 ? d1_1 : delta;
 
     reg [9:0]         pos_2, pos_3, pos_4, pos_5, pos_6;
     reg               keep_2, keep_3, keep_4, keep_5, keep_6;
