@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# ta_loop.py  Per-user timing-advance loop and proposals
+# -----------------------------------------------------------------------------
+
+from dataclasses import dataclass
+
+USERS = 512
+TA_THRESHOLD = 1024
+FILTER_BITS = 18
+STEP_BITS = 16
+
+
+@dataclass
+class LoopState:
+    filtered: int = 0       # Q6.10 bins
+    pending: bool = False
+    awaiting: bool = False
+    step: int = 0           # Q10.6 bins
+    sequence: int = 0
+    effective_slot: int = 0
+
+
+@dataclass
+class LoopOutput:
+    proposal_valid: bool
+    proposal_repeated: bool
+    command_in_effect: bool
+    step: int
+    sequence: int
+    effective_slot: int
+
+
+# ---- arithmetic ---------------------------------------------------------------
+
+def _sat(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
+
+
+def _round_shift(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def slot_reached(slot, effective_slot):
+    """16-bit serial-number comparison slot >= effective_slot."""
+    return ((slot - effective_slot) & 0xFFFF) < 0x8000
+
+
+def gain_shift(sinr):
+    """Filter shift from SINR in Q8.8: 1 from 10 dB, 2 from 0 dB, else 3."""
+    if sinr >= 2560:
+        return 1
+    if sinr >= 0:
+        return 2
+    return 3
+
+
+def new_states():
+    return [LoopState() for _ in range(USERS)]
+
+
+# ---- report update -----------------------------------------------------------------
+
+def on_report(state, delay, sinr, detected, target_bin, slot):
+    """Advance one user's loop with a report; returns (new state, output)."""
+    state = LoopState(**vars(state))
+    in_effect = False
+
+    # command takes effect
+    if state.awaiting and slot_reached(slot, state.effective_slot):
+        state.awaiting = False
+        state.filtered = _sat(state.filtered - (state.step << 4), FILTER_BITS)
+        in_effect = True
+
+    # filter
+    if detected:
+        error = delay - (target_bin << 10)
+        update = _round_shift(error - state.filtered, gain_shift(sinr))
+        state.filtered = _sat(state.filtered + update, FILTER_BITS)
+
+    # proposal
+    fresh = False
+    if detected and not state.pending and not state.awaiting \
+            and abs(state.filtered) >= TA_THRESHOLD:
+        state.step = _sat(_round_shift(state.filtered, 4), STEP_BITS)
+        state.sequence = (state.sequence + 1) & 0xFF
+        state.pending = True
+        fresh = True
+
+    output = LoopOutput(
+        proposal_valid=state.pending,
+        proposal_repeated=state.pending and not fresh,
+        command_in_effect=in_effect,
+        step=state.step if state.pending else 0,
+        sequence=state.sequence,
+        effective_slot=state.effective_slot,
+    )
+    return state, output
+
+
+# ---- host commands -------------------------------------------------------------------
+
+def on_confirm(state, effective_slot):
+    state = LoopState(**vars(state))
+    if state.pending:
+        state.pending = False
+        state.awaiting = True
+        state.effective_slot = effective_slot & 0xFFFF
+    return state
+
+
+def on_cancel(state):
+    state = LoopState(**vars(state))
+    state.pending = False
+    return state
+
+
+def on_release(state):
+    return LoopState()

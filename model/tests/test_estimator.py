@@ -1,0 +1,159 @@
+# -----------------------------------------------------------------------------
+# test_estimator.py  Estimator and timing loop on synthetic profiles
+# -----------------------------------------------------------------------------
+
+import math
+
+import numpy as np
+import pytest
+
+from model import estimator, ta_loop
+from model.kernel import power_kernel
+
+
+def _profile(delay, width, peak, floor, antennas=8):
+    """Noise-free accumulated row: kernel at a fractional delay plus a flat floor."""
+    offsets = np.arange(64) - delay
+    values = peak * power_kernel(width, offsets) + floor
+    return np.round(values).astype(np.int64)
+
+
+# ---- logarithm -------------------------------------------------------------------
+
+
+def test_log2q_values():
+    assert estimator.log2q(0) == 0
+    assert estimator.log2q(1) == 0
+    assert estimator.log2q(2) == 1024
+    assert estimator.log2q(3) == 1024 + 599
+    assert estimator.log2q(1 << 41) == 41 * 1024
+    for value in (5, 77, 1000, 123456789, (1 << 36) - 1):
+        assert abs(estimator.log2q(value) / 1024 - math.log2(value)) < 2e-3
+
+
+# ---- delay -----------------------------------------------------------------------
+
+
+@pytest.mark.parametrize("width", [1024, 800, 576, 300])
+@pytest.mark.parametrize("delay", [12.0, 12.1, 12.25, 12.5, 12.8, 20.37])
+def test_delay_of_clean_peak(width, delay):
+    row = _profile(delay, width, 1 << 30, 1 << 16)
+    result = estimator.estimate(row, 0, 8 * width, 8 * width * width)
+    assert abs(result.delay / 1024 - delay) < 0.02
+    assert result.detected
+
+
+def test_peak_at_window_edge_is_not_interpolated():
+    row = _profile(0.3, 1024, 1 << 30, 1 << 16)
+    result = estimator.estimate(row, 0, 8192, 8192 * 1024)
+    assert result.peak_bin == 0 and result.fraction == 0
+
+
+# ---- SINR ------------------------------------------------------------------------
+
+
+def test_sinr_from_clean_profile():
+    # 8 antennas, N = 1024, per-antenna SNR 1 (combined 9.03 dB): peak = N^2 A g c,
+    # floor = N A sigma^2 c with c = 1 / 1024^2 folded into the scale
+    width, antennas = 1024, 8
+    peak = antennas * width * width
+    floor = antennas * width
+    row = _profile(20.0, width, peak, floor)
+    result = estimator.estimate(row, 0, antennas * width, antennas * width * width)
+    assert abs(result.sinr / 256 - 10 * math.log10(8)) < 0.1
+
+
+def test_sinr_uses_pilot_width_sums():
+    # A 4-slot period of 72, 72, 72 and 576 REs has N_eff = 438.5
+    widths = [72, 72, 72, 576]
+    sum_an = sum(8 * n for n in widths)
+    sum_an2 = sum(8 * n * n for n in widths)
+    assert sum_an2 // sum_an == 438
+    scale = 1 << 6
+    peak = scale * sum_an2
+    floor = scale * sum_an
+    row = np.full(64, floor, dtype=np.int64)
+    row[30] += peak
+    result = estimator.estimate(row, 0, sum_an, sum_an2)
+    assert result.n_eff == 438
+    assert abs(result.sinr / 256 - 10 * math.log10(8)) < 0.1
+
+
+def test_empty_period():
+    result = estimator.estimate(np.zeros(64, dtype=np.int64), 3, 0, 0)
+    assert result.sinr == estimator.SINR_NONE
+    assert not result.detected
+    assert result.peak_log2 == 0 and result.floor_log2 == 0
+
+
+def test_noise_only_row_is_not_detected():
+    rng = np.random.default_rng(4)
+    misses = 0
+    for _ in range(200):
+        row = np.round(rng.chisquare(16, 64) * 1000).astype(np.int64)
+        misses += estimator.estimate(row, 0, 8192, 8192 * 1024).detected
+    assert misses <= 2
+
+
+def test_saturated_word_is_flagged():
+    row = _profile(20.0, 1024, 1 << 30, 1 << 16)
+    row[20] = (1 << 36) - 1
+    assert estimator.estimate(row, 0, 8192, 8192 * 1024).saturated
+
+
+def test_shift_is_added_to_logs():
+    row = _profile(20.0, 1024, 1 << 30, 1 << 16)
+    plain = estimator.estimate(row, 0, 8192, 8192 * 1024)
+    shifted = estimator.estimate(row, 5, 8192, 8192 * 1024)
+    assert shifted.peak_log2 == plain.peak_log2 + 5 * 1024
+    assert shifted.sinr == plain.sinr
+
+
+# ---- timing loop -----------------------------------------------------------------
+
+
+def test_loop_proposes_repeats_and_takes_effect():
+    state = ta_loop.LoopState()
+    target = 16
+    delay = (target + 3) << 10
+    outputs = []
+    for slot in range(6):
+        state, output = ta_loop.on_report(state, delay, 5000, True, target, slot)
+        outputs.append(output)
+    first = next(i for i, o in enumerate(outputs) if o.proposal_valid)
+    assert not outputs[first].proposal_repeated
+    assert all(o.proposal_repeated for o in outputs[first + 1:])
+    assert len({o.sequence for o in outputs[first:]}) == 1
+    step = outputs[first].step
+    assert step > 0
+
+    state = ta_loop.on_confirm(state, 10)
+    state, output = ta_loop.on_report(state, delay, 5000, True, target, 9)
+    assert not output.proposal_valid and not output.command_in_effect
+    state, output = ta_loop.on_report(state, target << 10, 5000, True, target, 10)
+    assert output.command_in_effect
+    assert abs(state.filtered) < 1024
+
+
+def test_loop_cancel_and_release():
+    state = ta_loop.LoopState()
+    for slot in range(4):
+        state, output = ta_loop.on_report(state, 40 << 10, 5000, True, 16, slot)
+    assert output.proposal_valid
+    state = ta_loop.on_cancel(state)
+    assert not state.pending
+    state, output = ta_loop.on_report(state, 40 << 10, 5000, True, 16, 5)
+    assert output.proposal_valid and not output.proposal_repeated
+    assert ta_loop.on_release(state) == ta_loop.LoopState()
+
+
+def test_loop_ignores_undetected_reports():
+    state = ta_loop.LoopState()
+    state, output = ta_loop.on_report(state, 60 << 10, -1000, False, 16, 0)
+    assert state.filtered == 0 and not output.proposal_valid
+
+
+def test_serial_slot_comparison():
+    assert ta_loop.slot_reached(5, 0xFFFE)
+    assert not ta_loop.slot_reached(0xFFFE, 5)
+    assert ta_loop.slot_reached(7, 7)
