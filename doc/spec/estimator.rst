@@ -1,0 +1,230 @@
+.. ----------------------------------------------------------------------------
+.. estimator.rst  Estimator and timing loop arithmetic
+.. ----------------------------------------------------------------------------
+
+Estimator Arithmetic
+====================
+
+The estimator takes the 64 final sums of a closed row, V[k] for bins k = 0 to
+63 of the user's window, together with the row's metadata: the shift sh, the
+period sums sum_an and sum_an2 and the reduced-antenna flag. It finds the
+peak bin, the noise floor, an interpolated delay, the peak power, the SINR and
+a detection decision. All arithmetic is on unsigned or two's complement
+integers, and the model function ``estimate`` in ``model/estimator.py`` is the
+reference for every step. Shifts of signed values are arithmetic.
+
+Peak and Noise Floor
+--------------------
+
+The first pass runs while the row's values are emitted. It keeps the peak bin
+p, which is the lowest k that holds the largest value, the sum E of all 64
+values (42 bits) and a saturation mark that is set when any value equals
+2^36 - 1. The mark is ORed with the saturated flag of the metadata into report
+flag 5.
+
+The effective pilot width N_eff = floor(sum_an2 / sum_an) selects a width
+class c = min(N_eff >> 6, 15). N_eff is 0 for an empty period and is reported
+in word 7. Each class has an interpolation method, a span D and a guard G,
+held in the 16-word table ``est_width.hex`` as {method[9], D[8:5], G[4:0]}.
+The values for the current data path are listed below.
+
+.. table:: Width classes
+
+   =====  ==============  ======  ===  ===
+   Class  N_eff           Method  D    G
+   =====  ==============  ======  ===  ===
+   0      0 to 63         vertex  10   24
+   1      64 to 127       vertex  5    23
+   2      128 to 191      vertex  3    14
+   3      192 to 255      vertex  2    11
+   4      256 to 319      vertex  1    9
+   5      320 to 383      vertex  1    7
+   6      384 to 447      vertex  1    6
+   7      448 to 511      vertex  1    6
+   8      512 to 575      vertex  1    5
+   9      576 to 639      vertex  1    5
+   10     640 to 703      vertex  1    5
+   11     704 to 767      vertex  1    4
+   12     768 to 831      ratio   1    4
+   13     832 to 895      ratio   1    4
+   14     896 to 959      ratio   1    4
+   15     960 to 1,024    ratio   1    3
+   =====  ==============  ======  ===  ===
+
+G is twice the main-lobe half width 1,024/N_c, rounded up, plus one bin and
+limited to 24, where
+N_c is the class's representative width (48, 64c + 32, or 1,024 for class 15).
+D is floor(512/N_c), at least 1, so that the three interpolation bins stay on
+the main lobe.
+
+The noise floor is the mean of the bins outside the guard. With lo =
+max(0, p - G) and hi = min(63, p + G), the inner sum I is the sum of V[lo] to
+V[hi], and
+
+   F = floor((E - I) / (64 - (hi - lo + 1)))
+
+The divisor is at least 15.
+
+Interpolation
+-------------
+
+The three bins p - D, p and p + D are taken above the floor as
+Uc = V[p] - F, Ul = max(V[p + D] - F, 0) and Ue = max(V[p - D] - F, 0). If p < D
+or p > 63 - D the fraction f is 0. Otherwise the sign s is +1 when Ul >= Ue and
+-1 otherwise, and a measure x in [0, 0.5) is formed from a numerator and a
+denominator as listed below.
+
+.. table:: Interpolation measures
+
+   ======  ===================  =========================
+   Method  Numerator            Denominator
+   ======  ===================  =========================
+   ratio   max(Ul, Ue)          Uc + max(Ul, Ue)
+   vertex  D x abs(Ul - Ue)     2 x (2 Uc - Ul - Ue)
+   ======  ===================  =========================
+
+Both operands are shifted right by max(0, bitlength(denominator) - 24), which
+keeps the divider at 24 bits. Then x16 is 0 when the denominator is 0, 32,767
+when twice the numerator reaches the denominator, and floor(numerator x 2^16 /
+denominator) otherwise. With i = x16 >> 8 and r = x16 & 255, the fraction is
+read from ``est_interp.hex`` (2,048 words of 9 bits, address 128c + i) with a
+linear step
+
+   frac = a + (((b - a) x r) >> 8),  a = T[128c + i],  b = T[128c + i + 1]
+
+where b is 512 when i = 127. The signed fraction is f = s x frac in Q.10, and
+the delay reported in word 2 is clamp(1,024 p + f, 0, 65,535) in Q6.10 bins.
+
+The ratio method is used where the side bin of an on-grid peak falls near a
+zero of the kernel, as it does for full-width pilots, because there the
+vertex of a parabola moves with the cube of the fraction and amplifies noise.
+The table generator picks the method with the lower noise gain for each class.
+The interpolation tables map the measure of a noise-free kernel at the class
+width back to its fraction, so they remove the bias of both methods.
+
+Logarithm and Scalloping
+------------------------
+
+LOG2Q(x) is a Q6.10 logarithm. For x <= 0 it is 0. Otherwise, with e =
+bitlength(x) - 1, the mantissa m is (x >> (e - 10)) & 1,023 for e >= 10 and
+(x << (10 - e)) & 1,023 below, and LOG2Q(x) = 1,024 e + L[m] with L from
+``est_log2.hex``, L[m] = round(1,024 log2(1 + m/1,024)).
+
+A peak between bins is sampled low by the kernel at the fraction. The loss is
+restored in the log domain from ``est_scallop.hex`` (1,024 words of 11 bits,
+address 64c + min(abs(f) >> 3, 63)), which holds round(-1,024 log2 k_c(f))
+at f = (j + 0.5)/128 for the class kernel k_c normalised to 1 at f = 0. The
+peak and floor logarithms are
+
+   lp = LOG2Q(Uc) + SC,  lf = LOG2Q(F)
+
+Word 3 carries lp + 1,024 sh and lf + 1,024 sh, each clamped to 16 bits, so
+both are in units of the combined power before the shift. A field is 0 when
+Uc or F is 0.
+
+SINR and Detection
+------------------
+
+The peak of a user grows with the sum of A N^2 over the period and the floor
+with the sum of A N, so their ratio is normalised by sum_an / sum_an2. The
+reported SINR is the per-RE SINR after combining the present antennas:
+
+   d = lp - lf + LOG2Q(sum_an) - LOG2Q(sum_an2)
+
+   SINR = sat16(((3,083 d + 2,048) >> 12) + A_dB)
+
+3,083 is 10 log10(2) in Q.10, and A_dB is 2,312 (eight antennas) or 1,541 when
+the reduced flag is set, which is 10 log10(A) in Q8.8. If sum_an or Uc is 0
+the SINR is -32,768.
+
+A row is detected when sum_an and Uc are non-zero and
+LOG2Q(V[p]) - lf >= 2,048, that is, when the peak bin is at least four times
+the floor. For eight or more looks a noise-only row passes this test in less
+than 1 % of cases.
+
+Resources and Rate
+------------------
+
+Sixteen rows of one burst must be finished within one symbol time of 2,048
+cycles. The second pass reads at most 49 bins of a row, and the work per row
+is listed below.
+
+.. table:: Estimator operations per row
+
+   ===============================  ==========================================
+   Operation                        Unit
+   ===============================  ==========================================
+   N_eff                            34 / 24-bit divider, 11-bit quotient
+   F                                42 / 7-bit divider, 42-bit quotient
+   x16                              24 / 24-bit divider, 16-bit quotient
+   D x abs(Ul - Ue), (b - a) x r    multiplier or shift-and-add
+   3,083 d                          one MULT18X18D
+   LOG2Q                            priority encoder and 1,024 x 10 ROM
+   ===============================  ==========================================
+
+Timing Loop Arithmetic
+======================
+
+Each user has one loop state, listed below. A reset and USER_RELEASE set every
+field to zero.
+
+.. table:: Loop state per user
+
+   ================  ======  =================================================
+   Field             Bits    Meaning
+   ================  ======  =================================================
+   filtered          18      filtered delay error, signed Q6.10 bins
+   pending           1       a proposal waits for TA_CONFIRM or TA_CANCEL
+   awaiting          1       a confirmed command has not reached its slot
+   step              16      latest proposed step, signed Q10.6 bins
+   sequence          8       sequence number of the latest proposal
+   effective_slot    16      effective slot of the latest confirmed command
+   ================  ======  =================================================
+
+For every report of a user, with closing slot s and target bin T from the
+user's settings, the loop takes three steps in order.
+
+1. If awaiting is set and s has reached effective_slot (16-bit serial
+   comparison, (s - effective_slot) mod 2^16 < 2^15), awaiting is cleared,
+   step x 16 is subtracted from filtered (saturating at 18 bits), and flag 7
+   is set in this report.
+2. If the row is detected, the error e = delay - 1,024 T updates the filter,
+   filtered = sat18(filtered + ((e - filtered + 2^(k-1)) >> k)). The gain
+   shift k is 1 for SINR of 10 dB and above, 2 from 0 dB and 3 below.
+3. If the row is detected, neither pending nor awaiting is set, and
+   abs(filtered) >= 1,024 (one bin), a proposal is made: step =
+   sat16((filtered + 8) >> 4), sequence is incremented modulo 256 and pending
+   is set.
+
+A positive step means that the user arrives later than its target bin and
+must advance its timing by that many bins. Because the filter subtracts the
+step when the command takes effect, and the accumulator restarts the period at
+the effective slot, no report mixes the old and the new timing.
+
+The host commands act on the state as listed below. Other commands for the
+same user in the same cycle as a report are applied after the report.
+
+.. table:: Host commands
+
+   ==============  ==========================================================
+   Command         Action
+   ==============  ==========================================================
+   TA_CONFIRM      if pending: clear pending, set awaiting, store the slot
+   TA_CANCEL       clear pending
+   USER_RELEASE    clear the whole state
+   ==============  ==========================================================
+
+The loop fills the report fields listed below.
+
+.. table:: Loop report fields
+
+   ============  ==========================================================
+   Field         Value
+   ============  ==========================================================
+   flag 3        pending
+   flag 4        pending, and the proposal was made by an earlier report
+   flag 7        the command took effect with this report
+   word 4 7:0    sequence
+   word 6 31:16  step while pending, otherwise 0
+   word 6 15:0   effective_slot
+   ============  ==========================================================
