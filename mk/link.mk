@@ -1,0 +1,45 @@
+# -----------------------------------------------------------------------------
+# link.mk  Link receiver and clock-crossing unit tests
+# -----------------------------------------------------------------------------
+
+LINK_BUILD := $(BUILD)/link
+LINK_CASE  := $(LINK_BUILD)/case
+LINK_RTL   := rtl/link_rx.v rtl/link_deskew.v rtl/link_deframer.v rtl/link_crc32.v \
+              rtl/link_regs.v rtl/async_fifo.v rtl/sync_bits.v rtl/gray_sync.v
+FIFO_RTL   := rtl/async_fifo.v rtl/sync_bits.v rtl/gray_sync.v
+IVERILOG   := iverilog -g2012
+
+TEST_TARGETS += test-link
+
+.PHONY: test-link test-link-fifo test-link-rx ooc-link
+
+test-link: test-link-fifo test-link-rx
+
+# ---- dual-clock FIFO, both RAM styles ----------------------------------------
+
+test-link-fifo:
+	mkdir -p $(LINK_BUILD)
+	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_lut tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
+	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_block \
+	    -Ptb_async_fifo.ADDR_WIDTH=12 -Ptb_async_fifo.RAM_STYLE=\"block\" \
+	    -Ptb_async_fifo.WR_HALF=3.1 -Ptb_async_fifo.RD_HALF=5.0 \
+	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
+	timeout 120 vvp -n $(LINK_BUILD)/tb_fifo_lut | tee $(LINK_BUILD)/tb_fifo_lut.log
+	grep -q "^PASS" $(LINK_BUILD)/tb_fifo_lut.log
+	timeout 120 vvp -n $(LINK_BUILD)/tb_fifo_block | tee $(LINK_BUILD)/tb_fifo_block.log
+	grep -q "^PASS" $(LINK_BUILD)/tb_fifo_block.log
+
+# ---- link receiver at bit level ----------------------------------------------
+
+test-link-rx:
+	mkdir -p $(LINK_CASE)
+	$(PYTHON) tb/unit/link/gen_link_case.py tests/cases/link_rx/scenario.json --out $(LINK_CASE)
+	$(IVERILOG) -I $(LINK_CASE) -y tb/ecp5 -o $(LINK_BUILD)/tb_link_rx \
+	    tb/unit/link/tb_link_rx.v $(LINK_RTL)
+	cd $(LINK_CASE) && timeout 600 vvp -n $(abspath $(LINK_BUILD))/tb_link_rx | tee ../tb_link_rx.log
+	grep -q "^PASS tb_link_rx" $(LINK_BUILD)/tb_link_rx.log
+
+# ---- out-of-context timing ---------------------------------------------------
+
+ooc-link:
+	$(MAKE) ooc UNIT=link_rx
