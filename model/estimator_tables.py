@@ -6,13 +6,12 @@ import math
 
 import numpy as np
 
-from model.kernel import power_kernel
+from model.kernel import TAPER, power_kernel
 
 CLASSES = 16
 RATIO_STEPS = 128
 SCALLOP_STEPS = 64
 LOG_STEPS = 1024
-TAPER = None
 
 VERTEX = 0
 RATIO = 1
@@ -29,20 +28,23 @@ def class_width(width_class):
     return 64 * width_class + 32
 
 
-def class_span(width_class):
-    """Interpolation span D in bins."""
-    return max(1, (512 // class_width(width_class)))
+def class_span(width_class, taper=TAPER):
+    """Interpolation span D in bins, half the main-lobe half width."""
+    lobe = 2048 if taper == "hann" else 1024
+    return min(15, max(1, (lobe // 2) // class_width(width_class)))
 
 
-def class_guard(width_class):
+def class_guard(width_class, taper=TAPER):
     """Half width G of the bins kept out of the noise floor."""
+    if taper == "hann":
+        return min(24, -(-3072 // class_width(width_class)) + 1)
     return min(24, -(-2048 // class_width(width_class)) + 1)
 
 
 # ---- interpolation curves -------------------------------------------------------
 
 def _samples(width_class, taper, fraction):
-    span = class_span(width_class)
+    span = class_span(width_class, taper)
     width = class_width(width_class)
     centre = power_kernel(width, fraction, taper)
     late = power_kernel(width, span - fraction, taper)
@@ -58,7 +60,7 @@ def _measure(method, span, centre, late, early):
 
 def _noise_gain(width_class, method, taper):
     """Mean fraction error per unit of additive noise on the three bins."""
-    span = class_span(width_class)
+    span = class_span(width_class, taper)
     fraction = np.linspace(0.02, 0.48, 47)
     centre, late, early = _samples(width_class, taper, fraction)
     base = _measure(method, span, centre, late, early)
@@ -79,7 +81,8 @@ def class_method(width_class, taper=TAPER):
 
 
 def width_table(taper=TAPER):
-    return [(class_method(c, taper), class_span(c), class_guard(c)) for c in range(CLASSES)]
+    return [(class_method(c, taper), class_span(c, taper), class_guard(c, taper))
+            for c in range(CLASSES)]
 
 
 # ---- logarithm -----------------------------------------------------------------
@@ -99,7 +102,7 @@ def interp_table(taper=TAPER):
         fraction = np.linspace(0.0, 0.5, 4097)
         centre, late, early = _samples(width_class, taper, fraction)
         with np.errstate(invalid="ignore", divide="ignore"):
-            measure = _measure(method, class_span(width_class), centre, late, early)
+            measure = _measure(method, class_span(width_class, taper), centre, late, early)
         measure = np.maximum.accumulate(np.nan_to_num(measure))
         for index in range(RATIO_STEPS):
             target = index / 256.0

@@ -15,7 +15,7 @@ _BITREV10 = bitrev(np.arange(SIZE), 10)
 
 
 def _half(value):
-    return rnd(value, 1)
+    return sat(rnd(value, 1), WIDTH)
 
 
 def _twiddle(re, im, index):

@@ -32,6 +32,15 @@ def fft_table():
     return np.array(cos, dtype=np.int64), np.array(sin, dtype=np.int64)
 
 
+# ---- pilot taper ---------------------------------------------------------------
+
+def taper_table():
+    """Raised-cosine taper ROM, 1,024 x 16-bit unsigned."""
+    values = [math.floor(65535 * math.sin(math.pi * (m + 0.5) / 1024) ** 2 + 0.5)
+              for m in range(1024)]
+    return np.array(values, dtype=np.int64)
+
+
 # ---- file output --------------------------------------------------------------
 
 def hex_text(values, bits):
@@ -48,6 +57,7 @@ def all_tables():
     tables = {
         "ref_cos.hex": hex_text(ref_cos, 16),
         "ref_sin.hex": hex_text(ref_sin, 16),
+        "ref_taper.hex": hex_text(taper_table(), 16),
         "fft_cos.hex": hex_text(fft_cos, 18),
         "fft_sin.hex": hex_text(fft_sin, 18),
     }

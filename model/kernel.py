@@ -5,6 +5,7 @@
 import numpy as np
 
 SIZE = 1024
+TAPER = "hann"
 
 
 def taper_weights(count, taper):

@@ -5,29 +5,20 @@
 import numpy as np
 
 from model.fixed import rnd, sat
-from model.gen_tables import ref_table
+from model.gen_tables import ref_table, taper_table
+from model.kernel import TAPER
 
 SIZE = 1024
 MASK32 = (1 << 32) - 1
 
 _REF_COS, _REF_SIN = ref_table()
-_TAPER = None
-
-
-def taper_table():
-    """Raised-cosine taper ROM, 1,024 x 16-bit unsigned."""
-    global _TAPER
-    if _TAPER is None:
-        import math
-        _TAPER = np.array([int(math.floor(65535 * math.sin(math.pi * (m + 0.5) / 1024) ** 2 + 0.5))
-                           for m in range(SIZE)], dtype=np.int64)
-    return _TAPER
+_TAPER_ROM = taper_table()
 
 
 def taper_weights(count):
     """Taper value of each element, index ((2n + 1) * 512) // count."""
     n = np.arange(count, dtype=np.int64)
-    return taper_table()[((2 * n + 1) * 512) // count]
+    return _TAPER_ROM[((2 * n + 1) * 512) // count]
 
 
 def phase_sequence(count, p0, d1, d2):
@@ -44,7 +35,7 @@ def reference(count, p0, d1, d2):
     return _REF_COS[index], _REF_SIN[index]
 
 
-def ref_corr(x_i, x_q, count, p0, d1, d2, taper=None):
+def ref_corr(x_i, x_q, count, p0, d1, d2, taper=TAPER):
     """Conjugate multiply of one symbol, zero filled to 1,024.
 
     x_i and x_q hold the 12-bit elements on the last axis (at least count
@@ -63,7 +54,7 @@ def ref_corr(x_i, x_q, count, p0, d1, d2, taper=None):
     out_re[..., :count] = sat(rnd(y_re, 10), 18)
     out_im[..., :count] = sat(rnd(y_im, 10), 18)
 
-    # optional taper, not part of the current data path
+    # taper
     if taper == "hann":
         weights = taper_weights(count)
         out_re[..., :count] = rnd(out_re[..., :count] * weights, 16)

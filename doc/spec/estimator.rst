@@ -33,29 +33,30 @@ The values for the current data path are listed below.
    =====  ==============  ======  ===  ===
    Class  N_eff           Method  D    G
    =====  ==============  ======  ===  ===
-   0      0 to 63         vertex  10   24
-   1      64 to 127       vertex  5    23
-   2      128 to 191      vertex  3    14
-   3      192 to 255      vertex  2    11
-   4      256 to 319      vertex  1    9
-   5      320 to 383      vertex  1    7
-   6      384 to 447      vertex  1    6
-   7      448 to 511      vertex  1    6
-   8      512 to 575      vertex  1    5
-   9      576 to 639      vertex  1    5
-   10     640 to 703      vertex  1    5
-   11     704 to 767      vertex  1    4
-   12     768 to 831      ratio   1    4
-   13     832 to 895      ratio   1    4
-   14     896 to 959      ratio   1    4
-   15     960 to 1,024    ratio   1    3
+   0      0 to 63         vertex  15   24
+   1      64 to 127       vertex  10   24
+   2      128 to 191      vertex  6    21
+   3      192 to 255      vertex  4    15
+   4      256 to 319      vertex  3    12
+   5      320 to 383      vertex  2    10
+   6      384 to 447      vertex  2    9
+   7      448 to 511      vertex  2    8
+   8      512 to 575      vertex  1    7
+   9      576 to 639      vertex  1    7
+   10     640 to 703      vertex  1    6
+   11     704 to 767      vertex  1    6
+   12     768 to 831      vertex  1    5
+   13     832 to 895      vertex  1    5
+   14     896 to 959      vertex  1    5
+   15     960 to 1,024    vertex  1    4
    =====  ==============  ======  ===  ===
 
-G is twice the main-lobe half width 1,024/N_c, rounded up, plus one bin and
-limited to 24, where
-N_c is the class's representative width (48, 64c + 32, or 1,024 for class 15).
-D is floor(512/N_c), at least 1, so that the three interpolation bins stay on
-the main lobe.
+The pilots are tapered in ``ref_corr``, so the main lobe of a class spans
+2,048/N_c bins on each side of the peak, where N_c is the class's
+representative width (48, 64c + 32, or 1,024 for class 15). G is 1.5 times
+that half width, rounded up, plus one bin and limited to 24, so the first
+sidelobe stays out of the floor. D is half the main-lobe half width, between
+1 and 15, so that the three interpolation bins stay on the main lobe.
 
 The noise floor is the mean of the bins outside the guard. With lo =
 max(0, p - G) and hi = min(63, p + G), the inner sum I is the sum of V[lo] to
@@ -95,10 +96,10 @@ linear step
 where b is 512 when i = 127. The signed fraction is f = s x frac in Q.10, and
 the delay reported in word 2 is clamp(1,024 p + f, 0, 65,535) in Q6.10 bins.
 
-The ratio method is used where the side bin of an on-grid peak falls near a
-zero of the kernel, as it does for full-width pilots, because there the
-vertex of a parabola moves with the cube of the fraction and amplifies noise.
-The table generator picks the method with the lower noise gain for each class.
+The table generator picks, for each class, the method with the lower noise
+gain. The ratio method wins only where the side bin of an on-grid peak falls
+near a zero of the kernel, which happens for full-width pilots without a
+taper, and no class uses it with the current taper.
 The interpolation tables map the measure of a noise-free kernel at the class
 width back to its fraction, so they remove the bias of both methods.
 
@@ -129,11 +130,13 @@ The peak of a user grows with the sum of A N^2 over the period and the floor
 with the sum of A N, so their ratio is normalised by sum_an / sum_an2. The
 reported SINR is the per-RE SINR after combining the present antennas:
 
-   d = lp - lf + LOG2Q(sum_an) - LOG2Q(sum_an2)
+   d = lp - lf + LOG2Q(sum_an) - LOG2Q(sum_an2) + 599
 
    SINR = sat16(((3,083 d + 2,048) >> 12) + A_dB)
 
-3,083 is 10 log10(2) in Q.10, and A_dB is 2,312 (eight antennas) or 1,541 when
+The constant 599 is log2(3/2) in Q.10 and restores the taper's loss of
+processing gain, the ratio of the sum of the squared weights times N to the
+square of their sum. 3,083 is 10 log10(2) in Q.10, and A_dB is 2,312 (eight antennas) or 1,541 when
 the reduced flag is set, which is 10 log10(A) in Q8.8. If sum_an or Uc is 0
 the SINR is -32,768.
 

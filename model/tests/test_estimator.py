@@ -8,13 +8,16 @@ import numpy as np
 import pytest
 
 from model import estimator, ta_loop
-from model.kernel import power_kernel
+from model.kernel import TAPER, power_kernel
+
+# Peak over floor of a tapered pilot at per-antenna SNR 1 is N / TAPER_LOSS
+TAPER_LOSS = 1.5 if TAPER == "hann" else 1.0
 
 
 def _profile(delay, width, peak, floor, antennas=8):
     """Noise-free accumulated row: kernel at a fractional delay plus a flat floor."""
     offsets = np.arange(64) - delay
-    values = peak * power_kernel(width, offsets) + floor
+    values = peak * power_kernel(width, offsets, TAPER) + floor
     return np.round(values).astype(np.int64)
 
 
@@ -29,6 +32,12 @@ def test_log2q_values():
     assert estimator.log2q(1 << 41) == 41 * 1024
     for value in (5, 77, 1000, 123456789, (1 << 36) - 1):
         assert abs(estimator.log2q(value) / 1024 - math.log2(value)) < 2e-3
+
+
+def test_delay_bins_follow_the_kernel_shape():
+    # peak 4 bins in, the guard never reaches past bin 0 or 63
+    row = _profile(30.4, 1024, 1 << 30, 1 << 16)
+    assert estimator.estimate(row, 0, 8192, 8192 * 1024).peak_bin == 30
 
 
 # ---- delay -----------------------------------------------------------------------
@@ -57,7 +66,7 @@ def test_sinr_from_clean_profile():
     # floor = N A sigma^2 c with c = 1 / 1024^2 folded into the scale
     width, antennas = 1024, 8
     peak = antennas * width * width
-    floor = antennas * width
+    floor = antennas * width * TAPER_LOSS
     row = _profile(20.0, width, peak, floor)
     result = estimator.estimate(row, 0, antennas * width, antennas * width * width)
     assert abs(result.sinr / 256 - 10 * math.log10(8)) < 0.1
@@ -71,8 +80,8 @@ def test_sinr_uses_pilot_width_sums():
     assert sum_an2 // sum_an == 438
     scale = 1 << 6
     peak = scale * sum_an2
-    floor = scale * sum_an
-    row = np.full(64, floor, dtype=np.int64)
+    floor = scale * sum_an * TAPER_LOSS
+    row = np.full(64, int(floor), dtype=np.int64)
     row[30] += peak
     result = estimator.estimate(row, 0, sum_an, sum_an2)
     assert result.n_eff == 438

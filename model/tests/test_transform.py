@@ -7,8 +7,8 @@ import numpy as np
 from model import power
 from model.fft1024 import fft1024, output_bin, to_bin_order
 from model.fixed import bitrev, rnd, sat
-from model.gen_tables import ref_table
-from model.ref_corr import phase_sequence, ref_corr
+from model.gen_tables import ref_table, taper_table
+from model.ref_corr import phase_sequence, ref_corr, taper_weights
 
 # ---- transform against floating point --------------------------------------------
 
@@ -75,7 +75,7 @@ def test_conjugate_multiply_and_zero_fill():
     rng = np.random.default_rng(5)
     x_i = rng.integers(-2048, 2048, 300)
     x_q = rng.integers(-2048, 2048, 300)
-    out_re, out_im = ref_corr(x_i, x_q, 300, 123456789, 987654321, 555)
+    out_re, out_im = ref_corr(x_i, x_q, 300, 123456789, 987654321, 555, taper=None)
     cos, sin = ref_table()
     index = phase_sequence(300, 123456789, 987654321, 555) >> 22
     for n in (0, 1, 150, 299):
@@ -84,6 +84,30 @@ def test_conjugate_multiply_and_zero_fill():
         imag = (int(x_q[n]) * c - int(x_i[n]) * s + 512) >> 10
         assert (out_re[n], out_im[n]) == (real, imag)
     assert np.all(out_re[300:] == 0) and np.all(out_im[300:] == 0)
+
+
+def test_taper_weights_and_rounding():
+    rng = np.random.default_rng(9)
+    x_i = rng.integers(-2048, 2048, 72)
+    x_q = rng.integers(-2048, 2048, 72)
+    plain = ref_corr(x_i, x_q, 72, 5, 6, 7, taper=None)
+    tapered = ref_corr(x_i, x_q, 72, 5, 6, 7, taper="hann")
+    rom = taper_table()
+    for n in (0, 35, 36, 71):
+        weight = int(rom[((2 * n + 1) * 512) // 72])
+        assert tapered[0][n] == (int(plain[0][n]) * weight + (1 << 15)) >> 16
+        assert tapered[1][n] == (int(plain[1][n]) * weight + (1 << 15)) >> 16
+    assert np.array_equal(rom, rom[::-1])
+    assert len(taper_weights(1024)) == 1024 and taper_weights(1)[0] == 65535
+    assert rom[0] == 0 and rom[511] == 65535 and rom.max() == 65535
+
+
+def test_transform_halving_saturates():
+    re = np.zeros(1024, dtype=np.int64)
+    re[0] = (1 << 17) - 1
+    re[512] = -(1 << 17)
+    out_re, _ = fft1024(re, np.zeros(1024, dtype=np.int64))
+    assert out_re.max() < (1 << 17) and out_re.min() >= -(1 << 17)
 
 
 def test_rounding_helpers():
