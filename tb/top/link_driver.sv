@@ -116,27 +116,48 @@ module link_driver #(
     // ---- data pairs --------------------------------------------------------------------
     // One process per distinct skew. A pair's rising-edge bit starts a quarter
     // period before the edge, its falling-edge bit a quarter period after it.
+    // The process wakes only when one of its pairs changes, because every
+    // distinct event time costs a full evaluation of the design.
     task automatic run_group(input integer group_skew);
-        longint k = 0;
+        longint    h = 0;
+        longint    k;
+        longint    idle_halves = 0;
         reg [26:0] entry;
-        real when;
+        reg [12:0] mask;
+        reg [12:0] value;
+        reg [12:0] driven;
+        bit        changed;
+        real       when;
+        mask = 13'd0;
+        for (integer pair = 0; pair < PAIRS; pair++)
+            if (skew_ps[pair] == group_skew)
+                mask[pair] = 1'b1;
+        driven = ~13'd0;
         forever begin
-            for (integer half = 0; half < 2; half++) begin
-                ensure(k + 4);
-                entry = element_buffer[k % BUFFER];
-                when  = edge_time(k) + (half == 0 ? -0.25 : 0.25) * (edge_time(k + 1) - edge_time(k)) + group_skew;
+            k = h / 2;
+            ensure(k + 4);
+            entry = element_buffer[k % BUFFER];
+            for (integer pair = 0; pair < PAIRS; pair++)
+                value[pair] = pair_bit(entry, pair, h[0]);
+            changed = !entry[26] && ((value ^ driven) & mask) != 13'd0;
+            if (changed || idle_halves >= 64) begin
+                when = edge_time(k) + (h[0] ? 0.25 : -0.25) * (edge_time(k + 1) - edge_time(k)) + group_skew;
                 if ($realtime < when)
                     #(when - $realtime);
-                if (!entry[26])
-                    for (integer pair = 0; pair < PAIRS; pair++)
-                        if (skew_ps[pair] == group_skew) begin
-                            if (pair == FRAME_PAIR)
-                                frame = pair_bit(entry, pair, half == 1);
-                            else
-                                data[pair] = pair_bit(entry, pair, half == 1);
-                        end
+                idle_halves = 0;
+            end else
+                idle_halves = idle_halves + 1;
+            if (changed) begin
+                for (integer pair = 0; pair < PAIRS; pair++)
+                    if (mask[pair]) begin
+                        if (pair == FRAME_PAIR)
+                            frame = value[pair];
+                        else
+                            data[pair] = value[pair];
+                    end
+                driven = (driven & ~mask) | (value & mask);
             end
-            k = k + 1;
+            h = h + 1;
         end
     endtask
 

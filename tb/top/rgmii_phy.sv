@@ -11,7 +11,8 @@ module rgmii_phy (
     // from the engine
     input  wire      txc,
     input  wire      tx_ctl,
-    input  wire [3:0] txd
+    input  wire [3:0] txd,
+    input  wire      monitor
 );
 
     localparam real    NOMINAL_PS = 8000.0;
@@ -149,7 +150,10 @@ module rgmii_phy (
 
     always @(negedge txc) begin
         #(SKEW_PS);
-        if (low_valid) begin
+        if (!monitor) begin
+            tx_active = 1'b0;
+            tx_bytes.delete();
+        end else if (low_valid) begin
             if (!tx_active) begin
                 tx_active   = 1'b1;
                 frame_start = $realtime;

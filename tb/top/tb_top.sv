@@ -45,13 +45,25 @@ module tb_top;
     link_driver #(.NAME("link_l")) link_l (.clk(link_l_clk), .frame(link_l_frame), .data(link_l_data));
     link_driver #(.NAME("link_r")) link_r (.clk(link_r_clk), .frame(link_r_frame), .data(link_r_data));
 
+    // Flops start random here, where the device has them cleared by the
+    // global reset, so the transmit pins are watched only once eth_tx has
+    // come out of its power-up reset
+    bit tx_monitor = 1'b0;
+
+    initial begin
+        wait (dut.rst_eth_tx === 1'b1);
+        wait (dut.rst_eth_tx === 1'b0);
+        tx_monitor = 1'b1;
+    end
+
     rgmii_phy phy (
         .rxc    (rgmii_rxc),
         .rx_ctl (rgmii_rx_ctl),
         .rxd    (rgmii_rxd),
         .txc    (rgmii_txc),
         .tx_ctl (rgmii_tx_ctl),
-        .txd    (rgmii_txd)
+        .txd    (rgmii_txd),
+        .monitor(tx_monitor)
     );
 
     // ---- oscillator ------------------------------------------------------------------

@@ -1,0 +1,76 @@
+# -----------------------------------------------------------------------------
+# tb.mk  Top-level testbench, primitive models and Icarus run
+# -----------------------------------------------------------------------------
+
+TB_BUILD    := $(BUILD)/tb
+TB_JOBS     ?= 15
+TB_TIMEOUT  ?= 1500
+TB_CASES    := $(sort $(wildcard tests/cases/top/*.toml))
+TB_MODELS   := $(sort $(wildcard tb/ecp5/[A-Z]*.v))
+TB_HARNESS  := tb/top/link_driver.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv
+TB_RTL      := $(sort $(wildcard rtl/*.v))
+TB_PYTESTS  := model/tests/test_linkgen.py model/tests/test_hostproto.py model/tests/test_scenario.py
+
+# Unreset state starts random (x-initial unique) and is drawn again in every
+# run from the case seed, so a missing reset shows up as a mismatch
+TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -O3 --x-assign unique --x-initial unique \
+                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Irtl \
+                --top-module tb_top -j $(TB_JOBS)
+
+TEST_TARGETS += test-tb
+
+.PHONY: test-tb tb-pytest tb-primitives tb-top tb-top-ci tb-full tb-icarus coverage
+
+test-tb: tb-pytest tb-primitives tb-top-ci tb-icarus
+
+# ---- generators ----------------------------------------------------------------
+tb-pytest:
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(TB_PYTESTS)
+
+# ---- primitive models, both simulators -------------------------------------------
+tb-primitives:
+	mkdir -p $(TB_BUILD)/primitives
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tb_primitives \
+	    -Mdir $(TB_BUILD)/primitives/obj $(TB_MODELS) tb/ecp5/tb_primitives.sv > $(TB_BUILD)/primitives/build.log 2>&1 \
+	    || { tail -20 $(TB_BUILD)/primitives/build.log; exit 1; }
+	$(TB_BUILD)/primitives/obj/Vtb_primitives
+	iverilog -g2012 -o $(TB_BUILD)/primitives/tb_primitives.vvp -s tb_primitives $(TB_MODELS) tb/ecp5/tb_primitives.sv
+	vvp -n $(TB_BUILD)/primitives/tb_primitives.vvp | tee $(TB_BUILD)/primitives/icarus.log
+	grep -q "^[0-9]* passed, 0 failed" $(TB_BUILD)/primitives/icarus.log
+
+# ---- top-level testbench ----------------------------------------------------------
+$(TB_BUILD)/top/obj/Vtb_top: $(TB_RTL) $(TB_MODELS) $(TB_HARNESS) $(wildcard rtl/tables/*.hex)
+	mkdir -p $(TB_BUILD)/top
+	$(TB_VERILATOR) -Mdir $(TB_BUILD)/top/obj $(TB_MODELS) $(TB_RTL) $(TB_HARNESS) \
+	    > $(TB_BUILD)/top/build.log 2>&1 || { grep -m 20 "%Error" $(TB_BUILD)/top/build.log; exit 1; }
+
+tb-top: $(TB_BUILD)/top/obj/Vtb_top
+
+tb-top-ci: tb-top
+	$(PYTHON) tb/top/run_cases.py --select ci --sim $(TB_BUILD)/top/obj/Vtb_top --work $(TB_BUILD)/cases \
+	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) $(TB_CASES)
+
+# Full-length cases, outside CI
+tb-full: tb-top
+	$(PYTHON) tb/top/run_cases.py --select full --sim $(TB_BUILD)/top/obj/Vtb_top --work $(TB_BUILD)/cases \
+	    --jobs $(TB_JOBS) --timeout 14400 $(TB_CASES)
+
+# ---- four-state run -------------------------------------------------------------------
+$(TB_BUILD)/icarus/tb_icarus.vvp: $(TB_RTL) $(TB_MODELS) tb/icarus/tb_icarus.v
+	mkdir -p $(TB_BUILD)/icarus
+	iverilog -g2012 -Irtl -o $@ -s tb_icarus $(TB_MODELS) $(TB_RTL) tb/icarus/tb_icarus.v
+
+tb-icarus: $(TB_BUILD)/icarus/tb_icarus.vvp
+	vvp -n $< | tee $(TB_BUILD)/icarus/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(TB_BUILD)/icarus/run.log
+
+# ---- line coverage of the RTL --------------------------------------------------------------
+$(TB_BUILD)/coverage/obj/Vtb_top: $(TB_RTL) $(TB_MODELS) $(TB_HARNESS) $(wildcard rtl/tables/*.hex)
+	mkdir -p $(TB_BUILD)/coverage
+	$(TB_VERILATOR) --coverage-line -Mdir $(TB_BUILD)/coverage/obj $(TB_MODELS) $(TB_RTL) $(TB_HARNESS) \
+	    > $(TB_BUILD)/coverage/build.log 2>&1 || { grep -m 20 "%Error" $(TB_BUILD)/coverage/build.log; exit 1; }
+
+coverage: $(TB_BUILD)/coverage/obj/Vtb_top
+	-$(PYTHON) tb/top/run_cases.py --select ci --coverage --sim $(TB_BUILD)/coverage/obj/Vtb_top \
+	    --work $(TB_BUILD)/coverage/cases --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) $(TB_CASES)
+	$(PYTHON) tb/top/coverage_report.py --work $(TB_BUILD)/coverage $(TB_BUILD)/coverage/cases/*/coverage.dat

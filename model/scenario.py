@@ -1,0 +1,519 @@
+# -----------------------------------------------------------------------------
+# scenario.py  Top-level test case builder and expected reports
+# -----------------------------------------------------------------------------
+
+import argparse
+import json
+import math
+import os
+import tomllib
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from model import estimator_tables
+from model import hostproto as hp
+from model import linkgen
+from model import ta_loop
+from model.estimator import estimate
+from model.fft1024 import fft1024
+from model.power import WINDOW_ORDER, bin_power, combine, lane_sum, scale, window_profiles
+from model.profile_acc import RowUpdate, apply_rows, new_store
+from model.ref_corr import ref_corr, reference
+
+# ---- engine constants ---------------------------------------------------------------
+SLOT_TICKS = {0: 100000, 1: 50000, 2: 25000, 3: 12500}
+TICK_NS = 10.0
+ELEMENT_PS = 5000.0
+ENGINE_MAC = "02:00:5e:10:00:01"
+HOST_MAC = "02:00:5e:10:00:02"
+RESET_ENGINE_MAC = "02:53:54:41:00:01"
+BROADCAST = "ff:ff:ff:ff:ff:ff"
+FULL36 = (1 << 36) - 1
+REPORT_DEADLINE_NS = 1.0e6
+
+# Timebase behaviour assumed by the scenario. The host loads SLOT_LOAD before
+# the first PPS edge, and the slot of that number starts at the edge plus
+# PPS_LATENCY_NS.
+PPS_LATENCY_NS = 40.0
+REG_PPS_CONTROL = hp.REG_TIMEBASE + 0
+REG_SLOT_LOAD = hp.REG_TIMEBASE + 4
+
+# Symbols are kept this far from slot boundaries, so a few ticks of
+# uncertainty in the grid cannot move one into a neighbouring slot
+GUARD_NS = 3000.0
+
+# Allowed difference of the mean link latency field (5 ns units), because the
+# capture stamp is taken from a two-flop synchronized tick count
+LATENCY_TOLERANCE = 4
+
+# ---- host program timing ------------------------------------------------------------
+HOST_START_NS = 40000.0
+RESPONSE_TIMEOUT_NS = 400000.0
+FRAME_BUDGET_NS = 30000.0
+
+
+@dataclass
+class UserCase:
+    user: int
+    windows: list                      # [(symbol index, window), ...]
+    period: int = 1
+    phase: int = 0
+    final: int = None                  # final position f, default P - 1
+    shift: int = 0
+    target: int = 32
+    delay: float = 10.0                # bins inside the window
+    snr_db: float = 20.0
+    amplitude: float = None
+    enable: bool = True
+    active: int = 0xFFFF
+
+
+@dataclass
+class SymbolCase:
+    index: int
+    offset_us: float
+    n: int = 64
+    comb: int = 1
+    win_offset: int = 0
+    stalls: int = 0
+    p0: int = 0
+    d1: int = 0
+    d2: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    title: str
+    status: str = "ready"
+    reason: str = ""
+    covers: list = field(default_factory=list)
+    ci: bool = True
+    seed: int = 1
+    slot_setting: int = 3
+    first_slot: int = 8
+    traffic_slots: int = 2
+    epoch_slot: int = 0
+    flush_us: int = 20
+    tail_us: float = 150.0
+    links: dict = field(default_factory=dict)
+    symbols: list = field(default_factory=list)
+    users: list = field(default_factory=list)
+    crc_errors: list = field(default_factory=list)     # [(slot, index, "l" or "r"), ...]
+    random_access: list = field(default_factory=list)  # [(slot, offset_us), ...]
+
+
+def load_case(path):
+    with open(path, "rb") as handle:
+        raw = tomllib.load(handle)
+    name = os.path.splitext(os.path.basename(path))[0]
+    symbols = [SymbolCase(**item) for item in raw.pop("symbol", [])]
+    users = []
+    for item in raw.pop("user", []):
+        item["windows"] = [tuple(pair) for pair in item["windows"]]
+        users.append(UserCase(**item))
+    case = Case(name=name, symbols=symbols, users=users, **raw)
+    case.crc_errors = [tuple(item) for item in case.crc_errors]
+    case.random_access = [tuple(item) for item in case.random_access]
+    return case
+
+
+# ---- link clock ----------------------------------------------------------------------
+class LinkClock:
+    """Edge times of a forwarded clock, the same formula as the testbench."""
+
+    def __init__(self, start_ps, ppm, ppm_per_ms):
+        self.start_ps = start_ps
+        self.ppm = ppm
+        self.ppm_per_ms = ppm_per_ms
+
+    def edge_ps(self, k):
+        return self.start_ps + ELEMENT_PS * (k - 1.0e-6 * (self.ppm * k + self.ppm_per_ms * 5.0e-6 * k * k / 2.0))
+
+    def element_at(self, time_ps):
+        """First element whose rising edge is at or after time_ps."""
+        k = (time_ps - self.start_ps) / ELEMENT_PS
+        for _ in range(4):
+            k = (time_ps - self.start_ps) / ELEMENT_PS + 1.0e-6 * (self.ppm * k + self.ppm_per_ms * 5.0e-6 * k * k / 2.0)
+        k = max(0, int(math.floor(k)) - 2)
+        while self.edge_ps(k) < time_ps:
+            k += 1
+        return k
+
+
+# ---- table words -----------------------------------------------------------------------
+def map_entry(user, valid, first, last_in_slot, active):
+    return (user & 0x1FF) | (valid << 9) | (first << 10) | (last_in_slot << 11) | ((active & 0xFFFF) << 16)
+
+
+def settings_word(user_case):
+    final = user_case.period - 1 if user_case.final is None else user_case.final
+    return (user_case.shift & 0xF) | (((user_case.period - 1) & 0xF) << 4) | ((user_case.phase & 0xF) << 8) \
+        | ((final & 0xF) << 12) | (int(user_case.enable) << 16) | ((user_case.target & 0x3F) << 17)
+
+
+def window_rank(window):
+    return int(np.nonzero(WINDOW_ORDER == window)[0][0])
+
+
+def build_map(case):
+    """User map {(index, window): (user, first, last_in_slot, active)}."""
+    entries = {}
+    for user_case in case.users:
+        windows = sorted(user_case.windows, key=lambda item: (item[0], window_rank(item[1])))
+        for position, (index, window) in enumerate(windows):
+            same_symbol = [w for i, w in windows if i == index]
+            first = window_rank(window) == min(window_rank(w) for w in same_symbol)
+            last = position == len(windows) - 1
+            if (index, window) in entries:
+                raise ValueError(f"map entry ({index}, {window}) given twice")
+            entries[(index, window)] = (user_case.user, first, last, user_case.active)
+    return entries
+
+
+# ---- scenario ------------------------------------------------------------------------------
+class Scenario:
+    def __init__(self, case):
+        self.case = case
+        self.rng = np.random.default_rng(case.seed)
+        self.slot_ns = SLOT_TICKS[case.slot_setting] * TICK_NS
+        self.host_lines = []
+        self.responses = []
+        self.sequence = 0
+        self.host_mac = BROADCAST
+        self.engine_mac = BROADCAST
+        self.reports = []
+        self.symbols_sent = []
+        self.notes = []
+
+        links = case.links
+        self.clock = {
+            "l": LinkClock(links.get("left_start_ps", 1234.0), links.get("left_ppm", 0.0),
+                           links.get("left_ppm_per_ms", 0.0)),
+            "r": LinkClock(links.get("right_start_ps", 3321.0), links.get("right_ppm", 0.0),
+                           links.get("right_ppm_per_ms", 0.0)),
+        }
+        # Pairs share a few skew values, because each distinct edge time
+        # costs the simulator a full evaluation
+        skews = links.get("skews_ps", [0])
+        self.skew = {side: [int(skews[int(self.rng.integers(0, len(skews)))]) for _ in range(13)]
+                     for side in "lr"}
+        self.right_delay_ns = links.get("right_delay_ns", 0.0)
+        self.stream = {"l": linkgen.LinkStream(), "r": linkgen.LinkStream()}
+
+        for symbol in case.symbols:
+            if symbol.p0 == 0 and symbol.d1 == 0 and symbol.d2 == 0:
+                symbol.p0 = int(self.rng.integers(0, 1 << 32))
+                symbol.d1 = int(self.rng.integers(0, 1 << 32))
+                symbol.d2 = int(self.rng.integers(0, 1 << 32))
+        self.symbol_by_index = {symbol.index: symbol for symbol in case.symbols}
+        self.map = build_map(case)
+        self.user_by_number = {user_case.user: user_case for user_case in case.users}
+
+    # ---- host program ------------------------------------------------------------------
+    def request(self, entries, expect=None, destination=None):
+        """Queue one request frame and wait for its response."""
+        self.sequence += 1
+        frame = hp.request_frame(self.sequence, entries, destination or self.engine_mac, HOST_MAC)
+        self.host_lines.append(f"send {frame.hex()}")
+        self.host_lines.append(f"wait {self.sequence} {RESPONSE_TIMEOUT_NS:.0f}")
+        expected = []
+        for position, entry in enumerate(entries):
+            data = entry.data if entry.op == hp.OP_WRITE else None
+            status = hp.STATUS_OK
+            mask = 0xFFFFFFFF
+            if expect and position in expect:
+                data, mask, status = expect[position]
+            expected.append({"op": entry.op, "address": entry.address, "data": data, "mask": mask,
+                             "status": status})
+        self.responses.append({"sequence": self.sequence, "entries": expected})
+
+    def writes(self, pairs):
+        for start in range(0, len(pairs), hp.MAX_ENTRIES):
+            chunk = pairs[start:start + hp.MAX_ENTRIES]
+            self.request([hp.Entry(hp.OP_WRITE, address, data) for address, data in chunk])
+
+    def program(self):
+        case = self.case
+        self.host_lines.append(f"at {HOST_START_NS:.0f}")
+
+        # addresses first, sent to the reset address of the engine
+        mac_engine = int.from_bytes(hp.mac_bytes(ENGINE_MAC), "big")
+        mac_host = int.from_bytes(hp.mac_bytes(HOST_MAC), "big")
+        self.request([
+            hp.Entry(hp.OP_READ, hp.REG_ID),
+            hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_HI, mac_host >> 32),
+            hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_LO, mac_host & 0xFFFFFFFF),
+            hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_HI, mac_engine >> 32),
+            hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_LO, mac_engine & 0xFFFFFFFF),
+        ], expect={0: (hp.ID_VALUE, 0xFFFFFFFF, hp.STATUS_OK)}, destination=RESET_ENGINE_MAC)
+        self.engine_mac = ENGINE_MAC
+
+        # slot grid and report settings
+        self.writes([
+            (hp.REG_SLOT_CONFIG, case.slot_setting),
+            (hp.REG_EPOCH_SLOT, case.epoch_slot),
+            (hp.REG_REPORT_FLUSH_US, case.flush_us),
+            (REG_SLOT_LOAD, case.first_slot - 2),
+        ])
+
+        # tables into the idle bank
+        descriptors = []
+        for index in range(64):
+            symbol = self.symbol_by_index.get(index)
+            if symbol is None:
+                descriptors += [(hp.descriptor_address(index, word), 0) for word in range(4)]
+            else:
+                control = (1 << 24) | int(round(symbol.offset_us * 1000.0 / TICK_NS))
+                descriptors += [(hp.descriptor_address(index, 0), symbol.p0),
+                                (hp.descriptor_address(index, 1), symbol.d1),
+                                (hp.descriptor_address(index, 2), symbol.d2),
+                                (hp.descriptor_address(index, 3), control)]
+        self.writes(descriptors)
+
+        user_map = []
+        for index in sorted(self.symbol_by_index):
+            for window in range(16):
+                entry = self.map.get((index, window))
+                word = 0 if entry is None else map_entry(entry[0], 1, int(entry[1]), int(entry[2]), entry[3])
+                user_map.append((hp.user_map_address(index, window), word))
+        self.writes(user_map)
+        self.writes([(hp.REG_USER_SETTINGS + user_case.user, settings_word(user_case))
+                     for user_case in case.users])
+
+        # commit the bank at the first traffic slot, then enable
+        self.writes([(hp.REG_COMMIT, (1 << 16) | (case.first_slot & 0xFFFF))])
+        self.writes([(hp.REG_CONTROL, 0x7)])
+
+    # ---- timeline -----------------------------------------------------------------------
+    def plan_times(self):
+        """PPS after the host program's budget, traffic from first_slot."""
+        frames = sum(1 for line in self.host_lines if line.startswith("send"))
+        budget_ns = HOST_START_NS + frames * FRAME_BUDGET_NS + 50000.0
+        self.pps_ns = math.ceil(budget_ns / 10000.0) * 10000.0
+        self.grid_origin_ns = self.pps_ns + PPS_LATENCY_NS
+        self.origin_slot = self.case.first_slot - 2
+
+    def slot_start_ns(self, slot):
+        return self.grid_origin_ns + (slot - self.origin_slot) * self.slot_ns
+
+    # ---- signals ---------------------------------------------------------------------------
+    def antennas(self, symbol, users):
+        """Eight antennas of one symbol, complex 12-bit elements."""
+        n = symbol.n
+        cos, sin = reference(n, symbol.p0, symbol.d1, symbol.d2)
+        ref = (cos + 1j * sin) / 32767.0
+        k = np.arange(n)
+        signal = np.zeros((8, n), dtype=complex)
+        noise_power = 0.0
+        for user_case, windows in users:
+            amplitude = user_case.amplitude or min(500.0, 1500.0 / max(1, len(users)))
+            for window in windows:
+                bin_position = 64 * window + user_case.delay
+                ramp = np.exp(-2j * np.pi * k * bin_position / 1024.0)
+                gains = np.exp(2j * np.pi * self.rng.random(8))
+                signal += amplitude * gains[:, None] * (ref * ramp)[None, :]
+            noise_power += (amplitude ** 2) / (10.0 ** (user_case.snr_db / 10.0))
+        sigma = math.sqrt(noise_power / max(1, len(users)) / 2.0)
+        noise = sigma * (self.rng.standard_normal((8, n)) + 1j * self.rng.standard_normal((8, n)))
+        total = signal + noise
+        i_part = np.clip(np.round(total.real), -2048, 2047).astype(np.int64)
+        q_part = np.clip(np.round(total.imag), -2048, 2047).astype(np.int64)
+        return i_part + 1j * q_part
+
+    def profiles(self, symbol, antennas, present):
+        """Window profiles (16, 64) of the combined power, before the user shift."""
+        re, im = ref_corr(np.real(antennas).astype(np.int64), np.imag(antennas).astype(np.int64),
+                          symbol.n, symbol.p0, symbol.d1, symbol.d2)
+        fr, fi = fft1024(re, im)
+        power = bin_power(fr, fi)
+        lanes = np.array([lane_sum(power[2 * lane], power[2 * lane + 1]) for lane in range(4)])
+        total = combine(lanes, present)
+        return window_profiles(total)
+
+    # ---- traffic ------------------------------------------------------------------------------
+    def build_traffic(self):
+        case = self.case
+        store = new_store()
+        loop_states = ta_loop.new_states()
+        periods = {}
+
+        for slot in range(case.first_slot, case.first_slot + case.traffic_slots):
+            slot_start = self.slot_start_ns(slot)
+            for symbol in sorted(case.symbols, key=lambda item: item.offset_us):
+                start_ns = slot_start + symbol.offset_us * 1000.0
+                if symbol.offset_us * 1000.0 < GUARD_NS or \
+                        symbol.offset_us * 1000.0 + 25000.0 > self.slot_ns - GUARD_NS:
+                    raise ValueError(f"symbol {symbol.index} at {symbol.offset_us} us is too close to a slot boundary")
+                users = {}
+                for (index, window), entry in self.map.items():
+                    if index == symbol.index and (entry[3] >> (slot % 16)) & 1:
+                        users.setdefault(entry[0], []).append(window)
+                user_list = [(self.user_by_number[user], windows) for user, windows in users.items()]
+                antennas = self.antennas(symbol, user_list)
+
+                # both links
+                end_ns = start_ns
+                for side, first_antenna in (("l", 0), ("r", 4)):
+                    crc_error = (slot, symbol.index, side) in case.crc_errors
+                    stalls = linkgen.random_stalls(self.rng, symbol.n, symbol.stalls) if symbol.stalls else {}
+                    link_symbol = linkgen.Symbol(slot=slot, index=symbol.index, n=symbol.n, comb=symbol.comb,
+                                                 win_offset=symbol.win_offset,
+                                                 antennas=antennas[first_antenna:first_antenna + 4],
+                                                 stalls=stalls, crc_error=crc_error)
+                    when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
+                    clock = self.clock[side]
+                    start_element = clock.element_at(when_ns * 1000.0)
+                    end_element = self.stream[side].symbol(link_symbol, start=start_element)
+                    end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
+                self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns,
+                                          "end_ns": end_ns})
+                if any((slot, symbol.index, side) in case.crc_errors for side in "lr"):
+                    self.notes.append(f"slot {slot} symbol {symbol.index} has a CRC error")
+                    continue
+
+                # model of the engine for this symbol
+                windows_profile = self.profiles(symbol, antennas, [True, True, True, True])
+                rows = []
+                for (index, window), entry in self.map.items():
+                    if index != symbol.index or not (entry[3] >> (slot % 16)) & 1:
+                        continue
+                    user, first, last_in_slot, _ = entry
+                    user_case = self.user_by_number[user]
+                    period = user_case.period
+                    final = period - 1 if user_case.final is None else user_case.final
+                    position = ((slot - case.epoch_slot) % period - user_case.phase) % period
+                    last = bool(last_in_slot) and position == final
+                    power = scale(windows_profile[window], user_case.shift)
+                    state = periods.setdefault(user, {"sum_an": 0, "sum_an2": 0, "symbols": 0, "slots": set(),
+                                                      "latency": 0, "saturated": False, "win_offset": 0})
+                    if first:
+                        state["sum_an"] += 8 * symbol.n
+                        state["sum_an2"] += 8 * symbol.n * symbol.n
+                        state["symbols"] += 1
+                        state["slots"].add(slot)
+                        state["win_offset"] = symbol.win_offset
+                    raw = windows_profile[window]
+                    if user_case.shift:
+                        raw = (raw + (1 << (user_case.shift - 1))) >> user_case.shift
+                    if np.any(raw > FULL36):
+                        state["saturated"] = True
+                    rows.append(RowUpdate(user=user, row=window, power=power, restart=False, last=last))
+                store, emits = apply_rows(store, rows)
+
+                for emit in emits:
+                    user_case = self.user_by_number[emit.user]
+                    state = periods.pop(emit.user)
+                    self.close(emit, user_case, state, slot, end_ns, loop_states)
+
+        self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
+
+    def close(self, emit, user_case, state, slot, end_ns, loop_states):
+        result = estimate(emit.values, user_case.shift, state["sum_an"], state["sum_an2"], reduced=False,
+                          taper=estimator_tables.TAPER)
+        loop_state, output = ta_loop.on_report(loop_states[emit.user], result.delay, result.sinr,
+                                               result.detected, user_case.target, slot)
+        loop_states[emit.user] = loop_state
+        flags = (int(result.detected) | (int(output.proposal_valid) << 3)
+                 | (int(output.proposal_repeated) << 4)
+                 | (int(result.saturated or state["saturated"]) << 5)
+                 | (int(output.command_in_effect) << 7))
+        latency = 0
+        fields = {
+            "user": emit.user, "reason": 0, "shift": user_case.shift, "slot": slot & 0xFFFF,
+            "slots": len(state["slots"]), "symbols": state["symbols"], "flags": flags,
+            "delay": result.delay, "sinr": result.sinr, "peak": result.peak_log2, "noise": result.floor_log2,
+            "sum_an": state["sum_an"] & 0xFFFFFF, "proposal_sequence": output.sequence,
+            "win_offset": state["win_offset"], "latency": latency, "step": output.step,
+            "effective_slot": output.effective_slot, "pilot_width": result.n_eff,
+        }
+        self.reports.append({
+            "report": hp.encode_report(fields).hex(),
+            "user": emit.user,
+            "slot": slot & 0xFFFF,
+            "last_symbol_ns": end_ns,
+            "deadline_ns": end_ns + REPORT_DEADLINE_NS,
+            "fields": fields,
+        })
+
+    # ---- output -----------------------------------------------------------------------------------
+    def build(self):
+        self.program()
+        self.plan_times()
+        self.build_traffic()
+        self.end_ns = max(self.last_traffic_ns, self.slot_start_ns(self.case.first_slot)) \
+            + self.case.tail_us * 1000.0
+        for side in "lr":
+            self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
+        self.host_lines.append("end")
+
+    def plusargs(self, work):
+        args = [f"+case_dir={work}", f"+end_ns={self.end_ns:.0f}",
+                f"+link_l_file={work}/link_l.hex", f"+link_r_file={work}/link_r.hex"]
+        for side, name in (("l", "link_l"), ("r", "link_r")):
+            clock = self.clock[side]
+            args += [f"+{name}_start_ps={clock.start_ps}", f"+{name}_ppm={clock.ppm}",
+                     f"+{name}_ppm_per_ms={clock.ppm_per_ms}"]
+            args += [f"+{name}_skew{pair}={value}" for pair, value in enumerate(self.skew[side])]
+        links = self.case.links
+        args += [f"+osc_ppm={links.get('osc_ppm', 0.0)}", f"+phy_ppm={links.get('phy_ppm', 0.0)}"]
+        return args
+
+    def write(self, work):
+        os.makedirs(work, exist_ok=True)
+        self.stream["l"].write(os.path.join(work, "link_l.hex"))
+        self.stream["r"].write(os.path.join(work, "link_r.hex"))
+        with open(os.path.join(work, "host.txt"), "w") as handle:
+            handle.write("// Generated by model/scenario.py, host program\n")
+            handle.write("\n".join(self.host_lines) + "\n")
+        with open(os.path.join(work, "pps.txt"), "w") as handle:
+            handle.write(f"{self.pps_ns:.0f} {self.pps_ns + 10000.0:.0f}\n")
+        with open(os.path.join(work, "plusargs.txt"), "w") as handle:
+            handle.write("\n".join(self.plusargs(work)) + "\n")
+        expected = {
+            "case": self.case.name,
+            "engine_mac": ENGINE_MAC,
+            "host_mac": HOST_MAC,
+            "reset_engine_mac": RESET_ENGINE_MAC,
+            "end_ns": self.end_ns,
+            "pps_ns": self.pps_ns,
+            "first_traffic_ns": self.slot_start_ns(self.case.first_slot),
+            "latency_tolerance": LATENCY_TOLERANCE,
+            "responses": self.responses,
+            "reports": self.reports,
+            "symbols": self.symbols_sent,
+            "notes": self.notes,
+        }
+        with open(os.path.join(work, "expected.json"), "w") as handle:
+            json.dump(expected, handle, indent=1, default=_json_default)
+
+
+def _json_default(value):
+    if isinstance(value, (np.integer,)):
+        return int(value)
+    if isinstance(value, (np.bool_,)):
+        return bool(value)
+    raise TypeError(f"cannot write {type(value)}")
+
+
+def build_case(path, work):
+    case = load_case(path)
+    scenario = Scenario(case)
+    scenario.build()
+    scenario.write(work)
+    return case, scenario
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build one top-level test case")
+    parser.add_argument("case")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    case, scenario = build_case(args.case, args.work)
+    print(f"{case.name}: {len(scenario.symbols_sent)} symbols, {len(scenario.reports)} reports expected, "
+          f"end at {scenario.end_ns / 1000.0:.1f} us")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,217 @@
+# -----------------------------------------------------------------------------
+# check.py  Compare engine frames with the expected case results
+# -----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+
+from model import hostproto as hp  # noqa: E402
+
+UNIT_HINTS = {
+    "user": "window_map (user map lookup) or report assembly",
+    "reason": "window_map (period close)",
+    "shift": "window_map (per-user settings)",
+    "slot": "symbol_align or window_map (closing slot)",
+    "slots": "window_map (period sums)",
+    "symbols": "window_map (period sums) or symbol_align (missing symbols)",
+    "flags": "estimator (detected, saturated) or ta_loop (proposal flags) or window_map (reduced, holdover)",
+    "delay": "estimator (peak interpolation), or upstream: lane, window_map, profile_acc",
+    "sinr": "estimator (SINR), or upstream: lane, window_map, profile_acc",
+    "peak": "estimator (logarithm), or upstream: lane, window_map, profile_acc",
+    "noise": "estimator (noise floor), or upstream: lane, window_map, profile_acc",
+    "sum_an": "window_map (period sums)",
+    "proposal_sequence": "ta_loop",
+    "win_offset": "link_rx header decode or window_map",
+    "latency": "link_rx capture stamp or symbol_align latency",
+    "step": "ta_loop",
+    "effective_slot": "ta_loop",
+    "pilot_width": "estimator (N_eff) or window_map (sum_an2)",
+    "reserved": "report assembly",
+}
+
+
+class Checker:
+    def __init__(self, work):
+        self.work = work
+        with open(os.path.join(work, "expected.json")) as handle:
+            self.expected = json.load(handle)
+        self.failures = []
+        self.info = []
+
+    def fail(self, message):
+        self.failures.append(message)
+
+    # ---- testbench log ------------------------------------------------------------------
+    def read_log(self):
+        path = os.path.join(self.work, "tb_frames.txt")
+        if not os.path.exists(path):
+            self.fail("the simulation wrote no frame log (it did not start or crashed)")
+            return [], [], False
+        frames = []
+        sent = []
+        ended = False
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                parts = line.split()
+                if not parts:
+                    continue
+                if parts[0] == "frame" and len(parts) == 4:
+                    frames.append((float(parts[1]) / 1000.0, parts[2] == "1", bytes.fromhex(parts[3])))
+                elif parts[0] == "sent" and len(parts) == 3:
+                    sent.append(float(parts[1]) / 1000.0)
+                elif parts[0] == "error":
+                    self.fail("testbench: " + " ".join(parts[2:]))
+                elif parts[0] == "end":
+                    ended = True
+                elif parts[0] == "pps":
+                    pass
+                else:
+                    self.fail(f"tb_frames.txt line {number} not understood: {line.strip()[:80]}")
+        if not ended:
+            self.fail("the simulation did not reach its end time (crash, fatal error or wall-clock timeout)")
+        return frames, sent, ended
+
+    # ---- frames ---------------------------------------------------------------------------
+    def check(self):
+        frames, sent, _ = self.read_log()
+        expected = self.expected
+        host_mac = hp.mac_bytes(expected["host_mac"])
+        engine_mac = hp.mac_bytes(expected["engine_mac"])
+        reset_mac = hp.mac_bytes(expected["reset_engine_mac"])
+        broadcast = hp.mac_bytes("ff:ff:ff:ff:ff:ff")
+
+        responses = {}
+        reports = []
+        batch_numbers = []
+        for number, (time_ns, bad, raw) in enumerate(frames, 1):
+            if bad:
+                self.fail(f"frame {number} at {time_ns:.0f} ns: TX_ER or a broken frame")
+            try:
+                destination, source, ethertype, payload = hp.split_frame(raw)
+            except hp.FrameError as error:
+                self.fail(f"frame {number} at {time_ns:.0f} ns: {error}")
+                continue
+            if ethertype != hp.ETHERTYPE:
+                self.fail(f"frame {number} at {time_ns:.0f} ns: EtherType 0x{ethertype:04x}")
+                continue
+            try:
+                message = hp.parse_message(payload)
+            except hp.FrameError as error:
+                self.fail(f"frame {number} at {time_ns:.0f} ns: {error}")
+                continue
+
+            # the response to the frame that sets the addresses may use either pair
+            first_response = message["type"] == "response" and message["sequence"] == 1
+            if first_response:
+                if destination not in (host_mac, broadcast) or source not in (engine_mac, reset_mac):
+                    self.fail(f"frame {number}: addresses {destination.hex()} from {source.hex()}")
+            elif destination != host_mac or source != engine_mac:
+                self.fail(f"frame {number} at {time_ns:.0f} ns: sent to {destination.hex()} from "
+                          f"{source.hex()}, should be {host_mac.hex()} from {engine_mac.hex()}")
+
+            if message["type"] == "response":
+                if message["sequence"] in responses:
+                    self.fail(f"frame {number}: second response to request {message['sequence']}")
+                responses[message["sequence"]] = (time_ns, message)
+            else:
+                batch_numbers.append(message["sequence"])
+                if message["dropped"] != 0:
+                    self.fail(f"frame {number}: report batch says {message['dropped']} reports were dropped")
+                for report in message["reports"]:
+                    reports.append((time_ns, report))
+
+        self.check_responses(responses)
+        self.check_batches(batch_numbers)
+        self.check_reports(reports)
+        return not self.failures
+
+    def check_responses(self, responses):
+        for request in self.expected["responses"]:
+            sequence = request["sequence"]
+            if sequence not in responses:
+                self.fail(f"no response to request {sequence}")
+                continue
+            time_ns, message = responses[sequence]
+            entries = message["entries"]
+            if len(entries) != len(request["entries"]):
+                self.fail(f"response {sequence} has {len(entries)} entries, request had {len(request['entries'])}")
+                continue
+            for position, (got, want) in enumerate(zip(entries, request["entries"])):
+                where = f"response {sequence} entry {position} (address 0x{want['address']:04x})"
+                if got.op != want["op"] or got.address != want["address"]:
+                    self.fail(f"{where}: op {got.op} address 0x{got.address:04x} echoed wrongly")
+                if got.status != want["status"]:
+                    self.fail(f"{where}: status {hp.STATUS_NAMES.get(got.status, got.status)}, "
+                              f"should be {hp.STATUS_NAMES[want['status']]}")
+                elif want["data"] is not None and (got.data ^ want["data"]) & want["mask"]:
+                    self.fail(f"{where}: data 0x{got.data:08x}, should be 0x{want['data']:08x}")
+        extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]})
+        if extra:
+            self.fail(f"responses to requests never sent: {extra}")
+        if responses:
+            last = max(time for time, _ in responses.values())
+            self.info.append(f"host program done at {last / 1000.0:.1f} us, first traffic slot at "
+                             f"{self.expected['first_traffic_ns'] / 1000.0:.1f} us")
+            if last > self.expected["pps_ns"]:
+                self.fail(f"the host program ended at {last:.0f} ns, after the PPS edge at "
+                          f"{self.expected['pps_ns']:.0f} ns that its slot numbers rely on")
+
+    def check_batches(self, numbers):
+        for previous, current in zip(numbers, numbers[1:]):
+            if current != (previous + 1) & 0xFFFF:
+                self.fail(f"report batch number {current} follows {previous}")
+
+    def check_reports(self, reports):
+        tolerance = self.expected["latency_tolerance"]
+        pending = list(self.expected["reports"])
+        for position, (time_ns, report) in enumerate(reports):
+            fields = hp.decode_report(report)
+            match = None
+            for candidate in pending:
+                if candidate["user"] == fields["user"] and candidate["slot"] == fields["slot"]:
+                    match = candidate
+                    break
+            if match is None:
+                self.fail(f"extra report {position}: user {fields['user']} slot {fields['slot']} "
+                          f"at {time_ns:.0f} ns, {report.hex()}")
+                continue
+            pending.remove(match)
+            want = bytes.fromhex(match["report"])
+            differences = []
+            for name, got, should in hp.report_differences(report, want):
+                if name == "latency" and abs(got - should) <= tolerance:
+                    continue
+                differences.append((name, got, should))
+            label = f"report of user {fields['user']} closing in slot {fields['slot']}"
+            for name, got, should in differences:
+                self.fail(f"{label}: field {name} is {got}, model says {should} "
+                          f"(likely unit: {UNIT_HINTS.get(name, '?')})")
+            if time_ns > match["deadline_ns"]:
+                self.fail(f"{label} left at {time_ns:.0f} ns, after its deadline {match['deadline_ns']:.0f} ns")
+        for missing in pending:
+            self.fail(f"missing report of user {missing['user']} closing in slot {missing['slot']} "
+                      f"(last symbol at {missing['last_symbol_ns']:.0f} ns)")
+        self.info.append(f"{len(reports)} reports received, {len(self.expected['reports'])} expected")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check one top-level case run")
+    parser.add_argument("work")
+    args = parser.parse_args()
+    checker = Checker(args.work)
+    passed = checker.check()
+    for line in checker.info:
+        print(line)
+    for line in checker.failures[:40]:
+        print("FAIL " + line)
+    if len(checker.failures) > 40:
+        print(f"FAIL ... {len(checker.failures) - 40} more")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
