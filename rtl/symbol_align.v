@@ -1,0 +1,785 @@
+// -----------------------------------------------------------------------------
+// symbol_align.v  Lockstep release of both links onto the lanes
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module symbol_align #(
+    parameter STAMP_LATENCY  = 8,
+    parameter SKEW_LIMIT     = 400,
+    parameter MISSING_MARGIN = 400,
+    parameter RECORD_LIMIT   = 3000
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         clk_ctrl,
+
+    input  wire         link_l_record_valid,
+    output wire         link_l_record_ready,
+    input  wire         link_l_record_crc_ok,
+    input  wire [15:0]  link_l_record_slot,
+    input  wire [5:0]   link_l_record_index,
+    input  wire [10:0]  link_l_record_n,
+    input  wire [1:0]   link_l_record_comb,
+    input  wire [15:0]  link_l_record_win_offset,
+    input  wire [32:0]  link_l_record_stamp,
+    input  wire         link_l_event_valid,
+    output wire         link_l_event_ready,
+    input  wire [15:0]  link_l_event_slot,
+    input  wire [5:0]   link_l_event_index,
+    input  wire [32:0]  link_l_event_stamp,
+    input  wire         link_l_data_valid,
+    output wire         link_l_data_ready,
+    input  wire [47:0]  link_l_data_word,
+    input  wire         link_l_fifo_in_reset,
+    input  wire         link_l_up,
+    input  wire         link_l_running,
+    input  wire         link_l_enable,
+
+    input  wire         link_r_record_valid,
+    output wire         link_r_record_ready,
+    input  wire         link_r_record_crc_ok,
+    input  wire [15:0]  link_r_record_slot,
+    input  wire [5:0]   link_r_record_index,
+    input  wire [10:0]  link_r_record_n,
+    input  wire [1:0]   link_r_record_comb,
+    input  wire [15:0]  link_r_record_win_offset,
+    input  wire [32:0]  link_r_record_stamp,
+    input  wire         link_r_event_valid,
+    output wire         link_r_event_ready,
+    input  wire [15:0]  link_r_event_slot,
+    input  wire [5:0]   link_r_event_index,
+    input  wire [32:0]  link_r_event_stamp,
+    input  wire         link_r_data_valid,
+    output wire         link_r_data_ready,
+    input  wire [47:0]  link_r_data_word,
+    input  wire         link_r_fifo_in_reset,
+    input  wire         link_r_up,
+    input  wire         link_r_running,
+    input  wire         link_r_enable,
+
+    input  wire         engine_enable,
+
+    input  wire [31:0]  tick,
+    input  wire [15:0]  slot,
+    input  wire [31:0]  slot_tick,
+    input  wire [16:0]  slot_length,
+    input  wire         holdover,
+    output reg          steer_valid,
+    output reg  signed [15:0] steer_error,
+
+    output reg          lane_valid,
+    output reg          lane_frame_b,
+    output reg  [9:0]   lane_pos,
+    output reg  [5:0]   lane_index,
+    output reg          lane_bank,
+    output reg  [10:0]  lane_n,
+    output wire [23:0]  lane_sample_0,
+    output wire [23:0]  lane_sample_1,
+    output wire [23:0]  lane_sample_2,
+    output wire [23:0]  lane_sample_3,
+    output reg  [31:0]  desc_p0,
+    output reg  [31:0]  desc_d1,
+    output reg  [31:0]  desc_d2,
+
+    output wire         order_valid,
+    input  wire         order_ready,
+    output wire [72:0]  order_data,
+    output reg          release_end,
+    output reg  [1:0]   release_lost,
+
+    input  wire         item_done,
+    input  wire         item_bank,
+    input  wire         flush_due,
+
+    input  wire         commit_valid,
+    input  wire [15:0]  commit_slot,
+    output reg          commit_pending,
+    output reg          active_bank,
+
+    input  wire         tbl_we,
+    input  wire [15:0]  tbl_addr,
+    input  wire [31:0]  tbl_wdata,
+    input  wire         tbl_bank,
+
+    output wire [1:0]   link_l_state,
+    output wire [1:0]   link_r_state,
+    output reg  [7:0]   count_inc
+);
+
+    localparam [1:0] KIND_SYMBOL   = 2'd0;
+    localparam [1:0] KIND_NULL     = 2'd1;
+    localparam [1:0] KIND_SLOT_END = 2'd2;
+
+    localparam [1:0] RUN = 2'd2;
+    localparam [1:0] ADMIT = 2'd1;
+
+    // =========================================================================
+    // Descriptor RAM
+    // =========================================================================
+
+    // Address {bank, index, word}, word 0 P0, 1 D1, 2 D2, 3 control
+    // (bit 24 scheduled, bits 23:0 expected arrival offset in ticks).
+    reg  [31:0] desc_mem [0:511];
+    reg  [8:0]  desc_addr;
+    reg  [31:0] desc_q;
+
+    always @(posedge clk_ctrl) begin
+        if (tbl_we && tbl_addr[15:8] == 8'h30)
+            desc_mem[{tbl_bank, tbl_addr[7:0]}] <= tbl_wdata;
+    end
+
+    always @(posedge clk) begin
+        desc_q <= desc_mem[desc_addr];
+    end
+
+    // =========================================================================
+    // Lane frame grid
+    // =========================================================================
+
+    reg  [9:0] grid_pos;
+    wire       frame_last = (grid_pos == 10'd1023);
+
+    always @(posedge clk) begin
+        if (rst)
+            grid_pos <= 10'd0;
+        else
+            grid_pos <= grid_pos + 10'd1;
+    end
+
+    // =========================================================================
+    // Links
+    // =========================================================================
+
+    reg  [31:0] deadline;
+    wire [21:0] expected_key;
+    wire        expected_valid;
+
+    wire [1:0]  state_l, state_r;
+    wire [1:0]  quiet, ready, waiting, pending;
+    wire [31:0] event_tick_l, event_tick_r;
+    wire [1:0]  take;
+    wire [1:0]  take_forward;
+    wire        resolving;
+    wire [1:0]  popped_valid;
+    wire [21:0] popped_key_l, popped_key_r;
+    wire [31:0] popped_tick_l, popped_tick_r;
+    reg         frame_start;
+    wire [1:0]  frame_read;
+    wire [1:0]  frame_done;
+    wire [1:0]  timed_ready;
+    wire [1:0]  lost;
+    wire [1:0]  count_late, count_admit, count_drop, count_underrun;
+
+    wire alive_l = link_l_up && link_l_running && link_l_enable && engine_enable;
+    wire alive_r = link_r_up && link_r_running && link_r_enable && engine_enable;
+
+    symbol_align_link #(
+        .STAMP_LATENCY (STAMP_LATENCY),
+        .RECORD_LIMIT  (RECORD_LIMIT)
+    ) u_left (
+        .clk            (clk),
+        .rst            (rst),
+        .record_valid   (link_l_record_valid),
+        .record_ready   (link_l_record_ready),
+        .record_slot    (link_l_record_slot),
+        .record_index   (link_l_record_index),
+        .record_n       (link_l_record_n),
+        .event_valid    (link_l_event_valid),
+        .event_ready    (link_l_event_ready),
+        .event_slot     (link_l_event_slot),
+        .event_index    (link_l_event_index),
+        .event_stamp    (link_l_event_stamp),
+        .data_valid     (link_l_data_valid),
+        .data_ready     (link_l_data_ready),
+        .data_word      (link_l_data_word),
+        .fifo_in_reset  (link_l_fifo_in_reset),
+        .alive          (alive_l),
+        .tick           (tick),
+        .expected_valid (expected_valid),
+        .resolving      (resolving),
+        .expected_key   (expected_key),
+        .deadline       (deadline),
+        .state          (state_l),
+        .quiet          (quiet[0]),
+        .ready          (ready[0]),
+        .waiting        (waiting[0]),
+        .pending        (pending[0]),
+        .event_tick     (event_tick_l),
+        .take           (take[0]),
+        .take_forward   (take_forward[0]),
+        .popped_valid   (popped_valid[0]),
+        .popped_key     (popped_key_l),
+        .popped_tick    (popped_tick_l),
+        .frame_start    (frame_start),
+        .frame_read     (frame_read[0]),
+        .frame_pos      (grid_pos),
+        .frame_done     (frame_done[0]),
+        .timed_ready    (timed_ready[0]),
+        .sample_first   (lane_sample_0),
+        .sample_second  (lane_sample_1),
+        .lost           (lost[0]),
+        .count_late     (count_late[0]),
+        .count_admit    (count_admit[0]),
+        .count_drop     (count_drop[0]),
+        .count_underrun (count_underrun[0])
+    );
+
+    symbol_align_link #(
+        .STAMP_LATENCY (STAMP_LATENCY),
+        .RECORD_LIMIT  (RECORD_LIMIT)
+    ) u_right (
+        .clk            (clk),
+        .rst            (rst),
+        .record_valid   (link_r_record_valid),
+        .record_ready   (link_r_record_ready),
+        .record_slot    (link_r_record_slot),
+        .record_index   (link_r_record_index),
+        .record_n       (link_r_record_n),
+        .event_valid    (link_r_event_valid),
+        .event_ready    (link_r_event_ready),
+        .event_slot     (link_r_event_slot),
+        .event_index    (link_r_event_index),
+        .event_stamp    (link_r_event_stamp),
+        .data_valid     (link_r_data_valid),
+        .data_ready     (link_r_data_ready),
+        .data_word      (link_r_data_word),
+        .fifo_in_reset  (link_r_fifo_in_reset),
+        .alive          (alive_r),
+        .tick           (tick),
+        .expected_valid (expected_valid),
+        .resolving      (resolving),
+        .expected_key   (expected_key),
+        .deadline       (deadline),
+        .state          (state_r),
+        .quiet          (quiet[1]),
+        .ready          (ready[1]),
+        .waiting        (waiting[1]),
+        .pending        (pending[1]),
+        .event_tick     (event_tick_r),
+        .take           (take[1]),
+        .take_forward   (take_forward[1]),
+        .popped_valid   (popped_valid[1]),
+        .popped_key     (popped_key_r),
+        .popped_tick    (popped_tick_r),
+        .frame_start    (frame_start),
+        .frame_read     (frame_read[1]),
+        .frame_pos      (grid_pos),
+        .frame_done     (frame_done[1]),
+        .timed_ready    (timed_ready[1]),
+        .sample_first   (lane_sample_2),
+        .sample_second  (lane_sample_3),
+        .lost           (lost[1]),
+        .count_late     (count_late[1]),
+        .count_admit    (count_admit[1]),
+        .count_drop     (count_drop[1]),
+        .count_underrun (count_underrun[1])
+    );
+
+    assign link_l_state = state_l;
+    assign link_r_state = state_r;
+
+    wire [1:0] running   = {state_r == RUN, state_l == RUN};
+    wire [1:0] admitting = {state_r == ADMIT, state_l == ADMIT};
+
+    // =========================================================================
+    // Bank commit
+    // =========================================================================
+
+    reg  [15:0] commit_at;
+    reg  [5:0]  in_flight_0, in_flight_1;
+
+    function bank_of;
+        input [15:0] symbol_slot;
+        begin
+            bank_of = (commit_pending && $signed(symbol_slot - commit_at) >= $signed(16'd0))
+                      ? ~active_bank : active_bank;
+        end
+    endfunction
+
+    // =========================================================================
+    // Walker over the schedule
+    // =========================================================================
+
+    localparam [3:0] W_IDLE     = 4'd0;
+    localparam [3:0] W_READ     = 4'd1;
+    localparam [3:0] W_CHECK    = 4'd2;
+    localparam [3:0] W_RESOLVE  = 4'd3;
+    localparam [3:0] W_SLOT_END = 4'd4;
+    localparam [3:0] W_DESC_P0  = 4'd5;
+    localparam [3:0] W_DESC_D1  = 4'd6;
+    localparam [3:0] W_DESC_D2  = 4'd7;
+    localparam [3:0] W_DESC_END = 4'd8;
+    localparam [3:0] W_ISSUED   = 4'd9;
+
+    reg  [3:0]  walk_state;
+    reg  [15:0] walk_slot;
+    reg  [5:0]  walk_index;
+    reg  [31:0] walk_tick;
+    reg  [31:0] expected_tick;
+
+    // Between scheduled symbols the scan position still marks what is stale.
+    assign expected_valid = (walk_state != W_IDLE);
+    assign expected_key   = {walk_slot, walk_index};
+    assign resolving      = (walk_state == W_RESOLVE);
+
+    wire [15:0] slot_distance = slot - walk_slot;
+    wire        slot_over     = !slot_distance[15] && slot_distance != 16'd0;
+    wire [31:0] after_deadline = tick - deadline;
+    wire        deadline_gone  = !after_deadline[31] && after_deadline != 32'd0;
+
+    // Admission hold, timed from the running link's capture stamp
+    wire hold_open_l = $signed(tick - event_tick_l - SKEW_LIMIT) < $signed(32'd0);
+    wire hold_open_r = $signed(tick - event_tick_r - SKEW_LIMIT) < $signed(32'd0);
+    wire hold = (admitting[1] && !link_r_event_valid && running[0] && ready[0] && hold_open_l)
+             || (admitting[0] && !link_l_event_valid && running[1] && ready[1] && hold_open_r);
+
+    wire all_quiet   = &quiet;
+    wire any_running = |running;
+    wire any_waiting = |(running & waiting);
+    wire any_pending = |(running & pending);
+    wire [1:0] ready_run = running & ready;
+
+    wire decide_release = all_quiet && any_running && !any_waiting
+                          && !(any_pending && !deadline_gone) && !hold && (ready_run != 2'b00);
+    wire decide_null    = all_quiet && ((!any_running && deadline_gone)
+                          || (any_running && !any_waiting && !(any_pending && !deadline_gone)
+                              && !hold && ready_run == 2'b00));
+
+    // Item waiting for the release engine
+    reg         item_valid;
+    reg  [1:0]  item_kind;
+    reg  [15:0] item_slot;
+    reg  [5:0]  item_index;
+    reg         item_bank_q;
+    reg  [10:0] item_n;
+    reg  [1:0]  item_comb;
+    reg  [1:0]  item_present;
+    reg  [1:0]  item_include;
+    reg  [15:0] item_win_offset;
+    reg  [15:0] item_latency;
+    reg         item_holdover;
+    reg         item_reserve;
+    reg  [1:0]  item_reset_seen;
+    reg  [31:0] item_p0, item_d1, item_d2;
+
+    wire item_taken;
+
+    // Latency of the first present link, stamp against the expected arrival
+    wire        use_left      = ready_run[0] && link_l_record_crc_ok;
+    wire [32:0] first_stamp   = use_left ? link_l_record_stamp : link_r_record_stamp;
+    wire [32:0] latency_wide  = first_stamp - {expected_tick, 1'b0} - (2 * STAMP_LATENCY);
+    wire [15:0] latency_clamp = latency_wide[32] ? 16'd0
+                              : (|latency_wide[31:16]) ? 16'hFFFF : latency_wide[15:0];
+
+    wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
+
+    // The take is seen by the links in the deciding cycle, when all of them
+    // are quiet, so no reset or state change can drop it.
+    wire issuing = resolving && engine_enable && (decide_release || decide_null);
+
+    assign take         = {2{issuing}} & ready_run;
+    assign take_forward = {2{issuing}} & ready_run & crc_ok;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walk_state      <= W_IDLE;
+            walk_slot       <= 16'd0;
+            walk_index      <= 6'd0;
+            walk_tick       <= 32'd0;
+            expected_tick   <= 32'd0;
+            deadline        <= 32'd0;
+            item_valid      <= 1'b0;
+            item_kind       <= KIND_SYMBOL;
+            item_slot       <= 16'd0;
+            item_index      <= 6'd0;
+            item_bank_q     <= 1'b0;
+            item_n          <= 11'd0;
+            item_comb       <= 2'd0;
+            item_present    <= 2'b00;
+            item_include    <= 2'b00;
+            item_win_offset <= 16'd0;
+            item_latency    <= 16'd0;
+            item_holdover   <= 1'b0;
+            item_reserve    <= 1'b0;
+            item_p0         <= 32'd0;
+            item_d1         <= 32'd0;
+            item_d2         <= 32'd0;
+            desc_addr       <= 9'd0;
+        end else begin
+            if (item_taken)
+                item_valid <= 1'b0;
+
+            case (walk_state)
+                W_IDLE: begin
+                    if (engine_enable && !item_valid) begin
+                        walk_slot  <= slot;
+                        walk_tick  <= slot_tick;
+                        walk_index <= 6'd0;
+                        desc_addr  <= {bank_of(slot), 6'd0, 2'd3};
+                        walk_state <= W_READ;
+                    end
+                end
+
+                W_READ: begin
+                    walk_state <= W_CHECK;
+                end
+
+                W_CHECK: begin
+                    if (desc_q[24]) begin
+                        expected_tick <= walk_tick + {8'd0, desc_q[23:0]};
+                        deadline      <= walk_tick + {8'd0, desc_q[23:0]} + SKEW_LIMIT + MISSING_MARGIN;
+                        walk_state    <= W_RESOLVE;
+                    end else if (walk_index == 6'd63) begin
+                        walk_state <= W_SLOT_END;
+                    end else begin
+                        walk_index <= walk_index + 6'd1;
+                        desc_addr  <= {bank_of(walk_slot), walk_index + 6'd1, 2'd3};
+                        walk_state <= W_READ;
+                    end
+                end
+
+                W_RESOLVE: begin
+                    if (!engine_enable) begin
+                        walk_state <= W_IDLE;
+                    end else if (decide_release || decide_null) begin
+                        item_kind       <= (decide_release && (ready_run & crc_ok) != 2'b00)
+                                           ? KIND_SYMBOL : KIND_NULL;
+                        item_slot       <= walk_slot;
+                        item_index      <= walk_index;
+                        item_bank_q     <= bank_of(walk_slot);
+                        item_n          <= ready_run[0] ? link_l_record_n : link_r_record_n;
+                        item_comb       <= ready_run[0] ? link_l_record_comb : link_r_record_comb;
+                        item_win_offset <= ready_run[0] ? link_l_record_win_offset
+                                                        : link_r_record_win_offset;
+                        item_present    <= decide_release ? (ready_run & crc_ok) : 2'b00;
+                        item_include    <= decide_release ? ready_run : 2'b00;
+                        item_latency    <= latency_clamp;
+                        item_holdover   <= holdover;
+                        item_reserve    <= 1'b1;
+                        desc_addr       <= {bank_of(walk_slot), walk_index, 2'd0};
+                        walk_state      <= W_DESC_P0;
+                    end
+                end
+
+                W_SLOT_END: begin
+                    if (!engine_enable) begin
+                        walk_state <= W_IDLE;
+                    end else if (slot_over) begin
+                        item_kind       <= KIND_SLOT_END;
+                        item_slot       <= walk_slot;
+                        item_index      <= 6'd63;
+                        item_bank_q     <= bank_of(walk_slot);
+                        item_n          <= 11'd0;
+                        item_comb       <= 2'd0;
+                        item_present    <= 2'b00;
+                        item_include    <= 2'b00;
+                        item_win_offset <= 16'd0;
+                        item_latency    <= 16'd0;
+                        item_holdover   <= holdover;
+                        item_reserve    <= flush_due;
+                        item_valid      <= 1'b1;
+                        walk_state      <= W_ISSUED;
+                    end
+                end
+
+                W_DESC_P0: begin
+                    desc_addr  <= desc_addr + 9'd1;
+                    walk_state <= W_DESC_D1;
+                end
+
+                W_DESC_D1: begin
+                    item_p0    <= desc_q;
+                    desc_addr  <= desc_addr + 9'd1;
+                    walk_state <= W_DESC_D2;
+                end
+
+                W_DESC_D2: begin
+                    item_d1    <= desc_q;
+                    walk_state <= W_DESC_END;
+                end
+
+                W_DESC_END: begin
+                    item_d2    <= desc_q;
+                    item_valid <= 1'b1;
+                    walk_state <= W_ISSUED;
+                end
+
+                W_ISSUED: begin
+                    if (!item_valid || item_taken) begin
+                        if (item_kind == KIND_SLOT_END) begin
+                            walk_slot  <= walk_slot + 16'd1;
+                            walk_tick  <= (walk_slot + 16'd1 == slot) ? slot_tick
+                                                                     : walk_tick + {15'd0, slot_length};
+                            walk_index <= 6'd0;
+                            desc_addr  <= {bank_of(walk_slot + 16'd1), 6'd0, 2'd3};
+                            walk_state <= engine_enable ? W_READ : W_IDLE;
+                        end else if (walk_index == 6'd63) begin
+                            walk_state <= W_SLOT_END;
+                        end else begin
+                            walk_index <= walk_index + 6'd1;
+                            desc_addr  <= {bank_of(walk_slot), walk_index + 6'd1, 2'd3};
+                            walk_state <= W_READ;
+                        end
+                    end
+                end
+
+                default: walk_state <= W_IDLE;
+            endcase
+        end
+    end
+
+    // =========================================================================
+    // Release engine
+    // =========================================================================
+
+    reg         rel_active;
+    reg         rel_b;
+    reg  [1:0]  rel_kind;
+    reg  [1:0]  rel_include;
+    reg  [1:0]  rel_reset_seen;
+    reg  [5:0]  rel_index;
+    reg         rel_bank;
+    reg  [10:0] rel_n;
+
+    wire        order_full;
+
+    wire lanes_free  = !rel_active || (rel_b && frame_last);
+    wire item_ready  = &(~item_include | timed_ready | item_reset_seen);
+    wire take_framed = item_valid && item_reserve && lanes_free && frame_last
+                       && item_ready && !order_full;
+    wire take_quick  = item_valid && !item_reserve && !order_full;
+
+    assign item_taken = take_framed || take_quick;
+
+    assign frame_read = {2{rel_active}} & rel_include & ~rel_reset_seen;
+    assign frame_done = {2{rel_active && rel_b && frame_last}} & rel_include;
+
+    always @(posedge clk) begin
+        if (rst)
+            item_reset_seen <= 2'b00;
+        else if (item_taken || !item_valid)
+            item_reset_seen <= 2'b00;
+        else
+            item_reset_seen <= item_reset_seen
+                               | ({link_r_fifo_in_reset, link_l_fifo_in_reset} & item_include);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rel_active     <= 1'b0;
+            rel_b          <= 1'b0;
+            rel_kind       <= KIND_NULL;
+            rel_include    <= 2'b00;
+            rel_reset_seen <= 2'b00;
+            rel_index      <= 6'd0;
+            rel_bank       <= 1'b0;
+            rel_n          <= 11'd0;
+            frame_start    <= 1'b0;
+            desc_p0        <= 32'd0;
+            desc_d1        <= 32'd0;
+            desc_d2        <= 32'd0;
+        end else begin
+            frame_start <= 1'b0;
+
+            if (frame_last && rel_active) begin
+                if (rel_b)
+                    rel_active <= 1'b0;
+                rel_b <= ~rel_b;
+            end
+
+            if (rel_active)
+                rel_reset_seen <= rel_reset_seen
+                                  | ({link_r_fifo_in_reset, link_l_fifo_in_reset} & rel_include);
+
+            if (take_framed) begin
+                rel_active     <= 1'b1;
+                rel_b          <= 1'b0;
+                rel_kind       <= item_kind;
+                rel_include    <= item_include;
+                rel_reset_seen <= item_reset_seen;
+                rel_index      <= item_index;
+                rel_bank       <= item_bank_q;
+                rel_n          <= item_n;
+                frame_start    <= 1'b1;
+                desc_p0        <= item_p0;
+                desc_d1        <= item_d1;
+                desc_d2        <= item_d2;
+            end
+        end
+    end
+
+    // Lane tags follow the word reader's registered samples by one cycle
+    always @(posedge clk) begin
+        if (rst) begin
+            lane_valid   <= 1'b0;
+            lane_frame_b <= 1'b0;
+            lane_pos     <= 10'd0;
+            lane_index   <= 6'd0;
+            lane_bank    <= 1'b0;
+            lane_n       <= 11'd0;
+            release_end  <= 1'b0;
+            release_lost <= 2'b00;
+        end else begin
+            lane_valid   <= rel_active && rel_kind == KIND_SYMBOL;
+            lane_frame_b <= rel_b;
+            lane_pos     <= grid_pos;
+            lane_index   <= rel_index;
+            lane_bank    <= rel_bank;
+            lane_n       <= rel_n;
+            release_end  <= rel_active && rel_b && frame_last && rel_kind == KIND_SYMBOL;
+            release_lost <= (lost | rel_reset_seen | {link_r_fifo_in_reset, link_l_fifo_in_reset})
+                            & rel_include;
+        end
+    end
+
+    // =========================================================================
+    // Order FIFO
+    // =========================================================================
+
+    reg  [72:0] order_mem [0:31];
+    reg  [4:0]  order_wr, order_rd;
+    reg  [5:0]  order_level;
+
+    wire order_push = item_taken;
+    wire order_pop  = order_valid && order_ready;
+
+    assign order_full  = (order_level >= 6'd31);
+    assign order_valid = (order_level != 6'd0);
+    assign order_data  = order_mem[order_rd];
+
+    always @(posedge clk) begin
+        if (order_push)
+            order_mem[order_wr] <= {item_kind, item_slot, item_index, item_bank_q, item_n,
+                                    item_comb, item_present, item_win_offset, item_latency,
+                                    item_holdover};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            order_wr    <= 5'd0;
+            order_rd    <= 5'd0;
+            order_level <= 6'd0;
+        end else begin
+            if (order_push)
+                order_wr <= order_wr + 5'd1;
+            if (order_pop)
+                order_rd <= order_rd + 5'd1;
+            order_level <= order_level + {5'd0, order_push} - {5'd0, order_pop};
+        end
+    end
+
+    // =========================================================================
+    // Commit
+    // =========================================================================
+
+    wire        commit_reached   = $signed(((walk_state == W_IDLE) ? slot : walk_slot) - commit_at)
+                                   >= $signed(16'd0);
+    wire        old_bank_busy    = (active_bank ? in_flight_1 : in_flight_0) != 6'd0
+                                   || (item_valid && item_bank_q == active_bank);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            commit_pending <= 1'b0;
+            active_bank    <= 1'b0;
+            commit_at      <= 16'd0;
+            in_flight_0    <= 6'd0;
+            in_flight_1    <= 6'd0;
+        end else begin
+            in_flight_0 <= in_flight_0 + {5'd0, order_push && !item_bank_q}
+                                       - {5'd0, item_done && !item_bank};
+            in_flight_1 <= in_flight_1 + {5'd0, order_push && item_bank_q}
+                                       - {5'd0, item_done && item_bank};
+
+            if (commit_valid && !commit_pending) begin
+                commit_pending <= 1'b1;
+                commit_at      <= commit_slot;
+            end else if (commit_pending && commit_reached && !old_bank_busy) begin
+                commit_pending <= 1'b0;
+                active_bank    <= ~active_bank;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Steering
+    // =========================================================================
+
+    // Expected arrivals of the last four scheduled symbols, so that a header
+    // judged late still steers the grid in holdover.
+    reg  [21:0] history_key  [0:3];
+    reg  [31:0] history_tick [0:3];
+    reg  [3:0]  history_valid;
+    reg  [1:0]  history_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            history_valid <= 4'd0;
+            history_next  <= 2'd0;
+        end else if (walk_state == W_CHECK && desc_q[24]) begin
+            history_key[history_next]   <= {walk_slot, walk_index};
+            history_tick[history_next]  <= walk_tick + {8'd0, desc_q[23:0]};
+            history_valid[history_next] <= 1'b1;
+            history_next                <= history_next + 2'd1;
+        end
+    end
+
+    wire        steer_left   = popped_valid[0];
+    wire [21:0] steer_key    = steer_left ? popped_key_l : popped_key_r;
+    wire [31:0] steer_tick   = steer_left ? popped_tick_l : popped_tick_r;
+
+    reg         match;
+    reg  [31:0] match_tick;
+    integer     h;
+
+    always @(*) begin
+        match      = 1'b0;
+        match_tick = 32'd0;
+        for (h = 0; h < 4; h = h + 1) begin
+            if (history_valid[h] && history_key[h] == steer_key) begin
+                match      = 1'b1;
+                match_tick = history_tick[h];
+            end
+        end
+    end
+
+    wire [31:0] steer_raw = steer_tick - match_tick;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            steer_valid <= 1'b0;
+            steer_error <= 16'sd0;
+        end else begin
+            steer_valid <= (|popped_valid) && match;
+            if (!steer_raw[31] && |steer_raw[30:15])
+                steer_error <= 16'sh7FFF;
+            else if (steer_raw[31] && !(&steer_raw[30:15]))
+                steer_error <= -16'sh7FFF;
+            else
+                steer_error <= steer_raw[15:0];
+        end
+    end
+
+    // =========================================================================
+    // Counts
+    // =========================================================================
+
+
+    always @(posedge clk) begin
+        if (rst) begin
+            count_inc <= 8'd0;
+        end else begin
+            count_inc[0] <= issuing && decide_null && ready_run == 2'b00;
+            count_inc[1] <= |count_late;
+            count_inc[2] <= issuing && ready_run != 2'b00 && (ready_run & crc_ok) == 2'b00;
+            count_inc[3] <= issuing && (ready_run & crc_ok) != 2'b00 && (ready_run & ~crc_ok) != 2'b00;
+            count_inc[4] <= |count_admit;
+            count_inc[5] <= |count_drop;
+            count_inc[6] <= |count_underrun;
+            count_inc[7] <= take_quick || (take_framed && item_kind == KIND_SLOT_END);
+        end
+    end
+
+endmodule
+
+`default_nettype wire

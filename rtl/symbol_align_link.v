@@ -1,0 +1,307 @@
+// -----------------------------------------------------------------------------
+// symbol_align_link.v  Per-link state, FIFO heads and word reader
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module symbol_align_link #(
+    parameter STAMP_LATENCY = 8,
+    parameter RECORD_LIMIT  = 3000
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        record_valid,
+    output reg         record_ready,
+    input  wire [15:0] record_slot,
+    input  wire [5:0]  record_index,
+    input  wire [10:0] record_n,
+    input  wire        event_valid,
+    output reg         event_ready,
+    input  wire [15:0] event_slot,
+    input  wire [5:0]  event_index,
+    input  wire [32:0] event_stamp,
+    input  wire        data_valid,
+    output wire        data_ready,
+    input  wire [47:0] data_word,
+    input  wire        fifo_in_reset,
+    input  wire        alive,
+
+    input  wire [31:0] tick,
+    input  wire        expected_valid,
+    input  wire        resolving,
+    input  wire [21:0] expected_key,
+    input  wire [31:0] deadline,
+
+    output reg  [1:0]  state,
+    output wire        quiet,
+    output wire        ready,
+    output wire        waiting,
+    output wire        pending,
+    output wire [31:0] event_tick,
+
+    input  wire        take,
+    input  wire        take_forward,
+
+    output reg         popped_valid,
+    output reg  [21:0] popped_key,
+    output reg  [31:0] popped_tick,
+
+    input  wire        frame_start,
+    input  wire        frame_read,
+    input  wire [9:0]  frame_pos,
+    input  wire        frame_done,
+    output wire        timed_ready,
+    output reg  [23:0] sample_first,
+    output reg  [23:0] sample_second,
+    output reg         lost,
+
+    output reg         count_late,
+    output reg         count_admit,
+    output reg         count_drop,
+    output reg         count_underrun
+);
+
+    localparam [1:0] DOWN  = 2'd0;
+    localparam [1:0] ADMIT = 2'd1;
+    localparam [1:0] RUN   = 2'd2;
+
+    // =========================================================================
+    // Heads against the expected symbol
+    // =========================================================================
+
+    wire [21:0] event_key   = {event_slot, event_index};
+    wire [21:0] record_key  = {record_slot, record_index};
+    wire [21:0] event_diff  = event_key - expected_key;
+    wire [21:0] record_diff = record_key - expected_key;
+
+    wire event_before  = event_diff[21];
+    wire event_equal   = (event_diff == 22'd0);
+    wire event_after   = !event_before && !event_equal;
+    wire record_before = record_diff[21];
+    wire record_equal  = (record_diff == 22'd0);
+    wire record_after  = !record_before && !record_equal;
+
+    // The element position bit is finer than a tick.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] event_stamp_net = event_stamp - 2 * STAMP_LATENCY;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign event_tick = event_stamp_net[32:1];
+
+    wire [31:0] stamp_past_deadline = event_tick - deadline;
+    wire [31:0] now_past_deadline   = tick - deadline;
+
+    wire event_late    = !stamp_past_deadline[31] && stamp_past_deadline != 32'd0;
+    wire deadline_gone = !now_past_deadline[31] && now_past_deadline != 32'd0;
+    wire trailer_lost  = $signed(tick - event_tick - RECORD_LIMIT) >= $signed(32'd0);
+
+    reg  skip;
+    reg  fresh;
+    wire job_full;
+
+    // =========================================================================
+    // Housekeeping, one action per head
+    // =========================================================================
+
+    // A pop is registered, so the head it removes is still visible in the
+    // cycle of the pop and must not be acted on again.
+    wire popping = record_ready || event_ready;
+
+    wire drain_event   = state == DOWN && event_valid;
+    wire drain_record  = state == DOWN && record_valid && !job_full;
+    wire stale_event   = state != DOWN && event_valid
+                         && (!expected_valid || event_before || (resolving && event_equal && event_late));
+    wire stale_record  = state != DOWN && record_valid && !job_full
+                         && (!expected_valid || record_before || (resolving && record_equal && skip));
+    wire admit_now     = state == ADMIT && resolving && event_valid && event_equal
+                         && !event_late && !deadline_gone;
+    wire give_up       = state == RUN && resolving && !skip && event_valid && event_equal
+                         && !(record_valid && record_equal) && trailer_lost;
+    wire state_change  = (state == DOWN && fresh && alive) || (state != DOWN && !alive);
+
+    wire drop_event  = drain_event || stale_event || give_up;
+    wire drop_record = drain_record || stale_record;
+
+    assign quiet = !fifo_in_reset && !popping && !state_change
+                   && !drop_event && !drop_record && !admit_now;
+
+    // =========================================================================
+    // Status for the expected symbol
+    // =========================================================================
+
+    wire is_run = (state == RUN);
+
+    assign ready   = is_run && !skip && record_valid && record_equal;
+    assign waiting = is_run && !skip && !ready && event_valid && event_equal;
+    assign pending = is_run && !skip && !ready && !waiting
+                     && !(event_valid && event_after) && !(record_valid && record_after);
+
+    // =========================================================================
+    // State and pops
+    // =========================================================================
+
+    reg push_timed;
+    reg push_forward;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state        <= DOWN;
+            fresh        <= 1'b0;
+            skip         <= 1'b0;
+            record_ready <= 1'b0;
+            event_ready  <= 1'b0;
+            push_timed   <= 1'b0;
+            push_forward <= 1'b0;
+            popped_valid <= 1'b0;
+            popped_key   <= 22'd0;
+            popped_tick  <= 32'd0;
+            count_late   <= 1'b0;
+            count_admit  <= 1'b0;
+            count_drop   <= 1'b0;
+        end else begin
+            record_ready <= 1'b0;
+            event_ready  <= 1'b0;
+            push_timed   <= 1'b0;
+            push_forward <= 1'b0;
+            popped_valid <= 1'b0;
+            count_late   <= 1'b0;
+            count_admit  <= 1'b0;
+            count_drop   <= 1'b0;
+
+            if (!resolving)
+                skip <= 1'b0;
+
+            if (fifo_in_reset) begin
+                skip <= 1'b0;
+                if (state == DOWN)
+                    fresh <= 1'b1;
+                else if (state == RUN)
+                    state <= ADMIT;
+            end else if (state != DOWN && !alive) begin
+                state      <= DOWN;
+                fresh      <= 1'b0;
+                skip       <= 1'b0;
+                count_drop <= 1'b1;
+            end else if (state == DOWN && fresh && alive) begin
+                state <= ADMIT;
+            end else if (take) begin
+                record_ready <= 1'b1;
+                push_timed   <= 1'b1;
+                push_forward <= take_forward;
+                event_ready  <= event_valid && event_equal;
+                popped_valid <= event_valid && event_equal;
+                popped_key   <= event_key;
+                popped_tick  <= event_tick;
+                skip         <= 1'b0;
+            end else if (!popping) begin
+                if (drop_event) begin
+                    event_ready  <= 1'b1;
+                    popped_valid <= state != DOWN;
+                    popped_key   <= event_key;
+                    popped_tick  <= event_tick;
+                    count_late   <= stale_event && expected_valid;
+                    if ((stale_event && resolving && event_equal) || give_up)
+                        skip <= 1'b1;
+                end else if (drop_record) begin
+                    record_ready <= 1'b1;
+                    count_late   <= stale_record && expected_valid;
+                end else if (admit_now) begin
+                    state       <= RUN;
+                    count_admit <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // =========================================================================
+    // Word reader jobs
+    // =========================================================================
+
+    // Every record becomes a job on the data FIFO in record order. The head
+    // job of a release is read in the release frames, any other is discarded
+    // at one word per cycle.
+    reg  [10:0] job_n       [0:3];
+    reg         job_timed   [0:3];
+    reg         job_forward [0:3];
+    reg  [1:0]  job_head, job_tail;
+    reg  [2:0]  job_count;
+
+    assign job_full = (job_count == 3'd4);
+
+    wire        push_job     = record_ready && record_valid;
+    wire        head_valid   = (job_count != 3'd0);
+    wire [10:0] head_n       = job_n[job_head];
+    wire        head_timed   = job_timed[job_head];
+    wire        head_forward = job_forward[job_head];
+
+    reg  [11:0] left;
+    reg         free_active;
+
+    wire in_range  = head_n[10] || (frame_pos < head_n[9:0]);
+    wire timed_pop = frame_read && head_valid && head_timed && in_range;
+    wire free_pop  = free_active && left != 12'd0 && data_valid;
+    wire free_done = free_active && left == 12'd0;
+    wire retire    = free_done || (frame_done && head_valid && head_timed);
+
+    assign timed_ready = head_valid && head_timed;
+    assign data_ready  = timed_pop || free_pop;
+
+    always @(posedge clk) begin
+        if (rst || fifo_in_reset) begin
+            job_head    <= 2'd0;
+            job_tail    <= 2'd0;
+            job_count   <= 3'd0;
+            free_active <= 1'b0;
+            left        <= 12'd0;
+        end else begin
+            if (push_job) begin
+                job_n[job_tail]       <= record_n;
+                job_timed[job_tail]   <= push_timed;
+                job_forward[job_tail] <= push_forward;
+                job_tail              <= job_tail + 2'd1;
+            end
+            if (retire)
+                job_head <= job_head + 2'd1;
+            job_count <= job_count + {2'd0, push_job} - {2'd0, retire};
+
+            if (!free_active && head_valid && !head_timed && !retire) begin
+                free_active <= 1'b1;
+                left        <= {head_n, 1'b0};
+            end else if (free_done) begin
+                free_active <= 1'b0;
+            end else if (free_pop) begin
+                left <= left - 12'd1;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Lane samples
+    // =========================================================================
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lost           <= 1'b0;
+            count_underrun <= 1'b0;
+            sample_first   <= 24'd0;
+            sample_second  <= 24'd0;
+        end else begin
+            count_underrun <= timed_pop && !data_valid;
+
+            lost <= (lost && !frame_start) || (timed_pop && !data_valid)
+                    || (frame_read && fifo_in_reset);
+
+            if (timed_pop && data_valid && head_forward) begin
+                sample_first  <= data_word[47:24];
+                sample_second <= data_word[23:0];
+            end else begin
+                sample_first  <= 24'd0;
+                sample_second <= 24'd0;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
