@@ -11,14 +11,15 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from model import estimator_tables
 from model import hostproto as hp
 from model import linkgen
 from model import ta_loop
 from model.estimator import estimate
+from model.report import REASON_FINAL, make_report, pack
+from model.window_map import KIND_NULL, KIND_SYMBOL, OrderItem, WindowMap
 from model.fft1024 import fft1024
-from model.power import WINDOW_ORDER, bin_power, combine, lane_sum, scale, window_profiles
-from model.profile_acc import RowUpdate, apply_rows, new_store
+from model.power import WINDOW_ORDER, bin_power, combine, lane_sum, window_profiles
+from model.profile_acc import apply_rows, new_store
 from model.ref_corr import ref_corr, reference
 
 # ---- engine constants ---------------------------------------------------------------
@@ -29,7 +30,6 @@ ENGINE_MAC = "02:00:5e:10:00:01"
 HOST_MAC = "02:00:5e:10:00:02"
 RESET_ENGINE_MAC = "02:53:54:41:00:01"
 BROADCAST = "ff:ff:ff:ff:ff:ff"
-FULL36 = (1 << 36) - 1
 REPORT_DEADLINE_NS = 1.0e6
 
 # Timebase behaviour assumed by the scenario. The host loads SLOT_LOAD before
@@ -46,6 +46,7 @@ GUARD_NS = 3000.0
 # Allowed difference of the mean link latency field (5 ns units), because the
 # capture stamp is taken from a two-flop synchronized tick count
 LATENCY_TOLERANCE = 4
+EXPECTED_LATENCY = 0
 
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
@@ -333,16 +334,43 @@ class Scenario:
         return window_profiles(total)
 
     # ---- traffic ------------------------------------------------------------------------------
+    def tables(self):
+        """User map and settings words of the committed bank."""
+        user_map = [[0] * 16 for _ in range(64)]
+        for (index, window), entry in self.map.items():
+            user_map[index][window] = map_entry(entry[0], 1, int(entry[1]), int(entry[2]), entry[3])
+        settings = [0] * 512
+        for user_case in self.case.users:
+            settings[user_case.user] = settings_word(user_case)
+        return user_map, settings
+
+    def send_symbol(self, slot, symbol, antennas):
+        """Both halves of one symbol on the links. Returns (start, end) in ns."""
+        start_ns = self.slot_start_ns(slot) + symbol.offset_us * 1000.0
+        end_ns = start_ns
+        for side, first_antenna in (("l", 0), ("r", 4)):
+            crc_error = (slot, symbol.index, side) in self.case.crc_errors
+            stalls = linkgen.random_stalls(self.rng, symbol.n, symbol.stalls) if symbol.stalls else {}
+            link_symbol = linkgen.Symbol(slot=slot, index=symbol.index, n=symbol.n, comb=symbol.comb,
+                                         win_offset=symbol.win_offset,
+                                         antennas=antennas[first_antenna:first_antenna + 4],
+                                         stalls=stalls, crc_error=crc_error)
+            when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
+            clock = self.clock[side]
+            end_element = self.stream[side].symbol(link_symbol, start=clock.element_at(when_ns * 1000.0))
+            end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
+        return start_ns, end_ns
+
     def build_traffic(self):
         case = self.case
-        store = new_store()
-        loop_states = ta_loop.new_states()
-        periods = {}
+        user_map, settings = self.tables()
+        engine = WindowMap([user_map, user_map], [settings, settings], case.epoch_slot)
+        self.store = new_store()
+        self.loop_states = ta_loop.new_states()
+        self.last_end_ns = {}
 
         for slot in range(case.first_slot, case.first_slot + case.traffic_slots):
-            slot_start = self.slot_start_ns(slot)
             for symbol in sorted(case.symbols, key=lambda item: item.offset_us):
-                start_ns = slot_start + symbol.offset_us * 1000.0
                 if symbol.offset_us * 1000.0 < GUARD_NS or \
                         symbol.offset_us * 1000.0 + 25000.0 > self.slot_ns - GUARD_NS:
                     raise ValueError(f"symbol {symbol.index} at {symbol.offset_us} us is too close to a slot boundary")
@@ -352,90 +380,48 @@ class Scenario:
                         users.setdefault(entry[0], []).append(window)
                 user_list = [(self.user_by_number[user], windows) for user, windows in users.items()]
                 antennas = self.antennas(symbol, user_list)
-
-                # both links
-                end_ns = start_ns
-                for side, first_antenna in (("l", 0), ("r", 4)):
-                    crc_error = (slot, symbol.index, side) in case.crc_errors
-                    stalls = linkgen.random_stalls(self.rng, symbol.n, symbol.stalls) if symbol.stalls else {}
-                    link_symbol = linkgen.Symbol(slot=slot, index=symbol.index, n=symbol.n, comb=symbol.comb,
-                                                 win_offset=symbol.win_offset,
-                                                 antennas=antennas[first_antenna:first_antenna + 4],
-                                                 stalls=stalls, crc_error=crc_error)
-                    when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
-                    clock = self.clock[side]
-                    start_element = clock.element_at(when_ns * 1000.0)
-                    end_element = self.stream[side].symbol(link_symbol, start=start_element)
-                    end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
+                start_ns, end_ns = self.send_symbol(slot, symbol, antennas)
                 self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns,
                                           "end_ns": end_ns})
+                for user in users:
+                    self.last_end_ns[user] = end_ns
+
+                item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=1, n=symbol.n,
+                                 comb=linkgen.COMB_CODE[symbol.comb], links_present=3,
+                                 win_offset=symbol.win_offset, latency=EXPECTED_LATENCY, holdover=False)
                 if any((slot, symbol.index, side) in case.crc_errors for side in "lr"):
-                    self.notes.append(f"slot {slot} symbol {symbol.index} has a CRC error")
-                    continue
+                    self.notes.append(f"slot {slot} symbol {symbol.index} fails its CRC and is nulled")
+                    item.kind = KIND_NULL
+                    batch = engine.null_pass(item)
+                else:
+                    batch = engine.symbol(item, self.profiles(symbol, antennas, [True] * 4))
+                self.apply(batch, end_ns)
 
-                # model of the engine for this symbol
-                windows_profile = self.profiles(symbol, antennas, [True, True, True, True])
-                rows = []
-                for (index, window), entry in self.map.items():
-                    if index != symbol.index or not (entry[3] >> (slot % 16)) & 1:
-                        continue
-                    user, first, last_in_slot, _ = entry
-                    user_case = self.user_by_number[user]
-                    period = user_case.period
-                    final = period - 1 if user_case.final is None else user_case.final
-                    position = ((slot - case.epoch_slot) % period - user_case.phase) % period
-                    last = bool(last_in_slot) and position == final
-                    power = scale(windows_profile[window], user_case.shift)
-                    state = periods.setdefault(user, {"sum_an": 0, "sum_an2": 0, "symbols": 0, "slots": set(),
-                                                      "latency": 0, "saturated": False, "win_offset": 0})
-                    if first:
-                        state["sum_an"] += 8 * symbol.n
-                        state["sum_an2"] += 8 * symbol.n * symbol.n
-                        state["symbols"] += 1
-                        state["slots"].add(slot)
-                        state["win_offset"] = symbol.win_offset
-                    raw = windows_profile[window]
-                    if user_case.shift:
-                        raw = (raw + (1 << (user_case.shift - 1))) >> user_case.shift
-                    if np.any(raw > FULL36):
-                        state["saturated"] = True
-                    rows.append(RowUpdate(user=user, row=window, power=power, restart=False, last=last))
-                store, emits = apply_rows(store, rows)
-
-                for emit in emits:
-                    user_case = self.user_by_number[emit.user]
-                    state = periods.pop(emit.user)
-                    self.close(emit, user_case, state, slot, end_ns, loop_states)
+            for batch in engine.slot_end(slot, 1):
+                self.apply(batch, self.slot_start_ns(slot + 1))
 
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
 
-    def close(self, emit, user_case, state, slot, end_ns, loop_states):
-        result = estimate(emit.values, user_case.shift, state["sum_an"], state["sum_an2"], reduced=False,
-                          taper=estimator_tables.TAPER)
-        loop_state, output = ta_loop.on_report(loop_states[emit.user], result.delay, result.sinr,
-                                               result.detected, user_case.target, slot)
-        loop_states[emit.user] = loop_state
-        flags = (int(result.detected) | (int(output.proposal_valid) << 3)
-                 | (int(output.proposal_repeated) << 4)
-                 | (int(result.saturated or state["saturated"]) << 5)
-                 | (int(output.command_in_effect) << 7))
-        latency = 0
-        fields = {
-            "user": emit.user, "reason": 0, "shift": user_case.shift, "slot": slot & 0xFFFF,
-            "slots": len(state["slots"]), "symbols": state["symbols"], "flags": flags,
-            "delay": result.delay, "sinr": result.sinr, "peak": result.peak_log2, "noise": result.floor_log2,
-            "sum_an": state["sum_an"] & 0xFFFFFF, "proposal_sequence": output.sequence,
-            "win_offset": state["win_offset"], "latency": latency, "step": output.step,
-            "effective_slot": output.effective_slot, "pilot_width": result.n_eff,
-        }
-        self.reports.append({
-            "report": hp.encode_report(fields).hex(),
-            "user": emit.user,
-            "slot": slot & 0xFFFF,
-            "last_symbol_ns": end_ns,
-            "deadline_ns": end_ns + REPORT_DEADLINE_NS,
-            "fields": fields,
-        })
+    def apply(self, batch, event_ns):
+        """Run one batch through the accumulator, estimator and loop."""
+        self.store, emits = apply_rows(self.store, batch.rows)
+        for emit in emits:
+            meta = batch.metas[emit.row]
+            user_case = self.user_by_number.get(emit.user)
+            target = user_case.target if user_case else 0
+            result = estimate(emit.values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced)
+            self.loop_states[emit.user], output = ta_loop.on_report(
+                self.loop_states[emit.user], result.delay, result.sinr, result.detected, target, meta.slot)
+            report = make_report(meta, result, output)
+            last_ns = self.last_end_ns.get(emit.user, event_ns) if meta.reason == REASON_FINAL else event_ns
+            self.reports.append({
+                "report": pack(report).hex(),
+                "user": emit.user,
+                "slot": meta.slot,
+                "last_symbol_ns": last_ns,
+                "deadline_ns": last_ns + REPORT_DEADLINE_NS,
+                "fields": vars(report),
+            })
 
     # ---- output -----------------------------------------------------------------------------------
     def build(self):

@@ -57,24 +57,6 @@ def test_report_batch():
     assert message["reports"] == reports
 
 
-def test_report_fields():
-    fields = {"user": 511, "reason": 2, "shift": 15, "slot": 0xABCD, "slots": 16, "symbols": 2047,
-              "flags": 0x00A5, "delay": 0xFFFF, "sinr": -256, "peak": 1, "noise": 2,
-              "sum_an": 0xFFFFFF, "proposal_sequence": 3, "win_offset": -5, "latency": 1000,
-              "step": -64, "effective_slot": 12, "pilot_width": 1024}
-    report = hp.encode_report(fields)
-    words = hp.report_words(report)
-    assert words[0] == (511 << 23) | (2 << 20) | (15 << 16) | 0xABCD
-    assert words[1] == (16 << 27) | (2047 << 16) | 0x00A5
-    assert words[2] == 0xFFFFFF00
-    assert words[7] == 1024 << 21
-    decoded = hp.decode_report(report)
-    for name, value in fields.items():
-        assert decoded[name] == value
-    other = hp.encode_report(dict(fields, sinr=0))
-    assert hp.report_differences(other, report) == [("sinr", 0, -256)]
-
-
 @pytest.mark.parametrize("damage", ["preamble", "fcs", "short"])
 def test_bad_frames_rejected(damage):
     raw = bytearray(hp.ethernet_frame(ENGINE, HOST, b"\x81"))

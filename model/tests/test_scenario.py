@@ -9,6 +9,7 @@ import pytest
 
 from model import hostproto as hp
 from model import linkgen
+from model import report
 from model import scenario
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -90,7 +91,7 @@ def test_expected_reports(built):
         expected = json.load(handle)
     assert len(expected["reports"]) == len(case.users) * case.traffic_slots
     for item in expected["reports"]:
-        fields = hp.decode_report(bytes.fromhex(item["report"]))
+        fields = vars(report.unpack(bytes.fromhex(item["report"])))
         user_case = result.user_by_number[fields["user"]]
         window = user_case.windows[0][1]
         assert abs(fields["delay"] / 1024.0 - (64 * window + user_case.delay) % 64) < 1.0

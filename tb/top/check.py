@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 from model import hostproto as hp  # noqa: E402
+from model import report as report_format  # noqa: E402
 
 UNIT_HINTS = {
     "user": "window_map (user map lookup) or report assembly",
@@ -21,16 +22,16 @@ UNIT_HINTS = {
     "flags": "estimator (detected, saturated) or ta_loop (proposal flags) or window_map (reduced, holdover)",
     "delay": "estimator (peak interpolation), or upstream: lane, window_map, profile_acc",
     "sinr": "estimator (SINR), or upstream: lane, window_map, profile_acc",
-    "peak": "estimator (logarithm), or upstream: lane, window_map, profile_acc",
-    "noise": "estimator (noise floor), or upstream: lane, window_map, profile_acc",
+    "peak_log2": "estimator (logarithm), or upstream: lane, window_map, profile_acc",
+    "floor_log2": "estimator (noise floor), or upstream: lane, window_map, profile_acc",
     "sum_an": "window_map (period sums)",
-    "proposal_sequence": "ta_loop",
+    "sequence": "ta_loop",
     "win_offset": "link_rx header decode or window_map",
     "latency": "link_rx capture stamp or symbol_align latency",
     "step": "ta_loop",
     "effective_slot": "ta_loop",
-    "pilot_width": "estimator (N_eff) or window_map (sum_an2)",
-    "reserved": "report assembly",
+    "n_eff": "estimator (N_eff) or window_map (sum_an2)",
+    "reserved": "report assembly (word 7 bits 20:0 must be zero)",
 }
 
 
@@ -169,7 +170,7 @@ class Checker:
         tolerance = self.expected["latency_tolerance"]
         pending = list(self.expected["reports"])
         for position, (time_ns, report) in enumerate(reports):
-            fields = hp.decode_report(report)
+            fields = vars(report_format.unpack(report))
             match = None
             for candidate in pending:
                 if candidate["user"] == fields["user"] and candidate["slot"] == fields["slot"]:
@@ -182,10 +183,14 @@ class Checker:
             pending.remove(match)
             want = bytes.fromhex(match["report"])
             differences = []
-            for name, got, should in hp.report_differences(report, want):
-                if name == "latency" and abs(got - should) <= tolerance:
+            wanted = vars(report_format.unpack(want))
+            for name, got in fields.items():
+                should = wanted[name]
+                if got == should or (name == "latency" and abs(got - should) <= tolerance):
                     continue
                 differences.append((name, got, should))
+            if int.from_bytes(report[28:32], "big") & 0x1FFFFF:
+                differences.append(("reserved", int.from_bytes(report[28:32], "big") & 0x1FFFFF, 0))
             label = f"report of user {fields['user']} closing in slot {fields['slot']}"
             for name, got, should in differences:
                 self.fail(f"{label}: field {name} is {got}, model says {should} "
