@@ -8,6 +8,7 @@ module cmd_parser (
     input  wire        clk,
     input  wire        rst,
 
+    input  wire        rx_in_reset,
     input  wire        rx_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     // Bits 33:32 are spare flags of the receive FIFO word
@@ -99,6 +100,8 @@ module cmd_parser (
             state      <= S_RECEIVE;
             word_index <= 8'd0;
             header_ok  <= 1'b0;
+        end else if (rx_in_reset && state == S_RECEIVE) begin
+            word_index <= 8'd0;
         end else begin
             case (state)
                 S_RECEIVE:

@@ -141,7 +141,7 @@ module host_if #(
     wire        request_pop;
     wire        rx_fifo_ready_unused;
     wire [9:0]  rx_fifo_level_unused;
-    wire        rx_fifo_read_reset_unused;
+    wire        request_in_reset;
 
     async_fifo #(
         .WIDTH      (36),
@@ -161,7 +161,7 @@ module host_if #(
         .rd_ready    (request_pop),
         .rd_data     (request_word),
         .rd_level    (rx_fifo_level_unused),
-        .rd_in_reset (rx_fifo_read_reset_unused)
+        .rd_in_reset (request_in_reset)
     );
 
     // Frame events, at most one per frame
@@ -197,6 +197,7 @@ module host_if #(
     cmd_parser parser (
         .clk           (clk_ctrl),
         .rst           (rst_ctrl),
+        .rx_in_reset   (request_in_reset),
         .rx_valid      (request_valid),
         .rx_data       (request_word),
         .rx_pop        (request_pop),

@@ -25,17 +25,16 @@ module mac_rx #(
     output reg         frame_dropped
 );
 
-    localparam [2:0] S_WAIT     = 3'd0,
-                     S_IDLE     = 3'd1,
-                     S_PREAMBLE = 3'd2,
-                     S_HEADER   = 3'd3,
-                     S_PAYLOAD  = 3'd4,
-                     S_FLUSH    = 3'd5,
-                     S_STATUS   = 3'd6,
-                     S_DISCARD  = 3'd7;
+    localparam [2:0] S_IDLE     = 3'd0,
+                     S_PREAMBLE = 3'd1,
+                     S_HEADER   = 3'd2,
+                     S_PAYLOAD  = 3'd3,
+                     S_FLUSH    = 3'd4,
+                     S_STATUS   = 3'd5,
+                     S_DISCARD  = 3'd6;
 
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
-    localparam [10:0] RESERVE     = MAX_WORDS + 1;
+    localparam [10:0] RESERVE     = MAX_WORDS + 2;
 
     reg  [2:0]  state;
     reg  [31:0] crc;
@@ -68,7 +67,7 @@ module mac_rx #(
     wire        type_next      = type_match &
                                  ((header_count == 4'd12) ? (rx_data == 8'h88) :
                                   (header_count == 4'd13) ? (rx_data == 8'hB5) : 1'b1);
-    wire        room           = !fifo_in_reset && ({1'b0, fifo_free} >= RESERVE);
+    reg         room;
     wire        frame_ok       = (crc == CRC_RESIDUE) && !symbol_error && !too_long &&
                                  (payload_total >= 12'd50);
     wire [15:0] payload_length = {4'd0, payload_total} - 16'd4;
@@ -76,21 +75,21 @@ module mac_rx #(
     // Word being completed by the byte leaving the FCS delay line
     wire [31:0] word_next = {word[23:0], tail[31:24]};
 
+    // One word of margin covers the cycle of staleness
+    always @(posedge clk)
+        room <= !fifo_in_reset && ({1'b0, fifo_free} >= RESERVE);
+
     always @(posedge clk) begin
         fifo_valid     <= 1'b0;
         frame_accepted <= 1'b0;
         frame_error    <= 1'b0;
         frame_dropped  <= 1'b0;
 
+        // A frame cut by the reset fails its FCS, so the preamble hunt starts at once
         if (rst) begin
-            state <= S_WAIT;
+            state <= S_IDLE;
         end else begin
             case (state)
-                // Never start inside a frame already running at reset
-                S_WAIT:
-                    if (!rx_dv)
-                        state <= S_IDLE;
-
                 S_IDLE, S_PREAMBLE:
                     if (!rx_dv)
                         state <= S_IDLE;
@@ -153,7 +152,7 @@ module mac_rx #(
                     fifo_data      <= {1'b1, frame_ok, 2'b00, 16'd0, payload_length};
                     frame_accepted <= frame_ok;
                     frame_error    <= !frame_ok;
-                    state          <= rx_dv ? S_WAIT : S_IDLE;
+                    state          <= rx_dv ? S_DISCARD : S_IDLE;
                 end
 
                 default:

@@ -84,7 +84,11 @@ module proc_regs (
     // A read returns the count and restarts it from the increment of the
     // same cycle, so no event is lost between read and clear.
     reg  [31:0] counter [0:15];
+    reg  [15:0] increment;
     wire        counter_read = bus_req && !bus_we && hit_counter;
+
+    always @(posedge clk)
+        increment <= rst ? 16'd0 : count_inc;
 
     genvar counter_index;
     generate
@@ -94,8 +98,8 @@ module proc_regs (
                 if (rst)
                     counter[counter_index] <= 32'd0;
                 else if (clear)
-                    counter[counter_index] <= {31'd0, count_inc[counter_index]};
-                else if (count_inc[counter_index] && counter[counter_index] != 32'hFFFFFFFF)
+                    counter[counter_index] <= {31'd0, increment[counter_index]};
+                else if (increment[counter_index] && counter[counter_index] != 32'hFFFFFFFF)
                     counter[counter_index] <= counter[counter_index] + 1'b1;
             end
         end

@@ -51,8 +51,17 @@ module report_framer #(
         end
     end
 
-    assign batch_ready = !active && !fifo_in_reset && fifo_level != 10'd0 &&
-                         (fifo_level >= BATCH_LIMIT || elapsed >= {1'b0, flush_us});
+    // Registered, so a batch can start one cycle late and count one report short
+    reg       ready_q;
+    reg [5:0] count_q;
+
+    always @(posedge clk) begin
+        ready_q <= !rst && !active && !fifo_in_reset && fifo_level != 10'd0 &&
+                   (fifo_level >= BATCH_LIMIT || elapsed >= {1'b0, flush_us});
+        count_q <= (fifo_level >= BATCH_LIMIT) ? BATCH_LIMIT[5:0] : fifo_level[5:0];
+    end
+
+    assign batch_ready = ready_q && !active;
 
     // =========================================================================
     // Batch stream
@@ -65,7 +74,6 @@ module report_framer #(
     reg  [4:0]   byte_index;
     reg  [5:0]   remaining;
 
-    wire [9:0] batch_count = (fifo_level >= BATCH_LIMIT) ? BATCH_LIMIT : fifo_level;
     wire       header_end  = in_header && byte_index == 5'd7;
     wire       report_end  = !in_header && byte_index == 5'd31;
     wire       batch_end   = report_end && remaining == 6'd1;
@@ -88,8 +96,8 @@ module report_framer #(
                 active          <= 1'b1;
                 in_header       <= 1'b1;
                 byte_index      <= 5'd0;
-                remaining       <= batch_count[5:0];
-                header_shift    <= {8'h82, 8'h00, sequence_number, 6'd0, batch_count, dropped};
+                remaining       <= count_q;
+                header_shift    <= {8'h82, 8'h00, sequence_number, 10'd0, count_q, dropped};
                 sequence_number <= sequence_number + 1'b1;
             end
         end else if (byte_take) begin

@@ -1,0 +1,33 @@
+# -----------------------------------------------------------------------------
+# host.mk  Host interface unit test and out-of-context timing
+# -----------------------------------------------------------------------------
+
+HOST_BUILD := $(BUILD)/host
+HOST_RTL   := rtl/host_if.v rtl/rgmii_rx.v rtl/rgmii_tx.v rtl/mac_rx.v rtl/mac_tx.v \
+              rtl/eth_crc32.v rtl/cmd_parser.v rtl/reg_bus.v rtl/reg_bridge.v \
+              rtl/proc_regs.v rtl/mdio_master.v rtl/config_cross.v rtl/report_framer.v \
+              rtl/tx_arbiter.v rtl/async_fifo.v rtl/sync_bits.v rtl/sync_pulse.v rtl/gray_sync.v
+
+TEST_TARGETS += test-host
+
+.PHONY: test-host ooc-host
+
+# ---- unit test -------------------------------------------------------------
+test-host:
+	mkdir -p $(HOST_BUILD)
+	$(PYTHON) tb/unit/host/host_case.py --work $(HOST_BUILD)/unit
+
+# ---- out-of-context timing, 125 MHz domains aimed at 166 MHz ---------------
+HOST_OOC      := $(HOST_BUILD)/ooc
+HOST_OOC_SEED ?= 1
+
+ooc-host: $(HOST_RTL) tb/unit/host/ooc_primitives.v tb/unit/host/ooc_clocks.py
+	mkdir -p $(HOST_OOC)
+	yosys -q -l $(HOST_OOC)/yosys.log -p "read_verilog $(HOST_RTL); hierarchy -top host_if; \
+	    read_verilog tb/unit/host/ooc_primitives.v; \
+	    chtype -map IDDRX1F ooc_IDDRX1F -map ODDRX1F ooc_ODDRX1F -map DELAYG ooc_DELAYG; \
+	    synth_ecp5 -nowidelut -top host_if -json $(HOST_OOC)/host_if.json; \
+	    tee -o $(HOST_OOC)/utilization.txt stat"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(HOST_OOC_SEED) \
+	    --json $(HOST_OOC)/host_if.json --pre-pack tb/unit/host/ooc_clocks.py \
+	    --report $(HOST_OOC)/report.json --log $(HOST_OOC)/nextpnr.log

@@ -1,0 +1,393 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# host_case.py  Host interface unit test: stimulus, run and check
+# -----------------------------------------------------------------------------
+"""Builds the host interface case, runs the Icarus testbench and checks every
+transmitted frame byte for byte against frames built with model.hostproto."""
+
+import argparse
+import os
+import struct
+import subprocess
+import sys
+import zlib
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import hostproto as hp  # noqa: E402
+
+SLOT_PS = 8001                     # one RGMII byte slot of the driver
+START_SLOTS = 130                  # slots of eth_rx reset at power-up
+ENGINE_DEFAULT = 0x025354410001
+HOST_DEFAULT = 0xFFFFFFFFFFFF
+ENGINE_NEW = 0x02AABBCCDD01
+HOST_NEW = 0x020000000099
+STATUS_IDLE = 0xE2F
+W, R = hp.OP_WRITE, hp.OP_READ
+OK, REFUSED, TIMEOUT, BAD, BUSY = 0, 1, 2, 3, 4
+QUEUED, DROPPED = "queued", "dropped"
+
+
+def trigger(code):
+    """MDIO_DIVIDER write whose upper bits the testbench reads as an event."""
+    return (W, 0x0043, (code << 8) | 4, OK, (code << 8) | 4)
+
+
+def report_word(index):
+    k = index & 0xFFFFFFFF
+    words = [0x52000000 | k, ~k & 0xFFFFFFFF, (k * 3) & 0xFFFFFFFF, 0xA5A50000 ^ k,
+             (k << 8) & 0xFFFFFFFF, 0x0F0F0F0F, (k + 7) & 0xFFFFFFFF, 0xFFFF0000 | k]
+    return struct.pack(">8I", *words)
+
+
+# =============================================================================
+# Scenario
+# =============================================================================
+
+class Case:
+    def __init__(self):
+        self.frames = []        # (start_us, mode, raw bytes)
+        self.responses = []     # dicts: sequence, entries, dst, src, truncated
+        self.reports = []       # (start_us, count)
+        self.events = []        # (time_us, code)
+        self.side = []          # expected side-log lines
+        self.cursor = 0.0       # earliest start of the next frame, us
+
+    def at(self, start_us=None):
+        """Start time of the next frame: after the previous request is done."""
+        return self.cursor if start_us is None else max(start_us, self.cursor)
+
+    def request(self, start_us, sequence, entries, engine, host=HOST_NEW, reply=None,
+                mode=0, truncated=False):
+        """reply: None for no response, else (dst, src) of the response."""
+        ops = [hp.Entry(op, address, data) for op, address, data, _, _ in entries]
+        raw = hp.request_frame(sequence, ops, engine, host)
+        start_us = self.at(start_us)
+        self.frames.append((start_us, mode, raw))
+        # Generous execution estimate, a timeout costs 41 us
+        busy = 3 + 1.0 * len(entries) + 45 * sum(1 for e in entries if e[3] == TIMEOUT)
+        self.cursor = start_us + busy
+        if reply is not None:
+            self.responses.append({
+                "sequence": sequence, "dst": reply[0], "src": reply[1], "truncated": truncated,
+                "entries": [(op, address, status, data) for op, address, _, status, data in entries]})
+
+    def raw(self, start_us, raw, mode=0):
+        start_us = self.at(start_us)
+        self.frames.append((start_us, mode, raw))
+        self.cursor = start_us + 3
+
+
+def build_case():
+    case = Case()
+    new_reply = (HOST_NEW, ENGINE_NEW)
+
+    # Identity and MAC addresses, the response already uses the new ones
+    case.request(None, 0x0101, [
+        (R, 0x0000, 0, OK, hp.ID_VALUE),
+        (R, 0x0002, 0, OK, STATUS_IDLE),
+        (W, 0x0009, 0x0200, OK, 0x0200),
+        (W, 0x000A, 0x00000099, OK, 0x00000099),
+        (W, 0x0007, 0x02AA, OK, 0x02AA),
+        (W, 0x0008, 0xBBCCDD01, OK, 0xBBCCDD01),
+        (R, 0x0008, 0, OK, 0xBBCCDD01),
+        (R, 0x0007, 0, OK, 0x02AA),
+        (R, 0x0009, 0, OK, 0x0200),
+        (R, 0x000A, 0, OK, 0x99),
+    ], ENGINE_DEFAULT, reply=new_reply)
+
+    # Every register class once
+    entries = [
+        (W, 0x0001, 0x7, OK, 0x7), (R, 0x0001, 0, OK, 0x7),
+        (W, 0x0003, 0x2, OK, 0x2), (R, 0x0003, 0, OK, 0x2),
+        (W, 0x0005, 0x42, OK, 0x42), (R, 0x0005, 0, OK, 0x42),
+        (W, 0x0006, 3, OK, 3), (R, 0x0006, 0, OK, 3),
+        (R, 0x000B, 0, OK, 0x1234),
+        (W, 0x0031, 0xCAFE0001, OK, 0xCAFE0001), (R, 0x0031, 0, OK, 0xCAFE0001),
+        (W, 0x0105, 0x11112222, OK, 0x11112222), (R, 0x0105, 0, OK, 0x11112222),
+        (W, 0x02A0, 0x33334444, OK, 0x33334444), (R, 0x02A0, 0, OK, 0x33334444),
+        (R, 0x000C, 0, BAD, 0), (W, 0x0000, 5, BAD, 5), (0x07, 0x0001, 9, BAD, 0),
+        (W, 0x1005, 0xABCD0001, OK, 0xABCD0001), (R, 0x1005, 0, BAD, 0),
+        (W, 0x0020, 0x01230456, OK, 0x01230456), (W, 0x0021, 0x77, OK, 0x77),
+        (W, 0x0022, 0x1FF, OK, 0x1FF), (R, 0x0020, 0, BAD, 0),
+        (W, 0x5000, 1, BAD, 1), (R, 0x0300, 0, BAD, 0),
+    ]
+    entries += [(R, 0x0012 + i, 0, OK, i + 1) for i in range(14)]
+    entries += [(R, 0x0012, 0, OK, 0), (R, 0x0044, 0, OK, 2)]
+    case.request(None, 0x0102, entries, ENGINE_NEW, reply=new_reply)
+    case.side += ["table 1005 abcd0001 1", "confirm 123 0456", "cancel 077", "release 1ff"]
+
+    # Filter: another address, another EtherType, a bad FCS; then counters
+    case.request(None, 0x0201, [(R, 0x0000, 0, OK, 0)], ENGINE_DEFAULT)
+    other_type = bytearray(hp.request_frame(0x0202, [hp.Entry(R, 0)], ENGINE_NEW, HOST_NEW))
+    other_type[8 + 13] = 0xB6
+    body = bytes(other_type[8:-4])
+    case.raw(None, bytes(other_type[:8]) + body + struct.pack("<I", zlib.crc32(body)))
+    bad_fcs = bytearray(hp.request_frame(0x0203, [hp.Entry(R, 0)], ENGINE_NEW, HOST_NEW))
+    bad_fcs[-1] ^= 0x01
+    case.raw(None, bytes(bad_fcs))
+    case.request(None, 0x0103, [
+        (R, 0x0044, 0, OK, 1), (R, 0x0045, 0, OK, 1), (R, 0x0046, 0, OK, 0), (R, 0x0047, 0, OK, 0),
+    ], 0xFFFFFFFFFFFF, reply=new_reply)
+    bad_type = hp.request_payload(0x0204, [hp.Entry(R, 0)])
+    case.raw(None, hp.ethernet_frame(ENGINE_NEW, HOST_NEW, b"\x05" + bad_type[1:]))
+    short = struct.pack(">BBHHH", 1, 0, 0x0205, 9, 0) + bytes(8)
+    case.raw(None, hp.ethernet_frame(ENGINE_NEW, HOST_NEW, short))
+    case.request(None, 0x0104, [(R, 0x0047, 0, OK, 2), (R, 0x0044, 0, OK, 3)], ENGINE_NEW,
+                 reply=new_reply)
+
+    # Commit against table writes: pending lasts 3,000 proc cycles in the model
+    case.request(None, 0x0105, [
+        (W, 0x0004, 0x10077, OK, 0x10077), (W, 0x2003, 1, BUSY, 1),
+        (W, 0x0004, 0x10078, BUSY, 0x10078), (R, 0x0004, 0, OK, 0x20077),
+    ], ENGINE_NEW, reply=new_reply)
+    case.side += ["commit 0077"]
+    case.request(case.cursor + 35, 0x0106, [
+        (R, 0x0004, 0, OK, 0x10077), (W, 0x3001, 0x55, OK, 0x55), (R, 0x0002, 0, OK, STATUS_IDLE | 0x80),
+    ], ENGINE_NEW, reply=new_reply)
+    case.side += ["table 3001 00000055 0"]
+
+    # MDIO write then read back through the PHY model
+    mdio_write = (1 << 28) | (3 << 21) | (5 << 16) | 0x1234
+    mdio_read = (2 << 28) | (3 << 21) | (5 << 16)
+    case.request(None, 0x0107, [
+        (W, 0x0040, mdio_write, OK, mdio_write), (W, 0x0040, mdio_read, BUSY, mdio_read),
+        (R, 0x0041, 0, OK, 1), (R, 0x0040, 0, OK, mdio_write),
+    ], ENGINE_NEW, reply=new_reply)
+    case.request(case.cursor + 30, 0x0108, [(R, 0x0041, 0, OK, 0), (W, 0x0040, mdio_read, OK, mdio_read)],
+                 ENGINE_NEW, reply=new_reply)
+    case.request(case.cursor + 30, 0x0109, [(R, 0x0041, 0, OK, 0), (R, 0x0042, 0, OK, 0x1234)],
+                 ENGINE_NEW, reply=new_reply)
+
+    # Link R clock stops: timeout, then refused until the clock and reset return
+    case.request(None, 0x010A, [
+        trigger(3), (R, 0x02A0, 0, TIMEOUT, 0), (R, 0x02A0, 0, REFUSED, 0),
+        trigger(4), (R, 0x02A0, 0, REFUSED, 0), trigger(5),
+    ], ENGINE_NEW, reply=new_reply)
+    case.request(case.cursor + 10, 0x010B, [(R, 0x02A0, 0, OK, 0x33334444)], ENGINE_NEW, reply=new_reply)
+
+    # Link L reset in mid-access, and an access in the first cycle after it
+    case.request(None, 0x010C, [
+        (R, 0x01FF, 0, REFUSED, 0), trigger(6), (R, 0x0105, 0, REFUSED, 0),
+    ], ENGINE_NEW, reply=new_reply)
+    case.request(None, 0x010D, [(R, 0x0105, 0, OK, 0x11112222)], ENGINE_NEW, reply=new_reply)
+
+    # Reports: exact batches, then a flood that overflows the FIFO
+    flood_us = case.cursor + 5
+    case.reports += [(20, 7), (28, 45), (40, 50), (flood_us, 600)]
+    case.request(flood_us + 220, 0x0110, [(R, 0x0010, 0, OK, QUEUED), (R, 0x0011, 0, OK, DROPPED)],
+                 ENGINE_NEW, reply=new_reply)
+
+    # Proc reset during a batch, then a batch after it
+    case.events += [(case.cursor, 1)]
+    case.reports += [(case.cursor + 1, 45)]
+    case.request(case.cursor + 15, 0x0111, [trigger(7), (R, 0x0001, 0, REFUSED, 0)], ENGINE_NEW, reply=new_reply)
+    case.request(None, 0x0112, [
+        (R, 0x0001, 0, OK, 0), (R, 0x0006, 0, OK, 100), (R, 0x0010, 0, OK, 0),
+    ], ENGINE_NEW, reply=new_reply)
+    case.reports += [(case.cursor, 45)]
+
+    # eth_rx reset in mid-frame, then a frame in the first cycle after a reset
+    case.request(None, 0x0113, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_NEW, mode=1)
+    case.request(None, 0x0114, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_NEW, reply=new_reply, mode=2)
+
+    # eth_tx reset in mid-response, then a normal response
+    case.request(case.cursor + 20, 0x0115, [trigger(8), (R, 0x0000, 0, OK, hp.ID_VALUE), (R, 0x0001, 0, OK, 0)],
+                 ENGINE_NEW, reply=new_reply, truncated=True)
+    case.request(None, 0x0116, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_NEW, reply=new_reply)
+
+    # ctrl reset in mid-request: no response, addresses back to their defaults
+    case.request(case.cursor + 20, 0x0117, [(R, 0x0000, 0, OK, 0), trigger(9), (R, 0x0000, 0, OK, 0)], ENGINE_NEW)
+    case.request(None, 0x0118, [(R, 0x0000, 0, OK, 0)], ENGINE_NEW)
+    default_reply = (HOST_DEFAULT, ENGINE_DEFAULT)
+    case.request(None, 0x0119, [(R, 0x0000, 0, OK, hp.ID_VALUE), (R, 0x0008, 0, OK, 0x54410001)],
+                 ENGINE_DEFAULT, reply=default_reply)
+    case.events += [(case.cursor, 2)]
+    case.request(case.cursor + 3, 0x011A, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_DEFAULT, reply=default_reply)
+    return case
+
+
+# =============================================================================
+# Files for the testbench
+# =============================================================================
+
+def write_case(case, directory):
+    os.makedirs(directory, exist_ok=True)
+    cursor = START_SLOTS
+    with open(os.path.join(directory, "rx_frames.txt"), "w") as out:
+        for start_us, mode, raw in case.frames:
+            slot = int(start_us * 1e6 // SLOT_PS)
+            gap = max(16, slot - cursor)
+            out.write(f"{mode} {gap} {len(raw)} " + " ".join(f"{b:02x}" for b in raw) + "\n")
+            cursor += gap + len(raw) + 1 + (10 if mode == 2 else 0)
+    with open(os.path.join(directory, "reports.txt"), "w") as out:
+        for start_us, count in case.reports:
+            out.write(f"{int(start_us * 1000)} {count}\n")
+    with open(os.path.join(directory, "events.txt"), "w") as out:
+        for time_us, code in case.events:
+            out.write(f"{int(time_us * 1000)} {code}\n")
+
+
+def run_simulation(directory, end_us):
+    binary = os.path.join(directory, "tb_host_if.vvp")
+    sources = [os.path.join(ROOT, "tb", "unit", "host", "tb_host_if.v")]
+    sources += [os.path.join(ROOT, "rtl", name) for name in RTL_FILES]
+    sources += [os.path.join(ROOT, "tb", "ecp5", name) for name in ("IDDRX1F.v", "ODDRX1F.v", "DELAYG.v")]
+    subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "tb_host_if"] + sources, check=True)
+    subprocess.run(["vvp", "-n", binary, f"+case={directory}", f"+end_us={end_us}"], check=True)
+
+
+RTL_FILES = ["host_if.v", "rgmii_rx.v", "rgmii_tx.v", "mac_rx.v", "mac_tx.v", "eth_crc32.v",
+             "cmd_parser.v", "reg_bus.v", "reg_bridge.v", "proc_regs.v", "mdio_master.v",
+             "config_cross.v", "report_framer.v", "tx_arbiter.v", "async_fifo.v", "sync_bits.v",
+             "sync_pulse.v", "gray_sync.v"]
+
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+            print("FAIL:", message)
+        return condition
+
+
+def read_tx(directory):
+    frames = []
+    with open(os.path.join(directory, "tx_frames.txt")) as source:
+        for line in source:
+            fields = line.split()
+            frames.append((int(fields[0]), bytes(int(b, 16) for b in fields[2:])))
+    return frames
+
+
+def response_frame(expected, resolved):
+    entries = []
+    for op, address, status, data in expected["entries"]:
+        data = resolved.get(data, data) if isinstance(data, str) else data
+        entries.append(hp.Entry(op, address, data, status))
+    payload = hp.response_payload(expected["sequence"], entries)
+    return hp.ethernet_frame(expected["dst"], expected["src"], payload)
+
+
+def check_case(case, directory):
+    checker = Checker()
+    frames = read_tx(directory)
+    responses, batches = [], []
+    for time_ns, raw in frames:
+        kind = raw[22] if len(raw) > 22 else None
+        if kind == hp.MSG_RESPONSE:
+            responses.append((time_ns, raw))
+        elif kind == hp.MSG_REPORTS:
+            batches.append((time_ns, raw))
+        else:
+            checker.check(False, f"frame at {time_ns} ns of unknown type {raw[:24].hex()}")
+
+    # ---- report batches ---------------------------------------------------------
+    groups, first = [], 0
+    for _, count in case.reports:
+        groups.append(list(range(first, first + count)))
+        first += count
+    good, aborted = [], []
+    for time_ns, raw in batches:
+        frame = raw[8:]
+        fcs_ok = len(frame) >= 64 and hp.fcs(frame[:-4]) == frame[-4:]
+        (aborted if not fcs_ok else good).append((time_ns, raw))
+    checker.check(len(aborted) == 1, f"{len(aborted)} aborted report batches, expected 1 (proc reset)")
+
+    sequence_expected = 0
+    received = []
+    header_dropped = []
+    for time_ns, raw in sorted(good + aborted):
+        destination, source = raw[8:14], raw[14:20]
+        checker.check(destination == hp.mac_bytes(HOST_NEW) and source == hp.mac_bytes(ENGINE_NEW),
+                      f"batch at {time_ns} ns addressed {destination.hex()} from {source.hex()}")
+        message, zero, sequence, count, dropped = struct.unpack(">BBHHH", raw[22:30])
+        checker.check(sequence == sequence_expected, f"batch sequence {sequence}, expected {sequence_expected}")
+        sequence_expected = sequence + 1
+        if (time_ns, raw) in aborted:
+            continue
+        _, _, _, payload = hp.split_frame(raw)
+        parsed = hp.parse_message(payload)
+        checker.check(1 <= count <= 45, f"batch of {count} reports")
+        checker.check(len(raw) == 8 + max(60, 14 + 8 + 32 * count) + 4,
+                      f"batch of {count} reports is {len(raw)} bytes long")
+        for report in parsed["reports"]:
+            index = struct.unpack(">I", report[:4])[0] & 0xFFFFFF
+            checker.check(report == report_word(index), f"report {index} contents {report.hex()}")
+            received.append(index)
+        header_dropped.append((time_ns, count, dropped))
+
+    # Exact grouping of the first three pushes
+    counts = [count for _, count, _ in header_dropped]
+    checker.check(counts[:4] == [7, 45, 45, 5], f"first batches of {counts[:4]}, expected [7, 45, 45, 5]")
+    checker.check(received[:102] == list(range(102)), "first 102 reports in order")
+
+    # Flood: a subsequence in order, the header counts every report left out
+    flood = groups[3]
+    flood_received = [index for index in received if flood[0] <= index <= flood[-1]]
+    checker.check(flood_received == sorted(flood_received), "flood reports in order")
+    missing = len(flood) - len(flood_received)
+    checker.check(missing > 0, "the flood overflowed the report FIFO")
+    flood_headers = [dropped for (_, _, dropped), first in
+                     zip(header_dropped, [None] * len(header_dropped))]
+    last_flood_batch = max(k for k, index in enumerate(received) if index <= flood[-1])
+    checker.check(max(flood_headers) == missing,
+                  f"batch headers count {max(flood_headers)} dropped reports, {missing} missing")
+
+    # After the proc reset: one full batch with the count restarted
+    after = groups[5]
+    checker.check([i for i in received if i >= after[0]] == after, "reports after the proc reset")
+    checker.check(header_dropped[-1][2] == 0 and header_dropped[-1][1] == 45,
+                  f"last batch {header_dropped[-1]}, expected 45 reports and none dropped")
+    del last_flood_batch
+
+    resolved = {QUEUED: 7 + 45 + 50 + len(flood_received), DROPPED: missing}
+
+    # ---- responses ---------------------------------------------------------------
+    checker.check(len(responses) == len(case.responses),
+                  f"{len(responses)} responses, expected {len(case.responses)}")
+    for (time_ns, raw), expected in zip(responses, case.responses):
+        want = response_frame(expected, resolved)
+        if expected["truncated"]:
+            checker.check(len(raw) < len(want) and raw == want[:len(raw)],
+                          f"response {expected['sequence']:#06x} should be cut short, got {len(raw)} bytes")
+        else:
+            if not checker.check(raw == want, f"response {expected['sequence']:#06x} at {time_ns} ns differs"):
+                print("   got ", raw.hex())
+                print("   want", want.hex())
+
+    # ---- side effects ------------------------------------------------------------
+    with open(os.path.join(directory, "side.txt")) as source:
+        side = [line.strip() for line in source if line.strip()]
+    checker.check(side == case.side, f"side effects {side}, expected {case.side}")
+
+    print(f"{checker.passed} passed, {checker.failed} failed")
+    return checker.failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "host", "unit"))
+    parser.add_argument("--end-us", type=int, default=0)
+    parser.add_argument("--check-only", action="store_true")
+    args = parser.parse_args()
+    case = build_case()
+    write_case(case, args.work)
+    if not args.check_only:
+        run_simulation(args.work, args.end_us or int(case.cursor + 20))
+    sys.exit(0 if check_case(case, args.work) else 1)
+
+
+if __name__ == "__main__":
+    main()
