@@ -91,8 +91,12 @@ def usat16(value):
 
 # ---- estimator -------------------------------------------------------------------------
 
-def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER):
-    """Estimate one closed row of 64 accumulated bins (36-bit integers)."""
+def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER, n_min=None):
+    """Estimate one closed row of 64 accumulated bins (36-bit integers).
+
+    n_min is the narrowest pilot width of the period. Without it the guard
+    follows N_eff, which is too narrow for periods that mix pilot widths.
+    """
     interp, scallop_log, width = kernel_tables(taper)
     values = [int(v) for v in values]
     assert len(values) == BINS
@@ -109,6 +113,8 @@ def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.T
     n_eff = sum_an2 // sum_an if sum_an > 0 else 0
     width_class = min(n_eff >> 6, tables.CLASSES - 1)
     method, span, guard = width[width_class]
+    if n_min is not None:
+        guard = width[min(n_min >> 6, tables.CLASSES - 1)][2]
 
     # noise floor
     low = max(0, peak_bin - guard)

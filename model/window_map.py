@@ -106,6 +106,7 @@ class RowMeta:
     saturated: bool
     latency_sum: int
     win_offset: int
+    n_min: int = 0
 
 
 @dataclass
@@ -121,6 +122,7 @@ class Period:
     restarted: bool = False
     saturated: bool = False
     win_offset: int = 0
+    n_min: int = 0
 
     @property
     def open(self):
@@ -180,7 +182,8 @@ class WindowMap:
         period = self.users[user].period
         return RowMeta(user, reason, settings.shift, slot & 0xFFFF, period.sum_an, period.sum_an2,
                        period.symbols, period.slots, period.reduced, period.holdover,
-                       period.restarted, period.saturated, period.latency_sum, period.win_offset)
+                       period.restarted, period.saturated, period.latency_sum, period.win_offset,
+                       period.n_min)
 
     def _flush(self, user, reason, settings, slot, row):
         meta = self._meta(user, reason, settings, slot)
@@ -218,6 +221,7 @@ class WindowMap:
                 period.reduced |= antennas < 8
                 period.holdover |= bool(item.holdover)
                 period.win_offset = item.win_offset
+                period.n_min = item.n if period.n_min == 0 else min(period.n_min, item.n)
 
             # power and flags
             total = np.asarray(totals[window], dtype=np.int64)

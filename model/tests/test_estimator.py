@@ -88,6 +88,15 @@ def test_sinr_uses_pilot_width_sums():
     assert abs(result.sinr / 256 - 10 * math.log10(8)) < 0.1
 
 
+def test_guard_follows_the_narrowest_width():
+    # a wide lobe of 72-RE symbols must stay out of the floor
+    row = _profile(20.0, 72, 1 << 30, 1 << 16) + _profile(20.0, 576, 1 << 32, 0)
+    sums = (8 * (3 * 72 + 576), 8 * (3 * 72 * 72 + 576 * 576))
+    narrow = estimator.estimate(row, 0, *sums, n_min=72)
+    wide = estimator.estimate(row, 0, *sums)
+    assert narrow.floor < wide.floor
+
+
 def test_empty_period():
     result = estimator.estimate(np.zeros(64, dtype=np.int64), 3, 0, 0)
     assert result.sinr == estimator.SINR_NONE

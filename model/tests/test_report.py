@@ -108,6 +108,7 @@ def test_four_slot_period_with_two_ports():
     assert meta.sum_an == 8 * sum(widths) and meta.sum_an2 == 8 * sum(w * w for w in widths)
     assert meta.sum_an2 // meta.sum_an == 438
     assert meta.symbols == 4 and meta.slots == 4 and meta.latency_sum == 400
+    assert meta.n_min == 72
     assert not engine.users[7].period.open
 
 

@@ -1,0 +1,308 @@
+# -----------------------------------------------------------------------------
+# accuracy.py  Delay and SINR accuracy study of the model
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import subprocess
+import time
+import zlib
+from dataclasses import dataclass, field
+from multiprocessing import Pool
+
+import numpy as np
+
+from model import power
+from model.estimator import estimate
+from model.fft1024 import fft1024
+from model.profile_acc import FULL, RowUpdate, apply_rows, new_store
+from model.ref_corr import phase_sequence, ref_corr
+from model.window_map import shift_rule
+
+SINR_POINTS = [-5, 0, 5, 10, 15, 20]
+DELAY_BAR = 0.125
+SINR_BAR = 1.0
+ANTENNAS = 8
+LEVEL_RMS = 512.0
+FULL_SCALE_RMS = 1448.0
+P0, D1, D2 = 0x1F2E3D4C, 0x00C0FFEE, 0x0051EB85
+
+STAMP_NS = 5.0
+DRIFT_PPM = 100.0
+SLOT_SETTINGS = [(1.0, 15e3), (0.5, 30e3), (0.25, 60e3), (0.125, 120e3)]
+
+
+@dataclass
+class Scenario:
+    name: str
+    title: str
+    widths: list                      # pilot width N of each symbol of the period
+    users: list                       # windows of each user (one list per user)
+    symbols_per_slot: int = 1
+    level: float = LEVEL_RMS
+    shift: object = "rule"            # "rule" or a fixed shift
+    periods: int = 12
+    sinr_points: list = field(default_factory=lambda: list(SINR_POINTS))
+
+
+def scenarios():
+    every = [[w] for w in range(16)]
+    return [
+        Scenario("base", "16 users, N = 1,024, comb 1, one symbol", [1024], every),
+        Scenario("comb2", "16 users, comb 2 (N = 512), windows w and w+8 both used", [512], every),
+        Scenario("comb4", "16 users, comb 4 (N = 256)", [256], every),
+        Scenario("ports", "8 users with two ports each in windows w and w+8, N = 1,024",
+                 [1024], [[w, w + 8] for w in range(8)]),
+        Scenario("ports4", "4 users with four ports each in windows w, w+4, w+8, w+12",
+                 [1024], [[w, w + 4, w + 8, w + 12] for w in range(4)]),
+        Scenario("mixed", "4-slot period with 72, 72, 72 and 576 REs, 8 users",
+                 [72, 72, 72, 576], [[2 * w] for w in range(8)], periods=6),
+        Scenario("narrow", "8 users, N = 144, four slots", [144] * 4, [[2 * w] for w in range(8)],
+                 periods=6),
+    ]
+
+
+# ---- one period ---------------------------------------------------------------------------
+
+def _symbol_totals(rng, width, gains, delays, windows, noise, level):
+    """Combined 39-bit totals of one symbol as (window, bin)."""
+    n = np.arange(width)
+    sequence = np.exp(2j * np.pi * phase_sequence(width, P0, D1, D2) / 2.0 ** 32)
+    received = np.zeros((ANTENNAS, width), dtype=complex)
+    for user, user_windows in enumerate(windows):
+        for port, window in enumerate(user_windows):
+            ramp = np.exp(-2j * np.pi * n * (64 * window + delays[user]) / 1024)
+            received += np.outer(gains[user][port], ramp)
+    received *= sequence
+    received += noise * (rng.standard_normal((ANTENNAS, width))
+                         + 1j * rng.standard_normal((ANTENNAS, width))) / np.sqrt(2)
+
+    # front end, 12-bit elements
+    ports = sum(len(w) for w in windows)
+    gain = level / np.sqrt(ports + noise ** 2)
+    x_i = np.clip(np.round(received.real * gain), -2048, 2047).astype(np.int64)
+    x_q = np.clip(np.round(received.imag * gain), -2048, 2047).astype(np.int64)
+
+    # lanes
+    out_re, out_im = fft1024(*ref_corr(x_i, x_q, width, P0, D1, D2))
+    bin_power = power.bin_power(out_re, out_im)
+    lanes = power.lane_sum(bin_power[0::2], bin_power[1::2])
+    total = power.combine(lanes, [True] * 4)
+    return power.window_profiles(total)
+
+
+def run_period(scenario, sinr_db, seed):
+    """Rows of one accumulated period: list of (delay error, SINR error, detected, largest word)."""
+    rng = np.random.default_rng(seed)
+    users = len(scenario.users)
+    ports = max(len(w) for w in scenario.users)
+    delays = rng.uniform(8.0, 24.0, users)
+    gains = (rng.standard_normal((users, ports, ANTENNAS))
+             + 1j * rng.standard_normal((users, ports, ANTENNAS))) / np.sqrt(2)
+    noise = np.sqrt(ANTENNAS / 10 ** (sinr_db / 10))
+
+    # per-user shift from the largest number of updates of one word
+    updates = ports * len(scenario.widths) * scenario.symbols_per_slot
+    shift = shift_rule(updates) if scenario.shift == "rule" else int(scenario.shift)
+
+    store = new_store()
+    emits = []
+    sum_an = sum_an2 = 0
+    count = len(scenario.widths) * scenario.symbols_per_slot
+    for symbol in range(count):
+        width = scenario.widths[symbol // scenario.symbols_per_slot]
+        totals = _symbol_totals(rng, width, gains, delays, scenario.users, noise, scenario.level)
+        sum_an += ANTENNAS * width
+        sum_an2 += ANTENNAS * width * width
+        rows = []
+        for user, windows in enumerate(scenario.users):
+            for port, window in enumerate(windows):
+                rows.append(RowUpdate(user, window, power.scale(totals[window], shift),
+                                      restart=(symbol == 0 and port == 0),
+                                      last=(symbol == count - 1 and port == len(windows) - 1)))
+        store, new = apply_rows(store, rows)
+        emits += new
+
+    results = []
+    for emit in emits:
+        result = estimate(emit.values, shift, sum_an, sum_an2, n_min=min(scenario.widths))
+        user_ports = len(scenario.users[emit.user])
+        true_sinr = np.mean(np.sum(np.abs(gains[emit.user][:user_ports]) ** 2, axis=1)) / noise ** 2
+        results.append((result.delay / 1024.0 - delays[emit.user],
+                        result.sinr / 256.0 - 10 * np.log10(true_sinr),
+                        result.detected, int(emit.values.max())))
+    return results
+
+
+def _task(arguments):
+    scenario, sinr_db, seed = arguments
+    return scenario.name, sinr_db, run_period(scenario, sinr_db, seed)
+
+
+# ---- full-scale period --------------------------------------------------------------------
+
+def full_scale_rows(shift, seed=7):
+    """16-slot period at full load (44 symbols per 1 ms slot) and full scale."""
+    scenario = Scenario("full", "", [1024] * 16, [[w] for w in range(16)], symbols_per_slot=44,
+                        level=FULL_SCALE_RMS, shift=shift)
+    return run_period(scenario, 10, seed)
+
+
+# ---- capture stamp error ------------------------------------------------------------------
+
+def stamp_table():
+    rows = []
+    for slot_ms, spacing in SLOT_SETTINGS:
+        for comb in (1, 2, 4):
+            bin_ns = 1e9 / (1024 * comb * spacing)
+            quantization = STAMP_NS / np.sqrt(12) / bin_ns
+            drift = DRIFT_PPM * 1e-6 * slot_ms * 1e6 / bin_ns
+            rows.append((slot_ms, comb, bin_ns, quantization, drift))
+    return rows
+
+
+# ---- record ---------------------------------------------------------------------------------
+
+def _rms(values):
+    values = np.asarray(values, dtype=float)
+    return float(np.sqrt(np.mean(values ** 2))) if len(values) else float("nan")
+
+
+def _commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                              text=True, check=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "model", "rtl/tables"],
+                               capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return head + (" with uncommitted model changes" if dirty else "")
+
+
+def write_record(path, results, full_rule, full_plain, rule_shift, seconds, workers, commit, periods):
+    lines = []
+    add = lines.append
+    add("# Accuracy study")
+    add("")
+    add("The bit-exact model was run on synthetic pilots by `make accuracy` at commit "
+        "%s, on %d worker processes in %.0f s. Each point accumulates whole periods "
+        "of the listed scenario through ref_corr (with the taper), the transform, power "
+        "combining, the per-user shift, the accumulator and the estimator." % (commit, workers, seconds))
+    add("")
+    add("Every antenna sees additive white Gaussian noise and an independent complex Gaussian "
+        "gain per user and port, fixed over the period. The front end quantizes each element to "
+        "12 bits with the composite signal at %d LSB RMS (about 12 dB below full scale). Delays are "
+        "uniform between bins 8 and 24 of the window. SINR is the per-RE SINR after combining "
+        "the eight antennas, and the reference is the realized value of each period. The bars are "
+        "a delay RMS error below 1/8 bin at 0 dB and above and an SINR RMS error below 1 dB from "
+        "-5 to 20 dB." % LEVEL_RMS)
+    add("")
+
+    misses = []
+    for scenario in scenarios():
+        add("## %s" % scenario.title)
+        add("")
+        add("The errors of scenario `%s` are listed below, over %d periods per point." %
+            (scenario.name, periods.get(scenario.name, scenario.periods)))
+        add("")
+        add("| SINR (dB) | Rows | Delay RMS (bins) | SINR RMS (dB) | SINR bias (dB) | Detected | Result |")
+        add("|---:|---:|---:|---:|---:|---:|---|")
+        for sinr_db in scenario.sinr_points:
+            rows = results[(scenario.name, sinr_db)]
+            delay = _rms([r[0] for r in rows])
+            sinr = _rms([r[1] for r in rows])
+            bias = float(np.mean([r[1] for r in rows]))
+            detected = float(np.mean([r[2] for r in rows]))
+            verdict = []
+            if sinr_db >= 0 and not delay < DELAY_BAR:
+                verdict.append("delay miss")
+            if not sinr < SINR_BAR:
+                verdict.append("SINR miss")
+            if verdict:
+                misses.append((scenario.name, sinr_db, ", ".join(verdict), delay, sinr))
+            add("| %d | %d | %.3f | %.2f | %+.2f | %.2f | %s |" %
+                (sinr_db, len(rows), delay, sinr, bias, detected, ", ".join(verdict) or "pass"))
+        add("")
+
+    add("## Full load and full scale")
+    add("")
+    add("A 16-slot period of 44 symbols per slot (704 updates per word) was run at 20 dB with the "
+        "front end at %d LSB RMS. The largest word and the errors are listed below for the "
+        "shift rule and for no shift." % FULL_SCALE_RMS)
+    add("")
+    add("| Shift | Largest word | Saturated words | Delay RMS (bins) | SINR RMS (dB) |")
+    add("|---|---:|---:|---:|---:|")
+    for label, rows in (("%d (rule)" % rule_shift, full_rule), ("0", full_plain)):
+        largest = max(r[3] for r in rows)
+        saturated = sum(r[3] >= FULL for r in rows)
+        add("| %s | 2^%.2f | %d of %d | %.3f | %.2f |" %
+            (label, np.log2(max(largest, 1)), saturated, len(rows),
+             _rms([r[0] for r in rows]), _rms([r[1] for r in rows])))
+    add("")
+
+    add("## Capture stamp error")
+    add("")
+    add("The stamp does not enter the delay, which is referenced to the front end's FFT window, "
+        "so the figures above hold for every slot setting in bins. The stamp's own error is "
+        "listed below in bins for each slot setting and comb, as the RMS of its 5 ns "
+        "quantization and the drift of a 100 ppm clock over one slot.")
+    add("")
+    add("| Slot (ms) | Comb | Bin (ns) | 5 ns quantization RMS (bins) | 100 ppm over a slot (bins) |")
+    add("|---:|---:|---:|---:|---:|")
+    for slot_ms, comb, bin_ns, quantization, drift in stamp_table():
+        add("| %.3f | %d | %.2f | %.3f | %.2f |" % (slot_ms, comb, bin_ns, quantization, drift))
+    add("")
+
+    add("## Misses")
+    add("")
+    if misses:
+        add("The points below miss a bar.")
+        add("")
+        add("| Scenario | SINR (dB) | Bar | Delay RMS (bins) | SINR RMS (dB) |")
+        add("|---|---:|---|---:|---:|")
+        for name, sinr_db, verdict, delay, sinr in misses:
+            add("| %s | %d | %s | %.3f | %.2f |" % (name, sinr_db, verdict, delay, sinr))
+    else:
+        add("No point misses a bar.")
+    add("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="runs/accuracy/README.md")
+    parser.add_argument("--work", default="build/model/accuracy")
+    parser.add_argument("--workers", type=int, default=min(15, os.cpu_count() or 1))
+    parser.add_argument("--periods", type=int, default=0, help="override periods per point")
+    args = parser.parse_args()
+
+    start = time.time()
+    commit = _commit()
+    tasks = []
+    chosen = scenarios()
+    for scenario in chosen:
+        if args.periods:
+            scenario.periods = args.periods
+        for sinr_db in scenario.sinr_points:
+            for period in range(scenario.periods):
+                tasks.append((scenario, sinr_db, zlib.crc32(scenario.name.encode()) % 100000 * 1000 + 100 * (sinr_db + 10) + period))
+
+    results = {}
+    with Pool(args.workers) as pool:
+        full = pool.map_async(full_scale_rows, ["rule", 0])
+        for name, sinr_db, rows in pool.imap_unordered(_task, tasks, chunksize=2):
+            results.setdefault((name, sinr_db), []).extend(rows)
+        full_rule, full_plain = full.get()
+
+    rule_shift = shift_rule(16 * 44)
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    misses = write_record(args.out, results, full_rule, full_plain, rule_shift,
+                          time.time() - start, args.workers, commit,
+                          {s.name: s.periods for s in chosen})
+    print("accuracy: %d points missed, record in %s" % (len(misses), args.out))
+
+
+if __name__ == "__main__":
+    main()
