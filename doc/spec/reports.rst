@@ -1,0 +1,110 @@
+.. ----------------------------------------------------------------------------
+.. reports.rst  Report format and report latency
+.. ----------------------------------------------------------------------------
+
+Report Format
+=============
+
+A report is 32 bytes, sent as eight 32-bit words in network byte order. Word 0
+leaves first and bit 31 of each word is the first bit of its first byte. The
+format is fixed for every speed grade and every later version of the engine.
+Reserved bits are sent as zero.
+
+.. table:: Report words
+
+   ====  =====  ==============================================================
+   Word  Bits   Field
+   ====  =====  ==============================================================
+   0     31:23  User number
+   0     22:20  Close reason (see below)
+   0     19:16  Per-user shift applied to every update of the period
+   0     15:0   Slot number of the closing event
+   1     31:27  Slots accumulated (1 to 16)
+   1     26:16  Symbols accumulated
+   1     15:0   Flags (see below)
+   2     31:16  Delay, unsigned Q6.10 bins from bin 0 of the user's window
+   2     15:0   SINR, signed Q8.8 dB
+   3     31:16  Peak power above the noise floor, log2, unsigned Q6.10
+   3     15:0   Noise floor per bin, log2, unsigned Q6.10
+   4     31:8   Sum of A x N over the period
+   4     7:0    Sequence number of the latest proposal
+   5     31:16  Front-end FFT window offset of the last symbol, signed samples
+   5     15:0   Mean link latency, 5 ns units
+   6     31:16  Proposed timing step, signed Q10.6 bins, zero if none pending
+   6     15:0   Effective slot of the latest confirmed command
+   7     31:21  Effective pilot width, sum of A x N^2 divided by sum of A x N
+   7     20:0   Reserved
+   ====  =====  ==============================================================
+
+The close reason tells how the period ended.
+
+.. table:: Close reasons
+
+   =====  ==================================================================
+   Code   Meaning
+   =====  ==================================================================
+   0      Final-flagged update of the user's last window
+   1      Null pass, because the final symbol was declared missing or failed
+          its CRC
+   2      Slot-end flush, because the final slot passed with the period open
+   3      Host release of the user number
+   4      Restart of the period by a timing command that took effect
+   =====  ==================================================================
+
+The flags in word 1 are listed below.
+
+.. table:: Report flags
+
+   ====  ===================================================================
+   Bit   Meaning when set
+   ====  ===================================================================
+   0     Peak detected above the detection threshold
+   1     At least one symbol of the period had one link absent
+   2     At least one symbol of the period arrived while the timebase held over
+   3     A timing proposal is pending (word 6 holds its step)
+   4     The pending proposal was already reported and is repeated
+   5     A profile word or an intermediate sum saturated
+   6     The period was restarted by a timing command
+   7     A confirmed timing command is in effect
+   ====  ===================================================================
+
+The delay is measured from the front end's FFT window, whose offset in
+front-end samples is carried in word 5. The host combines the two, because
+the capture stamp is too coarse to reference a sub-bin delay at the shorter
+slot settings (section 8).
+
+Report Latency
+==============
+
+Every report must leave within 1 ms of the last pilot symbol of its period.
+The bound is derived below for the worst alignment wait, a missing final
+symbol, the deepest lane queue and 512 users that close in one slot.
+
+.. table:: Latency budget
+
+   ===============================================  ==============
+   Stage                                            Bound
+   ===============================================  ==============
+   Missing-symbol timeout after expected arrival    8.0 us
+   Alignment wait for the other link                4.0 us
+   Frame-grid wait                                  10.2 us
+   One complete symbol queued ahead in the lanes    20.5 us
+   Lane, two frames and the transform latency       31.0 us
+   Accumulator pipeline and staging                 0.2 us
+   Estimator, one batch of 16 users                 20.5 us
+   Timing loop and report FIFO                      1.0 us
+   Batch flush timer, default setting               100.0 us
+   Transmit, one report frame and one response      24.0 us
+   Total                                            219.4 us
+   ===============================================  ==============
+
+The missing-symbol timeout and the alignment wait do not add in practice,
+because a symbol declared missing is not waited for, but both are counted.
+The reports of 512 users that close in one slot come from at least 32
+symbols, because a symbol carries at most 16 users. The lanes take those
+symbols no faster than one every 20.48 us, and each batch of 16 reports
+occupies the Ethernet link for less than 5 us, so the report queue does not
+grow beyond one frame and the bound above holds for every one of them. A
+slot-end flush of many users is paced the same way, as null items of 16
+users each in the lane schedule (section 8). The flush timer is a register
+(``REPORT_FLUSH_US``), and the budget holds for every setting up to 880 us.
