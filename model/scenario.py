@@ -32,10 +32,10 @@ RESET_ENGINE_MAC = "02:53:54:41:00:01"
 BROADCAST = "ff:ff:ff:ff:ff:ff"
 REPORT_DEADLINE_NS = 1.0e6
 
-# Timebase behaviour assumed by the scenario. The host loads SLOT_LOAD before
-# the first PPS edge, and the slot of that number starts at the edge plus
-# PPS_LATENCY_NS.
-PPS_LATENCY_NS = 40.0
+# The host loads SLOT_LOAD before the first PPS edge. That edge steps the
+# grid, and the loaded slot starts after the PPS synchronizer, the edge
+# register and the step register, about PPS_LATENCY_NS after the edge.
+PPS_LATENCY_NS = 45.0
 REG_PPS_CONTROL = hp.REG_TIMEBASE + 0
 REG_SLOT_LOAD = hp.REG_TIMEBASE + 4
 
@@ -43,10 +43,10 @@ REG_SLOT_LOAD = hp.REG_TIMEBASE + 4
 # uncertainty in the grid cannot move one into a neighbouring slot
 GUARD_NS = 3000.0
 
-# Allowed difference of the mean link latency field (5 ns units), because the
-# capture stamp is taken from a two-flop synchronized tick count
-LATENCY_TOLERANCE = 4
-EXPECTED_LATENCY = 0
+# Allowed difference of the mean link latency field (5 ns units): one tick
+# for the synchronized tick count in the stamp, one for the phase of the
+# PPS synchronizer that starts the grid, one more for clock phases
+LATENCY_TOLERANCE = 6
 
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
@@ -98,11 +98,13 @@ class Case:
     epoch_slot: int = 0
     flush_us: int = 20
     tail_us: float = 150.0
+    late_ns: float = 400.0
     links: dict = field(default_factory=dict)
     symbols: list = field(default_factory=list)
     users: list = field(default_factory=list)
     crc_errors: list = field(default_factory=list)     # [(slot, index, "l" or "r"), ...]
-    random_access: list = field(default_factory=list)  # [(slot, offset_us), ...]
+    random_access: list = field(default_factory=list)  # [(slot, offset_us, n), ...]
+    actions: list = field(default_factory=list)
 
 
 def load_case(path):
@@ -114,7 +116,8 @@ def load_case(path):
     for item in raw.pop("user", []):
         item["windows"] = [tuple(pair) for pair in item["windows"]]
         users.append(UserCase(**item))
-    case = Case(name=name, symbols=symbols, users=users, **raw)
+    actions = raw.pop("action", [])
+    case = Case(name=name, symbols=symbols, users=users, actions=actions, **raw)
     case.crc_errors = [tuple(item) for item in case.crc_errors]
     case.random_access = [tuple(item) for item in case.random_access]
     return case
@@ -178,7 +181,8 @@ class Scenario:
     def __init__(self, case):
         self.case = case
         self.rng = np.random.default_rng(case.seed)
-        self.slot_ns = SLOT_TICKS[case.slot_setting] * TICK_NS
+        self.tick_ns = TICK_NS * (1.0 - 1.0e-6 * case.links.get("osc_ppm", 0.0))
+        self.slot_ns = SLOT_TICKS[case.slot_setting] * self.tick_ns
         self.host_lines = []
         self.responses = []
         self.sequence = 0
@@ -256,7 +260,7 @@ class Scenario:
             (hp.REG_SLOT_CONFIG, case.slot_setting),
             (hp.REG_EPOCH_SLOT, case.epoch_slot),
             (hp.REG_REPORT_FLUSH_US, case.flush_us),
-            (REG_SLOT_LOAD, case.first_slot - 2),
+            (REG_SLOT_LOAD, (1 << 16) | ((case.first_slot - 2) & 0xFFFF)),
         ])
 
         # tables into the idle bank
@@ -300,7 +304,7 @@ class Scenario:
         return self.grid_origin_ns + (slot - self.origin_slot) * self.slot_ns
 
     # ---- signals ---------------------------------------------------------------------------
-    def antennas(self, symbol, users):
+    def antennas(self, symbol, users, slot):
         """Eight antennas of one symbol, complex 12-bit elements."""
         n = symbol.n
         cos, sin = reference(n, symbol.p0, symbol.d1, symbol.d2)
@@ -311,7 +315,7 @@ class Scenario:
         for user_case, windows in users:
             amplitude = user_case.amplitude or min(500.0, 1500.0 / max(1, len(users)))
             for window in windows:
-                bin_position = 64 * window + user_case.delay
+                bin_position = 64 * window + user_case.delay - self.advance(user_case.user, slot)
                 ramp = np.exp(-2j * np.pi * k * bin_position / 1024.0)
                 gains = np.exp(2j * np.pi * self.rng.random(8))
                 signal += amplitude * gains[:, None] * (ref * ramp)[None, :]
@@ -344,9 +348,12 @@ class Scenario:
             settings[user_case.user] = settings_word(user_case)
         return user_map, settings
 
+    def expected_ns(self, slot, symbol):
+        return self.slot_start_ns(slot) + int(round(symbol.offset_us * 1000.0 / TICK_NS)) * self.tick_ns
+
     def send_symbol(self, slot, symbol, antennas):
         """Both halves of one symbol on the links. Returns (start, end) in ns."""
-        start_ns = self.slot_start_ns(slot) + symbol.offset_us * 1000.0
+        start_ns = self.expected_ns(slot, symbol) + self.case.late_ns
         end_ns = start_ns
         for side, first_antenna in (("l", 0), ("r", 4)):
             crc_error = (slot, symbol.index, side) in self.case.crc_errors
@@ -368,39 +375,104 @@ class Scenario:
         self.store = new_store()
         self.loop_states = ta_loop.new_states()
         self.last_end_ns = {}
+        self.commands = []
 
         for slot in range(case.first_slot, case.first_slot + case.traffic_slots):
-            for symbol in sorted(case.symbols, key=lambda item: item.offset_us):
-                if symbol.offset_us * 1000.0 < GUARD_NS or \
-                        symbol.offset_us * 1000.0 + 25000.0 > self.slot_ns - GUARD_NS:
-                    raise ValueError(f"symbol {symbol.index} at {symbol.offset_us} us is too close to a slot boundary")
-                users = {}
-                for (index, window), entry in self.map.items():
-                    if index == symbol.index and (entry[3] >> (slot % 16)) & 1:
-                        users.setdefault(entry[0], []).append(window)
-                user_list = [(self.user_by_number[user], windows) for user, windows in users.items()]
-                antennas = self.antennas(symbol, user_list)
-                start_ns, end_ns = self.send_symbol(slot, symbol, antennas)
-                self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns,
-                                          "end_ns": end_ns})
-                for user in users:
-                    self.last_end_ns[user] = end_ns
-
-                item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=1, n=symbol.n,
-                                 comb=linkgen.COMB_CODE[symbol.comb], links_present=3,
-                                 win_offset=symbol.win_offset, latency=EXPECTED_LATENCY, holdover=False)
-                if any((slot, symbol.index, side) in case.crc_errors for side in "lr"):
-                    self.notes.append(f"slot {slot} symbol {symbol.index} fails its CRC and is nulled")
-                    item.kind = KIND_NULL
-                    batch = engine.null_pass(item)
+            events = [(self.expected_ns(slot, symbol), 1, symbol) for symbol in case.symbols]
+            events += [(self.slot_start_ns(slot) + action["at_us"] * 1000.0, 0, action)
+                       for action in case.actions if action["slot"] == slot]
+            events += [(self.slot_start_ns(slot) + offset_us * 1000.0, 2, (n, offset_us))
+                       for ra_slot, offset_us, n in case.random_access if ra_slot == slot]
+            for _, kind, item in sorted(events, key=lambda event: (event[0], event[1])):
+                if kind == 0:
+                    self.action(engine, slot, item)
+                elif kind == 1:
+                    self.symbol(engine, slot, item)
                 else:
-                    batch = engine.symbol(item, self.profiles(symbol, antennas, [True] * 4))
-                self.apply(batch, end_ns)
-
+                    self.random_access(slot, *item)
             for batch in engine.slot_end(slot, 1):
                 self.apply(batch, self.slot_start_ns(slot + 1))
 
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
+
+    def symbol(self, engine, slot, symbol):
+        case = self.case
+        duration_ns = (4 * symbol.n + 6 + 2 * symbol.stalls * 3) * ELEMENT_PS / 1000.0
+        last_ns = symbol.offset_us * 1000.0 + case.late_ns + self.right_delay_ns + duration_ns
+        if symbol.offset_us * 1000.0 < GUARD_NS or last_ns > self.slot_ns - GUARD_NS:
+            raise ValueError(f"symbol {symbol.index} at {symbol.offset_us} us is too close to a slot boundary")
+        users = {}
+        for (index, window), entry in self.map.items():
+            if index == symbol.index and (entry[3] >> (slot % 16)) & 1:
+                users.setdefault(entry[0], []).append(window)
+        user_list = [(self.user_by_number[user], windows) for user, windows in users.items()]
+        antennas = self.antennas(symbol, user_list, slot)
+        start_ns, end_ns = self.send_symbol(slot, symbol, antennas)
+        header_ns = self.clock["l"].edge_ps(self.clock["l"].element_at(start_ns * 1000.0)) / 1000.0
+        latency = int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))
+        self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns, "end_ns": end_ns})
+        for user in users:
+            self.last_end_ns[user] = end_ns
+
+        item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=1, n=symbol.n,
+                         comb=linkgen.COMB_CODE[symbol.comb], links_present=3,
+                         win_offset=symbol.win_offset, latency=latency, holdover=False)
+        if any((slot, symbol.index, side) in case.crc_errors for side in "lr"):
+            self.notes.append(f"slot {slot} symbol {symbol.index} fails its CRC and is nulled")
+            item.kind = KIND_NULL
+            batch = engine.null_pass(item)
+        else:
+            batch = engine.symbol(item, self.profiles(symbol, antennas, [True] * 4))
+        self.apply(batch, end_ns)
+
+    def advance(self, user, slot):
+        """Bins the user has advanced its timing by, from confirmed commands."""
+        return sum(step / 64.0 for command_user, effective, step in self.commands
+                   if command_user == user and ((slot - effective) & 0xFFFF) < 0x8000)
+
+    def random_access(self, slot, n, offset_us):
+        """A random-access symbol on both links, dropped by the engine."""
+        start_ns = self.slot_start_ns(slot) + offset_us * 1000.0
+        for side in "lr":
+            antennas = self.rng.integers(-2048, 2048, (4, n)) + 1j * self.rng.integers(-2048, 2048, (4, n))
+            link_symbol = linkgen.Symbol(slot=slot, index=63, n=n, symbol_type=linkgen.TYPE_RANDOM_ACCESS,
+                                         antennas=antennas)
+            clock = self.clock[side]
+            self.stream[side].symbol(link_symbol, start=clock.element_at(start_ns * 1000.0))
+        self.notes.append(f"slot {slot} carries a random-access symbol at {offset_us} us")
+
+    def action(self, engine, slot, action):
+        """A host register access at a set time inside a slot."""
+        when_ns = self.slot_start_ns(slot) + action["at_us"] * 1000.0
+        self.host_lines.append(f"at {when_ns:.0f}")
+        kind = action["kind"]
+        user = action.get("user", 0)
+        if kind == "confirm":
+            effective = (slot + action["effective_after"]) & 0xFFFF
+            self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CONFIRM, (user << 16) | effective)])
+            if self.loop_states[user].pending:
+                self.commands.append((user, effective, self.loop_states[user].step))
+            engine.confirm(user, effective)
+            self.loop_states[user] = ta_loop.on_confirm(self.loop_states[user], effective)
+        elif kind == "cancel":
+            self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CANCEL, user)])
+            self.loop_states[user] = ta_loop.on_cancel(self.loop_states[user])
+        elif kind == "release":
+            self.request([hp.Entry(hp.OP_WRITE, hp.REG_USER_RELEASE, user)])
+            batch = engine.release(user, slot, 1)
+            self.loop_states[user] = ta_loop.on_release(self.loop_states[user])
+            if batch is not None:
+                self.apply(batch, when_ns)
+        elif kind == "read":
+            status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
+            self.request([hp.Entry(hp.OP_READ, action["address"])],
+                         expect={0: (None, 0, status)})
+        elif kind == "write":
+            status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
+            self.request([hp.Entry(hp.OP_WRITE, action["address"], action.get("data", 0))],
+                         expect={0: (action.get("data", 0), 0xFFFFFFFF, status)})
+        else:
+            raise ValueError(f"unknown action {kind}")
 
     def apply(self, batch, event_ns):
         """Run one batch through the accumulator, estimator and loop."""

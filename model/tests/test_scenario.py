@@ -57,7 +57,7 @@ def test_symbols_at_their_expected_arrival(built):
     found = linkgen.deframe(linkgen.expand(read_stream(os.path.join(work, "link_l.hex"))))
     for item in found:
         symbol = result.symbol_by_index[item["index"]]
-        expected = result.slot_start_ns(item["slot"]) + symbol.offset_us * 1000.0
+        expected = result.expected_ns(item["slot"], symbol) + case.late_ns
         assert abs(clock.edge_ps(item["position"]) / 1000.0 - expected) < 5.0
 
 

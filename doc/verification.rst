@@ -1,0 +1,308 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst  Top-level test plan and testbench formats
+.. ----------------------------------------------------------------------------
+
+######################################
+shamisen-ta Top-Level Verification Plan
+######################################
+
+.. contents::
+   :depth: 2
+
+****************
+1 Testbench
+****************
+
+The top-level testbench drives ``rtl/top.v`` at its pins and compares every
+report that leaves the engine with the bit-exact model, byte for byte. The RTL
+is simulated with Verilator (``--timing``) together with behavioral models of
+the ECP5 primitives that it instantiates. Each test case is a small TOML file
+in ``tests/cases/top/``. The case builder ``model/scenario.py`` turns a case
+into the host's programming sequence, both link element streams, the PPS
+edges and the expected frames, using the model's own datapath functions
+(``ref_corr``, ``fft1024``, ``power``, ``window_map``, ``profile_acc``,
+``estimator``, ``ta_loop`` and ``report``). The testbench plays the streams at
+bit level and logs every frame that the engine sends, and ``tb/top/check.py``
+decides the verdict.
+
+The parts of the testbench are listed below.
+
+.. table:: Testbench parts
+
+   ============================  ===========================================================
+   File                          Function
+   ============================  ===========================================================
+   ``tb/top/tb_top.sv``          pins, oscillator, host program and PPS players, frame log
+   ``tb/top/link_driver.sv``     one LVDS link at bit level with drift and per-pair skew
+   ``tb/top/rgmii_phy.sv``       gigabit PHY with internal delays, FCS check of sent frames
+   ``tb/top/run_cases.py``       builds, runs and checks cases in parallel
+   ``tb/top/check.py``           frame, response and report comparison
+   ``tb/top/coverage_report.py`` line coverage of ``rtl/`` from Verilator runs
+   ``tb/icarus/tb_icarus.v``     four-state run of the control outputs after reset
+   ``tb/ecp5/*.v``               behavioral primitive models
+   ``model/linkgen.py``          link element streams, headers, CRC-32, stalls
+   ``model/hostproto.py``        host protocol frames and FCS
+   ``model/scenario.py``         case builder and expected reports
+   ============================  ===========================================================
+
+********************************
+2 Stimulus and Primitive Models
+********************************
+
+2.1 Links
+=========
+
+Each link is driven at 400 Mb/s per pair, one 24-bit element per period of
+the forwarded clock. The clock edge lies in the middle of each bit. Element k
+has its rising clock edge at
+
+   t(k) = t0 + 5 ns x (k - 1e-6 x (p x k + r x 5e-6 x k^2 / 2))
+
+where p is the link's frequency offset in ppm against the oscillator and r
+its drift in ppm per millisecond. Each pair is delayed by a static skew. Pairs
+share a few skew values per case, because every distinct edge time costs the
+simulator a full evaluation of the design. A skew above half a bit (1.25 ns)
+moves a pair's bit offset, which the receiver must find in training. Idle
+elements alternate between the two training words by absolute element
+number, so the idle pattern is continuous through stalls and gaps.
+
+2.2 Ethernet PHY and host
+=========================
+
+The PHY model runs its own 125 MHz RXC with a frequency offset, and sets the
+receive data half way between clock edges as a PHY with its receive delay
+does. Transmit data are sampled 2 ns after each TXC edge. Every transmitted
+frame is checked for preamble, SFD, FCS and TX_ER, and TXC must keep its
+8 ns period. The transmit pins are watched only after ``rst_eth_tx`` has
+been released once, because the device clears its flops at configuration
+while the simulation starts them at random values.
+
+The host program sends each request frame and waits for its response before
+the next. It first writes the MAC addresses to the engine's reset address,
+then the slot configuration and SLOT_LOAD, all 64 descriptors, the user map
+of every used symbol index, the per-user settings, COMMIT naming the first
+traffic slot, and CONTROL. A PPS edge then steps the slot grid to the loaded
+slot, so the case builder knows the time of every slot start.
+
+2.3 Primitive models
+====================
+
+The primitive models follow the documented behaviour of each primitive. The
+behaviour that the RTL relies on is given below.
+
+.. table:: Primitive models
+
+   ============  ===============================================================================
+   Model         Behaviour
+   ============  ===============================================================================
+   IDDRX2F       samples D on both ECLK edges, Q0 is the oldest bit of each SCLK word,
+                 each ALIGNWD rising edge moves the word boundary one bit earlier, a D change
+                 less than 60 ps before an edge gives a random bit
+   IDDRX1F       Q0 is the rising-edge bit and Q1 the following falling-edge bit
+   ODDRX1F       D0 leaves in the high half of SCLK and D1 in the low half
+   CLKDIVF       DIV 2.0 or 4.0, CDIVX rises with an ECLK rising edge, ALIGNWD slips one cycle
+   ECLKSYNCB     ECLKO follows ECLKI, STOP taken while the clock is low
+   DCCA          CLKO follows CLKI, CE taken while the clock is low
+   DELAYF        25 ps per tap, taps 0 to 127 from DEL_VALUE, MOVE rising edge steps one tap
+                 (DIRECTION 0 adds delay), LOADN reloads DEL_VALUE, CFLAG at either end
+   DELAYG        DEL_VALUE x 25 ps in USER_DEFINED mode, no delay in the other modes
+   EHXPLLL       outputs at the VCO frequency over their dividers, LOCK after 64 steady
+                 input cycles
+   OSCG          310 MHz over DIV
+   ============  ===============================================================================
+
+********************
+3 File Formats
+********************
+
+The case builder writes the files below into the case's work folder, and the
+testbench reads them.
+
+.. table:: Files between the case builder and the testbench
+
+   ==================  ===========================================================================
+   File                Contents
+   ==================  ===========================================================================
+   ``link_l.hex``      left link element stream, one 32-bit record per line after a comment line
+   ``link_r.hex``      right link element stream, same format
+   ``host.txt``        host program, one command per line
+   ``pps.txt``         PPS pulses, rise and fall time in ns per line
+   ``plusargs.txt``    simulator arguments: stream files, clock offsets, skews, end time
+   ``expected.json``   expected responses and reports, report deadlines, MAC addresses
+   ``tb_frames.txt``   written by the testbench: every frame sent and received, errors, end
+   ==================  ===========================================================================
+
+A link stream record is one of the four kinds below.
+
+.. table:: Link stream records
+
+   ==============  ==============================================================
+   Bits 31:28      Meaning
+   ==============  ==============================================================
+   0               one element, bits 25:24 frame bits (rising, falling), 23:0 data
+   1               bits 27:0 idle elements
+   2               bits 27:0 element periods with the forwarded clock stopped
+   15              end of stream, the link then sends idle
+   ==============  ==============================================================
+
+The host program has four commands.
+
+.. table:: Host program commands
+
+   =====================  ==========================================================
+   Command                Action
+   =====================  ==========================================================
+   ``at NS``              wait until the absolute time NS
+   ``send HEX``           send one frame, preamble and FCS included
+   ``wait SEQ NS``        wait for the response with sequence number SEQ, fail after NS
+   ``end``                end of the program
+   =====================  ==========================================================
+
+********************
+4 Checks
+********************
+
+A case passes only if every check below holds.
+
+.. table:: Checks of one case
+
+   ==============================================  ===============================================
+   Check                                           Failure message names
+   ==============================================  ===============================================
+   simulation reaches its end time, exit code 0    crash, fatal error or wall-clock limit
+   every frame has preamble, SFD, FCS, no TX_ER    frame number and time
+   every frame is sent to the host from the        frame number and both addresses
+   engine address (the first response may use
+   the reset address)
+   one response per request, entries echoed,       request, entry, address, status or data
+   status OK unless the case expects otherwise
+   host program done before the PPS edge           end time of the program
+   report batch numbers increase by one            both batch numbers
+   no dropped reports                              frame number and counter
+   every expected report arrives once, no other    user, closing slot, every differing field
+   report, all 32 bytes equal                      with the unit likely at fault
+   every report leaves within 1 ms of the last     user, slot, time and deadline
+   symbol of its period
+   ==============================================  ===============================================
+
+Reports are matched by user number and closing slot, so the order of reports
+between batches is free. The mean link latency field is the only field
+compared with a tolerance, of 6 units of 5 ns. The capture stamp is taken
+from a tick count passed through a two-flop synchronizer (one tick, 2 units),
+the slot grid starts after the PPS synchronizer (one tick, 2 units), and the
+clock phases of the link, oscillator and PPS give up to one more tick.
+
+********************
+5 Tests
+********************
+
+5.1 Top-level cases
+===================
+
+The top-level cases are listed below. Cases marked CI run in ``make test``.
+A case marked open describes a test that the case builder or the RTL does not
+support yet, and is listed by the runner without being run.
+
+.. table:: Top-level cases
+
+   ========================  ======  ======  =========================================================
+   Case                      Run     Status  What it checks
+   ========================  ======  ======  =========================================================
+   ``short_stalls``          CI      ready   short pilots (N = 48, 96) with idle stalls inside the
+                                             payload, four users, one-slot periods
+   ``drift_skew``            CI      ready   links at +100 and -100 ppm with drift, oscillator and PHY
+                                             offsets, pair skews up to 1.6 ns, right link 2 us late
+   ``multi_port``            CI      ready   users with two to four ports in one symbol (back-to-back
+                                             updates of one word), periods of 2 and 4 slots, phases
+   ``comb_n_below``          CI      ready   N of 72, 300 and 576 on combs 2 and 4, users in windows
+                                             w and w + 8, pilot width changing within a period
+   ``full_scale_ci``         CI      ready   full-amplitude user at N = 1,024, 16 updates per word,
+                                             shift 3
+   ``full_scale_16``         full    ready   full-amplitude user in every symbol of 16 slots at full
+                                             load (80 updates per word, shift 6), 16 users per symbol
+   ``crc_null``              CI      ready   CRC errors on both halves of a symbol (null pass closes a
+                                             period, reason 1), random-access symbols in between
+   ``sparse_release``        CI      ready   period closed by the slot counter (reason 2) and by
+                                             USER_RELEASE (reason 3)
+   ``ta_confirm``            CI      ready   command confirmed nine slots after the proposal, taking
+                                             effect in the middle of a period, user moves by the step
+   ``link_clock_stop``       CI      open    link register read refused with the link clock stopped
+   ``link_drop_rejoin``      CI      open    right link dropped and rejoined 0, 2 and 4 us behind,
+                                             double drop, reduced-antenna flag
+   ``domain_resets``         CI      open    each domain reset alone in mid-traffic, access in the
+                                             first cycle after
+   ``map_rewrite``           CI      open    map rewritten and committed at each pipeline phase
+   ``missing_symbols``       CI      open    corrupted header, skipped run of scheduled symbols
+   ``pps_holdover``          CI      open    PPS lost and returned, holdover flag, grid step
+   ========================  ======  ======  =========================================================
+
+5.2 Other tests
+===============
+
+The tests below run in ``make test-tb`` besides the top-level cases.
+
+.. table:: Other testbench tests
+
+   =============================  ================================================================
+   Test                           What it checks
+   =============================  ================================================================
+   ``model/tests/test_linkgen``   CRC-32 against a bit-serial form and the standard check value,
+                                  header fields, payload order, idle pattern per pair, stalls,
+                                  CRC errors and the stream file format
+   ``model/tests/test_hostproto``  FCS residue, request layout, responses, report batches, bad
+                                  frames rejected
+   ``model/tests/test_scenario``  every case builds, streams carry every symbol at its expected
+                                  arrival, host program frames and table words, expected delays
+   ``tb/ecp5/tb_primitives.sv``   word order and slip of IDDRX2F, skew past half a bit, DELAYF taps
+                                  and limits, PLL frequencies and lock, ODDRX1F to IDDRX1F loop,
+                                  in Verilator and in Icarus
+   ``tb/icarus/tb_icarus.v``      every domain out of reset by 100 us, RGMII and MDIO outputs
+                                  never unknown after reset, with one response frame sent
+   =============================  ================================================================
+
+***************************
+6 Review Findings Covered
+***************************
+
+The findings of the design review that a top-level test covers are listed
+below. R12 and R13 are covered by the timing budget and the constraints check
+of the flow, and have no top-level case.
+
+.. table:: Review findings and their tests
+
+   =======  ==========================================  ========
+   Finding  Test                                        Status
+   =======  ==========================================  ========
+   R1       ``comb_n_below``                            ready
+   R2       ``sparse_release``                          ready
+   R3       ``ta_confirm``                              ready
+   R4       ``drift_skew``                              ready
+   R5       ``comb_n_below`` (pilot width changes)      ready
+   R6       ``drift_skew`` (2 us lag), ``link_drop_rejoin``  open
+   R7       ``map_rewrite``                             open
+   R8       ``crc_null``, ``missing_symbols``           ready, open
+   R9       ``link_clock_stop``, ``domain_resets``      open
+   R10      ``domain_resets``                           open
+   R11      ``full_scale_ci``, ``full_scale_16``        ready
+   =======  ==========================================  ========
+
+****************
+7 Running
+****************
+
+The make targets below run the tests. ``test-tb`` is part of ``make test``.
+
+.. table:: Make targets
+
+   ==============  ===========================================================================
+   Target          Runs
+   ==============  ===========================================================================
+   ``test-tb``     generator tests, primitive models, CI cases in parallel, Icarus run
+   ``tb-full``     cases marked full (outside CI)
+   ``coverage``    CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)
+   ==============  ===========================================================================
+
+The runner prints one line per case and closes with the counts of passed,
+failed and skipped cases. Open cases and known misses count as skipped and
+are listed with their reason. The work folder of each case keeps its files
+and ``sim.log`` for debugging.
