@@ -9,7 +9,8 @@ TB_CASES    := $(sort $(wildcard tests/cases/top/*.toml))
 TB_MODELS   := $(sort $(wildcard tb/ecp5/[A-Z]*.v))
 TB_HARNESS  := tb/top/link_driver.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv
 TB_RTL      := $(sort $(wildcard rtl/*.v))
-TB_PYTESTS  := model/tests/test_linkgen.py model/tests/test_hostproto.py model/tests/test_scenario.py
+TB_PYTESTS  := model/tests/test_linkgen.py model/tests/test_hostproto.py model/tests/test_scenario.py \
+               model/tests/test_check.py
 
 # Unreset state starts random (x-initial unique) and is drawn again in every
 # run from the case seed, so a missing reset shows up as a mismatch

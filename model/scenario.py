@@ -48,6 +48,12 @@ GUARD_NS = 3000.0
 # PPS synchronizer that starts the grid, one more for clock phases
 LATENCY_TOLERANCE = 6
 
+# Link counters read after the traffic, local addresses of the link registers
+LINK_CRC_ERRORS = 0x02
+LINK_RANDOM_ACCESS = 0x04
+LINK_GOOD_PILOTS = 0x07
+COUNTER_READ_DELAY_NS = 30000.0
+
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
 RESPONSE_TIMEOUT_NS = 400000.0
@@ -294,6 +300,7 @@ class Scenario:
     # ---- timeline -----------------------------------------------------------------------
     def plan_times(self):
         """PPS after the host program's budget, traffic from first_slot."""
+        self.program_requests = self.sequence
         frames = sum(1 for line in self.host_lines if line.startswith("send"))
         budget_ns = HOST_START_NS + frames * FRAME_BUDGET_NS + 50000.0
         self.pps_ns = math.ceil(budget_ns / 10000.0) * 10000.0
@@ -496,10 +503,29 @@ class Scenario:
             })
 
     # ---- output -----------------------------------------------------------------------------------
+    def read_link_counters(self):
+        """Read both links' symbol counters once the traffic has passed."""
+        when_ns = self.last_traffic_ns + COUNTER_READ_DELAY_NS
+        self.host_lines.append(f"at {when_ns:.0f}")
+        entries = []
+        expect = {}
+        for side, base in (("l", hp.REG_LINK_L), ("r", hp.REG_LINK_R)):
+            sent = [item for item in self.symbols_sent]
+            crc = sum(1 for item in sent if (item["slot"], item["index"], side) in self.case.crc_errors)
+            counts = {LINK_CRC_ERRORS: crc, LINK_RANDOM_ACCESS: len(self.case.random_access),
+                      LINK_GOOD_PILOTS: len(sent) - crc}
+            for offset, value in counts.items():
+                expect[len(entries)] = (value, 0xFFFFFFFF, hp.STATUS_OK)
+                entries.append(hp.Entry(hp.OP_READ, base + offset))
+        self.request(entries, expect=expect)
+        self.counter_read_ns = when_ns
+
     def build(self):
         self.program()
         self.plan_times()
         self.build_traffic()
+        if self.symbols_sent:
+            self.read_link_counters()
         self.end_ns = max(self.last_traffic_ns, self.slot_start_ns(self.case.first_slot)) \
             + self.case.tail_us * 1000.0
         for side in "lr":
@@ -538,6 +564,7 @@ class Scenario:
             "pps_ns": self.pps_ns,
             "first_traffic_ns": self.slot_start_ns(self.case.first_slot),
             "latency_tolerance": LATENCY_TOLERANCE,
+            "program_requests": self.program_requests,
             "responses": self.responses,
             "reports": self.reports,
             "symbols": self.symbols_sent,

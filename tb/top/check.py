@@ -153,8 +153,10 @@ class Checker:
         extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]})
         if extra:
             self.fail(f"responses to requests never sent: {extra}")
-        if responses:
-            last = max(time for time, _ in responses.values())
+        program = [time for sequence, (time, _) in responses.items()
+                   if sequence <= self.expected["program_requests"]]
+        if program:
+            last = max(program)
             self.info.append(f"host program done at {last / 1000.0:.1f} us, first traffic slot at "
                              f"{self.expected['first_traffic_ns'] / 1000.0:.1f} us")
             if last > self.expected["pps_ns"]:

@@ -1,0 +1,129 @@
+# -----------------------------------------------------------------------------
+# test_check.py  Top-level checker on built and damaged frame logs
+# -----------------------------------------------------------------------------
+
+import json
+import os
+import struct
+import sys
+
+import pytest
+
+from model import hostproto as hp
+from model import scenario
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, ROOT)
+
+from tb.top.check import Checker  # noqa: E402
+
+
+@pytest.fixture()
+def run(tmp_path):
+    """A case work folder with a frame log that holds exactly the expected frames."""
+    case = scenario.load_case(os.path.join(ROOT, "tests", "cases", "top", "short_stalls.toml"))
+    built = scenario.Scenario(case)
+    built.build()
+    built.write(str(tmp_path))
+    with open(tmp_path / "expected.json") as handle:
+        expected = json.load(handle)
+
+    frames = []
+    for request in expected["responses"]:
+        entries = [hp.Entry(item["op"], item["address"], item["data"] or 0, item["status"])
+                   for item in request["entries"]]
+        payload = hp.response_payload(request["sequence"], entries)
+        late = request["sequence"] > expected["program_requests"]
+        frames.append((expected["end_ns"] - 1000.0 if late else 40000.0 + 10000.0 * request["sequence"], payload))
+    reports = [bytes.fromhex(item["report"]) for item in expected["reports"]]
+    for batch, start in enumerate(range(0, len(reports), 3)):
+        chunk = reports[start:start + 3]
+        payload = struct.pack(">BBHHH", hp.MSG_REPORTS, 0, batch, len(chunk), 0) + b"".join(chunk)
+        deadline = min(item["deadline_ns"] for item in expected["reports"][start:start + 3])
+        frames.append((deadline - 1000.0, payload))
+    return tmp_path, expected, frames
+
+
+def write_log(path, frames, ended=True, engine=scenario.ENGINE_MAC):
+    with open(path / "tb_frames.txt", "w") as handle:
+        for time_ns, payload in frames:
+            raw = hp.ethernet_frame(scenario.HOST_MAC, engine, payload)
+            handle.write(f"frame {time_ns * 1000.0:.0f} 0 {raw.hex()}\n")
+        if ended:
+            handle.write("end 0 0 0 0 0\n")
+
+
+def verdict(path):
+    checker = Checker(str(path))
+    checker.check()
+    return checker.failures
+
+
+def test_clean_log_passes(run):
+    path, _, frames = run
+    write_log(path, frames)
+    assert verdict(path) == []
+
+
+def test_changed_report_field_is_named(run):
+    path, expected, frames = run
+    time_ns, payload = frames[-1]
+    damaged = bytearray(payload)
+    damaged[8 + 11] ^= 0x40          # word 2, SINR low byte of the first report
+    frames[-1] = (time_ns, bytes(damaged))
+    write_log(path, frames)
+    failures = verdict(path)
+    assert len(failures) == 1 and "field sinr" in failures[0] and "estimator" in failures[0]
+
+
+def test_missing_and_extra_reports(run):
+    path, expected, frames = run
+    time_ns, payload = frames[-1]
+    damaged = bytearray(payload)
+    damaged[8] ^= 0x80               # user number of the first report
+    frames[-1] = (time_ns, bytes(damaged))
+    write_log(path, frames)
+    failures = verdict(path)
+    assert any(line.startswith("extra report") for line in failures)
+    assert any(line.startswith("missing report") for line in failures)
+
+
+def test_latency_tolerance(run):
+    path, expected, frames = run
+    time_ns, payload = frames[-1]
+    changed = bytearray(payload)
+    latency = int.from_bytes(changed[8 + 22:8 + 24], "big")
+    changed[8 + 22:8 + 24] = (latency + expected["latency_tolerance"]).to_bytes(2, "big")
+    frames[-1] = (time_ns, bytes(changed))
+    write_log(path, frames)
+    assert verdict(path) == []
+    changed[8 + 22:8 + 24] = (latency + expected["latency_tolerance"] + 1).to_bytes(2, "big")
+    frames[-1] = (time_ns, bytes(changed))
+    write_log(path, frames)
+    assert any("field latency" in line for line in verdict(path))
+
+
+def test_late_report(run):
+    path, expected, frames = run
+    time_ns, payload = frames[-1]
+    frames[-1] = (time_ns + 2.0e6, payload)
+    write_log(path, frames)
+    assert any("after its deadline" in line for line in verdict(path))
+
+
+def test_bad_response_status(run):
+    path, expected, frames = run
+    time_ns, payload = frames[0]
+    damaged = bytearray(payload)
+    damaged[8 + 1] = hp.STATUS_BUSY
+    frames[0] = (time_ns, bytes(damaged))
+    write_log(path, frames)
+    assert any("status BUSY" in line for line in verdict(path))
+
+
+def test_unfinished_run_and_wrong_address(run):
+    path, expected, frames = run
+    write_log(path, frames, ended=False, engine="02:00:00:00:00:99")
+    failures = verdict(path)
+    assert any("did not reach its end time" in line for line in failures)
+    assert any("should be" in line and "sent to" in line for line in failures)
