@@ -59,7 +59,7 @@ module lane (
     // Frame tags
     // A frame's tag is taken at its first input position and handed to the
     // transform output one frame later. The correlation and transform
-    // together take 1,066 cycles, which is one frame and 42 cycles, so at
+    // together take 1,076 cycles, which is one frame and 52 cycles, so at
     // the last output position of a frame the older of the two held tags
     // belongs to the frame that starts next.
     reg [8:0] tag_new, tag_old, tag_out;

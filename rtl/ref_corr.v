@@ -5,8 +5,9 @@
 `default_nettype none
 
 module ref_corr #(
-    parameter COS_FILE = "rtl/tables/ref_cos.hex",
-    parameter SIN_FILE = "rtl/tables/ref_sin.hex"
+    parameter COS_FILE   = "rtl/tables/ref_cos.hex",
+    parameter SIN_FILE   = "rtl/tables/ref_sin.hex",
+    parameter TAPER_FILE = "rtl/tables/ref_taper.hex"
 ) (
     input  wire               clk,
     input  wire               lane_valid,
@@ -26,6 +27,7 @@ module ref_corr #(
     reg               first_1, keep_1;
     reg signed [11:0] xi_1, xq_1;
     reg [31:0]        p0_1, d1_1, d2_1;
+    reg [10:0]        count_1;
 
     always @(posedge clk) begin
         pos_1   <= lane_pos;
@@ -36,6 +38,7 @@ module ref_corr #(
         p0_1    <= desc_p0;
         d1_1    <= desc_d1;
         d2_1    <= desc_d2;
+        count_1 <= lane_n;
     end
 
     // Phase recursion
@@ -131,14 +134,129 @@ module ref_corr #(
         end
     endfunction
 
+    reg [9:0]         pos_7;
+    reg signed [17:0] corr_re, corr_im;
+
     always @(posedge clk) begin
-        out_pos <= pos_6;
-        out_re  <= keep_6 ? sat18(round_re) : 18'sd0;
-        out_im  <= keep_6 ? sat18(round_im) : 18'sd0;
+        pos_7   <= pos_6;
+        corr_re <= keep_6 ? sat18(round_re) : 18'sd0;
+        corr_im <= keep_6 ? sat18(round_im) : 18'sd0;
+    end
+
+    // Taper step
+    // The taper index floor((2n + 1) * 512 / N) advances by 1024 / N per
+    // element. The quotient and remainder of 512 / N are found bit-serially
+    // at frame positions 0 to 9, and the index then runs as a quotient and
+    // remainder pair from position 12 on. The remainder is kept as r + b - N
+    // (b = 1024 mod N), so its sign decides the carry into the index straight
+    // from a register.
+    reg  [10:0] divide_rem;
+    reg  [9:0]  divide_quo;
+    wire [10:0] trial    = {divide_rem[9:0], 1'b0};
+    wire        trial_ge = (trial >= count_1);
+
+    always @(posedge clk) begin
+        if (pos_1 == 10'd0) begin
+            divide_rem <= (count_1 <= 11'd1) ? 11'd0 : 11'd1;
+            divide_quo <= {9'd0, count_1 <= 11'd1};
+        end else if (pos_1 <= 10'd9) begin
+            divide_rem <= trial_ge ? trial - count_1 : trial;
+            divide_quo <= {divide_quo[8:0], trial_ge};
+        end
+    end
+
+    wire signed [12:0] twice_less = {1'b0, divide_rem, 1'b0} - {2'b00, count_1};
+    wire signed [12:0] twice_back = twice_less - {2'b00, count_1};
+    wire               twice_ge   = !twice_less[12];
+    reg  [9:0]         step_quo;
+    reg  signed [11:0] step_rem, step_back;
+    reg  [9:0]         taper_index;
+    reg  signed [11:0] taper_excess;
+    wire               taper_wrap = !taper_excess[11];
+
+    always @(posedge clk) begin
+        if (pos_1 == 10'd10) begin
+            step_quo  <= {divide_quo[8:0], twice_ge};
+            step_rem  <= twice_ge ? twice_less[11:0] : {divide_rem, 1'b0};
+            step_back <= twice_ge ? twice_back[11:0] : twice_less[11:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pos_1 == 10'd11) begin
+            taper_index  <= divide_quo;
+            taper_excess <= {1'b0, divide_rem} + step_back;
+        end else begin
+            taper_index  <= taper_index + step_quo + {9'd0, taper_wrap};
+            taper_excess <= taper_excess + (taper_wrap ? step_back : step_rem);
+        end
+    end
+
+    // Taper ROM
+    reg [15:0] taper_table [0:1023];
+
+    initial
+        $readmemh(TAPER_FILE, taper_table);
+
+    reg [15:0] weight_rom;
+
+    always @(posedge clk)
+        weight_rom <= taper_table[taper_index];
+
+    // Align the correlation with its weight
+    // The weight of element n leaves the ROM 14 cycles after the element
+    // entered, seven cycles after its correlation, so the correlation waits
+    // in a short register chain.
+    localparam integer WAIT = 7;
+
+    reg [9:0]         wait_pos [0:WAIT-1];
+    reg signed [17:0] wait_re  [0:WAIT-1];
+    reg signed [17:0] wait_im  [0:WAIT-1];
+    integer k;
+
+    always @(posedge clk) begin
+        wait_pos[0] <= pos_7;
+        wait_re[0]  <= corr_re;
+        wait_im[0]  <= corr_im;
+        for (k = 1; k < WAIT; k = k + 1) begin
+            wait_pos[k] <= wait_pos[k-1];
+            wait_re[k]  <= wait_re[k-1];
+            wait_im[k]  <= wait_im[k-1];
+        end
+    end
+
+    // Taper multiply
+    reg [9:0]         pos_t1, pos_t2;
+    reg signed [17:0] taper_re, taper_im;
+    reg signed [16:0] weight;
+    reg signed [34:0] weighted_re, weighted_im;
+
+    always @(posedge clk) begin
+        pos_t1      <= wait_pos[WAIT-1];
+        taper_re    <= wait_re[WAIT-1];
+        taper_im    <= wait_im[WAIT-1];
+        weight      <= {1'b0, weight_rom};
+        pos_t2      <= pos_t1;
+        weighted_re <= taper_re * weight;
+        weighted_im <= taper_im * weight;
+    end
+
+    // Round by 2^16
+    // The weight is below one, so the rounded product always fits 18 bits.
+    wire signed [19:0] taper_half_re = weighted_re[34:15] + 20'sd1;
+    wire signed [19:0] taper_half_im = weighted_im[34:15] + 20'sd1;
+
+    always @(posedge clk) begin
+        out_pos <= pos_t2;
+        out_re  <= taper_half_re[18:1];
+        out_im  <= taper_half_im[18:1];
     end
 
     // verilator lint_off UNUSEDSIGNAL
-    wire unused = &{1'b0, full_re[8:0], full_im[8:0], half_re[0], half_im[0]};
+    wire unused = &{1'b0, full_re[8:0], full_im[8:0], half_re[0], half_im[0],
+                    weighted_re[14:0], weighted_im[14:0], taper_half_re[19],
+                    taper_half_re[0], taper_half_im[19], taper_half_im[0],
+                    twice_back[12]};
     // verilator lint_on UNUSEDSIGNAL
 
 endmodule

@@ -42,25 +42,25 @@ Lane timing
 ===========
 
 The latency of each unit is fixed and is given below. The B-frame input with
-``lane_pos`` equal to t gives output t exactly 1,070 cycles later, so in every
-cycle ``sum_t`` equals ``lane_pos`` minus 1,070 modulo 1,024. The burst of a
-symbol therefore starts at ``lane_pos`` 46 of the grid frame after its B frame
-and ends at position 45 of the frame after that.
+``lane_pos`` equal to t gives output t exactly 1,080 cycles later, so in every
+cycle ``sum_t`` equals ``lane_pos`` minus 1,080 modulo 1,024. The burst of a
+symbol therefore starts at ``lane_pos`` 56 of the grid frame after its B frame
+and ends at position 55 of the frame after that.
 
 ===================  ==============  ======================================
 Unit                 Latency cycles  Made up of
 ===================  ==============  ======================================
-``ref_corr``         7               input, phase, ROM, operand, product,
-                                     sum and rounding registers
+``ref_corr``         17              10 for the correlation, 7 for the
+                                     taper
 ``fft1024``          1,059           1,023 in the feedback delays and 36
                                      pipeline registers
 ``power_combine``    4               square, power, align and sum registers
-Lane (``LAT_LANE``)  1,070
+Lane (``LAT_LANE``)  1,080
 ===================  ==============  ======================================
 
 The symbol tag (valid, frame, index and bank) is taken when ``lane_pos`` is 0
-and held in a two-entry queue. Correlation and transform together take 1,066
-cycles, which is one frame and 42 cycles, so at transform output position
+and held in a two-entry queue. Correlation and transform together take 1,076
+cycles, which is one frame and 52 cycles, so at transform output position
 1,023 the older entry belongs to the frame whose output starts in the next
 cycle and is handed to ``power_combine`` there.
 
@@ -81,8 +81,20 @@ sine ROM of 16-bit values, read from the generated tables ``ref_cos.hex`` and
 
 The conjugate product uses four multipliers on registered operands (12-bit
 element by 16-bit reference). Each sum is rounded by 2^10 and saturated to 18
-bits. The output is forced to zero for n at or above N and in frames without
+bits. The result is forced to zero for n at or above N and in frames without
 ``lane_valid``, so the transform always sees a zero-filled 1,024-point frame.
+
+The correlation is then weighted by a raised-cosine taper over the N occupied
+elements. Element n takes the weight w = T[floor((2n + 1) x 512 / N)] from a
+1,024 x 16 ROM read from ``ref_taper.hex``, and the output is the product
+rounded by 2^16. The weight is below one, so the result needs no saturation.
+The index advances by 1,024 / N per element, which is not an integer in
+general. The quotient and remainder of 512 / N are found by a bit-serial
+divider at frame positions 0 to 9, and the index is then stepped as a
+quotient and remainder pair, so no divider runs per element. The weight of
+element n is ready seven cycles after its correlation, and the correlation
+waits for it in a register chain. N is held with the index, because the last
+elements of a frame are weighted after the next frame's N has arrived.
 
 Transform structure
 ===================
@@ -171,16 +183,17 @@ memories of one lane are listed below.
 Unit               Memory                             DP16KD  DPR16X4
 =================  =================================  ======  ========
 ``ref_corr``       cosine and sine ROM, 1,024 x 16    2       0
+``ref_corr``       taper ROM, 1,024 x 16              1       0
 ``fft1024``        delays of 512, 256 and 128         3       0
 ``fft1024``        delays of 64, 32 and 16            0       63
 ``fft1024``        twiddle ROMs, 2 x 1,024 x 36       4       0
 ``power_combine``  A-frame power, 1,024 x 36          2       0
-Lane                                                  11      63
+Lane                                                  12      63
 =================  =================================  ======  ========
 
-Each lane uses 22 MULT18X18D: four in ``ref_corr``, four in each of the
-four twiddle multipliers and two in ``power_combine``. The four lanes take 44
-block RAMs and 88 multipliers.
+Each lane uses 24 MULT18X18D: four for the conjugate product and two for the
+taper in ``ref_corr``, four in each of the four twiddle multipliers and two in
+``power_combine``. The four lanes take 48 block RAMs and 96 multipliers.
 
 Power combiner
 ==============

@@ -19,7 +19,7 @@ from model.ref_corr import ref_corr  # noqa: E402
 
 SIZE = 1024
 LAT_FFT = 1059
-LAT_LANE = 1070
+LAT_LANE = 1080
 
 
 def run(binary, stimulus, lines, output):
@@ -140,6 +140,8 @@ def lane_schedule(rng):
     plan += [("A", cut), ("B", cut), ("reset", None)]
     symbol(42, 1, 1024)
     symbol(43, 0, 960, tail="garbage")
+    for index, count in enumerate((2, 3, 1023, 513, 100)):
+        symbol(50 + index, index & 1, count, tail="garbage")
     plan += [("idle", None)] * 3
     return plan
 
@@ -218,7 +220,7 @@ def main():
     rng = np.random.default_rng(args.seed)
     failures = check_transform(args.fft, args.work, rng)
     failures += check_lane(args.lane, args.work, rng)
-    for line in failures[:20]:
+    for line in failures[:int(os.environ.get("CHECK_LANE_SHOW", "20"))]:
         print("FAIL " + line)
     if failures:
         print("check_lane: %d failures" % len(failures))
