@@ -16,6 +16,7 @@ from model import power
 from model.estimator import estimate
 from model.fft1024 import fft1024
 from model.profile_acc import FULL, RowUpdate, apply_rows, new_store
+from model.kernel import TAPER
 from model.ref_corr import phase_sequence, ref_corr
 from model.window_map import shift_rule
 
@@ -41,8 +42,11 @@ class Scenario:
     symbols_per_slot: int = 1
     level: float = LEVEL_RMS
     shift: object = "rule"            # "rule" or a fixed shift
-    periods: int = 12
+    periods: int = 128
     sinr_points: list = field(default_factory=lambda: list(SINR_POINTS))
+    taper: object = TAPER
+    narrow_guard: bool = True
+    judged: bool = True
 
 
 def scenarios():
@@ -56,15 +60,20 @@ def scenarios():
         Scenario("ports4", "4 users with four ports each in windows w, w+4, w+8, w+12",
                  [1024], [[w, w + 4, w + 8, w + 12] for w in range(4)]),
         Scenario("mixed", "4-slot period with 72, 72, 72 and 576 REs, 8 users",
-                 [72, 72, 72, 576], [[2 * w] for w in range(8)], periods=6),
+                 [72, 72, 72, 576], [[2 * w] for w in range(8)], periods=128),
         Scenario("narrow", "8 users, N = 144, four slots", [144] * 4, [[2 * w] for w in range(8)],
-                 periods=6),
+                 periods=128),
+        Scenario("base-untapered", "16 users, N = 1,024, without the taper", [1024], every,
+                 taper=None, judged=False),
+        Scenario("mixed-neff", "mixed widths with the guard taken from N_eff",
+                 [72, 72, 72, 576], [[2 * w] for w in range(8)], narrow_guard=False,
+                 judged=False),
     ]
 
 
 # ---- one period ---------------------------------------------------------------------------
 
-def _symbol_totals(rng, width, gains, delays, windows, noise, level):
+def _symbol_totals(rng, width, gains, delays, windows, noise, level, taper):
     """Combined 39-bit totals of one symbol as (window, bin)."""
     n = np.arange(width)
     sequence = np.exp(2j * np.pi * phase_sequence(width, P0, D1, D2) / 2.0 ** 32)
@@ -84,7 +93,7 @@ def _symbol_totals(rng, width, gains, delays, windows, noise, level):
     x_q = np.clip(np.round(received.imag * gain), -2048, 2047).astype(np.int64)
 
     # lanes
-    out_re, out_im = fft1024(*ref_corr(x_i, x_q, width, P0, D1, D2))
+    out_re, out_im = fft1024(*ref_corr(x_i, x_q, width, P0, D1, D2, taper=taper))
     bin_power = power.bin_power(out_re, out_im)
     lanes = power.lane_sum(bin_power[0::2], bin_power[1::2])
     total = power.combine(lanes, [True] * 4)
@@ -111,7 +120,8 @@ def run_period(scenario, sinr_db, seed):
     count = len(scenario.widths) * scenario.symbols_per_slot
     for symbol in range(count):
         width = scenario.widths[symbol // scenario.symbols_per_slot]
-        totals = _symbol_totals(rng, width, gains, delays, scenario.users, noise, scenario.level)
+        totals = _symbol_totals(rng, width, gains, delays, scenario.users, noise, scenario.level,
+                                scenario.taper)
         sum_an += ANTENNAS * width
         sum_an2 += ANTENNAS * width * width
         rows = []
@@ -125,7 +135,8 @@ def run_period(scenario, sinr_db, seed):
 
     results = []
     for emit in emits:
-        result = estimate(emit.values, shift, sum_an, sum_an2, n_min=min(scenario.widths))
+        result = estimate(emit.values, shift, sum_an, sum_an2, taper=scenario.taper,
+                          n_min=min(scenario.widths) if scenario.narrow_guard else None)
         user_ports = len(scenario.users[emit.user])
         true_sinr = np.mean(np.sum(np.abs(gains[emit.user][:user_ports]) ** 2, axis=1)) / noise ** 2
         results.append((result.delay / 1024.0 - delays[emit.user],
@@ -146,6 +157,15 @@ def full_scale_rows(shift, seed=7):
     scenario = Scenario("full", "", [1024] * 16, [[w] for w in range(16)], symbols_per_slot=44,
                         level=FULL_SCALE_RMS, shift=shift)
     return run_period(scenario, 10, seed)
+
+
+# ---- delay bound ----------------------------------------------------------------------------
+
+def delay_bound(widths, sinr_db):
+    """Cramer-Rao bound of the delay in bins for untapered flat pilots, combined SINR."""
+    ratio = 10 ** (sinr_db / 10)
+    information = sum(2 * ratio * (2 * np.pi / 1024) ** 2 * n * (n * n - 1) / 12 for n in widths)
+    return float(1 / np.sqrt(information))
 
 
 # ---- capture stamp error ------------------------------------------------------------------
@@ -185,9 +205,14 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
     add("# Accuracy study")
     add("")
     add("The bit-exact model was run on synthetic pilots by `make accuracy` at commit "
-        "%s, on %d worker processes in %.0f s. Each point accumulates whole periods "
+        "%s, on %d worker processes in %.0f s. The scenarios and bars are fixed in "
+        "`model/accuracy.py`. Each point accumulates whole periods "
         "of the listed scenario through ref_corr (with the taper), the transform, power "
         "combining, the per-user shift, the accumulator and the estimator." % (commit, workers, seconds))
+    add("")
+    add("The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the "
+        "scenario's widths at the combined SINR of the row. The adopted taper raises it by a "
+        "few tens of percent.")
     add("")
     add("Every antenna sees additive white Gaussian noise and an independent complex Gaussian "
         "gain per user and port, fixed over the period. The front end quantizes each element to "
@@ -199,14 +224,14 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
     add("")
 
     misses = []
-    for scenario in scenarios():
+    for scenario in [item for item in scenarios() if item.judged]:
         add("## %s" % scenario.title)
         add("")
         add("The errors of scenario `%s` are listed below, over %d periods per point." %
             (scenario.name, periods.get(scenario.name, scenario.periods)))
         add("")
-        add("| SINR (dB) | Rows | Delay RMS (bins) | SINR RMS (dB) | SINR bias (dB) | Detected | Result |")
-        add("|---:|---:|---:|---:|---:|---:|---|")
+        add("| SINR (dB) | Rows | Delay RMS (bins) | Bound (bins) | SINR RMS (dB) | SINR bias (dB) | Detected | Result |")
+        add("|---:|---:|---:|---:|---:|---:|---:|---|")
         for sinr_db in scenario.sinr_points:
             rows = results[(scenario.name, sinr_db)]
             delay = _rms([r[0] for r in rows])
@@ -219,16 +244,35 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
             if not sinr < SINR_BAR:
                 verdict.append("SINR miss")
             if verdict:
-                misses.append((scenario.name, sinr_db, ", ".join(verdict), delay, sinr))
-            add("| %d | %d | %.3f | %.2f | %+.2f | %.2f | %s |" %
-                (sinr_db, len(rows), delay, sinr, bias, detected, ", ".join(verdict) or "pass"))
+                misses.append((scenario, sinr_db, ", ".join(verdict), delay, sinr))
+            bound = delay_bound(scenario.widths * scenario.symbols_per_slot, sinr_db)
+            add("| %d | %d | %.3f | %.3f | %.2f | %+.2f | %.2f | %s |" %
+                (sinr_db, len(rows), delay, bound, sinr, bias, detected, ", ".join(verdict) or "pass"))
         add("")
+
+    add("## Before and after")
+    add("")
+    add("Two design choices were taken from this study. The pilot taper in ref_corr keeps the "
+        "sidelobes of a user and of its neighbours out of the noise floor, and the noise-floor "
+        "guard follows the narrowest pilot width of the period instead of N_eff. The SINR RMS "
+        "error and bias (dB) without and with each choice are listed below.")
+    add("")
+    add("| SINR (dB) | Untapered | Tapered | Guard from N_eff | Guard from narrowest N |")
+    add("|---:|---:|---:|---:|---:|")
+    for sinr_db in SINR_POINTS:
+        cells = []
+        for name in ("base-untapered", "base", "mixed-neff", "mixed"):
+            rows = results[(name, sinr_db)]
+            cells.append("%.2f (%+.2f)" % (_rms([r[1] for r in rows]), np.mean([r[1] for r in rows])))
+        add("| %d | %s |" % (sinr_db, " | ".join(cells)))
+    add("")
 
     add("## Full load and full scale")
     add("")
-    add("A 16-slot period of 44 symbols per slot (704 updates per word) was run at 20 dB with the "
-        "front end at %d LSB RMS. The largest word and the errors are listed below for the "
-        "shift rule and for no shift." % FULL_SCALE_RMS)
+    add("A 16-slot period of 44 symbols per 1 ms slot (704 updates per word) was run at 10 dB "
+        "with the front end at %d LSB RMS, where about 5 %% of the elements clip. The shift rule "
+        "gives sh = ceil(log2(704)) - 1 = %d. The largest word and the errors are listed below "
+        "for the rule and for no shift." % (FULL_SCALE_RMS, rule_shift))
     add("")
     add("| Shift | Largest word | Saturated words | Delay RMS (bins) | SINR RMS (dB) |")
     add("|---|---:|---:|---:|---:|")
@@ -242,7 +286,7 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
 
     add("## Capture stamp error")
     add("")
-    add("The stamp does not enter the delay, which is referenced to the front end's FFT window, "
+    add("These figures are computed, not simulated. The stamp does not enter the delay, which is referenced to the front end's FFT window, "
         "so the figures above hold for every slot setting in bins. The stamp's own error is "
         "listed below in bins for each slot setting and comb, as the RMS of its 5 ns "
         "quantization and the drift of a 100 ppm clock over one slot.")
@@ -258,10 +302,19 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
     if misses:
         add("The points below miss a bar.")
         add("")
-        add("| Scenario | SINR (dB) | Bar | Delay RMS (bins) | SINR RMS (dB) |")
-        add("|---|---:|---|---:|---:|")
-        for name, sinr_db, verdict, delay, sinr in misses:
-            add("| %s | %d | %s | %.3f | %.2f |" % (name, sinr_db, verdict, delay, sinr))
+        add("| Scenario | SINR (dB) | Bar | Delay RMS (bins) | SINR RMS (dB) | Cause |")
+        add("|---|---:|---|---:|---:|---|")
+        for scenario, sinr_db, verdict, delay, sinr in misses:
+            widths = scenario.widths * scenario.symbols_per_slot
+            causes = []
+            if "delay" in verdict:
+                causes.append("pilot of %d REs over %d symbol(s), untapered bound %.3f bin" %
+                              (min(widths), len(widths), delay_bound(widths, sinr_db)))
+            if "SINR" in verdict:
+                causes.append("noise of the peak bin, %d REs over %d symbol(s)" %
+                              (min(widths), len(widths)))
+            add("| %s | %d | %s | %.3f | %.2f | %s |" %
+                (scenario.name, sinr_db, verdict, delay, sinr, ", ".join(causes)))
     else:
         add("No point misses a bar.")
     add("")
