@@ -58,6 +58,12 @@ that half width, rounded up, plus one bin and limited to 24, so the first
 sidelobe stays out of the floor. D is half the main-lobe half width, between
 1 and 15, so that the three interpolation bins stay on the main lobe.
 
+The guard G is taken from the class of the narrowest pilot width of the
+period, c_min = min(n_min >> 6, 15), where n_min travels with the row's
+metadata. A period that mixes widths (72 and 576 REs, for example) then keeps
+the wide main lobe of its narrow symbols out of the floor, while D and the
+tables still follow N_eff.
+
 The noise floor is the mean of the bins outside the guard. With lo =
 max(0, p - G) and hi = min(63, p + G), the inner sum I is the sum of V[lo] to
 V[hi], and
