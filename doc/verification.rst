@@ -226,7 +226,8 @@ support yet, and is listed by the runner without being run.
                                              USER_RELEASE (reason 3)
    ``ta_confirm``            CI      ready   command confirmed nine slots after the proposal, taking
                                              effect in the middle of a period, user moves by the step
-   ``link_clock_stop``       CI      open    link register read refused with the link clock stopped
+   ``link_clock_stop``       CI      ready   left link clock stopped for 100 us: its register read and
+                                             write refused, the right link answered, left link back
    ``link_drop_rejoin``      CI      open    right link dropped and rejoined 0, 2 and 4 us behind,
                                              double drop, reduced-antenna flag
    ``domain_resets``         CI      open    each domain reset alone in mid-traffic, access in the
@@ -281,7 +282,7 @@ of the flow, and have no top-level case.
    R6       ``drift_skew`` (2 us lag), ``link_drop_rejoin``  open
    R7       ``map_rewrite``                             open
    R8       ``crc_null``, ``missing_symbols``           ready, open
-   R9       ``link_clock_stop``, ``domain_resets``      open
+   R9       ``link_clock_stop``, ``domain_resets``      ready, open
    R10      ``domain_resets``                           open
    R11      ``full_scale_ci``, ``full_scale_16``        ready
    =======  ==========================================  ========

@@ -111,6 +111,7 @@ class Case:
     crc_errors: list = field(default_factory=list)     # [(slot, index, "l" or "r"), ...]
     random_access: list = field(default_factory=list)  # [(slot, offset_us, n), ...]
     actions: list = field(default_factory=list)
+    stops: list = field(default_factory=list)          # [(side, slot, at_us, length_us), ...]
 
 
 def load_case(path):
@@ -126,6 +127,7 @@ def load_case(path):
     case = Case(name=name, symbols=symbols, users=users, actions=actions, **raw)
     case.crc_errors = [tuple(item) for item in case.crc_errors]
     case.random_access = [tuple(item) for item in case.random_access]
+    case.stops = [tuple(item) for item in case.stops]
     return case
 
 
@@ -390,13 +392,17 @@ class Scenario:
                        for action in case.actions if action["slot"] == slot]
             events += [(self.slot_start_ns(slot) + offset_us * 1000.0, 2, (n, offset_us))
                        for ra_slot, offset_us, n in case.random_access if ra_slot == slot]
+            events += [(self.slot_start_ns(slot) + at_us * 1000.0, 3, (side, at_us, length_us))
+                       for side, stop_slot, at_us, length_us in case.stops if stop_slot == slot]
             for _, kind, item in sorted(events, key=lambda event: (event[0], event[1])):
                 if kind == 0:
                     self.action(engine, slot, item)
                 elif kind == 1:
                     self.symbol(engine, slot, item)
-                else:
+                elif kind == 2:
                     self.random_access(slot, *item)
+                else:
+                    self.stop_clock(slot, *item)
             for batch in engine.slot_end(slot, 1):
                 self.apply(batch, self.slot_start_ns(slot + 1))
 
@@ -436,6 +442,16 @@ class Scenario:
         """Bins the user has advanced its timing by, from confirmed commands."""
         return sum(step / 64.0 for command_user, effective, step in self.commands
                    if command_user == user and ((slot - effective) & 0xFFFF) < 0x8000)
+
+    def stop_clock(self, slot, side, at_us, length_us):
+        """Hold one link's forwarded clock for a while, data frozen."""
+        clock = self.clock[side]
+        start_ns = self.slot_start_ns(slot) + at_us * 1000.0
+        first = clock.element_at(start_ns * 1000.0)
+        last = clock.element_at((start_ns + length_us * 1000.0) * 1000.0)
+        self.stream[side].idle_until(first)
+        self.stream[side].stop(last - first)
+        self.notes.append(f"link {side} clock stopped in slot {slot} for {length_us} us")
 
     def random_access(self, slot, n, offset_us):
         """A random-access symbol on both links, dropped by the engine."""
@@ -526,8 +542,8 @@ class Scenario:
         self.build_traffic()
         if self.symbols_sent:
             self.read_link_counters()
-        self.end_ns = max(self.last_traffic_ns, self.slot_start_ns(self.case.first_slot)) \
-            + self.case.tail_us * 1000.0
+        self.end_ns = max(self.last_traffic_ns + self.case.tail_us * 1000.0,
+                          self.slot_start_ns(self.case.first_slot + self.case.traffic_slots))
         for side in "lr":
             self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
         self.host_lines.append("end")
