@@ -211,8 +211,8 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         "combining, the per-user shift, the accumulator and the estimator." % (commit, workers, seconds))
     add("")
     add("The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the "
-        "scenario's widths at the combined SINR of the row. The adopted taper raises it by a "
-        "few tens of percent.")
+        "scenario's widths at the combined SINR of the row. It leaves out the loss of the "
+        "taper and is given to show how close a miss is to the physical limit.")
     add("")
     add("Every antenna sees additive white Gaussian noise and an independent complex Gaussian "
         "gain per user and port, fixed over the period. The front end quantizes each element to "
