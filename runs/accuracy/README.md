@@ -1,8 +1,8 @@
 # Accuracy study
 
-The bit-exact model was run on synthetic pilots by `make accuracy` at commit 5bc4b52, on 15 worker processes in 41 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
+The bit-exact model was run on synthetic pilots by `make accuracy` at commit 07c44dd, on 15 worker processes in 43 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
 
-The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the scenario's widths at the combined SINR of the row. The adopted taper raises it by a few tens of percent.
+The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the scenario's widths at the combined SINR of the row. It leaves out the loss of the taper and is given to show how close a miss is to the physical limit.
 
 Every antenna sees additive white Gaussian noise and an independent complex Gaussian gain per user and port, fixed over the period. The front end quantizes each element to 12 bits with the composite signal at 512 LSB RMS (about 12 dB below full scale). Delays are uniform between bins 8 and 24 of the window. SINR is the per-RE SINR after combining the eight antennas, and the reference is the realized value of each period. The bars are a delay RMS error below 1/8 bin at 0 dB and above and an SINR RMS error below 1 dB from -5 to 20 dB.
 
