@@ -161,9 +161,9 @@ def full_scale_rows(shift, seed=7):
 
 # ---- delay bound ----------------------------------------------------------------------------
 
-def delay_bound(widths, sinr_db):
+def delay_bound(widths, sinr_db, ports=1):
     """Cramer-Rao bound of the delay in bins for untapered flat pilots, combined SINR."""
-    ratio = 10 ** (sinr_db / 10)
+    ratio = ports * 10 ** (sinr_db / 10)
     information = sum(2 * ratio * (2 * np.pi / 1024) ** 2 * n * (n * n - 1) / 12 for n in widths)
     return float(1 / np.sqrt(information))
 
@@ -211,7 +211,7 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         "combining, the per-user shift, the accumulator and the estimator." % (commit, workers, seconds))
     add("")
     add("The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the "
-        "scenario's widths at the combined SINR of the row. It leaves out the loss of the "
+        "scenario's widths and ports at the combined SINR of the row. It leaves out the loss of the "
         "taper and is given to show how close a miss is to the physical limit.")
     add("")
     add("Every antenna sees additive white Gaussian noise and an independent complex Gaussian "
@@ -245,7 +245,8 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
                 verdict.append("SINR miss")
             if verdict:
                 misses.append((scenario, sinr_db, ", ".join(verdict), delay, sinr))
-            bound = delay_bound(scenario.widths * scenario.symbols_per_slot, sinr_db)
+            bound = delay_bound(scenario.widths * scenario.symbols_per_slot, sinr_db,
+                                len(scenario.users[0]))
             add("| %d | %d | %.3f | %.3f | %.2f | %+.2f | %.2f | %s |" %
                 (sinr_db, len(rows), delay, bound, sinr, bias, detected, ", ".join(verdict) or "pass"))
         add("")
@@ -270,7 +271,8 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
     add("## Full load and full scale")
     add("")
     add("A 16-slot period of 44 symbols per 1 ms slot (704 updates per word) was run at 10 dB "
-        "with the front end at %d LSB RMS, where about 5 %% of the elements clip. The shift rule "
+        "with the front end at %d LSB RMS, where a Gaussian signal clips about 4.6 %% of the I "
+        "and Q values. The shift rule "
         "gives sh = ceil(log2(704)) - 1 = %d. The largest word and the errors are listed below "
         "for the rule and for no shift." % (FULL_SCALE_RMS, rule_shift))
     add("")
