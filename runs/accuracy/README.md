@@ -1,8 +1,8 @@
 # Accuracy study
 
-The bit-exact model was run on synthetic pilots by `make accuracy` at commit 07c44dd, on 15 worker processes in 43 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
+The bit-exact model was run on synthetic pilots by `make accuracy` at commit b8aa2df, on 15 worker processes in 40 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
 
-The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the scenario's widths at the combined SINR of the row. It leaves out the loss of the taper and is given to show how close a miss is to the physical limit.
+The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the scenario's widths and ports at the combined SINR of the row. It leaves out the loss of the taper and is given to show how close a miss is to the physical limit.
 
 Every antenna sees additive white Gaussian noise and an independent complex Gaussian gain per user and port, fixed over the period. The front end quantizes each element to 12 bits with the composite signal at 512 LSB RMS (about 12 dB below full scale). Delays are uniform between bins 8 and 24 of the window. SINR is the per-RE SINR after combining the eight antennas, and the reference is the realized value of each period. The bars are a delay RMS error below 1/8 bin at 0 dB and above and an SINR RMS error below 1 dB from -5 to 20 dB.
 
@@ -51,10 +51,10 @@ The errors of scenario `ports` are listed below, over 128 periods per point.
 
 | SINR (dB) | Rows | Delay RMS (bins) | Bound (bins) | SINR RMS (dB) | SINR bias (dB) | Detected | Result |
 |---:|---:|---:|---:|---:|---:|---:|---|
-| -5 | 1024 | 0.028 | 0.022 | 0.37 | +0.00 | 1.00 | pass |
-| 0 | 1024 | 0.015 | 0.012 | 0.26 | -0.00 | 1.00 | pass |
-| 5 | 1024 | 0.009 | 0.007 | 0.23 | +0.01 | 1.00 | pass |
-| 10 | 1024 | 0.005 | 0.004 | 0.21 | -0.01 | 1.00 | pass |
+| -5 | 1024 | 0.028 | 0.015 | 0.37 | +0.00 | 1.00 | pass |
+| 0 | 1024 | 0.015 | 0.009 | 0.26 | -0.00 | 1.00 | pass |
+| 5 | 1024 | 0.009 | 0.005 | 0.23 | +0.01 | 1.00 | pass |
+| 10 | 1024 | 0.005 | 0.003 | 0.21 | -0.01 | 1.00 | pass |
 | 15 | 1024 | 0.003 | 0.002 | 0.20 | +0.01 | 1.00 | pass |
 | 20 | 1024 | 0.002 | 0.001 | 0.21 | -0.02 | 1.00 | pass |
 
@@ -64,11 +64,11 @@ The errors of scenario `ports4` are listed below, over 128 periods per point.
 
 | SINR (dB) | Rows | Delay RMS (bins) | Bound (bins) | SINR RMS (dB) | SINR bias (dB) | Detected | Result |
 |---:|---:|---:|---:|---:|---:|---:|---|
-| -5 | 512 | 0.020 | 0.022 | 0.27 | +0.02 | 1.00 | pass |
-| 0 | 512 | 0.012 | 0.012 | 0.18 | -0.00 | 1.00 | pass |
-| 5 | 512 | 0.006 | 0.007 | 0.17 | +0.00 | 1.00 | pass |
-| 10 | 512 | 0.003 | 0.004 | 0.15 | +0.00 | 1.00 | pass |
-| 15 | 512 | 0.002 | 0.002 | 0.15 | +0.00 | 1.00 | pass |
+| -5 | 512 | 0.020 | 0.011 | 0.27 | +0.02 | 1.00 | pass |
+| 0 | 512 | 0.012 | 0.006 | 0.18 | -0.00 | 1.00 | pass |
+| 5 | 512 | 0.006 | 0.003 | 0.17 | +0.00 | 1.00 | pass |
+| 10 | 512 | 0.003 | 0.002 | 0.15 | +0.00 | 1.00 | pass |
+| 15 | 512 | 0.002 | 0.001 | 0.15 | +0.00 | 1.00 | pass |
 | 20 | 512 | 0.001 | 0.001 | 0.14 | -0.02 | 1.00 | pass |
 
 ## 4-slot period with 72, 72, 72 and 576 REs, 8 users
@@ -112,7 +112,7 @@ Two design choices were taken from this study. The pilot taper in ref_corr keeps
 
 ## Full load and full scale
 
-A 16-slot period of 44 symbols per 1 ms slot (704 updates per word) was run at 10 dB with the front end at 1448 LSB RMS, where about 5 % of the elements clip. The shift rule gives sh = ceil(log2(704)) - 1 = 9. The largest word and the errors are listed below for the rule and for no shift.
+A 16-slot period of 44 symbols per 1 ms slot (704 updates per word) was run at 10 dB with the front end at 1448 LSB RMS, where a Gaussian signal clips about 4.6 % of the I and Q values. The shift rule gives sh = ceil(log2(704)) - 1 = 9. The largest word and the errors are listed below for the rule and for no shift.
 
 | Shift | Largest word | Saturated words | Delay RMS (bins) | SINR RMS (dB) |
 |---|---:|---:|---:|---:|
