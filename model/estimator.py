@@ -13,7 +13,6 @@ DB_PER_LOG2 = 3083
 ANTENNA_DB = {8: 2312, 4: 1541}
 SINR_NONE = -32768
 TAPER_LOG2 = {None: 0, "hann": 599}
-TAPER = tables.TAPER
 
 _LOG = tables.log_table()
 _KERNEL_TABLES = {}
