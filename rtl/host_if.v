@@ -354,12 +354,14 @@ module host_if #(
     // Dropped-report count for batch headers, restarted with the FIFO
     reg [15:0] dropped_count;
     reg [15:0] dropped_gray;
+    reg        dropped_event;
 
     always @(posedge clk_proc) begin
+        dropped_event <= report_drop && !report_write_in_reset;
         if (rst_proc || report_write_in_reset) begin
             dropped_count <= 16'd0;
             dropped_gray  <= 16'd0;
-        end else if (report_drop && dropped_count != 16'hFFFF) begin
+        end else if (dropped_event && dropped_count != 16'hFFFF) begin
             dropped_count <= dropped_count + 1'b1;
             dropped_gray  <= (dropped_count + 1'b1) ^ ((dropped_count + 1'b1) >> 1);
         end

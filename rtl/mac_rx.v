@@ -67,6 +67,7 @@ module mac_rx #(
     wire        type_next      = type_match &
                                  ((header_count == 4'd12) ? (rx_data == 8'h88) :
                                   (header_count == 4'd13) ? (rx_data == 8'hB5) : 1'b1);
+    reg  [9:0]  free_q;
     reg         room;
     wire        frame_ok       = (crc == CRC_RESIDUE) && !symbol_error && !too_long &&
                                  (payload_total >= 12'd50);
@@ -75,9 +76,12 @@ module mac_rx #(
     // Word being completed by the byte leaving the FCS delay line
     wire [31:0] word_next = {word[23:0], tail[31:24]};
 
-    // One word of margin covers the cycle of staleness
-    always @(posedge clk)
-        room <= !fifo_in_reset && ({1'b0, fifo_free} >= RESERVE);
+    // Two stages for timing; the FIFO is never written between frames, so
+    // the stale figure can only be low, and one spare word covers the status
+    always @(posedge clk) begin
+        free_q <= fifo_in_reset ? 10'd0 : fifo_free;
+        room   <= !fifo_in_reset && ({1'b0, free_q} >= RESERVE);
+    end
 
     always @(posedge clk) begin
         fifo_valid     <= 1'b0;

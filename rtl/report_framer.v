@@ -51,14 +51,17 @@ module report_framer #(
         end
     end
 
-    // Registered, so a batch can start one cycle late and count one report short
+    // The level is registered twice before use, so a batch can start two
+    // cycles late and count up to two reports short, never too many
+    reg [9:0] level_q;
     reg       ready_q;
     reg [5:0] count_q;
 
     always @(posedge clk) begin
-        ready_q <= !rst && !active && !fifo_in_reset && fifo_level != 10'd0 &&
-                   (fifo_level >= BATCH_LIMIT || elapsed >= {1'b0, flush_us});
-        count_q <= (fifo_level >= BATCH_LIMIT) ? BATCH_LIMIT[5:0] : fifo_level[5:0];
+        level_q <= fifo_in_reset ? 10'd0 : fifo_level;
+        ready_q <= !rst && !active && !fifo_in_reset && level_q != 10'd0 &&
+                   (level_q >= BATCH_LIMIT || elapsed >= {1'b0, flush_us});
+        count_q <= (level_q >= BATCH_LIMIT) ? BATCH_LIMIT[5:0] : level_q[5:0];
     end
 
     assign batch_ready = ready_q && !active;
@@ -74,49 +77,68 @@ module report_framer #(
     reg  [4:0]   byte_index;
     reg  [5:0]   remaining;
 
-    wire       header_end  = in_header && byte_index == 5'd7;
-    wire       report_end  = !in_header && byte_index == 5'd31;
-    wire       batch_end   = report_end && remaining == 6'd1;
-    wire       load_next   = header_end || (report_end && !batch_end);
+    // One report is fetched ahead into a register, so the FIFO read enable
+    // depends on registered state only and never on the byte being taken
+    reg  [255:0] next_report;
+    reg          next_full;
+    reg  [5:0]   to_fetch;
+
+    assign fifo_pop = active && !next_full && to_fetch != 6'd0 && fifo_valid;
+
+    wire header_end = in_header && byte_index == 5'd7;
+    wire report_end = !in_header && byte_index == 5'd31;
+    wire batch_end  = report_end && remaining == 6'd1;
+    wire load_next  = header_end || (report_end && !batch_end);
 
     // A FIFO reset mid-batch ends the frame early with a bad FCS
-    wire       aborting    = active && (fifo_in_reset || (load_next && !fifo_valid));
+    wire aborting   = active && (fifo_in_reset || (load_next && !next_full));
 
     assign byte_data  = aborting ? 8'h00 : in_header ? header_shift[63:56] : report_shift[255:248];
     assign byte_last  = aborting || batch_end;
     assign byte_abort = aborting;
-    assign fifo_pop   = active && !aborting && byte_take && load_next;
 
     always @(posedge clk) begin
         if (rst) begin
             active          <= 1'b0;
+            next_full       <= 1'b0;
+            to_fetch        <= 6'd0;
             sequence_number <= 16'd0;
         end else if (!active) begin
+            next_full <= 1'b0;
             if (batch_start) begin
                 active          <= 1'b1;
                 in_header       <= 1'b1;
                 byte_index      <= 5'd0;
                 remaining       <= count_q;
+                to_fetch        <= count_q;
                 header_shift    <= {8'h82, 8'h00, sequence_number, 10'd0, count_q, dropped};
                 sequence_number <= sequence_number + 1'b1;
             end
-        end else if (byte_take) begin
-            if (aborting || batch_end)
-                active <= 1'b0;
-
-            byte_index   <= byte_index + 1'b1;
-            header_shift <= {header_shift[55:0], 8'h00};
-            report_shift <= {report_shift[247:0], 8'h00};
-
-            // Next report straight from the FIFO head as it is popped
+        end else begin
             if (fifo_pop) begin
-                report_shift <= fifo_data;
-                byte_index   <= 5'd0;
-                in_header    <= 1'b0;
+                next_report <= fifo_data;
+                next_full   <= 1'b1;
+                to_fetch    <= to_fetch - 1'b1;
             end
 
-            if (report_end)
-                remaining <= remaining - 1'b1;
+            if (byte_take) begin
+                if (aborting || batch_end)
+                    active <= 1'b0;
+
+                byte_index   <= byte_index + 1'b1;
+                header_shift <= {header_shift[55:0], 8'h00};
+                report_shift <= {report_shift[247:0], 8'h00};
+
+                if (load_next) begin
+                    report_shift <= next_report;
+                    next_full    <= 1'b0;
+                    byte_index   <= 5'd0;
+                    in_header    <= 1'b0;
+                end
+
+                if (report_end)
+                    remaining <= remaining - 1'b1;
+            end
         end
     end
 

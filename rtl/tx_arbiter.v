@@ -48,16 +48,24 @@ module tx_arbiter (
     reg  [3:0]   header_count;
     reg  [1:0]   byte_index;
     reg  [8:0]   frames_read;
+    reg  [31:0]  word;
+    reg          word_last;
+    reg          word_ok;
 
     wire resp_pending   = !resp_in_reset && resp_frames_written != frames_read;
     wire choose_report  = batch_ready && (!resp_pending || !last_was_report);
     wire choose_resp    = resp_pending && !choose_report;
-    wire resp_aborting  = resp_in_reset || !resp_valid;
-    wire resp_word_last = resp_data[35] && byte_index == 2'd3;
+    wire resp_aborting  = !word_ok;
+    wire resp_word_last = word_last && byte_index == 2'd3;
+
+    // Response words are registered at the FIFO output because the block RAM
+    // read has no output register
+    wire resp_load = out_ready && ((state == S_HEADER && header_count == 4'd13 && !body_is_report) ||
+                                   (state == S_RESPONSE && byte_index == 2'd3 && word_ok && !word_last));
 
     assign out_valid  = (state != S_IDLE);
     assign batch_take = (state == S_REPORT) && out_ready;
-    assign resp_pop   = (state == S_RESPONSE) && out_ready && !resp_aborting && byte_index == 2'd3;
+    assign resp_pop   = resp_load && resp_valid && !resp_in_reset;
 
     // Byte presented to the MAC
     always @(*) begin
@@ -66,10 +74,10 @@ module tx_arbiter (
         case (state)
             S_RESPONSE: begin
                 case (byte_index)
-                    2'd0:    out_data = resp_data[31:24];
-                    2'd1:    out_data = resp_data[23:16];
-                    2'd2:    out_data = resp_data[15:8];
-                    default: out_data = resp_data[7:0];
+                    2'd0:    out_data = word[31:24];
+                    2'd1:    out_data = word[23:16];
+                    2'd2:    out_data = word[15:8];
+                    default: out_data = word[7:0];
                 endcase
                 out_last  = resp_aborting || resp_word_last;
                 out_abort = resp_aborting;
@@ -91,6 +99,12 @@ module tx_arbiter (
             frames_read <= 9'd0;
         else if (resp_pop && resp_data[35])
             frames_read <= frames_read + 1'b1;
+
+        if (resp_load) begin
+            word      <= resp_data[31:0];
+            word_last <= resp_data[35];
+            word_ok   <= resp_valid && !resp_in_reset;
+        end
 
         if (rst) begin
             state           <= S_IDLE;

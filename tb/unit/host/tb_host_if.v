@@ -322,6 +322,11 @@ module tb_host_if;
     wire       trigger      = dut.reg_req && dut.reg_we && dut.reg_addr == 16'h0043;
     wire [23:0] trigger_code = dut.reg_wdata[31:8];
 
+    // Optional trace of every register access for latency figures
+    always @(posedge clk_ctrl)
+        if (dut.reg_req && $test$plusargs("trace_bus"))
+            $display("bus %0d ns %04x", $time / 1000, dut.reg_addr);
+
     always @(posedge clk_ctrl) begin
         if (dut.reg_req && !trigger) begin
             if (release_link_l) begin

@@ -1,0 +1,680 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and host frames of the engine
+.. ----------------------------------------------------------------------------
+
+####################
+shamisen-ta Interface
+####################
+
+.. contents::
+   :depth: 2
+
+**************
+1 Description
+**************
+
+The L2 host programs the engine and receives its reports over one RGMII
+gigabit Ethernet port. Every message is an Ethernet II frame with EtherType
+0x88B5. A host request carries up to 64 register accesses, which the engine
+executes in order and answers with one response frame. Reports leave in
+batches of up to 45 without being asked for. A clause 22 MDIO master reaches
+the PHY through registers.
+
+The register bus runs on the ctrl clock (25 MHz). Registers of the processing
+domain and of the two links are reached through request and acknowledge
+bridges, the host tables are written directly from ctrl into dual-clock block
+RAM, and every other register sits on ctrl. The host interface spans the
+clock domains listed below.
+
+.. table:: Host interface domains
+
+   ========  =========  =====================================================
+   Domain    Frequency  Contents
+   ========  =========  =====================================================
+   eth_rx    125 MHz    RGMII receive, receive MAC, address and type filter
+   ctrl      25 MHz     command parser, register bus, MAC and MDIO registers
+   proc      100 MHz    processing-domain registers, report queue input
+   eth_tx    125 MHz    report framer, frame arbiter, transmit MAC, RGMII
+   link_l/r  100 MHz    link-side half of each link register bridge
+   ========  =========  =====================================================
+
+********
+2 Ports
+********
+
+2.1 Top-level Ports
+===================
+
+Every top-level port is listed below with its pin, bank, I/O standard and the
+clock that times it. The link inputs are single ports on the true pin of an
+LVDS pair, and the complement pin named in the pair column is implied by the
+pair. Banks 3 and 6 are supplied at 2.5 V and banks 1, 4 and 8 at 3.3 V.
+
+.. table:: Top-level ports
+
+   ================  ===  =====  ====  ====  ========  =========================
+   Port              Dir  Pin    Pair  Bank  Standard  Clock
+   ================  ===  =====  ====  ====  ========  =========================
+   clk_osc_25        in   D13    -     1     LVCMOS33  is the ctrl clock
+   pps_in            in   AA1    -     8     LVCMOS33  asynchronous, proc
+   link_l_clk        in   H2     H1    6     LVDS      is the link_l clock
+   link_l_frame      in   K2     J1    6     LVDS      link_l_clk, both edges
+   link_l_data[0]    in   K3     L3    6     LVDS      link_l_clk, both edges
+   link_l_data[1]    in   L2     M1    6     LVDS      link_l_clk, both edges
+   link_l_data[2]    in   K1     L1    6     LVDS      link_l_clk, both edges
+   link_l_data[3]    in   N3     M3    6     LVDS      link_l_clk, both edges
+   link_l_data[4]    in   P4     P5    6     LVDS      link_l_clk, both edges
+   link_l_data[5]    in   P6     N4    6     LVDS      link_l_clk, both edges
+   link_l_data[6]    in   R4     T5    6     LVDS      link_l_clk, both edges
+   link_l_data[7]    in   R6     T4    6     LVDS      link_l_clk, both edges
+   link_l_data[8]    in   V4     U5    6     LVDS      link_l_clk, both edges
+   link_l_data[9]    in   U6     U4    6     LVDS      link_l_clk, both edges
+   link_l_data[10]   in   W4     V6    6     LVDS      link_l_clk, both edges
+   link_l_data[11]   in   W5     W6    6     LVDS      link_l_clk, both edges
+   link_r_clk        in   H25    H26   3     LVDS      is the link_r clock
+   link_r_frame      in   K25    J26   3     LVDS      link_r_clk, both edges
+   link_r_data[0]    in   K24    L24   3     LVDS      link_r_clk, both edges
+   link_r_data[1]    in   L25    M26   3     LVDS      link_r_clk, both edges
+   link_r_data[2]    in   K26    L26   3     LVDS      link_r_clk, both edges
+   link_r_data[3]    in   N24    M24   3     LVDS      link_r_clk, both edges
+   link_r_data[4]    in   P23    P22   3     LVDS      link_r_clk, both edges
+   link_r_data[5]    in   P21    N23   3     LVDS      link_r_clk, both edges
+   link_r_data[6]    in   R23    T22   3     LVDS      link_r_clk, both edges
+   link_r_data[7]    in   R21    T23   3     LVDS      link_r_clk, both edges
+   link_r_data[8]    in   V23    U22   3     LVDS      link_r_clk, both edges
+   link_r_data[9]    in   U21    U23   3     LVDS      link_r_clk, both edges
+   link_r_data[10]   in   W23    V21   3     LVDS      link_r_clk, both edges
+   link_r_data[11]   in   W22    W21   3     LVDS      link_r_clk, both edges
+   rgmii_rxc         in   AA22   -     4     LVCMOS33  is the eth_rx clock
+   rgmii_rx_ctl      in   AA23   -     4     LVCMOS33  rgmii_rxc, both edges
+   rgmii_rxd[0]      in   AB24   -     4     LVCMOS33  rgmii_rxc, both edges
+   rgmii_rxd[1]      in   AA24   -     4     LVCMOS33  rgmii_rxc, both edges
+   rgmii_rxd[2]      in   AB25   -     4     LVCMOS33  rgmii_rxc, both edges
+   rgmii_rxd[3]      in   AA25   -     4     LVCMOS33  rgmii_rxc, both edges
+   rgmii_txc         out  AE25   -     4     LVCMOS33  eth_tx, forwarded clock
+   rgmii_tx_ctl      out  AD25   -     4     LVCMOS33  eth_tx, both edges
+   rgmii_txd[0]      out  AF25   -     4     LVCMOS33  eth_tx, both edges
+   rgmii_txd[1]      out  AE26   -     4     LVCMOS33  eth_tx, both edges
+   rgmii_txd[2]      out  AD26   -     4     LVCMOS33  eth_tx, both edges
+   rgmii_txd[3]      out  AC26   -     4     LVCMOS33  eth_tx, both edges
+   mdc               out  AB26   -     4     LVCMOS33  ctrl, 2.5 MHz by default
+   mdio              io   AA26   -     4     LVCMOS33  ctrl, pull-up enabled
+   ================  ===  =====  ====  ====  ========  =========================
+
+2.2 RGMII
+=========
+
+The port runs at 1000 Mb/s only. The PHY is strapped for RGMII with internal
+delays in both directions, so the engine sends and expects edge-aligned data.
+
+On transmit, each data pin and TX_CTL leave through an ODDRX1F on eth_tx.
+TXD[3:0] and TX_EN are sent in the high half of TXC and TXD[7:4] and
+TX_EN xor TX_ER in the low half, with TX_ER always low. TXC itself is
+forwarded through an ODDRX1F with 1 in the high half and 0 in the low half, so
+it has the same output path as the data.
+
+On receive, rgmii_rxc is the eth_rx clock. It reaches the primary clock
+network over a route that is fixed before routing, so every seed sees the
+same clock insertion delay. Each of the five receive inputs passes a DELAYG
+and is captured by an IDDRX1F on both edges of RXC. The rising-edge sample
+gives RXD[3:0] and RX_DV, and the falling-edge sample gives RXD[7:4] and
+RX_DV xor RX_ER. The DELAYG setting is the host_if parameter ``RXD_DELAY``.
+It is 40 taps by default, 1.0 ns at an assumed 25 ps per tap, and is set from
+the routed RXC insertion delay in the I/O budget. The receive clock skew of
+the PHY can be trimmed over MDIO at bring-up.
+
+2.3 MDIO
+========
+
+MDC is a ctrl register output with a half period of (MDIO_DIVIDER + 1) ctrl
+cycles, 200 ns by default. MDIO is driven on the falling edge of MDC and read
+on the rising edge through a two-stage synchronizer, so the PHY must present
+read data within 300 ns of the rising MDC edge at the default setting. Each
+transaction is a 32-bit preamble, start, opcode, PHY and register address,
+turnaround and 16 data bits, followed by one idle MDC period with MDIO
+released.
+
+**************
+3 Host Frames
+**************
+
+3.1 Ethernet Framing
+====================
+
+Frames are Ethernet II with the fields below. All multi-byte fields are sent
+most significant byte first.
+
+.. table:: Frame layout
+
+   ==========  =====  ========================================================
+   Offset      Bytes  Field
+   ==========  =====  ========================================================
+   0           6      destination address
+   6           6      source address
+   12          2      EtherType, 0x88B5
+   14          n      message (section 3.2)
+   14 + n      4      FCS, after padding to 60 bytes
+   ==========  =====  ========================================================
+
+The engine sends every frame to HOST_MAC from ENGINE_MAC. A received frame is
+accepted when its destination is ENGINE_MAC or the broadcast address, its
+EtherType is 0x88B5, its FCS is good, it carries no receive error, it is at
+least 64 bytes long and its message is at most 520 bytes. The source address
+is not checked. After a reset of ctrl, ENGINE_MAC is 02:53:54:41:00:01 and
+HOST_MAC is the broadcast address.
+
+The engine waits at least 13 byte times between the frames it sends.
+
+3.2 Message Header
+==================
+
+Every message starts with the 8-byte header below.
+
+.. table:: Message header
+
+   =====  ======================================================================
+   Bytes  Field
+   =====  ======================================================================
+   0      message type: 0x01 request, 0x81 response, 0x82 report batch
+   1      0
+   2-3    sequence: chosen by the host in a request and echoed in its response;
+          batch counter in a report batch
+   4-5    entry count (requests and responses) or report count (batches)
+   6-7    report batches: dropped-report counter; otherwise 0
+   =====  ======================================================================
+
+3.3 Register Request
+====================
+
+A request holds 0 to 64 entries of 8 bytes, given below.
+
+.. table:: Request entry
+
+   =====  ==============================================
+   Bytes  Field
+   =====  ==============================================
+   0      operation: 0x01 write, 0x02 read
+   1      0
+   2-3    register address
+   4-7    write data, ignored for a read
+   =====  ==============================================
+
+A request is accepted only when byte 0 of the header is 0x01, byte 1 is 0,
+the entry count is at most 64 and the message holds at least 8 + 8 x count
+bytes. Bytes after the last entry, such as Ethernet padding, are ignored. A
+request that fails these checks is dropped without a response and counted in
+BAD_REQUESTS. The whole request is received and checked before its first
+entry runs, and it runs only when the transmit queue has room for its whole
+response, so a request is executed either completely or not at all unless
+ctrl is reset while it runs.
+
+The entries run one at a time in message order, and each completes before the
+next begins. An entry with any other operation code is not executed and is
+answered with status BAD_ADDRESS.
+
+3.4 Register Response
+=====================
+
+The response carries the request's sequence and one 8-byte entry per request
+entry, in the same order.
+
+.. table:: Response entry
+
+   =====  =================================================================
+   Bytes  Field
+   =====  =================================================================
+   0      operation, copied from the request
+   1      status (table below)
+   2-3    register address, copied from the request
+   4-7    read data for a read, the write data for a write, 0 for an entry
+          that was not executed or a read that failed
+   =====  =================================================================
+
+The status codes are listed below.
+
+.. table:: Status codes
+
+   =====  ===========  =========================================================
+   Code   Name         Meaning
+   =====  ===========  =========================================================
+   0      OK           executed
+   1      REFUSED      target in reset, its bridge not yet out of reset, or a
+                       link whose clock monitor reports no clock
+   2      TIMEOUT      no answer within 1,024 ctrl cycles (40.96 us)
+   3      BAD_ADDRESS  no register, wrong direction, or unknown operation
+   4      BUSY         commit pending, or an MDIO transaction running
+   =====  ===========  =========================================================
+
+3.5 Report Batch
+================
+
+A batch is the message header followed by 1 to 45 reports of 32 bytes each,
+in queue order. The report format is given in the *shamisen-ta Uplink
+Timing-Advance and SINR Engine Specification*, section "Report Format". The
+batch counter starts at 0 after a reset of eth_tx and counts every batch
+started, including one that is cut short.
+
+A batch starts when 45 reports are queued, or when REPORT_FLUSH_US
+microseconds have passed since the first report that is not in a batch was
+seen in the queue. A batch takes every queued report up to 45. The flush
+timer starts again when a batch starts. With REPORT_FLUSH_US = 0 every report
+leaves as soon as the transmitter is free.
+
+The dropped-report counter in bytes 6-7 is the number of reports lost to a
+full report queue since the queue was last reset (section 5.3), saturating at
+65,535. It is sampled when the batch starts. Reports lost to a queue reset are
+not counted there.
+
+3.6 Timing Confirmations
+========================
+
+The host answers a timing proposal in a report with a register request. A
+write to TA_CONFIRM gives the user and the slot at which the command takes
+effect, a write to TA_CANCEL withdraws the proposal, and a write to
+USER_RELEASE ends the user's period with a release report and clears its loop
+state. Each write reaches the processing units as a single-cycle strobe with
+its data, in the order of the request entries. Their effect on the loop state
+is given in the specification, section "Timing Loop Arithmetic".
+
+3.7 Transmit Order
+==================
+
+Response frames and report batches share the transmitter. When both are
+waiting, the arbiter alternates between them, so a report batch waits for at
+most one response frame (520 bytes of message, 4.5 us) and a response for at
+most one batch (1,448 bytes, 11.9 us). A response frame is queued whole
+before it starts, and a batch is started only with its reports in the queue,
+so a frame is never stretched by an empty queue.
+
+***************
+4 Register Map
+***************
+
+4.1 Map
+=======
+
+Registers are 32 bits wide on a 16-bit word address. Fields not listed read as
+zero and are ignored on write. The map is given below, with the reset value
+applied by a reset of the register's domain.
+
+.. table:: Register map
+
+   ==============  =================  ======  ======  ============  ==============
+   Address         Name               Domain  Access  Reset         Section
+   ==============  =================  ======  ======  ============  ==============
+   0x0000          ID                 ctrl    RO      0x5354_4101
+   0x0001          CONTROL            proc    RW      0             4.2
+   0x0002          STATUS             ctrl    RO      -             4.2
+   0x0003          SLOT_CONFIG        proc    RW      0             4.2
+   0x0004          COMMIT             proc    RW      0             4.2
+   0x0005          EPOCH_SLOT         proc    RW      0
+   0x0006          REPORT_FLUSH_US    proc    RW      100           3.5
+   0x0007          ENGINE_MAC_HI      ctrl    RW      0x0000_0253
+   0x0008          ENGINE_MAC_LO      ctrl    RW      0x5441_0001
+   0x0009          HOST_MAC_HI        ctrl    RW      0x0000_FFFF
+   0x000A          HOST_MAC_LO        ctrl    RW      0xFFFF_FFFF
+   0x000B          SLOT_NUMBER        proc    RO      -
+   0x0010-0x001F   counters           proc    RC      0             4.3
+   0x0020          TA_CONFIRM         proc    WO      -             3.6
+   0x0021          TA_CANCEL          proc    WO      -             3.6
+   0x0022          USER_RELEASE       proc    WO      -             3.6
+   0x0030-0x003F   timebase           proc    RW/RO   see 4.5       4.5
+   0x0040          MDIO_COMMAND       ctrl    RW      0             4.2
+   0x0041          MDIO_STATUS        ctrl    RO      0             4.2
+   0x0042          MDIO_READ_DATA     ctrl    RO      -             4.2
+   0x0043          MDIO_DIVIDER       ctrl    RW      4             2.3
+   0x0044-0x0047   Ethernet counters  ctrl    RC      0             4.3
+   0x0100-0x01FF   left link          link_l  RW/RO   see 4.4       4.4
+   0x0200-0x02FF   right link         link_r  RW/RO   see 4.4       4.4
+   0x1000-0x13FF   user map           tables  WO      -             4.6
+   0x2000-0x21FF   per-user settings  tables  WO      -             4.6
+   0x3000-0x30FF   descriptors        tables  WO      -             4.6
+   ==============  =================  ======  ======  ============  ==============
+
+An access to an address outside this map, a write to a read-only register and
+a read of a write-only register or table are answered with BAD_ADDRESS and
+have no effect. A read of a clear-on-read (RC) register returns its count and
+clears it.
+
+4.2 Register Fields
+===================
+
+The fields of the control registers are given below.
+
+.. table:: CONTROL, SLOT_CONFIG, COMMIT and EPOCH_SLOT
+
+   ============  ======  ==========================================================
+   Register      Bits    Field
+   ============  ======  ==========================================================
+   CONTROL       0       engine enable
+   CONTROL       1       left link enable
+   CONTROL       2       right link enable
+   SLOT_CONFIG   1:0     slot period: 0 = 1 ms, 1 = 0.5 ms, 2 = 0.25 ms, 3 = 0.125 ms
+   COMMIT        15:0    write: slot at which the idle table bank becomes active;
+                         read: slot of the last COMMIT write accepted
+   COMMIT        16      write: go; 1 starts the commit, 0 only stores the slot
+   COMMIT        16      read: active bank
+   COMMIT        17      read: commit pending
+   EPOCH_SLOT    15:0    slot at which the period counters restart
+   SLOT_NUMBER   15:0    current slot
+   ============  ======  ==========================================================
+
+STATUS collects levels from every domain. Each bit passes a two-stage
+synchronizer into ctrl, so it lags its source by up to three ctrl cycles.
+
+.. table:: STATUS
+
+   ====  =========================================================
+   Bit   Meaning
+   ====  =========================================================
+   0     PLL locked
+   1     left link clock running
+   2     left link up
+   3     right link clock running
+   4     right link up
+   5     PPS valid
+   6     holdover
+   7     active table bank
+   8     commit pending
+   9     processing-domain bridge ready
+   10    left link bridge ready
+   11    right link bridge ready
+   ====  =========================================================
+
+The MDIO registers are given below. A write to MDIO_COMMAND starts a
+transaction and is answered BUSY while the previous one runs. One transaction
+takes 65 MDC periods, 26 us at the default divider.
+
+.. table:: MDIO registers
+
+   ===============  ======  ==================================================
+   Register         Bits    Field
+   ===============  ======  ==================================================
+   MDIO_COMMAND     29:28   opcode: 01 write, 10 read
+   MDIO_COMMAND     25:21   PHY address
+   MDIO_COMMAND     20:16   register address
+   MDIO_COMMAND     15:0    write data
+   MDIO_STATUS      0       transaction running
+   MDIO_READ_DATA   15:0    data of the last read
+   MDIO_DIVIDER     7:0     MDC half period in ctrl cycles, minus one
+   ===============  ======  ==================================================
+
+4.3 Counters
+============
+
+Every counter is 32 bits, counts one per event, saturates at 0xFFFF_FFFF and
+is cleared by a read. The counters are listed below.
+
+.. table:: Counters
+
+   =======  ======  ===============  ==============================================
+   Address  Domain  Source           Event
+   =======  ======  ===============  ==============================================
+   0x0010   proc    host_if          report queued
+   0x0011   proc    host_if          report dropped, queue full or in reset
+   0x0012   proc    symbol_align     symbol declared missing
+   0x0013   proc    symbol_align     late header dropped
+   0x0014   proc    symbol_align     header of an unscheduled symbol
+   0x0015   proc    symbol_align     CRC-failed symbol given a null pass
+   0x0016   proc    symbol_align     CRC-failed half of a symbol dropped
+   0x0017   proc    symbol_align     link admitted
+   0x0018   proc    symbol_align     link dropped
+   0x0019   proc    symbol_align     link FIFO underrun
+   0x001A   proc    window_map       saturated power update
+   0x001B   proc    window_map       flush backlog overflow
+   0x001C   proc    -                spare, reads 0
+   0x001D   proc    -                spare, reads 0
+   0x001E   proc    -                spare, reads 0
+   0x001F   proc    -                spare, reads 0
+   0x0044   ctrl    host_if          frame accepted by the receive MAC
+   0x0045   ctrl    host_if          frame for the engine with a bad FCS, a
+                                     receive error, under 64 bytes or with a
+                                     message over 520 bytes
+   0x0046   ctrl    host_if          frame for the engine dropped, receive
+                                     queue full or in reset
+   0x0047   ctrl    host_if          accepted frame with a malformed request
+   =======  ======  ===============  ==============================================
+
+4.4 Link Registers
+==================
+
+Each link has its own 256-word window, 0x0100 for the left link and 0x0200
+for the right. The offset within the window is the link's local address. The
+link counters wrap and are not cleared by a read.
+
+.. table:: Link registers
+
+   =========  ======  ========================================================
+   Offset     Access  Field
+   =========  ======  ========================================================
+   0x00       RO      status: training, link up, frame locked, trained
+   0x01       RW      control: a write of bit 0 = 1 starts training again
+   0x02       RO      CRC errors
+   0x03       RO      header errors
+   0x04       RO      random-access symbols
+   0x05       RO      overflow drops
+   0x06       RO      training passes
+   0x07       RO      good pilot symbols
+   0x08       RO      aborted symbols
+   0x10-0x1C  RO      pair 0-11 and frame pair: window width [23:16],
+                      bit offset [11:8], delay tap [6:0]
+   =========  ======  ========================================================
+
+Unmapped link offsets read as zero.
+
+4.5 Timebase Registers
+======================
+
+The timebase registers are passed through to the timebase unit at offsets
+0x0030 + n. Their bit fields are given in the specification, in the timebase
+section.
+
+.. table:: Timebase registers
+
+   =======  =================  ======
+   Address  Name               Access
+   =======  =================  ======
+   0x0030   PPS_CONTROL        RW
+   0x0031   PPS_STATE          RO
+   0x0032   PPS_PHASE_ERROR    RO
+   0x0033   PPS_FREQ_ERROR     RO
+   0x0034   SLOT_LOAD          WO
+   0x0035   SLEW_LIMIT         RW
+   0x0036   HOLDOVER_SECONDS   RO
+   0x0037   STEER_ERROR        RO
+   =======  =================  ======
+
+The host interface forwards every address 0x0030-0x003F to the timebase unit,
+which decides what a read or write of each one does.
+
+4.6 Host Tables
+===============
+
+The tables are written into the idle bank. A write is answered BUSY while a
+commit is pending and REFUSED while the processing domain is in reset. The
+table addresses are given below. The word layouts are given in the
+specification.
+
+.. table:: Host tables
+
+   ===============  ===========================================  ==============
+   Address          Contents                                      Words
+   ===============  ===========================================  ==============
+   0x1000-0x13FF    user map, 0x1000 + 16 x index + window          1,024
+   0x2000-0x21FF    per-user settings, 0x2000 + user                512
+   0x3000-0x30FF    descriptors, 0x3000 + 4 x index + word          256
+                    (0 P0, 1 D1, 2 D2, 3 control)
+   ===============  ===========================================  ==============
+
+A commit makes the idle bank active at the start of the named slot. The host
+sets every word it needs in the idle bank, writes COMMIT with go set, and
+waits for the pending bit to clear before it writes the tables again. After
+the commit the other bank is idle and holds the older contents, so the host
+must write again every word that should differ.
+
+******************
+5 Access Rules
+******************
+
+5.1 Register Bridges
+====================
+
+Each access to a proc or link register crosses into the target domain and
+back through a bridge made of two one-word dual-clock FIFOs, one for the
+request and one for the answer. Only one access is in flight on the whole bus
+at a time. Both FIFOs are reset as one unit, so a reset of either side clears
+both halves of the handshake, and the bridge reports ready only when both
+sides are out of reset and the reset handshake has completed.
+
+An access is answered REFUSED at once when its bridge is not ready, and an
+access to a link is also refused when the clock monitor in proc reports that
+the link clock has stopped. An access already in flight when the target
+domain is reset is answered REFUSED. An access that gets no answer within
+1,024 ctrl cycles is answered TIMEOUT, and the bridge is then reset from the
+ctrl side. Until the target side has taken part in that reset, the bridge is
+not ready and its accesses are refused at once. A write that is answered
+REFUSED after it was sent, or TIMEOUT, may or may not have taken effect.
+
+In the unit testbench, consecutive request entries start 0.6 us apart when
+they access proc or link registers and 0.28 us apart when they access ctrl
+registers or tables.
+
+5.2 Domain Resets
+=================
+
+A reset of one domain alone has the effects listed below. The order of the
+rows is the order of the data path.
+
+.. table:: Effect of a reset of one domain
+
+   ========  ==================================================================
+   Domain    Effect seen at the ports and registers
+   ========  ==================================================================
+   eth_rx    The frame being received is lost. The receive queue is reset as
+             a unit, and a request that was partly queued is discarded. A
+             frame whose preamble starts in the first cycle after the reset is
+             received normally.
+   ctrl      The request being executed stops with no response, and the
+             receive queue and the response queue are reset. ENGINE_MAC,
+             HOST_MAC, MDIO and the Ethernet counters return to their reset
+             values, and every bridge is reset. A response frame being sent
+             is cut short with a bad FCS.
+   proc      Every proc register and counter returns to its reset value, and
+             the bridge and the report queue are reset. Queued reports are
+             lost. A batch being sent is cut short with a bad FCS. An access
+             to a proc register or table is refused until the bridge is out
+             of reset.
+   eth_tx    The frame being sent stops at once and is left without a valid
+             FCS. The response queue and the report queue are reset, so their
+             contents are lost, and the batch counter restarts at 0.
+   link_l/r  The access in flight is answered REFUSED, and accesses are
+             refused until the bridge is out of reset.
+   ========  ==================================================================
+
+No queue or bridge takes a transfer while the logic on either side of it is
+in reset. An access that reaches the register bus in the first ctrl cycle
+after its target domain leaves reset is answered REFUSED, because the bridge
+handshake has not yet completed.
+
+5.3 Queues
+==========
+
+The queues of the host interface are listed below. Each is a dual-clock FIFO
+that is reset as one unit by a reset of either of its domains.
+
+.. table:: Queues
+
+   =============  ==============  ===========  ==================================
+   Queue          Domains         Size         When full
+   =============  ==============  ===========  ==================================
+   receive        eth_rx to ctrl  512 words    a new frame is dropped and counted
+                                               unless 132 words are free
+   response       ctrl to eth_tx  512 words    the next request waits
+   report         proc to eth_tx  512 reports  the new report is dropped and
+                                               counted
+   =============  ==============  ===========  ==================================
+
+A request frame takes at most 131 words of the receive queue and a response
+at most 130 words of the response queue.
+
+*********************
+6 Colliding Requests
+*********************
+
+Where two requests can meet on one address or resource, the outcome is given
+below, or the statement that the order is free. The last column names the
+unit that enforces the rule.
+
+.. table:: Outcome of colliding requests
+
+   ==========================================  ==========================================================  =============
+   Requests                                    Outcome                                                     Unit
+   ==========================================  ==========================================================  =============
+   Back-to-back updates to one profile word    The second update adds onto the forwarded sum of the        profile_acc
+                                               first, in stream order. The pipeline never stalls.
+   A final-flagged update and a flush for      The period closes once. Whichever reaches the period state  window_map
+   the same user                               first closes it and makes the report. The other finds the
+                                               period closed and makes neither an update nor a report.
+   A bank commit against a symbol in flight    The bank follows the symbol's slot. A symbol of a slot       symbol_align
+                                               before the commit slot uses the old bank, and one of the
+                                               commit slot or later the new bank, for both frames and its
+                                               burst. Pending clears, and the banks swap, once no item of
+                                               the old bank is left in flight.
+   A host write to the idle bank against a     A write answered OK before the COMMIT write lands in the     host_if
+   commit                                      bank that becomes active. From the COMMIT write until the
+                                               host sees pending clear, table writes are answered BUSY,
+                                               and afterwards they land in the new idle bank.
+   COMMIT with go while a commit is pending    BUSY, the pending commit is kept.                            host_if
+   A timing confirmation against a report of   The report is processed first, then the confirmation, when   ta_loop
+   the same user in the same cycle             both reach the loop state in one cycle. Otherwise they act
+                                               in arrival order.
+   A register access against a link reset      REFUSED when the reset comes before or during the access,   host_if
+                                               OK when the access completes first. A write refused in
+                                               flight may or may not have taken effect.
+   A full report queue against a new report    The new report is dropped and counted in 0x0011 and in the  host_if
+                                               batch header. Queued reports are never overwritten.
+   A clear-on-read counter against a           The read returns the count before the increment, and the    host_if
+   hardware increment in the same cycle        counter restarts at 1. No event is lost.
+   Two accesses of one request                 Executed in entry order, each finished before the next.     host_if
+   Two requests                                Executed in arrival order, one at a time.                   host_if
+   A response and a report batch for the       The arbiter alternates, the order is otherwise free.        host_if
+   transmitter
+   A MAC register write against a frame in     Free. A frame started before the new address reaches the    host_if
+   flight                                      MAC keeps the address it started with.
+   An MDIO command against a running           BUSY, the running transaction is kept.                       host_if
+   transaction
+   TA_CONFIRM and USER_RELEASE for one user    Executed in entry order. A release clears a confirmation     window_map,
+                                               made before it.                                              ta_loop
+   ==========================================  ==========================================================  =============
+
+*******************
+7 Clock Crossings
+*******************
+
+The crossings of the host interface are listed below. Each is synchronized by
+the shared FIFO or synchronizer modules, and each data path that is sampled
+without a synchronizer is held stable for at least two destination cycles
+before it is used, so its routed delay must stay below one destination period.
+
+.. table:: Host interface crossings
+
+   ===========================  ===============  ==============================================
+   Signal                       Domains          Mechanism
+   ===========================  ===============  ==============================================
+   receive queue                eth_rx to ctrl   dual-clock FIFO, 512 x 36
+   response queue               ctrl to eth_tx   dual-clock FIFO, 512 x 36
+   response frame count         ctrl to eth_tx   9-bit Gray counter, counted one ctrl cycle
+                                                 after the frame's last word is written
+   report queue                 proc to eth_tx   dual-clock FIFO, 512 x 256
+   dropped-report count         proc to eth_tx   16-bit Gray counter
+   register bridges             ctrl to proc,    two one-word dual-clock FIFOs each
+                                link_l, link_r
+   ENGINE_MAC                   ctrl to eth_rx   update pulse, held bus sampled
+   ENGINE_MAC, HOST_MAC         ctrl to eth_tx   update pulse, held bus sampled
+   REPORT_FLUSH_US              proc to eth_tx   update pulse, held bus sampled
+   frame events                 eth_rx to ctrl   toggle pulse, at most one per frame
+   STATUS levels                any to ctrl      two-stage synchronizers
+   commit pending, active bank  proc to ctrl     two-stage synchronizers, used only after
+                                                 two equal samples
+   table write port             ctrl             written on ctrl, read on proc in the units
+   ===========================  ===============  ==============================================
