@@ -4,7 +4,7 @@
 
 LINK_BUILD := $(BUILD)/link
 LINK_CASE  := $(LINK_BUILD)/case
-LINK_RTL   := rtl/link_rx.v rtl/link_deskew.v rtl/link_deframer.v rtl/link_crc32.v \
+LINK_RTL   := rtl/link_rx.v rtl/link_rx_core.v rtl/link_deskew.v rtl/link_deframer.v rtl/link_crc32.v \
               rtl/link_regs.v rtl/async_fifo.v rtl/sync_bits.v rtl/gray_sync.v
 FIFO_RTL   := rtl/async_fifo.v rtl/sync_bits.v rtl/gray_sync.v
 IVERILOG   := iverilog -g2012
@@ -19,9 +19,10 @@ test-link: test-link-fifo test-link-rx
 
 test-link-fifo:
 	mkdir -p $(LINK_BUILD)
-	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_lut tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
+	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_lut -Ptb_async_fifo.RD_HALF=7.0 \
+	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
 	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_block \
-	    -Ptb_async_fifo.ADDR_WIDTH=12 -Ptb_async_fifo.RAM_STYLE=\"block\" \
+	    -Ptb_async_fifo.ADDR_WIDTH=9 -Ptb_async_fifo.RAM_STYLE=\"block\" \
 	    -Ptb_async_fifo.WR_HALF=3.1 -Ptb_async_fifo.RD_HALF=5.0 \
 	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
 	timeout 120 vvp -n $(LINK_BUILD)/tb_fifo_lut | tee $(LINK_BUILD)/tb_fifo_lut.log
@@ -42,4 +43,4 @@ test-link-rx:
 # ---- out-of-context timing ---------------------------------------------------
 
 ooc-link:
-	$(MAKE) ooc UNIT=link_rx
+	$(MAKE) ooc UNIT=link_rx_core

@@ -83,8 +83,10 @@ module async_fifo #(
         rd_hold <= rd_rst | rd_pending | rd_request | rd_acknowledged | rd_sees_wr_request;
     end
 
-    wire wr_busy  = wr_rst | wr_pending | wr_request | wr_acknowledged | wr_sees_rd_request | wr_hold;
-    wire rd_busy  = rd_rst | rd_pending | rd_request | rd_acknowledged | rd_sees_wr_request | rd_hold;
+    // The hold register rises with the request, so the other side never sees
+    // a request from a side that is not yet held
+    wire wr_busy  = wr_rst | wr_hold;
+    wire rd_busy  = rd_rst | rd_hold;
     wire wr_clear = (wr_request & wr_acknowledged) | wr_sees_rd_request;
     wire rd_clear = (rd_request & rd_acknowledged) | rd_sees_wr_request;
 
@@ -97,12 +99,14 @@ module async_fifo #(
 
     reg  [ADDR_WIDTH:0] wr_pointer;
     reg  [ADDR_WIDTH:0] wr_pointer_gray;
+    reg  [ADDR_WIDTH:0] wr_space;
+    reg                 wr_full;
     wire [ADDR_WIDTH:0] wr_read_pointer;
-    wire [ADDR_WIDTH:0] wr_used = wr_pointer - wr_read_pointer;
-    wire                wr_push = wr_valid & wr_ready;
+    wire                wr_push  = wr_valid & wr_ready;
+    wire [ADDR_WIDTH:0] wr_after = wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_push} - wr_read_pointer;
 
-    assign wr_ready = !wr_busy && (wr_used != DEPTH[ADDR_WIDTH:0]);
-    assign wr_free  = wr_busy ? {(ADDR_WIDTH+1){1'b0}} : DEPTH[ADDR_WIDTH:0] - wr_used;
+    assign wr_ready = !wr_busy && !wr_full;
+    assign wr_free  = wr_busy ? {(ADDR_WIDTH+1){1'b0}} : wr_space;
 
     always @(posedge wr_clk) begin
         if (wr_clear) begin
@@ -111,6 +115,16 @@ module async_fifo #(
         end else if (wr_push) begin
             wr_pointer      <= wr_pointer + 1'b1;
             wr_pointer_gray <= (wr_pointer + 1'b1) ^ ((wr_pointer + 1'b1) >> 1);
+        end
+
+        // Fill state is registered from the pointers after this cycle's push,
+        // so it can only lag the read side and err towards full
+        if (wr_busy) begin
+            wr_space <= {(ADDR_WIDTH+1){1'b0}};
+            wr_full  <= 1'b1;
+        end else begin
+            wr_space <= DEPTH[ADDR_WIDTH:0] - wr_after;
+            wr_full  <= (wr_after == DEPTH[ADDR_WIDTH:0]);
         end
     end
 

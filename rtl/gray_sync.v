@@ -24,12 +24,11 @@ module gray_sync #(
         .q   (dst_gray)
     );
 
-    // Gray to binary
-    always @(*) begin
-        binary[WIDTH-1] = dst_gray[WIDTH-1];
-        for (bit_index = WIDTH - 2; bit_index >= 0; bit_index = bit_index - 1)
-            binary[bit_index] = binary[bit_index+1] ^ dst_gray[bit_index];
-    end
+    // Gray to binary, one parity per bit so the depth grows with log(WIDTH)
+    // rather than WIDTH
+    always @(*)
+        for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
+            binary[bit_index] = ^(dst_gray >> bit_index);
 
     always @(posedge dst_clk) begin
         if (dst_rst)

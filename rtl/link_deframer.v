@@ -217,8 +217,10 @@ module link_deframer (
     );
 
 
-    wire        room        = ({1'b0, words_total} <= data_free) && record_ready && event_ready
-                           && !fifo_in_reset;
+    // Room is judged at header word 0 from the incoming N, because the FIFO
+    // can only drain until word 1 arrives
+    reg         room_at_header;
+    wire        room        = room_at_header && !fifo_in_reset;
     wire        crc_match   = (~crc == word[47:16]);
     wire        writing     = (state == S_HEADER1 && !is_access) || state == S_BODY || state == S_PAD;
 
@@ -289,6 +291,8 @@ module link_deframer (
                 KIND_HEADER0: begin
                     crc          <= crc_next;
                     header_word  <= word[47:5];
+                    room_at_header <= ({1'b0, word[15:5], 1'b0} <= data_free)
+                                   && record_ready && event_ready && !fifo_in_reset;
                     symbol_stamp <= start_stamp;
                     words_done   <= 12'd0;
                     state        <= S_HEADER1;

@@ -43,7 +43,8 @@ module link_deskew #(
                      S_SETTLE2   = 4'd8,
                      S_CONFIRM   = 4'd9,
                      S_CHECK     = 4'd10,
-                     S_TRAINED   = 4'd11;
+                     S_TRAINED   = 4'd11,
+                     S_BEST      = 4'd12;
 
     // Delay only ever grows during a sweep
     assign delay_direction = 1'b0;
@@ -132,6 +133,9 @@ module link_deskew #(
                         state <= S_UPDATE;
 
                 S_UPDATE:
+                    state <= S_BEST;
+
+                S_BEST:
                     state <= (tap == LAST_TAP) ? S_CHOOSE : S_STEP;
 
                 S_STEP: begin
@@ -304,13 +308,12 @@ module link_deskew #(
                         phase         <= next_phase;
                         run_start     <= next_start;
                         run_length    <= next_length;
-                        if (next_length > best_length) begin
-                            best_length <= next_length;
-                            best_start  <= next_start;
-                            best_phase  <= next_phase;
-                        end
                     end else
                         run_open <= 1'b0;
+                end else if (state == S_BEST && run_open && run_length > best_length) begin
+                    best_length <= run_length;
+                    best_start  <= run_start;
+                    best_phase  <= phase;
                 end
             end
 

@@ -33,7 +33,7 @@ module tb_async_fifo;
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
         .rd_data(rd_data), .rd_level(rd_level), .rd_in_reset(rd_in_reset));
 
-    integer errors = 0, reads = 0, writes = 0, seed = 1;
+    integer errors = 0, reads = 0, writes = 0, full_cycles = 0, seed = 1;
     reg [15:0] expected = 0;
 
     // Writer restarts its sequence after every FIFO reset
@@ -46,6 +46,8 @@ module tb_async_fifo;
             wr_data  <= 0;
             wr_valid <= 0;
         end else begin
+            if (!wr_ready)
+                full_cycles = full_cycles + 1;
             if (wr_valid && wr_ready) begin
                 wr_data <= wr_data + 1;
                 writes = writes + 1;
@@ -96,12 +98,16 @@ module tb_async_fifo;
         repeat (5) @(posedge rd_clk);
         rd_rst <= 0;
         repeat (400) @(posedge wr_clk);
+        if (full_cycles == 0) begin
+            $display("ERROR: the FIFO never filled");
+            errors = errors + 1;
+        end
         if (reads < 500) begin
             $display("ERROR: only %0d reads", reads);
             errors = errors + 1;
         end
         if (errors == 0)
-            $display("PASS tb_async_fifo writes=%0d reads=%0d", writes, reads);
+            $display("PASS tb_async_fifo writes=%0d reads=%0d full cycles=%0d", writes, reads, full_cycles);
         else
             $display("FAIL tb_async_fifo errors=%0d", errors);
         $finish;

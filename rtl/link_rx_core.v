@@ -1,0 +1,298 @@
+// -----------------------------------------------------------------------------
+// link_rx_core.v  Link receiver fabric logic behind the deserializers
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module link_rx_core #(
+    parameter TAP_BUDGET = 4096
+) (
+    input  wire        link_clk,
+    input  wire [51:0] raw,
+    output wire        delay_loadn,
+    output wire [12:0] delay_move,
+    output wire        delay_direction,
+
+    input  wire        rst_link,
+    input  wire        reg_req,
+    input  wire        reg_we,
+    input  wire [7:0]  reg_addr,
+    input  wire [31:0] reg_wdata,
+    output wire        reg_ack,
+    output wire [31:0] reg_rdata,
+
+    input  wire        clk_proc,
+    input  wire        rst_proc,
+    input  wire [31:0] tick_gray,
+
+    output wire        data_valid,
+    input  wire        data_ready,
+    output wire [47:0] data_word,
+    output wire [12:0] data_level,
+
+    output wire        record_valid,
+    input  wire        record_ready,
+    output wire        record_crc_ok,
+    output wire [15:0] record_slot,
+    output wire [5:0]  record_index,
+    output wire [10:0] record_n,
+    output wire [1:0]  record_comb,
+    output wire [15:0] record_win_offset,
+    output wire [32:0] record_stamp,
+
+    output wire        event_valid,
+    input  wire        event_ready,
+    output wire [15:0] event_slot,
+    output wire [5:0]  event_index,
+    output wire [32:0] event_stamp,
+
+    output wire        fifo_in_reset,
+    output wire        clock_running,
+    output wire        trained,
+    output wire        frame_locked,
+    output wire        link_up
+);
+
+    localparam PAIRS = 13;
+
+    // =========================================================================
+    // Deskew and deframer
+    // =========================================================================
+
+    wire [4*PAIRS-1:0] aligned;
+    wire [7*PAIRS-1:0] pair_tap;
+    wire [4*PAIRS-1:0] pair_offset;
+    wire [8*PAIRS-1:0] pair_width;
+    wire               link_trained, training, training_pass;
+    wire               register_retrain, relock;
+
+    link_deskew #(
+        .PAIRS      (PAIRS),
+        .TAP_BUDGET (TAP_BUDGET)
+    ) deskew (
+        .clk             (link_clk),
+        .rst             (rst_link),
+        .retrain         (register_retrain | relock),
+        .raw             (raw),
+        .delay_loadn     (delay_loadn),
+        .delay_move      (delay_move),
+        .delay_direction (delay_direction),
+        .aligned         (aligned),
+        .trained         (link_trained),
+        .training        (training),
+        .training_pass   (training_pass),
+        .pair_tap        (pair_tap),
+        .pair_offset     (pair_offset),
+        .pair_width      (pair_width)
+    );
+
+    wire [31:0] link_tick;
+    wire [31:0] link_tick_gray_unused;
+
+    gray_sync #(.WIDTH(32)) tick_crossing (
+        .dst_clk    (link_clk),
+        .dst_rst    (rst_link),
+        .src_gray   (tick_gray),
+        .dst_gray   (link_tick_gray_unused),
+        .dst_binary (link_tick)
+    );
+
+    wire        push_data, push_record, push_event;
+    wire [47:0] write_data;
+    wire [84:0] write_record;
+    wire [54:0] write_event;
+    wire [12:0] data_free;
+    wire        record_space, event_space;
+    wire        data_wr_reset, record_wr_reset, event_wr_reset;
+    wire        crc_error, header_error, ra_symbol, overflow_drop, pilot_symbol, aborted_symbol;
+    wire        link_frame_locked, link_link_up;
+
+    link_deframer deframer (
+        .clk            (link_clk),
+        .rst            (rst_link),
+        .enable         (link_trained),
+        .aligned        (aligned),
+        .tick           (link_tick),
+        .data_push      (push_data),
+        .data_word      (write_data),
+        .data_free      (data_free),
+        .record_push    (push_record),
+        .record         (write_record),
+        .record_ready   (record_space),
+        .event_push     (push_event),
+        .event_data     (write_event),
+        .event_ready    (event_space),
+        .fifo_in_reset  (data_wr_reset | record_wr_reset | event_wr_reset),
+        .crc_error      (crc_error),
+        .header_error   (header_error),
+        .ra_symbol      (ra_symbol),
+        .overflow_drop  (overflow_drop),
+        .pilot_symbol   (pilot_symbol),
+        .aborted_symbol (aborted_symbol),
+        .frame_locked   (link_frame_locked),
+        .link_up        (link_link_up),
+        .relock         (relock)
+    );
+
+    // =========================================================================
+    // Register target
+    // =========================================================================
+
+    link_regs #(
+        .PAIRS (PAIRS)
+    ) registers (
+        .clk            (link_clk),
+        .rst            (rst_link),
+        .reg_req        (reg_req),
+        .reg_we         (reg_we),
+        .reg_addr       (reg_addr),
+        .reg_wdata      (reg_wdata),
+        .reg_ack        (reg_ack),
+        .reg_rdata      (reg_rdata),
+        .trained        (link_trained),
+        .training       (training),
+        .frame_locked   (link_frame_locked),
+        .link_up        (link_link_up),
+        .crc_error      (crc_error),
+        .header_error   (header_error),
+        .ra_symbol      (ra_symbol),
+        .overflow_drop  (overflow_drop),
+        .training_pass  (training_pass),
+        .pilot_symbol   (pilot_symbol),
+        .aborted_symbol (aborted_symbol),
+        .pair_tap       (pair_tap),
+        .pair_offset    (pair_offset),
+        .pair_width     (pair_width),
+        .retrain        (register_retrain)
+    );
+
+    // =========================================================================
+    // Link to proc FIFOs
+    // =========================================================================
+
+    wire        data_rd_valid, record_rd_valid, event_rd_valid;
+    wire        data_rd_reset, record_rd_reset, event_rd_reset;
+    wire [84:0] read_record;
+    wire [54:0] read_event;
+    wire        data_ready_unused, data_reset_unused;
+    wire [4:0]  record_free_unused, event_free_unused, record_level_unused, event_level_unused;
+
+    assign fifo_in_reset = data_rd_reset | record_rd_reset | event_rd_reset;
+
+    async_fifo #(
+        .WIDTH      (48),
+        .ADDR_WIDTH (12),
+        .RAM_STYLE  ("block")
+    ) data_fifo (
+        .wr_clk      (link_clk),
+        .wr_rst      (rst_link),
+        .wr_valid    (push_data),
+        .wr_ready    (data_ready_unused),
+        .wr_data     (write_data),
+        .wr_free     (data_free),
+        .wr_in_reset (data_wr_reset),
+        .rd_clk      (clk_proc),
+        .rd_rst      (rst_proc),
+        .rd_valid    (data_rd_valid),
+        .rd_ready    (data_ready & !fifo_in_reset),
+        .rd_data     (data_word),
+        .rd_level    (data_level),
+        .rd_in_reset (data_rd_reset)
+    );
+
+    async_fifo #(
+        .WIDTH      (85),
+        .ADDR_WIDTH (4),
+        .RAM_STYLE  ("distributed")
+    ) record_fifo (
+        .wr_clk      (link_clk),
+        .wr_rst      (rst_link),
+        .wr_valid    (push_record),
+        .wr_ready    (record_space),
+        .wr_data     (write_record),
+        .wr_free     (record_free_unused),
+        .wr_in_reset (record_wr_reset),
+        .rd_clk      (clk_proc),
+        .rd_rst      (rst_proc),
+        .rd_valid    (record_rd_valid),
+        .rd_ready    (record_ready & !fifo_in_reset),
+        .rd_data     (read_record),
+        .rd_level    (record_level_unused),
+        .rd_in_reset (record_rd_reset)
+    );
+
+    async_fifo #(
+        .WIDTH      (55),
+        .ADDR_WIDTH (4),
+        .RAM_STYLE  ("distributed")
+    ) event_fifo (
+        .wr_clk      (link_clk),
+        .wr_rst      (rst_link),
+        .wr_valid    (push_event),
+        .wr_ready    (event_space),
+        .wr_data     (write_event),
+        .wr_free     (event_free_unused),
+        .wr_in_reset (event_wr_reset),
+        .rd_clk      (clk_proc),
+        .rd_rst      (rst_proc),
+        .rd_valid    (event_rd_valid),
+        .rd_ready    (event_ready & !fifo_in_reset),
+        .rd_data     (read_event),
+        .rd_level    (event_level_unused),
+        .rd_in_reset (event_rd_reset)
+    );
+
+    assign data_valid   = data_rd_valid   & !fifo_in_reset;
+    assign record_valid = record_rd_valid & !fifo_in_reset;
+    assign event_valid  = event_rd_valid  & !fifo_in_reset;
+
+    assign {record_crc_ok, record_slot, record_index, record_n, record_comb,
+            record_win_offset, record_stamp} = read_record;
+    assign {event_slot, event_index, event_stamp} = read_event;
+
+    // =========================================================================
+    // Status into proc
+    // =========================================================================
+
+    // The divider is held in link reset, so a link in reset reads as stopped
+    reg  [2:0] link_divider;
+    wire       divider_sync;
+    reg        divider_last;
+    reg  [5:0] quiet_cycles;
+
+    always @(posedge link_clk) begin
+        if (rst_link)
+            link_divider <= 3'd0;
+        else
+            link_divider <= link_divider + 1'b1;
+    end
+
+    sync_bits #(.WIDTH(1)) divider_crossing (
+        .clk (clk_proc),
+        .rst (rst_proc),
+        .d   (link_divider[2]),
+        .q   (divider_sync)
+    );
+
+    always @(posedge clk_proc) begin
+        divider_last <= divider_sync;
+        if (rst_proc)
+            quiet_cycles <= 6'd63;
+        else if (divider_sync != divider_last)
+            quiet_cycles <= 6'd0;
+        else if (quiet_cycles != 6'd63)
+            quiet_cycles <= quiet_cycles + 1'b1;
+    end
+
+    assign clock_running = (quiet_cycles < 6'd32);
+
+    sync_bits #(.WIDTH(3)) status_crossing (
+        .clk (clk_proc),
+        .rst (rst_proc),
+        .d   ({link_trained, link_frame_locked, link_link_up}),
+        .q   ({trained, frame_locked, link_up})
+    );
+
+endmodule
+
+`default_nettype wire
