@@ -55,13 +55,13 @@ module fft_cmul (
     wire signed [20:0] round_re = half_re[21:1];
     wire signed [20:0] round_im = half_im[21:1];
 
+    // Overflow is read from the top bits rather than by comparison, which
+    // keeps a second carry chain off the rounding path.
     function signed [17:0] sat18;
         input signed [20:0] value;
         begin
-            if (value > 21'sd131071)
-                sat18 = 18'sd131071;
-            else if (value < -21'sd131072)
-                sat18 = -18'sd131072;
+            if (value[20:17] != {4{value[20]}})
+                sat18 = value[20] ? -18'sd131072 : 18'sd131071;
             else
                 sat18 = value[17:0];
         end

@@ -31,16 +31,17 @@ module fft_delay #(
 
         end else if (DELAY < RAM_MIN) begin : g_shift
 
-            reg [WIDTH-1:0] stages [0:DELAY-1];
-            integer k;
+            reg [WIDTH*DELAY-1:0] chain;
 
-            always @(posedge clk) begin
-                stages[0] <= in;
-                for (k = 1; k < DELAY; k = k + 1)
-                    stages[k] <= stages[k-1];
+            if (DELAY == 1) begin : g_one
+                always @(posedge clk)
+                    chain <= in;
+            end else begin : g_many
+                always @(posedge clk)
+                    chain <= {chain[WIDTH*(DELAY-1)-1:0], in};
             end
 
-            assign out = stages[DELAY-1];
+            assign out = chain[WIDTH*DELAY-1:WIDTH*(DELAY-1)];
 
             // verilator lint_off UNUSEDSIGNAL
             wire unused = &{1'b0, pos};

@@ -209,21 +209,12 @@ module ref_corr #(
     // in a short register chain.
     localparam integer WAIT = 7;
 
-    reg [9:0]         wait_pos [0:WAIT-1];
-    reg signed [17:0] wait_re  [0:WAIT-1];
-    reg signed [17:0] wait_im  [0:WAIT-1];
-    integer k;
+    reg [46*WAIT-1:0] waiting;
 
-    always @(posedge clk) begin
-        wait_pos[0] <= pos_7;
-        wait_re[0]  <= corr_re;
-        wait_im[0]  <= corr_im;
-        for (k = 1; k < WAIT; k = k + 1) begin
-            wait_pos[k] <= wait_pos[k-1];
-            wait_re[k]  <= wait_re[k-1];
-            wait_im[k]  <= wait_im[k-1];
-        end
-    end
+    always @(posedge clk)
+        waiting <= {waiting[46*(WAIT-1)-1:0], pos_7, corr_re, corr_im};
+
+    wire [45:0] waited = waiting[46*WAIT-1:46*(WAIT-1)];
 
     // Taper multiply
     reg [9:0]         pos_t1, pos_t2;
@@ -232,9 +223,9 @@ module ref_corr #(
     reg signed [34:0] weighted_re, weighted_im;
 
     always @(posedge clk) begin
-        pos_t1      <= wait_pos[WAIT-1];
-        taper_re    <= wait_re[WAIT-1];
-        taper_im    <= wait_im[WAIT-1];
+        pos_t1      <= waited[45:36];
+        taper_re    <= waited[35:18];
+        taper_im    <= waited[17:0];
         weight      <= {1'b0, weight_rom};
         pos_t2      <= pos_t1;
         weighted_re <= taper_re * weight;

@@ -50,7 +50,7 @@ and ends at position 55 of the frame after that.
 ===================  ==============  ======================================
 Unit                 Latency cycles  Made up of
 ===================  ==============  ======================================
-``ref_corr``         17              10 for the correlation, 7 for the
+``ref_corr``         17              7 for the correlation, 10 for the
                                      taper
 ``fft1024``          1,059           1,023 in the feedback delays and 36
                                      pipeline registers
