@@ -15,7 +15,6 @@ if {[info exists ::env(FLOW_TOP)]} {
 foreach file [lsort [glob rtl/*.v]] {
     read_verilog -defer $file
 }
-hierarchy -check -top $top
 
 # ---- Map ----------------------------------------------------------------------
 

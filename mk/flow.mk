@@ -27,7 +27,8 @@ $(FLOW_BUILD)/synth/top.json: $(FLOW_RTL) $(TABLES) flow/synth.tcl
 # ==== Packing for CI =========================================================
 
 pack-check: $(FLOW_BUILD)/synth/top.json $(LPF)
-	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only --log $(FLOW_BUILD)/synth/pack.log
+	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only > $(FLOW_BUILD)/synth/pack.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/synth/pack.log; exit 1; }
 	$(PYTHON) tools/pnr_report.py --stage pack --log $(FLOW_BUILD)/synth/pack.log
 
 # ==== Place and route ========================================================
@@ -37,22 +38,29 @@ PNR_SEEDS := 1 2 3 4
 COMMIT    := $(shell git rev-parse --short=12 HEAD 2>/dev/null)
 PNR_RUN   := runs/pnr-$(COMMIT)
 PNR_WORK  := $(FLOW_BUILD)/pnr-$(COMMIT)
+PNR_CLOCKS := clk_osc_25 clk_proc clk_eth_tx clk_eth_rx clk_link_l clk_link_r
 
+# nextpnr exits with an error when a clock misses its target. The records are
+# still written from its outputs, and the status is returned at the end.
 pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py
 	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
+	status=0; \
 	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
 	    --pre-route flow/fix_rxc_route.py \
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --textcfg $(PNR_WORK)/seed$(SEED)/top.config \
-	    --log $(PNR_WORK)/seed$(SEED)/nextpnr.log
-	ecppack --compress $(PNR_WORK)/seed$(SEED)/top.config $(PNR_WORK)/seed$(SEED)/top.bit
+	    > $(PNR_WORK)/seed$(SEED)/nextpnr.log 2>&1 || status=1; \
+	ecppack --compress $(PNR_WORK)/seed$(SEED)/top.config $(PNR_WORK)/seed$(SEED)/top.bit || status=1; \
 	$(PYTHON) tools/pnr_report.py --stage route --log $(PNR_WORK)/seed$(SEED)/nextpnr.log \
-	    --report $(PNR_WORK)/seed$(SEED)/report.json --out $(PNR_RUN)/seed$(SEED)-summary.txt
-	$(PYTHON) tools/cdc_delays.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
-	    --report $(PNR_WORK)/seed$(SEED)/report.json --lpf $(LPF) --out $(PNR_RUN)/seed$(SEED)-crossings.txt
+	    --report $(PNR_WORK)/seed$(SEED)/report.json --out $(PNR_RUN)/seed$(SEED)-summary.txt \
+	    $(foreach clock,$(PNR_CLOCKS),--expect-clock $(clock)) || status=1; \
 	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
-	    --out $(PNR_RUN)/seed$(SEED)-placement.png
+	    --out $(PNR_RUN)/seed$(SEED)-placement.png || status=1; \
+	$(PYTHON) tools/cdc_delays.py --report $(PNR_WORK)/seed$(SEED)/report.json \
+	    --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \
+	exit $$status
 
 # Four seeds side by side, each with its own work folder
 pnr-seeds:
@@ -70,10 +78,12 @@ ooc:
 	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
 	mkdir -p $(OOC_WORK)
 	FLOW_OUT=$(OOC_WORK) FLOW_TOP=$(UNIT) yosys -q -l $(OOC_WORK)/yosys.log -c flow/synth.tcl
-	$(NEXTPNR) --json $(OOC_WORK)/top.json --out-of-context --freq $(OOC_FREQ) \
-	    --report $(OOC_WORK)/report.json --log $(OOC_WORK)/nextpnr.log
+	status=0; \
+	$(NEXTPNR) --json $(OOC_WORK)/top.json --out-of-context --freq $(OOC_FREQ) --placer static \
+	    --report $(OOC_WORK)/report.json > $(OOC_WORK)/nextpnr.log 2>&1 || status=1; \
 	$(PYTHON) tools/pnr_report.py --stage route --ooc --log $(OOC_WORK)/nextpnr.log \
-	    --report $(OOC_WORK)/report.json --out $(OOC_WORK)/summary.txt
+	    --report $(OOC_WORK)/report.json --out $(OOC_WORK)/summary.txt || status=1; \
+	exit $$status
 
 # ==== Models =================================================================
 

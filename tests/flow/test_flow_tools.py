@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# test_flow_tools.py  Report parser, crossing bound and picture checks
+# -----------------------------------------------------------------------------
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+TOOLS = ROOT / "tools"
+
+
+def tool(name, *arguments):
+    result = subprocess.run([sys.executable, str(TOOLS / name), *map(str, arguments)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+@pytest.fixture(scope="module")
+def run(tmp_path_factory):
+    work = tmp_path_factory.mktemp("ooc")
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {ROOT}/rtl/reset_seq.v {ROOT}/rtl/reset_sync.v {ROOT}/rtl/sync_bits.v; "
+                    f"synth_ecp5 -nowidelut -top reset_seq -json {work}/top.json"], check=True)
+    with open(work / "nextpnr.log", "w") as log:
+        subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+                        "--out-of-context", "--freq", "133", "--json", work / "top.json",
+                        "--report", work / "report.json", "--detailed-timing-report",
+                        "--write", work / "routed.json"], stdout=log, stderr=subprocess.STDOUT, check=True)
+    return work
+
+
+def edited(run, name, before, after):
+    text = (run / name).read_text()
+    assert before in text
+    copy = run / ("edited-" + name)
+    copy.write_text(text.replace(before, after))
+    return copy
+
+
+def test_report_parses(run):
+    status, output = tool("pnr_report.py", "--stage", "route", "--ooc", "--log", run / "nextpnr.log",
+                          "--report", run / "report.json", "--expect-clock", "clk")
+    assert status == 0, output
+    assert "DP16KD" in output and "clk_link_l" in output
+
+
+@pytest.mark.parametrize("before, after", [
+    ("Info: Device utilisation:", "Info: Device use:"),
+    ("MULT18X18D:", "MULT18X18D"),
+    ("Max frequency for clock", "Max freq for clock"),
+    ("Info: Routing complete.", "Info: Routing stopped."),
+    ("Info: Program finished normally.", "Info: Program ended."),
+])
+def test_report_fails_on_damaged_log(run, before, after):
+    log = edited(run, "nextpnr.log", before, after)
+    status, output = tool("pnr_report.py", "--stage", "route", "--ooc", "--log", log,
+                          "--report", run / "report.json")
+    assert status == 1, output
+    assert "FAIL" in output
+
+
+def test_report_fails_on_missing_clock(run):
+    status, output = tool("pnr_report.py", "--stage", "route", "--ooc", "--log", run / "nextpnr.log",
+                          "--report", run / "report.json", "--expect-clock", "clk_proc")
+    assert status == 1 and "clk_proc" in output
+
+
+def test_crossings_bounded(run):
+    status, output = tool("cdc_delays.py", "--report", run / "report.json", "--routed", run / "routed.json")
+    assert status == 0, output
+    assert "clk_link_l" in output and "PASS" in output
+
+
+def test_crossings_fail_without_net_timing(run):
+    report = json.loads((run / "report.json").read_text())
+    del report["detailed_net_timings"]
+    copy = run / "short-report.json"
+    copy.write_text(json.dumps(report))
+    status, output = tool("cdc_delays.py", "--report", copy, "--routed", run / "routed.json")
+    assert status == 1 and "FAIL" in output
+
+
+def test_crossings_fail_over_period(run):
+    report = json.loads((run / "report.json").read_text())
+    for name in report["fmax"]:
+        report["fmax"][name]["constraint"] = 5000
+    copy = run / "fast-report.json"
+    copy.write_text(json.dumps(report))
+    status, output = tool("cdc_delays.py", "--report", copy, "--routed", run / "routed.json")
+    assert status == 1 and "FAIL" in output
+
+
+def test_picture(run):
+    picture = run / "placement.png"
+    status, output = tool("placement_png.py", "--routed", run / "routed.json", "--out", picture)
+    assert status == 0, output
+    assert picture.read_bytes()[:8] == b"\x89PNG\r\n\x1a\n"
+
+
+def test_picture_fails_on_unplaced_cell(run):
+    design = json.loads((run / "routed.json").read_text())
+    cell = next(iter(design["modules"]["top"]["cells"].values()))
+    del cell["attributes"]["NEXTPNR_BEL"]
+    copy = run / "unplaced.json"
+    copy.write_text(json.dumps(design))
+    status, output = tool("placement_png.py", "--routed", copy, "--out", run / "x.png")
+    assert status == 1 and "FAIL" in output
