@@ -366,7 +366,7 @@ module symbol_align #(
     wire item_taken;
 
     // Latency of the first present link, stamp against the expected arrival
-    wire        use_left      = ready_run[0] && link_l_record_crc_ok;
+    wire        use_left      = ready_run[0];
     wire [32:0] first_stamp   = use_left ? link_l_record_stamp : link_r_record_stamp;
     wire [32:0] latency_wide  = first_stamp - {expected_tick, 1'b0} - (2 * STAMP_LATENCY);
     wire [15:0] latency_clamp = latency_wide[32] ? 16'd0
@@ -378,8 +378,10 @@ module symbol_align #(
     // are quiet, so no reset or state change can drop it.
     wire issuing = resolving && engine_enable && (decide_release || decide_null);
 
+    // A CRC failure on either link nulls the whole symbol, and the words of
+    // both links are read in its frames and dropped.
     assign take         = {2{issuing}} & ready_run;
-    assign take_forward = {2{issuing}} & ready_run & crc_ok;
+    assign take_forward = {2{issuing && (ready_run & ~crc_ok) == 2'b00}} & ready_run;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -443,18 +445,21 @@ module symbol_align #(
                     if (!engine_enable) begin
                         walk_state <= W_IDLE;
                     end else if (decide_release || decide_null) begin
-                        item_kind       <= (decide_release && (ready_run & crc_ok) != 2'b00)
+                        item_kind       <= (decide_release && (ready_run & ~crc_ok) == 2'b00)
                                            ? KIND_SYMBOL : KIND_NULL;
                         item_slot       <= walk_slot;
                         item_index      <= walk_index;
                         item_bank_q     <= bank_of(walk_slot);
-                        item_n          <= ready_run[0] ? link_l_record_n : link_r_record_n;
-                        item_comb       <= ready_run[0] ? link_l_record_comb : link_r_record_comb;
+                        item_n          <= ready_run[0] ? link_l_record_n
+                                         : ready_run[1] ? link_r_record_n : 11'd0;
+                        item_comb       <= ready_run[0] ? link_l_record_comb
+                                         : ready_run[1] ? link_r_record_comb : 2'd0;
                         item_win_offset <= ready_run[0] ? link_l_record_win_offset
-                                                        : link_r_record_win_offset;
-                        item_present    <= decide_release ? (ready_run & crc_ok) : 2'b00;
+                                         : ready_run[1] ? link_r_record_win_offset : 16'd0;
+                        item_present    <= (decide_release && (ready_run & ~crc_ok) == 2'b00)
+                                           ? ready_run : 2'b00;
                         item_include    <= decide_release ? ready_run : 2'b00;
-                        item_latency    <= latency_clamp;
+                        item_latency    <= (ready_run == 2'b00) ? 16'd0 : latency_clamp;
                         item_holdover   <= holdover;
                         item_reserve    <= 1'b1;
                         desc_addr       <= {bank_of(walk_slot), walk_index, 2'd0};
@@ -472,7 +477,7 @@ module symbol_align #(
                         item_bank_q     <= bank_of(walk_slot);
                         item_n          <= 11'd0;
                         item_comb       <= 2'd0;
-                        item_present    <= 2'b00;
+                        item_present    <= {1'b0, flush_due};
                         item_include    <= 2'b00;
                         item_win_offset <= 16'd0;
                         item_latency    <= 16'd0;

@@ -1,0 +1,748 @@
+// -----------------------------------------------------------------------------
+// window_map.v  User map lookup, update flags and period sums
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module window_map (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          clk_ctrl,
+
+    input  wire          tbl_we,
+    input  wire [15:0]   tbl_addr,
+    input  wire [31:0]   tbl_wdata,
+    input  wire          tbl_bank,
+
+    input  wire          order_valid,
+    output reg           order_ready,
+    // The comb code of an item is not needed for the windows.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [72:0]   order_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire          release_end,
+    input  wire [1:0]    release_lost,
+    output reg           item_done,
+    output reg           item_bank,
+    output wire          flush_due,
+
+    input  wire          sum_valid,
+    input  wire [9:0]    sum_t,
+    input  wire [36:0]   lane_sum_0,
+    input  wire [36:0]   lane_sum_1,
+    input  wire [36:0]   lane_sum_2,
+    input  wire [36:0]   lane_sum_3,
+
+    input  wire [15:0]   slot,
+    input  wire          slot_start,
+    input  wire [63:0]   period_count,
+
+    input  wire          ta_confirm_valid,
+    input  wire [8:0]    ta_confirm_user,
+    input  wire [15:0]   ta_confirm_slot,
+    input  wire          ta_cancel_valid,
+    input  wire [8:0]    ta_cancel_user,
+    input  wire          user_release_valid,
+    input  wire [8:0]    user_release_user,
+
+    output reg           upd_valid,
+    output reg  [8:0]    upd_user,
+    output reg  [5:0]    upd_block,
+    output reg  [35:0]   upd_power,
+    output reg           upd_restart,
+    output reg           upd_last,
+    output reg  [3:0]    upd_row,
+    output reg           upd_batch_end,
+
+    output reg           meta_valid,
+    output reg  [3:0]    meta_row,
+    output reg  [152:0]  meta_data,
+    output reg  [1:0]    count_inc
+);
+
+    localparam [1:0] KIND_SYMBOL   = 2'd0;
+    localparam [1:0] KIND_NULL     = 2'd1;
+    localparam [1:0] KIND_SLOT_END = 2'd2;
+
+    localparam [2:0] REASON_FINAL    = 3'd0;
+    localparam [2:0] REASON_NULL     = 3'd1;
+    localparam [2:0] REASON_SLOT_END = 3'd2;
+    localparam [2:0] REASON_RELEASE  = 3'd3;
+
+    function [3:0] bitrev4;
+        input [3:0] value;
+        bitrev4 = {value[0], value[1], value[2], value[3]};
+    endfunction
+
+    function [5:0] bitrev6;
+        input [5:0] value;
+        bitrev6 = {value[0], value[1], value[2], value[3], value[4], value[5]};
+    endfunction
+
+    // =========================================================================
+    // Host tables
+    // =========================================================================
+
+    // User map {bank, index, window}: [8:0] user, [9] valid, [10] first,
+    // [11] last_in_slot, [31:16] active mask. Settings {bank, user}: [3:0]
+    // shift, [7:4] period-1, [11:8] phase, [15:12] final position.
+    reg  [31:0] map_mem      [0:2047];
+    reg  [31:0] settings_mem [0:1023];
+    reg  [10:0] map_addr;
+    reg  [9:0]  settings_addr;
+    reg  [31:0] map_q;
+    // Enable and target bin of the settings word belong to the timing loop.
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [31:0] settings_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk_ctrl) begin
+        if (tbl_we && tbl_addr[15:10] == 6'b000100)
+            map_mem[{tbl_bank, tbl_addr[9:0]}] <= tbl_wdata;
+        if (tbl_we && tbl_addr[15:9] == 7'b0010000)
+            settings_mem[{tbl_bank, tbl_addr[8:0]}] <= tbl_wdata;
+    end
+
+    always @(posedge clk) begin
+        map_q      <= map_mem[map_addr];
+        settings_q <= settings_mem[settings_addr];
+    end
+
+    // =========================================================================
+    // Period state per user
+    // =========================================================================
+
+    // {sum_an[23:0], sum_an2[33:0], symbols[10:0], slots[4:0], last_slot[15:0],
+    //  latency_sum[26:0], saturated, restarted, holdover, reduced, win_offset[15:0]}
+    localparam SW = 137;
+
+    reg  [SW-1:0] state_mem [0:511];
+    reg  [8:0]    state_addr;
+    reg  [SW-1:0] state_q;
+    reg           state_we;
+    reg  [SW-1:0] state_wdata;
+
+    always @(posedge clk) begin
+        if (state_we)
+            state_mem[state_addr] <= state_wdata;
+        state_q <= state_mem[state_addr];
+    end
+
+    wire        old_open = (state_q[78:68] != 11'd0);
+
+    // Restart pending and effective slot of the last confirmed command,
+    // {pending, slot}. Clears from the sequencer take the write port first,
+    // and a host strobe waits in a register until the port is free.
+    reg  [16:0] command_mem [0:511];
+    reg  [8:0]  command_addr;
+    reg  [16:0] command_q;
+    reg         command_clear;
+    reg  [8:0]  command_clear_user;
+    reg         host_write;
+    reg  [8:0]  host_user;
+    reg  [16:0] host_word;
+
+    always @(posedge clk) begin
+        if (command_clear)
+            command_mem[command_clear_user] <= 17'd0;
+        else if (host_write)
+            command_mem[host_user] <= host_word;
+        command_q <= command_mem[command_addr];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            host_write <= 1'b0;
+            host_user  <= 9'd0;
+            host_word  <= 17'd0;
+        end else begin
+            if (host_write && !command_clear)
+                host_write <= 1'b0;
+            if (ta_confirm_valid) begin
+                host_write <= 1'b1;
+                host_user  <= ta_confirm_user;
+                host_word  <= {1'b1, ta_confirm_slot};
+            end else if (ta_cancel_valid) begin
+                host_write <= 1'b1;
+                host_user  <= ta_cancel_user;
+                host_word  <= 17'd0;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Period counters of recent slots
+    // =========================================================================
+
+    // Items trail the slot counter, so the counters of the last four slots
+    // are kept and looked up by the item's slot.
+    reg  [63:0] count_history [0:3];
+    reg  [15:0] slot_history  [0:3];
+    reg         history_load;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            history_load <= 1'b0;
+        end else begin
+            history_load <= slot_start;
+            if (history_load) begin
+                count_history[slot[1:0]] <= period_count;
+                slot_history[slot[1:0]]  <= slot;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Current item
+    // =========================================================================
+
+    reg  [1:0]  item_kind;
+    reg  [15:0] item_slot;
+    reg  [5:0]  item_index;
+    reg         item_bank_q;
+    reg  [10:0] item_n;
+    reg  [1:0]  item_present;
+    reg  [15:0] item_win_offset;
+    reg  [15:0] item_latency;
+    reg         item_holdover;
+    reg  [1:0]  item_lost;
+
+    wire [63:0] item_counts = count_history[item_slot[1:0]];
+    wire        item_counts_ok = (slot_history[item_slot[1:0]] == item_slot);
+
+    function [3:0] position;
+        input [63:0] counts;
+        input [3:0]  period_minus_one;
+        input [3:0]  phase;
+        reg   [4:0]  difference;
+        begin
+            difference = {1'b0, counts[4*period_minus_one +: 4]} - {1'b0, phase};
+            position   = difference[4] ? difference[3:0] + period_minus_one + 4'd1
+                                       : difference[3:0];
+        end
+    endfunction
+
+    // =========================================================================
+    // Window table
+    // =========================================================================
+
+    reg  [15:0] win_valid;
+    reg  [15:0] win_first;
+    reg  [15:0] win_last;
+    reg  [15:0] win_restart;
+    reg  [15:0] win_saturated;
+    reg  [8:0]  win_user  [0:15];
+    reg  [3:0]  win_shift [0:15];
+
+    // =========================================================================
+    // Release requests
+    // =========================================================================
+
+    // A release waits for the next slot-end item, whose frames are reserved
+    // while a release is queued.
+    reg  [8:0]  release_user [0:3];
+    reg  [15:0] release_slot [0:3];
+    reg  [1:0]  release_head, release_tail;
+    reg  [2:0]  release_count;
+    reg  [9:0]  open_count;
+    wire        release_pop;
+    wire        release_push = user_release_valid && release_count != 3'd4;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            release_tail  <= 2'd0;
+            release_count <= 3'd0;
+        end else begin
+            if (release_push) begin
+                release_user[release_tail] <= user_release_user;
+                release_slot[release_tail] <= slot;
+                release_tail               <= release_tail + 2'd1;
+            end
+            release_count <= release_count + {2'd0, release_push} - {2'd0, release_pop};
+        end
+    end
+
+    assign flush_due = (open_count != 10'd0) || (release_count != 3'd0);
+
+    // =========================================================================
+    // Burst datapath
+    // =========================================================================
+
+    reg         burst_valid;
+    reg  [3:0]  burst_window;
+    reg  [5:0]  burst_block;
+    reg  [38:0] burst_total;
+
+    wire [1:0]  links_now  = item_present & ~item_lost;
+    wire [38:0] lane_total = (links_now[0] ? {2'd0, lane_sum_0} + {2'd0, lane_sum_1} : 39'd0)
+                           + (links_now[1] ? {2'd0, lane_sum_2} + {2'd0, lane_sum_3} : 39'd0);
+
+    wire [3:0]  burst_shift = win_shift[burst_window];
+    wire [38:0] burst_half  = (burst_shift == 4'd0) ? 39'd0 : (39'd1 << (burst_shift - 4'd1));
+    wire [39:0] burst_round = ({1'b0, burst_total} + {1'b0, burst_half}) >> burst_shift;
+    wire        burst_over  = |burst_round[39:36];
+
+    // =========================================================================
+    // Period arithmetic
+    // =========================================================================
+
+    // A*N needs no multiplier (A is 4 or 8), A*N^2 takes one registered product.
+    reg  [13:0] item_an;
+    reg  [10:0] item_n_q;
+    reg  [24:0] item_an2;
+
+    always @(posedge clk) begin
+        item_an  <= (links_now == 2'b11) ? {item_n, 3'd0}
+                  : (links_now == 2'b00) ? 14'd0 : {1'b0, item_n, 2'd0};
+        item_n_q <= item_n;
+        item_an2 <= item_an * item_n_q;
+    end
+
+    reg  [4:0]    step;
+    wire [3:0]    step_window = bitrev4(step[3:0]);
+    reg  [SW-1:0] post_state;
+
+    always @(*) begin
+        post_state = state_q;
+        if (win_restart[step_window])
+            post_state = {{(SW-20){1'b0}}, 4'b0100, 16'd0};
+        if (win_first[step_window]) begin
+            post_state[136:113] = post_state[136:113] + {10'd0, item_an};
+            post_state[112:79]  = post_state[112:79] + {9'd0, item_an2};
+            post_state[78:68]   = post_state[78:68] + 11'd1;
+            if (post_state[62:47] != item_slot || post_state[78:68] == 11'd1) begin
+                post_state[67:63] = post_state[67:63] + 5'd1;
+                post_state[62:47] = item_slot;
+            end
+            post_state[46:20]   = post_state[46:20] + {11'd0, item_latency};
+            post_state[16]      = post_state[16] | (links_now != 2'b11);
+            post_state[17]      = post_state[17] | item_holdover;
+            post_state[15:0]    = item_win_offset;
+        end
+        post_state[19] = post_state[19] | win_saturated[step_window];
+    end
+
+    // The last slot of a period stays internal.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [152:0] pack_meta;
+        input [8:0]    user;
+        input [2:0]    reason;
+        input [3:0]    shift;
+        input [15:0]   close_slot;
+        input [SW-1:0] period;
+        begin
+            pack_meta = {user, reason, shift, close_slot, period[136:113], period[112:79],
+                         period[78:68], period[67:63], period[19:16], period[46:20],
+                         period[15:0]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // =========================================================================
+    // Sequencer
+    // =========================================================================
+
+    localparam [4:0] M_IDLE       = 5'd0;
+    localparam [4:0] M_PRE        = 5'd1;
+    localparam [4:0] M_BURST      = 5'd2;
+    localparam [4:0] M_POST_ADDR  = 5'd3;
+    localparam [4:0] M_POST_READ  = 5'd4;
+    localparam [4:0] M_POST_WRITE = 5'd5;
+    localparam [4:0] M_BATCH_END  = 5'd6;
+    localparam [4:0] M_CHECK_ADDR = 5'd7;
+    localparam [4:0] M_CHECK_READ = 5'd8;
+    localparam [4:0] M_CHECK_TEST = 5'd9;
+    localparam [4:0] M_NULL_ROWS  = 5'd10;
+    localparam [4:0] M_RELEASES   = 5'd11;
+    localparam [4:0] M_FLUSH_READ = 5'd12;
+    localparam [4:0] M_FLUSH_TEST = 5'd13;
+    localparam [4:0] M_SCAN_ADDR  = 5'd14;
+    localparam [4:0] M_SCAN_READ  = 5'd15;
+    localparam [4:0] M_SCAN_CHECK = 5'd16;
+    localparam [4:0] M_FLUSH_ROWS = 5'd17;
+    localparam [4:0] M_FLUSH_META = 5'd18;
+    localparam [4:0] M_DONE       = 5'd19;
+
+    reg  [4:0]  mode;
+    reg  [4:0]  pre_issue;
+    reg  [3:0]  pre_valid;
+    reg  [3:0]  pre_window [1:4];
+    reg  [31:0] pre_entry  [3:4];
+    reg  [10:0] burst_count;
+    reg  [8:0]  scan_user;
+    reg  [5:0]  block;
+    reg  [8:0]  flush_user;
+    reg  [2:0]  flush_reason;
+    reg  [15:0] flush_slot;
+    reg  [3:0]  flush_shift;
+    reg  [4:0]  flushed;
+    reg         item_reserved;
+
+    assign release_pop = (mode == M_RELEASES) && (release_count != 3'd0);
+
+    // Pre-pass stage 4: entry, settings and effective slot are all valid
+    wire [31:0] entry         = pre_entry[4];
+    wire        entry_active  = entry[9] && entry[16 + item_slot[3:0]];
+    wire [3:0]  entry_pos     = position(item_counts, settings_q[7:4], settings_q[11:8]);
+    wire        entry_last    = entry[11] && item_counts_ok && entry_pos == settings_q[15:12];
+    wire        entry_reached = $signed(item_slot - command_q[15:0]) >= $signed(16'd0);
+    wire        entry_restart = item_kind == KIND_SYMBOL && entry[10]
+                                && command_q[16] && entry_reached;
+
+    wire [3:0]  scan_pos = position(item_counts, settings_q[7:4], settings_q[11:8]);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            mode            <= M_IDLE;
+            step            <= 5'd0;
+            pre_issue       <= 5'd0;
+            pre_valid       <= 4'd0;
+            order_ready     <= 1'b0;
+            item_done       <= 1'b0;
+            item_bank       <= 1'b0;
+            item_kind       <= KIND_SYMBOL;
+            item_slot       <= 16'd0;
+            item_index      <= 6'd0;
+            item_bank_q     <= 1'b0;
+            item_n          <= 11'd0;
+            item_present    <= 2'b00;
+            item_win_offset <= 16'd0;
+            item_latency    <= 16'd0;
+            item_holdover   <= 1'b0;
+            item_lost       <= 2'b00;
+            item_reserved   <= 1'b0;
+            map_addr        <= 11'd0;
+            settings_addr   <= 10'd0;
+            command_addr    <= 9'd0;
+            command_clear   <= 1'b0;
+            command_clear_user <= 9'd0;
+            state_addr      <= 9'd0;
+            state_we        <= 1'b0;
+            state_wdata     <= {SW{1'b0}};
+            win_valid       <= 16'd0;
+            win_first       <= 16'd0;
+            win_last        <= 16'd0;
+            win_restart     <= 16'd0;
+            win_saturated   <= 16'd0;
+            burst_valid     <= 1'b0;
+            burst_window    <= 4'd0;
+            burst_block     <= 6'd0;
+            burst_total     <= 39'd0;
+            burst_count     <= 11'd0;
+            scan_user       <= 9'd0;
+            block           <= 6'd0;
+            flush_user      <= 9'd0;
+            flush_reason    <= REASON_FINAL;
+            flush_slot      <= 16'd0;
+            flush_shift     <= 4'd0;
+            flushed         <= 5'd0;
+            open_count      <= 10'd0;
+            release_head    <= 2'd0;
+            upd_valid       <= 1'b0;
+            upd_user        <= 9'd0;
+            upd_block       <= 6'd0;
+            upd_power       <= 36'd0;
+            upd_restart     <= 1'b0;
+            upd_last        <= 1'b0;
+            upd_row         <= 4'd0;
+            upd_batch_end   <= 1'b0;
+            meta_valid      <= 1'b0;
+            meta_row        <= 4'd0;
+            meta_data       <= 153'd0;
+            count_inc       <= 2'b00;
+        end else begin
+            order_ready   <= 1'b0;
+            item_done     <= 1'b0;
+            state_we      <= 1'b0;
+            upd_valid     <= 1'b0;
+            upd_batch_end <= 1'b0;
+            meta_valid    <= 1'b0;
+            count_inc     <= {user_release_valid && release_count == 3'd4, 1'b0};
+
+            command_clear <= 1'b0;
+
+            // ---- links lost during the symbol now in the lanes
+            if (release_end)
+                item_lost <= release_lost;
+
+            // ---- burst
+            burst_valid  <= (mode == M_BURST) && sum_valid;
+            burst_window <= bitrev4(sum_t[3:0]);
+            burst_block  <= bitrev6(sum_t[9:4]);
+            burst_total  <= lane_total;
+
+            if (burst_valid && win_valid[burst_window]) begin
+                upd_valid   <= 1'b1;
+                upd_user    <= win_user[burst_window];
+                upd_block   <= burst_block;
+                upd_power   <= burst_over ? 36'hF_FFFF_FFFF : burst_round[35:0];
+                upd_restart <= win_restart[burst_window];
+                upd_last    <= win_last[burst_window];
+                upd_row     <= burst_window;
+                if (burst_over) begin
+                    win_saturated[burst_window] <= 1'b1;
+                    count_inc[0] <= 1'b1;
+                end
+            end
+
+            case (mode)
+                M_IDLE: begin
+                    if (order_valid && !order_ready) begin
+                        order_ready     <= 1'b1;
+                        item_kind       <= order_data[72:71];
+                        item_slot       <= order_data[70:55];
+                        item_index      <= order_data[54:49];
+                        item_bank_q     <= order_data[48];
+                        item_n          <= order_data[47:37];
+                        item_present    <= order_data[34:33];
+                        item_win_offset <= order_data[32:17];
+                        item_latency    <= order_data[16:1];
+                        item_holdover   <= order_data[0];
+                        item_reserved   <= order_data[33];
+                        if (!release_end)
+                            item_lost <= 2'b00;
+                        win_valid       <= 16'd0;
+                        win_first       <= 16'd0;
+                        win_last        <= 16'd0;
+                        win_restart     <= 16'd0;
+                        win_saturated   <= 16'd0;
+                        step            <= 5'd0;
+                        pre_issue       <= 5'd0;
+                        mode            <= (order_data[72:71] == KIND_SLOT_END) ? M_RELEASES : M_PRE;
+                    end
+                end
+
+                // ---- pre-pass over the windows in burst order
+                M_PRE: begin
+                    pre_valid <= {pre_valid[2:0], pre_issue != 5'd16};
+                    if (pre_issue != 5'd16) begin
+                        map_addr      <= {item_bank_q, item_index, bitrev4(pre_issue[3:0])};
+                        pre_window[1] <= bitrev4(pre_issue[3:0]);
+                        pre_issue     <= pre_issue + 5'd1;
+                    end
+                    pre_window[2] <= pre_window[1];
+                    pre_window[3] <= pre_window[2];
+                    pre_window[4] <= pre_window[3];
+                    pre_entry[3]  <= map_q;
+                    pre_entry[4]  <= pre_entry[3];
+                    if (pre_valid[1]) begin
+                        settings_addr  <= {item_bank_q, map_q[8:0]};
+                        command_addr   <= map_q[8:0];
+                    end
+                    if (pre_valid[3]) begin
+                        win_valid[pre_window[4]]   <= entry_active;
+                        win_first[pre_window[4]]   <= entry_active && entry[10]
+                                                      && item_kind == KIND_SYMBOL;
+                        win_user[pre_window[4]]    <= entry[8:0];
+                        win_shift[pre_window[4]]   <= settings_q[3:0];
+                        win_last[pre_window[4]]    <= entry_active && entry_last;
+                        win_restart[pre_window[4]] <= entry_active && entry_restart;
+                        if (entry_active && entry_restart) begin
+                            command_clear      <= 1'b1;
+                            command_clear_user <= entry[8:0];
+                        end
+                    end
+                    if (pre_issue == 5'd16 && pre_valid == 4'd0) begin
+                        step        <= 5'd0;
+                        burst_count <= 11'd0;
+                        mode        <= (item_kind == KIND_SYMBOL) ? M_BURST : M_CHECK_ADDR;
+                    end
+                end
+
+                M_BURST: begin
+                    if (burst_valid)
+                        burst_count <= burst_count + 11'd1;
+                    if (burst_count == 11'd1024) begin
+                        step <= 5'd0;
+                        mode <= M_POST_ADDR;
+                    end
+                end
+
+                // ---- post-pass: period sums, closes and metadata
+                M_POST_ADDR: begin
+                    if (step == 5'd16) begin
+                        mode <= M_BATCH_END;
+                    end else if (win_valid[step_window]) begin
+                        state_addr <= win_user[step_window];
+                        mode       <= M_POST_READ;
+                    end else begin
+                        step <= step + 5'd1;
+                    end
+                end
+
+                M_POST_READ: begin
+                    mode <= M_POST_WRITE;
+                end
+
+                M_POST_WRITE: begin
+                    state_we    <= 1'b1;
+                    state_wdata <= win_last[step_window] ? {SW{1'b0}} : post_state;
+                    if (win_last[step_window]) begin
+                        meta_valid <= 1'b1;
+                        meta_row   <= step_window;
+                        meta_data  <= pack_meta(win_user[step_window],
+                                                (item_kind == KIND_NULL) ? REASON_NULL : REASON_FINAL,
+                                                win_shift[step_window], item_slot, post_state);
+                    end
+                    open_count <= open_count
+                                  + {9'd0, !win_last[step_window] && post_state[78:68] != 11'd0}
+                                  - {9'd0, old_open};
+                    step <= step + 5'd1;
+                    mode <= M_POST_ADDR;
+                end
+
+                M_BATCH_END: begin
+                    upd_batch_end <= 1'b1;
+                    mode          <= M_DONE;
+                end
+
+                // ---- null pass: final windows of open periods only
+                M_CHECK_ADDR: begin
+                    if (step == 5'd16) begin
+                        step  <= 5'd0;
+                        block <= 6'd0;
+                        mode  <= M_NULL_ROWS;
+                    end else if (win_last[step_window]) begin
+                        state_addr <= win_user[step_window];
+                        mode       <= M_CHECK_READ;
+                    end else begin
+                        step <= step + 5'd1;
+                    end
+                end
+
+                M_CHECK_READ: begin
+                    mode <= M_CHECK_TEST;
+                end
+
+                M_CHECK_TEST: begin
+                    if (!old_open) begin
+                        win_last[step_window]  <= 1'b0;
+                        win_valid[step_window] <= 1'b0;
+                    end
+                    step <= step + 5'd1;
+                    mode <= M_CHECK_ADDR;
+                end
+
+                M_NULL_ROWS: begin
+                    if (step == 5'd16) begin
+                        step <= 5'd0;
+                        mode <= M_POST_ADDR;
+                    end else if (win_last[step_window]) begin
+                        upd_valid   <= 1'b1;
+                        upd_user    <= win_user[step_window];
+                        upd_block   <= block;
+                        upd_power   <= 36'd0;
+                        upd_restart <= 1'b0;
+                        upd_last    <= 1'b1;
+                        upd_row     <= step_window;
+                        block       <= block + 6'd1;
+                        if (block == 6'd63)
+                            step <= step + 5'd1;
+                    end else begin
+                        step <= step + 5'd1;
+                    end
+                end
+
+                // ---- slot end: releases, then users whose final slot passed
+                M_RELEASES: begin
+                    if (release_count != 3'd0) begin
+                        flush_user    <= release_user[release_head];
+                        flush_slot    <= release_slot[release_head];
+                        flush_reason  <= REASON_RELEASE;
+                        state_addr    <= release_user[release_head];
+                        settings_addr <= {item_bank_q, release_user[release_head]};
+                        release_head  <= release_head + 2'd1;
+                        command_clear      <= 1'b1;
+                        command_clear_user <= release_user[release_head];
+                        mode          <= M_FLUSH_READ;
+                    end else begin
+                        scan_user <= 9'd0;
+                        flushed   <= 5'd0;
+                        mode      <= (item_reserved && open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
+                    end
+                end
+
+                M_FLUSH_READ: begin
+                    mode <= M_FLUSH_TEST;
+                end
+
+                M_FLUSH_TEST: begin
+                    flush_shift <= settings_q[3:0];
+                    block       <= 6'd0;
+                    mode        <= old_open ? M_FLUSH_ROWS : M_RELEASES;
+                end
+
+                M_SCAN_ADDR: begin
+                    state_addr    <= scan_user;
+                    settings_addr <= {item_bank_q, scan_user};
+                    mode          <= M_SCAN_READ;
+                end
+
+                M_SCAN_READ: begin
+                    mode <= M_SCAN_CHECK;
+                end
+
+                M_SCAN_CHECK: begin
+                    if (old_open && item_counts_ok && flushed != 5'd16
+                        && scan_pos == settings_q[15:12]) begin
+                        flush_user   <= scan_user;
+                        flush_slot   <= item_slot;
+                        flush_reason <= REASON_SLOT_END;
+                        flush_shift  <= settings_q[3:0];
+                        flushed      <= flushed + 5'd1;
+                        block        <= 6'd0;
+                        mode         <= M_FLUSH_ROWS;
+                    end else if (scan_user == 9'd511) begin
+                        mode <= M_DONE;
+                    end else begin
+                        scan_user <= scan_user + 9'd1;
+                        mode      <= M_SCAN_ADDR;
+                    end
+                end
+
+                M_FLUSH_ROWS: begin
+                    upd_valid   <= 1'b1;
+                    upd_user    <= flush_user;
+                    upd_block   <= block;
+                    upd_power   <= 36'd0;
+                    upd_restart <= 1'b0;
+                    upd_last    <= 1'b1;
+                    upd_row     <= 4'd0;
+                    block       <= block + 6'd1;
+                    if (block == 6'd63)
+                        mode <= M_FLUSH_META;
+                end
+
+                M_FLUSH_META: begin
+                    meta_valid    <= 1'b1;
+                    meta_row      <= 4'd0;
+                    meta_data     <= pack_meta(flush_user, flush_reason, flush_shift, flush_slot,
+                                               state_q);
+                    state_we      <= 1'b1;
+                    state_wdata   <= {SW{1'b0}};
+                    open_count    <= open_count - 10'd1;
+                    upd_batch_end <= 1'b1;
+                    if (flush_reason == REASON_RELEASE) begin
+                        mode <= M_RELEASES;
+                    end else if (scan_user == 9'd511) begin
+                        mode <= M_DONE;
+                    end else begin
+                        scan_user <= scan_user + 9'd1;
+                        mode      <= M_SCAN_ADDR;
+                    end
+                end
+
+                M_DONE: begin
+                    item_done <= 1'b1;
+                    item_bank <= item_bank_q;
+                    mode      <= M_IDLE;
+                end
+
+                default: mode <= M_IDLE;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,424 @@
+// -----------------------------------------------------------------------------
+// tb_symbol_align.sv  Scenario testbench for the symbol aligner
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tb_symbol_align;
+
+    localparam SLOT_TICKS = 12500;
+
+    // =========================================================================
+    // Clocks and reset
+    // =========================================================================
+
+    reg clk = 1'b0;
+    reg clk_ctrl = 1'b0;
+    reg rst = 1'b1;
+
+    always #5  clk = ~clk;
+    always #20 clk_ctrl = ~clk_ctrl;
+
+    // =========================================================================
+    // Timebase
+    // =========================================================================
+
+    reg         pps_in = 1'b0;
+    wire [31:0] tick, tick_gray, slot_tick;
+    wire [15:0] slot;
+    wire        slot_start, step, holdover, pps_valid;
+    wire [1:0]  slot_setting_q;
+    wire [16:0] slot_length;
+    wire [63:0] period_count;
+    wire [31:0] tb_rdata;
+    wire        steer_valid;
+    wire signed [15:0] steer_error;
+
+    timebase u_timebase (
+        .clk (clk), .rst (rst), .pps_in (pps_in),
+        .slot_setting (2'd3), .epoch_slot (16'd0),
+        .reg_we (1'b0), .reg_addr (4'd0), .reg_wdata (32'd0), .reg_rdata (tb_rdata),
+        .steer_valid (steer_valid), .steer_error (steer_error),
+        .tick (tick), .tick_gray (tick_gray), .slot (slot), .slot_start (slot_start),
+        .slot_tick (slot_tick), .slot_setting_q (slot_setting_q), .slot_length (slot_length),
+        .period_count (period_count), .step (step), .holdover (holdover), .pps_valid (pps_valid)
+    );
+
+    // =========================================================================
+    // Link FIFO models
+    // =========================================================================
+
+    reg  [84:0] rec_q   [0:31];
+    reg  [54:0] ev_q    [0:31];
+    reg  [47:0] data_q  [0:32767];
+    integer     rec_head [0:1], rec_tail [0:1];
+    integer     ev_head  [0:1], ev_tail  [0:1];
+    integer     data_head[0:1], data_tail[0:1];
+    integer     data_peak[0:1];
+    reg  [1:0]  fifo_reset = 2'b00;
+    reg  [1:0]  up = 2'b00;
+    reg         engine_enable = 1'b0;
+    reg  [1:0]  link_enable = 2'b11;
+
+    wire [1:0]  record_ready, event_ready, data_ready;
+    wire [1:0]  record_valid, event_valid, data_valid;
+    reg  [84:0] rec_head_l, rec_head_r;
+    reg  [54:0] ev_head_l, ev_head_r;
+    reg  [47:0] data_head_l, data_head_r;
+
+    always @(*) begin
+        rec_head_l  = rec_q[rec_head[0] % 16];
+        rec_head_r  = rec_q[16 + rec_head[1] % 16];
+        ev_head_l   = ev_q[ev_head[0] % 16];
+        ev_head_r   = ev_q[16 + ev_head[1] % 16];
+        data_head_l = data_q[data_head[0] % 16384];
+        data_head_r = data_q[16384 + data_head[1] % 16384];
+    end
+
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : fifo_flags
+            assign record_valid[g] = !fifo_reset[g] && rec_head[g] != rec_tail[g];
+            assign event_valid[g]  = !fifo_reset[g] && ev_head[g] != ev_tail[g];
+            assign data_valid[g]   = !fifo_reset[g] && data_head[g] != data_tail[g];
+        end
+    endgenerate
+
+    integer x;
+
+    always @(posedge clk) begin
+        for (x = 0; x < 2; x = x + 1) begin
+            if (fifo_reset[x]) begin
+                rec_head[x]  <= 0; rec_tail[x]  <= 0;
+                ev_head[x]   <= 0; ev_tail[x]   <= 0;
+                data_head[x] <= 0; data_tail[x] <= 0;
+            end else begin
+                if (record_valid[x] && record_ready[x]) rec_head[x]  <= rec_head[x] + 1;
+                if (event_valid[x] && event_ready[x])   ev_head[x]   <= ev_head[x] + 1;
+                if (data_valid[x] && data_ready[x])     data_head[x] <= data_head[x] + 1;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Device under test
+    // =========================================================================
+
+    wire        lane_valid, lane_frame_b, lane_bank;
+    wire [9:0]  lane_pos;
+    wire [5:0]  lane_index;
+    wire [10:0] lane_n;
+    wire [23:0] lane_sample_0, lane_sample_1, lane_sample_2, lane_sample_3;
+    wire [31:0] desc_p0, desc_d1, desc_d2;
+    wire        order_valid;
+    reg         order_ready = 1'b0;
+    wire [72:0] order_data;
+    wire        release_end;
+    wire [1:0]  release_lost;
+    reg         item_done = 1'b0;
+    reg         item_bank = 1'b0;
+    reg         commit_valid = 1'b0;
+    reg  [15:0] commit_slot = 16'd0;
+    wire        commit_pending, active_bank;
+    reg         tbl_we = 1'b0;
+    reg  [15:0] tbl_addr = 16'd0;
+    reg  [31:0] tbl_wdata = 32'd0;
+    reg         tbl_bank = 1'b0;
+    wire [1:0]  link_l_state, link_r_state;
+    wire [7:0]  count_inc;
+
+    symbol_align u_dut (
+        .clk (clk), .rst (rst), .clk_ctrl (clk_ctrl),
+        .link_l_record_valid (record_valid[0]), .link_l_record_ready (record_ready[0]),
+        .link_l_record_crc_ok (rec_head_l[84]), .link_l_record_slot (rec_head_l[83:68]),
+        .link_l_record_index (rec_head_l[67:62]), .link_l_record_n (rec_head_l[61:51]),
+        .link_l_record_comb (rec_head_l[50:49]), .link_l_record_win_offset (rec_head_l[48:33]),
+        .link_l_record_stamp (rec_head_l[32:0]),
+        .link_l_event_valid (event_valid[0]), .link_l_event_ready (event_ready[0]),
+        .link_l_event_slot (ev_head_l[54:39]), .link_l_event_index (ev_head_l[38:33]),
+        .link_l_event_stamp (ev_head_l[32:0]),
+        .link_l_data_valid (data_valid[0]), .link_l_data_ready (data_ready[0]),
+        .link_l_data_word (data_head_l),
+        .link_l_fifo_in_reset (fifo_reset[0]), .link_l_up (up[0]), .link_l_running (1'b1),
+        .link_l_enable (link_enable[0]),
+        .link_r_record_valid (record_valid[1]), .link_r_record_ready (record_ready[1]),
+        .link_r_record_crc_ok (rec_head_r[84]), .link_r_record_slot (rec_head_r[83:68]),
+        .link_r_record_index (rec_head_r[67:62]), .link_r_record_n (rec_head_r[61:51]),
+        .link_r_record_comb (rec_head_r[50:49]), .link_r_record_win_offset (rec_head_r[48:33]),
+        .link_r_record_stamp (rec_head_r[32:0]),
+        .link_r_event_valid (event_valid[1]), .link_r_event_ready (event_ready[1]),
+        .link_r_event_slot (ev_head_r[54:39]), .link_r_event_index (ev_head_r[38:33]),
+        .link_r_event_stamp (ev_head_r[32:0]),
+        .link_r_data_valid (data_valid[1]), .link_r_data_ready (data_ready[1]),
+        .link_r_data_word (data_head_r),
+        .link_r_fifo_in_reset (fifo_reset[1]), .link_r_up (up[1]), .link_r_running (1'b1),
+        .link_r_enable (link_enable[1]),
+        .engine_enable (engine_enable),
+        .tick (tick), .slot (slot), .slot_tick (slot_tick), .slot_length (slot_length),
+        .holdover (holdover), .steer_valid (steer_valid), .steer_error (steer_error),
+        .lane_valid (lane_valid), .lane_frame_b (lane_frame_b), .lane_pos (lane_pos),
+        .lane_index (lane_index), .lane_bank (lane_bank), .lane_n (lane_n),
+        .lane_sample_0 (lane_sample_0), .lane_sample_1 (lane_sample_1),
+        .lane_sample_2 (lane_sample_2), .lane_sample_3 (lane_sample_3),
+        .desc_p0 (desc_p0), .desc_d1 (desc_d1), .desc_d2 (desc_d2),
+        .order_valid (order_valid), .order_ready (order_ready), .order_data (order_data),
+        .release_end (release_end), .release_lost (release_lost),
+        .item_done (item_done), .item_bank (item_bank), .flush_due (1'b0),
+        .commit_valid (commit_valid), .commit_slot (commit_slot),
+        .commit_pending (commit_pending), .active_bank (active_bank),
+        .tbl_we (tbl_we), .tbl_addr (tbl_addr), .tbl_wdata (tbl_wdata), .tbl_bank (tbl_bank),
+        .link_l_state (link_l_state), .link_r_state (link_r_state), .count_inc (count_inc)
+    );
+
+    // =========================================================================
+    // Checks
+    // =========================================================================
+
+    integer t0 = 0;
+    integer passed = 0;
+    integer failed = 0;
+    integer log_file;
+
+    task automatic fail(input [8*96-1:0] text);
+        begin
+            failed = failed + 1;
+            $display("FAIL at tick %0d: %0s", tick, text);
+        end
+    endtask
+
+    // Words of symbol (slot, index) on link x, word k:
+    // element0 = {x, slot[4:0], index, k[11:0]}, element1 its complement.
+    function [23:0] element0(input integer link, input [15:0] s, input [5:0] i, input integer k);
+        element0 = {link[0], s[4:0], i, k[11:0]};
+    endfunction
+
+    // Each released symbol's samples must all belong to it
+    reg  [15:0] release_slot;
+    reg  [1:0]  release_present;
+    integer     lane_errors = 0;
+    integer     word;
+
+    always @(posedge clk) begin
+        if (!rst && lane_valid) begin
+            word = lane_frame_b ? lane_n + lane_pos : lane_pos;
+            if (lane_pos < lane_n) begin
+                if (release_present[0] && (lane_sample_0 != element0(0, release_slot, lane_index, word)
+                                           || lane_sample_1 != ~element0(0, release_slot, lane_index, word)))
+                    lane_errors = lane_errors + 1;
+                if (release_present[1] && (lane_sample_2 != element0(1, release_slot, lane_index, word)
+                                           || lane_sample_3 != ~element0(1, release_slot, lane_index, word)))
+                    lane_errors = lane_errors + 1;
+                if (!release_present[0] && (lane_sample_0 != 24'd0 || lane_sample_1 != 24'd0))
+                    lane_errors = lane_errors + 1;
+                if (!release_present[1] && (lane_sample_2 != 24'd0 || lane_sample_3 != 24'd0))
+                    lane_errors = lane_errors + 1;
+            end else if (lane_sample_0 != 24'd0 || lane_sample_2 != 24'd0) begin
+                lane_errors = lane_errors + 1;
+            end
+        end
+    end
+
+    // Order items against the scenario's expectations
+    reg  [1:0]  expect_kind    [0:63];
+    reg  [15:0] expect_slot    [0:63];
+    reg  [5:0]  expect_index   [0:63];
+    reg  [1:0]  expect_present [0:63];
+    integer     expect_by      [0:63];
+    integer     expect_count = 0;
+    integer     seen_count = 0;
+    reg         order_seen;
+
+    always @(posedge clk) begin
+        order_ready <= 1'b0;
+        item_done   <= 1'b0;
+        if (!rst && order_valid && !order_ready) begin
+            order_ready <= 1'b1;
+            item_done   <= 1'b1;
+            item_bank   <= order_data[48];
+            $fdisplay(log_file, "%0d item kind %0d slot %0d index %0d bank %0d n %0d present %0d latency %0d",
+                      tick, order_data[72:71], order_data[70:55], order_data[54:49], order_data[48],
+                      order_data[47:37], order_data[34:33], order_data[16:1]);
+            if (order_data[72:71] == 2'd0) begin
+                release_slot    = order_data[70:55];
+                release_present = order_data[34:33];
+            end
+            if (order_data[72:71] != 2'd2) begin
+                if (seen_count >= expect_count) begin
+                    fail("unexpected item");
+                end else if (order_data[72:71] != expect_kind[seen_count]
+                             || order_data[70:55] != expect_slot[seen_count]
+                             || order_data[54:49] != expect_index[seen_count]
+                             || (order_data[72:71] == 2'd0 && order_data[34:33] != expect_present[seen_count])) begin
+                    $display("  got kind %0d slot %0d index %0d present %0d, expected kind %0d slot %0d index %0d present %0d",
+                             order_data[72:71], order_data[70:55], order_data[54:49], order_data[34:33],
+                             expect_kind[seen_count], expect_slot[seen_count], expect_index[seen_count],
+                             expect_present[seen_count]);
+                    fail("item differs");
+                end else if (expect_by[seen_count] != 0 && tick > t0 + expect_by[seen_count]) begin
+                    $display("  item %0d pushed at %0d, limit %0d", seen_count, tick - t0, expect_by[seen_count]);
+                    fail("item late");
+                end else begin
+                    passed = passed + 1;
+                end
+                seen_count = seen_count + 1;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Scenario driver
+    // =========================================================================
+
+    integer scenario, code;
+    integer at_slot, at_offset, when;
+    integer v0, v1, v2, v3, v4, v5;
+    integer k, n_words;
+    reg [8*16-1:0] command;
+    reg [8*8-1:0]  side;
+    reg [8*256-1:0] path;
+    integer end_tick;
+    reg [31:0] stamp;
+
+    function integer link_of(input [8*8-1:0] name);
+        link_of = (name == "l") ? 0 : 1;
+    endfunction
+
+    task automatic desc_write(input integer bank, input integer index, input integer word, input [31:0] value);
+        begin
+            @(posedge clk_ctrl);
+            tbl_we    <= 1'b1;
+            tbl_bank  <= bank[0];
+            tbl_addr  <= 16'h3000 + index * 4 + word;
+            tbl_wdata <= value;
+            @(posedge clk_ctrl);
+            tbl_we    <= 1'b0;
+        end
+    endtask
+
+    initial begin
+        for (x = 0; x < 2; x = x + 1) begin
+            rec_head[x] = 0; rec_tail[x] = 0; ev_head[x] = 0; ev_tail[x] = 0;
+            data_head[x] = 0; data_tail[x] = 0; data_peak[x] = 0;
+        end
+        if (!$value$plusargs("scenario=%s", path)) begin
+            $display("FAIL: no +scenario given");
+            $finish;
+        end
+        scenario = $fopen(path, "r");
+        if (scenario == 0) begin
+            $display("FAIL: cannot open %0s", path);
+            $finish;
+        end
+        log_file = $fopen("symbol_align.log", "w");
+
+        repeat (10) @(posedge clk);
+        rst <= 1'b0;
+        repeat (40) @(posedge clk);
+        pps_in <= 1'b1;
+        @(posedge step);
+        @(posedge clk);
+        t0 = slot_tick;
+        pps_in <= 1'b0;
+        end_tick = 0;
+
+        // Scenario times are "slot offset" from the slot counter's slot 1
+        while (!$feof(scenario)) begin
+            code = $fscanf(scenario, "%s", command);
+            if (code != 1) begin
+                code = $fgetc(scenario);
+            end else if (command[7:0] == "#") begin
+                while ($fgetc(scenario) != "\n" && !$feof(scenario)) ;
+            end else if (command == "expect") begin
+                code = $fscanf(scenario, "%d %d %d %d %d", v0, v1, v2, v3, v4);
+                expect_kind[expect_count]    = v0;
+                expect_slot[expect_count]    = v1;
+                expect_index[expect_count]   = v2;
+                expect_present[expect_count] = v3;
+                expect_by[expect_count]      = v4;
+                expect_count = expect_count + 1;
+            end else if (command == "at") begin
+                code = $fscanf(scenario, "%d %d %s", at_slot, at_offset, command);
+                when = t0 + (at_slot - 1) * SLOT_TICKS + at_offset;
+                while (tick < when) @(posedge clk);
+                if (command == "desc") begin
+                    code = $fscanf(scenario, "%d %d", v0, v1);
+                    desc_write(0, v0, 3, {7'd0, 1'b1, v1[23:0]});
+                    desc_write(1, v0, 3, {7'd0, 1'b1, v1[23:0]});
+                    desc_write(0, v0, 0, 32'h1000 + v0);
+                    desc_write(1, v0, 0, 32'h2000 + v0);
+                end else if (command == "enable") begin
+                    code = $fscanf(scenario, "%d", v0);
+                    engine_enable <= v0[0];
+                end else if (command == "up") begin
+                    code = $fscanf(scenario, "%s %d", side, v0);
+                    up[link_of(side)] <= v0[0];
+                end else if (command == "reset") begin
+                    code = $fscanf(scenario, "%s", side);
+                    fifo_reset[link_of(side)] <= 1'b1;
+                    repeat (8) @(posedge clk);
+                    fifo_reset[link_of(side)] <= 1'b0;
+                end else if (command == "commit") begin
+                    code = $fscanf(scenario, "%d", v0);
+                    @(posedge clk);
+                    commit_valid <= 1'b1;
+                    commit_slot  <= v0;
+                    @(posedge clk);
+                    commit_valid <= 1'b0;
+                end else if (command == "header") begin
+                    // header <side> <slot> <index> <n> <stamp slot> <stamp offset>
+                    code = $fscanf(scenario, "%s %d %d %d %d %d", side, v0, v1, v2, v3, v4);
+                    x = link_of(side);
+                    stamp = t0 + (v3 - 1) * SLOT_TICKS + v4 + 8;
+                    ev_q[16 * x + ev_tail[x] % 16] = {v0[15:0], v1[5:0], stamp, 1'b0};
+                    ev_tail[x] = ev_tail[x] + 1;
+                    for (k = 0; k < 2 * v2; k = k + 1) begin
+                        data_q[16384 * x + data_tail[x] % 16384] = {element0(x, v0, v1, k), ~element0(x, v0, v1, k)};
+                        data_tail[x] = data_tail[x] + 1;
+                    end
+                    if (data_tail[x] - data_head[x] > data_peak[x])
+                        data_peak[x] = data_tail[x] - data_head[x];
+                end else if (command == "trailer") begin
+                    // trailer <side> <slot> <index> <n> <crc_ok> <stamp slot> <stamp offset>
+                    code = $fscanf(scenario, "%s %d %d %d %d %d %d", side, v0, v1, v2, v3, v4, v5);
+                    x = link_of(side);
+                    stamp = t0 + (v4 - 1) * SLOT_TICKS + v5 + 8;
+                    rec_q[16 * x + rec_tail[x] % 16] = {v3[0], v0[15:0], v1[5:0], v2[10:0], 2'd0, 16'd0,
+                        stamp, 1'b0};
+                    rec_tail[x] = rec_tail[x] + 1;
+                end else if (command == "end") begin
+                    end_tick = when;
+                end else begin
+                    $display("FAIL: unknown command %0s", command);
+                    failed = failed + 1;
+                end
+            end else begin
+                $display("FAIL: cannot parse %0s", command);
+                failed = failed + 1;
+                while ($fgetc(scenario) != "\n" && !$feof(scenario)) ;
+            end
+        end
+
+        if (end_tick == 0) begin
+            $display("FAIL: scenario has no end");
+            failed = failed + 1;
+        end
+        while (tick < end_tick) @(posedge clk);
+        repeat (10) @(posedge clk);
+
+        if (seen_count != expect_count) begin
+            $display("FAIL: %0d items expected, %0d seen", expect_count, seen_count);
+            failed = failed + 1;
+        end
+        if (lane_errors != 0) begin
+            $display("FAIL: %0d lane samples from a partial or mixed symbol", lane_errors);
+            failed = failed + 1;
+        end else begin
+            passed = passed + 1;
+        end
+        $display("data FIFO peak: left %0d right %0d words", data_peak[0], data_peak[1]);
+        $display("%0d passed, %0d failed", passed, failed);
+        $fclose(log_file);
+        $finish;
+    end
+
+endmodule
