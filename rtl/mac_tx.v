@@ -42,9 +42,14 @@ module mac_tx (
     eth_crc32 crc_data_update (.crc_in (crc), .data (byte_hold), .crc_out (crc_data));
     eth_crc32 crc_pad_update  (.crc_in (crc), .data (8'h00),     .crc_out (crc_pad));
 
-    // The source byte is registered one cycle ahead of the wire
-    assign in_ready = (state == S_PREAMBLE && count == 4'd7) ||
-                      (state == S_DATA && !byte_last);
+    // The source byte is taken one cycle ahead of the wire. The take strobe is
+    // itself a register, high from the SFD cycle until the last byte is taken.
+    reg ready_q;
+
+    assign in_ready = ready_q;
+
+    always @(posedge clk)
+        ready_q <= !rst && ((state == S_PREAMBLE && count == 4'd6) || (ready_q && !in_last));
 
     always @(posedge clk) begin
         if (in_ready) begin

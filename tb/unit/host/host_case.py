@@ -229,10 +229,10 @@ def write_case(case, directory):
             out.write(f"{int(time_us * 1000)} {code}\n")
 
 
-def run_simulation(directory, end_us):
+def run_simulation(directory, end_us, rtl_dir):
     binary = os.path.join(directory, "tb_host_if.vvp")
     sources = [os.path.join(ROOT, "tb", "unit", "host", "tb_host_if.v")]
-    sources += [os.path.join(ROOT, "rtl", name) for name in RTL_FILES]
+    sources += [os.path.join(rtl_dir, name) for name in RTL_FILES]
     sources += [os.path.join(ROOT, "tb", "ecp5", name) for name in ("IDDRX1F.v", "ODDRX1F.v", "DELAYG.v")]
     subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "tb_host_if"] + sources, check=True)
     subprocess.run(["vvp", "-n", binary, f"+case={directory}", f"+end_us={end_us}"], check=True)
@@ -381,11 +381,13 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "host", "unit"))
     parser.add_argument("--end-us", type=int, default=0)
     parser.add_argument("--check-only", action="store_true")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
+                        help="RTL directory, for runs on a modified copy")
     args = parser.parse_args()
     case = build_case()
     write_case(case, args.work)
     if not args.check_only:
-        run_simulation(args.work, args.end_us or int(case.cursor + 20))
+        run_simulation(args.work, args.end_us or int(case.cursor + 20), args.rtl)
     sys.exit(0 if check_case(case, args.work) else 1)
 
 
