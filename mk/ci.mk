@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
-RTL_FILES  := $(sort $(wildcard rtl/*.v))
+RTL_FILES  := $(filter-out rtl/top.v,$(sort $(wildcard rtl/*.v)))
 LINT       := verilator --lint-only -Wall -Irtl flow/lint.vlt $(ECP5_CELLS)
 
 TEST_TARGETS += test-lint

@@ -34,6 +34,11 @@ module top (
     wire clk_link_l;
     wire clk_link_r;
     wire pll_lock;
+    wire pll_clkos2;
+    wire pll_clkos3;
+    wire pll_intlock;
+    wire pll_refclk;
+    wire pll_clkintfb;
 
     // VCO 500 MHz, CLKOP 100 MHz for proc, CLKOS 125 MHz for eth_tx
     EHXPLLL #(
@@ -63,7 +68,12 @@ module top (
         .ENCLKOS3     (1'b0),
         .CLKOP        (clk_proc),
         .CLKOS        (clk_eth_tx),
-        .LOCK         (pll_lock)
+        .CLKOS2       (pll_clkos2),
+        .CLKOS3       (pll_clkos3),
+        .LOCK         (pll_lock),
+        .INTLOCK      (pll_intlock),
+        .REFCLK       (pll_refclk),
+        .CLKINTFB     (pll_clkintfb)
     );
 
     // RXC has no clock-capable pin in its bank. The buffer and the route from
@@ -168,18 +178,26 @@ module top (
     // Links
     // =========================================================================
 
-    wire         link_l_rec_valid;
-    wire         link_l_rec_ready;
-    wire [84:0]  link_l_rec_data;
-    wire         link_l_hev_valid;
-    wire         link_l_hev_ready;
-    wire [54:0]  link_l_hev_data;
-    wire         link_l_dat_valid;
-    wire         link_l_dat_ready;
-    wire [47:0]  link_l_dat_data;
-    wire         link_l_running;
-    wire         link_l_fifo_in_reset;
+    wire         link_l_data_valid;
+    wire         link_l_data_ready;
+    wire [47:0]  link_l_data_word;
     wire [12:0]  link_l_data_level;
+    wire         link_l_record_valid;
+    wire         link_l_record_ready;
+    wire         link_l_record_crc_ok;
+    wire [15:0]  link_l_record_slot;
+    wire [5:0]   link_l_record_index;
+    wire [10:0]  link_l_record_n;
+    wire [1:0]   link_l_record_comb;
+    wire [15:0]  link_l_record_win_offset;
+    wire [32:0]  link_l_record_stamp;
+    wire         link_l_event_valid;
+    wire         link_l_event_ready;
+    wire [15:0]  link_l_event_slot;
+    wire [5:0]   link_l_event_index;
+    wire [32:0]  link_l_event_stamp;
+    wire         link_l_fifo_in_reset;
+    wire         link_l_running;
     wire         link_l_trained;
     wire         link_l_frame_locked;
     wire         link_l_up;
@@ -188,7 +206,6 @@ module top (
     wire [7:0]   link_l_reg_addr;
     wire [31:0]  link_l_reg_wdata;
     wire         link_l_reg_ack;
-    wire         link_l_reg_error;
     wire [31:0]  link_l_reg_rdata;
 
     link_rx u_link_l (
@@ -206,24 +223,24 @@ module top (
         .clk_proc          (clk_proc),
         .rst_proc          (rst_proc),
         .tick_gray         (tick_gray),
-        .data_valid        (link_l_dat_valid),
-        .data_ready        (link_l_dat_ready),
-        .data_word         (link_l_dat_data),
+        .data_valid        (link_l_data_valid),
+        .data_ready        (link_l_data_ready),
+        .data_word         (link_l_data_word),
         .data_level        (link_l_data_level),
-        .record_valid      (link_l_rec_valid),
-        .record_ready      (link_l_rec_ready),
-        .record_crc_ok     (link_l_rec_data[84]),
-        .record_slot       (link_l_rec_data[83:68]),
-        .record_index      (link_l_rec_data[67:62]),
-        .record_n          (link_l_rec_data[61:51]),
-        .record_comb       (link_l_rec_data[50:49]),
-        .record_win_offset (link_l_rec_data[48:33]),
-        .record_stamp      (link_l_rec_data[32:0]),
-        .event_valid       (link_l_hev_valid),
-        .event_ready       (link_l_hev_ready),
-        .event_slot        (link_l_hev_data[54:39]),
-        .event_index       (link_l_hev_data[38:33]),
-        .event_stamp       (link_l_hev_data[32:0]),
+        .record_valid      (link_l_record_valid),
+        .record_ready      (link_l_record_ready),
+        .record_crc_ok     (link_l_record_crc_ok),
+        .record_slot       (link_l_record_slot),
+        .record_index      (link_l_record_index),
+        .record_n          (link_l_record_n),
+        .record_comb       (link_l_record_comb),
+        .record_win_offset (link_l_record_win_offset),
+        .record_stamp      (link_l_record_stamp),
+        .event_valid       (link_l_event_valid),
+        .event_ready       (link_l_event_ready),
+        .event_slot        (link_l_event_slot),
+        .event_index       (link_l_event_index),
+        .event_stamp       (link_l_event_stamp),
         .fifo_in_reset     (link_l_fifo_in_reset),
         .clock_running     (link_l_running),
         .trained           (link_l_trained),
@@ -231,21 +248,26 @@ module top (
         .link_up           (link_l_up)
     );
 
-    // The link register target has no address error, so BAD_ADDRESS is never returned for it
-    assign link_l_reg_error = 1'b0;
-
-    wire         link_r_rec_valid;
-    wire         link_r_rec_ready;
-    wire [84:0]  link_r_rec_data;
-    wire         link_r_hev_valid;
-    wire         link_r_hev_ready;
-    wire [54:0]  link_r_hev_data;
-    wire         link_r_dat_valid;
-    wire         link_r_dat_ready;
-    wire [47:0]  link_r_dat_data;
-    wire         link_r_running;
-    wire         link_r_fifo_in_reset;
+    wire         link_r_data_valid;
+    wire         link_r_data_ready;
+    wire [47:0]  link_r_data_word;
     wire [12:0]  link_r_data_level;
+    wire         link_r_record_valid;
+    wire         link_r_record_ready;
+    wire         link_r_record_crc_ok;
+    wire [15:0]  link_r_record_slot;
+    wire [5:0]   link_r_record_index;
+    wire [10:0]  link_r_record_n;
+    wire [1:0]   link_r_record_comb;
+    wire [15:0]  link_r_record_win_offset;
+    wire [32:0]  link_r_record_stamp;
+    wire         link_r_event_valid;
+    wire         link_r_event_ready;
+    wire [15:0]  link_r_event_slot;
+    wire [5:0]   link_r_event_index;
+    wire [32:0]  link_r_event_stamp;
+    wire         link_r_fifo_in_reset;
+    wire         link_r_running;
     wire         link_r_trained;
     wire         link_r_frame_locked;
     wire         link_r_up;
@@ -254,7 +276,6 @@ module top (
     wire [7:0]   link_r_reg_addr;
     wire [31:0]  link_r_reg_wdata;
     wire         link_r_reg_ack;
-    wire         link_r_reg_error;
     wire [31:0]  link_r_reg_rdata;
 
     link_rx u_link_r (
@@ -272,24 +293,24 @@ module top (
         .clk_proc          (clk_proc),
         .rst_proc          (rst_proc),
         .tick_gray         (tick_gray),
-        .data_valid        (link_r_dat_valid),
-        .data_ready        (link_r_dat_ready),
-        .data_word         (link_r_dat_data),
+        .data_valid        (link_r_data_valid),
+        .data_ready        (link_r_data_ready),
+        .data_word         (link_r_data_word),
         .data_level        (link_r_data_level),
-        .record_valid      (link_r_rec_valid),
-        .record_ready      (link_r_rec_ready),
-        .record_crc_ok     (link_r_rec_data[84]),
-        .record_slot       (link_r_rec_data[83:68]),
-        .record_index      (link_r_rec_data[67:62]),
-        .record_n          (link_r_rec_data[61:51]),
-        .record_comb       (link_r_rec_data[50:49]),
-        .record_win_offset (link_r_rec_data[48:33]),
-        .record_stamp      (link_r_rec_data[32:0]),
-        .event_valid       (link_r_hev_valid),
-        .event_ready       (link_r_hev_ready),
-        .event_slot        (link_r_hev_data[54:39]),
-        .event_index       (link_r_hev_data[38:33]),
-        .event_stamp       (link_r_hev_data[32:0]),
+        .record_valid      (link_r_record_valid),
+        .record_ready      (link_r_record_ready),
+        .record_crc_ok     (link_r_record_crc_ok),
+        .record_slot       (link_r_record_slot),
+        .record_index      (link_r_record_index),
+        .record_n          (link_r_record_n),
+        .record_comb       (link_r_record_comb),
+        .record_win_offset (link_r_record_win_offset),
+        .record_stamp      (link_r_record_stamp),
+        .event_valid       (link_r_event_valid),
+        .event_ready       (link_r_event_ready),
+        .event_slot        (link_r_event_slot),
+        .event_index       (link_r_event_index),
+        .event_stamp       (link_r_event_stamp),
         .fifo_in_reset     (link_r_fifo_in_reset),
         .clock_running     (link_r_running),
         .trained           (link_r_trained),
@@ -298,7 +319,8 @@ module top (
     );
 
     // The link register target has no address error, so BAD_ADDRESS is never returned for it
-    assign link_r_reg_error = 1'b0;
+    wire link_l_reg_error = 1'b0;
+    wire link_r_reg_error = 1'b0;
 
     // =========================================================================
     // Symbol alignment
@@ -341,77 +363,91 @@ module top (
     wire [7:0]   align_count_inc;
 
     symbol_align u_symbol_align (
-        .clk                  (clk_proc),
-        .rst                  (rst_proc),
-        .clk_ctrl             (clk_ctrl),
-        .rst_ctrl             (rst_ctrl),
-        .link_l_rec_valid     (link_l_rec_valid),
-        .link_l_rec_ready     (link_l_rec_ready),
-        .link_l_rec_data      (link_l_rec_data),
-        .link_l_hev_valid     (link_l_hev_valid),
-        .link_l_hev_ready     (link_l_hev_ready),
-        .link_l_hev_data      (link_l_hev_data),
-        .link_l_dat_valid     (link_l_dat_valid),
-        .link_l_dat_ready     (link_l_dat_ready),
-        .link_l_dat_data      (link_l_dat_data),
-        .link_l_fifo_in_reset (link_l_fifo_in_reset),
-        .link_l_up            (link_l_up),
-        .link_l_running       (link_l_running),
-        .link_l_enable        (link_l_enable),
-        .link_r_rec_valid     (link_r_rec_valid),
-        .link_r_rec_ready     (link_r_rec_ready),
-        .link_r_rec_data      (link_r_rec_data),
-        .link_r_hev_valid     (link_r_hev_valid),
-        .link_r_hev_ready     (link_r_hev_ready),
-        .link_r_hev_data      (link_r_hev_data),
-        .link_r_dat_valid     (link_r_dat_valid),
-        .link_r_dat_ready     (link_r_dat_ready),
-        .link_r_dat_data      (link_r_dat_data),
-        .link_r_fifo_in_reset (link_r_fifo_in_reset),
-        .link_r_up            (link_r_up),
-        .link_r_running       (link_r_running),
-        .link_r_enable        (link_r_enable),
-        .engine_enable        (engine_enable),
-        .tick                 (tick),
-        .slot                 (slot),
-        .slot_start           (slot_start),
-        .slot_tick            (slot_tick),
-        .slot_length          (slot_length),
-        .holdover             (holdover),
-        .steer_valid          (steer_valid),
-        .steer_error          (steer_error),
-        .lane_valid           (lane_valid),
-        .lane_frame_b         (lane_frame_b),
-        .lane_pos             (lane_pos),
-        .lane_index           (lane_index),
-        .lane_bank            (lane_bank),
-        .lane_n               (lane_n),
-        .lane_sample_0        (lane_sample_0),
-        .lane_sample_1        (lane_sample_1),
-        .lane_sample_2        (lane_sample_2),
-        .lane_sample_3        (lane_sample_3),
-        .desc_p0              (desc_p0),
-        .desc_d1              (desc_d1),
-        .desc_d2              (desc_d2),
-        .order_valid          (order_valid),
-        .order_ready          (order_ready),
-        .order_data           (order_data),
-        .release_end          (release_end),
-        .release_lost         (release_lost),
-        .item_done            (item_done),
-        .item_bank            (item_bank),
-        .flush_due            (flush_due),
-        .commit_valid         (commit_valid),
-        .commit_slot          (commit_slot),
-        .commit_pending       (commit_pending),
-        .active_bank          (active_bank),
-        .tbl_we               (tbl_we),
-        .tbl_addr             (tbl_addr),
-        .tbl_wdata            (tbl_wdata),
-        .tbl_bank             (tbl_bank),
-        .link_l_state         (link_l_state),
-        .link_r_state         (link_r_state),
-        .count_inc            (align_count_inc)
+        .clk                         (clk_proc),
+        .rst                         (rst_proc),
+        .clk_ctrl                    (clk_ctrl),
+        .link_l_record_valid          (link_l_record_valid),
+        .link_l_record_ready          (link_l_record_ready),
+        .link_l_record_crc_ok         (link_l_record_crc_ok),
+        .link_l_record_slot           (link_l_record_slot),
+        .link_l_record_index          (link_l_record_index),
+        .link_l_record_n              (link_l_record_n),
+        .link_l_record_comb           (link_l_record_comb),
+        .link_l_record_win_offset     (link_l_record_win_offset),
+        .link_l_record_stamp          (link_l_record_stamp),
+        .link_l_event_valid           (link_l_event_valid),
+        .link_l_event_ready           (link_l_event_ready),
+        .link_l_event_slot            (link_l_event_slot),
+        .link_l_event_index           (link_l_event_index),
+        .link_l_event_stamp           (link_l_event_stamp),
+        .link_l_data_valid            (link_l_data_valid),
+        .link_l_data_ready            (link_l_data_ready),
+        .link_l_data_word             (link_l_data_word),
+        .link_l_fifo_in_reset         (link_l_fifo_in_reset),
+        .link_l_up                    (link_l_up),
+        .link_l_running               (link_l_running),
+        .link_l_enable                (link_l_enable),
+        .link_r_record_valid          (link_r_record_valid),
+        .link_r_record_ready          (link_r_record_ready),
+        .link_r_record_crc_ok         (link_r_record_crc_ok),
+        .link_r_record_slot           (link_r_record_slot),
+        .link_r_record_index          (link_r_record_index),
+        .link_r_record_n              (link_r_record_n),
+        .link_r_record_comb           (link_r_record_comb),
+        .link_r_record_win_offset     (link_r_record_win_offset),
+        .link_r_record_stamp          (link_r_record_stamp),
+        .link_r_event_valid           (link_r_event_valid),
+        .link_r_event_ready           (link_r_event_ready),
+        .link_r_event_slot            (link_r_event_slot),
+        .link_r_event_index           (link_r_event_index),
+        .link_r_event_stamp           (link_r_event_stamp),
+        .link_r_data_valid            (link_r_data_valid),
+        .link_r_data_ready            (link_r_data_ready),
+        .link_r_data_word             (link_r_data_word),
+        .link_r_fifo_in_reset         (link_r_fifo_in_reset),
+        .link_r_up                    (link_r_up),
+        .link_r_running               (link_r_running),
+        .link_r_enable                (link_r_enable),
+        .engine_enable               (engine_enable),
+        .tick                        (tick),
+        .slot                        (slot),
+        .slot_tick                   (slot_tick),
+        .slot_length                 (slot_length),
+        .holdover                    (holdover),
+        .steer_valid                 (steer_valid),
+        .steer_error                 (steer_error),
+        .lane_valid                  (lane_valid),
+        .lane_frame_b                (lane_frame_b),
+        .lane_pos                    (lane_pos),
+        .lane_index                  (lane_index),
+        .lane_bank                   (lane_bank),
+        .lane_n                      (lane_n),
+        .lane_sample_0               (lane_sample_0),
+        .lane_sample_1               (lane_sample_1),
+        .lane_sample_2               (lane_sample_2),
+        .lane_sample_3               (lane_sample_3),
+        .desc_p0                     (desc_p0),
+        .desc_d1                     (desc_d1),
+        .desc_d2                     (desc_d2),
+        .order_valid                 (order_valid),
+        .order_ready                 (order_ready),
+        .order_data                  (order_data),
+        .release_end                 (release_end),
+        .release_lost                (release_lost),
+        .item_done                   (item_done),
+        .item_bank                   (item_bank),
+        .flush_due                   (flush_due),
+        .commit_valid                (commit_valid),
+        .commit_slot                 (commit_slot),
+        .commit_pending              (commit_pending),
+        .active_bank                 (active_bank),
+        .tbl_we                      (tbl_we),
+        .tbl_addr                    (tbl_addr),
+        .tbl_wdata                   (tbl_wdata),
+        .tbl_bank                    (tbl_bank),
+        .link_l_state                (link_l_state),
+        .link_r_state                (link_r_state),
+        .count_inc                   (align_count_inc)
     );
 
     // =========================================================================
@@ -483,7 +519,6 @@ module top (
         .clk                (clk_proc),
         .rst                (rst_proc),
         .clk_ctrl           (clk_ctrl),
-        .rst_ctrl           (rst_ctrl),
         .tbl_we             (tbl_we),
         .tbl_addr           (tbl_addr),
         .tbl_wdata          (tbl_wdata),
@@ -505,7 +540,6 @@ module top (
         .slot               (slot),
         .slot_start         (slot_start),
         .period_count       (period_count),
-        .step               (step),
         .ta_confirm_valid   (ta_confirm_valid),
         .ta_confirm_user    (ta_confirm_user),
         .ta_confirm_slot    (ta_confirm_slot),
@@ -680,9 +714,10 @@ module top (
 
     // Lanes run in lockstep, so only lane 0's tags are read downstream
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{timebase_re, slot_setting_q, link_l_state, link_r_state,
+    wire unused = ^{timebase_re, slot_setting_q, step, link_l_state, link_r_state,
                     link_l_data_level, link_l_trained, link_l_frame_locked,
                     link_r_data_level, link_r_trained, link_r_frame_locked,
+                    pll_clkos2, pll_clkos3, pll_intlock, pll_refclk, pll_clkintfb,
                     sum_valid[3:1], sum_t[1], sum_t[2], sum_t[3],
                     sum_index[0], sum_index[1], sum_index[2], sum_index[3], sum_bank};
     /* verilator lint_on UNUSEDSIGNAL */
