@@ -13,7 +13,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests/cases/planted_bugs.tsv"
-COLUMNS = ["id", "file", "anchor", "operator", "before", "after", "check", "seed"]
+COLUMNS = ["id", "file", "anchor", "operator", "before", "after", "check", "seed", "status", "note"]
+
+# A row is live, or equivalent when its fault was shown not to change what the
+# design does. An equivalent row stays in the table and is not run.
+STATUSES = ("live", "equivalent")
 
 # ---- Fault operators --------------------------------------------------------
 
@@ -98,7 +102,12 @@ def read_table():
         fields = line.split("\t")
         if len(fields) != len(COLUMNS):
             raise SystemExit(f"plant_bugs: {TABLE}:{number}: {len(fields)} fields, expected {len(COLUMNS)}")
-        rows.append(dict(zip(COLUMNS, fields)))
+        row = dict(zip(COLUMNS, fields))
+        if row["status"] not in STATUSES:
+            raise SystemExit(f"plant_bugs: {TABLE}:{number}: status {row['status']!r} not one of {STATUSES}")
+        if row["status"] == "equivalent" and not row["note"]:
+            raise SystemExit(f"plant_bugs: {TABLE}:{number}: an equivalent row needs its reason")
+        rows.append(row)
     return rows
 
 
@@ -145,7 +154,7 @@ def draw(args):
         before, after = OPERATORS[name](code_of(args.file, lines[index]))
         new_rows.append({"id": str(next_id), "file": args.file, "anchor": lines[index].strip(),
                          "operator": name, "before": before, "after": after, "check": args.check,
-                         "seed": str(args.seed)})
+                         "seed": str(args.seed), "status": "live", "note": ""})
         print(f"plant_bugs: row {next_id}: {args.file}:{index + 1} {name} {before!r} -> {after!r}")
         next_id += 1
     write_rows(new_rows)
@@ -196,10 +205,14 @@ def run_check(copy, check, log, python, timeout):
 
 def run(args):
     rows = read_table()
+    for row in rows:
+        if row["status"] == "equivalent":
+            print(f"plant_bugs: row {row['id']} equivalent, not run: {row['note']}")
+    rows = [row for row in rows if row["status"] == "live"]
     if args.row:
         rows = [row for row in rows if row["id"] in args.row]
     if len(rows) < 3 and not args.row:
-        raise SystemExit("plant_bugs: the table must hold at least three rows")
+        raise SystemExit("plant_bugs: the table must hold at least three live rows")
     if not args.row and not any(row["file"].endswith((".lpf", ".mk")) for row in rows):
         raise SystemExit("plant_bugs: no row plants a fault in the constraints or flow settings")
     work = Path(args.work).resolve()
