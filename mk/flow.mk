@@ -91,10 +91,16 @@ model: $(MODEL_TARGETS)
 
 # ==== CI checks ==============================================================
 
-TEST_TARGETS += test-constraints test-pack
+TEST_TARGETS += test-constraints test-pack test-planted
+
+.PHONY: test-planted
 
 test-constraints:
 	$(PYTHON) tools/check_constraints.py
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flow
 
 test-pack: pack-check
+
+# Each planted fault runs its check in its own copy of the repository
+test-planted:
+	$(PYTHON) tools/plant_bugs.py run --work $(FLOW_BUILD)/planted --python $(PYTHON)
