@@ -91,15 +91,22 @@ model: $(MODEL_TARGETS)
 
 # ==== CI checks ==============================================================
 
-TEST_TARGETS += test-constraints test-pack test-planted
+TEST_TARGETS += test-constraints test-reset test-pack test-planted
 
-.PHONY: test-planted
+.PHONY: test-reset test-planted
 
 test-constraints:
 	$(PYTHON) tools/check_constraints.py
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flow
 
 test-pack: pack-check
+
+test-reset:
+	mkdir -p $(FLOW_BUILD)/tb
+	iverilog -g2005 -o $(FLOW_BUILD)/tb/tb_reset_seq tb/unit/flow/tb_reset_seq.v \
+	    rtl/reset_seq.v rtl/reset_sync.v rtl/sync_bits.v
+	vvp -n $(FLOW_BUILD)/tb/tb_reset_seq | tee $(FLOW_BUILD)/tb/tb_reset_seq.log
+	grep -q "^PASS$$" $(FLOW_BUILD)/tb/tb_reset_seq.log
 
 # Each planted fault runs its check in its own copy of the repository
 test-planted:

@@ -126,7 +126,7 @@ module reset_seq #(
     end
 
     always @(posedge clk) begin
-        if (!lock_stable || !link_l_running) begin
+        if (!power_on_done || !lock_stable || !link_l_running) begin
             link_l_count  <= {STABLE_BITS{1'b0}};
             link_l_stable <= 1'b0;
         end else if (!link_l_stable) begin
@@ -136,7 +136,7 @@ module reset_seq #(
     end
 
     always @(posedge clk) begin
-        if (!lock_stable || !link_r_running) begin
+        if (!power_on_done || !lock_stable || !link_r_running) begin
             link_r_count  <= {STABLE_BITS{1'b0}};
             link_r_stable <= 1'b0;
         end else if (!link_r_stable) begin
