@@ -66,10 +66,13 @@ reset when the clock returns.
 The reset sequencer runs on ctrl. A power-on counter holds every domain in
 reset for 256 ctrl cycles after configuration. The PLL lock output is then
 synchronized into ctrl and must stay high for 256 ctrl cycles before proc and
-eth_tx are released. A link domain is released once the PLL is stable and the
-clock monitor in proc has reported its forwarded clock running for 256 ctrl
-cycles. Loss of lock or of a link clock asserts the affected resets again at
-once. The conditions are listed below.
+eth_tx are released. A link domain is released once the PLL is stable and its
+divided clock has been seen toggling for 256 ctrl cycles. The sequencer
+watches each link clock itself, through a divider in the link domain that only
+power-on clears, because the link reset cannot depend on logic that it resets.
+A link clock that stops for 64 ctrl cycles (2.56 us) asserts that link's reset
+again, and loss of lock asserts the proc, eth_tx and link resets. The
+conditions are listed below.
 
 ======  ======  ==========  ============================================================
 Domain  Clock   Reset       Held while
