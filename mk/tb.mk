@@ -12,8 +12,8 @@ TB_RTL      := $(sort $(wildcard rtl/*.v))
 TB_PYTESTS  := model/tests/test_linkgen.py model/tests/test_hostproto.py model/tests/test_scenario.py \
                model/tests/test_check.py
 
-# Unreset state starts random (x-initial unique) and is drawn again in every
-# run from the case seed, so a missing reset shows up as a mismatch
+# Unreset state is chosen at run time (x-initial unique). The runner starts
+# it at zero, which is what configuration leaves in the device.
 TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -O3 --x-assign unique --x-initial unique \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Irtl \
                 --top-module tb_top -j $(TB_JOBS)

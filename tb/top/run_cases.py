@@ -34,7 +34,9 @@ def run_one(path, args):
     except Exception as error:  # a case that cannot be built is a failure
         return case, "fail", [f"scenario build failed: {error!r}"], time.time() - started
 
-    command = [args.sim] + built.plusargs(work) + [f"+verilator+seed+{case.seed}", "+verilator+rand+reset+2"]
+    # Flops and block RAM start at zero, as the device leaves them after
+    # configuration (global reset and EBR initial values)
+    command = [args.sim] + built.plusargs(work) + [f"+verilator+seed+{case.seed}", "+verilator+rand+reset+0"]
     if args.coverage:
         command.append(f"+verilator+coverage+file+{work}/coverage.dat")
     with open(os.path.join(work, "sim.log"), "w") as log:
