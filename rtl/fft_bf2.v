@@ -17,10 +17,10 @@ module fft_bf2 #(
     output reg  signed [17:0] out_im
 );
 
-    localparam integer SHIFT = $clog2(SPAN);
-    localparam integer UPPER = (SHIFT < 9) ? SHIFT + 1 : 9;
-    localparam integer SPAN_INT = SPAN;
-    localparam [9:0]   LAG   = SPAN_INT[9:0];
+    localparam integer       SHIFT         = $clog2(SPAN);
+    localparam integer       UPPER         = (SHIFT < 9) ? SHIFT + 1 : 9;
+    localparam integer       SPAN_INT      = SPAN;
+    localparam [9:0]         LAG           = SPAN_INT[9:0];
     localparam signed [17:0] MOST_NEGATIVE = -18'sd131072;
     localparam signed [17:0] MOST_POSITIVE =  18'sd131071;
 

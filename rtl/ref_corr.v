@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// ref_corr.v  Reference sequence and conjugate multiply
+// ref_corr.v  Reference, conjugate multiply and pilot taper
 // -----------------------------------------------------------------------------
 
 `default_nettype none
