@@ -132,13 +132,13 @@ module tb_icarus;
     task send_frame;
         integer n;
         begin
-            @(posedge rgmii_rxc);
+            @(negedge rgmii_rxc);
             for (n = 0; n < 72; n = n + 1) begin
                 #2000 rgmii_rxd = frame[n][3:0];
                 rgmii_rx_ctl = 1'b1;
-                @(negedge rgmii_rxc);
-                #2000 rgmii_rxd = frame[n][7:4];
                 @(posedge rgmii_rxc);
+                #2000 rgmii_rxd = frame[n][7:4];
+                @(negedge rgmii_rxc);
             end
             #2000 rgmii_rx_ctl = 1'b0;
             rgmii_rxd = 4'd0;
