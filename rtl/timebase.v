@@ -4,7 +4,12 @@
 
 `default_nettype none
 
-module timebase (
+module timebase #(
+    parameter TICKS_PER_SECOND = 100_000_000,
+    parameter PPS_WINDOW       = 10_000,
+    parameter RATE_GAIN        = 10995,
+    parameter RATE_SHIFT       = 8
+) (
     input  wire               clk,
     input  wire               rst,
     input  wire               pps_in,
@@ -39,12 +44,12 @@ module timebase (
     // Constants
     // =========================================================================
 
-    localparam [31:0] TICKS_PER_SECOND = 32'd100_000_000;
-    localparam [31:0] PPS_TIMEOUT      = 32'd100_010_000;
-    localparam [31:0] PPS_WINDOW       = 32'd10_000;
-
-    // 2^32 / 1e8 in Q.8, turns a tick error per second into a rate step.
-    localparam [17:0] RATE_GAIN = 18'd10995;
+    // RATE_GAIN / 2^RATE_SHIFT is 2^32 / TICKS_PER_SECOND, which turns a tick
+    // error per second into a rate step. Tests shorten the second.
+    localparam [31:0] SECOND      = TICKS_PER_SECOND;
+    localparam [31:0] WINDOW      = PPS_WINDOW;
+    localparam [31:0] PPS_TIMEOUT = TICKS_PER_SECOND + PPS_WINDOW;
+    localparam [16:0] GAIN        = RATE_GAIN;
 
     localparam [1:0] FREE     = 2'd0;
     localparam [1:0] ACQUIRE  = 2'd1;
@@ -141,9 +146,9 @@ module timebase (
     end
 
     wire [31:0] since_pps    = tick - pps_tick;
-    wire signed [32:0] interval_error = {1'b0, since_pps} - {1'b0, TICKS_PER_SECOND};
-    wire        interval_ok  = pps_seen && (interval_error < $signed({1'b0, PPS_WINDOW}))
-                                         && (interval_error > -$signed({1'b0, PPS_WINDOW}));
+    wire signed [32:0] interval_error = {1'b0, since_pps} - {1'b0, SECOND};
+    wire        interval_ok  = pps_seen && (interval_error < $signed({1'b0, WINDOW}))
+                                         && (interval_error > -$signed({1'b0, WINDOW}));
 
     // =========================================================================
     // Slot grid
@@ -236,10 +241,7 @@ module timebase (
     // multiplied in a registered stage.
     reg                rate_update;
     reg  signed [17:0] rate_operand;
-    // The low byte of the product is below the rate resolution.
-    /* verilator lint_off UNUSEDSIGNAL */
     reg  signed [35:0] rate_product;
-    /* verilator lint_on UNUSEDSIGNAL */
     reg                rate_product_valid;
 
     wire signed [23:0] freq_measured = interval_error[23:0];
@@ -279,11 +281,11 @@ module timebase (
             step_now           <= 1'b0;
             rate_update        <= 1'b0;
             rate_product_valid <= rate_update;
-            rate_product       <= rate_operand * $signed({1'b0, RATE_GAIN[16:0]});
+            rate_product       <= rate_operand * $signed({1'b0, GAIN});
 
             if (rate_product_valid)
                 rate <= {{(PW-33){1'b0}}, 1'b1, 32'd0}
-                        - {{(PW-28){rate_product[35]}}, rate_product[35:8]};
+                        - ({{(PW-36){rate_product[35]}}, rate_product} >>> RATE_SHIFT);
 
             if (steering)
                 last_steer <= steer_error;
@@ -339,11 +341,11 @@ module timebase (
                 // Hold over on the frequency estimate alone, because the
                 // slew of the last phase error would otherwise run on.
                 state        <= HOLDOVER;
-                pps_tick     <= pps_tick + TICKS_PER_SECOND;
+                pps_tick     <= pps_tick + SECOND;
                 rate_operand <= clamp18({{8{freq_error[23]}}, freq_error});
                 rate_update  <= 1'b1;
-            end else if (state == HOLDOVER && since_pps >= TICKS_PER_SECOND) begin
-                pps_tick <= pps_tick + TICKS_PER_SECOND;
+            end else if (state == HOLDOVER && since_pps >= SECOND) begin
+                pps_tick <= pps_tick + SECOND;
                 if (holdover_seconds != 16'hFFFF)
                     holdover_seconds <= holdover_seconds + 16'd1;
             end

@@ -1,0 +1,207 @@
+// -----------------------------------------------------------------------------
+// tb_timebase.sv  Slot grid, period counters, PPS lock and holdover
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tb_timebase;
+
+    // The second is shortened to 10 ms of ticks, with offsets scaled to
+    // keep the real case's ticks per second of error.
+    localparam real OSC_PPM   = 500.0;
+    localparam real SLOT      = 12500.0;
+    localparam real SECOND    = 1.0e6 * (1.0 + OSC_PPM * 1.0e-6);
+    localparam real STEER_PPM = 100.0;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+
+    always #5 clk = ~clk;
+
+    reg         pps_in = 1'b0;
+    reg         reg_we = 1'b0;
+    reg  [3:0]  reg_addr = 4'd0;
+    reg  [31:0] reg_wdata = 32'd0;
+    reg         steer_valid = 1'b0;
+    reg  signed [15:0] steer_error = 16'sd0;
+
+    wire [31:0] reg_rdata, tick, tick_gray, slot_tick;
+    wire [15:0] slot;
+    wire        slot_start, step, holdover, pps_valid;
+    wire [1:0]  slot_setting_q;
+    wire [16:0] slot_length;
+    wire [63:0] period_count;
+
+    timebase #(
+        .TICKS_PER_SECOND (1_000_000),
+        .PPS_WINDOW       (2_000),
+        .RATE_GAIN        (4295),
+        .RATE_SHIFT       (0)
+    ) u_dut (
+        .clk (clk), .rst (rst), .pps_in (pps_in),
+        .slot_setting (2'd3), .epoch_slot (16'd5),
+        .reg_we (reg_we), .reg_addr (reg_addr), .reg_wdata (reg_wdata), .reg_rdata (reg_rdata),
+        .steer_valid (steer_valid), .steer_error (steer_error),
+        .tick (tick), .tick_gray (tick_gray), .slot (slot), .slot_start (slot_start),
+        .slot_tick (slot_tick), .slot_setting_q (slot_setting_q), .slot_length (slot_length),
+        .period_count (period_count), .step (step), .holdover (holdover), .pps_valid (pps_valid)
+    );
+
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input bit condition, input string text);
+        if (condition) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL at tick %0d: %s", tick, text);
+        end
+    endtask
+
+    // =========================================================================
+    // Gray export and period counters, checked at every slot
+    // =========================================================================
+
+    integer p;
+    integer gray_errors = 0;
+    integer count_errors = 0;
+    integer slots_counted = 0;
+
+    always @(posedge clk) begin
+        if (!rst && tick_gray != (tick ^ (tick >> 1)))
+            gray_errors++;
+    end
+
+    always @(posedge clk) begin
+        if (!rst && slot_start && slot >= 16'd6 && slot < 16'd200) begin
+            @(posedge clk);
+            #1;
+            for (p = 1; p <= 16; p++)
+                if (period_count[4*(p-1) +: 4] != (slot - 5) % p)
+                    count_errors++;
+            slots_counted++;
+        end
+    end
+
+    // =========================================================================
+    // Sequence
+    // =========================================================================
+
+    real    pps_time, ideal_start, error_ticks, worst;
+    integer n_ref, k, last_tick;
+    real    ref_tick;
+
+    task automatic wait_ticks(input real count);
+        real target;
+        target = $itor(tick) + count;
+        while ($itor(tick) < target) @(posedge clk);
+    endtask
+
+    task automatic pps_edge();
+        pps_in = 1'b1;
+        repeat (100) @(posedge clk);
+        pps_in = 1'b0;
+    endtask
+
+    task automatic read_register(input [3:0] address, output [31:0] value);
+        @(posedge clk);
+        reg_addr <= address;
+        repeat (2) @(posedge clk);
+        value = reg_rdata;
+    endtask
+
+    reg [31:0] value;
+    integer    steps = 0;
+    integer    steps_before;
+
+    always @(posedge clk)
+        if (step) steps++;
+
+    initial begin
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+
+        // ---- slot lengths: the first slot runs at the reset setting
+        @(posedge slot_start);
+        @(posedge clk);
+        @(posedge slot_start);
+        last_tick = slot_tick;
+        @(posedge clk);
+        @(posedge slot_start);
+        check(slot_tick - last_tick == 12500, "slot length at 0.125 ms");
+        check(slot_length == 17'd12500, "slot_length export");
+
+        while (slot < 16'd200) @(posedge clk);
+        check(count_errors == 0 && slots_counted > 150, "period counters from the epoch slot");
+        check(gray_errors == 0, "Gray tick export");
+
+        // ---- PPS lock with the oscillator 5 ppm fast
+        pps_time = $itor(tick) + 1000.0;
+        for (k = 0; k < 4; k++) begin
+            wait_ticks(pps_time - $itor(tick));
+            pps_edge();
+            pps_time = pps_time + SECOND;
+        end
+        repeat (20) @(posedge clk);
+        check(pps_valid && !holdover, "locked after four edges");
+        read_register(4'd2, value);
+        check($signed(value) <= 2 && $signed(value) >= -2, "phase error at the fourth edge within 2 ticks");
+        read_register(4'd3, value);
+        check($signed(value) >= 495 && $signed(value) <= 505, "frequency error near 500 ticks per second");
+
+        // ---- holdover: the grid keeps the PPS rate
+        wait_ticks(SLOT);
+        @(posedge slot_start);
+        n_ref    = slot;
+        ref_tick = $itor(slot_tick);
+        wait_ticks(SECOND * 1.003 - SLOT);
+        check(holdover && !pps_valid, "holdover after a missing edge");
+        worst = 0.0;
+        repeat (40) begin
+            @(posedge slot_start);
+            error_ticks = $itor(slot_tick) - (ref_tick + $itor(slot - n_ref) * SLOT * (1.0 + OSC_PPM * 1.0e-6));
+            if (error_ticks < 0.0) error_ticks = -error_ticks;
+            if (error_ticks > worst) worst = error_ticks;
+        end
+        $display("holdover grid error after 1 s: %0.1f ticks", worst);
+        check(worst <= 3.0, "holdover grid within 3 ticks after 1 s");
+
+        // ---- header steering: the front end drifts 20 ppm against the grid
+        worst = 0.0;
+        for (k = 0; k < 120; k++) begin
+            @(posedge slot_start);
+            ideal_start = ref_tick + $itor(slot - n_ref) * SLOT * (1.0 + OSC_PPM * 1.0e-6);
+            ideal_start = ideal_start + (ideal_start - ref_tick - SECOND) * STEER_PPM * 1.0e-6;
+            error_ticks = ideal_start - $itor(slot_tick);
+            repeat (3) @(posedge clk);
+            steer_valid <= 1'b1;
+            steer_error <= $rtoi(error_ticks);
+            @(posedge clk);
+            steer_valid <= 1'b0;
+            if (k >= 60) begin
+                if (error_ticks < 0.0) error_ticks = -error_ticks;
+                if (error_ticks > worst) worst = error_ticks;
+            end
+        end
+        $display("steered error over the last 60 slots: %0.1f ticks (unsteered drift %0.0f)",
+                 worst, 1.5 * SECOND * STEER_PPM * 1.0e-6);
+        check(worst <= 30.0, "steering holds the grid within 30 ticks of the headers");
+        check(holdover, "holdover flag kept while steering");
+
+        // ---- return of PPS: a large error is stepped, a small one slewed
+        steps_before = steps;
+        wait_ticks(3000.0);
+        pps_edge();
+        repeat (200) @(posedge clk);
+        check(!holdover && pps_valid, "holdover ends when PPS returns");
+        read_register(4'd2, value);
+        $display("phase error on return: %0d ticks, steps %0d", $signed(value), steps - steps_before);
+        check((steps != steps_before) == ($signed(value) > 1000 || $signed(value) < -1000),
+              "step exactly when the return error exceeds the slew limit");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule
