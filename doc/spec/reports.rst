@@ -48,7 +48,7 @@ The close reason tells how the period ended.
           its CRC
    2      Slot-end flush, because the final slot passed with the period open
    3      Host release of the user number
-   4      Restart of the period by a timing command that took effect
+   4 - 7  Reserved
    =====  ==================================================================
 
 The flags in word 1 are listed below.
@@ -65,7 +65,7 @@ The flags in word 1 are listed below.
    4     The pending proposal was already reported and is repeated
    5     A profile word or an intermediate sum saturated
    6     The period was restarted by a timing command
-   7     A confirmed timing command is in effect
+   7     A confirmed timing command took effect in this period
    ====  ===================================================================
 
 The delay is measured from the front end's FFT window, whose offset in
@@ -78,33 +78,48 @@ Report Latency
 
 Every report must leave within 1 ms of the last pilot symbol of its period.
 The bound is derived below for the worst alignment wait, a missing final
-symbol, the deepest lane queue and 512 users that close in one slot.
+symbol, the deepest lane queue that the front end may cause and the longest
+flush timer.
+
+The lane queue is the term that matters. A symbol waits in the link FIFO
+while the symbols ahead of it pass the lanes at 20.48 us each. The FIFO of
+4,096 words holds at most 4,096 / 2N symbols, so at N = 1,024 no more than
+one symbol waits ahead of another. Narrow symbols can queue deeper, so the
+front end must keep the backlog at 32 symbols or fewer (at most 31 ahead of
+any symbol), which is the depth that 512 users closing in one slot need at
+16 users per symbol. ``symbol_align`` counts every release that comes later
+than 32 lane slots after its symbol completed. The flush timer register
+(``REPORT_FLUSH_US``) is clamped to 250 us.
 
 .. table:: Latency budget
 
    ===============================================  ==============
    Stage                                            Bound
    ===============================================  ==============
-   Missing-symbol timeout after expected arrival    8.0 us
-   Alignment wait for the other link                4.0 us
-   Frame-grid wait                                  10.2 us
-   One complete symbol queued ahead in the lanes    20.5 us
-   Lane, two frames and the transform latency       31.0 us
-   Accumulator pipeline and staging                 0.2 us
-   Estimator, one batch of 16 users                 20.5 us
-   Timing loop and report FIFO                      1.0 us
-   Batch flush timer, default setting               100.0 us
-   Transmit, one report frame and one response      24.0 us
-   Total                                            219.4 us
+   Missing-symbol timeout after expected arrival    8.00 us
+   Alignment wait for the other link                4.00 us
+   Frame-grid wait                                  10.24 us
+   Lane queue, 31 symbols ahead                     634.88 us
+   Lane, two frames and the transform latency       31.27 us
+   Accumulator pipeline and staging                 0.20 us
+   Estimator, one batch of 16 users                 20.48 us
+   Timing loop and report FIFO                      1.00 us
+   Batch flush timer, largest setting               250.00 us
+   Transmit, one report frame and one response      16.40 us
+   Total                                            976.47 us
    ===============================================  ==============
 
 The missing-symbol timeout and the alignment wait do not add in practice,
 because a symbol declared missing is not waited for, but both are counted.
-The reports of 512 users that close in one slot come from at least 32
-symbols, because a symbol carries at most 16 users. The lanes take those
-symbols no faster than one every 20.48 us, and each batch of 16 reports
-occupies the Ethernet link for less than 5 us, so the report queue does not
-grow beyond one frame and the bound above holds for every one of them. A
-slot-end flush of many users is paced the same way, as null items of 16
-users each in the lane schedule (section 8). The flush timer is a register
-(``REPORT_FLUSH_US``), and the budget holds for every setting up to 880 us.
+With the default flush timer of 100 us the bound is 826.47 us. The reports of
+512 users that close in one slot come from at least 32 symbols, and each batch
+of 16 reports occupies the Ethernet link for less than 5 us, so the report
+queue does not grow beyond one frame. At the three shorter slot settings those
+32 symbols exceed what the lanes take in one slot, so they are queued as
+above, and the FIFO holds them only for N up to 64.
+
+A period that the host's schedule leaves open at its final position is closed
+by the slot-end flush when its final slot ends. Its report can leave more
+than 1 ms after its last pilot at the 1 ms slot setting, because the bound
+above starts from a final symbol that the schedule announces. Such a report
+carries close reason 2 so the host can correct its schedule.
