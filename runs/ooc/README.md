@@ -57,4 +57,6 @@ The multiplier's own input and output registers would remove this routing, but t
 
 ## 3 Not checked
 
-Hold time is not reported by these runs. Ports are left unconstrained out of context, so paths from and to the lane's ports are not analysed here. Speed grade 7 was not run. The heap placer was tried on the transform at commit 5a35db3 (seeds 1 and 2 gave 165.5 and 164.2 MHz) and was not used further because the static placer finished sooner with similar results.
+Hold time is not reported by these runs. Ports are left unconstrained out of context, so paths from and to the lane's ports are not analysed here.
+
+Speed grade 7 was tried once by hand on the netlists of commit 0c23e97, seed 1 only, with `--speed 7` and `--timing-allow-fail` so that a miss would still report its figure. The transform reached 147.1 MHz and the lane 145.2 MHz, both above 133 MHz. This is not part of `ooc-lane`, and the other seeds were not run at grade 7. The heap placer was tried on the transform at commit 5a35db3 (seeds 1 and 2 gave 165.5 and 164.2 MHz) and was not used further because the static placer finished sooner with similar results.
