@@ -37,9 +37,10 @@ module report_framer #(
     reg  [6:0]  prescale;
     reg  [16:0] elapsed;
     reg         active;
+    reg  [9:0]  level_q;
 
     always @(posedge clk) begin
-        if (rst || active || fifo_level == 10'd0) begin
+        if (rst || active || level_q == 10'd0) begin
             prescale <= 7'd0;
             elapsed  <= 17'd0;
         end else if (prescale == CYCLES_PER_US - 1) begin
@@ -53,7 +54,6 @@ module report_framer #(
 
     // The level is registered twice before use, so a batch can start two
     // cycles late and count up to two reports short, never too many
-    reg [9:0] level_q;
     reg       ready_q;
     reg [5:0] count_q;
 

@@ -51,6 +51,7 @@ module tx_arbiter (
     reg  [31:0]  word;
     reg          word_last;
     reg          word_ok;
+    reg          report_body;
 
     wire resp_pending   = !resp_in_reset && resp_frames_written != frames_read;
     wire choose_report  = batch_ready && (!resp_pending || !last_was_report);
@@ -64,7 +65,9 @@ module tx_arbiter (
                                    (state == S_RESPONSE && byte_index == 2'd3 && word_ok && !word_last));
 
     assign out_valid  = (state != S_IDLE);
-    assign batch_take = (state == S_REPORT) && out_ready;
+    // The MAC takes a byte in every cycle from the first header byte to the
+    // last byte, so the report body is taken on a register alone (timing)
+    assign batch_take = report_body;
     assign resp_pop   = resp_load && resp_valid && !resp_in_reset;
 
     // Byte presented to the MAC
@@ -109,6 +112,7 @@ module tx_arbiter (
         if (rst) begin
             state           <= S_IDLE;
             last_was_report <= 1'b0;
+            report_body     <= 1'b0;
         end else begin
             case (state)
                 // Alternate when both sources wait
@@ -127,8 +131,10 @@ module tx_arbiter (
                     if (out_ready) begin
                         header_shift <= {header_shift[103:0], 8'h00};
                         header_count <= header_count + 1'b1;
-                        if (header_count == 4'd13)
-                            state <= body_is_report ? S_REPORT : S_RESPONSE;
+                        if (header_count == 4'd13) begin
+                            state       <= body_is_report ? S_REPORT : S_RESPONSE;
+                            report_body <= body_is_report;
+                        end
                     end
 
                 S_RESPONSE:
@@ -139,8 +145,10 @@ module tx_arbiter (
                     end
 
                 default:
-                    if (out_ready && batch_last)
-                        state <= S_IDLE;
+                    if (batch_last) begin
+                        state       <= S_IDLE;
+                        report_body <= 1'b0;
+                    end
             endcase
         end
     end
