@@ -158,6 +158,13 @@ The host program has four commands.
    ``end``                end of the program
    =====================  ==========================================================
 
+A domain reset is given to the simulator as ``+resetK_domain``,
+``+resetK_start_ns`` and ``+resetK_length_ns`` (K from 0 to 7). The testbench
+forces that domain's reset request in ``rtl/top.v`` high for the given time,
+so the domain's own synchronizer starts and ends the reset. The link
+counters restart with their link domain, so a case with a link reset does
+not compare them.
+
 ********************
 4 Checks
 ********************
@@ -228,6 +235,8 @@ support yet, and is listed by the runner without being run.
                                              effect in the middle of a period, user moves by the step
    ``link_clock_stop``       CI      ready   left link clock stopped for 100 us: its register read and
                                              write refused, the right link answered, left link back
+   ``quiet_resets``          CI      ready   link_l, link_r, eth_rx and eth_tx each reset alone in a
+                                             gap of the traffic, a register access 2 to 3 us after each
    ``link_drop_rejoin``      CI      open    right link dropped and rejoined 0, 2 and 4 us behind,
                                              double drop, reduced-antenna flag
    ``domain_resets``         CI      open    each domain reset alone in mid-traffic, access in the
@@ -283,7 +292,7 @@ of the flow, and have no top-level case.
    R7       ``map_rewrite``                             open
    R8       ``crc_null``, ``missing_symbols``           ready, open
    R9       ``link_clock_stop``, ``domain_resets``      ready, open
-   R10      ``domain_resets``                           open
+   R10      ``quiet_resets``, ``domain_resets``         ready, open
    R11      ``full_scale_ci``, ``full_scale_16``        ready
    =======  ==========================================  ========
 

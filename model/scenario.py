@@ -112,6 +112,8 @@ class Case:
     random_access: list = field(default_factory=list)  # [(slot, offset_us, n), ...]
     actions: list = field(default_factory=list)
     stops: list = field(default_factory=list)          # [(side, slot, at_us, length_us), ...]
+    resets: list = field(default_factory=list)         # [(domain, slot, at_us, length_us), ...]
+    check_counters: bool = True
 
 
 def load_case(path):
@@ -128,6 +130,7 @@ def load_case(path):
     case.crc_errors = [tuple(item) for item in case.crc_errors]
     case.random_access = [tuple(item) for item in case.random_access]
     case.stops = [tuple(item) for item in case.stops]
+    case.resets = [tuple(item) for item in case.resets]
     return case
 
 
@@ -540,7 +543,7 @@ class Scenario:
         self.program()
         self.plan_times()
         self.build_traffic()
-        if self.symbols_sent:
+        if self.symbols_sent and self.case.check_counters:
             self.read_link_counters()
         self.end_ns = max(self.last_traffic_ns + self.case.tail_us * 1000.0,
                           self.slot_start_ns(self.case.first_slot + self.case.traffic_slots))
@@ -558,6 +561,12 @@ class Scenario:
             args += [f"+{name}_skew{pair}={value}" for pair, value in enumerate(self.skew[side])]
         links = self.case.links
         args += [f"+osc_ppm={links.get('osc_ppm', 0.0)}", f"+phy_ppm={links.get('phy_ppm', 0.0)}"]
+        if len(self.case.resets) > 8:
+            raise ValueError("the testbench takes at most eight forced resets per run")
+        for number, (domain, slot, at_us, length_us) in enumerate(self.case.resets):
+            start_ns = self.slot_start_ns(slot) + at_us * 1000.0
+            args += [f"+reset{number}_domain={domain}", f"+reset{number}_start_ns={start_ns:.0f}",
+                     f"+reset{number}_length_ns={length_us * 1000.0:.0f}"]
         return args
 
     def write(self, work):

@@ -68,7 +68,7 @@ class Checker:
                     self.fail("testbench: " + " ".join(parts[2:]))
                 elif parts[0] == "end":
                     ended = True
-                elif parts[0] == "pps":
+                elif parts[0] in ("pps", "reset"):
                     pass
                 else:
                     self.fail(f"tb_frames.txt line {number} not understood: {line.strip()[:80]}")

@@ -214,6 +214,60 @@ module tb_top;
         end
     end
 
+    // ---- forced domain resets ------------------------------------------------------------
+    // Each reset K is given by reset<K>_domain, reset<K>_start_ns and
+    // reset<K>_length_ns. The domain's reset request is forced high for that
+    // time, so its synchronizer and everything behind it see a reset of that
+    // domain alone.
+    task automatic force_reset(input string domain, input real start_ns, input real length_ns);
+        if (start_ns * 1000.0 > $realtime)
+            #(start_ns * 1000.0 - $realtime);
+        $fdisplay(log_file, "reset %0.0f %s", $realtime, domain);
+        case (domain)
+            "ctrl":    force dut.rst_ctrl_request   = 1'b1;
+            "proc":    force dut.rst_proc_request   = 1'b1;
+            "eth_tx":  force dut.rst_eth_tx_request = 1'b1;
+            "eth_rx":  force dut.rst_eth_rx_request = 1'b1;
+            "link_l":  force dut.rst_link_l_request = 1'b1;
+            "link_r":  force dut.rst_link_r_request = 1'b1;
+            default:   fail({"unknown reset domain ", domain});
+        endcase
+        #(length_ns * 1000.0);
+        case (domain)
+            "ctrl":    release dut.rst_ctrl_request;
+            "proc":    release dut.rst_proc_request;
+            "eth_tx":  release dut.rst_eth_tx_request;
+            "eth_rx":  release dut.rst_eth_rx_request;
+            "link_l":  release dut.rst_link_l_request;
+            "link_r":  release dut.rst_link_r_request;
+            default:   ;
+        endcase
+    endtask
+
+    task automatic scheduled_reset(input integer number);
+        string domain;
+        real   start_ns;
+        real   length_ns;
+        #1;
+        if ($value$plusargs($sformatf("reset%0d_domain=%%s", number), domain)) begin
+            if (!$value$plusargs($sformatf("reset%0d_start_ns=%%f", number), start_ns) ||
+                !$value$plusargs($sformatf("reset%0d_length_ns=%%f", number), length_ns))
+                fail($sformatf("reset%0d needs its start and length", number));
+            else
+                force_reset(domain, start_ns, length_ns);
+        end
+    endtask
+
+    // Up to eight resets per run, one process each
+    initial scheduled_reset(0);
+    initial scheduled_reset(1);
+    initial scheduled_reset(2);
+    initial scheduled_reset(3);
+    initial scheduled_reset(4);
+    initial scheduled_reset(5);
+    initial scheduled_reset(6);
+    initial scheduled_reset(7);
+
     // ---- progress and end -------------------------------------------------------------------
     initial begin
         void'($value$plusargs("progress_ns=%f", progress_ns));
