@@ -126,7 +126,7 @@ is always the minuend, as in the reference algorithm. The half is selected by
 bit log2(L) of the element index, which travels with the data, so no unit
 holds a free counter or needs a reset.
 
-A butterfly element takes L + 2 cycles (an input register and an output
+A butterfly takes L + 2 cycles (an input register and an output
 register), and a twiddle multiplier takes 4. The transform latency is
 therefore 1,023 + 5 x 4 + 4 x 4 = 1,059 cycles.
 
@@ -205,3 +205,22 @@ and ``lane_sum`` = pA[t] + pB[t] leaves with 37 bits together with t and the
 symbol tag. The read address leads the write address by one, and the store is
 written only in A frames and read only in B frames, so the two ports never
 access one word in the same cycle.
+
+Implementation results
+======================
+
+The transform and the lane were placed out of context at speed grade 8
+against 133 MHz on four seeds each, and every seed met that target. The
+results are listed below. LUT4 is counted before packing and includes carry
+and LUT RAM cells.
+
+=========  =====  =====  ======  ==========  =================
+Unit       LUT4   FF     DP16KD  MULT18X18D  Fmax (MHz)
+=========  =====  =====  ======  ==========  =================
+fft1024    3,738  3,752  7       16          156.0 to 167.1
+lane       4,423  5,237  12      24          150.4 to 167.9
+=========  =====  =====  ======  ==========  =================
+
+The worst path on every seed runs from a fabric register through a
+MULT18X18D to a fabric register, and most of its delay is the routing to and
+from the multiplier.
