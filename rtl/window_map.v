@@ -135,6 +135,7 @@ module window_map (
     // and a host strobe waits in a register until the port is free.
     reg  [16:0] command_mem [0:511];
     reg  [8:0]  command_addr;
+    wire        clearing;
     reg  [16:0] command_q;
     reg         command_clear;
     reg  [8:0]  command_clear_user;
@@ -143,8 +144,8 @@ module window_map (
     reg  [16:0] host_word;
 
     always @(posedge clk) begin
-        if (command_clear)
-            command_mem[command_clear_user] <= 17'd0;
+        if (command_clear || clearing)
+            command_mem[clearing ? state_addr : command_clear_user] <= 17'd0;
         else if (host_write)
             command_mem[host_user] <= host_word;
         command_q <= command_mem[command_addr];
@@ -362,6 +363,7 @@ module window_map (
     localparam [4:0] M_FLUSH_ROWS = 5'd17;
     localparam [4:0] M_FLUSH_META = 5'd18;
     localparam [4:0] M_DONE       = 5'd19;
+    localparam [4:0] M_CLEAR      = 5'd20;
 
     reg  [4:0]  mode;
     reg  [4:0]  pre_issue;
@@ -379,6 +381,7 @@ module window_map (
     reg         item_reserved;
 
     assign release_pop = (mode == M_RELEASES) && (release_count != 3'd0);
+    assign clearing    = (mode == M_CLEAR);
 
     // Pre-pass stage 4: entry, settings and effective slot are all valid
     wire [31:0] entry         = pre_entry[4];
@@ -393,7 +396,7 @@ module window_map (
 
     always @(posedge clk) begin
         if (rst) begin
-            mode            <= M_IDLE;
+            mode            <= M_CLEAR;
             step            <= 5'd0;
             pre_issue       <= 5'd0;
             pre_valid       <= 4'd0;
@@ -730,6 +733,16 @@ module window_map (
                         scan_user <= scan_user + 9'd1;
                         mode      <= M_SCAN_ADDR;
                     end
+                end
+
+                // Period state and pending commands start empty after a reset
+                M_CLEAR: begin
+                    state_we    <= 1'b1;
+                    state_wdata <= {SW{1'b0}};
+                    if (state_we)
+                        state_addr <= state_addr + 9'd1;
+                    if (state_we && state_addr == 9'd511)
+                        mode <= M_IDLE;
                 end
 
                 M_DONE: begin

@@ -1,0 +1,48 @@
+# -----------------------------------------------------------------------------
+# align.mk  Unit tests of the aligner, timebase and window map
+# -----------------------------------------------------------------------------
+
+ALIGN_BUILD := $(BUILD)/align/unit
+ALIGN_CASES := $(sort $(wildcard tests/cases/align/*.txt))
+
+TEST_TARGETS += test-align
+
+.PHONY: test-align test-align-aligner test-align-timebase test-align-window
+
+test-align: test-align-aligner test-align-timebase test-align-window
+
+# ---- symbol aligner scenarios ------------------------------------------------
+# Every scenario must end on "0 failed"; a missing summary line is a failure.
+test-align-aligner:
+	mkdir -p $(ALIGN_BUILD)
+	iverilog -g2012 -o $(ALIGN_BUILD)/tb_symbol_align.vvp tb/unit/align/tb_symbol_align.sv \
+	  rtl/symbol_align.v rtl/symbol_align_link.v rtl/timebase.v
+	test -n "$(ALIGN_CASES)"
+	cd $(ALIGN_BUILD) && status=0; \
+	for case in $(ALIGN_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  timeout 120 vvp -n tb_symbol_align.vvp +scenario=$(CURDIR)/$$case > $$name.out 2>&1; \
+	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$name.out); \
+	  echo "$$name: $${summary:-no summary}"; \
+	  case "$$summary" in *" 0 failed") ;; *) status=1; grep FAIL $$name.out;; esac; \
+	done; exit $$status
+
+# ---- timebase ----------------------------------------------------------------
+test-align-timebase:
+	mkdir -p $(ALIGN_BUILD)/timebase
+	verilator --binary --timing -Wno-fatal -O2 --top-module tb_timebase \
+	  --Mdir $(ALIGN_BUILD)/timebase -o tb_timebase \
+	  tb/unit/align/tb_timebase.sv rtl/timebase.v > $(ALIGN_BUILD)/timebase/build.log 2>&1 \
+	  || { tail -20 $(ALIGN_BUILD)/timebase/build.log; exit 1; }
+	cd $(ALIGN_BUILD)/timebase && timeout 120 ./tb_timebase > run.out 2>&1; \
+	  cat run.out | grep -E 'FAIL|passed'; grep -qE '^[0-9]+ passed, 0 failed$$' run.out
+
+# ---- window map against the reference model ----------------------------------
+test-align-window:
+	mkdir -p $(ALIGN_BUILD)/window
+	$(PYTHON) tb/unit/align/window_cases.py --out $(ALIGN_BUILD)/window
+	iverilog -g2012 -o $(ALIGN_BUILD)/window/tb_window_map.vvp tb/unit/align/tb_window_map.sv \
+	  rtl/window_map.v
+	cd $(ALIGN_BUILD)/window && timeout 120 vvp -n tb_window_map.vvp > run.out 2>&1; \
+	  grep -E 'FAIL|passed' run.out | head -20
+	$(PYTHON) tb/unit/align/window_cases.py --out $(ALIGN_BUILD)/window --check
