@@ -57,6 +57,8 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py
 	    $(foreach clock,$(PNR_CLOCKS),--expect-clock $(clock)) || status=1; \
 	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --out $(PNR_RUN)/seed$(SEED)-placement.png || status=1; \
+	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json --by unit \
+	    --out $(PNR_RUN)/seed$(SEED)-floorplan.png || status=1; \
 	$(PYTHON) tools/cdc_delays.py --report $(PNR_WORK)/seed$(SEED)/report.json \
 	    --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \

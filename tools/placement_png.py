@@ -33,6 +33,31 @@ KINDS = {
 }
 SLICE_SITES = 16
 
+# Unit colours for the floorplan view, matched on the instance path
+UNIT_COLORS = [
+    ("u_link_l",       (0, 200, 200)),
+    ("u_link_r",       (0, 120, 160)),
+    ("g_lane[0]",      (90, 140, 255)),
+    ("g_lane[1]",      (140, 110, 255)),
+    ("g_lane[2]",      (190, 90, 240)),
+    ("g_lane[3]",      (240, 80, 200)),
+    ("u_symbol_align", (250, 250, 120)),
+    ("u_window_map",   (255, 170, 40)),
+    ("u_profile_acc",  (255, 90, 40)),
+    ("u_estimator",    (120, 230, 90)),
+    ("u_ta_loop",      (40, 170, 80)),
+    ("u_host_if",      (230, 230, 230)),
+    ("u_timebase",     (160, 160, 160)),
+]
+OTHER_UNIT = (110, 90, 70)
+
+
+def unit_of(name):
+    for prefix, color in UNIT_COLORS:
+        if name.startswith(prefix + "."):
+            return prefix, color
+    return "other", OTHER_UNIT
+
 
 def write_png(path, pixels, width, height):
     raw = bytearray()
@@ -54,6 +79,7 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--top", default="top")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--by", choices=("type", "unit"), default="type")
     args = parser.parse_args()
 
     design = json.loads(Path(args.routed).read_text())
@@ -78,6 +104,8 @@ def main():
         if kind is None:
             unknown.add(cell["type"])
             continue
+        if args.by == "unit":
+            kind = unit_of(name)[0]
         key = (int(match.group(1)), int(match.group(2)))
         tiles.setdefault(key, {}).setdefault(kind, 0)
         tiles[key][kind] += 1
@@ -89,8 +117,12 @@ def main():
         if column >= COLUMNS or row >= ROWS:
             print(f"placement_png: FAIL: tile X{column}/Y{row} outside the device grid")
             return 1
-        kind = max(counts, key=lambda item: (item != "logic", counts[item]))
-        color = COLORS[kind]
+        if args.by == "unit":
+            kind = max(counts, key=lambda item: counts[item])
+            color = dict(UNIT_COLORS).get(kind, OTHER_UNIT)
+        else:
+            kind = max(counts, key=lambda item: (item != "logic", counts[item]))
+            color = COLORS[kind]
         if kind == "logic":
             fill = min(1.0, counts[kind] / SLICE_SITES)
             color = tuple(int(BACKGROUND[i] + (color[i] - BACKGROUND[i]) * (0.25 + 0.75 * fill)) for i in range(3))
