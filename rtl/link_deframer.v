@@ -208,7 +208,7 @@ module link_deframer (
 
     wire [31:0] crc_next;
     wire [11:0] words_total = {symbol_n, 1'b0};
-    wire        body_complete = (words_done == words_total);
+    reg         body_complete;
 
     link_crc32 crc_update (
         .crc_in  ((word_kind == KIND_HEADER0) ? 32'hFFFFFFFF : crc),
@@ -282,9 +282,10 @@ module link_deframer (
                                 symbol_offset, symbol_stamp};
                 state       <= S_HUNT;
             end else begin
-                data_push  <= 1'b1;
-                data_word  <= 48'd0;
-                words_done <= words_done + 1'b1;
+                data_push     <= 1'b1;
+                data_word     <= 48'd0;
+                words_done    <= words_done + 1'b1;
+                body_complete <= (words_done + 1'b1 == words_total);
             end
         end else if (word_valid) begin
             case (word_kind)
@@ -295,6 +296,7 @@ module link_deframer (
                                    && record_ready && event_ready && !fifo_in_reset;
                     symbol_stamp <= start_stamp;
                     words_done   <= 12'd0;
+                    body_complete <= 1'b0;
                     state        <= S_HEADER1;
                 end
 
@@ -334,8 +336,9 @@ module link_deframer (
                 default:
                     if (state == S_BODY || state == S_SKIP) begin
                         if (!body_complete) begin
-                            crc        <= crc_next;
-                            words_done <= words_done + 1'b1;
+                            crc           <= crc_next;
+                            words_done    <= words_done + 1'b1;
+                            body_complete <= (words_done + 1'b1 == words_total);
                             if (state == S_BODY) begin
                                 data_push <= 1'b1;
                                 data_word <= word;

@@ -32,19 +32,18 @@ module link_deskew #(
     localparam [6:0] LAST_TAP = 7'd127;
     localparam       FRAME    = PAIRS - 1;
 
-    localparam [3:0] S_START     = 4'd0,
-                     S_SETTLE    = 4'd1,
-                     S_OBSERVE   = 4'd2,
-                     S_UPDATE    = 4'd3,
-                     S_STEP      = 4'd4,
-                     S_CHOOSE    = 4'd5,
-                     S_RELOAD    = 4'd6,
-                     S_POSITION  = 4'd7,
-                     S_SETTLE2   = 4'd8,
-                     S_CONFIRM   = 4'd9,
-                     S_CHECK     = 4'd10,
-                     S_TRAINED   = 4'd11,
-                     S_BEST      = 4'd12;
+    localparam [3:0] S_START    = 4'd0,
+                     S_SETTLE   = 4'd1,
+                     S_OBSERVE  = 4'd2,
+                     S_UPDATE   = 4'd3,
+                     S_STEP     = 4'd4,
+                     S_CHOOSE   = 4'd5,
+                     S_RELOAD   = 4'd6,
+                     S_POSITION = 4'd7,
+                     S_SETTLE2  = 4'd8,
+                     S_CONFIRM  = 4'd9,
+                     S_CHECK    = 4'd10,
+                     S_TRAINED  = 4'd11;
 
     // Delay only ever grows during a sweep
     assign delay_direction = 1'b0;
@@ -85,14 +84,16 @@ module link_deskew #(
     reg [3:0]  state;
     reg [12:0] counter;
     reg [6:0]  tap;
+    reg [3:0]  pair_index;
+    reg        second_half;
     reg        choose_failed;
 
     wire [PAIRS-1:0] pair_good;
-    wire [PAIRS-1:0] offset_bad;
     wire [PAIRS-1:0] position_moves;
     wire [PAIRS-1:0] rotation_match;
     wire             all_good      = &pair_good;
     wire             confirm_match = &rotation_match;
+    wire             last_pair     = (pair_index == PAIRS - 1);
 
     assign training = (state != S_TRAINED);
 
@@ -101,6 +102,8 @@ module link_deskew #(
             state         <= S_START;
             counter       <= 13'd0;
             tap           <= 7'd0;
+            pair_index    <= 4'd0;
+            second_half   <= 1'b0;
             delay_loadn   <= 1'b0;
             delay_move    <= {PAIRS{1'b0}};
             trained       <= 1'b0;
@@ -115,6 +118,8 @@ module link_deskew #(
                     trained     <= 1'b0;
                     delay_loadn <= 1'b0;
                     tap         <= 7'd0;
+                    pair_index  <= 4'd0;
+                    second_half <= 1'b0;
                     if (counter == 13'd3) begin
                         delay_loadn <= 1'b1;
                         counter     <= 13'd0;
@@ -132,11 +137,15 @@ module link_deskew #(
                     if (all_good || counter == TAP_BUDGET - 1)
                         state <= S_UPDATE;
 
-                S_UPDATE:
-                    state <= S_BEST;
-
-                S_BEST:
-                    state <= (tap == LAST_TAP) ? S_CHOOSE : S_STEP;
+                // Two cycles per pair, run update then best window
+                S_UPDATE: begin
+                    second_half <= ~second_half;
+                    if (second_half) begin
+                        pair_index <= last_pair ? 4'd0 : pair_index + 1'b1;
+                        if (last_pair)
+                            state <= (tap == LAST_TAP) ? S_CHOOSE : S_STEP;
+                    end
+                end
 
                 S_STEP: begin
                     delay_move <= {PAIRS{1'b1}};
@@ -146,8 +155,10 @@ module link_deskew #(
                 end
 
                 S_CHOOSE: begin
-                    counter <= 13'd0;
-                    state   <= S_RELOAD;
+                    pair_index <= last_pair ? 4'd0 : pair_index + 1'b1;
+                    counter    <= 13'd0;
+                    if (last_pair)
+                        state <= S_RELOAD;
                 end
 
                 S_RELOAD: begin
@@ -210,51 +221,33 @@ module link_deskew #(
     end
 
     // =========================================================================
-    // Per-pair observation and window search
+    // Per-pair observation
     // =========================================================================
 
     wire observing = (state == S_OBSERVE) || (state == S_CONFIRM);
     wire clearing  = (state == S_SETTLE)  || (state == S_SETTLE2);
 
-    // Only the frame pair's entry is read, as the reference for the others
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [2*PAIRS-1:0] first_rotation;
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg [PAIRS-1:0]   good;
+    reg [2*PAIRS-1:0] good_rotation;
 
     genvar g;
     generate
         for (g = 0; g < PAIRS; g = g + 1) begin : pair
             wire [3:0] nibble = history0[4*g +: 4];
-
-            reg       good;
-            reg [1:0] good_rotation;
-            reg [4:0] stable_count;
-            reg [3:0] last_nibble;
-
-            reg       seen;
-            reg       run_open;
-            reg [1:0] first;
-            reg [1:0] last_rotation;
-            reg [3:0] phase;
-            reg [6:0] run_start;
-            reg [7:0] run_length;
-            reg [6:0] best_start;
-            reg [7:0] best_length;
-            reg [3:0] best_phase;
-            reg [6:0] target;
-            reg       bad;
+            reg  [4:0] stable_count;
+            reg  [3:0] last_nibble;
 
             // Stable run of one rotation
             always @(posedge clk) begin
                 if (clearing) begin
-                    good         <= 1'b0;
+                    good[g]      <= 1'b0;
                     stable_count <= 5'd0;
-                end else if (observing && !good) begin
+                end else if (observing && !good[g]) begin
                     if (is_rotation(nibble) && nibble == last_nibble) begin
                         stable_count <= stable_count + 1'b1;
                         if (stable_count == STABLE_CYCLES - 2) begin
-                            good          <= 1'b1;
-                            good_rotation <= rotation_of(nibble);
+                            good[g]                 <= 1'b1;
+                            good_rotation[2*g +: 2] <= rotation_of(nibble);
                         end
                     end else
                         stable_count <= 5'd0;
@@ -262,112 +255,136 @@ module link_deskew #(
                 last_nibble <= nibble;
             end
 
-            // Next run after this tap
-            reg [1:0] step;
-            reg [3:0] next_phase;
-            reg [6:0] next_start;
-            reg [7:0] next_length;
+            assign pair_good[g]      = good[g];
+            assign position_moves[g] = (pair_tap[7*g +: 7] > tap);
+            assign rotation_match[g] = (good_rotation[2*g +: 2] == pair_offset[4*g +: 2]);
 
-            always @(*) begin
-                step        = good_rotation - last_rotation;
-                next_phase  = phase;
-                next_start  = run_start;
-                next_length = run_length;
-                if (!seen) begin
-                    next_phase  = 4'd0;
-                    next_start  = tap;
-                    next_length = 8'd1;
-                end else if (good_rotation == last_rotation && run_open) begin
-                    next_length = run_length + 1'b1;
-                end else begin
-                    // Each eye crossed moves the rotation on by one, and a
-                    // step of three is read as one back
-                    if (step == 2'd3)
-                        next_phase = phase - 1'b1;
-                    else
-                        next_phase = phase + {2'd0, step};
-                    next_start  = tap;
-                    next_length = 8'd1;
-                end
-            end
-
-            always @(posedge clk) begin
-                if (state == S_START) begin
-                    seen        <= 1'b0;
-                    run_open    <= 1'b0;
-                    best_length <= 8'd0;
-                    best_start  <= 7'd0;
-                    best_phase  <= 4'd0;
-                end else if (state == S_UPDATE) begin
-                    if (good) begin
-                        if (!seen)
-                            first <= good_rotation;
-                        seen          <= 1'b1;
-                        run_open      <= 1'b1;
-                        last_rotation <= good_rotation;
-                        phase         <= next_phase;
-                        run_start     <= next_start;
-                        run_length    <= next_length;
-                    end else
-                        run_open <= 1'b0;
-                end else if (state == S_BEST && run_open && run_length > best_length) begin
-                    best_length <= run_length;
-                    best_start  <= run_start;
-                    best_phase  <= phase;
-                end
-            end
-
-            assign first_rotation[2*g +: 2] = first;
-
-            // Centre tap and bit offset against the frame pair
-            wire [1:0]        skew      = first - first_rotation[2*FRAME +: 2];
-            wire signed [5:0] unwrapped = $signed({4'd0, first_rotation[2*FRAME +: 2]})
-                                        + $signed({{4{skew[1] & skew[0]}}, skew})
-                                        + $signed({{2{best_phase[3]}}, best_phase})
-                                        + 6'sd4;
-
-            always @(posedge clk) begin
-                if (state == S_CHOOSE) begin
-                    target                <= best_start + best_length[7:1];
-                    pair_tap[7*g +: 7]    <= best_start + best_length[7:1];
-                    pair_offset[4*g +: 4] <= unwrapped[3:0];
-                    pair_width[8*g +: 8]  <= best_length;
-                    bad                   <= (unwrapped < 0) || (unwrapped > 6'sd12)
-                                          || (best_length < MIN_WINDOW);
-                end
-            end
-
-            assign offset_bad[g]     = bad;
-            assign pair_good[g]      = good;
-            assign position_moves[g] = (target > tap);
-            assign rotation_match[g] = (good_rotation == pair_offset[4*g +: 2]);
-
-            // Bit alignment
+            // Bit alignment as a staged shift by eight, four, two and one bit
+            wire [3:0]  offset = pair_offset[4*g +: 4];
             wire [15:0] window = {history3[4*g +: 4], history2[4*g +: 4],
                                   history1[4*g +: 4], history0[4*g +: 4]};
+            wire [10:0] by_eight = offset[3] ? {window[7:0], 3'd0} : window[15:5];
+            wire [6:0]  by_four  = offset[2] ? by_eight[6:0] : by_eight[10:4];
+            wire [4:0]  by_two   = offset[1] ? by_four[4:0]  : by_four[6:2];
+            wire [3:0]  by_one   = offset[0] ? by_two[3:0]   : by_two[4:1];
 
-            always @(posedge clk) begin
-                case (pair_offset[4*g +: 4])
-                    4'd0:    aligned[4*g +: 4] <= window[15:12];
-                    4'd1:    aligned[4*g +: 4] <= window[14:11];
-                    4'd2:    aligned[4*g +: 4] <= window[13:10];
-                    4'd3:    aligned[4*g +: 4] <= window[12:9];
-                    4'd4:    aligned[4*g +: 4] <= window[11:8];
-                    4'd5:    aligned[4*g +: 4] <= window[10:7];
-                    4'd6:    aligned[4*g +: 4] <= window[9:6];
-                    4'd7:    aligned[4*g +: 4] <= window[8:5];
-                    4'd8:    aligned[4*g +: 4] <= window[7:4];
-                    4'd9:    aligned[4*g +: 4] <= window[6:3];
-                    4'd10:   aligned[4*g +: 4] <= window[5:2];
-                    4'd11:   aligned[4*g +: 4] <= window[4:1];
-                    default: aligned[4*g +: 4] <= window[3:0];
-                endcase
-            end
+            always @(posedge clk)
+                aligned[4*g +: 4] <= by_one;
         end
     endgenerate
 
-    always @(*)
-        choose_failed = |offset_bad;
+    // =========================================================================
+    // Window search, one pair at a time
+    // =========================================================================
+
+    // Each pair keeps its first rotation, the open run and the best run so
+    // far. The entries live in LUT RAM and one shared datapath visits the
+    // pairs in turn after each tap.
+    reg  [PAIRS-1:0] seen;
+    reg  [PAIRS-1:0] run_open;
+    reg  [41:0]      window_state [0:15];
+    reg  [41:0]      work;
+    reg              work_good;
+    reg  [1:0]       frame_first;
+
+    wire [41:0] entry = window_state[pair_index];
+    wire [1:0]  entry_first         = entry[41:40];
+    wire [1:0]  entry_last_rotation = entry[39:38];
+    wire [3:0]  entry_phase         = entry[37:34];
+    wire [6:0]  entry_run_start     = entry[33:27];
+    wire [7:0]  entry_run_length    = entry[26:19];
+    wire [6:0]  entry_best_start    = entry[18:12];
+    wire [7:0]  entry_best_length   = entry[11:4];
+    wire [3:0]  entry_best_phase    = entry[3:0];
+
+    wire        visit_good     = good[pair_index];
+    wire [1:0]  visit_rotation = good_rotation[2*pair_index +: 2];
+    wire        visit_seen     = seen[pair_index];
+    wire [1:0]  step           = visit_rotation - entry_last_rotation;
+
+    reg  [1:0]  next_first;
+    reg  [3:0]  next_phase;
+    reg  [6:0]  next_start;
+    reg  [7:0]  next_length;
+    reg  [7:0]  next_best_length;
+
+    always @(*) begin
+        next_first       = entry_first;
+        next_phase       = entry_phase;
+        next_start       = entry_run_start;
+        next_length      = entry_run_length;
+        next_best_length = entry_best_length;
+        if (!visit_seen) begin
+            next_first       = visit_rotation;
+            next_phase       = 4'd0;
+            next_start       = tap;
+            next_length      = 8'd1;
+            next_best_length = 8'd0;
+        end else if (visit_rotation == entry_last_rotation && run_open[pair_index]) begin
+            next_length = entry_run_length + 1'b1;
+        end else begin
+            // Each eye crossed moves the rotation on by one, and a step of
+            // three is read as one back
+            if (step == 2'd3)
+                next_phase = entry_phase - 1'b1;
+            else
+                next_phase = entry_phase + {2'd0, step};
+            next_start  = tap;
+            next_length = 8'd1;
+        end
+    end
+
+    wire update_first  = (state == S_UPDATE) && !second_half;
+    wire update_second = (state == S_UPDATE) &&  second_half;
+
+    always @(posedge clk) begin
+        if (state == S_START) begin
+            seen     <= {PAIRS{1'b0}};
+            run_open <= {PAIRS{1'b0}};
+        end
+
+        // Run update
+        if (update_first) begin
+            work_good <= visit_good;
+            if (visit_good)
+                work <= {next_first, visit_rotation, next_phase, next_start, next_length,
+                         entry_best_start, next_best_length, entry_best_phase};
+            else
+                work <= entry;
+            if (visit_good && !visit_seen && pair_index == FRAME)
+                frame_first <= visit_rotation;
+        end
+
+        // Best run and write back
+        if (update_second) begin
+            if (work_good && work[26:19] > work[11:4])
+                window_state[pair_index] <= {work[41:19], work[33:27], work[26:19], work[37:34]};
+            else
+                window_state[pair_index] <= work;
+            seen[pair_index]     <= seen[pair_index] | work_good;
+            run_open[pair_index] <= work_good;
+        end
+    end
+
+    // Centre tap and bit offset against the frame pair
+    wire [1:0]        skew      = entry_first - frame_first;
+    wire signed [5:0] unwrapped = $signed({4'd0, frame_first})
+                                + $signed({{4{skew[1] & skew[0]}}, skew})
+                                + $signed({{2{entry_best_phase[3]}}, entry_best_phase})
+                                + 6'sd4;
+
+    always @(posedge clk) begin
+        if (state == S_START)
+            choose_failed <= 1'b0;
+        if (state == S_CHOOSE) begin
+            pair_tap[7*pair_index +: 7]    <= entry_best_start + entry_best_length[7:1];
+            pair_offset[4*pair_index +: 4] <= unwrapped[3:0];
+            pair_width[8*pair_index +: 8]  <= entry_best_length;
+            if (!seen[pair_index] || unwrapped < 0 || unwrapped > 6'sd12
+                || entry_best_length < MIN_WINDOW)
+                choose_failed <= 1'b1;
+        end
+    end
 
 endmodule
 
