@@ -29,7 +29,7 @@ module link_deframer (
     output reg         pilot_symbol,
     output reg         aborted_symbol,
     output reg         frame_locked,
-    output wire        link_up,
+    output reg         link_up,
     output reg         relock
 );
 
@@ -224,7 +224,9 @@ module link_deframer (
     wire        crc_match   = (~crc == word[47:16]);
     wire        writing     = (state == S_HEADER1 && !is_access) || state == S_BODY || state == S_PAD;
 
-    assign link_up = frame_locked && (crc_loss != LOSS_LIMIT);
+    // Registered because it feeds a synchronizer in proc
+    always @(posedge clk)
+        link_up <= !rst && frame_locked && (crc_loss != LOSS_LIMIT);
 
     always @(posedge clk) begin
         data_push      <= 1'b0;

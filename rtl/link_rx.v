@@ -5,7 +5,8 @@
 `default_nettype none
 
 module link_rx #(
-    parameter TAP_BUDGET = 4096
+    parameter TAP_BUDGET      = 4096,
+    parameter DATA_ADDR_WIDTH = 12
 ) (
     input  wire        lvds_clk,
     input  wire        lvds_frame,
@@ -27,7 +28,7 @@ module link_rx #(
     output wire        data_valid,
     input  wire        data_ready,
     output wire [47:0] data_word,
-    output wire [12:0] data_level,
+    output wire [DATA_ADDR_WIDTH:0] data_level,
 
     output wire        record_valid,
     input  wire        record_ready,
@@ -122,7 +123,8 @@ module link_rx #(
     // =========================================================================
 
     link_rx_core #(
-        .TAP_BUDGET (TAP_BUDGET)
+        .TAP_BUDGET      (TAP_BUDGET),
+        .DATA_ADDR_WIDTH (DATA_ADDR_WIDTH)
     ) core (
         .link_clk          (link_clk),
         .raw               (raw),

@@ -5,7 +5,8 @@
 `default_nettype none
 
 module link_rx_core #(
-    parameter TAP_BUDGET = 4096
+    parameter TAP_BUDGET      = 4096,
+    parameter DATA_ADDR_WIDTH = 12
 ) (
     input  wire        link_clk,
     input  wire [51:0] raw,
@@ -28,7 +29,7 @@ module link_rx_core #(
     output wire        data_valid,
     input  wire        data_ready,
     output wire [47:0] data_word,
-    output wire [12:0] data_level,
+    output wire [DATA_ADDR_WIDTH:0] data_level,
 
     output wire        record_valid,
     input  wire        record_ready,
@@ -47,7 +48,7 @@ module link_rx_core #(
     output wire [32:0] event_stamp,
 
     output wire        fifo_in_reset,
-    output wire        clock_running,
+    output reg         clock_running,
     output wire        trained,
     output wire        frame_locked,
     output wire        link_up
@@ -101,7 +102,10 @@ module link_rx_core #(
     wire [47:0] write_data;
     wire [84:0] write_record;
     wire [54:0] write_event;
-    wire [12:0] data_free;
+    wire [DATA_ADDR_WIDTH:0] data_free;
+
+    // A symbol needs at most 2,048 words, so the check sees at most 4,096
+    wire [12:0] room_words = (data_free >= 4096) ? 13'd4096 : data_free[12:0];
     wire        record_space, event_space;
     wire        data_wr_reset, record_wr_reset, event_wr_reset;
     wire        crc_error, header_error, ra_symbol, overflow_drop, pilot_symbol, aborted_symbol;
@@ -115,7 +119,7 @@ module link_rx_core #(
         .tick           (link_tick),
         .data_push      (push_data),
         .data_word      (write_data),
-        .data_free      (data_free),
+        .data_free      (room_words),
         .record_push    (push_record),
         .record         (write_record),
         .record_ready   (record_space),
@@ -181,7 +185,7 @@ module link_rx_core #(
 
     async_fifo #(
         .WIDTH      (48),
-        .ADDR_WIDTH (12),
+        .ADDR_WIDTH (DATA_ADDR_WIDTH),
         .RAM_STYLE  ("block")
     ) data_fifo (
         .wr_clk      (link_clk),
@@ -284,7 +288,9 @@ module link_rx_core #(
             quiet_cycles <= quiet_cycles + 1'b1;
     end
 
-    assign clock_running = (quiet_cycles < 6'd32);
+    // Registered because host_if synchronizes it again into ctrl
+    always @(posedge clk_proc)
+        clock_running <= !rst_proc && (quiet_cycles < 6'd32);
 
     sync_bits #(.WIDTH(3)) status_crossing (
         .clk (clk_proc),
