@@ -85,19 +85,31 @@ module report_framer #(
 
     assign fifo_pop = active && !next_full && to_fetch != 6'd0 && fifo_valid;
 
+    // The last byte and an abort are decided one byte ahead (timing)
+    reg  last_q;
+    reg  aborting;
+
     wire header_end = in_header && byte_index == 5'd7;
     wire report_end = !in_header && byte_index == 5'd31;
-    wire batch_end  = report_end && remaining == 6'd1;
+    wire batch_end  = last_q;
     wire load_next  = header_end || (report_end && !batch_end);
-
-    // A FIFO reset mid-batch ends the frame early with a bad FCS
-    wire aborting   = active && (fifo_in_reset || (load_next && !next_full));
 
     assign byte_data  = aborting ? 8'h00 : in_header ? header_shift[63:56] : report_shift[255:248];
     assign byte_last  = aborting || batch_end;
     assign byte_abort = aborting;
 
     always @(posedge clk) begin
+        // A FIFO reset mid-batch ends the frame early with a bad FCS
+        if (!active)
+            aborting <= 1'b0;
+        else if (fifo_in_reset || (byte_take && load_next && !next_full))
+            aborting <= 1'b1;
+
+        if (!active)
+            last_q <= 1'b0;
+        else if (byte_take)
+            last_q <= !in_header && remaining == 6'd1 && byte_index == 5'd30;
+
         if (rst) begin
             active          <= 1'b0;
             next_full       <= 1'b0;

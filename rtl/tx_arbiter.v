@@ -53,7 +53,9 @@ module tx_arbiter (
     reg          word_ok;
     reg          report_body;
 
-    wire resp_pending   = !resp_in_reset && resp_frames_written != frames_read;
+    // Registered; the last word of a frame is popped four bytes before the
+    // frame ends, so the count is current again by the next choice
+    reg  resp_pending;
     wire choose_report  = batch_ready && (!resp_pending || !last_was_report);
     wire choose_resp    = resp_pending && !choose_report;
     wire resp_aborting  = !word_ok;
@@ -96,7 +98,8 @@ module tx_arbiter (
     end
 
     always @(posedge clk) begin
-        batch_start <= 1'b0;
+        batch_start  <= 1'b0;
+        resp_pending <= !rst && !resp_in_reset && resp_frames_written != frames_read;
 
         if (rst || resp_in_reset)
             frames_read <= 9'd0;
