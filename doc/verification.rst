@@ -158,6 +158,11 @@ The host program has four commands.
    ``end``                end of the program
    =====================  ==========================================================
 
+A symbol whose link clock is stopped over its whole length is not sent on
+that link, and the model releases it with the other link alone (reduced
+antennas). A symbol that overlaps the edge of a stop is refused by the case
+builder, because the engine may or may not see the link as running then.
+
 A domain reset is given to the simulator as ``+resetK_domain``,
 ``+resetK_start_ns`` and ``+resetK_length_ns`` (K from 0 to 7). The testbench
 forces that domain's reset request in ``rtl/top.v`` high for the given time,
@@ -237,8 +242,12 @@ support yet, and is listed by the runner without being run.
                                              write refused, the right link answered, left link back
    ``quiet_resets``          CI      ready   link_l, link_r, eth_rx and eth_tx each reset alone in a
                                              gap of the traffic, a register access 2 to 3 us after each
-   ``link_drop_rejoin``      CI      open    right link dropped and rejoined 0, 2 and 4 us behind,
-                                             double drop, reduced-antenna flag
+   ``link_rejoin_2us``       CI      ready   right link 2 us behind dropped for 300 us: reports of the
+                                             left half alone flagged reduced, then rejoined
+   ``link_rejoin_0us``       full    ready   the same with the right link level with the left
+   ``link_rejoin_4us``       full    ready   the same at the 4 us skew limit
+   ``link_drop_rejoin``      CI      open    both links dropped, first link back admitted against the
+                                             schedule
    ``domain_resets``         CI      open    each domain reset alone in mid-traffic, access in the
                                              first cycle after
    ``map_rewrite``           CI      open    map rewritten and committed at each pipeline phase
@@ -288,7 +297,8 @@ of the flow, and have no top-level case.
    R3       ``ta_confirm``                              ready
    R4       ``drift_skew``                              ready
    R5       ``comb_n_below`` (pilot width changes)      ready
-   R6       ``drift_skew`` (2 us lag), ``link_drop_rejoin``  open
+   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,     ready, open
+            ``link_rejoin_4us``, ``link_drop_rejoin``
    R7       ``map_rewrite``                             open
    R8       ``crc_null``, ``missing_symbols``           ready, open
    R9       ``link_clock_stop``, ``domain_resets``      ready, open

@@ -363,11 +363,30 @@ class Scenario:
     def expected_ns(self, slot, symbol):
         return self.slot_start_ns(slot) + int(round(symbol.offset_us * 1000.0 / TICK_NS)) * self.tick_ns
 
+    def stopped(self, side, start_ns, end_ns):
+        """True if the link's clock is stopped over the interval, an error if in part."""
+        for stop_side, slot, at_us, length_us in self.case.stops:
+            if stop_side != side:
+                continue
+            stop_start = self.slot_start_ns(slot) + at_us * 1000.0
+            stop_end = stop_start + length_us * 1000.0
+            if start_ns >= stop_start and end_ns <= stop_end:
+                return True
+            if start_ns < stop_end and end_ns > stop_start:
+                raise ValueError(f"a symbol on link {side} at {start_ns:.0f} ns overlaps the edge of a clock stop")
+        return False
+
     def send_symbol(self, slot, symbol, antennas):
-        """Both halves of one symbol on the links. Returns (start, end) in ns."""
+        """Both halves of one symbol on the links, skipping a stopped link.
+
+        Returns the start and end in ns, the links sent (bit 0 left, bit 1
+        right) and the arrival of the first header in ns.
+        """
         start_ns = self.expected_ns(slot, symbol) + self.case.late_ns
         end_ns = start_ns
-        for side, first_antenna in (("l", 0), ("r", 4)):
+        present = 0
+        headers = {}
+        for bit, (side, first_antenna) in enumerate((("l", 0), ("r", 4))):
             crc_error = (slot, symbol.index, side) in self.case.crc_errors
             stalls = linkgen.random_stalls(self.rng, symbol.n, symbol.stalls) if symbol.stalls else {}
             link_symbol = linkgen.Symbol(slot=slot, index=symbol.index, n=symbol.n, comb=symbol.comb,
@@ -376,9 +395,15 @@ class Scenario:
                                          stalls=stalls, crc_error=crc_error)
             when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
             clock = self.clock[side]
-            end_element = self.stream[side].symbol(link_symbol, start=clock.element_at(when_ns * 1000.0))
+            first = clock.element_at(when_ns * 1000.0)
+            if self.stopped(side, when_ns, clock.edge_ps(first + link_symbol.length()) / 1000.0):
+                continue
+            end_element = self.stream[side].symbol(link_symbol, start=first)
             end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
-        return start_ns, end_ns
+            headers[side] = clock.edge_ps(first) / 1000.0
+            present |= 1 << bit
+        first_header = headers.get("l", headers.get("r", start_ns))
+        return start_ns, end_ns, present, first_header
 
     def build_traffic(self):
         case = self.case
@@ -423,22 +448,26 @@ class Scenario:
                 users.setdefault(entry[0], []).append(window)
         user_list = [(self.user_by_number[user], windows) for user, windows in users.items()]
         antennas = self.antennas(symbol, user_list, slot)
-        start_ns, end_ns = self.send_symbol(slot, symbol, antennas)
-        header_ns = self.clock["l"].edge_ps(self.clock["l"].element_at(start_ns * 1000.0)) / 1000.0
+        start_ns, end_ns, present, header_ns = self.send_symbol(slot, symbol, antennas)
         latency = int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))
         self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns, "end_ns": end_ns})
         for user in users:
             self.last_end_ns[user] = end_ns
 
         item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=1, n=symbol.n,
-                         comb=linkgen.COMB_CODE[symbol.comb], links_present=3,
+                         comb=linkgen.COMB_CODE[symbol.comb], links_present=present,
                          win_offset=symbol.win_offset, latency=latency, holdover=False)
-        if any((slot, symbol.index, side) in case.crc_errors for side in "lr"):
+        if present == 0:
+            self.notes.append(f"slot {slot} symbol {symbol.index} is lost on both links")
+            item.kind = KIND_NULL
+            batch = engine.null_pass(item)
+        elif any((slot, symbol.index, side) in case.crc_errors for side in "lr"):
             self.notes.append(f"slot {slot} symbol {symbol.index} fails its CRC and is nulled")
             item.kind = KIND_NULL
             batch = engine.null_pass(item)
         else:
-            batch = engine.symbol(item, self.profiles(symbol, antennas, [True] * 4))
+            lanes = [bool(present & 1)] * 2 + [bool(present & 2)] * 2
+            batch = engine.symbol(item, self.profiles(symbol, antennas, lanes))
         self.apply(batch, end_ns)
 
     def advance(self, user, slot):
