@@ -2,9 +2,9 @@
 .. verification.rst  Top-level test plan and testbench formats
 .. ----------------------------------------------------------------------------
 
-######################################
+#######################################
 shamisen-ta Top-Level Verification Plan
-######################################
+#######################################
 
 .. contents::
    :depth: 2
@@ -29,21 +29,21 @@ The parts of the testbench are listed below.
 
 .. table:: Testbench parts
 
-   ============================  ===========================================================
-   File                          Function
-   ============================  ===========================================================
-   ``tb/top/tb_top.sv``          pins, oscillator, host program and PPS players, frame log
-   ``tb/top/link_driver.sv``     one LVDS link at bit level with drift and per-pair skew
-   ``tb/top/rgmii_phy.sv``       gigabit PHY with internal delays, FCS check of sent frames
-   ``tb/top/run_cases.py``       builds, runs and checks cases in parallel
-   ``tb/top/check.py``           frame, response and report comparison
-   ``tb/top/coverage_report.py`` line coverage of ``rtl/`` from Verilator runs
-   ``tb/icarus/tb_icarus.v``     four-state run of the control outputs after reset
-   ``tb/ecp5/*.v``               behavioral primitive models
-   ``model/linkgen.py``          link element streams, headers, CRC-32, stalls
-   ``model/hostproto.py``        host protocol frames and FCS
-   ``model/scenario.py``         case builder and expected reports
-   ============================  ===========================================================
+   ==============================  ===========================================================
+   File                            Function
+   ==============================  ===========================================================
+   ``tb/top/tb_top.sv``            pins, oscillator, host program and PPS players, frame log
+   ``tb/top/link_driver.sv``       one LVDS link at bit level with drift and per-pair skew
+   ``tb/top/rgmii_phy.sv``         gigabit PHY with internal delays, FCS check of sent frames
+   ``tb/top/run_cases.py``         builds, runs and checks cases in parallel
+   ``tb/top/check.py``             frame, response and report comparison
+   ``tb/top/coverage_report.py`  ` line coverage of ``rtl/`` from Verilator runs
+   ``tb/icarus/tb_icarus.v``       four-state run of the control outputs after reset
+   ``tb/ecp5/*.v``                 behavioral primitive models
+   ``model/linkgen.py``            link element streams, headers, CRC-32, stalls
+   ``model/hostproto.py``          host protocol frames and FCS
+   ``model/scenario.py``           case builder and expected reports
+   ==============================  ===========================================================
 
 ********************************
 2 Stimulus and Primitive Models
@@ -262,22 +262,25 @@ The tests below run in ``make test-tb`` besides the top-level cases.
 
 .. table:: Other testbench tests
 
-   =============================  ================================================================
-   Test                           What it checks
-   =============================  ================================================================
-   ``model/tests/test_linkgen``   CRC-32 against a bit-serial form and the standard check value,
-                                  header fields, payload order, idle pattern per pair, stalls,
-                                  CRC errors and the stream file format
-   ``model/tests/test_hostproto``  FCS residue, request layout, responses, report batches, bad
-                                  frames rejected
-   ``model/tests/test_scenario``  every case builds, streams carry every symbol at its expected
-                                  arrival, host program frames and table words, expected delays
-   ``tb/ecp5/tb_primitives.sv``   word order and slip of IDDRX2F, skew past half a bit, DELAYF taps
-                                  and limits, PLL frequencies and lock, ODDRX1F to IDDRX1F loop,
-                                  in Verilator and in Icarus
-   ``tb/icarus/tb_icarus.v``      every domain out of reset by 100 us, RGMII and MDIO outputs
-                                  never unknown after reset, with one response frame sent
-   =============================  ================================================================
+   ===============================  ================================================================
+   Test                             What it checks
+   ===============================  ================================================================
+   ``model/tests/test_linkgen``     CRC-32 against a bit-serial form and the standard check value,
+                                    header fields, payload order, idle pattern per pair, stalls,
+                                    CRC errors and the stream file format
+   ``model/tests/test_hostproto`  `  FCS residue, request layout, responses, report batches, bad
+                                    frames rejected
+   ``model/tests/test_scenario``    every case builds, streams carry every symbol at its expected
+                                    arrival, host program frames and table words, expected delays
+   ``model/tests/test_check``       checker verdicts on damaged frame logs: changed report field,
+                                    missing and extra reports, late report, bad status, latency
+                                    bound, unfinished run, wrong address
+   ``tb/ecp5/tb_primitives.sv``     word order and slip of IDDRX2F, skew past half a bit, DELAYF taps
+                                    and limits, PLL frequencies and lock, ODDRX1F to IDDRX1F loop,
+                                    in Verilator and in Icarus
+   ``tb/icarus/tb_icarus.v``        every domain out of reset by 100 us, RGMII and MDIO outputs
+                                    never unknown after reset, with one response frame sent
+   ===============================  ================================================================
 
 ***************************
 6 Review Findings Covered
@@ -297,7 +300,7 @@ of the flow, and have no top-level case.
    R3       ``ta_confirm``                              ready
    R4       ``drift_skew``                              ready
    R5       ``comb_n_below`` (pilot width changes)      ready
-   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,     ready, open
+   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,   ready, open
             ``link_rejoin_4us``, ``link_drop_rejoin``
    R7       ``map_rewrite``                             open
    R8       ``crc_null``, ``missing_symbols``           ready, open
