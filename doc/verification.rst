@@ -37,7 +37,7 @@ The parts of the testbench are listed below.
    ``tb/top/rgmii_phy.sv``         gigabit PHY with internal delays, FCS check of sent frames
    ``tb/top/run_cases.py``         builds, runs and checks cases in parallel
    ``tb/top/check.py``             frame, response and report comparison
-   ``tb/top/coverage_report.py`  ` line coverage of ``rtl/`` from Verilator runs
+   ``tb/top/coverage_report.py``   line coverage of ``rtl/`` from Verilator runs
    ``tb/icarus/tb_icarus.v``       four-state run of the control outputs after reset
    ``tb/ecp5/*.v``                 behavioral primitive models
    ``model/linkgen.py``            link element streams, headers, CRC-32, stalls
@@ -268,7 +268,7 @@ The tests below run in ``make test-tb`` besides the top-level cases.
    ``model/tests/test_linkgen``     CRC-32 against a bit-serial form and the standard check value,
                                     header fields, payload order, idle pattern per pair, stalls,
                                     CRC errors and the stream file format
-   ``model/tests/test_hostproto`  `  FCS residue, request layout, responses, report batches, bad
+   ``model/tests/test_hostproto``   FCS residue, request layout, responses, report batches, bad
                                     frames rejected
    ``model/tests/test_scenario``    every case builds, streams carry every symbol at its expected
                                     arrival, host program frames and table words, expected delays
