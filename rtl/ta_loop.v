@@ -1,0 +1,317 @@
+// -----------------------------------------------------------------------------
+// ta_loop.v  Per-user timing-advance loop and report packing
+// -----------------------------------------------------------------------------
+
+`default_nettype none
+
+module ta_loop (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         est_valid,
+    output wire         est_ready,
+    input  wire [255:0] est_data,
+    input  wire [5:0]   est_target,
+
+    input  wire         ta_confirm_valid,
+    input  wire [8:0]   ta_confirm_user,
+    input  wire [7:0]   ta_confirm_sequence,
+    input  wire [15:0]  ta_confirm_slot,
+    input  wire         ta_cancel_valid,
+    input  wire [8:0]   ta_cancel_user,
+    input  wire [7:0]   ta_cancel_sequence,
+    input  wire         user_release_valid,
+    input  wire [8:0]   user_release_user,
+
+    output reg          map_confirm_valid,
+    output reg  [8:0]   map_confirm_user,
+    output reg  [15:0]  map_confirm_slot,
+
+    output reg          report_valid,
+    output reg  [255:0] report_data,
+    output reg  [1:0]   count_inc
+);
+
+    // =========================================================================
+    // Host command holding registers
+    // =========================================================================
+
+    reg        confirm_held, cancel_held, release_held;
+    reg [8:0]  confirm_user, cancel_user, release_user;
+    reg [7:0]  confirm_sequence, cancel_sequence;
+    reg [15:0] confirm_slot;
+    wire       take_confirm, take_cancel, take_release;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            confirm_held <= 1'b0;
+            cancel_held  <= 1'b0;
+            release_held <= 1'b0;
+        end else begin
+            if (ta_confirm_valid) begin
+                confirm_held     <= 1'b1;
+                confirm_user     <= ta_confirm_user;
+                confirm_sequence <= ta_confirm_sequence;
+                confirm_slot     <= ta_confirm_slot;
+            end else if (take_confirm)
+                confirm_held <= 1'b0;
+
+            if (ta_cancel_valid) begin
+                cancel_held     <= 1'b1;
+                cancel_user     <= ta_cancel_user;
+                cancel_sequence <= ta_cancel_sequence;
+            end else if (take_cancel)
+                cancel_held <= 1'b0;
+
+            if (user_release_valid) begin
+                release_held <= 1'b1;
+                release_user <= user_release_user;
+            end else if (take_release)
+                release_held <= 1'b0;
+        end
+    end
+
+    // =========================================================================
+    // Loop state memory
+    // =========================================================================
+
+    // {filtered[17:0], pending, awaiting, step[15:0], serial[7:0], effective_slot[15:0]}
+    reg [59:0] state_mem [0:511];
+    reg [8:0]  state_addr;
+    reg [59:0] state_q;
+    reg        state_we;
+    reg [59:0] state_wdata;
+
+    always @(posedge clk) begin
+        if (state_we)
+            state_mem[state_addr] <= state_wdata;
+        state_q <= state_mem[state_addr];
+    end
+
+    // =========================================================================
+    // Event sequencer
+    // =========================================================================
+
+    localparam [3:0] P_CLEAR  = 4'd0;
+    localparam [3:0] P_IDLE   = 4'd1;
+    localparam [3:0] P_READ   = 4'd2;
+    localparam [3:0] P_LOAD   = 4'd3;
+    localparam [3:0] P_APPLY  = 4'd4;
+    localparam [3:0] P_ERROR  = 4'd5;
+    localparam [3:0] P_FILTER = 4'd6;
+    localparam [3:0] P_STEP   = 4'd7;
+    localparam [3:0] P_WRITE  = 4'd8;
+
+    localparam [1:0] E_REPORT  = 2'd0;
+    localparam [1:0] E_CONFIRM = 2'd1;
+    localparam [1:0] E_CANCEL  = 2'd2;
+    localparam [1:0] E_RELEASE = 2'd3;
+
+    reg [3:0]   phase;
+    reg [1:0]   event_kind;
+    reg [7:0]   event_sequence;
+    reg [15:0]  event_slot;
+    reg [255:0] report;
+    reg [5:0]   target;
+
+    assign est_ready    = (phase == P_IDLE);
+    assign take_confirm = (phase == P_IDLE) && !est_valid && !release_held && !cancel_held && confirm_held;
+    assign take_cancel  = (phase == P_IDLE) && !est_valid && !release_held && cancel_held;
+    assign take_release = (phase == P_IDLE) && !est_valid && release_held;
+
+    // Report fields used by the loop
+    wire [15:0] close_slot = report[239:224];
+    wire        detected   = report[192];
+    wire        restarted  = report[198];
+    wire [15:0] delay      = report[191:176];
+    wire [15:0] sinr       = report[175:160];
+
+    // Working state
+    reg signed [17:0] filtered;
+    reg               pending, awaiting, fresh, in_effect;
+    reg signed [15:0] step;
+    reg [7:0]         serial;
+    reg [15:0]        effective_slot;
+
+    reg signed [16:0] error;
+    reg signed [18:0] difference;
+    reg [1:0]         gain;
+
+    // Saturating and rounding helpers
+    function signed [17:0] sat18;
+        input signed [20:0] value;
+        begin
+            if (value > 21'sd131071)
+                sat18 = 18'sh1FFFF;
+            else if (value < -21'sd131072)
+                sat18 = 18'sh20000;
+            else
+                sat18 = value[17:0];
+        end
+    endfunction
+
+    wire signed [20:0] filtered_wide = {{3{filtered[17]}}, filtered};
+    wire               slot_reached  = !((close_slot - effective_slot) >= 16'h8000);
+    wire signed [20:0] stepped       = filtered_wide - $signed({step[15], step, 4'd0});
+    wire signed [18:0] rounded       = (gain == 2'd1) ? ((difference + 19'sd1) >>> 1) :
+                                       (gain == 2'd2) ? ((difference + 19'sd2) >>> 2) :
+                                                        ((difference + 19'sd4) >>> 3);
+    wire signed [20:0] updated       = filtered_wide + {{2{rounded[18]}}, rounded};
+    wire signed [15:0] step_rounded  = filtered_wide[19:4] + {15'd0, filtered[3]};
+    wire               over_bin      = (filtered >= 18'sd1024) || (filtered <= -18'sd1024);
+
+    always @(posedge clk) begin
+        state_we          <= 1'b0;
+        report_valid      <= 1'b0;
+        map_confirm_valid <= 1'b0;
+        count_inc         <= 2'b00;
+
+        if (rst) begin
+            phase       <= P_CLEAR;
+            state_addr  <= 9'd0;
+            state_wdata <= 60'd0;
+            state_we    <= 1'b1;
+        end else begin
+            case (phase)
+
+                // Zero every user after reset
+                P_CLEAR: begin
+                    state_we   <= 1'b1;
+                    state_addr <= state_addr + 9'd1;
+                    if (state_addr == 9'd511) begin
+                        state_we <= 1'b0;
+                        phase    <= P_IDLE;
+                    end
+                end
+
+                // Pick one event, reports first
+                P_IDLE: begin
+                    if (est_valid) begin
+                        event_kind <= E_REPORT;
+                        state_addr <= est_data[255:247];
+                        report     <= est_data;
+                        target     <= est_target;
+                        phase      <= P_READ;
+                    end else if (release_held) begin
+                        event_kind <= E_RELEASE;
+                        state_addr <= release_user;
+                        phase      <= P_READ;
+                    end else if (cancel_held) begin
+                        event_kind     <= E_CANCEL;
+                        state_addr     <= cancel_user;
+                        event_sequence <= cancel_sequence;
+                        phase          <= P_READ;
+                    end else if (confirm_held) begin
+                        event_kind     <= E_CONFIRM;
+                        state_addr     <= confirm_user;
+                        event_sequence <= confirm_sequence;
+                        event_slot     <= confirm_slot;
+                        phase          <= P_READ;
+                    end
+                end
+
+                P_READ:
+                    phase <= P_LOAD;
+
+                P_LOAD: begin
+                    {filtered, pending, awaiting, step, serial, effective_slot} <= state_q;
+                    fresh     <= 1'b0;
+                    in_effect <= 1'b0;
+                    phase     <= P_APPLY;
+                end
+
+                // Host commands, or step 1 of a report
+                P_APPLY: begin
+                    phase <= P_WRITE;
+                    case (event_kind)
+                        E_REPORT: begin
+                            if (awaiting && restarted && slot_reached) begin
+                                awaiting  <= 1'b0;
+                                filtered  <= sat18(stepped);
+                                in_effect <= 1'b1;
+                            end
+                            error <= {1'b0, delay} - {1'b0, target, 10'd0};
+                            phase <= P_ERROR;
+                        end
+                        E_CONFIRM: begin
+                            if (pending && serial == event_sequence) begin
+                                pending           <= 1'b0;
+                                awaiting          <= 1'b1;
+                                effective_slot    <= event_slot;
+                                map_confirm_valid <= 1'b1;
+                                map_confirm_user  <= state_addr;
+                                map_confirm_slot  <= event_slot;
+                            end else
+                                count_inc[0] <= 1'b1;
+                        end
+                        E_CANCEL: begin
+                            if (pending && serial == event_sequence)
+                                pending <= 1'b0;
+                            else
+                                count_inc[1] <= 1'b1;
+                        end
+                        default: begin
+                            filtered       <= 18'sd0;
+                            pending        <= 1'b0;
+                            awaiting       <= 1'b0;
+                            step           <= 16'sd0;
+                            serial       <= 8'd0;
+                            effective_slot <= 16'd0;
+                        end
+                    endcase
+                end
+
+                // Step 2: error against the filter and gain from SINR
+                P_ERROR: begin
+                    difference <= {{2{error[16]}}, error} - filtered_wide[18:0];
+                    if (!sinr[15] && sinr >= 16'd2560)
+                        gain <= 2'd1;
+                    else if (!sinr[15])
+                        gain <= 2'd2;
+                    else
+                        gain <= 2'd3;
+                    phase <= P_FILTER;
+                end
+
+                P_FILTER: begin
+                    if (detected && !(awaiting && !restarted))
+                        filtered <= sat18(updated);
+                    phase <= P_STEP;
+                end
+
+                // Step 3: proposal
+                P_STEP: begin
+                    if (detected && !pending && !awaiting && over_bin) begin
+                        step     <= step_rounded;
+                        serial <= serial + 8'd1;
+                        pending  <= 1'b1;
+                        fresh    <= 1'b1;
+                    end
+                    phase <= P_WRITE;
+                end
+
+                P_WRITE: begin
+                    state_we    <= 1'b1;
+                    state_wdata <= {filtered, pending, awaiting, step, serial, effective_slot};
+                    if (event_kind == E_REPORT) begin
+                        report_valid        <= 1'b1;
+                        report_data         <= report;
+                        report_data[195]    <= pending;
+                        report_data[196]    <= pending && !fresh;
+                        report_data[199]    <= in_effect;
+                        report_data[103:96] <= serial;
+                        report_data[63:48]  <= pending ? step : 16'd0;
+                        report_data[47:32]  <= effective_slot;
+                    end
+                    phase <= P_IDLE;
+                end
+
+                default:
+                    phase <= P_IDLE;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
