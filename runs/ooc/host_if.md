@@ -1,0 +1,83 @@
+# host_if out of context, speed grade 8
+
+`make ooc-host` synthesizes `host_if` with `synth_ecp5 -nowidelut` and places
+and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--out-of-context`. Each clock is aimed a third above its frequency: 166 MHz
+for eth_rx and eth_tx, 133 MHz for proc and the link clocks, 33.3 MHz for
+ctrl (tb/unit/host/ooc_clocks.py). Out of context the RGMII pins have no I/O
+cells, so the IDDRX1F, ODDRX1F and DELAYG cells are replaced by fabric
+flops and a wire (tb/unit/host/ooc_primitives.v). The pin timing of RGMII is
+therefore not covered here and belongs to the routed top level.
+
+## Cause and fix
+
+The first run closed proc, ctrl and the link clocks but missed eth_rx at 146
+MHz and eth_tx at 108 MHz. Every failing path started in a shared dual-clock
+FIFO. Its level, free count and ready flag are combinational from a pointer
+subtraction, and its read data leaves the DP16KD without the output
+register, 4.26 ns after the clock:
+
+    Info:   clk-to-q  4.26  4.26 Source response_fifo.block_storage.memory.0.0.DOB17
+    ...
+    Info:      setup  0.00  7.94 Source arbiter.state_TRELLIS_FF_Q_1.CE
+
+The FIFO is not changed. Instead every decision that host_if takes from a
+FIFO output is registered: the receive room check (two stages), the report
+level, batch start and batch count, the response word in the arbiter, the
+response-pending compare and the proc counter increments. Reports are now
+fetched one ahead into a register, so the FIFO read enable no longer depends
+on the byte being taken. The last remaining eth_tx paths ran from the MAC
+take strobe through the arbiter into the 256-bit report shifter. The take
+strobe became a register, the report body is taken on a registered flag
+(the MAC takes one byte per cycle from the first header byte to the last),
+and the last byte and an abort of a batch are decided one byte ahead.
+
+Run 4 lost eth_tx margin against run 3 with a change that only removed logic.
+Its worst path had moved to the MAC take strobe, which run 3 had not reported.
+
+## Results
+
+Maximum frequency in MHz after routing, seed 1:
+
+| Run | Change                                               | eth_tx | eth_rx | proc  | ctrl  | link_l | link_r |
+|-----|------------------------------------------------------|--------|--------|-------|-------|--------|--------|
+| 1   | first version                                        | 108.1  | 146.2  | 131.3 | 109.0 | 197.3  | 180.8  |
+| 2   | receive room, batch start and increments registered  | 126.0  | 159.4  | 149.2 | 114.6 | 197.6  | 171.8  |
+| 3   | response word, report prefetch, two-stage room       | 145.4  | 206.6  | 159.2 | 103.7 | 256.2  | 257.9  |
+| 4   | report level registered                              | 131.7  | 189.6  | 152.8 | 110.8 | 263.6  | 256.0  |
+| 5   | MAC take strobe registered                           | 142.4  | 197.3  | 157.9 | 111.8 | 193.2  | 252.9  |
+| 6   | flush timer from the registered level                | 152.3  | 190.3  | 159.6 | 109.0 | 266.4  | 235.8  |
+| 7   | report body taken on a registered flag               | 161.0  | 182.3  | 162.4 | 103.5 | 258.9  | 207.7  |
+| 8   | last byte and abort decided a byte ahead             | 152.3  | 179.2  | 166.9 | 106.4 | 213.6  | 236.0  |
+| 9   | response-pending compare registered                  | 169.7  | 190.5  | 145.8 | 110.3 | 195.6  | 211.8  |
+| Target |                                                   | 166.0  | 166.0  | 133.0 | 33.3  | 133.0  | 133.0  |
+
+Run 9 on seed 1:
+
+    Info: Max frequency for clock 'clk_eth_tx': 169.69 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock   'clk_proc': 145.79 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock 'clk_eth_rx': 190.51 MHz (PASS at 166.00 MHz)
+
+The longest crossing paths of run 9 are 1.40 ns (ENGINE_MAC and HOST_MAC
+copies, sampled without a synchronizer) and 1.24 ns (a toggle into ctrl),
+well inside one destination period.
+
+Resources of run 9 are listed below. The requirements estimate 3,500 LUTs
+and 6 block RAMs for this unit.
+
+| Resource     | Used  |
+|--------------|-------|
+| TRELLIS_COMB | 4,877 |
+| TRELLIS_FF   | 4,038 |
+| TRELLIS_RAMW | 62    |
+| DP16KD       | 11    |
+
+The same netlist on seed 2 (`make ooc-host HOST_OOC_SEED=2`) also passes
+every clock: eth_tx 171.7, eth_rx 186.7, proc 144.9, ctrl 118.6, link_l
+226.9 and link_r 231.5 MHz.
+
+## Not covered
+
+Hold time is not reported separately by these runs. Grade 7 and seeds 3 and
+4 were not run. The eth_tx margin is 2 to 3 % on seeds 1 and 2, and run 8
+shows that a small change can move it by 10 %, so other seeds may fail.
