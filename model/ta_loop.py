@@ -60,19 +60,25 @@ def new_states():
 
 # ---- report update -----------------------------------------------------------------
 
-def on_report(state, delay, sinr, detected, target_bin, slot):
-    """Advance one user's loop with a report; returns (new state, output)."""
+def on_report(state, delay, sinr, detected, target_bin, slot, restarted=False):
+    """Advance one user's loop with a report; returns (new state, output).
+
+    restarted is report flag 6. A confirmed command takes effect only with a
+    restarted period, because only then do the data follow the new timing.
+    Until it does, the filter and the proposal wait.
+    """
     state = LoopState(**vars(state))
     in_effect = False
 
     # command takes effect
-    if state.awaiting and slot_reached(slot, state.effective_slot):
+    if state.awaiting and restarted and slot_reached(slot, state.effective_slot):
         state.awaiting = False
         state.filtered = _sat(state.filtered - (state.step << 4), FILTER_BITS)
         in_effect = True
+    waiting = state.awaiting and not restarted
 
     # filter
-    if detected:
+    if detected and not waiting:
         error = delay - (target_bin << 10)
         update = _round_shift(error - state.filtered, gain_shift(sinr))
         state.filtered = _sat(state.filtered + update, FILTER_BITS)
@@ -99,18 +105,27 @@ def on_report(state, delay, sinr, detected, target_bin, slot):
 
 # ---- host commands -------------------------------------------------------------------
 
-def on_confirm(state, effective_slot):
+def matches(state, sequence):
+    """A confirmation or cancel acts only on the pending proposal it names.
+
+    sequence None stands for the single-register form without a sequence.
+    """
+    return state.pending and (sequence is None or (sequence & 0xFF) == state.sequence)
+
+
+def on_confirm(state, effective_slot, sequence=None):
     state = LoopState(**vars(state))
-    if state.pending:
+    if matches(state, sequence):
         state.pending = False
         state.awaiting = True
         state.effective_slot = effective_slot & 0xFFFF
     return state
 
 
-def on_cancel(state):
+def on_cancel(state, sequence=None):
     state = LoopState(**vars(state))
-    state.pending = False
+    if matches(state, sequence):
+        state.pending = False
     return state
 
 

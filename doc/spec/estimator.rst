@@ -193,10 +193,10 @@ field to zero.
 For every report of a user, with closing slot s and target bin T from the
 user's settings, the loop takes three steps in order.
 
-1. If awaiting is set and s has reached effective_slot (16-bit serial
-   comparison, (s - effective_slot) mod 2^16 < 2^15), awaiting is cleared,
-   step x 16 is subtracted from filtered (saturating at 18 bits), and flag 7
-   is set in this report.
+1. If awaiting is set, the report has flag 6 (restarted in period) and s has
+   reached effective_slot (16-bit serial comparison, (s - effective_slot) mod
+   2^16 < 2^15), awaiting is cleared, step x 16 is subtracted from filtered
+   (saturating at 18 bits), and flag 7 is set in this report.
 2. If the row is detected, the error e = delay - 1,024 T updates the filter,
    filtered = sat18(filtered + ((e - filtered + 2^(k-1)) >> k)). The gain
    shift k is 1 for SINR of 10 dB and above, 2 from 0 dB and 3 below.
@@ -204,6 +204,11 @@ user's settings, the loop takes three steps in order.
    abs(filtered) >= 1,024 (one bin), a proposal is made: step =
    sat16((filtered + 8) >> 4), sequence is incremented modulo 256 and pending
    is set.
+
+While awaiting is still set after step 1 and the report does not have flag 6,
+steps 2 and 3 are skipped. Such a report closes a period that holds no data
+after the command, for example a flush after the effective slot, and its
+delay still follows the old timing.
 
 A positive step means that the user arrives later than its target bin and
 must advance its timing by that many bins. Because the filter subtracts the
@@ -218,10 +223,16 @@ same user in the same cycle as a report are applied after the report.
    ==============  ==========================================================
    Command         Action
    ==============  ==========================================================
-   TA_CONFIRM      if pending: clear pending, set awaiting, store the slot
-   TA_CANCEL       clear pending
+   TA_CONFIRM      if pending and the sequence matches: clear pending, set
+                   awaiting, store the slot
+   TA_CANCEL       if pending and the sequence matches: clear pending
    USER_RELEASE    clear the whole state
    ==============  ==========================================================
+
+TA_CONFIRM carries the user and the proposal sequence, and takes the slot
+from TA_CONFIRM_SLOT written before it. A TA_CONFIRM or TA_CANCEL whose
+sequence does not match a pending proposal of the user is ignored and
+counted, so a repeated confirmation after a timeout does no harm.
 
 The loop fills the report fields listed below.
 

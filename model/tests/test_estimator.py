@@ -145,12 +145,30 @@ def test_loop_proposes_repeats_and_takes_effect():
     step = outputs[first].step
     assert step > 0
 
-    state = ta_loop.on_confirm(state, 10)
+    assert ta_loop.on_confirm(state, 10, outputs[first].sequence + 1) == state
+    state = ta_loop.on_confirm(state, 10, outputs[first].sequence)
+    assert state.awaiting and not state.pending
     state, output = ta_loop.on_report(state, delay, 5000, True, target, 9)
     assert not output.proposal_valid and not output.command_in_effect
-    state, output = ta_loop.on_report(state, target << 10, 5000, True, target, 10)
-    assert output.command_in_effect
+
+    # a report at the effective slot without a restart still carries old timing
+    held = state
+    state, output = ta_loop.on_report(state, delay, 5000, True, target, 11)
+    assert not output.command_in_effect and state == held
+    state, output = ta_loop.on_report(state, target << 10, 5000, True, target, 11, restarted=True)
+    assert output.command_in_effect and not state.awaiting
     assert abs(state.filtered) < 1024
+
+
+def test_loop_flush_after_effective_slot_waits_for_restart():
+    # Period of slots 8 to 11, a +4-bin command effective at slot 11 with no
+    # update after it: the flush report must neither filter nor propose.
+    state = ta_loop.LoopState(filtered=4096, pending=True, step=256, sequence=3)
+    state = ta_loop.on_confirm(state, 11, 3)
+    state, output = ta_loop.on_report(state, 20 << 10, 5000, True, 16, 11)
+    assert state.filtered == 4096 and state.awaiting and not output.proposal_valid
+    state, output = ta_loop.on_report(state, 16 << 10, 5000, True, 16, 12, restarted=True)
+    assert output.command_in_effect and state.filtered == 0 and not output.proposal_valid
 
 
 def test_loop_cancel_and_release():
@@ -158,7 +176,8 @@ def test_loop_cancel_and_release():
     for slot in range(4):
         state, output = ta_loop.on_report(state, 40 << 10, 5000, True, 16, slot)
     assert output.proposal_valid
-    state = ta_loop.on_cancel(state)
+    assert ta_loop.on_cancel(state, output.sequence - 1).pending
+    state = ta_loop.on_cancel(state, output.sequence)
     assert not state.pending
     state, output = ta_loop.on_report(state, 40 << 10, 5000, True, 16, 5)
     assert output.proposal_valid and not output.proposal_repeated
