@@ -403,7 +403,9 @@ takes 65 MDC periods, 26 us at the default divider.
 ============
 
 Every counter is 32 bits, counts one per event, saturates at 0xFFFF_FFFF and
-is cleared by a read. The counters are listed below.
+is cleared by a read. The counters are listed below. The Ethernet counters take their events
+from eth_rx, and an event that falls in a reset of the receive queue is not
+counted.
 
 .. table:: Counters
 
@@ -430,8 +432,8 @@ is cleared by a read. The counters are listed below.
    0x0045   ctrl    host_if          frame for the engine with a bad FCS, a
                                      receive error, under 64 bytes or with a
                                      message over 520 bytes
-   0x0046   ctrl    host_if          frame for the engine dropped, receive
-                                     queue full or in reset
+   0x0046   ctrl    host_if          frame for the engine dropped because the
+                                     receive queue was full
    0x0047   ctrl    host_if          accepted frame with a malformed request
    =======  ======  ===============  ==============================================
 

@@ -179,6 +179,18 @@ module host_if #(
         .src_clk (clk_eth_rx), .src_rst (rst_eth_rx), .src_pulse (rx_dropped),
         .dst_clk (clk_ctrl),   .dst_rst (rst_ctrl),   .dst_pulse (ctrl_rx_dropped));
 
+    // An eth_rx reset clears the source toggles, which can look like one more
+    // event. The same reset holds the receive FIFO in reset for longer than
+    // the toggle takes to cross, so events are delayed two cycles and those
+    // seen during a FIFO reset are discarded.
+    reg [2:0] rx_events_delayed;
+    reg [2:0] rx_events;
+
+    always @(posedge clk_ctrl) begin
+        rx_events_delayed <= {ctrl_rx_dropped, ctrl_rx_error, ctrl_rx_accepted};
+        rx_events         <= rx_events_delayed & {3{!request_in_reset}};
+    end
+
     // =========================================================================
     // Command parser and register bus (ctrl)
     // =========================================================================
@@ -252,9 +264,9 @@ module host_if #(
         .engine_mac        (engine_mac),
         .host_mac          (host_mac),
         .mac_write         (mac_write),
-        .rx_frame_accepted (ctrl_rx_accepted),
-        .rx_frame_error    (ctrl_rx_error),
-        .rx_frame_dropped  (ctrl_rx_dropped),
+        .rx_frame_accepted (rx_events[0]),
+        .rx_frame_error    (rx_events[1]),
+        .rx_frame_dropped  (rx_events[2]),
         .request_bad       (request_bad),
         .tbl_we            (tbl_we),
         .tbl_addr          (tbl_addr),

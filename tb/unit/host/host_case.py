@@ -197,6 +197,17 @@ def build_case():
                  ENGINE_NEW, reply=new_reply, truncated=True)
     case.request(None, 0x0116, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_NEW, reply=new_reply)
 
+    # Largest request, an oversized one and an empty one
+    case.request(None, 0x0120, [(R, 0x0000, 0, OK, hp.ID_VALUE)] * 64, ENGINE_NEW, reply=new_reply)
+    oversized = struct.pack(">BBHHH", 1, 0, 0x0121, 65, 0) + bytes(8 * 65)
+    case.raw(None, hp.ethernet_frame(ENGINE_NEW, HOST_NEW, oversized))
+    empty = struct.pack(">BBHHH", 1, 0, 0x0122, 0, 0)
+    case.raw(None, hp.ethernet_frame(ENGINE_NEW, HOST_NEW, empty))
+    case.responses.append({"sequence": 0x0122, "dst": HOST_NEW, "src": ENGINE_NEW,
+                           "truncated": False, "entries": []})
+    case.request(None, 0x0123, [(R, 0x0045, 0, OK, 1), (R, 0x0047, 0, OK, 0)], ENGINE_NEW,
+                 reply=new_reply)
+
     # ctrl reset in mid-request: no response, addresses back to their defaults
     case.request(case.cursor + 20, 0x0117, [(R, 0x0000, 0, OK, 0), trigger(9), (R, 0x0000, 0, OK, 0)], ENGINE_NEW)
     case.request(None, 0x0118, [(R, 0x0000, 0, OK, 0)], ENGINE_NEW)
