@@ -259,6 +259,7 @@ module tb_host_if;
     // =========================================================================
 
     integer report_time, report_count, report_index = 0, report_k;
+    event   never;
 
     function [255:0] report_word(input integer index);
         reg [31:0] k;
@@ -275,7 +276,7 @@ module tb_host_if;
             if (status != 2) begin
                 report_valid = 1'b0;
                 @(posedge clk_proc);
-                wait (0);
+                @(never);
             end
             while ($time < report_time * 64'd1000)
                 @(posedge clk_proc);
@@ -299,7 +300,7 @@ module tb_host_if;
         forever begin
             status = $fscanf(event_file, "%d %d", event_time, event_code);
             if (status != 2)
-                wait (0);
+                @(never);
             #(event_time * 64'd1000 - $time);
             case (event_code)
                 1: arm_proc_reset = 1'b1;
