@@ -1,0 +1,117 @@
+.. ----------------------------------------------------------------------------
+.. crossings.rst  Clock-domain crossings, synchronizers and bounds
+.. ----------------------------------------------------------------------------
+
+Clock-domain crossings
+----------------------
+
+Every signal that passes between two of the clocks above goes through one of
+five shared primitives, a dual-clock block RAM with a bank protocol, or a
+reset synchronizer. No other path crosses. The primitives are listed below.
+
+==================  ==========================================================
+Primitive           Method
+==================  ==========================================================
+``sync_bits``       two flops per bit in the destination, for levels
+``sync_pulse``      toggle in the source, ``sync_bits`` and an edge detector
+``gray_sync``       Gray count from a source register, ``sync_bits``, then a
+                    registered conversion to binary
+``async_fifo``      Gray pointers through ``gray_sync`` and a reset handshake
+                    through ``sync_bits``, reset as one unit
+``config_cross``    quasi-static word, sampled on a ``sync_pulse`` after it
+                    has been stable for two destination cycles
+``reset_sync``      asynchronous assertion, release on the third clock edge
+==================  ==========================================================
+
+Every crossing starts at a register in its source domain, so no glitch can
+reach a first synchronizer flop. The first flop of each synchronizer carries
+``async_reg``. A level or pulse crossing takes two destination cycles, a Gray
+count three, and a FIFO word one source and four destination cycles.
+
+Crossings
+~~~~~~~~~
+
+The crossings in the design are listed below, grouped by source domain. The
+bound column gives the routed-delay limit that each crossing relies on.
+
+==========  ===========  ====================================  ==================  =========
+From        To           Signal                                Primitive           Bound
+==========  ===========  ====================================  ==================  =========
+link_l/r    proc         payload words, 4,096 x 48             ``async_fifo``      A
+link_l/r    proc         symbol records, 16 x 85               ``async_fifo``      A, B
+link_l/r    proc         header events, 16 x 55                ``async_fifo``      A, B
+link_l/r    proc         trained, frame_locked, link_up        ``sync_bits``       C
+link_l/r    proc         link clock divider bit                ``sync_bits``       C
+link_l/r    ctrl         link clock monitor toggle             ``sync_bits``       C
+link_l/r    ctrl         register answers                      ``async_fifo``      A, B
+proc        link_l/r     tick count, 32 bits                   ``gray_sync``       A
+proc        link_l/r     FIFO read pointers and reset request  ``async_fifo``      A
+proc        ctrl         register answers                      ``async_fifo``      A, B
+proc        ctrl         commit pending, active bank,          ``sync_bits``       C
+                         holdover, PPS valid, link up and
+                         clock running per link
+proc        eth_tx       report queue, 512 x 256               ``async_fifo``      A
+proc        eth_tx       dropped-report count                  ``gray_sync``       A
+proc        eth_tx       REPORT_FLUSH_US                       ``config_cross``    D
+ctrl        proc         register requests                     ``async_fifo``      A, B
+ctrl        link_l/r     register requests                     ``async_fifo``      A, B
+ctrl        proc         host tables, idle bank                dual-clock DP16KD   E
+ctrl        eth_rx       engine MAC address                    ``config_cross``    D
+ctrl        eth_tx       engine and host MAC addresses         ``config_cross``    D
+ctrl        eth_tx       response queue, 512 x 36              ``async_fifo``      A
+ctrl        eth_tx       completed response frames             ``gray_sync``       A
+ctrl        all          reset requests                        ``reset_sync``      F
+eth_rx      ctrl         request queue, 512 x 36               ``async_fifo``      A
+eth_rx      ctrl         frame accepted, error, dropped        ``sync_pulse``      C
+eth_tx      ctrl         report and response read pointers     ``async_fifo``      A
+PLL         ctrl         lock                                  ``sync_bits``       C
+pps_in pin  proc         PPS edge                              two flops in        C
+                                                               ``timebase``
+mdio pin    ctrl         MDIO read data                        ``sync_bits``       C
+==========  ===========  ====================================  ==================  =========
+
+The bounds are the following.
+
+A. Every bit of a Gray count or FIFO pointer must arrive within one period of
+   the faster of its two clocks, so that the destination never samples bits
+   of two different increments. The periods are 8 ns for eth_rx and eth_tx,
+   10 ns for proc and the links and 40 ns for ctrl.
+B. A LUT-RAM FIFO word is read through the write-side RAM without a
+   destination register in between. The word was written at least three
+   destination cycles before its pointer arrives, so its read path must be
+   shorter than two destination periods.
+C. A level or pulse needs no bound for correctness. Its latency is two
+   destination cycles plus the routed delay, which must stay below one
+   destination period for the latencies stated in this specification.
+D. The source word must reach the destination register within two
+   destination periods, the time between the source update and the arrival
+   of the pulse that samples it.
+E. Tables are written on ctrl into the idle bank only, and proc reads only the
+   active bank. A bank becomes active at the slot named by a commit, at least
+   tens of microseconds after the last write, so no read can meet a write to
+   the same word. Both ports are inside the DP16KD, so there is no fabric
+   path to bound.
+F. A reset asserts asynchronously and is released by a two-flop
+   synchronizer in the destination, whose input is a ctrl register. The
+   release path must be below one destination period.
+
+Bounds A, C, D and F are checked on the routed design against the
+destination period by the crossing report of the place-and-route run, which
+also lists any crossing net driven by logic rather than a register. Bound A
+is tighter than that check where the source is faster than the destination,
+which is the case for eth_rx and eth_tx into ctrl (8 ns against 40 ns), so
+those pointer nets must be read against 8 ns in the report.
+
+Dual-clock FIFO reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``async_fifo`` resets as one unit. A reset on either side raises that
+side's request, which the other side sees through ``sync_bits`` and treats as
+a reset of its own. The requesting side clears its pointers only after the
+acknowledge returns, and the other side clears its pointers while it sees the
+request. A pointer therefore never jumps while the side that samples it is
+running. The request falls once the local reset has ended and the acknowledge
+has been seen, and each side stays held until its acknowledge has fallen
+again, plus one cycle. A reset pulse of any length, even one cycle, completes
+the handshake. Both resets must be asserted at power-up, because the
+handshake flops of the acknowledge path carry no reset.

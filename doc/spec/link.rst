@@ -1,0 +1,338 @@
+.. ----------------------------------------------------------------------------
+.. link.rst  Link format and the link receiver
+.. ----------------------------------------------------------------------------
+
+Link format
+-----------
+
+Each link has twelve data pairs D[11:0], a frame pair F and a forwarded clock.
+The clock runs at 200 MHz with its edges centred in the data eye, and every
+pair carries one bit on each clock edge (400 Mb/s). One clock period carries
+one 24-bit element E = {I[11:0], Q[11:0]}, both halves two's complement.
+Pair p carries I[p] on the rising-edge bit and Q[p] on the falling-edge bit.
+The frame pair carries F_r on the rising edge and F_f on the falling edge, and
+these two bits classify the element as listed below.
+
+==========  ==========  ===========================================
+(F_r, F_f)  Class       Use
+==========  ==========  ===========================================
+(1, 1)      header      the four header elements of a symbol
+(0, 0)      data        payload and trailer elements
+(1, 0)      idle        training pattern, first element of a pair
+(0, 1)      idle        training pattern, second element of a pair
+==========  ==========  ===========================================
+
+Idle elements carry E = 24'hFFF000 and 24'h000FFF alternately, with F equal to
+(1,0) and (0,1) alternately, so every one of the thirteen pairs sends the bit
+sequence 1, 0, 0, 1 repeating. The four rotations of that sequence are
+distinct, which lets training find each pair's bit offset modulo four.
+
+A symbol is a header of two words (four elements), a payload of 2N words and a
+trailer of one word. A word is two elements, W[47:0] = {element 0, element 1},
+with element 0 the earlier. Word boundaries are counted from the first header
+element, whatever its position on the wire. Idle elements may be inserted
+between any two data elements of a symbol, including between the header and
+the payload, and are removed by the receiver. An idle element inside the
+header is an error.
+
+Header word 0 holds the fields below. Header word 1 holds the FFT window offset
+of the front end in bits 47:32 (signed, front-end samples) and zeros in bits
+31:0, which are ignored.
+
+=======  ============  ==========================================================
+Bits     Field         Values
+=======  ============  ==========================================================
+47:40    type          8'hA5 pilot, 8'h5A random access, any other value an error
+39:24    slot          slot number, wraps at 16 bits
+23:18    index         symbol index within the slot, 0 to 63
+17:16    comb          0 for K = 1, 1 for K = 2, 2 for K = 4, 3 an error
+15:5     N             pilot count, 1 to 1,024, any other value an error
+4:0      reserved      sent as 0, ignored
+=======  ============  ==========================================================
+
+Payload word k carries {antenna 0, antenna 2} of resource element k for k
+below N, and word N + k carries {antenna 1, antenna 3} of element k. The left
+link carries antennas 0 to 3 and the right link antennas 4 to 7 in the same
+order. The trailer carries the CRC-32 in bits 47:16 and zeros in bits 15:0.
+The CRC uses the polynomial 0x04C11DB7, starts from 0xFFFFFFFF, is not
+reflected, takes each word with bit 47 first over header words 0 and 1 and
+every payload word in order, and is inverted at the end. It equals
+CRC-32/BZIP2 over the words sent as six bytes each, most significant byte
+first. Random-access symbols have the same structure and length as pilot
+symbols.
+
+Receiver structure
+------------------
+
+``link_rx`` is placed once per link. Its I/O part holds the clock primitives
+and one DELAYF and one IDDRX2F per pair, and ``link_rx_core`` holds the fabric
+logic. The forwarded clock drives an ECLKSYNCB, whose output is the 200 MHz
+edge clock of the deserializers, and a CLKDIVF divides it by two into the
+100 MHz link clock. Each pair passes through a DELAYF of 128 taps and an
+IDDRX2F, which delivers four bits per link cycle with Q0 the oldest. ALIGNWD
+of the IDDRX2F and of the CLKDIVF is tied low, and every word slip is made in
+the fabric. The LVDS inputs are single ports on the true pin of each pair.
+
+Behind the deserializers the core runs the deskew, which sets each pair's
+delay and bit offset, and the deframer, which finds symbols, checks them and
+writes three dual-clock FIFOs into proc. The link clock is an output of the
+unit and comes back as ``rst_link`` through the top-level reset synchronizer.
+The ports are listed below. All ports above ``clk_proc`` in the table belong to
+the link domain and all below it to proc.
+
+=====================  =====  =========  ===================================================
+Port                   Width  Direction  Function
+=====================  =====  =========  ===================================================
+``lvds_clk``           1      in         forwarded clock, true pin of its pair
+``lvds_frame``         1      in         frame pair, true pin
+``lvds_data``          12     in         data pairs, true pins
+``link_clk``           1      out        100 MHz link clock from the CLKDIVF
+``rst_link``           1      in         link reset
+``reg_req``            1      in         register request, one cycle
+``reg_we``             1      in         write when high
+``reg_addr``           8      in         register address, bits 7:0 of the bus address
+``reg_wdata``          32     in         write data
+``reg_ack``            1      out        high for one cycle, one cycle after ``reg_req``
+``reg_rdata``          32     out        read data with ``reg_ack``, or the write data
+``clk_proc``           1      in         proc clock
+``rst_proc``           1      in         proc reset
+``tick_gray``          32     in         proc tick count, Gray coded, from a register
+``data_valid``         1      out        data FIFO output valid
+``data_ready``         1      in         data FIFO pop
+``data_word``          48     out        payload word
+``data_level``         13     out        words available, never more than the true count
+``record_valid``       1      out        record FIFO output valid
+``record_ready``       1      in         record FIFO pop
+``record_*``           85     out        record fields, see the FIFO section
+``event_valid``        1      out        header event FIFO output valid
+``event_ready``        1      in         header event FIFO pop
+``event_*``            55     out        header event fields
+``fifo_in_reset``      1      out        any of the three FIFOs held in reset
+``clock_running``      1      out        the link clock was seen toggling in the last 32 cycles
+``trained``            1      out        deskew complete, synchronized
+``frame_locked``       1      out        frame lock, synchronized
+``link_up``            1      out        link usable, synchronized
+=====================  =====  =========  ===================================================
+
+Deskew training
+---------------
+
+Training starts after a link reset, after a write to the CONTROL register and
+after a loss of frame lock. It sweeps all thirteen delays together from tap 0
+to tap 127 and judges every pair at every tap. A pair is good at a tap when
+its four-bit word is one rotation of 1, 0, 0, 1 and stays the same for 16
+consecutive link cycles. The judgement of a tap ends when every pair is good or
+after ``TAP_BUDGET`` cycles. The budget is long enough to span one full-load
+symbol, so training also completes under traffic, using the idle gaps between
+symbols, as long as a gap of at least 16 words appears within every budget.
+
+For each pair the longest run of good taps with one rotation is kept, and the
+pair's delay is set to the middle of that run. The bit offset follows from the
+rotation. Rotations are unwrapped across the sweep, because each eye crossed
+moves a pair's rotation on by one, and they are referred to the frame pair,
+because a pair whose best run lies one eye later than the frame pair's must be
+read one bit later. The unwrapped offset selects four bits from the last four
+words of the pair, so a pair can be delayed by up to twelve bits against
+another. The delays are then reloaded to tap 0 and each pair is stepped up to
+its own centre. Training passes when every pair is judged good again at its
+centre tap with the expected rotation, and otherwise starts again.
+
+The window search visits the pairs one at a time after each tap, with each
+pair's state in LUT RAM, so a tap takes 26 cycles more than its observation.
+The settings are given below.
+
+===================  =======  ==================================================
+Setting              Value    Meaning
+===================  =======  ==================================================
+Taps                 128      DELAYF range, swept upwards only
+``SETTLE_CYCLES``    8        wait after each delay move before judging
+``STABLE_CYCLES``    16       identical rotations needed for a good tap
+``TAP_BUDGET``       4,096    longest judgement of one tap, in link cycles
+``MIN_WINDOW``       16       shortest accepted run of good taps
+Offset range         0 to 12  bits, four-word history per pair
+===================  =======  ==================================================
+
+On idle, a good tap costs about 54 cycles: 8 to settle, 17 to see the
+rotation repeat, 26 for the window search and a few for the sequencer. A tap
+at which any pair sits on a transition costs the full budget. In the unit test,
+with thirteen pairs of different skew, about 27 of the 128 taps were of that
+kind. Positioning takes 128 x 4 cycles. Training on idle therefore takes about
+128 x 54 + 27 x 4,096 + 512 cycles, or 1.2 ms at the default budget. The unit
+test runs with a budget of 64 cycles and trains in 86 us.
+
+When a pair's good run is cut off by either end of the delay range, its centre
+is biased towards the inside of the range, which still leaves at least half
+the run as margin on the shorter side.
+
+Deframer
+--------
+
+The deframer splits every aligned word into its two elements and classifies
+each by its frame bits. A header element that follows a non-header element
+starts a symbol. Its position in the word (0 or 1) and the tick count of that
+cycle form the capture stamp. Elements are then paired into words from the
+start of the symbol, with idle elements dropped. A header of fewer or more
+than four elements, or one interrupted by an idle element, is a header error.
+An interrupted header counts once for each of its fragments.
+
+Header word 0 is judged when word 1 has arrived. A header with a bad type, a
+comb code of 3 or N outside 1 to 1,024 counts as a header error and the words
+up to the next header are ignored. A good header sets frame lock. A pilot
+symbol is accepted if, when its header word 0 arrived, the data FIFO had room
+for 2N words and the record and event FIFOs had room for one entry each, and
+no FIFO is in reset. An accepted symbol pushes its header event at word 1,
+writes its 2N payload words to the data FIFO and pushes its record at the
+trailer, with ``crc_ok`` from the CRC check. A pilot symbol without room is
+dropped whole, with no event and no record, and counts as an overflow drop. A
+random-access symbol is counted at word 1, its CRC is checked, and nothing of
+it is written.
+
+A record always follows exactly 2N data words. A symbol whose payload is cut
+short by the next header, or by the start of training, is completed with zero
+words and recorded with ``crc_ok`` at 0, and the header that cut it is
+ignored. A FIFO reset during an accepted symbol ends it with no record,
+because the data already written are cleared by the same reset.
+
+The counters and the loss-of-lock rules are given below. After four
+consecutive header errors, or four consecutive CRC failures of accepted or
+random-access symbols, frame lock is dropped and training starts again.
+
+==================  ===================================================================
+Event               Counted when
+==================  ===================================================================
+CRC error           the trailer of an accepted pilot or a random-access symbol mismatches
+Header error        a header is malformed or has a bad field
+Random access       a random-access symbol has a good header
+Overflow drop       a pilot symbol with a good header finds no room
+Training pass       training completes
+Good pilot          an accepted pilot symbol passes its CRC
+Aborted symbol      an accepted symbol is cut short or ended by a FIFO reset
+==================  ===================================================================
+
+Capture stamp
+-------------
+
+The stamp is 33 bits in 5 ns units. It is 2 x ``tick`` + position, where
+``tick`` is the proc tick count as seen in the link domain when the first
+header element leaves the element stage and position is that element's place
+in its word. ``tick_gray`` crosses through a two-flop synchronizer and a
+registered Gray-to-binary conversion, so the link domain sees each count three
+link cycles after proc registers it. The stamp therefore lags the arrival of
+the frame marker at the pins by a fixed pipeline delay, and proc subtracts
+``STAMP_LATENCY`` ticks from it.
+
+``STAMP_LATENCY`` is 3 ticks. In the unit test, over 12 symbols, three
+trainings and link and proc clocks 30 ppm apart, the stamp minus twice the
+proc tick at the pins (in 5 ns units) lay between 4.68 and 5.99 with a mean
+of 5.70. After subtracting 6 units the error is between -1.3 and 0 units, or
+-6.6 to 0 ns. The spread is the phase between the two clocks plus the frame
+pair's bit offset, which can change by one word between trainings.
+
+FIFOs into proc
+---------------
+
+All three FIFOs are ``async_fifo`` instances written on the link clock and
+read on proc, first-word fall-through. The record and header event formats are
+given below, most significant field first.
+
+========================  =====  ====================================================
+FIFO                      Depth  Entry
+========================  =====  ====================================================
+Data (12 DP16KD)          4,096  payload word, 48 bits
+Record (LUT RAM)          16     crc_ok, slot[15:0], index[5:0], n[10:0], comb[1:0],
+                                 win_offset[15:0], stamp[32:0] (85 bits)
+Header event (LUT RAM)    16     slot[15:0], index[5:0], stamp[32:0] (55 bits)
+========================  =====  ====================================================
+
+Every record follows its 2N data words in the data FIFO, and every header
+event comes before the record of the same symbol. The event is pushed about
+2N cycles earlier, so ``symbol_align`` can judge the arrival ahead of the
+data. A word written on the link side reaches the proc output about one link
+cycle and four proc cycles later. ``DATA_ADDR_WIDTH`` sets the data FIFO depth
+as a power of two, from 12 upwards.
+
+The FIFOs are reset as one unit. A reset of either side is carried to the
+other side by a request and acknowledge pair of two-flop synchronizers. Each
+side clears its own pointers only once the other side is held, so the other
+side never samples a pointer that jumps by more than one Gray step. Neither
+side shows valid or ready until both sides are out of reset and the handshake
+has returned to idle, which takes about three cycles of each clock after the
+later reset ends. ``fifo_in_reset`` is high while any of the three is held,
+and every ``*_valid`` output is low meanwhile.
+
+Status and clock monitor
+------------------------
+
+``trained``, ``frame_locked`` and ``link_up`` are registers in the link domain
+and reach proc through a two-flop synchronizer. ``link_up`` is high while
+frame lock holds and fewer than four consecutive CRC failures have been seen.
+A three-bit counter on the link clock, held in link reset, toggles its top bit
+every four link cycles. Proc samples that bit through two flops, and
+``clock_running`` is high while it changed within the last 32 proc cycles.
+A link in reset therefore reads as not running.
+
+Registers
+---------
+
+The registers below sit at 0x0100 plus the offset for the left link and at
+0x0200 plus the offset for the right link. They are read and written on the
+link clock, and an access is acknowledged one link cycle after its request.
+Unmapped offsets read as zero, and writes to them are ignored. The counters
+are 32 bits wide, wrap, and are cleared only by a link reset.
+
+===========  ================  ======  ===================================================
+Offset       Name              Access  Contents
+===========  ================  ======  ===================================================
+0x00         STATUS            RO      [0] trained, [1] frame_locked, [2] link_up, [3] training
+0x01         CONTROL           WO      [0] write 1 to start training
+0x02         CRC_ERRORS        RO      CRC errors
+0x03         HEADER_ERRORS     RO      header errors
+0x04         ACCESS_SYMBOLS    RO      random-access symbols
+0x05         OVERFLOW_DROPS    RO      pilot symbols dropped for lack of room
+0x06         TRAINING_PASSES   RO      completed trainings
+0x07         PILOT_SYMBOLS     RO      accepted pilot symbols with a good CRC
+0x08         ABORTED_SYMBOLS   RO      accepted symbols cut short
+0x10-0x1C    PAIR_STATUS       RO      pair 0 to 11 data, 12 frame: [6:0] tap,
+                                       [11:8] bit offset, [23:16] width of the good run
+===========  ================  ======  ===================================================
+
+Resets
+------
+
+The effect of a reset of each domain on ``link_rx`` is given below. In both
+cases no port accepts a transfer while the logic behind it is in reset.
+
+==========  ======================================================================
+Reset       Effect
+==========  ======================================================================
+Link        training restarts from tap 0, the deframer drops any symbol in
+            progress, counters and status clear, and the three FIFOs are reset
+            as one unit with their contents lost. ``reg_ack`` stays low during
+            the reset, and a request in the first cycle after it is answered.
+            ``clock_running`` reads low while the link is held.
+Proc        the three FIFOs are reset as one unit and their contents lost. The
+            deframer sees the FIFOs held, ends an accepted symbol without a
+            record and accepts no new symbol until the FIFOs are free. Training,
+            frame lock, counters and registers are kept. The synchronized
+            status reads low for two proc cycles after the reset.
+==========  ======================================================================
+
+Timing and resources
+--------------------
+
+The core was placed and routed out of context with a 133 MHz target on both
+clocks at speed grade 8. The results on four seeds are listed below. The I/O
+part is not included, because DELAYF and IDDRX2F must sit at pins.
+
+=====  ===============  ===============  ============  ==========  =========
+Seed   link_clk (MHz)   clk_proc (MHz)   LUTs (COMB)   Registers   DP16KD
+=====  ===============  ===============  ============  ==========  =========
+1      144.6            178.3            3,818         2,004       12
+2      140.8            171.5            3,818         2,004       12
+3      140.8            171.9            3,818         2,004       12
+4      145.4            187.2            3,818         2,004       12
+=====  ===============  ===============  ============  ==========  =========
+
+The core uses 3,818 LUTs against the plan's estimate of 3,000 per link. The
+deskew (per-pair observation and history) and the CRC parity trees are the
+largest parts.
