@@ -2,9 +2,9 @@
 .. interface.rst  Ports, registers and host frames of the engine
 .. ----------------------------------------------------------------------------
 
-####################
+#####################
 shamisen-ta Interface
-####################
+#####################
 
 .. contents::
    :depth: 2
@@ -141,8 +141,8 @@ released.
 3.1 Ethernet Framing
 ====================
 
-Frames are Ethernet II with the fields below. All multi-byte fields are sent
-most significant byte first.
+Frames are Ethernet II with the fields below. Every multi-byte field except
+the FCS is sent most significant byte first.
 
 .. table:: Frame layout
 
@@ -175,12 +175,12 @@ Every message starts with the 8-byte header below.
    =====  ======================================================================
    Bytes  Field
    =====  ======================================================================
-   0      message type: 0x01 request, 0x81 response, 0x82 report batch
+   0      message type (0x01 request, 0x81 response, 0x82 report batch)
    1      0
-   2-3    sequence: chosen by the host in a request and echoed in its response;
-          batch counter in a report batch
+   2-3    sequence, chosen by the host in a request and echoed in its
+          response, or the batch counter in a report batch
    4-5    entry count (requests and responses) or report count (batches)
-   6-7    report batches: dropped-report counter; otherwise 0
+   6-7    dropped-report counter in a report batch, otherwise 0
    =====  ======================================================================
 
 3.3 Register Request
@@ -193,7 +193,7 @@ A request holds 0 to 64 entries of 8 bytes, given below.
    =====  ==============================================
    Bytes  Field
    =====  ==============================================
-   0      operation: 0x01 write, 0x02 read
+   0      operation (0x01 write, 0x02 read)
    1      0
    2-3    register address
    4-7    write data, ignored for a read
@@ -349,12 +349,12 @@ The fields of the control registers are given below.
    CONTROL       0       engine enable
    CONTROL       1       left link enable
    CONTROL       2       right link enable
-   SLOT_CONFIG   1:0     slot period: 0 = 1 ms, 1 = 0.5 ms, 2 = 0.25 ms, 3 = 0.125 ms
-   COMMIT        15:0    write: slot at which the idle table bank becomes active;
-                         read: slot of the last COMMIT write accepted
-   COMMIT        16      write: go; 1 starts the commit, 0 only stores the slot
-   COMMIT        16      read: active bank
-   COMMIT        17      read: commit pending
+   SLOT_CONFIG   1:0     slot period (0 = 1 ms, 1 = 0.5 ms, 2 = 0.25 ms, 3 = 0.125 ms)
+   COMMIT        15:0    on write, slot at which the idle table bank becomes active,
+                         on read, slot of the last COMMIT write accepted
+   COMMIT        16      on write, go (1 starts the commit, 0 only stores the slot)
+   COMMIT        16      on read, active bank
+   COMMIT        17      on read, commit pending
    EPOCH_SLOT    15:0    slot at which the period counters restart
    SLOT_NUMBER   15:0    current slot
    ============  ======  ==========================================================
@@ -390,7 +390,7 @@ takes 65 MDC periods, 26 us at the default divider.
    ===============  ======  ==================================================
    Register         Bits    Field
    ===============  ======  ==================================================
-   MDIO_COMMAND     29:28   opcode: 01 write, 10 read
+   MDIO_COMMAND     29:28   opcode (01 write, 10 read)
    MDIO_COMMAND     25:21   PHY address
    MDIO_COMMAND     20:16   register address
    MDIO_COMMAND     15:0    write data
@@ -449,8 +449,8 @@ link counters wrap and are not cleared by a read.
    =========  ======  ========================================================
    Offset     Access  Field
    =========  ======  ========================================================
-   0x00       RO      status: training, link up, frame locked, trained
-   0x01       RW      control: a write of bit 0 = 1 starts training again
+   0x00       RO      status (training, link up, frame locked, trained)
+   0x01       RW      control, a write of bit 0 = 1 starts training again
    0x02       RO      CRC errors
    0x03       RO      header errors
    0x04       RO      random-access symbols
@@ -458,7 +458,7 @@ link counters wrap and are not cleared by a read.
    0x06       RO      training passes
    0x07       RO      good pilot symbols
    0x08       RO      aborted symbols
-   0x10-0x1C  RO      pair 0-11 and frame pair: window width [23:16],
+   0x10-0x1C  RO      pair 0-11 and frame pair, window width [23:16],
                       bit offset [11:8], delay tap [6:0]
    =========  ======  ========================================================
 
