@@ -59,7 +59,7 @@ class Case:
         return self.cursor if start_us is None else max(start_us, self.cursor)
 
     def request(self, start_us, sequence, entries, engine, host=HOST_NEW, reply=None,
-                mode=0, truncated=False):
+                mode=0, truncated=False, aborted=False):
         """reply: None for no response, else (dst, src) of the response."""
         ops = [hp.Entry(op, address, data) for op, address, data, _, _ in entries]
         raw = hp.request_frame(sequence, ops, engine, host)
@@ -71,6 +71,7 @@ class Case:
         if reply is not None:
             self.responses.append({
                 "sequence": sequence, "dst": reply[0], "src": reply[1], "truncated": truncated,
+                "aborted": aborted,
                 "entries": [(op, address, status, data) for op, address, _, status, data in entries]})
 
     def raw(self, start_us, raw, mode=0):
@@ -204,12 +205,17 @@ def build_case():
     empty = struct.pack(">BBHHH", 1, 0, 0x0122, 0, 0)
     case.raw(None, hp.ethernet_frame(ENGINE_NEW, HOST_NEW, empty))
     case.responses.append({"sequence": 0x0122, "dst": HOST_NEW, "src": ENGINE_NEW,
-                           "truncated": False, "entries": []})
+                           "truncated": False, "aborted": False, "entries": []})
     case.request(None, 0x0123, [(R, 0x0045, 0, OK, 1), (R, 0x0047, 0, OK, 0)], ENGINE_NEW,
                  reply=new_reply)
 
+    # ctrl reset while a response leaves: the frame ends early with a bad FCS
+    case.request(None, 0x0124, [trigger(10)] + [(R, 0x0000, 0, OK, hp.ID_VALUE)] * 63, ENGINE_NEW,
+                 reply=new_reply, aborted=True)
+
     # ctrl reset in mid-request: no response, addresses back to their defaults
-    case.request(case.cursor + 20, 0x0117, [(R, 0x0000, 0, OK, 0), trigger(9), (R, 0x0000, 0, OK, 0)], ENGINE_NEW)
+    case.request(case.cursor + 20, 0x0117, [(R, 0x0000, 0, OK, 0), trigger(9), (R, 0x0000, 0, OK, 0)],
+                 ENGINE_DEFAULT)
     case.request(None, 0x0118, [(R, 0x0000, 0, OK, 0)], ENGINE_NEW)
     default_reply = (HOST_DEFAULT, ENGINE_DEFAULT)
     case.request(None, 0x0119, [(R, 0x0000, 0, OK, hp.ID_VALUE), (R, 0x0008, 0, OK, 0x54410001)],
@@ -370,7 +376,12 @@ def check_case(case, directory):
                   f"{len(responses)} responses, expected {len(case.responses)}")
     for (time_ns, raw), expected in zip(responses, case.responses):
         want = response_frame(expected, resolved)
-        if expected["truncated"]:
+        if expected["aborted"]:
+            frame = raw[8:]
+            checker.check(len(raw) < len(want) and hp.fcs(frame[:-4]) != frame[-4:]
+                          and raw[:-5] == want[:len(raw) - 5],
+                          f"response {expected['sequence']:#06x} should end early with a bad FCS")
+        elif expected["truncated"]:
             checker.check(len(raw) < len(want) and raw == want[:len(raw)],
                           f"response {expected['sequence']:#06x} should be cut short, got {len(raw)} bytes")
         else:

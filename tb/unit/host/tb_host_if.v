@@ -204,6 +204,7 @@ module tb_host_if;
     reg        tx_active = 1'b0;
     reg        arm_tx_reset = 1'b0;
     reg        arm_proc_reset = 1'b0;
+    reg        arm_ctrl_reset = 1'b0;
 
     always @(posedge rgmii_txc) begin
         #2000;
@@ -222,6 +223,10 @@ module tb_host_if;
             if (arm_tx_reset && tx_count == 40 && tx_frame[22] == 8'h81) begin
                 arm_tx_reset = 1'b0;
                 fork pulse_eth_tx_reset; join_none
+            end
+            if (arm_ctrl_reset && tx_count == 100 && tx_frame[22] == 8'h81) begin
+                arm_ctrl_reset = 1'b0;
+                fork pulse_ctrl_reset; join_none
             end
             if (arm_proc_reset && tx_count == 100 && tx_frame[22] == 8'h82) begin
                 arm_proc_reset = 1'b0;
@@ -351,6 +356,7 @@ module tb_host_if;
                 end
                 8: arm_tx_reset = 1'b1;
                 9: fork pulse_ctrl_reset; join_none
+                10: arm_ctrl_reset = 1'b1;
                 default: ;
             endcase
     end
