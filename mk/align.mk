@@ -46,3 +46,24 @@ test-align-window:
 	cd $(ALIGN_BUILD)/window && timeout 120 vvp -n tb_window_map.vvp > run.out 2>&1; \
 	  grep -E 'FAIL|passed' run.out | head -20
 	$(PYTHON) tb/unit/align/window_cases.py --out $(ALIGN_BUILD)/window --check
+
+# ---- out-of-context timing at 133 MHz, outside CI ----------------------------
+ALIGN_OOC := $(BUILD)/align/ooc
+
+.PHONY: ooc-align
+
+ooc-align:
+	mkdir -p $(ALIGN_OOC)
+	yosys -q -l $(ALIGN_OOC)/timebase-synth.log \
+	  -p "read_verilog rtl/timebase.v; synth_ecp5 -nowidelut -top timebase -json $(ALIGN_OOC)/timebase.json"
+	yosys -q -l $(ALIGN_OOC)/symbol_align-synth.log \
+	  -p "read_verilog rtl/symbol_align.v rtl/symbol_align_link.v; synth_ecp5 -nowidelut -top symbol_align -json $(ALIGN_OOC)/symbol_align.json"
+	yosys -q -l $(ALIGN_OOC)/window_map-synth.log \
+	  -p "read_verilog rtl/window_map.v; synth_ecp5 -nowidelut -top window_map -json $(ALIGN_OOC)/window_map.json"
+	for top in timebase symbol_align window_map; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 --placer static \
+	    --seed 1 --json $(ALIGN_OOC)/$$top.json --log $(ALIGN_OOC)/$$top.log > /dev/null 2>&1 & \
+	done; wait
+	grep -H "Max frequency" $(ALIGN_OOC)/timebase.log $(ALIGN_OOC)/symbol_align.log \
+	  $(ALIGN_OOC)/window_map.log | sed -n '2~2p'
+	! grep -l "FAIL at 133" $(ALIGN_OOC)/timebase.log $(ALIGN_OOC)/symbol_align.log $(ALIGN_OOC)/window_map.log

@@ -319,18 +319,33 @@ module symbol_align #(
     reg  [31:0] expected_tick;
 
     // Between scheduled symbols the scan position still marks what is stale.
+    // The links compare against a new deadline one cycle after it is set,
+    // so a decision waits two cycles in W_RESOLVE.
+    reg  [1:0] settle;
+
+    always @(posedge clk) begin
+        if (rst || walk_state != W_RESOLVE)
+            settle <= 2'd0;
+        else if (settle != 2'd2)
+            settle <= settle + 2'd1;
+    end
+
     assign expected_valid = (walk_state != W_IDLE);
     assign expected_key   = {walk_slot, walk_index};
-    assign resolving      = (walk_state == W_RESOLVE);
+    assign resolving      = (walk_state == W_RESOLVE) && settle == 2'd2;
 
     wire [15:0] slot_distance = slot - walk_slot;
     wire        slot_over     = !slot_distance[15] && slot_distance != 16'd0;
-    wire [31:0] after_deadline = tick - deadline;
-    wire        deadline_gone  = !after_deadline[31] && after_deadline != 32'd0;
+    reg         deadline_gone;
+    reg         hold_open_l, hold_open_r;
+
+    always @(posedge clk) begin
+        deadline_gone <= $signed(tick - deadline) > $signed(32'd0);
+        hold_open_l   <= $signed(tick - event_tick_l - SKEW_LIMIT) < $signed(32'd0);
+        hold_open_r   <= $signed(tick - event_tick_r - SKEW_LIMIT) < $signed(32'd0);
+    end
 
     // Admission hold, timed from the running link's capture stamp
-    wire hold_open_l = $signed(tick - event_tick_l - SKEW_LIMIT) < $signed(32'd0);
-    wire hold_open_r = $signed(tick - event_tick_r - SKEW_LIMIT) < $signed(32'd0);
     wire hold = (admitting[1] && !link_r_event_valid && running[0] && ready[0] && hold_open_l)
              || (admitting[0] && !link_l_event_valid && running[1] && ready[1] && hold_open_r);
 
@@ -369,8 +384,11 @@ module symbol_align #(
     wire        use_left      = ready_run[0];
     wire [32:0] first_stamp   = use_left ? link_l_record_stamp : link_r_record_stamp;
     wire [32:0] latency_wide  = first_stamp - {expected_tick, 1'b0} - (2 * STAMP_LATENCY);
-    wire [15:0] latency_clamp = latency_wide[32] ? 16'd0
-                              : (|latency_wide[31:16]) ? 16'hFFFF : latency_wide[15:0];
+    reg  [15:0] latency_clamp;
+
+    always @(posedge clk)
+        latency_clamp <= latency_wide[32] ? 16'd0
+                       : (|latency_wide[31:16]) ? 16'hFFFF : latency_wide[15:0];
 
     wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
 
@@ -444,7 +462,7 @@ module symbol_align #(
                 W_RESOLVE: begin
                     if (!engine_enable) begin
                         walk_state <= W_IDLE;
-                    end else if (decide_release || decide_null) begin
+                    end else if (resolving && (decide_release || decide_null)) begin
                         item_kind       <= (decide_release && (ready_run & ~crc_ok) == 2'b00)
                                            ? KIND_SYMBOL : KIND_NULL;
                         item_slot       <= walk_slot;
@@ -748,14 +766,26 @@ module symbol_align #(
         end
     end
 
-    wire [31:0] steer_raw = steer_tick - match_tick;
+    reg         steer_found;
+    reg         steer_popped;
+    reg         late_popped;
+    reg  [31:0] steer_raw;
 
     always @(posedge clk) begin
         if (rst) begin
-            steer_valid <= 1'b0;
-            steer_error <= 16'sd0;
+            steer_found  <= 1'b0;
+            steer_popped <= 1'b0;
+            late_popped  <= 1'b0;
+            steer_raw    <= 32'd0;
+            steer_valid  <= 1'b0;
+            steer_error  <= 16'sd0;
         end else begin
-            steer_valid <= (|popped_valid) && match;
+            steer_found  <= match;
+            steer_popped <= |popped_valid;
+            late_popped  <= |count_late;
+            steer_raw    <= steer_tick - match_tick;
+
+            steer_valid <= steer_popped && steer_found;
             if (!steer_raw[31] && |steer_raw[30:15])
                 steer_error <= 16'sh7FFF;
             else if (steer_raw[31] && !(&steer_raw[30:15]))
@@ -775,13 +805,13 @@ module symbol_align #(
             count_inc <= 8'd0;
         end else begin
             count_inc[0] <= issuing && decide_null && ready_run == 2'b00;
-            count_inc[1] <= |count_late;
-            count_inc[2] <= issuing && ready_run != 2'b00 && (ready_run & crc_ok) == 2'b00;
-            count_inc[3] <= issuing && (ready_run & crc_ok) != 2'b00 && (ready_run & ~crc_ok) != 2'b00;
-            count_inc[4] <= |count_admit;
-            count_inc[5] <= |count_drop;
-            count_inc[6] <= |count_underrun;
-            count_inc[7] <= take_quick || (take_framed && item_kind == KIND_SLOT_END);
+            count_inc[1] <= late_popped && steer_found;
+            count_inc[2] <= late_popped && !steer_found;
+            count_inc[3] <= issuing && ready_run != 2'b00 && (ready_run & ~crc_ok) != 2'b00;
+            count_inc[4] <= issuing && (ready_run & crc_ok) != 2'b00 && (ready_run & ~crc_ok) != 2'b00;
+            count_inc[5] <= |count_admit;
+            count_inc[6] <= |count_drop;
+            count_inc[7] <= |count_underrun;
         end
     end
 

@@ -72,29 +72,40 @@ module symbol_align_link #(
 
     wire [21:0] event_key   = {event_slot, event_index};
     wire [21:0] record_key  = {record_slot, record_index};
-    wire [21:0] event_diff  = event_key - expected_key;
-    wire [21:0] record_diff = record_key - expected_key;
-
-    wire event_before  = event_diff[21];
-    wire event_equal   = (event_diff == 22'd0);
-    wire event_after   = !event_before && !event_equal;
-    wire record_before = record_diff[21];
-    wire record_equal  = (record_diff == 22'd0);
-    wire record_after  = !record_before && !record_equal;
 
     // The element position bit is finer than a tick.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [32:0] event_stamp_net = event_stamp - 2 * STAMP_LATENCY;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign event_tick = event_stamp_net[32:1];
+    // Head compares are registered. A head they describe is one cycle old,
+    // so every pop is followed by a second cycle in which the link does
+    // nothing, and the walker waits a cycle after each new deadline.
+    reg  event_seen, record_seen;
+    reg  event_before, event_equal, event_after;
+    reg  record_before, record_equal, record_after;
+    reg  event_late, deadline_gone, trailer_lost;
+    reg  [31:0] event_tick_q;
 
-    wire [31:0] stamp_past_deadline = event_tick - deadline;
-    wire [31:0] now_past_deadline   = tick - deadline;
+    wire [21:0] event_diff  = event_key - expected_key;
+    wire [21:0] record_diff = record_key - expected_key;
 
-    wire event_late    = !stamp_past_deadline[31] && stamp_past_deadline != 32'd0;
-    wire deadline_gone = !now_past_deadline[31] && now_past_deadline != 32'd0;
-    wire trailer_lost  = $signed(tick - event_tick - RECORD_LIMIT) >= $signed(32'd0);
+    always @(posedge clk) begin
+        event_seen    <= event_valid && !fifo_in_reset;
+        record_seen   <= record_valid && !fifo_in_reset;
+        event_before  <= event_diff[21];
+        event_equal   <= (event_diff == 22'd0);
+        event_after   <= !event_diff[21] && event_diff != 22'd0;
+        record_before <= record_diff[21];
+        record_equal  <= (record_diff == 22'd0);
+        record_after  <= !record_diff[21] && record_diff != 22'd0;
+        event_tick_q  <= event_stamp_net[32:1];
+        event_late    <= $signed(event_stamp_net[32:1] - deadline) > $signed(32'd0);
+        deadline_gone <= $signed(tick - deadline) > $signed(32'd0);
+        trailer_lost  <= $signed(tick - event_tick_q - RECORD_LIMIT) >= $signed(32'd0);
+    end
+
+    assign event_tick = event_tick_q;
 
     reg  skip;
     reg  fresh;
@@ -106,18 +117,26 @@ module symbol_align_link #(
 
     // A pop is registered, so the head it removes is still visible in the
     // cycle of the pop and must not be acted on again.
-    wire popping = record_ready || event_ready;
+    reg  popped_last;
+    wire popping = record_ready || event_ready || popped_last;
 
-    wire drain_event   = state == DOWN && event_valid;
-    wire drain_record  = state == DOWN && record_valid && !job_full;
-    wire stale_event   = state != DOWN && event_valid
+    always @(posedge clk) begin
+        if (rst)
+            popped_last <= 1'b0;
+        else
+            popped_last <= record_ready || event_ready;
+    end
+
+    wire drain_event   = state == DOWN && event_seen;
+    wire drain_record  = state == DOWN && record_seen && !job_full;
+    wire stale_event   = state != DOWN && event_seen
                          && (!expected_valid || event_before || (resolving && event_equal && event_late));
-    wire stale_record  = state != DOWN && record_valid && !job_full
+    wire stale_record  = state != DOWN && record_seen && !job_full
                          && (!expected_valid || record_before || (resolving && record_equal && skip));
-    wire admit_now     = state == ADMIT && resolving && event_valid && event_equal
+    wire admit_now     = state == ADMIT && resolving && event_seen && event_equal
                          && !event_late && !deadline_gone;
-    wire give_up       = state == RUN && resolving && !skip && event_valid && event_equal
-                         && !(record_valid && record_equal) && trailer_lost;
+    wire give_up       = state == RUN && resolving && !skip && event_seen && event_equal
+                         && !(record_seen && record_equal) && trailer_lost;
     wire state_change  = (state == DOWN && fresh && alive) || (state != DOWN && !alive);
 
     wire drop_event  = drain_event || stale_event || give_up;
@@ -132,10 +151,10 @@ module symbol_align_link #(
 
     wire is_run = (state == RUN);
 
-    assign ready   = is_run && !skip && record_valid && record_equal;
-    assign waiting = is_run && !skip && !ready && event_valid && event_equal;
+    assign ready   = is_run && !skip && record_seen && record_equal;
+    assign waiting = is_run && !skip && !ready && event_seen && event_equal;
     assign pending = is_run && !skip && !ready && !waiting
-                     && !(event_valid && event_after) && !(record_valid && record_after);
+                     && !(event_seen && event_after) && !(record_seen && record_after);
 
     // =========================================================================
     // State and pops
@@ -189,8 +208,8 @@ module symbol_align_link #(
                 record_ready <= 1'b1;
                 push_timed   <= 1'b1;
                 push_forward <= take_forward;
-                event_ready  <= event_valid && event_equal;
-                popped_valid <= event_valid && event_equal;
+                event_ready  <= event_seen && event_equal;
+                popped_valid <= event_seen && event_equal;
                 popped_key   <= event_key;
                 popped_tick  <= event_tick;
                 skip         <= 1'b0;

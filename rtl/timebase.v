@@ -51,6 +51,9 @@ module timebase #(
     localparam [31:0] PPS_TIMEOUT = TICKS_PER_SECOND + PPS_WINDOW;
     localparam [16:0] GAIN        = RATE_GAIN;
 
+    // Cycles from the synchronized edge to the step, less ORIGIN
+    localparam [2:0] STEP_LAG = 3'd2;
+
     localparam [1:0] FREE     = 2'd0;
     localparam [1:0] ACQUIRE  = 2'd1;
     localparam [1:0] LOCKED   = 2'd2;
@@ -145,10 +148,31 @@ module timebase #(
         end
     end
 
-    wire [31:0] since_pps    = tick - pps_tick;
-    wire signed [32:0] interval_error = {1'b0, since_pps} - {1'b0, SECOND};
-    wire        interval_ok  = pps_seen && (interval_error < $signed({1'b0, WINDOW}))
-                                         && (interval_error > -$signed({1'b0, WINDOW}));
+    // The interval and the grid error are registered in the cycle of the
+    // edge and used one cycle later, together with the delayed edge.
+    reg         pps_edge_d;
+    reg         pps_edge_d2;
+    reg         pps_tick_moved;
+    reg  [31:0] since_pps;
+    reg  signed [23:0] interval_error;
+    reg         interval_ok;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pps_edge_d     <= 1'b0;
+            pps_edge_d2    <= 1'b0;
+            since_pps      <= 32'd0;
+            interval_error <= 24'sd0;
+            interval_ok    <= 1'b0;
+        end else begin
+            pps_edge_d     <= pps_edge;
+            pps_edge_d2    <= pps_edge_d;
+            since_pps      <= tick - pps_tick;
+            interval_error <= tick[23:0] - pps_tick[23:0] - SECOND[23:0];
+            interval_ok    <= pps_seen && (tick - pps_tick < SECOND + WINDOW)
+                                       && (tick - pps_tick > SECOND - WINDOW);
+        end
+    end
 
     // =========================================================================
     // Slot grid
@@ -160,20 +184,46 @@ module timebase #(
     wire [16:0] length_of_setting = 17'd100_000 >> slot_setting_q;
     wire signed [PW-1:0] slot_span = {{(PW-49){1'b0}}, length_of_setting, 32'd0};
 
-    // Grid phase at the PPS edge, wrapped into half a slot either side.
-    wire [16:0] phase_ticks = phase[48:32];
-    wire signed [31:0] grid_error = (phase_ticks < {1'b0, length_of_setting[16:1]})
-                                  ? $signed({15'd0, phase_ticks})
-                                  : $signed({15'd0, phase_ticks}) - $signed({15'd0, length_of_setting});
-    wire [31:0] grid_error_abs = grid_error[31] ? -grid_error : grid_error;
+    // Grid phase at the PPS edge, taken as if the slot began ORIGIN ticks
+    // after the edge and wrapped into half a slot either side
+    localparam [16:0] ORIGIN = 17'd2;
+
+    wire [16:0] phase_ticks = phase[48:32] + ORIGIN;
+    reg  signed [31:0] grid_error;
+    reg  [31:0] grid_error_abs;
+
+    always @(posedge clk) begin
+        if (phase_ticks < {1'b0, length_of_setting[16:1]}) begin
+            grid_error     <= $signed({15'd0, phase_ticks});
+            grid_error_abs <= {15'd0, phase_ticks};
+        end else begin
+            grid_error     <= $signed({15'd0, phase_ticks}) - $signed({15'd0, length_of_setting});
+            grid_error_abs <= {15'd0, length_of_setting - phase_ticks};
+        end
+    end
 
     wire steering = steer_enable && steer_valid && (state == HOLDOVER || state == FREE);
 
-    // A header late by e ticks delays the grid by e/16 ticks.
-    wire signed [PW-1:0] steer_delta = {{(PW-44){steer_error[15]}}, steer_error, 28'd0};
+    // A header late by e ticks delays the grid by e/16 ticks. The step, the
+    // wrap and the end-of-slot threshold are registered from the same delta
+    // so the phase adder and the compare run side by side.
+    wire signed [PW-1:0] steer_delta = steering ? {{(PW-44){steer_error[15]}}, steer_error, 28'd0}
+                                                : {PW{1'b0}};
+    reg  signed [PW-1:0] advance;
+    reg  signed [PW-1:0] advance_wrap;
+    reg  signed [PW-1:0] threshold;
+    reg  signed [PW-1:0] rate_less_span;
+    reg  signed [PW-1:0] span_less_rate;
 
-    wire signed [PW-1:0] phase_next = phase + rate - (steering ? steer_delta : {PW{1'b0}});
-    wire slot_end = (phase_next >= slot_span);
+    always @(posedge clk) begin
+        rate_less_span <= rate - slot_span;
+        span_less_rate <= slot_span - rate;
+        advance        <= rate - steer_delta;
+        advance_wrap   <= rate_less_span - steer_delta;
+        threshold      <= span_less_rate + steer_delta;
+    end
+
+    wire slot_end = (phase >= threshold);
 
     reg  step_now;
 
@@ -197,17 +247,19 @@ module timebase #(
                 load_slot    <= reg_wdata[15:0];
             end
 
+            // A step starts the slot at the origin, which lies STEP_LAG
+            // ticks back, so the phase and the slot tick are set to match.
             if (step_now || slot_end) begin
-                phase          <= step_now ? {PW{1'b0}} : phase_next - slot_span;
+                phase          <= step_now ? {{(PW-35){1'b0}}, STEP_LAG, 32'd0} : phase + advance_wrap;
                 slot           <= load_pending ? load_slot : slot + 16'd1;
                 load_pending   <= 1'b0;
                 slot_start     <= 1'b1;
-                slot_tick      <= tick_next;
+                slot_tick      <= step_now ? tick_next - {29'd0, STEP_LAG} : tick_next;
                 slot_setting_q <= slot_setting;
                 slot_length    <= 17'd100_000 >> slot_setting;
                 step           <= step_now;
             end else begin
-                phase <= phase_next;
+                phase <= phase + advance;
             end
         end
     end
@@ -244,8 +296,26 @@ module timebase #(
     reg  signed [35:0] rate_product;
     reg                rate_product_valid;
 
-    wire signed [23:0] freq_measured = interval_error[23:0];
-    wire signed [23:0] freq_filtered = freq_error + ((freq_measured - freq_error) >>> 3);
+    // Edge figures one cycle after they were registered, with the filtered
+    // frequency, for the decision in the cycle of pps_edge_d2
+    reg  signed [23:0] freq_measured;
+    reg  signed [23:0] freq_filtered;
+    reg  signed [31:0] edge_error;
+    reg  [31:0]        edge_error_abs;
+    reg                edge_interval_ok;
+
+    always @(posedge clk) begin
+        freq_measured    <= interval_error;
+        freq_filtered    <= freq_error + ((interval_error - freq_error) >>> 3);
+        edge_error       <= grid_error;
+        edge_error_abs   <= grid_error_abs;
+        edge_interval_ok <= interval_ok;
+    end
+
+    // The rate operand is summed and clamped in the cycle after the decision
+    reg                operand_load;
+    reg  signed [31:0] operand_a;
+    reg  signed [31:0] operand_b;
 
     function signed [17:0] clamp18;
         input signed [31:0] value;
@@ -272,14 +342,21 @@ module timebase #(
             rate               <= {{(PW-33){1'b0}}, 1'b1, 32'd0};
             rate_update        <= 1'b0;
             rate_operand       <= 18'sd0;
+            operand_load       <= 1'b0;
+            operand_a          <= 32'sd0;
+            operand_b          <= 32'sd0;
             rate_product       <= 36'sd0;
             rate_product_valid <= 1'b0;
             step_now           <= 1'b0;
+            pps_tick_moved     <= 1'b0;
             holdover           <= 1'b0;
             pps_valid          <= 1'b0;
         end else begin
             step_now           <= 1'b0;
-            rate_update        <= 1'b0;
+            operand_load       <= 1'b0;
+            rate_update        <= operand_load;
+            if (operand_load)
+                rate_operand <= clamp18(operand_a + operand_b);
             rate_product_valid <= rate_update;
             rate_product       <= rate_operand * $signed({1'b0, GAIN});
 
@@ -290,8 +367,8 @@ module timebase #(
             if (steering)
                 last_steer <= steer_error;
 
-            if (pps_edge) begin
-                pps_tick <= tick;
+            if (pps_edge_d2) begin
+                pps_tick <= tick - 32'd2;
                 pps_seen <= 1'b1;
                 case (state)
                     FREE: begin
@@ -300,12 +377,13 @@ module timebase #(
                     end
 
                     ACQUIRE: begin
-                        if (interval_ok) begin
+                        if (edge_interval_ok) begin
                             freq_error   <= freq_measured;
-                            phase_error  <= grid_error;
+                            phase_error  <= edge_error;
                             step_now     <= 1'b1;
-                            rate_operand <= clamp18({{8{freq_measured[23]}}, freq_measured});
-                            rate_update  <= 1'b1;
+                            operand_a    <= {{8{freq_measured[23]}}, freq_measured};
+                            operand_b    <= 32'sd0;
+                            operand_load <= 1'b1;
                             state        <= LOCKED;
                         end else begin
                             step_now <= 1'b1;
@@ -315,40 +393,45 @@ module timebase #(
                     default: begin
                         // An edge far from one second after the last is a
                         // glitch while locked, but ends a holdover.
-                        if (state == LOCKED && !interval_ok) begin
+                        if (state == LOCKED && !edge_interval_ok) begin
                             pps_tick <= pps_tick;
                             if (bad_edges != 8'hFF)
                                 bad_edges <= bad_edges + 8'd1;
                         end else begin
                             if (state == LOCKED)
                                 freq_error <= freq_filtered;
-                            phase_error <= grid_error;
-                            if (grid_error_abs > {16'd0, slew_limit}) begin
-                                step_now     <= 1'b1;
-                                rate_operand <= clamp18({{8{freq_error[23]}}, freq_error});
-                            end else if (state == LOCKED) begin
-                                rate_operand <= clamp18({{8{freq_filtered[23]}}, freq_filtered} + grid_error);
+                            phase_error <= edge_error;
+                            operand_a <= (state == LOCKED) ? {{8{freq_filtered[23]}}, freq_filtered}
+                                                           : {{8{freq_error[23]}}, freq_error};
+                            if (edge_error_abs > {16'd0, slew_limit}) begin
+                                step_now  <= 1'b1;
+                                operand_b <= 32'sd0;
                             end else begin
-                                rate_operand <= clamp18({{8{freq_error[23]}}, freq_error} + grid_error);
+                                operand_b <= edge_error;
                             end
-                            rate_update      <= 1'b1;
+                            operand_load     <= 1'b1;
                             state            <= LOCKED;
                             holdover_seconds <= 16'd0;
                         end
                     end
                 endcase
-            end else if (state == LOCKED && pps_seen && since_pps > PPS_TIMEOUT) begin
+            end else if (state == LOCKED && pps_seen && !pps_tick_moved && since_pps > PPS_TIMEOUT) begin
                 // Hold over on the frequency estimate alone, because the
                 // slew of the last phase error would otherwise run on.
                 state        <= HOLDOVER;
                 pps_tick     <= pps_tick + SECOND;
-                rate_operand <= clamp18({{8{freq_error[23]}}, freq_error});
-                rate_update  <= 1'b1;
-            end else if (state == HOLDOVER && since_pps >= SECOND) begin
+                operand_a    <= {{8{freq_error[23]}}, freq_error};
+                operand_b    <= 32'sd0;
+                operand_load <= 1'b1;
+            end else if (state == HOLDOVER && !pps_tick_moved && since_pps >= SECOND) begin
                 pps_tick <= pps_tick + SECOND;
                 if (holdover_seconds != 16'hFFFF)
                     holdover_seconds <= holdover_seconds + 16'd1;
             end
+
+            pps_tick_moved <= pps_edge_d2
+                              || (state == LOCKED && pps_seen && !pps_tick_moved && since_pps > PPS_TIMEOUT)
+                              || (state == HOLDOVER && !pps_tick_moved && since_pps >= SECOND);
 
             holdover  <= (state == HOLDOVER);
             pps_valid <= (state == LOCKED);

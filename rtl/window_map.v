@@ -90,10 +90,10 @@ module window_map (
     reg  [31:0] settings_mem [0:1023];
     reg  [10:0] map_addr;
     reg  [9:0]  settings_addr;
-    reg  [31:0] map_q;
+    reg  [31:0] map_r, map_q;
     // Enable and target bin of the settings word belong to the timing loop.
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [31:0] settings_q;
+    reg  [31:0] settings_r, settings_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk_ctrl) begin
@@ -103,9 +103,13 @@ module window_map (
             settings_mem[{tbl_bank, tbl_addr[8:0]}] <= tbl_wdata;
     end
 
+    // Block RAM outputs pass a second register, which takes their slow
+    // clock-to-output time off the lookup logic.
     always @(posedge clk) begin
-        map_q      <= map_mem[map_addr];
-        settings_q <= settings_mem[settings_addr];
+        map_r      <= map_mem[map_addr];
+        settings_r <= settings_mem[settings_addr];
+        map_q      <= map_r;
+        settings_q <= settings_r;
     end
 
     // =========================================================================
@@ -118,14 +122,15 @@ module window_map (
 
     reg  [SW-1:0] state_mem [0:511];
     reg  [8:0]    state_addr;
-    reg  [SW-1:0] state_q;
+    reg  [SW-1:0] state_r, state_q;
     reg           state_we;
     reg  [SW-1:0] state_wdata;
 
     always @(posedge clk) begin
         if (state_we)
             state_mem[state_addr] <= state_wdata;
-        state_q <= state_mem[state_addr];
+        state_r <= state_mem[state_addr];
+        state_q <= state_r;
     end
 
     wire        old_open = (state_q[78:68] != 11'd0);
@@ -136,7 +141,7 @@ module window_map (
     reg  [16:0] command_mem [0:511];
     reg  [8:0]  command_addr;
     wire        clearing;
-    reg  [16:0] command_q;
+    reg  [16:0] command_r, command_q;
     reg         command_clear;
     reg  [8:0]  command_clear_user;
     reg         host_write;
@@ -148,7 +153,8 @@ module window_map (
             command_mem[clearing ? state_addr : command_clear_user] <= 17'd0;
         else if (host_write)
             command_mem[host_user] <= host_word;
-        command_q <= command_mem[command_addr];
+        command_r <= command_mem[command_addr];
+        command_q <= command_r;
     end
 
     always @(posedge clk) begin
@@ -208,8 +214,14 @@ module window_map (
     reg         item_holdover;
     reg  [1:0]  item_lost;
 
-    wire [63:0] item_counts = count_history[item_slot[1:0]];
-    wire        item_counts_ok = (slot_history[item_slot[1:0]] == item_slot);
+    // Looked up once per item, in the pop cycle's next cycle
+    reg  [63:0] item_counts;
+    reg         item_counts_ok;
+
+    always @(posedge clk) begin
+        item_counts    <= count_history[item_slot[1:0]];
+        item_counts_ok <= (slot_history[item_slot[1:0]] == item_slot);
+    end
 
     function [3:0] position;
         input [63:0] counts;
@@ -358,20 +370,24 @@ module window_map (
     localparam [4:0] M_FLUSH_READ = 5'd12;
     localparam [4:0] M_FLUSH_TEST = 5'd13;
     localparam [4:0] M_SCAN_ADDR  = 5'd14;
-    localparam [4:0] M_SCAN_READ  = 5'd15;
-    localparam [4:0] M_SCAN_CHECK = 5'd16;
     localparam [4:0] M_FLUSH_ROWS = 5'd17;
     localparam [4:0] M_FLUSH_META = 5'd18;
     localparam [4:0] M_DONE       = 5'd19;
     localparam [4:0] M_CLEAR      = 5'd20;
+    localparam [4:0] M_POST_WAIT  = 5'd21;
+    localparam [4:0] M_CHECK_WAIT = 5'd22;
+    localparam [4:0] M_FLUSH_WAIT = 5'd23;
 
     reg  [4:0]  mode;
     reg  [4:0]  pre_issue;
-    reg  [3:0]  pre_valid;
-    reg  [3:0]  pre_window [1:4];
-    reg  [31:0] pre_entry  [3:4];
+    reg  [5:0]  pre_valid;
+    reg  [3:0]  pre_window [1:6];
+    reg  [31:0] pre_entry  [4:6];
     reg  [10:0] burst_count;
     reg  [8:0]  scan_user;
+    reg         scan_issued;
+    reg  [2:0]  scan_valid;
+    reg  [8:0]  scan_who [1:3];
     reg  [5:0]  block;
     reg  [8:0]  flush_user;
     reg  [2:0]  flush_reason;
@@ -383,8 +399,8 @@ module window_map (
     assign release_pop = (mode == M_RELEASES) && (release_count != 3'd0);
     assign clearing    = (mode == M_CLEAR);
 
-    // Pre-pass stage 4: entry, settings and effective slot are all valid
-    wire [31:0] entry         = pre_entry[4];
+    // Pre-pass stage 6: entry, settings and effective slot are all valid
+    wire [31:0] entry         = pre_entry[6];
     wire        entry_active  = entry[9] && entry[16 + item_slot[3:0]];
     wire [3:0]  entry_pos     = position(item_counts, settings_q[7:4], settings_q[11:8]);
     wire        entry_last    = entry[11] && item_counts_ok && entry_pos == settings_q[15:12];
@@ -399,7 +415,7 @@ module window_map (
             mode            <= M_CLEAR;
             step            <= 5'd0;
             pre_issue       <= 5'd0;
-            pre_valid       <= 4'd0;
+            pre_valid       <= 6'd0;
             order_ready     <= 1'b0;
             item_done       <= 1'b0;
             item_bank       <= 1'b0;
@@ -433,6 +449,8 @@ module window_map (
             burst_total     <= 39'd0;
             burst_count     <= 11'd0;
             scan_user       <= 9'd0;
+            scan_issued     <= 1'b0;
+            scan_valid      <= 3'b000;
             block           <= 6'd0;
             flush_user      <= 9'd0;
             flush_reason    <= REASON_FINAL;
@@ -517,7 +535,7 @@ module window_map (
 
                 // ---- pre-pass over the windows in burst order
                 M_PRE: begin
-                    pre_valid <= {pre_valid[2:0], pre_issue != 5'd16};
+                    pre_valid <= {pre_valid[4:0], pre_issue != 5'd16};
                     if (pre_issue != 5'd16) begin
                         map_addr      <= {item_bank_q, item_index, bitrev4(pre_issue[3:0])};
                         pre_window[1] <= bitrev4(pre_issue[3:0]);
@@ -526,26 +544,29 @@ module window_map (
                     pre_window[2] <= pre_window[1];
                     pre_window[3] <= pre_window[2];
                     pre_window[4] <= pre_window[3];
-                    pre_entry[3]  <= map_q;
-                    pre_entry[4]  <= pre_entry[3];
-                    if (pre_valid[1]) begin
+                    pre_window[5] <= pre_window[4];
+                    pre_window[6] <= pre_window[5];
+                    pre_entry[4]  <= map_q;
+                    pre_entry[5]  <= pre_entry[4];
+                    pre_entry[6]  <= pre_entry[5];
+                    if (pre_valid[2]) begin
                         settings_addr  <= {item_bank_q, map_q[8:0]};
                         command_addr   <= map_q[8:0];
                     end
-                    if (pre_valid[3]) begin
-                        win_valid[pre_window[4]]   <= entry_active;
-                        win_first[pre_window[4]]   <= entry_active && entry[10]
+                    if (pre_valid[5]) begin
+                        win_valid[pre_window[6]]   <= entry_active;
+                        win_first[pre_window[6]]   <= entry_active && entry[10]
                                                       && item_kind == KIND_SYMBOL;
-                        win_user[pre_window[4]]    <= entry[8:0];
-                        win_shift[pre_window[4]]   <= settings_q[3:0];
-                        win_last[pre_window[4]]    <= entry_active && entry_last;
-                        win_restart[pre_window[4]] <= entry_active && entry_restart;
+                        win_user[pre_window[6]]    <= entry[8:0];
+                        win_shift[pre_window[6]]   <= settings_q[3:0];
+                        win_last[pre_window[6]]    <= entry_active && entry_last;
+                        win_restart[pre_window[6]] <= entry_active && entry_restart;
                         if (entry_active && entry_restart) begin
                             command_clear      <= 1'b1;
                             command_clear_user <= entry[8:0];
                         end
                     end
-                    if (pre_issue == 5'd16 && pre_valid == 4'd0) begin
+                    if (pre_issue == 5'd16 && pre_valid == 6'd0) begin
                         step        <= 5'd0;
                         burst_count <= 11'd0;
                         mode        <= (item_kind == KIND_SYMBOL) ? M_BURST : M_CHECK_ADDR;
@@ -574,6 +595,10 @@ module window_map (
                 end
 
                 M_POST_READ: begin
+                    mode <= M_POST_WAIT;
+                end
+
+                M_POST_WAIT: begin
                     mode <= M_POST_WRITE;
                 end
 
@@ -614,6 +639,10 @@ module window_map (
                 end
 
                 M_CHECK_READ: begin
+                    mode <= M_CHECK_WAIT;
+                end
+
+                M_CHECK_WAIT: begin
                     mode <= M_CHECK_TEST;
                 end
 
@@ -659,13 +688,19 @@ module window_map (
                         command_clear_user <= release_user[release_head];
                         mode          <= M_FLUSH_READ;
                     end else begin
-                        scan_user <= 9'd0;
-                        flushed   <= 5'd0;
-                        mode      <= (item_reserved && open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
+                        scan_user   <= 9'd0;
+                        scan_issued <= 1'b0;
+                        scan_valid  <= 3'b000;
+                        flushed     <= 5'd0;
+                        mode        <= (item_reserved && open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
                     end
                 end
 
                 M_FLUSH_READ: begin
+                    mode <= M_FLUSH_WAIT;
+                end
+
+                M_FLUSH_WAIT: begin
                     mode <= M_FLUSH_TEST;
                 end
 
@@ -675,31 +710,36 @@ module window_map (
                     mode        <= old_open ? M_FLUSH_ROWS : M_RELEASES;
                 end
 
+                // Reads stream one user per cycle and are checked three
+                // cycles later. A close stops the stream, and the scan goes
+                // on after it from the next user.
                 M_SCAN_ADDR: begin
-                    state_addr    <= scan_user;
-                    settings_addr <= {item_bank_q, scan_user};
-                    mode          <= M_SCAN_READ;
-                end
-
-                M_SCAN_READ: begin
-                    mode <= M_SCAN_CHECK;
-                end
-
-                M_SCAN_CHECK: begin
-                    if (old_open && item_counts_ok && flushed != 5'd16
-                        && scan_pos == settings_q[15:12]) begin
-                        flush_user   <= scan_user;
-                        flush_slot   <= item_slot;
-                        flush_reason <= REASON_SLOT_END;
-                        flush_shift  <= settings_q[3:0];
-                        flushed      <= flushed + 5'd1;
-                        block        <= 6'd0;
-                        mode         <= M_FLUSH_ROWS;
-                    end else if (scan_user == 9'd511) begin
-                        mode <= M_DONE;
-                    end else begin
-                        scan_user <= scan_user + 9'd1;
-                        mode      <= M_SCAN_ADDR;
+                    scan_valid <= {scan_valid[1:0], 1'b0};
+                    scan_who[1] <= scan_user;
+                    scan_who[2] <= scan_who[1];
+                    scan_who[3] <= scan_who[2];
+                    if (!scan_issued) begin
+                        state_addr    <= scan_user;
+                        settings_addr <= {item_bank_q, scan_user};
+                        scan_valid[0] <= 1'b1;
+                        scan_issued   <= (scan_user == 9'd511);
+                        scan_user     <= scan_user + 9'd1;
+                    end
+                    if (scan_valid[2]) begin
+                        if (old_open && item_counts_ok && flushed != 5'd16
+                            && scan_pos == settings_q[15:12]) begin
+                            flush_user   <= scan_who[3];
+                            flush_slot   <= item_slot;
+                            flush_reason <= REASON_SLOT_END;
+                            flush_shift  <= settings_q[3:0];
+                            flushed      <= flushed + 5'd1;
+                            state_addr   <= scan_who[3];
+                            block        <= 6'd0;
+                            scan_valid   <= 3'b000;
+                            mode         <= M_FLUSH_ROWS;
+                        end else if (scan_who[3] == 9'd511) begin
+                            mode <= M_DONE;
+                        end
                     end
                 end
 
@@ -727,11 +767,12 @@ module window_map (
                     upd_batch_end <= 1'b1;
                     if (flush_reason == REASON_RELEASE) begin
                         mode <= M_RELEASES;
-                    end else if (scan_user == 9'd511) begin
+                    end else if (flush_user == 9'd511) begin
                         mode <= M_DONE;
                     end else begin
-                        scan_user <= scan_user + 9'd1;
-                        mode      <= M_SCAN_ADDR;
+                        scan_user   <= flush_user + 9'd1;
+                        scan_issued <= 1'b0;
+                        mode        <= M_SCAN_ADDR;
                     end
                 end
 
