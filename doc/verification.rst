@@ -250,7 +250,8 @@ support yet, and is listed by the runner without being run.
                                              schedule
    ``domain_resets``         CI      open    each domain reset alone in mid-traffic, access in the
                                              first cycle after
-   ``map_rewrite``           CI      open    map rewritten and committed at each pipeline phase
+   ``map_rewrite``           CI      ready   tables rewritten into the idle bank during traffic and
+                                             committed while a symbol is still in the pipeline
    ``missing_symbols``       CI      open    corrupted header, skipped run of scheduled symbols
    ``pps_holdover``          CI      open    PPS lost and returned, holdover flag, grid step
    ========================  ======  ======  =========================================================
@@ -302,7 +303,7 @@ of the flow, and have no top-level case.
    R5       ``comb_n_below`` (pilot width changes)      ready
    R6       ``link_rejoin_2us``, ``link_rejoin_0us``,   ready, open
             ``link_rejoin_4us``, ``link_drop_rejoin``
-   R7       ``map_rewrite``                             open
+   R7       ``map_rewrite``                             ready
    R8       ``crc_null``, ``missing_symbols``           ready, open
    R9       ``link_clock_stop``, ``domain_resets``      ready, open
    R10      ``quiet_resets``, ``domain_resets``         ready, open

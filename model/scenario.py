@@ -114,6 +114,8 @@ class Case:
     stops: list = field(default_factory=list)          # [(side, slot, at_us, length_us), ...]
     resets: list = field(default_factory=list)         # [(domain, slot, at_us, length_us), ...]
     check_counters: bool = True
+    rewrite: dict = field(default_factory=dict)        # commit_slot, write_slot, write_at_us
+    new_users: list = field(default_factory=list)
 
 
 def load_case(path):
@@ -125,8 +127,12 @@ def load_case(path):
     for item in raw.pop("user", []):
         item["windows"] = [tuple(pair) for pair in item["windows"]]
         users.append(UserCase(**item))
+    new_users = []
+    for item in raw.pop("new_user", []):
+        item["windows"] = [tuple(pair) for pair in item["windows"]]
+        new_users.append(UserCase(**item))
     actions = raw.pop("action", [])
-    case = Case(name=name, symbols=symbols, users=users, actions=actions, **raw)
+    case = Case(name=name, symbols=symbols, users=users, actions=actions, new_users=new_users, **raw)
     case.crc_errors = [tuple(item) for item in case.crc_errors]
     case.random_access = [tuple(item) for item in case.random_access]
     case.stops = [tuple(item) for item in case.stops]
@@ -172,10 +178,10 @@ def window_rank(window):
     return int(np.nonzero(WINDOW_ORDER == window)[0][0])
 
 
-def build_map(case):
+def build_map(users):
     """User map {(index, window): (user, first, last_in_slot, active)}."""
     entries = {}
-    for user_case in case.users:
+    for user_case in users:
         windows = sorted(user_case.windows, key=lambda item: (item[0], window_rank(item[1])))
         for position, (index, window) in enumerate(windows):
             same_symbol = [w for i, w in windows if i == index]
@@ -224,8 +230,15 @@ class Scenario:
                 symbol.d1 = int(self.rng.integers(0, 1 << 32))
                 symbol.d2 = int(self.rng.integers(0, 1 << 32))
         self.symbol_by_index = {symbol.index: symbol for symbol in case.symbols}
-        self.map = build_map(case)
-        self.user_by_number = {user_case.user: user_case for user_case in case.users}
+        # The first commit makes bank 1 active. A rewrite fills bank 0 and
+        # commits it at its own slot.
+        self.maps = {1: build_map(case.users)}
+        self.user_cases = {1: {user_case.user: user_case for user_case in case.users}}
+        if case.rewrite:
+            self.maps[0] = build_map(case.new_users)
+            self.user_cases[0] = {user_case.user: user_case for user_case in case.new_users}
+        self.map = self.maps[1]
+        self.user_by_number = self.user_cases[1]
 
     # ---- host program ------------------------------------------------------------------
     def request(self, entries, expect=None, destination=None):
@@ -275,6 +288,14 @@ class Scenario:
         ])
 
         # tables into the idle bank
+        self.write_descriptors()
+        self.write_tables(1)
+
+        # commit the bank at the first traffic slot, then enable
+        self.writes([(hp.REG_COMMIT, (1 << 16) | (case.first_slot & 0xFFFF))])
+        self.writes([(hp.REG_CONTROL, 0x7)])
+
+    def write_descriptors(self):
         descriptors = []
         for index in range(64):
             symbol = self.symbol_by_index.get(index)
@@ -288,19 +309,17 @@ class Scenario:
                                 (hp.descriptor_address(index, 3), control)]
         self.writes(descriptors)
 
+    def write_tables(self, bank):
+        """Map entries of every used symbol index and the settings of every user."""
         user_map = []
         for index in sorted(self.symbol_by_index):
             for window in range(16):
-                entry = self.map.get((index, window))
+                entry = self.maps[bank].get((index, window))
                 word = 0 if entry is None else map_entry(entry[0], 1, int(entry[1]), int(entry[2]), entry[3])
                 user_map.append((hp.user_map_address(index, window), word))
         self.writes(user_map)
-        self.writes([(hp.REG_USER_SETTINGS + user_case.user, settings_word(user_case))
-                     for user_case in case.users])
-
-        # commit the bank at the first traffic slot, then enable
-        self.writes([(hp.REG_COMMIT, (1 << 16) | (case.first_slot & 0xFFFF))])
-        self.writes([(hp.REG_CONTROL, 0x7)])
+        self.writes([(hp.REG_USER_SETTINGS + user, settings_word(user_case))
+                     for user, user_case in sorted(self.user_cases[bank].items())])
 
     # ---- timeline -----------------------------------------------------------------------
     def plan_times(self):
@@ -350,15 +369,21 @@ class Scenario:
         return window_profiles(total)
 
     # ---- traffic ------------------------------------------------------------------------------
-    def tables(self):
-        """User map and settings words of the committed bank."""
+    def tables(self, bank):
+        """User map and settings words of one bank."""
         user_map = [[0] * 16 for _ in range(64)]
-        for (index, window), entry in self.map.items():
+        for (index, window), entry in self.maps.get(bank, self.maps[1]).items():
             user_map[index][window] = map_entry(entry[0], 1, int(entry[1]), int(entry[2]), entry[3])
         settings = [0] * 512
-        for user_case in self.case.users:
-            settings[user_case.user] = settings_word(user_case)
+        for user, user_case in self.user_cases.get(bank, self.user_cases[1]).items():
+            settings[user] = settings_word(user_case)
         return user_map, settings
+
+    def bank_of(self, slot):
+        rewrite = self.case.rewrite
+        if rewrite and ((slot - rewrite["commit_slot"]) & 0xFFFF) < 0x8000:
+            return 0
+        return 1
 
     def expected_ns(self, slot, symbol):
         return self.slot_start_ns(slot) + int(round(symbol.offset_us * 1000.0 / TICK_NS)) * self.tick_ns
@@ -407,8 +432,9 @@ class Scenario:
 
     def build_traffic(self):
         case = self.case
-        user_map, settings = self.tables()
-        engine = WindowMap([user_map, user_map], [settings, settings], case.epoch_slot)
+        map_0, settings_0 = self.tables(0)
+        map_1, settings_1 = self.tables(1)
+        engine = WindowMap([map_0, map_1], [settings_0, settings_1], case.epoch_slot)
         self.store = new_store()
         self.loop_states = ta_loop.new_states()
         self.last_end_ns = {}
@@ -422,6 +448,8 @@ class Scenario:
                        for ra_slot, offset_us, n in case.random_access if ra_slot == slot]
             events += [(self.slot_start_ns(slot) + at_us * 1000.0, 3, (side, at_us, length_us))
                        for side, stop_slot, at_us, length_us in case.stops if stop_slot == slot]
+            if case.rewrite and slot == case.rewrite["write_slot"]:
+                events.append((self.slot_start_ns(slot) + case.rewrite.get("write_at_us", 40.0) * 1000.0, 4, None))
             for _, kind, item in sorted(events, key=lambda event: (event[0], event[1])):
                 if kind == 0:
                     self.action(engine, slot, item)
@@ -429,10 +457,12 @@ class Scenario:
                     self.symbol(engine, slot, item)
                 elif kind == 2:
                     self.random_access(slot, *item)
-                else:
+                elif kind == 3:
                     self.stop_clock(slot, *item)
-            for batch in engine.slot_end(slot, 1):
-                self.apply(batch, self.slot_start_ns(slot + 1))
+                else:
+                    self.rewrite(slot)
+            for batch in engine.slot_end(slot, self.bank_of(slot)):
+                self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
 
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
 
@@ -442,11 +472,12 @@ class Scenario:
         last_ns = symbol.offset_us * 1000.0 + case.late_ns + self.right_delay_ns + duration_ns
         if symbol.offset_us * 1000.0 < GUARD_NS or last_ns > self.slot_ns - GUARD_NS:
             raise ValueError(f"symbol {symbol.index} at {symbol.offset_us} us is too close to a slot boundary")
+        bank = self.bank_of(slot)
         users = {}
-        for (index, window), entry in self.map.items():
+        for (index, window), entry in self.maps[bank].items():
             if index == symbol.index and (entry[3] >> (slot % 16)) & 1:
                 users.setdefault(entry[0], []).append(window)
-        user_list = [(self.user_by_number[user], windows) for user, windows in users.items()]
+        user_list = [(self.user_cases[bank][user], windows) for user, windows in users.items()]
         antennas = self.antennas(symbol, user_list, slot)
         start_ns, end_ns, present, header_ns = self.send_symbol(slot, symbol, antennas)
         latency = int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))
@@ -454,7 +485,7 @@ class Scenario:
         for user in users:
             self.last_end_ns[user] = end_ns
 
-        item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=1, n=symbol.n,
+        item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=bank, n=symbol.n,
                          comb=linkgen.COMB_CODE[symbol.comb], links_present=present,
                          win_offset=symbol.win_offset, latency=latency, holdover=False)
         if present == 0:
@@ -468,7 +499,7 @@ class Scenario:
         else:
             lanes = [bool(present & 1)] * 2 + [bool(present & 2)] * 2
             batch = engine.symbol(item, self.profiles(symbol, antennas, lanes))
-        self.apply(batch, end_ns)
+        self.apply(batch, end_ns, bank)
 
     def advance(self, user, slot):
         """Bins the user has advanced its timing by, from confirmed commands."""
@@ -484,6 +515,15 @@ class Scenario:
         self.stream[side].idle_until(first)
         self.stream[side].stop(last - first)
         self.notes.append(f"link {side} clock stopped in slot {slot} for {length_us} us")
+
+    def rewrite(self, slot):
+        """Fill the idle bank with the new tables and commit it."""
+        when_ns = self.slot_start_ns(slot) + self.case.rewrite.get("write_at_us", 40.0) * 1000.0
+        self.host_lines.append(f"at {when_ns:.0f}")
+        self.write_descriptors()
+        self.write_tables(0)
+        self.writes([(hp.REG_COMMIT, (1 << 16) | (self.case.rewrite["commit_slot"] & 0xFFFF))])
+        self.notes.append(f"tables rewritten in slot {slot}, committed for slot {self.case.rewrite['commit_slot']}")
 
     def random_access(self, slot, n, offset_us):
         """A random-access symbol on both links, dropped by the engine."""
@@ -514,10 +554,10 @@ class Scenario:
             self.loop_states[user] = ta_loop.on_cancel(self.loop_states[user])
         elif kind == "release":
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_USER_RELEASE, user)])
-            batch = engine.release(user, slot, 1)
+            batch = engine.release(user, slot, self.bank_of(slot))
             self.loop_states[user] = ta_loop.on_release(self.loop_states[user])
             if batch is not None:
-                self.apply(batch, when_ns)
+                self.apply(batch, when_ns, self.bank_of(slot))
         elif kind == "read":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             self.request([hp.Entry(hp.OP_READ, action["address"])],
@@ -529,12 +569,12 @@ class Scenario:
         else:
             raise ValueError(f"unknown action {kind}")
 
-    def apply(self, batch, event_ns):
+    def apply(self, batch, event_ns, bank):
         """Run one batch through the accumulator, estimator and loop."""
         self.store, emits = apply_rows(self.store, batch.rows)
         for emit in emits:
             meta = batch.metas[emit.row]
-            user_case = self.user_by_number.get(emit.user)
+            user_case = self.user_cases[bank].get(emit.user)
             target = user_case.target if user_case else 0
             result = estimate(emit.values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced)
             self.loop_states[emit.user], output = ta_loop.on_report(

@@ -102,7 +102,7 @@ def test_map_first_and_last_flags():
     case = scenario.Case(name="x", title="x", users=[
         scenario.UserCase(user=5, windows=[(0, 1), (0, 8), (2, 4)]),
     ])
-    entries = scenario.build_map(case)
+    entries = scenario.build_map(case.users)
     # window 8 comes before window 1 in bit-reversed order
     assert entries[(0, 8)][1] and not entries[(0, 1)][1]
     assert entries[(2, 4)][1] and entries[(2, 4)][2]
