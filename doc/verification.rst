@@ -252,7 +252,8 @@ support yet, and is listed by the runner without being run.
                                              first cycle after
    ``map_rewrite``           CI      ready   tables rewritten into the idle bank during traffic and
                                              committed while a symbol is still in the pipeline
-   ``missing_symbols``       CI      open    corrupted header, skipped run of scheduled symbols
+   ``missing_symbols``       CI      ready   final symbol skipped, sent with a bad header type, or sent
+                                             12 us late: null pass (reason 1) within the deadline
    ``pps_holdover``          CI      open    PPS lost and returned, holdover flag, grid step
    ========================  ======  ======  =========================================================
 
@@ -304,7 +305,7 @@ of the flow, and have no top-level case.
    R6       ``link_rejoin_2us``, ``link_rejoin_0us``,   ready, open
             ``link_rejoin_4us``, ``link_drop_rejoin``
    R7       ``map_rewrite``                             ready
-   R8       ``crc_null``, ``missing_symbols``           ready, open
+   R8       ``crc_null``, ``missing_symbols``           ready
    R9       ``link_clock_stop``, ``domain_resets``      ready, open
    R10      ``quiet_resets``, ``domain_resets``         ready, open
    R11      ``full_scale_ci``, ``full_scale_16``        ready

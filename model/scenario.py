@@ -50,9 +50,14 @@ LATENCY_TOLERANCE = 6
 
 # Link counters read after the traffic, local addresses of the link registers
 LINK_CRC_ERRORS = 0x02
+LINK_HEADER_ERRORS = 0x03
 LINK_RANDOM_ACCESS = 0x04
 LINK_GOOD_PILOTS = 0x07
 COUNTER_READ_DELAY_NS = 30000.0
+
+# A symbol sent this late is past its expected arrival plus the 4 us skew
+# limit and the 4 us margin, so the engine has already declared it missing
+LATE_SYMBOL_NS = 12000.0
 
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
@@ -115,6 +120,7 @@ class Case:
     resets: list = field(default_factory=list)         # [(domain, slot, at_us, length_us), ...]
     check_counters: bool = True
     rewrite: dict = field(default_factory=dict)        # commit_slot, write_slot, write_at_us
+    missing: list = field(default_factory=list)        # [(slot, index, "skip", "bad_header" or "late"), ...]
     new_users: list = field(default_factory=list)
 
 
@@ -237,6 +243,7 @@ class Scenario:
         if case.rewrite:
             self.maps[0] = build_map(case.new_users)
             self.user_cases[0] = {user_case.user: user_case for user_case in case.new_users}
+        self.missing = {(slot, index): fault for slot, index, fault in case.missing}
         self.map = self.maps[1]
         self.user_by_number = self.user_cases[1]
 
@@ -404,12 +411,19 @@ class Scenario:
     def send_symbol(self, slot, symbol, antennas):
         """Both halves of one symbol on the links, skipping a stopped link.
 
-        Returns the start and end in ns, the links sent (bit 0 left, bit 1
-        right) and the arrival of the first header in ns.
+        Returns the start and end in ns, the links that carry a good symbol
+        (bit 0 left, bit 1 right), the arrival of the first header in ns and
+        the links that carry the symbol at all.
         """
         start_ns = self.expected_ns(slot, symbol) + self.case.late_ns
+        fault = self.missing.get((slot, symbol.index))
+        if fault == "skip":
+            return start_ns, start_ns, 0, start_ns, 0
+        if fault == "late":
+            start_ns += LATE_SYMBOL_NS
         end_ns = start_ns
         present = 0
+        sides = 0
         headers = {}
         for bit, (side, first_antenna) in enumerate((("l", 0), ("r", 4))):
             crc_error = (slot, symbol.index, side) in self.case.crc_errors
@@ -423,12 +437,16 @@ class Scenario:
             first = clock.element_at(when_ns * 1000.0)
             if self.stopped(side, when_ns, clock.edge_ps(first + link_symbol.length()) / 1000.0):
                 continue
+            if fault == "bad_header":
+                link_symbol.symbol_type = 0x00
             end_element = self.stream[side].symbol(link_symbol, start=first)
             end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
-            headers[side] = clock.edge_ps(first) / 1000.0
-            present |= 1 << bit
+            sides |= 1 << bit
+            if fault is None:
+                headers[side] = clock.edge_ps(first) / 1000.0
+                present |= 1 << bit
         first_header = headers.get("l", headers.get("r", start_ns))
-        return start_ns, end_ns, present, first_header
+        return start_ns, end_ns, present, first_header, sides
 
     def build_traffic(self):
         case = self.case
@@ -479,9 +497,10 @@ class Scenario:
                 users.setdefault(entry[0], []).append(window)
         user_list = [(self.user_cases[bank][user], windows) for user, windows in users.items()]
         antennas = self.antennas(symbol, user_list, slot)
-        start_ns, end_ns, present, header_ns = self.send_symbol(slot, symbol, antennas)
+        start_ns, end_ns, present, header_ns, sides = self.send_symbol(slot, symbol, antennas)
         latency = int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))
-        self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns, "end_ns": end_ns})
+        self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns, "end_ns": end_ns,
+                                  "fault": self.missing.get((slot, symbol.index)), "sides": sides})
         for user in users:
             self.last_end_ns[user] = end_ns
 
@@ -489,7 +508,7 @@ class Scenario:
                          comb=linkgen.COMB_CODE[symbol.comb], links_present=present,
                          win_offset=symbol.win_offset, latency=latency, holdover=False)
         if present == 0:
-            self.notes.append(f"slot {slot} symbol {symbol.index} is lost on both links")
+            self.notes.append(f"slot {slot} symbol {symbol.index} is missing on both links")
             item.kind = KIND_NULL
             batch = engine.null_pass(item)
         elif any((slot, symbol.index, side) in case.crc_errors for side in "lr"):
@@ -598,10 +617,13 @@ class Scenario:
         entries = []
         expect = {}
         for side, base in (("l", hp.REG_LINK_L), ("r", hp.REG_LINK_R)):
-            sent = [item for item in self.symbols_sent]
+            sent = [item for item in self.symbols_sent if item["fault"] != "skip"]
+            stopped = [item for item in sent if not item["sides"] & (1 if side == "l" else 2)]
+            header_errors = sum(1 for item in sent if item["fault"] == "bad_header")
             crc = sum(1 for item in sent if (item["slot"], item["index"], side) in self.case.crc_errors)
-            counts = {LINK_CRC_ERRORS: crc, LINK_RANDOM_ACCESS: len(self.case.random_access),
-                      LINK_GOOD_PILOTS: len(sent) - crc}
+            counts = {LINK_CRC_ERRORS: crc, LINK_HEADER_ERRORS: header_errors,
+                      LINK_RANDOM_ACCESS: len(self.case.random_access),
+                      LINK_GOOD_PILOTS: len(sent) - len(stopped) - crc - header_errors}
             for offset, value in counts.items():
                 expect[len(entries)] = (value, 0xFFFFFFFF, hp.STATUS_OK)
                 entries.append(hp.Entry(hp.OP_READ, base + offset))
