@@ -48,8 +48,7 @@ module link_crc32 (
     endfunction
 
     // The update is linear, so each output bit is a flat parity of fixed
-    // input bits. This keeps the tree four LUTs deep, where the serial form
-    // maps to about ten.
+    // input bits. The serial form mapped to about ten LUT levels.
     genvar g;
     generate
         for (g = 0; g < 32; g = g + 1) begin : parity

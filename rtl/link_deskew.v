@@ -154,11 +154,15 @@ module link_deskew #(
                     state      <= S_SETTLE;
                 end
 
+                // Two cycles per pair, read then choose
                 S_CHOOSE: begin
-                    pair_index <= last_pair ? 4'd0 : pair_index + 1'b1;
-                    counter    <= 13'd0;
-                    if (last_pair)
-                        state <= S_RELOAD;
+                    second_half <= ~second_half;
+                    counter     <= 13'd0;
+                    if (second_half) begin
+                        pair_index <= last_pair ? 4'd0 : pair_index + 1'b1;
+                        if (last_pair)
+                            state <= S_RELOAD;
+                    end
                 end
 
                 S_RELOAD: begin
@@ -343,7 +347,9 @@ module link_deskew #(
             run_open <= {PAIRS{1'b0}};
         end
 
-        // Run update
+        // Run update, or the entry to choose from
+        if (state == S_CHOOSE && !second_half)
+            work <= entry;
         if (update_first) begin
             work_good <= visit_good;
             if (visit_good)
@@ -367,21 +373,25 @@ module link_deskew #(
     end
 
     // Centre tap and bit offset against the frame pair
-    wire [1:0]        skew      = entry_first - frame_first;
-    wire signed [5:0] unwrapped = $signed({4'd0, frame_first})
-                                + $signed({{4{skew[1] & skew[0]}}, skew})
-                                + $signed({{2{entry_best_phase[3]}}, entry_best_phase})
-                                + 6'sd4;
+    wire [1:0]        work_first       = work[41:40];
+    wire [6:0]        work_best_start  = work[18:12];
+    wire [7:0]        work_best_length = work[11:4];
+    wire [3:0]        work_best_phase  = work[3:0];
+    wire [1:0]        skew             = work_first - frame_first;
+    wire signed [5:0] unwrapped        = $signed({4'd0, frame_first})
+                                       + $signed({{4{skew[1] & skew[0]}}, skew})
+                                       + $signed({{2{work_best_phase[3]}}, work_best_phase})
+                                       + 6'sd4;
 
     always @(posedge clk) begin
         if (state == S_START)
             choose_failed <= 1'b0;
-        if (state == S_CHOOSE) begin
-            pair_tap[7*pair_index +: 7]    <= entry_best_start + entry_best_length[7:1];
+        if (state == S_CHOOSE && second_half) begin
+            pair_tap[7*pair_index +: 7]    <= work_best_start + work_best_length[7:1];
             pair_offset[4*pair_index +: 4] <= unwrapped[3:0];
-            pair_width[8*pair_index +: 8]  <= entry_best_length;
+            pair_width[8*pair_index +: 8]  <= work_best_length;
             if (!seen[pair_index] || unwrapped < 0 || unwrapped > 6'sd12
-                || entry_best_length < MIN_WINDOW)
+                || work_best_length < MIN_WINDOW)
                 choose_failed <= 1'b1;
         end
     end
