@@ -497,9 +497,14 @@ module top (
 
     wire         ta_confirm_valid;
     wire [8:0]   ta_confirm_user;
+    wire [7:0]   ta_confirm_sequence;
     wire [15:0]  ta_confirm_slot;
     wire         ta_cancel_valid;
     wire [8:0]   ta_cancel_user;
+    wire [7:0]   ta_cancel_sequence;
+    wire         map_confirm_valid;
+    wire [8:0]   map_confirm_user;
+    wire [15:0]  map_confirm_slot;
     wire         user_release_valid;
     wire [8:0]   user_release_user;
     wire         upd_valid;
@@ -540,9 +545,9 @@ module top (
         .slot               (slot),
         .slot_start         (slot_start),
         .period_count       (period_count),
-        .ta_confirm_valid   (ta_confirm_valid),
-        .ta_confirm_user    (ta_confirm_user),
-        .ta_confirm_slot    (ta_confirm_slot),
+        .ta_confirm_valid   (map_confirm_valid),
+        .ta_confirm_user    (map_confirm_user),
+        .ta_confirm_slot    (map_confirm_slot),
         .ta_cancel_valid    (ta_cancel_valid),
         .ta_cancel_user     (ta_cancel_user),
         .user_release_valid (user_release_valid),
@@ -567,9 +572,12 @@ module top (
     wire [35:0]  emit_value;
     wire         emit_batch_end;
 
+    wire         acc_ready;
+
     profile_acc u_profile_acc (
         .clk            (clk_proc),
         .rst            (rst_proc),
+        .acc_ready      (acc_ready),
         .upd_valid      (upd_valid),
         .upd_user       (upd_user),
         .upd_block      (upd_block),
@@ -586,8 +594,13 @@ module top (
     );
 
     wire         est_valid;
+    wire         est_ready;
     wire [255:0] est_data;
+    wire [5:0]   est_target;
+    wire         est_overrun;
 
+    // window_map exports neither the narrowest pilot width nor the target bin,
+    // so the estimator takes its widest noise guard and the middle bin.
     estimator u_estimator (
         .clk            (clk_proc),
         .rst            (rst_proc),
@@ -599,8 +612,13 @@ module top (
         .meta_valid     (meta_valid),
         .meta_row       (meta_row),
         .meta_data      (meta_data),
+        .meta_n_min     (11'd0),
+        .meta_target    (6'd32),
         .est_valid      (est_valid),
-        .est_data       (est_data)
+        .est_ready      (est_ready),
+        .est_data       (est_data),
+        .est_target     (est_target),
+        .est_overrun    (est_overrun)
     );
 
     // =========================================================================
@@ -609,20 +627,30 @@ module top (
 
     wire         report_valid;
     wire [255:0] report_data;
+    wire [1:0]   loop_count_inc;
 
     ta_loop u_ta_loop (
-        .clk              (clk_proc),
-        .rst              (rst_proc),
-        .slot             (slot),
-        .est_valid        (est_valid),
-        .est_data         (est_data),
-        .ta_confirm_valid (ta_confirm_valid),
-        .ta_confirm_user  (ta_confirm_user),
-        .ta_confirm_slot  (ta_confirm_slot),
-        .ta_cancel_valid  (ta_cancel_valid),
-        .ta_cancel_user   (ta_cancel_user),
-        .report_valid     (report_valid),
-        .report_data      (report_data)
+        .clk                 (clk_proc),
+        .rst                 (rst_proc),
+        .est_valid           (est_valid),
+        .est_ready           (est_ready),
+        .est_data            (est_data),
+        .est_target          (est_target),
+        .ta_confirm_valid    (ta_confirm_valid),
+        .ta_confirm_user     (ta_confirm_user),
+        .ta_confirm_sequence (ta_confirm_sequence),
+        .ta_confirm_slot     (ta_confirm_slot),
+        .ta_cancel_valid     (ta_cancel_valid),
+        .ta_cancel_user      (ta_cancel_user),
+        .ta_cancel_sequence  (ta_cancel_sequence),
+        .user_release_valid  (user_release_valid),
+        .user_release_user   (user_release_user),
+        .map_confirm_valid   (map_confirm_valid),
+        .map_confirm_user    (map_confirm_user),
+        .map_confirm_slot    (map_confirm_slot),
+        .report_valid        (report_valid),
+        .report_data         (report_data),
+        .count_inc           (loop_count_inc)
     );
 
     // =========================================================================
@@ -673,9 +701,11 @@ module top (
         .active_bank        (active_bank),
         .ta_confirm_valid   (ta_confirm_valid),
         .ta_confirm_user    (ta_confirm_user),
+        .ta_confirm_sequence(ta_confirm_sequence),
         .ta_confirm_slot    (ta_confirm_slot),
         .ta_cancel_valid    (ta_cancel_valid),
         .ta_cancel_user     (ta_cancel_user),
+        .ta_cancel_sequence (ta_cancel_sequence),
         .user_release_valid (user_release_valid),
         .user_release_user  (user_release_user),
         .timebase_we        (timebase_we),
@@ -683,7 +713,7 @@ module top (
         .timebase_addr      (timebase_addr),
         .timebase_wdata     (timebase_wdata),
         .timebase_rdata     (timebase_rdata),
-        .count_inc          ({4'b0000, map_count_inc, align_count_inc}),
+        .count_inc          ({1'b0, loop_count_inc, est_overrun, map_count_inc, align_count_inc}),
         .report_valid       (report_valid),
         .report_data        (report_data),
         .tbl_we             (tbl_we),
@@ -714,7 +744,7 @@ module top (
 
     // Lanes run in lockstep, so only lane 0's tags are read downstream
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{timebase_re, slot_setting_q, step, link_l_state, link_r_state,
+    wire unused = ^{timebase_re, slot_setting_q, step, acc_ready, link_l_state, link_r_state,
                     link_l_data_level, link_l_trained, link_l_frame_locked,
                     link_r_data_level, link_r_trained, link_r_frame_locked,
                     pll_clkos2, pll_clkos3, pll_intlock, pll_refclk, pll_clkintfb,

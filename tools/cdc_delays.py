@@ -74,28 +74,34 @@ def main():
 
     pairs = sorted(set(worst) | set(nets))
     lines = []
-    lines.append(f"{'source':<16}{'destination':<16}{'nets':>6}{'path ns':>10}{'period ns':>11}{'margin ns':>11}  result")
+    # The limit is the faster clock's period. A Gray count or FIFO pointer must
+    # settle within it, which is tighter than the destination period alone.
+    lines.append(f"{'source':<16}{'destination':<16}{'nets':>6}{'path ns':>10}{'dest ns':>9}{'limit ns':>10}"
+                 f"{'margin ns':>11}  result")
     failures = 0
     for pair in pairs:
         if pair not in worst:
             print(f"cdc_delays: FAIL: crossing {pair[0]} -> {pair[1]} has nets but no timed path")
             return 1
-        if pair[1] not in period:
-            print(f"cdc_delays: FAIL: no period for destination clock {pair[1]}")
-            return 1
+        for clock in pair:
+            if clock not in period:
+                print(f"cdc_delays: FAIL: no period for clock {clock}")
+                return 1
         delay, start, end = worst[pair]
         count = nets.get(pair, [0])[0]
-        margin = period[pair[1]] - delay
+        limit = min(period[pair[0]], period[pair[1]])
+        margin = limit - delay
         result = "PASS" if margin > 0 else "FAIL"
         failures += result == "FAIL"
-        lines.append(f"{pair[0]:<16}{pair[1]:<16}{count:>6}{delay:>10.2f}{period[pair[1]]:>11.2f}{margin:>11.2f}  {result}")
+        lines.append(f"{pair[0]:<16}{pair[1]:<16}{count:>6}{delay:>10.2f}{period[pair[1]]:>9.2f}{limit:>10.2f}"
+                     f"{margin:>11.2f}  {result}")
         lines.append(f"    worst path {start} -> {end}")
         if pair in nets:
             lines.append(f"    worst last net {nets[pair][1]:.2f} ns, {nets[pair][2]}")
         for item in sorted(unregistered.get(pair, ())):
             lines.append(f"    logic, not a register, drives {item}")
     hazards = sum(len(items) for items in unregistered.values())
-    lines.append(f"{len(pairs)} crossings, {failures} over the destination period, "
+    lines.append(f"{len(pairs)} crossings, {failures} over their limit, "
                  f"{hazards} crossing nets driven by logic")
     text = "\n".join(lines) + "\n"
     if args.out:
