@@ -139,6 +139,7 @@ centre tap with the expected rotation, and otherwise starts again.
 
 The window search visits the pairs one at a time after each tap, with each
 pair's state in LUT RAM, so a tap takes 26 cycles more than its observation.
+The centre of each pair is chosen in the same way, two cycles per pair.
 The settings are given below.
 
 ===================  =======  ==================================================
@@ -327,12 +328,12 @@ part is not included, because DELAYF and IDDRX2F must sit at pins.
 =====  ===============  ===============  ============  ==========  =========
 Seed   link_clk (MHz)   clk_proc (MHz)   LUTs (COMB)   Registers   DP16KD
 =====  ===============  ===============  ============  ==========  =========
-1      144.6            178.3            3,818         2,004       12
-2      140.8            171.5            3,818         2,004       12
-3      140.8            171.9            3,818         2,004       12
-4      145.4            187.2            3,818         2,004       12
+1      147.9            190.5            3,861         2,004       12
+2      147.6            207.5            3,861         2,004       12
+3      147.3            175.0            3,861         2,004       12
+4      140.4            182.9            3,861         2,004       12
 =====  ===============  ===============  ============  ==========  =========
 
-The core uses 3,818 LUTs against the plan's estimate of 3,000 per link. The
+The core uses 3,861 LUTs against the plan's estimate of 3,000 per link. The
 deskew (per-pair observation and history) and the CRC parity trees are the
 largest parts.

@@ -1,6 +1,6 @@
 # Out-of-context timing of the link receiver core
 
-`link_rx_core` (deskew, deframer, CRC, stamp, the three FIFOs and the register target) was synthesized and placed alone on the LFE5U-85F in CABGA554 at speed grade 8, against 133 MHz on both of its clocks, a third above the 100 MHz link and proc clocks. The I/O part of `link_rx` (ECLKSYNCB, CLKDIVF and 13 DELAYF and IDDRX2F) cannot be placed out of context, because nextpnr requires DELAYF to connect straight to a top-level port, so the unit was split into `link_rx` and `link_rx_core`. `make ooc-link` runs seed 1 through the flow's `ooc` target. The commands for each seed were:
+`link_rx_core` (deskew, deframer, CRC, stamp, the three FIFOs and the register target) was synthesized and placed alone on the LFE5U-85F in CABGA554 at speed grade 8, against 133 MHz on both of its clocks, a third above the 100 MHz link and proc clocks. The I/O part of `link_rx` (ECLKSYNCB, CLKDIVF and 13 DELAYF and IDDRX2F) cannot be placed out of context, because nextpnr requires DELAYF to connect straight to a top-level port, so the unit was split into `link_rx` and `link_rx_core`. The four seeds below were run with these commands each:
 
 ```
 yosys -q -p "read_verilog rtl/link_rx_core.v rtl/link_deskew.v rtl/link_deframer.v rtl/link_crc32.v \
@@ -10,34 +10,34 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json core.json --out-of-contex
     --seed <seed> --report report.json --detailed-timing-report
 ```
 
-Yosys 0.69 and nextpnr 0.11.1 were used, with the default placer. No allow-fail option was given, so a run below 133 MHz returns an error.
+Yosys 0.69 and nextpnr 0.11.1 were used, with the default placer. No allow-fail option was given, so a run below 133 MHz returns an error. `make ooc-link` runs the same core through the flow's `ooc` target, which reads every file in rtl/ and uses the static placer.
 
 ## 1 Results
 
-Every seed at commit c4e0eeb meets 133 MHz on both clocks. Fmax is in MHz after routing, and the cell counts are from nextpnr after packing.
+Every seed at commit 28ea423 meets 133 MHz on both clocks. Fmax is in MHz after routing, and the cell counts are from nextpnr after packing.
 
 | Seed | link_clk | clk_proc | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---:|---:|---:|---:|---:|---:|---:|
-| 1 | 144.6 | 178.3 | 3,818 | 2,004 | 47 | 12 |
-| 2 | 140.8 | 171.5 | 3,818 | 2,004 | 47 | 12 |
-| 3 | 140.8 | 171.9 | 3,818 | 2,004 | 47 | 12 |
-| 4 | 145.4 | 187.2 | 3,818 | 2,004 | 47 | 12 |
+| 1 | 147.9 | 190.5 | 3,861 | 2,004 | 47 | 12 |
+| 2 | 147.6 | 207.5 | 3,861 | 2,004 | 47 | 12 |
+| 3 | 147.3 | 175.0 | 3,861 | 2,004 | 47 | 12 |
+| 4 | 140.4 | 182.9 | 3,861 | 2,004 | 47 | 12 |
+| `make ooc-link`, static placer | 137.7 | 222.2 | 3,831 | 2,004 | | 12 |
 
-The worst link path of seed 1 now runs from the stored header word through the header checks into the reset of a counter strobe, and the worst proc path from the read pointer into the block RAM clock enable:
+The lines of the flow target read:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source deframer.header_word_TRELLIS_FF_Q_42.Q
-Info:      setup  0.29  6.92 Source deframer.pilot_symbol_TRELLIS_FF_Q.LSR
-Info: 1.94 ns logic, 4.97 ns routing
-Info: Max frequency for clock 'link_clk': 144.57 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock 'clk_proc': 178.32 MHz (PASS at 133.00 MHz)
+Fmax (MHz)
+  clock                 achieved    target  result
+  clk_proc                222.22    133.00  PASS
+  link_clk                137.72    133.00  PASS
 ```
 
 ## 2 Cause and fix
 
 The first version reached 102.2 MHz on the link clock. Its CRC update was written as the bit-serial loop over 48 bits, which yosys mapped to about ten LUT levels. The update is linear, so each output bit was rewritten as a parity of fixed input bits, with the masks computed by a constant function from the same loop. A random test of 2,000 words matched the loop. The next limits were the FIFO fill state (a pointer subtraction feeding the deframer's room check), the reset hold of the FIFO as a six-input OR in front of every ready, the window comparison of the deskew in the same cycle as the run update, and the Gray-to-binary conversion as a ripple chain. The fill state and full flag are now registered after the current push, the room check is made at header word 0 from the incoming N, the hold is one register, the window comparison has its own cycle, and each binary bit is a parity of the Gray bits above it.
 
-The core then used 4,756 LUTs against the plan's estimate of 3,000 per link. The per-pair window search of the deskew was moved into LUT RAM with one shared datapath that visits the pairs after each tap, and the 13-way bit-alignment multiplexer was replaced by a shift in four stages, which saved about 900 LUTs. That change cost seed 1 its margin (131.9 MHz), through a 12-bit comparison of the word count in the deframer, and registering that comparison restored it.
+The core then used 4,756 LUTs against the plan's estimate of 3,000 per link. The per-pair window search of the deskew was moved into LUT RAM with one shared datapath that visits the pairs after each tap, and the 13-way bit-alignment multiplexer was replaced by a shift in four stages, which saved about 900 LUTs. That change cost seed 1 its margin (131.9 MHz), through a 12-bit comparison of the word count in the deframer, and registering that comparison restored it. The flow's own target, with the static placer, then missed at 130.0 MHz on a path from the window-state LUT RAM through the offset arithmetic of the centre choice. That choice now reads the entry in one cycle and computes in the next.
 
 | Commit or step | link_clk (seed 1) | clk_proc (seed 1) | LUT4 before packing | Registers |
 |---|---:|---:|---:|---:|
@@ -50,7 +50,9 @@ The core then used 4,756 LUTs against the plan's estimate of 3,000 per link. The
 | Staged bit-alignment shift | 131.9 (fail) | 182.8 | 2,779 + 287 CCU2C (3,853 COMB) | 2,001 |
 | 632dd58 registered body-complete flag | 147.9 | 183.5 | 3,875 COMB | 2,001 |
 | c4e0eeb registered link_up and clock_running | 144.6 | 178.3 | 3,818 COMB | 2,004 |
+| same, `make ooc-link` with the static placer | 130.0 (fail) | 197.9 | 3,851 COMB | 2,004 |
+| 28ea423 centre choice in two cycles per pair | 147.9 | 190.5 | 3,861 COMB | 2,004 |
 
 ## 3 Not met or not checked
 
-The core still uses 3,818 LUTs, 27 % above the plan's estimate of 3,000 per link. The deskew (parallel observation and the four-word history of every pair) and the CRC trees are the largest parts. Hold time was not analysed, because nextpnr 0.11 reports setup only. The I/O part, the edge clock and the IDDRX2F to fabric transfer were not timed here and are covered only in the full-design run. The crossing paths inside the core were timed by nextpnr as ordinary paths between the two clocks, and the crossing bounds of the specification were not checked on this run.
+The core still uses 3,861 LUTs, 29 % above the plan's estimate of 3,000 per link. The deskew (parallel observation and the four-word history of every pair) and the CRC trees are the largest parts. Hold time was not analysed, because nextpnr 0.11 reports setup only. The I/O part, the edge clock and the IDDRX2F to fabric transfer were not timed here and are covered only in the full-design run. The crossing paths inside the core were timed by nextpnr as ordinary paths between the two clocks, and the crossing bounds of the specification were not checked on this run.
