@@ -1,0 +1,390 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_est.py  Estimator and timing loop unit test against the model
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import ta_loop  # noqa: E402
+from model.estimator import estimate  # noqa: E402
+from model.kernel import TAPER, power_kernel  # noqa: E402
+from model.report import LAYOUT, make_report, pack, unpack  # noqa: E402
+from model.window_map import RowMeta  # noqa: E402
+
+FULL = (1 << 36) - 1
+WINDOW_ORDER = [int("{:04b}".format(w)[::-1], 2) for w in range(16)]
+START = 600             # reset and the loop's clearing sweep
+BATCH_BUDGET = 2048     # cycles from a batch end to its last estimate
+NO_LOOP = ta_loop.LoopOutput(False, False, False, 0, 0, 0)
+
+
+def bitrev(value, bits):
+    return int("{:0{}b}".format(value, bits)[::-1], 2)
+
+
+# ---- row contents ------------------------------------------------------------------
+
+def kernel_row(rng, width, delay, peak, floor):
+    offsets = np.arange(64) - delay
+    values = peak * power_kernel(width, offsets, TAPER)
+    values = values + floor * rng.exponential(1.0, 64)
+    return [min(FULL, int(v)) for v in np.round(values)]
+
+
+def row_values(rng, shape, width):
+    """One row of 64 accumulated bins for a named shape."""
+    if shape == "zero":
+        return [0] * 64
+    if shape == "flat":
+        return [int(rng.integers(0, 1 << 30))] * 64
+    if shape == "saturated":
+        values = kernel_row(rng, width, rng.uniform(10, 54), 2.0 ** 37, 2.0 ** 28)
+        return [min(FULL, v) for v in values]
+    if shape == "full":
+        return [FULL] * 64
+    if shape == "uniform":
+        return [int(v) for v in rng.integers(0, 1 << 36, 64)]
+    if shape == "small":
+        return [int(v) for v in rng.integers(0, 4, 64)]
+    if shape == "edge0":
+        return kernel_row(rng, width, rng.uniform(-0.4, 0.4), 2.0 ** 33, 2.0 ** 26)
+    if shape == "edge63":
+        return kernel_row(rng, width, rng.uniform(62.6, 63.4), 2.0 ** 33, 2.0 ** 26)
+    if shape == "ties":
+        values = [int(v) for v in rng.integers(0, 1 << 20, 64)]
+        top = 1 << 30
+        for k in rng.choice(64, 3, replace=False):
+            values[int(k)] = top
+        return values
+    if shape == "noise":
+        return [int(v) for v in np.round(2.0 ** 24 * rng.exponential(1.0, 64))]
+    # kernel at a fractional delay with an SNR drawn over a wide range
+    snr = 10 ** rng.uniform(-1.0, 3.0)
+    floor = 2.0 ** rng.uniform(8, 30)
+    return kernel_row(rng, width, rng.uniform(0, 63), floor * snr * 64, floor)
+
+
+def period(rng, style):
+    """Pilot symbols (antennas, N) of one period."""
+    count = int(rng.integers(1, 17))
+    if style == "empty":
+        return []
+    if style == "narrow":
+        widths = [int(rng.integers(12, 128))]
+    elif style == "wide":
+        widths = [int(rng.integers(768, 1025))]
+    elif style == "mixed":
+        widths = [int(rng.integers(24, 100)), int(rng.integers(400, 1025))]
+    else:
+        widths = [int(rng.integers(1, 1025)) for _ in range(3)]
+    return [(8 if rng.random() < 0.8 else 4, widths[int(rng.integers(0, len(widths)))])
+            for _ in range(count)]
+
+
+def make_meta(rng, user, symbols_list, restarted=False, slot=None):
+    sum_an = sum(a * n for a, n in symbols_list)
+    sum_an2 = sum(a * n * n for a, n in symbols_list)
+    latency = [int(rng.integers(0, 65536)) for _ in symbols_list]
+    return RowMeta(
+        user=user,
+        reason=int(rng.integers(0, 4)),
+        shift=int(rng.integers(0, 16)),
+        slot=int(rng.integers(0, 65536)) if slot is None else slot,
+        sum_an=sum_an,
+        sum_an2=sum_an2,
+        symbols=len(symbols_list),
+        slots=int(rng.integers(1, 17)),
+        reduced=any(a == 4 for a, _ in symbols_list),
+        holdover=bool(rng.random() < 0.2),
+        restarted=restarted,
+        saturated=bool(rng.random() < 0.1),
+        latency_sum=sum(latency),
+        win_offset=int(rng.integers(0, 65536)),
+        n_min=min((n for _, n in symbols_list), default=0),
+    )
+
+
+def meta_word(meta):
+    fields = [(meta.user, 9), (meta.reason, 3), (meta.shift, 4), (meta.slot, 16),
+              (meta.sum_an, 24), (meta.sum_an2, 34), (meta.symbols, 11), (meta.slots, 5),
+              ((int(meta.saturated) << 3) | (int(meta.restarted) << 2)
+               | (int(meta.holdover) << 1) | int(meta.reduced), 4),
+              (meta.latency_sum, 27), (meta.win_offset & 0xFFFF, 16)]
+    word = 0
+    for value, bits in fields:
+        assert 0 <= value < (1 << bits), (value, bits)
+        word = (word << bits) | value
+    return word
+
+
+# ---- scenario ----------------------------------------------------------------------
+
+class Scenario:
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.events = []            # (cycle, order, text)
+        self.expect_est = []        # (batch, hex, target)
+        self.expect_rep = []
+        self.expect_cnt = []        # (kind bits)
+        self.expect_map = []        # (user, slot)
+        self.batch_ends = []
+        self.states = ta_loop.new_states()
+        self.cycle = START
+        self.batches = 0
+
+    def event(self, cycle, text, order=1):
+        self.events.append((cycle, order, text))
+
+    def batch(self, rows, order="burst", period_cycles=1024):
+        """rows: {row: (values, meta, target)}; emits at cycle offsets of the order."""
+        base = self.cycle
+        last = base
+        if order == "burst":
+            for row, (values, _, _) in rows.items():
+                for block in range(64):
+                    t = (bitrev(block, 6) << 4) | bitrev(row, 4)
+                    self.event(base + t, "E %d %d %x" % (row, block, values[block]))
+                    last = max(last, base + t)
+        else:
+            t = 0
+            for row in sorted(rows, key=lambda _: self.rng.random()):
+                blocks = list(range(64))
+                if order == "shuffled":
+                    self.rng.shuffle(blocks)
+                for block in blocks:
+                    self.event(base + t, "E %d %d %x" % (row, block, rows[row][0][block]))
+                    t += 1
+            last = base + t - 1
+
+        # metadata in the last cycles before the batch end, some beside emits
+        end = max(last + 1, base + 64)
+        meta_rows = sorted(rows, key=lambda _: self.rng.random())
+        first_meta = end - len(meta_rows) - int(self.rng.integers(0, 8))
+        for k, row in enumerate(meta_rows):
+            _, meta, target = rows[row]
+            self.event(first_meta + k, "M %d %x %d %d" % (row, meta_word(meta), meta.n_min, target),
+                       order=0)
+        self.event(end, "B")
+        self.batch_ends.append(end)
+
+        # model
+        for row in WINDOW_ORDER:
+            if row not in rows:
+                continue
+            values, meta, target = rows[row]
+            result = estimate(values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
+                              n_min=meta.n_min)
+            self.expect_est.append((self.batches, pack(make_report(meta, result, NO_LOOP)).hex(),
+                                    target))
+            self.states[meta.user], output = ta_loop.on_report(
+                self.states[meta.user], result.delay, result.sinr, result.detected, target,
+                meta.slot, restarted=meta.restarted)
+            self.expect_rep.append(pack(make_report(meta, result, output)).hex())
+        self.batches += 1
+        self.cycle = max(base + period_cycles, end + 1)
+
+    def quiet(self, cycles=2500):
+        self.cycle += cycles
+
+    def confirm(self, user, sequence, slot):
+        state = self.states[user]
+        if ta_loop.matches(state, sequence):
+            self.expect_map.append((user, slot))
+        else:
+            self.expect_cnt.append(1)
+        self.states[user] = ta_loop.on_confirm(state, slot, sequence)
+        self.event(self.cycle, "C %d %d %d" % (user, sequence, slot))
+        self.cycle += 40
+
+    def cancel(self, user, sequence):
+        state = self.states[user]
+        if not ta_loop.matches(state, sequence):
+            self.expect_cnt.append(2)
+        self.states[user] = ta_loop.on_cancel(state, sequence)
+        self.event(self.cycle, "X %d %d" % (user, sequence))
+        self.cycle += 40
+
+    def release(self, user):
+        self.states[user] = ta_loop.on_release(self.states[user])
+        self.event(self.cycle, "R %d" % user)
+        self.cycle += 40
+
+    def text(self):
+        self.event(self.cycle + 4000, "W", order=2)
+        self.events.sort(key=lambda item: (item[0], item[1]))
+        return "\n".join("%s %d%s" % (text.split()[0], cycle,
+                                      "" if len(text.split()) == 1 else " " + text.split(" ", 1)[1])
+                         for cycle, _, text in self.events) + "\n"
+
+
+# ---- cases -------------------------------------------------------------------------
+
+SHAPES = ["kernel", "kernel", "kernel", "zero", "flat", "saturated", "full", "uniform", "small",
+          "edge0", "edge63", "ties", "noise"]
+STYLES = ["narrow", "wide", "mixed", "any", "any"]
+WIDTH_OF = {"narrow": 64, "wide": 1024, "mixed": 72, "any": 512, "empty": 512}
+
+
+def random_rows(scenario, count, shapes=SHAPES, styles=STYLES):
+    rng = scenario.rng
+    rows = {}
+    users = rng.choice(512, count, replace=False)
+    for k, row in enumerate(rng.choice(16, count, replace=False)):
+        style = styles[int(rng.integers(0, len(styles)))]
+        symbols = period(rng, style)
+        shape = shapes[int(rng.integers(0, len(shapes)))]
+        values = row_values(rng, shape, WIDTH_OF[style] if not symbols else min(n for _, n in symbols))
+        rows[int(row)] = (values, make_meta(rng, int(users[k]), symbols), int(rng.integers(0, 64)))
+    return rows
+
+
+def build(seed, planted=False):
+    scenario = Scenario(seed)
+    rng = scenario.rng
+
+    # every edge shape once, full batches of 16
+    for shape in SHAPES + ["empty"]:
+        style = "empty" if shape == "empty" else "any"
+        rows = random_rows(scenario, 16, shapes=[shape if shape != "empty" else "kernel"],
+                           styles=[style])
+        scenario.batch(rows, order="burst", period_cycles=1024)
+    scenario.quiet()
+
+    # random batches, random sizes and orders, at the lane limit and faster
+    for k in range(40):
+        count = int(rng.integers(1, 17))
+        order = ["burst", "rows", "shuffled"][k % 3]
+        spacing = 1024 if order == "burst" else max(64 * count + 40, 1024)
+        scenario.batch(random_rows(scenario, count), order=order, period_cycles=spacing)
+    scenario.quiet()
+
+    # single-row flushes back to back
+    for _ in range(12):
+        scenario.batch(random_rows(scenario, 1), order="rows", period_cycles=100)
+    scenario.quiet()
+
+    # timing loop: a few users with offset delays, confirmations and cancels
+    loop_users = [3, 77, 200, 511, 300]
+    offsets = {3: 2.6, 77: -3.3, 200: 1.4, 511: 0.2, 300: -6.0}
+    restart_next = set()
+    slot = 100
+    for round_index in range(14):
+        rows = {}
+        free_rows = list(rng.permutation(16))
+        for user in loop_users:
+            target = 20 + (user % 24)
+            symbols = [(8, 1024)] * 4
+            values = kernel_row(rng, 1024, target + offsets[user], 2.0 ** 32, 2.0 ** 22)
+            meta = make_meta(rng, user, symbols, restarted=user in restart_next, slot=slot)
+            rows[int(free_rows.pop())] = (values, meta, target)
+        restart_next = set()
+        scenario.batch(rows, order="burst", period_cycles=1024)
+        scenario.quiet()
+        slot += 2
+
+        # host reacts to the model's proposals
+        for user in loop_users:
+            state = scenario.states[user]
+            if not state.pending:
+                continue
+            choice = (round_index + user) % 5
+            if choice == 0:
+                scenario.cancel(user, state.sequence)
+            elif choice == 1:
+                scenario.confirm(user, (state.sequence + 1) & 0xFF, slot + 1)
+            elif choice == 2:
+                scenario.cancel(user, state.sequence ^ 0x40)
+            else:
+                scenario.confirm(user, state.sequence, slot + 1)
+                scenario.confirm(user, state.sequence, slot + 1)
+                offsets[user] -= state.step / 64.0
+                restart_next.add(user)
+        if round_index == 9:
+            scenario.release(77)
+    scenario.quiet()
+    return scenario
+
+
+# ---- run and compare ---------------------------------------------------------------
+
+def describe(expected, actual):
+    expected_fields = vars(unpack(bytes.fromhex(expected)))
+    actual_fields = vars(unpack(bytes.fromhex(actual)))
+    return ", ".join("%s %d != %d" % (name, actual_fields[name], expected_fields[name])
+                     for name in LAYOUT if expected_fields[name] != actual_fields[name])
+
+
+def compare(scenario, lines):
+    failures = []
+    est = [line.split() for line in lines if line.startswith("est ")]
+    rep = [line.split() for line in lines if line.startswith("rep ")]
+    cnt = [int(line.split()[2]) for line in lines if line.startswith("cnt ")]
+    maps = [tuple(int(v) for v in line.split()[2:]) for line in lines if line.startswith("map ")]
+    overruns = [line for line in lines if line.startswith("ovr ")]
+
+    if len(est) != len(scenario.expect_est):
+        failures.append("estimates: %d, expected %d" % (len(est), len(scenario.expect_est)))
+    worst = 0
+    for k, ((batch, data, target), line) in enumerate(zip(scenario.expect_est, est)):
+        if line[2] != data or int(line[3]) != target:
+            failures.append("estimate %d (batch %d): %s%s" % (
+                k, batch, describe(data, line[2]),
+                "" if int(line[3]) == target else ", target %s != %d" % (line[3], target)))
+        worst = max(worst, int(line[1]) - scenario.batch_ends[batch])
+    if len(rep) != len(scenario.expect_rep):
+        failures.append("reports: %d, expected %d" % (len(rep), len(scenario.expect_rep)))
+    for k, (data, line) in enumerate(zip(scenario.expect_rep, rep)):
+        if line[2] != data:
+            failures.append("report %d: %s" % (k, describe(data, line[2])))
+    if cnt != scenario.expect_cnt:
+        failures.append("ignored commands %s, expected %s" % (cnt, scenario.expect_cnt))
+    if maps != scenario.expect_map:
+        failures.append("accepted confirmations %s, expected %s" % (maps, scenario.expect_map))
+    if overruns:
+        failures.append("%d batches dropped" % len(overruns))
+    if worst > BATCH_BUDGET:
+        failures.append("a batch took %d cycles, budget %d" % (worst, BATCH_BUDGET))
+    return failures, worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    failed = False
+    for seed in args.seeds:
+        scenario = build(seed)
+        stimulus = os.path.join(args.work, "stimulus-%d.txt" % seed)
+        output = os.path.join(args.work, "output-%d.txt" % seed)
+        with open(stimulus, "w") as handle:
+            handle.write(scenario.text())
+        subprocess.run([args.binary, stimulus, output], check=True)
+        with open(output) as handle:
+            lines = handle.read().splitlines()
+        failures, worst = compare(scenario, lines)
+        print("seed %d: %d estimates, %d reports, %d host commands ignored, "
+              "longest batch %d cycles" % (seed, len(scenario.expect_est), len(scenario.expect_rep),
+                                           len(scenario.expect_cnt), worst))
+        for failure in failures[:20]:
+            print("  FAIL " + failure)
+        if len(failures) > 20:
+            print("  ... %d more" % (len(failures) - 20))
+        failed |= bool(failures)
+    print("test-est: %s" % ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
