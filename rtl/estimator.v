@@ -22,7 +22,10 @@ module estimator #(
     input  wire         meta_valid,
     input  wire [3:0]   meta_row,
     input  wire [152:0] meta_data,
+    // Only the width class of n_min (n_min >> 6) sets the guard
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [10:0]  meta_n_min,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [5:0]   meta_target,
 
     output reg          est_valid,
@@ -49,7 +52,7 @@ module estimator #(
     reg [35:0]  in_value;
     reg         record_valid;
     reg [3:0]   record_row;
-    reg [169:0] record_meta;
+    reg [163:0] record_meta;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -65,7 +68,7 @@ module estimator #(
         in_block    <= emit_block;
         in_value    <= emit_value;
         record_row  <= meta_row;
-        record_meta <= {meta_data, meta_n_min, meta_target};
+        record_meta <= {meta_data, meta_n_min[10:6], meta_target};
     end
 
     // =========================================================================
@@ -152,8 +155,8 @@ module estimator #(
     // Row metadata
     // =========================================================================
 
-    // {meta_data[152:0], n_min[10:0], target[5:0]} per {half, row}
-    reg [169:0] meta_mem [0:31];
+    // {meta_data[152:0], n_min[10:6], target[5:0]} per {half, row}
+    reg [163:0] meta_mem [0:31];
 
     always @(posedge clk)
         if (take_record)
@@ -242,7 +245,7 @@ module estimator #(
     wire [3:0] dispatch_row    = bitrev4(dispatch_count[3:0]);
     wire [15:0] next_closed    = next_half ? closed[31:16] : closed[15:0];
     wire [84:0]  dispatch_first = first_mem[{next_half, dispatch_row}];
-    wire [169:0] dispatch_meta  = meta_mem[{next_half, dispatch_row}];
+    wire [163:0] dispatch_meta  = meta_mem[{next_half, dispatch_row}];
 
     reg        prep_busy;
     wire       dispatch_take = dispatch_active && !dispatch_count[4] &&
@@ -285,24 +288,25 @@ module estimator #(
 
     reg         prep_half;
     reg [3:0]   prep_row;
-    reg [169:0] prep_meta;
+    reg [163:0] prep_meta;
     reg [84:0]  prep_first;
     reg [3:0]   prep_phase;
     reg         prep_start;
     reg         prep_done;
 
-    wire [8:0]  meta_user        = prep_meta[169:161];
-    wire [2:0]  meta_reason      = prep_meta[160:158];
-    wire [3:0]  meta_shift       = prep_meta[157:154];
-    wire [15:0] meta_slot        = prep_meta[153:138];
-    wire [23:0] meta_sum_an      = prep_meta[137:114];
-    wire [33:0] meta_sum_an2     = prep_meta[113:80];
-    wire [10:0] meta_symbols     = prep_meta[79:69];
-    wire [4:0]  meta_slots       = prep_meta[68:64];
-    wire [3:0]  meta_flags       = prep_meta[63:60];
-    wire [26:0] meta_latency_sum = prep_meta[59:33];
-    wire [15:0] meta_win_offset  = prep_meta[32:17];
-    wire [10:0] meta_n_min_field = prep_meta[16:6];
+    wire [152:0] prep_data       = prep_meta[163:11];
+    wire [8:0]  meta_user        = prep_data[152:144];
+    wire [2:0]  meta_reason      = prep_data[143:141];
+    wire [3:0]  meta_shift       = prep_data[140:137];
+    wire [15:0] meta_slot        = prep_data[136:121];
+    wire [23:0] meta_sum_an      = prep_data[120:97];
+    wire [33:0] meta_sum_an2     = prep_data[96:63];
+    wire [10:0] meta_symbols     = prep_data[62:52];
+    wire [4:0]  meta_slots       = prep_data[51:47];
+    wire [3:0]  meta_flags       = prep_data[46:43];
+    wire [26:0] meta_latency_sum = prep_data[42:16];
+    wire [15:0] meta_win_offset  = prep_data[15:0];
+    wire [4:0]  meta_n_min_class = prep_meta[10:6];
     wire [5:0]  meta_target_bin  = prep_meta[5:0];
 
     wire [35:0] prep_peak_value = prep_first[84:49];
@@ -341,14 +345,22 @@ module estimator #(
     reg [3:0]  prep_span;
     reg        prep_method;
     reg [4:0]  prep_guard;
-    reg [5:0]  prep_low, prep_high, prep_scan_low, prep_scan_high, prep_outer;
+    reg [5:0]  prep_low, prep_high, prep_outer;
+    reg [4:0]  prep_scan_low, prep_scan_high;
     reg        prep_interp;
 
-    wire [3:0] guard_class = meta_n_min_field[10] ? 4'd15 : meta_n_min_field[9:6];
+    wire [3:0] guard_class = meta_n_min_class[4] ? 4'd15 : meta_n_min_class[3:0];
+    // The guard is taken from one class word, span and method from the other
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0] class_word  = width_table[prep_class];
     wire [9:0] guard_word  = width_table[guard_class];
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0] reach       = (prep_guard > {1'b0, prep_span}) ? prep_guard : {1'b0, prep_span};
     wire [6:0] peak_wide   = {1'b0, prep_peak_bin};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] reach_low   = prep_peak_bin - {1'b0, reach};
+    wire [5:0] reach_high  = prep_peak_bin + {1'b0, reach};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         prep_start <= 1'b0;
@@ -391,8 +403,8 @@ module estimator #(
                 4'd2: begin
                     prep_low       <= (peak_wide < {2'd0, prep_guard}) ? 6'd0 : prep_peak_bin - {1'b0, prep_guard};
                     prep_high      <= (peak_wide + {2'd0, prep_guard} > 7'd63) ? 6'd63 : prep_peak_bin + {1'b0, prep_guard};
-                    prep_scan_low  <= (peak_wide < {2'd0, reach}) ? 6'd0 : prep_peak_bin - {1'b0, reach};
-                    prep_scan_high <= (peak_wide + {2'd0, reach} > 7'd63) ? 6'd63 : prep_peak_bin + {1'b0, reach};
+                    prep_scan_low  <= (peak_wide < {2'd0, reach}) ? 5'd0 : reach_low[5:1];
+                    prep_scan_high <= (peak_wide + {2'd0, reach} > 7'd63) ? 5'd31 : reach_high[5:1];
                     prep_interp    <= (peak_wide >= {3'd0, prep_span}) && (peak_wide + {3'd0, prep_span} <= 7'd63);
                     prep_phase     <= 4'd3;
                 end
@@ -474,8 +486,8 @@ module estimator #(
                 scan_outer     <= prep_outer;
                 scan_early_bin <= carry_peak_bin - {2'd0, carry_span};
                 scan_late_bin  <= carry_peak_bin + {2'd0, carry_span};
-                scan_pair      <= prep_scan_low[5:1];
-                scan_last      <= prep_scan_high[5:1];
+                scan_pair      <= prep_scan_low;
+                scan_last      <= prep_scan_high;
                 scan_inner     <= 42'd0;
             end else if (scan_running) begin
                 issue_1      <= 1'b1;
@@ -542,10 +554,10 @@ module estimator #(
 
     reg [35:0] floor_value, floor_centre, floor_late_up, floor_early_up, floor_side;
     reg [36:0] late_delta, early_delta, side_delta;
-    reg [37:0] twice_less;
+    reg [36:0] twice_less;
     reg [35:0] absolute;
     reg        floor_sign;
-    reg [37:0] vertex_half;
+    reg [36:0] vertex_half;
     reg [39:0] product_low, product_high;
     reg [36:0] ratio_den;
     reg [39:0] measure_num;
@@ -595,13 +607,13 @@ module estimator #(
                 end
                 5'd3: begin
                     side_delta <= {1'b0, floor_late_up} - {1'b0, floor_early_up};
-                    twice_less <= {1'b0, floor_centre, 1'b0} - {2'd0, floor_late_up};
+                    twice_less <= {floor_centre, 1'b0} - {1'b0, floor_late_up};
                 end
                 5'd4: begin
                     floor_sign  <= !side_delta[36];
                     absolute    <= side_delta[36] ? floor_early_up - floor_late_up : side_delta[35:0];
                     floor_side  <= side_delta[36] ? floor_early_up : floor_late_up;
-                    vertex_half <= twice_less - {2'd0, floor_early_up};
+                    vertex_half <= twice_less - {1'b0, floor_early_up};
                 end
 
                 // Measure numerator and denominator
@@ -695,8 +707,13 @@ module estimator #(
     wire        row_saturated;
     wire [5:0]  row_peak_bin;
     wire [35:0] row_peak_value;
-    wire [3:0]  row_class, row_span;
-    wire        row_method, row_interp;
+    wire [3:0]  row_class;
+    wire        row_interp;
+    // Span and method were used by the floor stage
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]  row_span;
+    wire        row_method;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign {row_user, row_reason, row_shift, row_slot, row_slots, row_symbols, row_flags,
             row_sum_an, row_win_offset, row_latency, row_n_eff, row_target, row_sum_an2,
@@ -740,28 +757,34 @@ module estimator #(
     reg [8:0]         interp_q, interp_q_reg;
     reg [9:0]         interp_low, interp_high;
     reg signed [17:0] multiplier_a, multiplier_b;
+    // Products keep their full width, the rounding drops the ends
+    /* verilator lint_off UNUSEDSIGNAL */
     reg signed [35:0] interp_product;
+    reg signed [35:0] sinr_product;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [9:0]         fraction_magnitude;
     reg signed [10:0] fraction;
     reg [15:0]        delay;
     reg [9:0]         scallop_address;
     reg [8:0]         scallop_q, scallop_q_reg;
     reg [16:0]        peak_log;
-    reg signed [18:0] ratio_part, width_part;
+    reg signed [17:0] ratio_part, width_part;
     reg signed [17:0] sinr_log;
     reg signed [17:0] sinr_constant;
-    reg signed [35:0] sinr_product;
     reg signed [23:0] sinr_wide;
     reg [15:0]        sinr;
     reg [15:0]        peak_word, floor_word;
     reg               detected, measurable;
 
     wire signed [10:0] interp_delta   = {1'b0, interp_high} - {1'b0, interp_low};
-    wire signed [16:0] fraction_step  = interp_product[24:8];
-    wire [10:0]        fraction_sum   = {1'b0, interp_low} + fraction_step[10:0];
-    wire [9:0]         fraction_abs   = fraction[10] ? 10'd0 - fraction[9:0] : fraction[9:0];
+    wire [9:0]         fraction_step  = interp_product[17:8];
+    wire [9:0]         fraction_sum   = interp_low + fraction_step;
+    // Only the scalloping index bits of the magnitude are needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]         fraction_negative = 10'd0 - fraction[9:0];
+    /* verilator lint_on UNUSEDSIGNAL */
     wire signed [17:0] delay_wide     = $signed({2'b00, row_peak_bin, 10'd0}) + {{7{fraction[10]}}, fraction};
-    wire [6:0]         scallop_index  = fraction_abs[9:3];
+    wire [6:0]         scallop_index  = fraction[10] ? fraction_negative[9:3] : fraction[9:3];
     wire [16:0]        shift_log      = {1'b0, row_shift, 12'd0} >> 2;
     wire [17:0]        peak_shifted   = {1'b0, peak_log} + {1'b0, shift_log};
     wire [16:0]        floor_shifted  = {1'b0, log_floor} + shift_log;
@@ -824,7 +847,7 @@ module estimator #(
                     multiplier_b <= {10'd0, x16[7:0]};
                 end
                 6'd7: interp_product <= multiplier_a * multiplier_b;
-                6'd8: fraction_magnitude <= fraction_sum[9:0];
+                6'd8: fraction_magnitude <= fraction_sum;
                 6'd9: fraction <= !row_interp ? 11'sd0 :
                                   report_sign ? $signed({1'b0, fraction_magnitude}) :
                                                 -$signed({1'b0, fraction_magnitude});
@@ -838,8 +861,8 @@ module estimator #(
 
                 // SINR in the log domain
                 6'd14: begin
-                    ratio_part    <= $signed({2'b00, peak_log}) - $signed({3'b000, log_floor});
-                    width_part    <= $signed({3'b000, log_an}) - $signed({3'b000, log_an2}) + 19'sd599;
+                    ratio_part    <= $signed({1'b0, peak_log}) - $signed({2'b00, log_floor});
+                    width_part    <= $signed({2'b00, log_an}) - $signed({2'b00, log_an2}) + 18'sd599;
                     peak_word     <= (report_centre == 36'd0) ? 16'd0 : peak_shifted[17:16] != 2'b00 ? 16'hFFFF : peak_shifted[15:0];
                     floor_word    <= (report_floor == 36'd0) ? 16'd0 : floor_shifted[16] ? 16'hFFFF : floor_shifted[15:0];
                     measurable    <= (row_sum_an != 24'd0) && (report_centre != 36'd0);
@@ -847,7 +870,7 @@ module estimator #(
                                      ({1'b0, log_peak} >= {1'b0, log_floor} + 17'd2048);
                 end
                 6'd15: begin
-                    sinr_log      <= ratio_part[17:0] + width_part[17:0];
+                    sinr_log      <= ratio_part + width_part;
                     sinr_constant <= 18'sd3083;
                 end
                 6'd16: sinr_product <= sinr_log * sinr_constant;
