@@ -136,6 +136,8 @@ class Scenario:
         self.expect_cnt = []        # (kind bits)
         self.expect_map = []        # (user, slot)
         self.batch_ends = []
+        self.overruns = 0
+        self.resets = []            # (cycle, estimates before, reports before)
         self.states = ta_loop.new_states()
         self.cycle = START
         self.batches = 0
@@ -143,8 +145,11 @@ class Scenario:
     def event(self, cycle, text, order=1):
         self.events.append((cycle, order, text))
 
-    def batch(self, rows, order="burst", period_cycles=1024):
-        """rows: {row: (values, meta, target)}; emits at cycle offsets of the order."""
+    def batch(self, rows, order="burst", period_cycles=1024, dropped=False):
+        """rows: {row: (values, meta, target)}; emits at cycle offsets of the order.
+
+        A dropped batch finds no free staging half and must give no reports.
+        """
         base = self.cycle
         last = base
         if order == "burst":
@@ -174,6 +179,11 @@ class Scenario:
                        order=0)
         self.event(end, "B")
         self.batch_ends.append(end)
+        self.cycle = max(base + period_cycles, end + 1)
+        if dropped:
+            self.overruns += 1
+            self.batches += 1
+            return
 
         # model
         for row in WINDOW_ORDER:
@@ -189,7 +199,14 @@ class Scenario:
                 meta.slot, restarted=meta.restarted)
             self.expect_rep.append(pack(make_report(meta, result, output)).hex())
         self.batches += 1
-        self.cycle = max(base + period_cycles, end + 1)
+
+    def reset(self, after, length=3):
+        """Reset while the last batch is estimated; only a prefix of it may leave."""
+        when = self.batch_ends[-1] + after
+        self.event(when, "S %d" % length)
+        self.resets.append((when, len(self.expect_est), len(self.expect_rep), self.batches - 1))
+        self.states = ta_loop.new_states()
+        self.cycle = when + length
 
     def quiet(self, cycles=2500):
         self.cycle += cycles
@@ -310,6 +327,26 @@ def build(seed, planted=False):
         if round_index == 9:
             scenario.release(77)
     scenario.quiet()
+
+    # a third batch while both halves are held is dropped whole
+    scenario.batch(random_rows(scenario, 16), order="burst", period_cycles=1024)
+    scenario.batch(random_rows(scenario, 1), order="rows", period_cycles=66)
+    scenario.batch(random_rows(scenario, 2), order="rows", period_cycles=130, dropped=True)
+    scenario.quiet()
+    scenario.batch(random_rows(scenario, 5), order="burst", period_cycles=1024)
+    scenario.quiet()
+
+    # reset while a batch is estimated, then data and a command in the first cycle after it
+    scenario.batch(random_rows(scenario, 16), order="burst", period_cycles=1024)
+    scenario.reset(after=300)
+    scenario.batch(random_rows(scenario, 16), order="burst", period_cycles=1024)
+    scenario.cycle = scenario.resets[-1][0] + 3
+    scenario.cancel(5, 0)
+    scenario.quiet()
+    scenario.batch(random_rows(scenario, 16), order="burst", period_cycles=1024)
+    scenario.reset(after=5, length=1)
+    scenario.batch(random_rows(scenario, 8), order="rows", period_cycles=1024)
+    scenario.quiet()
     return scenario
 
 
@@ -322,34 +359,62 @@ def describe(expected, actual):
                      for name in LAYOUT if expected_fields[name] != actual_fields[name])
 
 
+def split(items, bounds):
+    """Items in segments between reset cycles; items are (cycle, ...) tuples."""
+    segments = [[] for _ in range(len(bounds) + 1)]
+    for item in items:
+        segments[sum(1 for bound in bounds if item[0] >= bound)].append(item)
+    return segments
+
+
 def compare(scenario, lines):
     failures = []
-    est = [line.split() for line in lines if line.startswith("est ")]
-    rep = [line.split() for line in lines if line.startswith("rep ")]
+    est = [(int(line.split()[1]), line.split()[2], int(line.split()[3]))
+           for line in lines if line.startswith("est ")]
+    rep = [(int(line.split()[1]), line.split()[2]) for line in lines if line.startswith("rep ")]
     cnt = [int(line.split()[2]) for line in lines if line.startswith("cnt ")]
     maps = [tuple(int(v) for v in line.split()[2:]) for line in lines if line.startswith("map ")]
     overruns = [line for line in lines if line.startswith("ovr ")]
 
-    if len(est) != len(scenario.expect_est):
-        failures.append("estimates: %d, expected %d" % (len(est), len(scenario.expect_est)))
+    # Each reset may cut the estimates and reports of the batch it interrupts
+    bounds = [when for when, _, _, _ in scenario.resets]
+    est_cuts = [0] + [count for _, count, _, _ in scenario.resets] + [len(scenario.expect_est)]
+    rep_cuts = [0] + [count for _, _, count, _ in scenario.resets] + [len(scenario.expect_rep)]
     worst = 0
-    for k, ((batch, data, target), line) in enumerate(zip(scenario.expect_est, est)):
-        if line[2] != data or int(line[3]) != target:
-            failures.append("estimate %d (batch %d): %s%s" % (
-                k, batch, describe(data, line[2]),
-                "" if int(line[3]) == target else ", target %s != %d" % (line[3], target)))
-        worst = max(worst, int(line[1]) - scenario.batch_ends[batch])
-    if len(rep) != len(scenario.expect_rep):
-        failures.append("reports: %d, expected %d" % (len(rep), len(scenario.expect_rep)))
-    for k, (data, line) in enumerate(zip(scenario.expect_rep, rep)):
-        if line[2] != data:
-            failures.append("report %d: %s" % (k, describe(data, line[2])))
+    for segment, (got_est, got_rep) in enumerate(zip(split(est, bounds), split(rep, bounds))):
+        want_est = scenario.expect_est[est_cuts[segment]:est_cuts[segment + 1]]
+        want_rep = scenario.expect_rep[rep_cuts[segment]:rep_cuts[segment + 1]]
+        cut = segment < len(bounds)
+        if cut:
+            batch = scenario.resets[segment][3]
+            keep = sum(1 for item in want_est if item[0] < batch)
+            if not keep <= len(got_est) <= len(want_est):
+                failures.append("segment %d: %d estimates, expected %d to %d"
+                                % (segment, len(got_est), keep, len(want_est)))
+            want_est = want_est[:len(got_est)]
+            want_rep = want_rep[:len(got_rep)]
+        elif len(got_est) != len(want_est):
+            failures.append("segment %d: %d estimates, expected %d"
+                            % (segment, len(got_est), len(want_est)))
+        if len(got_rep) != len(got_est) and not cut:
+            failures.append("segment %d: %d reports for %d estimates"
+                            % (segment, len(got_rep), len(got_est)))
+        for k, ((batch, data, target), line) in enumerate(zip(want_est, got_est)):
+            if line[1] != data or line[2] != target:
+                failures.append("estimate %d (batch %d): %s%s" % (
+                    k + est_cuts[segment], batch, describe(data, line[1]),
+                    "" if line[2] == target else ", target %d != %d" % (line[2], target)))
+            worst = max(worst, line[0] - scenario.batch_ends[batch])
+        for k, (data, line) in enumerate(zip(want_rep, got_rep)):
+            if line[1] != data:
+                failures.append("report %d: %s" % (k + rep_cuts[segment], describe(data, line[1])))
+
     if cnt != scenario.expect_cnt:
         failures.append("ignored commands %s, expected %s" % (cnt, scenario.expect_cnt))
     if maps != scenario.expect_map:
         failures.append("accepted confirmations %s, expected %s" % (maps, scenario.expect_map))
-    if overruns:
-        failures.append("%d batches dropped" % len(overruns))
+    if len(overruns) != scenario.overruns:
+        failures.append("%d batches dropped, expected %d" % (len(overruns), scenario.overruns))
     if worst > BATCH_BUDGET:
         failures.append("a batch took %d cycles, budget %d" % (worst, BATCH_BUDGET))
     return failures, worst
