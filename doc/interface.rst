@@ -268,13 +268,42 @@ not counted there.
 3.6 Timing Confirmations
 ========================
 
-The host answers a timing proposal in a report with a register request. A
-write to TA_CONFIRM gives the user and the slot at which the command takes
-effect, a write to TA_CANCEL withdraws the proposal, and a write to
-USER_RELEASE ends the user's period with a release report and clears its loop
-state. Each write reaches the processing units as a single-cycle strobe with
-its data, in the order of the request entries. Their effect on the loop state
-is given in the specification, section "Timing Loop Arithmetic".
+The host answers a timing proposal in a report with two register writes, which
+it places in one request because entries run in order. TA_CONFIRM_SLOT is
+written first with the effective slot. The write to TA_CONFIRM then carries the
+user and the proposal sequence from word 4 of the report, and it is the write
+that acts. It reaches the timing loop as a single-cycle strobe with the user,
+the sequence and the slot held in TA_CONFIRM_SLOT. TA_CONFIRM_SLOT keeps its
+value until it is written again or proc is reset, so several confirmations for
+one slot need only one slot write. A write to TA_CANCEL carries the user and the
+sequence of the proposal it withdraws. A write to USER_RELEASE ends the user's
+period with a release report and clears its loop state. The strobes reach the
+processing units in the order of the request entries.
+
+The outcome of a confirmation or cancellation depends on the loop state of the
+user when the strobe arrives, as listed below. The loop arithmetic is given in
+the specification, section "Timing Loop Arithmetic".
+
+.. table:: Outcome of TA_CONFIRM and TA_CANCEL
+
+   ==========================  ====================================================
+   Case                        Outcome
+   ==========================  ====================================================
+   TA_CONFIRM, the sequence    Pending is cleared and the command awaits its slot.
+   equals the user's pending   The user's period restarts at its first update in a
+   proposal                    slot at or after the effective slot, the report of
+                               that period has flag 6, and the loop subtracts the
+                               step with that report and sets flag 7.
+   TA_CONFIRM whose effective  Accepted as above. The slot has already begun, so
+   slot has already begun      the period restarts at the user's next update.
+                               Reports that close before that update carry no
+                               flag 6, and the loop leaves its filter and
+                               proposal unchanged for them.
+   TA_CANCEL, the sequence     Pending is cleared and no command is made.
+   matches
+   No pending proposal, or     Ignored. A TA_CONFIRM is counted in 0x001D and a
+   another sequence            TA_CANCEL in 0x001E.
+   ==========================  ====================================================
 
 3.7 Transmit Order
 ==================
@@ -315,9 +344,10 @@ applied by a reset of the register's domain.
    0x000A          HOST_MAC_LO        ctrl    RW      0xFFFF_FFFF
    0x000B          SLOT_NUMBER        proc    RO      -
    0x0010-0x001F   counters           proc    RC      0             4.3
-   0x0020          TA_CONFIRM         proc    WO      -             3.6
-   0x0021          TA_CANCEL          proc    WO      -             3.6
-   0x0022          USER_RELEASE       proc    WO      -             3.6
+   0x0020          TA_CONFIRM         proc    WO      -             4.2
+   0x0021          TA_CANCEL          proc    WO      -             4.2
+   0x0022          USER_RELEASE       proc    WO      -             4.2
+   0x0023          TA_CONFIRM_SLOT    proc    RW      0             4.2
    0x0030-0x003F   timebase           proc    RW/RO   see 4.5       4.5
    0x0040          MDIO_COMMAND       ctrl    RW      0             4.2
    0x0041          MDIO_STATUS        ctrl    RO      0             4.2
@@ -358,6 +388,23 @@ The fields of the control registers are given below.
    EPOCH_SLOT    15:0    slot at which the period counters restart
    SLOT_NUMBER   15:0    current slot
    ============  ======  ==========================================================
+
+The write-only timing registers and TA_CONFIRM_SLOT have the fields below.
+The sequence is the one in bits 7:0 of word 4 of the report that made the
+proposal.
+
+.. table:: Timing confirmation registers
+
+   ===============  ======  ====================================================
+   Register         Bits    Field
+   ===============  ======  ====================================================
+   TA_CONFIRM       8:0     user
+   TA_CONFIRM       23:16   proposal sequence
+   TA_CANCEL        8:0     user
+   TA_CANCEL        23:16   proposal sequence
+   USER_RELEASE     8:0     user
+   TA_CONFIRM_SLOT  15:0    effective slot of the next TA_CONFIRM
+   ===============  ======  ====================================================
 
 STATUS collects levels from every domain. Each bit passes a two-stage
 synchronizer into ctrl, so it lags its source by up to three ctrl cycles.
@@ -424,9 +471,9 @@ counted.
    0x0019   proc    symbol_align     link FIFO underrun
    0x001A   proc    window_map       saturated power update
    0x001B   proc    window_map       flush backlog overflow
-   0x001C   proc    -                spare, reads 0
-   0x001D   proc    -                spare, reads 0
-   0x001E   proc    -                spare, reads 0
+   0x001C   proc    estimator        batch dropped, both staging halves busy
+   0x001D   proc    ta_loop          TA_CONFIRM ignored, sequence not pending
+   0x001E   proc    ta_loop          TA_CANCEL ignored, sequence not pending
    0x001F   proc    -                spare, reads 0
    0x0044   ctrl    host_if          frame accepted by the receive MAC
    0x0045   ctrl    host_if          frame for the engine with a bad FCS, a
@@ -617,17 +664,17 @@ unit that enforces the rule.
    A final-flagged update and a flush for      The period closes once. Whichever reaches the period state  window_map
    the same user                               first closes it and makes the report. The other finds the
                                                period closed and makes neither an update nor a report.
-   A bank commit against a symbol in flight    The bank follows the symbol's slot. A symbol of a slot       symbol_align
+   A bank commit against a symbol in flight    The bank follows the symbol's slot. A symbol of a slot      symbol_align
                                                before the commit slot uses the old bank, and one of the
                                                commit slot or later the new bank, for both frames and its
                                                burst. Pending clears, and the banks swap, once no item of
                                                the old bank is left in flight.
-   A host write to the idle bank against a     A write answered OK before the COMMIT write lands in the     host_if
+   A host write to the idle bank against a     A write answered OK before the COMMIT write lands in the    host_if
    commit                                      bank that becomes active. From the COMMIT write until the
                                                host sees pending clear, table writes are answered BUSY,
                                                and afterwards they land in the new idle bank.
-   COMMIT with go while a commit is pending    BUSY, the pending commit is kept.                            host_if
-   A timing confirmation against a report of   The report is processed first, then the confirmation, when   ta_loop
+   COMMIT with go while a commit is pending    BUSY, the pending commit is kept.                           host_if
+   A timing confirmation against a report of   The report is processed first, then the confirmation, when  ta_loop
    the same user in the same cycle             both reach the loop state in one cycle. Otherwise they act
                                                in arrival order.
    A register access against a link reset      REFUSED when the reset comes before or during the access,   host_if
@@ -643,10 +690,20 @@ unit that enforces the rule.
    transmitter
    A MAC register write against a frame in     Free. A frame started before the new address reaches the    host_if
    flight                                      MAC keeps the address it started with.
-   An MDIO command against a running           BUSY, the running transaction is kept.                       host_if
+   An MDIO command against a running           BUSY, the running transaction is kept.                      host_if
    transaction
-   TA_CONFIRM and USER_RELEASE for one user    Executed in entry order. A release clears a confirmation     window_map,
-                                               made before it.                                              ta_loop
+   TA_CONFIRM and USER_RELEASE for one user    Executed in entry order. A release clears a confirmation    window_map,
+                                               made before it.                                             ta_loop
+   A TA_CONFIRM retried after a TIMEOUT        Exactly one takes effect. If the first write reached the    ta_loop
+   answer, same sequence                       loop, the retry finds the proposal no longer pending and
+                                               is ignored and counted in 0x001D. Otherwise the retry
+                                               acts.
+   A TA_CONFIRM for a proposal older than the  Ignored and counted in 0x001D. The newer proposal stays     ta_loop
+   one pending                                 pending and can be confirmed with its own sequence.
+   A TA_CONFIRM whose effective slot has       Accepted. The period restarts at the user's next update     window_map,
+   begun, against updates of that slot         instead of at the slot boundary.                            ta_loop
+   TA_CONFIRM_SLOT against a TA_CONFIRM        Executed in entry order. A TA_CONFIRM takes the slot held   host_if
+                                               when its own entry runs.
    ==========================================  ==========================================================  =============
 
 *******************

@@ -52,9 +52,11 @@ module host_if #(
 
     output wire         ta_confirm_valid,
     output wire [8:0]   ta_confirm_user,
+    output wire [7:0]   ta_confirm_sequence,
     output wire [15:0]  ta_confirm_slot,
     output wire         ta_cancel_valid,
     output wire [8:0]   ta_cancel_user,
+    output wire [7:0]   ta_cancel_sequence,
     output wire         user_release_valid,
     output wire [8:0]   user_release_user,
 
@@ -350,9 +352,11 @@ module host_if #(
         .active_bank        (active_bank),
         .ta_confirm_valid   (ta_confirm_valid),
         .ta_confirm_user    (ta_confirm_user),
+        .ta_confirm_sequence(ta_confirm_sequence),
         .ta_confirm_slot    (ta_confirm_slot),
         .ta_cancel_valid    (ta_cancel_valid),
         .ta_cancel_user     (ta_cancel_user),
+        .ta_cancel_sequence (ta_cancel_sequence),
         .user_release_valid (user_release_valid),
         .user_release_user  (user_release_user),
         .timebase_we        (timebase_we),

@@ -32,9 +32,11 @@ module proc_regs (
 
     output reg          ta_confirm_valid,
     output reg  [8:0]   ta_confirm_user,
+    output reg  [7:0]   ta_confirm_sequence,
     output reg  [15:0]  ta_confirm_slot,
     output reg          ta_cancel_valid,
     output reg  [8:0]   ta_cancel_user,
+    output reg  [7:0]   ta_cancel_sequence,
     output reg          user_release_valid,
     output reg  [8:0]   user_release_user,
 
@@ -57,22 +59,23 @@ module proc_regs (
     // Address decode
     // =========================================================================
 
-    wire hit_control  = bus_addr == 16'h0001;
-    wire hit_slot_cfg = bus_addr == 16'h0003;
-    wire hit_commit   = bus_addr == 16'h0004;
-    wire hit_epoch    = bus_addr == 16'h0005;
-    wire hit_flush    = bus_addr == 16'h0006;
-    wire hit_slot     = bus_addr == 16'h000B;
-    wire hit_counter  = bus_addr[15:4] == 12'h001;
-    wire hit_confirm  = bus_addr == 16'h0020;
-    wire hit_cancel   = bus_addr == 16'h0021;
-    wire hit_release  = bus_addr == 16'h0022;
-    wire hit_timebase = bus_addr[15:4] == 12'h003;
+    wire hit_control      = bus_addr == 16'h0001;
+    wire hit_slot_cfg     = bus_addr == 16'h0003;
+    wire hit_commit       = bus_addr == 16'h0004;
+    wire hit_epoch        = bus_addr == 16'h0005;
+    wire hit_flush        = bus_addr == 16'h0006;
+    wire hit_slot         = bus_addr == 16'h000B;
+    wire hit_counter      = bus_addr[15:4] == 12'h001;
+    wire hit_confirm      = bus_addr == 16'h0020;
+    wire hit_cancel       = bus_addr == 16'h0021;
+    wire hit_release      = bus_addr == 16'h0022;
+    wire hit_confirm_slot = bus_addr == 16'h0023;
+    wire hit_timebase     = bus_addr[15:4] == 12'h003;
 
     wire read_ok  = hit_control | hit_slot_cfg | hit_commit | hit_epoch | hit_flush |
-                    hit_slot | hit_counter | hit_timebase;
+                    hit_slot | hit_counter | hit_confirm_slot | hit_timebase;
     wire write_ok = hit_control | hit_slot_cfg | hit_commit | hit_epoch | hit_flush |
-                    hit_confirm | hit_cancel | hit_release | hit_timebase;
+                    hit_confirm | hit_cancel | hit_release | hit_confirm_slot | hit_timebase;
 
     assign timebase_addr  = bus_addr[3:0];
     assign timebase_wdata = bus_wdata;
@@ -124,14 +127,15 @@ module proc_regs (
         flush_us_write     <= 1'b0;
 
         if (rst) begin
-            stage         <= 1'b0;
-            engine_enable <= 1'b0;
-            link_l_enable <= 1'b0;
-            link_r_enable <= 1'b0;
-            slot_setting  <= 2'd0;
-            epoch_slot    <= 16'd0;
-            flush_us      <= FLUSH_DEFAULT;
-            commit_slot   <= 16'd0;
+            stage           <= 1'b0;
+            engine_enable   <= 1'b0;
+            link_l_enable   <= 1'b0;
+            link_r_enable   <= 1'b0;
+            slot_setting    <= 2'd0;
+            epoch_slot      <= 16'd0;
+            flush_us        <= FLUSH_DEFAULT;
+            commit_slot     <= 16'd0;
+            ta_confirm_slot <= 16'd0;
         end else begin
             stage <= 1'b0;
 
@@ -163,14 +167,17 @@ module proc_regs (
                     end
                     if (hit_commit && !bus_wdata[16])
                         commit_slot <= bus_wdata[15:0];
+                    if (hit_confirm_slot)
+                        ta_confirm_slot <= bus_wdata[15:0];
                     if (hit_confirm) begin
-                        ta_confirm_valid <= 1'b1;
-                        ta_confirm_user  <= bus_wdata[24:16];
-                        ta_confirm_slot  <= bus_wdata[15:0];
+                        ta_confirm_valid    <= 1'b1;
+                        ta_confirm_user     <= bus_wdata[8:0];
+                        ta_confirm_sequence <= bus_wdata[23:16];
                     end
                     if (hit_cancel) begin
-                        ta_cancel_valid <= 1'b1;
-                        ta_cancel_user  <= bus_wdata[8:0];
+                        ta_cancel_valid    <= 1'b1;
+                        ta_cancel_user     <= bus_wdata[8:0];
+                        ta_cancel_sequence <= bus_wdata[23:16];
                     end
                     if (hit_release) begin
                         user_release_valid <= 1'b1;
@@ -192,6 +199,8 @@ module proc_regs (
                         stage_rdata <= {16'd0, flush_us};
                     if (hit_slot)
                         stage_rdata <= {16'd0, slot_number};
+                    if (hit_confirm_slot)
+                        stage_rdata <= {16'd0, ta_confirm_slot};
                     if (hit_counter)
                         stage_rdata <= counter[bus_addr[3:0]];
                     timebase_re <= hit_timebase;

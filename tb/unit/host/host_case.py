@@ -110,14 +110,17 @@ def build_case():
         (W, 0x02A0, 0x33334444, OK, 0x33334444), (R, 0x02A0, 0, OK, 0x33334444),
         (R, 0x000C, 0, BAD, 0), (W, 0x0000, 5, BAD, 5), (0x07, 0x0001, 9, BAD, 0),
         (W, 0x1005, 0xABCD0001, OK, 0xABCD0001), (R, 0x1005, 0, BAD, 0),
-        (W, 0x0020, 0x01230456, OK, 0x01230456), (W, 0x0021, 0x77, OK, 0x77),
-        (W, 0x0022, 0x1FF, OK, 0x1FF), (R, 0x0020, 0, BAD, 0),
+        (W, 0x0023, 0xFFFF0456, OK, 0xFFFF0456), (R, 0x0023, 0, OK, 0x0456),
+        (W, 0x0020, 0xFFAB0123, OK, 0xFFAB0123), (W, 0x0020, 0x005C0E01, OK, 0x005C0E01),
+        (W, 0x0021, 0x00CD0077, OK, 0x00CD0077),
+        (W, 0x0022, 0x1FF, OK, 0x1FF), (R, 0x0020, 0, BAD, 0), (R, 0x0021, 0, BAD, 0),
         (W, 0x5000, 1, BAD, 1), (R, 0x0300, 0, BAD, 0),
     ]
     entries += [(R, 0x0012 + i, 0, OK, i + 1) for i in range(14)]
     entries += [(R, 0x0012, 0, OK, 0), (R, 0x0044, 0, OK, 2)]
     case.request(None, 0x0102, entries, ENGINE_NEW, reply=new_reply)
-    case.side += ["table 1005 abcd0001 1", "confirm 123 0456", "cancel 077", "release 1ff"]
+    case.side += ["table 1005 abcd0001 1", "confirm 123 0456 ab", "confirm 001 0456 5c", "cancel 077 cd",
+                  "release 1ff"]
 
     # Filter: another address, another EtherType, a bad FCS; then counters
     case.request(None, 0x0201, [(R, 0x0000, 0, OK, 0)], ENGINE_DEFAULT)
@@ -185,7 +188,7 @@ def build_case():
     case.reports += [(case.cursor + 1, 45)]
     case.request(case.cursor + 15, 0x0111, [trigger(7), (R, 0x0001, 0, REFUSED, 0)], ENGINE_NEW, reply=new_reply)
     case.request(None, 0x0112, [
-        (R, 0x0001, 0, OK, 0), (R, 0x0006, 0, OK, 100), (R, 0x0010, 0, OK, 0),
+        (R, 0x0001, 0, OK, 0), (R, 0x0006, 0, OK, 100), (R, 0x0010, 0, OK, 0), (R, 0x0023, 0, OK, 0),
     ], ENGINE_NEW, reply=new_reply)
     case.reports += [(case.cursor, 45)]
 

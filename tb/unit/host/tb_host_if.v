@@ -52,6 +52,7 @@ module tb_host_if;
     wire        ta_confirm_valid, ta_cancel_valid, user_release_valid;
     wire [8:0]  ta_confirm_user, ta_cancel_user, user_release_user;
     wire [15:0] ta_confirm_slot;
+    wire [7:0]  ta_confirm_sequence, ta_cancel_sequence;
     wire        timebase_we, timebase_re;
     wire [3:0]  timebase_addr;
     wire [31:0] timebase_wdata;
@@ -84,8 +85,9 @@ module tb_host_if;
         .commit_valid (commit_valid), .commit_slot (commit_slot),
         .commit_pending (commit_pending), .active_bank (active_bank),
         .ta_confirm_valid (ta_confirm_valid), .ta_confirm_user (ta_confirm_user),
-        .ta_confirm_slot (ta_confirm_slot),
+        .ta_confirm_slot (ta_confirm_slot), .ta_confirm_sequence (ta_confirm_sequence),
         .ta_cancel_valid (ta_cancel_valid), .ta_cancel_user (ta_cancel_user),
+        .ta_cancel_sequence (ta_cancel_sequence),
         .user_release_valid (user_release_valid), .user_release_user (user_release_user),
         .timebase_we (timebase_we), .timebase_re (timebase_re), .timebase_addr (timebase_addr),
         .timebase_wdata (timebase_wdata), .timebase_rdata (timebase_rdata),
@@ -457,9 +459,10 @@ module tb_host_if;
         if (commit_valid)
             $fwrite(side_log, "commit %04x\n", commit_slot);
         if (ta_confirm_valid)
-            $fwrite(side_log, "confirm %03x %04x\n", ta_confirm_user, ta_confirm_slot);
+            $fwrite(side_log, "confirm %03x %04x %02x\n", ta_confirm_user, ta_confirm_slot,
+                    ta_confirm_sequence);
         if (ta_cancel_valid)
-            $fwrite(side_log, "cancel %03x\n", ta_cancel_user);
+            $fwrite(side_log, "cancel %03x %02x\n", ta_cancel_user, ta_cancel_sequence);
         if (user_release_valid)
             $fwrite(side_log, "release %03x\n", user_release_user);
     end
