@@ -98,9 +98,10 @@ module ta_loop (
     localparam [3:0] P_LOAD   = 4'd3;
     localparam [3:0] P_APPLY  = 4'd4;
     localparam [3:0] P_ERROR  = 4'd5;
-    localparam [3:0] P_FILTER = 4'd6;
-    localparam [3:0] P_STEP   = 4'd7;
-    localparam [3:0] P_WRITE  = 4'd8;
+    localparam [3:0] P_ROUND  = 4'd6;
+    localparam [3:0] P_FILTER = 4'd7;
+    localparam [3:0] P_STEP   = 4'd8;
+    localparam [3:0] P_WRITE  = 4'd9;
 
     localparam [1:0] E_REPORT  = 2'd0;
     localparam [1:0] E_CONFIRM = 2'd1;
@@ -136,17 +137,16 @@ module ta_loop (
     reg signed [16:0] error;
     reg signed [18:0] difference;
     reg [1:0]         gain;
+    reg signed [18:0] rounded_q;
 
     // Saturating and rounding helpers
     function signed [17:0] sat18;
         input signed [20:0] value;
         begin
-            if (value > 21'sd131071)
-                sat18 = 18'sh1FFFF;
-            else if (value < -21'sd131072)
-                sat18 = 18'sh20000;
-            else
+            if (value[20:17] == 4'b0000 || value[20:17] == 4'b1111)
                 sat18 = value[17:0];
+            else
+                sat18 = value[20] ? 18'sh20000 : 18'sh1FFFF;
         end
     endfunction
 
@@ -156,7 +156,7 @@ module ta_loop (
     wire signed [18:0] rounded       = (gain == 2'd1) ? ((difference + 19'sd1) >>> 1) :
                                        (gain == 2'd2) ? ((difference + 19'sd2) >>> 2) :
                                                         ((difference + 19'sd4) >>> 3);
-    wire signed [20:0] updated       = filtered_wide + {{2{rounded[18]}}, rounded};
+    wire signed [20:0] updated       = filtered_wide + {{2{rounded_q[18]}}, rounded_q};
     wire signed [15:0] step_rounded  = filtered_wide[19:4] + {15'd0, filtered[3]};
     wire               over_bin      = (filtered >= 18'sd1024) || (filtered <= -18'sd1024);
 
@@ -270,7 +270,12 @@ module ta_loop (
                         gain <= 2'd2;
                     else
                         gain <= 2'd3;
-                    phase <= P_FILTER;
+                    phase <= P_ROUND;
+                end
+
+                P_ROUND: begin
+                    rounded_q <= rounded;
+                    phase     <= P_FILTER;
                 end
 
                 P_FILTER: begin
