@@ -258,7 +258,9 @@ A batch starts when 45 reports are queued, or when REPORT_FLUSH_US
 microseconds have passed since the first report that is not in a batch was
 seen in the queue. A batch takes every queued report up to 45. The flush
 timer starts again when a batch starts. With REPORT_FLUSH_US = 0 every report
-leaves as soon as the transmitter is free.
+leaves as soon as the transmitter is free. The register holds at most 250,
+because a longer wait would break the 1 ms report budget of the
+specification when the lanes are backed up (section "Report Latency").
 
 The dropped-report counter in bytes 6-7 is the number of reports lost to a
 full report queue since the queue was last reset (section 5.3), saturating at
@@ -371,40 +373,24 @@ clears it.
 
 The fields of the control registers are given below.
 
-.. table:: CONTROL, SLOT_CONFIG, COMMIT and EPOCH_SLOT
+.. table:: Control register fields
 
-   ============  ======  ==========================================================
-   Register      Bits    Field
-   ============  ======  ==========================================================
-   CONTROL       0       engine enable
-   CONTROL       1       left link enable
-   CONTROL       2       right link enable
-   SLOT_CONFIG   1:0     slot period (0 = 1 ms, 1 = 0.5 ms, 2 = 0.25 ms, 3 = 0.125 ms)
-   COMMIT        15:0    on write, slot at which the idle table bank becomes active,
-                         on read, slot of the last COMMIT write accepted
-   COMMIT        16      on write, go (1 starts the commit, 0 only stores the slot)
-   COMMIT        16      on read, active bank
-   COMMIT        17      on read, commit pending
-   EPOCH_SLOT    15:0    slot at which the period counters restart
-   SLOT_NUMBER   15:0    current slot
-   ============  ======  ==========================================================
-
-The write-only timing registers and TA_CONFIRM_SLOT have the fields below.
-The sequence is the one in bits 7:0 of word 4 of the report that made the
-proposal.
-
-.. table:: Timing confirmation registers
-
-   ===============  ======  ====================================================
+   ===============  ======  ==========================================================
    Register         Bits    Field
-   ===============  ======  ====================================================
-   TA_CONFIRM       8:0     user
-   TA_CONFIRM       23:16   proposal sequence
-   TA_CANCEL        8:0     user
-   TA_CANCEL        23:16   proposal sequence
-   USER_RELEASE     8:0     user
-   TA_CONFIRM_SLOT  15:0    effective slot of the next TA_CONFIRM
-   ===============  ======  ====================================================
+   ===============  ======  ==========================================================
+   CONTROL          0       engine enable
+   CONTROL          1       left link enable
+   CONTROL          2       right link enable
+   SLOT_CONFIG      1:0     slot period (0 = 1 ms, 1 = 0.5 ms, 2 = 0.25 ms, 3 = 0.125 ms)
+   COMMIT           15:0    on write, slot at which the idle table bank becomes active,
+                            on read, slot of the last COMMIT write accepted
+   COMMIT           16      on write, go (1 starts the commit, 0 only stores the slot)
+   COMMIT           16      on read, active bank
+   COMMIT           17      on read, commit pending
+   EPOCH_SLOT       15:0    slot at which the period counters restart
+   REPORT_FLUSH_US  15:0    flush time in us, 0 to 250, a write above 250 stores 250
+   SLOT_NUMBER      15:0    current slot
+   ===============  ======  ==========================================================
 
 STATUS collects levels from every domain. Each bit passes a two-stage
 synchronizer into ctrl, so it lags its source by up to three ctrl cycles.

@@ -54,6 +54,7 @@ module proc_regs (
     localparam [2:0] BUSY        = 3'd4;
 
     localparam [15:0] FLUSH_DEFAULT = 16'd100;
+    localparam [15:0] FLUSH_LIMIT   = 16'd250;
 
     // =========================================================================
     // Address decode
@@ -153,8 +154,9 @@ module proc_regs (
                         slot_setting <= bus_wdata[1:0];
                     if (hit_epoch)
                         epoch_slot <= bus_wdata[15:0];
+                    // Longer flush times break the 1 ms report budget
                     if (hit_flush) begin
-                        flush_us       <= bus_wdata[15:0];
+                        flush_us       <= (bus_wdata > {16'd0, FLUSH_LIMIT}) ? FLUSH_LIMIT : bus_wdata[15:0];
                         flush_us_write <= 1'b1;
                     end
                     if (hit_commit && bus_wdata[16]) begin

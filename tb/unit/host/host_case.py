@@ -24,6 +24,7 @@ HOST_DEFAULT = 0xFFFFFFFFFFFF
 ENGINE_NEW = 0x02AABBCCDD01
 HOST_NEW = 0x020000000099
 STATUS_IDLE = 0xE2F
+FLUSH_LIMIT = 250
 W, R = hp.OP_WRITE, hp.OP_READ
 OK, REFUSED, TIMEOUT, BAD, BUSY = 0, 1, 2, 3, 4
 QUEUED, DROPPED = "queued", "dropped"
@@ -53,6 +54,7 @@ class Case:
         self.events = []        # (time_us, code)
         self.side = []          # expected side-log lines
         self.cursor = 0.0       # earliest start of the next frame, us
+        self.flush_report_us = 0.0
 
     def at(self, start_us=None):
         """Start time of the next frame: after the previous request is done."""
@@ -225,6 +227,17 @@ def build_case():
                  ENGINE_DEFAULT, reply=default_reply)
     case.events += [(case.cursor, 2)]
     case.request(case.cursor + 3, 0x011A, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_DEFAULT, reply=default_reply)
+
+    # REPORT_FLUSH_US is clamped to 250, and one report then waits 250 us
+    case.request(None, 0x0130, [
+        (W, 0x0006, 251, OK, 251), (R, 0x0006, 0, OK, FLUSH_LIMIT),
+        (W, 0x0006, 250, OK, 250), (R, 0x0006, 0, OK, FLUSH_LIMIT),
+        (W, 0x0006, 0xFFFFFFFF, OK, 0xFFFFFFFF), (R, 0x0006, 0, OK, FLUSH_LIMIT),
+        (W, 0x0006, 0x00010000, OK, 0x00010000), (R, 0x0006, 0, OK, FLUSH_LIMIT),
+    ], ENGINE_DEFAULT, reply=default_reply)
+    case.flush_report_us = case.cursor + 5
+    case.reports += [(case.flush_report_us, 1)]
+    case.cursor += FLUSH_LIMIT + 10
     return case
 
 
@@ -329,8 +342,13 @@ def check_case(case, directory):
     received = []
     header_dropped = []
     for time_ns, raw in sorted(good + aborted):
+        # The lone report follows an eth_tx reset and a ctrl reset
+        lone_batch = time_ns > case.flush_report_us * 1000
+        if lone_batch:
+            sequence_expected = 0
         destination, source = raw[8:14], raw[14:20]
-        checker.check(destination == hp.mac_bytes(HOST_NEW) and source == hp.mac_bytes(ENGINE_NEW),
+        addresses = (HOST_DEFAULT, ENGINE_DEFAULT) if lone_batch else (HOST_NEW, ENGINE_NEW)
+        checker.check(destination == hp.mac_bytes(addresses[0]) and source == hp.mac_bytes(addresses[1]),
                       f"batch at {time_ns} ns addressed {destination.hex()} from {source.hex()}")
         message, zero, sequence, count, dropped = struct.unpack(">BBHHH", raw[22:30])
         checker.check(sequence == sequence_expected, f"batch sequence {sequence}, expected {sequence_expected}")
@@ -367,10 +385,18 @@ def check_case(case, directory):
 
     # After the proc reset: one full batch with the count restarted
     after = groups[5]
-    checker.check([i for i in received if i >= after[0]] == after, "reports after the proc reset")
-    checker.check(header_dropped[-1][2] == 0 and header_dropped[-1][1] == 45,
-                  f"last batch {header_dropped[-1]}, expected 45 reports and none dropped")
+    checker.check([i for i in received if after[0] <= i <= after[-1]] == after, "reports after the proc reset")
+    checker.check(header_dropped[-2][2] == 0 and header_dropped[-2][1] == 45,
+                  f"batch after the proc reset {header_dropped[-2]}, expected 45 reports and none dropped")
     del last_flood_batch
+
+    # Clamped flush timer: a lone report leaves 250 us after it was queued
+    lone = groups[6][0]
+    checker.check(received[-1] == lone and header_dropped[-1][1] == 1,
+                  f"last batch {header_dropped[-1]}, expected the lone report {lone}")
+    wait_us = header_dropped[-1][0] / 1000 - case.flush_report_us
+    checker.check(FLUSH_LIMIT <= wait_us <= FLUSH_LIMIT + 3,
+                  f"lone report left {wait_us:.2f} us after it was queued, expected {FLUSH_LIMIT} to {FLUSH_LIMIT + 3}")
 
     resolved = {QUEUED: 7 + 45 + 50 + len(flood_received), DROPPED: missing}
 
