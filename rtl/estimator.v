@@ -115,14 +115,12 @@ module estimator #(
     reg [84:0] first_mem [0:31];
     reg [31:0] touched;
 
-    reg        first_valid, first_half;
+    reg        first_valid, first_half, first_forward;
     reg [3:0]  first_row;
     reg [41:0] first_key;
     reg [35:0] first_value;
     reg [84:0] first_old;
 
-    reg        first_done_valid, first_done_half;
-    reg [3:0]  first_done_row;
     reg [84:0] first_done_record;
 
     wire [84:0] first_read = first_mem[{write_half, in_row}];
@@ -133,11 +131,10 @@ module estimator #(
         first_key   <= {in_value, ~in_block};
         first_value <= in_value;
         first_old   <= touched[{write_half, in_row}] ? first_read : 85'd0;
+        first_forward <= first_valid && first_row == in_row && first_half == write_half;
     end
 
     // Back-to-back updates of one row take the record still in flight
-    wire        first_forward = first_done_valid && first_done_row == first_row &&
-                                first_done_half == first_half;
     wire [84:0] first_prior   = first_forward ? first_done_record : first_old;
     wire [41:0] first_max     = (first_key > first_prior[84:43]) ? first_key : first_prior[84:43];
     wire [84:0] first_update  = {first_max, first_prior[42:1] + {6'd0, first_value},
@@ -146,8 +143,6 @@ module estimator #(
     always @(posedge clk) begin
         if (first_valid)
             first_mem[{first_half, first_row}] <= first_update;
-        first_done_half   <= first_half;
-        first_done_row    <= first_row;
         first_done_record <= first_update;
     end
 
@@ -182,7 +177,6 @@ module estimator #(
 
         if (rst) begin
             first_valid      <= 1'b0;
-            first_done_valid <= 1'b0;
             fill_half        <= 1'b0;
             need_half        <= 1'b0;
             dropping         <= 1'b0;
@@ -194,7 +188,6 @@ module estimator #(
             filled_2         <= 2'b00;
         end else begin
             first_valid      <= take_emit;
-            first_done_valid <= first_valid;
 
             if (first_valid)
                 touched[{first_half, first_row}] <= 1'b1;
@@ -242,16 +235,18 @@ module estimator #(
     reg        next_half;
     reg        dispatch_active;
     reg [4:0]  dispatch_count;
-    wire [3:0] dispatch_row    = bitrev4(dispatch_count[3:0]);
+    reg        dispatch_take;
+    reg        dispatch_half;
+    reg [3:0]  dispatch_row;
+    wire [3:0] count_row       = bitrev4(dispatch_count[3:0]);
     wire [15:0] next_closed    = next_half ? closed[31:16] : closed[15:0];
-    wire [84:0]  dispatch_first = first_mem[{next_half, dispatch_row}];
-    wire [163:0] dispatch_meta  = meta_mem[{next_half, dispatch_row}];
+    wire [84:0]  dispatch_first = first_mem[{dispatch_half, dispatch_row}];
+    wire [163:0] dispatch_meta  = meta_mem[{dispatch_half, dispatch_row}];
 
     reg        prep_busy;
-    wire       dispatch_take = dispatch_active && !dispatch_count[4] &&
-                               next_closed[dispatch_row] && !prep_busy;
 
     always @(posedge clk) begin
+        dispatch_take <= 1'b0;
         if (rst) begin
             next_half       <= 1'b0;
             dispatch_active <= 1'b0;
@@ -267,8 +262,14 @@ module estimator #(
                 dispatched[next_half] <= 1'b1;
                 next_half             <= !next_half;
                 dispatch_active       <= 1'b0;
-            end else if (!next_closed[dispatch_row] || !prep_busy)
+            end else if (!next_closed[count_row])
                 dispatch_count <= dispatch_count + 5'd1;
+            else if (!prep_busy && !dispatch_take) begin
+                dispatch_take  <= 1'b1;
+                dispatch_half  <= next_half;
+                dispatch_row   <= count_row;
+                dispatch_count <= dispatch_count + 5'd1;
+            end
 
             if (release_half[0])
                 dispatched[0] <= 1'b0;
@@ -371,7 +372,7 @@ module estimator #(
         end else if (dispatch_take) begin
             prep_busy     <= 1'b1;
             prep_done     <= 1'b0;
-            prep_half     <= next_half;
+            prep_half     <= dispatch_half;
             prep_row      <= dispatch_row;
             prep_meta     <= dispatch_meta;
             prep_first    <= dispatch_first;

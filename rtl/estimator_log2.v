@@ -22,26 +22,43 @@ module estimator_log2 #(
     initial
         $readmemh(LOG_FILE, log_table);
 
-    // Leading zeros
-    reg [5:0] leading;
-    integer   bit_index;
+    // Leading zeros in six groups of six bits, then across the groups
+    reg [5:0]  group_nonzero;
+    reg [17:0] group_leading;
+    integer    group, bit_index;
+
+    always @* begin
+        group_nonzero = 6'd0;
+        group_leading = 18'd0;
+        for (group = 0; group < 6; group = group + 1) begin
+            group_nonzero[group] = |in_value[35 - 6 * group -: 6];
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
+                if (in_value[30 - 6 * group + bit_index])
+                    group_leading[3 * group +: 3] = 3'd5 - bit_index[2:0];
+        end
+    end
+
+    reg        valid_1, valid_2, valid_3, valid_4, valid_5, valid_6;
+    reg [2:0]  tag_1, tag_2, tag_3, tag_4, tag_5, tag_6;
+    reg        zero_2, zero_3, zero_4, zero_5, zero_6;
+    reg [5:0]  exponent_2, exponent_3, exponent_4, exponent_5, exponent_6;
+    reg [5:0]  nonzero_1;
+    reg [17:0] leading_1;
+    reg [5:0]  leading_2;
+    reg [2:0]  fine_3;
+    reg [35:0] value_1, value_2, coarse_3;
+    reg [9:0]  mantissa_4;
+    reg [9:0]  table_5, table_6;
+
+    reg [5:0]  leading;
+    integer    pick;
 
     always @* begin
         leading = 6'd35;
-        for (bit_index = 0; bit_index < 36; bit_index = bit_index + 1)
-            if (in_value[bit_index])
-                leading = 6'd35 - bit_index[5:0];
+        for (pick = 5; pick >= 0; pick = pick - 1)
+            if (nonzero_1[pick])
+                leading = 6 * pick[5:0] + {3'd0, leading_1[3 * pick +: 3]};
     end
-
-    reg        valid_1, valid_2, valid_3, valid_4, valid_5;
-    reg [2:0]  tag_1, tag_2, tag_3, tag_4, tag_5;
-    reg        zero_1, zero_2, zero_3, zero_4, zero_5;
-    reg [5:0]  exponent_1, exponent_2, exponent_3, exponent_4, exponent_5;
-    reg [5:0]  leading_1;
-    reg [2:0]  fine_2;
-    reg [35:0] value_1, coarse_2;
-    reg [9:0]  mantissa_3;
-    reg [9:0]  table_4, table_5;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -50,6 +67,7 @@ module estimator_log2 #(
             valid_3   <= 1'b0;
             valid_4   <= 1'b0;
             valid_5   <= 1'b0;
+            valid_6   <= 1'b0;
             out_valid <= 1'b0;
         end else begin
             valid_1   <= in_valid;
@@ -57,40 +75,46 @@ module estimator_log2 #(
             valid_3   <= valid_2;
             valid_4   <= valid_3;
             valid_5   <= valid_4;
-            out_valid <= valid_5;
+            valid_6   <= valid_5;
+            out_valid <= valid_6;
         end
 
-        // Normalise to the leading one in two shifts
-        tag_1      <= in_tag;
-        zero_1     <= (in_value == 36'd0);
-        exponent_1 <= 6'd35 - leading;
-        leading_1  <= leading;
-        value_1    <= in_value;
+        tag_1     <= in_tag;
+        nonzero_1 <= group_nonzero;
+        leading_1 <= group_leading;
+        value_1   <= in_value;
 
         tag_2      <= tag_1;
-        zero_2     <= zero_1;
-        exponent_2 <= exponent_1;
-        fine_2     <= leading_1[2:0];
-        coarse_2   <= value_1 << {leading_1[5:3], 3'b000};
+        zero_2     <= (nonzero_1 == 6'd0);
+        exponent_2 <= 6'd35 - leading;
+        leading_2  <= leading;
+        value_2    <= value_1;
 
+        // Normalise to the leading one in two shifts
         tag_3      <= tag_2;
         zero_3     <= zero_2;
         exponent_3 <= exponent_2;
-        mantissa_3 <= coarse_2[6'd34 - {3'd0, fine_2} -: 10];
+        fine_3     <= leading_2[2:0];
+        coarse_3   <= value_2 << {leading_2[5:3], 3'b000};
 
-        // Table and exponent
         tag_4      <= tag_3;
         zero_4     <= zero_3;
         exponent_4 <= exponent_3;
-        table_4    <= log_table[mantissa_3];
+        mantissa_4 <= coarse_3[6'd34 - {3'd0, fine_3} -: 10];
 
+        // Table and exponent
         tag_5      <= tag_4;
         zero_5     <= zero_4;
         exponent_5 <= exponent_4;
-        table_5    <= table_4;
+        table_5    <= log_table[mantissa_4];
 
-        out_tag <= tag_5;
-        out_log <= zero_5 ? 16'd0 : {exponent_5, table_5};
+        tag_6      <= tag_5;
+        zero_6     <= zero_5;
+        exponent_6 <= exponent_5;
+        table_6    <= table_5;
+
+        out_tag <= tag_6;
+        out_log <= zero_6 ? 16'd0 : {exponent_6, table_6};
     end
 
 endmodule
