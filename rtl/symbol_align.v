@@ -392,14 +392,28 @@ module symbol_align #(
 
     wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
 
-    // The take is seen by the links in the deciding cycle, when all of them
-    // are quiet, so no reset or state change can drop it.
+    // The take reaches the links one cycle after the decision. The heads
+    // cannot move meanwhile, because only the links' own pops move them and
+    // a FIFO reset is caught by the reset flags of the item.
     wire issuing = resolving && engine_enable && (decide_release || decide_null);
+
+    reg  [1:0] take_q;
+    reg  [1:0] take_forward_q;
 
     // A CRC failure on either link nulls the whole symbol, and the words of
     // both links are read in its frames and dropped.
-    assign take         = {2{issuing}} & ready_run;
-    assign take_forward = {2{issuing && (ready_run & ~crc_ok) == 2'b00}} & ready_run;
+    always @(posedge clk) begin
+        if (rst) begin
+            take_q         <= 2'b00;
+            take_forward_q <= 2'b00;
+        end else begin
+            take_q         <= {2{issuing}} & ready_run;
+            take_forward_q <= {2{issuing && (ready_run & ~crc_ok) == 2'b00}} & ready_run;
+        end
+    end
+
+    assign take         = take_q;
+    assign take_forward = take_forward_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -579,9 +593,7 @@ module symbol_align #(
     assign frame_done = {2{rel_active && rel_b && frame_last}} & rel_include;
 
     always @(posedge clk) begin
-        if (rst)
-            item_reset_seen <= 2'b00;
-        else if (item_taken || !item_valid)
+        if (rst || issuing)
             item_reset_seen <= 2'b00;
         else
             item_reset_seen <= item_reset_seen
@@ -747,9 +759,23 @@ module symbol_align #(
         end
     end
 
-    wire        steer_left   = popped_valid[0];
-    wire [21:0] steer_key    = steer_left ? popped_key_l : popped_key_r;
-    wire [31:0] steer_tick   = steer_left ? popped_tick_l : popped_tick_r;
+    // Popped header, then its history match, then the error
+    reg         steer_taken;
+    reg  [21:0] steer_key;
+    reg  [31:0] steer_tick;
+    reg         late_taken;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            steer_taken <= 1'b0;
+            late_taken  <= 1'b0;
+        end else begin
+            steer_taken <= |popped_valid;
+            late_taken  <= |count_late;
+        end
+        steer_key  <= popped_valid[0] ? popped_key_l : popped_key_r;
+        steer_tick <= popped_valid[0] ? popped_tick_l : popped_tick_r;
+    end
 
     reg         match;
     reg  [31:0] match_tick;
@@ -770,6 +796,9 @@ module symbol_align #(
     reg         steer_popped;
     reg         late_popped;
     reg  [31:0] steer_raw;
+    reg  [31:0] steer_base;
+    reg  [31:0] steer_at;
+    reg         steer_ready;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -777,15 +806,21 @@ module symbol_align #(
             steer_popped <= 1'b0;
             late_popped  <= 1'b0;
             steer_raw    <= 32'd0;
+            steer_base   <= 32'd0;
+            steer_at     <= 32'd0;
+            steer_ready  <= 1'b0;
             steer_valid  <= 1'b0;
             steer_error  <= 16'sd0;
         end else begin
             steer_found  <= match;
-            steer_popped <= |popped_valid;
-            late_popped  <= |count_late;
-            steer_raw    <= steer_tick - match_tick;
+            steer_popped <= steer_taken;
+            late_popped  <= late_taken;
+            steer_base   <= match_tick;
+            steer_at     <= steer_tick;
+            steer_ready  <= steer_popped && steer_found;
+            steer_raw    <= steer_at - steer_base;
 
-            steer_valid <= steer_popped && steer_found;
+            steer_valid <= steer_ready;
             if (!steer_raw[31] && |steer_raw[30:15])
                 steer_error <= 16'sh7FFF;
             else if (steer_raw[31] && !(&steer_raw[30:15]))

@@ -197,13 +197,6 @@ module symbol_align_link #(
                     fresh <= 1'b1;
                 else if (state == RUN)
                     state <= ADMIT;
-            end else if (state != DOWN && !alive) begin
-                state      <= DOWN;
-                fresh      <= 1'b0;
-                skip       <= 1'b0;
-                count_drop <= 1'b1;
-            end else if (state == DOWN && fresh && alive) begin
-                state <= ADMIT;
             end else if (take) begin
                 record_ready <= 1'b1;
                 push_timed   <= 1'b1;
@@ -213,6 +206,13 @@ module symbol_align_link #(
                 popped_key   <= event_key;
                 popped_tick  <= event_tick;
                 skip         <= 1'b0;
+            end else if (state != DOWN && !alive) begin
+                state      <= DOWN;
+                fresh      <= 1'b0;
+                skip       <= 1'b0;
+                count_drop <= 1'b1;
+            end else if (state == DOWN && fresh && alive) begin
+                state <= ADMIT;
             end else if (!popping) begin
                 if (drop_event) begin
                     event_ready  <= 1'b1;

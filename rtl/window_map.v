@@ -290,10 +290,37 @@ module window_map (
     wire [38:0] lane_total = (links_now[0] ? {2'd0, lane_sum_0} + {2'd0, lane_sum_1} : 39'd0)
                            + (links_now[1] ? {2'd0, lane_sum_2} + {2'd0, lane_sum_3} : 39'd0);
 
+    // Window lookup, rounding add and shift take one stage each
+    reg         lookup_valid;
+    reg  [3:0]  lookup_window;
+    reg  [5:0]  lookup_block;
+    reg  [3:0]  lookup_shift;
+    reg  [39:0] lookup_sum;
+    reg         shift_valid;
+    reg  [3:0]  shift_window;
+    reg  [5:0]  shift_block;
+    reg  [39:0] shift_result;
+
     wire [3:0]  burst_shift = win_shift[burst_window];
     wire [38:0] burst_half  = (burst_shift == 4'd0) ? 39'd0 : (39'd1 << (burst_shift - 4'd1));
-    wire [39:0] burst_round = ({1'b0, burst_total} + {1'b0, burst_half}) >> burst_shift;
-    wire        burst_over  = |burst_round[39:36];
+    wire        burst_over  = |shift_result[39:36];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lookup_valid <= 1'b0;
+            shift_valid  <= 1'b0;
+        end else begin
+            lookup_valid <= burst_valid && win_valid[burst_window];
+            shift_valid  <= lookup_valid;
+        end
+        lookup_window <= burst_window;
+        lookup_block  <= burst_block;
+        lookup_shift  <= burst_shift;
+        lookup_sum    <= {1'b0, burst_total} + {1'b0, burst_half};
+        shift_window  <= lookup_window;
+        shift_block   <= lookup_block;
+        shift_result  <= lookup_sum >> lookup_shift;
+    end
 
     // =========================================================================
     // Period arithmetic
@@ -314,6 +341,9 @@ module window_map (
     reg  [4:0]    step;
     wire [3:0]    step_window = bitrev4(step[3:0]);
     reg  [SW-1:0] post_state;
+    reg  [SW-1:0] post_state_q;
+    reg           post_opened;
+    reg           post_was_open;
 
     always @(*) begin
         post_state = state_q;
@@ -377,6 +407,7 @@ module window_map (
     localparam [4:0] M_POST_WAIT  = 5'd21;
     localparam [4:0] M_CHECK_WAIT = 5'd22;
     localparam [4:0] M_FLUSH_WAIT = 5'd23;
+    localparam [4:0] M_POST_CALC  = 5'd24;
 
     reg  [4:0]  mode;
     reg  [4:0]  pre_issue;
@@ -386,8 +417,10 @@ module window_map (
     reg  [10:0] burst_count;
     reg  [8:0]  scan_user;
     reg         scan_issued;
-    reg  [2:0]  scan_valid;
-    reg  [8:0]  scan_who [1:3];
+    reg  [3:0]  scan_valid;
+    reg  [8:0]  scan_who [1:4];
+    reg         scan_hit;
+    reg  [3:0]  scan_shift;
     reg  [5:0]  block;
     reg  [8:0]  flush_user;
     reg  [2:0]  flush_reason;
@@ -450,7 +483,7 @@ module window_map (
             burst_count     <= 11'd0;
             scan_user       <= 9'd0;
             scan_issued     <= 1'b0;
-            scan_valid      <= 3'b000;
+            scan_valid      <= 4'b0000;
             block           <= 6'd0;
             flush_user      <= 9'd0;
             flush_reason    <= REASON_FINAL;
@@ -492,16 +525,16 @@ module window_map (
             burst_block  <= bitrev6(sum_t[9:4]);
             burst_total  <= lane_total;
 
-            if (burst_valid && win_valid[burst_window]) begin
+            if (shift_valid) begin
                 upd_valid   <= 1'b1;
-                upd_user    <= win_user[burst_window];
-                upd_block   <= burst_block;
-                upd_power   <= burst_over ? 36'hF_FFFF_FFFF : burst_round[35:0];
-                upd_restart <= win_restart[burst_window];
-                upd_last    <= win_last[burst_window];
-                upd_row     <= burst_window;
+                upd_user    <= win_user[shift_window];
+                upd_block   <= shift_block;
+                upd_power   <= burst_over ? 36'hF_FFFF_FFFF : shift_result[35:0];
+                upd_restart <= win_restart[shift_window];
+                upd_last    <= win_last[shift_window];
+                upd_row     <= shift_window;
                 if (burst_over) begin
-                    win_saturated[burst_window] <= 1'b1;
+                    win_saturated[shift_window] <= 1'b1;
                     count_inc[0] <= 1'b1;
                 end
             end
@@ -599,22 +632,27 @@ module window_map (
                 end
 
                 M_POST_WAIT: begin
-                    mode <= M_POST_WRITE;
+                    mode <= M_POST_CALC;
+                end
+
+                M_POST_CALC: begin
+                    post_state_q <= post_state;
+                    post_opened  <= !win_last[step_window] && post_state[78:68] != 11'd0;
+                    post_was_open <= old_open;
+                    mode         <= M_POST_WRITE;
                 end
 
                 M_POST_WRITE: begin
                     state_we    <= 1'b1;
-                    state_wdata <= win_last[step_window] ? {SW{1'b0}} : post_state;
+                    state_wdata <= win_last[step_window] ? {SW{1'b0}} : post_state_q;
                     if (win_last[step_window]) begin
                         meta_valid <= 1'b1;
                         meta_row   <= step_window;
                         meta_data  <= pack_meta(win_user[step_window],
                                                 (item_kind == KIND_NULL) ? REASON_NULL : REASON_FINAL,
-                                                win_shift[step_window], item_slot, post_state);
+                                                win_shift[step_window], item_slot, post_state_q);
                     end
-                    open_count <= open_count
-                                  + {9'd0, !win_last[step_window] && post_state[78:68] != 11'd0}
-                                  - {9'd0, old_open};
+                    open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
                     step <= step + 5'd1;
                     mode <= M_POST_ADDR;
                 end
@@ -690,7 +728,7 @@ module window_map (
                     end else begin
                         scan_user   <= 9'd0;
                         scan_issued <= 1'b0;
-                        scan_valid  <= 3'b000;
+                        scan_valid  <= 4'b0000;
                         flushed     <= 5'd0;
                         mode        <= (item_reserved && open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
                     end
@@ -714,10 +752,13 @@ module window_map (
                 // cycles later. A close stops the stream, and the scan goes
                 // on after it from the next user.
                 M_SCAN_ADDR: begin
-                    scan_valid <= {scan_valid[1:0], 1'b0};
+                    scan_valid  <= {scan_valid[2:0], 1'b0};
                     scan_who[1] <= scan_user;
                     scan_who[2] <= scan_who[1];
                     scan_who[3] <= scan_who[2];
+                    scan_who[4] <= scan_who[3];
+                    scan_hit    <= old_open && item_counts_ok && scan_pos == settings_q[15:12];
+                    scan_shift  <= settings_q[3:0];
                     if (!scan_issued) begin
                         state_addr    <= scan_user;
                         settings_addr <= {item_bank_q, scan_user};
@@ -725,19 +766,18 @@ module window_map (
                         scan_issued   <= (scan_user == 9'd511);
                         scan_user     <= scan_user + 9'd1;
                     end
-                    if (scan_valid[2]) begin
-                        if (old_open && item_counts_ok && flushed != 5'd16
-                            && scan_pos == settings_q[15:12]) begin
-                            flush_user   <= scan_who[3];
+                    if (scan_valid[3]) begin
+                        if (scan_hit && flushed != 5'd16) begin
+                            flush_user   <= scan_who[4];
                             flush_slot   <= item_slot;
                             flush_reason <= REASON_SLOT_END;
-                            flush_shift  <= settings_q[3:0];
+                            flush_shift  <= scan_shift;
                             flushed      <= flushed + 5'd1;
-                            state_addr   <= scan_who[3];
+                            state_addr   <= scan_who[4];
                             block        <= 6'd0;
-                            scan_valid   <= 3'b000;
+                            scan_valid   <= 4'b0000;
                             mode         <= M_FLUSH_ROWS;
-                        end else if (scan_who[3] == 9'd511) begin
+                        end else if (scan_who[4] == 9'd511) begin
                             mode <= M_DONE;
                         end
                     end

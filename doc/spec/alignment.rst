@@ -179,8 +179,12 @@ link's FIFOs up to the moment it saw ``link_up``, which could discard the first
 header after relock, so a down link now waits for a FIFO reset instead. The
 third trace showed that a data FIFO of two full symbols overflows when one link
 runs at the skew limit under full load, because a store-and-forward release
-keeps one symbol in the lanes, one complete and one arriving. Each trace is a
-case of the aligner testbench in ``tests/cases/align``.
+keeps one symbol in the lanes, one complete and one arriving. The data FIFO of
+each link must therefore hold three symbols of N = 1,024 (6,144 words), which
+the link receiver's 4,096 words do not. The first two traces and the planted
+stale-record fault are cases of the aligner testbench in ``tests/cases/align``
+(late header on one link, relock with a header at once, stale record). Its
+FIFO model has no size limit, so the third trace has no case there.
 
 The model leaves out the lane frame grid (a release starts at once instead of
 at the next frame boundary), slot boundaries and banks, the window map, data
