@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 ACC_BUILD := $(BUILD)/acc
-ACC_RTL   := rtl/profile_copy.v rtl/profile_ram.v rtl/profile_acc.v
+ACC_RTL   := rtl/profile_ram.v rtl/profile_acc.v
 
 TEST_TARGETS += test-acc
 

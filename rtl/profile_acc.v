@@ -150,48 +150,38 @@ module profile_acc (
     // -------------------------------------------------------------------
     // Read address broadcast, stages 1 and 2
     // -------------------------------------------------------------------
-    // Four copies feed sixteen, and each of those feeds four blocks.
-    wire [9*4-1:0]  quad_user;
-    reg  [16*4-1:0] quad_select;
-    wire [3:0]      quad_from_store;
-    wire [9*16-1:0] group_user;
-    reg  [63:0]     read_select;
+    // Two register hops carry the address across the spread blocks.
+    reg [8:0]       near_user;
+    reg [16*4-1:0]  quad_select;
+    reg             near_from_store;
+    reg [8:0]       read_user;
+    reg [63:0]      read_select;
+
+    always @(posedge clk) begin
+        near_user       <= in_word[14:6];
+        near_from_store <= from_store;
+        read_user       <= near_user;
+        if (rst)
+            read_select <= 64'd0;
+        else
+            read_select <= quad_select & {64{near_from_store}};
+    end
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : read_quad
-            profile_copy #(.WIDTH(10)) copy (
-                .clk (clk),
-                .d   ({in_word[14:6], from_store}),
-                .q   ({quad_user[9*i +: 9], quad_from_store[i]})
-            );
-
             always @(posedge clk)
                 if (rst || !in_valid || in_word[5:4] != i)
                     quad_select[16*i +: 16] <= 16'd0;
                 else
                     quad_select[16*i +: 16] <= 16'd1 << in_word[3:0];
         end
-
-        for (i = 0; i < 16; i = i + 1) begin : read_group
-            profile_copy #(.WIDTH(9)) copy (
-                .clk (clk),
-                .d   (quad_user[9*(i/4) +: 9]),
-                .q   (group_user[9*i +: 9])
-            );
-
-            always @(posedge clk)
-                if (rst)
-                    read_select[4*i +: 4] <= 4'd0;
-                else
-                    read_select[4*i +: 4] <= quad_select[4*i +: 4] & {4{quad_from_store[i/4]}};
-        end
     endgenerate
 
     // -------------------------------------------------------------------
     // Store blocks
     // -------------------------------------------------------------------
-    wire [9*16-1:0]  write_user;
-    wire [36*16-1:0] write_data;
+    reg  [8:0]       write_user;
+    reg  [35:0]      write_data;
     reg  [63:0]      write_enable;
     wire [36*64-1:0] read_data;
 
@@ -199,12 +189,12 @@ module profile_acc (
         for (i = 0; i < 64; i = i + 1) begin : bank
             profile_ram ram (
                 .clk          (clk),
-                .read_addr    (group_user[9*(i/4) +: 9]),
+                .read_addr    (read_user),
                 .read_select  (read_select[i]),
                 .read_data    (read_data[36*i +: 36]),
                 .write_enable (write_enable[i]),
-                .write_addr   (write_user[9*(i/4) +: 9]),
-                .write_data   (write_data[36*(i/4) +: 36])
+                .write_addr   (write_user),
+                .write_data   (write_data)
             );
         end
     endgenerate
@@ -212,23 +202,28 @@ module profile_acc (
     // -------------------------------------------------------------------
     // Read tree, stages 3 to 5
     // -------------------------------------------------------------------
-    reg [36*16-1:0] tree_group;
+    // The block output is slow and the blocks are far apart, so each block
+    // is registered next to it before the OR levels.
+    reg [36*64-1:0] block_data;
     reg [36*4-1:0]  tree_quad;
     reg [35:0]      operand;
+    reg [36*4-1:0]  quad_or;
+    integer         b;
+    integer         q;
 
-    generate
-        for (i = 0; i < 16; i = i + 1) begin : or_group
-            always @(posedge clk)
-                tree_group[36*i +: 36] <= read_data[144*i +: 36] | read_data[144*i+36 +: 36]
-                                        | read_data[144*i+72 +: 36] | read_data[144*i+108 +: 36];
-        end
+    always @(posedge clk)
+        block_data <= read_data;
 
-        for (i = 0; i < 4; i = i + 1) begin : or_quad
-            always @(posedge clk)
-                tree_quad[36*i +: 36] <= tree_group[144*i +: 36] | tree_group[144*i+36 +: 36]
-                                       | tree_group[144*i+72 +: 36] | tree_group[144*i+108 +: 36];
+    always @* begin
+        for (q = 0; q < 4; q = q + 1) begin
+            quad_or[36*q +: 36] = 36'd0;
+            for (b = 16*q; b < 16*q + 16; b = b + 1)
+                quad_or[36*q +: 36] = quad_or[36*q +: 36] | block_data[36*b +: 36];
         end
-    endgenerate
+    end
+
+    always @(posedge clk)
+        tree_quad <= quad_or;
 
     // chain[36*(s-6)-1 -: 36] is the value written by the update in stage s
     reg [36*6-1:0] chain;
@@ -281,43 +276,42 @@ module profile_acc (
     wire        final_valid = history_valid[DEPTH];
     wire [14:0] final_word  = history_word[15*DEPTH-1 -: 15];
 
-    wire [9*4-1:0]  quad_write_user;
-    wire [36*4-1:0] quad_write_data;
-    reg  [16*4-1:0] quad_write_enable;
+    reg [8:0]      near_write_user;
+    reg [35:0]     near_write_data;
+    reg [16*4-1:0] quad_write_enable;
+
+    always @(posedge clk) begin
+        near_write_user <= final_word[14:6];
+        near_write_data <= chain[35:0];
+    end
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : write_quad
-            profile_copy #(.WIDTH(45)) copy (
-                .clk (clk),
-                .d   ({final_word[14:6], chain[35:0]}),
-                .q   ({quad_write_user[9*i +: 9], quad_write_data[36*i +: 36]})
-            );
-
             always @(posedge clk)
                 if (rst || !final_valid || final_word[5:4] != i)
                     quad_write_enable[16*i +: 16] <= 16'd0;
                 else
                     quad_write_enable[16*i +: 16] <= 16'd1 << final_word[3:0];
         end
-
-        // The clear walk shares the last broadcast register with updates.
-        for (i = 0; i < 16; i = i + 1) begin : write_group
-            profile_copy #(.WIDTH(45)) copy (
-                .clk (clk),
-                .d   (clearing ? {clear_addr, 36'd0}
-                               : {quad_write_user[9*(i/4) +: 9], quad_write_data[36*(i/4) +: 36]}),
-                .q   ({write_user[9*i +: 9], write_data[36*i +: 36]})
-            );
-
-            always @(posedge clk)
-                if (rst)
-                    write_enable[4*i +: 4] <= 4'd0;
-                else if (clearing)
-                    write_enable[4*i +: 4] <= 4'hf;
-                else
-                    write_enable[4*i +: 4] <= quad_write_enable[4*i +: 4];
-        end
     endgenerate
+
+    // The clear walk shares the last write register with updates.
+    always @(posedge clk) begin
+        if (rst)
+            write_enable <= 64'd0;
+        else if (clearing)
+            write_enable <= {64{1'b1}};
+        else
+            write_enable <= quad_write_enable;
+
+        if (clearing) begin
+            write_user <= clear_addr;
+            write_data <= 36'd0;
+        end else begin
+            write_user <= near_write_user;
+            write_data <= near_write_data;
+        end
+    end
 
 endmodule
 
