@@ -248,3 +248,103 @@ The loop fills the report fields listed below.
    word 6 31:16  step while pending, otherwise 0
    word 6 15:0   effective_slot
    ============  ==========================================================
+
+Estimator Hardware
+==================
+
+The estimator stages the emitted rows in two halves of 16 rows by 64 bins.
+Even and odd bins are held in separate block RAMs of 1,024 x 36 bits, so the
+floor scan reads two neighbouring bins per cycle. While a batch streams in,
+the first pass keeps a record per row of the largest key {V[k], 63 - k}, the
+sum E and the saturation mark in LUT RAM. The key makes the lowest bin win a
+tie, because the bins of a burst arrive in bit-reversed order. Two updates of
+one row in consecutive cycles, as in a flush, are forwarded. The row metadata
+is written beside the record.
+
+When a batch ends with at least one closed row, its half is handed to the row
+pipeline and the fill side takes the other half as soon as that half is free.
+Rows are estimated in the order 0, 8, 4, 12, 2, ..., 15 of the window index,
+the order in which the model reports them. The row pipeline has four stages,
+listed below, and each stage holds one row.
+
+.. table:: Row pipeline
+
+   ============  ==========================================  ==============
+   Stage         Work                                        Cycles per row
+   ============  ==========================================  ==============
+   Preparation   N_eff and mean latency dividers, class,     21
+                 span, guard and scan range
+   Scan          inner sum I and the bins p - D and p + D,   up to 30
+                 two bins per cycle
+   Floor         F divider (2 bits per cycle), Uc, Ul, Ue,   29
+                 measure operands, normalisation
+   Report        x16 divider, five logarithms, fraction,     up to 38
+                 scalloping, SINR, detection, packing
+   ============  ==========================================  ==============
+
+The first row of a batch leaves 110 cycles after emit_batch_end and the
+following rows leave every 38 cycles, so 16 rows are done 698 cycles after
+the batch end. A half is released when its last row has been scanned, about
+600 cycles after the batch end for 16 rows and 55 cycles for one row. A burst
+batch and the null batch that follows it in the next 1,024 cycles are both
+finished before the next burst starts.
+
+The emit stream must keep three rules. An emit never shares its cycle with
+emit_batch_end, at most one metadata record arrives per cycle, and the
+records of a batch arrive after the emit_batch_end of the batch before. A
+batch whose first emit or record finds both halves held is dropped whole,
+and est_overrun is asserted for one cycle at its end.
+
+The estimator ports that are added to the interfaces of the plan are listed
+below.
+
+.. table:: Estimator and loop ports beyond the emit and metadata streams
+
+   ===================  =====  ===  ==========================================
+   Port                 Width  Dir  Function
+   ===================  =====  ===  ==========================================
+   meta_n_min           11     in   narrowest pilot width of the period, with
+                                    meta_valid (bits 10:6 are used)
+   meta_target          6      in   target bin of the user, with meta_valid
+   est_valid            1      out  report words 0 to 5 and 7 are valid
+   est_ready            1      in   ta_loop takes the report in this cycle
+   est_data             256    out  report with the loop fields at zero
+   est_target           6      out  target bin of the report's user
+   est_overrun          1      out  a batch was dropped
+   ta_confirm_sequence  8      in   TA_CONFIRM bits 23:16
+   ta_cancel_sequence   8      in   TA_CANCEL bits 23:16
+   map_confirm_valid    1      out  an accepted TA_CONFIRM for window_map,
+                                    with map_confirm_user and map_confirm_slot
+   count_inc            2      out  TA_CONFIRM (bit 0) or TA_CANCEL (bit 1)
+                                    ignored
+   ===================  =====  ===  ==========================================
+
+Timing Loop Hardware
+====================
+
+The loop states of the 512 users are held in two block RAMs as 512 words of
+60 bits. After a reset the words are cleared in 512 cycles, and est_ready
+stays low until the clear is done. The loop serves one event at a time. A
+report from the estimator comes first, then a held USER_RELEASE, TA_CANCEL or
+TA_CONFIRM, and one command of each kind can be held. A report takes nine
+cycles from est_ready to report_valid, and a command takes five. Steps 1 to 3
+are taken in separate cycles, and the rounded filter update has a cycle of
+its own. An accepted TA_CONFIRM is passed on to window_map, which restarts
+the user's period, so a confirmation that does not match the pending
+proposal never restarts a period.
+
+A report of a user can wait in the estimator for up to 698 cycles after its
+batch ends, and a host command for that user which arrives in that time acts
+before the report. The sequence check keeps such a command harmless.
+
+The resources and the out-of-context speed of both units at grade 8 are
+listed below.
+
+.. table:: Resources and speed
+
+   ==========  =====  =====  ======  ==========  ========  ==================
+   Unit        LUT4   FF     DP16KD  MULT18X18D  DPR16X4   Fmax, 3 seeds (MHz)
+   ==========  =====  =====  ======  ==========  ========  ==================
+   estimator   4,429  3,896  7       2           170       144.0 to 151.7
+   ta_loop     516    922    2       0           0         162.1 to 166.6
+   ==========  =====  =====  ======  ==========  ========  ==================
