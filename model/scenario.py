@@ -106,7 +106,7 @@ class Case:
     slot_setting: int = 3
     first_slot: int = 8
     traffic_slots: int = 2
-    epoch_slot: int = 0
+    epoch_slot: int = None
     flush_us: int = 20
     tail_us: float = 150.0
     late_ns: float = 400.0
@@ -139,6 +139,10 @@ def load_case(path):
         new_users.append(UserCase(**item))
     actions = raw.pop("action", [])
     case = Case(name=name, symbols=symbols, users=users, actions=actions, new_users=new_users, **raw)
+    # The period counters restart when the epoch slot starts, so by default
+    # the epoch is the first traffic slot, which the engine is sure to pass
+    if case.epoch_slot is None:
+        case.epoch_slot = case.first_slot
     case.crc_errors = [tuple(item) for item in case.crc_errors]
     case.random_access = [tuple(item) for item in case.random_access]
     case.stops = [tuple(item) for item in case.stops]
@@ -563,14 +567,17 @@ class Scenario:
         user = action.get("user", 0)
         if kind == "confirm":
             effective = (slot + action["effective_after"]) & 0xFFFF
-            self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CONFIRM, (user << 16) | effective)])
-            if self.loop_states[user].pending:
+            sequence = self.loop_states[user].sequence
+            self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CONFIRM_SLOT, effective),
+                          hp.Entry(hp.OP_WRITE, hp.REG_TA_CONFIRM, (sequence << 16) | user)])
+            if ta_loop.matches(self.loop_states[user], sequence):
                 self.commands.append((user, effective, self.loop_states[user].step))
-            engine.confirm(user, effective)
-            self.loop_states[user] = ta_loop.on_confirm(self.loop_states[user], effective)
+                engine.confirm(user, effective)
+            self.loop_states[user] = ta_loop.on_confirm(self.loop_states[user], effective, sequence)
         elif kind == "cancel":
-            self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CANCEL, user)])
-            self.loop_states[user] = ta_loop.on_cancel(self.loop_states[user])
+            sequence = self.loop_states[user].sequence
+            self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CANCEL, (sequence << 16) | user)])
+            self.loop_states[user] = ta_loop.on_cancel(self.loop_states[user], sequence)
         elif kind == "release":
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_USER_RELEASE, user)])
             batch = engine.release(user, slot, self.bank_of(slot))
@@ -595,7 +602,8 @@ class Scenario:
             meta = batch.metas[emit.row]
             user_case = self.user_cases[bank].get(emit.user)
             target = user_case.target if user_case else 0
-            result = estimate(emit.values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced)
+            result = estimate(emit.values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
+                              n_min=meta.n_min)
             self.loop_states[emit.user], output = ta_loop.on_report(
                 self.loop_states[emit.user], result.delay, result.sinr, result.detected, target, meta.slot)
             report = make_report(meta, result, output)

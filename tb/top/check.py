@@ -35,6 +35,9 @@ UNIT_HINTS = {
 }
 
 
+BATCH_DOMAINS = ("proc", "eth_tx", "ctrl")
+
+
 class Checker:
     def __init__(self, work):
         self.work = work
@@ -68,7 +71,9 @@ class Checker:
                     self.fail("testbench: " + " ".join(parts[2:]))
                 elif parts[0] == "end":
                     ended = True
-                elif parts[0] in ("pps", "reset"):
+                elif parts[0] == "reset" and len(parts) == 3:
+                    self.resets.append((float(parts[1]) / 1000.0, parts[2]))
+                elif parts[0] == "pps":
                     pass
                 else:
                     self.fail(f"tb_frames.txt line {number} not understood: {line.strip()[:80]}")
@@ -78,6 +83,7 @@ class Checker:
 
     # ---- frames ---------------------------------------------------------------------------
     def check(self):
+        self.resets = []
         frames, sent, _ = self.read_log()
         expected = self.expected
         host_mac = hp.mac_bytes(expected["host_mac"])
@@ -119,7 +125,7 @@ class Checker:
                     self.fail(f"frame {number}: second response to request {message['sequence']}")
                 responses[message["sequence"]] = (time_ns, message)
             else:
-                batch_numbers.append(message["sequence"])
+                batch_numbers.append((time_ns, message["sequence"]))
                 if message["dropped"] != 0:
                     self.fail(f"frame {number}: report batch says {message['dropped']} reports were dropped")
                 for report in message["reports"]:
@@ -164,8 +170,12 @@ class Checker:
                           f"{self.expected['pps_ns']:.0f} ns that its slot numbers rely on")
 
     def check_batches(self, numbers):
-        for previous, current in zip(numbers, numbers[1:]):
-            if current != (previous + 1) & 0xFFFF:
+        # The batch counter starts again at zero after a reset of the domains
+        # that hold it
+        for (previous_ns, previous), (current_ns, current) in zip(numbers, numbers[1:]):
+            restarted = current == 0 and any(previous_ns < time_ns < current_ns and domain in BATCH_DOMAINS
+                                             for time_ns, domain in self.resets)
+            if current != (previous + 1) & 0xFFFF and not restarted:
                 self.fail(f"report batch number {current} follows {previous}")
 
     def check_reports(self, reports):
