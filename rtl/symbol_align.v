@@ -122,7 +122,7 @@ module symbol_align #(
     // (bit 24 scheduled, bits 23:0 expected arrival offset in ticks).
     reg  [31:0] desc_mem [0:511];
     reg  [8:0]  desc_addr;
-    reg  [31:0] desc_q;
+    reg  [31:0] desc_r, desc_q;
 
     always @(posedge clk_ctrl) begin
         if (tbl_we && tbl_addr[15:8] == 8'h30)
@@ -130,7 +130,8 @@ module symbol_align #(
     end
 
     always @(posedge clk) begin
-        desc_q <= desc_mem[desc_addr];
+        desc_r <= desc_mem[desc_addr];
+        desc_q <= desc_r;
     end
 
     // =========================================================================
@@ -311,12 +312,17 @@ module symbol_align #(
     localparam [3:0] W_DESC_D2  = 4'd7;
     localparam [3:0] W_DESC_END = 4'd8;
     localparam [3:0] W_ISSUED   = 4'd9;
+    localparam [3:0] W_ARM      = 4'd10;
+    localparam [3:0] W_READ2    = 4'd11;
+    localparam [3:0] W_DESC_W   = 4'd12;
 
     reg  [3:0]  walk_state;
     reg  [15:0] walk_slot;
     reg  [5:0]  walk_index;
     reg  [31:0] walk_tick;
     reg  [31:0] expected_tick;
+    reg  [31:0] offset_q;
+    reg  [31:0] offset_late_q;
 
     // Between scheduled symbols the scan position still marks what is stale.
     // The links compare against a new deadline one cycle after it is set,
@@ -422,6 +428,8 @@ module symbol_align #(
             walk_index      <= 6'd0;
             walk_tick       <= 32'd0;
             expected_tick   <= 32'd0;
+            offset_q        <= 32'd0;
+            offset_late_q   <= 32'd0;
             deadline        <= 32'd0;
             item_valid      <= 1'b0;
             item_kind       <= KIND_SYMBOL;
@@ -455,15 +463,20 @@ module symbol_align #(
                     end
                 end
 
+                // The descriptor RAM output passes two registers
                 W_READ: begin
+                    walk_state <= W_READ2;
+                end
+
+                W_READ2: begin
                     walk_state <= W_CHECK;
                 end
 
                 W_CHECK: begin
                     if (desc_q[24]) begin
-                        expected_tick <= walk_tick + {8'd0, desc_q[23:0]};
-                        deadline      <= walk_tick + {8'd0, desc_q[23:0]} + SKEW_LIMIT + MISSING_MARGIN;
-                        walk_state    <= W_RESOLVE;
+                        offset_q      <= {8'd0, desc_q[23:0]};
+                        offset_late_q <= {8'd0, desc_q[23:0]} + SKEW_LIMIT + MISSING_MARGIN;
+                        walk_state    <= W_ARM;
                     end else if (walk_index == 6'd63) begin
                         walk_state <= W_SLOT_END;
                     end else begin
@@ -471,6 +484,12 @@ module symbol_align #(
                         desc_addr  <= {bank_of(walk_slot), walk_index + 6'd1, 2'd3};
                         walk_state <= W_READ;
                     end
+                end
+
+                W_ARM: begin
+                    expected_tick <= walk_tick + offset_q;
+                    deadline      <= walk_tick + offset_late_q;
+                    walk_state    <= W_RESOLVE;
                 end
 
                 W_RESOLVE: begin
@@ -526,12 +545,16 @@ module symbol_align #(
                 end
 
                 W_DESC_D1: begin
-                    item_p0    <= desc_q;
                     desc_addr  <= desc_addr + 9'd1;
                     walk_state <= W_DESC_D2;
                 end
 
                 W_DESC_D2: begin
+                    item_p0    <= desc_q;
+                    walk_state <= W_DESC_W;
+                end
+
+                W_DESC_W: begin
                     item_d1    <= desc_q;
                     walk_state <= W_DESC_END;
                 end
@@ -751,9 +774,9 @@ module symbol_align #(
         if (rst) begin
             history_valid <= 4'd0;
             history_next  <= 2'd0;
-        end else if (walk_state == W_CHECK && desc_q[24]) begin
+        end else if (walk_state == W_ARM) begin
             history_key[history_next]   <= {walk_slot, walk_index};
-            history_tick[history_next]  <= walk_tick + {8'd0, desc_q[23:0]};
+            history_tick[history_next]  <= walk_tick + offset_q;
             history_valid[history_next] <= 1'b1;
             history_next                <= history_next + 2'd1;
         end

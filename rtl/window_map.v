@@ -342,14 +342,18 @@ module window_map (
     wire [3:0]    step_window = bitrev4(step[3:0]);
     reg  [SW-1:0] post_state;
     reg  [SW-1:0] post_state_q;
+    reg           post_restart;
+    reg           post_first;
+    reg           post_saturated;
+    reg           post_last;
     reg           post_opened;
     reg           post_was_open;
 
     always @(*) begin
         post_state = state_q;
-        if (win_restart[step_window])
+        if (post_restart)
             post_state = {{(SW-20){1'b0}}, 4'b0100, 16'd0};
-        if (win_first[step_window]) begin
+        if (post_first) begin
             post_state[136:113] = post_state[136:113] + {10'd0, item_an};
             post_state[112:79]  = post_state[112:79] + {9'd0, item_an2};
             post_state[78:68]   = post_state[78:68] + 11'd1;
@@ -362,7 +366,7 @@ module window_map (
             post_state[17]      = post_state[17] | item_holdover;
             post_state[15:0]    = item_win_offset;
         end
-        post_state[19] = post_state[19] | win_saturated[step_window];
+        post_state[19] = post_state[19] | post_saturated;
     end
 
     // The last slot of a period stays internal.
@@ -411,9 +415,16 @@ module window_map (
 
     reg  [4:0]  mode;
     reg  [4:0]  pre_issue;
-    reg  [5:0]  pre_valid;
-    reg  [3:0]  pre_window [1:6];
-    reg  [31:0] pre_entry  [4:6];
+    reg  [6:0]  pre_valid;
+    reg  [3:0]  pre_window [1:7];
+    reg  [31:0] pre_entry  [4:7];
+    reg  [3:0]  pre_count;
+    reg  [3:0]  pre_period;
+    reg  [3:0]  pre_phase;
+    reg  [3:0]  pre_final;
+    reg  [3:0]  pre_shift;
+    reg         pre_pending;
+    reg         pre_reached;
     reg  [10:0] burst_count;
     reg  [8:0]  scan_user;
     reg         scan_issued;
@@ -432,14 +443,15 @@ module window_map (
     assign release_pop = (mode == M_RELEASES) && (release_count != 3'd0);
     assign clearing    = (mode == M_CLEAR);
 
-    // Pre-pass stage 6: entry, settings and effective slot are all valid
-    wire [31:0] entry         = pre_entry[6];
+    // Pre-pass stage 6 registers the settings fields and the user's counter,
+    // stage 7 decides the window's flags.
+    wire [31:0] entry         = pre_entry[7];
     wire        entry_active  = entry[9] && entry[16 + item_slot[3:0]];
-    wire [3:0]  entry_pos     = position(item_counts, settings_q[7:4], settings_q[11:8]);
-    wire        entry_last    = entry[11] && item_counts_ok && entry_pos == settings_q[15:12];
-    wire        entry_reached = $signed(item_slot - command_q[15:0]) >= $signed(16'd0);
-    wire        entry_restart = item_kind == KIND_SYMBOL && entry[10]
-                                && command_q[16] && entry_reached;
+    wire [4:0]  entry_offset  = {1'b0, pre_count} - {1'b0, pre_phase};
+    wire [3:0]  entry_pos     = entry_offset[4] ? entry_offset[3:0] + pre_period + 4'd1
+                                                : entry_offset[3:0];
+    wire        entry_last    = entry[11] && item_counts_ok && entry_pos == pre_final;
+    wire        entry_restart = item_kind == KIND_SYMBOL && entry[10] && pre_pending && pre_reached;
 
     wire [3:0]  scan_pos = position(item_counts, settings_q[7:4], settings_q[11:8]);
 
@@ -448,7 +460,7 @@ module window_map (
             mode            <= M_CLEAR;
             step            <= 5'd0;
             pre_issue       <= 5'd0;
-            pre_valid       <= 6'd0;
+            pre_valid       <= 7'd0;
             order_ready     <= 1'b0;
             item_done       <= 1'b0;
             item_bank       <= 1'b0;
@@ -568,7 +580,7 @@ module window_map (
 
                 // ---- pre-pass over the windows in burst order
                 M_PRE: begin
-                    pre_valid <= {pre_valid[4:0], pre_issue != 5'd16};
+                    pre_valid <= {pre_valid[5:0], pre_issue != 5'd16};
                     if (pre_issue != 5'd16) begin
                         map_addr      <= {item_bank_q, item_index, bitrev4(pre_issue[3:0])};
                         pre_window[1] <= bitrev4(pre_issue[3:0]);
@@ -579,27 +591,36 @@ module window_map (
                     pre_window[4] <= pre_window[3];
                     pre_window[5] <= pre_window[4];
                     pre_window[6] <= pre_window[5];
+                    pre_window[7] <= pre_window[6];
                     pre_entry[4]  <= map_q;
                     pre_entry[5]  <= pre_entry[4];
                     pre_entry[6]  <= pre_entry[5];
+                    pre_entry[7]  <= pre_entry[6];
+                    pre_count     <= item_counts[4*settings_q[7:4] +: 4];
+                    pre_period    <= settings_q[7:4];
+                    pre_phase     <= settings_q[11:8];
+                    pre_final     <= settings_q[15:12];
+                    pre_shift     <= settings_q[3:0];
+                    pre_pending   <= command_q[16];
+                    pre_reached   <= $signed(item_slot - command_q[15:0]) >= $signed(16'd0);
                     if (pre_valid[2]) begin
                         settings_addr  <= {item_bank_q, map_q[8:0]};
                         command_addr   <= map_q[8:0];
                     end
-                    if (pre_valid[5]) begin
-                        win_valid[pre_window[6]]   <= entry_active;
-                        win_first[pre_window[6]]   <= entry_active && entry[10]
+                    if (pre_valid[6]) begin
+                        win_valid[pre_window[7]]   <= entry_active;
+                        win_first[pre_window[7]]   <= entry_active && entry[10]
                                                       && item_kind == KIND_SYMBOL;
-                        win_user[pre_window[6]]    <= entry[8:0];
-                        win_shift[pre_window[6]]   <= settings_q[3:0];
-                        win_last[pre_window[6]]    <= entry_active && entry_last;
-                        win_restart[pre_window[6]] <= entry_active && entry_restart;
+                        win_user[pre_window[7]]    <= entry[8:0];
+                        win_shift[pre_window[7]]   <= pre_shift;
+                        win_last[pre_window[7]]    <= entry_active && entry_last;
+                        win_restart[pre_window[7]] <= entry_active && entry_restart;
                         if (entry_active && entry_restart) begin
                             command_clear      <= 1'b1;
                             command_clear_user <= entry[8:0];
                         end
                     end
-                    if (pre_issue == 5'd16 && pre_valid == 6'd0) begin
+                    if (pre_issue == 5'd16 && pre_valid == 7'd0) begin
                         step        <= 5'd0;
                         burst_count <= 11'd0;
                         mode        <= (item_kind == KIND_SYMBOL) ? M_BURST : M_CHECK_ADDR;
@@ -632,12 +653,16 @@ module window_map (
                 end
 
                 M_POST_WAIT: begin
-                    mode <= M_POST_CALC;
+                    post_restart   <= win_restart[step_window];
+                    post_first     <= win_first[step_window];
+                    post_saturated <= win_saturated[step_window];
+                    post_last      <= win_last[step_window];
+                    mode           <= M_POST_CALC;
                 end
 
                 M_POST_CALC: begin
                     post_state_q <= post_state;
-                    post_opened  <= !win_last[step_window] && post_state[78:68] != 11'd0;
+                    post_opened  <= !post_last && post_state[78:68] != 11'd0;
                     post_was_open <= old_open;
                     mode         <= M_POST_WRITE;
                 end
