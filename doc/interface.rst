@@ -590,10 +590,13 @@ rows is the order of the data path.
              frame whose preamble starts in the first cycle after the reset is
              received normally.
    ctrl      The request being executed stops with no response, and the
-             receive queue and the response queue are reset. ENGINE_MAC,
-             HOST_MAC, MDIO and the Ethernet counters return to their reset
-             values, and every bridge is reset. A response frame being sent
-             is cut short with a bad FCS.
+             receive queue and the response queue are reset. A request that
+             is arriving is lost with the rest of its frame, none of its
+             entries run, and it is not counted. ENGINE_MAC, HOST_MAC, MDIO
+             and the Ethernet counters return to their reset values, and
+             every bridge is reset. A response frame being sent is cut short
+             with a bad FCS. A request whose preamble starts in the first
+             cycle after the reset is received and answered.
    proc      Every proc register and counter returns to its reset value, and
              the bridge and the report queue are reset. Queued reports are
              lost. A batch being sent is cut short with a bad FCS. An access
@@ -601,7 +604,12 @@ rows is the order of the data path.
              of reset.
    eth_tx    The frame being sent stops at once and is left without a valid
              FCS. The response queue and the report queue are reset, so their
-             contents are lost, and the batch counter restarts at 0.
+             contents are lost, and the batch counter restarts at 0. A
+             response that ctrl is writing is not sent, and the rest of its
+             request still runs. A request that finds the response queue in
+             reset waits and is answered once the queue is out of reset, also
+             when the reset ends in the cycle in which the request starts to
+             wait.
    link_l/r  The access in flight is answered REFUSED, and accesses are
              refused until the bridge is out of reset.
    ========  ==================================================================
@@ -631,6 +639,15 @@ that is reset as one unit by a reset of either of its domains.
 
 A request frame takes at most 131 words of the receive queue and a response
 at most 130 words of the response queue.
+
+The first word of every frame in the receive and response queues carries a
+start tag. When a queue is reset, its writer drops the rest of the frame it
+was writing and starts again with its next frame, and its reader discards every
+word up to the next start tag. The tail of a frame cut by a reset on the other
+side is therefore never executed or sent. Each rule keeps such a tail out on
+its own, and both are kept because the two sides see the reset at different
+times. Each report is a single word of the report queue, so that queue has no
+frames to cut and needs no tag.
 
 *********************
 6 Colliding Requests

@@ -11,7 +11,7 @@ module cmd_parser (
     input  wire        rx_in_reset,
     input  wire        rx_valid,
     /* verilator lint_off UNUSEDSIGNAL */
-    // Bits 33:32 are spare flags of the receive FIFO word
+    // Bit 32 is a spare flag of the receive FIFO word
     input  wire [35:0] rx_data,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire        rx_pop,
@@ -62,14 +62,21 @@ module cmd_parser (
     reg  [2:0]  status;
     reg  [31:0] result;
     reg         response_lost;
+    reg         in_frame;
+
+    // Words outside a frame are the tail of one cut by a queue reset, and
+    // are read and dropped until the next start tag
+    wire        frame_start = rx_data[33];
+    wire        rx_take     = rx_valid && (frame_start || in_frame);
+    wire [7:0]  rx_index    = frame_start ? 8'd0 : word_index;
 
     // Request entries, two words each
     reg  [31:0] entry_ram [0:127];
     reg  [31:0] entry_q;
     reg  [6:0]  entry_read_address;
-    wire        entry_write = rx_valid && !rx_data[35] && state == S_RECEIVE &&
-                              word_index >= 8'd2 && word_index < 8'd130;
-    wire [6:0]  entry_write_address = word_index[6:0] - 7'd2;
+    wire        entry_write = rx_take && !rx_data[35] && state == S_RECEIVE &&
+                              rx_index >= 8'd2 && rx_index < 8'd130;
+    wire [6:0]  entry_write_address = rx_index[6:0] - 7'd2;
 
     always @(posedge clk) begin
         if (entry_write)
@@ -81,7 +88,7 @@ module cmd_parser (
 
     // Frame checks on the closing status word
     wire [15:0] needed_length = {6'd0, entry_count[6:0], 3'b000} + 16'd8;
-    wire        request_ok    = rx_data[34] && header_ok &&
+    wire        request_ok    = rx_data[34] && header_ok && rx_index >= 8'd2 &&
                                 entry_count <= {9'd0, MAX_ENTRIES} &&
                                 rx_data[15:0] >= needed_length;
     wire [9:0]  response_words = {entry_count[7:0], 1'b0} + 10'd2;
@@ -93,6 +100,7 @@ module cmd_parser (
         reg_req     <= 1'b0;
         request_bad <= 1'b0;
 
+        // A queue reset drops the rest of the response being written
         if (resp_in_reset && state != S_RECEIVE && state != S_SPACE)
             response_lost <= 1'b1;
 
@@ -100,27 +108,31 @@ module cmd_parser (
             state      <= S_RECEIVE;
             word_index <= 8'd0;
             header_ok  <= 1'b0;
+            in_frame   <= 1'b0;
         end else if (rx_in_reset && state == S_RECEIVE) begin
             word_index <= 8'd0;
+            in_frame   <= 1'b0;
         end else begin
             case (state)
                 S_RECEIVE:
-                    if (rx_valid) begin
+                    if (rx_take) begin
                         if (rx_data[35]) begin
                             word_index <= 8'd0;
+                            in_frame   <= 1'b0;
                             if (request_ok)
                                 state <= S_SPACE;
                             else if (rx_data[34])
                                 request_bad <= 1'b1;
                         end else begin
-                            if (word_index != 8'hFF)
-                                word_index <= word_index + 1'b1;
-                            if (word_index == 8'd0) begin
+                            in_frame <= 1'b1;
+                            if (rx_index != 8'hFF)
+                                word_index <= rx_index + 1'b1;
+                            if (rx_index == 8'd0) begin
                                 header_ok       <= rx_data[31:24] == TYPE_REQUEST &&
                                                    rx_data[23:16] == 8'h00;
                                 sequence_number <= rx_data[15:0];
                             end
-                            if (word_index == 8'd1)
+                            if (rx_index == 8'd1)
                                 entry_count <= rx_data[31:16];
                         end
                     end
@@ -133,13 +145,13 @@ module cmd_parser (
                 end
 
                 S_HEAD0: begin
-                    resp_valid <= !response_lost;
-                    resp_data  <= {4'b0000, TYPE_RESPONSE, 8'h00, sequence_number};
+                    resp_valid <= !response_lost && !resp_in_reset;
+                    resp_data  <= {4'b0100, TYPE_RESPONSE, 8'h00, sequence_number};
                     state      <= S_HEAD1;
                 end
 
                 S_HEAD1: begin
-                    resp_valid         <= !response_lost;
+                    resp_valid         <= !response_lost && !resp_in_reset;
                     resp_data          <= {(entry_count == 16'd0), 3'b000, entry_count, 16'h0000};
                     entry              <= 7'd0;
                     entry_read_address <= 7'd0;
@@ -178,13 +190,13 @@ module cmd_parser (
                     end
 
                 S_PUSH0: begin
-                    resp_valid <= !response_lost;
+                    resp_valid <= !response_lost && !resp_in_reset;
                     resp_data  <= {4'b0000, op, 5'd0, status, reg_addr};
                     state      <= S_PUSH1;
                 end
 
                 S_PUSH1: begin
-                    resp_valid         <= !response_lost;
+                    resp_valid         <= !response_lost && !resp_in_reset;
                     resp_data          <= {last_entry, 3'b000, result};
                     entry              <= entry + 1'b1;
                     entry_read_address <= {entry[5:0] + 1'b1, 1'b0};

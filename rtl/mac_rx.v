@@ -53,6 +53,7 @@ module mac_rx #(
     reg  [7:0]  words_written;
     reg         too_long;
     reg  [11:0] payload_total;
+    reg         queue_reset;
 
     eth_crc32 crc_update (
         .crc_in  (crc),
@@ -75,6 +76,12 @@ module mac_rx #(
 
     // Word being completed by the byte leaving the FCS delay line
     wire [31:0] word_next = {word[23:0], tail[31:24]};
+
+    // The first word of a frame carries the start tag. A queue reset seen at
+    // any point of a frame drops the rest of it, because the reader has lost
+    // the words before the reset.
+    wire        first_word = (words_written == 8'd0);
+    wire        write_ok   = !queue_reset && !fifo_in_reset;
 
     // Two stages for timing; the FIFO is never written between frames, so
     // the stale figure can only be low, and one spare word covers the status
@@ -129,8 +136,8 @@ module mac_rx #(
                         if (words_written == MAX_WORDS[7:0])
                             too_long <= 1'b1;
                         else begin
-                            fifo_valid    <= 1'b1;
-                            fifo_data     <= {4'b0000, word_next};
+                            fifo_valid    <= write_ok;
+                            fifo_data     <= {2'b00, first_word, 1'b0, word_next};
                             words_written <= words_written + 1'b1;
                         end
                     end
@@ -140,11 +147,11 @@ module mac_rx #(
                     if (words_written == MAX_WORDS[7:0])
                         too_long <= 1'b1;
                     else begin
-                        fifo_valid    <= 1'b1;
+                        fifo_valid <= write_ok;
                         case (word_bytes)
-                            2'd1:    fifo_data <= {4'b0000, word[7:0],  24'd0};
-                            2'd2:    fifo_data <= {4'b0000, word[15:0], 16'd0};
-                            default: fifo_data <= {4'b0000, word[23:0], 8'd0};
+                            2'd1:    fifo_data <= {2'b00, first_word, 1'b0, word[7:0],  24'd0};
+                            2'd2:    fifo_data <= {2'b00, first_word, 1'b0, word[15:0], 16'd0};
+                            default: fifo_data <= {2'b00, first_word, 1'b0, word[23:0], 8'd0};
                         endcase
                         words_written <= words_written + 1'b1;
                     end
@@ -152,10 +159,10 @@ module mac_rx #(
                 end
 
                 S_STATUS: begin
-                    fifo_valid     <= !fifo_in_reset;
-                    fifo_data      <= {1'b1, frame_ok, 2'b00, 16'd0, payload_length};
-                    frame_accepted <= frame_ok;
-                    frame_error    <= !frame_ok;
+                    fifo_valid     <= write_ok;
+                    fifo_data      <= {1'b1, frame_ok, first_word, 1'b0, 16'd0, payload_length};
+                    frame_accepted <= frame_ok && write_ok;
+                    frame_error    <= !frame_ok && write_ok;
                     state          <= rx_dv ? S_DISCARD : S_IDLE;
                 end
 
@@ -179,6 +186,9 @@ module mac_rx #(
             words_written   <= 8'd0;
             too_long        <= 1'b0;
             payload_total   <= 12'd0;
+            queue_reset     <= 1'b0;
+        end else if (fifo_in_reset && (state == S_PAYLOAD || state == S_FLUSH || state == S_STATUS)) begin
+            queue_reset     <= 1'b1;
         end
 
         if (state == S_HEADER && rx_dv) begin

@@ -13,7 +13,7 @@ module tx_arbiter (
 
     input  wire        resp_valid,
     /* verilator lint_off UNUSEDSIGNAL */
-    // Bits 34:32 are spare flags of the response FIFO word
+    // Bits 33:32 are spare flags of the response FIFO word
     input  wire [35:0] resp_data,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        resp_in_reset,
@@ -56,8 +56,16 @@ module tx_arbiter (
     // Registered; the last word of a frame is popped four bytes before the
     // frame ends, so the count is current again by the next choice
     reg  resp_pending;
+
+    // Words ahead of a start tag are the tail of a frame cut by a queue
+    // reset. They are popped and dropped while idle, one every other cycle
+    // because the head flags are registered.
+    reg  head_start;
+    reg  head_orphan;
+    wire orphan_pop = (state == S_IDLE) && head_orphan;
+
     wire choose_report  = batch_ready && (!resp_pending || !last_was_report);
-    wire choose_resp    = resp_pending && !choose_report;
+    wire choose_resp    = resp_pending && head_start && !choose_report;
     wire resp_aborting  = !word_ok;
     wire resp_word_last = word_last && byte_index == 2'd3;
 
@@ -70,7 +78,7 @@ module tx_arbiter (
     // The MAC takes a byte in every cycle from the first header byte to the
     // last byte, so the report body is taken on a register alone (timing)
     assign batch_take = report_body;
-    assign resp_pop   = resp_load && resp_valid && !resp_in_reset;
+    assign resp_pop   = (resp_load || orphan_pop) && resp_valid && !resp_in_reset;
 
     // Byte presented to the MAC
     always @(*) begin
@@ -100,6 +108,9 @@ module tx_arbiter (
     always @(posedge clk) begin
         batch_start  <= 1'b0;
         resp_pending <= !rst && !resp_in_reset && resp_frames_written != frames_read;
+        head_start   <= !rst && !resp_in_reset && resp_valid && resp_data[34] && !resp_pop;
+        head_orphan  <= !rst && !resp_in_reset && resp_valid && !resp_data[34] && !resp_pop &&
+                        state == S_IDLE && !choose_report;
 
         if (rst || resp_in_reset)
             frames_read <= 9'd0;

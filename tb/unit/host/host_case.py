@@ -228,6 +228,28 @@ def build_case():
     case.events += [(case.cursor, 2)]
     case.request(case.cursor + 3, 0x011A, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_DEFAULT, reply=default_reply)
 
+    # ctrl reset while a request arrives. Every entry of this request would
+    # pass for a request header, so a tail taken after the reset would run.
+    tail_bait = [(W, 0x0022, 0x00220000, OK, 0x00220000)] * 64
+    case.request(case.cursor + 5, 0x0125, tail_bait, ENGINE_DEFAULT, mode=3)
+    case.request(case.cursor + 5, 0x0126, [
+        (R, 0x0044, 0, OK, 1), (R, 0x0045, 0, OK, 0), (R, 0x0046, 0, OK, 0), (R, 0x0047, 0, OK, 0),
+    ], ENGINE_DEFAULT, reply=default_reply)
+
+    # A request whose preamble starts in the first cycle after a ctrl reset
+    case.request(None, 0x0127, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_DEFAULT, reply=default_reply, mode=4)
+
+    # eth_tx reset while a response is written: no response, the entries after
+    # the reset still run
+    case.request(None, 0x0128, [(R, 0x0001, 0, OK, 0)] * 4 + [trigger(11), (W, 0x0005, 0x777, OK, 0x777)]
+                 + [(R, 0x0001, 0, OK, 0)] * 4, ENGINE_DEFAULT)
+    case.request(None, 0x0129, [(R, 0x0005, 0, OK, 0x777)], ENGINE_DEFAULT, reply=default_reply)
+
+    # eth_tx held in reset, and released as the next response waits for room
+    case.request(None, 0x012A, [(R, 0x0001, 0, OK, 0), trigger(12), (W, 0x0005, 0x888, OK, 0x888)],
+                 ENGINE_DEFAULT)
+    case.request(case.cursor + 5, 0x012B, [(R, 0x0005, 0, OK, 0x888)], ENGINE_DEFAULT, reply=default_reply)
+
     # REPORT_FLUSH_US is clamped to 250, and one report then waits 250 us
     case.request(None, 0x0130, [
         (W, 0x0006, 251, OK, 251), (R, 0x0006, 0, OK, FLUSH_LIMIT),
@@ -253,7 +275,7 @@ def write_case(case, directory):
             slot = int(start_us * 1e6 // SLOT_PS)
             gap = max(16, slot - cursor)
             out.write(f"{mode} {gap} {len(raw)} " + " ".join(f"{b:02x}" for b in raw) + "\n")
-            cursor += gap + len(raw) + 1 + (10 if mode == 2 else 0)
+            cursor += gap + len(raw) + 1 + {2: 10, 4: 60}.get(mode, 0)
     with open(os.path.join(directory, "reports.txt"), "w") as out:
         for start_us, count in case.reports:
             out.write(f"{int(start_us * 1000)} {count}\n")

@@ -185,7 +185,20 @@ module tb_host_if;
             // Mode 2: reset just before, first preamble byte meets the first free cycle
             if (mode == 2)
                 repeat (10) send_slot(8'h00, 1'b0, 1'b1);
+
+            // Mode 4: ctrl reset, first preamble byte in the first slot after it
+            if (mode == 4) begin
+                fork pulse_ctrl_reset; join_none
+                while (!rst_ctrl)
+                    send_slot(8'h00, 1'b0, 1'b0);
+                while (rst_ctrl)
+                    send_slot(8'h00, 1'b0, 1'b0);
+            end
+
+            // Mode 3: ctrl reset while the request is arriving
             for (byte_index = 0; byte_index < length; byte_index = byte_index + 1) begin
+                if (mode == 3 && byte_index == 110)
+                    fork pulse_ctrl_reset; join_none
                 send_slot(frame_bytes[byte_index], 1'b1,
                           (mode == 2 && byte_index < 3) ||
                           (mode == 1 && byte_index >= 30 && byte_index < 40));
@@ -327,6 +340,7 @@ module tb_host_if;
 
     reg release_link_l = 1'b0;
     reg release_proc   = 1'b0;
+    reg release_eth_tx = 1'b0;
     wire       trigger      = dut.reg_req && dut.reg_we && dut.reg_addr == 16'h0043;
     wire [23:0] trigger_code = dut.reg_wdata[31:8];
 
@@ -334,6 +348,17 @@ module tb_host_if;
     always @(posedge clk_ctrl)
         if (dut.reg_req && $test$plusargs("trace_bus"))
             $display("bus %0d ns %04x", $time / 1000, dut.reg_addr);
+
+    // eth_tx leaves reset as the next response starts waiting for room
+    always @(posedge clk_ctrl)
+        if (release_eth_tx && dut.parser.state == 4'd1) begin
+            release_eth_tx <= 1'b0;
+            fork end_eth_tx_reset; join_none
+        end
+
+    task end_eth_tx_reset;
+        @(posedge clk_eth_tx) rst_eth_tx <= 1'b0;
+    endtask
 
     always @(posedge clk_ctrl) begin
         if (dut.reg_req && !trigger) begin
@@ -357,6 +382,11 @@ module tb_host_if;
                     release_proc <= 1'b1;
                 end
                 8: arm_tx_reset = 1'b1;
+                11: fork pulse_eth_tx_reset; join_none
+                12: begin
+                    rst_eth_tx       <= 1'b1;
+                    release_eth_tx   <= 1'b1;
+                end
                 9: fork pulse_ctrl_reset; join_none
                 10: arm_ctrl_reset = 1'b1;
                 default: ;
