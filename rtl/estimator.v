@@ -595,65 +595,54 @@ module estimator #(
             end else
                 floor_step <= floor_step + 5'd1;
 
-            case (floor_step)
-                // Bins above the floor
-                5'd1: begin
-                    floor_centre <= floor_peak - floor_value;
-                    late_delta   <= {1'b0, floor_late} - {1'b0, floor_value};
-                    early_delta  <= {1'b0, floor_early} - {1'b0, floor_value};
-                end
-                5'd2: begin
-                    floor_late_up  <= late_delta[36] ? 36'd0 : late_delta[35:0];
-                    floor_early_up <= early_delta[36] ? 36'd0 : early_delta[35:0];
-                end
-                5'd3: begin
-                    side_delta <= {1'b0, floor_late_up} - {1'b0, floor_early_up};
-                    twice_less <= {floor_centre, 1'b0} - {1'b0, floor_late_up};
-                end
-                5'd4: begin
-                    floor_sign  <= !side_delta[36];
-                    absolute    <= side_delta[36] ? floor_early_up - floor_late_up : side_delta[35:0];
-                    floor_side  <= side_delta[36] ? floor_early_up : floor_late_up;
-                    vertex_half <= twice_less - {1'b0, floor_early_up};
-                end
-
-                // Measure numerator and denominator
-                5'd5: begin
-                    product_low  <= (floor_span[0] ? {4'd0, absolute} : 40'd0) +
-                                    (floor_span[1] ? {3'd0, absolute, 1'b0} : 40'd0);
-                    product_high <= (floor_span[2] ? {2'd0, absolute, 2'd0} : 40'd0) +
-                                    (floor_span[3] ? {1'b0, absolute, 3'd0} : 40'd0);
-                    ratio_den    <= {1'b0, floor_centre} + {1'b0, floor_side};
-                end
-                5'd6: begin
-                    measure_num <= floor_method ? {4'd0, floor_side} : product_low + product_high;
-                    measure_den <= floor_method ? {1'b0, ratio_den} : {vertex_half[36:0], 1'b0};
-                end
-
-                // Normalise the denominator to 24 bits
-                5'd7: begin
-                    normal_shift <= 4'd0;
-                    for (position = 24; position < 38; position = position + 1)
-                        if (measure_den[position])
-                            normal_shift <= position[3:0] + 4'd9;
-                end
-                5'd8: begin
-                    num_coarse <= measure_num >> {normal_shift[3:2], 2'b00};
-                    den_coarse <= measure_den >> {normal_shift[3:2], 2'b00};
-                end
-                5'd9: begin
-                    num_fine <= num_coarse >> normal_shift[1:0];
-                    den_fine <= den_coarse >> normal_shift[1:0];
-                end
-                5'd10: begin
-                    measure_zero <= (den_fine == 38'd0);
-                    measure_half <= ({num_fine, 1'b0} >= {3'd0, den_fine});
-                    floor_done   <= 1'b1;
-                end
-                default: ;
-            endcase
+            if (floor_step == 5'd10)
+                floor_done <= 1'b1;
         end else if (floor_done && report_take)
             floor_busy <= 1'b0;
+    end
+
+    // The operands run free behind the floor value and settle ten cycles
+    // after it. Enables would fan the step decode out to every register.
+    always @(posedge clk) begin
+        floor_centre <= floor_peak - floor_value;
+        late_delta   <= {1'b0, floor_late} - {1'b0, floor_value};
+        early_delta  <= {1'b0, floor_early} - {1'b0, floor_value};
+
+        floor_late_up  <= late_delta[36] ? 36'd0 : late_delta[35:0];
+        floor_early_up <= early_delta[36] ? 36'd0 : early_delta[35:0];
+
+        side_delta <= {1'b0, floor_late_up} - {1'b0, floor_early_up};
+        twice_less <= {floor_centre, 1'b0} - {1'b0, floor_late_up};
+
+        floor_sign  <= !side_delta[36];
+        absolute    <= side_delta[36] ? floor_early_up - floor_late_up : side_delta[35:0];
+        floor_side  <= side_delta[36] ? floor_early_up : floor_late_up;
+        vertex_half <= twice_less - {1'b0, floor_early_up};
+
+        // Measure numerator and denominator
+        product_low  <= (floor_span[0] ? {4'd0, absolute} : 40'd0) +
+                        (floor_span[1] ? {3'd0, absolute, 1'b0} : 40'd0);
+        product_high <= (floor_span[2] ? {2'd0, absolute, 2'd0} : 40'd0) +
+                        (floor_span[3] ? {1'b0, absolute, 3'd0} : 40'd0);
+        ratio_den    <= {1'b0, floor_centre} + {1'b0, floor_side};
+
+        measure_num <= floor_method ? {4'd0, floor_side} : product_low + product_high;
+        measure_den <= floor_method ? {1'b0, ratio_den} : {vertex_half[36:0], 1'b0};
+
+        // Normalise the denominator to 24 bits
+        normal_shift <= 4'd0;
+        for (position = 24; position < 38; position = position + 1)
+            if (measure_den[position])
+                normal_shift <= position[3:0] + 4'd9;
+
+        num_coarse <= measure_num >> {normal_shift[3:2], 2'b00};
+        den_coarse <= measure_den >> {normal_shift[3:2], 2'b00};
+
+        num_fine <= num_coarse >> normal_shift[1:0];
+        den_fine <= den_coarse >> normal_shift[1:0];
+
+        measure_zero <= (den_fine == 38'd0);
+        measure_half <= ({num_fine, 1'b0} >= {3'd0, den_fine});
     end
 
     // =========================================================================
@@ -843,49 +832,6 @@ module estimator #(
                 6'd2: interp_address <= {row_class, x16[14:8]} + 11'd1;
                 6'd4: interp_low     <= {1'b0, interp_q_reg};
                 6'd5: interp_high    <= (x16[14:8] == 7'd127) ? 10'd512 : {1'b0, interp_q_reg};
-                6'd6: begin
-                    multiplier_a <= {{7{interp_delta[10]}}, interp_delta};
-                    multiplier_b <= {10'd0, x16[7:0]};
-                end
-                6'd7: interp_product <= multiplier_a * multiplier_b;
-                6'd8: fraction_magnitude <= fraction_sum;
-                6'd9: fraction <= !row_interp ? 11'sd0 :
-                                  report_sign ? $signed({1'b0, fraction_magnitude}) :
-                                                -$signed({1'b0, fraction_magnitude});
-
-                // Delay and scalloping
-                6'd10: begin
-                    delay           <= delay_wide[17] ? 16'd0 : delay_wide[16] ? 16'hFFFF : delay_wide[15:0];
-                    scallop_address <= {row_class, (scallop_index > 7'd63) ? 6'd63 : scallop_index[5:0]};
-                end
-                6'd13: peak_log <= {1'b0, log_centre} + {8'd0, scallop_q_reg};
-
-                // SINR in the log domain
-                6'd14: begin
-                    ratio_part    <= $signed({1'b0, peak_log}) - $signed({2'b00, log_floor});
-                    width_part    <= $signed({2'b00, log_an}) - $signed({2'b00, log_an2}) + 18'sd599;
-                    peak_word     <= (report_centre == 36'd0) ? 16'd0 : peak_shifted[17:16] != 2'b00 ? 16'hFFFF : peak_shifted[15:0];
-                    floor_word    <= (report_floor == 36'd0) ? 16'd0 : floor_shifted[16] ? 16'hFFFF : floor_shifted[15:0];
-                    measurable    <= (row_sum_an != 24'd0) && (report_centre != 36'd0);
-                    detected      <= (row_sum_an != 24'd0) && (report_centre != 36'd0) &&
-                                     ({1'b0, log_peak} >= {1'b0, log_floor} + 17'd2048);
-                end
-                6'd15: begin
-                    sinr_log      <= ratio_part + width_part;
-                    sinr_constant <= 18'sd3083;
-                end
-                6'd16: sinr_product <= sinr_log * sinr_constant;
-                6'd17: sinr_wide    <= sinr_rounded + (row_flags[0] ? 24'sd1541 : 24'sd2312);
-                6'd18: begin
-                    if (!measurable)
-                        sinr <= 16'h8000;
-                    else if (sinr_wide > 24'sd32767)
-                        sinr <= 16'h7FFF;
-                    else if (sinr_wide < -24'sd32768)
-                        sinr <= 16'h8000;
-                    else
-                        sinr <= sinr_wide[15:0];
-                end
                 6'd19: begin
                     est_valid  <= 1'b1;
                     est_target <= row_target;
@@ -910,6 +856,49 @@ module estimator #(
             endcase
         end
 
+    end
+
+    // Behind the two table reads the datapath runs free and settles by step 19
+    always @(posedge clk) begin
+        multiplier_a <= {{7{interp_delta[10]}}, interp_delta};
+        multiplier_b <= {10'd0, x16[7:0]};
+
+        interp_product     <= multiplier_a * multiplier_b;
+        fraction_magnitude <= fraction_sum;
+        fraction           <= !row_interp ? 11'sd0 :
+                              report_sign ? $signed({1'b0, fraction_magnitude}) :
+                                            -$signed({1'b0, fraction_magnitude});
+
+        // Delay and scalloping
+        delay           <= delay_wide[17] ? 16'd0 : delay_wide[16] ? 16'hFFFF : delay_wide[15:0];
+        scallop_address <= {row_class, (scallop_index > 7'd63) ? 6'd63 : scallop_index[5:0]};
+        peak_log        <= {1'b0, log_centre} + {8'd0, scallop_q_reg};
+
+        // SINR in the log domain
+        ratio_part <= $signed({1'b0, peak_log}) - $signed({2'b00, log_floor});
+        width_part <= $signed({2'b00, log_an}) - $signed({2'b00, log_an2}) + 18'sd599;
+        peak_word  <= (report_centre == 36'd0) ? 16'd0 :
+                      peak_shifted[17:16] != 2'b00 ? 16'hFFFF : peak_shifted[15:0];
+        floor_word <= (report_floor == 36'd0) ? 16'd0 : floor_shifted[16] ? 16'hFFFF : floor_shifted[15:0];
+        measurable <= (row_sum_an != 24'd0) && (report_centre != 36'd0);
+        detected   <= (row_sum_an != 24'd0) && (report_centre != 36'd0) &&
+                      ({1'b0, log_peak} >= {1'b0, log_floor} + 17'd2048);
+
+        sinr_log      <= ratio_part + width_part;
+        sinr_constant <= 18'sd3083;
+        sinr_product  <= sinr_log * sinr_constant;
+        sinr_wide     <= sinr_rounded + (row_flags[0] ? 24'sd1541 : 24'sd2312);
+        if (!measurable)
+            sinr <= 16'h8000;
+        else if (sinr_wide > 24'sd32767)
+            sinr <= 16'h7FFF;
+        else if (sinr_wide < -24'sd32768)
+            sinr <= 16'h8000;
+        else
+            sinr <= sinr_wide[15:0];
+    end
+
+    always @(posedge clk) begin
         interp_q        <= interp_table[interp_address];
         interp_q_reg    <= interp_q;
         scallop_q       <= scallop_table[scallop_address];

@@ -78,14 +78,15 @@ module ta_loop (
     // {filtered[17:0], pending, awaiting, step[15:0], serial[7:0], effective_slot[15:0]}
     reg [59:0] state_mem [0:511];
     reg [8:0]  state_addr;
-    reg [59:0] state_q;
+    reg [59:0] state_q, state_held;
     reg        state_we;
     reg [59:0] state_wdata;
 
     always @(posedge clk) begin
         if (state_we)
             state_mem[state_addr] <= state_wdata;
-        state_q <= state_mem[state_addr];
+        state_q    <= state_mem[state_addr];
+        state_held <= state_q;
     end
 
     // =========================================================================
@@ -95,13 +96,14 @@ module ta_loop (
     localparam [3:0] P_CLEAR  = 4'd0;
     localparam [3:0] P_IDLE   = 4'd1;
     localparam [3:0] P_READ   = 4'd2;
-    localparam [3:0] P_LOAD   = 4'd3;
-    localparam [3:0] P_APPLY  = 4'd4;
-    localparam [3:0] P_ERROR  = 4'd5;
-    localparam [3:0] P_ROUND  = 4'd6;
-    localparam [3:0] P_FILTER = 4'd7;
-    localparam [3:0] P_STEP   = 4'd8;
-    localparam [3:0] P_WRITE  = 4'd9;
+    localparam [3:0] P_HOLD   = 4'd3;
+    localparam [3:0] P_LOAD   = 4'd4;
+    localparam [3:0] P_APPLY  = 4'd5;
+    localparam [3:0] P_ERROR  = 4'd6;
+    localparam [3:0] P_ROUND  = 4'd7;
+    localparam [3:0] P_FILTER = 4'd8;
+    localparam [3:0] P_STEP   = 4'd9;
+    localparam [3:0] P_WRITE  = 4'd10;
 
     localparam [1:0] E_REPORT  = 2'd0;
     localparam [1:0] E_CONFIRM = 2'd1;
@@ -210,11 +212,15 @@ module ta_loop (
                     end
                 end
 
+                // The state RAM output is registered once more before use
                 P_READ:
+                    phase <= P_HOLD;
+
+                P_HOLD:
                     phase <= P_LOAD;
 
                 P_LOAD: begin
-                    {filtered, pending, awaiting, step, serial, effective_slot} <= state_q;
+                    {filtered, pending, awaiting, step, serial, effective_slot} <= state_held;
                     fresh     <= 1'b0;
                     in_effect <= 1'b0;
                     phase     <= P_APPLY;
