@@ -20,10 +20,12 @@ lint-lane:
 
 # ---- unit test -------------------------------------------------------------
 $(LANE_BUILD)/fft1024/tb_fft1024: $(LANE_FFT_RTL) tb/unit/lane/tb_fft1024.cpp
+	mkdir -p $(LANE_BUILD)/fft1024
 	$(LANE_VERILATOR) --top-module fft1024 -Mdir $(LANE_BUILD)/fft1024 -o tb_fft1024 \
 	    rtl/fft1024.v tb/unit/lane/tb_fft1024.cpp
 
 $(LANE_BUILD)/lane/tb_lane: $(LANE_RTL) tb/unit/lane/tb_lane.cpp
+	mkdir -p $(LANE_BUILD)/lane
 	$(LANE_VERILATOR) --top-module lane -Mdir $(LANE_BUILD)/lane -o tb_lane \
 	    rtl/lane.v tb/unit/lane/tb_lane.cpp
 
