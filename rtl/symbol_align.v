@@ -566,7 +566,7 @@ module symbol_align #(
                 end
 
                 W_ISSUED: begin
-                    if (!item_valid || item_taken) begin
+                    if (!item_valid) begin
                         if (item_kind == KIND_SLOT_END) begin
                             walk_slot  <= walk_slot + 16'd1;
                             walk_tick  <= (walk_slot + 16'd1 == slot) ? slot_tick

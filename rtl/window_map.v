@@ -223,17 +223,6 @@ module window_map (
         item_counts_ok <= (slot_history[item_slot[1:0]] == item_slot);
     end
 
-    function [3:0] position;
-        input [63:0] counts;
-        input [3:0]  period_minus_one;
-        input [3:0]  phase;
-        reg   [4:0]  difference;
-        begin
-            difference = {1'b0, counts[4*period_minus_one +: 4]} - {1'b0, phase};
-            position   = difference[4] ? difference[3:0] + period_minus_one + 4'd1
-                                       : difference[3:0];
-        end
-    endfunction
 
     // =========================================================================
     // Window table
@@ -428,10 +417,16 @@ module window_map (
     reg  [10:0] burst_count;
     reg  [8:0]  scan_user;
     reg         scan_issued;
-    reg  [3:0]  scan_valid;
-    reg  [8:0]  scan_who [1:4];
+    reg  [4:0]  scan_valid;
+    reg  [8:0]  scan_who [1:5];
     reg         scan_hit;
+    reg         scan_open;
+    reg  [3:0]  scan_count;
+    reg  [3:0]  scan_period;
+    reg  [3:0]  scan_phase;
+    reg  [3:0]  scan_final;
     reg  [3:0]  scan_shift;
+    reg  [3:0]  scan_shift2;
     reg  [5:0]  block;
     reg  [8:0]  flush_user;
     reg  [2:0]  flush_reason;
@@ -453,7 +448,9 @@ module window_map (
     wire        entry_last    = entry[11] && item_counts_ok && entry_pos == pre_final;
     wire        entry_restart = item_kind == KIND_SYMBOL && entry[10] && pre_pending && pre_reached;
 
-    wire [3:0]  scan_pos = position(item_counts, settings_q[7:4], settings_q[11:8]);
+    wire [4:0]  scan_offset = {1'b0, scan_count} - {1'b0, scan_phase};
+    wire [3:0]  scan_pos    = scan_offset[4] ? scan_offset[3:0] + scan_period + 4'd1
+                                             : scan_offset[3:0];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -495,7 +492,7 @@ module window_map (
             burst_count     <= 11'd0;
             scan_user       <= 9'd0;
             scan_issued     <= 1'b0;
-            scan_valid      <= 4'b0000;
+            scan_valid      <= 5'b00000;
             block           <= 6'd0;
             flush_user      <= 9'd0;
             flush_reason    <= REASON_FINAL;
@@ -753,7 +750,7 @@ module window_map (
                     end else begin
                         scan_user   <= 9'd0;
                         scan_issued <= 1'b0;
-                        scan_valid  <= 4'b0000;
+                        scan_valid  <= 5'b00000;
                         flushed     <= 5'd0;
                         mode        <= (item_reserved && open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
                     end
@@ -777,13 +774,20 @@ module window_map (
                 // cycles later. A close stops the stream, and the scan goes
                 // on after it from the next user.
                 M_SCAN_ADDR: begin
-                    scan_valid  <= {scan_valid[2:0], 1'b0};
+                    scan_valid  <= {scan_valid[3:0], 1'b0};
                     scan_who[1] <= scan_user;
                     scan_who[2] <= scan_who[1];
                     scan_who[3] <= scan_who[2];
                     scan_who[4] <= scan_who[3];
-                    scan_hit    <= old_open && item_counts_ok && scan_pos == settings_q[15:12];
+                    scan_who[5] <= scan_who[4];
+                    scan_open   <= old_open && item_counts_ok;
+                    scan_count  <= item_counts[4*settings_q[7:4] +: 4];
+                    scan_period <= settings_q[7:4];
+                    scan_phase  <= settings_q[11:8];
+                    scan_final  <= settings_q[15:12];
                     scan_shift  <= settings_q[3:0];
+                    scan_hit    <= scan_open && scan_pos == scan_final;
+                    scan_shift2 <= scan_shift;
                     if (!scan_issued) begin
                         state_addr    <= scan_user;
                         settings_addr <= {item_bank_q, scan_user};
@@ -791,18 +795,18 @@ module window_map (
                         scan_issued   <= (scan_user == 9'd511);
                         scan_user     <= scan_user + 9'd1;
                     end
-                    if (scan_valid[3]) begin
+                    if (scan_valid[4]) begin
                         if (scan_hit && flushed != 5'd16) begin
-                            flush_user   <= scan_who[4];
+                            flush_user   <= scan_who[5];
                             flush_slot   <= item_slot;
                             flush_reason <= REASON_SLOT_END;
-                            flush_shift  <= scan_shift;
+                            flush_shift  <= scan_shift2;
                             flushed      <= flushed + 5'd1;
-                            state_addr   <= scan_who[4];
+                            state_addr   <= scan_who[5];
                             block        <= 6'd0;
-                            scan_valid   <= 4'b0000;
+                            scan_valid   <= 5'b00000;
                             mode         <= M_FLUSH_ROWS;
-                        end else if (scan_who[4] == 9'd511) begin
+                        end else if (scan_who[5] == 9'd511) begin
                             mode <= M_DONE;
                         end
                     end
