@@ -525,10 +525,10 @@ which decides what a read or write of each one does.
 4.6 Host Tables
 ===============
 
-The tables are written into the idle bank. A write is answered BUSY while a
-commit is pending and REFUSED while the processing domain is in reset. The
-table addresses are given below. The word layouts are given in the
-specification.
+The tables are written into the idle bank. A write is answered REFUSED while
+the processing domain or its bridge is in reset, and BUSY from an accepted
+COMMIT write until ctrl has seen the commit end. The table addresses are given
+below.
 
 .. table:: Host tables
 
@@ -546,6 +546,25 @@ sets every word it needs in the idle bank, writes COMMIT with go set, and
 waits for the pending bit to clear before it writes the tables again. After
 the commit the other bank is idle and holds the older contents, so the host
 must write again every word that should differ.
+
+The pending bit and the active bank reach ctrl through separate synchronizers,
+so a single ctrl sample can show pending clear beside the old bank. ctrl
+therefore keeps its own copy of the active bank, from which it writes the
+other bank. The copy takes a new value only when the synchronized pair shows
+pending clear and is the same in two successive samples. Table writes are
+answered BUSY while any of the following holds, so none can reach a bank that
+is active:
+
+* a COMMIT write was accepted and the copy has not yet changed to the other
+  bank,
+* the synchronized pending bit is set,
+* the last two samples of the pair differ,
+* the copy differs from the synchronized bank.
+
+These rules do not depend on the order in which the processing side changes
+the two bits. The unit test ends commits with both bits in one cycle, with the
+bank first and pending 16 proc cycles later, and with pending clearing 300 ns
+before the bank changes.
 
 ******************
 5 Access Rules
@@ -673,9 +692,10 @@ unit that enforces the rule.
                                                burst. Pending clears, and the banks swap, once no item of
                                                the old bank is left in flight.
    A host write to the idle bank against a     A write answered OK before the COMMIT write lands in the    host_if
-   commit                                      bank that becomes active. From the COMMIT write until the
-                                               host sees pending clear, table writes are answered BUSY,
-                                               and afterwards they land in the new idle bank.
+   commit                                      bank that becomes active. From the COMMIT write until ctrl
+                                               has seen the commit end (section 4.6), table writes are
+                                               answered BUSY, and afterwards they land in the new idle
+                                               bank.
    COMMIT with go while a commit is pending    BUSY, the pending commit is kept.                           host_if
    A timing confirmation against a report of   The report is processed first, then the confirmation, when  ta_loop
    the same user in the same cycle             both reach the loop state in one cycle. Otherwise they act
@@ -736,7 +756,8 @@ before it is used, so its routed delay must stay below one destination period.
    REPORT_FLUSH_US              proc to eth_tx   update pulse, held bus sampled
    frame events                 eth_rx to ctrl   toggle pulse, at most one per frame
    STATUS levels                any to ctrl      two-stage synchronizers
-   commit pending, active bank  proc to ctrl     two-stage synchronizers, used only after
-                                                 two equal samples
+   commit pending, active bank  proc to ctrl     two-stage synchronizers, ctrl bank copy
+                                                 changed only from two equal samples with
+                                                 pending clear (section 4.6)
    table write port             ctrl             written on ctrl, read on proc in the units
    ===========================  ===============  ==============================================

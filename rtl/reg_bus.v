@@ -108,25 +108,40 @@ module reg_bus #(
     // Commit guard
     // =========================================================================
 
-    // Pending and bank change in the same proc cycle but are synchronized
-    // bit by bit, so a value is used only once two samples agree.
+    // Pending and bank cross on separate synchronizers, so one sample can
+    // show pending clear beside the old bank. ctrl therefore keeps its own
+    // copy of the active bank and takes a new value only from a settled
+    // sample, with pending clear and the same pair seen twice in a row.
     reg  [1:0] bank_state_last;
-    reg        bank_state_stable;
-    reg        commit_shadow;
-    reg        commit_shadow_bank;
-    reg        stable_bank;
+    reg        table_bank;
+    reg        commit_open;
+    reg        commit_target;
+    reg        commit_start;
+    reg        commit_failed;
     wire       proc_ready;
 
+    wire bank_state_stable = bank_state_last == {commit_pending, active_bank};
+    wire bank_settled      = bank_state_stable && !commit_pending;
+
     always @(posedge clk) begin
-        bank_state_last   <= {commit_pending, active_bank};
-        bank_state_stable <= bank_state_last == {commit_pending, active_bank};
-        if (bank_state_last == {commit_pending, active_bank})
-            stable_bank <= active_bank;
+        bank_state_last <= {commit_pending, active_bank};
+
+        if (bank_settled)
+            table_bank <= active_bank;
+
+        // Open from the COMMIT write until the other bank has settled
+        if (rst || !proc_ready || commit_failed)
+            commit_open <= 1'b0;
+        else if (commit_start) begin
+            commit_open   <= 1'b1;
+            commit_target <= !table_bank;
+        end else if (table_bank == commit_target)
+            commit_open <= 1'b0;
     end
 
-    wire commit_busy = !bank_state_stable || commit_pending || commit_shadow;
+    wire commit_busy = commit_open || commit_pending || !bank_state_stable || table_bank != active_bank;
 
-    assign tbl_bank = !stable_bank;
+    assign tbl_bank = !table_bank;
 
     // =========================================================================
     // Bridges
@@ -262,20 +277,17 @@ module reg_bus #(
     reg commit_write;
 
     always @(posedge clk) begin
-        reg_ack      <= 1'b0;
-        bridge_start <= 1'b0;
-        tbl_we       <= 1'b0;
-        mac_write    <= 1'b0;
-        mdio_start   <= 1'b0;
-
-        if (!proc_ready)
-            commit_shadow <= 1'b0;
-        else if (commit_shadow && bank_state_stable && stable_bank != commit_shadow_bank)
-            commit_shadow <= 1'b0;
+        reg_ack       <= 1'b0;
+        bridge_start  <= 1'b0;
+        tbl_we        <= 1'b0;
+        mac_write     <= 1'b0;
+        mdio_start    <= 1'b0;
+        commit_start  <= 1'b0;
+        commit_failed <= 1'b0;
 
         if (rst) begin
             waiting       <= 1'b0;
-            commit_shadow <= 1'b0;
+            commit_write  <= 1'b0;
             engine_mac    <= ENGINE_MAC_RESET;
             host_mac      <= HOST_MAC_RESET;
             mdio_command  <= 32'd0;
@@ -286,8 +298,7 @@ module reg_bus #(
                 reg_ack    <= 1'b1;
                 reg_status <= proc_done ? proc_result : link_l_done ? link_l_result : link_r_result;
                 reg_rdata  <= proc_done ? proc_data   : link_l_done ? link_l_data   : link_r_data;
-                if (commit_write && proc_done && proc_result == OK)
-                    commit_shadow <= 1'b1;
+                commit_failed <= commit_write && proc_result != OK;
             end
         end else if (reg_req) begin
             reg_ack      <= 1'b1;
@@ -296,10 +307,7 @@ module reg_bus #(
             bridge_we    <= reg_we;
             bridge_addr  <= reg_addr;
             bridge_wdata <= reg_wdata;
-            commit_write <= hit_commit && reg_we && reg_wdata[16];
-
-            // Bank before the commit, the shadow clears when it flips
-            commit_shadow_bank <= stable_bank;
+            commit_write <= 1'b0;
 
             if (hit_proc) begin
                 if (hit_commit && reg_we && reg_wdata[16] && commit_busy)
@@ -309,6 +317,8 @@ module reg_bus #(
                     waiting       <= 1'b1;
                     bridge_start  <= 1'b1;
                     bridge_select <= 2'd0;
+                    commit_write  <= hit_commit && reg_we && reg_wdata[16];
+                    commit_start  <= hit_commit && reg_we && reg_wdata[16];
                 end
             end else if (hit_link_l || hit_link_r) begin
                 if (hit_link_l ? !(link_l_running && link_l_ready) : !(link_r_running && link_r_ready))

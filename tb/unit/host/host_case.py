@@ -28,6 +28,7 @@ FLUSH_LIMIT = 250
 W, R = hp.OP_WRITE, hp.OP_READ
 OK, REFUSED, TIMEOUT, BAD, BUSY = 0, 1, 2, 3, 4
 QUEUED, DROPPED = "queued", "dropped"
+FLEX = "busy then ok"              # status BUSY up to the bank change, OK after it
 
 
 def trigger(code):
@@ -250,6 +251,23 @@ def build_case():
                  ENGINE_DEFAULT)
     case.request(case.cursor + 5, 0x012B, [(R, 0x0005, 0, OK, 0x888)], ENGINE_DEFAULT, reply=default_reply)
 
+    # Table writes across the end of a commit, the bank first and pending
+    # 16 cycles later, and then the reverse order 300 ns apart
+    for sequence, slot, base, bank in ((0x0131, 0x1040, 0x2100, 0), (0x0132, 0x2040, 0x2140, 1)):
+        case.request(None, sequence, [(W, 0x0004, 0x10000 | slot, OK, 0x10000 | slot)]
+                     + [(W, base + k, k, FLEX, k) for k in range(60)], ENGINE_DEFAULT, reply=default_reply)
+        case.cursor += 6
+        case.side += [f"commit {slot:04x}", ("flex", sequence, bank)]
+
+    # ctrl reset while a commit is pending, which ctrl must learn from the
+    # synchronized pending and bank alone
+    case.request(None, 0x0133, [(W, 0x0004, 0x11060, OK, 0x11060), trigger(9)], ENGINE_DEFAULT)
+    case.side += ["commit 1060"]
+    case.request(case.cursor + 2, 0x0134, [(W, 0x2180 + k, k, FLEX, k) for k in range(64)], ENGINE_DEFAULT,
+                 reply=default_reply)
+    case.cursor += 6
+    case.side += [("flex", 0x0134, 0)]
+
     # REPORT_FLUSH_US is clamped to 250, and one report then waits 250 us
     case.request(None, 0x0130, [
         (W, 0x0006, 251, OK, 251), (R, 0x0006, 0, OK, FLUSH_LIMIT),
@@ -324,6 +342,29 @@ def read_tx(directory):
             fields = line.split()
             frames.append((int(fields[0]), bytes(int(b, 16) for b in fields[2:])))
     return frames
+
+
+def resolve_flex(expected, raw, checker, flex_writes):
+    """Statuses of FLEX entries from the frame received: BUSY, then OK."""
+    if not any(status == FLEX for _, _, status, _ in expected["entries"]):
+        return expected
+    try:
+        got = hp.parse_message(hp.split_frame(raw)[3])["entries"]
+    except (hp.FrameError, KeyError):
+        got = []
+    statuses, writes = [], []
+    for k, (op, address, status, data) in enumerate(expected["entries"]):
+        if status == FLEX:
+            status = got[k].status if k < len(got) else BUSY
+            statuses.append(status)
+            if status == OK:
+                writes.append((address, data))
+        expected["entries"][k] = (op, address, status, data)
+    busy = statuses.count(BUSY)
+    checker.check(busy > 0 and busy < len(statuses) and statuses == [BUSY] * busy + [OK] * (len(statuses) - busy),
+                  f"response {expected['sequence']:#06x}: table writes across the commit answered {statuses}")
+    flex_writes[expected["sequence"]] = writes
+    return expected
 
 
 def response_frame(expected, resolved):
@@ -425,7 +466,9 @@ def check_case(case, directory):
     # ---- responses ---------------------------------------------------------------
     checker.check(len(responses) == len(case.responses),
                   f"{len(responses)} responses, expected {len(case.responses)}")
+    flex_writes = {}
     for (time_ns, raw), expected in zip(responses, case.responses):
+        expected = resolve_flex(expected, raw, checker, flex_writes)
         want = response_frame(expected, resolved)
         if expected["aborted"]:
             frame = raw[8:]
@@ -443,7 +486,18 @@ def check_case(case, directory):
     # ---- side effects ------------------------------------------------------------
     with open(os.path.join(directory, "side.txt")) as source:
         side = [line.strip() for line in source if line.strip()]
-    checker.check(side == case.side, f"side effects {side}, expected {case.side}")
+    expected_side = []
+    for line in case.side:
+        if isinstance(line, tuple):
+            _, sequence, bank = line
+            expected_side += [f"table {address:04x} {data:08x} {bank}" for address, data in flex_writes.get(sequence, [])]
+        else:
+            expected_side.append(line)
+    if not checker.check(side == expected_side, "side effects differ"):
+        for k, (got, want) in enumerate(zip(side + [""] * len(expected_side), expected_side + [""] * len(side))):
+            if got != want:
+                print(f"   line {k}: got {got!r}, expected {want!r}")
+                break
 
     print(f"{checker.passed} passed, {checker.failed} failed")
     return checker.failed == 0

@@ -461,7 +461,13 @@ module tb_host_if;
     // Proc models: commit, timebase registers, strobe log
     // =========================================================================
 
+    // Commit slot bits 15:12 choose the order at the end of a commit: 0 both
+    // in one cycle after 3,000 cycles, 1 the bank and then pending 16 cycles
+    // later, 2 pending and then the bank 30 cycles later (an exaggerated
+    // synchronizer skew). Modes 1 and 2 last 16 x slot[11:0] cycles.
     integer    commit_count = 0;
+    integer    commit_after = 0;
+    reg [3:0]  commit_mode = 4'd0;
     reg [31:0] timebase_regs [0:15];
     reg [31:0] timebase_q;
 
@@ -471,14 +477,36 @@ module tb_host_if;
         if (rst_proc) begin
             commit_pending <= 1'b0;
             active_bank    <= 1'b0;
+            commit_count   <= 0;
+            commit_after   <= 0;
         end else if (commit_valid) begin
             commit_pending <= 1'b1;
-            commit_count   <= 3000;
-        end else if (commit_pending) begin
+            commit_mode    <= commit_slot[15:12];
+            commit_count   <= (commit_slot[15:12] == 4'd0) ? 3000 : commit_slot[11:0] * 16;
+        end else if (commit_count > 0) begin
             commit_count <= commit_count - 1;
-            if (commit_count == 1) begin
-                commit_pending <= 1'b0;
-                active_bank    <= !active_bank;
+            if (commit_count == 1)
+                case (commit_mode)
+                    4'd1: begin
+                        active_bank  <= !active_bank;
+                        commit_after <= 16;
+                    end
+                    4'd2: begin
+                        commit_pending <= 1'b0;
+                        commit_after   <= 30;
+                    end
+                    default: begin
+                        commit_pending <= 1'b0;
+                        active_bank    <= !active_bank;
+                    end
+                endcase
+        end else if (commit_after > 0) begin
+            commit_after <= commit_after - 1;
+            if (commit_after == 1) begin
+                if (commit_mode == 4'd1)
+                    commit_pending <= 1'b0;
+                else
+                    active_bank <= !active_bank;
             end
         end
 
@@ -498,8 +526,11 @@ module tb_host_if;
     end
 
     always @(posedge clk_ctrl)
-        if (tbl_we)
+        if (tbl_we) begin
             $fwrite(side_log, "table %04x %08x %0d\n", tbl_addr, tbl_wdata, tbl_bank);
+            if (tbl_bank == active_bank)
+                $fwrite(side_log, "table write into the active bank at %0d ns\n", $time / 1000);
+        end
 
     // =========================================================================
     // MDIO PHY model (clause 22, registers kept per PHY and register address)
