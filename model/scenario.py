@@ -55,6 +55,11 @@ LINK_RANDOM_ACCESS = 0x04
 LINK_GOOD_PILOTS = 0x07
 COUNTER_READ_DELAY_NS = 30000.0
 
+# Unscheduled pilot sent before the traffic so that both links are locked
+WARM_UP_US = 20.0
+WARM_UP_N = 16
+WARM_UP_INDEX = 63
+
 # A symbol sent this late is past its expected arrival plus the 4 us skew
 # limit and the 4 us margin, so the engine has already declared it missing
 LATE_SYMBOL_NS = 12000.0
@@ -461,6 +466,10 @@ class Scenario:
         self.loop_states = ta_loop.new_states()
         self.last_end_ns = {}
         self.commands = []
+        self.warm_up_symbols = 0
+
+        if case.symbols:
+            self.warm_up(case.first_slot - 1)
 
         for slot in range(case.first_slot, case.first_slot + case.traffic_slots):
             events = [(self.expected_ns(slot, symbol), 1, symbol) for symbol in case.symbols]
@@ -548,6 +557,23 @@ class Scenario:
         self.writes([(hp.REG_COMMIT, (1 << 16) | (self.case.rewrite["commit_slot"] & 0xFFFF))])
         self.notes.append(f"tables rewritten in slot {slot}, committed for slot {self.case.rewrite['commit_slot']}")
 
+    def warm_up(self, slot):
+        """One unscheduled pilot on both links in the slot before the traffic.
+
+        A link locks its frame only on a good header, and a link that has not
+        locked is not waited for, so without it a lagging link would miss the
+        first symbol of the run.
+        """
+        start_ns = self.slot_start_ns(slot) + WARM_UP_US * 1000.0
+        for side in "lr":
+            antennas = self.rng.integers(-2048, 2048, (4, WARM_UP_N)) \
+                + 1j * self.rng.integers(-2048, 2048, (4, WARM_UP_N))
+            link_symbol = linkgen.Symbol(slot=slot, index=WARM_UP_INDEX, n=WARM_UP_N, antennas=antennas)
+            when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
+            clock = self.clock[side]
+            self.stream[side].symbol(link_symbol, start=clock.element_at(when_ns * 1000.0))
+        self.warm_up_symbols = 1
+
     def random_access(self, slot, n, offset_us):
         """A random-access symbol on both links, dropped by the engine."""
         start_ns = self.slot_start_ns(slot) + offset_us * 1000.0
@@ -631,7 +657,7 @@ class Scenario:
             crc = sum(1 for item in sent if (item["slot"], item["index"], side) in self.case.crc_errors)
             counts = {LINK_CRC_ERRORS: crc, LINK_HEADER_ERRORS: header_errors,
                       LINK_RANDOM_ACCESS: len(self.case.random_access),
-                      LINK_GOOD_PILOTS: len(sent) - len(stopped) - crc - header_errors}
+                      LINK_GOOD_PILOTS: len(sent) - len(stopped) - crc - header_errors + self.warm_up_symbols}
             for offset, value in counts.items():
                 expect[len(entries)] = (value, 0xFFFFFFFF, hp.STATUS_OK)
                 entries.append(hp.Entry(hp.OP_READ, base + offset))

@@ -45,6 +45,9 @@ def test_link_streams_carry_every_symbol(built):
     case, result, work = built
     for side in ("l", "r"):
         found = linkgen.deframe(linkgen.expand(read_stream(os.path.join(work, f"link_{side}.hex"))))
+        warm_up = [item for item in found if item["index"] == scenario.WARM_UP_INDEX]
+        assert len(warm_up) == 1 and warm_up[0]["slot"] == case.first_slot - 1
+        found = [item for item in found if item["index"] != scenario.WARM_UP_INDEX]
         assert len(found) == len(case.symbols) * case.traffic_slots
         assert all(item["crc_ok"] for item in found)
         slots = sorted({item["slot"] for item in found})
@@ -55,7 +58,7 @@ def test_symbols_at_their_expected_arrival(built):
     case, result, work = built
     clock = result.clock["l"]
     found = linkgen.deframe(linkgen.expand(read_stream(os.path.join(work, "link_l.hex"))))
-    for item in found:
+    for item in found[1:]:
         symbol = result.symbol_by_index[item["index"]]
         expected = result.expected_ns(item["slot"], symbol) + case.late_ns
         assert abs(clock.edge_ps(item["position"]) / 1000.0 - expected) < 5.0
