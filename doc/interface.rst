@@ -500,27 +500,37 @@ Unmapped link offsets read as zero.
 4.5 Timebase Registers
 ======================
 
-The timebase registers are passed through to the timebase unit at offsets
-0x0030 + n. Their bit fields are given in the specification, in the timebase
-section.
+The host interface forwards every address from 0x0030 to 0x003F to the
+timebase unit, which holds the registers below. A read of 0x0038 to 0x003F
+returns 0 and a write there has no effect. Tick counts are proc ticks of
+10 ns, and signed fields are in two's complement.
 
 .. table:: Timebase registers
 
-   =======  =================  ======
-   Address  Name               Access
-   =======  =================  ======
-   0x0030   PPS_CONTROL        RW
-   0x0031   PPS_STATE          RO
-   0x0032   PPS_PHASE_ERROR    RO
-   0x0033   PPS_FREQ_ERROR     RO
-   0x0034   SLOT_LOAD          WO
-   0x0035   SLEW_LIMIT         RW
-   0x0036   HOLDOVER_SECONDS   RO
-   0x0037   STEER_ERROR        RO
-   =======  =================  ======
+   =======  ================  ======  ===========  =====  ==================================================
+   Address  Name              Access  Reset        Bits   Field
+   =======  ================  ======  ===========  =====  ==================================================
+   0x0030   PPS_CONTROL       RW      0x0000_0003  0      PPS input enable
+                                                   1      header steering enable, used in the free and
+                                                          holdover states only
+   0x0031   PPS_STATE         RO      0            1:0    state (0 free, 1 acquire, 2 locked, 3 holdover)
+                                                   2      PPS valid, the state is locked
+                                                   3      holdover
+                                                   15:8   edges ignored while locked, saturating at 255
+   0x0032   PPS_PHASE_ERROR   RO      0            31:0   grid phase at the last edge used, signed ticks
+   0x0033   PPS_FREQ_ERROR    RO      0            31:0   averaged ticks per second minus 10^8, signed,
+                                                          24 bits sign-extended
+   0x0034   SLOT_LOAD         RW      0            15:0   write, number of the next slot to start
+                                                   16     write, go (0 leaves the register unchanged), read,
+                                                          a load waits for the next slot start
+   0x0035   SLEW_LIMIT        RW      1,000        15:0   largest phase error slewed rather than stepped, ticks
+   0x0036   HOLDOVER_SECONDS  RO      0            15:0   whole seconds in holdover, saturating
+   0x0037   STEER_ERROR       RO      0            31:0   last header error used for steering, signed ticks,
+                                                          16 bits sign-extended
+   =======  ================  ======  ===========  =====  ==================================================
 
-The host interface forwards every address 0x0030-0x003F to the timebase unit,
-which decides what a read or write of each one does.
+A read of SLOT_LOAD returns the last slot written in bits 15:0. The states and
+the discipline are described in the specification, section "PPS discipline".
 
 4.6 Host Tables
 ===============
@@ -540,6 +550,66 @@ below.
    0x3000-0x30FF    descriptors, 0x3000 + 4 x index + word          256
                     (0 P0, 1 D1, 2 D2, 3 control)
    ===============  ===========================================  ==============
+
+The index is the symbol index within the slot, 0 to 63, and the window is one
+of the 16 windows of the symbol's delay profile. The user map entry has the
+fields below. Window w of the burst holds bins 64w to 64w + 63, and the first
+and last flags follow the bit-reversed window order given in the
+specification, section "Window map".
+
+.. table:: User map entry
+
+   =====  ============  ============================================================
+   Bits   Field         Meaning
+   =====  ============  ============================================================
+   8:0    user          user number
+   9      valid         entry in use
+   10     first         user's first window of this symbol
+   11     last_in_slot  user's last window of the slot
+   15:12  reserved      write 0
+   31:16  active        window active in slot s when bit (s mod 16) is set
+   =====  ============  ============================================================
+
+The per-user settings word has the fields below. The period position of a user
+in slot s is (cnt_P - phase) mod P, where cnt_P counts slots modulo P from
+EPOCH_SLOT.
+
+.. table:: Per-user settings word
+
+   =====  ============  ============================================================
+   Bits   Field         Meaning
+   =====  ============  ============================================================
+   3:0    shift         right shift of the combined power, 0 to 15
+   7:4    period        period P minus 1, for P of 1 to 16 slots
+   11:8   phase         0 to P - 1
+   15:12  final         period position of the user's last sounding slot, below P
+   16     enable        timing loop enable, read by no unit in this version, so the
+                        loop runs for every user that reports
+   22:17  target        target bin of the timing loop, not yet passed on, so the loop
+                        uses bin 32 for every user
+   31:23  reserved      write 0
+   =====  ============  ============================================================
+
+The four descriptor words of a symbol index are given below. The reference of
+element n is exp(j 2 pi theta(n) / 2^32) with theta(n) = P0 + n D1 + n (n - 1)
+D2 / 2, taken modulo 2^32. Its phase is rounded down to 10 bits for the sine
+and cosine table, and the received element is multiplied by the conjugate of
+the reference.
+
+.. table:: Descriptor words
+
+   =====  =======  =====  ================================================================
+   Word   Name     Bits   Field
+   =====  =======  =====  ================================================================
+   0      P0       31:0   start phase, 2^-32 turn
+   1      D1       31:0   first phase step, 2^-32 turn
+   2      D2       31:0   phase step increment, 2^-32 turn
+   3      control  23:0   expected arrival of the symbol's header, ticks after the
+                          slot start
+   3      control  24     scheduled, the symbol index is expected in every slot that
+                          uses this bank
+   3      control  31:25  reserved, write 0
+   =====  =======  =====  ================================================================
 
 A commit makes the idle bank active at the start of the named slot. The host
 sets every word it needs in the idle bank, writes COMMIT with go set, and
@@ -637,6 +707,55 @@ No queue or bridge takes a transfer while the logic on either side of it is
 in reset. An access that reaches the register bus in the first ctrl cycle
 after its target domain leaves reset is answered REFUSED, because the bridge
 handshake has not yet completed.
+
+A reset also acts on the measurement data path behind the registers, as listed
+below. The host tables are block RAM without a reset, so no reset changes
+their contents. The eth_rx domain has no effect on the data path.
+
+.. table:: Effect of a reset on the data path
+
+   ========  ==================================================================
+   Domain    Effect on tables, banks, measurement state and reports
+   ========  ==================================================================
+   proc      The tables keep their contents in both banks. Bank 0 becomes
+             active and a pending commit is dropped, so if bank 1 was active,
+             the older contents of bank 0 are live again until the host
+             commits. CONTROL returns to 0, so no symbol is released until the
+             engine and link enables are written again, and the links then
+             rejoin through admission. The profile store, the period state
+             and pending restarts of every user, and the loop state of every
+             user (filter, pending proposal, awaiting command, sequence) are
+             cleared in 512 proc cycles after the reset, so the next proposal
+             of a user has sequence 1. Symbols and reports in flight are
+             lost. The slot counter restarts at 0 with a free-running grid
+             and the 1 ms setting until the next PPS edge steps the grid, so
+             SLOT_LOAD must be written again before that edge to keep the
+             slot numbering.
+   ctrl      The data path runs on. Report batches leave with the reset
+             addresses, from 02:53:54:41:00:01 to the broadcast address,
+             until the host writes ENGINE_MAC and HOST_MAC again. ctrl learns
+             the active bank again from the synchronized bank (section 4.6),
+             and a commit that is pending stays pending.
+   eth_tx    Queued reports are lost. Reports that arrive while the report
+             queue is in reset are dropped and counted in 0x0011, but not in
+             the dropped-report field of the batch header.
+   link_l/r  The link's queued symbol words are lost and its training starts
+             again. Its lanes are absent from every release until it rejoins,
+             a symbol whose words were being read is summed from the other
+             link alone, and each report of a period that holds such a symbol
+             has flag 1 (reduced antennas). The link is counted once in
+             0x0018 (link dropped), and 0x0017 (link admitted) counts its
+             return. It rejoins through admission after it has trained again
+             and link_up is high. With no other link running, the scheduled
+             symbols become null items at their deadline and are counted in
+             0x0012.
+   ========  ==================================================================
+
+The rejoin of a link after a link reset alone relies on link_up falling in proc
+before the FIFO reset is seen there. If the FIFO reset is seen first, the
+aligner returns the link to admission, then sees link_up low and puts it down,
+and the link stays down until its FIFOs are reset again (specification,
+section "Drop, admission and rejoin").
 
 5.3 Queues
 ==========
