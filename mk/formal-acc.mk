@@ -4,14 +4,18 @@
 
 MODEL_TARGETS += model-acc
 
-ACC_MODEL_DIR   := $(BUILD)/acc/model
-ACC_RUMUR       := rumur
-ACC_RUMUR_FLAGS :=  --threads 4 --pack-state off --deadlock-detection stuck
+# The model target may be read before this fragment, so the prerequisite is
+# also given here.
+model: model-acc
+
+ACC_MODEL_DIR    := $(BUILD)/acc/model
+ACC_RUMUR        := rumur
+ACC_RUMUR_FLAGS  := --threads 4 --pack-state off --deadlock-detection stuck
 ACC_MODEL_CFLAGS := -O2 -mcx16
 
 # The planted copy stops forwarding from the update four cycles ahead.
-ACC_PLANT_FROM := if pipe\[d\].user = u.user
-ACC_PLANT_TO   := if d != 4 \& pipe[d].user = u.user
+ACC_PLANT_FROM   := if pipe\[d\].user = u.user
+ACC_PLANT_TO     := if d != 4 \& pipe[d].user = u.user
 
 .PHONY: model-acc
 model-acc: $(ACC_MODEL_DIR)/profile_acc $(ACC_MODEL_DIR)/planted

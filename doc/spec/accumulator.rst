@@ -106,13 +106,14 @@ Model check
 ===========
 
 The pipeline was checked with a Murphi model (``formal/profile_acc.m``,
-``make model-acc``) before the RTL was written. The model is cycle by cycle
-and has the RTL's stage numbers, its forwarding compare and priority, the
-block selects and OR tree, the sum register, the chain of written values and
-both register hops of the read and write broadcast. It runs at the smallest size at which updates collide:
-2 users, 2 blocks, 2-bit words that saturate at 3. The store is undefined
-after reset until the clear walk has written it, and a read of a word on the
-edge it is written gives an undefined value, so any use of either is an error.
+``make model-acc``) before the RTL was written. The model is cycle by cycle.
+It reads and writes the store at the ends of the same stages as the RTL and
+has its forwarding compare and priority, the block selects, the block
+registers and OR, the sum register and the chain of written values. It runs
+at the smallest size at which updates collide: 2 users, 2 blocks and 2-bit
+words that saturate at 3. The store is undefined after reset until the clear
+walk has written it, and a read of a word on the edge it is written gives an
+undefined value, so any use of either is an error.
 
 The source follows the rules of the real stream. A symbol is a burst of two
 runs, one per block in order, and each run has two window slots whose users,
@@ -149,7 +150,7 @@ the machine.
 Run                                              Result
 ===============================================  ==========================
 Model                                            9,279,899 states, no error,
-                                                 65 to 162 s
+                                                 65 to 187 s
 Copy with the distance-4 compare dropped         "emitted value differs from
                                                  the reference", 7 s
 ===============================================  ==========================
