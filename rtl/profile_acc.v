@@ -202,8 +202,9 @@ module profile_acc (
     // -------------------------------------------------------------------
     // Read tree, stages 3 to 5
     // -------------------------------------------------------------------
-    // The block output is slow and the blocks are far apart, so each block
-    // is registered next to it before the OR levels.
+    // Each block output is registered on its own before the OR levels,
+    // because its clock to output (4.26 ns at grade 8) leaves no room for a
+    // route and a LUT in one cycle.
     reg [36*64-1:0] block_data;
     reg [36*4-1:0]  tree_quad;
     reg [35:0]      operand;

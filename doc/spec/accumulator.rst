@@ -124,6 +124,20 @@ multi-port user. A flush is one last-flagged zero-power update per block. The
 batch end comes with the last update or in a later idle cycle. A proc reset
 can come in any cycle.
 
+The model fixed the following choices before the RTL was written.
+
+* The store is read at the end of stage 2 and written at the end of stage 9,
+  so seven updates are forwarded, and the nearest one with the same word
+  wins.
+* The forwarded value is the value written, zero after a last flag. At
+  distance 1 a last-flagged update turns the next one into a restart, so
+  the adder loop holds no zero multiplexer.
+* The blocks have no bypass. A read that meets a write of its address is
+  deselected, because it is always forwarded.
+* The batch end travels on its own bit, apart from the update's valid bit.
+* Updates and batch ends while the store is cleared are ignored, and the
+  source waits for ``acc_ready``.
+
 Each update's expected emit and each batch end are queued when the update
 enters, from a reference that holds the sum each word must have. The checks
 are listed below.
