@@ -60,6 +60,12 @@ WARM_UP_US = 20.0
 WARM_UP_N = 16
 WARM_UP_INDEX = 63
 
+# A missing symbol is declared at its expected arrival plus the 4 us skew
+# limit and the 4 us margin, and a report leaves well within 100 us of the
+# event that closes its period
+MISSING_AFTER_NS = 8000.0
+REPORT_MARGIN_NS = 100000.0
+
 # A symbol sent this late is past its expected arrival plus the 4 us skew
 # limit and the 4 us margin, so the engine has already declared it missing
 LATE_SYMBOL_NS = 12000.0
@@ -496,6 +502,31 @@ class Scenario:
                 self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
 
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
+        self.end_ns = max(self.last_traffic_ns + case.tail_us * 1000.0,
+                          self.slot_start_ns(case.first_slot + case.traffic_slots))
+        self.after_traffic(engine, case.first_slot + case.traffic_slots)
+
+    def after_traffic(self, engine, slot):
+        """Slots after the traffic until the end of the run.
+
+        The engine keeps expecting the scheduled symbols, so their final
+        windows are closed by null passes and open periods by slot ends. The
+        run is made long enough for every report that this causes to leave.
+        """
+        while self.slot_start_ns(slot) < self.end_ns:
+            bank = self.bank_of(slot)
+            for symbol in sorted(self.case.symbols, key=lambda item: item.offset_us):
+                missing_ns = self.expected_ns(slot, symbol) + MISSING_AFTER_NS
+                item = OrderItem(kind=KIND_NULL, slot=slot, index=symbol.index, bank=bank, n=symbol.n,
+                                 comb=linkgen.COMB_CODE[symbol.comb], links_present=0,
+                                 win_offset=symbol.win_offset, latency=0, holdover=False)
+                if self.apply(engine.null_pass(item), missing_ns, bank):
+                    self.end_ns = max(self.end_ns, missing_ns + REPORT_MARGIN_NS)
+            slot_end_ns = self.slot_start_ns(slot + 1)
+            for batch in engine.slot_end(slot, bank):
+                if self.apply(batch, slot_end_ns, bank):
+                    self.end_ns = max(self.end_ns, slot_end_ns + REPORT_MARGIN_NS)
+            slot += 1
 
     def symbol(self, engine, slot, symbol):
         case = self.case
@@ -622,7 +653,10 @@ class Scenario:
             raise ValueError(f"unknown action {kind}")
 
     def apply(self, batch, event_ns, bank):
-        """Run one batch through the accumulator, estimator and loop."""
+        """Run one batch through the accumulator, estimator and loop.
+
+        Returns the number of reports that the batch gives.
+        """
         self.store, emits = apply_rows(self.store, batch.rows)
         for emit in emits:
             meta = batch.metas[emit.row]
@@ -642,6 +676,7 @@ class Scenario:
                 "deadline_ns": last_ns + REPORT_DEADLINE_NS,
                 "fields": vars(report),
             })
+        return len(emits)
 
     # ---- output -----------------------------------------------------------------------------------
     def read_link_counters(self):
@@ -670,8 +705,6 @@ class Scenario:
         self.build_traffic()
         if self.symbols_sent and self.case.check_counters:
             self.read_link_counters()
-        self.end_ns = max(self.last_traffic_ns + self.case.tail_us * 1000.0,
-                          self.slot_start_ns(self.case.first_slot + self.case.traffic_slots))
         for side in "lr":
             self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
         self.host_lines.append("end")
