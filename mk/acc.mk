@@ -18,9 +18,16 @@ $(ACC_BUILD)/sim/Vtb_profile_acc: $(ACC_RTL) tb/unit/acc/tb_profile_acc.v
 	verilator --binary -j 4 -O2 -Wno-fatal -Irtl --top-module tb_profile_acc \
 	    -Mdir $(ACC_BUILD)/sim tb/unit/acc/tb_profile_acc.v $(ACC_RTL) > /dev/null
 
-test-acc: lint-acc $(ACC_BUILD)/sim/Vtb_profile_acc
+# The four-state run shows that no control output is unknown after reset.
+$(ACC_BUILD)/icarus/tb_profile_acc: $(ACC_RTL) tb/unit/acc/tb_profile_acc.v
+	mkdir -p $(ACC_BUILD)/icarus
+	iverilog -g2005 -o $@ tb/unit/acc/tb_profile_acc.v $(ACC_RTL)
+
+test-acc: lint-acc $(ACC_BUILD)/sim/Vtb_profile_acc $(ACC_BUILD)/icarus/tb_profile_acc
 	$(PYTHON) tb/unit/acc/check_profile_acc.py --sim $(ACC_BUILD)/sim/Vtb_profile_acc \
 	    --work $(ACC_BUILD)/check tests/cases/profile_acc/*.upd
+	$(PYTHON) tb/unit/acc/check_profile_acc.py --sim "vvp -n $(ACC_BUILD)/icarus/tb_profile_acc" \
+	    --work $(ACC_BUILD)/check4 --seeds 1 tests/cases/profile_acc/*.upd
 
 # ---- out-of-context timing ---------------------------------------------------
 # Every seed is its own target, so make -j3 ooc-acc places them side by side.

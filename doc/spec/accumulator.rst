@@ -219,7 +219,11 @@ too. Four random streams hold symbols with multi-port users, flushes, short
 gaps, 4,520 cycles of scrambled updates on two or three users and two or
 three blocks, a reset in
 mid-traffic, an update in the first cycle after the reset ends and in the
-last cycle before ``acc_ready`` rises. The results are given below.
+last cycle before ``acc_ready`` rises. The cases run in Verilator, and the
+counterexample cases and the first random stream run again in Icarus, where
+an unknown value on ``emit_valid``, ``emit_batch_end`` or ``acc_ready`` in
+any cycle after the first reset fails the test. The results are given
+below.
 
 ===========================================  ===================================
 Run                                          Result
@@ -233,6 +237,8 @@ Copy with the distance-4 choice dropped      5 of 7 cases fail
 Copy with the distance-1 last rule dropped   4 of 7 cases fail
 Copy with the distance-7 compare dropped     5 of 7 cases fail
 Copy with batch end gated by valid           7 of 7 cases fail
+Four-state run, all four cases               pass, logs equal to Verilator's
+Copy with no reset of ``acc_ready``, Icarus  fails, unknown output in cycle 0
 ===========================================  ===================================
 
 Out-of-context timing

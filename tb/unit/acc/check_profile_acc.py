@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import shlex
 import subprocess
 import sys
 
@@ -253,7 +254,7 @@ def run_case(name, lines, sim, work):
             rst, valid, user, block, power, restart, last, row, batch_end = line
             handle.write("%x %x %x %x %x %x %x %x %x\n" % (rst, valid, user, block, power,
                                                            restart, last, row, batch_end))
-    result = subprocess.run([sim, "+stim=" + stim, "+log=" + log],
+    result = subprocess.run(shlex.split(sim) + ["+stim=" + stim, "+log=" + log],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         print(result.stdout)
@@ -264,9 +265,14 @@ def run_case(name, lines, sim, work):
     with open(log) as handle:
         for text in handle:
             fields = text.split()
+            if fields[0] == "X":
+                return False, "unknown control output in cycle %s" % fields[1]
             if fields[0] == "E":
-                got.append(("E", int(fields[1]), int(fields[2]), int(fields[3]),
-                            int(fields[4], 16)))
+                try:
+                    got.append(("E", int(fields[1]), int(fields[2]), int(fields[3]),
+                                int(fields[4], 16)))
+                except ValueError:
+                    return False, "unknown emit field in log line %r" % text.strip()
             elif fields[0] == "B":
                 got.append(("B", int(fields[1])))
             elif fields[0] == "R":
@@ -315,6 +321,7 @@ def main():
         print("%-16s %s  %s" % (name, "pass" if passed else "FAIL", text))
         failures += not passed
     print("same-word updates at distance 1..%d: %s" % (DEPTH, " ".join(map(str, total))))
+    sys.stdout.flush()
     if failures:
         sys.exit("profile_acc: %d of %d cases failed" % (failures, len(cases)))
     print("profile_acc: all %d cases pass" % len(cases))

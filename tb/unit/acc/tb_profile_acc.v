@@ -45,6 +45,9 @@ module tb_profile_acc;
 
     always #5 clk = ~clk;
 
+    integer log;
+    integer cycle;
+
     // -------------------------------------------------------------------
     // Read and write of one word on one edge
     // -------------------------------------------------------------------
@@ -69,9 +72,7 @@ module tb_profile_acc;
     reg [8*512-1:0] stim_path;
     reg [8*512-1:0] log_path;
     integer         stim;
-    integer         log;
     integer         status;
-    integer         cycle;
     reg             ready_seen;
     reg [31:0]      f_rst, f_valid, f_user, f_block, f_restart, f_last, f_row, f_end;
     reg [35:0]      f_power;
@@ -93,6 +94,8 @@ module tb_profile_acc;
         while (!$feof(stim)) begin
             @(negedge clk);
 
+            if (^{emit_valid, emit_batch_end, acc_ready} === 1'bx)
+                $fdisplay(log, "X %0d", cycle);
             if (emit_valid)
                 $fdisplay(log, "E %0d %0d %0d %09h", cycle, emit_row, emit_block, emit_value);
             if (emit_batch_end)
