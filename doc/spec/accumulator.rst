@@ -237,7 +237,7 @@ Copy with the distance-4 choice dropped      5 of 7 cases fail
 Copy with the distance-1 last rule dropped   4 of 7 cases fail
 Copy with the distance-7 compare dropped     5 of 7 cases fail
 Copy with batch end gated by valid           7 of 7 cases fail
-Four-state run, all four cases               pass, logs equal to Verilator's
+Four-state run, all four cases               all pass
 Copy with no reset of ``acc_ready``, Icarus  fails, unknown output in cycle 0
 ===========================================  ===================================
 
