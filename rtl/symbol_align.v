@@ -401,7 +401,18 @@ module symbol_align #(
     // The take reaches the links one cycle after the decision. The heads
     // cannot move meanwhile, because only the links' own pops move them and
     // a FIFO reset is caught by the reset flags of the item.
-    wire issuing = resolving && engine_enable && (decide_release || decide_null);
+    // The decision is registered and taken one cycle later, while every link
+    // is still quiet, so the heads it describes have not moved.
+    reg        release_q, null_q;
+    reg  [1:0] ready_run_q;
+
+    always @(posedge clk) begin
+        release_q   <= decide_release;
+        null_q      <= decide_null;
+        ready_run_q <= ready_run;
+    end
+
+    wire issuing = resolving && engine_enable && all_quiet && (release_q || null_q);
 
     reg  [1:0] take_q;
     reg  [1:0] take_forward_q;
@@ -413,8 +424,8 @@ module symbol_align #(
             take_q         <= 2'b00;
             take_forward_q <= 2'b00;
         end else begin
-            take_q         <= {2{issuing}} & ready_run;
-            take_forward_q <= {2{issuing && (ready_run & ~crc_ok) == 2'b00}} & ready_run;
+            take_q         <= {2{issuing}} & ready_run_q;
+            take_forward_q <= {2{issuing && (ready_run_q & ~crc_ok) == 2'b00}} & ready_run_q;
         end
     end
 
@@ -495,22 +506,22 @@ module symbol_align #(
                 W_RESOLVE: begin
                     if (!engine_enable) begin
                         walk_state <= W_IDLE;
-                    end else if (resolving && (decide_release || decide_null)) begin
-                        item_kind       <= (decide_release && (ready_run & ~crc_ok) == 2'b00)
+                    end else if (issuing) begin
+                        item_kind       <= (release_q && (ready_run_q & ~crc_ok) == 2'b00)
                                            ? KIND_SYMBOL : KIND_NULL;
                         item_slot       <= walk_slot;
                         item_index      <= walk_index;
                         item_bank_q     <= bank_of(walk_slot);
-                        item_n          <= ready_run[0] ? link_l_record_n
-                                         : ready_run[1] ? link_r_record_n : 11'd0;
-                        item_comb       <= ready_run[0] ? link_l_record_comb
-                                         : ready_run[1] ? link_r_record_comb : 2'd0;
-                        item_win_offset <= ready_run[0] ? link_l_record_win_offset
-                                         : ready_run[1] ? link_r_record_win_offset : 16'd0;
-                        item_present    <= (decide_release && (ready_run & ~crc_ok) == 2'b00)
-                                           ? ready_run : 2'b00;
-                        item_include    <= decide_release ? ready_run : 2'b00;
-                        item_latency    <= (ready_run == 2'b00) ? 16'd0 : latency_clamp;
+                        item_n          <= ready_run_q[0] ? link_l_record_n
+                                         : ready_run_q[1] ? link_r_record_n : 11'd0;
+                        item_comb       <= ready_run_q[0] ? link_l_record_comb
+                                         : ready_run_q[1] ? link_r_record_comb : 2'd0;
+                        item_win_offset <= ready_run_q[0] ? link_l_record_win_offset
+                                         : ready_run_q[1] ? link_r_record_win_offset : 16'd0;
+                        item_present    <= (release_q && (ready_run_q & ~crc_ok) == 2'b00)
+                                           ? ready_run_q : 2'b00;
+                        item_include    <= release_q ? ready_run_q : 2'b00;
+                        item_latency    <= (ready_run_q == 2'b00) ? 16'd0 : latency_clamp;
                         item_holdover   <= holdover;
                         item_reserve    <= 1'b1;
                         desc_addr       <= {bank_of(walk_slot), walk_index, 2'd0};
@@ -862,11 +873,11 @@ module symbol_align #(
         if (rst) begin
             count_inc <= 8'd0;
         end else begin
-            count_inc[0] <= issuing && decide_null && ready_run == 2'b00;
+            count_inc[0] <= issuing && null_q && ready_run_q == 2'b00;
             count_inc[1] <= late_popped && steer_found;
             count_inc[2] <= late_popped && !steer_found;
-            count_inc[3] <= issuing && ready_run != 2'b00 && (ready_run & ~crc_ok) != 2'b00;
-            count_inc[4] <= issuing && (ready_run & crc_ok) != 2'b00 && (ready_run & ~crc_ok) != 2'b00;
+            count_inc[3] <= issuing && ready_run_q != 2'b00 && (ready_run_q & ~crc_ok) != 2'b00;
+            count_inc[4] <= issuing && (ready_run_q & crc_ok) != 2'b00 && (ready_run_q & ~crc_ok) != 2'b00;
             count_inc[5] <= |count_admit;
             count_inc[6] <= |count_drop;
             count_inc[7] <= |count_underrun;
