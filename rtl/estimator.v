@@ -453,8 +453,9 @@ module estimator #(
 
     wire [5:0] bin_even = {pair_3, 1'b0};
     wire [5:0] bin_odd  = {pair_3, 1'b1};
-    wire       use_even = bin_even >= scan_low && bin_even <= scan_high;
-    wire       use_odd  = bin_odd >= scan_low && bin_odd <= scan_high;
+    wire [5:0] next_even = {pair_2, 1'b0};
+    wire [5:0] next_odd  = {pair_2, 1'b1};
+    reg        use_even, use_odd;
 
     wire [5:0] carry_peak_bin = prep_carry[C_PEAK_BIN +: 6];
     wire [3:0] carry_span     = prep_carry[C_SPAN +: 4];
@@ -512,6 +513,10 @@ module estimator #(
         pair_3 <= pair_2;
         even_3 <= scan_even_q;
         odd_3  <= scan_odd_q;
+
+        // Range test one stage ahead of the pair sum
+        use_even <= next_even >= scan_low && next_even <= scan_high;
+        use_odd  <= next_odd >= scan_low && next_odd <= scan_high;
         part_4 <= (use_even ? {1'b0, even_3} : 37'd0) + (use_odd ? {1'b0, odd_3} : 37'd0);
 
         if (issue_3 && bin_even == scan_early_bin)

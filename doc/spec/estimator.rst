@@ -282,10 +282,16 @@ listed below, and each stage holds one row.
                  scalloping, SINR, detection, packing
    ============  ==========================================  ==============
 
+The dividers are restoring dividers that run only the quotient bits that
+can be set. N_eff takes 11 steps, which is exact while sum_an2 < 2,048
+sum_an, as it is for every N of at most 1,024. The mean latency takes 16
+steps, F takes 36 steps at two per cycle and x16 takes 15.
+
 The first row of a batch leaves 110 cycles after emit_batch_end and the
 following rows leave every 38 cycles, so 16 rows are done 698 cycles after
-the batch end. A half is released when its last row has been scanned, about
-600 cycles after the batch end for 16 rows and 55 cycles for one row. A burst
+the batch end. A half is released when its last row has been scanned, 606 to
+623 cycles after the batch end for 16 rows and 42 to 65 cycles for one row in
+the unit test. A burst
 batch and the null batch that follows it in the next 1,024 cycles are both
 finished before the next burst starts.
 
@@ -326,10 +332,10 @@ The loop states of the 512 users are held in two block RAMs as 512 words of
 60 bits. After a reset the words are cleared in 512 cycles, and est_ready
 stays low until the clear is done. The loop serves one event at a time. A
 report from the estimator comes first, then a held USER_RELEASE, TA_CANCEL or
-TA_CONFIRM, and one command of each kind can be held. A report takes nine
-cycles from est_ready to report_valid, and a command takes five. Steps 1 to 3
-are taken in separate cycles, and the rounded filter update has a cycle of
-its own. An accepted TA_CONFIRM is passed on to window_map, which restarts
+TA_CONFIRM, and one command of each kind can be held. A report takes ten
+cycles from est_ready to report_valid, and a command takes six. The state RAM
+output is registered twice, steps 1 to 3 are taken in separate cycles, and
+the rounded filter update has a cycle of its own. An accepted TA_CONFIRM is passed on to window_map, which restarts
 the user's period, so a confirmation that does not match the pending
 proposal never restarts a period.
 

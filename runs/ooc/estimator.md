@@ -12,23 +12,23 @@ A run that misses 133 MHz fails, because no allow-fail option is given. The esti
 
 ## 1 Results
 
-Every run at the last commit meets 133 MHz. The figures, at commit bd292ba (estimator) and 4d75356 (loop), are listed below.
+Every run at the last commit meets 133 MHz. The figures at commit b30753c are listed below.
 
 | Top | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF | DP16KD | MULT18X18D | DPR16X4 |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
-| estimator | 151.7 | 144.0 | 146.7 | 4,429 | 3,896 | 7 | 2 | 170 |
-| ta_loop | 163.2 | 166.6 | 162.1 | 516 | 922 | 2 | 0 | 0 |
+| estimator | 156.7 | 155.9 | 153.9 | 4,394 | 3,896 | 7 | 2 | 170 |
+| ta_loop | 183.1 | 179.0 | 181.5 | 530 | 983 | 2 | 0 | 0 |
 
 Fmax is in MHz after routing. LUT4 is the count before packing from nextpnr (logic, carry and RAM LUTs), and the remaining columns are the cells after packing. The estimator lines of seed 1 read:
 
 ```
-Info:     Total LUT4s:      4429/83640     5%
+Info:     Total LUT4s:      4394/83640     5%
 Info: 	              DP16KD:       7/    208     3%
 Info: 	          MULT18X18D:       2/    156     1%
-Info: Max frequency for clock 'clk': 151.68 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 156.67 MHz (PASS at 133.00 MHz)
 ```
 
-The worst estimator paths are now the first-pass update (forwarded record, 42-bit key comparison, LUT RAM write data) on seed 1, the floor scan's pair sum (bin range test into a 37-bit adder) on seed 2, and a clear of the interpolation operands on seed 3. The worst loop path starts at the state RAM output (4.26 ns clock to output) and ends in the working registers.
+The worst estimator path on seeds 1 and 3 is the first-pass update (forwarded record, 42-bit key comparison, LUT RAM write data, 6.38 ns). On seed 2 it is the route from a staging RAM output to its second register (4.26 ns of clock to output). The worst loop path is the state RAM output into its second register.
 
 ## 2 Critical paths and fixes
 
@@ -36,10 +36,13 @@ The first runs missed 133 MHz on every seed. In the estimator, seed 1 ended at t
 
 In the loop, every seed ended in the filter update. The rounding of the error, the 21-bit sum with the filter and an 18-bit saturation by comparison were all in one cycle. The rounded update now has a cycle of its own (nine cycles per report instead of eight), and the saturation tests the four top bits.
 
+In a trial at grade 7 (section 3) the loop missed 133 MHz on the route from the state RAM output through the input selection of the working registers, and the estimator on a reset net of the floor operands that was decoded from the stage step and fanned out to every operand register. The state RAM output is now registered twice before use. The floor and report operand registers run free behind their first register and settle before the step counter takes the result, so no step decode reaches their enables.
+
 | Run | Commit | estimator (MHz, seeds 1 to 3) | ta_loop (MHz, seeds 1 to 3) | Worst path |
 |---|---|---|---|---|
 | 1 | dd9588c | 104.2, 108.9, 107.6 | 119.3, 119.5, 124.3 | dispatch into preparation, leading one, filter update |
-| 2 | bd292ba, 4d75356 | 151.7, 144.0, 146.7 | 163.2, 166.6, 162.1 | first-pass update, scan pair sum, state RAM output |
+| 2 | bd292ba, 4d75356 | 151.7, 144.0, 146.7 | 163.2, 166.6, 162.1 | first-pass update, scan pair sum, floor operand reset |
+| 3 | b30753c | 156.7, 155.9, 153.9 | 183.1, 179.0, 181.5 | first-pass update, staging RAM output |
 
 ## 3 Not checked
 
