@@ -295,9 +295,10 @@ the unit test. A burst
 batch and the null batch that follows it in the next 1,024 cycles are both
 finished before the next burst starts.
 
-The emit stream must keep three rules. An emit never shares its cycle with
-emit_batch_end, at most one metadata record arrives per cycle, and the
-records of a batch arrive after the emit_batch_end of the batch before. A
+The emit stream must keep three rules. An emit in the cycle of
+emit_batch_end belongs to the batch that ends, at most one metadata record
+arrives per cycle, and the records of a batch arrive after the
+emit_batch_end of the batch before. A
 batch whose first emit or record finds both halves held is dropped whole,
 and est_overrun is asserted for one cycle at its end.
 

@@ -169,8 +169,9 @@ class Scenario:
                     t += 1
             last = base + t - 1
 
-        # metadata in the last cycles before the batch end, some beside emits
-        end = max(last + 1, base + 64)
+        # metadata in the last cycles before the batch end, some beside emits;
+        # the batch end may come with the last emit, which then belongs to it
+        end = max(last + int(self.rng.integers(0, 2)), base + 64)
         meta_rows = sorted(rows, key=lambda _: self.rng.random())
         first_meta = end - len(meta_rows) - int(self.rng.integers(0, 8))
         for k, row in enumerate(meta_rows):
