@@ -387,14 +387,22 @@ module symbol_align #(
     wire item_taken;
 
     // Latency of the first present link, stamp against the expected arrival
-    wire        use_left      = ready_run[0];
-    wire [32:0] first_stamp   = use_left ? link_l_record_stamp : link_r_record_stamp;
-    wire [32:0] latency_wide  = first_stamp - {expected_tick, 1'b0} - (2 * STAMP_LATENCY);
-    reg  [15:0] latency_clamp;
+    function [15:0] latency_of;
+        input [32:0] stamp;
+        input [31:0] expected;
+        reg   [32:0] wide;
+        begin
+            wide       = stamp - {expected, 1'b0} - (2 * STAMP_LATENCY);
+            latency_of = wide[32] ? 16'd0 : (|wide[31:16]) ? 16'hFFFF : wide[15:0];
+        end
+    endfunction
 
-    always @(posedge clk)
-        latency_clamp <= latency_wide[32] ? 16'd0
-                       : (|latency_wide[31:16]) ? 16'hFFFF : latency_wide[15:0];
+    reg  [15:0] latency_l, latency_r;
+
+    always @(posedge clk) begin
+        latency_l <= latency_of(link_l_record_stamp, expected_tick);
+        latency_r <= latency_of(link_r_record_stamp, expected_tick);
+    end
 
     wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
 
@@ -521,7 +529,8 @@ module symbol_align #(
                         item_present    <= (release_q && (ready_run_q & ~crc_ok) == 2'b00)
                                            ? ready_run_q : 2'b00;
                         item_include    <= release_q ? ready_run_q : 2'b00;
-                        item_latency    <= (ready_run_q == 2'b00) ? 16'd0 : latency_clamp;
+                        item_latency    <= ready_run_q[0] ? latency_l
+                                         : ready_run_q[1] ? latency_r : 16'd0;
                         item_holdover   <= holdover;
                         item_reserve    <= 1'b1;
                         desc_addr       <= {bank_of(walk_slot), walk_index, 2'd0};
