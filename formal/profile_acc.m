@@ -17,8 +17,6 @@ const
   GROUP     : 1;
 
   ST_READ   : 2;
-  ST_RAM    : 3;
-  ST_TREE1  : 4;
   ST_TREE2  : 5;
   ST_ADD    : 6;
   ST_EMIT   : 7;
