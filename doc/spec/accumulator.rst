@@ -164,7 +164,7 @@ the machine.
 Run                                              Result
 ===============================================  ==========================
 Model                                            9,279,899 states, no error,
-                                                 65 to 187 s
+                                                 65 to 223 s
 Copy with the distance-4 compare dropped         "emitted value differs from
                                                  the reference", 7 s
 ===============================================  ==========================
