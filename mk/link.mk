@@ -5,15 +5,16 @@
 LINK_BUILD := $(BUILD)/link
 LINK_CASE  := $(LINK_BUILD)/case
 LINK_RTL   := rtl/link_rx.v rtl/link_rx_core.v rtl/link_deskew.v rtl/link_deframer.v rtl/link_crc32.v \
-              rtl/link_regs.v rtl/async_fifo.v rtl/sync_bits.v rtl/gray_sync.v
+              rtl/link_regs.v rtl/link_fifo.v rtl/async_fifo.v rtl/sync_bits.v rtl/gray_sync.v
 FIFO_RTL   := rtl/async_fifo.v rtl/sync_bits.v rtl/gray_sync.v
+SYMBOL_RTL := rtl/link_fifo.v rtl/sync_bits.v rtl/gray_sync.v
 IVERILOG   := iverilog -g2012
 
 TEST_TARGETS += test-link
 
-.PHONY: test-link test-link-fifo test-link-rx ooc-link
+.PHONY: test-link test-link-fifo test-link-symbol-fifo test-link-rx ooc-link
 
-test-link: test-link-fifo test-link-rx
+test-link: test-link-fifo test-link-symbol-fifo test-link-rx
 
 # ---- dual-clock FIFO, both RAM styles ----------------------------------------
 
@@ -29,6 +30,19 @@ test-link-fifo:
 	grep -q "^PASS" $(LINK_BUILD)/tb_fifo_lut.log
 	timeout 120 vvp -n $(LINK_BUILD)/tb_fifo_block | tee $(LINK_BUILD)/tb_fifo_block.log
 	grep -q "^PASS" $(LINK_BUILD)/tb_fifo_block.log
+
+# ---- symbol FIFO, commit and rollback, two clock ratios ----------------------
+
+test-link-symbol-fifo:
+	mkdir -p $(LINK_BUILD)
+	$(IVERILOG) -o $(LINK_BUILD)/tb_symbol_fifo tb/unit/link/tb_link_fifo.v $(SYMBOL_RTL)
+	$(IVERILOG) -o $(LINK_BUILD)/tb_symbol_fifo_slow \
+	    -Ptb_link_fifo.RD_HALF=7.3 -Ptb_link_fifo.SEED=11 \
+	    tb/unit/link/tb_link_fifo.v $(SYMBOL_RTL)
+	timeout 120 vvp -n $(LINK_BUILD)/tb_symbol_fifo | tee $(LINK_BUILD)/tb_symbol_fifo.log
+	grep -q "^PASS" $(LINK_BUILD)/tb_symbol_fifo.log
+	timeout 120 vvp -n $(LINK_BUILD)/tb_symbol_fifo_slow | tee $(LINK_BUILD)/tb_symbol_fifo_slow.log
+	grep -q "^PASS" $(LINK_BUILD)/tb_symbol_fifo_slow.log
 
 # ---- link receiver at bit level ----------------------------------------------
 

@@ -13,10 +13,11 @@ module link_deframer (
 
     output reg         data_push,
     output reg  [47:0] data_word,
-    input  wire [12:0] data_free,
+    input  wire        data_overflow,
     output reg         record_push,
+    output reg         record_commit,
     output reg  [84:0] record,
-    input  wire        record_ready,
+    input  wire [4:0]  record_free,
     output reg         event_push,
     output reg  [54:0] event_data,
     input  wire        event_ready,
@@ -43,11 +44,10 @@ module link_deframer (
     localparam [7:0] TYPE_PILOT  = 8'hA5,
                      TYPE_ACCESS = 8'h5A;
 
-    localparam [2:0] S_HUNT    = 3'd0,
-                     S_HEADER1 = 3'd1,
-                     S_BODY    = 3'd2,
-                     S_SKIP    = 3'd3,
-                     S_PAD     = 3'd4;
+    localparam [1:0] S_HUNT    = 2'd0,
+                     S_HEADER1 = 2'd1,
+                     S_BODY    = 2'd2,
+                     S_SKIP    = 2'd3;
 
     localparam [2:0] LOSS_LIMIT = 3'd4;
 
@@ -188,7 +188,7 @@ module link_deframer (
     // Word stage: header checks, CRC, FIFO writes
     // =========================================================================
 
-    reg  [2:0]  state;
+    reg  [1:0]  state;
     reg  [47:5] header_word;
     reg  [15:0] symbol_offset;
     reg  [32:0] symbol_stamp;
@@ -216,13 +216,19 @@ module link_deframer (
         .crc_out (crc_next)
     );
 
+    // Room is judged a cycle ahead of header word 1. The free count then
+    // misses up to two records (this cycle's and the one a cut-short symbol
+    // pushes next cycle), so two entries are kept in hand.
+    reg         room;
 
-    // Room is judged at header word 0 from the incoming N, because the FIFO
-    // can only drain until word 1 arrives
-    reg         room_at_header;
-    wire        room        = room_at_header && !fifo_in_reset;
+    always @(posedge clk)
+        room <= (record_free > 5'd2) && event_ready && !fifo_in_reset;
+
     wire        crc_match   = (~crc == word[47:16]);
-    wire        writing     = (state == S_HEADER1 && !is_access) || state == S_BODY || state == S_PAD;
+    wire        keep        = crc_match && !data_overflow;
+    wire        writing     = (state == S_HEADER1 && !is_access) || state == S_BODY;
+    wire [83:0] fields      = {symbol_slot, symbol_index, symbol_n, symbol_comb,
+                               symbol_offset, symbol_stamp};
 
     // Registered because it feeds a synchronizer in proc
     always @(posedge clk)
@@ -231,6 +237,7 @@ module link_deframer (
     always @(posedge clk) begin
         data_push      <= 1'b0;
         record_push    <= 1'b0;
+        record_commit  <= 1'b0;
         event_push     <= 1'b0;
         crc_error      <= 1'b0;
         header_error   <= 1'b0;
@@ -239,6 +246,16 @@ module link_deframer (
         pilot_symbol   <= 1'b0;
         aborted_symbol <= 1'b0;
         relock         <= 1'b0;
+
+        // An accepted symbol that ends early gives up its words and still
+        // pushes its record, with crc_ok low
+        if (!rst && !(fifo_in_reset && writing) && state == S_BODY
+            && (!enable || word_error || (word_valid && word_kind == KIND_HEADER0))) begin
+            record_push    <= 1'b1;
+            record         <= {1'b0, fields};
+            overflow_drop  <= data_overflow;
+            aborted_symbol <= 1'b1;
+        end
 
         if (rst) begin
             state        <= S_HUNT;
@@ -250,26 +267,13 @@ module link_deframer (
             state          <= S_HUNT;
             aborted_symbol <= 1'b1;
         end else if (!enable) begin
+            state        <= S_HUNT;
             frame_locked <= 1'b0;
             header_loss  <= 3'd0;
             crc_loss     <= 3'd0;
-            if (state == S_BODY) begin
-                state          <= S_PAD;
-                aborted_symbol <= 1'b1;
-            end else if (state != S_PAD)
-                state <= S_HUNT;
-        end else if (word_valid && word_kind == KIND_HEADER0 && state == S_BODY) begin
-            // A header inside the payload truncates the symbol, whose words
-            // are made up with padding so the record count stays exact
-            state          <= S_PAD;
-            aborted_symbol <= 1'b1;
-        end else if (state != S_PAD && word_error) begin
+        end else if (word_error) begin
+            state        <= S_HUNT;
             header_error <= 1'b1;
-            if (state == S_BODY) begin
-                state          <= S_PAD;
-                aborted_symbol <= 1'b1;
-            end else
-                state <= S_HUNT;
             if (header_loss != LOSS_LIMIT) begin
                 header_loss <= header_loss + 1'b1;
                 if (header_loss == LOSS_LIMIT - 1) begin
@@ -277,29 +281,17 @@ module link_deframer (
                     relock       <= 1'b1;
                 end
             end
-        end else if (state == S_PAD) begin
-            if (body_complete) begin
-                record_push <= 1'b1;
-                record      <= {1'b0, symbol_slot, symbol_index, symbol_n, symbol_comb,
-                                symbol_offset, symbol_stamp};
-                state       <= S_HUNT;
-            end else begin
-                data_push     <= 1'b1;
-                data_word     <= 48'd0;
-                words_done    <= words_done + 1'b1;
-                body_complete <= (words_done + 1'b1 == words_total);
-            end
         end else if (word_valid) begin
             case (word_kind)
+                // A header inside a payload cuts that symbol short and
+                // starts the next one
                 KIND_HEADER0: begin
-                    crc          <= crc_next;
-                    header_word  <= word[47:5];
-                    room_at_header <= ({1'b0, word[15:5], 1'b0} <= data_free)
-                                   && record_ready && event_ready && !fifo_in_reset;
-                    symbol_stamp <= start_stamp;
-                    words_done   <= 12'd0;
+                    crc           <= crc_next;
+                    header_word   <= word[47:5];
+                    symbol_stamp  <= start_stamp;
+                    words_done    <= 12'd0;
                     body_complete <= 1'b0;
-                    state        <= S_HEADER1;
+                    state         <= S_HEADER1;
                 end
 
                 // Header word 0 is judged only once the header is complete, so
@@ -349,10 +341,11 @@ module link_deframer (
                             // Trailer
                             state <= S_HUNT;
                             if (state == S_BODY) begin
-                                record_push <= 1'b1;
-                                record      <= {crc_match, symbol_slot, symbol_index, symbol_n,
-                                                symbol_comb, symbol_offset, symbol_stamp};
-                                pilot_symbol <= crc_match;
+                                record_push   <= 1'b1;
+                                record_commit <= keep;
+                                record        <= {keep, fields};
+                                pilot_symbol  <= keep;
+                                overflow_drop <= data_overflow;
                             end
                             if (state == S_BODY || is_access) begin
                                 crc_error <= !crc_match;

@@ -240,6 +240,16 @@ module link_deskew #(
             wire [3:0] nibble = history0[4*g +: 4];
             reg  [4:0] stable_count;
             reg  [3:0] last_nibble;
+            reg  [3:0] steady_nibble;
+            reg        steady;
+
+            // The repeat compare is registered, so the run is judged one
+            // cycle after the words it counts
+            always @(posedge clk) begin
+                last_nibble   <= nibble;
+                steady_nibble <= nibble;
+                steady        <= is_rotation(nibble) && nibble == last_nibble;
+            end
 
             // Stable run of one rotation
             always @(posedge clk) begin
@@ -247,16 +257,15 @@ module link_deskew #(
                     good[g]      <= 1'b0;
                     stable_count <= 5'd0;
                 end else if (observing && !good[g]) begin
-                    if (is_rotation(nibble) && nibble == last_nibble) begin
+                    if (steady) begin
                         stable_count <= stable_count + 1'b1;
                         if (stable_count == STABLE_CYCLES - 2) begin
                             good[g]                 <= 1'b1;
-                            good_rotation[2*g +: 2] <= rotation_of(nibble);
+                            good_rotation[2*g +: 2] <= rotation_of(steady_nibble);
                         end
                     end else
                         stable_count <= 5'd0;
                 end
-                last_nibble <= nibble;
             end
 
             assign pair_good[g]      = good[g];

@@ -99,15 +99,13 @@ module link_rx_core #(
     );
 
     wire        push_data, push_record, push_event;
+    wire        commit_record, data_overflow;
     wire [47:0] write_data;
     wire [84:0] write_record;
     wire [54:0] write_event;
-    wire [DATA_ADDR_WIDTH:0] data_free;
-
-    // A symbol needs at most 2,048 words, so the check sees at most 4,096
-    wire [12:0] room_words = (data_free >= 4096) ? 13'd4096 : data_free[12:0];
-    wire        record_space, event_space;
-    wire        data_wr_reset, record_wr_reset, event_wr_reset;
+    wire [4:0]  record_free;
+    wire        event_space;
+    wire        symbol_wr_reset, event_wr_reset;
     wire        crc_error, header_error, ra_symbol, overflow_drop, pilot_symbol, aborted_symbol;
     wire        link_frame_locked, link_link_up;
 
@@ -119,14 +117,15 @@ module link_rx_core #(
         .tick           (link_tick),
         .data_push      (push_data),
         .data_word      (write_data),
-        .data_free      (room_words),
+        .data_overflow  (data_overflow),
         .record_push    (push_record),
+        .record_commit  (commit_record),
         .record         (write_record),
-        .record_ready   (record_space),
+        .record_free    (record_free),
         .event_push     (push_event),
         .event_data     (write_event),
         .event_ready    (event_space),
-        .fifo_in_reset  (data_wr_reset | record_wr_reset | event_wr_reset),
+        .fifo_in_reset  (symbol_wr_reset | event_wr_reset),
         .crc_error      (crc_error),
         .header_error   (header_error),
         .ra_symbol      (ra_symbol),
@@ -175,54 +174,39 @@ module link_rx_core #(
     // =========================================================================
 
     wire        data_rd_valid, record_rd_valid, event_rd_valid;
-    wire        data_rd_reset, record_rd_reset, event_rd_reset;
+    wire        symbol_rd_reset, event_rd_reset;
     wire [84:0] read_record;
     wire [54:0] read_event;
-    wire        data_ready_unused, data_reset_unused;
-    wire [4:0]  record_free_unused, event_free_unused, record_level_unused, event_level_unused;
+    wire [4:0]  event_free_unused, event_level_unused;
 
-    assign fifo_in_reset = data_rd_reset | record_rd_reset | event_rd_reset;
+    assign fifo_in_reset = symbol_rd_reset | event_rd_reset;
 
-    async_fifo #(
-        .WIDTH      (48),
-        .ADDR_WIDTH (DATA_ADDR_WIDTH),
-        .RAM_STYLE  ("block")
-    ) data_fifo (
-        .wr_clk      (link_clk),
-        .wr_rst      (rst_link),
-        .wr_valid    (push_data),
-        .wr_ready    (data_ready_unused),
-        .wr_data     (write_data),
-        .wr_free     (data_free),
-        .wr_in_reset (data_wr_reset),
-        .rd_clk      (clk_proc),
-        .rd_rst      (rst_proc),
-        .rd_valid    (data_rd_valid),
-        .rd_ready    (data_ready & !fifo_in_reset),
-        .rd_data     (data_word),
-        .rd_level    (data_level),
-        .rd_in_reset (data_rd_reset)
-    );
-
-    async_fifo #(
-        .WIDTH      (85),
-        .ADDR_WIDTH (4),
-        .RAM_STYLE  ("distributed")
-    ) record_fifo (
-        .wr_clk      (link_clk),
-        .wr_rst      (rst_link),
-        .wr_valid    (push_record),
-        .wr_ready    (record_space),
-        .wr_data     (write_record),
-        .wr_free     (record_free_unused),
-        .wr_in_reset (record_wr_reset),
-        .rd_clk      (clk_proc),
-        .rd_rst      (rst_proc),
-        .rd_valid    (record_rd_valid),
-        .rd_ready    (record_ready & !fifo_in_reset),
-        .rd_data     (read_record),
-        .rd_level    (record_level_unused),
-        .rd_in_reset (record_rd_reset)
+    link_fifo #(
+        .DATA_WIDTH        (48),
+        .ADDR_WIDTH        (DATA_ADDR_WIDTH),
+        .RECORD_WIDTH      (85),
+        .RECORD_ADDR_WIDTH (4)
+    ) symbol_fifo (
+        .wr_clk          (link_clk),
+        .wr_rst          (rst_link),
+        .wr_data_valid   (push_data),
+        .wr_data         (write_data),
+        .wr_overflow     (data_overflow),
+        .wr_record_valid (push_record),
+        .wr_commit       (commit_record),
+        .wr_record       (write_record),
+        .wr_record_free  (record_free),
+        .wr_in_reset     (symbol_wr_reset),
+        .rd_clk          (clk_proc),
+        .rd_rst          (rst_proc),
+        .rd_data_valid   (data_rd_valid),
+        .rd_data_ready   (data_ready & !fifo_in_reset),
+        .rd_data         (data_word),
+        .rd_level        (data_level),
+        .rd_record_valid (record_rd_valid),
+        .rd_record_ready (record_ready & !fifo_in_reset),
+        .rd_record       (read_record),
+        .rd_in_reset     (symbol_rd_reset)
     );
 
     async_fifo #(

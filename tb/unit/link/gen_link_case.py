@@ -21,6 +21,8 @@ ACTION_CODES = {
     "stall_on": 4,
     "stall_off": 5,
     "retrain": 6,
+    "timed_on": 7,
+    "timed_off": 8,
 }
 
 
@@ -122,6 +124,9 @@ def build(scenario):
         stall_at = {}
         for _ in range(symbol.get("stalls", 0)):
             stall_at[rng.randrange(len(body_elements) + 1)] = rng.randrange(1, 8)
+        for _ in range(symbol.get("stall_elements", 0)):
+            position = rng.randrange(1, len(body_elements))
+            stall_at[position] = stall_at.get(position, 0) + 1
         for position, value in enumerate(body_elements):
             if position in stall_at:
                 stream.idle(stall_at[position])
@@ -136,15 +141,16 @@ def build(scenario):
         elif symbol.get("idle_in_header"):
             # Both fragments on either side of the idle element are short headers
             counters["header"] += 2
-        elif expect == "overflow":
-            counters["overflow"] += 1
-        elif expect in ("record", "optional"):
+        elif expect in ("record", "optional", "overflow"):
+            # Only a committed symbol leaves words in the data FIFO
             if "truncate" in symbol:
                 counters["aborted"] += 1
-                words = payload[: symbol["truncate"]] + [0] * (2 * n - symbol["truncate"])
+                crc_ok = 0
+            elif expect == "overflow":
+                counters["overflow"] += 1
+                counters["crc"] += bool(symbol.get("crc_error"))
                 crc_ok = 0
             else:
-                words = payload
                 crc_ok = 0 if symbol.get("crc_error") else 1
                 counters["crc"] += 1 - crc_ok
                 counters["pilot"] += crc_ok
@@ -152,7 +158,8 @@ def build(scenario):
                                 slot=symbol["slot"] & 0xFFFF, index=symbol["index"] & 0x3F,
                                 n=n, comb=symbol.get("comb", 0), offset=offset,
                                 start=start, data_offset=len(data)))
-            data += words
+            if crc_ok:
+                data += payload
     return stream.elements, actions, records, data, counters
 
 

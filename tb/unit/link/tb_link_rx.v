@@ -201,6 +201,7 @@ module tb_link_rx;
     // =========================================================================
 
     reg        stall = 1'b0;
+    reg        timed = 1'b0;
     reg        proc_reset_request = 1'b0;
     integer    proc_reset_cycles = 0;
     reg [31:0] read_value;
@@ -272,6 +273,8 @@ module tb_link_rx;
             4: stall = 1'b1;
             5: stall = 1'b0;
             6: register_access(1'b1, 8'h01, 32'd1, read_value);
+            7: timed = 1'b1;
+            8: timed = 1'b0;
             default: fail("unknown action");
         endcase
     end
@@ -289,6 +292,17 @@ module tb_link_rx;
     integer     first_cycle_check = 0;
     real        pin_units, offset_units, offset_min = 1.0e9, offset_max = -1.0e9, offset_sum = 0.0;
     integer     offset_count = 0;
+
+    // Timed reader: each symbol is released a fixed time after its record
+    // and drained at one word per cycle, as the aligner does at full load
+    localparam integer RELEASE_DELAY = 1424;
+    integer     proc_cycle = 0;
+    integer     release_at [0:15];
+    integer     release_words [0:15];
+    integer     release_match [0:15];
+    integer     release_head = 0, release_tail = 0, timed_left = 0, timed_match = 0;
+    integer     timed_records = 0, timed_good = 0, underruns = 0;
+    integer     occupancy, occupancy_peak = 0;
 
     initial
         for (i = 0; i < RECORDS; i = i + 1) begin
@@ -308,6 +322,19 @@ module tb_link_rx;
         first_cycle_check = 1;
         proc_resets = proc_resets + 1;
     end
+
+    task check_word(input integer position, input integer r);
+        begin
+            if (received[(consumed + position) % 8192] !== expected[record_file[9*r+8] + position]) begin
+                if (errors < 20)
+                    $display("word %0d of slot %0d index %0d: %h expected %h", position,
+                             record_file[9*r+2], record_file[9*r+3],
+                             received[(consumed + position) % 8192],
+                             expected[record_file[9*r+8] + position]);
+                fail("payload word mismatch");
+            end
+        end
+    endtask
 
     function integer find_record(input [15:0] slot, input [5:0] index);
         integer r;
@@ -341,9 +368,13 @@ module tb_link_rx;
             first_cycle_check = 0;
         end
 
+        proc_cycle = proc_cycle + 1;
+
         if (fifo_in_reset || rst_proc) begin
             received_count = 0;
             consumed       = 0;
+            release_head   = release_tail;
+            timed_left     = 0;
         end else begin
             if (data_valid && data_ready) begin
                 received[received_count % 8192] = data_word;
@@ -378,24 +409,56 @@ module tb_link_rx;
                     else if (event_stamps[match] !== record_stamp)
                         fail("event and record stamps differ");
                     check_stamp(match, record_stamp);
-                    for (i = 0; i < 2 * record_n; i = i + 1)
-                        if (received[(consumed + i) % 8192] !== expected[record_file[9*match+8] + i]) begin
-                            if (errors < 20)
-                                $display("word %0d of slot %0d index %0d: %h expected %h", i,
-                                         record_slot, record_index, received[(consumed + i) % 8192],
-                                         expected[record_file[9*match+8] + i]);
-                            fail("payload word mismatch");
-                        end
-                    consumed = consumed + 2 * record_n;
+                    if (timed) begin
+                        release_at[release_tail % 16]    = proc_cycle + RELEASE_DELAY;
+                        release_words[release_tail % 16] = record_crc_ok ? 2 * record_n : 0;
+                        release_match[release_tail % 16] = match;
+                        release_tail  = release_tail + 1;
+                        timed_records = timed_records + 1;
+                        timed_good    = timed_good + record_crc_ok;
+                    end else if (record_crc_ok) begin
+                        for (i = 0; i < 2 * record_n; i = i + 1)
+                            check_word(i, match);
+                        consumed = consumed + 2 * record_n;
+                    end
                     records_checked = records_checked + 1;
                 end
             end
         end
 
         // Random readiness; a record is taken only once its words are in
-        data_ready   <= !stall && ($random(random_seed) % 8 != 0);
-        event_ready  <= !stall && ($random(random_seed) % 4 != 0);
-        record_ready <= !stall && record_valid && (received_count - consumed >= 2 * record_n);
+        if (!timed) begin
+            data_ready   <= !stall && ($random(random_seed) % 8 != 0);
+            record_ready <= !stall && record_valid
+                            && (received_count - consumed >= (record_crc_ok ? 2 * record_n : 0));
+        end else begin
+            // Words of a released symbol must be there when they are read
+            if (data_ready && timed_left != 0 && !(fifo_in_reset || rst_proc)) begin
+                if (!data_valid) begin
+                    underruns = underruns + 1;
+                    fail("timed read found no word");
+                end else begin
+                    check_word(received_count - 1 - consumed, timed_match);
+                    timed_left = timed_left - 1;
+                    if (timed_left == 0)
+                        consumed = received_count;
+                end
+            end
+            if (timed_left == 0 && release_head != release_tail
+                && proc_cycle >= release_at[release_head % 16]) begin
+                timed_left   = release_words[release_head % 16];
+                timed_match  = release_match[release_head % 16];
+                release_head = release_head + 1;
+            end
+            data_ready   <= (timed_left != 0);
+            record_ready <= record_valid;
+        end
+        event_ready <= !stall && ($random(random_seed) % 4 != 0);
+
+        // Words held on the link side, committed or not
+        occupancy = (dut.core.symbol_fifo.wr_pointer - dut.core.symbol_fifo.wr_read_pointer) & 13'h1FFF;
+        if (timed && occupancy > occupancy_peak)
+            occupancy_peak = occupancy;
     end
 
     // =========================================================================
@@ -411,13 +474,19 @@ module tb_link_rx;
                          record_file[9*i+3], seen[i]);
                 fail("expected record missing or repeated");
             end
-        if (counter_checks != 4 || link_resets != 1 || proc_resets != 1)
+        if (counter_checks != 5 || link_resets != 1 || proc_resets != 1)
             fail("not every action ran");
+        if (received_count != consumed)
+            fail("words left over that belong to no committed symbol");
+        if (timed_good < 8 || timed_good != timed_records)
+            fail("fewer than 8 good symbols at full load");
         if (offset_count == 0 || offset_max - offset_min > 3.0)
             fail("capture stamp spread above 15 ns");
         $display("records %0d, events %0d, stamp offset %0.2f to %0.2f (mean %0.2f) x 5 ns",
                  records_checked, events_checked, offset_min, offset_max,
                  offset_sum / (offset_count > 0 ? offset_count : 1));
+        $display("full load: %0d records, %0d good, %0d underruns, peak occupancy %0d words",
+                 timed_records, timed_good, underruns, occupancy_peak);
         if (errors == 0)
             $display("PASS tb_link_rx");
         else
