@@ -16,7 +16,7 @@ TEST_TARGETS += test-link
 
 test-link: test-link-fifo test-link-symbol-fifo test-link-rx
 
-# ---- dual-clock FIFO, both RAM styles ----------------------------------------
+# ---- dual-clock FIFO, both RAM styles, with and without output register -----
 
 test-link-fifo:
 	mkdir -p $(LINK_BUILD)
@@ -26,10 +26,16 @@ test-link-fifo:
 	    -Ptb_async_fifo.ADDR_WIDTH=9 -Ptb_async_fifo.RAM_STYLE=\"block\" \
 	    -Ptb_async_fifo.WR_HALF=3.1 -Ptb_async_fifo.RD_HALF=5.0 \
 	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
-	timeout 120 vvp -n $(LINK_BUILD)/tb_fifo_lut | tee $(LINK_BUILD)/tb_fifo_lut.log
-	grep -q "^PASS" $(LINK_BUILD)/tb_fifo_lut.log
-	timeout 120 vvp -n $(LINK_BUILD)/tb_fifo_block | tee $(LINK_BUILD)/tb_fifo_block.log
-	grep -q "^PASS" $(LINK_BUILD)/tb_fifo_block.log
+	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_lut_reg -Ptb_async_fifo.RD_HALF=7.0 -Ptb_async_fifo.OUTPUT_REG=1 \
+	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
+	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_block_reg \
+	    -Ptb_async_fifo.ADDR_WIDTH=9 -Ptb_async_fifo.RAM_STYLE=\"block\" -Ptb_async_fifo.OUTPUT_REG=1 \
+	    -Ptb_async_fifo.WR_HALF=3.1 -Ptb_async_fifo.RD_HALF=5.0 \
+	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
+	for run in tb_fifo_lut tb_fifo_block tb_fifo_lut_reg tb_fifo_block_reg; do \
+	    timeout 120 vvp -n $(LINK_BUILD)/$$run | tee $(LINK_BUILD)/$$run.log; \
+	    grep -q "^PASS" $(LINK_BUILD)/$$run.log || exit 1; \
+	done
 
 # ---- symbol FIFO, commit and rollback, two clock ratios ----------------------
 

@@ -7,7 +7,8 @@
 module async_fifo #(
     parameter WIDTH      = 48,
     parameter ADDR_WIDTH = 12,
-    parameter RAM_STYLE  = "block"
+    parameter RAM_STYLE  = "block",
+    parameter OUTPUT_REG = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -132,32 +133,59 @@ module async_fifo #(
     // Read side
     // =========================================================================
 
+    // With OUTPUT_REG the RAM output passes through a second register, and
+    // the level is registered too. Both keep first-word fall-through and one
+    // word per cycle, and a word shows one read cycle later.
     reg  [ADDR_WIDTH:0] rd_pointer;
     reg  [ADDR_WIDTH:0] rd_pointer_gray;
     wire [ADDR_WIDTH:0] rd_write_pointer;
+    reg                 rd_fetched_valid;
     reg                 rd_output_valid;
-    wire                rd_empty = (rd_write_pointer == rd_pointer);
-    wire                rd_fetch = !rd_busy && !rd_empty && (!rd_output_valid || rd_ready);
+    reg  [ADDR_WIDTH:0] rd_popped;
+    reg  [ADDR_WIDTH:0] rd_level_q;
+    wire                rd_empty   = (rd_write_pointer == rd_pointer);
+    wire                rd_pop     = rd_output_valid && rd_ready && !rd_busy;
+    wire                rd_advance = (OUTPUT_REG != 0) && rd_fetched_valid && (!rd_output_valid || rd_pop);
+    wire                rd_fetch   = !rd_busy && !rd_empty
+                                     && ((OUTPUT_REG != 0) ? (!rd_fetched_valid || rd_advance)
+                                                           : (!rd_output_valid || rd_ready));
 
     assign rd_valid = rd_output_valid & !rd_busy;
     assign rd_level = rd_busy ? {(ADDR_WIDTH+1){1'b0}}
-                              : rd_write_pointer - rd_pointer + {{ADDR_WIDTH{1'b0}}, rd_output_valid};
+                    : (OUTPUT_REG != 0) ? rd_level_q
+                    : rd_write_pointer - rd_pointer + {{ADDR_WIDTH{1'b0}}, rd_output_valid};
 
     always @(posedge rd_clk) begin
         if (rd_clear) begin
             rd_pointer      <= {(ADDR_WIDTH+1){1'b0}};
             rd_pointer_gray <= {(ADDR_WIDTH+1){1'b0}};
-        end else if (rd_fetch) begin
-            rd_pointer      <= rd_pointer + 1'b1;
-            rd_pointer_gray <= (rd_pointer + 1'b1) ^ ((rd_pointer + 1'b1) >> 1);
+            rd_popped       <= {(ADDR_WIDTH+1){1'b0}};
+        end else begin
+            if (rd_fetch) begin
+                rd_pointer      <= rd_pointer + 1'b1;
+                rd_pointer_gray <= (rd_pointer + 1'b1) ^ ((rd_pointer + 1'b1) >> 1);
+            end
+            if (rd_pop)
+                rd_popped <= rd_popped + 1'b1;
         end
 
-        if (rd_busy)
-            rd_output_valid <= 1'b0;
-        else if (rd_fetch)
-            rd_output_valid <= 1'b1;
-        else if (rd_ready)
-            rd_output_valid <= 1'b0;
+        if (rd_busy) begin
+            rd_fetched_valid <= 1'b0;
+            rd_output_valid  <= 1'b0;
+        end else if (OUTPUT_REG != 0) begin
+            rd_fetched_valid <= rd_fetch | (rd_fetched_valid & !rd_advance);
+            rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
+        end else begin
+            rd_fetched_valid <= 1'b0;
+            if (rd_fetch)
+                rd_output_valid <= 1'b1;
+            else if (rd_ready)
+                rd_output_valid <= 1'b0;
+        end
+
+        // Level after this cycle's pop against this cycle's write pointer,
+        // so it can lag a write but never exceeds the words present
+        rd_level_q <= rd_write_pointer - rd_popped - {{ADDR_WIDTH{1'b0}}, rd_pop};
     end
 
     // =========================================================================
@@ -189,6 +217,7 @@ module async_fifo #(
 
     wire [ADDR_WIDTH-1:0] wr_address = wr_pointer[ADDR_WIDTH-1:0];
     wire [ADDR_WIDTH-1:0] rd_address = rd_pointer[ADDR_WIDTH-1:0];
+    reg  [WIDTH-1:0]      rd_fetched;
     reg  [WIDTH-1:0]      rd_output;
 
     generate
@@ -201,7 +230,7 @@ module async_fifo #(
 
             always @(posedge rd_clk)
                 if (rd_fetch)
-                    rd_output <= memory[rd_address];
+                    rd_fetched <= memory[rd_address];
         end else begin : lut_storage
             (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
 
@@ -211,7 +240,18 @@ module async_fifo #(
 
             always @(posedge rd_clk)
                 if (rd_fetch)
-                    rd_output <= memory[rd_address];
+                    rd_fetched <= memory[rd_address];
+        end
+
+        // The block RAM output register is not inferred, so the second
+        // stage is a fabric register next to the RAM
+        if (OUTPUT_REG != 0) begin : output_stage
+            always @(posedge rd_clk)
+                if (rd_advance)
+                    rd_output <= rd_fetched;
+        end else begin : no_output_stage
+            always @(*)
+                rd_output = rd_fetched;
         end
     endgenerate
 

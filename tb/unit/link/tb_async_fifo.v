@@ -10,6 +10,7 @@ module tb_async_fifo;
     parameter RAM_STYLE  = "distributed";
     parameter WR_HALF    = 5.0;
     parameter RD_HALF    = 3.7;
+    parameter OUTPUT_REG = 0;
 
     reg wr_clk = 0, rd_clk = 0;
     reg wr_rst = 1, rd_rst = 1;
@@ -27,7 +28,7 @@ module tb_async_fifo;
     wire [ADDR_WIDTH:0] rd_level;
     wire        rd_in_reset;
 
-    async_fifo #(.WIDTH(16), .ADDR_WIDTH(ADDR_WIDTH), .RAM_STYLE(RAM_STYLE)) dut (
+    async_fifo #(.WIDTH(16), .ADDR_WIDTH(ADDR_WIDTH), .RAM_STYLE(RAM_STYLE), .OUTPUT_REG(OUTPUT_REG)) dut (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_ready(wr_ready),
         .wr_data(wr_data), .wr_free(wr_free), .wr_in_reset(wr_in_reset),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
