@@ -48,6 +48,7 @@ test-align-window:
 	$(PYTHON) tb/unit/align/window_cases.py --out $(ALIGN_BUILD)/window --check
 
 # ---- out-of-context timing at 133 MHz, outside CI ----------------------------
+# The last report of each run is the routed one; earlier ones are estimates.
 ALIGN_OOC := $(BUILD)/align/ooc
 
 .PHONY: ooc-align
@@ -64,6 +65,8 @@ ooc-align:
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 --placer static \
 	    --seed 1 --json $(ALIGN_OOC)/$$top.json --log $(ALIGN_OOC)/$$top.log > /dev/null 2>&1 & \
 	done; wait
-	grep -H "Max frequency" $(ALIGN_OOC)/timebase.log $(ALIGN_OOC)/symbol_align.log \
-	  $(ALIGN_OOC)/window_map.log | sed -n '2~2p'
-	! grep -l "FAIL at 133" $(ALIGN_OOC)/timebase.log $(ALIGN_OOC)/symbol_align.log $(ALIGN_OOC)/window_map.log
+	for top in timebase symbol_align window_map; do \
+	  result=$$(grep "Max frequency for clock 'clk'" $(ALIGN_OOC)/$$top.log | tail -1); \
+	  echo "$$top: $${result:-no timing report}"; \
+	  echo "$$result" | grep -q PASS || exit 1; \
+	done
