@@ -191,3 +191,27 @@ at the next frame boundary), slot boundaries and banks, the window map, data
 words other than a whole-or-partial mark per symbol, clock-domain crossing
 delays, a proc reset and more than two faults per run. The FIFO depths are
 counted in whole symbols.
+
+Implementation
+--------------
+
+The three units of this part were each placed and routed out of context for
+grade 8 at 133 MHz on seed 1 (``make ooc-align``). The routed figures are
+below.
+
+.. table:: Out-of-context results, grade 8, seed 1
+
+   ================  ===========  ==========  =========  ======  ===========
+   Unit              Fmax         LUT4 cells  Registers  DP16KD  MULT18X18D
+   ================  ===========  ==========  =========  ======  ===========
+   ``timebase``      148.5 MHz    1,653       951        0       1
+   ``symbol_align``  140.3 MHz    2,522       1,431      1       0
+   ``window_map``    146.7 MHz    2,617       1,895      10      1
+   ================  ===========  ==========  =========  ======  ===========
+
+To reach these figures every block RAM output passes a second register, the
+links' head compares are registered, and the aligner takes its release
+decision one cycle after computing it. A decision therefore follows a new
+head by three cycles and a new deadline by two, which is far below the frame
+grid's granularity. Seeds 2 to 4 and grade 7 were not run.
+
