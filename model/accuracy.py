@@ -23,6 +23,7 @@ from model.window_map import shift_rule
 SINR_POINTS = [-5, 0, 5, 10, 15, 20]
 DELAY_BAR = 0.125
 SINR_BAR = 1.0
+GUARD_LIMIT = 24
 ANTENNAS = 8
 LEVEL_RMS = 512.0
 FULL_SCALE_RMS = 1448.0
@@ -49,6 +50,33 @@ class Scenario:
     judged: bool = True
 
 
+NARROW_WIDTHS = [48, 64, 72, 96]
+
+
+def window_spacing(width):
+    """Windows between users, so that no tapered main lobe reaches a neighbour's window.
+
+    The lobe spans 2,048/N bins each side of a peak placed at bin 8 or later.
+    """
+    reach = -(-max(0, 2048 // width - 8) // 64)
+    spacing = 1
+    while spacing < 1 + reach:
+        spacing *= 2
+    return spacing
+
+
+def narrow_scenarios():
+    rows = []
+    for width in NARROW_WIDTHS:
+        spacing = window_spacing(width)
+        users = [[w] for w in range(0, 16, spacing)]
+        rows.append(Scenario("n%d" % width, "%d users, N = %d, one symbol" % (len(users), width),
+                             [width], users))
+        rows.append(Scenario("n%d-4" % width, "%d users, N = %d, four-slot period" %
+                             (len(users), width), [width] * 4, users))
+    return rows
+
+
 def scenarios():
     every = [[w] for w in range(16)]
     return [
@@ -68,7 +96,7 @@ def scenarios():
         Scenario("mixed-neff", "mixed widths with the guard taken from N_eff",
                  [72, 72, 72, 576], [[2 * w] for w in range(8)], narrow_guard=False,
                  judged=False),
-    ]
+    ] + narrow_scenarios()
 
 
 # ---- one period ---------------------------------------------------------------------------
@@ -222,6 +250,11 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         "a delay RMS error below 1/8 bin at 0 dB and above and an SINR RMS error below 1 dB from "
         "-5 to 20 dB." % LEVEL_RMS)
     add("")
+    add("The tapered main lobe spans 2,048/N bins on each side of a peak. Below N = 256 the "
+        "users therefore sit in every other window, so that no lobe reaches a neighbour's "
+        "window, and the pilot widths of 48 to 96 REs are run as one symbol and as a "
+        "four-slot period.")
+    add("")
 
     misses = []
     for scenario in [item for item in scenarios() if item.judged]:
@@ -244,7 +277,7 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
             if not sinr < SINR_BAR:
                 verdict.append("SINR miss")
             if verdict:
-                misses.append((scenario, sinr_db, ", ".join(verdict), delay, sinr))
+                misses.append((scenario, sinr_db, ", ".join(verdict), delay, sinr, bias))
             bound = delay_bound(scenario.widths * scenario.symbols_per_slot, sinr_db,
                                 len(scenario.users[0]))
             add("| %d | %d | %.3f | %.3f | %.2f | %+.2f | %.2f | %s |" %
@@ -306,15 +339,22 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         add("")
         add("| Scenario | SINR (dB) | Bar | Delay RMS (bins) | SINR RMS (dB) | Cause |")
         add("|---|---:|---|---:|---:|---|")
-        for scenario, sinr_db, verdict, delay, sinr in misses:
+        for scenario, sinr_db, verdict, delay, sinr, bias in misses:
             widths = scenario.widths * scenario.symbols_per_slot
             causes = []
             if "delay" in verdict:
-                causes.append("pilot of %d REs over %d symbol(s), untapered bound %.3f bin" %
-                              (min(widths), len(widths), delay_bound(widths, sinr_db)))
+                bound = delay_bound(widths, sinr_db, len(scenario.users[0]))
+                causes.append("pilot of %d REs over %d symbol(s), untapered bound %.3f bin%s" %
+                              (min(widths), len(widths), bound,
+                               " (above the bar)" if bound >= DELAY_BAR else ""))
             if "SINR" in verdict:
-                causes.append("noise of the peak bin, %d REs over %d symbol(s)" %
-                              (min(widths), len(widths)))
+                lobe = 2048.0 / min(widths)
+                if bias * bias > 0.5 * sinr * sinr and 1.5 * lobe + 1 > GUARD_LIMIT:
+                    causes.append("floor takes the kernel beyond the %d-bin guard (main lobe "
+                                  "%.1f bins each side), bias %+.2f dB" % (GUARD_LIMIT, lobe, bias))
+                else:
+                    causes.append("noise of the peak bin, %d REs over %d symbol(s)" %
+                                  (min(widths), len(widths)))
             add("| %s | %d | %s | %.3f | %.2f | %s |" %
                 (scenario.name, sinr_db, verdict, delay, sinr, ", ".join(causes)))
     else:
