@@ -6,8 +6,8 @@ Clock-domain crossings
 ----------------------
 
 Every signal that passes between two of the clocks above goes through one of
-five shared primitives, a dual-clock block RAM with a bank protocol, or a
-reset synchronizer. No other path crosses. The primitives are listed below.
+the primitives listed below or a dual-clock block RAM with a bank protocol.
+No other path crosses.
 
 ==================  ==========================================================
 Primitive           Method
@@ -18,15 +18,22 @@ Primitive           Method
                     registered conversion to binary
 ``async_fifo``      Gray pointers through ``gray_sync`` and a reset handshake
                     through ``sync_bits``, reset as one unit
+``link_fifo``       commit and record pointers as one word under a toggle
+                    handshake through ``sync_bits``, read pointers through
+                    ``gray_sync``, reset handshake as ``async_fifo``
 ``config_cross``    quasi-static word, sampled on a ``sync_pulse`` after it
-                    has been stable for two destination cycles
+                    has been stable for two destination cycles, with a
+                    ``sync_pulse`` back that asks for a copy after a
+                    destination reset
 ``reset_sync``      asynchronous assertion, release on the third clock edge
 ==================  ==========================================================
 
 Every crossing starts at a register in its source domain, so no glitch can
 reach a first synchronizer flop. The first flop of each synchronizer carries
 ``async_reg``. A level or pulse crossing takes two destination cycles, a Gray
-count three, and a FIFO word one source and four destination cycles.
+count three, and an ``async_fifo`` word one source and four destination
+cycles. A symbol in ``link_fifo`` becomes visible about two source and six
+destination cycles after its commit.
 
 Crossings
 ~~~~~~~~~
@@ -37,15 +44,16 @@ bound column gives the routed-delay limit that each crossing relies on.
 ==========  ===========  ====================================  ==================  =========
 From        To           Signal                                Primitive           Bound
 ==========  ===========  ====================================  ==================  =========
-link_l/r    proc         payload words, 4,096 x 48             ``async_fifo``      A
-link_l/r    proc         symbol records, 16 x 85               ``async_fifo``      A, B
+link_l/r    proc         payload words and symbol records,     ``link_fifo``       B, C, D
+                         4,096 x 48 and 16 x 85
 link_l/r    proc         header events, 16 x 55                ``async_fifo``      A, B
 link_l/r    proc         trained, frame_locked, link_up        ``sync_bits``       C
 link_l/r    proc         link clock divider bit                ``sync_bits``       C
 link_l/r    ctrl         link clock monitor toggle             ``sync_bits``       C
 link_l/r    ctrl         register answers                      ``async_fifo``      A, B
 proc        link_l/r     tick count, 32 bits                   ``gray_sync``       A
-proc        link_l/r     FIFO read pointers and reset request  ``async_fifo``      A
+proc        link_l/r     FIFO read pointers, commit            ``async_fifo``,     A, C
+                         acknowledge and reset request         ``link_fifo``
 proc        ctrl         register answers                      ``async_fifo``      A, B
 proc        ctrl         commit pending, active bank,          ``sync_bits``       C
                          holdover, PPS valid, link up and
@@ -63,7 +71,11 @@ ctrl        eth_tx       completed response frames             ``gray_sync``    
 ctrl        all          reset requests                        ``reset_sync``      F
 eth_rx      ctrl         request queue, 512 x 36               ``async_fifo``      A
 eth_rx      ctrl         frame accepted, error, dropped        ``sync_pulse``      C
-eth_tx      ctrl         report and response read pointers     ``async_fifo``      A
+eth_rx      ctrl         engine MAC refresh request            ``config_cross``    C
+eth_tx      ctrl         response read pointers                ``async_fifo``      A
+eth_tx      ctrl         MAC address refresh request           ``config_cross``    C
+eth_tx      proc         report read pointers                  ``async_fifo``      A
+eth_tx      proc         REPORT_FLUSH_US refresh request       ``config_cross``    C
 PLL         ctrl         lock                                  ``sync_bits``       C
 pps_in pin  proc         PPS edge                              two flops in        C
                                                                ``timebase``
@@ -85,7 +97,8 @@ C. A level or pulse needs no bound for correctness. Its latency is two
    destination period for the latencies stated in this specification.
 D. The source word must reach the destination register within two
    destination periods, the time between the source update and the arrival
-   of the pulse that samples it.
+   of the pulse or toggle that samples it. The ``link_fifo`` commit word is
+   held until its acknowledge returns, so only its first sample counts.
 E. Tables are written on ctrl into the idle bank only, and proc reads only the
    active bank. A bank becomes active at the slot named by a commit, at least
    tens of microseconds after the last write, so no read can meet a write to
@@ -115,3 +128,8 @@ has been seen, and each side stays held until its acknowledge has fallen
 again, plus one cycle. A reset pulse of any length, even one cycle, completes
 the handshake. Both resets must be asserted at power-up, because the
 handshake flops of the acknowledge path carry no reset.
+
+``link_fifo`` uses the same handshake. Its commit toggle, the published
+pointers and the read side's copy of them are cleared with the pointers, and
+the toggle synchronizers are held while their side is held, so no commit
+from before the reset can arrive after it.

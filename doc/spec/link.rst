@@ -75,7 +75,7 @@ the fabric. The LVDS inputs are single ports on the true pin of each pair.
 
 Behind the deserializers the core runs the deskew, which sets each pair's
 delay and bit offset, and the deframer, which finds symbols, checks them and
-writes three dual-clock FIFOs into proc. The link clock is an output of the
+writes two dual-clock FIFOs into proc. The link clock is an output of the
 unit and comes back as ``rst_link`` through the top-level reset synchronizer.
 The ports are listed below. All ports above ``clk_proc`` in the table belong to
 the link domain and all below it to proc.
@@ -100,14 +100,14 @@ Port                   Width  Direction  Function
 ``data_valid``         1      out        data FIFO output valid
 ``data_ready``         1      in         data FIFO pop
 ``data_word``          48     out        payload word
-``data_level``         13     out        words available, never more than the true count
+``data_level``         13     out        committed words not yet read, registered
 ``record_valid``       1      out        record FIFO output valid
 ``record_ready``       1      in         record FIFO pop
 ``record_*``           85     out        record fields, see the FIFO section
 ``event_valid``        1      out        header event FIFO output valid
 ``event_ready``        1      in         header event FIFO pop
 ``event_*``            55     out        header event fields
-``fifo_in_reset``      1      out        any of the three FIFOs held in reset
+``fifo_in_reset``      1      out        either FIFO into proc held in reset
 ``clock_running``      1      out        the link clock was seen toggling in the last 32 cycles
 ``trained``            1      out        deskew complete, synchronized
 ``frame_locked``       1      out        frame lock, synchronized
@@ -153,12 +153,13 @@ Taps                 128      DELAYF range, swept upwards only
 Offset range         0 to 12  bits, four-word history per pair
 ===================  =======  ==================================================
 
-On idle, a good tap costs about 54 cycles: 8 to settle, 17 to see the
-rotation repeat, 26 for the window search and a few for the sequencer. A tap
+On idle, a good tap costs about 55 cycles: 8 to settle, 18 to see the
+rotation repeat (the repeat compare is registered), 26 for the window search
+and a few for the sequencer. A tap
 at which any pair sits on a transition costs the full budget. In the unit test,
 with thirteen pairs of different skew, about 27 of the 128 taps were of that
 kind. Positioning takes 128 x 4 cycles. Training on idle therefore takes about
-128 x 54 + 27 x 4,096 + 512 cycles, or 1.2 ms at the default budget. The unit
+128 x 55 + 27 x 4,096 + 512 cycles, or 1.2 ms at the default budget. The unit
 test runs with a budget of 64 cycles and trains in 86 us.
 
 When a pair's good run is cut off by either end of the delay range, its centre
@@ -179,20 +180,25 @@ An interrupted header counts once for each of its fragments.
 Header word 0 is judged when word 1 has arrived. A header with a bad type, a
 comb code of 3 or N outside 1 to 1,024 counts as a header error and the words
 up to the next header are ignored. A good header sets frame lock. A pilot
-symbol is accepted if, when its header word 0 arrived, the data FIFO had room
-for 2N words and the record and event FIFOs had room for one entry each, and
-no FIFO is in reset. An accepted symbol pushes its header event at word 1,
-writes its 2N payload words to the data FIFO and pushes its record at the
-trailer, with ``crc_ok`` from the CRC check. A pilot symbol without room is
-dropped whole, with no event and no record, and counts as an overflow drop. A
-random-access symbol is counted at word 1, its CRC is checked, and nothing of
-it is written.
+symbol is accepted if the record and header event FIFOs have room and no FIFO
+is in reset. Room is judged in the cycle before header word 1 with two record
+entries kept in hand, because the registered free count can miss the record
+of the symbol before. An accepted symbol pushes its header event at word 1
+and writes its payload words into the data FIFO while there is room. At the
+trailer it is committed if its CRC matches and none of its words was refused,
+and its record is pushed with ``crc_ok`` at 1. Otherwise its words are rolled
+back and its record is pushed with ``crc_ok`` at 0. A pilot symbol that finds
+the record or event FIFO full is dropped whole, with no event and no record.
+A random-access symbol is counted at word 1, its CRC is checked, and nothing
+of it is written.
 
-A record always follows exactly 2N data words. A symbol whose payload is cut
-short by the next header, or by the start of training, is completed with zero
-words and recorded with ``crc_ok`` at 0, and the header that cut it is
-ignored. A FIFO reset during an accepted symbol ends it with no record,
-because the data already written are cleared by the same reset.
+An accepted symbol that is cut short by the next header, by a header error or
+by the start of training is rolled back at once and recorded with ``crc_ok``
+at 0. A header that cuts a symbol short starts the next symbol, which is
+received normally. A FIFO reset during an accepted symbol ends it with no
+record, because its header event is cleared by the same reset. Every header
+event is therefore followed by exactly one record, and only a record with
+``crc_ok`` at 1 has data words, exactly 2N of them.
 
 The counters and the loss-of-lock rules are given below. After four
 consecutive header errors, or four consecutive CRC failures of accepted or
@@ -204,9 +210,10 @@ Event               Counted when
 CRC error           the trailer of an accepted pilot or a random-access symbol mismatches
 Header error        a header is malformed or has a bad field
 Random access       a random-access symbol has a good header
-Overflow drop       a pilot symbol with a good header finds no room
+Overflow drop       an accepted pilot symbol had a word refused by the data FIFO, or a
+                    pilot symbol finds the record or event FIFO full at its header
 Training pass       training completes
-Good pilot          an accepted pilot symbol passes its CRC
+Good pilot          an accepted pilot symbol is committed
 Aborted symbol      an accepted symbol is cut short or ended by a FIFO reset
 ==================  ===================================================================
 
@@ -222,19 +229,22 @@ link cycles after proc registers it. The stamp therefore lags the arrival of
 the frame marker at the pins by a fixed pipeline delay, and proc subtracts
 ``STAMP_LATENCY`` ticks from it.
 
-``STAMP_LATENCY`` is 3 ticks. In the unit test, over 12 symbols, three
-trainings and link and proc clocks 30 ppm apart, the stamp minus twice the
-proc tick at the pins (in 5 ns units) lay between 4.68 and 5.99 with a mean
-of 5.70. After subtracting 6 units the error is between -1.3 and 0 units, or
--6.6 to 0 ns. The spread is the phase between the two clocks plus the frame
-pair's bit offset, which can change by one word between trainings.
+``STAMP_LATENCY`` is 3 ticks. In the unit test, over 24 records, four
+trainings and link and proc clocks 40 ppm apart, the stamp minus twice the
+proc tick at the pins (in 5 ns units) lay between 4.37 and 6.19 with a mean
+of 5.48. After subtracting 6 units the error is between -1.63 and +0.19
+units, or -8.2 to +1.0 ns. The spread is the phase between the two clocks
+plus the frame pair's bit offset, which can change by one word between
+trainings.
 
 FIFOs into proc
 ---------------
 
-All three FIFOs are ``async_fifo`` instances written on the link clock and
-read on proc, first-word fall-through. The record and header event formats are
-given below, most significant field first.
+The payload words and the records cross into proc through ``link_fifo``, a
+dual-clock FIFO with commit and rollback, and the header events through an
+``async_fifo``. Both are written on the link clock and read on proc with
+first-word fall-through. Their formats are given below, most significant
+field first.
 
 ========================  =====  ====================================================
 FIFO                      Depth  Entry
@@ -245,21 +255,57 @@ Record (LUT RAM)          16     crc_ok, slot[15:0], index[5:0], n[10:0], comb[1
 Header event (LUT RAM)    16     slot[15:0], index[5:0], stamp[32:0] (55 bits)
 ========================  =====  ====================================================
 
-Every record follows its 2N data words in the data FIFO, and every header
-event comes before the record of the same symbol. The event is pushed about
-2N cycles earlier, so ``symbol_align`` can judge the arrival ahead of the
-data. A word written on the link side reaches the proc output about one link
-cycle and four proc cycles later. ``DATA_ADDR_WIDTH`` sets the data FIFO depth
-as a power of two, from 12 upwards.
+The write side of ``link_fifo`` keeps a write pointer and a commit pointer.
+Payload words are written at the write pointer while the FIFO has room, and
+once a word is refused the rest of the symbol is refused too. At the end of a
+symbol its record is written, and the write pointer is either committed or
+returned to the commit pointer. The read side sees committed words only, so
+a record with ``crc_ok`` at 1 is followed by exactly its 2N words and a
+record with ``crc_ok`` at 0 by none. No word of a symbol is visible before
+its trailer has been checked.
+
+A commit moves the data pointer by up to 2,048 words at once, which is not
+one Gray step. The commit pointer and the record write pointer therefore
+cross together as one word under a toggle handshake. The write side holds
+the word from its toggle until the acknowledge returns, and the read side
+loads both pointers in the cycle it sees the toggle. A record becomes valid
+in the same proc cycle as its first word reaches ``data_word``, or later if
+earlier words are still unread, and its other words follow at one per
+cycle. A reader can pop a record and its first word together. A symbol
+becomes visible about two link cycles and six proc cycles after its trailer,
+and up to one handshake round trip later (about three cycles of each clock)
+while the previous commit is still crossing. The read pointers return to the
+write side as Gray counts.
+
+The data read path has two registers, the read register of the block RAM and
+a fabric register next to it, because yosys does not infer the DP16KD output
+register. ``data_word`` therefore comes from a flip-flop. ``data_level`` is
+registered from the committed pointer and the words read, so it can lag a
+commit by one cycle and never exceeds the true count. ``DATA_ADDR_WIDTH``
+sets the data FIFO depth as a power of two, from 12 upwards.
+
+The depth follows from full load. At N = 1,024 a symbol arrives every
+22.76 us (2,276 proc cycles), and its 2,048 words are written at about 0.9
+words per proc cycle. ``symbol_align`` releases a symbol at most 1,424 cycles
+after its record (a grid wait of up to 1,024 cycles plus the skew limit of
+400) and reads it at one word per cycle over 2,048 cycles. Just before a
+release the FIFO holds that symbol and the part of the next one that has
+arrived, 2,048 + 0.9 x 1,424 = 3,329 words of 4,096. The symbol before has
+been read out 228 cycles earlier, and during a release the FIFO drains
+faster than it fills. The depth therefore holds for any release within about
+2,270 cycles of the record. The unit test sends ten such symbols with every
+release 1,424 cycles after its record and sees a peak of 3,333 words, no
+overflow and no read that finds its word missing.
 
 The FIFOs are reset as one unit. A reset of either side is carried to the
 other side by a request and acknowledge pair of two-flop synchronizers. Each
 side clears its own pointers only once the other side is held, so the other
-side never samples a pointer that jumps by more than one Gray step. Neither
-side shows valid or ready until both sides are out of reset and the handshake
-has returned to idle, which takes about three cycles of each clock after the
-later reset ends. ``fifo_in_reset`` is high while any of the three is held,
-and every ``*_valid`` output is low meanwhile.
+side never samples a pointer that jumps by more than one Gray step, and the
+commit handshake restarts from its idle state on both sides. Neither side
+shows valid or ready until both sides are out of reset and the handshake has
+returned to idle, which takes about three cycles of each clock after the
+later reset ends. ``fifo_in_reset`` is high while either FIFO is held, and
+every ``*_valid`` output is low meanwhile.
 
 Status and clock monitor
 ------------------------
@@ -289,9 +335,9 @@ Offset       Name              Access  Contents
 0x02         CRC_ERRORS        RO      CRC errors
 0x03         HEADER_ERRORS     RO      header errors
 0x04         ACCESS_SYMBOLS    RO      random-access symbols
-0x05         OVERFLOW_DROPS    RO      pilot symbols dropped for lack of room
+0x05         OVERFLOW_DROPS    RO      pilot symbols dropped for lack of FIFO room
 0x06         TRAINING_PASSES   RO      completed trainings
-0x07         PILOT_SYMBOLS     RO      accepted pilot symbols with a good CRC
+0x07         PILOT_SYMBOLS     RO      committed pilot symbols
 0x08         ABORTED_SYMBOLS   RO      accepted symbols cut short
 0x10-0x1C    PAIR_STATUS       RO      pair 0 to 11 data, 12 frame: [6:0] tap,
                                        [11:8] bit offset, [23:16] width of the good run
@@ -307,11 +353,11 @@ cases no port accepts a transfer while the logic behind it is in reset.
 Reset       Effect
 ==========  ======================================================================
 Link        training restarts from tap 0, the deframer drops any symbol in
-            progress, counters and status clear, and the three FIFOs are reset
+            progress, counters and status clear, and the FIFOs are reset
             as one unit with their contents lost. ``reg_ack`` stays low during
             the reset, and a request in the first cycle after it is answered.
             ``clock_running`` reads low while the link is held.
-Proc        the three FIFOs are reset as one unit and their contents lost. The
+Proc        the FIFOs are reset as one unit and their contents lost. The
             deframer sees the FIFOs held, ends an accepted symbol without a
             record and accepts no new symbol until the FIFOs are free. Training,
             frame lock, counters and registers are kept. The synchronized
@@ -328,12 +374,12 @@ part is not included, because DELAYF and IDDRX2F must sit at pins.
 =====  ===============  ===============  ============  ==========  =========
 Seed   link_clk (MHz)   clk_proc (MHz)   LUTs (COMB)   Registers   DP16KD
 =====  ===============  ===============  ============  ==========  =========
-1      147.9            190.5            3,861         2,004       12
-2      147.6            207.5            3,861         2,004       12
-3      147.3            175.0            3,861         2,004       12
-4      140.4            182.9            3,861         2,004       12
+1      149.0            158.0            3,808         2,060       12
+2      151.0            158.0            3,808         2,060       12
+3      152.5            165.9            3,808         2,060       12
+4      152.6            160.4            3,808         2,060       12
 =====  ===============  ===============  ============  ==========  =========
 
-The core uses 3,861 LUTs against the plan's estimate of 3,000 per link. The
+The core uses 3,808 LUTs against the plan's estimate of 3,000 per link. The
 deskew (per-pair observation and history) and the CRC parity trees are the
 largest parts.
