@@ -4,10 +4,10 @@
 
 ALIGN_MODEL_BUILD := $(BUILD)/align/model
 ALIGN_MODEL       := formal/link_align.m
-RUMUR_FLAGS       := --deadlock-detection stuck --counterexample-trace full
-MODEL_CFLAGS      := -O2 -mcx16
+ALIGN_RUMUR_FLAGS :=  --deadlock-detection stuck --counterexample-trace full
+ALIGN_CFLAGS      := -O2 -mcx16
 
-MODEL_TARGETS += model-align
+MODEL_TARGETS += model-align model-align-planted
 
 .PHONY: model-align model-align-planted
 
@@ -16,8 +16,8 @@ MODEL_TARGETS += model-align
 # because a verifier killed by the time limit leaves no such line.
 model-align:
 	mkdir -p $(ALIGN_MODEL_BUILD)
-	rumur $(RUMUR_FLAGS) --output $(ALIGN_MODEL_BUILD)/link_align.c $(ALIGN_MODEL)
-	gcc $(MODEL_CFLAGS) -o $(ALIGN_MODEL_BUILD)/link_align $(ALIGN_MODEL_BUILD)/link_align.c -lpthread
+	rumur $(ALIGN_RUMUR_FLAGS) --output $(ALIGN_MODEL_BUILD)/link_align.c $(ALIGN_MODEL)
+	gcc $(ALIGN_CFLAGS) -o $(ALIGN_MODEL_BUILD)/link_align $(ALIGN_MODEL_BUILD)/link_align.c -lpthread
 	timeout 300 $(ALIGN_MODEL_BUILD)/link_align > $(ALIGN_MODEL_BUILD)/link_align.log 2>&1 \
 	  || { tail -40 $(ALIGN_MODEL_BUILD)/link_align.log; exit 1; }
 	grep -q "No error found" $(ALIGN_MODEL_BUILD)/link_align.log
@@ -36,8 +36,8 @@ model-align-planted:
 	  bug=$${entry%%:*}; expect=$${entry#*:}; \
 	  sed "s/^  BUG    : 0;/  BUG    : $$bug;/" $(ALIGN_MODEL) > $(ALIGN_MODEL_BUILD)/planted$$bug.m; \
 	  grep -q "BUG    : $$bug;" $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
-	  rumur $(RUMUR_FLAGS) --output $(ALIGN_MODEL_BUILD)/planted$$bug.c $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
-	  gcc $(MODEL_CFLAGS) -o $(ALIGN_MODEL_BUILD)/planted$$bug $(ALIGN_MODEL_BUILD)/planted$$bug.c -lpthread || exit 1; \
+	  rumur $(ALIGN_RUMUR_FLAGS) --output $(ALIGN_MODEL_BUILD)/planted$$bug.c $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
+	  gcc $(ALIGN_CFLAGS) -o $(ALIGN_MODEL_BUILD)/planted$$bug $(ALIGN_MODEL_BUILD)/planted$$bug.c -lpthread || exit 1; \
 	  if timeout 300 $(ALIGN_MODEL_BUILD)/planted$$bug > $(ALIGN_MODEL_BUILD)/planted$$bug.log 2>&1; then \
 	    echo "planted fault $$bug not caught"; exit 1; fi; \
 	  grep -q "error(s) found" $(ALIGN_MODEL_BUILD)/planted$$bug.log || { echo "planted fault $$bug: verifier did not finish"; exit 1; }; \
