@@ -324,9 +324,9 @@ module symbol_align #(
     reg  [31:0] offset_q;
     reg  [31:0] offset_late_q;
 
-    // Between scheduled symbols the scan position still marks what is stale.
     // The links compare against a new deadline one cycle after it is set,
-    // so a decision waits two cycles in W_RESOLVE.
+    // so a decision waits two cycles in W_RESOLVE. Between scheduled symbols
+    // the scan position still marks what is stale.
     reg  [1:0] settle;
 
     always @(posedge clk) begin
@@ -406,11 +406,10 @@ module symbol_align #(
 
     wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
 
-    // The take reaches the links one cycle after the decision. The heads
-    // cannot move meanwhile, because only the links' own pops move them and
-    // a FIFO reset is caught by the reset flags of the item.
-    // The decision is registered and taken one cycle later, while every link
-    // is still quiet, so the heads it describes have not moved.
+    // The decision is registered and acted on one cycle later, while every
+    // link is still quiet, so the heads it describes have not moved. The take
+    // reaches the links one more cycle later; a FIFO reset in between is
+    // caught by the item's reset flags.
     reg        release_q, null_q;
     reg  [1:0] ready_run_q;
 
@@ -422,11 +421,11 @@ module symbol_align #(
 
     wire issuing = resolving && engine_enable && all_quiet && (release_q || null_q);
 
+    // A CRC failure on either link nulls the whole symbol, and the words of
+    // both links are read in its frames and dropped.
     reg  [1:0] take_q;
     reg  [1:0] take_forward_q;
 
-    // A CRC failure on either link nulls the whole symbol, and the words of
-    // both links are read in its frames and dropped.
     always @(posedge clk) begin
         if (rst) begin
             take_q         <= 2'b00;

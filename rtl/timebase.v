@@ -51,7 +51,7 @@ module timebase #(
     localparam [31:0] PPS_TIMEOUT = TICKS_PER_SECOND + PPS_WINDOW;
     localparam [16:0] GAIN        = RATE_GAIN;
 
-    // Cycles from the synchronized edge to the step, less ORIGIN
+    // Ticks from the slot origin to the cycle in which a step takes effect
     localparam [2:0] STEP_LAG = 3'd2;
 
     localparam [1:0] FREE     = 2'd0;
