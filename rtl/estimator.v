@@ -134,18 +134,11 @@ module estimator #(
         first_forward <= first_valid && first_row == in_row && first_half == write_half;
     end
 
-    // Back-to-back updates of one row take the record still in flight. Both
-    // candidates are compared and summed in parallel, then one is chosen.
-    wire [41:0] old_sum       = first_old[42:1] + {6'd0, first_value};
-    wire [41:0] done_sum      = first_done_record[42:1] + {6'd0, first_value};
-    wire        above_old     = first_key > first_old[84:43];
-    wire        above_done    = first_key > first_done_record[84:43];
-    wire        first_above   = first_forward ? above_done : above_old;
-    wire [41:0] first_max     = first_above ? first_key :
-                                first_forward ? first_done_record[84:43] : first_old[84:43];
-    wire [84:0] first_update  = {first_max, first_forward ? done_sum : old_sum,
-                                 (first_forward ? first_done_record[0] : first_old[0]) |
-                                 (first_value == FULL)};
+    // Back-to-back updates of one row take the record still in flight
+    wire [84:0] first_prior   = first_forward ? first_done_record : first_old;
+    wire [41:0] first_max     = (first_key > first_prior[84:43]) ? first_key : first_prior[84:43];
+    wire [84:0] first_update  = {first_max, first_prior[42:1] + {6'd0, first_value},
+                                 first_prior[0] | (first_value == FULL)};
 
     always @(posedge clk) begin
         if (first_valid)
