@@ -352,6 +352,6 @@ listed below.
    ==========  =====  =====  ======  ==========  ========  ==================
    Unit        LUT4   FF     DP16KD  MULT18X18D  DPR16X4   Fmax, 3 seeds (MHz)
    ==========  =====  =====  ======  ==========  ========  ==================
-   estimator   4,429  3,896  7       2           170       144.0 to 151.7
-   ta_loop     516    922    2       0           0         162.1 to 166.6
+   estimator   4,388  3,898  7       2           170       153.3 to 157.2
+   ta_loop     530    983    2       0           0         179.0 to 183.1
    ==========  =====  =====  ======  ==========  ========  ==================

@@ -12,23 +12,23 @@ A run that misses 133 MHz fails, because no allow-fail option is given. The esti
 
 ## 1 Results
 
-Every run at the last commit meets 133 MHz. The figures at commit b30753c are listed below.
+Every grade-8 run at the last commit meets 133 MHz. The estimator figures are from commit 1409507, whose RTL is that of the last commit (1d628aa), and the loop figures from b30753c.
 
 | Top | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF | DP16KD | MULT18X18D | DPR16X4 |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
-| estimator | 156.7 | 155.9 | 153.9 | 4,394 | 3,896 | 7 | 2 | 170 |
+| estimator | 154.5 | 153.3 | 157.2 | 4,388 | 3,898 | 7 | 2 | 170 |
 | ta_loop | 183.1 | 179.0 | 181.5 | 530 | 983 | 2 | 0 | 0 |
 
 Fmax is in MHz after routing. LUT4 is the count before packing from nextpnr (logic, carry and RAM LUTs), and the remaining columns are the cells after packing. The estimator lines of seed 1 read:
 
 ```
-Info:     Total LUT4s:      4394/83640     5%
+Info:     Total LUT4s:      4388/83640     5%
 Info: 	              DP16KD:       7/    208     3%
 Info: 	          MULT18X18D:       2/    156     1%
-Info: Max frequency for clock 'clk': 156.67 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 154.49 MHz (PASS at 133.00 MHz)
 ```
 
-The worst estimator path on seeds 1 and 3 is the first-pass update (forwarded record, 42-bit key comparison, LUT RAM write data, 6.38 ns). On seed 2 it is the route from a staging RAM output to its second register (4.26 ns of clock to output). The worst loop path is the state RAM output into its second register.
+The worst estimator paths are the first-pass update (forwarded record, 42-bit key comparison, LUT RAM write data) on seed 3, the touched-row gating of the first-pass read on seed 1 and the detection test (zero test of Uc and a 17-bit comparison) on seed 2, all between 6.36 and 6.52 ns. The worst loop path is the state RAM output into its second register.
 
 ## 2 Critical paths and fixes
 
@@ -36,14 +36,27 @@ The first runs missed 133 MHz on every seed. In the estimator, seed 1 ended at t
 
 In the loop, every seed ended in the filter update. The rounding of the error, the 21-bit sum with the filter and an 18-bit saturation by comparison were all in one cycle. The rounded update now has a cycle of its own (nine cycles per report instead of eight), and the saturation tests the four top bits.
 
-In a trial at grade 7 (section 3) the loop missed 133 MHz on the route from the state RAM output through the input selection of the working registers, and the estimator on a reset net of the floor operands that was decoded from the stage step and fanned out to every operand register. The state RAM output is now registered twice before use. The floor and report operand registers run free behind their first register and settle before the step counter takes the result, so no step decode reaches their enables.
+In a trial at grade 7 (section 3) the loop missed 133 MHz on the route from the state RAM output through the input selection of the working registers, and the estimator on a reset net of the floor operands that was decoded from the stage step and fanned out to every operand register. The state RAM output is now registered twice before use (ten cycles per report). The floor and report operand registers run free behind their first register and settle before the step counter takes the result, so no step decode reaches their enables. The next grade-7 path ran from the pair index of the floor scan through the bin range test into the 37-bit pair sum, and the range test was moved one stage ahead (commit 1409507). Comparing the new key with both candidate records in parallel and choosing the forwarded one afterwards (commit eff354c) made every seed slower, so it was taken back (commit 1d628aa).
 
 | Run | Commit | estimator (MHz, seeds 1 to 3) | ta_loop (MHz, seeds 1 to 3) | Worst path |
 |---|---|---|---|---|
 | 1 | dd9588c | 104.2, 108.9, 107.6 | 119.3, 119.5, 124.3 | dispatch into preparation, leading one, filter update |
 | 2 | bd292ba, 4d75356 | 151.7, 144.0, 146.7 | 163.2, 166.6, 162.1 | first-pass update, scan pair sum, floor operand reset |
 | 3 | b30753c | 156.7, 155.9, 153.9 | 183.1, 179.0, 181.5 | first-pass update, staging RAM output |
+| 4 | 1409507 | 154.5, 153.3, 157.2 | not rerun | first-pass read gating, detection test, first-pass update |
+| 5 | eff354c | 141.9, 144.2, 147.1 | not rerun | first-pass update, comparisons in parallel |
 
-## 3 Not checked
+## 3 Grade 7 trial
 
-Grade 7 was tried on seed 1 only (section 4). Hold time is not reported for an out-of-context run. The unit was not placed inside the full design, where the 146 block RAMs spread across the die lengthen the routes to the staging and table RAMs.
+One seed of each top was placed at speed grade 7 against the same 133 MHz, with `--speed 7` in place of `--speed 8`. The results are listed below.
+
+| Commit | estimator (MHz) | ta_loop (MHz) | Worst path at grade 7 |
+|---|---:|---:|---|
+| bd292ba, 4d75356 | 116.8 | 128.1 | floor operand reset net, state RAM output |
+| b30753c | 128.1 | 156.0 | floor scan range test into the pair sum |
+| 1409507 | 137.1 | not rerun | floor divider, two steps per cycle |
+| eff354c | 116.3 | not rerun | first-pass update |
+
+## 4 Not checked
+
+Grade 7 was tried on seed 1 only. Hold time is not reported for an out-of-context run. The units were not placed inside the full design, where the block RAMs spread across the die lengthen the routes to the staging and table RAMs.
