@@ -20,7 +20,7 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -O3 --x-assign u
 
 TEST_TARGETS += test-tb
 
-.PHONY: test-tb tb-pytest tb-primitives tb-top tb-top-ci tb-full tb-icarus coverage
+.PHONY: test-tb tb-pytest tb-primitives tb-top tb-top-ci tb-full tb-icarus tb-netlist coverage
 
 test-tb: tb-pytest tb-primitives tb-top-ci tb-icarus
 
@@ -75,3 +75,23 @@ coverage: $(TB_BUILD)/coverage/obj/Vtb_top
 	-$(PYTHON) tb/top/run_cases.py --select ci --coverage --sim $(TB_BUILD)/coverage/obj/Vtb_top \
 	    --work $(TB_BUILD)/coverage/cases --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) $(TB_CASES)
 	$(PYTHON) tb/top/coverage_report.py --work $(TB_BUILD)/coverage $(TB_BUILD)/coverage/cases/*/coverage.dat
+
+# ---- smoke test on the synthesized netlist (outside CI) --------------------------------
+# The netlist comes from the flow's synthesis and is simulated with the yosys
+# cell library and the primitive models above.
+TB_NETLIST_CASES := tests/cases/top/link_clock_stop.toml tests/cases/top/short_stalls.toml
+ECP5_SIM         := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+
+$(TB_BUILD)/netlist/top_syn.v: $(FLOW_BUILD)/synth/top.json
+	mkdir -p $(TB_BUILD)/netlist
+	yosys -q -p "read_json $<; write_verilog -noattr $@"
+
+$(TB_BUILD)/netlist/obj/Vtb_top: $(TB_BUILD)/netlist/top_syn.v $(TB_MODELS) $(TB_HARNESS) tb/top/netlist_cells.v
+	verilator --binary --timing --timescale 1ps/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    -Wno-TIMESCALEMOD -DTB_NETLIST -I$(ECP5_SIM) --top-module tb_top -j $(TB_JOBS) -Mdir $(TB_BUILD)/netlist/obj \
+	    $(TB_MODELS) $(ECP5_SIM)/cells_sim.v tb/top/netlist_cells.v $< $(TB_HARNESS) \
+	    > $(TB_BUILD)/netlist/build.log 2>&1 || { grep -m 20 "%Error" $(TB_BUILD)/netlist/build.log; exit 1; }
+
+tb-netlist: $(TB_BUILD)/netlist/obj/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --select all --sim $< --work $(TB_BUILD)/netlist/cases \
+	    --jobs 2 --timeout 14400 $(TB_NETLIST_CASES)

@@ -185,6 +185,30 @@ module tb_primitives;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Multiplier
+    // ------------------------------------------------------------------------
+    reg  [17:0] mult_a = 18'd0;
+    reg  [17:0] mult_b = 18'd0;
+    reg         mult_signed = 1'b1;
+    wire [35:0] mult_p;
+
+    MULT18X18D multiplier (
+        .A17(mult_a[17]), .A16(mult_a[16]), .A15(mult_a[15]), .A14(mult_a[14]), .A13(mult_a[13]), .A12(mult_a[12]),
+        .A11(mult_a[11]), .A10(mult_a[10]), .A9(mult_a[9]), .A8(mult_a[8]), .A7(mult_a[7]), .A6(mult_a[6]),
+        .A5(mult_a[5]), .A4(mult_a[4]), .A3(mult_a[3]), .A2(mult_a[2]), .A1(mult_a[1]), .A0(mult_a[0]),
+        .B17(mult_b[17]), .B16(mult_b[16]), .B15(mult_b[15]), .B14(mult_b[14]), .B13(mult_b[13]), .B12(mult_b[12]),
+        .B11(mult_b[11]), .B10(mult_b[10]), .B9(mult_b[9]), .B8(mult_b[8]), .B7(mult_b[7]), .B6(mult_b[6]),
+        .B5(mult_b[5]), .B4(mult_b[4]), .B3(mult_b[3]), .B2(mult_b[2]), .B1(mult_b[1]), .B0(mult_b[0]),
+        .SIGNEDA(mult_signed), .SIGNEDB(mult_signed),
+        .P35(mult_p[35]), .P34(mult_p[34]), .P33(mult_p[33]), .P32(mult_p[32]), .P31(mult_p[31]), .P30(mult_p[30]),
+        .P29(mult_p[29]), .P28(mult_p[28]), .P27(mult_p[27]), .P26(mult_p[26]), .P25(mult_p[25]), .P24(mult_p[24]),
+        .P23(mult_p[23]), .P22(mult_p[22]), .P21(mult_p[21]), .P20(mult_p[20]), .P19(mult_p[19]), .P18(mult_p[18]),
+        .P17(mult_p[17]), .P16(mult_p[16]), .P15(mult_p[15]), .P14(mult_p[14]), .P13(mult_p[13]), .P12(mult_p[12]),
+        .P11(mult_p[11]), .P10(mult_p[10]), .P9(mult_p[9]), .P8(mult_p[8]), .P7(mult_p[7]), .P6(mult_p[6]),
+        .P5(mult_p[5]), .P4(mult_p[4]), .P3(mult_p[3]), .P2(mult_p[2]), .P1(mult_p[1]), .P0(mult_p[0])
+    );
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
     real edge_in;
@@ -267,6 +291,17 @@ module tb_primitives;
         ddr_check = 1'b0;
         offset = ddr_lag();
         expect_true(offset >= 0, $sformatf("ODDRX1F to IDDRX1F loop keeps bit order (lag %0d)", offset));
+
+        // Signed and unsigned products
+        mult_a = -18'sd131072;
+        mult_b = 18'sd131071;
+        #1000;
+        expect_true($signed(mult_p) == -36'sd17179738112, $sformatf("MULT18X18D signed product (%0d)", $signed(mult_p)));
+        mult_signed = 1'b0;
+        mult_a = 18'h3FFFF;
+        mult_b = 18'h3FFFF;
+        #1000;
+        expect_true(mult_p == 36'hFFFF80001, $sformatf("MULT18X18D unsigned product (%h)", mult_p));
 
         $display("%0d passed, %0d failed", checks - failures, failures);
         if (failures != 0)

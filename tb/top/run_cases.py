@@ -21,7 +21,7 @@ def run_one(path, args):
     work = os.path.join(args.work, case.name)
     started = time.time()
     if case.status == "open":
-        return case, "open", [case.reason or "not supported by the RTL yet"], 0.0
+        return case, "open", [], 0.0
 
     os.makedirs(work, exist_ok=True)
     for stale in ("tb_frames.txt", "coverage.dat"):

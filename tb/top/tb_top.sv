@@ -50,11 +50,16 @@ module tb_top;
     // come out of its power-up reset
     bit tx_monitor = 1'b0;
 
+`ifdef TB_NETLIST
+    // The netlist's flops start at their initial values, as in the device
+    initial tx_monitor = 1'b1;
+`else
     initial begin
         wait (dut.rst_eth_tx === 1'b1);
         wait (dut.rst_eth_tx === 1'b0);
         tx_monitor = 1'b1;
     end
+`endif
 
     rgmii_phy phy (
         .rxc    (rgmii_rxc),
@@ -223,6 +228,9 @@ module tb_top;
         if (start_ns * 1000.0 > $realtime)
             #(start_ns * 1000.0 - $realtime);
         $fdisplay(log_file, "reset %0.0f %s", $realtime, domain);
+`ifdef TB_NETLIST
+        fail("forced domain resets need the RTL hierarchy");
+`else
         case (domain)
             "ctrl":    force dut.rst_ctrl_request   = 1'b1;
             "proc":    force dut.rst_proc_request   = 1'b1;
@@ -242,6 +250,7 @@ module tb_top;
             "link_r":  release dut.rst_link_r_request;
             default:   ;
         endcase
+`endif
     endtask
 
     task automatic scheduled_reset(input integer number);
