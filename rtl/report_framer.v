@@ -82,15 +82,19 @@ module report_framer #(
     reg  [255:0] next_report;
     reg          next_full;
     reg  [5:0]   to_fetch;
+    reg          fetch_more;
 
-    assign fifo_pop = active && !next_full && to_fetch != 6'd0 && fifo_valid;
+    // fetch_more is active with reports left to fetch, kept as one register
+    // because the pop drives the clock enables of eight block RAMs
+    assign fifo_pop = fetch_more && !next_full && fifo_valid;
 
-    // The last byte and an abort are decided one byte ahead (timing)
+    // The last byte of the header, of a report and of the batch, and an
+    // abort, are decided one byte ahead (timing)
     reg  last_q;
     reg  aborting;
+    reg  header_end;
+    reg  report_end;
 
-    wire header_end = in_header && byte_index == 5'd7;
-    wire report_end = !in_header && byte_index == 5'd31;
     wire batch_end  = last_q;
     wire load_next  = header_end || (report_end && !batch_end);
 
@@ -114,6 +118,7 @@ module report_framer #(
             active          <= 1'b0;
             next_full       <= 1'b0;
             to_fetch        <= 6'd0;
+            fetch_more      <= 1'b0;
             sequence_number <= 16'd0;
         end else if (!active) begin
             next_full <= 1'b0;
@@ -121,8 +126,11 @@ module report_framer #(
                 active          <= 1'b1;
                 in_header       <= 1'b1;
                 byte_index      <= 5'd0;
+                header_end      <= 1'b0;
+                report_end      <= 1'b0;
                 remaining       <= count_q;
                 to_fetch        <= count_q;
+                fetch_more      <= count_q != 6'd0;
                 header_shift    <= {8'h82, 8'h00, sequence_number, 10'd0, count_q, dropped};
                 sequence_number <= sequence_number + 1'b1;
             end
@@ -131,13 +139,18 @@ module report_framer #(
                 next_report <= fifo_data;
                 next_full   <= 1'b1;
                 to_fetch    <= to_fetch - 1'b1;
+                fetch_more  <= to_fetch != 6'd1;
             end
 
             if (byte_take) begin
-                if (aborting || batch_end)
-                    active <= 1'b0;
+                if (aborting || batch_end) begin
+                    active     <= 1'b0;
+                    fetch_more <= 1'b0;
+                end
 
                 byte_index   <= byte_index + 1'b1;
+                header_end   <= in_header && byte_index == 5'd6;
+                report_end   <= !in_header && byte_index == 5'd30;
                 header_shift <= {header_shift[55:0], 8'h00};
                 report_shift <= {report_shift[247:0], 8'h00};
 
@@ -145,6 +158,8 @@ module report_framer #(
                     report_shift <= next_report;
                     next_full    <= 1'b0;
                     byte_index   <= 5'd0;
+                    header_end   <= 1'b0;
+                    report_end   <= 1'b0;
                     in_header    <= 1'b0;
                 end
 

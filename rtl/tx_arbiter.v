@@ -58,14 +58,23 @@ module tx_arbiter (
     reg  resp_pending;
 
     // Words ahead of a start tag are the tail of a frame cut by a queue
-    // reset. They are popped and dropped while idle, one every other cycle
-    // because the head flags are registered.
-    reg  head_start;
-    reg  head_orphan;
-    wire orphan_pop = (state == S_IDLE) && head_orphan;
+    // reset. They are popped and dropped while idle, one every other cycle.
+    // The flags of the head word are registered straight from the block RAM
+    // output and are current from the second cycle after a pop, which every
+    // pop of the arbiter leaves time for.
+    reg  head_fresh;
+    reg  head_tag;
+    reg  head_last;
+    wire head_start  = head_fresh && head_tag;
+    wire head_orphan = head_fresh && !head_tag;
+    wire orphan_pop  = (state == S_IDLE) && head_orphan;
 
     wire choose_report  = batch_ready && (!resp_pending || !last_was_report);
     wire choose_resp    = resp_pending && head_start && !choose_report;
+
+    // The choice is registered and acted on one cycle later (timing)
+    reg  pick_report;
+    reg  pick_resp;
     wire resp_aborting  = !word_ok;
     wire resp_word_last = word_last && byte_index == 2'd3;
 
@@ -108,13 +117,15 @@ module tx_arbiter (
     always @(posedge clk) begin
         batch_start  <= 1'b0;
         resp_pending <= !rst && !resp_in_reset && resp_frames_written != frames_read;
-        head_start   <= !rst && !resp_in_reset && resp_valid && resp_data[34] && !resp_pop;
-        head_orphan  <= !rst && !resp_in_reset && resp_valid && !resp_data[34] && !resp_pop &&
-                        state == S_IDLE && !choose_report;
+        head_fresh   <= !rst && !resp_in_reset && resp_valid && !resp_pop;
+        pick_report  <= !rst && state == S_IDLE && !pick_report && !pick_resp && choose_report;
+        pick_resp    <= !rst && state == S_IDLE && !pick_report && !pick_resp && choose_resp;
+        head_tag     <= resp_data[34];
+        head_last    <= resp_data[35];
 
         if (rst || resp_in_reset)
             frames_read <= 9'd0;
-        else if (resp_pop && resp_data[35])
+        else if (resp_pop && head_last)
             frames_read <= frames_read + 1'b1;
 
         if (resp_load) begin
@@ -131,11 +142,11 @@ module tx_arbiter (
             case (state)
                 // Alternate when both sources wait
                 S_IDLE:
-                    if (choose_report || choose_resp) begin
+                    if (pick_report || pick_resp) begin
                         state           <= S_HEADER;
-                        body_is_report  <= choose_report;
-                        last_was_report <= choose_report;
-                        batch_start     <= choose_report;
+                        body_is_report  <= pick_report;
+                        last_was_report <= pick_report;
+                        batch_start     <= pick_report;
                         header_shift    <= {host_mac, engine_mac, ETHER_TYPE};
                         header_count    <= 4'd0;
                         byte_index      <= 2'd0;

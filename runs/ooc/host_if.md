@@ -76,8 +76,70 @@ The same netlist on seed 2 (`make ooc-host HOST_OOC_SEED=2`) also passes
 every clock: eth_tx 171.7, eth_rx 186.7, proc 144.9, ctrl 118.6, link_l
 226.9 and link_r 231.5 MHz.
 
+## Frame tags, confirmation registers and commit guard
+
+The start tags on the receive and response queues, the two-register timing
+confirmation, the flush clamp and the ctrl bank copy (runs 10 to 13) cost
+little logic, but run 10 failed eth_tx on seeds 2 to 4. Its worst path ran from
+the response FIFO's block RAM output, through the last-word decode, to the
+clock enable of the frame counter:
+
+    Info:   clk-to-q  4.26  4.26 Source response_fifo.block_storage.memory.0.0.DOB17
+    Info:    routing  1.17  5.43 Net resp_data[35] (53,22) -> (46,19)
+    Info:      setup  0.00  6.17 Source arbiter.frames_read_TRELLIS_FF_Q_8.CE
+
+In run 11 the arbiter registers the tag and last-word bits of the head word
+straight from the RAM output, and the frame counter and the discard of orphan
+words use those registers. Every pop leaves them a cycle to settle. Seed 2
+still failed, now on the report fetch (fetch count to the clock enables of the
+eight report RAMs, 2.06 ns of routing on the last net). Run 12 keeps "reports
+left to fetch" as one register, which exposed the report-end compare into the
+framer's byte counter and the arbiter's idle choice, and was slower on every
+seed. Run 13 decides the header end and the report end one byte ahead and
+registers the arbiter's choice one cycle before the frame starts. Every clock
+then passes on all four seeds.
+
+Maximum frequency of eth_tx in MHz after routing, by seed:
+
+| Run | Change                                         | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----|------------------------------------------------|--------|--------|--------|--------|
+| 9   | previous landing                               | 169.7  | 171.7  | -      | -      |
+| 10  | tags, confirmation registers, commit guard     | 173.9  | 162.1  | 164.5  | 163.0  |
+| 11  | head word flags registered                     | 173.3  | 163.3  | 169.1  | 170.5  |
+| 12  | fetch flag as one register                     | 163.1  | 156.5  | 154.5  | 162.6  |
+| 13  | report and header end ahead, choice registered | 171.1  | 170.3  | 182.3  | 185.1  |
+
+Every other clock passed in runs 10 to 13. All clocks of run 13 are listed
+below in MHz.
+
+| Seed   | eth_tx | eth_rx | proc  | ctrl  | link_l | link_r |
+|--------|--------|--------|-------|-------|--------|--------|
+| 1      | 171.1  | 198.8  | 163.5 | 108.2 | 226.1  | 239.1  |
+| 2      | 170.3  | 195.2  | 150.5 | 105.9 | 223.1  | 224.3  |
+| 3      | 182.3  | 192.2  | 153.5 | 98.3  | 215.5  | 217.6  |
+| 4      | 185.1  | 195.1  | 157.8 | 101.1 | 196.3  | 270.9  |
+| Target | 166.0  | 166.0  | 133.0 | 33.3  | 133.0  | 133.0  |
+
+The worst eth_tx path of run 13 on seed 2 runs from the arbiter state through
+the response load to the clock enable of the response RAM (5.87 ns, 4.14 ns of
+it routing).
+
+Resources of run 13 are listed below.
+
+| Resource     | Run 9 | Run 13 |
+|--------------|-------|--------|
+| TRELLIS_COMB | 4,877 | 5,013  |
+| TRELLIS_FF   | 4,038 | 4,073  |
+| TRELLIS_RAMW | 62    | 62     |
+| DP16KD       | 11    | 11     |
+
+The longest crossing paths of run 13 on seed 1 are 2.50 ns (ctrl to eth_tx)
+and 2.26 ns (ctrl to eth_rx), both for the MAC address copies that are sampled
+without a synchronizer, well inside one destination period.
+
 ## Not covered
 
-Hold time is not reported separately by these runs. Grade 7 and seeds 3 and
-4 were not run. The eth_tx margin is 2 to 3 % on seeds 1 and 2, and run 8
-shows that a small change can move it by 10 %, so other seeds may fail.
+Hold time is not reported separately by these runs. Grade 7 was not run. The
+eth_tx margin of run 13 is 2.6 % on its worst seed, and runs 10 to 12 show
+that a small change can move it by 10 %, so later changes need all four seeds
+again. The RGMII pin timing is not part of these runs.
