@@ -16,7 +16,8 @@ from model import power
 from model.estimator import estimate
 from model.fft1024 import fft1024
 from model.profile_acc import FULL, RowUpdate, apply_rows, new_store
-from model.kernel import TAPER
+from model.estimator_tables import CLASSES, class_guard
+from model.kernel import TAPER, taper_weights
 from model.ref_corr import phase_sequence, ref_corr
 from model.window_map import shift_rule
 
@@ -28,6 +29,10 @@ ANTENNAS = 8
 LEVEL_RMS = 512.0
 FULL_SCALE_RMS = 1448.0
 P0, D1, D2 = 0x1F2E3D4C, 0x00C0FFEE, 0x0051EB85
+
+STUDY_FILES = ["model/%s.py" % name for name in (
+    "accuracy", "estimator", "estimator_tables", "kernel", "fft1024", "fixed", "power",
+    "profile_acc", "ref_corr", "window_map")] + ["rtl/tables"]
 
 STAMP_NS = 5.0
 DRIFT_PPM = 100.0
@@ -48,6 +53,7 @@ class Scenario:
     taper: object = TAPER
     narrow_guard: bool = True
     judged: bool = True
+    options: dict = field(default_factory=dict)   # estimator candidate switches
 
 
 NARROW_WIDTHS = [48, 64, 72, 96]
@@ -164,7 +170,8 @@ def run_period(scenario, sinr_db, seed):
     results = []
     for emit in emits:
         result = estimate(emit.values, shift, sum_an, sum_an2, taper=scenario.taper,
-                          n_min=min(scenario.widths) if scenario.narrow_guard else None)
+                          n_min=min(scenario.widths) if scenario.narrow_guard else None,
+                          **scenario.options)
         user_ports = len(scenario.users[emit.user])
         true_sinr = np.mean(np.sum(np.abs(gains[emit.user][:user_ports]) ** 2, axis=1)) / noise ** 2
         results.append((result.delay / 1024.0 - delays[emit.user],
@@ -196,6 +203,31 @@ def delay_bound(widths, sinr_db, ports=1):
     return float(1 / np.sqrt(information))
 
 
+def taper_loss(taper=TAPER, width=1024):
+    """RMS delay error of a peak search on the tapered profile over the untapered bound."""
+    offset = np.arange(width) - (width - 1) / 2
+    weights = taper_weights(width, taper)
+    ratio = (np.sum(weights ** 2 * offset ** 2) * np.sum(offset ** 2)
+             / np.sum(weights * offset ** 2) ** 2)
+    return float(np.sqrt(ratio))
+
+
+# ---- floor looks --------------------------------------------------------------------------
+
+def floor_looks(widths, guard, peak_bin=16, taper=TAPER):
+    """Independent looks in the mean of the floor bins, over the eight antennas."""
+    low, high = max(0, peak_bin - guard), min(63, peak_bin + guard)
+    bins = np.r_[0:low, high + 1:64]
+    looks = 0.0
+    for width in widths:
+        weights = taper_weights(width, taper) ** 2
+        distance = bins[:, None] - bins[None, :]
+        phase = np.exp(2j * np.pi * np.multiply.outer(distance, np.arange(width)) / 1024)
+        correlation = np.abs(phase @ weights / weights.sum()) ** 2
+        looks += ANTENNAS * len(bins) ** 2 / correlation.sum()
+    return looks
+
+
 # ---- capture stamp error ------------------------------------------------------------------
 
 def stamp_table():
@@ -220,27 +252,33 @@ def _commit():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
                               text=True, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "model", "rtl/tables"],
+        dirty = subprocess.run(["git", "status", "--porcelain"] + STUDY_FILES,
                                capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "unknown"
-    return head + (" with uncommitted model changes" if dirty else "")
+    return head + (" with uncommitted changes to the study's sources" if dirty else "")
 
 
-def write_record(path, results, full_rule, full_plain, rule_shift, seconds, workers, commit, periods):
+def write_record(path, results, full_rule, full_plain, rule_shift, seconds, workers, commit, periods,
+                 command="make accuracy"):
     lines = []
     add = lines.append
+    loss = taper_loss()
     add("# Accuracy study")
     add("")
-    add("The bit-exact model was run on synthetic pilots by `make accuracy` at commit "
+    add("The bit-exact model was run on synthetic pilots by `%s` at commit "
         "%s, on %d worker processes in %.0f s. The scenarios and bars are fixed in "
         "`model/accuracy.py`. Each point accumulates whole periods "
         "of the listed scenario through ref_corr (with the taper), the transform, power "
-        "combining, the per-user shift, the accumulator and the estimator." % (commit, workers, seconds))
+        "combining, the per-user shift, the accumulator and the estimator." %
+        (command, commit, workers, seconds))
     add("")
     add("The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the "
-        "scenario's widths and ports at the combined SINR of the row. It leaves out the loss of the "
-        "taper and is given to show how close a miss is to the physical limit.")
+        "scenario's widths and ports at the combined SINR of the row. The received pilot is not "
+        "tapered, so this is the physical limit. The taper is applied in the receiver, and a peak "
+        "search on the tapered profile cannot do better than %.2f times that bound (the ratio "
+        "sqrt(sum w^2 n^2 sum n^2) / sum w n^2 of the taper weights w about the pilot centre). "
+        "That figure is listed as the tapered bound." % loss)
     add("")
     add("Every antenna sees additive white Gaussian noise and an independent complex Gaussian "
         "gain per user and port, fixed over the period. The front end quantizes each element to "
@@ -263,8 +301,8 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         add("The errors of scenario `%s` are listed below, over %d periods per point." %
             (scenario.name, periods.get(scenario.name, scenario.periods)))
         add("")
-        add("| SINR (dB) | Rows | Delay RMS (bins) | Bound (bins) | SINR RMS (dB) | SINR bias (dB) | Detected | Result |")
-        add("|---:|---:|---:|---:|---:|---:|---:|---|")
+        add("| SINR (dB) | Rows | Delay RMS (bins) | Bound (bins) | Tapered bound (bins) | SINR RMS (dB) | SINR bias (dB) | Detected | Result |")
+        add("|---:|---:|---:|---:|---:|---:|---:|---:|---|")
         for sinr_db in scenario.sinr_points:
             rows = results[(scenario.name, sinr_db)]
             delay = _rms([r[0] for r in rows])
@@ -280,8 +318,9 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
                 misses.append((scenario, sinr_db, ", ".join(verdict), delay, sinr, bias))
             bound = delay_bound(scenario.widths * scenario.symbols_per_slot, sinr_db,
                                 len(scenario.users[0]))
-            add("| %d | %d | %.3f | %.3f | %.2f | %+.2f | %.2f | %s |" %
-                (sinr_db, len(rows), delay, bound, sinr, bias, detected, ", ".join(verdict) or "pass"))
+            add("| %d | %d | %.3f | %.3f | %.3f | %.2f | %+.2f | %.2f | %s |" %
+                (sinr_db, len(rows), delay, bound, bound * loss, sinr, bias, detected,
+                 ", ".join(verdict) or "pass"))
         add("")
 
     add("## Before and after")
@@ -344,17 +383,23 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
             causes = []
             if "delay" in verdict:
                 bound = delay_bound(widths, sinr_db, len(scenario.users[0]))
-                causes.append("pilot of %d REs over %d symbol(s), untapered bound %.3f bin%s" %
-                              (min(widths), len(widths), bound,
-                               " (above the bar)" if bound >= DELAY_BAR else ""))
+                if bound >= DELAY_BAR:
+                    causes.append("bound %.3f bin above the bar" % bound)
+                elif bound * loss >= DELAY_BAR:
+                    causes.append("tapered bound %.3f bin above the bar" % (bound * loss))
+                else:
+                    causes.append("%.2f times the tapered bound %.3f bin" %
+                                  (delay / (bound * loss), bound * loss))
             if "SINR" in verdict:
                 lobe = 2048.0 / min(widths)
+                guard = class_guard(min(min(widths) >> 6, CLASSES - 1))
+                looks = floor_looks(widths, guard)
                 if bias * bias > 0.5 * sinr * sinr and 1.5 * lobe + 1 > GUARD_LIMIT:
                     causes.append("floor takes the kernel beyond the %d-bin guard (main lobe "
                                   "%.1f bins each side), bias %+.2f dB" % (GUARD_LIMIT, lobe, bias))
                 else:
-                    causes.append("noise of the peak bin, %d REs over %d symbol(s)" %
-                                  (min(widths), len(widths)))
+                    causes.append("noise, floor from %.0f independent looks (%.2f dB RMS alone)" %
+                                  (looks, 10 / np.log(10) / np.sqrt(looks)))
             add("| %s | %d | %s | %.3f | %.2f | %s |" %
                 (scenario.name, sinr_db, verdict, delay, sinr, ", ".join(causes)))
     else:
@@ -371,6 +416,8 @@ def main():
     parser.add_argument("--work", default="build/model/accuracy")
     parser.add_argument("--workers", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--periods", type=int, default=0, help="override periods per point")
+    parser.add_argument("--candidate", action="append", default=[],
+                        choices=["leak_correction", "short_span"])
     args = parser.parse_args()
 
     start = time.time()
@@ -380,6 +427,7 @@ def main():
     for scenario in chosen:
         if args.periods:
             scenario.periods = args.periods
+        scenario.options = {name: True for name in args.candidate}
         for sinr_db in scenario.sinr_points:
             for period in range(scenario.periods):
                 tasks.append((scenario, sinr_db, zlib.crc32(scenario.name.encode()) % 100000 * 1000 + 100 * (sinr_db + 10) + period))
@@ -393,9 +441,12 @@ def main():
 
     rule_shift = shift_rule(16 * 44)
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    command = " ".join(["python3 -m model.accuracy"] + ["--candidate %s" % name
+                                                         for name in args.candidate])
     misses = write_record(args.out, results, full_rule, full_plain, rule_shift,
                           time.time() - start, args.workers, commit,
-                          {s.name: s.periods for s in chosen})
+                          {s.name: s.periods for s in chosen},
+                          command if args.candidate else "make accuracy")
     print("accuracy: %d points missed, record in %s" % (len(misses), args.out))
 
 

@@ -13,17 +13,19 @@ DB_PER_LOG2 = 3083
 ANTENNA_DB = {8: 2312, 4: 1541}
 SINR_NONE = -32768
 TAPER_LOG2 = {None: 0, "hann": 599}
+LEAK_LIMIT = 4
 
 _LOG = tables.log_table()
 _KERNEL_TABLES = {}
 
 
-def kernel_tables(taper=tables.TAPER):
-    """(interp, scallop, width) tables of one pilot taper, built once."""
-    if taper not in _KERNEL_TABLES:
-        _KERNEL_TABLES[taper] = (tables.interp_table(taper), tables.scallop_table(taper),
-                                 tables.width_table(taper))
-    return _KERNEL_TABLES[taper]
+def kernel_tables(taper=tables.TAPER, short_span=False):
+    """(interp, scallop, width, leak) tables of one pilot taper, built once."""
+    key = (taper, short_span)
+    if key not in _KERNEL_TABLES:
+        _KERNEL_TABLES[key] = (tables.interp_table(taper, short_span), tables.scallop_table(taper),
+                               tables.width_table(taper, short_span), tables.leak_table(taper))
+    return _KERNEL_TABLES[key]
 
 
 @dataclass
@@ -90,13 +92,15 @@ def usat16(value):
 
 # ---- estimator -------------------------------------------------------------------------
 
-def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER, n_min=None):
+def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER, n_min=None,
+             leak_correction=False, short_span=False):
     """Estimate one closed row of 64 accumulated bins (36-bit integers).
 
     n_min is the narrowest pilot width of the period. Without it the guard
     follows N_eff, which is too narrow for periods that mix pilot widths.
+    leak_correction and short_span select the candidate floor and span rules.
     """
-    interp, scallop_log, width = kernel_tables(taper)
+    interp, scallop_log, width, leak = kernel_tables(taper, short_span)
     values = [int(v) for v in values]
     assert len(values) == BINS
 
@@ -120,7 +124,16 @@ def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.T
     high = min(BINS - 1, peak_bin + guard)
     inner = sum(values[low:high + 1])
     outer_count = BINS - (high - low + 1)
-    floor = (total - inner) // outer_count
+    outer = total - inner
+    if leak_correction:
+        weight = 0
+        if n_eff < tables.LEAK_WIDTHS:
+            weight = leak[n_eff * tables.LEAK_REGIONS + tables.leak_region(peak_bin)]
+        numerator = max((outer << tables.LEAK_SCALE) - weight * values[peak_bin],
+                        outer << (tables.LEAK_SCALE - LEAK_LIMIT))
+        floor = numerator // ((outer_count << tables.LEAK_SCALE) - weight)
+    else:
+        floor = outer // outer_count
 
     # interpolation
     centre = values[peak_bin] - floor
