@@ -126,7 +126,9 @@ module reg_bus #(
     always @(posedge clk) begin
         bank_state_last <= {commit_pending, active_bank};
 
-        if (bank_settled)
+        if (rst)
+            table_bank <= 1'b0;
+        else if (bank_settled)
             table_bank <= active_bank;
 
         // Open from the COMMIT write until the other bank has settled

@@ -133,6 +133,10 @@ Resources of run 13 are listed below.
 | TRELLIS_RAMW | 62    | 62     |
 | DP16KD       | 11    | 11     |
 
+A reset was then added to ctrl's bank copy (one flop). `make ooc-host` on
+seed 1 with that netlist gave eth_tx 181.4, eth_rx 192.5, proc 163.1, ctrl
+103.0, link_l 220.3 and link_r 221.5 MHz. Seeds 2 to 4 were not run again.
+
 The longest crossing paths of run 13 on seed 1 are 2.50 ns (ctrl to eth_tx)
 and 2.26 ns (ctrl to eth_rx), both for the MAC address copies that are sampled
 without a synchronizer, well inside one destination period.
