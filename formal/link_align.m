@@ -70,6 +70,7 @@ var
   fresh    : array [link_t] of boolean;
   res      : array [sym_t] of result_t;
   relmask  : array [sym_t] of array [link_t] of boolean;
+  debt     : array [link_t] of 0..2;   -- words owed by a failed record (planted fault 4)
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -91,6 +92,13 @@ begin
     return q[x].nc + 1;
   end;
   return q[x].nc;
+end;
+
+-- Words of a record at the head of the data FIFO
+function has_words(x : link_t) : boolean;
+begin
+  if q[x].nc = 0 then return false; end;
+  return q[x].chunk[0].id = q[x].rec[0].id;
 end;
 
 procedure pop_hev(x : link_t);
@@ -131,6 +139,7 @@ begin
   q[x].nh := 0;
   q[x].nr := 0;
   q[x].nc := 0;
+  debt[x] := 0;
   undefine q[x].hev;
   undefine q[x].rec;
   undefine q[x].chunk;
@@ -314,9 +323,6 @@ ruleset x : link_t do
     q[x].hev[q[x].nh].id := fe[x].next;
     q[x].hev[q[x].nh].stamp := now;
     q[x].nh := q[x].nh + 1;
-    q[x].chunk[q[x].nc].id := fe[x].next;
-    q[x].chunk[q[x].nc].whole := false;
-    q[x].nc := q[x].nc + 1;
     fe[x].busy := true;
     fe[x].cur := fe[x].next;
     fe[x].hdr := now;
@@ -333,7 +339,13 @@ ruleset x : link_t do
     q[x].rec[q[x].nr].id := fe[x].cur;
     q[x].rec[q[x].nr].crc := crc;
     q[x].nr := q[x].nr + 1;
-    q[x].chunk[q[x].nc - 1].whole := !fe[x].orphan;
+    if crc & debt[x] > 0 then
+      debt[x] := debt[x] - 1;
+    elsif crc then
+      q[x].chunk[q[x].nc].id := fe[x].cur;
+      q[x].chunk[q[x].nc].whole := !fe[x].orphan;
+      q[x].nc := q[x].nc + 1;
+    end;
     fe[x].orphan := false;
     fe[x].busy := false;
     undefine fe[x].cur;
@@ -359,12 +371,19 @@ ruleset x : link_t do
     fe[x].late := true;
   end;
 
-  -- A drop in mid-symbol leaves the words written so far in the data FIFO.
+  -- A drop in mid-symbol rolls back the uncommitted words. The receiver
+  -- still closes the symbol with a failed record if its clock runs.
+  ruleset closed : boolean do
   rule "drop"
-    fe[x].up & faults > 0
+    fe[x].up & faults > 0 & (!closed | fe[x].busy)
   ==>
   begin
     faults := faults - 1;
+    if closed then
+      q[x].rec[q[x].nr].id := fe[x].cur;
+      q[x].rec[q[x].nr].crc := false;
+      q[x].nr := q[x].nr + 1;
+    end;
     fe[x].up := false;
     fe[x].busy := false;
     undefine fe[x].cur;
@@ -372,6 +391,7 @@ ruleset x : link_t do
     fe[x].late := false;
     fe[x].orphan := false;
   end;
+  endruleset;
 
   -- A FIFO reset without a drop, from either side's domain reset. The link
   -- receiver writes nothing more of a symbol whose header went with the reset.
@@ -384,9 +404,6 @@ ruleset x : link_t do
     rst_seen[x] := true;
     if fe[x].busy then
       if BUG = 2 then
-        q[x].chunk[0].id := fe[x].cur;
-        q[x].chunk[0].whole := false;
-        q[x].nc := 1;
         fe[x].orphan := true;
       else
         fe[x].busy := false;
@@ -475,16 +492,22 @@ ruleset x : link_t do
     can_pop_rec(x)
   ==>
   begin
-    if q[x].nc = 0 then
-      error "record without data words";
-    end;
-    if q[x].chunk[0].id != q[x].rec[0].id | !q[x].chunk[0].whole then
-      error "discarded words belong to another symbol";
+    if q[x].rec[0].crc then
+      if q[x].nc = 0 then
+        error "record without data words";
+      end;
+      if q[x].chunk[0].id != q[x].rec[0].id | !q[x].chunk[0].whole then
+        error "discarded words belong to another symbol";
+      end;
+      if BUG != 3 then
+        pop_chunk(x);
+      end;
+    elsif BUG = 4 then
+      debt[x] := 1;
+    elsif has_words(x) then
+      error "words behind a failed record";
     end;
     pop_rec(x);
-    if BUG != 3 then
-      pop_chunk(x);
-    end;
   end;
 
   rule "admit"
@@ -509,8 +532,12 @@ rule "resolve"
   decision() != 0
 ==>
 var any : boolean;
+    words : boolean;
+    failed : boolean;
 begin
   any := false;
+  words := false;
+  failed := false;
   for x : link_t do
     in_lanes[x] := false;
     if st[x] = RUN & status(x) = READY then
@@ -519,19 +546,35 @@ begin
       elsif q[x].hev[0].id != E then
         error "record released without its header event";
       end;
-      if q[x].nc = 0 then
-        error "partial symbol released";
-      elsif q[x].chunk[0].id != E | !q[x].chunk[0].whole then
-        error "partial or mixed symbol released";
-      end;
       if q[x].rec[0].crc then
-        relmask[E][x] := true;
+        if q[x].nc = 0 then
+          error "partial symbol released";
+        elsif q[x].chunk[0].id != E | !q[x].chunk[0].whole then
+          error "partial or mixed symbol released";
+        end;
+        words := true;
         in_lanes[x] := true;
-        any := true;
+        pop_chunk(x);
+      else
+        if BUG = 4 then
+          debt[x] := 1;
+        elsif has_words(x) then
+          error "words behind a failed record";
+        end;
+        failed := true;
       end;
       pop_rec(x);
       pop_hev(x);
-      pop_chunk(x);
+    end;
+  end;
+
+  -- A CRC failure on either link nulls the symbol. The good half's words
+  -- are read out by the link's reader all the same, which takes it as long
+  -- as a release.
+  for x : link_t do
+    if in_lanes[x] & !failed then
+      relmask[E][x] := true;
+      any := true;
     end;
   end;
 
@@ -549,8 +592,10 @@ begin
     res[E] := NULLED;
   end;
 
-  -- A null item reserves two lane frames like a symbol.
-  free_at := now + LANE;
+  -- A null item with no words to drop takes no lane time.
+  if words then
+    free_at := now + LANE;
+  end;
   E := E + 1;
   for x : link_t do skip[x] := false; end;
 end;

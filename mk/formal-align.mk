@@ -28,7 +28,8 @@ model-align:
 #   1  admission hold timed from the FIFO head instead of the capture stamp
 #   2  link receiver keeps writing a symbol whose header a FIFO reset removed
 #   3  a stale record is discarded without its data words
-ALIGN_PLANTED := 1:admission.hold 2:discarded.words 3:partial.or.mixed
+#   4  a record with a failed CRC is taken to have 2N words, as before commit
+ALIGN_PLANTED := 1:admission.hold 2:discarded.words 3:partial.or.mixed 4:partial.symbol
 
 model-align-planted:
 	mkdir -p $(ALIGN_MODEL_BUILD)

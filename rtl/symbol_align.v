@@ -5,7 +5,7 @@
 `default_nettype none
 
 module symbol_align #(
-    parameter STAMP_LATENCY  = 8,
+    parameter STAMP_LATENCY  = 3,
     parameter SKEW_LIMIT     = 400,
     parameter MISSING_MARGIN = 400,
     parameter RECORD_LIMIT   = 3000
@@ -186,6 +186,7 @@ module symbol_align #(
         .record_slot    (link_l_record_slot),
         .record_index   (link_l_record_index),
         .record_n       (link_l_record_n),
+        .record_crc_ok  (link_l_record_crc_ok),
         .event_valid    (link_l_event_valid),
         .event_ready    (link_l_event_ready),
         .event_slot     (link_l_event_slot),
@@ -237,6 +238,7 @@ module symbol_align #(
         .record_slot    (link_r_record_slot),
         .record_index   (link_r_record_index),
         .record_n       (link_r_record_n),
+        .record_crc_ok  (link_r_record_crc_ok),
         .event_valid    (link_r_event_valid),
         .event_ready    (link_r_event_ready),
         .event_slot     (link_r_event_slot),

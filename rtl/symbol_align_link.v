@@ -5,7 +5,7 @@
 `default_nettype none
 
 module symbol_align_link #(
-    parameter STAMP_LATENCY = 8,
+    parameter STAMP_LATENCY = 3,
     parameter RECORD_LIMIT  = 3000
 ) (
     input  wire        clk,
@@ -16,6 +16,7 @@ module symbol_align_link #(
     input  wire [15:0] record_slot,
     input  wire [5:0]  record_index,
     input  wire [10:0] record_n,
+    input  wire        record_crc_ok,
     input  wire        event_valid,
     output reg         event_ready,
     input  wire [15:0] event_slot,
@@ -239,7 +240,8 @@ module symbol_align_link #(
 
     // Every record becomes a job on the data FIFO in record order. The head
     // job of a release is read in the release frames, any other is discarded
-    // at one word per cycle.
+    // at one word per cycle. A record with a failed CRC has no words, so its
+    // job is empty.
     reg  [10:0] job_n       [0:3];
     reg         job_timed   [0:3];
     reg         job_forward [0:3];
@@ -275,7 +277,7 @@ module symbol_align_link #(
             left        <= 12'd0;
         end else begin
             if (push_job) begin
-                job_n[job_tail]       <= record_n;
+                job_n[job_tail]       <= record_crc_ok ? record_n : 11'd0;
                 job_timed[job_tail]   <= push_timed;
                 job_forward[job_tail] <= push_forward;
                 job_tail              <= job_tail + 2'd1;

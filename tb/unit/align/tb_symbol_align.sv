@@ -6,7 +6,8 @@
 
 module tb_symbol_align;
 
-    localparam SLOT_TICKS = 12500;
+    localparam SLOT_TICKS    = 12500;
+    localparam STAMP_LATENCY = 3;
 
     // =========================================================================
     // Clocks and reset
@@ -224,6 +225,7 @@ module tb_symbol_align;
     reg  [5:0]  expect_index   [0:63];
     reg  [1:0]  expect_present [0:63];
     integer     expect_by      [0:63];
+    integer     expect_latency [0:63];
     integer     expect_count = 0;
     integer     seen_count = 0;
     reg         order_seen;
@@ -257,6 +259,10 @@ module tb_symbol_align;
                 end else if (expect_by[seen_count] != 0 && tick > t0 + expect_by[seen_count]) begin
                     $display("  item %0d pushed at %0d, limit %0d", seen_count, tick - t0, expect_by[seen_count]);
                     fail("item late");
+                end else if (expect_latency[seen_count] >= 0 && order_data[16:1] != expect_latency[seen_count]) begin
+                    $display("  item %0d latency %0d, expected %0d", seen_count, order_data[16:1],
+                             expect_latency[seen_count]);
+                    fail("item latency");
                 end else begin
                     passed = passed + 1;
                 end
@@ -335,7 +341,12 @@ module tb_symbol_align;
                 expect_index[expect_count]   = v2;
                 expect_present[expect_count] = v3;
                 expect_by[expect_count]      = v4;
+                expect_latency[expect_count] = -1;
                 expect_count = expect_count + 1;
+            end else if (command == "latency") begin
+                // latency <5 ns units> of the item expected last
+                code = $fscanf(scenario, "%d", v0);
+                expect_latency[expect_count - 1] = v0;
             end else if (command == "at") begin
                 code = $fscanf(scenario, "%d %d %s", at_slot, at_offset, command);
                 when = t0 + (at_slot - 1) * SLOT_TICKS + at_offset;
@@ -368,20 +379,23 @@ module tb_symbol_align;
                     // header <side> <slot> <index> <n> <stamp slot> <stamp offset>
                     code = $fscanf(scenario, "%s %d %d %d %d %d", side, v0, v1, v2, v3, v4);
                     x = link_of(side);
-                    stamp = t0 + (v3 - 1) * SLOT_TICKS + v4 + 8;
+                    stamp = t0 + (v3 - 1) * SLOT_TICKS + v4 + STAMP_LATENCY;
                     ev_q[16 * x + ev_tail[x] % 16] = {v0[15:0], v1[5:0], stamp, 1'b0};
                     ev_tail[x] = ev_tail[x] + 1;
-                    for (k = 0; k < 2 * v2; k = k + 1) begin
-                        data_q[16384 * x + data_tail[x] % 16384] = {element0(x, v0, v1, k), ~element0(x, v0, v1, k)};
-                        data_tail[x] = data_tail[x] + 1;
-                    end
-                    if (data_tail[x] - data_head[x] > data_peak[x])
-                        data_peak[x] = data_tail[x] - data_head[x];
                 end else if (command == "trailer") begin
                     // trailer <side> <slot> <index> <n> <crc_ok> <stamp slot> <stamp offset>
+                    // The words are committed with the record, and only when the CRC passed.
                     code = $fscanf(scenario, "%s %d %d %d %d %d %d", side, v0, v1, v2, v3, v4, v5);
                     x = link_of(side);
-                    stamp = t0 + (v4 - 1) * SLOT_TICKS + v5 + 8;
+                    if (v3[0]) begin
+                        for (k = 0; k < 2 * v2; k = k + 1) begin
+                            data_q[16384 * x + data_tail[x] % 16384] = {element0(x, v0, v1, k), ~element0(x, v0, v1, k)};
+                            data_tail[x] = data_tail[x] + 1;
+                        end
+                        if (data_tail[x] - data_head[x] > data_peak[x])
+                            data_peak[x] = data_tail[x] - data_head[x];
+                    end
+                    stamp = t0 + (v4 - 1) * SLOT_TICKS + v5 + STAMP_LATENCY;
                     rec_q[16 * x + rec_tail[x] % 16] = {v3[0], v0[15:0], v1[5:0], v2[10:0], 2'd0, 16'd0,
                         stamp, 1'b0};
                     rec_tail[x] = rec_tail[x] + 1;
