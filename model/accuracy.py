@@ -53,7 +53,6 @@ class Scenario:
     taper: object = TAPER
     narrow_guard: bool = True
     judged: bool = True
-    options: dict = field(default_factory=dict)   # estimator candidate switches
 
 
 NARROW_WIDTHS = [48, 64, 72, 96]
@@ -170,8 +169,7 @@ def run_period(scenario, sinr_db, seed):
     results = []
     for emit in emits:
         result = estimate(emit.values, shift, sum_an, sum_an2, taper=scenario.taper,
-                          n_min=min(scenario.widths) if scenario.narrow_guard else None,
-                          **scenario.options)
+                          n_min=min(scenario.widths) if scenario.narrow_guard else None)
         user_ports = len(scenario.users[emit.user])
         true_sinr = np.mean(np.sum(np.abs(gains[emit.user][:user_ports]) ** 2, axis=1)) / noise ** 2
         results.append((result.delay / 1024.0 - delays[emit.user],
@@ -259,19 +257,18 @@ def _commit():
     return head + (" with uncommitted changes to the study's sources" if dirty else "")
 
 
-def write_record(path, results, full_rule, full_plain, rule_shift, seconds, workers, commit, periods,
-                 command="make accuracy"):
+def write_record(path, results, full_rule, full_plain, rule_shift, seconds, workers, commit, periods):
     lines = []
     add = lines.append
     loss = taper_loss()
     add("# Accuracy study")
     add("")
-    add("The bit-exact model was run on synthetic pilots by `%s` at commit "
+    add("The bit-exact model was run on synthetic pilots by `make accuracy` at commit "
         "%s, on %d worker processes in %.0f s. The scenarios and bars are fixed in "
         "`model/accuracy.py`. Each point accumulates whole periods "
         "of the listed scenario through ref_corr (with the taper), the transform, power "
         "combining, the per-user shift, the accumulator and the estimator." %
-        (command, commit, workers, seconds))
+        (commit, workers, seconds))
     add("")
     add("The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the "
         "scenario's widths and ports at the combined SINR of the row. The received pilot is not "
@@ -416,8 +413,6 @@ def main():
     parser.add_argument("--work", default="build/model/accuracy")
     parser.add_argument("--workers", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--periods", type=int, default=0, help="override periods per point")
-    parser.add_argument("--candidate", action="append", default=[],
-                        choices=["leak_correction", "short_span"])
     args = parser.parse_args()
 
     start = time.time()
@@ -427,7 +422,6 @@ def main():
     for scenario in chosen:
         if args.periods:
             scenario.periods = args.periods
-        scenario.options = {name: True for name in args.candidate}
         for sinr_db in scenario.sinr_points:
             for period in range(scenario.periods):
                 tasks.append((scenario, sinr_db, zlib.crc32(scenario.name.encode()) % 100000 * 1000 + 100 * (sinr_db + 10) + period))
@@ -441,12 +435,9 @@ def main():
 
     rule_shift = shift_rule(16 * 44)
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
-    command = " ".join(["python3 -m model.accuracy"] + ["--candidate %s" % name
-                                                         for name in args.candidate])
     misses = write_record(args.out, results, full_rule, full_plain, rule_shift,
                           time.time() - start, args.workers, commit,
-                          {s.name: s.periods for s in chosen},
-                          command if args.candidate else "make accuracy")
+                          {s.name: s.periods for s in chosen})
     print("accuracy: %d points missed, record in %s" % (len(misses), args.out))
 
 

@@ -19,13 +19,12 @@ _LOG = tables.log_table()
 _KERNEL_TABLES = {}
 
 
-def kernel_tables(taper=tables.TAPER, short_span=False):
+def kernel_tables(taper=tables.TAPER):
     """(interp, scallop, width, leak) tables of one pilot taper, built once."""
-    key = (taper, short_span)
-    if key not in _KERNEL_TABLES:
-        _KERNEL_TABLES[key] = (tables.interp_table(taper, short_span), tables.scallop_table(taper),
-                               tables.width_table(taper, short_span), tables.leak_table(taper))
-    return _KERNEL_TABLES[key]
+    if taper not in _KERNEL_TABLES:
+        _KERNEL_TABLES[taper] = (tables.interp_table(taper), tables.scallop_table(taper),
+                                 tables.width_table(taper), tables.leak_table(taper))
+    return _KERNEL_TABLES[taper]
 
 
 @dataclass
@@ -92,15 +91,13 @@ def usat16(value):
 
 # ---- estimator -------------------------------------------------------------------------
 
-def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER, n_min=None,
-             leak_correction=False, short_span=False):
+def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER, n_min=None):
     """Estimate one closed row of 64 accumulated bins (36-bit integers).
 
     n_min is the narrowest pilot width of the period. Without it the guard
     follows N_eff, which is too narrow for periods that mix pilot widths.
-    leak_correction and short_span select the candidate floor and span rules.
     """
-    interp, scallop_log, width, leak = kernel_tables(taper, short_span)
+    interp, scallop_log, width, leak = kernel_tables(taper)
     values = [int(v) for v in values]
     assert len(values) == BINS
 
@@ -125,15 +122,15 @@ def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.T
     inner = sum(values[low:high + 1])
     outer_count = BINS - (high - low + 1)
     outer = total - inner
-    if leak_correction:
-        weight = 0
-        if n_eff < tables.LEAK_WIDTHS:
-            weight = leak[n_eff * tables.LEAK_REGIONS + tables.leak_region(peak_bin)]
-        numerator = max((outer << tables.LEAK_SCALE) - weight * values[peak_bin],
-                        outer << (tables.LEAK_SCALE - LEAK_LIMIT))
-        floor = numerator // ((outer_count << tables.LEAK_SCALE) - weight)
-    else:
-        floor = outer // outer_count
+
+    # Take the known kernel leakage out of the floor, because the main lobe or
+    # first sidelobe of a pilot below 128 REs reaches past the guard.
+    weight = 0
+    if n_eff < tables.LEAK_WIDTHS:
+        weight = leak[n_eff * tables.LEAK_REGIONS + tables.leak_region(peak_bin)]
+    numerator = max((outer << tables.LEAK_SCALE) - weight * values[peak_bin],
+                    outer << (tables.LEAK_SCALE - LEAK_LIMIT))
+    floor = numerator // ((outer_count << tables.LEAK_SCALE) - weight)
 
     # interpolation
     centre = values[peak_bin] - floor

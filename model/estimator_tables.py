@@ -16,7 +16,7 @@ LOG_STEPS = 1024
 VERTEX = 0
 RATIO = 1
 
-SHORT_SPAN_POWER = 0.95
+SPAN_POWER = 0.95
 LEAK_WIDTHS = 128
 LEAK_REGIONS = 8
 LEAK_SCALE = 12
@@ -34,20 +34,13 @@ def class_width(width_class):
     return 64 * width_class + 32
 
 
-def class_span(width_class, taper=TAPER, short=False):
-    """Interpolation span D in bins.
-
-    The short rule takes the widest span whose side bins keep 95 % of the peak
-    power, the long rule half the main-lobe half width.
-    """
-    if short:
-        width = class_width(width_class)
-        span = 1
-        while span < 15 and power_kernel(width, span + 1, taper)[0] >= SHORT_SPAN_POWER:
-            span += 1
-        return span
-    lobe = 2048 if taper == "hann" else 1024
-    return min(15, max(1, (lobe // 2) // class_width(width_class)))
+def class_span(width_class, taper=TAPER):
+    """Interpolation span D in bins, the widest whose side bins keep 95 % of the peak power."""
+    width = class_width(width_class)
+    span = 1
+    while span < 15 and power_kernel(width, span + 1, taper)[0] >= SPAN_POWER:
+        span += 1
+    return span
 
 
 def class_guard(width_class, taper=TAPER):
@@ -59,8 +52,8 @@ def class_guard(width_class, taper=TAPER):
 
 # ---- interpolation curves -------------------------------------------------------
 
-def _samples(width_class, taper, fraction, short=False):
-    span = class_span(width_class, taper, short)
+def _samples(width_class, taper, fraction):
+    span = class_span(width_class, taper)
     width = class_width(width_class)
     centre = power_kernel(width, fraction, taper)
     late = power_kernel(width, span - fraction, taper)
@@ -74,11 +67,11 @@ def _measure(method, span, centre, late, early):
     return span * (late - early) / (2 * (2 * centre - late - early))
 
 
-def _noise_gain(width_class, method, taper, short=False):
+def _noise_gain(width_class, method, taper):
     """Mean fraction error per unit of additive noise on the three bins."""
-    span = class_span(width_class, taper, short)
+    span = class_span(width_class, taper)
     fraction = np.linspace(0.02, 0.48, 47)
-    centre, late, early = _samples(width_class, taper, fraction, short)
+    centre, late, early = _samples(width_class, taper, fraction)
     base = _measure(method, span, centre, late, early)
     slope = np.gradient(base, fraction)
     step = 1e-4
@@ -89,15 +82,15 @@ def _noise_gain(width_class, method, taper, short=False):
     return float(np.mean(np.sqrt(gain)))
 
 
-def class_method(width_class, taper=TAPER, short=False):
+def class_method(width_class, taper=TAPER):
     """Ratio where the side bin sits near a kernel zero, vertex elsewhere."""
-    vertex = _noise_gain(width_class, VERTEX, taper, short)
-    ratio = _noise_gain(width_class, RATIO, taper, short)
+    vertex = _noise_gain(width_class, VERTEX, taper)
+    ratio = _noise_gain(width_class, RATIO, taper)
     return RATIO if ratio < vertex else VERTEX
 
 
-def width_table(taper=TAPER, short=False):
-    return [(class_method(c, taper, short), class_span(c, taper, short), class_guard(c, taper))
+def width_table(taper=TAPER):
+    return [(class_method(c, taper), class_span(c, taper), class_guard(c, taper))
             for c in range(CLASSES)]
 
 
@@ -110,15 +103,15 @@ def log_table():
 
 # ---- interpolation --------------------------------------------------------------
 
-def interp_table(taper=TAPER, short=False):
+def interp_table(taper=TAPER):
     """Fraction (Q.10) for the measure x = i / 256, i = 0..127, per class."""
     table = []
     for width_class in range(CLASSES):
-        method = class_method(width_class, taper, short)
+        method = class_method(width_class, taper)
         fraction = np.linspace(0.0, 0.5, 4097)
-        centre, late, early = _samples(width_class, taper, fraction, short)
+        centre, late, early = _samples(width_class, taper, fraction)
         with np.errstate(invalid="ignore", divide="ignore"):
-            measure = _measure(method, class_span(width_class, taper, short), centre, late, early)
+            measure = _measure(method, class_span(width_class, taper), centre, late, early)
         measure = np.maximum.accumulate(np.nan_to_num(measure))
         for index in range(RATIO_STEPS):
             target = index / 256.0
@@ -154,22 +147,22 @@ def leak_weight(width, peak_bin, taper=TAPER):
     guard = class_guard(min(width >> 6, CLASSES - 1), taper)
     low, high = max(0, peak_bin - guard), min(63, peak_bin + guard)
     floor_bins = np.r_[0:low, high + 1:64]
-    weights = []
-    for fraction in np.linspace(-0.5, 0.5, 33):
-        leak = power_kernel(width, floor_bins - peak_bin - fraction, taper).sum()
-        weights.append(leak / power_kernel(width, fraction, taper)[0])
-    return float(np.mean(weights))
+    fraction = np.linspace(-0.5, 0.5, 33)
+    leak = power_kernel(width, np.subtract.outer(floor_bins - peak_bin, fraction).ravel(), taper)
+    leak = leak.reshape(len(floor_bins), len(fraction)).sum(axis=0)
+    return float(np.mean(leak / power_kernel(width, fraction, taper)))
 
 
 def leak_table(taper=TAPER):
     """Leakage weight in Q.12 at address {N_eff[6:0], region}, widths below 48 taken as 48."""
-    table = []
-    for width in range(LEAK_WIDTHS):
+    rows = {}
+    for width in range(LEAK_LOWEST, LEAK_WIDTHS):
+        row = []
         for region in range(LEAK_REGIONS):
-            peak_bin = 16 if region == 0 else 24 + region
-            weight = leak_weight(max(width, LEAK_LOWEST), peak_bin, taper)
-            table.append(int(math.floor(weight * (1 << LEAK_SCALE) + 0.5)))
-    return table
+            weight = leak_weight(width, 16 if region == 0 else 24 + region, taper)
+            row.append(int(math.floor(weight * (1 << LEAK_SCALE) + 0.5)))
+        rows[width] = row
+    return [value for width in range(LEAK_WIDTHS) for value in rows[max(width, LEAK_LOWEST)]]
 
 
 # ---- file text -----------------------------------------------------------------
@@ -185,4 +178,5 @@ def all_tables(header, taper=TAPER):
         "est_interp.hex": _hex(interp_table(taper), 3, header),
         "est_scallop.hex": _hex(scallop_table(taper), 3, header),
         "est_width.hex": _hex(width, 3, header),
+        "est_leak.hex": _hex(leak_table(taper), 4, header),
     }

@@ -7,7 +7,8 @@ Estimator Arithmetic
 
 The estimator takes the 64 final sums of a closed row, V[k] for bins k = 0 to
 63 of the user's window, together with the row's metadata: the shift sh, the
-period sums sum_an and sum_an2 and the reduced-antenna flag. It finds the
+period sums sum_an and sum_an2, the narrowest pilot width n_min and the
+reduced-antenna flag. It finds the
 peak bin, the noise floor, an interpolated delay, the peak power, the SINR and
 a detection decision. All arithmetic is on unsigned or two's complement
 integers, and the model function ``estimate`` in ``model/estimator.py`` is the
@@ -33,14 +34,14 @@ The values for the current data path are listed below.
    =====  ==============  ======  ===  ===
    Class  N_eff           Method  D    G
    =====  ==============  ======  ===  ===
-   0      0 to 63         vertex  15   24
-   1      64 to 127       vertex  10   24
-   2      128 to 191      vertex  6    21
-   3      192 to 255      vertex  4    15
-   4      256 to 319      vertex  3    12
-   5      320 to 383      vertex  2    10
-   6      384 to 447      vertex  2    9
-   7      448 to 511      vertex  2    8
+   0      0 to 63         vertex  4    24
+   1      64 to 127       vertex  2    24
+   2      128 to 191      vertex  1    21
+   3      192 to 255      vertex  1    15
+   4      256 to 319      vertex  1    12
+   5      320 to 383      vertex  1    10
+   6      384 to 447      vertex  1    9
+   7      448 to 511      vertex  1    8
    8      512 to 575      vertex  1    7
    9      576 to 639      vertex  1    7
    10     640 to 703      vertex  1    6
@@ -55,8 +56,12 @@ The pilots are tapered in ``ref_corr``, so the main lobe of a class spans
 2,048/N_c bins on each side of the peak, where N_c is the class's
 representative width (48, 64c + 32, or 1,024 for class 15). G is 1.5 times
 that half width, rounded up, plus one bin and limited to 24, so the first
-sidelobe stays out of the floor. D is half the main-lobe half width, between
-1 and 15, so that the three interpolation bins stay on the main lobe.
+sidelobe stays out of the floor. D is the widest span from 1 to 15 at which
+the side bins of the class kernel keep at least 95 % of the peak power.
+Neighbouring bins of a zero-filled transform carry strongly correlated noise,
+so a short span loses little signal and keeps the bias small for widths away
+from the class's representative width. In the accuracy study it lowered the
+delay error of every row whose span it changed.
 
 The guard G is taken from the class of the narrowest pilot width of the
 period, c_min = min(n_min >> 6, 15), where n_min travels with the row's
@@ -64,13 +69,36 @@ metadata. A period that mixes widths (72 and 576 REs, for example) then keeps
 the wide main lobe of its narrow symbols out of the floor, while D and the
 tables still follow N_eff.
 
-The noise floor is the mean of the bins outside the guard. With lo =
-max(0, p - G) and hi = min(63, p + G), the inner sum I is the sum of V[lo] to
-V[hi], and
+The noise floor is the mean of the bins outside the guard, less the known
+leakage of the pilot kernel into them. With lo = max(0, p - G) and hi =
+min(63, p + G), the inner sum I is the sum of V[lo] to V[hi], the outer sum is
+O = E - I and the outer count is nO = 64 - (hi - lo + 1), which is at least
+15. A leakage weight W in Q.12 is read from ``est_leak.hex`` (1,024 words of
+13 bits) at address 8 (N_eff mod 128) + r when N_eff < 128, and W is 0
+otherwise. With e = min(p, 63 - p), the region r is 0 for e <= 24 and e - 24
+above. Then
 
-   F = floor((E - I) / (64 - (hi - lo + 1)))
+   F = floor(max(4,096 O - W V[p], 256 O) / (4,096 nO - W))
 
-The divisor is at least 15.
+With W = 0 this is floor(O / nO). The largest weight is 4,874, so the divisor
+stays above 56,000.
+
+W is 4,096 times the kernel power that falls on the floor bins over the kernel
+power in the peak bin, for a single path and a pilot of N_eff REs. The table
+generator takes the peak at bin 16 for r = 0 and at bin 24 + r otherwise,
+averages over fractions from -0.5 to 0.5 bin, and uses 48 REs for every N_eff
+below 48. The floor bins hold the noise n plus the leakage, and V[p] holds n
+plus the peak, so the expression above returns n for that kernel. Below 128
+REs the main lobe or the first sidelobe reaches past the 24-bin guard, and
+without the weight the floor reads high by up to 11 dB (48 REs at 20 dB). The
+lower limit of 256 O keeps F at least about 1/16 of the plain mean when the
+noise in V[p] would drive the difference down.
+
+Because the weight follows N_eff, the leakage of the narrow symbols of a
+period that mixes widths is removed only in part. In the 72, 72, 72 and
+576-RE period of the accuracy study (N_eff = 438, W = 0) the SINR reads 0.4 dB
+low at 20 dB. Pilots narrower than 48 REs get the weight of 48 REs, which
+removes only part of their leakage.
 
 Interpolation
 -------------
@@ -164,7 +192,8 @@ is listed below.
    Operation                        Unit
    ===============================  ==========================================
    N_eff                            34 / 24-bit divider, 11-bit quotient
-   F                                42 / 7-bit divider, 42-bit quotient
+   W V[p]                           13 x 36-bit product
+   F                                54 / 18-bit divider, 36-bit quotient
    x16                              24 / 24-bit divider, 16-bit quotient
    D x abs(Ul - Ue), (b - a) x r    multiplier or shift-and-add
    3,083 d                          one MULT18X18D

@@ -97,6 +97,61 @@ def test_guard_follows_the_narrowest_width():
     assert narrow.floor < wide.floor
 
 
+def _plain_floor(row, peak_bin, guard):
+    low, high = max(0, peak_bin - guard), min(63, peak_bin + guard)
+    return int(row.sum() - row[low:high + 1].sum()) // (64 - (high - low + 1))
+
+
+@pytest.mark.parametrize("width", [48, 64, 72, 96, 120])
+@pytest.mark.parametrize("delay", [9.0, 16.3, 23.7, 30.5, 45.2])
+def test_narrow_floor_leak_is_removed(width, delay):
+    # peak over floor as at 20 dB combined SINR; the lobe reaches past the 24-bin guard
+    floor = 1 << 20
+    row = _profile(delay, width, floor * width * 25 / 3, floor)
+    result = estimator.estimate(row, 0, 8 * width, 8 * width * width, n_min=width)
+    plain = _plain_floor(row, result.peak_bin, 24)
+    assert abs(result.floor - floor) < max(0.3 * abs(plain - floor), 0.02 * floor)
+    if width >= 72:
+        assert abs(result.floor / floor - 1) < 0.1
+
+
+def test_wide_floor_is_the_plain_mean():
+    rng = np.random.default_rng(7)
+    for width in (128, 300, 1024):
+        row = _profile(rng.uniform(8, 56), width, 1 << 33, 1 << 20) + rng.integers(0, 1 << 18, 64)
+        result = estimator.estimate(row, 0, 8 * width, 8 * width * width, n_min=width)
+        guard = estimator.kernel_tables()[2][min(width >> 6, 15)][2]
+        assert result.floor == _plain_floor(row, result.peak_bin, guard)
+
+
+def test_sinr_of_clean_narrow_profile():
+    width, antennas = 72, 8
+    row = _profile(16.4, width, antennas * width * width, antennas * width * TAPER_LOSS)
+    result = estimator.estimate(row, 0, antennas * width, antennas * width * width, n_min=width)
+    assert abs(result.sinr / 256 - 10 * math.log10(8)) < 0.3
+
+
+def test_narrow_noise_only_row_is_rarely_detected():
+    # 48 REs, eight antennas and four symbols: neighbouring bins are correlated
+    rng = np.random.default_rng(5)
+    width = 48
+    taps = np.sin(np.pi * (np.arange(width) + 0.5) / width) ** 2
+    hits = 0
+    for _ in range(200):
+        noise = rng.standard_normal((32, width)) + 1j * rng.standard_normal((32, width))
+        power = np.abs(np.fft.ifft(noise * taps, 1024, axis=1)[:, :64]) ** 2
+        row = np.round(power.sum(axis=0) * (1 << 24)).astype(np.int64)
+        hits += estimator.estimate(row, 0, 32 * width, 32 * width * width, n_min=width).detected
+    assert hits <= 4
+
+
+def test_delay_near_the_window_start():
+    # the span of 2 bins lets a 96-RE peak at bin 3 be interpolated
+    row = _profile(3.3, 96, 1 << 30, 1 << 16)
+    result = estimator.estimate(row, 0, 8 * 96, 8 * 96 * 96, n_min=96)
+    assert abs(result.delay / 1024 - 3.3) < 0.03
+
+
 def test_empty_period():
     result = estimator.estimate(np.zeros(64, dtype=np.int64), 3, 0, 0)
     assert result.sinr == estimator.SINR_NONE

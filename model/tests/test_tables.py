@@ -7,7 +7,7 @@ import os
 import numpy as np
 import pytest
 
-from model import gen_tables
+from model import estimator_tables, gen_tables
 from model.fixed import to_signed
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -50,3 +50,19 @@ def test_hex_round_trip():
     values = to_signed([int(line, 16) for line in lines], 18)
     assert len(lines) == 1024
     assert np.array_equal(values, gen_tables.fft_table()[1])
+
+
+def test_width_table_spans():
+    spans = [span for _, span, _ in estimator_tables.width_table()]
+    assert spans == [4, 2] + [1] * 14
+
+
+def test_leak_table_values():
+    leak = estimator_tables.leak_table()
+    assert len(leak) == 1024 and max(leak) < (1 << 13)
+    assert leak[:48 * 8] == leak[48 * 8:49 * 8] * 48
+    region0 = [leak[8 * width] for width in range(48, 128)]
+    assert all(a >= b for a, b in zip(region0, region0[1:]))
+    assert abs(leak[72 * 8] - 4096 * estimator_tables.leak_weight(72, 16)) <= 0.5
+    assert estimator_tables.leak_region(24) == 0 and estimator_tables.leak_region(39) == 0
+    assert estimator_tables.leak_region(31) == 7 and estimator_tables.leak_region(25) == 1
