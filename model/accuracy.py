@@ -16,7 +16,7 @@ from model import power
 from model.estimator import estimate
 from model.fft1024 import fft1024
 from model.profile_acc import FULL, RowUpdate, apply_rows, new_store
-from model.estimator_tables import CLASSES, class_guard
+from model.estimator_tables import CLASSES, LEAK_WIDTHS, class_guard, leak_weights
 from model.kernel import TAPER, taper_weights
 from model.ref_corr import phase_sequence, ref_corr
 from model.window_map import shift_rule
@@ -226,6 +226,18 @@ def floor_looks(widths, guard, peak_bin=16, taper=TAPER):
     return looks
 
 
+def leak_residual(width, sinr_db, peak_bin=16):
+    """Spread of the leakage weight over the fraction, and the floor error it leaves, in floors."""
+    if width >= LEAK_WIDTHS:
+        return 0.0, 0.0
+    guard = class_guard(min(width >> 6, CLASSES - 1))
+    count = 64 - (min(63, peak_bin + guard) - max(0, peak_bin - guard) + 1)
+    weights = leak_weights(width, peak_bin)
+    peak = width * 10 ** (sinr_db / 10) / ANTENNAS * 2 / 3
+    spread = float(np.max(np.abs(weights - weights.mean())))
+    return spread / weights.mean(), spread * peak / (count - weights.mean())
+
+
 # ---- capture stamp error ------------------------------------------------------------------
 
 def stamp_table():
@@ -397,6 +409,10 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
                 else:
                     causes.append("noise, floor from %.0f independent looks (%.2f dB RMS alone)" %
                                   (looks, 10 / np.log(10) / np.sqrt(looks)))
+                spread, error = leak_residual(min(widths), sinr_db)
+                if error >= 0.25:
+                    causes.append("leakage weight varies by %.0f %% with the fraction and moves "
+                                  "the floor by up to %.2f times itself" % (100 * spread, error))
             add("| %s | %d | %s | %.3f | %.2f | %s |" %
                 (scenario.name, sinr_db, verdict, delay, sinr, ", ".join(causes)))
     else:

@@ -142,15 +142,18 @@ def leak_region(peak_bin):
     return 0 if edge <= 24 else edge - 24
 
 
-def leak_weight(width, peak_bin, taper=TAPER):
-    """Kernel power in the floor bins over the kernel power in the peak bin, mean over the fraction."""
+def leak_weights(width, peak_bin, taper=TAPER, fraction=np.linspace(-0.5, 0.5, 33)):
+    """Kernel power in the floor bins over the kernel power in the peak bin, per fraction."""
     guard = class_guard(min(width >> 6, CLASSES - 1), taper)
     low, high = max(0, peak_bin - guard), min(63, peak_bin + guard)
     floor_bins = np.r_[0:low, high + 1:64]
-    fraction = np.linspace(-0.5, 0.5, 33)
     leak = power_kernel(width, np.subtract.outer(floor_bins - peak_bin, fraction).ravel(), taper)
     leak = leak.reshape(len(floor_bins), len(fraction)).sum(axis=0)
-    return float(np.mean(leak / power_kernel(width, fraction, taper)))
+    return leak / power_kernel(width, fraction, taper)
+
+
+def leak_weight(width, peak_bin, taper=TAPER):
+    return float(np.mean(leak_weights(width, peak_bin, taper)))
 
 
 def leak_table(taper=TAPER):
