@@ -59,9 +59,10 @@ that half width, rounded up, plus one bin and limited to 24, so the first
 sidelobe stays out of the floor. D is the widest span from 1 to 15 at which
 the side bins of the class kernel keep at least 95 % of the peak power.
 Neighbouring bins of a zero-filled transform carry strongly correlated noise,
-so a short span loses little signal and keeps the bias small for widths away
-from the class's representative width. In the accuracy study it lowered the
-delay error of every row whose span it changed.
+and a short span keeps the three bins where the kernel is close to a parabola,
+which also keeps the bias small for widths away from the class's
+representative width. In the accuracy study the short span lowered the delay
+error of every row whose span it changed.
 
 The guard G is taken from the class of the narrowest pilot width of the
 period, c_min = min(n_min >> 6, 15), where n_min travels with the row's
