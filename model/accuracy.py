@@ -337,7 +337,9 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
     add("Two design choices were taken from this study. The pilot taper in ref_corr keeps the "
         "sidelobes of a user and of its neighbours out of the noise floor, and the noise-floor "
         "guard follows the narrowest pilot width of the period instead of N_eff. The SINR RMS "
-        "error and bias (dB) without and with each choice are listed below.")
+        "error and bias (dB) without and with each choice are listed below. The later floor "
+        "leakage weight and short interpolation span have their own run record, Floor Leakage "
+        "and Interpolation Span.")
     add("")
     add("| SINR (dB) | Untapered | Tapered | Guard from N_eff | Guard from narrowest N |")
     add("|---:|---:|---:|---:|---:|")
