@@ -1,6 +1,6 @@
 # Accuracy study
 
-The bit-exact model was run on synthetic pilots by `make accuracy` at commit 1905c4c, on 15 worker processes in 56 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
+The bit-exact model was run on synthetic pilots by `make accuracy` at commit 7b60d61, on 15 worker processes in 59 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
 
 The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the scenario's widths and ports at the combined SINR of the row. The received pilot is not tapered, so this is the physical limit. The taper is applied in the receiver, and a peak search on the tapered profile cannot do better than 1.53 times that bound (the ratio sqrt(sum w^2 n^2 sum n^2) / sum w n^2 of the taper weights w about the pilot centre). That figure is listed as the tapered bound.
 
@@ -205,7 +205,7 @@ The errors of scenario `n96-4` are listed below, over 128 periods per point.
 
 ## Before and after
 
-Two design choices were taken from this study. The pilot taper in ref_corr keeps the sidelobes of a user and of its neighbours out of the noise floor, and the noise-floor guard follows the narrowest pilot width of the period instead of N_eff. The SINR RMS error and bias (dB) without and with each choice are listed below.
+Two design choices were taken from this study. The pilot taper in ref_corr keeps the sidelobes of a user and of its neighbours out of the noise floor, and the noise-floor guard follows the narrowest pilot width of the period instead of N_eff. The SINR RMS error and bias (dB) without and with each choice are listed below. The later floor leakage weight and short interpolation span have their own run record, Floor Leakage and Interpolation Span.
 
 | SINR (dB) | Untapered | Tapered | Guard from N_eff | Guard from narrowest N |
 |---:|---:|---:|---:|---:|

@@ -38,13 +38,13 @@ Each change was first run alone at 1dc55e7 as a switch of the study. The floor
 change moved no row with N_eff of 128 or more. The span change lowered the
 delay error of every row whose span it changed, raised no delay error and
 moved no SINR figure by more than 0.02 dB (mixed widths at 20 dB, 0.64 to
-0.62 dB). Both were adopted at ed44ba1, and the record in this folder was run
-at 1905c4c with figures identical to the two switches together.
+0.62 dB). Both were adopted at ed44ba1, and the study run after that gave
+figures identical to the two switches together.
 
 ## 3 Before and After
 
 The SINR RMS error and bias (dB) of the narrow rows at the points the floor
-change was made for are listed below, before (1dc55e7) and after (1905c4c).
+change was made for are listed below, before (1dc55e7) and after (ed44ba1).
 
 | Row | SINR (dB) | Before | After |
 |---|---:|---:|---:|
