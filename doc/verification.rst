@@ -245,7 +245,7 @@ support yet, and is listed by the runner without being run.
    ``link_rejoin_2us``       CI      ready   right link 2 us behind dropped for 300 us: reports of the
                                              left half alone flagged reduced, then rejoined
    ``link_rejoin_0us``       full    ready   the same with the right link level with the left
-   ``link_rejoin_4us``       full    ready   the same at the 4 us skew limit
+   ``link_rejoin_limit``     full    ready   the same 3.9 us behind, just inside the 4 us skew limit
    ``link_drop_rejoin``      CI      open    both links dropped, first link back admitted against the
                                              schedule
    ``domain_resets``         CI      open    each domain reset alone in mid-traffic, access in the
@@ -294,22 +294,22 @@ of the flow, and have no top-level case.
 
 .. table:: Review findings and their tests
 
-   =======  ==========================================  ========
-   Finding  Test                                        Status
-   =======  ==========================================  ========
-   R1       ``comb_n_below``                            ready
-   R2       ``sparse_release``                          ready
-   R3       ``ta_confirm``                              ready
-   R4       ``drift_skew``                              ready
-   R5       ``comb_n_below`` (pilot width changes)      ready
-   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,   ready, open
-            ``link_rejoin_4us``, ``link_drop_rejoin``
-   R7       ``map_rewrite``                             ready
-   R8       ``crc_null``, ``missing_symbols``           ready
-   R9       ``link_clock_stop``, ``domain_resets``      ready, open
-   R10      ``quiet_resets``, ``domain_resets``         ready, open
-   R11      ``full_scale_ci``, ``full_scale_16``        ready
-   =======  ==========================================  ========
+   =======  ==============================================  ========
+   Finding  Test                                            Status
+   =======  ==============================================  ========
+   R1       ``comb_n_below``                                ready
+   R2       ``sparse_release``                              ready
+   R3       ``ta_confirm``                                  ready
+   R4       ``drift_skew``                                  ready
+   R5       ``comb_n_below`` (pilot width changes)          ready
+   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,       ready, open
+            ``link_rejoin_limit``, ``link_drop_rejoin``
+   R7       ``map_rewrite``                                 ready
+   R8       ``crc_null``, ``missing_symbols``               ready
+   R9       ``link_clock_stop``, ``domain_resets``          ready, open
+   R10      ``quiet_resets``, ``domain_resets``             ready, open
+   R11      ``full_scale_ci``, ``full_scale_16``            ready
+   =======  ==============================================  ========
 
 ****************
 7 Running
@@ -324,8 +324,16 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
    ==============  ===========================================================================
    ``test-tb``     generator tests, primitive models, CI cases in parallel, Icarus run
    ``tb-full``     cases marked full (outside CI)
+   ``tb-netlist``  ``link_clock_stop`` and ``short_stalls`` on the synthesized netlist (outside CI)
    ``coverage``    CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)
    ==============  ===========================================================================
+
+The netlist run reads the flow's synthesis result, writes it as Verilog and
+simulates it with the yosys ECP5 cell library (LUT4, TRELLIS_FF, CCU2C,
+DP16KD and the distributed RAM) and the primitive models of section 2.3,
+including MULT18X18D in its unregistered form. The testbench then starts
+watching the transmit pins at once and refuses forced resets, because the
+netlist has no reset nets by name.
 
 The runner prints one line per case and closes with the counts of passed,
 failed and skipped cases. Open cases and known misses count as skipped and
