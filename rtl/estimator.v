@@ -72,6 +72,20 @@ module estimator #(
     end
 
     // =========================================================================
+    // Stage hand-over
+    // =========================================================================
+
+    reg [1:0]  busy, ready, dispatched;
+    wire [1:0] release_half;
+    reg        prep_busy, prep_done;
+    reg        scan_busy, scan_done;
+    reg        floor_busy, floor_done;
+    reg        report_busy;
+    wire       scan_take   = prep_busy && prep_done && !scan_busy;
+    wire       floor_take  = scan_busy && scan_done && !floor_busy;
+    wire       report_take = floor_busy && floor_done && !report_busy;
+
+    // =========================================================================
     // Staging halves
     // =========================================================================
 
@@ -162,9 +176,7 @@ module estimator #(
     // =========================================================================
 
     reg [31:0] closed;
-    reg [1:0]  busy, ready, dispatched;
     reg [1:0]  filled_1, filled_2;
-    wire [1:0] release_half;
 
     wire [15:0] fill_closed = fill_half ? closed[31:16] : closed[15:0];
 
@@ -243,8 +255,6 @@ module estimator #(
     wire [84:0]  dispatch_first = first_mem[{dispatch_half, dispatch_row}];
     wire [163:0] dispatch_meta  = meta_mem[{dispatch_half, dispatch_row}];
 
-    reg        prep_busy;
-
     always @(posedge clk) begin
         dispatch_take <= 1'b0;
         if (rst) begin
@@ -293,7 +303,6 @@ module estimator #(
     reg [84:0]  prep_first;
     reg [3:0]   prep_phase;
     reg         prep_start;
-    reg         prep_done;
 
     wire [152:0] prep_data       = prep_meta[163:11];
     wire [8:0]  meta_user        = prep_data[152:144];
@@ -435,8 +444,7 @@ module estimator #(
     // Scan: inner sum and the two side bins
     // =========================================================================
 
-    reg              scan_busy, scan_done, scan_running;
-    wire             scan_take = prep_busy && prep_done && !scan_busy;
+    reg              scan_running;
     reg [CARRY-1:0]  scan_carry;
     reg              scan_half;
     reg [3:0]        scan_row;
@@ -533,8 +541,7 @@ module estimator #(
     // Floor and interpolation operands
     // =========================================================================
 
-    reg              floor_busy, floor_done, floor_start;
-    wire             floor_take = scan_busy && scan_done && !floor_busy;
+    reg              floor_start;
     reg [CARRY-1:0]  floor_carry;
     reg [41:0]       floor_outer_sum;
     reg [5:0]        floor_count;
@@ -662,8 +669,7 @@ module estimator #(
         $readmemh(SCALLOP_FILE, scallop_table);
     end
 
-    reg              report_busy, report_divide;
-    wire             report_take = floor_busy && floor_done && !report_busy;
+    reg              report_divide;
     reg [CARRY-1:0]  report_carry;
     reg [35:0]       report_floor, report_centre;
     reg              report_sign;
