@@ -18,10 +18,12 @@ lint-est:
 
 # ---- unit test -------------------------------------------------------------
 $(EST_BUILD)/pair/tb_est: $(EST_RTL) tb/unit/est/tb_est_pair.v tb/unit/est/tb_est.cpp
+	mkdir -p $(EST_BUILD)/pair
 	verilator --cc --exe --build -j 4 -O2 -Irtl --top-module tb_est_pair \
 	    -Mdir $(EST_BUILD)/pair -o tb_est tb/unit/est/tb_est_pair.v tb/unit/est/tb_est.cpp
 
 test-est: lint-est $(EST_BUILD)/pair/tb_est $(EST_TABLES)
+	mkdir -p $(EST_BUILD)/check
 	$(PYTHON) tb/unit/est/check_est.py --binary $(EST_BUILD)/pair/tb_est --work $(EST_BUILD)/check
 
 # ---- out-of-context timing -------------------------------------------------
@@ -43,6 +45,7 @@ $(EST_OOC)/ta_loop.json: rtl/ta_loop.v
 
 .SECONDEXPANSION:
 $(EST_OOC)/%.log: $$(EST_OOC)/$$(firstword $$(subst -, ,$$*)).json
+	mkdir -p $(EST_OOC)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 \
 	    --placer static --seed $(lastword $(subst -, ,$*)) --json $< \
 	    --report $(EST_OOC)/$*.json --log $@.part > /dev/null
