@@ -5,7 +5,7 @@
 EST_BUILD := $(BUILD)/est
 EST_RTL   := rtl/estimator_divider.v rtl/estimator_log2.v rtl/estimator.v rtl/ta_loop.v
 EST_TABLES := rtl/tables/est_log2.hex rtl/tables/est_interp.hex rtl/tables/est_scallop.hex \
-              rtl/tables/est_width.hex
+              rtl/tables/est_width.hex rtl/tables/est_leak.hex
 
 TEST_TARGETS += test-est
 
@@ -25,6 +25,33 @@ $(EST_BUILD)/pair/tb_est: $(EST_RTL) tb/unit/est/tb_est_pair.v tb/unit/est/tb_es
 test-est: lint-est $(EST_BUILD)/pair/tb_est $(EST_TABLES)
 	mkdir -p $(EST_BUILD)/check
 	$(PYTHON) tb/unit/est/check_est.py --binary $(EST_BUILD)/pair/tb_est --work $(EST_BUILD)/check
+
+# ---- planted faults (outside CI) -------------------------------------------
+# Each copy of the estimator carries one fault in the leakage floor, and the
+# unit test must run to its end and fail on every copy.
+EST_FAULTS        := region width product clamp divisor
+EST_FAULT_region  := s/(peak_edge > 6'd24)/(peak_edge > 6'd25)/
+EST_FAULT_width   := s/prep_n_eff\[10:7\] != 4'd0/prep_n_eff[10:8] != 3'd0/
+EST_FAULT_product := s/{scan_product\[31:0\], 17'd0}/{scan_product[32:0], 16'd0}/
+EST_FAULT_clamp   := s/floor_difference\[54\] || //
+EST_FAULT_divisor := s/ - {5'd0, scan_weight}//
+
+.PHONY: est-planted
+est-planted: $(foreach fault,$(EST_FAULTS),$(EST_BUILD)/planted/$(fault)/check.log)
+
+$(EST_BUILD)/planted/%/check.log: $(EST_RTL) $(EST_TABLES) tb/unit/est/tb_est_pair.v tb/unit/est/tb_est.cpp \
+                                  tb/unit/est/check_est.py
+	mkdir -p $(EST_BUILD)/planted/$*
+	sed -e "$(EST_FAULT_$*)" rtl/estimator.v > $(EST_BUILD)/planted/$*/estimator.v
+	! cmp -s rtl/estimator.v $(EST_BUILD)/planted/$*/estimator.v
+	verilator --cc --exe --build -j 4 -O2 -I$(EST_BUILD)/planted/$* -Irtl --top-module tb_est_pair \
+	    -Mdir $(EST_BUILD)/planted/$*/obj -o tb_est tb/unit/est/tb_est_pair.v tb/unit/est/tb_est.cpp \
+	    > $(EST_BUILD)/planted/$*/build.log
+	! $(PYTHON) tb/unit/est/check_est.py --binary $(EST_BUILD)/planted/$*/obj/tb_est \
+	    --work $(EST_BUILD)/planted/$*/check > $@.part
+	grep -q "^test-est: FAIL$$" $@.part
+	grep -m 2 "FAIL estimate" $@.part
+	mv $@.part $@
 
 # ---- out-of-context timing -------------------------------------------------
 # One target per seed, so make -j3 ooc-est places them side by side. A seed

@@ -8,7 +8,8 @@ module estimator #(
     parameter LOG_FILE     = "rtl/tables/est_log2.hex",
     parameter INTERP_FILE  = "rtl/tables/est_interp.hex",
     parameter SCALLOP_FILE = "rtl/tables/est_scallop.hex",
-    parameter WIDTH_FILE   = "rtl/tables/est_width.hex"
+    parameter WIDTH_FILE   = "rtl/tables/est_width.hex",
+    parameter LEAK_FILE    = "rtl/tables/est_leak.hex"
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -289,7 +290,7 @@ module estimator #(
     end
 
     // =========================================================================
-    // Preparation: N_eff, mean latency, width class and scan range
+    // Preparation: N_eff, mean latency, width class, scan range, leakage
     // =========================================================================
 
     reg [9:0] width_table [0:15];
@@ -358,6 +359,8 @@ module estimator #(
     reg [5:0]  prep_low, prep_high, prep_outer;
     reg [4:0]  prep_scan_low, prep_scan_high;
     reg        prep_interp;
+    reg [2:0]  prep_region;
+    reg [12:0] prep_weight;
 
     wire [3:0] guard_class = meta_n_min_class[4] ? 4'd15 : meta_n_min_class[3:0];
     // The guard is taken from one class word, span and method from the other
@@ -371,6 +374,21 @@ module estimator #(
     wire [5:0] reach_low   = prep_peak_bin - {1'b0, reach};
     wire [5:0] reach_high  = prep_peak_bin + {1'b0, reach};
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // Leakage weight at {N_eff[6:0], region}
+    reg [12:0] leak_table [0:1023];
+
+    initial
+        $readmemh(LEAK_FILE, leak_table);
+
+    reg [12:0] leak_q, leak_q_reg;
+    wire [5:0] peak_edge = prep_peak_bin[5] ? ~prep_peak_bin : prep_peak_bin;
+
+    always @(posedge clk) begin
+        prep_region <= (peak_edge > 6'd24) ? peak_edge[2:0] : 3'd0;
+        leak_q      <= leak_table[{prep_n_eff[6:0], prep_region}];
+        leak_q_reg  <= leak_q;
+    end
 
     always @(posedge clk) begin
         prep_start <= 1'b0;
@@ -411,6 +429,7 @@ module estimator #(
                     prep_phase  <= 4'd2;
                 end
                 4'd2: begin
+                    prep_weight    <= (prep_n_eff[10:7] != 4'd0) ? 13'd0 : leak_q_reg;
                     prep_low       <= (peak_wide < {2'd0, prep_guard}) ? 6'd0 : prep_peak_bin - {1'b0, prep_guard};
                     prep_high      <= (peak_wide + {2'd0, prep_guard} > 7'd63) ? 6'd63 : prep_peak_bin + {1'b0, prep_guard};
                     prep_scan_low  <= (peak_wide < {2'd0, reach}) ? 5'd0 : reach_low[5:1];
@@ -441,7 +460,7 @@ module estimator #(
                                    prep_span, prep_method, prep_interp};
 
     // =========================================================================
-    // Scan: inner sum and the two side bins
+    // Scan: inner sum, the two side bins and the leakage product
     // =========================================================================
 
     reg              scan_running;
@@ -467,6 +486,15 @@ module estimator #(
 
     wire [5:0] carry_peak_bin = prep_carry[C_PEAK_BIN +: 6];
     wire [3:0] carry_span     = prep_carry[C_SPAN +: 4];
+
+    reg [50:0]        leak_rest;
+    reg [1:0]         leak_feed;
+    reg               leak_1, leak_2;
+    reg signed [17:0] leak_piece, leak_factor;
+    reg signed [35:0] leak_part;
+    reg [48:0]        scan_product;
+    reg [12:0]        scan_weight;
+    wire              leak_busy = (leak_feed != 2'd0) || leak_1 || leak_2;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -505,7 +533,7 @@ module estimator #(
                 scan_pair    <= scan_pair + 5'd1;
                 if (scan_pair == scan_last)
                     scan_running <= 1'b0;
-            end else if (scan_busy && !scan_done && !issue_1 && !issue_2 && !issue_3 && !issue_4)
+            end else if (scan_busy && !scan_done && !issue_1 && !issue_2 && !issue_3 && !issue_4 && !leak_busy)
                 scan_done <= 1'b1;
             else if (scan_done && floor_take) begin
                 scan_busy <= 1'b0;
@@ -537,26 +565,60 @@ module estimator #(
             scan_late <= odd_3;
     end
 
+    // W V[p] on one multiplier, a 17-bit piece of V[p] per cycle, top first
+    always @(posedge clk) begin
+        if (rst) begin
+            leak_feed <= 2'd0;
+            leak_1    <= 1'b0;
+            leak_2    <= 1'b0;
+        end else begin
+            leak_1 <= leak_feed != 2'd0;
+            leak_2 <= leak_1;
+            if (scan_take)
+                leak_feed <= 2'd3;
+            else if (leak_feed != 2'd0)
+                leak_feed <= leak_feed - 2'd1;
+        end
+
+        if (scan_take) begin
+            leak_rest    <= {15'd0, prep_peak_value};
+            leak_factor  <= {5'd0, prep_weight};
+            scan_weight  <= prep_weight;
+            scan_product <= 49'd0;
+        end else begin
+            leak_rest <= {leak_rest[33:0], 17'd0};
+            if (leak_2)
+                scan_product <= {scan_product[31:0], 17'd0} + {13'd0, leak_part};
+        end
+
+        leak_piece <= {1'b0, leak_rest[50:34]};
+        leak_part  <= leak_piece * leak_factor;
+    end
+
     // =========================================================================
     // Floor and interpolation operands
     // =========================================================================
 
     reg              floor_start;
+    reg [1:0]        floor_lead;
     reg [CARRY-1:0]  floor_carry;
     reg [41:0]       floor_outer_sum;
-    reg [5:0]        floor_count;
+    reg [48:0]       floor_product;
+    reg [54:0]       floor_difference;
+    reg [53:0]       floor_numerator;
+    reg [17:0]       floor_divisor;
     reg [35:0]       floor_early, floor_late;
     reg [4:0]        floor_step;
 
     wire        floor_divided;
     wire [35:0] floor_quotient;
 
-    estimator_divider #(.DIVIDEND(42), .DIVISOR(6), .QUOTIENT(36), .STEPS(2)) u_floor_divider (
+    estimator_divider #(.DIVIDEND(54), .DIVISOR(18), .QUOTIENT(36), .STEPS(2)) u_floor_divider (
         .clk      (clk),
         .rst      (rst),
         .start    (floor_start),
-        .dividend (floor_outer_sum),
-        .divisor  (floor_count),
+        .dividend (floor_numerator),
+        .divisor  (floor_divisor),
         .done     (floor_divided),
         .quotient (floor_quotient)
     );
@@ -583,20 +645,23 @@ module estimator #(
     integer position;
 
     always @(posedge clk) begin
-        floor_start <= 1'b0;
+        floor_lead  <= {floor_lead[0], floor_take};
+        floor_start <= floor_lead[1];
         if (rst) begin
-            floor_busy <= 1'b0;
-            floor_done <= 1'b0;
-            floor_step <= 5'd0;
+            floor_busy  <= 1'b0;
+            floor_done  <= 1'b0;
+            floor_step  <= 5'd0;
+            floor_lead  <= 2'b00;
+            floor_start <= 1'b0;
         end else if (floor_take) begin
             floor_busy      <= 1'b1;
             floor_done      <= 1'b0;
             floor_carry     <= scan_carry;
             floor_outer_sum <= scan_sum - scan_inner;
-            floor_count     <= scan_outer;
+            floor_product   <= scan_product;
+            floor_divisor   <= {scan_outer, 12'd0} - {5'd0, scan_weight};
             floor_early     <= scan_early;
             floor_late      <= scan_late;
-            floor_start     <= 1'b1;
             floor_step      <= 5'd0;
         end else if (floor_busy && !floor_done) begin
             if (floor_step == 5'd0) begin
@@ -611,6 +676,13 @@ module estimator #(
                 floor_done <= 1'b1;
         end else if (floor_done && report_take)
             floor_busy <= 1'b0;
+    end
+
+    // Numerator max(4096 O - W V[p], 256 O), two cycles ahead of the divider
+    always @(posedge clk) begin
+        floor_difference <= {1'b0, floor_outer_sum, 12'd0} - {6'd0, floor_product};
+        floor_numerator  <= (floor_difference[54] || floor_difference[53:0] < {4'd0, floor_outer_sum, 8'd0}) ?
+                            {4'd0, floor_outer_sum, 8'd0} : floor_difference[53:0];
     end
 
     // The operands run free behind the floor value and settle ten cycles

@@ -13,8 +13,9 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
+from model import estimator_tables as tables  # noqa: E402
 from model import ta_loop  # noqa: E402
-from model.estimator import estimate  # noqa: E402
+from model.estimator import estimate, kernel_tables  # noqa: E402
 from model.kernel import TAPER, power_kernel  # noqa: E402
 from model.report import LAYOUT, make_report, pack, unpack  # noqa: E402
 from model.window_map import RowMeta  # noqa: E402
@@ -22,12 +23,38 @@ from model.window_map import RowMeta  # noqa: E402
 FULL = (1 << 36) - 1
 WINDOW_ORDER = [int("{:04b}".format(w)[::-1], 2) for w in range(16)]
 START = 600             # reset and the loop's clearing sweep
-BATCH_BUDGET = 2048     # cycles from a batch end to its last estimate
+BATCH_BUDGET = 1024     # cycles from a batch end to its last estimate
 NO_LOOP = ta_loop.LoopOutput(False, False, False, 0, 0, 0)
 
 
 def bitrev(value, bits):
     return int("{:0{}b}".format(value, bits)[::-1], 2)
+
+
+def floor_terms(values, meta):
+    """N_eff, leakage region, weight W, outer sum and the floor branch of a row.
+
+    Branch: plain (W = 0), leak (4096 O - W V[p] is taken), limited (the
+    difference is at least 0 but below 256 O) or negative.
+    """
+    _, _, width, leak = kernel_tables()
+    n_eff = meta.sum_an2 // meta.sum_an if meta.sum_an else 0
+    guard = width[min(meta.n_min >> 6, tables.CLASSES - 1)][2]
+    peak = max(range(64), key=lambda k: (values[k], -k))
+    low, high = max(0, peak - guard), min(63, peak + guard)
+    outer = sum(values) - sum(values[low:high + 1])
+    region = tables.leak_region(peak)
+    weight = leak[n_eff * tables.LEAK_REGIONS + region] if n_eff < tables.LEAK_WIDTHS else 0
+    difference = (outer << tables.LEAK_SCALE) - weight * values[peak]
+    if weight == 0:
+        branch = "plain"
+    elif difference < 0:
+        branch = "negative"
+    elif difference < outer << 8:
+        branch = "limited"
+    else:
+        branch = "leak"
+    return n_eff, region, weight, outer, branch
 
 
 # ---- row contents ------------------------------------------------------------------
@@ -141,6 +168,7 @@ class Scenario:
         self.states = ta_loop.new_states()
         self.cycle = START
         self.batches = 0
+        self.floors = []            # floor_terms of every estimated row
 
     def event(self, cycle, text, order=1):
         self.events.append((cycle, order, text))
@@ -191,6 +219,7 @@ class Scenario:
             if row not in rows:
                 continue
             values, meta, target = rows[row]
+            self.floors.append(floor_terms(values, meta))
             result = estimate(values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
                               n_min=meta.n_min)
             self.expect_est.append((self.batches, pack(make_report(meta, result, NO_LOOP)).hex(),
@@ -264,7 +293,94 @@ def random_rows(scenario, count, shapes=SHAPES, styles=STYLES):
     return rows
 
 
-def build(seed, planted=False):
+def peak_in_region(rng, region):
+    """A peak bin of the given leakage region, on either side of the window centre."""
+    edge = int(rng.integers(0, 25)) if region == 0 else 24 + region
+    return edge if rng.random() < 0.5 else 63 - edge
+
+
+def leak_values(rng, shape, width, peak, meta):
+    """Row for the leakage floor: a kernel, a lone peak, or flat bins with a peak
+    sized so that 4096 O - W V[p] lands just under 256 O (limited) or well above it."""
+    if shape == "kernel":
+        floor = 2.0 ** rng.uniform(10, 26)
+        return kernel_row(rng, width, peak + rng.uniform(-0.3, 0.3),
+                          floor * 10 ** rng.uniform(1.0, 3.0) * 64, floor)
+    if shape == "spike":
+        values = [int(v) for v in rng.integers(0, 1 << 12, 64)]
+        values[peak] = FULL if rng.random() < 0.5 else int(rng.integers(1 << 34, FULL))
+        return values
+    level = int(rng.integers(1 << 8, 1 << 14))
+    values = [level] * 64
+    values[peak] = level + 1
+    _, _, weight, outer, _ = floor_terms(values, meta)
+    factor = 3968 if shape == "limited" else 2000
+    values[peak] = min(FULL, max(level + 1, factor * outer // max(weight, 1)))
+    return values
+
+
+def leak_rows(scenario, cases):
+    """One row per (symbols, region, shape), in row order."""
+    rng = scenario.rng
+    rows = {}
+    users = rng.choice(512, len(cases), replace=False)
+    for row, (symbols, region, shape) in enumerate(cases):
+        meta = make_meta(rng, int(users[row]), symbols)
+        width = min((n for _, n in symbols), default=48)
+        peak = peak_in_region(rng, region)
+        rows[row] = (leak_values(rng, shape, width, peak, meta), meta, int(rng.integers(0, 64)))
+    return rows
+
+
+def narrow_batches(scenario):
+    """Pilots below 128 REs in every leakage region and branch, and W = 0 rows beside them."""
+    rng = scenario.rng
+    regions = list(range(tables.LEAK_REGIONS))
+
+    def single(width):
+        return [(8 if rng.random() < 0.8 else 4, width)] * int(rng.integers(1, 17))
+
+    widths = [12, 30, 47, 48, 64, 72, 96, 127, 1, 5, 50, 80, 100, 110, 120, 126]
+    scenario.batch(leak_rows(scenario, [(single(n), region, "kernel")
+                                        for n, region in zip(widths, regions * 2)]))
+    scenario.batch(leak_rows(scenario, [(single(int(rng.integers(1, 128))), region, shape)
+                                        for shape in ("spike", "limited") for region in regions]))
+    wide = [128, 129, 160, 255, 256, 640, 1000, 1024]
+    scenario.batch(leak_rows(scenario, [(single(int(rng.integers(1, 128))), region, "leak")
+                                        for region in regions]
+                             + [(single(n), region, ["kernel", "spike"][region % 2])
+                                for n, region in zip(wide, regions)]))
+
+    # mixed widths, empty periods and the 127/128 boundary
+    cases = [([(8, 40), (4, 100), (8, 100)], 0, "kernel"), ([(8, 24), (8, 600)], 3, "kernel"),
+             ([(4, 60), (8, 90)], 7, "limited"), ([(8, 100), (8, 140)], 5, "leak"),
+             ([], 0, "kernel"), ([], 4, "spike"), ([], 7, "leak"), ([(8, 127)], 6, "kernel"),
+             ([(8, 128)], 6, "kernel"), ([(8, 127)], 1, "spike"), ([(8, 128)], 1, "spike"),
+             ([(4, 127)], 2, "limited"), ([(4, 128)], 2, "leak"), ([(8, 3)], 7, "spike"),
+             ([(8, 48)], 7, "kernel"), ([(8, 48)], 7, "limited")]
+    scenario.batch(leak_rows(scenario, cases), order="rows", period_cycles=1100)
+    scenario.quiet()
+
+
+def coverage(scenario):
+    """Floor cases the leakage arithmetic needs; a missing one fails the run."""
+    missing = []
+    for region in range(tables.LEAK_REGIONS):
+        if not any(r == region and w > 0 for _, r, w, _, _ in scenario.floors):
+            missing.append("W > 0 in region %d" % region)
+        if not any(r == region and w == 0 for _, r, w, _, _ in scenario.floors):
+            missing.append("W = 0 in region %d" % region)
+    for branch in ("leak", "limited", "negative", "plain"):
+        if not any(b == branch for _, _, _, _, b in scenario.floors):
+            missing.append("%s floor" % branch)
+    for name, test in (("N_eff 0", lambda n: n == 0), ("N_eff 1 to 47", lambda n: 0 < n < 48),
+                       ("N_eff 127", lambda n: n == 127), ("N_eff 128", lambda n: n == 128)):
+        if not any(test(n) for n, _, _, _, _ in scenario.floors):
+            missing.append(name)
+    return missing
+
+
+def build(seed):
     scenario = Scenario(seed)
     rng = scenario.rng
 
@@ -275,6 +391,8 @@ def build(seed, planted=False):
                            styles=[style])
         scenario.batch(rows, order="burst", period_cycles=1024)
     scenario.quiet()
+
+    narrow_batches(scenario)
 
     # random batches, random sizes and orders, at the lane limit and faster
     for k in range(40):
@@ -418,6 +536,7 @@ def compare(scenario, lines):
         failures.append("%d batches dropped, expected %d" % (len(overruns), scenario.overruns))
     if worst > BATCH_BUDGET:
         failures.append("a batch took %d cycles, budget %d" % (worst, BATCH_BUDGET))
+    failures += ["coverage: no row with %s" % name for name in coverage(scenario)]
     return failures, worst
 
 
@@ -443,6 +562,9 @@ def main():
         print("seed %d: %d estimates, %d reports, %d host commands ignored, "
               "longest batch %d cycles" % (seed, len(scenario.expect_est), len(scenario.expect_rep),
                                            len(scenario.expect_cnt), worst))
+        branches = [terms[4] for terms in scenario.floors]
+        print("  floors: %s" % ", ".join("%d %s" % (branches.count(name), name)
+                                         for name in ("plain", "leak", "limited", "negative")))
         for failure in failures[:20]:
             print("  FAIL " + failure)
         if len(failures) > 20:

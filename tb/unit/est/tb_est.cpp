@@ -148,17 +148,20 @@ int main(int argc, char **argv) {
         top->rst = cycle < reset_until;
         top->eval();
 
-        // Outputs are sampled before the edge, as a registered sink would
-        if (top->est_valid && top->est_ready)
-            std::fprintf(out, "est %ld %s %d\n", cycle, hex_of(top->est_data).c_str(), top->est_target);
-        if (top->report_valid)
-            std::fprintf(out, "rep %ld %s\n", cycle, hex_of(top->report_data).c_str());
-        if (top->est_overrun)
-            std::fprintf(out, "ovr %ld\n", cycle);
-        if (top->count_inc)
-            std::fprintf(out, "cnt %ld %d\n", cycle, top->count_inc);
-        if (top->map_confirm_valid)
-            std::fprintf(out, "map %ld %d %d\n", cycle, top->map_confirm_user, top->map_confirm_slot);
+        // Outputs are sampled before the edge, as a registered sink would.
+        // A sink in the same reset domain takes nothing while rst is asserted.
+        if (!top->rst) {
+            if (top->est_valid && top->est_ready)
+                std::fprintf(out, "est %ld %s %d\n", cycle, hex_of(top->est_data).c_str(), top->est_target);
+            if (top->report_valid)
+                std::fprintf(out, "rep %ld %s\n", cycle, hex_of(top->report_data).c_str());
+            if (top->est_overrun)
+                std::fprintf(out, "ovr %ld\n", cycle);
+            if (top->count_inc)
+                std::fprintf(out, "cnt %ld %d\n", cycle, top->count_inc);
+            if (top->map_confirm_valid)
+                std::fprintf(out, "map %ld %d %d\n", cycle, top->map_confirm_user, top->map_confirm_slot);
+        }
 
         top->clk = 1;
         top->eval();
