@@ -47,8 +47,8 @@ The findings on the first version of the plan are listed below.
      - The link carries only occupied pilot subcarriers, with N up to 1,024
        and the comb in the header. Zero fill happens in the lane, and the
        lane limit of 48,828 symbols per second holds for every N.
-     - model test ``test_comb_windows_no_alias``; top-level case
-       ``comb2_n512``
+     - accuracy study, comb 2 with windows w and w + 8; top-level case
+       ``comb_n_below``
    * - R2
      - A user whose last sounding slot is not its period's last slot, or a
        released user number, never receives a last-flagged update, so no
@@ -57,7 +57,8 @@ The findings on the first version of the plan are listed below.
      - Periods also close by a slot-end flush, a null pass for a missing
        final symbol and a host release. The final position of each user is
        a per-user setting counted by per-user period counters.
-     - top-level cases ``sparse_sounding`` and ``user_release`` (open)
+     - top-level case ``sparse_release``; window-map unit test (all four
+       close reasons)
    * - R3
      - A timing command assumed to take effect a fixed number of slots after
        it is queued takes effect 8 slots later when the first HARQ
@@ -66,7 +67,7 @@ The findings on the first version of the plan are listed below.
      - major
      - The host confirms each command with the slot at which it takes effect.
        The first update at or after that slot restarts the period.
-     - top-level case ``ta_confirm_late`` (open)
+     - top-level case ``ta_confirm``
    * - R4
      - A capture stamp in 10 ns ticks with 20 ppm between link and processing
        clocks has a 2.89 ns RMS error, 0.36 bin at 0.125 ms slots, against a
@@ -76,7 +77,7 @@ The findings on the first version of the plan are listed below.
        in the header. The 5 ns stamp places the symbol, drives the
        missing-symbol check and gives the link latency, and its error in bins
        is stated for every slot setting.
-     - accuracy study, stamp table; top-level case ``drift_100ppm``
+     - accuracy study, stamp table; top-level case ``drift_skew``
    * - R5
      - SINR computed from the summed profile alone is wrong when the pilot
        width changes within a period. With 72 elements in three slots and 576
@@ -85,8 +86,7 @@ The findings on the first version of the plan are listed below.
      - major
      - Each update carries N and the antenna count, and the per-user sums of
        A x N and A x N^2 normalise the SINR.
-     - accuracy study, mixed-width rows; model test
-       ``test_sinr_mixed_widths``
+     - accuracy study, mixed-width rows; top-level case ``comb_n_below``
    * - R6
      - A lagging link never rejoins, because the running link's symbol is
        released before the lagging header arrives. With both links out, the
@@ -95,7 +95,9 @@ The findings on the first version of the plan are listed below.
      - A link in admission makes the running link's release wait up to the
        4 us skew limit. With no link running, admission is against the
        schedule.
-     - Murphi model of link alignment; top-level case ``rejoin`` (open)
+     - Murphi model of link alignment; aligner cases
+       ``admission_lagging`` and ``both_down_schedule``; top-level cases
+       ``link_rejoin_0us``, ``link_rejoin_2us``, ``link_rejoin_4us``
    * - R7
      - A map change at a slot boundary reaches the window lookup of the
        previous slot's last symbol 20 to 31 us later and files one user's
@@ -103,7 +105,7 @@ The findings on the first version of the plan are listed below.
      - major
      - Map, per-user settings and descriptors are double-banked and committed
        at a named slot. The bank bit travels with each symbol.
-     - top-level case ``bank_commit_in_flight`` (open)
+     - top-level case ``map_rewrite``
    * - R8
      - A missing symbol on a live link is only noticed at the next header,
        up to 1 ms later, and a header that skips k symbols asks for k null
@@ -112,8 +114,8 @@ The findings on the first version of the plan are listed below.
      - Every scheduled symbol times out at its expected arrival plus the skew
        limit and a margin. Null items are queued in symbol order and each
        reserves two lane frames.
-     - top-level case ``missing_symbol`` (open); latency checked on every
-       report
+     - aligner case ``missing_behind_earlier``; top-level cases
+       ``crc_null`` and ``missing_symbols``
    * - R9
      - A register read of a link whose forwarded clock has stopped never
        completes, so the register bus and the command parser hang.
@@ -122,7 +124,7 @@ The findings on the first version of the plan are listed below.
        access times out with an error status, and both halves of the
        handshake reset together.
      - host unit test of the refused and timed-out access; top-level case
-       ``link_register_clock_stopped`` (open)
+       ``link_clock_stop``
    * - R10
      - Resetting one side of a dual-clock FIFO alone replays stale words:
        748 stale report words, or old link headers marked as good.
@@ -130,15 +132,16 @@ The findings on the first version of the plan are listed below.
      - Every dual-clock FIFO resets as one unit and shows neither valid nor
        ready until both sides are out of reset. ``symbol_align`` discards
        words up to the next record after a FIFO reset.
-     - FIFO unit test of one-sided resets; top-level case
-       ``domain_resets`` (open)
+     - FIFO unit tests of one-sided resets; top-level cases
+       ``quiet_resets`` and ``domain_resets``
    * - R11
      - The 36-bit profile word overflows for a strong user over a 16-slot
        period at full load, which pulls the delay toward the half-bin point.
      - major
      - A per-user right shift in ``window_map``, chosen from the largest
        number of updates the period can hold, is carried in the report.
-     - accuracy study, full-scale row; top-level case ``full_scale_16slot``
+     - accuracy study, full-scale row; top-level cases ``full_scale_ci``
+       and ``full_scale_16`` (outside CI)
    * - R12
      - RXC in bank 4 reaches the clock network through 40 to 54 columns of
        general routing, 2 to 4 ns that change with every seed, against about
@@ -157,3 +160,236 @@ The findings on the first version of the plan are listed below.
        compares them with the constraints and flow settings.
      - ``tools/check_constraints.py`` and its failing case; planted-bug
        table row in the constraints
+
+***********************************************
+3 Faults Found While Writing the Specification
+***********************************************
+
+The faults below were found while the formats were fixed and the units were
+built against the model, and each changed the specification.
+
+.. list-table:: Faults found while writing the specification
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The difference of two extreme 18-bit transform values, 2^17 - 1 and
+       -2^17, halves to 2^17, which does not fit 18 bits.
+     - minor
+     - Every halving saturates to 18 bits. Lane data never reach this
+       corner, because the correlation output stays below 92,700.
+     - lane unit test, corner frame
+   * - F2
+     - Without a pilot taper, the sidelobes of the rectangular pilot window
+       leak into the noise bins, so the SINR error is -7.4 dB at 20 dB for
+       N = 1,024 and fractional delays.
+     - major
+     - A Hann taper in ``ref_corr`` (two multipliers per lane and one ROM)
+       brings it to 0.3 dB.
+     - accuracy study, with and without the taper
+   * - F3
+     - The noise-floor guard sized from the effective pilot width takes the
+       wide main lobe of the narrow symbols of a mixed period into the floor,
+       which reads SINR 11.5 dB low at 20 dB.
+     - major
+     - The guard is sized from the narrowest width of the period, which
+       ``window_map`` carries with the row metadata.
+     - accuracy study, mixed-width rows
+   * - F4
+     - With release only after a symbol's trailer, a room check of 2N words
+       at each header drops every other full-load symbol of N = 1,024, because
+       the FIFO still holds the previous complete symbol and part of the one
+       before it.
+     - major
+     - The room check is removed. The FIFO write side commits a symbol at
+       its checked trailer and rolls back on a CRC failure, truncation or
+       overflow. The peak occupancy at full load is 3,329 of 4,096 words.
+     - link unit test at full-load spacing; top-level case
+       ``full_scale_ci``
+   * - F5
+     - A proc reset empties the link FIFOs while the link side is in
+       mid-symbol, so the rest of that symbol and its record would be
+       followed by words of the next one.
+     - major
+     - After a FIFO reset the write side writes nothing more of the symbol
+       it was receiving, and uncommitted words are rolled back.
+     - Murphi model of link alignment, planted fault 2; link unit test
+       of a proc reset in mid-symbol
+
+*******************************************
+4 Findings on the Revised Plan
+*******************************************
+
+The plan was changed after the first review: symbols are released only when
+complete, lanes run on a fixed frame grid, null items are queued in symbol
+order, arrival is judged from header events, periods are counted per user,
+the pilots are tapered and the report format and latency budget were fixed.
+The revised plan was reviewed the same way, and its findings are listed
+below.
+
+.. list-table:: Findings on the revised plan
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A null or flush item that reserves two lane frames delays every later
+       symbol by 2,048 cycles. At full load one item takes the link FIFO to
+       4,200 words, above its 4,096.
+     - critical
+     - Null passes and flushes reserve no lane frames. They run in the idle
+       update window of 1,024 cycles that follows every burst, and a release
+       waits one frame only for each further 16 users queued.
+     - aligner cases ``full_load_missing`` and ``full_load_slot_end``
+   * - V2
+     - A period whose final position has no last-flagged map entry closes
+       only at the end of its final slot, more than 1 ms after its last
+       pilot at the 1 ms slot setting.
+     - major
+     - None in the engine. The bound holds for every period whose final
+       symbol the schedule announces. A slot-end close is the safety net for
+       a schedule fault and is reported with close reason 2.
+     - window-map unit test, slot-end closes; listed as a known issue
+   * - V3
+     - The latency budget counted one queued symbol, but narrow symbols can
+       queue dozens deep, and a flush timer of 880 us breaks the bound.
+     - major
+     - The budget includes a lane queue of 31 symbols ahead, the front end
+       must keep to it, late releases are counted, and the flush timer is
+       clamped to 250 us. The bound is 976 us.
+     - host unit test of the clamp; latency budget in the specification
+   * - V4
+     - For pilots narrower than 128 elements, the Hann main lobe reaches
+       into the noise bins, so SINR reads 15.5 dB low at N = 48 and 1.8 dB
+       low at N = 72 at 20 dB.
+     - major
+     - The known kernel leakage is removed from the floor with a weight per
+       width class and peak region. The bias at 20 dB falls to -1.1 dB at
+       N = 48 and +0.1 dB at N = 72. The remaining narrow misses are listed
+       with their causes.
+     - accuracy study, narrow rows; estimator unit test
+   * - V5
+     - A queue reset by one side while the other writes a frame leaves a
+       frame tail that is parsed as a request or sent as a response.
+     - major
+     - Each frame queue carries a start-of-frame tag. After a reset the
+       writer drops the rest of its frame and the reader skips to the next
+       start.
+     - host unit test, ctrl and eth_tx resets in mid-frame
+   * - V6
+     - A confirmation retried after a timeout can confirm a newer proposal
+       with an old slot, and a late confirmation has no defined outcome.
+     - major
+     - Confirmation is written as a slot and then a user with the proposal's
+       sequence number, and acts only on a match. A late confirmation
+       restarts the period at the next update.
+     - estimator and loop unit test; host unit test; top-level case
+       ``ta_confirm``
+   * - V7
+     - A period closed by a flush after the effective slot holds only data
+       measured before the command, yet the loop subtracts the step, so it
+       proposes a step back.
+     - major
+     - The loop takes a command as in effect only from a report of a
+       restarted period, and skips its filter while it waits.
+     - model test of a flush after the effective slot; loop unit test
+   * - V8
+     - The commit pending bit and the active bank cross to ctrl separately,
+       so a table write can land in the bank that just became active.
+     - major
+     - ctrl keeps its own copy of the active bank, changed only on two equal
+       samples with pending clear, and refuses table writes until then.
+     - host unit test, three commit orders and a ctrl reset
+   * - V9
+     - Rounding with a shift of zero was undefined.
+     - minor
+     - R(v, 0) = v.
+     - model tests
+   * - V10
+     - Report flag 7 had two meanings, and close reasons 5 to 7 were not
+       stated.
+     - minor
+     - Flag 7 means a command took effect in the period. Codes 4 to 7 are
+       reserved.
+     - estimator and loop unit test
+   * - V11
+     - The interface lacked the fields of the timing and timebase registers
+       and the data-path effects of each domain reset.
+     - minor
+     - Added to the interface document.
+     - interface document
+
+******************************************
+5 Cases From the Second Review of the Plan
+******************************************
+
+A second reading of the first plan raised the cases below. Each held for that
+plan and is settled in the design as shown.
+
+.. list-table:: Cases from the second review of the plan
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - In PPS holdover the slot counter drifts against the front end (0.1 ppm
+       gives 8 us in 80 s), after which every symbol is declared missing.
+     - major
+     - In holdover the timebase steers its grid by 1/16 of each header's
+       arrival error from the capture stamps. Reports keep the holdover
+       flag.
+     - timebase testbench, steering check; top-level case ``pps_holdover``
+   * - C2
+     - A null pass for a lost symbol overtakes the updates of an earlier
+       symbol still in the FIFO, and a good symbol behind a queue is dropped
+       because its header reaches the FIFO head after its deadline.
+     - major
+     - Arrival is judged from header events ahead of the FIFO, and null and
+       flush items are queued in symbol order behind every earlier symbol.
+     - Murphi model, order invariant; aligner case
+       ``missing_behind_earlier``
+   * - C3
+     - A 16-slot final mask cannot close periods of 3, 5, 6, 7 or 9 to 15
+       slots at the right slot.
+     - major
+     - Each user's period position is counted from the epoch slot with its
+       period and phase. The map marks only the user's last window in a
+       slot.
+     - window-map unit test, periods of 3 and 5 slots
+   * - C4
+     - A returning link that sends only idle words holds every header of the
+       running link for 4 us after it reaches the FIFO head, so the running
+       link's FIFO overflows after five symbols.
+     - major
+     - The hold ends 4 us after the running header's capture stamp.
+     - Murphi model, planted fault 1; aligner case ``admission_mute``
+   * - C5
+     - A proposal that is never confirmed blocks the user's loop for good,
+       also when the report carrying it is dropped.
+     - major
+     - The host can cancel a proposal, and the pending proposal is repeated
+       in every report until it is confirmed or cancelled.
+     - loop unit test, cancel and repeated proposals
+   * - C6
+     - The final flag on a user's highest window is wrong for a multi-port
+       user, because the transform output visits windows in bit-reversed
+       order (0, 8, 4, 12, ...).
+     - major
+     - The final flag belongs on the user's last window in bit-reversed
+       order. The order is given in the specification and the interface, and
+       the model applies updates in the same order.
+     - window-map unit test against the model; top-level case
+       ``multi_port``
