@@ -2,9 +2,9 @@
 .. specification.rst  Engine specification, datasheet form
 .. ----------------------------------------------------------------------------
 
-##############################################################
+###############################################################
 shamisen-ta Uplink Timing-Advance and SINR Engine Specification
-##############################################################
+###############################################################
 
 .. contents::
    :depth: 2

@@ -57,7 +57,10 @@ def read_tables(path):
     tables = []
     index = 0
     while index < len(lines):
-        if not ruler.match(lines[index]):
+        # A section underline follows its title line; a table ruler never
+        # follows text directly.
+        underline = index > 0 and lines[index - 1].strip() != ""
+        if underline or not ruler.match(lines[index]):
             index += 1
             continue
         opening = lines[index]

@@ -1,5 +1,5 @@
 Clock and reset plan
---------------------
+====================
 
 The engine runs in six clock domains. The data path runs on proc, which one PLL
 makes from the 25 MHz oscillator together with the transmit clock of the
@@ -9,7 +9,7 @@ PLL is out of lock. Every pair of domains is asynchronous, including the two
 PLL outputs.
 
 Clocks
-~~~~~~
+------
 
 The clocks and their constraints are listed below. The constraint column names
 the LPF FREQUENCY statement that sets each clock's period for place and route.
@@ -32,7 +32,7 @@ its DCCA buffer through general routing (see the pin plan), and the route is
 fixed before routing so that every seed sees the same clock insertion delay.
 
 PLL
-~~~
+---
 
 The PLL takes the oscillator as its reference and feeds back from CLKOP. The
 settings are listed below. The phase frequency detector runs at 25 MHz, the
@@ -55,7 +55,7 @@ VCO (MHz)     500
 The PLL reset input is not used. Loss of lock is handled by the reset sequencer.
 
 Resets
-~~~~~~
+------
 
 Every domain has one reset, synchronous and active high, from its own
 synchronizer in the top level. The synchronizer asserts its output at once,

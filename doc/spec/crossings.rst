@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 Clock-domain crossings
-----------------------
+======================
 
 Every signal that passes between two of the clocks above goes through one of
 the primitives listed below or a dual-clock block RAM with a bank protocol.
@@ -36,7 +36,7 @@ cycles. A symbol in ``link_fifo`` becomes visible about two source and six
 destination cycles after its commit.
 
 Crossings
-~~~~~~~~~
+---------
 
 The crossings in the design are listed below, grouped by source domain. The
 bound column gives the routed-delay limit that each crossing relies on.
@@ -116,7 +116,7 @@ which is the case for eth_rx and eth_tx into ctrl (8 ns against 40 ns), so
 those pointer nets must be read against 8 ns in the report.
 
 Dual-clock FIFO reset
-~~~~~~~~~~~~~~~~~~~~~
+---------------------
 
 Each ``async_fifo`` resets as one unit. A reset on either side raises that
 side's request, which the other side sees through ``sync_bits`` and treats as

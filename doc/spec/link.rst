@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 Link format
------------
+===========
 
 Each link has twelve data pairs D[11:0], a frame pair F and a forwarded clock.
 The clock runs at 200 MHz with its edges centred in the data eye, and every
@@ -62,7 +62,7 @@ first. Random-access symbols have the same structure and length as pilot
 symbols.
 
 Receiver structure
-------------------
+==================
 
 ``link_rx`` is placed once per link. Its I/O part holds the clock primitives
 and one DELAYF and one IDDRX2F per pair, and ``link_rx_core`` holds the fabric
@@ -115,7 +115,7 @@ Port                   Width  Direction  Function
 =====================  =====  =========  ===================================================
 
 Deskew training
----------------
+===============
 
 Training starts after a link reset, after a write to the CONTROL register and
 after a loss of frame lock. It sweeps all thirteen delays together from tap 0
@@ -167,7 +167,7 @@ is biased towards the inside of the range, which still leaves at least half
 the run as margin on the shorter side.
 
 Deframer
---------
+========
 
 The deframer splits every aligned word into its two elements and classifies
 each by its frame bits. A header element that follows a non-header element
@@ -218,7 +218,7 @@ Aborted symbol      an accepted symbol is cut short or ended by a FIFO reset
 ==================  ===================================================================
 
 Capture stamp
--------------
+=============
 
 The stamp is 33 bits in 5 ns units. It is 2 x ``tick`` + position, where
 ``tick`` is the proc tick count as seen in the link domain when the first
@@ -238,7 +238,7 @@ plus the frame pair's bit offset, which can change by one word between
 trainings.
 
 FIFOs into proc
----------------
+===============
 
 The payload words and the records cross into proc through ``link_fifo``, a
 dual-clock FIFO with commit and rollback, and the header events through an
@@ -308,7 +308,7 @@ later reset ends. ``fifo_in_reset`` is high while either FIFO is held, and
 every ``*_valid`` output is low meanwhile.
 
 Status and clock monitor
-------------------------
+========================
 
 ``trained``, ``frame_locked`` and ``link_up`` are registers in the link domain
 and reach proc through a two-flop synchronizer. ``link_up`` is high while
@@ -319,7 +319,7 @@ every four link cycles. Proc samples that bit through two flops, and
 A link in reset therefore reads as not running.
 
 Registers
----------
+=========
 
 The registers below sit at 0x0100 plus the offset for the left link and at
 0x0200 plus the offset for the right link. They are read and written on the
@@ -344,7 +344,7 @@ Offset       Name              Access  Contents
 ===========  ================  ======  ===================================================
 
 Resets
-------
+======
 
 The effect of a reset of each domain on ``link_rx`` is given below. In both
 cases no port accepts a transfer while the logic behind it is in reset.
@@ -365,7 +365,7 @@ Proc        the FIFOs are reset as one unit and their contents lost. The
 ==========  ======================================================================
 
 Timing and resources
---------------------
+====================
 
 The core was placed and routed out of context with a 133 MHz target on both
 clocks at speed grade 8. The results on four seeds are listed below. The I/O

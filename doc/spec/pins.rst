@@ -1,5 +1,5 @@
 Pin and bank plan
------------------
+=================
 
 The engine is placed in the LFE5U-85F in the CABGA554 package and is closed
 first on speed grade 8. The board fixes the sides and supply voltages of the
@@ -15,7 +15,7 @@ Speed grade  8
 ===========  =========
 
 Banks
-~~~~~
+-----
 
 Five banks are used. Banks 3 and 6 carry the two links on the right and left
 sides at 2.5 V, and the RGMII PHY, the PPS input and the oscillator sit on
@@ -34,7 +34,7 @@ Bank  VCCIO  Interface                       Pins
 Every other bank is unused and may take any supply the board gives it.
 
 Pin table
-~~~~~~~~~
+---------
 
 The table below gives each top-level port with its pin, bank and I/O standard.
 The function column is the dual-purpose name of the pin in the I/O database
@@ -96,7 +96,7 @@ separate 2.5 V input type, and a design that names LVDS25 on an input does not
 pack into a bitstream. The 2.5 V level comes from the bank supply.
 
 Pin selection
-~~~~~~~~~~~~~
+-------------
 
 Each link uses the PCLKT and PCLKC pins of pair 0 for its forwarded clock, so
 the clock enters the edge clock and primary clock networks without fabric
