@@ -32,24 +32,64 @@ module estimator_divider #(
 
     assign quotient = low;
 
-    // Several steps per cycle
     reg [DIVISOR-1:0]  next_remainder;
     reg [QUOTIENT-1:0] next_low;
-    reg [DIVISOR:0]    trial;
-    integer            step;
 
-    always @* begin
-        next_remainder = remainder;
-        next_low       = low;
-        for (step = 0; step < STEPS; step = step + 1) begin
-            trial = {next_remainder, next_low[QUOTIENT-1]} - {1'b0, denominator};
-            if (trial[DIVISOR])
-                next_remainder = {next_remainder[DIVISOR-2:0], next_low[QUOTIENT-1]};
-            else
-                next_remainder = trial[DIVISOR-1:0];
-            next_low = {next_low[QUOTIENT-2:0], !trial[DIVISOR]};
+    generate
+        if (STEPS == 2) begin : g_radix4
+
+            // Two bits per cycle take three trial differences side by side
+            // from a stored 3 x divisor, so one carry chain sets the cycle
+            // instead of two in series.
+            reg  [DIVISOR+1:0] triple;
+            wire [DIVISOR+2:0] partial = {1'b0, remainder, low[QUOTIENT-1 -: 2]};
+            // Only the sign and the low DIVISOR bits of a trial are needed
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [DIVISOR+2:0] less_1  = partial - {3'd0, denominator};
+            wire [DIVISOR+2:0] less_2  = partial - {2'd0, denominator, 1'b0};
+            wire [DIVISOR+2:0] less_3  = partial - {1'b0, triple};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @(posedge clk)
+                if (start)
+                    triple <= {1'b0, divisor, 1'b0} + {2'd0, divisor};
+
+            always @* begin
+                if (!less_3[DIVISOR+2]) begin
+                    next_remainder = less_3[DIVISOR-1:0];
+                    next_low       = {low[QUOTIENT-3:0], 2'd3};
+                end else if (!less_2[DIVISOR+2]) begin
+                    next_remainder = less_2[DIVISOR-1:0];
+                    next_low       = {low[QUOTIENT-3:0], 2'd2};
+                end else if (!less_1[DIVISOR+2]) begin
+                    next_remainder = less_1[DIVISOR-1:0];
+                    next_low       = {low[QUOTIENT-3:0], 2'd1};
+                end else begin
+                    next_remainder = partial[DIVISOR-1:0];
+                    next_low       = {low[QUOTIENT-3:0], 2'd0};
+                end
+            end
+
+        end else begin : g_serial
+
+            reg [DIVISOR:0] trial;
+            integer         step;
+
+            always @* begin
+                next_remainder = remainder;
+                next_low       = low;
+                for (step = 0; step < STEPS; step = step + 1) begin
+                    trial = {next_remainder, next_low[QUOTIENT-1]} - {1'b0, denominator};
+                    if (trial[DIVISOR])
+                        next_remainder = {next_remainder[DIVISOR-2:0], next_low[QUOTIENT-1]};
+                    else
+                        next_remainder = trial[DIVISOR-1:0];
+                    next_low = {next_low[QUOTIENT-2:0], !trial[DIVISOR]};
+                end
+            end
+
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         done <= 1'b0;
