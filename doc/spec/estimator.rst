@@ -303,27 +303,39 @@ listed below, and each stage holds one row.
    Stage         Work                                        Cycles per row
    ============  ==========================================  ==============
    Preparation   N_eff and mean latency dividers, class,     21
-                 span, guard and scan range
+                 span, guard, scan range and weight W
    Scan          inner sum I and the bins p - D and p + D,   up to 30
-                 two bins per cycle
-   Floor         F divider (2 bits per cycle), Uc, Ul, Ue,   29
-                 measure operands, normalisation
+                 two bins per cycle, and W V[p]
+   Floor         numerator and divisor, F divider (2 bits    31
+                 per cycle), Uc, Ul, Ue, measure operands,
+                 normalisation
    Report        x16 divider, five logarithms, fraction,     up to 38
                  scalloping, SINR, detection, packing
    ============  ==========================================  ==============
 
+The weight W is read from ``est_leak.hex`` in one DP16KD while N_eff is
+known, and it is 0 from N_eff = 128 up. The product W V[p] (49 bits) is
+formed on one MULT18X18D from three 17-bit pieces of V[p], top piece first,
+in the first six cycles of the scan, which always takes longer. The floor
+stage forms the numerator max(4,096 O - W V[p], 256 O) and the divisor
+4,096 nO - W in the two cycles before the divider starts.
+
 The dividers are restoring dividers that run only the quotient bits that
 can be set. N_eff takes 11 steps, which is exact while sum_an2 < 2,048
 sum_an, as it is for every N of at most 1,024. The mean latency takes 16
-steps, F takes 36 steps at two per cycle and x16 takes 15.
+steps and x16 takes 15. F divides 54 by 18 bits in 18 cycles, and each
+cycle takes two quotient bits as one radix-4 step that compares the partial
+remainder with one, two and three times the divisor side by side. A
+quotient of 36 bits is enough because F never exceeds the mean of the outer
+bins.
 
-The first row of a batch leaves 110 cycles after emit_batch_end and the
-following rows leave every 38 cycles, so 16 rows are done 698 cycles after
-the batch end. A half is released when its last row has been scanned, 606 to
-623 cycles after the batch end for 16 rows and 42 to 65 cycles for one row in
-the unit test. A burst
-batch and the null batch that follows it in the next 1,024 cycles are both
-finished before the next burst starts.
+The first row of a batch leaves 108 to 136 cycles after emit_batch_end and
+the following rows leave every 38 cycles, so 16 rows are done at most 700
+cycles after the batch end. A half is released when its last row has been
+scanned, 605 to 627 cycles after the batch end for 16 rows and 39 to 76
+cycles for one row in the unit test. A burst batch and the null batch that
+follows it in the next 1,024 cycles are both finished before the next burst
+starts, and the unit test fails any batch that takes more than 1,024 cycles.
 
 The emit stream must keep three rules. An emit in the cycle of
 emit_batch_end belongs to the batch that ends, at most one metadata record
@@ -370,7 +382,7 @@ the rounded filter update has a cycle of its own. An accepted TA_CONFIRM is pass
 the user's period, so a confirmation that does not match the pending
 proposal never restarts a period.
 
-A report of a user can wait in the estimator for up to 698 cycles after its
+A report of a user can wait in the estimator for up to 700 cycles after its
 batch ends, and a host command for that user which arrives in that time acts
 before the report. The sequence check keeps such a command harmless.
 
@@ -382,6 +394,6 @@ listed below.
    ==========  =====  =====  ======  ==========  ========  ==================
    Unit        LUT4   FF     DP16KD  MULT18X18D  DPR16X4   Fmax, 3 seeds (MHz)
    ==========  =====  =====  ======  ==========  ========  ==================
-   estimator   4,388  3,898  7       2           170       153.3 to 157.2
+   estimator   4,626  4,299  8       3           170       152.6 to 160.5
    ta_loop     530    983    2       0           0         179.0 to 183.1
    ==========  =====  =====  ======  ==========  ========  ==================
