@@ -15,6 +15,7 @@ lint-acc:
 
 # ---- unit test ---------------------------------------------------------------
 $(ACC_BUILD)/sim/Vtb_profile_acc: $(ACC_RTL) tb/unit/acc/tb_profile_acc.v
+	mkdir -p $(ACC_BUILD)/sim
 	verilator --binary -j 4 -O2 -Wno-fatal -Irtl --top-module tb_profile_acc \
 	    -Mdir $(ACC_BUILD)/sim tb/unit/acc/tb_profile_acc.v $(ACC_RTL) > /dev/null
 
