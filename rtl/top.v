@@ -124,6 +124,44 @@ module top (
     reset_sync u_rst_link_l (.clk(clk_link_l), .rst_request(rst_link_l_request), .rst(rst_link_l));
     reset_sync u_rst_link_r (.clk(clk_link_r), .rst_request(rst_link_r_request), .rst(rst_link_r));
 
+    // ---- Reset copies per unit -----------------------------------------------
+
+    // One synchronizer output cannot reach every unit of a domain within a
+    // cycle, so each unit gets its own two-stage copy that the placer can put
+    // next to it. Every copy of a domain releases in the same cycle.
+    wire rst_proc_link_l;
+    wire rst_proc_link_r;
+    wire rst_proc_align;
+    wire rst_proc_map;
+    wire rst_proc_acc;
+    wire rst_proc_estimator;
+    wire rst_proc_loop;
+    wire rst_proc_timebase;
+    wire rst_proc_host;
+    wire [3:0] rst_proc_lane;
+    wire rst_link_l_core;
+    wire rst_link_l_host;
+    wire rst_link_r_core;
+    wire rst_link_r_host;
+
+    reset_sync #(.STAGES(2)) u_rst_proc_link_l    (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_link_l));
+    reset_sync #(.STAGES(2)) u_rst_proc_link_r    (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_link_r));
+    reset_sync #(.STAGES(2)) u_rst_proc_align     (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_align));
+    reset_sync #(.STAGES(2)) u_rst_proc_lane0     (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_lane[0]));
+    reset_sync #(.STAGES(2)) u_rst_proc_lane1     (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_lane[1]));
+    reset_sync #(.STAGES(2)) u_rst_proc_lane2     (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_lane[2]));
+    reset_sync #(.STAGES(2)) u_rst_proc_lane3     (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_lane[3]));
+    reset_sync #(.STAGES(2)) u_rst_proc_map       (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_map));
+    reset_sync #(.STAGES(2)) u_rst_proc_acc       (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_acc));
+    reset_sync #(.STAGES(2)) u_rst_proc_estimator (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_estimator));
+    reset_sync #(.STAGES(2)) u_rst_proc_loop      (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_loop));
+    reset_sync #(.STAGES(2)) u_rst_proc_timebase  (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_timebase));
+    reset_sync #(.STAGES(2)) u_rst_proc_host      (.clk(clk_proc),   .rst_request(rst_proc),   .rst(rst_proc_host));
+    reset_sync #(.STAGES(2)) u_rst_link_l_core    (.clk(clk_link_l), .rst_request(rst_link_l), .rst(rst_link_l_core));
+    reset_sync #(.STAGES(2)) u_rst_link_l_host    (.clk(clk_link_l), .rst_request(rst_link_l), .rst(rst_link_l_host));
+    reset_sync #(.STAGES(2)) u_rst_link_r_core    (.clk(clk_link_r), .rst_request(rst_link_r), .rst(rst_link_r_core));
+    reset_sync #(.STAGES(2)) u_rst_link_r_host    (.clk(clk_link_r), .rst_request(rst_link_r), .rst(rst_link_r_host));
+
     // =========================================================================
     // Timebase
     // =========================================================================
@@ -151,7 +189,7 @@ module top (
 
     timebase u_timebase (
         .clk            (clk_proc),
-        .rst            (rst_proc),
+        .rst            (rst_proc_timebase),
         .pps_in         (pps_in),
         .slot_setting   (slot_setting),
         .epoch_slot     (epoch_slot),
@@ -213,7 +251,7 @@ module top (
         .lvds_frame        (link_l_frame),
         .lvds_data         (link_l_data),
         .link_clk          (clk_link_l),
-        .rst_link          (rst_link_l),
+        .rst_link          (rst_link_l_core),
         .reg_req           (link_l_reg_req),
         .reg_we            (link_l_reg_we),
         .reg_addr          (link_l_reg_addr),
@@ -221,7 +259,7 @@ module top (
         .reg_ack           (link_l_reg_ack),
         .reg_rdata         (link_l_reg_rdata),
         .clk_proc          (clk_proc),
-        .rst_proc          (rst_proc),
+        .rst_proc          (rst_proc_link_l),
         .tick_gray         (tick_gray),
         .data_valid        (link_l_data_valid),
         .data_ready        (link_l_data_ready),
@@ -283,7 +321,7 @@ module top (
         .lvds_frame        (link_r_frame),
         .lvds_data         (link_r_data),
         .link_clk          (clk_link_r),
-        .rst_link          (rst_link_r),
+        .rst_link          (rst_link_r_core),
         .reg_req           (link_r_reg_req),
         .reg_we            (link_r_reg_we),
         .reg_addr          (link_r_reg_addr),
@@ -291,7 +329,7 @@ module top (
         .reg_ack           (link_r_reg_ack),
         .reg_rdata         (link_r_reg_rdata),
         .clk_proc          (clk_proc),
-        .rst_proc          (rst_proc),
+        .rst_proc          (rst_proc_link_r),
         .tick_gray         (tick_gray),
         .data_valid        (link_r_data_valid),
         .data_ready        (link_r_data_ready),
@@ -364,7 +402,7 @@ module top (
 
     symbol_align u_symbol_align (
         .clk                         (clk_proc),
-        .rst                         (rst_proc),
+        .rst                         (rst_proc_align),
         .clk_ctrl                    (clk_ctrl),
         .link_l_record_valid          (link_l_record_valid),
         .link_l_record_ready          (link_l_record_ready),
@@ -471,7 +509,7 @@ module top (
         for (lane_number = 0; lane_number < 4; lane_number = lane_number + 1) begin : g_lane
             lane u_lane (
                 .clk          (clk_proc),
-                .rst          (rst_proc),
+                .rst          (rst_proc_lane[lane_number]),
                 .lane_valid   (lane_valid),
                 .lane_frame_b (lane_frame_b),
                 .lane_pos     (lane_pos),
@@ -522,7 +560,7 @@ module top (
 
     window_map u_window_map (
         .clk                (clk_proc),
-        .rst                (rst_proc),
+        .rst                (rst_proc_map),
         .clk_ctrl           (clk_ctrl),
         .tbl_we             (tbl_we),
         .tbl_addr           (tbl_addr),
@@ -576,7 +614,7 @@ module top (
 
     profile_acc u_profile_acc (
         .clk            (clk_proc),
-        .rst            (rst_proc),
+        .rst            (rst_proc_acc),
         .acc_ready      (acc_ready),
         .upd_valid      (upd_valid),
         .upd_user       (upd_user),
@@ -603,7 +641,7 @@ module top (
     // so the estimator takes its widest noise guard and the middle bin.
     estimator u_estimator (
         .clk            (clk_proc),
-        .rst            (rst_proc),
+        .rst            (rst_proc_estimator),
         .emit_valid     (emit_valid),
         .emit_row       (emit_row),
         .emit_block     (emit_block),
@@ -631,7 +669,7 @@ module top (
 
     ta_loop u_ta_loop (
         .clk                 (clk_proc),
-        .rst                 (rst_proc),
+        .rst                 (rst_proc_loop),
         .est_valid           (est_valid),
         .est_ready           (est_ready),
         .est_data            (est_data),
@@ -664,15 +702,15 @@ module top (
         .clk_ctrl           (clk_ctrl),
         .rst_ctrl           (rst_ctrl),
         .clk_proc           (clk_proc),
-        .rst_proc           (rst_proc),
+        .rst_proc           (rst_proc_host),
         .clk_eth_rx         (clk_eth_rx),
         .rst_eth_rx         (rst_eth_rx),
         .clk_eth_tx         (clk_eth_tx),
         .rst_eth_tx         (rst_eth_tx),
         .clk_link_l         (clk_link_l),
-        .rst_link_l         (rst_link_l),
+        .rst_link_l         (rst_link_l_host),
         .clk_link_r         (clk_link_r),
-        .rst_link_r         (rst_link_r),
+        .rst_link_r         (rst_link_r_host),
         .rgmii_rx_ctl       (rgmii_rx_ctl),
         .rgmii_rxd          (rgmii_rxd),
         .rgmii_txc          (rgmii_txc),

@@ -61,7 +61,11 @@ Every domain has one reset, synchronous and active high, from its own
 synchronizer in the top level. The synchronizer asserts its output at once,
 without a clock, and releases it on the third rising edge of its clock after
 the request ends. A domain whose clock has stopped is therefore already in
-reset when the clock returns.
+reset when the clock returns. In proc and in the two link domains, each unit
+takes its reset from its own two-stage copy of that output, placed next to the
+unit, because one register cannot reach every unit of a domain within a
+cycle. Every unit of a domain therefore leaves reset in the same cycle, five
+edges after the request ends.
 
 The reset sequencer runs on ctrl. A power-on counter holds every domain in
 reset for 256 ctrl cycles after configuration. The PLL lock output is then
@@ -86,6 +90,7 @@ link_r  link_r  rst_link_r  PLL not stable, or link_r clock not running for 256 
 ======  ======  ==========  ============================================================
 
 Release from power-up therefore takes 256 ctrl cycles, the PLL lock time and a
-further 256 ctrl cycles, plus three cycles of the domain's own clock. The
+further 256 ctrl cycles, plus three cycles of the domain's own clock (five in
+proc and the link domains). The
 power-on counter and its done flag are the only registers that take a value
 from configuration.
