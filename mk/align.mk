@@ -43,8 +43,8 @@ test-align-window:
 	$(PYTHON) tb/unit/align/window_cases.py --out $(ALIGN_BUILD)/window
 	iverilog -g2012 -o $(ALIGN_BUILD)/window/tb_window_map.vvp tb/unit/align/tb_window_map.sv \
 	  rtl/window_map.v
-	cd $(ALIGN_BUILD)/window && timeout 120 vvp -n tb_window_map.vvp > run.out 2>&1; \
-	  grep -E 'FAIL|passed' run.out | head -20
+	cd $(ALIGN_BUILD)/window && timeout 300 vvp -n tb_window_map.vvp > run.out 2>&1; \
+	  grep -E 'FAIL|passed|done' run.out | head -20; grep -qE '^[0-9]+ passed, 0 failed$$' run.out
 	$(PYTHON) tb/unit/align/window_cases.py --out $(ALIGN_BUILD)/window --check
 
 # ---- out-of-context timing at 133 MHz, outside CI ----------------------------

@@ -85,12 +85,15 @@ module symbol_align #(
     output wire         order_valid,
     input  wire         order_ready,
     output wire [72:0]  order_data,
+    output wire         release_start,
     output reg          release_end,
     output reg  [1:0]   release_lost,
 
     input  wire         item_done,
     input  wire         item_bank,
     input  wire         flush_due,
+    input  wire         null_extra,
+    input  wire         flush_sized,
 
     input  wire         commit_valid,
     input  wire [15:0]  commit_slot,
@@ -382,7 +385,8 @@ module symbol_align #(
     reg  [15:0] item_win_offset;
     reg  [15:0] item_latency;
     reg         item_holdover;
-    reg         item_reserve;
+    reg         item_framed;
+    reg         item_window;
     reg  [1:0]  item_reset_seen;
     reg  [31:0] item_p0, item_d1, item_d2;
 
@@ -422,9 +426,10 @@ module symbol_align #(
     end
 
     wire issuing = resolving && engine_enable && all_quiet && (release_q || null_q);
+    wire release_whole = release_q && (ready_run_q & ~crc_ok) == 2'b00;
 
-    // A CRC failure on either link nulls the whole symbol, and the words of
-    // both links are read in its frames and dropped.
+    // A CRC failure on either link nulls the whole symbol. The good link's
+    // words are then dropped by its reader outside the lane frames.
     reg  [1:0] take_q;
     reg  [1:0] take_forward_q;
 
@@ -434,7 +439,7 @@ module symbol_align #(
             take_forward_q <= 2'b00;
         end else begin
             take_q         <= {2{issuing}} & ready_run_q;
-            take_forward_q <= {2{issuing && (ready_run_q & ~crc_ok) == 2'b00}} & ready_run_q;
+            take_forward_q <= {2{issuing && release_whole}} & ready_run_q;
         end
     end
 
@@ -463,7 +468,8 @@ module symbol_align #(
             item_win_offset <= 16'd0;
             item_latency    <= 16'd0;
             item_holdover   <= 1'b0;
-            item_reserve    <= 1'b0;
+            item_framed     <= 1'b0;
+            item_window     <= 1'b0;
             item_p0         <= 32'd0;
             item_d1         <= 32'd0;
             item_d2         <= 32'd0;
@@ -516,8 +522,7 @@ module symbol_align #(
                     if (!engine_enable) begin
                         walk_state <= W_IDLE;
                     end else if (issuing) begin
-                        item_kind       <= (release_q && (ready_run_q & ~crc_ok) == 2'b00)
-                                           ? KIND_SYMBOL : KIND_NULL;
+                        item_kind       <= release_whole ? KIND_SYMBOL : KIND_NULL;
                         item_slot       <= walk_slot;
                         item_index      <= walk_index;
                         item_bank_q     <= bank_of(walk_slot);
@@ -527,13 +532,13 @@ module symbol_align #(
                                          : ready_run_q[1] ? link_r_record_comb : 2'd0;
                         item_win_offset <= ready_run_q[0] ? link_l_record_win_offset
                                          : ready_run_q[1] ? link_r_record_win_offset : 16'd0;
-                        item_present    <= (release_q && (ready_run_q & ~crc_ok) == 2'b00)
-                                           ? ready_run_q : 2'b00;
-                        item_include    <= release_q ? ready_run_q : 2'b00;
+                        item_present    <= release_whole ? ready_run_q : 2'b00;
+                        item_include    <= release_whole ? ready_run_q : 2'b00;
                         item_latency    <= ready_run_q[0] ? latency_l
                                          : ready_run_q[1] ? latency_r : 16'd0;
                         item_holdover   <= holdover;
-                        item_reserve    <= 1'b1;
+                        item_framed     <= release_whole;
+                        item_window     <= !release_whole;
                         desc_addr       <= {bank_of(walk_slot), walk_index, 2'd0};
                         walk_state      <= W_DESC_P0;
                     end
@@ -554,7 +559,8 @@ module symbol_align #(
                         item_win_offset <= 16'd0;
                         item_latency    <= 16'd0;
                         item_holdover   <= holdover;
-                        item_reserve    <= flush_due;
+                        item_framed     <= 1'b0;
+                        item_window     <= flush_due;
                         item_valid      <= 1'b1;
                         walk_state      <= W_ISSUED;
                     end
@@ -616,7 +622,6 @@ module symbol_align #(
 
     reg         rel_active;
     reg         rel_b;
-    reg  [1:0]  rel_kind;
     reg  [1:0]  rel_include;
     reg  [1:0]  rel_reset_seen;
     reg  [5:0]  rel_index;
@@ -624,14 +629,68 @@ module symbol_align #(
     reg  [10:0] rel_n;
 
     wire        order_full;
+    wire        window_ok;
+    reg  [3:0]  flush_unsized;
 
     wire lanes_free  = !rel_active || (rel_b && frame_last);
     wire item_ready  = &(~item_include | timed_ready | item_reset_seen);
-    wire take_framed = item_valid && item_reserve && lanes_free && frame_last
-                       && item_ready && !order_full;
-    wire take_quick  = item_valid && !item_reserve && !order_full;
+    wire take_framed = item_valid && item_framed && lanes_free && frame_last
+                       && item_ready && !order_full && window_ok && flush_unsized == 4'd0;
+    wire take_quick  = item_valid && !item_framed && !order_full;
 
-    assign item_taken = take_framed || take_quick;
+    assign item_taken    = take_framed || take_quick;
+    assign release_start = frame_start;
+
+    // =========================================================================
+    // Update windows
+    // =========================================================================
+
+    // The update stream is split into windows of one frame, window f starting
+    // at lane_pos 56 of frame f. A symbol released into frame f bursts in
+    // window f + 2. Every null or flush item takes a window of its own between
+    // the bursts of the symbols around it, and never one earlier than two
+    // frames after its push, which leaves window_map a frame for its state
+    // reads. A symbol is held while its burst would fall into a taken window.
+    reg  [7:0] frame_count;
+    reg  [7:0] window_free;
+
+    wire [7:0] window_soonest = frame_count + 8'd2;
+    wire [7:0] window_burst   = frame_count + 8'd3;
+    wire       window_passed  = $signed(window_free - window_soonest) < $signed(8'd0);
+    wire [7:0] window_base    = window_passed ? window_soonest : window_free;
+    wire       window_lag     = $signed(window_free - frame_count) < $signed(8'd0);
+    wire       window_taken   = take_quick && item_window;
+
+    assign window_ok = $signed(window_burst - window_free) >= $signed(8'd0);
+
+    // A slot-end item's window count is known only once window_map has
+    // scanned the users, so no symbol leaves before every slot-end item
+    // ahead of it is sized.
+    wire slot_end_taken = take_quick && item_kind == KIND_SLOT_END;
+
+    always @(posedge clk) begin
+        if (rst)
+            flush_unsized <= 4'd0;
+        else
+            flush_unsized <= flush_unsized + {3'd0, slot_end_taken} - {3'd0, flush_sized};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            frame_count <= 8'd0;
+            window_free <= 8'd0;
+        end else begin
+            if (frame_last)
+                frame_count <= frame_count + 8'd1;
+
+            if (take_framed)
+                window_free <= frame_count + 8'd4 + {7'd0, null_extra};
+            else if (window_taken || null_extra)
+                window_free <= window_base + {7'd0, window_taken} + {7'd0, null_extra};
+            else if (window_lag)
+                window_free <= frame_count;
+        end
+    end
 
     assign frame_read = {2{rel_active}} & rel_include & ~rel_reset_seen;
     assign frame_done = {2{rel_active && rel_b && frame_last}} & rel_include;
@@ -648,7 +707,6 @@ module symbol_align #(
         if (rst) begin
             rel_active     <= 1'b0;
             rel_b          <= 1'b0;
-            rel_kind       <= KIND_NULL;
             rel_include    <= 2'b00;
             rel_reset_seen <= 2'b00;
             rel_index      <= 6'd0;
@@ -674,7 +732,6 @@ module symbol_align #(
             if (take_framed) begin
                 rel_active     <= 1'b1;
                 rel_b          <= 1'b0;
-                rel_kind       <= item_kind;
                 rel_include    <= item_include;
                 rel_reset_seen <= item_reset_seen;
                 rel_index      <= item_index;
@@ -700,13 +757,13 @@ module symbol_align #(
             release_end  <= 1'b0;
             release_lost <= 2'b00;
         end else begin
-            lane_valid   <= rel_active && rel_kind == KIND_SYMBOL;
+            lane_valid   <= rel_active;
             lane_frame_b <= rel_b;
             lane_pos     <= grid_pos;
             lane_index   <= rel_index;
             lane_bank    <= rel_bank;
             lane_n       <= rel_n;
-            release_end  <= rel_active && rel_b && frame_last && rel_kind == KIND_SYMBOL;
+            release_end  <= rel_active && rel_b && frame_last;
             release_lost <= (lost | rel_reset_seen | {link_r_fifo_in_reset, link_l_fifo_in_reset})
                             & rel_include;
         end

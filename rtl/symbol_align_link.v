@@ -81,7 +81,9 @@ module symbol_align_link #(
 
     // Head compares are registered. A head they describe is one cycle old,
     // so every pop is followed by a second cycle in which the link does
-    // nothing, and the walker waits a cycle after each new deadline.
+    // nothing, and the walker waits a cycle after each new deadline. Every
+    // compare is taken straight from the head, because one taken a stage
+    // later would judge a new header by the stale stamp of an empty FIFO.
     reg  event_seen, record_seen;
     reg  event_before, event_equal, event_after;
     reg  record_before, record_equal, record_after;
@@ -103,7 +105,7 @@ module symbol_align_link #(
         event_tick_q  <= event_stamp_net[32:1];
         event_late    <= $signed(event_stamp_net[32:1] - deadline) > $signed(32'd0);
         deadline_gone <= $signed(tick - deadline) > $signed(32'd0);
-        trailer_lost  <= $signed(tick - event_tick_q - RECORD_LIMIT) >= $signed(32'd0);
+        trailer_lost  <= $signed(tick - event_stamp_net[32:1] - RECORD_LIMIT) >= $signed(32'd0);
     end
 
     assign event_tick = event_tick_q;
@@ -162,7 +164,6 @@ module symbol_align_link #(
     // =========================================================================
 
     reg push_timed;
-    reg push_forward;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -172,7 +173,6 @@ module symbol_align_link #(
             record_ready <= 1'b0;
             event_ready  <= 1'b0;
             push_timed   <= 1'b0;
-            push_forward <= 1'b0;
             popped_valid <= 1'b0;
             popped_key   <= 22'd0;
             popped_tick  <= 32'd0;
@@ -183,7 +183,6 @@ module symbol_align_link #(
             record_ready <= 1'b0;
             event_ready  <= 1'b0;
             push_timed   <= 1'b0;
-            push_forward <= 1'b0;
             popped_valid <= 1'b0;
             count_late   <= 1'b0;
             count_admit  <= 1'b0;
@@ -200,8 +199,7 @@ module symbol_align_link #(
                     state <= ADMIT;
             end else if (take) begin
                 record_ready <= 1'b1;
-                push_timed   <= 1'b1;
-                push_forward <= take_forward;
+                push_timed   <= take_forward;
                 event_ready  <= event_seen && event_equal;
                 popped_valid <= event_seen && event_equal;
                 popped_key   <= event_key;
@@ -244,7 +242,6 @@ module symbol_align_link #(
     // job is empty.
     reg  [10:0] job_n       [0:3];
     reg         job_timed   [0:3];
-    reg         job_forward [0:3];
     reg  [1:0]  job_head, job_tail;
     reg  [2:0]  job_count;
 
@@ -254,7 +251,6 @@ module symbol_align_link #(
     wire        head_valid   = (job_count != 3'd0);
     wire [10:0] head_n       = job_n[job_head];
     wire        head_timed   = job_timed[job_head];
-    wire        head_forward = job_forward[job_head];
 
     reg  [11:0] left;
     reg         free_active;
@@ -279,7 +275,6 @@ module symbol_align_link #(
             if (push_job) begin
                 job_n[job_tail]       <= record_crc_ok ? record_n : 11'd0;
                 job_timed[job_tail]   <= push_timed;
-                job_forward[job_tail] <= push_forward;
                 job_tail              <= job_tail + 2'd1;
             end
             if (retire)
@@ -313,7 +308,7 @@ module symbol_align_link #(
             lost <= (lost && !frame_start) || (timed_pop && !data_valid)
                     || (frame_read && fifo_in_reset);
 
-            if (timed_pop && data_valid && head_forward) begin
+            if (timed_pop && data_valid) begin
                 sample_first  <= data_word[47:24];
                 sample_second <= data_word[23:0];
             end else begin

@@ -20,11 +20,14 @@ module window_map (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [72:0]   order_data,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire          release_start,
     input  wire          release_end,
     input  wire [1:0]    release_lost,
     output reg           item_done,
     output reg           item_bank,
     output wire          flush_due,
+    output reg           null_extra,
+    output reg           flush_sized,
 
     input  wire          sum_valid,
     input  wire [9:0]    sum_t,
@@ -68,6 +71,17 @@ module window_map (
     localparam [2:0] REASON_NULL     = 3'd1;
     localparam [2:0] REASON_SLOT_END = 3'd2;
     localparam [2:0] REASON_RELEASE  = 3'd3;
+
+    // Cycles from release_start to the first cycle in which a null row may
+    // not start, and to the first in which one may start again. A row started
+    // in the last allowed cycle leaves its final update just before the
+    // burst's first one, and a row started at GUARD_TO follows the burst's
+    // last update without a gap (LAT_LANE = 1,080).
+    localparam [11:0] GUARD_FROM = 12'd2043;
+    localparam [11:0] GUARD_TO   = 12'd3130;
+
+    // Saturated flag in the row metadata
+    localparam META_SATURATED = 46;
 
     function [3:0] bitrev4;
         input [3:0] value;
@@ -117,7 +131,7 @@ module window_map (
     // =========================================================================
 
     // {sum_an[23:0], sum_an2[33:0], symbols[10:0], slots[4:0], last_slot[15:0],
-    //  latency_sum[26:0], saturated, restarted, holdover, reduced, win_offset[15:0]}
+    //  latency_sum[26:0], unused, restarted, holdover, reduced, win_offset[15:0]}
     localparam SW = 137;
 
     reg  [SW-1:0] state_mem [0:511];
@@ -212,7 +226,6 @@ module window_map (
     reg  [15:0] item_win_offset;
     reg  [15:0] item_latency;
     reg         item_holdover;
-    reg  [1:0]  item_lost;
 
     // Looked up once per item, in the pop cycle's next cycle
     reg  [63:0] item_counts;
@@ -223,25 +236,30 @@ module window_map (
         item_counts_ok <= (slot_history[item_slot[1:0]] == item_slot);
     end
 
-
     // =========================================================================
-    // Window table
+    // Window tables
     // =========================================================================
 
-    reg  [15:0] win_valid;
-    reg  [15:0] win_first;
-    reg  [15:0] win_last;
-    reg  [15:0] win_restart;
-    reg  [15:0] win_saturated;
-    reg  [8:0]  win_user  [0:15];
-    reg  [3:0]  win_shift [0:15];
+    // Two tables, one per symbol in turn, so that a symbol's windows are
+    // looked up while the burst of the symbol before it still reads the
+    // other. A null item uses the table of the next symbol, whose previous
+    // owner finished its burst before the null item was taken. Index
+    // {table, window}.
+    reg  [31:0] win_valid;
+    reg  [31:0] win_first;
+    reg  [31:0] win_last;
+    reg  [31:0] win_restart;
+    reg  [8:0]  win_user  [0:31];
+    reg  [3:0]  win_shift [0:31];
+    reg  [1:0]  table_present [0:1];
+    reg  [1:0]  table_ready;
+    reg         prep_table;
 
     // =========================================================================
     // Release requests
     // =========================================================================
 
-    // A release waits for the next slot-end item, whose frames are reserved
-    // while a release is queued.
+    // A release waits for the next slot-end item.
     reg  [8:0]  release_user [0:3];
     reg  [15:0] release_slot [0:3];
     reg  [1:0]  release_head, release_tail;
@@ -267,41 +285,128 @@ module window_map (
     assign flush_due = (open_count != 10'd0) || (release_count != 3'd0);
 
     // =========================================================================
+    // Released symbols
+    // =========================================================================
+
+    // Links lost during each released symbol, for its burst and, in release
+    // order, for its period sums
+    reg  [1:0]  burst_lost;
+    reg  [1:0]  lost_queue [0:1];
+    reg         lost_head, lost_tail;
+    reg  [1:0]  lost_count;
+    wire        lost_pop;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            burst_lost <= 2'b00;
+            lost_head  <= 1'b0;
+            lost_tail  <= 1'b0;
+            lost_count <= 2'd0;
+        end else begin
+            if (release_end) begin
+                burst_lost            <= release_lost;
+                lost_queue[lost_tail] <= release_lost;
+                lost_tail             <= ~lost_tail;
+            end
+            if (lost_pop)
+                lost_head <= ~lost_head;
+            lost_count <= lost_count + {1'b0, release_end} - {1'b0, lost_pop};
+        end
+    end
+
+    // Two bursts can be on their way, so two timers run from release_start.
+    reg  [11:0] since_release [0:1];
+    reg  [1:0]  timer_on;
+    reg         timer_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            timer_on   <= 2'b00;
+            timer_next <= 1'b0;
+        end else begin
+            if (timer_on[0]) begin
+                since_release[0] <= since_release[0] + 12'd1;
+                if (since_release[0] == GUARD_TO - 12'd1)
+                    timer_on[0] <= 1'b0;
+            end
+            if (timer_on[1]) begin
+                since_release[1] <= since_release[1] + 12'd1;
+                if (since_release[1] == GUARD_TO - 12'd1)
+                    timer_on[1] <= 1'b0;
+            end
+            if (release_start) begin
+                since_release[timer_next] <= 12'd0;
+                timer_on[timer_next]      <= 1'b1;
+                timer_next                <= ~timer_next;
+            end
+        end
+    end
+
+    wire guard_0 = timer_on[0] && since_release[0] >= GUARD_FROM;
+    wire guard_1 = timer_on[1] && since_release[1] >= GUARD_FROM;
+
+    // =========================================================================
     // Burst datapath
     // =========================================================================
 
+    reg         burst_table;
+    reg         burst_any;
     reg         burst_valid;
     reg  [3:0]  burst_window;
     reg  [5:0]  burst_block;
     reg  [38:0] burst_total;
+    reg         burst_end;
 
-    wire [1:0]  links_now  = item_present & ~item_lost;
-    wire [38:0] lane_total = (links_now[0] ? {2'd0, lane_sum_0} + {2'd0, lane_sum_1} : 39'd0)
-                           + (links_now[1] ? {2'd0, lane_sum_2} + {2'd0, lane_sum_3} : 39'd0);
+    wire [1:0]  burst_links = table_present[burst_table] & ~burst_lost;
+    wire [38:0] lane_total  = (burst_links[0] ? {2'd0, lane_sum_0} + {2'd0, lane_sum_1} : 39'd0)
+                            + (burst_links[1] ? {2'd0, lane_sum_2} + {2'd0, lane_sum_3} : 39'd0);
 
     // Window lookup, rounding add and shift take one stage each
+    reg         lookup_any;
     reg         lookup_valid;
     reg  [3:0]  lookup_window;
     reg  [5:0]  lookup_block;
     reg  [3:0]  lookup_shift;
     reg  [39:0] lookup_sum;
+    reg         lookup_end;
     reg         shift_valid;
     reg  [3:0]  shift_window;
     reg  [5:0]  shift_block;
     reg  [39:0] shift_result;
+    reg         shift_end;
 
-    wire [3:0]  burst_shift = win_shift[burst_window];
+    wire [4:0]  burst_slot  = {burst_table, burst_window};
+    wire [4:0]  shift_slot  = {burst_table, shift_window};
+    wire [3:0]  burst_shift = win_shift[burst_slot];
     wire [38:0] burst_half  = (burst_shift == 4'd0) ? 39'd0 : (39'd1 << (burst_shift - 4'd1));
     wire        burst_over  = |shift_result[39:36];
 
     always @(posedge clk) begin
         if (rst) begin
+            burst_any    <= 1'b0;
+            burst_valid  <= 1'b0;
+            burst_end    <= 1'b0;
+            lookup_any   <= 1'b0;
             lookup_valid <= 1'b0;
+            lookup_end   <= 1'b0;
             shift_valid  <= 1'b0;
+            shift_end    <= 1'b0;
+            burst_table  <= 1'b0;
         end else begin
-            lookup_valid <= burst_valid && win_valid[burst_window];
+            burst_any    <= sum_valid;
+            burst_valid  <= sum_valid && table_ready[burst_table];
+            burst_end    <= sum_valid && sum_t == 10'd1023;
+            lookup_any   <= burst_any;
+            lookup_valid <= burst_valid && win_valid[burst_slot];
+            lookup_end   <= burst_end;
             shift_valid  <= lookup_valid;
+            shift_end    <= lookup_end;
+            if (shift_end)
+                burst_table <= ~burst_table;
         end
+        burst_window  <= bitrev4(sum_t[3:0]);
+        burst_block   <= bitrev6(sum_t[9:4]);
+        burst_total   <= lane_total;
         lookup_window <= burst_window;
         lookup_block  <= burst_block;
         lookup_shift  <= burst_shift;
@@ -312,28 +417,170 @@ module window_map (
     end
 
     // =========================================================================
+    // Saturation per user
+    // =========================================================================
+
+    // The period's saturated flag is kept in update order beside the
+    // accumulator rather than in the period state, because the state of a
+    // symbol is written before its burst. It is set by a saturated update,
+    // cleared by the first update of a restarted period and read and cleared
+    // by the last update of a closing row.
+    reg         sat_mem [0:511];
+    wire [8:0]  burst_user = win_user[shift_slot];
+    reg         emit_active;
+    reg  [5:0]  emit_block;
+    wire [157:0] row_head;
+    wire        emit_close  = emit_active && emit_block == 6'd63;
+    wire        burst_close = shift_valid && shift_block == 6'd63 && win_last[shift_slot];
+    wire [8:0]  sat_addr    = clearing ? state_addr : shift_valid ? burst_user : row_head[152:144];
+    wire        sat_old     = sat_mem[sat_addr];
+    wire        sat_new     = ((win_restart[shift_slot] && shift_block == 6'd0) ? 1'b0 : sat_old)
+                              | burst_over;
+    wire        sat_we      = clearing || shift_valid || emit_close;
+
+    always @(posedge clk) begin
+        if (sat_we)
+            sat_mem[sat_addr] <= !clearing && shift_valid && !burst_close && sat_new;
+    end
+
+    // Metadata of the burst's closing rows, written before the burst
+    reg  [152:0] close_meta [0:15];
+    reg          close_we;
+    reg  [3:0]   close_window;
+    reg  [152:0] close_data;
+
+    always @(posedge clk) begin
+        if (close_we)
+            close_meta[close_window] <= close_data;
+    end
+
+    // =========================================================================
+    // Null and flush rows
+    // =========================================================================
+
+    // {batch_last, row[3:0], metadata[152:0]}, one per closed row, in order
+    reg  [157:0] row_mem [0:15];
+    reg  [3:0]   row_wr, row_rd;
+    reg  [4:0]   row_level;
+    reg          row_push;
+    reg  [157:0] row_data;
+    wire         row_pop   = emit_close;
+    wire         row_space = (row_level != 5'd16);
+
+    assign row_head = row_mem[row_rd];
+
+    always @(posedge clk) begin
+        if (row_push)
+            row_mem[row_wr] <= row_data;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            row_wr    <= 4'd0;
+            row_rd    <= 4'd0;
+            row_level <= 5'd0;
+        end else begin
+            if (row_push)
+                row_wr <= row_wr + 4'd1;
+            if (row_pop)
+                row_rd <= row_rd + 4'd1;
+            row_level <= row_level + {4'd0, row_push} - {4'd0, row_pop};
+        end
+    end
+
+    // A row starts only where it ends before the next burst. Rows queued
+    // behind a released symbol therefore wait for its burst. The last burst
+    // stage does not block, because a row's first update leaves two cycles
+    // after its start.
+    wire emit_blocked = guard_0 || guard_1 || sum_valid || burst_any || lookup_any;
+    wire emit_more    = (row_level > {4'd0, row_pop}) && !emit_blocked;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            emit_active <= 1'b0;
+            emit_block  <= 6'd0;
+        end else if (!emit_active || emit_close) begin
+            emit_active <= emit_more;
+            emit_block  <= 6'd0;
+        end else begin
+            emit_block  <= emit_block + 6'd1;
+        end
+    end
+
+    // =========================================================================
+    // Update stream
+    // =========================================================================
+
+    always @(posedge clk) begin
+        if (rst) begin
+            upd_valid     <= 1'b0;
+            upd_user      <= 9'd0;
+            upd_block     <= 6'd0;
+            upd_power     <= 36'd0;
+            upd_restart   <= 1'b0;
+            upd_last      <= 1'b0;
+            upd_row       <= 4'd0;
+            upd_batch_end <= 1'b0;
+            meta_valid    <= 1'b0;
+            meta_row      <= 4'd0;
+            meta_data     <= 153'd0;
+        end else begin
+            upd_valid     <= shift_valid || emit_active;
+            upd_batch_end <= shift_end || (emit_close && row_head[157]);
+            meta_valid    <= burst_close || emit_close;
+
+            if (shift_valid) begin
+                upd_user    <= burst_user;
+                upd_block   <= shift_block;
+                upd_power   <= burst_over ? 36'hF_FFFF_FFFF : shift_result[35:0];
+                upd_restart <= win_restart[shift_slot];
+                upd_last    <= win_last[shift_slot];
+                upd_row     <= shift_window;
+            end else begin
+                upd_user    <= row_head[152:144];
+                upd_block   <= emit_block;
+                upd_power   <= 36'd0;
+                upd_restart <= 1'b0;
+                upd_last    <= 1'b1;
+                upd_row     <= row_head[156:153];
+            end
+
+            if (burst_close) begin
+                meta_row  <= shift_window;
+                meta_data <= close_meta[shift_window];
+                meta_data[META_SATURATED] <= sat_new;
+            end else if (emit_close) begin
+                meta_row  <= row_head[156:153];
+                meta_data <= row_head[152:0];
+                meta_data[META_SATURATED] <= sat_old;
+            end
+        end
+    end
+
+    // =========================================================================
     // Period arithmetic
     // =========================================================================
 
     // A*N needs no multiplier (A is 4 or 8), A*N^2 takes one registered product.
+    reg  [1:0]  post_links;
     reg  [13:0] item_an;
     reg  [10:0] item_n_q;
     reg  [24:0] item_an2;
 
     always @(posedge clk) begin
-        item_an  <= (links_now == 2'b11) ? {item_n, 3'd0}
-                  : (links_now == 2'b00) ? 14'd0 : {1'b0, item_n, 2'd0};
+        item_an  <= (post_links == 2'b11) ? {item_n, 3'd0}
+                  : (post_links == 2'b00) ? 14'd0 : {1'b0, item_n, 2'd0};
         item_n_q <= item_n;
         item_an2 <= item_an * item_n_q;
     end
 
     reg  [4:0]    step;
     wire [3:0]    step_window = bitrev4(step[3:0]);
+    wire [4:0]    step_slot   = {prep_table, step_window};
     reg  [SW-1:0] post_state;
     reg  [SW-1:0] post_state_q;
     reg           post_restart;
     reg           post_first;
-    reg           post_saturated;
     reg           post_last;
     reg           post_opened;
     reg           post_was_open;
@@ -351,11 +598,10 @@ module window_map (
                 post_state[62:47] = item_slot;
             end
             post_state[46:20]   = post_state[46:20] + {11'd0, item_latency};
-            post_state[16]      = post_state[16] | (links_now != 2'b11);
+            post_state[16]      = post_state[16] | (post_links != 2'b11);
             post_state[17]      = post_state[17] | item_holdover;
             post_state[15:0]    = item_win_offset;
         end
-        post_state[19] = post_state[19] | post_saturated;
     end
 
     // The last slot of a period stays internal.
@@ -378,29 +624,37 @@ module window_map (
     // Sequencer
     // =========================================================================
 
+    // Items are taken in order, and every period state change is made here
+    // in that order. A symbol's windows are looked up as soon as it is
+    // taken and its sums written once its release has ended, both before
+    // its burst. Closes of null passes, releases and slot ends become rows
+    // for the emitter.
     localparam [4:0] M_IDLE       = 5'd0;
     localparam [4:0] M_PRE        = 5'd1;
-    localparam [4:0] M_BURST      = 5'd2;
+    localparam [4:0] M_POST_HOLD  = 5'd2;
     localparam [4:0] M_POST_ADDR  = 5'd3;
     localparam [4:0] M_POST_READ  = 5'd4;
     localparam [4:0] M_POST_WRITE = 5'd5;
-    localparam [4:0] M_BATCH_END  = 5'd6;
     localparam [4:0] M_CHECK_ADDR = 5'd7;
     localparam [4:0] M_CHECK_READ = 5'd8;
     localparam [4:0] M_CHECK_TEST = 5'd9;
-    localparam [4:0] M_NULL_ROWS  = 5'd10;
+    localparam [4:0] M_CHECK_END  = 5'd10;
     localparam [4:0] M_RELEASES   = 5'd11;
     localparam [4:0] M_FLUSH_READ = 5'd12;
     localparam [4:0] M_FLUSH_TEST = 5'd13;
     localparam [4:0] M_SCAN_ADDR  = 5'd14;
-    localparam [4:0] M_FLUSH_ROWS = 5'd17;
-    localparam [4:0] M_FLUSH_META = 5'd18;
+    localparam [4:0] M_SCAN_READ  = 5'd15;
+    localparam [4:0] M_SCAN_WAIT  = 5'd16;
+    localparam [4:0] M_SCAN_CLOSE = 5'd17;
     localparam [4:0] M_DONE       = 5'd19;
     localparam [4:0] M_CLEAR      = 5'd20;
     localparam [4:0] M_POST_WAIT  = 5'd21;
     localparam [4:0] M_CHECK_WAIT = 5'd22;
     localparam [4:0] M_FLUSH_WAIT = 5'd23;
     localparam [4:0] M_POST_CALC  = 5'd24;
+    localparam [4:0] M_COUNT      = 5'd25;
+    localparam [4:0] M_COUNT_END  = 5'd26;
+    localparam [4:0] M_COUNT_ASK  = 5'd27;
 
     reg  [4:0]  mode;
     reg  [4:0]  pre_issue;
@@ -414,7 +668,6 @@ module window_map (
     reg  [3:0]  pre_shift;
     reg         pre_pending;
     reg         pre_reached;
-    reg  [10:0] burst_count;
     reg  [8:0]  scan_user;
     reg         scan_issued;
     reg  [4:0]  scan_valid;
@@ -427,16 +680,58 @@ module window_map (
     reg  [3:0]  scan_final;
     reg  [3:0]  scan_shift;
     reg  [3:0]  scan_shift2;
-    reg  [5:0]  block;
     reg  [8:0]  flush_user;
-    reg  [2:0]  flush_reason;
     reg  [15:0] flush_slot;
     reg  [3:0]  flush_shift;
-    reg  [4:0]  flushed;
-    reg         item_reserved;
+    reg  [9:0]  item_rows;
+    reg  [5:0]  item_windows;
+    reg         item_sized;
+    reg          held_valid;
+    reg  [156:0] held_row;
+
+    // Sizing of a slot-end item ahead of its scan
+    reg         peek_done;
+    reg         peek_reserved;
+    reg         peek_bank;
+    reg  [15:0] peek_slot;
+    reg  [9:0]  peek_count;
+    reg  [5:0]  peek_windows;
+    reg  [5:0]  peek_ask;
+    reg  [63:0] peek_counts;
+    reg         peek_counts_ok;
+    reg         in_table, last_in_table;
+    integer     w;
+
+    always @(posedge clk) begin
+        peek_counts    <= count_history[peek_slot[1:0]];
+        peek_counts_ok <= (slot_history[peek_slot[1:0]] == peek_slot);
+    end
+
+    // The scanned user's windows in the symbol whose sums are still to come
+    always @(*) begin
+        in_table      = 1'b0;
+        last_in_table = 1'b0;
+        for (w = 0; w < 16; w = w + 1) begin
+            if (win_valid[{prep_table, w[3:0]}] && win_user[{prep_table, w[3:0]}] == scan_who[3]) begin
+                in_table      = 1'b1;
+                last_in_table = last_in_table | win_last[{prep_table, w[3:0]}];
+            end
+        end
+    end
+
+    // Windows of 16 rows needed; the low bits of the rounded count drop out.
+    wire [9:0]  peek_rows   = peek_count + {7'd0, release_count};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]  peek_round  = peek_rows + 10'd15;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [5:0]  peek_needed = peek_round[9:4];
 
     assign release_pop = (mode == M_RELEASES) && (release_count != 3'd0);
     assign clearing    = (mode == M_CLEAR);
+    assign lost_pop    = (mode == M_POST_HOLD) && (lost_count != 2'd0);
+
+    // A row beyond the windows symbol_align set aside asks for one more
+    wire        row_beyond = (item_rows == {item_windows, 4'd0});
 
     // Pre-pass stage 6 registers the settings fields and the user's counter,
     // stage 7 decides the window's flags.
@@ -447,6 +742,7 @@ module window_map (
                                                 : entry_offset[3:0];
     wire        entry_last    = entry[11] && item_counts_ok && entry_pos == pre_final;
     wire        entry_restart = item_kind == KIND_SYMBOL && entry[10] && pre_pending && pre_reached;
+    wire [4:0]  pre_slot      = {prep_table, pre_window[7]};
 
     wire [4:0]  scan_offset = {1'b0, scan_count} - {1'b0, scan_phase};
     wire [3:0]  scan_pos    = scan_offset[4] ? scan_offset[3:0] + scan_period + 4'd1
@@ -461,6 +757,7 @@ module window_map (
             order_ready     <= 1'b0;
             item_done       <= 1'b0;
             item_bank       <= 1'b0;
+            null_extra      <= 1'b0;
             item_kind       <= KIND_SYMBOL;
             item_slot       <= 16'd0;
             item_index      <= 6'd0;
@@ -470,8 +767,17 @@ module window_map (
             item_win_offset <= 16'd0;
             item_latency    <= 16'd0;
             item_holdover   <= 1'b0;
-            item_lost       <= 2'b00;
-            item_reserved   <= 1'b0;
+            item_rows       <= 10'd0;
+            item_windows    <= 6'd0;
+            item_sized      <= 1'b0;
+            flush_sized     <= 1'b0;
+            peek_done       <= 1'b0;
+            peek_reserved   <= 1'b0;
+            peek_bank       <= 1'b0;
+            peek_slot       <= 16'd0;
+            peek_count      <= 10'd0;
+            peek_windows    <= 6'd0;
+            peek_ask        <= 6'd0;
             map_addr        <= 11'd0;
             settings_addr   <= 10'd0;
             command_addr    <= 9'd0;
@@ -480,73 +786,47 @@ module window_map (
             state_addr      <= 9'd0;
             state_we        <= 1'b0;
             state_wdata     <= {SW{1'b0}};
-            win_valid       <= 16'd0;
-            win_first       <= 16'd0;
-            win_last        <= 16'd0;
-            win_restart     <= 16'd0;
-            win_saturated   <= 16'd0;
-            burst_valid     <= 1'b0;
-            burst_window    <= 4'd0;
-            burst_block     <= 6'd0;
-            burst_total     <= 39'd0;
-            burst_count     <= 11'd0;
+            close_we        <= 1'b0;
+            close_window    <= 4'd0;
+            close_data      <= 153'd0;
+            row_push        <= 1'b0;
+            row_data        <= 158'd0;
+            held_valid      <= 1'b0;
+            held_row        <= 157'd0;
+            win_valid       <= 32'd0;
+            win_first       <= 32'd0;
+            win_last        <= 32'd0;
+            win_restart     <= 32'd0;
+            table_ready     <= 2'b00;
+            prep_table      <= 1'b0;
+            post_links      <= 2'b00;
             scan_user       <= 9'd0;
             scan_issued     <= 1'b0;
             scan_valid      <= 5'b00000;
-            block           <= 6'd0;
             flush_user      <= 9'd0;
-            flush_reason    <= REASON_FINAL;
             flush_slot      <= 16'd0;
             flush_shift     <= 4'd0;
-            flushed         <= 5'd0;
             open_count      <= 10'd0;
             release_head    <= 2'd0;
-            upd_valid       <= 1'b0;
-            upd_user        <= 9'd0;
-            upd_block       <= 6'd0;
-            upd_power       <= 36'd0;
-            upd_restart     <= 1'b0;
-            upd_last        <= 1'b0;
-            upd_row         <= 4'd0;
-            upd_batch_end   <= 1'b0;
-            meta_valid      <= 1'b0;
-            meta_row        <= 4'd0;
-            meta_data       <= 153'd0;
             count_inc       <= 2'b00;
         end else begin
             order_ready   <= 1'b0;
             item_done     <= 1'b0;
+            null_extra    <= 1'b0;
+            flush_sized   <= 1'b0;
             state_we      <= 1'b0;
-            upd_valid     <= 1'b0;
-            upd_batch_end <= 1'b0;
-            meta_valid    <= 1'b0;
+            close_we      <= 1'b0;
+            row_push      <= 1'b0;
             count_inc     <= {user_release_valid && release_count == 3'd4, 1'b0};
 
             command_clear <= 1'b0;
 
-            // ---- links lost during the symbol now in the lanes
-            if (release_end)
-                item_lost <= release_lost;
+            if (shift_valid && burst_over)
+                count_inc[0] <= 1'b1;
 
-            // ---- burst
-            burst_valid  <= (mode == M_BURST) && sum_valid;
-            burst_window <= bitrev4(sum_t[3:0]);
-            burst_block  <= bitrev6(sum_t[9:4]);
-            burst_total  <= lane_total;
-
-            if (shift_valid) begin
-                upd_valid   <= 1'b1;
-                upd_user    <= win_user[shift_window];
-                upd_block   <= shift_block;
-                upd_power   <= burst_over ? 36'hF_FFFF_FFFF : shift_result[35:0];
-                upd_restart <= win_restart[shift_window];
-                upd_last    <= win_last[shift_window];
-                upd_row     <= shift_window;
-                if (burst_over) begin
-                    win_saturated[shift_window] <= 1'b1;
-                    count_inc[0] <= 1'b1;
-                end
-            end
+            // A burst frees its table
+            if (shift_end)
+                table_ready[burst_table] <= 1'b0;
 
             case (mode)
                 M_IDLE: begin
@@ -561,14 +841,18 @@ module window_map (
                         item_win_offset <= order_data[32:17];
                         item_latency    <= order_data[16:1];
                         item_holdover   <= order_data[0];
-                        item_reserved   <= order_data[33];
-                        if (!release_end)
-                            item_lost <= 2'b00;
-                        win_valid       <= 16'd0;
-                        win_first       <= 16'd0;
-                        win_last        <= 16'd0;
-                        win_restart     <= 16'd0;
-                        win_saturated   <= 16'd0;
+                        item_rows       <= 10'd0;
+                        item_windows    <= (order_data[72:71] == KIND_NULL) ? 6'd1
+                                         : (order_data[72:71] != KIND_SLOT_END) ? 6'd0
+                                         : peek_done ? peek_windows : {5'd0, order_data[33]};
+                        item_sized      <= peek_done;
+                        if (order_data[72:71] == KIND_SLOT_END)
+                            peek_done <= 1'b0;
+                        table_present[prep_table] <= order_data[34:33];
+                        win_valid[prep_table * 16 +: 16]   <= 16'd0;
+                        win_first[prep_table * 16 +: 16]   <= 16'd0;
+                        win_last[prep_table * 16 +: 16]    <= 16'd0;
+                        win_restart[prep_table * 16 +: 16] <= 16'd0;
                         step            <= 5'd0;
                         pre_issue       <= 5'd0;
                         mode            <= (order_data[72:71] == KIND_SLOT_END) ? M_RELEASES : M_PRE;
@@ -605,40 +889,102 @@ module window_map (
                         command_addr   <= map_q[8:0];
                     end
                     if (pre_valid[6]) begin
-                        win_valid[pre_window[7]]   <= entry_active;
-                        win_first[pre_window[7]]   <= entry_active && entry[10]
-                                                      && item_kind == KIND_SYMBOL;
-                        win_user[pre_window[7]]    <= entry[8:0];
-                        win_shift[pre_window[7]]   <= pre_shift;
-                        win_last[pre_window[7]]    <= entry_active && entry_last;
-                        win_restart[pre_window[7]] <= entry_active && entry_restart;
+                        win_valid[pre_slot]   <= entry_active;
+                        win_first[pre_slot]   <= entry_active && entry[10] && item_kind == KIND_SYMBOL;
+                        win_user[pre_slot]    <= entry[8:0];
+                        win_shift[pre_slot]   <= pre_shift;
+                        win_last[pre_slot]    <= entry_active && entry_last;
+                        win_restart[pre_slot] <= entry_active && entry_restart;
                         if (entry_active && entry_restart) begin
                             command_clear      <= 1'b1;
                             command_clear_user <= entry[8:0];
                         end
                     end
                     if (pre_issue == 5'd16 && pre_valid == 7'd0) begin
-                        step        <= 5'd0;
-                        burst_count <= 11'd0;
-                        mode        <= (item_kind == KIND_SYMBOL) ? M_BURST : M_CHECK_ADDR;
-                    end
-                end
-
-                M_BURST: begin
-                    if (burst_valid)
-                        burst_count <= burst_count + 11'd1;
-                    if (burst_count == 11'd1024) begin
                         step <= 5'd0;
-                        mode <= M_POST_ADDR;
+                        if (item_kind == KIND_SYMBOL) begin
+                            table_ready[prep_table] <= 1'b1;
+                            mode <= M_POST_HOLD;
+                        end else begin
+                            mode <= M_CHECK_ADDR;
+                        end
                     end
                 end
 
-                // ---- post-pass: period sums, closes and metadata
+                // ---- post-pass: period sums and closes, after the release
+                // While the release runs, a slot-end item waiting behind the
+                // symbol is sized, so that symbol_align can set aside its
+                // windows before the next release. The symbol's own windows
+                // decide who will be open after it.
+                M_POST_HOLD: begin
+                    if (lost_count != 2'd0) begin
+                        post_links <= item_present & ~lost_queue[lost_head];
+                        mode       <= M_POST_ADDR;
+                    end else if (order_valid && !order_ready && order_data[72:71] == KIND_SLOT_END
+                                 && !peek_done) begin
+                        peek_slot     <= order_data[70:55];
+                        peek_bank     <= order_data[48];
+                        peek_reserved <= order_data[33];
+                        peek_count    <= 10'd0;
+                        scan_user     <= 9'd0;
+                        scan_issued   <= 1'b0;
+                        scan_valid    <= 5'b00000;
+                        mode          <= M_COUNT;
+                    end
+                end
+
+                M_COUNT: begin
+                    scan_valid  <= {scan_valid[3:0], 1'b0};
+                    scan_who[1] <= scan_user;
+                    scan_who[2] <= scan_who[1];
+                    scan_who[3] <= scan_who[2];
+                    scan_who[4] <= scan_who[3];
+                    scan_who[5] <= scan_who[4];
+                    scan_open   <= !last_in_table && (in_table || old_open) && peek_counts_ok;
+                    scan_count  <= peek_counts[4*settings_q[7:4] +: 4];
+                    scan_period <= settings_q[7:4];
+                    scan_phase  <= settings_q[11:8];
+                    scan_final  <= settings_q[15:12];
+                    scan_hit    <= scan_open && scan_pos == scan_final;
+                    if (!scan_issued) begin
+                        state_addr    <= scan_user;
+                        settings_addr <= {peek_bank, scan_user};
+                        scan_valid[0] <= 1'b1;
+                        scan_issued   <= (scan_user == 9'd511);
+                        scan_user     <= scan_user + 9'd1;
+                    end
+                    if (scan_valid[4]) begin
+                        peek_count <= peek_count + {9'd0, scan_hit};
+                        if (scan_who[5] == 9'd511)
+                            mode <= M_COUNT_END;
+                    end
+                end
+
+                M_COUNT_END: begin
+                    peek_windows <= (peek_needed > {5'd0, peek_reserved}) ? peek_needed
+                                                                              : {5'd0, peek_reserved};
+                    peek_ask     <= (peek_needed > {5'd0, peek_reserved})
+                                    ? peek_needed - {5'd0, peek_reserved} : 6'd0;
+                    mode         <= M_COUNT_ASK;
+                end
+
+                M_COUNT_ASK: begin
+                    if (peek_ask != 6'd0) begin
+                        null_extra <= 1'b1;
+                        peek_ask   <= peek_ask - 6'd1;
+                    end else begin
+                        flush_sized <= 1'b1;
+                        peek_done   <= 1'b1;
+                        mode        <= M_POST_HOLD;
+                    end
+                end
+
                 M_POST_ADDR: begin
                     if (step == 5'd16) begin
-                        mode <= M_BATCH_END;
-                    end else if (win_valid[step_window]) begin
-                        state_addr <= win_user[step_window];
+                        prep_table <= ~prep_table;
+                        mode       <= M_DONE;
+                    end else if (win_valid[step_slot]) begin
+                        state_addr <= win_user[step_slot];
                         mode       <= M_POST_READ;
                     end else begin
                         step <= step + 5'd1;
@@ -650,48 +996,41 @@ module window_map (
                 end
 
                 M_POST_WAIT: begin
-                    post_restart   <= win_restart[step_window];
-                    post_first     <= win_first[step_window];
-                    post_saturated <= win_saturated[step_window];
-                    post_last      <= win_last[step_window];
-                    mode           <= M_POST_CALC;
+                    post_restart <= win_restart[step_slot];
+                    post_first   <= win_first[step_slot];
+                    post_last    <= win_last[step_slot];
+                    mode         <= M_POST_CALC;
                 end
 
                 M_POST_CALC: begin
-                    post_state_q <= post_state;
-                    post_opened  <= !post_last && post_state[78:68] != 11'd0;
+                    post_state_q  <= post_state;
+                    post_opened   <= !post_last && post_state[78:68] != 11'd0;
                     post_was_open <= old_open;
-                    mode         <= M_POST_WRITE;
+                    mode          <= M_POST_WRITE;
                 end
 
                 M_POST_WRITE: begin
                     state_we    <= 1'b1;
-                    state_wdata <= win_last[step_window] ? {SW{1'b0}} : post_state_q;
-                    if (win_last[step_window]) begin
-                        meta_valid <= 1'b1;
-                        meta_row   <= step_window;
-                        meta_data  <= pack_meta(win_user[step_window],
-                                                (item_kind == KIND_NULL) ? REASON_NULL : REASON_FINAL,
-                                                win_shift[step_window], item_slot, post_state_q);
+                    state_wdata <= post_last ? {SW{1'b0}} : post_state_q;
+                    if (post_last) begin
+                        close_we     <= 1'b1;
+                        close_window <= step_window;
+                        close_data   <= pack_meta(win_user[step_slot], REASON_FINAL,
+                                                  win_shift[step_slot], item_slot, post_state_q);
                     end
                     open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
                     step <= step + 5'd1;
                     mode <= M_POST_ADDR;
                 end
 
-                M_BATCH_END: begin
-                    upd_batch_end <= 1'b1;
-                    mode          <= M_DONE;
-                end
-
-                // ---- null pass: final windows of open periods only
+                // ---- null pass: final windows of open periods only. Each
+                // close is held until the next is found, which tells whether
+                // it ends the batch.
                 M_CHECK_ADDR: begin
                     if (step == 5'd16) begin
-                        step  <= 5'd0;
-                        block <= 6'd0;
-                        mode  <= M_NULL_ROWS;
-                    end else if (win_last[step_window]) begin
-                        state_addr <= win_user[step_window];
+                        mode <= M_CHECK_END;
+                    end else if (win_last[step_slot]) begin
+                        state_addr <= win_user[step_slot];
                         mode       <= M_CHECK_READ;
                     end else begin
                         step <= step + 5'd1;
@@ -708,30 +1047,37 @@ module window_map (
 
                 M_CHECK_TEST: begin
                     if (!old_open) begin
-                        win_last[step_window]  <= 1'b0;
-                        win_valid[step_window] <= 1'b0;
+                        step <= step + 5'd1;
+                        mode <= M_CHECK_ADDR;
+                    end else if (!held_valid || row_space) begin
+                        row_push    <= held_valid;
+                        row_data    <= {1'b0, held_row};
+                        null_extra  <= held_valid && row_beyond;
+                        item_windows <= item_windows + {5'd0, held_valid && row_beyond};
+                        item_rows   <= item_rows + {9'd0, held_valid};
+                        held_valid  <= 1'b1;
+                        held_row    <= {step_window,
+                                        pack_meta(win_user[step_slot], REASON_NULL,
+                                                  win_shift[step_slot], item_slot, state_q)};
+                        state_we    <= 1'b1;
+                        state_wdata <= {SW{1'b0}};
+                        open_count  <= open_count - 10'd1;
+                        step        <= step + 5'd1;
+                        mode        <= M_CHECK_ADDR;
                     end
-                    step <= step + 5'd1;
-                    mode <= M_CHECK_ADDR;
                 end
 
-                M_NULL_ROWS: begin
-                    if (step == 5'd16) begin
-                        step <= 5'd0;
-                        mode <= M_POST_ADDR;
-                    end else if (win_last[step_window]) begin
-                        upd_valid   <= 1'b1;
-                        upd_user    <= win_user[step_window];
-                        upd_block   <= block;
-                        upd_power   <= 36'd0;
-                        upd_restart <= 1'b0;
-                        upd_last    <= 1'b1;
-                        upd_row     <= step_window;
-                        block       <= block + 6'd1;
-                        if (block == 6'd63)
-                            step <= step + 5'd1;
-                    end else begin
-                        step <= step + 5'd1;
+                M_CHECK_END: begin
+                    if (!held_valid) begin
+                        mode <= M_DONE;
+                    end else if (row_space) begin
+                        row_push   <= 1'b1;
+                        row_data   <= {1'b1, held_row};
+                        null_extra <= row_beyond;
+                        item_windows <= item_windows + {5'd0, row_beyond};
+                        item_rows  <= item_rows + 10'd1;
+                        held_valid <= 1'b0;
+                        mode       <= M_DONE;
                     end
                 end
 
@@ -740,7 +1086,6 @@ module window_map (
                     if (release_count != 3'd0) begin
                         flush_user    <= release_user[release_head];
                         flush_slot    <= release_slot[release_head];
-                        flush_reason  <= REASON_RELEASE;
                         state_addr    <= release_user[release_head];
                         settings_addr <= {item_bank_q, release_user[release_head]};
                         release_head  <= release_head + 2'd1;
@@ -751,8 +1096,7 @@ module window_map (
                         scan_user   <= 9'd0;
                         scan_issued <= 1'b0;
                         scan_valid  <= 5'b00000;
-                        flushed     <= 5'd0;
-                        mode        <= (item_reserved && open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
+                        mode        <= (open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
                     end
                 end
 
@@ -765,14 +1109,25 @@ module window_map (
                 end
 
                 M_FLUSH_TEST: begin
-                    flush_shift <= settings_q[3:0];
-                    block       <= 6'd0;
-                    mode        <= old_open ? M_FLUSH_ROWS : M_RELEASES;
+                    if (!old_open) begin
+                        mode <= M_RELEASES;
+                    end else if (row_space) begin
+                        row_push    <= 1'b1;
+                        row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_RELEASE,
+                                                              settings_q[3:0], flush_slot, state_q)};
+                        null_extra  <= row_beyond;
+                        item_windows <= item_windows + {5'd0, row_beyond};
+                        item_rows   <= item_rows + 10'd1;
+                        state_we    <= 1'b1;
+                        state_wdata <= {SW{1'b0}};
+                        open_count  <= open_count - 10'd1;
+                        mode        <= M_RELEASES;
+                    end
                 end
 
                 // Reads stream one user per cycle and are checked three
-                // cycles later. A close stops the stream, and the scan goes
-                // on after it from the next user.
+                // cycles later. A close stops the stream, reads the user's
+                // state again, and the scan goes on from the next user.
                 M_SCAN_ADDR: begin
                     scan_valid  <= {scan_valid[3:0], 1'b0};
                     scan_who[1] <= scan_user;
@@ -796,56 +1151,49 @@ module window_map (
                         scan_user     <= scan_user + 9'd1;
                     end
                     if (scan_valid[4]) begin
-                        if (scan_hit && flushed != 5'd16) begin
-                            flush_user   <= scan_who[5];
-                            flush_slot   <= item_slot;
-                            flush_reason <= REASON_SLOT_END;
-                            flush_shift  <= scan_shift2;
-                            flushed      <= flushed + 5'd1;
-                            state_addr   <= scan_who[5];
-                            block        <= 6'd0;
-                            scan_valid   <= 5'b00000;
-                            mode         <= M_FLUSH_ROWS;
+                        if (scan_hit) begin
+                            flush_user  <= scan_who[5];
+                            flush_shift <= scan_shift2;
+                            state_addr  <= scan_who[5];
+                            scan_valid  <= 5'b00000;
+                            mode        <= M_SCAN_READ;
                         end else if (scan_who[5] == 9'd511) begin
                             mode <= M_DONE;
                         end
                     end
                 end
 
-                M_FLUSH_ROWS: begin
-                    upd_valid   <= 1'b1;
-                    upd_user    <= flush_user;
-                    upd_block   <= block;
-                    upd_power   <= 36'd0;
-                    upd_restart <= 1'b0;
-                    upd_last    <= 1'b1;
-                    upd_row     <= 4'd0;
-                    block       <= block + 6'd1;
-                    if (block == 6'd63)
-                        mode <= M_FLUSH_META;
+                M_SCAN_READ: begin
+                    mode <= M_SCAN_WAIT;
                 end
 
-                M_FLUSH_META: begin
-                    meta_valid    <= 1'b1;
-                    meta_row      <= 4'd0;
-                    meta_data     <= pack_meta(flush_user, flush_reason, flush_shift, flush_slot,
-                                               state_q);
-                    state_we      <= 1'b1;
-                    state_wdata   <= {SW{1'b0}};
-                    open_count    <= open_count - 10'd1;
-                    upd_batch_end <= 1'b1;
-                    if (flush_reason == REASON_RELEASE) begin
-                        mode <= M_RELEASES;
-                    end else if (flush_user == 9'd511) begin
-                        mode <= M_DONE;
-                    end else begin
-                        scan_user   <= flush_user + 9'd1;
-                        scan_issued <= 1'b0;
-                        mode        <= M_SCAN_ADDR;
+                M_SCAN_WAIT: begin
+                    mode <= M_SCAN_CLOSE;
+                end
+
+                M_SCAN_CLOSE: begin
+                    if (row_space) begin
+                        row_push    <= 1'b1;
+                        row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_SLOT_END,
+                                                              flush_shift, item_slot, state_q)};
+                        null_extra  <= row_beyond;
+                        item_windows <= item_windows + {5'd0, row_beyond};
+                        item_rows   <= item_rows + 10'd1;
+                        state_we    <= 1'b1;
+                        state_wdata <= {SW{1'b0}};
+                        open_count  <= open_count - 10'd1;
+                        if (flush_user == 9'd511) begin
+                            mode <= M_DONE;
+                        end else begin
+                            scan_user   <= flush_user + 9'd1;
+                            scan_issued <= 1'b0;
+                            mode        <= M_SCAN_ADDR;
+                        end
                     end
                 end
 
-                // Period state and pending commands start empty after a reset
+                // Period state, saturation and pending commands start empty
+                // after a reset
                 M_CLEAR: begin
                     state_we    <= 1'b1;
                     state_wdata <= {SW{1'b0}};
@@ -856,9 +1204,10 @@ module window_map (
                 end
 
                 M_DONE: begin
-                    item_done <= 1'b1;
-                    item_bank <= item_bank_q;
-                    mode      <= M_IDLE;
+                    item_done   <= 1'b1;
+                    item_bank   <= item_bank_q;
+                    flush_sized <= item_kind == KIND_SLOT_END && !item_sized;
+                    mode        <= M_IDLE;
                 end
 
                 default: mode <= M_IDLE;

@@ -6,8 +6,11 @@
 
 module tb_symbol_align;
 
-    localparam SLOT_TICKS    = 12500;
     localparam STAMP_LATENCY = 3;
+
+    // Slot setting 3 (0.125 ms) unless the scenario names another
+    reg  [1:0]  slot_setting = 2'd3;
+    integer     SLOT_TICKS = 12500;
 
     // =========================================================================
     // Clocks and reset
@@ -37,7 +40,7 @@ module tb_symbol_align;
 
     timebase u_timebase (
         .clk (clk), .rst (rst), .pps_in (pps_in),
-        .slot_setting (2'd3), .epoch_slot (16'd0),
+        .slot_setting (slot_setting), .epoch_slot (16'd0),
         .reg_we (1'b0), .reg_addr (4'd0), .reg_wdata (32'd0), .reg_rdata (tb_rdata),
         .steer_valid (steer_valid), .steer_error (steer_error),
         .tick (tick), .tick_gray (tick_gray), .slot (slot), .slot_start (slot_start),
@@ -114,10 +117,12 @@ module tb_symbol_align;
     wire        order_valid;
     reg         order_ready = 1'b0;
     wire [72:0] order_data;
-    wire        release_end;
+    wire        release_start, release_end;
     wire [1:0]  release_lost;
+    reg         flush_due = 1'b0;
     reg         item_done = 1'b0;
     reg         item_bank = 1'b0;
+    reg         flush_sized = 1'b0;
     reg         commit_valid = 1'b0;
     reg  [15:0] commit_slot = 16'd0;
     wire        commit_pending, active_bank;
@@ -163,8 +168,9 @@ module tb_symbol_align;
         .lane_sample_2 (lane_sample_2), .lane_sample_3 (lane_sample_3),
         .desc_p0 (desc_p0), .desc_d1 (desc_d1), .desc_d2 (desc_d2),
         .order_valid (order_valid), .order_ready (order_ready), .order_data (order_data),
-        .release_end (release_end), .release_lost (release_lost),
-        .item_done (item_done), .item_bank (item_bank), .flush_due (1'b0),
+        .release_start (release_start), .release_end (release_end), .release_lost (release_lost),
+        .item_done (item_done), .item_bank (item_bank), .flush_due (flush_due), .null_extra (1'b0),
+        .flush_sized (flush_sized),
         .commit_valid (commit_valid), .commit_slot (commit_slot),
         .commit_pending (commit_pending), .active_bank (active_bank),
         .tbl_we (tbl_we), .tbl_addr (tbl_addr), .tbl_wdata (tbl_wdata), .tbl_bank (tbl_bank),
@@ -194,12 +200,19 @@ module tb_symbol_align;
     endfunction
 
     // Each released symbol's samples must all belong to it
-    reg  [15:0] release_slot;
-    reg  [1:0]  release_present;
+    reg  [15:0] release_slot, pending_slot;
+    reg  [1:0]  release_present, pending_present;
     integer     lane_errors = 0;
     integer     word;
 
+    integer     lane_errors_before;
+
     always @(posedge clk) begin
+        lane_errors_before = lane_errors;
+        if (lane_valid && !lane_frame_b && lane_pos == 10'd0) begin
+            release_slot    = pending_slot;
+            release_present = pending_present;
+        end
         if (!rst && lane_valid) begin
             word = lane_frame_b ? lane_n + lane_pos : lane_pos;
             if (lane_pos < lane_n) begin
@@ -216,6 +229,9 @@ module tb_symbol_align;
             end else if (lane_sample_0 != 24'd0 || lane_sample_2 != 24'd0) begin
                 lane_errors = lane_errors + 1;
             end
+            if (lane_errors != lane_errors_before && lane_errors <= 4)
+                $display("  lane error at tick %0d: slot %0d index %0d frame %0d position %0d samples %h %h",
+                         tick, release_slot, lane_index, lane_frame_b, lane_pos, lane_sample_0, lane_sample_2);
         end
     end
 
@@ -230,19 +246,41 @@ module tb_symbol_align;
     integer     seen_count = 0;
     reg         order_seen;
 
+    // Release times: a symbol must leave at the first frame boundary that
+    // follows its last record by the decision time and leaves the lanes to
+    // the symbol before it for two frames.
+    localparam  DECIDE_CYCLES = 16;
+    integer     record_tick [0:4095];
+    integer     last_release = -100000;
+    integer     release_wait;
+    integer     worst_wait = 0;
+    reg         check_prompt = 1'b0;
     always @(posedge clk) begin
         order_ready <= 1'b0;
         item_done   <= 1'b0;
+        flush_sized <= 1'b0;
         if (!rst && order_valid && !order_ready) begin
             order_ready <= 1'b1;
             item_done   <= 1'b1;
+            flush_sized <= order_data[72:71] == 2'd2;
             item_bank   <= order_data[48];
             $fdisplay(log_file, "%0d item kind %0d slot %0d index %0d bank %0d n %0d present %0d latency %0d",
                       tick, order_data[72:71], order_data[70:55], order_data[54:49], order_data[48],
                       order_data[47:37], order_data[34:33], order_data[16:1]);
             if (order_data[72:71] == 2'd0) begin
-                release_slot    = order_data[70:55];
-                release_present = order_data[34:33];
+                pending_slot    = order_data[70:55];
+                pending_present = order_data[34:33];
+                release_wait    = tick - record_tick[64 * order_data[60:55] + order_data[54:49]] - DECIDE_CYCLES;
+                if (tick - (last_release + 2048) < release_wait)
+                    release_wait = tick - (last_release + 2048);
+                if (release_wait > worst_wait)
+                    worst_wait = release_wait;
+                if (check_prompt && release_wait >= 1024) begin
+                    $display("  slot %0d index %0d released %0d cycles after it could have been",
+                             order_data[70:55], order_data[54:49], release_wait);
+                    fail("release held");
+                end
+                last_release = tick;
             end
             if (order_data[72:71] != 2'd2) begin
                 if (seen_count >= expect_count) begin
@@ -317,6 +355,18 @@ module tb_symbol_align;
         end
         log_file = $fopen("symbol_align.log", "w");
 
+        while (!$feof(scenario)) begin
+            code = $fscanf(scenario, "%s", command);
+            if (code == 1 && command[7:0] == "#") begin
+                while ($fgetc(scenario) != "\n" && !$feof(scenario)) ;
+            end else if (code == 1 && command == "slots") begin
+                code = $fscanf(scenario, "%d", v0);
+                slot_setting = v0[1:0];
+                SLOT_TICKS   = 100000 >> v0[1:0];
+            end
+        end
+        code = $fseek(scenario, 0, 0);
+
         repeat (10) @(posedge clk);
         rst <= 1'b0;
         repeat (40) @(posedge clk);
@@ -343,6 +393,10 @@ module tb_symbol_align;
                 expect_by[expect_count]      = v4;
                 expect_latency[expect_count] = -1;
                 expect_count = expect_count + 1;
+            end else if (command == "slots") begin
+                code = $fscanf(scenario, "%d", v0);
+            end else if (command == "prompt") begin
+                check_prompt = 1'b1;
             end else if (command == "latency") begin
                 // latency <5 ns units> of the item expected last
                 code = $fscanf(scenario, "%d", v0);
@@ -357,6 +411,9 @@ module tb_symbol_align;
                     desc_write(1, v0, 3, {7'd0, 1'b1, v1[23:0]});
                     desc_write(0, v0, 0, 32'h1000 + v0);
                     desc_write(1, v0, 0, 32'h2000 + v0);
+                end else if (command == "flush_due") begin
+                    code = $fscanf(scenario, "%d", v0);
+                    flush_due <= v0[0];
                 end else if (command == "enable") begin
                     code = $fscanf(scenario, "%d", v0);
                     engine_enable <= v0[0];
@@ -396,6 +453,7 @@ module tb_symbol_align;
                             data_peak[x] = data_tail[x] - data_head[x];
                     end
                     stamp = t0 + (v4 - 1) * SLOT_TICKS + v5 + STAMP_LATENCY;
+                    record_tick[64 * v0[5:0] + v1[5:0]] = tick;
                     rec_q[16 * x + rec_tail[x] % 16] = {v3[0], v0[15:0], v1[5:0], v2[10:0], 2'd0, 16'd0,
                         stamp, 1'b0};
                     rec_tail[x] = rec_tail[x] + 1;
@@ -430,6 +488,7 @@ module tb_symbol_align;
             passed = passed + 1;
         end
         $display("data FIFO peak: left %0d right %0d words", data_peak[0], data_peak[1]);
+        $display("longest release wait after the decision time: %0d cycles", worst_wait);
         $display("%0d passed, %0d failed", passed, failed);
         $fclose(log_file);
         $finish;

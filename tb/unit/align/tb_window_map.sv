@@ -13,16 +13,22 @@ module tb_window_map;
     always #5  clk = ~clk;
     always #20 clk_ctrl = ~clk_ctrl;
 
+    // Lane timing: sum t = 0 of a symbol comes this many cycles after its
+    // release_start, and release_end one cycle after its B frame
+    localparam BURST_DELAY   = 2105;
+    localparam RELEASE_DELAY = 2048;
+
     reg          tbl_we = 1'b0;
     reg  [15:0]  tbl_addr = 16'd0;
     reg  [31:0]  tbl_wdata = 32'd0;
     reg          tbl_bank = 1'b0;
-    reg          order_valid = 1'b0;
+    wire         order_valid;
     wire         order_ready;
-    reg  [72:0]  order_data = 73'd0;
+    wire [72:0]  order_data;
+    reg          release_start = 1'b0;
     reg          release_end = 1'b0;
     reg  [1:0]   release_lost = 2'b00;
-    wire         item_done, item_bank, flush_due;
+    wire         item_done, item_bank, flush_due, null_extra, flush_sized;
     reg          sum_valid = 1'b0;
     reg  [9:0]   sum_t = 10'd0;
     reg  [36:0]  lane_sum [0:3];
@@ -46,8 +52,9 @@ module tb_window_map;
         .clk (clk), .rst (rst), .clk_ctrl (clk_ctrl),
         .tbl_we (tbl_we), .tbl_addr (tbl_addr), .tbl_wdata (tbl_wdata), .tbl_bank (tbl_bank),
         .order_valid (order_valid), .order_ready (order_ready), .order_data (order_data),
-        .release_end (release_end), .release_lost (release_lost),
+        .release_start (release_start), .release_end (release_end), .release_lost (release_lost),
         .item_done (item_done), .item_bank (item_bank), .flush_due (flush_due),
+        .null_extra (null_extra), .flush_sized (flush_sized),
         .sum_valid (sum_valid), .sum_t (sum_t),
         .lane_sum_0 (lane_sum[0]), .lane_sum_1 (lane_sum[1]),
         .lane_sum_2 (lane_sum[2]), .lane_sum_3 (lane_sum[3]),
@@ -68,6 +75,7 @@ module tb_window_map;
     // =========================================================================
 
     integer observed;
+    integer failed = 0;
 
     always @(posedge clk) begin
         if (!rst) begin
@@ -82,17 +90,115 @@ module tb_window_map;
     end
 
     // =========================================================================
+    // Aligner stand-in: frame grid, order queue and update windows
+    // =========================================================================
+
+    integer now = 0;
+    integer frame = 0;
+    integer window_free = 0;
+    integer pushed = 0;
+    integer done = 0;
+    integer extra = 0;
+    integer unsized = 0;
+
+    // Counted on the falling edge, so a rising edge sees a settled cycle
+    // number, and the driver acts 1 ns after a rising edge.
+    always @(negedge clk) begin
+        if (!rst) begin
+            now   = now + 1;
+            frame = now / 1024;
+        end
+    end
+
+    function integer later(input integer a, input integer b);
+        later = (a > b) ? a : b;
+    endfunction
+
+    // window_map asks for one more window when a flush outgrows its own
+    always @(posedge clk) begin
+        if (!rst && null_extra) begin
+            window_free = later(window_free, frame + 2) + 1;
+            extra = extra + 1;
+        end
+        if (!rst && item_done)
+            done = done + 1;
+        if (!rst && flush_sized)
+            unsized = unsized - 1;
+    end
+
+    reg  [72:0]  queue [0:63];
+    integer      queue_head = 0;
+    integer      queue_tail = 0;
+
+    assign order_valid = (queue_head != queue_tail);
+    assign order_data  = queue[queue_head % 64];
+
+    always @(posedge clk) begin
+        if (order_ready)
+            queue_head = queue_head + 1;
+    end
+
+    task automatic push(input [72:0] item);
+        begin
+            queue[queue_tail % 64] = item;
+            queue_tail = queue_tail + 1;
+            pushed = pushed + 1;
+        end
+    endtask
+
+    // =========================================================================
+    // Bursts
+    // =========================================================================
+
+    reg  [36:0] sums [0:2][0:1023][0:3];
+    reg  [1:0]  burst_lost_of [0:2];
+    integer     symbols = 0;
+
+    task automatic release_symbol(input integer which);
+        integer t, lane;
+        begin
+            release_start <= 1'b1;
+            @(posedge clk);
+            release_start <= 1'b0;
+            repeat (RELEASE_DELAY - 1) @(posedge clk);
+            release_end  <= 1'b1;
+            release_lost <= burst_lost_of[which];
+            @(posedge clk);
+            release_end  <= 1'b0;
+            repeat (BURST_DELAY - RELEASE_DELAY - 1) @(posedge clk);
+            for (t = 0; t < 1024; t = t + 1) begin
+                sum_valid <= 1'b1;
+                sum_t     <= t[9:0];
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    lane_sum[lane] <= sums[which][t][lane];
+                @(posedge clk);
+            end
+            sum_valid <= 1'b0;
+        end
+    endtask
+
+    // =========================================================================
     // Driver
     // =========================================================================
 
     integer tables, stimulus, code, t, k;
     integer v_bank, v_kind, v_slot, v_index, v_n, v_present, v_latency, v_holdover, v_lost;
-    integer v_user, v_addr;
+    integer v_user, v_addr, v_on;
+    integer last_release = -100000;
+    integer arrived, earliest;
+    integer prompt = 0;
+    integer held = 0;
     reg [31:0] v_data;
     reg [15:0] v_offset;
     reg [63:0] v_counts;
     reg [36:0] s0, s1, s2, s3;
     reg [8*8-1:0] command;
+
+    task automatic settle;
+        begin
+            while (done != pushed) @(posedge clk);
+        end
+    endtask
 
     initial begin
         lane_sum[0] = 0; lane_sum[1] = 0; lane_sum[2] = 0; lane_sum[3] = 0;
@@ -121,9 +227,12 @@ module tb_window_map;
         forever begin
             code = $fscanf(stimulus, "%s", command);
             if (code != 1 || command == "Q") begin
-                repeat (200) @(posedge clk);
+                settle;
+                repeat (4000) @(posedge clk);
                 $fclose(observed);
-                $display("window map stimulus done");
+                $display("window map stimulus done, %0d windows asked for beyond the reserved ones, %0d releases held",
+                         extra, held);
+                $display("%0d passed, %0d failed", (failed == 0) ? 1 : 0, failed);
                 $finish;
             end
             if (command == "S") begin
@@ -135,8 +244,12 @@ module tb_window_map;
                 slot_start   <= 1'b0;
                 period_count <= v_counts;
                 repeat (4) @(posedge clk);
+            end else if (command == "P") begin
+                code = $fscanf(stimulus, "%d", v_on);
+                prompt = v_on;
             end else if (command == "C") begin
                 code = $fscanf(stimulus, "%d %d", v_user, v_slot);
+                settle;
                 @(posedge clk);
                 ta_confirm_valid <= 1'b1;
                 ta_confirm_user  <= v_user[8:0];
@@ -146,6 +259,7 @@ module tb_window_map;
                 repeat (4) @(posedge clk);
             end else if (command == "R") begin
                 code = $fscanf(stimulus, "%d", v_user);
+                settle;
                 @(posedge clk);
                 user_release_valid <= 1'b1;
                 user_release_user  <= v_user[8:0];
@@ -155,42 +269,56 @@ module tb_window_map;
             end else if (command == "I") begin
                 code = $fscanf(stimulus, "%d %d %d %d %d %d %h %d %d %d", v_kind, v_slot, v_index,
                                v_bank, v_n, v_present, v_offset, v_latency, v_holdover, v_lost);
-                @(posedge clk);
-                order_valid <= 1'b1;
-                order_data  <= {v_kind[1:0], v_slot[15:0], v_index[5:0], v_bank[0], v_n[10:0], 2'd0,
-                                v_present[1:0], v_offset, v_latency[15:0], v_holdover[0]};
-                @(posedge clk);
-                while (!order_ready) @(posedge clk);
-                order_valid <= 1'b0;
                 if (v_kind == 0) begin
-                    repeat (100) @(posedge clk);
-                    release_end  <= 1'b1;
-                    release_lost <= v_lost[1:0];
-                    @(posedge clk);
-                    release_end  <= 1'b0;
-                    repeat (40) @(posedge clk);
+                    // A symbol leaves at the first frame boundary where the
+                    // lanes are free and its burst takes no reserved window.
                     for (t = 0; t < 1024; t = t + 1) begin
                         code = $fscanf(stimulus, "%h %h %h %h", s0, s1, s2, s3);
-                        sum_valid   <= 1'b1;
-                        sum_t       <= t[9:0];
-                        lane_sum[0] <= s0;
-                        lane_sum[1] <= s1;
-                        lane_sum[2] <= s2;
-                        lane_sum[3] <= s3;
-                        @(posedge clk);
+                        sums[symbols % 3][t][0] = s0;
+                        sums[symbols % 3][t][1] = s1;
+                        sums[symbols % 3][t][2] = s2;
+                        sums[symbols % 3][t][3] = s3;
                     end
-                    sum_valid <= 1'b0;
-                end
-                k = 0;
-                while (!item_done && k < 20000) begin
+                    burst_lost_of[symbols % 3] = v_lost[1:0];
+                    arrived  = now;
+                    earliest = later(last_release + 2048, arrived + 1024 - arrived % 1024);
                     @(posedge clk);
-                    k = k + 1;
+                    #1;
+                    while (now % 1024 != 0 || now < last_release + 2048 || frame + 2 < window_free
+                           || unsized != 0) begin
+                        @(posedge clk);
+                        #1;
+                    end
+                    if (now != earliest) begin
+                        held = held + 1;
+                        if (prompt != 0) begin
+                            $display("FAIL: symbol of slot %0d index %0d held from %0d to %0d", v_slot,
+                                     v_index, earliest, now);
+                            failed = failed + 1;
+                        end
+                    end
+                    push({v_kind[1:0], v_slot[15:0], v_index[5:0], v_bank[0], v_n[10:0], 2'd0,
+                          v_present[1:0], v_offset, v_latency[15:0], v_holdover[0]});
+                    window_free  = frame + 3;
+                    last_release = now;
+                    k = symbols % 3;
+                    symbols = symbols + 1;
+                    fork
+                        release_symbol(k);
+                    join_none
+                end else begin
+                    @(posedge clk);
+                    #1;
+                    push({v_kind[1:0], v_slot[15:0], v_index[5:0], v_bank[0], v_n[10:0], 2'd0,
+                          v_present[1:0], v_offset, v_latency[15:0], v_holdover[0]});
+                    if (v_kind == 1 || v_present[0])
+                        window_free = later(window_free, frame + 2) + 1;
+                    if (v_kind == 2)
+                        unsized = unsized + 1;
                 end
-                if (k == 20000)
-                    $display("FAIL: item of slot %0d index %0d never done", v_slot, v_index);
-                repeat (4) @(posedge clk);
             end else begin
                 $display("FAIL: unknown stimulus %0s", command);
+                failed = failed + 1;
             end
         end
     end

@@ -21,6 +21,12 @@ SLOTS = 24
 SYMBOLS = (3, 7)
 BANK = 1
 
+# Idle-window case: symbol OPEN_INDEX opens a period for 16 users, one per
+# window, and a null item for CLOSE_INDEX closes all 16 in the idle window
+# before the next burst, with symbols at the lane limit.
+OPEN_INDEX = 20
+CLOSE_INDEX = 21
+
 
 # ---- tables ----------------------------------------------------------------------
 
@@ -68,6 +74,18 @@ def build_tables(rng):
     return users, user_map, settings_words
 
 
+def add_idle_window_users(rng, users, user_map, settings_words):
+    """Sixteen one-slot users, one per window of OPEN_INDEX and CLOSE_INDEX."""
+    spare = [user for user in range(512) if user not in users]
+    chosen = [spare[int(k)] for k in rng.choice(len(spare), size=16, replace=False)]
+    for window, user in enumerate(chosen):
+        user_map[OPEN_INDEX][window] = MapEntry(user, True, True, False, 0xFFFF).word()
+        user_map[CLOSE_INDEX][window] = MapEntry(user, True, True, True, 0xFFFF).word()
+        settings_words[user] = UserSettings(shift=0, period=1, phase=0, final=0, enable=True,
+                                            target=32).word()
+    return chosen
+
+
 # ---- stream tokens ---------------------------------------------------------------
 
 def meta_word(meta):
@@ -112,9 +130,48 @@ def counts_word(slot):
     return value
 
 
+def symbol_tokens(engine, rng, stimulus, slot, index, lost=0, scale=1 << 20):
+    n = 1024
+    item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=index, bank=BANK, n=n, comb=0,
+                     links_present=3, win_offset=int(rng.integers(-300, 300)),
+                     latency=int(rng.integers(0, 400)), holdover=False)
+    stimulus.append(f"I {KIND_SYMBOL} {slot} {index} {BANK} {n} 3 {item.win_offset & 0xFFFF:04x} "
+                    f"{item.latency} 0 {lost}")
+    sums = rng.integers(0, scale, size=(4, 1024), dtype=np.int64)
+    for t in range(1024):
+        stimulus.append(" ".join(f"{int(sums[lane][t]):010x}" for lane in range(4)))
+    present = 3 & ~lost
+    totals = np.zeros((16, 64), dtype=np.int64)
+    for t in range(1024):
+        total = 0
+        if present & 1:
+            total += int(sums[0][t]) + int(sums[1][t])
+        if present & 2:
+            total += int(sums[2][t]) + int(sums[3][t])
+        totals[int(WINDOW_OF_T[t])][int(BLOCK_OF_T[t])] = total
+    item.links_present = present
+    return batch_tokens(engine.symbol(item, totals), flush=False)
+
+
+def null_tokens(engine, stimulus, slot, index):
+    item = OrderItem(kind=KIND_NULL, slot=slot, index=index, bank=BANK, n=0, comb=0,
+                     links_present=3, win_offset=0, latency=0, holdover=False)
+    stimulus.append(f"I {KIND_NULL} {slot} {index} {BANK} 0 3 0000 0 0 0")
+    return batch_tokens(engine.null_pass(item), flush=True)
+
+
+def slot_end_tokens(engine, stimulus, slot):
+    stimulus.append(f"I {KIND_FLUSH} {slot} 63 {BANK} 0 1 0000 0 0 0")
+    tokens = []
+    for batch in engine.slot_end(slot, BANK):
+        tokens += batch_tokens(batch, flush=True)
+    return tokens
+
+
 def build(out):
     rng = np.random.default_rng(SEED)
     users, user_map, settings = build_tables(rng)
+    add_idle_window_users(rng, users, user_map, settings)
     engine = WindowMap([user_map, user_map], [settings, settings], 0)
 
     tables = []
@@ -172,9 +229,27 @@ def build(out):
             if batch is not None:
                 expected += batch_tokens(batch, flush=True)
 
-        stimulus.append(f"I {KIND_FLUSH} {slot} 63 {BANK} 0 1 0000 0 0 0")
-        for batch in engine.slot_end(slot, BANK):
-            expected += batch_tokens(batch, flush=True)
+        expected += slot_end_tokens(engine, stimulus, slot)
+
+    # Null passes of 16 users between symbols at the lane limit, which must
+    # hold no release, then a slot-end flush of the users left open
+    slot = FIRST_SLOT + SLOTS
+    stimulus.append(f"S {slot} {counts_word(slot):016x}")
+    stimulus.append("P 1")
+    for index in (OPEN_INDEX, CLOSE_INDEX, OPEN_INDEX, CLOSE_INDEX, OPEN_INDEX, -CLOSE_INDEX,
+                  CLOSE_INDEX, OPEN_INDEX):
+        if index < 0:
+            expected += symbol_tokens(engine, rng, stimulus, slot, -index)
+        elif index == CLOSE_INDEX:
+            expected += null_tokens(engine, stimulus, slot, index)
+        else:
+            expected += symbol_tokens(engine, rng, stimulus, slot, index)
+    stimulus.append("P 0")
+    expected += slot_end_tokens(engine, stimulus, slot)
+    slot += 1
+    stimulus.append(f"S {slot} {counts_word(slot):016x}")
+    expected += symbol_tokens(engine, rng, stimulus, slot, OPEN_INDEX)
+    expected += slot_end_tokens(engine, stimulus, slot)
 
     stimulus.append("Q")
     os.makedirs(out, exist_ok=True)
@@ -188,29 +263,58 @@ def build(out):
           f"{sum(1 for token in expected if token.startswith('M'))} closes")
 
 
+def batches(lines):
+    """Updates and metadata of each batch apart, batches without either dropped.
+
+    A record may come with any update of its batch, so the two streams are
+    compared apart. A null pass that closes nothing sends no batch end.
+    """
+    result, updates, metas = [], [], []
+    for line in lines:
+        if line.startswith("U"):
+            updates.append(line)
+        elif line.startswith("M"):
+            metas.append(line)
+        elif line == "E":
+            if updates or metas:
+                result.append((updates, metas))
+            updates, metas = [], []
+    if updates or metas:
+        result.append((updates, metas + ["(no batch end)"]))
+    return result
+
+
 def check(out):
     with open(os.path.join(out, "expected.txt")) as handle:
-        expected = handle.read().split("\n")
+        expected = [line for line in handle.read().split("\n") if line]
     path = os.path.join(out, "observed.txt")
     if not os.path.exists(path):
         print("FAIL: no observed stream")
         print("0 passed, 1 failed")
         return 1
     with open(path) as handle:
-        observed = handle.read().split("\n")
-    expected = [line for line in expected if line]
-    observed = [line for line in observed if line]
+        observed = [line for line in handle.read().split("\n") if line]
+    want_batches, got_batches = batches(expected), batches(observed)
     failed = 0
-    for position, (want, got) in enumerate(zip(expected, observed)):
-        if want != got:
-            print(f"FAIL: token {position}: expected '{want}', observed '{got}'")
-            failed = 1
+    for number, (want, got) in enumerate(zip(want_batches, got_batches)):
+        for kind, want_lines, got_lines in (("update", want[0], got[0]), ("record", want[1], got[1])):
+            for position, (a, b) in enumerate(zip(want_lines, got_lines)):
+                if a != b:
+                    print(f"FAIL: batch {number} {kind} {position}: expected '{a}', observed '{b}'")
+                    failed = 1
+                    break
+            if not failed and len(want_lines) != len(got_lines):
+                print(f"FAIL: batch {number}: {len(want_lines)} {kind}s expected, {len(got_lines)} observed")
+                failed = 1
+            if failed:
+                break
+        if failed:
             break
-    if not failed and len(expected) != len(observed):
-        print(f"FAIL: {len(expected)} tokens expected, {len(observed)} observed")
+    if not failed and len(want_batches) != len(got_batches):
+        print(f"FAIL: {len(want_batches)} batches expected, {len(got_batches)} observed")
         failed = 1
     passed = 0 if failed else 1
-    print(f"window map stream: {len(observed)} tokens compared")
+    print(f"window map stream: {len(observed)} tokens in {len(got_batches)} batches compared")
     print(f"{passed} passed, {failed} failed")
     return failed
 
