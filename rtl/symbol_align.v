@@ -107,7 +107,7 @@ module symbol_align #(
 
     output wire [1:0]   link_l_state,
     output wire [1:0]   link_r_state,
-    output reg  [7:0]   count_inc
+    output reg  [8:0]   count_inc
 );
 
     localparam [1:0] KIND_SYMBOL   = 2'd0;
@@ -387,6 +387,7 @@ module symbol_align #(
     reg         item_holdover;
     reg         item_framed;
     reg         item_window;
+    reg  [31:0] item_complete;
     reg  [1:0]  item_reset_seen;
     reg  [31:0] item_p0, item_d1, item_d2;
 
@@ -408,6 +409,23 @@ module symbol_align #(
     always @(posedge clk) begin
         latency_l <= latency_of(link_l_record_stamp, expected_tick);
         latency_r <= latency_of(link_r_record_stamp, expected_tick);
+    end
+
+    // A symbol is complete no earlier than its 2N + 3 words after the
+    // header at one word per tick; idle elements only make it later.
+    function [31:0] complete_of;
+        input [31:0] stamp_tick;
+        input [10:0] n;
+        begin
+            complete_of = stamp_tick - STAMP_LATENCY + {20'd0, n, 1'b0} + 32'd3;
+        end
+    endfunction
+
+    reg  [31:0] complete_l, complete_r;
+
+    always @(posedge clk) begin
+        complete_l <= complete_of(link_l_record_stamp[32:1], link_l_record_n);
+        complete_r <= complete_of(link_r_record_stamp[32:1], link_r_record_n);
     end
 
     wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
@@ -467,6 +485,7 @@ module symbol_align #(
             item_include    <= 2'b00;
             item_win_offset <= 16'd0;
             item_latency    <= 16'd0;
+            item_complete   <= 32'd0;
             item_holdover   <= 1'b0;
             item_framed     <= 1'b0;
             item_window     <= 1'b0;
@@ -536,6 +555,7 @@ module symbol_align #(
                         item_include    <= release_whole ? ready_run_q : 2'b00;
                         item_latency    <= ready_run_q[0] ? latency_l
                                          : ready_run_q[1] ? latency_r : 16'd0;
+                        item_complete   <= ready_run_q[0] ? complete_l : complete_r;
                         item_holdover   <= holdover;
                         item_framed     <= release_whole;
                         item_window     <= !release_whole;
@@ -936,9 +956,25 @@ module symbol_align #(
     // =========================================================================
 
 
+    // Release more than 32 lane slots after the symbol was complete
+    reg  [31:0] release_delay;
+    reg         release_taken;
+    reg         late_release;
+
     always @(posedge clk) begin
         if (rst) begin
-            count_inc <= 8'd0;
+            release_taken <= 1'b0;
+            late_release  <= 1'b0;
+        end else begin
+            release_taken <= take_framed;
+            late_release  <= release_taken && $signed(release_delay) > $signed(32'd65536);
+        end
+        release_delay <= tick - item_complete;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            count_inc <= 9'd0;
         end else begin
             count_inc[0] <= issuing && null_q && ready_run_q == 2'b00;
             count_inc[1] <= late_popped && steer_found;
@@ -948,6 +984,7 @@ module symbol_align #(
             count_inc[5] <= |count_admit;
             count_inc[6] <= |count_drop;
             count_inc[7] <= |count_underrun;
+            count_inc[8] <= late_release;
         end
     end
 

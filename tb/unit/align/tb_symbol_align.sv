@@ -131,7 +131,7 @@ module tb_symbol_align;
     reg  [31:0] tbl_wdata = 32'd0;
     reg         tbl_bank = 1'b0;
     wire [1:0]  link_l_state, link_r_state;
-    wire [7:0]  count_inc;
+    wire [8:0]  count_inc;
 
     symbol_align u_dut (
         .clk (clk), .rst (rst), .clk_ctrl (clk_ctrl),
@@ -255,14 +255,33 @@ module tb_symbol_align;
     integer     release_wait;
     integer     worst_wait = 0;
     reg         check_prompt = 1'b0;
+
+    // Slot-end items are sized one cycle after they are taken, unless the
+    // scenario holds the sizing back
+    reg         sizing = 1'b1;
+    integer     unsized = 0;
+
+    // Late releases
+    integer     late_count = 0;
+    integer     late_expected = -1;
+
+    always @(posedge clk) begin
+        if (!rst && count_inc[8])
+            late_count = late_count + 1;
+    end
     always @(posedge clk) begin
         order_ready <= 1'b0;
         item_done   <= 1'b0;
         flush_sized <= 1'b0;
+        if (sizing && unsized != 0) begin
+            flush_sized <= 1'b1;
+            unsized = unsized - 1;
+        end
         if (!rst && order_valid && !order_ready) begin
             order_ready <= 1'b1;
             item_done   <= 1'b1;
-            flush_sized <= order_data[72:71] == 2'd2;
+            if (order_data[72:71] == 2'd2)
+                unsized = unsized + 1;
             item_bank   <= order_data[48];
             $fdisplay(log_file, "%0d item kind %0d slot %0d index %0d bank %0d n %0d present %0d latency %0d",
                       tick, order_data[72:71], order_data[70:55], order_data[54:49], order_data[48],
@@ -395,6 +414,10 @@ module tb_symbol_align;
                 expect_count = expect_count + 1;
             end else if (command == "slots") begin
                 code = $fscanf(scenario, "%d", v0);
+            end else if (command == "late") begin
+                // late <releases counted late over the run>
+                code = $fscanf(scenario, "%d", v0);
+                late_expected = v0;
             end else if (command == "prompt") begin
                 check_prompt = 1'b1;
             end else if (command == "latency") begin
@@ -411,6 +434,9 @@ module tb_symbol_align;
                     desc_write(1, v0, 3, {7'd0, 1'b1, v1[23:0]});
                     desc_write(0, v0, 0, 32'h1000 + v0);
                     desc_write(1, v0, 0, 32'h2000 + v0);
+                end else if (command == "sizing") begin
+                    code = $fscanf(scenario, "%d", v0);
+                    sizing <= v0[0];
                 end else if (command == "flush_due") begin
                     code = $fscanf(scenario, "%d", v0);
                     flush_due <= v0[0];
@@ -480,6 +506,14 @@ module tb_symbol_align;
         if (seen_count != expect_count) begin
             $display("FAIL: %0d items expected, %0d seen", expect_count, seen_count);
             failed = failed + 1;
+        end
+        if (late_expected >= 0) begin
+            if (late_count != late_expected) begin
+                $display("FAIL: %0d late releases counted, %0d expected", late_count, late_expected);
+                failed = failed + 1;
+            end else begin
+                passed = passed + 1;
+            end
         end
         if (lane_errors != 0) begin
             $display("FAIL: %0d lane samples from a partial or mixed symbol", lane_errors);
