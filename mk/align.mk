@@ -13,15 +13,19 @@ test-align: test-align-aligner test-align-timebase test-align-window
 
 # ---- symbol aligner scenarios ------------------------------------------------
 # Every scenario must end on "0 failed"; a missing summary line is a failure.
+# The scenarios run side by side, each in a folder of its own.
 test-align-aligner:
 	mkdir -p $(ALIGN_BUILD)
 	iverilog -g2012 -o $(ALIGN_BUILD)/tb_symbol_align.vvp tb/unit/align/tb_symbol_align.sv \
 	  rtl/symbol_align.v rtl/symbol_align_link.v rtl/timebase.v
 	test -n "$(ALIGN_CASES)"
+	cd $(ALIGN_BUILD) && for case in $(ALIGN_CASES); do \
+	  name=$$(basename $$case .txt); mkdir -p $$name; \
+	  (cd $$name && timeout 300 vvp -n ../tb_symbol_align.vvp +scenario=$(CURDIR)/$$case > ../$$name.out 2>&1) & \
+	done; wait
 	cd $(ALIGN_BUILD) && status=0; \
 	for case in $(ALIGN_CASES); do \
 	  name=$$(basename $$case .txt); \
-	  timeout 120 vvp -n tb_symbol_align.vvp +scenario=$(CURDIR)/$$case > $$name.out 2>&1; \
 	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$name.out); \
 	  echo "$$name: $${summary:-no summary}"; \
 	  case "$$summary" in *" 0 failed") ;; *) status=1; grep FAIL $$name.out;; esac; \

@@ -293,12 +293,13 @@ module symbol_align #(
     // =========================================================================
 
     reg  [15:0] commit_at;
+    reg         commit_waiting;
     reg  [5:0]  in_flight_0, in_flight_1;
 
     function bank_of;
         input [15:0] symbol_slot;
         begin
-            bank_of = (commit_pending && $signed(symbol_slot - commit_at) >= $signed(16'd0))
+            bank_of = (commit_waiting && $signed(symbol_slot - commit_at) >= $signed(16'd0))
                       ? ~active_bank : active_bank;
         end
     endfunction
@@ -834,9 +835,18 @@ module symbol_align #(
     wire        old_bank_busy    = (active_bank ? in_flight_1 : in_flight_0) != 6'd0
                                    || (item_valid && item_bank_q == active_bank);
 
+    // The bank changes first and the pending bit clears 16 cycles later, so
+    // the ctrl side, which samples both through separate synchronizers, sees
+    // the new idle bank before it sees the commit done.
+    localparam [4:0] COMMIT_SETTLE = 5'd16;
+
+    reg  [4:0]  commit_settle;
+
     always @(posedge clk) begin
         if (rst) begin
             commit_pending <= 1'b0;
+            commit_waiting <= 1'b0;
+            commit_settle  <= 5'd0;
             active_bank    <= 1'b0;
             commit_at      <= 16'd0;
             in_flight_0    <= 6'd0;
@@ -849,10 +859,16 @@ module symbol_align #(
 
             if (commit_valid && !commit_pending) begin
                 commit_pending <= 1'b1;
+                commit_waiting <= 1'b1;
                 commit_at      <= commit_slot;
-            end else if (commit_pending && commit_reached && !old_bank_busy) begin
-                commit_pending <= 1'b0;
+            end else if (commit_waiting && commit_reached && !old_bank_busy) begin
+                commit_waiting <= 1'b0;
+                commit_settle  <= COMMIT_SETTLE;
                 active_bank    <= ~active_bank;
+            end else if (commit_pending && !commit_waiting) begin
+                if (commit_settle == 5'd1)
+                    commit_pending <= 1'b0;
+                commit_settle <= commit_settle - 5'd1;
             end
         end
     end

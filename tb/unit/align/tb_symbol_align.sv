@@ -242,6 +242,7 @@ module tb_symbol_align;
     reg  [1:0]  expect_present [0:63];
     integer     expect_by      [0:63];
     integer     expect_latency [0:63];
+    integer     expect_bank    [0:63];
     integer     expect_count = 0;
     integer     seen_count = 0;
     reg         order_seen;
@@ -261,9 +262,36 @@ module tb_symbol_align;
     reg         sizing = 1'b1;
     integer     unsized = 0;
 
+    // A commit must change the active bank at least 16 cycles before its
+    // pending bit clears
+    integer     bank_changed_at = -1;
+    integer     commits_seen = 0;
+    reg         bank_before = 1'b0;
+    reg         pending_before = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (active_bank != bank_before)
+                bank_changed_at = tick;
+            if (pending_before && !commit_pending) begin
+                commits_seen = commits_seen + 1;
+                if (bank_changed_at < 0 || tick - bank_changed_at < 16) begin
+                    $display("  pending cleared at %0d, bank changed at %0d", tick, bank_changed_at);
+                    fail("commit pending cleared before the bank settled");
+                end else begin
+                    passed = passed + 1;
+                end
+                bank_changed_at = -1;
+            end
+            bank_before    = active_bank;
+            pending_before = commit_pending;
+        end
+    end
+
     // Late releases
     integer     late_count = 0;
     integer     late_expected = -1;
+    integer     commits_expected = -1;
 
     always @(posedge clk) begin
         if (!rst && count_inc[8])
@@ -316,6 +344,10 @@ module tb_symbol_align;
                 end else if (expect_by[seen_count] != 0 && tick > t0 + expect_by[seen_count]) begin
                     $display("  item %0d pushed at %0d, limit %0d", seen_count, tick - t0, expect_by[seen_count]);
                     fail("item late");
+                end else if (expect_bank[seen_count] >= 0 && order_data[48] != expect_bank[seen_count]) begin
+                    $display("  item %0d bank %0d, expected %0d", seen_count, order_data[48],
+                             expect_bank[seen_count]);
+                    fail("item bank");
                 end else if (expect_latency[seen_count] >= 0 && order_data[16:1] != expect_latency[seen_count]) begin
                     $display("  item %0d latency %0d, expected %0d", seen_count, order_data[16:1],
                              expect_latency[seen_count]);
@@ -411,9 +443,18 @@ module tb_symbol_align;
                 expect_present[expect_count] = v3;
                 expect_by[expect_count]      = v4;
                 expect_latency[expect_count] = -1;
+                expect_bank[expect_count]    = -1;
                 expect_count = expect_count + 1;
+            end else if (command == "bank") begin
+                // bank <table bank> of the item expected last
+                code = $fscanf(scenario, "%d", v0);
+                expect_bank[expect_count - 1] = v0;
             end else if (command == "slots") begin
                 code = $fscanf(scenario, "%d", v0);
+            end else if (command == "commits") begin
+                // commits <completed over the run>
+                code = $fscanf(scenario, "%d", v0);
+                commits_expected = v0;
             end else if (command == "late") begin
                 // late <releases counted late over the run>
                 code = $fscanf(scenario, "%d", v0);
@@ -505,6 +546,10 @@ module tb_symbol_align;
 
         if (seen_count != expect_count) begin
             $display("FAIL: %0d items expected, %0d seen", expect_count, seen_count);
+            failed = failed + 1;
+        end
+        if (commits_expected >= 0 && commits_seen != commits_expected) begin
+            $display("FAIL: %0d commits completed, %0d expected", commits_seen, commits_expected);
             failed = failed + 1;
         end
         if (late_expected >= 0) begin
