@@ -94,6 +94,7 @@ module symbol_align #(
     input  wire         flush_due,
     input  wire         null_extra,
     input  wire         flush_sized,
+    input  wire         acc_ready,
 
     input  wire         commit_valid,
     input  wire [15:0]  commit_slot,
@@ -652,11 +653,13 @@ module symbol_align #(
     wire        order_full;
     wire        window_ok;
     reg  [3:0]  flush_unsized;
+    reg         acc_cleared;
 
     wire lanes_free  = !rel_active || (rel_b && frame_last);
     wire item_ready  = &(~item_include | timed_ready | item_reset_seen);
     wire take_framed = item_valid && item_framed && lanes_free && frame_last
-                       && item_ready && !order_full && window_ok && flush_unsized == 4'd0;
+                       && item_ready && !order_full && window_ok && flush_unsized == 4'd0
+                       && acc_cleared;
     wire take_quick  = item_valid && !item_framed && !order_full;
 
     assign item_taken    = take_framed || take_quick;
@@ -683,6 +686,15 @@ module symbol_align #(
     wire       window_taken   = take_quick && item_window;
 
     assign window_ok = $signed(window_burst - window_free) >= $signed(8'd0);
+
+    // The profile store clears itself after a proc reset and ignores updates
+    // until acc_ready rises, so the first release waits for it.
+    always @(posedge clk) begin
+        if (rst)
+            acc_cleared <= 1'b0;
+        else if (acc_ready)
+            acc_cleared <= 1'b1;
+    end
 
     // A slot-end item's window count is known only once window_map has
     // scanned the users, so no symbol leaves before every slot-end item

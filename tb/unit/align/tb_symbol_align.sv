@@ -123,6 +123,7 @@ module tb_symbol_align;
     reg         item_done = 1'b0;
     reg         item_bank = 1'b0;
     reg         flush_sized = 1'b0;
+    reg         acc_ready = 1'b1;
     reg         commit_valid = 1'b0;
     reg  [15:0] commit_slot = 16'd0;
     wire        commit_pending, active_bank;
@@ -170,7 +171,7 @@ module tb_symbol_align;
         .order_valid (order_valid), .order_ready (order_ready), .order_data (order_data),
         .release_start (release_start), .release_end (release_end), .release_lost (release_lost),
         .item_done (item_done), .item_bank (item_bank), .flush_due (flush_due), .null_extra (1'b0),
-        .flush_sized (flush_sized),
+        .flush_sized (flush_sized), .acc_ready (acc_ready),
         .commit_valid (commit_valid), .commit_slot (commit_slot),
         .commit_pending (commit_pending), .active_bank (active_bank),
         .tbl_we (tbl_we), .tbl_addr (tbl_addr), .tbl_wdata (tbl_wdata), .tbl_bank (tbl_bank),
@@ -243,6 +244,7 @@ module tb_symbol_align;
     integer     expect_by      [0:63];
     integer     expect_latency [0:63];
     integer     expect_bank    [0:63];
+    integer     expect_after   [0:63];
     integer     expect_count = 0;
     integer     seen_count = 0;
     reg         order_seen;
@@ -344,6 +346,10 @@ module tb_symbol_align;
                 end else if (expect_by[seen_count] != 0 && tick > t0 + expect_by[seen_count]) begin
                     $display("  item %0d pushed at %0d, limit %0d", seen_count, tick - t0, expect_by[seen_count]);
                     fail("item late");
+                end else if (tick < t0 + expect_after[seen_count]) begin
+                    $display("  item %0d pushed at %0d, not before %0d", seen_count, tick - t0,
+                             expect_after[seen_count]);
+                    fail("item early");
                 end else if (expect_bank[seen_count] >= 0 && order_data[48] != expect_bank[seen_count]) begin
                     $display("  item %0d bank %0d, expected %0d", seen_count, order_data[48],
                              expect_bank[seen_count]);
@@ -410,6 +416,8 @@ module tb_symbol_align;
             code = $fscanf(scenario, "%s", command);
             if (code == 1 && command[7:0] == "#") begin
                 while ($fgetc(scenario) != "\n" && !$feof(scenario)) ;
+            end else if (code == 1 && command == "acc_wait") begin
+                acc_ready = 1'b0;
             end else if (code == 1 && command == "slots") begin
                 code = $fscanf(scenario, "%d", v0);
                 slot_setting = v0[1:0];
@@ -444,11 +452,17 @@ module tb_symbol_align;
                 expect_by[expect_count]      = v4;
                 expect_latency[expect_count] = -1;
                 expect_bank[expect_count]    = -1;
+                expect_after[expect_count]   = 0;
                 expect_count = expect_count + 1;
+            end else if (command == "after") begin
+                // after <ticks from slot 1>: the item expected last is not pushed before
+                code = $fscanf(scenario, "%d", v0);
+                expect_after[expect_count - 1] = v0;
             end else if (command == "bank") begin
                 // bank <table bank> of the item expected last
                 code = $fscanf(scenario, "%d", v0);
                 expect_bank[expect_count - 1] = v0;
+            end else if (command == "acc_wait") begin
             end else if (command == "slots") begin
                 code = $fscanf(scenario, "%d", v0);
             end else if (command == "commits") begin
@@ -475,6 +489,8 @@ module tb_symbol_align;
                     desc_write(1, v0, 3, {7'd0, 1'b1, v1[23:0]});
                     desc_write(0, v0, 0, 32'h1000 + v0);
                     desc_write(1, v0, 0, 32'h2000 + v0);
+                end else if (command == "acc_ready") begin
+                    acc_ready <= 1'b1;
                 end else if (command == "sizing") begin
                     code = $fscanf(scenario, "%d", v0);
                     sizing <= v0[0];
