@@ -60,6 +60,8 @@ module window_map (
     output reg           meta_valid,
     output reg  [3:0]    meta_row,
     output reg  [152:0]  meta_data,
+    output reg  [10:0]   meta_n_min,
+    output reg  [5:0]    meta_target,
     output reg  [1:0]    count_inc
 );
 
@@ -83,6 +85,9 @@ module window_map (
     // Saturated flag in the row metadata
     localparam META_SATURATED = 46;
 
+    // Row metadata inside the unit, {target[5:0], n_min[10:0], record[152:0]}
+    localparam MW = 170;
+
     function [3:0] bitrev4;
         input [3:0] value;
         bitrev4 = {value[0], value[1], value[2], value[3]};
@@ -99,13 +104,14 @@ module window_map (
 
     // User map {bank, index, window}: [8:0] user, [9] valid, [10] first,
     // [11] last_in_slot, [31:16] active mask. Settings {bank, user}: [3:0]
-    // shift, [7:4] period-1, [11:8] phase, [15:12] final position.
+    // shift, [7:4] period-1, [11:8] phase, [15:12] final position, [22:17]
+    // target bin.
     reg  [31:0] map_mem      [0:2047];
     reg  [31:0] settings_mem [0:1023];
     reg  [10:0] map_addr;
     reg  [9:0]  settings_addr;
     reg  [31:0] map_r, map_q;
-    // Enable and target bin of the settings word belong to the timing loop.
+    // The enable bit of the settings word belongs to the timing loop.
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [31:0] settings_r, settings_q;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -130,9 +136,10 @@ module window_map (
     // Period state per user
     // =========================================================================
 
-    // {sum_an[23:0], sum_an2[33:0], symbols[10:0], slots[4:0], last_slot[15:0],
-    //  latency_sum[26:0], unused, restarted, holdover, reduced, win_offset[15:0]}
-    localparam SW = 137;
+    // {n_min[10:0], sum_an[23:0], sum_an2[33:0], symbols[10:0], slots[4:0],
+    //  last_slot[15:0], latency_sum[26:0], unused, restarted, holdover, reduced,
+    //  win_offset[15:0]}
+    localparam SW = 148;
 
     reg  [SW-1:0] state_mem [0:511];
     reg  [8:0]    state_addr;
@@ -251,6 +258,7 @@ module window_map (
     reg  [31:0] win_restart;
     reg  [8:0]  win_user  [0:31];
     reg  [3:0]  win_shift [0:31];
+    reg  [5:0]  win_target [0:31];
     reg  [1:0]  table_present [0:1];
     reg  [1:0]  table_ready;
     reg         prep_table;
@@ -429,7 +437,7 @@ module window_map (
     wire [8:0]  burst_user = win_user[shift_slot];
     reg         emit_active;
     reg  [5:0]  emit_block;
-    wire [157:0] row_head;
+    wire [MW+4:0] row_head;
     wire        emit_close  = emit_active && emit_block == 6'd63;
     wire        burst_close = shift_valid && shift_block == 6'd63 && win_last[shift_slot];
     wire [8:0]  sat_addr    = clearing ? state_addr : shift_valid ? burst_user : row_head[152:144];
@@ -444,10 +452,11 @@ module window_map (
     end
 
     // Metadata of the burst's closing rows, written before the burst
-    reg  [152:0] close_meta [0:15];
-    reg          close_we;
-    reg  [3:0]   close_window;
-    reg  [152:0] close_data;
+    reg  [MW-1:0] close_meta [0:15];
+    reg           close_we;
+    reg  [3:0]    close_window;
+    reg  [MW-1:0] close_data;
+    wire [MW-1:0] close_head = close_meta[shift_window];
 
     always @(posedge clk) begin
         if (close_we)
@@ -458,12 +467,12 @@ module window_map (
     // Null and flush rows
     // =========================================================================
 
-    // {batch_last, row[3:0], metadata[152:0]}, one per closed row, in order
-    reg  [157:0] row_mem [0:15];
+    // {batch_last, row[3:0], metadata}, one per closed row, in order
+    reg  [MW+4:0] row_mem [0:15];
     reg  [3:0]   row_wr, row_rd;
     reg  [4:0]   row_level;
     reg          row_push;
-    reg  [157:0] row_data;
+    reg  [MW+4:0] row_data;
     wire         row_pop   = emit_close;
     wire         row_space = (row_level != 5'd16);
 
@@ -524,9 +533,11 @@ module window_map (
             meta_valid    <= 1'b0;
             meta_row      <= 4'd0;
             meta_data     <= 153'd0;
+            meta_n_min    <= 11'd0;
+            meta_target   <= 6'd0;
         end else begin
             upd_valid     <= shift_valid || emit_active;
-            upd_batch_end <= shift_end || (emit_close && row_head[157]);
+            upd_batch_end <= shift_end || (emit_close && row_head[MW+4]);
             meta_valid    <= burst_close || emit_close;
 
             if (shift_valid) begin
@@ -542,16 +553,16 @@ module window_map (
                 upd_power   <= 36'd0;
                 upd_restart <= 1'b0;
                 upd_last    <= 1'b1;
-                upd_row     <= row_head[156:153];
+                upd_row     <= row_head[MW+3:MW];
             end
 
             if (burst_close) begin
                 meta_row  <= shift_window;
-                meta_data <= close_meta[shift_window];
+                {meta_target, meta_n_min, meta_data} <= close_head;
                 meta_data[META_SATURATED] <= sat_new;
             end else if (emit_close) begin
-                meta_row  <= row_head[156:153];
-                meta_data <= row_head[152:0];
+                meta_row  <= row_head[MW+3:MW];
+                {meta_target, meta_n_min, meta_data} <= row_head[MW-1:0];
                 meta_data[META_SATURATED] <= sat_old;
             end
         end
@@ -590,6 +601,8 @@ module window_map (
         if (post_restart)
             post_state = {{(SW-20){1'b0}}, 4'b0100, 16'd0};
         if (post_first) begin
+            if (post_state[147:137] == 11'd0 || item_n < post_state[147:137])
+                post_state[147:137] = item_n;
             post_state[136:113] = post_state[136:113] + {10'd0, item_an};
             post_state[112:79]  = post_state[112:79] + {9'd0, item_an2};
             post_state[78:68]   = post_state[78:68] + 11'd1;
@@ -606,14 +619,16 @@ module window_map (
 
     // The last slot of a period stays internal.
     /* verilator lint_off UNUSEDSIGNAL */
-    function [152:0] pack_meta;
+    function [MW-1:0] pack_meta;
         input [8:0]    user;
         input [2:0]    reason;
         input [3:0]    shift;
+        input [5:0]    target;
         input [15:0]   close_slot;
         input [SW-1:0] period;
         begin
-            pack_meta = {user, reason, shift, close_slot, period[136:113], period[112:79],
+            pack_meta = {target, period[147:137],
+                         user, reason, shift, close_slot, period[136:113], period[112:79],
                          period[78:68], period[67:63], period[19:16], period[46:20],
                          period[15:0]};
         end
@@ -666,6 +681,7 @@ module window_map (
     reg  [3:0]  pre_phase;
     reg  [3:0]  pre_final;
     reg  [3:0]  pre_shift;
+    reg  [5:0]  pre_target;
     reg         pre_pending;
     reg         pre_reached;
     reg  [8:0]  scan_user;
@@ -680,14 +696,17 @@ module window_map (
     reg  [3:0]  scan_final;
     reg  [3:0]  scan_shift;
     reg  [3:0]  scan_shift2;
+    reg  [5:0]  scan_target;
+    reg  [5:0]  scan_target2;
     reg  [8:0]  flush_user;
     reg  [15:0] flush_slot;
     reg  [3:0]  flush_shift;
+    reg  [5:0]  flush_target;
     reg  [9:0]  item_rows;
     reg  [5:0]  item_windows;
     reg         item_sized;
-    reg          held_valid;
-    reg  [156:0] held_row;
+    reg           held_valid;
+    reg  [MW+3:0] held_row;
 
     // Sizing of a slot-end item ahead of its scan
     reg         peek_done;
@@ -788,11 +807,11 @@ module window_map (
             state_wdata     <= {SW{1'b0}};
             close_we        <= 1'b0;
             close_window    <= 4'd0;
-            close_data      <= 153'd0;
+            close_data      <= {MW{1'b0}};
             row_push        <= 1'b0;
-            row_data        <= 158'd0;
+            row_data        <= {(MW+5){1'b0}};
             held_valid      <= 1'b0;
-            held_row        <= 157'd0;
+            held_row        <= {(MW+4){1'b0}};
             win_valid       <= 32'd0;
             win_first       <= 32'd0;
             win_last        <= 32'd0;
@@ -806,6 +825,7 @@ module window_map (
             flush_user      <= 9'd0;
             flush_slot      <= 16'd0;
             flush_shift     <= 4'd0;
+            flush_target    <= 6'd0;
             open_count      <= 10'd0;
             release_head    <= 2'd0;
             count_inc       <= 2'b00;
@@ -882,6 +902,7 @@ module window_map (
                     pre_phase     <= settings_q[11:8];
                     pre_final     <= settings_q[15:12];
                     pre_shift     <= settings_q[3:0];
+                    pre_target    <= settings_q[22:17];
                     pre_pending   <= command_q[16];
                     pre_reached   <= $signed(item_slot - command_q[15:0]) >= $signed(16'd0);
                     if (pre_valid[2]) begin
@@ -893,6 +914,7 @@ module window_map (
                         win_first[pre_slot]   <= entry_active && entry[10] && item_kind == KIND_SYMBOL;
                         win_user[pre_slot]    <= entry[8:0];
                         win_shift[pre_slot]   <= pre_shift;
+                        win_target[pre_slot]  <= pre_target;
                         win_last[pre_slot]    <= entry_active && entry_last;
                         win_restart[pre_slot] <= entry_active && entry_restart;
                         if (entry_active && entry_restart) begin
@@ -1016,7 +1038,8 @@ module window_map (
                         close_we     <= 1'b1;
                         close_window <= step_window;
                         close_data   <= pack_meta(win_user[step_slot], REASON_FINAL,
-                                                  win_shift[step_slot], item_slot, post_state_q);
+                                                  win_shift[step_slot], win_target[step_slot],
+                                                  item_slot, post_state_q);
                     end
                     open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
                     step <= step + 5'd1;
@@ -1058,7 +1081,8 @@ module window_map (
                         held_valid  <= 1'b1;
                         held_row    <= {step_window,
                                         pack_meta(win_user[step_slot], REASON_NULL,
-                                                  win_shift[step_slot], item_slot, state_q)};
+                                                  win_shift[step_slot], win_target[step_slot],
+                                                  item_slot, state_q)};
                         state_we    <= 1'b1;
                         state_wdata <= {SW{1'b0}};
                         open_count  <= open_count - 10'd1;
@@ -1114,7 +1138,8 @@ module window_map (
                     end else if (row_space) begin
                         row_push    <= 1'b1;
                         row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_RELEASE,
-                                                              settings_q[3:0], flush_slot, state_q)};
+                                                              settings_q[3:0], settings_q[22:17],
+                                                              flush_slot, state_q)};
                         null_extra  <= row_beyond;
                         item_windows <= item_windows + {5'd0, row_beyond};
                         item_rows   <= item_rows + 10'd1;
@@ -1141,8 +1166,10 @@ module window_map (
                     scan_phase  <= settings_q[11:8];
                     scan_final  <= settings_q[15:12];
                     scan_shift  <= settings_q[3:0];
+                    scan_target <= settings_q[22:17];
                     scan_hit    <= scan_open && scan_pos == scan_final;
                     scan_shift2 <= scan_shift;
+                    scan_target2 <= scan_target;
                     if (!scan_issued) begin
                         state_addr    <= scan_user;
                         settings_addr <= {item_bank_q, scan_user};
@@ -1154,6 +1181,7 @@ module window_map (
                         if (scan_hit) begin
                             flush_user  <= scan_who[5];
                             flush_shift <= scan_shift2;
+                            flush_target <= scan_target2;
                             state_addr  <= scan_who[5];
                             scan_valid  <= 5'b00000;
                             mode        <= M_SCAN_READ;
@@ -1175,7 +1203,8 @@ module window_map (
                     if (row_space) begin
                         row_push    <= 1'b1;
                         row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_SLOT_END,
-                                                              flush_shift, item_slot, state_q)};
+                                                              flush_shift, flush_target, item_slot,
+                                                              state_q)};
                         null_extra  <= row_beyond;
                         item_windows <= item_windows + {5'd0, row_beyond};
                         item_rows   <= item_rows + 10'd1;

@@ -46,6 +46,8 @@ module tb_window_map;
     wire [35:0]  upd_power;
     wire [3:0]   upd_row, meta_row;
     wire [152:0] meta_data;
+    wire [10:0]  meta_n_min;
+    wire [5:0]   meta_target;
     wire [1:0]   count_inc;
 
     window_map u_dut (
@@ -67,6 +69,7 @@ module tb_window_map;
         .upd_power (upd_power), .upd_restart (upd_restart), .upd_last (upd_last),
         .upd_row (upd_row), .upd_batch_end (upd_batch_end),
         .meta_valid (meta_valid), .meta_row (meta_row), .meta_data (meta_data),
+        .meta_n_min (meta_n_min), .meta_target (meta_target),
         .count_inc (count_inc)
     );
 
@@ -83,7 +86,8 @@ module tb_window_map;
                 $fdisplay(observed, "U %0d %0d %09x %0d %0d %0d", upd_user, upd_block, upd_power,
                           upd_restart, upd_last, upd_row);
             if (meta_valid)
-                $fdisplay(observed, "M %0d %039x", meta_row, meta_data);
+                $fdisplay(observed, "M %0d %039x %03x %02x", meta_row, meta_data, meta_n_min,
+                          meta_target);
             if (upd_batch_end)
                 $fdisplay(observed, "E");
         end

@@ -39,7 +39,7 @@ def build_tables(rng):
         phase = int(rng.integers(0, period))
         final = int(rng.integers(0, period))
         settings[user] = UserSettings(shift=int(rng.integers(0, 4)), period=period, phase=phase,
-                                      final=final, enable=True, target=32)
+                                      final=final, enable=True, target=(user + 5 * number) % 64)
 
     owner = {}
     for index in SYMBOLS:
@@ -82,7 +82,7 @@ def add_idle_window_users(rng, users, user_map, settings_words):
         user_map[OPEN_INDEX][window] = MapEntry(user, True, True, False, 0xFFFF).word()
         user_map[CLOSE_INDEX][window] = MapEntry(user, True, True, True, 0xFFFF).word()
         settings_words[user] = UserSettings(shift=0, period=1, phase=0, final=0, enable=True,
-                                            target=32).word()
+                                            target=63 - 4 * window).word()
     return chosen
 
 
@@ -100,7 +100,12 @@ def meta_word(meta):
     return value
 
 
-def batch_tokens(batch, flush):
+def meta_token(engine, window, meta):
+    target = engine.user_settings(BANK, meta.user).target
+    return f"M {window} {meta_word(meta):039x} {meta.n_min:03x} {target:02x}"
+
+
+def batch_tokens(engine, batch, flush):
     tokens = []
     for row in batch.rows:
         stream = batch_stream(row) if flush else None
@@ -110,7 +115,7 @@ def batch_tokens(batch, flush):
         tokens += [update_token(entry) for entry in burst_stream(batch.rows)]
     for window in WINDOW_ORDER:
         if int(window) in batch.metas:
-            tokens.append(f"M {int(window)} {meta_word(batch.metas[int(window)]):039x}")
+            tokens.append(meta_token(engine, int(window), batch.metas[int(window)]))
     tokens.append("E")
     return tokens
 
@@ -150,21 +155,21 @@ def symbol_tokens(engine, rng, stimulus, slot, index, lost=0, scale=1 << 20):
             total += int(sums[2][t]) + int(sums[3][t])
         totals[int(WINDOW_OF_T[t])][int(BLOCK_OF_T[t])] = total
     item.links_present = present
-    return batch_tokens(engine.symbol(item, totals), flush=False)
+    return batch_tokens(engine, engine.symbol(item, totals), flush=False)
 
 
 def null_tokens(engine, stimulus, slot, index):
     item = OrderItem(kind=KIND_NULL, slot=slot, index=index, bank=BANK, n=0, comb=0,
                      links_present=3, win_offset=0, latency=0, holdover=False)
     stimulus.append(f"I {KIND_NULL} {slot} {index} {BANK} 0 3 0000 0 0 0")
-    return batch_tokens(engine.null_pass(item), flush=True)
+    return batch_tokens(engine, engine.null_pass(item), flush=True)
 
 
 def slot_end_tokens(engine, stimulus, slot):
     stimulus.append(f"I {KIND_FLUSH} {slot} 63 {BANK} 0 1 0000 0 0 0")
     tokens = []
     for batch in engine.slot_end(slot, BANK):
-        tokens += batch_tokens(batch, flush=True)
+        tokens += batch_tokens(engine, batch, flush=True)
     return tokens
 
 
@@ -218,16 +223,16 @@ def build(out):
                         total += int(sums[2][t]) + int(sums[3][t])
                     totals[int(WINDOW_OF_T[t])][int(BLOCK_OF_T[t])] = total
                 item.links_present = present
-                expected += batch_tokens(engine.symbol(item, totals), flush=False)
+                expected += batch_tokens(engine, engine.symbol(item, totals), flush=False)
             else:
-                expected += batch_tokens(engine.null_pass(item), flush=True)
+                expected += batch_tokens(engine, engine.null_pass(item), flush=True)
 
         if slot % 7 == 3:
             user = users[(slot * 3) % len(users)]
             stimulus.append(f"R {user}")
             batch = engine.release(user, slot, BANK)
             if batch is not None:
-                expected += batch_tokens(batch, flush=True)
+                expected += batch_tokens(engine, batch, flush=True)
 
         expected += slot_end_tokens(engine, stimulus, slot)
 
