@@ -383,11 +383,15 @@ module top (
     wire         order_valid;
     wire         order_ready;
     wire [72:0]  order_data;
+    wire         release_start;
     wire         release_end;
     wire [1:0]   release_lost;
     wire         item_done;
     wire         item_bank;
     wire         flush_due;
+    wire         null_extra;
+    wire         flush_sized;
+    wire         acc_ready;
     wire         commit_valid;
     wire [15:0]  commit_slot;
     wire         commit_pending;
@@ -398,7 +402,7 @@ module top (
     wire         tbl_bank;
     wire [1:0]   link_l_state;
     wire [1:0]   link_r_state;
-    wire [7:0]   align_count_inc;
+    wire [8:0]   align_count_inc;
 
     symbol_align u_symbol_align (
         .clk                         (clk_proc),
@@ -470,11 +474,15 @@ module top (
         .order_valid                 (order_valid),
         .order_ready                 (order_ready),
         .order_data                  (order_data),
+        .release_start               (release_start),
         .release_end                 (release_end),
         .release_lost                (release_lost),
         .item_done                   (item_done),
         .item_bank                   (item_bank),
         .flush_due                   (flush_due),
+        .null_extra                  (null_extra),
+        .flush_sized                 (flush_sized),
+        .acc_ready                   (acc_ready),
         .commit_valid                (commit_valid),
         .commit_slot                 (commit_slot),
         .commit_pending              (commit_pending),
@@ -556,6 +564,8 @@ module top (
     wire         meta_valid;
     wire [3:0]   meta_row;
     wire [152:0] meta_data;
+    wire [10:0]  meta_n_min;
+    wire [5:0]   meta_target;
     wire [1:0]   map_count_inc;
 
     window_map u_window_map (
@@ -569,11 +579,14 @@ module top (
         .order_valid        (order_valid),
         .order_ready        (order_ready),
         .order_data         (order_data),
+        .release_start      (release_start),
         .release_end        (release_end),
         .release_lost       (release_lost),
         .item_done          (item_done),
         .item_bank          (item_bank),
         .flush_due          (flush_due),
+        .null_extra         (null_extra),
+        .flush_sized        (flush_sized),
         .sum_valid          (sum_valid[0]),
         .sum_t              (sum_t[0]),
         .lane_sum_0         (lane_sum[0]),
@@ -583,11 +596,14 @@ module top (
         .slot               (slot),
         .slot_start         (slot_start),
         .period_count       (period_count),
+        // Commands reach window_map only once ta_loop has checked their
+        // sequence. A cancel is tied off, because ta_loop accepts one only
+        // while window_map holds no restart for that user.
         .ta_confirm_valid   (map_confirm_valid),
         .ta_confirm_user    (map_confirm_user),
         .ta_confirm_slot    (map_confirm_slot),
-        .ta_cancel_valid    (ta_cancel_valid),
-        .ta_cancel_user     (ta_cancel_user),
+        .ta_cancel_valid    (1'b0),
+        .ta_cancel_user     (9'd0),
         .user_release_valid (user_release_valid),
         .user_release_user  (user_release_user),
         .upd_valid          (upd_valid),
@@ -601,6 +617,8 @@ module top (
         .meta_valid         (meta_valid),
         .meta_row           (meta_row),
         .meta_data          (meta_data),
+        .meta_n_min         (meta_n_min),
+        .meta_target        (meta_target),
         .count_inc          (map_count_inc)
     );
 
@@ -609,8 +627,6 @@ module top (
     wire [5:0]   emit_block;
     wire [35:0]  emit_value;
     wire         emit_batch_end;
-
-    wire         acc_ready;
 
     profile_acc u_profile_acc (
         .clk            (clk_proc),
@@ -637,8 +653,6 @@ module top (
     wire [5:0]   est_target;
     wire         est_overrun;
 
-    // window_map exports neither the narrowest pilot width nor the target bin,
-    // so the estimator takes its widest noise guard and the middle bin.
     estimator u_estimator (
         .clk            (clk_proc),
         .rst            (rst_proc_estimator),
@@ -650,8 +664,8 @@ module top (
         .meta_valid     (meta_valid),
         .meta_row       (meta_row),
         .meta_data      (meta_data),
-        .meta_n_min     (11'd0),
-        .meta_target    (6'd32),
+        .meta_n_min     (meta_n_min),
+        .meta_target    (meta_target),
         .est_valid      (est_valid),
         .est_ready      (est_ready),
         .est_data       (est_data),
@@ -751,7 +765,8 @@ module top (
         .timebase_addr      (timebase_addr),
         .timebase_wdata     (timebase_wdata),
         .timebase_rdata     (timebase_rdata),
-        .count_inc          ({1'b0, loop_count_inc, est_overrun, map_count_inc, align_count_inc}),
+        .count_inc          ({align_count_inc[8], loop_count_inc, est_overrun, map_count_inc,
+                              align_count_inc[7:0]}),
         .report_valid       (report_valid),
         .report_data        (report_data),
         .tbl_we             (tbl_we),
@@ -782,7 +797,7 @@ module top (
 
     // Lanes run in lockstep, so only lane 0's tags are read downstream
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{timebase_re, slot_setting_q, step, acc_ready, link_l_state, link_r_state,
+    wire unused = ^{timebase_re, slot_setting_q, step, link_l_state, link_r_state,
                     link_l_data_level, link_l_trained, link_l_frame_locked,
                     link_r_data_level, link_r_trained, link_r_frame_locked,
                     pll_clkos2, pll_clkos3, pll_intlock, pll_refclk, pll_clkintfb,
