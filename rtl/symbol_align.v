@@ -358,9 +358,27 @@ module symbol_align #(
         hold_open_r   <= $signed(tick - event_tick_r - SKEW_LIMIT) < $signed(32'd0);
     end
 
-    // Admission hold, timed from the running link's capture stamp
-    wire hold = (admitting[1] && !link_r_event_valid && running[0] && ready[0] && hold_open_l)
-             || (admitting[0] && !link_l_event_valid && running[1] && ready[1] && hold_open_r);
+    // Admission hold, timed from the running link's capture stamp. A header
+    // of the admitting link ends the hold only once it has stood at the head
+    // for three cycles, by which time its admission, if due, has taken effect;
+    // ending it on the raw valid let the running link be released alone.
+    reg  [2:0] event_age_l, event_age_r;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            event_age_l <= 3'd0;
+            event_age_r <= 3'd0;
+        end else begin
+            event_age_l <= {event_age_l[1:0], link_l_event_valid};
+            event_age_r <= {event_age_r[1:0], link_r_event_valid};
+        end
+    end
+
+    wire event_settled_l = link_l_event_valid && &event_age_l;
+    wire event_settled_r = link_r_event_valid && &event_age_r;
+
+    wire hold = (admitting[1] && !event_settled_r && running[0] && ready[0] && hold_open_l)
+             || (admitting[0] && !event_settled_l && running[1] && ready[1] && hold_open_r);
 
     wire all_quiet   = &quiet;
     wire any_running = |running;
