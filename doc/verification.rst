@@ -344,12 +344,12 @@ and ``sim.log`` for debugging.
 8 Results
 ****************
 
-The results below were taken on the RTL of the commit that adds this section.
-``make test-tb`` passes in 3 minutes 16 seconds on 15 cores with the
-top-level build already made (a clean build adds about a minute). The tests
-gave the results listed below.
+The results below were taken on the RTL as committed with this section.
+``make test-tb`` passes in about 3.5 minutes on 15 cores with the top-level
+build already made (a clean build adds about a minute). The tests gave the
+results listed below.
 
-.. table:: Results of make test-tb
+.. table:: Results of the testbench runs
 
    ==================================  ==================================================
    Test                                Result
@@ -358,32 +358,26 @@ gave the results listed below.
    and checker tests
    primitive models, Verilator         15 passed, 0 failed
    primitive models, Icarus            15 passed, 0 failed
-   top-level CI cases                  1 passed (``link_clock_stop``), 12 known misses,
-                                       3 open
+   top-level cases, CI and full        15 passed, 1 known miss
+                                       (``link_rejoin_limit``), 3 open
    four-state run (Icarus)             7,791 checks passed, 0 failed
    ==================================  ==================================================
 
-The twelve known misses and the three full cases fail on the same three faults
-of the RTL, which the first mismatch of each case names. The top level leaves
-the ports ``release_start``, ``null_extra`` and ``flush_sized`` between
-``symbol_align`` and ``window_map`` unconnected, so no report follows the first
-symbol of a run. It ties the estimator's ``meta_target`` to 32 and
-``meta_n_min`` to 0, so the proposal flags, sequence, step and effective slot
-and the noise floor differ from the model. The admission hold of
-``symbol_align`` ends on the raw event valid of the lagging link, a cycle
-before that link is admitted, so in ``link_rejoin_limit`` the first symbol is
-released from the left link alone. With the three ports wired and the hold
-kept three cycles longer in a copy of the RTL, and the model run with target
-bin 32 and a narrowest pilot width of 0, every report, response and link
-counter of all sixteen runnable cases matched the model byte for byte.
+Every passing case matched the model on every byte of every report, on every
+register response and on the link counters. The known miss
+``link_rejoin_limit`` fails because the admission hold of ``symbol_align``
+ends on the raw event valid of the lagging link, a cycle before that link is
+admitted, so with the right link 3.9 us behind the first symbol of the run is
+released from the left link alone and its reports are flagged reduced
+(``sum_an`` 256 where the model says 512). Keeping the hold three cycles longer
+in a copy of the RTL makes the case pass.
 
 ``make coverage`` reported 91.0 % of the ``rtl/`` lines covered by the CI
-cases (3,154 of 3,465 lines) on the RTL of the netlist commit, against a
-target of 90 %. The lowest files were ``mdio_master.v`` (28 %), which no case
-exercises, and the register and bridge files (66 to 70 %).
+cases (3,154 of 3,465 lines) on an earlier RTL, against a target of 90 %.
+The lowest files were ``mdio_master.v`` (28 %), which no case exercises, and
+the register and bridge files (66 to 70 %).
 
 The netlist run built from the flow's synthesis result (23,196 LUT4, 39,937
 TRELLIS_FF, 167 DP16KD, 100 MULT18X18D) in 48 minutes, ran, and got no response
 to any request, so the smoke test on the netlist fails and its cause is not
 yet known. The open cases were not run.
-

@@ -13,6 +13,7 @@ TARGET = 90.0
 def main():
     parser = argparse.ArgumentParser(description="Line coverage of rtl/ from Verilator runs")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--rtl", default="rtl", help="folder of the RTL sources that were simulated")
     parser.add_argument("data", nargs="*")
     args = parser.parse_args()
 
@@ -39,9 +40,10 @@ def main():
             elif line == "end_of_record":
                 current = None
 
-    rtl = {name: lines for name, lines in files.items() if name.startswith("rtl" + os.sep)}
+    prefix = os.path.normpath(args.rtl) + os.sep
+    rtl = {name: lines for name, lines in files.items() if name.startswith(prefix)}
     if not rtl:
-        print("coverage: the coverage files hold no rtl/ lines")
+        print(f"coverage: the coverage files hold no lines of {prefix}")
         return 1
     total = sum(len(lines) for lines in rtl.values())
     hit = sum(1 for lines in rtl.values() for count in lines.values() if count > 0)
