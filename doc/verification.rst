@@ -358,7 +358,7 @@ results listed below.
    and checker tests
    primitive models, Verilator         15 passed, 0 failed
    primitive models, Icarus            15 passed, 0 failed
-   top-level cases, CI and full        15 passed, 1 known miss
+   top-level cases, CI and full        15 passed (13 CI, 2 full), 1 known miss
                                        (``link_rejoin_limit``), 3 open
    four-state run (Icarus)             7,791 checks passed, 0 failed
    ==================================  ==================================================
@@ -372,10 +372,11 @@ released from the left link alone and its reports are flagged reduced
 (``sum_an`` 256 where the model says 512). Keeping the hold three cycles longer
 in a copy of the RTL makes the case pass.
 
-``make coverage`` reported 91.0 % of the ``rtl/`` lines covered by the CI
-cases (3,154 of 3,465 lines) on an earlier RTL, against a target of 90 %.
-The lowest files were ``mdio_master.v`` (28 %), which no case exercises, and
-the register and bridge files (66 to 70 %).
+``make coverage`` reported 91.7 % of the ``rtl/`` lines covered by the CI
+cases (3,450 of 3,762 lines), against a target of 90 %. The lowest files were
+``link_crc32.v`` (0 %, whose lines are functions evaluated when the design is elaborated), ``mdio_master.v`` (28 %),
+which no case exercises, and the register, bridge and timebase files (68 to
+72 %).
 
 The netlist run built from the flow's synthesis result (23,196 LUT4, 39,937
 TRELLIS_FF, 167 DP16KD, 100 MULT18X18D) in 48 minutes, ran, and got no response
