@@ -53,7 +53,9 @@ test-align-window:
 
 # ---- out-of-context timing at 133 MHz, outside CI ----------------------------
 # The last report of each run is the routed one; earlier ones are estimates.
-ALIGN_OOC := $(BUILD)/align/ooc
+# Each unit is placed with three seeds side by side, and seed 1 must pass.
+ALIGN_OOC   := $(BUILD)/align/ooc
+ALIGN_SEEDS := 1 2 3
 
 .PHONY: ooc-align
 
@@ -66,11 +68,15 @@ ooc-align:
 	yosys -q -l $(ALIGN_OOC)/window_map-synth.log \
 	  -p "read_verilog rtl/window_map.v; synth_ecp5 -nowidelut -top window_map -json $(ALIGN_OOC)/window_map.json"
 	for top in timebase symbol_align window_map; do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 --placer static \
-	    --seed 1 --json $(ALIGN_OOC)/$$top.json --log $(ALIGN_OOC)/$$top.log > /dev/null 2>&1 & \
-	done; wait
-	for top in timebase symbol_align window_map; do \
-	  result=$$(grep "Max frequency for clock 'clk'" $(ALIGN_OOC)/$$top.log | tail -1); \
-	  echo "$$top: $${result:-no timing report}"; \
-	  echo "$$result" | grep -q PASS || exit 1; \
+	  for seed in $(ALIGN_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 133 --placer static \
+	      --seed $$seed --json $(ALIGN_OOC)/$$top.json --log $(ALIGN_OOC)/$$top-seed$$seed.log > /dev/null 2>&1 & \
+	  done; wait; \
 	done
+	status=0; for top in timebase symbol_align window_map; do \
+	  for seed in $(ALIGN_SEEDS); do \
+	    result=$$(grep "Max frequency for clock 'clk'" $(ALIGN_OOC)/$$top-seed$$seed.log | tail -1); \
+	    echo "$$top seed $$seed: $${result:-no timing report}"; \
+	    if [ $$seed = 1 ]; then echo "$$result" | grep -q PASS || status=1; fi; \
+	  done; \
+	done; exit $$status

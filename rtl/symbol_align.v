@@ -143,13 +143,16 @@ module symbol_align #(
     // =========================================================================
 
     reg  [9:0] grid_pos;
-    wire       frame_last = (grid_pos == 10'd1023);
+    reg        frame_last;
 
     always @(posedge clk) begin
-        if (rst)
-            grid_pos <= 10'd0;
-        else
-            grid_pos <= grid_pos + 10'd1;
+        if (rst) begin
+            grid_pos   <= 10'd0;
+            frame_last <= 1'b0;
+        end else begin
+            grid_pos   <= grid_pos + 10'd1;
+            frame_last <= (grid_pos == 10'd1022);
+        end
     end
 
     // =========================================================================
@@ -346,6 +349,17 @@ module symbol_align #(
     assign expected_valid = (walk_state != W_IDLE);
     assign expected_key   = {walk_slot, walk_index};
     assign resolving      = (walk_state == W_RESOLVE) && settle == 2'd2;
+
+    // Start of the slot after the walk's one, registered for timing. Both
+    // settle long before the walk leaves a slot, which is at least two
+    // cycles after slot changes.
+    reg         next_is_current;
+    reg  [31:0] walk_tick_next;
+
+    always @(posedge clk) begin
+        next_is_current <= (walk_slot + 16'd1 == slot);
+        walk_tick_next  <= walk_tick + {15'd0, slot_length};
+    end
 
     wire [15:0] slot_distance = slot - walk_slot;
     wire        slot_over     = !slot_distance[15] && slot_distance != 16'd0;
@@ -575,7 +589,6 @@ module symbol_align #(
                         item_include    <= release_whole ? ready_run_q : 2'b00;
                         item_latency    <= ready_run_q[0] ? latency_l
                                          : ready_run_q[1] ? latency_r : 16'd0;
-                        item_complete   <= ready_run_q[0] ? complete_l : complete_r;
                         item_holdover   <= holdover;
                         item_framed     <= release_whole;
                         item_window     <= !release_whole;
@@ -606,7 +619,9 @@ module symbol_align #(
                     end
                 end
 
+                // The record stamps still stand at the heads here
                 W_DESC_P0: begin
+                    item_complete <= item_include[0] ? complete_l : complete_r;
                     desc_addr  <= desc_addr + 9'd1;
                     walk_state <= W_DESC_D1;
                 end
@@ -636,8 +651,7 @@ module symbol_align #(
                     if (!item_valid) begin
                         if (item_kind == KIND_SLOT_END) begin
                             walk_slot  <= walk_slot + 16'd1;
-                            walk_tick  <= (walk_slot + 16'd1 == slot) ? slot_tick
-                                                                     : walk_tick + {15'd0, slot_length};
+                            walk_tick  <= next_is_current ? slot_tick : walk_tick_next;
                             walk_index <= 6'd0;
                             desc_addr  <= {bank_of(walk_slot + 16'd1), 6'd0, 2'd3};
                             walk_state <= engine_enable ? W_READ : W_IDLE;
@@ -670,14 +684,16 @@ module symbol_align #(
 
     wire        order_full;
     wire        window_ok;
+    reg         window_ok_q;
+    reg         window_moved;
     reg  [3:0]  flush_unsized;
     reg         acc_cleared;
 
     wire lanes_free  = !rel_active || (rel_b && frame_last);
     wire item_ready  = &(~item_include | timed_ready | item_reset_seen);
     wire take_framed = item_valid && item_framed && lanes_free && frame_last
-                       && item_ready && !order_full && window_ok && flush_unsized == 4'd0
-                       && acc_cleared;
+                       && item_ready && !order_full && window_ok_q && !window_moved
+                       && flush_unsized == 4'd0 && acc_cleared;
     wire take_quick  = item_valid && !item_framed && !order_full;
 
     assign item_taken    = take_framed || take_quick;
@@ -693,15 +709,29 @@ module symbol_align #(
     // the bursts of the symbols around it, and never one earlier than two
     // frames after its push, which leaves window_map a frame for its state
     // reads. A symbol is held while its burst would fall into a taken window.
+    // The frame count is kept three times, as f, f + 2 and f + 3, so that no
+    // adder stands in front of a compare.
     reg  [7:0] frame_count;
+    reg  [7:0] window_soonest;
+    reg  [7:0] window_burst;
     reg  [7:0] window_free;
 
-    wire [7:0] window_soonest = frame_count + 8'd2;
-    wire [7:0] window_burst   = frame_count + 8'd3;
     wire       window_passed  = $signed(window_free - window_soonest) < $signed(8'd0);
-    wire [7:0] window_base    = window_passed ? window_soonest : window_free;
     wire       window_lag     = $signed(window_free - frame_count) < $signed(8'd0);
     wire       window_taken   = take_quick && item_window;
+
+    // The window test is registered for timing. A window set aside in the
+    // cycle before a frame boundary is not yet in it, so that boundary is
+    // skipped.
+    always @(posedge clk) begin
+        if (rst) begin
+            window_ok_q  <= 1'b0;
+            window_moved <= 1'b0;
+        end else begin
+            window_ok_q  <= window_ok;
+            window_moved <= window_taken || null_extra;
+        end
+    end
 
     assign window_ok = $signed(window_burst - window_free) >= $signed(8'd0);
 
@@ -728,16 +758,23 @@ module symbol_align #(
 
     always @(posedge clk) begin
         if (rst) begin
-            frame_count <= 8'd0;
-            window_free <= 8'd0;
+            frame_count    <= 8'd0;
+            window_soonest <= 8'd2;
+            window_burst   <= 8'd3;
+            window_free    <= 8'd0;
         end else begin
-            if (frame_last)
-                frame_count <= frame_count + 8'd1;
+            if (frame_last) begin
+                frame_count    <= frame_count + 8'd1;
+                window_soonest <= window_soonest + 8'd1;
+                window_burst   <= window_burst + 8'd1;
+            end
 
             if (take_framed)
-                window_free <= frame_count + 8'd4 + {7'd0, null_extra};
+                window_free <= null_extra ? window_burst + 8'd2 : window_burst + 8'd1;
+            else if (window_taken && null_extra)
+                window_free <= window_passed ? window_soonest + 8'd2 : window_free + 8'd2;
             else if (window_taken || null_extra)
-                window_free <= window_base + {7'd0, window_taken} + {7'd0, null_extra};
+                window_free <= window_passed ? window_soonest + 8'd1 : window_free + 8'd1;
             else if (window_lag)
                 window_free <= frame_count;
         end

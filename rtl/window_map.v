@@ -74,9 +74,9 @@ module window_map (
     localparam [2:0] REASON_SLOT_END = 3'd2;
     localparam [2:0] REASON_RELEASE  = 3'd3;
 
-    // Cycles from release_start to the first cycle in which a null row may
-    // not start, and to the first in which one may start again. A row started
-    // in the last allowed cycle leaves its final update just before the
+    // Release timer values at which a null row may no longer start and may
+    // start again. The timer reads 0 in the cycle after release_start. A row
+    // started at GUARD_FROM - 1 leaves its last update just before the
     // burst's first one, and a row started at GUARD_TO follows the burst's
     // last update without a gap (LAT_LANE = 1,080).
     localparam [11:0] GUARD_FROM = 12'd2043;
@@ -256,9 +256,11 @@ module window_map (
     reg  [31:0] win_first;
     reg  [31:0] win_last;
     reg  [31:0] win_restart;
-    reg  [8:0]  win_user  [0:31];
-    reg  [3:0]  win_shift [0:31];
-    reg  [5:0]  win_target [0:31];
+    // The tables are read from many places at once, so they are kept as
+    // registers rather than offered to the memory mapper.
+    (* mem2reg *) reg  [8:0]  win_user  [0:31];
+    (* mem2reg *) reg  [3:0]  win_shift [0:31];
+    (* mem2reg *) reg  [5:0]  win_target [0:31];
     reg  [1:0]  table_present [0:1];
     reg  [1:0]  table_ready;
     reg         prep_table;
@@ -379,13 +381,17 @@ module window_map (
     reg         lookup_end;
     reg         shift_valid;
     reg  [3:0]  shift_window;
+    reg  [8:0]  shift_user;
+    reg         shift_restart;
+    reg         shift_last;
     reg  [5:0]  shift_block;
     reg  [39:0] shift_result;
     reg         shift_end;
 
     wire [4:0]  burst_slot  = {burst_table, burst_window};
-    wire [4:0]  shift_slot  = {burst_table, shift_window};
-    wire [3:0]  burst_shift = win_shift[burst_slot];
+    wire [4:0]  lookup_slot = {burst_table, lookup_window};
+    reg  [3:0]  burst_shift;
+    reg  [8:0]  lookup_user;
     wire [38:0] burst_half  = (burst_shift == 4'd0) ? 39'd0 : (39'd1 << (burst_shift - 4'd1));
     wire        burst_over  = |shift_result[39:36];
 
@@ -413,6 +419,8 @@ module window_map (
                 burst_table <= ~burst_table;
         end
         burst_window  <= bitrev4(sum_t[3:0]);
+        burst_shift   <= win_shift[{burst_table, bitrev4(sum_t[3:0])}];
+        lookup_user   <= win_user[burst_slot];
         burst_block   <= bitrev6(sum_t[9:4]);
         burst_total   <= lane_total;
         lookup_window <= burst_window;
@@ -420,6 +428,9 @@ module window_map (
         lookup_shift  <= burst_shift;
         lookup_sum    <= {1'b0, burst_total} + {1'b0, burst_half};
         shift_window  <= lookup_window;
+        shift_user    <= lookup_user;
+        shift_restart <= win_restart[lookup_slot];
+        shift_last    <= win_last[lookup_slot];
         shift_block   <= lookup_block;
         shift_result  <= lookup_sum >> lookup_shift;
     end
@@ -432,23 +443,29 @@ module window_map (
     // accumulator rather than in the period state, because the state of a
     // symbol is written before its burst. It is set by a saturated update,
     // cleared by the first update of a restarted period and read and cleared
-    // by the last update of a closing row.
+    // by the last update of a closing row. No write depends on the read, and
+    // the address is registered a stage ahead, which keeps the 512-deep LUT
+    // RAM read off every path but the record's flag.
     reg         sat_mem [0:511];
-    wire [8:0]  burst_user = win_user[shift_slot];
+    wire [8:0]  burst_user = shift_user;
+    reg  [8:0]  sat_addr;
+    reg         sat_clearing;
     reg         emit_active;
     reg  [5:0]  emit_block;
     wire [MW+4:0] row_head;
     wire        emit_close  = emit_active && emit_block == 6'd63;
-    wire        burst_close = shift_valid && shift_block == 6'd63 && win_last[shift_slot];
-    wire [8:0]  sat_addr    = clearing ? state_addr : shift_valid ? burst_user : row_head[152:144];
+    wire        burst_close = shift_valid && shift_block == 6'd63 && shift_last;
+    wire        burst_fresh = shift_restart && shift_block == 6'd0;
     wire        sat_old     = sat_mem[sat_addr];
-    wire        sat_new     = ((win_restart[shift_slot] && shift_block == 6'd0) ? 1'b0 : sat_old)
-                              | burst_over;
-    wire        sat_we      = clearing || shift_valid || emit_close;
+    wire        sat_we      = sat_clearing || emit_close
+                              || (shift_valid && (burst_close || burst_fresh || burst_over));
+    wire        sat_wdata   = !sat_clearing && shift_valid && !burst_close && burst_over;
 
     always @(posedge clk) begin
+        sat_clearing <= clearing;
+        sat_addr     <= clearing ? state_addr : lookup_valid ? lookup_user : row_head[152:144];
         if (sat_we)
-            sat_mem[sat_addr] <= !clearing && shift_valid && !burst_close && sat_new;
+            sat_mem[sat_addr] <= sat_wdata;
     end
 
     // Metadata of the burst's closing rows, written before the burst
@@ -544,8 +561,8 @@ module window_map (
                 upd_user    <= burst_user;
                 upd_block   <= shift_block;
                 upd_power   <= burst_over ? 36'hF_FFFF_FFFF : shift_result[35:0];
-                upd_restart <= win_restart[shift_slot];
-                upd_last    <= win_last[shift_slot];
+                upd_restart <= shift_restart;
+                upd_last    <= shift_last;
                 upd_row     <= shift_window;
             end else begin
                 upd_user    <= row_head[152:144];
@@ -559,7 +576,7 @@ module window_map (
             if (burst_close) begin
                 meta_row  <= shift_window;
                 {meta_target, meta_n_min, meta_data} <= close_head;
-                meta_data[META_SATURATED] <= sat_new;
+                meta_data[META_SATURATED] <= sat_old || burst_over;
             end else if (emit_close) begin
                 meta_row  <= row_head[MW+3:MW];
                 {meta_target, meta_n_min, meta_data} <= row_head[MW-1:0];
@@ -588,6 +605,7 @@ module window_map (
     reg  [4:0]    step;
     wire [3:0]    step_window = bitrev4(step[3:0]);
     wire [4:0]    step_slot   = {prep_table, step_window};
+    reg  [8:0]    step_user;
     reg  [SW-1:0] post_state;
     reg  [SW-1:0] post_state_q;
     reg           post_restart;
@@ -595,6 +613,9 @@ module window_map (
     reg           post_last;
     reg           post_opened;
     reg           post_was_open;
+
+    always @(posedge clk)
+        step_user <= win_user[step_slot];
 
     always @(*) begin
         post_state = state_q;
@@ -670,10 +691,20 @@ module window_map (
     localparam [4:0] M_COUNT      = 5'd25;
     localparam [4:0] M_COUNT_END  = 5'd26;
     localparam [4:0] M_COUNT_ASK  = 5'd27;
+    localparam [4:0] M_POST_SEL   = 5'd28;
+    localparam [4:0] M_CHECK_SEL  = 5'd29;
 
     reg  [4:0]  mode;
     reg  [4:0]  pre_issue;
-    reg  [6:0]  pre_valid;
+    reg  [7:0]  pre_valid;
+    reg  [4:0]  decide_slot;
+    reg         decide_active;
+    reg         decide_first;
+    reg         decide_last;
+    reg         decide_restart;
+    reg  [8:0]  decide_user;
+    reg  [3:0]  decide_shift;
+    reg  [5:0]  decide_target;
     reg  [3:0]  pre_window [1:7];
     reg  [31:0] pre_entry  [4:7];
     reg  [3:0]  pre_count;
@@ -753,7 +784,7 @@ module window_map (
     wire        row_beyond = (item_rows == {item_windows, 4'd0});
 
     // Pre-pass stage 6 registers the settings fields and the user's counter,
-    // stage 7 decides the window's flags.
+    // stage 7 decides the window's flags and stage 8 writes them.
     wire [31:0] entry         = pre_entry[7];
     wire        entry_active  = entry[9] && entry[16 + item_slot[3:0]];
     wire [4:0]  entry_offset  = {1'b0, pre_count} - {1'b0, pre_phase};
@@ -772,7 +803,7 @@ module window_map (
             mode            <= M_CLEAR;
             step            <= 5'd0;
             pre_issue       <= 5'd0;
-            pre_valid       <= 7'd0;
+            pre_valid       <= 8'd0;
             order_ready     <= 1'b0;
             item_done       <= 1'b0;
             item_bank       <= 1'b0;
@@ -881,7 +912,7 @@ module window_map (
 
                 // ---- pre-pass over the windows in burst order
                 M_PRE: begin
-                    pre_valid <= {pre_valid[5:0], pre_issue != 5'd16};
+                    pre_valid <= {pre_valid[6:0], pre_issue != 5'd16};
                     if (pre_issue != 5'd16) begin
                         map_addr      <= {item_bank_q, item_index, bitrev4(pre_issue[3:0])};
                         pre_window[1] <= bitrev4(pre_issue[3:0]);
@@ -909,20 +940,28 @@ module window_map (
                         settings_addr  <= {item_bank_q, map_q[8:0]};
                         command_addr   <= map_q[8:0];
                     end
-                    if (pre_valid[6]) begin
-                        win_valid[pre_slot]   <= entry_active;
-                        win_first[pre_slot]   <= entry_active && entry[10] && item_kind == KIND_SYMBOL;
-                        win_user[pre_slot]    <= entry[8:0];
-                        win_shift[pre_slot]   <= pre_shift;
-                        win_target[pre_slot]  <= pre_target;
-                        win_last[pre_slot]    <= entry_active && entry_last;
-                        win_restart[pre_slot] <= entry_active && entry_restart;
-                        if (entry_active && entry_restart) begin
+                    decide_slot    <= pre_slot;
+                    decide_active  <= entry_active;
+                    decide_first   <= entry_active && entry[10] && item_kind == KIND_SYMBOL;
+                    decide_last    <= entry_active && entry_last;
+                    decide_restart <= entry_active && entry_restart;
+                    decide_user    <= entry[8:0];
+                    decide_shift   <= pre_shift;
+                    decide_target  <= pre_target;
+                    if (pre_valid[7]) begin
+                        win_valid[decide_slot]   <= decide_active;
+                        win_first[decide_slot]   <= decide_first;
+                        win_user[decide_slot]    <= decide_user;
+                        win_shift[decide_slot]   <= decide_shift;
+                        win_target[decide_slot]  <= decide_target;
+                        win_last[decide_slot]    <= decide_last;
+                        win_restart[decide_slot] <= decide_restart;
+                        if (decide_restart) begin
                             command_clear      <= 1'b1;
-                            command_clear_user <= entry[8:0];
+                            command_clear_user <= decide_user;
                         end
                     end
-                    if (pre_issue == 5'd16 && pre_valid == 7'd0) begin
+                    if (pre_issue == 5'd16 && pre_valid == 8'd0) begin
                         step <= 5'd0;
                         if (item_kind == KIND_SYMBOL) begin
                             table_ready[prep_table] <= 1'b1;
@@ -1006,11 +1045,17 @@ module window_map (
                         prep_table <= ~prep_table;
                         mode       <= M_DONE;
                     end else if (win_valid[step_slot]) begin
-                        state_addr <= win_user[step_slot];
-                        mode       <= M_POST_READ;
+                        mode       <= M_POST_SEL;
                     end else begin
                         step <= step + 5'd1;
                     end
+                end
+
+                // The window's user is taken from a register, one cycle after
+                // the step has settled, to keep the 32-way table read short.
+                M_POST_SEL: begin
+                    state_addr <= step_user;
+                    mode       <= M_POST_READ;
                 end
 
                 M_POST_READ: begin
@@ -1053,11 +1098,15 @@ module window_map (
                     if (step == 5'd16) begin
                         mode <= M_CHECK_END;
                     end else if (win_last[step_slot]) begin
-                        state_addr <= win_user[step_slot];
-                        mode       <= M_CHECK_READ;
+                        mode       <= M_CHECK_SEL;
                     end else begin
                         step <= step + 5'd1;
                     end
+                end
+
+                M_CHECK_SEL: begin
+                    state_addr <= step_user;
+                    mode       <= M_CHECK_READ;
                 end
 
                 M_CHECK_READ: begin
