@@ -117,8 +117,13 @@ reason.
    clk_link_r reached 85.96 to 95.83 MHz against 100 MHz on all four seeds,
    and clk_proc 99.16 MHz on seed 4. The critical paths of the first seed
    started at single reset registers 40 to 50 columns from their loads.
-   Each unit now has its own reset copies (a5e6b0b), but no full run has been
-   made since.
+   With a reset copy per unit (a5e6b0b, seed 1, `runs/pnr-a5e6b0ba9361/`),
+   clk_link_r rose to 94.78 MHz and clk_proc to 107.07 MHz, and clk_link_r
+   still fails. Its path now runs from the FIFO write-hold logic into the
+   deframer with about 10 ns of routing, because the right link's core is
+   split between its pins and the middle of the die. It needs a register
+   inside `link_rx` or a floorplan region. No full run has been made at the
+   current commit.
 2. **Speed grade 7** has not been run on the whole design. Out of context,
    profile_acc reached 131.9 MHz against 133 MHz on one seed. The estimator
    (137.7 MHz), transform (147.1 MHz) and lane (145.2 MHz) passed on one seed.
