@@ -2,46 +2,52 @@
 .. alignment.rst  Symbol alignment, link faults and null items
 .. ----------------------------------------------------------------------------
 
-Release of both links
-=====================
+8.1 Release of Both Links
+=========================
 
 ``symbol_align`` walks the schedule of the descriptor bank of each slot in
-symbol order and releases every scheduled symbol into the lanes once, as a
-symbol or as a null item. The symbol it waits for is called the expected
-symbol. Each link is judged from the head of its header-event FIFO, which the
-deframer writes at header word 1, ahead of the data FIFO. The symbol record at
-the trailer carries the CRC verdict and marks that all 2N data words are in
-the data FIFO, so a symbol is released only when the records of all running
-links for it are present.
+symbol order and decides every scheduled symbol once, as a symbol released
+into the lanes or as a null item. The symbol it waits for is called the
+expected symbol. Each link is judged from the head of its header-event FIFO,
+which the deframer writes at header word 1, ahead of the data FIFO. The symbol
+record follows at the trailer with the CRC verdict. A record with crc_ok set
+is followed by exactly the symbol's 2N words, committed to the data FIFO at
+the trailer, and a record with crc_ok clear by none. A symbol is therefore
+released only when the records of all running links for it are present.
 
 Both links' words are read in the same cycles onto the 1,024-cycle lane frame
 grid, which runs free from reset. A released symbol takes two consecutive
-frames, A then B, and its order item is pushed to ``window_map`` in the cycle
-before its A frame. Both links of one release always carry the same slot and
-symbol index.
+frames, A then B, and its order item is pushed to ``window_map`` in the last
+cycle before its A frame. ``release_start`` is high in the first cycle of the
+A frame. Both links of one release always carry the same slot and symbol
+index.
 
 The expected arrival of a symbol is its slot's start tick plus the offset in
 its descriptor control word. The figures below govern the decisions.
 
 .. table:: Alignment limits
 
-   ==========================  =========  =====================================
-   Limit                       Value      Use
-   ==========================  =========  =====================================
-   Skew limit                  400 ticks  admission hold after a header stamp
-   Missing-symbol margin       400 ticks  added to the skew limit
-   Deadline                    800 ticks  after the expected arrival
-   Trailer limit               3,000      ticks from a header to its record
-   Order FIFO                  32 items   ``symbol_align`` to ``window_map``
-   Header and record FIFOs     16 each    per link, in ``link_rx``
-   ==========================  =========  =====================================
+   ==========================  ==============  ==================================
+   Limit                       Value           Use
+   ==========================  ==============  ==================================
+   ``STAMP_LATENCY``           3 ticks         taken off every capture stamp
+   Skew limit                  400 ticks       admission hold after a header
+                                               stamp
+   Missing-symbol margin       400 ticks       added to the skew limit
+   Deadline                    800 ticks       after the expected arrival
+   Trailer limit               3,000 ticks     from a header to its record
+   Late release                65,536 cycles   from completion to release
+   Commit settling             16 cycles       from bank change to pending clear
+   Order FIFO                  32 items        ``symbol_align`` to ``window_map``
+   Header and record FIFOs     16 each         per link, in ``link_rx``
+   ==========================  ==============  ==================================
 
-Capture stamps are compared in proc ticks after ``STAMP_LATENCY`` ticks are
+Capture stamps are compared in proc ticks after ``STAMP_LATENCY`` is
 subtracted. A header is on time when its stamp is not later than the deadline,
 whatever the time at which it reaches the head of its FIFO.
 
-Decision rules
---------------
+8.2 Decision Rules
+==================
 
 Every link is in one of three states: down, admission or running. For the
 expected symbol each running link is ready (its record is at the head), waiting
@@ -52,32 +58,81 @@ holds a later symbol, or its header for this symbol was late) or pending
 1. While any running link is waiting, the symbol is not decided.
 2. While any running link is pending and the deadline has not passed, the
    symbol is not decided.
-3. While a link in admission has an empty header FIFO and a running link is
-   ready, the symbol is held until 400 ticks after that running link's header
-   stamp.
+3. While a link in admission has no header at the head of its FIFO and a
+   running link is ready, the symbol is held until 400 ticks after that
+   running link's header stamp. A header of the admitting link ends the hold
+   once it has stood at the head for three cycles, by which time its
+   admission has taken effect.
 4. Otherwise the ready links are taken. If all of their CRCs passed, the symbol
    is released with those links present. If any failed, a null item is issued
-   and the words of every taken link are read in its frames and dropped.
+   and the words of every link whose CRC passed are dropped by that link's
+   reader at one word per cycle, outside the lane frames.
 5. With no ready link, a null item is issued for a missing symbol. With no
    running link at all this happens at the deadline.
 
 A header or record behind the expected symbol is stale. Its header event is
-dropped and counted, and its record is dropped together with its 2N words. A
-waiting link whose record does not come within the trailer limit is skipped for
-that symbol.
+dropped and counted, and its record is dropped together with its words, if
+any. A waiting link whose record does not come within the trailer limit is
+skipped for that symbol. Every comparison with the head of a FIFO is taken
+from the head itself, because an empty FIFO shows the stale stamp of an old
+entry.
 
-Null items
-----------
+A symbol is complete when its header stamp, less ``STAMP_LATENCY``, plus
+2N + 3 ticks has passed, since the link carries at most one word per tick. A
+release that comes more than 65,536 cycles (32 lane slots) after completion
+is counted in ``count_inc`` bit 8.
 
-A null item reserves two lane frames exactly like a symbol, and it is issued in
-symbol order behind every earlier symbol, so a missing-symbol close never
-overtakes an earlier symbol that is still in a FIFO or in the lanes. At the end
-of each slot, after the slot's last scheduled symbol has been decided, a
-slot-end item is issued. It reserves two frames while ``window_map`` reports an
-open period or a queued release (``flush_due``) and none otherwise.
+8.3 Null Items and Update Windows
+=================================
 
-Drop, admission and rejoin
---------------------------
+A null item and a slot-end item take no lane frames. They are pushed to the
+order FIFO as soon as they are decided, in symbol order behind every earlier
+symbol, so a missing-symbol close never overtakes an earlier symbol that is
+still in a FIFO or in the lanes. At the end of each slot, after the slot's
+last scheduled symbol has been decided, a slot-end item is issued.
+
+``window_map`` runs the rows of a null pass or flush in the update stream
+between bursts. The burst of a symbol released into frame F occupies the
+update stream from lane position 56 of frame F + 2 to position 55 of frame
+F + 3, because the lane latency is 1,080 cycles (one frame and 56 cycles).
+Releases are at least two frames apart, so after every burst the update stream
+is idle for at least one window of 1,024 cycles, even at the lane limit. One
+window holds a null pass or flush of 16 users, 16 rows of 64 updates.
+
+``symbol_align`` keeps the update stream as a sequence of such windows,
+window f starting at lane position 56 of frame f. A symbol released into
+frame F takes window F + 2. Every null item, and every slot-end item issued
+while ``flush_due`` shows an open period or a queued release, sets aside one
+window of its own. It is the first free window after the previous one set
+aside, and no earlier than window P + 2 for an item pushed in frame P, which
+leaves ``window_map`` a frame for its state reads. A symbol is held at a frame
+boundary while any of the following holds:
+
+* its window would be at or before a window already set aside,
+* a slot-end item pushed before it has not yet been sized by ``window_map``
+  (``flush_sized``),
+* no ``acc_ready`` has been seen since the last proc reset.
+
+The window test is registered, so a window set aside in the last cycle
+before a frame boundary holds a symbol ready at that boundary by one frame.
+
+A slot-end item whose flush needs more than its window asks for further ones
+with ``null_extra``, one pulse per window of 16 users, and each further window
+holds the next release by one frame. ``window_map`` sizes a slot-end item
+while the release of the symbol before it is still running, so the windows
+are known before the next symbol can leave.
+
+At full load (N = 1,024 every 22.76 us) a release comes 2,048 or 3,072 cycles
+after the previous one. A single null or slot-end item between two symbols
+takes the idle window after the first burst, which is there in either case,
+so it holds no release. A missing symbol leaves its own 2,276 cycles free, so
+its null item and a slot-end item behind it hold no release either. A hold
+makes a link keep more than the 3,329 words derived for full load in chapter
+2 (FIFOs into proc), so a backlog of null work beyond these cases can
+overflow the link FIFO.
+
+8.4 Drop, Admission and Rejoin
+==============================
 
 A link that loses its clock, its ``link_up`` level or its enable goes down.
 Its lanes are absent from the next release and its FIFOs are drained. It leaves
@@ -95,23 +150,29 @@ link is admitted against the schedule.
 
 A FIFO reset of a running link returns it to admission. A FIFO reset or an
 underrun while a symbol's words are being read marks that link lost for the
-symbol. ``release_lost`` reports it one cycle after the B frame's last cycle,
-before the symbol's burst, and ``window_map`` then sums only the remaining
-links.
+symbol. ``release_lost`` reports it with ``release_end`` one cycle after the B
+frame's last cycle, before the symbol's burst, and ``window_map`` then sums
+only the remaining links.
 
-Bank commit
------------
+8.5 Bank Commit and Reset
+=========================
 
 A write to COMMIT with go set names the slot from which the idle bank is
 active. The bank of every item is chosen from its own slot when it is decided,
-and it travels with the item. The pending commit ends, and the active bank
-changes, once the walk of the schedule has reached the named slot and every
-item of the old bank has been finished by ``window_map``. Table writes are
-refused while the commit is pending, so the host never writes a bank that an
-item in flight still reads.
+and it travels with the item. Once the walk of the schedule has reached the
+named slot and every item of the old bank has been finished by
+``window_map``, the active bank changes, and the pending bit clears 16 proc
+cycles later. The ctrl side samples the two bits through separate
+synchronizers, so it sees the new idle bank before it sees the commit done.
+Table writes are refused while the commit is pending, so the host never
+writes a bank that an item in flight still reads.
 
-Descriptor words
-----------------
+After a proc reset the profile store clears itself and ignores updates until
+``acc_ready`` rises. The first release after the reset waits until
+``acc_ready`` has been seen high.
+
+8.6 Descriptor Words
+====================
 
 The descriptor RAM holds four words per symbol index in each bank, written at
 0x3000 + 4·index + word. Words 0 to 2 are P0, D1 and D2, driven on
@@ -119,8 +180,8 @@ The descriptor RAM holds four words per symbol index in each bank, written at
 is the control word: bit 24 set schedules the index, and bits 23:0 give the
 expected arrival offset in ticks from the slot start.
 
-Order item
-----------
+8.7 Order Item and Handshakes
+=============================
 
 The order item is 73 bits wide, with the fields below from the most
 significant bit down.
@@ -137,39 +198,59 @@ significant bit down.
    n                   11     pilot count N, 0 for a null item
    comb                2      comb code of the header
    links_present       2      links released; for a slot end, bit 0 set when
-                              two frames were reserved
+                              an update window was set aside
    win_offset          16     FFT window offset of the first present link
    latency             16     stamp minus expected arrival, 5 ns units
    holdover            1      timebase in holdover when the item was decided
    ==================  =====  =================================================
 
-Model of the protocol
----------------------
+The strobes between ``symbol_align`` and ``window_map`` beside the order FIFO
+are listed below. All are one proc cycle long.
+
+.. table:: Aligner and window map strobes
+
+   ==================  ==========  =============================================
+   Signal              Direction   Meaning
+   ==================  ==========  =============================================
+   ``release_start``   to map      first cycle of a symbol's A frame
+   ``release_end``     to map      cycle after the symbol's B frame, with
+                                   ``release_lost``
+   ``item_done``       to aligner  an item's table reads are finished, with
+                                   ``item_bank``
+   ``null_extra``      to aligner  set aside one more update window
+   ``flush_sized``     to aligner  the rows of a slot-end item are counted
+   ==================  ==========  =============================================
+
+8.8 Model of the Protocol
+=========================
 
 The protocol above was checked with a Murphi model of two links before the
-RTL was written (``make model-align``). The model has three or four scheduled
-symbols in one slot, with time in units of 2 us so that a symbol costs the
-lanes 20 us, symbols are expected 22 us apart and a full symbol's trailer
-follows its header by 20 us. The front end of each link may send a header
-late, lose a header, fail a CRC, drop the link in mid-symbol, reset the FIFOs
-and relock, at most twice per run. A message that the aligner does not expect
-in its state is an error. The model checks that no partial or mixed symbol is
-released, that both links of a release carry the same symbol, that items leave
-in symbol order with every scheduled symbol decided once, that the admission
-hold ends within the skew limit of the running header's stamp, that a link
-keeping the schedule never overflows its data FIFO, and that no state is stuck.
+RTL was written (``make model-align``). The model has four scheduled symbols
+in one slot, with time in units of 2 us so that a symbol costs the lanes
+20 us, symbols are expected 22 us apart and a full symbol's trailer follows
+its header by 20 us. The receiver commits a symbol's words only with a record
+whose CRC passed. A link may send a header late, lose a header, fail a CRC,
+drop in mid-symbol (closing the symbol with a failed record or with none),
+reset its FIFOs and relock, at most twice per run. A message that the aligner
+does not expect in its state is an error. The model checks that no partial or
+mixed symbol is released, that no words stand behind a failed record, that
+both links of a release carry the same symbol, that items leave in symbol
+order with every scheduled symbol decided once, that the admission hold ends
+within the skew limit of the running header's stamp, that a link keeping the
+schedule never overflows its data FIFO, and that no state is stuck.
 
 .. table:: Model runs
 
-   ========================================  ==========  =========  =========
-   Configuration                             States      Time       Result
-   ========================================  ==========  =========  =========
-   4 symbols, data FIFO of 3 symbols         5,494,224   50 s       no error
-   4 symbols, data FIFO of 2 symbols         9,637       below 1 s  overflow
-   Planted: hold timed from the FIFO head    --          below 1 s  refuted
-   Planted: receiver writes past a reset     --          below 1 s  refuted
-   Planted: stale record without its words   --          below 1 s  refuted
-   ========================================  ==========  =========  =========
+   ==============================================  ==========  ======  ========
+   Configuration                                   States      Time    Result
+   ==============================================  ==========  ======  ========
+   4 symbols, data FIFO of 3 symbols               6,552,494   42 s    no error
+   4 symbols, data FIFO of 2 symbols               3,459       < 1 s   overflow
+   Planted: hold timed from the FIFO head          --          < 1 s   refuted
+   Planted: receiver writes past a reset           --          < 1 s   refuted
+   Planted: stale record without its words         --          < 1 s   refuted
+   Planted: failed record taken to own 2N words    --          < 1 s   refuted
+   ==============================================  ==========  ======  ========
 
 The model's traces changed the design in three places. A header stamped after
 the deadline was at first waited for because it reached the FIFO head while the
@@ -177,41 +258,56 @@ other link's record was still on its way, which delayed every later symbol, so
 lateness is now judged from the stamp. The aligner at first drained a down
 link's FIFOs up to the moment it saw ``link_up``, which could discard the first
 header after relock, so a down link now waits for a FIFO reset instead. The
-third trace showed that a data FIFO of two full symbols overflows when one link
-runs at the skew limit under full load, because a store-and-forward release
-keeps one symbol in the lanes, one complete and one arriving. The data FIFO of
-each link must therefore hold three symbols of N = 1,024 (6,144 words), which
-the link receiver's 4,096 words do not. The first two traces and the planted
-stale-record fault are cases of the aligner testbench in ``tests/cases/align``
-(late header on one link, relock with a header at once, stale record). Its
-FIFO model has no size limit, so the third trace has no case there.
+third trace is an overflow with a data FIFO of two symbols when one link runs
+at the skew limit under full load. The model frees a released symbol's words
+only when its frames end, so it needs three symbols where the link receiver's
+4,096 words are enough by the word-level derivation of chapter 2 (FIFOs
+into proc). The
+first two traces and the planted stale-record fault are cases of the aligner
+testbench in ``tests/cases/align`` (late header on one link, relock with a
+header at once, stale record).
 
 The model leaves out the lane frame grid (a release starts at once instead of
-at the next frame boundary), slot boundaries and banks, the window map, data
-words other than a whole-or-partial mark per symbol, clock-domain crossing
-delays, a proc reset and more than two faults per run. The FIFO depths are
-counted in whole symbols.
+at the next frame boundary), slot boundaries and banks, the window map and
+its update windows, data words other than a whole-or-partial mark per symbol,
+clock-domain crossing delays, a proc reset and more than two faults per run.
+The FIFO depths are counted in whole symbols.
 
-Implementation
---------------
+8.9 Verification
+================
+
+The aligner testbench runs ``symbol_align`` with the timebase against
+unbounded models of the link FIFOs, which commit a symbol's words only with a
+good record. Each case in ``tests/cases/align`` lists the items it expects,
+with their kind, slot, index, present links and, where given, latency, bank
+and a time window. The full-load cases send N = 1,024 every 22.76 us with a
+missing symbol and with a slot-end item between symbols 22.76 us apart, and
+check that every release comes at the first frame boundary after its record
+and the previous release. The last run of ``make test-align-aligner`` passed
+all 16 cases. The longest wait after the decision time was 993 cycles in
+the missing-symbol case and 861 cycles in the slot-end case, both below the
+1,024 cycles of one frame.
+
+.. table:: Aligner checks and the faults they were seen to catch
+
+   =======================================  =========================================
+   Check                                    Planted fault refuted
+   =======================================  =========================================
+   items and whole lane samples             job of a failed record reads 2N words
+   latency field                            ``STAMP_LATENCY`` of 8
+   release times at full load               two windows set aside per item
+   late-release count                       limit doubled to 131,072 cycles
+   bank change before pending clear         pending cleared after 8 cycles
+   first release after ``acc_ready``        gate removed
+   =======================================  =========================================
+
+8.10 Implementation
+===================
 
 The three units of this part were each placed and routed out of context for
-grade 8 at 133 MHz on seed 1 (``make ooc-align``). The routed figures are
-below.
-
-.. table:: Out-of-context results, grade 8, seed 1
-
-   ================  ===========  ==========  =========  ======  ===========
-   Unit              Fmax         LUT4 cells  Registers  DP16KD  MULT18X18D
-   ================  ===========  ==========  =========  ======  ===========
-   ``timebase``      148.5 MHz    1,653       951        0       1
-   ``symbol_align``  140.3 MHz    2,522       1,431      1       0
-   ``window_map``    146.7 MHz    2,617       1,895      10      1
-   ================  ===========  ==========  =========  ======  ===========
-
-To reach these figures every block RAM output passes a second register, the
-links' head compares are registered, and the aligner takes its release
-decision one cycle after computing it. A decision therefore follows a new
-head by three cycles and a new deadline by two, which is far below the frame
-grid's granularity. Seeds 2 to 4 and grade 7 were not run.
-
+grade 8 at 133 MHz with seeds 1 to 3 (``make ooc-align``). Every block RAM
+output passes a second register, the links' head compares are registered,
+and the aligner takes its release decision one cycle after computing it. A
+decision therefore follows a new head by three cycles and a new deadline by
+two, far below the frame grid's granularity. The routed figures are recorded
+in the run record of the align units.

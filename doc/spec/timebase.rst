@@ -2,12 +2,13 @@
 .. timebase.rst  Tick and slot counters, PPS discipline and holdover
 .. ----------------------------------------------------------------------------
 
-Slot grid
-=========
+9.1 Slot Grid
+=============
 
 ``timebase`` counts proc ticks of 10 ns in a free-running 32-bit counter and
 exports it in binary and, registered, in Gray code for the capture stamps of
-the link domains. The slot grid is a phase accumulator in ticks with 32
+the link domains. A stamp lags the tick by ``STAMP_LATENCY``, 3 ticks, which
+``symbol_align`` subtracts (section 8.1). The slot grid is a phase accumulator in ticks with 32
 fraction bits. Every tick it advances by a rate of nominally one tick, and a
 slot ends when the phase reaches the slot length of the setting in force. The
 slot number then increments, ``slot_start`` is high for one cycle with the new
@@ -34,8 +35,8 @@ A write of SLOT_LOAD with bit 16 set gives the number of the next slot that
 starts. The host loads it before the first PPS edge, so the slot of that number
 begins at the edge.
 
-PPS discipline
-==============
+9.2 PPS Discipline
+==================
 
 The PPS input passes a two-flop synchronizer, and its rising edge is taken
 three cycles later. The grid is aligned to the edge: the slot whose start falls
@@ -68,8 +69,8 @@ holdover and keeps the last frequency estimate without its phase term.
 meanwhile carries it to the reports. On return a small phase error is slewed
 out and a large one stepped, as in the locked state.
 
-Header steering in holdover
----------------------------
+9.3 Header Steering in Holdover
+===============================
 
 In holdover the local oscillator and the front end drift apart. At 0.1 ppm this
 is 8 us in 80 s, which is the whole missing-symbol budget, so without a
@@ -83,8 +84,8 @@ for a late header. At one header per slot the loop follows a drift of 0.1 ppm
 with a lag far below one tick. Steering is enabled by PPS_CONTROL bit 1 and
 has no effect while the timebase is locked.
 
-Registers
-=========
+9.4 Registers
+=============
 
 The timebase registers sit at 0x0030 + offset and are listed below.
 
@@ -107,8 +108,8 @@ The timebase registers sit at 0x0030 + offset and are listed below.
    7       STEER_ERROR       RO      last header error used, signed ticks
    ======  ================  ======  ==========================================
 
-Verification
-============
+9.5 Verification
+================
 
 The unit test runs the timebase with the second shortened to 10^6 ticks and
 the error figures scaled to keep the real ticks per second. It checks the slot

@@ -2,15 +2,15 @@
 .. usermap.rst  User map, per-user settings, periods and flags
 .. ----------------------------------------------------------------------------
 
-Window map
-==========
+7.1 Window Map
+==============
 
-``window_map`` takes one order item at a time from ``symbol_align`` and turns
-it into a batch of accumulator updates followed by ``upd_batch_end``. A symbol
-item becomes the burst of its B frame, a null item becomes a null pass, and a
-slot-end item becomes the flushes of released users and of periods whose final
-slot has passed. Items are taken strictly in order, so every close of a period
-follows all earlier symbols of that period.
+``window_map`` takes the order items of ``symbol_align`` one at a time and in
+order, and every change to a user's period state is made in that order. A
+symbol item becomes the burst of its B frame, a null item becomes a null pass,
+and a slot-end item becomes the flushes of released users and of periods
+whose final slot has passed. Every close of a period therefore follows all
+earlier symbols of that period.
 
 Each burst output t belongs to window w = bitrev4(t[3:0]) and bin j =
 bitrev6(t[9:4]), so the windows of one bin arrive in the order 0, 8, 4, 12, 2,
@@ -22,15 +22,20 @@ slot is the last one in symbol order and then in this order. The host must set
 the first and last flags to match. A report therefore always comes from the
 row of the user's last window in bit-reversed order.
 
-For each symbol item the map entries and per-user settings of its 16 windows
-are read before the burst, which gives each window its user, shift, restart
-flag and last flag. The burst sums the present lanes, rounds by the user's
-shift and sends one update per valid window and cycle. After the burst the
-period state of each window's user is updated in window order, the metadata of
-every last-flagged row is sent, and ``upd_batch_end`` follows.
+A symbol's map entries and per-user settings are read as soon as its item is
+taken, into one of two window tables, so that the next symbol can be looked up
+while the burst of the one before still reads the other table. This gives each
+window its user, shift, target bin, restart flag and last flag. Once
+``release_end`` has reported the links lost during the symbol, the period
+state of each window's user is updated in window order, and the metadata of
+every last-flagged row is stored. All of this is done before the burst. The
+burst sums the present lanes, rounds by the user's shift and sends one update
+per valid window and cycle. The record of a closing row leaves with the row's
+update of bin 63, and ``upd_batch_end`` with the burst's last update, so the
+burst ends its batch without a cycle of its own.
 
-Tables
-------
+7.2 Tables
+==========
 
 The user map and the per-user settings are dual-clock RAMs in two banks,
 written on the ctrl clock through the table port into the idle bank and read on
@@ -58,11 +63,11 @@ proc from the bank of the item. The word formats are below.
    11:8     phase          0 to P-1
    15:12    final          position f of the user's last sounding slot, f < P
    16       enable         read by the timing loop
-   22:17    target         target bin of the timing loop
+   22:17    target         target bin of the timing loop, sent with every record
    =======  =============  ======================================================
 
-Periods and flags
------------------
+7.3 Periods and Flags
+=====================
 
 The period position of a user in slot s is pos = (cnt_P - phase) mod P, where
 cnt_P is the timebase's counter of slots modulo P since the epoch slot. There is
@@ -90,17 +95,23 @@ restart, TA_CANCEL clears it, and the first restart-flagged window clears it.
 The period sums are kept per user and updated once per user and symbol, on the
 entry with first set: sum_an += A·N, sum_an2 += A·N², symbols += 1,
 latency_sum += latency, slots += 1 when the slot differs from the last one
-counted, and the reduced and holdover flags are ORed in. A is 8 with both
-links present and 4 with one, after links lost during the symbol are removed.
-A restart clears the sums first and sets the restarted flag. A power that
-saturates at 36 bits sets the saturated flag and is counted.
+counted, n_min becomes the smaller of itself and N, and the reduced and
+holdover flags are ORed in. A is 8 with both links present and 4 with one,
+after links lost during the symbol are removed. A restart clears the sums
+first and sets the restarted flag.
 
-Closes
-------
+A power that saturates at 36 bits is sent as 2^36 - 1 and counted. The
+period's saturated flag is kept per user beside the update stream rather than
+in the period state, because a symbol's sums are written before its burst. A
+saturated update sets it, the first update of a restarted period clears it,
+and the last update of a closing row reads it into the record and clears it.
+
+7.4 Closes
+==========
 
 A period closes on its last-flagged row. The other closes are listed below,
-each with its close reason. Every close is a batch of 64 updates of zero power
-with the last flag set, one row, and its metadata.
+each with its close reason. Every such close is a row of 64 updates of zero
+power with the last flag set, and its record.
 
 .. table:: Closes
 
@@ -115,19 +126,59 @@ with the last flag set, one row, and its metadata.
    Release     USER_RELEASE, the period is open                          3
    ==========  ========================================================  ======
 
-A null pass writes the rows of its final windows in window order. Releases
+The state of a closed period is read for its record and cleared when the item
+is taken, and the row goes into a queue of 16 rows for the update stream. A
+null pass is one batch with one row per closing window, in window order and
+on the row of that window. A null item that closes nothing sends no batch. A
+release or slot-end flush is a batch of its own per user, on row 0. Releases
 wait in a queue of four and are flushed first at the next slot-end item, with
-the slot of the strobe in their metadata. The slot-end scan reads all 512 users
-and closes at most 16 per slot-end item. It runs only when the item reserved
-two lane frames, which ``symbol_align`` does while ``flush_due`` shows an open
-period or a queued release. After a proc reset the period state and the
-pending commands are cleared in 512 cycles before the first item is taken.
+the slot of the strobe in their record. The slot-end scan reads all 512 users.
 
-Row metadata
-------------
+7.5 Null Rows in the Update Stream
+==================================
 
-One record is sent per closed row, before the batch's ``upd_batch_end``. The
-153-bit record holds the fields below from the most significant bit down.
+Queued rows are sent in the idle update window that follows the burst ahead
+of them, or at once when no burst is on its way. A row's record comes with its
+64th update and the batch end with the batch's last update, so 16 rows fill
+one window of 1,024 cycles exactly. A row starts only where it ends before the
+next burst. Sum t = 0 of a symbol comes 2,105 cycles after its
+``release_start`` (one cycle of lane delay, the A frame and ``LAT_LANE`` of
+1,080), and its first update four cycles later. The limits that follow are
+given below.
+
+.. table:: Row start limits, cycles after ``release_start``
+
+   ==================  =========  =================================================
+   Limit               Value      Reason
+   ==================  =========  =================================================
+   Last start          2,043      the row's last update is the cycle before the
+                                  burst's first
+   First start again   3,131      the row's first update follows the burst's last
+   ==================  =========  =================================================
+
+Two timers run from the last two ``release_start`` strobes, because a second
+symbol can be released before the first one's burst. Rows queued behind a
+released symbol therefore wait for its burst, and no row is sent while the
+lane sums of a burst are in the pipeline.
+
+A slot-end item is sized while the release of the symbol ahead of it is still
+running. The scan counts the users whose period will be open after that symbol
+and whose final position is due, taking the symbol's own windows into
+account. ``window_map`` then asks ``symbol_align`` for one update window per
+16 rows beyond the one set aside (``null_extra``) and reports the item sized
+(``flush_sized``). An item that was not sized ahead is sized by its own scan.
+Rows that exceed the windows set aside, for example from a release strobe
+after the sizing, ask for a window as they are queued and may follow a burst
+already released.
+
+7.6 Row Metadata
+================
+
+One record is sent per closed row, with or before the batch's
+``upd_batch_end``. The 153-bit ``meta_data`` holds the fields below from the
+most significant bit down. ``meta_n_min`` (11 bits, the smallest N of the
+period, 0 without symbols) and ``meta_target`` (6 bits, settings 22:17 of the
+user) are sent beside it with ``meta_valid``.
 
 .. table:: Row metadata
 
@@ -147,12 +198,26 @@ One record is sent per closed row, before the batch's ``upd_batch_end``. The
    win_offset      16     FFT window offset of the period's last symbol
    ==============  =====  ======================================================
 
-Verification
-------------
+After a proc reset the period state, the saturated flags and the pending
+commands are cleared in 512 cycles before the first item is taken.
+
+7.7 Verification
+================
 
 The unit test drives ``window_map`` with 24 slots of two symbols, null items,
 lost links, confirmed commands, releases and slot ends, generated from the
-reference model with random maps and periods of 1, 2, 3, 4, 5 and 16 slots. The
-update stream, the metadata and the batch ends must match the model token by
-token. The last run compared 23,400 tokens with 116 closes of all four reasons
-and no difference.
+reference model with random maps and periods of 1, 2, 3, 4, 5 and 16 slots.
+The testbench stands in for ``symbol_align``. It releases every symbol at the
+first frame boundary that the lanes and the update windows allow, drives
+``release_start``, ``release_end`` and the lane sums with the lane timing
+above, and holds symbols for ``null_extra`` and ``flush_sized`` as the
+aligner does. A further slot puts null passes of 16 users between symbols at
+the lane limit and ends with a slot-end flush of more than 16 users. In that
+slot no release may be held. Each batch's updates and records must match the
+model in order, and batches with neither are left out on both sides.
+
+The last run compared 35,378 tokens in 97 batches with no difference. The
+slot-end item of the last slot asked for two windows beyond its own. The test
+fails on a copy whose rows start one cycle late, which leaves the 16th row of
+a null pass on the next burst, and on a copy that sizes slot-end items only at
+their scan, which holds a release in the lane-limit slot.
