@@ -208,7 +208,7 @@ built against the model, and each changed the specification.
      - major
      - The room check is removed. The FIFO write side commits a symbol at
        its checked trailer and rolls back on a CRC failure, truncation or
-       overflow. The peak occupancy at full load is 3,329 of 4,096 words.
+       overflow. The worst occupancy at full load is 3,472 of 4,096 words.
      - link unit test at full-load spacing; top-level case
        ``full_scale_ci``
    * - F5
@@ -393,3 +393,62 @@ plan and is settled in the design as shown.
        the model applies updates in the same order.
      - window-map unit test against the model; top-level case
        ``multi_port``
+
+*******************************************
+6 Findings on the Later Changes
+*******************************************
+
+Two later changes were reviewed the same way: null passes and flushes in the
+idle update window (V1) and the commit and rollback of the link FIFO (F4).
+The findings are listed below. W1 to W4 are not yet fixed and stand among the
+known issues.
+
+.. list-table:: Findings on the later changes
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - At full load with the right link 4 us behind, a slot-end flush of 33
+       to 48 users holds the next release by two frames, and the left link's
+       FIFO reaches 4,826 to 4,936 words. The symbol is rolled back and its
+       good half dropped. One frame of hold leaves about 66 words spare.
+     - major
+     - Open. The proposed fix places the extra flush rows in idle windows
+       that already exist (every third or fourth gap at full load has a
+       second one), or holds a release only while both FIFOs have room for
+       the next symbol.
+     - open: aligner case with a flush of 48 users at full load and 4 us
+       skew
+   * - W2
+     - The latency budget has no term for releases held by flushes. A flush
+       of 64 users adds 30.72 us and takes the bound to 1,007 us with the
+       flush timer at 250 us, and 512 users add 317 us.
+     - major
+     - Open, with W1. Bounding the hold bounds this term.
+     - open
+   * - W3
+     - A user released by the host after the slot-end item of its slot was
+       sized is closed after the next burst, so the release report holds
+       that burst's power and the next period's report lacks it.
+     - medium
+     - Open. The proposed fix keeps a late release queued until the next
+       slot-end item.
+     - open: top-level case with USER_RELEASE after the slot-end sizing
+   * - W4
+     - A symbol rolled back for overflow reaches proc as a failed record and
+       is counted as a CRC failure there, while the link counts an overflow.
+     - low
+     - Open. The record needs a status bit, or the proc counters must be
+       named failed records.
+     - open
+   * - W5
+     - The peak FIFO occupancy was derived twice with different figures, one
+       of them at 0.9 word per cycle, which is not a bound.
+     - low
+     - One derivation at one word per cycle remains, in the rates section.
+     - link unit test at full-load spacing

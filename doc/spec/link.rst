@@ -284,18 +284,11 @@ registered from the committed pointer and the words read, so it can lag a
 commit by one cycle and never exceeds the true count. ``DATA_ADDR_WIDTH``
 sets the data FIFO depth as a power of two, from 12 upwards.
 
-The depth follows from full load. At N = 1,024 a symbol arrives every
-22.76 us (2,276 proc cycles), and its 2,048 words are written at about 0.9
-words per proc cycle. ``symbol_align`` releases a symbol at most 1,424 cycles
-after its record (a grid wait of up to 1,024 cycles plus the skew limit of
-400) and reads it at one word per cycle over 2,048 cycles. Just before a
-release the FIFO holds that symbol and the part of the next one that has
-arrived, 2,048 + 0.9 x 1,424 = 3,329 words of 4,096. The symbol before has
-been read out 228 cycles earlier, and during a release the FIFO drains
-faster than it fills. The depth therefore holds for any release within about
-2,270 cycles of the record. The unit test sends ten such symbols with every
-release 1,424 cycles after its record and sees a peak of 3,333 words, no
-overflow and no read that finds its word missing.
+The depth follows from full load and is derived once, in section 3: the
+worst occupancy is 3,472 of 4,096 words when words arrive at one word per
+cycle. The unit test sends ten symbols of N = 1,024 at the full-load spacing,
+with every release 1,424 cycles after its record, and sees a peak of 3,333
+words, no overflow and no read that finds its word missing.
 
 The FIFOs are reset as one unit. A reset of either side is carried to the
 other side by a request and acknowledge pair of two-flop synchronizers. Each

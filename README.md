@@ -177,3 +177,13 @@ reason.
     path is checked only by the unit test. Both models are cut to run in
     under five minutes, as the specification states.
 17. **MDIO master** is 28 % covered, because no top-level case uses MDIO.
+18. **Flush holds at full load** (review findings W1 and W2 in the design
+    review). A slot-end flush of more than 32 users at full load holds
+    releases long enough to overflow a link FIFO when the links are 4 us
+    apart, and the latency budget has no term for such holds. Not yet fixed.
+19. **Late host release of a user** (W3). A USER_RELEASE that arrives after
+    the slot-end item of its slot was sized closes the period after the next
+    burst, which moves that burst's power into the release report. Not yet
+    fixed.
+20. **Overflow counted as a CRC failure in proc** (W4). A symbol rolled back
+    for overflow reaches the aligner as a failed record.
