@@ -127,9 +127,8 @@ after the previous one. A single null or slot-end item between two symbols
 takes the idle window after the first burst, which is there in either case,
 so it holds no release. A missing symbol leaves its own 2,276 cycles free, so
 its null item and a slot-end item behind it hold no release either. A hold
-makes a link keep more than the 3,329 words derived for full load in chapter
-2 (FIFOs into proc), so a backlog of null work beyond these cases can
-overflow the link FIFO.
+makes a link keep more than the 3,472 words derived for full load in section
+3, so a backlog of null work beyond these cases can overflow the link FIFO.
 
 8.4 Drop, Admission and Rejoin
 ==============================
@@ -261,9 +260,8 @@ header after relock, so a down link now waits for a FIFO reset instead. The
 third trace is an overflow with a data FIFO of two symbols when one link runs
 at the skew limit under full load. The model frees a released symbol's words
 only when its frames end, so it needs three symbols where the link receiver's
-4,096 words are enough by the word-level derivation of chapter 2 (FIFOs
-into proc). The
-first two traces and the planted stale-record fault are cases of the aligner
+4,096 words are enough by the word-level derivation of section 3. The first
+two traces and the planted stale-record fault are cases of the aligner
 testbench in ``tests/cases/align`` (late header on one link, relock with a
 header at once, stale record).
 
