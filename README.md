@@ -59,7 +59,7 @@ The results are listed below by area.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | passes in 7 min 53 s on this machine with four jobs | clean clone of 30721c6 |
+| CI (`.ci/run`) | passes in 7 min 5 s on this machine, empty HOME | clean clone of 4a72184 |
 | Top-level testbench | 15 of 16 runnable cases match the model on every report byte, 1 known miss, 3 open | `make tb-top-ci` and `make tb-full` at 40da0b4 |
 | Four-state run (Icarus) | 7,791 checks, no unknown control output after reset | `make tb-icarus` at 41e97e2 |
 | Line coverage of the CI cases | 91.7 % of the RTL lines (3,450 of 3,762) | `make coverage` at 40da0b4 |
@@ -86,8 +86,7 @@ Fmax of each clock is given below in MHz.
 | clk_osc_25 | 25 | 89.90 | 109.77 | 90.50 | 94.90 |
 
 Every unit meets 133 MHz (166 MHz for the Ethernet clocks) alone out of
-context at grade 8. The records are in `runs/ooc/`, and for the three
-alignment units in the alignment section of the specification.
+context at grade 8 on at least two seeds. The records are in `runs/ooc/`.
 
 | Unit | Fmax alone, grade 8 (MHz) | Commit of the record |
 |---|---|---|
@@ -97,7 +96,9 @@ alignment units in the alignment section of the specification.
 | estimator | 152.6 to 160.5 on three seeds | e9ddfd9 |
 | ta_loop | 179.0 to 183.1 on three seeds | 4d75356 |
 | link_rx_core | 145.8 link, 183.8 proc | 50c9019 |
-| symbol_align, window_map, timebase | 140.3, 146.7, 148.5 on seed 1 | 6727595 |
+| timebase | 142.1 to 148.5 on three seeds | 6bb0b7e |
+| symbol_align | 137.8 to 145.2 on three seeds | 6bb0b7e |
+| window_map | 135.2 and 136.7, and 131.4 on seed 3 (misses) | 6bb0b7e |
 | host_if | eth_tx 170.3 to 185.1 on four seeds | bb06a9a |
 
 Met so far: the whole main path from link pins to report frames at full width
@@ -133,9 +134,11 @@ reason.
    (17 pips, 1.998 ns on every seed), but the receive and transmit budgets
    from the routed delays at grades 8 and 7 are not yet written.
 5. **Top-level case `link_rejoin_limit` fails** (known miss). With the right
-   link 3.9 us behind, the admission hold in `symbol_align` ends a few cycles
-   before the lagging link is admitted, so the left link's symbol is released
-   alone and the slot's reports carry the reduced-antenna flag.
+   link 3.9 us behind, the admission hold in `symbol_align` ends 400 ticks
+   after the running header's stamp, before the lagging header stamped 390
+   ticks later has crossed into proc. The left link's symbol is released alone
+   and the slot's reports carry the reduced-antenna flag. Two attempts did not
+   fix it; the hold needs a crossing margin and a join test on the stamps.
 6. **Three top-level cases are open**, because the case builder cannot model
    them yet: `pps_holdover` (holdover starts one second after the last PPS
    edge, longer than any run), `domain_resets` (proc and ctrl resets in
@@ -187,3 +190,6 @@ reason.
     fixed.
 20. **Overflow counted as a CRC failure in proc** (W4). A symbol rolled back
     for overflow reaches the aligner as a failed record.
+21. **window_map out of context** misses 133 MHz on one of three seeds
+    (131.4 MHz at 6bb0b7e) after the idle-window rework, and grew from 2,617
+    to 5,021 LUT4 and 13 block RAMs.
