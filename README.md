@@ -59,7 +59,7 @@ The results are listed below by area.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | passes in 7 min 5 s on this machine, empty HOME | clean clone of 4a72184 |
+| CI (`.ci/run`) | passes in 7 min 39 s on this machine, empty HOME | clean clone of 87a7b84 |
 | Top-level testbench | 15 of 16 runnable cases match the model on every report byte, 1 known miss, 3 open | `make tb-top-ci` and `make tb-full` at 40da0b4 |
 | Four-state run (Icarus) | 7,791 checks, no unknown control output after reset | `make tb-icarus` at 41e97e2 |
 | Line coverage of the CI cases | 91.7 % of the RTL lines (3,450 of 3,762) | `make coverage` at 40da0b4 |
