@@ -16,7 +16,7 @@ from model import linkgen
 from model import ta_loop
 from model.estimator import estimate
 from model.report import REASON_FINAL, make_report, pack
-from model.window_map import KIND_NULL, KIND_SYMBOL, OrderItem, WindowMap
+from model.window_map import KIND_NULL, KIND_SYMBOL, OrderItem, WindowMap, shift_rule
 from model.fft1024 import fft1024
 from model.power import WINDOW_ORDER, bin_power, combine, lane_sum, window_profiles
 from model.profile_acc import apply_rows, new_store
@@ -53,6 +53,10 @@ LINK_CRC_ERRORS = 0x02
 LINK_HEADER_ERRORS = 0x03
 LINK_RANDOM_ACCESS = 0x04
 LINK_GOOD_PILOTS = 0x07
+LINK_OVERFLOW_DROPS = 0x05
+LINK_ABORTED_SYMBOLS = 0x08
+PROC_COUNTERS_AFTER_LOAD = {0x0014: 2, 0x0017: 2}
+LOAD_READ_AFTER_NS = 40000.0
 COUNTER_READ_DELAY_NS = 30000.0
 
 # Unscheduled pilot sent before the traffic so that both links are locked
@@ -133,6 +137,38 @@ class Case:
     rewrite: dict = field(default_factory=dict)        # commit_slot, write_slot, write_at_us
     missing: list = field(default_factory=list)        # [(slot, index, "skip", "bad_header" or "late"), ...]
     new_users: list = field(default_factory=list)
+    straddle: bool = False
+    check_load: bool = False
+
+
+def load_layout(load, seed):
+    """Symbols and users of a [load] table: evenly spaced symbols of one N,
+    and groups of users filling windows in symbol order."""
+    rng = np.random.default_rng(seed + 0x10AD)
+    symbols = [SymbolCase(index=load.get("first_index", 0) + number,
+                          offset_us=round(load["start_us"] + number * load["spacing_us"], 3),
+                          n=load.get("n", 1024), comb=load.get("comb", 1))
+               for number in range(load["symbols"])]
+    taken = set()
+    users = []
+    for group in load.get("group", []):
+        position = group.get("first_symbol", 0) * 16
+        period = group.get("period", 1)
+        for number in range(group["users"]):
+            while position in taken:
+                position += 1
+            if position >= 16 * len(symbols):
+                raise ValueError("the load groups need more windows than the symbols have")
+            taken.add(position)
+            delay = float(rng.uniform(4.0, 56.0))
+            users.append(UserCase(
+                user=group.get("first_user", 0) + number,
+                windows=[(symbols[position // 16].index, position % 16)],
+                period=period, phase=group.get("phase", 0), final=group.get("final"),
+                shift=group.get("shift", shift_rule(period)), target=int(round(delay + rng.integers(-2, 3))),
+                delay=round(delay, 3), snr_db=round(float(rng.uniform(5.0, 30.0)), 2),
+                active=group.get("active", 0xFFFF)))
+    return symbols, users
 
 
 def load_case(path):
@@ -141,6 +177,8 @@ def load_case(path):
     name = os.path.splitext(os.path.basename(path))[0]
     symbols = [SymbolCase(**item) for item in raw.pop("symbol", [])]
     users = []
+    if "load" in raw:
+        symbols, users = load_layout(raw.pop("load"), raw.get("seed", 1))
     for item in raw.pop("user", []):
         item["windows"] = [tuple(pair) for pair in item["windows"]]
         users.append(UserCase(**item))
@@ -532,6 +570,8 @@ class Scenario:
         case = self.case
         duration_ns = (4 * symbol.n + 6 + 2 * symbol.stalls * 3) * ELEMENT_PS / 1000.0
         last_ns = symbol.offset_us * 1000.0 + case.late_ns + self.right_delay_ns + duration_ns
+        if case.straddle:
+            last_ns -= duration_ns
         if symbol.offset_us * 1000.0 < GUARD_NS or last_ns > self.slot_ns - GUARD_NS:
             raise ValueError(f"symbol {symbol.index} at {symbol.offset_us} us is too close to a slot boundary")
         bank = self.bank_of(slot)
@@ -700,12 +740,40 @@ class Scenario:
         self.request(entries, expect=expect)
         self.counter_read_ns = when_ns
 
+    def read_load_counters(self):
+        """Read the drop and overflow counters that a clean load case leaves at zero.
+
+        Both links are admitted once and each drops the warm-up header as
+        unscheduled, so those counters read two.
+        """
+        case = self.case
+        if case.missing or case.crc_errors or case.stops or case.resets or case.actions:
+            raise ValueError("the load counters are predicted only for traffic without faults or host actions")
+        # The schedule goes on after the traffic, so its symbols are declared
+        # missing from the next slot. The read is moved clear of those decisions.
+        after = case.first_slot + case.traffic_slots
+        decisions = [self.expected_ns(slot, symbol) + MISSING_AFTER_NS
+                     for slot in range(after, after + 4) for symbol in case.symbols]
+        when_ns = self.last_traffic_ns + COUNTER_READ_DELAY_NS + LOAD_READ_AFTER_NS
+        while any(when_ns - 3000.0 < decided < when_ns + 15000.0 for decided in decisions):
+            when_ns += 1000.0
+        self.host_lines.append(f"at {when_ns:.0f}")
+        counts = [(base + offset, 0) for base in (hp.REG_LINK_L, hp.REG_LINK_R)
+                  for offset in (LINK_OVERFLOW_DROPS, LINK_ABORTED_SYMBOLS)]
+        counts += [(address, PROC_COUNTERS_AFTER_LOAD.get(address, 0)) for address in range(0x0011, 0x0020)]
+        counts[4 + 0x0012 - 0x0011] = (0x0012, sum(1 for decided in decisions if decided < when_ns))
+        entries = [hp.Entry(hp.OP_READ, address) for address, _ in counts]
+        expect = {position: (value, 0xFFFFFFFF, hp.STATUS_OK) for position, (_, value) in enumerate(counts)}
+        self.request(entries, expect=expect)
+
     def build(self):
         self.program()
         self.plan_times()
         self.build_traffic()
         if self.symbols_sent and self.case.check_counters:
             self.read_link_counters()
+        if self.case.check_load:
+            self.read_load_counters()
         for side in "lr":
             self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
         self.host_lines.append("end")
@@ -754,6 +822,8 @@ class Scenario:
             "symbols": self.symbols_sent,
             "notes": self.notes,
         }
+        if self.case.check_load:
+            expected["symbols_released"] = sum(1 for item in self.symbols_sent if item["sides"])
         with open(os.path.join(work, "expected.json"), "w") as handle:
             json.dump(expected, handle, indent=1, default=_json_default)
 

@@ -127,3 +127,17 @@ def test_unfinished_run_and_wrong_address(run):
     failures = verdict(path)
     assert any("did not reach its end time" in line for line in failures)
     assert any("should be" in line and "sent to" in line for line in failures)
+
+
+def test_fifo_overflow_and_release_count(run):
+    path, expected, frames = run
+    expected["symbols_released"] = 6
+    with open(path / "expected.json", "w") as handle:
+        json.dump(expected, handle)
+    write_log(path, frames)
+    with open(path / "tb_frames.txt", "a") as handle:
+        handle.write("monitor fifo link_l 3412 0\nmonitor fifo link_r 4096 17\nmonitor release 5 1280 1 2\n")
+    failures = verdict(path)
+    assert len(failures) == 2
+    assert "link_r data FIFO refused words in 17 cycles" in failures[0]
+    assert "5 symbols released" in failures[1]

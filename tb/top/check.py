@@ -75,6 +75,10 @@ class Checker:
                     self.resets.append((float(parts[1]) / 1000.0, parts[2]))
                 elif parts[0] == "pps":
                     pass
+                elif parts[:2] == ["monitor", "fifo"] and len(parts) == 5:
+                    self.monitors[parts[2]] = (float(parts[3]), float(parts[4]))
+                elif parts[:2] == ["monitor", "release"] and len(parts) == 6:
+                    self.monitors["release"] = tuple(float(value) for value in parts[2:])
                 else:
                     self.fail(f"tb_frames.txt line {number} not understood: {line.strip()[:80]}")
         if not ended:
@@ -84,6 +88,7 @@ class Checker:
     # ---- frames ---------------------------------------------------------------------------
     def check(self):
         self.resets = []
+        self.monitors = {}
         frames, sent, _ = self.read_log()
         expected = self.expected
         host_mac = hp.mac_bytes(expected["host_mac"])
@@ -134,7 +139,25 @@ class Checker:
         self.check_responses(responses)
         self.check_batches(batch_numbers)
         self.check_reports(reports)
+        self.check_monitors()
         return not self.failures
+
+    def check_monitors(self):
+        # No case sends more than a link FIFO holds, so any refused word fails
+        for side in ("link_l", "link_r"):
+            if side not in self.monitors:
+                continue
+            peak, overflow = self.monitors[side]
+            self.info.append(f"{side} data FIFO peak {peak:.0f} words, {overflow:.0f} overflow cycles")
+            if overflow:
+                self.fail(f"{side} data FIFO refused words in {overflow:.0f} cycles")
+        if "release" in self.monitors:
+            count, elements, first_ns, last_ns = self.monitors["release"]
+            self.info.append(f"{count:.0f} symbols released with {elements:.0f} elements "
+                             f"from {first_ns / 1000.0:.1f} to {last_ns / 1000.0:.1f} us")
+            wanted = self.expected.get("symbols_released")
+            if wanted is not None and count != wanted:
+                self.fail(f"{count:.0f} symbols released into the lanes, the case sent {wanted}")
 
     def check_responses(self, responses):
         for request in self.expected["responses"]:
@@ -180,19 +203,20 @@ class Checker:
 
     def check_reports(self, reports):
         tolerance = self.expected["latency_tolerance"]
-        pending = list(self.expected["reports"])
+        pending = {}
+        for candidate in self.expected["reports"]:
+            pending.setdefault((candidate["user"], candidate["slot"]), []).append(candidate)
+        worst = None
         for position, (time_ns, report) in enumerate(reports):
             fields = vars(report_format.unpack(report))
-            match = None
-            for candidate in pending:
-                if candidate["user"] == fields["user"] and candidate["slot"] == fields["slot"]:
-                    match = candidate
-                    break
-            if match is None:
+            queue = pending.get((fields["user"], fields["slot"]))
+            if not queue:
                 self.fail(f"extra report {position}: user {fields['user']} slot {fields['slot']} "
                           f"at {time_ns:.0f} ns, {report.hex()}")
                 continue
-            pending.remove(match)
+            match = queue.pop(0)
+            if worst is None or time_ns - match["last_symbol_ns"] > worst[0]:
+                worst = (time_ns - match["last_symbol_ns"], fields["user"], fields["slot"])
             want = bytes.fromhex(match["report"])
             differences = []
             wanted = vars(report_format.unpack(want))
@@ -209,10 +233,13 @@ class Checker:
                           f"(likely unit: {UNIT_HINTS.get(name, '?')})")
             if time_ns > match["deadline_ns"]:
                 self.fail(f"{label} left at {time_ns:.0f} ns, after its deadline {match['deadline_ns']:.0f} ns")
-        for missing in pending:
+        for missing in [item for queue in pending.values() for item in queue]:
             self.fail(f"missing report of user {missing['user']} closing in slot {missing['slot']} "
                       f"(last symbol at {missing['last_symbol_ns']:.0f} ns)")
         self.info.append(f"{len(reports)} reports received, {len(self.expected['reports'])} expected")
+        if worst is not None:
+            self.info.append(f"worst report latency {worst[0] / 1000.0:.1f} us after the last symbol "
+                             f"(user {worst[1]}, slot {worst[2]})")
 
 
 def main():

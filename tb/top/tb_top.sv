@@ -277,6 +277,53 @@ module tb_top;
     initial scheduled_reset(6);
     initial scheduled_reset(7);
 
+    // ---- load monitors ------------------------------------------------------------------------
+    // Occupancy of each link's data FIFO as its write side sees it, which is
+    // what refuses words, and the symbols released into the lanes
+    integer fifo_peak [2] = '{0, 0};
+    integer fifo_overflow_cycles [2] = '{0, 0};
+    longint released = 0;
+    longint released_elements = 0;
+    real    first_release_ns = 0.0;
+    real    last_release_ns = 0.0;
+
+`ifndef TB_NETLIST
+    always @(posedge dut.u_link_l.core.symbol_fifo.wr_clk) begin
+        if (dut.u_link_l.core.symbol_fifo.wr_used > fifo_peak[0])
+            fifo_peak[0] = dut.u_link_l.core.symbol_fifo.wr_used;
+        if (dut.u_link_l.core.symbol_fifo.wr_overflow)
+            fifo_overflow_cycles[0] = fifo_overflow_cycles[0] + 1;
+    end
+
+    always @(posedge dut.u_link_r.core.symbol_fifo.wr_clk) begin
+        if (dut.u_link_r.core.symbol_fifo.wr_used > fifo_peak[1])
+            fifo_peak[1] = dut.u_link_r.core.symbol_fifo.wr_used;
+        if (dut.u_link_r.core.symbol_fifo.wr_overflow)
+            fifo_overflow_cycles[1] = fifo_overflow_cycles[1] + 1;
+    end
+
+    // Order item: kind [72:71], n [47:37], links present [34:33]
+    always @(posedge dut.clk_proc) begin
+        if (dut.order_valid && dut.order_ready && dut.order_data[72:71] == 2'd0) begin
+            released = released + 1;
+            released_elements = released_elements
+                + 4 * dut.order_data[47:37] * (dut.order_data[33] + dut.order_data[34]);
+            if (released == 1)
+                first_release_ns = $realtime / 1000.0;
+            last_release_ns = $realtime / 1000.0;
+        end
+    end
+`endif
+
+    task automatic log_monitors;
+`ifndef TB_NETLIST
+        $fdisplay(log_file, "monitor fifo link_l %0d %0d", fifo_peak[0], fifo_overflow_cycles[0]);
+        $fdisplay(log_file, "monitor fifo link_r %0d %0d", fifo_peak[1], fifo_overflow_cycles[1]);
+        $fdisplay(log_file, "monitor release %0d %0d %0.0f %0.0f", released, released_elements,
+            first_release_ns, last_release_ns);
+`endif
+    endtask
+
     // ---- progress and end -------------------------------------------------------------------
     initial begin
         void'($value$plusargs("progress_ns=%f", progress_ns));
@@ -292,6 +339,7 @@ module tb_top;
         #(end_ps - $realtime);
         if (phy.txc_errors > 0)
             fail($sformatf("%0d RGMII TXC periods off 8 ns", phy.txc_errors));
+        log_monitors();
         $fdisplay(log_file, "end %0.0f %0d %0d %0d %0d", $realtime, responses, reports, batches, other_frames);
         $fclose(log_file);
         $display("tb_top: %0d responses, %0d reports in %0d batches, %0d other frames, %0d errors",
