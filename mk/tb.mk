@@ -20,7 +20,7 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -O3 --x-assign u
 
 TEST_TARGETS += test-tb
 
-.PHONY: test-tb tb-pytest tb-primitives tb-top tb-top-ci tb-full tb-icarus tb-netlist coverage
+.PHONY: test-tb tb-pytest tb-primitives tb-top tb-top-ci tb-full tb-random tb-icarus tb-netlist coverage
 
 test-tb: tb-pytest tb-primitives tb-top-ci tb-icarus
 
@@ -48,13 +48,22 @@ $(TB_BUILD)/top/obj/Vtb_top: $(TB_RTL) $(TB_MODELS) $(TB_HARNESS) $(wildcard rtl
 tb-top: $(TB_BUILD)/top/obj/Vtb_top
 
 tb-top-ci: tb-top
+	$(PYTHON) -m model.randcase --ci --out $(TB_BUILD)/random-ci
 	$(PYTHON) tb/top/run_cases.py --select ci --sim $(TB_BUILD)/top/obj/Vtb_top --work $(TB_BUILD)/cases \
-	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) $(TB_CASES)
+	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) $(TB_CASES) $(TB_BUILD)/random-ci/*.toml
 
 # Full-length cases, outside CI
 tb-full: tb-top
 	$(PYTHON) tb/top/run_cases.py --select full --sim $(TB_BUILD)/top/obj/Vtb_top --work $(TB_BUILD)/cases \
 	    --jobs $(TB_JOBS) --timeout 14400 $(TB_CASES)
+
+# Randomized cases from model/randcase.py, outside CI
+RANDOM_SEEDS ?= 1-50
+
+tb-random: tb-top
+	$(PYTHON) -m model.randcase --seeds $(RANDOM_SEEDS) --out $(TB_BUILD)/random
+	$(PYTHON) tb/top/run_cases.py --select all --sim $(TB_BUILD)/top/obj/Vtb_top --work $(TB_BUILD)/random-cases \
+	    --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) $(TB_BUILD)/random/*.toml
 
 # ---- four-state run -------------------------------------------------------------------
 $(TB_BUILD)/icarus/tb_icarus.vvp: $(TB_RTL) $(TB_MODELS) tb/icarus/tb_icarus.v

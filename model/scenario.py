@@ -57,6 +57,7 @@ LINK_OVERFLOW_DROPS = 0x05
 LINK_ABORTED_SYMBOLS = 0x08
 PROC_COUNTERS_AFTER_LOAD = {0x0014: 2, 0x0017: 2}
 LOAD_READ_AFTER_NS = 40000.0
+DROP_COUNTERS = (0x0011, 0x001B, 0x001C)
 COUNTER_READ_DELAY_NS = 30000.0
 
 # Unscheduled pilot sent before the traffic so that both links are locked
@@ -139,6 +140,7 @@ class Case:
     new_users: list = field(default_factory=list)
     straddle: bool = False
     check_load: bool = False
+    check_drops: bool = False
 
 
 def load_layout(load, seed):
@@ -542,6 +544,9 @@ class Scenario:
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
         self.end_ns = max(self.last_traffic_ns + case.tail_us * 1000.0,
                           self.slot_start_ns(case.first_slot + case.traffic_slots))
+        # a flush at the end of the last traffic slot still needs time to leave
+        if self.reports:
+            self.end_ns = max(self.end_ns, max(item["last_symbol_ns"] for item in self.reports) + REPORT_MARGIN_NS)
         self.after_traffic(engine, case.first_slot + case.traffic_slots)
 
     def after_traffic(self, engine, slot):
@@ -766,6 +771,14 @@ class Scenario:
         expect = {position: (value, 0xFFFFFFFF, hp.STATUS_OK) for position, (_, value) in enumerate(counts)}
         self.request(entries, expect=expect)
 
+    def read_drop_counters(self):
+        """Read the counters of reports and batches lost inside the engine,
+        which the model never loses."""
+        when_ns = self.last_traffic_ns + COUNTER_READ_DELAY_NS + LOAD_READ_AFTER_NS
+        self.host_lines.append(f"at {when_ns:.0f}")
+        self.request([hp.Entry(hp.OP_READ, address) for address in DROP_COUNTERS],
+                     expect={position: (0, 0xFFFFFFFF, hp.STATUS_OK) for position in range(len(DROP_COUNTERS))})
+
     def build(self):
         self.program()
         self.plan_times()
@@ -774,6 +787,8 @@ class Scenario:
             self.read_link_counters()
         if self.case.check_load:
             self.read_load_counters()
+        elif self.case.check_drops and self.symbols_sent:
+            self.read_drop_counters()
         for side in "lr":
             self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
         self.host_lines.append("end")

@@ -1,0 +1,394 @@
+# -----------------------------------------------------------------------------
+# randcase.py  Seeded generator of randomized top-level cases
+# -----------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import re
+import sys
+import tomllib
+
+import numpy as np
+
+from model.scenario import ELEMENT_PS, GUARD_NS, LATE_SYMBOL_NS, SLOT_TICKS, TICK_NS
+from model.window_map import shift_rule
+
+SEED_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "random", "seeds.toml")
+
+# ---- limits of a drawn case ---------------------------------------------------
+LATE_NS = 400.0
+SYMBOL_GAP_NS = 1500.0
+HOST_FRAME_NS = 45000.0
+LANE_SYMBOL_NS = 20480.0
+WIDTHS = [12, 24, 48, 64, 72, 96, 128, 144, 256, 300, 512, 576, 1024]
+
+# A link that comes back after a clock stop trains and locks again in about
+# 150 us. Its users are left inactive until well after that, because the
+# slot in which it rejoins is not known in advance.
+REJOIN_US = 400.0
+
+# Skew of the right link stays below the admission race of the known miss
+# at 3.9 us, so a seed fails only on something new
+RIGHT_DELAY_MAX_NS = 3000.0
+
+# The PLL model takes its period from one input period, which the
+# simulator rounds to 1 ps, so an oscillator whose half period is not a
+# whole number of picoseconds gives a proc clock up to 25 ppm off the one
+# the case builder assumes. The report latency field then drifts by a few
+# units per millisecond. These offsets give 19,999, 20,000 and 20,001 ps.
+OSC_PPM = [-50.0, 0.0, 0.0, 50.0]
+
+# Time from a symbol's end until its reports have passed the timing loop,
+# with margin (about 60 us in the runs)
+REPORT_SETTLE_US = 130.0
+
+
+def symbol_span_ns(n, stalls):
+    return (4 * n + 6 + 2 * stalls * 3) * ELEMENT_PS / 1000.0
+
+
+class Drawn:
+    """One randomized case as the raw table that scenario.load_case reads."""
+
+    def __init__(self, seed):
+        self.seed = seed
+        self.rng = np.random.default_rng(seed)
+        self.raw = {}
+        self.notes = []
+
+    def chance(self, probability):
+        return bool(self.rng.random() < probability)
+
+    def pick(self, items):
+        return items[int(self.rng.integers(0, len(items)))]
+
+    # ---- frame of the case ---------------------------------------------------------
+    def frame(self):
+        rng = self.rng
+        self.slot_setting = self.pick([3, 2, 2, 1])
+        self.slot_ns = SLOT_TICKS[self.slot_setting] * TICK_NS
+        self.first_slot = int(rng.integers(6, 60))
+        self.traffic_slots = int(rng.integers(4, 9))
+        self.right_delay_ns = float(round(rng.uniform(0.0, RIGHT_DELAY_MAX_NS), -1))
+        links = {
+            "left_ppm": round(float(rng.uniform(-100.0, 100.0)), 1),
+            "right_ppm": round(float(rng.uniform(-100.0, 100.0)), 1),
+            "osc_ppm": self.pick(OSC_PPM),
+            "phy_ppm": round(float(rng.uniform(-50.0, 50.0)), 1),
+            "right_delay_ns": self.right_delay_ns,
+            "skews_ps": sorted({int(value) for value in rng.choice([-700, -300, 0, 250, 450, 900, 1600],
+                                                                    size=int(rng.integers(1, 4)))}),
+        }
+        if self.chance(0.3):
+            links["left_ppm_per_ms"] = round(float(rng.uniform(-40.0, 40.0)), 1)
+            links["right_ppm_per_ms"] = round(float(rng.uniform(-40.0, 40.0)), 1)
+        self.raw.update({
+            "title": f"Randomized case, seed {self.seed}",
+            "ci": False,
+            "seed": self.seed,
+            "slot_setting": self.slot_setting,
+            "first_slot": self.first_slot,
+            "traffic_slots": self.traffic_slots,
+            "check_drops": True,
+            "links": links,
+        })
+
+    # ---- schedule -------------------------------------------------------------------
+    def schedule(self):
+        """Symbols of one slot, apart on the link and at most one lane time each."""
+        rng = self.rng
+        wanted = int(rng.integers(1, 6 if self.slot_setting == 3 else 9))
+        self.symbols = []
+        start_ns = GUARD_NS + float(rng.uniform(0.0, 6000.0))
+        indexes = sorted(int(value) for value in rng.choice(63, size=wanted, replace=False))
+        for index in indexes:
+            comb = self.pick([1, 1, 1, 2, 4])
+            n = self.pick(WIDTHS) if self.chance(0.8) else int(rng.integers(8, 1025))
+            stalls = int(rng.integers(1, 6)) if self.chance(0.3) else 0
+            span = symbol_span_ns(n, stalls)
+            # room for a symbol sent 12 us late behind it
+            end_ns = start_ns + LATE_NS + self.right_delay_ns + span + LATE_SYMBOL_NS
+            if end_ns > self.slot_ns - GUARD_NS:
+                break
+            symbol = {"index": index, "offset_us": round(start_ns / 1000.0, 2), "n": n, "comb": comb}
+            if stalls:
+                symbol["stalls"] = stalls
+            if self.chance(0.3):
+                symbol["win_offset"] = int(rng.integers(0, 400))
+            self.symbols.append(symbol)
+            gap = max(LANE_SYMBOL_NS, span + LATE_SYMBOL_NS + SYMBOL_GAP_NS) + float(rng.uniform(0.0, 15000.0))
+            start_ns = math.ceil((start_ns + gap) / 10.0) * 10.0
+        self.raw["symbol"] = self.symbols
+        self.busy_until_ns = max(symbol["offset_us"] * 1000.0 + LATE_NS + self.right_delay_ns
+                                 + symbol_span_ns(symbol["n"], symbol.get("stalls", 0)) + LATE_SYMBOL_NS
+                                 for symbol in self.symbols)
+
+    # ---- users ----------------------------------------------------------------------
+    def users(self, first_user, inactive_slots):
+        rng = self.rng
+        free = [(symbol["index"], window) for symbol in self.symbols for window in range(16)]
+        rng.shuffle(free)
+        count = int(rng.integers(1, min(24, len(free)) + 1))
+        numbers = sorted(int(value) for value in rng.choice(np.arange(first_user, first_user + 200),
+                                                             size=count, replace=False))
+        users = []
+        for user in numbers:
+            if not free:
+                break
+            windows = [free.pop()]
+            # more ports in the same symbol, or the same user in another symbol
+            while free and self.chance(0.25):
+                windows.append(free.pop())
+            period = self.pick([1, 1, 1, 2, 2, 3, 4, 5, 8, 16])
+            symbols_per_slot = len({index for index, _ in windows})
+            ports = max(sum(1 for index, _ in windows if index == symbol_index)
+                        for symbol_index in {index for index, _ in windows})
+            shift = shift_rule(ports * symbols_per_slot * period) + int(rng.integers(0, 2))
+            active = 0xFFFF
+            if self.chance(0.3):
+                active = int(rng.integers(1, 0x10000)) | int(rng.integers(1, 0x10000))
+            for slot in inactive_slots:
+                active &= ~(1 << (slot % 16))
+            delay = float(rng.uniform(0.5, 63.0))
+            user_case = {
+                "user": user,
+                "windows": [list(item) for item in sorted(windows)],
+                "period": period,
+                "phase": int(rng.integers(0, period)),
+                "final": int(rng.integers(0, period)) if self.chance(0.3) else period - 1,
+                "shift": min(15, shift),
+                "delay": round(delay, 3),
+                "snr_db": round(float(rng.uniform(-3.0, 30.0)), 2),
+                "target": int(np.clip(round(delay + rng.integers(-6, 7)), 0, 63)) if self.chance(0.8)
+                else int(rng.integers(0, 64)),
+                "active": active & 0xFFFF,
+            }
+            if active & 0xFFFF == 0:
+                continue
+            users.append(user_case)
+        return users
+
+    # ---- faults ---------------------------------------------------------------------
+    def traffic_symbols(self):
+        return [(slot, symbol["index"]) for slot in range(self.first_slot, self.first_slot + self.traffic_slots)
+                for symbol in self.symbols]
+
+    def faults(self, inactive):
+        rng = self.rng
+        chosen = set()
+        pool = [item for item in self.traffic_symbols() if item[0] not in inactive]
+        crc = []
+        if self.chance(0.35):
+            for _ in range(int(rng.integers(1, 3))):
+                slot, index = pool[int(rng.integers(0, len(pool)))]
+                if (slot, index) not in chosen:
+                    chosen.add((slot, index))
+                    crc.append([slot, index, self.pick(["l", "r"])])
+        missing = []
+        if self.chance(0.35):
+            for _ in range(int(rng.integers(1, 3))):
+                slot, index = pool[int(rng.integers(0, len(pool)))]
+                if (slot, index) not in chosen:
+                    chosen.add((slot, index))
+                    missing.append([slot, index, self.pick(["skip", "bad_header", "late"])])
+        if crc:
+            self.raw["crc_errors"] = crc
+        if missing:
+            self.raw["missing"] = missing
+
+    def link_drop(self):
+        """A clock stop from the idle end of one slot to that of a later one."""
+        rng = self.rng
+        room_ns = self.slot_ns - GUARD_NS - self.busy_until_ns
+        if self.traffic_slots < 6 or room_ns < 20000.0 or not self.chance(0.2):
+            return []
+        first = self.first_slot + int(rng.integers(1, self.traffic_slots - 4))
+        slots = int(rng.integers(1, 3))
+        at_us = round((self.busy_until_ns + 5000.0) / 1000.0, 1)
+        length_us = round(slots * self.slot_ns / 1000.0, 1)
+        side = self.pick(["l", "r"])
+        self.raw["stops"] = [[side, first, at_us, length_us]]
+        self.raw["check_counters"] = False
+        back_ns = first * self.slot_ns + at_us * 1000.0 + length_us * 1000.0
+        rejoin = [slot for slot in range(first + slots + 1, first + slots + 16)
+                  if slot * self.slot_ns < back_ns + REJOIN_US * 1000.0]
+        rejoining = f"slots {rejoin[0]} to {rejoin[-1]}" if rejoin else "no later slot"
+        self.notes.append(f"Link {side} stops in slot {first} for {length_us} us. Users are inactive in "
+                          f"slot {first} and in {rejoining} while it rejoins.")
+        return [first] + rejoin
+
+    # ---- host actions ---------------------------------------------------------------
+    def symbol_end_ns(self, symbol):
+        return (symbol["offset_us"] * 1000.0 + LATE_NS + self.right_delay_ns
+                + symbol_span_ns(symbol["n"], symbol.get("stalls", 0)))
+
+    def quiet_times(self, user_case):
+        """Times in a slot (us) at which no report of the user is on its way.
+
+        The case builder runs a report through the timing loop at its
+        symbol's arrival, where the engine does so some 60 us after the
+        symbol's end, so a confirmation or cancel must not fall in between.
+        Every user can also be closed by the slot-end flush.
+        """
+        slot_us = self.slot_ns / 1000.0
+        busy = [(self.busy_until_ns / 1000.0, self.busy_until_ns / 1000.0 + REPORT_SETTLE_US)]
+        indexes = {index for index, _ in user_case["windows"]}
+        for symbol in self.symbols:
+            if symbol["index"] in indexes:
+                busy.append((symbol["offset_us"] - 2.0,
+                             (self.symbol_end_ns(symbol) + LATE_SYMBOL_NS) / 1000.0 + REPORT_SETTLE_US))
+        times = []
+        for at_us in np.arange(5.0, slot_us - 20.0, 0.5):
+            if not any(start <= at_us + shift <= end for start, end in busy for shift in (0.0, slot_us)):
+                times.append(float(at_us))
+        return times
+
+    def release_times(self, user_case):
+        """After the user's last symbol of the slot has been taken, and before
+        the slot's last symbol, during which the slot-end item is sized."""
+        indexes = {index for index, _ in user_case["windows"]}
+        own_end_us = max((self.symbol_end_ns(symbol) + LATE_SYMBOL_NS) / 1000.0 + 40.0
+                         for symbol in self.symbols if symbol["index"] in indexes)
+        latest_us = self.symbols[-1]["offset_us"] - 25.0
+        return [float(at_us) for at_us in np.arange(own_end_us, latest_us, 0.5)]
+
+    def actions(self, users, busy_slots):
+        rng = self.rng
+        actions = []
+        for slot in range(self.first_slot + 1, self.first_slot + self.traffic_slots):
+            if slot in busy_slots or not self.chance(0.5) or not users:
+                continue
+            user_case = self.pick(users)
+            kind = self.pick(["confirm", "confirm", "confirm", "cancel", "release"])
+            times = self.release_times(user_case) if kind == "release" else self.quiet_times(user_case)
+            if not times:
+                continue
+            at_us = self.pick(times)
+            action = {"slot": slot, "at_us": at_us, "kind": kind, "user": user_case["user"]}
+            if kind == "confirm":
+                action["effective_after"] = int(rng.integers(1, 9))
+            actions.append(action)
+        if actions:
+            self.raw["action"] = actions
+
+    def rewrite(self, inactive):
+        """New tables written into the idle bank and committed later."""
+        rng = self.rng
+        if self.traffic_slots < 5 or not self.chance(0.25):
+            return set()
+        write_slot = self.first_slot + int(rng.integers(1, self.traffic_slots - 3))
+        frames = 4 + math.ceil(16 * len(self.symbols) / 64) + 2
+        slots = math.ceil((frames * HOST_FRAME_NS + 20000.0) / self.slot_ns) + 1
+        commit_slot = write_slot + slots
+        self.raw["rewrite"] = {"commit_slot": commit_slot, "write_slot": write_slot, "write_at_us": 20.0}
+        self.raw["new_user"] = self.users(200, inactive)
+        return set(range(write_slot, commit_slot + 1))
+
+    def draw(self):
+        self.frame()
+        self.schedule()
+        inactive = self.link_drop()
+        self.faults(inactive)
+        users = []
+        while not users:
+            users = self.users(0, inactive)
+        self.raw["user"] = users
+        busy = self.rewrite(inactive)
+        self.actions(users, busy)
+        return self.raw
+
+
+# ---- TOML out -----------------------------------------------------------------------
+def toml_value(value):
+    if isinstance(value, bool):
+        return "true" if value else "false"
+    if isinstance(value, (int, np.integer)):
+        return str(int(value))
+    if isinstance(value, float):
+        return repr(value)
+    if isinstance(value, str):
+        return '"' + value.replace("\\", "\\\\").replace('"', '\\"') + '"'
+    if isinstance(value, list):
+        return "[" + ", ".join(toml_value(item) for item in value) + "]"
+    if isinstance(value, dict):
+        return "{" + ", ".join(f"{key} = {toml_value(item)}" for key, item in value.items()) + "}"
+    raise TypeError(f"no TOML form for {type(value)}")
+
+
+def to_toml(raw, header):
+    lines = [f"# {line}" for line in header]
+    tables = {}
+    for key, value in raw.items():
+        if isinstance(value, list) and value and isinstance(value[0], dict):
+            tables[key] = value
+        elif isinstance(value, dict) and key == "links":
+            tables[key] = value
+        else:
+            lines.append(f"{key} = {toml_value(value)}")
+    for key, value in tables.items():
+        if isinstance(value, dict):
+            lines += ["", f"[{key}]"] + [f"{name} = {toml_value(item)}" for name, item in value.items()]
+        else:
+            for item in value:
+                lines += ["", f"[[{key}]]"] + [f"{name} = {toml_value(entry)}" for name, entry in item.items()]
+    return "\n".join(lines) + "\n"
+
+
+def seed_list(path=SEED_LIST):
+    with open(path, "rb") as handle:
+        return tomllib.load(handle)
+
+
+def parse_seeds(text):
+    seeds = []
+    for part in text.split(","):
+        match = re.fullmatch(r"(\d+)(?:-(\d+))?", part.strip())
+        if not match:
+            raise ValueError(f"seed range {part!r} not understood")
+        first = int(match.group(1))
+        seeds += list(range(first, int(match.group(2) or first) + 1))
+    return seeds
+
+
+def write_case(seed, out, listed):
+    drawn = Drawn(seed)
+    raw = drawn.draw()
+    entry = listed.get(str(seed), {})
+    if entry.get("ci"):
+        raw["ci"] = True
+    if "status" in entry:
+        raw["status"] = entry["status"]
+        raw["reason"] = entry.get("reason", "")
+    path = os.path.join(out, f"random_{seed:04d}.toml")
+    header = [f"Generated by model/randcase.py from seed {seed}."] + drawn.notes
+    with open(path, "w") as handle:
+        handle.write(to_toml(raw, header))
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write randomized top-level cases")
+    parser.add_argument("--seeds", help="seeds and ranges, for example 1-50,77")
+    parser.add_argument("--ci", action="store_true", help="the seeds that the seed list runs in CI")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    listed = seed_list().get("seed", {})
+    listed = {str(item["seed"]): item for item in listed}
+    if args.ci:
+        seeds = sorted(int(seed) for seed, item in listed.items() if item.get("ci"))
+    else:
+        seeds = parse_seeds(args.seeds)
+    os.makedirs(args.out, exist_ok=True)
+    for stale in os.listdir(args.out):
+        if stale.startswith("random_") and stale.endswith(".toml"):
+            os.remove(os.path.join(args.out, stale))
+    for seed in seeds:
+        write_case(seed, args.out, listed)
+    print(f"{len(seeds)} randomized cases in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
