@@ -452,3 +452,14 @@ known issues.
      - low
      - One derivation at one word per cycle remains, in the rates section.
      - link unit test at full-load spacing
+   * - W6
+     - A slot-end flush of two users in the idle window right behind a
+       burst that closes a third user's period loses the second flush
+       batch. Estimator counter 0x001C (batch dropped, both staging halves
+       busy) reads 1 and the report is missing. Found by a randomized case
+       and reduced to three users. The same layout with comb-1 symbols of
+       N = 256 and 1,024 passes, so the exact timing is not yet known.
+     - major
+     - Open. Flush batches of one row each follow at 64-cycle intervals,
+       and the burst ahead may still hold one of the two halves.
+     - top-level case ``flush_after_close`` (known miss)

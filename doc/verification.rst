@@ -163,6 +163,13 @@ that link, and the model releases it with the other link alone (reduced
 antennas). A symbol that overlaps the edge of a stop is refused by the case
 builder, because the engine may or may not see the link as running then.
 
+At the end of a run the testbench adds three monitor lines to
+``tb_frames.txt``. Two give the peak fill of each link's data FIFO, counted
+on its write side where words are refused, and the number of link cycles in
+which a word was refused. The third gives the symbols released into the
+lanes, their elements (N times four per present link) and the times of the
+first and last release. The netlist run writes no monitor lines.
+
 A domain reset is given to the simulator as ``+resetK_domain``,
 ``+resetK_start_ns`` and ``+resetK_length_ns`` (K from 0 to 7). The testbench
 forces that domain's reset request in ``rtl/top.v`` high for the given time,
@@ -195,7 +202,13 @@ A case passes only if every check below holds.
    report, all 32 bytes equal                      with the unit likely at fault
    every report leaves within 1 ms of the last     user, slot, time and deadline
    symbol of its period
+   no link data FIFO refuses a word                link and number of cycles
+   symbols released equal the symbols sent (cases  both counts
+   with ``check_load``)
    ==============================================  ===============================================
+
+The checker also prints the worst time from a report's last symbol to the
+report, the FIFO peaks and the release count of every run.
 
 Reports are matched by user number and closing slot, so the order of reports
 between batches is free. The mean link latency field is the only field
@@ -255,9 +268,111 @@ support yet, and is listed by the runner without being run.
    ``missing_symbols``       CI      ready   final symbol skipped, sent with a bad header type, or sent
                                              12 us late: null pass (reason 1) within the deadline
    ``pps_holdover``          CI      open    PPS lost and returned, holdover flag, grid step
+   ``full_rate_16``          full    ready   sustained full load for 16 slots of 1 ms, 512 users,
+                                             section 5.2
+   ``load_512_users``        full    ready   all 512 users closing in one 1 ms slot at full load
+   ``flush_48_full_load``    full    known   slot-end flush of 48 users at full load, links 4 us
+                                     miss    apart (W1)
+   ``flush_64_full_load``    full    known   the same with 64 users (W1)
+                                     miss
+   ``flush_after_close``     CI      known   slot-end flush of two users right behind a burst that
+                                     miss    closes a third user's period (W6)
+   ``random_NNNN``           CI      ready   randomized cases of the seeds that the seed list runs
+                                             in CI, section 5.3
    ========================  ======  ======  =========================================================
 
-5.2 Other tests
+5.2 Load cases
+==============
+
+The load cases run at the 1 ms slot setting with N = 1,024 on both links in
+every symbol. A 1 ms slot holds no whole number of the 22.76 us symbol
+periods of full load, and the descriptors repeat in every slot, so the cases
+place 44 symbols 1000/44 us apart. That is 45.06 M elements per second per
+antenna, 0.13 % above the full load of the rates section. The last symbol of
+a slot runs into the next slot (case option ``straddle``), which keeps the
+spacing even across the slot boundary. The left link runs at +100 ppm and
+the right link at -100 ppm and 4 us behind. The specification gives no
+tolerance for the forwarded clocks, and 100 ppm is the figure of its
+capture-stamp table.
+
+A ``[load]`` table in the case places the symbols and fills their windows
+with groups of users, 16 per symbol, whose delay, SINR and target bin are
+drawn from the case seed. A group can have its own period and active mask,
+which is how the flush cases leave periods open at their final slot. After
+the traffic the host reads the overflow and aborted-symbol counters of both
+links and the proc counters 0x0011 to 0x001F (``check_load``). The symbols
+that the schedule expects after the traffic are declared missing, and the
+case builder counts those decided before the read.
+
+5.3 Randomized cases
+====================
+
+``model/randcase.py`` draws a top-level case from a seed, and the same seed
+always gives the same case. The items drawn are listed below.
+
+.. table:: Items of a randomized case
+
+   ================  ==========================================================================
+   Item              Range
+   ================  ==========================================================================
+   slots             setting 0.125, 0.25 or 0.5 ms (1, 2 and 1 in 4), 4 to 8 traffic slots
+   links             -100 to +100 ppm each, drift up to 40 ppm/ms in 3 cases of 10, right link
+                     0 to 3 us behind, one to three pair skews from -0.7 to 1.6 ns, PHY within
+                     50 ppm
+   oscillator        -50, 0 or +50 ppm
+   symbols           1 to 5 per slot (8 at the longer settings), N from 12 to 1,024 (one in five
+                     uniform from 8), comb 1, 2 or 4, stalls in 3 of 10, window offset 0 to 399
+                     in 3 of 10, at least one lane time and the previous symbol's length
+                     plus 13.5 us apart
+   users             1 to 24 in free windows, one in four with a further port in the same or
+                     another symbol, period 1, 2, 3, 4, 5, 8 or 16, phase, final position,
+                     random active mask in 3 of 10, shift from the update count, delay 0.5 to
+                     63 bins, SINR -3 to 30 dB, target within 6 bins of the delay in 8 of 10
+   CRC errors        one or two halves in 35 % of cases
+   missing symbols   one or two, skipped, with a bad header type or 12 us late, in 35 %
+   link drop         one link's clock stopped for one or two slots from the idle end of a
+                     slot, in 20 % of the cases that leave room for it
+   host actions      at most one per slot: TA_CONFIRM (effect 1 to 8 slots on), TA_CANCEL or
+                     USER_RELEASE
+   table commit      new tables for other users written and committed, in 25 % of the
+                     cases with five traffic slots or more
+   ================  ==========================================================================
+
+The generator keeps the rules below, because the case builder could not
+predict the outcome otherwise.
+
+* A confirmation or cancel is sent only while no report of its user is on
+  its way to the timing loop. The builder passes a report through the loop
+  at its symbol's arrival, and the engine does so about 60 us after the
+  symbol ends. The quiet time starts 130 us after the end of each of the
+  user's symbols and after the slot's last symbol.
+* A release is sent at least 40 us after the user's last symbol of the slot
+  and before the slot's last symbol, during which the slot-end item is
+  sized.
+* The users are inactive in the slot of a link drop and until 400 us after
+  the clock returns, because the slot in which the link trains and locks
+  again is not known in advance. No symbol overlaps the edge of a stop.
+* No host action falls in the slots in which tables are written.
+* The right link is at most 3 us behind, clear of the admission race of the
+  known miss ``link_rejoin_limit``.
+* The oscillator's half period is a whole number of picoseconds (19,999,
+  20,000 or 20,001 ps). The PLL model takes its output period from one input
+  period, which the simulator rounds to 1 ps, so any other offset gives a
+  processing clock up to 25 ppm away from the one the builder assumes. The
+  report latency field then drifts by about one unit every 200 us.
+
+Every randomized case reads the counters of reports dropped, flush backlog
+overflow and estimator batches dropped (0x0011, 0x001B and 0x001C) after the
+traffic and expects zero (``check_drops``), because the model never drops
+a report.
+
+The seed list ``tests/cases/random/seeds.toml`` names the seeds that run in
+CI and every seed that fails, with status known-miss and its cause.
+``make tb-top-ci`` writes the CI seeds to ``build/tb/random-ci`` and runs
+them with the other CI cases. ``make tb-random`` writes the seeds of
+``RANDOM_SEEDS`` (default 1-50) and runs them all.
+
+5.4 Other tests
 ===============
 
 The tests below run in ``make test-tb`` besides the top-level cases.
@@ -309,6 +424,9 @@ of the flow, and have no top-level case.
    R9       ``link_clock_stop``, ``domain_resets``          ready, open
    R10      ``quiet_resets``, ``domain_resets``             ready, open
    R11      ``full_scale_ci``, ``full_scale_16``            ready
+   W1       ``flush_48_full_load``, ``flush_64_full_load``  known miss
+   W2       ``load_512_users``, ``flush_64_full_load``      ready, known miss
+   W6       ``flush_after_close``                           known miss
    =======  ==============================================  ========
 
 ****************
@@ -324,6 +442,7 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
    ==============  ===========================================================================
    ``test-tb``     generator tests, primitive models, CI cases in parallel, Icarus run
    ``tb-full``     cases marked full (outside CI)
+   ``tb-random``   randomized cases of ``RANDOM_SEEDS``, default 1-50 (outside CI)
    ``tb-netlist``  ``link_clock_stop`` and ``short_stalls`` on the synthesized netlist (outside CI)
    ``coverage``    CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)
    ==============  ===========================================================================
