@@ -501,7 +501,7 @@ Unmapped link offsets read as zero.
 ======================
 
 The host interface forwards every address from 0x0030 to 0x003F to the
-timebase unit, which holds the registers below. A read of 0x0038 to 0x003F
+timebase unit, which holds the registers below. A read of 0x0039 to 0x003F
 returns 0 and a write there has no effect. Tick counts are proc ticks of
 10 ns, and signed fields are in two's complement.
 
@@ -527,6 +527,9 @@ returns 0 and a write there has no effect. Tick counts are proc ticks of
    0x0036   HOLDOVER_SECONDS  RO      0            15:0   whole seconds in holdover, saturating
    0x0037   STEER_ERROR       RO      0            31:0   last header error used for steering, signed ticks,
                                                           16 bits sign-extended
+   0x0038   PPS_TIMEOUT       RW      0x05F6_0810  31:0   ticks after the last edge used beyond which PPS is
+                                                          lost and holdover starts, in every state after the
+                                                          first edge (100,010,000 ticks, 1 s + 100 us)
    =======  ================  ======  ===========  =====  ==================================================
 
 A read of SLOT_LOAD returns the last slot written in bits 15:0. The states and

@@ -18,10 +18,7 @@ module timebase #(
 
     input  wire               reg_we,
     input  wire [3:0]         reg_addr,
-    // Registers define only the low bits of the write word.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]        reg_wdata,
-    /* verilator lint_on UNUSEDSIGNAL */
     output reg  [31:0]        reg_rdata,
 
     input  wire               steer_valid,
@@ -48,7 +45,7 @@ module timebase #(
     // error per second into a rate step. Tests shorten the second.
     localparam [31:0] SECOND      = TICKS_PER_SECOND;
     localparam [31:0] WINDOW      = PPS_WINDOW;
-    localparam [31:0] PPS_TIMEOUT = TICKS_PER_SECOND + PPS_WINDOW;
+    localparam [31:0] TIMEOUT     = TICKS_PER_SECOND + PPS_WINDOW;
     localparam [16:0] GAIN        = RATE_GAIN;
 
     // Ticks from the slot origin to the cycle in which a step takes effect
@@ -69,10 +66,12 @@ module timebase #(
     reg         pps_enable;
     reg         steer_enable;
     reg  [15:0] slew_limit;
+    reg  [31:0] pps_timeout;
     reg         load_pending;
     reg  [15:0] load_slot;
 
     reg  [1:0]  state;
+    reg         frequency_known;
     reg  [7:0]  bad_edges;
     reg  signed [31:0] phase_error;
     reg  signed [23:0] freq_error;
@@ -84,13 +83,15 @@ module timebase #(
             pps_enable   <= 1'b1;
             steer_enable <= 1'b1;
             slew_limit   <= 16'd1000;
+            pps_timeout  <= TIMEOUT;
         end else if (reg_we) begin
             case (reg_addr)
                 4'd0: begin
                     pps_enable   <= reg_wdata[0];
                     steer_enable <= reg_wdata[1];
                 end
-                4'd5: slew_limit <= reg_wdata[15:0];
+                4'd5: slew_limit  <= reg_wdata[15:0];
+                4'd8: pps_timeout <= reg_wdata;
                 default: ;
             endcase
         end
@@ -106,6 +107,7 @@ module timebase #(
             4'd5:    reg_rdata <= {16'd0, slew_limit};
             4'd6:    reg_rdata <= {16'd0, holdover_seconds};
             4'd7:    reg_rdata <= {{16{last_steer[15]}}, last_steer};
+            4'd8:    reg_rdata <= pps_timeout;
             default: reg_rdata <= 32'd0;
         endcase
     end
@@ -329,9 +331,16 @@ module timebase #(
         end
     endfunction
 
+    // Loss of PPS is judged from the last edge used in every state after
+    // the first edge. since_pps is stale in the cycle after pps_tick moves.
+    wire timed_out       = (state == ACQUIRE || state == LOCKED) && pps_seen && !pps_tick_moved
+                           && since_pps > pps_timeout;
+    wire holdover_second = state == HOLDOVER && !pps_tick_moved && since_pps >= SECOND;
+
     always @(posedge clk) begin
         if (rst) begin
             state              <= FREE;
+            frequency_known    <= 1'b0;
             pps_seen           <= 1'b0;
             pps_tick           <= 32'd0;
             bad_edges          <= 8'd0;
@@ -378,13 +387,14 @@ module timebase #(
 
                     ACQUIRE: begin
                         if (edge_interval_ok) begin
-                            freq_error   <= freq_measured;
-                            phase_error  <= edge_error;
-                            step_now     <= 1'b1;
-                            operand_a    <= {{8{freq_measured[23]}}, freq_measured};
-                            operand_b    <= 32'sd0;
-                            operand_load <= 1'b1;
-                            state        <= LOCKED;
+                            freq_error      <= freq_measured;
+                            phase_error     <= edge_error;
+                            step_now        <= 1'b1;
+                            operand_a       <= {{8{freq_measured[23]}}, freq_measured};
+                            operand_b       <= 32'sd0;
+                            operand_load    <= 1'b1;
+                            frequency_known <= 1'b1;
+                            state           <= LOCKED;
                         end else begin
                             step_now <= 1'b1;
                         end
@@ -392,11 +402,17 @@ module timebase #(
 
                     default: begin
                         // An edge far from one second after the last is a
-                        // glitch while locked, but ends a holdover.
+                        // glitch while locked, but ends a holdover. A
+                        // holdover entered before lock has no frequency to
+                        // keep, so its end steps the grid and acquires again.
                         if (state == LOCKED && !edge_interval_ok) begin
                             pps_tick <= pps_tick;
                             if (bad_edges != 8'hFF)
                                 bad_edges <= bad_edges + 8'd1;
+                        end else if (!frequency_known) begin
+                            step_now         <= 1'b1;
+                            state            <= ACQUIRE;
+                            holdover_seconds <= 16'd0;
                         end else begin
                             if (state == LOCKED)
                                 freq_error <= freq_filtered;
@@ -415,7 +431,7 @@ module timebase #(
                         end
                     end
                 endcase
-            end else if (state == LOCKED && pps_seen && !pps_tick_moved && since_pps > PPS_TIMEOUT) begin
+            end else if (timed_out) begin
                 // Hold over on the frequency estimate alone, because the
                 // slew of the last phase error would otherwise run on.
                 state        <= HOLDOVER;
@@ -423,15 +439,13 @@ module timebase #(
                 operand_a    <= {{8{freq_error[23]}}, freq_error};
                 operand_b    <= 32'sd0;
                 operand_load <= 1'b1;
-            end else if (state == HOLDOVER && !pps_tick_moved && since_pps >= SECOND) begin
+            end else if (holdover_second) begin
                 pps_tick <= pps_tick + SECOND;
                 if (holdover_seconds != 16'hFFFF)
                     holdover_seconds <= holdover_seconds + 16'd1;
             end
 
-            pps_tick_moved <= pps_edge_d2
-                              || (state == LOCKED && pps_seen && !pps_tick_moved && since_pps > PPS_TIMEOUT)
-                              || (state == HOLDOVER && !pps_tick_moved && since_pps >= SECOND);
+            pps_tick_moved <= pps_edge_d2 || timed_out || holdover_second;
 
             holdover  <= (state == HOLDOVER);
             pps_valid <= (state == LOCKED);

@@ -40,34 +40,67 @@ begins at the edge.
 
 The PPS input passes a two-flop synchronizer, and its rising edge is taken
 three cycles later. The grid is aligned to the edge: the slot whose start falls
-on the edge begins four to five ticks after the pin changes. The states are as
-follows.
+on the edge begins four to five ticks after the pin changes. The states are
+listed below.
 
 .. table:: Timebase states
 
-   ========  ===========================================================  =====
-   State     Behaviour                                                    Code
-   ========  ===========================================================  =====
-   Free      nominal rate, header steering on, no PPS seen                0
-   Acquire   first edge stepped the grid, waits for a second edge         1
-   Locked    rate from the measured second, phase error slewed            2
-   Holdover  no edge for 1 s + 100 us, rate held, header steering on      3
-   ========  ===========================================================  =====
+   ========  =========================================================  =====
+   State     Behaviour                                                  Code
+   ========  =========================================================  =====
+   Free      nominal rate, header steering on, no PPS edge seen         0
+   Acquire   an edge has stepped the grid, a second edge is awaited     1
+   Locked    rate from the measured second, phase error slewed          2
+   Holdover  PPS lost, rate held, header steering on                    3
+   ========  =========================================================  =====
 
-In the locked state each edge measures the ticks since the previous edge. An
-edge more than 10,000 ticks away from one second is ignored and counted. The
-frequency error is averaged with weight 1/8 and sets the rate, and the grid's
-phase error at the edge, wrapped into half a slot either way, is slewed out
-over the following second by adding it to the same rate term. A phase error
-larger than SLEW_LIMIT is stepped instead: the edge starts a new slot at once
-and ``step`` is high with that ``slot_start``. The rate is updated through one
-registered multiply by 2^32 / 10^8.
+In the locked state each edge measures the ticks since the previous edge used.
+An edge more than 10,000 ticks away from one second is ignored and counted,
+and it is not an edge used. The frequency error is averaged with weight 1/8
+and sets the rate, and the grid's phase error at the edge, wrapped into half a
+slot either way, is slewed out over the following second by adding it to the
+same rate term. A phase error larger than SLEW_LIMIT is stepped instead: the
+edge starts a new slot at once and ``step`` is high with that ``slot_start``.
+The rate is updated through one registered multiply by 2^32 / 10^8.
 
-When no edge arrives within one second and 100 us, the timebase enters
-holdover and keeps the last frequency estimate without its phase term.
-``holdover`` is high until an edge returns, and every order item decided
-meanwhile carries it to the reports. On return a small phase error is slewed
-out and a large one stepped, as in the locked state.
+PPS is declared lost when more than PPS_TIMEOUT ticks have passed since the
+last edge used. This applies in the acquire and locked states, so every state
+after the first edge can enter holdover. The reset value of PPS_TIMEOUT is
+100,010,000 ticks (one second and 100 us). A testbench shortens it by a
+register write, and a write takes effect at once, also against an edge that
+is already older than the new value. In holdover the rate keeps the last
+frequency estimate without its phase term, which is the nominal rate if no
+second was ever measured. ``holdover`` is high until an edge returns, and
+every order item decided meanwhile carries it to the reports.
+
+A returning edge after a holdover from the locked state slews a small phase
+error and steps a large one, as in the locked state, and the state is locked
+again. After a holdover entered from the acquire state there is no frequency
+to keep, so the returning edge steps the grid and the timebase acquires
+again. Every transition is listed below. A timeout is judged only in a cycle
+without an edge.
+
+.. table:: Timebase transitions
+
+   ========  ===================================  ========  ======================================
+   From      Event                                To        Action
+   ========  ===================================  ========  ======================================
+   any       reset                                Free      nominal rate, no frequency measured
+   Free      edge                                 Acquire   step
+   Acquire   edge, interval within 10,000 ticks   Locked    frequency error from the interval,
+             of one second                                  rate set, phase error kept, step
+   Acquire   edge, interval outside the window    Acquire   step
+   Acquire   PPS_TIMEOUT after the last edge      Holdover  rate from the frequency error (nominal)
+   Locked    edge within the window               Locked    frequency averaged, phase error
+                                                            slewed, or stepped above SLEW_LIMIT
+   Locked    edge outside the window              Locked    edge ignored and counted
+   Locked    PPS_TIMEOUT after the last edge      Holdover  rate from the frequency error alone
+             used
+   Holdover  edge, frequency measured before      Locked    frequency kept, phase error slewed, or
+                                                            stepped above SLEW_LIMIT
+   Holdover  edge, no frequency measured          Acquire   step
+   Holdover  each second without an edge          Holdover  HOLDOVER_SECONDS incremented
+   ========  ===================================  ========  ======================================
 
 9.3 Header Steering in Holdover
 ===============================
@@ -106,19 +139,29 @@ The timebase registers sit at 0x0030 + offset and are listed below.
                                      (1,000)
    6       HOLDOVER_SECONDS  RO      seconds in holdover, saturating
    7       STEER_ERROR       RO      last header error used, signed ticks
+   8       PPS_TIMEOUT       RW      ticks after the last edge used at which
+                                     PPS is lost (100,010,000)
    ======  ================  ======  ==========================================
 
 9.5 Verification
 ================
 
 The unit test runs the timebase with the second shortened to 10^6 ticks and
-the error figures scaled to keep the real ticks per second. It checks the slot
-length, the period counters over 190 slots from the epoch, the Gray export,
-lock to a PPS whose second is 500 ticks long, a phase error within 2 ticks at
-the fourth edge, the holdover grid against the PPS grid after one second, the
-steering against headers from a front end drifting 100 ticks per second, and a
-step exactly when the error on the PPS return exceeds the slew limit. The last
-run gave the results below.
+the error figures scaled to keep the real ticks per second. The production
+PPS_TIMEOUT then reads 1,002,000, and the holdover cases write 30,000. The
+test checks the slot length, the period counters over 190 slots from the
+epoch, the Gray export, lock to a PPS whose second is 500 ticks long, a phase
+error within 2 ticks at the fourth edge, the holdover grid against the PPS
+grid after one second, the steering against headers from a front end drifting
+100 ticks per second, and a step exactly when the error on the PPS return
+exceeds the slew limit. It then runs the short timeout. Holdover must start
+30,000 to 30,010 ticks after the pin edge of the last edge used, from the
+locked state past an ignored edge and, after a reset, from the acquire state.
+The free state must stay free without an edge. Each return is placed 5,000 or
+6,000 ticks into a slot and must step the grid once, with the new slot
+starting 3 to 6 ticks after the pin. The return after a holdover from acquire
+must leave the timebase acquiring, and the next edge one second later must
+lock it. The run of ``make test-align-timebase`` gave the results below.
 
 .. table:: Timebase test results
 
@@ -128,11 +171,34 @@ run gave the results below.
    Holdover grid error after 1 s                0.5 ticks     3 ticks
    Steered error, last 60 slots                 21.1 ticks    30 ticks
    Same drift without steering, 1.5 s           150 ticks     --
-   Return error and steps                       3,003, 1      step above
+   Return error and steps                       3,005, 1      step above
                                                               1,000
+   Holdover from locked, ticks after the edge   30,007        30,000 to
+                                                              30,010
+   Holdover from acquire, ticks after the edge  30,007        30,000 to
+                                                              30,010
+   Slot start after a returning pin edge        5 ticks       3 to 6
    ===========================================  ============  ==========
 
 The full-length second was run once (5 s simulated, about nine minutes) and
 gave 0.9 ticks of holdover error and 4.9 ticks of steered error against a
 front end 20 ppm off. The loop lag grows with the drift per header, so it
 scales from these runs to the real 0.1 ppm without a further run.
+
+Each holdover check was seen to fail on a copy of the RTL with one planted
+change, listed below. These copies were built and run by hand and are not
+part of CI.
+
+.. table:: Planted changes in the timebase
+
+   ==============================================  ========================================
+   Change                                          Failing checks
+   ==============================================  ========================================
+   timeout judged in the locked state only         holdover from acquire, PPS_STATE
+   fixed timeout in place of PPS_TIMEOUT           both short-timeout holdovers, the step
+                                                   on return from locked
+   PPS_TIMEOUT decoded at offset 9                 read-back, both short-timeout holdovers
+   return from holdover locks without a frequency  holdover to acquire
+   no step on a return above SLEW_LIMIT            both return-step checks
+   ignored edge taken as the last edge used        holdover from locked past that edge
+   ==============================================  ========================================

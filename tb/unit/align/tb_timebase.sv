@@ -111,12 +111,52 @@ module tb_timebase;
         value = reg_rdata;
     endtask
 
+    task automatic write_register(input [3:0] address, input [31:0] data);
+        @(posedge clk);
+        reg_we    <= 1'b1;
+        reg_addr  <= address;
+        reg_wdata <= data;
+        @(posedge clk);
+        reg_we <= 1'b0;
+    endtask
+
     reg [31:0] value;
     integer    steps = 0;
     integer    steps_before;
+    integer    step_tick = 0;
 
     always @(posedge clk)
-        if (step) steps++;
+        if (step) begin
+            steps++;
+            step_tick = slot_tick;
+        end
+
+    localparam integer SHORT_TIMEOUT = 30_000;
+    localparam integer RESET_TIMEOUT = 1_002_000;
+
+    integer edge_tick, glitch_tick, delay, steps_seen, start_after;
+
+    // Ticks from the PPS pin edge to the holdover flag, or -1 if the flag
+    // stays low for limit ticks
+    task automatic time_holdover(input integer edge_tick, input integer limit, output integer delay);
+        delay = -1;
+        while (tick - edge_tick < limit && !holdover) @(posedge clk);
+        if (holdover) delay = tick - edge_tick;
+    endtask
+
+    // Edge at a set offset into a slot, with the slot start that follows it
+    task automatic edge_into_slot(input integer offset, output integer edge_tick, output integer steps_seen,
+                                  output integer start_after);
+        integer steps_start;
+        @(posedge slot_start);
+        wait_ticks($itor(offset));
+        steps_start = steps;
+        edge_tick = tick;
+        pps_edge();
+        repeat (100) @(posedge clk);
+        steps_seen = steps - steps_start;
+        start_after = step_tick - edge_tick;
+    endtask
 
     initial begin
         repeat (5) @(posedge clk);
@@ -192,6 +232,7 @@ module tb_timebase;
         // ---- return of PPS: a large error is stepped, a small one slewed
         steps_before = steps;
         wait_ticks(3000.0);
+        edge_tick = tick;
         pps_edge();
         repeat (200) @(posedge clk);
         check(!holdover && pps_valid, "holdover ends when PPS returns");
@@ -199,6 +240,70 @@ module tb_timebase;
         $display("phase error on return: %0d ticks, steps %0d", $signed(value), steps - steps_before);
         check((steps != steps_before) == ($signed(value) > 1000 || $signed(value) < -1000),
               "step exactly when the return error exceeds the slew limit");
+
+        // ---- holdover from locked with a short timeout
+        read_register(4'd8, value);
+        check(value == RESET_TIMEOUT, "PPS_TIMEOUT reset value one second and the window");
+        write_register(4'd8, SHORT_TIMEOUT);
+        read_register(4'd8, value);
+        check(value == SHORT_TIMEOUT, "PPS_TIMEOUT read back");
+        edge_into_slot(4000, glitch_tick, steps_seen, start_after);
+        read_register(4'd1, value);
+        check(pps_valid && !holdover && steps_seen == 0 && value[15:8] == 8'd1,
+              "edge far from one second ignored while locked");
+        time_holdover(edge_tick, 2 * SHORT_TIMEOUT, delay);
+        $display("holdover from locked %0d ticks after the last edge used", delay);
+        check(delay >= SHORT_TIMEOUT && delay <= SHORT_TIMEOUT + 10,
+              "holdover from locked at the short timeout after the last edge used");
+        read_register(4'd1, value);
+        check(value[3:0] == 4'b1011, "locked to holdover in PPS_STATE");
+
+        // ---- return to locked: the grid steps to the edge
+        edge_into_slot(5000, edge_tick, steps_seen, start_after);
+        $display("return from locked holdover: %0d steps, slot start %0d ticks after the pin",
+                 steps_seen, start_after);
+        check(steps_seen == 1 && start_after >= 3 && start_after <= 6,
+              "grid step to the returning edge after a locked holdover");
+        read_register(4'd1, value);
+        check(value[3:0] == 4'b0110, "holdover to locked when the frequency is known");
+
+        // ---- no holdover before the first edge
+        rst <= 1'b1;
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        write_register(4'd8, SHORT_TIMEOUT);
+        edge_tick = tick;
+        time_holdover(edge_tick, 2 * SHORT_TIMEOUT, delay);
+        read_register(4'd1, value);
+        check(delay < 0 && value[3:0] == 4'b0000, "free state keeps no holdover without an edge");
+
+        // ---- holdover from acquire
+        edge_into_slot(3000, edge_tick, steps_seen, start_after);
+        read_register(4'd1, value);
+        check(steps_seen == 1 && value[3:0] == 4'b0001, "first edge steps the grid and acquires");
+        time_holdover(edge_tick, 2 * SHORT_TIMEOUT, delay);
+        $display("holdover from acquire %0d ticks after the edge", delay);
+        check(delay >= SHORT_TIMEOUT && delay <= SHORT_TIMEOUT + 10,
+              "holdover from acquire at the short timeout");
+        read_register(4'd1, value);
+        check(value[3:0] == 4'b1011, "acquire to holdover in PPS_STATE");
+
+        // ---- return without a known frequency: step and acquire again
+        edge_into_slot(6000, edge_tick, steps_seen, start_after);
+        $display("return from acquire holdover: %0d steps, slot start %0d ticks after the pin",
+                 steps_seen, start_after);
+        read_register(4'd1, value);
+        check(steps_seen == 1 && start_after >= 3 && start_after <= 6,
+              "grid step to the returning edge after a holdover from acquire");
+        check(value[3:0] == 4'b0001, "holdover to acquire when no frequency was measured");
+
+        // ---- the next edge one second later locks
+        write_register(4'd8, RESET_TIMEOUT);
+        wait_ticks($itor(edge_tick) + SECOND - $itor(tick));
+        pps_edge();
+        repeat (20) @(posedge clk);
+        read_register(4'd1, value);
+        check(value[3:0] == 4'b0110, "acquire to locked one second after the return");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
