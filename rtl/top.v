@@ -566,6 +566,7 @@ module top (
     wire [152:0] meta_data;
     wire [10:0]  meta_n_min;
     wire [5:0]   meta_target;
+    wire         meta_enable;
     wire [1:0]   map_count_inc;
 
     window_map u_window_map (
@@ -619,6 +620,7 @@ module top (
         .meta_data          (meta_data),
         .meta_n_min         (meta_n_min),
         .meta_target        (meta_target),
+        .meta_enable        (meta_enable),
         .count_inc          (map_count_inc)
     );
 
@@ -802,7 +804,8 @@ module top (
                     link_r_data_level, link_r_trained, link_r_frame_locked,
                     pll_clkos2, pll_clkos3, pll_intlock, pll_refclk, pll_clkintfb,
                     sum_valid[3:1], sum_t[1], sum_t[2], sum_t[3],
-                    sum_index[0], sum_index[1], sum_index[2], sum_index[3], sum_bank};
+                    sum_index[0], sum_index[1], sum_index[2], sum_index[3], sum_bank,
+                    meta_enable};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

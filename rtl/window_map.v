@@ -62,6 +62,7 @@ module window_map (
     output reg  [152:0]  meta_data,
     output reg  [10:0]   meta_n_min,
     output reg  [5:0]    meta_target,
+    output reg           meta_enable,
     output reg  [1:0]    count_inc
 );
 
@@ -85,8 +86,8 @@ module window_map (
     // Saturated flag in the row metadata
     localparam META_SATURATED = 46;
 
-    // Row metadata inside the unit, {target[5:0], n_min[10:0], record[152:0]}
-    localparam MW = 170;
+    // Row metadata inside the unit, {target[5:0], enable, n_min[10:0], record[152:0]}
+    localparam MW = 171;
 
     function [3:0] bitrev4;
         input [3:0] value;
@@ -104,14 +105,13 @@ module window_map (
 
     // User map {bank, index, window}: [8:0] user, [9] valid, [10] first,
     // [11] last_in_slot, [31:16] active mask. Settings {bank, user}: [3:0]
-    // shift, [7:4] period-1, [11:8] phase, [15:12] final position, [22:17]
-    // target bin.
+    // shift, [7:4] period-1, [11:8] phase, [15:12] final position, [16]
+    // loop enable, [22:17] target bin. Target and enable travel together.
     reg  [31:0] map_mem      [0:2047];
     reg  [31:0] settings_mem [0:1023];
     reg  [10:0] map_addr;
     reg  [9:0]  settings_addr;
     reg  [31:0] map_r, map_q;
-    // The enable bit of the settings word belongs to the timing loop.
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [31:0] settings_r, settings_q;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -260,7 +260,7 @@ module window_map (
     // registers rather than offered to the memory mapper.
     (* mem2reg *) reg  [8:0]  win_user  [0:31];
     (* mem2reg *) reg  [3:0]  win_shift [0:31];
-    (* mem2reg *) reg  [5:0]  win_target [0:31];
+    (* mem2reg *) reg  [6:0]  win_target [0:31];
     reg  [1:0]  table_present [0:1];
     reg  [1:0]  table_ready;
     reg         prep_table;
@@ -552,6 +552,7 @@ module window_map (
             meta_data     <= 153'd0;
             meta_n_min    <= 11'd0;
             meta_target   <= 6'd0;
+            meta_enable   <= 1'b0;
         end else begin
             upd_valid     <= shift_valid || emit_active;
             upd_batch_end <= shift_end || (emit_close && row_head[MW+4]);
@@ -575,11 +576,11 @@ module window_map (
 
             if (burst_close) begin
                 meta_row  <= shift_window;
-                {meta_target, meta_n_min, meta_data} <= close_head;
+                {meta_target, meta_enable, meta_n_min, meta_data} <= close_head;
                 meta_data[META_SATURATED] <= sat_old || burst_over;
             end else if (emit_close) begin
                 meta_row  <= row_head[MW+3:MW];
-                {meta_target, meta_n_min, meta_data} <= row_head[MW-1:0];
+                {meta_target, meta_enable, meta_n_min, meta_data} <= row_head[MW-1:0];
                 meta_data[META_SATURATED] <= sat_old;
             end
         end
@@ -644,7 +645,7 @@ module window_map (
         input [8:0]    user;
         input [2:0]    reason;
         input [3:0]    shift;
-        input [5:0]    target;
+        input [6:0]    target;
         input [15:0]   close_slot;
         input [SW-1:0] period;
         begin
@@ -704,7 +705,7 @@ module window_map (
     reg         decide_restart;
     reg  [8:0]  decide_user;
     reg  [3:0]  decide_shift;
-    reg  [5:0]  decide_target;
+    reg  [6:0]  decide_target;
     reg  [3:0]  pre_window [1:7];
     reg  [31:0] pre_entry  [4:7];
     reg  [3:0]  pre_count;
@@ -712,7 +713,7 @@ module window_map (
     reg  [3:0]  pre_phase;
     reg  [3:0]  pre_final;
     reg  [3:0]  pre_shift;
-    reg  [5:0]  pre_target;
+    reg  [6:0]  pre_target;
     reg         pre_pending;
     reg         pre_reached;
     reg  [8:0]  scan_user;
@@ -727,12 +728,12 @@ module window_map (
     reg  [3:0]  scan_final;
     reg  [3:0]  scan_shift;
     reg  [3:0]  scan_shift2;
-    reg  [5:0]  scan_target;
-    reg  [5:0]  scan_target2;
+    reg  [6:0]  scan_target;
+    reg  [6:0]  scan_target2;
     reg  [8:0]  flush_user;
     reg  [15:0] flush_slot;
     reg  [3:0]  flush_shift;
-    reg  [5:0]  flush_target;
+    reg  [6:0]  flush_target;
     reg  [9:0]  item_rows;
     reg  [5:0]  item_windows;
     reg         item_sized;
@@ -856,7 +857,7 @@ module window_map (
             flush_user      <= 9'd0;
             flush_slot      <= 16'd0;
             flush_shift     <= 4'd0;
-            flush_target    <= 6'd0;
+            flush_target    <= 7'd0;
             open_count      <= 10'd0;
             release_head    <= 2'd0;
             count_inc       <= 2'b00;
@@ -933,7 +934,7 @@ module window_map (
                     pre_phase     <= settings_q[11:8];
                     pre_final     <= settings_q[15:12];
                     pre_shift     <= settings_q[3:0];
-                    pre_target    <= settings_q[22:17];
+                    pre_target    <= settings_q[22:16];
                     pre_pending   <= command_q[16];
                     pre_reached   <= $signed(item_slot - command_q[15:0]) >= $signed(16'd0);
                     if (pre_valid[2]) begin
@@ -1187,7 +1188,7 @@ module window_map (
                     end else if (row_space) begin
                         row_push    <= 1'b1;
                         row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_RELEASE,
-                                                              settings_q[3:0], settings_q[22:17],
+                                                              settings_q[3:0], settings_q[22:16],
                                                               flush_slot, state_q)};
                         null_extra  <= row_beyond;
                         item_windows <= item_windows + {5'd0, row_beyond};
@@ -1215,7 +1216,7 @@ module window_map (
                     scan_phase  <= settings_q[11:8];
                     scan_final  <= settings_q[15:12];
                     scan_shift  <= settings_q[3:0];
-                    scan_target <= settings_q[22:17];
+                    scan_target <= settings_q[22:16];
                     scan_hit    <= scan_open && scan_pos == scan_final;
                     scan_shift2 <= scan_shift;
                     scan_target2 <= scan_target;

@@ -62,7 +62,7 @@ proc from the bank of the item. The word formats are below.
    7:4      period-1       period P of 1 to 16 slots
    11:8     phase          0 to P-1
    15:12    final          position f of the user's last sounding slot, f < P
-   16       enable         read by the timing loop
+   16       enable         timing loop enable, sent with every record
    22:17    target         target bin of the timing loop, sent with every record
    =======  =============  ======================================================
 
@@ -177,8 +177,10 @@ already released.
 One record is sent per closed row, with or before the batch's
 ``upd_batch_end``. The 153-bit ``meta_data`` holds the fields below from the
 most significant bit down. ``meta_n_min`` (11 bits, the smallest N of the
-period, 0 without symbols) and ``meta_target`` (6 bits, settings 22:17 of the
-user) are sent beside it with ``meta_valid``.
+period, 0 without symbols), ``meta_target`` (6 bits, settings 22:17 of the
+user) and ``meta_enable`` (settings bit 16) are sent beside it with
+``meta_valid``. Target and enable are read from the bank of the item that
+closes the row.
 
 .. table:: Row metadata
 
