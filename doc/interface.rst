@@ -304,7 +304,9 @@ the specification, section "Timing Loop Arithmetic".
    TA_CANCEL, the sequence     Pending is cleared and no command is made.
    matches
    No pending proposal, or     Ignored. A TA_CONFIRM is counted in 0x001D and a
-   another sequence            TA_CANCEL in 0x001E.
+   another sequence            TA_CANCEL in 0x001E. This includes a proposal
+                               withdrawn because a report found the user
+                               disabled.
    ==========================  ====================================================
 
 3.7 Transmit Order
@@ -350,6 +352,8 @@ applied by a reset of the register's domain.
    0x0021          TA_CANCEL          proc    WO      -             4.2
    0x0022          USER_RELEASE       proc    WO      -             4.2
    0x0023          TA_CONFIRM_SLOT    proc    RW      0             4.2
+   0x0024          DETECT_THRESHOLD   proc    RW      2,048         4.2
+   0x0025          TA_STEP_THRESHOLD  proc    RW      1,024         4.2
    0x0030-0x003F   timebase           proc    RW/RO   see 4.5       4.5
    0x0040          MDIO_COMMAND       ctrl    RW      0             4.2
    0x0041          MDIO_STATUS        ctrl    RO      0             4.2
@@ -375,22 +379,30 @@ The fields of the control registers are given below.
 
 .. table:: Control register fields
 
-   ===============  ======  ==========================================================
-   Register         Bits    Field
-   ===============  ======  ==========================================================
-   CONTROL          0       engine enable
-   CONTROL          1       left link enable
-   CONTROL          2       right link enable
-   SLOT_CONFIG      1:0     slot period (0 = 1 ms, 1 = 0.5 ms, 2 = 0.25 ms, 3 = 0.125 ms)
-   COMMIT           15:0    on write, slot at which the idle table bank becomes active,
-                            on read, slot of the last COMMIT write accepted
-   COMMIT           16      on write, go (1 starts the commit, 0 only stores the slot)
-   COMMIT           16      on read, active bank
-   COMMIT           17      on read, commit pending
-   EPOCH_SLOT       15:0    slot at which the period counters restart
-   REPORT_FLUSH_US  15:0    flush time in us, 0 to 250, a write above 250 stores 250
-   SLOT_NUMBER      15:0    current slot
-   ===============  ======  ==========================================================
+   =================  ======  ==========================================================
+   Register           Bits    Field
+   =================  ======  ==========================================================
+   CONTROL            0       engine enable
+   CONTROL            1       left link enable
+   CONTROL            2       right link enable
+   SLOT_CONFIG        1:0     slot period (0 = 1 ms, 1 = 0.5 ms, 2 = 0.25 ms, 3 = 0.125 ms)
+   COMMIT             15:0    on write, slot at which the idle table bank becomes active,
+                              on read, slot of the last COMMIT write accepted
+   COMMIT             16      on write, go (1 starts the commit, 0 only stores the slot)
+   COMMIT             16      on read, active bank
+   COMMIT             17      on read, commit pending
+   EPOCH_SLOT         15:0    slot at which the period counters restart
+   REPORT_FLUSH_US    15:0    flush time in us, 0 to 250, a write above 250 stores 250
+   SLOT_NUMBER        15:0    current slot
+   DETECT_THRESHOLD   15:0    smallest LOG2Q(V[p]) - lf of a detected row, Q.10 log2
+                              units (2,048 is a peak four times the floor)
+   TA_STEP_THRESHOLD  16:0    smallest abs(filtered) that the timing loop proposes,
+                              Q6.10 bins (1,024 is one bin)
+   =================  ======  ==========================================================
+
+DETECT_THRESHOLD and TA_STEP_THRESHOLD act as given in the specification,
+sections "SINR and Detection" and "Timing Loop Arithmetic". Their reset values
+are the thresholds of earlier versions of the engine.
 
 STATUS collects levels from every domain. Each bit passes a two-stage
 synchronizer into ctrl, so it lags its source by up to three ctrl cycles.
@@ -586,10 +598,9 @@ EPOCH_SLOT.
    7:4    period        period P minus 1, for P of 1 to 16 slots
    11:8   phase         0 to P - 1
    15:12  final         period position of the user's last sounding slot, below P
-   16     enable        timing loop enable, read by no unit in this version, so the
-                        loop runs for every user that reports
-   22:17  target        target bin of the timing loop, not yet passed on, so the loop
-                        uses bin 32 for every user
+   16     enable        timing loop enable. A disabled user is still reported, but
+                        gets no timing proposal, and a pending one is withdrawn.
+   22:17  target        target bin of the timing loop, 0 to 63
    31:23  reserved      write 0
    =====  ============  ============================================================
 
@@ -849,6 +860,13 @@ unit that enforces the rule.
    begun, against updates of that slot         instead of at the slot boundary.                            ta_loop
    TA_CONFIRM_SLOT against a TA_CONFIRM        Executed in entry order. A TA_CONFIRM takes the slot held   host_if
                                                when its own entry runs.
+   A DETECT_THRESHOLD or TA_STEP_THRESHOLD     Free. A row or report decided two or more proc cycles       estimator,
+   write against rows being estimated          after the write uses the new value, and one decided         ta_loop
+                                               earlier the old value. A write made while no period
+                                               closes has a known outcome.
+   A settings write of the enable bit against  The report uses the enable bit of the bank that closed its  window_map,
+   a pending proposal                          period. A disabled report withdraws the proposal, and a     ta_loop
+                                               TA_CONFIRM that arrives before that report still acts.
    ==========================================  ==========================================================  =============
 
 *******************

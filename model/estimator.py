@@ -8,7 +8,7 @@ from model import estimator_tables as tables
 
 BINS = 64
 FULL = (1 << 36) - 1
-DETECT_LOG2 = 2048
+DETECT_LOG2 = 2048          # DETECT_THRESHOLD reset, peak four times the floor
 DB_PER_LOG2 = 3083
 ANTENNA_DB = {8: 2312, 4: 1541}
 SINR_NONE = -32768
@@ -91,11 +91,13 @@ def usat16(value):
 
 # ---- estimator -------------------------------------------------------------------------
 
-def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER, n_min=None):
+def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.TAPER, n_min=None,
+             detect_threshold=DETECT_LOG2):
     """Estimate one closed row of 64 accumulated bins (36-bit integers).
 
     n_min is the narrowest pilot width of the period. Without it the guard
     follows N_eff, which is too narrow for periods that mix pilot widths.
+    detect_threshold is the DETECT_THRESHOLD register, 16 bits in Q.10.
     """
     interp, scallop_log, width, leak = kernel_tables(taper)
     values = [int(v) for v in values]
@@ -151,7 +153,8 @@ def estimate(values, shift=0, sum_an=0, sum_an2=0, reduced=False, taper=tables.T
     scallop = scallop_log[width_class * 64 + min(abs(fraction) >> 3, 63)]
     peak_log = log2q(centre) + scallop
     floor_log = log2q(floor)
-    detected = sum_an > 0 and centre > 0 and log2q(values[peak_bin]) - floor_log >= DETECT_LOG2
+    peak_above = log2q(values[peak_bin]) - floor_log
+    detected = sum_an > 0 and centre > 0 and peak_above >= (detect_threshold & 0xFFFF)
     if sum_an > 0 and centre > 0:
         ratio_log = peak_log - floor_log + log2q(sum_an) - log2q(sum_an2) + TAPER_LOG2[taper]
         sinr = sat16(round_shift(ratio_log * DB_PER_LOG2, 12) + ANTENNA_DB[4 if reduced else 8])

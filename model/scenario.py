@@ -662,11 +662,12 @@ class Scenario:
             meta = batch.metas[emit.row]
             user_case = self.user_cases[bank].get(emit.user)
             target = user_case.target if user_case else 0
+            enabled = user_case.enable if user_case else False
             result = estimate(emit.values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
                               n_min=meta.n_min)
             self.loop_states[emit.user], output = ta_loop.on_report(
                 self.loop_states[emit.user], result.delay, result.sinr, result.detected, target, meta.slot,
-                restarted=meta.restarted)
+                restarted=meta.restarted, enabled=enabled)
             report = make_report(meta, result, output)
             last_ns = self.last_end_ns.get(emit.user, event_ns) if meta.reason == REASON_FINAL else event_ns
             self.reports.append({

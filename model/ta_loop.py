@@ -5,7 +5,8 @@
 from dataclasses import dataclass
 
 USERS = 512
-TA_THRESHOLD = 1024
+TA_THRESHOLD = 1024         # TA_STEP_THRESHOLD reset, one bin in Q6.10
+THRESHOLD_BITS = 17
 FILTER_BITS = 18
 STEP_BITS = 16
 
@@ -60,12 +61,17 @@ def new_states():
 
 # ---- report update -----------------------------------------------------------------
 
-def on_report(state, delay, sinr, detected, target_bin, slot, restarted=False):
+def on_report(state, delay, sinr, detected, target_bin, slot, restarted=False, enabled=True,
+              step_threshold=TA_THRESHOLD):
     """Advance one user's loop with a report; returns (new state, output).
 
     restarted is report flag 6. A confirmed command takes effect only with a
     restarted period, because only then do the data follow the new timing.
     Until it does, the filter and the proposal wait.
+
+    enabled is settings bit 16. A disabled user's filter still runs, but it
+    gets no proposal and a pending one is withdrawn, so the report carries
+    none. step_threshold is the TA_STEP_THRESHOLD register.
     """
     state = LoopState(**vars(state))
     in_effect = False
@@ -85,8 +91,11 @@ def on_report(state, delay, sinr, detected, target_bin, slot, restarted=False):
 
     # proposal
     fresh = False
-    if detected and not state.pending and not state.awaiting \
-            and abs(state.filtered) >= TA_THRESHOLD:
+    threshold = step_threshold & ((1 << THRESHOLD_BITS) - 1)
+    if not enabled:
+        state.pending = False
+    elif detected and not state.pending and not state.awaiting \
+            and abs(state.filtered) >= threshold:
         state.step = _sat(_round_shift(state.filtered, 4), STEP_BITS)
         state.sequence = (state.sequence + 1) & 0xFF
         state.pending = True

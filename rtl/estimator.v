@@ -28,11 +28,15 @@ module estimator #(
     input  wire [10:0]  meta_n_min,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [5:0]   meta_target,
+    input  wire         meta_enable,
+
+    input  wire [15:0]  detect_threshold,
 
     output reg          est_valid,
     input  wire         est_ready,
     output reg  [255:0] est_data,
     output reg  [5:0]   est_target,
+    output reg          est_enable,
     output reg          est_overrun
 );
 
@@ -53,7 +57,7 @@ module estimator #(
     reg [35:0]  in_value;
     reg         record_valid;
     reg [3:0]   record_row;
-    reg [163:0] record_meta;
+    reg [164:0] record_meta;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -69,7 +73,7 @@ module estimator #(
         in_block    <= emit_block;
         in_value    <= emit_value;
         record_row  <= meta_row;
-        record_meta <= {meta_data, meta_n_min[10:6], meta_target};
+        record_meta <= {meta_data, meta_n_min[10:6], meta_enable, meta_target};
     end
 
     // =========================================================================
@@ -165,8 +169,8 @@ module estimator #(
     // Row metadata
     // =========================================================================
 
-    // {meta_data[152:0], n_min[10:6], target[5:0]} per {half, row}
-    reg [163:0] meta_mem [0:31];
+    // {meta_data[152:0], n_min[10:6], enable, target[5:0]} per {half, row}
+    reg [164:0] meta_mem [0:31];
 
     always @(posedge clk)
         if (take_record)
@@ -254,7 +258,7 @@ module estimator #(
     wire [3:0] count_row       = bitrev4(dispatch_count[3:0]);
     wire [15:0] next_closed    = next_half ? closed[31:16] : closed[15:0];
     wire [84:0]  dispatch_first = first_mem[{dispatch_half, dispatch_row}];
-    wire [163:0] dispatch_meta  = meta_mem[{dispatch_half, dispatch_row}];
+    wire [164:0] dispatch_meta  = meta_mem[{dispatch_half, dispatch_row}];
 
     always @(posedge clk) begin
         dispatch_take <= 1'b0;
@@ -300,12 +304,12 @@ module estimator #(
 
     reg         prep_half;
     reg [3:0]   prep_row;
-    reg [163:0] prep_meta;
+    reg [164:0] prep_meta;
     reg [84:0]  prep_first;
     reg [3:0]   prep_phase;
     reg         prep_start;
 
-    wire [152:0] prep_data       = prep_meta[163:11];
+    wire [152:0] prep_data       = prep_meta[164:12];
     wire [8:0]  meta_user        = prep_data[152:144];
     wire [2:0]  meta_reason      = prep_data[143:141];
     wire [3:0]  meta_shift       = prep_data[140:137];
@@ -317,7 +321,8 @@ module estimator #(
     wire [3:0]  meta_flags       = prep_data[46:43];
     wire [26:0] meta_latency_sum = prep_data[42:16];
     wire [15:0] meta_win_offset  = prep_data[15:0];
-    wire [4:0]  meta_n_min_class = prep_meta[10:6];
+    wire [4:0]  meta_n_min_class = prep_meta[11:7];
+    wire        meta_loop_enable = prep_meta[6];
     wire [5:0]  meta_target_bin  = prep_meta[5:0];
 
     wire [35:0] prep_peak_value = prep_first[84:49];
@@ -447,7 +452,7 @@ module estimator #(
     end
 
     // Fields carried with the row to the report
-    localparam CARRY      = 212;
+    localparam CARRY      = 213;
     localparam C_METHOD   = 1;
     localparam C_SPAN     = 2;
     localparam C_PEAK     = 10;
@@ -455,7 +460,8 @@ module estimator #(
 
     wire [CARRY-1:0] prep_carry = {meta_user, meta_reason, meta_shift, meta_slot, meta_slots,
                                    meta_symbols, meta_flags, meta_sum_an, meta_win_offset,
-                                   prep_latency, prep_n_eff, meta_target_bin, meta_sum_an2,
+                                   prep_latency, prep_n_eff, meta_loop_enable, meta_target_bin,
+                                   meta_sum_an2,
                                    prep_saturated, prep_peak_bin, prep_peak_value, prep_class,
                                    prep_span, prep_method, prep_interp};
 
@@ -775,6 +781,7 @@ module estimator #(
     wire [23:0] row_sum_an;
     wire [15:0] row_win_offset, row_latency;
     wire [10:0] row_n_eff;
+    wire        row_enable;
     wire [5:0]  row_target;
     wire [33:0] row_sum_an2;
     wire        row_saturated;
@@ -789,7 +796,7 @@ module estimator #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign {row_user, row_reason, row_shift, row_slot, row_slots, row_symbols, row_flags,
-            row_sum_an, row_win_offset, row_latency, row_n_eff, row_target, row_sum_an2,
+            row_sum_an, row_win_offset, row_latency, row_n_eff, row_enable, row_target, row_sum_an2,
             row_saturated, row_peak_bin, row_peak_value, row_class, row_span, row_method,
             row_interp} = report_carry;
 
@@ -813,6 +820,12 @@ module estimator #(
     );
 
     reg [15:0] log_centre, log_floor, log_peak, log_an, log_an2;
+
+    // DETECT_THRESHOLD comes from the register block across the die
+    reg [15:0] threshold;
+
+    always @(posedge clk)
+        threshold <= detect_threshold;
 
     always @(posedge clk) begin
         if (log_out_valid)
@@ -918,6 +931,7 @@ module estimator #(
                 6'd19: begin
                     est_valid  <= 1'b1;
                     est_target <= row_target;
+                    est_enable <= row_enable;
                     est_data   <= {row_user, row_reason, row_shift, row_slot,
                                    row_slots, row_symbols,
                                    8'd0, 1'b0, row_flags[2], row_flags[3] | row_saturated, 2'b00,
@@ -965,7 +979,7 @@ module estimator #(
         floor_word <= (report_floor == 36'd0) ? 16'd0 : floor_shifted[16] ? 16'hFFFF : floor_shifted[15:0];
         measurable <= (row_sum_an != 24'd0) && (report_centre != 36'd0);
         detected   <= (row_sum_an != 24'd0) && (report_centre != 36'd0) &&
-                      ({1'b0, log_peak} >= {1'b0, log_floor} + 17'd2048);
+                      ({1'b0, log_peak} >= {1'b0, log_floor} + {1'b0, threshold});
 
         sinr_log      <= ratio_part + width_part;
         sinr_constant <= 18'sd3083;

@@ -60,6 +60,9 @@ module host_if #(
     output wire         user_release_valid,
     output wire [8:0]   user_release_user,
 
+    output wire [15:0]  detect_threshold,
+    output wire [16:0]  ta_step_threshold,
+
     output wire         timebase_we,
     output wire         timebase_re,
     output wire [3:0]   timebase_addr,
@@ -359,6 +362,8 @@ module host_if #(
         .ta_cancel_sequence (ta_cancel_sequence),
         .user_release_valid (user_release_valid),
         .user_release_user  (user_release_user),
+        .detect_threshold   (detect_threshold),
+        .ta_step_threshold  (ta_step_threshold),
         .timebase_we        (timebase_we),
         .timebase_re        (timebase_re),
         .timebase_addr      (timebase_addr),

@@ -40,6 +40,9 @@ module proc_regs (
     output reg          user_release_valid,
     output reg  [8:0]   user_release_user,
 
+    output reg  [15:0]  detect_threshold,
+    output reg  [16:0]  ta_step_threshold,
+
     output reg          timebase_we,
     output reg          timebase_re,
     output wire [3:0]   timebase_addr,
@@ -56,6 +59,10 @@ module proc_regs (
     localparam [15:0] FLUSH_DEFAULT = 16'd100;
     localparam [15:0] FLUSH_LIMIT   = 16'd250;
 
+    // Peak four times the floor, and one bin of filtered timing error
+    localparam [15:0] DETECT_DEFAULT  = 16'd2048;
+    localparam [16:0] TA_STEP_DEFAULT = 17'd1024;
+
     // =========================================================================
     // Address decode
     // =========================================================================
@@ -71,12 +78,16 @@ module proc_regs (
     wire hit_cancel       = bus_addr == 16'h0021;
     wire hit_release      = bus_addr == 16'h0022;
     wire hit_confirm_slot = bus_addr == 16'h0023;
+    wire hit_detect       = bus_addr == 16'h0024;
+    wire hit_ta_step      = bus_addr == 16'h0025;
     wire hit_timebase     = bus_addr[15:4] == 12'h003;
 
     wire read_ok  = hit_control | hit_slot_cfg | hit_commit | hit_epoch | hit_flush |
-                    hit_slot | hit_counter | hit_confirm_slot | hit_timebase;
+                    hit_slot | hit_counter | hit_confirm_slot | hit_detect | hit_ta_step |
+                    hit_timebase;
     wire write_ok = hit_control | hit_slot_cfg | hit_commit | hit_epoch | hit_flush |
-                    hit_confirm | hit_cancel | hit_release | hit_confirm_slot | hit_timebase;
+                    hit_confirm | hit_cancel | hit_release | hit_confirm_slot | hit_detect |
+                    hit_ta_step | hit_timebase;
 
     assign timebase_addr  = bus_addr[3:0];
     assign timebase_wdata = bus_wdata;
@@ -128,15 +139,17 @@ module proc_regs (
         flush_us_write     <= 1'b0;
 
         if (rst) begin
-            stage           <= 1'b0;
-            engine_enable   <= 1'b0;
-            link_l_enable   <= 1'b0;
-            link_r_enable   <= 1'b0;
-            slot_setting    <= 2'd0;
-            epoch_slot      <= 16'd0;
-            flush_us        <= FLUSH_DEFAULT;
-            commit_slot     <= 16'd0;
-            ta_confirm_slot <= 16'd0;
+            stage             <= 1'b0;
+            engine_enable     <= 1'b0;
+            link_l_enable     <= 1'b0;
+            link_r_enable     <= 1'b0;
+            slot_setting      <= 2'd0;
+            epoch_slot        <= 16'd0;
+            flush_us          <= FLUSH_DEFAULT;
+            commit_slot       <= 16'd0;
+            ta_confirm_slot   <= 16'd0;
+            detect_threshold  <= DETECT_DEFAULT;
+            ta_step_threshold <= TA_STEP_DEFAULT;
         end else begin
             stage <= 1'b0;
 
@@ -171,6 +184,10 @@ module proc_regs (
                         commit_slot <= bus_wdata[15:0];
                     if (hit_confirm_slot)
                         ta_confirm_slot <= bus_wdata[15:0];
+                    if (hit_detect)
+                        detect_threshold <= bus_wdata[15:0];
+                    if (hit_ta_step)
+                        ta_step_threshold <= bus_wdata[16:0];
                     if (hit_confirm) begin
                         ta_confirm_valid    <= 1'b1;
                         ta_confirm_user     <= bus_wdata[8:0];
@@ -203,6 +220,10 @@ module proc_regs (
                         stage_rdata <= {16'd0, slot_number};
                     if (hit_confirm_slot)
                         stage_rdata <= {16'd0, ta_confirm_slot};
+                    if (hit_detect)
+                        stage_rdata <= {16'd0, detect_threshold};
+                    if (hit_ta_step)
+                        stage_rdata <= {15'd0, ta_step_threshold};
                     if (hit_counter)
                         stage_rdata <= counter[bus_addr[3:0]];
                     timebase_re <= hit_timebase;

@@ -12,6 +12,9 @@ module ta_loop (
     output wire         est_ready,
     input  wire [255:0] est_data,
     input  wire [5:0]   est_target,
+    input  wire         est_enable,
+
+    input  wire [16:0]  step_threshold,
 
     input  wire         ta_confirm_valid,
     input  wire [8:0]   ta_confirm_user,
@@ -116,6 +119,7 @@ module ta_loop (
     reg [15:0]  event_slot;
     reg [255:0] report;
     reg [5:0]   target;
+    reg         enabled;
 
     assign est_ready    = (phase == P_IDLE);
     assign take_confirm = (phase == P_IDLE) && !est_valid && !release_held && !cancel_held && confirm_held;
@@ -141,6 +145,14 @@ module ta_loop (
     reg [1:0]         gain;
     reg signed [18:0] rounded_q;
 
+    // TA_STEP_THRESHOLD comes from the register block across the die
+    reg signed [17:0] step_above, step_below;
+
+    always @(posedge clk) begin
+        step_above <= $signed({1'b0, step_threshold});
+        step_below <= -$signed({1'b0, step_threshold});
+    end
+
     // Saturating and rounding helpers
     function signed [17:0] sat18;
         input signed [20:0] value;
@@ -160,7 +172,7 @@ module ta_loop (
                                                         ((difference + 19'sd4) >>> 3);
     wire signed [20:0] updated       = filtered_wide + {{2{rounded_q[18]}}, rounded_q};
     wire signed [15:0] step_rounded  = filtered_wide[19:4] + {15'd0, filtered[3]};
-    wire               over_bin      = (filtered >= 18'sd1024) || (filtered <= -18'sd1024);
+    wire               over_step     = (filtered >= step_above) || (filtered <= step_below);
 
     always @(posedge clk) begin
         state_we          <= 1'b0;
@@ -193,6 +205,7 @@ module ta_loop (
                         state_addr <= est_data[255:247];
                         report     <= est_data;
                         target     <= est_target;
+                        enabled    <= est_enable;
                         phase      <= P_READ;
                     end else if (release_held) begin
                         event_kind <= E_RELEASE;
@@ -290,13 +303,15 @@ module ta_loop (
                     phase <= P_STEP;
                 end
 
-                // Step 3: proposal
+                // Step 3: proposal, withdrawn for a disabled user
                 P_STEP: begin
-                    if (detected && !pending && !awaiting && over_bin) begin
-                        step     <= step_rounded;
-                        serial <= serial + 8'd1;
-                        pending  <= 1'b1;
-                        fresh    <= 1'b1;
+                    if (!enabled)
+                        pending <= 1'b0;
+                    else if (detected && !pending && !awaiting && over_step) begin
+                        step    <= step_rounded;
+                        serial  <= serial + 8'd1;
+                        pending <= 1'b1;
+                        fresh   <= 1'b1;
                     end
                     phase <= P_WRITE;
                 end

@@ -653,26 +653,32 @@ module top (
     wire         est_ready;
     wire [255:0] est_data;
     wire [5:0]   est_target;
+    wire         est_enable;
     wire         est_overrun;
+    wire [15:0]  detect_threshold;
+    wire [16:0]  ta_step_threshold;
 
     estimator u_estimator (
-        .clk            (clk_proc),
-        .rst            (rst_proc_estimator),
-        .emit_valid     (emit_valid),
-        .emit_row       (emit_row),
-        .emit_block     (emit_block),
-        .emit_value     (emit_value),
-        .emit_batch_end (emit_batch_end),
-        .meta_valid     (meta_valid),
-        .meta_row       (meta_row),
-        .meta_data      (meta_data),
-        .meta_n_min     (meta_n_min),
-        .meta_target    (meta_target),
-        .est_valid      (est_valid),
-        .est_ready      (est_ready),
-        .est_data       (est_data),
-        .est_target     (est_target),
-        .est_overrun    (est_overrun)
+        .clk              (clk_proc),
+        .rst              (rst_proc_estimator),
+        .emit_valid       (emit_valid),
+        .emit_row         (emit_row),
+        .emit_block       (emit_block),
+        .emit_value       (emit_value),
+        .emit_batch_end   (emit_batch_end),
+        .meta_valid       (meta_valid),
+        .meta_row         (meta_row),
+        .meta_data        (meta_data),
+        .meta_n_min       (meta_n_min),
+        .meta_target      (meta_target),
+        .meta_enable      (meta_enable),
+        .detect_threshold (detect_threshold),
+        .est_valid        (est_valid),
+        .est_ready        (est_ready),
+        .est_data         (est_data),
+        .est_target       (est_target),
+        .est_enable       (est_enable),
+        .est_overrun      (est_overrun)
     );
 
     // =========================================================================
@@ -690,6 +696,8 @@ module top (
         .est_ready           (est_ready),
         .est_data            (est_data),
         .est_target          (est_target),
+        .est_enable          (est_enable),
+        .step_threshold      (ta_step_threshold),
         .ta_confirm_valid    (ta_confirm_valid),
         .ta_confirm_user     (ta_confirm_user),
         .ta_confirm_sequence (ta_confirm_sequence),
@@ -762,6 +770,8 @@ module top (
         .ta_cancel_sequence (ta_cancel_sequence),
         .user_release_valid (user_release_valid),
         .user_release_user  (user_release_user),
+        .detect_threshold   (detect_threshold),
+        .ta_step_threshold  (ta_step_threshold),
         .timebase_we        (timebase_we),
         .timebase_re        (timebase_re),
         .timebase_addr      (timebase_addr),
@@ -804,8 +814,7 @@ module top (
                     link_r_data_level, link_r_trained, link_r_frame_locked,
                     pll_clkos2, pll_clkos3, pll_intlock, pll_refclk, pll_clkintfb,
                     sum_valid[3:1], sum_t[1], sum_t[2], sum_t[3],
-                    sum_index[0], sum_index[1], sum_index[2], sum_index[3], sum_bank,
-                    meta_enable};
+                    sum_index[0], sum_index[1], sum_index[2], sum_index[3], sum_bank};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

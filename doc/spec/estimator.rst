@@ -176,9 +176,12 @@ the reduced flag is set, which is 10 log10(A) in Q8.8. If sum_an or Uc is 0
 the SINR is -32,768.
 
 A row is detected when sum_an and Uc are non-zero and
-LOG2Q(V[p]) - lf >= 2,048, that is, when the peak bin is at least four times
-the floor. For eight or more looks a noise-only row passes this test in less
-than 1 % of cases.
+LOG2Q(V[p]) - lf >= DETECT_THRESHOLD, where DETECT_THRESHOLD is a 16-bit proc
+register in the same Q.10 log2 units. Its reset value of 2,048 means that the
+peak bin is at least four times the floor, and for eight or more looks a
+noise-only row then passes the test in less than 1 % of cases. The estimator
+registers the value once before use, so a write reaches the rows whose
+detection is decided from the second cycle after it.
 
 Resources and Rate
 ------------------
@@ -220,8 +223,11 @@ field to zero.
    effective_slot    16      effective slot of the latest confirmed command
    ================  ======  =================================================
 
-For every report of a user, with closing slot s and target bin T from the
-user's settings, the loop takes three steps in order.
+For every report of a user, with closing slot s, target bin T (settings bits
+22:17) and the enable bit (settings bit 16) from the user's settings, the loop
+takes three steps in order. The threshold S is the TA_STEP_THRESHOLD register,
+17 bits in the Q6.10 units of the filter, with a reset value of 1,024 (one
+bin).
 
 1. If awaiting is set, the report has flag 6 (restarted in period) and s has
    reached effective_slot (16-bit serial comparison, (s - effective_slot) mod
@@ -230,15 +236,22 @@ user's settings, the loop takes three steps in order.
 2. If the row is detected, the error e = delay - 1,024 T updates the filter,
    filtered = sat18(filtered + ((e - filtered + 2^(k-1)) >> k)). The gain
    shift k is 1 for SINR of 10 dB and above, 2 from 0 dB and 3 below.
-3. If the row is detected, neither pending nor awaiting is set, and
-   abs(filtered) >= 1,024 (one bin), a proposal is made: step =
-   sat16((filtered + 8) >> 4), sequence is incremented modulo 256 and pending
-   is set.
+3. If the user is disabled, pending is cleared and no proposal is made.
+   Otherwise, if the row is detected, neither pending nor awaiting is set, and
+   abs(filtered) >= S, a proposal is made: step = sat16((filtered + 8) >> 4),
+   sequence is incremented modulo 256 and pending is set.
 
 While awaiting is still set after step 1 and the report does not have flag 6,
 steps 2 and 3 are skipped. Such a report closes a period that holds no data
 after the command, for example a flush after the effective slot, and its
 delay still follows the old timing.
+
+A disabled user is still reported in full, with flags 3 and 4 clear and a
+zero step in word 6. Its filter keeps running and a confirmed command still
+takes effect, so the loop proposes from a current estimate as soon as the user
+is enabled again. A proposal that was pending when the user was disabled is
+withdrawn, and a later TA_CONFIRM or TA_CANCEL with its sequence is ignored and
+counted. The sequence number keeps its value.
 
 A positive step means that the user arrives later than its target bin and
 must advance its timing by that many bins. Because the filter subtracts the
@@ -355,11 +368,15 @@ below.
    meta_n_min           11     in   narrowest pilot width of the period, with
                                     meta_valid (bits 10:6 are used)
    meta_target          6      in   target bin of the user, with meta_valid
+   meta_enable          1      in   loop enable of the user, with meta_valid
+   detect_threshold     16     in   DETECT_THRESHOLD register
    est_valid            1      out  report words 0 to 5 and 7 are valid
    est_ready            1      in   ta_loop takes the report in this cycle
    est_data             256    out  report with the loop fields at zero
    est_target           6      out  target bin of the report's user
+   est_enable           1      out  loop enable of the report's user
    est_overrun          1      out  a batch was dropped
+   step_threshold       17     in   TA_STEP_THRESHOLD register, to ta_loop
    ta_confirm_sequence  8      in   TA_CONFIRM bits 23:16
    ta_cancel_sequence   8      in   TA_CANCEL bits 23:16
    map_confirm_valid    1      out  an accepted TA_CONFIRM for window_map,
@@ -384,7 +401,10 @@ proposal never restarts a period.
 
 A report of a user can wait in the estimator for up to 700 cycles after its
 batch ends, and a host command for that user which arrives in that time acts
-before the report. The sequence check keeps such a command harmless.
+before the report. The sequence check keeps such a command harmless. The
+enable bit and the target bin travel with the row from ``window_map``, so a
+report uses the settings of the bank that closed its period. TA_STEP_THRESHOLD
+is registered once in ta_loop and is read in step 3.
 
 The resources and the out-of-context speed of both units at grade 8 are
 listed below.
@@ -397,3 +417,46 @@ listed below.
    estimator   4,626  4,299  8       3           170       152.6 to 160.5
    ta_loop     530    983    2       0           0         179.0 to 183.1
    ==========  =====  =====  ======  ==========  ========  ==================
+
+Unit Test of the Registers
+==========================
+
+The unit test (``make test-est``) drives DETECT_THRESHOLD and
+TA_STEP_THRESHOLD as inputs of the estimator and loop pair and the enable bit
+with every record, and compares every estimate and report with the model. Rows
+with the peak 1.4 to 32 times the floor run at DETECT_THRESHOLD values of
+1,024, 3,072, 0 and 4,096. Five loop users then run twelve rounds at
+TA_STEP_THRESHOLD values of 3,000, 300 and 1,024, with users disabled while a
+proposal is pending and while one would be made, and with the withdrawn
+sequence confirmed afterwards. The test fails unless each of the four outcomes
+listed below occurs at least once. The counts of the last run are listed
+beside them.
+
+.. table:: Register outcomes in the unit test, seeds 1 and 2
+
+   ============================================  ======  ======
+   Outcome                                       Seed 1  Seed 2
+   ============================================  ======  ======
+   detection changed by DETECT_THRESHOLD         40      42
+   proposal changed by TA_STEP_THRESHOLD         10      4
+   pending proposal withdrawn by the enable bit  1       1
+   new proposal held back by the enable bit      6       6
+   ============================================  ======  ======
+
+Each check was seen to fail on a copy of the RTL with one planted change,
+listed below. The copies were built and run by hand and are not part of CI.
+
+.. table:: Planted changes in the estimator and loop
+
+   ==================================================  ===========================================
+   Change                                              First failures
+   ==================================================  ===========================================
+   detection compared with 2,048 in place of the       flag 0 of estimates in the threshold
+   register                                            batches
+   proposal compared with one bin in place of          flags, sequence and step of reports in the
+   TA_STEP_THRESHOLD                                   300 and 3,000 rounds
+   enable bit ignored in step 3                        flags and step of disabled users' reports
+   pending proposal kept for a disabled user           flags and step, then the effective slot
+   est_enable tied high in the estimator               enable of the disabled users' estimates
+   target bin 32 in place of est_target                step of the first loop reports
+   ==================================================  ===========================================

@@ -182,6 +182,16 @@ def test_shift_is_added_to_logs():
     assert shifted.sinr == plain.sinr
 
 
+def test_detection_follows_the_threshold_register():
+    row = _profile(20.3, 1024, 1 << 22, 1 << 20)
+    plain = estimator.estimate(row, 0, 8192, 8192 * 1024)
+    margin = estimator.log2q(int(row[plain.peak_bin])) - estimator.log2q(plain.floor)
+    assert 0 < margin < estimator.DETECT_LOG2 * 3
+    assert estimator.estimate(row, 0, 8192, 8192 * 1024, detect_threshold=margin).detected
+    assert not estimator.estimate(row, 0, 8192, 8192 * 1024, detect_threshold=margin + 1).detected
+    assert plain.detected == (margin >= estimator.DETECT_LOG2)
+
+
 # ---- timing loop -----------------------------------------------------------------
 
 
@@ -249,3 +259,32 @@ def test_serial_slot_comparison():
     assert ta_loop.slot_reached(5, 0xFFFE)
     assert not ta_loop.slot_reached(0xFFFE, 5)
     assert ta_loop.slot_reached(7, 7)
+
+
+def test_step_threshold_sets_the_smallest_proposal():
+    # The delay equals the filtered error, so the filter holds still.
+    state = ta_loop.LoopState(filtered=1500)
+    delay = (16 << 10) + 1500
+    _, output = ta_loop.on_report(state, delay, 5000, True, 16, 0)
+    assert output.proposal_valid
+    _, output = ta_loop.on_report(state, delay, 5000, True, 16, 0, step_threshold=1501)
+    assert not output.proposal_valid
+    state = ta_loop.LoopState(filtered=-1500)
+    _, output = ta_loop.on_report(state, (16 << 10) - 1500, 5000, True, 16, 0, step_threshold=1500)
+    assert output.proposal_valid and output.step < 0
+
+
+def test_disabled_user_filters_without_proposals():
+    state = ta_loop.LoopState()
+    for slot in range(4):
+        state, output = ta_loop.on_report(state, 40 << 10, 5000, True, 16, slot, enabled=False)
+        assert not output.proposal_valid and output.step == 0
+    assert state.filtered > 1024 and state.sequence == 0
+
+    # a pending proposal is withdrawn, so its confirmation is ignored
+    pending = ta_loop.LoopState(filtered=4096, pending=True, step=256, sequence=3)
+    state, output = ta_loop.on_report(pending, 20 << 10, 5000, True, 16, 0, enabled=False)
+    assert not state.pending and not output.proposal_valid and output.sequence == 3
+    assert not ta_loop.matches(state, 3)
+    state, output = ta_loop.on_report(state, 20 << 10, 5000, True, 16, 1)
+    assert output.proposal_valid and output.sequence == 4

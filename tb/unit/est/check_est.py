@@ -15,7 +15,7 @@ sys.path.insert(0, ROOT)
 
 from model import estimator_tables as tables  # noqa: E402
 from model import ta_loop  # noqa: E402
-from model.estimator import estimate, kernel_tables  # noqa: E402
+from model.estimator import DETECT_LOG2, estimate, kernel_tables  # noqa: E402
 from model.kernel import TAPER, power_kernel  # noqa: E402
 from model.report import LAYOUT, make_report, pack, unpack  # noqa: E402
 from model.window_map import RowMeta  # noqa: E402
@@ -158,7 +158,7 @@ class Scenario:
     def __init__(self, seed):
         self.rng = np.random.default_rng(seed)
         self.events = []            # (cycle, order, text)
-        self.expect_est = []        # (batch, hex, target)
+        self.expect_est = []        # (batch, hex, target, enable)
         self.expect_rep = []
         self.expect_cnt = []        # (kind bits)
         self.expect_map = []        # (user, slot)
@@ -169,9 +169,41 @@ class Scenario:
         self.cycle = START
         self.batches = 0
         self.floors = []            # floor_terms of every estimated row
+        self.detect = DETECT_LOG2
+        self.step = ta_loop.TA_THRESHOLD
+        self.disabled = set()       # users with settings bit 16 clear
+        self.effects = {name: 0 for name in REGISTER_EFFECTS}
+        self.event(0, "T %d %d" % (self.detect, self.step), order=0)
 
     def event(self, cycle, text, order=1):
         self.events.append((cycle, order, text))
+
+    def thresholds(self, detect=None, step=None):
+        """Register writes between batches; None keeps a value."""
+        self.detect = self.detect if detect is None else detect
+        self.step = self.step if step is None else step
+        self.event(self.cycle, "T %d %d" % (self.detect, self.step), order=0)
+        self.cycle += 4
+
+    def count_effects(self, values, meta, result, state, target, enabled):
+        """Count the reports whose outcome a register or the enable bit decides."""
+        if self.detect != DETECT_LOG2:
+            default = estimate(values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
+                               n_min=meta.n_min)
+            if default.detected != result.detected:
+                self.effects["detection set by DETECT_THRESHOLD"] += 1
+        args = (state, result.delay, result.sinr, result.detected, target, meta.slot)
+        _, output = ta_loop.on_report(*args, restarted=meta.restarted, enabled=enabled,
+                                      step_threshold=self.step)
+        _, default = ta_loop.on_report(*args, restarted=meta.restarted, enabled=enabled)
+        if output.proposal_valid != default.proposal_valid:
+            self.effects["proposal set by TA_STEP_THRESHOLD"] += 1
+        if not enabled:
+            _, open_loop = ta_loop.on_report(*args, restarted=meta.restarted, step_threshold=self.step)
+            if state.pending:
+                self.effects["pending proposal withdrawn by the enable bit"] += 1
+            elif open_loop.proposal_valid:
+                self.effects["new proposal held back by the enable bit"] += 1
 
     def batch(self, rows, order="burst", period_cycles=1024, dropped=False):
         """rows: {row: (values, meta, target)}; emits at cycle offsets of the order.
@@ -204,8 +236,8 @@ class Scenario:
         first_meta = end - len(meta_rows) - int(self.rng.integers(0, 8))
         for k, row in enumerate(meta_rows):
             _, meta, target = rows[row]
-            self.event(first_meta + k, "M %d %x %d %d" % (row, meta_word(meta), meta.n_min, target),
-                       order=0)
+            self.event(first_meta + k, "M %d %x %d %d %d" % (row, meta_word(meta), meta.n_min, target,
+                                                           meta.user not in self.disabled), order=0)
         self.event(end, "B")
         self.batch_ends.append(end)
         self.cycle = max(base + period_cycles, end + 1)
@@ -219,14 +251,16 @@ class Scenario:
             if row not in rows:
                 continue
             values, meta, target = rows[row]
+            enabled = meta.user not in self.disabled
             self.floors.append(floor_terms(values, meta))
             result = estimate(values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
-                              n_min=meta.n_min)
+                              n_min=meta.n_min, detect_threshold=self.detect)
             self.expect_est.append((self.batches, pack(make_report(meta, result, NO_LOOP)).hex(),
-                                    target))
+                                    target, int(enabled)))
+            self.count_effects(values, meta, result, self.states[meta.user], target, enabled)
             self.states[meta.user], output = ta_loop.on_report(
                 self.states[meta.user], result.delay, result.sinr, result.detected, target,
-                meta.slot, restarted=meta.restarted)
+                meta.slot, restarted=meta.restarted, enabled=enabled, step_threshold=self.step)
             self.expect_rep.append(pack(make_report(meta, result, output)).hex())
         self.batches += 1
 
@@ -277,6 +311,9 @@ class Scenario:
 SHAPES = ["kernel", "kernel", "kernel", "zero", "flat", "saturated", "full", "uniform", "small",
           "edge0", "edge63", "ties", "noise"]
 STYLES = ["narrow", "wide", "mixed", "any", "any"]
+REGISTER_EFFECTS = ["detection set by DETECT_THRESHOLD", "proposal set by TA_STEP_THRESHOLD",
+                    "pending proposal withdrawn by the enable bit",
+                    "new proposal held back by the enable bit"]
 WIDTH_OF = {"narrow": 64, "wide": 1024, "mixed": 72, "any": 512, "empty": 512}
 
 
@@ -377,7 +414,73 @@ def coverage(scenario):
                        ("N_eff 127", lambda n: n == 127), ("N_eff 128", lambda n: n == 128)):
         if not any(test(n) for n, _, _, _, _ in scenario.floors):
             missing.append(name)
+    missing += [name for name, count in scenario.effects.items() if count == 0]
     return missing
+
+
+def detection_batches(scenario):
+    """Rows with the peak 1.4 to 32 times the floor at three DETECT_THRESHOLD values."""
+    rng = scenario.rng
+    for detect in (1024, 3072, 0, 4096):
+        scenario.thresholds(detect=detect)
+        for _ in range(2):
+            rows = {}
+            users = rng.choice(512, 16, replace=False)
+            for row in range(16):
+                floor = 2.0 ** rng.uniform(12, 24)
+                width = int(rng.integers(256, 1025))
+                values = kernel_row(rng, width, rng.uniform(16, 48), floor * 2.0 ** rng.uniform(0.5, 5.0),
+                                    floor)
+                meta = make_meta(rng, int(users[row]), [(8, width)] * int(rng.integers(1, 5)))
+                rows[row] = (values, meta, int(rng.integers(0, 64)))
+            scenario.batch(rows, order="burst", period_cycles=1024)
+        scenario.quiet()
+    scenario.thresholds(detect=DETECT_LOG2)
+
+
+def loop_register_rounds(scenario):
+    """TA_STEP_THRESHOLD above and below one bin, and users disabled with and
+    without a pending proposal, then enabled again."""
+    rng = scenario.rng
+    users = [10, 140, 270, 400, 505]
+    offsets = {10: 2.0, 140: -1.5, 270: 4.2, 400: 0.6, 505: -2.4}
+    step_of_round = [3000] * 4 + [300] * 4 + [1024] * 4
+    disabled_of_round = [set()] * 3 + [{10, 270}] * 4 + [{505}] + [set()] * 4
+    slot = 1000
+    withdrawn = []
+    restart_next = set()
+    for round_index, step in enumerate(step_of_round):
+        scenario.thresholds(step=step)
+        for user in disabled_of_round[round_index] - scenario.disabled:
+            if scenario.states[user].pending:
+                withdrawn.append((user, scenario.states[user].sequence))
+        scenario.disabled = set(disabled_of_round[round_index])
+        rows = {}
+        free_rows = list(rng.permutation(16))
+        for user in users:
+            target = 8 + (user % 48)
+            values = kernel_row(rng, 1024, target + offsets[user], 2.0 ** 32, 2.0 ** 22)
+            meta = make_meta(rng, user, [(8, 1024)] * 4, restarted=user in restart_next, slot=slot)
+            rows[int(free_rows.pop())] = (values, meta, target)
+        restart_next = set()
+        scenario.batch(rows, order="burst", period_cycles=1024)
+        scenario.quiet()
+        slot += 2
+
+        # the host confirms in two rounds and retries withdrawn proposals
+        if round_index in (5, 9):
+            for user in users:
+                state = scenario.states[user]
+                if state.pending:
+                    scenario.confirm(user, state.sequence, slot + 1)
+                    offsets[user] -= state.step / 64.0
+                    restart_next.add(user)
+        for user, sequence in withdrawn:
+            scenario.confirm(user, sequence, slot + 1)
+        withdrawn = []
+    scenario.disabled = set()
+    scenario.thresholds(step=ta_loop.TA_THRESHOLD)
+    scenario.quiet()
 
 
 def build(seed):
@@ -447,6 +550,9 @@ def build(seed):
             scenario.release(77)
     scenario.quiet()
 
+    detection_batches(scenario)
+    loop_register_rounds(scenario)
+
     # a third batch while both halves are held is dropped whole
     scenario.batch(random_rows(scenario, 16), order="burst", period_cycles=1024)
     scenario.batch(random_rows(scenario, 1), order="rows", period_cycles=66)
@@ -488,7 +594,7 @@ def split(items, bounds):
 
 def compare(scenario, lines):
     failures = []
-    est = [(int(line.split()[1]), line.split()[2], int(line.split()[3]))
+    est = [(int(line.split()[1]), line.split()[2], int(line.split()[3]), int(line.split()[4]))
            for line in lines if line.startswith("est ")]
     rep = [(int(line.split()[1]), line.split()[2]) for line in lines if line.startswith("rep ")]
     cnt = [int(line.split()[2]) for line in lines if line.startswith("cnt ")]
@@ -518,11 +624,15 @@ def compare(scenario, lines):
         if len(got_rep) != len(got_est) and not cut:
             failures.append("segment %d: %d reports for %d estimates"
                             % (segment, len(got_rep), len(got_est)))
-        for k, ((batch, data, target), line) in enumerate(zip(want_est, got_est)):
-            if line[1] != data or line[2] != target:
-                failures.append("estimate %d (batch %d): %s%s" % (
-                    k + est_cuts[segment], batch, describe(data, line[1]),
-                    "" if line[2] == target else ", target %d != %d" % (line[2], target)))
+        for k, ((batch, data, target, enable), line) in enumerate(zip(want_est, got_est)):
+            if line[1:] != (data, target, enable):
+                differences = [describe(data, line[1])]
+                if line[2] != target:
+                    differences.append("target %d != %d" % (line[2], target))
+                if line[3] != enable:
+                    differences.append("enable %d != %d" % (line[3], enable))
+                failures.append("estimate %d (batch %d): %s" % (
+                    k + est_cuts[segment], batch, ", ".join(item for item in differences if item)))
             worst = max(worst, line[0] - scenario.batch_ends[batch])
         for k, (data, line) in enumerate(zip(want_rep, got_rep)):
             if line[1] != data:
@@ -565,6 +675,8 @@ def main():
         branches = [terms[4] for terms in scenario.floors]
         print("  floors: %s" % ", ".join("%d %s" % (branches.count(name), name)
                                          for name in ("plain", "leak", "limited", "negative")))
+        print("  registers: %s" % ", ".join("%d %s" % (count, name)
+                                            for name, count in scenario.effects.items()))
         for failure in failures[:20]:
             print("  FAIL " + failure)
         if len(failures) > 20:

@@ -37,13 +37,14 @@ static std::string hex_of(const VlWide<N> &wide) {
 
 // Stimulus lines "cycle kind fields", in cycle order:
 //   E cycle row block value   emit      B cycle            batch end
-//   M cycle row data n_min target      meta record
+//   M cycle row data n_min target enable   meta record
+//   T cycle detect step                DETECT_THRESHOLD and TA_STEP_THRESHOLD, held
 //   C cycle user sequence slot         TA_CONFIRM strobe
 //   X cycle user sequence              TA_CANCEL strobe
 //   R cycle user                       USER_RELEASE strobe
 //   S cycle length                     reset asserted for length cycles
 //   W cycle                            end of the run
-// Output lines: "est cycle data target", "rep cycle data", "ovr cycle",
+// Output lines: "est cycle data target enable", "rep cycle data", "ovr cycle",
 // "cnt cycle bits", "map cycle user slot".
 int main(int argc, char **argv) {
     if (argc < 3) {
@@ -103,13 +104,21 @@ int main(int argc, char **argv) {
                 top->emit_batch_end = 1;
                 break;
             case 'M':
-                if (std::fscanf(in, "%79s %79s %79s %79s", field[0], field[1], field[2], field[3]) != 4)
+                if (std::fscanf(in, "%79s %79s %79s %79s %79s", field[0], field[1], field[2], field[3],
+                                field[4]) != 5)
                     return 1;
                 top->meta_valid = 1;
                 top->meta_row = std::strtoul(field[0], nullptr, 10);
                 set_wide(top->meta_data, field[1]);
                 top->meta_n_min = std::strtoul(field[2], nullptr, 10);
                 top->meta_target = std::strtoul(field[3], nullptr, 10);
+                top->meta_enable = std::strtoul(field[4], nullptr, 10);
+                break;
+            case 'T':
+                if (std::fscanf(in, "%79s %79s", field[0], field[1]) != 2)
+                    return 1;
+                top->detect_threshold = std::strtoul(field[0], nullptr, 10);
+                top->step_threshold = std::strtoul(field[1], nullptr, 10);
                 break;
             case 'C':
                 if (std::fscanf(in, "%79s %79s %79s", field[0], field[1], field[2]) != 3)
@@ -152,7 +161,8 @@ int main(int argc, char **argv) {
         // A sink in the same reset domain takes nothing while rst is asserted.
         if (!top->rst) {
             if (top->est_valid && top->est_ready)
-                std::fprintf(out, "est %ld %s %d\n", cycle, hex_of(top->est_data).c_str(), top->est_target);
+                std::fprintf(out, "est %ld %s %d %d\n", cycle, hex_of(top->est_data).c_str(), top->est_target,
+                             top->est_enable);
             if (top->report_valid)
                 std::fprintf(out, "rep %ld %s\n", cycle, hex_of(top->report_data).c_str());
             if (top->est_overrun)
