@@ -452,3 +452,47 @@ known issues.
      - low
      - One derivation at one word per cycle remains, in the rates section.
      - link unit test at full-load spacing
+
+*******************************************
+7 Findings on the Timebase and Loop Fields
+*******************************************
+
+The holdover entry of the timebase and the per-user loop settings were worked
+through with a PPS that stops at each state and a user whose enable bit is
+clear. The findings are listed below.
+
+.. list-table:: Findings on the timebase and loop fields
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - PPS stops after its first edge and before a second edge locks the
+       timebase. The state stays acquire, so reports never carry the
+       holdover flag and the grid is not steered by the headers. At 0.1 ppm
+       every symbol is declared missing after about 80 s.
+     - major
+     - Loss of PPS is judged in the acquire state as well. A return without
+       a measured frequency steps the grid and acquires again.
+     - timebase testbench, holdover from acquire and its return
+   * - T2
+     - The loss timeout of one second and 100 us lies beyond every top-level
+       run, so the holdover flag and the return step cannot be checked at the
+       top level.
+     - minor
+     - PPS_TIMEOUT register with the production value at reset. A test
+       shortens it by a write and runs the same RTL.
+     - timebase testbench, short-timeout cases; top-level case
+       ``pps_holdover`` (open)
+   * - E1
+     - A user whose settings enable bit is clear still receives timing
+       proposals, because no unit reads the bit.
+     - minor
+     - The bit travels with the row record to ta_loop, which makes no
+       proposal for a disabled user and withdraws a pending one. The report
+       is still sent.
+     - estimator and loop unit test, enable rounds
