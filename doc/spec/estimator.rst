@@ -407,16 +407,17 @@ report uses the settings of the bank that closed its period. TA_STEP_THRESHOLD
 is registered once in ta_loop and is read in step 3.
 
 The resources and the out-of-context speed of both units at grade 8 are
-listed below.
+listed below, from ``make ooc-est`` at commit ef18644 (two seeds of the
+estimator, three of the loop).
 
 .. table:: Resources and speed
 
-   ==========  =====  =====  ======  ==========  ========  ==================
-   Unit        LUT4   FF     DP16KD  MULT18X18D  DPR16X4   Fmax, 3 seeds (MHz)
-   ==========  =====  =====  ======  ==========  ========  ==================
-   estimator   4,626  4,299  8       3           170       152.6 to 160.5
-   ta_loop     530    983    2       0           0         179.0 to 183.1
-   ==========  =====  =====  ======  ==========  ========  ==================
+   ==========  =====  =====  ======  ==========  ========  ====================
+   Unit        LUT4   FF     DP16KD  MULT18X18D  DPR16X4   Fmax (MHz)
+   ==========  =====  =====  ======  ==========  ========  ====================
+   estimator   4,648  4,321  8       3           172       146.6 and 149.3
+   ta_loop     575    1,019  2       0           0         157.7 to 180.7
+   ==========  =====  =====  ======  ==========  ========  ====================
 
 Unit Test of the Registers
 ==========================
