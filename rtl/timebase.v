@@ -433,9 +433,11 @@ module timebase #(
                 endcase
             end else if (timed_out) begin
                 // Hold over on the frequency estimate alone, because the
-                // slew of the last phase error would otherwise run on.
+                // slew of the last phase error would otherwise run on. The
+                // holdover seconds count from here, since a timeout shorter
+                // than a second would put pps_tick + SECOND in the future.
                 state        <= HOLDOVER;
-                pps_tick     <= pps_tick + SECOND;
+                pps_tick     <= tick;
                 operand_a    <= {{8{freq_error[23]}}, freq_error};
                 operand_b    <= 32'sd0;
                 operand_load <= 1'b1;

@@ -99,7 +99,8 @@ without an edge.
    Holdover  edge, frequency measured before      Locked    frequency kept, phase error slewed, or
                                                             stepped above SLEW_LIMIT
    Holdover  edge, no frequency measured          Acquire   step
-   Holdover  each second without an edge          Holdover  HOLDOVER_SECONDS incremented
+   Holdover  each second without an edge,         Holdover  HOLDOVER_SECONDS incremented
+             counted from the holdover start
    ========  ===================================  ========  ======================================
 
 9.3 Header Steering in Holdover
@@ -157,11 +158,13 @@ grid after one second, the steering against headers from a front end drifting
 exceeds the slew limit. It then runs the short timeout. Holdover must start
 30,000 to 30,010 ticks after the pin edge of the last edge used, from the
 locked state past an ignored edge and, after a reset, from the acquire state.
-The free state must stay free without an edge. Each return is placed 5,000 or
-6,000 ticks into a slot and must step the grid once, with the new slot
-starting 3 to 6 ticks after the pin. The return after a holdover from acquire
-must leave the timebase acquiring, and the next edge one second later must
-lock it. The run of ``make test-align-timebase`` gave the results below.
+HOLDOVER_SECONDS must read 0 just after the holdover from locked and 1 one
+second into the holdover from acquire. The free state must stay free without
+an edge. Each return is placed 5,000 or 6,000 ticks into a slot and must step
+the grid once, with the new slot starting 3 to 6 ticks after the pin. The
+return after a holdover from acquire must leave the timebase acquiring, and
+the next edge one second later must lock it. The run of
+``make test-align-timebase`` gave the results below.
 
 .. table:: Timebase test results
 
@@ -201,4 +204,6 @@ part of CI.
    return from holdover locks without a frequency  holdover to acquire
    no step on a return above SLEW_LIMIT            both return-step checks
    ignored edge taken as the last edge used        holdover from locked past that edge
+   holdover seconds counted from one second after  both HOLDOVER_SECONDS checks
+   the last edge
    ==============================================  ========================================

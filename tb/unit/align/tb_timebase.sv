@@ -257,6 +257,9 @@ module tb_timebase;
               "holdover from locked at the short timeout after the last edge used");
         read_register(4'd1, value);
         check(value[3:0] == 4'b1011, "locked to holdover in PPS_STATE");
+        wait_ticks(1000.0);
+        read_register(4'd6, value);
+        check(value == 0, "no whole second counted just after a short-timeout holdover");
 
         // ---- return to locked: the grid steps to the edge
         edge_into_slot(5000, edge_tick, steps_seen, start_after);
@@ -287,6 +290,9 @@ module tb_timebase;
               "holdover from acquire at the short timeout");
         read_register(4'd1, value);
         check(value[3:0] == 4'b1011, "acquire to holdover in PPS_STATE");
+        wait_ticks(SECOND + 1000.0);
+        read_register(4'd6, value);
+        check(value == 1, "one whole second counted one second into the holdover");
 
         // ---- return without a known frequency: step and acquire again
         edge_into_slot(6000, edge_tick, steps_seen, start_after);
