@@ -10,15 +10,16 @@ Every run meets 133 MHz. Fmax is in MHz after routing, and LUT4 and FF are from 
 |---|---|---:|---:|---:|---:|---:|
 | timebase | 5261461 | 151.79 | 146.71 | not run | 1,522 | 951 |
 | timebase | ef18644 | 141.58 | 144.93 | 142.82 | 1,570 | 992 |
+| timebase | d221066 | 144.32 | 142.82 | 140.49 | 1,604 | 992 |
 | ta_loop | 5261461 | 184.16 | 181.69 | not run | 519 | 983 |
 | ta_loop | ef18644 | 157.73 | 170.33 | 180.73 | 575 | 1,019 |
 | estimator | ef18644 | 149.34 | 146.56 | not run | 4,648 | 4,321 |
 
-The timebase grew by the 32-bit PPS_TIMEOUT register, its compare and its read-back, and the loop by the two registered threshold bounds and the enable bit.
+The timebase grew by the 32-bit PPS_TIMEOUT register, its compare and its read-back, and the loop by the two registered threshold bounds and the enable bit. Commit d221066 counts the holdover seconds from the start of the holdover, which loads the last-edge tick from the tick counter on entry and adds 34 LUT4.
 
 ## 2 Critical paths
 
-None of the worst paths runs through the new logic. In the timebase it is the rate multiply on both seeds (`rate_operand` through the MULT18X18D to `rate_product`, 7.06 ns on seed 1). In the loop it is the 16-bit slot comparison of step 1 into the enable of the filter register, which is unchanged:
+None of the worst paths runs through the new logic. In the timebase it is the rate multiply on both seeds of ef18644 and on seeds 1 and 2 of d221066 (`rate_operand` through the MULT18X18D to `rate_product`, 7.06 ns on seed 1 of ef18644), and the slot-end compare of the phase into the slot counter enable on seed 3 of d221066 (7.12 ns). In the loop it is the 16-bit slot comparison of step 1 into the enable of the filter register, which is unchanged:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source effective_slot_TRELLIS_FF_Q_1.Q
