@@ -159,12 +159,12 @@ exceeds the slew limit. It then runs the short timeout. Holdover must start
 30,000 to 30,010 ticks after the pin edge of the last edge used, from the
 locked state past an ignored edge and, after a reset, from the acquire state.
 HOLDOVER_SECONDS must read 0 just after the holdover from locked and 1 one
-second into the holdover from acquire. The free state must stay free without
-an edge. Each return is placed 5,000 or 6,000 ticks into a slot and must step
-the grid once, with the new slot starting 3 to 6 ticks after the pin. The
-return after a holdover from acquire must leave the timebase acquiring, and
-the next edge one second later must lock it. The run of
-``make test-align-timebase`` gave the results below.
+second into the holdover from acquire, where a header error must also reach
+STEER_ERROR. The free state must stay free without an edge. Each return is
+placed 5,000 or 6,000 ticks into a slot and must step the grid once, with the
+new slot starting 3 to 6 ticks after the pin. The return after a holdover from
+acquire must leave the timebase acquiring, and the next edge one second later
+must lock it. The run of ``make test-align-timebase`` gave the results below.
 
 .. table:: Timebase test results
 
@@ -197,13 +197,17 @@ part of CI.
    ==============================================  ========================================
    Change                                          Failing checks
    ==============================================  ========================================
-   timeout judged in the locked state only         holdover from acquire, PPS_STATE
-   fixed timeout in place of PPS_TIMEOUT           both short-timeout holdovers, the step
-                                                   on return from locked
+   timeout judged in the locked state only         holdover from acquire and the checks
+                                                   made in that holdover
+   fixed timeout in place of PPS_TIMEOUT           both short-timeout holdovers and the
+                                                   checks that follow each
    PPS_TIMEOUT decoded at offset 9                 read-back, both short-timeout holdovers
+                                                   and the checks that follow each
    return from holdover locks without a frequency  holdover to acquire
    no step on a return above SLEW_LIMIT            both return-step checks
    ignored edge taken as the last edge used        holdover from locked past that edge
    holdover seconds counted from one second after  both HOLDOVER_SECONDS checks
    the last edge
+   steering in the free state only                 steering check, steering in a holdover
+                                                   from acquire
    ==============================================  ========================================

@@ -293,6 +293,13 @@ module tb_timebase;
         wait_ticks(SECOND + 1000.0);
         read_register(4'd6, value);
         check(value == 1, "one whole second counted one second into the holdover");
+        @(posedge clk);
+        steer_valid <= 1'b1;
+        steer_error <= 16'sd160;
+        @(posedge clk);
+        steer_valid <= 1'b0;
+        read_register(4'd7, value);
+        check(value == 160, "header steering on in a holdover entered from acquire");
 
         // ---- return without a known frequency: step and acquire again
         edge_into_slot(6000, edge_tick, steps_seen, start_after);
