@@ -566,6 +566,7 @@ module top (
     wire [152:0] meta_data;
     wire [10:0]  meta_n_min;
     wire [5:0]   meta_target;
+    wire         meta_enable;
     wire [1:0]   map_count_inc;
 
     window_map u_window_map (
@@ -619,6 +620,7 @@ module top (
         .meta_data          (meta_data),
         .meta_n_min         (meta_n_min),
         .meta_target        (meta_target),
+        .meta_enable        (meta_enable),
         .count_inc          (map_count_inc)
     );
 
@@ -651,26 +653,32 @@ module top (
     wire         est_ready;
     wire [255:0] est_data;
     wire [5:0]   est_target;
+    wire         est_enable;
     wire         est_overrun;
+    wire [15:0]  detect_threshold;
+    wire [16:0]  ta_step_threshold;
 
     estimator u_estimator (
-        .clk            (clk_proc),
-        .rst            (rst_proc_estimator),
-        .emit_valid     (emit_valid),
-        .emit_row       (emit_row),
-        .emit_block     (emit_block),
-        .emit_value     (emit_value),
-        .emit_batch_end (emit_batch_end),
-        .meta_valid     (meta_valid),
-        .meta_row       (meta_row),
-        .meta_data      (meta_data),
-        .meta_n_min     (meta_n_min),
-        .meta_target    (meta_target),
-        .est_valid      (est_valid),
-        .est_ready      (est_ready),
-        .est_data       (est_data),
-        .est_target     (est_target),
-        .est_overrun    (est_overrun)
+        .clk              (clk_proc),
+        .rst              (rst_proc_estimator),
+        .emit_valid       (emit_valid),
+        .emit_row         (emit_row),
+        .emit_block       (emit_block),
+        .emit_value       (emit_value),
+        .emit_batch_end   (emit_batch_end),
+        .meta_valid       (meta_valid),
+        .meta_row         (meta_row),
+        .meta_data        (meta_data),
+        .meta_n_min       (meta_n_min),
+        .meta_target      (meta_target),
+        .meta_enable      (meta_enable),
+        .detect_threshold (detect_threshold),
+        .est_valid        (est_valid),
+        .est_ready        (est_ready),
+        .est_data         (est_data),
+        .est_target       (est_target),
+        .est_enable       (est_enable),
+        .est_overrun      (est_overrun)
     );
 
     // =========================================================================
@@ -688,6 +696,8 @@ module top (
         .est_ready           (est_ready),
         .est_data            (est_data),
         .est_target          (est_target),
+        .est_enable          (est_enable),
+        .step_threshold      (ta_step_threshold),
         .ta_confirm_valid    (ta_confirm_valid),
         .ta_confirm_user     (ta_confirm_user),
         .ta_confirm_sequence (ta_confirm_sequence),
@@ -760,6 +770,8 @@ module top (
         .ta_cancel_sequence (ta_cancel_sequence),
         .user_release_valid (user_release_valid),
         .user_release_user  (user_release_user),
+        .detect_threshold   (detect_threshold),
+        .ta_step_threshold  (ta_step_threshold),
         .timebase_we        (timebase_we),
         .timebase_re        (timebase_re),
         .timebase_addr      (timebase_addr),
