@@ -96,7 +96,7 @@ module reg_bus #(
                         (reg_addr >= 16'h0003 && reg_addr <= 16'h0006) ||
                         reg_addr == 16'h000B ||
                         reg_addr[15:4] == 12'h001 ||
-                        (reg_addr >= 16'h0020 && reg_addr <= 16'h0023) ||
+                        (reg_addr >= 16'h0020 && reg_addr <= 16'h0025) ||
                         reg_addr[15:4] == 12'h003;
     wire hit_link_l   = reg_addr[15:8] == 8'h01;
     wire hit_link_r   = reg_addr[15:8] == 8'h02;
