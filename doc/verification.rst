@@ -84,6 +84,11 @@ of every used symbol index, the per-user settings, COMMIT naming the first
 traffic slot, and CONTROL. A PPS edge then steps the slot grid to the loaded
 slot, so the case builder knows the time of every slot start.
 
+A case may give DETECT_THRESHOLD and TA_STEP_THRESHOLD, which the host then
+writes after the slot configuration. A threshold action writes both again
+during the traffic, in a slot's idle time after its reports have been
+decided, and the model applies the new values from that point on.
+
 2.3 Primitive models
 ====================
 
@@ -277,6 +282,12 @@ support yet, and is listed by the runner without being run.
                                      miss
    ``flush_after_close``     CI      known   slot-end flush of two users right behind a burst that
                                      miss    closes a third user's period (W6)
+   ``detect_threshold``      CI      ready   DETECT_THRESHOLD written between slots, so a user's peak
+                                             is detected, then not, then again
+   ``step_threshold``        CI      ready   TA_STEP_THRESHOLD lowered in two steps, so users 3.25
+                                             and 2 bins off their targets start proposing in turn
+   ``loop_enable_target``    CI      ready   a user with its loop disabled reported without a
+                                             proposal, users with target bins 5, 50 and 63
    ``random_NNNN``           CI      ready   randomized cases of the seeds that the seed list runs
                                              in CI, section 5.3
    ========================  ======  ======  =========================================================
@@ -331,11 +342,14 @@ always gives the same case. The items drawn are listed below.
    CRC errors        one or two halves in 35 % of cases
    missing symbols   one or two, skipped, with a bad header type or 12 us late, in 35 %
    link drop         one link's clock stopped for one or two slots from the idle end of a
-                     slot, in 20 % of the cases that leave room for it
+                     slot, in 40 % of the cases that leave room for it
    host actions      at most one per slot: TA_CONFIRM (effect 1 to 8 slots on), TA_CANCEL or
                      USER_RELEASE
    table commit      new tables for other users written and committed, in 25 % of the
                      cases with five traffic slots or more
+   loop settings     enable bit clear for one user in ten, DETECT_THRESHOLD from 1,024 to
+                     12,288 and TA_STEP_THRESHOLD from 256 to 6,144 before the traffic in 3
+                     cases of 10
    ================  ==========================================================================
 
 The generator keeps the rules below, because the case builder could not

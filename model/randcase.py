@@ -201,7 +201,7 @@ class Drawn:
         """A clock stop from the idle end of one slot to that of a later one."""
         rng = self.rng
         room_ns = self.slot_ns - GUARD_NS - self.busy_until_ns
-        if self.traffic_slots < 6 or room_ns < 20000.0 or not self.chance(0.2):
+        if self.traffic_slots < 6 or room_ns < 20000.0 or not self.chance(0.4):
             return []
         first = self.first_slot + int(rng.integers(1, self.traffic_slots - 4))
         slots = int(rng.integers(1, 3))
@@ -260,8 +260,11 @@ class Drawn:
             if slot in busy_slots or not self.chance(0.5) or not users:
                 continue
             user_case = self.pick(users)
-            kind = self.pick(["confirm", "confirm", "confirm", "cancel", "release"])
-            times = self.release_times(user_case) if kind == "release" else self.quiet_times(user_case)
+            kind = self.pick(["confirm", "confirm", "cancel", "release", "release"])
+            times = self.release_times(user_case) if kind == "release" else []
+            if not times:
+                kind = "confirm" if kind == "release" else kind
+                times = self.quiet_times(user_case)
             if not times:
                 continue
             at_us = self.pick(times)
@@ -296,7 +299,19 @@ class Drawn:
         self.raw["user"] = users
         busy = self.rewrite(inactive)
         self.actions(users, busy)
+        self.loop_settings(users)
         return self.raw
+
+    def loop_settings(self, users):
+        """Disabled loops and threshold registers, drawn last so the rest of
+        a seed's case does not change with them."""
+        rng = self.rng
+        for user_case in users:
+            if self.chance(0.1):
+                user_case["enable"] = False
+        if self.chance(0.3):
+            self.raw["thresholds"] = {"detect": int(rng.integers(1024, 12289)),
+                                      "step": int(rng.integers(256, 6145))}
 
 
 # ---- TOML out -----------------------------------------------------------------------

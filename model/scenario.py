@@ -14,7 +14,7 @@ import numpy as np
 from model import hostproto as hp
 from model import linkgen
 from model import ta_loop
-from model.estimator import estimate
+from model.estimator import DETECT_LOG2, estimate
 from model.report import REASON_FINAL, make_report, pack
 from model.window_map import KIND_NULL, KIND_SYMBOL, OrderItem, WindowMap, shift_rule
 from model.fft1024 import fft1024
@@ -141,6 +141,7 @@ class Case:
     straddle: bool = False
     check_load: bool = False
     check_drops: bool = False
+    thresholds: dict = field(default_factory=dict)     # detect, step: register values before the traffic
 
 
 def load_layout(load, seed):
@@ -301,6 +302,8 @@ class Scenario:
         self.missing = {(slot, index): fault for slot, index, fault in case.missing}
         self.map = self.maps[1]
         self.user_by_number = self.user_cases[1]
+        self.detect_threshold = case.thresholds.get("detect", DETECT_LOG2)
+        self.step_threshold = case.thresholds.get("step", ta_loop.TA_THRESHOLD)
 
     # ---- host program ------------------------------------------------------------------
     def request(self, entries, expect=None, destination=None):
@@ -348,6 +351,9 @@ class Scenario:
             (hp.REG_REPORT_FLUSH_US, case.flush_us),
             (REG_SLOT_LOAD, (1 << 16) | ((case.first_slot - 2) & 0xFFFF)),
         ])
+        if case.thresholds:
+            self.writes([(hp.REG_DETECT_THRESHOLD, self.detect_threshold),
+                         (hp.REG_TA_STEP_THRESHOLD, self.step_threshold)])
 
         # tables into the idle bank
         self.write_descriptors()
@@ -694,6 +700,14 @@ class Scenario:
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             self.request([hp.Entry(hp.OP_WRITE, action["address"], action.get("data", 0))],
                          expect={0: (action.get("data", 0), 0xFFFFFFFF, status)})
+        elif kind == "threshold":
+            # new thresholds apply to every report decided after the write
+            if "detect" in action:
+                self.detect_threshold = action["detect"]
+            if "step" in action:
+                self.step_threshold = action["step"]
+            self.writes([(hp.REG_DETECT_THRESHOLD, self.detect_threshold),
+                         (hp.REG_TA_STEP_THRESHOLD, self.step_threshold)])
         else:
             raise ValueError(f"unknown action {kind}")
 
@@ -709,10 +723,10 @@ class Scenario:
             target = user_case.target if user_case else 0
             enabled = user_case.enable if user_case else False
             result = estimate(emit.values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
-                              n_min=meta.n_min)
+                              n_min=meta.n_min, detect_threshold=self.detect_threshold)
             self.loop_states[emit.user], output = ta_loop.on_report(
                 self.loop_states[emit.user], result.delay, result.sinr, result.detected, target, meta.slot,
-                restarted=meta.restarted, enabled=enabled)
+                restarted=meta.restarted, enabled=enabled, step_threshold=self.step_threshold)
             report = make_report(meta, result, output)
             last_ns = self.last_end_ns.get(emit.user, event_ns) if meta.reason == REASON_FINAL else event_ns
             self.reports.append({
@@ -747,7 +761,8 @@ class Scenario:
         self.counter_read_ns = when_ns
 
     def read_load_counters(self):
-        """Read the drop and overflow counters that a clean load case leaves at zero.
+        """Read the link overflow counters and the proc counters after a
+        load without faults.
 
         Both links are admitted once and each drops the warm-up header as
         unscheduled, so those counters read two.
@@ -764,10 +779,11 @@ class Scenario:
         while any(when_ns - 3000.0 < decided < when_ns + 15000.0 for decided in decisions):
             when_ns += 1000.0
         self.host_lines.append(f"at {when_ns:.0f}")
+        proc = dict(PROC_COUNTERS_AFTER_LOAD)
+        proc[0x0012] = sum(1 for decided in decisions if decided < when_ns)
         counts = [(base + offset, 0) for base in (hp.REG_LINK_L, hp.REG_LINK_R)
                   for offset in (LINK_OVERFLOW_DROPS, LINK_ABORTED_SYMBOLS)]
-        counts += [(address, PROC_COUNTERS_AFTER_LOAD.get(address, 0)) for address in range(0x0011, 0x0020)]
-        counts[4 + 0x0012 - 0x0011] = (0x0012, sum(1 for decided in decisions if decided < when_ns))
+        counts += [(address, proc.get(address, 0)) for address in range(0x0011, 0x0020)]
         entries = [hp.Entry(hp.OP_READ, address) for address, _ in counts]
         expect = {position: (value, 0xFFFFFFFF, hp.STATUS_OK) for position, (_, value) in enumerate(counts)}
         self.request(entries, expect=expect)
