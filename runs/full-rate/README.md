@@ -34,6 +34,10 @@ python3 tb/top/run_cases.py --select all --sim build/tb/top/obj/Vtb_top --work b
 on a testbench built by `make tb-top TB_JOBS=4`. `make tb-full` runs the same
 cases together with the other full-length ones.
 
+The four full-load cases were run again at 6384008, on main as merged at
+6bdc4f8 with the address decode fix of 7c98ab0, with `--jobs 4`. Every
+figure below came out the same, and `full_rate_16` took 474 s.
+
 ## 2 Results
 
 The testbench counts every symbol item that `symbol_align` hands to
