@@ -234,13 +234,15 @@ module window_map (
     reg  [15:0] item_latency;
     reg         item_holdover;
 
-    // Looked up once per item, in the pop cycle's next cycle
-    reg  [63:0] item_counts;
-    reg         item_counts_ok;
+    // Counters of the slot that the sequencer works on, which is the
+    // item's slot or, while a slot-end item is sized ahead, that item's slot
+    reg  [15:0] count_slot;
+    reg  [63:0] counts;
+    reg         counts_ok;
 
     always @(posedge clk) begin
-        item_counts    <= count_history[item_slot[1:0]];
-        item_counts_ok <= (slot_history[item_slot[1:0]] == item_slot);
+        counts    <= count_history[count_slot[1:0]];
+        counts_ok <= (slot_history[count_slot[1:0]] == count_slot);
     end
 
     // =========================================================================
@@ -325,35 +327,38 @@ module window_map (
     end
 
     // Two bursts can be on their way, so two timers run from release_start.
+    // Each guard is high while its timer reads GUARD_FROM to GUARD_TO - 1.
     reg  [11:0] since_release [0:1];
     reg  [1:0]  timer_on;
+    reg  [1:0]  guard;
     reg         timer_next;
+    integer     i;
 
     always @(posedge clk) begin
         if (rst) begin
             timer_on   <= 2'b00;
+            guard      <= 2'b00;
             timer_next <= 1'b0;
         end else begin
-            if (timer_on[0]) begin
-                since_release[0] <= since_release[0] + 12'd1;
-                if (since_release[0] == GUARD_TO - 12'd1)
-                    timer_on[0] <= 1'b0;
-            end
-            if (timer_on[1]) begin
-                since_release[1] <= since_release[1] + 12'd1;
-                if (since_release[1] == GUARD_TO - 12'd1)
-                    timer_on[1] <= 1'b0;
+            for (i = 0; i < 2; i = i + 1) begin
+                if (timer_on[i]) begin
+                    since_release[i] <= since_release[i] + 12'd1;
+                    if (since_release[i] == GUARD_FROM - 12'd1)
+                        guard[i] <= 1'b1;
+                    if (since_release[i] == GUARD_TO - 12'd1) begin
+                        timer_on[i] <= 1'b0;
+                        guard[i]    <= 1'b0;
+                    end
+                end
             end
             if (release_start) begin
                 since_release[timer_next] <= 12'd0;
                 timer_on[timer_next]      <= 1'b1;
+                guard[timer_next]         <= 1'b0;
                 timer_next                <= ~timer_next;
             end
         end
     end
-
-    wire guard_0 = timer_on[0] && since_release[0] >= GUARD_FROM;
-    wire guard_1 = timer_on[1] && since_release[1] >= GUARD_FROM;
 
     // =========================================================================
     // Burst datapath
@@ -452,8 +457,8 @@ module window_map (
     reg         sat_clearing;
     reg         emit_active;
     reg  [5:0]  emit_block;
+    reg         emit_close;
     wire [MW+4:0] row_head;
-    wire        emit_close  = emit_active && emit_block == 6'd63;
     wire        burst_close = shift_valid && shift_block == 6'd63 && shift_last;
     wire        burst_fresh = shift_restart && shift_block == 6'd0;
     wire        sat_old     = sat_mem[sat_addr];
@@ -491,7 +496,10 @@ module window_map (
     reg          row_push;
     reg  [MW+4:0] row_data;
     wire         row_pop   = emit_close;
-    wire         row_space = (row_level != 5'd16);
+
+    // Room for a row, registered. It misses a push decided in the cycle
+    // before, so the sequencer never decides two pushes in adjacent cycles.
+    reg          row_space;
 
     assign row_head = row_mem[row_rd];
 
@@ -505,12 +513,14 @@ module window_map (
             row_wr    <= 4'd0;
             row_rd    <= 4'd0;
             row_level <= 5'd0;
+            row_space <= 1'b0;
         end else begin
             if (row_push)
                 row_wr <= row_wr + 4'd1;
             if (row_pop)
                 row_rd <= row_rd + 4'd1;
             row_level <= row_level + {4'd0, row_push} - {4'd0, row_pop};
+            row_space <= (row_level < 5'd15) || (row_level == 5'd15 && !row_push);
         end
     end
 
@@ -518,18 +528,21 @@ module window_map (
     // behind a released symbol therefore wait for its burst. The last burst
     // stage does not block, because a row's first update leaves two cycles
     // after its start.
-    wire emit_blocked = guard_0 || guard_1 || sum_valid || burst_any || lookup_any;
+    wire emit_blocked = |guard || sum_valid || burst_any || lookup_any;
     wire emit_more    = (row_level > {4'd0, row_pop}) && !emit_blocked;
 
     always @(posedge clk) begin
         if (rst) begin
             emit_active <= 1'b0;
             emit_block  <= 6'd0;
+            emit_close  <= 1'b0;
         end else if (!emit_active || emit_close) begin
             emit_active <= emit_more;
             emit_block  <= 6'd0;
+            emit_close  <= 1'b0;
         end else begin
             emit_block  <= emit_block + 6'd1;
+            emit_close  <= (emit_block == 6'd62);
         end
     end
 
@@ -606,6 +619,8 @@ module window_map (
     wire [3:0]    step_window = bitrev4(step[3:0]);
     wire [4:0]    step_slot   = {prep_table, step_window};
     reg  [8:0]    step_user;
+    reg  [3:0]    step_shift;
+    reg  [5:0]    step_target;
     reg  [SW-1:0] post_state;
     reg  [SW-1:0] post_state_q;
     reg           post_restart;
@@ -614,8 +629,13 @@ module window_map (
     reg           post_opened;
     reg           post_was_open;
 
-    always @(posedge clk)
-        step_user <= win_user[step_slot];
+    // The window's fields are taken from registers, one cycle after the
+    // step has settled, to keep the 32-way table read short.
+    always @(posedge clk) begin
+        step_user   <= win_user[step_slot];
+        step_shift  <= win_shift[step_slot];
+        step_target <= win_target[step_slot];
+    end
 
     always @(*) begin
         post_state = state_q;
@@ -669,30 +689,30 @@ module window_map (
     localparam [4:0] M_PRE        = 5'd1;
     localparam [4:0] M_POST_HOLD  = 5'd2;
     localparam [4:0] M_POST_ADDR  = 5'd3;
-    localparam [4:0] M_POST_READ  = 5'd4;
-    localparam [4:0] M_POST_WRITE = 5'd5;
-    localparam [4:0] M_CHECK_ADDR = 5'd7;
-    localparam [4:0] M_CHECK_READ = 5'd8;
-    localparam [4:0] M_CHECK_TEST = 5'd9;
-    localparam [4:0] M_CHECK_END  = 5'd10;
-    localparam [4:0] M_RELEASES   = 5'd11;
-    localparam [4:0] M_FLUSH_READ = 5'd12;
-    localparam [4:0] M_FLUSH_TEST = 5'd13;
-    localparam [4:0] M_SCAN_ADDR  = 5'd14;
-    localparam [4:0] M_SCAN_READ  = 5'd15;
-    localparam [4:0] M_SCAN_WAIT  = 5'd16;
-    localparam [4:0] M_SCAN_CLOSE = 5'd17;
-    localparam [4:0] M_DONE       = 5'd19;
-    localparam [4:0] M_CLEAR      = 5'd20;
-    localparam [4:0] M_POST_WAIT  = 5'd21;
-    localparam [4:0] M_CHECK_WAIT = 5'd22;
-    localparam [4:0] M_FLUSH_WAIT = 5'd23;
-    localparam [4:0] M_POST_CALC  = 5'd24;
-    localparam [4:0] M_COUNT      = 5'd25;
-    localparam [4:0] M_COUNT_END  = 5'd26;
-    localparam [4:0] M_COUNT_ASK  = 5'd27;
-    localparam [4:0] M_POST_SEL   = 5'd28;
-    localparam [4:0] M_CHECK_SEL  = 5'd29;
+    localparam [4:0] M_POST_SEL   = 5'd4;
+    localparam [4:0] M_POST_READ  = 5'd5;
+    localparam [4:0] M_POST_WAIT  = 5'd6;
+    localparam [4:0] M_POST_CALC  = 5'd7;
+    localparam [4:0] M_POST_WRITE = 5'd8;
+    localparam [4:0] M_CHECK_ADDR = 5'd9;
+    localparam [4:0] M_CHECK_SEL  = 5'd10;
+    localparam [4:0] M_CHECK_READ = 5'd11;
+    localparam [4:0] M_CHECK_WAIT = 5'd12;
+    localparam [4:0] M_CHECK_TEST = 5'd13;
+    localparam [4:0] M_CHECK_END  = 5'd14;
+    localparam [4:0] M_RELEASES   = 5'd15;
+    localparam [4:0] M_SCAN_START = 5'd16;
+    localparam [4:0] M_SCAN       = 5'd17;
+    localparam [4:0] M_COUNT_END  = 5'd18;
+    localparam [4:0] M_COUNT_ASK  = 5'd19;
+    localparam [4:0] M_FLUSH_READ = 5'd20;
+    localparam [4:0] M_FLUSH_WAIT = 5'd21;
+    localparam [4:0] M_FLUSH_SET  = 5'd22;
+    localparam [4:0] M_CLOSE      = 5'd23;
+    localparam [4:0] M_CLOSE_PUSH = 5'd24;
+    localparam [4:0] M_CLOSE_NEXT = 5'd25;
+    localparam [4:0] M_DONE       = 5'd26;
+    localparam [4:0] M_CLEAR      = 5'd27;
 
     reg  [4:0]  mode;
     reg  [4:0]  pre_issue;
@@ -715,6 +735,19 @@ module window_map (
     reg  [5:0]  pre_target;
     reg         pre_pending;
     reg         pre_reached;
+    reg  [9:0]  item_rows;
+    reg  [5:0]  item_windows;
+    reg         item_sized;
+    reg           held_valid;
+    reg  [MW+3:0] held_row;
+
+    // One walk over all users serves both the sizing of a slot-end item
+    // ahead of it (counting) and its own flush (closing). Reads stream one
+    // user per cycle and are decided four cycles later. A close stops the
+    // stream, reads the user's state again, and the walk goes on from the
+    // next user.
+    reg         scan_close;
+    reg         scan_bank;
     reg  [8:0]  scan_user;
     reg         scan_issued;
     reg  [4:0]  scan_valid;
@@ -725,47 +758,37 @@ module window_map (
     reg  [3:0]  scan_period;
     reg  [3:0]  scan_phase;
     reg  [3:0]  scan_final;
-    reg  [3:0]  scan_shift;
-    reg  [3:0]  scan_shift2;
-    reg  [5:0]  scan_target;
-    reg  [5:0]  scan_target2;
+
+    // Row being closed
     reg  [8:0]  flush_user;
     reg  [15:0] flush_slot;
+    reg  [2:0]  flush_reason;
     reg  [3:0]  flush_shift;
     reg  [5:0]  flush_target;
-    reg  [9:0]  item_rows;
-    reg  [5:0]  item_windows;
-    reg         item_sized;
-    reg           held_valid;
-    reg  [MW+3:0] held_row;
+    reg         flush_release;
+    wire [MW-1:0] close_row = pack_meta(flush_user, flush_reason, flush_shift, flush_target,
+                                        flush_slot, state_q);
 
-    // Sizing of a slot-end item ahead of its scan
+    // Sizing of a slot-end item ahead of its flush
     reg         peek_done;
     reg         peek_reserved;
-    reg         peek_bank;
-    reg  [15:0] peek_slot;
     reg  [9:0]  peek_count;
     reg  [5:0]  peek_windows;
     reg  [5:0]  peek_ask;
-    reg  [63:0] peek_counts;
-    reg         peek_counts_ok;
-    reg         in_table, last_in_table;
     integer     w;
 
-    always @(posedge clk) begin
-        peek_counts    <= count_history[peek_slot[1:0]];
-        peek_counts_ok <= (slot_history[peek_slot[1:0]] == peek_slot);
-    end
+    // The walked user's windows in the symbol whose sums are still to come,
+    // matched a stage ahead of the state read. The table of a slot-end item
+    // is empty, so closing walks see no windows.
+    reg  [15:0] table_match;
+    reg  [15:0] table_match_last;
 
-    // The scanned user's windows in the symbol whose sums are still to come
-    always @(*) begin
-        in_table      = 1'b0;
-        last_in_table = 1'b0;
+    always @(posedge clk) begin
         for (w = 0; w < 16; w = w + 1) begin
-            if (win_valid[{prep_table, w[3:0]}] && win_user[{prep_table, w[3:0]}] == scan_who[3]) begin
-                in_table      = 1'b1;
-                last_in_table = last_in_table | win_last[{prep_table, w[3:0]}];
-            end
+            table_match[w] <= 1'b0;
+            if (win_valid[{prep_table, w[3:0]}] && win_user[{prep_table, w[3:0]}] == scan_who[2])
+                table_match[w] <= 1'b1;
+            table_match_last[w] <= win_last[{prep_table, w[3:0]}];
         end
     end
 
@@ -790,7 +813,7 @@ module window_map (
     wire [4:0]  entry_offset  = {1'b0, pre_count} - {1'b0, pre_phase};
     wire [3:0]  entry_pos     = entry_offset[4] ? entry_offset[3:0] + pre_period + 4'd1
                                                 : entry_offset[3:0];
-    wire        entry_last    = entry[11] && item_counts_ok && entry_pos == pre_final;
+    wire        entry_last    = entry[11] && counts_ok && entry_pos == pre_final;
     wire        entry_restart = item_kind == KIND_SYMBOL && entry[10] && pre_pending && pre_reached;
     wire [4:0]  pre_slot      = {prep_table, pre_window[7]};
 
@@ -820,11 +843,10 @@ module window_map (
             item_rows       <= 10'd0;
             item_windows    <= 6'd0;
             item_sized      <= 1'b0;
+            count_slot      <= 16'd0;
             flush_sized     <= 1'b0;
             peek_done       <= 1'b0;
             peek_reserved   <= 1'b0;
-            peek_bank       <= 1'b0;
-            peek_slot       <= 16'd0;
             peek_count      <= 10'd0;
             peek_windows    <= 6'd0;
             peek_ask        <= 6'd0;
@@ -850,13 +872,17 @@ module window_map (
             table_ready     <= 2'b00;
             prep_table      <= 1'b0;
             post_links      <= 2'b00;
+            scan_close      <= 1'b0;
+            scan_bank       <= 1'b0;
             scan_user       <= 9'd0;
             scan_issued     <= 1'b0;
             scan_valid      <= 5'b00000;
             flush_user      <= 9'd0;
             flush_slot      <= 16'd0;
+            flush_reason    <= REASON_FINAL;
             flush_shift     <= 4'd0;
             flush_target    <= 6'd0;
+            flush_release   <= 1'b0;
             open_count      <= 10'd0;
             release_head    <= 2'd0;
             count_inc       <= 2'b00;
@@ -885,6 +911,7 @@ module window_map (
                         order_ready     <= 1'b1;
                         item_kind       <= order_data[72:71];
                         item_slot       <= order_data[70:55];
+                        count_slot      <= order_data[70:55];
                         item_index      <= order_data[54:49];
                         item_bank_q     <= order_data[48];
                         item_n          <= order_data[47:37];
@@ -928,7 +955,7 @@ module window_map (
                     pre_entry[5]  <= pre_entry[4];
                     pre_entry[6]  <= pre_entry[5];
                     pre_entry[7]  <= pre_entry[6];
-                    pre_count     <= item_counts[4*settings_q[7:4] +: 4];
+                    pre_count     <= counts[4*settings_q[7:4] +: 4];
                     pre_period    <= settings_q[7:4];
                     pre_phase     <= settings_q[11:8];
                     pre_final     <= settings_q[15:12];
@@ -983,50 +1010,21 @@ module window_map (
                         mode       <= M_POST_ADDR;
                     end else if (order_valid && !order_ready && order_data[72:71] == KIND_SLOT_END
                                  && !peek_done) begin
-                        peek_slot     <= order_data[70:55];
-                        peek_bank     <= order_data[48];
+                        count_slot    <= order_data[70:55];
                         peek_reserved <= order_data[33];
                         peek_count    <= 10'd0;
-                        scan_user     <= 9'd0;
-                        scan_issued   <= 1'b0;
-                        scan_valid    <= 5'b00000;
-                        mode          <= M_COUNT;
-                    end
-                end
-
-                M_COUNT: begin
-                    scan_valid  <= {scan_valid[3:0], 1'b0};
-                    scan_who[1] <= scan_user;
-                    scan_who[2] <= scan_who[1];
-                    scan_who[3] <= scan_who[2];
-                    scan_who[4] <= scan_who[3];
-                    scan_who[5] <= scan_who[4];
-                    scan_open   <= !last_in_table && (in_table || old_open) && peek_counts_ok;
-                    scan_count  <= peek_counts[4*settings_q[7:4] +: 4];
-                    scan_period <= settings_q[7:4];
-                    scan_phase  <= settings_q[11:8];
-                    scan_final  <= settings_q[15:12];
-                    scan_hit    <= scan_open && scan_pos == scan_final;
-                    if (!scan_issued) begin
-                        state_addr    <= scan_user;
-                        settings_addr <= {peek_bank, scan_user};
-                        scan_valid[0] <= 1'b1;
-                        scan_issued   <= (scan_user == 9'd511);
-                        scan_user     <= scan_user + 9'd1;
-                    end
-                    if (scan_valid[4]) begin
-                        peek_count <= peek_count + {9'd0, scan_hit};
-                        if (scan_who[5] == 9'd511)
-                            mode <= M_COUNT_END;
+                        scan_bank     <= order_data[48];
+                        scan_close    <= 1'b0;
+                        mode          <= M_SCAN_START;
                     end
                 end
 
                 M_COUNT_END: begin
-                    peek_windows <= (peek_needed > {5'd0, peek_reserved}) ? peek_needed
-                                                                              : {5'd0, peek_reserved};
-                    peek_ask     <= (peek_needed > {5'd0, peek_reserved})
-                                    ? peek_needed - {5'd0, peek_reserved} : 6'd0;
-                    mode         <= M_COUNT_ASK;
+                    peek_windows  <= (peek_needed > {5'd0, peek_reserved}) ? peek_needed
+                                                                               : {5'd0, peek_reserved};
+                    peek_ask      <= (peek_needed > {5'd0, peek_reserved})
+                                     ? peek_needed - {5'd0, peek_reserved} : 6'd0;
+                    mode          <= M_COUNT_ASK;
                 end
 
                 M_COUNT_ASK: begin
@@ -1051,8 +1049,6 @@ module window_map (
                     end
                 end
 
-                // The window's user is taken from a register, one cycle after
-                // the step has settled, to keep the 32-way table read short.
                 M_POST_SEL: begin
                     state_addr <= step_user;
                     mode       <= M_POST_READ;
@@ -1082,8 +1078,7 @@ module window_map (
                     if (post_last) begin
                         close_we     <= 1'b1;
                         close_window <= step_window;
-                        close_data   <= pack_meta(win_user[step_slot], REASON_FINAL,
-                                                  win_shift[step_slot], win_target[step_slot],
+                        close_data   <= pack_meta(step_user, REASON_FINAL, step_shift, step_target,
                                                   item_slot, post_state_q);
                     end
                     open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
@@ -1105,8 +1100,13 @@ module window_map (
                 end
 
                 M_CHECK_SEL: begin
-                    state_addr <= step_user;
-                    mode       <= M_CHECK_READ;
+                    state_addr   <= step_user;
+                    flush_user   <= step_user;
+                    flush_shift  <= step_shift;
+                    flush_target <= step_target;
+                    flush_reason <= REASON_NULL;
+                    flush_slot   <= item_slot;
+                    mode         <= M_CHECK_READ;
                 end
 
                 M_CHECK_READ: begin
@@ -1122,21 +1122,18 @@ module window_map (
                         step <= step + 5'd1;
                         mode <= M_CHECK_ADDR;
                     end else if (!held_valid || row_space) begin
-                        row_push    <= held_valid;
-                        row_data    <= {1'b0, held_row};
-                        null_extra  <= held_valid && row_beyond;
+                        row_push     <= held_valid;
+                        row_data     <= {1'b0, held_row};
+                        null_extra   <= held_valid && row_beyond;
                         item_windows <= item_windows + {5'd0, held_valid && row_beyond};
-                        item_rows   <= item_rows + {9'd0, held_valid};
-                        held_valid  <= 1'b1;
-                        held_row    <= {step_window,
-                                        pack_meta(win_user[step_slot], REASON_NULL,
-                                                  win_shift[step_slot], win_target[step_slot],
-                                                  item_slot, state_q)};
-                        state_we    <= 1'b1;
-                        state_wdata <= {SW{1'b0}};
-                        open_count  <= open_count - 10'd1;
-                        step        <= step + 5'd1;
-                        mode        <= M_CHECK_ADDR;
+                        item_rows    <= item_rows + {9'd0, held_valid};
+                        held_valid   <= 1'b1;
+                        held_row     <= {step_window, close_row};
+                        state_we     <= 1'b1;
+                        state_wdata  <= {SW{1'b0}};
+                        open_count   <= open_count - 10'd1;
+                        step         <= step + 5'd1;
+                        mode         <= M_CHECK_ADDR;
                     end
                 end
 
@@ -1144,21 +1141,23 @@ module window_map (
                     if (!held_valid) begin
                         mode <= M_DONE;
                     end else if (row_space) begin
-                        row_push   <= 1'b1;
-                        row_data   <= {1'b1, held_row};
-                        null_extra <= row_beyond;
+                        row_push     <= 1'b1;
+                        row_data     <= {1'b1, held_row};
+                        null_extra   <= row_beyond;
                         item_windows <= item_windows + {5'd0, row_beyond};
-                        item_rows  <= item_rows + 10'd1;
-                        held_valid <= 1'b0;
-                        mode       <= M_DONE;
+                        item_rows    <= item_rows + 10'd1;
+                        held_valid   <= 1'b0;
+                        mode         <= M_DONE;
                     end
                 end
 
-                // ---- slot end: releases, then users whose final slot passed
+                // ---- slot end: sized releases, then the closing walk
                 M_RELEASES: begin
                     if (release_count != 3'd0) begin
                         flush_user    <= release_user[release_head];
                         flush_slot    <= release_slot[release_head];
+                        flush_reason  <= REASON_RELEASE;
+                        flush_release <= 1'b1;
                         state_addr    <= release_user[release_head];
                         settings_addr <= {item_bank_q, release_user[release_head]};
                         release_head  <= release_head + 2'd1;
@@ -1166,10 +1165,55 @@ module window_map (
                         command_clear_user <= release_user[release_head];
                         mode          <= M_FLUSH_READ;
                     end else begin
-                        scan_user   <= 9'd0;
-                        scan_issued <= 1'b0;
-                        scan_valid  <= 5'b00000;
-                        mode        <= (open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
+                        scan_close <= 1'b1;
+                        scan_bank  <= item_bank_q;
+                        mode       <= M_SCAN_START;
+                    end
+                end
+
+                M_SCAN_START: begin
+                    scan_user   <= 9'd0;
+                    scan_issued <= 1'b0;
+                    scan_valid  <= 5'b00000;
+                    mode        <= (scan_close && open_count == 10'd0) ? M_DONE : M_SCAN;
+                end
+
+                M_SCAN: begin
+                    scan_valid  <= {scan_valid[3:0], 1'b0};
+                    scan_who[1] <= scan_user;
+                    scan_who[2] <= scan_who[1];
+                    scan_who[3] <= scan_who[2];
+                    scan_who[4] <= scan_who[3];
+                    scan_who[5] <= scan_who[4];
+                    scan_open   <= !(|(table_match & table_match_last))
+                                   && ((|table_match) || old_open);
+                    scan_count  <= counts[4*settings_q[7:4] +: 4];
+                    scan_period <= settings_q[7:4];
+                    scan_phase  <= settings_q[11:8];
+                    scan_final  <= settings_q[15:12];
+                    scan_hit    <= scan_open && counts_ok && scan_pos == scan_final;
+                    if (!scan_issued) begin
+                        state_addr    <= scan_user;
+                        settings_addr <= {scan_bank, scan_user};
+                        scan_valid[0] <= 1'b1;
+                        scan_issued   <= (scan_user == 9'd511);
+                        scan_user     <= scan_user + 9'd1;
+                    end
+                    if (scan_valid[4]) begin
+                        if (scan_hit && scan_close) begin
+                            flush_user    <= scan_who[5];
+                            flush_slot    <= item_slot;
+                            flush_reason  <= REASON_SLOT_END;
+                            flush_release <= 1'b0;
+                            state_addr    <= scan_who[5];
+                            settings_addr <= {scan_bank, scan_who[5]};
+                            scan_valid    <= 5'b00000;
+                            mode          <= M_FLUSH_READ;
+                        end else begin
+                            peek_count <= peek_count + {9'd0, scan_hit};
+                            if (scan_who[5] == 9'd511)
+                                mode <= scan_close ? M_DONE : M_COUNT_END;
+                        end
                     end
                 end
 
@@ -1178,95 +1222,45 @@ module window_map (
                 end
 
                 M_FLUSH_WAIT: begin
-                    mode <= M_FLUSH_TEST;
+                    mode <= M_FLUSH_SET;
                 end
 
-                M_FLUSH_TEST: begin
+                M_FLUSH_SET: begin
+                    flush_shift  <= settings_q[3:0];
+                    flush_target <= settings_q[22:17];
+                    mode         <= M_CLOSE;
+                end
+
+                M_CLOSE: begin
                     if (!old_open) begin
-                        mode <= M_RELEASES;
+                        mode <= M_CLOSE_NEXT;
                     end else if (row_space) begin
-                        row_push    <= 1'b1;
-                        row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_RELEASE,
-                                                              settings_q[3:0], settings_q[22:17],
-                                                              flush_slot, state_q)};
-                        null_extra  <= row_beyond;
-                        item_windows <= item_windows + {5'd0, row_beyond};
-                        item_rows   <= item_rows + 10'd1;
+                        held_row    <= {4'd0, close_row};
                         state_we    <= 1'b1;
                         state_wdata <= {SW{1'b0}};
                         open_count  <= open_count - 10'd1;
-                        mode        <= M_RELEASES;
+                        mode        <= M_CLOSE_PUSH;
                     end
                 end
 
-                // Reads stream one user per cycle and are checked three
-                // cycles later. A close stops the stream, reads the user's
-                // state again, and the scan goes on from the next user.
-                M_SCAN_ADDR: begin
-                    scan_valid  <= {scan_valid[3:0], 1'b0};
-                    scan_who[1] <= scan_user;
-                    scan_who[2] <= scan_who[1];
-                    scan_who[3] <= scan_who[2];
-                    scan_who[4] <= scan_who[3];
-                    scan_who[5] <= scan_who[4];
-                    scan_open   <= old_open && item_counts_ok;
-                    scan_count  <= item_counts[4*settings_q[7:4] +: 4];
-                    scan_period <= settings_q[7:4];
-                    scan_phase  <= settings_q[11:8];
-                    scan_final  <= settings_q[15:12];
-                    scan_shift  <= settings_q[3:0];
-                    scan_target <= settings_q[22:17];
-                    scan_hit    <= scan_open && scan_pos == scan_final;
-                    scan_shift2 <= scan_shift;
-                    scan_target2 <= scan_target;
-                    if (!scan_issued) begin
-                        state_addr    <= scan_user;
-                        settings_addr <= {item_bank_q, scan_user};
-                        scan_valid[0] <= 1'b1;
-                        scan_issued   <= (scan_user == 9'd511);
-                        scan_user     <= scan_user + 9'd1;
-                    end
-                    if (scan_valid[4]) begin
-                        if (scan_hit) begin
-                            flush_user  <= scan_who[5];
-                            flush_shift <= scan_shift2;
-                            flush_target <= scan_target2;
-                            state_addr  <= scan_who[5];
-                            scan_valid  <= 5'b00000;
-                            mode        <= M_SCAN_READ;
-                        end else if (scan_who[5] == 9'd511) begin
-                            mode <= M_DONE;
-                        end
-                    end
+                M_CLOSE_PUSH: begin
+                    row_push     <= 1'b1;
+                    row_data     <= {1'b1, held_row};
+                    null_extra   <= row_beyond;
+                    item_windows <= item_windows + {5'd0, row_beyond};
+                    item_rows    <= item_rows + 10'd1;
+                    mode         <= M_CLOSE_NEXT;
                 end
 
-                M_SCAN_READ: begin
-                    mode <= M_SCAN_WAIT;
-                end
-
-                M_SCAN_WAIT: begin
-                    mode <= M_SCAN_CLOSE;
-                end
-
-                M_SCAN_CLOSE: begin
-                    if (row_space) begin
-                        row_push    <= 1'b1;
-                        row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_SLOT_END,
-                                                              flush_shift, flush_target, item_slot,
-                                                              state_q)};
-                        null_extra  <= row_beyond;
-                        item_windows <= item_windows + {5'd0, row_beyond};
-                        item_rows   <= item_rows + 10'd1;
-                        state_we    <= 1'b1;
-                        state_wdata <= {SW{1'b0}};
-                        open_count  <= open_count - 10'd1;
-                        if (flush_user == 9'd511) begin
-                            mode <= M_DONE;
-                        end else begin
-                            scan_user   <= flush_user + 9'd1;
-                            scan_issued <= 1'b0;
-                            mode        <= M_SCAN_ADDR;
-                        end
+                M_CLOSE_NEXT: begin
+                    if (flush_release) begin
+                        mode <= M_RELEASES;
+                    end else if (flush_user == 9'd511) begin
+                        mode <= M_DONE;
+                    end else begin
+                        scan_user   <= flush_user + 9'd1;
+                        scan_issued <= 1'b0;
+                        mode        <= M_SCAN;
                     end
                 end
 
