@@ -400,8 +400,8 @@ plan and is settled in the design as shown.
 
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
-The findings are listed below. W1 to W4 are not yet fixed and stand among the
-known issues.
+The findings are listed below. Those whose fix is open stand among the known
+issues.
 
 .. list-table:: Findings on the later changes
    :header-rows: 1
@@ -436,9 +436,11 @@ known issues.
        sized is closed after the next burst, so the release report holds
        that burst's power and the next period's report lacks it.
      - medium
-     - Open. The proposed fix keeps a late release queued until the next
-       slot-end item.
-     - open: top-level case with USER_RELEASE after the slot-end sizing
+     - A slot-end item flushes only the releases that were queued when it
+       was sized. A later release waits for the next slot-end item, and its
+       report includes that slot's symbols.
+     - window-map unit test, release after the sizing of a two-window
+       flush, which a copy that flushes every queued release fails
    * - W4
      - A symbol rolled back for overflow reaches proc as a failed record and
        is counted as a CRC failure there, while the link counts an overflow.

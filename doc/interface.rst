@@ -836,6 +836,11 @@ unit that enforces the rule.
    transaction
    TA_CONFIRM and USER_RELEASE for one user    Executed in entry order. A release clears a confirmation    window_map,
                                                made before it.                                             ta_loop
+   USER_RELEASE against the slot-end item of   A release that reaches window_map before the item is sized  window_map
+   its slot                                    is flushed at that item. A later one is flushed at the
+                                               next slot-end item, and its report then includes the
+                                               symbols of the next slot. The report carries the slot of
+                                               the strobe in either case.
    A TA_CONFIRM retried after a TIMEOUT        Exactly one takes effect. If the first write reached the    ta_loop
    answer, same sequence                       loop, the retry finds the proposal no longer pending and
                                                is ignored and counted in 0x001D. Otherwise the retry

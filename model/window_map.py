@@ -275,6 +275,12 @@ class WindowMap:
         self.users[user].effective_slot = effective_slot & 0xFFFF
 
     def release(self, user, slot, bank):
+        """Flush of a host release, slot being the slot of the strobe.
+
+        The caller places it in item order just ahead of the slot-end item
+        that takes the release, which is the first one sized after the
+        strobe.
+        """
         state = self.users[user]
         state.restart_pending = False
         if not state.period.open:

@@ -271,7 +271,9 @@ module window_map (
     // Release requests
     // =========================================================================
 
-    // A release waits for the next slot-end item.
+    // A release waits for the next slot-end item. One that arrives after
+    // that item was sized waits for the slot-end item after it, because the
+    // symbol behind the sized item may already be on its way to the lanes.
     reg  [8:0]  release_user [0:3];
     reg  [15:0] release_slot [0:3];
     reg  [1:0]  release_head, release_tail;
@@ -738,6 +740,7 @@ module window_map (
     reg  [9:0]  item_rows;
     reg  [5:0]  item_windows;
     reg         item_sized;
+    reg  [2:0]  item_releases;
     reg           held_valid;
     reg  [MW+3:0] held_row;
 
@@ -775,6 +778,7 @@ module window_map (
     reg  [9:0]  peek_count;
     reg  [5:0]  peek_windows;
     reg  [5:0]  peek_ask;
+    reg  [2:0]  peek_releases;
     integer     w;
 
     // The walked user's windows in the symbol whose sums are still to come,
@@ -799,7 +803,7 @@ module window_map (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [5:0]  peek_needed = peek_round[9:4];
 
-    assign release_pop = (mode == M_RELEASES) && (release_count != 3'd0);
+    assign release_pop = (mode == M_RELEASES) && (item_releases != 3'd0);
     assign clearing    = (mode == M_CLEAR);
     assign lost_pop    = (mode == M_POST_HOLD) && (lost_count != 2'd0);
 
@@ -843,6 +847,7 @@ module window_map (
             item_rows       <= 10'd0;
             item_windows    <= 6'd0;
             item_sized      <= 1'b0;
+            item_releases   <= 3'd0;
             count_slot      <= 16'd0;
             flush_sized     <= 1'b0;
             peek_done       <= 1'b0;
@@ -850,6 +855,7 @@ module window_map (
             peek_count      <= 10'd0;
             peek_windows    <= 6'd0;
             peek_ask        <= 6'd0;
+            peek_releases   <= 3'd0;
             map_addr        <= 11'd0;
             settings_addr   <= 10'd0;
             command_addr    <= 9'd0;
@@ -924,6 +930,7 @@ module window_map (
                                          : (order_data[72:71] != KIND_SLOT_END) ? 6'd0
                                          : peek_done ? peek_windows : {5'd0, order_data[33]};
                         item_sized      <= peek_done;
+                        item_releases   <= peek_done ? peek_releases : release_count;
                         if (order_data[72:71] == KIND_SLOT_END)
                             peek_done <= 1'b0;
                         table_present[prep_table] <= order_data[34:33];
@@ -1024,6 +1031,7 @@ module window_map (
                                                                                : {5'd0, peek_reserved};
                     peek_ask      <= (peek_needed > {5'd0, peek_reserved})
                                      ? peek_needed - {5'd0, peek_reserved} : 6'd0;
+                    peek_releases <= release_count;
                     mode          <= M_COUNT_ASK;
                 end
 
@@ -1153,7 +1161,7 @@ module window_map (
 
                 // ---- slot end: sized releases, then the closing walk
                 M_RELEASES: begin
-                    if (release_count != 3'd0) begin
+                    if (item_releases != 3'd0) begin
                         flush_user    <= release_user[release_head];
                         flush_slot    <= release_slot[release_head];
                         flush_reason  <= REASON_RELEASE;
@@ -1161,6 +1169,7 @@ module window_map (
                         state_addr    <= release_user[release_head];
                         settings_addr <= {item_bank_q, release_user[release_head]};
                         release_head  <= release_head + 2'd1;
+                        item_releases <= item_releases - 3'd1;
                         command_clear      <= 1'b1;
                         command_clear_user <= release_user[release_head];
                         mode          <= M_FLUSH_READ;

@@ -130,9 +130,17 @@ The state of a closed period is read for its record and cleared when the item
 is taken, and the row goes into a queue of 16 rows for the update stream. A
 null pass is one batch with one row per closing window, in window order and
 on the row of that window. A null item that closes nothing sends no batch. A
-release or slot-end flush is a batch of its own per user, on row 0. Releases
-wait in a queue of four and are flushed first at the next slot-end item, with
-the slot of the strobe in their record. The slot-end scan reads all 512 users.
+release or slot-end flush is a batch of its own per user, on row 0. The
+slot-end walk reads all 512 users.
+
+Releases wait in a queue of four, and a strobe that finds it full is dropped
+and counted. A slot-end item flushes, ahead of its walk, the releases that
+were queued when it was sized, or when it was taken if it was not sized
+ahead. A release that arrives after the sizing waits for the next slot-end
+item, because the symbol behind the sized item may already be released and
+its burst would otherwise land in the release report while its sums went to
+the next period. Such a report therefore includes the symbols of one more
+slot. The record carries the slot of the strobe in either case.
 
 7.5 Null Rows in the Update Stream
 ==================================
@@ -166,10 +174,11 @@ running. The scan counts the users whose period will be open after that symbol
 and whose final position is due, taking the symbol's own windows into
 account. ``window_map`` then asks ``symbol_align`` for one update window per
 16 rows beyond the one set aside (``null_extra``) and reports the item sized
-(``flush_sized``). An item that was not sized ahead is sized by its own scan.
-Rows that exceed the windows set aside, for example from a release strobe
-after the sizing, ask for a window as they are queued and may follow a burst
-already released.
+(``flush_sized``). The flush of a sized item never exceeds its count, because
+releases that arrive later wait for the next slot-end item. An item that was
+not sized ahead is sized by its own walk. Its rows ask for a window as they
+are queued, and ``symbol_align`` holds the next release until the item
+reports ``flush_sized``.
 
 7.6 Row Metadata
 ================
@@ -213,11 +222,15 @@ first frame boundary that the lanes and the update windows allow, drives
 above, and holds symbols for ``null_extra`` and ``flush_sized`` as the
 aligner does. A further slot puts null passes of 16 users between symbols at
 the lane limit and ends with a slot-end flush of more than 16 users. In that
-slot no release may be held. Each batch's updates and records must match the
-model in order, and batches with neither are left out on both sides.
+slot no release may be held. Two last slots send a host release once the
+slot-end item of the first is sized and before it is taken. The user is open
+but not due, the flush of that item fills two windows, and the next symbol
+is released behind it. Each batch's updates and records must match the model
+in order, and batches with neither are left out on both sides.
 
-The last run compared 35,378 tokens in 97 batches with no difference. The
-slot-end item of the last slot asked for two windows beyond its own. The test
-fails on a copy whose rows start one cycle late, which leaves the 16th row of
-a null pass on the next burst, and on a copy that sizes slot-end items only at
-their scan, which holds a release in the lane-limit slot.
+The last run compared 39,803 tokens in 135 batches with no difference. The
+test fails on a copy whose rows start one cycle late, which leaves the 16th
+row of a null pass on the next burst, on a copy that sizes slot-end items
+only at their walk, which holds a release in the lane-limit slot, and on a
+copy that flushes every queued release at a slot-end item, which closes the
+late release a slot early.

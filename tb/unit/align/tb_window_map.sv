@@ -192,6 +192,7 @@ module tb_window_map;
     integer arrived, earliest;
     integer prompt = 0;
     integer held = 0;
+    integer late = 0;
     reg [31:0] v_data;
     reg [15:0] v_offset;
     reg [63:0] v_counts;
@@ -234,8 +235,8 @@ module tb_window_map;
                 settle;
                 repeat (4000) @(posedge clk);
                 $fclose(observed);
-                $display("window map stimulus done, %0d windows asked for beyond the reserved ones, %0d releases held",
-                         extra, held);
+                $display("window map stimulus done, %0d windows asked for beyond the reserved ones, %0d releases held, %0d late host releases",
+                         extra, held, late);
                 $display("%0d passed, %0d failed", (failed == 0) ? 1 : 0, failed);
                 $finish;
             end
@@ -270,6 +271,21 @@ module tb_window_map;
                 @(posedge clk);
                 user_release_valid <= 1'b0;
                 repeat (4) @(posedge clk);
+            end else if (command == "L") begin
+                // Release strobe once the slot-end item just queued is
+                // sized, and before it is taken
+                code = $fscanf(stimulus, "%d", v_user);
+                while (unsized != 0) @(posedge clk);
+                if (done == pushed) begin
+                    $display("FAIL: slot-end item taken before the late release of user %0d", v_user);
+                    failed = failed + 1;
+                end
+                @(posedge clk);
+                user_release_valid <= 1'b1;
+                user_release_user  <= v_user[8:0];
+                @(posedge clk);
+                user_release_valid <= 1'b0;
+                late = late + 1;
             end else if (command == "I") begin
                 code = $fscanf(stimulus, "%d %d %d %d %d %d %h %d %d %d", v_kind, v_slot, v_index,
                                v_bank, v_n, v_present, v_offset, v_latency, v_holdover, v_lost);

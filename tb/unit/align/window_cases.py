@@ -27,6 +27,11 @@ BANK = 1
 OPEN_INDEX = 20
 CLOSE_INDEX = 21
 
+# Late-release case: LATE_INDEX holds one user of period 2 that is not due
+# in the first slot, and its release comes after the slot-end item of that
+# slot was sized. The sixteen idle-window users fill the sized window.
+LATE_INDEX = 22
+
 
 # ---- tables ----------------------------------------------------------------------
 
@@ -84,6 +89,16 @@ def add_idle_window_users(rng, users, user_map, settings_words):
         settings_words[user] = UserSettings(shift=0, period=1, phase=0, final=0, enable=True,
                                             target=63 - 4 * window).word()
     return chosen
+
+
+def add_late_user(rng, users, chosen, user_map, settings_words, slot):
+    """One user on window 0 of LATE_INDEX, open but not due in slot."""
+    spare = [user for user in range(512) if user not in users and user not in chosen]
+    user = spare[int(rng.integers(0, len(spare)))]
+    user_map[LATE_INDEX][0] = MapEntry(user, True, True, True, 0xFFFF).word()
+    settings_words[user] = UserSettings(shift=1, period=2, phase=0, final=(slot + 1) % 2,
+                                        enable=True, target=17).word()
+    return user
 
 
 # ---- stream tokens ---------------------------------------------------------------
@@ -176,7 +191,10 @@ def slot_end_tokens(engine, stimulus, slot):
 def build(out):
     rng = np.random.default_rng(SEED)
     users, user_map, settings = build_tables(rng)
-    add_idle_window_users(rng, users, user_map, settings)
+    chosen = add_idle_window_users(rng, users, user_map, settings)
+    late_slot = FIRST_SLOT + SLOTS + 2
+    late_user = add_late_user(np.random.default_rng(SEED + 1), users, chosen, user_map, settings,
+                              late_slot)
     engine = WindowMap([user_map, user_map], [settings, settings], 0)
 
     tables = []
@@ -254,6 +272,25 @@ def build(out):
     slot += 1
     stimulus.append(f"S {slot} {counts_word(slot):016x}")
     expected += symbol_tokens(engine, rng, stimulus, slot, OPEN_INDEX)
+    expected += slot_end_tokens(engine, stimulus, slot)
+
+    # A release strobe after the sizing of the slot-end item waits for the
+    # next slot-end item, so the burst behind the sized item stays out of
+    # the release report.
+    slot += 1
+    assert slot == late_slot
+    stimulus.append(f"S {slot} {counts_word(slot):016x}")
+    expected += symbol_tokens(engine, rng, stimulus, slot, OPEN_INDEX)
+    expected += symbol_tokens(engine, rng, stimulus, slot, LATE_INDEX)
+    expected += slot_end_tokens(engine, stimulus, slot)
+    stimulus.append(f"L {late_user}")
+    release_slot = slot
+    slot += 1
+    stimulus.append(f"S {slot} {counts_word(slot):016x}")
+    expected += symbol_tokens(engine, rng, stimulus, slot, OPEN_INDEX)
+    batch = engine.release(late_user, release_slot, BANK)
+    assert batch is not None
+    expected += batch_tokens(engine, batch, flush=True)
     expected += slot_end_tokens(engine, stimulus, slot)
 
     stimulus.append("Q")
