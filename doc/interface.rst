@@ -531,6 +531,9 @@ returns 0 and a write there has no effect. Tick counts are proc ticks of
 
 A read of SLOT_LOAD returns the last slot written in bits 15:0. The states and
 the discipline are described in the specification, section "PPS discipline".
+A phase error that is stepped rather than slewed restarts every open period.
+The slot-end item of the slot before the step closes each of them with a
+report, whose close reason is 4 unless the period's final slot had passed.
 
 4.6 Host Tables
 ===============

@@ -8,7 +8,8 @@ import numpy as np
 
 from model.power import BINS, POWER_BITS, WINDOW_ORDER, WINDOWS, scale
 from model.profile_acc import RowUpdate
-from model.report import REASON_FINAL, REASON_NULL, REASON_RELEASE, REASON_SLOT_END
+from model.report import (REASON_FINAL, REASON_NULL, REASON_RELEASE, REASON_RESTART,
+                          REASON_SLOT_END)
 
 USERS = 512
 SYMBOLS = 64
@@ -168,6 +169,7 @@ class WindowMap:
         self.settings = settings
         self.epoch_slot = epoch_slot
         self.users = [UserState() for _ in range(USERS)]
+        self.step_last = None
 
     def entry(self, bank, index, window):
         return MapEntry.from_word(int(self.user_map[bank][index][window]))
@@ -257,17 +259,34 @@ class WindowMap:
 
     # ---- slot end
     def slot_end(self, slot, bank):
-        """Flushes for users whose final slot passes with the period still open."""
+        """Flushes for users whose final slot passes with the period still open.
+
+        After a step of the slot grid, the slot-end item of the slot before
+        the step (or of a later slot, whichever comes first) closes every
+        open period. A period whose final slot passes keeps reason 2, and
+        the others get reason 4.
+        """
+        restart = self.step_last is not None and ((slot - self.step_last) & 0xFFFF) < 0x8000
+        if restart:
+            self.step_last = None
         batches = []
         for user, state in enumerate(self.users):
             if not state.period.open:
                 continue
             settings = self.user_settings(bank, user)
-            if self.position(settings, slot) != settings.final:
+            if self.position(settings, slot) == settings.final:
+                reason = REASON_SLOT_END
+            elif restart:
+                reason = REASON_RESTART
+            else:
                 continue
-            row, meta = self._flush(user, REASON_SLOT_END, settings, slot, 0)
+            row, meta = self._flush(user, reason, settings, slot, 0)
             batches.append(Batch([row], {0: meta}))
         return batches
+
+    def grid_step(self, slot):
+        """The timebase stepped the grid, and slot is the first slot after the step."""
+        self.step_last = (slot - 1) & 0xFFFF
 
     # ---- host strobes
     def confirm(self, user, effective_slot):

@@ -39,6 +39,7 @@ module window_map (
     input  wire [15:0]   slot,
     input  wire          slot_start,
     input  wire [63:0]   period_count,
+    input  wire          grid_step,
 
     input  wire          ta_confirm_valid,
     input  wire [8:0]    ta_confirm_user,
@@ -73,6 +74,7 @@ module window_map (
     localparam [2:0] REASON_NULL     = 3'd1;
     localparam [2:0] REASON_SLOT_END = 3'd2;
     localparam [2:0] REASON_RELEASE  = 3'd3;
+    localparam [2:0] REASON_RESTART  = 3'd4;
 
     // Release timer values at which a null row may no longer start and may
     // start again. The timer reads 0 in the cycle after release_start. A row
@@ -679,6 +681,19 @@ module window_map (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // =========================================================================
+    // Step of the slot grid
+    // =========================================================================
+
+    // The slot-end item of the slot before the step, or of a later slot,
+    // closes every period still open. step_last is that slot.
+    reg         step_pending;
+    reg  [15:0] step_last;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] step_gap = count_slot - step_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        step_due = step_pending && !step_gap[15];
+
+    // =========================================================================
     // Sequencer
     // =========================================================================
 
@@ -750,12 +765,14 @@ module window_map (
     // stream, reads the user's state again, and the walk goes on from the
     // next user.
     reg         scan_close;
+    reg         scan_step;
     reg         scan_bank;
     reg  [8:0]  scan_user;
     reg         scan_issued;
     reg  [4:0]  scan_valid;
     reg  [8:0]  scan_who [1:5];
     reg         scan_hit;
+    reg         scan_final_hit;
     reg         scan_open;
     reg  [3:0]  scan_count;
     reg  [3:0]  scan_period;
@@ -879,6 +896,7 @@ module window_map (
             prep_table      <= 1'b0;
             post_links      <= 2'b00;
             scan_close      <= 1'b0;
+            scan_step       <= 1'b0;
             scan_bank       <= 1'b0;
             scan_user       <= 9'd0;
             scan_issued     <= 1'b0;
@@ -891,6 +909,8 @@ module window_map (
             flush_release   <= 1'b0;
             open_count      <= 10'd0;
             release_head    <= 2'd0;
+            step_pending    <= 1'b0;
+            step_last       <= 16'd0;
             count_inc       <= 2'b00;
         end else begin
             order_ready   <= 1'b0;
@@ -1184,6 +1204,9 @@ module window_map (
                     scan_user   <= 9'd0;
                     scan_issued <= 1'b0;
                     scan_valid  <= 5'b00000;
+                    scan_step   <= step_due;
+                    if (scan_close && step_due)
+                        step_pending <= 1'b0;
                     mode        <= (scan_close && open_count == 10'd0) ? M_DONE : M_SCAN;
                 end
 
@@ -1200,7 +1223,8 @@ module window_map (
                     scan_period <= settings_q[7:4];
                     scan_phase  <= settings_q[11:8];
                     scan_final  <= settings_q[15:12];
-                    scan_hit    <= scan_open && counts_ok && scan_pos == scan_final;
+                    scan_final_hit <= scan_open && counts_ok && scan_pos == scan_final;
+                    scan_hit    <= scan_open && (scan_step || (counts_ok && scan_pos == scan_final));
                     if (!scan_issued) begin
                         state_addr    <= scan_user;
                         settings_addr <= {scan_bank, scan_user};
@@ -1212,7 +1236,7 @@ module window_map (
                         if (scan_hit && scan_close) begin
                             flush_user    <= scan_who[5];
                             flush_slot    <= item_slot;
-                            flush_reason  <= REASON_SLOT_END;
+                            flush_reason  <= scan_final_hit ? REASON_SLOT_END : REASON_RESTART;
                             flush_release <= 1'b0;
                             state_addr    <= scan_who[5];
                             settings_addr <= {scan_bank, scan_who[5]};
@@ -1293,6 +1317,12 @@ module window_map (
 
                 default: mode <= M_IDLE;
             endcase
+
+            // A step of the grid outranks the clear of the one before
+            if (grid_step) begin
+                step_pending <= 1'b1;
+                step_last    <= slot - 16'd1;
+            end
         end
     end
 

@@ -9,8 +9,9 @@
 order, and every change to a user's period state is made in that order. A
 symbol item becomes the burst of its B frame, a null item becomes a null pass,
 and a slot-end item becomes the flushes of released users and of periods
-whose final slot has passed. Every close of a period therefore follows all
-earlier symbols of that period.
+whose final slot has passed, or of every open period after a step of the slot
+grid. Every close of a period therefore follows all earlier symbols of that
+period.
 
 Each burst output t belongs to window w = bitrev4(t[3:0]) and bin j =
 bitrev6(t[9:4]), so the windows of one bin arrive in the order 0, 8, 4, 12, 2,
@@ -124,6 +125,8 @@ power with the last flag set, and its record.
    Slot end    slot-end item, the period is open and pos equals f in     2
                the slot that ended
    Release     USER_RELEASE, the period is open                          3
+   Grid step   first slot-end item after a step of the slot grid, the    4
+               period is open and not closed with reason 2
    ==========  ========================================================  ======
 
 The state of a closed period is read for its record and cleared when the item
@@ -141,6 +144,19 @@ item, because the symbol behind the sized item may already be released and
 its burst would otherwise land in the release report while its sums went to
 the next period. Such a report therefore includes the symbols of one more
 slot. The record carries the slot of the strobe in either case.
+
+A step of the slot grid (``grid_step``, driven by the timebase's ``step``)
+restarts every open period. The number of the slot before the step is kept,
+and the first slot-end item whose slot is that one or a later one (16-bit
+serial comparison) closes in its walk every period still open. A period whose
+final slot has passed keeps reason 2, and any other gets reason 4. All items
+of the slots before the step are taken ahead of that item and all items of
+later slots after it, so no period holds symbols from both sides of the
+step. The period that follows ends at the user's final position and can be
+shorter than P. The sizing of such an item counts every user that will be
+open. Flag 6 is not set by these closes, because the timing loop takes it as
+the effect of a confirmed command, and pending commands are kept. A second
+step before the first has been acted on replaces it.
 
 7.5 Null Rows in the Update Stream
 ==================================
@@ -222,15 +238,18 @@ first frame boundary that the lanes and the update windows allow, drives
 above, and holds symbols for ``null_extra`` and ``flush_sized`` as the
 aligner does. A further slot puts null passes of 16 users between symbols at
 the lane limit and ends with a slot-end flush of more than 16 users. In that
-slot no release may be held. Two last slots send a host release once the
+slot no release may be held. The grid steps once, at the start of the 15th
+slot and before the slot-end item of the 14th. Two last slots send a host
+release once the
 slot-end item of the first is sized and before it is taken. The user is open
 but not due, the flush of that item fills two windows, and the next symbol
 is released behind it. Each batch's updates and records must match the model
 in order, and batches with neither are left out on both sides.
 
-The last run compared 39,803 tokens in 135 batches with no difference. The
-test fails on a copy whose rows start one cycle late, which leaves the 16th
-row of a null pass on the next burst, on a copy that sizes slot-end items
-only at their walk, which holds a release in the lane-limit slot, and on a
+The last run compared 40,133 tokens in 140 batches with no difference. The
+step closed five periods with reason 4, one of them restarted by a command.
+The test fails on a copy whose rows start one cycle late, which leaves the
+16th row of a null pass on the next burst, on a copy that sizes slot-end
+items only at their walk, which holds a release in the lane-limit slot, on a
 copy that flushes every queued release at a slot-end item, which closes the
-late release a slot early.
+late release a slot early, and on a copy that ignores ``grid_step``.

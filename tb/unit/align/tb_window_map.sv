@@ -35,6 +35,7 @@ module tb_window_map;
     reg  [15:0]  slot = 16'd0;
     reg          slot_start = 1'b0;
     reg  [63:0]  period_count = 64'd0;
+    reg          grid_step = 1'b0;
     reg          ta_confirm_valid = 1'b0;
     reg  [8:0]   ta_confirm_user = 9'd0;
     reg  [15:0]  ta_confirm_slot = 16'd0;
@@ -61,6 +62,7 @@ module tb_window_map;
         .lane_sum_0 (lane_sum[0]), .lane_sum_1 (lane_sum[1]),
         .lane_sum_2 (lane_sum[2]), .lane_sum_3 (lane_sum[3]),
         .slot (slot), .slot_start (slot_start), .period_count (period_count),
+        .grid_step (grid_step),
         .ta_confirm_valid (ta_confirm_valid), .ta_confirm_user (ta_confirm_user),
         .ta_confirm_slot (ta_confirm_slot),
         .ta_cancel_valid (1'b0), .ta_cancel_user (9'd0),
@@ -240,13 +242,15 @@ module tb_window_map;
                 $display("%0d passed, %0d failed", (failed == 0) ? 1 : 0, failed);
                 $finish;
             end
-            if (command == "S") begin
+            if (command == "S" || command == "T") begin
                 code = $fscanf(stimulus, "%d %h", v_slot, v_counts);
                 @(posedge clk);
                 slot         <= v_slot[15:0];
                 slot_start   <= 1'b1;
+                grid_step    <= (command == "T");
                 @(posedge clk);
                 slot_start   <= 1'b0;
+                grid_step    <= 1'b0;
                 period_count <= v_counts;
                 repeat (4) @(posedge clk);
             end else if (command == "P") begin

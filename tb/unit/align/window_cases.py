@@ -27,6 +27,10 @@ BANK = 1
 OPEN_INDEX = 20
 CLOSE_INDEX = 21
 
+# The grid steps at the start of the slot after STEP_AT, ahead of the
+# slot-end item of STEP_AT, which then closes every open period.
+STEP_AT = FIRST_SLOT + 13
+
 # Late-release case: LATE_INDEX holds one user of period 2 that is not due
 # in the first slot, and its release comes after the slot-end item of that
 # slot was sized. The sixteen idle-window users fill the sized window.
@@ -209,7 +213,8 @@ def build(out):
 
     stimulus, expected = [], []
     for slot in range(FIRST_SLOT, FIRST_SLOT + SLOTS):
-        stimulus.append(f"S {slot} {counts_word(slot):016x}")
+        if slot != STEP_AT + 1:
+            stimulus.append(f"S {slot} {counts_word(slot):016x}")
 
         if slot % 3 == 1:
             user = users[slot % len(users)]
@@ -252,6 +257,9 @@ def build(out):
             if batch is not None:
                 expected += batch_tokens(engine, batch, flush=True)
 
+        if slot == STEP_AT:
+            stimulus.append(f"T {slot + 1} {counts_word(slot + 1):016x}")
+            engine.grid_step(slot + 1)
         expected += slot_end_tokens(engine, stimulus, slot)
 
     # Null passes of 16 users between symbols at the lane limit, which must
