@@ -48,7 +48,8 @@ The close reason tells how the period ended.
           its CRC
    2      Slot-end flush, because the final slot passed with the period open
    3      Host release of the user number
-   4 - 7  Reserved
+   4      Restart of the open period at a step of the slot grid
+   5 - 7  Reserved
    =====  ==================================================================
 
 The flags in word 1 are listed below.
