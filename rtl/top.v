@@ -596,6 +596,7 @@ module top (
         .slot               (slot),
         .slot_start         (slot_start),
         .period_count       (period_count),
+        .grid_step          (step),
         // Commands reach window_map only once ta_loop has checked their
         // sequence. A cancel is tied off, because ta_loop accepts one only
         // while window_map holds no restart for that user.
@@ -797,7 +798,7 @@ module top (
 
     // Lanes run in lockstep, so only lane 0's tags are read downstream
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{timebase_re, slot_setting_q, step, link_l_state, link_r_state,
+    wire unused = ^{timebase_re, slot_setting_q, link_l_state, link_r_state,
                     link_l_data_level, link_l_trained, link_l_frame_locked,
                     link_r_data_level, link_r_trained, link_r_frame_locked,
                     pll_clkos2, pll_clkos3, pll_intlock, pll_refclk, pll_clkintfb,
