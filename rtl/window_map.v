@@ -118,6 +118,17 @@ module window_map (
     reg  [31:0] settings_r, settings_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Both tables start at zero, as the block RAMs do after configuration,
+    // so an entry that the host never writes is not valid.
+    integer k;
+
+    initial begin
+        for (k = 0; k < 2048; k = k + 1)
+            map_mem[k] = 32'd0;
+        for (k = 0; k < 1024; k = k + 1)
+            settings_mem[k] = 32'd0;
+    end
+
     always @(posedge clk_ctrl) begin
         if (tbl_we && tbl_addr[15:10] == 6'b000100)
             map_mem[{tbl_bank, tbl_addr[9:0]}] <= tbl_wdata;
@@ -156,7 +167,13 @@ module window_map (
         state_q <= state_r;
     end
 
+    // The walk decides from state_q at once, and the sequencer's closes
+    // from a copy registered a cycle later.
     wire        old_open = (state_q[78:68] != 11'd0);
+    reg         state_open;
+
+    always @(posedge clk)
+        state_open <= old_open;
 
     // Restart pending and effective slot of the last confirmed command,
     // {pending, slot}. Clears from the sequencer take the write port first,
@@ -397,10 +414,16 @@ module window_map (
     reg  [39:0] shift_result;
     reg         shift_end;
 
-    wire [4:0]  burst_slot  = {burst_table, burst_window};
-    wire [4:0]  lookup_slot = {burst_table, lookup_window};
+    // Table fields of the incoming sum
+    wire [4:0]  sum_slot = {burst_table, bitrev4(sum_t[3:0])};
     reg  [3:0]  burst_shift;
+    reg  [8:0]  burst_owner;
+    reg         burst_in;
+    reg         burst_restart;
+    reg         burst_last;
     reg  [8:0]  lookup_user;
+    reg         lookup_restart;
+    reg         lookup_last;
     wire [38:0] burst_half  = (burst_shift == 4'd0) ? 39'd0 : (39'd1 << (burst_shift - 4'd1));
     wire        burst_over  = |shift_result[39:36];
 
@@ -420,7 +443,7 @@ module window_map (
             burst_valid  <= sum_valid && table_ready[burst_table];
             burst_end    <= sum_valid && sum_t == 10'd1023;
             lookup_any   <= burst_any;
-            lookup_valid <= burst_valid && win_valid[burst_slot];
+            lookup_valid <= burst_valid && burst_in;
             lookup_end   <= burst_end;
             shift_valid  <= lookup_valid;
             shift_end    <= lookup_end;
@@ -428,8 +451,14 @@ module window_map (
                 burst_table <= ~burst_table;
         end
         burst_window  <= bitrev4(sum_t[3:0]);
-        burst_shift   <= win_shift[{burst_table, bitrev4(sum_t[3:0])}];
-        lookup_user   <= win_user[burst_slot];
+        burst_shift   <= win_shift[sum_slot];
+        burst_owner   <= win_user[sum_slot];
+        burst_in      <= win_valid[sum_slot];
+        burst_restart <= win_restart[sum_slot];
+        burst_last    <= win_last[sum_slot];
+        lookup_user   <= burst_owner;
+        lookup_restart <= burst_restart;
+        lookup_last   <= burst_last;
         burst_block   <= bitrev6(sum_t[9:4]);
         burst_total   <= lane_total;
         lookup_window <= burst_window;
@@ -438,8 +467,8 @@ module window_map (
         lookup_sum    <= {1'b0, burst_total} + {1'b0, burst_half};
         shift_window  <= lookup_window;
         shift_user    <= lookup_user;
-        shift_restart <= win_restart[lookup_slot];
-        shift_last    <= win_last[lookup_slot];
+        shift_restart <= lookup_restart;
+        shift_last    <= lookup_last;
         shift_block   <= lookup_block;
         shift_result  <= lookup_sum >> lookup_shift;
     end
@@ -452,29 +481,51 @@ module window_map (
     // accumulator rather than in the period state, because the state of a
     // symbol is written before its burst. It is set by a saturated update,
     // cleared by the first update of a restarted period and read and cleared
-    // by the last update of a closing row. No write depends on the read, and
-    // the address is registered a stage ahead, which keeps the 512-deep LUT
-    // RAM read off every path but the record's flag.
-    reg         sat_mem [0:511];
+    // by the last update of a closing row. No write depends on the read.
+    // The record's read is made two cycles ahead and passes a register, to
+    // keep the store's clock-to-output time off the record, and the two
+    // writes made in between are taken from a short history instead. The
+    // history also covers a read that meets a write, so the store's own
+    // read-during-write result is never used.
+    (* no_rw_check *) reg sat_mem [0:511];
     wire [8:0]  burst_user = shift_user;
     reg  [8:0]  sat_addr;
     reg         sat_clearing;
+    reg         sat_read;
+    reg         sat_q;
+    reg  [1:0]  sat_done_we;
+    reg  [1:0]  sat_done_data;
+    reg  [8:0]  sat_done_addr [0:1];
     reg         emit_active;
     reg  [5:0]  emit_block;
     reg         emit_close;
-    wire [MW+4:0] row_head;
+    reg  [MW-1:0] head_meta;
+    reg  [8:0]  head_user;
+    reg  [3:0]  head_row;
+    reg         head_last;
     wire        burst_close = shift_valid && shift_block == 6'd63 && shift_last;
     wire        burst_fresh = shift_restart && shift_block == 6'd0;
-    wire        sat_old     = sat_mem[sat_addr];
     wire        sat_we      = sat_clearing || emit_close
                               || (shift_valid && (burst_close || burst_fresh || burst_over));
     wire        sat_wdata   = !sat_clearing && shift_valid && !burst_close && burst_over;
+    wire [8:0]  sat_raddr   = burst_any ? burst_owner : head_user;
+    wire [8:0]  sat_user    = shift_valid ? shift_user : head_user;
+    wire        sat_hit_0   = sat_done_we[0] && sat_done_addr[0] == sat_user;
+    wire        sat_hit_1   = sat_done_we[1] && sat_done_addr[1] == sat_user;
+    wire        sat_old     = sat_hit_0 ? sat_done_data[0] : sat_hit_1 ? sat_done_data[1] : sat_q;
 
     always @(posedge clk) begin
         sat_clearing <= clearing;
-        sat_addr     <= clearing ? state_addr : lookup_valid ? lookup_user : row_head[152:144];
+        sat_addr     <= clearing ? state_addr : lookup_valid ? lookup_user : head_user;
         if (sat_we)
             sat_mem[sat_addr] <= sat_wdata;
+        sat_read <= sat_mem[sat_raddr];
+        sat_q    <= sat_read;
+
+        sat_done_we      <= {sat_done_we[0], sat_we};
+        sat_done_data    <= {sat_done_data[0], sat_wdata};
+        sat_done_addr[0] <= sat_addr;
+        sat_done_addr[1] <= sat_done_addr[0];
     end
 
     // Metadata of the burst's closing rows, written before the burst
@@ -505,7 +556,17 @@ module window_map (
     // before, so the sequencer never decides two pushes in adjacent cycles.
     reg          row_space;
 
-    assign row_head = row_mem[row_rd];
+    // The head row is registered and read a row ahead while the head row
+    // leaves, so back-to-back rows see no stale head.
+    wire [3:0]    row_next = row_pop ? row_rd + 4'd1 : row_rd;
+    wire [MW+4:0] next_head = row_mem[row_next];
+
+    always @(posedge clk) begin
+        head_user <= next_head[152:144];
+        head_row  <= next_head[MW+3:MW];
+        head_last <= next_head[MW+4];
+        head_meta <= next_head[MW-1:0];
+    end
 
     always @(posedge clk) begin
         if (row_push)
@@ -571,7 +632,7 @@ module window_map (
             meta_target   <= 6'd0;
         end else begin
             upd_valid     <= shift_valid || emit_active;
-            upd_batch_end <= shift_end || (emit_close && row_head[MW+4]);
+            upd_batch_end <= shift_end || (emit_close && head_last);
             meta_valid    <= burst_close || emit_close;
 
             if (shift_valid) begin
@@ -582,12 +643,12 @@ module window_map (
                 upd_last    <= shift_last;
                 upd_row     <= shift_window;
             end else begin
-                upd_user    <= row_head[152:144];
+                upd_user    <= head_user;
                 upd_block   <= emit_block;
                 upd_power   <= 36'd0;
                 upd_restart <= 1'b0;
                 upd_last    <= 1'b1;
-                upd_row     <= row_head[MW+3:MW];
+                upd_row     <= head_row;
             end
 
             if (burst_close) begin
@@ -595,8 +656,8 @@ module window_map (
                 {meta_target, meta_n_min, meta_data} <= close_head;
                 meta_data[META_SATURATED] <= sat_old || burst_over;
             end else if (emit_close) begin
-                meta_row  <= row_head[MW+3:MW];
-                {meta_target, meta_n_min, meta_data} <= row_head[MW-1:0];
+                meta_row  <= head_row;
+                {meta_target, meta_n_min, meta_data} <= head_meta;
                 meta_data[META_SATURATED] <= sat_old;
             end
         end
@@ -620,38 +681,50 @@ module window_map (
     end
 
     reg  [4:0]    step;
+    reg  [15:0]   pass_left;
     wire [3:0]    step_window = bitrev4(step[3:0]);
     wire [4:0]    step_slot   = {prep_table, step_window};
     reg  [8:0]    step_user;
     reg  [3:0]    step_shift;
     reg  [5:0]    step_target;
+    reg  [8:0]    pick_user   [0:3];
+    reg  [3:0]    pick_shift  [0:3];
+    reg  [5:0]    pick_target [0:3];
+    reg  [SW-1:0] post_base;
     reg  [SW-1:0] post_state;
     reg  [SW-1:0] post_state_q;
     reg           post_restart;
     reg           post_first;
+    reg           post_new_slot;
+    reg           post_new_min;
     reg           post_last;
     reg           post_opened;
     reg           post_was_open;
 
-    // The window's fields are taken from registers, one cycle after the
-    // step has settled, to keep the 32-way table read short.
+    // The window's fields are read from the table in two registered steps,
+    // eight ways and then four, and are valid two cycles after the step.
+    integer g;
+
     always @(posedge clk) begin
-        step_user   <= win_user[step_slot];
-        step_shift  <= win_shift[step_slot];
-        step_target <= win_target[step_slot];
+        for (g = 0; g < 4; g = g + 1) begin
+            pick_user[g]   <= win_user[{prep_table, step[0], step[1], g[1:0]}];
+            pick_shift[g]  <= win_shift[{prep_table, step[0], step[1], g[1:0]}];
+            pick_target[g] <= win_target[{prep_table, step[0], step[1], g[1:0]}];
+        end
+        step_user   <= pick_user[{step[2], step[3]}];
+        step_shift  <= pick_shift[{step[2], step[3]}];
+        step_target <= pick_target[{step[2], step[3]}];
     end
 
     always @(*) begin
-        post_state = state_q;
-        if (post_restart)
-            post_state = {{(SW-20){1'b0}}, 4'b0100, 16'd0};
+        post_state = post_base;
         if (post_first) begin
-            if (post_state[147:137] == 11'd0 || item_n < post_state[147:137])
+            if (post_new_min)
                 post_state[147:137] = item_n;
             post_state[136:113] = post_state[136:113] + {10'd0, item_an};
             post_state[112:79]  = post_state[112:79] + {9'd0, item_an2};
             post_state[78:68]   = post_state[78:68] + 11'd1;
-            if (post_state[62:47] != item_slot || post_state[78:68] == 11'd1) begin
+            if (post_new_slot) begin
                 post_state[67:63] = post_state[67:63] + 5'd1;
                 post_state[62:47] = item_slot;
             end
@@ -661,6 +734,13 @@ module window_map (
             post_state[15:0]    = item_win_offset;
         end
     end
+
+    // The period state is written only in the post-pass and cleared
+    // elsewhere, so its write data needs no enable.
+    reg           post_keep;
+
+    always @(posedge clk)
+        state_wdata <= post_keep ? post_state_q : {SW{1'b0}};
 
     // The last slot of a period stays internal.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -702,36 +782,42 @@ module window_map (
     // taken and its sums written once its release has ended, both before
     // its burst. Closes of null passes, releases and slot ends become rows
     // for the emitter.
-    localparam [4:0] M_IDLE       = 5'd0;
-    localparam [4:0] M_PRE        = 5'd1;
-    localparam [4:0] M_POST_HOLD  = 5'd2;
-    localparam [4:0] M_POST_ADDR  = 5'd3;
-    localparam [4:0] M_POST_SEL   = 5'd4;
-    localparam [4:0] M_POST_READ  = 5'd5;
-    localparam [4:0] M_POST_WAIT  = 5'd6;
-    localparam [4:0] M_POST_CALC  = 5'd7;
-    localparam [4:0] M_POST_WRITE = 5'd8;
-    localparam [4:0] M_CHECK_ADDR = 5'd9;
-    localparam [4:0] M_CHECK_SEL  = 5'd10;
-    localparam [4:0] M_CHECK_READ = 5'd11;
-    localparam [4:0] M_CHECK_WAIT = 5'd12;
-    localparam [4:0] M_CHECK_TEST = 5'd13;
-    localparam [4:0] M_CHECK_END  = 5'd14;
-    localparam [4:0] M_RELEASES   = 5'd15;
-    localparam [4:0] M_SCAN_START = 5'd16;
-    localparam [4:0] M_SCAN       = 5'd17;
-    localparam [4:0] M_COUNT_END  = 5'd18;
-    localparam [4:0] M_COUNT_ASK  = 5'd19;
-    localparam [4:0] M_FLUSH_READ = 5'd20;
-    localparam [4:0] M_FLUSH_WAIT = 5'd21;
-    localparam [4:0] M_FLUSH_SET  = 5'd22;
-    localparam [4:0] M_CLOSE      = 5'd23;
-    localparam [4:0] M_CLOSE_PUSH = 5'd24;
-    localparam [4:0] M_CLOSE_NEXT = 5'd25;
-    localparam [4:0] M_DONE       = 5'd26;
-    localparam [4:0] M_CLEAR      = 5'd27;
+    localparam [5:0] M_IDLE       = 6'd0;
+    localparam [5:0] M_PRE        = 6'd1;
+    localparam [5:0] M_POST_HOLD  = 6'd2;
+    localparam [5:0] M_POST_ADDR  = 6'd3;
+    localparam [5:0] M_POST_SEL   = 6'd4;
+    localparam [5:0] M_POST_READ  = 6'd5;
+    localparam [5:0] M_POST_WAIT  = 6'd6;
+    localparam [5:0] M_POST_CALC  = 6'd7;
+    localparam [5:0] M_POST_WRITE = 6'd8;
+    localparam [5:0] M_CHECK_ADDR = 6'd9;
+    localparam [5:0] M_CHECK_SEL  = 6'd10;
+    localparam [5:0] M_CHECK_READ = 6'd11;
+    localparam [5:0] M_CHECK_WAIT = 6'd12;
+    localparam [5:0] M_CHECK_TEST = 6'd13;
+    localparam [5:0] M_CHECK_END  = 6'd14;
+    localparam [5:0] M_RELEASES   = 6'd15;
+    localparam [5:0] M_SCAN_START = 6'd16;
+    localparam [5:0] M_SCAN       = 6'd17;
+    localparam [5:0] M_COUNT_END  = 6'd18;
+    localparam [5:0] M_COUNT_ASK  = 6'd19;
+    localparam [5:0] M_FLUSH_READ = 6'd20;
+    localparam [5:0] M_FLUSH_WAIT = 6'd21;
+    localparam [5:0] M_FLUSH_SET  = 6'd22;
+    localparam [5:0] M_CLOSE      = 6'd23;
+    localparam [5:0] M_CLOSE_PUSH = 6'd24;
+    localparam [5:0] M_CLOSE_NEXT = 6'd25;
+    localparam [5:0] M_DONE       = 6'd26;
+    localparam [5:0] M_CLEAR      = 6'd27;
+    localparam [5:0] M_POST_PICK  = 6'd28;
+    localparam [5:0] M_POST_SUM   = 6'd29;
+    localparam [5:0] M_CHECK_PICK = 6'd30;
+    localparam [5:0] M_CHECK_OPEN = 6'd31;
+    localparam [5:0] M_COUNT_SUM  = 6'd32;
 
-    reg  [4:0]  mode;
+    (* fsm_encoding = "one-hot" *)
+    reg  [5:0]  mode;
     reg  [4:0]  pre_issue;
     reg  [7:0]  pre_valid;
     reg  [4:0]  decide_slot;
@@ -803,29 +889,36 @@ module window_map (
     // is empty, so closing walks see no windows.
     reg  [15:0] table_match;
     reg  [15:0] table_match_last;
+    reg  [15:0] match_low;
+    reg  [15:0] match_high;
 
+    // Two-stage user compare
     always @(posedge clk) begin
         for (w = 0; w < 16; w = w + 1) begin
-            table_match[w] <= 1'b0;
-            if (win_valid[{prep_table, w[3:0]}] && win_user[{prep_table, w[3:0]}] == scan_who[2])
-                table_match[w] <= 1'b1;
+            match_low[w]  <= win_valid[{prep_table, w[3:0]}]
+                             && win_user[{prep_table, w[3:0]}][4:0] == scan_who[1][4:0];
+            match_high[w] <= win_user[{prep_table, w[3:0]}][8:5] == scan_who[1][8:5];
+            table_match[w]      <= match_low[w] && match_high[w];
             table_match_last[w] <= win_last[{prep_table, w[3:0]}];
         end
     end
 
     // Windows of 16 rows needed; the low bits of the rounded count drop out.
-    wire [9:0]  peek_rows   = peek_count + {7'd0, release_count};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]  peek_round  = peek_rows + 10'd15;
+    wire [9:0]  peek_round  = peek_count + {7'd0, release_count} + 10'd15;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [5:0]  peek_needed = peek_round[9:4];
+    reg  [5:0]  peek_needed;
 
     assign release_pop = (mode == M_RELEASES) && (item_releases != 3'd0);
     assign clearing    = (mode == M_CLEAR);
     assign lost_pop    = (mode == M_POST_HOLD) && (lost_count != 2'd0);
 
     // A row beyond the windows symbol_align set aside asks for one more
-    wire        row_beyond = (item_rows == {item_windows, 4'd0});
+    // Trails item_rows by a cycle
+    reg         row_beyond;
+
+    always @(posedge clk)
+        row_beyond <= (item_rows == {item_windows, 4'd0});
 
     // Pre-pass stage 6 registers the settings fields and the user's counter,
     // stage 7 decides the window's flags and stage 8 writes them.
@@ -872,6 +965,7 @@ module window_map (
             peek_count      <= 10'd0;
             peek_windows    <= 6'd0;
             peek_ask        <= 6'd0;
+            peek_needed     <= 6'd0;
             peek_releases   <= 3'd0;
             map_addr        <= 11'd0;
             settings_addr   <= 10'd0;
@@ -880,7 +974,7 @@ module window_map (
             command_clear_user <= 9'd0;
             state_addr      <= 9'd0;
             state_we        <= 1'b0;
-            state_wdata     <= {SW{1'b0}};
+            post_keep       <= 1'b0;
             close_we        <= 1'b0;
             close_window    <= 4'd0;
             close_data      <= {MW{1'b0}};
@@ -920,6 +1014,7 @@ module window_map (
             state_we      <= 1'b0;
             close_we      <= 1'b0;
             row_push      <= 1'b0;
+            post_keep     <= 1'b0;
             count_inc     <= {user_release_valid && release_count == 3'd4, 1'b0};
 
             command_clear <= 1'b0;
@@ -1017,6 +1112,10 @@ module window_map (
                     end
                     if (pre_issue == 5'd16 && pre_valid == 8'd0) begin
                         step <= 5'd0;
+                        for (w = 0; w < 16; w = w + 1)
+                            pass_left[w] <= (item_kind == KIND_SYMBOL)
+                                            ? win_valid[{prep_table, bitrev4(w[3:0])}]
+                                            : win_last[{prep_table, bitrev4(w[3:0])}];
                         if (item_kind == KIND_SYMBOL) begin
                             table_ready[prep_table] <= 1'b1;
                             mode <= M_POST_HOLD;
@@ -1046,12 +1145,17 @@ module window_map (
                     end
                 end
 
+                M_COUNT_SUM: begin
+                    peek_needed   <= peek_round[9:4];
+                    peek_releases <= release_count;
+                    mode          <= M_COUNT_END;
+                end
+
                 M_COUNT_END: begin
                     peek_windows  <= (peek_needed > {5'd0, peek_reserved}) ? peek_needed
                                                                                : {5'd0, peek_reserved};
                     peek_ask      <= (peek_needed > {5'd0, peek_reserved})
                                      ? peek_needed - {5'd0, peek_reserved} : 6'd0;
-                    peek_releases <= release_count;
                     mode          <= M_COUNT_ASK;
                 end
 
@@ -1067,14 +1171,19 @@ module window_map (
                 end
 
                 M_POST_ADDR: begin
-                    if (step == 5'd16) begin
+                    if (step[4]) begin
                         prep_table <= ~prep_table;
                         mode       <= M_DONE;
-                    end else if (win_valid[step_slot]) begin
-                        mode       <= M_POST_SEL;
+                    end else if (pass_left[0]) begin
+                        mode       <= M_POST_PICK;
                     end else begin
-                        step <= step + 5'd1;
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
                     end
+                end
+
+                M_POST_PICK: begin
+                    mode <= M_POST_SEL;
                 end
 
                 M_POST_SEL: begin
@@ -1094,15 +1203,23 @@ module window_map (
                 end
 
                 M_POST_CALC: begin
+                    post_base     <= post_restart ? {{(SW-20){1'b0}}, 4'b0100, 16'd0} : state_q;
+                    post_new_slot <= post_restart || !old_open || state_q[62:47] != item_slot;
+                    post_new_min  <= post_restart || state_q[147:137] == 11'd0
+                                     || item_n < state_q[147:137];
+                    mode          <= M_POST_SUM;
+                end
+
+                M_POST_SUM: begin
                     post_state_q  <= post_state;
-                    post_opened   <= !post_last && post_state[78:68] != 11'd0;
-                    post_was_open <= old_open;
-                    mode          <= M_POST_WRITE;
+                    post_was_open <= state_open;
+                    post_opened   <= !post_last && (post_first || (!post_restart && state_open));
+                    post_keep    <= !post_last;
+                    mode         <= M_POST_WRITE;
                 end
 
                 M_POST_WRITE: begin
                     state_we    <= 1'b1;
-                    state_wdata <= post_last ? {SW{1'b0}} : post_state_q;
                     if (post_last) begin
                         close_we     <= 1'b1;
                         close_window <= step_window;
@@ -1110,21 +1227,27 @@ module window_map (
                                                   item_slot, post_state_q);
                     end
                     open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
-                    step <= step + 5'd1;
-                    mode <= M_POST_ADDR;
+                    step       <= step + 5'd1;
+                    pass_left  <= pass_left >> 1;
+                    mode       <= M_POST_ADDR;
                 end
 
                 // ---- null pass: final windows of open periods only. Each
                 // close is held until the next is found, which tells whether
                 // it ends the batch.
                 M_CHECK_ADDR: begin
-                    if (step == 5'd16) begin
+                    if (step[4]) begin
                         mode <= M_CHECK_END;
-                    end else if (win_last[step_slot]) begin
-                        mode       <= M_CHECK_SEL;
+                    end else if (pass_left[0]) begin
+                        mode <= M_CHECK_PICK;
                     end else begin
-                        step <= step + 5'd1;
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
                     end
+                end
+
+                M_CHECK_PICK: begin
+                    mode <= M_CHECK_SEL;
                 end
 
                 M_CHECK_SEL: begin
@@ -1142,13 +1265,18 @@ module window_map (
                 end
 
                 M_CHECK_WAIT: begin
+                    mode <= M_CHECK_OPEN;
+                end
+
+                M_CHECK_OPEN: begin
                     mode <= M_CHECK_TEST;
                 end
 
                 M_CHECK_TEST: begin
-                    if (!old_open) begin
-                        step <= step + 5'd1;
-                        mode <= M_CHECK_ADDR;
+                    if (!state_open) begin
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
+                        mode      <= M_CHECK_ADDR;
                     end else if (!held_valid || row_space) begin
                         row_push     <= held_valid;
                         row_data     <= {1'b0, held_row};
@@ -1158,9 +1286,9 @@ module window_map (
                         held_valid   <= 1'b1;
                         held_row     <= {step_window, close_row};
                         state_we     <= 1'b1;
-                        state_wdata  <= {SW{1'b0}};
                         open_count   <= open_count - 10'd1;
                         step         <= step + 5'd1;
+                        pass_left    <= pass_left >> 1;
                         mode         <= M_CHECK_ADDR;
                     end
                 end
@@ -1245,7 +1373,7 @@ module window_map (
                         end else begin
                             peek_count <= peek_count + {9'd0, scan_hit};
                             if (scan_who[5] == 9'd511)
-                                mode <= scan_close ? M_DONE : M_COUNT_END;
+                                mode <= scan_close ? M_DONE : M_COUNT_SUM;
                         end
                     end
                 end
@@ -1265,12 +1393,11 @@ module window_map (
                 end
 
                 M_CLOSE: begin
-                    if (!old_open) begin
+                    if (!state_open) begin
                         mode <= M_CLOSE_NEXT;
                     end else if (row_space) begin
                         held_row    <= {4'd0, close_row};
                         state_we    <= 1'b1;
-                        state_wdata <= {SW{1'b0}};
                         open_count  <= open_count - 10'd1;
                         mode        <= M_CLOSE_PUSH;
                     end
@@ -1301,7 +1428,6 @@ module window_map (
                 // after a reset
                 M_CLEAR: begin
                     state_we    <= 1'b1;
-                    state_wdata <= {SW{1'b0}};
                     if (state_we)
                         state_addr <= state_addr + 9'd1;
                     if (state_we && state_addr == 9'd511)
