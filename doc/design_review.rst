@@ -401,7 +401,8 @@ plan and is settled in the design as shown.
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
 The findings are listed below. Those whose fix is open stand among the known
-issues.
+issues. W6 records the restart of open periods on a step of the slot grid,
+which the plan required and the first RTL lacked.
 
 .. list-table:: Findings on the later changes
    :header-rows: 1
@@ -454,3 +455,12 @@ issues.
      - low
      - One derivation at one word per cycle remains, in the rates section.
      - link unit test at full-load spacing
+   * - W6
+     - After a PPS phase error above SLEW_LIMIT steps the slot grid, a
+       period that is open keeps summing symbols from both sides of the
+       step, so its report mixes two timings.
+     - major
+     - The slot-end item of the slot before the step closes every open
+       period, with close reason 4 unless its final slot passed.
+     - window-map unit test, one grid step among the random slots, which a
+       copy that ignores the step fails

@@ -40,7 +40,8 @@ burst ends its batch without a cycle of its own.
 
 The user map and the per-user settings are dual-clock RAMs in two banks,
 written on the ctrl clock through the table port into the idle bank and read on
-proc from the bank of the item. The word formats are below.
+proc from the bank of the item. Both hold zeros after configuration, so an
+entry that the host never writes is not valid. The word formats are below.
 
 .. table:: User map entry (0x1000 + 16·index + window)
 
