@@ -156,8 +156,8 @@ later slots after it, so no period holds symbols from both sides of the
 step. The period that follows ends at the user's final position and can be
 shorter than P. The sizing of such an item counts every user that will be
 open. Flag 6 is not set by these closes, because the timing loop takes it as
-the effect of a confirmed command, and pending commands are kept. A second
-step before the first has been acted on replaces it.
+the effect of a confirmed command. Pending commands are kept. A second step
+before the first has been acted on replaces it.
 
 7.5 Null Rows in the Update Stream
 ==================================
