@@ -400,8 +400,9 @@ plan and is settled in the design as shown.
 
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
-The findings are listed below. W1 to W4 are not yet fixed and stand among the
-known issues.
+The findings are listed below. Those whose fix is open stand among the known
+issues. W6 records the restart of open periods on a step of the slot grid,
+which the plan required and the first RTL lacked.
 
 .. list-table:: Findings on the later changes
    :header-rows: 1
@@ -435,10 +436,12 @@ known issues.
      - A user released by the host after the slot-end item of its slot was
        sized is closed after the next burst, so the release report holds
        that burst's power and the next period's report lacks it.
-     - medium
-     - Open. The proposed fix keeps a late release queued until the next
-       slot-end item.
-     - open: top-level case with USER_RELEASE after the slot-end sizing
+     - major
+     - A slot-end item flushes only the releases that were queued when it
+       was sized. A later release waits for the next slot-end item, and its
+       report includes that slot's symbols.
+     - window-map unit test, release after the sizing of a two-window
+       flush, which a copy that flushes every queued release fails
    * - W4
      - A symbol rolled back for overflow reaches proc as a failed record and
        is counted as a CRC failure there, while the link counts an overflow.
@@ -452,6 +455,15 @@ known issues.
      - low
      - One derivation at one word per cycle remains, in the rates section.
      - link unit test at full-load spacing
+   * - W6
+     - After a PPS phase error above SLEW_LIMIT steps the slot grid, a
+       period that is open keeps summing symbols from both sides of the
+       step, so its report mixes two timings.
+     - major
+     - The slot-end item of the slot before the step closes every open
+       period, with close reason 4 unless its final slot passed.
+     - window-map unit test, one grid step among the random slots, which a
+       copy that ignores the step fails
 
 *******************************************
 7 Findings on the Timebase and Loop Fields
