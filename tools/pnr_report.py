@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# pnr_report.py  Utilization and Fmax from nextpnr logs and reports
+# pnr_report.py  Utilization, Fmax and hold of nextpnr runs
 # -----------------------------------------------------------------------------
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -13,9 +14,33 @@ LOGIC_LINE = re.compile(r"^Info:\s+(Total LUT4s|logic LUTs|carry LUTs|RAM LUTs|R
                         r"\s+(\d+)/\s*(\d+)\s+(\d+)%$")
 DEVICE_LINE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%$")
 FMAX_LINE = re.compile(r"^(?:Info|ERROR): Max frequency for clock\s+'(.+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
-DELAY_LINE = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([0-9.]+) ns$")
+RELATED_FMAX_LINE = re.compile(r"^(?:Info|ERROR): Max frequency for (posedge|negedge) (.+?)\s+-> (posedge|negedge) (.+?)\s*: "
+                               r"(-?[0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+CLOCK_DELAY_LINE = re.compile(r"^Info: Clock to clock delay (posedge|negedge) (.+?)\s+-> (posedge|negedge) (.+?)\s*: "
+                              r"(-?[0-9.]+) ns$")
+DELAY_LINE = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: (-?[0-9.]+) ns$")
+HOLD_COUNT_LINE = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):$")
+HOLD_PATH_LINE = re.compile(r"^(?:ERROR|Warning): Hold/min time violation for "
+                            r"(?:clock '(.+)'|path '(.+)' -> '(.+)'):$")
+PATH_STEP_LINE = re.compile(r"^Info:\s+(clk-to-clk|clk-skew|clk-to-q|source|logic|routing|setup|hold)"
+                            r"\s+(-?[0-9.]+)\s+(-?[0-9.]+) (Source|Net) ")
+PATH_OTHER_LINE = re.compile(r"^Info:\s+(type curr\s+total name|Sink \S+|Defined in:|\S+:\d+\.\d+-\d+\.\d+|"
+                             r"-?[0-9.]+ ns logic, -?[0-9.]+ ns routing)$")
 RXC_LINE = re.compile(r"^fix_rxc_route: (\d+) pips, ([0-9.]+) ns, path ([0-9a-f]+), \d+ wires searched$")
 FATAL_WARNINGS = ("does not exist in design", "ignoring clock constraint", "unconstrained")
+
+TRELLIS_DB = ("/usr/local/share/trellis/database", "/usr/share/trellis/database")
+
+# Each cell type takes the largest hold figure of any of its inputs in the
+# Trellis database, which is pessimistic for most pins.
+HOLD_CELLS = {
+    "TRELLIS_FF":  ("SLOGICB", "SCCU2C"),
+    "TRELLIS_COMB": ("SDPRAME",),
+    "DP16KD":      ("DP16KD:",),
+    "MULT18X18D":  ("MULT18X18D:",),
+    "IOLOGIC":     ("IOLOGIC:",),
+    "SIOLOGIC":    ("IOLOGIC:",),
+}
 
 SUMMARY_CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL", "DCCA"]
 
@@ -78,10 +103,21 @@ def read_timing(lines):
         if line.startswith(("Info: Max frequency", "ERROR: Max frequency")):
             while index < len(lines) and lines[index].strip() not in ("", "Info:"):
                 match = FMAX_LINE.match(lines[index].rstrip())
-                if not match:
+                related = RELATED_FMAX_LINE.match(lines[index].rstrip())
+                if match:
+                    fmax[clock_name(match.group(1))] = (float(match.group(2)), float(match.group(4)),
+                                                        match.group(3))
+                elif related:
+                    pair = f"{clock_name(related.group(2))} -> {clock_name(related.group(4))}"
+                    fmax[pair] = (float(related.group(5)), float(related.group(7)), related.group(6))
+                else:
                     raise ParseError(f"unparsed Fmax line: {lines[index]!r}")
-                fmax[clock_name(match.group(1))] = (float(match.group(2)), float(match.group(4)),
-                                                    match.group(3))
+                index += 1
+            continue
+        if line.startswith("Info: Clock to clock delay"):
+            while index < len(lines) and lines[index].strip() not in ("", "Info:"):
+                if not CLOCK_DELAY_LINE.match(lines[index].rstrip()):
+                    raise ParseError(f"unparsed clock delay line: {lines[index]!r}")
                 index += 1
             continue
         if line.startswith("Info: Max delay"):
@@ -96,6 +132,162 @@ def read_timing(lines):
     if not fmax:
         raise ParseError("no Fmax lines after routing")
     return fmax, delays
+
+
+def read_builtin_hold(lines):
+    start = block_after(lines, "Info: Routing complete.")
+    if not any(line.startswith("Info: Critical path report for") for line in lines[start:]):
+        raise ParseError("no critical path report after routing, so the built-in hold check did not run")
+    found = []
+    expected = 0
+    index = start
+    while index < len(lines):
+        line = lines[index].rstrip()
+        count = HOLD_COUNT_LINE.match(line)
+        if count:
+            expected = min(int(count.group(1)), 10)
+            index += 1
+            continue
+        if "Hold/min" not in line:
+            index += 1
+            continue
+        match = HOLD_PATH_LINE.match(line)
+        if not match:
+            raise ParseError(f"unparsed hold line: {line!r}")
+        total = None
+        index += 1
+        while index < len(lines) and lines[index].strip() not in ("", "Info:"):
+            step = PATH_STEP_LINE.match(lines[index].rstrip())
+            if step:
+                total = float(step.group(3))
+            elif not PATH_OTHER_LINE.match(lines[index].rstrip()):
+                raise ParseError(f"unparsed line in hold path: {lines[index]!r}")
+            index += 1
+        if total is None:
+            raise ParseError(f"hold path without steps: {line!r}")
+        launch = clock_name(match.group(1) or match.group(2))
+        capture = clock_name(match.group(1) or match.group(3))
+        found.append((launch, capture, total))
+    if len(found) != expected:
+        raise ParseError(f"hold violation count says {expected} paths shown, found {len(found)}")
+    return found
+
+
+def hold_figures(speed, database):
+    folders = [database] if database else [os.environ.get("TRELLIS_DB", "")] + list(TRELLIS_DB)
+    for folder in folders:
+        path = Path(folder) / "ECP5" / "timing" / f"speed_{speed}" / "cells.json"
+        if folder and path.is_file():
+            break
+    else:
+        raise ParseError(f"no Trellis timing database for speed grade {speed}")
+    cells = json.loads(path.read_text())
+    hold = {}
+    for cell_type, prefixes in HOLD_CELLS.items():
+        values = [entry["hold"][2] for name, entries in cells.items() if name.startswith(prefixes)
+                  for entry in entries if entry["type"] == "SetupHold"]
+        if not values:
+            raise ParseError(f"no hold figure for {cell_type} in {path}")
+        hold[cell_type] = max(values) / 1000.0
+    lut = [entry for entry in cells["SLOGICB"] if entry["type"] == "IOPath" and entry["to_pin"] in ("F0", "F1")]
+    if not lut:
+        raise ParseError(f"no LUT delay in {path}")
+    lut_delay = (min(min(entry["rising"][0], entry["falling"][0]) for entry in lut) / 1000.0,
+                 max(max(entry["rising"][2], entry["falling"][2]) for entry in lut) / 1000.0)
+    return hold, lut_delay
+
+
+def sink_delay(nets, net, sink):
+    if sink not in nets[net]["sinks"]:
+        raise ParseError(f"clock tree has no delay to {sink}")
+    delay = nets[net]["sinks"][sink]
+    if delay is None:
+        if nets[net]["driver"] is None:
+            return (0.0, 0.0)
+        raise ParseError(f"route of {net} to {sink} not traced")
+    return (float(delay[0]), float(delay[1]))
+
+
+def clock_arrivals(tree, lut_delay):
+    nets = tree["nets"]
+    upstream = {}
+
+    # Earliest and latest arrival at a net's driver, and the net it comes from
+    def source(name, trail=()):
+        if name in upstream:
+            return upstream[name]
+        if name in trail:
+            raise ParseError(f"clock loop through {name}")
+        entry = nets[name]
+        if entry["type"] != "TRELLIS_COMB":
+            upstream[name] = (0.0, 0.0, name)
+            return upstream[name]
+        found = []
+        for port, driver_net in entry["inputs"].items():
+            early, late, root = source(driver_net, trail + (name,))
+            delay = sink_delay(nets, driver_net, f"{entry['driver']}.{port}")
+            found.append((early + delay[0] + lut_delay[0], late + delay[1] + lut_delay[1], root))
+        if not found:
+            raise ParseError(f"clock {name} is driven by logic without inputs")
+        roots = {root for _, _, root in found}
+        upstream[name] = (min(item[0] for item in found), max(item[1] for item in found),
+                          roots.pop() if len(roots) == 1 else name)
+        return upstream[name]
+
+    # Clock pin arrivals per cell, and the earliest of each clock net
+    pins = {}
+    earliest = {}
+    for cell, entry in tree["cells"].items():
+        for port, net in entry["clocks"].items():
+            early, late, root = source(net)
+            delay = sink_delay(nets, net, f"{cell}.{port}")
+            pins.setdefault((cell, net), []).append((early + delay[0], late + delay[1]))
+            earliest[net] = min(earliest.get(net, early + delay[0]), early + delay[0])
+    roots = {net: source(net)[2] for net in nets}
+    return pins, earliest, roots
+
+
+# nextpnr's own hold check leaves clock routing out and adds the delay of a
+# clock made in logic with the wrong sign, so a late capture clock passes and
+# a late launch clock fails. Hold is therefore taken here from the least data
+# arrival of the report and the traced clock routes. Pairs of clocks with
+# different roots are crossings and are bounded by cdc_delays.py instead.
+def read_hold(report, tree, hold, lut_delay):
+    pins, earliest, roots = clock_arrivals(tree, lut_delay)
+    cells = tree["cells"]
+    worst = {}
+    for net in report["detailed_net_timings"]:
+        if net["event"] == "<async>":
+            continue
+        launch_edge, _, launch = net["event"].partition(" ")
+        for endpoint in net["endpoints"]:
+            if endpoint["event"] == "<async>":
+                continue
+            capture_edge, _, capture = endpoint["event"].partition(" ")
+            if launch not in roots or capture not in roots:
+                raise ParseError(f"clock {launch} or {capture} missing from the clock tree")
+            if roots[launch] != roots[capture]:
+                continue
+            if launch_edge != capture_edge or launch_edge != "posedge":
+                raise ParseError(f"hold between {net['event']} and {endpoint['event']} is not handled")
+            cell = endpoint["cell"]
+            if cell not in cells or (cell, capture) not in pins:
+                raise ParseError(f"endpoint {cell} has no clock pin on {capture}")
+            if cells[cell]["type"] not in hold:
+                raise ParseError(f"no hold figure for cell type {cells[cell]['type']} ({cell})")
+            data = float(endpoint["delay"][0])
+            capture_late = max(late for _, late in pins[(cell, capture)])
+            slack = data + earliest[launch] - capture_late - hold[cells[cell]["type"]]
+            key = (clock_name(launch), clock_name(capture))
+            count, best = worst.get(key, (0, None))
+            if best is None or slack < best[0]:
+                best = (slack, f"{net['driver']} -> {cell}.{endpoint['port']}", data,
+                        capture_late - earliest[launch])
+            worst[key] = (count + 1, best)
+    if not worst:
+        raise ParseError("no register-to-register path for the hold check")
+    dedicated = sorted(clock_name(name) for name, entry in tree["nets"].items() if entry.get("dedicated"))
+    return worst, dedicated
 
 
 def read_rxc(lines):
@@ -119,6 +311,9 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--ooc", action="store_true")
     parser.add_argument("--expect-clock", action="append", default=[])
+    parser.add_argument("--delays", help="output of tools/routed_delays.py for the hold check")
+    parser.add_argument("--speed", help="speed grade, for the hold figures of the Trellis database")
+    parser.add_argument("--trellis-db")
     args = parser.parse_args()
 
     out = []
@@ -126,7 +321,8 @@ def main():
         lines = Path(args.log).read_text().splitlines()
         finished = any(line.strip() == "Info: Program finished normally." for line in lines)
         errors = [line for line in lines if line.startswith("ERROR:")]
-        timing_errors = [line for line in errors if FMAX_LINE.match(line)]
+        timing_errors = [line for line in errors
+                         if FMAX_LINE.match(line) or RELATED_FMAX_LINE.match(line) or HOLD_PATH_LINE.match(line)]
         if not finished and len(errors) != len(timing_errors):
             raise ParseError(f"nextpnr stopped: {[line for line in errors if line not in timing_errors]}")
         if not finished and not timing_errors:
@@ -153,11 +349,22 @@ def main():
                     if key not in report:
                         raise ParseError(f"report has no {key} section")
                 reported = {clock_name(name) for name in report["fmax"]}
-                if reported != set(fmax):
+                if reported != {clock for clock in fmax if " -> " not in clock}:
                     raise ParseError(f"log and report list different clocks: {sorted(reported ^ set(fmax))}")
             for clock in args.expect_clock:
                 if clock not in fmax:
                     raise ParseError(f"no Fmax for clock {clock}")
+            builtin = read_builtin_hold(lines)
+            if not args.report or not args.delays or not args.speed:
+                raise ParseError("the hold check needs --report, --delays and --speed")
+            hold, lut_delay = hold_figures(args.speed, args.trellis_db)
+            report = json.loads(Path(args.report).read_text())
+            if "detailed_net_timings" not in report:
+                raise ParseError("report has no detailed_net_timings section (run with --detailed-timing-report)")
+            worst, dedicated = read_hold(report, json.loads(Path(args.delays).read_text()), hold, lut_delay)
+            for clock in fmax:
+                if " -> " not in clock and (clock, clock) not in worst:
+                    raise ParseError(f"no hold figure for clock {clock}")
             out.append("")
             out.append("Fmax (MHz)")
             out.append(f"  {'clock':<20}{'achieved':>10}{'target':>10}  result")
@@ -166,6 +373,21 @@ def main():
                 out.append(f"  {clock:<20}{achieved:>10.2f}{target:>10.2f}  {result}")
                 if result != "PASS":
                     status = 2
+            out.append("")
+            out.append("Hold, worst routed slack (ns)")
+            out.append(f"  {'launch':<20}{'capture':<20}{'endpoints':>10}{'data':>8}{'skew':>8}{'slack':>8}  result")
+            for (launch, capture), (count, (slack, path, data, skew)) in sorted(worst.items()):
+                result = "PASS" if slack >= 0 else "FAIL"
+                out.append(f"  {launch:<20}{capture:<20}{count:>10}{data:>8.2f}{skew:>8.2f}{slack:>8.2f}  {result}")
+                out.append(f"      {path}")
+                if result != "PASS":
+                    status = 2
+            if dedicated:
+                out.append("  zero skew taken on the dedicated clock networks of " + ", ".join(dedicated))
+            out.append(f"  nextpnr hold check: {len(builtin)} violations shown")
+            for launch, capture, total in builtin:
+                out.append(f"    {launch} -> {capture}  {total:.2f}")
+                status = 2
             out.append("")
             out.append("Crossings, worst routed path (ns)")
             for (source, destination), delay in sorted(delays.items()):
@@ -187,8 +409,8 @@ def main():
         Path(args.out).write_text(f"# Generated by tools/pnr_report.py from {Path(args.log).name}\n\n" + text)
     print(text, end="")
     if status:
-        print("pnr_report: timing not met on at least one clock")
-    return 0
+        print("pnr_report: FAIL: timing not met on at least one clock")
+    return status
 
 
 if __name__ == "__main__":

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -25,11 +26,14 @@ def run(tmp_path_factory):
     subprocess.run(["yosys", "-q", "-p",
                     f"read_verilog {ROOT}/rtl/reset_seq.v {ROOT}/rtl/reset_sync.v {ROOT}/rtl/sync_bits.v; "
                     f"synth_ecp5 -nowidelut -top reset_seq -json {work}/top.json"], check=True)
+    environment = dict(os.environ, ROUTED_DELAYS_OUT=str(work / "routed_delays.json"))
     with open(work / "nextpnr.log", "w") as log:
         subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
                         "--out-of-context", "--freq", "133", "--json", work / "top.json",
+                        "--post-route", TOOLS / "routed_delays.py",
                         "--report", work / "report.json", "--detailed-timing-report",
-                        "--write", work / "routed.json"], stdout=log, stderr=subprocess.STDOUT, check=True)
+                        "--write", work / "routed.json"], stdout=log, stderr=subprocess.STDOUT,
+                       env=environment, check=True)
     return work
 
 
@@ -43,7 +47,8 @@ def edited(run, name, before, after):
 
 def test_report_parses(run):
     status, output = tool("pnr_report.py", "--stage", "route", "--ooc", "--log", run / "nextpnr.log",
-                          "--report", run / "report.json", "--expect-clock", "clk")
+                          "--report", run / "report.json", "--delays", run / "routed_delays.json",
+                          "--speed", "8", "--expect-clock", "clk")
     assert status == 0, output
     assert "DP16KD" in output and "clk_link_l" in output
 
@@ -58,14 +63,16 @@ def test_report_parses(run):
 def test_report_fails_on_damaged_log(run, before, after):
     log = edited(run, "nextpnr.log", before, after)
     status, output = tool("pnr_report.py", "--stage", "route", "--ooc", "--log", log,
-                          "--report", run / "report.json")
+                          "--report", run / "report.json", "--delays", run / "routed_delays.json",
+                          "--speed", "8")
     assert status == 1, output
     assert "FAIL" in output
 
 
 def test_report_fails_on_missing_clock(run):
     status, output = tool("pnr_report.py", "--stage", "route", "--ooc", "--log", run / "nextpnr.log",
-                          "--report", run / "report.json", "--expect-clock", "clk_proc")
+                          "--report", run / "report.json", "--delays", run / "routed_delays.json",
+                          "--speed", "8", "--expect-clock", "clk_proc")
     assert status == 1 and "clk_proc" in output
 
 

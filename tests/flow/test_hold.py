@@ -1,0 +1,120 @@
+# -----------------------------------------------------------------------------
+# test_hold.py  Hold check on a routed hold violation
+# -----------------------------------------------------------------------------
+
+import json
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+PROBE = ROOT / "tests" / "cases" / "hold"
+
+
+def report(work, *extra):
+    arguments = [sys.executable, str(ROOT / "tools" / "pnr_report.py"), "--stage", "route", "--ooc",
+                 "--log", work / "nextpnr.log", "--report", work / "report.json",
+                 "--delays", work / "routed_delays.json", "--speed", "8", *extra]
+    result = subprocess.run([str(item) for item in arguments], capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def place_and_route(work, late):
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {PROBE}/hold_probe.v; chparam -set LATE {late} hold_probe; "
+                    f"synth_ecp5 -top hold_probe -json {work}/probe.json"], check=True)
+    environment = dict(os.environ, ROUTED_DELAYS_OUT=str(work / "routed_delays.json"))
+    with open(work / "nextpnr.log", "w") as log:
+        result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+                                 "--json", work / "probe.json", "--lpf", PROBE / "hold_probe.lpf",
+                                 "--post-route", ROOT / "tools" / "routed_delays.py",
+                                 "--report", work / "report.json", "--detailed-timing-report"],
+                                stdout=log, stderr=subprocess.STDOUT, env=environment)
+    return result.returncode
+
+
+@pytest.fixture(scope="module")
+def late_capture(tmp_path_factory):
+    work = tmp_path_factory.mktemp("late_capture")
+    return work, place_and_route(work, 1)
+
+
+@pytest.fixture(scope="module")
+def late_launch(tmp_path_factory):
+    work = tmp_path_factory.mktemp("late_launch")
+    return work, place_and_route(work, 0)
+
+
+def hold_rows(output):
+    rows = {}
+    for line in output.split("Hold, worst routed slack (ns)")[1].splitlines()[2:]:
+        fields = line.split()
+        if len(fields) == 7 and fields[6] in ("PASS", "FAIL"):
+            rows[(fields[0], fields[1])] = (float(fields[5]), fields[6])
+    return rows
+
+
+# nextpnr passes this design, so the violation must come from the clock tree
+def test_late_capture_clock_fails(late_capture):
+    work, nextpnr_status = late_capture
+    assert nextpnr_status == 0
+    status, output = report(work, "--expect-clock", "clk")
+    assert status == 2, output
+    rows = hold_rows(output)
+    slack, result = rows[("clk", "capture_clock")]
+    assert result == "FAIL" and slack < -1.0, output
+    assert rows[("clk", "clk")][1] == "PASS"
+    assert "nextpnr hold check: 0 violations shown" in output
+
+
+# nextpnr flags this design, although the late clock launches
+def test_late_launch_clock_passes_own_check(late_launch):
+    work, nextpnr_status = late_launch
+    assert nextpnr_status != 0
+    status, output = report(work)
+    assert status == 2, output
+    rows = hold_rows(output)
+    assert all(result == "PASS" for _, result in rows.values()), output
+    assert "nextpnr hold check: 1 violations shown" in output
+
+
+@pytest.mark.parametrize("before, after", [
+    ("Hold/min time violation for path", "Hold/min time violation on path"),
+    ("Info: 1 Hold/min time violations", "Info: 2 Hold/min time violations"),
+    ("Info: Critical path report for", "Info: Path report for"),
+])
+def test_damaged_hold_section_fails(late_launch, tmp_path, before, after):
+    work, _ = late_launch
+    copy = tmp_path / "copy"
+    copy.mkdir()
+    for name in ("report.json", "routed_delays.json"):
+        (copy / name).write_text((work / name).read_text())
+    text = (work / "nextpnr.log").read_text()
+    assert before in text
+    (copy / "nextpnr.log").write_text(text.replace(before, after))
+    status, output = report(copy)
+    assert status == 1 and "FAIL" in output, output
+
+
+def test_missing_clock_pin_fails(late_capture, tmp_path):
+    work, _ = late_capture
+    tree = json.loads((work / "routed_delays.json").read_text())
+    del tree["cells"]["second_TRELLIS_FF_Q"]
+    copy = tmp_path / "copy"
+    copy.mkdir()
+    (copy / "routed_delays.json").write_text(json.dumps(tree))
+    for name in ("report.json", "nextpnr.log"):
+        (copy / name).write_text((work / name).read_text())
+    status, output = report(copy)
+    assert status == 1 and "second_TRELLIS_FF_Q" in output, output
+
+
+def test_missing_delays_fails(late_capture):
+    work, _ = late_capture
+    arguments = [sys.executable, str(ROOT / "tools" / "pnr_report.py"), "--stage", "route", "--ooc",
+                 "--log", str(work / "nextpnr.log"), "--report", str(work / "report.json"), "--speed", "8"]
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    assert result.returncode == 1 and "--delays" in result.stdout

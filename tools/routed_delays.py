@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# routed_delays.py  Routed clock and I/O delays, written after routing
+# -----------------------------------------------------------------------------
+
+# Run by nextpnr with --post-route (or --run on a routed design). It writes
+# to the file named by ROUTED_DELAYS_OUT every net that reaches a clock pin,
+# with the least and greatest routed delay to each sink and the fabric logic
+# that drives it, and every net of an I/O pad. nextpnr leaves clock routing
+# out of its own timing, so the pips of each fabric route are summed here for
+# the hold check of pnr_report.py and the I/O budget of io_budget.py.
+
+# The spine pips of global and edge clock nets are not bound to the net, so
+# their routes cannot be traced. Those nets keep nextpnr's own delay (zero)
+# and are marked dedicated.
+
+import json
+import os
+
+DEDICATED = {"DCCA", "DCSC", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF", "EHXPLLL", "ECLKBRIDGECS"}
+CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCLK", "ECLK"}
+
+nets = {}
+cells = {}
+pads = {}
+
+
+def route_delay(net, user, pips):
+    source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
+    wire = ctx.getBelPinWire(user.cell.bel, user.port)
+    early = late = 0.0
+    while str(wire) != source:
+        pip = pips.get(str(wire))
+        if pip is None:
+            return None
+        delay = ctx.getPipDelay(pip)
+        early += ctx.getDelayNS(delay.minDelay())
+        late += ctx.getDelayNS(delay.maxDelay())
+        wire = ctx.getPipSrcWire(pip)
+    return [early, late]
+
+
+def visit(net):
+    if net.name in nets:
+        return
+    driver = net.driver.cell
+    entry = {
+        "driver": driver.name if driver else None,
+        "type": driver.type if driver else None,
+        "port": net.driver.port if driver else None,
+        "dedicated": bool(driver and driver.type in DEDICATED),
+        "inputs": {},
+        "sinks": {},
+    }
+    nets[net.name] = entry
+    pips = {}
+    for wire, binding in net.wires:
+        if binding.pip is not None:
+            pips[str(wire)] = binding.pip
+    for user in net.users:
+        if entry["dedicated"]:
+            delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+            entry["sinks"][f"{user.cell.name}.{user.port}"] = [delay, delay]
+        else:
+            entry["sinks"][f"{user.cell.name}.{user.port}"] = route_delay(net, user, pips) if driver else None
+
+    # Clock made in fabric logic
+    if driver and driver.type == "TRELLIS_COMB":
+        for name, port in driver.ports:
+            if str(port.type).endswith("PORT_IN") and port.net is not None:
+                entry["inputs"][name] = port.net.name
+                visit(port.net)
+
+
+# ---- Clock nets ----------------------------------------------------------------
+
+for name, net in ctx.nets:
+    clocked = []
+    for user in net.users:
+        if user.port in CLOCK_PINS:
+            clocked.append(user)
+    if not clocked:
+        continue
+    visit(net)
+    for user in clocked:
+        cells.setdefault(user.cell.name, {"type": user.cell.type, "clocks": {}})
+        cells[user.cell.name]["clocks"][user.port] = name
+
+# ---- I/O pads ------------------------------------------------------------------
+
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_IO":
+        continue
+    entry = {"bel": str(cell.bel), "links": {}, "logic": {}}
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None:
+            continue
+        visit(net)
+        for sink in nets[net.name]["sinks"]:
+            entry["links"][f"{net.driver.cell.name}.{net.driver.port} -> {sink}"] = nets[net.name]["sinks"][sink]
+            logic = net.driver.cell if net.driver.cell.name != name else ctx.cells[sink.rsplit(".", 1)[0]]
+            if logic.type in ("IOLOGIC", "SIOLOGIC"):
+                settings = {}
+                for key, value in logic.params:
+                    settings[key] = str(value)
+                entry["logic"][logic.name] = settings
+    pads[name] = entry
+
+with open(os.environ["ROUTED_DELAYS_OUT"], "w") as out:
+    json.dump({"nets": nets, "cells": cells, "pads": pads}, out, indent=0, sort_keys=True)
+print(f"routed_delays: {len(nets)} nets, {len(cells)} clocked cells, {len(pads)} pads")
