@@ -16,7 +16,7 @@ NEXTPNR        := nextpnr-ecp5 $(NEXTPNR_DEVICE) --package $(PACKAGE) --speed $(
 
 # ==== Synthesis ==============================================================
 
-.PHONY: synth pack-check pnr pnr-seeds ooc model test-constraints test-pack
+.PHONY: synth pack-check pnr pnr-seeds pnr-retime ooc model test-constraints test-pack
 
 synth: $(FLOW_BUILD)/synth/top.json
 
@@ -42,19 +42,23 @@ PNR_CLOCKS := clk_osc_25 clk_proc clk_eth_tx clk_eth_rx clk_link_l clk_link_r
 
 # nextpnr exits with an error when a clock misses its target. The records are
 # still written from its outputs, and the status is returned at the end.
-pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py
+pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py tools/routed_delays.py
 	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
 	status=0; \
+	ROUTED_DELAYS_OUT=$(PNR_WORK)/seed$(SEED)/routed_delays.json \
 	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
-	    --pre-route flow/fix_rxc_route.py \
+	    --pre-route flow/fix_rxc_route.py --post-route tools/routed_delays.py \
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --textcfg $(PNR_WORK)/seed$(SEED)/top.config \
 	    > $(PNR_WORK)/seed$(SEED)/nextpnr.log 2>&1 || status=1; \
 	ecppack --compress $(PNR_WORK)/seed$(SEED)/top.config $(PNR_WORK)/seed$(SEED)/top.bit || status=1; \
 	$(PYTHON) tools/pnr_report.py --stage route --log $(PNR_WORK)/seed$(SEED)/nextpnr.log \
-	    --report $(PNR_WORK)/seed$(SEED)/report.json --out $(PNR_RUN)/seed$(SEED)-summary.txt \
+	    --report $(PNR_WORK)/seed$(SEED)/report.json --delays $(PNR_WORK)/seed$(SEED)/routed_delays.json \
+	    --speed $(SPEED) --out $(PNR_RUN)/seed$(SEED)-summary.txt \
 	    $(foreach clock,$(PNR_CLOCKS),--expect-clock $(clock)) || status=1; \
+	$(PYTHON) tools/io_budget.py --delays $(PNR_WORK)/seed$(SEED)/routed_delays.json --speed $(SPEED) \
+	    --out $(PNR_RUN)/seed$(SEED)-io.txt || status=1; \
 	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --out $(PNR_RUN)/seed$(SEED)-placement.png || status=1; \
 	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json --by unit \
@@ -63,6 +67,20 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py
 	    --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \
 	exit $$status
+
+# The I/O budget of a routed run at another speed grade. nextpnr loads the
+# routed design and writes its delays at RETIME_SPEED without placing or
+# routing again.
+RETIME_SPEED ?= 7
+
+pnr-retime:
+	test -f $(PNR_WORK)/seed$(SEED)/routed.json
+	ROUTED_DELAYS_OUT=$(PNR_WORK)/seed$(SEED)/routed_delays-speed$(RETIME_SPEED).json \
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --package $(PACKAGE) --speed $(RETIME_SPEED) \
+	    --json $(PNR_WORK)/seed$(SEED)/routed.json --lpf $(LPF) --run tools/routed_delays.py \
+	    > $(PNR_WORK)/seed$(SEED)/retime-speed$(RETIME_SPEED).log 2>&1
+	$(PYTHON) tools/io_budget.py --delays $(PNR_WORK)/seed$(SEED)/routed_delays-speed$(RETIME_SPEED).json \
+	    --speed $(RETIME_SPEED) --out $(PNR_RUN)/seed$(SEED)-io-speed$(RETIME_SPEED).txt
 
 # Four seeds side by side, each with its own work folder
 pnr-seeds:
@@ -81,10 +99,13 @@ ooc:
 	mkdir -p $(OOC_WORK)
 	FLOW_OUT=$(OOC_WORK) FLOW_TOP=$(UNIT) yosys -q -l $(OOC_WORK)/yosys.log -c flow/synth.tcl
 	status=0; \
+	ROUTED_DELAYS_OUT=$(OOC_WORK)/routed_delays.json \
 	$(NEXTPNR) --json $(OOC_WORK)/top.json --out-of-context --freq $(OOC_FREQ) --placer static \
-	    --report $(OOC_WORK)/report.json > $(OOC_WORK)/nextpnr.log 2>&1 || status=1; \
+	    --post-route tools/routed_delays.py \
+	    --report $(OOC_WORK)/report.json --detailed-timing-report > $(OOC_WORK)/nextpnr.log 2>&1 || status=1; \
 	$(PYTHON) tools/pnr_report.py --stage route --ooc --log $(OOC_WORK)/nextpnr.log \
-	    --report $(OOC_WORK)/report.json --out $(OOC_WORK)/summary.txt || status=1; \
+	    --report $(OOC_WORK)/report.json --delays $(OOC_WORK)/routed_delays.json --speed $(SPEED) \
+	    --out $(OOC_WORK)/summary.txt || status=1; \
 	exit $$status
 
 # ==== Models =================================================================
