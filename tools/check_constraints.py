@@ -235,8 +235,10 @@ def check(args):
     pin_header = ("Port", "Pin", "Pair", "Bank", "Standard", "Function")
     candidate_header = ("Pin", "Function", "Route to the primary clock network")
     rxc_header = ("Pin", "Buffer", "Delay (ns)")
+    budget_headers = {("Assumed figure", "Value", "Applies to"), ("Receive term (ns)", "Grade 8", "Grade 7"),
+                      ("Transmit term (ns)", "Grade 8", "Grade 7")}
     known_tables(pins_tables, {device_header, bank_header, pin_header,
-                               candidate_header, rxc_header}, args.pins)
+                               candidate_header, rxc_header} | budget_headers, args.pins)
 
     clock_header = ("Clock", "Source", "MHz", "Constraint")
     pll_header = ("Parameter", "Value")
