@@ -133,3 +133,41 @@ handshake flops of the acknowledge path carry no reset.
 pointers and the read side's copy of them are cleared with the pointers, and
 the toggle synchronizers are held while their side is held, so no commit
 from before the reset can arrive after it.
+
+Hold within a clock
+-------------------
+
+Hold is checked on every routed run by the run summary, for each clock and for
+each pair of clocks that share a root through fabric logic. nextpnr-ecp5 has a
+hold check of its own, but it leaves clock routing out of the slack and adds
+the delay of a clock made in logic with the wrong sign. A probe whose capture
+register is clocked through 24 LUTs is passed by it, and the same probe with
+the launching clock delayed is flagged. Its messages are still parsed and
+counted as failures, but they do not decide hold.
+
+The summary takes each register input's least data arrival from the timing
+report and the routed delay of every clock pin from the routed design. For a
+clock made in fabric, the LUT delays along its path are added. The hold slack
+of an input is its least data arrival plus the earliest clock arrival in the
+launching domain, less the latest clock arrival at the capturing cell and the
+largest hold figure of its cell type in the Trellis database. The global and
+edge clock networks have no delay in the tools' data, so skew inside one of
+them counts as zero. nextpnr times the input delay of an I/O cell as if its
+own clock launched it, so each IDDR input appears here with a path of about
+0.6 ns. The real path from the pad is covered by the pin budget in the pin
+and bank plan.
+
+The first whole-design figures, from seed 1 at a5e6b0ba9361, are listed below.
+They were read from that run's routed design by ``make pnr-retime
+RETIME_SPEED=8`` with the flow at 6f7a365, and from its timing report.
+
+==========  =========  =========  ================================================
+Clock       Endpoints  Slack, ns  Worst input
+==========  =========  =========  ================================================
+clk_proc    63,305     0.09       profile store address (DP16KD ADA3)
+clk_link_l  4,824      0.34       IDDR input of a link data pin
+clk_link_r  4,824      0.34       IDDR input of a link data pin
+clk_eth_rx  765        0.34       IDDR input of rgmii_rx_ctl
+clk_osc_25  3,898      0.40       reset sequencer enable
+clk_eth_tx  2,646      0.41       Gray synchronizer second stage
+==========  =========  =========  ================================================

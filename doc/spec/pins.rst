@@ -152,3 +152,75 @@ AC26   bottom DCC0  2.55
 AA26   right DCC0   2.87
 AB26   right DCC0   2.95
 =====  ===========  ==========
+
+RGMII timing budget
+-------------------
+
+Both directions use DDR registers in the I/O cells on eth_rx and eth_tx. On
+receive, the PHY is assumed to send RXC edge-aligned with the data, with its
+receive clock delay off. RXC reaches its DCCA over the locked route above and
+then the global network (delay G) to the IDDRX1F cells, while each data pin
+passes through a DELAYG of 40 taps (delay D) into its IDDRX1F. On transmit,
+TXC leaves an ODDRX1F edge-aligned with the data, and the PHY is assumed to
+add the transmit clock delay.
+
+The figures that the tools do not give are assumed as listed below. They must
+be confirmed against the PHY and the board before release.
+
+================================  ========  ===============================
+Assumed figure                    Value     Applies to
+================================  ========  ===============================
+Clock period                      8.0 ns    both directions
+Least RXC high or low time        3.6 ns    receive (45 % duty cycle)
+PHY data skew against RXC         0.5 ns    receive, either sign
+PHY window for data against TXC   0.5 ns    transmit, either sign
+Board trace mismatch in a group   0 ns      both directions
+================================  ========  ===============================
+
+Receive closes when the setup and hold conditions below both hold, with the
+least and greatest values of each term. P is the pad input delay, R the routed
+delay from the RXC pad to the DCCA, R\ :sub:`d` that from a data pad to its
+IDDR, S the PHY skew and H\ :sub:`min` the least half period.
+
+* Setup: G - D >= S + t\ :sub:`su` + (P\ :sub:`max` - P\ :sub:`min`) + R\ :sub:`d,max` - R\ :sub:`min`
+* Hold: G - D <= H\ :sub:`min` - S - t\ :sub:`h` - (P\ :sub:`max` - P\ :sub:`min`) + R\ :sub:`d,min` - R\ :sub:`max`
+
+Neither G nor D is in the tools' timing data, so the budget gives the window
+that G - D must fall in rather than a margin. The terms and the window at
+both speed grades are listed below, from seed 1 at a5e6b0ba9361.
+
+=========================================  ================  ================
+Receive term (ns)                          Grade 8           Grade 7
+=========================================  ================  ================
+Pad to PADDI, LVCMOS33                     0.921 to 0.970    0.956 to 1.055
+RXC pad to DCCA, routed (R)                1.874 to 1.998    1.951 to 2.231
+Data pad to IDDR, routed (R\ :sub:`d`)     0.050             0.050
+IDDRX1F setup, hold                        0.305, 0.197      0.353, 0.215
+Window for G - D                           -0.970 to 0.906   -0.949 to 0.605
+=========================================  ================  ================
+
+The transmit skew between TXC and any data pin is bounded by the spread of the
+ODDRX1F clock-to-output delay, of the route  d delay from th   e ODDRX1F to its pad
+and of the pad output delay. The bound assumes that two cells can sit at
+opposite ends of the tools' least and greatest delay. The skew of the global
+network between the six I/O cells is not in the tools' data and is not
+included. The transmit figures are listed below.
+
+=========================================  ================  ================
+Transmit term (ns)                         Grade 8           Grade 7
+=========================================  ================  ================
+ODDRX1F clock to output                    0.739 to 0.743    0.861 to 0.865
+ODDRX1F to pad, routed                     0.100             0.100
+Pad output, LVCMOS33                       1.819 to 2.193    1.903 to 2.433
+Skew bound                                 0.378             0.534
+Margin against the PHY window              0.122             -0.034 (miss)
+=========================================  ================  ================
+
+At grade 7 the bound exceeds the assumed PHY window by 34 ps, and the whole
+excess comes from the spread of the pad output delay. With every cell at one
+end of that spread the skew is 0.004 ns at either grade. Each place-and-route
+run writes these figures to ``seedN-io.txt`` in its run record, and ``make
+pnr-retime RETIME_SPEED=7`` writes them for grade 7 from the same routed
+design without placing or routing again. The figures above were made that way
+with the flow at 6f7a365 (``seed1-io-speed8.txt`` and ``seed1-io-speed7.txt``
+in the record of a5e6b0ba9361).

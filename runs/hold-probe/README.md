@@ -1,0 +1,60 @@
+# Hold check of nextpnr-ecp5 on a fabric-delayed clock
+
+## 1 Run
+
+nextpnr-ecp5 0.11.1 contains a hold check that prints "Hold/min time
+violations" and raises an error for each path it shows. Its timing analyser
+was read to find when it runs. The check is part of every final timing report
+after routing, printed next to the critical path reports, and it prints
+nothing when it finds no violation. It covers register inputs whose launch and
+capture clocks are the same net, or two nets made from one net through logic.
+Its slack leaves the routing of the clock nets out (the clock skew it prints
+is for display only), and it adds the cell delay between two such clocks with
+the sign of a launch delay.
+
+To see it fail once, the probe `tests/cases/hold/hold_probe.v` was placed and
+routed on the LFE5U-85F in CABGA554 at grade 8 with its pins on D13, AA1, AA26
+and AB26 and a 10 MHz clock. With `LATE` set, the capture register of a
+register pair is clocked through 24 LUTs and their fabric routes, a real hold
+violation. With `LATE` clear, the launch register gets the delayed clock. Both
+builds run in `tests/flow/test_hold.py` under `make test-constraints`, in
+about 6 s.
+
+## 2 Result and fix
+
+nextpnr passed the real violation and flagged the safe case. Its report for
+the safe case is below.
+
+```
+Info: 1 Hold/min time violations (showing 10 worst paths):
+ERROR: Hold/min time violation for path 'posedge chain[24]' -> 'posedge clk$TRELLIS_IO_IN':
+Info: clk-to-clk -4.32 -4.32 Net  (72,93) -> (73,93)
+Info:   clk-skew -4.57 -8.89 Net  (72,93) -> (73,93)
+Info:       hold -0.23 -8.27 Source second_TRELLIS_FF_Q.M
+```
+
+The check therefore cannot serve, and hold is now computed by
+`tools/pnr_report.py` from the least data arrival of the timing report and the
+clock routes written after routing by `tools/routed_delays.py`. nextpnr's own
+messages are still parsed, and any of them fails the summary. The results
+are compared below.
+
+| Case | nextpnr hold check | Run summary hold slack |
+|---|---|---|
+| Probe, late capture clock | no message, exit 0 | -6.82 ns, FAIL |
+| Probe, late launch clock | 1 violation at -8.27 ns, exit 1 | +10.40 ns, PASS |
+| Whole design, a5e6b0ba9361 seed 1 | no message | 0.09 ns worst (clk_proc), PASS |
+
+The whole-design figures come from that run's routed design, read again by
+`make pnr-retime RETIME_SPEED=8`, and are listed per clock in the crossings
+section of the specification.
+
+## 3 Not checked
+
+The global and edge clock networks have no delay in the tools' data, and
+their spine pips are not bound to the clock net, so skew inside one of them is
+taken as zero. Each cell type takes the largest hold figure of any of its
+inputs. Hold between opposite clock edges is refused by the summary, and the
+design has none. Hold at grade 7 was not computed, because it needs a timing
+report made at grade 7. No full place and route has been run with the new
+summary.
