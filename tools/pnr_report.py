@@ -243,7 +243,7 @@ def clock_arrivals(tree, lut_delay):
             delay = sink_delay(nets, net, f"{cell}.{port}")
             pins.setdefault((cell, net), []).append((early + delay[0], late + delay[1]))
             earliest[net] = min(earliest.get(net, early + delay[0]), early + delay[0])
-    roots = {net: source(net)[2] for net in nets}
+    roots = {net: source(net)[2] for net in earliest}
     return pins, earliest, roots
 
 

@@ -2,16 +2,10 @@
 # routed_delays.py  Routed clock and I/O delays, written after routing
 # -----------------------------------------------------------------------------
 
-# Run by nextpnr with --post-route (or --run on a routed design). It writes
-# to the file named by ROUTED_DELAYS_OUT every net that reaches a clock pin,
-# with the least and greatest routed delay to each sink and the fabric logic
-# that drives it, and every net of an I/O pad. nextpnr leaves clock routing
-# out of its own timing, so the pips of each fabric route are summed here for
-# the hold check of pnr_report.py and the I/O budget of io_budget.py.
-
-# The spine pips of global and edge clock nets are not bound to the net, so
-# their routes cannot be traced. Those nets keep nextpnr's own delay (zero)
-# and are marked dedicated.
+# nextpnr leaves clock routing out of its own timing, so the pips of each
+# fabric route are summed here. The spine pips of global and edge clock nets
+# are not bound to the net and cannot be traced, so those nets keep nextpnr's
+# own delay (zero) and are marked dedicated.
 
 import json
 import os
@@ -39,7 +33,7 @@ def route_delay(net, user, pips):
     return [early, late]
 
 
-def visit(net):
+def visit(net, through_logic):
     if net.name in nets:
         return
     driver = net.driver.cell
@@ -64,11 +58,11 @@ def visit(net):
             entry["sinks"][f"{user.cell.name}.{user.port}"] = route_delay(net, user, pips) if driver else None
 
     # Clock made in fabric logic
-    if driver and driver.type == "TRELLIS_COMB":
+    if through_logic and driver and driver.type == "TRELLIS_COMB":
         for name, port in driver.ports:
             if str(port.type).endswith("PORT_IN") and port.net is not None:
                 entry["inputs"][name] = port.net.name
-                visit(port.net)
+                visit(port.net, True)
 
 
 # ---- Clock nets ----------------------------------------------------------------
@@ -80,7 +74,7 @@ for name, net in ctx.nets:
             clocked.append(user)
     if not clocked:
         continue
-    visit(net)
+    visit(net, True)
     for user in clocked:
         cells.setdefault(user.cell.name, {"type": user.cell.type, "clocks": {}})
         cells[user.cell.name]["clocks"][user.port] = name
@@ -95,7 +89,7 @@ for name, cell in ctx.cells:
         net = port.net
         if net is None or net.driver.cell is None:
             continue
-        visit(net)
+        visit(net, False)
         for sink in nets[net.name]["sinks"]:
             entry["links"][f"{net.driver.cell.name}.{net.driver.port} -> {sink}"] = nets[net.name]["sinks"][sink]
             logic = net.driver.cell if net.driver.cell.name != name else ctx.cells[sink.rsplit(".", 1)[0]]

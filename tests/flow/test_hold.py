@@ -102,7 +102,7 @@ def test_damaged_hold_section_fails(late_launch, tmp_path, before, after):
 def test_missing_clock_pin_fails(late_capture, tmp_path):
     work, _ = late_capture
     tree = json.loads((work / "routed_delays.json").read_text())
-    del tree["cells"]["second_TRELLIS_FF_Q"]
+    del tree["nets"]["capture_clock"]["sinks"]["second_TRELLIS_FF_Q.CLK"]
     copy = tmp_path / "copy"
     copy.mkdir()
     (copy / "routed_delays.json").write_text(json.dumps(tree))
