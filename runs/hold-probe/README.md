@@ -56,5 +56,8 @@ their spine pips are not bound to the clock net, so skew inside one of them is
 taken as zero. Each cell type takes the largest hold figure of any of its
 inputs. Hold between opposite clock edges is refused by the summary, and the
 design has none. Hold at grade 7 was not computed, because it needs a timing
-report made at grade 7. No full place and route has been run with the new
-summary.
+report made at grade 7. A `make pnr` at 5409fec, the first with the new
+summary, was stopped after 52 minutes with about 108,000 arcs still to route
+on a loaded machine, so the new rule has not yet run end to end on the whole
+design. The whole-design figures above come from the routed design of
+a5e6b0ba9361 instead.
