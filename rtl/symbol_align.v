@@ -5,10 +5,11 @@
 `default_nettype none
 
 module symbol_align #(
-    parameter STAMP_LATENCY  = 3,
-    parameter SKEW_LIMIT     = 400,
-    parameter MISSING_MARGIN = 400,
-    parameter RECORD_LIMIT   = 3000
+    parameter STAMP_LATENCY   = 3,
+    parameter SKEW_LIMIT      = 400,
+    parameter HEADER_CROSSING = 20,
+    parameter MISSING_MARGIN  = 400,
+    parameter RECORD_LIMIT    = 3000
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -166,6 +167,7 @@ module symbol_align #(
     wire [1:0]  state_l, state_r;
     wire [1:0]  quiet, ready, waiting, pending;
     wire [31:0] event_tick_l, event_tick_r;
+    wire [1:0]  current, known, steady;
     wire [1:0]  take;
     wire [1:0]  take_forward;
     wire        resolving;
@@ -184,6 +186,7 @@ module symbol_align #(
 
     symbol_align_link #(
         .STAMP_LATENCY (STAMP_LATENCY),
+        .SKEW_LIMIT    (SKEW_LIMIT),
         .RECORD_LIMIT  (RECORD_LIMIT)
     ) u_left (
         .clk            (clk),
@@ -215,6 +218,13 @@ module symbol_align #(
         .waiting        (waiting[0]),
         .pending        (pending[0]),
         .event_tick     (event_tick_l),
+        .event_current  (current[0]),
+        .event_known    (known[0]),
+        .steady         (steady[0]),
+        .other_running  (state_r == RUN),
+        .other_known    (known[1]),
+        .other_steady   (steady[1]),
+        .other_tick     (event_tick_r),
         .take           (take[0]),
         .take_forward   (take_forward[0]),
         .popped_valid   (popped_valid[0]),
@@ -236,6 +246,7 @@ module symbol_align #(
 
     symbol_align_link #(
         .STAMP_LATENCY (STAMP_LATENCY),
+        .SKEW_LIMIT    (SKEW_LIMIT),
         .RECORD_LIMIT  (RECORD_LIMIT)
     ) u_right (
         .clk            (clk),
@@ -267,6 +278,13 @@ module symbol_align #(
         .waiting        (waiting[1]),
         .pending        (pending[1]),
         .event_tick     (event_tick_r),
+        .event_current  (current[1]),
+        .event_known    (known[1]),
+        .steady         (steady[1]),
+        .other_running  (state_l == RUN),
+        .other_known    (known[0]),
+        .other_steady   (steady[0]),
+        .other_tick     (event_tick_l),
         .take           (take[1]),
         .take_forward   (take_forward[1]),
         .popped_valid   (popped_valid[1]),
@@ -366,33 +384,22 @@ module symbol_align #(
     reg         deadline_gone;
     reg         hold_open_l, hold_open_r;
 
+    // Deadline and admission hold both run HEADER_CROSSING ticks past their
+    // stamp limit, which is the longest a header stamped in time takes to be
+    // judged at its FIFO head. Every decision therefore depends on the stamps
+    // alone and not on the order in which the headers cross into proc.
     always @(posedge clk) begin
-        deadline_gone <= $signed(tick - deadline) > $signed(32'd0);
-        hold_open_l   <= $signed(tick - event_tick_l - SKEW_LIMIT) < $signed(32'd0);
-        hold_open_r   <= $signed(tick - event_tick_r - SKEW_LIMIT) < $signed(32'd0);
+        deadline_gone <= $signed(tick - deadline - HEADER_CROSSING) > $signed(32'd0);
+        hold_open_l   <= $signed(tick - event_tick_l - (SKEW_LIMIT + HEADER_CROSSING)) < $signed(32'd0);
+        hold_open_r   <= $signed(tick - event_tick_r - (SKEW_LIMIT + HEADER_CROSSING)) < $signed(32'd0);
     end
 
-    // Admission hold, timed from the running link's capture stamp. A header
-    // of the admitting link ends the hold only once it has stood at the head
-    // for three cycles, by which time its admission, if due, has taken effect;
-    // ending it on the raw valid let the running link be released alone.
-    reg  [2:0] event_age_l, event_age_r;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            event_age_l <= 3'd0;
-            event_age_r <= 3'd0;
-        end else begin
-            event_age_l <= {event_age_l[1:0], link_l_event_valid};
-            event_age_r <= {event_age_r[1:0], link_r_event_valid};
-        end
-    end
-
-    wire event_settled_l = link_l_event_valid && &event_age_l;
-    wire event_settled_r = link_r_event_valid && &event_age_r;
-
-    wire hold = (admitting[1] && !event_settled_r && running[0] && ready[0] && hold_open_l)
-             || (admitting[0] && !event_settled_l && running[1] && ready[1] && hold_open_r);
+    // Admission hold, timed from the running link's capture stamp. It ends
+    // early only once the admitting link's head shows this symbol or a later
+    // one, because a header for this symbol within the skew limit is then
+    // admitted in the same cycle, and quiet falls.
+    wire hold = (admitting[1] && !current[1] && running[0] && ready[0] && hold_open_l)
+             || (admitting[0] && !current[0] && running[1] && ready[1] && hold_open_r);
 
     wire all_quiet   = &quiet;
     wire any_running = |running;

@@ -6,6 +6,7 @@
 
 module symbol_align_link #(
     parameter STAMP_LATENCY = 3,
+    parameter SKEW_LIMIT    = 400,
     parameter RECORD_LIMIT  = 3000
 ) (
     input  wire        clk,
@@ -40,6 +41,14 @@ module symbol_align_link #(
     output wire        waiting,
     output wire        pending,
     output wire [31:0] event_tick,
+    output wire        event_current,
+    output wire        event_known,
+    output wire        steady,
+
+    input  wire        other_running,
+    input  wire        other_known,
+    input  wire        other_steady,
+    input  wire [31:0] other_tick,
 
     input  wire        take,
     input  wire        take_forward,
@@ -87,7 +96,7 @@ module symbol_align_link #(
     reg  event_seen, record_seen;
     reg  event_before, event_equal, event_after;
     reg  record_before, record_equal, record_after;
-    reg  event_late, deadline_gone, trailer_lost;
+    reg  event_late, trailer_lost;
     reg  [31:0] event_tick_q;
 
     wire [21:0] event_diff  = event_key - expected_key;
@@ -104,11 +113,24 @@ module symbol_align_link #(
         record_after  <= !record_diff[21] && record_diff != 22'd0;
         event_tick_q  <= event_stamp_net[32:1];
         event_late    <= $signed(event_stamp_net[32:1] - deadline) > $signed(32'd0);
-        deadline_gone <= $signed(tick - deadline) > $signed(32'd0);
         trailer_lost  <= $signed(tick - event_stamp_net[32:1] - RECORD_LIMIT) >= $signed(32'd0);
     end
 
-    assign event_tick = event_tick_q;
+    assign event_tick    = event_tick_q;
+    assign event_current = event_seen && !event_before;
+    assign event_known   = state == RUN && event_seen && event_equal;
+
+    // Join test against the running link's header for the same symbol. Both
+    // inputs are registered here, so the other link's head must have stood
+    // still for three cycles (other_steady) before the result is used.
+    reg  other_known_q, beyond_skew;
+
+    always @(posedge clk) begin
+        other_known_q <= other_known;
+        beyond_skew   <= $signed(event_stamp_net[32:1] - other_tick - SKEW_LIMIT) > $signed(32'd0);
+    end
+
+    wire join_ok = !other_running || (other_steady && !(other_known_q && beyond_skew));
 
     reg  skip;
     reg  fresh;
@@ -120,24 +142,32 @@ module symbol_align_link #(
 
     // A pop is registered, so the head it removes is still visible in the
     // cycle of the pop and must not be acted on again.
-    reg  popped_last;
+    reg  popped_last, popped_before;
     wire popping = record_ready || event_ready || popped_last;
 
     always @(posedge clk) begin
-        if (rst)
-            popped_last <= 1'b0;
-        else
-            popped_last <= record_ready || event_ready;
+        if (rst) begin
+            popped_last   <= 1'b0;
+            popped_before <= 1'b0;
+        end else begin
+            popped_last   <= record_ready || event_ready;
+            popped_before <= popped_last;
+        end
     end
 
-    wire drain_event   = state == DOWN && event_seen;
-    wire drain_record  = state == DOWN && record_seen && !job_full;
+    assign steady = !fifo_in_reset && !popping && !popped_before;
+
+    // A down link that has seen a FIFO reset holds only words of its next
+    // session, so it is not drained, to avoid losing the first header after
+    // relock.
+    wire drain_event   = state == DOWN && !fresh && event_seen;
+    wire drain_record  = state == DOWN && !fresh && record_seen && !job_full;
     wire stale_event   = state != DOWN && event_seen
                          && (!expected_valid || event_before || (resolving && event_equal && event_late));
     wire stale_record  = state != DOWN && record_seen && !job_full
                          && (!expected_valid || record_before || (resolving && record_equal && skip));
     wire admit_now     = state == ADMIT && resolving && event_seen && event_equal
-                         && !event_late && !deadline_gone;
+                         && !event_late && join_ok;
     wire give_up       = state == RUN && resolving && !skip && event_seen && event_equal
                          && !(record_seen && record_equal) && trailer_lost;
     wire state_change  = (state == DOWN && fresh && alive) || (state != DOWN && !alive);
@@ -191,12 +221,14 @@ module symbol_align_link #(
             if (!resolving)
                 skip <= 1'b0;
 
+            // A FIFO reset takes the link down whatever its state, and the
+            // fall of link_up from the same link reset can reach proc on
+            // either side of it. Entering admission waits for link_up alone.
             if (fifo_in_reset) begin
-                skip <= 1'b0;
-                if (state == DOWN)
-                    fresh <= 1'b1;
-                else if (state == RUN)
-                    state <= ADMIT;
+                skip       <= 1'b0;
+                fresh      <= 1'b1;
+                state      <= DOWN;
+                count_drop <= state != DOWN;
             end else if (take) begin
                 record_ready <= 1'b1;
                 push_timed   <= take_forward;

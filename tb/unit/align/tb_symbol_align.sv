@@ -508,6 +508,10 @@ module tb_symbol_align;
                     fifo_reset[link_of(side)] <= 1'b1;
                     repeat (8) @(posedge clk);
                     fifo_reset[link_of(side)] <= 1'b0;
+                end else if (command == "fifo_reset") begin
+                    // fifo_reset <side> <level>, for resets longer than the 8 cycles above
+                    code = $fscanf(scenario, "%s %d", side, v0);
+                    fifo_reset[link_of(side)] <= v0[0];
                 end else if (command == "commit") begin
                     code = $fscanf(scenario, "%d", v0);
                     @(posedge clk);
