@@ -123,6 +123,7 @@ module tb_symbol_align;
     reg         item_done = 1'b0;
     reg         item_bank = 1'b0;
     reg         flush_sized = 1'b0;
+    reg         null_extra = 1'b0;
     reg         acc_ready = 1'b1;
     reg         commit_valid = 1'b0;
     reg  [15:0] commit_slot = 16'd0;
@@ -170,7 +171,7 @@ module tb_symbol_align;
         .desc_p0 (desc_p0), .desc_d1 (desc_d1), .desc_d2 (desc_d2),
         .order_valid (order_valid), .order_ready (order_ready), .order_data (order_data),
         .release_start (release_start), .release_end (release_end), .release_lost (release_lost),
-        .item_done (item_done), .item_bank (item_bank), .flush_due (flush_due), .null_extra (1'b0),
+        .item_done (item_done), .item_bank (item_bank), .flush_due (flush_due), .null_extra (null_extra),
         .flush_sized (flush_sized), .acc_ready (acc_ready),
         .commit_valid (commit_valid), .commit_slot (commit_slot),
         .commit_pending (commit_pending), .active_bank (active_bank),
@@ -260,9 +261,12 @@ module tb_symbol_align;
     reg         check_prompt = 1'b0;
 
     // Slot-end items are sized one cycle after they are taken, unless the
-    // scenario holds the sizing back
+    // scenario holds the sizing back. A flush of more than 16 users first
+    // asks for one more window per 16 users, as window_map does.
     reg         sizing = 1'b1;
     integer     unsized = 0;
+    integer     flush_users = 0;
+    integer     extra_left = 0;
 
     // A commit must change the active bank at least 16 cycles before its
     // pending bit clears
@@ -290,6 +294,37 @@ module tb_symbol_align;
         end
     end
 
+    // Link FIFO occupancy as the link receiver sees it: committed words not
+    // yet read, plus the words of the symbol on its way, which arrive at one
+    // per tick from its header.
+    integer     building_from [0:1];
+    integer     building_n    [0:1];
+    integer     occupancy;
+    integer     occupancy_peak [0:1];
+    integer     fifo_limit = 0;
+    integer     y;
+
+    initial begin
+        for (y = 0; y < 2; y = y + 1) begin
+            building_from[y]  = -1;
+            building_n[y]     = 0;
+            occupancy_peak[y] = 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            for (y = 0; y < 2; y = y + 1) begin
+                occupancy = data_tail[y] - data_head[y];
+                if (building_from[y] >= 0)
+                    occupancy = occupancy + ((tick - building_from[y] < 2 * building_n[y])
+                                             ? tick - building_from[y] : 2 * building_n[y]);
+                if (occupancy > occupancy_peak[y])
+                    occupancy_peak[y] = occupancy;
+            end
+        end
+    end
+
     // Late releases
     integer     late_count = 0;
     integer     late_expected = -1;
@@ -303,15 +338,22 @@ module tb_symbol_align;
         order_ready <= 1'b0;
         item_done   <= 1'b0;
         flush_sized <= 1'b0;
-        if (sizing && unsized != 0) begin
+        null_extra  <= 1'b0;
+        if (sizing && extra_left != 0) begin
+            null_extra <= 1'b1;
+            extra_left = extra_left - 1;
+        end else if (sizing && unsized != 0) begin
             flush_sized <= 1'b1;
             unsized = unsized - 1;
         end
         if (!rst && order_valid && !order_ready) begin
             order_ready <= 1'b1;
             item_done   <= 1'b1;
-            if (order_data[72:71] == 2'd2)
+            if (order_data[72:71] == 2'd2) begin
                 unsized = unsized + 1;
+                if (order_data[33] && flush_users > 16)
+                    extra_left = extra_left + (flush_users - 1) / 16;
+            end
             item_bank   <= order_data[48];
             $fdisplay(log_file, "%0d item kind %0d slot %0d index %0d bank %0d n %0d present %0d latency %0d",
                       tick, order_data[72:71], order_data[70:55], order_data[54:49], order_data[48],
@@ -473,6 +515,17 @@ module tb_symbol_align;
                 // late <releases counted late over the run>
                 code = $fscanf(scenario, "%d", v0);
                 late_expected = v0;
+            end else if (command == "known_miss") begin
+                // known_miss <reason>: read by the make target, skipped here
+                while ($fgetc(scenario) != "\n" && !$feof(scenario)) ;
+            end else if (command == "flush_users") begin
+                // flush_users <users closed by every slot-end flush>
+                code = $fscanf(scenario, "%d", v0);
+                flush_users = v0;
+            end else if (command == "fifo_limit") begin
+                // fifo_limit <words>: the link FIFO occupancy must stay at or below it
+                code = $fscanf(scenario, "%d", v0);
+                fifo_limit = v0;
             end else if (command == "prompt") begin
                 check_prompt = 1'b1;
             end else if (command == "latency") begin
@@ -526,6 +579,8 @@ module tb_symbol_align;
                     stamp = t0 + (v3 - 1) * SLOT_TICKS + v4 + STAMP_LATENCY;
                     ev_q[16 * x + ev_tail[x] % 16] = {v0[15:0], v1[5:0], stamp, 1'b0};
                     ev_tail[x] = ev_tail[x] + 1;
+                    building_from[x] = tick;
+                    building_n[x]    = v2;
                 end else if (command == "trailer") begin
                     // trailer <side> <slot> <index> <n> <crc_ok> <stamp slot> <stamp offset>
                     // The words are committed with the record, and only when the CRC passed.
@@ -539,6 +594,7 @@ module tb_symbol_align;
                         if (data_tail[x] - data_head[x] > data_peak[x])
                             data_peak[x] = data_tail[x] - data_head[x];
                     end
+                    building_from[x] = -1;
                     stamp = t0 + (v4 - 1) * SLOT_TICKS + v5 + STAMP_LATENCY;
                     record_tick[64 * v0[5:0] + v1[5:0]] = tick;
                     rec_q[16 * x + rec_tail[x] % 16] = {v3[0], v0[15:0], v1[5:0], v2[10:0], 2'd0, 16'd0,
@@ -587,6 +643,16 @@ module tb_symbol_align;
             passed = passed + 1;
         end
         $display("data FIFO peak: left %0d right %0d words", data_peak[0], data_peak[1]);
+        $display("link FIFO peak with words in flight: left %0d right %0d words",
+                 occupancy_peak[0], occupancy_peak[1]);
+        if (fifo_limit > 0) begin
+            if (occupancy_peak[0] > fifo_limit || occupancy_peak[1] > fifo_limit) begin
+                $display("FAIL: link FIFO occupancy above %0d words", fifo_limit);
+                failed = failed + 1;
+            end else begin
+                passed = passed + 1;
+            end
+        end
         $display("longest release wait after the decision time: %0d cycles", worst_wait);
         $display("%0d passed, %0d failed", passed, failed);
         $fclose(log_file);
