@@ -366,7 +366,21 @@ module symbol_align #(
 
     assign expected_valid = (walk_state != W_IDLE);
     assign expected_key   = {walk_slot, walk_index};
-    assign resolving      = (walk_state == W_RESOLVE) && settle == 2'd2;
+
+    // resolving is true in W_RESOLVE once settle has reached 2. It is kept
+    // as a register, loaded with the next cycle's value, because it heads
+    // the longest path through the links' housekeeping into the walker.
+    reg  resolving_q;
+    wire staying;
+
+    assign resolving = resolving_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            resolving_q <= 1'b0;
+        else
+            resolving_q <= walk_state == W_RESOLVE && settle != 2'd0 && staying;
+    end
 
     // Start of the slot after the walk's one, registered for timing. Both
     // settle long before the walk leaves a slot, which is at least two
@@ -485,6 +499,8 @@ module symbol_align #(
     end
 
     wire issuing = resolving && engine_enable && all_quiet && (release_q || null_q);
+
+    assign staying = engine_enable && !issuing;
     wire release_whole = release_q && (ready_run_q & ~crc_ok) == 2'b00;
 
     // A CRC failure on either link nulls the whole symbol. The good link's
@@ -578,30 +594,33 @@ module symbol_align #(
                     walk_state    <= W_RESOLVE;
                 end
 
+                // The item fields are loaded in every cycle here and count
+                // only from the cycle of issuing, which keeps issuing off
+                // their enables. item_valid is low throughout this state.
                 W_RESOLVE: begin
-                    if (!engine_enable) begin
+                    if (!engine_enable)
                         walk_state <= W_IDLE;
-                    end else if (issuing) begin
-                        item_kind       <= release_whole ? KIND_SYMBOL : KIND_NULL;
-                        item_slot       <= walk_slot;
-                        item_index      <= walk_index;
-                        item_bank_q     <= bank_of(walk_slot);
-                        item_n          <= ready_run_q[0] ? link_l_record_n
-                                         : ready_run_q[1] ? link_r_record_n : 11'd0;
-                        item_comb       <= ready_run_q[0] ? link_l_record_comb
-                                         : ready_run_q[1] ? link_r_record_comb : 2'd0;
-                        item_win_offset <= ready_run_q[0] ? link_l_record_win_offset
-                                         : ready_run_q[1] ? link_r_record_win_offset : 16'd0;
-                        item_present    <= release_whole ? ready_run_q : 2'b00;
-                        item_include    <= release_whole ? ready_run_q : 2'b00;
-                        item_latency    <= ready_run_q[0] ? latency_l
-                                         : ready_run_q[1] ? latency_r : 16'd0;
-                        item_holdover   <= holdover;
-                        item_framed     <= release_whole;
-                        item_window     <= !release_whole;
-                        desc_addr       <= {bank_of(walk_slot), walk_index, 2'd0};
-                        walk_state      <= W_DESC_P0;
-                    end
+                    else if (issuing)
+                        walk_state <= W_DESC_P0;
+
+                    item_kind       <= release_whole ? KIND_SYMBOL : KIND_NULL;
+                    item_slot       <= walk_slot;
+                    item_index      <= walk_index;
+                    item_bank_q     <= bank_of(walk_slot);
+                    item_n          <= ready_run_q[0] ? link_l_record_n
+                                     : ready_run_q[1] ? link_r_record_n : 11'd0;
+                    item_comb       <= ready_run_q[0] ? link_l_record_comb
+                                     : ready_run_q[1] ? link_r_record_comb : 2'd0;
+                    item_win_offset <= ready_run_q[0] ? link_l_record_win_offset
+                                     : ready_run_q[1] ? link_r_record_win_offset : 16'd0;
+                    item_present    <= release_whole ? ready_run_q : 2'b00;
+                    item_include    <= release_whole ? ready_run_q : 2'b00;
+                    item_latency    <= ready_run_q[0] ? latency_l
+                                     : ready_run_q[1] ? latency_r : 16'd0;
+                    item_holdover   <= holdover;
+                    item_framed     <= release_whole;
+                    item_window     <= !release_whole;
+                    desc_addr       <= {bank_of(walk_slot), walk_index, 2'd0};
                 end
 
                 W_SLOT_END: begin
