@@ -6,6 +6,10 @@
 -- symbols are expected 22 us apart, and the trailer of a full symbol follows
 -- its header by 20 us. These keep the ratios of the full-load case, in which
 -- a 4 us hold per symbol is more than the 2 us of slack between symbols.
+-- A run either sends every symbol full or every symbol short, with its
+-- trailer no later than one unit after its header, as narrow pilots do.
+-- A header event reaches the aligner XLAT after its stamp, which stands for
+-- the 20-tick crossing bound rounded up to one unit.
 
 const
   NSYM   : 4;    -- scheduled symbols, one slot
@@ -16,9 +20,10 @@ const
   REC    : 10;   -- header to trailer
   RECLIM : 12;   -- a header whose trailer never comes is given up
   LATE   : 5;    -- a late header, past the missing-symbol deadline
+  XLAT   : 1;    -- header event crossing into proc
   QCAP   : 3;    -- data FIFO in whole symbols
   FAULTS : 2;    -- fault events per run
-  TMAX   : 74;   -- (NSYM-1)*SPACE + LATE + RECLIM + 2*LANE + 4
+  TMAX   : 76;   -- (NSYM-1)*SPACE + LATE + RECLIM + 2*LANE + 2*XLAT + 4
   BUG    : 0;    -- planted faults, see the make fragment
 
 type
@@ -53,9 +58,12 @@ type
     hdr  : time_t;
     late : boolean;
     orphan : boolean;
+    fly  : boolean;   -- header event written, not yet visible
+    retrain : boolean;  -- link_up returns without another FIFO reset
   end;
 
 var
+  short  : boolean;
   now    : time_t;
   faults : 0..FAULTS;
   fe     : array [link_t] of sender_t;
@@ -84,6 +92,12 @@ end;
 function deadline(e : sym_t) : time_t;
 begin
   return e * SPACE + SKEW + MARGIN;
+end;
+
+-- Time by which every header stamped up to the deadline has crossed
+function settled(e : sym_t) : time_t;
+begin
+  return deadline(e) + XLAT;
 end;
 
 function occupancy(x : link_t) : 0..QCAP+1;
@@ -190,10 +204,21 @@ begin
          & (E = NSYM | q[x].rec[0].id < E | (q[x].rec[0].id = E & skip[x]));
 end;
 
+-- A returning link joins only with a header stamped within the skew limit
+-- of a running link's header for the same symbol, where one is at the head.
+function joins(x : link_t; stamp : time_t) : boolean;
+begin
+  return forall y : link_t do
+    (y != x & st[y] = RUN & q[y].nh > 0) ->
+      (q[y].hev[0].id != E | stamp <= q[y].hev[0].stamp + SKEW)
+  end;
+end;
+
 function can_admit(x : link_t) : boolean;
 begin
-  return st[x] = ADMIT & E < NSYM & q[x].nh > 0 & q[x].hev[0].id = E
-         & now <= deadline(E);
+  if !(st[x] = ADMIT & E < NSYM & q[x].nh > 0) then return false; end;
+  return q[x].hev[0].id = E & q[x].hev[0].stamp <= deadline(E)
+         & joins(x, q[x].hev[0].stamp);
 end;
 
 function can_give_up(x : link_t) : boolean;
@@ -227,18 +252,21 @@ begin
   end;
 end;
 
--- The admission hold ends SKEW after the running link's header was stamped.
+-- The admission hold lasts until the crossing bound after the skew limit
+-- from the running link's header stamp.
 function holding() : boolean;
-var limit : 0..TMAX+LANE+SKEW;
+var limit : 0..TMAX+LANE+SKEW+XLAT;
 begin
   for y : link_t do
     if st[y] = RUN & status(y) = READY then
-      if BUG = 1 then
-        limit := free_at + SKEW;
+      if BUG = 1 & free_at > q[y].hev[0].stamp then
+        limit := free_at + SKEW + XLAT;
+      elsif BUG = 5 then
+        limit := q[y].hev[0].stamp + SKEW - 1;
       else
-        limit := q[y].hev[0].stamp + SKEW;
+        limit := q[y].hev[0].stamp + SKEW + XLAT;
       end;
-      if exists x : link_t do st[x] = ADMIT & q[x].nh = 0 end & now < limit then
+      if exists x : link_t do st[x] = ADMIT & q[x].nh = 0 end & now <= limit then
         return true;
       end;
     end;
@@ -251,11 +279,11 @@ function decision() : 0..2;
 begin
   if E = NSYM | now < free_at | housekeeping() then return 0; end;
   if !exists x : link_t do st[x] = RUN end then
-    if now > deadline(E) then return 2; end;
+    if now > settled(E) then return 2; end;
     return 0;
   end;
   if exists x : link_t do st[x] = RUN & status(x) = WAIT end then return 0; end;
-  if exists x : link_t do st[x] = RUN & status(x) = PEND end & now <= deadline(E) then
+  if exists x : link_t do st[x] = RUN & status(x) = PEND end & now <= settled(E) then
     return 0;
   end;
   if holding() then return 0; end;
@@ -263,10 +291,17 @@ begin
   return 2;
 end;
 
+function trailer_due(x : link_t) : time_t;
+begin
+  if short then return fe[x].hdr + XLAT; end;
+  return fe[x].hdr + REC;
+end;
+
 function obliged() : boolean;
 begin
   return exists x : link_t do
-    (fe[x].busy & now >= fe[x].hdr + REC)
+    (fe[x].fly & now >= fe[x].hdr + XLAT)
+    | (fe[x].busy & now >= trailer_due(x))
     | (fe[x].up & !fe[x].busy & fe[x].next < NSYM
        & ((!fe[x].late & now >= expected(fe[x].next) + SKEW)
           | (fe[x].late & now >= expected(fe[x].next) + LATE)))
@@ -277,8 +312,9 @@ end;
 -- Start states
 -- ---------------------------------------------------------------------------
 
-ruleset up0 : boolean; up1 : boolean do
+ruleset up0 : boolean; up1 : boolean; narrow : boolean do
 startstate "links at start"
+  short := narrow;
   now := 0;
   faults := FAULTS;
   for x : link_t do
@@ -289,6 +325,8 @@ startstate "links at start"
     undefine fe[x].hdr;
     fe[x].late := false;
     fe[x].orphan := false;
+    fe[x].fly := false;
+    fe[x].retrain := false;
     rst_seen[x] := false;
     fresh[x] := false;
     clear_fifo(x);
@@ -320,9 +358,7 @@ ruleset x : link_t do
     if occupancy(x) >= QCAP then
       error "data FIFO overflow on a link that keeps the schedule";
     end;
-    q[x].hev[q[x].nh].id := fe[x].next;
-    q[x].hev[q[x].nh].stamp := now;
-    q[x].nh := q[x].nh + 1;
+    fe[x].fly := true;
     fe[x].busy := true;
     fe[x].cur := fe[x].next;
     fe[x].hdr := now;
@@ -330,9 +366,22 @@ ruleset x : link_t do
     fe[x].late := false;
   end;
 
+  rule "header crosses"
+    fe[x].fly & now >= fe[x].hdr + XLAT
+  ==>
+  begin
+    q[x].hev[q[x].nh].id := fe[x].cur;
+    q[x].hev[q[x].nh].stamp := fe[x].hdr;
+    q[x].nh := q[x].nh + 1;
+    fe[x].fly := false;
+  end;
+
+  -- A short symbol's record follows its header event into proc.
   ruleset crc : boolean do
   rule "trailer"
-    fe[x].busy & now = fe[x].hdr + REC & (crc | faults > 0)
+    fe[x].busy & !fe[x].fly & (crc | faults > 0)
+    & ((short & now >= fe[x].hdr & now <= fe[x].hdr + XLAT)
+       | (!short & now = fe[x].hdr + REC))
   ==>
   begin
     if !crc then faults := faults - 1; end;
@@ -379,6 +428,12 @@ ruleset x : link_t do
   ==>
   begin
     faults := faults - 1;
+    if fe[x].fly then
+      q[x].hev[q[x].nh].id := fe[x].cur;
+      q[x].hev[q[x].nh].stamp := fe[x].hdr;
+      q[x].nh := q[x].nh + 1;
+      fe[x].fly := false;
+    end;
     if closed then
       q[x].rec[q[x].nr].id := fe[x].cur;
       q[x].rec[q[x].nr].crc := false;
@@ -402,6 +457,7 @@ ruleset x : link_t do
     faults := faults - 1;
     clear_fifo(x);
     rst_seen[x] := true;
+    fe[x].fly := false;
     if fe[x].busy then
       if BUG = 2 then
         fe[x].orphan := true;
@@ -413,15 +469,39 @@ ruleset x : link_t do
     end;
   end;
 
-  -- Relock resets the link domain, which resets all three FIFOs as one unit.
-  -- A mute link comes up but sends no header that can match.
-  ruleset mute : boolean do
-  rule "relock"
-    !fe[x].up & st[x] = DOWN
+  -- A reset of the link domain alone clears the FIFOs and drops link_up,
+  -- which the aligner sees through separate synchronizers in either order.
+  -- The link retrains and link_up returns with no further FIFO reset.
+  rule "link reset"
+    fe[x].up & faults > 0
   ==>
   begin
+    faults := faults - 1;
     clear_fifo(x);
     rst_seen[x] := true;
+    fe[x].up := false;
+    fe[x].busy := false;
+    fe[x].fly := false;
+    fe[x].late := false;
+    fe[x].orphan := false;
+    fe[x].retrain := true;
+    undefine fe[x].cur;
+    undefine fe[x].hdr;
+  end;
+
+  -- A link whose clock returns has its domain reset, which resets all three
+  -- FIFOs as one unit. A mute link comes up but sends no header that can
+  -- match.
+  ruleset mute : boolean do
+  rule "relock"
+    !fe[x].up & (st[x] = DOWN | fe[x].retrain)
+  ==>
+  begin
+    if !fe[x].retrain then
+      clear_fifo(x);
+      rst_seen[x] := true;
+    end;
+    fe[x].retrain := false;
     fe[x].up := true;
     fe[x].next := NSYM;
     if !mute then
@@ -457,10 +537,15 @@ ruleset x : link_t do
   begin
     rst_seen[x] := false;
     skip[x] := false;
-    if st[x] = DOWN then
+    if BUG = 6 then
+      if st[x] = DOWN then
+        fresh[x] := true;
+      elsif st[x] = RUN then
+        st[x] := ADMIT;
+      end;
+    else
+      st[x] := DOWN;
       fresh[x] := true;
-    elsif st[x] = RUN then
-      st[x] := ADMIT;
     end;
   end;
 
@@ -538,6 +623,16 @@ begin
   any := false;
   words := false;
   failed := false;
+  for x : link_t do
+    for y : link_t do
+      if st[x] = ADMIT & st[y] = RUN & status(y) = READY & fe[x].fly then
+        if fe[x].cur = E & fe[x].hdr <= deadline(E)
+           & fe[x].hdr <= q[y].hev[0].stamp + SKEW then
+          error "admitting header within the skew limit left out";
+        end;
+      end;
+    end;
+  end;
   for x : link_t do
     in_lanes[x] := false;
     if st[x] = RUN & status(x) = READY then
@@ -628,9 +723,14 @@ invariant "released links delivered that symbol"
     res[e] = RELEASED -> exists x : link_t do relmask[e][x] end
   end;
 
-invariant "admission hold ends a skew limit after the running header"
+invariant "admission hold ends a crossing bound past the skew limit"
   forall y : link_t do
     (st[y] = RUN & E < NSYM & decision() = 0 & !housekeeping() & holding()
      & status(y) = READY)
-    -> now < q[y].hev[0].stamp + SKEW
+    -> now <= q[y].hev[0].stamp + SKEW + XLAT
+  end;
+
+invariant "a link that is up is not stranded down"
+  forall x : link_t do
+    (fe[x].up & st[x] = DOWN) -> (fresh[x] | rst_seen[x])
   end;

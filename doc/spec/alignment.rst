@@ -31,8 +31,10 @@ its descriptor control word. The figures below govern the decisions.
    Limit                       Value           Use
    ==========================  ==============  ==================================
    ``STAMP_LATENCY``           3 ticks         taken off every capture stamp
-   Skew limit                  400 ticks       admission hold after a header
-                                               stamp
+   Skew limit                  400 ticks       largest stamp difference at which
+                                               a returning link joins
+   ``HEADER_CROSSING``         20 ticks        added to the skew limit and the
+                                               deadline where a decision waits
    Missing-symbol margin       400 ticks       added to the skew limit
    Deadline                    800 ticks       after the expected arrival
    Trailer limit               3,000 ticks     from a header to its record
@@ -44,7 +46,11 @@ its descriptor control word. The figures below govern the decisions.
 
 Capture stamps are compared in proc ticks after ``STAMP_LATENCY`` is
 subtracted. A header is on time when its stamp is not later than the deadline,
-whatever the time at which it reaches the head of its FIFO.
+whatever the time at which it reaches the head of its FIFO. A header reaches
+the aligner's head compare at most ``HEADER_CROSSING`` ticks after its stamp
+(section 4, "Header event latency"). Every wait that ends at a stamp limit
+therefore runs that much longer, so that each decision depends on the stamps
+alone and never on the order in which two headers cross into proc.
 
 8.2 Decision Rules
 ==================
@@ -56,19 +62,21 @@ holds a later symbol, or its header for this symbol was late) or pending
 (nothing yet). The expected symbol is decided as follows.
 
 1. While any running link is waiting, the symbol is not decided.
-2. While any running link is pending and the deadline has not passed, the
-   symbol is not decided.
-3. While a link in admission has no header at the head of its FIFO and a
-   running link is ready, the symbol is held until 400 ticks after that
-   running link's header stamp. A header of the admitting link ends the hold
-   once it has stood at the head for three cycles, by which time its
-   admission has taken effect.
+2. While any running link is pending and the deadline plus
+   ``HEADER_CROSSING`` has not passed, the symbol is not decided.
+3. While a link in admission shows no header for this symbol or a later one
+   at the head of its FIFO and a running link is ready, the symbol is held
+   until 420 ticks (skew limit plus ``HEADER_CROSSING``) after that running
+   link's header stamp. A header for this symbol within the skew limit is
+   admitted in the cycle its head compare is registered, and the symbol then
+   waits for its record by rule 1.
 4. Otherwise the ready links are taken. If all of their CRCs passed, the symbol
    is released with those links present. If any failed, a null item is issued
    and the words of every link whose CRC passed are dropped by that link's
    reader at one word per cycle, outside the lane frames.
 5. With no ready link, a null item is issued for a missing symbol. With no
-   running link at all this happens at the deadline.
+   running link at all this happens ``HEADER_CROSSING`` ticks after the
+   deadline.
 
 A header or record behind the expected symbol is stale. Its header event is
 dropped and counted, and its record is dropped together with its words, if
@@ -134,24 +142,59 @@ makes a link keep more than the 3,472 words derived for full load in section
 ==============================
 
 A link that loses its clock, its ``link_up`` level or its enable goes down.
-Its lanes are absent from the next release and its FIFOs are drained. It leaves
-the down state only after a FIFO reset has been seen, which the link domain
-reset on relock provides, and then enters admission when ``link_up`` returns.
+Its lanes are absent from the next release, and its FIFOs are drained until a
+FIFO reset is seen. A FIFO reset takes a link down in any state and marks its
+FIFOs clean. A clean link is not drained, because everything in its FIFOs
+belongs to its next session, and it enters admission as soon as ``link_up`` is
+high. The link domain reset that follows a clock loss provides the FIFO reset.
+A link that drops for lost frame lock or four CRC failures retrains without a
+domain reset, and so does a link that the host disables and enables again, so
+by this rule such a link stays down until its FIFOs are next reset.
 
-A link in admission joins at the first expected symbol whose header is on time
-and before the deadline. With a running link present, the running link's ready
-symbol is held for it as in rule 3, so a returning link up to 4 us behind joins
-at its first symbol. Because the hold is timed from the running link's capture
-stamp, a returning link that sends no matching header delays no symbol by more
-than the skew limit after its own arrival, and the running link's backlog
-cannot grow from one symbol to the next. With no link running, a returning
-link is admitted against the schedule.
+A reset of the link domain alone both resets the FIFOs and drops ``link_up``,
+and proc sees the two through separate synchronizers in either order. If
+``link_up`` falls first, the link goes down and then becomes clean. If the FIFO
+reset is seen first, the link is already down and clean when ``link_up``
+falls, and the fall changes nothing. ``link_up`` falls in the link domain on
+the first link edge of the reset and reaches proc within four proc cycles,
+while the FIFO reset handshake lasts the whole reset plus a round trip of its
+synchronizers, so ``link_up`` is always seen low before the FIFO reset ends.
+The link then enters admission once it has trained again and ``link_up``
+returns, without a second FIFO reset. A drop is counted once (0x0018) in
+either order.
 
-A FIFO reset of a running link returns it to admission. A FIFO reset or an
-underrun while a symbol's words are being read marks that link lost for the
-symbol. ``release_lost`` reports it with ``release_end`` one cycle after the B
-frame's last cycle, before the symbol's burst, and ``window_map`` then sums
-only the remaining links.
+A link in admission joins at the first expected symbol for which its header is
+on time and, where a running link holds a header for the same symbol at its
+head, stamped no more than the skew limit (400 ticks) after that header. With
+a running link present, the running link's ready symbol is held for it as in
+rule 3, so a returning link up to 4 us behind joins at its first symbol even
+when its header takes the longest crossing. Because the hold is timed from the
+running link's capture stamp, a returning link that sends no matching header
+delays no symbol by more than 4.2 us after that stamp, and the running link's
+backlog cannot grow from one symbol to the next. A returning header that
+reaches the head before the running link's header for the same symbol is
+admitted, which agrees with the stamp rule because two headers cannot cross
+in an order more than the crossing bound away from their stamp order.
+
+A returning link whose header is stamped just past the skew limit does not
+join. The running link's symbol is released alone as soon as that header has
+been judged, and every report of a period that holds the symbol has flag 1
+(reduced antennas). The returning link's header and its record become stale
+once the aligner moves on, and they are dropped with their words, so nothing
+of that symbol reaches a lane or an accumulator. The link stays in admission
+and joins at the first later symbol whose header is within the limit. A link
+that stays more than 4 us behind stays out.
+
+With no link running, the first link back is admitted against the schedule,
+at the first symbol whose header is stamped by its deadline. This also holds
+after both links have dropped. Every scheduled symbol before it becomes a null
+item ``HEADER_CROSSING`` ticks after its deadline and is counted in 0x0012.
+The second link back then joins by the rules above, at a symbol boundary.
+
+A FIFO reset or an underrun while a symbol's words are being read marks that
+link lost for the symbol. ``release_lost`` reports it with ``release_end`` one
+cycle after the B frame's last cycle, before the symbol's burst, and
+``window_map`` then sums only the remaining links.
 
 8.5 Bank Commit and Reset
 =========================
@@ -227,31 +270,52 @@ The protocol above was checked with a Murphi model of two links before the
 RTL was written (``make model-align``). The model has four scheduled symbols
 in one slot, with time in units of 2 us so that a symbol costs the lanes
 20 us, symbols are expected 22 us apart and a full symbol's trailer follows
-its header by 20 us. The receiver commits a symbol's words only with a record
-whose CRC passed. A link may send a header late, lose a header, fail a CRC,
-drop in mid-symbol (closing the symbol with a failed record or with none),
-reset its FIFOs and relock, at most twice per run. A message that the aligner
-does not expect in its state is an error. The model checks that no partial or
-mixed symbol is released, that no words stand behind a failed record, that
-both links of a release carry the same symbol, that items leave in symbol
-order with every scheduled symbol decided once, that the admission hold ends
-within the skew limit of the running header's stamp, that a link keeping the
-schedule never overflows its data FIFO, and that no state is stuck.
+its header by 20 us. A run sends either full symbols or short ones, whose
+trailer follows the header within one unit, as narrow pilots do. A header
+event becomes visible to the aligner one unit after its stamp, which stands
+for ``HEADER_CROSSING`` rounded up, and the admission hold and the deadlines
+wait one unit longer to match. The receiver commits a symbol's words only with
+a record whose CRC passed. A link may send a header late, lose a header, fail
+a CRC, drop in mid-symbol (closing the symbol with a failed record or with
+none), reset its FIFOs, have its domain reset alone (FIFO reset and link_up
+fall, seen in either order, and link_up back without a further FIFO reset)
+and relock, at most twice per run. A message that the aligner does not expect
+in its state is an error.
+
+The model checks that no partial or mixed symbol is released, that no words
+stand behind a failed record, that both links of a release carry the same
+symbol, that items leave in symbol order with every scheduled symbol decided
+once, that the admission hold ends within the skew limit plus the crossing
+unit of the running header's stamp, that no release leaves out an admitting
+link whose header for the symbol is stamped within the skew limit, that a link
+that is up is never left down without a pending or seen FIFO reset, that a
+link keeping the schedule never overflows its data FIFO, and that no state is
+stuck.
 
 .. table:: Model runs
 
    ==============================================  ==========  ======  ========
    Configuration                                   States      Time    Result
    ==============================================  ==========  ======  ========
-   4 symbols, data FIFO of 3 symbols               6,552,494   42 s    no error
-   4 symbols, data FIFO of 2 symbols               3,459       < 1 s   overflow
-   Planted: hold timed from the FIFO head          --          < 1 s   refuted
-   Planted: receiver writes past a reset           --          < 1 s   refuted
-   Planted: stale record without its words         --          < 1 s   refuted
-   Planted: failed record taken to own 2N words    --          < 1 s   refuted
+   4 symbols, data FIFO of 3 symbols               17,788,760  242 s   no error
+   Planted: hold timed from the FIFO head          604,788     6 s     refuted
+   Planted: receiver writes past a reset           106,848     1 s     refuted
+   Planted: stale record without its words         447,354     3 s     refuted
+   Planted: failed record taken to own 2N words    256,183     2 s     refuted
+   Planted: hold without the crossing unit         61,729      1 s     refuted
+   Planted: FIFO reset returns a running link      3,615       < 1 s   refuted
+   to admission
    ==============================================  ==========  ======  ========
 
-The model's traces changed the design in three places. A header stamped after
+The runs above are ``make model-align`` and ``make model-align-planted`` with
+``--threads 4`` added to the rumur options, on a machine shared with other
+runs. The same model took 151 s in an earlier run on the same machine, so
+the full check has less than a minute of margin to its five-minute limit at
+four threads. An earlier version of the model, without the crossing, short
+symbols or the domain reset alone, reached 6,552,494 states, and with a data
+FIFO of two symbols it found an overflow after 3,459 states.
+
+The model's traces changed the design in five places. A header stamped after
 the deadline was at first waited for because it reached the FIFO head while the
 other link's record was still on its way, which delayed every later symbol, so
 lateness is now judged from the stamp. The aligner at first drained a down
@@ -260,36 +324,69 @@ header after relock, so a down link now waits for a FIFO reset instead. The
 third trace is an overflow with a data FIFO of two symbols when one link runs
 at the skew limit under full load. The model frees a released symbol's words
 only when its frames end, so it needs three symbols where the link receiver's
-4,096 words are enough by the word-level derivation of section 3. The first
-two traces and the planted stale-record fault are cases of the aligner
-testbench in ``tests/cases/align`` (late header on one link, relock with a
-header at once, stale record).
+4,096 words are enough by the word-level derivation of section 3. The fourth
+trace is a short symbol whose admitting header, stamped at the skew limit,
+crosses after a hold that ended at the limit, which is the miss that the
+top-level case ``link_rejoin_limit`` showed. The hold and the deadlines now
+wait for the crossing, and the join is decided on the stamps. The fifth trace
+is a domain reset alone whose FIFO reset is seen before the ``link_up`` fall,
+which left the link down for good, so a FIFO reset now takes a link down with
+its FIFOs clean. The first two traces, the planted stale-record fault and the
+last two traces are cases of the aligner testbench in ``tests/cases/align``
+(late header on one link, relock with a header at once, stale record, skew
+limit, FIFO reset before the drop).
 
 The model leaves out the lane frame grid (a release starts at once instead of
 at the next frame boundary), slot boundaries and banks, the window map and
 its update windows, data words other than a whole-or-partial mark per symbol,
-clock-domain crossing delays, a proc reset and more than two faults per run.
-The FIFO depths are counted in whole symbols.
+the spread of the crossing delay below one unit and the crossing of records,
+a proc reset, headers between the skew limit and the deadline, and more than
+two faults per run. The FIFO depths are counted in whole symbols.
 
 8.9 Verification
 ================
 
 The aligner testbench runs ``symbol_align`` with the timebase against
 unbounded models of the link FIFOs, which commit a symbol's words only with a
-good record. Each case in ``tests/cases/align`` lists the items it expects,
-with their kind, slot, index, present links and, where given, latency, bank
-and a time window. The full-load cases send N = 1,024 every 22.76 us with a
-missing symbol and with a slot-end item between symbols 22.76 us apart, and
-check that every release comes at the first frame boundary after its record
-and the previous release. The last run of ``make test-align-aligner`` passed
-all 16 cases. The longest wait after the decision time was 993 cycles in
+good record. It also tracks the occupancy that the link receiver would see,
+with the words of the symbol on its way counted from its header at one word
+per tick. Each case in ``tests/cases/align`` lists the items it expects, with
+their kind, slot, index, present links and, where given, latency, bank and a
+time window, and can set an occupancy limit. A case with a ``known_miss`` line
+is listed with its reason when it fails. The full-load cases send N = 1,024
+every 22.76 us with a missing symbol and with a slot-end item between symbols
+22.76 us apart, and check that every release comes at the first frame
+boundary after its record and the previous release.
+
+The results of the last run of the 21 cases at 5d15b57 are listed below.
+Nineteen passed. The longest wait after the decision time was 993 cycles in
 the missing-symbol case and 861 cycles in the slot-end case, both below the
 1,024 cycles of one frame.
+
+.. table:: Aligner cases added with the stamp-based admission
+
+   ==========================  ==================================================  ==========
+   Case                        Checks                                              Result
+   ==========================  ==================================================  ==========
+   ``admission_skew_limit``    joins at 400 ticks with a 19-tick crossing, alone   pass
+                               at 401, joins again at 390
+   ``reset_before_drop``       FIFO reset seen before the ``link_up`` fall, then   pass
+                               rejoin without a second FIFO reset
+   ``both_down_rejoin``        both links down, null item, first back against the  pass
+                               schedule, second joins at the next symbol
+   ``full_load_flush_48``      full load, right link 4 us behind, flush of 48      known miss,
+                               users, occupancy at most 4,096 words                4,371 words
+   ``full_load_flush_64``      as above, flush of 64 users                         known miss,
+                               ..                                                  6,144 words
+   ==========================  ==================================================  ==========
+
+The first three fail on the RTL before the stamp-based admission. With a flush
+of 32 users the same full-load case peaks at 3,855 words and passes.
 
 .. table:: Aligner checks and the faults they were seen to catch
 
    =======================================  =========================================
-   Check                                    Planted fault refuted
+   Check                                    Fault it was seen to catch
    =======================================  =========================================
    items and whole lane samples             job of a failed record reads 2N words
    latency field                            ``STAMP_LATENCY`` of 8
@@ -297,6 +394,9 @@ the missing-symbol case and 861 cycles in the slot-end case, both below the
    late-release count                       limit doubled to 131,072 cycles
    bank change before pending clear         pending cleared after 8 cycles
    first release after ``acc_ready``        gate removed
+   admission at the skew limit              hold and deadline without the crossing
+   rejoin after a FIFO reset                FIFO reset returns a link to admission
+   link FIFO occupancy                      flush of 48 users at full load (open)
    =======================================  =========================================
 
 8.10 Implementation

@@ -115,6 +115,47 @@ is tighter than that check where the source is faster than the destination,
 which is the case for eth_rx and eth_tx into ctrl (8 ns against 40 ns), so
 those pointer nets must be read against 8 ns in the report.
 
+Header event latency
+--------------------
+
+``symbol_align`` judges a header by its capture stamp, but it can act on the
+header only once the event has crossed into proc and its head compare has been
+registered. The longest such delay, counted in ticks from the stamp less
+``STAMP_LATENCY``, is the header crossing bound. The admission hold and every
+deadline of the aligner run this long past their stamp limits (section
+"Decision Rules"). The stages are listed below, each with the ticks it adds at
+most. A link cycle is at most 10.001 ns at +100 ppm, so four link cycles span
+at most five proc edges. Each two-flop synchronizer is counted with one extra
+cycle for a first flop that resolves late.
+
+.. table:: Header crossing bound
+
+   ====================================================  =====  ============
+   Stage                                                 Clock  Ticks
+   ====================================================  =====  ============
+   Proc tick count to the capture edge through           link   6
+   ``gray_sync`` (two flops, late resolution, registered
+   conversion and the phase of the two clocks)
+   ``STAMP_LATENCY`` taken off the stamp                 --     3
+   Capture edge to the event write pointer (header       link   5
+   word 1 one or two cycles later, the push, the
+   pointer register), four link cycles
+   Write pointer into proc (two flops, late              proc   4
+   resolution, registered conversion)
+   FIFO output register (first-word fall-through)        proc   1
+   Head compare register in the aligner                  proc   1
+   Total, ``HEADER_CROSSING``                            --     20
+   ====================================================  =====  ============
+
+The bound holds for a header that reaches an empty event FIFO. An earlier
+header of the same link is decided, popped or dropped within a few cycles of
+the decision on its own symbol, and a link's headers are at least 2N + 4 ticks
+apart, so in practice the FIFO is empty. In the top-level testbench, with a
+temporary monitor on the aligner's header inputs in ``link_rejoin_limit``,
+``link_rejoin_2us`` and ``drift_skew`` at 5261461, the event reached the head
+13 or 14 ticks after its net stamp on all 64 headers, so the head compare
+followed 14 or 15 ticks after it.
+
 Dual-clock FIFO reset
 ---------------------
 
