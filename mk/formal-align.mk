@@ -29,7 +29,10 @@ model-align:
 #   2  link receiver keeps writing a symbol whose header a FIFO reset removed
 #   3  a stale record is discarded without its data words
 #   4  a record with a failed CRC is taken to have 2N words, as before commit
-ALIGN_PLANTED := 1:admission.hold 2:discarded.words 3:partial.or.mixed 4:partial.symbol
+#   5  admission hold ends at the skew limit, without the header crossing
+#   6  a FIFO reset returns a running link to admission instead of down
+ALIGN_PLANTED := 1:admission.hold 2:discarded.words 3:partial.or.mixed 4:partial.symbol \
+                 5:left.out 6:stranded
 
 model-align-planted:
 	mkdir -p $(ALIGN_MODEL_BUILD)
