@@ -78,8 +78,9 @@ Report Latency
 
 Every report must leave within 1 ms of the last pilot symbol of its period.
 The bound is derived below for the worst alignment wait, a missing final
-symbol, the deepest lane queue that the front end may cause and the longest
-flush timer.
+symbol, every hold that the aligner can put on a release at the largest
+register settings, the deepest lane queue that the front end may cause and
+the longest flush timer.
 
 The lane queue is the term that matters. A symbol waits in the link FIFO
 while the symbols ahead of it pass the lanes at 20.48 us each. The FIFO of
@@ -91,14 +92,26 @@ any symbol), which is the depth that 512 users closing in one slot need at
 than 32 lane slots after its symbol completed. The flush timer register
 (``REPORT_FLUSH_US``) is clamped to 250 us.
 
+A release is held by the admission hold, by a running link that is still
+pending, by the frame grid, and by the update windows set aside for null and
+slot-end items (section 8). The window test is registered, so an item pushed
+in the last cycle before a frame boundary can cost one more frame. A slot-end
+flush of k users sets aside ceil(k / 16) windows, of which the first is the
+idle window after the previous burst, and each further one holds the next
+release by one frame. Before that, the release waits until ``window_map`` has
+sized the slot-end item, a scan of 512 users that takes about 550 cycles and
+is normally hidden behind the previous release.
+
 .. table:: Latency budget
 
    ===============================================  ==============
    Stage                                            Bound
    ===============================================  ==============
-   Missing-symbol timeout after expected arrival    8.00 us
-   Alignment wait for the other link                4.00 us
+   Missing-symbol timeout after expected arrival    8.20 us
+   Admission hold for the other link                4.20 us
    Frame-grid wait                                  10.24 us
+   Registered window test                           10.24 us
+   Slot-end sizing scan                             5.60 us
    Lane queue, 31 symbols ahead                     634.88 us
    Lane, two frames and the transform latency       31.27 us
    Accumulator pipeline and staging                 0.20 us
@@ -106,17 +119,29 @@ than 32 lane slots after its symbol completed. The flush timer register
    Timing loop and report FIFO                      1.00 us
    Batch flush timer, largest setting               250.00 us
    Transmit, one report frame and one response      16.40 us
-   Total                                            976.47 us
+   Total without flush windows                      992.71 us
+   Slot-end flush windows, 10.24 us per 16 users    up to 317.44 us
+   beyond the first 16
    ===============================================  ==============
 
-The missing-symbol timeout and the alignment wait do not add in practice,
+The missing-symbol timeout and the admission hold do not add in practice,
 because a symbol declared missing is not waited for, but both are counted.
-With the default flush timer of 100 us the bound is 826.47 us. The reports of
-512 users that close in one slot come from at least 32 symbols, and each batch
-of 16 reports occupies the Ethernet link for less than 5 us, so the report
-queue does not grow beyond one frame. At the three shorter slot settings those
-32 symbols exceed what the lanes take in one slot, so they are queued as
-above, and the FIFO holds them only for N up to 64.
+Without flush windows the bound is 992.71 us, 7.29 us inside the budget, and
+with the default flush timer of 100 us it is 842.71 us. The reports of 512
+users that close in one slot come from at least 32 symbols, and each batch of
+16 reports occupies the Ethernet link for less than 5 us, so the report queue
+does not grow beyond one frame. At the three shorter slot settings those 32
+symbols exceed what the lanes take in one slot, so they are queued as above,
+and the FIFO holds them only for N up to 64.
+
+The budget is not met when a slot-end flush of more than 16 users meets the
+largest flush timer and the deepest lane queue. One further window (a flush of
+17 to 32 users) takes the bound to 1,002.95 us, and a flush of all 512 users
+to 1,310.15 us. With the default flush timer, flushes of up to 256 users fit
+(15 windows, 996.31 us). The same holds overflow a link FIFO at full load with
+the links 4 us apart once a flush needs more than two windows (section 8).
+Both stay open until ``window_map`` can run flush rows without holding
+releases.
 
 A period that the host's schedule leaves open at its final position is closed
 by the slot-end flush when its final slot ends. Its report can leave more
