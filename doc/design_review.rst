@@ -401,7 +401,7 @@ plan and is settled in the design as shown.
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
 The findings are listed below. W1 to W4 are not yet fixed and stand among the
-known issues.
+known issues. A1 to A3 come from the change to stamp-based admission.
 
 .. list-table:: Findings on the later changes
    :header-rows: 1
@@ -421,16 +421,21 @@ known issues.
      - Open. The proposed fix places the extra flush rows in idle windows
        that already exist (every third or fourth gap at full load has a
        second one), or holds a release only while both FIFOs have room for
-       the next symbol.
-     - open: aligner case with a flush of 48 users at full load and 4 us
-       skew
+       the next symbol. Either needs ``window_map`` to run flush rows while
+       later symbols burst, because a release that overtakes them would
+       reach a flushed user's accumulator before its close.
+     - aligner cases ``full_load_flush_48`` and ``full_load_flush_64``
+       (known misses, 4,371 and 6,144 words)
    * - W2
      - The latency budget has no term for releases held by flushes. A flush
        of 64 users adds 30.72 us and takes the bound to 1,007 us with the
        flush timer at 250 us, and 512 users add 317 us.
      - major
-     - Open, with W1. Bounding the hold bounds this term.
-     - open
+     - Open, with W1. The budget now has a term for every hold. Without
+       flush windows it is 992.71 us, and each window beyond the first adds
+       10.24 us, so a flush of more than 16 users misses 1 ms at the
+       largest flush timer (512 users, 1,310.15 us).
+     - latency budget in the specification (arithmetic only)
    * - W3
      - A user released by the host after the slot-end item of its slot was
        sized is closed after the next burst, so the release report holds
@@ -446,6 +451,36 @@ known issues.
      - Open. The record needs a status bit, or the proc counters must be
        named failed records.
      - open
+   * - A1
+     - With the right link 3.9 us behind, the admission hold ended 400 ticks
+       after the running header's stamp, before the lagging header (stamped
+       390 ticks later, 13 to 20 ticks to cross) reached the aligner, so the
+       left symbol was released alone and flagged (top-level case
+       ``link_rejoin_limit``).
+     - major
+     - The hold and every deadline run ``HEADER_CROSSING`` (20 ticks,
+       derived from the synchronizer stages) past their stamp limit, and a
+       returning link joins only with a header stamped within 400 ticks of
+       the running link's header.
+     - aligner case ``admission_skew_limit``; Murphi model, planted fault 5;
+       top-level case ``link_rejoin_limit``
+   * - A2
+     - A reset of one link's domain whose FIFO reset reaches proc before the
+       ``link_up`` fall left the link down until its FIFOs were reset again.
+     - major
+     - A FIFO reset takes the link down with its FIFOs clean, so the later
+       fall of ``link_up`` changes nothing and the link enters admission when
+       ``link_up`` returns.
+     - aligner case ``reset_before_drop``; Murphi model, planted fault 6
+   * - A3
+     - The latency budget had no term for the registered window test (one
+       frame when an item is pushed in the last cycle before a frame
+       boundary) or for the wait on the slot-end sizing, and its alignment
+       terms lacked the crossing bound.
+     - minor
+     - Terms added (10.24 us, 5.60 us and 0.40 us). The budget without flush
+       windows is 992.71 us.
+     - latency budget in the specification (arithmetic only)
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.

@@ -751,11 +751,13 @@ their contents. The eth_rx domain has no effect on the data path.
              0x0012.
    ========  ==================================================================
 
-The rejoin of a link after a link reset alone relies on link_up falling in proc
-before the FIFO reset is seen there. If the FIFO reset is seen first, the
-aligner returns the link to admission, then sees link_up low and puts it down,
-and the link stays down until its FIFOs are reset again (specification,
-section "Drop, admission and rejoin").
+After a link reset alone, the link rejoins whichever of its FIFO reset and
+the fall of link_up reaches proc first. A returning link joins at the first
+symbol whose header is stamped by the deadline and no more than 4 us after
+the running link's header for the same symbol. A header stamped later does
+not join, the symbol is released from the running link alone with flag 1, and
+the link tries again at the next symbol (specification, section "Drop,
+admission and rejoin").
 
 5.3 Queues
 ==========
