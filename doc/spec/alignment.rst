@@ -307,9 +307,9 @@ stuck.
    to admission
    ==============================================  ==========  ======  ========
 
-The runs above are ``make model-align`` and ``make model-align-planted`` with
-``--threads 4`` added to the rumur options, on a machine shared with other
-runs. The same model took 151 s in an earlier run on the same machine, so
+The runs above are ``make model-align`` and ``make model-align-planted`` at
+522e14a with ``--threads 4`` added to the rumur options, on a machine shared
+with other runs. The same model took 151 s in an earlier run on the same machine, so
 the full check has less than a minute of margin to its five-minute limit at
 four threads. An earlier version of the model, without the crossing, short
 symbols or the domain reset alone, reached 6,552,494 states, and with a data
@@ -358,7 +358,7 @@ every 22.76 us with a missing symbol and with a slot-end item between symbols
 22.76 us apart, and check that every release comes at the first frame
 boundary after its record and the previous release.
 
-The results of the last run of the 21 cases at 5d15b57 are listed below.
+The results of the last run of the 21 cases at 2ff7557 are listed below.
 Nineteen passed. The longest wait after the decision time was 993 cycles in
 the missing-symbol case and 861 cycles in the slot-end case, both below the
 1,024 cycles of one frame.
@@ -407,5 +407,13 @@ grade 8 at 133 MHz with seeds 1 to 3 (``make ooc-align``). Every block RAM
 output passes a second register, the links' head compares are registered,
 and the aligner takes its release decision one cycle after computing it. A
 decision therefore follows a new head by three cycles and a new deadline by
-two, far below the frame grid's granularity. The routed figures are recorded
-in the run record of the align units.
+two, far below the frame grid's granularity. ``resolving`` is a register
+loaded with the next cycle's value, and the item fields are loaded in every
+cycle of the resolve state, so ``issuing`` drives only the walker's state.
+With the join test, ``symbol_align`` reached 134.73, 138.48 and 133.85 MHz on
+seeds 1 to 3 with the commands of ``make ooc-align`` at 2ff7557. Through
+``make ooc UNIT=symbol_align`` it reached 136.91 MHz on the default seed and
+145.24, 128.42 and 138.62 MHz on seeds 1 to 3, the miss on seed 2 being a
+path from a word reader's job queue into the bank's in-flight counter. The
+routed figures are recorded in the run records of the align units and of
+``symbol_align``.
