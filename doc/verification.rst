@@ -365,14 +365,13 @@ results listed below.
 
 Every passing case matched the model on every byte of every report, on every
 register response and on the link counters. The known miss
-``link_rejoin_limit`` fails because the admission hold of ``symbol_align``
-ends 400 ticks after the running header's stamp, before a header of the
-lagging link stamped 390 ticks later has crossed into proc. With the right
-link 3.9 us behind, the first symbol of the run is therefore released from
-the left link alone and its reports are flagged reduced (``sum_an`` 256 where
-the model says 512). Holding three cycles longer after the lagging header
-appears does not change this. The hold needs a margin for the crossing and a
-join test on the stamps.
+``link_rejoin_limit`` failed because the admission hold of ``symbol_align``
+ended 400 ticks after the running header's stamp, before a header of the
+lagging link stamped 390 ticks later had crossed into proc. With the
+admission decided on the stamps and the hold running 20 ticks past the skew
+limit, the case passes, as do the 14 other runnable cases run with it
+(``tb/top/run_cases.py --select all`` on the Verilator build of 2ff7557).
+``full_scale_16`` was not run.
 
 ``make coverage`` reported 91.7 % of the ``rtl/`` lines covered by the CI
 cases (3,450 of 3,762 lines), against a target of 90 %. The lowest files were
