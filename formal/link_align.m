@@ -192,15 +192,21 @@ begin
          & q[x].hev[0].stamp > deadline(E);
 end;
 
+-- A down link with clean FIFOs is judged like a link in admission.
+function judged(x : link_t) : boolean;
+begin
+  return st[x] != DOWN | fresh[x];
+end;
+
 function can_pop_hev(x : link_t) : boolean;
 begin
-  return st[x] != DOWN & q[x].nh > 0
+  return judged(x) & q[x].nh > 0
          & (E = NSYM | q[x].hev[0].id < E | late_hev(x));
 end;
 
 function can_pop_rec(x : link_t) : boolean;
 begin
-  return st[x] != DOWN & q[x].nr > 0
+  return judged(x) & q[x].nr > 0
          & (E = NSYM | q[x].rec[0].id < E | (q[x].rec[0].id = E & skip[x]));
 end;
 

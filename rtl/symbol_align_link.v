@@ -158,13 +158,14 @@ module symbol_align_link #(
     assign steady = !fifo_in_reset && !popping && !popped_before;
 
     // A down link that has seen a FIFO reset holds only words of its next
-    // session, so it is not drained, to avoid losing the first header after
-    // relock.
-    wire drain_event   = state == DOWN && !fresh && event_seen;
-    wire drain_record  = state == DOWN && !fresh && record_seen && !job_full;
-    wire stale_event   = state != DOWN && event_seen
+    // session. It is not drained but loses stale entries only, like a link
+    // in admission, to avoid losing the first header after relock.
+    wire judged        = state != DOWN || fresh;
+    wire drain_event   = !judged && event_seen;
+    wire drain_record  = !judged && record_seen && !job_full;
+    wire stale_event   = judged && event_seen
                          && (!expected_valid || event_before || (resolving && event_equal && event_late));
-    wire stale_record  = state != DOWN && record_seen && !job_full
+    wire stale_record  = judged && record_seen && !job_full
                          && (!expected_valid || record_before || (resolving && record_equal && skip));
     wire admit_now     = state == ADMIT && resolving && event_seen && event_equal
                          && !event_late && join_ok;
@@ -250,12 +251,12 @@ module symbol_align_link #(
                     popped_valid <= state != DOWN;
                     popped_key   <= event_key;
                     popped_tick  <= event_tick;
-                    count_late   <= stale_event && expected_valid;
+                    count_late   <= stale_event && expected_valid && state != DOWN;
                     if ((stale_event && resolving && event_equal) || give_up)
                         skip <= 1'b1;
                 end else if (drop_record) begin
                     record_ready <= 1'b1;
-                    count_late   <= stale_record && expected_valid;
+                    count_late   <= stale_record && expected_valid && state != DOWN;
                 end else if (admit_now) begin
                     state       <= RUN;
                     count_admit <= 1'b1;

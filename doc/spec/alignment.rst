@@ -145,8 +145,10 @@ A link that loses its clock, its ``link_up`` level or its enable goes down.
 Its lanes are absent from the next release, and its FIFOs are drained until a
 FIFO reset is seen. A FIFO reset takes a link down in any state and marks its
 FIFOs clean. A clean link is not drained, because everything in its FIFOs
-belongs to its next session, and it enters admission as soon as ``link_up`` is
-high. The link domain reset that follows a clock loss provides the FIFO reset.
+belongs to its next session. It loses stale headers and records by the rules
+of section 8.2, as a link in admission does, which also keeps its FIFOs from
+filling while the engine is disabled, and it enters admission as soon as
+``link_up`` is high. The link domain reset that follows a clock loss provides the FIFO reset.
 A link that drops for lost frame lock or four CRC failures retrains without a
 domain reset, and so does a link that the host disables and enables again, so
 by this rule such a link stays down until its FIFOs are next reset.
@@ -297,21 +299,21 @@ stuck.
    ==============================================  ==========  ======  ========
    Configuration                                   States      Time    Result
    ==============================================  ==========  ======  ========
-   4 symbols, data FIFO of 3 symbols               17,788,760  242 s   no error
-   Planted: hold timed from the FIFO head          604,788     6 s     refuted
-   Planted: receiver writes past a reset           106,848     1 s     refuted
-   Planted: stale record without its words         447,354     3 s     refuted
-   Planted: failed record taken to own 2N words    256,183     2 s     refuted
-   Planted: hold without the crossing unit         61,729      1 s     refuted
-   Planted: FIFO reset returns a running link      3,615       < 1 s   refuted
+   4 symbols, data FIFO of 3 symbols               16,784,808  210 s   no error
+   Planted: hold timed from the FIFO head          592,296     6 s     refuted
+   Planted: receiver writes past a reset           103,995     2 s     refuted
+   Planted: stale record without its words         429,288     3 s     refuted
+   Planted: failed record taken to own 2N words    285,898     2 s     refuted
+   Planted: hold without the crossing unit         61,975      1 s     refuted
+   Planted: FIFO reset returns a running link      2,981       < 1 s   refuted
    to admission
    ==============================================  ==========  ======  ========
 
-The runs above are ``make model-align`` and ``make model-align-planted`` at
-522e14a with ``--threads 4`` added to the rumur options, on a machine shared
-with other runs. The same model took 151 s in an earlier run on the same machine, so
-the full check has less than a minute of margin to its five-minute limit at
-four threads. An earlier version of the model, without the crossing, short
+The runs above are ``make model-align`` and ``make model-align-planted``
+with ``--threads 4`` added to the rumur options, on a machine shared with
+other runs, with the model as committed together with this table. Earlier
+runs of nearly the same model took 151 s and 242 s, so the full check has
+about a minute of margin to its five-minute limit at four threads. An earlier version of the model, without the crossing, short
 symbols or the domain reset alone, reached 6,552,494 states, and with a data
 FIFO of two symbols it found an overflow after 3,459 states.
 
@@ -358,10 +360,10 @@ every 22.76 us with a missing symbol and with a slot-end item between symbols
 22.76 us apart, and check that every release comes at the first frame
 boundary after its record and the previous release.
 
-The results of the last run of the 21 cases at 2ff7557 are listed below.
-Nineteen passed. The longest wait after the decision time was 993 cycles in
-the missing-symbol case and 861 cycles in the slot-end case, both below the
-1,024 cycles of one frame.
+The results of the last run of the 22 cases, with the RTL as committed
+together with this text, are listed below. Twenty passed. The longest wait
+after the decision time was 993 cycles in the missing-symbol case and 861
+cycles in the slot-end case, both below the 1,024 cycles of one frame.
 
 .. table:: Aligner cases added with the stamp-based admission
 
@@ -374,14 +376,19 @@ the missing-symbol case and 861 cycles in the slot-end case, both below the
                                rejoin without a second FIFO reset
    ``both_down_rejoin``        both links down, null item, first back against the  pass
                                schedule, second joins at the next symbol
+   ``engine_late``             links clean and down while the engine is disabled,  pass
+                               stale full symbols dropped, occupancy at most
+                               4,096 words
    ``full_load_flush_48``      full load, right link 4 us behind, flush of 48      known miss,
                                users, occupancy at most 4,096 words                4,371 words
    ``full_load_flush_64``      as above, flush of 64 users                         known miss,
-                               ..                                                  6,144 words
+                                                                                   6,144 words
    ==========================  ==================================================  ==========
 
-The first three fail on the RTL before the stamp-based admission. With a flush
-of 32 users the same full-load case peaks at 3,855 words and passes.
+The first three fail on the RTL before the stamp-based admission.
+``engine_late`` fails on 2ff7557, whose clean down links were not drained at
+all (6,144 words). With a flush of 32 users the full-load case peaks at 3,855
+words and passes.
 
 .. table:: Aligner checks and the faults they were seen to catch
 
@@ -396,6 +403,7 @@ of 32 users the same full-load case peaks at 3,855 words and passes.
    first release after ``acc_ready``        gate removed
    admission at the skew limit              hold and deadline without the crossing
    rejoin after a FIFO reset                FIFO reset returns a link to admission
+   link FIFO occupancy while disabled       clean down link never drained
    link FIFO occupancy                      flush of 48 users at full load (open)
    =======================================  =========================================
 
