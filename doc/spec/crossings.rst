@@ -130,27 +130,28 @@ cycle for a first flop that resolves late.
 
 .. table:: Header crossing bound
 
-   ====================================================  =====  ============
-   Stage                                                 Clock  Ticks
-   ====================================================  =====  ============
-   Proc tick count to the capture edge through           link   6
-   ``gray_sync`` (two flops, late resolution, registered
-   conversion and the phase of the two clocks)
-   ``STAMP_LATENCY`` taken off the stamp                 --     3
-   Capture edge to the event write pointer (header       link   5
-   word 1 one or two cycles later, the push, the
-   pointer register), four link cycles
-   Write pointer into proc (two flops, late              proc   4
-   resolution, registered conversion)
-   FIFO output register (first-word fall-through)        proc   1
-   Head compare register in the aligner                  proc   1
-   Total, ``HEADER_CROSSING``                            --     20
-   ====================================================  =====  ============
+   ================================================  =====  =====
+   Stage                                             Clock  Ticks
+   ================================================  =====  =====
+   Tick count into the link domain (``gray_sync``)   link   6
+   ``STAMP_LATENCY`` taken off the stamp             --     3
+   Capture edge to the event write pointer           link   5
+   Write pointer into proc (``gray_sync``)           proc   4
+   FIFO output register (first-word fall-through)    proc   1
+   Head compare register in the aligner              proc   1
+   Total, ``HEADER_CROSSING``                        --     20
+   ================================================  =====  =====
+
+The tick count reaches the stamp register through the two flops, one cycle of
+late resolution, the registered conversion and the phase between the clocks. From
+the capture edge, header word 1 follows one or two link cycles later, then
+the push and the pointer register, four link cycles in all.
 
 The bound holds for a header that reaches an empty event FIFO. An earlier
 header of the same link is decided, popped or dropped within a few cycles of
 the decision on its own symbol, and a link's headers are at least 2N + 4 ticks
-apart, so in practice the FIFO is empty. In the top-level testbench, with a
+apart, so a header finds the FIFO empty unless it arrives within those few
+cycles. In the top-level testbench, with a
 temporary monitor on the aligner's header inputs in ``link_rejoin_limit``,
 ``link_rejoin_2us`` and ``drift_skew`` at 5261461, the event reached the head
 13 or 14 ticks after its net stamp on all 64 headers, so the head compare
