@@ -370,7 +370,7 @@ ended 400 ticks after the running header's stamp, before a header of the
 lagging link stamped 390 ticks later had crossed into proc. With the
 admission decided on the stamps and the hold running 20 ticks past the skew
 limit, the case passes, as do the 14 other runnable cases run with it
-(``tb/top/run_cases.py --select all`` on the Verilator build of 2ff7557).
+(``tb/top/run_cases.py --select all`` on the Verilator build of c9e002f).
 ``full_scale_16`` was not run.
 
 ``make coverage`` reported 91.7 % of the ``rtl/`` lines covered by the CI
