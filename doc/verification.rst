@@ -281,7 +281,7 @@ support yet, and is listed by the runner without being run.
    ``flush_64_full_load``    full    known   the same with 64 users (W1)
                                      miss
    ``flush_after_close``     CI      known   slot-end flush of two users right behind a burst that
-                                     miss    closes a third user's period (W6)
+                                     miss    closes a third user's period (W7)
    ``detect_threshold``      CI      ready   DETECT_THRESHOLD written between slots, so a user's peak
                                              is detected, then not, then again
    ``step_threshold``        CI      ready   TA_STEP_THRESHOLD lowered in two steps, so users 3.25
@@ -440,7 +440,7 @@ of the flow, and have no top-level case.
    R11      ``full_scale_ci``, ``full_scale_16``            ready
    W1       ``flush_48_full_load``, ``flush_64_full_load``  known miss
    W2       ``load_512_users``, ``flush_64_full_load``      ready, known miss
-   W6       ``flush_after_close``                           known miss
+   W7       ``flush_after_close``                           known miss
    =======  ==============================================  ========
 
 ****************
@@ -498,14 +498,13 @@ results listed below.
 
 Every passing case matched the model on every byte of every report, on every
 register response and on the link counters. The known miss
-``link_rejoin_limit`` fails because the admission hold of ``symbol_align``
-ends 400 ticks after the running header's stamp, before a header of the
-lagging link stamped 390 ticks later has crossed into proc. With the right
-link 3.9 us behind, the first symbol of the run is therefore released from
-the left link alone and its reports are flagged reduced (``sum_an`` 256 where
-the model says 512). Holding three cycles longer after the lagging header
-appears does not change this. The hold needs a margin for the crossing and a
-join test on the stamps.
+``link_rejoin_limit`` failed because the admission hold of ``symbol_align``
+ended 400 ticks after the running header's stamp, before a header of the
+lagging link stamped 390 ticks later had crossed into proc. With the
+admission decided on the stamps and the hold running 20 ticks past the skew
+limit, the case passes, as do the 14 other runnable cases run with it
+(``tb/top/run_cases.py --select all`` on the Verilator build of c9e002f).
+``full_scale_16`` was not run.
 
 ``make coverage`` reported 91.7 % of the ``rtl/`` lines covered by the CI
 cases (3,450 of 3,762 lines), against a target of 90 %. The lowest files were
@@ -530,7 +529,7 @@ builder and generator of 6384008. The results are listed below.
    ==========================================  ================================================
    Run                                         Result
    ==========================================  ================================================
-   ``make tb-random`` (seeds 1 to 50)          49 passed, 1 known miss (seed 35, W6), 1,739 of
+   ``make tb-random`` (seeds 1 to 50)          49 passed, 1 known miss (seed 35, W7), 1,739 of
                                                1,740 reports equal to the model, 16 minutes on
                                                four jobs
    ``detect_threshold``, ``step_threshold``,   passed
@@ -553,7 +552,7 @@ came from the generator or the case builder and were fixed there: a
 confirmation or release while a report of its user was in flight, a run that
 ended before a flush at the end of the last traffic slot could leave, and
 oscillator offsets that the PLL model follows only to within 25 ppm. Two of
-those seeds, and seed 35 of the present draws, showed W6, which
+those seeds, and seed 35 of the present draws, showed W7, which
 ``flush_after_close`` keeps. The loop-register
 cases found that ``reg_bus`` answered 0x0024 and 0x0025 with BAD_ADDRESS,
 fixed in 7c98ab0.

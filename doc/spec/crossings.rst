@@ -115,6 +115,48 @@ is tighter than that check where the source is faster than the destination,
 which is the case for eth_rx and eth_tx into ctrl (8 ns against 40 ns), so
 those pointer nets must be read against 8 ns in the report.
 
+Header event latency
+--------------------
+
+``symbol_align`` judges a header by its capture stamp, but it can act on the
+header only once the event has crossed into proc and its head compare has been
+registered. The longest such delay, counted in ticks from the stamp less
+``STAMP_LATENCY``, is the header crossing bound. The admission hold and every
+deadline of the aligner run this long past their stamp limits (section
+"Decision Rules"). The stages are listed below, each with the ticks it adds at
+most. A link cycle is at most 10.001 ns at +100 ppm, so four link cycles span
+at most five proc edges. Each two-flop synchronizer is counted with one extra
+cycle for a first flop that resolves late.
+
+.. table:: Header crossing bound
+
+   ================================================  =====  =====
+   Stage                                             Clock  Ticks
+   ================================================  =====  =====
+   Tick count into the link domain (``gray_sync``)   link   6
+   ``STAMP_LATENCY`` taken off the stamp             --     3
+   Capture edge to the event write pointer           link   5
+   Write pointer into proc (``gray_sync``)           proc   4
+   FIFO output register (first-word fall-through)    proc   1
+   Head compare register in the aligner              proc   1
+   Total, ``HEADER_CROSSING``                        --     20
+   ================================================  =====  =====
+
+The tick count reaches the stamp register through the two flops, one cycle of
+late resolution, the registered conversion and the phase between the clocks. From
+the capture edge, header word 1 follows one or two link cycles later, then
+the push and the pointer register, four link cycles in all.
+
+The bound holds for a header that reaches an empty event FIFO. An earlier
+header of the same link is decided, popped or dropped within a few cycles of
+the decision on its own symbol, and a link's headers are at least 2N + 4 ticks
+apart, so a header finds the FIFO empty unless it arrives within those few
+cycles. In the top-level testbench, with a
+temporary monitor on the aligner's header inputs in ``link_rejoin_limit``,
+``link_rejoin_2us`` and ``drift_skew`` at 5261461, the event reached the head
+13 or 14 ticks after its net stamp on all 64 headers, so the head compare
+followed 14 or 15 ticks after it.
+
 Dual-clock FIFO reset
 ---------------------
 
@@ -133,3 +175,41 @@ handshake flops of the acknowledge path carry no reset.
 pointers and the read side's copy of them are cleared with the pointers, and
 the toggle synchronizers are held while their side is held, so no commit
 from before the reset can arrive after it.
+
+Hold within a clock
+-------------------
+
+Hold is checked on every routed run by the run summary, for each clock and for
+each pair of clocks that share a root through fabric logic. nextpnr-ecp5 has a
+hold check of its own, but it leaves clock routing out of the slack and adds
+the delay of a clock made in logic with the wrong sign. A probe whose capture
+register is clocked through 24 LUTs is passed by it, and the same probe with
+the launching clock delayed is flagged. Its messages are still parsed and
+counted as failures, but they do not decide hold.
+
+The summary takes each register input's least data arrival from the timing
+report and the routed delay of every clock pin from the routed design. For a
+clock made in fabric, the LUT delays along its path are added. The hold slack
+of an input is its least data arrival plus the earliest clock arrival in the
+launching domain, less the latest clock arrival at the capturing cell and the
+largest hold figure of its cell type in the Trellis database. The global and
+edge clock networks have no delay in the tools' data, so skew inside one of
+them counts as zero. nextpnr times the input delay of an I/O cell as if its
+own clock launched it, so each IDDR input appears here with a path of about
+0.6 ns. The real path from the pad is covered by the pin budget in the pin
+and bank plan.
+
+The first whole-design figures, from seed 1 at a5e6b0ba9361, are listed below.
+They were read from that run's routed design by ``make pnr-retime
+RETIME_SPEED=8`` with the flow at 6f7a365, and from its timing report.
+
+==========  =========  =========  ================================================
+Clock       Endpoints  Slack, ns  Worst input
+==========  =========  =========  ================================================
+clk_proc    63,305     0.09       profile store address (DP16KD ADA3)
+clk_link_l  4,824      0.34       IDDR input of a link data pin
+clk_link_r  4,824      0.34       IDDR input of a link data pin
+clk_eth_rx  765        0.34       IDDR input of rgmii_rx_ctl
+clk_osc_25  3,898      0.40       reset sequencer enable
+clk_eth_tx  2,646      0.41       Gray synchronizer second stage
+==========  =========  =========  ================================================

@@ -9,8 +9,9 @@
 order, and every change to a user's period state is made in that order. A
 symbol item becomes the burst of its B frame, a null item becomes a null pass,
 and a slot-end item becomes the flushes of released users and of periods
-whose final slot has passed. Every close of a period therefore follows all
-earlier symbols of that period.
+whose final slot has passed, or of every open period after a step of the slot
+grid. Every close of a period therefore follows all earlier symbols of that
+period.
 
 Each burst output t belongs to window w = bitrev4(t[3:0]) and bin j =
 bitrev6(t[9:4]), so the windows of one bin arrive in the order 0, 8, 4, 12, 2,
@@ -39,7 +40,8 @@ burst ends its batch without a cycle of its own.
 
 The user map and the per-user settings are dual-clock RAMs in two banks,
 written on the ctrl clock through the table port into the idle bank and read on
-proc from the bank of the item. The word formats are below.
+proc from the bank of the item. Both hold zeros after configuration, so an
+entry that the host never writes is not valid. The word formats are below.
 
 .. table:: User map entry (0x1000 + 16·index + window)
 
@@ -124,15 +126,38 @@ power with the last flag set, and its record.
    Slot end    slot-end item, the period is open and pos equals f in     2
                the slot that ended
    Release     USER_RELEASE, the period is open                          3
+   Grid step   first slot-end item after a step of the slot grid, the    4
+               period is open and not closed with reason 2
    ==========  ========================================================  ======
 
 The state of a closed period is read for its record and cleared when the item
 is taken, and the row goes into a queue of 16 rows for the update stream. A
 null pass is one batch with one row per closing window, in window order and
 on the row of that window. A null item that closes nothing sends no batch. A
-release or slot-end flush is a batch of its own per user, on row 0. Releases
-wait in a queue of four and are flushed first at the next slot-end item, with
-the slot of the strobe in their record. The slot-end scan reads all 512 users.
+release or slot-end flush is a batch of its own per user, on row 0. The
+slot-end walk reads all 512 users.
+
+Releases wait in a queue of four, and a strobe that finds it full is dropped
+and counted. A slot-end item flushes, ahead of its walk, the releases that
+were queued when it was sized, or when it was taken if it was not sized
+ahead. A release that arrives after the sizing waits for the next slot-end
+item, because the symbol behind the sized item may already be released and
+its burst would otherwise land in the release report while its sums went to
+the next period. Such a report therefore includes the symbols of one more
+slot. The record carries the slot of the strobe in either case.
+
+A step of the slot grid (``grid_step``, driven by the timebase's ``step``)
+restarts every open period. The number of the slot before the step is kept,
+and the first slot-end item whose slot is that one or a later one (16-bit
+serial comparison) closes in its walk every period still open. A period whose
+final slot has passed keeps reason 2, and any other gets reason 4. All items
+of the slots before the step are taken ahead of that item and all items of
+later slots after it, so no period holds symbols from both sides of the
+step. The period that follows ends at the user's final position and can be
+shorter than P. The sizing of such an item counts every user that will be
+open. Flag 6 is not set by these closes, because the timing loop takes it as
+the effect of a confirmed command. Pending commands are kept. A second step
+before the first has been acted on replaces it.
 
 7.5 Null Rows in the Update Stream
 ==================================
@@ -166,10 +191,11 @@ running. The scan counts the users whose period will be open after that symbol
 and whose final position is due, taking the symbol's own windows into
 account. ``window_map`` then asks ``symbol_align`` for one update window per
 16 rows beyond the one set aside (``null_extra``) and reports the item sized
-(``flush_sized``). An item that was not sized ahead is sized by its own scan.
-Rows that exceed the windows set aside, for example from a release strobe
-after the sizing, ask for a window as they are queued and may follow a burst
-already released.
+(``flush_sized``). The flush of a sized item never exceeds its count, because
+releases that arrive later wait for the next slot-end item. An item that was
+not sized ahead is sized by its own walk. Its rows ask for a window as they
+are queued, and ``symbol_align`` holds the next release until the item
+reports ``flush_sized``.
 
 7.6 Row Metadata
 ================
@@ -215,11 +241,18 @@ first frame boundary that the lanes and the update windows allow, drives
 above, and holds symbols for ``null_extra`` and ``flush_sized`` as the
 aligner does. A further slot puts null passes of 16 users between symbols at
 the lane limit and ends with a slot-end flush of more than 16 users. In that
-slot no release may be held. Each batch's updates and records must match the
-model in order, and batches with neither are left out on both sides.
+slot no release may be held. The grid steps once, at the start of the 15th
+slot and before the slot-end item of the 14th. Two last slots send a host
+release once the
+slot-end item of the first is sized and before it is taken. The user is open
+but not due, the flush of that item fills two windows, and the next symbol
+is released behind it. Each batch's updates and records must match the model
+in order, and batches with neither are left out on both sides.
 
-The last run compared 35,378 tokens in 97 batches with no difference. The
-slot-end item of the last slot asked for two windows beyond its own. The test
-fails on a copy whose rows start one cycle late, which leaves the 16th row of
-a null pass on the next burst, and on a copy that sizes slot-end items only at
-their scan, which holds a release in the lane-limit slot.
+The last run compared 40,133 tokens in 140 batches with no difference. The
+step closed five periods with reason 4, one of them restarted by a command.
+The test fails on a copy whose rows start one cycle late, which leaves the
+16th row of a null pass on the next burst, on a copy that sizes slot-end
+items only at their walk, which holds a release in the lane-limit slot, on a
+copy that flushes every queued release at a slot-end item, which closes the
+late release a slot early, and on a copy that ignores ``grid_step``.

@@ -35,6 +35,7 @@ module tb_window_map;
     reg  [15:0]  slot = 16'd0;
     reg          slot_start = 1'b0;
     reg  [63:0]  period_count = 64'd0;
+    reg          grid_step = 1'b0;
     reg          ta_confirm_valid = 1'b0;
     reg  [8:0]   ta_confirm_user = 9'd0;
     reg  [15:0]  ta_confirm_slot = 16'd0;
@@ -61,6 +62,7 @@ module tb_window_map;
         .lane_sum_0 (lane_sum[0]), .lane_sum_1 (lane_sum[1]),
         .lane_sum_2 (lane_sum[2]), .lane_sum_3 (lane_sum[3]),
         .slot (slot), .slot_start (slot_start), .period_count (period_count),
+        .grid_step (grid_step),
         .ta_confirm_valid (ta_confirm_valid), .ta_confirm_user (ta_confirm_user),
         .ta_confirm_slot (ta_confirm_slot),
         .ta_cancel_valid (1'b0), .ta_cancel_user (9'd0),
@@ -192,6 +194,7 @@ module tb_window_map;
     integer arrived, earliest;
     integer prompt = 0;
     integer held = 0;
+    integer late = 0;
     reg [31:0] v_data;
     reg [15:0] v_offset;
     reg [63:0] v_counts;
@@ -234,18 +237,20 @@ module tb_window_map;
                 settle;
                 repeat (4000) @(posedge clk);
                 $fclose(observed);
-                $display("window map stimulus done, %0d windows asked for beyond the reserved ones, %0d releases held",
-                         extra, held);
+                $display("window map stimulus done, %0d windows asked for beyond the reserved ones, %0d releases held, %0d late host releases",
+                         extra, held, late);
                 $display("%0d passed, %0d failed", (failed == 0) ? 1 : 0, failed);
                 $finish;
             end
-            if (command == "S") begin
+            if (command == "S" || command == "T") begin
                 code = $fscanf(stimulus, "%d %h", v_slot, v_counts);
                 @(posedge clk);
                 slot         <= v_slot[15:0];
                 slot_start   <= 1'b1;
+                grid_step    <= (command == "T");
                 @(posedge clk);
                 slot_start   <= 1'b0;
+                grid_step    <= 1'b0;
                 period_count <= v_counts;
                 repeat (4) @(posedge clk);
             end else if (command == "P") begin
@@ -270,6 +275,21 @@ module tb_window_map;
                 @(posedge clk);
                 user_release_valid <= 1'b0;
                 repeat (4) @(posedge clk);
+            end else if (command == "L") begin
+                // Release strobe once the slot-end item just queued is
+                // sized, and before it is taken
+                code = $fscanf(stimulus, "%d", v_user);
+                while (unsized != 0) @(posedge clk);
+                if (done == pushed) begin
+                    $display("FAIL: slot-end item taken before the late release of user %0d", v_user);
+                    failed = failed + 1;
+                end
+                @(posedge clk);
+                user_release_valid <= 1'b1;
+                user_release_user  <= v_user[8:0];
+                @(posedge clk);
+                user_release_valid <= 1'b0;
+                late = late + 1;
             end else if (command == "I") begin
                 code = $fscanf(stimulus, "%d %d %d %d %d %d %h %d %d %d", v_kind, v_slot, v_index,
                                v_bank, v_n, v_present, v_offset, v_latency, v_holdover, v_lost);
