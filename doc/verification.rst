@@ -328,7 +328,7 @@ always gives the same case. The items drawn are listed below.
    ================  ==========================================================================
    slots             setting 0.125, 0.25 or 0.5 ms (1, 2 and 1 in 4), 4 to 8 traffic slots
    links             -100 to +100 ppm each, drift up to 40 ppm/ms in 3 cases of 10, right link
-                     0 to 3 us behind, one to three pair skews from -0.7 to 1.6 ns, PHY within
+                     0 to 4 us behind, one to three pair skews from -0.7 to 1.6 ns, PHY within
                      50 ppm
    oscillator        -50, 0 or +50 ppm
    symbols           1 to 5 per slot (8 at the longer settings), N from 12 to 1,024 (one in five
@@ -367,8 +367,6 @@ predict the outcome otherwise.
   the clock returns, because the slot in which the link trains and locks
   again is not known in advance. No symbol overlaps the edge of a stop.
 * No host action falls in the slots in which tables are written.
-* The right link is at most 3 us behind, clear of the admission race of the
-  known miss ``link_rejoin_limit``.
 * The oscillator's half period is a whole number of picoseconds (19,999,
   20,000 or 20,001 ps). The PLL model takes its output period from one input
   period, which the simulator rounds to 1 ps, so any other offset gives a

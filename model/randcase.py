@@ -28,9 +28,7 @@ WIDTHS = [12, 24, 48, 64, 72, 96, 128, 144, 256, 300, 512, 576, 1024]
 # slot in which it rejoins is not known in advance.
 REJOIN_US = 400.0
 
-# Skew of the right link stays below the admission race of the known miss
-# at 3.9 us, so a seed fails only on something new
-RIGHT_DELAY_MAX_NS = 3000.0
+RIGHT_DELAY_MAX_NS = 4000.0
 
 # The PLL model takes its period from one input period, which the
 # simulator rounds to 1 ps, so an oscillator whose half period is not a
