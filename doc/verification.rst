@@ -519,31 +519,33 @@ yet known. The open cases were not run.
 ============================================
 
 The load, loop-register and randomized cases were run on the RTL of main as
-merged at 6bdc4f8, with the address decode fix of 7c98ab0, and the case
-builder and generator of 6384008. The results are listed below.
+merged at c01a528, with the case builder and generator of ec8d4c5. The
+results are listed below.
 
 .. table:: Results of the load and randomized runs
 
    ==========================================  ================================================
    Run                                         Result
    ==========================================  ================================================
-   ``make tb-random`` (seeds 1 to 50)          49 passed, 1 known miss (seed 35, W7), 1,739 of
-                                               1,740 reports equal to the model, 16 minutes on
+   ``make tb-random`` (seeds 1 to 50)          49 passed, 1 known miss (seed 35, W7), 1,751 of
+                                               1,752 reports equal to the model, 14 minutes on
                                                four jobs
-   ``detect_threshold``, ``step_threshold``,   passed
-   ``loop_enable_target``
+   ``make tb-top-ci``                          19 passed (with three randomized seeds and the
+                                               loop-register cases), 1 known miss
+                                               (``flush_after_close``), 3 open
    ``flush_after_close``                       known miss, 0x001C reads 1, one report missing
-   ``full_rate_16``, ``load_512_users``        see ``runs/full-rate/``
+   ``full_rate_16``, ``load_512_users``        passed, see ``runs/full-rate/``
    ``flush_48_full_load``,                     known miss, both link FIFOs full (W1)
    ``flush_64_full_load``
    ==========================================  ================================================
 
-The 50 seeds sent 1,202 symbols. Among them, 20 cases carried CRC errors, 17
+The 50 seeds sent 1,197 symbols. Among them, 21 cases carried CRC errors, 18
 missing symbols, 9 a link drop, 9 a table commit, 32 a confirmation, 15 a
-cancel, 5 a release, 14 threshold settings and 35 a disabled user. An
-earlier batch of seeds 1 to 50 at 94c38c5, whose draws had fewer link drops
-and releases and no loop settings, gave 49 passes and the same known miss on
-the RTL of 5261461.
+cancel, 5 a release, 13 threshold settings, 35 a disabled user and 13 a
+right link more than 3 us behind. Earlier batches of seeds 1 to 50 gave the
+same result: at 94c38c5 on the RTL of 5261461, whose draws had fewer link
+drops and releases and no loop settings, and at 6384008 on main as merged
+at 6bdc4f8.
 
 The first draws of the generator failed on 15 of 50 seeds. Most failures
 came from the generator or the case builder and were fixed there: a
@@ -551,7 +553,5 @@ confirmation or release while a report of its user was in flight, a run that
 ended before a flush at the end of the last traffic slot could leave, and
 oscillator offsets that the PLL model follows only to within 25 ppm. Two of
 those seeds, and seed 35 of the present draws, showed W7, which
-``flush_after_close`` keeps. The loop-register
-cases found that ``reg_bus`` answered 0x0024 and 0x0025 with BAD_ADDRESS,
-fixed in 7c98ab0.
-
+``flush_after_close`` keeps. The loop-register cases found that ``reg_bus``
+answered 0x0024 and 0x0025 with BAD_ADDRESS, fixed in 7c98ab0.

@@ -34,9 +34,11 @@ python3 tb/top/run_cases.py --select all --sim build/tb/top/obj/Vtb_top --work b
 on a testbench built by `make tb-top TB_JOBS=4`. `make tb-full` runs the same
 cases together with the other full-length ones.
 
-The four full-load cases were run again at 6384008, on main as merged at
-6bdc4f8 with the address decode fix of 7c98ab0, with `--jobs 4`. Every
-figure below came out the same, and `full_rate_16` took 474 s.
+The four full-load cases were run again with `--jobs 4` at 6384008, on main
+as merged at 6bdc4f8 with the address decode fix of 7c98ab0, and at
+ec8d4c5, on main as merged at c01a528 with the stamp-based admission and the
+reworked window map. Every figure below came out the same both times, and
+`full_rate_16` took 474 s and 402 s.
 
 ## 2 Results
 
