@@ -77,10 +77,12 @@ coverage: $(TB_BUILD)/coverage/obj/Vtb_top
 	$(PYTHON) tb/top/coverage_report.py --work $(TB_BUILD)/coverage $(TB_BUILD)/coverage/cases/*/coverage.dat
 
 # ---- smoke test on the synthesized netlist (outside CI) --------------------------------
-# The netlist comes from the flow's synthesis and is simulated with the yosys
-# cell library and the primitive models above.
+# The netlist is simulated with the yosys cell library and the primitive
+# models above. cells_sim.v is not read, because its DP16KD is an empty black
+# box; common_sim.vh holds the rest and tb/top/netlist_cells.v the block RAM.
 TB_NETLIST_CASES := tests/cases/top/link_clock_stop.toml tests/cases/top/short_stalls.toml
 ECP5_SIM         := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+NETLIST_CELLS    := $(ECP5_SIM)/common_sim.vh $(ECP5_SIM)/ccu2c_sim.vh tb/top/netlist_cells.v
 
 $(TB_BUILD)/netlist/top_syn.v: $(FLOW_BUILD)/synth/top.json
 	mkdir -p $(TB_BUILD)/netlist
@@ -89,9 +91,36 @@ $(TB_BUILD)/netlist/top_syn.v: $(FLOW_BUILD)/synth/top.json
 $(TB_BUILD)/netlist/obj/Vtb_top: $(TB_BUILD)/netlist/top_syn.v $(TB_MODELS) $(TB_HARNESS) tb/top/netlist_cells.v
 	verilator --binary --timing --timescale 1ps/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	    -Wno-TIMESCALEMOD -DTB_NETLIST -I$(ECP5_SIM) --top-module tb_top -j $(TB_JOBS) -Mdir $(TB_BUILD)/netlist/obj \
-	    $(TB_MODELS) $(ECP5_SIM)/cells_sim.v tb/top/netlist_cells.v $< $(TB_HARNESS) \
+	    $(TB_MODELS) $(NETLIST_CELLS) $< $(TB_HARNESS) \
 	    > $(TB_BUILD)/netlist/build.log 2>&1 || { grep -m 20 "%Error" $(TB_BUILD)/netlist/build.log; exit 1; }
 
 tb-netlist: $(TB_BUILD)/netlist/obj/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --select all --sim $< --work $(TB_BUILD)/netlist/cases \
 	    --jobs 2 --timeout 14400 $(TB_NETLIST_CASES)
+
+# ---- block RAM model against synthesized RAMs -------------------------------------------
+# Every RAM shape that synth_ecp5 gives the design is synthesized alone and
+# run against its RTL, cycle by cycle, in both simulators.
+CELLS_BUILD := $(TB_BUILD)/netlist_cells
+CELLS_RTL   := tb/top/netlist_ram_cases.v rtl/profile_ram.v
+CELLS_TB    := tb/top/tb_netlist_cells.sv $(CELLS_RTL) $(CELLS_BUILD)/ram_cases_syn.v $(NETLIST_CELLS)
+
+TEST_TARGETS += tb-netlist-cells
+
+.PHONY: tb-netlist-cells
+
+$(CELLS_BUILD)/ram_cases_syn.v: $(CELLS_RTL)
+	mkdir -p $(CELLS_BUILD)
+	yosys -q -l $(CELLS_BUILD)/yosys.log -p "read_verilog $(CELLS_RTL); synth_ecp5 -nowidelut -top netlist_ram_cases; \
+	    rename netlist_ram_cases netlist_ram_cases_syn; tee -q -o $(CELLS_BUILD)/stat.txt stat; write_verilog -noattr $@"
+
+tb-netlist-cells: $(CELLS_BUILD)/ram_cases_syn.v
+	grep -q "DP16KD" $(CELLS_BUILD)/stat.txt
+	iverilog -g2012 -I$(ECP5_SIM) -o $(CELLS_BUILD)/tb.vvp -s tb_netlist_cells $(CELLS_TB)
+	vvp -n $(CELLS_BUILD)/tb.vvp | tee $(CELLS_BUILD)/icarus.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(CELLS_BUILD)/icarus.log
+	verilator --binary --timing --timescale 1ps/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    -Wno-TIMESCALEMOD -I$(ECP5_SIM) --top-module tb_netlist_cells -j $(TB_JOBS) -Mdir $(CELLS_BUILD)/obj \
+	    $(CELLS_TB) > $(CELLS_BUILD)/build.log 2>&1 || { grep -m 20 "%Error" $(CELLS_BUILD)/build.log; exit 1; }
+	$(CELLS_BUILD)/obj/Vtb_netlist_cells +verilator+rand+reset+0 | tee $(CELLS_BUILD)/verilator.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" $(CELLS_BUILD)/verilator.log
