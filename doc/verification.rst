@@ -319,21 +319,35 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
 
 .. table:: Make targets
 
-   ==============  ===========================================================================
-   Target          Runs
-   ==============  ===========================================================================
-   ``test-tb``     generator tests, primitive models, CI cases in parallel, Icarus run
-   ``tb-full``     cases marked full (outside CI)
-   ``tb-netlist``  ``link_clock_stop`` and ``short_stalls`` on the synthesized netlist (outside CI)
-   ``coverage``    CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)
-   ==============  ===========================================================================
+   ====================  ===========================================================================
+   Target                Runs
+   ====================  ===========================================================================
+   ``test-tb``           generator tests, primitive models, CI cases in parallel, Icarus run
+   ``tb-full``           cases marked full (outside CI)
+   ``tb-netlist``        ``link_clock_stop`` and ``short_stalls`` on the synthesized netlist (outside CI)
+   ``tb-netlist-cells``  block RAM model against the synthesized RAM shapes (in ``make test``)
+   ``coverage``          CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)
+   ====================  ===========================================================================
 
 The netlist run reads the flow's synthesis result, writes it as Verilog and
-simulates it with the yosys ECP5 cell library (LUT4, TRELLIS_FF, CCU2C,
-DP16KD and the distributed RAM) and the primitive models of section 2.3,
-including MULT18X18D in its unregistered form. The testbench then starts
+simulates it with the yosys ECP5 cell models (LUT4, TRELLIS_FF, CCU2C and the
+distributed RAM), the primitive models of section 2.3, including MULT18X18D
+in its unregistered form, and the block RAM model in
+``tb/top/netlist_cells.v``. The yosys library declares DP16KD only as an
+empty black box, so ``cells_sim.v`` is not read. The testbench then starts
 watching the transmit pins at once and refuses forced resets, because the
 netlist has no reset nets by name.
+
+The block RAM model holds 1,024 rows of 18 bits in INITVAL order. Ports of 9,
+18 and 36 bits use every bit in address order, and ports of 1, 2 and 4 bits
+skip the ninth bit of each byte. Byte enables sit on the low address bits of
+the 18-bit and 36-bit ports. In the 36-bit mode port A writes and port B
+reads. A read at the same edge as a write through the other port returns the
+old word. ``make tb-netlist-cells``, part of ``make test``, synthesizes every
+RAM shape that the design gets from ``synth_ecp5`` (36 bits with byte enables
+or a synchronous output reset, 18, 9, 4, 2 and 1 bits, write-first, and
+tables with initial contents read at a wider width) and compares each with
+its RTL on 20,000 random cycles, in Icarus and in Verilator.
 
 The runner prints one line per case and closes with the counts of passed,
 failed and skipped cases. Open cases and known misses count as skipped and
@@ -380,7 +394,11 @@ cases (3,450 of 3,762 lines), against a target of 90 %. The lowest files were
 which no case exercises, and the register, bridge and timebase files (68 to
 72 %).
 
-The netlist run built from the flow's synthesis result (23,196 LUT4, 39,937
-TRELLIS_FF, 167 DP16KD, 100 MULT18X18D) in 48 minutes, ran, and got no response
-to any request, so the smoke test on the netlist fails and its cause is not
-yet known. The open cases were not run.
+``make tb-netlist`` at 36d6ba53132c passed both of its cases on the netlist
+(25,334 LUT4, 42,123 TRELLIS_FF, 171 DP16KD, 101 MULT18X18D), with every
+response and report byte as the model. Each case ran in 2 to 3 minutes. The
+build took 78 minutes with three jobs, and 46 minutes once Verilator's output
+grouping was turned off at bbfc4c4. Before the block RAM model was added, the
+netlist answered no request, because every block RAM read zero. ``make
+tb-netlist-cells`` passed 20,000 cycles in each simulator. The run record is
+in ``runs/netlist-36d6ba53132c/``. The open cases were not run.
