@@ -13,21 +13,19 @@ module link_deframer (
 
     output reg         data_push,
     output reg  [47:0] data_word,
-    input  wire        data_overflow,
     output reg         record_push,
     output reg         record_commit,
     output reg  [84:0] record,
     input  wire [4:0]  record_free,
     output reg         event_push,
     output reg  [54:0] event_data,
-    input  wire        event_ready,
+    input  wire [4:0]  event_free,
     input  wire        fifo_in_reset,
 
     output reg         crc_error,
     output reg         header_error,
     output reg         ra_symbol,
     output reg         overflow_drop,
-    output reg         pilot_symbol,
     output reg         aborted_symbol,
     output reg         frame_locked,
     output reg         link_up,
@@ -216,16 +214,17 @@ module link_deframer (
         .crc_out (crc_next)
     );
 
-    // Room is judged a cycle ahead of header word 1. The free count then
-    // misses up to two records (this cycle's and the one a cut-short symbol
-    // pushes next cycle), so two entries are kept in hand.
+    // The free counts arrive through a register stage and room is judged a
+    // cycle ahead of header word 1, so the counts can miss the pushes of the
+    // last three cycles. Those hold at most two records (the symbol before,
+    // and the one before that when it was cut short at once) and one event,
+    // so two entries of each FIFO are kept in hand.
     reg         room;
 
     always @(posedge clk)
-        room <= (record_free > 5'd2) && event_ready && !fifo_in_reset;
+        room <= (record_free > 5'd2) && (event_free > 5'd2) && !fifo_in_reset;
 
     wire        crc_match   = (~crc == word[47:16]);
-    wire        keep        = crc_match && !data_overflow;
     wire        writing     = (state == S_HEADER1 && !is_access) || state == S_BODY;
     wire [83:0] fields      = {symbol_slot, symbol_index, symbol_n, symbol_comb,
                                symbol_offset, symbol_stamp};
@@ -243,7 +242,6 @@ module link_deframer (
         header_error   <= 1'b0;
         ra_symbol      <= 1'b0;
         overflow_drop  <= 1'b0;
-        pilot_symbol   <= 1'b0;
         aborted_symbol <= 1'b0;
         relock         <= 1'b0;
 
@@ -253,7 +251,6 @@ module link_deframer (
             && (!enable || word_error || (word_valid && word_kind == KIND_HEADER0))) begin
             record_push    <= 1'b1;
             record         <= {1'b0, fields};
-            overflow_drop  <= data_overflow;
             aborted_symbol <= 1'b1;
         end
 
@@ -340,12 +337,12 @@ module link_deframer (
                         end else begin
                             // Trailer
                             state <= S_HUNT;
+                            // The FIFO rolls the symbol back instead if it
+                            // refused one of its words
                             if (state == S_BODY) begin
                                 record_push   <= 1'b1;
-                                record_commit <= keep;
-                                record        <= {keep, fields};
-                                pilot_symbol  <= keep;
-                                overflow_drop <= data_overflow;
+                                record_commit <= crc_match;
+                                record        <= {crc_match, fields};
                             end
                             if (state == S_BODY || is_access) begin
                                 crc_error <= !crc_match;

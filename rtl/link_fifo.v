@@ -20,6 +20,8 @@ module link_fifo #(
     input  wire [RECORD_WIDTH-1:0]      wr_record,
     output wire [RECORD_ADDR_WIDTH:0]   wr_record_free,
     output wire                         wr_in_reset,
+    output reg                          wr_symbol_kept,
+    output reg                          wr_symbol_lost,
 
     input  wire                         rd_clk,
     input  wire                         rd_rst,
@@ -30,6 +32,7 @@ module link_fifo #(
     output wire                         rd_record_valid,
     input  wire                         rd_record_ready,
     output wire [RECORD_WIDTH-1:0]      rd_record,
+    output wire                         rd_record_overflow,
     output wire                         rd_in_reset
 );
 
@@ -72,9 +75,14 @@ module link_fifo #(
     assign wr_overflow    = wr_refused || (wr_data_valid && wr_full);
     assign wr_record_free = wr_busy ? {(RECORD_ADDR_WIDTH+1){1'b0}} : wr_record_space;
 
+    // The writer asks for a commit on its own verdict, and a symbol with a
+    // refused word is rolled back here. Judging the refusal on this side
+    // keeps the full flag out of the writer's paths.
+    wire wr_keep = wr_commit && !wr_overflow;
+
     // Rollback returns to the end of the last committed symbol
-    wire [ADDR_WIDTH:0] wr_next = (wr_end && !wr_commit) ? wr_committed
-                                                         : wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_accept};
+    wire [ADDR_WIDTH:0] wr_next = (wr_end && !wr_keep) ? wr_committed
+                                                       : wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_accept};
 
     // The full flag is compared for each outcome from registers alone and
     // chosen late, which keeps the pointer arithmetic out of the push path
@@ -97,7 +105,7 @@ module link_fifo #(
         end else begin
             wr_pointer        <= wr_next;
             wr_record_pointer <= wr_record_next;
-            if (wr_end && wr_commit)
+            if (wr_end && wr_keep)
                 wr_committed <= wr_pointer;
             if (wr_end)
                 wr_refused <= 1'b0;
@@ -111,11 +119,15 @@ module link_fifo #(
             wr_record_space <= {(RECORD_ADDR_WIDTH+1){1'b0}};
             wr_record_full  <= 1'b1;
         end else begin
-            wr_full         <= (wr_end && !wr_commit) ? wr_full_back
+            wr_full         <= (wr_end && !wr_keep) ? wr_full_back
                              : wr_accept ? wr_full_push : wr_full_stay;
             wr_record_space <= RECORD_DEPTH[RECORD_ADDR_WIDTH:0] - wr_record_used;
             wr_record_full  <= (wr_record_used == RECORD_DEPTH[RECORD_ADDR_WIDTH:0]);
         end
+
+        // Outcome of each symbol end for the link counters
+        wr_symbol_kept <= wr_end && wr_keep;
+        wr_symbol_lost <= wr_end && wr_overflow;
     end
 
     // =========================================================================
@@ -238,13 +250,14 @@ module link_fifo #(
     reg  [RECORD_ADDR_WIDTH:0] rd_record_pointer;
     reg  [RECORD_ADDR_WIDTH:0] rd_record_pointer_gray;
     reg                        rd_record_output_valid;
-    reg  [RECORD_WIDTH-1:0]    rd_record_output;
+    reg  [RECORD_WIDTH:0]      rd_record_output;
 
     wire rd_record_fetch = !rd_busy && (rd_record_limit != rd_record_pointer)
                            && (!rd_record_output_valid || rd_record_ready);
 
     assign rd_record_valid = rd_record_output_valid && !rd_busy;
-    assign rd_record       = rd_record_output;
+    assign rd_record          = rd_record_output[RECORD_WIDTH-1:0];
+    assign rd_record_overflow = rd_record_output[RECORD_WIDTH];
 
     always @(posedge rd_clk) begin
         if (rd_clear) begin
@@ -293,7 +306,7 @@ module link_fifo #(
     // The block RAM output register is not inferred, so the second read
     // stage is a fabric register next to the RAM.
     (* ram_style = "block" *)       reg [DATA_WIDTH-1:0]   data_memory   [0:DEPTH-1];
-    (* ram_style = "distributed" *) reg [RECORD_WIDTH-1:0] record_memory [0:RECORD_DEPTH-1];
+    (* ram_style = "distributed" *) reg [RECORD_WIDTH:0]   record_memory [0:RECORD_DEPTH-1];
 
     always @(posedge wr_clk)
         if (wr_accept)
@@ -305,7 +318,7 @@ module link_fifo #(
 
     always @(posedge wr_clk)
         if (wr_record_push)
-            record_memory[wr_record_pointer[RECORD_ADDR_WIDTH-1:0]] <= wr_record;
+            record_memory[wr_record_pointer[RECORD_ADDR_WIDTH-1:0]] <= {wr_overflow, wr_record};
 
     always @(posedge rd_clk)
         if (rd_record_fetch)

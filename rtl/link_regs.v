@@ -24,7 +24,7 @@ module link_regs #(
     input  wire               crc_error,
     input  wire               header_error,
     input  wire               ra_symbol,
-    input  wire               overflow_drop,
+    input  wire [1:0]         overflow_drop,
     input  wire               training_pass,
     input  wire               pilot_symbol,
     input  wire               aborted_symbol,
@@ -63,7 +63,7 @@ module link_regs #(
             count_crc      <= count_crc      + {31'd0, crc_error};
             count_header   <= count_header   + {31'd0, header_error};
             count_access   <= count_access   + {31'd0, ra_symbol};
-            count_overflow <= count_overflow + {31'd0, overflow_drop};
+            count_overflow <= count_overflow + {31'd0, overflow_drop[1]} + {31'd0, overflow_drop[0]};
             count_training <= count_training + {31'd0, training_pass};
             count_pilot    <= count_pilot    + {31'd0, pilot_symbol};
             count_aborted  <= count_aborted  + {31'd0, aborted_symbol};

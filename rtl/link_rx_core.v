@@ -34,6 +34,7 @@ module link_rx_core #(
     output wire        record_valid,
     input  wire        record_ready,
     output wire        record_crc_ok,
+    output wire        record_overflow,
     output wire [15:0] record_slot,
     output wire [5:0]  record_index,
     output wire [10:0] record_n,
@@ -99,15 +100,28 @@ module link_rx_core #(
     );
 
     wire        push_data, push_record, push_event;
-    wire        commit_record, data_overflow;
+    wire        commit_record;
     wire [47:0] write_data;
     wire [84:0] write_record;
     wire [54:0] write_event;
-    wire [4:0]  record_free;
-    wire        event_space;
+    wire [4:0]  record_free, event_free;
     wire        symbol_wr_reset, event_wr_reset;
-    wire        crc_error, header_error, ra_symbol, overflow_drop, pilot_symbol, aborted_symbol;
+    wire        crc_error, header_error, ra_symbol, overflow_drop, aborted_symbol;
+    wire        symbol_kept, symbol_lost;
     wire        link_frame_locked, link_link_up;
+
+    // FIFO write status into the deframer, registered. The FIFO logic sits by
+    // its block RAMs and the deframer by the pins, so no path may run from one
+    // back to the other within a cycle. The one-cycle lag is covered by the
+    // room margin and by the FIFO reset lasting at least two cycles.
+    reg         write_blocked;
+    reg  [4:0]  write_record_free, write_event_free;
+
+    always @(posedge link_clk) begin
+        write_blocked     <= symbol_wr_reset | event_wr_reset;
+        write_record_free <= record_free;
+        write_event_free  <= event_free;
+    end
 
     link_deframer deframer (
         .clk            (link_clk),
@@ -117,20 +131,18 @@ module link_rx_core #(
         .tick           (link_tick),
         .data_push      (push_data),
         .data_word      (write_data),
-        .data_overflow  (data_overflow),
         .record_push    (push_record),
         .record_commit  (commit_record),
         .record         (write_record),
-        .record_free    (record_free),
+        .record_free    (write_record_free),
         .event_push     (push_event),
         .event_data     (write_event),
-        .event_ready    (event_space),
-        .fifo_in_reset  (symbol_wr_reset | event_wr_reset),
+        .event_free     (write_event_free),
+        .fifo_in_reset  (write_blocked),
         .crc_error      (crc_error),
         .header_error   (header_error),
         .ra_symbol      (ra_symbol),
         .overflow_drop  (overflow_drop),
-        .pilot_symbol   (pilot_symbol),
         .aborted_symbol (aborted_symbol),
         .frame_locked   (link_frame_locked),
         .link_up        (link_link_up),
@@ -159,9 +171,9 @@ module link_rx_core #(
         .crc_error      (crc_error),
         .header_error   (header_error),
         .ra_symbol      (ra_symbol),
-        .overflow_drop  (overflow_drop),
+        .overflow_drop  ({symbol_lost, overflow_drop}),
         .training_pass  (training_pass),
-        .pilot_symbol   (pilot_symbol),
+        .pilot_symbol   (symbol_kept),
         .aborted_symbol (aborted_symbol),
         .pair_tap       (pair_tap),
         .pair_offset    (pair_offset),
@@ -177,7 +189,9 @@ module link_rx_core #(
     wire        symbol_rd_reset, event_rd_reset;
     wire [84:0] read_record;
     wire [54:0] read_event;
-    wire [4:0]  event_free_unused, event_level_unused;
+    wire        read_overflow, data_overflow_unused;
+    wire [4:0]  event_level_unused;
+    wire        event_space_unused;
 
     assign fifo_in_reset = symbol_rd_reset | event_rd_reset;
 
@@ -187,26 +201,29 @@ module link_rx_core #(
         .RECORD_WIDTH      (85),
         .RECORD_ADDR_WIDTH (4)
     ) symbol_fifo (
-        .wr_clk          (link_clk),
-        .wr_rst          (rst_link),
-        .wr_data_valid   (push_data),
-        .wr_data         (write_data),
-        .wr_overflow     (data_overflow),
-        .wr_record_valid (push_record),
-        .wr_commit       (commit_record),
-        .wr_record       (write_record),
-        .wr_record_free  (record_free),
-        .wr_in_reset     (symbol_wr_reset),
-        .rd_clk          (clk_proc),
-        .rd_rst          (rst_proc),
-        .rd_data_valid   (data_rd_valid),
-        .rd_data_ready   (data_ready & !fifo_in_reset),
-        .rd_data         (data_word),
-        .rd_level        (data_level),
-        .rd_record_valid (record_rd_valid),
-        .rd_record_ready (record_ready & !fifo_in_reset),
-        .rd_record       (read_record),
-        .rd_in_reset     (symbol_rd_reset)
+        .wr_clk             (link_clk),
+        .wr_rst             (rst_link),
+        .wr_data_valid      (push_data),
+        .wr_data            (write_data),
+        .wr_overflow        (data_overflow_unused),
+        .wr_record_valid    (push_record),
+        .wr_commit          (commit_record),
+        .wr_record          (write_record),
+        .wr_record_free     (record_free),
+        .wr_in_reset        (symbol_wr_reset),
+        .wr_symbol_kept     (symbol_kept),
+        .wr_symbol_lost     (symbol_lost),
+        .rd_clk             (clk_proc),
+        .rd_rst             (rst_proc),
+        .rd_data_valid      (data_rd_valid),
+        .rd_data_ready      (data_ready & !fifo_in_reset),
+        .rd_data            (data_word),
+        .rd_level           (data_level),
+        .rd_record_valid    (record_rd_valid),
+        .rd_record_ready    (record_ready & !fifo_in_reset),
+        .rd_record          (read_record),
+        .rd_record_overflow (read_overflow),
+        .rd_in_reset        (symbol_rd_reset)
     );
 
     async_fifo #(
@@ -217,9 +234,9 @@ module link_rx_core #(
         .wr_clk      (link_clk),
         .wr_rst      (rst_link),
         .wr_valid    (push_event),
-        .wr_ready    (event_space),
+        .wr_ready    (event_space_unused),
         .wr_data     (write_event),
-        .wr_free     (event_free_unused),
+        .wr_free     (event_free),
         .wr_in_reset (event_wr_reset),
         .rd_clk      (clk_proc),
         .rd_rst      (rst_proc),
@@ -234,8 +251,13 @@ module link_rx_core #(
     assign record_valid = record_rd_valid & !fifo_in_reset;
     assign event_valid  = event_rd_valid  & !fifo_in_reset;
 
-    assign {record_crc_ok, record_slot, record_index, record_n, record_comb,
+    // A symbol with a refused word was rolled back whatever its CRC verdict
+    wire read_crc_match;
+
+    assign {read_crc_match, record_slot, record_index, record_n, record_comb,
             record_win_offset, record_stamp} = read_record;
+    assign record_crc_ok   = read_crc_match && !read_overflow;
+    assign record_overflow = read_overflow;
     assign {event_slot, event_index, event_stamp} = read_event;
 
     // =========================================================================

@@ -104,6 +104,7 @@ Port                   Width  Direction  Function
 ``record_valid``       1      out        record FIFO output valid
 ``record_ready``       1      in         record FIFO pop
 ``record_*``           85     out        record fields, see the FIFO section
+``record_overflow``    1      out        the record's symbol was rolled back for data FIFO overflow
 ``event_valid``        1      out        header event FIFO output valid
 ``event_ready``        1      in         header event FIFO pop
 ``event_*``            55     out        header event fields
@@ -181,22 +182,30 @@ Header word 0 is judged when word 1 has arrived. A header with a bad type, a
 comb code of 3 or N outside 1 to 1,024 counts as a header error and the words
 up to the next header are ignored. A good header sets frame lock. A pilot
 symbol is accepted if the record and header event FIFOs have room and no FIFO
-is in reset. Room is judged in the cycle before header word 1 with two record
-entries kept in hand, because the registered free count can miss the record
-of the symbol before. An accepted symbol pushes its header event at word 1
-and writes its payload words into the data FIFO while there is room. At the
-trailer it is committed if its CRC matches and none of its words was refused,
-and its record is pushed with ``crc_ok`` at 1. Otherwise its words are rolled
-back and its record is pushed with ``crc_ok`` at 0. A pilot symbol that finds
-the record or event FIFO full is dropped whole, with no event and no record.
-A random-access symbol is counted at word 1, its CRC is checked, and nothing
-of it is written.
+is in reset. The FIFO write status (free counts and reset) reaches the
+deframer through a register stage, and room is judged in the cycle before
+header word 1. The free counts can then miss the pushes of the last three
+cycles, which hold at most two records (the symbol before, and the one before
+that when it was cut short at once) and one event. Two entries of each FIFO
+are therefore kept in hand. An accepted symbol pushes its header event at word
+1 and writes its payload words into the data FIFO while there is room. At the
+trailer it asks for a commit if its CRC matches. The data FIFO commits it if
+none of its words was refused, and the record is then read with ``crc_ok`` at
+1. Otherwise its words are rolled back and the record is read with ``crc_ok``
+at 0, and with ``record_overflow`` at 1 if a word was refused. A pilot symbol
+that finds the record or event FIFO full is dropped whole, with no event and
+no record. A random-access symbol is counted at word 1, its CRC is checked,
+and nothing of it is written.
 
 An accepted symbol that is cut short by the next header, by a header error or
 by the start of training is rolled back at once and recorded with ``crc_ok``
 at 0. A header that cuts a symbol short starts the next symbol, which is
 received normally. A FIFO reset during an accepted symbol ends it with no
-record, because its header event is cleared by the same reset. Every header
+record, because its header event is cleared by the same reset. The deframer
+sees the reset one cycle late. This is safe because the FIFO refuses every
+write while it is held, and a hold lasts at least two link cycles, so the
+deframer has dropped the symbol before the first write can be accepted
+again. Every header
 event is therefore followed by exactly one record, and only a record with
 ``crc_ok`` at 1 has data words, exactly 2N of them.
 
@@ -212,8 +221,9 @@ Header error        a header is malformed or has a bad field
 Random access       a random-access symbol has a good header
 Overflow drop       an accepted pilot symbol had a word refused by the data FIFO, or a
                     pilot symbol finds the record or event FIFO full at its header
+                    (both can occur in one cycle and then count two)
 Training pass       training completes
-Good pilot          an accepted pilot symbol is committed
+Good pilot          an accepted pilot symbol is committed by the data FIFO
 Aborted symbol      an accepted symbol is cut short or ended by a FIFO reset
 ==================  ===================================================================
 
@@ -250,8 +260,8 @@ field first.
 FIFO                      Depth  Entry
 ========================  =====  ====================================================
 Data (12 DP16KD)          4,096  payload word, 48 bits
-Record (LUT RAM)          16     crc_ok, slot[15:0], index[5:0], n[10:0], comb[1:0],
-                                 win_offset[15:0], stamp[32:0] (85 bits)
+Record (LUT RAM)          16     overflow, crc, slot[15:0], index[5:0], n[10:0],
+                                 comb[1:0], win_offset[15:0], stamp[32:0] (86 bits)
 Header event (LUT RAM)    16     slot[15:0], index[5:0], stamp[32:0] (55 bits)
 ========================  =====  ====================================================
 
@@ -259,7 +269,12 @@ The write side of ``link_fifo`` keeps a write pointer and a commit pointer.
 Payload words are written at the write pointer while the FIFO has room, and
 once a word is refused the rest of the symbol is refused too. At the end of a
 symbol its record is written, and the write pointer is either committed or
-returned to the commit pointer. The read side sees committed words only, so
+returned to the commit pointer. The FIFO commits only when the deframer asks
+for it and no word of the symbol was refused, and it stores the refusal as the
+record's overflow bit. ``crc`` is the deframer's verdict, and ``crc_ok`` at the
+port is ``crc`` and not ``overflow``. Proc uses the overflow bit to tell a
+symbol lost to overflow from a CRC failure. The FIFO also gives the link
+counters one pulse per kept symbol and one per symbol with a refused word. The read side sees committed words only, so
 a record with ``crc_ok`` at 1 is followed by exactly its 2N words and a
 record with ``crc_ok`` at 0 by none. No word of a symbol is visible before
 its trailer has been checked.

@@ -155,6 +155,7 @@ def build(scenario):
                 counters["crc"] += 1 - crc_ok
                 counters["pilot"] += crc_ok
             records.append(dict(optional=int(expect == "optional"), crc_ok=crc_ok,
+                                overflow=int(expect == "overflow"),
                                 slot=symbol["slot"] & 0xFFFF, index=symbol["index"] & 0x3F,
                                 n=n, comb=symbol.get("comb", 0), offset=offset,
                                 start=start, data_offset=len(data)))
@@ -188,10 +189,11 @@ def main():
     write_hex(os.path.join(arguments.out, "data.hex"), title,
               ["%012x" % value for value in data] or ["000000000000"])
 
-    # Record line: optional, crc_ok, slot, index, n, comb, offset, start, data offset
+    # Record line: optional, status (bit 0 crc_ok, bit 1 overflow), slot, index,
+    # n, comb, offset, start, data offset
     write_hex(os.path.join(arguments.out, "records.hex"), title,
               ["%x %x %04x %02x %03x %x %04x %08x %08x" % (
-                  r["optional"], r["crc_ok"], r["slot"], r["index"], r["n"], r["comb"],
+                  r["optional"], r["crc_ok"] | r["overflow"] << 1, r["slot"], r["index"], r["n"], r["comb"],
                   r["offset"], r["start"], r["data_offset"]) for r in records])
 
     # Action line: element, code, argument, then seven expected counters

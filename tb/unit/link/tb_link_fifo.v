@@ -27,6 +27,7 @@ module tb_link_fifo;
     reg  [32:0] wr_record = 0;
     wire [RECORD_ADDR_WIDTH:0] wr_record_free;
     wire        wr_in_reset;
+    wire        wr_symbol_kept, wr_symbol_lost;
 
     wire        rd_data_valid;
     wire        rd_data_ready;
@@ -35,6 +36,7 @@ module tb_link_fifo;
     wire        rd_record_valid;
     wire        rd_record_ready;
     wire [32:0] rd_record;
+    wire        rd_record_overflow;
     wire        rd_in_reset;
 
     link_fifo #(
@@ -43,26 +45,29 @@ module tb_link_fifo;
         .RECORD_WIDTH      (33),
         .RECORD_ADDR_WIDTH (RECORD_ADDR_WIDTH)
     ) dut (
-        .wr_clk          (wr_clk),
-        .wr_rst          (wr_rst),
-        .wr_data_valid   (wr_data_valid),
-        .wr_data         (wr_data),
-        .wr_overflow     (wr_overflow),
-        .wr_record_valid (wr_record_valid),
-        .wr_commit       (wr_commit),
-        .wr_record       (wr_record),
-        .wr_record_free  (wr_record_free),
-        .wr_in_reset     (wr_in_reset),
-        .rd_clk          (rd_clk),
-        .rd_rst          (rd_rst),
-        .rd_data_valid   (rd_data_valid),
-        .rd_data_ready   (rd_data_ready),
-        .rd_data         (rd_data),
-        .rd_level        (rd_level),
-        .rd_record_valid (rd_record_valid),
-        .rd_record_ready (rd_record_ready),
-        .rd_record       (rd_record),
-        .rd_in_reset     (rd_in_reset)
+        .wr_clk             (wr_clk),
+        .wr_rst             (wr_rst),
+        .wr_data_valid      (wr_data_valid),
+        .wr_data            (wr_data),
+        .wr_overflow        (wr_overflow),
+        .wr_record_valid    (wr_record_valid),
+        .wr_commit          (wr_commit),
+        .wr_record          (wr_record),
+        .wr_record_free     (wr_record_free),
+        .wr_in_reset        (wr_in_reset),
+        .wr_symbol_kept     (wr_symbol_kept),
+        .wr_symbol_lost     (wr_symbol_lost),
+        .rd_clk             (rd_clk),
+        .rd_rst             (rd_rst),
+        .rd_data_valid      (rd_data_valid),
+        .rd_data_ready      (rd_data_ready),
+        .rd_data            (rd_data),
+        .rd_level           (rd_level),
+        .rd_record_valid    (rd_record_valid),
+        .rd_record_ready    (rd_record_ready),
+        .rd_record          (rd_record),
+        .rd_record_overflow (rd_record_overflow),
+        .rd_in_reset        (rd_in_reset)
     );
 
     integer errors = 0;
@@ -80,8 +85,10 @@ module tb_link_fifo;
     // Writer: symbols of random length, kept or discarded at their end
     // =========================================================================
 
-    // Record = {commit, symbol_number[15:0], length[15:0]}, word = {symbol_number, index}
+    // Record = {commit asked, symbol_number[15:0], length[15:0]}, word = {symbol_number, index}
     reg  [15:0] symbol_number = 0;
+    reg         refused [0:255];
+    integer     kept_pulses = 0, lost_pulses = 0;
     integer     length = 0, index = 0, gap = 0;
     reg         in_symbol = 0, keep_wanted = 0;
     integer     committed_words = 0;
@@ -137,10 +144,12 @@ module tb_link_fifo;
                 index = index + 1;
             end
         end else if (in_symbol && !wr_in_reset) begin
-            // The end follows the last push, judged on that cycle's overflow
+            // The commit is asked for whatever the overflow, which the FIFO
+            // must turn into a rollback with the overflow status set
             wr_record_valid <= 1;
-            wr_commit       <= keep_wanted && !wr_overflow;
-            wr_record       <= {keep_wanted && !wr_overflow, symbol_number, length[15:0]};
+            wr_commit       <= keep_wanted;
+            wr_record       <= {keep_wanted, symbol_number, length[15:0]};
+            refused[symbol_number[7:0]] = wr_overflow;
             if (keep_wanted && !wr_overflow) begin
                 commits = commits + 1;
                 committed_words = committed_words + length;
@@ -171,7 +180,8 @@ module tb_link_fifo;
     integer     records_read = 0, words_read = 0, eager_words = 0;
 
     wire reading  = (mode == EAGER) || (mode == RANDOM && random_go);
-    wire starting = (mode == EAGER) && rd_record_valid && rd_record[32] && rd_record[15:0] != 0;
+    wire starting = (mode == EAGER) && rd_record_valid && rd_record[32] && !rd_record_overflow
+                    && rd_record[15:0] != 0;
 
     assign rd_record_ready = reading && (words_left_q == 0);
     assign rd_data_ready   = reading && (words_left_q != 0 || starting);
@@ -205,8 +215,10 @@ module tb_link_fifo;
                 last_symbol  = rd_record[31:16];
                 word_symbol  = rd_record[31:16];
                 word_index   = 0;
-                words_left   = rd_record[32] ? rd_record[15:0] : 0;
+                words_left   = (rd_record[32] && !rd_record_overflow) ? rd_record[15:0] : 0;
                 records_read = records_read + 1;
+                if (rd_record_overflow !== refused[rd_record[23:16]])
+                    fail("record overflow status");
             end
 
             if (rd_data_ready && rd_data_valid) begin
@@ -229,6 +241,14 @@ module tb_link_fifo;
     // =========================================================================
     // Script
     // =========================================================================
+
+    // Symbol-end pulses for the link counters
+    always @(posedge wr_clk) begin
+        if (wr_symbol_kept === 1'b1)
+            kept_pulses = kept_pulses + 1;
+        if (wr_symbol_lost === 1'b1)
+            lost_pulses = lost_pulses + 1;
+    end
 
     integer phase;
 
@@ -263,6 +283,9 @@ module tb_link_fifo;
 
         if (commits < 200 || rollbacks < 50 || overflows < 5 || eager_words < 1000 || aborts < 1)
             fail("too little traffic of some kind");
+        if (lost_pulses != overflows || kept_pulses > commits || kept_pulses < commits - 4)
+            fail("symbol-end pulses do not match the writer's count");
+        $display("kept pulses %0d, lost pulses %0d", kept_pulses, lost_pulses);
         $display("commits %0d, rollbacks %0d, overflows %0d, aborts %0d, records %0d, words %0d, eager words %0d",
                  commits, rollbacks, overflows, aborts, records_read, words_read, eager_words);
         if (errors == 0)

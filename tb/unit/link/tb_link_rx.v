@@ -146,7 +146,7 @@ module tb_link_rx;
     reg         data_ready = 1'b0, record_ready = 1'b0, event_ready = 1'b0;
     wire [47:0] data_word;
     wire [12:0] data_level;
-    wire        record_crc_ok;
+    wire        record_crc_ok, record_overflow;
     wire [15:0] record_slot, record_win_offset, event_slot;
     wire [5:0]  record_index, event_index;
     wire [10:0] record_n;
@@ -178,6 +178,7 @@ module tb_link_rx;
         .record_valid      (record_valid),
         .record_ready      (record_ready),
         .record_crc_ok     (record_crc_ok),
+        .record_overflow   (record_overflow),
         .record_slot       (record_slot),
         .record_index      (record_index),
         .record_n          (record_n),
@@ -401,6 +402,8 @@ module tb_link_rx;
                     seen[match] = seen[match] + 1;
                     if (record_crc_ok !== record_file[9*match+1][0])
                         fail("record crc_ok");
+                    if (record_overflow !== record_file[9*match+1][1])
+                        fail("record overflow status");
                     if (record_n !== record_file[9*match+4] || record_comb !== record_file[9*match+5]
                         || record_win_offset !== record_file[9*match+6])
                         fail("record fields");
