@@ -400,7 +400,7 @@ plan and is settled in the design as shown.
 
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
-The findings are listed below. W1 to W4 are not yet fixed and stand among the
+The findings are listed below. W1 to W3 are not yet fixed and stand among the
 known issues.
 
 .. list-table:: Findings on the later changes
@@ -443,9 +443,12 @@ known issues.
      - A symbol rolled back for overflow reaches proc as a failed record and
        is counted as a CRC failure there, while the link counts an overflow.
      - low
-     - Open. The record needs a status bit, or the proc counters must be
-       named failed records.
-     - open
+     - Fixed. The data FIFO decides the rollback for a refused word and
+       stores it as an overflow bit in the record. Proc counts such a symbol
+       in 0x001F and counts only CRC failures in 0x0015 and 0x0016.
+     - link FIFO unit test (overflow bit of every record) and link receiver
+       unit test (overflowed full-load symbol), both seen to fail without
+       the bit
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.

@@ -460,7 +460,8 @@ counted.
    0x001C   proc    estimator        batch dropped, both staging halves busy
    0x001D   proc    ta_loop          TA_CONFIRM ignored, sequence not pending
    0x001E   proc    ta_loop          TA_CANCEL ignored, sequence not pending
-   0x001F   proc    -                spare, reads 0
+   0x001F   proc    symbol_align     symbol given a null pass because a half was
+                                     rolled back for link FIFO overflow
    0x0044   ctrl    host_if          frame accepted by the receive MAC
    0x0045   ctrl    host_if          frame for the engine with a bad FCS, a
                                      receive error, under 64 bytes or with a
@@ -487,9 +488,9 @@ link counters wrap and are not cleared by a read.
    0x02       RO      CRC errors
    0x03       RO      header errors
    0x04       RO      random-access symbols
-   0x05       RO      overflow drops
+   0x05       RO      overflow drops (words refused, or no record or event room)
    0x06       RO      training passes
-   0x07       RO      good pilot symbols
+   0x07       RO      good pilot symbols, committed by the data FIFO
    0x08       RO      aborted symbols
    0x10-0x1C  RO      pair 0-11 and frame pair, window width [23:16],
                       bit offset [11:8], delay tap [6:0]
@@ -822,6 +823,9 @@ unit that enforces the rule.
    A register access against a link reset      REFUSED when the reset comes before or during the access,   host_if
                                                OK when the access completes first. A write refused in
                                                flight may or may not have taken effect.
+   A data word refused by the full link FIFO   The symbol is rolled back whatever its CRC. Its record      link_rx,
+   and a CRC match at the symbol's trailer     carries the overflow bit, and proc gives the symbol a null  symbol_align
+                                               pass counted in 0x001F, not in 0x0015 or 0x0016.
    A full report queue against a new report    The new report is dropped and counted in 0x0011 and in the  host_if
                                                batch header. Queued reports are never overwritten.
    A clear-on-read counter against a           The read returns the count before the increment, and the    host_if

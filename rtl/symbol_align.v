@@ -17,6 +17,7 @@ module symbol_align #(
     input  wire         link_l_record_valid,
     output wire         link_l_record_ready,
     input  wire         link_l_record_crc_ok,
+    input  wire         link_l_record_overflow,
     input  wire [15:0]  link_l_record_slot,
     input  wire [5:0]   link_l_record_index,
     input  wire [10:0]  link_l_record_n,
@@ -39,6 +40,7 @@ module symbol_align #(
     input  wire         link_r_record_valid,
     output wire         link_r_record_ready,
     input  wire         link_r_record_crc_ok,
+    input  wire         link_r_record_overflow,
     input  wire [15:0]  link_r_record_slot,
     input  wire [5:0]   link_r_record_index,
     input  wire [10:0]  link_r_record_n,
@@ -108,7 +110,8 @@ module symbol_align #(
 
     output wire [1:0]   link_l_state,
     output wire [1:0]   link_r_state,
-    output reg  [8:0]   count_inc
+    output reg  [8:0]   count_inc,
+    output reg          count_overflow
 );
 
     localparam [1:0] KIND_SYMBOL   = 2'd0;
@@ -463,6 +466,8 @@ module symbol_align #(
     end
 
     wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
+    wire [1:0] crc_failed = ~crc_ok & ~{link_r_record_overflow, link_l_record_overflow};
+    wire [1:0] overflowed = {link_r_record_overflow, link_l_record_overflow};
 
     // The decision is registered and acted on one cycle later, while every
     // link is still quiet, so the heads it describes have not moved. The take
@@ -1057,17 +1062,19 @@ module symbol_align #(
 
     always @(posedge clk) begin
         if (rst) begin
-            count_inc <= 9'd0;
+            count_inc      <= 9'd0;
+            count_overflow <= 1'b0;
         end else begin
             count_inc[0] <= issuing && null_q && ready_run_q == 2'b00;
             count_inc[1] <= late_popped && steer_found;
             count_inc[2] <= late_popped && !steer_found;
-            count_inc[3] <= issuing && ready_run_q != 2'b00 && (ready_run_q & ~crc_ok) != 2'b00;
-            count_inc[4] <= issuing && (ready_run_q & crc_ok) != 2'b00 && (ready_run_q & ~crc_ok) != 2'b00;
+            count_inc[3] <= issuing && (ready_run_q & crc_failed) != 2'b00;
+            count_inc[4] <= issuing && (ready_run_q & crc_ok) != 2'b00 && (ready_run_q & crc_failed) != 2'b00;
             count_inc[5] <= |count_admit;
             count_inc[6] <= |count_drop;
             count_inc[7] <= |count_underrun;
             count_inc[8] <= late_release;
+            count_overflow <= issuing && (ready_run_q & overflowed) != 2'b00;
         end
     end
 

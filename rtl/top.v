@@ -223,6 +223,7 @@ module top (
     wire         link_l_record_valid;
     wire         link_l_record_ready;
     wire         link_l_record_crc_ok;
+    wire         link_l_record_overflow;
     wire [15:0]  link_l_record_slot;
     wire [5:0]   link_l_record_index;
     wire [10:0]  link_l_record_n;
@@ -268,6 +269,7 @@ module top (
         .record_valid      (link_l_record_valid),
         .record_ready      (link_l_record_ready),
         .record_crc_ok     (link_l_record_crc_ok),
+        .record_overflow   (link_l_record_overflow),
         .record_slot       (link_l_record_slot),
         .record_index      (link_l_record_index),
         .record_n          (link_l_record_n),
@@ -293,6 +295,7 @@ module top (
     wire         link_r_record_valid;
     wire         link_r_record_ready;
     wire         link_r_record_crc_ok;
+    wire         link_r_record_overflow;
     wire [15:0]  link_r_record_slot;
     wire [5:0]   link_r_record_index;
     wire [10:0]  link_r_record_n;
@@ -338,6 +341,7 @@ module top (
         .record_valid      (link_r_record_valid),
         .record_ready      (link_r_record_ready),
         .record_crc_ok     (link_r_record_crc_ok),
+        .record_overflow   (link_r_record_overflow),
         .record_slot       (link_r_record_slot),
         .record_index      (link_r_record_index),
         .record_n          (link_r_record_n),
@@ -403,6 +407,7 @@ module top (
     wire [1:0]   link_l_state;
     wire [1:0]   link_r_state;
     wire [8:0]   align_count_inc;
+    wire         align_count_overflow;
 
     symbol_align u_symbol_align (
         .clk                         (clk_proc),
@@ -411,6 +416,7 @@ module top (
         .link_l_record_valid          (link_l_record_valid),
         .link_l_record_ready          (link_l_record_ready),
         .link_l_record_crc_ok         (link_l_record_crc_ok),
+        .link_l_record_overflow       (link_l_record_overflow),
         .link_l_record_slot           (link_l_record_slot),
         .link_l_record_index          (link_l_record_index),
         .link_l_record_n              (link_l_record_n),
@@ -432,6 +438,7 @@ module top (
         .link_r_record_valid          (link_r_record_valid),
         .link_r_record_ready          (link_r_record_ready),
         .link_r_record_crc_ok         (link_r_record_crc_ok),
+        .link_r_record_overflow       (link_r_record_overflow),
         .link_r_record_slot           (link_r_record_slot),
         .link_r_record_index          (link_r_record_index),
         .link_r_record_n              (link_r_record_n),
@@ -493,7 +500,8 @@ module top (
         .tbl_bank                    (tbl_bank),
         .link_l_state                (link_l_state),
         .link_r_state                (link_r_state),
-        .count_inc                   (align_count_inc)
+        .count_inc                   (align_count_inc),
+        .count_overflow              (align_count_overflow)
     );
 
     // =========================================================================
@@ -765,7 +773,7 @@ module top (
         .timebase_addr      (timebase_addr),
         .timebase_wdata     (timebase_wdata),
         .timebase_rdata     (timebase_rdata),
-        .count_inc          ({align_count_inc[8], loop_count_inc, est_overrun, map_count_inc,
+        .count_inc          ({align_count_overflow, loop_count_inc, est_overrun, map_count_inc,
                               align_count_inc[7:0]}),
         .report_valid       (report_valid),
         .report_data        (report_data),
@@ -797,7 +805,7 @@ module top (
 
     // Lanes run in lockstep, so only lane 0's tags are read downstream
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = ^{timebase_re, slot_setting_q, step, link_l_state, link_r_state,
+    wire unused = ^{timebase_re, slot_setting_q, step, link_l_state, link_r_state, align_count_inc[8],
                     link_l_data_level, link_l_trained, link_l_frame_locked,
                     link_r_data_level, link_r_trained, link_r_frame_locked,
                     pll_clkos2, pll_clkos3, pll_intlock, pll_refclk, pll_clkintfb,
