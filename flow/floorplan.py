@@ -1,0 +1,116 @@
+# -----------------------------------------------------------------------------
+# floorplan.py  Placement regions of the two link receivers
+# -----------------------------------------------------------------------------
+
+# Run by nextpnr before placement (--pre-place), with ctx bound to the design.
+# Each link core and its FIFO block RAMs are held in a region beside the
+# link's bank. Left free, the placer split the right core between its pins and
+# the middle of the die, and its paths became mostly routing.
+
+import json
+import re
+
+IODB    = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+LPF     = "constraints/shamisen_ta.lpf"
+PACKAGE = "CABGA554"
+
+# Instance, port prefix, bank, first and last column of the region
+LINKS = [
+    ("u_link_l", "link_l_", 6, 1, 40),
+    ("u_link_r", "link_r_", 3, 86, 125),
+]
+ROW_MARGIN = 3
+
+FABRIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+FILL_LIMIT   = 0.5
+
+
+def fail(message):
+    raise SystemExit(f"floorplan: {message}")
+
+
+# ---- Pins and banks ------------------------------------------------------------
+
+with open(IODB) as handle:
+    iodb = json.load(handle)
+package = iodb["packages"][PACKAGE]
+bank_of = {(pio["col"], pio["row"], pio["pio"]): pio["bank"] for pio in iodb["pio_metadata"]}
+
+with open(LPF) as handle:
+    sites = dict(re.findall(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"(\w+)"', handle.read()))
+
+# ---- Cell lists ----------------------------------------------------------------
+
+# Cells made by the packer (carry chains, LUT RAM write ports) may not carry
+# the instance name. Those are taken by the nets they drive or read, and a
+# cell that touches both links is left free.
+def net_names(cell):
+    names = []
+    for port_name, port in cell.ports:
+        if port.net is not None:
+            names.append(port.net.name)
+    return names
+
+
+members = {instance: [] for instance, _, _, _, _ in LINKS}
+for name, cell in ctx.cells:
+    if str(cell.type) not in FABRIC_TYPES or cell.bel is not None:
+        continue
+    owners = set()
+    for instance, _, _, _, _ in LINKS:
+        if name.startswith(instance + "."):
+            owners.add(instance)
+    if not owners and name.startswith("$"):
+        for net in net_names(cell):
+            for instance, _, _, _, _ in LINKS:
+                if net.startswith(instance + "."):
+                    owners.add(instance)
+    if len(owners) == 1:
+        members[owners.pop()].append((name, str(cell.type)))
+
+# ---- Regions -------------------------------------------------------------------
+
+bels = []
+for bel in ctx.getBels():
+    bel_type = str(ctx.getBelType(bel))
+    if bel_type in FABRIC_TYPES:
+        location = ctx.getBelLocation(bel)
+        bels.append((bel_type, location.x, location.y))
+
+for instance, prefix, bank, first_column, last_column in LINKS:
+    rows = []
+    for port, site in sites.items():
+        if not port.startswith(prefix):
+            continue
+        if site not in package:
+            fail(f"{port} is on {site}, which {PACKAGE} does not have")
+        pin = package[site]
+        if bank_of[(pin["col"], pin["row"], pin["pio"])] != bank:
+            fail(f"{port} is on {site}, not in bank {bank}")
+        rows.append(pin["row"])
+    if not rows:
+        fail(f"no pins of {prefix}* in {LPF}")
+    first_row = min(rows) - ROW_MARGIN
+    last_row = max(rows) + ROW_MARGIN
+
+    inside = {}
+    for bel_type, x, y in bels:
+        if first_column <= x <= last_column and first_row <= y <= last_row:
+            inside[bel_type] = inside.get(bel_type, 0) + 1
+    needed = {}
+    for name, cell_type in members[instance]:
+        needed[cell_type] = needed.get(cell_type, 0) + 1
+    if not needed.get("DP16KD"):
+        fail(f"no block RAM found in {instance}")
+    for cell_type, count in sorted(needed.items()):
+        if count > FILL_LIMIT * inside.get(cell_type, 0):
+            fail(f"{instance} needs {count} {cell_type}, region has {inside.get(cell_type, 0)}")
+
+    region = f"{instance}_region"
+    ctx.createRectangularRegion(region, first_column, first_row, last_column, last_row)
+    for name, cell_type in members[instance]:
+        ctx.constrainCellToRegion(name, region)
+
+    summary = ", ".join(f"{count} of {inside.get(cell_type, 0)} {cell_type}"
+                        for cell_type, count in sorted(needed.items()))
+    print(f"floorplan: {instance} in X{first_column}-{last_column} Y{first_row}-{last_row}, {summary}")
