@@ -42,11 +42,11 @@ PNR_CLOCKS := clk_osc_25 clk_proc clk_eth_tx clk_eth_rx clk_link_l clk_link_r
 
 # nextpnr exits with an error when a clock misses its target. The records are
 # still written from its outputs, and the status is returned at the end.
-pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py
+pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/floorplan.py flow/fix_rxc_route.py
 	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
 	status=0; \
 	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
-	    --pre-route flow/fix_rxc_route.py \
+	    --pre-place flow/floorplan.py --pre-route flow/fix_rxc_route.py \
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --textcfg $(PNR_WORK)/seed$(SEED)/top.config \
