@@ -455,3 +455,14 @@ known issues.
      - low
      - One derivation at one word per cycle remains, in the rates section.
      - link unit test at full-load spacing
+   * - W6
+     - Found by reasoning when the link FIFO write status was registered.
+       Room for a symbol was judged on the event FIFO's ready flag, which
+       misses the event pushed two cycles before. With one event entry free,
+       a symbol cut short right after its header and the next symbol are
+       both accepted, and the second event is refused while its record is
+       written.
+     - low
+     - Fixed. Room now needs two free entries in the event FIFO as well as
+       in the record FIFO.
+     - none, the event FIFO does not fill in any test
