@@ -205,7 +205,7 @@ record, because its header event is cleared by the same reset. The deframer
 sees the reset one cycle late. This is safe because the FIFO refuses every
 write while it is held, and a hold lasts at least two link cycles, so the
 deframer has dropped the symbol before the first write can be accepted
-again. Every header
+again. The FIFO unit test fails on a hold of one cycle. Every header
 event is therefore followed by exactly one record, and only a record with
 ``crc_ok`` at 1 has data words, exactly 2N of them.
 

@@ -242,6 +242,22 @@ module tb_link_fifo;
     // Script
     // =========================================================================
 
+    // The deframer sees the write-side hold one cycle late, which is safe
+    // only while every hold lasts two cycles or more
+    integer hold_cycles = 0, holds = 0;
+
+    always @(posedge wr_clk) begin
+        if (wr_in_reset === 1'b1)
+            hold_cycles = hold_cycles + 1;
+        else begin
+            if (hold_cycles == 1)
+                fail("write-side hold of one cycle");
+            if (hold_cycles != 0)
+                holds = holds + 1;
+            hold_cycles = 0;
+        end
+    end
+
     // Symbol-end pulses for the link counters
     always @(posedge wr_clk) begin
         if (wr_symbol_kept === 1'b1)
@@ -285,7 +301,9 @@ module tb_link_fifo;
             fail("too little traffic of some kind");
         if (lost_pulses != overflows || kept_pulses > commits || kept_pulses < commits - 4)
             fail("symbol-end pulses do not match the writer's count");
-        $display("kept pulses %0d, lost pulses %0d", kept_pulses, lost_pulses);
+        if (holds < 4)
+            fail("too few write-side holds");
+        $display("kept pulses %0d, lost pulses %0d, write-side holds %0d", kept_pulses, lost_pulses, holds);
         $display("commits %0d, rollbacks %0d, overflows %0d, aborts %0d, records %0d, words %0d, eager words %0d",
                  commits, rollbacks, overflows, aborts, records_read, words_read, eager_words);
         if (errors == 0)
