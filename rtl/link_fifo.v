@@ -174,17 +174,21 @@ module link_fifo #(
     sync_bits #(.WIDTH(1)) toggle_to_wr (
         .clk (wr_clk), .rst (wr_busy), .d (rd_toggle_seen), .q (wr_toggle_returned));
 
-    // The record limit is taken one cycle later than the data limit, which
-    // matches the extra stage of the data read path.
+    // The record limit is taken two cycles later than the data limit, which
+    // matches the two extra stages of the data read path.
+    reg  [RECORD_ADDR_WIDTH:0] rd_record_limit_late;
+
     always @(posedge rd_clk) begin
         if (rd_busy) begin
-            rd_toggle_seen      <= 1'b0;
-            rd_limit            <= {(ADDR_WIDTH+1){1'b0}};
-            rd_record_limit_new <= {(RECORD_ADDR_WIDTH+1){1'b0}};
-            rd_record_limit     <= {(RECORD_ADDR_WIDTH+1){1'b0}};
+            rd_toggle_seen       <= 1'b0;
+            rd_limit             <= {(ADDR_WIDTH+1){1'b0}};
+            rd_record_limit_new  <= {(RECORD_ADDR_WIDTH+1){1'b0}};
+            rd_record_limit_late <= {(RECORD_ADDR_WIDTH+1){1'b0}};
+            rd_record_limit      <= {(RECORD_ADDR_WIDTH+1){1'b0}};
         end else begin
-            rd_toggle_seen  <= rd_toggle;
-            rd_record_limit <= rd_record_limit_new;
+            rd_toggle_seen       <= rd_toggle;
+            rd_record_limit_late <= rd_record_limit_new;
+            rd_record_limit      <= rd_record_limit_late;
             if (rd_toggle != rd_toggle_seen) begin
                 rd_limit            <= wr_published;
                 rd_record_limit_new <= wr_record_published;
@@ -205,12 +209,23 @@ module link_fifo #(
     reg  [DATA_WIDTH-1:0] rd_fetched;
     reg  [DATA_WIDTH-1:0] rd_output;
 
-    wire rd_pop     = rd_output_valid && rd_data_ready && !rd_busy;
-    wire rd_advance = rd_fetched_valid && (!rd_output_valid || rd_pop);
+    // The reader's pop acts only on a two-word buffer at the port, which
+    // takes a word from the output register on a registered ready. Popping
+    // the RAM stages directly made a path from the reader back to the block
+    // RAM within one proc cycle.
+    reg  [1:0]            rd_buffered;
+    reg                   rd_buffer_ready;
+    reg  [DATA_WIDTH-1:0] rd_head, rd_tail;
+
+    wire rd_pop     = (rd_buffered != 2'd0) && rd_data_ready && !rd_busy;
+    wire rd_move    = rd_output_valid && rd_buffer_ready && !rd_busy;
+    wire rd_advance = rd_fetched_valid && (!rd_output_valid || rd_move);
     wire rd_fetch   = !rd_busy && (rd_limit != rd_pointer) && (!rd_fetched_valid || rd_advance);
 
-    assign rd_data_valid = rd_output_valid && !rd_busy;
-    assign rd_data       = rd_output;
+    wire [1:0] rd_buffered_next = rd_buffered + {1'b0, rd_move} - {1'b0, rd_pop};
+
+    assign rd_data_valid = (rd_buffered != 2'd0) && !rd_busy;
+    assign rd_data       = rd_head;
     assign rd_level      = rd_busy ? {(ADDR_WIDTH+1){1'b0}} : rd_level_q;
 
     always @(posedge rd_clk) begin
@@ -230,9 +245,13 @@ module link_fifo #(
         if (rd_busy) begin
             rd_fetched_valid <= 1'b0;
             rd_output_valid  <= 1'b0;
+            rd_buffered      <= 2'd0;
+            rd_buffer_ready  <= 1'b0;
         end else begin
             rd_fetched_valid <= rd_fetch | (rd_fetched_valid & !rd_advance);
-            rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
+            rd_output_valid  <= rd_advance | (rd_output_valid & !rd_move);
+            rd_buffered      <= rd_buffered_next;
+            rd_buffer_ready  <= (rd_buffered_next < 2'd2);
         end
 
         // Level after this cycle's pop against the limit of this cycle, so it
@@ -241,6 +260,14 @@ module link_fifo #(
 
         if (rd_advance)
             rd_output <= rd_fetched;
+
+        // Port buffer
+        if (rd_move && (rd_buffered_next == 2'd1 || (rd_buffered == 2'd0)))
+            rd_head <= rd_output;
+        else if (rd_pop && rd_buffered == 2'd2)
+            rd_head <= rd_tail;
+        if (rd_move)
+            rd_tail <= rd_output;
     end
 
     // =========================================================================

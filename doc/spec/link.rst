@@ -287,14 +287,20 @@ loads both pointers in the cycle it sees the toggle. A record becomes valid
 in the same proc cycle as its first word reaches ``data_word``, or later if
 earlier words are still unread, and its other words follow at one per
 cycle. A reader can pop a record and its first word together. A symbol
-becomes visible about two link cycles and six proc cycles after its trailer,
+becomes visible about two link cycles and seven proc cycles after its trailer,
 and up to one handshake round trip later (about three cycles of each clock)
 while the previous commit is still crossing. The read pointers return to the
 write side as Gray counts.
 
 The data read path has two registers, the read register of the block RAM and
 a fabric register next to it, because yosys does not infer the DP16KD output
-register. ``data_word`` therefore comes from a flip-flop. ``data_level`` is
+register. A two-word buffer at the port follows them. The reader's pop acts on
+that buffer alone, and the buffer takes words from the fabric register on a
+registered ready (high while it holds fewer than two words), so no proc path
+runs from the reader back to the block RAM in one cycle. This matters because
+the block RAMs sit beside the link's bank and the aligner near the middle of
+the die. The record limit is delayed by two cycles to match the two stages.
+``data_word`` comes from a flip-flop. ``data_level`` is
 registered from the committed pointer and the words read, so it can lag a
 commit by one cycle and never exceeds the true count. ``DATA_ADDR_WIDTH``
 sets the data FIFO depth as a power of two, from 12 upwards.
