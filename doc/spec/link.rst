@@ -392,20 +392,21 @@ The regions are listed below. Their rows are those of the link's pins (47 to
 80 in both banks) widened by three rows on each side, which takes in the block
 RAM rows at 46, 70 and 82. The script checks each pin's bank in the Trellis
 pin database and stops if the core would fill more than half of any site type
-of its region. The counts of sites and constrained cells were taken from a
-placement of commit 9812225.
+of its region. The counts of sites and constrained cells are those the script
+printed in ``make pnr`` at commit 482610f.
 
 ======  ====  =======  =======  ==================  ==================  ===============
 Link    Bank  Columns  Rows     DP16KD (core/site)  COMB (core/site)    FF (core/site)
 ======  ====  =======  =======  ==================  ==================  ===============
-Left    6     1-40     44-83    12 / 51             3,566 / 11,232      2,046 / 11,232
-Right   3     86-125   44-83    12 / 48             3,563 / 11,232      2,046 / 11,232
+Left    6     1-40     44-83    12 / 51             3,592 / 11,232      2,150 / 11,232
+Right   3     86-125   44-83    12 / 48             3,625 / 11,232      2,150 / 11,232
 ======  ====  =======  =======  ==================  ==================  ===============
 
 The regions are not exclusive. Their 99 block RAM sites take the links' 24
 block RAMs, and the other 75 stay open to the rest of the design. Note that
-the FIFO read side sits in the region with its block RAMs, so the aligner's
-pops and the FIFO outputs cross about 40 columns in proc.
+the FIFO read side sits in the region with its block RAMs, so the FIFO outputs
+and the aligner's ready cross up to 40 columns in proc. The port buffer of the
+FIFO keeps each of these crossings to one registered hop.
 
 Timing and resources
 ====================
@@ -413,20 +414,20 @@ Timing and resources
 The core was placed and routed out of context with a 133 MHz target on both
 clocks at speed grade 8, with ``make ooc UNIT=link_rx_core OOC_FREQ=133`` for
 seed 1 and the same nextpnr command with ``--seed 2`` and ``--seed 3`` on its
-netlist, at commit 9812225. The results are listed below. The I/O part is not
+netlist, at commit 482610f. The results are listed below. The I/O part is not
 included, because DELAYF and IDDRX2F must sit at pins.
 
 =====  ===============  ===============  ============  ==========  =========
 Seed   link_clk (MHz)   clk_proc (MHz)   LUTs (COMB)   Registers   DP16KD
 =====  ===============  ===============  ============  ==========  =========
-1      137.9            172.9            3,786         2,079       12
-2      160.2            184.9            3,786         2,079       12
-3      153.4            189.5            3,786         2,079       12
+1      152.5            178.0            3,870         2,183       12
+2      150.2            186.8            3,870         2,183       12
+3      135.7            168.9            3,870         2,183       12
 =====  ===============  ===============  ============  ==========  =========
 
-The worst link path of seed 1 lies inside the deframer, from the header word
-through the acceptance decision to the reset of its event flags (7.25 ns, of
-which 5.31 ns routing). No link path runs from the FIFO write side into the
-deframer within one cycle. The core uses 3,786 LUTs against the plan's
-estimate of 3,000 per link. The deskew (per-pair observation and history) and
-the CRC parity trees are the largest parts.
+The worst link paths of seeds 1 and 3 lie inside the deframer, from the header
+word through the acceptance decision to the reset of its event flags (7.37 ns
+on seed 3, of which 5.43 ns routing). No link path runs from the FIFO write
+side into the deframer within one cycle. The core uses 3,870 LUTs against the
+plan's estimate of 3,000 per link. The deskew (per-pair observation and
+history) and the CRC parity trees are the largest parts.
