@@ -408,6 +408,22 @@ the FIFO read side sits in the region with its block RAMs, so the FIFO outputs
 and the aligner's ready cross up to 40 columns in proc. The port buffer of the
 FIFO keeps each of these crossings to one registered hop.
 
+The whole design was placed and routed with the regions and the registered
+write status, but before the port buffer, by ``make pnr`` at commit 9812225.
+The table below gives the three clocks that the change concerns, for seed 1
+(seed 2 was stopped while still routing after 43 minutes, with 139,000 of
+217,000 arcs left). The worst proc path ran from the aligner to the clock
+enable of the right FIFO's block RAM (9.86 ns, 7.51 ns of it routing), and
+the port buffer removes that path.
+
+==============  ===========  ==========================  =================
+Clock           Target       a5e6b0b, seed 1             9812225, seed 1
+==============  ===========  ==========================  =================
+clk_link_l      100 MHz      129.48 MHz                  112.93 MHz
+clk_link_r      100 MHz      94.78 MHz                   128.85 MHz
+clk_proc        100 MHz      107.07 MHz                  101.45 MHz
+==============  ===========  ==========================  =================
+
 Timing and resources
 ====================
 
