@@ -405,24 +405,29 @@ Right   3     86-125   44-83    12 / 48             3,625 / 11,232      2,150 / 
 The regions are not exclusive. Their 99 block RAM sites take the links' 24
 block RAMs, and the other 75 stay open to the rest of the design. Note that
 the FIFO read side sits in the region with its block RAMs, so the FIFO outputs
-and the aligner's ready cross up to 40 columns in proc. The port buffer of the
-FIFO keeps each of these crossings to one registered hop.
+and the aligner's ready cross up to 40 columns in proc.
 
 The whole design was placed and routed with the regions and the registered
 write status, but before the port buffer, by ``make pnr`` at commit 9812225.
 The table below gives the three clocks that the change concerns, for seed 1
 (seed 2 was stopped while still routing after 43 minutes, with 139,000 of
 217,000 arcs left). The worst proc path ran from the aligner to the clock
-enable of the right FIFO's block RAM (9.86 ns, 7.51 ns of it routing), and
-the port buffer removes that path.
+enable of the right FIFO's block RAM (9.86 ns, 7.51 ns of it routing). The
+port buffer was added for that path and run at commit 482610f, where seed 1
+was stopped while still routing and seed 2 is given in the last column.
 
-==============  ===========  ==========================  =================
-Clock           Target       a5e6b0b, seed 1             9812225, seed 1
-==============  ===========  ==========================  =================
-clk_link_l      100 MHz      129.48 MHz                  112.93 MHz
-clk_link_r      100 MHz      94.78 MHz                   128.85 MHz
-clk_proc        100 MHz      107.07 MHz                  101.45 MHz
-==============  ===========  ==========================  =================
+==============  ===========  ===============  ===============  ===============
+Clock           Target       a5e6b0b, seed 1  9812225, seed 1  482610f, seed 2
+==============  ===========  ===============  ===============  ===============
+clk_link_l      100 MHz      129.48 MHz       112.93 MHz       124.08 MHz
+clk_link_r      100 MHz      94.78 MHz        128.85 MHz       136.09 MHz
+clk_proc        100 MHz      107.07 MHz       101.45 MHz       97.15 MHz
+==============  ===========  ===============  ===============  ===============
+
+At 482610f the worst proc path ends at the port buffer, which the region holds
+beside the block RAMs, 50 columns from the aligner (10.29 ns, 8.02 ns of it
+routing). The buffer only helps if it is placed next to the aligner, so its
+cells must be left out of the region. That change has not been made or run.
 
 Timing and resources
 ====================
