@@ -452,9 +452,12 @@ the first RTL lacked.
      - A symbol rolled back for overflow reaches proc as a failed record and
        is counted as a CRC failure there, while the link counts an overflow.
      - low
-     - Open. The record needs a status bit, or the proc counters must be
-       named failed records.
-     - open
+     - Fixed. The data FIFO decides the rollback for a refused word and
+       stores it as an overflow bit in the record. Proc counts such a symbol
+       in 0x001F and counts only CRC failures in 0x0015 and 0x0016.
+     - link FIFO unit test (overflow bit of every record) and link receiver
+       unit test (overflowed full-load symbol), both seen to fail without
+       the bit
    * - A1
      - With the right link 3.9 us behind, the admission hold ended 400 ticks
        after the running header's stamp, before the lagging header (stamped
@@ -500,6 +503,17 @@ the first RTL lacked.
        period, with close reason 4 unless its final slot passed.
      - window-map unit test, one grid step among the random slots, which a
        copy that ignores the step fails
+   * - W7
+     - Found by reasoning when the link FIFO write status was registered.
+       Room for a symbol was judged on the event FIFO's ready flag, which
+       misses the event pushed two cycles before. With one event entry free,
+       a symbol cut short right after its header and the next symbol are
+       both accepted, and the second event is refused while its record is
+       written.
+     - low
+     - Fixed. Room now needs two free entries in the event FIFO as well as
+       in the record FIFO.
+     - none, the event FIFO does not fill in any test
 
 *******************************************
 7 Findings on the Timebase and Loop Fields

@@ -20,6 +20,8 @@ module link_fifo #(
     input  wire [RECORD_WIDTH-1:0]      wr_record,
     output wire [RECORD_ADDR_WIDTH:0]   wr_record_free,
     output wire                         wr_in_reset,
+    output reg                          wr_symbol_kept,
+    output reg                          wr_symbol_lost,
 
     input  wire                         rd_clk,
     input  wire                         rd_rst,
@@ -30,6 +32,7 @@ module link_fifo #(
     output wire                         rd_record_valid,
     input  wire                         rd_record_ready,
     output wire [RECORD_WIDTH-1:0]      rd_record,
+    output wire                         rd_record_overflow,
     output wire                         rd_in_reset
 );
 
@@ -72,9 +75,14 @@ module link_fifo #(
     assign wr_overflow    = wr_refused || (wr_data_valid && wr_full);
     assign wr_record_free = wr_busy ? {(RECORD_ADDR_WIDTH+1){1'b0}} : wr_record_space;
 
+    // The writer asks for a commit on its own verdict, and a symbol with a
+    // refused word is rolled back here. Judging the refusal on this side
+    // keeps the full flag out of the writer's paths.
+    wire wr_keep = wr_commit && !wr_overflow;
+
     // Rollback returns to the end of the last committed symbol
-    wire [ADDR_WIDTH:0] wr_next = (wr_end && !wr_commit) ? wr_committed
-                                                         : wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_accept};
+    wire [ADDR_WIDTH:0] wr_next = (wr_end && !wr_keep) ? wr_committed
+                                                       : wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_accept};
 
     // The full flag is compared for each outcome from registers alone and
     // chosen late, which keeps the pointer arithmetic out of the push path
@@ -97,7 +105,7 @@ module link_fifo #(
         end else begin
             wr_pointer        <= wr_next;
             wr_record_pointer <= wr_record_next;
-            if (wr_end && wr_commit)
+            if (wr_end && wr_keep)
                 wr_committed <= wr_pointer;
             if (wr_end)
                 wr_refused <= 1'b0;
@@ -111,11 +119,15 @@ module link_fifo #(
             wr_record_space <= {(RECORD_ADDR_WIDTH+1){1'b0}};
             wr_record_full  <= 1'b1;
         end else begin
-            wr_full         <= (wr_end && !wr_commit) ? wr_full_back
+            wr_full         <= (wr_end && !wr_keep) ? wr_full_back
                              : wr_accept ? wr_full_push : wr_full_stay;
             wr_record_space <= RECORD_DEPTH[RECORD_ADDR_WIDTH:0] - wr_record_used;
             wr_record_full  <= (wr_record_used == RECORD_DEPTH[RECORD_ADDR_WIDTH:0]);
         end
+
+        // Outcome of each symbol end for the link counters
+        wr_symbol_kept <= wr_end && wr_keep;
+        wr_symbol_lost <= wr_end && wr_overflow;
     end
 
     // =========================================================================
@@ -162,17 +174,21 @@ module link_fifo #(
     sync_bits #(.WIDTH(1)) toggle_to_wr (
         .clk (wr_clk), .rst (wr_busy), .d (rd_toggle_seen), .q (wr_toggle_returned));
 
-    // The record limit is taken one cycle later than the data limit, which
-    // matches the extra stage of the data read path.
+    // The record limit is taken two cycles later than the data limit, which
+    // matches the two extra stages of the data read path.
+    reg  [RECORD_ADDR_WIDTH:0] rd_record_limit_late;
+
     always @(posedge rd_clk) begin
         if (rd_busy) begin
-            rd_toggle_seen      <= 1'b0;
-            rd_limit            <= {(ADDR_WIDTH+1){1'b0}};
-            rd_record_limit_new <= {(RECORD_ADDR_WIDTH+1){1'b0}};
-            rd_record_limit     <= {(RECORD_ADDR_WIDTH+1){1'b0}};
+            rd_toggle_seen       <= 1'b0;
+            rd_limit             <= {(ADDR_WIDTH+1){1'b0}};
+            rd_record_limit_new  <= {(RECORD_ADDR_WIDTH+1){1'b0}};
+            rd_record_limit_late <= {(RECORD_ADDR_WIDTH+1){1'b0}};
+            rd_record_limit      <= {(RECORD_ADDR_WIDTH+1){1'b0}};
         end else begin
-            rd_toggle_seen  <= rd_toggle;
-            rd_record_limit <= rd_record_limit_new;
+            rd_toggle_seen       <= rd_toggle;
+            rd_record_limit_late <= rd_record_limit_new;
+            rd_record_limit      <= rd_record_limit_late;
             if (rd_toggle != rd_toggle_seen) begin
                 rd_limit            <= wr_published;
                 rd_record_limit_new <= wr_record_published;
@@ -193,12 +209,23 @@ module link_fifo #(
     reg  [DATA_WIDTH-1:0] rd_fetched;
     reg  [DATA_WIDTH-1:0] rd_output;
 
-    wire rd_pop     = rd_output_valid && rd_data_ready && !rd_busy;
-    wire rd_advance = rd_fetched_valid && (!rd_output_valid || rd_pop);
+    // The reader's pop acts only on a two-word buffer at the port, which
+    // takes a word from the output register on a registered ready. Popping
+    // the RAM stages directly made a path from the reader back to the block
+    // RAM within one proc cycle.
+    reg  [1:0]            rd_buffered;
+    reg                   rd_buffer_ready;
+    reg  [DATA_WIDTH-1:0] rd_head, rd_tail;
+
+    wire rd_pop     = (rd_buffered != 2'd0) && rd_data_ready && !rd_busy;
+    wire rd_move    = rd_output_valid && rd_buffer_ready && !rd_busy;
+    wire rd_advance = rd_fetched_valid && (!rd_output_valid || rd_move);
     wire rd_fetch   = !rd_busy && (rd_limit != rd_pointer) && (!rd_fetched_valid || rd_advance);
 
-    assign rd_data_valid = rd_output_valid && !rd_busy;
-    assign rd_data       = rd_output;
+    wire [1:0] rd_buffered_next = rd_buffered + {1'b0, rd_move} - {1'b0, rd_pop};
+
+    assign rd_data_valid = (rd_buffered != 2'd0) && !rd_busy;
+    assign rd_data       = rd_head;
     assign rd_level      = rd_busy ? {(ADDR_WIDTH+1){1'b0}} : rd_level_q;
 
     always @(posedge rd_clk) begin
@@ -218,9 +245,13 @@ module link_fifo #(
         if (rd_busy) begin
             rd_fetched_valid <= 1'b0;
             rd_output_valid  <= 1'b0;
+            rd_buffered      <= 2'd0;
+            rd_buffer_ready  <= 1'b0;
         end else begin
             rd_fetched_valid <= rd_fetch | (rd_fetched_valid & !rd_advance);
-            rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
+            rd_output_valid  <= rd_advance | (rd_output_valid & !rd_move);
+            rd_buffered      <= rd_buffered_next;
+            rd_buffer_ready  <= (rd_buffered_next < 2'd2);
         end
 
         // Level after this cycle's pop against the limit of this cycle, so it
@@ -229,6 +260,14 @@ module link_fifo #(
 
         if (rd_advance)
             rd_output <= rd_fetched;
+
+        // Port buffer
+        if (rd_move && (rd_buffered_next == 2'd1 || (rd_buffered == 2'd0)))
+            rd_head <= rd_output;
+        else if (rd_pop && rd_buffered == 2'd2)
+            rd_head <= rd_tail;
+        if (rd_move)
+            rd_tail <= rd_output;
     end
 
     // =========================================================================
@@ -238,13 +277,14 @@ module link_fifo #(
     reg  [RECORD_ADDR_WIDTH:0] rd_record_pointer;
     reg  [RECORD_ADDR_WIDTH:0] rd_record_pointer_gray;
     reg                        rd_record_output_valid;
-    reg  [RECORD_WIDTH-1:0]    rd_record_output;
+    reg  [RECORD_WIDTH:0]      rd_record_output;
 
     wire rd_record_fetch = !rd_busy && (rd_record_limit != rd_record_pointer)
                            && (!rd_record_output_valid || rd_record_ready);
 
     assign rd_record_valid = rd_record_output_valid && !rd_busy;
-    assign rd_record       = rd_record_output;
+    assign rd_record          = rd_record_output[RECORD_WIDTH-1:0];
+    assign rd_record_overflow = rd_record_output[RECORD_WIDTH];
 
     always @(posedge rd_clk) begin
         if (rd_clear) begin
@@ -293,7 +333,7 @@ module link_fifo #(
     // The block RAM output register is not inferred, so the second read
     // stage is a fabric register next to the RAM.
     (* ram_style = "block" *)       reg [DATA_WIDTH-1:0]   data_memory   [0:DEPTH-1];
-    (* ram_style = "distributed" *) reg [RECORD_WIDTH-1:0] record_memory [0:RECORD_DEPTH-1];
+    (* ram_style = "distributed" *) reg [RECORD_WIDTH:0]   record_memory [0:RECORD_DEPTH-1];
 
     always @(posedge wr_clk)
         if (wr_accept)
@@ -305,7 +345,7 @@ module link_fifo #(
 
     always @(posedge wr_clk)
         if (wr_record_push)
-            record_memory[wr_record_pointer[RECORD_ADDR_WIDTH-1:0]] <= wr_record;
+            record_memory[wr_record_pointer[RECORD_ADDR_WIDTH-1:0]] <= {wr_overflow, wr_record};
 
     always @(posedge rd_clk)
         if (rd_record_fetch)
