@@ -68,6 +68,46 @@ for name, cell in ctx.cells:
     if len(owners) == 1:
         members[owners.pop()].append((name, str(cell.type)))
 
+# The read side of each FIFO runs on clk_proc and feeds the aligner in the
+# middle of the die. Its registers, and logic that feeds only them, are left
+# free, so the placer can put them between the block RAMs and the aligner.
+def clock_net(cell):
+    for port_name, port in cell.ports:
+        if str(port_name) == "CLK" and port.net is not None:
+            return str(port.net.name)
+    return ""
+
+
+def sink_cells(cell):
+    sinks = set()
+    for port_name, port in cell.ports:
+        if port.net is None or port.type != PortType.PORT_OUT:
+            continue
+        for user in port.net.users:
+            sinks.add(str(user.cell.name))
+    return sinks
+
+
+for instance in members:
+    kept = {}
+    for name, cell_type in members[instance]:
+        if cell_type == "TRELLIS_FF" and "clk_proc" in clock_net(ctx.cells[name]):
+            continue
+        kept[name] = cell_type
+    changed = True
+    while changed:
+        changed = False
+        for name, cell_type in list(kept.items()):
+            if cell_type != "TRELLIS_COMB":
+                continue
+            sinks = sink_cells(ctx.cells[name])
+            if sinks and not sinks & kept.keys():
+                del kept[name]
+                changed = True
+    left_free = len(members[instance]) - len(kept)
+    members[instance] = sorted(kept.items())
+    print(f"floorplan: {instance} leaves {left_free} proc-side cells free")
+
 # ---- Regions -------------------------------------------------------------------
 
 bels = []
