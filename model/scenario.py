@@ -643,8 +643,9 @@ class Scenario:
                 self.apply(batch, when_ns, self.bank_of(slot))
         elif kind == "read":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
+            data = action.get("data")
             self.request([hp.Entry(hp.OP_READ, action["address"])],
-                         expect={0: (None, 0, status)})
+                         expect={0: (data, 0 if data is None else 0xFFFFFFFF, status)})
         elif kind == "write":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             self.request([hp.Entry(hp.OP_WRITE, action["address"], action.get("data", 0))],

@@ -35,7 +35,8 @@ UNIT_HINTS = {
 }
 
 
-BATCH_DOMAINS = ("proc", "eth_tx", "ctrl")
+# The batch counter is held in eth_tx and restarts only with that domain
+BATCH_DOMAINS = ("eth_tx",)
 
 
 class Checker:
@@ -73,6 +74,10 @@ class Checker:
                     ended = True
                 elif parts[0] == "reset" and len(parts) == 3:
                     self.resets.append((float(parts[1]) / 1000.0, parts[2]))
+                elif parts[0] == "release" and len(parts) == 3:
+                    self.releases.append((float(parts[1]) / 1000.0, parts[2]))
+                elif parts[0] == "access" and len(parts) == 5:
+                    self.accesses.append((float(parts[1]) / 1000.0, parts[2], int(parts[3], 16), int(parts[4])))
                 elif parts[0] == "pps":
                     pass
                 else:
@@ -84,6 +89,8 @@ class Checker:
     # ---- frames ---------------------------------------------------------------------------
     def check(self):
         self.resets = []
+        self.releases = []
+        self.accesses = []
         frames, sent, _ = self.read_log()
         expected = self.expected
         host_mac = hp.mac_bytes(expected["host_mac"])
@@ -94,9 +101,20 @@ class Checker:
         responses = {}
         reports = []
         batch_numbers = []
+        cut_windows = self.expected.get("cut_frames", [])
+        cut_seen = [0] * len(cut_windows)
+        reset_pair = (broadcast, reset_mac)
         for number, (time_ns, bad, raw) in enumerate(frames, 1):
             if bad:
-                self.fail(f"frame {number} at {time_ns:.0f} ns: TX_ER or a broken frame")
+                window = next((k for k, item in enumerate(cut_windows)
+                               if item["start_ns"] <= time_ns <= item["end_ns"]), None)
+                if window is None:
+                    self.fail(f"frame {number} at {time_ns:.0f} ns: TX_ER or a broken frame")
+                else:
+                    cut_seen[window] += 1
+                    self.info.append(f"frame {number} at {time_ns:.0f} ns cut short by the "
+                                     f"{cut_windows[window]['domain']} reset")
+                continue
             try:
                 destination, source, ethertype, payload = hp.split_frame(raw)
             except hp.FrameError as error:
@@ -111,11 +129,18 @@ class Checker:
                 self.fail(f"frame {number} at {time_ns:.0f} ns: {error}")
                 continue
 
-            # the response to the frame that sets the addresses may use either pair
-            first_response = message["type"] == "response" and message["sequence"] == 1
-            if first_response:
+            # the response to a frame that sets the addresses may use either
+            # pair, and after a ctrl reset frames leave from the reset pair until
+            # the host has set the addresses again
+            address_setting = message["type"] == "response" and \
+                message["sequence"] in self.expected.get("address_requests", [1])
+            reset_addresses = any(item["start_ns"] <= time_ns <= item["end_ns"]
+                                  for item in self.expected.get("reset_address_windows", []))
+            if address_setting:
                 if destination not in (host_mac, broadcast) or source not in (engine_mac, reset_mac):
                     self.fail(f"frame {number}: addresses {destination.hex()} from {source.hex()}")
+            elif reset_addresses and (destination, source) in (reset_pair, (host_mac, engine_mac)):
+                pass
             elif destination != host_mac or source != engine_mac:
                 self.fail(f"frame {number} at {time_ns:.0f} ns: sent to {destination.hex()} from "
                           f"{source.hex()}, should be {host_mac.hex()} from {engine_mac.hex()}")
@@ -131,10 +156,29 @@ class Checker:
                 for report in message["reports"]:
                     reports.append((time_ns, report))
 
+        for window, count in zip(cut_windows, cut_seen):
+            if window.get("required") and count == 0:
+                self.fail(f"no frame was cut short by the {window['domain']} reset at "
+                          f"{window['start_ns']:.0f} ns, although one was being sent")
         self.check_responses(responses)
         self.check_batches(batch_numbers)
         self.check_reports(reports)
+        self.check_first_accesses()
         return not self.failures
+
+    def check_first_accesses(self):
+        """An access reached the register bus in the first ctrl cycle after a reset."""
+        for item in self.expected.get("first_accesses", []):
+            hits = [access for access in self.accesses
+                    if access[1] == item["domain"] and access[2] == item["address"] and access[3] == 1]
+            late = [access[3] for access in self.accesses
+                    if access[1] == item["domain"] and access[2] == item["address"]]
+            if not hits:
+                self.fail(f"no access to {item['domain']} address 0x{item['address']:04x} reached the register "
+                          f"bus in the first ctrl cycle after its reset (edges after release: {late})")
+            else:
+                self.info.append(f"access to {item['domain']} 0x{item['address']:04x} in the first ctrl cycle "
+                                 f"after the reset at {hits[0][0]:.0f} ns")
 
     def check_responses(self, responses):
         for request in self.expected["responses"]:
@@ -151,12 +195,17 @@ class Checker:
                 where = f"response {sequence} entry {position} (address 0x{want['address']:04x})"
                 if got.op != want["op"] or got.address != want["address"]:
                     self.fail(f"{where}: op {got.op} address 0x{got.address:04x} echoed wrongly")
-                if got.status != want["status"]:
+                allowed = want.get("statuses", [want["status"]])
+                if got.status not in allowed:
                     self.fail(f"{where}: status {hp.STATUS_NAMES.get(got.status, got.status)}, "
-                              f"should be {hp.STATUS_NAMES[want['status']]}")
-                elif want["data"] is not None and (got.data ^ want["data"]) & want["mask"]:
+                              f"should be {' or '.join(hp.STATUS_NAMES[code] for code in allowed)}")
+                elif want["data"] is not None and got.status == want["status"] and \
+                        (got.data ^ want["data"]) & want["mask"]:
                     self.fail(f"{where}: data 0x{got.data:08x}, should be 0x{want['data']:08x}")
-        extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]})
+        lost = set(self.expected.get("lost_responses", []))
+        for sequence in sorted(lost & set(responses)):
+            self.fail(f"response {sequence} arrived, but its request was cut by a reset and must not be answered")
+        extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]} - lost)
         if extra:
             self.fail(f"responses to requests never sent: {extra}")
         program = [time for sequence, (time, _) in responses.items()
@@ -209,9 +258,15 @@ class Checker:
                           f"(likely unit: {UNIT_HINTS.get(name, '?')})")
             if time_ns > match["deadline_ns"]:
                 self.fail(f"{label} left at {time_ns:.0f} ns, after its deadline {match['deadline_ns']:.0f} ns")
+        lost = 0
         for missing in pending:
+            if missing.get("optional"):
+                lost += 1
+                continue
             self.fail(f"missing report of user {missing['user']} closing in slot {missing['slot']} "
                       f"(last symbol at {missing['last_symbol_ns']:.0f} ns)")
+        if lost:
+            self.info.append(f"{lost} reports in flight at a reset were lost, as they may be")
         self.info.append(f"{len(reports)} reports received, {len(self.expected['reports'])} expected")
 
 

@@ -12,7 +12,10 @@ module rgmii_phy (
     input  wire      txc,
     input  wire      tx_ctl,
     input  wire [3:0] txd,
-    input  wire      monitor
+    input  wire      monitor,
+    // management
+    input  wire      mdc,
+    inout  wire      mdio
 );
 
     localparam real    NOMINAL_PS = 8000.0;
@@ -86,6 +89,110 @@ module rgmii_phy (
             cycle = cycle + 1;
         end
     end
+
+    // ---- management interface -------------------------------------------------------
+    // Clause 22 slave at address mdio_address. A bit from the engine is taken
+    // on the rising MDC edge. In a read the PHY drives the second turnaround
+    // bit and the data each MDIO_DELAY_PS after the rising edge that ends the
+    // bit before, so the engine samples each one on the following rising edge.
+    localparam real MDIO_DELAY_PS = 100000.0;
+
+    reg [15:0] mdio_registers [32];
+    integer    mdio_address = 1;
+    bit        mdio_drive = 1'b0;
+    bit        mdio_bit = 1'b1;
+    integer    mdio_ones = 0;
+    integer    mdio_index = -1;
+    reg [13:0] mdio_header;
+    reg [15:0] mdio_data;
+    bit        mdio_read = 1'b0;
+    bit        mdio_selected = 1'b0;
+    integer    mdio_reads = 0;
+    integer    mdio_writes = 0;
+    integer    mdio_errors = 0;
+
+    assign mdio = mdio_drive ? mdio_bit : 1'bz;
+
+    initial begin
+        void'($value$plusargs("mdio_address=%d", mdio_address));
+        foreach (mdio_registers[r])
+            mdio_registers[r] = 16'h0000;
+        mdio_registers[0] = 16'h1140;
+        mdio_registers[1] = 16'h796D;
+        mdio_registers[2] = 16'h5354;
+        mdio_registers[3] = 16'h4101;
+    end
+
+    task automatic mdio_error(input string message);
+        mdio_errors = mdio_errors + 1;
+        $display("ERROR %0t ps: MDIO %s", $realtime, message);
+    endtask
+
+    // Frame bits are counted from the first start bit (index 0) to the last
+    // data bit (index 31)
+    always @(posedge mdc) begin
+        bit sample;
+        sample = (mdio === 1'b0) ? 1'b0 : 1'b1;
+        if (mdio_index < 0) begin
+            if (!sample && mdio_ones >= 32)
+                mdio_index = 0;
+            mdio_ones = sample ? mdio_ones + 1 : 0;
+        end else begin
+            mdio_index = mdio_index + 1;
+            if (mdio_index == 1 && !sample) begin
+                mdio_error("start field is 00");
+                mdio_index = -1;
+            end else if (mdio_index >= 2 && mdio_index <= 13) begin
+                mdio_header = {mdio_header[12:0], sample};
+                if (mdio_index == 13) begin
+                    mdio_read     = mdio_header[11:10] == 2'b10;
+                    mdio_selected = mdio_header[9:5] == mdio_address[4:0];
+                    if (mdio_header[11:10] != 2'b10 && mdio_header[11:10] != 2'b01) begin
+                        mdio_error($sformatf("opcode %b", mdio_header[11:10]));
+                        mdio_index = -1;
+                    end
+                end
+            end else if (mdio_index == 14) begin
+                if (!sample)
+                    mdio_error("first turnaround bit driven low");
+                if (mdio_read && mdio_selected) begin
+                    mdio_data = mdio_registers[mdio_header[4:0]];
+                    #(MDIO_DELAY_PS);
+                    mdio_drive = 1'b1;
+                    mdio_bit   = 1'b0;
+                end
+            end else if (mdio_index == 15) begin
+                if (mdio_read && mdio_selected) begin
+                    #(MDIO_DELAY_PS);
+                    mdio_bit  = mdio_data[15];
+                    mdio_data = {mdio_data[14:0], 1'b0};
+                end else if (!mdio_read && sample)
+                    mdio_error("second turnaround bit of a write is 1");
+            end else if (mdio_index >= 16 && mdio_index <= 31) begin
+                if (mdio_read && mdio_selected) begin
+                    #(MDIO_DELAY_PS);
+                    if (mdio_index == 31) begin
+                        mdio_drive = 1'b0;
+                        mdio_reads = mdio_reads + 1;
+                    end else begin
+                        mdio_bit  = mdio_data[15];
+                        mdio_data = {mdio_data[14:0], 1'b0};
+                    end
+                end else if (!mdio_read) begin
+                    mdio_data = {mdio_data[14:0], sample};
+                    if (mdio_index == 31 && mdio_selected) begin
+                        mdio_registers[mdio_header[4:0]] = mdio_data;
+                        mdio_writes = mdio_writes + 1;
+                    end
+                end
+                if (mdio_index == 31) begin
+                    mdio_index = -1;
+                    mdio_ones  = 0;
+                end
+            end
+        end
+    end
+
 
     // ---- transmit side of the engine ----------------------------------------------------
     // The engine sends edge-aligned data, sampled here 2 ns after each TXC edge

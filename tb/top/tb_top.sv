@@ -68,8 +68,16 @@ module tb_top;
         .txc    (rgmii_txc),
         .tx_ctl (rgmii_tx_ctl),
         .txd    (rgmii_txd),
-        .monitor(tx_monitor)
+        .monitor(tx_monitor),
+        .mdc    (mdc),
+        .mdio   (mdio)
     );
+
+`ifndef TB_NETLIST
+    always @(dut.mdio_oe or phy.mdio_drive)
+        if (dut.mdio_oe === 1'b1 && phy.mdio_drive)
+            fail("MDIO driven by the engine and the PHY at once");
+`endif
 
     // ---- oscillator ------------------------------------------------------------------
     real osc_ppm = 0.0;
@@ -151,7 +159,7 @@ module tb_top;
     end
 
     // ---- host program -------------------------------------------------------------------
-    // Lines: "at NS", "send HEX", "wait SEQUENCE TIMEOUT_NS", "end"
+    // Lines: "at NS", "send HEX", "wait SEQUENCE TIMEOUT_NS", "release DOMAIN TIMEOUT_NS", "end"
     initial begin
         integer file;
         string  line;
@@ -190,6 +198,26 @@ module tb_top;
                     #100000;
                 if (!response_seen.exists(seq_number))
                     fail($sformatf("no response to request %0d within %0.0f ns", seq_number, value));
+            end else if (command == "release") begin
+                // Waits for the end of a domain reset, so the next frame starts
+                // at the first receive clock edge after it
+                void'($sscanf(line, "%s %s %f", command, argument, value));
+`ifdef TB_NETLIST
+                fail("waiting for a domain reset needs the RTL hierarchy");
+`else
+                limit = $realtime + value * 1000.0;
+                seq_number = domain_number(argument);
+                if (seq_number < 0)
+                    fail({"unknown domain in ", line});
+                else begin
+                    while (domain_resets[seq_number] !== 1'b1 && $realtime < limit)
+                        #1000;
+                    while (domain_resets[seq_number] !== 1'b0 && $realtime < limit)
+                        #100;
+                    if ($realtime >= limit)
+                        fail($sformatf("no end of a %s reset within %0.0f ns", argument, value));
+                end
+`endif
             end else if (command == "end")
                 break;
             else
@@ -220,17 +248,70 @@ module tb_top;
     end
 
     // ---- forced domain resets ------------------------------------------------------------
-    // Each reset K is given by reset<K>_domain, reset<K>_start_ns and
-    // reset<K>_length_ns. The domain's reset request is forced high for that
-    // time, so its synchronizer and everything behind it see a reset of that
-    // domain alone.
-    task automatic force_reset(input string domain, input real start_ns, input real length_ns);
+    // Each reset K is given by reset<K>_domain and reset<K>_start_ns. The
+    // domain's reset request is forced high from then, or from the first
+    // trigger event after then (reset<K>_trigger, reset<K>_delay_ns), so its
+    // synchronizer and everything behind it see a reset of that domain alone.
+    // The request ends after reset<K>_length_ns, or on a release event:
+    // "marker" ends it reset<K>_release_ns after the register bus takes a
+    // read of address 0, "wait" as soon as a request waits for a response
+    // queue that is in reset.
+`ifndef TB_NETLIST
+    // Unit copies of the proc and link resets, which leave reset last
+    wire [5:0] domain_resets = {dut.rst_link_r_host, dut.rst_link_l_host, dut.rst_eth_rx, dut.rst_eth_tx,
+                                dut.rst_proc_host, dut.rst_ctrl};
+
+    function automatic integer domain_number(input string domain);
+        case (domain)
+            "ctrl":   return 0;
+            "proc":   return 1;
+            "eth_tx": return 2;
+            "eth_rx": return 3;
+            "link_l": return 4;
+            "link_r": return 5;
+            default:  return -1;
+        endcase
+    endfunction
+
+    task automatic wait_trigger(input string trigger);
+        case (trigger)
+            "time":     ;
+            "burst":    wait (dut.upd_valid === 1'b1);
+            "batch":    wait (dut.emit_valid === 1'b1);
+            "request":  wait (dut.u_host_if.parser.state >= 4'd4 && dut.u_host_if.parser.state <= 4'd9);
+            "rx_frame": wait (rgmii_rx_ctl === 1'b1);
+            "tx_frame": wait (rgmii_tx_ctl === 1'b1);
+            default:    fail({"unknown reset trigger ", trigger});
+        endcase
+    endtask
+
+    task automatic wait_release(input string mode, input real length_ns, input real release_ns);
+        case (mode)
+            "time":   #(length_ns * 1000.0);
+            "marker": begin
+                @(posedge clk_osc_25);
+                while (!(dut.u_host_if.parser.reg_req === 1'b1 && dut.u_host_if.parser.reg_addr === 16'h0000))
+                    @(posedge clk_osc_25);
+                #(release_ns * 1000.0);
+            end
+            "wait":   wait (dut.u_host_if.parser.state === 4'd1 && dut.u_host_if.parser.resp_in_reset === 1'b1);
+            default:  fail({"unknown reset release ", mode});
+        endcase
+    endtask
+`endif
+
+    task automatic force_reset(input string domain, input real start_ns, input real length_ns,
+                               input string trigger, input real delay_ns, input string mode,
+                               input real release_ns);
+        integer number;
         if (start_ns * 1000.0 > $realtime)
             #(start_ns * 1000.0 - $realtime);
-        $fdisplay(log_file, "reset %0.0f %s", $realtime, domain);
 `ifdef TB_NETLIST
         fail("forced domain resets need the RTL hierarchy");
 `else
+        wait_trigger(trigger);
+        #(delay_ns * 1000.0);
+        $fdisplay(log_file, "reset %0.0f %s", $realtime, domain);
         case (domain)
             "ctrl":    force dut.rst_ctrl_request   = 1'b1;
             "proc":    force dut.rst_proc_request   = 1'b1;
@@ -240,7 +321,7 @@ module tb_top;
             "link_r":  force dut.rst_link_r_request = 1'b1;
             default:   fail({"unknown reset domain ", domain});
         endcase
-        #(length_ns * 1000.0);
+        wait_release(mode, length_ns, release_ns);
         case (domain)
             "ctrl":    release dut.rst_ctrl_request;
             "proc":    release dut.rst_proc_request;
@@ -250,20 +331,38 @@ module tb_top;
             "link_r":  release dut.rst_link_r_request;
             default:   ;
         endcase
+        if (domain_number(domain) >= 0) begin
+            number = domain_number(domain);
+            wait (domain_resets[number] === 1'b0);
+        end
+        $fdisplay(log_file, "release %0.0f %s", $realtime, domain);
 `endif
     endtask
 
     task automatic scheduled_reset(input integer number);
         string domain;
+        string trigger;
+        string mode;
         real   start_ns;
         real   length_ns;
+        real   delay_ns;
+        real   release_ns;
         #1;
         if ($value$plusargs($sformatf("reset%0d_domain=%%s", number), domain)) begin
+            trigger    = "time";
+            mode       = "time";
+            length_ns  = 0.0;
+            delay_ns   = 0.0;
+            release_ns = 0.0;
+            void'($value$plusargs($sformatf("reset%0d_trigger=%%s", number), trigger));
+            void'($value$plusargs($sformatf("reset%0d_delay_ns=%%f", number), delay_ns));
+            void'($value$plusargs($sformatf("reset%0d_release=%%s", number), mode));
+            void'($value$plusargs($sformatf("reset%0d_release_ns=%%f", number), release_ns));
             if (!$value$plusargs($sformatf("reset%0d_start_ns=%%f", number), start_ns) ||
-                !$value$plusargs($sformatf("reset%0d_length_ns=%%f", number), length_ns))
+                (mode == "time" && !$value$plusargs($sformatf("reset%0d_length_ns=%%f", number), length_ns)))
                 fail($sformatf("reset%0d needs its start and length", number));
             else
-                force_reset(domain, start_ns, length_ns);
+                force_reset(domain, start_ns, length_ns, trigger, delay_ns, mode, release_ns);
         end
     endtask
 
@@ -276,6 +375,48 @@ module tb_top;
     initial scheduled_reset(5);
     initial scheduled_reset(6);
     initial scheduled_reset(7);
+
+    // ---- register accesses against domain resets -------------------------------------------
+    // Each access that the register bus takes for proc or a link is logged
+    // with the number of ctrl edges since that domain's units left reset (0
+    // while in reset). An access answered OK must not have met a reset of
+    // its target.
+`ifndef TB_NETLIST
+    integer since_release [3] = '{0, 0, 0};
+    bit     reset_met [3] = '{1'b0, 1'b0, 1'b0};
+    bit     target_reset [3];
+    integer access_target = -1;
+    string  target_names [3] = '{"proc", "link_l", "link_r"};
+
+    always @(posedge dut.clk_ctrl) begin
+        target_reset[0] = dut.rst_proc_host;
+        target_reset[1] = dut.rst_link_l_host;
+        target_reset[2] = dut.rst_link_r_host;
+        for (integer d = 0; d < 3; d++) begin
+            since_release[d] = target_reset[d] ? 0 : since_release[d] + 1;
+            if (target_reset[d])
+                reset_met[d] = 1'b1;
+        end
+
+        if (access_target >= 0 && dut.u_host_if.registers.reg_ack) begin
+            if (dut.u_host_if.registers.reg_status == 3'd0 && reset_met[access_target])
+                fail($sformatf("access to %s answered OK although its domain was reset during it",
+                               target_names[access_target]));
+            access_target = -1;
+        end
+
+        if (dut.u_host_if.registers.reg_req && !dut.u_host_if.registers.waiting) begin
+            access_target = dut.u_host_if.registers.hit_proc   ? 0 :
+                            dut.u_host_if.registers.hit_link_l ? 1 :
+                            dut.u_host_if.registers.hit_link_r ? 2 : -1;
+            if (access_target >= 0) begin
+                reset_met[access_target] = target_reset[access_target];
+                $fdisplay(log_file, "access %0.0f %s %04x %0d", $realtime, target_names[access_target],
+                          dut.u_host_if.registers.reg_addr, since_release[access_target]);
+            end
+        end
+    end
+`endif
 
     // ---- progress and end -------------------------------------------------------------------
     initial begin
@@ -292,6 +433,8 @@ module tb_top;
         #(end_ps - $realtime);
         if (phy.txc_errors > 0)
             fail($sformatf("%0d RGMII TXC periods off 8 ns", phy.txc_errors));
+        if (phy.mdio_errors > 0)
+            fail($sformatf("%0d MDIO frame errors", phy.mdio_errors));
         $fdisplay(log_file, "end %0.0f %0d %0d %0d %0d", $realtime, responses, reports, batches, other_frames);
         $fclose(log_file);
         $display("tb_top: %0d responses, %0d reports in %0d batches, %0d other frames, %0d errors",
