@@ -70,6 +70,21 @@ REPORT_MARGIN_NS = 100000.0
 # limit and the 4 us margin, so the engine has already declared it missing
 LATE_SYMBOL_NS = 12000.0
 
+# Domain resets in mid-traffic. A reset waits at most this long for its
+# trigger, and the host waits as long for a reset to start or end.
+RESET_WAIT_NS = 200000.0
+# The proc reset is released this long after the register bus takes the ID
+# read that precedes the proc access, which then reaches the bus one ctrl
+# cycle after the units leave reset (six ctrl cycles per entry, less five
+# proc edges of synchronizer)
+MARKER_RELEASE_NS = {"proc": 175.0, "link_l": 175.0, "link_r": 175.0}
+# After a proc reset the host programs the engine again this long after the
+# reset, and the grid waits for a second PPS edge
+REPROGRAM_AFTER_US = 30.0
+# Reports that may be in a queue or a frame when an eth_tx reset hits it
+QUEUED_REPORT_NS = 100000.0
+REPORTS_QUEUED = 0x0010
+
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
 RESPONSE_TIMEOUT_NS = 400000.0
@@ -133,6 +148,7 @@ class Case:
     rewrite: dict = field(default_factory=dict)        # commit_slot, write_slot, write_at_us
     missing: list = field(default_factory=list)        # [(slot, index, "skip", "bad_header" or "late"), ...]
     new_users: list = field(default_factory=list)
+    reset: list = field(default_factory=list)          # [[reset]] tables, see domain_reset
 
 
 def load_case(path):
@@ -229,6 +245,11 @@ class Scenario:
         self.reports = []
         self.symbols_sent = []
         self.notes = []
+        self.reset_address_windows = []
+        self.cut_frames = []
+        self.first_accesses = []
+        self.lost_responses = []
+        self.address_requests = [1]
 
         links = case.links
         self.clock = {
@@ -352,8 +373,15 @@ class Scenario:
         self.pps_ns = math.ceil(budget_ns / 10000.0) * 10000.0
         self.grid_origin_ns = self.pps_ns + PPS_LATENCY_NS
         self.origin_slot = self.case.first_slot - 2
+        self.pps_edges = [self.pps_ns]
+        self.grid_segments = []
 
     def slot_start_ns(self, slot):
+        # A proc reset restarts the grid at a later PPS edge, from a slot
+        # number above every one used before it
+        for origin_slot, origin_ns in reversed(self.grid_segments):
+            if slot >= origin_slot:
+                return origin_ns + (slot - origin_slot) * self.slot_ns
         return self.grid_origin_ns + (slot - self.origin_slot) * self.slot_ns
 
     # ---- signals ---------------------------------------------------------------------------
@@ -457,6 +485,8 @@ class Scenario:
             end_element = self.stream[side].symbol(link_symbol, start=first)
             end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
             sides |= 1 << bit
+            if self.link_reset_hits(side, slot, when_ns, clock.edge_ps(end_element) / 1000.0):
+                continue
             if fault is None:
                 headers[side] = clock.edge_ps(first) / 1000.0
                 present |= 1 << bit
@@ -468,6 +498,8 @@ class Scenario:
         map_0, settings_0 = self.tables(0)
         map_1, settings_1 = self.tables(1)
         engine = WindowMap([map_0, map_1], [settings_0, settings_1], case.epoch_slot)
+        self.engine = engine
+        self.engine_off = False
         self.store = new_store()
         self.loop_states = ta_loop.new_states()
         self.last_end_ns = {}
@@ -477,8 +509,13 @@ class Scenario:
         if case.symbols:
             self.warm_up(case.first_slot - 1)
 
-        for slot in range(case.first_slot, case.first_slot + case.traffic_slots):
+        for slot in self.traffic_plan():
+            engine = self.engine
             events = [(self.expected_ns(slot, symbol), 1, symbol) for symbol in case.symbols]
+            events += [(self.slot_start_ns(slot) + item["at_us"] * 1000.0, 5, item)
+                       for item in case.reset if item["slot"] == slot]
+            events += [(self.slot_start_ns(slot) + (item["at_us"] + REPROGRAM_AFTER_US) * 1000.0, 6, item)
+                       for item in case.reset if item["slot"] == slot and item["domain"] == "proc"]
             events += [(self.slot_start_ns(slot) + action["at_us"] * 1000.0, 0, action)
                        for action in case.actions if action["slot"] == slot]
             events += [(self.slot_start_ns(slot) + offset_us * 1000.0, 2, (n, offset_us))
@@ -496,15 +533,21 @@ class Scenario:
                     self.random_access(slot, *item)
                 elif kind == 3:
                     self.stop_clock(slot, *item)
+                elif kind == 5:
+                    self.domain_reset(slot, item)
+                elif kind == 6:
+                    self.reprogram(slot, item)
                 else:
                     self.rewrite(slot)
-            for batch in engine.slot_end(slot, self.bank_of(slot)):
-                self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
+            if not self.engine_off:
+                for batch in engine.slot_end(slot, self.bank_of(slot)):
+                    self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
 
+        engine = self.engine
+        last_slot = self.traffic_plan()[-1]
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
-        self.end_ns = max(self.last_traffic_ns + case.tail_us * 1000.0,
-                          self.slot_start_ns(case.first_slot + case.traffic_slots))
-        self.after_traffic(engine, case.first_slot + case.traffic_slots)
+        self.end_ns = max(self.last_traffic_ns + case.tail_us * 1000.0, self.slot_start_ns(last_slot + 1))
+        self.after_traffic(engine, last_slot + 1)
 
     def after_traffic(self, engine, slot):
         """Slots after the traffic until the end of the run.
@@ -551,6 +594,10 @@ class Scenario:
         item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=bank, n=symbol.n,
                          comb=linkgen.COMB_CODE[symbol.comb], links_present=present,
                          win_offset=symbol.win_offset, latency=latency, holdover=False)
+        if self.engine_off or any(reset["domain"] == "proc" and reset["slot"] == slot
+                                  and reset.get("symbol") == symbol.index for reset in case.reset):
+            self.notes.append(f"slot {slot} symbol {symbol.index} is lost to a proc reset or a disabled engine")
+            return
         if present == 0:
             self.notes.append(f"slot {slot} symbol {symbol.index} is missing on both links")
             item.kind = KIND_NULL
@@ -646,6 +693,8 @@ class Scenario:
             data = action.get("data")
             self.request([hp.Entry(hp.OP_READ, action["address"])],
                          expect={0: (data, 0 if data is None else 0xFFFFFFFF, status)})
+        elif self.host_sync(action):
+            pass
         elif kind == "write":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             self.request([hp.Entry(hp.OP_WRITE, action["address"], action.get("data", 0))],
@@ -679,6 +728,155 @@ class Scenario:
                 "fields": vars(report),
             })
         return len(emits)
+
+    # ---- domain resets ---------------------------------------------------------------------
+    def traffic_plan(self):
+        """Traffic slots in order. A proc reset ends the run of slots at its
+        own slot, and traffic resumes at its resume slot on the new grid."""
+        case = self.case
+        plan = []
+        first, count = case.first_slot, case.traffic_slots
+        for item in sorted((item for item in case.reset if item["domain"] == "proc"), key=lambda item: item["slot"]):
+            plan += [slot for slot in range(first, first + count) if slot <= item["slot"]]
+            first, count = item["resume_slot"], item["resume_slots"]
+        plan += list(range(first, first + count))
+        return plan
+
+    def reset_start_ns(self, item):
+        return self.slot_start_ns(item["slot"]) + item["at_us"] * 1000.0
+
+    def link_reset_hits(self, side, slot, start_ns, end_ns):
+        """True if a reset of the link's domain loses this half of a symbol.
+
+        A reset that starts inside the half cuts it, and the link stays out
+        of every symbol until its rejoin slot.
+        """
+        domain = "link_l" if side == "l" else "link_r"
+        for item in self.case.reset:
+            if item["domain"] != domain:
+                continue
+            reset_ns = self.reset_start_ns(item)
+            if start_ns <= reset_ns <= end_ns:
+                return True
+            if reset_ns < start_ns and slot < item["rejoin_slot"]:
+                return True
+        return False
+
+    def domain_reset(self, slot, item):
+        """Effects of one domain reset on the expected results."""
+        domain = item["domain"]
+        start_ns = self.reset_start_ns(item)
+        self.notes.append(f"{domain} reset in slot {slot} at {item['at_us']} us ({item.get('trigger', 'time')})")
+        if domain == "proc":
+            # Periods and queued reports are lost, and nothing is released
+            # until the host has programmed the engine again
+            self.engine_off = True
+        elif domain == "ctrl":
+            self.engine_mac = RESET_ENGINE_MAC
+            self.reset_address_windows.append({"start_ns": start_ns, "end_ns": None})
+        elif domain == "eth_tx" and item.get("trigger") == "tx_frame":
+            self.cut_frames.append({"domain": domain, "start_ns": start_ns,
+                                    "end_ns": start_ns + RESET_WAIT_NS, "required": True})
+            for report in self.reports:
+                if start_ns - QUEUED_REPORT_NS <= report["last_symbol_ns"] <= start_ns:
+                    report["optional"] = True
+
+    def reprogram(self, slot, item):
+        """Host program after a proc reset, then a PPS edge for the new grid."""
+        case = self.case
+        when_ns = self.reset_start_ns(item) + REPROGRAM_AFTER_US * 1000.0
+        self.host_lines.append(f"at {when_ns:.0f}")
+        first_request = self.sequence + 1
+
+        # registers and counters at their reset values
+        reads = [(hp.REG_CONTROL, 0), (hp.REG_SLOT_CONFIG, 0), (hp.REG_COMMIT, 0),
+                 (hp.REG_REPORT_FLUSH_US, 100), (REPORTS_QUEUED, 0)]
+        self.request([hp.Entry(hp.OP_READ, address) for address, _ in reads],
+                     expect={position: (value, 0xFFFFFFFF, hp.STATUS_OK)
+                             for position, (_, value) in enumerate(reads)})
+
+        resume = item["resume_slot"]
+        self.writes([
+            (hp.REG_SLOT_CONFIG, case.slot_setting),
+            (hp.REG_EPOCH_SLOT, resume),
+            (hp.REG_REPORT_FLUSH_US, case.flush_us),
+            (REG_SLOT_LOAD, (1 << 16) | ((resume - 2) & 0xFFFF)),
+        ])
+        self.writes([(hp.REG_COMMIT, (1 << 16) | (resume & 0xFFFF))])
+        self.writes([(hp.REG_CONTROL, 0x7)])
+
+        frames = self.sequence - first_request + 1
+        pps_ns = math.ceil((when_ns + frames * FRAME_BUDGET_NS + 50000.0) / 10000.0) * 10000.0
+        self.pps_edges.append(pps_ns)
+        self.grid_segments.append((resume - 2, pps_ns + PPS_LATENCY_NS))
+
+        # fresh engine state on the same tables
+        map_0, settings_0 = self.tables(0)
+        map_1, settings_1 = self.tables(1)
+        self.engine = WindowMap([map_0, map_1], [settings_0, settings_1], resume)
+        self.store = new_store()
+        self.loop_states = ta_loop.new_states()
+        self.last_end_ns = {}
+        self.commands = []
+        self.engine_off = False
+        self.warm_up(resume - 1)
+        self.notes.append(f"engine programmed again after the proc reset, PPS at {pps_ns:.0f} ns, "
+                          f"traffic from slot {resume}")
+
+    def host_sync(self, action):
+        """Host program lines and requests that meet a domain reset."""
+        kind = action["kind"]
+        if kind in ("during", "release"):
+            self.host_lines.append(f"{kind} {action['domain']} {RESET_WAIT_NS:.0f}")
+        elif kind == "marker":
+            # An ID read that releases the reset, then the access that must
+            # reach the register bus in the first ctrl cycle after
+            self.sequence += 1
+            entries = [hp.Entry(hp.OP_READ, hp.REG_ID), hp.Entry(hp.OP_READ, action["address"])]
+            frame = hp.request_frame(self.sequence, entries, self.engine_mac, HOST_MAC)
+            self.host_lines.append(f"send {frame.hex()}")
+            self.host_lines.append(f"wait {self.sequence} {RESPONSE_TIMEOUT_NS:.0f}")
+            self.responses.append({"sequence": self.sequence, "entries": [
+                {"op": hp.OP_READ, "address": hp.REG_ID, "data": hp.ID_VALUE, "mask": 0xFFFFFFFF,
+                 "status": hp.STATUS_OK},
+                {"op": hp.OP_READ, "address": action["address"], "data": 0, "mask": 0xFFFFFFFF,
+                 "status": hp.STATUS_REFUSED}]})
+            self.first_accesses.append({"domain": action["domain"], "address": action["address"]})
+        elif kind == "reads":
+            # A long request of reads. One cut by a reset is sent without
+            # waiting and must not be answered.
+            self.sequence += 1
+            entries = [hp.Entry(hp.OP_READ, action["address"])] * action.get("count", 64)
+            frame = hp.request_frame(self.sequence, entries, self.engine_mac, HOST_MAC)
+            self.host_lines.append(f"send {frame.hex()}")
+            if action.get("lost", False):
+                self.lost_responses.append(self.sequence)
+            else:
+                self.host_lines.append(f"wait {self.sequence} {RESPONSE_TIMEOUT_NS:.0f}")
+                self.responses.append({"sequence": self.sequence, "entries": [
+                    {"op": hp.OP_READ, "address": entry.address, "data": None, "mask": 0,
+                     "status": hp.STATUS_OK} for entry in entries]})
+        elif kind == "macs":
+            # Addresses set again after a ctrl reset, sent to the reset address
+            mac_engine = int.from_bytes(hp.mac_bytes(ENGINE_MAC), "big")
+            mac_host = int.from_bytes(hp.mac_bytes(HOST_MAC), "big")
+            self.request([
+                hp.Entry(hp.OP_READ, hp.REG_ENGINE_MAC_LO),
+                hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_HI, mac_host >> 32),
+                hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_LO, mac_host & 0xFFFFFFFF),
+                hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_HI, mac_engine >> 32),
+                hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_LO, mac_engine & 0xFFFFFFFF),
+            ], expect={0: (int.from_bytes(hp.mac_bytes(RESET_ENGINE_MAC), "big") & 0xFFFFFFFF, 0xFFFFFFFF,
+                           hp.STATUS_OK)}, destination=RESET_ENGINE_MAC)
+            self.address_requests.append(self.sequence)
+            self.engine_mac = ENGINE_MAC
+            when_ns = self.slot_start_ns(action["slot"]) + action["at_us"] * 1000.0
+            for window in self.reset_address_windows:
+                if window["end_ns"] is None:
+                    window["end_ns"] = when_ns + RESPONSE_TIMEOUT_NS
+        else:
+            return False
+        return True
 
     # ---- output -----------------------------------------------------------------------------------
     def read_link_counters(self):
@@ -727,6 +925,23 @@ class Scenario:
             start_ns = self.slot_start_ns(slot) + at_us * 1000.0
             args += [f"+reset{number}_domain={domain}", f"+reset{number}_start_ns={start_ns:.0f}",
                      f"+reset{number}_length_ns={length_us * 1000.0:.0f}"]
+        args += self.reset_plusargs(len(self.case.resets))
+        return args
+
+    def reset_plusargs(self, first):
+        if first + len(self.case.reset) > 8:
+            raise ValueError("the testbench takes at most eight forced resets per run")
+        args = []
+        for number, item in enumerate(self.case.reset, first):
+            release = item.get("release", "time")
+            args += [f"+reset{number}_domain={item['domain']}",
+                     f"+reset{number}_start_ns={self.reset_start_ns(item):.0f}",
+                     f"+reset{number}_length_ns={item.get('length_us', 1.0) * 1000.0:.0f}",
+                     f"+reset{number}_trigger={item.get('trigger', 'time')}",
+                     f"+reset{number}_delay_ns={item.get('delay_ns', 0.0):.0f}",
+                     f"+reset{number}_release={release}"]
+            if release == "marker":
+                args.append(f"+reset{number}_release_ns={MARKER_RELEASE_NS[item['domain']]:.0f}")
         return args
 
     def write(self, work):
@@ -737,7 +952,8 @@ class Scenario:
             handle.write("// Generated by model/scenario.py, host program\n")
             handle.write("\n".join(self.host_lines) + "\n")
         with open(os.path.join(work, "pps.txt"), "w") as handle:
-            handle.write(f"{self.pps_ns:.0f} {self.pps_ns + 10000.0:.0f}\n")
+            for edge_ns in self.pps_edges:
+                handle.write(f"{edge_ns:.0f} {edge_ns + 10000.0:.0f}\n")
         with open(os.path.join(work, "plusargs.txt"), "w") as handle:
             handle.write("\n".join(self.plusargs(work)) + "\n")
         expected = {
@@ -754,6 +970,12 @@ class Scenario:
             "reports": self.reports,
             "symbols": self.symbols_sent,
             "notes": self.notes,
+            "cut_frames": self.cut_frames,
+            "first_accesses": self.first_accesses,
+            "lost_responses": self.lost_responses,
+            "address_requests": self.address_requests,
+            "reset_address_windows": [{"start_ns": window["start_ns"], "end_ns": window["end_ns"] or self.end_ns}
+                                      for window in self.reset_address_windows],
         }
         with open(os.path.join(work, "expected.json"), "w") as handle:
             json.dump(expected, handle, indent=1, default=_json_default)

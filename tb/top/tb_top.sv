@@ -159,7 +159,8 @@ module tb_top;
     end
 
     // ---- host program -------------------------------------------------------------------
-    // Lines: "at NS", "send HEX", "wait SEQUENCE TIMEOUT_NS", "release DOMAIN TIMEOUT_NS", "end"
+    // Lines: "at NS", "send HEX", "wait SEQUENCE TIMEOUT_NS", "during DOMAIN TIMEOUT_NS",
+    // "release DOMAIN TIMEOUT_NS", "end"
     initial begin
         integer file;
         string  line;
@@ -198,6 +199,23 @@ module tb_top;
                     #100000;
                 if (!response_seen.exists(seq_number))
                     fail($sformatf("no response to request %0d within %0.0f ns", seq_number, value));
+            end else if (command == "during") begin
+                // Waits until a domain is in reset
+                void'($sscanf(line, "%s %s %f", command, argument, value));
+`ifdef TB_NETLIST
+                fail("waiting for a domain reset needs the RTL hierarchy");
+`else
+                limit = $realtime + value * 1000.0;
+                seq_number = domain_number(argument);
+                if (seq_number < 0)
+                    fail({"unknown domain in ", line});
+                else begin
+                    while (domain_resets[seq_number] !== 1'b1 && $realtime < limit)
+                        #1000;
+                    if ($realtime >= limit)
+                        fail($sformatf("no %s reset within %0.0f ns", argument, value));
+                end
+`endif
             end else if (command == "release") begin
                 // Waits for the end of a domain reset, so the next frame starts
                 // at the first receive clock edge after it
