@@ -248,6 +248,7 @@ class Scenario:
         self.reset_address_windows = []
         self.cut_frames = []
         self.first_accesses = []
+        self.first_frames = []
         self.lost_responses = []
         self.address_requests = [1]
 
@@ -539,7 +540,7 @@ class Scenario:
                     self.reprogram(slot, item)
                 else:
                     self.rewrite(slot)
-            if not self.engine_off:
+            if engine is self.engine and not self.engine_off:
                 for batch in engine.slot_end(slot, self.bank_of(slot)):
                     self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
 
@@ -826,8 +827,12 @@ class Scenario:
     def host_sync(self, action):
         """Host program lines and requests that meet a domain reset."""
         kind = action["kind"]
-        if kind in ("during", "release"):
-            self.host_lines.append(f"{kind} {action['domain']} {RESET_WAIT_NS:.0f}")
+        if kind in ("in_reset", "after_reset"):
+            command = "during" if kind == "in_reset" else "release"
+            self.host_lines.append(f"{command} {action['domain']} {RESET_WAIT_NS:.0f}")
+            if kind == "after_reset" and action["domain"] in ("ctrl", "eth_rx"):
+                number = sum(1 for item in self.first_frames if item["domain"] == action["domain"])
+                self.first_frames.append({"domain": action["domain"], "number": number})
         elif kind == "marker":
             # An ID read that releases the reset, then the access that must
             # reach the register bus in the first ctrl cycle after
@@ -972,6 +977,7 @@ class Scenario:
             "notes": self.notes,
             "cut_frames": self.cut_frames,
             "first_accesses": self.first_accesses,
+            "first_frames": self.first_frames,
             "lost_responses": self.lost_responses,
             "address_requests": self.address_requests,
             "reset_address_windows": [{"start_ns": window["start_ns"], "end_ns": window["end_ns"] or self.end_ns}

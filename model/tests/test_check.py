@@ -127,3 +127,74 @@ def test_unfinished_run_and_wrong_address(run):
     failures = verdict(path)
     assert any("did not reach its end time" in line for line in failures)
     assert any("should be" in line and "sent to" in line for line in failures)
+
+
+# ---- domain resets ------------------------------------------------------------------
+def rewrite_expected(path, **changes):
+    with open(path / "expected.json") as handle:
+        expected = json.load(handle)
+    expected.update(changes)
+    with open(path / "expected.json", "w") as handle:
+        json.dump(expected, handle)
+
+
+def append_log(path, lines):
+    with open(path / "tb_frames.txt") as handle:
+        text = handle.read()
+    with open(path / "tb_frames.txt", "w") as handle:
+        handle.write("\n".join(lines) + "\n" + text)
+
+
+def test_cut_frame_only_where_a_reset_allows_it(run):
+    path, expected, frames = run
+    write_log(path, frames)
+    with open(path / "tb_frames.txt") as handle:
+        text = handle.read().replace("frame 50000000 0", "frame 50000000 1", 1)
+    with open(path / "tb_frames.txt", "w") as handle:
+        handle.write(text)
+    assert any("broken frame" in line for line in verdict(path))
+    rewrite_expected(path, cut_frames=[{"domain": "eth_tx", "start_ns": 49000.0, "end_ns": 51000.0,
+                                        "required": True}])
+    failures = verdict(path)
+    assert not any("broken frame" in line for line in failures)
+
+
+def test_required_cut_frame_missing(run):
+    path, expected, frames = run
+    write_log(path, frames)
+    rewrite_expected(path, cut_frames=[{"domain": "eth_tx", "start_ns": 1.0, "end_ns": 2.0, "required": True}])
+    assert any("no frame was cut short" in line for line in verdict(path))
+
+
+def test_lost_response_must_not_arrive(run):
+    path, expected, frames = run
+    write_log(path, frames)
+    responses = [item for item in expected["responses"] if item["sequence"] != 2]
+    rewrite_expected(path, responses=responses, lost_responses=[2])
+    failures = verdict(path)
+    assert len(failures) == 1 and "must not be answered" in failures[0]
+
+
+def test_access_and_frame_after_reset(run):
+    path, expected, frames = run
+    write_log(path, frames)
+    rewrite_expected(path, first_accesses=[{"domain": "proc", "address": 6}],
+                     first_frames=[{"domain": "ctrl", "number": 0}])
+    append_log(path, ["release 100000000 proc", "access 100200000 proc 0006 5",
+                      "release 200000000 ctrl", "rx 200050000"])
+    failures = verdict(path)
+    assert len(failures) == 2
+    assert "first ctrl cycle after its reset" in failures[0] and "not in its first cycle" in failures[1]
+    append_log(path, ["access 100040000 proc 0006 1", "rx 200030000"])
+    assert verdict(path) == []
+
+
+def test_optional_report_may_be_lost(run):
+    path, expected, frames = run
+    write_log(path, frames)
+    absent = dict(expected["reports"][0], user=999, slot=999)
+    rewrite_expected(path, reports=expected["reports"] + [absent])
+    assert any("missing report of user 999" in line for line in verdict(path))
+    absent["optional"] = True
+    rewrite_expected(path, reports=expected["reports"] + [absent])
+    assert verdict(path) == []

@@ -35,6 +35,9 @@ UNIT_HINTS = {
 }
 
 
+# Clock period of the domains whose first cycle after a reset takes a frame
+FIRST_CYCLE_NS = {"ctrl": 40.0, "eth_rx": 8.0}
+
 # The batch counter is held in eth_tx and restarts only with that domain
 BATCH_DOMAINS = ("eth_tx",)
 
@@ -78,6 +81,8 @@ class Checker:
                     self.releases.append((float(parts[1]) / 1000.0, parts[2]))
                 elif parts[0] == "access" and len(parts) == 5:
                     self.accesses.append((float(parts[1]) / 1000.0, parts[2], int(parts[3], 16), int(parts[4])))
+                elif parts[0] == "rx" and len(parts) == 2:
+                    self.rx_starts.append(float(parts[1]) / 1000.0)
                 elif parts[0] == "pps":
                     pass
                 else:
@@ -91,6 +96,7 @@ class Checker:
         self.resets = []
         self.releases = []
         self.accesses = []
+        self.rx_starts = []
         frames, sent, _ = self.read_log()
         expected = self.expected
         host_mac = hp.mac_bytes(expected["host_mac"])
@@ -164,7 +170,26 @@ class Checker:
         self.check_batches(batch_numbers)
         self.check_reports(reports)
         self.check_first_accesses()
+        self.check_first_frames()
         return not self.failures
+
+    def check_first_frames(self):
+        """A frame reached the receive pins in the first cycle after a reset."""
+        for item in self.expected.get("first_frames", []):
+            releases = [time for time, domain in self.releases if domain == item["domain"]]
+            if item["number"] >= len(releases):
+                self.fail(f"the {item['domain']} reset number {item['number'] + 1} never ended")
+                continue
+            release_ns = releases[item["number"]]
+            starts = [time for time in self.rx_starts if time >= release_ns]
+            # The first nibble is sampled at the receive clock edge one
+            # setup time (2 ns) after the control line rises
+            if not starts or starts[0] + 2.0 > release_ns + FIRST_CYCLE_NS[item["domain"]]:
+                after = f"{starts[0] - release_ns:.1f} ns" if starts else "never"
+                self.fail(f"the frame after the {item['domain']} reset at {release_ns:.0f} ns started {after} "
+                          f"after it, not in its first cycle")
+            else:
+                self.info.append(f"frame in the first {item['domain']} cycle after the reset at {release_ns:.0f} ns")
 
     def check_first_accesses(self):
         """An access reached the register bus in the first ctrl cycle after a reset."""

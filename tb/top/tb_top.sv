@@ -135,8 +135,9 @@ module tb_top;
             when = phy.done_time.pop_front();
             bad  = phy.done_error.pop_front();
             $fdisplay(log_file, "frame %0.0f %0d %s", when, bad, hex);
+            // A broken frame is judged by the checker, because a reset may cut one
             if (bad)
-                fail($sformatf("frame %0d from the engine has a bad preamble, FCS or TX_ER", phy.tx_frames));
+                $display("%0t ps: frame %0d from the engine has a bad preamble, FCS or TX_ER", $realtime, phy.tx_frames);
             else if (hex.len() >= 2 * 24 && hex.substr(2 * 20, 2 * 22 - 1) == "88b5") begin
                 string message;
                 integer seq_number;
@@ -157,6 +158,11 @@ module tb_top;
                 other_frames = other_frames + 1;
         end
     end
+
+    // Start of every frame to the engine, one receive clock before its
+    // first sampling edge
+    always @(posedge rgmii_rx_ctl)
+        $fdisplay(log_file, "rx %0.0f", $realtime);
 
     // ---- host program -------------------------------------------------------------------
     // Lines: "at NS", "send HEX", "wait SEQUENCE TIMEOUT_NS", "during DOMAIN TIMEOUT_NS",
