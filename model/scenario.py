@@ -149,6 +149,7 @@ class Case:
     missing: list = field(default_factory=list)        # [(slot, index, "skip", "bad_header" or "late"), ...]
     new_users: list = field(default_factory=list)
     reset: list = field(default_factory=list)          # [[reset]] tables, see domain_reset
+    absent: list = field(default_factory=list)         # [(side, first slot, slot after), ...] still training
 
 
 def load_case(path):
@@ -750,8 +751,12 @@ class Scenario:
         """True if a reset of the link's domain loses this half of a symbol.
 
         A reset that starts inside the half cuts it, and the link stays out
-        of every symbol until its rejoin slot.
+        of every symbol until its rejoin slot. A link is also left out while
+        it trains again after a clock stop, in the slots the case lists as
+        absent.
         """
+        if any(absent_side == side and first <= slot < after for absent_side, first, after in self.case.absent):
+            return True
         domain = "link_l" if side == "l" else "link_r"
         for item in self.case.reset:
             if item["domain"] != domain:
@@ -947,6 +952,8 @@ class Scenario:
                      f"+reset{number}_release={release}"]
             if release == "marker":
                 args.append(f"+reset{number}_release_ns={MARKER_RELEASE_NS[item['domain']]:.0f}")
+            if item.get("hold_up_ns"):
+                args.append(f"+reset{number}_hold_up_ns={item['hold_up_ns']:.0f}")
         return args
 
     def write(self, work):

@@ -83,7 +83,7 @@ class Checker:
                     self.accesses.append((float(parts[1]) / 1000.0, parts[2], int(parts[3], 16), int(parts[4])))
                 elif parts[0] == "rx" and len(parts) == 2:
                     self.rx_starts.append(float(parts[1]) / 1000.0)
-                elif parts[0] == "pps":
+                elif parts[0] in ("pps", "note"):
                     pass
                 else:
                     self.fail(f"tb_frames.txt line {number} not understood: {line.strip()[:80]}")

@@ -279,7 +279,7 @@ module tb_top;
     // The request ends after reset<K>_length_ns, or on a release event:
     // "marker" ends it reset<K>_release_ns after the register bus takes a
     // read of address 0, "wait" as soon as a request waits for a response
-    // queue that is in reset.
+    // queue that is in reset. reset<K>_hold_up_ns holds a link's up level.
 `ifndef TB_NETLIST
     // Unit copies of the proc and link resets, which leave reset last
     wire [5:0] domain_resets = {dut.rst_link_r_host, dut.rst_link_l_host, dut.rst_eth_rx, dut.rst_eth_tx,
@@ -326,7 +326,7 @@ module tb_top;
 
     task automatic force_reset(input string domain, input real start_ns, input real length_ns,
                                input string trigger, input real delay_ns, input string mode,
-                               input real release_ns);
+                               input real release_ns, input real hold_up_ns);
         integer number;
         if (start_ns * 1000.0 > $realtime)
             #(start_ns * 1000.0 - $realtime);
@@ -345,6 +345,24 @@ module tb_top;
             "link_r":  force dut.rst_link_r_request = 1'b1;
             default:   fail({"unknown reset domain ", domain});
         endcase
+        // The link's up level can be held for a while, so proc sees the FIFO
+        // reset before link_up falls, as a slower synchronizer would show it
+        if (hold_up_ns > 0.0) begin
+            if (domain == "link_l")
+                force dut.link_l_up = 1'b1;
+            else if (domain == "link_r")
+                force dut.link_r_up = 1'b1;
+            fork
+                begin
+                    #(hold_up_ns * 1000.0);
+                    if (domain == "link_l")
+                        release dut.link_l_up;
+                    else if (domain == "link_r")
+                        release dut.link_r_up;
+                    $fdisplay(log_file, "note %0.0f %s link_up released", $realtime, domain);
+                end
+            join_none
+        end
         wait_release(mode, length_ns, release_ns);
         case (domain)
             "ctrl":    release dut.rst_ctrl_request;
@@ -371,8 +389,11 @@ module tb_top;
         real   length_ns;
         real   delay_ns;
         real   release_ns;
+        real   hold_up_ns;
         #1;
         if ($value$plusargs($sformatf("reset%0d_domain=%%s", number), domain)) begin
+            hold_up_ns = 0.0;
+            void'($value$plusargs($sformatf("reset%0d_hold_up_ns=%%f", number), hold_up_ns));
             trigger    = "time";
             mode       = "time";
             length_ns  = 0.0;
@@ -386,7 +407,7 @@ module tb_top;
                 (mode == "time" && !$value$plusargs($sformatf("reset%0d_length_ns=%%f", number), length_ns)))
                 fail($sformatf("reset%0d needs its start and length", number));
             else
-                force_reset(domain, start_ns, length_ns, trigger, delay_ns, mode, release_ns);
+                force_reset(domain, start_ns, length_ns, trigger, delay_ns, mode, release_ns, hold_up_ns);
         end
     endtask
 
