@@ -477,7 +477,7 @@ class Scenario:
                                          win_offset=symbol.win_offset,
                                          antennas=antennas[first_antenna:first_antenna + 4],
                                          stalls=stalls, crc_error=crc_error)
-            when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
+            when_ns = start_ns + (self.right_lag_ns(slot) if side == "r" else 0.0)
             clock = self.clock[side]
             first = clock.element_at(when_ns * 1000.0)
             if self.stopped(side, when_ns, clock.edge_ps(first + link_symbol.length()) / 1000.0):
@@ -649,7 +649,7 @@ class Scenario:
             antennas = self.rng.integers(-2048, 2048, (4, WARM_UP_N)) \
                 + 1j * self.rng.integers(-2048, 2048, (4, WARM_UP_N))
             link_symbol = linkgen.Symbol(slot=slot, index=WARM_UP_INDEX, n=WARM_UP_N, antennas=antennas)
-            when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
+            when_ns = start_ns + (self.right_lag_ns(slot) if side == "r" else 0.0)
             clock = self.clock[side]
             self.stream[side].symbol(link_symbol, start=clock.element_at(when_ns * 1000.0))
         self.warm_up_symbols = 1
@@ -730,6 +730,11 @@ class Scenario:
                 "fields": vars(report),
             })
         return len(emits)
+
+    def right_lag_ns(self, slot):
+        """Lag of the right link's symbols, which may change by a step per slot."""
+        step_ns = self.case.links.get("right_delay_step_ns", 0.0)
+        return self.right_delay_ns + step_ns * (slot - self.case.first_slot)
 
     # ---- domain resets ---------------------------------------------------------------------
     def traffic_plan(self):
