@@ -84,6 +84,11 @@ REPROGRAM_AFTER_US = 30.0
 # Reports that may be in a queue or a frame when an eth_tx reset hits it
 QUEUED_REPORT_NS = 100000.0
 REPORTS_QUEUED = 0x0010
+# A slot-end item is sized ahead while the slot's last symbol is released,
+# which starts within two lane frames of its completion, and a release strobe
+# takes a few microseconds to reach window_map
+SIZING_MARGIN_NS = 30000.0
+RELEASE_GUARD_NS = 5000.0
 
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
@@ -506,6 +511,7 @@ class Scenario:
         self.loop_states = ta_loop.new_states()
         self.last_end_ns = {}
         self.commands = []
+        self.pending_releases = []
         self.warm_up_symbols = 0
 
         if case.symbols:
@@ -542,6 +548,7 @@ class Scenario:
                 else:
                     self.rewrite(slot)
             if engine is self.engine and not self.engine_off:
+                self.flush_releases(engine, slot)
                 for batch in engine.slot_end(slot, self.bank_of(slot)):
                     self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
 
@@ -568,6 +575,7 @@ class Scenario:
                 if self.apply(engine.null_pass(item), missing_ns, bank):
                     self.end_ns = max(self.end_ns, missing_ns + REPORT_MARGIN_NS)
             slot_end_ns = self.slot_start_ns(slot + 1)
+            self.flush_releases(engine, slot)
             for batch in engine.slot_end(slot, bank):
                 if self.apply(batch, slot_end_ns, bank):
                     self.end_ns = max(self.end_ns, slot_end_ns + REPORT_MARGIN_NS)
@@ -685,11 +693,11 @@ class Scenario:
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CANCEL, (sequence << 16) | user)])
             self.loop_states[user] = ta_loop.on_cancel(self.loop_states[user], sequence)
         elif kind == "release":
+            if action.get("after_sizing", False):
+                self.host_lines.append(f"sized {RESET_WAIT_NS:.0f}")
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_USER_RELEASE, user)])
-            batch = engine.release(user, slot, self.bank_of(slot))
             self.loop_states[user] = ta_loop.on_release(self.loop_states[user])
-            if batch is not None:
-                self.apply(batch, when_ns, self.bank_of(slot))
+            self.pending_releases.append((user, slot, self.release_flush_slot(slot, action, when_ns)))
         elif kind == "read":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             data = action.get("data")
@@ -730,6 +738,37 @@ class Scenario:
                 "fields": vars(report),
             })
         return len(emits)
+
+    def release_flush_slot(self, slot, action, when_ns):
+        """Slot whose slot-end item flushes a USER_RELEASE strobe.
+
+        A slot-end item is pushed when its slot ends. It is sized ahead while
+        the slot's last symbol is still released after that, and otherwise
+        when it is taken. A release strobe is flushed at the first item sized
+        after it, which is its own slot's. A strobe next to a slot end, or
+        next to the sizing ahead of the item before, could go either way and
+        is refused, unless the host waited for that sizing.
+        """
+        if when_ns > self.slot_start_ns(slot + 1) - RELEASE_GUARD_NS:
+            raise ValueError(f"USER_RELEASE at {when_ns:.0f} ns is too close to the end of slot {slot}")
+        last = max(self.case.symbols, key=lambda symbol: symbol.offset_us, default=None)
+        if last is not None and not action.get("after_sizing", False):
+            end_ns = self.expected_ns(slot - 1, last) + self.case.late_ns + self.right_lag_ns(slot - 1) \
+                + (4 * last.n + 6) * ELEMENT_PS / 1000.0
+            sized_ahead = end_ns > self.slot_start_ns(slot) - SIZING_MARGIN_NS
+            if sized_ahead and when_ns < self.slot_start_ns(slot) + 2 * SIZING_MARGIN_NS:
+                raise ValueError(f"USER_RELEASE at {when_ns:.0f} ns in slot {slot} is too close to the "
+                                 f"sizing of the slot-end item of slot {slot - 1}")
+        return slot
+
+    def flush_releases(self, engine, slot):
+        """Release flushes taken ahead of the slot-end item of this slot."""
+        bank = self.bank_of(slot)
+        for user, strobe_slot, flush_slot in [item for item in self.pending_releases if item[2] == slot]:
+            self.pending_releases.remove((user, strobe_slot, flush_slot))
+            batch = engine.release(user, strobe_slot, bank)
+            if batch is not None:
+                self.apply(batch, self.slot_start_ns(slot + 1), bank)
 
     def right_lag_ns(self, slot):
         """Lag of the right link's symbols, which may change by a step per slot."""

@@ -166,7 +166,7 @@ module tb_top;
 
     // ---- host program -------------------------------------------------------------------
     // Lines: "at NS", "send HEX", "wait SEQUENCE TIMEOUT_NS", "during DOMAIN TIMEOUT_NS",
-    // "release DOMAIN TIMEOUT_NS", "end"
+    // "release DOMAIN TIMEOUT_NS", "sized TIMEOUT_NS", "end"
     initial begin
         integer file;
         string  line;
@@ -205,6 +205,20 @@ module tb_top;
                     #100000;
                 if (!response_seen.exists(seq_number))
                     fail($sformatf("no response to request %0d within %0.0f ns", seq_number, value));
+            end else if (command == "sized") begin
+                // Waits until window_map has sized a slot-end item ahead of it
+                void'($sscanf(line, "%s %f", command, value));
+`ifdef TB_NETLIST
+                fail("waiting for a slot-end sizing needs the RTL hierarchy");
+`else
+                limit = $realtime + value * 1000.0;
+                while (dut.u_window_map.flush_sized !== 1'b1 && $realtime < limit)
+                    @(posedge dut.clk_proc);
+                if ($realtime >= limit)
+                    fail($sformatf("no slot-end item sized within %0.0f ns", value));
+                else
+                    $fdisplay(log_file, "note %0.0f slot-end item sized", $realtime);
+`endif
             end else if (command == "during") begin
                 // Waits until a domain is in reset
                 void'($sscanf(line, "%s %s %f", command, argument, value));
