@@ -703,6 +703,8 @@ class Scenario:
             data = action.get("data")
             self.request([hp.Entry(hp.OP_READ, action["address"])],
                          expect={0: (data, 0 if data is None else 0xFFFFFFFF, status)})
+            if "data_min" in action:
+                self.responses[-1]["entries"][0]["min"] = action["data_min"]
         elif self.host_sync(action):
             pass
         elif kind == "write":

@@ -227,6 +227,10 @@ class Checker:
                 elif want["data"] is not None and got.status == want["status"] and \
                         (got.data ^ want["data"]) & want["mask"]:
                     self.fail(f"{where}: data 0x{got.data:08x}, should be 0x{want['data']:08x}")
+                elif "min" in want and got.status == hp.STATUS_OK and got.data < want["min"]:
+                    self.fail(f"{where}: data {got.data}, should be at least {want['min']}")
+                elif "min" in want:
+                    self.info.append(f"{where}: {got.data}")
         lost = set(self.expected.get("lost_responses", []))
         for sequence in sorted(lost & set(responses)):
             self.fail(f"response {sequence} arrived, but its request was cut by a reset and must not be answered")
