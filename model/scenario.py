@@ -38,6 +38,11 @@ REPORT_DEADLINE_NS = 1.0e6
 PPS_LATENCY_NS = 45.0
 REG_PPS_CONTROL = hp.REG_TIMEBASE + 0
 REG_SLOT_LOAD = hp.REG_TIMEBASE + 4
+REG_PPS_TIMEOUT = hp.REG_TIMEBASE + 8
+REG_STEER_ERROR = hp.REG_TIMEBASE + 7
+# The model of the steering loop leaves out the few ticks between a header
+# and its capture stamp, which shift the loop's transient
+STEER_MARGIN_TICKS = 15
 
 # Symbols are kept this far from slot boundaries, so a few ticks of
 # uncertainty in the grid cannot move one into a neighbouring slot
@@ -155,6 +160,8 @@ class Case:
     new_users: list = field(default_factory=list)
     reset: list = field(default_factory=list)          # [[reset]] tables, see domain_reset
     absent: list = field(default_factory=list)         # [(side, first slot, slot after), ...] still training
+    holdover: dict = field(default_factory=dict)       # timeout_ticks, front_ppm, return_slot
+    latency_tolerance: int = None
 
 
 def load_case(path):
@@ -336,6 +343,8 @@ class Scenario:
             (hp.REG_REPORT_FLUSH_US, case.flush_us),
             (REG_SLOT_LOAD, (1 << 16) | ((case.first_slot - 2) & 0xFFFF)),
         ])
+        if case.holdover:
+            self.writes([(REG_PPS_TIMEOUT, case.holdover["timeout_ticks"])])
 
         # tables into the idle bank
         self.write_descriptors()
@@ -382,8 +391,14 @@ class Scenario:
         self.origin_slot = self.case.first_slot - 2
         self.pps_edges = [self.pps_ns]
         self.grid_segments = []
+        self.engine_grid = {}
+        self.front_grid = {}
+        if self.case.holdover:
+            self.plan_holdover()
 
     def slot_start_ns(self, slot):
+        if slot in self.engine_grid:
+            return self.engine_grid[slot]
         # A proc reset restarts the grid at a later PPS edge, from a slot
         # number above every one used before it
         for origin_slot, origin_ns in reversed(self.grid_segments):
@@ -465,7 +480,7 @@ class Scenario:
         (bit 0 left, bit 1 right), the arrival of the first header in ns and
         the links that carry the symbol at all.
         """
-        start_ns = self.expected_ns(slot, symbol) + self.case.late_ns
+        start_ns = self.expected_ns(slot, symbol) + self.case.late_ns + self.front_shift_ns(slot)
         fault = self.missing.get((slot, symbol.index))
         if fault == "skip":
             return start_ns, start_ns, 0, start_ns, 0
@@ -548,6 +563,10 @@ class Scenario:
                 else:
                     self.rewrite(slot)
             if engine is self.engine and not self.engine_off:
+                if self.case.holdover and slot + 1 == self.case.holdover["return_slot"]:
+                    if not hasattr(engine, "grid_step"):
+                        raise ValueError("the window map model does not restart periods on a grid step")
+                    engine.grid_step(slot + 1)
                 self.flush_releases(engine, slot)
                 for batch in engine.slot_end(slot, self.bank_of(slot)):
                     self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
@@ -595,7 +614,8 @@ class Scenario:
         user_list = [(self.user_cases[bank][user], windows) for user, windows in users.items()]
         antennas = self.antennas(symbol, user_list, slot)
         start_ns, end_ns, present, header_ns, sides = self.send_symbol(slot, symbol, antennas)
-        latency = int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))
+        # symbol_align clamps the latency of an early header to 0
+        latency = min(0xFFFF, max(0, int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))))
         self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns, "end_ns": end_ns,
                                   "fault": self.missing.get((slot, symbol.index)), "sides": sides})
         for user in users:
@@ -603,7 +623,7 @@ class Scenario:
 
         item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=bank, n=symbol.n,
                          comb=linkgen.COMB_CODE[symbol.comb], links_present=present,
-                         win_offset=symbol.win_offset, latency=latency, holdover=False)
+                         win_offset=symbol.win_offset, latency=latency, holdover=self.in_holdover(end_ns))
         if self.engine_off or any(reset["domain"] == "proc" and reset["slot"] == slot
                                   and reset.get("symbol") == symbol.index for reset in case.reset):
             self.notes.append(f"slot {slot} symbol {symbol.index} is lost to a proc reset or a disabled engine")
@@ -652,7 +672,7 @@ class Scenario:
         locked is not waited for, so without it a lagging link would miss the
         first symbol of the run.
         """
-        start_ns = self.slot_start_ns(slot) + WARM_UP_US * 1000.0
+        start_ns = self.slot_start_ns(slot) + self.front_shift_ns(slot) + WARM_UP_US * 1000.0
         for side in "lr":
             antennas = self.rng.integers(-2048, 2048, (4, WARM_UP_N)) \
                 + 1j * self.rng.integers(-2048, 2048, (4, WARM_UP_N))
@@ -776,6 +796,58 @@ class Scenario:
         """Lag of the right link's symbols, which may change by a step per slot."""
         step_ns = self.case.links.get("right_delay_step_ns", 0.0)
         return self.right_delay_ns + step_ns * (slot - self.case.first_slot)
+
+    # ---- PPS holdover ----------------------------------------------------------------------
+    def plan_holdover(self):
+        """Slot starts of the front end and of the engine's grid.
+
+        The front end keeps the site's slot grid, which runs front_ppm
+        against the engine's oscillator. After the first PPS edge the
+        timebase acquires at the nominal rate, enters holdover
+        timeout_ticks after the edge, and is steered there by 1/16 of the
+        error of every header. A PPS edge at the front end's start of
+        return_slot steps the grid back onto it, the timebase acquires
+        again and, a timeout later, holds over again.
+        """
+        holdover = self.case.holdover
+        front_slot_ns = self.slot_ns * (1.0 + 1.0e-6 * holdover["front_ppm"])
+        timeout_ns = holdover["timeout_ticks"] * self.tick_ns
+        last_slot = self.case.first_slot + self.case.traffic_slots + 16
+        return_slot = holdover["return_slot"]
+        for slot in range(self.origin_slot, last_slot + 1):
+            self.front_grid[slot] = self.grid_origin_ns + (slot - self.origin_slot) * front_slot_ns
+        return_ns = self.front_grid[return_slot] - PPS_LATENCY_NS
+        self.pps_edges.append(return_ns)
+        self.holdover_spans = [(self.pps_ns + timeout_ns, return_ns), (return_ns + timeout_ns, math.inf)]
+
+        # Each symbol's header moves the grid while the timebase holds over.
+        # Both links' header events of a symbol are taken in one cycle, and
+        # the aligner sends the left link's error for them.
+        symbols = sorted(self.case.symbols, key=lambda symbol: symbol.offset_us)
+        self.steer_log = []
+        engine_ns = self.grid_origin_ns
+        for slot in range(self.origin_slot, last_slot + 1):
+            if slot == return_slot:
+                engine_ns = self.front_grid[slot]
+            self.engine_grid[slot] = engine_ns
+            shift_ns = 0.0
+            for symbol in symbols:
+                offset_ns = int(round(symbol.offset_us * 1000.0 / TICK_NS)) * self.tick_ns
+                header_ns = self.front_grid[slot] + offset_ns + self.case.late_ns
+                if self.in_holdover(header_ns):
+                    error_ticks = (header_ns - (engine_ns + shift_ns + offset_ns)) / self.tick_ns
+                    shift_ns += error_ticks / 16.0 * self.tick_ns
+                    self.steer_log.append((header_ns, error_ticks))
+            engine_ns += self.slot_ns + shift_ns
+
+    def in_holdover(self, time_ns):
+        return any(start <= time_ns < end for start, end in getattr(self, "holdover_spans", []))
+
+    def front_shift_ns(self, slot):
+        """How far the front end's slot start lies after the engine's."""
+        if slot in self.front_grid:
+            return self.front_grid[slot] - self.slot_start_ns(slot)
+        return 0.0
 
     # ---- domain resets ---------------------------------------------------------------------
     def traffic_plan(self):
@@ -912,6 +984,16 @@ class Scenario:
                 self.responses.append({"sequence": self.sequence, "entries": [
                     {"op": hp.OP_READ, "address": entry.address, "data": None, "mask": 0,
                      "status": hp.STATUS_OK} for entry in entries]})
+        elif kind == "steer_error":
+            # STEER_ERROR holds the error of the last header used, in signed ticks
+            when_ns = self.slot_start_ns(action["slot"]) + action["at_us"] * 1000.0
+            errors = [error for time_ns, error in self.steer_log if time_ns < when_ns]
+            if not errors:
+                raise ValueError("STEER_ERROR read before any header steered the grid")
+            self.request([hp.Entry(hp.OP_READ, REG_STEER_ERROR)], expect={0: (None, 0, hp.STATUS_OK)})
+            margin = action.get("margin", STEER_MARGIN_TICKS)
+            self.responses[-1]["entries"][0]["signed_range"] = [int(math.floor(errors[-1])) - margin,
+                                                                int(math.ceil(errors[-1])) + margin]
         elif kind == "macs":
             # Addresses set again after a ctrl reset, sent to the reset address
             mac_engine = int.from_bytes(hp.mac_bytes(ENGINE_MAC), "big")
@@ -1022,7 +1104,7 @@ class Scenario:
             "end_ns": self.end_ns,
             "pps_ns": self.pps_ns,
             "first_traffic_ns": self.slot_start_ns(self.case.first_slot),
-            "latency_tolerance": LATENCY_TOLERANCE,
+            "latency_tolerance": self.case.latency_tolerance or LATENCY_TOLERANCE,
             "program_requests": self.program_requests,
             "responses": self.responses,
             "reports": self.reports,

@@ -231,6 +231,13 @@ class Checker:
                     self.fail(f"{where}: data {got.data}, should be at least {want['min']}")
                 elif "min" in want:
                     self.info.append(f"{where}: {got.data}")
+                elif "signed_range" in want and got.status == hp.STATUS_OK:
+                    value = got.data - (1 << 32) if got.data & 0x80000000 else got.data
+                    low, high = want["signed_range"]
+                    if not low <= value <= high:
+                        self.fail(f"{where}: {value}, should be from {low} to {high}")
+                    else:
+                        self.info.append(f"{where}: {value}, model range {low} to {high}")
         lost = set(self.expected.get("lost_responses", []))
         for sequence in sorted(lost & set(responses)):
             self.fail(f"response {sequence} arrived, but its request was cut by a reset and must not be answered")
