@@ -94,3 +94,52 @@ further 256 ctrl cycles, plus three cycles of the domain's own clock (five in
 proc and the link domains). The
 power-on counter and its done flag are the only registers that take a value
 from configuration.
+
+Reset of One Domain
+-------------------
+
+A reset of one domain alone restarts the logic of that domain and of nothing
+else. Every dual-clock FIFO and register bridge between two domains is reset
+as one unit by a reset of either side, and it shows neither valid nor ready
+until both sides are out of reset and its reset handshake has completed, so
+no port takes a transfer while the logic on either side of it is in reset and
+no word written before the reset is read after it. The effect inside the
+engine is listed below. What the host sees at the ports and registers is
+given in the interface document, *shamisen-ta Interface*, section "Domain
+Resets".
+
+.. table:: Effect of a reset of one domain inside the engine
+
+   ========  ==================================================================
+   Domain    Effect
+   ========  ==================================================================
+   link_l/r  The receiver trains again and its FIFOs are reset. The symbol
+             being received is rolled back, and a symbol whose words are
+             being read is released from the other link with the reduced
+             flag. The aligner takes the link down and lets it rejoin through
+             admission, whichever of the FIFO reset and the fall of
+             ``link_up`` it sees first.
+   proc      Every proc unit restarts. The profile store and the loop state
+             of every user are cleared within 512 cycles, the grid runs free
+             from slot 0 at the 1 ms setting until the next PPS edge, bank 0
+             is active and CONTROL is 0. The proc sides of the link FIFOs, the
+             report queue and the proc bridge are reset with it.
+   ctrl      The command parser, the register bus, every bridge, the MAC
+             addresses, the MDIO master and the Ethernet counters restart. The
+             request being executed stops without a response. The data path
+             runs on.
+   eth_rx    The receive MAC and the receive queue restart, and the frame
+             being received is lost.
+   eth_tx    The transmit MAC, the response queue and the report queue
+             restart. The frame being sent is cut with a bad FCS, queued
+             reports and responses are lost, and the batch counter restarts
+             at 0.
+   ========  ==================================================================
+
+The first cycle after a reset is usable at once where the port does not cross
+a domain. A frame whose preamble starts in the first cycle after an eth_rx or
+ctrl reset is received and answered. An access that reaches the register bus
+in the first ctrl cycle after its proc or link target leaves reset is
+answered REFUSED, because the bridge handshake has not yet completed, and a
+request that finds the response queue in reset waits and is answered once
+the eth_tx reset and its handshake have ended.
