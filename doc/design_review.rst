@@ -97,7 +97,9 @@ The findings on the first version of the plan are listed below.
        schedule.
      - Murphi model of link alignment; aligner cases
        ``admission_lagging`` and ``both_down_schedule``; top-level cases
-       ``link_rejoin_0us``, ``link_rejoin_2us``, ``link_rejoin_4us``
+       ``link_rejoin_0us``, ``link_rejoin_2us``, ``link_rejoin_4us``,
+       ``link_drop_rejoin``, ``link_rejoin_past_limit`` and
+       ``link_reset_race``
    * - R7
      - A map change at a slot boundary reaches the window lookup of the
        previous slot's last symbol 20 to 31 us later and files one user's
@@ -123,8 +125,9 @@ The findings on the first version of the plan are listed below.
      - Accesses to a link that is not running are refused at once, every link
        access times out with an error status, and both halves of the
        handshake reset together.
-     - host unit test of the refused and timed-out access; top-level case
-       ``link_clock_stop``
+     - host unit test of the refused and timed-out access; top-level cases
+       ``link_clock_stop``, ``domain_resets_link``, ``domain_resets_proc``
+       and ``domain_resets_host``
    * - R10
      - Resetting one side of a dual-clock FIFO alone replays stale words:
        748 stale report words, or old link headers marked as good.
@@ -133,7 +136,8 @@ The findings on the first version of the plan are listed below.
        ready until both sides are out of reset. ``symbol_align`` discards
        words up to the next record after a FIFO reset.
      - FIFO unit tests of one-sided resets; top-level cases
-       ``quiet_resets`` and ``domain_resets``
+       ``quiet_resets``, ``domain_resets_link``, ``domain_resets_proc`` and
+       ``domain_resets_host``
    * - R11
      - The 36-bit profile word overflows for a strong user over a 16-slot
        period at full load, which pulls the delay toward the half-bin point.
@@ -452,3 +456,75 @@ known issues.
      - low
      - One derivation at one word per cycle remains, in the rates section.
      - link unit test at full-load spacing
+
+*******************************************
+7 Findings From the Top-Level Fault Cases
+*******************************************
+
+The top-level fault cases and a reading of the timebase raised the findings
+below. None is fixed in this version, and each stands among the known issues.
+
+.. list-table:: Findings from the top-level fault cases
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - A clause 22 PHY presents each read bit after the rising MDC edge that
+       ends the bit before, and ``mdio_master`` samples on rising edges 49
+       to 64, one period later. PHY register 4 written as 0xA5C3 reads back
+       as 0x4B87.
+     - major
+     - Open. The master must sample on rising edges 48 to 63. The host unit
+       test's PHY model presents each bit one period late as well, which is
+       why it passes.
+     - top-level case ``mdio`` (known miss)
+   * - X2
+     - Fourteen symbols of N = 300 sent 6.8 us apart overflow both link
+       FIFOs. The aligner then holds the issued item of slot 9 index 20,
+       with both links included, waiting for a readiness that never comes
+       although a record and a header event stand at both heads, and
+       releases nothing more.
+     - major
+     - Open.
+     - top-level case ``overflow_count`` (known miss)
+   * - X3
+     - Both links admitted in the same cycle at the first scheduled symbol
+       raise 0x0017 by one, because its increment is the OR of the two
+       links. Counters 0x0018 and 0x0019 are counted the same way.
+     - minor
+     - Open. Each counter needs an increment of two when both links count
+       in one cycle.
+     - top-level case ``domain_resets_link`` (known miss)
+   * - X4
+     - A step always starts the next slot number. A grid steered in holdover
+       by a front end slower than the oscillator runs ahead of it (about
+       2 us at 2,000 ppm and two symbols a slot), so the returning PPS edge
+       falls just after a slot
+       start and the step starts the slot after it. The engine's slot
+       numbers then run one ahead of the front end's. Found by reading
+       ``timebase``, not yet run.
+     - major
+     - Open. A step whose edge falls in the first half of a slot should
+       restart that slot, as the slot whose start falls on the edge.
+     - open: ``pps_holdover`` with a front end slower than the oscillator
+   * - X5
+     - The aligner sends one steering error per cycle of taken header
+       events. Both links' events of a symbol are taken together, so a
+       symbol steers the grid once, where the timebase section says every
+       header event does.
+     - minor
+     - Open. The specification should state one error per symbol, or both
+       errors should be sent.
+     - ``pps_holdover`` (STEER_ERROR, modelled with one error per symbol)
+   * - X6
+     - A header that arrives before its expected arrival gives a latency of
+       0 in its order item, which the order item table does not state.
+     - minor
+     - Open. The table should state that the latency is held to 0 to
+       65,535.
+     - ``pps_holdover`` (early headers in holdover)
