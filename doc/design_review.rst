@@ -504,10 +504,9 @@ below. None is fixed in this version, and each stands among the known issues.
      - A step always starts the next slot number. A grid steered in holdover
        by a front end slower than the oscillator runs ahead of it (about
        2 us at 2,000 ppm and two symbols a slot), so the returning PPS edge
-       falls just after a slot
-       start and the step starts the slot after it. The engine's slot
-       numbers then run one ahead of the front end's. Found by reading
-       ``timebase``, not yet run.
+       falls just after a slot start and the step starts the slot after it.
+       The engine's slot numbers then run one ahead of the front end's.
+       Found by reading ``timebase``, not yet run.
      - major
      - Open. A step whose edge falls in the first half of a slot should
        restart that slot, as the slot whose start falls on the edge.
