@@ -34,7 +34,7 @@ The parts of the testbench are listed below.
    ==============================  ===========================================================
    ``tb/top/tb_top.sv``            pins, oscillator, host program and PPS players, frame log
    ``tb/top/link_driver.sv``       one LVDS link at bit level with drift and per-pair skew
-   ``tb/top/rgmii_phy.sv``         gigabit PHY with internal delays, FCS check of sent frames
+   ``tb/top/rgmii_phy.sv``         gigabit PHY with internal delays, FCS check, MDIO slave
    ``tb/top/run_cases.py``         builds, runs and checks cases in parallel
    ``tb/top/check.py``             frame, response and report comparison
    ``tb/top/coverage_report.py``   line coverage of ``rtl/`` from Verilator runs
@@ -83,6 +83,17 @@ then the slot configuration and SLOT_LOAD, all 64 descriptors, the user map
 of every used symbol index, the per-user settings, COMMIT naming the first
 traffic slot, and CONTROL. A PPS edge then steps the slot grid to the loaded
 slot, so the case builder knows the time of every slot start.
+
+The PHY model also answers clause 22 management frames at PHY address 1.
+It holds 32 registers, of which registers 0 to 3 start at 0x1140, 0x796D,
+0x5354 and 0x4101 and the others at 0. It takes each bit from the engine on
+the rising MDC edge. In a read it drives the second turnaround bit and each
+data bit 100 ns after the rising edge that ends the bit before, so that the
+engine samples it on the following rising edge, and it releases MDIO after
+the last data bit. A frame with a start field of 00, an unknown opcode or a
+first turnaround bit driven low is counted as an MDIO error, and the
+testbench fails the run if the engine and the PHY drive MDIO at once. The
+MDIO pin has a pull-up, so a read of an absent PHY returns all ones.
 
 2.3 Primitive models
 ====================
@@ -155,8 +166,60 @@ The host program has four commands.
    ``at NS``              wait until the absolute time NS
    ``send HEX``           send one frame, preamble and FCS included
    ``wait SEQ NS``        wait for the response with sequence number SEQ, fail after NS
+   ``during DOMAIN NS``   wait until the domain is in reset, fail after NS
+   ``release DOMAIN NS``  wait until the domain's reset ends, so the next frame starts at
+                          the first receive clock edge after it, fail after NS
+   ``sized NS``           wait until ``window_map`` reports a slot-end item sized, fail
+                          after NS
    ``end``                end of the program
    =====================  ==========================================================
+
+A case file gives the slot setting, the links, the symbols of the schedule,
+the users and the host actions by slot. The fields that place faults are
+listed below.
+
+.. table:: Fault fields of a case file
+
+   ==========================  ======================================================================
+   Field                       Meaning
+   ==========================  ======================================================================
+   ``stops``                   a link clock stopped in a slot for a time
+   ``absent``                  slots in which a link that runs again is still training and is left
+                               out of every release
+   ``crc_errors``              a symbol half with a bad CRC
+   ``missing``                 a symbol skipped, sent with a bad header type or sent 12 us late
+   ``[[reset]]``               a domain reset: domain, slot, time, trigger, delay, release mode,
+                               length, ``hold_up_ns``, the rejoin slot of a link, the symbol whose
+                               burst a proc reset hits and the slots at which traffic resumes
+   ``holdover``                PPS_TIMEOUT, the rate of the front end's slot grid against the
+                               oscillator, and the slot at which PPS returns
+   ``right_delay_step_ns``     change of the right link's lag in every slot
+   ``latency_tolerance``       tolerance of the latency field, if not the default
+   ==========================  ======================================================================
+
+The host actions that meet a fault are listed below, besides register reads
+and writes, confirmations, cancellations and releases.
+
+.. table:: Host actions for faults
+
+   ===============  ===========================================================================
+   Action           Host program
+   ===============  ===========================================================================
+   ``in_reset``     waits until a domain is in reset
+   ``after_reset``  waits until a domain's reset ends, so the next request starts in its
+                    first cycle
+   ``marker``       an ID read that releases a reset, then a read that must be refused in the
+                    first ctrl cycle after it
+   ``reads``        a request of many reads, which a reset may cut so that it is not answered
+   ``macs``         the MAC addresses set again after a ctrl reset, sent to the reset address
+   ``steer_error``  a read of STEER_ERROR against the modelled steering loop
+   ===============  ===========================================================================
+
+A release sent with ``after_sizing`` waits until ``window_map`` has sized a
+slot-end item ahead of it. The case builder flushes a release at the first
+slot-end item sized after the strobe and refuses a strobe within 5 us of a
+slot end or within 60 us after a slot whose last symbol ends less than 30 us
+before the slot end, where the sizing could fall on either side of it.
 
 A symbol whose link clock is stopped over its whole length is not sent on
 that link, and the model releases it with the other link alone (reduced
@@ -168,7 +231,34 @@ A domain reset is given to the simulator as ``+resetK_domain``,
 forces that domain's reset request in ``rtl/top.v`` high for the given time,
 so the domain's own synchronizer starts and ends the reset. The link
 counters restart with their link domain, so a case with a link reset does
-not compare them.
+not compare them. The further settings below place a reset in mid-traffic
+and end it so that an access meets the first cycle after it.
+
+.. table:: Settings of a forced reset
+
+   ========================  ===================================================================
+   Plusarg                   Meaning
+   ========================  ===================================================================
+   ``+resetK_trigger``       after the start time, wait for ``burst`` (an accumulator update),
+                             ``batch`` (an accumulator emit to the estimator), ``request`` (the
+                             command parser executing an entry), ``rx_frame`` or ``tx_frame``
+                             (RX_CTL or TX_CTL high at the pins), then force
+   ``+resetK_delay_ns``      wait this long after the trigger
+   ``+resetK_release``       ``time`` ends the reset after its length, ``marker`` ends it
+                             ``+resetK_release_ns`` after the register bus takes a read of
+                             address 0, ``wait`` ends it when a request waits for a response
+                             queue that is in reset
+   ``+resetK_hold_up_ns``    for a link reset, hold that link's ``link_up`` in proc high this
+                             long, so the aligner sees the FIFO reset first
+   ========================  ===================================================================
+
+A marker request holds a read of ID followed by a read of a proc or link
+register. The read of ID comes six ctrl cycles before the next entry reaches
+the register bus, and the proc and link units leave reset five of their
+cycles after the request ends, so a release 175 ns after the marker puts the
+second read into the first ctrl cycle after the units leave reset. The
+testbench logs the cycle count of every such access, and the checker needs
+it to be 1.
 
 ********************
 4 Checks
@@ -195,10 +285,26 @@ A case passes only if every check below holds.
    report, all 32 bytes equal                      with the unit likely at fault
    every report leaves within 1 ms of the last     user, slot, time and deadline
    symbol of its period
+   a broken frame only where a reset may cut one,  frame number, or the reset that cut nothing
+   and one where a reset hits a frame being sent
+   no response to a request cut by a reset         sequence number
+   reset addresses only between a ctrl reset and   frame number and both addresses
+   the host setting the addresses again
+   no access answered OK after its target was      target domain
+   reset during it
+   an access in the first ctrl cycle after a       domain, address and the cycle counts seen
+   reset where the case asks for one
+   a frame at the first receive clock edge after   domain, release time and the delay seen
+   an eth_rx or ctrl reset where the case asks
+   no MDIO frame error and no MDIO contention      count of errors
    ==============================================  ===============================================
 
 Reports are matched by user number and closing slot, so the order of reports
-between batches is free. The mean link latency field is the only field
+between batches is free. A report that may be lost to a reset (reports queued
+within 100 us before an eth_tx reset that cuts a frame) is optional, and if
+it arrives it must still match. A report whose loss the specification states,
+such as those of a symbol whose burst a proc reset hits, is not expected, and
+its arrival fails the case. The mean link latency field is the only field
 compared with a tolerance, of 6 units of 5 ns. The capture stamp is taken
 from a tick count passed through a two-flop synchronizer (one tick, 2 units),
 the slot grid starts after the PPS synchronizer (one tick, 2 units), and the
@@ -213,49 +319,73 @@ clock phases of the link, oscillator and PPS give up to one more tick.
 
 The top-level cases are listed below. Cases marked CI run in ``make test``.
 A case marked open describes a test that the case builder or the RTL does not
-support yet, and is listed by the runner without being run.
+support yet, and is listed by the runner without being run. A case marked
+miss is a known miss, which runs and is reported with its messages and its
+cause, and does not fail the run.
 
 .. table:: Top-level cases
 
-   ========================  ======  ======  =========================================================
-   Case                      Run     Status  What it checks
-   ========================  ======  ======  =========================================================
-   ``short_stalls``          CI      ready   short pilots (N = 48, 96) with idle stalls inside the
-                                             payload, four users, one-slot periods
-   ``drift_skew``            CI      ready   links at +100 and -100 ppm with drift, oscillator and PHY
-                                             offsets, pair skews up to 1.6 ns, right link 2 us late
-   ``multi_port``            CI      ready   users with two to four ports in one symbol (back-to-back
-                                             updates of one word), periods of 2 and 4 slots, phases
-   ``comb_n_below``          CI      ready   N of 72, 300 and 576 on combs 2 and 4, users in windows
-                                             w and w + 8, pilot width changing within a period
-   ``full_scale_ci``         CI      ready   full-amplitude user at N = 1,024, 16 updates per word,
-                                             shift 3
-   ``full_scale_16``         full    ready   full-amplitude user in every symbol of 16 slots at full
-                                             load (80 updates per word, shift 6), 16 users per symbol
-   ``crc_null``              CI      ready   CRC errors on both halves of a symbol (null pass closes a
-                                             period, reason 1), random-access symbols in between
-   ``sparse_release``        CI      ready   period closed by the slot counter (reason 2) and by
-                                             USER_RELEASE (reason 3)
-   ``ta_confirm``            CI      ready   command confirmed nine slots after the proposal, taking
-                                             effect in the middle of a period, user moves by the step
-   ``link_clock_stop``       CI      ready   left link clock stopped for 100 us: its register read and
-                                             write refused, the right link answered, left link back
-   ``quiet_resets``          CI      ready   link_l, link_r, eth_rx and eth_tx each reset alone in a
-                                             gap of the traffic, a register access 2 to 3 us after each
-   ``link_rejoin_2us``       CI      ready   right link 2 us behind dropped for 300 us: reports of the
-                                             left half alone flagged reduced, then rejoined
-   ``link_rejoin_0us``       full    ready   the same with the right link level with the left
-   ``link_rejoin_limit``     full    ready   the same 3.9 us behind, just inside the 4 us skew limit
-   ``link_drop_rejoin``      CI      open    both links dropped, first link back admitted against the
-                                             schedule
-   ``domain_resets``         CI      open    each domain reset alone in mid-traffic, access in the
-                                             first cycle after
-   ``map_rewrite``           CI      ready   tables rewritten into the idle bank during traffic and
-                                             committed while a symbol is still in the pipeline
-   ``missing_symbols``       CI      ready   final symbol skipped, sent with a bad header type, or sent
-                                             12 us late: null pass (reason 1) within the deadline
-   ``pps_holdover``          CI      open    PPS lost and returned, holdover flag, grid step
-   ========================  ======  ======  =========================================================
+   ============================  ======  ======  =========================================================
+   Case                          Run     Status  What it checks
+   ============================  ======  ======  =========================================================
+   ``short_stalls``              CI      ready   short pilots (N = 48, 96) with idle stalls inside the
+                                                 payload, four users, one-slot periods
+   ``drift_skew``                CI      ready   links at +100 and -100 ppm with drift, oscillator and PHY
+                                                 offsets, pair skews up to 1.6 ns, right link 2 us late
+   ``multi_port``                CI      ready   users with two to four ports in one symbol (back-to-back
+                                                 updates of one word), periods of 2 and 4 slots, phases
+   ``comb_n_below``              CI      ready   N of 72, 300 and 576 on combs 2 and 4, users in windows
+                                                 w and w + 8, pilot width changing within a period
+   ``full_scale_ci``             CI      ready   full-amplitude user at N = 1,024, 16 updates per word,
+                                                 shift 3
+   ``full_scale_16``             full    ready   full-amplitude user in every symbol of 16 slots at full
+                                                 load (80 updates per word, shift 6), 16 users per symbol
+   ``crc_null``                  CI      ready   CRC errors on both halves of a symbol (null pass closes a
+                                                 period, reason 1), random-access symbols in between
+   ``sparse_release``            CI      ready   period closed by the slot counter (reason 2) and by
+                                                 USER_RELEASE (reason 3)
+   ``ta_confirm``                CI      ready   command confirmed nine slots after the proposal, taking
+                                                 effect in the middle of a period, user moves by the step
+   ``link_clock_stop``           CI      ready   left link clock stopped for 100 us: its register read and
+                                                 write refused, the right link answered, left link back
+   ``quiet_resets``              CI      ready   link_l, link_r, eth_rx and eth_tx each reset alone in a
+                                                 gap of the traffic, a register access 2 to 3 us after each
+   ``link_rejoin_2us``           CI      ready   right link 2 us behind dropped for 300 us: reports of the
+                                                 left half alone flagged reduced, then rejoined
+   ``link_rejoin_0us``           full    ready   the same with the right link level with the left
+   ``link_rejoin_limit``         full    ready   the same 3.9 us behind, just inside the 4 us skew limit
+   ``link_drop_rejoin``          CI      ready   both links dropped, the first back admitted against the
+                                                 schedule, the second rejoined, null passes with no link,
+                                                 an eight-slot period over the drop, drop and admission
+                                                 counts
+   ``link_rejoin_past_limit``    CI      miss    right link 4.15 us behind and closing by 25 ns a slot,
+                                                 released without it until it is inside the skew limit
+   ``link_reset_race``           CI      miss    right link reset alone with ``link_up`` held 300 ns, so
+                                                 the aligner sees the FIFO reset first
+   ``domain_resets_link``        CI      miss    each link reset in a symbol's payload, a link register
+                                                 read in the first ctrl cycle after, drop and admission
+                                                 counts
+   ``domain_resets_proc``        CI      ready   proc reset in an accumulator burst and in an estimator
+                                                 batch, a proc read in the first ctrl cycle after, reset
+                                                 values read back, engine programmed again behind a
+                                                 second PPS edge
+   ``domain_resets_host``        CI      ready   ctrl reset in a request and in a report frame, eth_rx in
+                                                 a request frame, eth_tx in a report frame, in a request
+                                                 and as a request waits, frames in the first cycle after
+   ``map_rewrite``               CI      ready   tables rewritten into the idle bank during traffic and
+                                                 committed while a symbol is still in the pipeline
+   ``missing_symbols``           CI      ready   final symbol skipped, sent with a bad header type, or sent
+                                                 12 us late: null pass (reason 1) within the deadline
+   ``pps_holdover``              CI      open    PPS lost before lock with PPS_TIMEOUT shortened, holdover
+                                                 flag, steering against a front end 2,000 ppm fast, grid
+                                                 step and periods restarted when PPS returns
+   ``late_release``              CI      miss    USER_RELEASE before and after a slot-end item is sized
+                                                 ahead, and one that finds its period closed
+   ``overflow_count``            CI      miss    both link FIFOs overflowed by fourteen N = 300 symbols,
+                                                 counted in 0x001F and in no CRC counter
+   ``mdio``                      CI      miss    PHY registers written and read over MDIO, BUSY while a
+                                                 transaction runs, a slower MDC, an absent PHY
+   ============================  ======  ======  =========================================================
 
 5.2 Other tests
 ===============
@@ -290,7 +420,7 @@ The tests below run in ``make test-tb`` besides the top-level cases.
 
 The findings of the design review that a top-level test covers are listed
 below. R12 and R13 are covered by the timing budget and the constraints check
-of the flow, and have no top-level case.
+of the flow, and have no top-level case. X4 has no case yet.
 
 .. table:: Review findings and their tests
 
@@ -302,13 +432,24 @@ of the flow, and have no top-level case.
    R3       ``ta_confirm``                                  ready
    R4       ``drift_skew``                                  ready
    R5       ``comb_n_below`` (pilot width changes)          ready
-   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,       ready, open
-            ``link_rejoin_limit``, ``link_drop_rejoin``
+   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,       ready, miss
+            ``link_rejoin_limit``, ``link_drop_rejoin``,
+            ``link_rejoin_past_limit``,
+            ``link_reset_race``
    R7       ``map_rewrite``                                 ready
    R8       ``crc_null``, ``missing_symbols``               ready
-   R9       ``link_clock_stop``, ``domain_resets``          ready, open
-   R10      ``quiet_resets``, ``domain_resets``             ready, open
+   R9       ``link_clock_stop``, ``domain_resets_link``,    ready, miss
+            ``domain_resets_proc``, ``domain_resets_host``
+   R10      ``quiet_resets``, ``domain_resets_link``,       ready, miss
+            ``domain_resets_proc``, ``domain_resets_host``
    R11      ``full_scale_ci``, ``full_scale_16``            ready
+   C1       ``pps_holdover``                                open
+   W3       ``late_release``                                miss
+   W4       ``overflow_count``                              miss
+   X1       ``mdio``                                        miss
+   X2       ``overflow_count``                              miss
+   X3       ``domain_resets_link``                          miss
+   X5, X6   ``pps_holdover``                                open
    =======  ==============================================  ========
 
 ****************
