@@ -110,3 +110,34 @@ def test_map_first_and_last_flags():
     assert entries[(0, 8)][1] and not entries[(0, 1)][1]
     assert entries[(2, 4)][1] and entries[(2, 4)][2]
     assert not entries[(0, 1)][2] and not entries[(0, 8)][2]
+
+
+# ---- faults -----------------------------------------------------------------------------
+def test_release_next_to_a_sizing_is_refused():
+    case = scenario.load_case(os.path.join(CASES, "late_release.toml"))
+    case.actions = [dict(action) for action in case.actions]
+    case.actions[1].pop("after_sizing")
+    with pytest.raises(ValueError, match="too close to the sizing"):
+        scenario.Scenario(case).build()
+
+
+def test_proc_reset_resumes_on_a_new_grid():
+    case = scenario.load_case(os.path.join(CASES, "domain_resets_proc.toml"))
+    result = scenario.Scenario(case)
+    result.build()
+    assert len(result.pps_edges) == 3
+    assert result.traffic_plan() == [8, 9, 40, 41, 80, 81, 82]
+    # the engine is started again behind each PPS edge, at the resume slot
+    for edge_ns, resume in zip(result.pps_edges[1:], (40, 80)):
+        assert result.slot_start_ns(resume - 2) == pytest.approx(edge_ns + scenario.PPS_LATENCY_NS)
+    slots = {item["slot"] for item in result.reports}
+    assert 9 in slots and 41 not in {item["slot"] for item in result.reports if item["user"] in (31, 32)}
+
+
+def test_link_reset_cuts_its_half():
+    case = scenario.load_case(os.path.join(CASES, "domain_resets_link.toml"))
+    result = scenario.Scenario(case)
+    result.build()
+    reduced = {(item["user"], item["slot"]) for item in result.reports if item["fields"]["flags"] & 2}
+    assert {(250, 9), (251, 9), (250, 13), (251, 13)} <= reduced
+    assert not any(slot in (8, 12, 16, 17) and user == 250 for user, slot in reduced)
