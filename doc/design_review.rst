@@ -404,8 +404,9 @@ plan and is settled in the design as shown.
 
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
-The findings are listed below. W1 to W4 are not yet fixed and stand among the
-known issues.
+The findings are listed below. Those whose fix is open stand among the known
+issues. W6 records the restart of open periods on a step of the slot grid,
+which the plan required and the first RTL lacked.
 
 .. list-table:: Findings on the later changes
    :header-rows: 1
@@ -439,10 +440,12 @@ known issues.
      - A user released by the host after the slot-end item of its slot was
        sized is closed after the next burst, so the release report holds
        that burst's power and the next period's report lacks it.
-     - medium
-     - Open. The proposed fix keeps a late release queued until the next
-       slot-end item.
-     - open: top-level case with USER_RELEASE after the slot-end sizing
+     - major
+     - A slot-end item flushes only the releases that were queued when it
+       was sized. A later release waits for the next slot-end item, and its
+       report includes that slot's symbols.
+     - window-map unit test, release after the sizing of a two-window
+       flush, which a copy that flushes every queued release fails
    * - W4
      - A symbol rolled back for overflow reaches proc as a failed record and
        is counted as a CRC failure there, while the link counts an overflow.
@@ -456,9 +459,62 @@ known issues.
      - low
      - One derivation at one word per cycle remains, in the rates section.
      - link unit test at full-load spacing
+   * - W6
+     - After a PPS phase error above SLEW_LIMIT steps the slot grid, a
+       period that is open keeps summing symbols from both sides of the
+       step, so its report mixes two timings.
+     - major
+     - The slot-end item of the slot before the step closes every open
+       period, with close reason 4 unless its final slot passed.
+     - window-map unit test, one grid step among the random slots, which a
+       copy that ignores the step fails
 
 *******************************************
-7 Findings From the Top-Level Fault Cases
+7 Findings on the Timebase and Loop Fields
+*******************************************
+
+The holdover entry of the timebase and the per-user loop settings were worked
+through with a PPS that stops at each state and a user whose enable bit is
+clear. The findings are listed below.
+
+.. list-table:: Findings on the timebase and loop fields
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - PPS stops after its first edge and before a second edge locks the
+       timebase. The state stays acquire, so reports never carry the
+       holdover flag and the grid is not steered by the headers. At 0.1 ppm
+       every symbol is declared missing after about 80 s.
+     - major
+     - Loss of PPS is judged in the acquire state as well. A return without
+       a measured frequency steps the grid and acquires again.
+     - timebase testbench, holdover from acquire and its return
+   * - T2
+     - The loss timeout of one second and 100 us lies beyond every top-level
+       run, so the holdover flag and the return step cannot be checked at the
+       top level.
+     - minor
+     - PPS_TIMEOUT register with the production value at reset. A test
+       shortens it by a write and runs the same RTL.
+     - timebase testbench, short-timeout cases; top-level case
+       ``pps_holdover`` (open)
+   * - E1
+     - A user whose settings enable bit is clear still receives timing
+       proposals, because no unit reads the bit.
+     - minor
+     - The bit travels with the row record to ta_loop, which makes no
+       proposal for a disabled user and withdraws a pending one. The report
+       is still sent.
+     - estimator and loop unit test, enable rounds
+
+*******************************************
+8 Findings From the Top-Level Fault Cases
 *******************************************
 
 The top-level fault cases and a reading of the timebase raised the findings

@@ -39,6 +39,7 @@ module window_map (
     input  wire [15:0]   slot,
     input  wire          slot_start,
     input  wire [63:0]   period_count,
+    input  wire          grid_step,
 
     input  wire          ta_confirm_valid,
     input  wire [8:0]    ta_confirm_user,
@@ -62,6 +63,7 @@ module window_map (
     output reg  [152:0]  meta_data,
     output reg  [10:0]   meta_n_min,
     output reg  [5:0]    meta_target,
+    output reg           meta_enable,
     output reg  [1:0]    count_inc
 );
 
@@ -73,6 +75,7 @@ module window_map (
     localparam [2:0] REASON_NULL     = 3'd1;
     localparam [2:0] REASON_SLOT_END = 3'd2;
     localparam [2:0] REASON_RELEASE  = 3'd3;
+    localparam [2:0] REASON_RESTART  = 3'd4;
 
     // Release timer values at which a null row may no longer start and may
     // start again. The timer reads 0 in the cycle after release_start. A row
@@ -85,8 +88,8 @@ module window_map (
     // Saturated flag in the row metadata
     localparam META_SATURATED = 46;
 
-    // Row metadata inside the unit, {target[5:0], n_min[10:0], record[152:0]}
-    localparam MW = 170;
+    // Row metadata inside the unit, {target[5:0], enable, n_min[10:0], record[152:0]}
+    localparam MW = 171;
 
     function [3:0] bitrev4;
         input [3:0] value;
@@ -104,17 +107,27 @@ module window_map (
 
     // User map {bank, index, window}: [8:0] user, [9] valid, [10] first,
     // [11] last_in_slot, [31:16] active mask. Settings {bank, user}: [3:0]
-    // shift, [7:4] period-1, [11:8] phase, [15:12] final position, [22:17]
-    // target bin.
+    // shift, [7:4] period-1, [11:8] phase, [15:12] final position, [16]
+    // loop enable, [22:17] target bin. Target and enable travel together.
     reg  [31:0] map_mem      [0:2047];
     reg  [31:0] settings_mem [0:1023];
     reg  [10:0] map_addr;
     reg  [9:0]  settings_addr;
     reg  [31:0] map_r, map_q;
-    // The enable bit of the settings word belongs to the timing loop.
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [31:0] settings_r, settings_q;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // Both tables start at zero, as the block RAMs do after configuration,
+    // so an entry that the host never writes is not valid.
+    integer k;
+
+    initial begin
+        for (k = 0; k < 2048; k = k + 1)
+            map_mem[k] = 32'd0;
+        for (k = 0; k < 1024; k = k + 1)
+            settings_mem[k] = 32'd0;
+    end
 
     always @(posedge clk_ctrl) begin
         if (tbl_we && tbl_addr[15:10] == 6'b000100)
@@ -154,7 +167,13 @@ module window_map (
         state_q <= state_r;
     end
 
+    // The walk decides from state_q at once, and the sequencer's closes
+    // from a copy registered a cycle later.
     wire        old_open = (state_q[78:68] != 11'd0);
+    reg         state_open;
+
+    always @(posedge clk)
+        state_open <= old_open;
 
     // Restart pending and effective slot of the last confirmed command,
     // {pending, slot}. Clears from the sequencer take the write port first,
@@ -234,13 +253,15 @@ module window_map (
     reg  [15:0] item_latency;
     reg         item_holdover;
 
-    // Looked up once per item, in the pop cycle's next cycle
-    reg  [63:0] item_counts;
-    reg         item_counts_ok;
+    // Counters of the slot that the sequencer works on, which is the
+    // item's slot or, while a slot-end item is sized ahead, that item's slot
+    reg  [15:0] count_slot;
+    reg  [63:0] counts;
+    reg         counts_ok;
 
     always @(posedge clk) begin
-        item_counts    <= count_history[item_slot[1:0]];
-        item_counts_ok <= (slot_history[item_slot[1:0]] == item_slot);
+        counts    <= count_history[count_slot[1:0]];
+        counts_ok <= (slot_history[count_slot[1:0]] == count_slot);
     end
 
     // =========================================================================
@@ -260,7 +281,7 @@ module window_map (
     // registers rather than offered to the memory mapper.
     (* mem2reg *) reg  [8:0]  win_user  [0:31];
     (* mem2reg *) reg  [3:0]  win_shift [0:31];
-    (* mem2reg *) reg  [5:0]  win_target [0:31];
+    (* mem2reg *) reg  [6:0]  win_target [0:31];
     reg  [1:0]  table_present [0:1];
     reg  [1:0]  table_ready;
     reg         prep_table;
@@ -269,7 +290,9 @@ module window_map (
     // Release requests
     // =========================================================================
 
-    // A release waits for the next slot-end item.
+    // A release waits for the next slot-end item. One that arrives after
+    // that item was sized waits for the slot-end item after it, because the
+    // symbol behind the sized item may already be on its way to the lanes.
     reg  [8:0]  release_user [0:3];
     reg  [15:0] release_slot [0:3];
     reg  [1:0]  release_head, release_tail;
@@ -325,35 +348,38 @@ module window_map (
     end
 
     // Two bursts can be on their way, so two timers run from release_start.
+    // Each guard is high while its timer reads GUARD_FROM to GUARD_TO - 1.
     reg  [11:0] since_release [0:1];
     reg  [1:0]  timer_on;
+    reg  [1:0]  guard;
     reg         timer_next;
+    integer     i;
 
     always @(posedge clk) begin
         if (rst) begin
             timer_on   <= 2'b00;
+            guard      <= 2'b00;
             timer_next <= 1'b0;
         end else begin
-            if (timer_on[0]) begin
-                since_release[0] <= since_release[0] + 12'd1;
-                if (since_release[0] == GUARD_TO - 12'd1)
-                    timer_on[0] <= 1'b0;
-            end
-            if (timer_on[1]) begin
-                since_release[1] <= since_release[1] + 12'd1;
-                if (since_release[1] == GUARD_TO - 12'd1)
-                    timer_on[1] <= 1'b0;
+            for (i = 0; i < 2; i = i + 1) begin
+                if (timer_on[i]) begin
+                    since_release[i] <= since_release[i] + 12'd1;
+                    if (since_release[i] == GUARD_FROM - 12'd1)
+                        guard[i] <= 1'b1;
+                    if (since_release[i] == GUARD_TO - 12'd1) begin
+                        timer_on[i] <= 1'b0;
+                        guard[i]    <= 1'b0;
+                    end
+                end
             end
             if (release_start) begin
                 since_release[timer_next] <= 12'd0;
                 timer_on[timer_next]      <= 1'b1;
+                guard[timer_next]         <= 1'b0;
                 timer_next                <= ~timer_next;
             end
         end
     end
-
-    wire guard_0 = timer_on[0] && since_release[0] >= GUARD_FROM;
-    wire guard_1 = timer_on[1] && since_release[1] >= GUARD_FROM;
 
     // =========================================================================
     // Burst datapath
@@ -388,10 +414,16 @@ module window_map (
     reg  [39:0] shift_result;
     reg         shift_end;
 
-    wire [4:0]  burst_slot  = {burst_table, burst_window};
-    wire [4:0]  lookup_slot = {burst_table, lookup_window};
+    // Table fields of the incoming sum
+    wire [4:0]  sum_slot = {burst_table, bitrev4(sum_t[3:0])};
     reg  [3:0]  burst_shift;
+    reg  [8:0]  burst_owner;
+    reg         burst_in;
+    reg         burst_restart;
+    reg         burst_last;
     reg  [8:0]  lookup_user;
+    reg         lookup_restart;
+    reg         lookup_last;
     wire [38:0] burst_half  = (burst_shift == 4'd0) ? 39'd0 : (39'd1 << (burst_shift - 4'd1));
     wire        burst_over  = |shift_result[39:36];
 
@@ -411,7 +443,7 @@ module window_map (
             burst_valid  <= sum_valid && table_ready[burst_table];
             burst_end    <= sum_valid && sum_t == 10'd1023;
             lookup_any   <= burst_any;
-            lookup_valid <= burst_valid && win_valid[burst_slot];
+            lookup_valid <= burst_valid && burst_in;
             lookup_end   <= burst_end;
             shift_valid  <= lookup_valid;
             shift_end    <= lookup_end;
@@ -419,8 +451,14 @@ module window_map (
                 burst_table <= ~burst_table;
         end
         burst_window  <= bitrev4(sum_t[3:0]);
-        burst_shift   <= win_shift[{burst_table, bitrev4(sum_t[3:0])}];
-        lookup_user   <= win_user[burst_slot];
+        burst_shift   <= win_shift[sum_slot];
+        burst_owner   <= win_user[sum_slot];
+        burst_in      <= win_valid[sum_slot];
+        burst_restart <= win_restart[sum_slot];
+        burst_last    <= win_last[sum_slot];
+        lookup_user   <= burst_owner;
+        lookup_restart <= burst_restart;
+        lookup_last   <= burst_last;
         burst_block   <= bitrev6(sum_t[9:4]);
         burst_total   <= lane_total;
         lookup_window <= burst_window;
@@ -429,8 +467,8 @@ module window_map (
         lookup_sum    <= {1'b0, burst_total} + {1'b0, burst_half};
         shift_window  <= lookup_window;
         shift_user    <= lookup_user;
-        shift_restart <= win_restart[lookup_slot];
-        shift_last    <= win_last[lookup_slot];
+        shift_restart <= lookup_restart;
+        shift_last    <= lookup_last;
         shift_block   <= lookup_block;
         shift_result  <= lookup_sum >> lookup_shift;
     end
@@ -443,29 +481,51 @@ module window_map (
     // accumulator rather than in the period state, because the state of a
     // symbol is written before its burst. It is set by a saturated update,
     // cleared by the first update of a restarted period and read and cleared
-    // by the last update of a closing row. No write depends on the read, and
-    // the address is registered a stage ahead, which keeps the 512-deep LUT
-    // RAM read off every path but the record's flag.
-    reg         sat_mem [0:511];
+    // by the last update of a closing row. No write depends on the read.
+    // The record's read is made two cycles ahead and passes a register, to
+    // keep the store's clock-to-output time off the record, and the two
+    // writes made in between are taken from a short history instead. The
+    // history also covers a read that meets a write, so the store's own
+    // read-during-write result is never used.
+    (* no_rw_check *) reg sat_mem [0:511];
     wire [8:0]  burst_user = shift_user;
     reg  [8:0]  sat_addr;
     reg         sat_clearing;
+    reg         sat_read;
+    reg         sat_q;
+    reg  [1:0]  sat_done_we;
+    reg  [1:0]  sat_done_data;
+    reg  [8:0]  sat_done_addr [0:1];
     reg         emit_active;
     reg  [5:0]  emit_block;
-    wire [MW+4:0] row_head;
-    wire        emit_close  = emit_active && emit_block == 6'd63;
+    reg         emit_close;
+    reg  [MW-1:0] head_meta;
+    reg  [8:0]  head_user;
+    reg  [3:0]  head_row;
+    reg         head_last;
     wire        burst_close = shift_valid && shift_block == 6'd63 && shift_last;
     wire        burst_fresh = shift_restart && shift_block == 6'd0;
-    wire        sat_old     = sat_mem[sat_addr];
     wire        sat_we      = sat_clearing || emit_close
                               || (shift_valid && (burst_close || burst_fresh || burst_over));
     wire        sat_wdata   = !sat_clearing && shift_valid && !burst_close && burst_over;
+    wire [8:0]  sat_raddr   = burst_any ? burst_owner : head_user;
+    wire [8:0]  sat_user    = shift_valid ? shift_user : head_user;
+    wire        sat_hit_0   = sat_done_we[0] && sat_done_addr[0] == sat_user;
+    wire        sat_hit_1   = sat_done_we[1] && sat_done_addr[1] == sat_user;
+    wire        sat_old     = sat_hit_0 ? sat_done_data[0] : sat_hit_1 ? sat_done_data[1] : sat_q;
 
     always @(posedge clk) begin
         sat_clearing <= clearing;
-        sat_addr     <= clearing ? state_addr : lookup_valid ? lookup_user : row_head[152:144];
+        sat_addr     <= clearing ? state_addr : lookup_valid ? lookup_user : head_user;
         if (sat_we)
             sat_mem[sat_addr] <= sat_wdata;
+        sat_read <= sat_mem[sat_raddr];
+        sat_q    <= sat_read;
+
+        sat_done_we      <= {sat_done_we[0], sat_we};
+        sat_done_data    <= {sat_done_data[0], sat_wdata};
+        sat_done_addr[0] <= sat_addr;
+        sat_done_addr[1] <= sat_done_addr[0];
     end
 
     // Metadata of the burst's closing rows, written before the burst
@@ -491,9 +551,22 @@ module window_map (
     reg          row_push;
     reg  [MW+4:0] row_data;
     wire         row_pop   = emit_close;
-    wire         row_space = (row_level != 5'd16);
 
-    assign row_head = row_mem[row_rd];
+    // Room for a row, registered. It misses a push decided in the cycle
+    // before, so the sequencer never decides two pushes in adjacent cycles.
+    reg          row_space;
+
+    // The head row is registered and read a row ahead while the head row
+    // leaves, so back-to-back rows see no stale head.
+    wire [3:0]    row_next = row_pop ? row_rd + 4'd1 : row_rd;
+    wire [MW+4:0] next_head = row_mem[row_next];
+
+    always @(posedge clk) begin
+        head_user <= next_head[152:144];
+        head_row  <= next_head[MW+3:MW];
+        head_last <= next_head[MW+4];
+        head_meta <= next_head[MW-1:0];
+    end
 
     always @(posedge clk) begin
         if (row_push)
@@ -505,12 +578,14 @@ module window_map (
             row_wr    <= 4'd0;
             row_rd    <= 4'd0;
             row_level <= 5'd0;
+            row_space <= 1'b0;
         end else begin
             if (row_push)
                 row_wr <= row_wr + 4'd1;
             if (row_pop)
                 row_rd <= row_rd + 4'd1;
             row_level <= row_level + {4'd0, row_push} - {4'd0, row_pop};
+            row_space <= (row_level < 5'd15) || (row_level == 5'd15 && !row_push);
         end
     end
 
@@ -518,18 +593,21 @@ module window_map (
     // behind a released symbol therefore wait for its burst. The last burst
     // stage does not block, because a row's first update leaves two cycles
     // after its start.
-    wire emit_blocked = guard_0 || guard_1 || sum_valid || burst_any || lookup_any;
+    wire emit_blocked = |guard || sum_valid || burst_any || lookup_any;
     wire emit_more    = (row_level > {4'd0, row_pop}) && !emit_blocked;
 
     always @(posedge clk) begin
         if (rst) begin
             emit_active <= 1'b0;
             emit_block  <= 6'd0;
+            emit_close  <= 1'b0;
         end else if (!emit_active || emit_close) begin
             emit_active <= emit_more;
             emit_block  <= 6'd0;
+            emit_close  <= 1'b0;
         end else begin
             emit_block  <= emit_block + 6'd1;
+            emit_close  <= (emit_block == 6'd62);
         end
     end
 
@@ -552,9 +630,10 @@ module window_map (
             meta_data     <= 153'd0;
             meta_n_min    <= 11'd0;
             meta_target   <= 6'd0;
+            meta_enable   <= 1'b0;
         end else begin
             upd_valid     <= shift_valid || emit_active;
-            upd_batch_end <= shift_end || (emit_close && row_head[MW+4]);
+            upd_batch_end <= shift_end || (emit_close && head_last);
             meta_valid    <= burst_close || emit_close;
 
             if (shift_valid) begin
@@ -565,21 +644,21 @@ module window_map (
                 upd_last    <= shift_last;
                 upd_row     <= shift_window;
             end else begin
-                upd_user    <= row_head[152:144];
+                upd_user    <= head_user;
                 upd_block   <= emit_block;
                 upd_power   <= 36'd0;
                 upd_restart <= 1'b0;
                 upd_last    <= 1'b1;
-                upd_row     <= row_head[MW+3:MW];
+                upd_row     <= head_row;
             end
 
             if (burst_close) begin
                 meta_row  <= shift_window;
-                {meta_target, meta_n_min, meta_data} <= close_head;
+                {meta_target, meta_enable, meta_n_min, meta_data} <= close_head;
                 meta_data[META_SATURATED] <= sat_old || burst_over;
             end else if (emit_close) begin
-                meta_row  <= row_head[MW+3:MW];
-                {meta_target, meta_n_min, meta_data} <= row_head[MW-1:0];
+                meta_row  <= head_row;
+                {meta_target, meta_enable, meta_n_min, meta_data} <= head_meta;
                 meta_data[META_SATURATED] <= sat_old;
             end
         end
@@ -603,31 +682,50 @@ module window_map (
     end
 
     reg  [4:0]    step;
+    reg  [15:0]   pass_left;
     wire [3:0]    step_window = bitrev4(step[3:0]);
     wire [4:0]    step_slot   = {prep_table, step_window};
     reg  [8:0]    step_user;
+    reg  [3:0]    step_shift;
+    reg  [6:0]    step_target;
+    reg  [8:0]    pick_user   [0:3];
+    reg  [3:0]    pick_shift  [0:3];
+    reg  [6:0]    pick_target [0:3];
+    reg  [SW-1:0] post_base;
     reg  [SW-1:0] post_state;
     reg  [SW-1:0] post_state_q;
     reg           post_restart;
     reg           post_first;
+    reg           post_new_slot;
+    reg           post_new_min;
     reg           post_last;
     reg           post_opened;
     reg           post_was_open;
 
-    always @(posedge clk)
-        step_user <= win_user[step_slot];
+    // The window's fields are read from the table in two registered steps,
+    // eight ways and then four, and are valid two cycles after the step.
+    integer g;
+
+    always @(posedge clk) begin
+        for (g = 0; g < 4; g = g + 1) begin
+            pick_user[g]   <= win_user[{prep_table, step[0], step[1], g[1:0]}];
+            pick_shift[g]  <= win_shift[{prep_table, step[0], step[1], g[1:0]}];
+            pick_target[g] <= win_target[{prep_table, step[0], step[1], g[1:0]}];
+        end
+        step_user   <= pick_user[{step[2], step[3]}];
+        step_shift  <= pick_shift[{step[2], step[3]}];
+        step_target <= pick_target[{step[2], step[3]}];
+    end
 
     always @(*) begin
-        post_state = state_q;
-        if (post_restart)
-            post_state = {{(SW-20){1'b0}}, 4'b0100, 16'd0};
+        post_state = post_base;
         if (post_first) begin
-            if (post_state[147:137] == 11'd0 || item_n < post_state[147:137])
+            if (post_new_min)
                 post_state[147:137] = item_n;
             post_state[136:113] = post_state[136:113] + {10'd0, item_an};
             post_state[112:79]  = post_state[112:79] + {9'd0, item_an2};
             post_state[78:68]   = post_state[78:68] + 11'd1;
-            if (post_state[62:47] != item_slot || post_state[78:68] == 11'd1) begin
+            if (post_new_slot) begin
                 post_state[67:63] = post_state[67:63] + 5'd1;
                 post_state[62:47] = item_slot;
             end
@@ -638,13 +736,20 @@ module window_map (
         end
     end
 
+    // The period state is written only in the post-pass and cleared
+    // elsewhere, so its write data needs no enable.
+    reg           post_keep;
+
+    always @(posedge clk)
+        state_wdata <= post_keep ? post_state_q : {SW{1'b0}};
+
     // The last slot of a period stays internal.
     /* verilator lint_off UNUSEDSIGNAL */
     function [MW-1:0] pack_meta;
         input [8:0]    user;
         input [2:0]    reason;
         input [3:0]    shift;
-        input [5:0]    target;
+        input [6:0]    target;
         input [15:0]   close_slot;
         input [SW-1:0] period;
         begin
@@ -657,6 +762,19 @@ module window_map (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // =========================================================================
+    // Step of the slot grid
+    // =========================================================================
+
+    // The slot-end item of the slot before the step, or of a later slot,
+    // closes every period still open. step_last is that slot.
+    reg         step_pending;
+    reg  [15:0] step_last;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] step_gap = count_slot - step_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        step_due = step_pending && !step_gap[15];
+
+    // =========================================================================
     // Sequencer
     // =========================================================================
 
@@ -665,36 +783,42 @@ module window_map (
     // taken and its sums written once its release has ended, both before
     // its burst. Closes of null passes, releases and slot ends become rows
     // for the emitter.
-    localparam [4:0] M_IDLE       = 5'd0;
-    localparam [4:0] M_PRE        = 5'd1;
-    localparam [4:0] M_POST_HOLD  = 5'd2;
-    localparam [4:0] M_POST_ADDR  = 5'd3;
-    localparam [4:0] M_POST_READ  = 5'd4;
-    localparam [4:0] M_POST_WRITE = 5'd5;
-    localparam [4:0] M_CHECK_ADDR = 5'd7;
-    localparam [4:0] M_CHECK_READ = 5'd8;
-    localparam [4:0] M_CHECK_TEST = 5'd9;
-    localparam [4:0] M_CHECK_END  = 5'd10;
-    localparam [4:0] M_RELEASES   = 5'd11;
-    localparam [4:0] M_FLUSH_READ = 5'd12;
-    localparam [4:0] M_FLUSH_TEST = 5'd13;
-    localparam [4:0] M_SCAN_ADDR  = 5'd14;
-    localparam [4:0] M_SCAN_READ  = 5'd15;
-    localparam [4:0] M_SCAN_WAIT  = 5'd16;
-    localparam [4:0] M_SCAN_CLOSE = 5'd17;
-    localparam [4:0] M_DONE       = 5'd19;
-    localparam [4:0] M_CLEAR      = 5'd20;
-    localparam [4:0] M_POST_WAIT  = 5'd21;
-    localparam [4:0] M_CHECK_WAIT = 5'd22;
-    localparam [4:0] M_FLUSH_WAIT = 5'd23;
-    localparam [4:0] M_POST_CALC  = 5'd24;
-    localparam [4:0] M_COUNT      = 5'd25;
-    localparam [4:0] M_COUNT_END  = 5'd26;
-    localparam [4:0] M_COUNT_ASK  = 5'd27;
-    localparam [4:0] M_POST_SEL   = 5'd28;
-    localparam [4:0] M_CHECK_SEL  = 5'd29;
+    localparam [5:0] M_IDLE       = 6'd0;
+    localparam [5:0] M_PRE        = 6'd1;
+    localparam [5:0] M_POST_HOLD  = 6'd2;
+    localparam [5:0] M_POST_ADDR  = 6'd3;
+    localparam [5:0] M_POST_SEL   = 6'd4;
+    localparam [5:0] M_POST_READ  = 6'd5;
+    localparam [5:0] M_POST_WAIT  = 6'd6;
+    localparam [5:0] M_POST_CALC  = 6'd7;
+    localparam [5:0] M_POST_WRITE = 6'd8;
+    localparam [5:0] M_CHECK_ADDR = 6'd9;
+    localparam [5:0] M_CHECK_SEL  = 6'd10;
+    localparam [5:0] M_CHECK_READ = 6'd11;
+    localparam [5:0] M_CHECK_WAIT = 6'd12;
+    localparam [5:0] M_CHECK_TEST = 6'd13;
+    localparam [5:0] M_CHECK_END  = 6'd14;
+    localparam [5:0] M_RELEASES   = 6'd15;
+    localparam [5:0] M_SCAN_START = 6'd16;
+    localparam [5:0] M_SCAN       = 6'd17;
+    localparam [5:0] M_COUNT_END  = 6'd18;
+    localparam [5:0] M_COUNT_ASK  = 6'd19;
+    localparam [5:0] M_FLUSH_READ = 6'd20;
+    localparam [5:0] M_FLUSH_WAIT = 6'd21;
+    localparam [5:0] M_FLUSH_SET  = 6'd22;
+    localparam [5:0] M_CLOSE      = 6'd23;
+    localparam [5:0] M_CLOSE_PUSH = 6'd24;
+    localparam [5:0] M_CLOSE_NEXT = 6'd25;
+    localparam [5:0] M_DONE       = 6'd26;
+    localparam [5:0] M_CLEAR      = 6'd27;
+    localparam [5:0] M_POST_PICK  = 6'd28;
+    localparam [5:0] M_POST_SUM   = 6'd29;
+    localparam [5:0] M_CHECK_PICK = 6'd30;
+    localparam [5:0] M_CHECK_OPEN = 6'd31;
+    localparam [5:0] M_COUNT_SUM  = 6'd32;
 
-    reg  [4:0]  mode;
+    (* fsm_encoding = "one-hot" *)
+    reg  [5:0]  mode;
     reg  [4:0]  pre_issue;
     reg  [7:0]  pre_valid;
     reg  [4:0]  decide_slot;
@@ -704,7 +828,7 @@ module window_map (
     reg         decide_restart;
     reg  [8:0]  decide_user;
     reg  [3:0]  decide_shift;
-    reg  [5:0]  decide_target;
+    reg  [6:0]  decide_target;
     reg  [3:0]  pre_window [1:7];
     reg  [31:0] pre_entry  [4:7];
     reg  [3:0]  pre_count;
@@ -712,76 +836,90 @@ module window_map (
     reg  [3:0]  pre_phase;
     reg  [3:0]  pre_final;
     reg  [3:0]  pre_shift;
-    reg  [5:0]  pre_target;
+    reg  [6:0]  pre_target;
     reg         pre_pending;
     reg         pre_reached;
+    reg  [9:0]  item_rows;
+    reg  [5:0]  item_windows;
+    reg         item_sized;
+    reg  [2:0]  item_releases;
+    reg           held_valid;
+    reg  [MW+3:0] held_row;
+
+    // One walk over all users serves both the sizing of a slot-end item
+    // ahead of it (counting) and its own flush (closing). Reads stream one
+    // user per cycle and are decided four cycles later. A close stops the
+    // stream, reads the user's state again, and the walk goes on from the
+    // next user.
+    reg         scan_close;
+    reg         scan_step;
+    reg         scan_bank;
     reg  [8:0]  scan_user;
     reg         scan_issued;
     reg  [4:0]  scan_valid;
     reg  [8:0]  scan_who [1:5];
     reg         scan_hit;
+    reg         scan_final_hit;
     reg         scan_open;
     reg  [3:0]  scan_count;
     reg  [3:0]  scan_period;
     reg  [3:0]  scan_phase;
     reg  [3:0]  scan_final;
-    reg  [3:0]  scan_shift;
-    reg  [3:0]  scan_shift2;
-    reg  [5:0]  scan_target;
-    reg  [5:0]  scan_target2;
+
+    // Row being closed
     reg  [8:0]  flush_user;
     reg  [15:0] flush_slot;
+    reg  [2:0]  flush_reason;
     reg  [3:0]  flush_shift;
-    reg  [5:0]  flush_target;
-    reg  [9:0]  item_rows;
-    reg  [5:0]  item_windows;
-    reg         item_sized;
-    reg           held_valid;
-    reg  [MW+3:0] held_row;
+    reg  [6:0]  flush_target;
+    reg         flush_release;
+    wire [MW-1:0] close_row = pack_meta(flush_user, flush_reason, flush_shift, flush_target,
+                                        flush_slot, state_q);
 
-    // Sizing of a slot-end item ahead of its scan
+    // Sizing of a slot-end item ahead of its flush
     reg         peek_done;
     reg         peek_reserved;
-    reg         peek_bank;
-    reg  [15:0] peek_slot;
     reg  [9:0]  peek_count;
     reg  [5:0]  peek_windows;
     reg  [5:0]  peek_ask;
-    reg  [63:0] peek_counts;
-    reg         peek_counts_ok;
-    reg         in_table, last_in_table;
+    reg  [2:0]  peek_releases;
     integer     w;
 
-    always @(posedge clk) begin
-        peek_counts    <= count_history[peek_slot[1:0]];
-        peek_counts_ok <= (slot_history[peek_slot[1:0]] == peek_slot);
-    end
+    // The walked user's windows in the symbol whose sums are still to come,
+    // matched a stage ahead of the state read. The table of a slot-end item
+    // is empty, so closing walks see no windows.
+    reg  [15:0] table_match;
+    reg  [15:0] table_match_last;
+    reg  [15:0] match_low;
+    reg  [15:0] match_high;
 
-    // The scanned user's windows in the symbol whose sums are still to come
-    always @(*) begin
-        in_table      = 1'b0;
-        last_in_table = 1'b0;
+    // Two-stage user compare
+    always @(posedge clk) begin
         for (w = 0; w < 16; w = w + 1) begin
-            if (win_valid[{prep_table, w[3:0]}] && win_user[{prep_table, w[3:0]}] == scan_who[3]) begin
-                in_table      = 1'b1;
-                last_in_table = last_in_table | win_last[{prep_table, w[3:0]}];
-            end
+            match_low[w]  <= win_valid[{prep_table, w[3:0]}]
+                             && win_user[{prep_table, w[3:0]}][4:0] == scan_who[1][4:0];
+            match_high[w] <= win_user[{prep_table, w[3:0]}][8:5] == scan_who[1][8:5];
+            table_match[w]      <= match_low[w] && match_high[w];
+            table_match_last[w] <= win_last[{prep_table, w[3:0]}];
         end
     end
 
     // Windows of 16 rows needed; the low bits of the rounded count drop out.
-    wire [9:0]  peek_rows   = peek_count + {7'd0, release_count};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]  peek_round  = peek_rows + 10'd15;
+    wire [9:0]  peek_round  = peek_count + {7'd0, release_count} + 10'd15;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [5:0]  peek_needed = peek_round[9:4];
+    reg  [5:0]  peek_needed;
 
-    assign release_pop = (mode == M_RELEASES) && (release_count != 3'd0);
+    assign release_pop = (mode == M_RELEASES) && (item_releases != 3'd0);
     assign clearing    = (mode == M_CLEAR);
     assign lost_pop    = (mode == M_POST_HOLD) && (lost_count != 2'd0);
 
     // A row beyond the windows symbol_align set aside asks for one more
-    wire        row_beyond = (item_rows == {item_windows, 4'd0});
+    // Trails item_rows by a cycle
+    reg         row_beyond;
+
+    always @(posedge clk)
+        row_beyond <= (item_rows == {item_windows, 4'd0});
 
     // Pre-pass stage 6 registers the settings fields and the user's counter,
     // stage 7 decides the window's flags and stage 8 writes them.
@@ -790,7 +928,7 @@ module window_map (
     wire [4:0]  entry_offset  = {1'b0, pre_count} - {1'b0, pre_phase};
     wire [3:0]  entry_pos     = entry_offset[4] ? entry_offset[3:0] + pre_period + 4'd1
                                                 : entry_offset[3:0];
-    wire        entry_last    = entry[11] && item_counts_ok && entry_pos == pre_final;
+    wire        entry_last    = entry[11] && counts_ok && entry_pos == pre_final;
     wire        entry_restart = item_kind == KIND_SYMBOL && entry[10] && pre_pending && pre_reached;
     wire [4:0]  pre_slot      = {prep_table, pre_window[7]};
 
@@ -820,14 +958,16 @@ module window_map (
             item_rows       <= 10'd0;
             item_windows    <= 6'd0;
             item_sized      <= 1'b0;
+            item_releases   <= 3'd0;
+            count_slot      <= 16'd0;
             flush_sized     <= 1'b0;
             peek_done       <= 1'b0;
             peek_reserved   <= 1'b0;
-            peek_bank       <= 1'b0;
-            peek_slot       <= 16'd0;
             peek_count      <= 10'd0;
             peek_windows    <= 6'd0;
             peek_ask        <= 6'd0;
+            peek_needed     <= 6'd0;
+            peek_releases   <= 3'd0;
             map_addr        <= 11'd0;
             settings_addr   <= 10'd0;
             command_addr    <= 9'd0;
@@ -835,7 +975,7 @@ module window_map (
             command_clear_user <= 9'd0;
             state_addr      <= 9'd0;
             state_we        <= 1'b0;
-            state_wdata     <= {SW{1'b0}};
+            post_keep       <= 1'b0;
             close_we        <= 1'b0;
             close_window    <= 4'd0;
             close_data      <= {MW{1'b0}};
@@ -850,15 +990,22 @@ module window_map (
             table_ready     <= 2'b00;
             prep_table      <= 1'b0;
             post_links      <= 2'b00;
+            scan_close      <= 1'b0;
+            scan_step       <= 1'b0;
+            scan_bank       <= 1'b0;
             scan_user       <= 9'd0;
             scan_issued     <= 1'b0;
             scan_valid      <= 5'b00000;
             flush_user      <= 9'd0;
             flush_slot      <= 16'd0;
+            flush_reason    <= REASON_FINAL;
             flush_shift     <= 4'd0;
-            flush_target    <= 6'd0;
+            flush_target    <= 7'd0;
+            flush_release   <= 1'b0;
             open_count      <= 10'd0;
             release_head    <= 2'd0;
+            step_pending    <= 1'b0;
+            step_last       <= 16'd0;
             count_inc       <= 2'b00;
         end else begin
             order_ready   <= 1'b0;
@@ -868,6 +1015,7 @@ module window_map (
             state_we      <= 1'b0;
             close_we      <= 1'b0;
             row_push      <= 1'b0;
+            post_keep     <= 1'b0;
             count_inc     <= {user_release_valid && release_count == 3'd4, 1'b0};
 
             command_clear <= 1'b0;
@@ -885,6 +1033,7 @@ module window_map (
                         order_ready     <= 1'b1;
                         item_kind       <= order_data[72:71];
                         item_slot       <= order_data[70:55];
+                        count_slot      <= order_data[70:55];
                         item_index      <= order_data[54:49];
                         item_bank_q     <= order_data[48];
                         item_n          <= order_data[47:37];
@@ -897,6 +1046,7 @@ module window_map (
                                          : (order_data[72:71] != KIND_SLOT_END) ? 6'd0
                                          : peek_done ? peek_windows : {5'd0, order_data[33]};
                         item_sized      <= peek_done;
+                        item_releases   <= peek_done ? peek_releases : release_count;
                         if (order_data[72:71] == KIND_SLOT_END)
                             peek_done <= 1'b0;
                         table_present[prep_table] <= order_data[34:33];
@@ -928,12 +1078,12 @@ module window_map (
                     pre_entry[5]  <= pre_entry[4];
                     pre_entry[6]  <= pre_entry[5];
                     pre_entry[7]  <= pre_entry[6];
-                    pre_count     <= item_counts[4*settings_q[7:4] +: 4];
+                    pre_count     <= counts[4*settings_q[7:4] +: 4];
                     pre_period    <= settings_q[7:4];
                     pre_phase     <= settings_q[11:8];
                     pre_final     <= settings_q[15:12];
                     pre_shift     <= settings_q[3:0];
-                    pre_target    <= settings_q[22:17];
+                    pre_target    <= settings_q[22:16];
                     pre_pending   <= command_q[16];
                     pre_reached   <= $signed(item_slot - command_q[15:0]) >= $signed(16'd0);
                     if (pre_valid[2]) begin
@@ -963,6 +1113,10 @@ module window_map (
                     end
                     if (pre_issue == 5'd16 && pre_valid == 8'd0) begin
                         step <= 5'd0;
+                        for (w = 0; w < 16; w = w + 1)
+                            pass_left[w] <= (item_kind == KIND_SYMBOL)
+                                            ? win_valid[{prep_table, bitrev4(w[3:0])}]
+                                            : win_last[{prep_table, bitrev4(w[3:0])}];
                         if (item_kind == KIND_SYMBOL) begin
                             table_ready[prep_table] <= 1'b1;
                             mode <= M_POST_HOLD;
@@ -983,50 +1137,27 @@ module window_map (
                         mode       <= M_POST_ADDR;
                     end else if (order_valid && !order_ready && order_data[72:71] == KIND_SLOT_END
                                  && !peek_done) begin
-                        peek_slot     <= order_data[70:55];
-                        peek_bank     <= order_data[48];
+                        count_slot    <= order_data[70:55];
                         peek_reserved <= order_data[33];
                         peek_count    <= 10'd0;
-                        scan_user     <= 9'd0;
-                        scan_issued   <= 1'b0;
-                        scan_valid    <= 5'b00000;
-                        mode          <= M_COUNT;
+                        scan_bank     <= order_data[48];
+                        scan_close    <= 1'b0;
+                        mode          <= M_SCAN_START;
                     end
                 end
 
-                M_COUNT: begin
-                    scan_valid  <= {scan_valid[3:0], 1'b0};
-                    scan_who[1] <= scan_user;
-                    scan_who[2] <= scan_who[1];
-                    scan_who[3] <= scan_who[2];
-                    scan_who[4] <= scan_who[3];
-                    scan_who[5] <= scan_who[4];
-                    scan_open   <= !last_in_table && (in_table || old_open) && peek_counts_ok;
-                    scan_count  <= peek_counts[4*settings_q[7:4] +: 4];
-                    scan_period <= settings_q[7:4];
-                    scan_phase  <= settings_q[11:8];
-                    scan_final  <= settings_q[15:12];
-                    scan_hit    <= scan_open && scan_pos == scan_final;
-                    if (!scan_issued) begin
-                        state_addr    <= scan_user;
-                        settings_addr <= {peek_bank, scan_user};
-                        scan_valid[0] <= 1'b1;
-                        scan_issued   <= (scan_user == 9'd511);
-                        scan_user     <= scan_user + 9'd1;
-                    end
-                    if (scan_valid[4]) begin
-                        peek_count <= peek_count + {9'd0, scan_hit};
-                        if (scan_who[5] == 9'd511)
-                            mode <= M_COUNT_END;
-                    end
+                M_COUNT_SUM: begin
+                    peek_needed   <= peek_round[9:4];
+                    peek_releases <= release_count;
+                    mode          <= M_COUNT_END;
                 end
 
                 M_COUNT_END: begin
-                    peek_windows <= (peek_needed > {5'd0, peek_reserved}) ? peek_needed
-                                                                              : {5'd0, peek_reserved};
-                    peek_ask     <= (peek_needed > {5'd0, peek_reserved})
-                                    ? peek_needed - {5'd0, peek_reserved} : 6'd0;
-                    mode         <= M_COUNT_ASK;
+                    peek_windows  <= (peek_needed > {5'd0, peek_reserved}) ? peek_needed
+                                                                               : {5'd0, peek_reserved};
+                    peek_ask      <= (peek_needed > {5'd0, peek_reserved})
+                                     ? peek_needed - {5'd0, peek_reserved} : 6'd0;
+                    mode          <= M_COUNT_ASK;
                 end
 
                 M_COUNT_ASK: begin
@@ -1041,18 +1172,21 @@ module window_map (
                 end
 
                 M_POST_ADDR: begin
-                    if (step == 5'd16) begin
+                    if (step[4]) begin
                         prep_table <= ~prep_table;
                         mode       <= M_DONE;
-                    end else if (win_valid[step_slot]) begin
-                        mode       <= M_POST_SEL;
+                    end else if (pass_left[0]) begin
+                        mode       <= M_POST_PICK;
                     end else begin
-                        step <= step + 5'd1;
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
                     end
                 end
 
-                // The window's user is taken from a register, one cycle after
-                // the step has settled, to keep the 32-way table read short.
+                M_POST_PICK: begin
+                    mode <= M_POST_SEL;
+                end
+
                 M_POST_SEL: begin
                     state_addr <= step_user;
                     mode       <= M_POST_READ;
@@ -1070,43 +1204,61 @@ module window_map (
                 end
 
                 M_POST_CALC: begin
+                    post_base     <= post_restart ? {{(SW-20){1'b0}}, 4'b0100, 16'd0} : state_q;
+                    post_new_slot <= post_restart || !old_open || state_q[62:47] != item_slot;
+                    post_new_min  <= post_restart || state_q[147:137] == 11'd0
+                                     || item_n < state_q[147:137];
+                    mode          <= M_POST_SUM;
+                end
+
+                M_POST_SUM: begin
                     post_state_q  <= post_state;
-                    post_opened   <= !post_last && post_state[78:68] != 11'd0;
-                    post_was_open <= old_open;
-                    mode          <= M_POST_WRITE;
+                    post_was_open <= state_open;
+                    post_opened   <= !post_last && (post_first || (!post_restart && state_open));
+                    post_keep    <= !post_last;
+                    mode         <= M_POST_WRITE;
                 end
 
                 M_POST_WRITE: begin
                     state_we    <= 1'b1;
-                    state_wdata <= post_last ? {SW{1'b0}} : post_state_q;
                     if (post_last) begin
                         close_we     <= 1'b1;
                         close_window <= step_window;
-                        close_data   <= pack_meta(win_user[step_slot], REASON_FINAL,
-                                                  win_shift[step_slot], win_target[step_slot],
+                        close_data   <= pack_meta(step_user, REASON_FINAL, step_shift, step_target,
                                                   item_slot, post_state_q);
                     end
                     open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
-                    step <= step + 5'd1;
-                    mode <= M_POST_ADDR;
+                    step       <= step + 5'd1;
+                    pass_left  <= pass_left >> 1;
+                    mode       <= M_POST_ADDR;
                 end
 
                 // ---- null pass: final windows of open periods only. Each
                 // close is held until the next is found, which tells whether
                 // it ends the batch.
                 M_CHECK_ADDR: begin
-                    if (step == 5'd16) begin
+                    if (step[4]) begin
                         mode <= M_CHECK_END;
-                    end else if (win_last[step_slot]) begin
-                        mode       <= M_CHECK_SEL;
+                    end else if (pass_left[0]) begin
+                        mode <= M_CHECK_PICK;
                     end else begin
-                        step <= step + 5'd1;
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
                     end
                 end
 
+                M_CHECK_PICK: begin
+                    mode <= M_CHECK_SEL;
+                end
+
                 M_CHECK_SEL: begin
-                    state_addr <= step_user;
-                    mode       <= M_CHECK_READ;
+                    state_addr   <= step_user;
+                    flush_user   <= step_user;
+                    flush_shift  <= step_shift;
+                    flush_target <= step_target;
+                    flush_reason <= REASON_NULL;
+                    flush_slot   <= item_slot;
+                    mode         <= M_CHECK_READ;
                 end
 
                 M_CHECK_READ: begin
@@ -1114,29 +1266,31 @@ module window_map (
                 end
 
                 M_CHECK_WAIT: begin
+                    mode <= M_CHECK_OPEN;
+                end
+
+                M_CHECK_OPEN: begin
                     mode <= M_CHECK_TEST;
                 end
 
                 M_CHECK_TEST: begin
-                    if (!old_open) begin
-                        step <= step + 5'd1;
-                        mode <= M_CHECK_ADDR;
+                    if (!state_open) begin
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
+                        mode      <= M_CHECK_ADDR;
                     end else if (!held_valid || row_space) begin
-                        row_push    <= held_valid;
-                        row_data    <= {1'b0, held_row};
-                        null_extra  <= held_valid && row_beyond;
+                        row_push     <= held_valid;
+                        row_data     <= {1'b0, held_row};
+                        null_extra   <= held_valid && row_beyond;
                         item_windows <= item_windows + {5'd0, held_valid && row_beyond};
-                        item_rows   <= item_rows + {9'd0, held_valid};
-                        held_valid  <= 1'b1;
-                        held_row    <= {step_window,
-                                        pack_meta(win_user[step_slot], REASON_NULL,
-                                                  win_shift[step_slot], win_target[step_slot],
-                                                  item_slot, state_q)};
-                        state_we    <= 1'b1;
-                        state_wdata <= {SW{1'b0}};
-                        open_count  <= open_count - 10'd1;
-                        step        <= step + 5'd1;
-                        mode        <= M_CHECK_ADDR;
+                        item_rows    <= item_rows + {9'd0, held_valid};
+                        held_valid   <= 1'b1;
+                        held_row     <= {step_window, close_row};
+                        state_we     <= 1'b1;
+                        open_count   <= open_count - 10'd1;
+                        step         <= step + 5'd1;
+                        pass_left    <= pass_left >> 1;
+                        mode         <= M_CHECK_ADDR;
                     end
                 end
 
@@ -1144,32 +1298,84 @@ module window_map (
                     if (!held_valid) begin
                         mode <= M_DONE;
                     end else if (row_space) begin
-                        row_push   <= 1'b1;
-                        row_data   <= {1'b1, held_row};
-                        null_extra <= row_beyond;
+                        row_push     <= 1'b1;
+                        row_data     <= {1'b1, held_row};
+                        null_extra   <= row_beyond;
                         item_windows <= item_windows + {5'd0, row_beyond};
-                        item_rows  <= item_rows + 10'd1;
-                        held_valid <= 1'b0;
-                        mode       <= M_DONE;
+                        item_rows    <= item_rows + 10'd1;
+                        held_valid   <= 1'b0;
+                        mode         <= M_DONE;
                     end
                 end
 
-                // ---- slot end: releases, then users whose final slot passed
+                // ---- slot end: sized releases, then the closing walk
                 M_RELEASES: begin
-                    if (release_count != 3'd0) begin
+                    if (item_releases != 3'd0) begin
                         flush_user    <= release_user[release_head];
                         flush_slot    <= release_slot[release_head];
+                        flush_reason  <= REASON_RELEASE;
+                        flush_release <= 1'b1;
                         state_addr    <= release_user[release_head];
                         settings_addr <= {item_bank_q, release_user[release_head]};
                         release_head  <= release_head + 2'd1;
+                        item_releases <= item_releases - 3'd1;
                         command_clear      <= 1'b1;
                         command_clear_user <= release_user[release_head];
                         mode          <= M_FLUSH_READ;
                     end else begin
-                        scan_user   <= 9'd0;
-                        scan_issued <= 1'b0;
-                        scan_valid  <= 5'b00000;
-                        mode        <= (open_count != 10'd0) ? M_SCAN_ADDR : M_DONE;
+                        scan_close <= 1'b1;
+                        scan_bank  <= item_bank_q;
+                        mode       <= M_SCAN_START;
+                    end
+                end
+
+                M_SCAN_START: begin
+                    scan_user   <= 9'd0;
+                    scan_issued <= 1'b0;
+                    scan_valid  <= 5'b00000;
+                    scan_step   <= step_due;
+                    if (scan_close && step_due)
+                        step_pending <= 1'b0;
+                    mode        <= (scan_close && open_count == 10'd0) ? M_DONE : M_SCAN;
+                end
+
+                M_SCAN: begin
+                    scan_valid  <= {scan_valid[3:0], 1'b0};
+                    scan_who[1] <= scan_user;
+                    scan_who[2] <= scan_who[1];
+                    scan_who[3] <= scan_who[2];
+                    scan_who[4] <= scan_who[3];
+                    scan_who[5] <= scan_who[4];
+                    scan_open   <= !(|(table_match & table_match_last))
+                                   && ((|table_match) || old_open);
+                    scan_count  <= counts[4*settings_q[7:4] +: 4];
+                    scan_period <= settings_q[7:4];
+                    scan_phase  <= settings_q[11:8];
+                    scan_final  <= settings_q[15:12];
+                    scan_final_hit <= scan_open && counts_ok && scan_pos == scan_final;
+                    scan_hit    <= scan_open && (scan_step || (counts_ok && scan_pos == scan_final));
+                    if (!scan_issued) begin
+                        state_addr    <= scan_user;
+                        settings_addr <= {scan_bank, scan_user};
+                        scan_valid[0] <= 1'b1;
+                        scan_issued   <= (scan_user == 9'd511);
+                        scan_user     <= scan_user + 9'd1;
+                    end
+                    if (scan_valid[4]) begin
+                        if (scan_hit && scan_close) begin
+                            flush_user    <= scan_who[5];
+                            flush_slot    <= item_slot;
+                            flush_reason  <= scan_final_hit ? REASON_SLOT_END : REASON_RESTART;
+                            flush_release <= 1'b0;
+                            state_addr    <= scan_who[5];
+                            settings_addr <= {scan_bank, scan_who[5]};
+                            scan_valid    <= 5'b00000;
+                            mode          <= M_FLUSH_READ;
+                        end else begin
+                            peek_count <= peek_count + {9'd0, scan_hit};
+                            if (scan_who[5] == 9'd511)
+                                mode <= scan_close ? M_DONE : M_COUNT_SUM;
+                        end
                     end
                 end
 
@@ -1178,95 +1384,44 @@ module window_map (
                 end
 
                 M_FLUSH_WAIT: begin
-                    mode <= M_FLUSH_TEST;
+                    mode <= M_FLUSH_SET;
                 end
 
-                M_FLUSH_TEST: begin
-                    if (!old_open) begin
-                        mode <= M_RELEASES;
+                M_FLUSH_SET: begin
+                    flush_shift  <= settings_q[3:0];
+                    flush_target <= settings_q[22:16];
+                    mode         <= M_CLOSE;
+                end
+
+                M_CLOSE: begin
+                    if (!state_open) begin
+                        mode <= M_CLOSE_NEXT;
                     end else if (row_space) begin
-                        row_push    <= 1'b1;
-                        row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_RELEASE,
-                                                              settings_q[3:0], settings_q[22:17],
-                                                              flush_slot, state_q)};
-                        null_extra  <= row_beyond;
-                        item_windows <= item_windows + {5'd0, row_beyond};
-                        item_rows   <= item_rows + 10'd1;
+                        held_row    <= {4'd0, close_row};
                         state_we    <= 1'b1;
-                        state_wdata <= {SW{1'b0}};
                         open_count  <= open_count - 10'd1;
-                        mode        <= M_RELEASES;
+                        mode        <= M_CLOSE_PUSH;
                     end
                 end
 
-                // Reads stream one user per cycle and are checked three
-                // cycles later. A close stops the stream, reads the user's
-                // state again, and the scan goes on from the next user.
-                M_SCAN_ADDR: begin
-                    scan_valid  <= {scan_valid[3:0], 1'b0};
-                    scan_who[1] <= scan_user;
-                    scan_who[2] <= scan_who[1];
-                    scan_who[3] <= scan_who[2];
-                    scan_who[4] <= scan_who[3];
-                    scan_who[5] <= scan_who[4];
-                    scan_open   <= old_open && item_counts_ok;
-                    scan_count  <= item_counts[4*settings_q[7:4] +: 4];
-                    scan_period <= settings_q[7:4];
-                    scan_phase  <= settings_q[11:8];
-                    scan_final  <= settings_q[15:12];
-                    scan_shift  <= settings_q[3:0];
-                    scan_target <= settings_q[22:17];
-                    scan_hit    <= scan_open && scan_pos == scan_final;
-                    scan_shift2 <= scan_shift;
-                    scan_target2 <= scan_target;
-                    if (!scan_issued) begin
-                        state_addr    <= scan_user;
-                        settings_addr <= {item_bank_q, scan_user};
-                        scan_valid[0] <= 1'b1;
-                        scan_issued   <= (scan_user == 9'd511);
-                        scan_user     <= scan_user + 9'd1;
-                    end
-                    if (scan_valid[4]) begin
-                        if (scan_hit) begin
-                            flush_user  <= scan_who[5];
-                            flush_shift <= scan_shift2;
-                            flush_target <= scan_target2;
-                            state_addr  <= scan_who[5];
-                            scan_valid  <= 5'b00000;
-                            mode        <= M_SCAN_READ;
-                        end else if (scan_who[5] == 9'd511) begin
-                            mode <= M_DONE;
-                        end
-                    end
+                M_CLOSE_PUSH: begin
+                    row_push     <= 1'b1;
+                    row_data     <= {1'b1, held_row};
+                    null_extra   <= row_beyond;
+                    item_windows <= item_windows + {5'd0, row_beyond};
+                    item_rows    <= item_rows + 10'd1;
+                    mode         <= M_CLOSE_NEXT;
                 end
 
-                M_SCAN_READ: begin
-                    mode <= M_SCAN_WAIT;
-                end
-
-                M_SCAN_WAIT: begin
-                    mode <= M_SCAN_CLOSE;
-                end
-
-                M_SCAN_CLOSE: begin
-                    if (row_space) begin
-                        row_push    <= 1'b1;
-                        row_data    <= {1'b1, 4'd0, pack_meta(flush_user, REASON_SLOT_END,
-                                                              flush_shift, flush_target, item_slot,
-                                                              state_q)};
-                        null_extra  <= row_beyond;
-                        item_windows <= item_windows + {5'd0, row_beyond};
-                        item_rows   <= item_rows + 10'd1;
-                        state_we    <= 1'b1;
-                        state_wdata <= {SW{1'b0}};
-                        open_count  <= open_count - 10'd1;
-                        if (flush_user == 9'd511) begin
-                            mode <= M_DONE;
-                        end else begin
-                            scan_user   <= flush_user + 9'd1;
-                            scan_issued <= 1'b0;
-                            mode        <= M_SCAN_ADDR;
-                        end
+                M_CLOSE_NEXT: begin
+                    if (flush_release) begin
+                        mode <= M_RELEASES;
+                    end else if (flush_user == 9'd511) begin
+                        mode <= M_DONE;
+                    end else begin
+                        scan_user   <= flush_user + 9'd1;
+                        scan_issued <= 1'b0;
+                        mode        <= M_SCAN;
                     end
                 end
 
@@ -1274,7 +1429,6 @@ module window_map (
                 // after a reset
                 M_CLEAR: begin
                     state_we    <= 1'b1;
-                    state_wdata <= {SW{1'b0}};
                     if (state_we)
                         state_addr <= state_addr + 9'd1;
                     if (state_we && state_addr == 9'd511)
@@ -1290,6 +1444,12 @@ module window_map (
 
                 default: mode <= M_IDLE;
             endcase
+
+            // A step of the grid outranks the clear of the one before
+            if (grid_step) begin
+                step_pending <= 1'b1;
+                step_last    <= slot - 16'd1;
+            end
         end
     end
 
