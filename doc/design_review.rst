@@ -445,14 +445,15 @@ which the plan required and the first RTL lacked.
        was sized. A later release waits for the next slot-end item, and its
        report includes that slot's symbols.
      - window-map unit test, release after the sizing of a two-window
-       flush, which a copy that flushes every queued release fails
+       flush, which a copy that flushes every queued release fails;
+       top-level case ``late_release``
    * - W4
      - A symbol rolled back for overflow reaches proc as a failed record and
        is counted as a CRC failure there, while the link counts an overflow.
      - low
      - Open. The record needs a status bit, or the proc counters must be
        named failed records.
-     - open
+     - top-level case ``overflow_count`` (known miss)
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.
@@ -503,7 +504,7 @@ clear. The findings are listed below.
      - PPS_TIMEOUT register with the production value at reset. A test
        shortens it by a write and runs the same RTL.
      - timebase testbench, short-timeout cases; top-level case
-       ``pps_holdover`` (open)
+       ``pps_holdover``
    * - E1
      - A user whose settings enable bit is clear still receives timing
        proposals, because no unit reads the bit.
