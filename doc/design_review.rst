@@ -453,7 +453,7 @@ which the plan required and the first RTL lacked.
      - low
      - Open. The record needs a status bit, or the proc counters must be
        named failed records.
-     - top-level case ``overflow_count`` (known miss)
+     - open
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.
