@@ -982,9 +982,10 @@ class Scenario:
                 self.lost_responses.append(self.sequence)
             else:
                 self.host_lines.append(f"wait {self.sequence} {RESPONSE_TIMEOUT_NS:.0f}")
+                statuses = [hp.STATUS_NAMES_BY_TEXT[name] for name in action.get("statuses", ["OK"])]
                 self.responses.append({"sequence": self.sequence, "entries": [
                     {"op": hp.OP_READ, "address": entry.address, "data": None, "mask": 0,
-                     "status": hp.STATUS_OK} for entry in entries]})
+                     "status": statuses[0], "statuses": statuses} for entry in entries]})
         elif kind == "steer_error":
             # STEER_ERROR holds the error of the last header used, in signed ticks
             when_ns = self.slot_start_ns(action["slot"]) + action["at_us"] * 1000.0

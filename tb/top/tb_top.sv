@@ -439,13 +439,24 @@ module tb_top;
     // Each access that the register bus takes for proc or a link is logged
     // with the number of ctrl edges since that domain's units left reset (0
     // while in reset). An access answered OK must not have met a reset of
-    // its target.
+    // its target before the target executed it.
 `ifndef TB_NETLIST
     integer since_release [3] = '{0, 0, 0};
     bit     reset_met [3] = '{1'b0, 1'b0, 1'b0};
+    bit     executed [3] = '{1'b0, 1'b0, 1'b0};
     bit     target_reset [3];
     integer access_target = -1;
     string  target_names [3] = '{"proc", "link_l", "link_r"};
+
+    always @(posedge dut.clk_proc)
+        if (dut.u_host_if.registers.proc_bridge.target_busy && dut.u_host_if.registers.proc_bridge.target_ack)
+            executed[0] = 1'b1;
+    always @(posedge dut.clk_link_l)
+        if (dut.u_host_if.registers.link_l_bridge.target_busy && dut.u_host_if.registers.link_l_bridge.target_ack)
+            executed[1] = 1'b1;
+    always @(posedge dut.clk_link_r)
+        if (dut.u_host_if.registers.link_r_bridge.target_busy && dut.u_host_if.registers.link_r_bridge.target_ack)
+            executed[2] = 1'b1;
 
     always @(posedge dut.clk_ctrl) begin
         target_reset[0] = dut.rst_proc_host;
@@ -453,7 +464,7 @@ module tb_top;
         target_reset[2] = dut.rst_link_r_host;
         for (integer d = 0; d < 3; d++) begin
             since_release[d] = target_reset[d] ? 0 : since_release[d] + 1;
-            if (target_reset[d])
+            if (target_reset[d] && !executed[d])
                 reset_met[d] = 1'b1;
         end
 
@@ -470,6 +481,7 @@ module tb_top;
                             dut.u_host_if.registers.hit_link_r ? 2 : -1;
             if (access_target >= 0) begin
                 reset_met[access_target] = target_reset[access_target];
+                executed[access_target]  = 1'b0;
                 $fdisplay(log_file, "access %0.0f %s %04x %0d", $realtime, target_names[access_target],
                           dut.u_host_if.registers.reg_addr, since_release[access_target]);
             end
