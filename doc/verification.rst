@@ -376,10 +376,10 @@ cause, and does not fail the run.
                                                  committed while a symbol is still in the pipeline
    ``missing_symbols``           CI      ready   final symbol skipped, sent with a bad header type, or sent
                                                  12 us late: null pass (reason 1) within the deadline
-   ``pps_holdover``              CI      open    PPS lost before lock with PPS_TIMEOUT shortened, holdover
+   ``pps_holdover``              CI      ready   PPS lost before lock with PPS_TIMEOUT shortened, holdover
                                                  flag, steering against a front end 2,000 ppm fast, grid
                                                  step and periods restarted when PPS returns
-   ``late_release``              CI      miss    USER_RELEASE before and after a slot-end item is sized
+   ``late_release``              CI      ready   USER_RELEASE before and after a slot-end item is sized
                                                  ahead, and one that finds its period closed
    ``overflow_count``            CI      miss    both link FIFOs overflowed by fourteen N = 300 symbols,
                                                  counted in 0x001F and in no CRC counter
@@ -443,13 +443,13 @@ of the flow, and have no top-level case. X4 has no case yet.
    R10      ``quiet_resets``, ``domain_resets_link``,       ready, miss
             ``domain_resets_proc``, ``domain_resets_host``
    R11      ``full_scale_ci``, ``full_scale_16``            ready
-   C1       ``pps_holdover``                                open
-   W3       ``late_release``                                miss
+   C1       ``pps_holdover``                                ready
+   W3       ``late_release``                                ready
    W4       ``overflow_count``                              miss
    X1       ``mdio``                                        miss
    X2       ``overflow_count``                              miss
    X3       ``domain_resets_link``                          miss
-   X5, X6   ``pps_holdover``                                open
+   X5, X6   ``pps_holdover``                                ready
    =======  ==============================================  ========
 
 ****************
@@ -485,43 +485,95 @@ and ``sim.log`` for debugging.
 8 Results
 ****************
 
-The results below were taken on the RTL as committed with this section.
-``make test-tb`` passes in about 3.5 minutes on 15 cores with the top-level
-build already made (a clean build adds about a minute). The tests gave the
-results listed below.
+8.1 Fault cases
+===============
 
-.. table:: Results of the testbench runs
+The fault cases were run on the merge of the RTL at commit 4ca11dc into this
+branch, with the CI cases run by ``tb/top/run_cases.py --select ci --jobs 4``
+at commit dba0299 (6 min 19 s for all 23 CI cases on four cores). The results
+are listed below, with the known misses and their causes.
+
+.. table:: Results of the fault cases
+
+   ============================  ==========  =====================================================
+   Case                          Result      Cause of a miss
+   ============================  ==========  =====================================================
+   ``domain_resets_proc``        pass
+   ``domain_resets_host``        pass
+   ``domain_resets_link``        known miss  0x0017 reads 1 after both links are admitted at the
+                                             first symbol (X3), all else matches
+   ``link_drop_rejoin``          pass
+   ``link_rejoin_past_limit``    known miss  released without the right link at 3.925 us, the
+                                             admission hold of the ``link_rejoin_limit`` miss
+   ``link_reset_race``           known miss  the right link is back one slot late (known issue of
+                                             the link reset race)
+   ``late_release``              pass
+   ``overflow_count``            known miss  overflow counted in 0x0015 and not in 0x001F (W4),
+                                             and the aligner hangs after the burst (X2)
+   ``pps_holdover``              pass
+   ``mdio``                      known miss  read data one bit late (X1)
+   ============================  ==========  =====================================================
+
+Every passing case matched the model on every byte of every report, on every
+register response and on the counters it reads. Each domain reset hit its
+intended point: the proc resets started at an accumulator update and at an
+accumulator emit, the ctrl, eth_rx and eth_tx resets in a request or frame,
+and the link resets inside a symbol's payload. Every register access that a
+case places in the first ctrl cycle after a reset reached the register bus in
+that cycle and was refused, and every frame placed in the first cycle after a
+ctrl or eth_rx reset started at the first receive clock edge after it. In
+``pps_holdover`` STEER_ERROR read -90 ticks in slot 12 and -178 in slot 24,
+within 15 ticks of the model (-85 and -170), and the step closed the open
+four-slot period with reason 4.
+
+The known misses were also run on a merge of this branch with the pending
+aligner change (admission on the stamps, clean FIFO reset before the
+``link_up`` fall) and the link FIFO overflow bit. There ``link_reset_race``,
+``link_rejoin_past_limit`` and ``link_rejoin_limit`` pass, ``overflow_count``
+counts 4 symbols in 0x001F and none in 0x0015 but still hangs, and
+``domain_resets_link`` still misses on 0x0017.
+
+``link_drop_rejoin`` passed in the CI build and failed in the coverage build
+of the same commit, where the right link came back at slot 17 instead of
+slot 15. The coverage build orders simultaneous events differently, and the
+outcome matches the link reset race above.
+
+The testbench check of an access answered OK after its target was reset was
+seen to fail on a copy of ``reg_bus`` that answers every bridge access OK
+(twice in ``domain_resets_proc``). The checker's new verdicts (cut frames,
+lost responses, optional reports, first access and first frame) are covered by
+``model/tests/test_check.py`` on damaged logs. The MDIO contention check was
+seen to fail on a copy of ``mdio_master`` that keeps driving MDIO through a
+read (twice in ``mdio``). The MDIO frame-error check has not been seen to
+fail.
+
+8.2 Coverage
+============
+
+``make coverage`` at commit 3f15637 reported 94.1 % of the ``rtl/`` lines
+covered by the CI cases (3,635 of 3,864 lines), against a target of 90 %.
+``mdio_master.v`` is now covered in full (32 of 32 lines). The lowest files
+were ``link_crc32.v`` (0 %, whose lines are functions evaluated when the
+design is elaborated), ``reg_bridge.v`` (77.8 %) and ``timebase.v``
+(81.0 %).
+
+8.3 Earlier runs
+================
+
+The primitive models, the four-state Icarus run and the netlist smoke test
+were not run again for this section. Their last results are listed below.
+
+.. table:: Earlier results of the testbench runs
 
    ==================================  ==================================================
    Test                                Result
    ==================================  ==================================================
-   generator, protocol, case builder   37 passed
-   and checker tests
    primitive models, Verilator         15 passed, 0 failed
    primitive models, Icarus            15 passed, 0 failed
-   top-level cases, CI and full        15 passed (13 CI, 2 full), 1 known miss
-                                       (``link_rejoin_limit``), 3 open
    four-state run (Icarus)             7,791 checks passed, 0 failed
    ==================================  ==================================================
-
-Every passing case matched the model on every byte of every report, on every
-register response and on the link counters. The known miss
-``link_rejoin_limit`` fails because the admission hold of ``symbol_align``
-ends 400 ticks after the running header's stamp, before a header of the
-lagging link stamped 390 ticks later has crossed into proc. With the right
-link 3.9 us behind, the first symbol of the run is therefore released from
-the left link alone and its reports are flagged reduced (``sum_an`` 256 where
-the model says 512). Holding three cycles longer after the lagging header
-appears does not change this. The hold needs a margin for the crossing and a
-join test on the stamps.
-
-``make coverage`` reported 91.7 % of the ``rtl/`` lines covered by the CI
-cases (3,450 of 3,762 lines), against a target of 90 %. The lowest files were
-``link_crc32.v`` (0 %, whose lines are functions evaluated when the design is elaborated), ``mdio_master.v`` (28 %),
-which no case exercises, and the register, bridge and timebase files (68 to
-72 %).
 
 The netlist run built from the flow's synthesis result (23,196 LUT4, 39,937
 TRELLIS_FF, 167 DP16KD, 100 MULT18X18D) in 48 minutes, ran, and got no response
 to any request, so the smoke test on the netlist fails and its cause is not
-yet known. The open cases were not run.
+yet known.
