@@ -488,10 +488,13 @@ and ``sim.log`` for debugging.
 8.1 Fault cases
 ===============
 
-The fault cases were run on the merge of the RTL at commit 4ca11dc into this
-branch, with the CI cases run by ``tb/top/run_cases.py --select ci --jobs 4``
-at commit dba0299 (6 min 19 s for all 23 CI cases on four cores). The results
-are listed below, with the known misses and their causes.
+The fault cases were run on the RTL of commit 4ca11dc. ``make tb-pytest
+tb-top-ci TB_JOBS=4`` at commit c96c843 passed 45 generator, protocol, case
+builder and checker tests and 18 of the 23 CI cases, with 5 known misses, in
+5 min 13 s on four cores. The full cases (``make tb-full`` at the same
+commit) gave ``full_scale_16`` and ``link_rejoin_0us`` passed and
+``link_rejoin_limit`` a known miss. The results of the fault cases are listed
+below, with the known misses and their causes.
 
 .. table:: Results of the fault cases
 
