@@ -491,9 +491,10 @@ and ``sim.log`` for debugging.
 The fault cases were run on the RTL of commit 4ca11dc. ``make tb-pytest
 tb-top-ci TB_JOBS=4`` at commit c96c843 passed 45 generator, protocol, case
 builder and checker tests and 18 of the 23 CI cases, with 5 known misses, in
-5 min 13 s on four cores. The full cases (``make tb-full`` at the same
-commit) gave ``full_scale_16`` and ``link_rejoin_0us`` passed and
-``link_rejoin_limit`` a known miss. The results of the fault cases are listed
+5 min 13 s on four cores. The full cases (``run_cases.py --select full`` at
+commit dba0299, with the same RTL, model and testbench) gave
+``full_scale_16`` and ``link_rejoin_0us`` passed and ``link_rejoin_limit`` a
+known miss. The results of the fault cases are listed
 below, with the known misses and their causes.
 
 .. table:: Results of the fault cases
