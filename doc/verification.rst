@@ -358,9 +358,9 @@ cause, and does not fail the run.
                                                  schedule, the second rejoined, null passes with no link,
                                                  an eight-slot period over the drop, drop and admission
                                                  counts
-   ``link_rejoin_past_limit``    CI      miss    right link 4.15 us behind and closing by 25 ns a slot,
+   ``link_rejoin_past_limit``    CI      ready   right link 4.15 us behind and closing by 25 ns a slot,
                                                  released without it until it is inside the skew limit
-   ``link_reset_race``           CI      miss    right link reset alone with ``link_up`` held 300 ns, so
+   ``link_reset_race``           CI      ready   right link reset alone with ``link_up`` held 300 ns, so
                                                  the aligner sees the FIFO reset first
    ``domain_resets_link``        CI      miss    each link reset in a symbol's payload, a link register
                                                  read in the first ctrl cycle after, drop and admission
@@ -432,7 +432,7 @@ of the flow, and have no top-level case. X4 has no case yet.
    R3       ``ta_confirm``                                  ready
    R4       ``drift_skew``                                  ready
    R5       ``comb_n_below`` (pilot width changes)          ready
-   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,       ready, miss
+   R6       ``link_rejoin_2us``, ``link_rejoin_0us``,       ready
             ``link_rejoin_limit``, ``link_drop_rejoin``,
             ``link_rejoin_past_limit``,
             ``link_reset_race``
@@ -488,14 +488,13 @@ and ``sim.log`` for debugging.
 8.1 Fault cases
 ===============
 
-The fault cases were run on the RTL of commit 4ca11dc. ``make tb-pytest
-tb-top-ci TB_JOBS=4`` at commit c96c843 passed 45 generator, protocol, case
-builder and checker tests and 18 of the 23 CI cases, with 5 known misses, in
-5 min 13 s on four cores. The full cases (``run_cases.py --select full`` at
-commit dba0299, with the same RTL, model and testbench) gave
-``full_scale_16`` and ``link_rejoin_0us`` passed and ``link_rejoin_limit`` a
-known miss. The results of the fault cases are listed
-below, with the known misses and their causes.
+The fault cases were run on the RTL of commit 7b09be3, which decides
+admission on the capture stamps. ``make tb-pytest tb-top-ci TB_JOBS=4`` at
+commit e9f595e passed 45 generator, protocol, case builder and checker tests
+and 20 of the 23 CI cases, with 3 known misses, in 6 min 1 s on four cores.
+The full cases (``run_cases.py --select full`` at commit 46135c1) all passed:
+``full_scale_16``, ``link_rejoin_0us`` and ``link_rejoin_limit``. The results
+of the fault cases are listed below, with the known misses and their causes.
 
 .. table:: Results of the fault cases
 
@@ -507,16 +506,21 @@ below, with the known misses and their causes.
    ``domain_resets_link``        known miss  0x0017 reads 1 after both links are admitted at the
                                              first symbol (X3), all else matches
    ``link_drop_rejoin``          pass
-   ``link_rejoin_past_limit``    known miss  released without the right link at 3.925 us, the
-                                             admission hold of the ``link_rejoin_limit`` miss
-   ``link_reset_race``           known miss  the right link is back one slot late (known issue of
-                                             the link reset race)
+   ``link_rejoin_past_limit``    pass
+   ``link_reset_race``           pass
    ``late_release``              pass
    ``overflow_count``            known miss  overflow counted in 0x0015 and not in 0x001F (W4),
                                              and the aligner hangs after the burst (X2)
    ``pps_holdover``              pass
    ``mdio``                      known miss  read data one bit late (X1)
    ============================  ==========  =====================================================
+
+Before the stamp-based admission was merged (RTL of 4ca11dc),
+``link_rejoin_past_limit`` released the right link's symbol of slot 17 (3.925
+us behind) without it, and ``link_reset_race`` had the right link back one
+slot late. With the pending link FIFO overflow bit merged on a copy,
+``overflow_count`` counts 4 symbols in 0x001F and none in 0x0015 but still
+hangs after the burst.
 
 Every passing case matched the model on every byte of every report, on every
 register response and on the counters it reads. Each domain reset hit its
@@ -530,17 +534,14 @@ ctrl or eth_rx reset started at the first receive clock edge after it. In
 within 15 ticks of the model (-85 and -170), and the step closed the open
 four-slot period with reason 4.
 
-The known misses were also run on a merge of this branch with the pending
-aligner change (admission on the stamps, clean FIFO reset before the
-``link_up`` fall) and the link FIFO overflow bit. There ``link_reset_race``,
-``link_rejoin_past_limit`` and ``link_rejoin_limit`` pass, ``overflow_count``
-counts 4 symbols in 0x001F and none in 0x0015 but still hangs, and
-``domain_resets_link`` still misses on 0x0017.
-
-``link_drop_rejoin`` passed in the CI build and failed in the coverage build
-of the same commit, where the right link came back at slot 17 instead of
-slot 15. The coverage build orders simultaneous events differently, and the
-outcome matches the link reset race above.
+``link_drop_rejoin`` first had a user on symbol 1 in slots 16 and 17. It
+passed in the CI build and failed in the coverage build of the same commit
+(ac99a27), where the right link's retraining after its clock stop ended at
+slot 17 instead of slot 15. The two builds order simultaneous events
+differently, and the deserializer model gives a random bit for a data edge
+next to a clock edge, so training can take another pass. The training time
+is not fixed by the specification, so the user is now inactive in those
+slots, and the case passes in both builds (commit 46135c1).
 
 The testbench check of an access answered OK after its target was reset was
 seen to fail on a copy of ``reg_bus`` that answers every bridge access OK
@@ -554,8 +555,9 @@ fail.
 8.2 Coverage
 ============
 
-``make coverage`` at commit 3f15637 reported 94.1 % of the ``rtl/`` lines
-covered by the CI cases (3,635 of 3,864 lines), against a target of 90 %.
+``make coverage`` at commit ac99a27 reported 94.1 % of the ``rtl/`` lines
+covered by the CI cases (3,636 of 3,865 lines), against a target of 90 %,
+with ``link_drop_rejoin`` failing in that run as described above.
 ``mdio_master.v`` is now covered in full (32 of 32 lines). The lowest files
 were ``link_crc32.v`` (0 %, whose lines are functions evaluated when the
 design is elaborated), ``reg_bridge.v`` (77.8 %) and ``timebase.v``
