@@ -740,7 +740,7 @@ module estimator #(
     // =========================================================================
 
     reg [8:0] interp_table [0:2047];
-    reg [8:0] scallop_table [0:1023];
+    reg [9:0] scallop_table [0:1023];
 
     initial begin
         $readmemh(INTERP_FILE, interp_table);
@@ -852,7 +852,7 @@ module estimator #(
     reg signed [10:0] fraction;
     reg [15:0]        delay;
     reg [9:0]         scallop_address;
-    reg [8:0]         scallop_q, scallop_q_reg;
+    reg [9:0]         scallop_q, scallop_q_reg;
     reg [16:0]        peak_log;
     reg signed [17:0] ratio_part, width_part;
     reg signed [17:0] sinr_log;
@@ -969,7 +969,7 @@ module estimator #(
         // Delay and scalloping
         delay           <= delay_wide[17] ? 16'd0 : delay_wide[16] ? 16'hFFFF : delay_wide[15:0];
         scallop_address <= {row_class, (scallop_index > 7'd63) ? 6'd63 : scallop_index[5:0]};
-        peak_log        <= {1'b0, log_centre} + {8'd0, scallop_q_reg};
+        peak_log        <= {1'b0, log_centre} + {7'd0, scallop_q_reg};
 
         // SINR in the log domain
         ratio_part <= $signed({1'b0, peak_log}) - $signed({2'b00, log_floor});
