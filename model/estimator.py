@@ -12,7 +12,7 @@ DETECT_LOG2 = 2048          # DETECT_THRESHOLD reset, peak four times the floor
 DB_PER_LOG2 = 3083
 ANTENNA_DB = {8: 2312, 4: 1541}
 SINR_NONE = -32768
-TAPER_LOG2 = {None: 0, "hann": 599}
+TAPER_LOG2 = {None: 0, "hann": 599, "kaiser": 453}
 LEAK_LIMIT = 4
 
 _LOG = tables.log_table()

@@ -6,7 +6,7 @@ import math
 
 import numpy as np
 
-from model.kernel import TAPER, power_kernel
+from model.kernel import TAPER, lobe_cells, power_kernel
 
 CLASSES = 16
 RATIO_STEPS = 128
@@ -45,9 +45,9 @@ def class_span(width_class, taper=TAPER):
 
 def class_guard(width_class, taper=TAPER):
     """Half width G of the bins kept out of the noise floor."""
-    if taper == "hann":
-        return min(24, -(-3072 // class_width(width_class)) + 1)
-    return min(24, -(-2048 // class_width(width_class)) + 1)
+    if taper is None:
+        return min(24, -(-2048 // class_width(width_class)) + 1)
+    return min(24, math.ceil(1536 * lobe_cells(taper) / class_width(width_class)) + 1)
 
 
 # ---- interpolation curves -------------------------------------------------------

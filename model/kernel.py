@@ -5,16 +5,36 @@
 import numpy as np
 
 SIZE = 1024
-TAPER = "hann"
+TAPER = "kaiser"
+KAISER_BETA = 5.0
+
+
+def taper_shape(position, taper):
+    """Weight at a position in (0, 1) across the pilot."""
+    position = np.asarray(position, dtype=float)
+    if taper == "hann":
+        return np.sin(np.pi * position) ** 2
+    if taper == "kaiser":
+        radius = np.sqrt(np.clip(1 - (2 * position - 1) ** 2, 0, None))
+        return np.i0(KAISER_BETA * radius) / np.i0(KAISER_BETA)
+    raise ValueError("unknown taper %r" % taper)
 
 
 def taper_weights(count, taper):
-    """Amplitude weights over the occupied elements (None or "hann")."""
+    """Amplitude weights over the occupied elements (None, "hann" or "kaiser")."""
     if taper is None:
         return np.ones(count)
+    return taper_shape((np.arange(count) + 0.5) / count, taper)
+
+
+def lobe_cells(taper):
+    """Half width of the main lobe in units of 1,024 / N bins."""
+    if taper is None:
+        return 1.0
     if taper == "hann":
-        n = np.arange(count)
-        return np.sin(np.pi * (n + 0.5) / count) ** 2
+        return 2.0
+    if taper == "kaiser":
+        return float(np.sqrt(1 + (KAISER_BETA / np.pi) ** 2))
     raise ValueError("unknown taper %r" % taper)
 
 
@@ -41,5 +61,7 @@ def power_kernel(count, offsets, taper=None):
                      - 0.25 * np.exp(-0.5j * step) * _geometric(count, angle - step))
         peak = np.sum(taper_weights(count, taper))
     else:
-        raise ValueError("unknown taper %r" % taper)
+        weights = taper_weights(count, taper)
+        amplitude = np.exp(1j * np.multiply.outer(angle, np.arange(count))) @ weights
+        peak = np.sum(weights)
     return np.abs(amplitude) ** 2 / peak ** 2

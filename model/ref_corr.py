@@ -12,13 +12,15 @@ SIZE = 1024
 MASK32 = (1 << 32) - 1
 
 _REF_COS, _REF_SIN = ref_table()
-_TAPER_ROM = taper_table()
+_TAPER_ROMS = {}
 
 
-def taper_weights(count):
+def taper_weights(count, taper=TAPER):
     """Taper value of each element, index ((2n + 1) * 512) // count."""
+    if taper not in _TAPER_ROMS:
+        _TAPER_ROMS[taper] = taper_table(taper)
     n = np.arange(count, dtype=np.int64)
-    return _TAPER_ROM[((2 * n + 1) * 512) // count]
+    return _TAPER_ROMS[taper][((2 * n + 1) * 512) // count]
 
 
 def phase_sequence(count, p0, d1, d2):
@@ -55,8 +57,8 @@ def ref_corr(x_i, x_q, count, p0, d1, d2, taper=TAPER):
     out_im[..., :count] = sat(rnd(y_im, 10), 18)
 
     # taper
-    if taper == "hann":
-        weights = taper_weights(count)
+    if taper is not None:
+        weights = taper_weights(count, taper)
         out_re[..., :count] = rnd(out_re[..., :count] * weights, 16)
         out_im[..., :count] = rnd(out_im[..., :count] * weights, 16)
     return out_re, out_im

@@ -973,7 +973,7 @@ module estimator #(
 
         // SINR in the log domain
         ratio_part <= $signed({1'b0, peak_log}) - $signed({2'b00, log_floor});
-        width_part <= $signed({2'b00, log_an}) - $signed({2'b00, log_an2}) + 18'sd599;
+        width_part <= $signed({2'b00, log_an}) - $signed({2'b00, log_an2}) + 18'sd453;
         peak_word  <= (report_centre == 36'd0) ? 16'd0 :
                       peak_shifted[17:16] != 2'b00 ? 16'hFFFF : peak_shifted[15:0];
         floor_word <= (report_floor == 36'd0) ? 16'd0 : floor_shifted[16] ? 16'hFFFF : floor_shifted[15:0];

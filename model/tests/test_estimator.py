@@ -11,7 +11,7 @@ from model import estimator, ta_loop
 from model.kernel import TAPER, power_kernel
 
 # Peak over floor of a tapered pilot at per-antenna SNR 1 is N / TAPER_LOSS
-TAPER_LOSS = 1.5 if TAPER == "hann" else 1.0
+TAPER_LOSS = 2 ** (estimator.TAPER_LOG2[TAPER] / 1024)
 
 
 def _profile(delay, width, peak, floor, antennas=8):
@@ -110,7 +110,9 @@ def test_narrow_floor_leak_is_removed(width, delay):
     row = _profile(delay, width, floor * width * 25 / 3, floor)
     result = estimator.estimate(row, 0, 8 * width, 8 * width * width, n_min=width)
     plain = _plain_floor(row, result.peak_bin, 24)
-    assert abs(result.floor - floor) < max(0.3 * abs(plain - floor), 0.02 * floor)
+    # The table weight is a mean over the fraction. At 72 REs and 23.7 bins the
+    # Kaiser leakage of that fraction leaves 2.3 % of the floor.
+    assert abs(result.floor - floor) < max(0.3 * abs(plain - floor), 0.025 * floor)
     if width >= 72:
         assert abs(result.floor / floor - 1) < 0.1
 

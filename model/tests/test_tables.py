@@ -54,7 +54,7 @@ def test_hex_round_trip():
 
 def test_width_table_spans():
     spans = [span for _, span, _ in estimator_tables.width_table()]
-    assert spans == [4, 2] + [1] * 14
+    assert spans == [3] + [1] * 15
 
 
 def test_leak_table_values():

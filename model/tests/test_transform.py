@@ -91,7 +91,7 @@ def test_taper_weights_and_rounding():
     x_i = rng.integers(-2048, 2048, 72)
     x_q = rng.integers(-2048, 2048, 72)
     plain = ref_corr(x_i, x_q, 72, 5, 6, 7, taper=None)
-    tapered = ref_corr(x_i, x_q, 72, 5, 6, 7, taper="hann")
+    tapered = ref_corr(x_i, x_q, 72, 5, 6, 7)
     rom = taper_table()
     for n in (0, 35, 36, 71):
         weight = int(rom[((2 * n + 1) * 512) // 72])
@@ -99,7 +99,7 @@ def test_taper_weights_and_rounding():
         assert tapered[1][n] == (int(plain[1][n]) * weight + (1 << 15)) >> 16
     assert np.array_equal(rom, rom[::-1])
     assert len(taper_weights(1024)) == 1024 and taper_weights(1)[0] == 65535
-    assert rom[0] == 0 and rom[511] == 65535 and rom.max() == 65535
+    assert rom[511] == 65535 and rom.max() == 65535 and rom[0] == rom.min() > 0
 
 
 def test_transform_halving_saturates():
