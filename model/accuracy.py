@@ -17,13 +17,17 @@ from model.estimator import estimate
 from model.fft1024 import fft1024
 from model.profile_acc import FULL, RowUpdate, apply_rows, new_store
 from model.estimator_tables import CLASSES, LEAK_WIDTHS, class_guard, leak_weights
-from model.kernel import TAPER, taper_weights
+from model.kernel import SIZE, TAPER, taper_weights
 from model.ref_corr import phase_sequence, ref_corr
+from model.ref_corr import taper_weights as rom_weights
 from model.window_map import shift_rule
 
 SINR_POINTS = [-5, 0, 5, 10, 15, 20]
 DELAY_BAR = 0.125
 SINR_BAR = 1.0
+RISE_LIMIT_DB = 0.75
+ISOLATION_SINR_DB = 20
+PLACEMENT = (8, 24)
 GUARD_LIMIT = 24
 ANTENNAS = 8
 LEVEL_RMS = 512.0
@@ -101,6 +105,10 @@ def scenarios():
         Scenario("mixed-neff", "mixed widths with the guard taken from N_eff",
                  [72, 72, 72, 576], [[2 * w] for w in range(8)], narrow_guard=False,
                  judged=False),
+        Scenario("comb4-untapered", "comb 4 without the taper", [256], every, taper=None,
+                 judged=False),
+        Scenario("narrow-untapered", "N = 144 over four slots without the taper", [144] * 4,
+                 [[2 * w] for w in range(8)], taper=None, judged=False),
     ] + narrow_scenarios()
 
 
@@ -210,6 +218,70 @@ def taper_loss(taper=TAPER, width=1024):
     return float(np.sqrt(ratio))
 
 
+# ---- isolation between windows ------------------------------------------------------------
+
+FINE = 16
+ISOLATION_BANDS = [(5, 10), (11, 28), (29, 47), (48, 127), (128, 227), (228, 255), (256, 511),
+                   (512, 1024)]
+
+
+def _fine_kernel(weights):
+    """Kernel power relative to the peak at every 1/16 bin, periodic in 1,024 bins."""
+    spectrum = np.fft.fft(weights, SIZE * FINE)
+    return np.abs(spectrum) ** 2 / np.sum(weights) ** 2
+
+
+def _at(kernel, offsets):
+    return kernel[np.round(np.asarray(offsets) * FINE).astype(np.int64) % (SIZE * FINE)]
+
+
+def isolation(width, taper=TAPER, sinr_db=ISOLATION_SINR_DB):
+    """Window spacing, nearest-bin level (dB), neighbour and own floor rise (dB) of one width.
+
+    Peaks sit between bins 8 and 24 of their windows. The level is the highest kernel power
+    at the nearest bin of the nearest occupied window or beyond. The neighbour rise is that
+    of a user's floor with equal-power users at the nearest placement in the occupied windows
+    on both sides, and the own rise that of the user's own kernel beyond its guard, both at
+    the worst placement and fraction. None when no other window is occupied.
+    """
+    spacing = window_spacing(width)
+    if spacing >= 16:
+        return None
+    weights = rom_weights(width, taper) / 65535.0 if taper is not None else np.ones(width)
+    kernel = _fine_kernel(weights)
+    ratio = width * 10 ** (sinr_db / 10) / ANTENNAS * np.sum(weights) ** 2 / (
+        width * np.sum(weights ** 2))
+    first, last = PLACEMENT
+    nearest = 64 * (spacing - 1) + first + 1
+    level = _at(kernel, np.arange(nearest * FINE, (nearest + 64) * FINE) / FINE).max()
+
+    guard = class_guard(min(width >> 6, CLASSES - 1), taper)
+    fractions = (np.arange(FINE) - FINE // 2) / FINE
+    neighbour = own = 0.0
+    for peak in range(first, last + 1):
+        low, high = max(0, peak - guard), min(63, peak + guard)
+        bins = np.r_[0:low, high + 1:64]
+        before = _at(kernel, 64 * (spacing - 1) + 64 - last - fractions[:, None] + bins)
+        after = _at(kernel, 64 * spacing + first + fractions[:, None] - bins)
+        leak = before.sum(axis=1).max() + after.sum(axis=1).max()
+        neighbour = max(neighbour, leak * ratio / len(bins))
+        inside = _at(kernel, bins - peak - fractions[:, None]).sum(axis=1).max()
+        own = max(own, inside * ratio / len(bins))
+    return (spacing, 10 * np.log10(level), 10 * np.log10(1 + neighbour),
+            10 * np.log10(1 + own) if width >= LEAK_WIDTHS else None)
+
+
+def isolation_bands(taper=TAPER):
+    """Worst figures of each band of widths: (first, last, spacing, level, neighbour, own)."""
+    rows = []
+    for first, last in ISOLATION_BANDS:
+        figures = [isolation(width, taper) for width in range(first, last + 1)]
+        owns = [f[3] for f in figures if f[3] is not None]
+        rows.append((first, last, figures[0][0], max(f[1] for f in figures),
+                     max(f[2] for f in figures), max(owns) if owns else None))
+    return rows
+
+
 # ---- floor looks --------------------------------------------------------------------------
 
 def floor_looks(widths, guard, peak_bin=16, taper=TAPER):
@@ -297,10 +369,9 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         "a delay RMS error below 1/8 bin at 0 dB and above and an SINR RMS error below 1 dB from "
         "-5 to 20 dB." % LEVEL_RMS)
     add("")
-    add("The tapered main lobe spans 2,048/N bins on each side of a peak. Below N = 256 the "
-        "users therefore sit in every other window, so that no lobe reaches a neighbour's "
-        "window, and the pilot widths of 48 to 96 REs are run as one symbol and as a "
-        "four-slot period.")
+    add("Users of pilots narrower than 228 REs sit in every other window, so that no main lobe "
+        "reaches a neighbour's window, and the pilot widths of 48 to 96 REs are run as one symbol "
+        "and as a four-slot period.")
     add("")
 
     misses = []
@@ -367,6 +438,27 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         add("| %s | 2^%.2f | %d of %d | %.3f | %.2f |" %
             (label, np.log2(max(largest, 1)), saturated, len(rows),
              _rms([r[0] for r in rows]), _rms([r[1] for r in rows])))
+    add("")
+
+    add("## Isolation between windows")
+    add("")
+    add("These figures are computed from the taper ROM, not simulated. Peaks sit between bins "
+        "%d and %d of their windows, and users are placed in the nearest occupied windows on "
+        "both sides at equal power and %d dB. The level is the highest kernel power at the "
+        "nearest bin of a neighbouring occupied window or beyond, relative to the peak. The "
+        "rises are those of a user's noise floor caused by its two neighbours and by its own "
+        "kernel beyond the guard (widths of %d and more, below which the leakage weight removes "
+        "it), at the worst placement and fraction. The limit of the neighbour rise is %.2f dB. "
+        "The worst figures of each band of widths are listed below." %
+        (PLACEMENT[0], PLACEMENT[1], ISOLATION_SINR_DB, LEAK_WIDTHS, RISE_LIMIT_DB))
+    add("")
+    add("| N | Spacing | Taper | Level at nearest bin (dB) | Neighbour rise (dB) | Own rise (dB) |")
+    add("|---|---:|---|---:|---:|---:|")
+    for taper in (TAPER, None):
+        for first, last, spacing, level, neighbour, own in isolation_bands(taper):
+            add("| %d to %d | %d | %s | %.1f | %.2f | %s |" %
+                (first, last, spacing, taper or "none", level, neighbour,
+                 "-" if own is None else "%.2f" % own))
     add("")
 
     add("## Capture stamp error")
