@@ -422,6 +422,24 @@ def write_record(path, results, full_rule, full_plain, rule_shift, seconds, work
         add("| %d | %s |" % (sinr_db, " | ".join(cells)))
     add("")
 
+    add("## Taper and untapered pilots")
+    add("")
+    add("The rows that miss a bar with the taper were also run without it, which is the best "
+        "that any lighter taper can give. The delay RMS error (bins) and the SINR RMS error "
+        "(dB) of both are listed below, over the same periods.")
+    add("")
+    add("| Scenario | SINR (dB) | Delay, %s | Delay, none | SINR, %s | SINR, none |" %
+        (TAPER, TAPER))
+    add("|---|---:|---:|---:|---:|---:|")
+    for name in ("comb4", "narrow"):
+        for sinr_db in SINR_POINTS:
+            tapered = results[(name, sinr_db)]
+            plain = results[(name + "-untapered", sinr_db)]
+            add("| %s | %d | %.3f | %.3f | %.2f | %.2f |" %
+                (name, sinr_db, _rms([r[0] for r in tapered]), _rms([r[0] for r in plain]),
+                 _rms([r[1] for r in tapered]), _rms([r[1] for r in plain])))
+    add("")
+
     add("## Full load and full scale")
     add("")
     add("A 16-slot period of 44 symbols per 1 ms slot (704 updates per word) was run at 10 dB "
