@@ -496,3 +496,46 @@ clear. The findings are listed below.
        proposal for a disabled user and withdraws a pending one. The report
        is still sent.
      - estimator and loop unit test, enable rounds
+
+*******************************************
+8 Findings on the Pilot Taper
+*******************************************
+
+The findings below led to the change from the Hann taper to the Kaiser taper
+and to the stated isolation between windows.
+
+.. list-table:: Findings on the pilot taper
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - Comb 4 (N = 256) at 0 dB. A peak search on the Hann-tapered profile
+       has 1.53 times the untapered delay bound, 0.149 bin, so the delay bar
+       of 1/8 bin cannot be met (0.169 bin measured).
+     - major
+     - Kaiser taper (beta = 5) with 1.30 times the bound and a neighbour
+       floor rise of at most 0.19 dB against the 0.75 dB allowed. The row
+       reaches 0.144 bin and still misses. Every taper light enough for the
+       bar breaks the isolation.
+     - accuracy study, comb 4 and untapered rows; model test of the
+       isolation
+   * - A2
+     - The estimator's scalloping ROM held 9 bits. A taper with a narrower
+       main lobe than the Hann taper needs up to 585, which would read the
+       peak 512 (Q.10) low and the SINR 1.5 dB low.
+     - minor
+     - The ROM holds 10 bits. The Hann values fitted 9 bits.
+     - estimator unit test with the Kaiser tables
+   * - A3
+     - The spacing of the users of narrow pilots in the user map was given
+       only by the accuracy study. A user map that places users of 200 REs
+       in neighbouring windows puts a main lobe into the next window.
+     - minor
+     - The window spacing and the isolation requirement are stated with the
+       lane, and a model test checks the requirement for every N.
+     - model test of the isolation

@@ -34,29 +34,29 @@ The values for the current data path are listed below.
    =====  ==============  ======  ===  ===
    Class  N_eff           Method  D    G
    =====  ==============  ======  ===  ===
-   0      0 to 63         vertex  4    24
-   1      64 to 127       vertex  2    24
-   2      128 to 191      vertex  1    21
-   3      192 to 255      vertex  1    15
+   0      0 to 63         vertex  3    24
+   1      64 to 127       vertex  1    24
+   2      128 to 191      vertex  1    20
+   3      192 to 255      vertex  1    14
    4      256 to 319      vertex  1    12
    5      320 to 383      vertex  1    10
-   6      384 to 447      vertex  1    9
+   6      384 to 447      vertex  1    8
    7      448 to 511      vertex  1    8
    8      512 to 575      vertex  1    7
-   9      576 to 639      vertex  1    7
+   9      576 to 639      vertex  1    6
    10     640 to 703      vertex  1    6
-   11     704 to 767      vertex  1    6
+   11     704 to 767      vertex  1    5
    12     768 to 831      vertex  1    5
    13     832 to 895      vertex  1    5
    14     896 to 959      vertex  1    5
    15     960 to 1,024    vertex  1    4
    =====  ==============  ======  ===  ===
 
-The pilots are tapered in ``ref_corr``, so the main lobe of a class spans
-2,048/N_c bins on each side of the peak, where N_c is the class's
-representative width (48, 64c + 32, or 1,024 for class 15). G is 1.5 times
-that half width, rounded up, plus one bin and limited to 24, so the first
-sidelobe stays out of the floor. D is the widest span from 1 to 15 at which
+The pilots are tapered in ``ref_corr`` with a Kaiser window (beta = 5), so
+the main lobe of a class spans 1.88 x 1,024/N_c = 1,925/N_c bins on each side
+of the peak, where N_c is the class's representative width (48, 64c + 32, or
+1,024 for class 15). G is 1.5 times that half width, rounded up, plus one bin
+and limited to 24, so the first sidelobe stays out of the floor. D is the widest span from 1 to 15 at which
 the side bins of the class kernel keep at least 95 % of the peak power.
 Neighbouring bins of a zero-filled transform carry strongly correlated noise,
 and a short span keeps the three bins where the kernel is close to a parabola,
@@ -81,8 +81,8 @@ above. Then
 
    F = floor(max(4,096 O - W V[p], 256 O) / (4,096 nO - W))
 
-With W = 0 this is floor(O / nO). The largest weight is 4,874, so the divisor
-stays above 56,000.
+With W = 0 this is floor(O / nO). The largest weight is 2,627, so the divisor
+stays above 58,000.
 
 W is 4,096 times the kernel power that falls on the floor bins over the kernel
 power in the peak bin, for a single path and a pilot of N_eff REs. The table
@@ -97,8 +97,8 @@ noise in V[p] would drive the difference down.
 
 Because the weight follows N_eff, the leakage of the narrow symbols of a
 period that mixes widths is removed only in part. In the 72, 72, 72 and
-576-RE period of the accuracy study (N_eff = 438, W = 0) the SINR reads 0.4 dB
-low at 20 dB. Pilots narrower than 48 REs get the weight of 48 REs, which
+576-RE period of the accuracy study (N_eff = 438, W = 0) the SINR reads
+0.15 dB low at 20 dB. Pilots narrower than 48 REs get the weight of 48 REs, which
 removes only part of their leakage.
 
 Interpolation
@@ -165,11 +165,11 @@ The peak of a user grows with the sum of A N^2 over the period and the floor
 with the sum of A N, so their ratio is normalised by sum_an / sum_an2. The
 reported SINR is the per-RE SINR after combining the present antennas:
 
-   d = lp - lf + LOG2Q(sum_an) - LOG2Q(sum_an2) + 599
+   d = lp - lf + LOG2Q(sum_an) - LOG2Q(sum_an2) + 453
 
    SINR = sat16(((3,083 d + 2,048) >> 12) + A_dB)
 
-The constant 599 is log2(3/2) in Q.10 and restores the taper's loss of
+The constant 453 is log2(1.359) in Q.10 and restores the taper's loss of
 processing gain, the ratio of the sum of the squared weights times N to the
 square of their sum. 3,083 is 10 log10(2) in Q.10, and A_dB is 2,312 (eight antennas) or 1,541 when
 the reduced flag is set, which is 10 log10(A) in Q8.8. If sum_an or Uc is 0

@@ -84,10 +84,11 @@ element by 16-bit reference). Each sum is rounded by 2^10 and saturated to 18
 bits. The result is forced to zero for n at or above N and in frames without
 ``lane_valid``, so the transform always sees a zero-filled 1,024-point frame.
 
-The correlation is then weighted by a raised-cosine taper over the N occupied
-elements. Element n takes the weight w = T[floor((2n + 1) x 512 / N)] from a
-1,024 x 16 ROM read from ``ref_taper.hex``, and the output is the product
-rounded by 2^16. The weight is below one, so the result needs no saturation.
+The correlation is then weighted by a Kaiser taper (beta = 5) over the N
+occupied elements. Element n takes the weight w = T[floor((2n + 1) x 512 / N)]
+from a 1,024 x 16 ROM read from ``ref_taper.hex``, and the output is the
+product rounded by 2^16. The weight is below one, so the result needs no
+saturation.
 The index advances by 1,024 / N per element, which is not an integer in
 general. The quotient and remainder of 512 / N are found by a bit-serial
 divider at frame positions 0 to 9, and the index is then stepped as a
@@ -95,6 +96,72 @@ quotient and remainder pair, so no divider runs per element. The weight of
 element n is ready seven cycles after its correlation, and the correlation
 waits for it in a register chain. N is held with the index, because the last
 elements of a frame are weighted after the next frame's N has arrived.
+
+Taper isolation
+===============
+
+The taper keeps the sidelobes of one user out of the noise floor of the users
+in the other windows of the same symbol. Its weights follow a Kaiser window
+with beta = 5. A peak search on the tapered profile has 1.30 times the delay
+error of the untapered Cramer-Rao bound, against 1.53 for the Hann taper used
+before, and the taper costs 1.33 dB of processing gain, which the estimator
+adds back.
+
+The main lobe spans 1,925/N bins on each side of a peak, so the user map must
+leave windows free between the users of narrow pilots. The spacing rule allows
+for a lobe of 2,048/N bins. With peaks between
+bins 8 and 24 of a window, the users of a symbol of N REs are placed in every
+s-th window, where s is the smallest power of two with 64 (s - 1) >=
+floor(2,048/N) - 8. The spacing is listed below.
+
+============  ===================
+N             Window spacing s
+============  ===================
+1 to 4        one user per symbol
+5 to 10       8
+11 to 28      4
+29 to 227     2
+228 to 1,024  1
+============  ===================
+
+The isolation follows from the SINR bar of 1 dB RMS. In the comb-4 case of the
+accuracy study the floor rests on 49 independent looks, which alone give
+0.62 dB RMS, so the leakage of the neighbours may add at most
+sqrt(1 - 0.62^2) = 0.78 dB, taken as 0.75 dB. The taper must therefore meet
+the following requirement for every N from 1 to 1,024 and every fractional
+delay. With every user at 20 dB combined SINR, peaks between bins 8 and 24 of
+their windows, and the users of the nearest occupied windows on both sides at
+their nearest placement, those two users must raise a user's noise floor by at
+most 0.75 dB. The model test ``test_isolation.py`` checks this for every N.
+
+The isolation level is the highest kernel power at the nearest bin of a
+neighbouring occupied window or beyond, relative to the peak. The worst
+figures of each range of N are listed below for the Hann taper before and the
+Kaiser taper now, with the rise of the user's own floor from its kernel beyond
+the guard. Levels and rises are in dB. The own rise is given only from
+N = 128 up, because below it the estimator removes the leakage. The Kaiser
+figures are from ``make accuracy`` at commit f88247e and the Hann figures
+from ``isolation_bands("hann")`` of ``model/accuracy.py`` at the same commit.
+
+============  ==  =======  =======  =========  =========  ======  ======
+N             s   Level    Level    Neighbour  Neighbour  Own     Own
+                  Hann     Kaiser   rise Hann  rise       rise    rise
+                                               Kaiser     Hann    Kaiser
+============  ==  =======  =======  =========  =========  ======  ======
+5 to 10       8   -26.4    -41.1    0.63       0.03       -       -
+11 to 28      4   -31.4    -37.8    0.31       0.07       -       -
+29 to 47      2   -31.4    -36.8    0.61       0.17       -       -
+48 to 127     2   -41.5    -44.0    0.05       0.05       -       -
+128 to 227    2   -64.4    -52.5    0.00       0.02       0.17    0.16
+228 to 255    1   -31.4    -36.7    0.52       0.19       0.05    0.10
+256 to 511    1   -31.4    -37.8    0.36       0.17       0.09    0.10
+512 to 1,024  1   -47.9    -45.8    0.01       0.05       0.03    0.12
+============  ==  =======  =======  =========  =========  ======  ======
+
+Without a taper the neighbour rise reaches 9.1 dB (228 to 255 REs). A lighter
+taper with a loss below about 1.13, which the comb-4 delay bar at 0 dB would
+need, raises the neighbour floor by more than 1.4 dB, which the requirement
+does not allow.
 
 Transform structure
 ===================
