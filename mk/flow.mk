@@ -64,6 +64,8 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py
 	    --out $(PNR_RUN)/seed$(SEED)-placement.png || status=1; \
 	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json --by unit \
 	    --out $(PNR_RUN)/seed$(SEED)-floorplan.png || status=1; \
+	$(PYTHON) tools/unit_resources.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-resources.md || status=1; \
 	$(PYTHON) tools/cdc_delays.py --report $(PNR_WORK)/seed$(SEED)/report.json \
 	    --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \
