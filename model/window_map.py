@@ -144,6 +144,20 @@ class Batch:
     metas: dict
 
 
+def pending_rows(batch):
+    """The closes of a null pass, release or slot-end flush as the RTL sends them.
+
+    Each close becomes a batch of its own on row 0. The RTL sends it later,
+    from the close-pending state, but always ahead of the user's next burst,
+    so only the order between users differs from the model.
+    """
+    result = []
+    for row in batch.rows:
+        meta = batch.metas[row.row]
+        result.append(Batch([RowUpdate(row.user, 0, row.power, row.restart, row.last)], {0: meta}))
+    return result
+
+
 # ---- period position --------------------------------------------------------------------
 
 def period_position(slot, epoch_slot, period, phase):

@@ -68,7 +68,6 @@ module window_map (
 );
 
     localparam [1:0] KIND_SYMBOL   = 2'd0;
-    localparam [1:0] KIND_NULL     = 2'd1;
     localparam [1:0] KIND_SLOT_END = 2'd2;
 
     localparam [2:0] REASON_FINAL    = 3'd0;
@@ -175,12 +174,35 @@ module window_map (
     always @(posedge clk)
         state_open <= old_open;
 
+    // Close-pending users, {pending, reason[2:0], slot[15:0], shift[3:0],
+    // target[6:0]}, read beside the period state. A pending period is
+    // closed for every decision and its row is still to be sent.
+    localparam PW = 31;
+    localparam PEND = 30;
+
+    reg  [PW-1:0] pend_mem [0:511];
+    reg  [PW-1:0] pend_r, pend_q;
+    reg           pend_we;
+    reg  [8:0]    pend_waddr;
+    reg  [PW-1:0] pend_wdata;
+    reg           pend_open;
+    wire          clearing;
+    wire          pend_write = clearing ? state_we : pend_we;
+    wire [8:0]    pend_where = clearing ? state_addr : pend_waddr;
+
+    always @(posedge clk) begin
+        if (pend_write)
+            pend_mem[pend_where] <= clearing ? {PW{1'b0}} : pend_wdata;
+        pend_r    <= pend_mem[state_addr];
+        pend_q    <= pend_r;
+        pend_open <= pend_q[PEND];
+    end
+
     // Restart pending and effective slot of the last confirmed command,
     // {pending, slot}. Clears from the sequencer take the write port first,
     // and a host strobe waits in a register until the port is free.
     reg  [16:0] command_mem [0:511];
     reg  [8:0]  command_addr;
-    wire        clearing;
     reg  [16:0] command_r, command_q;
     reg         command_clear;
     reg  [8:0]  command_clear_user;
@@ -612,6 +634,47 @@ module window_map (
     end
 
     // =========================================================================
+    // Close-pending rows
+    // =========================================================================
+
+    // A pending row leaves only from an empty queue, or behind the row now
+    // leaving, and only where it ends 140 cycles ahead of every known burst.
+    // The window before a released symbol's burst is then left to that
+    // symbol's own pending rows, which are queued before it opens.
+    localparam [11:0] CLOSER_LEAD = 12'd140;
+
+    wire closer_room = (!timer_on[0] || since_release[0] < GUARD_FROM - CLOSER_LEAD)
+                    && (!timer_on[1] || since_release[1] < GUARD_FROM - CLOSER_LEAD);
+    wire closer_go   = closer_room && row_space
+                    && (row_level == 5'd0 || (row_level == 5'd1 && emit_active));
+
+    // Users of null passes and releases are closed ahead of the user-order
+    // sweep. A user that finds the list full is left to the sweep.
+    reg  [8:0]  urgent_mem [0:31];
+    reg  [4:0]  urgent_head, urgent_tail;
+    reg  [5:0]  urgent_count;
+    reg         urgent_push;
+    reg  [8:0]  urgent_user;
+    reg         urgent_pop;
+    wire        urgent_in = urgent_push && urgent_count != 6'd32;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            urgent_head  <= 5'd0;
+            urgent_tail  <= 5'd0;
+            urgent_count <= 6'd0;
+        end else begin
+            if (urgent_in) begin
+                urgent_mem[urgent_tail] <= urgent_user;
+                urgent_tail             <= urgent_tail + 5'd1;
+            end
+            if (urgent_pop)
+                urgent_head <= urgent_head + 5'd1;
+            urgent_count <= urgent_count + {5'd0, urgent_in} - {5'd0, urgent_pop};
+        end
+    end
+
+    // =========================================================================
     // Update stream
     // =========================================================================
 
@@ -801,21 +864,28 @@ module window_map (
     localparam [5:0] M_RELEASES   = 6'd15;
     localparam [5:0] M_SCAN_START = 6'd16;
     localparam [5:0] M_SCAN       = 6'd17;
-    localparam [5:0] M_COUNT_END  = 6'd18;
-    localparam [5:0] M_COUNT_ASK  = 6'd19;
     localparam [5:0] M_FLUSH_READ = 6'd20;
     localparam [5:0] M_FLUSH_WAIT = 6'd21;
     localparam [5:0] M_FLUSH_SET  = 6'd22;
     localparam [5:0] M_CLOSE      = 6'd23;
-    localparam [5:0] M_CLOSE_PUSH = 6'd24;
-    localparam [5:0] M_CLOSE_NEXT = 6'd25;
     localparam [5:0] M_DONE       = 6'd26;
     localparam [5:0] M_CLEAR      = 6'd27;
     localparam [5:0] M_POST_PICK  = 6'd28;
     localparam [5:0] M_POST_SUM   = 6'd29;
     localparam [5:0] M_CHECK_PICK = 6'd30;
     localparam [5:0] M_CHECK_OPEN = 6'd31;
-    localparam [5:0] M_COUNT_SUM  = 6'd32;
+    localparam [5:0] M_DRAIN_ADDR = 6'd18;
+    localparam [5:0] M_DRAIN_PICK = 6'd19;
+    localparam [5:0] M_DRAIN_SEL  = 6'd32;
+    localparam [5:0] M_DRAIN_READ = 6'd33;
+    localparam [5:0] M_DRAIN_WAIT = 6'd34;
+    localparam [5:0] M_DRAIN_OPEN = 6'd35;
+    localparam [5:0] M_DRAIN_TEST = 6'd36;
+    localparam [5:0] M_SWEEP_SEL  = 6'd37;
+    localparam [5:0] M_SWEEP_READ = 6'd38;
+    localparam [5:0] M_SWEEP_WAIT = 6'd39;
+    localparam [5:0] M_SWEEP_OPEN = 6'd40;
+    localparam [5:0] M_SWEEP_TEST = 6'd24;
 
     (* fsm_encoding = "one-hot" *)
     reg  [5:0]  mode;
@@ -839,19 +909,14 @@ module window_map (
     reg  [6:0]  pre_target;
     reg         pre_pending;
     reg         pre_reached;
-    reg  [9:0]  item_rows;
-    reg  [5:0]  item_windows;
     reg         item_sized;
     reg  [2:0]  item_releases;
-    reg           held_valid;
-    reg  [MW+3:0] held_row;
 
     // One walk over all users serves both the sizing of a slot-end item
     // ahead of it (counting) and its own flush (closing). Reads stream one
     // user per cycle and are decided four cycles later. A close stops the
     // stream, reads the user's state again, and the walk goes on from the
     // next user.
-    reg         scan_close;
     reg         scan_step;
     reg         scan_bank;
     reg  [8:0]  scan_user;
@@ -865,61 +930,32 @@ module window_map (
     reg  [3:0]  scan_period;
     reg  [3:0]  scan_phase;
     reg  [3:0]  scan_final;
+    reg  [3:0]  scan_shift, scan_shift_d;
+    reg  [6:0]  scan_target, scan_target_d;
+
+    // Close-pending users and the sweep over them
+    reg  [9:0]  pending_count;
+    reg  [8:0]  sweep_user;
+    reg  [8:0]  sweep_who;
+    reg         sweep_urgent;
+    reg         sweep_return;
 
     // Row being closed
     reg  [8:0]  flush_user;
     reg  [15:0] flush_slot;
-    reg  [2:0]  flush_reason;
     reg  [3:0]  flush_shift;
     reg  [6:0]  flush_target;
-    reg         flush_release;
-    wire [MW-1:0] close_row = pack_meta(flush_user, flush_reason, flush_shift, flush_target,
-                                        flush_slot, state_q);
+    wire [MW-1:0] pending_row = pack_meta(sweep_who, pend_q[29:27], pend_q[10:7], pend_q[6:0],
+                                          pend_q[26:11], state_q);
 
-    // Sizing of a slot-end item ahead of its flush
+    // Releases counted when a slot-end item is sized
     reg         peek_done;
-    reg         peek_reserved;
-    reg  [9:0]  peek_count;
-    reg  [5:0]  peek_windows;
-    reg  [5:0]  peek_ask;
     reg  [2:0]  peek_releases;
     integer     w;
-
-    // The walked user's windows in the symbol whose sums are still to come,
-    // matched a stage ahead of the state read. The table of a slot-end item
-    // is empty, so closing walks see no windows.
-    reg  [15:0] table_match;
-    reg  [15:0] table_match_last;
-    reg  [15:0] match_low;
-    reg  [15:0] match_high;
-
-    // Two-stage user compare
-    always @(posedge clk) begin
-        for (w = 0; w < 16; w = w + 1) begin
-            match_low[w]  <= win_valid[{prep_table, w[3:0]}]
-                             && win_user[{prep_table, w[3:0]}][4:0] == scan_who[1][4:0];
-            match_high[w] <= win_user[{prep_table, w[3:0]}][8:5] == scan_who[1][8:5];
-            table_match[w]      <= match_low[w] && match_high[w];
-            table_match_last[w] <= win_last[{prep_table, w[3:0]}];
-        end
-    end
-
-    // Windows of 16 rows needed; the low bits of the rounded count drop out.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]  peek_round  = peek_count + {7'd0, release_count} + 10'd15;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg  [5:0]  peek_needed;
 
     assign release_pop = (mode == M_RELEASES) && (item_releases != 3'd0);
     assign clearing    = (mode == M_CLEAR);
     assign lost_pop    = (mode == M_POST_HOLD) && (lost_count != 2'd0);
-
-    // A row beyond the windows symbol_align set aside asks for one more
-    // Trails item_rows by a cycle
-    reg         row_beyond;
-
-    always @(posedge clk)
-        row_beyond <= (item_rows == {item_windows, 4'd0});
 
     // Pre-pass stage 6 registers the settings fields and the user's counter,
     // stage 7 decides the window's flags and stage 8 writes them.
@@ -955,19 +991,23 @@ module window_map (
             item_win_offset <= 16'd0;
             item_latency    <= 16'd0;
             item_holdover   <= 1'b0;
-            item_rows       <= 10'd0;
-            item_windows    <= 6'd0;
             item_sized      <= 1'b0;
             item_releases   <= 3'd0;
             count_slot      <= 16'd0;
             flush_sized     <= 1'b0;
             peek_done       <= 1'b0;
-            peek_reserved   <= 1'b0;
-            peek_count      <= 10'd0;
-            peek_windows    <= 6'd0;
-            peek_ask        <= 6'd0;
-            peek_needed     <= 6'd0;
             peek_releases   <= 3'd0;
+            pend_we         <= 1'b0;
+            pend_waddr      <= 9'd0;
+            pend_wdata      <= {PW{1'b0}};
+            pending_count   <= 10'd0;
+            urgent_push     <= 1'b0;
+            urgent_user     <= 9'd0;
+            urgent_pop      <= 1'b0;
+            sweep_user      <= 9'd0;
+            sweep_who       <= 9'd0;
+            sweep_urgent    <= 1'b0;
+            sweep_return    <= 1'b0;
             map_addr        <= 11'd0;
             settings_addr   <= 10'd0;
             command_addr    <= 9'd0;
@@ -981,8 +1021,6 @@ module window_map (
             close_data      <= {MW{1'b0}};
             row_push        <= 1'b0;
             row_data        <= {(MW+5){1'b0}};
-            held_valid      <= 1'b0;
-            held_row        <= {(MW+4){1'b0}};
             win_valid       <= 32'd0;
             win_first       <= 32'd0;
             win_last        <= 32'd0;
@@ -990,7 +1028,6 @@ module window_map (
             table_ready     <= 2'b00;
             prep_table      <= 1'b0;
             post_links      <= 2'b00;
-            scan_close      <= 1'b0;
             scan_step       <= 1'b0;
             scan_bank       <= 1'b0;
             scan_user       <= 9'd0;
@@ -998,10 +1035,8 @@ module window_map (
             scan_valid      <= 5'b00000;
             flush_user      <= 9'd0;
             flush_slot      <= 16'd0;
-            flush_reason    <= REASON_FINAL;
             flush_shift     <= 4'd0;
             flush_target    <= 7'd0;
-            flush_release   <= 1'b0;
             open_count      <= 10'd0;
             release_head    <= 2'd0;
             step_pending    <= 1'b0;
@@ -1016,6 +1051,9 @@ module window_map (
             close_we      <= 1'b0;
             row_push      <= 1'b0;
             post_keep     <= 1'b0;
+            pend_we       <= 1'b0;
+            urgent_push   <= 1'b0;
+            urgent_pop    <= 1'b0;
             count_inc     <= {user_release_valid && release_count == 3'd4, 1'b0};
 
             command_clear <= 1'b0;
@@ -1041,10 +1079,6 @@ module window_map (
                         item_win_offset <= order_data[32:17];
                         item_latency    <= order_data[16:1];
                         item_holdover   <= order_data[0];
-                        item_rows       <= 10'd0;
-                        item_windows    <= (order_data[72:71] == KIND_NULL) ? 6'd1
-                                         : (order_data[72:71] != KIND_SLOT_END) ? 6'd0
-                                         : peek_done ? peek_windows : {5'd0, order_data[33]};
                         item_sized      <= peek_done;
                         item_releases   <= peek_done ? peek_releases : release_count;
                         if (order_data[72:71] == KIND_SLOT_END)
@@ -1057,6 +1091,9 @@ module window_map (
                         step            <= 5'd0;
                         pre_issue       <= 5'd0;
                         mode            <= (order_data[72:71] == KIND_SLOT_END) ? M_RELEASES : M_PRE;
+                    end else if (!order_valid && pending_count != 10'd0) begin
+                        sweep_return <= 1'b0;
+                        mode         <= M_SWEEP_SEL;
                     end
                 end
 
@@ -1119,7 +1156,7 @@ module window_map (
                                             : win_last[{prep_table, bitrev4(w[3:0])}];
                         if (item_kind == KIND_SYMBOL) begin
                             table_ready[prep_table] <= 1'b1;
-                            mode <= M_POST_HOLD;
+                            mode <= M_DRAIN_ADDR;
                         end else begin
                             mode <= M_CHECK_ADDR;
                         end
@@ -1137,37 +1174,110 @@ module window_map (
                         mode       <= M_POST_ADDR;
                     end else if (order_valid && !order_ready && order_data[72:71] == KIND_SLOT_END
                                  && !peek_done) begin
-                        count_slot    <= order_data[70:55];
-                        peek_reserved <= order_data[33];
-                        peek_count    <= 10'd0;
-                        scan_bank     <= order_data[48];
-                        scan_close    <= 1'b0;
-                        mode          <= M_SCAN_START;
+                        peek_releases <= release_count;
+                        peek_done     <= 1'b1;
+                        flush_sized   <= 1'b1;
+                    end else if (!order_valid && pending_count != 10'd0) begin
+                        sweep_return <= 1'b1;
+                        mode         <= M_SWEEP_SEL;
                     end
                 end
 
-                M_COUNT_SUM: begin
-                    peek_needed   <= peek_round[9:4];
-                    peek_releases <= release_count;
-                    mode          <= M_COUNT_END;
-                end
-
-                M_COUNT_END: begin
-                    peek_windows  <= (peek_needed > {5'd0, peek_reserved}) ? peek_needed
-                                                                               : {5'd0, peek_reserved};
-                    peek_ask      <= (peek_needed > {5'd0, peek_reserved})
-                                     ? peek_needed - {5'd0, peek_reserved} : 6'd0;
-                    mode          <= M_COUNT_ASK;
-                end
-
-                M_COUNT_ASK: begin
-                    if (peek_ask != 6'd0) begin
-                        null_extra <= 1'b1;
-                        peek_ask   <= peek_ask - 6'd1;
+                // ---- drain: pending rows of the symbol's own users, ahead
+                // of its burst and its sums
+                M_DRAIN_ADDR: begin
+                    if (step[4]) begin
+                        step <= 5'd0;
+                        for (w = 0; w < 16; w = w + 1)
+                            pass_left[w] <= win_valid[{prep_table, bitrev4(w[3:0])}];
+                        mode <= M_POST_HOLD;
+                    end else if (pass_left[0] && pending_count != 10'd0) begin
+                        mode <= M_DRAIN_PICK;
                     end else begin
-                        flush_sized <= 1'b1;
-                        peek_done   <= 1'b1;
-                        mode        <= M_POST_HOLD;
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
+                    end
+                end
+
+                M_DRAIN_PICK: begin
+                    mode <= M_DRAIN_SEL;
+                end
+
+                M_DRAIN_SEL: begin
+                    state_addr <= step_user;
+                    sweep_who  <= step_user;
+                    mode       <= M_DRAIN_READ;
+                end
+
+                M_DRAIN_READ: begin
+                    mode <= M_DRAIN_WAIT;
+                end
+
+                M_DRAIN_WAIT: begin
+                    mode <= M_DRAIN_OPEN;
+                end
+
+                M_DRAIN_OPEN: begin
+                    mode <= M_DRAIN_TEST;
+                end
+
+                M_DRAIN_TEST: begin
+                    if (!pend_open) begin
+                        step      <= step + 5'd1;
+                        pass_left <= pass_left >> 1;
+                        mode      <= M_DRAIN_ADDR;
+                    end else if (row_space) begin
+                        row_push      <= 1'b1;
+                        row_data      <= {1'b1, 4'd0, pending_row};
+                        state_we      <= 1'b1;
+                        pend_we       <= 1'b1;
+                        pend_waddr    <= sweep_who;
+                        pend_wdata    <= {PW{1'b0}};
+                        pending_count <= pending_count - 10'd1;
+                        step          <= step + 5'd1;
+                        pass_left     <= pass_left >> 1;
+                        mode          <= M_DRAIN_ADDR;
+                    end
+                end
+
+                // ---- sweep: one pending row where it fits, listed users
+                // first, then in user order
+                M_SWEEP_SEL: begin
+                    sweep_urgent <= urgent_count != 6'd0;
+                    sweep_who    <= (urgent_count != 6'd0) ? urgent_mem[urgent_head] : sweep_user;
+                    state_addr   <= (urgent_count != 6'd0) ? urgent_mem[urgent_head] : sweep_user;
+                    mode         <= M_SWEEP_READ;
+                end
+
+                M_SWEEP_READ: begin
+                    mode <= M_SWEEP_WAIT;
+                end
+
+                M_SWEEP_WAIT: begin
+                    mode <= M_SWEEP_OPEN;
+                end
+
+                M_SWEEP_OPEN: begin
+                    mode <= M_SWEEP_TEST;
+                end
+
+                M_SWEEP_TEST: begin
+                    if (!pend_open || closer_go) begin
+                        urgent_pop <= sweep_urgent;
+                        if (!sweep_urgent)
+                            sweep_user <= sweep_user + 9'd1;
+                        mode <= sweep_return ? M_POST_HOLD : M_IDLE;
+                    end else if (order_valid || lost_count != 2'd0) begin
+                        mode <= sweep_return ? M_POST_HOLD : M_IDLE;
+                    end
+                    if (pend_open && closer_go) begin
+                        row_push      <= 1'b1;
+                        row_data      <= {1'b1, 4'd0, pending_row};
+                        state_we      <= 1'b1;
+                        pend_we       <= 1'b1;
+                        pend_waddr    <= sweep_who;
+                        pend_wdata    <= {PW{1'b0}};
+                        pending_count <= pending_count - 10'd1;
                     end
                 end
 
@@ -1256,7 +1366,6 @@ module window_map (
                     flush_user   <= step_user;
                     flush_shift  <= step_shift;
                     flush_target <= step_target;
-                    flush_reason <= REASON_NULL;
                     flush_slot   <= item_slot;
                     mode         <= M_CHECK_READ;
                 end
@@ -1274,38 +1383,22 @@ module window_map (
                 end
 
                 M_CHECK_TEST: begin
-                    if (!state_open) begin
-                        step      <= step + 5'd1;
-                        pass_left <= pass_left >> 1;
-                        mode      <= M_CHECK_ADDR;
-                    end else if (!held_valid || row_space) begin
-                        row_push     <= held_valid;
-                        row_data     <= {1'b0, held_row};
-                        null_extra   <= held_valid && row_beyond;
-                        item_windows <= item_windows + {5'd0, held_valid && row_beyond};
-                        item_rows    <= item_rows + {9'd0, held_valid};
-                        held_valid   <= 1'b1;
-                        held_row     <= {step_window, close_row};
-                        state_we     <= 1'b1;
-                        open_count   <= open_count - 10'd1;
-                        step         <= step + 5'd1;
-                        pass_left    <= pass_left >> 1;
-                        mode         <= M_CHECK_ADDR;
+                    if (state_open && !pend_open) begin
+                        pend_we       <= 1'b1;
+                        pend_waddr    <= flush_user;
+                        pend_wdata    <= {1'b1, REASON_NULL, flush_slot, flush_shift, flush_target};
+                        pending_count <= pending_count + 10'd1;
+                        open_count    <= open_count - 10'd1;
+                        urgent_push   <= 1'b1;
+                        urgent_user   <= flush_user;
                     end
+                    step      <= step + 5'd1;
+                    pass_left <= pass_left >> 1;
+                    mode      <= M_CHECK_ADDR;
                 end
 
                 M_CHECK_END: begin
-                    if (!held_valid) begin
-                        mode <= M_DONE;
-                    end else if (row_space) begin
-                        row_push     <= 1'b1;
-                        row_data     <= {1'b1, held_row};
-                        null_extra   <= row_beyond;
-                        item_windows <= item_windows + {5'd0, row_beyond};
-                        item_rows    <= item_rows + 10'd1;
-                        held_valid   <= 1'b0;
-                        mode         <= M_DONE;
-                    end
+                    mode <= M_DONE;
                 end
 
                 // ---- slot end: sized releases, then the closing walk
@@ -1313,8 +1406,6 @@ module window_map (
                     if (item_releases != 3'd0) begin
                         flush_user    <= release_user[release_head];
                         flush_slot    <= release_slot[release_head];
-                        flush_reason  <= REASON_RELEASE;
-                        flush_release <= 1'b1;
                         state_addr    <= release_user[release_head];
                         settings_addr <= {item_bank_q, release_user[release_head]};
                         release_head  <= release_head + 2'd1;
@@ -1323,7 +1414,6 @@ module window_map (
                         command_clear_user <= release_user[release_head];
                         mode          <= M_FLUSH_READ;
                     end else begin
-                        scan_close <= 1'b1;
                         scan_bank  <= item_bank_q;
                         mode       <= M_SCAN_START;
                     end
@@ -1334,9 +1424,9 @@ module window_map (
                     scan_issued <= 1'b0;
                     scan_valid  <= 5'b00000;
                     scan_step   <= step_due;
-                    if (scan_close && step_due)
+                    if (step_due)
                         step_pending <= 1'b0;
-                    mode        <= (scan_close && open_count == 10'd0) ? M_DONE : M_SCAN;
+                    mode        <= (open_count == 10'd0) ? M_DONE : M_SCAN;
                 end
 
                 M_SCAN: begin
@@ -1346,8 +1436,11 @@ module window_map (
                     scan_who[3] <= scan_who[2];
                     scan_who[4] <= scan_who[3];
                     scan_who[5] <= scan_who[4];
-                    scan_open   <= !(|(table_match & table_match_last))
-                                   && ((|table_match) || old_open);
+                    scan_open   <= old_open && !pend_q[PEND];
+                    scan_shift  <= settings_q[3:0];
+                    scan_target <= settings_q[22:16];
+                    scan_shift_d  <= scan_shift;
+                    scan_target_d <= scan_target;
                     scan_count  <= counts[4*settings_q[7:4] +: 4];
                     scan_period <= settings_q[7:4];
                     scan_phase  <= settings_q[11:8];
@@ -1362,20 +1455,16 @@ module window_map (
                         scan_user     <= scan_user + 9'd1;
                     end
                     if (scan_valid[4]) begin
-                        if (scan_hit && scan_close) begin
-                            flush_user    <= scan_who[5];
-                            flush_slot    <= item_slot;
-                            flush_reason  <= scan_final_hit ? REASON_SLOT_END : REASON_RESTART;
-                            flush_release <= 1'b0;
-                            state_addr    <= scan_who[5];
-                            settings_addr <= {scan_bank, scan_who[5]};
-                            scan_valid    <= 5'b00000;
-                            mode          <= M_FLUSH_READ;
-                        end else begin
-                            peek_count <= peek_count + {9'd0, scan_hit};
-                            if (scan_who[5] == 9'd511)
-                                mode <= scan_close ? M_DONE : M_COUNT_SUM;
+                        if (scan_hit) begin
+                            pend_we       <= 1'b1;
+                            pend_waddr    <= scan_who[5];
+                            pend_wdata    <= {1'b1, scan_final_hit ? REASON_SLOT_END : REASON_RESTART,
+                                              item_slot, scan_shift_d, scan_target_d};
+                            pending_count <= pending_count + 10'd1;
+                            open_count    <= open_count - 10'd1;
                         end
+                        if (scan_who[5] == 9'd511)
+                            mode <= M_DONE;
                     end
                 end
 
@@ -1394,35 +1483,16 @@ module window_map (
                 end
 
                 M_CLOSE: begin
-                    if (!state_open) begin
-                        mode <= M_CLOSE_NEXT;
-                    end else if (row_space) begin
-                        held_row    <= {4'd0, close_row};
-                        state_we    <= 1'b1;
-                        open_count  <= open_count - 10'd1;
-                        mode        <= M_CLOSE_PUSH;
+                    if (state_open && !pend_open) begin
+                        pend_we       <= 1'b1;
+                        pend_waddr    <= flush_user;
+                        pend_wdata    <= {1'b1, REASON_RELEASE, flush_slot, flush_shift, flush_target};
+                        pending_count <= pending_count + 10'd1;
+                        open_count    <= open_count - 10'd1;
+                        urgent_push   <= 1'b1;
+                        urgent_user   <= flush_user;
                     end
-                end
-
-                M_CLOSE_PUSH: begin
-                    row_push     <= 1'b1;
-                    row_data     <= {1'b1, held_row};
-                    null_extra   <= row_beyond;
-                    item_windows <= item_windows + {5'd0, row_beyond};
-                    item_rows    <= item_rows + 10'd1;
-                    mode         <= M_CLOSE_NEXT;
-                end
-
-                M_CLOSE_NEXT: begin
-                    if (flush_release) begin
-                        mode <= M_RELEASES;
-                    end else if (flush_user == 9'd511) begin
-                        mode <= M_DONE;
-                    end else begin
-                        scan_user   <= flush_user + 9'd1;
-                        scan_issued <= 1'b0;
-                        mode        <= M_SCAN;
-                    end
+                    mode <= M_RELEASES;
                 end
 
                 // Period state, saturation and pending commands start empty

@@ -121,6 +121,14 @@ module tb_window_map;
     endfunction
 
     // window_map asks for one more window when a flush outgrows its own
+    // Pending rows sent ahead of a burst of their own user
+    integer drained = 0;
+
+    always @(posedge clk) begin
+        if (!rst && u_dut.mode == u_dut.M_DRAIN_TEST && u_dut.pend_open && u_dut.row_space)
+            drained = drained + 1;
+    end
+
     always @(posedge clk) begin
         if (!rst && null_extra) begin
             window_free = later(window_free, frame + 2) + 1;
@@ -235,10 +243,11 @@ module tb_window_map;
             code = $fscanf(stimulus, "%s", command);
             if (code != 1 || command == "Q") begin
                 settle;
-                repeat (4000) @(posedge clk);
+                // Pending rows of the last flushes leave at the sweep's pace
+                repeat (40000) @(posedge clk);
                 $fclose(observed);
-                $display("window map stimulus done, %0d windows asked for beyond the reserved ones, %0d releases held, %0d late host releases",
-                         extra, held, late);
+                $display("window map stimulus done, %0d windows asked for beyond the reserved ones, %0d releases held, %0d late host releases, %0d pending rows drained",
+                         extra, held, late, drained);
                 $display("%0d passed, %0d failed", (failed == 0) ? 1 : 0, failed);
                 $finish;
             end

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..",
 from model.power import WINDOW_ORDER, WINDOW_OF_T, BLOCK_OF_T                     # noqa: E402
 from model.profile_acc import batch_stream, burst_stream                         # noqa: E402
 from model.window_map import (KIND_FLUSH, KIND_NULL, KIND_SYMBOL, MapEntry,      # noqa: E402
-                              OrderItem, UserSettings, WindowMap)
+                              OrderItem, UserSettings, WindowMap, pending_rows)
 
 SEED = 20261221
 FIRST_SLOT = 96
@@ -35,6 +35,11 @@ STEP_AT = FIRST_SLOT + 13
 # in the first slot, and its release comes after the slot-end item of that
 # slot was sized. The sixteen idle-window users fill the sized window.
 LATE_INDEX = 22
+
+# Wide-flush case: FLUSH_INDICES hold 32 more one-slot users that never
+# close on a final window, so that a slot-end item flushes 48 users with
+# symbols at the lane limit on both sides of it.
+FLUSH_INDICES = (23, 24)
 
 
 # ---- tables ----------------------------------------------------------------------
@@ -92,6 +97,19 @@ def add_idle_window_users(rng, users, user_map, settings_words):
         user_map[CLOSE_INDEX][window] = MapEntry(user, True, True, True, 0xFFFF).word()
         settings_words[user] = UserSettings(shift=0, period=1, phase=0, final=0, enable=True,
                                             target=63 - 4 * window).word()
+    return chosen
+
+
+def add_flush_users(rng, taken, user_map, settings_words):
+    """Sixteen open-ended one-slot users on each of FLUSH_INDICES."""
+    spare = [user for user in range(512) if user not in taken]
+    chosen = [spare[int(k)] for k in rng.choice(len(spare), size=16 * len(FLUSH_INDICES),
+                                                replace=False)]
+    for number, user in enumerate(chosen):
+        index, window = FLUSH_INDICES[number // 16], number % 16
+        user_map[index][window] = MapEntry(user, True, True, False, 0xFFFF).word()
+        settings_words[user] = UserSettings(shift=2, period=1, phase=0, final=0, enable=True,
+                                            target=number).word()
     return chosen
 
 
@@ -177,11 +195,18 @@ def symbol_tokens(engine, rng, stimulus, slot, index, lost=0, scale=1 << 20):
     return batch_tokens(engine, engine.symbol(item, totals), flush=False)
 
 
+def pending_tokens(engine, batch):
+    tokens = []
+    for row_batch in pending_rows(batch):
+        tokens += batch_tokens(engine, row_batch, flush=True)
+    return tokens
+
+
 def null_tokens(engine, stimulus, slot, index):
     item = OrderItem(kind=KIND_NULL, slot=slot, index=index, bank=BANK, n=0, comb=0,
                      links_present=3, win_offset=0, latency=0, holdover=False)
     stimulus.append(f"I {KIND_NULL} {slot} {index} {BANK} 0 3 0000 0 0 0")
-    return batch_tokens(engine, engine.null_pass(item), flush=True)
+    return pending_tokens(engine, engine.null_pass(item))
 
 
 def slot_end_tokens(engine, stimulus, slot):
@@ -199,6 +224,8 @@ def build(out):
     late_slot = FIRST_SLOT + SLOTS + 2
     late_user = add_late_user(np.random.default_rng(SEED + 1), users, chosen, user_map, settings,
                               late_slot)
+    add_flush_users(np.random.default_rng(SEED + 2), set(users) | set(chosen) | {late_user},
+                    user_map, settings)
     engine = WindowMap([user_map, user_map], [settings, settings], 0)
 
     tables = []
@@ -248,7 +275,7 @@ def build(out):
                 item.links_present = present
                 expected += batch_tokens(engine, engine.symbol(item, totals), flush=False)
             else:
-                expected += batch_tokens(engine, engine.null_pass(item), flush=True)
+                expected += pending_tokens(engine, engine.null_pass(item))
 
         if slot % 7 == 3:
             user = users[(slot * 3) % len(users)]
@@ -301,6 +328,22 @@ def build(out):
     expected += batch_tokens(engine, batch, flush=True)
     expected += slot_end_tokens(engine, stimulus, slot)
 
+    # A slot-end flush of 48 users between symbols at the lane limit holds
+    # no release, and the symbols of the next slot reach users whose rows
+    # are still pending.
+    slot += 1
+    stimulus.append(f"S {slot} {counts_word(slot):016x}")
+    stimulus.append("P 1")
+    for index in (OPEN_INDEX,) + FLUSH_INDICES:
+        expected += symbol_tokens(engine, rng, stimulus, slot, index)
+    expected += slot_end_tokens(engine, stimulus, slot)
+    slot += 1
+    stimulus.append(f"S {slot} {counts_word(slot):016x}")
+    for index in FLUSH_INDICES + (OPEN_INDEX,):
+        expected += symbol_tokens(engine, rng, stimulus, slot, index)
+    stimulus.append("P 0")
+    expected += slot_end_tokens(engine, stimulus, slot)
+
     stimulus.append("Q")
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "tables.txt"), "w") as handle:
@@ -334,6 +377,23 @@ def batches(lines):
     return result
 
 
+def user_streams(lines):
+    """Updates and records of every user apart, each in stream order.
+
+    Closes leave from the close-pending state at times that the model does
+    not know, so users are compared apart. A burst that overtook a pending
+    close would change the order of that user's updates.
+    """
+    streams = {}
+    for updates, metas in batches(lines):
+        for line in updates:
+            streams.setdefault(int(line.split()[1]), ([], []))[0].append(line)
+        for line in metas:
+            user = int(line.split()[2], 16) >> 144 if not line.startswith("(") else -1
+            streams.setdefault(user, ([], []))[1].append(line)
+    return streams
+
+
 def check(out):
     with open(os.path.join(out, "expected.txt")) as handle:
         expected = [line for line in handle.read().split("\n") if line]
@@ -344,27 +404,27 @@ def check(out):
         return 1
     with open(path) as handle:
         observed = [line for line in handle.read().split("\n") if line]
-    want_batches, got_batches = batches(expected), batches(observed)
+    want_users, got_users = user_streams(expected), user_streams(observed)
     failed = 0
-    for number, (want, got) in enumerate(zip(want_batches, got_batches)):
+    for user in sorted(set(want_users) | set(got_users)):
+        want = want_users.get(user, ([], []))
+        got = got_users.get(user, ([], []))
         for kind, want_lines, got_lines in (("update", want[0], got[0]), ("record", want[1], got[1])):
             for position, (a, b) in enumerate(zip(want_lines, got_lines)):
                 if a != b:
-                    print(f"FAIL: batch {number} {kind} {position}: expected '{a}', observed '{b}'")
+                    print(f"FAIL: user {user} {kind} {position}: expected '{a}', observed '{b}'")
                     failed = 1
                     break
             if not failed and len(want_lines) != len(got_lines):
-                print(f"FAIL: batch {number}: {len(want_lines)} {kind}s expected, {len(got_lines)} observed")
+                print(f"FAIL: user {user}: {len(want_lines)} {kind}s expected, {len(got_lines)} observed")
                 failed = 1
             if failed:
                 break
         if failed:
             break
-    if not failed and len(want_batches) != len(got_batches):
-        print(f"FAIL: {len(want_batches)} batches expected, {len(got_batches)} observed")
-        failed = 1
     passed = 0 if failed else 1
-    print(f"window map stream: {len(observed)} tokens in {len(got_batches)} batches compared")
+    print(f"window map stream: {len(observed)} tokens of {len(got_users)} users in "
+          f"{len(batches(observed))} batches compared")
     print(f"{passed} passed, {failed} failed")
     return failed
 
