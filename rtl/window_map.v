@@ -523,8 +523,6 @@ module window_map (
     reg         emit_close;
     reg  [MW-1:0] head_meta;
     reg  [8:0]  head_user;
-    reg  [3:0]  head_row;
-    reg         head_last;
     wire        burst_close = shift_valid && shift_block == 6'd63 && shift_last;
     wire        burst_fresh = shift_restart && shift_block == 6'd0;
     wire        sat_we      = sat_clearing || emit_close
@@ -566,12 +564,12 @@ module window_map (
     // Null and flush rows
     // =========================================================================
 
-    // {batch_last, row[3:0], metadata}, one per closed row, in order
-    reg  [MW+4:0] row_mem [0:15];
+    // Metadata of each closed row, in order
+    reg  [MW-1:0] row_mem [0:15];
     reg  [3:0]   row_wr, row_rd;
     reg  [4:0]   row_level;
     reg          row_push;
-    reg  [MW+4:0] row_data;
+    reg  [MW-1:0] row_data;
     wire         row_pop   = emit_close;
 
     // Room for a row, registered. It misses a push decided in the cycle
@@ -581,13 +579,11 @@ module window_map (
     // The head row is registered and read a row ahead while the head row
     // leaves, so back-to-back rows see no stale head.
     wire [3:0]    row_next = row_pop ? row_rd + 4'd1 : row_rd;
-    wire [MW+4:0] next_head = row_mem[row_next];
+    wire [MW-1:0] next_head = row_mem[row_next];
 
     always @(posedge clk) begin
         head_user <= next_head[152:144];
-        head_row  <= next_head[MW+3:MW];
-        head_last <= next_head[MW+4];
-        head_meta <= next_head[MW-1:0];
+        head_meta <= next_head;
     end
 
     always @(posedge clk) begin
@@ -615,16 +611,43 @@ module window_map (
     // behind a released symbol therefore wait for its burst. The last burst
     // stage does not block, because a row's first update leaves two cycles
     // after its start.
-    wire emit_blocked = |guard || sum_valid || burst_any || lookup_any;
-    wire emit_more    = (row_level > {4'd0, row_pop}) && !emit_blocked;
+    //
+    // Rows that follow each other without a gap form one batch of up to 16,
+    // numbered from 0. The estimator keeps a batch for up to 627 cycles
+    // after its end and has two halves, one of which a burst can hold, so a
+    // new batch starts only BATCH_REST cycles after the last one ended.
+    localparam [9:0] BATCH_REST = 10'd640;
+
+    reg  [3:0]  batch_row;
+    reg  [9:0]  batch_rest;
+    wire        emit_blocked = |guard || sum_valid || burst_any || lookup_any;
+    wire        emit_next    = (row_level > {4'd0, row_pop}) && !emit_blocked;
+    wire        emit_join    = emit_next && batch_row != 4'd15;
+    wire        emit_start   = emit_next && batch_rest >= BATCH_REST;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            batch_row  <= 4'd0;
+            batch_rest <= BATCH_REST;
+        end else if (emit_close) begin
+            batch_row  <= emit_join ? batch_row + 4'd1 : 4'd0;
+            batch_rest <= 10'd0;
+        end else if (batch_rest != BATCH_REST) begin
+            batch_rest <= batch_rest + 10'd1;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             emit_active <= 1'b0;
             emit_block  <= 6'd0;
             emit_close  <= 1'b0;
-        end else if (!emit_active || emit_close) begin
-            emit_active <= emit_more;
+        end else if (emit_close) begin
+            emit_active <= emit_join;
+            emit_block  <= 6'd0;
+            emit_close  <= 1'b0;
+        end else if (!emit_active) begin
+            emit_active <= emit_start;
             emit_block  <= 6'd0;
             emit_close  <= 1'b0;
         end else begin
@@ -637,8 +660,8 @@ module window_map (
     // Close-pending rows
     // =========================================================================
 
-    // A pending row leaves only from an empty queue, or behind the row now
-    // leaving, and only where it ends 140 cycles ahead of every known burst.
+    // A pending row is queued only where it starts at once or behind the
+    // row now leaving, and ends 140 cycles ahead of every known burst.
     // The window before a released symbol's burst is then left to that
     // symbol's own pending rows, which are queued before it opens.
     localparam [11:0] CLOSER_LEAD = 12'd140;
@@ -646,10 +669,12 @@ module window_map (
     wire closer_room = (!timer_on[0] || since_release[0] < GUARD_FROM - CLOSER_LEAD)
                     && (!timer_on[1] || since_release[1] < GUARD_FROM - CLOSER_LEAD);
     wire closer_go   = closer_room && row_space
-                    && (row_level == 5'd0 || (row_level == 5'd1 && emit_active));
+                    && ((row_level == 5'd0 && (emit_active || batch_rest == BATCH_REST))
+                        || (row_level == 5'd1 && emit_active));
 
-    // Users of null passes and releases are closed ahead of the user-order
-    // sweep. A user that finds the list full is left to the sweep.
+    // Marked users are listed and closed in marking order ahead of the
+    // user-order sweep, which visits one user per six cycles. A user that
+    // finds the list full is left to the sweep.
     reg  [8:0]  urgent_mem [0:31];
     reg  [4:0]  urgent_head, urgent_tail;
     reg  [5:0]  urgent_count;
@@ -696,7 +721,7 @@ module window_map (
             meta_enable   <= 1'b0;
         end else begin
             upd_valid     <= shift_valid || emit_active;
-            upd_batch_end <= shift_end || (emit_close && head_last);
+            upd_batch_end <= shift_end || (emit_close && !emit_join);
             meta_valid    <= burst_close || emit_close;
 
             if (shift_valid) begin
@@ -712,7 +737,7 @@ module window_map (
                 upd_power   <= 36'd0;
                 upd_restart <= 1'b0;
                 upd_last    <= 1'b1;
-                upd_row     <= head_row;
+                upd_row     <= batch_row;
             end
 
             if (burst_close) begin
@@ -720,7 +745,7 @@ module window_map (
                 {meta_target, meta_enable, meta_n_min, meta_data} <= close_head;
                 meta_data[META_SATURATED] <= sat_old || burst_over;
             end else if (emit_close) begin
-                meta_row  <= head_row;
+                meta_row  <= batch_row;
                 {meta_target, meta_enable, meta_n_min, meta_data} <= head_meta;
                 meta_data[META_SATURATED] <= sat_old;
             end
@@ -1020,7 +1045,7 @@ module window_map (
             close_window    <= 4'd0;
             close_data      <= {MW{1'b0}};
             row_push        <= 1'b0;
-            row_data        <= {(MW+5){1'b0}};
+            row_data        <= {MW{1'b0}};
             win_valid       <= 32'd0;
             win_first       <= 32'd0;
             win_last        <= 32'd0;
@@ -1228,7 +1253,7 @@ module window_map (
                         mode      <= M_DRAIN_ADDR;
                     end else if (row_space) begin
                         row_push      <= 1'b1;
-                        row_data      <= {1'b1, 4'd0, pending_row};
+                        row_data      <= pending_row;
                         state_we      <= 1'b1;
                         pend_we       <= 1'b1;
                         pend_waddr    <= sweep_who;
@@ -1272,7 +1297,7 @@ module window_map (
                     end
                     if (pend_open && closer_go) begin
                         row_push      <= 1'b1;
-                        row_data      <= {1'b1, 4'd0, pending_row};
+                        row_data      <= pending_row;
                         state_we      <= 1'b1;
                         pend_we       <= 1'b1;
                         pend_waddr    <= sweep_who;
@@ -1462,6 +1487,8 @@ module window_map (
                                               item_slot, scan_shift_d, scan_target_d};
                             pending_count <= pending_count + 10'd1;
                             open_count    <= open_count - 10'd1;
+                            urgent_push   <= 1'b1;
+                            urgent_user   <= scan_who[5];
                         end
                         if (scan_who[5] == 9'd511)
                             mode <= M_DONE;

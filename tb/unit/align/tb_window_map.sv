@@ -121,6 +121,37 @@ module tb_window_map;
     endfunction
 
     // window_map asks for one more window when a flush outgrows its own
+    // The estimator holds each batch in one of two halves until up to 627
+    // cycles after its end, and drops a batch that finds both held.
+    integer half_free [0:1];
+    integer half_now = 0;
+    reg     in_batch = 1'b0;
+
+    initial begin
+        half_free[0] = 0;
+        half_free[1] = 0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst && upd_valid && !in_batch) begin
+            in_batch = 1'b1;
+            if (now >= half_free[0])
+                half_now = 0;
+            else if (now >= half_free[1])
+                half_now = 1;
+            else begin
+                $display("FAIL: batch of user %0d at cycle %0d finds both estimator halves held",
+                         upd_user, now);
+                failed = failed + 1;
+            end
+            half_free[half_now] = 32'h7FFF_FFFF;
+        end
+        if (!rst && upd_batch_end && in_batch) begin
+            in_batch = 1'b0;
+            half_free[half_now] = now + 627;
+        end
+    end
+
     // Pending rows sent ahead of a burst of their own user
     integer drained = 0;
 

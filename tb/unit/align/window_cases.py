@@ -386,6 +386,10 @@ def user_streams(lines):
     """
     streams = {}
     for updates, metas in batches(lines):
+        # Rows of pending closes are numbered in the order they leave
+        if all(line.split()[3] == "000000000" and line.split()[5] == "1" for line in updates):
+            updates = [line.rsplit(" ", 1)[0] + " *" for line in updates]
+            metas = ["M * " + line.split(" ", 2)[2] if line.startswith("M") else line for line in metas]
         for line in updates:
             streams.setdefault(int(line.split()[1]), ([], []))[0].append(line)
         for line in metas:
