@@ -124,19 +124,20 @@ boundary while any of the following holds:
 The window test is registered, so a window set aside in the last cycle
 before a frame boundary holds a symbol ready at that boundary by one frame.
 
-A slot-end item whose flush needs more than its window asks for further ones
-with ``null_extra``, one pulse per window of 16 users, and each further window
-holds the next release by one frame. ``window_map`` sizes a slot-end item
-while the release of the symbol before it is still running, so the windows
-are known before the next symbol can leave.
+``window_map`` sends the rows of every close from its close-pending state in
+idle update time (section 7), so no item needs more than its own window.
+``null_extra`` sets aside one more window for each pulse, and ``window_map``
+never pulses it. ``window_map`` sizes a slot-end item while the release of the
+symbol before it is still running, so a release is held for the sizing only
+behind a slot-end item that was not sized ahead.
 
 At full load (N = 1,024 every 22.76 us) a release comes 2,048 or 3,072 cycles
 after the previous one. A single null or slot-end item between two symbols
 takes the idle window after the first burst, which is there in either case,
 so it holds no release. A missing symbol leaves its own 2,276 cycles free, so
-its null item and a slot-end item behind it hold no release either. A hold
-makes a link keep more than the 3,472 words derived for full load in section
-3, so a backlog of null work beyond these cases can overflow the link FIFO.
+its null item and a slot-end item behind it hold no release either, whatever
+the number of users they close. A hold makes a link keep more than the 3,472
+words derived for full load in section 3.
 
 8.4 Drop, Admission and Rejoin
 ==============================
@@ -261,7 +262,7 @@ are listed below. All are one proc cycle long.
                                    ``release_lost``
    ``item_done``       to aligner  an item's table reads are finished, with
                                    ``item_bank``
-   ``null_extra``      to aligner  set aside one more update window
+   ``null_extra``      to aligner  set aside one more update window (unused)
    ``flush_sized``     to aligner  the rows of a slot-end item are counted
    ==================  ==========  =============================================
 
@@ -361,7 +362,7 @@ every 22.76 us with a missing symbol and with a slot-end item between symbols
 boundary after its record and the previous release.
 
 The results of the last run of the 22 cases, with the RTL as committed
-together with this text, are listed below. Twenty passed. The longest wait
+together with this text, are listed below. All 22 passed. The longest wait
 after the decision time was 993 cycles in the missing-symbol case and 861
 cycles in the slot-end case, both below the 1,024 cycles of one frame.
 
@@ -379,16 +380,17 @@ cycles in the slot-end case, both below the 1,024 cycles of one frame.
    ``engine_late``             links clean and down while the engine is disabled,  pass
                                stale full symbols dropped, occupancy at most
                                4,096 words
-   ``full_load_flush_48``      full load, right link 4 us behind, flush of 48      known miss,
-                               users, occupancy at most 4,096 words                4,371 words
-   ``full_load_flush_64``      as above, flush of 64 users                         known miss,
-                                                                                   6,144 words
+   ``full_load_flush_48``      full load, right link 4 us behind, flush of 48      pass
+                               users, occupancy at most 4,096 words
+   ``full_load_flush_64``      as above, flush of 64 users                         pass
    ==========================  ==================================================  ==========
 
 The first three fail on the RTL before the stamp-based admission.
 ``engine_late`` fails on 2ff7557, whose clean down links were not drained at
-all (6,144 words). With a flush of 32 users the full-load case peaks at 3,855
-words and passes.
+all (6,144 words). The two full-load flush cases peak at 3,339 words on the
+left link, because ``window_map`` asks for no window beyond the slot-end
+item's own. With one more window per 16 users, as before, they peaked at
+4,371 and 6,144 words.
 
 .. table:: Aligner checks and the faults they were seen to catch
 

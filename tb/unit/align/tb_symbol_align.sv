@@ -261,12 +261,12 @@ module tb_symbol_align;
     reg         check_prompt = 1'b0;
 
     // Slot-end items are sized one cycle after they are taken, unless the
-    // scenario holds the sizing back. A flush of more than 16 users first
-    // asks for one more window per 16 users, as window_map does.
+    // scenario holds the sizing back. As in window_map, a flush asks for no
+    // window beyond its own whatever its number of users (flush_users),
+    // because its rows leave from the close-pending state.
     reg         sizing = 1'b1;
     integer     unsized = 0;
     integer     flush_users = 0;
-    integer     extra_left = 0;
 
     // A commit must change the active bank at least 16 cycles before its
     // pending bit clears
@@ -339,10 +339,7 @@ module tb_symbol_align;
         item_done   <= 1'b0;
         flush_sized <= 1'b0;
         null_extra  <= 1'b0;
-        if (sizing && extra_left != 0) begin
-            null_extra <= 1'b1;
-            extra_left = extra_left - 1;
-        end else if (sizing && unsized != 0) begin
+        if (sizing && unsized != 0) begin
             flush_sized <= 1'b1;
             unsized = unsized - 1;
         end
@@ -351,8 +348,6 @@ module tb_symbol_align;
             item_done   <= 1'b1;
             if (order_data[72:71] == 2'd2) begin
                 unsized = unsized + 1;
-                if (order_data[33] && flush_users > 16)
-                    extra_left = extra_left + (flush_users - 1) / 16;
             end
             item_bank   <= order_data[48];
             $fdisplay(log_file, "%0d item kind %0d slot %0d index %0d bank %0d n %0d present %0d latency %0d",
