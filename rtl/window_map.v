@@ -666,11 +666,16 @@ module window_map (
     // symbol's own pending rows, which are queued before it opens.
     localparam [11:0] CLOSER_LEAD = 12'd140;
 
+    // Decided a cycle ahead. The row now leaving must be four cycles from
+    // its end, so a row queued behind it still joins its batch.
     wire closer_room = (!timer_on[0] || since_release[0] < GUARD_FROM - CLOSER_LEAD)
                     && (!timer_on[1] || since_release[1] < GUARD_FROM - CLOSER_LEAD);
-    wire closer_go   = closer_room && row_space
-                    && ((row_level == 5'd0 && (emit_active || batch_rest == BATCH_REST))
-                        || (row_level == 5'd1 && emit_active));
+    reg  closer_go;
+
+    always @(posedge clk)
+        closer_go <= closer_room
+                     && ((row_level == 5'd0 && !emit_active && batch_rest == BATCH_REST)
+                         || (row_level == 5'd1 && emit_active && emit_block < 6'd60));
 
     // Marked users are listed and closed in marking order ahead of the
     // user-order sweep, which visits one user per six cycles. A user that
@@ -1079,6 +1084,7 @@ module window_map (
             pend_we       <= 1'b0;
             urgent_push   <= 1'b0;
             urgent_pop    <= 1'b0;
+            row_data      <= pending_row;
             count_inc     <= {user_release_valid && release_count == 3'd4, 1'b0};
 
             command_clear <= 1'b0;
@@ -1253,7 +1259,7 @@ module window_map (
                         mode      <= M_DRAIN_ADDR;
                     end else if (row_space) begin
                         row_push      <= 1'b1;
-                        row_data      <= pending_row;
+                        
                         state_we      <= 1'b1;
                         pend_we       <= 1'b1;
                         pend_waddr    <= sweep_who;
@@ -1297,7 +1303,7 @@ module window_map (
                     end
                     if (pend_open && closer_go) begin
                         row_push      <= 1'b1;
-                        row_data      <= pending_row;
+                        
                         state_we      <= 1'b1;
                         pend_we       <= 1'b1;
                         pend_waddr    <= sweep_who;
