@@ -403,7 +403,7 @@ idle update window (V1) and the commit and rollback of the link FIFO (F4).
 The findings are listed below. Those whose fix is open stand among the known
 issues. A1 to A3 come from the change to stamp-based admission. W6 records the
 restart of open periods on a step of the slot grid, which the plan required and
-the first RTL lacked.
+the first RTL lacked. W7 and W8 come from the close-pending rows that fix W1.
 
 .. list-table:: Findings on the later changes
    :header-rows: 1
@@ -420,23 +420,22 @@ the first RTL lacked.
        FIFO reaches 4,826 to 4,936 words. The symbol is rolled back and its
        good half dropped. One frame of hold leaves about 66 words spare.
      - major
-     - Open. The proposed fix places the extra flush rows in idle windows
-       that already exist (every third or fourth gap at full load has a
-       second one), or holds a release only while both FIFOs have room for
-       the next symbol. Either needs ``window_map`` to run flush rows while
-       later symbols burst, because a release that overtakes them would
-       reach a flushed user's accumulator before its close.
-     - aligner cases ``full_load_flush_48`` and ``full_load_flush_64``
-       (known misses, 4,371 and 6,144 words)
+     - A flushed user is marked close-pending and its row is sent later in
+       idle update time, and each symbol first sends the pending rows of its
+       own users. No close asks for an update window, so no release is held.
+     - aligner cases ``full_load_flush_48`` and ``full_load_flush_64``;
+       window-map unit test, 48-user flush at the lane limit, which the
+       previous RTL fails with two releases held
    * - W2
      - The latency budget has no term for releases held by flushes. A flush
        of 64 users adds 30.72 us and takes the bound to 1,007 us with the
        flush timer at 250 us, and 512 users add 317 us.
      - major
-     - Open, with W1. The budget now has a term for every hold. Without
-       flush windows it is 992.71 us, and each window beyond the first adds
-       10.24 us, so a flush of more than 16 users misses 1 ms at the
-       largest flush timer (512 users, 1,310.15 us).
+     - Fixed with W1 for final closes, whose bound is 992.71 us. Pending
+       rows leave at the sweep's rate, so a flush of 512 users at full load
+       ends 1,192 us after its slot-end item at the largest flush timer, and
+       a null pass of more than 12 users takes 1,023.43 us. Both are stated
+       as misses.
      - latency budget in the specification (arithmetic only)
    * - W3
      - A user released by the host after the slot-end item of its slot was
@@ -500,6 +499,26 @@ the first RTL lacked.
        period, with close reason 4 unless its final slot passed.
      - window-map unit test, one grid step among the random slots, which a
        copy that ignores the step fails
+   * - W7
+     - Pending rows sent as batches of one row each, close behind one
+       another while a burst batch is still being estimated, find both
+       estimator halves held and are dropped (top-level cases ``crc_null``
+       and ``sparse_release``, one report missing each).
+     - major
+     - Rows that follow each other form one batch of up to 16, and a new
+       batch starts 640 cycles after the last one ended.
+     - window-map unit test, estimator half check, which a copy without the
+       rest fails; top-level cases ``crc_null`` and ``sparse_release``
+   * - W8
+     - With null rows pushed at once, a null item that takes the window
+       before a symbol's burst leaves no room for that symbol's pending
+       rows, so a burst could reach a pending user before its close.
+     - major
+     - Null passes and releases mark their users close-pending as slot ends
+       do, and their users are sent first by the sweep. The symbol's drain
+       then has the window to itself.
+     - window-map unit test, null passes of 16 users between symbols that
+       hold the same users
 
 *******************************************
 7 Findings on the Timebase and Loop Fields

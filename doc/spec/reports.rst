@@ -95,13 +95,11 @@ than 32 lane slots after its symbol completed. The flush timer register
 
 A release is held by the admission hold, by a running link that is still
 pending, by the frame grid, and by the update windows set aside for null and
-slot-end items (section 8). The window test is registered, so an item pushed
-in the last cycle before a frame boundary can cost one more frame. A slot-end
-flush of k users sets aside ceil(k / 16) windows, of which the first is the
-idle window after the previous burst, and each further one holds the next
-release by one frame. Before that, the release waits until ``window_map`` has
-sized the slot-end item, a scan of 512 users that takes about 550 cycles and
-is normally hidden behind the previous release.
+slot-end items (section 8). Each such item sets aside one window at most, which
+is an idle window at full load. The window test is registered, so an item
+pushed in the last cycle before a frame boundary can cost one more frame. A
+release behind a slot-end item that was not sized ahead waits for its walk
+over 512 users, about 550 cycles.
 
 .. table:: Latency budget
 
@@ -112,7 +110,7 @@ is normally hidden behind the previous release.
    Admission hold for the other link                4.20 us
    Frame-grid wait                                  10.24 us
    Registered window test                           10.24 us
-   Slot-end sizing scan                             5.60 us
+   Slot-end walk when not sized ahead               5.60 us
    Lane queue, 31 symbols ahead                     634.88 us
    Lane, two frames and the transform latency       31.27 us
    Accumulator pipeline and staging                 0.20 us
@@ -120,29 +118,51 @@ is normally hidden behind the previous release.
    Timing loop and report FIFO                      1.00 us
    Batch flush timer, largest setting               250.00 us
    Transmit, one report frame and one response      16.40 us
-   Total without flush windows                      992.71 us
-   Slot-end flush windows, 10.24 us per 16 users    up to 317.44 us
-   beyond the first 16
+   Total                                            992.71 us
    ===============================================  ==============
 
 The missing-symbol timeout and the admission hold do not add in practice,
 because a symbol declared missing is not waited for, but both are counted.
-Without flush windows the bound is 992.71 us, 7.29 us inside the budget, and
-with the default flush timer of 100 us it is 842.71 us. The reports of 512
-users that close in one slot come from at least 32 symbols, and each batch of
-16 reports occupies the Ethernet link for less than 5 us, so the report queue
-does not grow beyond one frame. At the three shorter slot settings those 32
-symbols exceed what the lanes take in one slot, so they are queued as above,
-and the FIFO holds them only for N up to 64.
+The bound is 992.71 us, 7.29 us inside the budget, and with the default flush
+timer of 100 us it is 842.71 us. It holds for every report closed on a
+final-flagged row, whatever the flushes around it, because no close holds a
+release. The reports of 512 users that close in one slot come from at least
+32 symbols, and each batch of 16 reports occupies the Ethernet link for less
+than 5 us, so the report queue does not grow beyond one frame. At the three
+shorter slot settings those 32 symbols exceed what the lanes take in one
+slot, so they are queued as above, and the FIFO holds them only for N up to
+64.
 
-The budget is not met when a slot-end flush of more than 16 users meets the
-largest flush timer and the deepest lane queue. One further window (a flush of
-17 to 32 users) takes the bound to 1,002.95 us, and a flush of all 512 users
-to 1,310.15 us. With the default flush timer, flushes of up to 256 users fit
-(15 windows, 996.31 us). The same holds overflow a link FIFO at full load with
-the links 4 us apart once a flush needs more than two windows (section 8).
-Both stay open until ``window_map`` can run flush rows without holding
-releases.
+The other closes leave from the close-pending state at the rate of section 7,
+and their bound is the closing item plus the wait for the row plus the last
+five stages of the table above (288.08 us at the largest flush timer). The
+waits and the totals are given below.
+
+.. table:: Latency of closes sent from the close-pending state
+
+   ==========================================  ===========  ============  ============
+   Case                                        Row wait     Total, timer  Total, timer
+                                                            250 us        100 us
+   ==========================================  ===========  ============  ============
+   Null pass of up to 12 users, nothing else   0            992.71 us     842.71 us
+   pending
+   Null pass of 13 to 16 users                 30.72 us     1,023.43 us   873.43 us
+   Flush of 512 users, idle update stream      526.08 us    814.16 us     664.16 us
+   after the closing item
+   Flush of 512 users at full load after the   904 us       1,192 us      1,042 us
+   closing item
+   ==========================================  ===========  ============  ============
+
+The first two rows count from the last pilot of the period like the budget
+above. The 1 ms budget is therefore missed by a null pass of more than 12
+users at the largest flush timer and the deepest lane queue (1,023.43 us),
+and it is met with the default timer. A null pass that meets the pending rows
+of a large flush can wait behind the drains of that flush, up to the full
+904 us at full load. The two flush rows count from the closing slot-end item.
+A grid step closes every open period, and at full load the last of 512 such
+reports leaves 1,192 us after the slot-end item at the largest flush timer,
+which misses 1 ms whatever the position of the last pilot. With the update
+stream idle it leaves within 814 us.
 
 A period that the host's schedule leaves open at its final position is closed
 by the slot-end flush when its final slot ends. Its report can leave more

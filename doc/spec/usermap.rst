@@ -8,10 +8,11 @@
 ``window_map`` takes the order items of ``symbol_align`` one at a time and in
 order, and every change to a user's period state is made in that order. A
 symbol item becomes the burst of its B frame, a null item becomes a null pass,
-and a slot-end item becomes the flushes of released users and of periods
-whose final slot has passed, or of every open period after a step of the slot
+and a slot-end item closes the periods of released users and the periods
+whose final slot has passed, or every open period after a step of the slot
 grid. Every close of a period therefore follows all earlier symbols of that
-period.
+period, and its row reaches the accumulator before any later update of the
+same user (section 7.5).
 
 Each burst output t belongs to window w = bitrev4(t[3:0]) and bin j =
 bitrev6(t[9:4]), so the windows of one bin arrive in the order 0, 8, 4, 12, 2,
@@ -130,12 +131,14 @@ power with the last flag set, and its record.
                period is open and not closed with reason 2
    ==========  ========================================================  ======
 
-The state of a closed period is read for its record and cleared when the item
-is taken, and the row goes into a queue of 16 rows for the update stream. A
-null pass is one batch with one row per closing window, in window order and
-on the row of that window. A null item that closes nothing sends no batch. A
-release or slot-end flush is a batch of its own per user, on row 0. The
-slot-end walk reads all 512 users.
+A close by a null pass, a release or a slot-end item marks the user
+close-pending when the item is taken. The mark holds the close reason, the
+slot, and the shift, target and enable of the item's bank, and it counts the
+period as closed for every later decision. The period state stays in place
+until the row is sent, and the row's record is then built from it and the
+state is cleared. A pending period takes no updates in between, so the record
+is the one the close would have had at once. The slot-end walk reads all 512
+users at one per cycle and marks without waiting for the update stream.
 
 Releases wait in a queue of four, and a strobe that finds it full is dropped
 and counted. A slot-end item flushes, ahead of its walk, the releases that
@@ -159,17 +162,36 @@ open. Flag 6 is not set by these closes, because the timing loop takes it as
 the effect of a confirmed command. Pending commands are kept. A second step
 before the first has been acted on replaces it.
 
-7.5 Null Rows in the Update Stream
-==================================
+7.5 Close-Pending Rows
+======================
 
-Queued rows are sent in the idle update window that follows the burst ahead
-of them, or at once when no burst is on its way. A row's record comes with its
-64th update and the batch end with the batch's last update, so 16 rows fill
-one window of 1,024 cycles exactly. A row starts only where it ends before the
-next burst. Sum t = 0 of a symbol comes 2,105 cycles after its
-``release_start`` (one cycle of lane delay, the A frame and ``LAT_LANE`` of
-1,080), and its first update four cycles later. The limits that follow are
-given below.
+The rows of pending closes are sent in the idle time of the update stream,
+so no close asks ``symbol_align`` for an update window and no release is held
+for one. Three rules keep each row ahead of any later update of its user and
+keep every row out of the bursts.
+
+1. Before a symbol's sums are written, the symbol's own windows are read in
+   burst order and the row of every pending user among them is queued
+   (the drain). A burst therefore never reaches a pending user before its
+   close, and the burst then starts the user's next period as usual.
+2. The sweep queues the other pending rows one at a time, first the users
+   in a list of 32 in the order they were marked, then the rest in user
+   order at one user per six cycles (30.72 us for a pass over 512 users). A
+   user that finds the list full waits for the user-order pass. It runs only while no item waits for the sequencer. It
+   queues a row only where the row starts at once or behind the row now
+   leaving, and no later than 140 cycles before the last row start of every
+   released symbol.
+3. A row starts only where it ends before the next burst.
+
+A symbol released into frame F has its burst in window F + 2 (section 8), and
+its drain is queued before window F + 1 begins. Rule 2 leaves that window to
+the drain, because every row of the sweep queued before the release ends
+before the window opens, and the sweep queues nothing between the release and
+the drain. Window F + 1 holds 16 rows, which is the most a symbol can drain.
+
+Sum t = 0 of a symbol comes 2,105 cycles after its ``release_start`` (one
+cycle of lane delay, the A frame and ``LAT_LANE`` of 1,080), and its first
+update four cycles later. The limits that follow are given below.
 
 .. table:: Row start limits, cycles after ``release_start``
 
@@ -179,6 +201,7 @@ given below.
    Last start          2,043      the row's last update is the cycle before the
                                   burst's first
    First start again   3,131      the row's first update follows the burst's last
+   Last sweep push     1,902      140 cycles ahead of the last start
    ==================  =========  =================================================
 
 Two timers run from the last two ``release_start`` strobes, because a second
@@ -186,16 +209,29 @@ symbol can be released before the first one's burst. Rows queued behind a
 released symbol therefore wait for its burst, and no row is sent while the
 lane sums of a burst are in the pipeline.
 
-A slot-end item is sized while the release of the symbol ahead of it is still
-running. The scan counts the users whose period will be open after that symbol
-and whose final position is due, taking the symbol's own windows into
-account. ``window_map`` then asks ``symbol_align`` for one update window per
-16 rows beyond the one set aside (``null_extra``) and reports the item sized
-(``flush_sized``). The flush of a sized item never exceeds its count, because
-releases that arrive later wait for the next slot-end item. An item that was
-not sized ahead is sized by its own walk. Its rows ask for a window as they
-are queued, and ``symbol_align`` holds the next release until the item
-reports ``flush_sized``.
+Rows that follow each other without a gap form one batch of up to 16, on rows
+0 to 15 in the order they leave. The batch ends with its last row. A new
+batch of pending rows starts no earlier than 640 cycles after the previous
+one ended, because the estimator keeps a batch for up to 627 cycles after its
+end in one of its two halves, and a burst can hold the other.
+
+A slot-end item is still sized before the release behind it, so that a
+release strobe that arrives later waits for the next slot-end item. It is
+sized as soon as it reaches the head of the order FIFO during the release of
+the symbol before it, and an item that was not sized ahead reports
+``flush_sized`` when its walk ends. ``null_extra`` is never asserted.
+
+The rate of the sweep is derived below for the update stream at full load
+and when idle. With the stream idle, a batch of 16 rows takes 1,024 cycles
+and the next starts 640 cycles later, so 512 pending rows take 32 batches,
+or 52,608 cycles (526 us). At full load (N = 1,024 every 22.76 us) releases
+are two or three frames apart, 22.3 % of them three. A gap of two frames
+leaves the sweep the window before the next burst up to the last sweep push,
+at least 12 rows, and a gap of three frames at least 16. The drain of the
+next symbol takes its rows from the same window. On average 12.9 pending rows
+leave per symbol, so 512 pending rows take 39.7 symbols (904 us). A null pass
+of up to 12 users that finds no other pending row is sent in the window that
+``symbol_align`` sets aside for it, and a larger one takes one gap more.
 
 7.6 Row Metadata
 ================
@@ -239,20 +275,35 @@ The testbench stands in for ``symbol_align``. It releases every symbol at the
 first frame boundary that the lanes and the update windows allow, drives
 ``release_start``, ``release_end`` and the lane sums with the lane timing
 above, and holds symbols for ``null_extra`` and ``flush_sized`` as the
-aligner does. A further slot puts null passes of 16 users between symbols at
-the lane limit and ends with a slot-end flush of more than 16 users. In that
-slot no release may be held. The grid steps once, at the start of the 15th
-slot and before the slot-end item of the 14th. Two last slots send a host
-release once the
-slot-end item of the first is sized and before it is taken. The user is open
-but not due, the flush of that item fills two windows, and the next symbol
-is released behind it. Each batch's updates and records must match the model
-in order, and batches with neither are left out on both sides.
+aligner does. The grid steps once, at the start of the 15th slot and before
+the slot-end item of the 14th. Further slots follow with the symbols at the
+lane limit, in which no release may be held. The first puts null passes of
+16 users between symbols whose next symbol holds the same users. Two slots
+then send a host release once the slot-end item of the first is sized and
+before it is taken. The last two flush 48 users at a slot end and then
+release symbols that hold all 48 while their rows are still pending.
 
-The last run compared 40,133 tokens in 140 batches with no difference. The
-step closed five periods with reason 4, one of them restarted by a command.
-The test fails on a copy whose rows start one cycle late, which leaves the
-16th row of a null pass on the next burst, on a copy that sizes slot-end
-items only at their walk, which holds a release in the lane-limit slot, on a
-copy that flushes every queued release at a slot-end item, which closes the
-late release a slot early, and on a copy that ignores ``grid_step``.
+The model closes a period at once, so the order of the rows between users is
+free. The check compares, for every user apart, its updates in order and its
+records in order with the model, and takes the rows of pending closes without
+their row number. The testbench also fails any batch that starts while both
+estimator halves are held, counting each half held until 627 cycles after its
+batch ended.
+
+.. table:: Unit test results at the commit of this text
+
+   ==============================================  ==============================
+   Run                                             Result
+   ==============================================  ==============================
+   ``make test-align-window``                      52,451 tokens of 64 users in
+                                                   74 batches compared, no
+                                                   difference, 153 pending rows
+                                                   drained, no release held at
+                                                   the lane limit
+   Previous RTL (every flush row at once)          fails, two releases held in
+                                                   the 48-user flush slots
+   Copy without the drain                          fails, user 19 receives a
+                                                   burst ahead of its close
+   Copy with no rest between batches               fails, a batch finds both
+                                                   estimator halves held
+   ==============================================  ==============================

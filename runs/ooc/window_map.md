@@ -12,13 +12,15 @@ Yosys 0.69 and nextpnr 0.11.1 were used, with no allow-fail option. The last Fma
 
 ## 1 Results
 
-At commit 19631c8 the unit meets 133 MHz on all three seeds, 28.8 % above it on the worst one. Fmax is in MHz after routing. LUT4 counts logic, carry and RAM LUTs before packing (LUT4 + 2 CCU2C + 6 DPR16X4), as in the record of the other alignment units, and the other columns are cells before packing.
+At commit 10e8e41 the unit meets 133 MHz on all three seeds, 26.8 % above it on the worst one. At 19631c8 it was 28.8 % above. Fmax is in MHz after routing. LUT4 counts logic, carry and RAM LUTs before packing (LUT4 + 2 CCU2C + 6 DPR16X4), as in the record of the other alignment units, and the other columns are cells before packing.
 
 | Commit | Seed 1 | Seed 2 | Seed 3 | LUT4 | TRELLIS_FF | DPR16X4 | DP16KD | MULT18X18D |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
 | 6bb0b7e | 135.24 | 136.74 | **131.41** | 5,021 | 3,427 | 134 | 13 | 1 |
 | 0705ba6 | 150.94 | 148.70 | 149.95 | 4,691 | 3,391 | 114 | 13 | 1 |
 | 19631c8 | 173.82 | 171.29 | 175.87 | 4,481 | 3,912 | 114 | 13 | 1 |
+| d040f84 | 145.35 | 145.24 | **132.26** | 4,403 | 3,891 | 119 | 14 | 1 |
+| 10e8e41 | 170.71 | 168.66 | 175.04 | 4,378 | 3,892 | 119 | 14 | 1 |
 
 Commits 92a0274 (late releases) and 7ecc20e (restart on a grid step) lie between the last two rows and were not placed on their own. The worst paths of the last run are all routing over three LUT levels:
 
@@ -38,6 +40,23 @@ The second fix (19631c8) reads the window fields in two registered steps, splits
 
 The user map and settings tables now start at zero, as the block RAMs do after configuration. Before, an entry the host never wrote was unknown in simulation, which reached the sizing count and left it unknown without failing the unit test.
 
-## 3 Not checked
+## 3 Close-pending rows
+
+Commit d040f84 added the close-pending state (one more DP16KD for the marks), the drain and the sweep. Its worst paths ran from the release timers through the sweep's room test into the enables of the queued row's metadata, 2.08 ns of logic and 4.80 to 5.48 ns of routing:
+
+```
+seed 1  since_release[0] -> row_data CE      2.08 ns logic, 4.80 ns routing
+seed 3  since_release[0] -> row_data CE      2.08 ns logic, 5.48 ns routing
+```
+
+The fix decides the room test a cycle ahead into a register, with the row now leaving required to be four cycles from its end, and loads the queued row's metadata in every cycle, because it is written to the queue only with a push. The worst paths are now the block RAM output of the period state into its register (seed 1, 4.26 ns clock-to-output), the slot-end walk's position test (seed 2) and the sweep's choice between its list and its pointer (seed 3):
+
+```
+seed 1  state_mem DOB -> state_q             4.44 ns logic, 1.41 ns routing
+seed 2  scan_count -> scan_hit               1.94 ns logic, 3.99 ns routing
+seed 3  urgent_count -> state_addr           1.48 ns logic, 4.24 ns routing
+```
+
+## 4 Not checked
 
 Grade 7 was not run, and hold is not reported by this nextpnr. A third above 133 MHz (177 MHz) was not reached on any seed. The unit was not placed inside the whole design for this record.
