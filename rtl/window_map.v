@@ -667,7 +667,9 @@ module window_map (
     localparam [11:0] CLOSER_LEAD = 12'd140;
 
     // Decided a cycle ahead. The row now leaving must be four cycles from
-    // its end, so a row queued behind it still joins its batch.
+    // its end and must not be the 16th of its batch, so a row queued behind
+    // it joins the batch. A row that missed the join would wait out the
+    // batch rest and could be stranded behind a burst.
     wire closer_room = (!timer_on[0] || since_release[0] < GUARD_FROM - CLOSER_LEAD)
                     && (!timer_on[1] || since_release[1] < GUARD_FROM - CLOSER_LEAD);
     reg  closer_go;
@@ -675,7 +677,8 @@ module window_map (
     always @(posedge clk)
         closer_go <= closer_room
                      && ((row_level == 5'd0 && !emit_active && batch_rest == BATCH_REST)
-                         || (row_level == 5'd1 && emit_active && emit_block < 6'd60));
+                         || (row_level == 5'd1 && emit_active && emit_block < 6'd60
+                             && batch_row != 4'd15));
 
     // Marked users are listed and closed in marking order ahead of the
     // user-order sweep, which visits one user per six cycles. A user that

@@ -178,9 +178,11 @@ keep every row out of the bursts.
    in a list of 32 in the order they were marked, then the rest in user
    order at one user per six cycles (30.72 us for a pass over 512 users). A
    user that finds the list full waits for the user-order pass. It runs only while no item waits for the sequencer. It
-   queues a row only where the row starts at once or behind the row now
-   leaving, and no later than 140 cycles before the last row start of every
-   released symbol.
+   queues a row only where the row starts at once, or joins the batch of the
+   row now leaving (which is then not the 16th of its batch), and no later
+   than 140 cycles before the last row start of every released symbol. A
+   row that could not start at once would wait for the batch rest below and
+   could be kept behind a burst into the window of a later symbol's drain.
 3. A row starts only where it ends before the next burst.
 
 A symbol released into frame F has its burst in window F + 2 (section 8), and
