@@ -12,7 +12,7 @@ Yosys 0.69 and nextpnr 0.11.1 were used, with no allow-fail option. The last Fma
 
 ## 1 Results
 
-At commit 10e8e41 the unit meets 133 MHz on all three seeds, 26.8 % above it on the worst one. At 19631c8 it was 28.8 % above. Fmax is in MHz after routing. LUT4 counts logic, carry and RAM LUTs before packing (LUT4 + 2 CCU2C + 6 DPR16X4), as in the record of the other alignment units, and the other columns are cells before packing.
+At commit d264dc7 the unit meets 133 MHz on all three seeds, 21.5 % above it on the worst one. At 19631c8 it was 28.8 % above. Fmax is in MHz after routing. LUT4 counts logic, carry and RAM LUTs before packing (LUT4 + 2 CCU2C + 6 DPR16X4), as in the record of the other alignment units, and the other columns are cells before packing.
 
 | Commit | Seed 1 | Seed 2 | Seed 3 | LUT4 | TRELLIS_FF | DPR16X4 | DP16KD | MULT18X18D |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -21,6 +21,7 @@ At commit 10e8e41 the unit meets 133 MHz on all three seeds, 26.8 % above it on 
 | 19631c8 | 173.82 | 171.29 | 175.87 | 4,481 | 3,912 | 114 | 13 | 1 |
 | d040f84 | 145.35 | 145.24 | **132.26** | 4,403 | 3,891 | 119 | 14 | 1 |
 | 10e8e41 | 170.71 | 168.66 | 175.04 | 4,378 | 3,892 | 119 | 14 | 1 |
+| d264dc7 | 161.92 | 161.58 | 166.94 | 4,406 | 3,892 | 119 | 14 | 1 |
 
 Commits 92a0274 (late releases) and 7ecc20e (restart on a grid step) lie between the last two rows and were not placed on their own. The worst paths of the last run are all routing over three LUT levels:
 
@@ -57,6 +58,16 @@ seed 2  scan_count -> scan_hit               1.94 ns logic, 3.99 ns routing
 seed 3  urgent_count -> state_addr           1.48 ns logic, 4.24 ns routing
 ```
 
+Commit d264dc7 adds one term to the sweep's registered room test (the leaving row must not be the 16th of its batch). Its three seeds lost 7 to 9 MHz on paths that the change does not touch, all routing over two or three LUT levels into the pass mask and the window table:
+
+```
+seed 1  mode -> pass_left                    1.48 ns logic, 4.70 ns routing
+seed 2  pending_count -> pass_left CE        1.29 ns logic, 4.89 ns routing
+seed 3  decide_slot -> win_last              1.76 ns logic, 4.23 ns routing
+```
+
+A registered flag for a non-zero pending count would take the second path off the drain's step. It was not tried.
+
 ## 4 Not checked
 
-Grade 7 was not run, and hold is not reported by this nextpnr. A third above 133 MHz (177 MHz) was not reached on any seed. The unit was not placed inside the whole design for this record.
+Grade 7 was not run, and hold is not reported by this nextpnr. A third above 133 MHz (177 MHz) was not reached on any seed, at 19631c8 or since. The unit was not placed inside the whole design for this record.
