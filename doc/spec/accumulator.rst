@@ -33,7 +33,7 @@ Port                   Width  Direction  Function
 ``upd_power``          36     in         power to add
 ``upd_restart``        1      in         overwrite the word with the power
 ``upd_last``           1      in         emit the new value and write zero
-``upd_row``            4      in         window, passed to the emit
+``upd_row``            4      in         row of the batch, passed to the emit
 ``upd_batch_end``      1      in         end of a burst, null pass or flush batch
 ``emit_valid``         1      out        final sum of a last-flagged update
 ``emit_row``           4      out        ``upd_row`` of that update
