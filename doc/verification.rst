@@ -407,10 +407,10 @@ cause, and does not fail the run.
    ``full_rate_16``              full    ready   sustained full load for 16 slots of 1 ms, 512 users,
                                                  section 5.2
    ``load_512_users``            full    ready   all 512 users closing in one 1 ms slot at full load
-   ``flush_48_full_load``        full    miss    slot-end flush of 48 users at full load, links 4 us
+   ``flush_48_full_load``        full    ready   slot-end flush of 48 users at full load, links 4 us
                                                  apart (W1)
-   ``flush_64_full_load``        full    miss    the same with 64 users (W1)
-   ``flush_after_close``         CI      miss    slot-end flush of two users right behind a burst that
+   ``flush_64_full_load``        full    ready   the same with 64 users (W1)
+   ``flush_after_close``         CI      ready   slot-end flush of two users right behind a burst that
                                                  closes a third user's period (W8)
    ``detect_threshold``          CI      ready   DETECT_THRESHOLD written between slots, so a user's peak
                                                  is detected, then not, then again
@@ -577,9 +577,9 @@ of the flow, and have no top-level case. X4 has no case yet.
    X2       ``overflow_count``                              miss
    X3       ``domain_resets_link``                          miss
    X5, X6   ``pps_holdover``                                ready
-   W1       ``flush_48_full_load``, ``flush_64_full_load``  miss
-   W2       ``load_512_users``, ``flush_64_full_load``      ready, miss
-   W8       ``flush_after_close``                           miss
+   W1       ``flush_48_full_load``, ``flush_64_full_load``  ready
+   W2       ``load_512_users``, ``flush_64_full_load``      ready
+   W8       ``flush_after_close``                           ready
    =======  ==============================================  ========
 
 ****************
