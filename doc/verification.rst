@@ -736,40 +736,44 @@ in ``runs/netlist-36d6ba53132c/``.
 8.4 Load, Loop-Register and Randomized Cases
 ============================================
 
-The load, loop-register and randomized cases were run on the RTL of main as
-merged at c01a528, with the case builder and generator of ec8d4c5. The
-results are listed below.
+The load, loop-register and randomized cases were last run on main as
+merged at d0f32de, with the close-pending window map, and the cases of
+8b60e45. The results are listed below.
 
 .. table:: Results of the load and randomized runs
 
    ==========================================  ================================================
    Run                                         Result
    ==========================================  ================================================
-   ``make tb-random`` (seeds 1 to 50)          49 passed, 1 known miss (seed 35, W8), 1,751 of
-                                               1,752 reports equal to the model, 14 minutes on
-                                               four jobs
-   ``make tb-top-ci``                          19 passed (with three randomized seeds and the
-                                               loop-register cases), 1 known miss
-                                               (``flush_after_close``), 3 open
-   ``flush_after_close``                       known miss, 0x001C reads 1, one report missing
+   ``make tb-random`` (seeds 1 to 50)          50 passed, 1,752 of 1,752 reports equal to the
+                                               model, 18 minutes on four jobs
+   ``make tb-top-ci TB_JOBS=3``                27 passed (with three randomized seeds and the
+                                               loop-register cases), 3 known misses of the
+                                               fault cases (8.1), 527 s
    ``full_rate_16``, ``load_512_users``        passed, see ``runs/full-rate/``
-   ``flush_48_full_load``,                     known miss, both link FIFOs full (W1)
-   ``flush_64_full_load``
+   ``flush_48_full_load``,                     passed, worst report 130.6 and 135.4 us after
+   ``flush_64_full_load``                      the slot end, FIFO peaks below 3,261 words
    ==========================================  ================================================
 
 The 50 seeds sent 1,197 symbols. Among them, 21 cases carried CRC errors, 18
 missing symbols, 9 a link drop, 9 a table commit, 32 a confirmation, 15 a
 cancel, 5 a release, 13 threshold settings, 35 a disabled user and 13 a
-right link more than 3 us behind. Earlier batches of seeds 1 to 50 gave the
-same result: at 94c38c5 on the RTL of 5261461, whose draws had fewer link
-drops and releases and no loop settings, and at 6384008 on main as merged
-at 6bdc4f8.
+right link more than 3 us behind.
 
-The first draws of the generator failed on 15 of 50 seeds. Most failures
-came from the generator or the case builder and were fixed there: a
-confirmation or release while a report of its user was in flight, a run that
-ended before a flush at the end of the last traffic slot could leave, and
-oscillator offsets that the PLL model follows only to within 25 ppm. Two of
-those seeds, and seed 35 of the present draws, showed W8, which
-``flush_after_close`` keeps. The loop-register cases found that ``reg_bus``
-answered 0x0024 and 0x0025 with BAD_ADDRESS, fixed in 7c98ab0.
+The cases found three faults on the way. Before the close-pending window
+map (main at c01a528 and earlier), both flush cases at full load failed on
+W1: both link FIFOs filled to 4,096 words, one symbol was rolled back on
+each link and 16 reports of the next slot were missing. Randomized seed 35
+and ``flush_after_close`` lost the second of two slot-end flush batches to
+the estimator (0x001C read 1), the fault that W8 records. The loop-register
+cases found that ``reg_bus`` answered 0x0024 and 0x0025 with BAD_ADDRESS,
+fixed in 7c98ab0.
+
+The first draws of the generator failed on 15 of 50 seeds, mostly through
+the generator and the case builder, which were fixed: a confirmation or
+release while a report of its user was in flight, a run that ended before a
+flush at the end of the last traffic slot could leave, and oscillator
+offsets that the PLL model follows only to within 25 ppm. A flush at the end
+of the run leaves as pending rows in idle update time, which can take more
+than the 100 us that the case builder allows after the last close, so the
+flush cases run 1.6 ms past their traffic.

@@ -34,11 +34,12 @@ python3 tb/top/run_cases.py --select all --sim build/tb/top/obj/Vtb_top --work b
 on a testbench built by `make tb-top TB_JOBS=4`. `make tb-full` runs the same
 cases together with the other full-length ones.
 
-The four full-load cases were run again with `--jobs 4` at 6384008, on main
-as merged at 6bdc4f8 with the address decode fix of 7c98ab0, and at
-ec8d4c5, on main as merged at c01a528 with the stamp-based admission and the
-reworked window map. Every figure below came out the same both times, and
-`full_rate_16` took 474 s and 402 s.
+The case was run again at 6384008 (main merged at 6bdc4f8, with the address
+decode fix of 7c98ab0), at ec8d4c5 (main merged at c01a528, stamp-based
+admission) and at 8b60e45 (main merged at d0f32de, close-pending window
+map), taking 474 s, 402 s and 613 s. Every figure below came out the same,
+except that at 8b60e45 the left FIFO peaked at 3,262 words and the last
+release came at 18,913.7 us.
 
 ## 2 Results
 
@@ -96,23 +97,30 @@ read and moves the read clear of them. The runs are compared below.
 
 The same testbench ran the 512-user case and the two slot-end flush cases
 of review finding W1, each with the links 4 us apart at +100 and -100 ppm.
-Their results are listed below.
-
-| Case | Verdict | Worst latency | FIFO peaks (left, right) |
-|---|---|---:|---|
-| `load_512_users` | pass, 512 of 512 reports | 74.3 us | 3,253 and 2,853 words |
-| `flush_48_full_load` | known miss, W1 | 100.7 us | 4,096 and 4,096 words, 2,047 cycles refused on each |
-| `flush_64_full_load` | known miss, W1 | 105.6 us | 4,096 and 4,096 words, 2,047 cycles refused on each |
-
 In `load_512_users` all 512 periods close in slot 5 on the last 32 symbols
-of the slot, and every report left within 75 us of its last pilot. In the
-two flush cases the slot-end item of slot 5 holds the next release until
-both links' FIFOs are full. One symbol is rolled back on each link
-(OVERFLOW_DROPS 1), proc counts it as a CRC-failed symbol (0x0015, finding
-W4), and 16 reports of slot 6 are missing while others differ from the
-model. Review finding W1 names only the left link. Here both overflow, because
-the right link holds up to 2,862 words at full load and a hold of two frames
-adds 2,048.
+of the slot, and every report left within 75 us of its last pilot (74.3 us,
+FIFO peaks 3,253 and 2,853 words).
+
+The flush cases failed on each RTL they ran on up to main at c01a528. The
+slot-end item of slot 5 held the next release until both links' FIFOs were
+full, one symbol was rolled back on each link (OVERFLOW_DROPS 1, and 0x0015
+counted it as a CRC failure, finding W4), and 16 reports of slot 6 were
+missing while others differed from the model. W1 names only the left link, but the right
+link holds up to 2,862 words at full load and a hold of two frames adds
+2,048. With the close-pending window map merged at d0f32de, flushed users
+leave as pending rows in idle update time and no release is held. The cases
+then pass, once they run 1.6 ms past the traffic (6fb0d2f), because the
+pending rows of the last flush leave after the builder's default tail. The
+runs are compared below.
+
+| Case | RTL | Verdict | Worst latency | FIFO peaks (left, right) |
+|---|---|---|---:|---|
+| `flush_48_full_load` | main at 5261461 to c01a528 | miss, 16 reports missing | 100.7 us | 4,096 and 4,096, 2,047 cycles refused each |
+| `flush_48_full_load` | d0f32de | pass | 130.6 us | 3,260 and 2,859 |
+| `flush_64_full_load` | main at 5261461 to c01a528 | miss, 16 reports missing | 105.6 us | 4,096 and 4,096, 2,047 cycles refused each |
+| `flush_64_full_load` | d0f32de | pass | 135.4 us | 3,256 and 2,855 |
+
+The worst latency of a flushed report counts from the end of its slot.
 
 ## 5 Not Checked
 
