@@ -176,8 +176,11 @@ module symbol_align_link #(
     wire drop_event  = drain_event || stale_event || give_up;
     wire drop_record = drain_record || stale_record;
 
+    // A take pushes a reader job two cycles after the decision, so no
+    // decision is made while the job queue is full. Rolled-back symbols are
+    // taken while a release holds the head job and can fill it.
     assign quiet = !fifo_in_reset && !popping && !state_change
-                   && !drop_event && !drop_record && !admit_now;
+                   && !drop_event && !drop_record && !admit_now && !job_full;
 
     // =========================================================================
     // Status for the expected symbol

@@ -52,7 +52,7 @@ module tb_symbol_align;
     // Link FIFO models
     // =========================================================================
 
-    reg  [84:0] rec_q   [0:31];
+    reg  [85:0] rec_q   [0:31];
     reg  [54:0] ev_q    [0:31];
     reg  [47:0] data_q  [0:32767];
     integer     rec_head [0:1], rec_tail [0:1];
@@ -66,7 +66,7 @@ module tb_symbol_align;
 
     wire [1:0]  record_ready, event_ready, data_ready;
     wire [1:0]  record_valid, event_valid, data_valid;
-    reg  [84:0] rec_head_l, rec_head_r;
+    reg  [85:0] rec_head_l, rec_head_r;
     reg  [54:0] ev_head_l, ev_head_r;
     reg  [47:0] data_head_l, data_head_r;
 
@@ -134,11 +134,13 @@ module tb_symbol_align;
     reg         tbl_bank = 1'b0;
     wire [1:0]  link_l_state, link_r_state;
     wire [8:0]  count_inc;
+    wire        count_overflow;
 
     symbol_align u_dut (
         .clk (clk), .rst (rst), .clk_ctrl (clk_ctrl),
         .link_l_record_valid (record_valid[0]), .link_l_record_ready (record_ready[0]),
-        .link_l_record_crc_ok (rec_head_l[84]), .link_l_record_slot (rec_head_l[83:68]),
+        .link_l_record_crc_ok (rec_head_l[84]), .link_l_record_overflow (rec_head_l[85]),
+        .link_l_record_slot (rec_head_l[83:68]),
         .link_l_record_index (rec_head_l[67:62]), .link_l_record_n (rec_head_l[61:51]),
         .link_l_record_comb (rec_head_l[50:49]), .link_l_record_win_offset (rec_head_l[48:33]),
         .link_l_record_stamp (rec_head_l[32:0]),
@@ -150,7 +152,8 @@ module tb_symbol_align;
         .link_l_fifo_in_reset (fifo_reset[0]), .link_l_up (up[0]), .link_l_running (1'b1),
         .link_l_enable (link_enable[0]),
         .link_r_record_valid (record_valid[1]), .link_r_record_ready (record_ready[1]),
-        .link_r_record_crc_ok (rec_head_r[84]), .link_r_record_slot (rec_head_r[83:68]),
+        .link_r_record_crc_ok (rec_head_r[84]), .link_r_record_overflow (rec_head_r[85]),
+        .link_r_record_slot (rec_head_r[83:68]),
         .link_r_record_index (rec_head_r[67:62]), .link_r_record_n (rec_head_r[61:51]),
         .link_r_record_comb (rec_head_r[50:49]), .link_r_record_win_offset (rec_head_r[48:33]),
         .link_r_record_stamp (rec_head_r[32:0]),
@@ -176,7 +179,8 @@ module tb_symbol_align;
         .commit_valid (commit_valid), .commit_slot (commit_slot),
         .commit_pending (commit_pending), .active_bank (active_bank),
         .tbl_we (tbl_we), .tbl_addr (tbl_addr), .tbl_wdata (tbl_wdata), .tbl_bank (tbl_bank),
-        .link_l_state (link_l_state), .link_r_state (link_r_state), .count_inc (count_inc)
+        .link_l_state (link_l_state), .link_r_state (link_r_state), .count_inc (count_inc),
+        .count_overflow (count_overflow)
     );
 
     // =========================================================================
@@ -333,6 +337,28 @@ module tb_symbol_align;
     always @(posedge clk) begin
         if (!rst && count_inc[8])
             late_count = late_count + 1;
+    end
+
+    // Counter increments over the run, bit 9 for count_overflow
+    integer     count_total    [0:9];
+    integer     count_expected [0:9];
+    integer     c;
+
+    initial begin
+        for (c = 0; c < 10; c = c + 1) begin
+            count_total[c]    = 0;
+            count_expected[c] = -1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            for (c = 0; c < 9; c = c + 1)
+                if (count_inc[c])
+                    count_total[c] = count_total[c] + 1;
+            if (count_overflow)
+                count_total[9] = count_total[9] + 1;
+        end
     end
     always @(posedge clk) begin
         order_ready <= 1'b0;
@@ -511,6 +537,10 @@ module tb_symbol_align;
                 // commits <completed over the run>
                 code = $fscanf(scenario, "%d", v0);
                 commits_expected = v0;
+            end else if (command == "count") begin
+                // count <count_inc bit, 9 for count_overflow> <increments over the run>
+                code = $fscanf(scenario, "%d %d", v0, v1);
+                count_expected[v0] = v1;
             end else if (command == "late") begin
                 // late <releases counted late over the run>
                 code = $fscanf(scenario, "%d", v0);
@@ -584,9 +614,10 @@ module tb_symbol_align;
                 end else if (command == "trailer") begin
                     // trailer <side> <slot> <index> <n> <crc_ok> <stamp slot> <stamp offset>
                     // The words are committed with the record, and only when the CRC passed.
+                    // A crc_ok of 2 is a symbol rolled back for overflow, which has no words.
                     code = $fscanf(scenario, "%s %d %d %d %d %d %d", side, v0, v1, v2, v3, v4, v5);
                     x = link_of(side);
-                    if (v3[0]) begin
+                    if (v3 == 1) begin
                         for (k = 0; k < 2 * v2; k = k + 1) begin
                             data_q[16384 * x + data_tail[x] % 16384] = {element0(x, v0, v1, k), ~element0(x, v0, v1, k)};
                             data_tail[x] = data_tail[x] + 1;
@@ -597,8 +628,8 @@ module tb_symbol_align;
                     building_from[x] = -1;
                     stamp = t0 + (v4 - 1) * SLOT_TICKS + v5 + STAMP_LATENCY;
                     record_tick[64 * v0[5:0] + v1[5:0]] = tick;
-                    rec_q[16 * x + rec_tail[x] % 16] = {v3[0], v0[15:0], v1[5:0], v2[10:0], 2'd0, 16'd0,
-                        stamp, 1'b0};
+                    rec_q[16 * x + rec_tail[x] % 16] = {v3 == 2, v3 == 1, v0[15:0], v1[5:0], v2[10:0], 2'd0,
+                        16'd0, stamp, 1'b0};
                     rec_tail[x] = rec_tail[x] + 1;
                 end else if (command == "end") begin
                     end_tick = when;
@@ -634,6 +665,17 @@ module tb_symbol_align;
                 failed = failed + 1;
             end else begin
                 passed = passed + 1;
+            end
+        end
+        for (c = 0; c < 10; c = c + 1) begin
+            if (count_expected[c] >= 0) begin
+                if (count_total[c] != count_expected[c]) begin
+                    $display("FAIL: count bit %0d rose %0d times, %0d expected", c, count_total[c],
+                             count_expected[c]);
+                    failed = failed + 1;
+                end else begin
+                    passed = passed + 1;
+                end
             end
         end
         if (lane_errors != 0) begin
