@@ -1086,6 +1086,32 @@ module symbol_align #(
         release_delay <= tick - item_complete;
     end
 
+    // The counters take one increment per cycle. When both links count in
+    // the same cycle, the second count is owed and sent in the next cycle
+    // in which neither link counts. Admissions and drops of one link are at
+    // least two cycles apart, so one owed bit each is enough. Underruns can
+    // come from both links in every cycle of a release, and up to 4,095 are
+    // held.
+    reg         admit_owed, drop_owed;
+    reg  [11:0] underrun_owed;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            admit_owed    <= 1'b0;
+            drop_owed     <= 1'b0;
+            underrun_owed <= 12'd0;
+        end else begin
+            admit_owed <= &count_admit || (admit_owed && |count_admit);
+            drop_owed  <= &count_drop || (drop_owed && |count_drop);
+            if (&count_underrun) begin
+                if (underrun_owed != 12'hFFF)
+                    underrun_owed <= underrun_owed + 12'd1;
+            end else if (!(|count_underrun) && underrun_owed != 12'd0) begin
+                underrun_owed <= underrun_owed - 12'd1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             count_inc      <= 9'd0;
@@ -1096,9 +1122,9 @@ module symbol_align #(
             count_inc[2] <= late_popped && !steer_found;
             count_inc[3] <= issuing && (ready_run_q & crc_failed) != 2'b00;
             count_inc[4] <= issuing && (ready_run_q & crc_ok) != 2'b00 && (ready_run_q & crc_failed) != 2'b00;
-            count_inc[5] <= |count_admit;
-            count_inc[6] <= |count_drop;
-            count_inc[7] <= |count_underrun;
+            count_inc[5] <= |count_admit || admit_owed;
+            count_inc[6] <= |count_drop || drop_owed;
+            count_inc[7] <= |count_underrun || underrun_owed != 12'd0;
             count_inc[8] <= late_release;
             count_overflow <= issuing && (ready_run_q & overflowed) != 2'b00;
         end
