@@ -297,7 +297,12 @@ module symbol_align_link #(
     wire free_done = free_active && left == 12'd0;
     wire retire    = free_done || (frame_done && head_valid && head_timed);
 
-    assign timed_ready = head_valid && head_timed;
+    // While a release reads, its own job is at the head, and the next symbol
+    // is taken at its last cycle, so readiness is judged on the job behind.
+    wire [1:0] next_job = job_head + 2'd1;
+
+    assign timed_ready = frame_read ? (job_count > 3'd1 && job_timed[next_job])
+                                    : (head_valid && head_timed);
     assign data_ready  = timed_pop || free_pop;
 
     always @(posedge clk) begin
