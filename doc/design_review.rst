@@ -569,7 +569,7 @@ clear. The findings are listed below.
 *******************************************
 
 The top-level fault cases and a reading of the timebase raised the findings
-below. None is fixed in this version, and each stands among the known issues.
+below. X2 and X3 are fixed, and the others stand among the known issues.
 
 .. list-table:: Findings from the top-level fault cases
    :header-rows: 1
@@ -597,16 +597,24 @@ below. None is fixed in this version, and each stands among the known issues.
        although a record and a header event stand at both heads, and
        releases nothing more.
      - major
-     - Open.
-     - top-level case ``overflow_count`` (known miss)
+     - Fixed. A null take pushed a fifth job into a link's four-entry reader
+       job queue behind a running release and overwrote the release's job,
+       whose retire then removed the next item's job. No decision is now
+       made while a job queue is full. A second fault was found on the way.
+       A symbol taken as the previous release ends was judged ready on that
+       release's job, ahead of the discard of a dropped half, and readiness
+       is now judged on the job behind the running one.
+     - aligner cases ``overflow_jobs`` and ``overflow_free_job``, top-level
+       case ``overflow_count`` (known miss, see its reason)
    * - X3
      - Both links admitted in the same cycle at the first scheduled symbol
        raise 0x0017 by one, because its increment is the OR of the two
        links. Counters 0x0018 and 0x0019 are counted the same way.
      - minor
-     - Open. Each counter needs an increment of two when both links count
-       in one cycle.
-     - top-level case ``domain_resets_link`` (known miss)
+     - Fixed. The second count of a cycle is owed and sent in the next
+       cycle in which neither link counts.
+     - aligner case ``count_both_links``, top-level case
+       ``domain_resets_link``
    * - X4
      - A step always starts the next slot number. A grid steered in holdover
        by a front end slower than the oscillator runs ahead of it (about

@@ -448,7 +448,10 @@ takes 65 MDC periods, 26 us at the default divider.
 ============
 
 Every counter is 32 bits, counts one per event, saturates at 0xFFFF_FFFF and
-is cleared by a read. The counters are listed below. The Ethernet counters take their events
+is cleared by a read. Counters 0x0017 to 0x0019 count each link's event. When
+both links count in the same cycle, the second count is added in the next
+cycle in which neither link counts, and at most 4,095 such underrun counts
+are held. The counters are listed below. The Ethernet counters take their events
 from eth_rx, and an event that falls in a reset of the receive queue is not
 counted.
 

@@ -85,6 +85,21 @@ skipped for that symbol. Every comparison with the head of a FIFO is taken
 from the head itself, because an empty FIFO shows the stale stamp of an old
 entry.
 
+Each link's word reader keeps a queue of four jobs, one per record taken or
+dropped, in record order. A job for a release is read in its lane frames and
+retires at the end of its B frame. Any other job discards its words at one
+word per cycle, and those words are already in the data FIFO because a record
+is published only after them. A symbol taken at the last cycle of a release
+is judged ready on the job behind that release's own.
+
+No input sequence can stop the walk, by the following rule. A record is
+taken or dropped only in a cycle in which no job queue is full and no pop is
+in flight, so every job has room when it is pushed. Every job at the head of
+a queue retires without waiting for a decision, a release's job at the end of
+its B frame and any other once its words, already in the data FIFO, have been
+discarded. A full queue therefore drains without help, and every wait of a
+decision ends at a stamp limit, the trailer limit or a retiring job.
+
 A symbol is complete when its header stamp, less ``STAMP_LATENCY``, plus
 2N + 3 ticks has passed, since the link carries at most one word per tick. A
 release that comes more than 65,536 cycles (32 lane slots) after completion
@@ -386,6 +401,22 @@ cycles in the slot-end case, both below the 1,024 cycles of one frame.
    ==========================  ==================================================  ==========
 
 The first three fail on the RTL before the stamp-based admission.
+
+The cases below were added with the reader job fixes (findings X2 and X3) and
+pass at the commit that adds this text. Each fails on the RTL before its fix.
+
+.. table:: Aligner cases added with the reader job fixes
+
+   ==========================  ==================================================  ==================
+   Case                        Checks                                              Before the fix
+   ==========================  ==================================================  ==================
+   ``overflow_jobs``           four rolled-back symbols behind a release, then     walker stops after
+                               three whole ones                                    (1,6)
+   ``overflow_free_job``       dropped half of a one-sided overflow discarded      6,000 lane samples
+                               before the next release is read                     wrong
+   ``count_both_links``        both links admitted and dropped in one cycle,       one count each
+                               two counts each
+   ==========================  ==================================================  ==================
 ``engine_late`` fails on 2ff7557, whose clean down links were not drained at
 all (6,144 words). With a flush of 32 users the full-load case peaks at 3,855
 words and passes.
