@@ -899,7 +899,21 @@ module symbol_align #(
     wire order_push = item_taken;
     wire order_pop  = order_valid && order_ready;
 
-    assign order_full  = (order_level >= 6'd31);
+    // The full flag is a register, set from the level's flags and this
+    // cycle's push and pop, because the level compare headed the path
+    // through take_framed into the bank's in-flight counters.
+    reg  order_full_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            order_full_q <= 1'b0;
+        else
+            order_full_q <= order_level[5]
+                            || (order_level == 6'd31 && !(order_pop && !order_push))
+                            || (order_level == 6'd30 && order_push && !order_pop);
+    end
+
+    assign order_full  = order_full_q;
     assign order_valid = (order_level != 6'd0);
     assign order_data  = order_mem[order_rd];
 
