@@ -456,3 +456,9 @@ seeds 1 to 3 with the commands of ``make ooc-align`` at 2ff7557. Through
 path from a word reader's job queue into the bank's in-flight counter. The
 routed figures are recorded in the run records of the align units and of
 ``symbol_align``.
+
+With the reader job fixes and a registered order FIFO full flag,
+``symbol_align`` reached 131.73, 138.87 and 140.06 MHz on seeds 1 to 3 with
+the synthesis and nextpnr commands of ``make ooc-align`` at b97476b. Seed 1 misses
+by 1.27 MHz on a path that is mostly routing, from the walker state through a
+link's stale-header test into the enable of its popped key.
