@@ -7,7 +7,8 @@
 module symbol_align_link #(
     parameter STAMP_LATENCY = 3,
     parameter SKEW_LIMIT    = 400,
-    parameter RECORD_LIMIT  = 3000
+    parameter RECORD_LIMIT  = 3000,
+    parameter DROP_SETTLE   = 32
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -134,6 +135,7 @@ module symbol_align_link #(
 
     reg  skip;
     reg  fresh;
+    reg  [5:0] drop_wait;
     wire job_full;
 
     // =========================================================================
@@ -159,7 +161,11 @@ module symbol_align_link #(
 
     // A down link that has seen a FIFO reset holds only words of its next
     // session. It is not drained but loses stale entries only, like a link
-    // in admission, to avoid losing the first header after relock.
+    // in admission, to avoid losing the first header after relock. A link
+    // that drops without a FIFO reset is drained until DROP_SETTLE cycles
+    // have passed and its event FIFO is empty, and is then treated as clean.
+    // Every entry written before the drop has crossed by then, and a
+    // retrain lasts far longer than the drain.
     wire judged        = state != DOWN || fresh;
     wire drain_event   = !judged && event_seen;
     wire drain_record  = !judged && record_seen && !job_full;
@@ -171,7 +177,8 @@ module symbol_align_link #(
                          && !event_late && join_ok;
     wire give_up       = state == RUN && resolving && !skip && event_seen && event_equal
                          && !(record_seen && record_equal) && trailer_lost;
-    wire state_change  = (state == DOWN && fresh && alive) || (state != DOWN && !alive);
+    wire settled       = state == DOWN && !fresh && drop_wait == 6'd0 && steady && !event_seen;
+    wire state_change  = (state == DOWN && fresh && alive) || (state != DOWN && !alive) || settled;
 
     wire drop_event  = drain_event || stale_event || give_up;
     wire drop_record = drain_record || stale_record;
@@ -200,6 +207,7 @@ module symbol_align_link #(
         if (rst) begin
             state        <= DOWN;
             fresh        <= 1'b0;
+            drop_wait    <= DROP_SETTLE[5:0];
             skip         <= 1'b0;
             record_ready <= 1'b0;
             event_ready  <= 1'b0;
@@ -222,6 +230,9 @@ module symbol_align_link #(
             if (!resolving)
                 skip <= 1'b0;
 
+            if (drop_wait != 6'd0)
+                drop_wait <= drop_wait - 6'd1;
+
             // A FIFO reset takes the link down whatever its state, and the
             // fall of link_up from the same link reset can reach proc on
             // either side of it. Entering admission waits for link_up alone.
@@ -241,10 +252,13 @@ module symbol_align_link #(
             end else if (state != DOWN && !alive) begin
                 state      <= DOWN;
                 fresh      <= 1'b0;
+                drop_wait  <= DROP_SETTLE[5:0];
                 skip       <= 1'b0;
                 count_drop <= 1'b1;
             end else if (state == DOWN && fresh && alive) begin
                 state <= ADMIT;
+            end else if (settled) begin
+                fresh <= 1'b1;
             end else if (!popping) begin
                 if (drop_event) begin
                     event_ready  <= 1'b1;
