@@ -553,6 +553,9 @@ module tb_symbol_align;
                 end else if (command == "enable") begin
                     code = $fscanf(scenario, "%d", v0);
                     engine_enable <= v0[0];
+                end else if (command == "link_enable") begin
+                    code = $fscanf(scenario, "%s %d", side, v0);
+                    link_enable[link_of(side)] <= v0[0];
                 end else if (command == "up") begin
                     code = $fscanf(scenario, "%s %d", side, v0);
                     up[link_of(side)] <= v0[0];
