@@ -60,6 +60,7 @@ type
     orphan : boolean;
     fly  : boolean;   -- header event written, not yet visible
     retrain : boolean;  -- link_up returns without another FIFO reset
+    unlocked : boolean; -- lost lock, retrains with its FIFOs as they were
   end;
 
 var
@@ -178,6 +179,14 @@ begin
   return st[x] = DOWN & fresh[x] & fe[x].up;
 end;
 
+-- A link that dropped without a FIFO reset is treated as clean once its
+-- header events are drained. Every entry written before the drop has
+-- crossed by then, which the model has at once.
+function can_settle(x : link_t) : boolean;
+begin
+  return BUG != 7 & st[x] = DOWN & !fresh[x] & !rst_seen[x] & q[x].nh = 0;
+end;
+
 function can_drain(x : link_t) : boolean;
 begin
   return st[x] = DOWN & !fresh[x] & !rst_seen[x]
@@ -253,7 +262,8 @@ end;
 function housekeeping() : boolean;
 begin
   return exists x : link_t do
-    can_down(x) | can_resync(x) | can_up(x) | can_drain(x) | can_pop_hev(x) | can_pop_rec(x)
+    can_down(x) | can_resync(x) | can_up(x) | can_settle(x) | can_drain(x)
+    | can_pop_hev(x) | can_pop_rec(x)
     | can_admit(x) | can_give_up(x)
   end;
 end;
@@ -333,8 +343,9 @@ startstate "links at start"
     fe[x].orphan := false;
     fe[x].fly := false;
     fe[x].retrain := false;
+    fe[x].unlocked := false;
     rst_seen[x] := false;
-    fresh[x] := false;
+    fresh[x] := !fe[x].up;
     clear_fifo(x);
     if fe[x].up then st[x] := RUN; else st[x] := DOWN; end;
     skip[x] := false;
@@ -427,13 +438,17 @@ ruleset x : link_t do
   end;
 
   -- A drop in mid-symbol rolls back the uncommitted words. The receiver
-  -- still closes the symbol with a failed record if its clock runs.
-  ruleset closed : boolean do
+  -- still closes the symbol with a failed record if its clock runs. A drop
+  -- for lost lock keeps the clock, closes any open symbol and retrains with
+  -- no FIFO reset, and a retrain lasts longer than the aligner's settling.
+  ruleset closed : boolean; lock : boolean do
   rule "drop"
-    fe[x].up & faults > 0 & (!closed | fe[x].busy)
+    fe[x].up & faults > 0 & (!closed | fe[x].busy) & (!lock | closed = fe[x].busy)
   ==>
   begin
     faults := faults - 1;
+    fe[x].retrain := lock;
+    fe[x].unlocked := lock;
     if fe[x].fly then
       q[x].hev[q[x].nh].id := fe[x].cur;
       q[x].hev[q[x].nh].stamp := fe[x].hdr;
@@ -501,6 +516,7 @@ ruleset x : link_t do
   ruleset mute : boolean do
   rule "relock"
     !fe[x].up & (st[x] = DOWN | fe[x].retrain)
+    & (!fe[x].unlocked | (st[x] = DOWN & q[x].nh = 0 & !can_settle(x)))
   ==>
   begin
     if !fe[x].retrain then
@@ -508,6 +524,7 @@ ruleset x : link_t do
       rst_seen[x] := true;
     end;
     fe[x].retrain := false;
+    fe[x].unlocked := false;
     fe[x].up := true;
     fe[x].next := NSYM;
     if !mute then
@@ -560,6 +577,13 @@ ruleset x : link_t do
   ==>
   begin
     st[x] := ADMIT;
+  end;
+
+  rule "drop settled"
+    can_settle(x)
+  ==>
+  begin
+    fresh[x] := true;
   end;
 
   rule "drain"

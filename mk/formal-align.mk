@@ -4,7 +4,7 @@
 
 ALIGN_MODEL_BUILD := $(BUILD)/align/model
 ALIGN_MODEL       := formal/link_align.m
-ALIGN_RUMUR_FLAGS :=  --deadlock-detection stuck --counterexample-trace full
+ALIGN_RUMUR_FLAGS := --deadlock-detection stuck --counterexample-trace full --threads 4
 ALIGN_CFLAGS      := -O2 -mcx16
 
 MODEL_TARGETS += model-align model-align-planted
@@ -31,8 +31,9 @@ model-align:
 #   4  a record with a failed CRC is taken to have 2N words, as before commit
 #   5  admission hold ends at the skew limit, without the header crossing
 #   6  a FIFO reset returns a running link to admission instead of down
+#   7  a link that drops without a FIFO reset waits for one before rejoining
 ALIGN_PLANTED := 1:admission.hold 2:discarded.words 3:partial.or.mixed 4:partial.symbol \
-                 5:left.out 6:stranded
+                 5:left.out 6:stranded 7:stranded
 
 model-align-planted:
 	mkdir -p $(ALIGN_MODEL_BUILD)
