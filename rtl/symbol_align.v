@@ -923,10 +923,14 @@ module symbol_align #(
     // Commit
     // =========================================================================
 
+    reg         pushed;
+    reg         pushed_bank;
+
     wire        commit_reached   = $signed(((walk_state == W_IDLE) ? slot : walk_slot) - commit_at)
                                    >= $signed(16'd0);
     wire        old_bank_busy    = (active_bank ? in_flight_1 : in_flight_0) != 6'd0
-                                   || (item_valid && item_bank_q == active_bank);
+                                   || (item_valid && item_bank_q == active_bank)
+                                   || (pushed && pushed_bank == active_bank);
 
     // The bank changes first and the pending bit clears 16 cycles later, so
     // the ctrl side, which samples both through separate synchronizers, sees
@@ -934,6 +938,19 @@ module symbol_align #(
     localparam [4:0] COMMIT_SETTLE = 5'd16;
 
     reg  [4:0]  commit_settle;
+
+    // A push reaches the in-flight counters a cycle late, which keeps the
+    // release test out of their adders. The pushed item is counted as busy
+    // in that cycle.
+    always @(posedge clk) begin
+        if (rst) begin
+            pushed      <= 1'b0;
+            pushed_bank <= 1'b0;
+        end else begin
+            pushed      <= order_push;
+            pushed_bank <= item_bank_q;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -945,9 +962,9 @@ module symbol_align #(
             in_flight_0    <= 6'd0;
             in_flight_1    <= 6'd0;
         end else begin
-            in_flight_0 <= in_flight_0 + {5'd0, order_push && !item_bank_q}
+            in_flight_0 <= in_flight_0 + {5'd0, pushed && !pushed_bank}
                                        - {5'd0, item_done && !item_bank};
-            in_flight_1 <= in_flight_1 + {5'd0, order_push && item_bank_q}
+            in_flight_1 <= in_flight_1 + {5'd0, pushed && pushed_bank}
                                        - {5'd0, item_done && item_bank};
 
             if (commit_valid && !commit_pending) begin
