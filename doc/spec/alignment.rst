@@ -141,17 +141,30 @@ makes a link keep more than the 3,472 words derived for full load in section
 8.4 Drop, Admission and Rejoin
 ==============================
 
-A link that loses its clock, its ``link_up`` level or its enable goes down.
-Its lanes are absent from the next release, and its FIFOs are drained until a
-FIFO reset is seen. A FIFO reset takes a link down in any state and marks its
-FIFOs clean. A clean link is not drained, because everything in its FIFOs
-belongs to its next session. It loses stale headers and records by the rules
-of section 8.2, as a link in admission does, which also keeps its FIFOs from
-filling while the engine is disabled, and it enters admission as soon as
-``link_up`` is high. The link domain reset that follows a clock loss provides the FIFO reset.
-A link that drops for lost frame lock or four CRC failures retrains without a
-domain reset, and so does a link that the host disables and enables again, so
-by this rule such a link stays down until its FIFOs are next reset.
+A link that loses its clock, its ``link_up`` level or its enable goes down,
+and its lanes are absent from the next release. A FIFO reset takes a link down
+in any state and marks its FIFOs clean. A clean link is not drained, because
+everything in its FIFOs belongs to its next session. It loses stale headers
+and records by the rules of section 8.2, as a link in admission does, which
+also keeps its FIFOs from filling while the engine is disabled, and it enters
+admission as soon as ``link_up`` is high and the link and the engine are
+enabled.
+
+A link that goes down without a FIFO reset is drained. Its header events are
+dropped, and its records with their words, until 32 proc cycles
+(``DROP_SETTLE``) have passed since it went down and its event FIFO is empty.
+Its FIFOs are then taken as clean. This is the case after lost frame lock or
+four CRC failures, which retrain the link without a domain reset, and after
+the host clears the link's enable or the engine enable. The deframer writes
+nothing from the edge at which ``link_up`` falls until a new header after
+relock, so the FIFOs hold only entries from before the drop. These have all
+crossed into proc 17 ticks after the fall, and a retrain takes more than
+50 us, so the first header after relock always finds the link clean (section
+4, "Drop settling"). A disabled link stays up and keeps writing whole symbols,
+so whichever of its entries the drain leaves behind are complete. A record
+left behind whose header was drained has no header to join with, so it
+becomes stale and is dropped with its words. The link domain reset that
+follows a clock loss provides a FIFO reset, which ends the drain at once.
 
 A reset of the link domain alone both resets the FIFOs and drops ``link_up``,
 and proc sees the two through separate synchronizers in either order. If
@@ -279,9 +292,11 @@ for ``HEADER_CROSSING`` rounded up, and the admission hold and the deadlines
 wait one unit longer to match. The receiver commits a symbol's words only with
 a record whose CRC passed. A link may send a header late, lose a header, fail
 a CRC, drop in mid-symbol (closing the symbol with a failed record or with
-none), reset its FIFOs, have its domain reset alone (FIFO reset and link_up
-fall, seen in either order, and link_up back without a further FIFO reset)
-and relock, at most twice per run. A message that the aligner does not expect
+none), lose lock and retrain with its FIFOs as they were, reset its FIFOs,
+have its domain reset alone (FIFO reset and link_up fall, seen in either
+order, and link_up back without a further FIFO reset) and relock, at most
+twice per run. A retrain after lost lock ends only once the aligner has
+drained the link and taken it as clean, which section 4 derives for the RTL. A message that the aligner does not expect
 in its state is an error.
 
 The model checks that no partial or mixed symbol is released, that no words
@@ -290,7 +305,8 @@ symbol, that items leave in symbol order with every scheduled symbol decided
 once, that the admission hold ends within the skew limit plus the crossing
 unit of the running header's stamp, that no release leaves out an admitting
 link whose header for the symbol is stamped within the skew limit, that a link
-that is up is never left down without a pending or seen FIFO reset, that a
+that is up is never left down unless it is clean or a FIFO reset is pending
+or seen, that a
 link keeping the schedule never overflows its data FIFO, and that no state is
 stuck.
 
@@ -299,23 +315,29 @@ stuck.
    ==============================================  ==========  ======  ========
    Configuration                                   States      Time    Result
    ==============================================  ==========  ======  ========
-   4 symbols, data FIFO of 3 symbols               16,784,808  210 s   no error
-   Planted: hold timed from the FIFO head          592,296     6 s     refuted
-   Planted: receiver writes past a reset           103,995     2 s     refuted
-   Planted: stale record without its words         429,288     3 s     refuted
-   Planted: failed record taken to own 2N words    285,898     2 s     refuted
-   Planted: hold without the crossing unit         61,975      1 s     refuted
-   Planted: FIFO reset returns a running link      2,981       < 1 s   refuted
+   4 symbols, data FIFO of 3 symbols               29,518,364  258 s   no error
+   Planted: hold timed from the FIFO head          1,065,878   7 s     refuted
+   Planted: receiver writes past a reset           174,015     1 s     refuted
+   Planted: stale record without its words         707,296     6 s     refuted
+   Planted: failed record taken to own 2N words    449,877     4 s     refuted
+   Planted: hold without the crossing unit         105,741     1 s     refuted
+   Planted: FIFO reset returns a running link      4,813       < 1 s   refuted
    to admission
+   Planted: link dropped without a FIFO reset      1,028       < 1 s   refuted
+   waits for one
    ==============================================  ==========  ======  ========
 
 The runs above are ``make model-align`` and ``make model-align-planted``
-with ``--threads 4`` added to the rumur options, on a machine shared with
-other runs, with the model as committed together with this table. Earlier
-runs of nearly the same model took 151 s and 242 s, so the full check has
-about a minute of margin to its five-minute limit at four threads. An earlier version of the model, without the crossing, short
-symbols or the domain reset alone, reached 6,552,494 states, and with a data
-FIFO of two symbols it found an overflow after 3,459 states.
+(rumur with ``--threads 4``, C compiled with ``-O2 -mcx16``) on a machine
+shared with other runs, at commit 8b84d1e. The full check has 42 s of margin
+to its five-minute limit. Before two cuts the model with the lock loss passed
+28,450,000 states and was stopped by the limit. The cuts are that a link down
+at the start has clean FIFOs, as after configuration, and that a lock loss
+closes an open symbol with a failed record, as the deframer does. The version
+before the lock loss reached 16,784,808 states in 210 s. An earlier version,
+without the crossing, short symbols or the domain reset alone, reached
+6,552,494 states, and with a data FIFO of two symbols it found an overflow
+after 3,459 states.
 
 The model's traces changed the design in five places. A header stamped after
 the deadline was at first waited for because it reached the FIFO head while the
@@ -338,10 +360,17 @@ last two traces are cases of the aligner testbench in ``tests/cases/align``
 (late header on one link, relock with a header at once, stale record, skew
 limit, FIFO reset before the drop).
 
+A link that lost lock, or that the host disabled, got no FIFO reset and stayed
+down under the rule of the second trace. The model had no such drop, so this
+was found by reading the RTL. The model now has it, and planted fault 7
+keeps the old rule, which leaves the link stranded.
+
 The model leaves out the lane frame grid (a release starts at once instead of
 at the next frame boundary), slot boundaries and banks, the window map and
 its update windows, data words other than a whole-or-partial mark per symbol,
 the spread of the crossing delay below one unit and the crossing of records,
+the settling wait after a drop (entries written before a drop are visible at
+once, and a retrain ends only after the aligner has settled), a host disable,
 a proc reset, headers between the skew limit and the deadline, and more than
 two faults per run. The FIFO depths are counted in whole symbols.
 
@@ -360,12 +389,13 @@ every 22.76 us with a missing symbol and with a slot-end item between symbols
 22.76 us apart, and check that every release comes at the first frame
 boundary after its record and the previous release.
 
-The results of the last run of the 22 cases, with the RTL as committed
-together with this text, are listed below. Twenty passed. The longest wait
+The results of the last run of the 24 cases, with the commands of ``make
+test-align-aligner`` run four cases at a time at 27c2a28, are listed below.
+Twenty-two passed. The longest wait
 after the decision time was 993 cycles in the missing-symbol case and 861
 cycles in the slot-end case, both below the 1,024 cycles of one frame.
 
-.. table:: Aligner cases added with the stamp-based admission
+.. table:: Aligner cases added with the stamp-based admission and the drop settling
 
    ==========================  ==================================================  ==========
    Case                        Checks                                              Result
@@ -383,9 +413,15 @@ cycles in the slot-end case, both below the 1,024 cycles of one frame.
                                users, occupancy at most 4,096 words                4,371 words
    ``full_load_flush_64``      as above, flush of 64 users                         known miss,
                                                                                    6,144 words
+   ``retrain_no_reset``        link loses lock in mid-symbol and retrains with no  pass
+                               FIFO reset, rejoins at its first symbol after
+                               relock
+   ``host_disable_enable``     link disabled in mid-symbol and enabled before the  pass
+                               next one, rejoins at that symbol
    ==========================  ==================================================  ==========
 
-The first three fail on the RTL before the stamp-based admission.
+The first three fail on the RTL before the stamp-based admission. The last two
+fail on the RTL before the drop settling, on one and two items.
 ``engine_late`` fails on 2ff7557, whose clean down links were not drained at
 all (6,144 words). With a flush of 32 users the full-load case peaks at 3,855
 words and passes.
@@ -404,6 +440,8 @@ words and passes.
    admission at the skew limit              hold and deadline without the crossing
    rejoin after a FIFO reset                FIFO reset returns a link to admission
    link FIFO occupancy while disabled       clean down link never drained
+   rejoin after a retrain or a disable      link dropped without a FIFO reset waits
+                                            for one
    link FIFO occupancy                      flush of 48 users at full load (open)
    =======================================  =========================================
 

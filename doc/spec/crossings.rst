@@ -157,6 +157,55 @@ temporary monitor on the aligner's header inputs in ``link_rejoin_limit``,
 13 or 14 ticks after its net stamp on all 64 headers, so the head compare
 followed 14 or 15 ticks after it.
 
+Drop settling
+-------------
+
+A link that goes down without a FIFO reset is drained by ``symbol_align``
+and taken as clean once ``DROP_SETTLE`` (32) proc cycles have passed and its
+event FIFO is empty (section "Drop, admission and rejoin"). The wait must
+outlast the crossing of every entry that the deframer wrote before the drop.
+The deframer pushes its last record or header event at the link edge at which
+``frame_locked`` falls, and ``link_up`` falls one link edge later. It writes
+nothing more while the link retrains. Because ``link_up`` reaches proc through
+``sync_bits``, the aligner sees the drop no earlier than that fall, so the
+bound is counted from the last push.
+
+The record is the slower of the two entries, because its publication may
+have to wait for the acknowledge of the one before it. Its stages are listed
+below for a previous publication that left in the same cycle.
+
+.. table:: Drop settling bound
+
+   ================================================  =====  ======
+   Stage                                             Clock  Cycles
+   ================================================  =====  ======
+   Record push to the publish request                link   1
+   Previous toggle into proc (``sync_bits``)         proc   3
+   Its acknowledge register                          proc   1
+   Acknowledge into the link domain (``sync_bits``)  link   3
+   New toggle register                               link   1
+   Toggle into proc (``sync_bits``)                  proc   3
+   Record limit, two registers                       proc   2
+   Record output register                            proc   1
+   Record compare register in the aligner            proc   1
+   Total                                             --     16
+   ================================================  =====  ======
+
+Five link cycles and eleven proc cycles last at most 160.01 ns, which is 17
+ticks. A header event takes one link cycle to its write pointer and six proc
+cycles to the aligner's compare (section "Header event latency"), 8 ticks in
+all. ``DROP_SETTLE`` leaves 15 ticks of margin. Data words need no bound,
+because each is discarded by the job of its record.
+
+The drain must also end before the first header after relock. A retrain
+starts the deskew from its first tap, and the scan of 128 taps with 8 settle
+cycles, one observe cycle and 26 update cycles each takes 4,607 link cycles.
+With the reload, positioning and confirmation the retrain lasts at least
+5,163 link cycles, more than 51 us. The drain ends within 32 cycles plus
+three cycles for each of at most 16 header events, below 1 us. A link that
+the host disables keeps its lock and writes whole symbols throughout, so its
+drain needs no bound.
+
 Dual-clock FIFO reset
 ---------------------
 
