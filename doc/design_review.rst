@@ -401,7 +401,8 @@ plan and is settled in the design as shown.
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
 The findings are listed below. Those whose fix is open stand among the known
-issues. A1 to A3 come from the change to stamp-based admission. W6 records the
+issues. A1 to A3 come from the change to stamp-based admission, and A4 from
+reading the code after it. W6 records the
 restart of open periods on a step of the slot grid, which the plan required and
 the first RTL lacked.
 
@@ -485,6 +486,18 @@ the first RTL lacked.
      - Terms added (10.24 us, 5.60 us and 0.40 us). The budget without flush
        windows is 992.71 us.
      - latency budget in the specification (arithmetic only)
+   * - A4
+     - A link that lost frame lock or failed four CRCs retrained without a
+       domain reset, and a link that the host disabled and enabled again
+       kept its FIFOs, so neither saw a FIFO reset and both stayed down
+       until their FIFOs were next reset.
+     - major
+     - A link that goes down without a FIFO reset is drained for 32 proc
+       cycles, which outlasts the 17-tick crossing of its last entries, and
+       until its event FIFO is empty. It is then clean and rejoins through
+       admission. A retrain lasts more than 51 us.
+     - aligner cases ``retrain_no_reset`` and ``host_disable_enable``;
+       Murphi model, planted fault 7
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.

@@ -776,6 +776,12 @@ not join, the symbol is released from the running link alone with flag 1, and
 the link tries again at the next symbol (specification, section "Drop,
 admission and rejoin").
 
+A link that retrains after lost frame lock or four CRC failures, and a link
+whose enable bit in CONTROL is cleared and set again, get no FIFO reset. The
+entries in their FIFOs are discarded for at least 32 proc cycles after the
+drop and until the header event FIFO is empty, and the link then rejoins
+through admission as after a link reset. The drop is counted once in 0x0018.
+
 5.3 Queues
 ==========
 
