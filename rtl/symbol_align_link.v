@@ -308,7 +308,22 @@ module symbol_align_link #(
     wire free_done = free_active && left == 12'd0;
     wire retire    = free_done || (frame_done && head_valid && head_timed);
 
-    assign timed_ready = head_valid && head_timed;
+    // The next release may start in the last cycle of the current one,
+    // while the current job is still at the head, so the job behind it is
+    // judged then. A discard job between the two must run first. The test
+    // is registered for timing, which can only delay a release by a frame.
+    wire [1:0] next_slot  = job_head + 2'd1;
+    wire       next_timed = job_count >= 3'd2 && job_timed[next_slot];
+    reg        timed_ready_q;
+
+    always @(posedge clk) begin
+        if (rst || fifo_in_reset)
+            timed_ready_q <= 1'b0;
+        else
+            timed_ready_q <= frame_read ? next_timed : head_valid && head_timed;
+    end
+
+    assign timed_ready = timed_ready_q;
     assign data_ready  = timed_pop || free_pop;
 
     always @(posedge clk) begin
