@@ -73,7 +73,9 @@ holds a later symbol, or its header for this symbol was late) or pending
 4. Otherwise the ready links are taken. If all of their CRCs passed, the symbol
    is released with those links present. If any failed, a null item is issued
    and the words of every link whose CRC passed are dropped by that link's
-   reader at one word per cycle, outside the lane frames.
+   reader at one word per cycle, outside the lane frames. A later release
+   waits at its frame boundary until every drop ahead of its own words has
+   finished.
 5. With no ready link, a null item is issued for a missing symbol. With no
    running link at all this happens ``HEADER_CROSSING`` ticks after the
    deadline.
@@ -389,9 +391,9 @@ every 22.76 us with a missing symbol and with a slot-end item between symbols
 22.76 us apart, and check that every release comes at the first frame
 boundary after its record and the previous release.
 
-The results of the last run of the 24 cases, with the commands of ``make
-test-align-aligner`` run four cases at a time at 27c2a28, are listed below.
-Twenty-two passed. The longest wait
+The results of the last run of the 25 cases, with the commands of ``make
+test-align-aligner`` run four cases at a time at 29a8536, are listed below.
+Twenty-three passed. The longest wait
 after the decision time was 993 cycles in the missing-symbol case and 861
 cycles in the slot-end case, both below the 1,024 cycles of one frame.
 
@@ -418,10 +420,15 @@ cycles in the slot-end case, both below the 1,024 cycles of one frame.
                                relock
    ``host_disable_enable``     link disabled in mid-symbol and enabled before the  pass
                                next one, rejoins at that symbol
+   ``release_after_discard``   drop job of a nulled symbol between two releases,   pass
+                               second release whole
    ==========================  ==================================================  ==========
 
-The first three fail on the RTL before the stamp-based admission. The last two
-fail on the RTL before the drop settling, on one and two items.
+The first three fail on the RTL before the stamp-based admission.
+``retrain_no_reset`` and ``host_disable_enable`` fail on the RTL before the
+drop settling, on one and two items. ``release_after_discard`` fails on
+27c2a28, which started the second release on the first one's job and read 256
+of its left samples from nothing.
 ``engine_late`` fails on 2ff7557, whose clean down links were not drained at
 all (6,144 words). With a flush of 32 users the full-load case peaks at 3,855
 words and passes.
@@ -432,6 +439,7 @@ words and passes.
    Check                                    Fault it was seen to catch
    =======================================  =========================================
    items and whole lane samples             job of a failed record reads 2N words
+   whole lane samples after a drop job      release started on the previous job
    latency field                            ``STAMP_LATENCY`` of 8
    release times at full load               two windows set aside per item
    late-release count                       limit doubled to 131,072 cycles
@@ -460,6 +468,33 @@ With the join test, ``symbol_align`` reached 134.73, 138.48 and 133.85 MHz on
 seeds 1 to 3 with the commands of ``make ooc-align`` at 2ff7557. Through
 ``make ooc UNIT=symbol_align`` it reached 136.91 MHz on the default seed and
 145.24, 128.42 and 138.62 MHz on seeds 1 to 3, the miss on seed 2 being a
-path from a word reader's job queue into the bank's in-flight counter. The
-routed figures are recorded in the run records of the align units and of
+path from a word reader's job queue into the bank's in-flight counter.
+
+That path is now cut in two places. Each word reader registers its readiness
+test, which judges the job behind the one being read in the last cycle of a
+release. An order push reaches the in-flight counters one cycle later, and
+the pushed item counts as busy in that cycle. The results are listed below in
+MHz.
+
+.. table:: Out-of-context Fmax of symbol_align at 133 MHz
+
+   ============================================  ========  ======  ======  ======
+   Commit and change                             Commands  Seed 1  Seed 2  Seed 3
+   ============================================  ========  ======  ======  ======
+   2ff7557, before the drop settling             unit      134.73  138.48  133.85
+   2ff7557, before the drop settling             ``ooc``   145.24  128.42  138.62
+   4b58fd5, drop settling                        unit      138.95  130.94  141.48
+   27c2a28, in-flight count one cycle late       unit      132.43  137.85  131.84
+   27c2a28, in-flight count one cycle late       ``ooc``   --      134.34  --
+   decdb76, readiness test registered            unit      138.33  143.82  143.20
+   decdb76, readiness test registered            ``ooc``   --      136.50  --
+   ============================================  ========  ======  ======  ======
+
+"unit" stands for the commands of ``make ooc-align`` for this unit alone, and
+``ooc`` for ``make ooc UNIT=symbol_align`` with ``--seed`` added to the
+nextpnr command. At 27c2a28 the worst path ran from the job queue through the
+release test into the order FIFO's write enable. At decdb76 the worst paths
+are an order FIFO level bit, the walker state into the commit settling count
+and the walker index into a head compare, none longer than 7.23 ns. The routed
+figures are recorded in the run records of the align units and of
 ``symbol_align``.
