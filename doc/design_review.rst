@@ -401,7 +401,7 @@ plan and is settled in the design as shown.
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
 The findings are listed below. Those whose fix is open stand among the known
-issues. A1 to A3 come from the change to stamp-based admission, and A4 from
+issues. A1 to A3 come from the change to stamp-based admission, and A4 and A5 from
 reading the code after it. W6 records the
 restart of open periods on a step of the slot grid, which the plan required and
 the first RTL lacked.
@@ -498,6 +498,17 @@ the first RTL lacked.
        admission. A retrain lasts more than 51 us.
      - aligner cases ``retrain_no_reset`` and ``host_disable_enable``;
        Murphi model, planted fault 7
+   * - A5
+     - Symbol (1,0) is in the lanes, (1,1) fails its CRC on one link and
+       (1,2) is ready when (1,0) ends. The readiness test saw the job of
+       (1,0), still at the head in that cycle, so (1,2) started while the
+       other link's drop job for (1,1) stood before its words, and that
+       link's samples of (1,2) were read as zero.
+     - major
+     - In the last cycle of a release the test judges the job behind the
+       one being read, so the drop job runs first and the release waits a
+       frame.
+     - aligner case ``release_after_discard``
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.
