@@ -41,3 +41,24 @@ Info: 1.84 ns logic, 6.02 ns routing   (7.86 ns)
 ## 3 Not checked
 
 Grade 7 was not run, and the whole design was not placed with this change. The margin on seeds 1 and 3 of the align-unit commands is below 2 MHz.
+
+## 4 Drop settling and the release readiness test
+
+The drop settling (4b58fd5) left the unit at 138.95, 130.94 and 141.48 MHz on seeds 1 to 3 with the align-unit commands. The seed 2 miss was the known path from a word reader's job queue through the frame-release test into the in-flight counter:
+
+```
+Source u_left.job_timed[2]_LUT4_D_Z_TRELLIS_FF_Q_DI_TRELLIS_FF_DI.Q ... Sink in_flight_0_TRELLIS_FF_Q_4.DI
+Info: 2.23 ns logic, 5.40 ns routing
+```
+
+Counting the order push into the in-flight counters one cycle later (27c2a28) moved the end of that path to the order FIFO's write enable, at 132.43, 137.85 and 131.84 MHz. Reading that path showed that the readiness test saw the job of the release still in the lanes, so a release could start before a drop job ahead of its words (aligner case `release_after_discard`). The test now judges the job behind the one being read and is registered (decdb76), which fixes the fault and removes the path.
+
+| Commit | Commands | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---:|---:|---:|
+| 4b58fd5 | align-unit | 138.95 | 130.94 | 141.48 |
+| 27c2a28 | align-unit | 132.43 | 137.85 | 131.84 |
+| 27c2a28 | `make ooc`, `--seed 2` | -- | 134.34 | -- |
+| decdb76 | align-unit | 138.33 | 143.82 | 143.20 |
+| decdb76 | `make ooc`, `--seed 2` | -- | 136.50 | -- |
+
+At decdb76 the unit uses 3,412 TRELLIS_COMB, 1,651 TRELLIS_FF, 44 TRELLIS_RAMW and 1 DP16KD after packing. The worst paths end in an order FIFO level bit (seed 1, 7.23 ns), the commit settling count enable (seed 2) and a head compare (seed 3). `make ooc` was run on seed 2 only, the seed of the earlier miss, and grade 7 was not run.
