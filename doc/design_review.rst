@@ -97,7 +97,9 @@ The findings on the first version of the plan are listed below.
        schedule.
      - Murphi model of link alignment; aligner cases
        ``admission_lagging`` and ``both_down_schedule``; top-level cases
-       ``link_rejoin_0us``, ``link_rejoin_2us``, ``link_rejoin_4us``
+       ``link_rejoin_0us``, ``link_rejoin_2us``, ``link_rejoin_4us``,
+       ``link_drop_rejoin``, ``link_rejoin_past_limit`` and
+       ``link_reset_race``
    * - R7
      - A map change at a slot boundary reaches the window lookup of the
        previous slot's last symbol 20 to 31 us later and files one user's
@@ -123,8 +125,9 @@ The findings on the first version of the plan are listed below.
      - Accesses to a link that is not running are refused at once, every link
        access times out with an error status, and both halves of the
        handshake reset together.
-     - host unit test of the refused and timed-out access; top-level case
-       ``link_clock_stop``
+     - host unit test of the refused and timed-out access; top-level cases
+       ``link_clock_stop``, ``domain_resets_link``, ``domain_resets_proc``
+       and ``domain_resets_host``
    * - R10
      - Resetting one side of a dual-clock FIFO alone replays stale words:
        748 stale report words, or old link headers marked as good.
@@ -133,7 +136,8 @@ The findings on the first version of the plan are listed below.
        ready until both sides are out of reset. ``symbol_align`` discards
        words up to the next record after a FIFO reset.
      - FIFO unit tests of one-sided resets; top-level cases
-       ``quiet_resets`` and ``domain_resets``
+       ``quiet_resets``, ``domain_resets_link``, ``domain_resets_proc`` and
+       ``domain_resets_host``
    * - R11
      - The 36-bit profile word overflows for a strong user over a 16-slot
        period at full load, which pulls the delay toward the half-bin point.
@@ -448,14 +452,18 @@ the first RTL lacked.
        was sized. A later release waits for the next slot-end item, and its
        report includes that slot's symbols.
      - window-map unit test, release after the sizing of a two-window
-       flush, which a copy that flushes every queued release fails
+       flush, which a copy that flushes every queued release fails;
+       top-level case ``late_release``
    * - W4
      - A symbol rolled back for overflow reaches proc as a failed record and
        is counted as a CRC failure there, while the link counts an overflow.
      - low
-     - Open. The record needs a status bit, or the proc counters must be
-       named failed records.
-     - open
+     - Fixed. The data FIFO decides the rollback for a refused word and
+       stores it as an overflow bit in the record. Proc counts such a symbol
+       in 0x001F and counts only CRC failures in 0x0015 and 0x0016.
+     - link FIFO unit test (overflow bit of every record) and link receiver
+       unit test (overflowed full-load symbol), both seen to fail without
+       the bit
    * - A1
      - With the right link 3.9 us behind, the admission hold ended 400 ticks
        after the running header's stamp, before the lagging header (stamped
@@ -524,6 +532,17 @@ the first RTL lacked.
        period, with close reason 4 unless its final slot passed.
      - window-map unit test, one grid step among the random slots, which a
        copy that ignores the step fails
+   * - W7
+     - Found by reasoning when the link FIFO write status was registered.
+       Room for a symbol was judged on the event FIFO's ready flag, which
+       misses the event pushed two cycles before. With one event entry free,
+       a symbol cut short right after its header and the next symbol are
+       both accepted, and the second event is refused while its record is
+       written.
+     - low
+     - Fixed. Room now needs two free entries in the event FIFO as well as
+       in the record FIFO.
+     - none, the event FIFO does not fill in any test
 
 *******************************************
 7 Findings on the Timebase and Loop Fields
@@ -559,7 +578,7 @@ clear. The findings are listed below.
      - PPS_TIMEOUT register with the production value at reset. A test
        shortens it by a write and runs the same RTL.
      - timebase testbench, short-timeout cases; top-level case
-       ``pps_holdover`` (open)
+       ``pps_holdover``
    * - E1
      - A user whose settings enable bit is clear still receives timing
        proposals, because no unit reads the bit.
@@ -568,3 +587,117 @@ clear. The findings are listed below.
        proposal for a disabled user and withdraws a pending one. The report
        is still sent.
      - estimator and loop unit test, enable rounds
+
+*******************************************
+8 Findings From the Top-Level Fault Cases
+*******************************************
+
+The top-level fault cases and a reading of the timebase raised the findings
+below. None is fixed in this version, and each stands among the known issues.
+
+.. list-table:: Findings from the top-level fault cases
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - A clause 22 PHY presents each read bit after the rising MDC edge that
+       ends the bit before, and ``mdio_master`` samples on rising edges 49
+       to 64, one period later. PHY register 4 written as 0xA5C3 reads back
+       as 0x4B87.
+     - major
+     - Open. The master must sample on rising edges 48 to 63. The host unit
+       test's PHY model presents each bit one period late as well, which is
+       why it passes.
+     - top-level case ``mdio`` (known miss)
+   * - X2
+     - Fourteen symbols of N = 300 sent 6.8 us apart overflow both link
+       FIFOs. The aligner then holds the issued item of slot 9 index 20,
+       with both links included, waiting for a readiness that never comes
+       although a record and a header event stand at both heads, and
+       releases nothing more.
+     - major
+     - Open.
+     - top-level case ``overflow_count`` (known miss)
+   * - X3
+     - Both links admitted in the same cycle at the first scheduled symbol
+       raise 0x0017 by one, because its increment is the OR of the two
+       links. Counters 0x0018 and 0x0019 are counted the same way.
+     - minor
+     - Open. Each counter needs an increment of two when both links count
+       in one cycle.
+     - top-level case ``domain_resets_link`` (known miss)
+   * - X4
+     - A step always starts the next slot number. A grid steered in holdover
+       by a front end slower than the oscillator runs ahead of it (about
+       2 us at 2,000 ppm and two symbols a slot), so the returning PPS edge
+       falls just after a slot start and the step starts the slot after it.
+       The engine's slot numbers then run one ahead of the front end's.
+       Found by reading ``timebase``, not yet run.
+     - major
+     - Open. A step whose edge falls in the first half of a slot should
+       restart that slot, as the slot whose start falls on the edge.
+     - open: ``pps_holdover`` with a front end slower than the oscillator
+   * - X5
+     - The aligner sends one steering error per cycle of taken header
+       events. Both links' events of a symbol are taken together, so a
+       symbol steers the grid once, where the timebase section says every
+       header event does.
+     - minor
+     - Open. The specification should state one error per symbol, or both
+       errors should be sent.
+     - ``pps_holdover`` (STEER_ERROR, modelled with one error per symbol)
+   * - X6
+     - A header that arrives before its expected arrival gives a latency of
+       0 in its order item, which the order item table does not state.
+     - minor
+     - Open. The table should state that the latency is held to 0 to
+       65,535.
+     - ``pps_holdover`` (early headers in holdover)
+
+*******************************************
+9 Findings on the Pilot Taper
+*******************************************
+
+The findings below led to the change from the Hann taper to the Kaiser taper
+and to the stated isolation between windows.
+
+.. list-table:: Findings on the pilot taper
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - Comb 4 (N = 256) at 0 dB. A peak search on the Hann-tapered profile
+       has 1.53 times the untapered delay bound, 0.149 bin, so the delay bar
+       of 1/8 bin cannot be met (0.169 bin measured).
+     - major
+     - Kaiser taper (beta = 5) with 1.30 times the bound and a neighbour
+       floor rise of at most 0.19 dB against the 0.75 dB allowed. The row
+       reaches 0.144 bin and still misses. Every taper light enough for the
+       bar breaks the isolation.
+     - accuracy study, comb 4 and untapered rows; model test of the
+       isolation
+   * - K2
+     - The estimator's scalloping ROM held 9 bits. A taper with a narrower
+       main lobe than the Hann taper needs up to 585, which would read the
+       peak 512 (Q.10) low and the SINR 1.5 dB low.
+     - minor
+     - The ROM holds 10 bits. The Hann values fitted 9 bits.
+     - estimator unit test with the Kaiser tables
+   * - K3
+     - The spacing of the users of narrow pilots in the user map was given
+       only by the accuracy study. A user map that places users of 200 REs
+       in neighbouring windows puts a main lobe into the next window.
+     - minor
+     - The window spacing and the isolation requirement are stated with the
+       lane, and a model test checks the requirement for every N.
+     - model test of the isolation

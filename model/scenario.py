@@ -38,6 +38,11 @@ REPORT_DEADLINE_NS = 1.0e6
 PPS_LATENCY_NS = 45.0
 REG_PPS_CONTROL = hp.REG_TIMEBASE + 0
 REG_SLOT_LOAD = hp.REG_TIMEBASE + 4
+REG_PPS_TIMEOUT = hp.REG_TIMEBASE + 8
+REG_STEER_ERROR = hp.REG_TIMEBASE + 7
+# The model of the steering loop leaves out the few ticks between a header
+# and its capture stamp, which shift the loop's transient
+STEER_MARGIN_TICKS = 15
 
 # Symbols are kept this far from slot boundaries, so a few ticks of
 # uncertainty in the grid cannot move one into a neighbouring slot
@@ -69,6 +74,26 @@ REPORT_MARGIN_NS = 100000.0
 # A symbol sent this late is past its expected arrival plus the 4 us skew
 # limit and the 4 us margin, so the engine has already declared it missing
 LATE_SYMBOL_NS = 12000.0
+
+# Domain resets in mid-traffic. A reset waits at most this long for its
+# trigger, and the host waits as long for a reset to start or end.
+RESET_WAIT_NS = 200000.0
+# The proc reset is released this long after the register bus takes the ID
+# read that precedes the proc access, which then reaches the bus one ctrl
+# cycle after the units leave reset (six ctrl cycles per entry, less five
+# proc edges of synchronizer)
+MARKER_RELEASE_NS = {"proc": 175.0, "link_l": 175.0, "link_r": 175.0}
+# After a proc reset the host programs the engine again this long after the
+# reset, and the grid waits for a second PPS edge
+REPROGRAM_AFTER_US = 30.0
+# Reports that may be in a queue or a frame when an eth_tx reset hits it
+QUEUED_REPORT_NS = 100000.0
+REPORTS_QUEUED = 0x0010
+# A slot-end item is sized ahead while the slot's last symbol is released,
+# which starts within two lane frames of its completion, and a release strobe
+# takes a few microseconds to reach window_map
+SIZING_MARGIN_NS = 30000.0
+RELEASE_GUARD_NS = 5000.0
 
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
@@ -133,6 +158,10 @@ class Case:
     rewrite: dict = field(default_factory=dict)        # commit_slot, write_slot, write_at_us
     missing: list = field(default_factory=list)        # [(slot, index, "skip", "bad_header" or "late"), ...]
     new_users: list = field(default_factory=list)
+    reset: list = field(default_factory=list)          # [[reset]] tables, see domain_reset
+    absent: list = field(default_factory=list)         # [(side, first slot, slot after), ...] still training
+    holdover: dict = field(default_factory=dict)       # timeout_ticks, front_ppm, return_slot
+    latency_tolerance: int = None
 
 
 def load_case(path):
@@ -229,6 +258,12 @@ class Scenario:
         self.reports = []
         self.symbols_sent = []
         self.notes = []
+        self.reset_address_windows = []
+        self.cut_frames = []
+        self.first_accesses = []
+        self.first_frames = []
+        self.lost_responses = []
+        self.address_requests = [1]
 
         links = case.links
         self.clock = {
@@ -308,6 +343,8 @@ class Scenario:
             (hp.REG_REPORT_FLUSH_US, case.flush_us),
             (REG_SLOT_LOAD, (1 << 16) | ((case.first_slot - 2) & 0xFFFF)),
         ])
+        if case.holdover:
+            self.writes([(REG_PPS_TIMEOUT, case.holdover["timeout_ticks"])])
 
         # tables into the idle bank
         self.write_descriptors()
@@ -352,8 +389,21 @@ class Scenario:
         self.pps_ns = math.ceil(budget_ns / 10000.0) * 10000.0
         self.grid_origin_ns = self.pps_ns + PPS_LATENCY_NS
         self.origin_slot = self.case.first_slot - 2
+        self.pps_edges = [self.pps_ns]
+        self.grid_segments = []
+        self.engine_grid = {}
+        self.front_grid = {}
+        if self.case.holdover:
+            self.plan_holdover()
 
     def slot_start_ns(self, slot):
+        if slot in self.engine_grid:
+            return self.engine_grid[slot]
+        # A proc reset restarts the grid at a later PPS edge, from a slot
+        # number above every one used before it
+        for origin_slot, origin_ns in reversed(self.grid_segments):
+            if slot >= origin_slot:
+                return origin_ns + (slot - origin_slot) * self.slot_ns
         return self.grid_origin_ns + (slot - self.origin_slot) * self.slot_ns
 
     # ---- signals ---------------------------------------------------------------------------
@@ -430,7 +480,7 @@ class Scenario:
         (bit 0 left, bit 1 right), the arrival of the first header in ns and
         the links that carry the symbol at all.
         """
-        start_ns = self.expected_ns(slot, symbol) + self.case.late_ns
+        start_ns = self.expected_ns(slot, symbol) + self.case.late_ns + self.front_shift_ns(slot)
         fault = self.missing.get((slot, symbol.index))
         if fault == "skip":
             return start_ns, start_ns, 0, start_ns, 0
@@ -447,7 +497,7 @@ class Scenario:
                                          win_offset=symbol.win_offset,
                                          antennas=antennas[first_antenna:first_antenna + 4],
                                          stalls=stalls, crc_error=crc_error)
-            when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
+            when_ns = start_ns + (self.right_lag_ns(slot) if side == "r" else 0.0)
             clock = self.clock[side]
             first = clock.element_at(when_ns * 1000.0)
             if self.stopped(side, when_ns, clock.edge_ps(first + link_symbol.length()) / 1000.0):
@@ -457,6 +507,8 @@ class Scenario:
             end_element = self.stream[side].symbol(link_symbol, start=first)
             end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
             sides |= 1 << bit
+            if self.link_reset_hits(side, slot, when_ns, clock.edge_ps(end_element) / 1000.0):
+                continue
             if fault is None:
                 headers[side] = clock.edge_ps(first) / 1000.0
                 present |= 1 << bit
@@ -468,17 +520,25 @@ class Scenario:
         map_0, settings_0 = self.tables(0)
         map_1, settings_1 = self.tables(1)
         engine = WindowMap([map_0, map_1], [settings_0, settings_1], case.epoch_slot)
+        self.engine = engine
+        self.engine_off = False
         self.store = new_store()
         self.loop_states = ta_loop.new_states()
         self.last_end_ns = {}
         self.commands = []
+        self.pending_releases = []
         self.warm_up_symbols = 0
 
         if case.symbols:
             self.warm_up(case.first_slot - 1)
 
-        for slot in range(case.first_slot, case.first_slot + case.traffic_slots):
+        for slot in self.traffic_plan():
+            engine = self.engine
             events = [(self.expected_ns(slot, symbol), 1, symbol) for symbol in case.symbols]
+            events += [(self.slot_start_ns(slot) + item["at_us"] * 1000.0, 5, item)
+                       for item in case.reset if item["slot"] == slot]
+            events += [(self.slot_start_ns(slot) + (item["at_us"] + REPROGRAM_AFTER_US) * 1000.0, 6, item)
+                       for item in case.reset if item["slot"] == slot and item["domain"] == "proc"]
             events += [(self.slot_start_ns(slot) + action["at_us"] * 1000.0, 0, action)
                        for action in case.actions if action["slot"] == slot]
             events += [(self.slot_start_ns(slot) + offset_us * 1000.0, 2, (n, offset_us))
@@ -496,15 +556,26 @@ class Scenario:
                     self.random_access(slot, *item)
                 elif kind == 3:
                     self.stop_clock(slot, *item)
+                elif kind == 5:
+                    self.domain_reset(slot, item)
+                elif kind == 6:
+                    self.reprogram(slot, item)
                 else:
                     self.rewrite(slot)
-            for batch in engine.slot_end(slot, self.bank_of(slot)):
-                self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
+            if engine is self.engine and not self.engine_off:
+                if self.case.holdover and slot + 1 == self.case.holdover["return_slot"]:
+                    if not hasattr(engine, "grid_step"):
+                        raise ValueError("the window map model does not restart periods on a grid step")
+                    engine.grid_step(slot + 1)
+                self.flush_releases(engine, slot)
+                for batch in engine.slot_end(slot, self.bank_of(slot)):
+                    self.apply(batch, self.slot_start_ns(slot + 1), self.bank_of(slot))
 
+        engine = self.engine
+        last_slot = self.traffic_plan()[-1]
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
-        self.end_ns = max(self.last_traffic_ns + case.tail_us * 1000.0,
-                          self.slot_start_ns(case.first_slot + case.traffic_slots))
-        self.after_traffic(engine, case.first_slot + case.traffic_slots)
+        self.end_ns = max(self.last_traffic_ns + case.tail_us * 1000.0, self.slot_start_ns(last_slot + 1))
+        self.after_traffic(engine, last_slot + 1)
 
     def after_traffic(self, engine, slot):
         """Slots after the traffic until the end of the run.
@@ -523,6 +594,7 @@ class Scenario:
                 if self.apply(engine.null_pass(item), missing_ns, bank):
                     self.end_ns = max(self.end_ns, missing_ns + REPORT_MARGIN_NS)
             slot_end_ns = self.slot_start_ns(slot + 1)
+            self.flush_releases(engine, slot)
             for batch in engine.slot_end(slot, bank):
                 if self.apply(batch, slot_end_ns, bank):
                     self.end_ns = max(self.end_ns, slot_end_ns + REPORT_MARGIN_NS)
@@ -542,7 +614,8 @@ class Scenario:
         user_list = [(self.user_cases[bank][user], windows) for user, windows in users.items()]
         antennas = self.antennas(symbol, user_list, slot)
         start_ns, end_ns, present, header_ns, sides = self.send_symbol(slot, symbol, antennas)
-        latency = int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))
+        # symbol_align clamps the latency of an early header to 0
+        latency = min(0xFFFF, max(0, int(round((header_ns - self.expected_ns(slot, symbol)) / 5.0))))
         self.symbols_sent.append({"slot": slot, "index": symbol.index, "start_ns": start_ns, "end_ns": end_ns,
                                   "fault": self.missing.get((slot, symbol.index)), "sides": sides})
         for user in users:
@@ -550,7 +623,11 @@ class Scenario:
 
         item = OrderItem(kind=KIND_SYMBOL, slot=slot, index=symbol.index, bank=bank, n=symbol.n,
                          comb=linkgen.COMB_CODE[symbol.comb], links_present=present,
-                         win_offset=symbol.win_offset, latency=latency, holdover=False)
+                         win_offset=symbol.win_offset, latency=latency, holdover=self.in_holdover(end_ns))
+        if self.engine_off or any(reset["domain"] == "proc" and reset["slot"] == slot
+                                  and reset.get("symbol") == symbol.index for reset in case.reset):
+            self.notes.append(f"slot {slot} symbol {symbol.index} is lost to a proc reset or a disabled engine")
+            return
         if present == 0:
             self.notes.append(f"slot {slot} symbol {symbol.index} is missing on both links")
             item.kind = KIND_NULL
@@ -595,12 +672,12 @@ class Scenario:
         locked is not waited for, so without it a lagging link would miss the
         first symbol of the run.
         """
-        start_ns = self.slot_start_ns(slot) + WARM_UP_US * 1000.0
+        start_ns = self.slot_start_ns(slot) + self.front_shift_ns(slot) + WARM_UP_US * 1000.0
         for side in "lr":
             antennas = self.rng.integers(-2048, 2048, (4, WARM_UP_N)) \
                 + 1j * self.rng.integers(-2048, 2048, (4, WARM_UP_N))
             link_symbol = linkgen.Symbol(slot=slot, index=WARM_UP_INDEX, n=WARM_UP_N, antennas=antennas)
-            when_ns = start_ns + (self.right_delay_ns if side == "r" else 0.0)
+            when_ns = start_ns + (self.right_lag_ns(slot) if side == "r" else 0.0)
             clock = self.clock[side]
             self.stream[side].symbol(link_symbol, start=clock.element_at(when_ns * 1000.0))
         self.warm_up_symbols = 1
@@ -636,15 +713,20 @@ class Scenario:
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CANCEL, (sequence << 16) | user)])
             self.loop_states[user] = ta_loop.on_cancel(self.loop_states[user], sequence)
         elif kind == "release":
+            if action.get("after_sizing", False):
+                self.host_lines.append(f"sized {RESET_WAIT_NS:.0f}")
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_USER_RELEASE, user)])
-            batch = engine.release(user, slot, self.bank_of(slot))
             self.loop_states[user] = ta_loop.on_release(self.loop_states[user])
-            if batch is not None:
-                self.apply(batch, when_ns, self.bank_of(slot))
+            self.pending_releases.append((user, slot, self.release_flush_slot(slot, action, when_ns)))
         elif kind == "read":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
+            data = action.get("data")
             self.request([hp.Entry(hp.OP_READ, action["address"])],
-                         expect={0: (None, 0, status)})
+                         expect={0: (data, 0 if data is None else 0xFFFFFFFF, status)})
+            if "data_min" in action:
+                self.responses[-1]["entries"][0]["min"] = action["data_min"]
+        elif self.host_sync(action):
+            pass
         elif kind == "write":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             self.request([hp.Entry(hp.OP_WRITE, action["address"], action.get("data", 0))],
@@ -679,6 +761,262 @@ class Scenario:
                 "fields": vars(report),
             })
         return len(emits)
+
+    def release_flush_slot(self, slot, action, when_ns):
+        """Slot whose slot-end item flushes a USER_RELEASE strobe.
+
+        A slot-end item is pushed when its slot ends. It is sized ahead while
+        the slot's last symbol is still released after that, and otherwise
+        when it is taken. A release strobe is flushed at the first item sized
+        after it, which is its own slot's. A strobe next to a slot end, or
+        next to the sizing ahead of the item before, could go either way and
+        is refused, unless the host waited for that sizing.
+        """
+        if when_ns > self.slot_start_ns(slot + 1) - RELEASE_GUARD_NS:
+            raise ValueError(f"USER_RELEASE at {when_ns:.0f} ns is too close to the end of slot {slot}")
+        last = max(self.case.symbols, key=lambda symbol: symbol.offset_us, default=None)
+        if last is not None and not action.get("after_sizing", False):
+            end_ns = self.expected_ns(slot - 1, last) + self.case.late_ns + self.right_lag_ns(slot - 1) \
+                + (4 * last.n + 6) * ELEMENT_PS / 1000.0
+            sized_ahead = end_ns > self.slot_start_ns(slot) - SIZING_MARGIN_NS
+            if sized_ahead and when_ns < self.slot_start_ns(slot) + 2 * SIZING_MARGIN_NS:
+                raise ValueError(f"USER_RELEASE at {when_ns:.0f} ns in slot {slot} is too close to the "
+                                 f"sizing of the slot-end item of slot {slot - 1}")
+        return slot
+
+    def flush_releases(self, engine, slot):
+        """Release flushes taken ahead of the slot-end item of this slot."""
+        bank = self.bank_of(slot)
+        for user, strobe_slot, flush_slot in [item for item in self.pending_releases if item[2] == slot]:
+            self.pending_releases.remove((user, strobe_slot, flush_slot))
+            batch = engine.release(user, strobe_slot, bank)
+            if batch is not None:
+                self.apply(batch, self.slot_start_ns(slot + 1), bank)
+
+    def right_lag_ns(self, slot):
+        """Lag of the right link's symbols, which may change by a step per slot."""
+        step_ns = self.case.links.get("right_delay_step_ns", 0.0)
+        return self.right_delay_ns + step_ns * (slot - self.case.first_slot)
+
+    # ---- PPS holdover ----------------------------------------------------------------------
+    def plan_holdover(self):
+        """Slot starts of the front end and of the engine's grid.
+
+        The front end keeps the site's slot grid, which runs front_ppm
+        against the engine's oscillator. After the first PPS edge the
+        timebase acquires at the nominal rate, enters holdover
+        timeout_ticks after the edge, and is steered there by 1/16 of the
+        error of every header. A PPS edge at the front end's start of
+        return_slot steps the grid back onto it, the timebase acquires
+        again and, a timeout later, holds over again.
+        """
+        holdover = self.case.holdover
+        front_slot_ns = self.slot_ns * (1.0 + 1.0e-6 * holdover["front_ppm"])
+        timeout_ns = holdover["timeout_ticks"] * self.tick_ns
+        last_slot = self.case.first_slot + self.case.traffic_slots + 16
+        return_slot = holdover["return_slot"]
+        for slot in range(self.origin_slot, last_slot + 1):
+            self.front_grid[slot] = self.grid_origin_ns + (slot - self.origin_slot) * front_slot_ns
+        return_ns = self.front_grid[return_slot] - PPS_LATENCY_NS
+        self.pps_edges.append(return_ns)
+        self.holdover_spans = [(self.pps_ns + timeout_ns, return_ns), (return_ns + timeout_ns, math.inf)]
+
+        # Each symbol's header moves the grid while the timebase holds over.
+        # Both links' header events of a symbol are taken in one cycle, and
+        # the aligner sends the left link's error for them.
+        symbols = sorted(self.case.symbols, key=lambda symbol: symbol.offset_us)
+        self.steer_log = []
+        engine_ns = self.grid_origin_ns
+        for slot in range(self.origin_slot, last_slot + 1):
+            if slot == return_slot:
+                engine_ns = self.front_grid[slot]
+            self.engine_grid[slot] = engine_ns
+            shift_ns = 0.0
+            for symbol in symbols:
+                offset_ns = int(round(symbol.offset_us * 1000.0 / TICK_NS)) * self.tick_ns
+                header_ns = self.front_grid[slot] + offset_ns + self.case.late_ns
+                if self.in_holdover(header_ns):
+                    error_ticks = (header_ns - (engine_ns + shift_ns + offset_ns)) / self.tick_ns
+                    shift_ns += error_ticks / 16.0 * self.tick_ns
+                    self.steer_log.append((header_ns, error_ticks))
+            engine_ns += self.slot_ns + shift_ns
+
+    def in_holdover(self, time_ns):
+        return any(start <= time_ns < end for start, end in getattr(self, "holdover_spans", []))
+
+    def front_shift_ns(self, slot):
+        """How far the front end's slot start lies after the engine's."""
+        if slot in self.front_grid:
+            return self.front_grid[slot] - self.slot_start_ns(slot)
+        return 0.0
+
+    # ---- domain resets ---------------------------------------------------------------------
+    def traffic_plan(self):
+        """Traffic slots in order. A proc reset ends the run of slots at its
+        own slot, and traffic resumes at its resume slot on the new grid."""
+        case = self.case
+        plan = []
+        first, count = case.first_slot, case.traffic_slots
+        for item in sorted((item for item in case.reset if item["domain"] == "proc"), key=lambda item: item["slot"]):
+            plan += [slot for slot in range(first, first + count) if slot <= item["slot"]]
+            first, count = item["resume_slot"], item["resume_slots"]
+        plan += list(range(first, first + count))
+        return plan
+
+    def reset_start_ns(self, item):
+        return self.slot_start_ns(item["slot"]) + item["at_us"] * 1000.0
+
+    def link_reset_hits(self, side, slot, start_ns, end_ns):
+        """True if a reset of the link's domain loses this half of a symbol.
+
+        A reset that starts inside the half cuts it, and the link stays out
+        of every symbol until its rejoin slot. A link is also left out while
+        it trains again after a clock stop, in the slots the case lists as
+        absent.
+        """
+        if any(absent_side == side and first <= slot < after for absent_side, first, after in self.case.absent):
+            return True
+        domain = "link_l" if side == "l" else "link_r"
+        for item in self.case.reset:
+            if item["domain"] != domain:
+                continue
+            reset_ns = self.reset_start_ns(item)
+            if start_ns <= reset_ns <= end_ns:
+                return True
+            if reset_ns < start_ns and slot < item["rejoin_slot"]:
+                return True
+        return False
+
+    def domain_reset(self, slot, item):
+        """Effects of one domain reset on the expected results."""
+        domain = item["domain"]
+        start_ns = self.reset_start_ns(item)
+        self.notes.append(f"{domain} reset in slot {slot} at {item['at_us']} us ({item.get('trigger', 'time')})")
+        if domain == "proc":
+            # Periods and queued reports are lost, and nothing is released
+            # until the host has programmed the engine again
+            self.engine_off = True
+        elif domain == "ctrl":
+            self.engine_mac = RESET_ENGINE_MAC
+            self.reset_address_windows.append({"start_ns": start_ns, "end_ns": None})
+        elif domain == "eth_tx" and item.get("trigger") == "tx_frame":
+            self.cut_frames.append({"domain": domain, "start_ns": start_ns,
+                                    "end_ns": start_ns + RESET_WAIT_NS, "required": True})
+            for report in self.reports:
+                if start_ns - QUEUED_REPORT_NS <= report["last_symbol_ns"] <= start_ns:
+                    report["optional"] = True
+
+    def reprogram(self, slot, item):
+        """Host program after a proc reset, then a PPS edge for the new grid."""
+        case = self.case
+        when_ns = self.reset_start_ns(item) + REPROGRAM_AFTER_US * 1000.0
+        self.host_lines.append(f"at {when_ns:.0f}")
+        first_request = self.sequence + 1
+
+        # registers and counters at their reset values
+        reads = [(hp.REG_CONTROL, 0), (hp.REG_SLOT_CONFIG, 0), (hp.REG_COMMIT, 0),
+                 (hp.REG_REPORT_FLUSH_US, 100), (REPORTS_QUEUED, 0)]
+        self.request([hp.Entry(hp.OP_READ, address) for address, _ in reads],
+                     expect={position: (value, 0xFFFFFFFF, hp.STATUS_OK)
+                             for position, (_, value) in enumerate(reads)})
+
+        resume = item["resume_slot"]
+        self.writes([
+            (hp.REG_SLOT_CONFIG, case.slot_setting),
+            (hp.REG_EPOCH_SLOT, resume),
+            (hp.REG_REPORT_FLUSH_US, case.flush_us),
+            (REG_SLOT_LOAD, (1 << 16) | ((resume - 2) & 0xFFFF)),
+        ])
+        self.writes([(hp.REG_COMMIT, (1 << 16) | (resume & 0xFFFF))])
+        self.writes([(hp.REG_CONTROL, 0x7)])
+
+        frames = self.sequence - first_request + 1
+        pps_ns = math.ceil((when_ns + frames * FRAME_BUDGET_NS + 50000.0) / 10000.0) * 10000.0
+        self.pps_edges.append(pps_ns)
+        self.grid_segments.append((resume - 2, pps_ns + PPS_LATENCY_NS))
+
+        # fresh engine state on the same tables
+        map_0, settings_0 = self.tables(0)
+        map_1, settings_1 = self.tables(1)
+        self.engine = WindowMap([map_0, map_1], [settings_0, settings_1], resume)
+        self.store = new_store()
+        self.loop_states = ta_loop.new_states()
+        self.last_end_ns = {}
+        self.commands = []
+        self.engine_off = False
+        self.warm_up(resume - 1)
+        self.notes.append(f"engine programmed again after the proc reset, PPS at {pps_ns:.0f} ns, "
+                          f"traffic from slot {resume}")
+
+    def host_sync(self, action):
+        """Host program lines and requests that meet a domain reset."""
+        kind = action["kind"]
+        if kind in ("in_reset", "after_reset"):
+            command = "during" if kind == "in_reset" else "release"
+            self.host_lines.append(f"{command} {action['domain']} {RESET_WAIT_NS:.0f}")
+            if kind == "after_reset" and action["domain"] in ("ctrl", "eth_rx"):
+                number = sum(1 for item in self.first_frames if item["domain"] == action["domain"])
+                self.first_frames.append({"domain": action["domain"], "number": number})
+        elif kind == "marker":
+            # An ID read that releases the reset, then the access that must
+            # reach the register bus in the first ctrl cycle after
+            self.sequence += 1
+            entries = [hp.Entry(hp.OP_READ, hp.REG_ID), hp.Entry(hp.OP_READ, action["address"])]
+            frame = hp.request_frame(self.sequence, entries, self.engine_mac, HOST_MAC)
+            self.host_lines.append(f"send {frame.hex()}")
+            self.host_lines.append(f"wait {self.sequence} {RESPONSE_TIMEOUT_NS:.0f}")
+            self.responses.append({"sequence": self.sequence, "entries": [
+                {"op": hp.OP_READ, "address": hp.REG_ID, "data": hp.ID_VALUE, "mask": 0xFFFFFFFF,
+                 "status": hp.STATUS_OK},
+                {"op": hp.OP_READ, "address": action["address"], "data": 0, "mask": 0xFFFFFFFF,
+                 "status": hp.STATUS_REFUSED}]})
+            self.first_accesses.append({"domain": action["domain"], "address": action["address"]})
+        elif kind == "reads":
+            # A long request of reads. One cut by a reset is sent without
+            # waiting and must not be answered.
+            self.sequence += 1
+            entries = [hp.Entry(hp.OP_READ, action["address"])] * action.get("count", 64)
+            frame = hp.request_frame(self.sequence, entries, self.engine_mac, HOST_MAC)
+            self.host_lines.append(f"send {frame.hex()}")
+            if action.get("lost", False):
+                self.lost_responses.append(self.sequence)
+            else:
+                self.host_lines.append(f"wait {self.sequence} {RESPONSE_TIMEOUT_NS:.0f}")
+                statuses = [hp.STATUS_NAMES_BY_TEXT[name] for name in action.get("statuses", ["OK"])]
+                self.responses.append({"sequence": self.sequence, "entries": [
+                    {"op": hp.OP_READ, "address": entry.address, "data": None, "mask": 0,
+                     "status": statuses[0], "statuses": statuses} for entry in entries]})
+        elif kind == "steer_error":
+            # STEER_ERROR holds the error of the last header used, in signed ticks
+            when_ns = self.slot_start_ns(action["slot"]) + action["at_us"] * 1000.0
+            errors = [error for time_ns, error in self.steer_log if time_ns < when_ns]
+            if not errors:
+                raise ValueError("STEER_ERROR read before any header steered the grid")
+            self.request([hp.Entry(hp.OP_READ, REG_STEER_ERROR)], expect={0: (None, 0, hp.STATUS_OK)})
+            margin = action.get("margin", STEER_MARGIN_TICKS)
+            self.responses[-1]["entries"][0]["signed_range"] = [int(math.floor(errors[-1])) - margin,
+                                                                int(math.ceil(errors[-1])) + margin]
+        elif kind == "macs":
+            # Addresses set again after a ctrl reset, sent to the reset address
+            mac_engine = int.from_bytes(hp.mac_bytes(ENGINE_MAC), "big")
+            mac_host = int.from_bytes(hp.mac_bytes(HOST_MAC), "big")
+            self.request([
+                hp.Entry(hp.OP_READ, hp.REG_ENGINE_MAC_LO),
+                hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_HI, mac_host >> 32),
+                hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_LO, mac_host & 0xFFFFFFFF),
+                hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_HI, mac_engine >> 32),
+                hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_LO, mac_engine & 0xFFFFFFFF),
+            ], expect={0: (int.from_bytes(hp.mac_bytes(RESET_ENGINE_MAC), "big") & 0xFFFFFFFF, 0xFFFFFFFF,
+                           hp.STATUS_OK)}, destination=RESET_ENGINE_MAC)
+            self.address_requests.append(self.sequence)
+            self.engine_mac = ENGINE_MAC
+            when_ns = self.slot_start_ns(action["slot"]) + action["at_us"] * 1000.0
+            for window in self.reset_address_windows:
+                if window["end_ns"] is None:
+                    window["end_ns"] = when_ns + RESPONSE_TIMEOUT_NS
+        else:
+            return False
+        return True
 
     # ---- output -----------------------------------------------------------------------------------
     def read_link_counters(self):
@@ -727,6 +1065,25 @@ class Scenario:
             start_ns = self.slot_start_ns(slot) + at_us * 1000.0
             args += [f"+reset{number}_domain={domain}", f"+reset{number}_start_ns={start_ns:.0f}",
                      f"+reset{number}_length_ns={length_us * 1000.0:.0f}"]
+        args += self.reset_plusargs(len(self.case.resets))
+        return args
+
+    def reset_plusargs(self, first):
+        if first + len(self.case.reset) > 8:
+            raise ValueError("the testbench takes at most eight forced resets per run")
+        args = []
+        for number, item in enumerate(self.case.reset, first):
+            release = item.get("release", "time")
+            args += [f"+reset{number}_domain={item['domain']}",
+                     f"+reset{number}_start_ns={self.reset_start_ns(item):.0f}",
+                     f"+reset{number}_length_ns={item.get('length_us', 1.0) * 1000.0:.0f}",
+                     f"+reset{number}_trigger={item.get('trigger', 'time')}",
+                     f"+reset{number}_delay_ns={item.get('delay_ns', 0.0):.0f}",
+                     f"+reset{number}_release={release}"]
+            if release == "marker":
+                args.append(f"+reset{number}_release_ns={MARKER_RELEASE_NS[item['domain']]:.0f}")
+            if item.get("hold_up_ns"):
+                args.append(f"+reset{number}_hold_up_ns={item['hold_up_ns']:.0f}")
         return args
 
     def write(self, work):
@@ -737,7 +1094,8 @@ class Scenario:
             handle.write("// Generated by model/scenario.py, host program\n")
             handle.write("\n".join(self.host_lines) + "\n")
         with open(os.path.join(work, "pps.txt"), "w") as handle:
-            handle.write(f"{self.pps_ns:.0f} {self.pps_ns + 10000.0:.0f}\n")
+            for edge_ns in self.pps_edges:
+                handle.write(f"{edge_ns:.0f} {edge_ns + 10000.0:.0f}\n")
         with open(os.path.join(work, "plusargs.txt"), "w") as handle:
             handle.write("\n".join(self.plusargs(work)) + "\n")
         expected = {
@@ -748,12 +1106,19 @@ class Scenario:
             "end_ns": self.end_ns,
             "pps_ns": self.pps_ns,
             "first_traffic_ns": self.slot_start_ns(self.case.first_slot),
-            "latency_tolerance": LATENCY_TOLERANCE,
+            "latency_tolerance": self.case.latency_tolerance or LATENCY_TOLERANCE,
             "program_requests": self.program_requests,
             "responses": self.responses,
             "reports": self.reports,
             "symbols": self.symbols_sent,
             "notes": self.notes,
+            "cut_frames": self.cut_frames,
+            "first_accesses": self.first_accesses,
+            "first_frames": self.first_frames,
+            "lost_responses": self.lost_responses,
+            "address_requests": self.address_requests,
+            "reset_address_windows": [{"start_ns": window["start_ns"], "end_ns": window["end_ns"] or self.end_ns}
+                                      for window in self.reset_address_windows],
         }
         with open(os.path.join(work, "expected.json"), "w") as handle:
             json.dump(expected, handle, indent=1, default=_json_default)

@@ -104,6 +104,7 @@ Port                   Width  Direction  Function
 ``record_valid``       1      out        record FIFO output valid
 ``record_ready``       1      in         record FIFO pop
 ``record_*``           85     out        record fields, see the FIFO section
+``record_overflow``    1      out        the record's symbol was rolled back for data FIFO overflow
 ``event_valid``        1      out        header event FIFO output valid
 ``event_ready``        1      in         header event FIFO pop
 ``event_*``            55     out        header event fields
@@ -181,22 +182,30 @@ Header word 0 is judged when word 1 has arrived. A header with a bad type, a
 comb code of 3 or N outside 1 to 1,024 counts as a header error and the words
 up to the next header are ignored. A good header sets frame lock. A pilot
 symbol is accepted if the record and header event FIFOs have room and no FIFO
-is in reset. Room is judged in the cycle before header word 1 with two record
-entries kept in hand, because the registered free count can miss the record
-of the symbol before. An accepted symbol pushes its header event at word 1
-and writes its payload words into the data FIFO while there is room. At the
-trailer it is committed if its CRC matches and none of its words was refused,
-and its record is pushed with ``crc_ok`` at 1. Otherwise its words are rolled
-back and its record is pushed with ``crc_ok`` at 0. A pilot symbol that finds
-the record or event FIFO full is dropped whole, with no event and no record.
-A random-access symbol is counted at word 1, its CRC is checked, and nothing
-of it is written.
+is in reset. The FIFO write status (free counts and reset) reaches the
+deframer through a register stage, and room is judged in the cycle before
+header word 1. The free counts can then miss the pushes of the last three
+cycles, which hold at most two records (the symbol before, and the one before
+that when it was cut short at once) and one event. Two entries of each FIFO
+are therefore kept in hand. An accepted symbol pushes its header event at word
+1 and writes its payload words into the data FIFO while there is room. At the
+trailer it asks for a commit if its CRC matches. The data FIFO commits it if
+none of its words was refused, and the record is then read with ``crc_ok`` at
+1. Otherwise its words are rolled back and the record is read with ``crc_ok``
+at 0, and with ``record_overflow`` at 1 if a word was refused. A pilot symbol
+that finds the record or event FIFO full is dropped whole, with no event and
+no record. A random-access symbol is counted at word 1, its CRC is checked,
+and nothing of it is written.
 
 An accepted symbol that is cut short by the next header, by a header error or
 by the start of training is rolled back at once and recorded with ``crc_ok``
 at 0. A header that cuts a symbol short starts the next symbol, which is
 received normally. A FIFO reset during an accepted symbol ends it with no
-record, because its header event is cleared by the same reset. Every header
+record, because its header event is cleared by the same reset. The deframer
+sees the reset one cycle late. This is safe because the FIFO refuses every
+write while it is held, and a hold lasts at least two link cycles, so the
+deframer has dropped the symbol before the first write can be accepted
+again. The FIFO unit test fails on a hold of one cycle. Every header
 event is therefore followed by exactly one record, and only a record with
 ``crc_ok`` at 1 has data words, exactly 2N of them.
 
@@ -212,8 +221,9 @@ Header error        a header is malformed or has a bad field
 Random access       a random-access symbol has a good header
 Overflow drop       an accepted pilot symbol had a word refused by the data FIFO, or a
                     pilot symbol finds the record or event FIFO full at its header
+                    (both can occur in one cycle and then count two)
 Training pass       training completes
-Good pilot          an accepted pilot symbol is committed
+Good pilot          an accepted pilot symbol is committed by the data FIFO
 Aborted symbol      an accepted symbol is cut short or ended by a FIFO reset
 ==================  ===================================================================
 
@@ -250,8 +260,8 @@ field first.
 FIFO                      Depth  Entry
 ========================  =====  ====================================================
 Data (12 DP16KD)          4,096  payload word, 48 bits
-Record (LUT RAM)          16     crc_ok, slot[15:0], index[5:0], n[10:0], comb[1:0],
-                                 win_offset[15:0], stamp[32:0] (85 bits)
+Record (LUT RAM)          16     overflow, crc, slot[15:0], index[5:0], n[10:0],
+                                 comb[1:0], win_offset[15:0], stamp[32:0] (86 bits)
 Header event (LUT RAM)    16     slot[15:0], index[5:0], stamp[32:0] (55 bits)
 ========================  =====  ====================================================
 
@@ -259,7 +269,12 @@ The write side of ``link_fifo`` keeps a write pointer and a commit pointer.
 Payload words are written at the write pointer while the FIFO has room, and
 once a word is refused the rest of the symbol is refused too. At the end of a
 symbol its record is written, and the write pointer is either committed or
-returned to the commit pointer. The read side sees committed words only, so
+returned to the commit pointer. The FIFO commits only when the deframer asks
+for it and no word of the symbol was refused, and it stores the refusal as the
+record's overflow bit. ``crc`` is the deframer's verdict, and ``crc_ok`` at the
+port is ``crc`` and not ``overflow``. Proc uses the overflow bit to tell a
+symbol lost to overflow from a CRC failure. The FIFO also gives the link
+counters one pulse per kept symbol and one per symbol with a refused word. The read side sees committed words only, so
 a record with ``crc_ok`` at 1 is followed by exactly its 2N words and a
 record with ``crc_ok`` at 0 by none. No word of a symbol is visible before
 its trailer has been checked.
@@ -272,14 +287,20 @@ loads both pointers in the cycle it sees the toggle. A record becomes valid
 in the same proc cycle as its first word reaches ``data_word``, or later if
 earlier words are still unread, and its other words follow at one per
 cycle. A reader can pop a record and its first word together. A symbol
-becomes visible about two link cycles and six proc cycles after its trailer,
+becomes visible about two link cycles and seven proc cycles after its trailer,
 and up to one handshake round trip later (about three cycles of each clock)
 while the previous commit is still crossing. The read pointers return to the
 write side as Gray counts.
 
 The data read path has two registers, the read register of the block RAM and
 a fabric register next to it, because yosys does not infer the DP16KD output
-register. ``data_word`` therefore comes from a flip-flop. ``data_level`` is
+register. A two-word buffer at the port follows them. The reader's pop acts on
+that buffer alone, and the buffer takes words from the fabric register on a
+registered ready (high while it holds fewer than two words), so no proc path
+runs from the reader back to the block RAM in one cycle. This matters because
+the block RAMs sit beside the link's bank and the aligner near the middle of
+the die. The record limit is delayed by two cycles to match the two stages.
+``data_word`` comes from a flip-flop. ``data_level`` is
 registered from the committed pointer and the words read, so it can lag a
 commit by one cycle and never exceeds the true count. ``DATA_ADDR_WIDTH``
 sets the data FIFO depth as a power of two, from 12 upwards.
@@ -357,22 +378,77 @@ Proc        the FIFOs are reset as one unit and their contents lost. The
             status reads low for two proc cycles after the reset.
 ==========  ======================================================================
 
+Placement
+=========
+
+Each link core and its twelve data FIFO block RAMs are held in a region
+beside the link's bank by ``flow/floorplan.py``, which nextpnr runs before
+placement. Without it the placer split the right core between its pins and
+the middle of the die, and the worst link path of the whole design was
+9.08 ns of routing in 10.55 ns. The I/O part is fixed at the pins and is not
+constrained.
+
+The regions are listed below. Their rows are those of the link's pins (47 to
+80 in both banks) widened by three rows on each side, which takes in the block
+RAM rows at 46, 70 and 82. The script checks each pin's bank in the Trellis
+pin database and stops if the core would fill more than half of any site type
+of its region. The counts of sites and constrained cells are those the script
+printed in ``make pnr`` at commit 482610f.
+
+======  ====  =======  =======  ==================  ==================  ===============
+Link    Bank  Columns  Rows     DP16KD (core/site)  COMB (core/site)    FF (core/site)
+======  ====  =======  =======  ==================  ==================  ===============
+Left    6     1-40     44-83    12 / 51             3,592 / 11,232      2,150 / 11,232
+Right   3     86-125   44-83    12 / 48             3,625 / 11,232      2,150 / 11,232
+======  ====  =======  =======  ==================  ==================  ===============
+
+The regions are not exclusive. Their 99 block RAM sites take the links' 24
+block RAMs, and the other 75 stay open to the rest of the design. Note that
+the FIFO read side sits in the region with its block RAMs, so the FIFO outputs
+and the aligner's ready cross up to 40 columns in proc.
+
+The whole design was placed and routed with the regions and the registered
+write status, but before the port buffer, by ``make pnr`` at commit 9812225.
+The table below gives the three clocks that the change concerns, for seed 1
+(seed 2 was stopped while still routing after 43 minutes, with 139,000 of
+217,000 arcs left). The worst proc path ran from the aligner to the clock
+enable of the right FIFO's block RAM (9.86 ns, 7.51 ns of it routing). The
+port buffer was added for that path and run at commit 482610f, where seed 1
+was stopped while still routing and seed 2 is given in the last column.
+
+==============  ===========  ===============  ===============  ===============
+Clock           Target       a5e6b0b, seed 1  9812225, seed 1  482610f, seed 2
+==============  ===========  ===============  ===============  ===============
+clk_link_l      100 MHz      129.48 MHz       112.93 MHz       124.08 MHz
+clk_link_r      100 MHz      94.78 MHz        128.85 MHz       136.09 MHz
+clk_proc        100 MHz      107.07 MHz       101.45 MHz       97.15 MHz
+==============  ===========  ===============  ===============  ===============
+
+At 482610f the worst proc path ends at the port buffer, which the region holds
+beside the block RAMs, 50 columns from the aligner (10.29 ns, 8.02 ns of it
+routing). The buffer only helps if it is placed next to the aligner, so its
+cells must be left out of the region. That change has not been made or run.
+
 Timing and resources
 ====================
 
 The core was placed and routed out of context with a 133 MHz target on both
-clocks at speed grade 8. The results on four seeds are listed below. The I/O
-part is not included, because DELAYF and IDDRX2F must sit at pins.
+clocks at speed grade 8, with ``make ooc UNIT=link_rx_core OOC_FREQ=133`` for
+seed 1 and the same nextpnr command with ``--seed 2`` and ``--seed 3`` on its
+netlist, at commit 482610f. The results are listed below. The I/O part is not
+included, because DELAYF and IDDRX2F must sit at pins.
 
 =====  ===============  ===============  ============  ==========  =========
 Seed   link_clk (MHz)   clk_proc (MHz)   LUTs (COMB)   Registers   DP16KD
 =====  ===============  ===============  ============  ==========  =========
-1      149.0            158.0            3,808         2,060       12
-2      151.0            158.0            3,808         2,060       12
-3      152.5            165.9            3,808         2,060       12
-4      152.6            160.4            3,808         2,060       12
+1      152.5            178.0            3,870         2,183       12
+2      150.2            186.8            3,870         2,183       12
+3      135.7            168.9            3,870         2,183       12
 =====  ===============  ===============  ============  ==========  =========
 
-The core uses 3,808 LUTs against the plan's estimate of 3,000 per link. The
-deskew (per-pair observation and history) and the CRC parity trees are the
-largest parts.
+The worst link paths of seeds 1 and 3 lie inside the deframer, from the header
+word through the acceptance decision to the reset of its event flags (7.37 ns
+on seed 3, of which 5.43 ns routing). No link path runs from the FIFO write
+side into the deframer within one cycle. The core uses 3,870 LUTs against the
+plan's estimate of 3,000 per link. The deskew (per-pair observation and
+history) and the CRC parity trees are the largest parts.

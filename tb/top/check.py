@@ -35,7 +35,11 @@ UNIT_HINTS = {
 }
 
 
-BATCH_DOMAINS = ("proc", "eth_tx", "ctrl")
+# Clock period of the domains whose first cycle after a reset takes a frame
+FIRST_CYCLE_NS = {"ctrl": 40.0, "eth_rx": 8.0}
+
+# The batch counter is held in eth_tx and restarts only with that domain
+BATCH_DOMAINS = ("eth_tx",)
 
 
 class Checker:
@@ -73,7 +77,13 @@ class Checker:
                     ended = True
                 elif parts[0] == "reset" and len(parts) == 3:
                     self.resets.append((float(parts[1]) / 1000.0, parts[2]))
-                elif parts[0] == "pps":
+                elif parts[0] == "release" and len(parts) == 3:
+                    self.releases.append((float(parts[1]) / 1000.0, parts[2]))
+                elif parts[0] == "access" and len(parts) == 5:
+                    self.accesses.append((float(parts[1]) / 1000.0, parts[2], int(parts[3], 16), int(parts[4])))
+                elif parts[0] == "rx" and len(parts) == 2:
+                    self.rx_starts.append(float(parts[1]) / 1000.0)
+                elif parts[0] in ("pps", "note"):
                     pass
                 else:
                     self.fail(f"tb_frames.txt line {number} not understood: {line.strip()[:80]}")
@@ -84,6 +94,9 @@ class Checker:
     # ---- frames ---------------------------------------------------------------------------
     def check(self):
         self.resets = []
+        self.releases = []
+        self.accesses = []
+        self.rx_starts = []
         frames, sent, _ = self.read_log()
         expected = self.expected
         host_mac = hp.mac_bytes(expected["host_mac"])
@@ -94,9 +107,20 @@ class Checker:
         responses = {}
         reports = []
         batch_numbers = []
+        cut_windows = self.expected.get("cut_frames", [])
+        cut_seen = [0] * len(cut_windows)
+        reset_pair = (broadcast, reset_mac)
         for number, (time_ns, bad, raw) in enumerate(frames, 1):
             if bad:
-                self.fail(f"frame {number} at {time_ns:.0f} ns: TX_ER or a broken frame")
+                window = next((k for k, item in enumerate(cut_windows)
+                               if item["start_ns"] <= time_ns <= item["end_ns"]), None)
+                if window is None:
+                    self.fail(f"frame {number} at {time_ns:.0f} ns: TX_ER or a broken frame")
+                else:
+                    cut_seen[window] += 1
+                    self.info.append(f"frame {number} at {time_ns:.0f} ns cut short by the "
+                                     f"{cut_windows[window]['domain']} reset")
+                continue
             try:
                 destination, source, ethertype, payload = hp.split_frame(raw)
             except hp.FrameError as error:
@@ -111,11 +135,18 @@ class Checker:
                 self.fail(f"frame {number} at {time_ns:.0f} ns: {error}")
                 continue
 
-            # the response to the frame that sets the addresses may use either pair
-            first_response = message["type"] == "response" and message["sequence"] == 1
-            if first_response:
+            # the response to a frame that sets the addresses may use either
+            # pair, and after a ctrl reset frames leave from the reset pair until
+            # the host has set the addresses again
+            address_setting = message["type"] == "response" and \
+                message["sequence"] in self.expected.get("address_requests", [1])
+            reset_addresses = any(item["start_ns"] <= time_ns <= item["end_ns"]
+                                  for item in self.expected.get("reset_address_windows", []))
+            if address_setting:
                 if destination not in (host_mac, broadcast) or source not in (engine_mac, reset_mac):
                     self.fail(f"frame {number}: addresses {destination.hex()} from {source.hex()}")
+            elif reset_addresses and (destination, source) in (reset_pair, (host_mac, engine_mac)):
+                pass
             elif destination != host_mac or source != engine_mac:
                 self.fail(f"frame {number} at {time_ns:.0f} ns: sent to {destination.hex()} from "
                           f"{source.hex()}, should be {host_mac.hex()} from {engine_mac.hex()}")
@@ -131,10 +162,48 @@ class Checker:
                 for report in message["reports"]:
                     reports.append((time_ns, report))
 
+        for window, count in zip(cut_windows, cut_seen):
+            if window.get("required") and count == 0:
+                self.fail(f"no frame was cut short by the {window['domain']} reset at "
+                          f"{window['start_ns']:.0f} ns, although one was being sent")
         self.check_responses(responses)
         self.check_batches(batch_numbers)
         self.check_reports(reports)
+        self.check_first_accesses()
+        self.check_first_frames()
         return not self.failures
+
+    def check_first_frames(self):
+        """A frame reached the receive pins in the first cycle after a reset."""
+        for item in self.expected.get("first_frames", []):
+            releases = [time for time, domain in self.releases if domain == item["domain"]]
+            if item["number"] >= len(releases):
+                self.fail(f"the {item['domain']} reset number {item['number'] + 1} never ended")
+                continue
+            release_ns = releases[item["number"]]
+            starts = [time for time in self.rx_starts if time >= release_ns]
+            # The first nibble is sampled at the receive clock edge one
+            # setup time (2 ns) after the control line rises
+            if not starts or starts[0] + 2.0 > release_ns + FIRST_CYCLE_NS[item["domain"]]:
+                after = f"{starts[0] - release_ns:.1f} ns" if starts else "never"
+                self.fail(f"the frame after the {item['domain']} reset at {release_ns:.0f} ns started {after} "
+                          f"after it, not in its first cycle")
+            else:
+                self.info.append(f"frame in the first {item['domain']} cycle after the reset at {release_ns:.0f} ns")
+
+    def check_first_accesses(self):
+        """An access reached the register bus in the first ctrl cycle after a reset."""
+        for item in self.expected.get("first_accesses", []):
+            hits = [access for access in self.accesses
+                    if access[1] == item["domain"] and access[2] == item["address"] and access[3] == 1]
+            late = [access[3] for access in self.accesses
+                    if access[1] == item["domain"] and access[2] == item["address"]]
+            if not hits:
+                self.fail(f"no access to {item['domain']} address 0x{item['address']:04x} reached the register "
+                          f"bus in the first ctrl cycle after its reset (edges after release: {late})")
+            else:
+                self.info.append(f"access to {item['domain']} 0x{item['address']:04x} in the first ctrl cycle "
+                                 f"after the reset at {hits[0][0]:.0f} ns")
 
     def check_responses(self, responses):
         for request in self.expected["responses"]:
@@ -151,12 +220,28 @@ class Checker:
                 where = f"response {sequence} entry {position} (address 0x{want['address']:04x})"
                 if got.op != want["op"] or got.address != want["address"]:
                     self.fail(f"{where}: op {got.op} address 0x{got.address:04x} echoed wrongly")
-                if got.status != want["status"]:
+                allowed = want.get("statuses", [want["status"]])
+                if got.status not in allowed:
                     self.fail(f"{where}: status {hp.STATUS_NAMES.get(got.status, got.status)}, "
-                              f"should be {hp.STATUS_NAMES[want['status']]}")
-                elif want["data"] is not None and (got.data ^ want["data"]) & want["mask"]:
+                              f"should be {' or '.join(hp.STATUS_NAMES[code] for code in allowed)}")
+                elif want["data"] is not None and got.status == want["status"] and \
+                        (got.data ^ want["data"]) & want["mask"]:
                     self.fail(f"{where}: data 0x{got.data:08x}, should be 0x{want['data']:08x}")
-        extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]})
+                elif "min" in want and got.status == hp.STATUS_OK and got.data < want["min"]:
+                    self.fail(f"{where}: data {got.data}, should be at least {want['min']}")
+                elif "min" in want:
+                    self.info.append(f"{where}: {got.data}")
+                elif "signed_range" in want and got.status == hp.STATUS_OK:
+                    value = got.data - (1 << 32) if got.data & 0x80000000 else got.data
+                    low, high = want["signed_range"]
+                    if not low <= value <= high:
+                        self.fail(f"{where}: {value}, should be from {low} to {high}")
+                    else:
+                        self.info.append(f"{where}: {value}, model range {low} to {high}")
+        lost = set(self.expected.get("lost_responses", []))
+        for sequence in sorted(lost & set(responses)):
+            self.fail(f"response {sequence} arrived, but its request was cut by a reset and must not be answered")
+        extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]} - lost)
         if extra:
             self.fail(f"responses to requests never sent: {extra}")
         program = [time for sequence, (time, _) in responses.items()
@@ -209,9 +294,15 @@ class Checker:
                           f"(likely unit: {UNIT_HINTS.get(name, '?')})")
             if time_ns > match["deadline_ns"]:
                 self.fail(f"{label} left at {time_ns:.0f} ns, after its deadline {match['deadline_ns']:.0f} ns")
+        lost = 0
         for missing in pending:
+            if missing.get("optional"):
+                lost += 1
+                continue
             self.fail(f"missing report of user {missing['user']} closing in slot {missing['slot']} "
                       f"(last symbol at {missing['last_symbol_ns']:.0f} ns)")
+        if lost:
+            self.info.append(f"{lost} reports in flight at a reset were lost, as they may be")
         self.info.append(f"{len(reports)} reports received, {len(self.expected['reports'])} expected")
 
 
