@@ -138,6 +138,7 @@ module tb_symbol_align;
     symbol_align u_dut (
         .clk (clk), .rst (rst), .clk_ctrl (clk_ctrl),
         .link_l_record_valid (record_valid[0]), .link_l_record_ready (record_ready[0]),
+        .link_l_record_overflow (1'b0),
         .link_l_record_crc_ok (rec_head_l[84]), .link_l_record_slot (rec_head_l[83:68]),
         .link_l_record_index (rec_head_l[67:62]), .link_l_record_n (rec_head_l[61:51]),
         .link_l_record_comb (rec_head_l[50:49]), .link_l_record_win_offset (rec_head_l[48:33]),
@@ -150,6 +151,7 @@ module tb_symbol_align;
         .link_l_fifo_in_reset (fifo_reset[0]), .link_l_up (up[0]), .link_l_running (1'b1),
         .link_l_enable (link_enable[0]),
         .link_r_record_valid (record_valid[1]), .link_r_record_ready (record_ready[1]),
+        .link_r_record_overflow (1'b0),
         .link_r_record_crc_ok (rec_head_r[84]), .link_r_record_slot (rec_head_r[83:68]),
         .link_r_record_index (rec_head_r[67:62]), .link_r_record_n (rec_head_r[61:51]),
         .link_r_record_comb (rec_head_r[50:49]), .link_r_record_win_offset (rec_head_r[48:33]),
