@@ -199,7 +199,7 @@ module symbol_align #(
         .record_slot    (link_l_record_slot),
         .record_index   (link_l_record_index),
         .record_n       (link_l_record_n),
-        .record_crc_ok  (link_l_record_crc_ok),
+        .record_crc_ok  (link_l_record_crc_ok && !link_l_record_overflow),
         .event_valid    (link_l_event_valid),
         .event_ready    (link_l_event_ready),
         .event_slot     (link_l_event_slot),
@@ -259,7 +259,7 @@ module symbol_align #(
         .record_slot    (link_r_record_slot),
         .record_index   (link_r_record_index),
         .record_n       (link_r_record_n),
-        .record_crc_ok  (link_r_record_crc_ok),
+        .record_crc_ok  (link_r_record_crc_ok && !link_r_record_overflow),
         .event_valid    (link_r_event_valid),
         .event_ready    (link_r_event_ready),
         .event_slot     (link_r_event_slot),
@@ -490,6 +490,10 @@ module symbol_align #(
     wire [1:0] crc_failed = ~crc_ok & ~{link_r_record_overflow, link_l_record_overflow};
     wire [1:0] overflowed = {link_r_record_overflow, link_l_record_overflow};
 
+    // The link FIFO rolls an overflowed symbol back, so its record has no
+    // words even with a good CRC, and the word readers size its job as empty
+    wire [1:0] kept = crc_ok & ~overflowed;
+
     // The decision is registered and acted on one cycle later, while every
     // link is still quiet, so the heads it describes have not moved. The take
     // reaches the links one more cycle later; a FIFO reset in between is
@@ -506,7 +510,7 @@ module symbol_align #(
     wire issuing = resolving && engine_enable && all_quiet && (release_q || null_q);
 
     assign staying = engine_enable && !issuing;
-    wire release_whole = release_q && (ready_run_q & ~crc_ok) == 2'b00;
+    wire release_whole = release_q && (ready_run_q & ~kept) == 2'b00;
 
     // A CRC failure on either link nulls the whole symbol. The good link's
     // words are then dropped by its reader outside the lane frames.

@@ -10,10 +10,12 @@ symbol order and decides every scheduled symbol once, as a symbol released
 into the lanes or as a null item. The symbol it waits for is called the
 expected symbol. Each link is judged from the head of its header-event FIFO,
 which the deframer writes at header word 1, ahead of the data FIFO. The symbol
-record follows at the trailer with the CRC verdict. A record with crc_ok set
-is followed by exactly the symbol's 2N words, committed to the data FIFO at
-the trailer, and a record with crc_ok clear by none. A symbol is therefore
-released only when the records of all running links for it are present.
+record follows at the trailer with the CRC verdict and the overflow flag. A
+record with crc_ok set and ``record_overflow`` clear is followed by exactly
+the symbol's 2N words, committed to the data FIFO at the trailer, and any
+other record by none. The aligner treats a record with either flag against it
+as failed. A symbol is therefore released only when the records of all
+running links for it are present.
 
 Both links' words are read in the same cycles onto the 1,024-cycle lane frame
 grid, which runs free from reset. A released symbol takes two consecutive
@@ -160,7 +162,7 @@ four CRC failures, which retrain the link without a domain reset, and after
 the host clears the link's enable or the engine enable. The deframer writes
 nothing from the edge at which ``link_up`` falls until a new header after
 relock, so the FIFOs hold only entries from before the drop. These have all
-crossed into proc 17 ticks after the fall, and a retrain takes more than
+crossed into proc 18 ticks after the fall, and a retrain takes more than
 50 us, so the first header after relock always finds the link clean (section
 4, "Drop settling"). A disabled link stays up and keeps writing whole symbols,
 so whichever of its entries the drain leaves behind are complete. A record
