@@ -501,7 +501,7 @@ the first RTL lacked.
        until their FIFOs were next reset.
      - major
      - A link that goes down without a FIFO reset is drained for 32 proc
-       cycles, which outlasts the 17-tick crossing of its last entries, and
+       cycles, which outlasts the 18-tick crossing of its last entries, and
        until its event FIFO is empty. It is then clean and rejoins through
        admission. A retrain lasts more than 51 us.
      - aligner cases ``retrain_no_reset`` and ``host_disable_enable``;

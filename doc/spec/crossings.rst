@@ -185,16 +185,16 @@ below for a previous publication that left in the same cycle.
    Acknowledge into the link domain (``sync_bits``)  link   3
    New toggle register                               link   1
    Toggle into proc (``sync_bits``)                  proc   3
-   Record limit, two registers                       proc   2
+   Record limit, three registers                     proc   3
    Record output register                            proc   1
    Record compare register in the aligner            proc   1
-   Total                                             --     16
+   Total                                             --     17
    ================================================  =====  ======
 
-Five link cycles and eleven proc cycles last at most 160.01 ns, which is 17
+Five link cycles and twelve proc cycles last at most 170.01 ns, which is 18
 ticks. A header event takes one link cycle to its write pointer and six proc
 cycles to the aligner's compare (section "Header event latency"), 8 ticks in
-all. ``DROP_SETTLE`` leaves 15 ticks of margin. Data words need no bound,
+all. ``DROP_SETTLE`` leaves 14 ticks of margin. Data words need no bound,
 because each is discarded by the job of its record.
 
 The drain must also end before the first header after relock. A retrain
