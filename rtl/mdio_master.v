@@ -65,9 +65,11 @@ module mdio_master (
             count <= 8'd0;
             mdc   <= !mdc;
 
-            // Rising edge samples the bit driven one period earlier
+            // The PHY drives each read bit after the rising edge before it, so
+            // D15 is taken on rising edge 48 and D0 on edge 63. Edge 64 is the
+            // idle period with MDIO released.
             if (!mdc) begin
-                if (read && bit_index >= 7'd49)
+                if (read && bit_index >= 7'd48 && bit_index <= 7'd63)
                     read_data <= {read_data[14:0], mdio_sync};
             end else if (bit_index == 7'd64) begin
                 busy    <= 1'b0;

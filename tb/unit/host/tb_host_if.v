@@ -545,8 +545,9 @@ module tb_host_if;
     reg [9:0]  mdio_target;
     reg [15:0] mdio_out;
 
-    // Bits are counted from the first start bit; the PHY drives the second
-    // turnaround bit and the data 100 ns after each rising MDC edge
+    // Bits are counted from the first start bit. In a read the PHY drives the
+    // second turnaround bit 100 ns after the rising edge of the first one, and
+    // each data bit 100 ns after the rising edge that ends the bit before.
     always @(posedge mdc) begin
         mdio_sample = mdio;
         if (mdio_bits == 0) begin
@@ -563,22 +564,27 @@ module tb_host_if;
                 mdio_target = mdio_shift[9:0];
                 mdio_out    = phy_regs[mdio_target];
             end
-            if (mdio_read && mdio_bits >= 16 && mdio_bits <= 32) begin
+            if (mdio_read && mdio_bits >= 15 && mdio_bits <= 31) begin
                 #100000;
                 phy_drive = 1'b1;
-                phy_bit   = (mdio_bits == 16) ? 1'b0 : mdio_out[15];
-                if (mdio_bits != 16)
+                phy_bit   = (mdio_bits == 15) ? 1'b0 : mdio_out[15];
+                if (mdio_bits != 15)
                     mdio_out = {mdio_out[14:0], 1'b0};
             end
             if (!mdio_read && mdio_bits == 32)
                 phy_regs[mdio_target] = mdio_shift[15:0];
-            if (mdio_bits == 33) begin
+            if (mdio_bits == 32) begin
                 #100000 phy_drive = 1'b0;
                 mdio_bits = 0;
                 ones      = 0;
             end
         end
     end
+
+    // Both ends driving MDIO at once is logged, so the side effects differ
+    always @(posedge clk_ctrl)
+        if (mdio_oe && phy_drive)
+            $fwrite(side_log, "mdio driven by both ends at %0d ns\n", $time / 1000);
 
     // =========================================================================
     // End of run
