@@ -193,14 +193,20 @@ module timebase #(
     wire [16:0] phase_ticks = phase[48:32] + ORIGIN;
     reg  signed [31:0] grid_error;
     reg  [31:0] grid_error_abs;
+    reg  [15:0] grid_slot;
 
+    // An edge in the first half of a slot belongs to the slot in progress,
+    // which a step restarts under the same number. An edge in the second
+    // half belongs to the next one.
     always @(posedge clk) begin
         if (phase_ticks < {1'b0, length_of_setting[16:1]}) begin
             grid_error     <= $signed({15'd0, phase_ticks});
             grid_error_abs <= {15'd0, phase_ticks};
+            grid_slot      <= slot;
         end else begin
             grid_error     <= $signed({15'd0, phase_ticks}) - $signed({15'd0, length_of_setting});
             grid_error_abs <= {15'd0, length_of_setting - phase_ticks};
+            grid_slot      <= slot + 16'd1;
         end
     end
 
@@ -227,13 +233,16 @@ module timebase #(
 
     wire slot_end = (phase >= threshold);
 
-    reg  step_now;
+    reg         step_now;
+    reg  [15:0] step_slot;
+    reg         slot_restart;
 
     always @(posedge clk) begin
         if (rst) begin
             phase          <= {PW{1'b0}};
             slot           <= 16'd0;
             slot_start     <= 1'b0;
+            slot_restart   <= 1'b0;
             slot_tick      <= 32'd0;
             slot_setting_q <= 2'd0;
             slot_length    <= 17'd100_000;
@@ -241,8 +250,9 @@ module timebase #(
             load_pending   <= 1'b0;
             load_slot      <= 16'd0;
         end else begin
-            slot_start <= 1'b0;
-            step       <= 1'b0;
+            slot_start   <= 1'b0;
+            slot_restart <= 1'b0;
+            step         <= 1'b0;
 
             if (reg_we && reg_addr == 4'd4 && reg_wdata[16]) begin
                 load_pending <= 1'b1;
@@ -253,9 +263,10 @@ module timebase #(
             // ticks back, so the phase and the slot tick are set to match.
             if (step_now || slot_end) begin
                 phase          <= step_now ? {{(PW-35){1'b0}}, STEP_LAG, 32'd0} : phase + advance_wrap;
-                slot           <= load_pending ? load_slot : slot + 16'd1;
+                slot           <= load_pending ? load_slot : step_now ? step_slot : slot + 16'd1;
                 load_pending   <= 1'b0;
                 slot_start     <= 1'b1;
+                slot_restart   <= step_now && !load_pending && step_slot == slot;
                 slot_tick      <= step_now ? tick_next - {29'd0, STEP_LAG} : tick_next;
                 slot_setting_q <= slot_setting;
                 slot_length    <= 17'd100_000 >> slot_setting;
@@ -275,7 +286,7 @@ module timebase #(
     always @(posedge clk) begin
         if (rst) begin
             period_count <= 64'd0;
-        end else if (slot_start) begin
+        end else if (slot_start && !slot_restart) begin
             // slot already holds the new number here, so the counters lead
             // it by one cycle and are valid for the rest of the slot
             for (p = 1; p <= 16; p = p + 1) begin
@@ -304,6 +315,7 @@ module timebase #(
     reg  signed [23:0] freq_filtered;
     reg  signed [31:0] edge_error;
     reg  [31:0]        edge_error_abs;
+    reg  [15:0]        edge_slot;
     reg                edge_interval_ok;
 
     always @(posedge clk) begin
@@ -311,6 +323,7 @@ module timebase #(
         freq_filtered    <= freq_error + ((interval_error - freq_error) >>> 3);
         edge_error       <= grid_error;
         edge_error_abs   <= grid_error_abs;
+        edge_slot        <= grid_slot;
         edge_interval_ok <= interval_ok;
     end
 
@@ -357,6 +370,7 @@ module timebase #(
             rate_product       <= 36'sd0;
             rate_product_valid <= 1'b0;
             step_now           <= 1'b0;
+            step_slot          <= 16'd0;
             pps_tick_moved     <= 1'b0;
             holdover           <= 1'b0;
             pps_valid          <= 1'b0;
@@ -377,8 +391,9 @@ module timebase #(
                 last_steer <= steer_error;
 
             if (pps_edge_d2) begin
-                pps_tick <= tick - 32'd2;
-                pps_seen <= 1'b1;
+                pps_tick  <= tick - 32'd2;
+                pps_seen  <= 1'b1;
+                step_slot <= edge_slot;
                 case (state)
                     FREE: begin
                         step_now <= 1'b1;

@@ -144,18 +144,38 @@ module tb_timebase;
         if (holdover) delay = tick - edge_tick;
     endtask
 
+    // Slot number and period counters across the last edge
+    integer    slot_gain;
+    integer    starts_seen;
+    bit        counters_follow;
+    reg [15:0] slot_at_edge;
+    reg [63:0] count_at_edge;
+    integer    starts = 0;
+
+    always @(posedge clk)
+        if (slot_start) starts++;
+
     // Edge at a set offset into a slot, with the slot start that follows it
     task automatic edge_into_slot(input integer offset, output integer edge_tick, output integer steps_seen,
                                   output integer start_after);
-        integer steps_start;
+        integer steps_start, starts_start;
         @(posedge slot_start);
         wait_ticks($itor(offset));
-        steps_start = steps;
-        edge_tick = tick;
+        steps_start   = steps;
+        starts_start  = starts;
+        edge_tick     = tick;
+        slot_at_edge  = slot;
+        count_at_edge = period_count;
         pps_edge();
         repeat (100) @(posedge clk);
-        steps_seen = steps - steps_start;
+        steps_seen  = steps - steps_start;
+        starts_seen = starts - starts_start;
         start_after = step_tick - edge_tick;
+        slot_gain   = $signed(slot - slot_at_edge);
+        counters_follow = 1'b1;
+        for (int q = 1; q <= 16; q++)
+            if (period_count[4*(q-1) +: 4] != (count_at_edge[4*(q-1) +: 4] + slot_gain) % q)
+                counters_follow = 1'b0;
     endtask
 
     initial begin
@@ -267,6 +287,7 @@ module tb_timebase;
                  steps_seen, start_after);
         check(steps_seen == 1 && start_after >= 3 && start_after <= 6,
               "grid step to the returning edge after a locked holdover");
+        check(slot_gain == 0 && counters_follow, "slot restarted under its own number after a locked holdover");
         read_register(4'd1, value);
         check(value[3:0] == 4'b0110, "holdover to locked when the frequency is known");
 
@@ -284,6 +305,7 @@ module tb_timebase;
         edge_into_slot(3000, edge_tick, steps_seen, start_after);
         read_register(4'd1, value);
         check(steps_seen == 1 && value[3:0] == 4'b0001, "first edge steps the grid and acquires");
+        check(slot_gain == 0, "first edge restarts the slot in progress");
         time_holdover(edge_tick, 2 * SHORT_TIMEOUT, delay);
         $display("holdover from acquire %0d ticks after the edge", delay);
         check(delay >= SHORT_TIMEOUT && delay <= SHORT_TIMEOUT + 10,
@@ -308,6 +330,7 @@ module tb_timebase;
         read_register(4'd1, value);
         check(steps_seen == 1 && start_after >= 3 && start_after <= 6,
               "grid step to the returning edge after a holdover from acquire");
+        check(slot_gain == 0 && counters_follow, "slot restarted under its own number after a holdover from acquire");
         check(value[3:0] == 4'b0001, "holdover to acquire when no frequency was measured");
 
         // ---- the next edge one second later locks
@@ -317,6 +340,27 @@ module tb_timebase;
         repeat (20) @(posedge clk);
         read_register(4'd1, value);
         check(value[3:0] == 4'b0110, "acquire to locked one second after the return");
+
+        // ---- slot number after a step, grid behind and ahead of the edge
+        rst <= 1'b1;
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        write_register(4'd8, SHORT_TIMEOUT);
+        while (slot < 16'd8) @(posedge clk);
+        edge_into_slot(12497, edge_tick, steps_seen, start_after);
+        $display("edge 3 ticks before a slot start: %0d steps, %0d slot starts, slot %0d to %0d",
+                 steps_seen, starts_seen, slot_at_edge, slot);
+        check(steps_seen == 1 && start_after >= 3 && start_after <= 6, "step on an edge just before a slot start");
+        check(slot_gain == 1 && counters_follow, "edge just before a slot start steps into the next slot once");
+        time_holdover(edge_tick, 2 * SHORT_TIMEOUT, delay);
+        check(delay > 0, "holdover from acquire before the early-grid return");
+
+        // A grid steered ahead of the front end has just started a slot when
+        // PPS returns, so the step restarts that slot
+        edge_into_slot(200, edge_tick, steps_seen, start_after);
+        $display("edge 200 ticks after a slot start: %0d steps, slot %0d to %0d", steps_seen, slot_at_edge, slot);
+        check(steps_seen == 1 && start_after >= 3 && start_after <= 6, "step on an edge just after a slot start");
+        check(slot_gain == 0 && counters_follow, "edge just after a slot start restarts that slot");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
