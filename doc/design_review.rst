@@ -569,7 +569,8 @@ clear. The findings are listed below.
 *******************************************
 
 The top-level fault cases and a reading of the timebase raised the findings
-below. None is fixed in this version, and each stands among the known issues.
+below. X2 and X3 are not fixed in this version and stand among the known
+issues.
 
 .. list-table:: Findings from the top-level fault cases
    :header-rows: 1
@@ -586,10 +587,11 @@ below. None is fixed in this version, and each stands among the known issues.
        to 64, one period later. PHY register 4 written as 0xA5C3 reads back
        as 0x4B87.
      - major
-     - Open. The master must sample on rising edges 48 to 63. The host unit
-       test's PHY model presents each bit one period late as well, which is
-       why it passes.
-     - top-level case ``mdio`` (known miss)
+     - The master samples on rising edges 48 to 63. The host unit test's PHY
+       model presented each bit one period late as well, which is why it
+       passed. It now drives the second turnaround bit after rising edge 46,
+       and the test fails on the old master (0x1234 read as 0x2469).
+     - host unit test, top-level case ``mdio``
    * - X2
      - Fourteen symbols of N = 300 sent 6.8 us apart overflow both link
        FIFOs. The aligner then holds the issued item of slot 9 index 20,
@@ -612,27 +614,29 @@ below. None is fixed in this version, and each stands among the known issues.
        by a front end slower than the oscillator runs ahead of it (about
        2 us at 2,000 ppm and two symbols a slot), so the returning PPS edge
        falls just after a slot start and the step starts the slot after it.
-       The engine's slot numbers then run one ahead of the front end's.
-       Found by reading ``timebase``, not yet run.
+       The engine's slot numbers then run one ahead of the front end's. An
+       edge a few ticks before a slot start gains two slots, because the grid
+       starts that slot before the step.
      - major
-     - Open. A step whose edge falls in the first half of a slot should
-       restart that slot, as the slot whose start falls on the edge.
-     - open: ``pps_holdover`` with a front end slower than the oscillator
+     - A step takes the slot whose grid start lies nearest the edge. An edge
+       in the first half of a slot restarts it under its number and holds
+       the period counters. The old timebase fails five of the new checks.
+     - timebase testbench, edges 200 and 12,497 ticks into a slot and the
+       slot number at every step
    * - X5
      - The aligner sends one steering error per cycle of taken header
        events. Both links' events of a symbol are taken together, so a
        symbol steers the grid once, where the timebase section says every
        header event does.
      - minor
-     - Open. The specification should state one error per symbol, or both
-       errors should be sent.
+     - The timebase section states one error per cycle of taken events, from
+       the left link when both are taken together, as the RTL does.
      - ``pps_holdover`` (STEER_ERROR, modelled with one error per symbol)
    * - X6
      - A header that arrives before its expected arrival gives a latency of
        0 in its order item, which the order item table does not state.
      - minor
-     - Open. The table should state that the latency is held to 0 to
-       65,535.
+     - The order item table states that the latency is held to 0 to 65,535.
      - ``pps_holdover`` (early headers in holdover)
 
 *******************************************

@@ -244,7 +244,8 @@ significant bit down.
    links_present       2      links released; for a slot end, bit 0 set when
                               an update window was set aside
    win_offset          16     FFT window offset of the first present link
-   latency             16     stamp minus expected arrival, 5 ns units
+   latency             16     stamp minus expected arrival, 5 ns units,
+                              held to 0 for an early header and to 65,535
    holdover            1      timebase in holdover when the item was decided
    ==================  =====  =================================================
 

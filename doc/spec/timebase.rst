@@ -59,9 +59,20 @@ An edge more than 10,000 ticks away from one second is ignored and counted,
 and it is not an edge used. The frequency error is averaged with weight 1/8
 and sets the rate, and the grid's phase error at the edge, wrapped into half a
 slot either way, is slewed out over the following second by adding it to the
-same rate term. A phase error larger than SLEW_LIMIT is stepped instead: the
-edge starts a new slot at once and ``step`` is high with that ``slot_start``.
-The rate is updated through one registered multiply by 2^32 / 10^8.
+same rate term. A phase error larger than SLEW_LIMIT is stepped instead. The
+edge then starts a slot at once, and ``step`` is high with that
+``slot_start``. The rate is updated through one registered multiply by
+2^32 / 10^8.
+
+The slot that a step starts is the one whose grid start lies nearest the
+edge. An edge in the first half of a slot restarts that slot under the same
+number, because the grid is ahead of the edge. An edge in the second half
+starts the next number, also when the grid reaches that slot start between
+the edge and the step, so a step never advances the number by more than one.
+On a restart ``slot_start`` and ``step`` are high as for any step, and the
+period counters keep their values. A SLOT_LOAD that is pending at a step
+gives the number instead. Note that a unit which follows the grid by slot
+number sees the restarted number a second time.
 
 PPS is declared lost when more than PPS_TIMEOUT ticks have passed since the
 last edge used. This applies in the acquire and locked states, so every state
@@ -110,11 +121,14 @@ In holdover the local oscillator and the front end drift apart. At 0.1 ppm this
 is 8 us in 80 s, which is the whole missing-symbol budget, so without a
 correction every symbol would be declared missing. The grid is therefore
 steered by the received headers while the timebase is in holdover or has
-never seen a PPS edge. For every header event that ``symbol_align`` takes or
-drops, whether on time or late, and whose symbol is one of the last four
-scheduled ones, it sends the stamp minus the expected arrival (``steer_error``,
-saturated to 16 bits). Each such error moves the grid by 1/16 of itself, later
-for a late header. At one header per slot the loop follows a drift of 0.1 ppm
+never seen a PPS edge. ``symbol_align`` sends one error per cycle in which it
+takes or drops header events, on time or late, for a symbol that is one of
+the last four scheduled ones. The error is the stamp minus the expected
+arrival (``steer_error``, saturated to 16 bits). Both links' events of a
+symbol are normally taken in the same cycle, and the left link's stamp is
+then used, so such a symbol steers the grid once. A link whose event is
+taken in another cycle sends an error of its own. Each error moves the grid
+by 1/16 of itself, later for a late header. At one header per slot the loop follows a drift of 0.1 ppm
 with a lag far below one tick. Steering is enabled by PPS_CONTROL bit 1 and
 has no effect while the timebase is locked.
 
@@ -148,7 +162,8 @@ The timebase registers sit at 0x0030 + offset and are listed below.
 ================
 
 The unit test runs the timebase with the second shortened to 10^6 ticks and
-the error figures scaled to keep the real ticks per second. The production
+the error figures scaled to keep the real ticks per second. Slots are
+12,500 ticks long (setting 3). The production
 PPS_TIMEOUT then reads 1,002,000, and the holdover cases write 30,000. The
 test checks the slot length, the period counters over 190 slots from the
 epoch, the Gray export, lock to a PPS whose second is 500 ticks long, a phase
@@ -164,7 +179,18 @@ STEER_ERROR. The free state must stay free without an edge. Each return is
 placed 5,000 or 6,000 ticks into a slot and must step the grid once, with the
 new slot starting 3 to 6 ticks after the pin. The return after a holdover from
 acquire must leave the timebase acquiring, and the next edge one second later
-must lock it. The run of ``make test-align-timebase`` gave the results below.
+must lock it.
+
+Every step must give the slot number that the edge defines, and the period
+counters must move by the same number of slots. The first edge and both
+returns above fall in the first half of a slot and must keep the number. Two
+further steps after a reset check the ends of a slot. A first edge 12,497
+ticks into a slot (the grid starts its next slot between the edge and the
+step) must advance the number by one. A return from a holdover entered from
+acquire, 200 ticks into a slot, must keep it. The second is the case of a
+grid steered ahead of a slow front end. The run of ``make
+test-align-timebase`` at commit b9d8573 gave the results below, 38 checks
+passed.
 
 .. table:: Timebase test results
 
@@ -181,6 +207,8 @@ must lock it. The run of ``make test-align-timebase`` gave the results below.
    Holdover from acquire, ticks after the edge  30,007        30,000 to
                                                               30,010
    Slot start after a returning pin edge        5 ticks       3 to 6
+   Slot number after a step, first half         unchanged     unchanged
+   Slot number, edge 3 ticks before a start     +1, 2 starts  +1
    ===========================================  ============  ==========
 
 The full-length second was run once (5 s simulated, about nine minutes) and
@@ -188,7 +216,7 @@ gave 0.9 ticks of holdover error and 4.9 ticks of steered error against a
 front end 20 ppm off. The loop lag grows with the drift per header, so it
 scales from these runs to the real 0.1 ppm without a further run.
 
-Each holdover check was seen to fail on a copy of the RTL with one planted
+Each holdover and step check was seen to fail on a copy of the RTL with one planted
 change, listed below. These copies were built and run by hand and are not
 part of CI.
 
@@ -210,4 +238,7 @@ part of CI.
    the last edge
    steering in the free state only                 steering check, steering in a holdover
                                                    from acquire
+   every step takes the next slot number           the five slot-number checks
+   period counters advanced on a restart           the four checks of number and counters
+                                                   after a step
    ==============================================  ========================================
