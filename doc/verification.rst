@@ -383,7 +383,7 @@ cause, and does not fail the run.
                                                  ahead, and one that finds its period closed
    ``overflow_count``            CI      miss    both link FIFOs overflowed by fourteen N = 300 symbols,
                                                  counted in 0x001F and in no CRC counter
-   ``mdio``                      CI      miss    PHY registers written and read over MDIO, BUSY while a
+   ``mdio``                      CI      ready   PHY registers written and read over MDIO, BUSY while a
                                                  transaction runs, a slower MDC, an absent PHY
    ============================  ======  ======  =========================================================
 
@@ -446,7 +446,7 @@ of the flow, and have no top-level case. X4 has no case yet.
    C1       ``pps_holdover``                                ready
    W3       ``late_release``                                ready
    W4       ``overflow_count``                              miss
-   X1       ``mdio``                                        miss
+   X1       ``mdio``                                        ready
    X2       ``overflow_count``                              miss
    X3       ``domain_resets_link``                          miss
    X5, X6   ``pps_holdover``                                ready
@@ -509,6 +509,9 @@ and 20 of the 23 CI cases, with 3 known misses, in 6 min 1 s on four cores.
 The full cases (``run_cases.py --select full`` at commit 46135c1) all passed:
 ``full_scale_16``, ``link_rejoin_0us`` and ``link_rejoin_limit``. The results
 of the fault cases are listed below, with the known misses and their causes.
+``mdio`` was a known miss until the sampling fix of X1, and ``make tb-top-ci
+TB_JOBS=4`` at commit b9d8573 passed 21 of the 23 CI cases with 2 known
+misses, ``domain_resets_link`` and ``overflow_count``.
 
 .. table:: Results of the fault cases
 
@@ -526,7 +529,7 @@ of the fault cases are listed below, with the known misses and their causes.
    ``overflow_count``            known miss  overflow counted in 0x0015 and not in 0x001F (W4),
                                              and the aligner hangs after the burst (X2)
    ``pps_holdover``              pass
-   ``mdio``                      known miss  read data one bit late (X1)
+   ``mdio``                      pass
    ============================  ==========  =====================================================
 
 Before the stamp-based admission was merged (RTL of 4ca11dc),
