@@ -569,8 +569,8 @@ clear. The findings are listed below.
 *******************************************
 
 The top-level fault cases and a reading of the timebase raised the findings
-below. X2 and X3 are not fixed in this version and stand among the known
-issues.
+below. X2, X3 and X7 are not fixed in this version and stand among the
+known issues.
 
 .. list-table:: Findings from the top-level fault cases
    :header-rows: 1
@@ -638,6 +638,20 @@ issues.
      - minor
      - The order item table states that the latency is held to 0 to 65,535.
      - ``pps_holdover`` (early headers in holdover)
+   * - X7
+     - A step that restarts slot S (X4) gives ``grid_step`` with slot S, and
+       ``window_map`` keeps S - 1 as the slot before the step. If the
+       slot-end item of S - 1 was taken before the step, the close falls on
+       the slot-end item of S, so a period open at the step also takes the
+       symbols of the restarted slot. ``symbol_align`` keeps the walk tick of
+       S, so the rest of S is expected at the old grid start. Found by
+       reading both units, not run.
+     - minor
+     - Open. The close should fall on the next slot-end item when the kept
+       slot's item has passed, and the walk should take the new slot tick on
+       a restart. Both are small for the steered grid of X4, where the
+       restart moves the grid by about 2 us.
+     - open: ``pps_holdover`` with a front end slower than the oscillator
 
 *******************************************
 9 Findings on the Pilot Taper
