@@ -649,8 +649,7 @@ known issues.
      - minor
      - Open. The close should fall on the next slot-end item when the kept
        slot's item has passed, and the walk should take the new slot tick on
-       a restart. Both are small for the steered grid of X4, where the
-       restart moves the grid by about 2 us.
+       a restart. Their effect on the reports was not measured.
      - open: ``pps_holdover`` with a front end slower than the oscillator
 
 *******************************************
