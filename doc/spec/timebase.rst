@@ -128,9 +128,9 @@ arrival (``steer_error``, saturated to 16 bits). Both links' events of a
 symbol are normally taken in the same cycle, and the left link's stamp is
 then used, so such a symbol steers the grid once. A link whose event is
 taken in another cycle sends an error of its own. Each error moves the grid
-by 1/16 of itself, later for a late header. At one header per slot the loop follows a drift of 0.1 ppm
-with a lag far below one tick. Steering is enabled by PPS_CONTROL bit 1 and
-has no effect while the timebase is locked.
+by 1/16 of itself, later for a late header. At one header per slot the loop
+follows a drift of 0.1 ppm with a lag far below one tick. Steering is enabled
+by PPS_CONTROL bit 1 and has no effect while the timebase is locked.
 
 9.4 Registers
 =============
@@ -162,9 +162,9 @@ The timebase registers sit at 0x0030 + offset and are listed below.
 ================
 
 The unit test runs the timebase with the second shortened to 10^6 ticks and
-the error figures scaled to keep the real ticks per second. Slots are
-12,500 ticks long (setting 3). The production
-PPS_TIMEOUT then reads 1,002,000, and the holdover cases write 30,000. The
+the error figures scaled to keep the real ticks per second. Slots are 12,500
+ticks long (setting 3). The production PPS_TIMEOUT then reads 1,002,000, and
+the holdover cases write 30,000. The
 test checks the slot length, the period counters over 190 slots from the
 epoch, the Gray export, lock to a PPS whose second is 500 ticks long, a phase
 error within 2 ticks at the fourth edge, the holdover grid against the PPS
@@ -216,9 +216,10 @@ gave 0.9 ticks of holdover error and 4.9 ticks of steered error against a
 front end 20 ppm off. The loop lag grows with the drift per header, so it
 scales from these runs to the real 0.1 ppm without a further run.
 
-Each holdover and step check was seen to fail on a copy of the RTL with one planted
-change, listed below. These copies were built and run by hand and are not
-part of CI.
+Each holdover and step check was seen to fail on a copy of the RTL with one
+planted change, listed below. The copy that takes the next slot number at
+every step is the timebase before commit b9d8573. These copies were built and
+run by hand and are not part of CI.
 
 .. table:: Planted changes in the timebase
 
