@@ -164,12 +164,12 @@ The timebase registers sit at 0x0030 + offset and are listed below.
 The unit test runs the timebase with the second shortened to 10^6 ticks and
 the error figures scaled to keep the real ticks per second. Slots are 12,500
 ticks long (setting 3). The production PPS_TIMEOUT then reads 1,002,000, and
-the holdover cases write 30,000. The
-test checks the slot length, the period counters over 190 slots from the
-epoch, the Gray export, lock to a PPS whose second is 500 ticks long, a phase
-error within 2 ticks at the fourth edge, the holdover grid against the PPS
-grid after one second, the steering against headers from a front end drifting
-100 ticks per second, and a step exactly when the error on the PPS return
+the holdover cases write 30,000. The test checks the slot length, the period
+counters over 190 slots from the epoch, the Gray export, lock to a PPS whose
+second is 500 ticks long, a phase error within 2 ticks at the fourth edge, the
+holdover grid against the PPS grid after one second, the steering against
+headers from a front end drifting 100 ticks per second, and a step exactly
+when the error on the PPS return
 exceeds the slew limit. It then runs the short timeout. Holdover must start
 30,000 to 30,010 ticks after the pin edge of the last edge used, from the
 locked state past an ignored edge and, after a reset, from the acquire state.
