@@ -28,6 +28,7 @@ module tb_symbol_align;
     // =========================================================================
 
     reg         pps_in = 1'b0;
+    reg         slot_load = 1'b0;
     wire [31:0] tick, tick_gray, slot_tick;
     wire [15:0] slot;
     wire        slot_start, step, holdover, pps_valid;
@@ -41,7 +42,7 @@ module tb_symbol_align;
     timebase u_timebase (
         .clk (clk), .rst (rst), .pps_in (pps_in),
         .slot_setting (slot_setting), .epoch_slot (16'd0),
-        .reg_we (1'b0), .reg_addr (4'd0), .reg_wdata (32'd0), .reg_rdata (tb_rdata),
+        .reg_we (slot_load), .reg_addr (4'd4), .reg_wdata (32'h0001_0001), .reg_rdata (tb_rdata),
         .steer_valid (steer_valid), .steer_error (steer_error),
         .tick (tick), .tick_gray (tick_gray), .slot (slot), .slot_start (slot_start),
         .slot_tick (slot_tick), .slot_setting_q (slot_setting_q), .slot_length (slot_length),
@@ -471,7 +472,13 @@ module tb_symbol_align;
         repeat (10) @(posedge clk);
         rst <= 1'b0;
         repeat (40) @(posedge clk);
-        pps_in <= 1'b1;
+
+        // The first edge falls early in slot 0 and would restart it, so slot 1
+        // is loaded ahead of it as a host does
+        slot_load <= 1'b1;
+        @(posedge clk);
+        slot_load <= 1'b0;
+        pps_in    <= 1'b1;
         @(posedge step);
         @(posedge clk);
         t0 = slot_tick;
