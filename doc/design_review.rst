@@ -405,9 +405,10 @@ plan and is settled in the design as shown.
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
 The findings are listed below. Those whose fix is open stand among the known
-issues. A1 to A3 come from the change to stamp-based admission. W6 records the
+issues. A1 to A3 come from the change to stamp-based admission, and A4 and A5 from
+reading the code after it. W6 records the
 restart of open periods on a step of the slot grid, which the plan required and
-the first RTL lacked.
+the first RTL lacked. W7 and W8 come from the close-pending rows that fix W1.
 
 .. list-table:: Findings on the later changes
    :header-rows: 1
@@ -424,23 +425,22 @@ the first RTL lacked.
        FIFO reaches 4,826 to 4,936 words. The symbol is rolled back and its
        good half dropped. One frame of hold leaves about 66 words spare.
      - major
-     - Open. The proposed fix places the extra flush rows in idle windows
-       that already exist (every third or fourth gap at full load has a
-       second one), or holds a release only while both FIFOs have room for
-       the next symbol. Either needs ``window_map`` to run flush rows while
-       later symbols burst, because a release that overtakes them would
-       reach a flushed user's accumulator before its close.
-     - aligner cases ``full_load_flush_48`` and ``full_load_flush_64``
-       (known misses, 4,371 and 6,144 words)
+     - A flushed user is marked close-pending and its row is sent later in
+       idle update time, and each symbol first sends the pending rows of its
+       own users. No close asks for an update window, so no release is held.
+     - aligner cases ``full_load_flush_48`` and ``full_load_flush_64``;
+       window-map unit test, 48-user flush at the lane limit, which the
+       previous RTL fails with two releases held
    * - W2
      - The latency budget has no term for releases held by flushes. A flush
        of 64 users adds 30.72 us and takes the bound to 1,007 us with the
        flush timer at 250 us, and 512 users add 317 us.
      - major
-     - Open, with W1. The budget now has a term for every hold. Without
-       flush windows it is 992.71 us, and each window beyond the first adds
-       10.24 us, so a flush of more than 16 users misses 1 ms at the
-       largest flush timer (512 users, 1,310.15 us).
+     - Fixed with W1 for final closes, whose bound is 992.71 us. Pending
+       rows leave at the sweep's rate, so a flush of 512 users at full load
+       ends 1,192 us after its slot-end item at the largest flush timer, and
+       a null pass of more than 12 users takes 1,023.43 us. Both are stated
+       as misses.
      - latency budget in the specification (arithmetic only)
    * - W3
      - A user released by the host after the slot-end item of its slot was
@@ -493,6 +493,29 @@ the first RTL lacked.
      - Terms added (10.24 us, 5.60 us and 0.40 us). The budget without flush
        windows is 992.71 us.
      - latency budget in the specification (arithmetic only)
+   * - A4
+     - A link that lost frame lock or failed four CRCs retrained without a
+       domain reset, and a link that the host disabled and enabled again
+       kept its FIFOs, so neither saw a FIFO reset and both stayed down
+       until their FIFOs were next reset.
+     - major
+     - A link that goes down without a FIFO reset is drained for 32 proc
+       cycles, which outlasts the 18-tick crossing of its last entries, and
+       until its event FIFO is empty. It is then clean and rejoins through
+       admission. A retrain lasts more than 51 us.
+     - aligner cases ``retrain_no_reset`` and ``host_disable_enable``;
+       Murphi model, planted fault 7
+   * - A5
+     - Symbol (1,0) is in the lanes, (1,1) fails its CRC on one link and
+       (1,2) is ready when (1,0) ends. The readiness test saw the job of
+       (1,0), still at the head in that cycle, so (1,2) started while the
+       other link's drop job for (1,1) stood before its words, and that
+       link's samples of (1,2) were read as zero.
+     - major
+     - In the last cycle of a release the test judges the job behind the
+       one being read, so the drop job runs first and the release waits a
+       frame.
+     - aligner case ``release_after_discard``
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.
@@ -519,6 +542,26 @@ the first RTL lacked.
      - Fixed. Room now needs two free entries in the event FIFO as well as
        in the record FIFO.
      - none, the event FIFO does not fill in any test
+   * - W8
+     - Pending rows sent as batches of one row each, close behind one
+       another while a burst batch is still being estimated, find both
+       estimator halves held and are dropped (top-level cases ``crc_null``
+       and ``sparse_release``, one report missing each).
+     - major
+     - Rows that follow each other form one batch of up to 16, and a new
+       batch starts 640 cycles after the last one ended.
+     - window-map unit test, estimator half check, which a copy without the
+       rest fails; top-level cases ``crc_null`` and ``sparse_release``
+   * - W9
+     - With null rows pushed at once, a null item that takes the window
+       before a symbol's burst leaves no room for that symbol's pending
+       rows, so a burst could reach a pending user before its close.
+     - major
+     - Null passes and releases mark their users close-pending as slot ends
+       do, and their users are sent first by the sweep. The symbol's drain
+       then has the window to itself.
+     - window-map unit test, null passes of 16 users between symbols that
+       hold the same users
 
 *******************************************
 7 Findings on the Timebase and Loop Fields
@@ -569,7 +612,7 @@ clear. The findings are listed below.
 *******************************************
 
 The top-level fault cases and a reading of the timebase raised the findings
-below. X2 and X3 are fixed, and the others stand among the known issues.
+below. X7 is not fixed in this version and stands among the known issues.
 
 .. list-table:: Findings from the top-level fault cases
    :header-rows: 1
@@ -586,10 +629,11 @@ below. X2 and X3 are fixed, and the others stand among the known issues.
        to 64, one period later. PHY register 4 written as 0xA5C3 reads back
        as 0x4B87.
      - major
-     - Open. The master must sample on rising edges 48 to 63. The host unit
-       test's PHY model presents each bit one period late as well, which is
-       why it passes.
-     - top-level case ``mdio`` (known miss)
+     - The master samples on rising edges 48 to 63. The host unit test's PHY
+       model presented each bit one period late as well, which is why it
+       passed. It now drives the second turnaround bit after rising edge 46,
+       and the test fails on the old master (0x1234 read as 0x2469).
+     - host unit test, top-level case ``mdio``
    * - X2
      - Fourteen symbols of N = 300 sent 6.8 us apart overflow both link
        FIFOs. The aligner then holds the issued item of slot 9 index 20,
@@ -620,28 +664,43 @@ below. X2 and X3 are fixed, and the others stand among the known issues.
        by a front end slower than the oscillator runs ahead of it (about
        2 us at 2,000 ppm and two symbols a slot), so the returning PPS edge
        falls just after a slot start and the step starts the slot after it.
-       The engine's slot numbers then run one ahead of the front end's.
-       Found by reading ``timebase``, not yet run.
+       The engine's slot numbers then run one ahead of the front end's. An
+       edge a few ticks before a slot start gains two slots, because the grid
+       starts that slot before the step.
      - major
-     - Open. A step whose edge falls in the first half of a slot should
-       restart that slot, as the slot whose start falls on the edge.
-     - open: ``pps_holdover`` with a front end slower than the oscillator
+     - A step takes the slot whose grid start lies nearest the edge. An edge
+       in the first half of a slot restarts it under its number and holds
+       the period counters. The old timebase fails five of the new checks.
+     - timebase testbench, edges 200 and 12,497 ticks into a slot and the
+       slot number at every step
    * - X5
      - The aligner sends one steering error per cycle of taken header
        events. Both links' events of a symbol are taken together, so a
        symbol steers the grid once, where the timebase section says every
        header event does.
      - minor
-     - Open. The specification should state one error per symbol, or both
-       errors should be sent.
+     - The timebase section states one error per cycle of taken events, from
+       the left link when both are taken together, as the RTL does.
      - ``pps_holdover`` (STEER_ERROR, modelled with one error per symbol)
    * - X6
      - A header that arrives before its expected arrival gives a latency of
        0 in its order item, which the order item table does not state.
      - minor
-     - Open. The table should state that the latency is held to 0 to
-       65,535.
+     - The order item table states that the latency is held to 0 to 65,535.
      - ``pps_holdover`` (early headers in holdover)
+   * - X7
+     - A step that restarts slot S (X4) gives ``grid_step`` with slot S, and
+       ``window_map`` keeps S - 1 as the slot before the step. If the
+       slot-end item of S - 1 was taken before the step, the close falls on
+       the slot-end item of S, so a period open at the step also takes the
+       symbols of the restarted slot. ``symbol_align`` keeps the walk tick of
+       S, so the rest of S is expected at the old grid start. Found by
+       reading both units, not run.
+     - minor
+     - Open. The close should fall on the next slot-end item when the kept
+       slot's item has passed, and the walk should take the new slot tick on
+       a restart. Their effect on the reports was not measured.
+     - open: ``pps_holdover`` with a front end slower than the oscillator
 
 *******************************************
 9 Findings on the Pilot Taper

@@ -28,6 +28,7 @@ module tb_symbol_align;
     // =========================================================================
 
     reg         pps_in = 1'b0;
+    reg         slot_load = 1'b0;
     wire [31:0] tick, tick_gray, slot_tick;
     wire [15:0] slot;
     wire        slot_start, step, holdover, pps_valid;
@@ -41,7 +42,7 @@ module tb_symbol_align;
     timebase u_timebase (
         .clk (clk), .rst (rst), .pps_in (pps_in),
         .slot_setting (slot_setting), .epoch_slot (16'd0),
-        .reg_we (1'b0), .reg_addr (4'd0), .reg_wdata (32'd0), .reg_rdata (tb_rdata),
+        .reg_we (slot_load), .reg_addr (4'd4), .reg_wdata (32'h0001_0001), .reg_rdata (tb_rdata),
         .steer_valid (steer_valid), .steer_error (steer_error),
         .tick (tick), .tick_gray (tick_gray), .slot (slot), .slot_start (slot_start),
         .slot_tick (slot_tick), .slot_setting_q (slot_setting_q), .slot_length (slot_length),
@@ -265,12 +266,12 @@ module tb_symbol_align;
     reg         check_prompt = 1'b0;
 
     // Slot-end items are sized one cycle after they are taken, unless the
-    // scenario holds the sizing back. A flush of more than 16 users first
-    // asks for one more window per 16 users, as window_map does.
+    // scenario holds the sizing back. As in window_map, a flush asks for no
+    // window beyond its own whatever its number of users (flush_users),
+    // because its rows leave from the close-pending state.
     reg         sizing = 1'b1;
     integer     unsized = 0;
     integer     flush_users = 0;
-    integer     extra_left = 0;
 
     // A commit must change the active bank at least 16 cycles before its
     // pending bit clears
@@ -365,10 +366,7 @@ module tb_symbol_align;
         item_done   <= 1'b0;
         flush_sized <= 1'b0;
         null_extra  <= 1'b0;
-        if (sizing && extra_left != 0) begin
-            null_extra <= 1'b1;
-            extra_left = extra_left - 1;
-        end else if (sizing && unsized != 0) begin
+        if (sizing && unsized != 0) begin
             flush_sized <= 1'b1;
             unsized = unsized - 1;
         end
@@ -377,8 +375,6 @@ module tb_symbol_align;
             item_done   <= 1'b1;
             if (order_data[72:71] == 2'd2) begin
                 unsized = unsized + 1;
-                if (order_data[33] && flush_users > 16)
-                    extra_left = extra_left + (flush_users - 1) / 16;
             end
             item_bank   <= order_data[48];
             $fdisplay(log_file, "%0d item kind %0d slot %0d index %0d bank %0d n %0d present %0d latency %0d",
@@ -497,7 +493,13 @@ module tb_symbol_align;
         repeat (10) @(posedge clk);
         rst <= 1'b0;
         repeat (40) @(posedge clk);
-        pps_in <= 1'b1;
+
+        // The first edge falls early in slot 0 and would restart it, so slot 1
+        // is loaded ahead of it as a host does
+        slot_load <= 1'b1;
+        @(posedge clk);
+        slot_load <= 1'b0;
+        pps_in    <= 1'b1;
         @(posedge step);
         @(posedge clk);
         t0 = slot_tick;
@@ -583,6 +585,9 @@ module tb_symbol_align;
                 end else if (command == "enable") begin
                     code = $fscanf(scenario, "%d", v0);
                     engine_enable <= v0[0];
+                end else if (command == "link_enable") begin
+                    code = $fscanf(scenario, "%s %d", side, v0);
+                    link_enable[link_of(side)] <= v0[0];
                 end else if (command == "up") begin
                     code = $fscanf(scenario, "%s %d", side, v0);
                     up[link_of(side)] <= v0[0];
