@@ -89,6 +89,21 @@ skipped for that symbol. Every comparison with the head of a FIFO is taken
 from the head itself, because an empty FIFO shows the stale stamp of an old
 entry.
 
+Each link's word reader keeps a queue of four jobs, one per record taken or
+dropped, in record order. A job for a release is read in its lane frames and
+retires at the end of its B frame. Any other job discards its words at one
+word per cycle, and those words are already in the data FIFO because a record
+is published only after them. A symbol taken at the last cycle of a release
+is judged ready on the job behind that release's own.
+
+No input sequence can stop the walk, by the following rule. A record is
+taken or dropped only in a cycle in which no job queue is full and no pop is
+in flight, so every job has room when it is pushed. Every job at the head of
+a queue retires without waiting for a decision, a release's job at the end of
+its B frame and any other once its words, already in the data FIFO, have been
+discarded. A full queue therefore drains without help, and every wait of a
+decision ends at a stamp limit, the trailer limit or a retiring job.
+
 A symbol is complete when its header stamp, less ``STAMP_LATENCY``, plus
 2N + 3 ticks has passed, since the link carries at most one word per tick. A
 release that comes more than 65,536 cycles (32 lane slots) after completion
@@ -432,6 +447,23 @@ The first three fail on the RTL before the stamp-based admission.
 drop settling, on one and two items. ``release_after_discard`` fails on
 27c2a28, which started the second release on the first one's job and read 256
 of its left samples from nothing.
+
+The cases below were added with the reader job fixes (findings X2 and X3) and
+pass at the commit that adds this text. Each fails on the RTL before its fix.
+
+.. table:: Aligner cases added with the reader job fixes
+
+   ==========================  ==================================================  ==================
+   Case                        Checks                                              Before the fix
+   ==========================  ==================================================  ==================
+   ``overflow_jobs``           four rolled-back symbols behind a release, then     walker stops after
+                               three whole ones                                    (1,6)
+   ``overflow_free_job``       dropped half of a one-sided overflow discarded      6,000 lane samples
+                               before the next release is read                     wrong
+   ``count_both_links``        both links admitted and dropped in one cycle,       one count each
+                               two counts each
+   ==========================  ==================================================  ==================
+
 ``engine_late`` fails on 2ff7557, whose clean down links were not drained at
 all (6,144 words). The two full-load flush cases peak at 3,339 words on the
 left link, because ``window_map`` asks for no window beyond the slot-end
@@ -503,3 +535,9 @@ are an order FIFO level bit, the walker state into the commit settling count
 and the walker index into a head compare, none longer than 7.23 ns. The routed
 figures are recorded in the run records of the align units and of
 ``symbol_align``.
+
+With the reader job fixes and a registered order FIFO full flag,
+``symbol_align`` reached 131.73, 138.87 and 140.06 MHz on seeds 1 to 3 with
+the synthesis and nextpnr commands of ``make ooc-align`` at b97476b. Seed 1 misses
+by 1.27 MHz on a path that is mostly routing, from the walker state through a
+link's stale-header test into the enable of its popped key.
