@@ -405,7 +405,8 @@ plan and is settled in the design as shown.
 Two later changes were reviewed the same way: null passes and flushes in the
 idle update window (V1) and the commit and rollback of the link FIFO (F4).
 The findings are listed below. Those whose fix is open stand among the known
-issues. A1 to A3 come from the change to stamp-based admission. W6 records the
+issues. A1 to A3 come from the change to stamp-based admission, and A4 and A5 from
+reading the code after it. W6 records the
 restart of open periods on a step of the slot grid, which the plan required and
 the first RTL lacked. W7 and W8 come from the close-pending rows that fix W1.
 
@@ -492,6 +493,29 @@ the first RTL lacked. W7 and W8 come from the close-pending rows that fix W1.
      - Terms added (10.24 us, 5.60 us and 0.40 us). The budget without flush
        windows is 992.71 us.
      - latency budget in the specification (arithmetic only)
+   * - A4
+     - A link that lost frame lock or failed four CRCs retrained without a
+       domain reset, and a link that the host disabled and enabled again
+       kept its FIFOs, so neither saw a FIFO reset and both stayed down
+       until their FIFOs were next reset.
+     - major
+     - A link that goes down without a FIFO reset is drained for 32 proc
+       cycles, which outlasts the 18-tick crossing of its last entries, and
+       until its event FIFO is empty. It is then clean and rejoins through
+       admission. A retrain lasts more than 51 us.
+     - aligner cases ``retrain_no_reset`` and ``host_disable_enable``;
+       Murphi model, planted fault 7
+   * - A5
+     - Symbol (1,0) is in the lanes, (1,1) fails its CRC on one link and
+       (1,2) is ready when (1,0) ends. The readiness test saw the job of
+       (1,0), still at the head in that cycle, so (1,2) started while the
+       other link's drop job for (1,1) stood before its words, and that
+       link's samples of (1,2) were read as zero.
+     - major
+     - In the last cycle of a release the test judges the job behind the
+       one being read, so the drop job runs first and the release waits a
+       frame.
+     - aligner case ``release_after_discard``
    * - W5
      - The peak FIFO occupancy was derived twice with different figures, one
        of them at 0.9 word per cycle, which is not a bound.
@@ -588,7 +612,7 @@ clear. The findings are listed below.
 *******************************************
 
 The top-level fault cases and a reading of the timebase raised the findings
-below. None is fixed in this version, and each stands among the known issues.
+below. X7 is not fixed in this version and stands among the known issues.
 
 .. list-table:: Findings from the top-level fault cases
    :header-rows: 1
@@ -605,10 +629,11 @@ below. None is fixed in this version, and each stands among the known issues.
        to 64, one period later. PHY register 4 written as 0xA5C3 reads back
        as 0x4B87.
      - major
-     - Open. The master must sample on rising edges 48 to 63. The host unit
-       test's PHY model presents each bit one period late as well, which is
-       why it passes.
-     - top-level case ``mdio`` (known miss)
+     - The master samples on rising edges 48 to 63. The host unit test's PHY
+       model presented each bit one period late as well, which is why it
+       passed. It now drives the second turnaround bit after rising edge 46,
+       and the test fails on the old master (0x1234 read as 0x2469).
+     - host unit test, top-level case ``mdio``
    * - X2
      - Fourteen symbols of N = 300 sent 6.8 us apart overflow both link
        FIFOs. The aligner then holds the issued item of slot 9 index 20,
@@ -616,43 +641,66 @@ below. None is fixed in this version, and each stands among the known issues.
        although a record and a header event stand at both heads, and
        releases nothing more.
      - major
-     - Open.
-     - top-level case ``overflow_count`` (known miss)
+     - Fixed. A null take pushed a fifth job into a link's four-entry reader
+       job queue behind a running release and overwrote the release's job,
+       whose retire then removed the next item's job. No decision is now
+       made while a job queue is full. A second fault was found on the way.
+       A symbol taken as the previous release ends was judged ready on that
+       release's job, ahead of the discard of a dropped half, and readiness
+       is now judged on the job behind the running one.
+     - aligner cases ``overflow_jobs`` and ``overflow_free_job``, top-level
+       case ``overflow_count`` (known miss, see its reason)
    * - X3
      - Both links admitted in the same cycle at the first scheduled symbol
        raise 0x0017 by one, because its increment is the OR of the two
        links. Counters 0x0018 and 0x0019 are counted the same way.
      - minor
-     - Open. Each counter needs an increment of two when both links count
-       in one cycle.
-     - top-level case ``domain_resets_link`` (known miss)
+     - Fixed. The second count of a cycle is owed and sent in the next
+       cycle in which neither link counts.
+     - aligner case ``count_both_links``, top-level case
+       ``domain_resets_link``
    * - X4
      - A step always starts the next slot number. A grid steered in holdover
        by a front end slower than the oscillator runs ahead of it (about
        2 us at 2,000 ppm and two symbols a slot), so the returning PPS edge
        falls just after a slot start and the step starts the slot after it.
-       The engine's slot numbers then run one ahead of the front end's.
-       Found by reading ``timebase``, not yet run.
+       The engine's slot numbers then run one ahead of the front end's. An
+       edge a few ticks before a slot start gains two slots, because the grid
+       starts that slot before the step.
      - major
-     - Open. A step whose edge falls in the first half of a slot should
-       restart that slot, as the slot whose start falls on the edge.
-     - open: ``pps_holdover`` with a front end slower than the oscillator
+     - A step takes the slot whose grid start lies nearest the edge. An edge
+       in the first half of a slot restarts it under its number and holds
+       the period counters. The old timebase fails five of the new checks.
+     - timebase testbench, edges 200 and 12,497 ticks into a slot and the
+       slot number at every step
    * - X5
      - The aligner sends one steering error per cycle of taken header
        events. Both links' events of a symbol are taken together, so a
        symbol steers the grid once, where the timebase section says every
        header event does.
      - minor
-     - Open. The specification should state one error per symbol, or both
-       errors should be sent.
+     - The timebase section states one error per cycle of taken events, from
+       the left link when both are taken together, as the RTL does.
      - ``pps_holdover`` (STEER_ERROR, modelled with one error per symbol)
    * - X6
      - A header that arrives before its expected arrival gives a latency of
        0 in its order item, which the order item table does not state.
      - minor
-     - Open. The table should state that the latency is held to 0 to
-       65,535.
+     - The order item table states that the latency is held to 0 to 65,535.
      - ``pps_holdover`` (early headers in holdover)
+   * - X7
+     - A step that restarts slot S (X4) gives ``grid_step`` with slot S, and
+       ``window_map`` keeps S - 1 as the slot before the step. If the
+       slot-end item of S - 1 was taken before the step, the close falls on
+       the slot-end item of S, so a period open at the step also takes the
+       symbols of the restarted slot. ``symbol_align`` keeps the walk tick of
+       S, so the rest of S is expected at the old grid start. Found by
+       reading both units, not run.
+     - minor
+     - Open. The close should fall on the next slot-end item when the kept
+       slot's item has passed, and the walk should take the new slot tick on
+       a restart. Their effect on the reports was not measured.
+     - open: ``pps_holdover`` with a front end slower than the oscillator
 
 *******************************************
 9 Findings on the Pilot Taper

@@ -448,7 +448,10 @@ takes 65 MDC periods, 26 us at the default divider.
 ============
 
 Every counter is 32 bits, counts one per event, saturates at 0xFFFF_FFFF and
-is cleared by a read. The counters are listed below. The Ethernet counters take their events
+is cleared by a read. Counters 0x0017 to 0x0019 count each link's event. When
+both links count in the same cycle, the second count is added in the next
+cycle in which neither link counts, and at most 4,095 such underrun counts
+are held. The counters are listed below. The Ethernet counters take their events
 from eth_rx, and an event that falls in a reset of the receive queue is not
 counted.
 
@@ -776,6 +779,12 @@ the running link's header for the same symbol. A header stamped later does
 not join, the symbol is released from the running link alone with flag 1, and
 the link tries again at the next symbol (specification, section "Drop,
 admission and rejoin").
+
+A link that retrains after lost frame lock or four CRC failures, and a link
+whose enable bit in CONTROL is cleared and set again, get no FIFO reset. The
+entries in their FIFOs are discarded for at least 32 proc cycles after the
+drop and until the header event FIFO is empty, and the link then rejoins
+through admission as after a link reset. The drop is counted once in 0x0018.
 
 5.3 Queues
 ==========

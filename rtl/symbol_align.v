@@ -199,7 +199,7 @@ module symbol_align #(
         .record_slot    (link_l_record_slot),
         .record_index   (link_l_record_index),
         .record_n       (link_l_record_n),
-        .record_crc_ok  (link_l_record_crc_ok),
+        .record_crc_ok  (link_l_record_crc_ok && !link_l_record_overflow),
         .event_valid    (link_l_event_valid),
         .event_ready    (link_l_event_ready),
         .event_slot     (link_l_event_slot),
@@ -259,7 +259,7 @@ module symbol_align #(
         .record_slot    (link_r_record_slot),
         .record_index   (link_r_record_index),
         .record_n       (link_r_record_n),
-        .record_crc_ok  (link_r_record_crc_ok),
+        .record_crc_ok  (link_r_record_crc_ok && !link_r_record_overflow),
         .event_valid    (link_r_event_valid),
         .event_ready    (link_r_event_ready),
         .event_slot     (link_r_event_slot),
@@ -490,6 +490,10 @@ module symbol_align #(
     wire [1:0] crc_failed = ~crc_ok & ~{link_r_record_overflow, link_l_record_overflow};
     wire [1:0] overflowed = {link_r_record_overflow, link_l_record_overflow};
 
+    // The link FIFO rolls an overflowed symbol back, so its record has no
+    // words even with a good CRC, and the word readers size its job as empty
+    wire [1:0] kept = crc_ok & ~overflowed;
+
     // The decision is registered and acted on one cycle later, while every
     // link is still quiet, so the heads it describes have not moved. The take
     // reaches the links one more cycle later; a FIFO reset in between is
@@ -506,7 +510,7 @@ module symbol_align #(
     wire issuing = resolving && engine_enable && all_quiet && (release_q || null_q);
 
     assign staying = engine_enable && !issuing;
-    wire release_whole = release_q && (ready_run_q & ~crc_ok) == 2'b00;
+    wire release_whole = release_q && (ready_run_q & ~kept) == 2'b00;
 
     // A CRC failure on either link nulls the whole symbol. The good link's
     // words are then dropped by its reader outside the lane frames.
@@ -899,7 +903,21 @@ module symbol_align #(
     wire order_push = item_taken;
     wire order_pop  = order_valid && order_ready;
 
-    assign order_full  = (order_level >= 6'd31);
+    // The full flag is a register, set from the level's flags and this
+    // cycle's push and pop, because the level compare headed the path
+    // through take_framed into the bank's in-flight counters.
+    reg  order_full_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            order_full_q <= 1'b0;
+        else
+            order_full_q <= order_level[5]
+                            || (order_level == 6'd31 && !(order_pop && !order_push))
+                            || (order_level == 6'd30 && order_push && !order_pop);
+    end
+
+    assign order_full  = order_full_q;
     assign order_valid = (order_level != 6'd0);
     assign order_data  = order_mem[order_rd];
 
@@ -928,10 +946,14 @@ module symbol_align #(
     // Commit
     // =========================================================================
 
+    reg         pushed;
+    reg         pushed_bank;
+
     wire        commit_reached   = $signed(((walk_state == W_IDLE) ? slot : walk_slot) - commit_at)
                                    >= $signed(16'd0);
     wire        old_bank_busy    = (active_bank ? in_flight_1 : in_flight_0) != 6'd0
-                                   || (item_valid && item_bank_q == active_bank);
+                                   || (item_valid && item_bank_q == active_bank)
+                                   || (pushed && pushed_bank == active_bank);
 
     // The bank changes first and the pending bit clears 16 cycles later, so
     // the ctrl side, which samples both through separate synchronizers, sees
@@ -939,6 +961,19 @@ module symbol_align #(
     localparam [4:0] COMMIT_SETTLE = 5'd16;
 
     reg  [4:0]  commit_settle;
+
+    // A push reaches the in-flight counters a cycle late, which keeps the
+    // release test out of their adders. The pushed item is counted as busy
+    // in that cycle.
+    always @(posedge clk) begin
+        if (rst) begin
+            pushed      <= 1'b0;
+            pushed_bank <= 1'b0;
+        end else begin
+            pushed      <= order_push;
+            pushed_bank <= item_bank_q;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -950,9 +985,9 @@ module symbol_align #(
             in_flight_0    <= 6'd0;
             in_flight_1    <= 6'd0;
         end else begin
-            in_flight_0 <= in_flight_0 + {5'd0, order_push && !item_bank_q}
+            in_flight_0 <= in_flight_0 + {5'd0, pushed && !pushed_bank}
                                        - {5'd0, item_done && !item_bank};
-            in_flight_1 <= in_flight_1 + {5'd0, order_push && item_bank_q}
+            in_flight_1 <= in_flight_1 + {5'd0, pushed && pushed_bank}
                                        - {5'd0, item_done && item_bank};
 
             if (commit_valid && !commit_pending) begin
@@ -1086,6 +1121,32 @@ module symbol_align #(
         release_delay <= tick - item_complete;
     end
 
+    // The counters take one increment per cycle. When both links count in
+    // the same cycle, the second count is owed and sent in the next cycle
+    // in which neither link counts. Admissions and drops of one link are at
+    // least two cycles apart, so one owed bit each is enough. Underruns can
+    // come from both links in every cycle of a release, and up to 4,095 are
+    // held.
+    reg         admit_owed, drop_owed;
+    reg  [11:0] underrun_owed;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            admit_owed    <= 1'b0;
+            drop_owed     <= 1'b0;
+            underrun_owed <= 12'd0;
+        end else begin
+            admit_owed <= &count_admit || (admit_owed && |count_admit);
+            drop_owed  <= &count_drop || (drop_owed && |count_drop);
+            if (&count_underrun) begin
+                if (underrun_owed != 12'hFFF)
+                    underrun_owed <= underrun_owed + 12'd1;
+            end else if (!(|count_underrun) && underrun_owed != 12'd0) begin
+                underrun_owed <= underrun_owed - 12'd1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             count_inc      <= 9'd0;
@@ -1096,9 +1157,9 @@ module symbol_align #(
             count_inc[2] <= late_popped && !steer_found;
             count_inc[3] <= issuing && (ready_run_q & crc_failed) != 2'b00;
             count_inc[4] <= issuing && (ready_run_q & crc_ok) != 2'b00 && (ready_run_q & crc_failed) != 2'b00;
-            count_inc[5] <= |count_admit;
-            count_inc[6] <= |count_drop;
-            count_inc[7] <= |count_underrun;
+            count_inc[5] <= |count_admit || admit_owed;
+            count_inc[6] <= |count_drop || drop_owed;
+            count_inc[7] <= |count_underrun || underrun_owed != 12'd0;
             count_inc[8] <= late_release;
             count_overflow <= issuing && (ready_run_q & overflowed) != 2'b00;
         end

@@ -10,10 +10,12 @@ symbol order and decides every scheduled symbol once, as a symbol released
 into the lanes or as a null item. The symbol it waits for is called the
 expected symbol. Each link is judged from the head of its header-event FIFO,
 which the deframer writes at header word 1, ahead of the data FIFO. The symbol
-record follows at the trailer with the CRC verdict. A record with crc_ok set
-is followed by exactly the symbol's 2N words, committed to the data FIFO at
-the trailer, and a record with crc_ok clear by none. A symbol is therefore
-released only when the records of all running links for it are present.
+record follows at the trailer with the CRC verdict and the overflow flag. A
+record with crc_ok set and ``record_overflow`` clear is followed by exactly
+the symbol's 2N words, committed to the data FIFO at the trailer, and any
+other record by none. The aligner treats a record with either flag against it
+as failed. A symbol is therefore released only when the records of all
+running links for it are present.
 
 Both links' words are read in the same cycles onto the 1,024-cycle lane frame
 grid, which runs free from reset. A released symbol takes two consecutive
@@ -73,7 +75,9 @@ holds a later symbol, or its header for this symbol was late) or pending
 4. Otherwise the ready links are taken. If all of their CRCs passed, the symbol
    is released with those links present. If any failed, a null item is issued
    and the words of every link whose CRC passed are dropped by that link's
-   reader at one word per cycle, outside the lane frames.
+   reader at one word per cycle, outside the lane frames. A later release
+   waits at its frame boundary until every drop ahead of its own words has
+   finished.
 5. With no ready link, a null item is issued for a missing symbol. With no
    running link at all this happens ``HEADER_CROSSING`` ticks after the
    deadline.
@@ -84,6 +88,21 @@ any. A waiting link whose record does not come within the trailer limit is
 skipped for that symbol. Every comparison with the head of a FIFO is taken
 from the head itself, because an empty FIFO shows the stale stamp of an old
 entry.
+
+Each link's word reader keeps a queue of four jobs, one per record taken or
+dropped, in record order. A job for a release is read in its lane frames and
+retires at the end of its B frame. Any other job discards its words at one
+word per cycle, and those words are already in the data FIFO because a record
+is published only after them. A symbol taken at the last cycle of a release
+is judged ready on the job behind that release's own.
+
+No input sequence can stop the walk, by the following rule. A record is
+taken or dropped only in a cycle in which no job queue is full and no pop is
+in flight, so every job has room when it is pushed. Every job at the head of
+a queue retires without waiting for a decision, a release's job at the end of
+its B frame and any other once its words, already in the data FIFO, have been
+discarded. A full queue therefore drains without help, and every wait of a
+decision ends at a stamp limit, the trailer limit or a retiring job.
 
 A symbol is complete when its header stamp, less ``STAMP_LATENCY``, plus
 2N + 3 ticks has passed, since the link carries at most one word per tick. A
@@ -142,17 +161,30 @@ words derived for full load in section 3.
 8.4 Drop, Admission and Rejoin
 ==============================
 
-A link that loses its clock, its ``link_up`` level or its enable goes down.
-Its lanes are absent from the next release, and its FIFOs are drained until a
-FIFO reset is seen. A FIFO reset takes a link down in any state and marks its
-FIFOs clean. A clean link is not drained, because everything in its FIFOs
-belongs to its next session. It loses stale headers and records by the rules
-of section 8.2, as a link in admission does, which also keeps its FIFOs from
-filling while the engine is disabled, and it enters admission as soon as
-``link_up`` is high. The link domain reset that follows a clock loss provides the FIFO reset.
-A link that drops for lost frame lock or four CRC failures retrains without a
-domain reset, and so does a link that the host disables and enables again, so
-by this rule such a link stays down until its FIFOs are next reset.
+A link that loses its clock, its ``link_up`` level or its enable goes down,
+and its lanes are absent from the next release. A FIFO reset takes a link down
+in any state and marks its FIFOs clean. A clean link is not drained, because
+everything in its FIFOs belongs to its next session. It loses stale headers
+and records by the rules of section 8.2, as a link in admission does, which
+also keeps its FIFOs from filling while the engine is disabled, and it enters
+admission as soon as ``link_up`` is high and the link and the engine are
+enabled.
+
+A link that goes down without a FIFO reset is drained. Its header events are
+dropped, and its records with their words, until 32 proc cycles
+(``DROP_SETTLE``) have passed since it went down and its event FIFO is empty.
+Its FIFOs are then taken as clean. This is the case after lost frame lock or
+four CRC failures, which retrain the link without a domain reset, and after
+the host clears the link's enable or the engine enable. The deframer writes
+nothing from the edge at which ``link_up`` falls until a new header after
+relock, so the FIFOs hold only entries from before the drop. These have all
+crossed into proc 18 ticks after the fall, and a retrain takes more than
+50 us, so the first header after relock always finds the link clean (section
+4, "Drop settling"). A disabled link stays up and keeps writing whole symbols,
+so whichever of its entries the drain leaves behind are complete. A record
+left behind whose header was drained has no header to join with, so it
+becomes stale and is dropped with its words. The link domain reset that
+follows a clock loss provides a FIFO reset, which ends the drain at once.
 
 A reset of the link domain alone both resets the FIFOs and drops ``link_up``,
 and proc sees the two through separate synchronizers in either order. If
@@ -245,7 +277,8 @@ significant bit down.
    links_present       2      links released; for a slot end, bit 0 set when
                               an update window was set aside
    win_offset          16     FFT window offset of the first present link
-   latency             16     stamp minus expected arrival, 5 ns units
+   latency             16     stamp minus expected arrival, 5 ns units,
+                              held to 0 for an early header and to 65,535
    holdover            1      timebase in holdover when the item was decided
    ==================  =====  =================================================
 
@@ -280,9 +313,11 @@ for ``HEADER_CROSSING`` rounded up, and the admission hold and the deadlines
 wait one unit longer to match. The receiver commits a symbol's words only with
 a record whose CRC passed. A link may send a header late, lose a header, fail
 a CRC, drop in mid-symbol (closing the symbol with a failed record or with
-none), reset its FIFOs, have its domain reset alone (FIFO reset and link_up
-fall, seen in either order, and link_up back without a further FIFO reset)
-and relock, at most twice per run. A message that the aligner does not expect
+none), lose lock and retrain with its FIFOs as they were, reset its FIFOs,
+have its domain reset alone (FIFO reset and link_up fall, seen in either
+order, and link_up back without a further FIFO reset) and relock, at most
+twice per run. A retrain after lost lock ends only once the aligner has
+drained the link and taken it as clean, which section 4 derives for the RTL. A message that the aligner does not expect
 in its state is an error.
 
 The model checks that no partial or mixed symbol is released, that no words
@@ -291,7 +326,8 @@ symbol, that items leave in symbol order with every scheduled symbol decided
 once, that the admission hold ends within the skew limit plus the crossing
 unit of the running header's stamp, that no release leaves out an admitting
 link whose header for the symbol is stamped within the skew limit, that a link
-that is up is never left down without a pending or seen FIFO reset, that a
+that is up is never left down unless it is clean or a FIFO reset is pending
+or seen, that a
 link keeping the schedule never overflows its data FIFO, and that no state is
 stuck.
 
@@ -300,23 +336,29 @@ stuck.
    ==============================================  ==========  ======  ========
    Configuration                                   States      Time    Result
    ==============================================  ==========  ======  ========
-   4 symbols, data FIFO of 3 symbols               16,784,808  210 s   no error
-   Planted: hold timed from the FIFO head          592,296     6 s     refuted
-   Planted: receiver writes past a reset           103,995     2 s     refuted
-   Planted: stale record without its words         429,288     3 s     refuted
-   Planted: failed record taken to own 2N words    285,898     2 s     refuted
-   Planted: hold without the crossing unit         61,975      1 s     refuted
-   Planted: FIFO reset returns a running link      2,981       < 1 s   refuted
+   4 symbols, data FIFO of 3 symbols               29,518,364  258 s   no error
+   Planted: hold timed from the FIFO head          1,065,878   7 s     refuted
+   Planted: receiver writes past a reset           174,015     1 s     refuted
+   Planted: stale record without its words         707,296     6 s     refuted
+   Planted: failed record taken to own 2N words    449,877     4 s     refuted
+   Planted: hold without the crossing unit         105,741     1 s     refuted
+   Planted: FIFO reset returns a running link      4,813       < 1 s   refuted
    to admission
+   Planted: link dropped without a FIFO reset      1,028       < 1 s   refuted
+   waits for one
    ==============================================  ==========  ======  ========
 
 The runs above are ``make model-align`` and ``make model-align-planted``
-with ``--threads 4`` added to the rumur options, on a machine shared with
-other runs, with the model as committed together with this table. Earlier
-runs of nearly the same model took 151 s and 242 s, so the full check has
-about a minute of margin to its five-minute limit at four threads. An earlier version of the model, without the crossing, short
-symbols or the domain reset alone, reached 6,552,494 states, and with a data
-FIFO of two symbols it found an overflow after 3,459 states.
+(rumur with ``--threads 4``, C compiled with ``-O2 -mcx16``) on a machine
+shared with other runs, at commit 8b84d1e. The full check has 42 s of margin
+to its five-minute limit. Before two cuts the model with the lock loss passed
+28,450,000 states and was stopped by the limit. The cuts are that a link down
+at the start has clean FIFOs, as after configuration, and that a lock loss
+closes an open symbol with a failed record, as the deframer does. The version
+before the lock loss reached 16,784,808 states in 210 s. An earlier version,
+without the crossing, short symbols or the domain reset alone, reached
+6,552,494 states, and with a data FIFO of two symbols it found an overflow
+after 3,459 states.
 
 The model's traces changed the design in five places. A header stamped after
 the deadline was at first waited for because it reached the FIFO head while the
@@ -339,10 +381,17 @@ last two traces are cases of the aligner testbench in ``tests/cases/align``
 (late header on one link, relock with a header at once, stale record, skew
 limit, FIFO reset before the drop).
 
+A link that lost lock, or that the host disabled, got no FIFO reset and stayed
+down under the rule of the second trace. The model had no such drop, so this
+was found by reading the RTL. The model now has it, and planted fault 7
+keeps the old rule, which leaves the link stranded.
+
 The model leaves out the lane frame grid (a release starts at once instead of
 at the next frame boundary), slot boundaries and banks, the window map and
 its update windows, data words other than a whole-or-partial mark per symbol,
 the spread of the crossing delay below one unit and the crossing of records,
+the settling wait after a drop (entries written before a drop are visible at
+once, and a retrain ends only after the aligner has settled), a host disable,
 a proc reset, headers between the skew limit and the deadline, and more than
 two faults per run. The FIFO depths are counted in whole symbols.
 
@@ -361,12 +410,13 @@ every 22.76 us with a missing symbol and with a slot-end item between symbols
 22.76 us apart, and check that every release comes at the first frame
 boundary after its record and the previous release.
 
-The results of the last run of the 22 cases, with the RTL as committed
-together with this text, are listed below. All 22 passed. The longest wait
+The results of the last run of the 25 cases, with the commands of ``make
+test-align-aligner`` run four cases at a time, are listed below. All 25 pass
+on the merged RTL. The longest wait
 after the decision time was 993 cycles in the missing-symbol case and 861
 cycles in the slot-end case, both below the 1,024 cycles of one frame.
 
-.. table:: Aligner cases added with the stamp-based admission
+.. table:: Aligner cases added with the stamp-based admission and the drop settling
 
    ==========================  ==================================================  ==========
    Case                        Checks                                              Result
@@ -383,9 +433,37 @@ cycles in the slot-end case, both below the 1,024 cycles of one frame.
    ``full_load_flush_48``      full load, right link 4 us behind, flush of 48      pass
                                users, occupancy at most 4,096 words
    ``full_load_flush_64``      as above, flush of 64 users                         pass
+   ``retrain_no_reset``        link loses lock in mid-symbol and retrains with no  pass
+                               FIFO reset, rejoins at its first symbol after
+                               relock
+   ``host_disable_enable``     link disabled in mid-symbol and enabled before the  pass
+                               next one, rejoins at that symbol
+   ``release_after_discard``   drop job of a nulled symbol between two releases,   pass
+                               second release whole
    ==========================  ==================================================  ==========
 
 The first three fail on the RTL before the stamp-based admission.
+``retrain_no_reset`` and ``host_disable_enable`` fail on the RTL before the
+drop settling, on one and two items. ``release_after_discard`` fails on
+27c2a28, which started the second release on the first one's job and read 256
+of its left samples from nothing.
+
+The cases below were added with the reader job fixes (findings X2 and X3) and
+pass at the commit that adds this text. Each fails on the RTL before its fix.
+
+.. table:: Aligner cases added with the reader job fixes
+
+   ==========================  ==================================================  ==================
+   Case                        Checks                                              Before the fix
+   ==========================  ==================================================  ==================
+   ``overflow_jobs``           four rolled-back symbols behind a release, then     walker stops after
+                               three whole ones                                    (1,6)
+   ``overflow_free_job``       dropped half of a one-sided overflow discarded      6,000 lane samples
+                               before the next release is read                     wrong
+   ``count_both_links``        both links admitted and dropped in one cycle,       one count each
+                               two counts each
+   ==========================  ==================================================  ==================
+
 ``engine_late`` fails on 2ff7557, whose clean down links were not drained at
 all (6,144 words). The two full-load flush cases peak at 3,339 words on the
 left link, because ``window_map`` asks for no window beyond the slot-end
@@ -398,6 +476,7 @@ item's own. With one more window per 16 users, as before, they peaked at
    Check                                    Fault it was seen to catch
    =======================================  =========================================
    items and whole lane samples             job of a failed record reads 2N words
+   whole lane samples after a drop job      release started on the previous job
    latency field                            ``STAMP_LATENCY`` of 8
    release times at full load               two windows set aside per item
    late-release count                       limit doubled to 131,072 cycles
@@ -406,6 +485,8 @@ item's own. With one more window per 16 users, as before, they peaked at
    admission at the skew limit              hold and deadline without the crossing
    rejoin after a FIFO reset                FIFO reset returns a link to admission
    link FIFO occupancy while disabled       clean down link never drained
+   rejoin after a retrain or a disable      link dropped without a FIFO reset waits
+                                            for one
    link FIFO occupancy                      flush of 48 users at full load (open)
    =======================================  =========================================
 
@@ -424,6 +505,39 @@ With the join test, ``symbol_align`` reached 134.73, 138.48 and 133.85 MHz on
 seeds 1 to 3 with the commands of ``make ooc-align`` at 2ff7557. Through
 ``make ooc UNIT=symbol_align`` it reached 136.91 MHz on the default seed and
 145.24, 128.42 and 138.62 MHz on seeds 1 to 3, the miss on seed 2 being a
-path from a word reader's job queue into the bank's in-flight counter. The
-routed figures are recorded in the run records of the align units and of
+path from a word reader's job queue into the bank's in-flight counter.
+
+That path is now cut in two places. Each word reader registers its readiness
+test, which judges the job behind the one being read in the last cycle of a
+release. An order push reaches the in-flight counters one cycle later, and
+the pushed item counts as busy in that cycle. The results are listed below in
+MHz.
+
+.. table:: Out-of-context Fmax of symbol_align at 133 MHz
+
+   ============================================  ========  ======  ======  ======
+   Commit and change                             Commands  Seed 1  Seed 2  Seed 3
+   ============================================  ========  ======  ======  ======
+   2ff7557, before the drop settling             unit      134.73  138.48  133.85
+   2ff7557, before the drop settling             ``ooc``   145.24  128.42  138.62
+   4b58fd5, drop settling                        unit      138.95  130.94  141.48
+   27c2a28, in-flight count one cycle late       unit      132.43  137.85  131.84
+   27c2a28, in-flight count one cycle late       ``ooc``   --      134.34  --
+   decdb76, readiness test registered            unit      138.33  143.82  143.20
+   decdb76, readiness test registered            ``ooc``   --      136.50  --
+   ============================================  ========  ======  ======  ======
+
+"unit" stands for the commands of ``make ooc-align`` for this unit alone, and
+``ooc`` for ``make ooc UNIT=symbol_align`` with ``--seed`` added to the
+nextpnr command. At 27c2a28 the worst path ran from the job queue through the
+release test into the order FIFO's write enable. At decdb76 the worst paths
+are an order FIFO level bit, the walker state into the commit settling count
+and the walker index into a head compare, none longer than 7.23 ns. The routed
+figures are recorded in the run records of the align units and of
 ``symbol_align``.
+
+With the reader job fixes and a registered order FIFO full flag,
+``symbol_align`` reached 131.73, 138.87 and 140.06 MHz on seeds 1 to 3 with
+the synthesis and nextpnr commands of ``make ooc-align`` at b97476b. Seed 1 misses
+by 1.27 MHz on a path that is mostly routing, from the walker state through a
+link's stale-header test into the enable of its popped key.
