@@ -750,9 +750,10 @@ merged at d0f32de, with the close-pending window map, and the cases of
    ==========================================  ================================================
    ``make tb-random`` (seeds 1 to 50)          50 passed, 1,752 of 1,752 reports equal to the
                                                model, 18 minutes on four jobs
-   ``make tb-top-ci TB_JOBS=3``                27 passed (with three randomized seeds and the
-                                               loop-register cases), 3 known misses of the
-                                               fault cases (8.1), 527 s
+   ``make tb-top-ci TB_JOBS=4``                29 passed (with three randomized seeds and the
+                                               loop-register cases), 1 known miss
+                                               (``overflow_count``), 390 s, at a81a1e4 on
+                                               main merged at df67f63
    ``full_rate_16``, ``load_512_users``        passed, see ``runs/full-rate/``
    ``flush_48_full_load``,                     passed, worst report 130.6 and 135.4 us after
    ``flush_64_full_load``                      the slot end, FIFO peaks below 3,261 words
