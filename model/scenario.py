@@ -14,9 +14,9 @@ import numpy as np
 from model import hostproto as hp
 from model import linkgen
 from model import ta_loop
-from model.estimator import estimate
+from model.estimator import DETECT_LOG2, estimate
 from model.report import REASON_FINAL, make_report, pack
-from model.window_map import KIND_NULL, KIND_SYMBOL, OrderItem, WindowMap
+from model.window_map import KIND_NULL, KIND_SYMBOL, OrderItem, WindowMap, shift_rule
 from model.fft1024 import fft1024
 from model.power import WINDOW_ORDER, bin_power, combine, lane_sum, window_profiles
 from model.profile_acc import apply_rows, new_store
@@ -58,6 +58,11 @@ LINK_CRC_ERRORS = 0x02
 LINK_HEADER_ERRORS = 0x03
 LINK_RANDOM_ACCESS = 0x04
 LINK_GOOD_PILOTS = 0x07
+LINK_OVERFLOW_DROPS = 0x05
+LINK_ABORTED_SYMBOLS = 0x08
+PROC_COUNTERS_AFTER_LOAD = {0x0014: 2, 0x0017: 2}
+LOAD_READ_AFTER_NS = 40000.0
+DROP_COUNTERS = (0x0011, 0x001B, 0x001C)
 COUNTER_READ_DELAY_NS = 30000.0
 
 # Unscheduled pilot sent before the traffic so that both links are locked
@@ -162,6 +167,41 @@ class Case:
     absent: list = field(default_factory=list)         # [(side, first slot, slot after), ...] still training
     holdover: dict = field(default_factory=dict)       # timeout_ticks, front_ppm, return_slot
     latency_tolerance: int = None
+    straddle: bool = False
+    check_load: bool = False
+    check_drops: bool = False
+    thresholds: dict = field(default_factory=dict)     # detect, step: register values before the traffic
+    fifo_overflow: bool = False                         # a link FIFO is filled on purpose
+
+
+def load_layout(load, seed):
+    """Symbols and users of a [load] table: evenly spaced symbols of one N,
+    and groups of users filling windows in symbol order."""
+    rng = np.random.default_rng(seed + 0x10AD)
+    symbols = [SymbolCase(index=load.get("first_index", 0) + number,
+                          offset_us=round(load["start_us"] + number * load["spacing_us"], 3),
+                          n=load.get("n", 1024), comb=load.get("comb", 1))
+               for number in range(load["symbols"])]
+    taken = set()
+    users = []
+    for group in load.get("group", []):
+        position = group.get("first_symbol", 0) * 16
+        period = group.get("period", 1)
+        for number in range(group["users"]):
+            while position in taken:
+                position += 1
+            if position >= 16 * len(symbols):
+                raise ValueError("the load groups need more windows than the symbols have")
+            taken.add(position)
+            delay = float(rng.uniform(4.0, 56.0))
+            users.append(UserCase(
+                user=group.get("first_user", 0) + number,
+                windows=[(symbols[position // 16].index, position % 16)],
+                period=period, phase=group.get("phase", 0), final=group.get("final"),
+                shift=group.get("shift", shift_rule(period)), target=int(round(delay + rng.integers(-2, 3))),
+                delay=round(delay, 3), snr_db=round(float(rng.uniform(5.0, 30.0)), 2),
+                active=group.get("active", 0xFFFF)))
+    return symbols, users
 
 
 def load_case(path):
@@ -170,6 +210,8 @@ def load_case(path):
     name = os.path.splitext(os.path.basename(path))[0]
     symbols = [SymbolCase(**item) for item in raw.pop("symbol", [])]
     users = []
+    if "load" in raw:
+        symbols, users = load_layout(raw.pop("load"), raw.get("seed", 1))
     for item in raw.pop("user", []):
         item["windows"] = [tuple(pair) for pair in item["windows"]]
         users.append(UserCase(**item))
@@ -296,6 +338,8 @@ class Scenario:
         self.missing = {(slot, index): fault for slot, index, fault in case.missing}
         self.map = self.maps[1]
         self.user_by_number = self.user_cases[1]
+        self.detect_threshold = case.thresholds.get("detect", DETECT_LOG2)
+        self.step_threshold = case.thresholds.get("step", ta_loop.TA_THRESHOLD)
 
     # ---- host program ------------------------------------------------------------------
     def request(self, entries, expect=None, destination=None):
@@ -343,6 +387,9 @@ class Scenario:
             (hp.REG_REPORT_FLUSH_US, case.flush_us),
             (REG_SLOT_LOAD, (1 << 16) | ((case.first_slot - 2) & 0xFFFF)),
         ])
+        if case.thresholds:
+            self.writes([(hp.REG_DETECT_THRESHOLD, self.detect_threshold),
+                         (hp.REG_TA_STEP_THRESHOLD, self.step_threshold)])
         if case.holdover:
             self.writes([(REG_PPS_TIMEOUT, case.holdover["timeout_ticks"])])
 
@@ -575,6 +622,9 @@ class Scenario:
         last_slot = self.traffic_plan()[-1]
         self.last_traffic_ns = max(item["end_ns"] for item in self.symbols_sent) if self.symbols_sent else 0.0
         self.end_ns = max(self.last_traffic_ns + case.tail_us * 1000.0, self.slot_start_ns(last_slot + 1))
+        # a flush at the end of the last traffic slot still needs time to leave
+        if self.reports:
+            self.end_ns = max(self.end_ns, max(item["last_symbol_ns"] for item in self.reports) + REPORT_MARGIN_NS)
         self.after_traffic(engine, last_slot + 1)
 
     def after_traffic(self, engine, slot):
@@ -604,6 +654,8 @@ class Scenario:
         case = self.case
         duration_ns = (4 * symbol.n + 6 + 2 * symbol.stalls * 3) * ELEMENT_PS / 1000.0
         last_ns = symbol.offset_us * 1000.0 + case.late_ns + self.right_delay_ns + duration_ns
+        if case.straddle:
+            last_ns -= duration_ns
         if symbol.offset_us * 1000.0 < GUARD_NS or last_ns > self.slot_ns - GUARD_NS:
             raise ValueError(f"symbol {symbol.index} at {symbol.offset_us} us is too close to a slot boundary")
         bank = self.bank_of(slot)
@@ -731,6 +783,14 @@ class Scenario:
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             self.request([hp.Entry(hp.OP_WRITE, action["address"], action.get("data", 0))],
                          expect={0: (action.get("data", 0), 0xFFFFFFFF, status)})
+        elif kind == "threshold":
+            # new thresholds apply to every report decided after the write
+            if "detect" in action:
+                self.detect_threshold = action["detect"]
+            if "step" in action:
+                self.step_threshold = action["step"]
+            self.writes([(hp.REG_DETECT_THRESHOLD, self.detect_threshold),
+                         (hp.REG_TA_STEP_THRESHOLD, self.step_threshold)])
         else:
             raise ValueError(f"unknown action {kind}")
 
@@ -746,10 +806,10 @@ class Scenario:
             target = user_case.target if user_case else 0
             enabled = user_case.enable if user_case else False
             result = estimate(emit.values, meta.shift, meta.sum_an, meta.sum_an2, meta.reduced,
-                              n_min=meta.n_min)
+                              n_min=meta.n_min, detect_threshold=self.detect_threshold)
             self.loop_states[emit.user], output = ta_loop.on_report(
                 self.loop_states[emit.user], result.delay, result.sinr, result.detected, target, meta.slot,
-                restarted=meta.restarted, enabled=enabled)
+                restarted=meta.restarted, enabled=enabled, step_threshold=self.step_threshold)
             report = make_report(meta, result, output)
             last_ns = self.last_end_ns.get(emit.user, event_ns) if meta.reason == REASON_FINAL else event_ns
             self.reports.append({
@@ -1039,12 +1099,52 @@ class Scenario:
         self.request(entries, expect=expect)
         self.counter_read_ns = when_ns
 
+    def read_load_counters(self):
+        """Read the link overflow counters and the proc counters after a
+        load without faults.
+
+        Both links are admitted once and each drops the warm-up header as
+        unscheduled, so those counters read two.
+        """
+        case = self.case
+        if case.missing or case.crc_errors or case.stops or case.resets or case.reset or case.actions:
+            raise ValueError("the load counters are predicted only for traffic without faults or host actions")
+        # The schedule goes on after the traffic, so its symbols are declared
+        # missing from the next slot. The read is moved clear of those decisions.
+        after = case.first_slot + case.traffic_slots
+        decisions = [self.expected_ns(slot, symbol) + MISSING_AFTER_NS
+                     for slot in range(after, after + 4) for symbol in case.symbols]
+        when_ns = self.last_traffic_ns + COUNTER_READ_DELAY_NS + LOAD_READ_AFTER_NS
+        while any(when_ns - 3000.0 < decided < when_ns + 15000.0 for decided in decisions):
+            when_ns += 1000.0
+        self.host_lines.append(f"at {when_ns:.0f}")
+        proc = dict(PROC_COUNTERS_AFTER_LOAD)
+        proc[0x0012] = sum(1 for decided in decisions if decided < when_ns)
+        counts = [(base + offset, 0) for base in (hp.REG_LINK_L, hp.REG_LINK_R)
+                  for offset in (LINK_OVERFLOW_DROPS, LINK_ABORTED_SYMBOLS)]
+        counts += [(address, proc.get(address, 0)) for address in range(0x0011, 0x0020)]
+        entries = [hp.Entry(hp.OP_READ, address) for address, _ in counts]
+        expect = {position: (value, 0xFFFFFFFF, hp.STATUS_OK) for position, (_, value) in enumerate(counts)}
+        self.request(entries, expect=expect)
+
+    def read_drop_counters(self):
+        """Read the counters of reports and batches lost inside the engine,
+        which the model never loses."""
+        when_ns = self.last_traffic_ns + COUNTER_READ_DELAY_NS + LOAD_READ_AFTER_NS
+        self.host_lines.append(f"at {when_ns:.0f}")
+        self.request([hp.Entry(hp.OP_READ, address) for address in DROP_COUNTERS],
+                     expect={position: (0, 0xFFFFFFFF, hp.STATUS_OK) for position in range(len(DROP_COUNTERS))})
+
     def build(self):
         self.program()
         self.plan_times()
         self.build_traffic()
         if self.symbols_sent and self.case.check_counters:
             self.read_link_counters()
+        if self.case.check_load:
+            self.read_load_counters()
+        elif self.case.check_drops and self.symbols_sent:
+            self.read_drop_counters()
         for side in "lr":
             self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
         self.host_lines.append("end")
@@ -1120,6 +1220,10 @@ class Scenario:
             "reset_address_windows": [{"start_ns": window["start_ns"], "end_ns": window["end_ns"] or self.end_ns}
                                       for window in self.reset_address_windows],
         }
+        if self.case.check_load:
+            expected["symbols_released"] = sum(1 for item in self.symbols_sent if item["sides"])
+        if self.case.fifo_overflow:
+            expected["fifo_overflow"] = True
         with open(os.path.join(work, "expected.json"), "w") as handle:
             json.dump(expected, handle, indent=1, default=_json_default)
 
