@@ -52,13 +52,20 @@ def net_names(cell):
     return names
 
 
+# The core reset of each link is made at the top level, and its last stage
+# drives the whole core, so it goes into the region with the core.
+RESETS = {
+    "u_link_l": ("u_rst_link_l_core", "rst_link_l_core"),
+    "u_link_r": ("u_rst_link_r_core", "rst_link_r_core"),
+}
+
 members = {instance: [] for instance, _, _, _, _ in LINKS}
 for name, cell in ctx.cells:
     if str(cell.type) not in FABRIC_TYPES or cell.bel is not None:
         continue
     owners = set()
     for instance, _, _, _, _ in LINKS:
-        if name.startswith(instance + "."):
+        if name.startswith(instance + ".") or name.startswith(RESETS[instance]):
             owners.add(instance)
     if not owners and name.startswith("$"):
         for net in net_names(cell):
