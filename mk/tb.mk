@@ -81,7 +81,7 @@ $(TB_BUILD)/coverage/obj/Vtb_top: $(TB_RTL) $(TB_MODELS) $(TB_HARNESS) $(wildcar
 	    > $(TB_BUILD)/coverage/build.log 2>&1 || { grep -m 20 "%Error" $(TB_BUILD)/coverage/build.log; exit 1; }
 
 coverage: $(TB_BUILD)/coverage/obj/Vtb_top
-	-$(PYTHON) tb/top/run_cases.py --select ci --coverage --sim $(TB_BUILD)/coverage/obj/Vtb_top \
+	$(PYTHON) tb/top/run_cases.py --select ci --coverage --sim $(TB_BUILD)/coverage/obj/Vtb_top \
 	    --work $(TB_BUILD)/coverage/cases --jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) $(TB_CASES)
 	$(PYTHON) tb/top/coverage_report.py --work $(TB_BUILD)/coverage $(TB_BUILD)/coverage/cases/*/coverage.dat
 
