@@ -51,6 +51,41 @@ are listed below in data-flow order.
    ``host_if``        1          eth, ctrl   RGMII MAC, command parser, register bus, report framer
    =================  =========  ==========  ==============================================================
 
+The resources of each unit after place and route are listed below against the
+estimates of the requirements, which are totals over every copy of a unit.
+The figures come from seed 4 of ``make pnr-seeds`` at 070e6c0 on grade 8
+(``runs/pnr-070e6c0d2d5e/``). TRELLIS_COMB counts LUT4 and carry halves. The
+symbol aligner has no row in the estimate.
+
+.. table:: Resources against the estimates
+
+   ================================================  ============  ========  ======  ======  ========  ==========  ========
+   Unit                                              TRELLIS_COMB  Estimate  FF      DP16KD  Estimate  MULT18X18D  Estimate
+   ================================================  ============  ========  ======  ======  ========  ==========  ========
+   LVDS receiver, deskew, deframer, capture stamp    7,074         3,000     4,300   24      8         0           0
+   Reference generator and conjugate multiplier      1,821         8,000     3,664   12      8         24          16
+   1,024-point streaming transform                   14,699        16,000    14,336  28      40        72          64
+   Power, antenna combining, user windowing          4,790         4,400     5,047   22      8         1           8
+   Per-user profile accumulator                      1,424         3,000     3,529   64      66        0           0
+   Noise floor, peak interpolation, SINR             4,585         4,500     4,274   8       6         3           8
+   Timing-advance loop and command queue             566           2,500     960     2       4         0           4
+   Reports, register bus, gigabit MAC                4,692         3,500     4,087   11      6         0           0
+   PPS capture, holdover, slot counter               1,674         1,500     1,041   0       0         1           0
+   Symbol alignment                                  2,969         -         1,519   1       -         0           -
+   Clocking, resets and cells without a unit path    3,363         -         109     0       -         0           -
+   Whole design                                      47,657        46,400    42,866  172     146       101         100
+   ================================================  ============  ========  ======  ======  ========  ==========  ========
+
+The link receivers hold 24 block RAMs against 8, because a FIFO must hold a
+whole symbol before it is released. The window map's 22 come from the
+double-banked user map and settings tables and the close-pending marks. The
+device has 208 DP16KD, so 36 are spare. Grade 7 may grow the design by no more
+than a tenth. The units nearest their timing limit, and so most likely to need
+pipeline registers there, are the profile accumulator (131.9 MHz alone at
+grade 7 on one seed), the symbol aligner (131.7 MHz alone at grade 8 on one
+seed) and the proc clock of the whole design (93.22 MHz on the worst seed at
+grade 8).
+
 The host-visible behaviour (ports, registers, frames and the outcome of
 colliding requests) is given in the interface document, *shamisen-ta
 Interface*. This document fixes the formats and the arithmetic inside the
