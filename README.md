@@ -63,7 +63,7 @@ is at 8e19df8. Later commits change the flow, the documents and the records.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | passes in 9 min 24 s on this machine, empty HOME, beside place and route runs | clean clone of 17cda79 |
+| CI (`.ci/run`) | passes in 8 min 7 s on this machine, empty HOME | clean clone of 04969ac |
 | Top-level testbench, CI cases | 29 of 30 cases match the model on every report byte, register response and counter, 1 known miss (`overflow_count`), with three random seeds among them | clean-clone `.ci/run` at 17cda79 |
 | Top-level testbench, full-length cases | 7 of 7 match the model, among them the sustained-rate run and 512 users closing in one slot | `make tb-full` at 17cda79 |
 | Sustained rate | 704 symbols of N = 1,024 on both links in 16 slots of 1 ms (5,767,168 elements, 360.4 M pilot elements/s), none dropped, link FIFO peaks 3,262 and 2,862 of 4,096 words, 8,192 reports equal to the model | `full_rate_16` in `make tb-full` at 17cda79, record in `runs/full-rate/` |
