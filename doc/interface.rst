@@ -586,7 +586,8 @@ returns 0 and a write there has no effect. Tick counts are proc ticks of
    =======  ================  ======  ===========  =====  ==================================================
    0x0030   PPS_CONTROL       RW      0x0000_0003  0      PPS input enable
                                                    1      header steering enable, used in the free and
-                                                          holdover states only
+                                                          holdover states only, by the first header error
+                                                          of each slot
    0x0031   PPS_STATE         RO      0            1:0    state (0 free, 1 acquire, 2 locked, 3 holdover)
                                                    2      PPS valid, the state is locked
                                                    3      holdover

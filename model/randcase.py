@@ -102,8 +102,7 @@ class Drawn:
             self.traffic_slots = min(self.traffic_slots, 5)
         self.holdover = bool(extra.random() < 0.2)
         if self.holdover:
-            # both links' headers must be taken in one cycle, or the right
-            # link steers the grid a second time
+            # right link level with the left
             self.right_delay_ns = 0.0
             links["right_delay_ns"] = 0.0
         self.raw.update({

@@ -928,9 +928,9 @@ class Scenario:
         against the engine's oscillator. After the first PPS edge the
         timebase acquires at the nominal rate, enters holdover
         timeout_ticks after the edge, and is steered there by 1/16 of the
-        error of every header. A PPS edge at the front end's start of
-        return_slot steps the grid back onto it, the timebase acquires
-        again and, a timeout later, holds over again.
+        error of the first header of each slot. A PPS edge at the front
+        end's start of return_slot steps the grid back onto it, the
+        timebase acquires again and, a timeout later, holds over again.
         """
         holdover = self.case.holdover
         front_slot_ns = self.slot_ns * (1.0 + 1.0e-6 * holdover["front_ppm"])
@@ -949,12 +949,12 @@ class Scenario:
             self.pps_edges.append(return_ns)
             self.holdover_spans = [(self.pps_ns + timeout_ns, return_ns), (return_ns + timeout_ns, math.inf)]
 
-        # Each symbol's header moves the grid while the timebase holds over.
-        # Both links' header events of a symbol are taken in one cycle, and
-        # the aligner sends the left link's error for them. The error is taken
-        # against the slot start that the symbol's expected arrival was armed
-        # from, so the shift from earlier headers of the slot only moves the
-        # next slot start and never reduces a later error of the same slot.
+        # The first header of a slot taken in holdover moves the grid, and the
+        # timebase ignores the rest of the slot's errors. Both links' header
+        # events of a symbol are taken in one cycle, and the aligner sends the
+        # left link's error for them. The error is taken against the slot
+        # start that the symbol's expected arrival was armed from, and its
+        # shift moves the next slot start.
         symbols = sorted(self.case.symbols, key=lambda symbol: symbol.offset_us)
         traffic = set(self.traffic_plan())
         self.steer_log = []
@@ -972,8 +972,9 @@ class Scenario:
                 header_ns = self.front_grid[slot] + offset_ns + self.case.late_ns
                 if self.in_holdover(header_ns):
                     error_ticks = (header_ns - (engine_ns + offset_ns)) / self.tick_ns
-                    shift_ns += error_ticks / 16.0 * self.tick_ns
+                    shift_ns = error_ticks / 16.0 * self.tick_ns
                     self.steer_log.append((header_ns, error_ticks))
+                    break
             engine_ns += self.slot_ns + shift_ns
 
         if return_slot is None:

@@ -225,7 +225,19 @@ module timebase #(
         end
     end
 
-    wire steering = steer_enable && steer_valid && (state == HOLDOVER || state == FREE);
+    // Only the first header error from a slot start on steers the grid,
+    // because every error of a slot is measured against the same start and
+    // each further one would add the full gain again.
+    reg  steer_armed;
+    wire steer_open = steer_armed || slot_start;
+    wire steering   = steer_enable && steer_valid && steer_open && (state == HOLDOVER || state == FREE);
+
+    always @(posedge clk) begin
+        if (rst)
+            steer_armed <= 1'b1;
+        else
+            steer_armed <= steer_open && !steering;
+    end
 
     // A header late by e ticks delays the grid by e/16 ticks. The step, the
     // wrap and the end-of-slot threshold are registered from the same delta

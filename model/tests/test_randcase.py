@@ -63,7 +63,7 @@ def test_refused_return_drawn_again(tmp_path):
             return tomllib.load(handle)["holdover"]
 
     # accepted at the first draw, refused once, refused for every draw
-    assert (holdover(4)["front_ppm"], holdover(4)["return_slot"]) == (-92.0, 59)
+    assert (holdover(32)["front_ppm"], holdover(32)["return_slot"]) == (-60.8, 16)
     assert (holdover(7)["front_ppm"], holdover(7)["return_slot"]) == (-44.4, 41)
     assert "return_slot" not in holdover(60)
     assert "drawn again" in open(randcase.write_case(7, str(tmp_path), {})).read()
