@@ -495,9 +495,9 @@ cause, and does not fail the run.
                                                  31 symbols queued for the lanes, section 5.5
    ``latency_null_16``           full    miss    null pass of 16 users behind 31 queued symbols of
                                                  N = 12, flush timer 250 us, section 5.5
-   ``latency_step_512``          full    ready   grid step closing 512 open periods at full load, flush
+   ``latency_step_512``          full    open    grid step closing 512 open periods at full load, flush
                                                  timer 250 us, section 5.5
-   ``holdover_steer_load``       full    miss    header steering in holdover at 44 symbols a 1 ms slot,
+   ``holdover_steer_load``       full    ready   header steering in holdover at 44 symbols a 1 ms slot,
                                                  STEER_ERROR kept within the 40 ticks it started from,
                                                  section 5.5
    ``event_fifo_room``           full    ready   40 narrow symbols in a burst, three in four cut short by
@@ -686,20 +686,23 @@ start of slot 5 and steps the grid, which closes all 512 periods with
 reason 4. No symbol of slot 5 holds these users, so no drain speeds their
 rows, and they leave at the sweep's rate through the 250 us flush timer,
 the close that the specification bounds at 1,192 us after the closing item.
-The headers come 100 ns late, so the 44 headers of slot 4 move the
-steered grid by 27.5 ticks. With the default 400 ns they moved it by 110
-ticks, more than REPEAT_LIMIT, and the returning edge was not taken
-(section 8.7).
+The headers come 100 ns late. When every header steered, the 44 headers
+of slot 4 moved the grid by 27.5 ticks, and with the default 400 ns by 110
+ticks, more than REPEAT_LIMIT, so the returning edge was not taken
+(section 8.7). Now only the first header of slot 4 steers, and the returning
+edge lies 6 ns from the grid's start of slot 5 (25 ns at 400 ns, case
+``latency_step_512_late_400``). That is inside the case builder's 200 ns
+guard, where the builder cannot tell whether the step restarts slot 5, so
+both forms are open until the case is given a stimulus that leaves the grid
+further from the front end's slot start (section 8.8).
 
 ``holdover_steer_load`` sends 44 symbols of N = 64 in each of four 1 ms
 slots, with the timebase holding over 1 us into the first of them and the
-headers 400 ns late against the grid. Every header of a slot is measured
-against the same slot start, so the 44 headers move the grid by 44/16 of
-the error, and the error changes sign and grows by 1.75 from slot to slot.
-The STEER_ERROR reads of slots 5 to 7 are compared with the model of that
-rule, and a last read in slot 7 must lie within the 40 ticks that the loop
-started from. The loop is stable only below 32 headers a slot and
-overshoots above 16, so full load at the 1 ms setting cannot hold over.
+headers 400 ns late against the grid. Only the first header of each slot
+steers, so the error falls by 1/16 from slot to slot whatever the number of
+headers. The STEER_ERROR reads of slots 5 to 7 are compared with the model
+of that rule, and a last read in slot 7 must lie within the 40 ticks that
+the loop started from.
 
 ``event_fifo_room`` opens two 1 ms slots with 40 symbols of N = 12, 0.3 us
 apart, of which all but the first four are cut short by the next header in
@@ -1277,3 +1280,69 @@ holdover seeds whose return was drawn again.
 The run was made before main was merged into the branch, so it does not
 include the link input and aligner changes that the merge brought. The
 seeds generated after the merge are the same files.
+
+8.8 Holdover Steering From One Header a Slot
+============================================
+
+Commit 7b30e4e lets only the first header error after each slot start steer
+the holdover grid, and the case builder's steering model takes the same
+single error. Before it, the 44 headers of a 1 ms slot moved the grid by
+44/16 of the error, and ``holdover_steer_load`` diverged. The STEER_ERROR
+reads of that case are compared below, the first row from section 8.7 and
+the second from the run at 7b30e4e.
+
+.. table:: STEER_ERROR of ``holdover_steer_load`` in ticks
+
+   ===========================  ======  ======  ======  ==============
+   Steering                     Slot 5  Slot 6  Slot 7  Stability read
+   ===========================  ======  ======  ======  ==============
+   every header (section 8.7)   -69     121     -212    -212, failed
+   first header of a slot       36      34      32      32, passed
+   ===========================  ======  ======  ======  ==============
+
+The runs at 7b30e4e are listed below.
+
+.. table:: Runs at 7b30e4e
+
+   ===========================================  ===============================================
+   Run                                          Result
+   ===========================================  ===============================================
+   ``make test-align-timebase``                 52 passed, 0 failed, figures as in the
+                                                timebase section of the specification
+   ``pytest model/tests``                       211 passed, 1 expected failure (the listed
+                                                floor miss)
+   ``make tb-top-ci TB_JOBS=2``                 39 passed, 0 failed, 1 open
+                                                (``pps_glitch_lock``)
+   ``holdover_steer_load``                      passed, model 37.5, 35.2 and 33.0 ticks
+   ``pps_holdover``                             passed, STEER_ERROR -100 and -262 ticks
+                                                (-90 and -178 before), model within 2 ticks
+   ``pps_glitch_holdover``                      passed
+   ``pps_step_restart``                         passed
+   ``latency_step_512`` and its 400 ns form     open, refused by the case builder
+   ``make tb-random`` on the 16 holdover seeds  12 passed, 1 failed (56), 3 known misses
+                                                (7, 39, 66)
+   ``make tb-random``, seed 56 after listing    known miss
+   ===========================================  ===============================================
+
+``pps_holdover`` runs its front end 2,000 ppm off, and its steered error is
+now larger, because the lag of the loop is 16 slots of drift at any load.
+Before, every header of a slot added to the gain.
+
+With the stable loop the grid of ``latency_step_512`` lies 6 ns from the
+front end's start of slot 5 when PPS returns (25 ns with the headers 400 ns
+late). The case builder cannot tell on which side of the grid's slot start
+the edge falls within its 200 ns guard, so it refuses both forms, and they
+are open. On a scratch copy with the guard set to zero, the builder took
+the edge as before the grid's start, and the engine matched its 512 reports
+(the last 858.4 us after its pilot). That copy is not committed.
+
+The model change gave ten of the 16 holdover seeds another drift or return
+slot, because the case builder draws a return again when it refuses it.
+Seed 56 now meets a TA_CONFIRM 24 us after the returning edge, which reaches
+the loop between the reason-4 close at the step and the report of that
+period. The interface leaves that order free, and the engine's report
+carries the confirmation where the model's carries the pending proposal.
+Seed 56 is listed as a known miss until the case builder keeps a
+confirmation out of that window or the checker accepts both orders. Seeds 39 and 66 keep their known miss with new figures (1,939.1
+and 1,036.1 us after the last pilot). The other 84 seeds draw no holdover
+and are unchanged, and they were not run again.

@@ -61,8 +61,9 @@ Header crossing bound          slow link, fast proc: four link cycles      none 
                                (40.004 ns) span at most five proc edges
 Capture stamp error            100 ppm over one slot, section 5            stated per slot setting
 Grid steered by headers        before the first PPS edge the grid runs     0.8 us of the 4 us
-                               at nominal rate, and with one header per    missing-symbol margin
-                               1 ms slot it lags by 16 x 0.2 us = 3.2 us
+                               at nominal rate, and with one header error  missing-symbol margin
+                               used per 1 ms slot at any load it lags by
+                               16 x 0.2 us = 3.2 us
 PPS window, 10,000 ticks       fast or slow oscillator: one second         none (see below)
                                counts 100,010,000 or 99,990,000 ticks
 PPS_TIMEOUT at reset           fast oscillator: one second counts          none (see below)

@@ -233,14 +233,32 @@ takes or drops header events, on time or late, for a symbol that is one of
 the last four scheduled ones. The error is the stamp minus the expected
 arrival (``steer_error``, saturated to 16 bits). Both links' events of a
 symbol are normally taken in the same cycle, and the left link's stamp is
-then used, so such a symbol steers the grid once. A link whose event is
-taken in another cycle sends an error of its own. Each error moves the grid
-by 1/16 of itself, later for a late header. The expected arrival is counted
-from the start of the symbol's slot, which a move cannot change, so every
-header of a slot is measured against the same start and the moves of a slot
-add up at the next slot start. At one header per slot the loop
-follows a drift of 0.1 ppm with a lag far below one tick. Steering is enabled
-by PPS_CONTROL bit 1 and has no effect while the timebase is locked.
+then used. A link whose event is taken in another cycle sends an error of
+its own.
+
+At most one error per slot steers the grid. The error used is the first one
+that arrives while steering is on, counted from the cycle in which
+``slot_start`` is high. It moves the grid by 1/16 of itself, later for a
+late header, and every further error is ignored until the next
+``slot_start``. After a reset the first error is used without waiting for a
+slot start. An error that arrives while steering is off is not used and
+leaves the slot's turn open, so the first error after the timebase enters
+holdover is used in the slot where that happens. STEER_ERROR holds the last
+error used. Steering is enabled by PPS_CONTROL bit 1 and has no effect in
+the acquire and locked states.
+
+The expected arrival is counted from the start of the symbol's slot, which a
+move cannot change, so every error of a slot carries the same grid error.
+If each of k errors were used, the slot would move the grid by k/16 of that
+error, which overshoots above 16 headers a slot and diverges above 32. With
+one error per slot the grid error e after slot n follows
+e(n+1) = (15/16) e(n) + d, where d is the drift of the front end against the
+grid in one slot. The loop gain is 1/16 per slot at any load, and the error
+settles at 16 d without overshoot. At 0.1 ppm on the 1 ms setting d is
+0.01 tick and the lag is 0.16 tick. The first error after a slot start can
+come from a late header of the slot before, and it then carries the grid
+error of one slot earlier. With that delay the poles of the loop lie at
+0.93 and 0.07, so it stays stable and free of overshoot.
 
 9.6 Registers
 =============
@@ -320,7 +338,9 @@ second later, and a load written in the locked state must make the next edge
 (1 tick of phase error) step the grid to the loaded slot.
 
 The run of ``make test-align-timebase`` at commit 36af409 gave the
-results below, 52 checks passed.
+results below, 52 checks passed. The run at commit 7b30e4e, which steers
+from one header error per slot, passed the same 52 checks with the same
+figures, because the test sends one error per slot.
 
 .. table:: Timebase test results
 
