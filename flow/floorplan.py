@@ -1,11 +1,20 @@
 # -----------------------------------------------------------------------------
-# floorplan.py  Placement regions of the two link receivers
+# floorplan.py  Placement regions of the link receivers and profile store
 # -----------------------------------------------------------------------------
 
 # Run by nextpnr before placement (--pre-place), with ctx bound to the design.
 # Each link core and its FIFO block RAMs are held in a region beside the
 # link's bank. Left free, the placer split the right core between its pins and
 # the middle of the die, and its paths became mostly routing.
+#
+# Each quad of 16 profile store blocks is held in a half of one block RAM row
+# with its read tree and broadcast copies. Left free, the placer scattered
+# the blocks of a quad over three rows, and the store's nets took a quarter
+# of the design's wire length.
+#
+# The host interface is held at the bottom right beside the RGMII pins. Left
+# free, the report FIFO's eight blocks were spread along a whole block RAM
+# row, and the read enable of the clk_eth_tx side crossed the die.
 
 import json
 import re
@@ -173,3 +182,128 @@ for instance, prefix, bank, first_column, last_column in LINKS:
     summary = ", ".join(f"{count} of {inside.get(cell_type, 0)} {cell_type}"
                         for cell_type, count in sorted(needed.items()))
     print(f"floorplan: {instance} in X{first_column}-{last_column} Y{first_row}-{last_row}, {summary}")
+
+
+# ---- Profile store quads -------------------------------------------------------
+
+# Quad, first and last column, first and last row. Each rectangle holds one
+# half of the block RAM row at Y22 or Y46 and five logic rows either side.
+STORE = "u_profile_acc"
+STORE_QUADS = [
+    (0, 1, 62, 17, 27),
+    (1, 63, 125, 17, 27),
+    (2, 1, 62, 41, 51),
+    (3, 63, 125, 41, 51),
+]
+STORE_FILL_LIMIT = 0.75
+
+# Vectors of the store and the number of bits of each quad
+QUAD_BITS = {
+    "block_data": 576, "read_data": 576, "quad_or": 36, "tree_quad": 36,
+    "write_data": 36, "write_user": 9, "read_user": 9,
+    "write_enable": 16, "read_select": 16, "quad_select": 16, "quad_write_enable": 16,
+}
+
+
+def output_names(cell):
+    names = []
+    for port_name, port in cell.ports:
+        if port.net is not None and port.type == PortType.PORT_OUT:
+            names.append(port.net.name)
+    return names
+
+
+def quad_of_net(name):
+    match = re.fullmatch(re.escape(STORE) + r"\.(\w+)\[(\d+)\]", name)
+    if match and match[1] in QUAD_BITS:
+        return int(match[2]) // QUAD_BITS[match[1]]
+    return None
+
+
+quad_of = {}
+for name, cell in ctx.cells:
+    if str(cell.type) not in FABRIC_TYPES or cell.bel is not None:
+        continue
+    if not name.startswith(STORE + "."):
+        continue
+    match = re.match(re.escape(STORE) + r"\.bank\[(\d+)\]\.", name)
+    if match and str(cell.type) == "DP16KD":
+        quad_of[name] = int(match[1]) // 16
+        continue
+    quads = {quad_of_net(net) for net in output_names(cell)} - {None}
+    if len(quads) == 1:
+        quad_of[name] = quads.pop()
+
+# Logic between the named nets (the levels of each quad's OR tree and the
+# load muxes of the copies) goes with the quad that takes all its outputs.
+changed = True
+while changed:
+    changed = False
+    for name, cell in ctx.cells:
+        if name in quad_of or str(cell.type) != "TRELLIS_COMB" or not name.startswith(STORE + "."):
+            continue
+        if cell.bel is not None:
+            continue
+        sinks = sink_cells(cell)
+        quads = {quad_of.get(sink) for sink in sinks}
+        if sinks and len(quads) == 1 and None not in quads:
+            quad_of[name] = quads.pop()
+            changed = True
+
+for quad, first_column, last_column, first_row, last_row in STORE_QUADS:
+    cells = sorted(name for name, owner in quad_of.items() if owner == quad)
+    needed = {}
+    for name in cells:
+        cell_type = str(ctx.cells[name].type)
+        needed[cell_type] = needed.get(cell_type, 0) + 1
+    if needed.get("DP16KD") != 16:
+        fail(f"store quad {quad} has {needed.get('DP16KD', 0)} block RAMs, not 16")
+    inside = {}
+    for bel_type, x, y in bels:
+        if first_column <= x <= last_column and first_row <= y <= last_row:
+            inside[bel_type] = inside.get(bel_type, 0) + 1
+    for cell_type, count in sorted(needed.items()):
+        if count > STORE_FILL_LIMIT * inside.get(cell_type, 0):
+            fail(f"store quad {quad} needs {count} {cell_type}, region has {inside.get(cell_type, 0)}")
+
+    region = f"{STORE}_quad{quad}"
+    ctx.createRectangularRegion(region, first_column, first_row, last_column, last_row)
+    for name in cells:
+        ctx.constrainCellToRegion(name, region)
+
+    summary = ", ".join(f"{count} of {inside.get(cell_type, 0)} {cell_type}"
+                        for cell_type, count in sorted(needed.items()))
+    print(f"floorplan: {STORE} quad {quad} in X{first_column}-{last_column} "
+          f"Y{first_row}-{last_row}, {summary}")
+
+
+# ---- Host interface ------------------------------------------------------------
+
+HOST = "u_host_if"
+HOST_REGION = (70, 125, 64, 94)
+
+first_column, last_column, first_row, last_row = HOST_REGION
+host_cells = []
+for name, cell in ctx.cells:
+    if str(cell.type) in FABRIC_TYPES and cell.bel is None and name.startswith(HOST + "."):
+        host_cells.append((name, str(cell.type)))
+needed = {}
+for name, cell_type in host_cells:
+    needed[cell_type] = needed.get(cell_type, 0) + 1
+inside = {}
+for bel_type, x, y in bels:
+    if first_column <= x <= last_column and first_row <= y <= last_row:
+        inside[bel_type] = inside.get(bel_type, 0) + 1
+if not needed.get("DP16KD"):
+    fail(f"no block RAM found in {HOST}")
+for cell_type, count in sorted(needed.items()):
+    if count > FILL_LIMIT * inside.get(cell_type, 0):
+        fail(f"{HOST} needs {count} {cell_type}, region has {inside.get(cell_type, 0)}")
+
+ctx.createRectangularRegion(f"{HOST}_region", first_column, first_row, last_column, last_row)
+for name, cell_type in host_cells:
+    ctx.constrainCellToRegion(name, f"{HOST}_region")
+
+summary = ", ".join(f"{count} of {inside.get(cell_type, 0)} {cell_type}"
+                    for cell_type, count in sorted(needed.items()))
+print(f"floorplan: {HOST} in X{first_column}-{last_column} Y{first_row}-{last_row}, {summary}")
