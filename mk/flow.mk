@@ -36,8 +36,9 @@ pack-check: $(FLOW_BUILD)/synth/top.json $(LPF)
 SEED      := 1
 PNR_SEEDS := 1 2 3 4
 COMMIT    := $(shell git rev-parse --short=12 HEAD 2>/dev/null)
-PNR_RUN   := runs/pnr-$(COMMIT)
-PNR_WORK  := $(FLOW_BUILD)/pnr-$(COMMIT)
+PNR_NAME  := pnr-$(COMMIT)$(if $(filter-out 8,$(SPEED)),-speed$(SPEED))
+PNR_RUN   := runs/$(PNR_NAME)
+PNR_WORK  := $(FLOW_BUILD)/$(PNR_NAME)
 PNR_CLOCKS := clk_osc_25 clk_proc clk_eth_tx clk_eth_rx clk_link_l clk_link_r
 
 # A seed that has not finished placing and routing by then is stopped and
@@ -106,8 +107,10 @@ pnr-retime:
 	    --speed $(RETIME_SPEED) --out $(PNR_RUN)/seed$(SEED)-io-speed$(RETIME_SPEED).txt || status=1; \
 	exit $$status
 
-# Four seeds side by side, each with its own work folder
-pnr-seeds:
+# Four seeds side by side, each with its own work folder. The netlist is
+# made first, because four seeds that each found it missing would run four
+# syntheses into the same file.
+pnr-seeds: $(FLOW_BUILD)/synth/top.json
 	$(MAKE) -j 4 $(addprefix pnr-seed-,$(PNR_SEEDS))
 
 pnr-seed-%:

@@ -1,37 +1,48 @@
 Placement regions
 =================
 
-Two placement regions are used, one for the core of each link receiver. They
-are made by ``flow/floorplan.py``, which nextpnr runs before placement
-(``--pre-place``). Everything else is placed freely by the static placer.
-
-Each region is a rectangle beside the link's bank. Its columns are fixed, and
-its rows are those of the link's pins widened by three rows on each side, so
-that it takes in the block RAM rows next to the pins. The script reads each
-pin's bank from the Trellis I/O database, found through ``TRELLIS_DB`` or the
-usual install folders, and stops if a pin is not in the link's bank or if the
-core would fill more than half of any site type of its region. The regions
-and the sites they hold are listed below.
+Seven placement regions are used: one for the core of each link receiver,
+one for each quad of 16 profile store blocks and one for the host interface.
+They are made by ``flow/floorplan.py``, which nextpnr runs before placement
+(``--pre-place``). Everything else is placed freely by the static placer. The
+regions are not exclusive, so their free sites stay open to the rest of the
+design. The script reads the pin banks from the Trellis I/O database, found
+through ``TRELLIS_DB`` or the usual install folders, and it stops the run if
+a region's cells are not found or would fill more than a set share of any
+site type of the region (half for the link and host regions, three quarters
+for the store quads). The regions and the sites they hold are listed below.
 
 .. table:: Placement regions
 
-   ======  ====  =======  =====  ======  ============  ==========  ============
-   Region  Bank  Columns  Rows   DP16KD  TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW
-   ======  ====  =======  =====  ======  ============  ==========  ============
-   Left    6     1-40     44-83  51      11,232        11,232      1,404
-   Right   3     86-125   44-83  48      11,232        11,232      1,404
-   ======  ====  =======  =====  ======  ============  ==========  ============
+   ===========  =======  =======  =====  ======  ============  ==========  ============
+   Region       Bank     Columns  Rows   DP16KD  TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW
+   ===========  =======  =======  =====  ======  ============  ==========  ============
+   Link left    6        1-40     44-83  51      11,232        11,232      1,404
+   Link right   3        86-125   44-83  48      11,232        11,232      1,404
+   Store quad0  --       1-62     17-27  27      4,880         4,880       610
+   Store quad1  --       63-125   17-27  25      4,960         4,960       620
+   Store quad2  --       1-62     41-51  27      4,880         4,880       610
+   Store quad3  --       63-125   41-51  25      4,960         4,960       620
+   Host         4        70-125   64-94  46      12,320        12,320      1,540
+   ===========  =======  =======  =====  ======  ============  ==========  ============
 
-A region holds the link core (deskew, deframer, CRC, stamp and FIFO write
-side), its 17 FIFO block RAMs (12 data, 3 record, 2 header event) and the
-last stage of the core reset.
+13.1 Link Receivers
+-------------------
+
+Each link region is a rectangle beside the link's bank. Its columns are
+fixed, and its rows are those of the link's pins widened by three rows on
+each side, so that it takes in the block RAM rows next to the pins. The
+script stops if a link pin is not in the link's bank. A region holds the
+link core (deskew, deframer, CRC, stamp and FIFO write side), its 17 FIFO
+block RAMs (12 data, 3 record, 2 header event) and the last stage of the
+core reset.
 
 The cells that run on clk_proc on the FIFO read side, and logic that feeds
 only them, are left free, so that the placer can put them between the block
 RAMs and the aligner in the middle of the die. The I/O cells (IDDRX2F, DELAYF)
 are fixed at the pins and are not constrained.
 
-The regions have three reasons:
+The link regions have three reasons:
 
 * Without them the placer split the right core between its pins and the
   middle of the die, and the worst link path became 9.08 ns of routing in
@@ -42,19 +53,61 @@ The regions have three reasons:
   last stage missed clk_link_l (88.73 MHz at df67f63), so it is held in the
   region with the core.
 
-The cells that the script held in each region at release 1.0 (commit
-a2e35977a44e, the same on every seed) are listed below against the sites of
-the region, with the proc-side cells of the FIFO read ports that it left free.
+13.2 Profile Store Quads
+------------------------
 
-.. table:: Cells held in the regions at release 1.0
+The profile store has 64 blocks of 512 x 36 bits in four quads of 16. Only
+the addressed block is read, so each quad's read tree is a 16-input OR of
+36 bits, registered per quad, and each quad has its own registered copy of
+the read address and of the write address, data and enables. Each quad
+region is one half of the block RAM row at Y22 or Y46 with five logic rows
+on either side. It holds the quad's 16 blocks, their output registers, the
+quad's OR tree and tree register, and the quad's copies and select
+registers. The store's pipeline, forwarding and adder are left free.
 
-   ======  ========  ===============  ===============  ============  ==========
-   Region  DP16KD    TRELLIS_COMB     TRELLIS_FF       TRELLIS_RAMW  Left free
-   ======  ========  ===============  ===============  ============  ==========
-   Left    17 of 51  3,223 of 11,232  1,775 of 11,232  11 of 1,404   764
-   Right   17 of 48  3,247 of 11,232  1,775 of 11,232  11 of 1,404   765
-   ======  ========  ===============  ===============  ============  ==========
+The script finds a quad's cells by the nets that they drive (the block
+output registers, the OR tree, the copies and the selects, each vector
+split by its quad index) and adds logic whose loads all lie in one quad. It
+stops unless each quad has exactly 16 block RAMs.
 
-The regions are not exclusive. The other block RAM sites in them stay open to
-the rest of the design. The cell counts of each run are printed by the script
-in the place-and-route log (``floorplan:`` lines).
+Left free, the placer scattered the blocks of a quad over three block RAM
+rows, so each OR tree gathered 576 bits from across the die. The store's
+nets took 25.5 % of the design's estimated wire length after placement and
+the lanes, the window map and the store met in one hot spot. No seed of the
+release netlist (a2e35977a44e) finished routing in 120 minutes. With the
+quad regions the store's share fell to 11.5 % and every seed of that netlist
+routed in 16 to 29 minutes.
+
+13.3 Host Interface
+-------------------
+
+The host region is the bottom right corner of the die beside the RGMII pins
+of bank 4. It holds every fabric cell and block RAM of ``host_if``, among
+them the 512-entry report FIFO of eight blocks and the clk_eth_tx framer
+that reads it. With the store quads in place and the host left free, one
+seed spread the report FIFO's eight blocks along the whole row at Y70
+(X10 to X114), and the FIFO's read enable from the framer took 4.13 ns of
+routing, so clk_eth_tx missed its target (111.51 MHz).
+
+13.4 Cells Held
+---------------
+
+The cells that the script held in each region are listed below. They are
+the same on every seed.
+
+.. table:: Cells held in the regions at 0a91db25b817
+
+   ===========  ========  ===============  ===============  ============  ==========
+   Region       DP16KD    TRELLIS_COMB     TRELLIS_FF       TRELLIS_RAMW  Left free
+   ===========  ========  ===============  ===============  ============  ==========
+   Link left    17 of 51  3,232 of 11,232  1,775 of 11,232  11 of 1,404   763
+   Link right   17 of 48  3,224 of 11,232  1,775 of 11,232  11 of 1,404   766
+   Store quad0  16 of 27  241 of 4,880     730 of 4,880     --            --
+   Store quad1  16 of 25  241 of 4,960     730 of 4,960     --            --
+   Store quad2  16 of 27  241 of 4,880     730 of 4,880     --            --
+   Store quad3  16 of 25  241 of 4,960     730 of 4,960     --            --
+   Host         11 of 46  4,756 of 12,320  4,088 of 12,320  62 of 1,540   --
+   ===========  ========  ===============  ===============  ============  ==========
+
+The cell counts of each run are printed by the script in the
+place-and-route log (``floorplan:`` lines).
