@@ -495,11 +495,16 @@ cause, and does not fail the run.
                                                  31 symbols queued for the lanes, section 5.5
    ``latency_null_16``           full    miss    null pass of 16 users behind 31 queued symbols of
                                                  N = 12, flush timer 250 us, section 5.5
-   ``latency_step_512``          full    open    grid step closing 512 open periods at full load, flush
-                                                 timer 250 us, section 5.5
+   ``latency_step_512``          full    ready   grid step closing 512 open periods at full load, flush
+                                                 timer 250 us, and the same step restarting slot 5
+                                                 (``latency_step_512_late_400``), section 5.5
    ``holdover_steer_load``       full    ready   header steering in holdover at 44 symbols a 1 ms slot,
                                                  STEER_ERROR kept within the 40 ticks it started from,
                                                  section 5.5
+   ``steer_one_per_slot``        CI      ready   holdover steering at 40 header errors a 0.5 ms slot from
+                                                 two links taken in different cycles, STEER_ERROR equal to
+                                                 the first error of each slot and every slot start on the
+                                                 grid that one error a slot gives, section 5.5
    ``event_fifo_room``           full    ready   40 narrow symbols in a burst, three in four cut short by
                                                  the next header, past the FIFO room (W7)
    ``strand_full_batch``         full    ready   slot-end flush of 17 users at three-frame gaps, one row
@@ -686,15 +691,26 @@ start of slot 5 and steps the grid, which closes all 512 periods with
 reason 4. No symbol of slot 5 holds these users, so no drain speeds their
 rows, and they leave at the sweep's rate through the 250 us flush timer,
 the close that the specification bounds at 1,192 us after the closing item.
-The headers come 100 ns late. When every header steered, the 44 headers
-of slot 4 moved the grid by 27.5 ticks, and with the default 400 ns by 110
-ticks, more than REPEAT_LIMIT, so the returning edge was not taken
-(section 8.7). Now only the first header of slot 4 steers, and the returning
-edge lies 6 ns from the grid's start of slot 5 (25 ns at 400 ns, case
-``latency_step_512_late_400``). That is inside the case builder's 200 ns
-guard, where the builder cannot tell whether the step restarts slot 5, so
-both forms are open until the case is given a stimulus that leaves the grid
-further from the front end's slot start (section 8.8).
+The headers come 100 ns late. The front end runs 200 ppm fast against the
+engine's oscillator, so its slot 5 starts 581 ns before the steered grid's.
+The returning edge then falls at the end of slot 4, and the step starts
+slot 5 early. ``latency_step_512_late_400`` keeps the default 400 ns and
+runs the front end 200 ppm slow, so the grid starts slot 5 550 ns before the
+edge and the step restarts it. With the front end on the grid the edge lay
+6 ns and 25 ns from the grid's slot start, inside the case builder's 200 ns
+guard, where the builder cannot tell the two outcomes apart (section 8.9).
+
+``steer_one_per_slot`` holds over 1 us into the first of four 0.5 ms slots
+and sends 20 symbols of N = 64 a slot with the headers 2 us late against the
+grid. The right link lags the left by 4.15 us, past the skew limit, so it
+never joins. Every symbol is released from the left link alone, and the
+right link's header is dropped afterwards as stale, which sends an error of
+its own about 415 ticks larger. Each slot thus carries 40 header errors in
+different cycles. STEER_ERROR is read late in each slot and 2 us into the
+last, and must lie within 4 ticks of the model's first left error of the
+slot (200, 187.5, 175.8 and 164.8 ticks). The slot starts from 3 to 8 must
+lie within 40 ns of the model's grid, which moves by 1/16 of that one error
+per slot (125 ns after slot 4), and PPS_STATE must still read holdover.
 
 ``holdover_steer_load`` sends 44 symbols of N = 64 in each of four 1 ms
 slots, with the timebase holding over 1 us into the first of them and the
