@@ -1362,3 +1362,57 @@ Seed 56 is listed as a known miss until the case builder keeps a
 confirmation out of that window or the checker accepts both orders. Seeds 39 and 66 keep their known miss with new figures (1,939.1
 and 1,036.1 us after the last pilot). The other 84 seeds draw no holdover
 and are unchanged, and they were not run again.
+
+8.9 Grid-Step Cases and the One-Error Steering Case
+===================================================
+
+Commit 3d7056e gives the two grid-step cases a front end 200 ppm off the
+engine's oscillator, so the returning edge lies more than 500 ns from the
+steered grid's start of slot 5. Commit dbc75f0 adds ``steer_one_per_slot``.
+Each case was run alone with ``tb/top/run_cases.py --select all`` on the RTL
+of 0596e6f, with the results below. The latency is that of the worst report
+after its user's last pilot.
+
+.. table:: Grid-step and steering cases on the RTL of 0596e6f
+
+   =============================  ======  ======  ==============================================
+   Case                           Result  Time    Figures
+   =============================  ======  ======  ==============================================
+   ``latency_step_512``           pass    183 s   slot 5 started 580 ns early with the step,
+                                                  512 reason-4 reports equal to the model,
+                                                  latency 871.1 us
+   ``latency_step_512_late_400``  pass    194 s   slot 5 restarted 570 ns after its first start,
+                                                  512 reason-4 reports equal to the model,
+                                                  latency 857.7 us
+   ``steer_one_per_slot``         pass    122 s   STEER_ERROR 199, 186, 174, 174 and 164 ticks
+                                                  (model 200, 187.5, 175.8, 175.8 and 164.8),
+                                                  slot starts 13 to 23 ns from the plan,
+                                                  128 reports
+   =============================  ======  ======  ==============================================
+
+Both grid-step reports leave within 1 ms of their last pilot at the largest
+flush timer, with 129 us to spare in the slower case. In the model of
+``steer_one_per_slot`` the slot starts move by 125, 117, 110 and 103 ns
+after slots 4 to 7, which is 1/16 of the first left error of each slot, and
+the engine's slot starts lie 13 to 23 ns after the model's.
+
+The check of ``steer_one_per_slot`` was seen to fail on two copies, neither
+of them committed. The first is a case builder whose grid model takes every
+left header of a slot, as before 7b30e4e, run against the RTL of 0596e6f.
+The second is the committed case builder against the RTL of 7b30e4e's
+parent, in which every header error steers.
+
+.. table:: Failures of ``steer_one_per_slot`` on copies with the old rule
+
+   ==========================  ========  ==============================================
+   Copy                        Messages  Failing checks
+   ==========================  ========  ==============================================
+   every left header in the    108       STEER_ERROR reads of slots 5 to 7 (slot 4 is
+   case builder                          the same under both rules), the four steered
+                                         slot starts 1.5 to 2.4 us off, latency field
+                                         of 96 reports
+   every error in the          109       all five STEER_ERROR reads (614, -403, 1,124,
+   timebase                              1,124 and -1,168 ticks), the four steered slot
+                                         starts 5.3 to 17.5 us off, latency field of
+                                         96 reports
+   ==========================  ========  ==============================================
