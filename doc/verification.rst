@@ -1416,3 +1416,17 @@ parent, in which every header error steers.
                                          starts 5.3 to 17.5 us off, latency field of
                                          96 reports
    ==========================  ========  ==============================================
+
+The checks below were run at 21e32b0 on the same RTL.
+
+.. table:: CI and model runs at 21e32b0
+
+   ==============================================  ========================================
+   Run                                             Result
+   ==============================================  ========================================
+   ``make tb-top-ci TB_JOBS=3``                    40 passed, 0 failed, 1 open
+                                                   (``pps_glitch_lock``), 10 minutes,
+                                                   ``steer_one_per_slot`` in 107 s
+   ``python3 -m pytest -q -p no:cacheprovider      211 passed, 1 expected failure (the
+   model/tests``                                   listed floor miss)
+   ==============================================  ========================================
