@@ -1417,9 +1417,10 @@ parent, in which every header error steers.
                                          96 reports
    ==========================  ========  ==============================================
 
-The checks below were run at 21e32b0 on the same RTL.
+The checks below were run on the same RTL, the CI cases at dbc75f0 and the
+model tests at 722939f. The case inputs did not change between the two.
 
-.. table:: CI and model runs at 21e32b0
+.. table:: CI and model runs after the new cases
 
    ==============================================  ========================================
    Run                                             Result
