@@ -1428,6 +1428,6 @@ model tests at 722939f. The case inputs did not change between the two.
    ``make tb-top-ci TB_JOBS=3``                    40 passed, 0 failed, 1 open
                                                    (``pps_glitch_lock``), 10 minutes,
                                                    ``steer_one_per_slot`` in 107 s
-   ``python3 -m pytest -q -p no:cacheprovider      211 passed, 1 expected failure (the
-   model/tests``                                   listed floor miss)
+   ``pytest model/tests``                          211 passed, 1 expected failure (the
+                                                   listed floor miss)
    ==============================================  ========================================
