@@ -495,11 +495,16 @@ cause, and does not fail the run.
                                                  31 symbols queued for the lanes, section 5.5
    ``latency_null_16``           full    miss    null pass of 16 users behind 31 queued symbols of
                                                  N = 12, flush timer 250 us, section 5.5
-   ``latency_step_512``          full    open    grid step closing 512 open periods at full load, flush
-                                                 timer 250 us, section 5.5
+   ``latency_step_512``          full    ready   grid step closing 512 open periods at full load, flush
+                                                 timer 250 us, and the same step restarting slot 5
+                                                 (``latency_step_512_late_400``), section 5.5
    ``holdover_steer_load``       full    ready   header steering in holdover at 44 symbols a 1 ms slot,
                                                  STEER_ERROR kept within the 40 ticks it started from,
                                                  section 5.5
+   ``steer_one_per_slot``        CI      ready   holdover steering at 40 header errors a 0.5 ms slot from
+                                                 two links taken in different cycles, STEER_ERROR equal to
+                                                 the first error of each slot and every slot start on the
+                                                 grid that one error a slot gives, section 5.5
    ``event_fifo_room``           full    ready   40 narrow symbols in a burst, three in four cut short by
                                                  the next header, past the FIFO room (W7)
    ``strand_full_batch``         full    ready   slot-end flush of 17 users at three-frame gaps, one row
@@ -686,15 +691,26 @@ start of slot 5 and steps the grid, which closes all 512 periods with
 reason 4. No symbol of slot 5 holds these users, so no drain speeds their
 rows, and they leave at the sweep's rate through the 250 us flush timer,
 the close that the specification bounds at 1,192 us after the closing item.
-The headers come 100 ns late. When every header steered, the 44 headers
-of slot 4 moved the grid by 27.5 ticks, and with the default 400 ns by 110
-ticks, more than REPEAT_LIMIT, so the returning edge was not taken
-(section 8.7). Now only the first header of slot 4 steers, and the returning
-edge lies 6 ns from the grid's start of slot 5 (25 ns at 400 ns, case
-``latency_step_512_late_400``). That is inside the case builder's 200 ns
-guard, where the builder cannot tell whether the step restarts slot 5, so
-both forms are open until the case is given a stimulus that leaves the grid
-further from the front end's slot start (section 8.8).
+The headers come 100 ns late. The front end runs 200 ppm fast against the
+engine's oscillator, so its slot 5 starts 581 ns before the steered grid's.
+The returning edge then falls at the end of slot 4, and the step starts
+slot 5 early. ``latency_step_512_late_400`` keeps the default 400 ns and
+runs the front end 200 ppm slow, so the grid starts slot 5 550 ns before the
+edge and the step restarts it. With the front end on the grid the edge lay
+6 ns and 25 ns from the grid's slot start, inside the case builder's 200 ns
+guard, where the builder cannot tell the two outcomes apart (section 8.9).
+
+``steer_one_per_slot`` holds over 1 us into the first of four 0.5 ms slots
+and sends 20 symbols of N = 64 a slot with the headers 2 us late against the
+grid. The right link lags the left by 4.15 us, past the skew limit, so it
+never joins. Every symbol is released from the left link alone, and the
+right link's header is dropped afterwards as stale, which sends an error of
+its own about 415 ticks larger. Each slot thus carries 40 header errors in
+different cycles. STEER_ERROR is read late in each slot and 2 us into the
+last, and must lie within 4 ticks of the model's first left error of the
+slot (200, 187.5, 175.8 and 164.8 ticks). The slot starts from 3 to 8 must
+lie within 40 ns of the model's grid, which moves by 1/16 of that one error
+per slot (125 ns after slot 4), and PPS_STATE must still read holdover.
 
 ``holdover_steer_load`` sends 44 symbols of N = 64 in each of four 1 ms
 slots, with the timebase holding over 1 us into the first of them and the
@@ -1346,3 +1362,72 @@ Seed 56 is listed as a known miss until the case builder keeps a
 confirmation out of that window or the checker accepts both orders. Seeds 39 and 66 keep their known miss with new figures (1,939.1
 and 1,036.1 us after the last pilot). The other 84 seeds draw no holdover
 and are unchanged, and they were not run again.
+
+8.9 Grid-Step Cases and the One-Error Steering Case
+===================================================
+
+Commit 3d7056e gives the two grid-step cases a front end 200 ppm off the
+engine's oscillator, so the returning edge lies more than 500 ns from the
+steered grid's start of slot 5. Commit dbc75f0 adds ``steer_one_per_slot``.
+Each case was run alone with ``tb/top/run_cases.py --select all`` on the RTL
+of 0596e6f, with the results below. The latency is that of the worst report
+after its user's last pilot.
+
+.. table:: Grid-step and steering cases on the RTL of 0596e6f
+
+   =============================  ======  ======  ==============================================
+   Case                           Result  Time    Figures
+   =============================  ======  ======  ==============================================
+   ``latency_step_512``           pass    183 s   slot 5 started 580 ns early with the step,
+                                                  512 reason-4 reports equal to the model,
+                                                  latency 871.1 us
+   ``latency_step_512_late_400``  pass    194 s   slot 5 restarted 570 ns after its first start,
+                                                  512 reason-4 reports equal to the model,
+                                                  latency 857.7 us
+   ``steer_one_per_slot``         pass    122 s   STEER_ERROR 199, 186, 174, 174 and 164 ticks
+                                                  (model 200, 187.5, 175.8, 175.8 and 164.8),
+                                                  slot starts 13 to 23 ns from the plan,
+                                                  128 reports
+   =============================  ======  ======  ==============================================
+
+Both grid-step reports leave within 1 ms of their last pilot at the largest
+flush timer, with 129 us to spare in the slower case. In the model of
+``steer_one_per_slot`` the slot starts move by 125, 117, 110 and 103 ns
+after slots 4 to 7, which is 1/16 of the first left error of each slot, and
+the engine's slot starts lie 13 to 23 ns after the model's.
+
+The check of ``steer_one_per_slot`` was seen to fail on two copies, neither
+of them committed. The first is a case builder whose grid model takes every
+left header of a slot, as before 7b30e4e, run against the RTL of 0596e6f.
+The second is the committed case builder against the RTL of 7b30e4e's
+parent, in which every header error steers.
+
+.. table:: Failures of ``steer_one_per_slot`` on copies with the old rule
+
+   ==========================  ========  ==============================================
+   Copy                        Messages  Failing checks
+   ==========================  ========  ==============================================
+   every left header in the    108       STEER_ERROR reads of slots 5 to 7 (slot 4 is
+   case builder                          the same under both rules), the four steered
+                                         slot starts 1.5 to 2.4 us off, latency field
+                                         of 96 reports
+   every error in the          109       all five STEER_ERROR reads (614, -403, 1,124,
+   timebase                              1,124 and -1,168 ticks), the four steered slot
+                                         starts 5.3 to 17.5 us off, latency field of
+                                         96 reports
+   ==========================  ========  ==============================================
+
+The checks below were run on the same RTL, the CI cases at dbc75f0 and the
+model tests at 722939f. The case inputs did not change between the two.
+
+.. table:: CI and model runs after the new cases
+
+   ==============================================  ========================================
+   Run                                             Result
+   ==============================================  ========================================
+   ``make tb-top-ci TB_JOBS=3``                    40 passed, 0 failed, 1 open
+                                                   (``pps_glitch_lock``), 10 minutes,
+                                                   ``steer_one_per_slot`` in 107 s
+   ``pytest model/tests``                          211 passed, 1 expected failure (the
+                                                   listed floor miss)
+   ==============================================  ========================================
