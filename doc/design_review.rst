@@ -1011,7 +1011,7 @@ before its fix and fails there, unless the row says otherwise.
        250 us flush timer took 1,023.43 us.
      - major
      - Null-pass users go first on a 64-entry list, and REPORT_FLUSH_US is
-       clamped to 150 us. The bound is 902.43 us.
+       clamped to 150 us. The bound is 902.46 us.
      - window map unit test (null pass inside a flush), ``latency_null_16``
    * - M3
      - A slot-end flush or grid step of 512 open periods at full load ended

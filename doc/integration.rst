@@ -254,7 +254,7 @@ The registers below set the slot grid and the decisions of the engine.
 The latency bound of the specification counts the flush timer in full. At
 every allowed setting, every report of a close that the engine decides
 leaves within 1 ms: at 150 us a final close within 892.77 us of its last
-pilot symbol, a null pass within 902.43 us of the time its missing pilot
+pilot symbol, a null pass within 902.46 us of the time its missing pilot
 was due, and a slot-end flush or grid step of 512 users at full load within
 938.88 us of its slot-end item (specification, section 11, "Report
 Latency"). A period that the host's schedule leaves open is closed by the

@@ -698,7 +698,7 @@ slot 5 early. ``latency_step_512_late_400`` keeps the default 400 ns and
 runs the front end 200 ppm slow, so the grid starts slot 5 550 ns before the
 edge and the step restarts it. With the front end on the grid the edge lay
 6 ns and 25 ns from the grid's slot start, inside the case builder's 200 ns
-guard, where the builder cannot tell the two outcomes apart (section 8.9).
+guard, where the builder cannot tell the two outcomes apart (section 8.10).
 
 ``steer_one_per_slot`` holds over 1 us into the first of four 0.5 ms slots
 and sends 20 symbols of N = 64 a slot with the headers 2 us late against the
@@ -1044,7 +1044,7 @@ than the 100 us that the case builder allows after the last close, so the
 flush cases run 1.6 ms past their traffic.
 
 8.5 Timebase, Release and Timing-Command Cases
-=======================================
+==============================================
 
 The cases below were written from the specification and the interface,
 ahead of the fixes of B1 to B3, B5 and X7, and were run with ``run_cases.py
@@ -1133,7 +1133,7 @@ missing-symbol count of the slots after a queued burst at their deadlines,
 while the aligner decides them only once the queue has passed, so the read
 is now placed 800 us after the traffic in ``load_512_short``.
 
-8.6 Randomized Cases With the Wider Generator
+8.7 Randomized Cases With the Wider Generator
 =============================================
 
 ``make tb-random TB_JOBS=3`` was run at 50e85bb on the RTL of 8e19df8 with
@@ -1196,7 +1196,7 @@ is seed 98.
   setting (``report of user 28 closing in slot 21: field symbols is 8, model
   says 7``). This was not traced.
 
-8.7 Randomized Failures Traced
+8.8 Randomized Failures Traced
 ==============================
 
 The ten seeds that failed at 50e85bb were built again and run alone on the
@@ -1297,14 +1297,14 @@ The run was made before main was merged into the branch, so it does not
 include the link input and aligner changes that the merge brought. The
 seeds generated after the merge are the same files.
 
-8.8 Holdover Steering From One Header a Slot
+8.9 Holdover Steering From One Header a Slot
 ============================================
 
 Commit 7b30e4e lets only the first header error after each slot start steer
 the holdover grid, and the case builder's steering model takes the same
 single error. Before it, the 44 headers of a 1 ms slot moved the grid by
 44/16 of the error, and ``holdover_steer_load`` diverged. The STEER_ERROR
-reads of that case are compared below, the first row from section 8.7 and
+reads of that case are compared below, the first row from section 8.8 and
 the second from the run at 7b30e4e.
 
 .. table:: STEER_ERROR of ``holdover_steer_load`` in ticks
@@ -1312,7 +1312,7 @@ the second from the run at 7b30e4e.
    ===========================  ======  ======  ======  ==============
    Steering                     Slot 5  Slot 6  Slot 7  Stability read
    ===========================  ======  ======  ======  ==============
-   every header (section 8.7)   -69     121     -212    -212, failed
+   every header (section 8.8)   -69     121     -212    -212, failed
    first header of a slot       36      34      32      32, passed
    ===========================  ======  ======  ======  ==============
 
@@ -1363,8 +1363,8 @@ confirmation out of that window or the checker accepts both orders. Seeds 39 and
 and 1,036.1 us after the last pilot). The other 84 seeds draw no holdover
 and are unchanged, and they were not run again.
 
-8.9 Grid-Step Cases and the One-Error Steering Case
-===================================================
+8.10 Grid-Step Cases and the One-Error Steering Case
+====================================================
 
 Commit 3d7056e gives the two grid-step cases a front end 200 ppm off the
 engine's oscillator, so the returning edge lies more than 500 ns from the

@@ -146,7 +146,51 @@ the row in every case.
 
 .. table:: Bounds of closes sent from the close-pending state
 
-   =============================================  =========  ==========
+   =============================================  =========  =================
+   Close                                          Row wait   Total
+   =============================================  =========  =================
+   Null pass of up to 16 users, from the          40.96 us   752.46 us + T
+   expected arrival of its final symbol
+   Flush of 512 users, update stream idle, from   346.70 us  384.78 us + T
+   the slot-end item
+   Flush of 512 users at the lane limit, from     750.80 us  788.88 us + T
+   the slot-end item
+   =============================================  =========  =================
+
+The row waits of the flushes are the sweep rates of section 7.5 scaled to 512
+rows (34,110 cycles with the stream idle and 74,520 cycles at the lane limit)
+plus the whole 5.60 us walk. The lane limit (a release every 20.48 us) is the
+densest traffic the front end may send, so full load is never slower. The
+worst case of each close at the flush timer settings is given below.
+
+.. table:: Worst-case report latency at each flush timer setting
+
+   ==============================================  ==========  ==========  ==========
+   Close                                           T = 0       T = 100 us  T = 150 us
+                                                               (default)   (largest)
+   ==============================================  ==========  ==========  ==========
+   Final close (reason 0)                          742.77 us   842.77 us   892.77 us
+   Null pass (reason 1)                            752.46 us   852.46 us   902.46 us
+   Flush, grid step or release of 512 periods at   788.88 us   888.88 us   938.88 us
+   the lane limit (reasons 2, 3, 4)
+   ==============================================  ==========  ==========  ==========
+
+Every close in the table meets 1 ms at every setting, with 61.12 us to spare
+in the worst case. The flush rows rest on the rate measured in the unit test
+over 448 users at the lane limit, scaled to 512. At the top level a grid step
+that closes 512 periods at full load, with the flush timer written as 250 and
+held at 150, sent its last report 871.1 us after that user's last pilot
+(``latency_step_512`` at 3d7056e).
+
+Three limits apply. A period that a grid step closes has its last pilot
+before the slot-end item, and the time from that pilot to the item includes
+the slot-end item's own wait in the order FIFO, so measured from the pilot a
+grid-step report can miss 1 ms when the lanes are backed up. A null pass
+whose rows meet a large flush of users that sound in every following symbol
+waits while each of those symbols drains 16 pending users into the window
+before its burst, so its row wait is then bounded only by the flush. A fifth
+null pass marked while four are listed has the same limit.
+
 A period that the host's schedule leaves open at its final position is closed
 by the slot-end flush when its final slot ends. Its report can leave more
 than 1 ms after its last pilot at the 1 ms slot setting, because the bound

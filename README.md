@@ -199,7 +199,7 @@ below with its reason.
    step.
 7. **Latency limits of deferred closes.** With the flush timer clamped to
    150 us every close that the engine decides meets 1 ms in the budget of
-   the reports section (final 892.77 us, null pass 902.43 us, flush or grid
+   the reports section (final 892.77 us, null pass 902.46 us, flush or grid
    step of 512 periods 938.88 us after its slot-end item). Not bounded: a
    null pass behind the drains of a large flush, a fifth listed null pass,
    and a grid step counted from its last pilot with the lanes backed up
