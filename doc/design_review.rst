@@ -1126,7 +1126,8 @@ before its fix and fails there, unless the row says otherwise.
        address and data has one copy per quad of 16 blocks. Every seed is
        stopped at 120 minutes and reports its router's last figures. The
        copies did not prevent the stall: at release 1.0 no seed of four
-       finished routing, with 26,146 to 65,091 arcs left. Open.
+       finished routing, with 26,146 to 65,091 arcs left. The cause and fix
+       are row C8.
      - runs/ooc/profile_acc.md, runs/pnr-a2e35977a44e/
    * - N5
      - ``holdover_steer_load``: in holdover each header of a slot moves the
@@ -1137,15 +1138,18 @@ before its fix and fails there, unless the row says otherwise.
        slots 5 to 7, and a returning PPS edge is no longer taken once the
        grid has moved by more than the repeat limit.
      - critical
-     - Open, found after the release RTL was fixed. Steering from one header
-       a slot, or subtracting the slot's earlier moves from later errors,
-       would keep the derivation of the timebase section at any load.
-     - ``holdover_steer_load`` (known miss)
+     - Found after the release 1.0 RTL was fixed. Only the first header
+       error after each slot start steers the grid (7b30e4e), so the loop
+       gain is 1/16 per slot at any load, derived in the timebase section.
+       STEER_ERROR now reads 36, 34 and 32 ticks in slots 5 to 7.
+     - ``holdover_steer_load``, ``steer_one_per_slot``,
+       ``make test-align-timebase``
    * - N6
      - Random seeds 7, 39 and 66: a grid step closes a period with close
        reason 4 at the slot-end item of the slot before the step, and a
        period cut short by the step can have its last pilot a slot or more
-       earlier (1,010.7 to 1,442.8 us).
+       earlier (1,021.8 to 1,939.1 us with the one-header steering of
+       7b30e4e).
      - major
      - Open. The engine learns that the period ended only at the step, so
        1 ms from the last pilot cannot be met for such a period. The reports
@@ -1161,3 +1165,95 @@ before its fix and fails there, unless the row says otherwise.
        at the slot start) is stated, and the case builder follows it.
      - ``pps_holdover``, ``make tb-random``
 
+**********************************
+11 Findings on the Closure Work
+**********************************
+
+The findings below came from the place-and-route runs after release 1.0 and
+from the cases written for the one-header steering.
+
+.. list-table:: Findings on the closure work
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C8
+     - Every seed of release 1.0 stalled in routing. After placement the
+       profile store's nets took 25.5 % of the design's estimated wire
+       length, because the placer scattered the 16 blocks of each quad over
+       three block RAM rows and each quad's OR tree gathered 576 bits from
+       across the die. Router2 on the same placement stayed at about 4,000
+       overused wires after 19 iterations and then rose.
+     - critical
+     - Each store quad, with its output registers, OR tree and copies, is
+       held in one half of the block RAM row at Y22 or Y46 (floorplan
+       section). The store's share fell to 11.5 %, and on the release
+       netlist all four seeds routed in 16 to 29 minutes.
+     - runs/pnr-acbe648720b6/ (section 2 of its record gives the runs on
+       the release netlist)
+   * - C9
+     - With the store quads held and the host interface free, seed 3 of the
+       release netlist spread the report FIFO's eight blocks along the row
+       at Y70 from X10 to X114, and the framer's read enable took 4.13 ns
+       of routing (clk_eth_tx 111.51 MHz).
+     - major
+     - The clk_eth_tx side of the host interface and the report FIFO's
+       blocks are held at the bottom right beside the RGMII pins (floorplan
+       section). The whole host interface in that corner crowded it and
+       slowed placement and routing, so it was not kept.
+     - runs/pnr-acbe648720b6/
+   * - C10
+     - ``make pnr-seeds`` with no netlist let each of the four seeds run its
+       own synthesis into the same file, and two seeds then failed to read
+       a netlist cut short.
+     - minor
+     - The netlist is a prerequisite of ``pnr-seeds``, so it is made once
+       before the seeds start.
+     - the release run from a clean clone
+   * - S1
+     - With the one-header steering the returning PPS edge of
+       ``latency_step_512`` and its 400 ns form lay 6 and 25 ns from the
+       grid's start of slot 5, inside the case builder's 200 ns guard, so
+       the builder refused both cases.
+     - minor
+     - The front end runs 200 ppm fast in one case and 200 ppm slow in the
+       other, so the edge lies 581 ns before and 550 ns after the grid's
+       slot start and the two cases cover both step outcomes.
+     - ``latency_step_512`` (871.1 us), ``latency_step_512_late_400``
+       (857.7 us)
+   * - S2
+     - No top-level case checked the one-error rule with both links sending
+       errors in different cycles, or STEER_ERROR holding the first error
+       of a slot.
+     - major
+     - ``steer_one_per_slot`` runs 40 errors a slot from two links and
+       checks the reads and slot starts. It fails on a model copy and on
+       an RTL copy with the rule of every header.
+     - ``steer_one_per_slot`` (CI)
+   * - S3
+     - A merge cut the close-pending bounds and the table of worst-case
+       latency at each flush timer setting from the reports section.
+     - major
+     - Restored, with the null pass at 752.46 us + T after the registered
+       link inputs.
+     - reports section
+   * - S4
+     - The case builder's steering model takes the left link's error as
+       the first of a slot. With the left link stopped and the right link
+       late it would predict the wrong error, and it does not refuse such a
+       case.
+     - minor
+     - Open. No case draws it.
+     - none
+   * - N8
+     - Random seed 56 at 7b30e4e: a TA_CONFIRM sent 24 us after the
+       returning PPS edge acted before the report of the period that the
+       grid step closed, which the interface allows. The case builder
+       expects the other order.
+     - minor
+     - Open, a limit of the case builder. Seed 56 is a listed miss.
+     - random seed 56 (listed miss)
