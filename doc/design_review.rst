@@ -1201,10 +1201,11 @@ from the cases written for the one-header steering.
        at Y70 from X10 to X114, and the framer's read enable took 4.13 ns
        of routing (clk_eth_tx 111.51 MHz).
      - major
-     - The clk_eth_tx side of the host interface and the report FIFO's
-       blocks are held at the bottom right beside the RGMII pins (floorplan
-       section). The whole host interface in that corner crowded it and
-       slowed placement and routing, so it was not kept.
+     - The report FIFO reads its blocks from a registered enable and
+       address, one report every two cycles, through a fabric output
+       register, so no eth_tx path runs from logic into a block RAM pin.
+       Two host regions beside the RGMII pins were tried first and crowded
+       that corner, so neither was kept (floorplan section).
      - runs/pnr-acbe648720b6/
    * - C10
      - ``make pnr-seeds`` with no netlist let each of the four seeds run its

@@ -377,7 +377,7 @@ applied by a reset of the register's domain.
    0x0009          HOST_MAC_HI        ctrl    RW      0x0000_FFFF
    0x000A          HOST_MAC_LO        ctrl    RW      0xFFFF_FFFF
    0x000B          SLOT_NUMBER        proc    RO      -
-   0x000E          RELEASE            ctrl    RO      0x0000_0100   4.2
+   0x000E          RELEASE            ctrl    RO      0x0000_0101   4.2
    0x000F          SOURCE_COMMIT      ctrl    RO      see 4.2       4.2
    0x0010-0x001F   counters           proc    RC      0             4.3
    0x0020          TA_CONFIRM         proc    WO      -             4.2
@@ -446,7 +446,7 @@ reset does not change them. Their fields are given below.
    =============  ======  ==============================================================
    Register       Bits    Field
    =============  ======  ==============================================================
-   RELEASE        7:0     minor release number, 0
+   RELEASE        7:0     minor release number, 1
    RELEASE        15:8    major release number, 1
    RELEASE        16      the sources in rtl, flow or constraints had uncommitted
                           changes when the netlist was synthesized

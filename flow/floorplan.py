@@ -11,11 +11,6 @@
 # with its read tree and broadcast copies. Left free, the placer scattered
 # the blocks of a quad over three rows, and the store's nets took a quarter
 # of the design's wire length.
-#
-# The transmit side of the host interface and the report FIFO's blocks are
-# held at the bottom right beside the RGMII pins. Left free, the eight blocks
-# were spread along a whole block RAM row, and the read enable of the
-# clk_eth_tx side crossed the die.
 
 import json
 import re
@@ -277,59 +272,3 @@ for quad, first_column, last_column, first_row, last_row in STORE_QUADS:
     print(f"floorplan: {STORE} quad {quad} in X{first_column}-{last_column} "
           f"Y{first_row}-{last_row}, {summary}")
 
-
-# ---- Host interface transmit side ---------------------------------------------
-
-# The clk_eth_tx registers of the host interface, the report FIFO's blocks
-# and logic that feeds only them. The rest of the host interface is free.
-HOST = "u_host_if"
-HOST_CLOCK = "clk_eth_tx"
-HOST_BLOCKS = HOST + ".report_fifo."
-HOST_REGION = (70, 125, 64, 94)
-
-host = set()
-for name, cell in ctx.cells:
-    if str(cell.type) not in FABRIC_TYPES or cell.bel is not None or not name.startswith(HOST + "."):
-        continue
-    if str(cell.type) == "TRELLIS_FF" and clock_net(cell).removeprefix("$glbnet$") == HOST_CLOCK:
-        host.add(name)
-    elif str(cell.type) == "DP16KD" and name.startswith(HOST_BLOCKS):
-        host.add(name)
-
-changed = True
-while changed:
-    changed = False
-    for name, cell in ctx.cells:
-        if name in host or str(cell.type) != "TRELLIS_COMB" or cell.bel is not None:
-            continue
-        if not name.startswith(HOST + "."):
-            continue
-        sinks = sink_cells(cell)
-        if sinks and sinks <= host:
-            host.add(name)
-            changed = True
-
-first_column, last_column, first_row, last_row = HOST_REGION
-needed = {}
-for name in host:
-    cell_type = str(ctx.cells[name].type)
-    needed[cell_type] = needed.get(cell_type, 0) + 1
-inside = {}
-for bel_type, x, y in bels:
-    if first_column <= x <= last_column and first_row <= y <= last_row:
-        inside[bel_type] = inside.get(bel_type, 0) + 1
-if needed.get("DP16KD") != 8 or not needed.get("TRELLIS_FF"):
-    fail(f"{HOST} transmit side: {needed.get('DP16KD', 0)} report FIFO blocks, "
-         f"{needed.get('TRELLIS_FF', 0)} {HOST_CLOCK} registers")
-for cell_type, count in sorted(needed.items()):
-    if count > FILL_LIMIT * inside.get(cell_type, 0):
-        fail(f"{HOST} needs {count} {cell_type}, region has {inside.get(cell_type, 0)}")
-
-ctx.createRectangularRegion(f"{HOST}_region", first_column, first_row, last_column, last_row)
-for name in sorted(host):
-    ctx.constrainCellToRegion(name, f"{HOST}_region")
-
-summary = ", ".join(f"{count} of {inside.get(cell_type, 0)} {cell_type}"
-                    for cell_type, count in sorted(needed.items()))
-print(f"floorplan: {HOST} transmit side in X{first_column}-{last_column} "
-      f"Y{first_row}-{last_row}, {summary}")

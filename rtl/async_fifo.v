@@ -8,7 +8,8 @@ module async_fifo #(
     parameter WIDTH      = 48,
     parameter ADDR_WIDTH = 12,
     parameter RAM_STYLE  = "block",
-    parameter OUTPUT_REG = 0
+    parameter OUTPUT_REG = 0,
+    parameter PACED_READ = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -84,19 +85,28 @@ module async_fifo #(
     // With OUTPUT_REG the RAM output passes through a second register, and
     // the level is registered too. Both keep first-word fall-through and one
     // word per cycle, and a word shows one read cycle later.
-    reg  [ADDR_WIDTH:0] rd_pointer;
-    reg  [ADDR_WIDTH:0] rd_pointer_gray;
-    wire [ADDR_WIDTH:0] rd_write_pointer;
-    reg                 rd_fetched_valid;
-    reg                 rd_output_valid;
-    reg  [ADDR_WIDTH:0] rd_popped;
-    reg  [ADDR_WIDTH:0] rd_level_q;
-    wire                rd_empty   = (rd_write_pointer == rd_pointer);
-    wire                rd_pop     = rd_output_valid && rd_ready && !rd_busy;
-    wire                rd_advance = (OUTPUT_REG != 0) && rd_fetched_valid && (!rd_output_valid || rd_pop);
-    wire                rd_fetch   = !rd_busy && !rd_empty
-                                     && ((OUTPUT_REG != 0) ? (!rd_fetched_valid || rd_advance)
-                                                           : (!rd_output_valid || rd_ready));
+    //
+    // PACED_READ (with OUTPUT_REG) takes a word from the pointers one cycle
+    // and reads the RAM the next, from registered enable and address, at
+    // most one word every two cycles. The RAM's enable and address then come
+    // from flops, so the blocks of a wide FIFO can lie anywhere on the die.
+    reg  [ADDR_WIDTH:0]   rd_pointer;
+    reg  [ADDR_WIDTH:0]   rd_pointer_gray;
+    wire [ADDR_WIDTH:0]   rd_write_pointer;
+    reg                   rd_fetched_valid;
+    reg                   rd_output_valid;
+    reg                   rd_reading;
+    reg  [ADDR_WIDTH-1:0] rd_read_address;
+    reg  [ADDR_WIDTH:0]   rd_popped;
+    reg  [ADDR_WIDTH:0]   rd_level_q;
+    wire                  rd_empty   = (rd_write_pointer == rd_pointer);
+    wire                  rd_pop     = rd_output_valid && rd_ready && !rd_busy;
+    wire                  rd_advance = (OUTPUT_REG != 0) && rd_fetched_valid && (!rd_output_valid || rd_pop);
+    wire                  rd_fetch   = !rd_busy && !rd_empty
+                                       && ((PACED_READ != 0) ? (!rd_reading && !rd_fetched_valid)
+                                           : (OUTPUT_REG != 0) ? (!rd_fetched_valid || rd_advance)
+                                           : (!rd_output_valid || rd_ready));
+    wire                  rd_read    = (PACED_READ != 0) ? rd_reading : rd_fetch;
 
     assign rd_valid = rd_output_valid & !rd_busy;
     assign rd_level = rd_busy ? {(ADDR_WIDTH+1){1'b0}}
@@ -121,7 +131,7 @@ module async_fifo #(
             rd_fetched_valid <= 1'b0;
             rd_output_valid  <= 1'b0;
         end else if (OUTPUT_REG != 0) begin
-            rd_fetched_valid <= rd_fetch | (rd_fetched_valid & !rd_advance);
+            rd_fetched_valid <= rd_read | (rd_fetched_valid & !rd_advance);
             rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
         end else begin
             rd_fetched_valid <= 1'b0;
@@ -134,6 +144,10 @@ module async_fifo #(
         // Level after this cycle's pop against this cycle's write pointer,
         // so it can lag a write but never exceeds the words present
         rd_level_q <= rd_write_pointer - rd_popped - {{ADDR_WIDTH{1'b0}}, rd_pop};
+
+        rd_reading <= (PACED_READ != 0) && rd_fetch;
+        if (rd_fetch)
+            rd_read_address <= rd_pointer[ADDR_WIDTH-1:0];
     end
 
     // =========================================================================
@@ -164,7 +178,7 @@ module async_fifo #(
     // =========================================================================
 
     wire [ADDR_WIDTH-1:0] wr_address = wr_pointer[ADDR_WIDTH-1:0];
-    wire [ADDR_WIDTH-1:0] rd_address = rd_pointer[ADDR_WIDTH-1:0];
+    wire [ADDR_WIDTH-1:0] rd_address = (PACED_READ != 0) ? rd_read_address : rd_pointer[ADDR_WIDTH-1:0];
     reg  [WIDTH-1:0]      rd_fetched;
     reg  [WIDTH-1:0]      rd_output;
 
@@ -177,7 +191,7 @@ module async_fifo #(
                     memory[wr_address] <= wr_data;
 
             always @(posedge rd_clk)
-                if (rd_fetch)
+                if (rd_read)
                     rd_fetched <= memory[rd_address];
         end else begin : lut_storage
             (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
@@ -187,7 +201,7 @@ module async_fifo #(
                     memory[wr_address] <= wr_data;
 
             always @(posedge rd_clk)
-                if (rd_fetch)
+                if (rd_read)
                     rd_fetched <= memory[rd_address];
         end
 

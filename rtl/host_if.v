@@ -466,10 +466,14 @@ module host_if #(
     wire         report_fifo_pop;
     wire [9:0]   report_free_unused;
 
+    // The framer takes a report every 32 or more cycles, so the paced read
+    // costs nothing, and the eight blocks need not sit beside the framer
     async_fifo #(
         .WIDTH      (256),
         .ADDR_WIDTH (9),
-        .RAM_STYLE  ("block")
+        .RAM_STYLE  ("block"),
+        .OUTPUT_REG (1),
+        .PACED_READ (1)
     ) report_fifo (
         .wr_clk      (clk_proc),
         .wr_rst      (rst_proc),

@@ -79,7 +79,7 @@ module reg_bus #(
 
     localparam [31:0] ID            = 32'h53544101;
     localparam [7:0]  RELEASE_MAJOR = 8'd1;
-    localparam [7:0]  RELEASE_MINOR = 8'd0;
+    localparam [7:0]  RELEASE_MINOR = 8'd1;
     localparam [31:0] RELEASE       = {15'd0, SOURCE_DIRTY, RELEASE_MAJOR, RELEASE_MINOR};
 
     localparam [2:0] OK          = 3'd0;

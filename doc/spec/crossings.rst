@@ -108,6 +108,13 @@ F. A reset asserts asynchronously and is released by a two-flop
    synchronizer in the destination, whose input is a ctrl register. The
    release path must be below one destination period.
 
+The report queue is the one ``async_fifo`` with a paced read. Its eight
+block RAMs are read from a registered enable and address one cycle after
+the pointers give up a word, and the word passes through a fabric register
+before the framer, so no path of eth_tx runs from logic into a block RAM
+pin. It gives at most one report every two cycles, and the framer takes one
+every 32 or more.
+
 Bounds A, C, D and F are checked on the routed design against the
 destination period by the crossing report of the place-and-route run, which
 also lists any crossing net driven by logic rather than a register. Bound A

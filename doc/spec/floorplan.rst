@@ -1,17 +1,16 @@
 Placement regions
 =================
 
-Seven placement regions are used: one for the core of each link receiver,
-one for each quad of 16 profile store blocks and one for the transmit side
-of the host interface.
+Six placement regions are used: one for the core of each link receiver and
+one for each quad of 16 profile store blocks.
 They are made by ``flow/floorplan.py``, which nextpnr runs before placement
 (``--pre-place``). Everything else is placed freely by the static placer. The
 regions are not exclusive, so their free sites stay open to the rest of the
 design. The script reads the pin banks from the Trellis I/O database, found
 through ``TRELLIS_DB`` or the usual install folders, and it stops the run if
 a region's cells are not found or would fill more than a set share of any
-site type of the region (half for the link and host regions, three quarters
-for the store quads). The regions and the sites they hold are listed below.
+site type of the region (half for the link regions, three quarters for the
+store quads). The regions and the sites they hold are listed below.
 
 .. table:: Placement regions
 
@@ -24,7 +23,6 @@ for the store quads). The regions and the sites they hold are listed below.
    Store quad1  --       63-125   17-27  25      4,960         4,960       620
    Store quad2  --       1-62     41-51  27      4,880         4,880       610
    Store quad3  --       63-125   41-51  25      4,960         4,960       620
-   Host TX      4        70-125   64-94  46      12,320        12,320      1,540
    ===========  =======  =======  =====  ======  ============  ==========  ============
 
 13.1 Link Receivers
@@ -79,21 +77,22 @@ release netlist (a2e35977a44e) finished routing in 120 minutes. With the
 quad regions the store's share fell to 11.5 % and every seed of that netlist
 routed in 16 to 29 minutes.
 
-13.3 Host Interface Transmit Side
----------------------------------
+13.3 Host Interface
+-------------------
 
-The transmit region is the bottom right corner of the die beside the RGMII
-pins of bank 4. It holds the clk_eth_tx registers of ``host_if``, the eight
-blocks of the 512-entry report FIFO and the logic that feeds only them. The
-rest of the host interface is placed freely. With the store quads in place
-and the host left free, one seed spread the report FIFO's eight blocks
-along the whole row at Y70 (X10 to X114), and the FIFO's read enable from
-the framer took 4.13 ns of routing, so clk_eth_tx missed its target
-(111.51 MHz). Holding the whole host interface in the same rectangle was
-tried first. It crowded the corner that the right link region and the
-estimator share: the placer had not settled its block RAMs after 28 minutes
-on two seeds, and the other two routed at 88 to 158 s per 1,000 arcs from
-the start, against about 1 s without it.
+The host interface is placed freely. With the store quads in place, one
+seed spread the report FIFO's eight blocks along the whole row at Y70 (X10
+to X114), and the FIFO's read enable from the framer took 4.13 ns of
+routing, so clk_eth_tx missed its target (111.51 MHz). Two regions beside
+the RGMII pins of bank 4 were tried against it, one for the whole host
+interface and one for its clk_eth_tx side with the report FIFO's blocks.
+Both crowded the corner that the right link region and the estimator share.
+The placer had not settled its block RAMs after 28 minutes on some seeds,
+and others routed their first arcs at 16 to 158 s per 1,000, against about
+1 s without a host region, so neither was kept. The report FIFO instead
+reads its blocks from a registered enable and address, one report every two
+cycles, and its output passes through a fabric register (section 4), so a
+block can lie anywhere on the die.
 
 13.4 Cells Held
 ---------------
@@ -112,7 +111,6 @@ the same on every seed.
    Store quad1  16 of 25  241 of 4,960     730 of 4,960     --            --
    Store quad2  16 of 27  241 of 4,880     730 of 4,880     --            --
    Store quad3  16 of 25  241 of 4,960     730 of 4,960     --            --
-   Host TX      8 of 46   803 of 12,320    1,204 of 12,320  --            --
    ===========  ========  ===============  ===============  ============  ==========
 
 The cell counts of each run are printed by the script in the
