@@ -18,13 +18,17 @@ ACC_MODEL_CFLAGS := -O2 -mcx16
 ACC_PLANT_FROM   := if pipe\[d\].user = u.user
 ACC_PLANT_TO     := if d != 4 \& pipe[d].user = u.user
 
+# Each verifier run is stopped after this many seconds. The models take about
+# five minutes alone, and twice that beside a release's place and route.
+MODEL_TIME_LIMIT ?= 1200
+
 .PHONY: model-acc
 model-acc: $(ACC_MODEL_DIR)/profile_acc $(ACC_MODEL_DIR)/planted
-	timeout 300 $(ACC_MODEL_DIR)/profile_acc > $(ACC_MODEL_DIR)/profile_acc.log 2>&1 || \
+	timeout $(MODEL_TIME_LIMIT) $(ACC_MODEL_DIR)/profile_acc > $(ACC_MODEL_DIR)/profile_acc.log 2>&1 || \
 	  { tail -40 $(ACC_MODEL_DIR)/profile_acc.log; exit 1; }
 	grep -q "No error found" $(ACC_MODEL_DIR)/profile_acc.log
 	grep -E "states, .* rules fired" $(ACC_MODEL_DIR)/profile_acc.log
-	! timeout 300 $(ACC_MODEL_DIR)/planted > $(ACC_MODEL_DIR)/planted.log 2>&1
+	! timeout $(MODEL_TIME_LIMIT) $(ACC_MODEL_DIR)/planted > $(ACC_MODEL_DIR)/planted.log 2>&1
 	grep -E "emitted value differs from the reference|store matches the reference" $(ACC_MODEL_DIR)/planted.log
 
 $(ACC_MODEL_DIR)/profile_acc: formal/profile_acc.m

@@ -18,7 +18,7 @@ model-align:
 	mkdir -p $(ALIGN_MODEL_BUILD)
 	rumur $(ALIGN_RUMUR_FLAGS) --output $(ALIGN_MODEL_BUILD)/link_align.c $(ALIGN_MODEL)
 	gcc $(ALIGN_CFLAGS) -o $(ALIGN_MODEL_BUILD)/link_align $(ALIGN_MODEL_BUILD)/link_align.c -lpthread
-	timeout 300 $(ALIGN_MODEL_BUILD)/link_align > $(ALIGN_MODEL_BUILD)/link_align.log 2>&1 \
+	timeout $(MODEL_TIME_LIMIT) $(ALIGN_MODEL_BUILD)/link_align > $(ALIGN_MODEL_BUILD)/link_align.log 2>&1 \
 	  || { tail -40 $(ALIGN_MODEL_BUILD)/link_align.log; exit 1; }
 	grep -q "No error found" $(ALIGN_MODEL_BUILD)/link_align.log
 	grep "states," $(ALIGN_MODEL_BUILD)/link_align.log
@@ -43,7 +43,7 @@ model-align-planted:
 	  grep -q "BUG    : $$bug;" $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
 	  rumur $(ALIGN_RUMUR_FLAGS) --output $(ALIGN_MODEL_BUILD)/planted$$bug.c $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
 	  gcc $(ALIGN_CFLAGS) -o $(ALIGN_MODEL_BUILD)/planted$$bug $(ALIGN_MODEL_BUILD)/planted$$bug.c -lpthread || exit 1; \
-	  if timeout 300 $(ALIGN_MODEL_BUILD)/planted$$bug > $(ALIGN_MODEL_BUILD)/planted$$bug.log 2>&1; then \
+	  if timeout $(MODEL_TIME_LIMIT) $(ALIGN_MODEL_BUILD)/planted$$bug > $(ALIGN_MODEL_BUILD)/planted$$bug.log 2>&1; then \
 	    echo "planted fault $$bug not caught"; exit 1; fi; \
 	  grep -q "error(s) found" $(ALIGN_MODEL_BUILD)/planted$$bug.log || { echo "planted fault $$bug: verifier did not finish"; exit 1; }; \
 	  grep -A2 "error trace for" $(ALIGN_MODEL_BUILD)/planted$$bug.log | grep -Eq "$$expect" \
