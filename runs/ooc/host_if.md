@@ -190,6 +190,9 @@ Maximum frequency in MHz after routing is listed below.
 | 2f8fdb6 | 1    | 181.6  | 185.4  | 151.5 | 104.9 | 250.3  | 225.8  |
 | 2f8fdb6 | 2    | 188.5  | 193.6  | 141.9 | 105.1 | 214.8  | 222.2  |
 | 2f8fdb6 | 3    | 187.4  | 186.0  | 149.2 | 107.7 | 228.2  | 198.5  |
+| 718bfa5 | 1    | 173.6  | 203.4  | 148.7 | 99.9  | 216.5  | 218.4  |
+| 718bfa5 | 2    | 177.5  | 190.3  | 147.6 | 108.2 | 182.0  | 207.2  |
+| 718bfa5 | 3    | 183.6  | 191.0  | 154.1 | 105.6 | 264.6  | 200.2  |
 | Target  |      | 166.0  | 166.0  | 133.0 | 33.3  | 133.0  | 133.0  |
 
 The baseline failed eth_tx on seed 2 and eth_rx on seeds 1 and 2. The eth_rx
@@ -209,6 +212,11 @@ run the same way. Its worst eth_tx path on seed 2 is the report RAM output
 into the framer's prefetch register (5.31 ns, 4.26 ns of it the DP16KD
 clock to output). The netlists have 5,062 TRELLIS_COMB and 4,106 TRELLIS_FF
 at efa43d8, 5,027 and 4,107 at 3ae6d2c, and 5,031 and 4,107 at 2f8fdb6.
+
+Commit 718bfa5 reads the report FIFO from a registered enable and address
+through a fabric output register (paced read), after a whole-design seed
+had put one of its blocks 84 columns from the framer. It was run the same
+way on three seeds and meets every clock.
 
 The whole design was not placed again with these changes, so the seed 3 path
 of df67f6332a09 is removed by construction but not yet shown gone in a routed

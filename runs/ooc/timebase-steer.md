@@ -11,6 +11,9 @@ Both seeds meet 133 MHz before and after the change. The figures are listed belo
 | 665992c, before | 142.29 | 136.37 | 1,816 | 1,066 | phase to `grid_slot` and `grid_error` |
 | 7b30e4e, after | 144.24 | 138.16 | 1,789 | 1,067 | phase to `grid_error` (seed 1), rate multiplier (seed 2) |
 
+Seed 3 was run afterwards on the same RTL (main at f45be81) and gave
+138.58 MHz, with 0.41 ns of hold slack.
+
 The run at 7b30e4e reads:
 
 ```
@@ -24,4 +27,5 @@ The steering select does not appear among the worst paths, and the change of 2 M
 
 ## 2 Not checked
 
-Seed 3 and grade 7 were not run, and the timebase was not placed in the full design.
+Grade 7 was not run alone. The timebase in the full design is in the
+place-and-route record of release 1.1.
