@@ -183,13 +183,15 @@ for instance, prefix, bank, first_column, last_column in LINKS:
 # ---- Profile store quads -------------------------------------------------------
 
 # Quad, first and last column, first and last row. Each rectangle holds one
-# half of the block RAM row at Y22 or Y46 and five logic rows either side.
+# half of the block RAM row at Y46 or Y70 and five logic rows either side.
+# The row at Y22 is left to the lanes, whose tables and delay lines feed the
+# multipliers at Y10 and Y34.
 STORE = "u_profile_acc"
 STORE_QUADS = [
-    (0, 1, 62, 17, 27),
-    (1, 63, 125, 17, 27),
-    (2, 1, 62, 41, 51),
-    (3, 63, 125, 41, 51),
+    (0, 1, 62, 41, 51),
+    (1, 63, 125, 41, 51),
+    (2, 1, 62, 65, 75),
+    (3, 63, 125, 65, 75),
 ]
 STORE_FILL_LIMIT = 0.75
 
