@@ -96,16 +96,36 @@ module ref_corr #(
         keep_4 <= keep_3;
     end
 
+    // Second operand stage
+    // The table blocks and the multipliers sit in different rows of the die,
+    // and on one seed a table's register landed 88 columns from its
+    // multiplier (7.0 ns of routing in a 10 ns cycle). A second register lets
+    // the placer put the operands halfway. The correlation waits one cycle
+    // less for its weight below, so the latency of the unit is unchanged.
+    reg signed [11:0] xi_m, xq_m;
+    reg signed [15:0] cos_m, sin_m;
+    reg [9:0]         pos_m;
+    reg               keep_m;
+
+    always @(posedge clk) begin
+        xi_m   <= xi_4;
+        xq_m   <= xq_4;
+        cos_m  <= cos_4;
+        sin_m  <= sin_4;
+        pos_m  <= pos_4;
+        keep_m <= keep_4;
+    end
+
     // Products
     reg signed [27:0] i_cos, q_sin, q_cos, i_sin;
 
     always @(posedge clk) begin
-        i_cos  <= xi_4 * cos_4;
-        q_sin  <= xq_4 * sin_4;
-        q_cos  <= xq_4 * cos_4;
-        i_sin  <= xi_4 * sin_4;
-        pos_5  <= pos_4;
-        keep_5 <= keep_4;
+        i_cos  <= xi_m * cos_m;
+        q_sin  <= xq_m * sin_m;
+        q_cos  <= xq_m * cos_m;
+        i_sin  <= xi_m * sin_m;
+        pos_5  <= pos_m;
+        keep_5 <= keep_m;
     end
 
     // Conjugate sums
@@ -205,9 +225,9 @@ module ref_corr #(
 
     // Align the correlation with its weight
     // The weight of element n leaves the ROM 14 cycles after the element
-    // entered, seven cycles after its correlation, so the correlation waits
+    // entered, six cycles after its correlation, so the correlation waits
     // in a short register chain.
-    localparam integer WAIT = 7;
+    localparam integer WAIT = 6;
 
     reg [46*WAIT-1:0] waiting;
 

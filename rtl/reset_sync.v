@@ -13,9 +13,16 @@ module reset_sync #(
 );
 
     // Assertion is asynchronous so that a domain whose clock has stopped is
-    // already in reset when the clock returns. Release is on the third edge.
+    // already in reset when the clock returns. Release is on the last edge.
+    //
+    // The per-unit resets of one domain are copies with the same input, and
+    // without keep yosys merged them: the eleven clk_proc copies became one
+    // register with 3,315 loads in every unit of that clock, and the core and
+    // host copies of each link one more. Keep holds each copy apart, so the
+    // placer can put each beside its unit.
     (* async_reg = "true" *) reg [STAGES-1:0] stage;
 
+    (* keep *)
     always @(posedge clk or posedge rst_request) begin
         if (rst_request)
             stage <= {STAGES{1'b1}};

@@ -50,7 +50,7 @@ and ends at position 55 of the frame after that.
 ===================  ==============  ======================================
 Unit                 Latency cycles  Made up of
 ===================  ==============  ======================================
-``ref_corr``         17              7 for the correlation, 10 for the
+``ref_corr``         17              8 for the correlation, 9 for the
                                      taper
 ``fft1024``          1,059           1,023 in the feedback delays and 36
                                      pipeline registers
@@ -79,8 +79,10 @@ sequence. The upper ten bits of the phase address a 1,024-entry cosine and
 sine ROM of 16-bit values, read from the generated tables ``ref_cos.hex`` and
 ``ref_sin.hex``.
 
-The conjugate product uses four multipliers on registered operands (12-bit
-element by 16-bit reference). Each sum is rounded by 2^10 and saturated to 18
+The conjugate product uses four multipliers on operands registered twice
+(12-bit element by 16-bit reference). The second register lets the placer put
+the operands between the table blocks and the multipliers, which lie in
+different rows of the die. Each sum is rounded by 2^10 and saturated to 18
 bits. The result is forced to zero for n at or above N and in frames without
 ``lane_valid``, so the transform always sees a zero-filled 1,024-point frame.
 
@@ -93,7 +95,7 @@ The index advances by 1,024 / N per element, which is not an integer in
 general. The quotient and remainder of 512 / N are found by a bit-serial
 divider at frame positions 0 to 9, and the index is then stepped as a
 quotient and remainder pair, so no divider runs per element. The weight of
-element n is ready seven cycles after its correlation, and the correlation
+element n is ready six cycles after its correlation, and the correlation
 waits for it in a register chain. N is held with the index, because the last
 elements of a frame are weighted after the next frame's N has arrived.
 

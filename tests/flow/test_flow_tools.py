@@ -142,3 +142,47 @@ def test_picture_fails_on_unplaced_cell(run):
     copy.write_text(json.dumps(design))
     status, output = tool("placement_png.py", "--routed", copy, "--out", run / "x.png")
     assert status == 1 and "FAIL" in output
+
+
+# ---- Reset copies ---------------------------------------------------------------
+
+RESET_TOP = """\
+    reset_sync u_rst_a (.clk(clk), .rst_request(req), .rst(rst_a));
+    reset_sync #(.STAGES(2)) u_rst_b (.clk(clk), .rst_request(rst_a), .rst(rst_b));
+    reset_sync #(.STAGES(2)) u_rst_c (.clk(clk), .rst_request(rst_a), .rst(rst_c[1]));
+"""
+
+
+def reset_netlist(path, c_driver):
+    cells = {
+        "ff_a": {"type": "TRELLIS_FF", "connections": {"Q": [10]}},
+        "ff_b": {"type": "TRELLIS_FF", "connections": {"Q": [11]}},
+        "ff_c": {"type": "TRELLIS_FF", "connections": {"Q": [12]}},
+    }
+    netnames = {"rst_a": {"bits": [10]}, "rst_b": {"bits": [11]},
+                "rst_c": {"bits": [13, c_driver]}}
+    design = {"modules": {"top": {"attributes": {"top": 1}, "cells": cells, "netnames": netnames}}}
+    path.write_text(json.dumps(design))
+
+
+def test_reset_copies_pass(tmp_path):
+    (tmp_path / "top.v").write_text(RESET_TOP)
+    reset_netlist(tmp_path / "top.json", 12)
+    status, output = tool("reset_copies.py", "--netlist", tmp_path / "top.json", "--top", tmp_path / "top.v")
+    assert status == 0 and "PASS: 3 reset synchronizers" in output
+
+
+@pytest.mark.parametrize("driver, message", [(11, "shares its register ff_b"),
+                                             (14, "is not driven by a register")])
+def test_reset_copies_fail_on_merged_copy(tmp_path, driver, message):
+    (tmp_path / "top.v").write_text(RESET_TOP)
+    reset_netlist(tmp_path / "top.json", driver)
+    status, output = tool("reset_copies.py", "--netlist", tmp_path / "top.json", "--top", tmp_path / "top.v")
+    assert status == 1 and message in output
+
+
+def test_reset_copies_fail_on_unparsed_instance(tmp_path):
+    (tmp_path / "top.v").write_text(RESET_TOP + "    reset_sync\n        u_rst_d (.clk(clk));\n")
+    reset_netlist(tmp_path / "top.json", 12)
+    status, output = tool("reset_copies.py", "--netlist", tmp_path / "top.json", "--top", tmp_path / "top.v")
+    assert status != 0
