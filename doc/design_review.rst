@@ -1193,7 +1193,7 @@ from the cases written for the one-header steering.
        held in one half of the block RAM row at Y22 or Y46 (floorplan
        section). The store's share fell to 11.5 %, and on the release
        netlist all four seeds routed in 16 to 29 minutes.
-     - runs/pnr-acbe648720b6/ (section 2 of its record gives the runs on
+     - runs/pnr-f45be81b62eb/ and runs/pnr-5fe6a510fc82/ (section 2 of its record gives the runs on
        the release netlist)
    * - C9
      - With the store quads held and the host interface free, seed 3 of the
@@ -1206,7 +1206,7 @@ from the cases written for the one-header steering.
        register, so no eth_tx path runs from logic into a block RAM pin.
        Two host regions beside the RGMII pins were tried first and crowded
        that corner, so neither was kept (floorplan section).
-     - runs/pnr-acbe648720b6/
+     - runs/pnr-f45be81b62eb/ and runs/pnr-5fe6a510fc82/
    * - C10
      - ``make pnr-seeds`` with no netlist let each of the four seeds run its
        own synthesis into the same file, and two seeds then failed to read

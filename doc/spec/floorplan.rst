@@ -19,10 +19,10 @@ store quads). The regions and the sites they hold are listed below.
    ===========  =======  =======  =====  ======  ============  ==========  ============
    Link left    6        1-40     44-83  51      11,232        11,232      1,404
    Link right   3        86-125   44-83  48      11,232        11,232      1,404
-   Store quad0  --       1-62     17-27  27      4,880         4,880       610
-   Store quad1  --       63-125   17-27  25      4,960         4,960       620
-   Store quad2  --       1-62     41-51  27      4,880         4,880       610
-   Store quad3  --       63-125   41-51  25      4,960         4,960       620
+   Store quad0  --       1-62     41-51  27      4,880         4,880       610
+   Store quad1  --       63-125   41-51  25      4,960         4,960       620
+   Store quad2  --       1-62     65-75  27      4,880         4,880       610
+   Store quad3  --       63-125   65-75  25      4,960         4,960       620
    ===========  =======  =======  =====  ======  ============  ==========  ============
 
 13.1 Link Receivers
@@ -59,8 +59,12 @@ The profile store has 64 blocks of 512 x 36 bits in four quads of 16. Only
 the addressed block is read, so each quad's read tree is a 16-input OR of
 36 bits, registered per quad, and each quad has its own registered copy of
 the read address and of the write address, data and enables. Each quad
-region is one half of the block RAM row at Y22 or Y46 with five logic rows
-on either side. It holds the quad's 16 blocks, their output registers, the
+region is one half of the block RAM row at Y46 or Y70 with five logic rows
+on either side. The row at Y22 is left to the lanes: with two quads there, a
+lane's reference table block was placed 88 columns from its multiplier
+(clk_proc 88.17 MHz on seed 3 at f45be81b62eb), and with the quads at Y46 and
+Y70 the estimated wire length after placement fell from 480,000-500,000 to
+420,000-435,000 on the four seeds of 5fe6a510fc82. It holds the quad's 16 blocks, their output registers, the
 quad's OR tree and tree register, and the quad's copies and select
 registers. The store's pipeline, forwarding and adder are left free.
 
@@ -100,13 +104,13 @@ block can lie anywhere on the die.
 The cells that the script held in each region are listed below. They are
 the same on every seed.
 
-.. table:: Cells held in the regions at 0a91db25b817
+.. table:: Cells held in the regions at 5fe6a510fc82
 
    ===========  ========  ===============  ===============  ============  ==========
    Region       DP16KD    TRELLIS_COMB     TRELLIS_FF       TRELLIS_RAMW  Left free
    ===========  ========  ===============  ===============  ============  ==========
-   Link left    17 of 51  3,232 of 11,232  1,775 of 11,232  11 of 1,404   763
-   Link right   17 of 48  3,224 of 11,232  1,775 of 11,232  11 of 1,404   766
+   Link left    17 of 51  3,271 of 11,232  1,775 of 11,232  11 of 1,404   764
+   Link right   17 of 48  3,252 of 11,232  1,775 of 11,232  11 of 1,404   765
    Store quad0  16 of 27  241 of 4,880     730 of 4,880     --            --
    Store quad1  16 of 25  241 of 4,960     730 of 4,960     --            --
    Store quad2  16 of 27  241 of 4,880     730 of 4,880     --            --
