@@ -164,10 +164,10 @@ below with its reason.
    missed clk_proc. Attempts so far: registered link inputs at the aligner,
    the store quad regions (which ended the routing stall of release 1.0),
    the quads moved off the lanes' block RAM row, and router2 (its overuse
-   fell to 726 wires and rose again, not kept). The cause of both clk_proc
-   misses of seed 3 and 4 was the merged reset, found after these runs and
-   fixed in 57dc990 with a second operand register in the reference
-   correlator; that commit has not been placed and routed, so it is
+   fell to 726 wires and rose again, not kept). The worst clk_proc path of
+   5fe6a51 seed 3 and f45be81 seed 4 was the merged reset, found after these
+   runs and fixed in 57dc990, which also adds a second operand register in
+   the reference correlator against the table path of f45be81 seed 3; that commit has not been placed and routed, so it is
    not known to close. The MOVE arc has no fix yet: DELAYF steps on the
    edge of MOVE, so an early edge moves the tap a cycle early, but no proof
    or assertion of that is written, so the arc counts as a miss.
