@@ -314,8 +314,14 @@ nextpnr has no hold repair of its own, so one runs inside nextpnr after
 routing and before the routed delays and the timing report are written. It is
 applied by ``make pnr`` at the build grade and by ``make pnr-retime`` at the
 re-timing grade. Every arc driven straight from a slice register into a
-register, block RAM or multiplier input on the same clock root is checked
-with the figures of the run summary. The data arrival is the least
+register, block RAM, multiplier or I/O logic input on the same clock root is
+checked with the figures of the run summary. The I/O logic inputs include
+the MOVE and LOADN inputs of the link input delays, which the deskew drives
+from registers on the link clock; a MOVE register placed beside its I/O logic
+has as little as 0.46 ns of data arrival, short of the cell's hold figure and
+the network skew. The probe ``tests/cases/hold/move_probe.v`` has this arc,
+and the flow tests check that it fails the summary without the repair and
+passes with it. The data arrival is the least
 clock-to-output delay of the slice register in the Trellis database plus the
 route delay. nextpnr times a route with the largest delay of each pip for the
 earliest arrival as well as the latest, and the repair sums the route in the

@@ -132,6 +132,50 @@ def test_table_figure_needs_no_repair(netlist, tmp_path):
     assert len(counts) == 1 and not arcs and counts[0].group(5) == "0", log
 
 
+# ==== Arc into I/O logic =======================================================
+
+# The MOVE arc of the probe has about 1.3 ns of data arrival, so a skew figure
+# of 1.2 ns leaves it short of hold. Without its detour the summary fails on
+# that arc; with it every arc keeps the margin.
+MOVE_SKEW = "1.200"
+MOVE_ARC = "move_TRELLIS_FF_Q -> serial$tr_io$IOL.MOVE"
+
+
+@pytest.fixture(scope="module")
+def move_netlist(tmp_path_factory):
+    work = tmp_path_factory.mktemp("move_netlist")
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {PROBE}/move_probe.v; synth_ecp5 -top move_probe -json {work}/probe.json"],
+                   check=True)
+    return work / "probe.json"
+
+
+def test_move_arc_fails_without_repair(move_netlist, tmp_path):
+    status, log = place_and_route(tmp_path, move_netlist, ROOT / "tools" / "routed_delays.py",
+                                  lpf=PROBE / "move_probe.lpf")
+    assert status == 0, log
+    figures = figure_table(tmp_path, "8", MOVE_SKEW)
+    status, output = summary(tmp_path, figures)
+    assert status == 2, output
+    slack, result = hold_row(output)
+    assert result == "FAIL" and slack < 0 and MOVE_ARC in output, output
+
+
+def test_move_arc_repaired(move_netlist, tmp_path):
+    figures = figure_table(tmp_path, "8", MOVE_SKEW)
+    status, log = place_and_route(tmp_path, move_netlist, ROOT / "flow" / "post_route.py", figures,
+                                  PROBE / "move_probe.lpf")
+    assert status == 0, log
+    arcs, counts = repair_lines(log)
+    assert any(arc.group(2) == "serial$tr_io$IOL.MOVE" for arc in arcs), log
+    assert len(counts) == 1 and int(counts[0].group(5)) == int(counts[0].group(4)) == len(arcs), log
+
+    status, output = summary(tmp_path, figures)
+    assert status == 0, output
+    slack, result = hold_row(output)
+    assert result == "PASS" and slack >= MARGIN - 0.005, output
+
+
 # ==== Failures ================================================================
 
 # A period this short leaves less setup slack than the deficit, so no detour
