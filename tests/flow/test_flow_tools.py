@@ -186,3 +186,46 @@ def test_reset_copies_fail_on_unparsed_instance(tmp_path):
     reset_netlist(tmp_path / "top.json", 12)
     status, output = tool("reset_copies.py", "--netlist", tmp_path / "top.json", "--top", tmp_path / "top.v")
     assert status != 0
+
+
+# ==== Run record tables ========================================================
+
+# The committed record of 5fe6a51 has a clk_proc miss and a hold miss on seed 3
+RECORD = ROOT / "runs" / "pnr-5fe6a510fc82"
+
+
+def copy_record(folder, seeds=(1, 2, 3, 4)):
+    for seed in seeds:
+        for kind in ("summary", "io"):
+            name = f"seed{seed}-{kind}.txt"
+            (folder / name).write_text((RECORD / name).read_text())
+
+
+def test_run_tables(tmp_path):
+    copy_record(tmp_path)
+    status, output = tool("run_tables.py", "--run", tmp_path)
+    assert status == 0, output
+    assert "| clk_proc | 100 | 108.18 | 102.76 | 94.47 (fail) | 101.64 |" in output, output
+    assert "| clk_link_l | 0.06 | 0.06 | -0.15 (1 failing) | 0.06 |" in output, output
+    assert "| RGMII receive | open (fail) |" in output, output
+
+
+def test_run_tables_fail_on_missing_seed(tmp_path):
+    copy_record(tmp_path, (1, 2, 3))
+    status, output = tool("run_tables.py", "--run", tmp_path)
+    assert status == 1 and output == ""
+
+
+@pytest.mark.parametrize("before, after", [("  clk_proc                108.18    100.00  PASS",
+                                            "  clk_proc                108.18    100.00  MAYBE"),
+                                           ("Fmax (MHz)", "Fmax"),
+                                           ("  RGMII transmit               0.222  PASS",
+                                            "  RGMII transmit               0.222")])
+def test_run_tables_fail_on_unread_line(tmp_path, before, after):
+    copy_record(tmp_path)
+    for name in ("seed1-summary.txt", "seed1-io.txt"):
+        text = (tmp_path / name).read_text()
+        (tmp_path / name).write_text(text.replace(before, after))
+    assert before in (RECORD / "seed1-summary.txt").read_text() + (RECORD / "seed1-io.txt").read_text()
+    status, output = tool("run_tables.py", "--run", tmp_path)
+    assert status == 1 and output == ""
