@@ -86,37 +86,59 @@ commit and run that made it.
 | Planted-bug check | 5 of 5 drawn faults caught, 2 equivalent rows listed | CI step of the release at f45be81 |
 | Constraints and flow checks | 572 constraint checks, 0 mismatches, 68 flow tests | CI step of the release at f45be81 |
 
-### Place and route, grade 8
+### Place and route
 
-Two four-seed runs of `make pnr-seeds` (`--placer static`, 120-minute limit
-per seed, hold repair after routing) are recorded: the release netlist with
-the store quads at Y22 and Y46 (`runs/pnr-f45be81b62eb/`, made by
-`make release` at f45be81), and the same RTL with the quads at Y46 and Y70
-(`runs/pnr-5fe6a510fc82/`, made by `make pnr-seeds` at 5fe6a51). Routed Fmax
-in MHz:
+The bar run is `make pnr-seeds` at 579dbbc (`--placer static`, seeds 1 to 4,
+120-minute limit per seed, hold repair after routing), recorded in
+`runs/pnr-579dbbc2efa1/`. Every seed finished (routing 8.4 to 11.7
+minutes), and every clock meets setup and hold on every seed at grade 8,
+with the assumed clock network skew charged to every hold check. Routed
+Fmax in MHz, grade 8, 579dbbc:
 
-| Clock | Target | f45be81 s1 | s2 | s3 | s4 | 5fe6a51 s1 | s2 | s3 | s4 |
-|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|
-| clk_proc | 100 | 111.15 | 102.72 | 88.17 (fail) | 96.24 (fail) | 108.18 | 102.76 | 94.47 (fail) | 101.64 |
-| clk_link_l | 100 | 143.66 | 130.57 | 140.81 | 142.90 | 143.62 | 124.47 | 142.80 | 130.72 |
-| clk_link_r | 100 | 140.65 | 127.60 | 131.53 | 132.38 | 128.16 | 134.48 | 131.86 | 118.15 |
-| clk_eth_tx | 125 | 141.64 | 162.55 | 158.81 | 162.52 | 166.75 | 167.25 | 145.71 | 153.52 |
-| clk_eth_rx | 125 | 153.89 | 145.45 | 148.65 | 152.11 | 142.71 | 127.91 | 159.08 | 158.48 |
-| clk_osc_25 | 25 | 88.83 | 92.03 | 96.96 | 89.45 | 88.25 | 92.97 | 90.42 | 95.66 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_eth_rx | 125 | 137.32 | 151.58 | 139.41 | 141.42 |
+| clk_eth_tx | 125 | 174.46 | 149.61 | 141.46 | 171.59 |
+| clk_link_l | 100 | 141.56 | 130.31 | 129.43 | 132.47 |
+| clk_link_r | 100 | 136.00 | 137.63 | 146.86 | 139.24 |
+| clk_osc_25 | 25 | 92.52 | 89.83 | 90.34 | 93.12 |
+| clk_proc | 100 | 115.69 | 127.58 | 112.46 | 120.93 |
 
-Every seed of both runs finished routing within the limit (5fe6a51: seed 2
-in 50.4 minutes, seed 3 in 8.4, seed 4 in 25.8). Hold, with the assumed
-clock network skew charged, is met on every clock of every seed (worst
-0.06 ns) except one arc on 5fe6a51 seed 3: the link_l deskew's MOVE register
-to its DELAYF, 0.46 ns of data against the cell's hold and 0.35 ns of skew
-(slack -0.15 ns, known issue 1). The worst clk_proc path of f45be81 seed 4
-and 5fe6a51 seed 3 is the same: the clk_proc reset, whose eleven per-unit
-copies synthesis had merged into one register with 3,315 loads, routed
-4.9 ns across the die to the link_l read side. Commit 57dc990 keeps every
-copy apart (checked on the netlist in CI) and registers the reference
-operands of each lane twice, against the f45be81 seed 3 path; it has not
-been placed and routed yet. Crossings, resources per unit, I/O budgets and
-placement pictures are in each run's folder.
+Worst hold slack in ns with the skew term, grade 8, 579dbbc:
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| clk_eth_rx | 0.06 | 0.06 | 0.06 | 0.06 |
+| clk_eth_tx | 0.06 | 0.06 | 0.06 | 0.06 |
+| clk_link_l | 0.06 | 0.06 | 0.06 | 0.06 |
+| clk_link_r | 0.06 | 0.06 | 0.06 | 0.06 |
+| clk_osc_25 | 0.06 | 0.06 | 0.06 | 0.06 |
+| clk_proc | 0.06 | 0.06 | 0.06 | 0.06 |
+
+The hold repair detoured the link_l deskew MOVE and LOADN arcs into their
+I/O logic on seeds 3 and 4, which the repair did not look at before
+579dbbc (5fe6a51 seed 3 missed hold on the MOVE arc by 0.15 ns). The worst
+clk_proc path is the timebase rate multiplier on seeds 1, 2 and 4 and the
+link_l read-side reset on seed 3. Earlier four-seed runs at f45be81
+(release 1.1) and 5fe6a51 are kept in `runs/pnr-f45be81b62eb/` and
+`runs/pnr-5fe6a510fc82/`, each with a README giving its tables and the
+cause of each miss (clk_proc 88.17 and 96.24 MHz at f45be81 seeds 3 and 4,
+94.47 MHz at 5fe6a51 seed 3).
+
+At grade 7 the same netlist was placed and routed on four seeds
+(`make pnr-seeds SPEED=7` at 579dbbc, `runs/pnr-579dbbc2efa1-speed7/`).
+It does not close (known issue 1). Seed 2 stopped on one hold arc that the
+repair could not detour and has no summary; routed Fmax in MHz of the
+other seeds:
+
+| Clock | Target | Seed 1 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| clk_eth_rx | 125 | 114.72 (fail) | 113.74 (fail) | 121.02 (fail) |
+| clk_eth_tx | 125 | 133.92 | 110.98 (fail) | 140.31 |
+| clk_link_l | 100 | 111.67 | 124.04 | 119.99 |
+| clk_link_r | 100 | 122.25 | 122.41 | 115.47 |
+| clk_osc_25 | 25 | 81.58 | 73.80 | 84.13 |
+| clk_proc | 100 | 96.07 (fail) | 98.33 (fail) | 103.95 |
 
 Every unit was placed and routed alone out of context at grade 8 against
 133 MHz (166 MHz for the Ethernet clocks) on three seeds. The records are in
@@ -137,12 +159,17 @@ Every unit was placed and routed alone out of context at grade 8 against
 
 ### I/O budgets
 
-From `runs/pnr-5fe6a510fc82/seed1-io.txt` (grade 8), with the sources and
-assumed figures named in the pin and bank plan: RGMII transmit margin
-0.222 ns (pass), LVDS eye after deskew 0.559 ns each side (whole eye
-1.119 ns), delay line reach 0.040 ns, training window 1.080 ns, RGMII
-receive open (known issue 4). The grade 7 budgets are computed by
-`make pnr-retime` and were not run on these netlists.
+From `runs/pnr-579dbbc2efa1/seedN-io.txt` (grade 8, the same on all four
+seeds) and `runs/pnr-579dbbc2efa1-speed7/seedN-io.txt` (grade 7), with the
+sources and assumed figures named in the pin and bank plan:
+
+| Budget (ns of margin) | Grade 8 | Grade 7 |
+|---|---:|---:|
+| RGMII transmit, setup and hold alike | 0.222 | 0.016 |
+| LVDS eye after deskew, each side | 0.559 | 0.509 |
+| LVDS delay line reach beyond one unit interval | 0.040 | 0.040 |
+| LVDS training window beyond the shortest run | 1.080 | 0.980 |
+| RGMII receive | open (known issue 4) | open |
 
 Met: the whole function at full size under the testbench, with every fault
 case of the top level, the 1 ms bound at every close that the engine decides
@@ -150,32 +177,33 @@ in the specification's budget, the sustained rate and 512 users in one slot
 at 1 ms and at 0.125 ms, holdover steering at full load, the randomized
 cases, coverage above 90 %, the netlist smoke test, the planted-bug and
 constraints checks, the integration guide and the release identification
-registers. Every seed of both four-seed runs finished routing, and 5fe6a51 met every clock on seeds 1, 2 and 4. Open: clk_proc and one link hold arc on 5fe6a51 seed 3 (and clk_proc on f45be81 seeds 3 and 4), the fix of 57dc990 not yet placed and routed, speed grade 7, the RGMII receive budget and the items below.
+registers. At grade 8 every seed of the four-seed run at 579dbbc finished
+and met every clock at setup and hold with the skew term. Open: speed grade
+7, the RGMII receive budget and the items below.
 
 ## Known issues
 
 Each missed target, failing test, unchecked result and unbuilt part is listed
 below with its reason.
 
-1. **clk_proc and one hold arc at grade 8 on one seed of four.** At 5fe6a51
-   seed 3 missed clk_proc (94.47 MHz) and one link_l hold arc (MOVE to
-   DELAYF, -0.15 ns with the assumed skew); at f45be81 seeds 3 (88.17 MHz,
-   a lane table block 88 columns from its multiplier) and 4 (96.24 MHz)
-   missed clk_proc. Attempts so far: registered link inputs at the aligner,
-   the store quad regions (which ended the routing stall of release 1.0),
-   the quads moved off the lanes' block RAM row, and router2 (its overuse
-   fell to 726 wires and rose again, not kept). The worst clk_proc path of
-   5fe6a51 seed 3 and f45be81 seed 4 was the merged reset, found after these
-   runs and fixed in 57dc990, which also adds a second operand register in
-   the reference correlator against the table path of f45be81 seed 3; that commit has not been placed and routed, so it is
-   not known to close. The MOVE arc has no fix yet: DELAYF steps on the
-   edge of MOVE, so an early edge moves the tap a cycle early, but no proof
-   or assertion of that is written, so the arc counts as a miss.
+1. **Speed grade 7 does not close.** At 579dbbc on four seeds
+   (`runs/pnr-579dbbc2efa1-speed7/`) clk_eth_rx misses on every seed
+   (113.74 to 121.02 MHz), clk_proc on seeds 1 and 3 (96.07 and 98.33 MHz,
+   and 98.58 MHz on seed 2 before its run stopped) and clk_eth_tx on seed 3
+   (110.98 MHz). Four of the six worst paths start at a domain reset that runs
+   through a dual-clock FIFO's reset state into its push, full flag or read
+   logic in the same cycle, from a synchronizer placed 20 to 40 columns
+   away; the others are the aligner's link enable term (seed 1) and the
+   timebase rate multiplier. Grade 8 closes on every seed with the same
+   netlist (worst clk_proc 112.46 MHz), about the 13 % that grade 7 takes
+   back. The pins and I/O structures are the same at both grades and frozen
+   in the pin and bank plan.
 
-2. **Speed grade 7** has not been placed and routed on the whole design at
-   release 1.1 or later. The runs started were stopped to give the grade 8
-   seeds the machine. The pins and I/O structures that grade 7 must keep are
-   frozen in the pin and bank plan.
+2. **A hold arc the repair cannot detour.** Seed 2 at grade 7 stopped after
+   routing on one arc into a store block RAM data input (DIB5 of bank 11,
+   0.264 ns needed); nextpnr then writes no timing report, so that seed has
+   no summary. The repair searches 20,000 wires from each end and found no
+   free detour of that delay. No grade 8 seed needed more than two detours.
 
 3. **Device figures are assumed.** The clock network skew, the generic DDR X1
    input figures, the delay tap and the PLL phase rows of the family data
