@@ -4,7 +4,9 @@
 
 `default_nettype none
 
-module fifo_reset (
+module fifo_reset #(
+    parameter LOCAL_RESET = 0
+) (
     input  wire wr_clk,
     input  wire wr_rst,
     output wire wr_busy,
@@ -20,16 +22,42 @@ module fifo_reset (
     // side sees as a reset of its own. Pointers are cleared only once the
     // other side has acknowledged, because a pointer that jumps while the
     // other side is still sampling it is not a Gray step.
+    // With LOCAL_RESET each side takes its reset through a two-stage copy of
+    // its own. A domain reset comes from a synchronizer that serves many units
+    // and may be placed far from this FIFO, and the busy term below runs
+    // through the push, pop and full logic in the same cycle; from a local
+    // copy that path starts beside the FIFO. The copy asserts with the domain
+    // reset, without a clock, as the domain reset itself does, and releases
+    // two cycles after it, so each side stays busy two cycles longer than the
+    // units around it. Only a reset straight from a synchronizer register may
+    // be given to a FIFO with LOCAL_RESET, because the copy takes it as an
+    // asynchronous assertion; a reset with synchronous terms, such as the
+    // abort of the register bridge, keeps LOCAL_RESET at 0.
+    wire wr_rst_local, rd_rst_local;
+
+    generate
+        if (LOCAL_RESET) begin : local_reset
+            reset_sync #(.STAGES(2)) wr_copy (
+                .clk (wr_clk), .rst_request (wr_rst), .rst (wr_rst_local));
+
+            reset_sync #(.STAGES(2)) rd_copy (
+                .clk (rd_clk), .rst_request (rd_rst), .rst (rd_rst_local));
+        end else begin : direct_reset
+            assign wr_rst_local = wr_rst;
+            assign rd_rst_local = rd_rst;
+        end
+    endgenerate
+
     reg  wr_request, wr_pending, wr_hold;
     reg  rd_request, rd_pending, rd_hold;
     wire wr_sees_rd_request, wr_acknowledged;
     wire rd_sees_wr_request, rd_acknowledged;
 
     sync_bits #(.WIDTH(1)) rd_request_to_wr (
-        .clk (wr_clk), .rst (wr_rst), .d (rd_request), .q (wr_sees_rd_request));
+        .clk (wr_clk), .rst (wr_rst_local), .d (rd_request), .q (wr_sees_rd_request));
 
     sync_bits #(.WIDTH(1)) wr_request_to_rd (
-        .clk (rd_clk), .rst (rd_rst), .d (wr_request), .q (rd_sees_wr_request));
+        .clk (rd_clk), .rst (rd_rst_local), .d (wr_request), .q (rd_sees_wr_request));
 
     // Acknowledge paths carry no reset, so a stale acknowledge can never be
     // forced low while the other side still sees the request.
@@ -40,37 +68,37 @@ module fifo_reset (
         .clk (rd_clk), .rst (1'b0), .d (wr_sees_rd_request), .q (rd_acknowledged));
 
     always @(posedge wr_clk) begin
-        if (wr_rst)
+        if (wr_rst_local)
             wr_pending <= 1'b1;
         else if (wr_request)
             wr_pending <= 1'b0;
 
-        if (!wr_acknowledged && (wr_rst || wr_pending))
+        if (!wr_acknowledged && (wr_rst_local || wr_pending))
             wr_request <= 1'b1;
-        else if (wr_request && wr_acknowledged && !wr_rst && !wr_pending)
+        else if (wr_request && wr_acknowledged && !wr_rst_local && !wr_pending)
             wr_request <= 1'b0;
 
-        wr_hold <= wr_rst | wr_pending | wr_request | wr_acknowledged | wr_sees_rd_request;
+        wr_hold <= wr_rst_local | wr_pending | wr_request | wr_acknowledged | wr_sees_rd_request;
     end
 
     always @(posedge rd_clk) begin
-        if (rd_rst)
+        if (rd_rst_local)
             rd_pending <= 1'b1;
         else if (rd_request)
             rd_pending <= 1'b0;
 
-        if (!rd_acknowledged && (rd_rst || rd_pending))
+        if (!rd_acknowledged && (rd_rst_local || rd_pending))
             rd_request <= 1'b1;
-        else if (rd_request && rd_acknowledged && !rd_rst && !rd_pending)
+        else if (rd_request && rd_acknowledged && !rd_rst_local && !rd_pending)
             rd_request <= 1'b0;
 
-        rd_hold <= rd_rst | rd_pending | rd_request | rd_acknowledged | rd_sees_wr_request;
+        rd_hold <= rd_rst_local | rd_pending | rd_request | rd_acknowledged | rd_sees_wr_request;
     end
 
     // The hold register rises with the request, so the other side never sees
     // a request from a side that is not yet held
-    assign wr_busy  = wr_rst | wr_hold;
-    assign rd_busy  = rd_rst | rd_hold;
+    assign wr_busy  = wr_rst_local | wr_hold;
+    assign rd_busy  = rd_rst_local | rd_hold;
     assign wr_clear = (wr_request & wr_acknowledged) | wr_sees_rd_request;
     assign rd_clear = (rd_request & rd_acknowledged) | rd_sees_wr_request;
 

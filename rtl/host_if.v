@@ -50,8 +50,7 @@ module host_if #(
     input  wire         holdover,
 
     output wire         engine_enable,
-    output wire         link_l_enable,
-    output wire         link_r_enable,
+    output wire [2:0]   align_enable,
     output wire [1:0]   slot_setting,
     output wire [15:0]  epoch_slot,
     input  wire [15:0]  slot_number,
@@ -160,9 +159,10 @@ module host_if #(
     wire        request_in_reset;
 
     async_fifo #(
-        .WIDTH      (36),
-        .ADDR_WIDTH (9),
-        .RAM_STYLE  ("block")
+        .WIDTH       (36),
+        .ADDR_WIDTH  (9),
+        .RAM_STYLE   ("block"),
+        .LOCAL_RESET (1)
     ) rx_fifo (
         .wr_clk      (clk_eth_rx),
         .wr_rst      (rst_eth_rx),
@@ -356,8 +356,7 @@ module host_if #(
         .bus_status         (proc_status),
         .bus_rdata          (proc_rdata),
         .engine_enable      (engine_enable),
-        .link_l_enable      (link_l_enable),
-        .link_r_enable      (link_r_enable),
+        .align_enable       (align_enable),
         .slot_setting       (slot_setting),
         .epoch_slot         (epoch_slot),
         .flush_us           (flush_us),
@@ -414,9 +413,10 @@ module host_if #(
     wire [9:0]  resp_level_unused;
 
     async_fifo #(
-        .WIDTH      (36),
-        .ADDR_WIDTH (9),
-        .RAM_STYLE  ("block")
+        .WIDTH       (36),
+        .ADDR_WIDTH  (9),
+        .RAM_STYLE   ("block"),
+        .LOCAL_RESET (1)
     ) response_fifo (
         .wr_clk      (clk_ctrl),
         .wr_rst      (rst_ctrl),
@@ -469,11 +469,12 @@ module host_if #(
     // The framer takes a report every 32 or more cycles, so the paced read
     // costs nothing, and the eight blocks need not sit beside the framer
     async_fifo #(
-        .WIDTH      (256),
-        .ADDR_WIDTH (9),
-        .RAM_STYLE  ("block"),
-        .OUTPUT_REG (1),
-        .PACED_READ (1)
+        .WIDTH       (256),
+        .ADDR_WIDTH  (9),
+        .RAM_STYLE   ("block"),
+        .OUTPUT_REG  (1),
+        .PACED_READ  (1),
+        .LOCAL_RESET (1)
     ) report_fifo (
         .wr_clk      (clk_proc),
         .wr_rst      (rst_proc),

@@ -17,8 +17,7 @@ module proc_regs (
     output reg  [31:0]  bus_rdata,
 
     output reg          engine_enable,
-    output reg          link_l_enable,
-    output reg          link_r_enable,
+    output reg  [2:0]   align_enable,
     output reg  [1:0]   slot_setting,
     output reg  [15:0]  epoch_slot,
     output reg  [15:0]  flush_us,
@@ -51,6 +50,10 @@ module proc_regs (
 
     input  wire [15:0]  count_inc
 );
+
+    // The link enables reach the aligner through align_enable only
+    reg link_l_enable;
+    reg link_r_enable;
 
     localparam [2:0] OK          = 3'd0;
     localparam [2:0] BAD_ADDRESS = 3'd3;
@@ -127,6 +130,19 @@ module proc_regs (
     reg        stage;
     reg [2:0]  stage_status;
     reg [31:0] stage_rdata;
+
+    // A copy of {link_r_enable, link_l_enable, engine_enable} for the
+    // aligner, written in the same cycle. The aligner's alive terms run
+    // through several levels of logic in the middle of the die, and the one
+    // register could not sit beside both this bus and the aligner. Keep holds
+    // the copy apart from the original.
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst)
+            align_enable <= 3'd0;
+        else if (bus_req && bus_we && hit_control)
+            align_enable <= bus_wdata[2:0];
+    end
 
     always @(posedge clk) begin
         bus_ack            <= 1'b0;

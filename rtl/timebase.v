@@ -365,9 +365,14 @@ module timebase #(
     // =========================================================================
 
     // Rate update from the frequency estimate and the phase error to slew,
-    // multiplied in a registered stage.
+    // multiplied between two registers. The multiplier is placed where the
+    // placer finds one free, often 30 rows from the timebase, so its product
+    // is registered twice: once beside the multiplier and once here. The
+    // rate changes one cycle later than with a single stage, once a second.
     reg                rate_update;
     reg  signed [17:0] rate_operand;
+    reg  signed [35:0] rate_multiplied;
+    reg                rate_multiplied_valid;
     reg  signed [35:0] rate_product;
     reg                rate_product_valid;
 
@@ -455,8 +460,10 @@ module timebase #(
             operand_load       <= 1'b0;
             operand_a          <= 32'sd0;
             operand_b          <= 32'sd0;
-            rate_product       <= 36'sd0;
-            rate_product_valid <= 1'b0;
+            rate_multiplied       <= 36'sd0;
+            rate_multiplied_valid <= 1'b0;
+            rate_product          <= 36'sd0;
+            rate_product_valid    <= 1'b0;
             step_now           <= 1'b0;
             step_slot          <= 16'd0;
             pps_tick_moved     <= 1'b0;
@@ -472,8 +479,10 @@ module timebase #(
             rate_update        <= operand_load;
             if (operand_load)
                 rate_operand <= clamp18(operand_a + operand_b);
-            rate_product_valid <= rate_update;
-            rate_product       <= rate_operand * $signed({1'b0, GAIN});
+            rate_multiplied_valid <= rate_update;
+            rate_multiplied       <= rate_operand * $signed({1'b0, GAIN});
+            rate_product_valid    <= rate_multiplied_valid;
+            rate_product          <= rate_multiplied;
 
             if (rate_product_valid)
                 rate <= {{(PW-33){1'b0}}, 1'b1, 32'd0}

@@ -375,8 +375,7 @@ module top (
     // Symbol alignment
     // =========================================================================
 
-    wire         link_l_enable;
-    wire         link_r_enable;
+    wire [2:0]   align_enable;
     wire         lane_valid;
     wire         lane_frame_b;
     wire [9:0]   lane_pos;
@@ -433,7 +432,7 @@ module top (
         .link_l_reset_sent            (link_l_fifo_in_reset),
         .link_l_up                    (link_l_up),
         .link_l_running               (link_l_running),
-        .link_l_enable                (link_l_enable),
+        .link_l_enable                (align_enable[1]),
         .link_r_record_push           (link_r_record_push),
         .link_r_record_sent           ({link_r_record_overflow, link_r_record_crc_ok,
                                         link_r_record_slot, link_r_record_index, link_r_record_n,
@@ -449,8 +448,8 @@ module top (
         .link_r_reset_sent            (link_r_fifo_in_reset),
         .link_r_up                    (link_r_up),
         .link_r_running               (link_r_running),
-        .link_r_enable                (link_r_enable),
-        .engine_enable               (engine_enable),
+        .link_r_enable                (align_enable[2]),
+        .engine_enable               (align_enable[0]),
         .tick                        (tick),
         .slot                        (slot),
         .slot_tick                   (slot_tick),
@@ -761,8 +760,7 @@ module top (
         .pps_valid          (pps_valid),
         .holdover           (holdover),
         .engine_enable      (engine_enable),
-        .link_l_enable      (link_l_enable),
-        .link_r_enable      (link_r_enable),
+        .align_enable       (align_enable),
         .slot_setting       (slot_setting),
         .epoch_slot         (epoch_slot),
         .slot_number        (slot),

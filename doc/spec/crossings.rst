@@ -346,7 +346,7 @@ Setting              Value     Use
 ===================  ========  ==============================================
 Hold margin          0.050 ns  least hold slack left on a checked arc
 Setup guard          0.100 ns  least setup slack left on a repaired arc
-Search size          20,000    wires explored from each end of a detour
+Search size          100,000   wires explored from each end of a detour
 Search span          2.0 ns    route delay allowed beyond the need
 ===================  ========  ==============================================
 
