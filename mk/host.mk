@@ -6,7 +6,7 @@ HOST_BUILD := $(BUILD)/host
 HOST_RTL   := rtl/host_if.v rtl/rgmii_rx.v rtl/rgmii_tx.v rtl/mac_rx.v rtl/mac_tx.v \
               rtl/eth_crc32.v rtl/cmd_parser.v rtl/reg_bus.v rtl/reg_bridge.v \
               rtl/proc_regs.v rtl/mdio_master.v rtl/config_cross.v rtl/report_framer.v \
-              rtl/tx_arbiter.v rtl/async_fifo.v rtl/fifo_reset.v rtl/sync_bits.v rtl/sync_pulse.v rtl/gray_sync.v
+              rtl/tx_arbiter.v rtl/async_fifo.v rtl/fifo_reset.v rtl/reset_sync.v rtl/sync_bits.v rtl/sync_pulse.v rtl/gray_sync.v
 
 TEST_TARGETS += test-host
 

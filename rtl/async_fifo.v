@@ -11,7 +11,8 @@ module async_fifo #(
     parameter OUTPUT_REG = 0,
     parameter PACED_READ = 0,
     // Reset inputs straight from synchronizer registers only (fifo_reset.v)
-    parameter LOCAL_RESET = 0
+    parameter LOCAL_WR_RESET = 0,
+    parameter LOCAL_RD_RESET = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -38,7 +39,7 @@ module async_fifo #(
 
     wire wr_busy, wr_clear, rd_busy, rd_clear;
 
-    fifo_reset #(.LOCAL_RESET(LOCAL_RESET)) reset_handshake (
+    fifo_reset #(.LOCAL_WR_RESET(LOCAL_WR_RESET), .LOCAL_RD_RESET(LOCAL_RD_RESET)) reset_handshake (
         .wr_clk (wr_clk), .wr_rst (wr_rst), .wr_busy (wr_busy), .wr_clear (wr_clear),
         .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_busy (rd_busy), .rd_clear (rd_clear));
 

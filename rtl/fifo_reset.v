@@ -5,7 +5,8 @@
 `default_nettype none
 
 module fifo_reset #(
-    parameter LOCAL_RESET = 0
+    parameter LOCAL_WR_RESET = 0,
+    parameter LOCAL_RD_RESET = 0
 ) (
     input  wire wr_clk,
     input  wire wr_rst,
@@ -22,28 +23,32 @@ module fifo_reset #(
     // side sees as a reset of its own. Pointers are cleared only once the
     // other side has acknowledged, because a pointer that jumps while the
     // other side is still sampling it is not a Gray step.
-    // With LOCAL_RESET each side takes its reset through a two-stage copy of
-    // its own. A domain reset comes from a synchronizer that serves many units
-    // and may be placed far from this FIFO, and the busy term below runs
-    // through the push, pop and full logic in the same cycle; from a local
-    // copy that path starts beside the FIFO. The copy asserts with the domain
-    // reset, without a clock, as the domain reset itself does, and releases
-    // two cycles after it, so each side stays busy two cycles longer than the
-    // units around it. Only a reset straight from a synchronizer register may
-    // be given to a FIFO with LOCAL_RESET, because the copy takes it as an
+    // A side built with a local reset takes its domain reset through a
+    // two-stage copy of its own. A domain reset comes from a synchronizer that
+    // serves many units and may be placed far from this FIFO, and the busy
+    // term below runs through the push, pop and full logic in the same cycle;
+    // from a local copy that path starts beside the FIFO. The copy asserts
+    // with the domain reset, without a clock, as the domain reset itself
+    // does, and releases two cycles after it, so that side stays busy two
+    // cycles longer than the units around it and the handshake lasts two of
+    // its cycles longer. Only a reset straight from a synchronizer register
+    // may be given to a local side, because the copy takes it as an
     // asynchronous assertion; a reset with synchronous terms, such as the
-    // abort of the register bridge, keeps LOCAL_RESET at 0.
+    // abort of the register bridge, stays direct.
     wire wr_rst_local, rd_rst_local;
 
     generate
-        if (LOCAL_RESET) begin : local_reset
-            reset_sync #(.STAGES(2)) wr_copy (
+        if (LOCAL_WR_RESET) begin : local_wr_reset
+            reset_sync #(.STAGES(2)) copy (
                 .clk (wr_clk), .rst_request (wr_rst), .rst (wr_rst_local));
-
-            reset_sync #(.STAGES(2)) rd_copy (
-                .clk (rd_clk), .rst_request (rd_rst), .rst (rd_rst_local));
-        end else begin : direct_reset
+        end else begin : direct_wr_reset
             assign wr_rst_local = wr_rst;
+        end
+
+        if (LOCAL_RD_RESET) begin : local_rd_reset
+            reset_sync #(.STAGES(2)) copy (
+                .clk (rd_clk), .rst_request (rd_rst), .rst (rd_rst_local));
+        end else begin : direct_rd_reset
             assign rd_rst_local = rd_rst;
         end
     endgenerate

@@ -159,10 +159,10 @@ module host_if #(
     wire        request_in_reset;
 
     async_fifo #(
-        .WIDTH       (36),
-        .ADDR_WIDTH  (9),
-        .RAM_STYLE   ("block"),
-        .LOCAL_RESET (1)
+        .WIDTH          (36),
+        .ADDR_WIDTH     (9),
+        .RAM_STYLE      ("block"),
+        .LOCAL_WR_RESET (1)
     ) rx_fifo (
         .wr_clk      (clk_eth_rx),
         .wr_rst      (rst_eth_rx),
@@ -413,10 +413,9 @@ module host_if #(
     wire [9:0]  resp_level_unused;
 
     async_fifo #(
-        .WIDTH       (36),
-        .ADDR_WIDTH  (9),
-        .RAM_STYLE   ("block"),
-        .LOCAL_RESET (1)
+        .WIDTH      (36),
+        .ADDR_WIDTH (9),
+        .RAM_STYLE  ("block")
     ) response_fifo (
         .wr_clk      (clk_ctrl),
         .wr_rst      (rst_ctrl),
@@ -469,12 +468,13 @@ module host_if #(
     // The framer takes a report every 32 or more cycles, so the paced read
     // costs nothing, and the eight blocks need not sit beside the framer
     async_fifo #(
-        .WIDTH       (256),
-        .ADDR_WIDTH  (9),
-        .RAM_STYLE   ("block"),
-        .OUTPUT_REG  (1),
-        .PACED_READ  (1),
-        .LOCAL_RESET (1)
+        .WIDTH          (256),
+        .ADDR_WIDTH     (9),
+        .RAM_STYLE      ("block"),
+        .OUTPUT_REG     (1),
+        .PACED_READ     (1),
+        .LOCAL_WR_RESET (1),
+        .LOCAL_RD_RESET (1)
     ) report_fifo (
         .wr_clk      (clk_proc),
         .wr_rst      (rst_proc),

@@ -10,7 +10,8 @@ module link_fifo #(
     parameter RECORD_WIDTH      = 85,
     parameter RECORD_ADDR_WIDTH = 4,
     // Reset inputs straight from synchronizer registers only (fifo_reset.v)
-    parameter LOCAL_RESET       = 0
+    parameter LOCAL_WR_RESET    = 0,
+    parameter LOCAL_RD_RESET    = 0
 ) (
     input  wire                         wr_clk,
     input  wire                         wr_rst,
@@ -47,7 +48,7 @@ module link_fifo #(
 
     wire wr_busy, wr_clear, rd_busy, rd_clear;
 
-    fifo_reset #(.LOCAL_RESET(LOCAL_RESET)) reset_handshake (
+    fifo_reset #(.LOCAL_WR_RESET(LOCAL_WR_RESET), .LOCAL_RD_RESET(LOCAL_RD_RESET)) reset_handshake (
         .wr_clk (wr_clk), .wr_rst (wr_rst), .wr_busy (wr_busy), .wr_clear (wr_clear),
         .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_busy (rd_busy), .rd_clear (rd_clear));
 

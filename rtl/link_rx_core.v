@@ -202,7 +202,7 @@ module link_rx_core #(
         .ADDR_WIDTH        (DATA_ADDR_WIDTH),
         .RECORD_WIDTH      (85),
         .RECORD_ADDR_WIDTH (6),
-        .LOCAL_RESET       (1)
+        .LOCAL_RD_RESET    (1)
     ) symbol_fifo (
         .wr_clk             (link_clk),
         .wr_rst             (rst_link),
@@ -230,10 +230,10 @@ module link_rx_core #(
     );
 
     async_fifo #(
-        .WIDTH       (55),
-        .ADDR_WIDTH  (6),
-        .RAM_STYLE   ("block"),
-        .LOCAL_RESET (1)
+        .WIDTH          (55),
+        .ADDR_WIDTH     (6),
+        .RAM_STYLE      ("block"),
+        .LOCAL_RD_RESET (1)
     ) event_fifo (
         .wr_clk      (link_clk),
         .wr_rst      (rst_link),

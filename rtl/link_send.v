@@ -31,12 +31,21 @@ module link_send #(
     // three cycles after it, and the shortest reset hold is four cycles. The
     // hold is stretched by three cycles here, so that every such credit is
     // dropped whatever the hold, and the count then starts full again.
+    //
+    // The reset is the FIFO's read-side reset state, which runs through the
+    // FIFO's reset logic first, so it is registered before the credit logic.
+    // The hold then starts one cycle late and ends one cycle late. A credit
+    // in that first cycle is counted and then overwritten by the full count,
+    // no entry is taken in it because the FIFO output is gated by the same
+    // reset where this sender is connected, and the FIFO pops nothing while
+    // it is in reset.
     reg                    credit_q;
     reg  [COUNT_WIDTH-1:0] credits;
     reg                    has_credit;
+    reg                    rst_q;
     reg  [2:0]             rst_tail;
 
-    wire held = rst || (rst_tail != 3'd0);
+    wire held = rst_q || (rst_tail != 3'd0);
     wire take = fifo_valid && has_credit && !held;
 
     wire [COUNT_WIDTH-1:0] credits_next = credits - {{(COUNT_WIDTH-1){1'b0}}, take}
@@ -46,7 +55,8 @@ module link_send #(
 
     always @(posedge clk) begin
         credit_q <= credit;
-        rst_tail <= {rst_tail[1:0], rst};
+        rst_q    <= rst;
+        rst_tail <= {rst_tail[1:0], rst_q};
 
         if (held) begin
             credits    <= CREDITS[COUNT_WIDTH-1:0];

@@ -28,6 +28,16 @@ module report_framer #(
     output wire         byte_abort
 );
 
+    // The framer takes the eth_tx reset through a two-stage copy of its own,
+    // beside it, because the domain reset register serves the whole transmit
+    // side and its reset terms run through the framer's enables in the same
+    // cycle. The copy asserts with the domain reset and releases two cycles
+    // after it; the framer starts no batch in those cycles.
+    wire rst_local;
+
+    reset_sync #(.STAGES(2)) reset_copy (
+        .clk (clk), .rst_request (rst), .rst (rst_local));
+
     localparam [9:0] BATCH_LIMIT = BATCH_MAX;
 
     // =========================================================================
@@ -40,7 +50,7 @@ module report_framer #(
     reg  [9:0]  level_q;
 
     always @(posedge clk) begin
-        if (rst || active || level_q == 10'd0) begin
+        if (rst_local || active || level_q == 10'd0) begin
             prescale <= 7'd0;
             elapsed  <= 17'd0;
         end else if (prescale == CYCLES_PER_US - 1) begin
@@ -59,7 +69,7 @@ module report_framer #(
 
     always @(posedge clk) begin
         level_q <= fifo_in_reset ? 10'd0 : fifo_level;
-        ready_q <= !rst && !active && !fifo_in_reset && level_q != 10'd0 &&
+        ready_q <= !rst_local && !active && !fifo_in_reset && level_q != 10'd0 &&
                    (level_q >= BATCH_LIMIT || elapsed >= {1'b0, flush_us});
         count_q <= (level_q >= BATCH_LIMIT) ? BATCH_LIMIT[5:0] : level_q[5:0];
     end
@@ -76,7 +86,7 @@ module report_framer #(
     reg batch_start;
 
     always @(posedge clk)
-        batch_start <= batch_chosen && !rst;
+        batch_start <= batch_chosen && !rst_local;
 
     reg  [15:0]  sequence_number;
     reg  [63:0]  header_shift;
@@ -122,7 +132,7 @@ module report_framer #(
         else if (byte_take)
             last_q <= !in_header && remaining == 6'd1 && byte_index == 5'd30;
 
-        if (rst) begin
+        if (rst_local) begin
             active          <= 1'b0;
             next_full       <= 1'b0;
             to_fetch        <= 6'd0;

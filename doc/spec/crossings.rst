@@ -234,6 +234,20 @@ again, plus one cycle. A reset pulse of any length, even one cycle, completes
 the handshake. Both resets must be asserted at power-up, because the
 handshake flops of the acknowledge path carry no reset.
 
+The FIFOs between the host interface's domains (receive, response and
+report FIFOs) and the two FIFOs of each link receiver are built with
+``LOCAL_RESET``: each side takes its domain reset through a two-stage copy of
+its own, made like the top-level copies (asserted without a clock, released on
+the second edge). The domain reset register serves many units and may be
+placed far from the FIFO, while the side's busy term runs through the push,
+pop and full logic in the same cycle; at grade 7 that path was the worst of
+clk_eth_rx on every seed of the run at 579dbbc. With the copy the path starts
+beside the FIFO. Each such side asserts busy with its domain reset, as before,
+and releases it two cycles after the units around it, which only lengthens
+the handshake. The register bridges keep ``LOCAL_RESET`` at 0, because their
+FIFO resets include the bridge's synchronous abort, which must not drive an
+asynchronous input.
+
 ``link_fifo`` uses the same handshake. Its commit toggle, the published
 pointers and the read side's copy of them are cleared with the pointers, and
 the toggle synchronizers are held while their side is held, so no commit

@@ -83,8 +83,10 @@ same rate term. A phase error larger than SLEW_LIMIT is not slewed. In the
 locked state such an edge is ignored (section 9.3), and an edge that ends a
 holdover steps the grid instead. A pending SLOT_LOAD makes every edge used step
 the grid. A step restarts the phase at once, and ``step`` is high with the
-``slot_start`` that follows one cycle later. The rate is updated through one registered multiply by
-2^32 / 10^8.
+``slot_start`` that follows one cycle later. The rate is updated through a
+multiply by 2^32 / 10^8 whose product is registered twice, once beside the
+multiplier and once in the timebase, so a new rate takes effect four proc
+cycles after the edge's decision.
 
 The slot that a step starts is the one whose grid start lies nearest the
 edge. An edge in the first half of a slot restarts that slot under the same

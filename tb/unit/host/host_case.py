@@ -321,7 +321,7 @@ def run_simulation(directory, end_us, rtl_dir):
 
 RTL_FILES = ["host_if.v", "rgmii_rx.v", "rgmii_tx.v", "mac_rx.v", "mac_tx.v", "eth_crc32.v",
              "cmd_parser.v", "reg_bus.v", "reg_bridge.v", "proc_regs.v", "mdio_master.v",
-             "config_cross.v", "report_framer.v", "tx_arbiter.v", "async_fifo.v", "fifo_reset.v", "sync_bits.v",
+             "config_cross.v", "report_framer.v", "tx_arbiter.v", "async_fifo.v", "fifo_reset.v", "reset_sync.v", "sync_bits.v",
              "sync_pulse.v", "gray_sync.v"]
 
 

@@ -45,7 +45,8 @@ module tb_host_if;
     reg  [255:0] report_data = 256'd0;
     wire [31:0] timebase_rdata;
 
-    wire        engine_enable, link_l_enable, link_r_enable;
+    wire        engine_enable;
+    wire [2:0]  align_enable;
     wire [1:0]  slot_setting;
     wire [15:0] epoch_slot;
     wire        commit_valid;
@@ -81,7 +82,7 @@ module tb_host_if;
         .link_l_running (link_l_running), .link_l_up (1'b1),
         .link_r_running (link_r_running), .link_r_up (1'b0),
         .pps_valid (1'b1), .holdover (1'b0),
-        .engine_enable (engine_enable), .link_l_enable (link_l_enable), .link_r_enable (link_r_enable),
+        .engine_enable (engine_enable), .align_enable (align_enable),
         .slot_setting (slot_setting), .epoch_slot (epoch_slot), .slot_number (16'h1234),
         .commit_valid (commit_valid), .commit_slot (commit_slot),
         .commit_pending (commit_pending), .active_bank (active_bank),
