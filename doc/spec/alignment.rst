@@ -649,6 +649,7 @@ five proc cycles of its fall. ``fifo_in_reset`` reaches it two cycles after
 the FIFO is held and leaves two cycles after the FIFO is free, so the order
 argument of section 8.4 is unchanged. The credits of pops made before the
 buffer sees the reset reach the sender up to three cycles after the hold
-starts. A sender drops every credit that comes back while its FIFO is held
-and for three cycles after, whatever the length of the hold, and then starts
-again with 16.
+starts. A sender drops every credit that comes back from one cycle after
+its FIFO is held until four cycles after the FIFO is free, whatever the
+length of the hold, and then starts again with 16; a credit in the first
+cycle of the hold is overwritten by that full count.

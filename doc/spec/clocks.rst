@@ -119,10 +119,11 @@ reset when the clock returns. In proc and in the two link domains, each unit
 takes its reset from its own two-stage copy of that output, placed next to the
 unit, because one register cannot reach every unit of a domain within a
 cycle. Every unit of a domain therefore leaves reset in the same cycle, five
-edges after the request ends. The dual-clock FIFOs of the host interface and
-the link receivers take one more two-stage copy on each side, beside the FIFO,
-so their busy state ends two edges after the units around them (see the
-crossings section, Dual-clock FIFO reset).
+edges after the request ends. Four FIFO sides (the host receive FIFO's
+write side, both sides of the report FIFO and the read side of each link
+FIFO) and the report framer take one more two-stage copy of their domain
+reset, beside them, so they leave reset two edges after the units around
+them (see the crossings section, Dual-clock FIFO reset).
 
 The reset sequencer runs on ctrl. A power-on counter holds every domain in
 reset for 256 ctrl cycles after configuration. The PLL lock output is then

@@ -234,19 +234,22 @@ again, plus one cycle. A reset pulse of any length, even one cycle, completes
 the handshake. Both resets must be asserted at power-up, because the
 handshake flops of the acknowledge path carry no reset.
 
-The FIFOs between the host interface's domains (receive, response and
-report FIFOs) and the two FIFOs of each link receiver are built with
-``LOCAL_RESET``: each side takes its domain reset through a two-stage copy of
-its own, made like the top-level copies (asserted without a clock, released on
-the second edge). The domain reset register serves many units and may be
-placed far from the FIFO, while the side's busy term runs through the push,
-pop and full logic in the same cycle; at grade 7 that path was the worst of
-clk_eth_rx on every seed of the run at 579dbbc. With the copy the path starts
-beside the FIFO. Each such side asserts busy with its domain reset, as before,
-and releases it two cycles after the units around it, which only lengthens
-the handshake. The register bridges keep ``LOCAL_RESET`` at 0, because their
-FIFO resets include the bridge's synchronous abort, which must not drive an
-asynchronous input.
+A FIFO side can be built with a local reset (``LOCAL_WR_RESET``,
+``LOCAL_RD_RESET``): that side takes its domain reset through a two-stage
+copy of its own, made like the top-level copies (asserted without a clock,
+released on the second edge). The domain reset register serves many units
+and may be placed far from the FIFO, while the side's busy term runs through
+the push, pop and full logic in the same cycle; at grade 7 that path was the
+worst of clk_eth_rx on every seed of the run at 579dbbc. The sides built so
+are the write side of the host receive FIFO, both sides of the report FIFO
+and the read side of both FIFOs of each link receiver. Such a side asserts
+busy with its domain reset, as before, and releases it two cycles after the
+units around it, which only lengthens the handshake. The read side of the
+receive FIFO stays direct, because a frame whose preamble starts in the first
+cycle after a ctrl reset must be received, and with a local copy there the
+handshake still held the write side when that frame arrived (host unit
+test). The register bridges stay direct, because their FIFO resets include
+the bridge's synchronous abort, which must not drive an asynchronous input.
 
 ``link_fifo`` uses the same handshake. Its commit toggle, the published
 pointers and the read side's copy of them are cleared with the pointers, and

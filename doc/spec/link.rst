@@ -311,8 +311,12 @@ receive buffer of ``CREDITS`` (16) entries (``link_receive``), and each entry
 it pops there returns one credit through a register at each end.
 ``fifo_in_reset`` passes through the same registers as the entries, so every
 entry sent before a FIFO reset arrives with or before the reset and is
-cleared by it. A sender ignores credits that arrive while the FIFO is held
-and for three cycles after, and then starts again with all its credits. An entry reaches the
+cleared by it. A sender registers the FIFO's held state before its credit logic, so its own
+hold starts one cycle after the FIFO's and ends one cycle after it; it takes
+no entry in the first cycle because the FIFO output is gated by the held
+state where the sender is connected. It ignores credits that arrive during
+its hold and for three cycles after, and then starts again with all its
+credits. An entry reaches the
 aligner's buffer three proc cycles after it could be popped, and with 16
 credits against a round trip of six cycles the words of a release still
 leave at one per cycle.
