@@ -88,23 +88,23 @@ commit and run that made it.
 
 ### Place and route
 
-The bar run is `make pnr-seeds` at 579dbbc (`--placer static`, seeds 1 to 4,
-120-minute limit per seed, hold repair after routing), recorded in
-`runs/pnr-579dbbc2efa1/`. Every seed finished (routing 8.4 to 11.7
-minutes), and every clock meets setup and hold on every seed at grade 8,
-with the assumed clock network skew charged to every hold check. Routed
-Fmax in MHz, grade 8, 579dbbc:
+The bar run is `make pnr-seeds` at c0cfa90, the last RTL change
+(`--placer static`, seeds 1 to 4, 120-minute limit per seed, hold repair
+after routing), recorded in `runs/pnr-c0cfa9005bd8/`. Every seed finished
+(routing 7.1 to 9.5 minutes), and every clock meets setup and hold on every
+seed at grade 8, with the assumed clock network skew charged to every hold
+check. Routed Fmax in MHz, grade 8, c0cfa90:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| clk_eth_rx | 125 | 137.32 | 151.58 | 139.41 | 141.42 |
-| clk_eth_tx | 125 | 174.46 | 149.61 | 141.46 | 171.59 |
-| clk_link_l | 100 | 141.56 | 130.31 | 129.43 | 132.47 |
-| clk_link_r | 100 | 136.00 | 137.63 | 146.86 | 139.24 |
-| clk_osc_25 | 25 | 92.52 | 89.83 | 90.34 | 93.12 |
-| clk_proc | 100 | 115.69 | 127.58 | 112.46 | 120.93 |
+| clk_eth_rx | 125 | 172.41 | 168.61 | 179.05 | 157.01 |
+| clk_eth_tx | 125 | 141.94 | 179.15 | 173.01 | 167.95 |
+| clk_link_l | 100 | 128.52 | 138.05 | 131.87 | 136.61 |
+| clk_link_r | 100 | 136.07 | 137.53 | 118.40 | 132.03 |
+| clk_osc_25 | 25 | 90.55 | 82.84 | 97.36 | 95.17 |
+| clk_proc | 100 | 120.60 | 103.61 | 122.22 | 119.86 |
 
-Worst hold slack in ns with the skew term, grade 8, 579dbbc:
+Worst hold slack in ns with the skew term, grade 8, c0cfa90:
 
 | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|
@@ -115,31 +115,38 @@ Worst hold slack in ns with the skew term, grade 8, 579dbbc:
 | clk_osc_25 | 0.06 | 0.06 | 0.06 | 0.06 |
 | clk_proc | 0.06 | 0.06 | 0.06 | 0.06 |
 
-The hold repair detoured the link_l deskew MOVE and LOADN arcs into their
-I/O logic on seeds 3 and 4, which the repair did not look at before
-579dbbc (5fe6a51 seed 3 missed hold on the MOVE arc by 0.15 ns). The worst
-clk_proc path is the timebase rate multiplier on seeds 1, 2 and 4 and the
-link_l read-side reset on seed 3. Earlier four-seed runs at f45be81
-(release 1.1) and 5fe6a51 are kept in `runs/pnr-f45be81b62eb/` and
-`runs/pnr-5fe6a510fc82/`, each with a README giving its tables and the
-cause of each miss (clk_proc 88.17 and 96.24 MHz at f45be81 seeds 3 and 4,
-94.47 MHz at 5fe6a51 seed 3).
+The worst clk_proc path is the timebase slot number into the aligner's slot
+compare on seeds 1, 3 and 4 and the window map's emit decision into its
+estimator hold counters on seed 2 (103.61 MHz). The same netlist at grade 7
+(`make pnr-seeds SPEED=7`, `runs/pnr-c0cfa9005bd8-speed7/`) meets every
+clock on seeds 3 and 4 and misses on seeds 1 and 2 (known issue 1). Routed
+Fmax in MHz, grade 7, c0cfa90:
 
-At grade 7 the same netlist was placed and routed on four seeds
-(`make pnr-seeds SPEED=7` at 579dbbc, `runs/pnr-579dbbc2efa1-speed7/`).
-It does not close (known issue 1). Seed 2 stopped on one hold arc that the
-repair could not detour and has no summary; routed Fmax in MHz of the
-other seeds:
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_eth_rx | 125 | 135.37 | 142.98 | 142.80 | 145.10 |
+| clk_eth_tx | 125 | 118.91 (fail) | 128.02 | 138.10 | 144.26 |
+| clk_link_l | 100 | 114.81 | 120.09 | 121.62 | 116.39 |
+| clk_link_r | 100 | 118.64 | 117.94 | 115.71 | 117.90 |
+| clk_osc_25 | 25 | 82.77 | 84.62 | 80.15 | 88.49 |
+| clk_proc | 100 | 110.93 | 84.55 (fail) | 102.67 | 106.06 |
 
-| Clock | Target | Seed 1 | Seed 3 | Seed 4 |
-|---|---:|---:|---:|---:|
-| clk_eth_rx | 125 | 114.72 (fail) | 113.74 (fail) | 121.02 (fail) |
-| clk_eth_tx | 125 | 133.92 | 110.98 (fail) | 140.31 |
-| clk_link_l | 100 | 111.67 | 124.04 | 119.99 |
-| clk_link_r | 100 | 122.25 | 122.41 | 115.47 |
-| clk_osc_25 | 25 | 81.58 | 73.80 | 84.13 |
-| clk_proc | 100 | 96.07 (fail) | 98.33 (fail) | 103.95 |
+Earlier four-seed runs, each folder with a README giving its tables and the
+cause of each miss:
 
+| Run | Grade 8 | Grade 7 |
+|---|---|---|
+| f45be81 (release 1.1) | clk_proc missed on seeds 3 and 4 (88.17, 96.24 MHz) | not run |
+| 5fe6a51 (store quads moved) | clk_proc 94.47 MHz and a MOVE hold arc (-0.15 ns) missed on seed 3 | not run |
+| 579dbbc (reset copies kept, I/O logic arcs repaired) | every clock on every seed (clk_proc 112.46 to 127.58 MHz) | clk_eth_rx missed on every seed, clk_proc on seeds 1 and 3; seed 2 stopped on a hold arc |
+| 4960eb6 (local FIFO resets on every side; not kept) | clk_eth_tx missed on seed 1 (111.67 MHz) | every clock on seeds 1, 2 and 4; clk_proc 82.47 MHz on seed 3 |
+
+The c0cfa90 changes against 579dbbc move cycle timing only where the
+specification now states it: the report framer and four FIFO sides leave
+reset two cycles after the units around them, each link sender's hold
+starts and ends one cycle after its FIFO's, and a new timebase rate takes
+effect one cycle later (clock and reset plan, crossings, link and timebase
+sections).
 Every unit was placed and routed alone out of context at grade 8 against
 133 MHz (166 MHz for the Ethernet clocks) on three seeds. The records are in
 `runs/ooc/`.
@@ -147,20 +154,20 @@ Every unit was placed and routed alone out of context at grade 8 against
 | Unit | Fmax alone, grade 8 (MHz) | Commit of the record |
 |---|---|---|
 | fft1024 | 156.0 to 163.9 | ccd43dc (taper ROM of 80861e4) |
-| lane | 150.4 to 163.2 | ccd43dc |
+| lane | 150.8 to 163.7 | c0cfa90 (`runs/ooc/units-c0cfa9005bd8.md`) |
 | profile_acc | 163.5 to 165.5 | 753da47 |
 | estimator | 146.6 and 149.3 on two seeds | ef18644 |
 | ta_loop | 182.9 to 186.0 | 90a14e2 |
-| link_rx_core | 142.2 to 158.6 link, 151.5 to 180.3 proc | 2f55bd1 |
-| timebase | 138.2 to 144.2 | 7b30e4e |
+| link_rx_core | 147.6 to 150.5 link, 153.2 to 171.4 proc | c0cfa90 |
+| timebase | 135.3 to 147.2 | c0cfa90 |
 | symbol_align | 140.6 to 142.4 | 814d5e9 |
 | window_map | 164.9 to 175.0 | fd1769d |
-| host_if | eth_tx 173.6 to 183.6, eth_rx 190.3 to 203.4, proc 147.6 to 154.1 | 718bfa5 |
+| host_if | eth_tx 166.7 to 170.3, eth_rx 169.4 to 184.6, proc 152.7 to 162.1 | c0cfa90 |
 
 ### I/O budgets
 
-From `runs/pnr-579dbbc2efa1/seedN-io.txt` (grade 8, the same on all four
-seeds) and `runs/pnr-579dbbc2efa1-speed7/seedN-io.txt` (grade 7), with the
+From `runs/pnr-c0cfa9005bd8/seedN-io.txt` (grade 8, the same on all four
+seeds) and `runs/pnr-c0cfa9005bd8-speed7/seedN-io.txt` (grade 7), with the
 sources and assumed figures named in the pin and bank plan:
 
 | Budget (ns of margin) | Grade 8 | Grade 7 |
@@ -177,8 +184,9 @@ in the specification's budget, the sustained rate and 512 users in one slot
 at 1 ms and at 0.125 ms, holdover steering at full load, the randomized
 cases, coverage above 90 %, the netlist smoke test, the planted-bug and
 constraints checks, the integration guide and the release identification
-registers. At grade 8 every seed of the four-seed run at 579dbbc finished
-and met every clock at setup and hold with the skew term. Open: speed grade
+registers. At grade 8 every seed of the four-seed run at c0cfa90, the last
+RTL change, finished and met every clock at setup and hold with the skew
+term; at grade 7 two of its four seeds met every clock. Open: speed grade
 7, the RGMII receive budget and the items below.
 
 ## Known issues
@@ -186,24 +194,30 @@ and met every clock at setup and hold with the skew term. Open: speed grade
 Each missed target, failing test, unchecked result and unbuilt part is listed
 below with its reason.
 
-1. **Speed grade 7 does not close.** At 579dbbc on four seeds
-   (`runs/pnr-579dbbc2efa1-speed7/`) clk_eth_rx misses on every seed
-   (113.74 to 121.02 MHz), clk_proc on seeds 1 and 3 (96.07 and 98.33 MHz,
-   and 98.58 MHz on seed 2 before its run stopped) and clk_eth_tx on seed 3
-   (110.98 MHz). Four of the six worst paths start at a domain reset that runs
-   through a dual-clock FIFO's reset state into its push, full flag or read
-   logic in the same cycle, from a synchronizer placed 20 to 40 columns
-   away; the others are the aligner's link enable term (seed 1) and the
-   timebase rate multiplier. Grade 8 closes on every seed with the same
-   netlist (worst clk_proc 112.46 MHz), about the 13 % that grade 7 takes
-   back. The pins and I/O structures are the same at both grades and frozen
-   in the pin and bank plan.
+1. **Speed grade 7 closes on two seeds of four.** At c0cfa90, the last RTL
+   change (`runs/pnr-c0cfa9005bd8-speed7/`), seeds 3 and 4 meet every clock
+   at grade 7. Seed 1 misses clk_eth_tx (118.91 MHz: the report framer's
+   level register through its batch decision into ready_q, 7.12 ns of
+   routing across 24 columns) and seed 2 misses clk_proc (84.55 MHz: the
+   window map's emit decision into its estimator hold counters, one hop of
+   3.91 ns). Three attempts were made: 579dbbc (no seed closed; a domain
+   reset running through a dual-clock FIFO's reset state in the same cycle
+   was the worst path of four of six misses), 4960eb6 (local resets on every
+   FIFO side, an aligner copy of the enables and a second rate product
+   register: seeds 1, 2 and 4 closed, but its receive FIFO lost the frame
+   that starts in the first cycle after a ctrl reset, so it was narrowed) and
+   c0cfa90 (local resets on the four FIFO sides of the failing paths, the
+   framer's own reset copy and a registered sender hold). The remaining two
+   paths are logic of five to seven LUT levels spread by the placer; the
+   window map's emit decision is cycle-exact against the estimator's half
+   holds and was not re-timed. A grade 7 part can be built from seed 3 or 4
+   of this netlist. The pins and I/O structures are the same at both grades
+   and frozen in the pin and bank plan.
 
-2. **A hold arc the repair cannot detour.** Seed 2 at grade 7 stopped after
-   routing on one arc into a store block RAM data input (DIB5 of bank 11,
-   0.264 ns needed); nextpnr then writes no timing report, so that seed has
-   no summary. The repair searches 20,000 wires from each end and found no
-   free detour of that delay. No grade 8 seed needed more than two detours.
+2. **Grade 8 margin on one seed.** clk_proc on seed 2 at c0cfa90 is 103.61
+   MHz, 3.6 % over its target, against the third that the out-of-context
+   runs aim for; the path is the same window map emit decision as in known
+   issue 1. The other seeds keep 19.9 to 22.2 %.
 
 3. **Device figures are assumed.** The clock network skew, the generic DDR X1
    input figures, the delay tap and the PLL phase rows of the family data
@@ -282,10 +296,12 @@ below with its reason.
    placements that put a unit's blocks far from its logic.
 
 12. **Out-of-context margins.** Every unit meets 133 MHz (166 MHz for the
-    Ethernet clocks) alone on three seeds, but window_map (164.9 MHz),
-    timebase (138.2 MHz), symbol_align (140.6 MHz) and link_rx_core
-    (142.2 MHz link) keep less than the third that the whole device takes
-    back.
+    Ethernet clocks) alone on three seeds, but timebase (135.3 MHz at
+    c0cfa90), symbol_align (140.6 MHz), link_rx_core (147.6 MHz link at
+    c0cfa90) and host_if (eth_tx 166.7 MHz at c0cfa90) keep little above
+    their aim, and window_map's emit decision is the worst clk_proc path of
+    one grade 8 seed and one grade 7 seed at c0cfa90 although it reaches
+    164.9 MHz alone.
 
 13. **Testbench limits.** The IDDRX2F model gives a random bit for a data
     edge next to a clock edge, so the slot in which a link finishes
