@@ -992,11 +992,16 @@ before its fix and fails there, unless the row says otherwise.
      - runs/hold-repair/
    * - D4
      - Only arcs from a register output straight into a register, block RAM
-       or multiplier input are repaired.
+       or multiplier input are repaired. The link deskew's MOVE register,
+       placed beside its I/O logic, missed hold by 0.15 ns on seed 3 of
+       5fe6a510fc82, and the repair did not look at it.
      - minor
-     - None. Paths through logic carry at least one LUT delay more, and
-       the run summary still checks them.
-     - run summary hold table
+     - I/O logic inputs are repaired as well (579dbbc); the MOVE and LOADN
+       arcs were detoured on two seeds of 579dbbc2efa1. Paths through
+       logic carry at least one LUT delay more, and the run summary still
+       checks them.
+     - ``tests/flow/test_hold_repair.py`` (the MOVE probe fails the summary
+       without the repair and passes with it), runs/pnr-579dbbc2efa1/
    * - M1
      - Once the link queues hold a 32-symbol backlog, an item is taken up to
        6.4 slots after its slot at the 0.125 ms setting. ``window_map`` kept
@@ -1206,7 +1211,8 @@ from the cases written for the one-header steering.
        register, so no eth_tx path runs from logic into a block RAM pin.
        Two host regions beside the RGMII pins were tried first and crowded
        that corner, so neither was kept (floorplan section).
-     - runs/pnr-f45be81b62eb/ and runs/pnr-5fe6a510fc82/
+     - runs/pnr-f45be81b62eb/, runs/pnr-5fe6a510fc82/ and
+       runs/pnr-c0cfa9005bd8/
    * - C10
      - ``make pnr-seeds`` with no netlist let each of the four seeds run its
        own synthesis into the same file, and two seeds then failed to read
@@ -1215,6 +1221,20 @@ from the cases written for the one-header steering.
      - The netlist is a prerequisite of ``pnr-seeds``, so it is made once
        before the seeds start.
      - the release run from a clean clone
+   * - C11
+     - At grade 7 a domain reset register, placed 20 to 40 columns from a
+       dual-clock FIFO, ran through the FIFO's busy state into its push, full
+       or read logic, or into a link sender's credit logic, in the same
+       cycle: the worst path of clk_eth_rx on every seed of 579dbbc2efa1 and
+       of three of its clk_proc and clk_eth_tx misses.
+     - major
+     - The FIFO sides on these paths and the report framer take their reset
+       through a local two-stage copy, and each link sender registers the
+       FIFO's reset state (crossings, link and clock sections). A copy on
+       the read side of the receive FIFO lost the frame that starts in the
+       first cycle after a ctrl reset, so that side stays direct.
+     - host unit test, ``make test`` at c0cfa90, runs/pnr-c0cfa9005bd8/ and
+       runs/pnr-c0cfa9005bd8-speed7/
    * - S1
      - With the one-header steering the returning PPS edge of
        ``latency_step_512`` and its 400 ns form lay 6 and 25 ns from the
