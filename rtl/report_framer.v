@@ -47,10 +47,12 @@ module report_framer #(
     reg  [6:0]  prescale;
     reg  [16:0] elapsed;
     reg         active;
-    reg  [9:0]  level_q;
+    reg  [5:0]  level_q;
+    reg         level_any_q;
+    reg         level_full_q;
 
     always @(posedge clk) begin
-        if (rst_local || active || level_q == 10'd0) begin
+        if (rst_local || active || !level_any_q) begin
             prescale <= 7'd0;
             elapsed  <= 17'd0;
         end else if (prescale == CYCLES_PER_US - 1) begin
@@ -67,11 +69,17 @@ module report_framer #(
     reg       ready_q;
     reg [5:0] count_q;
 
+    // The two level tests are registered with the level itself, from the
+    // same inputs, so that the decision below starts at local flops: the
+    // level register sits where the placer finds it between the report
+    // RAMs and the framer (timing at grade 7)
     always @(posedge clk) begin
-        level_q <= fifo_in_reset ? 10'd0 : fifo_level;
-        ready_q <= !rst_local && !active && !fifo_in_reset && level_q != 10'd0 &&
-                   (level_q >= BATCH_LIMIT || elapsed >= {1'b0, flush_us});
-        count_q <= (level_q >= BATCH_LIMIT) ? BATCH_LIMIT[5:0] : level_q[5:0];
+        level_q      <= fifo_in_reset ? 6'd0 : fifo_level[5:0];
+        level_any_q  <= !fifo_in_reset && fifo_level != 10'd0;
+        level_full_q <= !fifo_in_reset && fifo_level >= BATCH_LIMIT;
+        ready_q      <= !rst_local && !active && !fifo_in_reset && level_any_q &&
+                        (level_full_q || elapsed >= {1'b0, flush_us});
+        count_q      <= level_full_q ? BATCH_LIMIT[5:0] : level_q;
     end
 
     assign batch_ready = ready_q && !active;
