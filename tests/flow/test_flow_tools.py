@@ -229,3 +229,24 @@ def test_run_tables_fail_on_unread_line(tmp_path, before, after):
     assert before in (RECORD / "seed1-summary.txt").read_text() + (RECORD / "seed1-io.txt").read_text()
     status, output = tool("run_tables.py", "--run", tmp_path)
     assert status == 1 and output == ""
+
+
+# ==== Runs stopped by the hold repair ==========================================
+
+STOPPED_LOG = """Info: Routing complete.
+Info: Max frequency for clock '$glbnet$clk_proc': 107.34 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock 'clk_eth_rx': 114.86 MHz (FAIL at 125.00 MHz)
+hold_repair: not repaired: a -> b.DIA5: no detour of at least 0.064 ns within 8.806 ns
+hold_repair: FAIL: 1 arcs not repaired
+"""
+
+
+def test_hold_repair_stop_summary(tmp_path):
+    (tmp_path / "nextpnr.log").write_text(STOPPED_LOG)
+    status, output = tool("pnr_report.py", "--stage", "route", "--log", tmp_path / "nextpnr.log",
+                          "--speed", "7", "--time-limit", "120", "--out", tmp_path / "summary.txt")
+    summary = (tmp_path / "summary.txt").read_text()
+    assert status != 0
+    assert "Run stopped by the hold repair after routing" in summary, summary
+    assert "not repaired: a -> b.DIA5" in summary and "120-minute limit" not in summary, summary
+    assert "'clk_eth_rx': 114.86 MHz (FAIL at 125.00 MHz)" in summary, summary

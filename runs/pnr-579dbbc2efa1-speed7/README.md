@@ -13,7 +13,10 @@ minutes a seed.
 Seed 2 routed, but the hold repair stopped the run on one arc it could not
 detour (`u_profile_acc.write_data[23]` into DIB5 of the block RAM of store
 bank 11: no detour of at least 0.264 ns found within the 8.872 ns allowed),
-so nextpnr wrote no timing report and seed 2 has no summary. Its routed
+so nextpnr wrote no timing report and the run summary stopped on the missing
+report without writing a file. `seed2-summary.txt` was written afterwards
+from the same log by `tools/pnr_report.py` as corrected after 28f253b, which
+names the arc and the routed Fmax. Its routed
 clk_proc estimate before the repair was 98.58 MHz and its clk_eth_rx
 119.12 MHz, both short of the target. The tables below are printed by
 `tools/run_tables.py` from the summaries of seeds 1, 3 and 4.
