@@ -104,13 +104,13 @@ block can lie anywhere on the die.
 The cells that the script held in each region are listed below. They are
 the same on every seed.
 
-.. table:: Cells held in the regions at c0cfa9005bd8
+.. table:: Cells held in the regions at 28f253bfc2be
 
    ===========  ========  ===============  ===============  ============  ==========
    Region       DP16KD    TRELLIS_COMB     TRELLIS_FF       TRELLIS_RAMW  Left free
    ===========  ========  ===============  ===============  ============  ==========
-   Link left    17 of 51  3,268 of 11,232  1,776 of 11,232  11 of 1,404   771
-   Link right   17 of 48  3,233 of 11,232  1,776 of 11,232  11 of 1,404   772
+   Link left    17 of 51  3,237 of 11,232  1,776 of 11,232  11 of 1,404   772
+   Link right   17 of 48  3,223 of 11,232  1,776 of 11,232  11 of 1,404   770
    Store quad0  16 of 27  241 of 4,880     730 of 4,880     --            --
    Store quad1  16 of 25  241 of 4,960     730 of 4,960     --            --
    Store quad2  16 of 27  241 of 4,880     730 of 4,880     --            --

@@ -68,7 +68,8 @@ quads (5fe6a51), keep each reset synchronizer copy and register the
 reference operands twice (57dc990), repair hold into I/O logic (579dbbc),
 and take the reset of four FIFO sides and the report framer through local
 copies, register the link senders' hold, copy the aligner's enables and
-register the timebase rate product twice (c0cfa90, the last RTL change).
+register the timebase rate product twice (c0cfa90), and register the
+report framer's level tests with the level (28f253b, the last RTL change).
 Every figure below names the commit and run that made it.
 
 | Area | Result | Run |
@@ -91,23 +92,23 @@ Every figure below names the commit and run that made it.
 
 ### Place and route
 
-The bar run is `make pnr-seeds` at c0cfa90, the last RTL change
+The bar run is `make pnr-seeds` at 28f253b, the last RTL change
 (`--placer static`, seeds 1 to 4, 120-minute limit per seed, hold repair
-after routing), recorded in `runs/pnr-c0cfa9005bd8/`. Every seed finished
-(routing 7.1 to 9.5 minutes), and every clock meets setup and hold on every
+after routing), recorded in `runs/pnr-28f253bfc2be/`. Every seed finished
+(routing 8.7 to 12.7 minutes), and every clock meets setup and hold on every
 seed at grade 8, with the assumed clock network skew charged to every hold
-check. Routed Fmax in MHz, grade 8, c0cfa90:
+check. Routed Fmax in MHz, grade 8, 28f253b:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| clk_eth_rx | 125 | 172.41 | 168.61 | 179.05 | 157.01 |
-| clk_eth_tx | 125 | 141.94 | 179.15 | 173.01 | 167.95 |
-| clk_link_l | 100 | 128.52 | 138.05 | 131.87 | 136.61 |
-| clk_link_r | 100 | 136.07 | 137.53 | 118.40 | 132.03 |
-| clk_osc_25 | 25 | 90.55 | 82.84 | 97.36 | 95.17 |
-| clk_proc | 100 | 120.60 | 103.61 | 122.22 | 119.86 |
+| clk_eth_rx | 125 | 162.39 | 156.99 | 160.46 | 157.38 |
+| clk_eth_tx | 125 | 165.37 | 161.24 | 160.46 | 162.87 |
+| clk_link_l | 100 | 131.91 | 136.13 | 129.52 | 137.87 |
+| clk_link_r | 100 | 142.43 | 121.98 | 143.29 | 145.35 |
+| clk_osc_25 | 25 | 96.10 | 89.19 | 102.35 | 96.91 |
+| clk_proc | 100 | 116.67 | 123.15 | 123.69 | 122.99 |
 
-Worst hold slack in ns with the skew term, grade 8, c0cfa90:
+Worst hold slack in ns with the skew term, grade 8, 28f253b:
 
 | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|
@@ -118,21 +119,22 @@ Worst hold slack in ns with the skew term, grade 8, c0cfa90:
 | clk_osc_25 | 0.06 | 0.06 | 0.06 | 0.06 |
 | clk_proc | 0.06 | 0.06 | 0.06 | 0.06 |
 
-The worst clk_proc path is the timebase slot number into the aligner's slot
-compare on seeds 1, 3 and 4 and the window map's emit decision into its
-estimator hold counters on seed 2 (103.61 MHz). The same netlist at grade 7
-(`make pnr-seeds SPEED=7`, `runs/pnr-c0cfa9005bd8-speed7/`) meets every
-clock on seeds 3 and 4 and misses on seeds 1 and 2 (known issue 1). Routed
-Fmax in MHz, grade 7, c0cfa90:
+clk_proc keeps 16.7 to 23.7 % over its target. Its worst path is the
+timebase rate multiplier on seed 1, aligner logic on seeds 2 and 3 and the
+window map's emit decision on seed 4. The same netlist at grade 7
+(`make pnr-seeds SPEED=7`, `runs/pnr-28f253bfc2be-speed7/`) meets every
+clock at setup and hold on seeds 1 and 2; seeds 3 and 4 were stopped by the
+hold repair (known issues 1 and 2). Routed Fmax in MHz, grade 7, 28f253b,
+seeds 1 and 2:
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---:|---:|---:|---:|---:|
-| clk_eth_rx | 125 | 135.37 | 142.98 | 142.80 | 145.10 |
-| clk_eth_tx | 125 | 118.91 (fail) | 128.02 | 138.10 | 144.26 |
-| clk_link_l | 100 | 114.81 | 120.09 | 121.62 | 116.39 |
-| clk_link_r | 100 | 118.64 | 117.94 | 115.71 | 117.90 |
-| clk_osc_25 | 25 | 82.77 | 84.62 | 80.15 | 88.49 |
-| clk_proc | 100 | 110.93 | 84.55 (fail) | 102.67 | 106.06 |
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---:|---:|---:|
+| clk_eth_rx | 125 | 144.97 | 147.38 |
+| clk_eth_tx | 125 | 136.04 | 147.60 |
+| clk_link_l | 100 | 124.70 | 120.06 |
+| clk_link_r | 100 | 120.39 | 118.58 |
+| clk_osc_25 | 25 | 76.76 | 85.21 |
+| clk_proc | 100 | 109.08 | 108.19 |
 
 Earlier four-seed runs, each folder with a README giving its tables and the
 cause of each miss:
@@ -143,13 +145,13 @@ cause of each miss:
 | 5fe6a51 (store quads moved) | clk_proc 94.47 MHz and a MOVE hold arc (-0.15 ns) missed on seed 3 | not run |
 | 579dbbc (reset copies kept, I/O logic arcs repaired) | every clock on every seed (clk_proc 112.46 to 127.58 MHz) | clk_eth_rx missed on every seed, clk_proc on seeds 1 and 3; seed 2 stopped on a hold arc |
 | 4960eb6 (local FIFO resets on every side; not kept) | clk_eth_tx missed on seed 1 (111.67 MHz) | every clock on seeds 1, 2 and 4; clk_proc 82.47 MHz on seed 3 |
+| c0cfa90 (local resets on the failing FIFO sides) | every clock on every seed (clk_proc 103.61 to 122.22 MHz) | every clock on seeds 3 and 4; clk_eth_tx 118.91 MHz on seed 1, clk_proc 84.55 MHz on seed 2 |
 
-The c0cfa90 changes against 579dbbc move cycle timing only where the
-specification now states it: the report framer and four FIFO sides leave
-reset two cycles after the units around them, each link sender's hold
-starts and ends one cycle after its FIFO's, and a new timebase rate takes
-effect one cycle later (clock and reset plan, crossings, link and timebase
-sections).
+The changes since 579dbbc move cycle timing only where the specification
+now states it: the report framer and four FIFO sides leave reset two cycles
+after the units around them, each link sender's hold starts and ends one
+cycle after its FIFO's, and a new timebase rate takes effect one cycle
+later (clock and reset plan, crossings, link and timebase sections).
 Every unit was placed and routed alone out of context at grade 8 against
 133 MHz (166 MHz for the Ethernet clocks) on three seeds. The records are in
 `runs/ooc/`.
@@ -165,12 +167,12 @@ Every unit was placed and routed alone out of context at grade 8 against
 | timebase | 135.3 to 147.2 | c0cfa90 |
 | symbol_align | 140.6 to 142.4 | 814d5e9 |
 | window_map | 164.9 to 175.0 | fd1769d |
-| host_if | eth_tx 166.7 to 170.3, eth_rx 169.4 to 184.6, proc 152.7 to 162.1 | c0cfa90 |
+| host_if | eth_tx 165.3 to 190.5, eth_rx 147.5 to 193.9, proc 146.7 to 158.1; below the 166 MHz aim on one seed each for eth_tx and eth_rx (known issue 12) | 28f253b (`runs/ooc/host_if-28f253bfc2be.md`) |
 
 ### I/O budgets
 
-From `runs/pnr-c0cfa9005bd8/seedN-io.txt` (grade 8, the same on all four
-seeds) and `runs/pnr-c0cfa9005bd8-speed7/seedN-io.txt` (grade 7), with the
+From `runs/pnr-28f253bfc2be/seedN-io.txt` (grade 8, the same on all four
+seeds) and `runs/pnr-28f253bfc2be-speed7/seedN-io.txt` (grade 7), with the
 sources and assumed figures named in the pin and bank plan:
 
 | Budget (ns of margin) | Grade 8 | Grade 7 |
@@ -187,7 +189,7 @@ in the specification's budget, the sustained rate and 512 users in one slot
 at 1 ms and at 0.125 ms, holdover steering at full load, the randomized
 cases, coverage above 90 %, the netlist smoke test, the planted-bug and
 constraints checks, the integration guide and the release identification
-registers. At grade 8 every seed of the four-seed run at c0cfa90, the last
+registers. At grade 8 every seed of the four-seed run at 28f253b, the last
 RTL change, finished and met every clock at setup and hold with the skew
 term; at grade 7 two of its four seeds met every clock. Open: speed grade
 7, the RGMII receive budget and the items below.
@@ -197,30 +199,36 @@ term; at grade 7 two of its four seeds met every clock. Open: speed grade
 Each missed target, failing test, unchecked result and unbuilt part is listed
 below with its reason.
 
-1. **Speed grade 7 closes on two seeds of four.** At c0cfa90, the last RTL
-   change (`runs/pnr-c0cfa9005bd8-speed7/`), seeds 3 and 4 meet every clock
-   at grade 7. Seed 1 misses clk_eth_tx (118.91 MHz: the report framer's
-   level register through its batch decision into ready_q, 7.12 ns of
-   routing across 24 columns) and seed 2 misses clk_proc (84.55 MHz: the
-   window map's emit decision into its estimator hold counters, one hop of
-   3.91 ns). Three attempts were made: 579dbbc (no seed closed; a domain
-   reset running through a dual-clock FIFO's reset state in the same cycle
-   was the worst path of four of six misses), 4960eb6 (local resets on every
-   FIFO side, an aligner copy of the enables and a second rate product
-   register: seeds 1, 2 and 4 closed, but its receive FIFO lost the frame
-   that starts in the first cycle after a ctrl reset, so it was narrowed) and
-   c0cfa90 (local resets on the four FIFO sides of the failing paths, the
-   framer's own reset copy and a registered sender hold). The remaining two
-   paths are logic of five to seven LUT levels spread by the placer; the
-   window map's emit decision is cycle-exact against the estimator's half
-   holds and was not re-timed. A grade 7 part can be built from seed 3 or 4
-   of this netlist. The pins and I/O structures are the same at both grades
-   and frozen in the pin and bank plan.
+1. **Speed grade 7 closes on two seeds of four.** At 28f253b, the last RTL
+   change (`runs/pnr-28f253bfc2be-speed7/`), seeds 1 and 2 meet every clock
+   at setup and hold at grade 7. Seed 3 misses clk_eth_tx (77.36 MHz: the
+   Gray-to-binary decode of the dropped-report count after its synchronizer,
+   10.80 ns of routing) and clk_eth_rx (114.86 MHz: the receive FIFO's local
+   reset copy placed 34 rows from the FIFO), and seed 4 meets every clock
+   but was stopped by the hold repair (known issue 2). Four attempts were
+   made: 579dbbc (no seed closed; a domain reset running through a
+   dual-clock FIFO's reset state in the same cycle was the worst path of four
+   of six misses), 4960eb6 (local resets on every FIFO side, an aligner copy
+   of the enables and a second rate product register: seeds 1, 2 and 4
+   closed, but its receive FIFO lost the frame that starts in the first
+   cycle after a ctrl reset, so it was narrowed), c0cfa90 (local resets on
+   the failing FIFO sides, the framer's own reset copy, a registered sender
+   hold: seeds 3 and 4 closed) and 28f253b (the framer's level tests
+   registered: seeds 1 and 2 closed). The remaining paths are logic spread
+   by the placer; the window map's emit decision, cycle-exact against the
+   estimator's half holds, and the Gray decodes were not re-timed. A grade 7
+   part can be built from seed 1 or 2 of this netlist. The pins and I/O
+   structures are the same at both grades and frozen in the pin and bank
+   plan.
 
-2. **Grade 8 margin on one seed.** clk_proc on seed 2 at c0cfa90 is 103.61
-   MHz, 3.6 % over its target, against the third that the out-of-context
-   runs aim for; the path is the same window map emit decision as in known
-   issue 1. The other seeds keep 19.9 to 22.2 %.
+2. **Hold repair cannot detour some store data arcs at grade 7.** Seeds 3
+   and 4 at 28f253b (and seed 2 at 579dbbc) stopped after routing on one arc
+   each from the store write data register into a store block RAM data
+   input (0.064 to 0.264 ns needed), with no free detour found from the
+   branch point even after the search grew from 20,000 to 100,000 wires.
+   nextpnr writes no timing report then; the run summary gives the arc and
+   the routed Fmax before the repair. A repair that re-routes from an
+   earlier branch point, or a hold-aware router, is not built.
 
 3. **Device figures are assumed.** The clock network skew, the generic DDR X1
    input figures, the delay tap and the PLL phase rows of the family data
@@ -299,12 +307,15 @@ below with its reason.
    placements that put a unit's blocks far from its logic.
 
 12. **Out-of-context margins.** Every unit meets 133 MHz (166 MHz for the
-    Ethernet clocks) alone on three seeds, but timebase (135.3 MHz at
-    c0cfa90), symbol_align (140.6 MHz), link_rx_core (147.6 MHz link at
-    c0cfa90) and host_if (eth_tx 166.7 MHz at c0cfa90) keep little above
-    their aim, and window_map's emit decision is the worst clk_proc path of
-    one grade 8 seed and one grade 7 seed at c0cfa90 although it reaches
-    164.9 MHz alone.
+    Ethernet clocks) alone on three seeds except host_if at 28f253b, where
+    eth_tx reaches 165.29 MHz on seed 1 and eth_rx 147.54 MHz on seed 3, on
+    paths the commit did not change (a Gray decode after a synchronizer and
+    the receive FIFO's hold register placed 41 columns from its logic); the
+    same unit at c0cfa90 met every aim on the same seeds. timebase
+    (135.3 MHz at c0cfa90), symbol_align (140.6 MHz) and link_rx_core
+    (147.6 MHz link at c0cfa90) keep little above their aim, and window_map's
+    emit decision is among the worst whole-design clk_proc paths at grades 8
+    and 7 although it reaches 164.9 MHz alone.
 
 13. **Testbench limits.** The IDDRX2F model gives a random bit for a data
     edge next to a clock edge, so the slot in which a link finishes
