@@ -74,21 +74,21 @@ Every figure below names the commit and run that made it.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | `make test` passed on a clean clone of d9c4fc2 (RTL of c0cfa90) with an empty HOME in 9 minutes: 40 of 41 top-level cases, 79 flow tests, 572 constraint checks, the reset copy check (23 synchronizers) and 5 of 5 planted faults caught | `bash .ci/run` at d9c4fc2 |
-| Top-level testbench, CI cases | 40 of 41 cases match the model on every report byte, register response and counter, 1 open (`pps_glitch_lock`, which needs a second PPS edge one second later), three random seeds among them | CI step of the release at f45be81, and `.ci/run` at d9c4fc2 with the same result |
+| CI (`.ci/run`) | `make test` passed on a clean clone of 2ad27a5 (RTL of 28f253b) with an empty HOME in 9 minutes: 40 of 41 top-level cases, 80 flow tests, 572 constraint checks, the reset copy check (23 synchronizers) and 5 of 5 planted faults caught | `bash .ci/run` at 2ad27a5 |
+| Top-level testbench, CI cases | 40 of 41 cases match the model on every report byte, register response and counter, 1 open (`pps_glitch_lock`, which needs a second PPS edge one second later), three random seeds among them | CI step of the release at f45be81, and `.ci/run` at d9c4fc2 and 2ad27a5 with the same result |
 | Top-level testbench, full-length cases | 15 of 15 match the model, among them `holdover_steer_load` (STEER_ERROR 36, 34, 32 ticks) and both forms of `latency_step_512` (871.1 and 857.8 us) | `make tb-full` at f45be81, and again at c0cfa90 and 28f253b with the same figures |
 | Sustained rate | 704 symbols of N = 1,024 on both links in 16 slots of 1 ms (5,767,168 elements, 360.4 M pilot elements/s), none dropped, link FIFO peaks 3,252 and 2,852 of 4,096 words, 8,192 reports equal to the model | `full_rate_16` in `make tb-full` at f45be81, c0cfa90 and 28f253b |
 | 512 users closing in one slot | 512 reports equal to the model in each. At 1 ms the worst left 74.3 us after its last pilot, and at 0.125 ms with N = 64 and 31 symbols queued 591.1 us | `load_512_users` and `load_512_short` in `make tb-full` at f45be81, c0cfa90 and 28f253b |
 | Randomized cases | 96 of 100 seeds equal to the model, 4 listed misses (seeds 7, 39, 66: known issue 5; seed 56: known issue 14), none failed outside the list | `make tb-random` at f45be81, and at c0cfa90 and 28f253b with the same four misses |
 | Four-state run (Icarus) | 7,791 checks, no unknown control output after reset | CI step of the release at f45be81 |
-| Line coverage of the CI cases | 95.4 % of the RTL lines (3,953 of 4,145) | `make coverage` at f45be81 |
-| Functions hit by the checked cases | every register, counter, close reason, report flag and fault mode tabled against the 37 passing CI cases, 23 items hit by none of them (listed) | `make coverage` at f45be81, table in the verification document |
-| Netlist smoke test | 4 of 4 cases (`short_stalls`, `link_clock_stop`, `link_drop_rejoin`, `pps_holdover`) equal to the model on the synthesized netlist | `make tb-netlist` at f45be81 and at c0cfa90 |
+| Line coverage of the CI cases | 95.4 % of the RTL lines (3,953 of 4,145 at f45be81; 3,972 of 4,164 at 28f253b) | `make coverage` at f45be81 and at 2ad27a5 (RTL of 28f253b) |
+| Functions hit by the checked cases | every register, counter, close reason, report flag and fault mode tabled against the 37 passing CI cases, 23 items hit by none of them (listed) | `make coverage` at f45be81 and 2ad27a5 (same table), table in the verification document |
+| Netlist smoke test | 4 of 4 cases (`short_stalls`, `link_clock_stop`, `link_drop_rejoin`, `pps_holdover`) equal to the model on the synthesized netlist | `make tb-netlist` at f45be81, c0cfa90 and 28f253b |
 | Murphi models | accumulator model: 9,279,899 states, no error, planted fault caught; alignment model: 29,518,364 states, no error, 7 planted faults caught. At f45be81 the accumulator model stopped at its 300 s limit beside the place and route (known issue 8) | `make model` at 5fe6a51 |
 | Accuracy, N = 1,024, 16 users | delay 0.021 bin RMS at 0 dB, SINR 0.27 to 0.54 dB RMS from -5 to 20 dB | `make accuracy` at f45be81 |
 | Accuracy, all scenarios | 45 points missed, all narrow or sparse pilots (known issue 7) | `make accuracy` at f45be81 |
 | Planted-bug check | 5 of 5 drawn faults caught, 2 equivalent rows listed | CI step of the release at f45be81 |
-| Constraints and flow checks | 572 constraint checks, 0 mismatches, 79 flow tests | `.ci/run` at d9c4fc2 |
+| Constraints and flow checks | 572 constraint checks, 0 mismatches, 80 flow tests | `.ci/run` at 2ad27a5 |
 
 ### Place and route
 
