@@ -24,6 +24,17 @@ foreach file [lsort [glob rtl/*.v]] {
     read_verilog -defer $file
 }
 
+# ---- Parameters of an out-of-context top --------------------------------------
+
+if {[info exists ::env(FLOW_PARAMS)] && $::env(FLOW_PARAMS) ne ""} {
+    set chparams {}
+    foreach setting $::env(FLOW_PARAMS) {
+        lassign [split $setting =] name value
+        lappend chparams -chparam $name $value
+    }
+    hierarchy -top $top {*}$chparams
+}
+
 # ---- Map ----------------------------------------------------------------------
 
 synth_ecp5 -nowidelut -top $top -json $out/top.json

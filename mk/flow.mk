@@ -119,13 +119,15 @@ pnr-seed-%:
 
 # ==== Out-of-context runs ====================================================
 
-OOC_FREQ ?= 133
-OOC_WORK := $(FLOW_BUILD)/ooc/$(UNIT)-seed$(SEED)
+OOC_FREQ   ?= 133
+OOC_PARAMS ?=
+OOC_NAME   := $(UNIT)$(if $(OOC_PARAMS),-$(subst $(eval) ,-,$(strip $(OOC_PARAMS))))
+OOC_WORK   := $(FLOW_BUILD)/ooc/speed$(SPEED)/$(OOC_NAME)-seed$(SEED)
 
 ooc:
 	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
 	mkdir -p $(OOC_WORK)
-	FLOW_OUT=$(OOC_WORK) FLOW_TOP=$(UNIT) yosys -q -l $(OOC_WORK)/yosys.log -c flow/synth.tcl
+	FLOW_OUT=$(OOC_WORK) FLOW_TOP=$(UNIT) FLOW_PARAMS="$(OOC_PARAMS)" yosys -q -l $(OOC_WORK)/yosys.log -c flow/synth.tcl
 	status=0; \
 	ROUTED_DELAYS_OUT=$(OOC_WORK)/routed_delays.json \
 	$(NEXTPNR) --json $(OOC_WORK)/top.json --out-of-context --freq $(OOC_FREQ) --placer static --seed $(SEED) \
