@@ -495,12 +495,13 @@ module estimator #(
 
     reg [50:0]        leak_rest;
     reg [1:0]         leak_feed;
-    reg               leak_1, leak_2;
+    reg               leak_1, leak_2, leak_3;
     reg signed [17:0] leak_piece, leak_factor;
-    reg signed [35:0] leak_part;
+    reg signed [35:0] leak_product, leak_part;
     reg [48:0]        scan_product;
     reg [12:0]        scan_weight;
-    wire              leak_busy = (leak_feed != 2'd0) || leak_1 || leak_2;
+    wire              leak_busy = (leak_feed != 2'd0) || leak_1 || leak_2 || leak_3;
+    wire [50:0]       leak_source = scan_take ? {15'd0, prep_peak_value} : leak_rest;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -571,34 +572,36 @@ module estimator #(
             scan_late <= odd_3;
     end
 
-    // W V[p] on one multiplier, a 17-bit piece of V[p] per cycle, top first
+    // W V[p] on one multiplier, a 17-bit piece of V[p] per cycle, top first.
+    // The top piece is taken in the scan_take cycle, so the product register
+    // behind the multiplier leaves the sum on the same cycles as before.
     always @(posedge clk) begin
         if (rst) begin
             leak_feed <= 2'd0;
             leak_1    <= 1'b0;
             leak_2    <= 1'b0;
+            leak_3    <= 1'b0;
         end else begin
-            leak_1 <= leak_feed != 2'd0;
+            leak_1 <= scan_take || leak_feed != 2'd0;
             leak_2 <= leak_1;
+            leak_3 <= leak_2;
             if (scan_take)
-                leak_feed <= 2'd3;
+                leak_feed <= 2'd2;
             else if (leak_feed != 2'd0)
                 leak_feed <= leak_feed - 2'd1;
         end
 
         if (scan_take) begin
-            leak_rest    <= {15'd0, prep_peak_value};
             leak_factor  <= {5'd0, prep_weight};
             scan_weight  <= prep_weight;
             scan_product <= 49'd0;
-        end else begin
-            leak_rest <= {leak_rest[33:0], 17'd0};
-            if (leak_2)
-                scan_product <= {scan_product[31:0], 17'd0} + {13'd0, leak_part};
-        end
+        end else if (leak_3)
+            scan_product <= {scan_product[31:0], 17'd0} + {13'd0, leak_part};
 
-        leak_piece <= {1'b0, leak_rest[50:34]};
-        leak_part  <= leak_piece * leak_factor;
+        leak_rest    <= {leak_source[33:0], 17'd0};
+        leak_piece   <= {1'b0, leak_source[50:34]};
+        leak_product <= leak_piece * leak_factor;
+        leak_part    <= leak_product;
     end
 
     // =========================================================================
