@@ -134,7 +134,7 @@ module estimator #(
     reg [84:0] first_mem [0:31];
     reg [31:0] touched;
 
-    reg        first_valid, first_half, first_forward;
+    reg        first_valid, first_half, first_forward, first_fresh;
     reg [3:0]  first_row;
     reg [41:0] first_key;
     reg [35:0] first_value;
@@ -149,12 +149,16 @@ module estimator #(
         first_row   <= in_row;
         first_key   <= {in_value, ~in_block};
         first_value <= in_value;
-        first_old   <= touched[{write_half, in_row}] ? first_read : 85'd0;
+        first_old   <= first_read;
+        first_fresh <= !touched[{write_half, in_row}];
         first_forward <= first_valid && first_row == in_row && first_half == write_half;
     end
 
-    // Back-to-back updates of one row take the record still in flight
-    wire [84:0] first_prior   = first_forward ? first_done_record : first_old;
+    // Back-to-back updates of one row take the record still in flight. An
+    // untouched row starts from zero here rather than at first_old, because a
+    // synchronous clear of that register put the touched lookup on its reset.
+    wire [84:0] first_prior   = first_forward ? first_done_record :
+                                first_fresh   ? 85'd0 : first_old;
     wire [41:0] first_max     = (first_key > first_prior[84:43]) ? first_key : first_prior[84:43];
     wire [84:0] first_update  = {first_max, first_prior[42:1] + {6'd0, first_value},
                                  first_prior[0] | (first_value == FULL)};
