@@ -187,7 +187,9 @@ module estimator #(
     reg [31:0] closed;
     reg [1:0]  filled_1, filled_2;
 
-    wire [15:0] fill_closed = fill_half ? closed[31:16] : closed[15:0];
+    // One flag per half, set and cleared with its closed bits, so the batch
+    // end does not wait on a 16-bit OR of the mask
+    reg [1:0]  closed_any;
 
     integer index;
 
@@ -202,6 +204,7 @@ module estimator #(
             need_half        <= 1'b0;
             dropping         <= 1'b0;
             closed           <= 32'd0;
+            closed_any       <= 2'b00;
             touched          <= 32'd0;
             busy             <= 2'b00;
             ready            <= 2'b00;
@@ -212,8 +215,10 @@ module estimator #(
 
             if (first_valid)
                 touched[{first_half, first_row}] <= 1'b1;
-            if (take_record)
+            if (take_record) begin
                 closed[{write_half, record_row}] <= 1'b1;
+                closed_any[write_half]           <= 1'b1;
+            end
             if (switch_half) begin
                 fill_half <= !fill_half;
                 need_half <= 1'b0;
@@ -226,7 +231,7 @@ module estimator #(
                 if (dropping || (blocked && (in_valid || record_valid))) begin
                     est_overrun <= 1'b1;
                     dropping    <= 1'b0;
-                end else if (!need_half && fill_closed != 16'd0) begin
+                end else if (!need_half && closed_any[fill_half]) begin
                     busy[fill_half]     <= 1'b1;
                     filled_1[fill_half] <= 1'b1;
                     need_half           <= 1'b1;
@@ -243,6 +248,7 @@ module estimator #(
                     busy[index]  <= 1'b0;
                     ready[index] <= 1'b0;
                     closed[index * 16 +: 16]  <= 16'd0;
+                    closed_any[index]         <= 1'b0;
                     touched[index * 16 +: 16] <= 16'd0;
                 end
             end
