@@ -22,19 +22,24 @@ module estimator_log2 #(
     initial
         $readmemh(LOG_FILE, log_table);
 
-    // Leading zeros in six groups of six bits, then across the groups
+    // Leading zeros in six groups of six bits, then across the groups. Each
+    // group gives its whole count and exponent, so the second step is a
+    // selection without an adder.
     reg [5:0]  group_nonzero;
-    reg [17:0] group_leading;
+    reg [35:0] group_leading, group_exponent;
     integer    group, bit_index;
 
     always @* begin
-        group_nonzero = 6'd0;
-        group_leading = 18'd0;
+        group_nonzero  = 6'd0;
+        group_leading  = 36'd0;
+        group_exponent = 36'd0;
         for (group = 0; group < 6; group = group + 1) begin
             group_nonzero[group] = |in_value[35 - 6 * group -: 6];
             for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
-                if (in_value[30 - 6 * group + bit_index])
-                    group_leading[3 * group +: 3] = 3'd5 - bit_index[2:0];
+                if (in_value[30 - 6 * group + bit_index]) begin
+                    group_leading[6 * group +: 6]  = 6'd6 * group[5:0] + 6'd5 - bit_index[5:0];
+                    group_exponent[6 * group +: 6] = 6'd30 - 6'd6 * group[5:0] + bit_index[5:0];
+                end
         end
     end
 
@@ -43,21 +48,24 @@ module estimator_log2 #(
     reg        zero_2, zero_3, zero_4, zero_5, zero_6;
     reg [5:0]  exponent_2, exponent_3, exponent_4, exponent_5, exponent_6;
     reg [5:0]  nonzero_1;
-    reg [17:0] leading_1;
+    reg [35:0] leading_1, exponent_1;
     reg [5:0]  leading_2;
     reg [2:0]  fine_3;
     reg [35:0] value_1, value_2, coarse_3;
     reg [9:0]  mantissa_4;
     reg [9:0]  table_5, table_6;
 
-    reg [5:0]  leading;
+    reg [5:0]  leading, exponent;
     integer    pick;
 
     always @* begin
-        leading = 6'd35;
+        leading  = 6'd35;
+        exponent = 6'd0;
         for (pick = 5; pick >= 0; pick = pick - 1)
-            if (nonzero_1[pick])
-                leading = 6 * pick[5:0] + {3'd0, leading_1[3 * pick +: 3]};
+            if (nonzero_1[pick]) begin
+                leading  = leading_1[6 * pick +: 6];
+                exponent = exponent_1[6 * pick +: 6];
+            end
     end
 
     always @(posedge clk) begin
@@ -79,14 +87,15 @@ module estimator_log2 #(
             out_valid <= valid_6;
         end
 
-        tag_1     <= in_tag;
-        nonzero_1 <= group_nonzero;
-        leading_1 <= group_leading;
-        value_1   <= in_value;
+        tag_1      <= in_tag;
+        nonzero_1  <= group_nonzero;
+        leading_1  <= group_leading;
+        exponent_1 <= group_exponent;
+        value_1    <= in_value;
 
         tag_2      <= tag_1;
         zero_2     <= (nonzero_1 == 6'd0);
-        exponent_2 <= 6'd35 - leading;
+        exponent_2 <= exponent;
         leading_2  <= leading;
         value_2    <= value_1;
 
