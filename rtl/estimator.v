@@ -141,15 +141,21 @@ module estimator #(
     reg [84:0] first_old;
 
     reg [84:0] first_done_record;
+    reg        done_valid, done_half;
+    reg [3:0]  done_row;
 
-    wire [84:0] first_read = first_mem[{write_half, in_row}];
+    // The record is written one cycle after its update, from first_done_record,
+    // to keep the LUT RAM's write data out of the update loop. A read of the
+    // row in that cycle takes the record from the register instead.
+    wire [84:0] first_read  = first_mem[{write_half, in_row}];
+    wire        pending_hit = done_valid && done_half == write_half && done_row == in_row;
 
     always @(posedge clk) begin
         first_half  <= write_half;
         first_row   <= in_row;
         first_key   <= {in_value, ~in_block};
         first_value <= in_value;
-        first_old   <= first_read;
+        first_old   <= pending_hit ? first_done_record : first_read;
         first_fresh <= !touched[{write_half, in_row}];
         first_forward <= first_valid && first_row == in_row && first_half == write_half;
     end
@@ -164,9 +170,11 @@ module estimator #(
                                  first_prior[0] | (first_value == FULL)};
 
     always @(posedge clk) begin
-        if (first_valid)
-            first_mem[{first_half, first_row}] <= first_update;
+        if (done_valid)
+            first_mem[{done_half, done_row}] <= first_done_record;
         first_done_record <= first_update;
+        done_half         <= first_half;
+        done_row          <= first_row;
     end
 
     // =========================================================================
@@ -200,6 +208,7 @@ module estimator #(
 
         if (rst) begin
             first_valid      <= 1'b0;
+            done_valid       <= 1'b0;
             fill_half        <= 1'b0;
             need_half        <= 1'b0;
             dropping         <= 1'b0;
@@ -212,6 +221,7 @@ module estimator #(
             filled_2         <= 2'b00;
         end else begin
             first_valid      <= take_emit;
+            done_valid       <= first_valid;
 
             if (first_valid)
                 touched[{first_half, first_row}] <= 1'b1;

@@ -221,6 +221,17 @@ class Scenario:
                     t = (bitrev(block, 6) << 4) | bitrev(row, 4)
                     self.event(base + t, "E %d %d %x" % (row, block, values[block]))
                     last = max(last, base + t)
+        elif order == "interleaved":
+            waiting = {row: list(range(64)) for row in rows}
+            t = 0
+            while waiting:
+                row = int(self.rng.choice(sorted(waiting)))
+                block = waiting[row].pop(0)
+                self.event(base + t, "E %d %d %x" % (row, block, rows[row][0][block]))
+                last = base + t
+                if not waiting[row]:
+                    del waiting[row]
+                t += 1 + int(self.rng.random() < 0.25)
         else:
             t = 0
             for row in sorted(rows, key=lambda _: self.rng.random()):
@@ -578,6 +589,12 @@ def build(seed):
     # single-row flushes back to back
     for _ in range(12):
         scenario.batch(random_rows(scenario, 1), order="rows", period_cycles=100)
+    scenario.quiet()
+
+    # rows interleaved at random with idle cycles, so a row comes back one,
+    # two or three cycles after its previous update
+    for _ in range(6):
+        scenario.batch(random_rows(scenario, int(rng.integers(2, 5))), order="interleaved", period_cycles=1024)
     scenario.quiet()
 
     # timing loop: a few users with offset delays, confirmations and cancels
