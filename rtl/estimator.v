@@ -150,12 +150,17 @@ module estimator #(
     wire [84:0] first_read  = first_mem[{write_half, in_row}];
     wire        pending_hit = done_valid && done_half == write_half && done_row == in_row;
 
+    // The forward reads its own copy of the record. Synthesis takes a forward
+    // of the write port's own data for a transparent read and then moves the
+    // RAM read into the update loop.
+    reg [84:0] pending_record;
+
     always @(posedge clk) begin
         first_half  <= write_half;
         first_row   <= in_row;
         first_key   <= {in_value, ~in_block};
         first_value <= in_value;
-        first_old   <= pending_hit ? first_done_record : first_read;
+        first_old   <= pending_hit ? pending_record : first_read;
         first_fresh <= !touched[{write_half, in_row}];
         first_forward <= first_valid && first_row == in_row && first_half == write_half;
     end
@@ -173,6 +178,8 @@ module estimator #(
         if (done_valid)
             first_mem[{done_half, done_row}] <= first_done_record;
         first_done_record <= first_update;
+        if (first_valid)
+            pending_record <= first_update;
         done_half         <= first_half;
         done_row          <= first_row;
     end
@@ -184,9 +191,20 @@ module estimator #(
     // {meta_data[152:0], n_min[10:6], enable, target[5:0]} per {half, row}
     reg [164:0] meta_mem [0:31];
 
-    always @(posedge clk)
-        if (take_record)
-            meta_mem[{write_half, record_row}] <= record_meta;
+    // Written one cycle after the record is taken, so the take decision
+    // drives one enable register instead of the write enable of every slice
+    // of the 165-bit LUT RAM. Dispatch reads a row several cycles later.
+    reg         meta_write;
+    reg [4:0]   meta_address;
+    reg [164:0] meta_word;
+
+    always @(posedge clk) begin
+        meta_write   <= take_record;
+        meta_address <= {write_half, record_row};
+        meta_word    <= record_meta;
+        if (meta_write)
+            meta_mem[meta_address] <= meta_word;
+    end
 
     // =========================================================================
     // Half hand-over
@@ -395,9 +413,10 @@ module estimator #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0] reach       = (prep_guard > {1'b0, prep_span}) ? prep_guard : {1'b0, prep_span};
     wire [6:0] peak_wide   = {1'b0, prep_peak_bin};
+    reg  [4:0] prep_reach;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [5:0] reach_low   = prep_peak_bin - {1'b0, reach};
-    wire [5:0] reach_high  = prep_peak_bin + {1'b0, reach};
+    wire [5:0] reach_low   = prep_peak_bin - {1'b0, prep_reach};
+    wire [5:0] reach_high  = prep_peak_bin + {1'b0, prep_reach};
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Leakage weight at {N_eff[6:0], region}
@@ -457,14 +476,15 @@ module estimator #(
                     prep_weight    <= (prep_n_eff[10:7] != 4'd0) ? 13'd0 : leak_q_reg;
                     prep_low       <= (peak_wide < {2'd0, prep_guard}) ? 6'd0 : prep_peak_bin - {1'b0, prep_guard};
                     prep_high      <= (peak_wide + {2'd0, prep_guard} > 7'd63) ? 6'd63 : prep_peak_bin + {1'b0, prep_guard};
-                    prep_scan_low  <= (peak_wide < {2'd0, reach}) ? 5'd0 : reach_low[5:1];
-                    prep_scan_high <= (peak_wide + {2'd0, reach} > 7'd63) ? 5'd31 : reach_high[5:1];
+                    prep_reach     <= reach;
                     prep_interp    <= (peak_wide >= {3'd0, prep_span}) && (peak_wide + {3'd0, prep_span} <= 7'd63);
                     prep_phase     <= 4'd3;
                 end
                 default: begin
-                    prep_outer <= 6'd63 - prep_high + prep_low;
-                    prep_done  <= 1'b1;
+                    prep_outer     <= 6'd63 - prep_high + prep_low;
+                    prep_scan_low  <= (peak_wide < {2'd0, prep_reach}) ? 5'd0 : reach_low[5:1];
+                    prep_scan_high <= (peak_wide + {2'd0, prep_reach} > 7'd63) ? 5'd31 : reach_high[5:1];
+                    prep_done      <= 1'b1;
                 end
             endcase
         end else if (prep_done && scan_take)
@@ -517,6 +537,7 @@ module estimator #(
     reg [1:0]         leak_feed;
     reg               leak_1, leak_2, leak_3;
     reg signed [17:0] leak_piece, leak_factor;
+    reg [12:0]        leak_weight;
     reg signed [35:0] leak_product, leak_part;
     reg [48:0]        scan_product;
     reg [12:0]        scan_weight;
@@ -594,7 +615,11 @@ module estimator #(
 
     // W V[p] on one multiplier, a 17-bit piece of V[p] per cycle, top first.
     // The top piece is taken in the scan_take cycle, so the product register
-    // behind the multiplier leaves the sum on the same cycles as before.
+    // behind the multiplier leaves the sum on the same cycles as before. W
+    // reaches the multiplier through two free-running registers, because
+    // prep_weight is set in the second preparation phase and holds until the
+    // next row's, at least two cycles before scan_take and long after the
+    // last piece.
     always @(posedge clk) begin
         if (rst) begin
             leak_feed <= 2'd0;
@@ -612,7 +637,6 @@ module estimator #(
         end
 
         if (scan_take) begin
-            leak_factor  <= {5'd0, prep_weight};
             scan_weight  <= prep_weight;
             scan_product <= 49'd0;
         end else if (leak_3)
@@ -620,6 +644,8 @@ module estimator #(
 
         leak_rest    <= {leak_source[33:0], 17'd0};
         leak_piece   <= {1'b0, leak_source[50:34]};
+        leak_weight  <= prep_weight;
+        leak_factor  <= {5'd0, leak_weight};
         leak_product <= leak_piece * leak_factor;
         leak_part    <= leak_product;
     end
@@ -884,6 +910,7 @@ module estimator #(
     reg [15:0]        sinr;
     reg [15:0]        peak_word, floor_word;
     reg               detected, measurable;
+    reg [16:0]        floor_limit;
 
     wire signed [10:0] interp_delta   = {1'b0, interp_high} - {1'b0, interp_low};
     wire [9:0]         fraction_step  = interp_product[17:8];
@@ -1001,8 +1028,8 @@ module estimator #(
                       peak_shifted[17:16] != 2'b00 ? 16'hFFFF : peak_shifted[15:0];
         floor_word <= (report_floor == 36'd0) ? 16'd0 : floor_shifted[16] ? 16'hFFFF : floor_shifted[15:0];
         measurable <= (row_sum_an != 24'd0) && (report_centre != 36'd0);
-        detected   <= (row_sum_an != 24'd0) && (report_centre != 36'd0) &&
-                      ({1'b0, log_peak} >= {1'b0, log_floor} + {1'b0, threshold});
+        floor_limit <= {1'b0, log_floor} + {1'b0, threshold};
+        detected    <= (row_sum_an != 24'd0) && (report_centre != 36'd0) && ({1'b0, log_peak} >= floor_limit);
 
         sinr_log      <= ratio_part + width_part;
         sinr_constant <= 18'sd3083;
