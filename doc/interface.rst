@@ -377,7 +377,7 @@ applied by a reset of the register's domain.
    0x0009          HOST_MAC_HI        ctrl    RW      0x0000_FFFF
    0x000A          HOST_MAC_LO        ctrl    RW      0xFFFF_FFFF
    0x000B          SLOT_NUMBER        proc    RO      -
-   0x000E          RELEASE            ctrl    RO      0x0000_0101   4.2
+   0x000E          RELEASE            ctrl    RO      0x0000_0200   4.2
    0x000F          SOURCE_COMMIT      ctrl    RO      see 4.2       4.2
    0x0010-0x001F   counters           proc    RC      0             4.3
    0x0020          TA_CONFIRM         proc    WO      -             4.2
@@ -446,16 +446,28 @@ reset does not change them. Their fields are given below.
    =============  ======  ==============================================================
    Register       Bits    Field
    =============  ======  ==============================================================
-   RELEASE        7:0     minor release number, 1
-   RELEASE        15:8    major release number, 1
+   RELEASE        7:0     minor release number, 0
+   RELEASE        15:8    major release number, 2
    RELEASE        16      the sources in rtl, flow or constraints had uncommitted
-                          changes when the netlist was synthesized
-   SOURCE_COMMIT  31:0    first eight hex digits of the git commit that was synthesized
+                          changes when the design was placed and routed
+   SOURCE_COMMIT  31:0    first eight hex digits of the git commit that was placed
+                          and routed
    =============  ======  ==============================================================
 
-Synthesis takes both values from the git checkout. A netlist synthesized
-outside a git checkout, and every simulation, reads RELEASE as 0x0001_0100 and
-SOURCE_COMMIT as 0xFFFF_FFFF.
+The commit and the dirty bit are held in 33 LUT4s (``g_identity`` in
+``reg_bus``), one per bit, each with a constant function and no connected
+input. The netlist always carries the unwritten values, so the commit changes
+no cell, placement or route. After routing, the post-route step of
+``make pnr`` and ``make pnr-retime`` writes the INIT of each LUT from the git
+checkout, all ones for a 1 and all zeros for a 0, before the configuration is
+packed. ``tools/source_id.py`` then reads the 33 LUTs back from the
+configuration text at the placed locations and fails the run if they do not
+give the commit and dirty bit of the checkout. A run outside a git checkout
+writes SOURCE_COMMIT as 0xFFFF_FFFF with the dirty bit set.
+
+Simulation of the RTL and of the synthesized netlist reads RELEASE as
+0x0001_0200 and SOURCE_COMMIT as 0xFFFF_FFFF. A bitstream built from a clean
+checkout reads RELEASE as 0x0000_0200.
 
 DETECT_THRESHOLD and TA_STEP_THRESHOLD act as given in the specification,
 sections "SINR and Detection" and "Timing Loop Arithmetic". Their reset values

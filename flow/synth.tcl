@@ -10,14 +10,6 @@ if {[info exists ::env(FLOW_TOP)]} {
     set top $::env(FLOW_TOP)
 }
 
-# ---- Source identification ----------------------------------------------------
-
-# Outside a git checkout the netlist keeps the unidentified values of host_if
-if {![catch {exec git rev-parse HEAD} commit]} {
-    set dirty [expr {[exec git status --porcelain -- rtl flow constraints] ne ""}]
-    verilog_defines -DSOURCE_COMMIT=32'h[string range $commit 0 7] -DSOURCE_DIRTY=1'b$dirty
-}
-
 # ---- Read ---------------------------------------------------------------------
 
 foreach file [lsort [glob rtl/*.v]] {

@@ -52,10 +52,15 @@ PNR_TIMEOUT := 120
 # it cannot repair.
 HOLD_SCRIPTS := flow/post_route.py flow/hold_repair.py tools/routed_delays.py tools/pnr_report.py
 
+# The post-route step writes the commit into the identification LUTs
+SOURCE_COMMIT := $(or $(shell git rev-parse HEAD 2>/dev/null | cut -c1-8),ffffffff)
+SOURCE_DIRTY  := $(if $(shell git status --porcelain -- rtl flow constraints 2>/dev/null || echo unknown),1,0)
+SOURCE_ID_ENV := SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_DIRTY=$(SOURCE_DIRTY)
+
 pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py $(HOLD_SCRIPTS)
 	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
 	status=0; \
-	ROUTED_DELAYS_OUT=$(PNR_WORK)/seed$(SEED)/routed_delays.json HOLD_REPAIR_SPEED=$(SPEED) \
+	ROUTED_DELAYS_OUT=$(PNR_WORK)/seed$(SEED)/routed_delays.json HOLD_REPAIR_SPEED=$(SPEED) $(SOURCE_ID_ENV) \
 	timeout $(PNR_TIMEOUT)m $(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
 	    --pre-place flow/floorplan.py --pre-route flow/fix_rxc_route.py \
 	    --post-route flow/post_route.py \
@@ -63,6 +68,9 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py
 	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --textcfg $(PNR_WORK)/seed$(SEED)/top.config \
 	    > $(PNR_WORK)/seed$(SEED)/nextpnr.log 2>&1 || status=1; \
+	$(PYTHON) tools/source_id.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --config $(PNR_WORK)/seed$(SEED)/top.config --expect-commit $(SOURCE_COMMIT) \
+	    --expect-dirty $(SOURCE_DIRTY) || status=1; \
 	ecppack --compress $(PNR_WORK)/seed$(SEED)/top.config $(PNR_WORK)/seed$(SEED)/top.bit || status=1; \
 	$(PYTHON) tools/pnr_report.py --stage route --log $(PNR_WORK)/seed$(SEED)/nextpnr.log \
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --delays $(PNR_WORK)/seed$(SEED)/routed_delays.json \
@@ -92,7 +100,7 @@ pnr-retime:
 	test -f $(RETIME_WORK)/routed.json
 	status=0; \
 	ROUTED_DELAYS_OUT=$(RETIME_WORK)/routed_delays-speed$(RETIME_SPEED).json \
-	HOLD_REPAIR_SPEED=$(RETIME_SPEED) HOLD_REPAIR_ROUTED_LOG=$(RETIME_WORK)/nextpnr.log \
+	HOLD_REPAIR_SPEED=$(RETIME_SPEED) HOLD_REPAIR_ROUTED_LOG=$(RETIME_WORK)/nextpnr.log $(SOURCE_ID_ENV) \
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --package $(PACKAGE) --speed $(RETIME_SPEED) \
 	    --json $(RETIME_WORK)/routed.json --lpf $(LPF) --no-pack --no-place \
 	    --pre-route flow/release_globals.py --post-route flow/post_route.py \

@@ -4,7 +4,7 @@
 
 `default_nettype none
 
-// Source identification, set by synthesis from the git checkout
+// Unwritten source identification, replaced in the bitstream after routing
 `ifndef SOURCE_COMMIT
 `define SOURCE_COMMIT 32'hFFFFFFFF
 `endif

@@ -78,9 +78,38 @@ module reg_bus #(
 );
 
     localparam [31:0] ID            = 32'h53544101;
-    localparam [7:0]  RELEASE_MAJOR = 8'd1;
-    localparam [7:0]  RELEASE_MINOR = 8'd1;
-    localparam [31:0] RELEASE       = {15'd0, SOURCE_DIRTY, RELEASE_MAJOR, RELEASE_MINOR};
+    localparam [7:0]  RELEASE_MAJOR = 8'd2;
+    localparam [7:0]  RELEASE_MINOR = 8'd0;
+
+    // =========================================================================
+    // Source identification
+    // =========================================================================
+
+    // Each bit of the commit and the dirty flag is one kept LUT4 with a
+    // constant function. The flow writes its INIT after routing, so the commit
+    // changes no cell, placement or route of the netlist.
+    localparam [32:0] IDENTITY = {SOURCE_DIRTY, SOURCE_COMMIT};
+    wire       [32:0] identity;
+
+`ifdef SYNTHESIS
+    genvar identity_bit;
+    generate
+        for (identity_bit = 0; identity_bit < 33; identity_bit = identity_bit + 1) begin : g_identity
+            (* keep *)
+            LUT4 #(.INIT(IDENTITY[identity_bit] ? 16'hFFFF : 16'h0000)) lut (
+                .A (1'b0),
+                .B (1'b0),
+                .C (1'b0),
+                .D (1'b0),
+                .Z (identity[identity_bit])
+            );
+        end
+    endgenerate
+`else
+    assign identity = IDENTITY;
+`endif
+
+    wire [31:0] release_word = {15'd0, identity[32], RELEASE_MAJOR, RELEASE_MINOR};
 
     localparam [2:0] OK          = 3'd0;
     localparam [2:0] REFUSED     = 3'd1;
@@ -356,7 +385,7 @@ module reg_bus #(
             end else if (hit_release) begin
                 if (reg_we)
                     reg_status <= BAD_ADDRESS;
-                reg_rdata <= reg_addr[0] ? SOURCE_COMMIT : RELEASE;
+                reg_rdata <= reg_addr[0] ? identity[31:0] : release_word;
             end else if (hit_status) begin
                 if (reg_we)
                     reg_status <= BAD_ADDRESS;
