@@ -89,24 +89,30 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py
 	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \
 	exit $$status
 
-# Timing of a routed run at another speed grade. nextpnr loads the routed
-# design without packing or placing, routes only the released global clocks,
-# repairs hold at RETIME_SPEED against the routed run's targets, and writes
-# its timing report, routed delays and configuration at RETIME_SPEED.
+# Timing of a routed run at another speed grade. nextpnr packs the netlist
+# of the routed run again, binds the run's placement and routes to it, routes
+# only the global clocks, repairs hold at RETIME_SPEED against the routed
+# run's targets, and writes its timing report, routed delays and
+# configuration at RETIME_SPEED. The netlist must be the one that was routed.
 RETIME_SPEED ?= 7
 RETIME_WORK  := $(PNR_WORK)/seed$(SEED)
 
 pnr-retime:
 	test -f $(RETIME_WORK)/routed.json
+	test -f $(FLOW_BUILD)/synth/top.json
 	status=0; \
+	ROUTED_JSON=$(RETIME_WORK)/routed.json \
 	ROUTED_DELAYS_OUT=$(RETIME_WORK)/routed_delays-speed$(RETIME_SPEED).json \
 	HOLD_REPAIR_SPEED=$(RETIME_SPEED) HOLD_REPAIR_ROUTED_LOG=$(RETIME_WORK)/nextpnr.log $(SOURCE_ID_ENV) \
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --package $(PACKAGE) --speed $(RETIME_SPEED) \
-	    --json $(RETIME_WORK)/routed.json --lpf $(LPF) --no-pack --no-place \
-	    --pre-route flow/release_globals.py --post-route flow/post_route.py \
+	    --json $(FLOW_BUILD)/synth/top.json --lpf $(LPF) --no-place \
+	    --pre-route flow/restore_routed.py --post-route flow/post_route.py \
 	    --report $(RETIME_WORK)/report-speed$(RETIME_SPEED).json --detailed-timing-report \
 	    --textcfg $(RETIME_WORK)/top-speed$(RETIME_SPEED).config \
 	    > $(RETIME_WORK)/retime-speed$(RETIME_SPEED).log 2>&1 || status=1; \
+	$(PYTHON) tools/source_id.py --routed $(RETIME_WORK)/routed.json \
+	    --config $(RETIME_WORK)/top-speed$(RETIME_SPEED).config --expect-commit $(SOURCE_COMMIT) \
+	    --expect-dirty $(SOURCE_DIRTY) || status=1; \
 	$(PYTHON) tools/pnr_report.py --stage route --log $(RETIME_WORK)/retime-speed$(RETIME_SPEED).log \
 	    --routed-log $(RETIME_WORK)/nextpnr.log --report $(RETIME_WORK)/report-speed$(RETIME_SPEED).json \
 	    --delays $(RETIME_WORK)/routed_delays-speed$(RETIME_SPEED).json --speed $(RETIME_SPEED) \
