@@ -82,12 +82,23 @@ for name, entry in routed["netnames"].items():
     fields = routing.split(";")
     if len(fields) % 3:
         fail(f"routing of {name} is not a list of wire, pip and strength")
+    # The packer routes the edge clocks itself, so their pips are bound already
     for index in range(0, len(fields), 3):
         wire, pip, strength = fields[index:index + 3]
         if pip:
+            if not ctx.checkPipAvail(pip):
+                holder = ctx.getBoundPipNet(pip)
+                if holder is None or holder.name != name:
+                    fail(f"pip {pip} of {name} is taken by {holder.name if holder else 'another pip'}")
+                continue
             ctx.bindPip(pip, net, STRENGTHS[int(strength)])
             pips += 1
         else:
+            if not ctx.checkWireAvail(wire):
+                holder = ctx.getBoundWireNet(wire)
+                if holder is None or holder.name != name:
+                    fail(f"wire {wire} of {name} is taken by {holder.name if holder else 'another net'}")
+                continue
             ctx.bindWire(wire, net, STRENGTHS[int(strength)])
     routes += 1
 

@@ -285,10 +285,10 @@ so each IDDR input appears here with a path of about 0.6 ns. Launch and
 capture share one clock pin there, so no network skew is charged to it. The
 real path from the pad is covered by the budgets of the pin and bank plan.
 
-Grade 7 is checked on the same routed design. ``make pnr-retime`` loads it at
-grade 7 without packing or placing, routes the released global clocks again
-(no other arc is routed) and gives the timing report and routed delays that
-the summary reads. The worst slack of each clock on the routed run at
+Grade 7 is checked on the same routed design. ``make pnr-retime`` packs the
+routed run's netlist again at grade 7, binds the run's placement and routes to
+it, routes the global clocks again (no other arc is routed) and gives the
+timing report and routed delays that the summary reads. The worst slack of each clock on the routed run at
 070e6c0d2d5e is listed below in ns, with the network skew charged.
 
 ==========  =========  ======  ======  ======  ======  ======  ======
