@@ -320,8 +320,10 @@ floor scan reads two neighbouring bins per cycle. While a batch streams in,
 the first pass keeps a record per row of the largest key {V[k], 63 - k}, the
 sum E and the saturation mark in LUT RAM. The key makes the lowest bin win a
 tie, because the bins of a burst arrive in bit-reversed order. Two updates of
-one row in consecutive cycles, as in a flush, are forwarded. The row metadata
-is written beside the record.
+one row in consecutive cycles, as in a flush, are forwarded. The record is
+written into the LUT RAM one cycle after its update, and a read of the same
+row in that cycle takes it from the write register instead. The row metadata
+is written beside the record, also one cycle after it arrives.
 
 When a batch ends with at least one closed row, its half is handed to the row
 pipeline and the fill side takes the other half as soon as that half is free.
