@@ -7,6 +7,10 @@
 # routes and fails on the RXC buffer's, so every net driven by a DCCA is
 # released and routed again. The tools give these routes no delay, and every
 # other net keeps its loaded route.
+#
+# make pnr-retime no longer loads the routed JSON this way, because a design
+# loaded without packing times every carry half as the first of its slice.
+# It packs the netlist again and uses restore_routed.py.
 
 names = []
 for name, net in ctx.nets:

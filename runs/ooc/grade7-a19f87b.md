@@ -117,13 +117,19 @@ in cycles per stage, and none of them changed.
 ## 3 Tests
 
 At a19f87b, `make test-est` passes (1,035 and 995 estimates on its two
-seeds), and its output files are the same as at 2426e6f. The unit test gained
-batches whose rows arrive interleaved at random with idle cycles, so a row
-comes back one, two or three cycles after its previous update. A copy of the
-estimator without the forward of the pending record fails them (`FAIL
-estimate 684 (batch 70)`), and 2426e6f passes them. The whole-design tests
-were run with `make test` at the end of this work (see the commit that adds
-this record).
+seeds), and its output files, cycle stamps included, are the same as those of
+the 2426e6f estimator on the same stimulus. The unit test gained batches
+whose rows arrive interleaved at random with idle cycles, so a row comes back
+one, two or three cycles after its previous update. A copy of the estimator
+without the forward of the pending record fails them (`FAIL estimate 684
+(batch 70)`), and the 2426e6f estimator passes them.
+
+At f2ae768, whose RTL is that of a19f87b, every target of `make test` passed,
+run one target at a time with `TB_JOBS=3`: 40 of the 41 top-level CI cases
+pass and `pps_glitch_lock` stays open for its known reason, the four-state
+run passes 7,791 checks, the flow tests pass (89), and the planted faults are
+caught (5 of 5). The aligner scenarios, whose target starts all 29 at once,
+were run two at a time with the same commands, and all 29 end on "0 failed".
 
 ## 4 Not checked
 
