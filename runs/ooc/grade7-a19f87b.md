@@ -20,9 +20,9 @@ took 15 s (ta_loop) to 100 s, except profile_acc seed 2, whose router took
 
 Every unit meets 133 MHz on every seed at grade 7. The estimator is the only
 unit that missed, and it was changed (section 2). The other units did not
-change from 2426e6f and were run at that commit. Their netlists are the same
-at a19f87b, because neither their RTL nor the part of `flow/synth.tcl` that
-reads them changed. Routed Fmax in MHz, with the worst path of each run:
+change from 2426e6f and were run at that commit. Their netlists synthesized
+again at a5087c3 are byte for byte the same, so the placements and figures
+are those of the final RTL. Routed Fmax in MHz, with the worst path of each run:
 
 | Unit | Commit | Grade | Seed 1 | Seed 2 | Seed 3 | Worst path |
 |---|---|---|---:|---:|---:|---|
