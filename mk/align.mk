@@ -14,17 +14,19 @@ test-align: test-align-aligner test-align-timebase test-align-window
 # ---- symbol aligner scenarios ------------------------------------------------
 # Every scenario must end on "0 failed"; a missing summary line is a failure.
 # A scenario with a known_miss line is listed with its reason when it fails.
-# The scenarios run side by side, each in a folder of its own.
+# The scenarios run side by side, ALIGN_JOBS at a time, each in a folder of
+# its own. A scenario's exit status is left to its summary line.
+ALIGN_JOBS ?= $(words $(ALIGN_CASES))
+
 test-align-aligner:
 	mkdir -p $(ALIGN_BUILD)
 	iverilog -g2012 -o $(ALIGN_BUILD)/tb_symbol_align.vvp tb/unit/align/tb_symbol_align.sv \
 	  rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v \
 	  rtl/link_send.v rtl/timebase.v
 	test -n "$(ALIGN_CASES)"
-	cd $(ALIGN_BUILD) && for case in $(ALIGN_CASES); do \
-	  name=$$(basename $$case .txt); mkdir -p $$name; \
-	  (cd $$name && timeout 300 vvp -n ../tb_symbol_align.vvp +scenario=$(CURDIR)/$$case > ../$$name.out 2>&1) & \
-	done; wait
+	cd $(ALIGN_BUILD) && printf '%s\n' $(ALIGN_CASES) | xargs -P $(ALIGN_JOBS) -I {} sh -c \
+	  'name=$$(basename {} .txt); mkdir -p $$name; cd $$name && \
+	   timeout 300 vvp -n ../tb_symbol_align.vvp +scenario=$(CURDIR)/{} > ../$$name.out 2>&1' || true
 	cd $(ALIGN_BUILD) && status=0; \
 	for case in $(ALIGN_CASES); do \
 	  name=$$(basename $$case .txt); \

@@ -109,128 +109,43 @@ module symbol_align #(
     // Link inputs
     // =========================================================================
 
-    // The link FIFOs sit beside their banks, so everything from a link enters
-    // a register here and every pop goes back as a registered credit. The
-    // buffer depth must equal the CREDITS of the link's senders.
+    // Left link in bit 0 and in the low field of each pair
+    wire [1:0]   record_push  = {link_r_record_push, link_l_record_push};
+    wire [171:0] record_sent  = {link_r_record_sent, link_l_record_sent};
+    wire [1:0]   event_push   = {link_r_event_push, link_l_event_push};
+    wire [109:0] event_sent   = {link_r_event_sent, link_l_event_sent};
+    wire [1:0]   data_push    = {link_r_data_push, link_l_data_push};
+    wire [95:0]  data_sent    = {link_r_data_sent, link_l_data_sent};
+    wire [1:0]   reset_sent   = {link_r_reset_sent, link_l_reset_sent};
+    wire [1:0]   link_up      = {link_r_up, link_l_up};
+    wire [1:0]   link_running = {link_r_running, link_l_running};
+    wire [1:0]   link_enable  = {link_r_enable, link_l_enable};
+    wire [1:0]   record_credit, event_credit, data_credit;
 
-    // Left link
-    wire         link_l_record_valid, link_l_record_ready;
-    wire         link_l_record_crc_ok, link_l_record_overflow;
-    wire [15:0]  link_l_record_slot, link_l_record_win_offset;
-    wire [5:0]   link_l_record_index;
-    wire [10:0]  link_l_record_n;
-    wire [1:0]   link_l_record_comb;
-    wire [32:0]  link_l_record_stamp;
-    wire         link_l_event_valid, link_l_event_ready;
-    wire [15:0]  link_l_event_slot;
-    wire [5:0]   link_l_event_index;
-    wire [32:0]  link_l_event_stamp;
-    wire         link_l_data_valid, link_l_data_ready;
-    wire [47:0]  link_l_data_word;
-    reg          link_l_fifo_in_reset, link_l_up_q, link_l_running_q;
+    assign {link_r_record_credit, link_l_record_credit} = record_credit;
+    assign {link_r_event_credit, link_l_event_credit}   = event_credit;
+    assign {link_r_data_credit, link_l_data_credit}     = data_credit;
 
-    link_receive #(.WIDTH (86), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH)) u_left_record (
-        .clk       (clk),
-        .rst       (rst),
-        .flush     (link_l_fifo_in_reset),
-        .push      (link_l_record_push),
-        .push_data (link_l_record_sent),
-        .valid     (link_l_record_valid),
-        .ready     (link_l_record_ready),
-        .data      ({link_l_record_overflow, link_l_record_crc_ok, link_l_record_slot,
-                     link_l_record_index, link_l_record_n, link_l_record_comb,
-                     link_l_record_win_offset, link_l_record_stamp}),
-        .credit    (link_l_record_credit)
-    );
-
-    link_receive #(.WIDTH (55), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH)) u_left_event (
-        .clk       (clk),
-        .rst       (rst),
-        .flush     (link_l_fifo_in_reset),
-        .push      (link_l_event_push),
-        .push_data (link_l_event_sent),
-        .valid     (link_l_event_valid),
-        .ready     (link_l_event_ready),
-        .data      ({link_l_event_slot, link_l_event_index, link_l_event_stamp}),
-        .credit    (link_l_event_credit)
-    );
-
-    link_receive #(.WIDTH (48), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH), .HEAD_REGISTER (0)) u_left_data (
-        .clk       (clk),
-        .rst       (rst),
-        .flush     (link_l_fifo_in_reset),
-        .push      (link_l_data_push),
-        .push_data (link_l_data_sent),
-        .valid     (link_l_data_valid),
-        .ready     (link_l_data_ready),
-        .data      (link_l_data_word),
-        .credit    (link_l_data_credit)
-    );
+    // Receive buffer heads
+    wire [1:0]   record_valid, record_ready;
+    wire [1:0]   record_crc_ok, record_overflow;
+    wire [31:0]  record_slot, record_win_offset;
+    wire [11:0]  record_index;
+    wire [21:0]  record_n;
+    wire [3:0]   record_comb;
+    wire [65:0]  record_stamp;
+    wire [1:0]   event_valid, event_ready;
+    wire [31:0]  event_slot;
+    wire [11:0]  event_index;
+    wire [65:0]  event_stamp;
+    wire [1:0]   data_valid, data_ready;
+    wire [95:0]  data_word;
+    reg  [1:0]   fifo_in_reset, up_q, running_q;
 
     always @(posedge clk) begin
-        link_l_fifo_in_reset <= link_l_reset_sent;
-        link_l_up_q          <= link_l_up;
-        link_l_running_q     <= link_l_running;
-    end
-
-    // Right link
-    wire         link_r_record_valid, link_r_record_ready;
-    wire         link_r_record_crc_ok, link_r_record_overflow;
-    wire [15:0]  link_r_record_slot, link_r_record_win_offset;
-    wire [5:0]   link_r_record_index;
-    wire [10:0]  link_r_record_n;
-    wire [1:0]   link_r_record_comb;
-    wire [32:0]  link_r_record_stamp;
-    wire         link_r_event_valid, link_r_event_ready;
-    wire [15:0]  link_r_event_slot;
-    wire [5:0]   link_r_event_index;
-    wire [32:0]  link_r_event_stamp;
-    wire         link_r_data_valid, link_r_data_ready;
-    wire [47:0]  link_r_data_word;
-    reg          link_r_fifo_in_reset, link_r_up_q, link_r_running_q;
-
-    link_receive #(.WIDTH (86), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH)) u_right_record (
-        .clk       (clk),
-        .rst       (rst),
-        .flush     (link_r_fifo_in_reset),
-        .push      (link_r_record_push),
-        .push_data (link_r_record_sent),
-        .valid     (link_r_record_valid),
-        .ready     (link_r_record_ready),
-        .data      ({link_r_record_overflow, link_r_record_crc_ok, link_r_record_slot,
-                     link_r_record_index, link_r_record_n, link_r_record_comb,
-                     link_r_record_win_offset, link_r_record_stamp}),
-        .credit    (link_r_record_credit)
-    );
-
-    link_receive #(.WIDTH (55), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH)) u_right_event (
-        .clk       (clk),
-        .rst       (rst),
-        .flush     (link_r_fifo_in_reset),
-        .push      (link_r_event_push),
-        .push_data (link_r_event_sent),
-        .valid     (link_r_event_valid),
-        .ready     (link_r_event_ready),
-        .data      ({link_r_event_slot, link_r_event_index, link_r_event_stamp}),
-        .credit    (link_r_event_credit)
-    );
-
-    link_receive #(.WIDTH (48), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH), .HEAD_REGISTER (0)) u_right_data (
-        .clk       (clk),
-        .rst       (rst),
-        .flush     (link_r_fifo_in_reset),
-        .push      (link_r_data_push),
-        .push_data (link_r_data_sent),
-        .valid     (link_r_data_valid),
-        .ready     (link_r_data_ready),
-        .data      (link_r_data_word),
-        .credit    (link_r_data_credit)
-    );
-
-    always @(posedge clk) begin
-        link_r_fifo_in_reset <= link_r_reset_sent;
-        link_r_up_q          <= link_r_up;
-        link_r_running_q     <= link_r_running;
+        fifo_in_reset <= reset_sent;
+        up_q          <= link_up;
+        running_q     <= link_running;
     end
 
     // =========================================================================
@@ -278,154 +193,143 @@ module symbol_align #(
     wire [21:0] expected_key;
     wire        expected_valid;
 
-    wire [1:0]  state_l, state_r;
+    wire [3:0]  state;
     wire [1:0]  quiet, ready, waiting, pending;
-    wire [31:0] event_tick_l, event_tick_r;
-    wire [31:0] event_limit_l, event_limit_r;
+    wire [63:0] event_tick, event_limit;
     wire [1:0]  current, known, steady;
     wire [1:0]  take;
     wire [1:0]  take_forward;
     wire        resolving;
     wire [1:0]  popped_valid;
-    wire [21:0] popped_key_l, popped_key_r;
-    wire [31:0] popped_tick_l, popped_tick_r;
+    wire [43:0] popped_key;
+    wire [63:0] popped_tick;
     reg         frame_start;
     wire [1:0]  frame_read;
     wire [1:0]  frame_done;
     wire [1:0]  timed_ready;
     wire [1:0]  lost;
     wire [1:0]  count_late, count_admit, count_drop, count_underrun;
+    wire [95:0] lane_sample;
 
-    wire alive_l = link_l_up_q && link_l_running_q && link_l_enable && engine_enable;
-    wire alive_r = link_r_up_q && link_r_running_q && link_r_enable && engine_enable;
+    wire [1:0] running   = {state[3:2] == RUN, state[1:0] == RUN};
+    wire [1:0] admitting = {state[3:2] == ADMIT, state[1:0] == ADMIT};
 
-    symbol_align_link #(
-        .STAMP_LATENCY (STAMP_LATENCY),
-        .SKEW_LIMIT    (SKEW_LIMIT),
-        .RECORD_LIMIT  (RECORD_LIMIT)
-    ) u_left (
-        .clk            (clk),
-        .rst            (rst),
-        .record_valid   (link_l_record_valid),
-        .record_ready   (link_l_record_ready),
-        .record_slot    (link_l_record_slot),
-        .record_index   (link_l_record_index),
-        .record_n       (link_l_record_n),
-        .record_crc_ok  (link_l_record_crc_ok && !link_l_record_overflow),
-        .event_valid    (link_l_event_valid),
-        .event_ready    (link_l_event_ready),
-        .event_slot     (link_l_event_slot),
-        .event_index    (link_l_event_index),
-        .event_stamp    (link_l_event_stamp),
-        .data_valid     (link_l_data_valid),
-        .data_ready     (link_l_data_ready),
-        .data_word      (link_l_data_word),
-        .fifo_in_reset  (link_l_fifo_in_reset),
-        .alive          (alive_l),
-        .tick           (tick),
-        .expected_valid (expected_valid),
-        .resolving      (resolving),
-        .expected_key   (expected_key),
-        .deadline       (deadline),
-        .state          (state_l),
-        .quiet          (quiet[0]),
-        .ready          (ready[0]),
-        .waiting        (waiting[0]),
-        .pending        (pending[0]),
-        .event_tick     (event_tick_l),
-        .event_limit    (event_limit_l),
-        .event_current  (current[0]),
-        .event_known    (known[0]),
-        .steady         (steady[0]),
-        .other_running  (state_r == RUN),
-        .other_known    (known[1]),
-        .other_steady   (steady[1]),
-        .other_limit    (event_limit_r),
-        .take           (take[0]),
-        .take_forward   (take_forward[0]),
-        .popped_valid   (popped_valid[0]),
-        .popped_key     (popped_key_l),
-        .popped_tick    (popped_tick_l),
-        .frame_start    (frame_start),
-        .frame_read     (frame_read[0]),
-        .frame_pos      (grid_pos),
-        .frame_done     (frame_done[0]),
-        .timed_ready    (timed_ready[0]),
-        .sample_first   (lane_sample_0),
-        .sample_second  (lane_sample_1),
-        .lost           (lost[0]),
-        .count_late     (count_late[0]),
-        .count_admit    (count_admit[0]),
-        .count_drop     (count_drop[0]),
-        .count_underrun (count_underrun[0])
-    );
+    assign link_l_state  = state[1:0];
+    assign link_r_state  = state[3:2];
+    assign lane_sample_0 = lane_sample[23:0];
+    assign lane_sample_1 = lane_sample[47:24];
+    assign lane_sample_2 = lane_sample[71:48];
+    assign lane_sample_3 = lane_sample[95:72];
 
-    symbol_align_link #(
-        .STAMP_LATENCY (STAMP_LATENCY),
-        .SKEW_LIMIT    (SKEW_LIMIT),
-        .RECORD_LIMIT  (RECORD_LIMIT)
-    ) u_right (
-        .clk            (clk),
-        .rst            (rst),
-        .record_valid   (link_r_record_valid),
-        .record_ready   (link_r_record_ready),
-        .record_slot    (link_r_record_slot),
-        .record_index   (link_r_record_index),
-        .record_n       (link_r_record_n),
-        .record_crc_ok  (link_r_record_crc_ok && !link_r_record_overflow),
-        .event_valid    (link_r_event_valid),
-        .event_ready    (link_r_event_ready),
-        .event_slot     (link_r_event_slot),
-        .event_index    (link_r_event_index),
-        .event_stamp    (link_r_event_stamp),
-        .data_valid     (link_r_data_valid),
-        .data_ready     (link_r_data_ready),
-        .data_word      (link_r_data_word),
-        .fifo_in_reset  (link_r_fifo_in_reset),
-        .alive          (alive_r),
-        .tick           (tick),
-        .expected_valid (expected_valid),
-        .resolving      (resolving),
-        .expected_key   (expected_key),
-        .deadline       (deadline),
-        .state          (state_r),
-        .quiet          (quiet[1]),
-        .ready          (ready[1]),
-        .waiting        (waiting[1]),
-        .pending        (pending[1]),
-        .event_tick     (event_tick_r),
-        .event_limit    (event_limit_r),
-        .event_current  (current[1]),
-        .event_known    (known[1]),
-        .steady         (steady[1]),
-        .other_running  (state_l == RUN),
-        .other_known    (known[0]),
-        .other_steady   (steady[0]),
-        .other_limit    (event_limit_l),
-        .take           (take[1]),
-        .take_forward   (take_forward[1]),
-        .popped_valid   (popped_valid[1]),
-        .popped_key     (popped_key_r),
-        .popped_tick    (popped_tick_r),
-        .frame_start    (frame_start),
-        .frame_read     (frame_read[1]),
-        .frame_pos      (grid_pos),
-        .frame_done     (frame_done[1]),
-        .timed_ready    (timed_ready[1]),
-        .sample_first   (lane_sample_2),
-        .sample_second  (lane_sample_3),
-        .lost           (lost[1]),
-        .count_late     (count_late[1]),
-        .count_admit    (count_admit[1]),
-        .count_drop     (count_drop[1]),
-        .count_underrun (count_underrun[1])
-    );
+    // The link FIFOs sit beside their banks, so everything from a link enters
+    // a register here and every pop goes back as a registered credit. The
+    // buffer depth must equal the CREDITS of the link's senders.
+    genvar side;
 
-    assign link_l_state = state_l;
-    assign link_r_state = state_r;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : link
+            localparam OTHER = 1 - side;
 
-    wire [1:0] running   = {state_r == RUN, state_l == RUN};
-    wire [1:0] admitting = {state_r == ADMIT, state_l == ADMIT};
+            link_receive #(.WIDTH (86), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH)) u_record (
+                .clk       (clk),
+                .rst       (rst),
+                .flush     (fifo_in_reset[side]),
+                .push      (record_push[side]),
+                .push_data (record_sent[86*side +: 86]),
+                .valid     (record_valid[side]),
+                .ready     (record_ready[side]),
+                .data      ({record_overflow[side], record_crc_ok[side], record_slot[16*side +: 16],
+                             record_index[6*side +: 6], record_n[11*side +: 11], record_comb[2*side +: 2],
+                             record_win_offset[16*side +: 16], record_stamp[33*side +: 33]}),
+                .credit    (record_credit[side])
+            );
+
+            link_receive #(.WIDTH (55), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH)) u_event (
+                .clk       (clk),
+                .rst       (rst),
+                .flush     (fifo_in_reset[side]),
+                .push      (event_push[side]),
+                .push_data (event_sent[55*side +: 55]),
+                .valid     (event_valid[side]),
+                .ready     (event_ready[side]),
+                .data      ({event_slot[16*side +: 16], event_index[6*side +: 6], event_stamp[33*side +: 33]}),
+                .credit    (event_credit[side])
+            );
+
+            link_receive #(.WIDTH (48), .ADDR_WIDTH (RECEIVE_ADDR_WIDTH), .HEAD_REGISTER (0)) u_data (
+                .clk       (clk),
+                .rst       (rst),
+                .flush     (fifo_in_reset[side]),
+                .push      (data_push[side]),
+                .push_data (data_sent[48*side +: 48]),
+                .valid     (data_valid[side]),
+                .ready     (data_ready[side]),
+                .data      (data_word[48*side +: 48]),
+                .credit    (data_credit[side])
+            );
+
+            symbol_align_link #(
+                .STAMP_LATENCY (STAMP_LATENCY),
+                .SKEW_LIMIT    (SKEW_LIMIT),
+                .RECORD_LIMIT  (RECORD_LIMIT)
+            ) u_align (
+                .clk            (clk),
+                .rst            (rst),
+                .record_valid   (record_valid[side]),
+                .record_ready   (record_ready[side]),
+                .record_slot    (record_slot[16*side +: 16]),
+                .record_index   (record_index[6*side +: 6]),
+                .record_n       (record_n[11*side +: 11]),
+                .record_crc_ok  (record_crc_ok[side] && !record_overflow[side]),
+                .event_valid    (event_valid[side]),
+                .event_ready    (event_ready[side]),
+                .event_slot     (event_slot[16*side +: 16]),
+                .event_index    (event_index[6*side +: 6]),
+                .event_stamp    (event_stamp[33*side +: 33]),
+                .data_valid     (data_valid[side]),
+                .data_ready     (data_ready[side]),
+                .data_word      (data_word[48*side +: 48]),
+                .fifo_in_reset  (fifo_in_reset[side]),
+                .alive          (up_q[side] && running_q[side] && link_enable[side] && engine_enable),
+                .tick           (tick),
+                .expected_valid (expected_valid),
+                .resolving      (resolving),
+                .expected_key   (expected_key),
+                .deadline       (deadline),
+                .state          (state[2*side +: 2]),
+                .quiet          (quiet[side]),
+                .ready          (ready[side]),
+                .waiting        (waiting[side]),
+                .pending        (pending[side]),
+                .event_tick     (event_tick[32*side +: 32]),
+                .event_limit    (event_limit[32*side +: 32]),
+                .event_current  (current[side]),
+                .event_known    (known[side]),
+                .steady         (steady[side]),
+                .other_running  (state[2*OTHER +: 2] == RUN),
+                .other_known    (known[OTHER]),
+                .other_steady   (steady[OTHER]),
+                .other_limit    (event_limit[32*OTHER +: 32]),
+                .take           (take[side]),
+                .take_forward   (take_forward[side]),
+                .popped_valid   (popped_valid[side]),
+                .popped_key     (popped_key[22*side +: 22]),
+                .popped_tick    (popped_tick[32*side +: 32]),
+                .frame_start    (frame_start),
+                .frame_read     (frame_read[side]),
+                .frame_pos      (grid_pos),
+                .frame_done     (frame_done[side]),
+                .timed_ready    (timed_ready[side]),
+                .sample_first   (lane_sample[48*side +: 24]),
+                .sample_second  (lane_sample[48*side + 24 +: 24]),
+                .lost           (lost[side]),
+                .count_late     (count_late[side]),
+                .count_admit    (count_admit[side]),
+                .count_drop     (count_drop[side]),
+                .count_underrun (count_underrun[side])
+            );
+        end
+    endgenerate
 
     // =========================================================================
     // Bank commit
@@ -537,8 +441,8 @@ module symbol_align #(
     // alone and not on the order in which the headers cross into proc.
     always @(posedge clk) begin
         deadline_gone <= $signed(tick - deadline - HEADER_CROSSING) > $signed(32'd0);
-        hold_open_l   <= $signed(tick - event_tick_l - (SKEW_LIMIT + HEADER_CROSSING)) < $signed(32'd0);
-        hold_open_r   <= $signed(tick - event_tick_r - (SKEW_LIMIT + HEADER_CROSSING)) < $signed(32'd0);
+        hold_open_l   <= $signed(tick - event_tick[31:0] - (SKEW_LIMIT + HEADER_CROSSING)) < $signed(32'd0);
+        hold_open_r   <= $signed(tick - event_tick[63:32] - (SKEW_LIMIT + HEADER_CROSSING)) < $signed(32'd0);
     end
 
     // Admission hold, timed from the running link's capture stamp. It ends
@@ -594,13 +498,13 @@ module symbol_align #(
     reg  [15:0] latency_l, latency_r;
 
     always @(posedge clk) begin
-        latency_l <= latency_of(link_l_record_stamp, expected_tick);
-        latency_r <= latency_of(link_r_record_stamp, expected_tick);
+        latency_l <= latency_of(record_stamp[32:0], expected_tick);
+        latency_r <= latency_of(record_stamp[65:33], expected_tick);
     end
 
-    wire [1:0] crc_ok = {link_r_record_crc_ok, link_l_record_crc_ok};
-    wire [1:0] crc_failed = ~crc_ok & ~{link_r_record_overflow, link_l_record_overflow};
-    wire [1:0] overflowed = {link_r_record_overflow, link_l_record_overflow};
+    wire [1:0] crc_ok = record_crc_ok;
+    wire [1:0] crc_failed = ~crc_ok & ~record_overflow;
+    wire [1:0] overflowed = record_overflow;
 
     // The link FIFO rolls an overflowed symbol back, so its record has no
     // words even with a good CRC, and the word readers size its job as empty
@@ -748,12 +652,12 @@ module symbol_align #(
                     item_slot       <= walk_slot;
                     item_index      <= walk_index;
                     item_bank_q     <= walk_bank;
-                    item_n          <= ready_run_q[0] ? link_l_record_n
-                                     : ready_run_q[1] ? link_r_record_n : 11'd0;
-                    item_comb       <= ready_run_q[0] ? link_l_record_comb
-                                     : ready_run_q[1] ? link_r_record_comb : 2'd0;
-                    item_win_offset <= ready_run_q[0] ? link_l_record_win_offset
-                                     : ready_run_q[1] ? link_r_record_win_offset : 16'd0;
+                    item_n          <= ready_run_q[0] ? record_n[10:0]
+                                     : ready_run_q[1] ? record_n[21:11] : 11'd0;
+                    item_comb       <= ready_run_q[0] ? record_comb[1:0]
+                                     : ready_run_q[1] ? record_comb[3:2] : 2'd0;
+                    item_win_offset <= ready_run_q[0] ? record_win_offset[15:0]
+                                     : ready_run_q[1] ? record_win_offset[31:16] : 16'd0;
                     item_present    <= release_whole ? ready_run_q : 2'b00;
                     item_include    <= release_whole ? ready_run_q : 2'b00;
                     item_latency    <= ready_run_q[0] ? latency_l
@@ -967,7 +871,7 @@ module symbol_align #(
             item_reset_seen <= 2'b00;
         else
             item_reset_seen <= item_reset_seen
-                               | ({link_r_fifo_in_reset, link_l_fifo_in_reset} & item_include);
+                               | (fifo_in_reset & item_include);
     end
 
     always @(posedge clk) begin
@@ -994,7 +898,7 @@ module symbol_align #(
 
             if (rel_active)
                 rel_reset_seen <= rel_reset_seen
-                                  | ({link_r_fifo_in_reset, link_l_fifo_in_reset} & rel_include);
+                                  | (fifo_in_reset & rel_include);
 
             if (take_framed) begin
                 rel_active     <= 1'b1;
@@ -1031,7 +935,7 @@ module symbol_align #(
             lane_bank    <= rel_bank;
             lane_n       <= rel_n;
             release_end  <= rel_active && rel_b && frame_last;
-            release_lost <= (lost | rel_reset_seen | {link_r_fifo_in_reset, link_l_fifo_in_reset})
+            release_lost <= (lost | rel_reset_seen | fifo_in_reset)
                             & rel_include;
         end
     end
@@ -1187,8 +1091,8 @@ module symbol_align #(
             steer_taken <= |popped_valid;
             late_taken  <= |count_late;
         end
-        steer_key  <= popped_valid[0] ? popped_key_l : popped_key_r;
-        steer_tick <= popped_valid[0] ? popped_tick_l : popped_tick_r;
+        steer_key  <= popped_valid[0] ? popped_key[21:0] : popped_key[43:22];
+        steer_tick <= popped_valid[0] ? popped_tick[31:0] : popped_tick[63:32];
     end
 
     reg         match;

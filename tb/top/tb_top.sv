@@ -502,17 +502,17 @@ module tb_top;
         if ($value$plusargs("underrun_start_ns=%f", start_ns) && $value$plusargs("underrun_cycles=%d", cycles)) begin
             #(start_ns * 1000.0 - $realtime);
             @(negedge dut.clk_proc);
-            force dut.u_symbol_align.u_left.count_underrun  = 1'b1;
-            force dut.u_symbol_align.u_right.count_underrun = 1'b1;
+            force dut.u_symbol_align.link[0].u_align.count_underrun = 1'b1;
+            force dut.u_symbol_align.link[1].u_align.count_underrun = 1'b1;
             repeat (cycles) @(negedge dut.clk_proc);
 
             // A released reg keeps the forced 1 until its next assignment, which
             // the counter would see as one more underrun, so 0 is forced first
-            force dut.u_symbol_align.u_left.count_underrun  = 1'b0;
-            force dut.u_symbol_align.u_right.count_underrun = 1'b0;
+            force dut.u_symbol_align.link[0].u_align.count_underrun = 1'b0;
+            force dut.u_symbol_align.link[1].u_align.count_underrun = 1'b0;
             @(negedge dut.clk_proc);
-            release dut.u_symbol_align.u_left.count_underrun;
-            release dut.u_symbol_align.u_right.count_underrun;
+            release dut.u_symbol_align.link[0].u_align.count_underrun;
+            release dut.u_symbol_align.link[1].u_align.count_underrun;
             $fdisplay(log_file, "note %0.0f underruns forced on both links for %0d cycles", $realtime, cycles);
         end
     end
