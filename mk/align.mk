@@ -21,7 +21,7 @@ ALIGN_JOBS ?= $(words $(ALIGN_CASES))
 test-align-aligner:
 	mkdir -p $(ALIGN_BUILD)
 	iverilog -g2012 -o $(ALIGN_BUILD)/tb_symbol_align.vvp tb/unit/align/tb_symbol_align.sv \
-	  rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v \
+	  rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v rtl/small_queue.v \
 	  rtl/link_send.v rtl/timebase.v
 	test -n "$(ALIGN_CASES)"
 	cd $(ALIGN_BUILD) && printf '%s\n' $(ALIGN_CASES) | xargs -P $(ALIGN_JOBS) -I {} sh -c \
@@ -72,7 +72,7 @@ ooc-align:
 	yosys -q -l $(ALIGN_OOC)/timebase-synth.log \
 	  -p "read_verilog rtl/timebase.v; synth_ecp5 -nowidelut -top timebase -json $(ALIGN_OOC)/timebase.json"
 	yosys -q -l $(ALIGN_OOC)/symbol_align-synth.log \
-	  -p "read_verilog rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v; synth_ecp5 -nowidelut -top symbol_align -json $(ALIGN_OOC)/symbol_align.json"
+	  -p "read_verilog rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v rtl/small_queue.v; synth_ecp5 -nowidelut -top symbol_align -json $(ALIGN_OOC)/symbol_align.json"
 	yosys -q -l $(ALIGN_OOC)/window_map-synth.log \
 	  -p "read_verilog rtl/small_queue.v rtl/window_map.v; synth_ecp5 -nowidelut -top window_map -json $(ALIGN_OOC)/window_map.json"
 	for top in timebase symbol_align window_map; do \

@@ -5,8 +5,8 @@
 LINK_BUILD := $(BUILD)/link
 LINK_CASE  := $(LINK_BUILD)/case
 LINK_RTL   := rtl/link_rx.v rtl/link_rx_core.v rtl/link_deskew.v rtl/link_deframer.v rtl/link_crc32.v \
-              rtl/link_regs.v rtl/link_fifo.v rtl/link_send.v rtl/link_receive.v rtl/async_fifo.v \
-              rtl/fifo_reset.v rtl/reset_sync.v rtl/sync_bits.v rtl/gray_sync.v
+              rtl/link_regs.v rtl/link_fifo.v rtl/link_send.v rtl/link_receive.v rtl/small_queue.v \
+              rtl/async_fifo.v rtl/fifo_reset.v rtl/reset_sync.v rtl/sync_bits.v rtl/gray_sync.v
 FIFO_RTL   := rtl/async_fifo.v rtl/fifo_reset.v rtl/reset_sync.v rtl/sync_bits.v rtl/gray_sync.v
 SYMBOL_RTL := rtl/link_fifo.v rtl/fifo_reset.v rtl/reset_sync.v rtl/sync_bits.v rtl/gray_sync.v
 IVERILOG   := iverilog -g2012

@@ -45,11 +45,8 @@ module link_receive #(
     // The sender holds one credit per entry, so the buffer never overflows.
     // A flush comes through the same stages as the entries, so every entry
     // sent before a FIFO reset is here by the time the flush clears it.
-    reg  [ADDR_WIDTH-1:0] write_pointer, read_pointer;
-    wire                  head_valid;
-    wire                  pop = ready && head_valid && !flush;
-
-    (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
+    wire head_valid;
+    wire pop = ready && head_valid && !flush;
 
     generate
         if (HEAD_REGISTER != 0) begin : registered_head
@@ -57,8 +54,11 @@ module link_receive #(
             // The head is a register, so compares on it start at a flop. An
             // entry that finds the buffer empty goes straight to the head,
             // which keeps the latency at one cycle.
-            reg  [WIDTH-1:0] head;
-            reg              head_full;
+            (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+            reg  [ADDR_WIDTH-1:0] write_pointer, read_pointer;
+            reg  [WIDTH-1:0]      head;
+            reg                   head_full;
 
             wire stored_none = (write_pointer == read_pointer);
             wire write       = push_q && !flush;
@@ -96,43 +96,26 @@ module link_receive #(
 
         end else begin : ram_head
 
-            // The head is read from the RAM, so a pop only moves a pointer.
-            // The count after this cycle is formed for both outcomes of the
-            // pop and chosen last, because the pop arrives late from the
-            // word reader.
-            reg  [ADDR_WIDTH:0] count;
-            reg                 filled;
-
+            // The head is read from the queue's RAM, so a pop only moves a
+            // pointer. A flush clears the queue as a reset does.
             wire write = push_q && !flush;
 
-            wire [ADDR_WIDTH:0] count_stay = count + {{ADDR_WIDTH{1'b0}}, write};
-            wire [ADDR_WIDTH:0] count_down = count_stay - 1'b1;
-            wire [ADDR_WIDTH:0] count_next = pop ? count_down : count_stay;
-            wire                filled_next = pop ? (count_down != {(ADDR_WIDTH+1){1'b0}})
-                                                  : (count_stay != {(ADDR_WIDTH+1){1'b0}});
-
-            always @(posedge clk)
-                if (write)
-                    memory[write_pointer] <= push_data_q;
-
-            always @(posedge clk) begin
-                if (rst || flush) begin
-                    write_pointer <= {ADDR_WIDTH{1'b0}};
-                    read_pointer  <= {ADDR_WIDTH{1'b0}};
-                    count         <= {(ADDR_WIDTH+1){1'b0}};
-                    filled        <= 1'b0;
-                end else begin
-                    if (write)
-                        write_pointer <= write_pointer + 1'b1;
-                    if (pop)
-                        read_pointer <= read_pointer + 1'b1;
-                    count  <= count_next;
-                    filled <= filled_next;
-                end
-            end
-
-            assign head_valid = filled;
-            assign data       = memory[read_pointer];
+            /* verilator lint_off PINCONNECTEMPTY */
+            small_queue #(
+                .WIDTH      (WIDTH),
+                .DEPTH_LOG2 (ADDR_WIDTH)
+            ) u_queue (
+                .clk       (clk),
+                .rst       (rst || flush),
+                .push      (write),
+                .push_data (push_data_q),
+                .pop       (pop),
+                .head      (data),
+                .count     (),
+                .filled    (head_valid),
+                .full      ()
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
 
         end
     endgenerate

@@ -28,6 +28,11 @@ module small_queue #(
     // that holds an entry.
     wire taken = push && !full;
 
+    // The count after this cycle is formed for both outcomes of the pop and
+    // chosen last, because a reader's pop can arrive late
+    wire [DEPTH_LOG2:0] count_stay = count + {{DEPTH_LOG2{1'b0}}, taken};
+    wire [DEPTH_LOG2:0] count_down = count_stay - 1'b1;
+
     assign full = (count == DEPTH);
     assign head = slots[head_ptr];
 
@@ -47,7 +52,7 @@ module small_queue #(
                 tail_ptr <= tail_ptr + 1'b1;
             if (pop)
                 head_ptr <= head_ptr + 1'b1;
-            count <= count + {{DEPTH_LOG2{1'b0}}, taken} - {{DEPTH_LOG2{1'b0}}, pop};
+            count <= pop ? count_down : count_stay;
 
             // Registered non-empty flag, so a reader's choice does not
             // wait for the count compare

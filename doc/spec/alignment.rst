@@ -586,17 +586,22 @@ out-of-context run record of the link inputs.
 
 The link FIFOs are placed beside their banks and ``symbol_align`` in the
 middle of the die, so every proc signal between them crosses from a register
-to a register. In ``link_rx`` a sender (``link_send``) pops each FIFO while it
-holds a credit and registers the entry with a push bit. ``symbol_align``
+to a register. In ``link_rx`` a sender (``link_send``) pops each FIFO while
+it holds a credit and registers the entry with a push bit. ``symbol_align``
 registers the push and the entry on arrival and keeps them in a receive
 buffer (``link_receive``) of 16 entries for each of the three queues of each
-link. The rules of this section act on the head of that buffer exactly as
-they acted on the FIFO head before, and each pop returns one credit through a
-register at each end. ``fifo_in_reset`` follows the entries through the same
-two registers, so every entry sent before a FIFO reset is cleared with the
-buffer. ``link_up`` and ``clock_running`` leave registers in ``link_rx`` and
-pass one input register. The added cycles change the figures below, which
-are derived in the rest of this section.
+link. The record and event buffers keep their head in a register. The data
+buffer reads its head from the RAM of a queue (``small_queue``, the module of
+the window map's queues), which drops a push into a full queue. That never
+happens while the sender keeps to its credits. The rules of this section act
+on the head of the receive buffer exactly as they acted on the FIFO head
+before, and each pop returns one credit through a register at each end. Both
+links' buffers and per-link logic (``symbol_align_link``) are one generate
+loop over the links, with the left link as link 0. ``fifo_in_reset`` follows
+the entries through the same two registers, so every entry sent before a FIFO
+reset is cleared with the buffer. ``link_up`` and ``clock_running`` leave
+registers in ``link_rx`` and pass one input register. The added cycles change
+the figures below, which are derived in the rest of this section.
 
 .. table:: Figures changed by the registered link inputs
 
