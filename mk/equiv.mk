@@ -14,9 +14,10 @@ EQUIV_MISS  := SAT proof finished - model found: FAIL
 ALIGN_EQUIV_RTL   := rtl/symbol_align_link.v rtl/link_receive.v rtl/small_queue.v
 RECEIVE_EQUIV_RTL := rtl/link_receive.v rtl/small_queue.v
 
-.PHONY: equiv equiv-align equiv-window-map equiv-receive-head equiv-receive-queue equiv-planted
+.PHONY: equiv equiv-align equiv-window-map equiv-receive-head equiv-deframer equiv-receive-queue \
+        equiv-planted
 
-equiv: equiv-align equiv-window-map equiv-receive-head equiv-receive-queue equiv-planted
+equiv: equiv-align equiv-window-map equiv-receive-head equiv-deframer equiv-receive-queue equiv-planted
 
 # $(call equiv_run,folder,top,base files,current files,names script,parameters)
 equiv_run = mkdir -p $(EQUIV_BUILD)/$(1) && \
@@ -57,6 +58,16 @@ equiv-receive-head:
 	grep -q "$(EQUIV_LOG)" $(EQUIV_BUILD)/receive_head/yosys.log
 	@echo "equiv-receive-head: link_receive with HEAD_REGISTER 1 equal to $(EQUIV_BASE)"
 
+# The deframer's two header loss branches, now one task
+equiv-deframer:
+	mkdir -p $(EQUIV_BUILD)/base
+	git show $(EQUIV_BASE):rtl/link_deframer.v > $(EQUIV_BUILD)/base/link_deframer.v
+	$(call equiv_run,deframer,link_deframer,$(EQUIV_BUILD)/base/link_deframer.v rtl/link_crc32.v,\
+	  rtl/link_deframer.v rtl/link_crc32.v,,) \
+	  || { grep ERROR $(EQUIV_BUILD)/deframer/yosys.log; exit 1; }
+	grep -q "$(EQUIV_LOG)" $(EQUIV_BUILD)/deframer/yosys.log
+	@echo "equiv-deframer: link_deframer equal to $(EQUIV_BASE)"
+
 # ---- receive queue under the credit rule -------------------------------------
 
 # The data buffer's queue drops a push into a full queue, where the base
@@ -78,7 +89,7 @@ equiv-receive-queue:
 # and say so in its own words, because a check that crashes also fails.
 PLANTED_WORK := $(EQUIV_BUILD)/planted
 
-equiv-planted: equiv-align equiv-window-map equiv-receive-head
+equiv-planted: equiv-align equiv-window-map equiv-receive-head equiv-deframer
 	mkdir -p $(PLANTED_WORK)/queue
 	sed 's/(event_limit\[32\*OTHER +: 32\])/(event_limit[32*side +: 32])/' rtl/symbol_align.v > $(PLANTED_WORK)/symbol_align.v
 	! cmp -s rtl/symbol_align.v $(PLANTED_WORK)/symbol_align.v
@@ -95,6 +106,14 @@ equiv-planted: equiv-align equiv-window-map equiv-receive-head
 	  echo "planted empty test in small_queue not caught"; exit 1; fi
 	grep -q "$(EQUIV_MISS)" $(EQUIV_BUILD)/planted_window_map/yosys.log
 	@echo "equiv-planted: empty test in small_queue caught"
+	sed 's/header_loss == LOSS_LIMIT - 1/header_loss == LOSS_LIMIT - 2/' rtl/link_deframer.v \
+	  > $(PLANTED_WORK)/link_deframer.v
+	! cmp -s rtl/link_deframer.v $(PLANTED_WORK)/link_deframer.v
+	if $(call equiv_run,planted_deframer,link_deframer,$(EQUIV_BUILD)/base/link_deframer.v rtl/link_crc32.v,\
+	  $(PLANTED_WORK)/link_deframer.v rtl/link_crc32.v,,); then \
+	  echo "planted early relock in link_deframer not caught"; exit 1; fi
+	grep -q "$(EQUIV_MISS)" $(EQUIV_BUILD)/planted_deframer/yosys.log
+	@echo "equiv-planted: early relock in link_deframer caught"
 	sed 's/\.rst       (rst || flush),/.rst       (rst),/' rtl/link_receive.v > $(PLANTED_WORK)/queue/link_receive.v
 	! cmp -s rtl/link_receive.v $(PLANTED_WORK)/queue/link_receive.v
 	git show $(EQUIV_BASE):rtl/link_receive.v > $(PLANTED_WORK)/queue/link_receive_base.v

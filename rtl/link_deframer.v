@@ -233,6 +233,21 @@ module link_deframer (
     always @(posedge clk)
         link_up <= !rst && frame_locked && (crc_loss != LOSS_LIMIT);
 
+    // Lost header, and loss of lock after LOSS_LIMIT in a row
+    task lose_header;
+        begin
+            state        <= S_HUNT;
+            header_error <= 1'b1;
+            if (header_loss != LOSS_LIMIT) begin
+                header_loss <= header_loss + 1'b1;
+                if (header_loss == LOSS_LIMIT - 1) begin
+                    frame_locked <= 1'b0;
+                    relock       <= 1'b1;
+                end
+            end
+        end
+    endtask
+
     always @(posedge clk) begin
         data_push      <= 1'b0;
         record_push    <= 1'b0;
@@ -269,15 +284,7 @@ module link_deframer (
             header_loss  <= 3'd0;
             crc_loss     <= 3'd0;
         end else if (word_error) begin
-            state        <= S_HUNT;
-            header_error <= 1'b1;
-            if (header_loss != LOSS_LIMIT) begin
-                header_loss <= header_loss + 1'b1;
-                if (header_loss == LOSS_LIMIT - 1) begin
-                    frame_locked <= 1'b0;
-                    relock       <= 1'b1;
-                end
-            end
+            lose_header;
         end else if (word_valid) begin
             case (word_kind)
                 // A header inside a payload cuts that symbol short and
@@ -298,15 +305,7 @@ module link_deframer (
                         crc           <= crc_next;
                         symbol_offset <= word[47:32];
                         if (!header_good) begin
-                            state        <= S_HUNT;
-                            header_error <= 1'b1;
-                            if (header_loss != LOSS_LIMIT) begin
-                                header_loss <= header_loss + 1'b1;
-                                if (header_loss == LOSS_LIMIT - 1) begin
-                                    frame_locked <= 1'b0;
-                                    relock       <= 1'b1;
-                                end
-                            end
+                            lose_header;
                         end else begin
                             frame_locked <= 1'b1;
                             header_loss  <= 3'd0;
