@@ -51,9 +51,14 @@ the twelve runs lies in a receive buffer or a queue. The others start at the
 walker, the frame grid or a link's state and end in the walker, the item
 fields, the order FIFO or a popped header register.
 
-## 2 Not checked
+## 2 Window map
 
-Only seeds 1 to 3 were run, and the whole design was not placed with the
-change. The window map's two queues take the restructured count as well. The
-window map is proved equal to 2426e6f register by register (`make equiv`),
-but it was not placed out of context.
+The window map's two queues take the restructured count as well.
+`make ooc UNIT=window_map SEED=1` at grade 8 reached 155.16 MHz at 2426e6f
+and 165.89 MHz at 9d8e214c0856, with 4,391 LUT4 against 4,390 and the same
+3,926 TRELLIS_FF. Neither worst path starts or ends in a queue.
+
+## 3 Not checked
+
+Only seeds 1 to 3 of the aligner and seed 1 of the window map at grade 8
+were run, and the whole design was not placed with the change.
