@@ -14,17 +14,19 @@ test-align: test-align-aligner test-align-timebase test-align-window
 # ---- symbol aligner scenarios ------------------------------------------------
 # Every scenario must end on "0 failed"; a missing summary line is a failure.
 # A scenario with a known_miss line is listed with its reason when it fails.
-# The scenarios run side by side, each in a folder of its own.
+# The scenarios run side by side, ALIGN_JOBS at a time, each in a folder of
+# its own. A scenario's exit status is left to its summary line.
+ALIGN_JOBS ?= $(words $(ALIGN_CASES))
+
 test-align-aligner:
 	mkdir -p $(ALIGN_BUILD)
 	iverilog -g2012 -o $(ALIGN_BUILD)/tb_symbol_align.vvp tb/unit/align/tb_symbol_align.sv \
-	  rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v \
+	  rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v rtl/small_queue.v \
 	  rtl/link_send.v rtl/timebase.v
 	test -n "$(ALIGN_CASES)"
-	cd $(ALIGN_BUILD) && for case in $(ALIGN_CASES); do \
-	  name=$$(basename $$case .txt); mkdir -p $$name; \
-	  (cd $$name && timeout 300 vvp -n ../tb_symbol_align.vvp +scenario=$(CURDIR)/$$case > ../$$name.out 2>&1) & \
-	done; wait
+	cd $(ALIGN_BUILD) && printf '%s\n' $(ALIGN_CASES) | xargs -P $(ALIGN_JOBS) -I {} sh -c \
+	  'name=$$(basename {} .txt); mkdir -p $$name; cd $$name && \
+	   timeout 300 vvp -n ../tb_symbol_align.vvp +scenario=$(CURDIR)/{} > ../$$name.out 2>&1' || true
 	cd $(ALIGN_BUILD) && status=0; \
 	for case in $(ALIGN_CASES); do \
 	  name=$$(basename $$case .txt); \
@@ -70,7 +72,7 @@ ooc-align:
 	yosys -q -l $(ALIGN_OOC)/timebase-synth.log \
 	  -p "read_verilog rtl/timebase.v; synth_ecp5 -nowidelut -top timebase -json $(ALIGN_OOC)/timebase.json"
 	yosys -q -l $(ALIGN_OOC)/symbol_align-synth.log \
-	  -p "read_verilog rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v; synth_ecp5 -nowidelut -top symbol_align -json $(ALIGN_OOC)/symbol_align.json"
+	  -p "read_verilog rtl/symbol_align.v rtl/symbol_align_link.v rtl/link_receive.v rtl/small_queue.v; synth_ecp5 -nowidelut -top symbol_align -json $(ALIGN_OOC)/symbol_align.json"
 	yosys -q -l $(ALIGN_OOC)/window_map-synth.log \
 	  -p "read_verilog rtl/small_queue.v rtl/window_map.v; synth_ecp5 -nowidelut -top window_map -json $(ALIGN_OOC)/window_map.json"
 	for top in timebase symbol_align window_map; do \
