@@ -31,6 +31,7 @@ pack-check: $(FLOW_BUILD)/synth/top.json $(LPF)
 	    || { tail -20 $(FLOW_BUILD)/synth/pack.log; exit 1; }
 	$(PYTHON) tools/pnr_report.py --stage pack --log $(FLOW_BUILD)/synth/pack.log
 	$(PYTHON) tools/reset_copies.py --netlist $<
+	$(PYTHON) tools/decode_depth.py --netlist $<
 
 # ==== Place and route ========================================================
 

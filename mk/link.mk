@@ -13,9 +13,23 @@ IVERILOG   := iverilog -g2012
 
 TEST_TARGETS += test-link
 
-.PHONY: test-link test-link-fifo test-link-symbol-fifo test-link-rx ooc-link
+.PHONY: test-link test-link-gray test-link-fifo test-link-symbol-fifo test-link-rx ooc-link
 
-test-link: test-link-fifo test-link-symbol-fifo test-link-rx
+test-link: test-link-gray test-link-fifo test-link-symbol-fifo test-link-rx
+
+# ---- Gray count decode, the widths in use (width, lead, stages) ---------------
+
+GRAY_CASES := 2,0,1 7,0,2 10,0,2 13,0,2 16,0,2 32,2,3
+
+test-link-gray:
+	mkdir -p $(LINK_BUILD)
+	for case in $(GRAY_CASES); do \
+	    set -- $$(echo $$case | tr , ' '); \
+	    $(IVERILOG) -o $(LINK_BUILD)/tb_gray_$$1 -Ptb_gray_sync.WIDTH=$$1 -Ptb_gray_sync.LEAD=$$2 \
+	        -Ptb_gray_sync.STAGES=$$3 tb/unit/link/tb_gray_sync.v rtl/gray_sync.v rtl/sync_bits.v || exit 1; \
+	    timeout 60 vvp -n $(LINK_BUILD)/tb_gray_$$1 | tee $(LINK_BUILD)/tb_gray_$$1.log; \
+	    grep -q "^PASS" $(LINK_BUILD)/tb_gray_$$1.log || exit 1; \
+	done
 
 # ---- dual-clock FIFO, both RAM styles, with and without output register -----
 

@@ -95,6 +95,9 @@ module async_fifo #(
     // from flops, so the blocks of a wide FIFO can lie anywhere on the die.
     reg  [ADDR_WIDTH:0]   rd_pointer;
     reg  [ADDR_WIDTH:0]   rd_pointer_gray;
+    reg  [ADDR_WIDTH:0]   rd_pointer_gray_plus;
+    reg                   rd_empty;
+    wire [ADDR_WIDTH:0]   rd_write_gray;
     wire [ADDR_WIDTH:0]   rd_write_pointer;
     reg                   rd_fetched_valid;
     reg                   rd_output_valid;
@@ -102,7 +105,6 @@ module async_fifo #(
     reg  [ADDR_WIDTH-1:0] rd_read_address;
     reg  [ADDR_WIDTH:0]   rd_popped;
     reg  [ADDR_WIDTH:0]   rd_level_q;
-    wire                  rd_empty   = (rd_write_pointer == rd_pointer);
     wire                  rd_pop     = rd_output_valid && rd_ready && !rd_busy;
     wire                  rd_advance = (OUTPUT_REG != 0) && rd_fetched_valid && (!rd_output_valid || rd_pop);
     wire                  rd_fetch   = !rd_busy && !rd_empty
@@ -116,19 +118,33 @@ module async_fifo #(
                     : (OUTPUT_REG != 0) ? rd_level_q
                     : rd_write_pointer - rd_pointer + {{ADDR_WIDTH{1'b0}}, rd_output_valid};
 
+    // Empty is compared in Gray code against the synchronized write pointer
+    // and registered for the pointer after this cycle's fetch, which gives
+    // the cycle timing of a compare with a one-stage binary decode. The
+    // staged decode then serves the level alone, which may lag.
+    wire [ADDR_WIDTH:0] rd_pointer_plus = rd_pointer + 1'b1 + 1'b1;
+
     always @(posedge rd_clk) begin
         if (rd_clear) begin
-            rd_pointer      <= {(ADDR_WIDTH+1){1'b0}};
-            rd_pointer_gray <= {(ADDR_WIDTH+1){1'b0}};
-            rd_popped       <= {(ADDR_WIDTH+1){1'b0}};
+            rd_pointer           <= {(ADDR_WIDTH+1){1'b0}};
+            rd_pointer_gray      <= {(ADDR_WIDTH+1){1'b0}};
+            rd_pointer_gray_plus <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            rd_popped            <= {(ADDR_WIDTH+1){1'b0}};
         end else begin
             if (rd_fetch) begin
-                rd_pointer      <= rd_pointer + 1'b1;
-                rd_pointer_gray <= (rd_pointer + 1'b1) ^ ((rd_pointer + 1'b1) >> 1);
+                rd_pointer           <= rd_pointer + 1'b1;
+                rd_pointer_gray      <= rd_pointer_gray_plus;
+                rd_pointer_gray_plus <= rd_pointer_plus ^ (rd_pointer_plus >> 1);
             end
             if (rd_pop)
                 rd_popped <= rd_popped + 1'b1;
         end
+
+        if (rd_clear)
+            rd_empty <= (rd_write_gray == {(ADDR_WIDTH+1){1'b0}});
+        else
+            rd_empty <= rd_fetch ? (rd_write_gray == rd_pointer_gray_plus)
+                                 : (rd_write_gray == rd_pointer_gray);
 
         if (rd_busy) begin
             rd_fetched_valid <= 1'b0;
@@ -158,7 +174,6 @@ module async_fifo #(
     // =========================================================================
 
     wire [ADDR_WIDTH:0] rd_pointer_gray_unused;
-    wire [ADDR_WIDTH:0] wr_pointer_gray_unused;
 
     gray_sync #(.WIDTH(ADDR_WIDTH + 1)) read_pointer_to_wr (
         .dst_clk    (wr_clk),
@@ -172,7 +187,7 @@ module async_fifo #(
         .dst_clk    (rd_clk),
         .dst_rst    (rd_busy),
         .src_gray   (wr_pointer_gray),
-        .dst_gray   (wr_pointer_gray_unused),
+        .dst_gray   (rd_write_gray),
         .dst_binary (rd_write_pointer)
     );
 

@@ -92,7 +92,10 @@ module link_rx_core #(
     wire [31:0] link_tick;
     wire [31:0] link_tick_gray_unused;
 
-    gray_sync #(.WIDTH(32)) tick_crossing (
+    // The 32-bit decode takes three stages, two more than the stamp latency
+    // was set for. The tick advances once per proc cycle and the link clock
+    // runs at the same rate, so a lead of two counts keeps the stamp as it was.
+    gray_sync #(.WIDTH(32), .LEAD(2)) tick_crossing (
         .dst_clk    (link_clk),
         .dst_rst    (rst_link),
         .src_gray   (tick_gray),

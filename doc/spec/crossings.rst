@@ -15,9 +15,10 @@ Primitive           Method
 ``sync_bits``       two flops per bit in the destination, for levels
 ``sync_pulse``      toggle in the source, ``sync_bits`` and an edge detector
 ``gray_sync``       Gray count from a source register, ``sync_bits``, then a
-                    registered conversion to binary
-``async_fifo``      Gray pointers through ``gray_sync`` and a reset handshake
-                    through ``sync_bits``, reset as one unit
+                    conversion to binary in registered stages
+``async_fifo``      Gray pointers through ``gray_sync``, empty registered from
+                    a Gray compare, and a reset handshake through
+                    ``sync_bits``, reset as one unit
 ``link_fifo``       commit and record pointers as one word under a toggle
                     handshake through ``sync_bits``, read pointers through
                     ``gray_sync``, reset handshake as ``async_fifo``
@@ -30,10 +31,69 @@ Primitive           Method
 
 Every crossing starts at a register in its source domain, so no glitch can
 reach a first synchronizer flop. The first flop of each synchronizer carries
-``async_reg``. A level or pulse crossing takes two destination cycles, a Gray
-count three, and an ``async_fifo`` word one source and four destination
-cycles. A symbol in ``link_fifo`` becomes visible about two source and six
-destination cycles after its commit.
+``async_reg``. A level or pulse crossing takes two destination cycles, and a
+Gray count two plus one for each decode stage. An ``async_fifo`` word takes one
+source and four destination cycles, and a symbol in ``link_fifo`` becomes
+visible about two source and six destination cycles after its commit.
+
+Gray decode
+-----------
+
+``gray_sync`` converts the synchronized count to binary in registered stages.
+Each stage forms, for every bit, the parity of four bits of the stage before at
+four times the stride of the previous stage, so one stage covers 4 bits, two
+cover 16 and three cover 64. Every stage output is a function of at most four
+register bits. Done in one stage, the decode let synthesis build each bit from
+the bit above wherever the path had slack: the 16-bit dropped-report count
+reached eight LUT levels spread over 20 columns (clk_eth_tx 77.36 MHz on seed 3
+of 28f253bfc2be at grade 7). With the stages, ``tools/decode_depth.py`` finds
+at most three LUT levels in front of every stage register of the synthesized
+design, and ``make pack-check`` fails above three. The Gray counts in the design
+are listed below.
+
+.. table:: Gray counts and their decode stages
+
+   =====================================  =====  ======  ====================
+   Count                                  Bits   Stages  Destination cycles
+   =====================================  =====  ======  ====================
+   Register bridge FIFO pointers          2      1       3
+   Header event FIFO pointers             7      2       4
+   Record FIFO read pointer               7      2       4
+   Host FIFO pointers (receive,           10     2       4
+   response, report)
+   Response frame count                   9      2       4
+   Link data FIFO read pointer            13     2       4
+   Dropped-report count                   16     2       4
+   Tick count                             32     3       5, with a lead of 2
+   =====================================  =====  ======  ====================
+
+The stages add one destination cycle to each count of 5 to 16 bits against a
+one-stage decode, and two to the tick count. The added cycles act as follows.
+
+* ``async_fifo`` no longer takes its empty test from the decoded pointer. The
+  read side compares the synchronized write pointer in Gray code with the Gray
+  code of its read pointer after this cycle's fetch and registers the result,
+  which is the cycle timing of the one-stage decode, so every word, header
+  event and request becomes valid in the same cycle as before. The decoded
+  pointer gives only the level, which now lags the words present by one more
+  cycle. With two stages the read pointer never passes the decoded write
+  pointer, so the level cannot wrap, and a shown word is always counted.
+* The write sides (free counts, full flags) and the ``link_fifo`` write side
+  see the reads one cycle later, which errs towards full. The link data FIFO
+  can then hold one word fewer than before when full, against the margin of
+  622 words at the clock limit (clock and reset plan). The room test of the
+  deframer keeps two records and one event in hand against the pushes it
+  cannot see, and a pop seen late only lowers the free count it reads.
+* The response frame count reaches eth_tx one cycle later, and the response
+  words keep their timing, so the arbiter still sees a frame only after its
+  words. The dropped-report count reaches the batch headers one cycle later,
+  a figure that no bound depends on.
+* The tick count advances once per proc cycle, and the link clocks run at the
+  same rate within 200 ppm, so its decode adds a lead of two counts in the
+  last stage. The count then reaches the stamp register six link cycles after
+  proc registers it, counting the late resolution, and advanced by two. Six
+  link cycles span at most seven proc edges where four spanned five, so
+  ``STAMP_LATENCY`` and the header crossing bound below hold as before.
 
 Crossings
 ---------
@@ -153,7 +213,8 @@ cycle for a first flop that resolves late.
    ================================================  =====  =====
 
 The tick count reaches the stamp register through the two flops, one cycle of
-late resolution, the registered conversion and the phase between the clocks. From
+late resolution, the three decode stages less the lead of two counts, and the
+phase between the clocks. From
 the capture edge, header word 1 follows one or two link cycles later, then
 the push and the pointer register, four link cycles in all.
 
@@ -235,12 +296,12 @@ the handshake. Both resets must be asserted at power-up, because the
 handshake flops of the acknowledge path carry no reset.
 
 A FIFO side can be built with a local reset (``LOCAL_WR_RESET``,
-``LOCAL_RD_RESET``): that side takes its domain reset through a two-stage
-copy of its own, made like the top-level copies (asserted without a clock,
-released on the second edge). The domain reset register serves many units
-and may be placed far from the FIFO, while the side's busy term runs through
-the push, pop and full logic in the same cycle; at grade 7 that path was the
-worst of clk_eth_rx on every seed of the run at 579dbbc. The sides built so
+``LOCAL_RD_RESET``), and that side then takes its domain reset through a
+two-stage copy of its own, made like the top-level copies (asserted without a
+clock, released on the second edge). The domain reset register serves many
+units and may be placed far from the FIFO, while the side's busy term runs
+through the push, pop and full logic in the same cycle. At grade 7 that path
+was the worst of clk_eth_rx on every seed of the run at 579dbbc. The sides built so
 are the write side of the host receive FIFO, both sides of the report FIFO
 and the read side of both FIFOs of each link receiver. Such a side asserts
 busy with its domain reset, as before, and releases it two cycles after the

@@ -234,8 +234,10 @@ The stamp is 33 bits in 5 ns units. It is 2 x ``tick`` + position, where
 ``tick`` is the proc tick count as seen in the link domain when the first
 header element leaves the element stage and position is that element's place
 in its word. ``tick_gray`` crosses through a two-flop synchronizer and a
-registered Gray-to-binary conversion, so the link domain sees each count three
-link cycles after proc registers it. The stamp therefore lags the arrival of
+Gray-to-binary conversion in three registered stages, whose last stage adds a
+lead of two counts, so the link domain sees each count five link cycles after
+proc registers it, advanced to the count of three cycles before (crossings
+section, Gray decode). The stamp therefore lags the arrival of
 the frame marker at the pins by a fixed pipeline delay, and proc subtracts
 ``STAMP_LATENCY`` ticks from it.
 

@@ -43,6 +43,10 @@ module tb_async_fifo;
             $display("ERROR: wr_ready during wr_rst at %0t", $time);
             errors = errors + 1;
         end
+        if (wr_free > (1 << ADDR_WIDTH)) begin
+            $display("ERROR: free count %0d at %0t", wr_free, $time);
+            errors = errors + 1;
+        end
         if (wr_in_reset) begin
             wr_data  <= 0;
             wr_valid <= 0;
@@ -61,6 +65,12 @@ module tb_async_fifo;
     always @(posedge rd_clk) begin
         if (rd_rst && rd_valid) begin
             $display("ERROR: rd_valid during rd_rst at %0t", $time);
+            errors = errors + 1;
+        end
+        // The output stages hold up to two words beyond the RAM, so a
+        // larger level can only come from a wrapped subtraction
+        if (!rd_in_reset && (rd_level > (1 << ADDR_WIDTH) + 2 || (rd_valid && rd_level == 0))) begin
+            $display("ERROR: level %0d with valid %b at %0t", rd_level, rd_valid, $time);
             errors = errors + 1;
         end
         if (rd_in_reset) begin
