@@ -55,8 +55,17 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] wr_space;
     reg                 wr_full;
     wire [ADDR_WIDTH:0] wr_read_pointer;
-    wire                wr_push  = wr_valid & wr_ready;
-    wire [ADDR_WIDTH:0] wr_after = wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_push} - wr_read_pointer;
+    wire                wr_push = wr_valid & wr_ready;
+
+    // Fill state for both outcomes of the push, from registers alone, so the
+    // push only selects. The busy and push terms come from a reset copy and
+    // the pushing unit, and a carry chain behind them was the worst eth_rx
+    // path at grade 7.
+    wire [ADDR_WIDTH:0] wr_used      = wr_pointer - wr_read_pointer;
+    wire [ADDR_WIDTH:0] wr_room      = DEPTH[ADDR_WIDTH:0] - wr_used;
+    wire [ADDR_WIDTH:0] wr_room_push = wr_room - 1'b1;
+    wire                wr_full_stay = (wr_used == DEPTH[ADDR_WIDTH:0]);
+    wire                wr_full_push = (wr_used == DEPTH[ADDR_WIDTH:0] - 1'b1);
 
     assign wr_ready = !wr_busy && !wr_full;
     assign wr_free  = wr_busy ? {(ADDR_WIDTH+1){1'b0}} : wr_space;
@@ -76,8 +85,8 @@ module async_fifo #(
             wr_space <= {(ADDR_WIDTH+1){1'b0}};
             wr_full  <= 1'b1;
         end else begin
-            wr_space <= DEPTH[ADDR_WIDTH:0] - wr_after;
-            wr_full  <= (wr_after == DEPTH[ADDR_WIDTH:0]);
+            wr_space <= wr_push ? wr_room_push : wr_room;
+            wr_full  <= wr_push ? wr_full_push : wr_full_stay;
         end
     end
 

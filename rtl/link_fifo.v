@@ -85,7 +85,7 @@ module link_fifo #(
 
     // Rollback returns to the end of the last committed symbol
     wire [ADDR_WIDTH:0] wr_next = (wr_end && !wr_keep) ? wr_committed
-                                                       : wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_accept};
+                                : wr_accept ? wr_pointer + 1'b1 : wr_pointer;
 
     // The full flag is compared for each outcome from registers alone and
     // chosen late, which keeps the pointer arithmetic out of the push path
@@ -95,9 +95,13 @@ module link_fifo #(
     wire                wr_full_push = (wr_used == DEPTH[ADDR_WIDTH:0] - 1'b1);
     wire                wr_full_back = (wr_kept == DEPTH[ADDR_WIDTH:0]);
 
-    wire [RECORD_ADDR_WIDTH:0] wr_record_next = wr_record_pointer
-                                                + {{RECORD_ADDR_WIDTH{1'b0}}, wr_record_push};
-    wire [RECORD_ADDR_WIDTH:0] wr_record_used = wr_record_next - wr_record_read_pointer;
+    // The record fill state is formed the same way, so a record push only
+    // selects. Behind the push it was two carry chains from the FIFO reset.
+    wire [RECORD_ADDR_WIDTH:0] wr_record_used      = wr_record_pointer - wr_record_read_pointer;
+    wire [RECORD_ADDR_WIDTH:0] wr_record_room      = RECORD_DEPTH[RECORD_ADDR_WIDTH:0] - wr_record_used;
+    wire [RECORD_ADDR_WIDTH:0] wr_record_room_push = wr_record_room - 1'b1;
+    wire                       wr_record_full_stay = (wr_record_used == RECORD_DEPTH[RECORD_ADDR_WIDTH:0]);
+    wire                       wr_record_full_push = (wr_record_used == RECORD_DEPTH[RECORD_ADDR_WIDTH:0] - 1'b1);
 
     always @(posedge wr_clk) begin
         if (wr_clear) begin
@@ -107,7 +111,8 @@ module link_fifo #(
             wr_record_pointer <= {(RECORD_ADDR_WIDTH+1){1'b0}};
         end else begin
             wr_pointer        <= wr_next;
-            wr_record_pointer <= wr_record_next;
+            if (wr_record_push)
+                wr_record_pointer <= wr_record_pointer + 1'b1;
             if (wr_end && wr_keep)
                 wr_committed <= wr_pointer;
             if (wr_end)
@@ -124,8 +129,8 @@ module link_fifo #(
         end else begin
             wr_full         <= (wr_end && !wr_keep) ? wr_full_back
                              : wr_accept ? wr_full_push : wr_full_stay;
-            wr_record_space <= RECORD_DEPTH[RECORD_ADDR_WIDTH:0] - wr_record_used;
-            wr_record_full  <= (wr_record_used == RECORD_DEPTH[RECORD_ADDR_WIDTH:0]);
+            wr_record_space <= wr_record_push ? wr_record_room_push : wr_record_room;
+            wr_record_full  <= wr_record_push ? wr_record_full_push : wr_record_full_stay;
         end
 
         // Outcome of each symbol end for the link counters

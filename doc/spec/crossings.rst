@@ -301,7 +301,9 @@ two-stage copy of its own, made like the top-level copies (asserted without a
 clock, released on the second edge). The domain reset register serves many
 units and may be placed far from the FIFO, while the side's busy term runs
 through the push, pop and full logic in the same cycle. At grade 7 that path
-was the worst of clk_eth_rx on every seed of the run at 579dbbc. The sides built so
+was the worst of clk_eth_rx on every seed of the run at 579dbbc. The write
+sides form their free count and full flag for both outcomes of the push from
+registers, so the busy and push terms only select between them. The sides built so
 are the write side of the host receive FIFO, both sides of the report FIFO
 and the read side of both FIFOs of each link receiver. Such a side asserts
 busy with its domain reset, as before, and releases it two cycles after the
