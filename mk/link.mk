@@ -47,7 +47,11 @@ test-link-fifo:
 	    -Ptb_async_fifo.ADDR_WIDTH=9 -Ptb_async_fifo.RAM_STYLE=\"block\" -Ptb_async_fifo.OUTPUT_REG=1 \
 	    -Ptb_async_fifo.WR_HALF=3.1 -Ptb_async_fifo.RD_HALF=5.0 \
 	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
-	for run in tb_fifo_lut tb_fifo_block tb_fifo_lut_reg tb_fifo_block_reg; do \
+	$(IVERILOG) -o $(LINK_BUILD)/tb_fifo_block_paced \
+	    -Ptb_async_fifo.ADDR_WIDTH=9 -Ptb_async_fifo.RAM_STYLE=\"block\" -Ptb_async_fifo.OUTPUT_REG=1 \
+	    -Ptb_async_fifo.PACED_READ=1 -Ptb_async_fifo.WR_HALF=5.0 -Ptb_async_fifo.RD_HALF=2.5 \
+	    tb/unit/link/tb_async_fifo.v $(FIFO_RTL)
+	for run in tb_fifo_lut tb_fifo_block tb_fifo_lut_reg tb_fifo_block_reg tb_fifo_block_paced; do \
 	    timeout 120 vvp -n $(LINK_BUILD)/$$run | tee $(LINK_BUILD)/$$run.log; \
 	    grep -q "^PASS" $(LINK_BUILD)/$$run.log || exit 1; \
 	done

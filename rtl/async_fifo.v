@@ -99,9 +99,12 @@ module async_fifo #(
     // word per cycle, and a word shows one read cycle later.
     //
     // PACED_READ (with OUTPUT_REG) takes a word from the pointers one cycle
-    // and reads the RAM the next, from registered enable and address, at
-    // most one word every two cycles. The RAM's enable and address then come
-    // from flops, so the blocks of a wide FIFO can lie anywhere on the die.
+    // and reads the RAM the next, from registered enable and address. The
+    // RAM output then passes a landing register without an enable before the
+    // output register, at most one word every four cycles. The RAM's enable,
+    // address and output all meet flops, so the blocks of a wide FIFO can lie
+    // anywhere on the die. Without the landing register the output register
+    // was placed 17 rows from a block, after its 4.10 ns clock to output.
     reg  [ADDR_WIDTH:0]   rd_pointer;
     reg  [ADDR_WIDTH:0]   rd_pointer_gray;
     reg  [ADDR_WIDTH:0]   rd_pointer_gray_plus;
@@ -109,15 +112,17 @@ module async_fifo #(
     wire [ADDR_WIDTH:0]   rd_write_gray;
     wire [ADDR_WIDTH:0]   rd_write_pointer;
     reg                   rd_fetched_valid;
+    reg                   rd_landed_valid;
     reg                   rd_output_valid;
     reg                   rd_reading;
     reg  [ADDR_WIDTH-1:0] rd_read_address;
     reg  [ADDR_WIDTH:0]   rd_popped;
     reg  [ADDR_WIDTH:0]   rd_level_q;
     wire                  rd_pop     = rd_output_valid && rd_ready && !rd_busy;
-    wire                  rd_advance = (OUTPUT_REG != 0) && rd_fetched_valid && (!rd_output_valid || rd_pop);
+    wire                  rd_advance = (OUTPUT_REG != 0) && (!rd_output_valid || rd_pop)
+                                       && ((PACED_READ != 0) ? rd_landed_valid : rd_fetched_valid);
     wire                  rd_fetch   = !rd_busy && !rd_empty
-                                       && ((PACED_READ != 0) ? (!rd_reading && !rd_fetched_valid)
+                                       && ((PACED_READ != 0) ? (!rd_reading && !rd_fetched_valid && !rd_landed_valid)
                                            : (OUTPUT_REG != 0) ? (!rd_fetched_valid || rd_advance)
                                            : (!rd_output_valid || rd_ready));
     wire                  rd_read    = (PACED_READ != 0) ? rd_reading : rd_fetch;
@@ -157,12 +162,19 @@ module async_fifo #(
 
         if (rd_busy) begin
             rd_fetched_valid <= 1'b0;
+            rd_landed_valid  <= 1'b0;
             rd_output_valid  <= 1'b0;
+        end else if (PACED_READ != 0) begin
+            rd_fetched_valid <= rd_read;
+            rd_landed_valid  <= rd_fetched_valid | (rd_landed_valid & !rd_advance);
+            rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
         end else if (OUTPUT_REG != 0) begin
             rd_fetched_valid <= rd_read | (rd_fetched_valid & !rd_advance);
+            rd_landed_valid  <= 1'b0;
             rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
         end else begin
             rd_fetched_valid <= 1'b0;
+            rd_landed_valid  <= 1'b0;
             if (rd_fetch)
                 rd_output_valid <= 1'b1;
             else if (rd_ready)
@@ -234,7 +246,15 @@ module async_fifo #(
 
         // The block RAM output register is not inferred, so the second
         // stage is a fabric register next to the RAM
-        if (OUTPUT_REG != 0) begin : output_stage
+        if (PACED_READ != 0) begin : landing_stage
+            reg [WIDTH-1:0] rd_landed;
+
+            always @(posedge rd_clk) begin
+                rd_landed <= rd_fetched;
+                if (rd_advance)
+                    rd_output <= rd_landed;
+            end
+        end else if (OUTPUT_REG != 0) begin : output_stage
             always @(posedge rd_clk)
                 if (rd_advance)
                     rd_output <= rd_fetched;

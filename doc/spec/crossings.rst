@@ -170,10 +170,16 @@ F. A reset asserts asynchronously and is released by a two-flop
 
 The report queue is the one ``async_fifo`` with a paced read. Its eight
 block RAMs are read from a registered enable and address one cycle after
-the pointers give up a word, and the word passes through a fabric register
-before the framer, so no path of eth_tx runs from logic into a block RAM
-pin. It gives at most one report every two cycles, and the framer takes one
-every 32 or more.
+the pointers give up a word, and the word passes a landing register without
+an enable and then the output register before the framer, so no path of
+eth_tx runs from logic into a block RAM pin or from a block RAM output into
+logic. The landing register was added after the output register of
+host_if out of context was placed 17 rows from a block (clk_eth_tx
+159.24 MHz against the 166 MHz aim, seed 1 at grade 8), because a DP16KD
+output takes 4.10 ns at grade 8 without its own register. The queue gives at
+most one report every four cycles, and the framer takes one every 32 or
+more. A report reaches the framer one eth_tx cycle later than without the
+landing register.
 
 Bounds A, C, D and F are checked on the routed design against the
 destination period by the crossing report of the place-and-route run, which

@@ -11,6 +11,7 @@ module tb_async_fifo;
     parameter WR_HALF    = 5.0;
     parameter RD_HALF    = 3.7;
     parameter OUTPUT_REG = 0;
+    parameter PACED_READ = 0;
 
     reg wr_clk = 0, rd_clk = 0;
     reg wr_rst = 1, rd_rst = 1;
@@ -28,7 +29,8 @@ module tb_async_fifo;
     wire [ADDR_WIDTH:0] rd_level;
     wire        rd_in_reset;
 
-    async_fifo #(.WIDTH(16), .ADDR_WIDTH(ADDR_WIDTH), .RAM_STYLE(RAM_STYLE), .OUTPUT_REG(OUTPUT_REG)) dut (
+    async_fifo #(.WIDTH(16), .ADDR_WIDTH(ADDR_WIDTH), .RAM_STYLE(RAM_STYLE), .OUTPUT_REG(OUTPUT_REG),
+                 .PACED_READ(PACED_READ)) dut (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_ready(wr_ready),
         .wr_data(wr_data), .wr_free(wr_free), .wr_in_reset(wr_in_reset),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
@@ -36,6 +38,7 @@ module tb_async_fifo;
 
     integer errors = 0, reads = 0, writes = 0, full_cycles = 0, seed = 1;
     reg [15:0] expected = 0;
+    integer    stall_count = 0;
 
     // Writer restarts its sequence after every FIFO reset
     always @(posedge wr_clk) begin
@@ -67,9 +70,9 @@ module tb_async_fifo;
             $display("ERROR: rd_valid during rd_rst at %0t", $time);
             errors = errors + 1;
         end
-        // The output stages hold up to two words beyond the RAM, so a
+        // The output stages hold up to three words beyond the RAM, so a
         // larger level can only come from a wrapped subtraction
-        if (!rd_in_reset && (rd_level > (1 << ADDR_WIDTH) + 2 || (rd_valid && rd_level == 0))) begin
+        if (!rd_in_reset && (rd_level > (1 << ADDR_WIDTH) + 3 || (rd_valid && rd_level == 0))) begin
             $display("ERROR: level %0d with valid %b at %0t", rd_level, rd_valid, $time);
             errors = errors + 1;
         end
@@ -83,7 +86,9 @@ module tb_async_fifo;
             expected <= expected + 1;
             reads = reads + 1;
         end
-        rd_ready <= ($random(seed) % 5) != 0;
+        // Random stalls, and a longer one every 50 cycles
+        stall_count <= (stall_count == 49) ? 0 : stall_count + 1;
+        rd_ready <= (($random(seed) % 5) != 0) && (stall_count >= 6);
     end
 
     // Reset script: each side alone, both, short pulses, in mid-traffic
