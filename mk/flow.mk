@@ -53,12 +53,13 @@ PNR_TIMEOUT := 120
 # it cannot repair.
 HOLD_SCRIPTS := flow/post_route.py flow/hold_repair.py tools/routed_delays.py tools/pnr_report.py
 
-pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py $(HOLD_SCRIPTS)
+pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py flow/place_beside.py \
+     $(HOLD_SCRIPTS)
 	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
 	status=0; \
 	ROUTED_DELAYS_OUT=$(PNR_WORK)/seed$(SEED)/routed_delays.json HOLD_REPAIR_SPEED=$(SPEED) \
 	timeout $(PNR_TIMEOUT)m $(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
-	    --pre-place flow/floorplan.py --pre-route flow/fix_rxc_route.py \
+	    --pre-place flow/floorplan.py --pre-route flow/place_beside.py --pre-route flow/fix_rxc_route.py \
 	    --post-route flow/post_route.py \
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
@@ -80,6 +81,8 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py
 	$(PYTHON) tools/cdc_delays.py --report $(PNR_WORK)/seed$(SEED)/report.json \
 	    --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \
+	$(PYTHON) tools/reset_copies.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-reset-copies.txt || status=1; \
 	exit $$status
 
 # Timing of a routed run at another speed grade. nextpnr loads the routed

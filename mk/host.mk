@@ -18,16 +18,18 @@ test-host:
 	$(PYTHON) tb/unit/host/host_case.py --work $(HOST_BUILD)/unit
 
 # ---- out-of-context timing, 125 MHz domains aimed at 166 MHz ---------------
-HOST_OOC_SEED ?= 1
-HOST_OOC      := $(HOST_BUILD)/ooc-seed$(HOST_OOC_SEED)
+HOST_OOC_SEED  ?= 1
+HOST_OOC_SPEED ?= 8
+HOST_OOC       := $(HOST_BUILD)/ooc-seed$(HOST_OOC_SEED)$(if $(filter-out 8,$(HOST_OOC_SPEED)),-speed$(HOST_OOC_SPEED))
 
-ooc-host: $(HOST_RTL) tb/unit/host/ooc_primitives.v tb/unit/host/ooc_clocks.py
+ooc-host: $(HOST_RTL) tb/unit/host/ooc_primitives.v tb/unit/host/ooc_clocks.py flow/place_beside.py
 	mkdir -p $(HOST_OOC)
 	yosys -q -l $(HOST_OOC)/yosys.log -p "read_verilog $(HOST_RTL); hierarchy -top host_if; \
 	    read_verilog tb/unit/host/ooc_primitives.v; \
 	    chtype -map IDDRX1F ooc_IDDRX1F -map ODDRX1F ooc_ODDRX1F -map DELAYG ooc_DELAYG; \
 	    synth_ecp5 -nowidelut -top host_if -json $(HOST_OOC)/host_if.json; \
 	    tee -o $(HOST_OOC)/utilization.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(HOST_OOC_SEED) \
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(HOST_OOC_SPEED) --out-of-context --seed $(HOST_OOC_SEED) \
 	    --json $(HOST_OOC)/host_if.json --pre-pack tb/unit/host/ooc_clocks.py \
+	    --pre-route flow/place_beside.py \
 	    --report $(HOST_OOC)/report.json --log $(HOST_OOC)/nextpnr.log

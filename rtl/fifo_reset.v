@@ -27,26 +27,28 @@ module fifo_reset #(
     // two-stage copy of its own. A domain reset comes from a synchronizer that
     // serves many units and may be placed far from this FIFO, and the busy
     // term below runs through the push, pop and full logic in the same cycle;
-    // from a local copy that path starts beside the FIFO. The copy asserts
-    // with the domain reset, without a clock, as the domain reset itself
-    // does, and releases two cycles after it, so that side stays busy two
-    // cycles longer than the units around it and the handshake lasts two of
-    // its cycles longer. Only a reset straight from a synchronizer register
-    // may be given to a local side, because the copy takes it as an
-    // asynchronous assertion; a reset with synchronous terms, such as the
-    // abort of the register bridge, stays direct.
+    // from a local copy that path starts beside the FIFO. The copy's first
+    // flop asserts with the domain reset, without a clock, and its second is
+    // a plain flop placed beside the FIFO logic after placement. That side
+    // therefore becomes busy at the edge at which the units around it take
+    // their reset, and leaves it two cycles after them, which lengthens the
+    // handshake by two of its cycles. Only a
+    // reset straight from a synchronizer register may be given to a local
+    // side, because the copy takes it as an asynchronous assertion; a reset
+    // with synchronous terms, such as the abort of the register bridge, stays
+    // direct.
     wire wr_rst_local, rd_rst_local;
 
     generate
         if (LOCAL_WR_RESET) begin : local_wr_reset
-            reset_sync #(.STAGES(2)) copy (
+            reset_sync #(.STAGES(2), .LOCAL(1)) copy (
                 .clk (wr_clk), .rst_request (wr_rst), .rst (wr_rst_local));
         end else begin : direct_wr_reset
             assign wr_rst_local = wr_rst;
         end
 
         if (LOCAL_RD_RESET) begin : local_rd_reset
-            reset_sync #(.STAGES(2)) copy (
+            reset_sync #(.STAGES(2), .LOCAL(1)) copy (
                 .clk (rd_clk), .rst_request (rd_rst), .rst (rd_rst_local));
         end else begin : direct_rd_reset
             assign rd_rst_local = rd_rst;

@@ -31,11 +31,11 @@ module report_framer #(
     // The framer takes the eth_tx reset through a two-stage copy of its own,
     // beside it, because the domain reset register serves the whole transmit
     // side and its reset terms run through the framer's enables in the same
-    // cycle. The copy asserts with the domain reset and releases two cycles
-    // after it; the framer starts no batch in those cycles.
+    // cycle. The copy takes the domain reset one cycle late and releases two
+    // cycles after it; the framer starts no batch in those cycles.
     wire rst_local;
 
-    reset_sync #(.STAGES(2)) reset_copy (
+    reset_sync #(.STAGES(2), .LOCAL(1)) reset_copy (
         .clk (clk), .rst_request (rst), .rst (rst_local));
 
     localparam [9:0] BATCH_LIMIT = BATCH_MAX;

@@ -5,7 +5,8 @@
 `default_nettype none
 
 module reset_sync #(
-    parameter STAGES = 3
+    parameter STAGES = 3,
+    parameter LOCAL  = 0
 ) (
     input  wire clk,
     input  wire rst_request,
@@ -20,17 +21,35 @@ module reset_sync #(
     // register with 3,315 loads in every unit of that clock, and the core and
     // host copies of each link one more. Keep holds each copy apart, so the
     // placer can put each beside its unit.
-    (* async_reg = "true" *) reg [STAGES-1:0] stage;
+    //
+    // A LOCAL copy ends in a plain flop, one clock late at assertion. A flop
+    // set without a clock shares a slice only with flops of the same set net,
+    // so in dense logic the nearest legal site was up to 21 tiles away, while
+    // the plain flop can be placed beside its loads.
+    localparam ASYNC_STAGES = (LOCAL != 0) ? STAGES - 1 : STAGES;
+
+    (* async_reg = "true" *) reg [ASYNC_STAGES-1:0] stage;
 
     (* keep *)
     always @(posedge clk or posedge rst_request) begin
         if (rst_request)
-            stage <= {STAGES{1'b1}};
+            stage <= {ASYNC_STAGES{1'b1}};
         else
-            stage <= {stage[STAGES-2:0], 1'b0};
+            stage <= stage << 1;
     end
 
-    assign rst = stage[STAGES-1];
+    generate
+        if (LOCAL != 0) begin : local_stage
+            (* keep *) reg held;
+
+            always @(posedge clk)
+                held <= stage[ASYNC_STAGES-1];
+
+            assign rst = held;
+        end else begin : direct
+            assign rst = stage[ASYNC_STAGES-1];
+        end
+    endgenerate
 
 endmodule
 

@@ -1,14 +1,21 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# reset_copies.py  Check that every reset synchronizer survives synthesis
+# reset_copies.py  Check the reset synchronizer copies and their placement
 # -----------------------------------------------------------------------------
-"""Check the synthesized netlist for one register per reset synchronizer.
+"""Check the reset synchronizer copies in a netlist or a routed design.
 
-The per-unit resets of a domain are copies of one synchronizer with the same
-input, and synthesis merges identical registers unless they are kept. The
-instances are read from the top level, and the output of each must be driven
-by a register of its own. Any shared driver, missing net or missing driver
-fails the check.
+With --netlist the synthesized netlist must hold one register per reset
+synchronizer. The per-unit resets of a domain are copies of one synchronizer
+with the same input, and synthesis merges identical registers unless they are
+kept. The instances are read from the top level, and the output of each must
+be driven by a register of its own. Any shared driver, missing net or missing
+driver fails the check.
+
+With --routed the last stage of every local reset copy of a FIFO side or of
+the report framer must lie within --limit tiles (row plus column distance) of
+the median of the cells that it drives. The distance of the first stage from
+the last is listed. A copy without a placed flop or load, a copy of other than
+two flops, or a design without copies fails the check.
 """
 
 import argparse
@@ -16,6 +23,8 @@ import json
 import re
 import sys
 
+COPY     = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|reset_copy))\..+$")
+BEL      = re.compile(r"^X(\d+)/Y(\d+)/")
 INSTANCE = re.compile(r"^\s*reset_sync\s*(?:#\s*\(.*?\))?\s*(u_\w+)\s*\((.*)$")
 OUTPUT = re.compile(r"\.rst\s*\(\s*(\w+)\s*(?:\[(\d+)\])?\s*\)")
 
@@ -37,23 +46,18 @@ def instances(top_file):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="yosys JSON netlist")
-    parser.add_argument("--top", default="rtl/top.v")
-    args = parser.parse_args()
-
-    wanted = instances(args.top)
+def check_netlist(netlist, top_file):
+    wanted = instances(top_file)
     if len(wanted) < 2:
-        print(f"reset_copies: FAIL: {len(wanted)} reset_sync instances found in {args.top}")
+        print(f"reset_copies: FAIL: {len(wanted)} reset_sync instances found in {top_file}")
         return 1
 
-    with open(args.netlist) as handle:
+    with open(netlist) as handle:
         design = json.load(handle)
     tops = [module for module in design["modules"].values()
             if module.get("attributes", {}).get("top")]
     if len(tops) != 1:
-        print(f"reset_copies: FAIL: {len(tops)} top modules in {args.netlist}")
+        print(f"reset_copies: FAIL: {len(tops)} top modules in {netlist}")
         return 1
     top = tops[0]
 
@@ -90,6 +94,103 @@ def main():
         return 1
     print(f"reset_copies: PASS: {len(wanted)} reset synchronizers, each with its own register")
     return 0
+
+
+# ---- Placement of the local copies -----------------------------------------------
+
+def place(cell):
+    match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+    return (int(match[1]), int(match[2])) if match else None
+
+
+def check_routed(routed, limit):
+    with open(routed) as handle:
+        design = json.load(handle)
+    tops = [module for module in design["modules"].values()
+            if module.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        return 1, [f"reset_copies: FAIL: {len(tops)} top modules in {routed}"]
+    cells = tops[0]["cells"]
+
+    copies = {}
+    for name, cell in cells.items():
+        match = COPY.match(name)
+        if match and cell["type"] == "TRELLIS_FF":
+            copies.setdefault(match["copy"], []).append(name)
+    if not copies:
+        return 1, [f"reset_copies: FAIL: no local reset copy in {routed}"]
+
+    readers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                for bit in bits:
+                    readers.setdefault(bit, set()).add(name)
+
+    lines = [f"Local reset copies, placement (limit {limit} tiles)",
+             f"  {'copy':64s} {'last':>9s} {'loads':>5s} {'median':>9s} {'distance':>8s} {'first':>5s}  result"]
+    failed = 0
+    for copy, flops in sorted(copies.items()):
+        problem = None
+        if len(flops) != 2:
+            problem = f"{len(flops)} flops"
+        loads = {}
+        for flop in flops:
+            outside = set()
+            for bit in cells[flop]["connections"].get("Q", []):
+                outside |= readers.get(bit, set()) - set(flops)
+            loads[flop] = outside
+        last = [flop for flop in flops if loads[flop]]
+        if problem is None and len(last) != 1:
+            problem = "no single last stage"
+        if problem is None:
+            last = last[0]
+            first = [flop for flop in flops if flop != last][0]
+            spots = [place(cells[load]) for load in sorted(loads[last])]
+            if place(cells[last]) is None or place(cells[first]) is None or None in spots:
+                problem = "unplaced cell"
+        if problem is not None:
+            failed += 1
+            lines.append(f"  {copy:64s} {problem}  FAIL")
+            continue
+        columns = sorted(spot[0] for spot in spots)
+        rows = sorted(spot[1] for spot in spots)
+        median = (columns[len(columns) // 2], rows[len(rows) // 2])
+        here, there = place(cells[last]), place(cells[first])
+        distance = abs(here[0] - median[0]) + abs(here[1] - median[1])
+        apart = abs(here[0] - there[0]) + abs(here[1] - there[1])
+        verdict = "PASS" if distance <= limit else "FAIL"
+        if verdict == "FAIL":
+            failed += 1
+        lines.append(f"  {copy:64s} {'X%d/Y%d' % here:>9s} {len(spots):5d} {'X%d/Y%d' % median:>9s} "
+                     f"{distance:8d} {apart:5d}  {verdict}")
+    if failed:
+        lines.append(f"reset_copies: FAIL: {failed} of {len(copies)} local reset copies out of place")
+        return 1, lines
+    lines.append(f"reset_copies: PASS: {len(copies)} local reset copies within {limit} tiles of their loads")
+    return 0, lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist", help="yosys JSON netlist")
+    source.add_argument("--routed", help="routed design written by nextpnr")
+    parser.add_argument("--top", default="rtl/top.v")
+    parser.add_argument("--limit", type=int, default=6, help="largest distance in tiles")
+    parser.add_argument("--out", help="file for the placement report")
+    args = parser.parse_args()
+
+    if args.netlist:
+        return check_netlist(args.netlist, args.top)
+
+    status, lines = check_routed(args.routed, args.limit)
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write("# Generated by tools/reset_copies.py from the routed design\n\n" + text)
+    return status
 
 
 if __name__ == "__main__":

@@ -122,8 +122,13 @@ cycle. Every unit of a domain therefore leaves reset in the same cycle, five
 edges after the request ends. Four FIFO sides (the host receive FIFO's
 write side, both sides of the report FIFO and the read side of each link
 FIFO) and the report framer take one more two-stage copy of their domain
-reset, beside them, so they leave reset two edges after the units around
-them (see the crossings section, Dual-clock FIFO reset).
+reset. Its first flop asserts without a clock and its second is a plain flop,
+so they enter reset one edge after the units around them and leave it two
+edges after them (see the crossings section, Dual-clock FIFO reset). The
+plain flop of each of these eight copies is moved after placement to the
+legal flop site nearest the cells it drives, and every routed run fails if
+one lies more than six tiles from them (floorplan section, Local Reset
+Copies).
 
 The reset sequencer runs on ctrl. A power-on counter holds every domain in
 reset for 256 ctrl cycles after configuration. The PLL lock output is then

@@ -176,7 +176,9 @@ eth_tx runs from logic into a block RAM pin or from a block RAM output into
 logic. The landing register was added after the output register of
 host_if out of context was placed 17 rows from a block (clk_eth_tx
 159.24 MHz against the 166 MHz aim, seed 1 at grade 8), because a DP16KD
-output takes 4.10 ns at grade 8 without its own register. The queue gives at
+output takes 4.10 ns at grade 8 without its own register, and its flops are
+moved beside their blocks after placement (floorplan section, Local Reset
+Copies). The queue gives at
 most one report every four cycles, and the framer takes one every 32 or
 more. A report reaches the framer one eth_tx cycle later than without the
 landing register.
@@ -303,22 +305,29 @@ handshake flops of the acknowledge path carry no reset.
 
 A FIFO side can be built with a local reset (``LOCAL_WR_RESET``,
 ``LOCAL_RD_RESET``), and that side then takes its domain reset through a
-two-stage copy of its own, made like the top-level copies (asserted without a
-clock, released on the second edge). The domain reset register serves many
-units and may be placed far from the FIFO, while the side's busy term runs
-through the push, pop and full logic in the same cycle. At grade 7 that path
-was the worst of clk_eth_rx on every seed of the run at 579dbbc. The write
-sides form their free count and full flag for both outcomes of the push from
-registers, so the busy and push terms only select between them. The sides built so
-are the write side of the host receive FIFO, both sides of the report FIFO
-and the read side of both FIFOs of each link receiver. Such a side asserts
-busy with its domain reset, as before, and releases it two cycles after the
-units around it, which only lengthens the handshake. The read side of the
-receive FIFO stays direct, because a frame whose preamble starts in the first
-cycle after a ctrl reset must be received, and with a local copy there the
-handshake still held the write side when that frame arrived (host unit
-test). The register bridges stay direct, because their FIFO resets include
-the bridge's synchronous abort, which must not drive an asynchronous input.
+two-stage copy of its own, whose first flop asserts without a clock and whose
+second is a plain flop, so that it can be placed beside the FIFO logic. The
+domain reset register serves many units and may be placed far from the FIFO,
+while the side's busy term runs through the push, pop and full logic in the
+same cycle. At grade 7 that path was the worst of clk_eth_rx on every seed of
+the run at 579dbbc. Each copy is moved beside the cells it drives after
+placement, and every routed run checks its place (floorplan section, Local
+Reset Copies). The sides built so are the write side of the host receive
+FIFO, both sides of the report FIFO and the read side of both FIFOs of each
+link receiver. Such a side becomes busy at the first edge at which the units
+around it take the domain reset, so it can still accept a transfer offered
+in the cycle before that edge, as any side can, and none after it. It
+releases busy two cycles after those units, which only lengthens the
+handshake. The
+read side of the receive FIFO stays direct, because a frame whose preamble
+starts in the first cycle after a ctrl reset must be received, and with a
+local copy there the handshake still held the write side when that frame
+arrived (host unit test). The register bridges stay direct, because their
+FIFO resets include the bridge's synchronous abort, which must not drive an
+asynchronous input.
+
+Every write side forms its free count and full flag for both outcomes of the
+push from registers, so the busy and push terms only select between them.
 
 ``link_fifo`` uses the same handshake. Its commit toggle, the published
 pointers and the read side's copy of them are cleared with the pointers, and

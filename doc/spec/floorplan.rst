@@ -4,7 +4,10 @@ Placement regions
 Six placement regions are used: one for the core of each link receiver and
 one for each quad of 16 profile store blocks.
 They are made by ``flow/floorplan.py``, which nextpnr runs before placement
-(``--pre-place``). Everything else is placed freely by the static placer. The
+(``--pre-place``). After placement ``flow/place_beside.py`` moves the
+local reset copies beside the cells they drive and the report FIFO's landing
+flops beside their block RAMs (section 13.5). Everything
+else is placed freely by the static placer. The
 regions are not exclusive, so their free sites stay open to the rest of the
 design. The script reads the pin banks from the Trellis I/O database, found
 through ``TRELLIS_DB`` or the usual install folders, and it stops the run if
@@ -119,3 +122,64 @@ the same on every seed.
 
 The cell counts of each run are printed by the script in the
 place-and-route log (``floorplan:`` lines).
+
+13.5 Local Reset Copies
+-----------------------
+
+Four FIFO sides and the report framer take their domain reset through a local
+two-flop copy (clock and reset plan, Resets). Each copy drives the busy term
+and handshake of its FIFO side, or the whole framer, within the same cycle, so
+its last stage must lie beside those cells. A flop that sets without a clock
+shares a slice only with flops of the same set net and mode, and in dense
+logic the legalizer moved such a copy away: on seed 3 of 28f253bfc2be at
+grade 7 the receive FIFO's copy lay 34 rows from the FIFO, and clk_eth_rx
+reached 114.86 MHz on the path from it. On the routed seeds 1 and 2 of that
+commit at grade 7 the check below finds six and four of the eight copies more
+than six tiles from the cells they drive, up to 22 tiles. Moving those copies
+after placement did not help, because the nearest legal site was where they
+already were (four of the eight copies 7 to 21 tiles from their loads on
+seed 3 at grade 7 with the RTL of b4667c0). The last stage of each copy is
+therefore a plain flop (``reset_sync`` with ``LOCAL``), which enters reset one
+cycle after the domain reset and is legal in most slices.
+
+``flow/place_beside.py`` runs after placement (``--pre-route``, before the
+RXC route is fixed). For each copy it takes the median column and row of the
+cells that the last stage drives and binds the last stage to the nearest
+free flop site where nextpnr finds it legal, then the first stage to the
+nearest legal site from there. It searches up to 30 tiles, leaves a flop
+where the placer put it when no nearer site is legal, and stops the run only
+when a copy is not two flops or its loads are not placed.
+``tools/reset_copies.py --routed`` then reads the routed design of every
+``make pnr`` run and fails when a last stage lies more than six tiles
+(columns plus rows) from the median of its loads. It writes
+``seedN-reset-copies.txt`` into the run folder, with the distance of each
+first stage from its last for information. ``make ooc-host`` uses the same
+placement step. The copies are listed below.
+
+.. table:: Local reset copies
+
+   ===================================================================  ======  ========================
+   Copy (flops ``stage`` and ``local_stage.held``)                      Clock   Resets
+   ===================================================================  ======  ========================
+   ``u_host_if.rx_fifo.reset_handshake.local_wr_reset.copy``            eth_rx  receive FIFO write side
+   ``u_host_if.report_fifo.reset_handshake.local_wr_reset.copy``        proc    report FIFO write side
+   ``u_host_if.report_fifo.reset_handshake.local_rd_reset.copy``        eth_tx  report FIFO read side
+   ``u_host_if.framer.reset_copy``                                      eth_tx  report framer
+   ``u_link_l.core.symbol_fifo.reset_handshake.local_rd_reset.copy``    proc    left data FIFO read side
+   ``u_link_l.core.event_fifo.reset_handshake.local_rd_reset.copy``     proc    left event FIFO read side
+   ``u_link_r.core.symbol_fifo.reset_handshake.local_rd_reset.copy``    proc    right data FIFO read side
+   ``u_link_r.core.event_fifo.reset_handshake.local_rd_reset.copy``     proc    right event FIFO read side
+   ===================================================================  ======  ========================
+
+Regions were not used for the copies, because the FIFO logic of the host
+interface and the read sides of the link FIFOs are placed freely, and a
+region fixed before placement cannot follow them.
+
+The same script moves the 256 landing flops of the report FIFO
+(``u_host_if.report_fifo.landing_stage.rd_landed``) to the nearest legal flop
+sites to the block RAM that drives each. A DP16KD output takes 4.10 ns after
+the clock at grade 8 without its own register, and the placer put the landing
+flops beside the output register, 19 rows from the blocks, which left the
+route 1.8 to 1.9 ns of an eth_tx cycle at the out-of-context aim. The flops
+have no enable and no reset, so a free site is legal almost anywhere. The
+script stops the run if a landing flop is not driven by a block RAM.

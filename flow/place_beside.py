@@ -1,0 +1,158 @@
+# -----------------------------------------------------------------------------
+# place_beside.py  Reset copies and RAM landing flops moved beside their cells
+# -----------------------------------------------------------------------------
+
+# Run by nextpnr after placement (--pre-route), with ctx bound to the design.
+# A local reset copy drives a handful of FIFO or framer cells, and the placer
+# weighs it little: on one seed it left the receive FIFO's copy 34 rows from
+# the FIFO. The last stage of each copy is a plain flop, legal in most
+# slices, and is moved to the nearest legal flop site to the median of the
+# cells it drives. The first stage sets without a clock and shares a slice
+# only with flops of the same set net, so it goes to the nearest legal site
+# to the last stage, which may be where it was. A last stage that finds no
+# site within REACH tiles is left at the nearest one found, and fails the
+# placement check of the run (tools/reset_copies.py).
+#
+# The landing flops of a paced FIFO read take a block RAM output, 4.1 ns
+# after the clock at grade 8, and feed only the output register. Placed
+# between the two they left too little of an eth_tx cycle for the route from
+# the block, so each goes to the nearest legal flop site to its block.
+
+import re
+
+COPY    = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|reset_copy))\..+$")
+LANDING = re.compile(r"^.+\.landing_stage\.rd_landed\w*$")
+REACH   = 6
+SEARCH  = 30
+
+
+def fail(message):
+    raise SystemExit(f"place_beside: {message}")
+
+
+def location(bel):
+    place = ctx.getBelLocation(bel)
+    return place.x, place.y
+
+
+def output_users(cell):
+    users = []
+    for port_name, port in cell.ports:
+        if port.net is None or port.type != PortType.PORT_OUT:
+            continue
+        for user in port.net.users:
+            users.append(str(user.cell.name))
+    return users
+
+
+# ---- Copies --------------------------------------------------------------------
+
+copies = {}
+for name, cell in ctx.cells:
+    match = COPY.match(name)
+    if match and str(cell.type) == "TRELLIS_FF":
+        copies.setdefault(match["copy"], []).append(name)
+
+if not copies:
+    fail("no local reset copy found")
+
+flop_sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+        flop_sites.setdefault(location(bel), []).append(bel)
+
+# Nearest free flop site to the target where the cell is legal
+def nearest(target, cell):
+    for site in sorted(flop_sites, key=lambda site: (abs(site[0] - target[0]) + abs(site[1] - target[1]), site)):
+        if abs(site[0] - target[0]) + abs(site[1] - target[1]) > SEARCH:
+            break
+        for bel in flop_sites[site]:
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+            if ctx.isBelLocationValid(bel, False):
+                return bel
+            ctx.unbindBel(bel)
+    return None
+
+
+# ---- Moves ---------------------------------------------------------------------
+
+for copy, flops in sorted(copies.items()):
+    if len(flops) != 2:
+        fail(f"{copy} has {len(flops)} flops, not 2")
+
+    # The last stage drives cells outside the copy, the first stage only it
+    outside = {name: [user for user in output_users(ctx.cells[name]) if user not in flops]
+               for name in flops}
+    last = [name for name in flops if outside[name]]
+    if len(last) != 1:
+        fail(f"{copy}: cannot tell the last stage from the first")
+    last = last[0]
+    first = [name for name in flops if name != last][0]
+
+    loads = [ctx.cells[user] for user in outside[last]]
+    if any(load.bel is None for load in loads):
+        fail(f"{copy}: a load is not placed")
+    columns = sorted(location(load.bel)[0] for load in loads)
+    rows = sorted(location(load.bel)[1] for load in loads)
+    target = (columns[len(columns) // 2], rows[len(rows) // 2])
+    before = location(ctx.cells[last].bel)
+    old_bels = {name: ctx.cells[name].bel for name in flops}
+
+    for cell_name in flops:
+        ctx.unbindBel(old_bels[cell_name])
+
+    # The last stage goes beside its loads and the first beside the last. A
+    # flop without a nearer legal site goes back where the placer put it.
+    last_bel = nearest(target, ctx.cells[last])
+    if last_bel is None:
+        last_bel = old_bels[last]
+        ctx.bindBel(last_bel, ctx.cells[last], STRENGTH_LOCKED)
+    if nearest(location(last_bel), ctx.cells[first]) is None:
+        ctx.bindBel(old_bels[first], ctx.cells[first], STRENGTH_LOCKED)
+
+    after = location(last_bel)
+    distance = abs(after[0] - target[0]) + abs(after[1] - target[1])
+    note = "" if distance <= REACH else f", beyond {REACH} tiles"
+    print(f"place_beside: {copy} from X{before[0]}/Y{before[1]} to X{after[0]}/Y{after[1]}, "
+          f"{distance} tiles from the median of {len(loads)} loads{note}")
+
+
+# ---- Landing flops -------------------------------------------------------------
+
+def ram_driver(cell):
+    for port_name, port in cell.ports:
+        if port.net is None or port.type != PortType.PORT_IN or port.net.driver.cell is None:
+            continue
+        if str(port.net.driver.cell.type) == "DP16KD":
+            return port.net.driver.cell
+    return None
+
+
+landed = []
+for name, cell in ctx.cells:
+    if str(cell.type) == "TRELLIS_FF" and LANDING.match(name):
+        landed.append(name)
+
+moves = []
+for name in sorted(landed):
+    cell = ctx.cells[name]
+    ram = ram_driver(cell)
+    if ram is None or ram.bel is None:
+        fail(f"{name} is not driven by a placed block RAM")
+    target = location(ram.bel)
+    before = location(cell.bel)
+    old_bel = cell.bel
+    ctx.unbindBel(old_bel)
+    bel = nearest(target, cell)
+    if bel is None:
+        bel = old_bel
+        ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+    after = location(bel)
+    moves.append((abs(before[0] - target[0]) + abs(before[1] - target[1]),
+                  abs(after[0] - target[0]) + abs(after[1] - target[1])))
+
+if moves:
+    print(f"place_beside: {len(moves)} landing flops, farthest from their block RAM "
+          f"{max(before for before, _ in moves)} tiles before and {max(after for _, after in moves)} after")
