@@ -40,10 +40,11 @@ Gray decode
 -----------
 
 ``gray_sync`` converts the synchronized count to binary in registered stages.
-Each stage forms, for every bit, the parity of four bits of the stage before at
-four times the stride of the previous stage, so one stage covers 4 bits, two
-cover 16 and three cover 64. Every stage output is a function of at most four
-register bits. Done in one stage, the decode let synthesis build each bit from
+Stage k forms bit i as the parity of bits i, i + s, i + 2s and i + 3s of the
+stage before, where s is 4 to the power k and bits beyond the top count as 0,
+so one stage covers 4 bits, two cover 16 and three cover 64. Every stage
+output is a function of at most four register bits. Done in one stage, the
+decode let synthesis build each bit from
 the bit above wherever the path had slack: the 16-bit dropped-report count
 reached eight LUT levels spread over 20 columns (clk_eth_tx 77.36 MHz on seed 3
 of 28f253bfc2be at grade 7). With the stages, ``tools/decode_depth.py`` finds
@@ -54,7 +55,8 @@ are listed below.
 .. table:: Gray counts and their decode stages
 
    =====================================  =====  ======  ====================
-   Count                                  Bits   Stages  Destination cycles
+   Count                                  Bits   Stages  Binary value after
+                                                         (destination cycles)
    =====================================  =====  ======  ====================
    Register bridge FIFO pointers          2      1       3
    Header event FIFO pointers             7      2       4
