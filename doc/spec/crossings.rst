@@ -26,7 +26,8 @@ Primitive           Method
                     has been stable for two destination cycles, with a
                     ``sync_pulse`` back that asks for a copy after a
                     destination reset
-``reset_sync``      asynchronous assertion, release on the third clock edge
+``reset_sync``      asynchronous assertion, release on the third clock edge,
+                    or for a local copy a plain last flop
 ==================  ==========================================================
 
 Every crossing starts at a register in its source domain, so no glitch can

@@ -236,8 +236,9 @@ header element leaves the element stage and position is that element's place
 in its word. ``tick_gray`` crosses through a two-flop synchronizer and a
 Gray-to-binary conversion in three registered stages, whose last stage adds a
 lead of two counts, so the link domain sees each count five link cycles after
-proc registers it, advanced to the count of three cycles before (crossings
-section, Gray decode). The stamp therefore lags the arrival of
+proc registers it, advanced by two to the value that a single stage gave
+three cycles after (crossings section, Gray decode). The stamp therefore lags
+the arrival of
 the frame marker at the pins by a fixed pipeline delay, and proc subtracts
 ``STAMP_LATENCY`` ticks from it.
 
