@@ -31,6 +31,7 @@ pack-check: $(FLOW_BUILD)/synth/top.json $(LPF)
 	    || { tail -20 $(FLOW_BUILD)/synth/pack.log; exit 1; }
 	$(PYTHON) tools/pnr_report.py --stage pack --log $(FLOW_BUILD)/synth/pack.log
 	$(PYTHON) tools/reset_copies.py --netlist $<
+	$(PYTHON) tools/decode_depth.py --netlist $<
 
 # ==== Place and route ========================================================
 
@@ -57,12 +58,13 @@ SOURCE_COMMIT := $(or $(shell git rev-parse HEAD 2>/dev/null | cut -c1-8),ffffff
 SOURCE_DIRTY  := $(if $(shell git status --porcelain -- rtl flow constraints 2>/dev/null || echo unknown),1,0)
 SOURCE_ID_ENV := SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_DIRTY=$(SOURCE_DIRTY)
 
-pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py $(HOLD_SCRIPTS)
+pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py flow/place_beside.py \
+     $(HOLD_SCRIPTS)
 	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
 	status=0; \
 	ROUTED_DELAYS_OUT=$(PNR_WORK)/seed$(SEED)/routed_delays.json HOLD_REPAIR_SPEED=$(SPEED) $(SOURCE_ID_ENV) \
 	timeout $(PNR_TIMEOUT)m $(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
-	    --pre-place flow/floorplan.py --pre-route flow/fix_rxc_route.py \
+	    --pre-place flow/floorplan.py --pre-route flow/place_beside.py --pre-route flow/fix_rxc_route.py \
 	    --post-route flow/post_route.py \
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
@@ -87,6 +89,8 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py
 	$(PYTHON) tools/cdc_delays.py --report $(PNR_WORK)/seed$(SEED)/report.json \
 	    --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \
+	$(PYTHON) tools/reset_copies.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-reset-copies.txt || status=1; \
 	exit $$status
 
 # Timing of a routed run at another speed grade. nextpnr packs the netlist

@@ -55,8 +55,17 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] wr_space;
     reg                 wr_full;
     wire [ADDR_WIDTH:0] wr_read_pointer;
-    wire                wr_push  = wr_valid & wr_ready;
-    wire [ADDR_WIDTH:0] wr_after = wr_pointer + {{ADDR_WIDTH{1'b0}}, wr_push} - wr_read_pointer;
+    wire                wr_push = wr_valid & wr_ready;
+
+    // Fill state for both outcomes of the push, from registers alone, so the
+    // push only selects. The busy and push terms come from a reset copy and
+    // the pushing unit, and a carry chain behind them was the worst eth_rx
+    // path at grade 7.
+    wire [ADDR_WIDTH:0] wr_used      = wr_pointer - wr_read_pointer;
+    wire [ADDR_WIDTH:0] wr_room      = DEPTH[ADDR_WIDTH:0] - wr_used;
+    wire [ADDR_WIDTH:0] wr_room_push = wr_room - 1'b1;
+    wire                wr_full_stay = (wr_used == DEPTH[ADDR_WIDTH:0]);
+    wire                wr_full_push = (wr_used == DEPTH[ADDR_WIDTH:0] - 1'b1);
 
     assign wr_ready = !wr_busy && !wr_full;
     assign wr_free  = wr_busy ? {(ADDR_WIDTH+1){1'b0}} : wr_space;
@@ -76,8 +85,8 @@ module async_fifo #(
             wr_space <= {(ADDR_WIDTH+1){1'b0}};
             wr_full  <= 1'b1;
         end else begin
-            wr_space <= DEPTH[ADDR_WIDTH:0] - wr_after;
-            wr_full  <= (wr_after == DEPTH[ADDR_WIDTH:0]);
+            wr_space <= wr_push ? wr_room_push : wr_room;
+            wr_full  <= wr_push ? wr_full_push : wr_full_stay;
         end
     end
 
@@ -90,23 +99,30 @@ module async_fifo #(
     // word per cycle, and a word shows one read cycle later.
     //
     // PACED_READ (with OUTPUT_REG) takes a word from the pointers one cycle
-    // and reads the RAM the next, from registered enable and address, at
-    // most one word every two cycles. The RAM's enable and address then come
-    // from flops, so the blocks of a wide FIFO can lie anywhere on the die.
+    // and reads the RAM the next, from registered enable and address. The
+    // RAM output then passes a landing register without an enable before the
+    // output register, at most one word every four cycles. The RAM's enable,
+    // address and output all meet flops, so the blocks of a wide FIFO can lie
+    // anywhere on the die. Without the landing register the output register
+    // was placed 17 rows from a block, after its 4.10 ns clock to output.
     reg  [ADDR_WIDTH:0]   rd_pointer;
     reg  [ADDR_WIDTH:0]   rd_pointer_gray;
+    reg  [ADDR_WIDTH:0]   rd_pointer_gray_plus;
+    reg                   rd_empty;
+    wire [ADDR_WIDTH:0]   rd_write_gray;
     wire [ADDR_WIDTH:0]   rd_write_pointer;
     reg                   rd_fetched_valid;
+    reg                   rd_landed_valid;
     reg                   rd_output_valid;
     reg                   rd_reading;
     reg  [ADDR_WIDTH-1:0] rd_read_address;
     reg  [ADDR_WIDTH:0]   rd_popped;
     reg  [ADDR_WIDTH:0]   rd_level_q;
-    wire                  rd_empty   = (rd_write_pointer == rd_pointer);
     wire                  rd_pop     = rd_output_valid && rd_ready && !rd_busy;
-    wire                  rd_advance = (OUTPUT_REG != 0) && rd_fetched_valid && (!rd_output_valid || rd_pop);
+    wire                  rd_advance = (OUTPUT_REG != 0) && (!rd_output_valid || rd_pop)
+                                       && ((PACED_READ != 0) ? rd_landed_valid : rd_fetched_valid);
     wire                  rd_fetch   = !rd_busy && !rd_empty
-                                       && ((PACED_READ != 0) ? (!rd_reading && !rd_fetched_valid)
+                                       && ((PACED_READ != 0) ? (!rd_reading && !rd_fetched_valid && !rd_landed_valid)
                                            : (OUTPUT_REG != 0) ? (!rd_fetched_valid || rd_advance)
                                            : (!rd_output_valid || rd_ready));
     wire                  rd_read    = (PACED_READ != 0) ? rd_reading : rd_fetch;
@@ -116,28 +132,49 @@ module async_fifo #(
                     : (OUTPUT_REG != 0) ? rd_level_q
                     : rd_write_pointer - rd_pointer + {{ADDR_WIDTH{1'b0}}, rd_output_valid};
 
+    // Empty is compared in Gray code against the synchronized write pointer
+    // and registered for the pointer after this cycle's fetch, which gives
+    // the cycle timing of a compare with a one-stage binary decode. The
+    // staged decode then serves the level alone, which may lag.
+    wire [ADDR_WIDTH:0] rd_pointer_plus = rd_pointer + 1'b1 + 1'b1;
+
     always @(posedge rd_clk) begin
         if (rd_clear) begin
-            rd_pointer      <= {(ADDR_WIDTH+1){1'b0}};
-            rd_pointer_gray <= {(ADDR_WIDTH+1){1'b0}};
-            rd_popped       <= {(ADDR_WIDTH+1){1'b0}};
+            rd_pointer           <= {(ADDR_WIDTH+1){1'b0}};
+            rd_pointer_gray      <= {(ADDR_WIDTH+1){1'b0}};
+            rd_pointer_gray_plus <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            rd_popped            <= {(ADDR_WIDTH+1){1'b0}};
         end else begin
             if (rd_fetch) begin
-                rd_pointer      <= rd_pointer + 1'b1;
-                rd_pointer_gray <= (rd_pointer + 1'b1) ^ ((rd_pointer + 1'b1) >> 1);
+                rd_pointer           <= rd_pointer + 1'b1;
+                rd_pointer_gray      <= rd_pointer_gray_plus;
+                rd_pointer_gray_plus <= rd_pointer_plus ^ (rd_pointer_plus >> 1);
             end
             if (rd_pop)
                 rd_popped <= rd_popped + 1'b1;
         end
 
+        if (rd_clear)
+            rd_empty <= (rd_write_gray == {(ADDR_WIDTH+1){1'b0}});
+        else
+            rd_empty <= rd_fetch ? (rd_write_gray == rd_pointer_gray_plus)
+                                 : (rd_write_gray == rd_pointer_gray);
+
         if (rd_busy) begin
             rd_fetched_valid <= 1'b0;
+            rd_landed_valid  <= 1'b0;
             rd_output_valid  <= 1'b0;
+        end else if (PACED_READ != 0) begin
+            rd_fetched_valid <= rd_read;
+            rd_landed_valid  <= rd_fetched_valid | (rd_landed_valid & !rd_advance);
+            rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
         end else if (OUTPUT_REG != 0) begin
             rd_fetched_valid <= rd_read | (rd_fetched_valid & !rd_advance);
+            rd_landed_valid  <= 1'b0;
             rd_output_valid  <= rd_advance | (rd_output_valid & !rd_pop);
         end else begin
             rd_fetched_valid <= 1'b0;
+            rd_landed_valid  <= 1'b0;
             if (rd_fetch)
                 rd_output_valid <= 1'b1;
             else if (rd_ready)
@@ -158,7 +195,6 @@ module async_fifo #(
     // =========================================================================
 
     wire [ADDR_WIDTH:0] rd_pointer_gray_unused;
-    wire [ADDR_WIDTH:0] wr_pointer_gray_unused;
 
     gray_sync #(.WIDTH(ADDR_WIDTH + 1)) read_pointer_to_wr (
         .dst_clk    (wr_clk),
@@ -172,7 +208,7 @@ module async_fifo #(
         .dst_clk    (rd_clk),
         .dst_rst    (rd_busy),
         .src_gray   (wr_pointer_gray),
-        .dst_gray   (wr_pointer_gray_unused),
+        .dst_gray   (rd_write_gray),
         .dst_binary (rd_write_pointer)
     );
 
@@ -210,7 +246,15 @@ module async_fifo #(
 
         // The block RAM output register is not inferred, so the second
         // stage is a fabric register next to the RAM
-        if (OUTPUT_REG != 0) begin : output_stage
+        if (PACED_READ != 0) begin : landing_stage
+            reg [WIDTH-1:0] rd_landed;
+
+            always @(posedge rd_clk) begin
+                rd_landed <= rd_fetched;
+                if (rd_advance)
+                    rd_output <= rd_landed;
+            end
+        end else if (OUTPUT_REG != 0) begin : output_stage
             always @(posedge rd_clk)
                 if (rd_advance)
                     rd_output <= rd_fetched;
