@@ -21,6 +21,7 @@ MARGIN      = float(os.environ.get("HOLD_REPAIR_MARGIN", "0.05"))
 SETUP_GUARD = 0.10
 SEARCH_CAP  = 100000
 SEARCH_SPAN = 2.0
+BRANCH_DEPTH = 8
 ENDPOINTS   = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC")
 CLOCK_PINS  = ("CLK", "ECLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
 
@@ -115,15 +116,21 @@ def route_of(net):
     return pips
 
 
-# nextpnr times a route with the largest pip delays for both the earliest and
-# the latest arrival, and the run summary takes its hold from that report, so
-# the repair sums the same figures.
-def path_delay(path):
-    return sum(pip_delay(pip) for pip in path)
-
-
+# Hold takes the least delay of every pip and setup the largest, both from
+# the speed grade's pip classes. nextpnr's own report sums the largest delays
+# for both, which hides up to about 0.1 ns on a five-pip route.
 def pip_delay(pip):
-    return ns(ctx.getPipDelay(pip).maxDelay())
+    delay = ctx.getPipDelay(pip)
+    return ns(delay.minDelay()), ns(delay.maxDelay())
+
+
+def path_delay(path):
+    least = largest = 0.0
+    for pip in path:
+        low, high = pip_delay(pip)
+        least += low
+        largest += high
+    return least, largest
 
 
 # ==== Hold and setup of each arc ===============================================
@@ -131,6 +138,7 @@ def pip_delay(pip):
 # Only arcs driven straight from a register are checked. A path through logic
 # carries at least a LUT delay more, and the run summary still checks it.
 def arc_checks(net, user, route):
+    route_least, route_largest = route
     driver = net.driver.cell
     launch = tree["cells"].get(driver.name, {}).get("clocks", {}).get("CLK")
     capture_cell = tree["cells"].get(user.cell.name)
@@ -157,9 +165,9 @@ def arc_checks(net, user, route):
         clock = pnr_report.clock_name(capture)
         if clock not in periods:
             fail(f"no period for clock {clock}")
-        hold_slack = (clock_to_q_min + route + earliest[launch] - capture_late
+        hold_slack = (clock_to_q_min + route_least + earliest[launch] - capture_late
                       - pin_holds.get(family, largest_hold) - network)
-        setup_slack = (periods[clock] + capture_early - launch_late - clock_to_q_max - route
+        setup_slack = (periods[clock] + capture_early - launch_late - clock_to_q_max - route_largest
                        - pin_setups.get(family, largest_setup) - network)
         checks.append((hold_slack, setup_slack, clock))
     return checks
@@ -183,7 +191,7 @@ def search(start, goal, downhill, limit):
             after_name = str(after)
             if after_name == str(goal) or not ctx.checkPipAvail(pip) or not ctx.checkWireAvail(after):
                 continue
-            total = delay + pip_delay(pip)
+            total = delay + pip_delay(pip)[0]
             if total <= limit and total < best.get(after_name, float("inf")):
                 best[after_name] = total
                 previous[after_name] = (pip, name, after)
@@ -200,7 +208,8 @@ def unwind(previous, name, start):
 
 
 # Shortest paths from the branch wire and into the sink wire meet at one
-# free wire, and the first meeting whose least delay covers the need wins.
+# free wire, and the first meeting whose least delay covers the need and
+# whose largest delay stays within the allowance wins.
 def detour(branch, sink, need, allowance):
     forward, forward_previous = search(branch, sink, True, need + SEARCH_SPAN)
     backward, backward_previous = search(sink, branch, False, need + SEARCH_SPAN)
@@ -213,8 +222,8 @@ def detour(branch, sink, need, allowance):
         wires = [str(ctx.getPipDstWire(pip)) for pip in path]
         if len(set(wires)) != len(wires) or str(branch) in wires:
             continue
-        delay = path_delay(path)
-        if need <= delay <= allowance:
+        least, largest = path_delay(path)
+        if least >= need and largest <= allowance:
             return path
     return None
 
@@ -245,8 +254,17 @@ for name, net in ctx.nets:
         if hold_slack < MARGIN:
             candidates.append((hold_slack, name, user.cell.name, user.port, net, user))
 
+# Branch points for a detour, from the last wire shared with another sink
+# back toward the driver. A branch next to a block RAM or I/O input often
+# has no free way out, so earlier points of the shared route are tried
+# next. The shared wires stay bound, because other sinks still use them.
+def branch_points(path, own_count):
+    first = len(path) - own_count
+    return list(range(first, max(-1, first - BRANCH_DEPTH), -1))
+
+
 repaired = 0
-failed = []
+misses = []
 for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambda item: item[:4]):
     pips = route_of(net)
     source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
@@ -255,9 +273,10 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     route = path_delay(path)
     checks = arc_checks(net, user, route)
     setup_slack = min(check[1] for check in checks)
+    clock = checks[0][2]
     label = f"{name} -> {cell_name}.{port}"
     if setup_slack <= 0:
-        failed.append(f"{label}: setup slack {setup_slack:.3f} ns before repair")
+        misses.append((label, clock, hold_slack, f"setup slack {setup_slack:.3f} ns before repair"))
         continue
 
     # Wires used by this sink alone, from the sink back to the branch
@@ -268,28 +287,37 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
         other_path = trace(net, ctx.getBelPinWire(other.cell.bel, other.port), pips, source) or []
         shared.update(str(ctx.getPipSrcWire(pip)) for pip in other_path)
         shared.update(str(ctx.getPipDstWire(pip)) for pip in other_path)
-    own = []
+    own = 0
     for pip in reversed(path):
-        wire = ctx.getPipDstWire(pip)
-        if str(wire) in shared:
+        if str(ctx.getPipDstWire(pip)) in shared:
             break
-        own.append(pip)
-    if not own:
-        failed.append(f"{label}: no wire of the route is used by this sink alone")
+        own += 1
+    if own == 0:
+        misses.append((label, clock, hold_slack, "no wire of the route is used by this sink alone"))
         continue
-    branch = ctx.getPipSrcWire(own[-1])
-    own_delay = path_delay(own)
 
-    # The detour must add the deficit to the own part and keep setup open
-    need = own_delay + (MARGIN - hold_slack)
-    allowance = own_delay + setup_slack - SETUP_GUARD
-    for pip in own:
+    # Each branch point keeps the route up to it and must make up the rest
+    target_least = route[0] + (MARGIN - hold_slack)
+    limit_largest = route[1] + setup_slack - SETUP_GUARD
+    for pip in path[len(path) - own:]:
         ctx.unbindWire(ctx.getPipDstWire(pip))
-    found = detour(branch, sink, need, allowance)
+    found = None
+    tried = []
+    for index in branch_points(path, own):
+        kept_least, kept_largest = path_delay(path[:index])
+        branch = ctx.getPipSrcWire(path[index]) if index < len(path) else sink
+        need = target_least - kept_least
+        allowance = limit_largest - kept_largest
+        tried.append(len(path) - index)
+        found = detour(branch, sink, need, allowance)
+        if found is not None:
+            break
     if found is None:
-        for pip in reversed(own):
+        for pip in path[len(path) - own:]:
             ctx.bindPip(pip, net, STRENGTH_STRONG)
-        failed.append(f"{label}: no detour of at least {need:.3f} ns within {allowance:.3f} ns")
+        misses.append((label, clock, hold_slack,
+                       f"no detour of at least {target_least - route[0]:.3f} ns more within "
+                       f"{limit_largest - route[1]:.3f} ns from {len(tried)} branch points"))
         continue
     for pip in found:
         ctx.bindPip(pip, net, STRENGTH_STRONG)
@@ -299,20 +327,22 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     new_checks = arc_checks(net, user, new_route)
     new_hold = min(check[0] for check in new_checks)
     new_setup = min(check[1] for check in new_checks)
+    print(f"hold_repair: {label} {clock} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
+          f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route[0]:.3f} -> {new_route[0]:.3f} ns, "
+          f"{len(path)} -> {len(new_path)} pips, branch {tried[-1]} pips from the sink")
     if new_hold < MARGIN or new_setup <= 0:
-        fail(f"{label}: detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns")
+        misses.append((label, clock, new_hold, f"detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns"))
+        continue
     repaired += 1
-    print(f"hold_repair: {label} {new_checks[0][2]} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
-          f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route:.3f} -> {new_route:.3f} ns, "
-          f"{len(own)} -> {len(found)} pips")
 
-print(f"hold_repair: speed grade {SPEED}, margin {MARGIN:.3f} ns, {checked} arcs checked, "
-      f"{len(candidates)} below margin, {repaired} repaired")
+print(f"hold_repair: speed grade {SPEED}, margin {MARGIN:.3f} ns, least delays, {checked} arcs checked, "
+      f"{len(candidates)} below margin, {repaired} repaired, {len(misses)} missed")
 for label in untraced[:10]:
     print(f"hold_repair: route not traced: {label}")
 if untraced:
     fail(f"{len(untraced)} register arcs without a traceable route")
-if failed:
-    for line in failed:
-        print(f"hold_repair: not repaired: {line}")
-    fail(f"{len(failed)} arcs not repaired")
+
+# An arc left short is a miss of the run, not a stop. nextpnr goes on to
+# write its timing report, and the run summary lists each miss and fails.
+for label, clock, slack, reason in misses:
+    print(f"hold_repair: not repaired: {label} {clock} hold {slack:+.3f} ns: {reason}")

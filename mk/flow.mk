@@ -48,8 +48,9 @@ PNR_TIMEOUT := 120
 
 # nextpnr exits with an error when a clock misses its target. The records are
 # still written from its outputs, and the status is returned at the end.
-# The post-route step detours short hold paths and stops the run on any arc
-# it cannot repair.
+# The post-route step detours short hold paths at the least pip delays. An
+# arc it cannot repair is listed as a miss in the summary, and the run goes
+# on to its timing report.
 HOLD_SCRIPTS := flow/post_route.py flow/hold_repair.py tools/routed_delays.py tools/pnr_report.py
 
 pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py $(HOLD_SCRIPTS)

@@ -27,6 +27,9 @@ PATH_STEP_LINE = re.compile(r"^Info:\s+(clk-to-clk|clk-skew|clk-to-q|source|logi
                             r"\s+(-?[0-9.]+)\s+(-?[0-9.]+) (Source|Net) ")
 PATH_OTHER_LINE = re.compile(r"^Info:\s+(type curr\s+total name|Sink \S+|Defined in:|\S+:\d+\.\d+-\d+\.\d+|"
                              r"-?[0-9.]+ ns logic, -?[0-9.]+ ns routing)$")
+REPAIR_COUNT_LINE = re.compile(r"^hold_repair: speed grade (\d), margin ([0-9.]+) ns, least delays, (\d+) arcs checked, "
+                               r"(\d+) below margin, (\d+) repaired, (\d+) missed$")
+REPAIR_MISS_LINE = re.compile(r"^hold_repair: not repaired: (\S+ -> \S+) (\S+) hold ([-+][0-9.]+) ns: (.+)$")
 RXC_LINE = re.compile(r"^fix_rxc_route: (\d+) pips, ([0-9.]+) ns, path ([0-9a-f]+), \d+ wires searched$")
 FATAL_WARNINGS = ("does not exist in design", "ignoring clock constraint", "unconstrained")
 
@@ -274,18 +277,96 @@ def clock_arrivals(tree, lut_delay):
     return pins, earliest, roots
 
 
+# Outputs that start a timing path, by cell type. Every other output is taken
+# to be reached from every data input of its cell, which can only overstate
+# the spread below.
+STARTPOINTS = {"TRELLIS_FF", "DP16KD", "TRELLIS_IO", "DCCA", "DCSC", "TRELLIS_ECLKBUF", "ECLKSYNCB",
+               "CLKDIVF", "EHXPLLL", "ECLKBRIDGECS"}
+DATA_CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCLK", "ECLK"}
+
+
+def multiplier_inputs(settings, port):
+    if settings.get("REG_OUTPUT_CLK", "NONE") != "NONE" or settings.get("REG_PIPELINE_CLK", "NONE") != "NONE":
+        return False
+    for side in ("A", "B"):
+        if port.startswith((side, f"SIGNED{side}", f"SOURCE{side}")):
+            return settings.get(f"REG_INPUT{side}_CLK", "NONE") == "NONE"
+    return port.startswith("C") and settings.get("REG_INPUTC_CLK", "NONE") == "NONE"
+
+
+# nextpnr's report gives the least arrival of each endpoint with the largest
+# delay of every pip. The spread of a sink is the largest sum of (largest -
+# least) route delay over the data nets of any path into it, so the report's
+# figure less the spread bounds the arrival at the least delays from below.
+# A register-to-register arc has one path and gets its exact figure.
+def route_spread(tree):
+    if "data" not in tree or "kinds" not in tree:
+        raise ParseError("routed delays have no data nets (written by an older tools/routed_delays.py)")
+    data = tree["data"]
+    kinds = tree["kinds"]
+    registers = tree.get("registers", {})
+    inputs = {}
+    for name, entry in data.items():
+        for sink in entry["sinks"]:
+            cell, _, port = sink.rpartition(".")
+            inputs.setdefault(cell, []).append((name, sink, port))
+    driven = {}
+    for name, entry in data.items():
+        driven[entry["driver"]] = name
+
+    spread = {}
+    state = {}
+
+    def net_spread(name):
+        if state.get(name) == "done":
+            return spread[name]
+        if state.get(name) == "open":
+            raise ParseError(f"combinational loop through net {name} in the spread of the route delays")
+        state[name] = "open"
+        cell, _, port = data[name]["driver"].rpartition(".")
+        kind = kinds.get(cell)
+        if kind is None:
+            raise ParseError(f"no cell type for {cell}")
+        value = 0.0
+        if kind not in STARTPOINTS:
+            for input_net, sink, input_port in inputs.get(cell, []):
+                if input_port in DATA_CLOCK_PINS:
+                    continue
+                if kind in ("MULT18X18D", "ALU54B") and not multiplier_inputs(registers.get(cell, {}), input_port):
+                    continue
+                value = max(value, net_spread(input_net) + sink_spread(input_net, sink))
+        spread[name] = value
+        state[name] = "done"
+        return value
+
+    def sink_spread(name, sink):
+        delay = data[name]["sinks"][sink]
+        if delay is None:
+            raise ParseError(f"route of {name} to {sink} not traced")
+        return max(0.0, float(delay[1]) - float(delay[0]))
+
+    def endpoint(name, sink):
+        if name not in data or sink not in data[name]["sinks"]:
+            raise ParseError(f"routed delays have no data sink {sink} on {name}")
+        return net_spread(name) + sink_spread(name, sink), data[name]["sinks"][sink]
+
+    return endpoint
+
+
 # nextpnr's own hold check leaves clock routing out and adds the delay of a
 # clock made in logic with the wrong sign, so a late capture clock passes and
 # a late launch clock fails. Hold is therefore taken here from the least data
-# arrival of the report and the traced clock routes. Pairs of clocks with
-# different roots are crossings and are bounded by cdc_delays.py instead.
+# arrival of the report at the least pip delays and the traced clock routes.
+# Pairs of clocks with different roots are crossings and are bounded by
+# cdc_delays.py instead.
 #
 # The tools give no delay inside the global and edge clock networks, so the
 # skew figure of the root's network is charged to every check on it. Only an
 # input driven by its own cell (the pad path of an IDDR) is exempt, because
 # launch and capture share one clock pin there.
-def read_hold(report, tree, hold, lut_delay, figures):
+def read_hold(report, tree, hold, lut_delay, figures, basis="least"):
     pins, earliest, roots = clock_arrivals(tree, lut_delay)
+    endpoint_spread = route_spread(tree) if basis == "least" else None
     cells = tree["cells"]
     worst = {}
     fallback = set()
@@ -324,6 +405,9 @@ def read_hold(report, tree, hold, lut_delay, figures):
                 network = figures[kind].value
 
             data = float(endpoint["delay"][0])
+            if endpoint_spread:
+                spread, _ = endpoint_spread(net["net"], f"{cell}.{endpoint['port']}")
+                data -= spread
             capture_late = max(late for _, late in pins[(cell, capture)])
             slack = data + earliest[launch] - capture_late - pin_hold - network
             key = (clock_name(launch), clock_name(capture))
@@ -338,6 +422,25 @@ def read_hold(report, tree, hold, lut_delay, figures):
         raise ParseError("no register-to-register path for the hold check")
     dedicated = sorted(clock_name(name) for name, entry in tree["nets"].items() if entry.get("dedicated"))
     return worst, dedicated, sorted(fallback)
+
+
+# Arcs that the repair left short are misses of the run. The repair runs in
+# every place and route and re-timing, so its count line must be there.
+def read_repair(lines):
+    counts = [REPAIR_COUNT_LINE.match(line.rstrip()) for line in lines if line.startswith("hold_repair: speed grade")]
+    if len(counts) != 1 or counts[0] is None:
+        raise ParseError(f"expected one hold repair count line, found {len(counts)}")
+    misses = []
+    for line in lines:
+        if line.startswith("hold_repair: not repaired:"):
+            match = REPAIR_MISS_LINE.match(line.rstrip())
+            if not match:
+                raise ParseError(f"unparsed hold repair line: {line!r}")
+            misses.append((match.group(1), clock_name(match.group(2)), float(match.group(3)), match.group(4)))
+    count = counts[0]
+    if int(count.group(6)) != len(misses):
+        raise ParseError(f"hold repair counts {count.group(6)} misses, {len(misses)} listed")
+    return count, misses
 
 
 def read_rxc(lines):
@@ -381,9 +484,9 @@ def unfinished(lines, time_limit):
     return out
 
 
-# The hold repair runs after routing and stops nextpnr on an arc it cannot
-# detour, before the timing report is written. The summary then gives the
-# arcs and the routed Fmax that nextpnr printed before the repair.
+# The hold repair stops nextpnr only when it cannot check at all (a missing
+# figure or an untraced route), before the timing report is written. The
+# summary then gives the reason and the routed Fmax printed before the repair.
 def hold_repair_stop(lines):
     if not any(line.startswith("hold_repair: FAIL:") for line in lines):
         return None
@@ -408,6 +511,7 @@ def stop_summary(summary, args, reason):
 
 
 def main():
+    sys.setrecursionlimit(20000)
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", choices=("pack", "route"), required=True)
     parser.add_argument("--log", required=True)
@@ -421,6 +525,8 @@ def main():
     parser.add_argument("--time-limit", type=int, help="minutes the run was given, for the summary")
     parser.add_argument("--figures", help="figure table, flow/device_figures.tsv by default")
     parser.add_argument("--routed-log", help="log of the run that placed and routed, when --log is a re-timing")
+    parser.add_argument("--largest-delays", action="store_true",
+                        help="hold from the largest pip delays, as nextpnr reports it, for comparison only")
     args = parser.parse_args()
 
     out = []
@@ -484,8 +590,9 @@ def main():
             report = json.loads(Path(args.report).read_text())
             if "detailed_net_timings" not in report:
                 raise ParseError("report has no detailed_net_timings section (run with --detailed-timing-report)")
+            basis = "largest" if args.largest_delays else "least"
             worst, dedicated, fallback = read_hold(report, json.loads(Path(args.delays).read_text()), hold,
-                                                   lut_delay, figures)
+                                                   lut_delay, figures, basis)
             for clock in fmax:
                 if " -> " not in clock and (clock, clock) not in worst:
                     raise ParseError(f"no hold figure for clock {clock}")
@@ -498,7 +605,7 @@ def main():
                 if result != "PASS":
                     status = 2
             out.append("")
-            out.append(f"Hold, worst routed slack (ns), speed grade {args.speed}")
+            out.append(f"Hold, worst routed slack at the {basis} delays (ns), speed grade {args.speed}")
             out.append(f"  {'launch':<20}{'capture':<20}{'endpoints':>10}{'failing':>8}{'data':>8}{'skew':>8}"
                        f"{'network':>8}{'slack':>8}  result")
             for (launch, capture), (count, failing, (slack, path, data, skew, network)) in sorted(worst.items()):
@@ -520,6 +627,16 @@ def main():
             for launch, capture, total in builtin:
                 out.append(f"    {launch} -> {capture}  {total:.2f}")
                 status = 2
+            # An out-of-context run has no repair step unless it was given one
+            if not args.ooc or any(line.startswith("hold_repair: speed grade") for line in lines):
+                count, misses = read_repair(lines)
+                out.append("")
+                out.append("Hold repair")
+                out.append(f"  {count.group(4)} arcs below the {float(count.group(2)):.3f} ns margin at the least delays, "
+                           f"{count.group(5)} repaired, {count.group(6)} missed")
+                for label, clock, slack, reason in misses:
+                    out.append(f"  missed  {clock}  {slack:+.3f}  {label}: {reason}")
+                    status = 2
             out.append("")
             out.append("Crossings, worst routed path (ns)")
             for (source, destination), delay in sorted(delays.items()):

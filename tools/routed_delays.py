@@ -16,6 +16,8 @@ CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCL
 nets = {}
 cells = {}
 pads = {}
+data = {}
+kinds = {}
 
 
 def route_delay(net, user, pips):
@@ -100,6 +102,67 @@ for name, cell in ctx.cells:
                 entry["logic"][logic.name] = settings
     pads[name] = entry
 
+# ---- Data nets -----------------------------------------------------------------
+
+# Least and largest route delay of every data sink, for the hold check at the
+# least delays. Each wire's delay from the driver is found once per net.
+def wire_delays(net, pips, source):
+    delays = {source: (0.0, 0.0)}
+
+    def reach(wire):
+        name = str(wire)
+        if name in delays:
+            return delays[name]
+        trail = []
+        while name not in delays:
+            pip = pips.get(name)
+            if pip is None:
+                return None
+            trail.append((name, pip))
+            wire = ctx.getPipSrcWire(pip)
+            name = str(wire)
+        early, late = delays[name]
+        for name, pip in reversed(trail):
+            delay = ctx.getPipDelay(pip)
+            early += ctx.getDelayNS(delay.minDelay())
+            late += ctx.getDelayNS(delay.maxDelay())
+            delays[name] = (early, late)
+        return delays[name]
+
+    return reach
+
+
+for name, net in ctx.nets:
+    driver = net.driver.cell
+    if driver is None or driver.bel is None or (name in nets and nets[name]["dedicated"]):
+        continue
+    pips = {}
+    for wire, binding in net.wires:
+        if binding.pip is not None:
+            pips[str(wire)] = binding.pip
+    reach = wire_delays(net, pips, str(ctx.getBelPinWire(driver.bel, net.driver.port)))
+    sinks = {}
+    for user in net.users:
+        if user.port in CLOCK_PINS or user.cell.bel is None:
+            continue
+        found = reach(ctx.getBelPinWire(user.cell.bel, user.port))
+        sinks[f"{user.cell.name}.{user.port}"] = None if found is None else [round(found[0], 4), round(found[1], 4)]
+        kinds.setdefault(user.cell.name, user.cell.type)
+    if sinks:
+        data[name] = {"driver": f"{driver.name}.{net.driver.port}", "sinks": sinks}
+        kinds.setdefault(driver.name, driver.type)
+
+# Registers of the multipliers, which decide which inputs reach P in one cycle
+registers = {}
+for name, cell in ctx.cells:
+    if cell.type in ("MULT18X18D", "ALU54B"):
+        settings = {}
+        for key, value in cell.params:
+            if key.startswith("REG_"):
+                settings[key] = str(value)
+        registers[name] = settings
+
 with open(os.environ["ROUTED_DELAYS_OUT"], "w") as out:
-    json.dump({"nets": nets, "cells": cells, "pads": pads}, out, indent=0, sort_keys=True)
-print(f"routed_delays: {len(nets)} nets, {len(cells)} clocked cells, {len(pads)} pads")
+    json.dump({"nets": nets, "cells": cells, "pads": pads, "data": data, "kinds": kinds, "registers": registers},
+              out, indent=0, sort_keys=True)
+print(f"routed_delays: {len(nets)} nets, {len(cells)} clocked cells, {len(pads)} pads, {len(data)} data nets")
