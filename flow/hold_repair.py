@@ -19,8 +19,7 @@ FIGURES     = os.environ.get("HOLD_REPAIR_FIGURES")
 ROUTED_LOG  = os.environ.get("HOLD_REPAIR_ROUTED_LOG")
 MARGIN      = float(os.environ.get("HOLD_REPAIR_MARGIN", "0.05"))
 SETUP_GUARD = 0.10
-SEARCH_CAP  = 100000
-SEARCH_SPAN = 2.0
+SEARCHES    = ((0.3, 4000), (1.0, 25000), (2.0, 100000))
 BRANCH_DEPTH = 8
 ENDPOINTS   = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC")
 CLOCK_PINS  = ("CLK", "ECLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
@@ -175,12 +174,12 @@ def arc_checks(net, user, route):
 
 # ==== Detour search ============================================================
 
-def search(start, goal, downhill, limit):
+def search(start, goal, downhill, limit, cap):
     best = {str(start): 0.0}
     previous = {}
     frontier = [(0.0, str(start), start)]
     explored = 0
-    while frontier and explored < SEARCH_CAP:
+    while frontier and explored < cap:
         delay, name, wire = heapq.heappop(frontier)
         if delay > best[name]:
             continue
@@ -209,10 +208,19 @@ def unwind(previous, name, start):
 
 # Shortest paths from the branch wire and into the sink wire meet at one
 # free wire, and the first meeting whose least delay covers the need and
-# whose largest delay stays within the allowance wins.
+# whose largest delay stays within the allowance wins. Most deficits are a
+# few tens of ps, so a small search is tried before the wide ones.
 def detour(branch, sink, need, allowance):
-    forward, forward_previous = search(branch, sink, True, need + SEARCH_SPAN)
-    backward, backward_previous = search(sink, branch, False, need + SEARCH_SPAN)
+    for span, cap in SEARCHES:
+        found = meet(branch, sink, need, allowance, span, cap)
+        if found is not None:
+            return found
+    return None
+
+
+def meet(branch, sink, need, allowance, span, cap):
+    forward, forward_previous = search(branch, sink, True, need + span, cap)
+    backward, backward_previous = search(sink, branch, False, need + span, cap)
 
     meetings = sorted((forward[name] + backward[name], name) for name in forward
                       if name in backward and name != str(branch) and forward[name] + backward[name] >= need)
