@@ -4,11 +4,12 @@
 
 .PHONY: release release-pnr release-sim
 
-RELEASE_RUN  := runs/release-$(COMMIT)
-RELEASE_WORK := $(BUILD)/release-$(COMMIT)
+RELEASE_RUN    := runs/release-$(COMMIT)
+RELEASE_WORK   := $(BUILD)/release-$(COMMIT)
+RELEASE_GRADES := 8 7
 
-# The four place-and-route seeds take one core each, and the long
-# simulations run side by side on the other cores, three jobs each.
+# The four place-and-route seeds of each grade take one core each, and the
+# long simulations run side by side on the other cores, three jobs each.
 RELEASE_SIM_JOBS ?= 3
 
 # Every step runs even when an earlier one fails, and the release fails at the
@@ -20,13 +21,20 @@ release:
 	status=0; \
 	$(MAKE) -k -j4 test > $(RELEASE_WORK)/test.log 2>&1; echo $$? > $(RELEASE_WORK)/test.status; \
 	$(MAKE) -j8 release-pnr release-sim || status=1; \
-	$(PYTHON) tools/release_summary.py --work $(RELEASE_WORK) --pnr $(PNR_RUN) --commit $(COMMIT) \
+	$(PYTHON) tools/release_summary.py --work $(RELEASE_WORK) --commit $(COMMIT) \
+	    $(foreach grade,$(RELEASE_GRADES),--pnr $(grade):runs/pnr-$(COMMIT)$(if $(filter-out 8,$(grade)),-speed$(grade))) \
 	    --out $(RELEASE_RUN)/summary.md || status=1; \
 	exit $$status
 
-release-pnr:
+# Both grades place and route the one netlist, which is made first so that
+# the two seed runs do not each start a synthesis into the same file.
+release-pnr: $(FLOW_BUILD)/synth/top.json
+	$(MAKE) $(addprefix release-pnr-speed,$(RELEASE_GRADES))
+
+release-pnr-speed%:
 	mkdir -p $(RELEASE_WORK)
-	$(MAKE) pnr-seeds > $(RELEASE_WORK)/pnr-seeds.log 2>&1; echo $$? > $(RELEASE_WORK)/pnr-seeds.status
+	$(MAKE) pnr-seeds SPEED=$* > $(RELEASE_WORK)/pnr-seeds-speed$*.log 2>&1; \
+	echo $$? > $(RELEASE_WORK)/pnr-seeds-speed$*.status
 
 RELEASE_SIM_STEPS := model accuracy tb-full tb-random coverage tb-netlist
 

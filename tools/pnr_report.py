@@ -277,78 +277,133 @@ def clock_arrivals(tree, lut_delay):
     return pins, earliest, roots
 
 
-# Outputs that start a timing path, by cell type. Every other output is taken
-# to be reached from every data input of its cell, which can only overstate
-# the spread below.
-STARTPOINTS = {"TRELLIS_FF", "DP16KD", "TRELLIS_IO", "DCCA", "DCSC", "TRELLIS_ECLKBUF", "ECLKSYNCB",
-               "CLKDIVF", "EHXPLLL", "ECLKBRIDGECS"}
+# ==== Least data arrival ======================================================
+
+# nextpnr's report gives the least arrival of each endpoint with the largest
+# delay of every pip, which hides up to about 0.1 ns on a five-pip route. The
+# least arrival is therefore found again here, per launching clock, from the
+# least route delay of every data sink (routed_delays.py) and the least cell
+# delays of the Trellis database. A cell arc is taken at the least figure of
+# its pin families in the database, which can only understate the arrival.
+DATA_INPUTS = {
+    "TRELLIS_COMB": ("A", "B", "C", "D", "M", "FXA", "FXB", "FCI"),
+    "TRELLIS_RAMW": ("A", "B", "C", "D"),
+    "MULT18X18D":   ("A", "B", "SIGNEDA", "SIGNEDB", "SOURCEA", "SOURCEB"),
+    "IOLOGIC":      ("PADDI",),
+    "SIOLOGIC":     ("PADDI",),
+}
 DATA_CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCLK", "ECLK"}
 
 
-def multiplier_inputs(settings, port):
-    if settings.get("REG_OUTPUT_CLK", "NONE") != "NONE" or settings.get("REG_PIPELINE_CLK", "NONE") != "NONE":
-        return False
-    for side in ("A", "B"):
-        if port.startswith((side, f"SIGNED{side}", f"SOURCE{side}")):
-            return settings.get(f"REG_INPUT{side}_CLK", "NONE") == "NONE"
-    return port.startswith("C") and settings.get("REG_INPUTC_CLK", "NONE") == "NONE"
+def cell_delays(speed, database):
+    path = device_figures.trellis_file(f"ECP5/timing/speed_{speed}/cells.json", database)
+    if path is None:
+        raise ParseError(f"no Trellis timing database for speed grade {speed}")
+    cells = json.loads(path.read_text())
+    arcs = {}
+    for name, entries in cells.items():
+        for entry in entries:
+            if entry["type"] != "IOPath" or not isinstance(entry["from_pin"], str):
+                continue
+            kind = name.split(":")[0]
+            key = (kind, pin_family(entry["from_pin"]), pin_family(entry["to_pin"]))
+            least = min(entry["rising"][0], entry["falling"][0]) / 1000.0
+            arcs[key] = min(arcs.get(key, least), least)
+    for key in (("SLOGICB", "CLK", "Q"), ("SLOGICB", "A", "F"), ("SCCU2C", "FCI", "FCO"), ("SDPRAME", "WCK", "F"),
+                ("DP16KD", "CLKA", "DOA"), ("DP16KD", "CLKB", "DOB"), ("MULT18X18D", "A", "P"),
+                ("IOLOGIC", "CLK", "RXDATA")):
+        if key not in arcs:
+            raise ParseError(f"no {key[1]} to {key[2]} delay of {key[0]} in {path}")
+    return arcs
 
 
-# nextpnr's report gives the least arrival of each endpoint with the largest
-# delay of every pip. The spread of a sink is the largest sum of (largest -
-# least) route delay over the data nets of any path into it, so the report's
-# figure less the spread bounds the arrival at the least delays from below.
-# A register-to-register arc has one path and gets its exact figure.
-def route_spread(tree):
+def comb_delay(arcs, kind, source, target):
+    if kind == "TRELLIS_COMB":
+        found = [value for (cell, start, end), value in arcs.items()
+                 if cell in ("SLOGICB", "SCCU2C", "SDPRAME") and start == source and end == target]
+        if found:
+            return min(found)
+        return min(value for (cell, start, _), value in arcs.items()
+                   if cell in ("SLOGICB", "SCCU2C", "SDPRAME") and start not in ("CLK", "WCK"))
+    if kind == "MULT18X18D":
+        return min(value for (cell, start, _), value in arcs.items() if cell == "MULT18X18D" and start != "CLK")
+    return 0.0
+
+
+def least_arrivals(tree, arcs):
     if "data" not in tree or "kinds" not in tree:
         raise ParseError("routed delays have no data nets (written by an older tools/routed_delays.py)")
     data = tree["data"]
     kinds = tree["kinds"]
+    clocks = tree["cells"]
     registers = tree.get("registers", {})
     inputs = {}
     for name, entry in data.items():
         for sink in entry["sinks"]:
             cell, _, port = sink.rpartition(".")
             inputs.setdefault(cell, []).append((name, sink, port))
-    driven = {}
-    for name, entry in data.items():
-        driven[entry["driver"]] = name
 
-    spread = {}
+    def cell_clocks(cell, pins):
+        entry = clocks.get(cell, {}).get("clocks", {})
+        return {entry[pin] for pin in pins if pin in entry}
+
+    def sink_least(name, sink):
+        delay = data[name]["sinks"][sink]
+        if delay is None:
+            raise ParseError(f"route of {name} to {sink} not traced")
+        return float(delay[0])
+
+    arrival = {}
     state = {}
 
-    def net_spread(name):
+    # Least arrival at each net's driver, per launching clock
+    def net_arrival(name):
         if state.get(name) == "done":
-            return spread[name]
+            return arrival[name]
         if state.get(name) == "open":
-            raise ParseError(f"combinational loop through net {name} in the spread of the route delays")
+            raise ParseError(f"combinational loop through net {name} in the least arrival")
         state[name] = "open"
         cell, _, port = data[name]["driver"].rpartition(".")
         kind = kinds.get(cell)
         if kind is None:
             raise ParseError(f"no cell type for {cell}")
-        value = 0.0
-        if kind not in STARTPOINTS:
+        family = pin_family(port)
+        found = {}
+
+        def launch(pins, delay):
+            for clock in cell_clocks(cell, pins):
+                found[clock] = min(found.get(clock, delay), delay)
+
+        if kind == "TRELLIS_FF":
+            launch(("CLK",), arcs[("SLOGICB", "CLK", "Q")])
+        elif kind == "DP16KD":
+            # A wide read port drives DOA and DOB from one clock, so both clocks launch both
+            launch(("CLKA", "CLKB"), min(arcs[("DP16KD", "CLKA", "DOA")], arcs[("DP16KD", "CLKB", "DOB")]))
+        elif kind in ("IOLOGIC", "SIOLOGIC") and family != "INDD":
+            launch(("CLK", "SCLK", "ECLK"), arcs[("IOLOGIC", "CLK", "RXDATA")] if family == "RXDATA" else 0.0)
+        elif kind == "MULT18X18D" and any(value != "NONE" for value in registers.get(cell, {}).values()):
+            launch(("CLK0", "CLK1", "CLK2", "CLK3"), 0.0)
+        elif kind in DATA_INPUTS:
+            if kind == "TRELLIS_COMB":
+                launch(("WCK",), arcs[("SDPRAME", "WCK", "F")])
             for input_net, sink, input_port in inputs.get(cell, []):
-                if input_port in DATA_CLOCK_PINS:
+                source = pin_family(input_port)
+                if source not in DATA_INPUTS[kind] or input_net == name:
                     continue
-                if kind in ("MULT18X18D", "ALU54B") and not multiplier_inputs(registers.get(cell, {}), input_port):
-                    continue
-                value = max(value, net_spread(input_net) + sink_spread(input_net, sink))
-        spread[name] = value
+                delay = sink_least(input_net, sink) + comb_delay(arcs, kind, source, family)
+                for clock, time in net_arrival(input_net).items():
+                    found[clock] = min(found.get(clock, time + delay), time + delay)
+        arrival[name] = found
         state[name] = "done"
-        return value
+        return found
 
-    def sink_spread(name, sink):
-        delay = data[name]["sinks"][sink]
-        if delay is None:
-            raise ParseError(f"route of {name} to {sink} not traced")
-        return max(0.0, float(delay[1]) - float(delay[0]))
-
-    def endpoint(name, sink):
+    def endpoint(name, sink, clock):
         if name not in data or sink not in data[name]["sinks"]:
             raise ParseError(f"routed delays have no data sink {sink} on {name}")
-        return net_spread(name) + sink_spread(name, sink), data[name]["sinks"][sink]
+        launched = net_arrival(name)
+        if clock not in launched:
+            return None
+        return launched[clock] + sink_least(name, sink)
 
     return endpoint
 
@@ -364,9 +419,10 @@ def route_spread(tree):
 # skew figure of the root's network is charged to every check on it. Only an
 # input driven by its own cell (the pad path of an IDDR) is exempt, because
 # launch and capture share one clock pin there.
-def read_hold(report, tree, hold, lut_delay, figures, basis="least"):
+def read_hold(report, tree, hold, lut_delay, figures, arcs=None):
     pins, earliest, roots = clock_arrivals(tree, lut_delay)
-    endpoint_spread = route_spread(tree) if basis == "least" else None
+    least_arrival = least_arrivals(tree, arcs) if arcs else None
+    unlaunched = []
     cells = tree["cells"]
     worst = {}
     fallback = set()
@@ -404,10 +460,14 @@ def read_hold(report, tree, hold, lut_delay, figures, basis="least"):
                     raise ParseError(f"no clock network skew figure for a clock driven by {root['type']}")
                 network = figures[kind].value
 
+            # The pad path of an I/O cell, timed as launched by its own clock,
+            # keeps the report's figure (see the exemption from network skew)
             data = float(endpoint["delay"][0])
-            if endpoint_spread:
-                spread, _ = endpoint_spread(net["net"], f"{cell}.{endpoint['port']}")
-                data -= spread
+            if least_arrival and net["driver"] != cell:
+                data = least_arrival(net["net"], f"{cell}.{endpoint['port']}", launch)
+                if data is None:
+                    unlaunched.append(f"{net['driver']} -> {cell}.{endpoint['port']}")
+                    continue
             capture_late = max(late for _, late in pins[(cell, capture)])
             slack = data + earliest[launch] - capture_late - pin_hold - network
             key = (clock_name(launch), clock_name(capture))
@@ -418,6 +478,9 @@ def read_hold(report, tree, hold, lut_delay, figures, basis="least"):
             if slack < 0:
                 failing = failing + [(slack, path)]
             worst[key] = (count + 1, failing, best)
+    if unlaunched:
+        raise ParseError(f"{len(unlaunched)} endpoints not reached from their launching clock at the least "
+                         f"delays, first {unlaunched[0]}")
     if not worst:
         raise ParseError("no register-to-register path for the hold check")
     dedicated = sorted(clock_name(name) for name, entry in tree["nets"].items() if entry.get("dedicated"))
@@ -492,7 +555,7 @@ def hold_repair_stop(lines):
         return None
     out = ["Run stopped by the hold repair after routing"]
     out += ["  " + line[len("hold_repair: "):] for line in lines
-            if line.startswith("hold_repair: not repaired:") or line.startswith("hold_repair: FAIL:")]
+            if line.startswith(("hold_repair: route not traced:", "hold_repair: FAIL:"))]
     start = last_routing(lines)
     fmax = [line for line in lines[start:] if "Max frequency for clock" in line]
     if fmax:
@@ -591,8 +654,9 @@ def main():
             if "detailed_net_timings" not in report:
                 raise ParseError("report has no detailed_net_timings section (run with --detailed-timing-report)")
             basis = "largest" if args.largest_delays else "least"
+            arcs = None if args.largest_delays else cell_delays(args.speed, args.trellis_db)
             worst, dedicated, fallback = read_hold(report, json.loads(Path(args.delays).read_text()), hold,
-                                                   lut_delay, figures, basis)
+                                                   lut_delay, figures, arcs)
             for clock in fmax:
                 if " -> " not in clock and (clock, clock) not in worst:
                     raise ParseError(f"no hold figure for clock {clock}")

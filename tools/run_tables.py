@@ -18,6 +18,8 @@ FMAX_LINE = re.compile(r"^  (\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(PASS|FAIL)$")
 HOLD_LINE = re.compile(r"^  (\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)"
                        r"\s+(-?[0-9.]+)\s+(PASS|FAIL)$")
 IO_LINE = re.compile(r"^  (\S.*?)\s{2,}(\S+)\s+(PASS|FAIL)$")
+HOLD_TITLE = re.compile(r"^Hold, worst routed slack (?:at the (least|largest) delays )?\(ns\), speed grade (\d)$")
+REPAIR_LINE = re.compile(r"^  (\d+) arcs below the ([0-9.]+) ns margin at the least delays, (\d+) repaired, (\d+) missed$")
 
 
 class RecordError(Exception):
@@ -50,10 +52,11 @@ def read_summary(path):
         fmax[match.group(1)] = (float(match.group(2)), float(match.group(3)), match.group(4))
     hold = {}
     grade = None
+    basis = None
     for line in lines:
-        match = re.match(r"^Hold, worst routed slack \(ns\), speed grade (\d)$", line)
+        match = HOLD_TITLE.match(line)
         if match:
-            grade = match.group(1)
+            basis, grade = match.group(1) or "largest", match.group(2)
     if grade is None:
         raise RecordError(f"{path}: no hold section")
     for line in section(lines, "Hold, worst routed slack", path)[1:]:
@@ -68,7 +71,18 @@ def read_summary(path):
         hold[(launch, capture)] = (float(match.group(8)), int(match.group(4)), match.group(9))
     if not fmax or not hold:
         raise RecordError(f"{path}: no Fmax or hold rows")
-    return grade, fmax, hold
+
+    # The repair section came in with the hold check at the least delays
+    repair = None
+    if basis == "least":
+        body = section(lines, "Hold repair", path)
+        match = REPAIR_LINE.match(body[0])
+        if not match:
+            raise RecordError(f"{path}: unparsed hold repair line {body[0]!r}")
+        repair = (int(match.group(1)), int(match.group(3)), int(match.group(4)))
+        if len(body) - 1 != repair[2]:
+            raise RecordError(f"{path}: hold repair counts {repair[2]} misses, lists {len(body) - 1}")
+    return grade, fmax, hold, basis, repair
 
 
 def read_io(path):
@@ -111,6 +125,11 @@ def main():
         print(f"run_tables: FAIL: seeds of more than one speed grade: {sorted(grades)}", file=sys.stderr)
         return 1
     grade = grades.pop()
+    bases = {summary[3] for summary in summaries.values()}
+    if len(bases) != 1:
+        print(f"run_tables: FAIL: hold of the seeds at different delays: {sorted(bases)}", file=sys.stderr)
+        return 1
+    basis = bases.pop()
     seed_names = [f"Seed {seed}" for seed in seeds]
 
     clocks = sorted({clock for summary in summaries.values() for clock in summary[1]})
@@ -140,8 +159,15 @@ def main():
                 cells.append(f"{entry[0]:.2f}" + (f" ({entry[1]} failing)" if entry[2] == "FAIL" else ""))
         name = pair[0] if pair[0] == pair[1] else f"{pair[0]} to {pair[1]}"
         rows.append([name] + cells)
-    print(f"\nWorst hold slack with the clock network skew, speed grade {grade} (ns)\n")
+    print(f"\nWorst hold slack at the {basis} delays with the clock network skew, speed grade {grade} (ns)\n")
     print("\n".join(table(["Clock"] + seed_names, rows)))
+
+    if basis == "least":
+        rows = []
+        for index, name in enumerate(("Arcs below the margin", "Repaired", "Missed")):
+            rows.append([name] + [str(summaries[seed][4][index]) for seed in seeds])
+        print(f"\nHold repair at the least delays, speed grade {grade} (arcs)\n")
+        print("\n".join(table(["Arcs"] + seed_names, rows)))
 
     checks = list(budgets[seeds[0]])
     rows = []

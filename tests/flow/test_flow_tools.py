@@ -231,13 +231,50 @@ def test_run_tables_fail_on_unread_line(tmp_path, before, after):
     assert status == 1 and output == ""
 
 
+# Summaries written at the least delays carry a hold repair section
+def least_delay_record(folder, missed_on_seed=None):
+    copy_record(folder)
+    for seed in (1, 2, 3, 4):
+        path = folder / f"seed{seed}-summary.txt"
+        text = path.read_text().replace("Hold, worst routed slack (ns)", "Hold, worst routed slack at the least delays (ns)")
+        repair = "Hold repair\n  3 arcs below the 0.050 ns margin at the least delays, 3 repaired, 0 missed\n"
+        if seed == missed_on_seed:
+            repair = ("Hold repair\n  3 arcs below the 0.050 ns margin at the least delays, 2 repaired, 1 missed\n"
+                      "  missed  clk_proc  +0.012  a -> b.DIA5: no detour\n")
+        path.write_text(text.replace("\nCrossings, worst routed path", "\n" + repair + "\nCrossings, worst routed path"))
+
+
+def test_run_tables_least_delays(tmp_path):
+    least_delay_record(tmp_path, missed_on_seed=2)
+    status, output = tool("run_tables.py", "--run", tmp_path)
+    assert status == 0, output
+    assert "Worst hold slack at the least delays" in output, output
+    assert "| Missed | 0 | 1 | 0 | 0 |" in output, output
+
+
+def test_run_tables_fail_on_uncounted_miss(tmp_path):
+    least_delay_record(tmp_path, missed_on_seed=2)
+    path = tmp_path / "seed2-summary.txt"
+    path.write_text(path.read_text().replace("2 repaired, 1 missed", "3 repaired, 0 missed"))
+    status, output = tool("run_tables.py", "--run", tmp_path)
+    assert status == 1 and output == ""
+
+
+def test_run_tables_fail_on_mixed_delays(tmp_path):
+    least_delay_record(tmp_path)
+    (tmp_path / "seed3-summary.txt").write_text((RECORD / "seed3-summary.txt").read_text())
+    status, output = tool("run_tables.py", "--run", tmp_path)
+    assert status == 1 and output == ""
+
+
 # ==== Runs stopped by the hold repair ==========================================
 
+# The repair stops nextpnr only when it cannot check at all
 STOPPED_LOG = """Info: Routing complete.
 Info: Max frequency for clock '$glbnet$clk_proc': 107.34 MHz (PASS at 100.00 MHz)
 ERROR: Max frequency for clock 'clk_eth_rx': 114.86 MHz (FAIL at 125.00 MHz)
-hold_repair: not repaired: a -> b.DIA5: no detour of at least 0.064 ns within 8.806 ns
-hold_repair: FAIL: 1 arcs not repaired
+hold_repair: route not traced: a -> b.DIA5
+hold_repair: FAIL: 1 register arcs without a traceable route
 """
 
 
@@ -248,5 +285,5 @@ def test_hold_repair_stop_summary(tmp_path):
     summary = (tmp_path / "summary.txt").read_text()
     assert status != 0
     assert "Run stopped by the hold repair after routing" in summary, summary
-    assert "not repaired: a -> b.DIA5" in summary and "120-minute limit" not in summary, summary
+    assert "without a traceable route" in summary and "120-minute limit" not in summary, summary
     assert "'clk_eth_rx': 114.86 MHz (FAIL at 125.00 MHz)" in summary, summary

@@ -51,7 +51,7 @@ def late_launch(tmp_path_factory):
 
 def hold_rows(output):
     rows = {}
-    for line in output.split("Hold, worst routed slack (ns)")[1].splitlines()[2:]:
+    for line in output.split("Hold, worst routed slack")[1].splitlines()[2:]:
         fields = line.split()
         if len(fields) == 9 and fields[8] in ("PASS", "FAIL"):
             rows[(fields[0], fields[1])] = (float(fields[7]), fields[8], float(fields[6]))
@@ -226,3 +226,41 @@ def test_bad_figure_table_fails(global_chain, tmp_path, before, after, message):
 def test_missing_figure_table_fails(global_chain, tmp_path):
     status, output = report(global_chain, "--figures", tmp_path / "absent.tsv")
     assert status == 1 and "no figure table" in output, output
+
+
+# ---- Least delays ----------------------------------------------------------
+
+# The network figure is set half way between the chain's worst slack at the
+# least and at the largest pip delays. The summary must fail it, although the
+# largest-delay figure that nextpnr's report gives would pass it.
+def test_least_delays_fail_where_largest_pass(global_chain, tmp_path):
+    status, output = report(global_chain)
+    assert status == 0 and "at the least delays" in output, output
+    least = hold_rows(output)[("global_clock", "global_clock")][0]
+    status, output = report(global_chain, "--largest-delays")
+    assert status == 0 and "at the largest delays" in output, output
+    largest = hold_rows(output)[("global_clock", "global_clock")][0]
+    assert largest - least >= 0.02, (least, largest)
+
+    figure = float(primary_skew()) + (least + largest) / 2
+    table = figure_table(tmp_path, lambda text: text.replace(f"primary_clock_skew\t8\t{primary_skew()}",
+                                                             f"primary_clock_skew\t8\t{figure:.3f}"))
+    status, output = report(global_chain, "--figures", table, "--largest-delays")
+    assert status == 0, output
+    assert hold_rows(output)[("global_clock", "global_clock")][1] == "PASS", output
+    status, output = report(global_chain, "--figures", table)
+    assert status == 2, output
+    slack, result, _ = hold_rows(output)[("global_clock", "global_clock")]
+    assert result == "FAIL" and slack < 0, output
+
+
+def test_old_delay_file_fails(global_chain, tmp_path):
+    tree = json.loads((global_chain / "routed_delays.json").read_text())
+    del tree["data"]
+    copy = tmp_path / "copy"
+    copy.mkdir()
+    (copy / "routed_delays.json").write_text(json.dumps(tree))
+    for name in ("report.json", "nextpnr.log"):
+        (copy / name).write_text((global_chain / name).read_text())
+    status, output = report(copy)
+    assert status == 1 and "no data nets" in output, output

@@ -14,13 +14,23 @@ ROOT = Path(__file__).resolve().parents[2]
 PROBE = ROOT / "tests" / "cases" / "hold"
 REPAIR_LINE = re.compile(r"^hold_repair: (\S+) -> (\S+) (\S+) hold ([-+][0-9.]+) -> ([-+][0-9.]+) ns, "
                          r"setup ([-0-9.]+) -> ([-0-9.]+) ns, ")
-COUNT_LINE = re.compile(r"^hold_repair: speed grade (\d), margin ([0-9.]+) ns, (\d+) arcs checked, "
-                        r"(\d+) below margin, (\d+) repaired$")
+COUNT_LINE = re.compile(r"^hold_repair: speed grade (\d), margin ([0-9.]+) ns, least delays, (\d+) arcs checked, "
+                        r"(\d+) below margin, (\d+) repaired, (\d+) missed$")
+BRANCH_LINE = re.compile(r"^hold_repair: (\S+) -> (\S+) .* branch (\d+) pips from the sink$")
+BLOCKED_LINE = re.compile(r"^blocked_branch: (\S+) branches (\d+) pips from its sink, (\d+) wires blocked$")
 MARGIN = 0.05
 
 # The skew probe passes with the table's own figure, so the figure is raised
 # to give the chain a deficit that only the repair can close.
 FORCED_SKEW = {"8": "0.500", "7": "0.550"}
+
+
+def primary_skew(grade="8"):
+    for line in (ROOT / "flow" / "device_figures.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[:2] == ["primary_clock_skew", grade]:
+            return fields[2]
+    raise AssertionError(f"no primary clock skew for grade {grade}")
 
 
 def figure_table(folder, grade, value, drop=False):
@@ -125,11 +135,32 @@ def test_forced_deficit_repaired(repaired):
     assert re.search(r"global_clock\s+[0-9.]+\s+10\.00\s+PASS", output), output
 
 
-def test_table_figure_needs_no_repair(netlist, tmp_path):
+# At the table's own figure the chain passes at the largest pip delays but
+# some arcs fall below the margin at the least delays, and only those are
+# detoured.
+def test_table_figure_repaired_at_least_delays(netlist, tmp_path):
     status, log = place_and_route(tmp_path, netlist, ROOT / "flow" / "post_route.py")
     assert status == 0, log
     arcs, counts = repair_lines(log)
-    assert len(counts) == 1 and not arcs and counts[0].group(5) == "0", log
+    assert len(counts) == 1 and len(arcs) >= 1 and counts[0].group(5) == counts[0].group(4), log
+    for arc in arcs:
+        assert float(arc.group(4)) < MARGIN <= float(arc.group(5)), arc.group(0)
+
+    figures = figure_table(tmp_path, "8", primary_skew())
+    status, output = summary(tmp_path, figures)
+    assert status == 0, output
+    slack, result = hold_row(output)
+    assert result == "PASS" and slack >= MARGIN - 0.005, output
+
+
+def test_table_figure_passes_at_largest_delays(unrepaired):
+    work, _ = unrepaired
+    figures = figure_table(work, "8", primary_skew())
+    status, output = summary(work, figures, "8", "nextpnr.log", "--largest-delays")
+    assert status == 0, output
+    assert hold_row(output)[0] >= MARGIN, output
+    status, output = summary(work, figures)
+    assert status == 0 and hold_row(output)[0] < MARGIN, output
 
 
 # ==== Arc into I/O logic =======================================================
@@ -176,18 +207,72 @@ def test_move_arc_repaired(move_netlist, tmp_path):
     assert result == "PASS" and slack >= MARGIN - 0.005, output
 
 
-# ==== Failures ================================================================
+# ==== Arcs the repair cannot detour ============================================
 
 # A period this short leaves less setup slack than the deficit, so no detour
-# is allowed and the run must stop.
-def test_no_detour_fails(netlist, tmp_path):
+# is allowed. nextpnr must still write its timing report, and the summary
+# must list each arc left short as a miss and fail.
+def test_no_detour_listed_as_miss(netlist, tmp_path):
     lpf = tmp_path / "fast.lpf"
     lpf.write_text((PROBE / "hold_probe.lpf").read_text().replace("10 MHz", "455 MHz"))
     figures = figure_table(tmp_path, "8", "1.000")
-    status, log = place_and_route(tmp_path, netlist, ROOT / "flow" / "post_route.py", figures, lpf)
-    assert status != 0, log
+    _, log = place_and_route(tmp_path, netlist, ROOT / "flow" / "post_route.py", figures, lpf)
     assert "hold_repair: not repaired: " in log and "no detour of at least" in log, log
-    assert re.search(r"^hold_repair: FAIL: \d+ arcs not repaired$", log, re.MULTILINE), log
+    assert "hold_repair: FAIL" not in log, log
+    assert (tmp_path / "report.json").stat().st_size > 0 and (tmp_path / "routed.json").stat().st_size > 0
+    _, counts = repair_lines(log)
+    assert len(counts) == 1 and int(counts[0].group(6)) >= 1, log
+
+    status, output = summary(tmp_path, figures)
+    assert status == 2, output
+    misses = [line for line in output.splitlines() if line.startswith("  missed  global_clock")]
+    assert len(misses) == int(counts[0].group(6)), output
+    assert hold_row(output)[1] == "FAIL", output
+
+
+def test_miss_count_mismatch_fails(netlist, tmp_path):
+    lpf = tmp_path / "fast.lpf"
+    lpf.write_text((PROBE / "hold_probe.lpf").read_text().replace("10 MHz", "455 MHz"))
+    figures = figure_table(tmp_path, "8", "1.000")
+    _, log = place_and_route(tmp_path, netlist, ROOT / "flow" / "post_route.py", figures, lpf)
+    damaged = "\n".join(line for line in log.splitlines() if not line.startswith("hold_repair: not repaired:"))
+    (tmp_path / "damaged.log").write_text(damaged + "\n")
+    status, output = summary(tmp_path, figures, "8", "damaged.log")
+    assert status == 1 and "misses" in output, output
+
+
+# ==== Detour from an earlier branch point ======================================
+
+# Every free wire leaving the branch point of one fanout arc, and its own
+# part of the route, is blocked during the repair. The arc can then only be
+# detoured from a wire further back on the route it shares with the others.
+@pytest.fixture(scope="module")
+def fanout_netlist(tmp_path_factory):
+    work = tmp_path_factory.mktemp("fanout_netlist")
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {PROBE}/fanout_probe.v; synth_ecp5 -top fanout_probe -json {work}/probe.json"],
+                   check=True)
+    return work / "probe.json"
+
+
+def test_blocked_branch_repaired_further_back(fanout_netlist, tmp_path):
+    figures = figure_table(tmp_path, "8", FORCED_SKEW["8"])
+    status, log = place_and_route(tmp_path, fanout_netlist, PROBE / "blocked_branch.py", figures)
+    assert status == 0, log
+    blocked = [BLOCKED_LINE.match(line) for line in log.splitlines()]
+    blocked = [match for match in blocked if match]
+    assert len(blocked) == 1 and int(blocked[0].group(3)) > 0, log
+    sink, own = blocked[0].group(1), int(blocked[0].group(2))
+    branches = [BRANCH_LINE.match(line) for line in log.splitlines()]
+    branch = [match for match in branches if match and match.group(2) == sink]
+    assert len(branch) == 1 and int(branch[0].group(3)) > own, log
+    _, counts = repair_lines(log)
+    assert len(counts) == 1 and counts[0].group(6) == "0", log
+
+    status, output = summary(tmp_path, figures)
+    assert status == 0, output
+    slack, result = hold_row(output)
+    assert result == "PASS" and slack >= MARGIN - 0.005, output
 
 
 def test_missing_figure_fails(netlist, tmp_path):

@@ -49,3 +49,30 @@ def test_seed_runs_use_release_options():
 def test_allow_option_is_caught(setting):
     with pytest.raises(AssertionError):
         check_runs(nextpnr_runs("pnr-seeds", setting))
+
+
+# ---- Release at both grades ----------------------------------------------------
+
+# make -n still runs the recursive make lines of the release, so each grade's
+# seed commands land in its own log in the work folder
+def test_release_places_both_grades(tmp_path):
+    commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], cwd=ROOT, capture_output=True,
+                            text=True, check=True).stdout.strip()
+    work = tmp_path / f"release-{commit}"
+    work.mkdir()
+    result = subprocess.run(["make", "--no-print-directory", "-n", "release-pnr", f"BUILD={tmp_path}"], cwd=ROOT,
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    synthesis = [number for number, line in enumerate(lines) if line.startswith("FLOW_OUT=") and "yosys" in line]
+    grades = [number for number, line in enumerate(lines) if "release-pnr-speed8 release-pnr-speed7" in line]
+    assert len(synthesis) == 1 and len(grades) == 1 and synthesis[0] < grades[0], result.stdout
+    for grade in ("8", "7"):
+        runs = nextpnr_lines((work / f"pnr-seeds-speed{grade}.log").read_text())
+        assert check_runs(runs) == [1, 2, 3, 4], runs
+        assert all(f"--speed {grade} " in line for line in runs), runs
+
+
+def nextpnr_lines(text):
+    text = text.replace("\\\n", " ")
+    return [line for line in text.splitlines() if re.search(r"(^|[\s;])nextpnr-ecp5 ", line)]
