@@ -21,7 +21,7 @@ MARGIN      = float(os.environ.get("HOLD_REPAIR_MARGIN", "0.05"))
 SETUP_GUARD = 0.10
 SEARCHES    = ((0.15, 400), (0.3, 4000), (1.0, 25000), (2.0, 100000))
 BRANCH_DEPTH = 8
-ENDPOINTS   = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC")
+ENDPOINTS   = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC", "TRELLIS_RAMW")
 CLOCK_PINS  = ("CLK", "ECLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
 
 
@@ -134,30 +134,53 @@ def path_delay(path):
 
 # ==== Hold and setup of each arc ===============================================
 
+# A distributed RAM takes its write address and data through the RAMW cell of
+# its slice, with no delay of its own, so an arc into RAMW is checked against
+# every RAM cell that it feeds, at the largest write hold figure and with no
+# route inside the slice.
+def captures(user):
+    if user.cell.type != "TRELLIS_RAMW":
+        return [(user.cell.name, user.cell.type, pnr_report.pin_family(user.port))]
+    found = []
+    for _, port in user.cell.ports:
+        if port.net is None or not str(port.type).endswith("PORT_OUT"):
+            continue
+        for ram in port.net.users:
+            if ram.cell.type == "TRELLIS_COMB" and ram.cell.name in tree["cells"]:
+                found.append((ram.cell.name, "TRELLIS_COMB", None))
+    return found
+
+
 # Only arcs driven straight from a register are checked. A path through logic
 # carries at least a LUT delay more, and the run summary still checks it.
 def arc_checks(net, user, route):
+    checks = []
+    for capture_name, capture_type, family in captures(user):
+        checks += capture_checks(net, capture_name, capture_type, family, route)
+    return checks
+
+
+def capture_checks(net, capture_name, capture_type, family, route):
     route_least, route_largest = route
     driver = net.driver.cell
     launch = tree["cells"].get(driver.name, {}).get("clocks", {}).get("CLK")
-    capture_cell = tree["cells"].get(user.cell.name)
+    capture_cell = tree["cells"].get(capture_name)
     if launch is None or capture_cell is None or launch not in roots:
         return []
-    pin_holds, largest_hold = hold[user.cell.type]
-    pin_setups, largest_setup = setup[user.cell.type]
-    family = pnr_report.pin_family(user.port)
+    pin_holds, largest_hold = hold[capture_type]
+    pin_setups, largest_setup = setup[capture_type]
     checks = []
     for capture in sorted(set(capture_cell["clocks"].values())):
         if roots.get(capture) != roots[launch]:
             continue
         root = tree["nets"][roots[capture]]
         network = 0.0
-        if root.get("dedicated") and driver.name != user.cell.name:
+        if root.get("dedicated") and driver.name != capture_name:
             kind = pnr_report.NETWORKS.get(root["type"])
             if kind is None:
                 fail(f"no clock network skew figure for a clock driven by {root['type']}")
             network = figures[kind].value
-        arrivals = clock_pins[(user.cell.name, capture)]
+        arrivals = clock_pins[(capture_name, capture)]
         capture_early = min(item[0] for item in arrivals)
         capture_late = max(item[1] for item in arrivals)
         launch_late = max(item[1] for item in clock_pins[(driver.name, launch)])
@@ -262,6 +285,34 @@ for name, net in ctx.nets:
         if hold_slack < MARGIN:
             candidates.append((hold_slack, name, user.cell.name, user.port, net, user))
 
+# A deficit of a few tens of ps is usually met by one free wire put between
+# two wires of the own route, which costs far less than a search. The bump
+# of least delay that covers the need and keeps the allowance wins.
+def bump(path, first, target, limit):
+    own = path[first:]
+    wires = [str(ctx.getPipSrcWire(own[0]))] + [str(ctx.getPipDstWire(pip)) for pip in own]
+    position = {wire: index for index, wire in enumerate(wires)}
+    base_least, base_largest = path_delay(path)
+    best = None
+    for start in range(len(own)):
+        for out_pip in ctx.getPipsDownhill(ctx.getPipSrcWire(own[start])):
+            middle = ctx.getPipDstWire(out_pip)
+            if str(middle) in position or not ctx.checkPipAvail(out_pip) or not ctx.checkWireAvail(middle):
+                continue
+            out_least, out_largest = pip_delay(out_pip)
+            for back_pip in ctx.getPipsDownhill(middle):
+                end = position.get(str(ctx.getPipDstWire(back_pip)))
+                if end is None or end <= start or not ctx.checkPipAvail(back_pip):
+                    continue
+                removed_least, removed_largest = path_delay(own[start:end])
+                back_least, back_largest = pip_delay(back_pip)
+                least = base_least - removed_least + out_least + back_least
+                largest = base_largest - removed_largest + out_largest + back_largest
+                if least >= target and largest <= limit and (best is None or least < best[0]):
+                    best = (least, own[:start] + [out_pip, back_pip] + own[end:])
+    return None if best is None else best[1]
+
+
 # Branch points for a detour, from the last wire shared with another sink
 # back toward the driver. A branch next to a block RAM or I/O input often
 # has no free way out, so earlier points of the shared route are tried
@@ -309,9 +360,10 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     limit_largest = route[1] + setup_slack - SETUP_GUARD
     for pip in path[len(path) - own:]:
         ctx.unbindWire(ctx.getPipDstWire(pip))
-    found = None
+    found = bump(path, len(path) - own, target_least, limit_largest)
+    method = "one wire added"
     tried = []
-    for index in branch_points(path, own):
+    for index in branch_points(path, own) if found is None else []:
         kept_least, kept_largest = path_delay(path[:index])
         branch = ctx.getPipSrcWire(path[index]) if index < len(path) else sink
         need = target_least - kept_least
@@ -319,6 +371,7 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
         tried.append(len(path) - index)
         found = detour(branch, sink, need, allowance)
         if found is not None:
+            method = f"detour from {len(path) - index} pips before the sink"
             break
     if found is None:
         for pip in path[len(path) - own:]:
@@ -337,7 +390,7 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     new_setup = min(check[1] for check in new_checks)
     print(f"hold_repair: {label} {clock} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
           f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route[0]:.3f} -> {new_route[0]:.3f} ns, "
-          f"{len(path)} -> {len(new_path)} pips, branch {tried[-1]} pips from the sink")
+          f"{len(path)} -> {len(new_path)} pips, {method}")
     if new_hold < MARGIN or new_setup <= 0:
         misses.append((label, clock, new_hold, f"detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns"))
         continue

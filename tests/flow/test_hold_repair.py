@@ -16,7 +16,7 @@ REPAIR_LINE = re.compile(r"^hold_repair: (\S+) -> (\S+) (\S+) hold ([-+][0-9.]+)
                          r"setup ([-0-9.]+) -> ([-0-9.]+) ns, ")
 COUNT_LINE = re.compile(r"^hold_repair: speed grade (\d), margin ([0-9.]+) ns, least delays, (\d+) arcs checked, "
                         r"(\d+) below margin, (\d+) repaired, (\d+) missed$")
-BRANCH_LINE = re.compile(r"^hold_repair: (\S+) -> (\S+) .* branch (\d+) pips from the sink$")
+BRANCH_LINE = re.compile(r"^hold_repair: (\S+) -> (\S+) .* detour from (\d+) pips before the sink$")
 BLOCKED_LINE = re.compile(r"^blocked_branch: (\S+) branches (\d+) pips from its sink, (\d+) wires blocked$")
 MARGIN = 0.05
 
