@@ -187,7 +187,8 @@ def capture_checks(net, capture_name, capture_type, family, route):
         clock = pnr_report.clock_name(capture)
         if clock not in periods:
             fail(f"no period for clock {clock}")
-        hold_slack = (clock_to_q_min + route_least + earliest[launch] - capture_late
+        launch_early = min(item[0] for item in clock_pins[(driver.name, launch)])
+        hold_slack = (clock_to_q_min + route_least + launch_early - capture_late
                       - pin_holds.get(family, largest_hold) - network)
         setup_slack = (periods[clock] + capture_early - launch_late - clock_to_q_max - route_largest
                        - pin_setups.get(family, largest_setup) - network)

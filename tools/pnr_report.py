@@ -238,9 +238,9 @@ def sink_delay(nets, net, sink):
     return (float(delay[0]), float(delay[1]))
 
 
-def clock_arrivals(tree, lut_delay):
+def clock_arrivals(tree, lut_delay, upstream=None):
     nets = tree["nets"]
-    upstream = {}
+    upstream = {} if upstream is None else upstream
 
     # Earliest and latest arrival at a net's driver, and the net it comes from
     def source(name, trail=()):
@@ -275,6 +275,28 @@ def clock_arrivals(tree, lut_delay):
             earliest[net] = min(earliest.get(net, early + delay[0]), early + delay[0])
     roots = {net: source(net)[2] for net in earliest}
     return pins, earliest, roots
+
+
+# Two pins of one fabric clock net share the route up to the wire where their
+# routes part, and all of the logic before the net. That part cannot be early
+# for the launch and late for the capture at once, so its spread is given
+# back to the check.
+def shared_spread(tree, upstream, net, launch_cell, capture_cell):
+    entry = tree["nets"].get(net)
+    if entry is None or entry.get("dedicated") or entry["driver"] is None:
+        return 0.0
+    trails = entry.get("trails", {})
+    launch = [trails[sink] for sink in trails if sink.rpartition(".")[0] == launch_cell]
+    capture = [trails[sink] for sink in trails if sink.rpartition(".")[0] == capture_cell]
+    if len(launch) != 1 or len(capture) != 1:
+        return 0.0
+    common = 0.0
+    for first, second in zip(launch[0], capture[0]):
+        if first[0] != second[0]:
+            break
+        common = float(first[2]) - float(first[1])
+    early, late, _ = upstream[net]
+    return common + late - early
 
 
 # ==== Least data arrival ======================================================
@@ -330,7 +352,7 @@ def comb_delay(arcs, kind, source, target):
     return 0.0
 
 
-def least_arrivals(tree, arcs):
+def least_arrivals(tree, arcs, pins):
     if "data" not in tree or "kinds" not in tree:
         raise ParseError("routed delays have no data nets (written by an older tools/routed_delays.py)")
     data = tree["data"]
@@ -370,9 +392,11 @@ def least_arrivals(tree, arcs):
         family = pin_family(port)
         found = {}
 
-        def launch(pins, delay):
-            for clock in cell_clocks(cell, pins):
-                found[clock] = min(found.get(clock, delay), delay)
+        # Each launch counts from the earliest edge at the cell's own clock pin
+        def launch(clock_pins, delay):
+            for clock in cell_clocks(cell, clock_pins):
+                edge = min(early for early, _ in pins[(cell, clock)]) + delay
+                found[clock] = min(found.get(clock, edge), edge)
 
         if kind == "TRELLIS_FF":
             launch(("CLK",), arcs[("SLOGICB", "CLK", "Q")])
@@ -420,8 +444,9 @@ def least_arrivals(tree, arcs):
 # input driven by its own cell (the pad path of an IDDR) is exempt, because
 # launch and capture share one clock pin there.
 def read_hold(report, tree, hold, lut_delay, figures, arcs=None):
-    pins, earliest, roots = clock_arrivals(tree, lut_delay)
-    least_arrival = least_arrivals(tree, arcs) if arcs else None
+    upstream = {}
+    pins, earliest, roots = clock_arrivals(tree, lut_delay, upstream)
+    least_arrival = least_arrivals(tree, arcs, pins) if arcs else None
     unlaunched = []
     cells = tree["cells"]
     worst = {}
@@ -469,12 +494,15 @@ def read_hold(report, tree, hold, lut_delay, figures, arcs=None):
                     unlaunched.append(f"{net['driver']} -> {cell}.{endpoint['port']}")
                     continue
             capture_late = max(late for _, late in pins[(cell, capture)])
-            slack = data + earliest[launch] - capture_late - pin_hold - network
+            launch_edge_time = 0.0 if least_arrival and net["driver"] != cell else earliest[launch]
+            if least_arrival and launch == capture and net["driver"] != cell:
+                launch_edge_time += shared_spread(tree, upstream, launch, net["driver"], cell)
+            slack = data + launch_edge_time - capture_late - pin_hold - network
             key = (clock_name(launch), clock_name(capture))
             count, failing, best = worst.get(key, (0, [], None))
             path = f"{net['driver']} -> {cell}.{endpoint['port']}"
             if best is None or slack < best[0]:
-                best = (slack, path, data, capture_late - earliest[launch], network)
+                best = (slack, path, data, capture_late - launch_edge_time, network)
             if slack < 0:
                 failing = failing + [(slack, path)]
             worst[key] = (count + 1, failing, best)

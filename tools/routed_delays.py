@@ -20,18 +20,23 @@ data = {}
 kinds = {}
 
 
-def route_delay(net, user, pips):
+def route_delay(net, user, pips, trail=None):
     source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
     wire = ctx.getBelPinWire(user.cell.bel, user.port)
-    early = late = 0.0
+    steps = []
     while str(wire) != source:
         pip = pips.get(str(wire))
         if pip is None:
             return None
         delay = ctx.getPipDelay(pip)
-        early += ctx.getDelayNS(delay.minDelay())
-        late += ctx.getDelayNS(delay.maxDelay())
+        steps.append((str(wire), ctx.getDelayNS(delay.minDelay()), ctx.getDelayNS(delay.maxDelay())))
         wire = ctx.getPipSrcWire(pip)
+    early = late = 0.0
+    for name, low, high in reversed(steps):
+        early += low
+        late += high
+        if trail is not None:
+            trail.append([name, round(early, 4), round(late, 4)])
     return [early, late]
 
 
@@ -56,8 +61,14 @@ def visit(net, through_logic):
         if entry["dedicated"]:
             delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
             entry["sinks"][f"{user.cell.name}.{user.port}"] = [delay, delay]
+        elif driver:
+            # The wires of a fabric clock route, for the part that two pins share
+            trail = [] if user.port in CLOCK_PINS else None
+            entry["sinks"][f"{user.cell.name}.{user.port}"] = route_delay(net, user, pips, trail)
+            if trail is not None:
+                entry.setdefault("trails", {})[f"{user.cell.name}.{user.port}"] = trail
         else:
-            entry["sinks"][f"{user.cell.name}.{user.port}"] = route_delay(net, user, pips) if driver else None
+            entry["sinks"][f"{user.cell.name}.{user.port}"] = None
 
     # Clock made in fabric logic
     if through_logic and driver and driver.type == "TRELLIS_COMB":

@@ -38,7 +38,9 @@ def branch_route(net, user):
 # Arc whose sink branches off latest on the shared route
 chosen = None
 net = ctx.nets["launch"]
-paths = {f"{user.cell.name}.{user.port}": branch_route(net, user) for user in net.users}
+paths = {}
+for user in net.users:
+    paths[f"{user.cell.name}.{user.port}"] = branch_route(net, user)
 for name, path in sorted(paths.items()):
     others = set()
     for other, other_path in paths.items():
