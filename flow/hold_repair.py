@@ -19,7 +19,7 @@ FIGURES     = os.environ.get("HOLD_REPAIR_FIGURES")
 ROUTED_LOG  = os.environ.get("HOLD_REPAIR_ROUTED_LOG")
 MARGIN      = float(os.environ.get("HOLD_REPAIR_MARGIN", "0.05"))
 SETUP_GUARD = 0.10
-SEARCHES    = ((0.15, 400), (0.3, 4000), (1.0, 25000), (2.0, 100000))
+SEARCHES    = ((0.15, 400), (0.3, 4000), (1.0, 25000), (2.0, 50000))
 BRANCH_DEPTH = 8
 ENDPOINTS   = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC", "TRELLIS_RAMW")
 CLOCK_PINS  = ("CLK", "ECLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
@@ -199,8 +199,10 @@ def capture_checks(net, capture_name, capture_type, family, route):
 # ==== Detour search ============================================================
 
 def search(start, goal, downhill, limit, cap):
+    goal_name = str(goal)
     best = {str(start): 0.0}
     previous = {}
+    taken = set()
     frontier = [(0.0, str(start), start)]
     explored = 0
     while frontier and explored < cap:
@@ -212,9 +214,16 @@ def search(start, goal, downhill, limit, cap):
         for pip in pips:
             after = ctx.getPipDstWire(pip) if downhill else ctx.getPipSrcWire(pip)
             after_name = str(after)
-            if after_name == str(goal) or not ctx.checkPipAvail(pip) or not ctx.checkWireAvail(after):
+
+            # Cheap tests first, because most wires are reached many times
+            if after_name == goal_name or after_name in taken or best.get(after_name, limit) <= delay:
                 continue
-            total = delay + pip_delay(pip)[0]
+            if not ctx.checkWireAvail(after):
+                taken.add(after_name)
+                continue
+            if not ctx.checkPipAvail(pip):
+                continue
+            total = delay + ns(ctx.getPipDelay(pip).minDelay())
             if total <= limit and total < best.get(after_name, float("inf")):
                 best[after_name] = total
                 previous[after_name] = (pip, name, after)
@@ -233,15 +242,8 @@ def unwind(previous, name, start):
 # Shortest paths from the branch wire and into the sink wire meet at one
 # free wire, and the first meeting whose least delay covers the need and
 # whose largest delay stays within the allowance wins. Most deficits are a
-# few tens of ps, so a small search is tried before the wide ones.
-def detour(branch, sink, need, allowance):
-    for span, cap in SEARCHES:
-        found = meet(branch, sink, need, allowance, span, cap)
-        if found is not None:
-            return found
-    return None
-
-
+# few tens of ps, so every branch point is tried with a small search before
+# any wide one.
 def meet(branch, sink, need, allowance, span, cap):
     forward, forward_previous = search(branch, sink, True, need + span, cap)
     backward, backward_previous = search(sink, branch, False, need + span, cap)
@@ -363,23 +365,23 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
         ctx.unbindWire(ctx.getPipDstWire(pip))
     found = bump(path, len(path) - own, target_least, limit_largest)
     method = "one wire added"
-    tried = []
-    for index in branch_points(path, own) if found is None else []:
-        kept_least, kept_largest = path_delay(path[:index])
-        branch = ctx.getPipSrcWire(path[index]) if index < len(path) else sink
-        need = target_least - kept_least
-        allowance = limit_largest - kept_largest
-        tried.append(len(path) - index)
-        found = detour(branch, sink, need, allowance)
+    points = branch_points(path, own)
+    for span, cap in SEARCHES if found is None else []:
+        for index in points:
+            kept_least, kept_largest = path_delay(path[:index])
+            branch = ctx.getPipSrcWire(path[index])
+            found = meet(branch, sink, target_least - kept_least, limit_largest - kept_largest, span, cap)
+            if found is not None:
+                method = f"detour from {len(path) - index} pips before the sink"
+                break
         if found is not None:
-            method = f"detour from {len(path) - index} pips before the sink"
             break
     if found is None:
         for pip in path[len(path) - own:]:
             ctx.bindPip(pip, net, STRENGTH_STRONG)
         misses.append((label, clock, hold_slack,
                        f"no detour of at least {target_least - route[0]:.3f} ns more within "
-                       f"{limit_largest - route[1]:.3f} ns from {len(tried)} branch points"))
+                       f"{limit_largest - route[1]:.3f} ns from {len(points)} branch points"))
         continue
     for pip in found:
         ctx.bindPip(pip, net, STRENGTH_STRONG)

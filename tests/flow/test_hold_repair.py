@@ -207,6 +207,41 @@ def test_move_arc_repaired(move_netlist, tmp_path):
     assert result == "PASS" and slack >= MARGIN - 0.005, output
 
 
+# ==== Arc into a distributed RAM ==============================================
+
+# The write address and data of the RAM probe enter the RAMW cell of the
+# RAM's slice. With the forced figure those arcs fail the summary at the RAM
+# cells' write inputs, and the repair must detour them into RAMW.
+@pytest.fixture(scope="module")
+def ram_netlist(tmp_path_factory):
+    work = tmp_path_factory.mktemp("ram_netlist")
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {PROBE}/ram_probe.v; synth_ecp5 -top ram_probe -json {work}/probe.json"],
+                   check=True)
+    return work / "probe.json"
+
+
+def test_ram_write_arcs_fail_without_repair(ram_netlist, tmp_path):
+    status, log = place_and_route(tmp_path, ram_netlist, ROOT / "tools" / "routed_delays.py")
+    assert status == 0, log
+    figures = figure_table(tmp_path, "8", FORCED_SKEW["8"])
+    status, output = summary(tmp_path, figures)
+    assert status == 2 and "DPRAM_COMB" in output.split("Hold, worst")[1], output
+
+
+def test_ram_write_arcs_repaired(ram_netlist, tmp_path):
+    figures = figure_table(tmp_path, "8", FORCED_SKEW["8"])
+    status, log = place_and_route(tmp_path, ram_netlist, ROOT / "flow" / "post_route.py", figures)
+    assert status == 0, log
+    arcs, counts = repair_lines(log)
+    assert any("$RAMW_SLICE." in arc.group(2) for arc in arcs), log
+    assert len(counts) == 1 and counts[0].group(6) == "0", log
+
+    status, output = summary(tmp_path, figures)
+    assert "DPRAM_COMB" not in "\n".join(line for line in output.split("Hold, worst")[1].splitlines()
+                                         if line.startswith("      ")), output
+
+
 # ==== Arcs the repair cannot detour ============================================
 
 # A period this short leaves less setup slack than the deficit, so no detour

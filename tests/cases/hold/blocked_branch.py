@@ -53,14 +53,28 @@ if chosen is None:
     raise SystemExit("blocked_branch: FAIL: no sink of launch shares a wire with another")
 
 name, own, shared_count = chosen
-keep = {str(ctx.getPipDstWire(pip)) for pip in own}
+
+
+def block_exits(wire, keep):
+    for exit_pip in ctx.getPipsDownhill(wire):
+        after = ctx.getPipDstWire(exit_pip)
+        if str(after) not in keep and ctx.checkWireAvail(after):
+            ctx.bindWire(after, blocker, STRENGTH_STRONG)
+            blocked.append(after)
+
+
+# The wires that feed the sink's input multiplexer stay free but lead only
+# into it, so a detour can still enter the sink from further away
+sink_driver = ctx.getPipSrcWire(own[-1])
+entries = {str(ctx.getPipSrcWire(pip)) for pip in ctx.getPipsUphill(sink_driver)}
+keep = {str(ctx.getPipDstWire(pip)) for pip in own} | entries
 blocked = []
 for pip in own:
-    for exit_pip in ctx.getPipsDownhill(ctx.getPipSrcWire(pip)):
-        wire = ctx.getPipDstWire(exit_pip)
-        if str(wire) not in keep and ctx.checkWireAvail(wire):
-            ctx.bindWire(wire, blocker, STRENGTH_STRONG)
-            blocked.append(wire)
+    block_exits(ctx.getPipSrcWire(pip), keep)
+for pip in ctx.getPipsUphill(sink_driver):
+    entry = ctx.getPipSrcWire(pip)
+    if ctx.checkWireAvail(entry):
+        block_exits(entry, {str(sink_driver)} | keep)
 print(f"blocked_branch: {name} branches {len(own)} pips from its sink, {len(blocked)} wires blocked")
 
 exec(compile((flow / "hold_repair.py").read_text(), str(flow / "hold_repair.py"), "exec"))
