@@ -746,6 +746,37 @@ count per cycle and holds the second, at most 4,095, so 0x0019 must read
 forced low for one cycle on its release, the case read 9,096, because a
 released register kept the forced value for one more cycle.
 
+5.6 Place-and-Route Checks
+==========================
+
+The flow tests in ``tests/flow`` run in ``make test`` on small probes of
+``tests/cases/hold`` placed and routed by nextpnr. The hold checks among them
+are listed below. Each was seen to fail on the flow before the change that it
+covers.
+
+.. table:: Hold and release checks of the flow
+
+   ==============================================  ================================================================
+   Test                                            What it checks
+   ==============================================  ================================================================
+   ``test_least_delays_fail_where_largest_pass``   a skew figure set half way between the chain's worst slack at the
+                                                   least and the largest pip delays fails the summary, and the
+                                                   largest-delay figure passes it
+   ``test_table_figure_repaired_at_least_delays``  at the table's own skew figure the repair detours the arcs that
+                                                   fall below the margin at the least delays, and the summary passes
+   ``test_table_figure_passes_at_largest_delays``  the same route keeps the margin at the largest delays, so only the
+                                                   least delays call for those detours
+   ``test_no_detour_listed_as_miss``               an arc that cannot be detoured leaves a timing report, a routed
+                                                   design and a summary that lists it as a miss and fails
+   ``test_miss_count_mismatch_fails``              a log whose miss lines do not match the repair's count fails
+   ``test_blocked_branch_repaired_further_back``   with every exit of its branch point blocked, a fanout arc is
+                                                   detoured from a wire further back on its shared route
+   ``test_run_tables_least_delays``                the run tables give the hold basis and the repair's misses per seed
+   ``test_release_places_both_grades``             ``make release`` places and routes seeds 1 to 4 at grades 8 and 7
+                                                   after one synthesis
+   ``test_missing_grade_7_bitstream_fails``        the release record fails without the grade 7 bitstream digest
+   ==============================================  ================================================================
+
 ***************************
 6 Review Findings Covered
 ***************************
@@ -814,6 +845,8 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
    ``tb-netlist``        ``link_clock_stop`` and ``short_stalls`` on the synthesized netlist (outside CI)
    ``tb-netlist-cells``  block RAM model against the synthesized RAM shapes (in ``make test``)
    ``coverage``          CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)
+   ``release``           ``make test``, the runs above once, and seeds 1 to 4 at grades 8 and 7
+                         side by side, recorded in ``runs/release-<commit>/`` (outside CI)
    ====================  ===========================================================================
 
 The netlist run reads the flow's synthesis result, writes it as Verilog and

@@ -515,7 +515,7 @@ def read_hold(report, tree, hold, lut_delay, figures, arcs=None):
     return worst, dedicated, sorted(fallback)
 
 
-# Arcs that the repair left short are misses of the run. The repair runs in
+# Arcs that the repair left short are listed as its misses. The repair runs in
 # every place and route and re-timing, so its count line must be there.
 def read_repair(lines):
     counts = [REPAIR_COUNT_LINE.match(line.rstrip()) for line in lines if line.startswith("hold_repair: speed grade")]
@@ -726,9 +726,12 @@ def main():
                 out.append("Hold repair")
                 out.append(f"  {count.group(4)} arcs below the {float(count.group(2)):.3f} ns margin at the least delays, "
                            f"{count.group(5)} repaired, {count.group(6)} missed")
+                # An arc left between zero and the margin still holds, and the
+                # hold table above judges it; one left below zero fails here too
                 for label, clock, slack, reason in misses:
                     out.append(f"  missed  {clock}  {slack:+.3f}  {label}: {reason}")
-                    status = 2
+                    if slack < 0:
+                        status = 2
             out.append("")
             out.append("Crossings, worst routed path (ns)")
             for (source, destination), delay in sorted(delays.items()):

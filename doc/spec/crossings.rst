@@ -267,18 +267,35 @@ register is clocked through 24 LUTs is passed by it, and the same probe with
 the launching clock delayed is flagged. Its messages are still parsed and
 counted as failures, but they do not decide hold.
 
-The summary takes each register input's least data arrival from the timing
-report and the routed delay of every clock pin from the routed design. For a
-clock made in fabric, the LUT delays along its path are added. The hold slack
-of an input is its least data arrival plus the earliest clock arrival in the
-launching domain, less the latest clock arrival at the capturing cell, the
-hold figure of the input's own pin in the Trellis database and the skew of
-the clock network. The tools give no delay inside the primary and edge clock
-networks, so the skew figure of the root's network, from the figure table of
-the pin and bank plan, is charged to every check on that network. Both skew
-figures are assumed bounds until the data sheet's rows are read (0.350 ns and
-0.200 ns at grade 8, 0.400 ns and 0.220 ns at grade 7). The summary fails when
-a figure is missing for the grade or a line of the table cannot be read.
+The summary takes each register input's data arrival at the least delays of
+the speed grade and the routed delay of every clock pin from the routed
+design. nextpnr's report gives a least arrival, but it sums the largest delay
+of every pip on the way, which is up to about 0.1 ns late on a five-pip
+route. The arrival is therefore found again per launching clock. The route
+of every data sink is summed at the least pip delays by
+``tools/routed_delays.py``, and each cell adds the least delay of its pin
+families in the Trellis database (clock to output of a register or block
+RAM, LUT, carry and multiplier arcs). A path through logic is taken at the
+least of its branches. For a clock made in fabric, the LUT delays along its
+path are added. The hold slack of an input is its least data arrival plus
+the earliest clock arrival in the launching domain, less the latest clock
+arrival at the capturing cell, the hold figure of the input's own pin in the
+Trellis database and the skew of the clock network. The tools give no delay
+inside the primary and edge clock networks, so the skew figure of the root's
+network, from the figure table of the pin and bank plan, is charged to every
+check on that network. Both skew figures are assumed bounds until the data
+sheet's rows are read (0.350 ns and 0.200 ns at grade 8, 0.400 ns and 0.220
+ns at grade 7). The summary fails when a figure is missing for the grade, a
+line of the table cannot be read, the routed delays have no data sinks, or
+an endpoint is not reached from its launching clock.
+
+The largest-delay figure, which the summaries before 93c13ab gave, can still
+be printed with ``--largest-delays`` for comparison. On the 28f253bfc2be
+routed design of seed 1 at grade 8 it gives 0.057 ns as the worst slack of
+every clock, and the least delays give 0.007 ns on the same inputs before
+the repair below. The worst clk_proc input at the least delays is then a
+distributed RAM write address inside its slice (0.002 ns), which no detour
+can reach.
 
 nextpnr times the input delay of an I/O cell as if its own clock launched it,
 so each IDDR input appears here with a path of about 0.6 ns. Launch and
@@ -331,8 +348,12 @@ nextpnr has no hold repair of its own, so one runs inside nextpnr after
 routing and before the routed delays and the timing report are written. It is
 applied by ``make pnr`` at the build grade and by ``make pnr-retime`` at the
 re-timing grade. Every arc driven straight from a slice register into a
-register, block RAM, multiplier or I/O logic input on the same clock root is
-checked with the figures of the run summary. The I/O logic inputs include
+register, block RAM, multiplier, distributed RAM write port or I/O logic
+input on the same clock root is checked with the figures of the run summary.
+A distributed RAM takes its write address and data through the RAMW cell of
+its slice, so such an arc is checked against every RAM cell that the RAMW
+cell feeds, at the largest write hold figure of the cell and with no route
+inside the slice. The I/O logic inputs include
 the MOVE and LOADN inputs of the link input delays, which the deskew drives
 from registers on the link clock; a MOVE register placed beside its I/O logic
 has as little as 0.46 ns of data arrival, short of the cell's hold figure and
@@ -340,32 +361,47 @@ the network skew. The probe ``tests/cases/hold/move_probe.v`` has this arc,
 and the flow tests check that it fails the summary without the repair and
 passes with it. The data arrival is the least
 clock-to-output delay of the slice register in the Trellis database plus the
-route delay. nextpnr times a route with the largest delay of each pip for the
-earliest arrival as well as the latest, and the repair sums the route in the
-same way, so its slack equals the summary's. Paths through logic carry at
-least one LUT delay more and are left to the summary.
+route delay at the least delay of each pip, so the repair's slack equals the
+summary's. Paths through logic carry at least one LUT delay more and are
+left to the summary.
 
 An arc whose hold slack is below the margin has the part of its route that
 serves it alone released, and a detour of free wires is found from the
 branch point to the sink. The search joins shortest paths from both ends at
 a free wire and takes the join of least delay that lifts the slack to the
-margin while the setup slack of the arc keeps the guard. The setup slack
-is taken from the latest arrival against the clock period, which is the
-routed run's target in a re-timing because the re-timed design has lost its
-constraints. nextpnr then routes again, which routes no arc, so the timing
-report covers the detours. The run stops on any arc that cannot be repaired,
-on an arc whose setup slack is already negative, on a register arc without a
-traceable route, and on a figure that is missing or unreadable. The settings
-are listed below.
+margin, at the least pip delays, while the setup slack of the arc, at the
+largest, keeps the guard. One free wire put between two wires of the route
+is tried before any search. The setup slack is taken
+from the latest arrival against the clock period, which is the routed run's
+target in a re-timing because the re-timed design has lost its constraints.
 
-===================  ========  ==============================================
-Setting              Value     Use
-===================  ========  ==============================================
-Hold margin          0.050 ns  least hold slack left on a checked arc
-Setup guard          0.100 ns  least setup slack left on a repaired arc
-Search size          100,000   wires explored from each end of a detour
-Search span          2.0 ns    route delay allowed beyond the need
-===================  ========  ==============================================
+A branch point beside a block RAM input can have no free way out, because
+the wires around it serve the RAM's other inputs. The wires of the shared
+route further back are therefore branch points too, up to eight pips, each
+with the need and allowance less the part of the route that it keeps, and
+the shared wires stay bound for the other sinks. Every branch point is tried
+with the small searches before any wide one, because most deficits at the
+least delays are a few tens of ps and the wide searches take seconds each.
+nextpnr then routes again, which routes no arc, so the timing report covers
+the detours.
+
+An arc that still cannot be detoured, or whose setup slack is already
+negative, is a miss of the run and not a stop. The repair prints it with its
+clock and hold slack, nextpnr writes its timing report, routed design and
+configuration, and the run summary lists every miss under its hold repair
+counts and fails. Only a register arc without a traceable route, or a
+figure that is missing or unreadable, stops the run, because then nothing
+can be checked. The settings are listed below.
+
+===================  ==========================  ==============================================
+Setting              Value                       Use
+===================  ==========================  ==============================================
+Hold margin          0.050 ns                    least hold slack left on a checked arc
+Setup guard          0.100 ns                    least setup slack left on a repaired arc
+Search spans         0.15, 0.3, 1.0 and 2.0 ns   route delay allowed beyond the need
+Search sizes         400, 4,000, 25,000, 50,000  wires explored from each end, per span
+Branch depth         8 pips                      shared route tried back from the branch point
+===================  ==========================  ==============================================
 
 The repair was applied at 34ad34f to the routed designs of 070e6c0d2d5e,
 re-timed at grades 8 and 7. The number of repaired arcs and the least hold
@@ -384,7 +420,12 @@ Grade  Seed  Repaired  Before    After
 7      4     2         -0.16 ns  0.06 ns
 =====  ====  ========  ========  ========
 
-Note that the least pip delays of the device are lower than the largest,
-which nextpnr and the summary use. On a five-pip register route of the probe
-they sum to 0.466 ns against 0.565 ns. An input left at the margin can
-therefore still fail once the least delays are taken.
+Those figures were taken at the largest pip delays. The runs at the least
+delays are given in section 13.5.
+
+``make release`` places and routes seeds 1 to 4 at grade 8 and at grade 7
+from the one netlist, eight nextpnr runs side by side beside the long
+simulations, and writes one record with both grades' seed results and the
+SHA-256 of the seed 1 bitstream at each grade. A seed fails the record when
+a clock misses its target, hold fails at the least delays, the repair
+missed an arc, or its summary is not at the least delays.
