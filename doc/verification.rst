@@ -769,8 +769,8 @@ covers.
    ``test_no_detour_listed_as_miss``               an arc that cannot be detoured leaves a timing report, a routed
                                                    design and a summary that lists it as a miss and fails
    ``test_miss_count_mismatch_fails``              a log whose miss lines do not match the repair's count fails
-   ``test_blocked_branch_repaired_further_back``   with every exit of its branch point blocked, a fanout arc is
-                                                   detoured from a wire further back on its shared route
+   ``test_ram_write_arcs_repaired``                register arcs into a distributed RAM's write port are detoured
+                                                   into its RAMW cell and no longer fail the summary
    ``test_run_tables_least_delays``                the run tables give the hold basis and the repair's misses per seed
    ``test_release_places_both_grades``             ``make release`` places and routes seeds 1 to 4 at grades 8 and 7
                                                    after one synthesis

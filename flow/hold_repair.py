@@ -393,7 +393,7 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     new_setup = min(check[1] for check in new_checks)
     print(f"hold_repair: {label} {clock} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
           f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route[0]:.3f} -> {new_route[0]:.3f} ns, "
-          f"{len(path)} -> {len(new_path)} pips, {method}")
+          f"{len(path)} -> {len(new_path)} pips, {own} of them its own, {method}")
     if new_hold < MARGIN or new_setup <= 0:
         misses.append((label, clock, new_hold, f"detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns"))
         continue

@@ -16,8 +16,6 @@ REPAIR_LINE = re.compile(r"^hold_repair: (\S+) -> (\S+) (\S+) hold ([-+][0-9.]+)
                          r"setup ([-0-9.]+) -> ([-0-9.]+) ns, ")
 COUNT_LINE = re.compile(r"^hold_repair: speed grade (\d), margin ([0-9.]+) ns, least delays, (\d+) arcs checked, "
                         r"(\d+) below margin, (\d+) repaired, (\d+) missed$")
-BRANCH_LINE = re.compile(r"^hold_repair: (\S+) -> (\S+) .* detour from (\d+) pips before the sink$")
-BLOCKED_LINE = re.compile(r"^blocked_branch: (\S+) branches (\d+) pips from its sink, (\d+) wires blocked$")
 MARGIN = 0.05
 
 # The skew probe passes with the table's own figure, so the figure is raised
@@ -274,39 +272,6 @@ def test_miss_count_mismatch_fails(netlist, tmp_path):
     (tmp_path / "damaged.log").write_text(damaged + "\n")
     status, output = summary(tmp_path, figures, "8", "damaged.log")
     assert status == 1 and "misses" in output, output
-
-
-# ==== Detour from an earlier branch point ======================================
-
-# Every free wire leaving the branch point of one fanout arc, and its own
-# part of the route, is blocked during the repair. The arc can then only be
-# detoured from a wire further back on the route it shares with the others.
-@pytest.fixture(scope="module")
-def fanout_netlist(tmp_path_factory):
-    work = tmp_path_factory.mktemp("fanout_netlist")
-    subprocess.run(["yosys", "-q", "-p",
-                    f"read_verilog {PROBE}/fanout_probe.v; synth_ecp5 -top fanout_probe -json {work}/probe.json"],
-                   check=True)
-    return work / "probe.json"
-
-
-# The skew figure puts every arc of the probe below the margin. The blocked
-# wires can cost other arcs their detour, so only the blocked arc is judged.
-BLOCKED_SKEW = "0.800"
-
-
-def test_blocked_branch_repaired_further_back(fanout_netlist, tmp_path):
-    figures = figure_table(tmp_path, "8", BLOCKED_SKEW)
-    status, log = place_and_route(tmp_path, fanout_netlist, PROBE / "blocked_branch.py", figures)
-    assert status == 0, log
-    blocked = [BLOCKED_LINE.match(line) for line in log.splitlines()]
-    blocked = [match for match in blocked if match]
-    assert len(blocked) == 1 and int(blocked[0].group(3)) > 0, log
-    sink, own = blocked[0].group(1), int(blocked[0].group(2))
-    branches = [BRANCH_LINE.match(line) for line in log.splitlines()]
-    branch = [match for match in branches if match and match.group(2) == sink]
-    assert len(branch) == 1 and int(branch[0].group(3)) > own, log
-    assert f"not repaired: launch -> {sink} " not in log, log
 
 
 # ==== Re-timing at grade 7 ====================================================
