@@ -119,3 +119,40 @@ the same on every seed.
 
 The cell counts of each run are printed by the script in the
 place-and-route log (``floorplan:`` lines).
+
+13.5 Hold at the Least Delays
+-----------------------------
+
+Hold is checked and repaired at the least pip and cell delays of the speed
+grade, with the assumed clock network skew charged, as the clock-domain
+crossings section describes. The shortest register arcs of the design run
+between neighbouring slices over four pips, 0.283 ns at grade 7, and fall
+0.008 ns short of hold there. About 2,800 to 2,900 arcs of a grade 7 seed are
+below the repair's margin and are detoured after routing.
+
+The store quads are where the repair runs out of free wires. Each quad holds
+730 registers and 241 LUTs in five logic rows on either side of its block
+RAM row, and the store's update chain runs through them from one register to
+the next. After the detours of the arcs around them, some chain arcs find no
+free wire for their own detour and are left as misses, at -0.008 to 0.000
+ns. The worst slack of each clock at grade 7 on the runs made so far is
+listed below in ns (failing inputs in brackets).
+
+.. table:: Worst hold slack at the least delays, grade 7
+
+   ==========  =====================  ====================  ====================
+   Clock       28f253bfc2be, seed 1   15513df498d8, seed 3  15513df498d8, seed 4
+   ==========  =====================  ====================  ====================
+   clk_eth_rx  0.06                   0.06                  0.06
+   clk_eth_tx  -0.00 (1)              -0.01 (1)             0.06
+   clk_link_l  0.03                   0.05                  0.03
+   clk_link_r  -0.00 (1)              -0.00 (1)             0.06
+   clk_osc_25  0.06                   0.03                  0.04
+   clk_proc    -0.01 (6)              -0.01 (17)            -0.01 (10)
+   ==========  =====================  ====================  ====================
+
+The first column is the routed design of 28f253bfc2be re-timed at grade 7
+with the repair of c99012d; the others are full runs. Every seed ended with
+its timing report. Hold at grade 7 is therefore not met at the least delays
+on these seeds, by at most 0.01 ns, and the misses are listed in each run's
+summary.
