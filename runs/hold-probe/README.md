@@ -61,3 +61,29 @@ summary, was stopped after 52 minutes with about 108,000 arcs still to route
 on a loaded machine, so the new rule has not yet run end to end on the whole
 design. The whole-design figures above come from the routed design of
 a5e6b0ba9361 instead.
+
+## 4 Least delays
+
+The summary's data arrival above was nextpnr's least arrival, which sums the
+largest delay of every pip. From eae8c88 the summary finds each endpoint's
+arrival again per launching clock from the least pip and cell delays, counts
+it from the launching register's own clock pin, and gives back the spread of
+a fabric clock route that launch and capture share. The probes were run
+again by `tests/flow/test_hold.py` at eae8c88; the older figure is printed
+with `--largest-delays`.
+
+| Case | Pair | Largest delays | Least delays |
+|---|---|---:|---:|
+| Probe, late capture clock | clk to capture_clock | -7.37 ns, FAIL | -12.10 ns, FAIL |
+| Probe, late capture clock | clk to clk | 4.50 ns, PASS | 0.35 ns, PASS |
+| Probe, late launch clock | chain[24] to clk | 7.92 ns, PASS | 7.53 ns, PASS |
+| Probe, late launch clock | clk to clk | 4.79 ns, PASS | 0.39 ns, PASS |
+| Skew probe, global clock | global_clock | 0.06 ns, PASS | 0.01 ns, PASS |
+
+The plain pair on clk falls from 4.50 to 0.35 ns because its 6 ns fabric
+clock route is now taken early at the launch and late at the capture past
+the wire where the two routes part, where the older figure counted the
+launch at nextpnr's largest clock delay. The skew probe's chain keeps 0.01
+ns at the least delays, and `test_least_delays_fail_where_largest_pass`
+raises its network figure half way between the two figures, so that the
+least delays fail it and the largest pass it.
