@@ -82,8 +82,8 @@ with `--largest-delays`.
 
 The plain pair on clk falls from 4.50 to 0.35 ns because its 6 ns fabric
 clock route is now taken early at the launch and late at the capture past
-the wire where the two routes part, where the older figure counted the
-launch at nextpnr's largest clock delay. The skew probe's chain keeps 0.01
+the wire where the two routes part. The older figure took nextpnr's arrival
+of 6.96 ns for this pair and the launch clock's earliest pin on top of it. The skew probe's chain keeps 0.01
 ns at the least delays, and `test_least_delays_fail_where_largest_pass`
 raises its network figure half way between the two figures, so that the
 least delays fail it and the largest pass it.
