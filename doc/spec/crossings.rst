@@ -389,7 +389,10 @@ An arc that still cannot be detoured, or whose setup slack is already
 negative, is a miss of the run and not a stop. The repair prints it with its
 clock and hold slack, nextpnr writes its timing report, routed design and
 configuration, and the run summary lists every miss under its hold repair
-counts and fails. Only a register arc without a traceable route, or a
+counts. The verdict is the summary's hold table, which checks every input
+at the least delays. The repair's slack of an arc into a distributed RAM is
+only a bound (largest write hold figure, no route inside the slice), so such
+a miss can still pass there. Only a register arc without a traceable route, or a
 figure that is missing or unreadable, stops the run, because then nothing
 can be checked. The settings are listed below.
 
@@ -427,5 +430,6 @@ delays are given in section 13.5.
 from the one netlist, eight nextpnr runs side by side beside the long
 simulations, and writes one record with both grades' seed results and the
 SHA-256 of the seed 1 bitstream at each grade. A seed fails the record when
-a clock misses its target, hold fails at the least delays, the repair
-missed an arc, or its summary is not at the least delays.
+a clock misses its target, hold fails at the least delays or its summary is
+not at the least delays. The arcs that the repair missed are counted beside
+each seed.

@@ -99,10 +99,11 @@ def test_missing_grade_7_bitstream_fails(tmp_path):
     assert status == 1 and "grade 7 bitstream" in output.split("Failed:")[1]
 
 
-def test_missed_hold_repair_fails(tmp_path):
+def test_failing_hold_fails(tmp_path):
     work, records = prepare(tmp_path)
     (records["7"] / "seed3-summary.txt").write_text(
-        SUMMARY.replace("3 repaired, 0 missed", "2 repaired, 1 missed\n  missed  clk_proc  -0.012  a -> b.DIA5: no detour"))
+        SUMMARY.replace("0.35    0.09  PASS", "0.35   -0.01  FAIL")
+        .replace("3 repaired, 0 missed", "2 repaired, 1 missed\n  missed  clk_proc  -0.012  a -> b.DIA5: no detour"))
     status, output = summarize(tmp_path, work, records)
     assert status == 1 and "grade 7 seed 3" in output.split("Failed:")[1]
 
@@ -125,4 +126,4 @@ def test_arc_left_above_zero_passes(tmp_path):
     (records["7"] / "seed3-summary.txt").write_text(
         SUMMARY.replace("3 repaired, 0 missed", "2 repaired, 1 missed\n  missed  clk_proc  +0.012  a -> b.DIA5: no detour"))
     status, output = summarize(tmp_path, work, records)
-    assert status == 0 and "1 arcs left below the repair margin, 0 of them below zero" in output, output
+    assert status == 0 and "1 arcs left below the repair margin" in output, output
