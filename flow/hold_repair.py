@@ -68,6 +68,19 @@ if not clock_to_q:
 clock_to_q_min = min(min(entry["rising"][0], entry["falling"][0]) for entry in clock_to_q) / 1000.0
 clock_to_q_max = max(max(entry["rising"][2], entry["falling"][2]) for entry in clock_to_q) / 1000.0
 
+# Input DDR outputs, launched by the I/O logic's own clock pin
+clock_to_rxdata = [entry for name, entries in database.items() if name.startswith("IOLOGIC:")
+                   for entry in entries
+                   if entry["type"] == "IOPath" and entry["from_pin"] == "CLK" and entry["to_pin"].startswith("RXDATA")]
+if not clock_to_rxdata:
+    fail("no I/O logic clock-to-output delay in the database")
+launch_delays = {
+    "TRELLIS_FF": (clock_to_q_min, clock_to_q_max),
+    "IOLOGIC": (min(min(entry["rising"][0], entry["falling"][0]) for entry in clock_to_rxdata) / 1000.0,
+                max(max(entry["rising"][2], entry["falling"][2]) for entry in clock_to_rxdata) / 1000.0),
+}
+launch_delays["SIOLOGIC"] = launch_delays["IOLOGIC"]
+
 # ==== Clock periods ============================================================
 
 # A re-timed design has lost its clock constraints and shows nextpnr's default
@@ -151,8 +164,9 @@ def captures(user):
     return found
 
 
-# Only arcs driven straight from a register are checked. A path through logic
-# carries at least a LUT delay more, and the run summary still checks it.
+# Only arcs driven straight from a slice register or an input DDR are
+# checked. A path through logic carries at least a LUT delay more, and the
+# run summary still checks it.
 def arc_checks(net, user, route):
     checks = []
     for capture_name, capture_type, family in captures(user):
@@ -164,6 +178,7 @@ def capture_checks(net, capture_name, capture_type, family, route):
     route_least, route_largest = route
     driver = net.driver.cell
     launch = tree["cells"].get(driver.name, {}).get("clocks", {}).get("CLK")
+    launch_least, launch_largest = launch_delays[driver.type]
     capture_cell = tree["cells"].get(capture_name)
     if launch is None or capture_cell is None or launch not in roots:
         return []
@@ -188,9 +203,9 @@ def capture_checks(net, capture_name, capture_type, family, route):
         if clock not in periods:
             fail(f"no period for clock {clock}")
         launch_early = min(item[0] for item in clock_pins[(driver.name, launch)])
-        hold_slack = (clock_to_q_min + route_least + launch_early - capture_late
+        hold_slack = (launch_least + route_least + launch_early - capture_late
                       - pin_holds.get(family, largest_hold) - network)
-        setup_slack = (periods[clock] + capture_early - launch_late - clock_to_q_max - route_largest
+        setup_slack = (periods[clock] + capture_early - launch_late - launch_largest - route_largest
                        - pin_setups.get(family, largest_setup) - network)
         checks.append((hold_slack, setup_slack, clock))
     return checks
@@ -269,7 +284,8 @@ checked = 0
 untraced = []
 for name, net in ctx.nets:
     driver = net.driver.cell
-    if driver is None or driver.type != "TRELLIS_FF" or net.driver.port != "Q":
+    if driver is None or (driver.type, net.driver.port) != ("TRELLIS_FF", "Q") and not (
+            driver.type in ("IOLOGIC", "SIOLOGIC") and str(net.driver.port).startswith("RXDATA")):
         continue
     pips = route_of(net)
     source = str(ctx.getBelPinWire(driver.bel, net.driver.port))

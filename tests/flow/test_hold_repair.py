@@ -205,6 +205,47 @@ def test_move_arc_repaired(move_netlist, tmp_path):
     assert result == "PASS" and slack >= MARGIN - 0.005, output
 
 
+# ==== Arc out of an input DDR ==================================================
+
+# The link deskew registers its input DDR words on the link clock. With the
+# figure raised by 0.25 ns the probe's IDDRX1F outputs fail hold into their
+# capture registers, and the repair must detour arcs that start in I/O logic.
+IDDR_SKEW = "0.600"
+
+
+@pytest.fixture(scope="module")
+def iddr_netlist(tmp_path_factory):
+    work = tmp_path_factory.mktemp("iddr_netlist")
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {PROBE}/iddr_probe.v; synth_ecp5 -top iddr_probe -json {work}/probe.json"],
+                   check=True)
+    return work / "probe.json"
+
+
+def test_iddr_arcs_fail_without_repair(iddr_netlist, tmp_path):
+    status, log = place_and_route(tmp_path, iddr_netlist, ROOT / "tools" / "routed_delays.py",
+                                  lpf=PROBE / "move_probe.lpf")
+    assert status == 0, log
+    figures = figure_table(tmp_path, "8", IDDR_SKEW)
+    status, output = summary(tmp_path, figures)
+    assert status == 2 and "$tr_io$IOL -> captured_TRELLIS_FF_Q" in output, output
+
+
+def test_iddr_arcs_repaired(iddr_netlist, tmp_path):
+    figures = figure_table(tmp_path, "8", IDDR_SKEW)
+    status, log = place_and_route(tmp_path, iddr_netlist, ROOT / "flow" / "post_route.py", figures,
+                                  PROBE / "move_probe.lpf")
+    assert status == 0, log
+    arcs, counts = repair_lines(log)
+    assert sum(arc.group(2).startswith("captured_TRELLIS_FF_Q") for arc in arcs) == 2, log
+    assert len(counts) == 1 and counts[0].group(6) == "0", log
+
+    status, output = summary(tmp_path, figures)
+    assert status == 0, output
+    slack, result = hold_row(output)
+    assert result == "PASS" and slack >= MARGIN - 0.005, output
+
+
 # ==== Arc into a distributed RAM ==============================================
 
 # The write address and data of the RAM probe enter the RAMW cell of the
