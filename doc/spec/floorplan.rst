@@ -140,19 +140,25 @@ listed below in ns (failing inputs in brackets).
 
 .. table:: Worst hold slack at the least delays, grade 7
 
-   ==========  =====================  ====================  ====================
-   Clock       28f253bfc2be, seed 1   15513df498d8, seed 3  15513df498d8, seed 4
-   ==========  =====================  ====================  ====================
-   clk_eth_rx  0.06                   0.06                  0.06
-   clk_eth_tx  -0.00 (1)              -0.01 (1)             0.06
-   clk_link_l  0.03                   0.05                  0.03
-   clk_link_r  -0.00 (1)              -0.00 (1)             0.06
-   clk_osc_25  0.06                   0.03                  0.04
-   clk_proc    -0.01 (6)              -0.01 (17)            -0.01 (10)
-   ==========  =====================  ====================  ====================
+   ==========  ===========  ===========  ===========  ===========
+   Clock       28f253b, s1  15513df, s3  15513df, s4  eae8c88, s1
+   ==========  ===========  ===========  ===========  ===========
+   clk_eth_rx  0.06         0.06         0.06         0.06
+   clk_eth_tx  -0.00 (1)    -0.01 (1)    0.06         -0.01 (1)
+   clk_link_l  0.03         0.05         0.03         -0.01 (1)
+   clk_link_r  -0.00 (1)    -0.00 (1)    0.06         0.00
+   clk_osc_25  0.06         0.03         0.04         0.05
+   clk_proc    -0.01 (6)    -0.01 (17)   -0.01 (10)   -0.01 (8)
+   ==========  ===========  ===========  ===========  ===========
 
 The first column is the routed design of 28f253bfc2be re-timed at grade 7
 with the repair of c99012d; the others are full runs. Every seed ended with
 its timing report. Hold at grade 7 is therefore not met at the least delays
 on these seeds, by at most 0.01 ns, and the misses are listed in each run's
 summary.
+
+At grade 8 about 1,800 to 1,950 arcs a seed are detoured. Seed 1 of eae8c88
+meets hold on every clock (worst 0.00 ns, clk_proc). Seed 2 failed on one
+arc out of a link input DDR, which the repair did not yet check; with the
+repair of d427975 that routed design passes hold on every clock (worst 0.01
+ns).
