@@ -19,9 +19,9 @@ FIGURES     = os.environ.get("HOLD_REPAIR_FIGURES")
 ROUTED_LOG  = os.environ.get("HOLD_REPAIR_ROUTED_LOG")
 MARGIN      = float(os.environ.get("HOLD_REPAIR_MARGIN", "0.05"))
 SETUP_GUARD = 0.10
-SEARCH_CAP  = 100000
-SEARCH_SPAN = 2.0
-ENDPOINTS   = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC")
+SEARCHES    = ((0.15, 400), (0.3, 4000), (1.0, 25000), (2.0, 50000))
+BRANCH_DEPTH = 8
+ENDPOINTS   = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC", "TRELLIS_RAMW")
 CLOCK_PINS  = ("CLK", "ECLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3")
 
 
@@ -67,6 +67,19 @@ if not clock_to_q:
     fail("no register clock-to-output delay in the database")
 clock_to_q_min = min(min(entry["rising"][0], entry["falling"][0]) for entry in clock_to_q) / 1000.0
 clock_to_q_max = max(max(entry["rising"][2], entry["falling"][2]) for entry in clock_to_q) / 1000.0
+
+# Input DDR outputs, launched by the I/O logic's own clock pin
+clock_to_rxdata = [entry for name, entries in database.items() if name.startswith("IOLOGIC:")
+                   for entry in entries
+                   if entry["type"] == "IOPath" and entry["from_pin"] == "CLK" and entry["to_pin"].startswith("RXDATA")]
+if not clock_to_rxdata:
+    fail("no I/O logic clock-to-output delay in the database")
+launch_delays = {
+    "TRELLIS_FF": (clock_to_q_min, clock_to_q_max),
+    "IOLOGIC": (min(min(entry["rising"][0], entry["falling"][0]) for entry in clock_to_rxdata) / 1000.0,
+                max(max(entry["rising"][2], entry["falling"][2]) for entry in clock_to_rxdata) / 1000.0),
+}
+launch_delays["SIOLOGIC"] = launch_delays["IOLOGIC"]
 
 # ==== Clock periods ============================================================
 
@@ -115,51 +128,84 @@ def route_of(net):
     return pips
 
 
-# nextpnr times a route with the largest pip delays for both the earliest and
-# the latest arrival, and the run summary takes its hold from that report, so
-# the repair sums the same figures.
-def path_delay(path):
-    return sum(pip_delay(pip) for pip in path)
-
-
+# Hold takes the least delay of every pip and setup the largest, both from
+# the speed grade's pip classes. nextpnr's own report sums the largest delays
+# for both, which hides up to about 0.1 ns on a five-pip route.
 def pip_delay(pip):
-    return ns(ctx.getPipDelay(pip).maxDelay())
+    delay = ctx.getPipDelay(pip)
+    return ns(delay.minDelay()), ns(delay.maxDelay())
+
+
+def path_delay(path):
+    least = largest = 0.0
+    for pip in path:
+        low, high = pip_delay(pip)
+        least += low
+        largest += high
+    return least, largest
 
 
 # ==== Hold and setup of each arc ===============================================
 
-# Only arcs driven straight from a register are checked. A path through logic
-# carries at least a LUT delay more, and the run summary still checks it.
+# A distributed RAM takes its write address and data through the RAMW cell of
+# its slice, with no delay of its own, so an arc into RAMW is checked against
+# every RAM cell that it feeds, at the largest write hold figure and with no
+# route inside the slice.
+def captures(user):
+    if user.cell.type != "TRELLIS_RAMW":
+        return [(user.cell.name, user.cell.type, pnr_report.pin_family(user.port))]
+    found = []
+    for _, port in user.cell.ports:
+        if port.net is None or not str(port.type).endswith("PORT_OUT"):
+            continue
+        for ram in port.net.users:
+            if ram.cell.type == "TRELLIS_COMB" and ram.cell.name in tree["cells"]:
+                found.append((ram.cell.name, "TRELLIS_COMB", None))
+    return found
+
+
+# Only arcs driven straight from a slice register or an input DDR are
+# checked. A path through logic carries at least a LUT delay more, and the
+# run summary still checks it.
 def arc_checks(net, user, route):
+    checks = []
+    for capture_name, capture_type, family in captures(user):
+        checks += capture_checks(net, capture_name, capture_type, family, route)
+    return checks
+
+
+def capture_checks(net, capture_name, capture_type, family, route):
+    route_least, route_largest = route
     driver = net.driver.cell
     launch = tree["cells"].get(driver.name, {}).get("clocks", {}).get("CLK")
-    capture_cell = tree["cells"].get(user.cell.name)
+    launch_least, launch_largest = launch_delays[driver.type]
+    capture_cell = tree["cells"].get(capture_name)
     if launch is None or capture_cell is None or launch not in roots:
         return []
-    pin_holds, largest_hold = hold[user.cell.type]
-    pin_setups, largest_setup = setup[user.cell.type]
-    family = pnr_report.pin_family(user.port)
+    pin_holds, largest_hold = hold[capture_type]
+    pin_setups, largest_setup = setup[capture_type]
     checks = []
     for capture in sorted(set(capture_cell["clocks"].values())):
         if roots.get(capture) != roots[launch]:
             continue
         root = tree["nets"][roots[capture]]
         network = 0.0
-        if root.get("dedicated") and driver.name != user.cell.name:
+        if root.get("dedicated") and driver.name != capture_name:
             kind = pnr_report.NETWORKS.get(root["type"])
             if kind is None:
                 fail(f"no clock network skew figure for a clock driven by {root['type']}")
             network = figures[kind].value
-        arrivals = clock_pins[(user.cell.name, capture)]
+        arrivals = clock_pins[(capture_name, capture)]
         capture_early = min(item[0] for item in arrivals)
         capture_late = max(item[1] for item in arrivals)
         launch_late = max(item[1] for item in clock_pins[(driver.name, launch)])
         clock = pnr_report.clock_name(capture)
         if clock not in periods:
             fail(f"no period for clock {clock}")
-        hold_slack = (clock_to_q_min + route + earliest[launch] - capture_late
+        launch_early = min(item[0] for item in clock_pins[(driver.name, launch)])
+        hold_slack = (launch_least + route_least + launch_early - capture_late
                       - pin_holds.get(family, largest_hold) - network)
-        setup_slack = (periods[clock] + capture_early - launch_late - clock_to_q_max - route
+        setup_slack = (periods[clock] + capture_early - launch_late - launch_largest - route_largest
                        - pin_setups.get(family, largest_setup) - network)
         checks.append((hold_slack, setup_slack, clock))
     return checks
@@ -167,12 +213,14 @@ def arc_checks(net, user, route):
 
 # ==== Detour search ============================================================
 
-def search(start, goal, downhill, limit):
+def search(start, goal, downhill, limit, cap):
+    goal_name = str(goal)
     best = {str(start): 0.0}
     previous = {}
+    taken = set()
     frontier = [(0.0, str(start), start)]
     explored = 0
-    while frontier and explored < SEARCH_CAP:
+    while frontier and explored < cap:
         delay, name, wire = heapq.heappop(frontier)
         if delay > best[name]:
             continue
@@ -181,9 +229,16 @@ def search(start, goal, downhill, limit):
         for pip in pips:
             after = ctx.getPipDstWire(pip) if downhill else ctx.getPipSrcWire(pip)
             after_name = str(after)
-            if after_name == str(goal) or not ctx.checkPipAvail(pip) or not ctx.checkWireAvail(after):
+
+            # Cheap tests first, because most wires are reached many times
+            if after_name == goal_name or after_name in taken or best.get(after_name, limit) <= delay:
                 continue
-            total = delay + pip_delay(pip)
+            if not ctx.checkWireAvail(after):
+                taken.add(after_name)
+                continue
+            if not ctx.checkPipAvail(pip):
+                continue
+            total = delay + ns(ctx.getPipDelay(pip).minDelay())
             if total <= limit and total < best.get(after_name, float("inf")):
                 best[after_name] = total
                 previous[after_name] = (pip, name, after)
@@ -200,10 +255,13 @@ def unwind(previous, name, start):
 
 
 # Shortest paths from the branch wire and into the sink wire meet at one
-# free wire, and the first meeting whose least delay covers the need wins.
-def detour(branch, sink, need, allowance):
-    forward, forward_previous = search(branch, sink, True, need + SEARCH_SPAN)
-    backward, backward_previous = search(sink, branch, False, need + SEARCH_SPAN)
+# free wire, and the first meeting whose least delay covers the need and
+# whose largest delay stays within the allowance wins. Most deficits are a
+# few tens of ps, so every branch point is tried with a small search before
+# any wide one.
+def meet(branch, sink, need, allowance, span, cap):
+    forward, forward_previous = search(branch, sink, True, need + span, cap)
+    backward, backward_previous = search(sink, branch, False, need + span, cap)
 
     meetings = sorted((forward[name] + backward[name], name) for name in forward
                       if name in backward and name != str(branch) and forward[name] + backward[name] >= need)
@@ -213,8 +271,8 @@ def detour(branch, sink, need, allowance):
         wires = [str(ctx.getPipDstWire(pip)) for pip in path]
         if len(set(wires)) != len(wires) or str(branch) in wires:
             continue
-        delay = path_delay(path)
-        if need <= delay <= allowance:
+        least, largest = path_delay(path)
+        if least >= need and largest <= allowance:
             return path
     return None
 
@@ -226,7 +284,8 @@ checked = 0
 untraced = []
 for name, net in ctx.nets:
     driver = net.driver.cell
-    if driver is None or driver.type != "TRELLIS_FF" or net.driver.port != "Q":
+    if driver is None or (driver.type, net.driver.port) != ("TRELLIS_FF", "Q") and not (
+            driver.type in ("IOLOGIC", "SIOLOGIC") and str(net.driver.port).startswith("RXDATA")):
         continue
     pips = route_of(net)
     source = str(ctx.getBelPinWire(driver.bel, net.driver.port))
@@ -245,8 +304,45 @@ for name, net in ctx.nets:
         if hold_slack < MARGIN:
             candidates.append((hold_slack, name, user.cell.name, user.port, net, user))
 
+# A deficit of a few tens of ps is usually met by one free wire put between
+# two wires of the own route, which costs far less than a search. The bump
+# of least delay that covers the need and keeps the allowance wins.
+def bump(path, first, target, limit):
+    own = path[first:]
+    wires = [str(ctx.getPipSrcWire(own[0]))] + [str(ctx.getPipDstWire(pip)) for pip in own]
+    position = {wire: index for index, wire in enumerate(wires)}
+    base_least, base_largest = path_delay(path)
+    best = None
+    for start in range(len(own)):
+        for out_pip in ctx.getPipsDownhill(ctx.getPipSrcWire(own[start])):
+            middle = ctx.getPipDstWire(out_pip)
+            if str(middle) in position or not ctx.checkPipAvail(out_pip) or not ctx.checkWireAvail(middle):
+                continue
+            out_least, out_largest = pip_delay(out_pip)
+            for back_pip in ctx.getPipsDownhill(middle):
+                end = position.get(str(ctx.getPipDstWire(back_pip)))
+                if end is None or end <= start or not ctx.checkPipAvail(back_pip):
+                    continue
+                removed_least, removed_largest = path_delay(own[start:end])
+                back_least, back_largest = pip_delay(back_pip)
+                least = base_least - removed_least + out_least + back_least
+                largest = base_largest - removed_largest + out_largest + back_largest
+                if least >= target and largest <= limit and (best is None or least < best[0]):
+                    best = (least, own[:start] + [out_pip, back_pip] + own[end:])
+    return None if best is None else best[1]
+
+
+# Branch points for a detour, from the last wire shared with another sink
+# back toward the driver. A branch next to a block RAM or I/O input often
+# has no free way out, so earlier points of the shared route are tried
+# next. The shared wires stay bound, because other sinks still use them.
+def branch_points(path, own_count):
+    first = len(path) - own_count
+    return list(range(first, max(-1, first - BRANCH_DEPTH), -1))
+
+
 repaired = 0
-failed = []
+misses = []
 for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambda item: item[:4]):
     pips = route_of(net)
     source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
@@ -255,9 +351,10 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     route = path_delay(path)
     checks = arc_checks(net, user, route)
     setup_slack = min(check[1] for check in checks)
+    clock = checks[0][2]
     label = f"{name} -> {cell_name}.{port}"
     if setup_slack <= 0:
-        failed.append(f"{label}: setup slack {setup_slack:.3f} ns before repair")
+        misses.append((label, clock, hold_slack, f"setup slack {setup_slack:.3f} ns before repair"))
         continue
 
     # Wires used by this sink alone, from the sink back to the branch
@@ -268,28 +365,39 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
         other_path = trace(net, ctx.getBelPinWire(other.cell.bel, other.port), pips, source) or []
         shared.update(str(ctx.getPipSrcWire(pip)) for pip in other_path)
         shared.update(str(ctx.getPipDstWire(pip)) for pip in other_path)
-    own = []
+    own = 0
     for pip in reversed(path):
-        wire = ctx.getPipDstWire(pip)
-        if str(wire) in shared:
+        if str(ctx.getPipDstWire(pip)) in shared:
             break
-        own.append(pip)
-    if not own:
-        failed.append(f"{label}: no wire of the route is used by this sink alone")
+        own += 1
+    if own == 0:
+        misses.append((label, clock, hold_slack, "no wire of the route is used by this sink alone"))
         continue
-    branch = ctx.getPipSrcWire(own[-1])
-    own_delay = path_delay(own)
 
-    # The detour must add the deficit to the own part and keep setup open
-    need = own_delay + (MARGIN - hold_slack)
-    allowance = own_delay + setup_slack - SETUP_GUARD
-    for pip in own:
+    # Each branch point keeps the route up to it and must make up the rest
+    target_least = route[0] + (MARGIN - hold_slack)
+    limit_largest = route[1] + setup_slack - SETUP_GUARD
+    for pip in path[len(path) - own:]:
         ctx.unbindWire(ctx.getPipDstWire(pip))
-    found = detour(branch, sink, need, allowance)
+    found = bump(path, len(path) - own, target_least, limit_largest)
+    method = "one wire added"
+    points = branch_points(path, own)
+    for span, cap in SEARCHES if found is None else []:
+        for index in points:
+            kept_least, kept_largest = path_delay(path[:index])
+            branch = ctx.getPipSrcWire(path[index])
+            found = meet(branch, sink, target_least - kept_least, limit_largest - kept_largest, span, cap)
+            if found is not None:
+                method = f"detour from {len(path) - index} pips before the sink"
+                break
+        if found is not None:
+            break
     if found is None:
-        for pip in reversed(own):
+        for pip in path[len(path) - own:]:
             ctx.bindPip(pip, net, STRENGTH_STRONG)
-        failed.append(f"{label}: no detour of at least {need:.3f} ns within {allowance:.3f} ns")
+        misses.append((label, clock, hold_slack,
+                       f"no detour of at least {target_least - route[0]:.3f} ns more within "
+                       f"{limit_largest - route[1]:.3f} ns from {len(points)} branch points"))
         continue
     for pip in found:
         ctx.bindPip(pip, net, STRENGTH_STRONG)
@@ -299,20 +407,22 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     new_checks = arc_checks(net, user, new_route)
     new_hold = min(check[0] for check in new_checks)
     new_setup = min(check[1] for check in new_checks)
+    print(f"hold_repair: {label} {clock} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
+          f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route[0]:.3f} -> {new_route[0]:.3f} ns, "
+          f"{len(path)} -> {len(new_path)} pips, {own} of them its own, {method}")
     if new_hold < MARGIN or new_setup <= 0:
-        fail(f"{label}: detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns")
+        misses.append((label, clock, new_hold, f"detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns"))
+        continue
     repaired += 1
-    print(f"hold_repair: {label} {new_checks[0][2]} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
-          f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route:.3f} -> {new_route:.3f} ns, "
-          f"{len(own)} -> {len(found)} pips")
 
-print(f"hold_repair: speed grade {SPEED}, margin {MARGIN:.3f} ns, {checked} arcs checked, "
-      f"{len(candidates)} below margin, {repaired} repaired")
+print(f"hold_repair: speed grade {SPEED}, margin {MARGIN:.3f} ns, least delays, {checked} arcs checked, "
+      f"{len(candidates)} below margin, {repaired} repaired, {len(misses)} missed")
 for label in untraced[:10]:
     print(f"hold_repair: route not traced: {label}")
 if untraced:
     fail(f"{len(untraced)} register arcs without a traceable route")
-if failed:
-    for line in failed:
-        print(f"hold_repair: not repaired: {line}")
-    fail(f"{len(failed)} arcs not repaired")
+
+# An arc left short is a miss of the run, not a stop. nextpnr goes on to
+# write its timing report, and the run summary lists each miss and fails.
+for label, clock, slack, reason in misses:
+    print(f"hold_repair: not repaired: {label} {clock} hold {slack:+.3f} ns: {reason}")

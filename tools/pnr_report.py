@@ -27,6 +27,9 @@ PATH_STEP_LINE = re.compile(r"^Info:\s+(clk-to-clk|clk-skew|clk-to-q|source|logi
                             r"\s+(-?[0-9.]+)\s+(-?[0-9.]+) (Source|Net) ")
 PATH_OTHER_LINE = re.compile(r"^Info:\s+(type curr\s+total name|Sink \S+|Defined in:|\S+:\d+\.\d+-\d+\.\d+|"
                              r"-?[0-9.]+ ns logic, -?[0-9.]+ ns routing)$")
+REPAIR_COUNT_LINE = re.compile(r"^hold_repair: speed grade (\d), margin ([0-9.]+) ns, least delays, (\d+) arcs checked, "
+                               r"(\d+) below margin, (\d+) repaired, (\d+) missed$")
+REPAIR_MISS_LINE = re.compile(r"^hold_repair: not repaired: (\S+ -> \S+) (\S+) hold ([-+][0-9.]+) ns: (.+)$")
 RXC_LINE = re.compile(r"^fix_rxc_route: (\d+) pips, ([0-9.]+) ns, path ([0-9a-f]+), \d+ wires searched$")
 FATAL_WARNINGS = ("does not exist in design", "ignoring clock constraint", "unconstrained")
 
@@ -235,9 +238,9 @@ def sink_delay(nets, net, sink):
     return (float(delay[0]), float(delay[1]))
 
 
-def clock_arrivals(tree, lut_delay):
+def clock_arrivals(tree, lut_delay, upstream=None):
     nets = tree["nets"]
-    upstream = {}
+    upstream = {} if upstream is None else upstream
 
     # Earliest and latest arrival at a net's driver, and the net it comes from
     def source(name, trail=()):
@@ -274,18 +277,177 @@ def clock_arrivals(tree, lut_delay):
     return pins, earliest, roots
 
 
+# Two pins of one fabric clock net share the route up to the wire where their
+# routes part, and all of the logic before the net. That part cannot be early
+# for the launch and late for the capture at once, so its spread is given
+# back to the check.
+def shared_spread(tree, upstream, net, launch_cell, capture_cell):
+    entry = tree["nets"].get(net)
+    if entry is None or entry.get("dedicated") or entry["driver"] is None:
+        return 0.0
+    trails = entry.get("trails", {})
+    launch = [trails[sink] for sink in trails if sink.rpartition(".")[0] == launch_cell]
+    capture = [trails[sink] for sink in trails if sink.rpartition(".")[0] == capture_cell]
+    if len(launch) != 1 or len(capture) != 1:
+        return 0.0
+    common = 0.0
+    for first, second in zip(launch[0], capture[0]):
+        if first[0] != second[0]:
+            break
+        common = float(first[2]) - float(first[1])
+    early, late, _ = upstream[net]
+    return common + late - early
+
+
+# ==== Least data arrival ======================================================
+
+# nextpnr's report gives the least arrival of each endpoint with the largest
+# delay of every pip, which hides up to about 0.1 ns on a five-pip route. The
+# least arrival is therefore found again here, per launching clock, from the
+# least route delay of every data sink (routed_delays.py) and the least cell
+# delays of the Trellis database. A cell arc is taken at the least figure of
+# its pin families in the database, which can only understate the arrival.
+DATA_INPUTS = {
+    "TRELLIS_COMB": ("A", "B", "C", "D", "M", "FXA", "FXB", "FCI"),
+    "TRELLIS_RAMW": ("A", "B", "C", "D"),
+    "MULT18X18D":   ("A", "B", "SIGNEDA", "SIGNEDB", "SOURCEA", "SOURCEB"),
+    "IOLOGIC":      ("PADDI",),
+    "SIOLOGIC":     ("PADDI",),
+}
+DATA_CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCLK", "ECLK"}
+
+
+def cell_delays(speed, database):
+    path = device_figures.trellis_file(f"ECP5/timing/speed_{speed}/cells.json", database)
+    if path is None:
+        raise ParseError(f"no Trellis timing database for speed grade {speed}")
+    cells = json.loads(path.read_text())
+    arcs = {}
+    for name, entries in cells.items():
+        for entry in entries:
+            if entry["type"] != "IOPath" or not isinstance(entry["from_pin"], str):
+                continue
+            kind = name.split(":")[0]
+            key = (kind, pin_family(entry["from_pin"]), pin_family(entry["to_pin"]))
+            least = min(entry["rising"][0], entry["falling"][0]) / 1000.0
+            arcs[key] = min(arcs.get(key, least), least)
+    for key in (("SLOGICB", "CLK", "Q"), ("SLOGICB", "A", "F"), ("SCCU2C", "FCI", "FCO"), ("SDPRAME", "WCK", "F"),
+                ("DP16KD", "CLKA", "DOA"), ("DP16KD", "CLKB", "DOB"), ("MULT18X18D", "A", "P"),
+                ("IOLOGIC", "CLK", "RXDATA")):
+        if key not in arcs:
+            raise ParseError(f"no {key[1]} to {key[2]} delay of {key[0]} in {path}")
+    return arcs
+
+
+def comb_delay(arcs, kind, source, target):
+    if kind == "TRELLIS_COMB":
+        found = [value for (cell, start, end), value in arcs.items()
+                 if cell in ("SLOGICB", "SCCU2C", "SDPRAME") and start == source and end == target]
+        if found:
+            return min(found)
+        return min(value for (cell, start, _), value in arcs.items()
+                   if cell in ("SLOGICB", "SCCU2C", "SDPRAME") and start not in ("CLK", "WCK"))
+    if kind == "MULT18X18D":
+        return min(value for (cell, start, _), value in arcs.items() if cell == "MULT18X18D" and start != "CLK")
+    return 0.0
+
+
+def least_arrivals(tree, arcs, pins):
+    if "data" not in tree or "kinds" not in tree:
+        raise ParseError("routed delays have no data nets (written by an older tools/routed_delays.py)")
+    data = tree["data"]
+    kinds = tree["kinds"]
+    clocks = tree["cells"]
+    registers = tree.get("registers", {})
+    inputs = {}
+    for name, entry in data.items():
+        for sink in entry["sinks"]:
+            cell, _, port = sink.rpartition(".")
+            inputs.setdefault(cell, []).append((name, sink, port))
+
+    def cell_clocks(cell, pins):
+        entry = clocks.get(cell, {}).get("clocks", {})
+        return {entry[pin] for pin in pins if pin in entry}
+
+    def sink_least(name, sink):
+        delay = data[name]["sinks"][sink]
+        if delay is None:
+            raise ParseError(f"route of {name} to {sink} not traced")
+        return float(delay[0])
+
+    arrival = {}
+    state = {}
+
+    # Least arrival at each net's driver, per launching clock
+    def net_arrival(name):
+        if state.get(name) == "done":
+            return arrival[name]
+        if state.get(name) == "open":
+            raise ParseError(f"combinational loop through net {name} in the least arrival")
+        state[name] = "open"
+        cell, _, port = data[name]["driver"].rpartition(".")
+        kind = kinds.get(cell)
+        if kind is None:
+            raise ParseError(f"no cell type for {cell}")
+        family = pin_family(port)
+        found = {}
+
+        # Each launch counts from the earliest edge at the cell's own clock pin
+        def launch(clock_pins, delay):
+            for clock in cell_clocks(cell, clock_pins):
+                edge = min(early for early, _ in pins[(cell, clock)]) + delay
+                found[clock] = min(found.get(clock, edge), edge)
+
+        if kind == "TRELLIS_FF":
+            launch(("CLK",), arcs[("SLOGICB", "CLK", "Q")])
+        elif kind == "DP16KD":
+            # A wide read port drives DOA and DOB from one clock, so both clocks launch both
+            launch(("CLKA", "CLKB"), min(arcs[("DP16KD", "CLKA", "DOA")], arcs[("DP16KD", "CLKB", "DOB")]))
+        elif kind in ("IOLOGIC", "SIOLOGIC") and family != "INDD":
+            launch(("CLK", "SCLK", "ECLK"), arcs[("IOLOGIC", "CLK", "RXDATA")] if family == "RXDATA" else 0.0)
+        elif kind == "MULT18X18D" and any(value != "NONE" for value in registers.get(cell, {}).values()):
+            launch(("CLK0", "CLK1", "CLK2", "CLK3"), 0.0)
+        elif kind in DATA_INPUTS:
+            if kind == "TRELLIS_COMB":
+                launch(("WCK",), arcs[("SDPRAME", "WCK", "F")])
+            for input_net, sink, input_port in inputs.get(cell, []):
+                source = pin_family(input_port)
+                if source not in DATA_INPUTS[kind] or input_net == name:
+                    continue
+                delay = sink_least(input_net, sink) + comb_delay(arcs, kind, source, family)
+                for clock, time in net_arrival(input_net).items():
+                    found[clock] = min(found.get(clock, time + delay), time + delay)
+        arrival[name] = found
+        state[name] = "done"
+        return found
+
+    def endpoint(name, sink, clock):
+        if name not in data or sink not in data[name]["sinks"]:
+            raise ParseError(f"routed delays have no data sink {sink} on {name}")
+        launched = net_arrival(name)
+        if clock not in launched:
+            return None
+        return launched[clock] + sink_least(name, sink)
+
+    return endpoint
+
+
 # nextpnr's own hold check leaves clock routing out and adds the delay of a
 # clock made in logic with the wrong sign, so a late capture clock passes and
 # a late launch clock fails. Hold is therefore taken here from the least data
-# arrival of the report and the traced clock routes. Pairs of clocks with
-# different roots are crossings and are bounded by cdc_delays.py instead.
+# arrival of the report at the least pip delays and the traced clock routes.
+# Pairs of clocks with different roots are crossings and are bounded by
+# cdc_delays.py instead.
 #
 # The tools give no delay inside the global and edge clock networks, so the
 # skew figure of the root's network is charged to every check on it. Only an
 # input driven by its own cell (the pad path of an IDDR) is exempt, because
 # launch and capture share one clock pin there.
-def read_hold(report, tree, hold, lut_delay, figures):
-    pins, earliest, roots = clock_arrivals(tree, lut_delay)
+def read_hold(report, tree, hold, lut_delay, figures, arcs=None):
+    upstream = {}
+    pins, earliest, roots = clock_arrivals(tree, lut_delay, upstream)
+    least_arrival = least_arrivals(tree, arcs, pins) if arcs else None
+    unlaunched = []
     cells = tree["cells"]
     worst = {}
     fallback = set()
@@ -323,21 +485,53 @@ def read_hold(report, tree, hold, lut_delay, figures):
                     raise ParseError(f"no clock network skew figure for a clock driven by {root['type']}")
                 network = figures[kind].value
 
+            # The pad path of an I/O cell, timed as launched by its own clock,
+            # keeps the report's figure (see the exemption from network skew)
             data = float(endpoint["delay"][0])
+            if least_arrival and net["driver"] != cell:
+                data = least_arrival(net["net"], f"{cell}.{endpoint['port']}", launch)
+                if data is None:
+                    unlaunched.append(f"{net['driver']} -> {cell}.{endpoint['port']}")
+                    continue
             capture_late = max(late for _, late in pins[(cell, capture)])
-            slack = data + earliest[launch] - capture_late - pin_hold - network
+            launch_edge_time = 0.0 if least_arrival and net["driver"] != cell else earliest[launch]
+            if least_arrival and launch == capture and net["driver"] != cell:
+                launch_edge_time += shared_spread(tree, upstream, launch, net["driver"], cell)
+            slack = data + launch_edge_time - capture_late - pin_hold - network
             key = (clock_name(launch), clock_name(capture))
             count, failing, best = worst.get(key, (0, [], None))
             path = f"{net['driver']} -> {cell}.{endpoint['port']}"
             if best is None or slack < best[0]:
-                best = (slack, path, data, capture_late - earliest[launch], network)
+                best = (slack, path, data, capture_late - launch_edge_time, network)
             if slack < 0:
                 failing = failing + [(slack, path)]
             worst[key] = (count + 1, failing, best)
+    if unlaunched:
+        raise ParseError(f"{len(unlaunched)} endpoints not reached from their launching clock at the least "
+                         f"delays, first {unlaunched[0]}")
     if not worst:
         raise ParseError("no register-to-register path for the hold check")
     dedicated = sorted(clock_name(name) for name, entry in tree["nets"].items() if entry.get("dedicated"))
     return worst, dedicated, sorted(fallback)
+
+
+# Arcs that the repair left short are listed as its misses. The repair runs in
+# every place and route and re-timing, so its count line must be there.
+def read_repair(lines):
+    counts = [REPAIR_COUNT_LINE.match(line.rstrip()) for line in lines if line.startswith("hold_repair: speed grade")]
+    if len(counts) != 1 or counts[0] is None:
+        raise ParseError(f"expected one hold repair count line, found {len(counts)}")
+    misses = []
+    for line in lines:
+        if line.startswith("hold_repair: not repaired:"):
+            match = REPAIR_MISS_LINE.match(line.rstrip())
+            if not match:
+                raise ParseError(f"unparsed hold repair line: {line!r}")
+            misses.append((match.group(1), clock_name(match.group(2)), float(match.group(3)), match.group(4)))
+    count = counts[0]
+    if int(count.group(6)) != len(misses):
+        raise ParseError(f"hold repair counts {count.group(6)} misses, {len(misses)} listed")
+    return count, misses
 
 
 def read_rxc(lines):
@@ -381,15 +575,15 @@ def unfinished(lines, time_limit):
     return out
 
 
-# The hold repair runs after routing and stops nextpnr on an arc it cannot
-# detour, before the timing report is written. The summary then gives the
-# arcs and the routed Fmax that nextpnr printed before the repair.
+# The hold repair stops nextpnr only when it cannot check at all (a missing
+# figure or an untraced route), before the timing report is written. The
+# summary then gives the reason and the routed Fmax printed before the repair.
 def hold_repair_stop(lines):
     if not any(line.startswith("hold_repair: FAIL:") for line in lines):
         return None
     out = ["Run stopped by the hold repair after routing"]
     out += ["  " + line[len("hold_repair: "):] for line in lines
-            if line.startswith("hold_repair: not repaired:") or line.startswith("hold_repair: FAIL:")]
+            if line.startswith(("hold_repair: route not traced:", "hold_repair: FAIL:"))]
     start = last_routing(lines)
     fmax = [line for line in lines[start:] if "Max frequency for clock" in line]
     if fmax:
@@ -408,6 +602,7 @@ def stop_summary(summary, args, reason):
 
 
 def main():
+    sys.setrecursionlimit(20000)
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", choices=("pack", "route"), required=True)
     parser.add_argument("--log", required=True)
@@ -421,6 +616,8 @@ def main():
     parser.add_argument("--time-limit", type=int, help="minutes the run was given, for the summary")
     parser.add_argument("--figures", help="figure table, flow/device_figures.tsv by default")
     parser.add_argument("--routed-log", help="log of the run that placed and routed, when --log is a re-timing")
+    parser.add_argument("--largest-delays", action="store_true",
+                        help="hold from the largest pip delays, as nextpnr reports it, for comparison only")
     args = parser.parse_args()
 
     out = []
@@ -484,8 +681,10 @@ def main():
             report = json.loads(Path(args.report).read_text())
             if "detailed_net_timings" not in report:
                 raise ParseError("report has no detailed_net_timings section (run with --detailed-timing-report)")
+            basis = "largest" if args.largest_delays else "least"
+            arcs = None if args.largest_delays else cell_delays(args.speed, args.trellis_db)
             worst, dedicated, fallback = read_hold(report, json.loads(Path(args.delays).read_text()), hold,
-                                                   lut_delay, figures)
+                                                   lut_delay, figures, arcs)
             for clock in fmax:
                 if " -> " not in clock and (clock, clock) not in worst:
                     raise ParseError(f"no hold figure for clock {clock}")
@@ -498,7 +697,7 @@ def main():
                 if result != "PASS":
                     status = 2
             out.append("")
-            out.append(f"Hold, worst routed slack (ns), speed grade {args.speed}")
+            out.append(f"Hold, worst routed slack at the {basis} delays (ns), speed grade {args.speed}")
             out.append(f"  {'launch':<20}{'capture':<20}{'endpoints':>10}{'failing':>8}{'data':>8}{'skew':>8}"
                        f"{'network':>8}{'slack':>8}  result")
             for (launch, capture), (count, failing, (slack, path, data, skew, network)) in sorted(worst.items()):
@@ -520,6 +719,17 @@ def main():
             for launch, capture, total in builtin:
                 out.append(f"    {launch} -> {capture}  {total:.2f}")
                 status = 2
+            # An out-of-context run has no repair step unless it was given one
+            if not args.ooc or any(line.startswith("hold_repair: speed grade") for line in lines):
+                count, misses = read_repair(lines)
+                out.append("")
+                out.append("Hold repair")
+                out.append(f"  {count.group(4)} arcs below the {float(count.group(2)):.3f} ns margin at the least delays, "
+                           f"{count.group(5)} repaired, {count.group(6)} missed")
+                # The repair's slack of an arc into a distributed RAM is a bound,
+                # so the hold table above, which has every input, gives the verdict
+                for label, clock, slack, reason in misses:
+                    out.append(f"  missed  {clock}  {slack:+.3f}  {label}: {reason}")
             out.append("")
             out.append("Crossings, worst routed path (ns)")
             for (source, destination), delay in sorted(delays.items()):

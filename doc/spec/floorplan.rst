@@ -158,7 +158,8 @@ placement step. The copies are listed below.
 
 .. table:: Local reset copies
 
-   ===================================================================  ======  ========================
+   ===================================================================  ======  =================
+
    Copy (flops ``stage`` and ``local_stage.held``)                      Clock   Resets
    ===================================================================  ======  ========================
    ``u_host_if.rx_fifo.reset_handshake.local_wr_reset.copy``            eth_rx  receive FIFO write side
@@ -183,3 +184,46 @@ flops beside the output register, 19 rows from the blocks, which left the
 route 1.8 to 1.9 ns of an eth_tx cycle at the out-of-context aim. The flops
 have no enable and no reset, so a free site is legal almost anywhere. The
 script stops the run if a landing flop is not driven by a block RAM.
+
+13.6 Hold at the Least Delays
+-----------------------------
+
+Hold is checked and repaired at the least pip and cell delays of the speed
+grade, with the assumed clock network skew charged, as the clock-domain
+crossings section describes. The shortest register arcs of the design run
+between neighbouring slices over four pips, 0.283 ns at grade 7, and fall
+0.008 ns short of hold there. About 2,800 to 2,900 arcs of a grade 7 seed are
+below the repair's margin and are detoured after routing.
+
+The store quads are where the repair runs out of free wires. Each quad holds
+730 registers and 241 LUTs in five logic rows on either side of its block
+RAM row, and the store's update chain runs through them from one register to
+the next. After the detours of the arcs around them, some chain arcs find no
+free wire for their own detour and are left as misses, at -0.008 to 0.000
+ns. The worst slack of each clock at grade 7 on the runs made so far is
+listed below in ns (failing inputs in brackets).
+
+.. table:: Worst hold slack at the least delays, grade 7
+
+   ==========  ===========  ===========  ===========  ===========
+   Clock       28f253b, s1  15513df, s3  15513df, s4  eae8c88, s1
+   ==========  ===========  ===========  ===========  ===========
+   clk_eth_rx  0.06         0.06         0.06         0.06
+   clk_eth_tx  -0.00 (1)    -0.01 (1)    0.06         -0.01 (1)
+   clk_link_l  0.03         0.05         0.03         -0.01 (1)
+   clk_link_r  -0.00 (1)    -0.00 (1)    0.06         0.00
+   clk_osc_25  0.06         0.03         0.04         0.05
+   clk_proc    -0.01 (6)    -0.01 (17)   -0.01 (10)   -0.01 (8)
+   ==========  ===========  ===========  ===========  ===========
+
+The first column is the routed design of 28f253bfc2be re-timed at grade 7
+with the repair of c99012d; the others are full runs. Every seed ended with
+its timing report. Hold at grade 7 is therefore not met at the least delays
+on these seeds, by at most 0.01 ns, and the misses are listed in each run's
+summary.
+
+At grade 8 about 1,800 to 1,950 arcs a seed are detoured. Seed 1 of eae8c88
+meets hold on every clock (worst 0.00 ns, clk_proc). Seed 2 failed on one
+arc out of a link input DDR, which the repair did not yet check; with the
+repair of d427975 that routed design passes hold on every clock (worst 0.01
+ns).
