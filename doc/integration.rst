@@ -134,7 +134,7 @@ as listed below (specification, section 9.2).
    ========  ==========  ============  ============  ===========================================
    Free      0           0             0             after a proc reset
    Acquire   1           0             0             at the first edge, which steps the grid
-   Locked    2           1             0             at an edge within 10,000 ticks of one
+   Locked    2           1             0             at an edge within 10,100 ticks of one
                                                      second after the previous one
    Holdover  3           0             1             PPS_TIMEOUT ticks after the last edge used
    ========  ==========  ============  ============  ===========================================

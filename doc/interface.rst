@@ -605,9 +605,9 @@ returns 0 and a write there has no effect. Tick counts are proc ticks of
    0x0036   HOLDOVER_SECONDS  RO      0            15:0   whole seconds in holdover, saturating
    0x0037   STEER_ERROR       RO      0            31:0   last header error used for steering, signed ticks,
                                                           16 bits sign-extended
-   0x0038   PPS_TIMEOUT       RW      0x05F6_0810  31:0   ticks after the last edge used beyond which PPS is
+   0x0038   PPS_TIMEOUT       RW      0x05F6_0874  31:0   ticks after the last edge used beyond which PPS is
                                                           lost and holdover starts, in every state after the
-                                                          first edge (100,010,000 ticks, 1 s + 100 us)
+                                                          first edge (100,010,100 ticks, 1 s + 101 us)
    =======  ================  ======  ===========  =====  ==================================================
 
 A load is taken only at a step of the grid, never at a free-running slot end.
@@ -622,6 +622,11 @@ specification, sections "PPS discipline" and "Edge qualification".
 A phase error that is stepped rather than slewed restarts every open period.
 The slot-end item of the slot before the step closes each of them with a
 report, whose close reason is 4 unless the period's final slot had passed.
+A PPS edge held as a candidate whose confirmation would step the grid
+announces the step. The periods that the step would cut then close early
+with close reason 4, at their last window in the slot before the expected
+step or at that slot's end, and they stay closed if the step does not come
+(specification, section "Edge qualification").
 
 4.6 Host Tables
 ===============
@@ -951,10 +956,9 @@ unit that enforces the rule.
                                                slot-end item that takes the release leaves its restart
                                                pending.
    USER_RELEASE against a report of the user   The report is processed after the release. If it closed     ta_loop
-   in the estimator                            in an earlier slot, it leaves the cleared state as it is
-                                               and carries no proposal (section 3.6). If it closed in the
-                                               slot of the strobe, it runs the loop from the cleared
-                                               state.
+   in the estimator                            in the slot of the strobe or an earlier one, it leaves the
+                                               cleared state as it is and carries no proposal (section
+                                               3.6).
    USER_RELEASE against the slot-end item of   A release that reaches window_map before the item is sized  window_map
    its slot                                    is flushed at that item. A later one is flushed at the
                                                next slot-end item, and its report then includes the

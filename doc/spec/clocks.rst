@@ -64,18 +64,16 @@ Grid steered by headers        before the first PPS edge the grid runs     0.8 u
                                at nominal rate, and with one header error  missing-symbol margin
                                used per 1 ms slot at any load it lags by
                                16 x 0.2 us = 3.2 us
-PPS window, 10,000 ticks       fast or slow oscillator: one second         none (see below)
+PPS window, 10,100 ticks       fast or slow oscillator: one second         1 us of PPS edge error
                                counts 100,010,000 or 99,990,000 ticks
-PPS_TIMEOUT at reset           fast oscillator: one second counts          none (see below)
-                               100,010,000 ticks, equal to the timeout
+PPS_TIMEOUT at reset           fast oscillator: one second counts          1 us of PPS edge error
+                               100,010,000 ticks, 100 below the timeout
 =============================  ==========================================  ==========================
 
-The PPS window and the reset value of PPS_TIMEOUT are exactly the
-tolerance, and ``timebase`` compares the interval strictly, so an
-oscillator at the limit has its edges ignored and any PPS edge error
-beyond the oscillator's own offset uses margin that the window does not
-have. An oscillator must therefore stay inside 100 ppm by at least the
-error of the PPS edge (1 ppm of the window is 100 ticks, or 1 us).
+The PPS window and the reset value of PPS_TIMEOUT are the tolerance plus
+the stated PPS edge error of 1 us (100 ticks), derived in the timebase
+section. An oscillator at the limit therefore takes every edge that is
+within that error of its true second.
 
 The testbench draws the oscillator anywhere within 100 ppm. Its PLL model
 averages the input period from the first steady edge, because each edge is

@@ -223,17 +223,28 @@ held in effective_slot.
    sequence          8       sequence number of the latest proposal
    effective_slot    16      effective slot of the latest confirmed command
    released          1       a release strobe was taken and no report since
-                             has closed at or after its slot
+                             has closed after its slot
    ================  ======  =================================================
 
 A report of a released user first decides whether it belongs to the user
 before the release. With r the strobe's slot held in effective_slot and n the
 slot counter when the loop takes the report, the report belongs to it when
-(r - s) mod 2^16 is 1 to 255 and (n - r) mod 2^16 is below 256. Otherwise
+(r - s) mod 2^16 is 0 to 255 and (n - r) mod 2^16 is below 256. Otherwise
 released and effective_slot are cleared. The release report (close reason 3)
 and a report that belongs to the user before the release skip the three steps
 below and leave the state as it is. They carry flags 3, 4 and 7 clear and a
 zero step, and word 6 shows effective slot 0 while released is set.
+
+A report that closed in the strobe's own slot is taken as the released
+user's, also when it closed before the strobe and reaches the loop after it.
+It must not propose, because the host could confirm the proposal for the next
+occupant of the number, whose delay it does not describe, and because the
+next occupant's first proposal must start from the cleared filter. The host
+must give the number to a new user in a map committed at a slot after the
+strobe's slot, so the next occupant closes no period in that slot or before
+it. A next occupant given the number earlier has its reports up to the
+strobe's slot taken as the released user's, which costs it no more than a
+proposal.
 
 For every report of a user, with closing slot s, target bin T (settings bits
 22:17) and the enable bit (settings bit 16) from the user's settings, the loop

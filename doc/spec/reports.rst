@@ -48,7 +48,8 @@ The close reason tells how the period ended.
           its CRC
    2      Slot-end flush, because the final slot passed with the period open
    3      Host release of the user number
-   4      Restart of the open period at a step of the slot grid
+   4      Period cut short at a step of the slot grid, or at a step that the
+          timebase announced from a PPS candidate (section 9.3)
    5 - 7  Reserved
    =====  ==================================================================
 
@@ -182,10 +183,27 @@ that closes 512 periods at full load, with the flush timer written as 250 and
 held at 150, sent its last report 871.1 us after that user's last pilot
 (``latency_step_512`` at 3d7056e).
 
-Three limits apply. A period that a grid step closes has its last pilot
-before the slot-end item, and the time from that pilot to the item includes
-the slot-end item's own wait in the order FIFO, so measured from the pilot a
-grid-step report can miss 1 ms when the lanes are backed up. A null pass
+A period cut short on its row of the announced slot K (section 7.4) leaves
+like a final close, within 742.77 us + T of that row's pilot. A period cut
+short at the slot-end item of K or of a step has its last pilot in an
+earlier slot or early in the kept slot, and its report leaves 38.08 us + T
+after its row at the earliest. Measured from that pilot it meets 1 ms only
+where the pilot lies less than 961.92 us - T before the slot-end item. This
+holds for a user that sounds in K, when the notice came before K's items. It
+fails for a user whose last pilot before the step lies in a slot before K, for
+a pilot that was decided before the notice, and for every period cut by a
+step that had no notice. The candidate of a returning PPS comes one second
+ahead of its step, but the notice closes only at K, and the engine cannot tell
+from the user map which users will not sound again before K. At the 0.5 ms
+setting a user that sounds in slot K - 3 and not in K - 2 to K has its last
+pilot at least 1,500 us before the end of K, so its report leaves at least
+1,538.08 us + T after it (1,939.1 us in random seed 39, whose candidate comes
+one slot before the step and 410 us after the deadline).
+
+Three further limits apply. A period that a grid step closes at a slot-end
+item has its last pilot before that item, and the time from that pilot to the
+item includes the item's own wait in the order FIFO, so measured from the
+pilot a grid-step report can miss 1 ms when the lanes are backed up. A null pass
 whose rows meet a large flush of users that sound in every following symbol
 waits while each of those symbols drains 16 pending users into the window
 before its burst, so its row wait is then bounded only by the flush. A fifth

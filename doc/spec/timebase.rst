@@ -62,7 +62,16 @@ the engine only after the PPS edge.
 The PPS input passes a two-flop synchronizer, and its rising edge is taken
 three cycles later. The grid is aligned to the edge, and the slot whose start
 falls on the edge begins (``slot_tick``) four to five ticks after the pin
-changes. The states are listed below.
+changes.
+
+Every test of an edge against one second uses the PPS window of
+W = 10,100 ticks either way. It is the oscillator tolerance of 100 ppm
+(10,000 ticks over one second) plus a stated PPS edge error of 1 us
+(100 ticks). The edge error allows 980 ns for the edge of the timing node's
+PPS output and 20 ns for the input sampling, which places each of the two
+edges of an interval anywhere within one tick. The window is compared
+strictly, so an oscillator at its tolerance limit still takes an edge that is
+late or early by up to 99 ticks. The states are listed below.
 
 .. table:: Timebase states
 
@@ -113,8 +122,8 @@ becomes the candidate and replaces any earlier one, and an edge that is used
 clears the candidate. An edge is confirmed by the candidate when one of the
 following holds:
 
-* it lies one second, within 10,000 ticks, after the candidate, or
-* it lies less than one second and 10,000 ticks after the candidate, and its
+* it lies one second, within W, after the candidate, or
+* it lies less than one second and W after the candidate, and its
   grid phase, wrapped into half a slot either way, is within REPEAT_LIMIT
   (100 ticks) of the candidate's.
 
@@ -122,8 +131,8 @@ The first rule is the one a returning PPS meets. The second accepts an edge
 that repeats at the same place in the slot grid, which a PPS does while the
 grid holds its frequency to within 1 ppm. It also lets a testbench return PPS
 without simulating a whole second. Whether an edge is used depends on the
-state, as listed below. "In the window" means one second, within 10,000 ticks,
-after the last edge used.
+state, as listed below. "In the window" means one second, within W, after
+the last edge used.
 
 .. table:: Edges used in each state
 
@@ -174,14 +183,50 @@ A glitch in holdover can confirm the true edge that follows it, when the true
 edge repeats its grid phase. The holdover then ends on that true edge, which
 is where it would have ended one second later.
 
+A step cuts short every period open at the slot boundary where it lands, and
+such a period can have its last pilot most of a slot before the step. The
+timebase therefore announces a step that a held candidate would cause, so
+that ``window_map`` closes those periods at their last pilot before the
+boundary (section 7.4). A candidate would cause a step when it is confirmed in
+the acquire state, or in holdover when no frequency was measured, its phase
+error exceeds SLEW_LIMIT or a SLOT_LOAD is pending. Its confirming edge is
+expected at its own grid phase, one slot later by the second rule or one
+second later by the first, and a step at that edge keeps the slot K given
+below.
+
+.. table:: Step notices
+
+   ====================================  =========================================
+   Notice given                          Slot K named
+   ====================================  =========================================
+   one cycle after the candidate is      the candidate's slot C if its wrapped
+   taken                                 phase is 0 or more, otherwise C + 1
+   at the slot start of slot X when the  X + 1
+   candidate's tick plus one second
+   lies 1.5 to 2.5 slots after that
+   slot start
+   ====================================  =========================================
+
+A notice is ``step_notice`` high for one cycle with the slot in
+``notice_slot``. Whether the candidate would step is judged when the notice
+is given, so a candidate taken in the locked state announces its one-second
+edge when the timebase has entered holdover by then. A notice is given
+whether or not the edge comes. A candidate that is never confirmed, or is
+confirmed in another slot, leaves the periods closed at K, and the periods
+open at the real step are closed as usual. A PPS that returns after a
+holdover therefore cuts the open periods twice, at the slot named by the
+notice of its first edge and at the step of its second edge.
+The locking edge of the acquire state, which steps the grid one second after
+the edge before it, and the first edge after a reset are not announced.
+
 9.4 Holdover
 ============
 
 PPS is declared lost when more than PPS_TIMEOUT ticks have passed since the
 last edge used. This applies in the acquire and locked states, so every state
 after the first edge can enter holdover. The reset value of PPS_TIMEOUT is
-100,010,000 ticks (one second and 100 us). A testbench shortens it by a
-register write, and a write takes effect at once, also against an edge that
+100,010,100 ticks, one second and the PPS window W. A testbench shortens it
+by a register write, and a write takes effect at once, also against an edge that
 is already older than the new value. In holdover the rate keeps the last
 frequency estimate without its phase term, which is the nominal rate if no
 second was ever measured. ``holdover`` is high until an edge returns, and
@@ -285,7 +330,7 @@ The timebase registers sit at 0x0030 + offset and are listed below.
    6       HOLDOVER_SECONDS  RO      seconds in holdover, saturating
    7       STEER_ERROR       RO      last header error used, signed ticks
    8       PPS_TIMEOUT       RW      ticks after the last edge used at which
-                                     PPS is lost (100,010,000)
+                                     PPS is lost (100,010,100)
    ======  ================  ======  ==========================================
 
 9.7 Verification

@@ -10,7 +10,7 @@ order, and every change to a user's period state is made in that order. A
 symbol item becomes the burst of its B frame, a null item becomes a null pass,
 and a slot-end item closes the periods of released users and the periods
 whose final slot has passed, or every open period after a step of the slot
-grid. Every close of a period therefore follows all earlier symbols of that
+grid or a step notice of the timebase. Every close of a period therefore follows all earlier symbols of that
 period, and its row reaches the accumulator before any later update of the
 same user (section 7.5).
 
@@ -106,7 +106,8 @@ The update flags are set per window as below.
    ========  ====================================================================
    Flag      Set when
    ========  ====================================================================
-   last      last_in_slot is set and pos equals the user's final position f
+   last      last_in_slot is set, and pos equals the user's final position f
+             or the item's slot is the slot K of a step notice
    restart   first is set, a confirmed command is pending and the item's slot
              has reached its effective slot (16-bit serial comparison)
    ========  ====================================================================
@@ -140,13 +141,16 @@ power with the last flag set, and its record.
    Close       Condition                                                 Reason
    ==========  ========================================================  ======
    Final       last-flagged row of a released symbol                     0
+   Cut         last-flagged row of a released symbol of slot K, pos not  4
+               equal to f
    Null pass   null item, the window is last-flagged and the period      1
                is open
    Slot end    slot-end item, the period is open and pos equals f in     2
                the slot that ended
    Release     USER_RELEASE, the period is open                          3
-   Grid step   first slot-end item after a step of the slot grid, the    4
-               period is open and not closed with reason 2
+   Grid step   first slot-end item after a step of the slot grid or a    4
+               step notice, the period is open and not closed with
+               reason 2
    ==========  ========================================================  ======
 
 A close by a null pass, a release or a slot-end item marks the user
@@ -187,6 +191,23 @@ periods, and symbols decided after it start new ones. If the first slot-end
 item of S - 1 is taken only after the step, it closes the periods, and the
 second one finds them closed. In that case symbols of S decided before the
 step join the periods that follow the step.
+
+A step notice of the timebase (``step_notice``, section 9.3) names the slot
+K that a step expected later will keep. ``window_map`` holds K and closes
+the periods that the step would cut ahead of it, each at its last pilot
+before the boundary where possible. Every symbol item of slot K sets the last
+flag on the windows that have last_in_slot set and an open period, so a user
+that sounds in K closes on its row of K with reason 4 when K is not its final
+position. The first slot-end item whose slot is K or a later one then closes
+every period still open, as after a step, and clears the notice. The notice
+is held apart from the slot kept by a step, and a later notice replaces one
+not yet acted on. A notice taken when items of slot K have
+already passed still closes at the slot-end item. The periods stay closed if
+no step follows, and the next period of each user ends at its final position
+as after a step. When the step does come at the boundary after K, the
+slot-end item of K has either closed every open period already or closes
+them now, and a restart of slot K + 1 closes the periods opened before the
+step by the repeated item, as above.
 
 The sizing of an item that closes after a step counts every user that will be
 open. Flag 6 is not set by these closes, because the timing loop takes it as
