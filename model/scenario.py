@@ -79,6 +79,11 @@ WARM_UP_INDEX = 63
 # limit and the 4 us margin, and a report leaves well within 100 us of the
 # event that closes its period
 MISSING_AFTER_NS = 8000.0
+
+# A symbol whose item window_map may take on either side of a step notice
+# makes the case ambiguous. Its item is taken within this time after the
+# symbol ends.
+NOTICE_TAKE_NS = 25000.0
 REPORT_MARGIN_NS = 100000.0
 
 # A symbol sent this late is past its expected arrival plus the 4 us skew
@@ -462,6 +467,7 @@ class Scenario:
         self.front_grid = {}
         if self.case.holdover:
             self.plan_holdover()
+        self.plan_notices()
 
     def slot_start_ns(self, slot):
         if slot in self.engine_grid:
@@ -620,8 +626,12 @@ class Scenario:
                        for side, stop_slot, at_us, length_us in case.stops if stop_slot == slot]
             if case.rewrite and slot == case.rewrite["write_slot"]:
                 events.append((self.slot_start_ns(slot) + case.rewrite.get("write_at_us", 40.0) * 1000.0, 4, None))
+            events += self.notice_events(slot)
             for _, kind, item in sorted(events, key=lambda event: (event[0], event[1])):
-                if kind == 0:
+                if kind == -1:
+                    if engine is self.engine and not self.engine_off:
+                        engine.step_notice(item)
+                elif kind == 0:
                     self.action(engine, slot, item)
                 elif kind == 1:
                     self.symbol(engine, slot, item)
@@ -662,6 +672,8 @@ class Scenario:
         """
         while self.slot_start_ns(slot) < self.end_ns:
             bank = self.bank_of(slot)
+            for _, _, kept in self.notice_events(slot):
+                engine.step_notice(kept)
             for symbol in sorted(self.case.symbols, key=lambda item: item.offset_us):
                 missing_ns = self.expected_ns(slot, symbol) + MISSING_AFTER_NS
                 item = OrderItem(kind=KIND_NULL, slot=slot, index=symbol.index, bank=bank, n=symbol.n,
@@ -998,6 +1010,55 @@ class Scenario:
         if abs(lead_ns) < RETURN_GUARD_NS:
             raise ValueError(f"the returning PPS edge lies {lead_ns:.0f} ns from a slot start of the grid")
         self.return_restart = lead_ns > 0.0
+
+    def plan_notices(self):
+        """Step notices of the PPS candidates, as (time in ns, slot kept).
+
+        Every edge that is not used becomes the candidate: a glitch, and the
+        first edge of a returning pair. No case locks, so each one is taken
+        in the acquire state or in a holdover entered from it, and its
+        confirmation would step the grid. The notice names the slot before
+        the grid start nearest the edge one slot later, which is the slot
+        whose start lies nearest the edge itself.
+        """
+        edges = list(self.glitch_edges())
+        holdover = self.case.holdover
+        if holdover and holdover.get("return_slot") is not None:
+            edges.append(self.pps_edges[-2])
+        self.notices = []
+        for edge_ns in sorted(edges):
+            seen_ns = edge_ns + PPS_LATENCY_NS
+            slot = self.origin_slot
+            while self.slot_start_ns(slot + 1) <= seen_ns:
+                slot += 1
+            start_ns, next_ns = self.slot_start_ns(slot), self.slot_start_ns(slot + 1)
+            kept = slot if seen_ns - start_ns < (next_ns - start_ns) / 2.0 else slot + 1
+            self.notices.append((seen_ns, kept))
+
+    def notice_events(self, slot):
+        """Events that give the step notices naming this slot, placed among its symbols.
+
+        A notice acts on the symbols of its slot that window_map takes after
+        it. Such a symbol's event is keyed by its expected arrival, so the
+        notice is keyed just ahead of the first symbol that starts after it.
+        """
+        events = []
+        for seen_ns, kept in self.notices:
+            if kept != slot:
+                continue
+            key = seen_ns
+            for symbol in sorted(self.case.symbols, key=lambda item: item.offset_us):
+                start_ns = self.expected_ns(slot, symbol) + self.case.late_ns + self.front_shift_ns(slot)
+                duration_ns = (4 * symbol.n + 6 + 2 * symbol.stalls * 3) * ELEMENT_PS / 1000.0
+                if start_ns + duration_ns + NOTICE_TAKE_NS < seen_ns:
+                    continue
+                if start_ns - GUARD_NS < seen_ns:
+                    raise ValueError(f"symbol {symbol.index} of slot {slot} may be taken on either side of "
+                                     f"the step notice at {seen_ns:.0f} ns")
+                key = min(key, self.expected_ns(slot, symbol) - 1.0)
+                break
+            events.append((key, -1, kept))
+        return events
 
     def in_holdover(self, time_ns):
         return any(start <= time_ns < end for start, end in getattr(self, "holdover_spans", []))

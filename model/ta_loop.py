@@ -64,10 +64,10 @@ def new_states():
 
 
 def before_release(state, slot, now):
-    """A report that closed before the release strobe but reaches the loop after it."""
+    """A report that closed in the slot of the release strobe or before it, and reaches the loop after it."""
     age = (state.effective_slot - slot) & 0xFFFF
     since = (now - state.effective_slot) & 0xFFFF
-    return state.released and 0 < age < RELEASE_REACH and since < RELEASE_REACH
+    return state.released and age < RELEASE_REACH and since < RELEASE_REACH
 
 
 # ---- report update -----------------------------------------------------------------

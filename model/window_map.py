@@ -184,6 +184,7 @@ class WindowMap:
         self.epoch_slot = epoch_slot
         self.users = [UserState() for _ in range(USERS)]
         self.step_last = None
+        self.notice_slot = None
 
     def entry(self, bank, index, window):
         return MapEntry.from_word(int(self.user_map[bank][index][window]))
@@ -193,6 +194,14 @@ class WindowMap:
 
     def position(self, settings, slot):
         return period_position(slot, self.epoch_slot, settings.period, settings.phase)
+
+    def _last(self, entry, settings, slot):
+        """Whether a window closes its period, and whether only a step notice closes it."""
+        if not entry.last_in_slot:
+            return False, False
+        final = self.position(settings, slot) == settings.final
+        cut = self.notice_slot is not None and (slot & 0xFFFF) == self.notice_slot
+        return final or cut, cut and not final
 
     def _meta(self, user, reason, settings, slot):
         period = self.users[user].period
@@ -245,10 +254,11 @@ class WindowMap:
             rounded = total if settings.shift == 0 else \
                 (total + (1 << (settings.shift - 1))) >> settings.shift
             period.saturated |= bool(np.any(rounded > FULL))
-            last = entry.last_in_slot and self.position(settings, item.slot) == settings.final
+            last, cut = self._last(entry, settings, item.slot)
             rows.append(RowUpdate(entry.user, window, power, restart, last))
             if last:
-                metas[window] = self._meta(entry.user, REASON_FINAL, settings, item.slot)
+                reason = REASON_RESTART if cut else REASON_FINAL
+                metas[window] = self._meta(entry.user, reason, settings, item.slot)
                 state.period = Period()
         return Batch(rows, metas)
 
@@ -262,7 +272,7 @@ class WindowMap:
             if not entry.valid or not (entry.active >> (item.slot % 16)) & 1:
                 continue
             settings = self.user_settings(item.bank, entry.user)
-            if not (entry.last_in_slot and self.position(settings, item.slot) == settings.final):
+            if not self._last(entry, settings, item.slot)[0]:
                 continue
             if not self.users[entry.user].period.open:
                 continue
@@ -277,12 +287,17 @@ class WindowMap:
 
         After a step of the slot grid, the slot-end item of the slot before
         the step (or of a later slot, whichever comes first) closes every
-        open period. A period whose final slot passes keeps reason 2, and
-        the others get reason 4.
+        open period, and so does the one of the slot that a step notice
+        names. A period whose final slot passes keeps reason 2, and the
+        others get reason 4.
         """
-        restart = self.step_last is not None and ((slot - self.step_last) & 0xFFFF) < 0x8000
-        if restart:
+        stepped = self.step_last is not None and ((slot - self.step_last) & 0xFFFF) < 0x8000
+        if stepped:
             self.step_last = None
+        noticed = self.notice_slot is not None and ((slot - self.notice_slot) & 0xFFFF) < 0x8000
+        if noticed:
+            self.notice_slot = None
+        restart = stepped or noticed
         batches = []
         for user, state in enumerate(self.users):
             if not state.period.open:
@@ -301,6 +316,10 @@ class WindowMap:
     def grid_step(self, slot):
         """The timebase stepped the grid, and slot is the first slot after the step."""
         self.step_last = (slot - 1) & 0xFFFF
+
+    def step_notice(self, slot):
+        """The timebase expects a step that keeps slot, from a held PPS candidate."""
+        self.notice_slot = slot & 0xFFFF
 
     # ---- host strobes
     def confirm(self, user, effective_slot):

@@ -204,9 +204,9 @@ module ta_loop (
     wire signed [15:0] step_rounded  = filtered_wide[19:4] + {15'd0, filtered[3]};
     wire               over_step     = (filtered >= step_above) || (filtered <= step_below);
 
-    // Reports closed up to 255 slots before the release strobe, and the
-    // release close itself, belong to the released user and leave the loop
-    // untouched. The strobe must also be recent, to avoid taking a report
+    // Reports closed in the slot of the release strobe or up to 255 slots
+    // before it, the release close among them, belong to the released user
+    // and leave the loop untouched. The strobe must also be recent, to avoid taking a report
     // that closes after a slot count wrap for an old one.
     wire [15:0]        release_age    = state_held[15:0] - close_slot;
     wire [15:0]        release_since  = slot_q - state_held[15:0];
@@ -274,7 +274,7 @@ module ta_loop (
 
                 P_LOAD: begin
                     {released, filtered, pending, awaiting, step, serial, effective_slot} <= state_held;
-                    before_release <= state_held[60] && release_age != 16'd0 && release_age < 16'd256
+                    before_release <= state_held[60] && release_age < 16'd256
                                       && release_since < 16'd256;
                     fresh     <= 1'b0;
                     in_effect <= 1'b0;

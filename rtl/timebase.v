@@ -7,6 +7,7 @@
 module timebase #(
     parameter TICKS_PER_SECOND = 100_000_000,
     parameter PPS_WINDOW       = 10_000,
+    parameter PPS_EDGE_ERROR   = 100,
     parameter RATE_GAIN        = 10995,
     parameter RATE_SHIFT       = 8,
     parameter REPEAT_LIMIT     = 100
@@ -35,6 +36,8 @@ module timebase #(
     output reg  [16:0]        slot_length,
     output reg  [63:0]        period_count,
     output reg                step,
+    output reg                step_notice,
+    output reg  [15:0]        notice_slot,
     output reg                holdover,
     output reg                pps_valid
 );
@@ -44,10 +47,11 @@ module timebase #(
     // =========================================================================
 
     // RATE_GAIN / 2^RATE_SHIFT is 2^32 / TICKS_PER_SECOND, which turns a tick
-    // error per second into a rate step. Tests shorten the second.
+    // error per second into a rate step. Tests shorten the second. The
+    // window is the oscillator tolerance plus the PPS edge error.
     localparam [31:0] SECOND      = TICKS_PER_SECOND;
-    localparam [31:0] WINDOW      = PPS_WINDOW;
-    localparam [31:0] TIMEOUT     = TICKS_PER_SECOND + PPS_WINDOW;
+    localparam [31:0] WINDOW      = PPS_WINDOW + PPS_EDGE_ERROR;
+    localparam [31:0] TIMEOUT     = TICKS_PER_SECOND + PPS_WINDOW + PPS_EDGE_ERROR;
     localparam [16:0] GAIN        = RATE_GAIN;
     localparam [31:0] REPEAT      = REPEAT_LIMIT;
 
@@ -168,6 +172,7 @@ module timebase #(
     reg  [31:0] candidate_tick;
     reg  signed [18:0] candidate_low;
     reg  signed [18:0] candidate_high;
+    reg         candidate_large;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -471,6 +476,7 @@ module timebase #(
             candidate_tick     <= 32'd0;
             candidate_low      <= 19'sd0;
             candidate_high     <= 19'sd0;
+            candidate_large    <= 1'b0;
             holdover           <= 1'b0;
             pps_valid          <= 1'b0;
         end else begin
@@ -502,6 +508,7 @@ module timebase #(
                     candidate_tick  <= tick - 32'd2;
                     candidate_low   <= edge_error[18:0] - REPEAT[18:0];
                     candidate_high  <= edge_error[18:0] + REPEAT[18:0];
+                    candidate_large <= edge_large;
                 end
 
                 case (state)
@@ -577,6 +584,57 @@ module timebase #(
 
             holdover  <= (state == HOLDOVER);
             pps_valid <= (state == LOCKED);
+        end
+    end
+
+    // =========================================================================
+    // Step notice
+    // =========================================================================
+
+    // A held candidate announces the step that its confirmation would make,
+    // one slot after it at its own grid phase and one second after it, so
+    // that window_map can close the periods that the step would cut. The
+    // slot named is the one the step keeps.
+    function steps_on;
+        input [1:0] at_state;
+        input       beyond_slew;
+        begin
+            steps_on = at_state == ACQUIRE
+                       || (at_state == HOLDOVER && (!frequency_known || beyond_slew || load_pending));
+        end
+    endfunction
+
+    reg         repeat_notice;
+    reg  [15:0] repeat_slot;
+    reg         second_check;
+    reg  [31:0] second_lead;
+    reg  [16:0] lead_low;
+    reg  [17:0] lead_high;
+    reg  [15:0] second_slot;
+    reg         second_notice;
+
+    always @(posedge clk) begin
+        repeat_slot <= edge_slot;
+        second_lead <= candidate_tick + SECOND - slot_tick;
+        lead_low    <= slot_length + {1'b0, slot_length[16:1]};
+        lead_high   <= {slot_length, 1'b0} + {2'b00, slot_length[16:1]};
+        second_slot <= slot + 16'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            repeat_notice <= 1'b0;
+            second_check  <= 1'b0;
+            second_notice <= 1'b0;
+            step_notice   <= 1'b0;
+            notice_slot   <= 16'd0;
+        end else begin
+            repeat_notice <= pps_edge_d2 && !edge_used && steps_on(state, edge_large);
+            second_check  <= slot_start;
+            second_notice <= second_check && candidate_valid && steps_on(state, candidate_large)
+                             && second_lead >= {15'd0, lead_low} && second_lead < {14'd0, lead_high};
+            step_notice   <= repeat_notice || second_notice;
+            notice_slot   <= repeat_notice ? repeat_slot : second_slot;
         end
     end
 

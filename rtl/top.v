@@ -189,6 +189,8 @@ module top (
     wire [16:0]  slot_length;
     wire [63:0]  period_count;
     wire         step;
+    wire         step_notice;
+    wire [15:0]  notice_slot;
     wire         holdover;
     wire         pps_valid;
     wire         engine_enable;
@@ -215,6 +217,8 @@ module top (
         .slot_length    (slot_length),
         .period_count   (period_count),
         .step           (step),
+        .step_notice    (step_notice),
+        .notice_slot    (notice_slot),
         .holdover       (holdover),
         .pps_valid      (pps_valid)
     );
@@ -599,6 +603,8 @@ module top (
         .slot_start         (slot_start),
         .period_count       (period_count),
         .grid_step          (step),
+        .step_notice        (step_notice),
+        .notice_slot        (notice_slot),
         // Commands reach window_map only once ta_loop has checked their
         // sequence. The cancel port carries a release, which clears a restart
         // confirmed before it in ta_loop's own order. A host cancel never

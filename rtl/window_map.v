@@ -39,6 +39,8 @@ module window_map (
     input  wire          slot_start,
     input  wire [63:0]   period_count,
     input  wire          grid_step,
+    input  wire          step_notice,
+    input  wire [15:0]   notice_slot,
 
     input  wire          ta_confirm_valid,
     input  wire [8:0]    ta_confirm_user,
@@ -301,6 +303,7 @@ module window_map (
     reg  [31:0] win_first;
     reg  [31:0] win_last;
     reg  [31:0] win_restart;
+    reg  [31:0] win_cut;
     // The tables are read from many places at once, so they are kept as
     // registers rather than offered to the memory mapper.
     (* mem2reg *) reg  [8:0]  win_user  [0:31];
@@ -853,6 +856,7 @@ module window_map (
     reg           post_new_slot;
     reg           post_new_min;
     reg           post_last;
+    reg           post_cut;
     reg           post_opened;
     reg           post_was_open;
 
@@ -928,6 +932,17 @@ module window_map (
     /* verilator lint_on UNUSEDSIGNAL */
     wire        step_due = step_pending && !step_gap[15];
 
+    // A step notice names the slot that an expected step will keep. The
+    // user's last window of that slot closes its period, and the slot-end
+    // item of that slot or a later one closes every period still open.
+    reg         notice_pending;
+    reg  [15:0] notice_last;
+    reg         item_cut;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] notice_gap = count_slot - notice_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        notice_due = notice_pending && !notice_gap[15];
+
     // =========================================================================
     // Sequencer
     // =========================================================================
@@ -987,6 +1002,7 @@ module window_map (
     reg         decide_first;
     reg         decide_last;
     reg         decide_restart;
+    reg         decide_cut;
     reg  [8:0]  decide_user;
     reg  [3:0]  decide_shift;
     reg  [6:0]  decide_target;
@@ -1122,6 +1138,7 @@ module window_map (
             win_first       <= 32'd0;
             win_last        <= 32'd0;
             win_restart     <= 32'd0;
+            win_cut         <= 32'd0;
             table_ready     <= 2'b00;
             prep_table      <= 1'b0;
             post_links      <= 2'b00;
@@ -1137,6 +1154,9 @@ module window_map (
             open_count      <= 10'd0;
             step_pending    <= 1'b0;
             step_last       <= 16'd0;
+            notice_pending  <= 1'b0;
+            notice_last     <= 16'd0;
+            item_cut        <= 1'b0;
             count_inc       <= 2'b00;
         end else begin
             order_ready   <= 1'b0;
@@ -1175,6 +1195,7 @@ module window_map (
                         item_win_offset <= order_data[32:17];
                         item_latency    <= order_data[16:1];
                         item_holdover   <= order_data[0];
+                        item_cut        <= notice_pending && order_data[70:55] == notice_last;
                         item_sized      <= peek_done;
                         item_releases   <= peek_done ? peek_releases : release_count;
                         if (order_data[72:71] == KIND_SLOT_END)
@@ -1184,6 +1205,7 @@ module window_map (
                         win_first[prep_table * 16 +: 16]   <= 16'd0;
                         win_last[prep_table * 16 +: 16]    <= 16'd0;
                         win_restart[prep_table * 16 +: 16] <= 16'd0;
+                        win_cut[prep_table * 16 +: 16]     <= 16'd0;
                         step            <= 5'd0;
                         pre_issue       <= 5'd0;
                         mode            <= (order_data[72:71] == KIND_SLOT_END) ? M_RELEASES : M_PRE;
@@ -1226,7 +1248,8 @@ module window_map (
                     decide_slot    <= pre_slot;
                     decide_active  <= entry_active;
                     decide_first   <= entry_active && entry[10] && item_kind == KIND_SYMBOL;
-                    decide_last    <= entry_active && entry_last;
+                    decide_last    <= entry_active && (entry_last || (entry[11] && item_cut));
+                    decide_cut     <= entry_active && entry[11] && item_cut && !entry_last;
                     decide_restart <= entry_active && entry_restart;
                     decide_user    <= entry[8:0];
                     decide_shift   <= pre_shift;
@@ -1239,6 +1262,7 @@ module window_map (
                         win_target[decide_slot]  <= decide_target;
                         win_last[decide_slot]    <= decide_last;
                         win_restart[decide_slot] <= decide_restart;
+                        win_cut[decide_slot]     <= decide_cut;
                         if (decide_restart) begin
                             command_clear      <= 1'b1;
                             command_clear_user <= decide_user;
@@ -1405,6 +1429,7 @@ module window_map (
                     post_restart <= win_restart[step_slot];
                     post_first   <= win_first[step_slot];
                     post_last    <= win_last[step_slot];
+                    post_cut     <= win_cut[step_slot];
                     mode         <= M_POST_CALC;
                 end
 
@@ -1429,8 +1454,8 @@ module window_map (
                     if (post_last) begin
                         close_we     <= 1'b1;
                         close_window <= step_window;
-                        close_data   <= pack_meta(step_user, REASON_FINAL, step_shift, step_target,
-                                                  item_slot, post_state_q);
+                        close_data   <= pack_meta(step_user, post_cut ? REASON_RESTART : REASON_FINAL,
+                                                  step_shift, step_target, item_slot, post_state_q);
                     end
                     open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
                     step       <= step + 5'd1;
@@ -1515,9 +1540,11 @@ module window_map (
                     scan_user   <= 9'd0;
                     scan_issued <= 1'b0;
                     scan_valid  <= 5'b00000;
-                    scan_step   <= step_due;
+                    scan_step   <= step_due || notice_due;
                     if (step_due)
                         step_pending <= 1'b0;
+                    if (notice_due)
+                        notice_pending <= 1'b0;
                     mode        <= (open_count == 10'd0) ? M_DONE : M_SCAN;
                 end
 
@@ -1609,6 +1636,10 @@ module window_map (
             if (grid_step) begin
                 step_pending <= 1'b1;
                 step_last    <= slot - 16'd1;
+            end
+            if (step_notice) begin
+                notice_pending <= 1'b1;
+                notice_last    <= notice_slot;
             end
         end
     end

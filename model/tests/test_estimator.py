@@ -265,9 +265,14 @@ def test_release_report_and_reports_in_flight_leave_the_loop_cleared():
     assert state == ta_loop.LoopState(released=True, effective_slot=20)
     assert (output.proposal_valid, output.step, output.sequence, output.effective_slot) == (False, 0, 0, 0)
 
+    # closed in the strobe's own slot, before or after it
+    state, output = ta_loop.on_report(state, 40 << 10, 5000, True, 16, 20, now=20)
+    assert state == ta_loop.LoopState(released=True, effective_slot=20)
+    assert (output.proposal_valid, output.step, output.sequence, output.effective_slot) == (False, 0, 0, 0)
+
     # the release close carries the strobe's slot
     state, output = ta_loop.on_report(state, 40 << 10, 5000, True, 16, 20, reason=REASON_RELEASE)
-    assert state == ta_loop.LoopState()
+    assert state == ta_loop.LoopState(released=True, effective_slot=20)
     assert not output.proposal_valid and output.step == 0
 
     # the next occupant starts from an empty filter
@@ -278,8 +283,8 @@ def test_release_report_and_reports_in_flight_leave_the_loop_cleared():
 def test_confirmation_after_release_stands():
     state = ta_loop.on_release(ta_loop.LoopState(filtered=-4 << 10), 30)
 
-    # a period closed after the strobe runs the loop from zero
-    state, output = ta_loop.on_report(state, 20 << 10, 5000, True, 16, 30)
+    # a period of a later slot runs the loop from zero
+    state, output = ta_loop.on_report(state, 20 << 10, 5000, True, 16, 31)
     assert output.proposal_valid and output.sequence == 1 and not state.released
     state = ta_loop.on_confirm(state, 33, 1)
 

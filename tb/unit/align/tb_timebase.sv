@@ -28,7 +28,8 @@ module tb_timebase;
 
     wire [31:0] reg_rdata, tick, tick_gray, slot_tick;
     wire [15:0] slot;
-    wire        slot_start, step, holdover, pps_valid;
+    wire        slot_start, step, holdover, pps_valid, step_notice;
+    wire [15:0] notice_slot;
     wire [1:0]  slot_setting_q;
     wire [16:0] slot_length;
     wire [63:0] period_count;
@@ -45,7 +46,8 @@ module tb_timebase;
         .steer_valid (steer_valid), .steer_error (steer_error),
         .tick (tick), .tick_gray (tick_gray), .slot (slot), .slot_start (slot_start),
         .slot_tick (slot_tick), .slot_setting_q (slot_setting_q), .slot_length (slot_length),
-        .period_count (period_count), .step (step), .holdover (holdover), .pps_valid (pps_valid)
+        .period_count (period_count), .step (step), .step_notice (step_notice), .notice_slot (notice_slot),
+        .holdover (holdover), .pps_valid (pps_valid)
     );
 
     integer passed = 0;
@@ -132,8 +134,22 @@ module tb_timebase;
             step_tick = slot_tick;
         end
 
+    // Step notices
+    integer    notices = 0;
+    integer    notices_before;
+    integer    notice_tick = 0;
+    reg [15:0] noticed = 16'd0;
+    reg [15:0] kept;
+
+    always @(posedge clk)
+        if (step_notice) begin
+            notices++;
+            noticed     = notice_slot;
+            notice_tick = tick;
+        end
+
     localparam integer SHORT_TIMEOUT = 30_000;
-    localparam integer RESET_TIMEOUT = 1_002_000;
+    localparam integer RESET_TIMEOUT = 1_002_100;
 
     integer edge_tick, glitch_tick, delay, steps_seen, start_after;
 
@@ -212,13 +228,15 @@ module tb_timebase;
         check($signed(value) >= 495 && $signed(value) <= 505, "frequency error near 500 ticks per second");
 
         // ---- glitch inside the window but past the slew limit, in lock
-        steps_before = steps;
+        steps_before   = steps;
+        notices_before = notices;
         wait_ticks(pps_time - 1500.0 - $itor(tick));
         pps_edge();
         repeat (20) @(posedge clk);
         read_register(4'd1, value);
         check(pps_valid && steps == steps_before && value[15:8] == 8'd1,
               "glitch in the window beyond the slew limit ignored while locked");
+        check(notices == notices_before, "no step notice for an edge ignored while locked");
 
         // ---- holdover: the grid keeps the PPS rate
         wait_ticks(SLOT);
@@ -263,17 +281,28 @@ module tb_timebase;
         // one a second later ends the holdover, stepped above the slew limit.
         // It comes 500 ticks off the candidate's grid phase, so only the
         // one-second rule confirms it.
-        steps_before = steps;
+        steps_before   = steps;
+        notices_before = notices;
         wait_ticks(3000.0);
         edge_tick = tick;
         pps_edge();
         repeat (200) @(posedge clk);
         check(holdover && steps == steps_before, "single edge in holdover leaves the grid and the holdover");
+        check(notices == notices_before + 1, "candidate above the slew limit in holdover gives a step notice");
+        wait_ticks($itor(edge_tick) + SECOND - 3.0 * SLOT - $itor(tick));
+        notices_before = notices;
+        wait_ticks(2.0 * SLOT);
+        check(notices == notices_before + 1 && notice_tick - edge_tick >= SECOND - 2.6 * SLOT
+              && notice_tick - edge_tick <= SECOND - 1.4 * SLOT,
+              "one-second notice 1.5 to 2.5 slots ahead of the expected edge");
         wait_ticks($itor(edge_tick) + SECOND + 500.0 - $itor(tick));
         edge_tick = tick;
         pps_edge();
         repeat (200) @(posedge clk);
         check(!holdover && pps_valid, "holdover ends on the edge one second after the candidate");
+        kept = slot - 16'd1;
+        $display("one-second notice: slot %0d, step keeps slot %0d", noticed, kept);
+        check(noticed == kept, "one-second notice names the slot that the step keeps");
         read_register(4'd2, value);
         $display("phase error on return: %0d ticks, steps %0d", $signed(value), steps - steps_before);
         check((steps != steps_before) == ($signed(value) > 1000 || $signed(value) < -1000),
@@ -285,7 +314,9 @@ module tb_timebase;
         write_register(4'd8, SHORT_TIMEOUT);
         read_register(4'd8, value);
         check(value == SHORT_TIMEOUT, "PPS_TIMEOUT read back");
+        notices_before = notices;
         edge_into_slot(4000, glitch_tick, steps_seen, start_after);
+        check(notices == notices_before, "no step notice for an edge far from one second while locked");
         read_register(4'd1, value);
         check(pps_valid && !holdover && steps_seen == 0 && value[15:8] == 8'd2,
               "edge far from one second ignored while locked");
@@ -301,9 +332,13 @@ module tb_timebase;
 
         // ---- return to locked: a glitch is held, and the edge that repeats
         // its grid phase one slot later steps the grid
+        notices_before = notices;
         edge_into_slot(5000, edge_tick, steps_seen, start_after);
         check(steps_seen == 0 && holdover && slot_gain == 0, "first returning edge leaves the grid in holdover");
+        check(notices == notices_before + 1 && noticed == slot_at_edge,
+              "notice of an edge in the first half of a slot names that slot");
         edge_into_slot(5000, edge_tick, steps_seen, start_after);
+        check(noticed == slot - 16'd1, "repeat notice names the slot that the step keeps");
         $display("return from locked holdover: %0d steps, slot start %0d ticks after the pin",
                  steps_seen, start_after);
         check(steps_seen == 1 && start_after >= 3 && start_after <= 6,
@@ -328,9 +363,12 @@ module tb_timebase;
         check(steps_seen == 1 && value[3:0] == 4'b0001, "first edge steps the grid and acquires");
         check(slot_gain == 0, "first edge restarts the slot in progress");
         glitch_tick = edge_tick;
+        notices_before = notices;
         edge_into_slot(9000, edge_tick, steps_seen, start_after);
         read_register(4'd1, value);
         check(steps_seen == 0 && value[3:0] == 4'b0001, "glitch in the acquire state leaves the grid");
+        check(notices == notices_before + 1 && noticed == slot_at_edge + 16'd1,
+              "notice of an edge in the second half of a slot names the next slot");
         edge_tick = glitch_tick;
         time_holdover(edge_tick, 2 * SHORT_TIMEOUT, delay);
         $display("holdover from acquire %0d ticks after the edge", delay);
@@ -355,6 +393,7 @@ module tb_timebase;
         edge_into_slot(5300, edge_tick, steps_seen, start_after);
         check(steps_seen == 0 && holdover, "edge at another grid phase does not confirm the candidate");
         edge_into_slot(5300, edge_tick, steps_seen, start_after);
+        check(noticed == slot - 16'd1, "notice of the replacing candidate names the slot that the step keeps");
         $display("return from acquire holdover: %0d steps, slot start %0d ticks after the pin",
                  steps_seen, start_after);
         read_register(4'd1, value);
@@ -370,6 +409,27 @@ module tb_timebase;
         repeat (20) @(posedge clk);
         read_register(4'd1, value);
         check(value[3:0] == 4'b0110, "acquire to locked one second after the return");
+
+        // ---- window edges: an interval of the tolerance plus up to the
+        // stated edge error locks, and one beyond it times out first
+        rst <= 1'b1;
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        edge_into_slot(3000, edge_tick, steps_seen, start_after);
+        wait_ticks($itor(edge_tick) + 1.0e6 + 2095.0 - $itor(tick));
+        pps_edge();
+        repeat (20) @(posedge clk);
+        read_register(4'd1, value);
+        check(value[3:0] == 4'b0110, "edge at the tolerance plus 95 ticks of edge error locks");
+        rst <= 1'b1;
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        edge_into_slot(3000, edge_tick, steps_seen, start_after);
+        wait_ticks($itor(edge_tick) + 1.0e6 + 2105.0 - $itor(tick));
+        pps_edge();
+        repeat (20) @(posedge clk);
+        read_register(4'd1, value);
+        check(value[3:0] == 4'b1011, "edge beyond the window found the timebase in holdover");
 
         // ---- slot number after a step, grid behind and ahead of the edge
         rst <= 1'b1;

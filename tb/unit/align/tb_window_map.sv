@@ -36,6 +36,8 @@ module tb_window_map;
     reg          slot_start = 1'b0;
     reg  [63:0]  period_count = 64'd0;
     reg          grid_step = 1'b0;
+    reg          step_notice = 1'b0;
+    reg  [15:0]  notice_slot = 16'd0;
     reg          ta_confirm_valid = 1'b0;
     reg  [8:0]   ta_confirm_user = 9'd0;
     reg  [15:0]  ta_confirm_slot = 16'd0;
@@ -62,7 +64,7 @@ module tb_window_map;
         .lane_sum_0 (lane_sum[0]), .lane_sum_1 (lane_sum[1]),
         .lane_sum_2 (lane_sum[2]), .lane_sum_3 (lane_sum[3]),
         .slot (slot), .slot_start (slot_start), .period_count (period_count),
-        .grid_step (grid_step),
+        .grid_step (grid_step), .step_notice (step_notice), .notice_slot (notice_slot),
         .ta_confirm_valid (ta_confirm_valid), .ta_confirm_user (ta_confirm_user),
         .ta_confirm_slot (ta_confirm_slot),
         .ta_cancel_valid (1'b0), .ta_cancel_user (9'd0),
@@ -330,6 +332,14 @@ module tb_window_map;
                 grid_step    <= 1'b0;
                 period_count <= v_counts;
                 repeat (4) @(posedge clk);
+            end else if (command == "N") begin
+                code = $fscanf(stimulus, "%d", v_slot);
+                settle;
+                @(posedge clk);
+                step_notice <= 1'b1;
+                notice_slot <= v_slot[15:0];
+                @(posedge clk);
+                step_notice <= 1'b0;
             end else if (command == "P") begin
                 code = $fscanf(stimulus, "%d", v_on);
                 prompt = v_on;

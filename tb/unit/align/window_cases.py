@@ -31,6 +31,13 @@ CLOSE_INDEX = 21
 # slot-end item of STEP_AT, which then closes every open period.
 STEP_AT = FIRST_SLOT + 13
 
+# Step notices without a step: one given at the start of NOTICE_NEXT names
+# the slot after it, and one given at the start of NOTICE_NOW names that
+# slot. Each cuts the periods on their last window of the named slot and
+# at its slot-end item.
+NOTICE_NEXT = FIRST_SLOT + 5
+NOTICE_NOW = FIRST_SLOT + 9
+
 # Late-release case: LATE_INDEX holds one user of period 2 that is not due
 # in the first slot, and its release comes after the slot-end item of that
 # slot was sized. The sixteen idle-window users fill the sized window.
@@ -267,6 +274,10 @@ def build(out):
     for slot in range(FIRST_SLOT, FIRST_SLOT + SLOTS):
         if slot != STEP_AT + 1:
             stimulus.append(f"S {slot} {counts_word(slot):016x}")
+        if slot in (NOTICE_NEXT, NOTICE_NOW):
+            named = slot + 1 if slot == NOTICE_NEXT else slot
+            stimulus.append(f"N {named}")
+            engine.step_notice(named)
 
         if slot % 3 == 1:
             user = users[slot % len(users)]

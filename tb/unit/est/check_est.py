@@ -523,17 +523,23 @@ def release_rounds(scenario):
     scenario.batch({0: row(420, 4.0, slot - 1), 5: row(423, 4.0, slot - 1)}, release=420)
     scenario.quiet()
     assert scenario.states[420] == ta_loop.LoopState(released=True, effective_slot=slot)
+
+    # a report of the strobe's own slot and the release close leave it too
+    scenario.batch({2: row(420, 4.0, slot)})
+    scenario.quiet()
+    assert scenario.states[420] == ta_loop.LoopState(released=True, effective_slot=slot)
     scenario.batch({3: row(420, 4.0, slot, reason=REASON_RELEASE)})
     scenario.quiet()
-    assert scenario.states[420] == ta_loop.LoopState()
+    assert scenario.states[420] == ta_loop.LoopState(released=True, effective_slot=slot)
     scenario.slot_counter(slot + 1)
     scenario.batch({3: row(420, 4.0, slot + 1)})
     scenario.quiet()
     assert scenario.states[420].pending and scenario.states[420].sequence == 1
 
-    # period closed after the strobe, confirmed before the release close
+    # period of a later slot, confirmed before the release close
     scenario.release(421)
-    scenario.batch({1: row(421, 4.0, slot + 1)})
+    scenario.slot_counter(slot + 2)
+    scenario.batch({1: row(421, 4.0, slot + 2)})
     scenario.quiet()
     proposal = scenario.states[421]
     assert proposal.pending and proposal.sequence == 1
