@@ -366,6 +366,10 @@ then send a host release once the slot-end item of the first is sized and
 before it is taken. The next two flush 48 users at a slot end and then
 release symbols that hold all 48 while their rows are still pending.
 
+Two step notices without a step are given in the first 24 slots, one at the
+start of slot 101 naming slot 102 and one at the start of slot 105 naming
+slot 105.
+
 Three more cases follow. The items of one slot are taken after the slot
 counter has moved on by ten slots, so their last flags and the slot-end
 closes need the counters kept for 16 slots. Then 432 users opened in one
@@ -389,8 +393,8 @@ same commit.
    ==============================================  ==============================
    Run                                             Result
    ==============================================  ==============================
-   ``make test-align-window``                      205,219 tokens of 496 users
-                                                   in 248 batches compared, no
+   ``make test-align-window`` at f57c6b6           205,031 tokens of 496 users
+                                                   in 247 batches compared, no
                                                    difference, 183 pending rows
                                                    drained, no release held at
                                                    the lane limit
@@ -401,6 +405,9 @@ same commit.
    Null pass of 16 users inside the 448-user       list and row queue empty
    flush                                           1,941 cycles after the first
                                                    mark
+   Copy that ignores a step notice for the last    fails, user 32 receives a
+   flag                                            cut row without the last
+                                                   flag
    Copy with counters of four slots                fails, user 7's slot-end
                                                    close of slot 125 leaves at
                                                    slot 134
