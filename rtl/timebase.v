@@ -205,7 +205,8 @@ module timebase #(
     // after the edge and wrapped into half a slot either side
     localparam [16:0] ORIGIN = 17'd2;
 
-    wire [16:0] phase_ticks = phase[48:32] + ORIGIN;
+    wire [16:0] phase_whole = phase[48:32];
+    wire [16:0] phase_ticks = phase_whole + ORIGIN;
 
     // Slot outputs wait one cycle behind the phase (below)
     reg         grid_event;
@@ -215,18 +216,30 @@ module timebase #(
     reg  [31:0] grid_error_abs;
     reg  [15:0] grid_slot;
 
+    // The half-slot bound and the slot length less the origin are
+    // registered with the setting (below), so that every candidate here is
+    // one carry chain from the phase. A phase a fraction below zero wraps
+    // phase_ticks to 0 or 1, which lies in the first half.
+    reg  [16:0] half_less_origin;
+    reg  [16:0] length_less_origin;
+
+    wire        first_half = phase_whole < half_less_origin || &phase_whole[16:1];
+    wire [17:0] phase_late = {1'b0, phase_whole} - {1'b0, length_less_origin};
+    wire [16:0] phase_left = length_less_origin - phase_whole;
+    wire [15:0] slot_next  = slot + 16'd1;
+
     // An edge in the first half of a slot belongs to the slot in progress,
     // which a step restarts under the same number. An edge in the second
     // half belongs to the next one.
     always @(posedge clk) begin
-        if (phase_ticks < {1'b0, length_of_setting[16:1]}) begin
+        if (first_half) begin
             grid_error     <= $signed({15'd0, phase_ticks});
             grid_error_abs <= {15'd0, phase_ticks};
-            grid_slot      <= slot_pending ? slot + 16'd1 : slot;
+            grid_slot      <= slot_pending ? slot_next : slot;
         end else begin
-            grid_error     <= $signed({15'd0, phase_ticks}) - $signed({15'd0, length_of_setting});
-            grid_error_abs <= {15'd0, length_of_setting - phase_ticks};
-            grid_slot      <= slot + 16'd1;
+            grid_error     <= $signed({{14{phase_late[17]}}, phase_late});
+            grid_error_abs <= {15'd0, phase_left};
+            grid_slot      <= slot_next;
         end
     end
 
@@ -244,11 +257,26 @@ module timebase #(
             steer_armed <= steer_open && !steering;
     end
 
-    // A header late by e ticks delays the grid by e/16 ticks. The step, the
-    // wrap and the end-of-slot threshold are registered from the same delta
-    // so the phase adder and the compare run side by side.
-    wire signed [PW-1:0] steer_delta = steering ? {{(PW-44){steer_error[15]}}, steer_error, 28'd0}
-                                                : {PW{1'b0}};
+    // A header late by e ticks delays the grid by e/16 ticks. The error is
+    // registered with its steering decision, so it moves the phase one cycle
+    // after it arrives. The step, the wrap and the end-of-slot threshold are
+    // registered from the same delta so the phase adder and the compare run
+    // side by side.
+    reg                  steer_apply;
+    reg  signed [15:0]   steer_taken;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            steer_apply <= 1'b0;
+            steer_taken <= 16'sd0;
+        end else begin
+            steer_apply <= steering;
+            steer_taken <= steer_error;
+        end
+    end
+
+    wire signed [PW-1:0] steer_delta = steer_apply ? {{(PW-44){steer_taken[15]}}, steer_taken, 28'd0}
+                                                   : {PW{1'b0}};
     reg  signed [PW-1:0] advance;
     reg  signed [PW-1:0] advance_wrap;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -306,6 +334,8 @@ module timebase #(
             slot_tick      <= 32'd0;
             slot_setting_q <= 2'd0;
             slot_length    <= 17'd100_000;
+            half_less_origin   <= 17'd50_000 - ORIGIN;
+            length_less_origin <= 17'd100_000 - ORIGIN;
             step           <= 1'b0;
             load_pending   <= 1'b0;
             load_slot      <= 16'd0;
@@ -339,6 +369,8 @@ module timebase #(
                 slot_tick      <= event_step ? tick - {29'd0, STEP_LAG} : tick;
                 slot_setting_q <= slot_setting;
                 slot_length    <= 17'd100_000 >> slot_setting;
+                half_less_origin   <= (17'd50_000 >> slot_setting) - ORIGIN;
+                length_less_origin <= (17'd100_000 >> slot_setting) - ORIGIN;
                 step           <= event_step;
             end
         end
@@ -427,10 +459,28 @@ module timebase #(
     endfunction
 
     // Loss of PPS is judged from the last edge used in every state after
-    // the first edge. since_pps is stale in the cycle after pps_tick moves.
-    wire timed_out       = (state == ACQUIRE || state == LOCKED) && pps_seen && !pps_tick_moved
-                           && since_pps > pps_timeout;
-    wire holdover_second = state == HOLDOVER && !pps_tick_moved && since_pps >= SECOND;
+    // the first edge. The compares are registered, so they are stale for two
+    // cycles after pps_tick moves, and a holdover starts one tick later than
+    // the compare alone would start it.
+    reg  over_timeout;
+    reg  over_second;
+    reg  pps_tick_moved_d;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            over_timeout     <= 1'b0;
+            over_second      <= 1'b0;
+            pps_tick_moved_d <= 1'b0;
+        end else begin
+            over_timeout     <= since_pps > pps_timeout;
+            over_second      <= since_pps >= SECOND;
+            pps_tick_moved_d <= pps_tick_moved;
+        end
+    end
+
+    wire since_valid     = !pps_tick_moved && !pps_tick_moved_d;
+    wire timed_out       = (state == ACQUIRE || state == LOCKED) && pps_seen && since_valid && over_timeout;
+    wire holdover_second = state == HOLDOVER && since_valid && over_second;
 
     // Edge qualification. The first edge is always used. In the acquire
     // state an edge is used if it is one second after the last edge used or

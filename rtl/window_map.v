@@ -427,7 +427,6 @@ module window_map (
                             + (burst_links[1] ? {2'd0, lane_sum_2} + {2'd0, lane_sum_3} : 39'd0);
 
     // Window lookup, rounding add and shift take one stage each
-    reg         lookup_any;
     reg         lookup_valid;
     reg  [3:0]  lookup_window;
     reg  [5:0]  lookup_block;
@@ -461,7 +460,6 @@ module window_map (
             burst_any    <= 1'b0;
             burst_valid  <= 1'b0;
             burst_end    <= 1'b0;
-            lookup_any   <= 1'b0;
             lookup_valid <= 1'b0;
             lookup_end   <= 1'b0;
             shift_valid  <= 1'b0;
@@ -471,7 +469,6 @@ module window_map (
             burst_any    <= sum_valid;
             burst_valid  <= sum_valid && table_ready[burst_table];
             burst_end    <= sum_valid && sum_t == 10'd1023;
-            lookup_any   <= burst_any;
             lookup_valid <= burst_valid && burst_in;
             lookup_end   <= burst_end;
             shift_valid  <= lookup_valid;
@@ -583,6 +580,11 @@ module window_map (
     // before, so the sequencer never decides two pushes in adjacent cycles.
     reg          row_space;
 
+    // Fill tests of the emit decision, registered with the level
+    reg          level_one;
+    reg          level_two;
+    wire [4:0]   level_next = row_level + {4'd0, row_push} - {4'd0, row_pop};
+
     // The head row is registered and read a row ahead while the head row
     // leaves, so back-to-back rows see no stale head.
     wire [3:0]    row_next = row_pop ? row_rd + 4'd1 : row_rd;
@@ -604,12 +606,16 @@ module window_map (
             row_rd    <= 4'd0;
             row_level <= 5'd0;
             row_space <= 1'b0;
+            level_one <= 1'b0;
+            level_two <= 1'b0;
         end else begin
             if (row_push)
                 row_wr <= row_wr + 4'd1;
             if (row_pop)
                 row_rd <= row_rd + 4'd1;
-            row_level <= row_level + {4'd0, row_push} - {4'd0, row_pop};
+            row_level <= level_next;
+            level_one <= level_next != 5'd0;
+            level_two <= level_next > 5'd1;
             row_space <= (row_level < 5'd15) || (row_level == 5'd15 && !row_push);
         end
     end
@@ -621,20 +627,57 @@ module window_map (
     //
     // Rows that follow each other without a gap form one batch of up to 16,
     // numbered from 0.
+    //
+    // The decision is written out from registered tests, so that the batch
+    // end reaches the hold counters through two LUT levels. sum_valid is
+    // the only term that is not a register of this unit.
     reg  [3:0]  batch_row;
+    reg         batch_last;
     reg         batch_open;
-    wire        emit_blocked = |guard || sum_valid || burst_any || lookup_any;
-    wire        emit_next    = (row_level > {4'd0, row_pop}) && !emit_blocked;
-    wire        emit_join    = emit_next && batch_row != 4'd15;
+    reg         held_back;
+    reg         close_refused;
+    wire        emit_next    = (emit_close ? level_two : level_one) && !held_back && !sum_valid;
+    wire        emit_join    = emit_next && !batch_last;
     wire        emit_start   = emit_next && batch_open;
-    wire        rows_done    = emit_close && !emit_join;
+    wire        rows_done    = close_refused || (emit_close && sum_valid);
     wire        batch_done   = shift_end || rows_done;
 
+    // held_back is the guard or a burst stage in this cycle, and
+    // close_refused a row ending in this cycle that no row of the queue can
+    // join for a reason other than sum_valid. Both are decided from the
+    // next values of their terms.
+    wire [1:0]  guard_next;
+    wire        held_next  = |guard_next || sum_valid || burst_any;
+    wire        close_next = !emit_close && emit_active && emit_block == 6'd62;
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : g_guard_next
+            assign guard_next[half] = (release_start && timer_next == half) ? 1'b0
+                                    : (timer_on[half] && since_release[half] == GUARD_TO - 12'd1) ? 1'b0
+                                    : (timer_on[half] && since_release[half] == GUARD_FROM - 12'd1) ? 1'b1
+                                    : guard[half];
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (rst)
-            batch_row <= 4'd0;
-        else if (emit_close)
-            batch_row <= emit_join ? batch_row + 4'd1 : 4'd0;
+        if (rst) begin
+            held_back     <= 1'b0;
+            close_refused <= 1'b0;
+        end else begin
+            held_back     <= held_next;
+            close_refused <= close_next && (level_next < 5'd2 || batch_last || held_next);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            batch_row  <= 4'd0;
+            batch_last <= 1'b0;
+        end else if (emit_close) begin
+            batch_row  <= emit_join ? batch_row + 4'd1 : 4'd0;
+            batch_last <= emit_join && batch_row == 4'd14;
+        end
     end
 
     // =========================================================================
@@ -648,23 +691,32 @@ module window_map (
     localparam [10:0] HALF_HOLD = 11'd640;
 
     reg  [10:0] hold_a, hold_b;
+    reg         idle_a, idle_b;
     reg  [10:0] hold_longer;
     reg         half_free;
     reg  [1:0]  batch_blank;
+
+    // The idle flags are the zero tests of the counts, kept as registers
+    wire        load_a = batch_done && idle_a;
+    wire        load_b = batch_done && !idle_a;
 
     always @(posedge clk) begin
         if (rst) begin
             hold_a <= 11'd0;
             hold_b <= 11'd0;
+            idle_a <= 1'b1;
+            idle_b <= 1'b1;
         end else begin
-            if (batch_done && hold_a == 11'd0)
+            if (load_a)
                 hold_a <= HALF_HOLD;
-            else if (hold_a != 11'd0)
+            else if (!idle_a)
                 hold_a <= hold_a - 11'd1;
-            if (batch_done && hold_a != 11'd0)
+            if (load_b)
                 hold_b <= HALF_HOLD;
-            else if (hold_b != 11'd0)
+            else if (!idle_b)
                 hold_b <= hold_b - 11'd1;
+            idle_a <= !load_a && (idle_a || hold_a == 11'd1);
+            idle_b <= !load_b && (idle_b || hold_b == 11'd1);
         end
     end
 
@@ -692,7 +744,7 @@ module window_map (
             batch_open  <= 1'b0;
         end else begin
             hold_longer <= (hold_a > hold_b) ? hold_a : hold_b;
-            half_free   <= (hold_a == 11'd0) || (hold_b == 11'd0);
+            half_free   <= idle_a || idle_b;
             batch_blank <= {batch_blank[0], rows_done};
             batch_open  <= half_free && clear_0 && clear_1 && !rows_done && batch_blank == 2'b00;
         end
@@ -739,7 +791,7 @@ module window_map (
         closer_go <= closer_room
                      && ((row_level == 5'd0 && !emit_active && batch_open && !rows_done)
                          || (row_level == 5'd1 && emit_active && emit_block < 6'd60
-                             && batch_row != 4'd15));
+                             && !batch_last));
 
     // Users marked by a null pass are listed and closed in marking order
     // ahead of the user-order sweep, which visits one user per six cycles

@@ -223,7 +223,8 @@ the edge before it, and the first edge after a reset are not announced.
 ============
 
 PPS is declared lost when more than PPS_TIMEOUT ticks have passed since the
-last edge used. This applies in the acquire and locked states, so every state
+last edge used, one tick after the count passes it because the compare is
+registered. This applies in the acquire and locked states, so every state
 after the first edge can enter holdover. The reset value of PPS_TIMEOUT is
 100,010,100 ticks, one second and the PPS window W. A testbench shortens it
 by a register write, and a write takes effect at once, also against an edge that
@@ -285,8 +286,8 @@ its own.
 
 At most one error per slot steers the grid. The error used is the first one
 that arrives while steering is on, counted from the cycle in which
-``slot_start`` is high. It moves the grid by 1/16 of itself, later for a
-late header, and every further error is ignored until the next
+``slot_start`` is high. From the cycle after it arrives it moves the grid by
+1/16 of itself, later for a late header, and every further error is ignored until the next
 ``slot_start``. After a reset the first error is used without waiting for a
 slot start. An error that arrives while steering is off is not used and
 leaves the slot's turn open, so the first error after the timebase enters
@@ -338,8 +339,9 @@ The timebase registers sit at 0x0030 + offset and are listed below.
 
 The unit test runs the timebase with the second shortened to 10^6 ticks and
 the error figures scaled to keep the real ticks per second. Slots are 12,500
-ticks long (setting 3). The production PPS_TIMEOUT then reads 1,002,000, and
-the holdover cases write 30,000. The test checks the slot length, the period
+ticks long (setting 3). The PPS window keeps the unscaled edge error, so it
+is 2,100 ticks, the production PPS_TIMEOUT reads 1,002,100, and the holdover
+cases write 30,000. The test checks the slot length, the period
 counters over 190 slots from the epoch, the Gray export, lock to a PPS whose
 second is 500 ticks long, a phase error within 2 ticks at the fourth edge, the
 holdover grid against the PPS grid after one second, the steering against
@@ -376,6 +378,20 @@ the edge and the step) must advance the number by one. A return from a
 holdover entered from acquire, 200 ticks into a slot, must keep it. The
 second is the case of a grid steered ahead of a slow front end.
 
+Two runs from a reset check the window. An edge one second plus 2,095 ticks
+after the first (the tolerance and 95 ticks of edge error) must lock the
+timebase, and one at 2,105 ticks must find it already in holdover.
+
+Every step notice is checked against the step that follows it. The
+candidate of the return at 3,000 ticks (holdover from locked, above the slew
+limit) must give one notice at once and one 1.4 to 2.6 slots before its
+second, and the second must name the slot that the step keeps. The first
+edges at 5,000 ticks (holdover from locked) and 6,000 and 5,300 ticks
+(holdover from acquire) must name their own slot, which the step one slot
+later keeps, and the glitch 9,000 ticks into a slot in the acquire state the
+next one. The glitch in the window while locked and the edge far from one
+second while locked must give no notice.
+
 The last part checks SLOT_LOAD. A load written in slot 3 must still be
 pending after three free-running slot ends, and a second write with the
 engine enabled must set bit 17 and change nothing else. The first edge must
@@ -384,8 +400,13 @@ A load written in the acquire state must be taken by the locking edge one
 second later, and a load written in the locked state must make the next edge
 (1 tick of phase error) step the grid to the loaded slot.
 
-The run of ``make test-align-timebase`` at commit 36af409 gave the
-results below, 52 checks passed. The run at commit 7b30e4e, which steers
+The run of ``make test-align-timebase`` at commit f57c6b6 passed 63 checks,
+the 52 below with the same figures, the two window checks and nine checks of
+the step notices. A copy with no edge error in the window failed the
+PPS_TIMEOUT read-back and the edge at 2,095 ticks, and a copy that never
+gives a notice failed the seven checks that expect one. The run of
+``make test-align-timebase`` at commit 36af409 gave the results below, 52
+checks passed. The run at commit 7b30e4e, which steers
 from one header error per slot, passed the same 52 checks with the same
 figures, because the test sends one error per slot.
 
