@@ -197,17 +197,50 @@ ahead of its step, but the notice closes only at K, and the engine cannot tell
 from the user map which users will not sound again before K. At the 0.5 ms
 setting a user that sounds in slot K - 3 and not in K - 2 to K has its last
 pilot at least 1,500 us before the end of K, so its report leaves at least
-1,538.08 us + T after it (1,939.1 us in random seed 39, whose candidate comes
-one slot before the step and 410 us after the deadline).
+1,538.08 us + T after it (1,944.0 us in random seed 39 at f57c6b6, whose
+candidate comes one slot before the step and 410 us after the deadline).
 
-Three further limits apply. A period that a grid step closes at a slot-end
-item has its last pilot before that item, and the time from that pilot to the
-item includes the item's own wait in the order FIFO, so measured from the
-pilot a grid-step report can miss 1 ms when the lanes are backed up. A null pass
-whose rows meet a large flush of users that sound in every following symbol
-waits while each of those symbols drains 16 pending users into the window
-before its burst, so its row wait is then bounded only by the flush. A fifth
-null pass marked while four are listed has the same limit.
+Three closes have bounds above 1 ms. Each row wait rests on the rates of
+section 7.5 at the lane limit, where a drain sends 16 rows in the gap before
+its symbol's burst and the sweep 14, so every pending row leaves within the
+74,520 cycles (745.20 us) that 512 pending rows need. The bounds are listed
+below.
+
+.. table:: Bounds of the deferred closes
+
+   =============================================  ===========  =================
+   Close                                          Row wait     Total
+   =============================================  ===========  =================
+   Null pass of 16 users whose rows wait behind   675.84 us    1,387.34 us + T
+   the drains of a flush of 496 users, from the
+   expected arrival of its final symbol
+   Fifth null pass marked while four are          745.20 us    1,456.70 us + T
+   listed, from the same point
+   Grid step or notice closing a period at the    750.80 us    L + 1,423.76 us
+   slot-end item of the kept slot, from a last                 + T
+   pilot in that slot, lanes backed up
+   =============================================  ===========  =================
+
+A null pass is listed ahead of every pending row except the drains. When
+each of the 31 symbols after the null item holds 16 users of the flush, each
+drain takes the whole gap before its burst, and the null pass leaves only in
+the two gaps after them (31 x 20.48 us + 40.96 us). Its null item may also
+wait behind 31 symbols, so the total is the null-pass bound of the table
+above with this row wait. The users of a fifth null pass go to the
+user-order sweep, and leave at the latest with the last of 512 pending
+rows. A grid step counts from the last pilot of a period that its slot-end
+item closes. That pilot can lie a whole slot (L) before the item, which then
+waits behind 31 symbols (634.88 us), walks all users (5.60 us) and sends up
+to 512 rows (745.20 us) before the last five stages. This is 2,423.76 us + T
+at the 1 ms setting and 1,548.76 us + T at 0.125 ms. A user that sounds in
+the kept slot after a step notice closes on its own row instead, within
+742.77 us + T of its pilot.
+
+None of the three meets 1 ms at any flush timer setting, and the RTL was
+not changed for them. The null rows could only go ahead of a drain in an
+update window of their own, and such a window would hold the release of the
+next symbol. A step without a notice, or a notice that came after the kept
+slot's symbols, is known only when the slot-end item is taken.
 
 A period that the host's schedule leaves open at its final position is closed
 by the slot-end flush when its final slot ends. Its report can leave more
