@@ -403,11 +403,14 @@ module timebase #(
 
     // Rate update from the frequency estimate and the phase error to slew,
     // multiplied between two registers. The multiplier is placed where the
-    // placer finds one free, often 30 rows from the timebase, so its product
-    // is registered twice: once beside the multiplier and once here. The
-    // rate changes one cycle later than with a single stage, once a second.
+    // placer finds one free, often 30 rows from the timebase, so its operand
+    // passes a second register that can sit beside it, and its product is
+    // registered twice: once beside the multiplier and once here. The rate
+    // changes two cycles later than with single stages, once a second.
     reg                rate_update;
     reg  signed [17:0] rate_operand;
+    reg                rate_held_valid;
+    reg  signed [17:0] rate_held;
     reg  signed [35:0] rate_multiplied;
     reg                rate_multiplied_valid;
     reg  signed [35:0] rate_product;
@@ -512,6 +515,8 @@ module timebase #(
             rate               <= {{(PW-33){1'b0}}, 1'b1, 32'd0};
             rate_update        <= 1'b0;
             rate_operand       <= 18'sd0;
+            rate_held_valid    <= 1'b0;
+            rate_held          <= 18'sd0;
             operand_load       <= 1'b0;
             operand_a          <= 32'sd0;
             operand_b          <= 32'sd0;
@@ -535,8 +540,10 @@ module timebase #(
             rate_update        <= operand_load;
             if (operand_load)
                 rate_operand <= clamp18(operand_a + operand_b);
-            rate_multiplied_valid <= rate_update;
-            rate_multiplied       <= rate_operand * $signed({1'b0, GAIN});
+            rate_held_valid       <= rate_update;
+            rate_held             <= rate_operand;
+            rate_multiplied_valid <= rate_held_valid;
+            rate_multiplied       <= rate_held * $signed({1'b0, GAIN});
             rate_product_valid    <= rate_multiplied_valid;
             rate_product          <= rate_multiplied;
 

@@ -93,9 +93,10 @@ locked state such an edge is ignored (section 9.3), and an edge that ends a
 holdover steps the grid instead. A pending SLOT_LOAD makes every edge used step
 the grid. A step restarts the phase at once, and ``step`` is high with the
 ``slot_start`` that follows one cycle later. The rate is updated through a
-multiply by 2^32 / 10^8 whose product is registered twice, once beside the
-multiplier and once in the timebase, so a new rate takes effect four proc
-cycles after the edge's decision.
+multiply by 2^32 / 10^8 whose operand passes a second register that can be
+placed beside the multiplier, and whose product is registered twice, once
+beside the multiplier and once in the timebase, so a new rate takes effect
+five proc cycles after the edge's decision.
 
 The slot that a step starts is the one whose grid start lies nearest the
 edge. An edge in the first half of a slot restarts that slot under the same
