@@ -195,16 +195,16 @@ step join the periods that follow the step.
 A step notice of the timebase (``step_notice``, section 9.3) names the slot
 K that a step expected later will keep. ``window_map`` holds K and closes
 the periods that the step would cut ahead of it, each at its last pilot
-before the boundary where possible. Every symbol item of slot K sets the last
-flag on the windows that have last_in_slot set and an open period, so a user
-that sounds in K closes on its row of K with reason 4 when K is not its final
-position. The first slot-end item whose slot is K or a later one then closes
-every period still open, as after a step, and clears the notice. The notice
-is held apart from the slot kept by a step, and a later notice replaces one
-not yet acted on. A notice taken when items of slot K have
-already passed still closes at the slot-end item. The periods stay closed if
-no step follows, and the next period of each user ends at its final position
-as after a step. When the step does come at the boundary after K, the
+before the boundary where possible. Every symbol or null item of slot K
+that is taken after the notice sets the last flag on the windows that have
+last_in_slot set, so a user that sounds in K closes on its row of K with
+reason 4 when K is not its final position, or with reason 1 on a null pass.
+The first slot-end item whose slot is K or a later one then closes every
+period still open, as after a step, and clears the notice. The notice is
+held apart from the slot kept by a step, and a later notice replaces one not
+yet acted on. A notice taken when items of slot K have already passed still
+closes at the slot-end item. The periods stay closed if no step follows, and
+the next period of each user ends at its final position as after a step. When the step does come at the boundary after K, the
 slot-end item of K has either closed every open period already or closes
 them now, and a restart of slot K + 1 closes the periods opened before the
 step by the repeated item, as above.
