@@ -200,12 +200,12 @@ below.
    ====================================  =========================================
    Notice given                          Slot K named
    ====================================  =========================================
-   one cycle after the candidate is      the candidate's slot C if its wrapped
-   taken                                 phase is 0 or more, otherwise C + 1
-   at the slot start of slot X when the  X + 1
-   candidate's tick plus one second
-   lies 1.5 to 2.5 slots after that
-   slot start
+   two cycles after the edge is taken    the candidate's slot C if its wrapped
+   as the candidate                      phase is 0 or more, otherwise C + 1
+   three cycles after the slot start of  X + 1
+   slot X when the candidate's tick
+   plus one second lies 1.5 to 2.5
+   slots after that slot start
    ====================================  =========================================
 
 A notice is ``step_notice`` high for one cycle with the slot in
