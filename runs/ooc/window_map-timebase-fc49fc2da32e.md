@@ -88,10 +88,34 @@ seed 3  item_an -> item_an2             6.79 ns
 The window map unit test gave the same stream and the same cycle counts of
 its flushes before and after (65,202, 28,776 and 1,941 cycles).
 
-## 4 Not checked
+## 4 Whole design at grade 7
 
-The whole design was not placed and routed at this commit, so the effect on
-the whole-design clk_proc paths (the emit decision at 84.55 MHz on seed 2 of
-c0cfa90 at grade 7, and the rate operand at 116.67 MHz on seed 1 of 28f253b
-at grade 8) is not known. The timebase keeps 3.8 % over its aim at grade 7
-on seed 1.
+Seeds 2 and 3 of the whole design were placed and routed once at grade 7
+with `make pnr SPEED=7 SEED=<seed>` at ae2d3c9 (the RTL of fc49fc2), side by
+side, with the records written to the build folder and not kept. Both met
+every clock at setup and hold with the skew term, and both failed only the
+RGMII receive budget, which is open on every run. Routed Fmax in MHz:
+
+| Clock | Target | Seed 2 | Seed 3 |
+|---|---:|---:|---:|
+| clk_eth_rx | 125 | 140.49 | 140.90 |
+| clk_eth_tx | 125 | 145.99 | 151.26 |
+| clk_link_l | 100 | 122.00 | 112.06 |
+| clk_link_r | 100 | 120.74 | 116.97 |
+| clk_osc_25 | 25 | 85.69 | 80.15 |
+| clk_proc | 100 | 116.59 | 105.11 |
+
+The worst clk_proc path of both seeds lies in the aligner, into the enable
+of `u_symbol_align.u_right.popped_tick`, 8.58 and 9.51 ns with 6.68 and
+7.59 ns of routing. No window map or timebase path was the worst on either
+seed. The design used 46,255 LUT4 and 44,953 TRELLIS_FF on seed 2. The same
+seeds at 28f253b reached 108.19 MHz on clk_proc (seed 2) and stopped in the
+hold repair (seed 3), and at c0cfa90 seed 2 missed clk_proc on the emit
+decision (84.55 MHz). Two seeds do not show the spread of the placer, and
+seeds 1 and 4 were not run.
+
+## 5 Not checked
+
+The grade 8 whole design was not placed and routed at this commit, so the
+effect on the rate operand path (116.67 MHz on seed 1 of 28f253b) is not
+known. The timebase keeps 3.8 % over its aim at grade 7 on seed 1.
