@@ -7,6 +7,7 @@
 module timebase #(
     parameter TICKS_PER_SECOND = 100_000_000,
     parameter PPS_WINDOW       = 10_000,
+    parameter PPS_EDGE_ERROR   = 100,
     parameter RATE_GAIN        = 10995,
     parameter RATE_SHIFT       = 8,
     parameter REPEAT_LIMIT     = 100
@@ -35,6 +36,8 @@ module timebase #(
     output reg  [16:0]        slot_length,
     output reg  [63:0]        period_count,
     output reg                step,
+    output reg                step_notice,
+    output reg  [15:0]        notice_slot,
     output reg                holdover,
     output reg                pps_valid
 );
@@ -44,10 +47,11 @@ module timebase #(
     // =========================================================================
 
     // RATE_GAIN / 2^RATE_SHIFT is 2^32 / TICKS_PER_SECOND, which turns a tick
-    // error per second into a rate step. Tests shorten the second.
+    // error per second into a rate step. Tests shorten the second. The
+    // window is the oscillator tolerance plus the PPS edge error.
     localparam [31:0] SECOND      = TICKS_PER_SECOND;
-    localparam [31:0] WINDOW      = PPS_WINDOW;
-    localparam [31:0] TIMEOUT     = TICKS_PER_SECOND + PPS_WINDOW;
+    localparam [31:0] WINDOW      = PPS_WINDOW + PPS_EDGE_ERROR;
+    localparam [31:0] TIMEOUT     = TICKS_PER_SECOND + PPS_WINDOW + PPS_EDGE_ERROR;
     localparam [16:0] GAIN        = RATE_GAIN;
     localparam [31:0] REPEAT      = REPEAT_LIMIT;
 
@@ -168,6 +172,7 @@ module timebase #(
     reg  [31:0] candidate_tick;
     reg  signed [18:0] candidate_low;
     reg  signed [18:0] candidate_high;
+    reg         candidate_large;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -200,7 +205,8 @@ module timebase #(
     // after the edge and wrapped into half a slot either side
     localparam [16:0] ORIGIN = 17'd2;
 
-    wire [16:0] phase_ticks = phase[48:32] + ORIGIN;
+    wire [16:0] phase_whole = phase[48:32];
+    wire [16:0] phase_ticks = phase_whole + ORIGIN;
 
     // Slot outputs wait one cycle behind the phase (below)
     reg         grid_event;
@@ -210,18 +216,30 @@ module timebase #(
     reg  [31:0] grid_error_abs;
     reg  [15:0] grid_slot;
 
+    // The half-slot bound and the slot length less the origin are
+    // registered with the setting (below), so that every candidate here is
+    // one carry chain from the phase. A phase a fraction below zero wraps
+    // phase_ticks to 0 or 1, which lies in the first half.
+    reg  [16:0] half_less_origin;
+    reg  [16:0] length_less_origin;
+
+    wire        first_half = phase_whole < half_less_origin || &phase_whole[16:1];
+    wire [17:0] phase_late = {1'b0, phase_whole} - {1'b0, length_less_origin};
+    wire [16:0] phase_left = length_less_origin - phase_whole;
+    wire [15:0] slot_next  = slot + 16'd1;
+
     // An edge in the first half of a slot belongs to the slot in progress,
     // which a step restarts under the same number. An edge in the second
     // half belongs to the next one.
     always @(posedge clk) begin
-        if (phase_ticks < {1'b0, length_of_setting[16:1]}) begin
+        if (first_half) begin
             grid_error     <= $signed({15'd0, phase_ticks});
             grid_error_abs <= {15'd0, phase_ticks};
-            grid_slot      <= slot_pending ? slot + 16'd1 : slot;
+            grid_slot      <= slot_pending ? slot_next : slot;
         end else begin
-            grid_error     <= $signed({15'd0, phase_ticks}) - $signed({15'd0, length_of_setting});
-            grid_error_abs <= {15'd0, length_of_setting - phase_ticks};
-            grid_slot      <= slot + 16'd1;
+            grid_error     <= $signed({{14{phase_late[17]}}, phase_late});
+            grid_error_abs <= {15'd0, phase_left};
+            grid_slot      <= slot_next;
         end
     end
 
@@ -239,11 +257,26 @@ module timebase #(
             steer_armed <= steer_open && !steering;
     end
 
-    // A header late by e ticks delays the grid by e/16 ticks. The step, the
-    // wrap and the end-of-slot threshold are registered from the same delta
-    // so the phase adder and the compare run side by side.
-    wire signed [PW-1:0] steer_delta = steering ? {{(PW-44){steer_error[15]}}, steer_error, 28'd0}
-                                                : {PW{1'b0}};
+    // A header late by e ticks delays the grid by e/16 ticks. The error is
+    // registered with its steering decision, so it moves the phase one cycle
+    // after it arrives. The step, the wrap and the end-of-slot threshold are
+    // registered from the same delta so the phase adder and the compare run
+    // side by side.
+    reg                  steer_apply;
+    reg  signed [15:0]   steer_taken;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            steer_apply <= 1'b0;
+            steer_taken <= 16'sd0;
+        end else begin
+            steer_apply <= steering;
+            steer_taken <= steer_error;
+        end
+    end
+
+    wire signed [PW-1:0] steer_delta = steer_apply ? {{(PW-44){steer_taken[15]}}, steer_taken, 28'd0}
+                                                   : {PW{1'b0}};
     reg  signed [PW-1:0] advance;
     reg  signed [PW-1:0] advance_wrap;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -301,6 +334,8 @@ module timebase #(
             slot_tick      <= 32'd0;
             slot_setting_q <= 2'd0;
             slot_length    <= 17'd100_000;
+            half_less_origin   <= 17'd50_000 - ORIGIN;
+            length_less_origin <= 17'd100_000 - ORIGIN;
             step           <= 1'b0;
             load_pending   <= 1'b0;
             load_slot      <= 16'd0;
@@ -334,6 +369,8 @@ module timebase #(
                 slot_tick      <= event_step ? tick - {29'd0, STEP_LAG} : tick;
                 slot_setting_q <= slot_setting;
                 slot_length    <= 17'd100_000 >> slot_setting;
+                half_less_origin   <= (17'd50_000 >> slot_setting) - ORIGIN;
+                length_less_origin <= (17'd100_000 >> slot_setting) - ORIGIN;
                 step           <= event_step;
             end
         end
@@ -366,11 +403,14 @@ module timebase #(
 
     // Rate update from the frequency estimate and the phase error to slew,
     // multiplied between two registers. The multiplier is placed where the
-    // placer finds one free, often 30 rows from the timebase, so its product
-    // is registered twice: once beside the multiplier and once here. The
-    // rate changes one cycle later than with a single stage, once a second.
+    // placer finds one free, often 30 rows from the timebase, so its operand
+    // passes a second register that can sit beside it, and its product is
+    // registered twice: once beside the multiplier and once here. The rate
+    // changes two cycles later than with single stages, once a second.
     reg                rate_update;
     reg  signed [17:0] rate_operand;
+    reg                rate_held_valid;
+    reg  signed [17:0] rate_held;
     reg  signed [35:0] rate_multiplied;
     reg                rate_multiplied_valid;
     reg  signed [35:0] rate_product;
@@ -422,10 +462,28 @@ module timebase #(
     endfunction
 
     // Loss of PPS is judged from the last edge used in every state after
-    // the first edge. since_pps is stale in the cycle after pps_tick moves.
-    wire timed_out       = (state == ACQUIRE || state == LOCKED) && pps_seen && !pps_tick_moved
-                           && since_pps > pps_timeout;
-    wire holdover_second = state == HOLDOVER && !pps_tick_moved && since_pps >= SECOND;
+    // the first edge. The compares are registered, so they are stale for two
+    // cycles after pps_tick moves, and a holdover starts one tick later than
+    // the compare alone would start it.
+    reg  over_timeout;
+    reg  over_second;
+    reg  pps_tick_moved_d;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            over_timeout     <= 1'b0;
+            over_second      <= 1'b0;
+            pps_tick_moved_d <= 1'b0;
+        end else begin
+            over_timeout     <= since_pps > pps_timeout;
+            over_second      <= since_pps >= SECOND;
+            pps_tick_moved_d <= pps_tick_moved;
+        end
+    end
+
+    wire since_valid     = !pps_tick_moved && !pps_tick_moved_d;
+    wire timed_out       = (state == ACQUIRE || state == LOCKED) && pps_seen && since_valid && over_timeout;
+    wire holdover_second = state == HOLDOVER && since_valid && over_second;
 
     // Edge qualification. The first edge is always used. In the acquire
     // state an edge is used if it is one second after the last edge used or
@@ -457,6 +515,8 @@ module timebase #(
             rate               <= {{(PW-33){1'b0}}, 1'b1, 32'd0};
             rate_update        <= 1'b0;
             rate_operand       <= 18'sd0;
+            rate_held_valid    <= 1'b0;
+            rate_held          <= 18'sd0;
             operand_load       <= 1'b0;
             operand_a          <= 32'sd0;
             operand_b          <= 32'sd0;
@@ -471,6 +531,7 @@ module timebase #(
             candidate_tick     <= 32'd0;
             candidate_low      <= 19'sd0;
             candidate_high     <= 19'sd0;
+            candidate_large    <= 1'b0;
             holdover           <= 1'b0;
             pps_valid          <= 1'b0;
         end else begin
@@ -479,8 +540,10 @@ module timebase #(
             rate_update        <= operand_load;
             if (operand_load)
                 rate_operand <= clamp18(operand_a + operand_b);
-            rate_multiplied_valid <= rate_update;
-            rate_multiplied       <= rate_operand * $signed({1'b0, GAIN});
+            rate_held_valid       <= rate_update;
+            rate_held             <= rate_operand;
+            rate_multiplied_valid <= rate_held_valid;
+            rate_multiplied       <= rate_held * $signed({1'b0, GAIN});
             rate_product_valid    <= rate_multiplied_valid;
             rate_product          <= rate_multiplied;
 
@@ -502,6 +565,7 @@ module timebase #(
                     candidate_tick  <= tick - 32'd2;
                     candidate_low   <= edge_error[18:0] - REPEAT[18:0];
                     candidate_high  <= edge_error[18:0] + REPEAT[18:0];
+                    candidate_large <= edge_large;
                 end
 
                 case (state)
@@ -577,6 +641,57 @@ module timebase #(
 
             holdover  <= (state == HOLDOVER);
             pps_valid <= (state == LOCKED);
+        end
+    end
+
+    // =========================================================================
+    // Step notice
+    // =========================================================================
+
+    // A held candidate announces the step that its confirmation would make,
+    // one slot after it at its own grid phase and one second after it, so
+    // that window_map can close the periods that the step would cut. The
+    // slot named is the one the step keeps.
+    function steps_on;
+        input [1:0] at_state;
+        input       beyond_slew;
+        begin
+            steps_on = at_state == ACQUIRE
+                       || (at_state == HOLDOVER && (!frequency_known || beyond_slew || load_pending));
+        end
+    endfunction
+
+    reg         repeat_notice;
+    reg  [15:0] repeat_slot;
+    reg         second_check;
+    reg  [31:0] second_lead;
+    reg  [16:0] lead_low;
+    reg  [17:0] lead_high;
+    reg  [15:0] second_slot;
+    reg         second_notice;
+
+    always @(posedge clk) begin
+        repeat_slot <= edge_slot;
+        second_lead <= candidate_tick + SECOND - slot_tick;
+        lead_low    <= slot_length + {1'b0, slot_length[16:1]};
+        lead_high   <= {slot_length, 1'b0} + {2'b00, slot_length[16:1]};
+        second_slot <= slot + 16'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            repeat_notice <= 1'b0;
+            second_check  <= 1'b0;
+            second_notice <= 1'b0;
+            step_notice   <= 1'b0;
+            notice_slot   <= 16'd0;
+        end else begin
+            repeat_notice <= pps_edge_d2 && !edge_used && steps_on(state, edge_large);
+            second_check  <= slot_start;
+            second_notice <= second_check && candidate_valid && steps_on(state, candidate_large)
+                             && second_lead >= {15'd0, lead_low} && second_lead < {14'd0, lead_high};
+            step_notice   <= repeat_notice || second_notice;
+            notice_slot   <= repeat_notice ? repeat_slot : second_slot;
         end
     end
 

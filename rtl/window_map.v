@@ -39,6 +39,8 @@ module window_map (
     input  wire          slot_start,
     input  wire [63:0]   period_count,
     input  wire          grid_step,
+    input  wire          step_notice,
+    input  wire [15:0]   notice_slot,
 
     input  wire          ta_confirm_valid,
     input  wire [8:0]    ta_confirm_user,
@@ -301,6 +303,7 @@ module window_map (
     reg  [31:0] win_first;
     reg  [31:0] win_last;
     reg  [31:0] win_restart;
+    reg  [31:0] win_cut;
     // The tables are read from many places at once, so they are kept as
     // registers rather than offered to the memory mapper.
     (* mem2reg *) reg  [8:0]  win_user  [0:31];
@@ -424,7 +427,6 @@ module window_map (
                             + (burst_links[1] ? {2'd0, lane_sum_2} + {2'd0, lane_sum_3} : 39'd0);
 
     // Window lookup, rounding add and shift take one stage each
-    reg         lookup_any;
     reg         lookup_valid;
     reg  [3:0]  lookup_window;
     reg  [5:0]  lookup_block;
@@ -458,7 +460,6 @@ module window_map (
             burst_any    <= 1'b0;
             burst_valid  <= 1'b0;
             burst_end    <= 1'b0;
-            lookup_any   <= 1'b0;
             lookup_valid <= 1'b0;
             lookup_end   <= 1'b0;
             shift_valid  <= 1'b0;
@@ -468,7 +469,6 @@ module window_map (
             burst_any    <= sum_valid;
             burst_valid  <= sum_valid && table_ready[burst_table];
             burst_end    <= sum_valid && sum_t == 10'd1023;
-            lookup_any   <= burst_any;
             lookup_valid <= burst_valid && burst_in;
             lookup_end   <= burst_end;
             shift_valid  <= lookup_valid;
@@ -580,6 +580,11 @@ module window_map (
     // before, so the sequencer never decides two pushes in adjacent cycles.
     reg          row_space;
 
+    // Fill tests of the emit decision, registered with the level
+    reg          level_one;
+    reg          level_two;
+    wire [4:0]   level_next = row_level + {4'd0, row_push} - {4'd0, row_pop};
+
     // The head row is registered and read a row ahead while the head row
     // leaves, so back-to-back rows see no stale head.
     wire [3:0]    row_next = row_pop ? row_rd + 4'd1 : row_rd;
@@ -601,12 +606,16 @@ module window_map (
             row_rd    <= 4'd0;
             row_level <= 5'd0;
             row_space <= 1'b0;
+            level_one <= 1'b0;
+            level_two <= 1'b0;
         end else begin
             if (row_push)
                 row_wr <= row_wr + 4'd1;
             if (row_pop)
                 row_rd <= row_rd + 4'd1;
-            row_level <= row_level + {4'd0, row_push} - {4'd0, row_pop};
+            row_level <= level_next;
+            level_one <= level_next != 5'd0;
+            level_two <= level_next > 5'd1;
             row_space <= (row_level < 5'd15) || (row_level == 5'd15 && !row_push);
         end
     end
@@ -618,20 +627,57 @@ module window_map (
     //
     // Rows that follow each other without a gap form one batch of up to 16,
     // numbered from 0.
+    //
+    // The decision is written out from registered tests, so that the batch
+    // end reaches the hold counters through two LUT levels. sum_valid is
+    // the only term that is not a register of this unit.
     reg  [3:0]  batch_row;
+    reg         batch_last;
     reg         batch_open;
-    wire        emit_blocked = |guard || sum_valid || burst_any || lookup_any;
-    wire        emit_next    = (row_level > {4'd0, row_pop}) && !emit_blocked;
-    wire        emit_join    = emit_next && batch_row != 4'd15;
+    reg         held_back;
+    reg         close_refused;
+    wire        emit_next    = (emit_close ? level_two : level_one) && !held_back && !sum_valid;
+    wire        emit_join    = emit_next && !batch_last;
     wire        emit_start   = emit_next && batch_open;
-    wire        rows_done    = emit_close && !emit_join;
+    wire        rows_done    = close_refused || (emit_close && sum_valid);
     wire        batch_done   = shift_end || rows_done;
 
+    // held_back is the guard or a burst stage in this cycle, and
+    // close_refused a row ending in this cycle that no row of the queue can
+    // join for a reason other than sum_valid. Both are decided from the
+    // next values of their terms.
+    wire [1:0]  guard_next;
+    wire        held_next  = |guard_next || sum_valid || burst_any;
+    wire        close_next = !emit_close && emit_active && emit_block == 6'd62;
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : g_guard_next
+            assign guard_next[half] = (release_start && timer_next == half) ? 1'b0
+                                    : (timer_on[half] && since_release[half] == GUARD_TO - 12'd1) ? 1'b0
+                                    : (timer_on[half] && since_release[half] == GUARD_FROM - 12'd1) ? 1'b1
+                                    : guard[half];
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (rst)
-            batch_row <= 4'd0;
-        else if (emit_close)
-            batch_row <= emit_join ? batch_row + 4'd1 : 4'd0;
+        if (rst) begin
+            held_back     <= 1'b0;
+            close_refused <= 1'b0;
+        end else begin
+            held_back     <= held_next;
+            close_refused <= close_next && (level_next < 5'd2 || batch_last || held_next);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            batch_row  <= 4'd0;
+            batch_last <= 1'b0;
+        end else if (emit_close) begin
+            batch_row  <= emit_join ? batch_row + 4'd1 : 4'd0;
+            batch_last <= emit_join && batch_row == 4'd14;
+        end
     end
 
     // =========================================================================
@@ -645,23 +691,32 @@ module window_map (
     localparam [10:0] HALF_HOLD = 11'd640;
 
     reg  [10:0] hold_a, hold_b;
+    reg         idle_a, idle_b;
     reg  [10:0] hold_longer;
     reg         half_free;
     reg  [1:0]  batch_blank;
+
+    // The idle flags are the zero tests of the counts, kept as registers
+    wire        load_a = batch_done && idle_a;
+    wire        load_b = batch_done && !idle_a;
 
     always @(posedge clk) begin
         if (rst) begin
             hold_a <= 11'd0;
             hold_b <= 11'd0;
+            idle_a <= 1'b1;
+            idle_b <= 1'b1;
         end else begin
-            if (batch_done && hold_a == 11'd0)
+            if (load_a)
                 hold_a <= HALF_HOLD;
-            else if (hold_a != 11'd0)
+            else if (!idle_a)
                 hold_a <= hold_a - 11'd1;
-            if (batch_done && hold_a != 11'd0)
+            if (load_b)
                 hold_b <= HALF_HOLD;
-            else if (hold_b != 11'd0)
+            else if (!idle_b)
                 hold_b <= hold_b - 11'd1;
+            idle_a <= !load_a && (idle_a || hold_a == 11'd1);
+            idle_b <= !load_b && (idle_b || hold_b == 11'd1);
         end
     end
 
@@ -689,7 +744,7 @@ module window_map (
             batch_open  <= 1'b0;
         end else begin
             hold_longer <= (hold_a > hold_b) ? hold_a : hold_b;
-            half_free   <= (hold_a == 11'd0) || (hold_b == 11'd0);
+            half_free   <= idle_a || idle_b;
             batch_blank <= {batch_blank[0], rows_done};
             batch_open  <= half_free && clear_0 && clear_1 && !rows_done && batch_blank == 2'b00;
         end
@@ -736,7 +791,7 @@ module window_map (
         closer_go <= closer_room
                      && ((row_level == 5'd0 && !emit_active && batch_open && !rows_done)
                          || (row_level == 5'd1 && emit_active && emit_block < 6'd60
-                             && batch_row != 4'd15));
+                             && !batch_last));
 
     // Users marked by a null pass are listed and closed in marking order
     // ahead of the user-order sweep, which visits one user per six cycles
@@ -853,6 +908,7 @@ module window_map (
     reg           post_new_slot;
     reg           post_new_min;
     reg           post_last;
+    reg           post_cut;
     reg           post_opened;
     reg           post_was_open;
 
@@ -928,6 +984,17 @@ module window_map (
     /* verilator lint_on UNUSEDSIGNAL */
     wire        step_due = step_pending && !step_gap[15];
 
+    // A step notice names the slot that an expected step will keep. The
+    // user's last window of that slot closes its period, and the slot-end
+    // item of that slot or a later one closes every period still open.
+    reg         notice_pending;
+    reg  [15:0] notice_last;
+    reg         item_cut;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] notice_gap = count_slot - notice_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        notice_due = notice_pending && !notice_gap[15];
+
     // =========================================================================
     // Sequencer
     // =========================================================================
@@ -987,6 +1054,7 @@ module window_map (
     reg         decide_first;
     reg         decide_last;
     reg         decide_restart;
+    reg         decide_cut;
     reg  [8:0]  decide_user;
     reg  [3:0]  decide_shift;
     reg  [6:0]  decide_target;
@@ -1122,6 +1190,7 @@ module window_map (
             win_first       <= 32'd0;
             win_last        <= 32'd0;
             win_restart     <= 32'd0;
+            win_cut         <= 32'd0;
             table_ready     <= 2'b00;
             prep_table      <= 1'b0;
             post_links      <= 2'b00;
@@ -1137,6 +1206,9 @@ module window_map (
             open_count      <= 10'd0;
             step_pending    <= 1'b0;
             step_last       <= 16'd0;
+            notice_pending  <= 1'b0;
+            notice_last     <= 16'd0;
+            item_cut        <= 1'b0;
             count_inc       <= 2'b00;
         end else begin
             order_ready   <= 1'b0;
@@ -1175,6 +1247,7 @@ module window_map (
                         item_win_offset <= order_data[32:17];
                         item_latency    <= order_data[16:1];
                         item_holdover   <= order_data[0];
+                        item_cut        <= notice_pending && order_data[70:55] == notice_last;
                         item_sized      <= peek_done;
                         item_releases   <= peek_done ? peek_releases : release_count;
                         if (order_data[72:71] == KIND_SLOT_END)
@@ -1184,6 +1257,7 @@ module window_map (
                         win_first[prep_table * 16 +: 16]   <= 16'd0;
                         win_last[prep_table * 16 +: 16]    <= 16'd0;
                         win_restart[prep_table * 16 +: 16] <= 16'd0;
+                        win_cut[prep_table * 16 +: 16]     <= 16'd0;
                         step            <= 5'd0;
                         pre_issue       <= 5'd0;
                         mode            <= (order_data[72:71] == KIND_SLOT_END) ? M_RELEASES : M_PRE;
@@ -1226,7 +1300,8 @@ module window_map (
                     decide_slot    <= pre_slot;
                     decide_active  <= entry_active;
                     decide_first   <= entry_active && entry[10] && item_kind == KIND_SYMBOL;
-                    decide_last    <= entry_active && entry_last;
+                    decide_last    <= entry_active && (entry_last || (entry[11] && item_cut));
+                    decide_cut     <= entry_active && entry[11] && item_cut && !entry_last;
                     decide_restart <= entry_active && entry_restart;
                     decide_user    <= entry[8:0];
                     decide_shift   <= pre_shift;
@@ -1239,6 +1314,7 @@ module window_map (
                         win_target[decide_slot]  <= decide_target;
                         win_last[decide_slot]    <= decide_last;
                         win_restart[decide_slot] <= decide_restart;
+                        win_cut[decide_slot]     <= decide_cut;
                         if (decide_restart) begin
                             command_clear      <= 1'b1;
                             command_clear_user <= decide_user;
@@ -1405,6 +1481,7 @@ module window_map (
                     post_restart <= win_restart[step_slot];
                     post_first   <= win_first[step_slot];
                     post_last    <= win_last[step_slot];
+                    post_cut     <= win_cut[step_slot];
                     mode         <= M_POST_CALC;
                 end
 
@@ -1429,8 +1506,8 @@ module window_map (
                     if (post_last) begin
                         close_we     <= 1'b1;
                         close_window <= step_window;
-                        close_data   <= pack_meta(step_user, REASON_FINAL, step_shift, step_target,
-                                                  item_slot, post_state_q);
+                        close_data   <= pack_meta(step_user, post_cut ? REASON_RESTART : REASON_FINAL,
+                                                  step_shift, step_target, item_slot, post_state_q);
                     end
                     open_count <= open_count + {9'd0, post_opened} - {9'd0, post_was_open};
                     step       <= step + 5'd1;
@@ -1515,9 +1592,11 @@ module window_map (
                     scan_user   <= 9'd0;
                     scan_issued <= 1'b0;
                     scan_valid  <= 5'b00000;
-                    scan_step   <= step_due;
+                    scan_step   <= step_due || notice_due;
                     if (step_due)
                         step_pending <= 1'b0;
+                    if (notice_due)
+                        notice_pending <= 1'b0;
                     mode        <= (open_count == 10'd0) ? M_DONE : M_SCAN;
                 end
 
@@ -1609,6 +1688,10 @@ module window_map (
             if (grid_step) begin
                 step_pending <= 1'b1;
                 step_last    <= slot - 16'd1;
+            end
+            if (step_notice) begin
+                notice_pending <= 1'b1;
+                notice_last    <= notice_slot;
             end
         end
     end

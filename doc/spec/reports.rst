@@ -48,7 +48,8 @@ The close reason tells how the period ended.
           its CRC
    2      Slot-end flush, because the final slot passed with the period open
    3      Host release of the user number
-   4      Restart of the open period at a step of the slot grid
+   4      Period cut short at a step of the slot grid, or at a step that the
+          timebase announced from a PPS candidate (section 9.3)
    5 - 7  Reserved
    =====  ==================================================================
 
@@ -182,14 +183,64 @@ that closes 512 periods at full load, with the flush timer written as 250 and
 held at 150, sent its last report 871.1 us after that user's last pilot
 (``latency_step_512`` at 3d7056e).
 
-Three limits apply. A period that a grid step closes has its last pilot
-before the slot-end item, and the time from that pilot to the item includes
-the slot-end item's own wait in the order FIFO, so measured from the pilot a
-grid-step report can miss 1 ms when the lanes are backed up. A null pass
-whose rows meet a large flush of users that sound in every following symbol
-waits while each of those symbols drains 16 pending users into the window
-before its burst, so its row wait is then bounded only by the flush. A fifth
-null pass marked while four are listed has the same limit.
+A period cut short on its row of the announced slot K (section 7.4) leaves
+like a final close, within 742.77 us + T of that row's pilot. A period cut
+short at the slot-end item of K or of a step has its last pilot in an
+earlier slot or early in the kept slot, and its report leaves 38.08 us + T
+after its row at the earliest. Measured from that pilot it meets 1 ms only
+where the pilot lies less than 961.92 us - T before the slot-end item. This
+holds for a user that sounds in K, when the notice came before K's items. It
+fails for a user whose last pilot before the step lies in a slot before K, for
+a pilot that was decided before the notice, and for every period cut by a
+step that had no notice. The candidate of a returning PPS comes one second
+ahead of its step, but the notice closes only at K, and the engine cannot tell
+from the user map which users will not sound again before K. At the 0.5 ms
+setting a user that sounds in slot K - 3 and not in K - 2 to K has its last
+pilot at least 1,500 us before the end of K, so its report leaves at least
+1,538.08 us + T after it (1,944.0 us in random seed 39 at f57c6b6, whose
+candidate comes one slot before the step and 410 us after the deadline).
+
+Three closes have bounds above 1 ms. Each row wait rests on the rates of
+section 7.5 at the lane limit, where a drain sends 16 rows in the gap before
+its symbol's burst and the sweep 14, so every pending row leaves within the
+74,520 cycles (745.20 us) that 512 pending rows need. The bounds are listed
+below.
+
+.. table:: Bounds of the deferred closes
+
+   =============================================  ===========  =================
+   Close                                          Row wait     Total
+   =============================================  ===========  =================
+   Null pass of 16 users whose rows wait behind   675.84 us    1,387.34 us + T
+   the drains of a flush of 496 users, from the
+   expected arrival of its final symbol
+   Fifth null pass marked while four are          745.20 us    1,456.70 us + T
+   listed, from the same point
+   Grid step or notice closing a period at the    750.80 us    L + 1,423.76 us
+   slot-end item of the kept slot, from a last                 + T
+   pilot in that slot, lanes backed up
+   =============================================  ===========  =================
+
+A null pass is listed ahead of every pending row except the drains. When
+each of the 31 symbols after the null item holds 16 users of the flush, each
+drain takes the whole gap before its burst, and the null pass leaves only in
+the two gaps after them (31 x 20.48 us + 40.96 us). Its null item may also
+wait behind 31 symbols, so the total is the null-pass bound of the table
+above with this row wait. The users of a fifth null pass go to the
+user-order sweep, and leave at the latest with the last of 512 pending
+rows. A grid step counts from the last pilot of a period that its slot-end
+item closes. That pilot can lie a whole slot (L) before the item, which then
+waits behind 31 symbols (634.88 us), walks all users (5.60 us) and sends up
+to 512 rows (745.20 us) before the last five stages. This is 2,423.76 us + T
+at the 1 ms setting and 1,548.76 us + T at 0.125 ms. A user that sounds in
+the kept slot after a step notice closes on its own row instead, within
+742.77 us + T of its pilot.
+
+None of the three meets 1 ms at any flush timer setting, and the RTL was
+not changed for them. The null rows could only go ahead of a drain in an
+update window of their own, and such a window would hold the release of the
+next symbol. A step without a notice, or a notice that came after the kept
+slot's symbols, is known only when the slot-end item is taken.
 
 A period that the host's schedule leaves open at its final position is closed
 by the slot-end flush when its final slot ends. Its report can leave more

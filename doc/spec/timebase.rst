@@ -62,7 +62,16 @@ the engine only after the PPS edge.
 The PPS input passes a two-flop synchronizer, and its rising edge is taken
 three cycles later. The grid is aligned to the edge, and the slot whose start
 falls on the edge begins (``slot_tick``) four to five ticks after the pin
-changes. The states are listed below.
+changes.
+
+Every test of an edge against one second uses the PPS window of
+W = 10,100 ticks either way. It is the oscillator tolerance of 100 ppm
+(10,000 ticks over one second) plus a stated PPS edge error of 1 us
+(100 ticks). The edge error allows 980 ns for the edge of the timing node's
+PPS output and 20 ns for the input sampling, which places each of the two
+edges of an interval anywhere within one tick. The window is compared
+strictly, so an oscillator at its tolerance limit still takes an edge that is
+late or early by up to 99 ticks. The states are listed below.
 
 .. table:: Timebase states
 
@@ -84,9 +93,10 @@ locked state such an edge is ignored (section 9.3), and an edge that ends a
 holdover steps the grid instead. A pending SLOT_LOAD makes every edge used step
 the grid. A step restarts the phase at once, and ``step`` is high with the
 ``slot_start`` that follows one cycle later. The rate is updated through a
-multiply by 2^32 / 10^8 whose product is registered twice, once beside the
-multiplier and once in the timebase, so a new rate takes effect four proc
-cycles after the edge's decision.
+multiply by 2^32 / 10^8 whose operand passes a second register that can be
+placed beside the multiplier, and whose product is registered twice, once
+beside the multiplier and once in the timebase, so a new rate takes effect
+five proc cycles after the edge's decision.
 
 The slot that a step starts is the one whose grid start lies nearest the
 edge. An edge in the first half of a slot restarts that slot under the same
@@ -113,8 +123,8 @@ becomes the candidate and replaces any earlier one, and an edge that is used
 clears the candidate. An edge is confirmed by the candidate when one of the
 following holds:
 
-* it lies one second, within 10,000 ticks, after the candidate, or
-* it lies less than one second and 10,000 ticks after the candidate, and its
+* it lies one second, within W, after the candidate, or
+* it lies less than one second and W after the candidate, and its
   grid phase, wrapped into half a slot either way, is within REPEAT_LIMIT
   (100 ticks) of the candidate's.
 
@@ -122,8 +132,8 @@ The first rule is the one a returning PPS meets. The second accepts an edge
 that repeats at the same place in the slot grid, which a PPS does while the
 grid holds its frequency to within 1 ppm. It also lets a testbench return PPS
 without simulating a whole second. Whether an edge is used depends on the
-state, as listed below. "In the window" means one second, within 10,000 ticks,
-after the last edge used.
+state, as listed below. "In the window" means one second, within W, after
+the last edge used.
 
 .. table:: Edges used in each state
 
@@ -174,14 +184,51 @@ A glitch in holdover can confirm the true edge that follows it, when the true
 edge repeats its grid phase. The holdover then ends on that true edge, which
 is where it would have ended one second later.
 
+A step cuts short every period open at the slot boundary where it lands, and
+such a period can have its last pilot most of a slot before the step. The
+timebase therefore announces a step that a held candidate would cause, so
+that ``window_map`` closes those periods at their last pilot before the
+boundary (section 7.4). A candidate would cause a step when it is confirmed in
+the acquire state, or in holdover when no frequency was measured, its phase
+error exceeds SLEW_LIMIT or a SLOT_LOAD is pending. Its confirming edge is
+expected at its own grid phase, one slot later by the second rule or one
+second later by the first, and a step at that edge keeps the slot K given
+below.
+
+.. table:: Step notices
+
+   ====================================  =========================================
+   Notice given                          Slot K named
+   ====================================  =========================================
+   two cycles after the edge is taken    the candidate's slot C if its wrapped
+   as the candidate                      phase is 0 or more, otherwise C + 1
+   three cycles after the slot start of  X + 1
+   slot X when the candidate's tick
+   plus one second lies 1.5 to 2.5
+   slots after that slot start
+   ====================================  =========================================
+
+A notice is ``step_notice`` high for one cycle with the slot in
+``notice_slot``. Whether the candidate would step is judged when the notice
+is given, so a candidate taken in the locked state announces its one-second
+edge when the timebase has entered holdover by then. A notice is given
+whether or not the edge comes. A candidate that is never confirmed, or is
+confirmed in another slot, leaves the periods closed at K, and the periods
+open at the real step are closed as usual. A PPS that returns after a
+holdover therefore cuts the open periods twice, at the slot named by the
+notice of its first edge and at the step of its second edge.
+The locking edge of the acquire state, which steps the grid one second after
+the edge before it, and the first edge after a reset are not announced.
+
 9.4 Holdover
 ============
 
 PPS is declared lost when more than PPS_TIMEOUT ticks have passed since the
-last edge used. This applies in the acquire and locked states, so every state
+last edge used, one tick after the count passes it because the compare is
+registered. This applies in the acquire and locked states, so every state
 after the first edge can enter holdover. The reset value of PPS_TIMEOUT is
-100,010,000 ticks (one second and 100 us). A testbench shortens it by a
-register write, and a write takes effect at once, also against an edge that
+100,010,100 ticks, one second and the PPS window W. A testbench shortens it
+by a register write, and a write takes effect at once, also against an edge that
 is already older than the new value. In holdover the rate keeps the last
 frequency estimate without its phase term, which is the nominal rate if no
 second was ever measured. ``holdover`` is high until an edge returns, and
@@ -240,8 +287,8 @@ its own.
 
 At most one error per slot steers the grid. The error used is the first one
 that arrives while steering is on, counted from the cycle in which
-``slot_start`` is high. It moves the grid by 1/16 of itself, later for a
-late header, and every further error is ignored until the next
+``slot_start`` is high. From the cycle after it arrives it moves the grid by
+1/16 of itself, later for a late header, and every further error is ignored until the next
 ``slot_start``. After a reset the first error is used without waiting for a
 slot start. An error that arrives while steering is off is not used and
 leaves the slot's turn open, so the first error after the timebase enters
@@ -285,7 +332,7 @@ The timebase registers sit at 0x0030 + offset and are listed below.
    6       HOLDOVER_SECONDS  RO      seconds in holdover, saturating
    7       STEER_ERROR       RO      last header error used, signed ticks
    8       PPS_TIMEOUT       RW      ticks after the last edge used at which
-                                     PPS is lost (100,010,000)
+                                     PPS is lost (100,010,100)
    ======  ================  ======  ==========================================
 
 9.7 Verification
@@ -293,8 +340,9 @@ The timebase registers sit at 0x0030 + offset and are listed below.
 
 The unit test runs the timebase with the second shortened to 10^6 ticks and
 the error figures scaled to keep the real ticks per second. Slots are 12,500
-ticks long (setting 3). The production PPS_TIMEOUT then reads 1,002,000, and
-the holdover cases write 30,000. The test checks the slot length, the period
+ticks long (setting 3). The PPS window keeps the unscaled edge error, so it
+is 2,100 ticks, the production PPS_TIMEOUT reads 1,002,100, and the holdover
+cases write 30,000. The test checks the slot length, the period
 counters over 190 slots from the epoch, the Gray export, lock to a PPS whose
 second is 500 ticks long, a phase error within 2 ticks at the fourth edge, the
 holdover grid against the PPS grid after one second, the steering against
@@ -331,6 +379,20 @@ the edge and the step) must advance the number by one. A return from a
 holdover entered from acquire, 200 ticks into a slot, must keep it. The
 second is the case of a grid steered ahead of a slow front end.
 
+Two runs from a reset check the window. An edge one second plus 2,095 ticks
+after the first (the tolerance and 95 ticks of edge error) must lock the
+timebase, and one at 2,105 ticks must find it already in holdover.
+
+Every step notice is checked against the step that follows it. The
+candidate of the return at 3,000 ticks (holdover from locked, above the slew
+limit) must give one notice at once and one 1.4 to 2.6 slots before its
+second, and the second must name the slot that the step keeps. The first
+edges at 5,000 ticks (holdover from locked) and 6,000 and 5,300 ticks
+(holdover from acquire) must name their own slot, which the step one slot
+later keeps, and the glitch 9,000 ticks into a slot in the acquire state the
+next one. The glitch in the window while locked and the edge far from one
+second while locked must give no notice.
+
 The last part checks SLOT_LOAD. A load written in slot 3 must still be
 pending after three free-running slot ends, and a second write with the
 engine enabled must set bit 17 and change nothing else. The first edge must
@@ -339,8 +401,13 @@ A load written in the acquire state must be taken by the locking edge one
 second later, and a load written in the locked state must make the next edge
 (1 tick of phase error) step the grid to the loaded slot.
 
-The run of ``make test-align-timebase`` at commit 36af409 gave the
-results below, 52 checks passed. The run at commit 7b30e4e, which steers
+The run of ``make test-align-timebase`` at commit f57c6b6 passed 63 checks,
+the 52 below with the same figures, the two window checks and nine checks of
+the step notices. A copy with no edge error in the window failed the
+PPS_TIMEOUT read-back and the edge at 2,095 ticks, and a copy that never
+gives a notice failed the seven checks that expect one. The run of
+``make test-align-timebase`` at commit 36af409 gave the results below, 52
+checks passed. The run at commit 7b30e4e, which steers
 from one header error per slot, passed the same 52 checks with the same
 figures, because the test sends one error per slot.
 
