@@ -49,6 +49,10 @@ REPORT_SETTLE_US = 130.0
 HOST_RESET_AFTER_US = 150.0
 RANDOM_ACCESS_N = [12, 24, 36, 48]
 
+# A proc reset ends the traffic on its grid, and the engine is programmed
+# again for a later slot number behind a new PPS edge
+PROC_RESUME_AFTER = 40
+
 
 def symbol_span_ns(n, stalls):
     return (4 * n + 6 + 2 * stalls * 3) * ELEMENT_PS / 1000.0
@@ -65,6 +69,8 @@ class Drawn:
         self.extra = np.random.default_rng([seed, 1])
         self.raw = {}
         self.notes = []
+        self.reset_actions = []
+        self.resumed = None
 
     def chance(self, probability):
         return bool(self.rng.random() < probability)
@@ -277,7 +283,7 @@ class Drawn:
 
     def actions(self, users, busy_slots):
         rng = self.rng
-        actions = []
+        actions = list(self.reset_actions)
         for slot in range(self.first_slot + 1, self.first_slot + self.traffic_slots):
             if slot in busy_slots or not self.chance(0.5) or not users:
                 continue
@@ -373,6 +379,61 @@ class Drawn:
         self.notes.append(f"The {domain} domain is reset in slot {slot} at {at_us} us.")
         return {slot}
 
+    def core_reset(self, busy):
+        """A ctrl or proc reset alone, late in a slot without host actions.
+
+        Drawn from a fourth stream, so the seeds that draw neither keep
+        their cases. The host waits for a ctrl reset to end and sets the
+        addresses again at once. After a proc reset the engine is programmed
+        again, and the rest of the traffic slots follow a new PPS edge under
+        new numbers.
+        """
+        draw = np.random.default_rng([self.seed, 3])
+        at_us = round(self.busy_until_ns / 1000.0 + HOST_RESET_AFTER_US, 1)
+        choice = draw.random()
+        if at_us * 1000.0 > self.slot_ns - 30000.0:
+            return set()
+        if choice < 0.15:
+            slot = self.first_slot + int(draw.integers(0, self.traffic_slots))
+            if slot in busy:
+                return set()
+            self.raw["reset"] = [{"domain": "ctrl", "slot": slot, "at_us": at_us, "length_us": 1.0}]
+            self.reset_actions = [{"slot": slot, "at_us": at_us, "kind": "in_reset", "domain": "ctrl"},
+                                  {"slot": slot, "at_us": round(at_us + 0.1, 1), "kind": "after_reset",
+                                   "domain": "ctrl"},
+                                  {"slot": slot, "at_us": round(at_us + 0.2, 1), "kind": "macs"}]
+            self.notes.append(f"The ctrl domain is reset in slot {slot} at {at_us} us, and the host sets the "
+                              f"addresses again when it ends.")
+            return {slot}
+        quiet = not self.holdover and not any(key in self.raw for key in ("stops", "resets", "rewrite"))
+        if choice >= 0.6 or not quiet or self.traffic_slots < 3:
+            return set()
+        slot = self.first_slot + int(draw.integers(1, self.traffic_slots - 1))
+        if slot in busy:
+            return set()
+        resume = slot + PROC_RESUME_AFTER + int(draw.integers(0, 24))
+        self.resumed = (slot, resume)
+        self.raw["reset"] = [{"domain": "proc", "slot": slot, "at_us": at_us, "length_us": 1.0,
+                              "resume_slot": resume, "resume_slots": self.first_slot + self.traffic_slots - 1 - slot}]
+        self.notes.append(f"The proc domain is reset in slot {slot} at {at_us} us, and the traffic slots after "
+                          f"it run from slot {resume} behind a new PPS edge.")
+        return {slot}
+
+    def renumber_resumed(self):
+        """Slots after a proc reset take the numbers of the new grid."""
+        if self.resumed is None:
+            return
+        reset_slot, resume = self.resumed
+
+        def moved(slot):
+            return slot - reset_slot - 1 + resume if slot > reset_slot else slot
+
+        for key in ("crc_errors", "missing", "random_access"):
+            for item in self.raw.get(key, []):
+                item[0] = moved(item[0])
+        for item in self.raw.get("action", []):
+            item["slot"] = moved(item["slot"])
+
     def pps_loss(self):
         """PPS lost after its first edge and back at a later slot start.
 
@@ -458,11 +519,13 @@ class Drawn:
             busy = set(busy) | reset_slots
         if self.extra.random() < 0.3:
             busy = set(busy) | self.host_reset()
+        busy = set(busy) | self.core_reset(busy)
         self.random_access(set(inactive))
 
         self.actions(users, busy)
         self.loop_settings(users)
         self.clear_return()
+        self.renumber_resumed()
         return self.raw
 
     def loop_settings(self, users):

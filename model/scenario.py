@@ -191,6 +191,9 @@ class Case:
     grid_tolerance_ns: float = 40.0
     pps_delay_us: float = 0.0                           # first PPS edge later than the host program needs
     underrun: dict = field(default_factory=dict)       # slot, at_us, cycles: both links' underrun strobes forced
+    pps_lock: dict = field(default_factory=dict)       # after_s, error_ns: a second PPS edge that locks
+    links_stopped: bool = False                         # both link clocks stopped over the whole run
+    grid_last_slot: int = None                          # last slot start that check_grid compares
 
 
 def load_layout(load, seed):
@@ -462,6 +465,8 @@ class Scenario:
         self.front_grid = {}
         if self.case.holdover:
             self.plan_holdover()
+        if self.case.pps_lock:
+            self.plan_lock()
 
     def slot_start_ns(self, slot):
         if slot in self.engine_grid:
@@ -601,6 +606,7 @@ class Scenario:
         self.warm_up_symbols = 0
         self.last_loop_pass = {}
         self.command_first = {}
+        self.command_after = []
 
         if case.symbols:
             self.warm_up(case.first_slot - 1)
@@ -765,7 +771,7 @@ class Scenario:
             when_ns = start_ns + (self.right_lag_ns(slot) if side == "r" else 0.0)
             clock = self.clock[side]
             self.stream[side].symbol(link_symbol, start=clock.element_at(when_ns * 1000.0))
-        self.warm_up_symbols = 1
+        self.warm_up_symbols += 1
 
     def random_access(self, slot, n, offset_us):
         """A random-access symbol on both links, dropped by the engine."""
@@ -794,28 +800,28 @@ class Scenario:
             if ta_loop.matches(self.loop_states[user], sequence):
                 self.commands.append((user, effective, self.loop_states[user].step))
                 engine.confirm(user, effective)
-            if action.get("meets_mark", False):
-                self.order_command_first(user, lambda state: ta_loop.on_confirm(state, effective, sequence))
-            self.loop_states[user] = ta_loop.on_confirm(self.loop_states[user], effective, sequence)
+            self.loop_command(user, lambda state: ta_loop.on_confirm(state, effective, sequence), sequence,
+                              action, when_ns)
         elif kind == "cancel":
             sequence = self.loop_states[user].sequence
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_TA_CANCEL, (sequence << 16) | user)])
-            if action.get("meets_mark", False):
-                self.order_command_first(user, lambda state: ta_loop.on_cancel(state, sequence))
-            self.loop_states[user] = ta_loop.on_cancel(self.loop_states[user], sequence)
+            self.loop_command(user, lambda state: ta_loop.on_cancel(state, sequence), sequence, action, when_ns)
         elif kind == "release":
             if action.get("after_sizing", False):
                 self.host_lines.append(f"sized {RESET_WAIT_NS:.0f}")
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_USER_RELEASE, user)])
             self.loop_states[user] = ta_loop.on_release(self.loop_states[user], slot)
+            if user in self.command_first:
+                self.command_first[user]["state"] = ta_loop.on_release(self.command_first[user]["state"], slot)
             engine.cancel(user)
             self.pending_releases.append((user, slot, self.release_flush_slot(slot, action, when_ns)))
             self.release_ns[user] = when_ns
         elif kind == "read":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             data = action.get("data")
+            mask = action.get("mask", 0xFFFFFFFF)
             self.request([hp.Entry(hp.OP_READ, action["address"])],
-                         expect={0: (data, 0 if data is None else 0xFFFFFFFF, status)})
+                         expect={0: (data, 0 if data is None else mask, status)})
             if "data_min" in action:
                 self.responses[-1]["entries"][0]["min"] = action["data_min"]
             if "data_range" in action:
@@ -970,6 +976,9 @@ class Scenario:
             for symbol in symbols if slot in traffic else []:
                 offset_ns = int(round(symbol.offset_us * 1000.0 / TICK_NS)) * self.tick_ns
                 header_ns = self.front_grid[slot] + offset_ns + self.case.late_ns
+                header_ns = self.steering_header_ns(slot, symbol, header_ns)
+                if header_ns is None:
+                    continue
                 if self.in_holdover(header_ns):
                     error_ticks = (header_ns - (engine_ns + offset_ns)) / self.tick_ns
                     shift_ns = error_ticks / 16.0 * self.tick_ns
@@ -998,6 +1007,40 @@ class Scenario:
         if abs(lead_ns) < RETURN_GUARD_NS:
             raise ValueError(f"the returning PPS edge lies {lead_ns:.0f} ns from a slot start of the grid")
         self.return_restart = lead_ns > 0.0
+
+    def steering_header_ns(self, slot, symbol, left_ns):
+        """Arrival of the header whose error a symbol sends, or None.
+
+        The left link's stamp is used while the left half is delivered. A
+        symbol that only the right link carries sends the right link's
+        error, which includes its lag.
+        """
+        fault = self.missing.get((slot, symbol.index))
+        if fault in ("late", "skip", "bad_header", "cut", "overflow") and self.in_holdover(left_ns):
+            raise ValueError(f"symbol {symbol.index} of slot {slot} is faulted ({fault}) in holdover, "
+                             f"and the steering model does not follow it")
+        span_ns = (4 * symbol.n + 6 + 2 * symbol.stalls * 3) * ELEMENT_PS / 1000.0
+        right_ns = left_ns + self.right_lag_ns(slot)
+        left = not self.stopped("l", left_ns, left_ns + span_ns) \
+            and not self.link_reset_hits("l", slot, left_ns, left_ns + span_ns)
+        right = not self.stopped("r", right_ns, right_ns + span_ns) \
+            and not self.link_reset_hits("r", slot, right_ns, right_ns + span_ns)
+        if left:
+            return left_ns
+        return right_ns if right else None
+
+    def plan_lock(self):
+        """A second PPS edge one second after the first, in the window, which
+        locks the timebase and steps the grid to the slot start nearest it."""
+        if self.case.holdover:
+            raise ValueError("a locking edge and a holdover are not planned together")
+        lock = self.case.pps_lock
+        edge_ns = self.pps_ns + lock.get("after_s", 1.0) * 1.0e9 + lock.get("error_ns", 0.0)
+        slot = self.origin_slot + int(round((edge_ns + PPS_LATENCY_NS - self.grid_origin_ns) / self.slot_ns))
+        self.pps_edges.append(edge_ns)
+        self.grid_segments.append((slot, edge_ns + PPS_LATENCY_NS))
+        self.lock_slot = slot
+        self.notes.append(f"PPS locks at {edge_ns:.0f} ns, which starts slot {slot}")
 
     def in_holdover(self, time_ns):
         return any(start <= time_ns < end for start, end in getattr(self, "holdover_spans", []))
@@ -1094,6 +1137,9 @@ class Scenario:
             (hp.REG_REPORT_FLUSH_US, case.flush_us),
             (REG_SLOT_LOAD, (1 << 16) | ((resume - 2) & 0xFFFF)),
         ])
+        if case.thresholds:
+            self.writes([(hp.REG_DETECT_THRESHOLD, self.detect_threshold),
+                         (hp.REG_TA_STEP_THRESHOLD, self.step_threshold)])
         self.writes([(hp.REG_COMMIT, (1 << 16) | (resume & 0xFFFF))])
         self.writes([(hp.REG_CONTROL, 0x7)])
 
@@ -1108,6 +1154,8 @@ class Scenario:
         self.engine = WindowMap([map_0, map_1], [settings_0, settings_1], resume)
         self.store = new_store()
         self.loop_states = ta_loop.new_states()
+        for user, order in self.command_first.items():
+            order["state"] = self.loop_states[user]
         self.last_end_ns = {}
         self.commands = []
         self.engine_off = False
@@ -1259,7 +1307,14 @@ class Scenario:
         elif self.case.check_drops and self.symbols_sent:
             self.read_drop_counters()
         for side in "lr":
-            self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
+            last = self.clock[side].element_at(self.end_ns * 1000.0) + 16
+            if self.case.links_stopped:
+                if self.case.symbols:
+                    raise ValueError("a case with the link clocks stopped sends no symbols")
+                self.stream[side].stop(last)
+            # a clock stopped past the end of the run stays stopped
+            if self.stream[side].position < last:
+                self.stream[side].idle_until(last)
         self.host_lines.append("end")
 
     def plusargs(self, work):
@@ -1352,26 +1407,67 @@ class Scenario:
             expected["grid"] = self.planned_grid()
         if self.command_first:
             expected["command_first"] = self.command_first_reports()
+        if self.command_after:
+            expected["command_after"] = self.command_after
         with open(os.path.join(work, "expected.json"), "w") as handle:
             json.dump(expected, handle, indent=1, default=_json_default)
 
 
     # ---- command against a close mark ------------------------------------------------------
-    def order_command_first(self, user, command):
+    def loop_command(self, user, command, sequence, action, when_ns):
+        """A confirmation or cancel through the loop, in both orders where
+        the engine may take it ahead of a report already marked."""
+        if action.get("meets_mark", False):
+            self.order_command_first(user, command)
+        elif self.marked_report_in_flight(user, when_ns):
+            before = self.last_loop_pass[user][1]
+            if ta_loop.matches(before, sequence) == ta_loop.matches(self.loop_states[user], sequence):
+                self.order_command_first(user, command, free_from_ns=when_ns)
+            else:
+                # Taken first, the command would find no proposal and leave
+                # the period alone, which the model cannot follow
+                position = self.last_loop_pass[user][0]
+                self.command_after.append({"user": user, "from_slot": self.reports[position]["slot"],
+                                           "free_from_ns": when_ns})
+                if user in self.command_first:
+                    self.command_first[user]["state"] = command(self.command_first[user]["state"])
+        elif user in self.command_first:
+            self.command_first[user]["state"] = command(self.command_first[user]["state"])
+        self.loop_states[user] = command(self.loop_states[user])
+
+    def marked_report_in_flight(self, user, when_ns):
+        """True if the user's last report closed at a mark that may not yet
+        have reached the loop in the engine."""
+        if user not in self.last_loop_pass:
+            return False
+        position, _, _, _, meta, _ = self.last_loop_pass[user]
+        return meta.reason != REASON_FINAL and when_ns < self.reports[position]["last_symbol_ns"] + REPORT_DEADLINE_NS
+
+    def order_command_first(self, user, command, free_from_ns=None):
         """The other order of a command and the report of a close already
         marked: the command reaches the loop first.
 
         The model passes a report through the loop when its close is marked,
         while the engine sends the row later in idle update time. The user's
-        reports from that one on are kept in this order as well.
+        reports from that one on are kept in this order as well. A command
+        sent with meets_mark must reach the loop between the mark and the
+        report, while any other (free_from_ns, its send time) may go either
+        way.
         """
         if user not in self.last_loop_pass:
             raise ValueError(f"user {user} has no report for a command to meet")
         position, state, loop_pass, loop_options, meta, result = self.last_loop_pass[user]
         if meta.reason == REASON_FINAL:
             raise ValueError(f"the last report of user {user} closed on its final update, not at a mark")
+        if user in self.command_first:
+            earlier = self.command_first[user]
+            kept = [item for item in self.reports if item["user"] == user
+                    and ((item["slot"] - earlier["from"]) & 0xFFFF) < 0x8000]
+            if [item["report"] for item in kept] != [item["report"] for item in earlier["reports"]]:
+                raise ValueError(f"user {user} meets a second marked report while the first order is still open")
         state, output = ta_loop.on_report(command(state), *loop_pass, **loop_options)
         self.command_first[user] = {"state": state, "from": self.reports[position]["slot"],
+                                    "free_from_ns": free_from_ns,
                                     "reports": [self.report_entry(self.reports[position], meta, result, output)]}
 
     def report_entry(self, entry, meta, result, output):
@@ -1382,7 +1478,8 @@ class Scenario:
 
     def command_first_reports(self):
         """Each user's reports with its command taken ahead of the marked report."""
-        return [{"user": user, "from_slot": order["from"], "reports": order["reports"]}
+        return [{"user": user, "from_slot": order["from"], "free_from_ns": order["free_from_ns"],
+                 "reports": order["reports"]}
                 for user, order in sorted(self.command_first.items())]
 
     # ---- stated outcomes ---------------------------------------------------------------------
@@ -1414,7 +1511,8 @@ class Scenario:
         edges = [edge for span in getattr(self, "holdover_spans", []) for edge in span]
         starts = []
         slot = self.case.first_slot - 1
-        while self.slot_start_ns(slot) < self.end_ns - self.slot_ns:
+        last_slot = self.case.grid_last_slot
+        while self.slot_start_ns(slot) < self.end_ns - self.slot_ns and (last_slot is None or slot <= last_slot):
             start_ns = self.slot_start_ns(slot)
             settled = all(abs(start_ns - edge) > HOLDOVER_EDGE_GUARD_NS for edge in edges)
             starts.append([slot & 0xFFFF, start_ns, int(self.in_holdover(start_ns)) if settled else None])

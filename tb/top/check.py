@@ -243,8 +243,12 @@ class Checker:
         must have reached the loop between the mark and the report."""
         orders = self.expected.get("command_first", [])
         tolerance = self.expected["latency_tolerance"]
+        self.check_command_after()
         for order in orders:
             user, first = order["user"], order["from_slot"]
+            if order.get("free_from_ns") is not None:
+                self.free_command_order(order)
+                continue
 
             def later(slot):
                 return ((slot - first) & 0xFFFF) < 0x8000
@@ -276,6 +280,49 @@ class Checker:
             else:
                 self.info.append(f"user {user}: mark {mark_ns:.0f} ns, {commands[0][1]} {command_ns:.0f} ns, "
                                  f"report {report_ns:.0f} ns")
+
+    # ---- commands in the free order -------------------------------------------------
+    def logged_order(self, item):
+        """Times of the user's first command sent at or after free_from_ns and
+        of its report of from_slot, as the loop took them, or None."""
+        user, first = item["user"], item["from_slot"]
+        commands = [time_ns for time_ns, kind, who, _ in self.loop_events
+                    if kind in ("confirm", "cancel") and who == user and time_ns >= item["free_from_ns"]]
+        reports = [time_ns for time_ns, kind, who, slot in self.loop_events
+                   if kind == "report" and who == user and slot == first]
+        if not commands or not reports:
+            self.fail(f"user {user}: the log has no command sent after {item['free_from_ns']:.0f} ns or no "
+                      f"report of slot {first} taken by the loop")
+            return None
+        return commands[0], reports[0]
+
+    def free_command_order(self, order):
+        """A command sent while a marked report may still be on its way takes
+        the order that the loop log shows."""
+        logged = self.logged_order(order)
+        if logged is None:
+            return
+        command_ns, report_ns = logged
+        user, first = order["user"], order["from_slot"]
+        if command_ns < report_ns:
+            modelled = [item for item in self.expected["reports"] if item["user"] == user
+                        and ((item["slot"] - first) & 0xFFFF) < 0x8000]
+            self.expected["reports"] = [item for item in self.expected["reports"] if item not in modelled] \
+                + order["reports"]
+            self.info.append(f"user {user}: the command ({command_ns:.0f} ns) reached the loop ahead of the "
+                             f"report of slot {first} ({report_ns:.0f} ns)")
+        else:
+            self.info.append(f"user {user}: the report of slot {first} ({report_ns:.0f} ns) reached the loop "
+                             f"ahead of the command ({command_ns:.0f} ns)")
+
+    def check_command_after(self):
+        """A command that the case builder can predict only behind the marked report."""
+        for item in self.expected.get("command_after", []):
+            logged = self.logged_order(item)
+            if logged is not None and logged[0] < logged[1]:
+                self.fail(f"user {item['user']}: the command reached the loop at {logged[0]:.0f} ns, ahead of the "
+                          f"report of slot {item['from_slot']} at {logged[1]:.0f} ns, where the proposal it "
+                          f"names was not yet made")
 
     def check_grid(self):
         """Every slot start of the timebase against the planned grid."""
