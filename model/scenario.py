@@ -209,16 +209,22 @@ def load_layout(load, seed):
     for group in load.get("group", []):
         position = group.get("first_symbol", 0) * 16
         period = group.get("period", 1)
+        # a second window of each user this many symbols later
+        later = group.get("also_after", 0)
         for number in range(group["users"]):
-            while position in taken:
+            while position in taken or (later and position + 16 * later in taken):
                 position += 1
-            if position >= 16 * len(symbols):
+            if position + 16 * later >= 16 * len(symbols):
                 raise ValueError("the load groups need more windows than the symbols have")
             taken.add(position)
+            windows = [(symbols[position // 16].index, position % 16)]
+            if later:
+                taken.add(position + 16 * later)
+                windows.append((symbols[position // 16 + later].index, position % 16))
             delay = float(rng.uniform(4.0, 56.0))
             users.append(UserCase(
                 user=group.get("first_user", 0) + number,
-                windows=[(symbols[position // 16].index, position % 16)],
+                windows=windows,
                 period=period, phase=group.get("phase", 0), final=group.get("final"),
                 shift=group.get("shift", shift_rule(period)), target=int(round(delay + rng.integers(-2, 3))),
                 delay=round(delay, 3), snr_db=round(float(rng.uniform(5.0, 30.0)), 2),
@@ -810,7 +816,10 @@ class Scenario:
             if action.get("after_sizing", False):
                 self.host_lines.append(f"sized {RESET_WAIT_NS:.0f}")
             self.request([hp.Entry(hp.OP_WRITE, hp.REG_USER_RELEASE, user)])
-            self.loop_states[user] = ta_loop.on_release(self.loop_states[user], slot)
+            if action.get("meets_report", False):
+                self.report_behind_release(user, slot)
+            else:
+                self.loop_states[user] = ta_loop.on_release(self.loop_states[user], slot)
             if user in self.command_first:
                 self.command_first[user]["state"] = ta_loop.on_release(self.command_first[user]["state"], slot)
             engine.cancel(user)
@@ -1434,6 +1443,20 @@ class Scenario:
         elif user in self.command_first:
             self.command_first[user]["state"] = command(self.command_first[user]["state"])
         self.loop_states[user] = command(self.loop_states[user])
+
+    def report_behind_release(self, user, slot):
+        """A release strobe that reaches the loop ahead of the user's last
+        report, which closed earlier in the strobe's slot and is still in
+        the estimator. The report is taken again behind the release."""
+        if user not in self.last_loop_pass:
+            raise ValueError(f"user {user} has no report for the release to meet")
+        position, state, loop_pass, loop_options, meta, result = self.last_loop_pass[user]
+        if meta.slot != slot:
+            raise ValueError(f"the last report of user {user} closed in slot {meta.slot}, not in the strobe's "
+                             f"slot {slot}")
+        state, output = ta_loop.on_report(ta_loop.on_release(state, slot), *loop_pass, **loop_options)
+        self.reports[position] = self.report_entry(self.reports[position], meta, result, output)
+        self.loop_states[user] = state
 
     def marked_report_in_flight(self, user, when_ns):
         """True if the user's last report closed at a mark that may not yet
