@@ -194,6 +194,7 @@ class Case:
     pps_lock: dict = field(default_factory=dict)       # after_s, error_ns: a second PPS edge that locks
     links_stopped: bool = False                         # both link clocks stopped over the whole run
     grid_last_slot: int = None                          # last slot start that check_grid compares
+    flush_within_us: float = None                       # slot-end flush reports after their logged slot-end item
 
 
 def load_layout(load, seed):
@@ -1414,6 +1415,8 @@ class Scenario:
             expected["report_checks"] = self.report_checks()
         if self.case.check_grid:
             expected["grid"] = self.planned_grid()
+        if self.case.flush_within_us is not None:
+            expected["flush_within_us"] = self.case.flush_within_us
         if self.command_first:
             expected["command_first"] = self.command_first_reports()
         if self.command_after:

@@ -185,6 +185,7 @@ class Checker:
         self.check_reports(reports)
         self.check_report_rules(reports)
         self.check_grid()
+        self.check_flush_latency(reports)
         self.check_first_accesses()
         self.check_first_frames()
         self.check_monitors()
@@ -280,6 +281,38 @@ class Checker:
             else:
                 self.info.append(f"user {user}: mark {mark_ns:.0f} ns, {commands[0][1]} {command_ns:.0f} ns, "
                                  f"report {report_ns:.0f} ns")
+
+    # ---- slot-end flush against its item -------------------------------------------
+    def check_flush_latency(self, reports):
+        """Reports of a slot-end flush leave within a stated time of the
+        slot-end item that closed them, as window_map took it."""
+        limit = self.expected.get("flush_within_us")
+        if limit is None:
+            return
+        marks = {}
+        for time_ns, kind, _, slot in self.loop_events:
+            if kind == "mark":
+                marks.setdefault(slot, time_ns)
+        worst = None
+        for time_ns, raw in reports:
+            fields = vars(report_format.unpack(raw))
+            if fields["reason"] != 2:
+                continue
+            if fields["slot"] not in marks:
+                self.fail(f"report of user {fields['user']} closing in slot {fields['slot']}: no slot-end item of "
+                          f"that slot in the log")
+                continue
+            since_us = (time_ns - marks[fields["slot"]]) / 1000.0
+            if worst is None or since_us > worst[0]:
+                worst = (since_us, fields["user"], fields["slot"])
+            if since_us > limit:
+                self.fail(f"report of user {fields['user']} closing in slot {fields['slot']} left {since_us:.1f} us "
+                          f"after its slot-end item, more than {limit:.1f} us")
+        if worst is None:
+            self.fail("no slot-end flush report to time against its slot-end item")
+        else:
+            self.info.append(f"worst slot-end flush report {worst[0]:.1f} us after its slot-end item (user "
+                             f"{worst[1]}, slot {worst[2]})")
 
     # ---- commands in the free order -------------------------------------------------
     def logged_order(self, item):
