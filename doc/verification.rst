@@ -205,6 +205,11 @@ listed below.
    ``latency_tolerance``       tolerance of the latency field, if not the default
    ``glitches``                200 ns PPS pulses by slot and time, which the model ignores
    ``pps_delay_us``            first PPS edge this much later than the host program needs
+   ``pps_lock``                a second PPS edge ``after_s`` seconds and ``error_ns`` after the
+                               first, which locks the timebase and steps the grid to the slot
+                               start nearest it
+   ``links_stopped``           both link clocks stopped over the whole run, for cases without
+                               symbols
    ``control_first``           in a proc ``[[reset]]``, CONTROL written before the slot setting and
                                SLOT_LOAD when the engine is programmed again
    ==========================  ======================================================================
@@ -247,6 +252,26 @@ either order for all of the user's reports from that close on, and it fails
 the case unless the log shows the command reaching the loop after the
 slot-end item of that slot and before the report. A confirmation or
 cancellation with ``after_sizing`` waits as a release does.
+
+Any other confirmation or cancellation sent within 1 ms of a close that
+``window_map`` marked (close reasons 1 to 4) may reach the loop on either
+side of that report, which the interface allows. The case builder writes
+the user's reports in both orders, and the checker takes the order that the
+loop log shows: the user's first command logged at or after the send time
+against the report of the marked slot. Where the command would find no
+pending proposal if taken first, the builder can predict only the model's
+order, and the checker fails the case if the log shows the other.
+
+A release with ``meets_report`` reaches the loop ahead of the user's report
+that closed earlier in the strobe's slot and is still in the estimator. The
+case builder passes that report through the loop again behind the release.
+
+``check_grid`` stops at ``grid_last_slot`` when the case gives it.
+``flush_within_us`` asks every report with close reason 2 to leave within
+that time of the first logged slot-end item of its closing slot. A read
+action can give ``mask``, and a ``[load]`` group can give ``also_after``,
+which puts each of its users in the same window of the symbol that many
+places later as well.
 
 A release sent with ``after_sizing`` waits until ``window_map`` has sized a
 slot-end item ahead of it. The case builder flushes a release at the first
@@ -478,8 +503,11 @@ cause, and does not fail the run.
                                                  reports as if it had not come (B5)
    ``pps_glitch_holdover``       CI      miss    one PPS glitch in holdover, the holdover, its flag and
                                                  the steered grid kept (B5)
-   ``pps_glitch_lock``           CI      open    one PPS glitch while locked, which needs two edges a
-                                                 second apart and cannot run at the top level (B5)
+   ``pps_glitch_lock``           full    ready   two PPS edges a second apart lock the timebase, and a
+                                                 glitch while locked is ignored and counted, grid kept
+                                                 (B5), section 5.6
+   ``pps_lock_tolerance``        full    ready   oscillator at -100 ppm and the second PPS edge 980 ns
+                                                 early lock the timebase (N1), section 5.6
    ``slot_load_before_pps``      CI      miss    SLOT_LOAD 1.5 ms before the first PPS edge, the loaded
                                                  slot starting at the edge, no symbol declared missing
                                                  (B3)
@@ -511,6 +539,21 @@ cause, and does not fail the run.
                                                  outside a full batch
    ``strand_lead_three_frame``   full    ready   slot-end flush of 48 users at three-frame gaps, drained
                                                  by the next symbols, links 4 us apart
+   ``steer_left_stopped``        CI      ready   holdover steering from the right link's header while the
+                                                 left link is stopped and the right link lags 2 us (S4),
+                                                 section 5.5
+   ``sweep_in_release``          CI      ready   slot-end flush of 48 users marked with 24 symbols queued
+                                                 behind it, sent during their releases (M4), section 5.5
+   ``release_report_in_flight``  CI      ready   USER_RELEASE that reaches the loop ahead of the user's
+                                                 report of the same slot: no proposal, and a fresh loop
+                                                 for the next occupant (Q6)
+   ``latency_null_drain``        full    ready   null pass of 16 users behind the drains of a 352-user
+                                                 flush, lanes backed up (M5), section 5.5
+   ``latency_null_fifth``        full    ready   fifth null pass marked while four are listed, behind a
+                                                 224-user flush, lanes backed up (M5), section 5.5
+   ``latency_step_backlog``      full    ready   periods cut at the slot-end item of an announced step
+                                                 with the lanes backed up, from their last pilot two slots
+                                                 earlier (M5), section 5.5
    ``random_NNNN``               CI      ready   randomized cases of the seeds that the seed list runs
                                                  in CI, section 5.3
    ============================  ======  ======  =========================================================
@@ -570,7 +613,9 @@ always gives the same case. The items drawn are listed below.
    domain resets     link_l or link_r reset alone at the idle end of a slot in 30 % of the
                      cases without PPS loss, table commit or link drop, and eth_rx or eth_tx
                      reset alone 150 us after the slot's last symbol in 30 % of the cases
-                     whose slots leave room for it
+                     whose slots leave room for it, and from a fourth stream a ctrl reset
+                     (15 %) or a proc reset (45 % of the cases without PPS loss, link drop,
+                     other reset or table commit) at the same place in a slot
    PPS loss          PPS_TIMEOUT shortened so the timebase holds over before the traffic,
                      PPS back at the front end's start of a later traffic slot (grid step,
                      reason 4), front end within 100 ppm, in 20 % of the cases without
@@ -595,7 +640,11 @@ predict the outcome otherwise.
   its way to the timing loop. The builder passes a report through the loop
   at its symbol's arrival, and the engine does so about 60 us after the
   symbol ends. The quiet time starts 130 us after the end of each of the
-  user's symbols and after the slot's last symbol.
+  user's symbols and after the slot's last symbol. A report closed at a
+  mark (close reasons 1 to 4) can still be on its way at a slot start or
+  after a grid step, where the interface leaves the order free. The case
+  builder then writes the user's reports in both orders, and the checker
+  takes the order that the loop log shows (section 3).
 * A release is sent at least 40 us after the user's last symbol of the slot
   and before the slot's last symbol, during which the slot-end item is
   sized.
@@ -603,6 +652,12 @@ predict the outcome otherwise.
   the clock returns, because the slot in which the link trains and locks
   again is not known in advance. No symbol overlaps the edge of a stop.
 * No host action falls in the slots in which tables are written.
+* After a ctrl reset the host waits for its end and sets the MAC addresses
+  again at once, so its next request meets the first ctrl cycle after the
+  reset. After a proc reset the engine is programmed again, thresholds
+  included, and the traffic slots that follow run 40 to 63 slot numbers
+  later behind a new PPS edge, with every fault and host action of those
+  slots moved with them.
 * The users are inactive in the slot of a link reset and until 400 us after
   it, as after a link drop. No host action falls in the slot of a domain
   reset, and an eth_rx or eth_tx reset falls where no frame is on its way.
@@ -739,12 +794,89 @@ users, the drains of symbols 0 to 2 of slot 6 meet sweep rows pushed up to
 with no release held and no batch dropped. Whether these exact sequences
 occurred was not traced in the waveforms.
 
+``steer_left_stopped`` holds over 1 us into the first of four 0.5 ms slots
+with the right link 2 us behind the left, inside the skew limit. The left
+link clock stops at 420 us into slot 4 and stays stopped, so from slot 5
+every symbol is released from the right link alone and the first header
+error of each slot is the right link's, 200 ticks larger than the left
+link's would be. STEER_ERROR must lie within 4 ticks of the model's first
+error of each slot, and every slot start from 3 to 8 within 40 ns of the
+model's grid, which the case builder steers from the header that the
+aligner uses (the right one where the left half is not delivered).
+
+``sweep_in_release`` queues 24 symbols of N = 64 in each 0.25 ms slot, so
+the slot-end item of slot 5 is taken about 250 us after the slot ends and
+finds the 24 symbols of slot 6 queued behind it. It flushes 48 users that
+sound in none of them, so no drain sends their rows, and the sweep must send
+them during the releases of the queued symbols, 14 rows in each gap. The
+case gives ``flush_within_us`` of 166.08 us from the slot-end item, which is
+five gaps of 20.48 us (four for 48 rows and one for the registered window
+test), the 5.60 us walk, the 38.08 us of the last five latency stages and
+the 20 us flush timer.
+
+``latency_null_drain`` and ``latency_null_fifth`` measure two closes that
+the reports section leaves without a bound. Both queue 24 symbols of N = 64
+7 us apart in each 0.25 ms slot, with the flush timer written as 250 and held
+at 150, and both check every report against the 1 ms deadline. In
+``latency_null_drain`` the slot-end item of slot 5 flushes 352 users who
+sound again in symbols 2 to 23 of slot 6, and symbol 1 of slot 6, which
+holds the final window of 16 other users, is skipped. Each later symbol
+that still holds pending users drains 16 of them ahead of the listed null
+rows. How many still do depends on where the user-order sweep stands when
+the flush is marked. In ``latency_null_fifth`` the last five symbols of slot
+5 are skipped, each holding the final window of 16 users. At 7 us apart
+their null items reach the order FIFO one after the other, behind the
+queued symbols and ahead of the slot-end item, which flushes 224 users of
+lower numbers. The first four null passes fill the list of 64, and the
+fifth (users 496 to 511) waits for the user-order pass behind the flush.
+``latency_step_backlog`` measures the third, a period cut short at a
+slot-end item with the lanes backed up. The timebase holds over 1 us into
+slot 4 at the 0.25 ms setting, and PPS returns at the front end's start of
+slot 7, so its first edge announces the step with K = 6. Forty-eight users
+sound only in slot 4, in four-slot periods, and the slot-end item of slot 6
+cuts their periods with close reason 4. The 24 symbols of slot 6 queue, so
+that item is taken well after the slot ends, and the reports are measured
+from the users' last pilot in slot 4. The symbols of slots 5 and 7 are
+skipped to keep the link FIFOs from overflowing.
+
 ``underrun_both_links`` forces the underrun strobes of both links high in
 the same 5,000 proc cycles of an idle stretch. The counter block adds one
 count per cycle and holds the second, at most 4,095, so 0x0019 must read
 9,095 and every report must still match the model. Before the strobe was
 forced low for one cycle on its release, the case read 9,096, because a
 released register kept the forced value for one more cycle.
+
+5.6 PPS Lock Cases
+==================
+
+The timebase locks only on a second PPS edge one second after the first,
+so these cases simulate a whole second. They send no symbols and stop both
+link clocks over the run, which halves the simulation time (about 190 us of
+simulated time per second of wall time). The second edge lies in the second
+half of slot 1005 of the free grid, so the locking step starts slot 1006
+once, at the edge.
+
+``pps_glitch_lock`` runs the oscillator at its nominal rate and sends the
+second edge 2 us before the free grid's start of slot 1006. A 200 ns glitch
+40.3 us into slot 1007 comes while the timebase is locked, outside the
+window of the next edge. PPS_STATE must read locked with no edge ignored
+after the lock, and locked with one ignored edge after the glitch, and
+every slot start from slot 7 to the end must lie within 40 ns of the plan.
+A glitch within SLEW_LIMIT of an expected edge while locked needs a third
+edge two seconds after the first, and has no case.
+
+``pps_lock_tolerance`` runs the oscillator at the testbench's -100 ppm
+(half period 20,002 ps, -99.99 ppm, 99,990,001 ticks a second) and sends the
+second edge 980 ns early, the source part of the stated 1 us edge error. The
+timebase then counts about 10,097 ticks less than a second, inside the PPS
+window of 10,100 ticks and outside the window of 10,000 ticks before it was
+widened. PPS_STATE must read locked with no holdover and no ignored edge,
+PPS_FREQ_ERROR must lie from -10,100 to -1,000, and the slot starts up to
+slot 1006 must lie within 40 ns of the plan. The grid after the lock is not
+compared, because the rate that the first measured second gives is not
+stated to the nanosecond. The +100 ppm side is not run, because the
+testbench's +100 ppm is +100.01 ppm, which leaves a 980 ns late edge one
+tick from the window.
 
 ***************************
 6 Review Findings Covered
@@ -795,6 +927,14 @@ of the flow, and have no top-level case. X4 has no case yet.
             ``pps_glitch_lock``
    B6       ``ta_mark_row``                                 ready
    W7       ``event_fifo_room``                             ready
+   S4       ``steer_left_stopped``                          ready
+   N1       ``pps_lock_tolerance``                          ready
+   N8       random seed 56 (free command order)             ready
+   M4       ``sweep_in_release``                            ready
+   M5       ``latency_null_drain``,                         ready
+            ``latency_null_fifth``,
+            ``latency_step_backlog``
+   Q6       ``release_report_in_flight``                    ready
    =======  ==============================================  ========
 
 ****************
@@ -810,7 +950,7 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
    ====================  ===========================================================================
    ``test-tb``           generator tests, primitive models, CI cases in parallel, Icarus run
    ``tb-full``           cases marked full (outside CI)
-   ``tb-random``         randomized cases of ``RANDOM_SEEDS``, default 1-50 (outside CI)
+   ``tb-random``         randomized cases of ``RANDOM_SEEDS``, default 1-100 (outside CI)
    ``tb-netlist``        ``link_clock_stop`` and ``short_stalls`` on the synthesized netlist (outside CI)
    ``tb-netlist-cells``  block RAM model against the synthesized RAM shapes (in ``make test``)
    ``coverage``          CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)

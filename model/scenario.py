@@ -1038,7 +1038,9 @@ class Scenario:
         error, which includes its lag.
         """
         fault = self.missing.get((slot, symbol.index))
-        if fault in ("late", "skip", "bad_header", "cut", "overflow") and self.in_holdover(left_ns):
+        if fault == "skip":
+            return None
+        if fault in ("late", "bad_header", "cut", "overflow") and self.in_holdover(left_ns):
             raise ValueError(f"symbol {symbol.index} of slot {slot} is faulted ({fault}) in holdover, "
                              f"and the steering model does not follow it")
         span_ns = (4 * symbol.n + 6 + 2 * symbol.stalls * 3) * ELEMENT_PS / 1000.0
