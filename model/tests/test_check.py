@@ -243,3 +243,31 @@ def test_slot_grid(run):
     assert any("slot 5" in line and "holdover 1" in line for line in failures)
     assert any("slot 6 should start at 2000 ns" in line for line in failures)
     assert sum("where the grid has no slot start" in line for line in failures) == 2
+
+
+def test_command_order_from_the_loop_log(run):
+    path, expected, frames = run
+    first = expected["reports"][0]
+    user, slot = first["user"], first["slot"]
+    # the other order proposes another step (word 6)
+    other = dict(first)
+    word = int(first["report"][48:56], 16) ^ 0x00400000
+    other["report"] = first["report"][:48] + f"{word:08x}" + first["report"][56:]
+    order = {"user": user, "from_slot": slot, "free_from_ns": 0.0, "reports": [other]}
+    rewrite_expected(path, command_first=[order])
+    write_log(path, frames)
+    append_log(path, [f"loop 1000000 report {user} {slot}", f"loop 2000000 confirm {user} 0"])
+    assert verdict(path) == []
+    write_log(path, frames)
+    append_log(path, [f"loop 1000000 confirm {user} 0", f"loop 2000000 report {user} {slot}"])
+    assert any("field step" in line for line in verdict(path))
+
+    rewrite_expected(path, command_first=[], command_after=[{"user": user, "from_slot": slot, "free_from_ns": 0.0}])
+    assert any("ahead of the report" in line for line in verdict(path))
+
+
+def test_flush_timed_from_its_slot_end_item(run):
+    path, _, frames = run
+    rewrite_expected(path, flush_within_us=100.0)
+    write_log(path, frames)
+    assert any("no slot-end flush report" in line for line in verdict(path))
