@@ -1571,3 +1571,75 @@ model tests at 722939f. The case inputs did not change between the two.
    ``pytest model/tests``                          211 passed, 1 expected failure (the
                                                    listed floor miss)
    ==============================================  ========================================
+
+8.11 Faults and Checks of Release 1.1
+=====================================
+
+The cases of sections 5.5 and 5.6 and the generator changes of section 5.3
+were first run on the RTL of 2426e6f, one at a time or three at a time with
+``tb/top/run_cases.py --select all``. The window map and timebase changes of
+f57c6b6 (step notice of a PPS candidate, the PPS window and PPS_TIMEOUT
+widened by the 1 us edge error, the report of the strobe's own slot frozen)
+were then merged at 2719c04 and the cases run again on that RTL. The results
+are listed below. A case was seen to fail on the RTL before its fix, on a
+copy with one planted change (not committed), or on the case builder before
+its fix.
+
+.. table:: New cases on the RTL of 2426e6f and of 2719c04
+
+   ============================  ==========  ==========  =================================================
+   Case                          2426e6f     2719c04     Figures, and the run that fails
+   ============================  ==========  ==========  =================================================
+   ``steer_left_stopped``        pass        pass        STEER_ERROR 39, 236, 221 and 208 ticks (model 40,
+                                                         237.5, 222.7, 208.7). With the builder's old
+                                                         steering model: the reads of slots 5 to 7, the
+                                                         slot starts from slot 6 (147 ns off) and the
+                                                         latency field of five reports fail
+   ``sweep_in_release``          pass        pass        worst flush report 94.3 us after its slot-end
+                                                         item (limit 166.08 us). On a ``window_map`` copy
+                                                         that sweeps only while no item waits, none of the
+                                                         48 reports leaves before the end of the run
+   ``release_report_in_flight``  fail        pass        before the fix the report of slot 10 proposes a
+                                                         step of 93 in the model and the engine, and the
+                                                         next occupant repeats it instead of proposing
+                                                         -160 from a cleared loop
+   ``latency_null_drain``        pass                    null pass 464.2 us after its pilot. On the sweep
+                                                         copy above 818.9 us, still within 1 ms, so the
+                                                         case has not been seen to fail
+   ``latency_null_fifth``        pass                    fifth null pass 891.5 us after its pilot. On the
+                                                         sweep copy 1,197.2 us, which fails the deadline
+   ``latency_step_backlog``                  miss        slot-end item of slot 6 taken 494.8 us after the
+                                                         slot end, reason-4 reports 1,316.6 to 1,453.6 us
+                                                         after the last pilot
+   ``pps_glitch_lock``           fail                    see below
+   ``pps_lock_tolerance``        fail        fail        see below
+   ============================  ==========  ==========  =================================================
+
+The 0.5 ms form of ``latency_null_drain`` (30 drains of 16 users behind a
+480-user flush) gave a null pass only 121.8 us after its pilot, because the
+user-order sweep reached the users of the early symbols before their
+drains. The committed 0.25 ms form keeps the larger figure. Where the sweep
+stands when a flush is marked is not controlled by the case, so neither
+figure is a bound.
+
+Both PPS cases fail on the grid after the lock. On the RTL of 2426e6f,
+``pps_glitch_lock`` locks on its second edge, and PPS_STATE reads locked
+with no ignored edge after the lock and locked with one ignored edge after
+the glitch, as the case states. From the locking step on, however, the
+timebase starts a slot every 1 to 59 ticks (slot 1007 60 ns after slot
+1006, slot 1008 10 ns later, slot 17,468 at the end of the run).
+``pps_lock_tolerance`` on the same RTL does not lock, as expected before the
+widening: the edge 10,097 ticks short of a second falls outside the window,
+PPS_TIMEOUT expires first, PPS_STATE reads 0x0B (holdover) and slot 1006
+starts 101 us after the plan. On the merged RTL it locks, PPS_STATE reads
+locked and PPS_FREQ_ERROR reads -10,097 ticks, and the grid then runs away
+as in ``pps_glitch_lock``.
+
+Both locks measured a second shorter than 10^8 ticks, so the frequency error
+and the rate product are negative. The rate update shifts the product with
+``>>>`` inside a concatenation, which is unsigned in Verilog, so the shift
+is logical and the rate becomes a large negative number. The timebase unit
+test locks with a frequency error of about +500 ticks a second, for which
+the logical and the arithmetic shift agree. The fix is
+one ``$signed()`` around the concatenation in ``rtl/timebase.v``, which this
+branch does not change.
