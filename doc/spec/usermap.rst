@@ -195,16 +195,16 @@ step join the periods that follow the step.
 A step notice of the timebase (``step_notice``, section 9.3) names the slot
 K that a step expected later will keep. ``window_map`` holds K and closes
 the periods that the step would cut ahead of it, each at its last pilot
-before the boundary where possible. Every symbol item of slot K sets the last
-flag on the windows that have last_in_slot set and an open period, so a user
-that sounds in K closes on its row of K with reason 4 when K is not its final
-position. The first slot-end item whose slot is K or a later one then closes
-every period still open, as after a step, and clears the notice. The notice
-is held apart from the slot kept by a step, and a later notice replaces one
-not yet acted on. A notice taken when items of slot K have
-already passed still closes at the slot-end item. The periods stay closed if
-no step follows, and the next period of each user ends at its final position
-as after a step. When the step does come at the boundary after K, the
+before the boundary where possible. Every symbol or null item of slot K
+that is taken after the notice sets the last flag on the windows that have
+last_in_slot set, so a user that sounds in K closes on its row of K with
+reason 4 when K is not its final position, or with reason 1 on a null pass.
+The first slot-end item whose slot is K or a later one then closes every
+period still open, as after a step, and clears the notice. The notice is
+held apart from the slot kept by a step, and a later notice replaces one not
+yet acted on. A notice taken when items of slot K have already passed still
+closes at the slot-end item. The periods stay closed if no step follows, and
+the next period of each user ends at its final position as after a step. When the step does come at the boundary after K, the
 slot-end item of K has either closed every open period already or closes
 them now, and a restart of slot K + 1 closes the periods opened before the
 step by the repeated item, as above.
@@ -366,6 +366,10 @@ then send a host release once the slot-end item of the first is sized and
 before it is taken. The next two flush 48 users at a slot end and then
 release symbols that hold all 48 while their rows are still pending.
 
+Two step notices without a step are given in the first 24 slots, one at the
+start of slot 101 naming slot 102 and one at the start of slot 105 naming
+slot 105.
+
 Three more cases follow. The items of one slot are taken after the slot
 counter has moved on by ten slots, so their last flags and the slot-end
 closes need the counters kept for 16 slots. Then 432 users opened in one
@@ -389,8 +393,8 @@ same commit.
    ==============================================  ==============================
    Run                                             Result
    ==============================================  ==============================
-   ``make test-align-window``                      205,219 tokens of 496 users
-                                                   in 248 batches compared, no
+   ``make test-align-window`` at f57c6b6           205,031 tokens of 496 users
+                                                   in 247 batches compared, no
                                                    difference, 183 pending rows
                                                    drained, no release held at
                                                    the lane limit
@@ -401,6 +405,9 @@ same commit.
    Null pass of 16 users inside the 448-user       list and row queue empty
    flush                                           1,941 cycles after the first
                                                    mark
+   Copy that ignores a step notice for the last    fails, user 32 receives a
+   flag                                            cut row without the last
+                                                   flag
    Copy with counters of four slots                fails, user 7's slot-end
                                                    close of slot 125 leaves at
                                                    slot 134
