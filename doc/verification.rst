@@ -1615,6 +1615,34 @@ its fix.
    ``pps_lock_tolerance``        fail        fail        see below
    ============================  ==========  ==========  =================================================
 
+The six cases that need no whole second were run again on the RTL of
+2ba45e6, after the re-timed window map and timebase were merged, and gave
+the same verdicts and figures.
+
+The three deferred closes are compared below with the bounds that the
+reports section gives for them at the largest flush timer (T = 150 us).
+
+.. table:: Deferred closes, measured against the stated bounds
+
+   =====================================  ========================  =====================  ===========
+   Close                                  Case                      Bound                  Measured
+   =====================================  ========================  =====================  ===========
+   Null pass behind the drains of a       ``latency_null_drain``    1,537.34 us            464.2 us
+   flush
+   Fifth null pass                        ``latency_null_fifth``    1,606.70 us            891.5 us
+   Grid step or notice at the slot-end    ``latency_step_backlog``  L + 1,573.76 us        1,453.6 us
+   item of the kept slot, lanes backed
+   up
+   =====================================  ========================  =====================  ===========
+
+The bound of the last row counts a last pilot up to one slot (L) before the
+slot-end item. In ``latency_step_backlog`` the users' last pilot lies in
+slot 4, two slots before the kept slot, the case that the reports section
+gives for random seed 39. Its item waited 494.8 us behind 24 queued symbols,
+against the 634.88 us of 31. Neither null-pass case reaches its bound,
+because no case holds a flush of 496 users that sound in all 31 symbols
+behind the null item.
+
 The 0.5 ms form of ``latency_null_drain`` (30 drains of 16 users behind a
 480-user flush) gave a null pass only 121.8 us after its pilot, because the
 user-order sweep reached the users of the early symbols before their
