@@ -949,7 +949,7 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
    Target                Runs
    ====================  ===========================================================================
    ``test-tb``           generator tests, primitive models, CI cases in parallel, Icarus run
-   ``tb-full``           cases marked full (outside CI)
+   ``tb-full``           cases marked full (outside CI), 90 minutes or more for the PPS lock cases
    ``tb-random``         randomized cases of ``RANDOM_SEEDS``, default 1-100 (outside CI)
    ``tb-netlist``        ``link_clock_stop`` and ``short_stalls`` on the synthesized netlist (outside CI)
    ``tb-netlist-cells``  block RAM model against the synthesized RAM shapes (in ``make test``)
