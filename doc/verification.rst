@@ -1643,6 +1643,34 @@ against the 634.88 us of 31. Neither null-pass case reaches its bound,
 because no case holds a flush of 496 users that sound in all 31 symbols
 behind the null item.
 
+The randomized seeds 1 to 100 were written by ``model.randcase`` at 2719c04
+and run on its RTL in three runs of ``tb/top/run_cases.py`` with one job each
+(the steps of ``make tb-random``), beside the PPS runs. The results are
+listed below.
+
+.. table:: Randomized run on the RTL of 2719c04
+
+   ===================================  ==============================================
+   Run                                  Result
+   ===================================  ==============================================
+   Seeds 1 to 100                       99 passed, 0 failed, 1 known miss (39),
+                                        3,207 reports received and matched
+   Seeds with a ctrl reset              3, 16, 26, 72, 92, 96, 98 and 99, all passed
+   Seeds with a proc reset              10, 17, 29, 43, 53, 70, 71 and 87, all passed
+   Seeds with a command in the free     4, 22, 31, 36, 54, 56, 72, 83 and 89, all
+   order                                passed with the report first
+   Worst time after the last pilot      68.6 us (reason 0), 47.1 us (1), 2,028.1 us
+                                        (2, no deadline), 851.2 us (3), 1,944.0 us
+                                        (4, seed 39)
+   ===================================  ==============================================
+
+Seeds 7 and 66 pass, because the step notice closes their periods on their
+rows of the kept slot. Seed 39 stays a known miss at 1,944.0 us, the case
+that the reports section gives. Seed 56 passes with its report ahead of the
+command. On the RTL of 2426e6f, with the case builder of 6fd20fb, its
+command reached the loop 6.7 us ahead of the report, and it passed in that
+order too.
+
 The 0.5 ms form of ``latency_null_drain`` (30 drains of 16 users behind a
 480-user flush) gave a null pass only 121.8 us after its pilot, because the
 user-order sweep reached the users of the early symbols before their
