@@ -876,6 +876,7 @@ covers.
                                                    after one synthesis
    ``test_missing_grade_7_bitstream_fails``        the release record fails without the grade 7 bitstream digest
    ==============================================  ================================================================
+
 5.7 PPS Lock Cases
 ==================
 
