@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 HOST_BUILD := $(BUILD)/host
-HOST_RTL   := rtl/host_if.v rtl/rgmii_rx.v rtl/rgmii_tx.v rtl/mac_rx.v rtl/mac_tx.v \
+HOST_RTL   := rtl/host_if.v rtl/rgmii_rx.v rtl/rgmii_rx_train.v rtl/rgmii_tx.v rtl/mac_rx.v rtl/mac_tx.v \
               rtl/eth_crc32.v rtl/cmd_parser.v rtl/reg_bus.v rtl/reg_bridge.v \
               rtl/proc_regs.v rtl/mdio_master.v rtl/config_cross.v rtl/report_framer.v \
               rtl/tx_arbiter.v rtl/async_fifo.v rtl/fifo_reset.v rtl/reset_sync.v rtl/sync_bits.v rtl/sync_pulse.v rtl/gray_sync.v
@@ -13,8 +13,15 @@ TEST_TARGETS += test-host
 .PHONY: test-host ooc-host
 
 # ---- unit test -------------------------------------------------------------
+TRAIN_BENCH := tb/unit/host/tb_rgmii_rx_train.v rtl/rgmii_rx.v rtl/rgmii_rx_train.v rtl/mac_rx.v \
+               rtl/eth_crc32.v tb/ecp5/DELAYF.v tb/ecp5/IDDRX1F.v
+
 test-host:
-	mkdir -p $(HOST_BUILD)
+	mkdir -p $(HOST_BUILD)/train
+	iverilog -g2012 -o $(HOST_BUILD)/train/tb_rgmii_rx_train.vvp -s tb_rgmii_rx_train $(TRAIN_BENCH)
+	vvp -n $(HOST_BUILD)/train/tb_rgmii_rx_train.vvp > $(HOST_BUILD)/train/run.log 2>&1 || true
+	@tail -6 $(HOST_BUILD)/train/run.log
+	@grep -qx PASS $(HOST_BUILD)/train/run.log || { echo "test-host: capture training bench failed"; exit 1; }
 	$(PYTHON) tb/unit/host/host_case.py --work $(HOST_BUILD)/unit
 
 # ---- out-of-context timing, 125 MHz domains aimed at 166 MHz ---------------
@@ -25,7 +32,7 @@ ooc-host: $(HOST_RTL) tb/unit/host/ooc_primitives.v tb/unit/host/ooc_clocks.py
 	mkdir -p $(HOST_OOC)
 	yosys -q -l $(HOST_OOC)/yosys.log -p "read_verilog $(HOST_RTL); hierarchy -top host_if; \
 	    read_verilog tb/unit/host/ooc_primitives.v; \
-	    chtype -map IDDRX1F ooc_IDDRX1F -map ODDRX1F ooc_ODDRX1F -map DELAYG ooc_DELAYG; \
+	    chtype -map IDDRX1F ooc_IDDRX1F -map ODDRX1F ooc_ODDRX1F -map DELAYF ooc_DELAYF; \
 	    synth_ecp5 -nowidelut -top host_if -json $(HOST_OOC)/host_if.json; \
 	    tee -o $(HOST_OOC)/utilization.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(HOST_OOC_SEED) \

@@ -13,7 +13,6 @@
 `endif
 
 module host_if #(
-    parameter        RXD_DELAY     = 40,
     parameter [31:0] SOURCE_COMMIT = `SOURCE_COMMIT,
     parameter [0:0]  SOURCE_DIRTY  = `SOURCE_DIRTY
 ) (
@@ -122,13 +121,56 @@ module host_if #(
     wire        rx_fifo_in_reset;
     wire        rx_accepted, rx_error, rx_dropped;
 
-    rgmii_rx #(.RXD_DELAY(RXD_DELAY)) rx_pins (
-        .clk        (clk_eth_rx),
-        .rx_ctl_pin (rgmii_rx_ctl),
-        .rxd_pin    (rgmii_rxd),
-        .rx_dv      (rx_dv),
-        .rx_er      (rx_er),
-        .rx_data    (rx_data)
+    wire        data_loadn, data_move, data_direction;
+    wire        control_loadn, control_move, control_direction;
+    wire        probe_above;
+    wire        start_valid, start_phase, frame_end, frame_sfd, rx_swapped;
+    wire        fcs_done, fcs_good;
+    wire        capture_locked, capture_retrain;
+    wire [31:0] capture_status;
+
+    rgmii_rx rx_pins (
+        .clk               (clk_eth_rx),
+        .rst               (rst_eth_rx),
+        .rx_ctl_pin        (rgmii_rx_ctl),
+        .rxd_pin           (rgmii_rxd),
+        .data_loadn        (data_loadn),
+        .data_move         (data_move),
+        .data_direction    (data_direction),
+        .control_loadn     (control_loadn),
+        .control_move      (control_move),
+        .control_direction (control_direction),
+        .probe_above       (probe_above),
+        .rx_dv             (rx_dv),
+        .rx_er             (rx_er),
+        .rx_data           (rx_data),
+        .start_valid       (start_valid),
+        .start_phase       (start_phase),
+        .frame_end         (frame_end),
+        .frame_sfd         (frame_sfd),
+        .swapped           (rx_swapped)
+    );
+
+    rgmii_rx_train rx_training (
+        .clk               (clk_eth_rx),
+        .rst               (rst_eth_rx),
+        .start_valid       (start_valid),
+        .start_phase       (start_phase),
+        .frame_end         (frame_end),
+        .frame_sfd         (frame_sfd),
+        .swapped           (rx_swapped),
+        .fcs_done          (fcs_done),
+        .fcs_good          (fcs_good),
+        .data_loadn        (data_loadn),
+        .data_move         (data_move),
+        .data_direction    (data_direction),
+        .control_loadn     (control_loadn),
+        .control_move      (control_move),
+        .control_direction (control_direction),
+        .probe_above       (probe_above),
+        .locked            (capture_locked),
+        .retrain           (capture_retrain),
+        .status            (capture_status)
     );
 
     mac_rx receive_mac (
@@ -138,14 +180,34 @@ module host_if #(
         .rx_er          (rx_er),
         .rx_data        (rx_data),
         .engine_mac     (rx_engine_mac),
+        .capture_locked (capture_locked),
         .fifo_valid     (rx_fifo_push),
         .fifo_data      (rx_fifo_word),
         .fifo_free      (rx_fifo_free),
         .fifo_in_reset  (rx_fifo_in_reset),
         .frame_accepted (rx_accepted),
         .frame_error    (rx_error),
-        .frame_dropped  (rx_dropped)
+        .frame_dropped  (rx_dropped),
+        .fcs_done       (fcs_done),
+        .fcs_good       (fcs_good)
     );
+
+    // Capture state into ctrl. The hold register is reloaded only when the
+    // last copy has been acknowledged, so ctrl samples it while it is still,
+    // and it is reloaded on every round trip, so either reset alone heals.
+    reg  [31:0] capture_hold;
+    reg         capture_request;
+    wire        capture_acknowledged;
+
+    always @(posedge clk_eth_rx) begin
+        if (rst_eth_rx) begin
+            capture_hold    <= 32'd0;
+            capture_request <= 1'b0;
+        end else if (capture_request == capture_acknowledged) begin
+            capture_hold    <= capture_status;
+            capture_request <= !capture_request;
+        end
+    end
 
     // =========================================================================
     // Receive frame FIFO (eth_rx -> ctrl)
@@ -195,16 +257,51 @@ module host_if #(
         .src_clk (clk_eth_rx), .src_rst (rst_eth_rx), .src_pulse (rx_dropped),
         .dst_clk (clk_ctrl),   .dst_rst (rst_ctrl),   .dst_pulse (ctrl_rx_dropped));
 
+    wire ctrl_retrain;
+
+    sync_pulse retrain_crossing (
+        .src_clk (clk_eth_rx), .src_rst (rst_eth_rx), .src_pulse (capture_retrain),
+        .dst_clk (clk_ctrl),   .dst_rst (rst_ctrl),   .dst_pulse (ctrl_retrain));
+
+    // Capture state handshake, ctrl side
+    wire        capture_request_sync;
+    reg         capture_acknowledge;
+    reg  [31:0] ctrl_capture;
+
+    sync_bits #(.WIDTH(1)) capture_request_synchronizer (
+        .clk (clk_ctrl),
+        .rst (rst_ctrl),
+        .d   (capture_request),
+        .q   (capture_request_sync)
+    );
+
+    always @(posedge clk_ctrl) begin
+        if (rst_ctrl) begin
+            capture_acknowledge <= 1'b0;
+            ctrl_capture        <= 32'd0;
+        end else if (capture_request_sync != capture_acknowledge) begin
+            capture_acknowledge <= capture_request_sync;
+            ctrl_capture        <= capture_hold;
+        end
+    end
+
+    sync_bits #(.WIDTH(1)) capture_acknowledge_synchronizer (
+        .clk (clk_eth_rx),
+        .rst (rst_eth_rx),
+        .d   (capture_acknowledge),
+        .q   (capture_acknowledged)
+    );
+
     // An eth_rx reset clears the source toggles, which can look like one more
     // event. The same reset holds the receive FIFO in reset for longer than
     // the toggle takes to cross, so events are delayed two cycles and those
     // seen during a FIFO reset are discarded.
-    reg [2:0] rx_events_delayed;
-    reg [2:0] rx_events;
+    reg [3:0] rx_events_delayed;
+    reg [3:0] rx_events;
 
     always @(posedge clk_ctrl) begin
-        rx_events_delayed <= {ctrl_rx_dropped, ctrl_rx_error, ctrl_rx_accepted};
-        rx_events         <= rx_events_delayed & {3{!request_in_reset}};
+        rx_events_delayed <= {ctrl_retrain, ctrl_rx_dropped, ctrl_rx_error, ctrl_rx_accepted};
+        rx_events         <= rx_events_delayed & {4{!request_in_reset}};
     end
 
     // =========================================================================
@@ -286,6 +383,8 @@ module host_if #(
         .rx_frame_accepted (rx_events[0]),
         .rx_frame_error    (rx_events[1]),
         .rx_frame_dropped  (rx_events[2]),
+        .rx_capture        (ctrl_capture),
+        .rx_capture_retrain(rx_events[3]),
         .request_bad       (request_bad),
         .tbl_we            (tbl_we),
         .tbl_addr          (tbl_addr),

@@ -14,6 +14,7 @@ module mac_rx #(
     input  wire        rx_er,
     input  wire [7:0]  rx_data,
     input  wire [47:0] engine_mac,
+    input  wire        capture_locked,
 
     output reg         fifo_valid,
     output reg  [35:0] fifo_data,
@@ -22,7 +23,10 @@ module mac_rx #(
 
     output reg         frame_accepted,
     output reg         frame_error,
-    output reg         frame_dropped
+    output reg         frame_dropped,
+
+    output reg         fcs_done,
+    output reg         fcs_good
 );
 
     localparam [2:0] S_IDLE     = 3'd0,
@@ -54,6 +58,8 @@ module mac_rx #(
     reg         too_long;
     reg  [11:0] payload_total;
     reg         queue_reset;
+    reg         measuring;
+    reg         in_reset;
 
     eth_crc32 crc_update (
         .crc_in  (crc),
@@ -84,10 +90,28 @@ module mac_rx #(
     wire        write_ok   = !queue_reset && !fifo_in_reset;
 
     // Two stages for timing; the FIFO is never written between frames, so
-    // the stale figure can only be low, and one spare word covers the status
+    // the stale figure can only be low, and one spare word covers the status.
+    // Only write_ok takes the queue reset directly. Every other use takes it
+    // a cycle late, which keeps the queue's reset logic off this unit's
+    // wide decode, and write_ok covers that cycle.
     always @(posedge clk) begin
-        free_q <= fifo_in_reset ? 10'd0 : fifo_free;
-        room   <= !fifo_in_reset && ({1'b0, free_q} >= RESERVE);
+        in_reset <= fifo_in_reset;
+        free_q   <= in_reset ? 10'd0 : fifo_free;
+        room     <= !in_reset && ({1'b0, free_q} >= RESERVE);
+    end
+
+    // FCS of every frame with an SFD, for the capture training
+    always @(posedge clk) begin
+        fcs_done <= 1'b0;
+        if (rst) begin
+            measuring <= 1'b0;
+        end else if ((state == S_IDLE || state == S_PREAMBLE) && rx_dv && rx_data == 8'hD5) begin
+            measuring <= 1'b1;
+        end else if (measuring && !rx_dv) begin
+            measuring <= 1'b0;
+            fcs_done  <= 1'b1;
+            fcs_good  <= crc == CRC_RESIDUE;
+        end
     end
 
     always @(posedge clk) begin
@@ -105,7 +129,7 @@ module mac_rx #(
                     if (!rx_dv)
                         state <= S_IDLE;
                     else if (rx_data == 8'hD5)
-                        state <= S_HEADER;
+                        state <= capture_locked ? S_HEADER : S_DISCARD;
                     else if (rx_data == 8'h55)
                         state <= S_PREAMBLE;
                     else
@@ -128,7 +152,7 @@ module mac_rx #(
 
                 // Payload through a four-byte delay so the FCS is never stored
                 S_PAYLOAD:
-                    if (fifo_in_reset) begin
+                    if (in_reset) begin
                         state <= S_DISCARD;
                     end else if (!rx_dv) begin
                         state <= (word_bytes != 2'd0) ? S_FLUSH : S_STATUS;
@@ -187,7 +211,7 @@ module mac_rx #(
             too_long        <= 1'b0;
             payload_total   <= 12'd0;
             queue_reset     <= 1'b0;
-        end else if (fifo_in_reset && (state == S_PAYLOAD || state == S_FLUSH || state == S_STATUS)) begin
+        end else if (in_reset && (state == S_PAYLOAD || state == S_FLUSH || state == S_STATUS)) begin
             queue_reset     <= 1'b1;
         end
 
@@ -201,8 +225,10 @@ module mac_rx #(
             symbol_error    <= symbol_error | rx_er;
         end
 
+        if ((state == S_PAYLOAD || (state == S_DISCARD && measuring)) && rx_dv)
+            crc <= crc_next;
+
         if (state == S_PAYLOAD && rx_dv) begin
-            crc          <= crc_next;
             symbol_error <= symbol_error | rx_er;
             tail         <= {tail[23:0], rx_data};
             if (payload_total != 12'hFFF)

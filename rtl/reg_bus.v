@@ -34,6 +34,8 @@ module reg_bus #(
     input  wire         rx_frame_accepted,
     input  wire         rx_frame_error,
     input  wire         rx_frame_dropped,
+    input  wire [31:0]  rx_capture,
+    input  wire         rx_capture_retrain,
     input  wire         request_bad,
 
     output reg          tbl_we,
@@ -98,6 +100,7 @@ module reg_bus #(
     wire hit_release  = reg_addr[15:1] == 15'h0007;
     wire hit_mdio     = reg_addr[15:2] == 14'h0010;
     wire hit_eth      = reg_addr[15:2] == 14'h0011;
+    wire hit_capture  = reg_addr[15:1] == 15'h0024;
     wire hit_proc     = reg_addr == 16'h0001 ||
                         (reg_addr >= 16'h0003 && reg_addr <= 16'h0006) ||
                         reg_addr == 16'h000B ||
@@ -277,6 +280,16 @@ module reg_bus #(
         end
     endgenerate
 
+    // Searches started after a loss of lock, never cleared by a read
+    reg [31:0] capture_retrains;
+
+    always @(posedge clk) begin
+        if (rst)
+            capture_retrains <= 32'd0;
+        else if (rx_capture_retrain && capture_retrains != 32'hFFFFFFFF)
+            capture_retrains <= capture_retrains + 1'b1;
+    end
+
     // =========================================================================
     // Access
     // =========================================================================
@@ -408,6 +421,10 @@ module reg_bus #(
                 if (reg_we)
                     reg_status <= BAD_ADDRESS;
                 reg_rdata <= eth_counter[reg_addr[1:0]];
+            end else if (hit_capture) begin
+                if (reg_we)
+                    reg_status <= BAD_ADDRESS;
+                reg_rdata <= reg_addr[0] ? capture_retrains : rx_capture;
             end else begin
                 reg_status <= BAD_ADDRESS;
             end

@@ -20,11 +20,17 @@ LINK_BIT_RATE   = 400.0   # Mb/s per pair
 LINK_TAPS       = 128     # DELAYF range
 LINK_MIN_WINDOW = 16      # shortest accepted run of good taps
 
+# RGMII receive training, from the specification
+RX_EDGE_NEAR    = 64      # least taps from the data tap to the edge found
+RX_EDGE_FAR     = 73      # most taps, offset 72 and one tap of tracking slack
+RX_DRIFT        = 0.001   # ns of clock-to-data drift per frame that tracking follows
+
 FIGURES = [
     "primary_clock_skew", "edge_clock_skew", "pll_phase_error",
     "gddrx2_rx_setup", "gddrx2_rx_hold", "delay_tap_min", "delay_tap_max", "delay_drift",
     "front_end_jitter", "front_end_skew", "link_board_skew", "link_board_jitter",
-    "rgmii_period", "rgmii_duty_min", "phy_rx_skew", "phy_tx_setup", "phy_tx_hold", "rgmii_board_skew",
+    "rgmii_period", "rgmii_duty_min", "phy_rx_skew", "phy_rx_pin_skew", "phy_tx_setup", "phy_tx_hold",
+    "rgmii_board_skew", "rx_network_delay", "rx_network_spread",
 ]
 
 
@@ -116,10 +122,14 @@ def main():
 
         # ==== RGMII receive ==================================================
 
-        # RXC reaches its DCCA through fabric routing, and no published generic
-        # DDR input figure covers a clock that does not enter on a dedicated
-        # clock input, so the buffer and network insertion G stays unknown and
-        # the budget gives the range that G must lie in.
+        # The training places the data tap from the RX_CTL edge it finds, so
+        # the RXC insertion (pad, route to the DCCA, global network) and the
+        # PHY's clock-to-data skew drop out. What is left is what differs
+        # between the five pins, the IDDRX1F window, the tap size over the
+        # offset, and what tracking lags by. When the RX_CTL edge is found
+        # against a falling sample, the data edges launched on the falling
+        # RXC edge sit off the found edge by the difference of the RXC high
+        # and low times, so that case also loses the duty distortion.
         clock_key, clock_min, clock_max = link(pads, RX_CLOCK, "O", "CLKI")
         data = [link(pads, port, "O", "PADDI") for port in RX_DATA]
         taps = {delay_settings(pads, port) for port in RX_DATA}
@@ -128,31 +138,48 @@ def main():
         rx_taps, rx_outdel = taps.pop()
         if rx_outdel != "DISABLED":
             raise BudgetError("receive delay is set as an output delay")
-        data_min = min(item[1] for item in data)
-        data_max = max(item[2] for item in data)
+        if rx_taps != 0:
+            raise BudgetError(f"receive delays load tap {rx_taps}, the training starts from tap 0")
+        route_spread = max(item[2] for item in data) - min(item[1] for item in data)
         spread_in = pad_in[1] - pad_in[0]
         half = value("rgmii_period") * value("rgmii_duty_min")
-        skew = value("phy_rx_skew") + value("rgmii_board_skew")
-        lower = skew + setup + spread_in + data_max - clock_min
-        upper = half - skew - hold - spread_in + data_min - clock_max
-        delay_min = rx_taps * tap_min
-        delay_max = rx_taps * tap_max
-        insertion_low = lower + delay_max
-        insertion_high = upper + delay_min
+        duty = value("rgmii_period") - 2.0 * half
+        window = setup + hold
+        skew = value("phy_rx_pin_skew") + value("rgmii_board_skew")
+        quantization = tap_max
+        dither = tap_max
+        lost = skew + window + spread_in + route_spread + value("rx_network_spread") + quantization + dither + RX_DRIFT
+        near = RX_EDGE_NEAR * tap_min - lost
+        far = half - RX_EDGE_FAR * tap_max - lost
+        rising = min(near, far)
+        falling = min(near - duty, far)
+        insertion = pad_in[1] + clock_max + value("rx_network_delay")
+        drift = value("delay_drift") * insertion
 
-        table = Table(lines, "RGMII receive, RXC on general routing to its DCCA (ns)")
-        table.row("pad to PADDI, LVCMOS33, spread", spread_in, "Trellis database")
-        table.row("RXC pad to DCCA, routed", f"{clock_min:.3f} {clock_max:.3f}", "routed")
-        table.row("data pad to IDDRX1F, routed", f"{data_min:.3f} {data_max:.3f}", "routed")
-        table.row("IDDRX1F setup, hold", f"{setup:.3f} {hold:.3f}", "Trellis database")
-        table.row("PHY skew, receive clock delay off", value("phy_rx_skew"), basis("phy_rx_skew"))
-        table.row("board skew in the group", value("rgmii_board_skew"), basis("rgmii_board_skew"))
+        table = Table(lines, "RGMII receive, trained from the RX_CTL edge (ns)")
+        table.row("RXC pad to DCCA, routed", f"{clock_min:.3f} {clock_max:.3f}", "routed, trained out")
+        table.row("DCCA to IDDRX1F, global network", value("rx_network_delay"), basis("rx_network_delay") + ", trained out")
+        table.row("PHY skew against RXC, clock delay off", value("phy_rx_skew"), basis("phy_rx_skew") + ", trained out")
         table.row("least half period", half, basis("rgmii_duty_min"))
-        table.row(f"input delay, {rx_taps} taps", f"{delay_min:.3f} {delay_max:.3f}", basis("delay_tap_min"))
-        table.row("window for G - D", f"{lower:.3f} {upper:.3f}", "derived")
-        table.row("range that G must lie in", f"{insertion_low:.3f} {insertion_high:.3f}", "derived")
-        table.row("result", "OPEN", "G has no published or routed figure")
-        results.append(("RGMII receive", None))
+        table.row(f"data tap to edge, {RX_EDGE_NEAR} taps, shortest tap", RX_EDGE_NEAR * tap_min, basis("delay_tap_min"))
+        table.row(f"data tap to edge, {RX_EDGE_FAR} taps, longest tap", RX_EDGE_FAR * tap_max, basis("delay_tap_max"))
+        table.row("PHY skew between pins, either sign", value("phy_rx_pin_skew"), basis("phy_rx_pin_skew"))
+        table.row("board skew in the group", value("rgmii_board_skew"), basis("rgmii_board_skew"))
+        table.row("IDDRX1F setup and hold", window, "Trellis database")
+        table.row("pad to PADDI, LVCMOS33, spread", spread_in, "Trellis database")
+        table.row("data pad to IDDRX1F, routed, spread", route_spread, "routed")
+        table.row("global network spread over the five pins", value("rx_network_spread"), basis("rx_network_spread"))
+        table.row("edge found to within one tap", quantization, basis("delay_tap_max"))
+        table.row("tracking step, one tap", dither, basis("delay_tap_max"))
+        table.row("drift between two frames", RX_DRIFT, "specification")
+        table.row("eye left, edge side", near, "derived")
+        table.row("eye left, far side", far, "derived")
+        table.row("eye left, edge on a rising sample", rising, "derived")
+        table.row("RXC high less low time, most", duty, basis("rgmii_duty_min"))
+        table.row("eye left, edge on a falling sample", falling, "derived")
+        table.row("clock insertion, pad to IDDRX1F", insertion, "derived")
+        table.row("insertion drift after training, tracked", drift, basis("delay_drift"))
+        results.append(("RGMII receive", min(rising, falling)))
 
         # ==== RGMII transmit =================================================
 

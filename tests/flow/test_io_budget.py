@@ -60,23 +60,65 @@ def edited(routed, tmp_path, change):
     return copy
 
 
-# Receive stays open because the RXC buffer and network have no figure
+def figures_with(tmp_path, before, after):
+    text = (ROOT / "flow" / "device_figures.tsv").read_text()
+    assert before in text
+    table = tmp_path / "figures.tsv"
+    table.write_text(text.replace(before, after))
+    return table
+
+
+# The trained receive eye closes only where the RX_CTL edge meets a rising
+# sample; against a falling sample the RXC duty distortion takes the margin
 def test_budget_from_routed_pins(routed):
     status, output = budget(routed / "routed_delays.json")
     assert status == 2, output
     rows = summary(output)
-    assert rows["RGMII receive"] == ("open", "FAIL"), output
+    assert rows["RGMII receive"][1] == "FAIL", output
     for name in ("RGMII transmit", "Link eye", "Link delay reach", "Link training window"):
         assert rows[name][1] == "PASS", output
-    assert re.search(r"range that G must lie in\s+-?[0-9.]+ -?[0-9.]+", output)
-    assert re.search(r"input delay, 40 taps", output)
+    assert re.search(r"RXC pad to DCCA, routed\s+[0-9.]+ [0-9.]+\s+routed, trained out", output)
+    assert re.search(r"data tap to edge, 64 taps, shortest tap\s+1\.280", output)
+    assert re.search(r"eye left, edge on a rising sample\s+0\.[0-9]+\s+derived", output)
+    assert re.search(r"eye left, edge on a falling sample\s+-0\.[0-9]+\s+derived", output)
+    assert all(margin != "open" for margin, _ in rows.values()), output
     assert "published: ECP5 and ECP5-5G High-Speed I/O Interface" in output
 
 
 def test_grade_7_budget(routed):
     status, output = budget(routed / "routed_delays.json", speed="7")
     assert status == 2, output
-    assert "speed grade 7" in output and "RGMII transmit" in summary(output)
+    rows = summary(output)
+    assert "speed grade 7" in output and rows["RGMII receive"][1] == "FAIL" and rows["RGMII transmit"][1] == "PASS"
+    assert re.search(r"eye left, edge on a rising sample\s+0\.[0-9]+\s+derived", output)
+
+
+@pytest.mark.parametrize("speed", ["8", "7"])
+def test_even_duty_receive_passes(routed, tmp_path, speed):
+    table = figures_with(tmp_path, f"rgmii_duty_min\t{speed}\t0.450", f"rgmii_duty_min\t{speed}\t0.500")
+    status, output = budget(routed / "routed_delays.json", speed=speed, figures=table)
+    assert status == 0 and summary(output)["RGMII receive"][1] == "PASS", output
+
+
+def test_skewed_receive_route_fails(routed, tmp_path):
+    def change(pads):
+        links = pads["rgmii_rxd[2]$tr_io"]["links"]
+        for key in links:
+            links[key] = [value + 0.4 for value in links[key]]
+    table = figures_with(tmp_path, "rgmii_duty_min\t8\t0.450", "rgmii_duty_min\t8\t0.500")
+    arguments = [sys.executable, str(ROOT / "tools" / "io_budget.py"), "--delays",
+                 str(edited(routed, tmp_path, change)), "--speed", "8", "--figures", str(table)]
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    assert result.returncode == 2 and summary(result.stdout)["RGMII receive"][1] == "FAIL", result.stdout
+
+
+def test_loaded_tap_fails(routed, tmp_path):
+    def change(pads):
+        for port in ["rgmii_rx_ctl"] + [f"rgmii_rxd[{bit}]" for bit in range(4)]:
+            for settings in pads[f"{port}$tr_io"]["logic"].values():
+                settings["DELAY.DEL_VALUE"] = "0101000"
+    status, output = budget(edited(routed, tmp_path, change))
+    assert status == 1 and "load tap 40" in output, output
 
 
 def test_missing_pad_fails(routed, tmp_path):

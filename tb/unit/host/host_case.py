@@ -31,6 +31,10 @@ W, R = hp.OP_WRITE, hp.OP_READ
 OK, REFUSED, TIMEOUT, BAD, BUSY = 0, 1, 2, 3, 4
 QUEUED, DROPPED = "queued", "dropped"
 FLEX = "busy then ok"              # status BUSY up to the bank change, OK after it
+CAPTURE = "capture"                # RX_CAPTURE as read, checked for LOCKED
+TRAINING_FRAMES = 40               # longest receive capture search
+TRAINING_US = 0.72                 # 64-byte frame and a 17-slot gap
+FOREIGN = 0x02FFFFFFFF00           # filler destination, filtered once locked
 
 
 def trigger(code):
@@ -84,10 +88,19 @@ class Case:
         self.frames.append((start_us, mode, raw))
         self.cursor = start_us + 3
 
+    def train(self):
+        """Filler frames for the receive capture search, which drops them."""
+        for index in range(TRAINING_FRAMES):
+            payload = bytes((index + k) & 0xFF for k in range(46))
+            self.frames.append((self.cursor, 0, hp.ethernet_frame(FOREIGN, HOST_NEW, payload)))
+            self.cursor += TRAINING_US
+
 
 def build_case():
     case = Case()
     new_reply = (HOST_NEW, ENGINE_NEW)
+    case.train()
+    trained_us = case.cursor
 
     # Identity and MAC addresses, the response already uses the new ones
     case.request(None, 0x0101, [
@@ -184,7 +197,7 @@ def build_case():
 
     # Reports: exact batches, then a flood that overflows the FIFO
     flood_us = case.cursor + 5
-    case.reports += [(20, 7), (28, 45), (40, 50), (flood_us, 600)]
+    case.reports += [(trained_us + 20, 7), (trained_us + 28, 45), (trained_us + 40, 50), (flood_us, 600)]
     case.request(flood_us + 220, 0x0110, [(R, 0x0010, 0, OK, QUEUED), (R, 0x0011, 0, OK, DROPPED)],
                  ENGINE_NEW, reply=new_reply)
 
@@ -197,9 +210,15 @@ def build_case():
     ], ENGINE_NEW, reply=new_reply)
     case.reports += [(case.cursor, 45)]
 
-    # eth_rx reset in mid-frame, then a frame in the first cycle after a reset
+    # eth_rx reset in mid-frame, then a frame in the first cycle after a
+    # reset, which the capture search takes as a measurement and drops
     case.request(None, 0x0113, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_NEW, mode=1)
-    case.request(None, 0x0114, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_NEW, reply=new_reply, mode=2)
+    case.request(None, 0x0114, [(R, 0x0000, 0, OK, hp.ID_VALUE)], ENGINE_NEW, mode=2)
+    case.train()
+    case.request(None, 0x0136, [
+        (R, 0x0000, 0, OK, hp.ID_VALUE), (R, 0x0045, 0, OK, 0), (R, 0x0048, 0, OK, CAPTURE),
+        (R, 0x0049, 0, OK, 0), (W, 0x0049, 7, BAD, 7),
+    ], ENGINE_NEW, reply=new_reply)
 
     # eth_tx reset in mid-response, then a normal response
     case.request(case.cursor + 20, 0x0115, [trigger(8), (R, 0x0000, 0, OK, hp.ID_VALUE), (R, 0x0001, 0, OK, 0)],
@@ -314,12 +333,12 @@ def run_simulation(directory, end_us, rtl_dir):
     binary = os.path.join(directory, "tb_host_if.vvp")
     sources = [os.path.join(ROOT, "tb", "unit", "host", "tb_host_if.v")]
     sources += [os.path.join(rtl_dir, name) for name in RTL_FILES]
-    sources += [os.path.join(ROOT, "tb", "ecp5", name) for name in ("IDDRX1F.v", "ODDRX1F.v", "DELAYG.v")]
+    sources += [os.path.join(ROOT, "tb", "ecp5", name) for name in ("IDDRX1F.v", "ODDRX1F.v", "DELAYF.v")]
     subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "tb_host_if"] + sources, check=True)
     subprocess.run(["vvp", "-n", binary, f"+case={directory}", f"+end_us={end_us}"], check=True)
 
 
-RTL_FILES = ["host_if.v", "rgmii_rx.v", "rgmii_tx.v", "mac_rx.v", "mac_tx.v", "eth_crc32.v",
+RTL_FILES = ["host_if.v", "rgmii_rx.v", "rgmii_rx_train.v", "rgmii_tx.v", "mac_rx.v", "mac_tx.v", "eth_crc32.v",
              "cmd_parser.v", "reg_bus.v", "reg_bridge.v", "proc_regs.v", "mdio_master.v",
              "config_cross.v", "report_framer.v", "tx_arbiter.v", "async_fifo.v", "fifo_reset.v", "reset_sync.v", "sync_bits.v",
              "sync_pulse.v", "gray_sync.v"]
@@ -470,6 +489,19 @@ def check_case(case, directory):
                   f"lone report left {wait_us:.2f} us after it was queued, expected {FLUSH_LIMIT} to {FLUSH_LIMIT + 3}")
 
     resolved = {QUEUED: 7 + 45 + 50 + len(flood_received), DROPPED: missing}
+
+    # RX_CAPTURE: LOCKED, reserved bits clear, taps and width as found
+    for (time_ns, raw), expected in zip(responses, case.responses):
+        for k, (_, address, _, data) in enumerate(expected["entries"]):
+            if data != CAPTURE:
+                continue
+            try:
+                value = hp.parse_message(hp.split_frame(raw)[3])["entries"][k].data
+            except (hp.FrameError, KeyError, IndexError):
+                value = None
+            checker.check(value is not None and value & 0x800080E3 == 0x00000001,
+                          f"RX_CAPTURE read {value}, expected LOCKED with reserved bits clear")
+            resolved[CAPTURE] = value
 
     # ---- responses ---------------------------------------------------------------
     checker.check(len(responses) == len(case.responses),

@@ -52,17 +52,24 @@ module ooc_ODDRX1F #(
 
 endmodule
 
-module ooc_DELAYG #(
+// The delay controls fold into the data so their registers and the logic
+// in front of them stay in the netlist and are timed.
+module ooc_DELAYF #(
     /* verilator lint_off UNUSEDPARAM */
     parameter DEL_MODE  = "USER_DEFINED",
     parameter DEL_VALUE = 0
     /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire A,
-    output wire Z
+    input  wire LOADN,
+    input  wire MOVE,
+    input  wire DIRECTION,
+    output wire Z,
+    output wire CFLAG
 );
 
-    assign Z = A;
+    assign Z     = A ^ (MOVE & DIRECTION & !LOADN);
+    assign CFLAG = 1'b0;
 
 endmodule
 

@@ -27,14 +27,33 @@ module rgmii_probe (
     wire       rx_dv;
     wire       rx_er;
     wire [7:0] rx_data;
+    wire       start_valid, start_phase, frame_end, frame_sfd, swapped;
+    reg  [5:0] delay_control;
+
+    // Delay controls from a counter, so every DELAYF input is driven
+    always @(posedge clk_eth_rx)
+        delay_control <= delay_control + 6'd1;
 
     rgmii_rx rx_pins (
-        .clk        (clk_eth_rx),
-        .rx_ctl_pin (rgmii_rx_ctl),
-        .rxd_pin    (rgmii_rxd),
-        .rx_dv      (rx_dv),
-        .rx_er      (rx_er),
-        .rx_data    (rx_data)
+        .clk               (clk_eth_rx),
+        .rst               (1'b0),
+        .rx_ctl_pin        (rgmii_rx_ctl),
+        .rxd_pin           (rgmii_rxd),
+        .data_loadn        (delay_control[0]),
+        .data_move         (delay_control[1]),
+        .data_direction    (delay_control[2]),
+        .control_loadn     (delay_control[3]),
+        .control_move      (delay_control[4]),
+        .control_direction (delay_control[5]),
+        .probe_above       (1'b1),
+        .rx_dv             (rx_dv),
+        .rx_er             (rx_er),
+        .rx_data           (rx_data),
+        .start_valid       (start_valid),
+        .start_phase       (start_phase),
+        .frame_end         (frame_end),
+        .frame_sfd         (frame_sfd),
+        .swapped           (swapped)
     );
 
     // ==== Transmit ==========================================================
@@ -59,6 +78,6 @@ module rgmii_probe (
 
     // Keep the receive registers
     always @(posedge clk_eth_rx)
-        mdc <= ^{rx_dv, rx_er, rx_data};
+        mdc <= ^{rx_dv, rx_er, rx_data, start_valid, start_phase, frame_end, frame_sfd, swapped};
 
 endmodule
