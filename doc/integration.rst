@@ -78,9 +78,40 @@ therefore hold ctrl registers only. A suitable first request is given below.
    =====  =========  ================  ===================================================
 
 A frame that has already started keeps the addresses it started with
-(interface, section 6). The PHY can be set up over MDIO at this point, and
-the receive clock skew of the PHY can be trimmed at bring-up (interface,
-sections 2.2 "RGMII" and 2.3 "MDIO").
+(interface, section 6). The PHY can be set up over MDIO at this point
+(interface, section 2.3 "MDIO"). Its receive and transmit clock delays must
+stay off.
+
+2.3 Receive Capture Training
+============================
+
+The engine finds its RGMII receive sample point from the frames it receives
+(interface, section 2.2 "RGMII"). After power-up, after an eth_rx reset and
+after a loss of lock, the first frames are measurements. They are dropped
+before the receive queue, counted nowhere and never answered. Any frame on
+the wire serves, whatever its address, as long as it carries the full
+preamble and SFD. The capture is locked after at most 40 frames, and then
+answers every request as before.
+
+The host sees no answer to the requests it sends in that time, so it repeats
+a request until the answer comes. The time to lock is set by the frame rate
+alone, as shown below for the longest search of 40 frames.
+
+.. table:: Time to lock at the longest search
+
+   ===============================================  ==================
+   Traffic from the host                            Time to lock
+   ===============================================  ==================
+   64-byte frames back to back (12-byte gap)        27 us
+   one request every 100 us                         4 ms
+   one request every 1 ms                           40 ms
+   ===============================================  ==================
+
+A host that needs the link quickly after power-up can send a burst of 40
+short frames to any address first. The capture bench locks within 20 frames,
+so the figures above are bounds. A read of RX_CAPTURE then shows LOCKED,
+the data and probe taps and the nibble order, and RX_CAPTURE_RETRAINS counts
+every loss of lock since the ctrl domain was last reset.
 
 ****************************************
 3 Link Training and PPS Acquisition
@@ -408,7 +439,8 @@ growth calls for. The events are those of the interface, section 4.3.
    0x001E   TA_CANCEL ignored, sequence not pending    as 0x001D
    0x001F   null pass for a link FIFO overflow         keep the front end's bursts within what the link
                                                        FIFO holds (specification, section 3)
-   0x0045   bad frame for the engine                   check the cable and the RGMII skew
+   0x0045   bad frame for the engine                   check the cable, and RX_CAPTURE_RETRAINS for losses
+                                                       of lock of the receive capture
    0x0046   request dropped, receive queue full        wait for responses before sending more requests
    0x0047   malformed request                          check the request format (interface, section 3.3)
    =======  =========================================  =====================================================
@@ -436,7 +468,10 @@ are listed below.
    eth_tx    the frame being sent is cut, the    expect a batch counter from 0
              batch counter restarts at 0, a
              response being written is lost
-   eth_rx    the frame being received is lost    none
+   eth_rx    the frame being received is lost,   repeat unanswered requests until the capture has
+             the receive capture searches        locked (section 2.3)
+             again and up to 40 frames go
+             unanswered
    link_l/r  the link retrains and rejoins,      none
              reports carry flag 1 meanwhile
    ========  ==================================  ================================================

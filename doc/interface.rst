@@ -31,7 +31,7 @@ clock domains listed below.
    ========  =========  =====================================================
    Domain    Frequency  Contents
    ========  =========  =====================================================
-   eth_rx    125 MHz    RGMII receive, receive MAC, address and type filter
+   eth_rx    125 MHz    RGMII receive and its training, receive MAC, address and type filter
    ctrl      25 MHz     command parser, register bus, MAC and MDIO registers
    proc      100 MHz    processing-domain registers, report queue input
    eth_tx    125 MHz    report framer, frame arbiter, transmit MAC, RGMII
@@ -116,14 +116,108 @@ clocked by eth_txc, which lags eth_tx by 2 ns. Each TXC edge therefore falls
 in the middle of its 4 ns data half.
 
 On receive, rgmii_rxc is the eth_rx clock. It reaches the primary clock
-network over a route that is fixed before routing, so every seed sees the
-same clock insertion delay. Each of the five receive inputs passes a DELAYG
-and is captured by an IDDRX1F on both edges of RXC. The rising-edge sample
-gives RXD[3:0] and RX_DV, and the falling-edge sample gives RXD[7:4] and
-RX_DV xor RX_ER. The DELAYG setting is the host_if parameter ``RXD_DELAY``.
-It is 40 taps by default, 1.0 ns at an assumed 25 ps per tap, and is set from
-the routed RXC insertion delay in the I/O budget. The receive clock skew of
-the PHY can be trimmed over MDIO at bring-up.
+network over a route that is fixed before routing. The insertion delay from
+the RXC pad to the IDDRX1F cells has no published figure, so the sample point
+is found at run time from what every frame carries and is kept in the eye as
+the insertion drifts. Each of the five receive inputs passes a DELAYF of 128
+taps into an IDDRX1F clocked on both edges of RXC. The four data pins share
+one tap setting, the data tap, and RX_CTL has its own, the probe tap. Tap 0
+is the least delay, and LOADN returns a DELAYF to tap 0. The DELAYF controls
+are driven from eth_rx. No host command is needed, because commands arrive
+over this path.
+
+2.2.1 Nibble Pairing and Frame Decode
+-------------------------------------
+
+A frame starts at the first RX_CTL sample that is high after an RXC cycle with
+both samples low. Within the next 12 RXC cycles the data pins must show three
+preamble nibbles of 0x5 followed by the D nibble of the SFD, otherwise the
+frame is dropped as a frame without SFD. The D nibble is the high half of a
+byte. When it is the falling-edge sample, a byte is the rising and the
+falling sample of one RXC cycle (normal order). When it is the rising-edge
+sample, a byte is the falling sample of one cycle and the rising sample of
+the next (swapped order). The order is taken again at every SFD and holds to
+the end of the frame, and RX_DV and RX_ER are decoded with the same pairing.
+
+RX_CTL is sampled at the probe tap, which sits at an edge of the RX_CTL eye
+(section 2.2.3), so a transition of RX_CTL can be seen one nibble late when
+the probe tap is above the data tap and one nibble early when it is below.
+The frame ends at the first two low RX_CTL nibbles in a row, rounded to the
+byte boundary on the side of the data tap, so the last byte is always the
+last byte sent. A single low RX_CTL nibble inside the frame is RX_ER, and the
+frame is then dropped and counted in 0x0045. The decode relies on RX_CTL
+being low between frames, which holds on a full-duplex link, and an RX_ER in
+the last byte alone of a frame can go unseen, so such a frame is accepted
+when its FCS is good.
+
+2.2.2 Search and Lock
+---------------------
+
+After a reset of eth_rx, and after a loss of lock, both taps return to tap 0
+and the capture is in SEARCH. Every frame received in SEARCH is a
+measurement. It is dropped before the receive queue and is counted in none of
+the counters 0x0044 to 0x0047, so a request sent then gets no response.
+
+The search looks for the probe tap e at which the RX_CTL rise at the start of
+a frame moves from one RXC edge to the other. A start is a measurement when
+the probe tap has stood still for at least 16 eth_rx cycles before it, and
+the measurement is the edge (rising or falling) of the first high sample.
+The search measures tap 0 and tap 127, and when they differ it halves the
+interval between them until e, the lowest tap whose measurement differs from
+tap 0, is known to one tap. This takes at most nine measured starts. The
+127 taps span 2.54 to 3.81 ns at the assumed tap of 0.020 to 0.030 ns, less
+than the 4 ns of half an RXC period at an even duty, so at most one such
+edge lies in the range, except that a short RXC half period and long taps
+can put one near each end. When taps 0 and 127 agree, there is no edge in
+reach or there is one near each end, and the search measures tap 64 to learn
+which edge of RXC the eye in the middle of the range belongs to.
+
+The data tap is then placed 72 taps from e, below it when e is 64 or more and
+above it otherwise, and clipped to the range, so the offset between e and the
+data tap is 64 to 72 taps. With no edge found the data tap is set to 64.
+Every tap move in SEARCH is one tap every two eth_rx cycles. The capture is
+LOCKED after four frames in a row that start with both taps in place and pass
+the FCS check. A frame of this kind that fails its FCS or has no SFD starts
+the search again from tap 0.
+
+At 13f8d37 the capture testbench of ``make test-host`` locks within 20
+frames at every insertion delay tried, in steps of 0.25 ns over a whole RXC
+period, with 66-byte frames and 12-byte gaps, RXC duties of 50 and 45 % and
+skews between pins of up to 0.4 ns. That is within the 40 frames that the
+search is specified for. A search waits for frames, so its length in time
+depends only on the traffic. The placement assumes RXC high and low times of
+45 to 55 % of the period, and the testbench finds an insertion delay at a
+38 % high time (6.0 ns) at which the capture never locks.
+
+2.2.3 Tracking and Loss of Lock
+-------------------------------
+
+Once the taps are placed, and in LOCKED, the probe tap follows e and the
+data tap follows the probe, so a drift of the insertion delay is tracked
+without losing a frame.
+At each start measured with the probe still, the probe moves one tap away
+from the data tap when the measurement matches the phase of the data tap's
+eye and one tap toward it otherwise, so it settles within one tap of e. The
+probe moves only in the six cycles after the start is seen, while RX_CTL is
+steadily high in the preamble. The data tap moves one tap, and only in the
+four cycles after the end of a frame has been decoded, when it is two or more
+taps from the place that the offset from the probe gives it. The data sampling point
+therefore never moves while a frame is on the pins, and one tap a frame is far
+more than the 1 ps a frame that tracking must follow.
+
+When the probe reaches the end of the range with the measurement still
+matching the eye, the edge has left the range and the probe sweeps instead. It
+steps up one tap per frame, returns from tap 127 to tap 0 through LOADN, and
+holds the data tap where it is. When it meets an edge, tracking resumes with
+the offset set to 72 taps, and the data tap moves out to it a tap a frame.
+Tracking keeps the data in the eye it was placed in, and it holds for as long
+as that eye keeps a sample point 64 taps from the edge inside the range.
+
+Eight frames in a row in LOCKED that started with the taps in place and
+failed their FCS check or had no SFD are a loss of lock. The capture returns
+to SEARCH and RX_CAPTURE_RETRAINS counts one. Frames that fail the FCS check
+are never accepted, in SEARCH or in LOCKED. The state of the capture is read
+in RX_CAPTURE (section 4.2).
 
 2.3 MDIO
 ========
@@ -362,42 +456,44 @@ applied by a reset of the register's domain.
 
 .. table:: Register map
 
-   ==============  =================  ======  ======  ============  ==============
-   Address         Name               Domain  Access  Reset         Section
-   ==============  =================  ======  ======  ============  ==============
-   0x0000          ID                 ctrl    RO      0x5354_4101
-   0x0001          CONTROL            proc    RW      0             4.2
-   0x0002          STATUS             ctrl    RO      -             4.2
-   0x0003          SLOT_CONFIG        proc    RW      0             4.2
-   0x0004          COMMIT             proc    RW      0             4.2
-   0x0005          EPOCH_SLOT         proc    RW      0
-   0x0006          REPORT_FLUSH_US    proc    RW      100           3.5
-   0x0007          ENGINE_MAC_HI      ctrl    RW      0x0000_0253
-   0x0008          ENGINE_MAC_LO      ctrl    RW      0x5441_0001
-   0x0009          HOST_MAC_HI        ctrl    RW      0x0000_FFFF
-   0x000A          HOST_MAC_LO        ctrl    RW      0xFFFF_FFFF
-   0x000B          SLOT_NUMBER        proc    RO      -
-   0x000E          RELEASE            ctrl    RO      0x0000_0101   4.2
-   0x000F          SOURCE_COMMIT      ctrl    RO      see 4.2       4.2
-   0x0010-0x001F   counters           proc    RC      0             4.3
-   0x0020          TA_CONFIRM         proc    WO      -             4.2
-   0x0021          TA_CANCEL          proc    WO      -             4.2
-   0x0022          USER_RELEASE       proc    WO      -             4.2
-   0x0023          TA_CONFIRM_SLOT    proc    RW      0             4.2
-   0x0024          DETECT_THRESHOLD   proc    RW      2,048         4.2
-   0x0025          TA_STEP_THRESHOLD  proc    RW      1,024         4.2
-   0x0030-0x003F   timebase           proc    RW/RO   see 4.5       4.5
-   0x0040          MDIO_COMMAND       ctrl    RW      0             4.2
-   0x0041          MDIO_STATUS        ctrl    RO      0             4.2
-   0x0042          MDIO_READ_DATA     ctrl    RO      -             4.2
-   0x0043          MDIO_DIVIDER       ctrl    RW      4             2.3
-   0x0044-0x0047   Ethernet counters  ctrl    RC      0             4.3
-   0x0100-0x01FF   left link          link_l  RW/RO   see 4.4       4.4
-   0x0200-0x02FF   right link         link_r  RW/RO   see 4.4       4.4
-   0x1000-0x13FF   user map           tables  WO      -             4.6
-   0x2000-0x21FF   per-user settings  tables  WO      -             4.6
-   0x3000-0x30FF   descriptors        tables  WO      -             4.6
-   ==============  =================  ======  ======  ============  ==============
+   ==============  ===================  ======  ======  ============  ==============
+   Address         Name                 Domain  Access  Reset         Section
+   ==============  ===================  ======  ======  ============  ==============
+   0x0000          ID                   ctrl    RO      0x5354_4101
+   0x0001          CONTROL              proc    RW      0             4.2
+   0x0002          STATUS               ctrl    RO      -             4.2
+   0x0003          SLOT_CONFIG          proc    RW      0             4.2
+   0x0004          COMMIT               proc    RW      0             4.2
+   0x0005          EPOCH_SLOT           proc    RW      0
+   0x0006          REPORT_FLUSH_US      proc    RW      100           3.5
+   0x0007          ENGINE_MAC_HI        ctrl    RW      0x0000_0253
+   0x0008          ENGINE_MAC_LO        ctrl    RW      0x5441_0001
+   0x0009          HOST_MAC_HI          ctrl    RW      0x0000_FFFF
+   0x000A          HOST_MAC_LO          ctrl    RW      0xFFFF_FFFF
+   0x000B          SLOT_NUMBER          proc    RO      -
+   0x000E          RELEASE              ctrl    RO      0x0000_0101   4.2
+   0x000F          SOURCE_COMMIT        ctrl    RO      see 4.2       4.2
+   0x0010-0x001F   counters             proc    RC      0             4.3
+   0x0020          TA_CONFIRM           proc    WO      -             4.2
+   0x0021          TA_CANCEL            proc    WO      -             4.2
+   0x0022          USER_RELEASE         proc    WO      -             4.2
+   0x0023          TA_CONFIRM_SLOT      proc    RW      0             4.2
+   0x0024          DETECT_THRESHOLD     proc    RW      2,048         4.2
+   0x0025          TA_STEP_THRESHOLD    proc    RW      1,024         4.2
+   0x0030-0x003F   timebase             proc    RW/RO   see 4.5       4.5
+   0x0040          MDIO_COMMAND         ctrl    RW      0             4.2
+   0x0041          MDIO_STATUS          ctrl    RO      0             4.2
+   0x0042          MDIO_READ_DATA       ctrl    RO      -             4.2
+   0x0043          MDIO_DIVIDER         ctrl    RW      4             2.3
+   0x0044-0x0047   Ethernet counters    ctrl    RC      0             4.3
+   0x0048          RX_CAPTURE           ctrl    RO      0             4.2
+   0x0049          RX_CAPTURE_RETRAINS  ctrl    RO      0             4.2
+   0x0100-0x01FF   left link            link_l  RW/RO   see 4.4       4.4
+   0x0200-0x02FF   right link           link_r  RW/RO   see 4.4       4.4
+   0x1000-0x13FF   user map             tables  WO      -             4.6
+   0x2000-0x21FF   per-user settings    tables  WO      -             4.6
+   0x3000-0x30FF   descriptors          tables  WO      -             4.6
+   ==============  ===================  ======  ======  ============  ==============
 
 An access to an address outside this map, a write to a read-only register and
 a read of a write-only register or table are answered with BAD_ADDRESS and
@@ -500,6 +596,30 @@ takes 65 MDC periods, 26 us at the default divider.
    MDIO_READ_DATA   15:0    data of the last read
    MDIO_DIVIDER     7:0     MDC half period in ctrl cycles, minus one
    ===============  ======  ==================================================
+
+The receive capture registers are given below (section 2.2). RX_CAPTURE is
+copied from eth_rx into ctrl by a handshake that repeats about every six ctrl
+cycles, so a read shows the capture as it was up to 0.5 us earlier. Because
+a read arrives over the receive path, RX_CAPTURE can only be read in LOCKED.
+RX_CAPTURE_RETRAINS is held in ctrl and restarts only with a ctrl reset.
+
+.. table:: Receive capture registers
+
+   ====================  ======  ==========================================================
+   Register              Bits    Field
+   ====================  ======  ==========================================================
+   RX_CAPTURE            1:0     state, 0 = SEARCH, 1 = LOCKED
+   RX_CAPTURE            2       nibble order swapped, for the last frame that passed its FCS
+   RX_CAPTURE            3       the probe tracks an RX_CTL edge (0 while it sweeps)
+   RX_CAPTURE            4       the probe tap is below the data tap
+   RX_CAPTURE            14:8    data tap in use, 0 to 127
+   RX_CAPTURE            23:16   width in taps of the good run found by the last search, from
+                                 the end of the range to the RX_CTL edge on the data side,
+                                 128 when no edge was found
+   RX_CAPTURE            30:24   probe tap in use, 0 to 127
+   RX_CAPTURE_RETRAINS   31:0    searches started after a loss of lock since the last ctrl
+                                 reset, saturating, not cleared by a read
+   ====================  ======  ==========================================================
 
 4.3 Counters
 ============

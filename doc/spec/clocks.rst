@@ -33,6 +33,9 @@ VCO period (2 ns) later and clocks only the ODDRX1F of RGMII TXC, so it has no
 register path and no crossing. The eth_rx clock reaches
 its DCCA buffer through general routing (see the pin plan), and the route is
 fixed before routing so that every seed sees the same clock insertion delay.
+That insertion has no figure, so the receive capture finds its sample point
+from the received frames and tracks it (interface, section 2.2), and the
+DELAYF controls that it drives are eth_rx registers.
 
 Clock Tolerance
 ---------------
@@ -187,7 +190,9 @@ Resets".
              request being executed stops without a response. The data path
              runs on.
    eth_rx    The receive MAC and the receive queue restart, and the frame
-             being received is lost.
+             being received is lost. The receive capture returns to SEARCH
+             with both taps at 0, and the frames of the search are dropped.
+             RX_CAPTURE_RETRAINS does not count it.
    eth_tx    The transmit MAC, the response queue and the report queue
              restart. The frame being sent is cut with a bad FCS, queued
              reports and responses are lost, and the batch counter restarts
@@ -195,8 +200,10 @@ Resets".
    ========  ==================================================================
 
 The first cycle after a reset is usable at once where the port does not cross
-a domain. A frame whose preamble starts in the first cycle after an eth_rx or
-ctrl reset is received and answered. An access that reaches the register bus
+a domain. A frame whose preamble starts in the first cycle after a ctrl reset
+is received and answered. One that starts in the first cycle after an eth_rx
+reset is received as the first measurement of the capture search and dropped
+like every frame of the search. An access that reaches the register bus
 in the first ctrl cycle after its proc or link target leaves reset is
 answered REFUSED, because the bridge handshake has not yet completed, and a
 request that finds the response queue in reset waits and is answered once

@@ -65,12 +65,16 @@ ctrl        proc         register requests                     ``async_fifo``   
 ctrl        link_l/r     register requests                     ``async_fifo``      A, B
 ctrl        proc         host tables, idle bank                dual-clock DP16KD   E
 ctrl        eth_rx       engine MAC address                    ``config_cross``    D
+ctrl        eth_rx       receive capture acknowledge           ``sync_bits``       C
 ctrl        eth_tx       engine and host MAC addresses         ``config_cross``    D
 ctrl        eth_tx       response queue, 512 x 36              ``async_fifo``      A
 ctrl        eth_tx       completed response frames             ``gray_sync``       A
 ctrl        all          reset requests                        ``reset_sync``      F
 eth_rx      ctrl         request queue, 512 x 36               ``async_fifo``      A
-eth_rx      ctrl         frame accepted, error, dropped        ``sync_pulse``      C
+eth_rx      ctrl         frame accepted, error, dropped,       ``sync_pulse``      C
+                         receive capture retrain
+eth_rx      ctrl         receive capture state, 32 bits        hold register,      C, D
+                                                               ``sync_bits``
 eth_rx      ctrl         engine MAC refresh request            ``config_cross``    C
 eth_tx      ctrl         response read pointers                ``async_fifo``      A
 eth_tx      ctrl         MAC address refresh request           ``config_cross``    C
@@ -107,6 +111,17 @@ E. Tables are written on ctrl into the idle bank only, and proc reads only the
 F. A reset asserts asynchronously and is released by a two-flop
    synchronizer in the destination, whose input is a ctrl register. The
    release path must be below one destination period.
+
+The receive capture state crosses as a 32-bit word held in eth_rx
+(``host_if``). eth_rx loads the word from the training and toggles its
+request only when the acknowledge of the last request has come back, and ctrl
+samples the word when it sees the synchronized request change and returns
+the request as its acknowledge. The word has then been still for at least
+two ctrl cycles when ctrl samples it, which is bound D, and it stays still
+until the acknowledge is back in eth_rx. Because eth_rx reloads the word on
+every round trip, a reset of either domain alone ends in a fresh copy within
+one round trip, about six ctrl cycles. The retrain event shares the delay
+and the reset mask of the other receive events.
 
 The report queue is the one ``async_fifo`` with a paced read. Its eight
 block RAMs are read from a registered enable and address one cycle after

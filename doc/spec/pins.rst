@@ -177,8 +177,10 @@ IDDRX2F setup at the pins, centred         0.320         published  *ECP5 and EC
                                                                     example at 400 MHz
 IDDRX2F hold at the pins, centred          0.320         published  same example
 IDDRX2F setup and hold at grade 7                 0.370  assumed    grade 8 figure plus 15 %
-DELAYF and DELAYG tap                      0.020  0.020  assumed    lower end of one tap
+DELAYF tap                                 0.020  0.020  assumed    lower end of one tap
                                            0.030  0.030             upper end of one tap
+DCCA to IDDRX1F, receive network           2.000  2.300  assumed    trained out, used for the drift only
+Receive network spread over five cells     0.100  0.120  assumed
 PLL static phase error between outputs     0.050  0.050  assumed
 =========================================  =====  =====  =========  ==========================================
 
@@ -190,7 +192,8 @@ Assumed figure                             Value    Applies to
 =========================================  =======  ==============================================
 RGMII clock period                         8.0 ns   both directions
 Least RXC high or low time                 45 %     receive
-PHY data skew against RXC                  0.5 ns   receive clock delay off, either sign
+PHY data skew against RXC                  0.5 ns   receive clock delay off, either sign, trained out
+PHY skew between RX_CTL and RXD[3:0]       0.25 ns  receive clock delay off, either sign
 PHY setup and hold at its pins             1.0 ns   transmit clock delay off, each
 RGMII board mismatch in a group            0 ns     both directions
 Front-end jitter per pair                  0.2 ns   link, peak to peak
@@ -200,10 +203,13 @@ Board jitter per pair                      0.1 ns   link, peak to peak
 Delay drift after training                 5 %      of the largest inserted delay, either sign
 =========================================  =======  ==============================================
 
-The figures in the tables of this section are from seed 1 of the routed run at
-070e6c0d2d5e, read with the tools at 81c5d57. Seeds 3 and 4 give the same
-figures, because the RGMII cells sit at fixed sites and the RXC route is
-locked. The run record is in ``runs/io-070e6c0d2d5e/``.
+The transmit and link figures in the tables of this section are from seed 1
+of the routed run at 070e6c0d2d5e, read with the tools at 81c5d57. Seeds 3
+and 4 give the same figures, because the RGMII cells sit at fixed sites and
+the RXC route is locked. The run record is in ``runs/io-070e6c0d2d5e/``. The
+receive figures are from seed 1 of the routed run at 13f8d37e8449, at grade 7
+through ``make pnr-retime`` (``runs/pnr-13f8d37e8449/``), whose transmit and
+link figures are the same as those of 070e6c0d2d5e.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -228,6 +234,15 @@ Margin, setup and hold alike               0.222      0.016
 Largest primary clock skew that closes     0.572      0.416
 =========================================  =========  =========
 
+The grade 7 margin cannot be widened with the delay cells of these pins. The
+setup and hold margins are equal, so an output delay (DELAYG with its output
+delay enabled) on TXC or on the data would move margin from one side to the
+other. Sending TXC from eth_tx through an output delay of 2 ns in place of
+eth_txc would remove the PLL phase error and the skew between the two
+clock nets (0.45 ns at grade 7), but 2 ns is 67 to 100 taps, and a fixed tap
+count of 80 lies between 1.6 and 2.4 ns, which loses 0.8 ns of the quarter
+period in place of the 0.45 ns saved.
+
 Each spread assumes that TXC and a data pin sit at opposite ends of the tools'
 least and greatest delay. Before this change TXC left edge-aligned from eth_tx
 and the PHY added its own delay. Against the assumed PHY window of 0.5 ns the
@@ -240,33 +255,63 @@ RGMII receive
 
 The PHY sends RXC edge-aligned with the data, with its receive clock delay
 off. RXC reaches its DCCA over the locked route above and then the primary
-network (delay G) to the IDDRX1F cells, while each data pin passes a DELAYG of
-40 taps (delay D). The published generic DDR X1 input timing applies only to a
-clock that enters on a dedicated clock input, and bank 4 has none, so no
-published figure covers this path and G has no figure in the tools' data
-either. Receive closes when G - D lies in the window below at every corner and
-for each of the five IDDRX1F cells, and the budget therefore gives the range
-that G must lie in rather than a margin.
+network to the five IDDRX1F cells, and each of RXD[3:0] and RX_CTL passes a
+DELAYF on its way in. The training (interface, section 2.2) finds the probe
+tap at which the RX_CTL rise at a frame start crosses an RXC sample edge,
+places the data tap 64 to 72 taps from it and keeps it there, within one tap
+of slack, as the insertion drifts. The insertion of RXC and the PHY's skew
+against RXC are therefore trained out. The budget rests on what differs
+between the five pins, the IDDRX1F window, the tap size over the offset and
+what tracking lags by, and the terms are listed below.
 
 =========================================  ================  ================
 Receive term (ns)                          Grade 8           Grade 7
 =========================================  ================  ================
+RXC pad to DCCA, routed, trained out       1.874 to 1.998    1.951 to 2.231
+DCCA to IDDRX1F, assumed, trained out      2.000             2.300
+Least half period, 45 %                    3.600             3.600
+Data tap to edge, 64 taps of 0.020         1.280             1.280
+Data tap to edge, 73 taps of 0.030         2.190             2.190
+PHY skew between pins                      0.250             0.250
+IDDRX1F setup and hold                     0.502             0.568
 Pad to PADDI, LVCMOS33, spread             0.049             0.099
-RXC pad to DCCA, routed                    1.874 to 1.998    1.951 to 2.231
-Data pad to IDDRX1F, routed                0.050             0.050
-IDDRX1F setup, hold                        0.305, 0.197      0.353, 0.215
-Input delay D, 40 taps                     0.800 to 1.200    0.800 to 1.200
-Window for G - D                           -0.970 to 0.906   -0.949 to 0.605
-Range that G must lie in                   0.230 to 1.706    0.251 to 1.405
+Data pad to IDDRX1F, routed, spread        0.000             0.000
+Receive network spread                     0.100             0.120
+Edge found to within one tap               0.030             0.030
+Tracking step, one tap                     0.030             0.030
+Drift between two frames                   0.001             0.001
+Eye left, edge on a rising sample          0.318             0.182
+RXC high less low time, most               0.800             0.800
+Eye left, edge on a falling sample         -0.482            -0.618
 =========================================  ================  ================
 
-The receive budget stays open, and ``tools/io_budget.py`` reports it as a
-failure. It can be closed in either of two ways. The board can bring RXC to a
-dedicated clock input, so that the documented GDDRX1_RX.SCLK.Centered input
-applies with the PHY's receive delay on (PCLKT2_0 at N21 is the nearest, in
-bank 2, which is unused and could be set to 3.3 V). Otherwise the insertion G
-must be measured on the board at both temperature ends and the DELAYG setting
-chosen from it, with the PHY's receive clock skew trimmed over MDIO.
+The eye left on the edge side is 64 taps at the shortest tap less every term
+from the pin skew to the drift, and on the far side the least half period
+less 73 taps at the longest tap and the same terms. The offset of 72 taps
+balances the two sides (72 x 0.050 ns = 3.6 ns, the least half period).
+
+When the RX_CTL edge is found against a rising sample, the RXD edges
+launched on either RXC edge cross their samples at the same tap, and the
+budget closes with the margin in the table. When it is found against a falling
+sample, the RXD edges launched on the falling RXC edge cross the rising
+samples off that tap by the difference of the RXC high and low times, up to
+0.8 ns at a 45 % duty, on a side the training cannot tell. The edge side
+then loses that difference, and the receive budget fails at both grades. No
+sample point inside the tap range closes this case at the worst insertion
+either: the two crossings then sit 0.8 ns apart in the middle of the
+2.54 ns that 127 taps of 0.020 ns reach, so the best point is
+(2.54 - 0.80) / 2 = 0.87 ns from the nearer of them, less than the 1.0 to
+1.1 ns lost to the pin skew, the window and the spreads. The receive budget
+closes at both grades when the RXC high and low times differ by at most
+0.18 ns, a duty of 48.9 to 51.1 %, and it closes when the RX_CTL edge meets a
+rising sample at every duty allowed. With no edge in reach the data tap at
+64 is at least 64 taps from the RX_CTL crossings, and the falling case above
+bounds it as well.
+
+The clock insertion from the RXC pad to the IDDRX1F is 4.968 ns at grade 8 and 5.586 ns at grade 7,
+with the network figure assumed. Its drift after training, at the assumed
+5 % of the inserted delay, is 0.248 and 0.279 ns, which tracking follows at one tap
+a frame as long as the eye in use stays in reach (interface, section 2.2.3).
 
 Link pairs after deskew
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,8 +358,10 @@ change without a new review of these budgets:
 * the link structure of a PCLK clock pair, ECLKSYNCB, CLKDIVF, and one DELAYF
   and IDDRX2F per pair with the deskew of the link section
 * the RGMII receive structure of RXC through the locked route to the DCCA at
-  the bottom DCC0, and DELAYG and IDDRX1F on each data pin with the setting
-  ``RXD_DELAY`` of 40 taps
+  the bottom DCC0, and on each of RXD[3:0] and RX_CTL a DELAYF (loaded tap 0)
+  into an IDDRX1F on eth_rx, with one tap setting shared by RXD[3:0], a tap
+  of its own on RX_CTL, and every DELAYF control driven from eth_rx by the
+  receive capture training
 * the RGMII transmit structure of ODDRX1F cells on eth_tx for data and TX_CTL
   and on eth_txc for TXC, with eth_txc one VCO period after eth_tx
 * the PHY straps, with both clock delays off
