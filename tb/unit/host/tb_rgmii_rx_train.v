@@ -106,6 +106,24 @@ module tb_rgmii_rx_train;
         if (retrain)        retrains = retrains + 1;
     end
 
+    // Once the taps are placed the data tap moves only while no frame is on
+    // the pins (with 12 ns for the last nibble to be sampled), and the probe
+    // only while RX_CTL is high in a frame
+    integer moves_in_frame = 0, probe_moves_outside = 0;
+    time    dv_fall = 0;
+    wire    tracking_now = training.tracking && !training.placing;
+
+    always @(negedge tx_dv)
+        dv_fall = $time;
+
+    always @(posedge data_move)
+        if (tracking_now && (tx_dv || $time < dv_fall + 12000))
+            moves_in_frame = moves_in_frame + 1;
+
+    always @(posedge control_move or negedge control_loadn)
+        if (tracking_now && !tx_dv && !rst)
+            probe_moves_outside = probe_moves_outside + 1;
+
     // Payload words carry a running count, so a corrupted word is seen at once
     always @(posedge clk)
         if (fifo_valid && !fifo_data[35]) begin
@@ -177,6 +195,16 @@ module tb_rgmii_rx_train;
             for (index = 0; index < frame_length; index = index + 1)
                 send_byte(frame[index], 1'b1, 1'b0);
             for (index = 0; index < gap; index = index + 1)
+                send_byte(8'h00, 1'b0, 1'b0);
+        end
+    endtask
+
+    // RX_ER on one byte of the frame, data and FCS intact
+    task send_frame_er(input integer er_index);
+        begin
+            for (index = 0; index < frame_length; index = index + 1)
+                send_byte(frame[index], 1'b1, index == er_index);
+            for (index = 0; index < 12; index = index + 1)
                 send_byte(8'h00, 1'b0, 1'b0);
         end
     endtask
@@ -276,6 +304,25 @@ module tb_rgmii_rx_train;
         lock_and_run(900, drift_ps, -1);
         $display("drift down: status %08h", status);
 
+        // RX_ER inside a frame drops it as a bad frame at every insertion,
+        // whichever side of the data tap the probe is on
+        for (offset_index = 310; offset_index < 2 * HALF_PS; offset_index = offset_index + 4 * step) begin
+            lock_and_run(offset_index, 2, 0);
+            accepted_before = accepted;
+            errors_before   = errors;
+            build_frame(8'h40, 8'h01);
+            send_frame_er(40);
+            build_frame(8'h41, 8'h01);
+            send_frame(12);
+            send_frame(12);
+            repeat (20) send_byte(8'h00, 1'b0, 1'b0);
+            if (errors - errors_before != 1 || accepted - accepted_before != 2)
+                $display("  RX_ER at insertion %0d ps: %0d errors, %0d accepted, status %08h",
+                         offset_index, errors - errors_before, accepted - accepted_before, status);
+            check(errors - errors_before == 1, "a frame with RX_ER was not counted as a bad frame");
+            check(accepted - accepted_before == 2, "frames around a frame with RX_ER were lost");
+        end
+
         // A step that puts the sample among the data edges loses the lock, and it is found again
         retrains = 0;
         data_skew_ps[0] = -200; data_skew_ps[1] = 150; data_skew_ps[2] = 0; data_skew_ps[3] = -100;
@@ -295,6 +342,8 @@ module tb_rgmii_rx_train;
         check(locked && frames_to_lock <= 40, "no lock after the retrain");
         $display("step: retrain after %0d frames, lock again after %0d", sent, frames_to_lock);
 
+        check(moves_in_frame == 0, "the data tap moved while a frame was on the pins");
+        check(probe_moves_outside == 0, "the probe tap moved outside a frame after placement");
         $display("%0d checks, %0d failed, worst lock %0d frames", checks, failures, worst_lock);
         if (failures == 0)
             $display("PASS");
