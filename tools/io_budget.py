@@ -129,7 +129,9 @@ def main():
         # offset, and what tracking lags by. When the RX_CTL edge is found
         # against a falling sample, the data edges launched on the falling
         # RXC edge sit off the found edge by the difference of the RXC high
-        # and low times, so that case also loses the duty distortion.
+        # and low times, so that case also loses the duty distortion. The
+        # last row bounds any placement: at the worst insertion the two data
+        # crossings sit that difference apart in the middle of the tap reach.
         clock_key, clock_min, clock_max = link(pads, RX_CLOCK, "O", "CLKI")
         data = [link(pads, port, "O", "PADDI") for port in RX_DATA]
         taps = {delay_settings(pads, port) for port in RX_DATA}
@@ -153,6 +155,8 @@ def main():
         far = half - RX_EDGE_FAR * tap_max - lost
         rising = min(near, far)
         falling = min(near - duty, far)
+        reach = (LINK_TAPS - 1) * tap_min
+        best = (reach - duty) / 2.0 - (lost - quantization - dither)
         insertion = pad_in[1] + clock_max + value("rx_network_delay")
         drift = value("delay_drift") * insertion
 
@@ -177,6 +181,7 @@ def main():
         table.row("eye left, edge on a rising sample", rising, "derived")
         table.row("RXC high less low time, most", duty, basis("rgmii_duty_min"))
         table.row("eye left, edge on a falling sample", falling, "derived")
+        table.row("best point of any placement, worst insertion", best, "derived")
         table.row("clock insertion, pad to IDDRX1F", insertion, "derived")
         table.row("insertion drift after training, tracked", drift, basis("delay_drift"))
         results.append(("RGMII receive", min(rising, falling)))

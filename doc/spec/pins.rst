@@ -283,6 +283,7 @@ Drift between two frames                   0.001             0.001
 Eye left, edge on a rising sample          0.318             0.182
 RXC high less low time, most               0.800             0.800
 Eye left, edge on a falling sample         -0.482            -0.618
+Best point of any placement, worst case    -0.032            -0.168
 =========================================  ================  ================
 
 The eye left on the edge side is 64 taps at the shortest tap less every term
@@ -300,8 +301,10 @@ then loses that difference, and the receive budget fails at both grades. No
 sample point inside the tap range closes this case at the worst insertion
 either: the two crossings then sit 0.8 ns apart in the middle of the
 2.54 ns that 127 taps of 0.020 ns reach, so the best point is
-(2.54 - 0.80) / 2 = 0.87 ns from the nearer of them, less than the 1.0 to
-1.1 ns lost to the pin skew, the window and the spreads. The receive budget
+(2.54 - 0.80) / 2 = 0.87 ns from the nearer of them. That falls short of the
+pin skew, the window and the spreads by 0.032 ns at grade 8 and 0.168 ns at
+grade 7 before any tap quantization (last row of the table), so a training
+that also located the data edges would not close the budget either. The receive budget
 closes at both grades when the RXC high and low times differ by at most
 0.18 ns, a duty of 48.9 to 51.1 %, and it closes when the RX_CTL edge meets a
 rising sample at every duty allowed. With no edge in reach the data tap at

@@ -81,6 +81,7 @@ def test_budget_from_routed_pins(routed):
     assert re.search(r"data tap to edge, 64 taps, shortest tap\s+1\.280", output)
     assert re.search(r"eye left, edge on a rising sample\s+0\.[0-9]+\s+derived", output)
     assert re.search(r"eye left, edge on a falling sample\s+-0\.[0-9]+\s+derived", output)
+    assert re.search(r"best point of any placement, worst insertion\s+-0\.[0-9]+\s+derived", output)
     assert all(margin != "open" for margin, _ in rows.values()), output
     assert "published: ECP5 and ECP5-5G High-Speed I/O Interface" in output
 
