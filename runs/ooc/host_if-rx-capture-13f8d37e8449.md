@@ -5,8 +5,11 @@ adds the receive capture training to host_if (clocks aimed as in
 `host_if.md`). Out of context the five receive DELAYF cells are replaced by
 a stand-in that folds LOADN, MOVE and DIRECTION into the data
 (tb/unit/host/ooc_primitives.v), so the training registers and the logic in
-front of them are kept and timed. `make ooc UNIT=host_if` still stops at
-packing for the reason given in the review table (H4), now for the DELAYF.
+front of them are kept and timed. `make ooc UNIT=host_if SEED=1` still
+stops at packing for the reason given in the review table (H4), now for the
+DELAYF:
+
+    ERROR: DELAYF 'rx_pins.capture[4].pin_delay' must be connected directly to top level input or output
 
 ## Cause and fix
 
