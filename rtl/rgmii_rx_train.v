@@ -5,7 +5,9 @@
 `default_nettype none
 
 module rgmii_rx_train #(
-    parameter [6:0] PROBE_OFFSET = 7'd72,
+    parameter [6:0] RISE_OFFSET  = 7'd65,
+    parameter [6:0] FALL_OFFSET  = 7'd87,
+    parameter [6:0] FREE_TAP     = 7'd87,
     parameter [3:0] CONFIRM_GOOD = 4'd4,
     parameter [3:0] LOSS_BAD     = 4'd8
 ) (
@@ -33,8 +35,8 @@ module rgmii_rx_train #(
     output wire [31:0] status
 );
 
-    localparam [6:0] LAST_TAP = 7'd127;
-    localparam [6:0] MID_TAP  = 7'd64;
+    localparam [6:0] LAST_TAP   = 7'd127;
+    localparam [6:0] MIDDLE_TAP = 7'd64;
 
     localparam [3:0] S_LOAD    = 4'd0,
                      S_LOW     = 4'd1,
@@ -62,8 +64,8 @@ module rgmii_rx_train #(
     reg  [6:0] midpoint;
     reg  [6:0] offset;
     reg  [6:0] follow;
-    reg        follow_up, follow_down;
     reg        edge_seen;
+    reg        edge_falling;
     reg  [7:0] width;
     reg        order_swapped;
     reg  [3:0] good_count, bad_count;
@@ -85,23 +87,31 @@ module rgmii_rx_train #(
         closed   <= high_tap == low_tap + 7'd1;
     end
 
-    // Data placement PROBE_OFFSET taps from the RX_CTL edge, on the side
-    // with more of the range left
-    wire       data_below  = edge_tap >= MID_TAP;
-    wire [6:0] place_below = (edge_tap >= PROBE_OFFSET) ? edge_tap - PROBE_OFFSET : 7'd0;
-    wire [6:0] place_above = (edge_tap <= LAST_TAP - PROBE_OFFSET) ? edge_tap + PROBE_OFFSET : LAST_TAP;
-    wire [6:0] placed      = data_below ? place_below : place_above;
+    // Data placement from the RX_CTL edge. An edge against a falling sample
+    // lies off the data edges by the RXC duty distortion, so it takes the
+    // longer offset. Below the edge for a rising sample and above it for a
+    // falling one when the offset fits, because that side stays in reach
+    // over the clock insertion of the pin plan. Clipped to the range end.
+    wire       place_falling = phase_low;
+    wire [6:0] place_offset  = place_falling ? FALL_OFFSET : RISE_OFFSET;
+    wire       fits_below    = edge_tap >= place_offset;
+    wire       fits_above    = edge_tap <= LAST_TAP - place_offset;
+    wire       data_below    = place_falling ? fits_below && !fits_above : fits_below || !fits_above;
+    wire [6:0] place_below   = fits_below ? edge_tap - place_offset : 7'd0;
+    wire [6:0] place_above   = fits_above ? edge_tap + place_offset : LAST_TAP;
+    wire [6:0] placed        = data_below ? place_below : place_above;
 
-    // Tracking: the data tap keeps its offset from the probe, two taps of
-    // slack. Both taps stand still for many cycles before a start, so the
-    // registered figures are current when they are used.
+    // Tracking offsets count from the probe tap inside the eye, which is the
+    // tap below the edge when the data is below it
+    wire [6:0] sweep_offset = (phase_eye ? FALL_OFFSET : RISE_OFFSET) - {6'd0, probe_above};
+
+    // Both taps stand still for many cycles before a start, so the
+    // registered figures are current when they are used
     wire [7:0] follow_raw = probe_above ? {1'b0, probe_tap} - {1'b0, offset}
                                         : {1'b0, probe_tap} + {1'b0, offset};
 
     always @(posedge clk) begin
         follow        <= follow_raw[7] ? (probe_above ? 7'd0 : LAST_TAP) : follow_raw[6:0];
-        follow_up     <= {1'b0, follow} >= {1'b0, data_tap} + 8'd2;
-        follow_down   <= {1'b0, data_tap} >= {1'b0, follow} + 8'd2;
         probe_settled <= probe_quiet == 4'd15 && probe_tap == probe_target && !control_move;
         probe_top     <= probe_tap == LAST_TAP;
         probe_bottom  <= probe_tap == 7'd0;
@@ -123,6 +133,7 @@ module rgmii_rx_train #(
             order_swapped <= 1'b0;
             width         <= 8'd0;
             edge_seen     <= 1'b0;
+            edge_falling  <= 1'b0;
             probe_above   <= 1'b1;
         end else begin
             case (state)
@@ -153,7 +164,7 @@ module rgmii_rx_train #(
                         low_tap    <= 7'd0;
                         high_tap   <= LAST_TAP;
                         if (start_phase == phase_low) begin
-                            probe_target <= MID_TAP;
+                            probe_target <= FREE_TAP;
                             state        <= S_MIDDLE;
                         end else begin
                             state <= S_STEP;
@@ -161,7 +172,10 @@ module rgmii_rx_train #(
                     end
 
                 // No edge, or one near each end of the range with the eye
-                // between them. The eye's phase is taken in the middle.
+                // between them. The eye's phase is taken at the free data
+                // tap, and an eye that follows a falling sample is met only
+                // beyond the insertion of the pin plan, where the middle of
+                // the range suits it better.
                 S_MIDDLE:
                     if (observe) begin
                         phase_eye  <= start_phase;
@@ -195,21 +209,21 @@ module rgmii_rx_train #(
 
                 // ---- Placement -----------------------------------------------
 
-                // With no edge in reach the data goes to the middle
                 S_PLACE: begin
                     edge_seen   <= edge_found;
                     frame_clean <= 1'b0;
                     state       <= S_CONFIRM;
                     if (!edge_found) begin
-                        data_target <= MID_TAP;
-                        offset      <= PROBE_OFFSET;
-                        width       <= 8'd128;
+                        data_target  <= phase_eye ? MIDDLE_TAP : FREE_TAP;
+                        width        <= 8'd128;
+                        edge_falling <= 1'b0;
                     end else begin
-                        data_target <= placed;
-                        width       <= data_below ? {1'b0, edge_tap} : 8'd128 - {1'b0, edge_tap};
-                        probe_above <= data_below;
-                        phase_eye   <= data_below ? phase_low : phase_high;
-                        offset      <= data_below ? edge_tap - placed : placed - edge_tap;
+                        data_target  <= placed;
+                        width        <= data_below ? {1'b0, edge_tap} : 8'd128 - {1'b0, edge_tap};
+                        probe_above  <= data_below;
+                        phase_eye    <= data_below ? phase_low : phase_high;
+                        offset       <= data_below ? edge_tap - 7'd1 - placed : placed - edge_tap;
+                        edge_falling <= place_falling;
                     end
                 end
 
@@ -226,15 +240,17 @@ module rgmii_rx_train #(
                             else
                                 probe_target <= probe_above ? probe_tap + 7'd1 : probe_tap - 7'd1;
 
-                            if (follow_up)
-                                data_target <= data_tap + 7'd1;
-                            else if (follow_down)
-                                data_target <= data_tap - 7'd1;
+                            // The data tap takes its place from the probe
+                            // tap inside the eye only, so the probe's
+                            // step across the edge does not move it
+                            if (in_eye)
+                                data_target <= follow;
                         end else if (!in_eye) begin
                             // An edge met by the sweep pulls the data tap out
-                            // to the offset, a tap a frame
-                            edge_seen <= 1'b1;
-                            offset    <= PROBE_OFFSET;
+                            // to the offset of its kind
+                            edge_seen    <= 1'b1;
+                            edge_falling <= phase_eye;
+                            offset       <= sweep_offset;
                         end else if (!probe_top) begin
                             probe_target <= probe_tap + 7'd1;
                         end else begin
@@ -346,7 +362,7 @@ module rgmii_rx_train #(
     // Status
     // =========================================================================
 
-    assign status = {1'b0, probe_tap, width, 1'b0, data_tap, 3'b000, !probe_above, edge_seen,
+    assign status = {1'b0, probe_tap, width, 1'b0, data_tap, 2'b00, edge_falling, !probe_above, edge_seen,
                      order_swapped, 1'b0, locked};
 
 endmodule

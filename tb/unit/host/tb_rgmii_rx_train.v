@@ -8,6 +8,13 @@
 module tb_rgmii_rx_train;
 
     localparam integer HALF_PS = 4000;
+    localparam integer TAP_PS  = 25;
+
+    // Clock insertion less data delay that the pin plan's budget covers, as
+    // insertion here, and the least sample margin expected inside it
+    localparam integer PLAN_LOW_PS     = 3400;
+    localparam integer PLAN_HIGH_PS    = 5900;
+    localparam integer MARGIN_FLOOR_PS = 950;
 
     // =========================================================================
     // PHY model, edge aligned, clock insertion as a variable delay
@@ -146,6 +153,31 @@ module tb_rgmii_rx_train;
         end
     endtask
 
+    // Least time from a data sample to a data edge at the IDDRX1F, over the
+    // four data pins, in whichever nibble pairing the sample falls
+    integer margin_ps, pin_margin, sample_ps, short_ps, long_ps, worst_margin;
+
+    task sample_margin;
+        begin
+            short_ps  = high_ps < 2 * HALF_PS - high_ps ? high_ps : 2 * HALF_PS - high_ps;
+            long_ps   = 2 * HALF_PS - short_ps;
+            margin_ps = 2 * HALF_PS;
+            for (pin = 0; pin < 4; pin = pin + 1) begin
+                sample_ps = insertion_ps - 500 - data_skew_ps[pin] - training.data_tap * TAP_PS;
+                sample_ps = ((sample_ps % (2 * HALF_PS)) + 2 * HALF_PS) % (2 * HALF_PS);
+                if (sample_ps < short_ps)
+                    pin_margin = sample_ps < short_ps - sample_ps ? sample_ps : short_ps - sample_ps;
+                else if (sample_ps > long_ps)
+                    pin_margin = sample_ps - long_ps < 2 * HALF_PS - sample_ps ? sample_ps - long_ps
+                                                                               : 2 * HALF_PS - sample_ps;
+                else
+                    pin_margin = 0;
+                if (pin_margin < margin_ps)
+                    margin_ps = pin_margin;
+            end
+        end
+    endtask
+
     // =========================================================================
     // Frames
     // =========================================================================
@@ -214,6 +246,7 @@ module tb_rgmii_rx_train;
     // =========================================================================
 
     integer offset_index, frames_to_lock, sent, accepted_before, errors_before, worst_lock, step;
+    integer duty_index;
     integer drift_ps;
 
     task restart(input integer insertion);
@@ -276,6 +309,27 @@ module tb_rgmii_rx_train;
         for (offset_index = 60; offset_index < 2 * HALF_PS; offset_index = offset_index + 2 * step)
             lock_and_run(offset_index, 20, 0);
         high_ps = HALF_PS;
+
+        // Sample margin at 45 and 55 % high time over a whole period, held
+        // to the floor over the insertion of the pin plan
+        worst_margin = 2 * HALF_PS;
+        for (duty_index = 0; duty_index < 2; duty_index = duty_index + 1) begin
+            high_ps = duty_index ? 4400 : 3600;
+            for (offset_index = 0; offset_index < 2 * HALF_PS; offset_index = offset_index + 200) begin
+                lock_and_run(offset_index, 4, 0);
+                sample_margin;
+                if (offset_index >= PLAN_LOW_PS && offset_index <= PLAN_HIGH_PS) begin
+                    if (margin_ps < worst_margin)
+                        worst_margin = margin_ps;
+                    if (margin_ps < MARGIN_FLOOR_PS)
+                        $display("  high %0d ps, insertion %0d ps: sample margin %0d ps, status %08h",
+                                 high_ps, offset_index, margin_ps, status);
+                    check(margin_ps >= MARGIN_FLOOR_PS, "sample margin below the floor");
+                end
+            end
+        end
+        high_ps = HALF_PS;
+        $display("duty: worst sample margin %0d ps inside the plan's insertion", worst_margin);
 
         // Skew between pins, either sign
         control_skew_ps = 200;
