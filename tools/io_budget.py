@@ -21,16 +21,24 @@ LINK_TAPS       = 128     # DELAYF range
 LINK_MIN_WINDOW = 16      # shortest accepted run of good taps
 
 # RGMII receive training, from the specification
-RX_EDGE_NEAR    = 64      # least taps from the data tap to the edge found
-RX_EDGE_FAR     = 73      # most taps, offset 72 and one tap of tracking slack
+RX_RISE_OFFSET  = 65      # data tap below an edge against a rising sample
+RX_FALL_OFFSET  = 87      # data tap above an edge against a falling sample
+RX_FREE_TAP     = 87      # data tap with no edge in reach
+RX_MIDDLE_TAP   = 64      # the same, in an eye that follows a falling sample
 RX_DRIFT        = 0.001   # ns of clock-to-data drift per frame that tracking follows
+RX_FRAMES       = 300     # frames emulated after placement, enough for a sweep and a pull
+
+# Receive sweep grid
+RX_START_STEP   = 0.02    # ns of clock insertion less data delay
+RX_HIGH_STEPS   = 9       # RXC high times from the least to the most
+RX_TAP_STEPS    = 11      # tap sizes from the shortest to the longest
 
 FIGURES = [
     "primary_clock_skew", "edge_clock_skew", "pll_phase_error",
     "gddrx2_rx_setup", "gddrx2_rx_hold", "delay_tap_min", "delay_tap_max", "delay_drift",
     "front_end_jitter", "front_end_skew", "link_board_skew", "link_board_jitter",
     "rgmii_period", "rgmii_duty_min", "phy_rx_skew", "phy_rx_pin_skew", "phy_tx_setup", "phy_tx_hold",
-    "rgmii_board_skew", "rx_network_delay", "rx_network_spread",
+    "rgmii_board_skew", "rx_network_delay", "rx_network_range", "rx_network_spread",
 ]
 
 
@@ -79,6 +87,110 @@ def delay_settings(pads, port):
     return found[0]
 
 
+# ==== RGMII receive training emulation ========================================
+
+def sample_margin(sample, high, period):
+    """Least distance from a data sample to a data edge, in either nibble pairing.
+
+    sample is how far the rising sample lies after the data edges launched on
+    the rising RXC edge. The falling sample lies as far after those launched
+    on the falling edge.
+    """
+    short = min(high, period - high)
+    long = period - short
+    best = -period
+    for base in (-period, 0.0, period):
+        value = sample - base
+        best = max(best, min(value, short - value), min(value - long, period - value))
+    return best
+
+
+def rx_training(start, high, tap, period):
+    """Data taps in use after placement, and the kind of edge placed from.
+
+    start is the sample offset of RX_CTL at probe tap 0. Follows the search,
+    placement, tracking and sweep rules of the training tap for tap.
+    """
+    last = LINK_TAPS - 1
+
+    def phase(probe):
+        return 1 if (start - probe * tap) % period > period - high else 0
+
+    low_phase = phase(0)
+    if phase(last) == low_phase:
+        eye = phase(RX_FREE_TAP)
+        data = RX_MIDDLE_TAP if eye else RX_FREE_TAP
+        probe, edge_seen, offset, kind = RX_FREE_TAP, False, 0, "none"
+        probe_above = probe >= data
+    else:
+        low, edge = 0, last
+        while edge != low + 1:
+            middle = low + (edge - low) // 2
+            if phase(middle) == low_phase:
+                low = middle
+            else:
+                edge = middle
+        falling = low_phase == 1
+        step = RX_FALL_OFFSET if falling else RX_RISE_OFFSET
+        fits_below = edge >= step
+        fits_above = edge <= last - step
+        below = (fits_below and not fits_above) if falling else (fits_below or not fits_above)
+        if below:
+            data = edge - step if fits_below else 0
+            offset = edge - 1 - data
+        else:
+            data = edge + step if fits_above else last
+            offset = data - edge
+        probe, edge_seen, probe_above = edge, True, below
+        eye = low_phase if below else 1 - low_phase
+        kind = "falling" if falling else "rising"
+
+    used = []
+    target = data
+    for _ in range(RX_FRAMES):
+        used.append(data)
+        in_eye = phase(probe) == eye
+        moved = probe
+        if edge_seen:
+            if not in_eye:
+                moved = probe - 1 if probe_above else probe + 1
+            elif probe == (last if probe_above else 0):
+                edge_seen = False
+            else:
+                moved = probe + 1 if probe_above else probe - 1
+            if in_eye:
+                target = min(max(probe - offset if probe_above else probe + offset, 0), last)
+        elif not in_eye:
+            edge_seen = True
+            offset = (RX_FALL_OFFSET if eye else RX_RISE_OFFSET) - (1 if probe_above else 0)
+        else:
+            moved = probe + 1 if probe < last else 0
+        for _ in range(2):
+            if data != target:
+                data += 1 if target > data else -1
+        probe = min(max(moved, 0), last)
+        if not edge_seen:
+            probe_above = probe >= data
+    return sorted(set(used)), kind
+
+
+def rx_sweep(start_low, start_high, high_low, high_high, tap_low, tap_high, period):
+    """Least sample margin of each kind of placement over the given ranges."""
+    worst = {}
+    count = int(round((start_high - start_low) / RX_START_STEP)) + 1
+    for start_index in range(count):
+        start = start_low + (start_high - start_low) * start_index / max(count - 1, 1)
+        for high_index in range(RX_HIGH_STEPS):
+            high = high_low + (high_high - high_low) * high_index / (RX_HIGH_STEPS - 1)
+            for tap_index in range(RX_TAP_STEPS):
+                tap = tap_low + (tap_high - tap_low) * tap_index / (RX_TAP_STEPS - 1)
+                used, kind = rx_training(start, high, tap, period)
+                margin = min(sample_margin(start - data * tap, high, period) for data in used)
+                if kind not in worst or margin < worst[kind][0]:
+                    worst[kind] = (margin, start, high, tap, used[0], used[-1])
+    return worst
+
+
 class Table:
     def __init__(self, lines, title):
         self.lines = lines
@@ -122,16 +234,13 @@ def main():
 
         # ==== RGMII receive ==================================================
 
-        # The training places the data tap from the RX_CTL edge it finds, so
-        # the RXC insertion (pad, route to the DCCA, global network) and the
-        # PHY's clock-to-data skew drop out. What is left is what differs
-        # between the five pins, the IDDRX1F window, the tap size over the
-        # offset, and what tracking lags by. When the RX_CTL edge is found
-        # against a falling sample, the data edges launched on the falling
-        # RXC edge sit off the found edge by the difference of the RXC high
-        # and low times, so that case also loses the duty distortion. The
-        # last row bounds any placement: at the worst insertion the two data
-        # crossings sit that difference apart in the middle of the tap reach.
+        # The training places the data tap from the RX_CTL edge it finds, and
+        # the emulation below follows its rules over the clock insertion of
+        # the pin plan, the RXC duty and the tap size. The probe's own
+        # IDDRX1F decides where the edge is, somewhere inside its setup and
+        # hold window, so each side of a data sample carries that window
+        # once more besides its own setup or hold. What differs between the
+        # pins is charged to both sides.
         clock_key, clock_min, clock_max = link(pads, RX_CLOCK, "O", "CLKI")
         data = [link(pads, port, "O", "PADDI") for port in RX_DATA]
         taps = {delay_settings(pads, port) for port in RX_DATA}
@@ -142,49 +251,57 @@ def main():
             raise BudgetError("receive delay is set as an output delay")
         if rx_taps != 0:
             raise BudgetError(f"receive delays load tap {rx_taps}, the training starts from tap 0")
-        route_spread = max(item[2] for item in data) - min(item[1] for item in data)
+        data_min = min(item[1] for item in data)
+        data_max = max(item[2] for item in data)
+        route_spread = data_max - data_min
         spread_in = pad_in[1] - pad_in[0]
-        half = value("rgmii_period") * value("rgmii_duty_min")
-        duty = value("rgmii_period") - 2.0 * half
-        window = setup + hold
-        skew = value("phy_rx_pin_skew") + value("rgmii_board_skew")
-        quantization = tap_max
-        dither = tap_max
-        lost = skew + window + spread_in + route_spread + value("rx_network_spread") + quantization + dither + RX_DRIFT
-        near = RX_EDGE_NEAR * tap_min - lost
-        far = half - RX_EDGE_FAR * tap_max - lost
-        rising = min(near, far)
-        falling = min(near - duty, far)
-        reach = (LINK_TAPS - 1) * tap_min
-        best = (reach - duty) / 2.0 - (lost - quantization - dither)
-        insertion = pad_in[1] + clock_max + value("rx_network_delay")
-        drift = value("delay_drift") * insertion
+        period = value("rgmii_period")
+        high_low = period * value("rgmii_duty_min")
+        high_high = period - high_low
+        network = value("rx_network_delay")
+        network_range = value("rx_network_range")
+        start_low = clock_min + network - network_range - data_max - value("phy_rx_skew") - spread_in
+        start_high = clock_max + network + network_range - data_min + value("phy_rx_skew") + spread_in
+        side = (setup + hold + value("phy_rx_pin_skew") + value("rgmii_board_skew") + spread_in
+                + route_spread + value("rx_network_spread") + RX_DRIFT)
+        worst = rx_sweep(start_low, start_high, high_low, high_high, tap_min, tap_max, period)
+        insertion = pad_in[1] + clock_max + network
 
         table = Table(lines, "RGMII receive, trained from the RX_CTL edge (ns)")
-        table.row("RXC pad to DCCA, routed", f"{clock_min:.3f} {clock_max:.3f}", "routed, trained out")
-        table.row("DCCA to IDDRX1F, global network", value("rx_network_delay"), basis("rx_network_delay") + ", trained out")
-        table.row("PHY skew against RXC, clock delay off", value("phy_rx_skew"), basis("phy_rx_skew") + ", trained out")
-        table.row("least half period", half, basis("rgmii_duty_min"))
-        table.row(f"data tap to edge, {RX_EDGE_NEAR} taps, shortest tap", RX_EDGE_NEAR * tap_min, basis("delay_tap_min"))
-        table.row(f"data tap to edge, {RX_EDGE_FAR} taps, longest tap", RX_EDGE_FAR * tap_max, basis("delay_tap_max"))
+        table.row("RXC pad to DCCA, routed", f"{clock_min:.3f} {clock_max:.3f}", "routed")
+        table.row("DCCA to IDDRX1F, global network", network, basis("rx_network_delay"))
+        table.row("global network, either sign", network_range, basis("rx_network_range"))
+        table.row("data pad to IDDRX1F, routed", f"{data_min:.3f} {data_max:.3f}", "routed")
+        table.row("PHY skew against RXC, clock delay off", value("phy_rx_skew"), basis("phy_rx_skew"))
+        table.row("pad to PADDI, LVCMOS33, spread", spread_in, "Trellis database")
+        table.row("sample offset at probe tap 0", f"{start_low:.3f} {start_high:.3f}", "derived")
+        table.row("RXC high time", f"{high_low:.3f} {high_high:.3f}", basis("rgmii_duty_min"))
+        table.row("tap", f"{tap_min:.3f} {tap_max:.3f}", basis("delay_tap_min"))
+        table.row("data tap offset, rising and falling sample", f"{RX_RISE_OFFSET} {RX_FALL_OFFSET}", "specification")
+        table.row("data tap with no edge, after each edge", f"{RX_FREE_TAP} {RX_MIDDLE_TAP}", "specification")
+        table.row("IDDRX1F setup, sample after an edge", setup, "Trellis database")
+        table.row("IDDRX1F hold, sample before an edge", hold, "Trellis database")
+        table.row("probe decision inside its own window", f"{hold:.3f} {setup:.3f}", "Trellis database")
         table.row("PHY skew between pins, either sign", value("phy_rx_pin_skew"), basis("phy_rx_pin_skew"))
         table.row("board skew in the group", value("rgmii_board_skew"), basis("rgmii_board_skew"))
-        table.row("IDDRX1F setup and hold", window, "Trellis database")
-        table.row("pad to PADDI, LVCMOS33, spread", spread_in, "Trellis database")
+        table.row("pad to PADDI, spread between pins", spread_in, "Trellis database")
         table.row("data pad to IDDRX1F, routed, spread", route_spread, "routed")
         table.row("global network spread over the five pins", value("rx_network_spread"), basis("rx_network_spread"))
-        table.row("edge found to within one tap", quantization, basis("delay_tap_max"))
-        table.row("tracking step, one tap", dither, basis("delay_tap_max"))
         table.row("drift between two frames", RX_DRIFT, "specification")
-        table.row("eye left, edge side", near, "derived")
-        table.row("eye left, far side", far, "derived")
-        table.row("eye left, edge on a rising sample", rising, "derived")
-        table.row("RXC high less low time, most", duty, basis("rgmii_duty_min"))
-        table.row("eye left, edge on a falling sample", falling, "derived")
-        table.row("best point of any placement, worst insertion", best, "derived")
+        table.row("charged to each side of a sample", side, "derived")
+        labels = {"rising": "edge on a rising sample", "falling": "edge on a falling sample",
+                  "none": "no edge in reach"}
+        for kind in ("rising", "falling", "none"):
+            if kind not in worst:
+                table.row(f"eye left, {labels[kind]}", "never", "emulated")
+                continue
+            margin, start, high, tap, first, final = worst[kind]
+            table.row(f"eye left, {labels[kind]}", margin - side, "emulated")
+            table.row("  at offset, high time, tap, data taps",
+                      f"{start:.2f} {high:.2f} {tap:.4f} {first}-{final}", "emulated")
         table.row("clock insertion, pad to IDDRX1F", insertion, "derived")
-        table.row("insertion drift after training, tracked", drift, basis("delay_drift"))
-        results.append(("RGMII receive", min(rising, falling)))
+        table.row("insertion drift after training, tracked", value("delay_drift") * insertion, basis("delay_drift"))
+        results.append(("RGMII receive", min(item[0] for item in worst.values()) - side))
 
         # ==== RGMII transmit =================================================
 

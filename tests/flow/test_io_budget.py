@@ -68,37 +68,102 @@ def figures_with(tmp_path, before, after):
     return table
 
 
-# The trained receive eye closes only where the RX_CTL edge meets a rising
-# sample; against a falling sample the RXC duty distortion takes the margin
-def test_budget_from_routed_pins(routed):
-    status, output = budget(routed / "routed_delays.json")
-    assert status == 2, output
+# The router's own RXC route differs from the locked one, so the receive
+# cases take the locked route's delays at each grade
+LOCKED_RXC = {"8": (1.874, 1.998), "7": (1.951, 2.231)}
+
+
+def locked(routed, tmp_path, speed):
+    def change(pads):
+        links = pads["rgmii_rxc$tr_io"]["links"]
+        for key in links:
+            links[key] = list(LOCKED_RXC[speed])
+    return edited(routed, tmp_path, change)
+
+
+def test_budget_from_routed_pins(routed, tmp_path):
+    status, output = budget(locked(routed, tmp_path, "8"))
+    assert status == 0, output
     rows = summary(output)
-    assert rows["RGMII receive"][1] == "FAIL", output
-    for name in ("RGMII transmit", "Link eye", "Link delay reach", "Link training window"):
+    for name in ("RGMII receive", "RGMII transmit", "Link eye", "Link delay reach", "Link training window"):
         assert rows[name][1] == "PASS", output
-    assert re.search(r"RXC pad to DCCA, routed\s+[0-9.]+ [0-9.]+\s+routed, trained out", output)
-    assert re.search(r"data tap to edge, 64 taps, shortest tap\s+1\.280", output)
-    assert re.search(r"eye left, edge on a rising sample\s+0\.[0-9]+\s+derived", output)
-    assert re.search(r"eye left, edge on a falling sample\s+-0\.[0-9]+\s+derived", output)
-    assert re.search(r"best point of any placement, worst insertion\s+-0\.[0-9]+\s+derived", output)
+    assert re.search(r"RXC pad to DCCA, routed\s+1\.874 1\.998\s+routed", output)
+    assert re.search(r"sample offset at probe tap 0\s+2\.975 4\.797\s+derived", output)
+    assert re.search(r"charged to each side of a sample\s+0\.902\s+derived", output)
+    for kind in ("edge on a rising sample", "edge on a falling sample", "no edge in reach"):
+        assert re.search(rf"eye left, {kind}\s+0\.[0-9]+\s+emulated", output), output
     assert all(margin != "open" for margin, _ in rows.values()), output
     assert "published: ECP5 and ECP5-5G High-Speed I/O Interface" in output
 
 
-def test_grade_7_budget(routed):
-    status, output = budget(routed / "routed_delays.json", speed="7")
+# Against a falling sample at grade 7 the eye is short, so the budget fails
+def test_grade_7_budget(routed, tmp_path):
+    status, output = budget(locked(routed, tmp_path, "7"), speed="7")
     assert status == 2, output
     rows = summary(output)
     assert "speed grade 7" in output and rows["RGMII receive"][1] == "FAIL" and rows["RGMII transmit"][1] == "PASS"
-    assert re.search(r"eye left, edge on a rising sample\s+0\.[0-9]+\s+derived", output)
+    assert re.search(r"eye left, edge on a rising sample\s+0\.[0-9]+\s+emulated", output)
+    assert re.search(r"eye left, edge on a falling sample\s+-0\.[0-9]+\s+emulated", output)
 
 
 @pytest.mark.parametrize("speed", ["8", "7"])
 def test_even_duty_receive_passes(routed, tmp_path, speed):
     table = figures_with(tmp_path, f"rgmii_duty_min\t{speed}\t0.450", f"rgmii_duty_min\t{speed}\t0.500")
-    status, output = budget(routed / "routed_delays.json", speed=speed, figures=table)
-    assert status == 0 and summary(output)["RGMII receive"][1] == "PASS", output
+    status, output = budget(locked(routed, tmp_path, speed), speed=speed, figures=table)
+    assert summary(output)["RGMII receive"][1] == "PASS", output
+
+
+@pytest.mark.parametrize("before, after", [
+    ("rgmii_duty_min\t8\t0.450", "rgmii_duty_min\t8\t0.420"),
+    ("rx_network_range\t8\t0.300", "rx_network_range\t8\t0.600"),
+    ("phy_rx_pin_skew\t8\t0.250", "phy_rx_pin_skew\t8\t0.300"),
+])
+def test_receive_limits_fail(routed, tmp_path, before, after):
+    status, output = budget(locked(routed, tmp_path, "8"), figures=figures_with(tmp_path, before, after))
+    assert status == 2 and summary(output)["RGMII receive"][1] == "FAIL", output
+
+
+# ---- receive training emulation ---------------------------------------------
+
+sys.path.insert(0, str(ROOT / "tools"))
+import io_budget  # noqa: E402
+
+
+@pytest.mark.parametrize("sample, high, margin", [
+    (1.0, 4.4, 1.0),
+    (3.0, 3.6, 0.6),
+    (6.0, 3.6, 1.6),
+    (7.5, 4.0, 0.5),
+    (4.0, 4.4, -0.4),
+    (-0.3, 4.0, 0.3),
+])
+def test_sample_margin(sample, high, margin):
+    assert io_budget.sample_margin(sample, high, 8.0) == pytest.approx(margin)
+
+
+# Taps the capture bench locks to at 25 ps taps (insertion less 0.5 ns)
+@pytest.mark.parametrize("start, high, kind, taps", [
+    (2.3, 3.6, "rising", [27]),
+    (4.3, 3.6, "none", [87]),
+    (4.3, 4.4, "falling", [115]),
+    (6.5, 4.4, "falling", [29]),
+    (6.5, 3.6, "falling", [127]),
+])
+def test_training_placement(start, high, kind, taps):
+    assert io_budget.rx_training(start, high, 0.025, 8.0) == (taps, kind)
+
+
+# A falling-sample edge at the top of the grade 8 insertion, 45 % high time
+# and the shortest tap: the 72-tap offset of 13f8d37 keeps less of the eye
+# than grade 8 charges to each side
+def test_falling_edge_offset(monkeypatch):
+    side = 0.902
+    used, kind = io_budget.rx_training(4.8, 3.6, 0.020, 8.0)
+    assert kind == "falling" and used == [107]
+    assert min(io_budget.sample_margin(4.8 - data * 0.020, 3.6, 8.0) for data in used) >= side
+    monkeypatch.setattr(io_budget, "RX_FALL_OFFSET", 72)
+    used, _ = io_budget.rx_training(4.8, 3.6, 0.020, 8.0)
+    assert min(io_budget.sample_margin(4.8 - data * 0.020, 3.6, 8.0) for data in used) < side
 
 
 def test_skewed_receive_route_fails(routed, tmp_path):

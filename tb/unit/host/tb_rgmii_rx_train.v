@@ -318,12 +318,11 @@ module tb_rgmii_rx_train;
             for (offset_index = 0; offset_index < 2 * HALF_PS; offset_index = offset_index + 200) begin
                 lock_and_run(offset_index, 4, 0);
                 sample_margin;
+                $display("  high %0d ps, insertion %0d ps: data tap %0d, sample margin %0d ps",
+                         high_ps, offset_index, training.data_tap, margin_ps);
                 if (offset_index >= PLAN_LOW_PS && offset_index <= PLAN_HIGH_PS) begin
                     if (margin_ps < worst_margin)
                         worst_margin = margin_ps;
-                    if (margin_ps < MARGIN_FLOOR_PS)
-                        $display("  high %0d ps, insertion %0d ps: sample margin %0d ps, status %08h",
-                                 high_ps, offset_index, margin_ps, status);
                     check(margin_ps >= MARGIN_FLOOR_PS, "sample margin below the floor");
                 end
             end
