@@ -47,7 +47,8 @@ module rgmii_rx_train #(
                      S_SPLIT   = 4'd6,
                      S_PLACE   = 4'd7,
                      S_CONFIRM = 4'd8,
-                     S_LOCKED  = 4'd9;
+                     S_LOCKED  = 4'd9,
+                     S_SETTLE  = 4'd10;
 
     reg  [3:0] state;
     reg  [6:0] data_tap, data_target;
@@ -92,17 +93,26 @@ module rgmii_rx_train #(
     // longer offset. Below the edge for a rising sample and above it for a
     // falling one when the offset fits, because that side stays in reach
     // over the clock insertion of the pin plan. Clipped to the range end.
+    // Registered for timing, a cycle before S_PLACE.
+    // Tracking offsets count from the probe tap inside the eye, which is the
+    // tap below the edge when the data is below it.
     wire       place_falling = phase_low;
     wire [6:0] place_offset  = place_falling ? FALL_OFFSET : RISE_OFFSET;
     wire       fits_below    = edge_tap >= place_offset;
     wire       fits_above    = edge_tap <= LAST_TAP - place_offset;
-    wire       data_below    = place_falling ? fits_below && !fits_above : fits_below || !fits_above;
-    wire [6:0] place_below   = fits_below ? edge_tap - place_offset : 7'd0;
-    wire [6:0] place_above   = fits_above ? edge_tap + place_offset : LAST_TAP;
-    wire [6:0] placed        = data_below ? place_below : place_above;
 
-    // Tracking offsets count from the probe tap inside the eye, which is the
-    // tap below the edge when the data is below it
+    reg        data_below;
+    reg  [6:0] place_below, place_above;
+    reg  [6:0] offset_below, offset_above;
+
+    always @(posedge clk) begin
+        data_below   <= place_falling ? fits_below && !fits_above : fits_below || !fits_above;
+        place_below  <= fits_below ? edge_tap - place_offset : 7'd0;
+        place_above  <= fits_above ? edge_tap + place_offset : LAST_TAP;
+        offset_below <= fits_below ? place_offset - 7'd1 : edge_tap - 7'd1;
+        offset_above <= fits_above ? place_offset : LAST_TAP - edge_tap;
+    end
+
     wire [6:0] sweep_offset = (phase_eye ? FALL_OFFSET : RISE_OFFSET) - {6'd0, probe_above};
 
     // Both taps stand still for many cycles before a start, so the
@@ -201,13 +211,16 @@ module rgmii_rx_train #(
                         edge_found   <= 1'b1;
                         edge_tap     <= high_tap;
                         probe_target <= high_tap;
-                        state        <= S_PLACE;
+                        state        <= S_SETTLE;
                     end else begin
                         probe_target <= midpoint;
                         state        <= S_BISECT;
                     end
 
                 // ---- Placement -----------------------------------------------
+
+                S_SETTLE:
+                    state <= S_PLACE;
 
                 S_PLACE: begin
                     edge_seen   <= edge_found;
@@ -218,11 +231,11 @@ module rgmii_rx_train #(
                         width        <= 8'd128;
                         edge_falling <= 1'b0;
                     end else begin
-                        data_target  <= placed;
+                        data_target  <= data_below ? place_below : place_above;
                         width        <= data_below ? {1'b0, edge_tap} : 8'd128 - {1'b0, edge_tap};
                         probe_above  <= data_below;
                         phase_eye    <= data_below ? phase_low : phase_high;
-                        offset       <= data_below ? edge_tap - 7'd1 - placed : placed - edge_tap;
+                        offset       <= data_below ? offset_below : offset_above;
                         edge_falling <= place_falling;
                     end
                 end
