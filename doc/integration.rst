@@ -108,10 +108,11 @@ alone, as shown below for the longest search of 40 frames.
    ===============================================  ==================
 
 A host that needs the link quickly after power-up can send a burst of 40
-short frames to any address first. The capture bench locks within 20 frames,
+short frames to any address first. The capture bench locks within 21 frames,
 so the figures above are bounds. A read of RX_CAPTURE then shows LOCKED,
-the data and probe taps and the nibble order, and RX_CAPTURE_RETRAINS counts
-every loss of lock since the ctrl domain was last reset.
+the data and probe taps, the kind of RX_CTL edge found and the nibble order,
+and RX_CAPTURE_RETRAINS counts every loss of lock since the ctrl domain was
+last reset.
 
 ****************************************
 3 Link Training and PPS Acquisition

@@ -169,22 +169,45 @@ tap 0, is known to one tap. This takes at most nine measured starts. The
 than the 4 ns of half an RXC period at an even duty, so at most one such
 edge lies in the range, except that a short RXC half period and long taps
 can put one near each end. When taps 0 and 127 agree, there is no edge in
-reach or there is one near each end, and the search measures tap 64 to learn
-which edge of RXC the eye in the middle of the range belongs to.
+reach or there is one near each end, and the search measures tap 87 to learn
+which edge of RXC the eye there belongs to.
 
-The data tap is then placed 72 taps from e, below it when e is 64 or more and
-above it otherwise, and clipped to the range, so the offset between e and the
-data tap is 64 to 72 taps. With no edge found the data tap is set to 64.
+The edge at e is against a rising sample when the measurement at tap 0 is a
+rising sample, and against a falling sample otherwise. An edge against a
+rising sample lies on the data edges launched on the rising RXC edge. An edge
+against a falling sample lies off the data edges launched on the falling RXC
+edge by the difference of the RXC high and low times, up to 0.8 ns, so the
+data tap is placed farther from it. The data tap is placed as in the table
+below. When the offset does not fit in the range on the first side, the other
+side is taken if it fits there, and otherwise the data tap goes to the end of
+the range on the first side.
+
+.. table:: Data tap placement
+
+   ===============================================  ==========  ===========
+   Edge found                                       First side  Other side
+   ===============================================  ==========  ===========
+   RX_CTL rise against a rising sample              e - 65      e + 65
+   RX_CTL rise against a falling sample             e + 87      e - 87
+   no edge, eye at tap 87 after a rising sample     87
+   no edge, eye at tap 87 after a falling sample    64
+   ===============================================  ==========  ===========
+
+The sides and offsets are those that keep the most margin over the clock
+insertion of the pin plan (specification, section "RGMII receive").
 Every tap move in SEARCH is one tap every two eth_rx cycles. The capture is
 LOCKED after four frames in a row that start with both taps in place and pass
 the FCS check. A frame of this kind that fails its FCS or has no SFD starts
 the search again from tap 0.
 
-At 13f8d37 the capture testbench of ``make test-host`` locks within 20
-frames at every insertion delay tried, in steps of 0.25 ns over a whole RXC
-period, with 66-byte frames and 12-byte gaps, RXC duties of 50 and 45 % and
-skews between pins of up to 0.4 ns. That is within the 40 frames that the
-search is specified for. A search waits for frames, so its length in time
+At 97ada0d the capture testbench of ``make test-host`` locks within 21
+frames at every insertion delay tried, in steps of 0.2 or 0.25 ns over a
+whole RXC period, with 66-byte frames and 12-byte gaps, RXC high times of 45,
+50 and 55 % and skews between pins of up to 0.4 ns. That is within the 40
+frames that the search is specified for. With 45 and 55 % high time and
+insertions of 3.4 to 5.9 ns, which cover the pin plan's, every data sample
+lies at least 1.125 ns from a data edge (the testbench holds it to 0.95 ns),
+against 0.900 ns for the placement of 13f8d37. A search waits for frames, so its length in time
 depends only on the traffic. The placement assumes RXC high and low times of
 45 to 55 % of the period, and the testbench finds an insertion delay at a
 38 % high time (6.0 ns) at which the capture never locks.
@@ -199,19 +222,21 @@ At each start measured with the probe still, the probe moves one tap away
 from the data tap when the measurement matches the phase of the data tap's
 eye and one tap toward it otherwise, so it settles within one tap of e. The
 probe moves only in the six cycles after the start is seen, while RX_CTL is
-steadily high in the preamble. The data tap moves one tap, and only in the
-four cycles after the end of a frame has been decoded, when it is two or more
-taps from the place that the offset from the probe gives it. The data sampling point
-therefore never moves while a frame is on the pins, and one tap a frame is far
-more than the 1 ps a frame that tracking must follow.
+steadily high in the preamble. At each start measured in the eye, the data
+tap is given the place that the offset from the probe tap gives it, and it
+moves there by at most two taps in the four cycles after the end of a frame
+has been decoded. The probe's step across the edge therefore never moves the
+data tap, and the data sampling point never moves while a frame is on the
+pins. One tap a frame is far more than the 1 ps a frame that tracking must
+follow.
 
 When the probe reaches the end of the range with the measurement still
 matching the eye, the edge has left the range and the probe sweeps instead. It
 steps up one tap per frame, returns from tap 127 to tap 0 through LOADN, and
 holds the data tap where it is. When it meets an edge, tracking resumes with
-the offset set to 72 taps, and the data tap moves out to it a tap a frame.
-Tracking keeps the data in the eye it was placed in, and it holds for as long
-as that eye keeps a sample point 64 taps from the edge inside the range.
+the offset of that kind of edge (65 or 87 taps), and the data tap moves out to
+it. Tracking keeps the data in the eye it was placed in, and it holds for as
+long as the place that the offset gives stays inside the range.
 
 Eight frames in a row in LOCKED that started with the taps in place and
 failed their FCS check or had no SFD are a loss of lock. The capture returns
@@ -612,6 +637,8 @@ RX_CAPTURE_RETRAINS is held in ctrl and restarts only with a ctrl reset.
    RX_CAPTURE            2       nibble order swapped, for the last frame that passed its FCS
    RX_CAPTURE            3       the probe tracks an RX_CTL edge (0 while it sweeps)
    RX_CAPTURE            4       the probe tap is below the data tap
+   RX_CAPTURE            5       the data tap was placed from an RX_CTL rise against a falling
+                                 sample
    RX_CAPTURE            14:8    data tap in use, 0 to 127
    RX_CAPTURE            23:16   width in taps of the good run found by the last search, from
                                  the end of the range to the RX_CTL edge on the data side,

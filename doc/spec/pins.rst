@@ -179,7 +179,8 @@ IDDRX2F hold at the pins, centred          0.320         published  same example
 IDDRX2F setup and hold at grade 7                 0.370  assumed    grade 8 figure plus 15 %
 DELAYF tap                                 0.020  0.020  assumed    lower end of one tap
                                            0.030  0.030             upper end of one tap
-DCCA to IDDRX1F, receive network           2.000  2.300  assumed    trained out, used for the drift only
+DCCA to IDDRX1F, receive network           2.000  2.300  assumed    sets the receive clock insertion
+Receive network, either way                0.300  0.300  assumed    about the figure above
 Receive network spread over five cells     0.100  0.120  assumed
 PLL static phase error between outputs     0.050  0.050  assumed
 =========================================  =====  =====  =========  ==========================================
@@ -192,7 +193,7 @@ Assumed figure                             Value    Applies to
 =========================================  =======  ==============================================
 RGMII clock period                         8.0 ns   both directions
 Least RXC high or low time                 45 %     receive
-PHY data skew against RXC                  0.5 ns   receive clock delay off, either sign, trained out
+PHY data skew against RXC                  0.5 ns   receive clock delay off, either sign
 PHY skew between RX_CTL and RXD[3:0]       0.25 ns  receive clock delay off, either sign
 PHY setup and hold at its pins             1.0 ns   transmit clock delay off, each
 RGMII board mismatch in a group            0 ns     both directions
@@ -207,9 +208,10 @@ The transmit and link figures in the tables of this section are from seed 1
 of the routed run at 070e6c0d2d5e, read with the tools at 81c5d57. Seeds 3
 and 4 give the same figures, because the RGMII cells sit at fixed sites and
 the RXC route is locked. The run record is in ``runs/io-070e6c0d2d5e/``. The
-receive figures are from seed 1 of the routed run at 13f8d37e8449, at grade 7
-through ``make pnr-retime`` (``runs/pnr-13f8d37e8449/``), whose transmit and
-link figures are the same as those of 070e6c0d2d5e.
+receive figures are from seed 1 of the routed run at 97ada0da42bd, at grade 7
+through ``make pnr-retime`` (``runs/pnr-97ada0da42bd/``), read with the tools
+at b725705. Its transmit and link figures are the same as those of
+070e6c0d2d5e.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -257,64 +259,91 @@ The PHY sends RXC edge-aligned with the data, with its receive clock delay
 off. RXC reaches its DCCA over the locked route above and then the primary
 network to the five IDDRX1F cells, and each of RXD[3:0] and RX_CTL passes a
 DELAYF on its way in. The training (interface, section 2.2) finds the probe
-tap at which the RX_CTL rise at a frame start crosses an RXC sample edge,
-places the data tap 64 to 72 taps from it and keeps it there, within one tap
-of slack, as the insertion drifts. The insertion of RXC and the PHY's skew
-against RXC are therefore trained out. The budget rests on what differs
-between the five pins, the IDDRX1F window, the tap size over the offset and
-what tracking lags by, and the terms are listed below.
+tap e at which the RX_CTL rise at a frame start crosses an RXC sample, and
+it knows whether that sample is a rising or a falling one. It places the
+data tap 65 taps below an edge against a rising sample and 87 taps above an
+edge against a falling sample, at tap 87 with no edge in reach, and then
+keeps the data tap at that offset from the probe as the insertion drifts.
+
+An edge against a rising sample lies on the data edges launched on either
+RXC edge. An edge against a falling sample lies on the data edges launched
+on the falling RXC edge only when the RXC high and low times are equal. With
+a 45 % least high or low time those data edges lie up to 0.8 ns to either
+side of it, on a side that RX_CTL cannot show, so the data must be placed at
+least 0.8 ns beyond the side charge from the edge, and within 3.6 ns less the
+side charge. An offset of m taps spans 0.020 m to 0.030 m ns. Placed in the
+middle of the tap range, the edge leaves at most 63 taps (1.27 ns at the
+shortest tap) on either side, which is less than the 0.8 ns and the side
+charge together at both grades. The receive budget therefore cannot close for
+every clock insertion, and it rests on the insertion of this plan instead.
+
+The insertion is taken from the routed RXC route, the global network figure
+with an assumed 0.3 ns either way, the routed data route, the PHY's skew
+against RXC and the pad spread. From these the sample offset at probe tap 0,
+the time from the RX_CTL rise to the rising sample, lies between 2.975 and
+4.797 ns at grade 8 and between 3.302 and 5.380 ns at grade 7. The budget
+tool emulates the search, the placement, the tracking and the sweep of the
+training tap for tap over that range in 0.02 ns steps, nine RXC high times
+from 3.6 to 4.4 ns and eleven tap sizes from 0.020 to 0.030 ns, and takes
+the least distance from any data sample in use after placement to a data
+edge. The same emulation gives the data tap that the capture testbench locks
+to at every one of its 80 cases at 45 and 55 % high time (with 25 ps taps),
+apart from ties where a data edge falls exactly on a sample.
+
+A data sample needs the IDDRX1F setup after the data edge before it and the
+hold before the data edge after it. The probe's own IDDRX1F decides where
+the RX_CTL edge is, and its decision point can lie anywhere inside its setup
+and hold window, so the edge found is uncertain by that window. Each side of
+a data sample therefore carries the setup and the hold together, the data
+cell's own figure and the probe's, besides every term that differs between
+RX_CTL and the data pins. The terms and the emulated margins are listed
+below.
 
 =========================================  ================  ================
 Receive term (ns)                          Grade 8           Grade 7
 =========================================  ================  ================
-RXC pad to DCCA, routed, trained out       1.874 to 1.998    1.951 to 2.231
-DCCA to IDDRX1F, assumed, trained out      2.000             2.300
-Least half period, 45 %                    3.600             3.600
-Data tap to edge, 64 taps of 0.020         1.280             1.280
-Data tap to edge, 73 taps of 0.030         2.190             2.190
+RXC pad to DCCA, routed                    1.874 to 1.998    1.951 to 2.231
+DCCA to IDDRX1F, assumed                   1.700 to 2.300    2.000 to 2.600
+Data pad to IDDRX1F, routed                0.050             0.050
+PHY skew against RXC                       0.500             0.500
+Sample offset at probe tap 0               2.975 to 4.797    3.302 to 5.380
+IDDRX1F setup, after a data edge           0.305             0.353
+IDDRX1F hold, before a data edge           0.197             0.215
+Probe decision, the other of the two       0.197 or 0.305    0.215 or 0.353
 PHY skew between pins                      0.250             0.250
-IDDRX1F setup and hold                     0.502             0.568
 Pad to PADDI, LVCMOS33, spread             0.049             0.099
 Data pad to IDDRX1F, routed, spread        0.000             0.000
 Receive network spread                     0.100             0.120
-Edge found to within one tap               0.030             0.030
-Tracking step, one tap                     0.030             0.030
 Drift between two frames                   0.001             0.001
-Eye left, edge on a rising sample          0.318             0.182
-RXC high less low time, most               0.800             0.800
-Eye left, edge on a falling sample         -0.482            -0.618
-Best point of any placement, worst case    -0.032            -0.168
+Charged to each side of a sample           0.902             1.038
+Eye left, edge on a rising sample          0.645             0.620
+Eye left, edge on a falling sample         0.041             -0.278
+Eye left, no edge in reach                 0.041             -0.079
 =========================================  ================  ================
 
-The eye left on the edge side is 64 taps at the shortest tap less every term
-from the pin skew to the drift, and on the far side the least half period
-less 73 taps at the longest tap and the same terms. The offset of 72 taps
-balances the two sides (72 x 0.050 ns = 3.6 ns, the least half period).
+The receive budget closes at grade 8 with 0.041 ns and fails at grade 7 by
+0.278 ns. The grade 7 case is an edge against a falling sample at the top of
+the insertion range (sample offset 5.38 ns, 45 % high time, 0.020 ns taps).
+The edge is found at tap 49, the data tap is clipped to tap 127, 1.56 ns
+above it, and the data needs 0.8 + 1.038 = 1.838 ns. Where the offset fits,
+grade 7 still falls 0.079 ns short, because the eye between the 0.8 ns of
+duty distortion and the next data edge is 2.8 - 2 x 1.038 = 0.724 ns wide,
+and 87 taps span 0.87 ns over the tap range. The term that stops grade 7 is
+the setup and hold charged twice. Without the probe's decision point, which
+no figure bounds more closely than its window, the emulated margin would be
+0.075 ns at grade 7. At 49 % least high time grade 7 closes with 0.022 ns.
+The grade 8 margin holds for a network figure up to 0.4 ns either way.
+Beyond the insertion range the placement can keep less than the fixed
+72-tap offset of 13f8d37 did. With an ideal sampler and 25 ps taps, the
+capture testbench finds a data sample 0.275 ns from a data edge at 7.0 ns of
+insertion and 45 % high time. An emulation of the rule of 13f8d37 in the
+same conditions keeps at least 0.78 ns at every insertion.
 
-When the RX_CTL edge is found against a rising sample, the RXD edges
-launched on either RXC edge cross their samples at the same tap, and the
-budget closes with the margin in the table. When it is found against a falling
-sample, the RXD edges launched on the falling RXC edge cross the rising
-samples off that tap by the difference of the RXC high and low times, up to
-0.8 ns at a 45 % duty, on a side the training cannot tell. The edge side
-then loses that difference, and the receive budget fails at both grades. No
-sample point inside the tap range closes this case at the worst insertion
-either: the two crossings then sit 0.8 ns apart in the middle of the
-2.54 ns that 127 taps of 0.020 ns reach, so the best point is
-(2.54 - 0.80) / 2 = 0.87 ns from the nearer of them. That falls short of the
-pin skew, the window and the spreads by 0.032 ns at grade 8 and 0.168 ns at
-grade 7 before any tap quantization (last row of the table), so a training
-that also located the data edges would not close the budget either. The receive budget
-closes at both grades when the RXC high and low times differ by at most
-0.18 ns, a duty of 48.9 to 51.1 %, and it closes when the RX_CTL edge meets a
-rising sample at every duty allowed. With no edge in reach the data tap at
-64 is at least 64 taps from the RX_CTL crossings, and the falling case above
-bounds it as well.
-
-The clock insertion from the RXC pad to the IDDRX1F is 4.968 ns at grade 8 and 5.586 ns at grade 7,
-with the network figure assumed. Its drift after training, at the assumed
-5 % of the inserted delay, is 0.248 and 0.279 ns, which tracking follows at one tap
-a frame as long as the eye in use stays in reach (interface, section 2.2.3).
+The insertion from the RXC pad to the IDDRX1F is 4.968 ns at grade 8 and
+5.586 ns at grade 7 at the network figure. Its drift after training, at the
+assumed 5 % of the inserted delay, is 0.248 and 0.279 ns, which tracking
+follows at one tap a frame as long as the data tap's place stays in reach
+(interface, section 2.2.3).
 
 Link pairs after deskew
 ~~~~~~~~~~~~~~~~~~~~~~~
