@@ -11,6 +11,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from model import capture
 from model import hostproto as hp
 from model import linkgen
 from model import ta_loop
@@ -191,6 +192,9 @@ class Case:
     grid_tolerance_ns: float = 40.0
     pps_delay_us: float = 0.0                           # first PPS edge later than the host program needs
     underrun: dict = field(default_factory=dict)       # slot, at_us, cycles: both links' underrun strobes forced
+    # ---- receive capture, see model/capture.py ----
+    phy: dict = field(default_factory=dict)            # PHY receive timing, drawn from the seed where not given
+    capture: dict = field(default_factory=dict)        # a receive capture case instead of the traffic
 
 
 def load_layout(load, seed):
@@ -361,6 +365,10 @@ class Scenario:
         self.detect_threshold = case.thresholds.get("detect", DETECT_LOG2)
         self.step_threshold = case.thresholds.get("step", ta_loop.TA_THRESHOLD)
 
+        # ---- receive capture ----
+        self.phy_settings = capture.phy_settings(case)
+        self.capture_builder = None
+
     # ---- host program ------------------------------------------------------------------
     def request(self, entries, expect=None, destination=None):
         """Queue one request frame and wait for its response."""
@@ -386,6 +394,9 @@ class Scenario:
 
     def program(self):
         case = self.case
+        # The capture trains on filler frames after its power-up reset, so
+        # the first request meets a locked capture
+        self.host_lines += capture.training_lines(capture.TRAIN_START_NS)
         self.host_lines.append(f"at {HOST_START_NS:.0f}")
 
         # addresses first, sent to the reset address of the engine
@@ -1124,6 +1135,10 @@ class Scenario:
             if kind == "after_reset" and action["domain"] in ("ctrl", "eth_rx"):
                 number = sum(1 for item in self.first_frames if item["domain"] == action["domain"])
                 self.first_frames.append({"domain": action["domain"], "number": number})
+            # The capture searches after an eth_rx reset, and its first frame
+            # is the first filler
+            if kind == "after_reset" and action["domain"] == "eth_rx":
+                self.host_lines += capture.training_lines()
         elif kind == "marker":
             # An ID read that releases the reset, then the access that must
             # reach the register bus in the first ctrl cycle after
@@ -1249,6 +1264,11 @@ class Scenario:
                      expect={position: (0, 0xFFFFFFFF, hp.STATUS_OK) for position in range(len(DROP_COUNTERS))})
 
     def build(self):
+        # ---- receive capture case ----
+        if self.case.capture:
+            self.capture_builder = capture.build(self, self.phy_settings)
+            return
+
         self.program()
         self.plan_times()
         self.build_traffic()
@@ -1260,7 +1280,32 @@ class Scenario:
             self.read_drop_counters()
         for side in "lr":
             self.stream[side].idle_until(self.clock[side].element_at(self.end_ns * 1000.0) + 16)
+        self.retrain_after_resets()
         self.host_lines.append("end")
+
+    # ---- receive capture after eth_rx resets -----------------------------------------------------
+    def retrain_after_resets(self):
+        """Filler frames after every eth_rx reset, ahead of the next host frame.
+
+        A timed reset is followed once it has ended. A reset table waits for
+        its reset to end, unless an after_reset action of the case does.
+        """
+        waits = {(action["slot"], action["domain"]) for action in self.case.actions
+                 if action["kind"] == "after_reset"}
+        inserts = []
+        for domain, slot, at_us, length_us in self.case.resets:
+            if domain == "eth_rx":
+                end_ns = self.slot_start_ns(slot) + (at_us + length_us) * 1000.0 + 1000.0
+                inserts.append((end_ns, capture.training_lines(end_ns)))
+        for item in self.case.reset:
+            if item["domain"] == "eth_rx" and (item["slot"], "eth_rx") not in waits:
+                start_ns = self.reset_start_ns(item)
+                inserts.append((start_ns, [f"at {start_ns:.0f}", f"release eth_rx {RESET_WAIT_NS:.0f}"]
+                                + capture.training_lines()))
+        for when_ns, lines in sorted(inserts, key=lambda item: item[0]):
+            position = next((number for number, line in enumerate(self.host_lines)
+                             if line.startswith("at ") and float(line.split()[1]) >= when_ns), len(self.host_lines))
+            self.host_lines[position:position] = lines
 
     def plusargs(self, work):
         args = [f"+case_dir={work}", f"+end_ns={self.end_ns:.0f}",
@@ -1272,6 +1317,7 @@ class Scenario:
             args += [f"+{name}_skew{pair}={value}" for pair, value in enumerate(self.skew[side])]
         links = self.case.links
         args += [f"+osc_ppm={links.get('osc_ppm', 0.0)}", f"+phy_ppm={links.get('phy_ppm', 0.0)}"]
+        args += capture.phy_plusargs(self.phy_settings)
         if len(self.case.resets) > 8:
             raise ValueError("the testbench takes at most eight forced resets per run")
         for number, (domain, slot, at_us, length_us) in enumerate(self.case.resets):
@@ -1352,6 +1398,10 @@ class Scenario:
             expected["grid"] = self.planned_grid()
         if self.command_first:
             expected["command_first"] = self.command_first_reports()
+        # ---- receive capture ----
+        expected["phy"] = self.phy_settings
+        if self.capture_builder is not None:
+            expected["capture"] = self.capture_builder.expected()
         with open(os.path.join(work, "expected.json"), "w") as handle:
             json.dump(expected, handle, indent=1, default=_json_default)
 

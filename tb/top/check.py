@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from model import hostproto as hp  # noqa: E402
 from model import report as report_format  # noqa: E402
 from model import ta_loop  # noqa: E402
+from tb.top import check_capture  # noqa: E402
 
 UNIT_HINTS = {
     "user": "window_map (user map lookup) or report assembly",
@@ -36,8 +37,12 @@ UNIT_HINTS = {
 }
 
 
-# Clock period of the domains whose first cycle after a reset takes a frame
-FIRST_CYCLE_NS = {"ctrl": 40.0, "eth_rx": 8.0}
+# Latest start of the frame that must meet the first cycle of a domain after
+# its reset. The ctrl frame leaves one setup time (2 ns) ahead of a ctrl
+# edge. The PHY picks an eth_rx frame up to one RXC period ahead and sends
+# RX_CTL up to 1.5 ns ahead of its data edge, and the host polls the reset
+# every 0.1 ns.
+LATEST_FRAME_NS = {"ctrl": 38.0, "eth_rx": 9.6}
 
 # The batch counter is held in eth_tx and restarts only with that domain
 BATCH_DOMAINS = ("eth_tx",)
@@ -72,6 +77,7 @@ class Checker:
                     frames.append((float(parts[1]) / 1000.0, parts[2] == "1", bytes.fromhex(parts[3])))
                 elif parts[0] == "sent" and len(parts) == 3:
                     sent.append(float(parts[1]) / 1000.0)
+                    self.sent_frames.append((float(parts[1]) / 1000.0, bytes.fromhex(parts[2])))
                 elif parts[0] == "error":
                     self.fail("testbench: " + " ".join(parts[2:]))
                 elif parts[0] == "end":
@@ -86,6 +92,9 @@ class Checker:
                     self.rx_starts.append(float(parts[1]) / 1000.0)
                 elif parts[0] in ("pps", "note"):
                     pass
+                # ---- receive capture lines ----
+                elif parts[0] in ("train", "phy", "rxready"):
+                    self.capture_lines.append((parts[0], float(parts[1]) / 1000.0, parts[2:]))
                 elif parts[0] == "loop" and len(parts) == 5:
                     self.loop_events.append((float(parts[1]) / 1000.0, parts[2], int(parts[3]), int(parts[4])))
                 elif parts[0] == "slot" and len(parts) == 5:
@@ -110,6 +119,8 @@ class Checker:
         self.rx_starts = []
         self.slot_starts = []
         self.loop_events = []
+        self.sent_frames = []
+        self.capture_lines = []
         frames, sent, _ = self.read_log()
         expected = self.expected
         host_mac = hp.mac_bytes(expected["host_mac"])
@@ -180,6 +191,8 @@ class Checker:
                 self.fail(f"no frame was cut short by the {window['domain']} reset at "
                           f"{window['start_ns']:.0f} ns, although one was being sent")
         self.check_responses(responses)
+        # ---- receive capture ----
+        check_capture.run(self, responses)
         self.check_batches(batch_numbers)
         self.choose_command_order(reports)
         self.check_reports(reports)
@@ -317,9 +330,7 @@ class Checker:
                 continue
             release_ns = releases[item["number"]]
             starts = [time for time in self.rx_starts if time >= release_ns]
-            # The first nibble is sampled at the receive clock edge one
-            # setup time (2 ns) after the control line rises
-            if not starts or starts[0] + 2.0 > release_ns + FIRST_CYCLE_NS[item["domain"]]:
+            if not starts or starts[0] > release_ns + LATEST_FRAME_NS[item["domain"]]:
                 after = f"{starts[0] - release_ns:.1f} ns" if starts else "never"
                 self.fail(f"the frame after the {item['domain']} reset at {release_ns:.0f} ns started {after} "
                           f"after it, not in its first cycle")
@@ -376,7 +387,10 @@ class Checker:
         lost = set(self.expected.get("lost_responses", []))
         for sequence in sorted(lost & set(responses)):
             self.fail(f"response {sequence} arrived, but its request was cut by a reset and must not be answered")
-        extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]} - lost)
+        # requests that a capture search may drop are judged in check_capture
+        searched = {item["sequence"] for key in ("optional", "unanswered")
+                    for item in self.expected.get("capture", {}).get(key, [])}
+        extra = sorted(set(responses) - {item["sequence"] for item in self.expected["responses"]} - lost - searched)
         if extra:
             self.fail(f"responses to requests never sent: {extra}")
         program = [time for sequence, (time, _) in responses.items()

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// rgmii_phy.sv  Gigabit RGMII PHY model, receive clock delayed
+// rgmii_phy.sv  Gigabit RGMII PHY model, receive clock edge-aligned
 // -----------------------------------------------------------------------------
 `timescale 1ps/1ps
 
@@ -19,11 +19,31 @@ module rgmii_phy (
 );
 
     localparam real    NOMINAL_PS = 8000.0;
-    localparam real    SKEW_PS    = 2000.0;
     localparam integer GAP_BYTES  = 12;
+    localparam integer PINS       = 5;
+
+    // Every data transition is scheduled this long ahead of its earliest
+    // pin event, so the skew and hold terms together must stay below it
+    localparam real    LEAD_PS    = 1000.0;
 
     real    rx_ppm = 0.0;
     real    rx_start_ps = 3100.0;
+
+    // ---- receive timing --------------------------------------------------------------
+    // The clock insertion inside the device is modelled at the pins: each
+    // data and RX_CTL edge leaves offset_ps ahead of the RXC edge that
+    // launches it, so the IDDRX1F sees the clock offset_ps late against its
+    // data. A toggling pin reads a random bit from hold_ps before to
+    // setup_ps after its edge, which is where the IDDRX1F samples nothing
+    // certain. Pins 0 to 3 are RXD[3:0] and pin 4 is RX_CTL.
+    real    offset_ps = 2000.0;
+    real    drift_frame_ps = 0.0;
+    real    drift_us_ps = 0.0;
+    real    drift_origin_ps = 0.0;
+    real    setup_ps = 305.0;
+    real    hold_ps = 197.0;
+    real    skew_ps [PINS] = '{0.0, 0.0, 0.0, 0.0, 0.0};
+    bit     pin_level [PINS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
 
     // ---- receive side of the engine --------------------------------------------------
     // Frames are queued whole, preamble and FCS included, and sent in order
@@ -32,12 +52,19 @@ module rgmii_phy (
     integer frame_left = 0;
     integer gap_left = GAP_BYTES;
     integer frames_sent = 0;
+    integer frames_started = 0;
+    real    start_pin_ps = 0.0;
     longint cycle = 0;
+    longint data_cycle = 0;
 
     function automatic real rx_edge(input longint n);
         real nn;
         nn = n;
         return rx_start_ps + NOMINAL_PS * nn * (1.0 - 1.0e-6 * rx_ppm);
+    endfunction
+
+    function automatic real data_offset();
+        return offset_ps + drift_us_ps * ($realtime - drift_origin_ps) / 1.0e6;
     endfunction
 
     task automatic send_byte(input byte value);
@@ -52,20 +79,117 @@ module rgmii_phy (
         return frame_lengths.size() == 0 && frame_left == 0 && gap_left == 0;
     endfunction
 
-    // The PHY delays RXC by a quarter period, so data change half way
-    // between two clock edges
+    // Offset changes take effect from the next data edge; a drift per
+    // microsecond runs from the time it is set
+    task automatic set_timing(input string name, input real value);
+        case (name)
+            "offset_ps":      offset_ps = value;
+            "drift_frame_ps": drift_frame_ps = value;
+            "drift_us_ps":    begin
+                offset_ps       = data_offset();
+                drift_origin_ps = $realtime;
+                drift_us_ps     = value;
+            end
+            "skew0_ps":       skew_ps[0] = value;
+            "skew1_ps":       skew_ps[1] = value;
+            "skew2_ps":       skew_ps[2] = value;
+            "skew3_ps":       skew_ps[3] = value;
+            "skew4_ps":       skew_ps[4] = value;
+            default:          $fatal(1, "rgmii_phy: unknown timing setting %s", name);
+        endcase
+    endtask
+
+    function automatic bit timing_legal();
+        foreach (skew_ps[p])
+            if (skew_ps[p] - hold_ps < -LEAD_PS || skew_ps[p] > LEAD_PS)
+                return 1'b0;
+        return setup_ps >= 0.0 && hold_ps >= 0.0;
+    endfunction
+
+    // ---- receive clock ---------------------------------------------------------------
     initial begin
         void'($value$plusargs("phy_ppm=%f", rx_ppm));
         void'($value$plusargs("phy_start_ps=%f", rx_start_ps));
         forever begin
+            #(rx_edge(cycle) - $realtime);
+            rxc = 1'b1;
+            #(rx_edge(cycle) + NOMINAL_PS / 2.0 - $realtime);
+            rxc = 1'b0;
+            cycle = cycle + 1;
+        end
+    end
+
+    // ---- receive data ----------------------------------------------------------------
+    // One RXC cycle at a time: pick the byte, then play the pin events of
+    // its two nibbles in time order
+    real    event_time [$];
+    integer event_pin [$];
+    bit     event_level [$];
+    bit     event_random [$];
+
+    task automatic add_event(input real time_ps, input integer pin, input bit level, input bit random_bit);
+        integer k;
+        k = event_time.size();
+        while (k > 0 && event_time[k - 1] > time_ps)
+            k = k - 1;
+        event_time.insert(k, time_ps);
+        event_pin.insert(k, pin);
+        event_level.insert(k, level);
+        event_random.insert(k, random_bit);
+    endtask
+
+    task automatic add_nibble(input real launch_ps, input reg [3:0] nibble, input bit control);
+        bit level;
+        for (integer p = 0; p < PINS; p++) begin
+            level = (p == PINS - 1) ? control : nibble[p];
+            if (level != pin_level[p]) begin
+                add_event(launch_ps + skew_ps[p] - hold_ps, p, level, 1'b1);
+                add_event(launch_ps + skew_ps[p] + setup_ps, p, level, 1'b0);
+                pin_level[p] = level;
+            end
+        end
+    endtask
+
+    task automatic drive_pin(input integer pin, input bit level);
+        if (pin == PINS - 1)
+            rx_ctl = level;
+        else
+            rxd[pin] = level;
+    endtask
+
+    initial begin
+        real offset;
+        real skew;
+        void'($value$plusargs("phy_offset_ps=%f", offset_ps));
+        void'($value$plusargs("phy_drift_frame_ps=%f", drift_frame_ps));
+        void'($value$plusargs("phy_drift_us_ps=%f", drift_us_ps));
+        void'($value$plusargs("phy_setup_ps=%f", setup_ps));
+        void'($value$plusargs("phy_hold_ps=%f", hold_ps));
+        for (integer p = 0; p < PINS; p++)
+            if ($value$plusargs($sformatf("phy_skew%0d_ps=%%f", p), skew))
+                skew_ps[p] = skew;
+        if (!timing_legal())
+            $fatal(1, "rgmii_phy: pin skew and hold must stay within %0.0f ps", LEAD_PS);
+
+        forever begin
             bit       valid;
             reg [7:0] value;
+
+            offset = data_offset();
+            if (rx_edge(data_cycle) - offset - LEAD_PS > $realtime)
+                #(rx_edge(data_cycle) - offset - LEAD_PS - $realtime);
+            if (!timing_legal())
+                $fatal(1, "rgmii_phy: pin skew and hold must stay within %0.0f ps", LEAD_PS);
+
             valid = 1'b0;
             value = 8'h00;
             if (frame_left == 0 && gap_left > 0)
                 gap_left = gap_left - 1;
-            else if (frame_left == 0 && frame_lengths.size() > 0)
-                frame_left = frame_lengths.pop_front();
+            else if (frame_left == 0 && frame_lengths.size() > 0) begin
+                frame_left     = frame_lengths.pop_front();
+                start_pin_ps   = rx_edge(data_cycle) - offset + skew_ps[PINS - 1];
+                frames_started = frames_started + 1;
+            end
             if (frame_left > 0) begin
                 valid      = 1'b1;
                 value      = send_queue.pop_front();
@@ -73,20 +197,22 @@ module rgmii_phy (
                 if (frame_left == 0) begin
                     frames_sent = frames_sent + 1;
                     gap_left    = GAP_BYTES;
+                    offset_ps   = offset_ps + drift_frame_ps;
                 end
             end
 
-            #(rx_edge(cycle) - SKEW_PS - $realtime);
-            rxd    = value[3:0];
-            rx_ctl = valid;
-            #(rx_edge(cycle) - $realtime);
-            rxc = 1'b1;
-            #(rx_edge(cycle) + NOMINAL_PS / 2.0 - SKEW_PS - $realtime);
-            rxd    = value[7:4];
-            rx_ctl = valid;
-            #(rx_edge(cycle) + NOMINAL_PS / 2.0 - $realtime);
-            rxc = 1'b0;
-            cycle = cycle + 1;
+            add_nibble(rx_edge(data_cycle) - offset, value[3:0], valid);
+            add_nibble(rx_edge(data_cycle) + NOMINAL_PS / 2.0 - offset, value[7:4], valid);
+            while (event_time.size() > 0) begin
+                if (event_time[0] > $realtime)
+                    #(event_time[0] - $realtime);
+                drive_pin(event_pin[0], event_random[0] ? 1'($urandom_range(1, 0)) : event_level[0]);
+                void'(event_time.pop_front());
+                void'(event_pin.pop_front());
+                void'(event_level.pop_front());
+                void'(event_random.pop_front());
+            end
+            data_cycle = data_cycle + 1;
         end
     end
 

@@ -159,14 +159,64 @@ module tb_top;
         end
     end
 
-    // Start of every frame to the engine, one receive clock before its
-    // first sampling edge
-    always @(posedge rgmii_rx_ctl)
-        $fdisplay(log_file, "rx %0.0f", $realtime);
+    // Start of every frame to the engine, the time at which RX_CTL leaves
+    // the PHY. The line is written when the PHY picks the frame, just before.
+    always @(phy.frames_started)
+        $fdisplay(log_file, "rx %0.0f", phy.start_pin_ps);
+
+    // ---- receive capture training ------------------------------------------------------
+    // Filler frames go to a unicast address and EtherType that the engine
+    // ignores, so they train the capture without touching any counter
+    localparam [47:0] FILLER_MAC  = 48'h02005E1000FE;
+    localparam [47:0] FILLER_HOST = 48'h02005E100002;
+
+    function automatic reg [31:0] frame_crc(ref byte frame [$], input integer first, input integer last);
+        reg [31:0] crc;
+        crc = 32'hFFFF_FFFF;
+        for (integer k = first; k < last; k++) begin
+            crc = crc ^ {24'd0, frame[k]};
+            for (integer b = 0; b < 8; b++)
+                crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+        end
+        return ~crc;
+    endfunction
+
+    task automatic send_filler(input integer size);
+        byte   frame [$];
+        string hex;
+        reg [31:0] crc;
+        for (integer k = 0; k < 7; k++)
+            frame.push_back(8'h55);
+        frame.push_back(8'hD5);
+        for (integer k = 5; k >= 0; k--)
+            frame.push_back(FILLER_MAC[8 * k +: 8]);
+        for (integer k = 5; k >= 0; k--)
+            frame.push_back(FILLER_HOST[8 * k +: 8]);
+        frame.push_back(8'h88);
+        frame.push_back(8'hB6);
+        for (integer k = 0; k < size - 18; k++)
+            frame.push_back(8'($urandom_range(255, 0)));
+        crc = frame_crc(frame, 8, frame.size());
+        for (integer k = 0; k < 4; k++)
+            frame.push_back(crc[8 * k +: 8]);
+        hex = "";
+        foreach (frame[k]) begin
+            phy.send_byte(frame[k]);
+            hex = {hex, $sformatf("%02x", frame[k])};
+        end
+        phy.end_frame(frame.size());
+        $fdisplay(log_file, "sent %0.0f %s", $realtime, hex);
+    endtask
+
+`ifndef TB_NETLIST
+    always @(negedge dut.rst_eth_rx)
+        $fdisplay(log_file, "rxready %0.0f", $realtime);
+`endif
 
     // ---- host program -------------------------------------------------------------------
     // Lines: "at NS", "send HEX", "wait SEQUENCE TIMEOUT_NS", "during DOMAIN TIMEOUT_NS",
-    // "release DOMAIN TIMEOUT_NS", "sized TIMEOUT_NS", "end"
+    // "release DOMAIN TIMEOUT_NS", "sized TIMEOUT_NS", "train COUNT SIZE", "pause NS",
+    // "phy SETTING VALUE", "reset DOMAIN LENGTH_NS", "end"
     initial begin
         integer file;
         string  line;
@@ -256,6 +306,34 @@ module tb_top;
                         fail($sformatf("no end of a %s reset within %0.0f ns", argument, value));
                 end
 `endif
+            end else if (command == "train") begin
+                // Filler frames of SIZE bytes without preamble, from the end
+                // of any eth_rx reset on
+                integer size;
+                size = 64;
+                void'($sscanf(line, "%s %d %d", command, seq_number, size));
+                if (size < 64 || size > 1518)
+                    fail({"filler size out of range in ", line});
+`ifndef TB_NETLIST
+                wait (dut.rst_eth_rx === 1'b0);
+`endif
+                $fdisplay(log_file, "train %0.0f %0d %0d", $realtime, seq_number, size);
+                repeat (seq_number)
+                    send_filler(size);
+            end else if (command == "pause") begin
+                void'($sscanf(line, "%s %f", command, value));
+                #(value * 1000.0);
+            end else if (command == "phy") begin
+                // A PHY timing setting, taken while no frame is queued
+                void'($sscanf(line, "%s %s %f", command, argument, value));
+                while (!phy.idle())
+                    #1000;
+                phy.set_timing(argument, value);
+                $fdisplay(log_file, "phy %0.0f %s %0.3f", $realtime, argument, value);
+            end else if (command == "reset") begin
+                // A domain reset now, returning once the domain is out of it
+                void'($sscanf(line, "%s %s %f", command, argument, value));
+                force_reset(argument, $realtime / 1000.0, value, "time", 0.0, "time", 0.0, 0.0);
             end else if (command == "end")
                 break;
             else

@@ -1,0 +1,195 @@
+# -----------------------------------------------------------------------------
+# check_capture.py  Receive capture checks of a top-level run
+# -----------------------------------------------------------------------------
+
+from model import capture
+from model import hostproto as hp
+
+
+class Timeline:
+    """PHY receive timing at any time of the run, replayed from the case's
+    settings, the host's phy lines and the end of every frame sent."""
+
+    def __init__(self, settings, capture_lines, rx_starts, sent_frames):
+        self.initial = settings
+        events = []
+        for kind, time_ns, fields in capture_lines:
+            if kind == "phy" and len(fields) == 2:
+                events.append((time_ns, 0, fields[0], float(fields[1])))
+        for start_ns, (_, frame) in zip(rx_starts, sent_frames):
+            events.append((start_ns + len(frame) * capture.BYTE_NS, 1, "frame_end", 0.0))
+        self.events = sorted(events, key=lambda item: (item[0], item[1]))
+
+    def at(self, time_ns):
+        """(offset_ps, skews_ps) at time_ns."""
+        offset = self.initial["offset_ps"]
+        drift_frame = self.initial["drift_frame_ps"]
+        rate = self.initial["drift_us_ps"]
+        origin = 0.0
+        skews = list(self.initial["skews_ps"])
+        for event_ns, _, name, value in self.events:
+            if event_ns > time_ns:
+                break
+            if name == "frame_end":
+                offset += drift_frame
+            elif name == "offset_ps":
+                offset = value
+            elif name == "drift_frame_ps":
+                drift_frame = value
+            elif name == "drift_us_ps":
+                offset += rate * (event_ns - origin) / 1000.0
+                origin, rate = event_ns, value
+            elif name.startswith("skew"):
+                skews[int(name[4])] = value
+        return offset + rate * (time_ns - origin) / 1000.0, skews
+
+
+def run(checker, responses):
+    """Checks of a capture case. Adds to the checker's failures and info."""
+    expected = checker.expected.get("capture")
+    if expected is None:
+        return
+    settings = expected["settings"]
+    timeline = Timeline(settings, checker.capture_lines, checker.rx_starts, checker.sent_frames)
+    limit = expected["search_frames"] + 1
+
+    def entry(sequence, position):
+        time_ns, message = responses[sequence]
+        return time_ns, message["entries"][position]
+
+    # ---- requests that no search or lock may answer ------------------------------------------
+    for item in expected["unanswered"]:
+        if item["sequence"] in responses:
+            checker.fail(f"capture: request {item['sequence']} was answered, although it was {item['why']}")
+
+    # ---- requests that a search may leave unanswered ------------------------------------------
+    for item in expected["optional"]:
+        if item["sequence"] not in responses:
+            continue
+        _, message = responses[item["sequence"]]
+        got = message["entries"]
+        if len(got) != len(item["entries"]):
+            checker.fail(f"capture: response {item['sequence']} has {len(got)} entries, request had "
+                         f"{len(item['entries'])}")
+            continue
+        for position, (answer, want) in enumerate(zip(got, item["entries"])):
+            if answer.op != want["op"] or answer.address != want["address"] or answer.status != want["status"]:
+                checker.fail(f"capture: response {item['sequence']} entry {position}: op {answer.op} address "
+                             f"0x{answer.address:04x} status {hp.STATUS_NAMES.get(answer.status, answer.status)}")
+
+    # ---- RX_CAPTURE against the eye at the time of the read ----------------------------------
+    orders = {}
+    for item in expected["reads"]:
+        if item["sequence"] not in responses:
+            continue
+        time_ns, answer = entry(item["sequence"], item["entry"])
+        if answer.status != hp.STATUS_OK:
+            continue
+        offset, skews = timeline.at(time_ns)
+        problems, fields = capture.judge_capture(answer.data, offset, skews, settings["setup_ps"],
+                                                 settings["hold_ps"])
+        where = f"capture: RX_CAPTURE 0x{answer.data:08x} in response {item['sequence']} at offset {offset:.0f} ps"
+        for problem in problems:
+            checker.fail(f"{where}: {problem}")
+        required = capture.required_order(offset, skews, settings["setup_ps"], settings["hold_ps"])
+        if required is not None and fields["swapped"] != required:
+            checker.fail(f"{where}: nibble order {'swapped' if fields['swapped'] else 'normal'}, the eye needs "
+                         f"{'swapped' if required else 'normal'}")
+        item_phase = item.get("phase")
+        orders.setdefault(round(offset), set()).add(fields["swapped"])
+        fields.update({"offset": offset, "time_ns": time_ns, "phase": item_phase})
+        item["fields"] = fields
+    if expected.get("both_orders"):
+        seen = {order for values in orders.values() for order in values}
+        if seen != {False, True}:
+            checker.fail(f"capture: the sweep saw only the {'swapped' if True in seen else 'normal'} nibble order")
+    summary = []
+    for offset in sorted(orders):
+        summary.append(f"{offset / 1000.0:.2f}:{'S' if True in orders[offset] else 'N'}")
+    if summary:
+        checker.info.append("capture: nibble order by offset in ns " + " ".join(summary))
+
+    # ---- searches ---------------------------------------------------------------------------------
+    frame_sequences = [capture.request_sequence(frame) for _, frame in checker.sent_frames]
+    ready = [time_ns for kind, time_ns, _ in checker.capture_lines if kind == "rxready"]
+    for phase in expected["phases"]:
+        if "search" in phase:
+            check_search(checker, phase, responses, frame_sequences, ready, limit)
+        if "drift" in phase:
+            check_drift(checker, phase, expected["reads"])
+
+    # ---- Ethernet counters --------------------------------------------------------------------
+    for item in expected["counter_reads"]:
+        if item["sequence"] not in responses:
+            continue
+        _, answer = entry(item["sequence"], item["entry"])
+        wanted = item["accepted"] + sum(1 for sequence in item["plus_answered"] if sequence in responses)
+        if answer.status == hp.STATUS_OK and answer.data != wanted:
+            checker.fail(f"capture: frames accepted (0x0044) read {answer.data} in response {item['sequence']}, "
+                         f"the host sent {wanted} frames that were answered since the last read")
+
+
+def check_search(checker, phase, responses, frame_sequences, ready, limit):
+    """The first answer of a search phase, and every request after it answered."""
+    search = phase["search"]
+    name = phase["name"]
+    answered = [sequence for sequence in search if sequence in responses]
+    if not answered:
+        checker.fail(f"capture: {name}: none of requests {search[0]} to {search[-1]} was answered")
+        return
+    first = search.index(answered[0])
+    lost = [sequence for sequence in search[first:] if sequence not in responses]
+    if lost:
+        checker.fail(f"capture: {name}: requests {lost} went unanswered after request {answered[0]} was answered")
+
+    # frames from the reset, or from the frame that lost lock, to the first answer
+    if "rxready" in phase:
+        if phase["rxready"] >= len(ready):
+            checker.fail(f"capture: {name}: the log has no end of eth_rx reset number {phase['rxready']}")
+            return
+        start_ns = ready[phase["rxready"]]
+    else:
+        positions = [k for k, sequence in enumerate(frame_sequences) if sequence == phase["after_sequence"]]
+        if not positions or positions[0] >= len(checker.rx_starts):
+            checker.fail(f"capture: {name}: request {phase['after_sequence']} never reached the pins")
+            return
+        start_ns = checker.rx_starts[positions[0]]
+    positions = [k for k, sequence in enumerate(frame_sequences) if sequence == answered[0]]
+    if not positions or positions[0] >= len(checker.rx_starts):
+        checker.fail(f"capture: {name}: request {answered[0]} is not in the frame log")
+        return
+    count = sum(1 for time_ns in checker.rx_starts[:positions[0] + 1] if time_ns > start_ns)
+    if count > limit:
+        checker.fail(f"capture: {name}: the first answered request was frame {count} of the search, "
+                     f"more than {limit}")
+    else:
+        checker.info.append(f"capture: {name}: first answer to frame {count} of the search")
+
+    for sequence in answered:
+        _, message = responses[sequence]
+        retrains = [item for item in message["entries"] if item.address == capture.REG_RX_CAPTURE_RETRAINS]
+        for item in retrains:
+            if item.status == hp.STATUS_OK and item.data != phase["retrains"]:
+                checker.fail(f"capture: {name}: RX_CAPTURE_RETRAINS read {item.data} in response {sequence}, "
+                             f"should be {phase['retrains']}")
+
+
+def check_drift(checker, phase, reads):
+    """The data tap follows the drift of the offset."""
+    fields = [item["fields"] for item in reads if item["sequence"] in phase["drift"] and "fields" in item]
+    if len(fields) < 2:
+        checker.fail(f"capture: {phase['name']}: fewer than two RX_CAPTURE reads were answered")
+        return
+    first, last = fields[0], fields[-1]
+    if first["swapped"] != last["swapped"]:
+        checker.fail(f"capture: {phase['name']}: the nibble order changed during the drift")
+        return
+    wanted = (last["offset"] - first["offset"]) / capture.TAP_PS
+    moved = last["tap"] - first["tap"]
+    allowed = max(4.0, 0.25 * abs(wanted))
+    if moved == 0 or abs(moved - wanted) > allowed:
+        checker.fail(f"capture: {phase['name']}: the data tap moved {moved} taps from {first['tap']} while the "
+                     f"offset drifted {wanted:.1f} taps")
+    else:
+        checker.info.append(f"capture: {phase['name']}: data tap {first['tap']} to {last['tap']} while the offset "
+                            f"drifted {last['offset'] - first['offset']:.0f} ps")
