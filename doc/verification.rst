@@ -34,15 +34,18 @@ The parts of the testbench are listed below.
    ==============================  ===========================================================
    ``tb/top/tb_top.sv``            pins, oscillator, host program and PPS players, frame log
    ``tb/top/link_driver.sv``       one LVDS link at bit level with drift and per-pair skew
-   ``tb/top/rgmii_phy.sv``         gigabit PHY with internal delays, FCS check, MDIO slave
+   ``tb/top/rgmii_phy.sv``         gigabit PHY, RXC edge-aligned with a clock-to-data offset,
+                                   FCS check, MDIO slave
    ``tb/top/run_cases.py``         builds, runs and checks cases in parallel
    ``tb/top/check.py``             frame, response and report comparison
+   ``tb/top/check_capture.py``     receive capture checks against the PHY's eye
    ``tb/top/coverage_report.py``   line coverage of ``rtl/`` from Verilator runs
    ``tb/icarus/tb_icarus.v``       four-state run of the control outputs after reset
    ``tb/ecp5/*.v``                 behavioral primitive models
    ``model/linkgen.py``            link element streams, headers, CRC-32, stalls
    ``model/hostproto.py``          host protocol frames and FCS
    ``model/scenario.py``           case builder and expected reports
+   ``model/capture.py``            PHY receive timing, eye of the data pins, receive capture cases
    ==============================  ===========================================================
 
 ********************************
@@ -69,9 +72,54 @@ number, so the idle pattern is continuous through stalls and gaps.
 2.2 Ethernet PHY and host
 =========================
 
-The PHY model runs its own 125 MHz RXC with a frequency offset, and sets the
-receive data half way between clock edges as a PHY with its receive delay
-does. Transmit data are sampled at each TXC edge, as by a PHY with its
+The PHY model runs its own 125 MHz RXC with a frequency offset. Its receive
+clock delay is off, as the pin plan assumes, so data and RX_CTL change at the
+RXC edges. The clock insertion from the RXC pad through the DCCA and the
+primary network to the IDDRX1F cells has no published figure, and it is
+modelled at the pins as the clock-to-data offset: each data edge leaves the
+PHY that long ahead of the RXC edge that launches it, so the IDDRX1F sees its
+clock that much later than its data. Each of the five pins adds a static
+skew within the PHY skew of the pin plan (0.5 ns either way). A pin that
+toggles reads a random bit from the IDDRX1F hold time before its edge to the
+setup time after it (197 ps and 305 ps, the grade 8 figures of the receive
+budget), so a sample inside that window is as uncertain as in the device. A
+pin that does not toggle stays steady. The offset can drift by a step at the
+end of every frame or at a rate in time, and the host program can change
+every setting while no frame is queued.
+
+The receive settings are listed below. A case gives them in a ``[phy]``
+table. Where a case gives none, the case builder draws the offset over one
+RXC period and each pin skew within 0.25 ns from the case's seed, so the
+CI cases train at offsets spread over the whole period.
+
+.. table:: PHY receive settings
+
+   ======================  ========================  ============================================
+   Plusarg                 ``[phy]`` key             Meaning
+   ======================  ========================  ============================================
+   ``+phy_offset_ps``      ``offset_ps``             clock-to-data offset, any value, in ps
+   ``+phy_skewK_ps``       ``skews_ps``              static skew of RXD[K] (K = 0 to 3) and
+                                                     RX_CTL (K = 4), within 500 ps
+   ``+phy_drift_frame_ps`` ``drift_frame_ps``        offset step at the end of every frame
+   ``+phy_drift_us_ps``    ``drift_us_ps``           offset drift per microsecond
+   ``+phy_setup_ps``       ``setup_ps``              window after a pin edge, 305 ps
+   ``+phy_hold_ps``        ``hold_ps``               window before a pin edge, 197 ps
+   ``+phy_ppm``            ``phy_ppm`` in ``links``  RXC frequency offset in ppm
+   ======================  ========================  ============================================
+
+The receive capture drops every frame of its search, which takes up to 40
+frames after a reset of eth_rx or a loss of lock. The host program therefore
+starts with 40 filler frames at 12 us, once eth_rx has left its power-up
+reset, and sends 40 more after every eth_rx reset of a case before its next
+request. A filler is a 64-byte frame with a random payload, sent to a
+unicast address (02:00:5e:10:00:fe) and EtherType (0x88B6) that the engine
+ignores. It changes no counter and draws no answer whether the capture
+searches or is locked, so the model's responses and counters stay exact and
+no case needs to know when the capture locks. The first request of every
+case is the 41st frame after the power-up reset, which checks the bound of
+the search at the case's own offset.
+
+Transmit data are sampled at each TXC edge, as by a PHY with its
 transmit delay off. Every transmitted
 frame is checked for preamble, SFD, FCS and TX_ER, and TXC must keep its
 8 ns period. The transmit pins are watched only after ``rst_eth_tx`` has
@@ -162,7 +210,7 @@ A link stream record is one of the four kinds below.
    15              end of stream, the link then sends idle
    ==============  ==============================================================
 
-The host program has four commands.
+The host program has the commands below.
 
 .. table:: Host program commands
 
@@ -170,7 +218,12 @@ The host program has four commands.
    Command                Action
    =====================  ==========================================================
    ``at NS``              wait until the absolute time NS
+   ``pause NS``           wait NS
    ``send HEX``           send one frame, preamble and FCS included
+   ``train COUNT SIZE``   once eth_rx is out of reset, send COUNT filler frames of SIZE
+                          bytes without preamble
+   ``phy NAME VALUE``     once no frame is queued, change one PHY receive setting
+   ``reset DOMAIN NS``    force a reset of the domain for NS and wait until it ends
    ``wait SEQ NS``        wait for the response with sequence number SEQ, fail after NS
    ``during DOMAIN NS``   wait until the domain is in reset, fail after NS
    ``release DOMAIN NS``  wait until the domain's reset ends, so the next frame starts at
@@ -339,8 +392,11 @@ A case passes only if every check below holds.
    reset during it
    an access in the first ctrl cycle after a       domain, address and the cycle counts seen
    reset where the case asks for one
-   a frame at the first receive clock edge after   domain, release time and the delay seen
-   an eth_rx or ctrl reset where the case asks
+   a frame whose RX_CTL leaves the PHY within      domain, release time and the delay seen
+   9.6 ns of an eth_rx reset's end (one RXC
+   period ahead, 1 ns lead, 0.5 ns skew, 0.1 ns
+   poll) or 38 ns of a ctrl reset's end, where
+   the case asks
    no MDIO frame error and no MDIO contention      count of errors
    no link data FIFO refuses a word, unless the    link and number of cycles
    case fills one on purpose
@@ -746,6 +802,93 @@ count per cycle and holds the second, at most 4,095, so 0x0019 must read
 forced low for one cycle on its release, the case read 9,096, because a
 released register kept the forced value for one more cycle.
 
+.. ---- receive capture cases ----------------------------------------------------
+
+5.6 Receive Capture Cases
+=========================
+
+The receive capture cases drive only the RGMII port. After the power-up
+training the host sets the addresses, and each case then runs its phases. A
+search is started by an eth_rx reset (the ``reset`` command) or by eight
+frames with a bad FCS in a row. Requests sent without waiting measure it:
+those that meet the search go unanswered, and every request after the first
+answered one must be answered. Each such request reads RX_CAPTURE and
+RX_CAPTURE_RETRAINS, and each phase ends with a read of the four Ethernet
+counters, RX_CAPTURE and RX_CAPTURE_RETRAINS. A case selects its builder in
+``model/capture.py`` with the ``kind`` of its ``[capture]`` table. The cases
+are listed below, and all of them run in CI.
+
+.. table:: Receive capture cases
+
+   ========================  ====================================================================
+   Case                      What it checks
+   ========================  ====================================================================
+   ``rgmii_offset_sweep``    18 searches, each after an eth_rx reset, at offsets from -0.25 to
+                             8.25 ns in steps of 0.5 ns, with three sets of pin skews in turn
+                             (none, and two sets with a spread of 1.0 and 0.9 ns). Both nibble
+                             orders must be seen, and each where the eye needs it
+   ``rgmii_lock_bound``      five searches from an eth_rx reset, at 0.3, 2.1, 3.95, 5.6 and
+                             7.7 ns, with 30 to 38 fillers of 64, 300 or 1,518 bytes back to back
+                             and requests 1 us apart, and one search measured by requests 6 us
+                             apart alone. The first answer must come by the 41st frame
+   ``rgmii_drift``           400 requests while the offset grows by 1 ps at the end of every
+                             frame, then 400 while it falls by 0.35 ps per us (0.9 ps a frame),
+                             from 3.45 ns with pin skews that close the eye to 100 taps. Every
+                             request is answered and the data tap follows the offset
+   ``rgmii_bad_fcs``         twelve writes of REPORT_FLUSH_US in a search, every other one with
+                             a bad FCS, then runs of 1, 3 and 7 writes with a bad FCS after lock,
+                             each between good writes. No broken or searched write is answered
+                             or takes effect, and 0x0045 counts the 11 broken writes after lock
+   ``rgmii_lock_loss``       eight writes with a bad FCS in a row after lock, twice. Each starts
+                             a search that must end by the 41st frame after the eighth, and
+                             RX_CAPTURE_RETRAINS then reads 1 and 2
+   ========================  ====================================================================
+
+The checker replays the PHY's receive timing from the case's settings, the
+host's ``phy`` lines and the end of every frame, so it knows the offset and
+the pin skews at the time of every read. A tap is good for a nibble order
+when, with the tap's delay added to every data pin, each RXD pin is sampled
+at the rising edge outside its setup and hold window and all four show the
+same launch edge. A rising launch is the normal order and a falling launch
+the swapped one. RX_CTL is left out, because RX_CAPTURE gives only the data
+tap. The checks of a capture case are listed below, besides those of
+section 4.
+
+.. table:: Checks of a receive capture case
+
+   ==============================================  ===============================================
+   Check                                           Failure message names
+   ==============================================  ===============================================
+   every request of a search after the first       phase and the sequence numbers lost
+   answered one is answered
+   the first answer comes within 41 frames of the  phase and the frame count
+   eth_rx reset's end or of the frame that lost
+   lock
+   RX_CAPTURE reads LOCKED, its data tap lies in   value, offset and the good runs
+   a good run of its nibble order, in the middle
+   half of that run, and its width is within 12
+   taps of that run
+   the nibble order is the one whose widest run    value, offset and the order the eye needs
+   is more than 12 taps wider than every run of
+   the other, where there is one
+   the sweep sees both nibble orders               the order seen
+   over a drift stage the data tap moves, by the   first and last tap and the drift in taps
+   offset's drift over 25 ps within 4 taps or a
+   quarter of it
+   RX_CAPTURE_RETRAINS counts the losses of lock   phase, value and count
+   0x0044 equals the requests answered since its   sequence, value and count
+   last read, the reading request included, and
+   0x0045 the broken frames sent while locked
+   no request with a bad FCS, and none written in  sequence and reason
+   a search, is answered, and a read-back shows
+   none of their writes
+   ==============================================  ===============================================
+
+The testbench logs the end of every eth_rx reset (``rxready``), every
+setting change (``phy``) and the start of every frame at the pins (``rx``,
+the time at which RX_CTL leaves the PHY), and every frame it queues
+(``sent``), fillers included, in the same order as the ``rx`` lines.
+
 ***************************
 6 Review Findings Covered
 ***************************
@@ -795,6 +938,10 @@ of the flow, and have no top-level case. X4 has no case yet.
             ``pps_glitch_lock``
    B6       ``ta_mark_row``                                 ready
    W7       ``event_fifo_room``                             ready
+   E1       ``rgmii_offset_sweep``, ``rgmii_lock_bound``,   ready
+            ``rgmii_drift``, ``rgmii_bad_fcs``,
+            ``rgmii_lock_loss``, and the power-up
+            training of every case
    =======  ==============================================  ========
 
 ****************

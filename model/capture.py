@@ -73,11 +73,13 @@ def phy_settings(case):
     return settings
 
 
-def phy_plusargs(settings):
+def phy_plusargs(settings, capture_case=False):
     args = [f"+phy_offset_ps={settings['offset_ps']}", f"+phy_drift_frame_ps={settings['drift_frame_ps']}",
             f"+phy_drift_us_ps={settings['drift_us_ps']}", f"+phy_setup_ps={settings['setup_ps']}",
             f"+phy_hold_ps={settings['hold_ps']}"]
     args += [f"+phy_skew{pin}_ps={value}" for pin, value in enumerate(settings["skews_ps"])]
+    if capture_case:
+        args.append(f"+program_tail_ns={TAIL_NS:.0f}")
     return args
 
 
@@ -443,7 +445,7 @@ class CaptureBuilder:
     def expected(self):
         return {"phases": self.phases, "reads": self.reads, "counter_reads": self.counter_reads,
                 "optional": self.optional, "unanswered": self.unanswered, "settings": self.settings,
-                "search_frames": SEARCH_FRAMES}
+                "search_frames": SEARCH_FRAMES, "both_orders": bool(self.config.get("both_orders", False))}
 
 
 def scenario_timeout():
@@ -453,7 +455,7 @@ def scenario_timeout():
 def build(scenario, settings):
     """Fill a scenario with a capture case. Returns the builder."""
     builder = CaptureBuilder(scenario, settings)
-    end_ns = builder.build()
+    end_ns = 2.0 * builder.build()
     # No PPS edge is sent. The grid is placed at the end of the host
     # program, which only the address request has to meet.
     scenario.program_requests = 1

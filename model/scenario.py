@@ -1317,7 +1317,7 @@ class Scenario:
             args += [f"+{name}_skew{pair}={value}" for pair, value in enumerate(self.skew[side])]
         links = self.case.links
         args += [f"+osc_ppm={links.get('osc_ppm', 0.0)}", f"+phy_ppm={links.get('phy_ppm', 0.0)}"]
-        args += capture.phy_plusargs(self.phy_settings)
+        args += capture.phy_plusargs(self.phy_settings, bool(self.case.capture))
         if len(self.case.resets) > 8:
             raise ValueError("the testbench takes at most eight forced resets per run")
         for number, (domain, slot, at_us, length_us) in enumerate(self.case.resets):

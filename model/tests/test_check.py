@@ -243,3 +243,149 @@ def test_slot_grid(run):
     assert any("slot 5" in line and "holdover 1" in line for line in failures)
     assert any("slot 6 should start at 2000 ns" in line for line in failures)
     assert sum("where the grid has no slot start" in line for line in failures) == 2
+
+
+# ---- receive capture checks ----------------------------------------------------------
+def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_change=0):
+    """A capture case with a frame log written from its host program: the
+    requests of every search are answered from the answer_from-th on, and
+    RX_CAPTURE reads the centre of the eye's widest run."""
+    from model import capture
+
+    case = scenario.load_case(os.path.join(ROOT, "tests", "cases", "top", f"{name}.toml"))
+    built = scenario.Scenario(case)
+    built.build()
+    built.write(str(tmp_path))
+    with open(tmp_path / "expected.json") as handle:
+        expected = json.load(handle)
+    wanted = {item["sequence"]: item["entries"] for item in expected["responses"]}
+    searches = {sequence: number for phase in expected["capture"]["phases"]
+                for number, sequence in enumerate(phase.get("search", []))}
+    retrains = {sequence: phase.get("retrains", 0) for phase in expected["capture"]["phases"]
+                for sequence in phase.get("search", [])}
+    for item in expected["capture"]["optional"]:
+        wanted[item["sequence"]] = item["entries"]
+    answered = {sequence for sequence in wanted if searches.get(sequence, answer_from) >= answer_from}
+    counters = {(item["sequence"], item["entry"]): item for item in expected["capture"]["counter_reads"]}
+    settings = expected["phy"]
+    offset, skews = settings["offset_ps"], list(settings["skews_ps"])
+    drift_frame, drift_us = settings["drift_frame_ps"], settings["drift_us_ps"]
+    filler = hp.ethernet_frame("02:00:5e:10:00:fe", scenario.HOST_MAC, bytes(46))
+
+    def capture_data():
+        runs = capture.good_runs(offset, skews)
+        order = capture.required_order(offset, skews)
+        if order is None:
+            order = max((False, True), key=lambda key: 0 if capture.widest(runs[key]) is None
+                        else capture.widest(runs[key])[1] - capture.widest(runs[key])[0])
+        first, last = capture.widest(runs[order])
+        return 1 | int(order) << 2 | (first + last) // 2 << 8 | (last - first + 1) << 16
+
+    lines = ["rxready 10000000"]
+    time_ns = 12000.0
+    with open(tmp_path / "host.txt") as handle:
+        program = [line.split() for line in handle if line.strip() and not line.startswith("//")]
+    for words in program:
+        before_ns = time_ns
+        if words[0] == "at":
+            time_ns = max(time_ns, float(words[1]))
+        elif words[0] in ("pause",):
+            time_ns += float(words[1])
+        elif words[0] == "wait":
+            time_ns += 3000.0
+        elif words[0] == "reset":
+            time_ns += 600.0
+            lines.append(f"rxready {time_ns * 1000.0:.0f}")
+        elif words[0] == "phy":
+            value = float(words[2])
+            if words[1] == "offset_ps":
+                offset = value
+            elif words[1] == "drift_frame_ps":
+                drift_frame = value
+            elif words[1] == "drift_us_ps":
+                drift_us = value
+            elif words[1].startswith("skew"):
+                skews[int(words[1][4])] = value
+            lines.append(f"phy {time_ns * 1000.0:.0f} {words[1]} {value:.3f}")
+        elif words[0] in ("train", "send"):
+            frames = [filler] * int(words[1]) if words[0] == "train" else [bytes.fromhex(words[1])]
+            for frame in frames:
+                lines += [f"sent {time_ns * 1000.0:.0f} {frame.hex()}", f"rx {time_ns * 1000.0:.0f}"]
+                offset += drift_us * (len(frame) + 12) * 8.0 / 1000.0 + drift_frame
+                time_ns += (len(frame) + 12) * 8.0
+                before_ns = time_ns
+                sequence = capture.request_sequence(frame)
+                if sequence not in answered:
+                    continue
+                entries = []
+                for position, want in enumerate(wanted[sequence]):
+                    data = want["data"] if want["data"] is not None else 0
+                    if want["address"] == capture.REG_RX_CAPTURE:
+                        data = capture_value if capture_value is not None else capture_data()
+                    elif (sequence, position) in counters:
+                        item = counters[(sequence, position)]
+                        data = item["accepted"] + accepted_change + sum(
+                            1 for other in item["plus_answered"] if other in answered)
+                    elif want["address"] == capture.REG_RX_CAPTURE_RETRAINS and sequence in retrains:
+                        data = retrains[sequence]
+                    entries.append(hp.Entry(want["op"], want["address"], data, hp.STATUS_OK))
+                raw = hp.ethernet_frame(scenario.HOST_MAC, scenario.ENGINE_MAC,
+                                        hp.response_payload(sequence, entries))
+                lines.append(f"frame {(time_ns + 1000.0) * 1000.0:.0f} 0 {raw.hex()}")
+        offset += drift_us * (time_ns - before_ns) / 1000.0
+    lines.append(f"end {(time_ns + 10000.0) * 1000.0:.0f} 0 0 0 0")
+    with open(tmp_path / "tb_frames.txt", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return tmp_path
+
+
+def test_capture_clean_log_passes(tmp_path):
+    for name in ("rgmii_lock_loss", "rgmii_bad_fcs", "rgmii_offset_sweep", "rgmii_drift"):
+        folder = tmp_path / name
+        folder.mkdir()
+        assert verdict(capture_run(folder, name)) == []
+
+
+def test_capture_search_bound_and_lost_answers(tmp_path):
+    failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", answer_from=41))
+    assert sum("more than 41" in line for line in failures) == 2
+    assert verdict(capture_run(tmp_path, "rgmii_lock_loss", answer_from=40)) == []
+
+
+def test_capture_register_and_counter_values(tmp_path):
+    failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", capture_value=1 | 127 << 8 | 20 << 16))
+    assert any("outside every good run" in line for line in failures)
+    assert all("outside every good run" in line or "the eye needs swapped" in line for line in failures)
+    failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", accepted_change=1))
+    assert len(failures) == 3 and all("frames accepted (0x0044)" in line for line in failures)
+
+
+def test_capture_unexpected_offset(tmp_path):
+    path = capture_run(tmp_path, "rgmii_lock_loss")
+    with open(path / "expected.json") as handle:
+        expected = json.load(handle)
+    settings = dict(expected["capture"]["settings"], offset_ps=expected["phy"]["offset_ps"] + 2000.0)
+    expected["capture"]["settings"] = settings
+    with open(path / "expected.json", "w") as handle:
+        json.dump(expected, handle)
+    assert any("outside every good run" in line or "middle half" in line for line in verdict(path))
+
+
+def test_capture_broken_frame_answered(tmp_path):
+    path = capture_run(tmp_path, "rgmii_bad_fcs")
+    with open(path / "expected.json") as handle:
+        expected = json.load(handle)
+    broken = expected["capture"]["unanswered"][0]["sequence"]
+    entries = [hp.Entry(hp.OP_WRITE, hp.REG_REPORT_FLUSH_US, 0x100, hp.STATUS_OK)]
+    raw = hp.ethernet_frame(scenario.HOST_MAC, scenario.ENGINE_MAC, hp.response_payload(broken, entries))
+    append_log(path, [f"frame 60000000 0 {raw.hex()}"])
+    failures = verdict(path)
+    assert len(failures) == 1 and f"request {broken} was answered" in failures[0]
+
+
+def test_capture_order_and_drift(tmp_path):
+    failures = verdict(capture_run(tmp_path, "rgmii_offset_sweep", capture_value=1 | 40 << 8 | 100 << 16))
+    assert any("saw only the normal nibble order" in line for line in failures)
+    assert any("the eye needs swapped" in line for line in failures)
+    failures = verdict(capture_run(tmp_path, "rgmii_drift", capture_value=1 | 60 << 8 | 100 << 16))
+    assert sum("the data tap moved 0 taps" in line for line in failures) == 2

@@ -97,26 +97,24 @@ module tb_icarus;
         end
     end
 
-    // ---- one register read to the reset address --------------------------------------
+    // ---- one register read to the reset address, after training ----------------------
+    // The receive capture drops the frames of its search, so 40 filler
+    // frames to another address go first
+    localparam integer FILLERS   = 40;
+    localparam integer OFFSET_PS = 2600;
+
     reg [7:0] frame [0:71];
     reg [31:0] crc;
+    reg [31:0] seed = 32'd4801;
     integer k;
     integer b;
+    integer filler;
 
-    task build_frame;
+    task seal_frame;
         begin
             for (k = 0; k < 7; k = k + 1)
                 frame[k] = 8'h55;
             frame[7] = 8'hD5;
-            {frame[8], frame[9], frame[10], frame[11], frame[12], frame[13]} = 48'h025354410001;
-            {frame[14], frame[15], frame[16], frame[17], frame[18], frame[19]} = 48'h02005E100002;
-            {frame[20], frame[21]} = 16'h88B5;
-            {frame[22], frame[23], frame[24], frame[25], frame[26], frame[27], frame[28], frame[29]} =
-                64'h01_00_0001_0001_0000;
-            {frame[30], frame[31], frame[32], frame[33], frame[34], frame[35], frame[36], frame[37]} =
-                64'h02_00_0000_00000000;
-            for (k = 38; k < 68; k = k + 1)
-                frame[k] = 8'h00;
             crc = 32'hFFFFFFFF;
             for (k = 8; k < 68; k = k + 1) begin
                 crc = crc ^ {24'd0, frame[k]};
@@ -128,20 +126,48 @@ module tb_icarus;
         end
     endtask
 
-    // Data change 2 ns before each RXC edge, as a PHY with its receive delay
+    task build_request;
+        begin
+            {frame[8], frame[9], frame[10], frame[11], frame[12], frame[13]} = 48'h025354410001;
+            {frame[14], frame[15], frame[16], frame[17], frame[18], frame[19]} = 48'h02005E100002;
+            {frame[20], frame[21]} = 16'h88B5;
+            {frame[22], frame[23], frame[24], frame[25], frame[26], frame[27], frame[28], frame[29]} =
+                64'h01_00_0001_0001_0000;
+            {frame[30], frame[31], frame[32], frame[33], frame[34], frame[35], frame[36], frame[37]} =
+                64'h02_00_0000_00000000;
+            for (k = 38; k < 68; k = k + 1)
+                frame[k] = 8'h00;
+            seal_frame;
+        end
+    endtask
+
+    task build_filler;
+        begin
+            {frame[8], frame[9], frame[10], frame[11], frame[12], frame[13]} = 48'h02005E1000FE;
+            {frame[14], frame[15], frame[16], frame[17], frame[18], frame[19]} = 48'h02005E100002;
+            {frame[20], frame[21]} = 16'h88B6;
+            for (k = 22; k < 68; k = k + 1)
+                frame[k] = $random(seed);
+            seal_frame;
+        end
+    endtask
+
+    // Data and RX_CTL change OFFSET_PS ahead of each RXC edge, as a PHY with
+    // its receive delay off seen through a clock insertion of that size
     task send_frame;
         integer n;
         begin
-            @(negedge rgmii_rxc);
+            @(posedge rgmii_rxc);
+            #(8000 - OFFSET_PS);
             for (n = 0; n < 72; n = n + 1) begin
-                #2000 rgmii_rxd = frame[n][3:0];
+                rgmii_rxd    = frame[n][3:0];
                 rgmii_rx_ctl = 1'b1;
-                @(posedge rgmii_rxc);
-                #2000 rgmii_rxd = frame[n][7:4];
-                @(negedge rgmii_rxc);
+                #4000 rgmii_rxd = frame[n][7:4];
+                #4000;
             end
-            #2000 rgmii_rx_ctl = 1'b0;
-            rgmii_rxd = 4'd0;
+            rgmii_rx_ctl = 1'b0;
+            rgmii_rxd    = 4'd0;
+            #96000;
         end
     endtask
 
@@ -170,11 +196,16 @@ module tb_icarus;
         end
 
     initial begin
-        build_frame;
         #100000000;
         check(!resets_x && !in_reset, "every domain out of reset by 100 us");
         watching = 1'b1;
         check(rgmii_txc !== 1'bx && rgmii_tx_ctl !== 1'bx && mdc !== 1'bx, "outputs known at reset end");
+        for (filler = 0; filler < FILLERS; filler = filler + 1) begin
+            build_filler;
+            send_frame;
+        end
+        check(tx_bytes == 0, "no response to a filler frame");
+        build_request;
         send_frame;
         #30000000;
         check(tx_bytes > 0, "a response frame was sent");

@@ -334,8 +334,11 @@ module tb_top;
                 // A domain reset now, returning once the domain is out of it
                 void'($sscanf(line, "%s %s %f", command, argument, value));
                 force_reset(argument, $realtime / 1000.0, value, "time", 0.0, "time", 0.0, 0.0);
-            end else if (command == "end")
+            end else if (command == "end") begin
+                if (program_tail_ns > 0.0)
+                    -> program_done;
                 break;
+            end
             else
                 fail({"unknown host program line: ", line});
         end
@@ -679,9 +682,22 @@ module tb_top;
         end
     end
 
+    // A run can also end a set time after the host program, which is what
+    // the receive capture cases use, their end time then being a bound
+    real  program_tail_ns = 0.0;
+    event program_done;
+
     initial begin
         #1;
-        #(end_ps - $realtime);
+        void'($value$plusargs("program_tail_ns=%f", program_tail_ns));
+        fork
+            #(end_ps - $realtime);
+            begin
+                @(program_done);
+                #(program_tail_ns * 1000.0);
+            end
+        join_any
+        disable fork;
         if (phy.txc_errors > 0)
             fail($sformatf("%0d RGMII TXC periods off 8 ns", phy.txc_errors));
         if (phy.mdio_errors > 0)
