@@ -850,9 +850,10 @@ the pin skews at the time of every read. A tap is good for a nibble order
 when, with the tap's delay added to every data pin, each RXD pin is sampled
 at the rising edge outside its setup and hold window and all four show the
 same launch edge. A rising launch is the normal order and a falling launch
-the swapped one. RX_CTL is left out, because RX_CAPTURE gives only the data
-tap. The checks of a capture case are listed below, besides those of
-section 4.
+the swapped one. RX_CTL is left out of the eye, and the case builder keeps
+its skew within the spread of the data pins in every capture case, so the
+eye of the data pins is that of all five. The checks of a capture case are
+listed below, besides those of section 4.
 
 .. table:: Checks of a receive capture case
 

@@ -289,6 +289,7 @@ class CaptureBuilder:
     def set_phy(self, **values):
         for name, value in values.items():
             if name == "skews_ps":
+                control_inside(value)
                 for pin, skew in enumerate(value):
                     self.line(f"phy skew{pin}_ps {float(skew):.1f}")
             else:
@@ -330,6 +331,7 @@ class CaptureBuilder:
         from model.scenario import ENGINE_MAC, HOST_MAC, RESET_ENGINE_MAC
         scenario = self.scenario
         kind = self.config.get("kind")
+        control_inside(self.settings["skews_ps"])
         builders = {"sweep": self.sweep, "phases": self.listed_phases, "drift": self.drift,
                     "bad_fcs": self.bad_fcs, "lock_loss": self.lock_loss}
         if kind not in builders:
@@ -446,6 +448,14 @@ class CaptureBuilder:
         return {"phases": self.phases, "reads": self.reads, "counter_reads": self.counter_reads,
                 "optional": self.optional, "unanswered": self.unanswered, "settings": self.settings,
                 "search_frames": SEARCH_FRAMES, "both_orders": bool(self.config.get("both_orders", False))}
+
+
+def control_inside(skews_ps):
+    """RX_CTL's skew must lie within the spread of the data pins, so the eye
+    of the data pins, which the checks use, is the eye of all five."""
+    data = skews_ps[:DATA_PINS]
+    if not min(data) <= skews_ps[DATA_PINS] <= max(data):
+        raise ValueError(f"RX_CTL skew {skews_ps[DATA_PINS]} ps lies outside the data pins' {data}")
 
 
 def scenario_timeout():
