@@ -883,12 +883,16 @@ listed below, besides those of section 4.
    no request with a bad FCS, and none written in  sequence and reason
    a search, is answered, and a read-back shows
    none of their writes
+   no receive delay line changes its tap from the  delay line, time and the frame's start
+   start of a frame at the pins to 3.2 ns after
+   its end (every case)
    ==============================================  ===============================================
 
 The testbench logs the end of every eth_rx reset (``rxready``), every
-setting change (``phy``) and the start of every frame at the pins (``rx``,
-the time at which RX_CTL leaves the PHY), and every frame it queues
-(``sent``), fillers included, in the same order as the ``rx`` lines.
+setting change (``phy``), the start of every frame at the pins (``rx``, the
+time at which RX_CTL leaves the PHY) and every frame it queues (``sent``),
+fillers included, in the same order as the ``rx`` lines. A monitor bound to
+every DELAYF outside the links logs each tap change (``tap``).
 
 ***************************
 6 Review Findings Covered

@@ -44,8 +44,35 @@ class Timeline:
         return offset + rate * (time_ns - origin) / 1000.0, skews
 
 
+# A frame's last nibble is still in a delay line this long after it leaves
+# the pins (127 taps)
+DELAY_LINE_NS = 3.2
+
+
+def check_taps(checker):
+    """No receive delay line changes its tap while a frame is on the pins."""
+    frames = [(start_ns, start_ns + len(frame) * capture.BYTE_NS + DELAY_LINE_NS)
+              for start_ns, (_, frame) in zip(checker.rx_starts, checker.sent_frames)]
+    moves = [(time_ns, fields[0]) for kind, time_ns, fields in checker.capture_lines
+             if kind == "tap" and time_ns > 0.0]
+    moved = 0
+    for time_ns, path in moves:
+        inside = [start for start, end in frames if start <= time_ns <= end]
+        if inside:
+            moved += 1
+            if moved <= 5:
+                checker.fail(f"capture: {path} changed its tap at {time_ns:.1f} ns, inside the frame that "
+                             f"started at {inside[0]:.1f} ns")
+    if moved > 5:
+        checker.fail(f"capture: {moved - 5} more tap changes inside frames")
+    if moves:
+        checker.info.append(f"capture: {len(moves)} tap changes of the receive delay lines, none inside a frame"
+                            if not moved else f"capture: {moved} of {len(moves)} tap changes inside a frame")
+
+
 def run(checker, responses):
     """Checks of a capture case. Adds to the checker's failures and info."""
+    check_taps(checker)
     expected = checker.expected.get("capture")
     if expected is None:
         return

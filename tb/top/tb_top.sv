@@ -211,6 +211,10 @@ module tb_top;
 `ifndef TB_NETLIST
     always @(negedge dut.rst_eth_rx)
         $fdisplay(log_file, "rxready %0.0f", $realtime);
+
+    // Every tap change of a DELAYF outside the links is logged, so the
+    // checker can tell whether a sampling point moved under a frame
+    bind DELAYF delay_watch watch (.taps(taps));
 `endif
 
     // ---- host program -------------------------------------------------------------------
@@ -711,5 +715,34 @@ module tb_top;
             $fatal(1, "tb_top: %0d errors", errors);
         $finish;
     end
+
+endmodule
+
+
+// -----------------------------------------------------------------------------
+// delay_watch  Tap changes of one DELAYF, for the receive capture checks
+// -----------------------------------------------------------------------------
+module delay_watch (
+    input integer taps
+);
+
+    string path;
+    bit    logged = 1'b0;
+
+    function automatic bit in_link(input string name);
+        for (integer k = 0; k + 7 <= name.len(); k++)
+            if (name.substr(k, k + 6) == "u_link_")
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    initial begin
+        path   = $sformatf("%m");
+        logged = !in_link(path);
+    end
+
+    always @(taps)
+        if (logged && tb_top.log_file != 0)
+            $fdisplay(tb_top.log_file, "tap %0.0f %s %0d", $realtime, path, taps);
 
 endmodule
