@@ -838,7 +838,9 @@ are listed below, and all of them run in CI.
    ``rgmii_bad_fcs``         twelve writes of REPORT_FLUSH_US in a search, every other one with
                              a bad FCS, then runs of 1, 3 and 7 writes with a bad FCS after lock,
                              each between good writes. No broken or searched write is answered
-                             or takes effect, and 0x0045 counts the 11 broken writes after lock
+                             or takes effect, and 0x0045 counts the 11 broken writes after lock.
+                             A broken frame in the search looks like a bad tap, so RX_CAPTURE is
+                             only held to a good tap of its order here
    ``rgmii_lock_loss``       eight writes with a bad FCS in a row after lock, twice. Each starts
                              a search that must end by the 41st frame after the eighth, and
                              RX_CAPTURE_RETRAINS then reads 1 and 2

@@ -129,8 +129,9 @@ def widest(runs):
     return max(runs, key=lambda run: run[1] - run[0], default=None)
 
 
-def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS):
-    """Problems of one RX_CAPTURE value against the eye at offset_ps."""
+def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS, centred=True):
+    """Problems of one RX_CAPTURE value against the eye at offset_ps. The
+    tap's place in its run and the width are judged only where centred."""
     problems = []
     state = value & 0x3
     swapped = bool(value >> 2 & 1)
@@ -146,6 +147,8 @@ def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS
         return problems, {"tap": tap, "swapped": swapped, "width": width}
     first, last = inside[0]
     size = last - first + 1
+    if not centred:
+        return problems, {"tap": tap, "swapped": swapped, "width": width}
     if min(tap - first, last - tap) < (size - 1) // 4:
         problems.append(f"tap {tap} is outside the middle half of the good run {first} to {last}")
     if abs(width - size) > WIDTH_TOLERANCE_TAPS:
@@ -214,6 +217,7 @@ class CaptureBuilder:
         self.bad = 0
         self.open_bursts = []
         self.retrains = 0
+        self.centred = True
 
     # ---- host lines ----------------------------------------------------------------------
     def line(self, text, duration_ns=0.0):
@@ -238,7 +242,8 @@ class CaptureBuilder:
     def note_reads(self, sequence, entries, capture_at=None):
         for position, entry in enumerate(entries):
             if entry.op == hp.OP_READ and entry.address == REG_RX_CAPTURE:
-                self.reads.append({"sequence": sequence, "entry": position, "phase": capture_at})
+                self.reads.append({"sequence": sequence, "entry": position, "phase": capture_at,
+                                   "centred": self.centred})
             if entry.op == hp.OP_READ and entry.address == REG_FRAMES_ACCEPTED:
                 self.counter_reads.append({"sequence": sequence, "entry": position, "accepted": self.accepted,
                                            "plus_answered": [s for burst in self.open_bursts for s in burst]})
@@ -402,6 +407,10 @@ class CaptureBuilder:
         initial = self.config.get("initial", 100)
         self.set_phy(**{key: self.config[key] for key in ("offset_ps", "skews_ps") if key in self.config})
         self.reset()
+
+        # A broken frame looks to the search like a bad tap, so the run it
+        # finds may be narrower than the eye and is not held to the eye's
+        self.centred = False
 
         # in the search, broken and whole writes alike are dropped
         for number in range(self.config.get("search_frames", 12)):
