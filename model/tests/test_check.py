@@ -246,7 +246,7 @@ def test_slot_grid(run):
 
 
 # ---- receive capture checks ----------------------------------------------------------
-def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_change=0):
+def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_change=0, retrains_change=0):
     """A capture case with a frame log written from its host program: the
     requests of every search are answered from the answer_from-th on, and
     RX_CAPTURE reads the centre of the eye's widest run."""
@@ -261,7 +261,7 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
     wanted = {item["sequence"]: item["entries"] for item in expected["responses"]}
     searches = {sequence: number for phase in expected["capture"]["phases"]
                 for number, sequence in enumerate(phase.get("search", []))}
-    retrains = {sequence: phase.get("retrains", 0) for phase in expected["capture"]["phases"]
+    retrains = {sequence: phase.get("retrains", 0) + retrains_change for phase in expected["capture"]["phases"]
                 for sequence in phase.get("search", [])}
     for item in expected["capture"]["optional"]:
         wanted[item["sequence"]] = item["entries"]
@@ -399,3 +399,8 @@ def test_capture_tap_moved_under_a_frame(tmp_path):
                       f"tap {starts[5] + 20000} tb_top.dut.rx.delay.watch 41"])
     failures = verdict(path)
     assert len(failures) == 1 and "changed its tap" in failures[0] and str(starts[5] // 1000) in failures[0]
+
+
+def test_capture_retrain_count(tmp_path):
+    failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", retrains_change=1))
+    assert failures and all("RX_CAPTURE_RETRAINS read" in line for line in failures)
