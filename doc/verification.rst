@@ -835,7 +835,7 @@ are listed below, and all of them run in CI.
                              frame, then 400 while it falls by 0.35 ps per us (0.9 ps a frame),
                              from 3.45 ns with pin skews that close the eye to 100 taps. Every
                              request is answered and the data tap follows the offset
-   ``rgmii_bad_fcs``         twelve writes of REPORT_FLUSH_US in a search, every other one with
+   ``rgmii_bad_fcs``         twelve writes of EPOCH_SLOT in a search, every other one with
                              a bad FCS, then runs of 1, 3 and 7 writes with a bad FCS after lock,
                              each between good writes. No broken or searched write is answered
                              or takes effect, and 0x0045 counts the 11 broken writes after lock.

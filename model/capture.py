@@ -218,6 +218,7 @@ class CaptureBuilder:
         self.open_bursts = []
         self.retrains = 0
         self.centred = True
+        self.queued_ns = 0.0
 
     # ---- host lines ----------------------------------------------------------------------
     def line(self, text, duration_ns=0.0):
@@ -283,13 +284,16 @@ class CaptureBuilder:
             self.expect_open(sequence, entries)
             self.note_reads(sequence, entries, phase)
             sequences.append(sequence)
-        self.line(f"wait {sequences[-1]} {scenario_timeout():.0f}", REQUEST_NS)
+        # The host reaches the wait while the fillers may still be queued
+        self.line(f"wait {sequences[-1]} {scenario_timeout() + self.queued_ns:.0f}", REQUEST_NS)
+        self.queued_ns = 0.0
         self.open_bursts.append(sequences)
         return sequences
 
     def fillers(self, count, size=FILLER_BYTES):
         if count:
             self.line(f"train {count} {size}", count * (size + 8 + GAP_BYTES) * BYTE_NS)
+            self.queued_ns += count * (size + 8 + GAP_BYTES) * BYTE_NS
 
     def set_phy(self, **values):
         for name, value in values.items():
@@ -403,8 +407,8 @@ class CaptureBuilder:
     def bad_fcs(self):
         """Broken frames in a search and after lock: none is answered and
         none takes effect, and each one after lock is counted."""
-        register = self.config.get("register", hp.REG_REPORT_FLUSH_US)
-        initial = self.config.get("initial", 100)
+        register = self.config.get("register", hp.REG_EPOCH_SLOT)
+        initial = self.config.get("initial", 0)
         self.set_phy(**{key: self.config[key] for key in ("offset_ps", "skews_ps") if key in self.config})
         self.reset()
 
@@ -435,8 +439,8 @@ class CaptureBuilder:
 
     def lock_loss(self):
         """Eight broken frames in a row after lock, then a new search."""
-        register = self.config.get("register", hp.REG_REPORT_FLUSH_US)
-        initial = self.config.get("initial", 100)
+        register = self.config.get("register", hp.REG_EPOCH_SLOT)
+        initial = self.config.get("initial", 0)
         self.read_counters()
         for loss in range(self.config.get("losses", 1)):
             for number in range(LOCK_LOSS_FRAMES):

@@ -376,7 +376,7 @@ def test_capture_broken_frame_answered(tmp_path):
     with open(path / "expected.json") as handle:
         expected = json.load(handle)
     broken = expected["capture"]["unanswered"][0]["sequence"]
-    entries = [hp.Entry(hp.OP_WRITE, hp.REG_REPORT_FLUSH_US, 0x100, hp.STATUS_OK)]
+    entries = [hp.Entry(hp.OP_WRITE, hp.REG_EPOCH_SLOT, 0x100, hp.STATUS_OK)]
     raw = hp.ethernet_frame(scenario.HOST_MAC, scenario.ENGINE_MAC, hp.response_payload(broken, entries))
     append_log(path, [f"frame 60000000 0 {raw.hex()}"])
     failures = verdict(path)

@@ -162,7 +162,8 @@ module tb_top;
     // Start of every frame to the engine, the time at which RX_CTL leaves
     // the PHY. The line is written when the PHY picks the frame, just before.
     always @(phy.frames_started)
-        $fdisplay(log_file, "rx %0.0f", phy.start_pin_ps);
+        if (phy.frames_started > 0)
+            $fdisplay(log_file, "rx %0.0f", phy.start_pin_ps);
 
     // ---- receive capture training ------------------------------------------------------
     // Filler frames go to a unicast address and EtherType that the engine
