@@ -1585,3 +1585,43 @@ model tests at 722939f. The case inputs did not change between the two.
    ``pytest model/tests``                          211 passed, 1 expected failure (the
                                                    listed floor miss)
    ==============================================  ========================================
+
+.. ---- receive capture results ----------------------------------------------------
+
+8.11 Receive Capture Cases
+==========================
+
+8.11.1 PHY model against the static capture
+-------------------------------------------
+
+Before the trained capture existed, the PHY model and the eye of
+``model/capture.py`` were run against the static capture of 2426e6f, whose
+DELAYG holds every receive pin at 40 taps (1.0 ns). With no pin skew the eye
+model puts tap 40 in the normal order from 1.305 to 4.803 ns of offset.
+``short_stalls`` was run at five offsets with the testbench of a03a4e3, with
+the results below.
+
+.. table:: ``short_stalls`` on the static capture of 2426e6f
+
+   ==========  ============================  ======================================
+   Offset      Eye model at tap 40           Result
+   ==========  ============================  ======================================
+   1.2 ns      inside the setup window       fail, no request answered
+   1.4 ns      good, 95 ps from the window   pass
+   3.0 ns      good                          pass
+   4.7 ns      good, 103 ps from the window  pass
+   4.9 ns      inside the hold window        fail, no request answered
+   ==========  ============================  ======================================
+
+The same static capture with every case's offset set to 3.0 ns (a local
+change of ``phy_settings``, not committed) ran the harness changes on the
+other cases. The CI cases at a03a4e3, with the eth_rx reset of
+``quiet_resets`` moved to 30 us as in 623cdfa, gave 40 passed and 1 open
+(``pps_glitch_lock``), the three randomized CI cases included. The full
+cases at 6f0528d gave 15 passed of 15. The five capture cases failed on that
+capture, as they must on one without a search: RX_CAPTURE reads BAD_ADDRESS,
+the writes sent in a search are answered and stored, and 0x0044 and 0x0045
+count them (17 broken frames against the 11 sent after lock in
+``rgmii_bad_fcs``). The search counts read 31, 31, 1, 36 and 39 frames in
+``rgmii_lock_bound``, one more than the fillers, as they must when every
+request is answered.
