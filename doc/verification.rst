@@ -832,15 +832,18 @@ are listed below, and all of them run in CI.
                              and requests 1 us apart, and one search measured by requests 6 us
                              apart alone. The first answer must come by the 41st frame
    ``rgmii_drift``           400 requests while the offset grows by 1 ps at the end of every
-                             frame, then 400 while it falls by 0.35 ps per us (0.9 ps a frame),
-                             from 3.45 ns with pin skews that close the eye to 100 taps. Every
-                             request is answered and the data tap follows the offset
+                             frame, then 400 while it falls by 0.35 ps per us (0.7 ps a frame),
+                             from 2.5 ns, where the RX_CTL edge lies at tap 98 and stays inside
+                             the range. Every request is answered and the data tap follows the
+                             offset. The width is not judged, because it is that of the search
+                             before the drift
    ``rgmii_bad_fcs``         twelve writes of EPOCH_SLOT in a search, every other one with
                              a bad FCS, then runs of 1, 3 and 7 writes with a bad FCS after lock,
                              each between good writes. No broken or searched write is answered
                              or takes effect, and 0x0045 counts the 11 broken writes after lock.
                              A broken frame in the search looks like a bad tap, so RX_CAPTURE is
-                             only held to a good tap of its order here
+                             only held to a good tap of its order here, and not to its margin,
+                             order or width
    ``rgmii_lock_loss``       eight writes with a bad FCS in a row after lock, twice. Each starts
                              a search that must end by the 41st frame after the eighth, and
                              RX_CAPTURE_RETRAINS then reads 1 and 2
@@ -852,7 +855,12 @@ the pin skews at the time of every read. A tap is good for a nibble order
 when, with the tap's delay added to every data pin, each RXD pin is sampled
 at the rising edge outside its setup and hold window and all four show the
 same launch edge. A rising launch is the normal order and a falling launch
-the swapped one. RX_CTL is left out of the eye, and the case builder keeps
+the swapped one. The eye of an order is a run of good taps, taken beyond the
+delay line's 128 taps where it reaches past them. The margin of a tap is its
+distance to the nearer end of its eye, and the best tap of an order is the
+tap within the range that has the largest margin. Where the eye runs past
+the range, the best tap therefore lies towards that end and not at the
+middle of the taps that the range holds. RX_CTL is left out of the eye, and the case builder keeps
 its skew within the spread of the data pins in every capture case, so the
 eye of the data pins is that of all five. The checks of a capture case are
 listed below, besides those of section 4.
@@ -867,13 +875,17 @@ listed below, besides those of section 4.
    the first answer comes within 41 frames of the  phase and the frame count
    eth_rx reset's end or of the frame that lost
    lock
-   RX_CAPTURE reads LOCKED, its data tap lies in   value, offset and the good runs
-   a good run of its nibble order, in the middle
-   half of that run, and its width is within 12
-   taps of that run
-   the nibble order is the one whose widest run    value, offset and the order the eye needs
-   is more than 12 taps wider than every run of
-   the other, where there is one
+   RX_CAPTURE reads LOCKED, its data tap is good   value, offset and the eye
+   for its nibble order and keeps at least half
+   the margin of that order's best tap
+   the nibble order is the one whose best tap      value, offset and the order the eye needs
+   keeps a margin more than 12 taps larger, where
+   there is one
+   the width is within 22 taps of the run of       value, offset and the run of RX_CTL
+   RX_CTL alone at the data tap, which is the run
+   that the search measures from the RX_CTL edge
+   to the end of the range (its setup and hold
+   window is 20 taps)
    the sweep sees both nibble orders               the order seen
    over a drift stage the data tap moves, by the   first and last tap and the drift in taps
    offset's drift over 25 ps within 4 taps or a

@@ -47,8 +47,9 @@ RESET_NS = 500.0
 PHASE_NS = 5000.0
 TAIL_NS = 60000.0
 
-# Centring and width allowances of the capture checks
-WIDTH_TOLERANCE_TAPS = 12
+# Allowances of the capture checks. The search finds the RX_CTL edge
+# somewhere in its setup and hold window (20 taps).
+WIDTH_TOLERANCE_TAPS = 22
 ORDER_MARGIN_TAPS = 12
 
 
@@ -110,14 +111,15 @@ def sample(offset_ps, skews_ps, tap, setup_ps=SETUP_PS, hold_ps=HOLD_PS):
     return halves.pop() if len(halves) == 1 else None
 
 
-def good_runs(offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS):
-    """Runs of good taps for each nibble order, {swapped: [(first, last), ...]}."""
+def good_runs(offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS, first=0, last=TAPS - 1):
+    """Runs of good taps for each nibble order, {swapped: [(first, last), ...]},
+    over taps first to last, which may reach past the delay line's range."""
     runs = {False: [], True: []}
     current = None
-    for tap in range(TAPS + 1):
-        half = sample(offset_ps, skews_ps, tap, setup_ps, hold_ps) if tap < TAPS else None
+    for tap in range(first, last + 2):
+        half = sample(offset_ps, skews_ps, tap, setup_ps, hold_ps) if tap <= last else None
         order = None if half is None else bool(half % 2)
-        if current is not None and (order != current[0] or tap == TAPS):
+        if current is not None and (order != current[0] or tap > last):
             runs[current[0]].append((current[1], tap - 1))
             current = None
         if order is not None and current is None:
@@ -129,45 +131,80 @@ def widest(runs):
     return max(runs, key=lambda run: run[1] - run[0], default=None)
 
 
-def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS, centred=True):
-    """Problems of one RX_CAPTURE value against the eye at offset_ps. The
-    tap's place in its run and the width are judged only where centred."""
+def eye_runs(offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS):
+    """Good runs of each order as the eye has them, beyond the tap range,
+    for every run that reaches into the range."""
+    runs = good_runs(offset_ps, skews_ps, setup_ps, hold_ps, -2 * TAPS, 3 * TAPS)
+    return {order: [run for run in items if run[1] >= 0 and run[0] < TAPS] for order, items in runs.items()}
+
+
+def margin(tap, run):
+    return min(tap - run[0], run[1] - tap)
+
+
+def best_margin(runs):
+    """Largest distance, in taps, from the nearer end of its eye that a tap
+    inside the delay line's range can have, or -1 with no good tap."""
+    best = -1
+    for run in runs:
+        low, high = max(run[0], 0), min(run[1], TAPS - 1)
+        middle = min(max((run[0] + run[1]) // 2, low), high)
+        best = max(best, margin(middle, run))
+    return best
+
+
+def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS, centred=True, sized=True):
+    """Problems of one RX_CAPTURE value against the eye at offset_ps.
+
+    The tap must be good for its nibble order. Where centred, it must keep
+    at least half the margin to its eye's nearer end that the best tap of
+    that order has, and the order must be the one with the clearly larger
+    best margin. Where sized, the width must match the run of RX_CTL at the
+    tap, which is the run that the search measures.
+    """
     problems = []
     state = value & 0x3
     swapped = bool(value >> 2 & 1)
     tap = value >> 8 & 0x7F
     width = value >> 16 & 0xFF
+    fields = {"tap": tap, "swapped": swapped, "width": width}
+    order = "swapped" if swapped else "normal"
     if state != STATE_LOCKED:
         problems.append(f"state {state}, should be LOCKED")
-    runs = good_runs(offset_ps, skews_ps, setup_ps, hold_ps)
+    runs = eye_runs(offset_ps, skews_ps, setup_ps, hold_ps)
+    if centred:
+        required = required_order(offset_ps, skews_ps, setup_ps, hold_ps)
+        if required is not None and swapped != required:
+            problems.append(f"nibble order {order}, the eye needs {'swapped' if required else 'normal'}")
     inside = [run for run in runs[swapped] if run[0] <= tap <= run[1]]
-    order = "swapped" if swapped else "normal"
     if not inside:
         problems.append(f"tap {tap} in {order} order is outside every good run {runs[swapped]}")
-        return problems, {"tap": tap, "swapped": swapped, "width": width}
-    first, last = inside[0]
-    size = last - first + 1
-    if not centred:
-        return problems, {"tap": tap, "swapped": swapped, "width": width}
-    if min(tap - first, last - tap) < (size - 1) // 4:
-        problems.append(f"tap {tap} is outside the middle half of the good run {first} to {last}")
-    if abs(width - size) > WIDTH_TOLERANCE_TAPS:
-        problems.append(f"width {width} taps, the good run at the tap is {size} taps")
-    return problems, {"tap": tap, "swapped": swapped, "width": width}
+        return problems, fields
+    if centred:
+        best = best_margin(runs[swapped])
+        if margin(tap, inside[0]) < best / 2:
+            problems.append(f"tap {tap} keeps {margin(tap, inside[0])} taps to the nearer end of its eye "
+                            f"{inside[0]}, the best tap of that order keeps {best}")
+    if sized:
+        control = good_runs(offset_ps, [skews_ps[DATA_PINS]] * DATA_PINS, setup_ps, hold_ps)[swapped]
+        around = [run for run in control if run[0] <= tap <= run[1]]
+        size = around[0][1] - around[0][0] + 1 if around else 0
+        if abs(width - size) > WIDTH_TOLERANCE_TAPS:
+            problems.append(f"width {width} taps, the run of RX_CTL at the tap is {size} taps")
+    return problems, fields
 
 
 def required_order(offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS):
     """The nibble order that a search must choose, or None where either will do.
 
-    An order is required when the other has no good tap, or when its widest
-    run is wider by more than ORDER_MARGIN_TAPS.
+    An order is required when the best tap of the other keeps a margin
+    smaller by more than ORDER_MARGIN_TAPS, or has none.
     """
-    runs = good_runs(offset_ps, skews_ps, setup_ps, hold_ps)
-    sizes = {order: (lambda run: 0 if run is None else run[1] - run[0] + 1)(widest(runs[order]))
-             for order in (False, True)}
-    if sizes[False] > sizes[True] + ORDER_MARGIN_TAPS:
+    runs = eye_runs(offset_ps, skews_ps, setup_ps, hold_ps)
+    best = {order: best_margin(runs[order]) for order in (False, True)}
+    if best[False] > best[True] + ORDER_MARGIN_TAPS:
         return False
-    if sizes[True] > sizes[False] + ORDER_MARGIN_TAPS:
+    if best[True] > best[False] + ORDER_MARGIN_TAPS:
         return True
     return None
 
@@ -218,6 +255,7 @@ class CaptureBuilder:
         self.open_bursts = []
         self.retrains = 0
         self.centred = True
+        self.sized = True
         self.queued_ns = 0.0
 
     # ---- host lines ----------------------------------------------------------------------
@@ -244,7 +282,7 @@ class CaptureBuilder:
         for position, entry in enumerate(entries):
             if entry.op == hp.OP_READ and entry.address == REG_RX_CAPTURE:
                 self.reads.append({"sequence": sequence, "entry": position, "phase": capture_at,
-                                   "centred": self.centred})
+                                   "centred": self.centred, "sized": self.sized})
             if entry.op == hp.OP_READ and entry.address == REG_FRAMES_ACCEPTED:
                 self.counter_reads.append({"sequence": sequence, "entry": position, "accepted": self.accepted,
                                            "plus_answered": [s for burst in self.open_bursts for s in burst]})
@@ -383,7 +421,9 @@ class CaptureBuilder:
 
     def drift(self):
         """Requests at a steady rate while the offset drifts, each reading
-        RX_CAPTURE, first by a step per frame, then by a rate in time."""
+        RX_CAPTURE, first by a step per frame, then by a rate in time. The
+        width is that of the search before the drift."""
+        self.sized = False
         for number, stage in enumerate(self.config["stage"]):
             self.set_phy(drift_frame_ps=stage.get("drift_frame_ps", 0.0),
                          drift_us_ps=stage.get("drift_us_ps", 0.0))
@@ -415,6 +455,7 @@ class CaptureBuilder:
         # A broken frame looks to the search like a bad tap, so the run it
         # finds may be narrower than the eye and is not held to the eye's
         self.centred = False
+        self.sized = False
 
         # in the search, broken and whole writes alike are dropped
         for number in range(self.config.get("search_frames", 12)):

@@ -273,13 +273,15 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
     filler = hp.ethernet_frame("02:00:5e:10:00:fe", scenario.HOST_MAC, bytes(46))
 
     def capture_data():
-        runs = capture.good_runs(offset, skews)
+        runs = capture.eye_runs(offset, skews)
         order = capture.required_order(offset, skews)
         if order is None:
-            order = max((False, True), key=lambda key: 0 if capture.widest(runs[key]) is None
-                        else capture.widest(runs[key])[1] - capture.widest(runs[key])[0])
-        first, last = capture.widest(runs[order])
-        return 1 | int(order) << 2 | (first + last) // 2 << 8 | (last - first + 1) << 16
+            order = capture.best_margin(runs[True]) > capture.best_margin(runs[False])
+        first, last = max(runs[order], key=lambda run: capture.best_margin([run]))
+        tap = min(max((first + last) // 2, 0), capture.TAPS - 1)
+        control = capture.good_runs(offset, [skews[capture.DATA_PINS]] * capture.DATA_PINS)[order]
+        size = [high - low + 1 for low, high in control if low <= tap <= high][0]
+        return 1 | int(order) << 2 | tap << 8 | size << 16
 
     lines = ["rxready 10000000"]
     time_ns = 12000.0

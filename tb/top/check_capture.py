@@ -114,14 +114,11 @@ def run(checker, responses):
             continue
         offset, skews = timeline.at(time_ns)
         problems, fields = capture.judge_capture(answer.data, offset, skews, settings["setup_ps"],
-                                                 settings["hold_ps"], item.get("centred", True))
+                                                 settings["hold_ps"], item.get("centred", True),
+                                                 item.get("sized", True))
         where = f"capture: RX_CAPTURE 0x{answer.data:08x} in response {item['sequence']} at offset {offset:.0f} ps"
         for problem in problems:
             checker.fail(f"{where}: {problem}")
-        required = capture.required_order(offset, skews, settings["setup_ps"], settings["hold_ps"])
-        if item.get("centred", True) and required is not None and fields["swapped"] != required:
-            checker.fail(f"{where}: nibble order {'swapped' if fields['swapped'] else 'normal'}, the eye needs "
-                         f"{'swapped' if required else 'normal'}")
         item_phase = item.get("phase")
         orders.setdefault(round(offset), set()).add(fields["swapped"])
         fields.update({"offset": offset, "time_ns": time_ns, "phase": item_phase})
