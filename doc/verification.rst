@@ -877,7 +877,8 @@ listed below, besides those of section 4.
    lock
    RX_CAPTURE reads LOCKED, its data tap is good   value, offset and the eye
    for its nibble order and keeps at least half
-   the margin of that order's best tap
+   the margin of that order's best tap, less half
+   the setup and hold window (10 taps)
    the nibble order is the one whose best tap      value, offset and the order the eye needs
    keeps a margin more than 12 taps larger, where
    there is one

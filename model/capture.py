@@ -158,8 +158,8 @@ def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS
 
     The tap must be good for its nibble order. Where centred, it must keep
     at least half the margin to its eye's nearer end that the best tap of
-    that order has, and the order must be the one with the clearly larger
-    best margin. Where sized, the width must match the run of RX_CTL at the
+    that order has, less half the setup and hold window, and the order must
+    be the one with the clearly larger best margin. Where sized, the width must match the run of RX_CTL at the
     tap, which is the run that the search measures.
     """
     problems = []
@@ -181,8 +181,11 @@ def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS
         problems.append(f"tap {tap} in {order} order is outside every good run {runs[swapped]}")
         return problems, fields
     if centred:
+        # An edge can be placed only to within the window in which its
+        # samples are random, so half of that window is allowed besides
         best = best_margin(runs[swapped])
-        if margin(tap, inside[0]) < best / 2:
+        window = (setup_ps + hold_ps) / TAP_PS
+        if margin(tap, inside[0]) < best / 2 - window / 2:
             problems.append(f"tap {tap} keeps {margin(tap, inside[0])} taps to the nearer end of its eye "
                             f"{inside[0]}, the best tap of that order keeps {best}")
     if sized:
@@ -420,9 +423,9 @@ class CaptureBuilder:
             self.search_phase(phase.get("name", f"phase {number}"), phase)
 
     def drift(self):
-        """Requests at a steady rate while the offset drifts, each reading
-        RX_CAPTURE, first by a step per frame, then by a rate in time. The
-        width is that of the search before the drift."""
+        """Requests, each followed by filler frames, while the offset drifts,
+        first by a step per frame, then by a rate in time. Each request reads
+        RX_CAPTURE, whose width is that of the search before the drift."""
         self.sized = False
         for number, stage in enumerate(self.config["stage"]):
             self.set_phy(drift_frame_ps=stage.get("drift_frame_ps", 0.0),
@@ -435,11 +438,13 @@ class CaptureBuilder:
                     {"op": hp.OP_READ, "address": REG_RX_CAPTURE, "data": None, "mask": 0,
                      "status": hp.STATUS_OK}]})
                 self.line(f"send {frame.hex()}", frame_ns(frame))
-                self.line(f"pause {stage['spacing_ns']:.0f}", stage["spacing_ns"])
+                self.queued_ns += frame_ns(frame)
+                self.fillers(stage.get("fillers", 0))
                 self.note_reads(sequence, entries, None)
                 self.accepted += 1
                 sequences.append(sequence)
-            self.line(f"wait {sequences[-1]} {scenario_timeout():.0f}", REQUEST_NS)
+            self.line(f"wait {sequences[-1]} {scenario_timeout() + self.queued_ns:.0f}", REQUEST_NS)
+            self.queued_ns = 0.0
             self.phases.append({"name": f"drift stage {number}", "drift": sequences})
         self.set_phy(drift_frame_ps=0.0, drift_us_ps=0.0)
         self.read_counters()

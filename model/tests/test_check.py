@@ -283,7 +283,7 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
         size = [high - low + 1 for low, high in control if low <= tap <= high][0]
         return 1 | int(order) << 2 | tap << 8 | size << 16
 
-    lines = ["rxready 10000000"]
+    lines = ["rxready 10000000", "locked 11000000 1"]
     time_ns = 12000.0
     with open(tmp_path / "host.txt") as handle:
         program = [line.split() for line in handle if line.strip() and not line.startswith("//")]
@@ -390,15 +390,15 @@ def test_capture_order_and_drift(tmp_path):
     assert any("saw only the normal nibble order" in line for line in failures)
     assert any("the eye needs swapped" in line for line in failures)
     failures = verdict(capture_run(tmp_path, "rgmii_drift", capture_value=1 | 60 << 8 | 100 << 16))
-    assert sum("the data tap moved 0 taps" in line for line in failures) == 2
+    assert sum("the data tap moved 0.0 taps" in line for line in failures) == 2
 
 
 def test_capture_tap_moved_under_a_frame(tmp_path):
     path = capture_run(tmp_path, "rgmii_lock_loss")
     with open(path / "tb_frames.txt") as handle:
         starts = [int(line.split()[1]) for line in handle if line.startswith("rx ")]
-    append_log(path, [f"tap {starts[3] - 1000} tb_top.dut.rx.delay.watch 40",
-                      f"tap {starts[5] + 20000} tb_top.dut.rx.delay.watch 41"])
+    append_log(path, [f"tap {starts[3] - 1000} tb_top.dut.u_host_if.rx_pins.capture[2].pin_delay.watch 40",
+                      f"tap {starts[5] + 20000} tb_top.dut.u_host_if.rx_pins.capture[2].pin_delay.watch 41"])
     failures = verdict(path)
     assert len(failures) == 1 and "changed its tap" in failures[0] and str(starts[5] // 1000) in failures[0]
 

@@ -2,6 +2,8 @@
 # check_capture.py  Receive capture checks of a top-level run
 # -----------------------------------------------------------------------------
 
+import re
+
 from model import capture
 from model import hostproto as hp
 
@@ -48,26 +50,56 @@ class Timeline:
 # the pins (127 taps)
 DELAY_LINE_NS = 3.2
 
+# The data pins' delay lines in rgmii_rx, whose shared tap is the data
+# sampling point. RX_CTL's own line (capture[4]) is the probe that tracks
+# the RX_CTL edge.
+DATA_DELAYS = re.compile(r"\.rx_pins\.capture\[[0-3]\]\.")
+
+
+def locked_spans(checker):
+    """Times at which the capture is LOCKED, from the testbench's lines."""
+    spans = []
+    start = None
+    for kind, time_ns, fields in checker.capture_lines:
+        if kind != "locked":
+            continue
+        if fields[0] == "1" and start is None:
+            start = time_ns
+        elif fields[0] != "1" and start is not None:
+            spans.append((start, time_ns))
+            start = None
+    if start is not None:
+        spans.append((start, float("inf")))
+    return spans
+
 
 def check_taps(checker):
-    """No receive delay line changes its tap while a frame is on the pins."""
+    """No data delay line changes its tap while a frame that the capture
+    takes in LOCKED is on the pins. In SEARCH the frames that meet a tap
+    change are dropped without counting, so changes there are only counted."""
+    spans = locked_spans(checker)
     frames = [(start_ns, start_ns + len(frame) * capture.BYTE_NS + DELAY_LINE_NS)
               for start_ns, (_, frame) in zip(checker.rx_starts, checker.sent_frames)]
     moves = [(time_ns, fields[0]) for kind, time_ns, fields in checker.capture_lines
-             if kind == "tap" and time_ns > 0.0]
+             if kind == "tap" and time_ns > 0.0 and DATA_DELAYS.search(fields[0])]
     moved = 0
+    searching = 0
     for time_ns, path in moves:
         inside = [start for start, end in frames if start <= time_ns <= end]
-        if inside:
-            moved += 1
-            if moved <= 5:
-                checker.fail(f"capture: {path} changed its tap at {time_ns:.1f} ns, inside the frame that "
-                             f"started at {inside[0]:.1f} ns")
+        if not inside:
+            continue
+        if not any(low <= inside[0] <= high for low, high in spans):
+            searching += 1
+            continue
+        moved += 1
+        if moved <= 5:
+            checker.fail(f"capture: {path} changed its tap at {time_ns:.1f} ns, inside the frame that "
+                         f"started at {inside[0]:.1f} ns in LOCKED")
     if moved > 5:
-        checker.fail(f"capture: {moved - 5} more tap changes inside frames")
+        checker.fail(f"capture: {moved - 5} more tap changes inside frames in LOCKED")
     if moves:
-        checker.info.append(f"capture: {len(moves)} tap changes of the receive delay lines, none inside a frame"
-                            if not moved else f"capture: {moved} of {len(moves)} tap changes inside a frame")
+        checker.info.append(f"capture: {len(moves)} tap changes of the data delay lines, {moved} inside a frame "
+                            f"in LOCKED, {searching} inside a frame in SEARCH")
 
 
 def run(checker, responses):
@@ -120,7 +152,8 @@ def run(checker, responses):
         for problem in problems:
             checker.fail(f"{where}: {problem}")
         item_phase = item.get("phase")
-        orders.setdefault(round(offset), set()).add(fields["swapped"])
+        if item_phase is not None:
+            orders.setdefault(round(offset), set()).add(fields["swapped"])
         fields.update({"offset": offset, "time_ns": time_ns, "phase": item_phase})
         item["fields"] = fields
     if expected.get("both_orders"):
@@ -198,22 +231,33 @@ def check_search(checker, phase, responses, frame_sequences, ready, limit):
                              f"should be {phase['retrains']}")
 
 
+# The data tap follows an RX_CTL edge that the probe finds anywhere in its
+# setup and hold window, so each end of a drift stage is taken as the mean
+# of this many reads, and the move is allowed this many taps and a quarter
+DRIFT_READS = 20
+DRIFT_TOLERANCE_TAPS = 10
+
+
 def check_drift(checker, phase, reads):
     """The data tap follows the drift of the offset."""
     fields = [item["fields"] for item in reads if item["sequence"] in phase["drift"] and "fields" in item]
-    if len(fields) < 2:
-        checker.fail(f"capture: {phase['name']}: fewer than two RX_CAPTURE reads were answered")
+    if len(fields) < 2 * DRIFT_READS:
+        checker.fail(f"capture: {phase['name']}: only {len(fields)} RX_CAPTURE reads were answered")
         return
-    first, last = fields[0], fields[-1]
-    if first["swapped"] != last["swapped"]:
+    if len({item["swapped"] for item in fields}) != 1:
         checker.fail(f"capture: {phase['name']}: the nibble order changed during the drift")
         return
-    wanted = (last["offset"] - first["offset"]) / capture.TAP_PS
-    moved = last["tap"] - first["tap"]
-    allowed = max(4.0, 0.25 * abs(wanted))
-    if moved == 0 or abs(moved - wanted) > allowed:
-        checker.fail(f"capture: {phase['name']}: the data tap moved {moved} taps from {first['tap']} while the "
-                     f"offset drifted {wanted:.1f} taps")
+
+    def mean(items, name):
+        return sum(item[name] for item in items) / len(items)
+
+    first, last = fields[:DRIFT_READS], fields[-DRIFT_READS:]
+    wanted = (mean(last, "offset") - mean(first, "offset")) / capture.TAP_PS
+    moved = mean(last, "tap") - mean(first, "tap")
+    allowed = DRIFT_TOLERANCE_TAPS + 0.25 * abs(wanted)
+    summary = (f"the data tap moved {moved:.1f} taps (mean of {DRIFT_READS} reads, {mean(first, 'tap'):.1f} to "
+               f"{mean(last, 'tap'):.1f}) while the offset drifted {wanted:.1f} taps")
+    if abs(moved - wanted) > allowed or moved * wanted <= 0:
+        checker.fail(f"capture: {phase['name']}: {summary}")
     else:
-        checker.info.append(f"capture: {phase['name']}: data tap {first['tap']} to {last['tap']} while the offset "
-                            f"drifted {last['offset'] - first['offset']:.0f} ps")
+        checker.info.append(f"capture: {phase['name']}: {summary}")

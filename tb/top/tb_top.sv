@@ -216,6 +216,9 @@ module tb_top;
     // Every tap change of a DELAYF outside the links is logged, so the
     // checker can tell whether a sampling point moved under a frame
     bind DELAYF delay_watch watch (.taps(taps));
+
+    always @(dut.u_host_if.rx_training.locked)
+        $fdisplay(log_file, "locked %0.0f %0d", $realtime, dut.u_host_if.rx_training.locked);
 `endif
 
     // ---- host program -------------------------------------------------------------------
