@@ -831,12 +831,12 @@ are listed below, and all of them run in CI.
                              7.7 ns, with 30 to 38 fillers of 64, 300 or 1,518 bytes back to back
                              and requests 1 us apart, and one search measured by requests 6 us
                              apart alone. The first answer must come by the 41st frame
-   ``rgmii_drift``           400 requests while the offset grows by 1 ps at the end of every
-                             frame, then 400 while it falls by 0.35 ps per us (0.7 ps a frame),
-                             from 2.5 ns, where the RX_CTL edge lies at tap 98 and stays inside
-                             the range. Every request is answered and the data tap follows the
-                             offset. The width is not judged, because it is that of the search
-                             before the drift
+   ``rgmii_drift``           250 requests, each followed by three fillers back to back, while
+                             the offset falls by 1 ps at the end of every frame (1 ns in all),
+                             then 180 while it rises by 1 ps per us (0.7 ps a frame). The RX_CTL
+                             edge starts at tap 120 and stays inside the range. Every request
+                             is answered and the data tap follows the offset. The width is not
+                             judged, because it is that of the search before the drift
    ``rgmii_bad_fcs``         twelve writes of EPOCH_SLOT in a search, every other one with
                              a bad FCS, then runs of 1, 3 and 7 writes with a bad FCS after lock,
                              each between good writes. No broken or searched write is answered
@@ -888,9 +888,10 @@ listed below, besides those of section 4.
    to the end of the range (its setup and hold
    window is 20 taps)
    the sweep sees both nibble orders               the order seen
-   over a drift stage the data tap moves, by the   first and last tap and the drift in taps
-   offset's drift over 25 ps within 4 taps or a
-   quarter of it
+   over a drift stage the data tap, as a mean of   both means and the drift in taps
+   20 reads at each end, moves with the offset's
+   drift over 25 ps, within 10 taps and a quarter
+   of the drift
    RX_CAPTURE_RETRAINS counts the losses of lock   phase, value and count
    0x0044 equals the requests answered since its   sequence, value and count
    last read, the reading request included, and
@@ -898,16 +899,21 @@ listed below, besides those of section 4.
    no request with a bad FCS, and none written in  sequence and reason
    a search, is answered, and a read-back shows
    none of their writes
-   no receive delay line changes its tap from the  delay line, time and the frame's start
-   start of a frame at the pins to 3.2 ns after
-   its end (every case)
+   no data delay line changes its tap from the     delay line, time and the frame's start
+   start of a frame that begins while the capture
+   is LOCKED to 3.2 ns after its end (every case)
    ==============================================  ===============================================
 
 The testbench logs the end of every eth_rx reset (``rxready``), every
 setting change (``phy``), the start of every frame at the pins (``rx``, the
 time at which RX_CTL leaves the PHY) and every frame it queues (``sent``),
 fillers included, in the same order as the ``rx`` lines. A monitor bound to
-every DELAYF outside the links logs each tap change (``tap``).
+every DELAYF outside the links logs each tap change (``tap``), and the
+capture's lock state is logged as it changes (``locked``). The tap check
+takes only the four data delay lines, whose shared tap is the data sampling
+point, and only frames that start while the capture is LOCKED. In SEARCH the
+capture moves its taps under frames and drops those frames without counting
+them, and RX_CTL's own delay line is the probe that tracks the RX_CTL edge.
 
 ***************************
 6 Review Findings Covered

@@ -82,13 +82,20 @@ def check_taps(checker):
               for start_ns, (_, frame) in zip(checker.rx_starts, checker.sent_frames)]
     moves = [(time_ns, fields[0]) for kind, time_ns, fields in checker.capture_lines
              if kind == "tap" and time_ns > 0.0 and DATA_DELAYS.search(fields[0])]
+
+    # An eth_rx reset reloads the taps at once, in a frame or not
+    resets = [time_ns for time_ns, domain in checker.resets if domain == "eth_rx"]
+    releases = [time_ns for time_ns, domain in checker.releases if domain == "eth_rx"]
+    in_reset = [(start, min([end for end in releases if end >= start], default=float("inf")))
+                for start in resets]
     moved = 0
     searching = 0
     for time_ns, path in moves:
         inside = [start for start, end in frames if start <= time_ns <= end]
         if not inside:
             continue
-        if not any(low <= inside[0] <= high for low, high in spans):
+        if not any(low <= inside[0] and low <= time_ns < high for low, high in spans) or \
+                any(low <= time_ns <= high for low, high in in_reset):
             searching += 1
             continue
         moved += 1
@@ -99,7 +106,7 @@ def check_taps(checker):
         checker.fail(f"capture: {moved - 5} more tap changes inside frames in LOCKED")
     if moves:
         checker.info.append(f"capture: {len(moves)} tap changes of the data delay lines, {moved} inside a frame "
-                            f"in LOCKED, {searching} inside a frame in SEARCH")
+                            f"in LOCKED, {searching} inside a frame in SEARCH or an eth_rx reset")
 
 
 def run(checker, responses):
