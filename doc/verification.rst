@@ -708,13 +708,15 @@ The tests below run in ``make test-tb`` besides the top-level cases.
                                     arrival, host program frames and table words, expected delays
    ``model/tests/test_check``       checker verdicts on damaged frame logs: changed report field,
                                     missing and extra reports, late report, bad status, latency
-                                    bound, unfinished run, wrong address
+                                    bound, unfinished run, wrong address, and every receive
+                                    capture check on logs written from the capture cases
    ``tb/ecp5/tb_primitives.sv``     word order and slip of IDDRX2F, skew past half a bit, DELAYF taps
                                     and limits, PLL frequencies and lock, CLKOP within 0.1 ppm of a
                                     37.3 ppm oscillator, ODDRX1F to IDDRX1F loop, in Verilator and
                                     in Icarus
    ``tb/icarus/tb_icarus.v``        every domain out of reset by 100 us, RGMII and MDIO outputs
-                                    never unknown after reset, with one response frame sent
+                                    never unknown after reset, no answer to 40 filler frames
+                                    sent 2.6 ns ahead of RXC, then one response frame sent
    ===============================  ================================================================
 
 5.5 Queue and Latency Corner Cases
@@ -1644,3 +1646,115 @@ count them (17 broken frames against the 11 sent after lock in
 ``rgmii_bad_fcs``). The search counts read 31, 31, 1, 36 and 39 frames in
 ``rgmii_lock_bound``, one more than the fillers, as they must when every
 request is answered.
+
+8.11.2 Trained capture
+----------------------
+
+The trained capture of 13f8d37 was merged at 19f369d and run with the
+testbench and checks of 7e80e82 in ``make test``. The five capture cases
+passed, with the figures below.
+
+.. table:: Capture cases in ``make test`` at 7e80e82
+
+   ========================  ======  ======  ====================================================
+   Case                      Result  Time    Figures
+   ========================  ======  ======  ====================================================
+   ``rgmii_offset_sweep``    pass    23 s    first answer at frame 10 to 17 of every search,
+                                             swapped order from -0.25 to 1.75 ns and from 6.25 to
+                                             8.25 ns, normal from 2.25 to 5.75 ns
+   ``rgmii_lock_bound``      pass    17 s    first answer at frames 31, 31, 15, 36 and 39, the
+                                             first request after the fillers wherever fillers
+                                             were sent
+   ``rgmii_drift``           pass    22 s    data tap 50.9 to 11.1 while the offset fell by 36.8
+                                             taps, 5.1 to 24.3 while it rose by 17.2 taps, 430
+                                             requests answered
+   ``rgmii_bad_fcs``         pass    2 s     no broken or searched write answered or stored,
+                                             0x0045 read 11
+   ``rgmii_lock_loss``       pass    3 s     first answer at frame 20 after each loss of lock,
+                                             RX_CAPTURE_RETRAINS 1 and 2
+   ========================  ======  ======  ====================================================
+
+The data tap of every search of the sweep is listed below with its eye. The
+margin is the tap's distance to the nearer end of its eye in the last read
+of the search, and the best margin is that of the best tap of the order.
+Where no RX_CTL edge lies within the taps (width 128), the capture holds the
+data at tap 64.
+
+.. table:: Searches of ``rgmii_offset_sweep`` at 7e80e82
+
+   =======  =====  =========  =====  ===========  ======  ===========
+   Offset   Order  Data tap   Width  Eye (taps)   Margin  Best margin
+   =======  =====  =========  =====  ===========  ======  ===========
+   -0.25    S      64         128    -2 to 137    66      69
+   0.25     S      83 to 88   110    38 to 137    47      49
+   0.75     S      93 to 95   104    56 to 161    37      52
+   1.25     S      111 to 118 84     58 to 197    59      69
+   1.75     S      126        69     98 to 197    28      29
+   2.25     N      2 to 7     73     -44 to 61    51      52
+   2.75     N      40 to 46   118    -42 to 97    56      69
+   3.25     N      53 to 54   125    -2 to 97     43      49
+   3.75     N      54         124    16 to 121    38      52
+   4.25     N      64         128    18 to 157    46      69
+   4.75     N      96 to 107  93     58 to 157    38      49
+   5.25     N      104 to 111 87     76 to 181    28      51
+   5.75     N      127        70     78 to 217    49      49
+   6.25     S      24 to 26   98     -42 to 57    32      49
+   6.75     S      23 to 31   103    -24 to 81    47      52
+   7.25     S      49 to 51   118    -22 to 117   67      69
+   7.75     S      64         128    18 to 117    46      49
+   8.25     S      64         128    36 to 141    28      52
+   =======  =====  =========  =====  ===========  ======  ===========
+
+The tap check first failed ``domain_resets_host`` in that run. Its eth_rx
+reset comes 1 us into a request frame, and the reset reloads every tap at
+once, which the check took for a move in LOCKED. At 9173f38 the check
+leaves out tap changes while the capture is not LOCKED or eth_rx is in
+reset, and the case passed alone on the same build. In an earlier run the
+2.10 ns phase of ``rgmii_lock_bound`` kept 20 to 23 taps of margin against a
+best of 49, and 28 to 29 in a run of the same phase alone. The data tap
+follows the RX_CTL edge, which the probe finds anywhere in its setup and
+hold window, so the margin rule now allows half that window (10 taps).
+
+8.11.3 Checks seen to fail
+--------------------------
+
+Each capture check was seen to fail on a bad input, as listed below. The
+written logs are the tests of ``model/tests/test_check.py``, which run in
+``make test``. The DELAYF stuck at one tap is a copy of ``tb/ecp5/DELAYF.v``
+in the build folder whose MOVE does nothing, built into its own simulator
+with the RTL and testbench of 9173f38. The moved offset is a copy of a
+finished run's ``expected.json`` and ``phy`` lines with the offset shifted,
+checked again with ``tb/top/check.py``, on the logs of the ``make test`` run
+at 7e80e82.
+
+.. table:: Capture checks on bad inputs
+
+   ===============================  =====================================================
+   Bad input                        Result
+   ===============================  =====================================================
+   written log, first answer at     "more than 41" for both searches of ``rgmii_lock_loss``
+   frame 42
+   written log, RX_CAPTURE at tap   every read outside every good run or in the wrong
+   127                              order
+   written log, 0x0044 one high     all three counter reads of ``rgmii_lock_loss``
+   written log, RX_CAPTURE_         every search answer of ``rgmii_lock_loss``
+   RETRAINS one high
+   written log, a broken write      "was answered" for that request
+   answered
+   written log, fixed data tap      "moved 0.0 taps" for both drift stages, and the sweep
+                                    "saw only the normal nibble order"
+   written log, a data tap change   "changed its tap" for the frame under it
+   under a frame in LOCKED
+   DELAYF stuck at one tap          all five capture cases and ``short_stalls`` failed:
+                                    501 messages in the sweep (taps outside the eye, wrong
+                                    order, width), 53 in the bound case (3 searches never
+                                    answered), 334 in the drift case (both stages), 150
+                                    in the loss of lock case, 21 in ``short_stalls``
+   offset moved by 2 ns             976 messages in the sweep, 431 in the drift case, 1 in
+                                    ``rgmii_bad_fcs``
+   offset moved by -1 ns, 1 ns,     687 in the sweep, 103 in the bound case, 122 in the
+   4 ns                             loss of lock case
+   link delay lines logged as data  286 of 1,482 tap changes inside frames (before the
+                                    check took only the data lines and LOCKED)
+   static capture of 2426e6f        the five capture cases (section 8.11.1)
+   ===============================  =====================================================
