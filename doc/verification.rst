@@ -94,18 +94,18 @@ CI cases train at offsets spread over the whole period.
 
 .. table:: PHY receive settings
 
-   ======================  ========================  ============================================
-   Plusarg                 ``[phy]`` key             Meaning
-   ======================  ========================  ============================================
-   ``+phy_offset_ps``      ``offset_ps``             clock-to-data offset, any value, in ps
-   ``+phy_skewK_ps``       ``skews_ps``              static skew of RXD[K] (K = 0 to 3) and
-                                                     RX_CTL (K = 4), within 500 ps
-   ``+phy_drift_frame_ps`` ``drift_frame_ps``        offset step at the end of every frame
-   ``+phy_drift_us_ps``    ``drift_us_ps``           offset drift per microsecond
-   ``+phy_setup_ps``       ``setup_ps``              window after a pin edge, 305 ps
-   ``+phy_hold_ps``        ``hold_ps``               window before a pin edge, 197 ps
-   ``+phy_ppm``            ``phy_ppm`` in ``links``  RXC frequency offset in ppm
-   ======================  ========================  ============================================
+   ========================  ========================  ============================================
+   Plusarg                   ``[phy]`` key             Meaning
+   ========================  ========================  ============================================
+   ``+phy_offset_ps``        ``offset_ps``             clock-to-data offset, any value, in ps
+   ``+phy_skewK_ps``         ``skews_ps``              static skew of RXD[K] (K = 0 to 3) and
+                                                       RX_CTL (K = 4), within 500 ps
+   ``+phy_drift_frame_ps``   ``drift_frame_ps``        offset step at the end of every frame
+   ``+phy_drift_us_ps``      ``drift_us_ps``           offset drift per microsecond
+   ``+phy_setup_ps``         ``setup_ps``              window after a pin edge, 305 ps
+   ``+phy_hold_ps``          ``hold_ps``               window before a pin edge, 197 ps
+   ``+phy_ppm``              ``phy_ppm`` in ``links``  RXC frequency offset in ppm
+   ========================  ========================  ============================================
 
 The receive capture drops every frame of its search, which takes up to 40
 frames after a reset of eth_rx or a loss of lock. The host program therefore
@@ -119,10 +119,9 @@ no case needs to know when the capture locks. The first request of every
 case is the 41st frame after the power-up reset, which checks the bound of
 the search at the case's own offset.
 
-Transmit data are sampled at each TXC edge, as by a PHY with its
-transmit delay off. Every transmitted
-frame is checked for preamble, SFD, FCS and TX_ER, and TXC must keep its
-8 ns period. The transmit pins are watched only after ``rst_eth_tx`` has
+Transmit data are sampled at each TXC edge, as by a PHY with its transmit
+delay off. Every transmitted frame is checked for preamble, SFD, FCS and
+TX_ER, and TXC must keep its 8 ns period. The transmit pins are watched only after ``rst_eth_tx`` has
 been released once, because the device clears its flops at configuration
 while the simulation starts them at random values.
 
@@ -1682,28 +1681,28 @@ data at tap 64.
 
 .. table:: Searches of ``rgmii_offset_sweep`` at 7e80e82
 
-   =======  =====  =========  =====  ===========  ======  ===========
-   Offset   Order  Data tap   Width  Eye (taps)   Margin  Best margin
-   =======  =====  =========  =====  ===========  ======  ===========
-   -0.25    S      64         128    -2 to 137    66      69
-   0.25     S      83 to 88   110    38 to 137    47      49
-   0.75     S      93 to 95   104    56 to 161    37      52
-   1.25     S      111 to 118 84     58 to 197    59      69
-   1.75     S      126        69     98 to 197    28      29
-   2.25     N      2 to 7     73     -44 to 61    51      52
-   2.75     N      40 to 46   118    -42 to 97    56      69
-   3.25     N      53 to 54   125    -2 to 97     43      49
-   3.75     N      54         124    16 to 121    38      52
-   4.25     N      64         128    18 to 157    46      69
-   4.75     N      96 to 107  93     58 to 157    38      49
-   5.25     N      104 to 111 87     76 to 181    28      51
-   5.75     N      127        70     78 to 217    49      49
-   6.25     S      24 to 26   98     -42 to 57    32      49
-   6.75     S      23 to 31   103    -24 to 81    47      52
-   7.25     S      49 to 51   118    -22 to 117   67      69
-   7.75     S      64         128    18 to 117    46      49
-   8.25     S      64         128    36 to 141    28      52
-   =======  =====  =========  =====  ===========  ======  ===========
+   ========  ======  ===========  ======  ============  =======  ===========
+   Offset    Order   Data tap     Width   Eye (taps)    Margin   Best margin
+   ========  ======  ===========  ======  ============  =======  ===========
+   -0.25     S       64           128     -2 to 137     66       69
+   0.25      S       83 to 88     110     38 to 137     47       49
+   0.75      S       93 to 95     104     56 to 161     37       52
+   1.25      S       111 to 118   84      58 to 197     59       69
+   1.75      S       126          69      98 to 197     28       29
+   2.25      N       2 to 7       73      -44 to 61     51       52
+   2.75      N       40 to 46     118     -42 to 97     56       69
+   3.25      N       53 to 54     125     -2 to 97      43       49
+   3.75      N       54           124     16 to 121     38       52
+   4.25      N       64           128     18 to 157     46       69
+   4.75      N       96 to 107    93      58 to 157     38       49
+   5.25      N       104 to 111   87      76 to 181     28       51
+   5.75      N       127          70      78 to 217     49       49
+   6.25      S       24 to 26     98      -42 to 57     32       49
+   6.75      S       23 to 31     103     -24 to 81     47       52
+   7.25      S       49 to 51     118     -22 to 117    67       69
+   7.75      S       64           128     18 to 117     46       49
+   8.25      S       64           128     36 to 141     28       52
+   ========  ======  ===========  ======  ============  =======  ===========
 
 The tap check first failed ``domain_resets_host`` in that run. Its eth_rx
 reset comes 1 us into a request frame, and the reset reloads every tap at
@@ -1737,8 +1736,8 @@ at 7e80e82.
    written log, RX_CAPTURE at tap   every read outside every good run or in the wrong
    127                              order
    written log, 0x0044 one high     all three counter reads of ``rgmii_lock_loss``
-   written log, RX_CAPTURE_         every search answer of ``rgmii_lock_loss``
-   RETRAINS one high
+   written log, retrain count one   every search answer of ``rgmii_lock_loss``
+   high
    written log, a broken write      "was answered" for that request
    answered
    written log, fixed data tap      "moved 0.0 taps" for both drift stages, and the sweep
