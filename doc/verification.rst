@@ -1757,3 +1757,36 @@ at 7e80e82.
                                     check took only the data lines and LOCKED)
    static capture of 2426e6f        the five capture cases (section 8.11.1)
    ===============================  =====================================================
+
+8.11.4 Other runs
+-----------------
+
+The runs below were made with the trained capture merged. The make targets
+ran with ``TB_JOBS=3``.
+
+.. table:: Runs with the trained capture
+
+   ==============================  ========  ===================================================
+   Run                             Commit    Result
+   ==============================  ========  ===================================================
+   ``make test``                   7e80e82   every target before ``tb-top-ci`` passed;
+                                             ``tb-top-ci`` 44 passed, 1 failed
+                                             (``domain_resets_host``, the tap check, see
+                                             8.11.2), 1 open; the Icarus run and the block RAM
+                                             cells not reached
+   ``domain_resets_host`` alone    9173f38   pass
+   ``make tb-icarus``              9173f38   14,618 checks passed, 0 failed
+   ``make tb-netlist-cells``       9173f38   20,000 cycles passed in each simulator
+   ``make tb-full``                9173f38   15 of 15 passed in 8 min 5 s
+   ``make test``                   236ea97   pass in 25 min 36 s: ``tb-top-ci`` 45 passed,
+                                             1 open (``pps_glitch_lock``), 5 of 5 planted
+                                             faults caught, model tests 219 passed and 1
+                                             listed miss, 56 testbench generator and checker
+                                             tests, Icarus 14,618 checks
+   ``make tb-netlist``             none      not run with the trained capture, for lack of
+                                             time (the netlist build takes about 46 minutes)
+   ==============================  ========  ===================================================
+
+Every CI and full case trains at its own offset, drawn from its seed, so the
+45 CI cases and the 15 full cases above each checked the 40-frame bound once
+more at one offset.
