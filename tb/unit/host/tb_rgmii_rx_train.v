@@ -8,6 +8,13 @@
 module tb_rgmii_rx_train;
 
     localparam integer HALF_PS = 4000;
+    localparam integer TAP_PS  = 25;
+
+    // Clock insertion less data delay that the pin plan's budget covers, as
+    // insertion here, and the least sample margin expected inside it
+    localparam integer PLAN_LOW_PS     = 3400;
+    localparam integer PLAN_HIGH_PS    = 5900;
+    localparam integer MARGIN_FLOOR_PS = 950;
 
     // =========================================================================
     // PHY model, edge aligned, clock insertion as a variable delay
@@ -106,6 +113,24 @@ module tb_rgmii_rx_train;
         if (retrain)        retrains = retrains + 1;
     end
 
+    // Once the taps are placed the data tap moves only while no frame is on
+    // the pins (with 12 ns for the last nibble to be sampled), and the probe
+    // only while RX_CTL is high in a frame
+    integer moves_in_frame = 0, probe_moves_outside = 0;
+    time    dv_fall = 0;
+    wire    tracking_now = training.tracking && !training.placing;
+
+    always @(negedge tx_dv)
+        dv_fall = $time;
+
+    always @(posedge data_move)
+        if (tracking_now && (tx_dv || $time < dv_fall + 12000))
+            moves_in_frame = moves_in_frame + 1;
+
+    always @(posedge control_move or negedge control_loadn)
+        if (tracking_now && !tx_dv && !rst)
+            probe_moves_outside = probe_moves_outside + 1;
+
     // Payload words carry a running count, so a corrupted word is seen at once
     always @(posedge clk)
         if (fifo_valid && !fifo_data[35]) begin
@@ -124,6 +149,31 @@ module tb_rgmii_rx_train;
             if (!condition) begin
                 failures = failures + 1;
                 $display("FAIL: %0s", message);
+            end
+        end
+    endtask
+
+    // Least time from a data sample to a data edge at the IDDRX1F, over the
+    // four data pins, in whichever nibble pairing the sample falls
+    integer margin_ps, pin_margin, sample_ps, short_ps, long_ps, worst_margin;
+
+    task sample_margin;
+        begin
+            short_ps  = high_ps < 2 * HALF_PS - high_ps ? high_ps : 2 * HALF_PS - high_ps;
+            long_ps   = 2 * HALF_PS - short_ps;
+            margin_ps = 2 * HALF_PS;
+            for (pin = 0; pin < 4; pin = pin + 1) begin
+                sample_ps = insertion_ps - 500 - data_skew_ps[pin] - training.data_tap * TAP_PS;
+                sample_ps = ((sample_ps % (2 * HALF_PS)) + 2 * HALF_PS) % (2 * HALF_PS);
+                if (sample_ps < short_ps)
+                    pin_margin = sample_ps < short_ps - sample_ps ? sample_ps : short_ps - sample_ps;
+                else if (sample_ps > long_ps)
+                    pin_margin = sample_ps - long_ps < 2 * HALF_PS - sample_ps ? sample_ps - long_ps
+                                                                               : 2 * HALF_PS - sample_ps;
+                else
+                    pin_margin = 0;
+                if (pin_margin < margin_ps)
+                    margin_ps = pin_margin;
             end
         end
     endtask
@@ -181,11 +231,22 @@ module tb_rgmii_rx_train;
         end
     endtask
 
+    // RX_ER on one byte of the frame, data and FCS intact
+    task send_frame_er(input integer er_index);
+        begin
+            for (index = 0; index < frame_length; index = index + 1)
+                send_byte(frame[index], 1'b1, index == er_index);
+            for (index = 0; index < 12; index = index + 1)
+                send_byte(8'h00, 1'b0, 1'b0);
+        end
+    endtask
+
     // =========================================================================
     // Cases
     // =========================================================================
 
     integer offset_index, frames_to_lock, sent, accepted_before, errors_before, worst_lock, step;
+    integer duty_index;
     integer drift_ps;
 
     task restart(input integer insertion);
@@ -249,6 +310,26 @@ module tb_rgmii_rx_train;
             lock_and_run(offset_index, 20, 0);
         high_ps = HALF_PS;
 
+        // Sample margin at 45 and 55 % high time over a whole period, held
+        // to the floor over the insertion of the pin plan
+        worst_margin = 2 * HALF_PS;
+        for (duty_index = 0; duty_index < 2; duty_index = duty_index + 1) begin
+            high_ps = duty_index ? 4400 : 3600;
+            for (offset_index = 0; offset_index < 2 * HALF_PS; offset_index = offset_index + 200) begin
+                lock_and_run(offset_index, 4, 0);
+                sample_margin;
+                $display("  high %0d ps, insertion %0d ps: data tap %0d, sample margin %0d ps",
+                         high_ps, offset_index, training.data_tap, margin_ps);
+                if (offset_index >= PLAN_LOW_PS && offset_index <= PLAN_HIGH_PS) begin
+                    if (margin_ps < worst_margin)
+                        worst_margin = margin_ps;
+                    check(margin_ps >= MARGIN_FLOOR_PS, "sample margin below the floor");
+                end
+            end
+        end
+        high_ps = HALF_PS;
+        $display("duty: worst sample margin %0d ps inside the plan's insertion", worst_margin);
+
         // Skew between pins, either sign
         control_skew_ps = 200;
         data_skew_ps[0] = -200; data_skew_ps[1] = 150; data_skew_ps[2] = 0; data_skew_ps[3] = -100;
@@ -276,6 +357,25 @@ module tb_rgmii_rx_train;
         lock_and_run(900, drift_ps, -1);
         $display("drift down: status %08h", status);
 
+        // RX_ER inside a frame drops it as a bad frame at every insertion,
+        // whichever side of the data tap the probe is on
+        for (offset_index = 310; offset_index < 2 * HALF_PS; offset_index = offset_index + 4 * step) begin
+            lock_and_run(offset_index, 2, 0);
+            accepted_before = accepted;
+            errors_before   = errors;
+            build_frame(8'h40, 8'h01);
+            send_frame_er(40);
+            build_frame(8'h41, 8'h01);
+            send_frame(12);
+            send_frame(12);
+            repeat (20) send_byte(8'h00, 1'b0, 1'b0);
+            if (errors - errors_before != 1 || accepted - accepted_before != 2)
+                $display("  RX_ER at insertion %0d ps: %0d errors, %0d accepted, status %08h",
+                         offset_index, errors - errors_before, accepted - accepted_before, status);
+            check(errors - errors_before == 1, "a frame with RX_ER was not counted as a bad frame");
+            check(accepted - accepted_before == 2, "frames around a frame with RX_ER were lost");
+        end
+
         // A step that puts the sample among the data edges loses the lock, and it is found again
         retrains = 0;
         data_skew_ps[0] = -200; data_skew_ps[1] = 150; data_skew_ps[2] = 0; data_skew_ps[3] = -100;
@@ -295,6 +395,8 @@ module tb_rgmii_rx_train;
         check(locked && frames_to_lock <= 40, "no lock after the retrain");
         $display("step: retrain after %0d frames, lock again after %0d", sent, frames_to_lock);
 
+        check(moves_in_frame == 0, "the data tap moved while a frame was on the pins");
+        check(probe_moves_outside == 0, "the probe tap moved outside a frame after placement");
         $display("%0d checks, %0d failed, worst lock %0d frames", checks, failures, worst_lock);
         if (failures == 0)
             $display("PASS");
