@@ -1807,5 +1807,5 @@ early against the data pins here, so the cause lies in the RTL's placement
 and not in the check. The search was moved unchanged into
 ``rgmii_skew_margin``, a known miss, where it fails alone with the same
 messages, and the four other searches of ``rgmii_lock_bound`` pass on
-97ada0d. ``make test`` was not run again on 97ada0d, and the Icarus run was
-not reached in that run.
+97ada0d. ``make test`` was not run again on 97ada0d. The Icarus run, which
+that run did not reach, passed alone at 91284f8 with 14,618 checks.
