@@ -416,6 +416,12 @@ module timebase #(
     reg  signed [35:0] rate_product;
     reg                rate_product_valid;
 
+    // The shift sits in an expression of its own, because a signed operand
+    // of >>> in an expression with any unsigned term is shifted logically
+    localparam signed [PW-1:0] RATE_NOMINAL = {{(PW-33){1'b0}}, 1'b1, 32'd0};
+    wire signed [PW-1:0] rate_extended   = {{(PW-36){rate_product[35]}}, rate_product};
+    wire signed [PW-1:0] rate_correction = rate_extended >>> RATE_SHIFT;
+
     // Edge figures one cycle after they were registered, with the filtered
     // frequency, for the decision in the cycle of pps_edge_d2
     reg  signed [23:0] freq_measured;
@@ -548,8 +554,7 @@ module timebase #(
             rate_product          <= rate_multiplied;
 
             if (rate_product_valid)
-                rate <= {{(PW-33){1'b0}}, 1'b1, 32'd0}
-                        - ({{(PW-36){rate_product[35]}}, rate_product} >>> RATE_SHIFT);
+                rate <= RATE_NOMINAL - rate_correction;
 
             if (steering)
                 last_steer <= steer_error;

@@ -37,8 +37,8 @@ module tb_timebase;
     timebase #(
         .TICKS_PER_SECOND (1_000_000),
         .PPS_WINDOW       (2_000),
-        .RATE_GAIN        (4295),
-        .RATE_SHIFT       (0)
+        .RATE_GAIN        (68719),
+        .RATE_SHIFT       (4)
     ) u_dut (
         .clk (clk), .rst (rst), .pps_in (pps_in),
         .slot_setting (2'd3), .epoch_slot (16'd5), .engine_enable (engine_enable),
@@ -497,6 +497,35 @@ module tb_timebase;
         $display("locked edge with a load: phase error %0d ticks, slot %0d", $signed(value), slot);
         check(steps == steps_before + 1 && slot == 16'd60 && pps_valid,
               "pending load steps the grid at a locked edge within the slew limit");
+
+        // ---- lock with the oscillator slow, so the frequency error and the
+        // rate product are negative
+        rst <= 1'b1;
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        pps_time = $itor(tick) + 1000.0;
+        for (k = 0; k < 4; k++) begin
+            wait_ticks(pps_time - $itor(tick));
+            pps_edge();
+            pps_time = pps_time + 1.0e6 * (1.0 - OSC_PPM * 1.0e-6);
+        end
+        repeat (20) @(posedge clk);
+        read_register(4'd1, value);
+        check(value[3:0] == 4'b0110, "locked with the oscillator slow");
+        read_register(4'd3, value);
+        check($signed(value) >= -505 && $signed(value) <= -495, "frequency error near -500 ticks per second");
+        @(posedge slot_start);
+        last_tick = slot_tick;
+        worst = 0.0;
+        repeat (20) begin
+            @(posedge slot_start);
+            error_ticks = $itor(slot_tick - last_tick) - SLOT * (1.0 - OSC_PPM * 1.0e-6);
+            if (error_ticks < 0.0) error_ticks = -error_ticks;
+            if (error_ticks > worst) worst = error_ticks;
+            last_tick = slot_tick;
+        end
+        $display("slot length error with the oscillator slow: %0.1f ticks", worst);
+        check(worst <= 2.0, "slot length follows a slow oscillator");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
