@@ -114,8 +114,12 @@ hold repair (seed 3), and at c0cfa90 seed 2 missed clk_proc on the emit
 decision (84.55 MHz). Two seeds do not show the spread of the placer, and
 seeds 1 and 4 were not run.
 
+Seed 1 at grade 8 was run once at 8717cf0 (the same RTL). It met every
+clock at setup and hold (clk_proc 117.55 MHz, 116.67 MHz at 28f253b), and
+its worst clk_proc path runs in the aligner, from `walk_slot` into the
+enable of `walk_tick` (8.51 ns), no longer through the rate multiplier.
+
 ## 5 Not checked
 
-The grade 8 whole design was not placed and routed at this commit, so the
-effect on the rate operand path (116.67 MHz on seed 1 of 28f253b) is not
-known. The timebase keeps 3.8 % over its aim at grade 7 on seed 1.
+Seeds 1 and 4 at grade 7 and seeds 2 to 4 at grade 8 were not run. The
+timebase keeps 3.8 % over its aim at grade 7 on seed 1.
