@@ -1664,6 +1664,15 @@ listed below.
                                         (4, seed 39)
    ===================================  ==============================================
 
+The same 100 seeds were run again on the RTL of 2ba45e6, with the re-timed
+window map and timebase, in four runs with one job each, and gave the same
+result: 99 passed, seed 39 a known miss at 1,944.0 us, 3,207 reports, and
+the same worst times. Eight CI cases that the case builder's changes touch
+(``ta_mark_row``, ``ta_confirm``, ``late_release_confirm``, ``pps_holdover``,
+``pps_glitch_acquire``, ``pps_glitch_holdover``, ``steer_one_per_slot`` and
+``domain_resets_proc``) passed on that RTL. The whole of ``make test`` was
+not run on this branch.
+
 Seeds 7 and 66 pass, because the step notice closes their periods on their
 rows of the kept slot. Seed 39 stays a known miss at 1,944.0 us, the case
 that the reports section gives. Seed 56 passes with its report ahead of the
