@@ -1912,13 +1912,19 @@ locked and PPS_FREQ_ERROR reads -10,097 ticks, and the grid then runs away
 as in ``pps_glitch_lock``.
 
 Both locks measured a second shorter than 10^8 ticks, so the frequency error
-and the rate product are negative. The rate update shifts the product with
-``>>>`` inside a concatenation, which is unsigned in Verilog, so the shift
-is logical and the rate becomes a large negative number. The timebase unit
-test locks with a frequency error of about +500 ticks a second, for which
-the logical and the arithmetic shift agree. The fix is
-one ``$signed()`` around the concatenation in ``rtl/timebase.v``, which this
-branch does not change.
+and the rate product are negative. The rate update shifted the sign-extended
+product with ``>>>`` inside a subtraction from an unsigned constant, and in
+Verilog an expression with one unsigned operand evaluates every operand as
+unsigned, so the shift was logical and the rate became a large positive
+correction. A ``$signed()`` around the concatenation alone does not change
+that. The timebase unit test locked with a frequency error of about +500
+ticks a second and a rate shift of 0, for which the logical and the
+arithmetic shift agree. The correction is now shifted in a signed wire of its
+own (a1b8283), and the unit test uses a shift of 4 and also locks with the
+oscillator 500 ppm slow. On the old line that lock gives slots 12,484.8 ticks
+off their length, and with the change 0.8 ticks. The two full-length cases
+were not run again before the release run, which runs them in ``make
+tb-full``.
 
 .. ---- receive capture results ----------------------------------------------------
 
