@@ -793,8 +793,10 @@ before its fix and fails there, unless the row says otherwise.
      - ``make ooc UNIT=host_if`` stops at packing, because the DELAYG of the
        receive path must connect to a top-level port.
      - minor
-     - None. ``make ooc-host`` times the unit with its I/O cells.
-     - runs/ooc/host_if.md
+     - The receive path now uses DELAYF cells, and ``make ooc-host`` times the
+       unit with its I/O cells and a stand-in for the DELAYF.
+     - runs/ooc/host_if-crossings-8b65b816f967.md, runs/ooc/host_if-rx-
+       capture-13f8d37e8449.md
    * - G1
      - Hold took zero skew inside the global and edge clock networks. On
        seed 3 at 070e6c0d2d5e the window map's command memory address
@@ -833,12 +835,12 @@ before its fix and fails there, unless the row says otherwise.
        DDR X1 input figures need the clock on a dedicated clock input, and
        bank 4, the only bottom bank the board allows for the PHY, has none.
      - critical
-     - Open. The board fixes the PHY's bank, so the budget states the window
-       in which the clock insertion delay must lie (0.230 to 1.706 ns at
-       grade 8, 0.251 to 1.405 ns at grade 7) and the run fails on it until
-       that delay is measured on the board or the clock moves to a
-       dedicated input.
-     - ``tools/io_budget.py`` in every place-and-route run
+     - The receive capture is trained at run time on what every frame carries,
+       so the clock insertion no longer has to be known (E1). The budget is
+       emulated over the insertion range of the pin plan. It passes at grade 8
+       and misses at grade 7 (E1).
+     - ``tools/io_budget.py`` in every place-and-route run,
+       ``tests/flow/test_io_budget.py``
    * - G6
      - The link delay lines reach only 40 ps beyond one bit time with the
        assumed 20 ps shortest tap.
@@ -849,9 +851,10 @@ before its fix and fails there, unless the row says otherwise.
      - The testbench PHY sends receive data centred on RXC, as a PHY with
        its receive delay on, while the pin plan assumes the delay off.
      - minor
-     - Open. The testbench checks the received data, not the receive timing,
-       which the budget covers.
-     - none
+     - The testbench PHY sends data edge-aligned with RXC, with a clock-to-
+       data offset, drift and pin skew, as the pin plan assumes (E1).
+     - ``rgmii_offset_sweep``, ``rgmii_drift`` and the power-up training of
+       every top-level case
    * - B1
      - ``late_release_confirm``: a TA_CONFIRM after USER_RELEASE and before
        the slot-end item was cleared by the release handling of the
@@ -937,9 +940,12 @@ before its fix and fails there, unless the row says otherwise.
        strobe, and still in the estimator when the strobe reaches the loop,
        runs from the cleared state and can propose. Found by reading.
      - minor
-     - None. A fix needs a tag carried through the estimator. The interface
-       states the outcome.
-     - none
+     - Such a report may not propose. A report closed in the slot of the
+       strobe or earlier belongs to the released user and leaves the cleared
+       loop state alone, and the host gives the number to a new user only in a
+       map committed after the strobe's slot (f57c6b6).
+     - ``release_report_in_flight`` (failed on 2426e6f), estimator unit test
+       release round, ``late_release_confirm`` with its new expectations
    * - P1
      - SLOT_LOAD written before a PPS edge that comes after the first
        free-running slot end was taken at that slot end, so every symbol was
@@ -979,17 +985,26 @@ before its fix and fails there, unless the row says otherwise.
        against 0.565 ns on a five-pip route of the probe), so hold slack is
        optimistic by up to about 0.1 ns.
      - major
-     - Open. The summary would have to trace each route with the least
-       delays.
-     - probe measurement in the crossings section
+     - Hold is taken from the least pip and cell delays of the timing
+       database, with the network skew charged, in the run summary, the hold
+       repair and the hold probe at both grades (E2).
+     - ``test_least_delays_fail_where_largest_pass``,
+       ``test_table_figure_repaired_at_least_delays``,
+       ``test_table_figure_passes_at_largest_delays``, every whole-design run
+       since 1523571
    * - D3
      - A grade-8 re-timing of a routed design gives a lower clk_proc Fmax
        than the run that routed it (94.73 against 101.57 MHz on seed 1 of
        070e6c0d2d5e), which puts the re-timed grade 7 Fmax in doubt.
      - major
-     - Open, cause not found. Grade 7 figures from re-timing are marked as
-       such.
-     - runs/hold-repair/
+     - Cause found. nextpnr times each half of a split carry cell by its
+       position in the slice, which the routed JSON does not keep, so a routed
+       design loaded without packing charged each 2-bit carry step twice.
+       ``make pnr-retime`` now packs the netlist again and binds the routed
+       placement and routes to it (059b691, f2ae768), and a grade 8 re-timing
+       gives the routed run's figures at every endpoint.
+     - ``tests/flow/test_retime.py`` (fails on the unpacked load),
+       runs/retime-28f253bfc2be/ (92,329 of 92,329 arrivals equal)
    * - D4
      - Only arcs from a register output straight into a register, block RAM
        or multiplier input are repaired. The link deskew's MOVE register,
@@ -1032,25 +1047,30 @@ before its fix and fails there, unless the row says otherwise.
        for the backlog to clear.
      - major
      - The sweep runs during a symbol's release.
-     - reasoning only, because the unit testbench pushes each item at its
-       release
+     - ``sweep_in_release`` (CI), which failed on a window map copy that
+       sweeps only when idle
    * - M5
      - A null pass marked after a large flush waits behind the drains of
        that flush, a fifth null pass marked while four are listed waits
        for a list slot, and a grid step counted from its last pilot includes
        the slot-end item's wait in the order FIFO.
      - major
-     - None. A bound needs update windows that would hold releases. The
-       cases are stated in the reports section.
-     - arithmetic only
+     - Bounds in the reports section, all over 1 ms: a null pass behind the
+       drains of a flush 1,387.34 us + T, a fifth listed null pass 1,456.70 us
+       + T, a grid step counted from its last pilot with the lanes backed up L
+       + 1,423.76 us + T. A bound within 1 ms needs update windows that hold
+       the next release, which were not built.
+     - ``latency_null_drain`` (464.2 us), ``latency_null_fifth`` (891.5 us),
+       ``latency_step_backlog`` (listed miss, 1,453.6 us) in ``make tb-full``
    * - N1
      - The PPS window (10,000 ticks) and the reset PPS_TIMEOUT are exactly
        100 ppm of a second, and the timebase compares strictly, so an
        oscillator at the tolerance limit leaves no room for PPS edge error.
      - minor
-     - Open. The window would have to be widened by the edge error, or the
-       oscillator tolerance tightened.
-     - clock tolerance table in the clocks section
+     - The window and the reset PPS_TIMEOUT are widened by a stated PPS edge
+       error of 1 us to 10,100 ticks and 100,010,100 ticks (f57c6b6).
+     - timebase unit test (tolerance plus 95 ticks locks, plus 105 does not),
+       ``pps_lock_tolerance`` in ``make tb-full``
    * - N2
      - ``load_512_short`` and ``latency_null_16``: the 16-entry link record
        and event FIFOs dropped a 32-symbol backlog.
@@ -1096,7 +1116,8 @@ before its fix and fails there, unless the row says otherwise.
      - The head must be steady for seven cycles after the last pop, and the
        drop settling is derived again (11 ticks of margin in 32 cycles).
      - aligner cases ``retrain_no_reset`` and ``host_disable_enable``,
-       ``link_drop_rejoin``. No case targets the window itself.
+       ``link_drop_rejoin``. No case targets the window itself, because the
+       case builder cannot place a drain to the cycle.
    * - L3
      - A credit still on its way when a FIFO reset starts had no margin
        against the shortest reset hold of four cycles.
@@ -1156,10 +1177,15 @@ before its fix and fails there, unless the row says otherwise.
        earlier (1,021.8 to 1,939.1 us with the one-header steering of
        7b30e4e).
      - major
-     - Open. The engine learns that the period ended only at the step, so
-       1 ms from the last pilot cannot be met for such a period. The reports
-       section bounds these closes from the slot-end item.
-     - random seeds 7, 39 and 66 (listed misses)
+     - The timebase announces the slot that a held PPS candidate's step will
+       keep, at the candidate and again before one second after it, and the
+       window map closes the periods that the step would cut at each user's
+       last window of that slot and at its slot-end item (f57c6b6, E5). Random
+       seed 39 stays over 1 ms, because its user's last pilot is three 0.5 ms
+       slots before the kept slot, and the reports section gives the
+       arithmetic.
+     - random seeds 7 and 66 (failed before, pass), seed 39 (listed miss,
+       1,944.0 us), timebase and window map unit notice checks
    * - N7
      - The timebase section did not say which start a header error is
        measured against, and the case builder took the grid already moved by
@@ -1268,13 +1294,142 @@ from the cases written for the one-header steering.
        late it would predict the wrong error, and it does not refuse such a
        case.
      - minor
-     - Open. No case draws it.
-     - none
+     - The builder steers from the right link's header when the left half is
+       not delivered.
+     - ``steer_left_stopped`` (CI), which failed on the old builder
    * - N8
      - Random seed 56 at 7b30e4e: a TA_CONFIRM sent 24 us after the
        returning PPS edge acted before the report of the period that the
        grid step closed, which the interface allows. The case builder
        expects the other order.
      - minor
-     - Open, a limit of the case builder. Seed 56 is a listed miss.
-     - random seed 56 (listed miss)
+     - The builder writes both orders of a command sent within 1 ms of a
+       marked close, and the checker takes the order that the loop log shows.
+     - random seed 56 passes in both orders, checker test on a damaged log
+
+**********************************
+12 Findings on Release 1.1
+**********************************
+
+The run records, the I/O budgets and the known issues of release 1.1 and of
+the grade 8 bar run at 28f253b were read again, and the findings E1 to E6
+below were raised. Two more were found while their cases were run (R1 and
+R2).
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The RGMII receive budget is open on every run. RXC reaches its DCCA
+       over general routing from bank 4, no figure covers the global network
+       from the DCCA to the IDDRX1F, and the static DELAYG works only if
+       that delay lies inside a window of 1.5 ns.
+     - critical
+     - The receive capture is trained at run time (13f8d37, db7b041,
+       97ada0d). Each receive pin passes a DELAYF. RX_CTL has its own tap,
+       bisected at frame starts to the tap where the first RXC edge to
+       catch RX_CTL changes. The data tap is placed by the kind of edge
+       found, 65 taps below an edge met by a rising sample and 87 taps above
+       one met by a falling sample, and moves only between frames. The nibble
+       order is taken from each SFD. Four clean frames lock, eight frames
+       with a bad FCS start a new search, and RX_CAPTURE and
+       RX_CAPTURE_RETRAINS show the state. The budget emulates the training
+       over the insertion range of the pin plan. It passes at grade 8 and
+       misses at grade 7 by 0.278 ns, with the setup and hold of the
+       probe's own decision window charged on each side (known issue 4).
+     - capture bench in ``make test-host`` (fails on the placement rule of
+       13f8d37), ``rgmii_offset_sweep``, ``rgmii_lock_bound``,
+       ``rgmii_drift``, ``rgmii_bad_fcs``, ``rgmii_lock_loss`` (each fails
+       on the static capture), ``tests/flow/test_io_budget.py``, the
+       release run
+   * - E2
+     - Hold was computed from the largest pip delays. The least delays are
+       up to about 0.1 ns lower on a five-pip route, and the worst hold
+       slack read 0.06 ns on every clock and seed.
+     - major
+     - The run summary, the hold repair and the hold probe take the hold
+       arrival from the least pip and cell delays with the network skew
+       (93c13ab, 1523571, aa33900). The repair also covers arcs into
+       distributed RAM write ports and out of input DDR cells. Some short
+       arcs in the store quads find no free wire for a detour and miss by
+       up to 0.01 ns at grade 7 (known issue 2).
+     - ``test_least_delays_fail_where_largest_pass``,
+       ``test_table_figure_repaired_at_least_delays``,
+       ``test_ram_write_arcs_repaired``, ``test_iddr_arcs_repaired``, the
+       release run
+   * - E3
+     - At grade 7, seeds 3 and 4 of 28f253b stopped in the hold repair on a
+       store write data arc into a block RAM data input and wrote no timing
+       report.
+     - major
+     - The repair first tries one added wire, then detours from every
+       earlier branch point of the route. An arc that it still cannot
+       detour is listed as a miss with its slack, and nextpnr writes its
+       timing report and routed design (93c13ab, c99012d).
+     - ``test_no_detour_listed_as_miss``, ``test_miss_count_mismatch_fails``,
+       runs/pnr-15513df498d8-speed7/ (seeds 3 and 4 end with timing
+       reports), the release run
+   * - E4
+     - Grade 7 seed 3 of 28f253b missed clk_eth_tx at 77.36 MHz on an
+       8-level Gray decode after a synchronizer and clk_eth_rx at
+       114.86 MHz on a local reset copy 34 rows from its FIFO.
+     - major
+     - Gray decodes in registered stages of at most three LUT levels, the
+       FIFO fill state formed for both outcomes of a push, a landing
+       register behind the report FIFO's block RAM, and local reset copies
+       that end in a plain flop moved beside their loads after placement
+       (25e0516 to 8b65b81). The window map's emit decision and the timebase
+       compares and rate operand are registered (27bbf9c, fc49fc2), and four
+       estimator paths re-timed (547c317 to a19f87b), each with the same
+       cycle behaviour or a stated one.
+     - ``test_one_stage_decode_fails``, ``tools/decode_depth.py``,
+       ``test_copy_far_from_its_fifo_fails``, the routed reset copy check
+       of every run, runs/ooc/grade7-a19f87b.md,
+       runs/ooc/window_map-timebase-fc49fc2da32e.md,
+       runs/ooc/host_if-crossings-8b65b816f967.md, the release run
+   * - E5
+     - A period cut short by a grid step was reported 1,021.8 to
+       1,939.1 us after its last pilot (random seeds 7, 39 and 66).
+     - major
+     - See N6. Seeds 7 and 66 meet 1 ms. Seed 39 cannot, because its
+       user's last pilot lies three 0.5 ms slots before the slot the step
+       keeps (reports section).
+     - random seeds 7, 39 and 66
+   * - E6
+     - The identification registers put the commit into the netlist, so a
+       commit that changes only documents placed differently.
+     - minor
+     - The commit and the dirty bit are held in 33 kept constant LUT4s whose
+       contents are written after routing and read back from the
+       configuration before ecppack (b3034cc). Two commits with the same
+       RTL give the same placement and routing. RELEASE reads 2.0.
+     - ``tests/flow/test_source_id.py``, runs/pnr-059b69120232/ (a second
+       commit with the same placement of all 95,670 cells and the same
+       routes of all 125,057 nets, 19 LUT words different)
+   * - R1
+     - ``pps_glitch_lock`` and ``pps_lock_tolerance`` at full length: after
+       a lock with a negative frequency error the timebase started a slot
+       every 1 to 59 ticks. The rate correction was shifted with ``>>>``
+       inside a subtraction from an unsigned constant, so the shift was
+       logical. The unit test locked only with a positive error and a rate
+       shift of 0.
+     - critical
+     - The correction is shifted in a signed wire of its own (a1b8283).
+     - timebase unit test with a shift of 4 and a lock with the oscillator
+       500 ppm slow (fails on the old line by 12,484.8 ticks a slot),
+       ``pps_glitch_lock`` and ``pps_lock_tolerance`` in ``make tb-full``
+   * - R2
+     - ``rgmii_skew_margin``: with RX_CTL 0.3 ns early and RXD[0] 0.5 ns
+       late the data tap keeps 12 to 14 taps to the end of the data eye,
+       because it is placed from the RX_CTL edge alone.
+     - minor
+     - Open. The budget assumes 0.25 ns between the PHY's pins, and a PHY
+       that uses the whole RGMII skew of 0.5 ns on each pin in opposite
+       directions leaves less (known issue 4).
+     - ``rgmii_skew_margin`` (listed miss)
