@@ -329,6 +329,8 @@ def build_map(users):
 class Scenario:
     def __init__(self, case):
         self.case = case
+        self.command_first = {}
+        self.command_after = []
         self.rng = np.random.default_rng(case.seed)
         self.tick_ns = TICK_NS * (1.0 - 1.0e-6 * case.links.get("osc_ppm", 0.0))
         self.slot_ns = SLOT_TICKS[case.slot_setting] * self.tick_ns

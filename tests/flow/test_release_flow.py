@@ -56,8 +56,9 @@ def test_allow_option_is_caught(setting):
 # make -n still runs the recursive make lines of the release, so each grade's
 # seed commands land in its own log in the work folder
 def test_release_places_both_grades(tmp_path):
+    # Outside a git checkout (the planted-bug copies) the commit is empty, as in make
     commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], cwd=ROOT, capture_output=True,
-                            text=True, check=True).stdout.strip()
+                            text=True).stdout.strip()
     work = tmp_path / f"release-{commit}"
     work.mkdir()
     result = subprocess.run(["make", "--no-print-directory", "-n", "release-pnr", f"BUILD={tmp_path}"], cwd=ROOT,
