@@ -47,8 +47,10 @@ The findings on the first version of the plan are listed below.
      - The link carries only occupied pilot subcarriers, with N up to 1,024
        and the comb in the header. Zero fill happens in the lane, and the
        lane limit of 48,828 symbols per second holds for every N.
-     - accuracy study, comb 2 with windows w and w + 8; top-level case
-       ``comb_n_below``
+     - timebase unit test with a shift of 4 and a lock with the oscillator 500
+       ppm slow (fails on the old line by 12,484.8 ticks a slot),
+       ``pps_glitch_lock`` and ``pps_lock_tolerance`` in ``make tb-full``
+       (both fail on the old line, both passed in the release run at 3e9be28)
    * - R2
      - A user whose last sounding slot is not its period's last slot, or a
        released user number, never receives a last-flagged update, so no
@@ -886,8 +888,9 @@ before its fix and fails there, unless the row says otherwise.
        state falls inside the window and is stepped.
      - major
      - See P rows.
-     - ``pps_glitch_acquire``, ``pps_glitch_holdover``, timebase unit test
-       for the locked state, which needs a second edge one second later
+     - ``pps_glitch_acquire``, ``pps_glitch_holdover``, timebase unit test for
+       the locked state, ``pps_glitch_lock`` at full length in ``make tb-
+       full`` (passed in the release run at 3e9be28)
    * - B6
      - ``ta_mark_row``: a command confirmed or cancelled between a close
        mark and its late row. The engine takes the command first, and the

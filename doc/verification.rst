@@ -2126,3 +2126,29 @@ and not in the check. The search was moved unchanged into
 messages, and the four other searches of ``rgmii_lock_bound`` pass on
 97ada0d. ``make test`` was not run again on 97ada0d. The Icarus run, which
 that run did not reach, passed alone at 91284f8 with 14,618 checks.
+
+8.13 Release 2.0
+================
+
+The release run of 3e9be28 (``make release`` from a clean clone, record in
+``runs/release-3e9be28a108e/``) gave the results below. The RTL is that of
+a1b8283, and 3e9be28 adds only the scenario and flow test fixes that the
+first release run's CI step showed. ``.ci/run`` was also run on a clean
+clone of 8c1d217 with an empty HOME and passed in 15 minutes.
+
+.. table:: Results of the release run of 3e9be28
+
+   =========================  ==================================================================
+   Step                       Result
+   =========================  ==================================================================
+   ``make test``              pass: ``tb-top-ci`` 48 passed, 1 listed miss (``rgmii_skew_margin``),
+                              capture bench 801 checks, host bench 808, Icarus run 14,618 checks,
+                              133 flow tests, 572 constraint checks, 5 of 5 planted faults caught
+   ``make tb-full``           19 passed, 1 listed miss (``latency_step_backlog``); ``pps_glitch_lock``
+                              and ``pps_lock_tolerance`` passed in 5,865 s and 5,904 s
+   ``make tb-random``         99 passed, 1 listed miss (seed 39, 1,944.0 us)
+   ``make coverage``          95.9 % of 4,538 RTL lines, 19 functions hit by no passing CI case
+   ``make tb-netlist``        4 of 4 passed
+   ``make model``             both models passed (9,279,899 and 29,518,364 states)
+   ``make accuracy``          45 points missed, as at f45be81
+   =========================  ==================================================================
