@@ -378,7 +378,6 @@ class CaptureBuilder:
 
     # ---- cases ----------------------------------------------------------------------------
     def build(self):
-        from model.scenario import ENGINE_MAC, HOST_MAC, RESET_ENGINE_MAC
         scenario = self.scenario
         kind = self.config.get("kind")
         control_inside(self.settings["skews_ps"])
@@ -391,16 +390,7 @@ class CaptureBuilder:
         self.line(f"at {TRAIN_START_NS:.0f}")
         self.time_ns = TRAIN_START_NS
         self.fillers(SEARCH_FRAMES)
-        mac_engine = int.from_bytes(hp.mac_bytes(ENGINE_MAC), "big")
-        mac_host = int.from_bytes(hp.mac_bytes(HOST_MAC), "big")
-        scenario.request([
-            hp.Entry(hp.OP_READ, hp.REG_ID),
-            hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_HI, mac_host >> 32),
-            hp.Entry(hp.OP_WRITE, hp.REG_HOST_MAC_LO, mac_host & 0xFFFFFFFF),
-            hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_HI, mac_engine >> 32),
-            hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_LO, mac_engine & 0xFFFFFFFF),
-        ], expect={0: (hp.ID_VALUE, 0xFFFFFFFF, hp.STATUS_OK)}, destination=RESET_ENGINE_MAC)
-        scenario.engine_mac = ENGINE_MAC
+        scenario.set_addresses()
         self.time_ns += REQUEST_NS
         self.accepted = 1
         builders[kind]()

@@ -410,14 +410,8 @@ class Scenario:
             chunk = pairs[start:start + hp.MAX_ENTRIES]
             self.request([hp.Entry(hp.OP_WRITE, address, data) for address, data in chunk])
 
-    def program(self):
-        case = self.case
-        # The capture trains on filler frames after its power-up reset, so
-        # the first request meets a locked capture
-        self.host_lines += capture.training_lines(capture.TRAIN_START_NS)
-        self.host_lines.append(f"at {HOST_START_NS:.0f}")
-
-        # addresses first, sent to the reset address of the engine
+    def set_addresses(self):
+        """Read ID and set both MAC addresses, sent to the engine's reset address."""
         mac_engine = int.from_bytes(hp.mac_bytes(ENGINE_MAC), "big")
         mac_host = int.from_bytes(hp.mac_bytes(HOST_MAC), "big")
         self.request([
@@ -428,6 +422,15 @@ class Scenario:
             hp.Entry(hp.OP_WRITE, hp.REG_ENGINE_MAC_LO, mac_engine & 0xFFFFFFFF),
         ], expect={0: (hp.ID_VALUE, 0xFFFFFFFF, hp.STATUS_OK)}, destination=RESET_ENGINE_MAC)
         self.engine_mac = ENGINE_MAC
+
+    def program(self):
+        case = self.case
+        # The capture trains on filler frames after its power-up reset, so
+        # the first request meets a locked capture
+        self.host_lines += capture.training_lines(capture.TRAIN_START_NS)
+        self.host_lines.append(f"at {HOST_START_NS:.0f}")
+
+        self.set_addresses()
 
         # slot grid and report settings
         self.writes([

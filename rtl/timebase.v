@@ -518,7 +518,7 @@ module timebase #(
             freq_error         <= 24'sd0;
             holdover_seconds   <= 16'd0;
             last_steer         <= 16'sd0;
-            rate               <= {{(PW-33){1'b0}}, 1'b1, 32'd0};
+            rate               <= RATE_NOMINAL;
             rate_update        <= 1'b0;
             rate_operand       <= 18'sd0;
             rate_held_valid    <= 1'b0;
