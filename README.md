@@ -77,8 +77,9 @@ documents places and routes the same (E6), widens the PPS window by a
 stated 1 us edge error (N1), freezes a released user's reports of the
 strobe's slot (Q6), and shifts the timebase rate correction arithmetically,
 which let the grid run away after a lock with a negative frequency error
-(R1). RELEASE reads 2.0. The later commits change only documents and run
-records. Every figure below names the commit and run that made it.
+(R1). RELEASE reads 2.0. The later commits change documents and run records,
+and e16cbd8 folds a copied request builder and a repeated constant, with
+the same case files and the same timebase netlist. Every figure below names the commit and run that made it.
 
 | Area | Result | Run |
 |---|---|---|
