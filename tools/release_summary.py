@@ -12,14 +12,14 @@ from pathlib import Path
 # Lines of each step's log that go into the record. A step whose log holds
 # none of them fails the summary, even when its status is zero.
 STEPS = {
-    "test":       [r"^\d+ passed, \d+ failed, \d+ skipped", r"^\d+ passed.* in [\d.]+s",
+    "test":       [r"^\d+ passed, \d+ failed, \d+ known misses", r"^\d+ passed.* in [\d.]+s",
                    r"check_constraints: ", r"planted: "],
     "model":      [r"states, .* rules fired", r"No error found"],
     "accuracy":   [r"(?i)miss", r"(?i)accuracy"],
-    "tb-full":    [r"^\d+ passed, \d+ failed, \d+ skipped", r"info: worst report latency"],
-    "tb-random":  [r"^\d+ passed, \d+ failed, \d+ skipped"],
+    "tb-full":    [r"^\d+ passed, \d+ failed, \d+ known misses", r"info: worst report latency"],
+    "tb-random":  [r"^\d+ passed, \d+ failed, \d+ known misses"],
     "coverage":   [r"^line coverage"],
-    "tb-netlist": [r"^\d+ passed, \d+ failed, \d+ skipped"],
+    "tb-netlist": [r"^\d+ passed, \d+ failed, \d+ known misses"],
 }
 
 SEEDS = (1, 2, 3, 4)

@@ -106,8 +106,8 @@ def main():
 
     passed = sum(1 for _, verdict in results if verdict == "pass")
     failed = sum(1 for _, verdict in results if verdict == "fail")
-    skipped = len(results) - passed - failed
-    print(f"{passed} passed, {failed} failed, {skipped} skipped")
+    known = sum(1 for _, verdict in results if verdict == "known-miss")
+    print(f"{passed} passed, {failed} failed, {known} known misses")
     return 1 if failed or not results else 0
 
 

@@ -13,10 +13,10 @@ RESULT_LINES = {
     "test":       "38 passed in 18.51s",
     "model":      "No error found",
     "accuracy":   "accuracy study: 45 points missed",
-    "tb-full":    "7 passed, 0 failed, 0 skipped",
-    "tb-random":  "100 passed, 0 failed, 0 skipped",
+    "tb-full":    "7 passed, 0 failed, 0 known misses",
+    "tb-random":  "100 passed, 0 failed, 0 known misses",
     "coverage":   "line coverage 94.4%, target 90%: met",
-    "tb-netlist": "4 passed, 0 failed, 0 skipped",
+    "tb-netlist": "4 passed, 0 failed, 0 known misses",
     "pnr-seeds-speed8": "",
     "pnr-seeds-speed7": "",
 }
