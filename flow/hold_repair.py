@@ -147,20 +147,32 @@ def path_delay(path):
 
 # ==== Hold and setup of each arc ===============================================
 
+untraced = []
+
+
 # A distributed RAM takes its write address and data through the RAMW cell of
-# its slice, with no delay of its own, so an arc into RAMW is checked against
-# every RAM cell that it feeds, at the largest write hold figure and with no
-# route inside the slice.
+# its slice. nextpnr gives no arc of RAMW to the script, so an arc into RAMW
+# is checked at every write input of the RAM cells that RAMW drives, each
+# with its own hold figure and the route inside the slice, as the run summary
+# takes them.
 def captures(user):
     if user.cell.type != "TRELLIS_RAMW":
-        return [(user.cell.name, user.cell.type, pnr_report.pin_family(user.port))]
+        return [(user.cell.name, user.cell.type, pnr_report.pin_family(user.port), (0.0, 0.0))]
     found = []
-    for _, port in user.cell.ports:
-        if port.net is None or not str(port.type).endswith("PORT_OUT"):
+    for port_name, port in user.cell.ports:
+        net = port.net
+        if net is None or not str(port.type).endswith("PORT_OUT"):
             continue
-        for ram in port.net.users:
-            if ram.cell.type == "TRELLIS_COMB" and ram.cell.name in tree["cells"]:
-                found.append((ram.cell.name, "TRELLIS_COMB", None))
+        source = str(ctx.getBelPinWire(user.cell.bel, port_name))
+        pips = route_of(net)
+        for ram in net.users:
+            if ram.cell.type != "TRELLIS_COMB" or ram.cell.name not in tree["cells"]:
+                continue
+            inside = trace(net, ctx.getBelPinWire(ram.cell.bel, ram.port), pips, source)
+            if inside is None:
+                untraced.append(f"{net.name} -> {ram.cell.name}.{ram.port}")
+                continue
+            found.append((ram.cell.name, "TRELLIS_COMB", pnr_report.pin_family(ram.port), path_delay(inside)))
     return found
 
 
@@ -169,8 +181,9 @@ def captures(user):
 # run summary still checks it.
 def arc_checks(net, user, route):
     checks = []
-    for capture_name, capture_type, family in captures(user):
-        checks += capture_checks(net, capture_name, capture_type, family, route)
+    for capture_name, capture_type, family, inside in captures(user):
+        total = (route[0] + inside[0], route[1] + inside[1])
+        checks += capture_checks(net, capture_name, capture_type, family, total)
     return checks
 
 
@@ -281,7 +294,6 @@ def meet(branch, sink, need, allowance, span, cap):
 
 candidates = []
 checked = 0
-untraced = []
 for name, net in ctx.nets:
     driver = net.driver.cell
     if driver is None or (driver.type, net.driver.port) != ("TRELLIS_FF", "Q") and not (

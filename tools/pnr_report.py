@@ -726,8 +726,6 @@ def main():
                 out.append("Hold repair")
                 out.append(f"  {count.group(4)} arcs below the {float(count.group(2)):.3f} ns margin at the least delays, "
                            f"{count.group(5)} repaired, {count.group(6)} missed")
-                # The repair's slack of an arc into a distributed RAM is a bound,
-                # so the hold table above, which has every input, gives the verdict
                 for label, clock, slack, reason in misses:
                     out.append(f"  missed  {clock}  {slack:+.3f}  {label}: {reason}")
             out.append("")

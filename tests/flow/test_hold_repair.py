@@ -2,6 +2,7 @@
 # test_hold_repair.py  Post-route hold repair on a forced deficit
 # -----------------------------------------------------------------------------
 
+import json
 import os
 import re
 import subprocess
@@ -279,6 +280,39 @@ def test_ram_write_arcs_repaired(ram_netlist, tmp_path):
     status, output = summary(tmp_path, figures)
     assert "DPRAM_COMB" not in "\n".join(line for line in output.split("Hold, worst")[1].splitlines()
                                          if line.startswith("      ")), output
+
+
+# The repair and the summary must give an arc into RAMW the same slack. The
+# summary takes every RAMW input into every write input of the RAM cells,
+# with that input's own hold figure and the route inside the slice, so the
+# least slack of the repair's RAMW arcs must equal the least slack of the
+# summary's RAM write inputs on the same, still unrepaired, routes.
+def test_ram_write_arcs_judged_as_in_summary(ram_netlist, tmp_path):
+    unrepaired = tmp_path / "unrepaired"
+    unrepaired.mkdir()
+    status, log = place_and_route(unrepaired, ram_netlist, ROOT / "tools" / "routed_delays.py")
+    assert status == 0, log
+    figures = figure_table(tmp_path, "8", FORCED_SKEW["8"])
+
+    sys.path.insert(0, str(ROOT / "tools"))
+    import device_figures
+    import pnr_report
+    hold, lut_delay = pnr_report.hold_figures("8", None)
+    table = device_figures.load(figures, "8", sorted(set(pnr_report.NETWORKS.values())))
+    report = json.loads((unrepaired / "report.json").read_text())
+    tree = json.loads((unrepaired / "routed_delays.json").read_text())
+    worst, _, _ = pnr_report.read_hold(report, tree, hold, lut_delay, table, pnr_report.cell_delays("8", None))
+    summary_slacks = [slack for _, failing, _ in worst.values() for slack, path in failing if "DPRAM_COMB" in path]
+    assert summary_slacks, worst
+
+    repaired = tmp_path / "repaired"
+    repaired.mkdir()
+    status, log = place_and_route(repaired, ram_netlist, ROOT / "flow" / "post_route.py", figures)
+    assert status == 0, log
+    arcs, _ = repair_lines(log)
+    repair_slacks = [float(arc.group(4)) for arc in arcs if "$RAMW_SLICE." in arc.group(2)]
+    assert repair_slacks, log
+    assert abs(min(repair_slacks) - min(summary_slacks)) < 0.002, (min(repair_slacks), min(summary_slacks))
 
 
 # ==== Arcs the repair cannot detour ============================================
