@@ -226,11 +226,11 @@ def capture_checks(net, capture_name, capture_type, family, route):
 
 # ==== Detour search ============================================================
 
-def search(start, goal, downhill, limit, cap):
+def search(start, goal, downhill, limit, cap, banned=frozenset(), lent=frozenset()):
     goal_name = str(goal)
     best = {str(start): 0.0}
     previous = {}
-    taken = set()
+    taken = set(banned)
     frontier = [(0.0, str(start), start)]
     explored = 0
     while frontier and explored < cap:
@@ -246,7 +246,7 @@ def search(start, goal, downhill, limit, cap):
             # Cheap tests first, because most wires are reached many times
             if after_name == goal_name or after_name in taken or best.get(after_name, limit) <= delay:
                 continue
-            if not ctx.checkWireAvail(after):
+            if after_name not in lent and not ctx.checkWireAvail(after):
                 taken.add(after_name)
                 continue
             if not ctx.checkPipAvail(pip):
@@ -267,23 +267,41 @@ def unwind(previous, name, start):
     return pips
 
 
+def repeats(path, branch):
+    wires = [str(ctx.getPipDstWire(pip)) for pip in path]
+    return len(set(wires)) != len(wires) or str(branch) in wires
+
+
 # Shortest paths from the branch wire and into the sink wire meet at one
 # free wire, and the first meeting whose least delay covers the need and
 # whose largest delay stays within the allowance wins. Most deficits are a
 # few tens of ps, so every branch point is tried with a small search before
 # any wide one.
-def meet(branch, sink, need, allowance, span, cap):
-    forward, forward_previous = search(branch, sink, True, need + span, cap)
-    backward, backward_previous = search(sink, branch, False, need + span, cap)
+#
+# Where the sink has a single free way in, both searches pass through it and
+# every far meeting repeats a wire. The forward search is then run again
+# with the wires of the backward half barred, for the first few meetings.
+def meet(branch, sink, need, allowance, span, cap, lent=frozenset()):
+    forward, forward_previous = search(branch, sink, True, need + span, cap, lent=lent)
+    backward, backward_previous = search(sink, branch, False, need + span, cap, lent=lent)
 
     meetings = sorted((forward[name] + backward[name], name) for name in forward
                       if name in backward and name != str(branch) and forward[name] + backward[name] >= need)
+    retries = 3
     for total, middle in meetings:
-        head = list(reversed(unwind(forward_previous, middle, str(branch))))
-        path = head + unwind(backward_previous, middle, str(sink))
-        wires = [str(ctx.getPipDstWire(pip)) for pip in path]
-        if len(set(wires)) != len(wires) or str(branch) in wires:
-            continue
+        tail = unwind(backward_previous, middle, str(sink))
+        path = list(reversed(unwind(forward_previous, middle, str(branch)))) + tail
+        if repeats(path, branch):
+            if retries == 0:
+                continue
+            retries -= 1
+            barred = {str(ctx.getPipDstWire(pip)) for pip in tail}
+            again, again_previous = search(branch, sink, True, need + span, cap, barred, lent)
+            if middle not in again or again[middle] + backward[middle] < need:
+                continue
+            path = list(reversed(unwind(again_previous, middle, str(branch)))) + tail
+            if repeats(path, branch):
+                continue
         least, largest = path_delay(path)
         if least >= need and largest <= allowance:
             return path
@@ -353,20 +371,171 @@ def branch_points(path, own_count):
     return list(range(first, max(-1, first - BRANCH_DEPTH), -1))
 
 
+# ==== Moving a neighbour =======================================================
+
+# A register that feeds the next one in its own slice often finds every
+# other wire into the sink's input multiplexer, and out of its own output,
+# held by other nets. A wire within two pips of the sink or the branch may
+# then be taken from a neighbour whose part of the route beyond that wire
+# reaches only register inputs checked here. Those inputs are routed again
+# from the wire before it, at no less hold than the margin (or than they had)
+# and within their setup allowance, or the whole move is undone.
+MOVABLE = (int(STRENGTH_NONE), int(STRENGTH_WEAK), int(STRENGTH_STRONG))
+
+
+# The wire map of a net cannot be iterated inside a comprehension
+def bindings_of(net):
+    found = {}
+    for wire, binding in net.wires:
+        found[str(wire)] = binding
+    return found
+
+
+def subtree(net, wire):
+    pips = route_of(net)
+    children = {}
+    for child, pip in pips.items():
+        children.setdefault(str(ctx.getPipSrcWire(pip)), []).append(child)
+    found = [str(wire)]
+    for name in found:
+        found += children.get(name, [])
+    return found, pips
+
+
+def arc_state(net, user):
+    source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
+    path = trace(net, ctx.getBelPinWire(user.cell.bel, user.port), route_of(net), source)
+    if path is None:
+        return None
+    route = path_delay(path)
+    checks = arc_checks(net, user, route)
+    if not checks:
+        return None
+    return path, route, min(check[0] for check in checks), min(check[1] for check in checks)
+
+
+def movable(wire, own):
+    other = ctx.getBoundWireNet(wire)
+    if other is None or other.name == own.name or other.driver.cell is None:
+        return None
+    driver = other.driver
+    if (driver.cell.type, driver.port) != ("TRELLIS_FF", "Q") and not (
+            driver.cell.type in ("IOLOGIC", "SIOLOGIC") and str(driver.port).startswith("RXDATA")):
+        return None
+    binding = bindings_of(other).get(str(wire))
+    if binding is None or binding.pip is None or int(binding.strength) not in MOVABLE:
+        return None
+    wires, _ = subtree(other, wire)
+    inside = set(wires)
+    users = []
+    for user in other.users:
+        if user.cell.bel is None or str(ctx.getBelPinWire(user.cell.bel, user.port)) not in inside:
+            continue
+        if user.cell.type not in ENDPOINTS or user.port in CLOCK_PINS:
+            return None
+        state = arc_state(other, user)
+        if state is None or state[3] <= SETUP_GUARD:
+            return None
+        users.append((user, state))
+    return (other, users) if users else None
+
+
+def neighbourhood(start, downhill, own):
+    lent = {}
+    free = 0
+    ring = [start]
+    for step in range(2):
+        following = []
+        for wire in ring:
+            for pip in ctx.getPipsDownhill(wire) if downhill else ctx.getPipsUphill(wire):
+                after = ctx.getPipDstWire(pip) if downhill else ctx.getPipSrcWire(pip)
+                if str(after) in lent:
+                    continue
+                if ctx.checkWireAvail(after):
+                    following.append(after)
+                    continue
+                found = movable(after, own)
+                if found is not None:
+                    lent[str(after)] = found
+        free = len(following)
+        ring = following
+    return lent, free
+
+
+# Frees each lent wire of the path, binds the path and routes the
+# neighbour's inputs again. Returns the lines to print, or None after
+# undoing every change.
+def move_neighbours(path, net, lent):
+    evicted = []
+    for pip in path:
+        wire = ctx.getPipDstWire(pip)
+        if str(wire) not in lent or ctx.getBoundWireNet(wire) is None:
+            continue
+        other, users = lent[str(wire)]
+        wires, pips = subtree(other, wire)
+        bindings = bindings_of(other)
+        saved = [(pips[name], bindings[name].strength) for name in wires if name in pips]
+        parent = ctx.getPipSrcWire(pips[str(wire)])
+        for name in reversed(wires):
+            ctx.unbindWire(ctx.getPipDstWire(pips[name]))
+        evicted.append((other, users, saved, parent, str(wire)))
+    for pip in path:
+        ctx.bindPip(pip, net, STRENGTH_STRONG)
+
+    lines = []
+    placed = []
+    for other, users, saved, parent, wire in evicted:
+        for user, (old_path, old_route, old_hold, old_setup) in users:
+            index = next(index for index, pip in enumerate(old_path) if str(ctx.getPipSrcWire(pip)) == str(parent))
+            kept_least, kept_largest = path_delay(old_path[:index])
+            target_least = old_route[0] - max(0.0, old_hold - MARGIN)
+            limit_largest = old_route[1] + old_setup - SETUP_GUARD
+            sink = ctx.getBelPinWire(user.cell.bel, user.port)
+            found = None
+            for span, cap in SEARCHES:
+                found = meet(parent, sink, target_least - kept_least, limit_largest - kept_largest, span, cap)
+                if found is not None:
+                    break
+            if found is None:
+                for pip in placed + path:
+                    ctx.unbindWire(ctx.getPipDstWire(pip))
+                for other_net, _, other_saved, _, _ in evicted:
+                    for saved_pip, strength in other_saved:
+                        ctx.bindPip(saved_pip, other_net, strength)
+                return None
+            for pip in found:
+                ctx.bindPip(pip, other, STRENGTH_STRONG)
+            placed += found
+            state = arc_state(other, user)
+            lines.append(f"hold_repair: moved {other.name} -> {user.cell.name}.{user.port} off {wire}, "
+                         f"hold {old_hold:+.3f} -> {state[2]:+.3f} ns, setup {old_setup:.3f} -> {state[3]:.3f} ns")
+    return lines
+
+
+# ==== Repair loop ==============================================================
+
 repaired = 0
 misses = []
-for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambda item: item[:4]):
+for listed, name, cell_name, port, net, user in sorted(candidates, key=lambda item: item[:4]):
     pips = route_of(net)
     source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
     sink = ctx.getBelPinWire(user.cell.bel, user.port)
     path = trace(net, sink, pips, source)
     route = path_delay(path)
     checks = arc_checks(net, user, route)
+    hold_slack = min(check[0] for check in checks)
     setup_slack = min(check[1] for check in checks)
     clock = checks[0][2]
     label = f"{name} -> {cell_name}.{port}"
     if setup_slack <= 0:
         misses.append((label, clock, hold_slack, f"setup slack {setup_slack:.3f} ns before repair"))
+        continue
+
+    # A neighbour moved for an earlier arc can have been this one
+    if hold_slack >= MARGIN:
+        print(f"hold_repair: {label} {clock} hold {listed:+.3f} -> {hold_slack:+.3f} ns, "
+              f"setup {setup_slack:.3f} -> {setup_slack:.3f} ns, moved as a neighbour of an earlier arc")
+        repaired += 1
         continue
 
     # Wires used by this sink alone, from the sink back to the branch
@@ -389,6 +558,11 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
     # Each branch point keeps the route up to it and must make up the rest
     target_least = route[0] + (MARGIN - hold_slack)
     limit_largest = route[1] + setup_slack - SETUP_GUARD
+    if limit_largest - route[1] < target_least - route[0]:
+        misses.append((label, clock, hold_slack,
+                       f"no detour of at least {target_least - route[0]:.3f} ns more within "
+                       f"{limit_largest - route[1]:.3f} ns, so none was searched"))
+        continue
     for pip in path[len(path) - own:]:
         ctx.unbindWire(ctx.getPipDstWire(pip))
     found = bump(path, len(path) - own, target_least, limit_largest)
@@ -404,15 +578,45 @@ for hold_slack, name, cell_name, port, net, user in sorted(candidates, key=lambd
                 break
         if found is not None:
             break
+
+    # Only then take a wire from a neighbour, at the sink or at a branch point
+    moves = []
     if found is None:
-        for pip in path[len(path) - own:]:
+        sink_lent, sink_free = neighbourhood(sink, False, net)
+        branch_lent = {}
+        for span, cap in SEARCHES:
+            for index in points:
+                kept_least, kept_largest = path_delay(path[:index])
+                branch = ctx.getPipSrcWire(path[index])
+                if index not in branch_lent:
+                    branch_lent[index] = neighbourhood(branch, True, net)[0]
+                lent = dict(sink_lent)
+                lent.update(branch_lent[index])
+                candidate = meet(branch, sink, target_least - kept_least, limit_largest - kept_largest,
+                                 span, cap, frozenset(lent))
+                if candidate is None:
+                    continue
+                moves = move_neighbours(candidate, net, lent)
+                if moves is not None:
+                    found = candidate
+                    method = f"detour from {len(path) - index} pips before the sink, {len(moves)} neighbour inputs moved"
+                    break
+            if found is not None:
+                break
+        if found is None:
+            for pip in path[len(path) - own:]:
+                ctx.bindPip(pip, net, STRENGTH_STRONG)
+            misses.append((label, clock, hold_slack,
+                           f"no detour of at least {target_least - route[0]:.3f} ns more within "
+                           f"{limit_largest - route[1]:.3f} ns from {len(points)} branch points, "
+                           f"none with a neighbour moved, {sink_free} free and {len(sink_lent)} movable "
+                           f"wires two pips before the sink"))
+            continue
+    else:
+        for pip in found:
             ctx.bindPip(pip, net, STRENGTH_STRONG)
-        misses.append((label, clock, hold_slack,
-                       f"no detour of at least {target_least - route[0]:.3f} ns more within "
-                       f"{limit_largest - route[1]:.3f} ns from {len(points)} branch points"))
-        continue
-    for pip in found:
-        ctx.bindPip(pip, net, STRENGTH_STRONG)
+    for line in moves:
+        print(line)
 
     new_path = trace(net, sink, route_of(net), source)
     new_route = path_delay(new_path)
