@@ -376,10 +376,10 @@ def branch_points(path, own_count):
 # A register that feeds the next one in its own slice often finds every
 # other wire into the sink's input multiplexer, and out of its own output,
 # held by other nets. A wire within three pips of the sink or two of the
-# branch may then be taken from a neighbour whose part of the route beyond that wire
+# branch may then be taken from a neighbour whose route beyond that wire
 # reaches only register inputs checked here. Those inputs are routed again
-# from the wire before it, at no less hold than the margin (or than they had)
-# and within their setup allowance, or the whole move is undone.
+# from the wire before it, at no less hold than the margin (or than they
+# had) and within their setup allowance, or the whole move is undone.
 MOVABLE = (int(STRENGTH_NONE), int(STRENGTH_WEAK), int(STRENGTH_STRONG))
 
 
@@ -397,8 +397,10 @@ def subtree(net, wire):
     for child, pip in pips.items():
         children.setdefault(str(ctx.getPipSrcWire(pip)), []).append(child)
     found = [str(wire)]
-    for name in found:
-        found += children.get(name, [])
+    index = 0
+    while index < len(found):
+        found += children.get(found[index], [])
+        index += 1
     return found, pips
 
 
