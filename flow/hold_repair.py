@@ -375,11 +375,11 @@ def branch_points(path, own_count):
 
 # A register that feeds the next one in its own slice often finds every
 # other wire into the sink's input multiplexer, and out of its own output,
-# held by other nets. A wire within three pips of the sink or two of the
-# branch may then be taken from a neighbour whose route beyond that wire
+# held by other nets. A wire within two pips of the sink or the branch may
+# then be taken from a neighbour whose part of the route beyond that wire
 # reaches only register inputs checked here. Those inputs are routed again
-# from the wire before it, at no less hold than the margin (or than they
-# had) and within their setup allowance, or the whole move is undone.
+# from the wire before it, at no less hold than the margin (or than they had)
+# and within their setup allowance, or the whole move is undone.
 MOVABLE = (int(STRENGTH_NONE), int(STRENGTH_WEAK), int(STRENGTH_STRONG))
 
 
@@ -397,10 +397,8 @@ def subtree(net, wire):
     for child, pip in pips.items():
         children.setdefault(str(ctx.getPipSrcWire(pip)), []).append(child)
     found = [str(wire)]
-    index = 0
-    while index < len(found):
-        found += children.get(found[index], [])
-        index += 1
+    for name in found:
+        found += children.get(name, [])
     return found, pips
 
 
@@ -442,27 +440,24 @@ def movable(wire, own):
     return (other, users) if users else None
 
 
-def neighbourhood(start, downhill, own, depth, route_wires=frozenset()):
+def neighbourhood(start, downhill, own):
     lent = {}
-    seen = {str(start)}
     free = 0
     ring = [start]
-    for step in range(depth):
+    for step in range(2):
         following = []
         for wire in ring:
             for pip in ctx.getPipsDownhill(wire) if downhill else ctx.getPipsUphill(wire):
                 after = ctx.getPipDstWire(pip) if downhill else ctx.getPipSrcWire(pip)
-                if str(after) in seen:
+                if str(after) in lent:
                     continue
-                seen.add(str(after))
                 if ctx.checkWireAvail(after):
                     following.append(after)
-                    free += step == 1 and str(after) not in route_wires
                     continue
                 found = movable(after, own)
                 if found is not None:
                     lent[str(after)] = found
-                    following.append(after)
+        free = len(following)
         ring = following
     return lent, free
 
@@ -487,23 +482,17 @@ def move_neighbours(path, net, lent):
     for pip in path:
         ctx.bindPip(pip, net, STRENGTH_STRONG)
 
-    # A parent freed by a later move of the same net leaves nothing to route from
     lines = []
     placed = []
-    done = set()
     for other, users, saved, parent, wire in evicted:
         for user, (old_path, old_route, old_hold, old_setup) in users:
-            if (user.cell.name, user.port) in done:
-                continue
-            done.add((user.cell.name, user.port))
-            holder = ctx.getBoundWireNet(parent)
             index = next(index for index, pip in enumerate(old_path) if str(ctx.getPipSrcWire(pip)) == str(parent))
             kept_least, kept_largest = path_delay(old_path[:index])
             target_least = old_route[0] - max(0.0, old_hold - MARGIN)
             limit_largest = old_route[1] + old_setup - SETUP_GUARD
             sink = ctx.getBelPinWire(user.cell.bel, user.port)
             found = None
-            for span, cap in SEARCHES if holder is not None and holder.name == other.name else []:
+            for span, cap in SEARCHES:
                 found = meet(parent, sink, target_least - kept_least, limit_largest - kept_largest, span, cap)
                 if found is not None:
                     break
@@ -525,135 +514,122 @@ def move_neighbours(path, net, lent):
 
 # ==== Repair loop ==============================================================
 
-# Detours bound later give up the old routes of their arcs, so an arc whose
-# search failed is tried once more after all the others
 repaired = 0
-misses = {}
-pending = sorted(candidates, key=lambda item: item[:4])
-for attempt in range(2):
-    retry = []
-    for item in pending:
-        listed, name, cell_name, port, net, user = item
-        pips = route_of(net)
-        source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
-        sink = ctx.getBelPinWire(user.cell.bel, user.port)
-        path = trace(net, sink, pips, source)
-        route = path_delay(path)
-        checks = arc_checks(net, user, route)
-        hold_slack = min(check[0] for check in checks)
-        setup_slack = min(check[1] for check in checks)
-        clock = checks[0][2]
-        label = f"{name} -> {cell_name}.{port}"
-        if setup_slack <= 0:
-            misses[label] = (label, clock, hold_slack, f"setup slack {setup_slack:.3f} ns before repair")
-            continue
+misses = []
+for listed, name, cell_name, port, net, user in sorted(candidates, key=lambda item: item[:4]):
+    pips = route_of(net)
+    source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
+    sink = ctx.getBelPinWire(user.cell.bel, user.port)
+    path = trace(net, sink, pips, source)
+    route = path_delay(path)
+    checks = arc_checks(net, user, route)
+    hold_slack = min(check[0] for check in checks)
+    setup_slack = min(check[1] for check in checks)
+    clock = checks[0][2]
+    label = f"{name} -> {cell_name}.{port}"
+    if setup_slack <= 0:
+        misses.append((label, clock, hold_slack, f"setup slack {setup_slack:.3f} ns before repair"))
+        continue
 
-        # A neighbour moved for an earlier arc can have been this one
-        if hold_slack >= MARGIN:
-            print(f"hold_repair: {label} {clock} hold {listed:+.3f} -> {hold_slack:+.3f} ns, "
-                  f"setup {setup_slack:.3f} -> {setup_slack:.3f} ns, moved as a neighbour of an earlier arc")
-            repaired += 1
-            misses.pop(label, None)
-            continue
+    # A neighbour moved for an earlier arc can have been this one
+    if hold_slack >= MARGIN:
+        print(f"hold_repair: {label} {clock} hold {listed:+.3f} -> {hold_slack:+.3f} ns, "
+              f"setup {setup_slack:.3f} -> {setup_slack:.3f} ns, moved as a neighbour of an earlier arc")
+        repaired += 1
+        continue
 
-        # Wires used by this sink alone, from the sink back to the branch
-        shared = set()
-        for other in net.users:
-            if other.cell.name == cell_name and other.port == port:
-                continue
-            other_path = trace(net, ctx.getBelPinWire(other.cell.bel, other.port), pips, source) or []
-            shared.update(str(ctx.getPipSrcWire(pip)) for pip in other_path)
-            shared.update(str(ctx.getPipDstWire(pip)) for pip in other_path)
-        own = 0
-        for pip in reversed(path):
-            if str(ctx.getPipDstWire(pip)) in shared:
+    # Wires used by this sink alone, from the sink back to the branch
+    shared = set()
+    for other in net.users:
+        if other.cell.name == cell_name and other.port == port:
+            continue
+        other_path = trace(net, ctx.getBelPinWire(other.cell.bel, other.port), pips, source) or []
+        shared.update(str(ctx.getPipSrcWire(pip)) for pip in other_path)
+        shared.update(str(ctx.getPipDstWire(pip)) for pip in other_path)
+    own = 0
+    for pip in reversed(path):
+        if str(ctx.getPipDstWire(pip)) in shared:
+            break
+        own += 1
+    if own == 0:
+        misses.append((label, clock, hold_slack, "no wire of the route is used by this sink alone"))
+        continue
+
+    # Each branch point keeps the route up to it and must make up the rest
+    target_least = route[0] + (MARGIN - hold_slack)
+    limit_largest = route[1] + setup_slack - SETUP_GUARD
+    if limit_largest - route[1] < target_least - route[0]:
+        misses.append((label, clock, hold_slack,
+                       f"no detour of at least {target_least - route[0]:.3f} ns more within "
+                       f"{limit_largest - route[1]:.3f} ns, so none was searched"))
+        continue
+    for pip in path[len(path) - own:]:
+        ctx.unbindWire(ctx.getPipDstWire(pip))
+    found = bump(path, len(path) - own, target_least, limit_largest)
+    method = "one wire added"
+    points = branch_points(path, own)
+    for span, cap in SEARCHES if found is None else []:
+        for index in points:
+            kept_least, kept_largest = path_delay(path[:index])
+            branch = ctx.getPipSrcWire(path[index])
+            found = meet(branch, sink, target_least - kept_least, limit_largest - kept_largest, span, cap)
+            if found is not None:
+                method = f"detour from {len(path) - index} pips before the sink"
                 break
-            own += 1
-        if own == 0:
-            misses[label] = (label, clock, hold_slack, "no wire of the route is used by this sink alone")
-            continue
+        if found is not None:
+            break
 
-        # Each branch point keeps the route up to it and must make up the rest
-        target_least = route[0] + (MARGIN - hold_slack)
-        limit_largest = route[1] + setup_slack - SETUP_GUARD
-        if limit_largest - route[1] < target_least - route[0]:
-            misses[label] = (label, clock, hold_slack,
-                             f"no detour of at least {target_least - route[0]:.3f} ns more within "
-                             f"{limit_largest - route[1]:.3f} ns, so none was searched")
-            continue
-        for pip in path[len(path) - own:]:
-            ctx.unbindWire(ctx.getPipDstWire(pip))
-        found = bump(path, len(path) - own, target_least, limit_largest)
-        method = "one wire added"
-        points = branch_points(path, own)
-        for span, cap in SEARCHES if found is None else []:
+    # Only then take a wire from a neighbour, at the sink or at a branch point
+    moves = []
+    if found is None:
+        sink_lent, sink_free = neighbourhood(sink, False, net)
+        branch_lent = {}
+        for span, cap in SEARCHES:
             for index in points:
                 kept_least, kept_largest = path_delay(path[:index])
                 branch = ctx.getPipSrcWire(path[index])
-                found = meet(branch, sink, target_least - kept_least, limit_largest - kept_largest, span, cap)
-                if found is not None:
-                    method = f"detour from {len(path) - index} pips before the sink"
+                if index not in branch_lent:
+                    branch_lent[index] = neighbourhood(branch, True, net)[0]
+                lent = dict(sink_lent)
+                lent.update(branch_lent[index])
+                candidate = meet(branch, sink, target_least - kept_least, limit_largest - kept_largest,
+                                 span, cap, frozenset(lent))
+                if candidate is None:
+                    continue
+                moves = move_neighbours(candidate, net, lent)
+                if moves is not None:
+                    found = candidate
+                    method = f"detour from {len(path) - index} pips before the sink, {len(moves)} neighbour inputs moved"
                     break
             if found is not None:
                 break
-
-        # Only then take a wire from a neighbour, at the sink or at a branch point
-        moves = []
         if found is None:
-            route_wires = {str(ctx.getPipDstWire(pip)) for pip in path}
-            sink_lent, sink_free = neighbourhood(sink, False, net, 3, route_wires)
-            branch_lent = {}
-            for span, cap in SEARCHES:
-                for index in points:
-                    kept_least, kept_largest = path_delay(path[:index])
-                    branch = ctx.getPipSrcWire(path[index])
-                    if index not in branch_lent:
-                        branch_lent[index] = neighbourhood(branch, True, net, 2)[0]
-                    lent = dict(sink_lent)
-                    lent.update(branch_lent[index])
-                    candidate = meet(branch, sink, target_least - kept_least, limit_largest - kept_largest,
-                                     span, cap, frozenset(lent))
-                    if candidate is None:
-                        continue
-                    moves = move_neighbours(candidate, net, lent)
-                    if moves is not None:
-                        found = candidate
-                        method = (f"detour from {len(path) - index} pips before the sink, "
-                                  f"{len(moves)} neighbour inputs moved")
-                        break
-                if found is not None:
-                    break
-            if found is None:
-                for pip in path[len(path) - own:]:
-                    ctx.bindPip(pip, net, STRENGTH_STRONG)
-                misses[label] = (label, clock, hold_slack,
-                                 f"no detour of at least {target_least - route[0]:.3f} ns more within "
-                                 f"{limit_largest - route[1]:.3f} ns from {len(points)} branch points, "
-                                 f"none with a neighbour moved, {sink_free} free wires off the route two pips "
-                                 f"before the sink and {len(sink_lent)} movable within three")
-                retry.append(item)
-                continue
-        else:
-            for pip in found:
+            for pip in path[len(path) - own:]:
                 ctx.bindPip(pip, net, STRENGTH_STRONG)
-        for line in moves:
-            print(line)
-
-        new_path = trace(net, sink, route_of(net), source)
-        new_route = path_delay(new_path)
-        new_checks = arc_checks(net, user, new_route)
-        new_hold = min(check[0] for check in new_checks)
-        new_setup = min(check[1] for check in new_checks)
-        print(f"hold_repair: {label} {clock} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
-              f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route[0]:.3f} -> {new_route[0]:.3f} ns, "
-              f"{len(path)} -> {len(new_path)} pips, {own} of them its own, {method}")
-        if new_hold < MARGIN or new_setup <= 0:
-            misses[label] = (label, clock, new_hold, f"detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns")
+            misses.append((label, clock, hold_slack,
+                           f"no detour of at least {target_least - route[0]:.3f} ns more within "
+                           f"{limit_largest - route[1]:.3f} ns from {len(points)} branch points, "
+                           f"none with a neighbour moved, {sink_free} free and {len(sink_lent)} movable "
+                           f"wires two pips before the sink"))
             continue
-        repaired += 1
-        misses.pop(label, None)
-    pending = retry
-misses = list(misses.values())
+    else:
+        for pip in found:
+            ctx.bindPip(pip, net, STRENGTH_STRONG)
+    for line in moves:
+        print(line)
+
+    new_path = trace(net, sink, route_of(net), source)
+    new_route = path_delay(new_path)
+    new_checks = arc_checks(net, user, new_route)
+    new_hold = min(check[0] for check in new_checks)
+    new_setup = min(check[1] for check in new_checks)
+    print(f"hold_repair: {label} {clock} hold {hold_slack:+.3f} -> {new_hold:+.3f} ns, "
+          f"setup {setup_slack:.3f} -> {new_setup:.3f} ns, route {route[0]:.3f} -> {new_route[0]:.3f} ns, "
+          f"{len(path)} -> {len(new_path)} pips, {own} of them its own, {method}")
+    if new_hold < MARGIN or new_setup <= 0:
+        misses.append((label, clock, new_hold, f"detour left hold {new_hold:.3f} ns, setup {new_setup:.3f} ns"))
+        continue
+    repaired += 1
 
 print(f"hold_repair: speed grade {SPEED}, margin {MARGIN:.3f} ns, least delays, {checked} arcs checked, "
       f"{len(candidates)} below margin, {repaired} repaired, {len(misses)} missed")
