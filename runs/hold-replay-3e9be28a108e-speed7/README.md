@@ -17,8 +17,8 @@ Each seed was replayed on the same routes with three versions of the repair:
 - `flow/` and `tools/` of 152d79f (release code), 4.4 to 5.2 min a seed;
 - `flow/hold_repair.py` of e3a4cba, 11.7 to 19.1 min a seed;
 - `flow/hold_repair.py` of 2b1c31e, which lent wires up to three pips before
-  the sink and tried every missed arc twice, 20 to 30 min a seed. Seeds 2
-  and 4 of this version had not finished when it was set aside.
+  the sink and tried every missed arc twice, 20 to 37 min a seed. Seed 4
+  of this version was stopped after 37 min, before its count line.
 
 The repair of 4f147c3 is that of e3a4cba. The summaries in this folder
 (`seedN-summary-replay.txt`) were written by `tools/pnr_report.py` from the
@@ -92,9 +92,11 @@ miss now gives the free and movable wires two pips before the sink, and the
 free count includes a wire of the arc's own route that no other sink uses.
 
 Lending up to three pips before the sink, with a second try of every missed
-arc (2b1c31e), repaired fewer arcs, so it was returned to the e3a4cba form
-in 4f147c3. With more wires to lend, the search found paths through wires
-whose neighbours could not be routed again, and gave up on them.
+arc (2b1c31e), repaired fewer arcs on each finished seed, so the repair was
+returned to the e3a4cba form in 4f147c3. The likely reason is that with more
+wires to lend the search first finds paths whose neighbours cannot be routed
+again, and a failed move ends the try at that branch point. This was not
+traced.
 
 ## 4 Results
 
@@ -106,7 +108,7 @@ margin, repaired and missed, with the missed arcs below zero in parentheses.
 | Release run, 3e9be28 | 2965 / 2945 / 20 (8) | 2821 / 2785 / 36 (14) | 2869 / 2837 / 32 (12) | 2813 / 2771 / 42 (18) |
 | Replay, 152d79f | 20 / 1 / 19 (7) | 36 / 0 / 36 (14) | 32 / 0 / 32 (12) | 42 / 0 / 42 (18) |
 | Replay, e3a4cba | 20 / 7 / 13 (3) | 36 / 16 / 20 (10) | 32 / 10 / 22 (7) | 42 / 14 / 28 (12) |
-| Replay, 2b1c31e | 20 / 5 / 15 (4) | not finished | 32 / 8 / 24 (9) | not finished |
+| Replay, 2b1c31e | 20 / 5 / 15 (4) | 36 / 15 / 21 (10) | 32 / 8 / 24 (9) | stopped |
 
 The e3a4cba replay moved 10, 26, 15 and 24 neighbour inputs on seeds 1 to 4.
 
