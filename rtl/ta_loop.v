@@ -84,15 +84,15 @@ module ta_loop (
             end else if (take_release)
                 release_held <= 1'b0;
 
-            if (ta_confirm_valid || take_confirm)
-                confirm_first <= 1'b0;
-            else if (user_release_valid)
-                confirm_first <= confirm_held;
+            // The clear is a data term, so the flop keeps the unit reset at
+            // its LSR. A clear mapped to LSR let it share a slice only with
+            // flops of the same clear, and it was placed 30 columns from its
+            // logic at grade 7.
+            confirm_first <= !(ta_confirm_valid || take_confirm) &&
+                             (user_release_valid ? confirm_held : confirm_first);
 
-            if (ta_cancel_valid || take_cancel)
-                cancel_first <= 1'b0;
-            else if (user_release_valid)
-                cancel_first <= cancel_held;
+            cancel_first  <= !(ta_cancel_valid || take_cancel) &&
+                             (user_release_valid ? cancel_held : cancel_first);
         end
     end
 
@@ -212,12 +212,26 @@ module ta_loop (
     wire [15:0]        release_since  = slot_q - state_held[15:0];
     wire               frozen_report  = reason == REASON_RELEASE || before_release;
 
+    // Sequencer strobes
+    wire serial_match = pending && serial == event_sequence;
+
     always @(posedge clk) begin
-        state_we          <= 1'b0;
-        report_valid      <= 1'b0;
-        map_confirm_valid <= 1'b0;
-        map_cancel_valid  <= 1'b0;
-        count_inc         <= 2'b00;
+        if (rst) begin
+            report_valid      <= 1'b0;
+            map_confirm_valid <= 1'b0;
+            map_cancel_valid  <= 1'b0;
+            count_inc         <= 2'b00;
+        end else begin
+            report_valid      <= phase == P_WRITE && event_kind == E_REPORT;
+            map_confirm_valid <= phase == P_APPLY && event_kind == E_CONFIRM && serial_match;
+            map_cancel_valid  <= phase == P_APPLY && event_kind == E_RELEASE;
+            count_inc[0]      <= phase == P_APPLY && event_kind == E_CONFIRM && !serial_match;
+            count_inc[1]      <= phase == P_APPLY && event_kind == E_CANCEL && !serial_match;
+        end
+    end
+
+    always @(posedge clk) begin
+        state_we <= 1'b0;
 
         if (rst) begin
             phase       <= P_CLEAR;
@@ -305,21 +319,17 @@ module ta_loop (
                             end
                         end
                         E_CONFIRM: begin
-                            if (pending && serial == event_sequence) begin
-                                pending           <= 1'b0;
-                                awaiting          <= 1'b1;
-                                effective_slot    <= event_slot;
-                                map_confirm_valid <= 1'b1;
-                                map_confirm_user  <= state_addr;
-                                map_confirm_slot  <= event_slot;
-                            end else
-                                count_inc[0] <= 1'b1;
+                            if (serial_match) begin
+                                pending          <= 1'b0;
+                                awaiting         <= 1'b1;
+                                effective_slot   <= event_slot;
+                                map_confirm_user <= state_addr;
+                                map_confirm_slot <= event_slot;
+                            end
                         end
                         E_CANCEL: begin
-                            if (pending && serial == event_sequence)
+                            if (serial_match)
                                 pending <= 1'b0;
-                            else
-                                count_inc[1] <= 1'b1;
                         end
                         default: begin
                             filtered         <= 18'sd0;
@@ -329,7 +339,6 @@ module ta_loop (
                             serial           <= 8'd0;
                             effective_slot   <= event_slot;
                             released         <= 1'b1;
-                            map_cancel_valid <= 1'b1;
                             map_cancel_user  <= state_addr;
                         end
                     endcase
@@ -382,14 +391,13 @@ module ta_loop (
                     state_we    <= 1'b1;
                     state_wdata <= {released, filtered, pending, awaiting, step, serial, effective_slot};
                     if (event_kind == E_REPORT) begin
-                        report_valid        <= 1'b1;
                         report_data         <= report;
                         report_data[195]    <= pending && !frozen;
                         report_data[196]    <= pending && !fresh && !frozen;
                         report_data[199]    <= in_effect;
                         report_data[103:96] <= serial;
-                        report_data[63:48]  <= (pending && !frozen) ? step : 16'd0;
-                        report_data[47:32]  <= released ? 16'd0 : effective_slot;
+                        report_data[63:48]  <= step & {16{pending && !frozen}};
+                        report_data[47:32]  <= effective_slot & {16{!released}};
                     end
                     phase <= P_IDLE;
                 end
