@@ -61,6 +61,17 @@ module mac_rx #(
     reg         measuring;
     reg         in_reset;
 
+    // The receive MAC takes the eth_rx reset through a two-stage copy of its
+    // own, placed beside it after placement. The domain reset register
+    // serves the whole receive side, and on one grade 7 seed its route to
+    // this unit took 3.82 ns before five LUT levels into the LSR of the FIFO
+    // data. The copy asserts one cycle after the domain reset and releases
+    // two cycles after it, the same as the receive FIFO's write side.
+    wire rst_local;
+
+    reset_sync #(.STAGES(2), .LOCAL(1)) reset_copy (
+        .clk (clk), .rst_request (rst), .rst (rst_local));
+
     eth_crc32 crc_update (
         .crc_in  (crc),
         .data    (rx_data),
@@ -96,32 +107,80 @@ module mac_rx #(
     // wide decode, and write_ok covers that cycle.
     always @(posedge clk) begin
         in_reset <= fifo_in_reset;
-        free_q   <= in_reset ? 10'd0 : fifo_free;
+        free_q   <= fifo_free & {10{!in_reset}};
         room     <= !in_reset && ({1'b0, free_q} >= RESERVE);
     end
 
     // FCS of every frame with an SFD, for the capture training
+    wire hunting     = (state == S_IDLE || state == S_PREAMBLE);
+    wire frame_start = hunting && rx_dv && rx_data == 8'hD5;
+    wire fcs_end     = measuring && !rx_dv;
+
     always @(posedge clk) begin
-        fcs_done <= 1'b0;
-        if (rst) begin
+        if (rst_local) begin
             measuring <= 1'b0;
-        end else if ((state == S_IDLE || state == S_PREAMBLE) && rx_dv && rx_data == 8'hD5) begin
-            measuring <= 1'b1;
-        end else if (measuring && !rx_dv) begin
-            measuring <= 1'b0;
-            fcs_done  <= 1'b1;
-            fcs_good  <= crc == CRC_RESIDUE;
+            fcs_done  <= 1'b0;
+        end else begin
+            if (frame_start)
+                measuring <= 1'b1;
+            else if (fcs_end)
+                measuring <= 1'b0;
+            fcs_done <= fcs_end;
+        end
+
+        if (!rst_local && fcs_end)
+            fcs_good <= crc == CRC_RESIDUE;
+    end
+
+    // ---- Words and frame events -------------------------------------------------
+
+    // The strobes are data terms with only the local reset at LSR, and the
+    // data register loads without a reset term. The reset through the load
+    // enable into LSR was the worst eth_rx path at grade 7.
+    wire header_done  = state == S_HEADER && rx_dv && header_count == 4'd13;
+    wire header_pass  = (unicast_next | broadcast_next) && type_next;
+    wire word_room    = words_written != MAX_WORDS[7:0];
+    wire payload_word = state == S_PAYLOAD && !in_reset && rx_dv &&
+                        tail_count == 3'd4 && word_bytes == 2'd3 && word_room;
+    wire flush_word   = state == S_FLUSH && word_room;
+    wire status_word  = state == S_STATUS;
+
+    // Zero fields are masks rather than constant choices, so that synthesis
+    // does not turn them into clears at the LSR of the data register
+    wire        one_byte   = word_bytes == 2'd1;
+    wire        two_bytes  = word_bytes == 2'd2;
+    wire [31:0] flush_data = {one_byte ? word[7:0] : two_bytes ? word[15:8] : word[23:16],
+                              (two_bytes ? word[7:0] : word[15:8]) & {8{!one_byte}},
+                              word[7:0] & {8{!one_byte && !two_bytes}},
+                              8'd0};
+    wire [31:0] frame_word = flush_word ? flush_data : word_next;
+
+    always @(posedge clk) begin
+        if (rst_local) begin
+            fifo_valid     <= 1'b0;
+            frame_accepted <= 1'b0;
+            frame_error    <= 1'b0;
+            frame_dropped  <= 1'b0;
+        end else begin
+            fifo_valid     <= write_ok && (payload_word || flush_word || status_word);
+            frame_accepted <= status_word && frame_ok && write_ok;
+            frame_error    <= status_word && !frame_ok && write_ok;
+            frame_dropped  <= header_done && header_pass && !room;
+        end
+
+        if (payload_word || flush_word || status_word) begin
+            fifo_data[35:32] <= {status_word, status_word && frame_ok, first_word, 1'b0};
+            fifo_data[31:16] <= frame_word[31:16] & {16{!status_word}};
+            fifo_data[15:8]  <= status_word ? payload_length[15:8] : frame_word[15:8];
+            fifo_data[7:0]   <= status_word ? payload_length[7:0] : word_next[7:0] & {8{!flush_word}};
         end
     end
 
-    always @(posedge clk) begin
-        fifo_valid     <= 1'b0;
-        frame_accepted <= 1'b0;
-        frame_error    <= 1'b0;
-        frame_dropped  <= 1'b0;
+    // ---- Frame state ----------------------------------------------------------
 
+    always @(posedge clk) begin
         // A frame cut by the reset fails its FCS, so the preamble hunt starts at once
-        if (rst) begin
+        if (rst_local) begin
             state <= S_IDLE;
         end else begin
             case (state)
@@ -140,14 +199,10 @@ module mac_rx #(
                     if (!rx_dv) begin
                         state <= S_IDLE;
                     end else if (header_count == 4'd13) begin
-                        if (!(unicast_next | broadcast_next) || !type_next)
-                            state <= S_DISCARD;
-                        else if (room)
+                        if (header_pass && room)
                             state <= S_PAYLOAD;
-                        else begin
-                            frame_dropped <= 1'b1;
-                            state         <= S_DISCARD;
-                        end
+                        else
+                            state <= S_DISCARD;
                     end
 
                 // Payload through a four-byte delay so the FCS is never stored
@@ -157,38 +212,23 @@ module mac_rx #(
                     end else if (!rx_dv) begin
                         state <= (word_bytes != 2'd0) ? S_FLUSH : S_STATUS;
                     end else if (tail_count == 3'd4 && word_bytes == 2'd3) begin
-                        if (words_written == MAX_WORDS[7:0])
+                        if (!word_room)
                             too_long <= 1'b1;
-                        else begin
-                            fifo_valid    <= write_ok;
-                            fifo_data     <= {2'b00, first_word, 1'b0, word_next};
+                        else
                             words_written <= words_written + 1'b1;
-                        end
                     end
 
                 // Partial last word, zero padded
                 S_FLUSH: begin
-                    if (words_written == MAX_WORDS[7:0])
+                    if (!word_room)
                         too_long <= 1'b1;
-                    else begin
-                        fifo_valid <= write_ok;
-                        case (word_bytes)
-                            2'd1:    fifo_data <= {2'b00, first_word, 1'b0, word[7:0],  24'd0};
-                            2'd2:    fifo_data <= {2'b00, first_word, 1'b0, word[15:0], 16'd0};
-                            default: fifo_data <= {2'b00, first_word, 1'b0, word[23:0], 8'd0};
-                        endcase
+                    else
                         words_written <= words_written + 1'b1;
-                    end
                     state <= S_STATUS;
                 end
 
-                S_STATUS: begin
-                    fifo_valid     <= write_ok;
-                    fifo_data      <= {1'b1, frame_ok, first_word, 1'b0, 16'd0, payload_length};
-                    frame_accepted <= frame_ok && write_ok;
-                    frame_error    <= !frame_ok && write_ok;
-                    state          <= rx_dv ? S_DISCARD : S_IDLE;
-                end
+                S_STATUS:
+                    state <= rx_dv ? S_DISCARD : S_IDLE;
 
                 default:
                     if (!rx_dv)
