@@ -20,7 +20,7 @@
 
 import re
 
-COPY    = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|reset_copy))\..+$")
+COPY    = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|local_rd_status\.copy|reset_copy))\..+$")
 LANDING = re.compile(r"^.+\.landing_stage\.rd_landed\w*$")
 REACH   = 6
 SEARCH  = 30

@@ -12,7 +12,8 @@ module async_fifo #(
     parameter PACED_READ = 0,
     // Reset inputs straight from synchronizer registers only (fifo_reset.v)
     parameter LOCAL_WR_RESET = 0,
-    parameter LOCAL_RD_RESET = 0
+    parameter LOCAL_RD_RESET = 0,
+    parameter SPLIT_RD_RESET = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -37,14 +38,20 @@ module async_fifo #(
     // Reset handshake
     // =========================================================================
 
-    wire wr_busy, wr_clear, rd_busy, rd_clear;
+    wire wr_busy, wr_clear, rd_busy, rd_clear, rd_status_busy;
 
-    fifo_reset #(.LOCAL_WR_RESET(LOCAL_WR_RESET), .LOCAL_RD_RESET(LOCAL_RD_RESET)) reset_handshake (
+    fifo_reset #(
+        .LOCAL_WR_RESET (LOCAL_WR_RESET),
+        .LOCAL_RD_RESET (LOCAL_RD_RESET),
+        .SPLIT_RD_RESET (SPLIT_RD_RESET)
+    ) reset_handshake (
         .wr_clk (wr_clk), .wr_rst (wr_rst), .wr_busy (wr_busy), .wr_clear (wr_clear),
-        .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_busy (rd_busy), .rd_clear (rd_clear));
+        .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_busy (rd_busy), .rd_clear (rd_clear),
+        .rd_status_busy (rd_status_busy));
 
+    // The read outputs take the status copy, equal to rd_busy in every cycle
     assign wr_in_reset = wr_busy;
-    assign rd_in_reset = rd_busy;
+    assign rd_in_reset = rd_status_busy;
 
     // =========================================================================
     // Write side
@@ -127,8 +134,8 @@ module async_fifo #(
                                            : (!rd_output_valid || rd_ready));
     wire                  rd_read    = (PACED_READ != 0) ? rd_reading : rd_fetch;
 
-    assign rd_valid = rd_output_valid & !rd_busy;
-    assign rd_level = rd_busy ? {(ADDR_WIDTH+1){1'b0}}
+    assign rd_valid = rd_output_valid & !rd_status_busy;
+    assign rd_level = rd_status_busy ? {(ADDR_WIDTH+1){1'b0}}
                     : (OUTPUT_REG != 0) ? rd_level_q
                     : rd_write_pointer - rd_pointer + {{ADDR_WIDTH{1'b0}}, rd_output_valid};
 

@@ -6,7 +6,8 @@
 
 module fifo_reset #(
     parameter LOCAL_WR_RESET = 0,
-    parameter LOCAL_RD_RESET = 0
+    parameter LOCAL_RD_RESET = 0,
+    parameter SPLIT_RD_RESET = 0
 ) (
     input  wire wr_clk,
     input  wire wr_rst,
@@ -16,7 +17,8 @@ module fifo_reset #(
     input  wire rd_clk,
     input  wire rd_rst,
     output wire rd_busy,
-    output wire rd_clear
+    output wire rd_clear,
+    output wire rd_status_busy
 );
 
     // A reset on either side raises that side's request, which the other
@@ -37,7 +39,7 @@ module fifo_reset #(
     // side, because the copy takes it as an asynchronous assertion; a reset
     // with synchronous terms, such as the abort of the register bridge, stays
     // direct.
-    wire wr_rst_local, rd_rst_local;
+    wire wr_rst_local, rd_rst_local, rd_status_local;
 
     generate
         if (LOCAL_WR_RESET) begin : local_wr_reset
@@ -52,6 +54,17 @@ module fifo_reset #(
                 .clk (rd_clk), .rst_request (rd_rst), .rst (rd_rst_local));
         end else begin : direct_rd_reset
             assign rd_rst_local = rd_rst;
+        end
+
+        // The busy status seen by the reading unit comes from a second copy
+        // with the same timing, placed beside that unit. One copy serving
+        // both was placed between the FIFO and the report framer, about 20
+        // rows from the framer, and its route was the worst eth_tx path.
+        if (LOCAL_RD_RESET && SPLIT_RD_RESET) begin : local_rd_status
+            reset_sync #(.STAGES(2), .LOCAL(1)) copy (
+                .clk (rd_clk), .rst_request (rd_rst), .rst (rd_status_local));
+        end else begin : shared_rd_status
+            assign rd_status_local = rd_rst_local;
         end
     endgenerate
 
@@ -106,6 +119,7 @@ module fifo_reset #(
     // a request from a side that is not yet held
     assign wr_busy  = wr_rst_local | wr_hold;
     assign rd_busy  = rd_rst_local | rd_hold;
+    assign rd_status_busy = rd_status_local | rd_hold;
     assign wr_clear = (wr_request & wr_acknowledged) | wr_sees_rd_request;
     assign rd_clear = (rd_request & rd_acknowledged) | rd_sees_wr_request;
 

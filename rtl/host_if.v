@@ -573,7 +573,8 @@ module host_if #(
         .OUTPUT_REG     (1),
         .PACED_READ     (1),
         .LOCAL_WR_RESET (1),
-        .LOCAL_RD_RESET (1)
+        .LOCAL_RD_RESET (1),
+        .SPLIT_RD_RESET (1)
     ) report_fifo (
         .wr_clk      (clk_proc),
         .wr_rst      (rst_proc),

@@ -46,11 +46,12 @@ module link_fifo #(
     // Reset handshake
     // =========================================================================
 
-    wire wr_busy, wr_clear, rd_busy, rd_clear;
+    wire wr_busy, wr_clear, rd_busy, rd_clear, rd_status_unused;
 
     fifo_reset #(.LOCAL_WR_RESET(LOCAL_WR_RESET), .LOCAL_RD_RESET(LOCAL_RD_RESET)) reset_handshake (
         .wr_clk (wr_clk), .wr_rst (wr_rst), .wr_busy (wr_busy), .wr_clear (wr_clear),
-        .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_busy (rd_busy), .rd_clear (rd_clear));
+        .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_busy (rd_busy), .rd_clear (rd_clear),
+        .rd_status_busy (rd_status_unused));
 
     assign wr_in_reset = wr_busy;
     assign rd_in_reset = rd_busy;
