@@ -11,6 +11,13 @@ kept. The instances are read from the top level, and the output of each must
 be driven by a register of its own. Any shared driver, missing net or missing
 driver fails the check.
 
+The netlist check also reads the LSR of every flop from the files given
+with --plain-lsr and --direct-reset. A --plain-lsr flop takes at its LSR only
+a reset (a reset synchronizer register or a top-level rst input) or a
+constant, so any clear mapped to LSR fails. A --direct-reset flop may take a
+clear from logic at its LSR, but a reset must not reach it through that
+logic, because such a path starts at a reset register that serves many cells.
+
 With --routed the last stage of every local reset copy of a FIFO side or of
 the report framer must lie within --limit tiles (row plus column distance) of
 the median of the cells that it drives. The distance of the first stage from
@@ -23,7 +30,7 @@ import json
 import re
 import sys
 
-COPY     = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|reset_copy))\..+$")
+COPY     = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|local_rd_status\.copy|reset_copy))\..+$")
 BEL      = re.compile(r"^X(\d+)/Y(\d+)/")
 INSTANCE = re.compile(r"^\s*reset_sync\s*(?:#\s*\(.*?\))?\s*(u_\w+)\s*\((.*)$")
 OUTPUT = re.compile(r"\.rst\s*\(\s*(\w+)\s*(?:\[(\d+)\])?\s*\)")
@@ -46,7 +53,74 @@ def instances(top_file):
     return found
 
 
-def check_netlist(netlist, top_file):
+# ---- LSR of the named units ---------------------------------------------------
+
+def source_file(cell):
+    source = cell.get("attributes", {}).get("src", "").split("|")[0]
+    return source.rsplit(":", 1)[0].rsplit("/", 1)[-1]
+
+
+def check_lsr(top, plain_files, direct_files):
+    plain = {name.rsplit("/", 1)[-1] for name in plain_files}
+    direct = {name.rsplit("/", 1)[-1] for name in direct_files}
+
+    drivers = {}
+    for name, cell in top["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+
+    resets = set()
+    for name, port in top.get("ports", {}).items():
+        if port["direction"] == "input" and name.startswith("rst"):
+            resets.update(port["bits"])
+    for name, cell in top["cells"].items():
+        if cell["type"] == "TRELLIS_FF" and source_file(cell) == "reset_sync.v":
+            resets.update(cell["connections"].get("Q", []))
+
+    # Reset reached through combinational cells, stopping at every flop
+    def reaches_reset(bit):
+        seen, pending = set(), [bit]
+        while pending:
+            bit = pending.pop()
+            if bit in resets:
+                return True
+            if isinstance(bit, str) or bit in seen or bit not in drivers:
+                continue
+            seen.add(bit)
+            cell = top["cells"][drivers[bit]]
+            if cell["type"] in ("TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4"):
+                continue
+            for port, bits in cell["connections"].items():
+                if cell.get("port_directions", {}).get(port) == "input":
+                    pending.extend(bits)
+        return False
+
+    errors, checked = [], 0
+    for name, cell in sorted(top["cells"].items()):
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        unit = source_file(cell)
+        if unit not in plain and unit not in direct:
+            continue
+        checked += 1
+        lsr = cell["connections"].get("LSR", ["0"])[0]
+        if isinstance(lsr, str) or lsr in resets:
+            continue
+        if unit in plain:
+            errors.append(f"{name} ({unit}): LSR from logic, not a reset")
+        elif reaches_reset(lsr):
+            errors.append(f"{name} ({unit}): reset reaches LSR through logic")
+
+    for unit in sorted(plain | direct):
+        if not any(cell["type"] == "TRELLIS_FF" and source_file(cell) == unit
+                   for cell in top["cells"].values()):
+            errors.append(f"no flop from {unit} in the netlist")
+    return checked, errors
+
+
+def check_netlist(netlist, top_file, plain_files=(), direct_files=()):
     wanted = instances(top_file)
     if len(wanted) < 2:
         print(f"reset_copies: FAIL: {len(wanted)} reset_sync instances found in {top_file}")
@@ -88,11 +162,17 @@ def check_netlist(netlist, top_file):
             continue
         owner[driver] = instance
 
+    checked, lsr_errors = check_lsr(top, plain_files, direct_files)
+    errors += lsr_errors
+
     for error in errors:
         print(f"reset_copies: FAIL: {error}")
     if errors:
         return 1
     print(f"reset_copies: PASS: {len(wanted)} reset synchronizers, each with its own register")
+    if plain_files or direct_files:
+        print(f"reset_copies: PASS: {checked} flops of {', '.join(list(plain_files) + list(direct_files))} "
+              f"free of reset logic at LSR")
     return 0
 
 
@@ -177,12 +257,16 @@ def main():
     source.add_argument("--netlist", help="yosys JSON netlist")
     source.add_argument("--routed", help="routed design written by nextpnr")
     parser.add_argument("--top", default="rtl/top.v")
+    parser.add_argument("--plain-lsr", nargs="*", default=[],
+                        help="source files whose flops take only a reset at LSR")
+    parser.add_argument("--direct-reset", nargs="*", default=[],
+                        help="source files whose flops take no reset through logic at LSR")
     parser.add_argument("--limit", type=int, default=6, help="largest distance in tiles")
     parser.add_argument("--out", help="file for the placement report")
     args = parser.parse_args()
 
     if args.netlist:
-        return check_netlist(args.netlist, args.top)
+        return check_netlist(args.netlist, args.top, args.plain_lsr, args.direct_reset)
 
     status, lines = check_routed(args.routed, args.limit)
     text = "\n".join(lines) + "\n"

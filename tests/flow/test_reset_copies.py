@@ -80,3 +80,76 @@ def test_design_without_copies_fails(tmp_path):
     path.write_text(json.dumps({"modules": {"top": {"attributes": {"top": "1"}, "cells": {}}}}))
     status, output = check(path)
     assert status == 1 and "no local reset copy" in output
+
+
+# ---- LSR of the named units -------------------------------------------------------
+
+LSR_TOP = """\
+    reset_sync u_rst_a (.clk(clk), .rst_request(req), .rst(rst_a));
+    reset_sync u_rst_b (.clk(clk), .rst_request(req), .rst(rst_b));
+"""
+
+
+def lsr_netlist(path, loop_lsr, mac_lsr):
+    def cell(kind, source, inputs, outputs):
+        return {"type": kind, "attributes": {"src": f"rtl/{source}:10.5-20.8|cells_map_trellis.v:83.1-83.9"},
+                "port_directions": {**{port: "input" for port in inputs},
+                                    **{port: "output" for port in outputs}},
+                "connections": {**inputs, **outputs}}
+
+    cells = {
+        "u_rst_a.stage": cell("TRELLIS_FF", "reset_sync.v", {"LSR": [2]}, {"Q": [10]}),
+        "u_rst_b.stage": cell("TRELLIS_FF", "reset_sync.v", {"LSR": [2]}, {"Q": [11]}),
+        "u_mac.state":   cell("TRELLIS_FF", "mac_rx.v", {"DI": [31]}, {"Q": [30]}),
+        # The unit reset through two LUT levels, and a clear from a state flop
+        "reset_lut":     cell("LUT4", "mac_rx.v", {"A": [30], "B": [11]}, {"Z": [20]}),
+        "reset_lut_2":   cell("LUT4", "mac_rx.v", {"A": [20], "B": [31]}, {"Z": [21]}),
+        "state_lut":     cell("LUT4", "mac_rx.v", {"A": [30], "B": [31]}, {"Z": [22]}),
+        "u_loop.confirm_first": cell("TRELLIS_FF", "ta_loop.v", {"LSR": [loop_lsr]}, {"Q": [40]}),
+        "u_mac.fifo_data":      cell("TRELLIS_FF", "mac_rx.v", {"LSR": [mac_lsr]}, {"Q": [41]}),
+    }
+    netnames = {"rst_a": {"bits": [10]}, "rst_b": {"bits": [11]}}
+    design = {"modules": {"top": {"attributes": {"top": 1}, "ports": {}, "cells": cells, "netnames": netnames}}}
+    path.write_text(json.dumps(design))
+    (path.parent / "top.v").write_text(LSR_TOP)
+    return path
+
+
+def check_lsr(path):
+    result = subprocess.run([sys.executable, str(ROOT / "tools" / "reset_copies.py"), "--netlist", str(path),
+                             "--top", str(path.parent / "top.v"),
+                             "--plain-lsr", "rtl/ta_loop.v", "--direct-reset", "rtl/mac_rx.v"],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_unit_reset_at_lsr_passes(tmp_path):
+    status, output = check_lsr(lsr_netlist(tmp_path / "top.json", 10, 11))
+    assert status == 0, output
+    assert "PASS: 3 flops" in output
+
+
+# A direct-reset unit may take a clear from its own state at LSR
+def test_state_clear_in_direct_unit_passes(tmp_path):
+    status, output = check_lsr(lsr_netlist(tmp_path / "top.json", 10, 22))
+    assert status == 0, output
+
+
+# confirm_first of 3e9be28, with its clear at LSR
+def test_logic_clear_in_plain_unit_fails(tmp_path):
+    status, output = check_lsr(lsr_netlist(tmp_path / "top.json", 22, 11))
+    assert status == 1 and "confirm_first (ta_loop.v): LSR from logic" in output
+
+
+# fifo_data of 3e9be28, with the eth_rx reset through LUT levels at LSR
+def test_reset_through_logic_fails(tmp_path):
+    status, output = check_lsr(lsr_netlist(tmp_path / "top.json", 10, 21))
+    assert status == 1 and "fifo_data (mac_rx.v): reset reaches LSR through logic" in output
+
+
+def test_named_unit_missing_fails(tmp_path):
+    path = lsr_netlist(tmp_path / "top.json", 10, 11)
+    result = subprocess.run([sys.executable, str(ROOT / "tools" / "reset_copies.py"), "--netlist", str(path),
+                             "--top", str(tmp_path / "top.v"), "--plain-lsr", "rtl/estimator.v"],
+                            capture_output=True, text=True)
+    assert result.returncode == 1 and "no flop from estimator.v" in result.stdout
