@@ -7,11 +7,14 @@
 # weighs it little: on one seed it left the receive FIFO's copy 34 rows from
 # the FIFO. The last stage of each copy is a plain flop, legal in most
 # slices, and is moved to the nearest legal flop site to the median of the
-# cells it drives. The first stage sets without a clock and shares a slice
-# only with flops of the same set net, so it goes to the nearest legal site
-# to the last stage, which may be where it was. A last stage that finds no
-# site within REACH tiles is left at the nearest one found, and fails the
-# placement check of the run (tools/reset_copies.py).
+# cells it drives. A last stage that finds no site within REACH tiles is left
+# at the nearest one found, and fails the placement check of the run
+# (tools/reset_copies.py).
+#
+# The first stage stays where the placer put it. Its data input is the
+# constant 0, and with it moved beside the receive MAC's last stage the
+# router found no route for one arc of the constant net, so host_if failed
+# to route on all three seeds. Left in place, all three routed.
 #
 # The landing flops of a paced FIFO read take a block RAM output, 4.1 ns
 # after the clock at grade 8, and feed only the output register. Placed
@@ -89,7 +92,6 @@ for copy, flops in sorted(copies.items()):
     if len(last) != 1:
         fail(f"{copy}: cannot tell the last stage from the first")
     last = last[0]
-    first = [name for name in flops if name != last][0]
 
     loads = [ctx.cells[user] for user in outside[last]]
     if any(load.bel is None for load in loads):
@@ -98,19 +100,14 @@ for copy, flops in sorted(copies.items()):
     rows = sorted(location(load.bel)[1] for load in loads)
     target = (columns[len(columns) // 2], rows[len(rows) // 2])
     before = location(ctx.cells[last].bel)
-    old_bels = {name: ctx.cells[name].bel for name in flops}
+    old_bel = ctx.cells[last].bel
+    ctx.unbindBel(old_bel)
 
-    for cell_name in flops:
-        ctx.unbindBel(old_bels[cell_name])
-
-    # The last stage goes beside its loads and the first beside the last. A
-    # flop without a nearer legal site goes back where the placer put it.
+    # Without a legal site in SEARCH the last stage goes back where it was
     last_bel = nearest(target, ctx.cells[last])
     if last_bel is None:
-        last_bel = old_bels[last]
+        last_bel = old_bel
         ctx.bindBel(last_bel, ctx.cells[last], STRENGTH_LOCKED)
-    if nearest(location(last_bel), ctx.cells[first]) is None:
-        ctx.bindBel(old_bels[first], ctx.cells[first], STRENGTH_LOCKED)
 
     after = location(last_bel)
     distance = abs(after[0] - target[0]) + abs(after[1] - target[1])
