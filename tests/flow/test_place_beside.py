@@ -1,0 +1,134 @@
+# -----------------------------------------------------------------------------
+# test_place_beside.py  Reset copy moves on a small model of the fabric
+# -----------------------------------------------------------------------------
+
+import runpy
+from pathlib import Path
+from types import SimpleNamespace
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "flow" / "place_beside.py"
+COPY = "u_link_r.core.event_fifo.reset_handshake.local_rd_reset.copy"
+LOCKED = 5
+PLACED = 1
+PORT_IN, PORT_OUT = "in", "out"
+
+
+# ---- Fabric model ----------------------------------------------------------------
+
+# Every tile holds FLOPS flop sites, and the flops of one tile must share
+# their clock and LSR net, as in an ECP5 slice pair
+class Pairs(dict):
+    def __iter__(self):
+        return iter(self.items())
+
+
+class Fabric:
+    FLOPS = 4
+
+    def __init__(self, size=30):
+        self.bels = [(x, y, index) for x in range(size) for y in range(size) for index in range(self.FLOPS)]
+        self.bound = {}
+        self.cells = Pairs()
+
+    def getBels(self):
+        return self.bels
+
+    def getBelType(self, bel):
+        return "TRELLIS_FF"
+
+    def getBelLocation(self, bel):
+        return SimpleNamespace(x=bel[0], y=bel[1])
+
+    def getBelsByTile(self, x, y):
+        return [(x, y, index) for index in range(self.FLOPS)]
+
+    def getBoundBelCell(self, bel):
+        return self.bound.get(bel)
+
+    def checkBelAvail(self, bel):
+        return bel not in self.bound
+
+    def bindBel(self, bel, cell, strength):
+        assert bel not in self.bound, bel
+        self.bound[bel] = cell
+        cell.bel, cell.belStrength = bel, strength
+
+    def unbindBel(self, bel):
+        cell = self.bound.pop(bel)
+        cell.bel, cell.belStrength = None, 0
+
+    def isBelLocationValid(self, bel, explain):
+        flops = [self.bound[site] for site in self.getBelsByTile(bel[0], bel[1]) if site in self.bound]
+        return len({(flop.clock, flop.lsr) for flop in flops}) <= 1
+
+    # A cell with its output net driving the given cells
+    def add(self, name, bel, kind="TRELLIS_FF", clock="clk", lsr=None, strength=PLACED):
+        cell = SimpleNamespace(name=name, type=kind, clock=clock, lsr=lsr, bel=None, belStrength=0,
+                               ports=Pairs())
+        self.cells[name] = cell
+        self.bindBel(bel, cell, strength)
+        return cell
+
+    def connect(self, driver, loads):
+        net = SimpleNamespace(users=[], driver=SimpleNamespace(cell=driver))
+        driver.ports[f"Q{len(driver.ports)}"] = SimpleNamespace(net=net, type=PORT_OUT)
+        for load in loads:
+            net.users.append(SimpleNamespace(cell=load))
+            load.ports[f"I{len(load.ports)}"] = SimpleNamespace(net=net, type=PORT_IN)
+
+
+def run(fabric):
+    runpy.run_path(str(SCRIPT), init_globals={
+        "ctx": fabric, "PortType": SimpleNamespace(PORT_IN=PORT_IN, PORT_OUT=PORT_OUT),
+        "STRENGTH_LOCKED": LOCKED})
+
+
+def distance(bel, spot):
+    return abs(bel[0] - spot[0]) + abs(bel[1] - spot[1])
+
+
+# A copy far from its nine loads, which lie around X10/Y10
+def copy_with_loads(fabric, first=(2, 2, 0), last=(25, 25, 0)):
+    stage = fabric.add(f"{COPY}.stage_TRELLIS_FF_Q", first, lsr="rst_proc")
+    held = fabric.add(f"{COPY}.local_stage.held_TRELLIS_FF_Q", last)
+    spots = [(8, 9), (9, 10), (10, 10), (10, 11), (11, 10), (10, 9), (12, 12), (9, 8), (11, 11)]
+    loads = [fabric.add(f"load_{index}", (x, y, 3), kind="TRELLIS_COMB") for index, (x, y) in enumerate(spots)]
+    fabric.connect(stage, [held])
+    fabric.connect(held, loads)
+    return stage, held
+
+
+# ---- Cases -------------------------------------------------------------------------
+
+def test_last_stage_moves_beside_its_loads(capsys):
+    fabric = Fabric()
+    stage, held = copy_with_loads(fabric)
+    run(fabric)
+    assert distance(held.bel, (10, 10)) == 0
+    assert "0 tiles from the median of 9 loads" in capsys.readouterr().out
+
+
+# The first stage's data input is the constant 0, and a move beside the last
+# stage left it without a route in host_if
+def test_first_stage_stays(capsys):
+    fabric = Fabric()
+    stage, held = copy_with_loads(fabric)
+    run(fabric)
+    assert stage.bel == (2, 2, 0)
+
+
+def test_copy_without_second_flop_fails():
+    fabric = Fabric()
+    fabric.add(f"{COPY}.local_stage.held_TRELLIS_FF_Q", (5, 5, 0))
+    with pytest.raises(SystemExit, match="has 1 flops"):
+        run(fabric)
+
+
+def test_design_without_copies_fails():
+    fabric = Fabric()
+    fabric.add("u_unit.flop", (5, 5, 0))
+    with pytest.raises(SystemExit, match="no local reset copy"):
+        run(fabric)
