@@ -27,6 +27,8 @@ COPY    = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.cop
 LANDING = re.compile(r"^.+\.landing_stage\.rd_landed\w*$")
 REACH   = 6
 SEARCH  = 30
+MOVE    = 2
+CROWD   = 2
 
 
 def fail(message):
@@ -64,11 +66,20 @@ for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "TRELLIS_FF":
         flop_sites.setdefault(location(bel), []).append(bel)
 
-# Nearest free flop site to the target where the cell is legal
-def nearest(target, cell):
-    for site in sorted(flop_sites, key=lambda site: (abs(site[0] - target[0]) + abs(site[1] - target[1]), site)):
-        if abs(site[0] - target[0]) + abs(site[1] - target[1]) > SEARCH:
+def apart(one, other):
+    return abs(one[0] - other[0]) + abs(one[1] - other[1])
+
+
+def by_distance(target, reach):
+    for site in sorted(flop_sites, key=lambda site: (apart(site, target), site)):
+        if apart(site, target) > reach:
             break
+        yield site
+
+
+# Nearest free flop site to the target where the cell is legal
+def nearest(target, cell, reach=SEARCH):
+    for site in by_distance(target, reach):
         for bel in flop_sites[site]:
             if not ctx.checkBelAvail(bel):
                 continue
@@ -77,6 +88,62 @@ def nearest(target, cell):
                 return bel
             ctx.unbindBel(bel)
     return None
+
+
+# A plain flop is legal only in a tile half whose flops share its clock and
+# have no LSR, and in dense logic every such site near the loads can be
+# taken: on seed 2 of 3e9be28 the nearest lay 7 tiles from the median of the
+# event FIFO's loads. Within REACH, the nearest free site is then cleared of
+# the flops of its tile that do not fit beside the copy, at most CROWD of
+# them, and each goes to the nearest free legal site within MOVE tiles of its
+# own. Reset copies, landing flops and cells fixed by the user are never
+# moved aside, and a site that cannot be cleared is left as it was.
+def make_room(target, cell):
+    for site in by_distance(target, REACH):
+        tile = flop_sites[site]
+        for bel in tile:
+            if not ctx.checkBelAvail(bel):
+                continue
+
+            held = {}
+            for other in tile:
+                occupant = ctx.getBoundBelCell(other)
+                if occupant is None or int(occupant.belStrength) > int(STRENGTH_LOCKED):
+                    continue
+                if not COPY.match(str(occupant.name)) and not LANDING.match(str(occupant.name)):
+                    held[other] = (occupant, occupant.belStrength)
+                    ctx.unbindBel(other)
+            ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+
+            # Flops that fit beside the copy go back to their own sites
+            evicted = []
+            if ctx.isBelLocationValid(bel, False):
+                for other, (occupant, strength) in held.items():
+                    ctx.bindBel(other, occupant, strength)
+                    if not ctx.isBelLocationValid(other, False):
+                        ctx.unbindBel(other)
+                        evicted.append((other, occupant, strength))
+            else:
+                evicted = None
+
+            moves = []
+            if evicted is not None and len(evicted) <= CROWD:
+                for other, occupant, strength in evicted:
+                    home = nearest(location(other), occupant, MOVE)
+                    if home is None:
+                        break
+                    moves.append(home)
+                if len(moves) == len(evicted):
+                    return bel, len(moves)
+
+            # Undo, then try the next site
+            for home in moves:
+                ctx.unbindBel(home)
+            ctx.unbindBel(bel)
+            for other, (occupant, strength) in held.items():
+                if ctx.checkBelAvail(other):
+                    ctx.bindBel(other, occupant, strength)
+    return None, 0
 
 
 # ---- Moves ---------------------------------------------------------------------
@@ -105,13 +172,23 @@ for copy, flops in sorted(copies.items()):
 
     # Without a legal site in SEARCH the last stage goes back where it was
     last_bel = nearest(target, ctx.cells[last])
+    moved = 0
+    if last_bel is not None and apart(location(last_bel), target) > REACH:
+        ctx.unbindBel(last_bel)
+        cleared, moved = make_room(target, ctx.cells[last])
+        if cleared is None:
+            ctx.bindBel(last_bel, ctx.cells[last], STRENGTH_LOCKED)
+        else:
+            last_bel = cleared
     if last_bel is None:
         last_bel = old_bel
         ctx.bindBel(last_bel, ctx.cells[last], STRENGTH_LOCKED)
 
     after = location(last_bel)
-    distance = abs(after[0] - target[0]) + abs(after[1] - target[1])
+    distance = apart(after, target)
     note = "" if distance <= REACH else f", beyond {REACH} tiles"
+    if moved:
+        note += f", {moved} flops moved aside"
     print(f"place_beside: {copy} from X{before[0]}/Y{before[1]} to X{after[0]}/Y{after[1]}, "
           f"{distance} tiles from the median of {len(loads)} loads{note}")
 

@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "flow" / "place_beside.py"
 COPY = "u_link_r.core.event_fifo.reset_handshake.local_rd_reset.copy"
 LOCKED = 5
-PLACED = 1
+USER = 6
 PORT_IN, PORT_OUT = "in", "out"
 
 
@@ -29,15 +29,16 @@ class Fabric:
     FLOPS = 4
 
     def __init__(self, size=30):
-        self.bels = [(x, y, index) for x in range(size) for y in range(size) for index in range(self.FLOPS)]
+        self.bels = [(x, y, index) for x in range(size) for y in range(size) for index in range(self.FLOPS + 1)]
         self.bound = {}
         self.cells = Pairs()
 
     def getBels(self):
         return self.bels
 
+    # The last site of a tile holds logic
     def getBelType(self, bel):
-        return "TRELLIS_FF"
+        return "TRELLIS_COMB" if bel[2] == self.FLOPS else "TRELLIS_FF"
 
     def getBelLocation(self, bel):
         return SimpleNamespace(x=bel[0], y=bel[1])
@@ -65,7 +66,7 @@ class Fabric:
         return len({(flop.clock, flop.lsr) for flop in flops}) <= 1
 
     # A cell with its output net driving the given cells
-    def add(self, name, bel, kind="TRELLIS_FF", clock="clk", lsr=None, strength=PLACED):
+    def add(self, name, bel, kind="TRELLIS_FF", clock="clk", lsr=None, strength=LOCKED):
         cell = SimpleNamespace(name=name, type=kind, clock=clock, lsr=lsr, bel=None, belStrength=0,
                                ports=Pairs())
         self.cells[name] = cell
@@ -95,7 +96,8 @@ def copy_with_loads(fabric, first=(2, 2, 0), last=(25, 25, 0)):
     stage = fabric.add(f"{COPY}.stage_TRELLIS_FF_Q", first, lsr="rst_proc")
     held = fabric.add(f"{COPY}.local_stage.held_TRELLIS_FF_Q", last)
     spots = [(8, 9), (9, 10), (10, 10), (10, 11), (11, 10), (10, 9), (12, 12), (9, 8), (11, 11)]
-    loads = [fabric.add(f"load_{index}", (x, y, 3), kind="TRELLIS_COMB") for index, (x, y) in enumerate(spots)]
+    loads = [fabric.add(f"load_{index}", (x, y, Fabric.FLOPS), kind="TRELLIS_COMB")
+             for index, (x, y) in enumerate(spots)]
     fabric.connect(stage, [held])
     fabric.connect(held, loads)
     return stage, held
@@ -132,3 +134,37 @@ def test_design_without_copies_fails():
     fabric.add("u_unit.flop", (5, 5, 0))
     with pytest.raises(SystemExit, match="no local reset copy"):
         run(fabric)
+
+
+# Every tile within 6 of X10/Y10 holds one flop with an LSR, so a plain flop
+# finds no free legal site there, as the event FIFO copy on seed 2 of 3e9be28
+def crowd(fabric, strength=LOCKED):
+    for x in range(30):
+        for y in range(30):
+            if 0 < distance((x, y), (10, 10)) <= 6 or (x, y) == (10, 10):
+                fabric.add(f"u_proc.flop_{x}_{y}", (x, y, 1), lsr="rst_proc", strength=strength)
+
+
+def test_crowded_copy_makes_room(capsys):
+    fabric = Fabric()
+    stage, held = copy_with_loads(fabric)
+    crowd(fabric)
+    run(fabric)
+    assert distance(held.bel, (10, 10)) <= 6, capsys.readouterr().out
+    output = capsys.readouterr().out
+    assert "beyond" not in output and "1 flops moved aside" in output
+
+    # The flop moved aside is within two tiles of its site, beside flops of its own LSR
+    moved = fabric.cells["u_proc.flop_10_10"]
+    assert distance(moved.bel, (10, 10)) <= 2 and fabric.isBelLocationValid(moved.bel, False)
+    assert fabric.isBelLocationValid(held.bel, False)
+
+
+def test_user_fixed_flops_stay(capsys):
+    fabric = Fabric()
+    stage, held = copy_with_loads(fabric)
+    crowd(fabric, strength=USER)
+    run(fabric)
+    assert distance(held.bel, (10, 10)) == 7
+    assert "beyond 6 tiles" in capsys.readouterr().out
+    assert fabric.cells["u_proc.flop_10_10"].bel == (10, 10, 1)
