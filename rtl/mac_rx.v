@@ -149,11 +149,10 @@ module mac_rx #(
     // does not turn them into clears at the LSR of the data register
     wire        one_byte   = word_bytes == 2'd1;
     wire        two_bytes  = word_bytes == 2'd2;
-    wire [31:0] flush_data = {one_byte ? word[7:0] : two_bytes ? word[15:8] : word[23:16],
+    wire [31:8] flush_data = {one_byte ? word[7:0] : two_bytes ? word[15:8] : word[23:16],
                               (two_bytes ? word[7:0] : word[15:8]) & {8{!one_byte}},
-                              word[7:0] & {8{!one_byte && !two_bytes}},
-                              8'd0};
-    wire [31:0] frame_word = flush_word ? flush_data : word_next;
+                              word[7:0] & {8{!one_byte && !two_bytes}}};
+    wire [31:8] frame_word = flush_word ? flush_data : word_next[31:8];
 
     always @(posedge clk) begin
         if (rst_local) begin
