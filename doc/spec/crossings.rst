@@ -332,7 +332,9 @@ the run at 579dbbc. Each copy is moved beside the cells it drives after
 placement, and every routed run checks its place (floorplan section, Local
 Reset Copies). The sides built so are the write side of the host receive
 FIFO, both sides of the report FIFO and the read side of both FIFOs of each
-link receiver. Such a side becomes busy at the first edge at which the units
+link receiver. The read side of the report FIFO also has a second copy of
+the same timing (``SPLIT_RD_RESET``) for the busy, valid and level outputs,
+so that the copy that the framer reads is placed beside the framer. Such a side becomes busy at the first edge at which the units
 around it take the domain reset, so it can still accept a transfer offered
 in the cycle before that edge, as any side can, and none after it. It
 releases busy two cycles after those units, which only lengthens the

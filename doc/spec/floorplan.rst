@@ -126,10 +126,12 @@ place-and-route log (``floorplan:`` lines).
 13.5 Local Reset Copies
 -----------------------
 
-Four FIFO sides and the report framer take their domain reset through a local
-two-flop copy (clock and reset plan, Resets). Each copy drives the busy term
-and handshake of its FIFO side, or the whole framer, within the same cycle, so
-its last stage must lie beside those cells. A flop that sets without a clock
+Seven FIFO sides, the report framer and the receive MAC take their domain
+reset through a local two-flop copy (clock and reset plan, Resets). The read
+side of the report FIFO has two copies, one for its own read logic and one
+for the busy, valid and level outputs that the framer reads. Each copy drives
+the busy term and handshake of its FIFO side, or the whole framer or MAC,
+within the same cycle, so its last stage must lie beside those cells. A flop that sets without a clock
 shares a slice only with flops of the same set net and mode, and in dense
 logic the legalizer moved such a copy away: on seed 3 of 28f253bfc2be at
 grade 7 the receive FIFO's copy lay 34 rows from the FIFO, and clk_eth_rx
@@ -145,10 +147,18 @@ cycle after the domain reset and is legal in most slices.
 ``flow/place_beside.py`` runs after placement (``--pre-route``, before the
 RXC route is fixed). For each copy it takes the median column and row of the
 cells that the last stage drives and binds the last stage to the nearest
-free flop site where nextpnr finds it legal, then the first stage to the
-nearest legal site from there. It searches up to 30 tiles, leaves a flop
-where the placer put it when no nearer site is legal, and stops the run only
-when a copy is not two flops or its loads are not placed.
+free flop site where nextpnr finds it legal. It searches up to 30 tiles,
+leaves the last stage where the placer put it when no nearer site is legal,
+and stops the run only when a copy is not two flops or its loads are not
+placed. The first stage stays where the placer put it, because its data
+input is the constant 0, and moved beside the receive MAC's last stage it
+left one arc of the constant net unroutable in ``make ooc-host`` on three
+seeds. When the nearest legal site lies more than six tiles from the median,
+the script clears the nearest free site within six tiles of at most two
+flops that cannot share its tile with the copy, and moves each to the
+nearest legal site within two tiles of its own. On seed 2 of 3e9be28a108e at
+grade 8 no legal site lay within six tiles of the right event FIFO's loads,
+and its copy was left at seven.
 ``tools/reset_copies.py --routed`` then reads the routed design of every
 ``make pnr`` run and fails when a last stage lies more than six tiles
 (columns plus rows) from the median of its loads. It writes
@@ -165,7 +175,9 @@ placement step. The copies are listed below.
    ``u_host_if.rx_fifo.reset_handshake.local_wr_reset.copy``            eth_rx  receive FIFO write side
    ``u_host_if.report_fifo.reset_handshake.local_wr_reset.copy``        proc    report FIFO write side
    ``u_host_if.report_fifo.reset_handshake.local_rd_reset.copy``        eth_tx  report FIFO read side
+   ``u_host_if.report_fifo.reset_handshake.local_rd_status.copy``       eth_tx  report FIFO read status
    ``u_host_if.framer.reset_copy``                                      eth_tx  report framer
+   ``u_host_if.receive_mac.reset_copy``                                 eth_rx  receive MAC
    ``u_link_l.core.symbol_fifo.reset_handshake.local_rd_reset.copy``    proc    left data FIFO read side
    ``u_link_l.core.event_fifo.reset_handshake.local_rd_reset.copy``     proc    left event FIFO read side
    ``u_link_r.core.symbol_fifo.reset_handshake.local_rd_reset.copy``    proc    right data FIFO read side
