@@ -158,7 +158,10 @@ the script clears the nearest free site within six tiles of at most two
 flops that cannot share its tile with the copy, and moves each to the
 nearest legal site within two tiles of its own. On seed 2 of 3e9be28a108e at
 grade 8 no legal site lay within six tiles of the right event FIFO's loads,
-and its copy was left at seven.
+and its copy was left at seven. The same netlist and seed placed with the
+script of bd6256b, and stopped before routing, put that copy one tile from
+the median with two flops moved aside, and every other copy where the
+release run had it.
 ``tools/reset_copies.py --routed`` then reads the routed design of every
 ``make pnr`` run and fails when a last stage lies more than six tiles
 (columns plus rows) from the median of its loads. It writes
