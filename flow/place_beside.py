@@ -96,8 +96,21 @@ def nearest(target, cell, reach=SEARCH):
 # event FIFO's loads. Within REACH, the nearest free site is then cleared of
 # the flops of its tile that do not fit beside the copy, at most CROWD of
 # them, and each goes to the nearest free legal site within MOVE tiles of its
-# own. Reset copies, landing flops and cells fixed by the user are never
-# moved aside, and a site that cannot be cleared is left as it was.
+# own. Reset copies, landing flops, cells fixed by the user and flops fed by
+# logic in their own tile are never moved aside, and a site that cannot be
+# cleared is left as it was. On seed 1 at grade 7 one flop was moved aside
+# and the router then found no route into the data input of a flop of the
+# receive capture. The move is not shown to be the cause, but a flop taken
+# from the LUT of its own slice needs a route that it did not have before.
+def fed_in_tile(cell):
+    for port_name, port in cell.ports:
+        if str(port_name) != "DI" or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell
+        return driver.bel is not None and location(driver.bel) == location(cell.bel)
+    return False
+
+
 def make_room(target, cell):
     for site in by_distance(target, REACH):
         tile = flop_sites[site]
@@ -110,7 +123,8 @@ def make_room(target, cell):
                 occupant = ctx.getBoundBelCell(other)
                 if occupant is None or int(occupant.belStrength) > int(STRENGTH_LOCKED):
                     continue
-                if not COPY.match(str(occupant.name)) and not LANDING.match(str(occupant.name)):
+                name = str(occupant.name)
+                if not COPY.match(name) and not LANDING.match(name) and not fed_in_tile(occupant):
                     held[other] = (occupant, occupant.belStrength)
                     ctx.unbindBel(other)
             ctx.bindBel(bel, cell, STRENGTH_LOCKED)

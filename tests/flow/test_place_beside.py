@@ -168,3 +168,24 @@ def test_user_fixed_flops_stay(capsys):
     assert distance(held.bel, (10, 10)) == 7
     assert "beyond 6 tiles" in capsys.readouterr().out
     assert fabric.cells["u_proc.flop_10_10"].bel == (10, 10, 1)
+
+
+# A flop fed by a LUT of its own tile keeps its site, so the copy stays out
+def test_flops_fed_in_their_tile_stay(capsys):
+    fabric = Fabric()
+    stage, held = copy_with_loads(fabric)
+    crowd(fabric)
+    for x in range(30):
+        for y in range(30):
+            name = f"u_proc.flop_{x}_{y}"
+            if name not in fabric.cells:
+                continue
+            logic = fabric.bound.get((x, y, Fabric.FLOPS))
+            if logic is None:
+                logic = fabric.add(f"u_proc.logic_{x}_{y}", (x, y, Fabric.FLOPS), kind="TRELLIS_COMB")
+            net = SimpleNamespace(users=[SimpleNamespace(cell=fabric.cells[name])],
+                                  driver=SimpleNamespace(cell=logic))
+            fabric.cells[name].ports["DI"] = SimpleNamespace(net=net, type=PORT_IN)
+    run(fabric)
+    assert "beyond 6 tiles" in capsys.readouterr().out
+    assert fabric.cells["u_proc.flop_10_10"].bel == (10, 10, 1)
