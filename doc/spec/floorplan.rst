@@ -156,12 +156,19 @@ left one arc of the constant net unroutable in ``make ooc-host`` on three
 seeds. When the nearest legal site lies more than six tiles from the median,
 the script clears the nearest free site within six tiles of at most two
 flops that cannot share its tile with the copy, and moves each to the
-nearest legal site within two tiles of its own. On seed 2 of 3e9be28a108e at
-grade 8 no legal site lay within six tiles of the right event FIFO's loads,
-and its copy was left at seven. The same netlist and seed placed with the
-script of bd6256b, and stopped before routing, put that copy one tile from
-the median with two flops moved aside, and every other copy where the
-release run had it.
+nearest legal site within two tiles of its own. Only flops whose data input
+comes from outside their tile are moved aside.
+
+On seed 2 of 3e9be28a108e at grade 8 no legal site lay within six tiles of
+the right event FIFO's loads, and its copy was left at seven. The same
+netlist and seed placed with the script of bd6256b, which moved any flop
+aside, and stopped before routing, put that copy one tile from the median
+with two flops moved aside. That script also moved one flop aside for the
+framer copy on seed 1 of 0ef4e4248cfd at grade 7, and the run then failed to
+route one arc into a flop of the receive capture. The narrower rule of
+62e16ab10308 leaves the event FIFO copy of seed 2 at seven tiles, because no
+site within six could be cleared under it, so that copy still fails the
+check on that seed.
 ``tools/reset_copies.py --routed`` then reads the routed design of every
 ``make pnr`` run and fails when a last stage lies more than six tiles
 (columns plus rows) from the median of its loads. It writes
