@@ -7,11 +7,14 @@
 # weighs it little: on one seed it left the receive FIFO's copy 34 rows from
 # the FIFO. The last stage of each copy is a plain flop, legal in most
 # slices, and is moved to the nearest legal flop site to the median of the
-# cells it drives. The first stage sets without a clock and shares a slice
-# only with flops of the same set net, so it goes to the nearest legal site
-# to the last stage, which may be where it was. A last stage that finds no
-# site within REACH tiles is left at the nearest one found, and fails the
-# placement check of the run (tools/reset_copies.py).
+# cells it drives. A last stage that finds no site within REACH tiles is left
+# at the nearest one found, and fails the placement check of the run
+# (tools/reset_copies.py).
+#
+# The first stage stays where the placer put it. Its data input is the
+# constant 0, and with it moved beside the receive MAC's last stage the
+# router found no route for one arc of the constant net, so host_if failed
+# to route on all three seeds. Left in place, all three routed.
 #
 # The landing flops of a paced FIFO read take a block RAM output, 4.1 ns
 # after the clock at grade 8, and feed only the output register. Placed
@@ -20,10 +23,12 @@
 
 import re
 
-COPY    = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|reset_copy))\..+$")
+COPY    = re.compile(r"^(?P<copy>.+\.(?:local_wr_reset\.copy|local_rd_reset\.copy|local_rd_status\.copy|reset_copy))\..+$")
 LANDING = re.compile(r"^.+\.landing_stage\.rd_landed\w*$")
 REACH   = 6
 SEARCH  = 30
+MOVE    = 2
+CROWD   = 2
 
 
 def fail(message):
@@ -61,11 +66,20 @@ for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "TRELLIS_FF":
         flop_sites.setdefault(location(bel), []).append(bel)
 
-# Nearest free flop site to the target where the cell is legal
-def nearest(target, cell):
-    for site in sorted(flop_sites, key=lambda site: (abs(site[0] - target[0]) + abs(site[1] - target[1]), site)):
-        if abs(site[0] - target[0]) + abs(site[1] - target[1]) > SEARCH:
+def apart(one, other):
+    return abs(one[0] - other[0]) + abs(one[1] - other[1])
+
+
+def by_distance(target, reach):
+    for site in sorted(flop_sites, key=lambda site: (apart(site, target), site)):
+        if apart(site, target) > reach:
             break
+        yield site
+
+
+# Nearest free flop site to the target where the cell is legal
+def nearest(target, cell, reach=SEARCH):
+    for site in by_distance(target, reach):
         for bel in flop_sites[site]:
             if not ctx.checkBelAvail(bel):
                 continue
@@ -74,6 +88,76 @@ def nearest(target, cell):
                 return bel
             ctx.unbindBel(bel)
     return None
+
+
+# A plain flop is legal only in a tile half whose flops share its clock and
+# have no LSR, and in dense logic every such site near the loads can be
+# taken: on seed 2 of 3e9be28 the nearest lay 7 tiles from the median of the
+# event FIFO's loads. Within REACH, the nearest free site is then cleared of
+# the flops of its tile that do not fit beside the copy, at most CROWD of
+# them, and each goes to the nearest free legal site within MOVE tiles of its
+# own. Reset copies, landing flops, cells fixed by the user and flops fed by
+# logic in their own tile are never moved aside, and a site that cannot be
+# cleared is left as it was. On seed 1 at grade 7 one flop was moved aside
+# and the router then found no route into the data input of a flop of the
+# receive capture. The move is not shown to be the cause, but a flop taken
+# from the LUT of its own slice needs a route that it did not have before.
+def fed_in_tile(cell):
+    for port_name, port in cell.ports:
+        if str(port_name) != "DI" or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell
+        return driver.bel is not None and location(driver.bel) == location(cell.bel)
+    return False
+
+
+def make_room(target, cell):
+    for site in by_distance(target, REACH):
+        tile = flop_sites[site]
+        for bel in tile:
+            if not ctx.checkBelAvail(bel):
+                continue
+
+            held = {}
+            for other in tile:
+                occupant = ctx.getBoundBelCell(other)
+                if occupant is None or int(occupant.belStrength) > int(STRENGTH_LOCKED):
+                    continue
+                name = str(occupant.name)
+                if not COPY.match(name) and not LANDING.match(name) and not fed_in_tile(occupant):
+                    held[other] = (occupant, occupant.belStrength)
+                    ctx.unbindBel(other)
+            ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+
+            # Flops that fit beside the copy go back to their own sites
+            evicted = []
+            if ctx.isBelLocationValid(bel, False):
+                for other, (occupant, strength) in held.items():
+                    ctx.bindBel(other, occupant, strength)
+                    if not ctx.isBelLocationValid(other, False):
+                        ctx.unbindBel(other)
+                        evicted.append((other, occupant, strength))
+            else:
+                evicted = None
+
+            moves = []
+            if evicted is not None and len(evicted) <= CROWD:
+                for other, occupant, strength in evicted:
+                    home = nearest(location(other), occupant, MOVE)
+                    if home is None:
+                        break
+                    moves.append(home)
+                if len(moves) == len(evicted):
+                    return bel, len(moves)
+
+            # Undo, then try the next site
+            for home in moves:
+                ctx.unbindBel(home)
+            ctx.unbindBel(bel)
+            for other, (occupant, strength) in held.items():
+                if ctx.checkBelAvail(other):
+                    ctx.bindBel(other, occupant, strength)
+    return None, 0
 
 
 # ---- Moves ---------------------------------------------------------------------
@@ -89,7 +173,6 @@ for copy, flops in sorted(copies.items()):
     if len(last) != 1:
         fail(f"{copy}: cannot tell the last stage from the first")
     last = last[0]
-    first = [name for name in flops if name != last][0]
 
     loads = [ctx.cells[user] for user in outside[last]]
     if any(load.bel is None for load in loads):
@@ -98,23 +181,28 @@ for copy, flops in sorted(copies.items()):
     rows = sorted(location(load.bel)[1] for load in loads)
     target = (columns[len(columns) // 2], rows[len(rows) // 2])
     before = location(ctx.cells[last].bel)
-    old_bels = {name: ctx.cells[name].bel for name in flops}
+    old_bel = ctx.cells[last].bel
+    ctx.unbindBel(old_bel)
 
-    for cell_name in flops:
-        ctx.unbindBel(old_bels[cell_name])
-
-    # The last stage goes beside its loads and the first beside the last. A
-    # flop without a nearer legal site goes back where the placer put it.
+    # Without a legal site in SEARCH the last stage goes back where it was
     last_bel = nearest(target, ctx.cells[last])
+    moved = 0
+    if last_bel is not None and apart(location(last_bel), target) > REACH:
+        ctx.unbindBel(last_bel)
+        cleared, moved = make_room(target, ctx.cells[last])
+        if cleared is None:
+            ctx.bindBel(last_bel, ctx.cells[last], STRENGTH_LOCKED)
+        else:
+            last_bel = cleared
     if last_bel is None:
-        last_bel = old_bels[last]
+        last_bel = old_bel
         ctx.bindBel(last_bel, ctx.cells[last], STRENGTH_LOCKED)
-    if nearest(location(last_bel), ctx.cells[first]) is None:
-        ctx.bindBel(old_bels[first], ctx.cells[first], STRENGTH_LOCKED)
 
     after = location(last_bel)
-    distance = abs(after[0] - target[0]) + abs(after[1] - target[1])
+    distance = apart(after, target)
     note = "" if distance <= REACH else f", beyond {REACH} tiles"
+    if moved:
+        note += f", {moved} flops moved aside"
     print(f"place_beside: {copy} from X{before[0]}/Y{before[1]} to X{after[0]}/Y{after[1]}, "
           f"{distance} tiles from the median of {len(loads)} loads{note}")
 
