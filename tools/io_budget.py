@@ -7,6 +7,7 @@ import argparse
 import json
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
 import device_figures
 
@@ -85,6 +86,51 @@ def delay_settings(pads, port):
     if len(found) != 1:
         raise BudgetError(f"no single delay setting at {port}")
     return found[0]
+
+
+def receive_window(pads, cells, figure):
+    """Sample offset range, RXC high time and eye charges of the receive pins."""
+    def value(name):
+        return figure[name].value
+
+    pad_in = cell_figure(cells, "PIO:IOTYPE=LVCMOS33", "IOPath", "PAD", "PADDI", None)
+    _, clock_min, clock_max = link(pads, RX_CLOCK, "O", "CLKI")
+    data = [link(pads, port, "O", "PADDI") for port in RX_DATA]
+    taps = {delay_settings(pads, port) for port in RX_DATA}
+    if len(taps) != 1:
+        raise BudgetError(f"receive pins have different input delays {sorted(taps)}")
+    rx_taps, rx_outdel = taps.pop()
+    if rx_outdel != "DISABLED":
+        raise BudgetError("receive delay is set as an output delay")
+    if rx_taps != 0:
+        raise BudgetError(f"receive delays load tap {rx_taps}, the training starts from tap 0")
+
+    window = SimpleNamespace(clock_min=clock_min, clock_max=clock_max)
+    window.data_min = min(item[1] for item in data)
+    window.data_max = max(item[2] for item in data)
+    window.route_spread = window.data_max - window.data_min
+    window.spread_in = pad_in[1] - pad_in[0]
+    window.period = value("rgmii_period")
+    window.high_low = window.period * value("rgmii_duty_min")
+    window.high_high = window.period - window.high_low
+    window.network = value("rx_network_delay")
+    window.network_range = value("rx_network_range")
+    window.start_low = (clock_min + window.network - window.network_range - window.data_max
+                        - value("phy_rx_skew") - window.spread_in)
+    window.start_high = (clock_max + window.network + window.network_range - window.data_min
+                         + value("phy_rx_skew") + window.spread_in)
+    window.tap_min = value("delay_tap_min")
+    window.tap_max = value("delay_tap_max")
+
+    # What differs between two pins of the group, and what every sample
+    # carries besides, which together make the charge on each side
+    setup = cell_figure(cells, "IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "CLK", "setup")
+    hold = cell_figure(cells, "IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "CLK", "hold")
+    window.skew = (value("phy_rx_pin_skew") + value("rgmii_board_skew") + window.spread_in
+                   + window.route_spread + value("rx_network_spread"))
+    window.own = setup + hold + RX_DRIFT
+    window.side = window.own + window.skew
+    return window
 
 
 # ==== RGMII receive training emulation ========================================
@@ -241,29 +287,12 @@ def main():
         # hold window, so each side of a data sample carries that window
         # once more besides its own setup or hold. What differs between the
         # pins is charged to both sides.
-        clock_key, clock_min, clock_max = link(pads, RX_CLOCK, "O", "CLKI")
-        data = [link(pads, port, "O", "PADDI") for port in RX_DATA]
-        taps = {delay_settings(pads, port) for port in RX_DATA}
-        if len(taps) != 1:
-            raise BudgetError(f"receive pins have different input delays {sorted(taps)}")
-        rx_taps, rx_outdel = taps.pop()
-        if rx_outdel != "DISABLED":
-            raise BudgetError("receive delay is set as an output delay")
-        if rx_taps != 0:
-            raise BudgetError(f"receive delays load tap {rx_taps}, the training starts from tap 0")
-        data_min = min(item[1] for item in data)
-        data_max = max(item[2] for item in data)
-        route_spread = data_max - data_min
-        spread_in = pad_in[1] - pad_in[0]
-        period = value("rgmii_period")
-        high_low = period * value("rgmii_duty_min")
-        high_high = period - high_low
-        network = value("rx_network_delay")
-        network_range = value("rx_network_range")
-        start_low = clock_min + network - network_range - data_max - value("phy_rx_skew") - spread_in
-        start_high = clock_max + network + network_range - data_min + value("phy_rx_skew") + spread_in
-        side = (setup + hold + value("phy_rx_pin_skew") + value("rgmii_board_skew") + spread_in
-                + route_spread + value("rx_network_spread") + RX_DRIFT)
+        rx = receive_window(pads, cells, figure)
+        clock_min, clock_max = rx.clock_min, rx.clock_max
+        data_min, data_max, route_spread = rx.data_min, rx.data_max, rx.route_spread
+        spread_in, period, network, network_range = rx.spread_in, rx.period, rx.network, rx.network_range
+        high_low, high_high = rx.high_low, rx.high_high
+        start_low, start_high, side = rx.start_low, rx.start_high, rx.side
         worst = rx_sweep(start_low, start_high, high_low, high_high, tap_min, tap_max, period)
         insertion = pad_in[1] + clock_max + network
 
