@@ -157,6 +157,34 @@ ooc:
 	    --out $(OOC_WORK)/summary.txt || status=1; \
 	exit $$status
 
+# ==== Receive reach ==========================================================
+
+# The release run's routed delays are read from REACH_FLOW, which holds its
+# pnr folders (the flow build folder of the machine that made the release).
+REACH_RELEASE := 3e9be28a108e
+REACH_FLOW    := $(FLOW_BUILD)
+REACH_WORK    := $(FLOW_BUILD)/io-rx-reach
+
+.PHONY: io-reach
+
+io-reach: tools/io_rx_reach.py tools/io_budget.py tools/rxc_delay_route.py tests/cases/hold/rxc_delay_probe.v
+	mkdir -p $(REACH_WORK)
+	grep -E '(COMP|PORT) "(rgmii_rxc|rgmii_rx_ctl|mdc)"' $(LPF) > $(REACH_WORK)/probe.lpf
+	yosys -q -p "read_verilog tests/cases/hold/rxc_delay_probe.v; \
+	    synth_ecp5 -top rxc_delay_probe -json $(REACH_WORK)/probe.json"
+	for speed in 8 7; do \
+	    RXC_DELAY_ROUTE_OUT=$(REACH_WORK)/route-$$speed.json \
+	    nextpnr-ecp5 $(NEXTPNR_DEVICE) --package $(PACKAGE) --speed $$speed \
+	        --json $(REACH_WORK)/probe.json --lpf $(REACH_WORK)/probe.lpf \
+	        --post-route tools/rxc_delay_route.py > $(REACH_WORK)/probe-$$speed.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) tools/io_rx_reach.py --release $(REACH_RELEASE) --commit $(COMMIT) \
+	    --delays 8 $(REACH_FLOW)/pnr-$(REACH_RELEASE)/seed1/routed_delays.json \
+	    --delays 7 $(REACH_FLOW)/pnr-$(REACH_RELEASE)-speed7/seed1/routed_delays.json \
+	    --probe 8 $(REACH_WORK)/route-8.json $(REACH_WORK)/probe-8.log \
+	    --probe 7 $(REACH_WORK)/route-7.json $(REACH_WORK)/probe-7.log \
+	    --out runs/io-rx-reach-$(COMMIT).md
+
 # ==== Models =================================================================
 
 model: $$(MODEL_TARGETS)

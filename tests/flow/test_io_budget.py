@@ -227,3 +227,105 @@ def test_bad_figure_fails(routed, tmp_path, before, after, message):
     table.write_text(text.replace(before, after, 1))
     status, output = budget(routed / "routed_delays.json", figures=table)
     assert status == 1 and message in output, output
+
+
+# ---- receive reach ------------------------------------------------------------
+
+import io_rx_reach  # noqa: E402
+
+GRADE_7_SKEW = 0.469
+GRADE_7_OWN  = 0.569
+
+
+def pin_margin(shifted, data, tap, high, skew):
+    pins = (max(-GRADE_7_SKEW, skew - GRADE_7_SKEW), min(GRADE_7_SKEW, skew + GRADE_7_SKEW), skew, 0.0)
+    return min(io_budget.sample_margin(shifted + pin - data * tap, high, 8.0) for pin in pins)
+
+
+# The release rule's worst case at grade 7: 5.38 ns, 45 % high time, 20 ps taps
+@pytest.mark.parametrize("skew", [-GRADE_7_SKEW, 0.0, GRADE_7_SKEW])
+def test_reach_closes_grade_7_corner(skew):
+    used, _ = io_budget.rx_training(5.38, 3.6, 0.020, 8.0)
+    assert min(io_budget.sample_margin(5.38 - data * 0.020, 3.6, 8.0) for data in used) < 1.038
+    shifted = 5.38 + io_rx_reach.RX_CLOCK_TAPS * 0.020
+    data, _, _, frames = io_rx_reach.sfd_training(shifted, 3.6, 0.020, skew, 8.0)
+    assert pin_margin(shifted, data, 0.020, 3.6, skew) >= GRADE_7_OWN
+    assert frames <= 18
+
+
+# Offsets at 25 ps taps with RXC delayed, and where the rule puts the data
+@pytest.mark.parametrize("shifted, high, placed", [
+    (8.31, 4.0, (85, "control", "rising edge, eye above")),
+    (6.91, 3.6, (29, "control", "falling edge, eye below")),
+    (6.61, 4.4, (17, "sfd", "falling edge, SFD edge below")),
+    (7.51, 4.4, (53, "sfd", "SFD edge alone")),
+    (7.61, 4.0, (64, "none", "no edge")),
+])
+def test_reach_placement(shifted, high, placed):
+    data, anchor, case, _ = io_rx_reach.sfd_training(shifted, high, 0.025, 0.0, 8.0)
+    assert (data, anchor, case) == placed
+    assert pin_margin(shifted, data, 0.025, high, 0.0) >= GRADE_7_OWN
+
+
+def reach_inputs(routed, tmp_path):
+    arguments = ["--release", "3e9be28a108e", "--commit", "test", "--out", str(tmp_path / "record.md")]
+    for speed in ("8", "7"):
+        folder = tmp_path / f"speed{speed}"
+        folder.mkdir()
+        arguments += ["--delays", speed, str(locked(routed, folder, speed))]
+        (folder / "route.json").write_text(json.dumps({
+            "bel": "X107/Y95/SIOLOGICA", "pad_bel": "X107/Y95/PIOA", "del_value": "1111111",
+            "buffer_bel": "X67/Y95/BDCC0",
+            "route": [1.874, 1.998, 17]}))
+        (folder / "probe.log").write_text(
+            "Info: Max frequency for clock 'clk_eth_rx': 705.22 MHz (PASS at 12.00 MHz)\n")
+    return arguments
+
+
+def reach(arguments):
+    result = subprocess.run([sys.executable, str(ROOT / "tools" / "io_rx_reach.py")] + arguments,
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def probes(tmp_path):
+    arguments = []
+    for speed in ("8", "7"):
+        arguments += ["--probe", speed, str(tmp_path / f"speed{speed}" / "route.json"),
+                      str(tmp_path / f"speed{speed}" / "probe.log")]
+    return arguments
+
+
+def test_reach_without_probe_fails(routed, tmp_path):
+    status, output = reach(reach_inputs(routed, tmp_path))
+    assert status == 1 and "no delay cell route for speed grade 8, 7" in output, output
+
+
+@pytest.mark.parametrize("field, value, message", [
+    ("del_value", "0000000", "delay cell loads tap 0"),
+    ("route", None, "not routed to the buffer"),
+    ("bel", "X105/Y95/SIOLOGICA", "not in the RXC pad's tile"),
+    ("buffer_bel", "X67/Y95/BDCC1", "not at the site that fix_rxc_route.py locks"),
+])
+def test_reach_bad_probe_fails(routed, tmp_path, field, value, message):
+    arguments = reach_inputs(routed, tmp_path)
+    route = tmp_path / "speed7" / "route.json"
+    record = json.loads(route.read_text())
+    record[field] = value
+    route.write_text(json.dumps(record))
+    status, output = reach(arguments + probes(tmp_path))
+    assert status == 1 and message in output, output
+
+
+def test_reach_probe_log_without_clock_fails(routed, tmp_path):
+    arguments = reach_inputs(routed, tmp_path)
+    (tmp_path / "speed8" / "probe.log").write_text("Info: Routing complete.\n")
+    status, output = reach(arguments + probes(tmp_path))
+    assert status == 1 and "no Fmax line for clk_eth_rx" in output, output
+
+
+def test_reach_one_grade_fails(routed, tmp_path):
+    arguments = reach_inputs(routed, tmp_path)
+    arguments[arguments.index("7")] = "9"
+    status, output = reach(arguments + probes(tmp_path))
+    assert status == 1 and "grades 8 and 7" in output, output
