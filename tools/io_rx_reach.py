@@ -8,6 +8,7 @@ import copy
 import json
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 import device_figures
@@ -265,9 +266,9 @@ grade.
 ## 2 Results
 
 Each rule was emulated over the sample offset, the RXC high time and the tap
-size ({start_step} ns, {high_steps} and {tap_steps} steps). The table gives the
-least eye left after the charge on each side, and where it occurs (offset,
-high time, tap size, data tap).
+size ({start_step} ns, {high_steps} and {tap_steps} steps). The table gives
+the least eye left after the charge on each side, and where it occurs
+(offset, high time, tap size, data tap).
 
 {results}
 
@@ -278,8 +279,8 @@ between the eye of one nibble order and that of the other. No placement rule
 can close the budget while the data taps alone move the sample.
 
 A static delay of {clock_taps} taps on RXC moves the whole range by the same
-number of taps of the same size, because every delay cell of the die shares
-the tap size. The best tap with everything known then leaves {oracle_shift_8}
+number of taps of the same size, as the delay cells of one die are taken to
+share one tap size. The best tap with everything known then leaves {oracle_shift_8}
 ns at grade 8 and {oracle_shift_7} ns at grade 7. A rule that sees only the
 kind and tap of the RX_CTL edge leaves at best {edge_7} ns at grade 7, over
 the RXC delays tried. An edge found against a falling sample lies one RXC
@@ -335,9 +336,7 @@ route at each grade.
 With the probe's route in place of the locked route of the release, the rule
 leaves {probe_8} ns at grade 8 and {probe_7} ns at grade 7.
 
-The probe's constraints give 125 MHz on the RXC port only, and the buffer's
-clock was timed against {target} MHz. {carried} flow/fix_rxc_route.py must
-lock the route from the delay cell's output instead of the pad's.
+{carried}
 
 ## 4 Not done and not checked
 
@@ -452,16 +451,21 @@ def main():
 
     values["frames"] = frames
     values["target"] = " and ".join(sorted({f"{probe['target']:.0f}" for probe in probes.values()}))
+    carried = (f"The probe's constraints give 125 MHz on the RXC port only, and the buffer's clock was "
+               f"timed against {values['target']} MHz. ")
     if all(abs(probe["target"] - 125.0) < 0.01 for probe in probes.values()):
-        values["carried"] = "nextpnr carries the port's frequency through the delay cell, and"
+        carried += "nextpnr carries the port's frequency through the delay cell. "
     else:
-        values["carried"] = ("nextpnr does not carry the port's frequency through the delay cell, so a build "
-                             "needs a FREQUENCY line on the delayed net, and")
+        carried += ("nextpnr does not carry the port's frequency through the delay cell, so a build needs a "
+                    "FREQUENCY line on the delayed net. ")
+    carried += "flow/fix_rxc_route.py must lock the route from the delay cell's output instead of the pad's."
+    values["carried"] = textwrap.fill(carried, 78)
     values["windows"] = table(("Grade", "Routed delays", "RXC pad to DCCA (ns)", "Sample offset (ns)",
                                "RXC high time (ns)", "Pin skew (ns)", "Charge per side (ns)"), windows)
     values["results"] = table(("Rule", "Grade", "Eye left (ns)", "Where"), results)
-    values["cases"] = ("The cases of the rule, with the least eye left in each, are listed below. The RXD[3] "
-                       "skew is swept\nover the pin skew of the group in " + str(SKEW_STEPS) + " steps.\n\n"
+    values["cases"] = ("The cases of the rule, with the least eye left in each, are listed below.\n"
+                       "The RXD[3] skew is swept over the pin skew of the group in " + str(SKEW_STEPS)
+                       + " steps.\n\n"
                        + table(("Grade", "Case", "Eye left (ns)", "Where"), cases))
     values["sweep"] = table(("Grade", "RXC delay (taps)", "RX_CTL edge rule (ns)", "RX_CTL and SFD rule (ns)",
                              "Worst case of the second"), sweep)
