@@ -338,11 +338,20 @@ leaves {probe_8} ns at grade 8 and {probe_7} ns at grade 7.
 
 {carried}
 
+Two other ways were weighed and not emulated. A trained DELAYF on RXC would
+move the receive clock under its own logic, and the reach needs only a fixed
+shift. Clocking the capture from the inverted buffer output moves the sample
+by the unknown high time, which widens the offset range by 0.8 ns instead of
+moving it.
+
 ## 4 Not done and not checked
 
 The rule was not built in RTL, so the receive budget at grade 7 stays open
-with the release rule. Only the search and placement were emulated, with the
-data tap then held. Tracking after placement, and an edge met by the sweep,
+with the release rule. A build also needs the delay cell in the top level,
+the FREQUENCY line, the locked route from the delay cell, and a record of
+that route in tools/routed_delays.py, which today keeps only the nets of the
+pads. No place and route was run with the delay cell in the full design.
+Only the search and placement were emulated, with the data tap then held. Tracking after placement, and an edge met by the sweep,
 were not. The delay cell's tap is taken to be the data taps' size, and its
 tap 0 delay equal to theirs. The PHY pin skew is taken to bound any two pins
 of the receive group, because the rule may place the data from RXD[3]. No
