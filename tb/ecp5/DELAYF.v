@@ -15,14 +15,18 @@ module DELAYF #(
     output reg  CFLAG = 1'b0
 );
 
-    localparam integer TAP_PS   = 25;
     localparam integer TAP_LAST = 127;
 
+    // Every delay cell of a run takes the same tap, +delay_tap_ps=<n> (25 by default)
+    integer tap_ps = 25;
     integer taps = DEL_VALUE;
 
-    initial
+    initial begin
+        if ($value$plusargs("delay_tap_ps=%d", tap_ps) && (tap_ps < 1 || tap_ps > 100))
+            $fatal(1, "DELAYF %m: delay_tap_ps=%0d out of range", tap_ps);
         if (DEL_MODE != "USER_DEFINED")
             $display("DELAYF %m: DEL_MODE=%s modelled as USER_DEFINED", DEL_MODE);
+    end
 
     // Tap control, DIRECTION 0 adds delay and 1 removes it
     always @(negedge LOADN or posedge MOVE)
@@ -41,6 +45,6 @@ module DELAYF #(
 
     // Transport delay, so pulses shorter than the delay still pass
     always @(A)
-        Z <= #(taps * TAP_PS) A;
+        Z <= #(taps * tap_ps) A;
 
 endmodule
