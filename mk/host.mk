@@ -14,7 +14,7 @@ TEST_TARGETS += test-host
 
 # ---- unit test -------------------------------------------------------------
 TRAIN_BENCH := tb/unit/host/tb_rgmii_rx_train.v rtl/rgmii_rx.v rtl/rgmii_rx_train.v rtl/mac_rx.v \
-               rtl/eth_crc32.v tb/ecp5/DELAYF.v tb/ecp5/IDDRX1F.v
+               rtl/eth_crc32.v tb/ecp5/DELAYF.v tb/ecp5/DELAYG.v tb/ecp5/IDDRX1F.v
 
 test-host:
 	mkdir -p $(HOST_BUILD)/train
