@@ -277,22 +277,32 @@ the search, the nibble order that rgmii_rx finds in the SFD tells whether
 the rising or the falling sample saw that rise first. Its boundaries lie at
 the data edge and one high time after it, those of RX_CTL at the data edge
 and one low time after it, so together they place both ends of each eye.
-The rule puts the data {offset} taps into the eye in which the rising sample
-takes the nibble launched on the falling edge. That offset balances
-{offset} taps of 20 ps against 3.6 ns less {offset} taps of 30 ps. The search
-observes taps 0 and 127, and tap {middle} when those two agree, then places
-the data as follows:
+The rule puts the data {offset} taps into an eye from one of its boundaries.
+That offset balances {offset} taps of 20 ps against 3.6 ns less {offset} taps
+of 30 ps. The search observes taps 0 and 127, and tap {middle} when those two
+agree, then places the data as follows (the interface specification, section
+2.2.2, gives the full table):
 
-- A rising RX_CTL edge puts the data {offset} taps above it.
+- A rising RX_CTL edge puts the data {offset} taps above it below tap
+  {middle}, and {offset} taps below it otherwise.
 - A falling RX_CTL edge with the swapped order at its tap puts the data
-  {offset} taps below it.
+  {offset} taps below it, or {skip} taps above it when the edge lies
+  below tap {near}.
 - A falling RX_CTL edge with the normal order at its tap starts a bisection
   of the RXD[3] boundary in the {gap} taps below it, and the data go {offset}
-  taps below that boundary.
+  taps below that boundary, or {offset} taps above the edge when the
+  boundary is too near tap 0.
 - With no RX_CTL edge, falling samples first at both ends and the normal
   order at tap 127, the RXD[3] boundary is bisected from tap {sfd_low} up and
-  the data go {offset} taps below it.
+  the data go {offset} taps below it. With rising samples first, the swapped
+  order at tap 0 and the normal order at tap 127, the data go {offset} taps
+  above the boundary.
 - Otherwise the data go to tap {middle}.
+
+A frame whose SFD is not found counts as the normal order, because between
+the eyes of a long RXC high time the D nibble is never sampled. Each case
+below is judged at every data tap that tracking then uses at a still offset,
+over {frames_tracked} frames.
 
 {cases}
 
@@ -330,13 +340,14 @@ moving it.
 
 ## 4 Not done and not checked
 
-The rule was not built in RTL, so the receive budget at grade 7 stays open
-with the release rule. A build also needs the delay cell in the top level,
-the FREQUENCY line, the locked route from the delay cell, and a record of
-that route in tools/routed_delays.py, which today keeps only the nets of the
-pads. No place and route was run with the delay cell in the full design.
-Only the search and placement were emulated, with the data tap then held. Tracking after placement, and an edge met by the sweep,
-were not. The delay cell's tap is taken to be the data taps' size, and its
+The rule is built in rgmii_rx_train with the delay cell in the top level,
+and tools/io_budget.py emulates it tap for tap. The capture bench compares
+every placement it reaches at 20, 25 and 30 ps taps with that emulation. No
+place and route of the full design is part of this record. Tracking under a
+drift is not emulated here or in the budget. The capture bench follows a
+drift of 1 ps a frame in both directions, and the top-level case rgmii_drift
+fails its order check because its edge leaves the eye of the order it was
+placed in. The delay cell's tap is taken to be the data taps' size, and its
 tap 0 delay equal to theirs. The PHY pin skew is taken to bound any two pins
 of the receive group, because the rule may place the data from RXD[3]. No
 figure here was measured on a board.
@@ -384,6 +395,8 @@ def main():
     values = {"commit": args.commit, "release": args.release, "clock_taps": RX_CLOCK_TAPS,
               "offset": RX_PLACE_OFFSET, "gap": RX_GAP_TAPS, "sfd_low": RX_SFD_LOW_TAP,
               "middle": RX_MIDDLE_TAP, "start_step": io_budget.RX_START_STEP,
+              "skip": io_budget.RX_PLACE_OFFSET + io_budget.RX_SKIP_TAPS, "near": io_budget.RX_NEAR_TAPS,
+              "frames_tracked": io_budget.RX_FRAMES,
               "high_steps": io_budget.RX_HIGH_STEPS, "tap_steps": io_budget.RX_TAP_STEPS}
     windows, results, cases, sweep, probe_rows = [], [], [], [], []
     frames = 0
@@ -451,7 +464,7 @@ def main():
     else:
         carried += ("nextpnr does not carry the port's frequency through the delay cell, so a build needs a "
                     "FREQUENCY line on the delayed net. ")
-    carried += "flow/fix_rxc_route.py must lock the route from the delay cell's output instead of the pad's."
+    carried += "flow/fix_rxc_route.py locks the route from the delay cell's output."
     values["carried"] = textwrap.fill(carried, 78)
     values["windows"] = table(("Grade", "Routed delays", "RXC pad to DCCA (ns)", "Sample offset (ns)",
                                "RXC high time (ns)", "Pin skew (ns)", "Charge per side (ns)"), windows)
