@@ -93,6 +93,7 @@ IOBUF PORT "link_r_data[11]"      IO_TYPE=LVDS DIFFRESISTOR=100;
 # ---- RGMII receive -----------------------------------------------------------
 
 FREQUENCY PORT "rgmii_rxc"        125 MHz;
+FREQUENCY NET "rxc_delayed"       125 MHz;
 LOCATE COMP "rgmii_rxc"           SITE "AA22";
 IOBUF PORT "rgmii_rxc"            IO_TYPE=LVCMOS33;
 LOCATE COMP "rgmii_rx_ctl"        SITE "AA23";

@@ -90,8 +90,10 @@ The engine finds its RGMII receive sample point from the frames it receives
 after a loss of lock, the first frames are measurements. They are dropped
 before the receive queue, counted nowhere and never answered. Any frame on
 the wire serves, whatever its address, as long as it carries the full
-preamble and SFD. The capture is locked after at most 40 frames, and then
-answers every request as before.
+preamble and SFD. RXC passes a delay cell at 127 taps before the capture, and
+the search takes the edge of RX_CTL and the nibble order of the SFD at up to
+17 taps, with the data taps on the probe tap. The capture is locked after at
+most 40 frames, and then answers every request as before.
 
 The host sees no answer to the requests it sends in that time, so it repeats
 a request until the answer comes. The time to lock is set by the frame rate
@@ -108,11 +110,12 @@ alone, as shown below for the longest search of 40 frames.
    ===============================================  ==================
 
 A host that needs the link quickly after power-up can send a burst of 40
-short frames to any address first. The capture bench locks within 21 frames,
-so the figures above are bounds. A read of RX_CAPTURE then shows LOCKED,
-the data and probe taps, the kind of RX_CTL edge found and the nibble order,
-and RX_CAPTURE_RETRAINS counts every loss of lock since the ctrl domain was
-last reset.
+short frames to any address first. Back to back, a frame can pass while the
+taps move between two measurements, and the capture bench locks within 32
+frames at taps of 0.020 to 0.030 ns, so the figures above are bounds. A read
+of RX_CAPTURE then shows LOCKED, the data and probe taps, whether the probe
+follows an RX_CTL edge and the nibble order, and RX_CAPTURE_RETRAINS counts
+every loss of lock since the ctrl domain was last reset.
 
 ****************************************
 3 Link Training and PPS Acquisition

@@ -115,8 +115,11 @@ forwarded through an ODDRX1F with 1 in the high half and 0 in the low half,
 clocked by eth_txc, which lags eth_tx by 2 ns. Each TXC edge therefore falls
 in the middle of its 4 ns data half.
 
-On receive, rgmii_rxc is the eth_rx clock. It reaches the primary clock
-network over a route that is fixed before routing. The insertion delay from
+On receive, rgmii_rxc passes a DELAYG at 127 taps in its pad and is then
+the eth_rx clock. It reaches the primary clock network over a route that is
+fixed before routing. The delay moves the sample point later against the data
+by the whole tap range, so that the receive taps reach an eye at the top of
+the pin plan's clock insertion. The insertion delay from
 the RXC pad to the IDDRX1F cells has no published figure, so the sample point
 is found at run time from what every frame carries and is kept in the eye as
 the insertion drifts. Each of the five receive inputs passes a DELAYF of 128
@@ -158,59 +161,68 @@ and the capture is in SEARCH. Every frame received in SEARCH is a
 measurement. It is dropped before the receive queue and is counted in none of
 the counters 0x0044 to 0x0047, so a request sent then gets no response.
 
-The search looks for the probe tap e at which the RX_CTL rise at the start of
-a frame moves from one RXC edge to the other. A start is a measurement when
-the probe tap has stood still for at least 16 eth_rx cycles before it, and
-the measurement is the edge (rising or falling) of the first high sample.
-The search measures tap 0 and tap 127, and when they differ it halves the
-interval between them until e, the lowest tap whose measurement differs from
-tap 0, is known to one tap. This takes at most nine measured starts. The
-127 taps span 2.54 to 3.81 ns at the assumed tap of 0.020 to 0.030 ns, less
-than the 4 ns of half an RXC period at an even duty, so at most one such
-edge lies in the range, except that a short RXC half period and long taps
-can put one near each end. When taps 0 and 127 agree, there is no edge in
-reach or there is one near each end, and the search measures tap 87 to learn
-which edge of RXC the eye there belongs to.
+In SEARCH the data tap stands on the probe tap, and both move together. A
+start is measured when the taps have stood still for at least 16 eth_rx
+cycles before it. A measurement at a tap gives two bits: the edge (rising or
+falling) of the first high RX_CTL sample, and the nibble order of the SFD
+that follows. In the SFD the nibble changes from 0x5 to 0xD, so only RXD[3]
+moves, and it rises on the falling RXC edge. The order is swapped when a
+rising sample takes that rise first. A frame whose SFD is not found counts as
+the normal order, because between the eyes of a long RXC high time the D
+nibble is never sampled. The RX_CTL measurement changes at a data edge and
+one RXC low time after it, and the SFD order at a data edge and one high time
+after it, so together they mark both ends of each eye.
 
-The edge at e is against a rising sample when the measurement at tap 0 is a
-rising sample, and against a falling sample otherwise. An edge against a
-rising sample lies on the data edges launched on the rising RXC edge. An edge
-against a falling sample lies off the data edges launched on the falling RXC
-edge by the difference of the RXC high and low times, up to 0.8 ns, so the
-data tap is placed farther from it. The data tap is placed as in the table
-below. When the offset does not fit in the range on the first side, the other
-side is taken if it fits there, and otherwise the data tap goes to the end of
-the range on the first side.
+The search measures tap 0 and tap 127, and tap 64 when those two agree. A
+boundary between two measured taps is found by halving the interval until it
+is known to one tap, and e below is the lowest tap whose RX_CTL measurement
+differs from that at tap 0. A boundary of the SFD order is found in the same
+way, and s is the lowest tap whose order differs from that at the lower end
+of its search. The data tap is then placed as in the table below, clipped to
+0 and 127.
 
 .. table:: Data tap placement
 
-   ===============================================  ==========  ===========
-   Edge found                                       First side  Other side
-   ===============================================  ==========  ===========
-   RX_CTL rise against a rising sample              e - 65      e + 65
-   RX_CTL rise against a falling sample             e + 87      e - 87
-   no edge, eye at tap 87 after a rising sample     87
-   no edge, eye at tap 87 after a falling sample    64
-   ===============================================  ==========  ===========
+   ==========================================================  ====================
+   Measured                                                    Data tap
+   ==========================================================  ====================
+   rising RX_CTL edge e below 64                               e + 72
+   rising RX_CTL edge e at 64 or above                         e - 72
+   falling edge e, swapped at e, e at 72 or above              e - 72
+   falling edge e, swapped at e, e below 40                    e + 92
+   falling edge e, swapped at e, e from 40 to 71               0
+   falling edge e, normal at e, then tap b = max(e - 80, 0):
+     normal at b, e at 72 or above                             e - 72
+     normal at b, e below 72                                   e + 72
+     swapped at b, s between b and e at 72 or above            s - 72
+     swapped at b, s below 72, min(127 - e, 72) above s        e + 72
+     swapped at b, otherwise                                   0
+   no RX_CTL edge, falling first, normal at tap 127, then
+   tap 32:
+     swapped at 32, s between 32 and 127                       s - 72
+     normal at 32                                              64
+   no RX_CTL edge, rising first, swapped at tap 0 and normal   s + 72
+   at tap 127, s between 0 and 127
+   no RX_CTL edge, otherwise                                   64
+   ==========================================================  ====================
 
-The sides and offsets are those that keep the most margin over the clock
-insertion of the pin plan (specification, section "RGMII receive").
-Every tap move in SEARCH is one tap every two eth_rx cycles. The capture is
-LOCKED after four frames in a row that start with both taps in place and pass
-the FCS check. A frame of this kind that fails its FCS or has no SFD starts
-the search again from tap 0.
+The offset of 72 taps balances 72 taps of 0.020 ns against an eye of 3.6 ns
+less 72 taps of 0.030 ns. The search takes at most 17 measurements, and
+moving the taps can skip a frame between two of them. Every tap move in
+SEARCH is one tap every two eth_rx cycles. The capture is LOCKED after four
+frames in a row that start with both taps in place and pass the FCS check. A
+frame of this kind that fails its FCS or has no SFD starts the search again
+from tap 0.
 
-At 97ada0d the capture testbench of ``make test-host`` locks within 21
-frames at every insertion delay tried, in steps of 0.2 or 0.25 ns over a
-whole RXC period, with 66-byte frames and 12-byte gaps, RXC high times of 45,
-50 and 55 % and skews between pins of up to 0.4 ns. That is within the 40
-frames that the search is specified for. With 45 and 55 % high time and
-insertions of 3.4 to 5.9 ns, which cover the pin plan's, every data sample
-lies at least 1.125 ns from a data edge (the testbench holds it to 0.95 ns),
-against 0.900 ns for the placement of 13f8d37. A search waits for frames, so its length in time
-depends only on the traffic. The placement assumes RXC high and low times of
-45 to 55 % of the period, and the testbench finds an insertion delay at a
-38 % high time (6.0 ns) at which the capture never locks.
+The capture testbench of ``make test-host`` runs at taps of 0.020, 0.025 and
+0.030 ns for every delay cell, RXC's among them. It checks that the search
+locks within 40 frames at every insertion delay tried over a whole RXC
+period, with 66-byte frames and 12-byte gaps, RXC high times of 45, 50 and
+55 % and skews between pins of up to 0.4 ns, and that every data sample lies
+at least 0.95 ns from a data edge at insertions of 3.4 to 5.9 ns with 45 and
+55 % high time. Each placement it reaches is compared with the emulation of
+the I/O budget. The placement assumes RXC high and low times of 45 to 55 % of
+the period.
 
 2.2.3 Tracking and Loss of Lock
 -------------------------------
@@ -230,13 +242,18 @@ data tap, and the data sampling point never moves while a frame is on the
 pins. One tap a frame is far more than the 1 ps a frame that tracking must
 follow.
 
-When the probe reaches the end of the range with the measurement still
-matching the eye, the edge has left the range and the probe sweeps instead. It
-steps up one tap per frame, returns from tap 127 to tap 0 through LOADN, and
-holds the data tap where it is. When it meets an edge, tracking resumes with
-the offset of that kind of edge (65 or 87 taps), and the data tap moves out to
-it. Tracking keeps the data in the eye it was placed in, and it holds for as
-long as the place that the offset gives stays inside the range.
+A placement from an RX_CTL edge leaves the probe on that edge, with the data
+tap at the distance the placement gave. A placement from the SFD order alone,
+or with no boundary, has no edge to follow, so the probe sweeps. When the
+probe reaches the end of the range with the measurement still matching the
+eye, the edge has left the range and the probe sweeps as well. It steps up
+one tap per frame, returns from tap 127 to tap 0 through LOADN, and holds the
+data tap where it is. When it meets an edge, tracking resumes at the distance
+between the probe and the data tap at that frame, so the data tap does not
+move. Tracking keeps the data in the eye it was placed in, and it holds for as
+long as the place that the distance gives stays inside the range. A drift
+that carries the edge far enough makes the eye of the other nibble order the
+wider one in the range, and tracking does not move to it.
 
 Eight frames in a row in LOCKED that started with the taps in place and
 failed their FCS check or had no SFD are a loss of lock. The capture returns
@@ -649,8 +666,7 @@ RX_CAPTURE_RETRAINS is held in ctrl and restarts only with a ctrl reset.
    RX_CAPTURE            2       nibble order swapped, for the last frame that passed its FCS
    RX_CAPTURE            3       the probe tracks an RX_CTL edge (0 while it sweeps)
    RX_CAPTURE            4       the probe tap is below the data tap
-   RX_CAPTURE            5       the data tap was placed from an RX_CTL rise against a falling
-                                 sample
+   RX_CAPTURE            5       the probe follows an RX_CTL rise against a falling sample
    RX_CAPTURE            14:8    data tap in use, 0 to 127
    RX_CAPTURE            23:16   width in taps of the good run found by the last search, from
                                  the end of the range to the RX_CTL edge on the data side,

@@ -3,17 +3,19 @@
 # -----------------------------------------------------------------------------
 
 # Run by nextpnr before routing (--pre-route), with ctx bound to the design.
-# RXC has no clock-capable pin in bank 4, so the pad reaches its DCCA through
-# general routing. The buffer is put on the bottom DCC next to the bank and the
-# path is found by a search that depends only on the device, then locked, so
-# every seed gets the same clock insertion delay.
+# RXC has no clock-capable pin in bank 4, so its delay cell, packed into the
+# pad's input logic, reaches the DCCA through general routing. The buffer is
+# put on the bottom DCC next to the bank and the path is found by a search that
+# depends only on the device, then locked, so every seed gets the same clock
+# insertion delay.
 
 import hashlib
 import heapq
 
 BUFFER_CELL = "u_rxc_buffer"
 BUFFER_BEL  = "X67/Y95/BDCC0"
-PAD_NET     = "rgmii_rxc$TRELLIS_IO_IN"
+PAD_CELL    = "rgmii_rxc$tr_io"
+DELAY_TAPS  = 127
 SEARCH_CAP  = 400000
 
 
@@ -44,16 +46,27 @@ if str(buffer.bel) != BUFFER_BEL:
     ctx.bindBel(target, buffer, STRENGTH_LOCKED)
     print(f"fix_rxc_route: moved {BUFFER_CELL} to {BUFFER_BEL}")
 
-# ---- Path search ---------------------------------------------------------------
+# ---- Delay cell and path search ------------------------------------------------
 
-if PAD_NET not in ctx.nets:
-    fail(f"net {PAD_NET} not found")
-net = ctx.nets[PAD_NET]
+net = buffer.ports["CLKI"].net
+if net is None or net.driver.cell is None:
+    fail(f"{BUFFER_CELL}.CLKI is not driven")
+delay = net.driver.cell
+settings = {}
+for key, value in delay.params:
+    settings[key] = str(value)
+if delay.type not in ("IOLOGIC", "SIOLOGIC") or "DELAY.DEL_VALUE" not in settings:
+    fail(f"{BUFFER_CELL}.CLKI is driven by {delay.type} {delay.name}, not by the RXC delay cell")
+if int(settings["DELAY.DEL_VALUE"], 2) != DELAY_TAPS:
+    fail(f"RXC delay cell {delay.name} loads tap {int(settings['DELAY.DEL_VALUE'], 2)}, expected {DELAY_TAPS}")
+pad = delay.ports["PADDI"].net
+if pad is None or pad.driver.cell is None or pad.driver.cell.name != PAD_CELL:
+    fail(f"RXC delay cell {delay.name} is not fed by {PAD_CELL}")
 users = []
 for user in net.users:
     users.append(user)
-if len(users) != 1 or users[0].cell.name != BUFFER_CELL:
-    fail(f"{PAD_NET} must drive only {BUFFER_CELL}")
+if len(users) != 1:
+    fail(f"{net.name} must drive only {BUFFER_CELL}")
 
 source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
 sink = ctx.getBelPinWire(target, "CLKI")

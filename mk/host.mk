@@ -14,14 +14,24 @@ TEST_TARGETS += test-host
 
 # ---- unit test -------------------------------------------------------------
 TRAIN_BENCH := tb/unit/host/tb_rgmii_rx_train.v rtl/rgmii_rx.v rtl/rgmii_rx_train.v rtl/mac_rx.v \
-               rtl/eth_crc32.v rtl/reset_sync.v tb/ecp5/DELAYF.v tb/ecp5/IDDRX1F.v
+               rtl/eth_crc32.v rtl/reset_sync.v tb/ecp5/DELAYF.v tb/ecp5/DELAYG.v tb/ecp5/IDDRX1F.v
+
+# The capture bench runs at the shortest, the nominal and the longest tap side by side
+TRAIN_TAPS := 20 25 30
 
 test-host:
 	mkdir -p $(HOST_BUILD)/train
 	iverilog -g2012 -o $(HOST_BUILD)/train/tb_rgmii_rx_train.vvp -s tb_rgmii_rx_train $(TRAIN_BENCH)
-	vvp -n $(HOST_BUILD)/train/tb_rgmii_rx_train.vvp > $(HOST_BUILD)/train/run.log 2>&1 || true
-	@tail -6 $(HOST_BUILD)/train/run.log
-	@grep -qx PASS $(HOST_BUILD)/train/run.log || { echo "test-host: capture training bench failed"; exit 1; }
+	for tap in $(TRAIN_TAPS); do \
+	    vvp -n $(HOST_BUILD)/train/tb_rgmii_rx_train.vvp +delay_tap_ps=$$tap > $(HOST_BUILD)/train/run-$$tap.log 2>&1 & \
+	done; wait
+	@for tap in $(TRAIN_TAPS); do echo "tap $$tap ps:"; tail -6 $(HOST_BUILD)/train/run-$$tap.log; done
+	@for tap in $(TRAIN_TAPS); do \
+	    grep -qx PASS $(HOST_BUILD)/train/run-$$tap.log || { echo "test-host: capture bench failed at $$tap ps"; exit 1; }; \
+	done
+	for tap in $(TRAIN_TAPS); do \
+	    $(PYTHON) tb/unit/host/check_placement.py --log $(HOST_BUILD)/train/run-$$tap.log --tap-ps $$tap || exit 1; \
+	done
 	$(PYTHON) tb/unit/host/host_case.py --work $(HOST_BUILD)/unit
 
 # ---- out-of-context timing, 125 MHz domains aimed at 166 MHz ---------------

@@ -22,6 +22,8 @@ SEARCH_FRAMES = 40
 LOCK_LOSS_FRAMES = 8
 TAPS = 128
 TAP_PS = 25.0
+# DELAYG on RXC in the top level, in taps of the same size
+RXC_DELAY_TAPS = 127
 
 # ---- PHY model ----------------------------------------------------------------------
 RXC_PS = 8000.0
@@ -95,14 +97,15 @@ def sample(offset_ps, skews_ps, tap, setup_ps=SETUP_PS, hold_ps=HOLD_PS):
     """Rising-edge sample of the data pins at one tap.
 
     Each data edge leaves the PHY offset_ps plus the pin skew ahead of the
-    RXC edge that launches it, and the tap delays it further. Returns the
+    RXC edge that launches it, the RXC delay cell moves the clock the same
+    way, and the tap delays the data further. Returns the
     launch half-cycle that every data pin shows at the rising edge (even
     for a rising launch, the low nibble), or None if a pin is within its
     setup or hold window or the pins show different half-cycles.
     """
     halves = set()
     for skew in skews_ps[:DATA_PINS]:
-        since = offset_ps - skew - tap * TAP_PS
+        since = offset_ps + RXC_DELAY_TAPS * TAP_PS - skew - tap * TAP_PS
         half = math.floor(since / HALF_PS)
         position = since - half * HALF_PS
         if position < setup_ps or position > HALF_PS - hold_ps:

@@ -153,12 +153,16 @@ module rgmii_rx (
                     if (idle_last && !control_idle) begin
                         start_valid    <= 1'b1;
                         start_phase    <= !rise[4];
+                        frame_sfd      <= 1'b0;
                         preamble_count <= 4'd0;
                         state          <= PREAMBLE;
                     end
 
+                // frame_sfd rises with the SFD, when swapped takes its order,
+                // and holds to the end of the frame
                 PREAMBLE:
                     if (sfd_normal || sfd_swapped) begin
+                        frame_sfd       <= 1'b1;
                         swapped         <= sfd_swapped;
                         held_data       <= sfd_swapped ? byte_swapped : byte_normal;
                         held_first      <= 1'b1;
@@ -182,7 +186,6 @@ module rgmii_rx (
                     rx_data         <= held_data;
                     if (held_end) begin
                         frame_end <= 1'b1;
-                        frame_sfd <= 1'b1;
                         state     <= HUNT;
                     end else begin
                         rx_dv <= 1'b1;

@@ -5,9 +5,12 @@
 `default_nettype none
 
 module rgmii_rx_train #(
-    parameter [6:0] RISE_OFFSET  = 7'd65,
-    parameter [6:0] FALL_OFFSET  = 7'd87,
-    parameter [6:0] FREE_TAP     = 7'd87,
+    parameter [6:0] PLACE_OFFSET = 7'd72,
+    parameter [6:0] GAP_TAPS     = 7'd80,
+    parameter [6:0] SFD_LOW_TAP  = 7'd32,
+    parameter [6:0] NEAR_TAPS    = 7'd40,
+    parameter [6:0] SKIP_TAPS    = 7'd20,
+    parameter [6:0] RISE_SPLIT   = 7'd64,
     parameter [3:0] CONFIRM_GOOD = 4'd4,
     parameter [3:0] LOSS_BAD     = 4'd8
 ) (
@@ -38,17 +41,24 @@ module rgmii_rx_train #(
     localparam [6:0] LAST_TAP   = 7'd127;
     localparam [6:0] MIDDLE_TAP = 7'd64;
 
-    localparam [3:0] S_LOAD    = 4'd0,
-                     S_LOW     = 4'd1,
-                     S_HIGH    = 4'd2,
-                     S_MIDDLE  = 4'd3,
-                     S_BISECT  = 4'd4,
-                     S_STEP    = 4'd5,
-                     S_SPLIT   = 4'd6,
-                     S_PLACE   = 4'd7,
-                     S_CONFIRM = 4'd8,
-                     S_LOCKED  = 4'd9,
-                     S_SETTLE  = 4'd10;
+    localparam [3:0] S_LOAD     = 4'd0,
+                     S_LOW      = 4'd1,
+                     S_HIGH     = 4'd2,
+                     S_MIDDLE   = 4'd3,
+                     S_SFD_LOW  = 4'd4,
+                     S_BOTTOM   = 4'd5,
+                     S_BISECT   = 4'd6,
+                     S_STEP     = 4'd7,
+                     S_SPLIT    = 4'd8,
+                     S_EDGE     = 4'd9,
+                     S_BOUNDARY = 4'd10,
+                     S_PLACE    = 4'd11,
+                     S_CONFIRM  = 4'd12,
+                     S_LOCKED   = 4'd13;
+
+    localparam [1:0] SFD_BELOW_EDGE  = 2'd0,
+                     SFD_ALONE_BELOW = 2'd1,
+                     SFD_ALONE_ABOVE = 2'd2;
 
     reg  [3:0] state;
     reg  [6:0] data_tap, data_target;
@@ -56,9 +66,13 @@ module rgmii_rx_train #(
     reg  [3:0] probe_quiet;
     reg        placing;
     reg  [2:0] data_window, probe_window;
-    reg        phase_low, phase_high, phase_eye;
-    reg  [6:0] low_tap, high_tap, edge_tap;
-    reg        edge_found;
+    reg        low_phase, low_sfd, top_sfd;
+    reg        phase_eye;
+    reg  [6:0] low_tap, high_tap, edge_tap, boundary_tap;
+    reg        edge_sfd;
+    reg        bisect_sfd;
+    reg  [1:0] sfd_mode;
+    reg        anchored, place_below;
     reg        probe_settled;
     reg        probe_top, probe_bottom;
     reg        closed;
@@ -71,16 +85,35 @@ module rgmii_rx_train #(
     reg        order_swapped;
     reg  [3:0] good_count, bad_count;
     reg        frame_clean;
+    reg        pending, pending_phase, sfd_last;
 
     // =========================================================================
     // Observation
     // =========================================================================
 
-    // A start counts only if the probe tap stood still before RX_CTL rose
-    wire observe     = start_valid && probe_settled;
-    wire tracking    = state == S_CONFIRM || state == S_LOCKED;
+    // A start counts only if the probe tap stood still before RX_CTL rose.
+    // In the search the data taps stand on the probe tap, and a measurement
+    // is the start's phase with the nibble order of the SFD that follows.
+    // Between the eyes of a long RXC high time the high nibbles are never
+    // sampled, so a frame that ends without an SFD counts as the normal order.
+    wire tracking     = state == S_CONFIRM || state == S_LOCKED;
+    wire observe      = start_valid && probe_settled;
+    wire search_start = start_valid && probe_settled && data_tap == probe_tap && !tracking;
+    wire sfd_rise     = frame_sfd && !sfd_last;
+    wire measured     = pending && (sfd_rise || frame_end);
+    wire measured_sfd = sfd_rise && swapped;
     wire result      = fcs_done || (frame_end && !frame_sfd);
     wire result_good = fcs_done && fcs_good;
+
+    always @(posedge clk) begin
+        sfd_last <= frame_sfd;
+        if (rst || state == S_LOAD || frame_end || measured)
+            pending <= 1'b0;
+        if (search_start) begin
+            pending       <= 1'b1;
+            pending_phase <= start_phase;
+        end
+    end
 
     // Bisection midpoint and end test, registered for timing
     always @(posedge clk) begin
@@ -88,37 +121,28 @@ module rgmii_rx_train #(
         closed   <= high_tap == low_tap + 7'd1;
     end
 
-    // Data placement from the RX_CTL edge. An edge against a falling sample
-    // lies off the data edges by the RXC duty distortion, so it takes the
-    // longer offset. Below the edge for a rising sample and above it for a
-    // falling one when the offset fits, because that side stays in reach
-    // over the clock insertion of the pin plan. Clipped to the range end.
-    // Registered for timing, a cycle before S_PLACE.
+    wire bisect_value     = bisect_sfd ? measured_sfd : pending_phase;
+    wire bisect_reference = bisect_sfd ? 1'b1 : low_phase;
+
+    // Placement sums, each clipped to the range
+    wire [7:0] edge_up      = {1'b0, edge_tap} + {1'b0, PLACE_OFFSET};
+    wire [7:0] edge_up_skip = edge_up + {1'b0, SKIP_TAPS};
+    wire [7:0] boundary_up  = {1'b0, boundary_tap} + {1'b0, PLACE_OFFSET};
+    wire [6:0] edge_above      = edge_up[7]      ? LAST_TAP : edge_up[6:0];
+    wire [6:0] edge_above_skip = edge_up_skip[7] ? LAST_TAP : edge_up_skip[6:0];
+    wire [6:0] boundary_above  = boundary_up[7]  ? LAST_TAP : boundary_up[6:0];
+    wire [6:0] edge_below      = edge_tap >= PLACE_OFFSET ? edge_tap - PLACE_OFFSET : 7'd0;
+    wire [6:0] boundary_below  = boundary_tap >= PLACE_OFFSET ? boundary_tap - PLACE_OFFSET : 7'd0;
+    wire [6:0] edge_room       = LAST_TAP - edge_tap < PLACE_OFFSET ? LAST_TAP - edge_tap : PLACE_OFFSET;
+
     // Tracking offsets count from the probe tap inside the eye, which is the
-    // tap below the edge when the data is below it.
-    wire       place_falling = phase_low;
-    wire [6:0] place_offset  = place_falling ? FALL_OFFSET : RISE_OFFSET;
-    wire       fits_below    = edge_tap >= place_offset;
-    wire       fits_above    = edge_tap <= LAST_TAP - place_offset;
-
-    reg        data_below;
-    reg  [6:0] place_below, place_above;
-    reg  [6:0] offset_below, offset_above;
-
-    always @(posedge clk) begin
-        data_below   <= place_falling ? fits_below && !fits_above : fits_below || !fits_above;
-        place_below  <= fits_below ? edge_tap - place_offset : 7'd0;
-        place_above  <= fits_above ? edge_tap + place_offset : LAST_TAP;
-        offset_below <= fits_below ? place_offset - 7'd1 : edge_tap - 7'd1;
-        offset_above <= fits_above ? place_offset : LAST_TAP - edge_tap;
-    end
-
-    wire [6:0] sweep_offset = (phase_eye ? FALL_OFFSET : RISE_OFFSET) - {6'd0, probe_above};
-
-    // Both taps stand still for many cycles before a start, so the
-    // registered figures are current when they are used
+    // tap below the edge when the data is below it
     wire [7:0] follow_raw = probe_above ? {1'b0, probe_tap} - {1'b0, offset}
                                         : {1'b0, probe_tap} + {1'b0, offset};
+
+    // An edge met by the sweep keeps the data tap where it is
+    wire [7:0] sweep_raw = probe_above ? {1'b0, probe_tap} - {1'b0, data_tap} - 8'd1
+                                       : {1'b0, data_tap} - {1'b0, probe_tap} - 8'd1;
 
     always @(posedge clk) begin
         follow        <= follow_raw[7] ? (probe_above ? 7'd0 : LAST_TAP) : follow_raw[6:0];
@@ -159,47 +183,97 @@ module rgmii_rx_train #(
                     state        <= S_LOW;
                 end
 
-                // ---- RX_CTL edge, probe tap ---------------------------------
+                // ---- Both ends, and the middle when they agree ----------------
 
                 S_LOW:
-                    if (observe) begin
-                        phase_low    <= start_phase;
+                    if (measured) begin
+                        low_phase    <= pending_phase;
+                        low_sfd      <= measured_sfd;
                         probe_target <= LAST_TAP;
                         state        <= S_HIGH;
                     end
 
                 S_HIGH:
-                    if (observe) begin
-                        phase_high <= start_phase;
+                    if (measured) begin
+                        top_sfd    <= measured_sfd;
                         low_tap    <= 7'd0;
                         high_tap   <= LAST_TAP;
-                        if (start_phase == phase_low) begin
-                            probe_target <= FREE_TAP;
+                        edge_sfd   <= measured_sfd;
+                        bisect_sfd <= 1'b0;
+                        if (pending_phase == low_phase) begin
+                            probe_target <= MIDDLE_TAP;
                             state        <= S_MIDDLE;
                         end else begin
                             state <= S_STEP;
                         end
                     end
 
-                // No edge, or one near each end of the range with the eye
-                // between them. The eye's phase is taken at the free data
-                // tap, and an eye that follows a falling sample is met only
-                // beyond the insertion of the pin plan, where the middle of
-                // the range suits it better.
+                // Two RX_CTL edges, one below the middle, or none. With none,
+                // a change of the SFD order between the ends is searched for.
                 S_MIDDLE:
-                    if (observe) begin
-                        phase_eye  <= start_phase;
-                        edge_found <= 1'b0;
-                        state      <= S_PLACE;
+                    if (measured) begin
+                        if (pending_phase != low_phase) begin
+                            high_tap <= MIDDLE_TAP;
+                            edge_sfd <= measured_sfd;
+                            state    <= S_STEP;
+                        end else if (low_phase && !top_sfd) begin
+                            probe_target <= SFD_LOW_TAP;
+                            state        <= S_SFD_LOW;
+                        end else if (!low_phase && low_sfd && !top_sfd) begin
+                            bisect_sfd <= 1'b1;
+                            sfd_mode   <= SFD_ALONE_ABOVE;
+                            state      <= S_STEP;
+                        end else begin
+                            anchored    <= 1'b0;
+                            data_target <= MIDDLE_TAP;
+                            state       <= S_PLACE;
+                        end
                     end
 
-                // A start beside the low end moves the low end up, any other the high end down
+                S_SFD_LOW:
+                    if (measured) begin
+                        if (!measured_sfd) begin
+                            anchored    <= 1'b0;
+                            data_target <= MIDDLE_TAP;
+                            state       <= S_PLACE;
+                        end else begin
+                            low_tap    <= SFD_LOW_TAP;
+                            bisect_sfd <= 1'b1;
+                            sfd_mode   <= SFD_ALONE_BELOW;
+                            state      <= S_STEP;
+                        end
+                    end
+
+                // RXD[3] at the lower end of its search below a falling edge
+                S_BOTTOM:
+                    if (measured) begin
+                        if (!measured_sfd) begin
+                            anchored    <= 1'b1;
+                            place_below <= edge_tap >= PLACE_OFFSET;
+                            data_target <= edge_tap >= PLACE_OFFSET ? edge_below : edge_above;
+                            state       <= S_PLACE;
+                        end else begin
+                            low_tap    <= probe_tap;
+                            high_tap   <= edge_tap;
+                            bisect_sfd <= 1'b1;
+                            sfd_mode   <= SFD_BELOW_EDGE;
+                            state      <= S_STEP;
+                        end
+                    end
+
+                // ---- Bisection ------------------------------------------------
+
+                // A measurement equal to the low end's moves the low end up,
+                // any other the high end down
                 S_BISECT:
-                    if (observe) begin
-                        if (start_phase == phase_low)
+                    if (measured) begin
+                        if (bisect_value == bisect_reference) begin
                             low_tap <= probe_tap;
-                        else
+                        end else begin
                             high_tap <= probe_tap;
+                            if (!bisect_sfd)
+                                edge_sfd <= measured_sfd;
+                        end
                         state <= S_STEP;
                     end
 
@@ -208,10 +282,9 @@ module rgmii_rx_train #(
 
                 S_SPLIT:
                     if (closed) begin
-                        edge_found   <= 1'b1;
-                        edge_tap     <= high_tap;
-                        probe_target <= high_tap;
-                        state        <= S_SETTLE;
+                        edge_tap     <= bisect_sfd ? edge_tap : high_tap;
+                        boundary_tap <= high_tap;
+                        state        <= bisect_sfd ? S_BOUNDARY : S_EDGE;
                     end else begin
                         probe_target <= midpoint;
                         state        <= S_BISECT;
@@ -219,24 +292,66 @@ module rgmii_rx_train #(
 
                 // ---- Placement -----------------------------------------------
 
-                S_SETTLE:
-                    state <= S_PLACE;
+                // From the RX_CTL edge. A rising edge takes the side with more
+                // of the range. A falling edge with the normal order at its tap
+                // has the span between the eyes below it, so the RXD[3]
+                // boundary there is searched for first.
+                S_EDGE: begin
+                    anchored <= 1'b1;
+                    state    <= S_PLACE;
+                    if (!low_phase) begin
+                        place_below <= edge_tap >= RISE_SPLIT;
+                        data_target <= edge_tap >= RISE_SPLIT ? edge_below : edge_above;
+                    end else if (edge_sfd) begin
+                        place_below <= edge_tap >= NEAR_TAPS;
+                        data_target <= edge_tap >= PLACE_OFFSET ? edge_below
+                                     : edge_tap < NEAR_TAPS      ? edge_above_skip : 7'd0;
+                    end else begin
+                        probe_target <= edge_tap >= GAP_TAPS ? edge_tap - GAP_TAPS : 7'd0;
+                        state        <= S_BOTTOM;
+                    end
+                end
 
+                // From the RXD[3] boundary
+                S_BOUNDARY: begin
+                    state <= S_PLACE;
+                    case (sfd_mode)
+                        SFD_BELOW_EDGE: begin
+                            anchored    <= 1'b1;
+                            place_below <= boundary_tap >= PLACE_OFFSET || edge_room <= boundary_tap;
+                            data_target <= boundary_tap >= PLACE_OFFSET ? boundary_below
+                                         : edge_room > boundary_tap      ? edge_above : 7'd0;
+                        end
+                        SFD_ALONE_BELOW: begin
+                            anchored    <= 1'b0;
+                            data_target <= boundary_below;
+                        end
+                        default: begin
+                            anchored    <= 1'b0;
+                            data_target <= boundary_above;
+                        end
+                    endcase
+                end
+
+                // Tracking follows the RX_CTL edge when there is one, and
+                // sweeps the probe otherwise
                 S_PLACE: begin
-                    edge_seen   <= edge_found;
                     frame_clean <= 1'b0;
                     state       <= S_CONFIRM;
-                    if (!edge_found) begin
-                        data_target  <= phase_eye ? MIDDLE_TAP : FREE_TAP;
+                    edge_seen   <= anchored;
+                    if (anchored) begin
+                        probe_target <= edge_tap;
+                        probe_above  <= place_below;
+                        phase_eye    <= place_below ? low_phase : !low_phase;
+                        offset       <= place_below ? edge_tap - 7'd1 - data_target : data_target - edge_tap;
+                        width        <= place_below ? {1'b0, edge_tap} : 8'd128 - {1'b0, edge_tap};
+                        edge_falling <= low_phase;
+                    end else begin
+                        probe_target <= data_target;
+                        probe_above  <= 1'b1;
+                        phase_eye    <= low_phase;
                         width        <= 8'd128;
                         edge_falling <= 1'b0;
-                    end else begin
-                        data_target  <= data_below ? place_below : place_above;
-                        width        <= data_below ? {1'b0, edge_tap} : 8'd128 - {1'b0, edge_tap};
-                        probe_above  <= data_below;
-                        phase_eye    <= data_below ? phase_low : phase_high;
-                        offset       <= data_below ? offset_below : offset_above;
-                        edge_falling <= place_falling;
                     end
                 end
 
@@ -259,11 +374,9 @@ module rgmii_rx_train #(
                             if (in_eye)
                                 data_target <= follow;
                         end else if (!in_eye) begin
-                            // An edge met by the sweep pulls the data tap out
-                            // to the offset of its kind
                             edge_seen    <= 1'b1;
                             edge_falling <= phase_eye;
-                            offset       <= sweep_offset;
+                            offset       <= sweep_raw[7] ? 7'd0 : sweep_raw[6:0];
                         end else if (!probe_top) begin
                             probe_target <= probe_tap + 7'd1;
                         end else begin
@@ -318,7 +431,8 @@ module rgmii_rx_train #(
     wire sweep_wrap = tracking && !placing && observe && !edge_seen && in_eye && probe_top;
     wire data_free  = !tracking || placing || data_window != 3'd0;
     wire probe_free = !tracking || placing || probe_window != 3'd0;
-    wire data_down  = data_target < data_tap;
+    wire [6:0] data_goal = tracking ? data_target : probe_target;
+    wire data_down  = data_goal < data_tap;
     wire probe_down = probe_target < probe_tap;
 
     always @(posedge clk) begin
@@ -348,7 +462,7 @@ module rgmii_rx_train #(
         end else begin
             if (!data_move) begin
                 data_direction <= data_down;
-                if (data_tap != data_target && data_direction == data_down && data_free) begin
+                if (data_tap != data_goal && data_direction == data_down && data_free) begin
                     data_move <= 1'b1;
                     data_tap  <= data_down ? data_tap - 1'b1 : data_tap + 1'b1;
                 end

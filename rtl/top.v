@@ -81,10 +81,22 @@ module top (
         .CLKINTFB     (pll_clkintfb)
     );
 
-    // RXC has no clock-capable pin in its bank. The buffer and the route from
-    // the pad are fixed before routing by flow/fix_rxc_route.py.
+    // RXC has no clock-capable pin in its bank. It is delayed by the whole
+    // DELAYG range so that the receive taps reach an eye at the top of the
+    // pin plan's insertion. The buffer and the route from the delay cell are
+    // fixed before routing by flow/fix_rxc_route.py.
+    wire rxc_delayed;
+
+    DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (127)
+    ) u_rxc_delay (
+        .A (rgmii_rxc),
+        .Z (rxc_delayed)
+    );
+
     DCCA u_rxc_buffer (
-        .CLKI (rgmii_rxc),
+        .CLKI (rxc_delayed),
         .CE   (1'b1),
         .CLKO (clk_eth_rx)
     );

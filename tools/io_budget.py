@@ -22,10 +22,14 @@ LINK_TAPS       = 128     # DELAYF range
 LINK_MIN_WINDOW = 16      # shortest accepted run of good taps
 
 # RGMII receive training, from the specification
-RX_RISE_OFFSET  = 65      # data tap below an edge against a rising sample
-RX_FALL_OFFSET  = 87      # data tap above an edge against a falling sample
-RX_FREE_TAP     = 87      # data tap with no edge in reach
-RX_MIDDLE_TAP   = 64      # the same, in an eye that follows a falling sample
+RX_CLOCK_TAPS   = 127     # DELAYG on RXC
+RX_PLACE_OFFSET = 72      # taps from an eye boundary into the eye
+RX_GAP_TAPS     = 80      # RXD[3] search below a falling RX_CTL edge
+RX_SFD_LOW_TAP  = 32      # lower end of the RXD[3] search with no RX_CTL edge
+RX_MIDDLE_TAP   = 64      # third observation, and the data tap with no boundary
+RX_RISE_SPLIT   = 64      # a rising edge below this tap puts the data above it
+RX_NEAR_TAPS    = 40      # a falling edge below this tap puts the data above it
+RX_SKIP_TAPS    = 20      # taps added above such an edge for the span between the eyes
 RX_DRIFT        = 0.001   # ns of clock-to-data drift per frame that tracking follows
 RX_FRAMES       = 300     # frames emulated after placement, enough for a sweep and a pull
 
@@ -33,13 +37,14 @@ RX_FRAMES       = 300     # frames emulated after placement, enough for a sweep 
 RX_START_STEP   = 0.02    # ns of clock insertion less data delay
 RX_HIGH_STEPS   = 9       # RXC high times from the least to the most
 RX_TAP_STEPS    = 11      # tap sizes from the shortest to the longest
+RX_SKEW_STEPS   = 5       # RXD[3] against RX_CTL, from the least to the most
 
 FIGURES = [
     "primary_clock_skew", "edge_clock_skew", "pll_phase_error",
     "gddrx2_rx_setup", "gddrx2_rx_hold", "delay_tap_min", "delay_tap_max", "delay_drift",
     "front_end_jitter", "front_end_skew", "link_board_skew", "link_board_jitter",
     "rgmii_period", "rgmii_duty_min", "phy_rx_skew", "phy_rx_pin_skew", "phy_tx_setup", "phy_tx_hold",
-    "rgmii_board_skew", "rx_network_delay", "rx_network_range", "rx_network_spread",
+    "rgmii_board_skew", "rx_network_delay", "rx_network_range", "rx_network_spread", "rx_clock_delay_tap",
 ]
 
 
@@ -88,13 +93,44 @@ def delay_settings(pads, port):
     return found[0]
 
 
-def receive_window(pads, cells, figure):
-    """Sample offset range, RXC high time and eye charges of the receive pins."""
+def clock_delay(pads):
+    """Tap of the RXC delay cell and the routed delay from the pad to the DCCA through it."""
+    name = f"{RX_CLOCK}$tr_io"
+    if name not in pads:
+        raise BudgetError(f"no pad {name} in the routed delays")
+    _, pad_min, pad_max = link(pads, RX_CLOCK, "O", "PADDI")
+    routes = pads[name].get("clock_out")
+    if routes is None:
+        raise BudgetError(f"no route from the RXC delay cell in the routed delays")
+    found = [(key, value) for key, value in routes.items() if key.endswith(".CLKI")]
+    if len(found) != 1:
+        raise BudgetError(f"expected one route from the RXC delay cell to a DCCA, found {len(found)}")
+    key, route = found[0]
+    if route is None:
+        raise BudgetError(f"route {key} was not traced")
+    taps, outdel = delay_settings(pads, RX_CLOCK)
+    if outdel != "DISABLED":
+        raise BudgetError("RXC delay is set as an output delay")
+    if taps != RX_CLOCK_TAPS:
+        raise BudgetError(f"RXC delay cell loads tap {taps}, expected {RX_CLOCK_TAPS}")
+    return taps, pad_min + float(route[0]), pad_max + float(route[1])
+
+
+def receive_window(pads, cells, figure, delayed=True):
+    """Sample offset range, RXC high time and eye charges of the receive pins.
+
+    With delayed, RXC passes the delay cell, whose taps are not in the range.
+    """
     def value(name):
         return figure[name].value
 
     pad_in = cell_figure(cells, "PIO:IOTYPE=LVCMOS33", "IOPath", "PAD", "PADDI", None)
-    _, clock_min, clock_max = link(pads, RX_CLOCK, "O", "CLKI")
+    if delayed:
+        _, clock_min, clock_max = clock_delay(pads)
+        clock_min += value("rx_clock_delay_tap")
+        clock_max += value("rx_clock_delay_tap")
+    else:
+        _, clock_min, clock_max = link(pads, RX_CLOCK, "O", "CLKI")
     data = [link(pads, port, "O", "PADDI") for port in RX_DATA]
     taps = {delay_settings(pads, port) for port in RX_DATA}
     if len(taps) != 1:
@@ -151,50 +187,128 @@ def sample_margin(sample, high, period):
     return best
 
 
-def rx_training(start, high, tap, period):
-    """Data taps in use after placement, and the kind of edge placed from.
+def bisect(observe, low, high):
+    """First tap above low whose observation differs from the one at low.
 
-    start is the sample offset of RX_CTL at probe tap 0. Follows the search,
-    placement, tracking and sweep rules of the training tap for tap.
+    Both ends are known, so only the taps between them take a frame.
+    """
+    first = observe(low)
+    count = 0
+    while high != low + 1:
+        middle = low + (high - low) // 2
+        count += 1
+        if observe(middle) == first:
+            low = middle
+        else:
+            high = middle
+    return high, count
+
+
+def rx_search(shifted, high, tap, skew, period):
+    """Search and placement of the capture, tap for tap as the RTL runs them.
+
+    shifted is the sample offset of RX_CTL at probe tap 0 with RXC delayed.
+    The data taps stand on the probe tap, so each frame gives the RX_CTL
+    start phase and whether the SFD's falling-launched RXD[3] rise lands on
+    a rising sample (the swapped order), both at one tap. RXD[3] sits skew
+    later than RX_CTL. Returns the placement and the tracking state.
+    """
+    last = LINK_TAPS - 1
+
+    def control(probe):
+        return 1 if (shifted - probe * tap) % period > period - high else 0
+
+    def sfd(probe):
+        return 1 if (shifted + skew - probe * tap) % period > high else 0
+
+    def placed(data, case, frames, edge=None, below=True, anchor="control"):
+        data = min(max(data, 0), last)
+        if edge is None:
+            # No RX_CTL edge in reach, so tracking starts with a sweep
+            return SimpleNamespace(data=data, case=case, frames=frames, anchor=anchor, edge_seen=False,
+                                   probe=data, probe_above=True, offset=0, eye=control(0))
+        return SimpleNamespace(data=data, case=case, frames=frames, anchor=anchor, edge_seen=True,
+                               probe=edge, probe_above=below, offset=edge - 1 - data if below else data - edge,
+                               eye=control(edge - 1) if below else control(edge))
+
+    # Both ends, and the middle when they agree
+    low_phase, top_phase = control(0), control(last)
+    top = last
+    frames = 2
+    if low_phase == top_phase:
+        frames += 1
+        if control(RX_MIDDLE_TAP) != low_phase:
+            top, top_phase = RX_MIDDLE_TAP, 1 - low_phase
+
+    if low_phase != top_phase:
+        edge, count = bisect(control, 0, top)
+        frames += count
+
+        # Rising edge, the eye on the side with more of the range
+        if low_phase == 0:
+            if edge < RX_RISE_SPLIT:
+                return placed(edge + RX_PLACE_OFFSET, "rising edge, eye above", frames, edge, False)
+            return placed(edge - RX_PLACE_OFFSET, "rising edge, eye below", frames, edge, True)
+
+        # Falling edge, swapped order at its tap: the eye below, or the one
+        # beyond the short span above it when the edge is near tap 0
+        if sfd(edge):
+            if edge >= RX_PLACE_OFFSET:
+                return placed(edge - RX_PLACE_OFFSET, "falling edge, eye below", frames, edge, True)
+            if edge < RX_NEAR_TAPS:
+                return placed(edge + RX_PLACE_OFFSET + RX_SKIP_TAPS, "falling edge, eye above", frames, edge, False)
+            return placed(0, "falling edge, eye below", frames, edge, True)
+
+        # Falling edge, normal order at its tap: the RXD[3] boundary below
+        bottom = max(edge - RX_GAP_TAPS, 0)
+        frames += 1
+        if not sfd(bottom):
+            if edge >= RX_PLACE_OFFSET:
+                return placed(edge - RX_PLACE_OFFSET, "falling edge, no SFD edge", frames, edge, True)
+            return placed(edge + RX_PLACE_OFFSET, "falling edge, no SFD edge, eye above", frames, edge, False)
+        boundary, count = bisect(sfd, bottom, edge)
+        frames += count
+        if boundary >= RX_PLACE_OFFSET:
+            return placed(boundary - RX_PLACE_OFFSET, "falling edge, SFD edge below", frames, edge, True, "sfd")
+        if min(last - edge, RX_PLACE_OFFSET) > boundary:
+            return placed(edge + RX_PLACE_OFFSET, "falling edge, SFD edge below, eye above", frames, edge, False)
+        return placed(0, "falling edge, SFD edge below", frames, edge, True, "sfd")
+
+    # RXD[3] boundary alone, the eye below it after falling samples and
+    # above it after rising samples
+    if low_phase == 1 and not sfd(last):
+        frames += 1
+        if not sfd(RX_SFD_LOW_TAP):
+            return placed(RX_MIDDLE_TAP, "no edge, SFD edge lost", frames, anchor="none")
+        boundary, count = bisect(sfd, RX_SFD_LOW_TAP, last)
+        return placed(boundary - RX_PLACE_OFFSET, "SFD edge alone", frames + count, anchor="sfd")
+    if low_phase == 0 and sfd(0) and not sfd(last):
+        boundary, count = bisect(sfd, 0, last)
+        return placed(boundary + RX_PLACE_OFFSET, "SFD edge alone, eye above", frames + count, anchor="sfd")
+    return placed(RX_MIDDLE_TAP, "no edge", frames, anchor="none")
+
+
+def rx_tracking(shifted, high, tap, period, state, frames=RX_FRAMES):
+    """Data taps that tracking uses after the placement, at a still offset.
+
+    Follows the probe and sweep rules of the training tap for tap, and
+    stops once the taps repeat a state.
     """
     last = LINK_TAPS - 1
 
     def phase(probe):
-        return 1 if (start - probe * tap) % period > period - high else 0
+        return 1 if (shifted - probe * tap) % period > period - high else 0
 
-    low_phase = phase(0)
-    if phase(last) == low_phase:
-        eye = phase(RX_FREE_TAP)
-        data = RX_MIDDLE_TAP if eye else RX_FREE_TAP
-        probe, edge_seen, offset, kind = RX_FREE_TAP, False, 0, "none"
-        probe_above = probe >= data
-    else:
-        low, edge = 0, last
-        while edge != low + 1:
-            middle = low + (edge - low) // 2
-            if phase(middle) == low_phase:
-                low = middle
-            else:
-                edge = middle
-        falling = low_phase == 1
-        step = RX_FALL_OFFSET if falling else RX_RISE_OFFSET
-        fits_below = edge >= step
-        fits_above = edge <= last - step
-        below = (fits_below and not fits_above) if falling else (fits_below or not fits_above)
-        if below:
-            data = edge - step if fits_below else 0
-            offset = edge - 1 - data
-        else:
-            data = edge + step if fits_above else last
-            offset = data - edge
-        probe, edge_seen, probe_above = edge, True, below
-        eye = low_phase if below else 1 - low_phase
-        kind = "falling" if falling else "rising"
-
-    used = []
-    target = data
-    for _ in range(RX_FRAMES):
-        used.append(data)
+    data = target = state.data
+    probe, edge_seen, offset, probe_above, eye = state.probe, state.edge_seen, state.offset, state.probe_above, state.eye
+    used = set()
+    seen = set()
+    for _ in range(frames):
+        key = (data, target, probe, edge_seen, offset, probe_above)
+        if key in seen:
+            break
+        seen.add(key)
+        used.add(data)
         in_eye = phase(probe) == eye
         moved = probe
         if edge_seen:
@@ -207,8 +321,9 @@ def rx_training(start, high, tap, period):
             if in_eye:
                 target = min(max(probe - offset if probe_above else probe + offset, 0), last)
         elif not in_eye:
+            # An edge met by the sweep keeps the data tap where it is
             edge_seen = True
-            offset = (RX_FALL_OFFSET if eye else RX_RISE_OFFSET) - (1 if probe_above else 0)
+            offset = max(probe - 1 - data if probe_above else data - probe - 1, 0)
         else:
             moved = probe + 1 if probe < last else 0
         for _ in range(2):
@@ -217,24 +332,46 @@ def rx_training(start, high, tap, period):
         probe = min(max(moved, 0), last)
         if not edge_seen:
             probe_above = probe >= data
-    return sorted(set(used)), kind
+    return sorted(used)
 
 
-def rx_sweep(start_low, start_high, high_low, high_high, tap_low, tap_high, period):
-    """Least sample margin of each kind of placement over the given ranges."""
+def rx_sweep(window, clock_taps, fine=1):
+    """Least eye left by each case of the placement over the receive window.
+
+    Every data pin lies within the group's skew of RX_CTL and of RXD[3],
+    so each pin's own sample is judged against its own setup, hold and
+    drift. The RXD[3] skew is swept over the group's skew.
+    """
     worst = {}
-    count = int(round((start_high - start_low) / RX_START_STEP)) + 1
+    frames = 0
+    steps = (RX_SKEW_STEPS - 1) * fine + 1
+    skews = [window.skew * (2 * index / (steps - 1) - 1) for index in range(steps)]
+    for start, high, tap in rx_grid(window, fine):
+        shifted = start + clock_taps * tap
+        for skew in skews:
+            state = rx_search(shifted, high, tap, skew, window.period)
+            frames = max(frames, state.frames)
+            used = rx_tracking(shifted, high, tap, window.period, state)
+            pins = (max(-window.skew, skew - window.skew), min(window.skew, skew + window.skew), skew, 0.0)
+            margin = min(sample_margin(shifted + pin - data * tap, high, window.period)
+                         for pin in pins for data in used) - window.own
+            if state.case not in worst or margin < worst[state.case][0]:
+                worst[state.case] = (margin, (start, high, tap, used[0], used[-1], skew))
+    return worst, frames
+
+
+def rx_grid(window, fine=1):
+    start_step = RX_START_STEP / fine
+    high_steps = (RX_HIGH_STEPS - 1) * fine + 1
+    tap_steps = (RX_TAP_STEPS - 1) * fine + 1
+    count = int(round((window.start_high - window.start_low) / start_step)) + 1
     for start_index in range(count):
-        start = start_low + (start_high - start_low) * start_index / max(count - 1, 1)
-        for high_index in range(RX_HIGH_STEPS):
-            high = high_low + (high_high - high_low) * high_index / (RX_HIGH_STEPS - 1)
-            for tap_index in range(RX_TAP_STEPS):
-                tap = tap_low + (tap_high - tap_low) * tap_index / (RX_TAP_STEPS - 1)
-                used, kind = rx_training(start, high, tap, period)
-                margin = min(sample_margin(start - data * tap, high, period) for data in used)
-                if kind not in worst or margin < worst[kind][0]:
-                    worst[kind] = (margin, start, high, tap, used[0], used[-1])
-    return worst
+        start = window.start_low + (window.start_high - window.start_low) * start_index / max(count - 1, 1)
+        for high_index in range(high_steps):
+            high = window.high_low + (window.high_high - window.high_low) * high_index / (high_steps - 1)
+            for tap_index in range(tap_steps):
+                tap = window.tap_min + (window.tap_max - window.tap_min) * tap_index / (tap_steps - 1)
+                yield start, high, tap
 
 
 class Table:
@@ -280,57 +417,55 @@ def main():
 
         # ==== RGMII receive ==================================================
 
-        # The training places the data tap from the RX_CTL edge it finds, and
-        # the emulation below follows its rules over the clock insertion of
-        # the pin plan, the RXC duty and the tap size. The probe's own
-        # IDDRX1F decides where the edge is, somewhere inside its setup and
-        # hold window, so each side of a data sample carries that window
-        # once more besides its own setup or hold. What differs between the
-        # pins is charged to both sides.
+        # RXC passes 127 taps of DELAYG before its DCCA. The search finds the
+        # RX_CTL edge and the SFD's RXD[3] rise with the data taps on the
+        # probe tap, places the data from them, and tracking then follows the
+        # RX_CTL edge. The emulation below runs those rules over the clock
+        # insertion of the pin plan, the RXC duty, the tap size and the RXD[3]
+        # skew, and each pin's own sample is judged within the group's skew.
         rx = receive_window(pads, cells, figure)
         clock_min, clock_max = rx.clock_min, rx.clock_max
         data_min, data_max, route_spread = rx.data_min, rx.data_max, rx.route_spread
         spread_in, period, network, network_range = rx.spread_in, rx.period, rx.network, rx.network_range
         high_low, high_high = rx.high_low, rx.high_high
         start_low, start_high, side = rx.start_low, rx.start_high, rx.side
-        worst = rx_sweep(start_low, start_high, high_low, high_high, tap_min, tap_max, period)
-        insertion = pad_in[1] + clock_max + network
+        worst, frames = rx_sweep(rx, RX_CLOCK_TAPS)
+        insertion = pad_in[1] + clock_max + RX_CLOCK_TAPS * tap_max + network
 
-        table = Table(lines, "RGMII receive, trained from the RX_CTL edge (ns)")
-        table.row("RXC pad to DCCA, routed", f"{clock_min:.3f} {clock_max:.3f}", "routed")
+        table = Table(lines, "RGMII receive, trained from the RX_CTL edge and the SFD (ns)")
+        table.row("RXC delay cell, taps", f"{RX_CLOCK_TAPS}", "routed")
+        table.row("RXC pad to DCCA through the delay cell, routed", f"{clock_min:.3f} {clock_max:.3f}", "routed")
         table.row("DCCA to IDDRX1F, global network", network, basis("rx_network_delay"))
         table.row("global network, either sign", network_range, basis("rx_network_range"))
         table.row("data pad to IDDRX1F, routed", f"{data_min:.3f} {data_max:.3f}", "routed")
         table.row("PHY skew against RXC, clock delay off", value("phy_rx_skew"), basis("phy_rx_skew"))
         table.row("pad to PADDI, LVCMOS33, spread", spread_in, "Trellis database")
-        table.row("sample offset at probe tap 0", f"{start_low:.3f} {start_high:.3f}", "derived")
+        table.row("sample offset at probe tap 0, RXC taps apart", f"{start_low:.3f} {start_high:.3f}", "derived")
         table.row("RXC high time", f"{high_low:.3f} {high_high:.3f}", basis("rgmii_duty_min"))
-        table.row("tap", f"{tap_min:.3f} {tap_max:.3f}", basis("delay_tap_min"))
-        table.row("data tap offset, rising and falling sample", f"{RX_RISE_OFFSET} {RX_FALL_OFFSET}", "specification")
-        table.row("data tap with no edge, after each edge", f"{RX_FREE_TAP} {RX_MIDDLE_TAP}", "specification")
+        table.row("tap, every delay cell", f"{tap_min:.3f} {tap_max:.3f}", basis("delay_tap_min"))
+        table.row("delay cell tap 0 against a data DELAYF", value("rx_clock_delay_tap"), basis("rx_clock_delay_tap"))
+        table.row("data taps into the eye from a boundary", f"{RX_PLACE_OFFSET}", "specification")
+        table.row("search frames, at most", f"{frames}", "emulated")
         table.row("IDDRX1F setup, sample after an edge", setup, "Trellis database")
         table.row("IDDRX1F hold, sample before an edge", hold, "Trellis database")
-        table.row("probe decision inside its own window", f"{hold:.3f} {setup:.3f}", "Trellis database")
         table.row("PHY skew between pins, either sign", value("phy_rx_pin_skew"), basis("phy_rx_pin_skew"))
         table.row("board skew in the group", value("rgmii_board_skew"), basis("rgmii_board_skew"))
         table.row("pad to PADDI, spread between pins", spread_in, "Trellis database")
         table.row("data pad to IDDRX1F, routed, spread", route_spread, "routed")
         table.row("global network spread over the five pins", value("rx_network_spread"), basis("rx_network_spread"))
+        table.row("group skew, either sign", rx.skew, "derived")
         table.row("drift between two frames", RX_DRIFT, "specification")
-        table.row("charged to each side of a sample", side, "derived")
-        labels = {"rising": "edge on a rising sample", "falling": "edge on a falling sample",
-                  "none": "no edge in reach"}
-        for kind in ("rising", "falling", "none"):
-            if kind not in worst:
-                table.row(f"eye left, {labels[kind]}", "never", "emulated")
-                continue
-            margin, start, high, tap, first, final = worst[kind]
-            table.row(f"eye left, {labels[kind]}", margin - side, "emulated")
-            table.row("  at offset, high time, tap, data taps",
-                      f"{start:.2f} {high:.2f} {tap:.4f} {first}-{final}", "emulated")
+        table.row("charged to each pin's own sample", rx.own, "derived")
+        for case in sorted(worst, key=lambda name: worst[name][0]):
+            margin, (start, high, tap, first, final, skew) = worst[case]
+            table.row(f"eye left, {case}", margin, "emulated")
+            table.row("  at offset, high time, tap, data taps, skew",
+                      f"{start:.2f} {high:.2f} {tap:.4f} {first}-{final} {skew:+.3f}", "emulated")
+        table.row("tracking after placement, still offset", "emulated", "300 frames")
+        table.row("tracking under a drift", "not emulated", "capture benches")
         table.row("clock insertion, pad to IDDRX1F", insertion, "derived")
         table.row("insertion drift after training, tracked", value("delay_drift") * insertion, basis("delay_drift"))
-        results.append(("RGMII receive", min(item[0] for item in worst.values()) - side))
+        results.append(("RGMII receive", min(item[0] for item in worst.values())))
 
         # ==== RGMII transmit =================================================
 

@@ -16,13 +16,19 @@ import io_budget
 
 LAST_TAP = io_budget.LINK_TAPS - 1
 
-# Static RXC delay and the placement from two observations
-RX_CLOCK_TAPS   = 127   # DELAYG on RXC, the whole range
-RX_PLACE_OFFSET = 72    # taps from an eye boundary into the eye
-RX_GAP_TAPS     = 80    # RXD[3] search below an RX_CTL edge
-RX_SFD_LOW_TAP  = 32    # lower end of the RXD[3] search with no RX_CTL edge
-RX_MIDDLE_TAP   = 64
-SKEW_STEPS      = 5     # RXD[3] against RX_CTL, from the least to the most
+# Static RXC delay and the placement from two observations, as the budget emulates them
+RX_CLOCK_TAPS   = io_budget.RX_CLOCK_TAPS
+RX_PLACE_OFFSET = io_budget.RX_PLACE_OFFSET
+RX_GAP_TAPS     = io_budget.RX_GAP_TAPS
+RX_SFD_LOW_TAP  = io_budget.RX_SFD_LOW_TAP
+RX_MIDDLE_TAP   = io_budget.RX_MIDDLE_TAP
+SKEW_STEPS      = io_budget.RX_SKEW_STEPS
+
+# Release 2.0 placement from the RX_CTL edge alone
+RELEASE_RISE_OFFSET = 65
+RELEASE_FALL_OFFSET = 87
+RELEASE_FREE_TAP    = 87
+RELEASE_MIDDLE_TAP  = 64
 
 # Static RXC delays tried for each rule
 CLOCK_TAP_CHOICES = (0, 64, 96, 112, 120, 127)
@@ -38,44 +44,86 @@ class ReachError(Exception):
     pass
 
 
-def grid(window, fine=1):
-    start_step = io_budget.RX_START_STEP / fine
-    high_steps = (io_budget.RX_HIGH_STEPS - 1) * fine + 1
-    tap_steps = (io_budget.RX_TAP_STEPS - 1) * fine + 1
-    count = int(round((window.start_high - window.start_low) / start_step)) + 1
-    for start_index in range(count):
-        start = window.start_low + (window.start_high - window.start_low) * start_index / max(count - 1, 1)
-        for high_index in range(high_steps):
-            high = window.high_low + (window.high_high - window.high_low) * high_index / (high_steps - 1)
-            for tap_index in range(tap_steps):
-                tap = window.tap_min + (window.tap_max - window.tap_min) * tap_index / (tap_steps - 1)
-                yield start, high, tap
-
-
-def bisect(observe, low, high):
-    """First tap above low whose observation differs from the one at low.
-
-    Both ends are known, so only the taps between them take a frame.
-    """
-    first = observe(low)
-    count = 0
-    while high != low + 1:
-        middle = low + (high - low) // 2
-        count += 1
-        if observe(middle) == first:
-            low = middle
-        else:
-            high = middle
-    return high, count
+grid = io_budget.rx_grid
+bisect = io_budget.bisect
 
 
 # ==== Release rule ============================================================
+
+def release_training(start, high, tap, period):
+    """Data taps in use after placement, and the kind of edge placed from.
+
+    start is the sample offset of RX_CTL at probe tap 0. Follows the search,
+    placement, tracking and sweep rules of the training tap for tap.
+    """
+    last = io_budget.LINK_TAPS - 1
+
+    def phase(probe):
+        return 1 if (start - probe * tap) % period > period - high else 0
+
+    low_phase = phase(0)
+    if phase(last) == low_phase:
+        eye = phase(RELEASE_FREE_TAP)
+        data = RELEASE_MIDDLE_TAP if eye else RELEASE_FREE_TAP
+        probe, edge_seen, offset, kind = RELEASE_FREE_TAP, False, 0, "none"
+        probe_above = probe >= data
+    else:
+        low, edge = 0, last
+        while edge != low + 1:
+            middle = low + (edge - low) // 2
+            if phase(middle) == low_phase:
+                low = middle
+            else:
+                edge = middle
+        falling = low_phase == 1
+        step = RELEASE_FALL_OFFSET if falling else RELEASE_RISE_OFFSET
+        fits_below = edge >= step
+        fits_above = edge <= last - step
+        below = (fits_below and not fits_above) if falling else (fits_below or not fits_above)
+        if below:
+            data = edge - step if fits_below else 0
+            offset = edge - 1 - data
+        else:
+            data = edge + step if fits_above else last
+            offset = data - edge
+        probe, edge_seen, probe_above = edge, True, below
+        eye = low_phase if below else 1 - low_phase
+        kind = "falling" if falling else "rising"
+
+    used = []
+    target = data
+    for _ in range(io_budget.RX_FRAMES):
+        used.append(data)
+        in_eye = phase(probe) == eye
+        moved = probe
+        if edge_seen:
+            if not in_eye:
+                moved = probe - 1 if probe_above else probe + 1
+            elif probe == (last if probe_above else 0):
+                edge_seen = False
+            else:
+                moved = probe + 1 if probe_above else probe - 1
+            if in_eye:
+                target = min(max(probe - offset if probe_above else probe + offset, 0), last)
+        elif not in_eye:
+            edge_seen = True
+            offset = (RELEASE_FALL_OFFSET if eye else RELEASE_RISE_OFFSET) - (1 if probe_above else 0)
+        else:
+            moved = probe + 1 if probe < last else 0
+        for _ in range(2):
+            if data != target:
+                data += 1 if target > data else -1
+        probe = min(max(moved, 0), last)
+        if not edge_seen:
+            probe_above = probe >= data
+    return sorted(set(used)), kind
+
 
 def release_rule(window, clock_taps):
     worst = (float("inf"), None)
     for start, high, tap in grid(window):
         shifted = start + clock_taps * tap
-        used, kind = io_budget.rx_training(shifted, high, tap, window.period)
+        used, kind = release_training(shifted, high, tap, window.period)
         margin = min(io_budget.sample_margin(shifted - data * tap, high, window.period) for data in used)
         if margin < worst[0]:
             worst = (margin, (start, high, tap, used[-1], kind))
@@ -107,7 +155,7 @@ def edge_class(shifted, high, tap, period):
 
     low_phase = phase(0)
     if phase(LAST_TAP) == low_phase:
-        return ("none", phase(io_budget.RX_FREE_TAP))
+        return ("none", phase(RELEASE_FREE_TAP))
     edge, _ = bisect(phase, 0, LAST_TAP)
     return ("falling" if low_phase else "rising", edge)
 
@@ -138,80 +186,16 @@ def edge_rule(window, clock_taps):
 # ==== Placement from RX_CTL and the SFD on RXD[3] =============================
 
 def sfd_training(shifted, high, tap, skew, period):
-    """Data tap, anchor pin, case and frames used.
-
-    The data taps stand on the probe tap during the search, so each frame
-    gives the RX_CTL start phase and whether the SFD's falling-launched
-    RXD[3] rise lands on a rising sample, both at one tap. RXD[3] sits
-    skew later than RX_CTL.
-    """
-    def control(probe):
-        return 1 if (shifted - probe * tap) % period > period - high else 0
-
-    def sfd(probe):
-        return 1 if (shifted + skew - probe * tap) % period > high else 0
-
-    def clip(data):
-        return min(max(data, 0), LAST_TAP)
-
-    # Both ends, and the middle when they agree
-    low, top = 0, LAST_TAP
-    low_phase, top_phase = control(low), control(top)
-    frames = 2
-    if low_phase == top_phase:
-        frames += 1
-        if control(RX_MIDDLE_TAP) != low_phase:
-            top, top_phase = RX_MIDDLE_TAP, 1 - low_phase
-
-    # RX_CTL edge in reach
-    if low_phase != top_phase:
-        edge, count = bisect(control, low, top)
-        frames += count
-        if low_phase == 0:
-            if edge + RX_PLACE_OFFSET <= LAST_TAP:
-                return edge + RX_PLACE_OFFSET, "control", "rising edge, eye above", frames
-            return clip(edge - RX_PLACE_OFFSET), "control", "rising edge, eye below", frames
-        if sfd(edge):
-            return clip(edge - RX_PLACE_OFFSET), "control", "falling edge, eye below", frames
-        bottom = max(edge - RX_GAP_TAPS, 0)
-        frames += 1
-        if not sfd(bottom):
-            return clip(edge - RX_PLACE_OFFSET), "control", "falling edge, no SFD edge", frames
-        sfd_edge, count = bisect(sfd, bottom, edge)
-        return clip(sfd_edge - RX_PLACE_OFFSET), "sfd", "falling edge, SFD edge below", frames + count
-
-    # RXD[3] edge alone
-    if low_phase == 1 and not sfd(LAST_TAP):
-        frames += 1
-        if not sfd(RX_SFD_LOW_TAP):
-            return RX_MIDDLE_TAP, "none", "no edge, SFD edge lost", frames
-        sfd_edge, count = bisect(sfd, RX_SFD_LOW_TAP, LAST_TAP)
-        return clip(sfd_edge - RX_PLACE_OFFSET), "sfd", "SFD edge alone", frames + count
-    return RX_MIDDLE_TAP, "none", "no edge", frames
+    """Data tap, anchor pin, case and frames used by the capture's search."""
+    state = io_budget.rx_search(shifted, high, tap, skew, period)
+    return state.data, state.anchor, state.case, state.frames
 
 
 def sfd_rule(window, clock_taps, fine=1):
-    """Worst margin of each case over the grid and the RXD[3] skew.
-
-    Every data pin lies within the group's skew of RX_CTL and of RXD[3],
-    so each pin's own sample is judged against its own setup, hold and
-    drift.
-    """
-    worst = {}
-    frames = 0
-    steps = (SKEW_STEPS - 1) * fine + 1
-    skews = [window.skew * (2 * index / (steps - 1) - 1) for index in range(steps)]
-    for start, high, tap in grid(window, fine):
-        shifted = start + clock_taps * tap
-        for skew in skews:
-            data, _, case, used = sfd_training(shifted, high, tap, skew, window.period)
-            frames = max(frames, used)
-            pins = (max(-window.skew, skew - window.skew), min(window.skew, skew + window.skew), skew, 0.0)
-            margin = min(io_budget.sample_margin(shifted + pin - data * tap, high, window.period)
-                         for pin in pins) - window.own
-            if case not in worst or margin < worst[case][0]:
-                worst[case] = (margin, (start, high, tap, data, f"skew {skew:+.3f}"))
-    return worst, frames
+    """Worst margin of each case over the grid and the RXD[3] skew, tracking included."""
+    worst, frames = io_budget.rx_sweep(window, clock_taps, fine)
+    return {case: (margin, (start, high, tap, first if first == final else f"{first}-{final}", f"skew {skew:+.3f}"))
+            for case, (margin, (start, high, tap, first, final, skew)) in worst.items()}, frames
 
 
 # ==== Delay cell route ========================================================
@@ -293,22 +277,32 @@ the search, the nibble order that rgmii_rx finds in the SFD tells whether
 the rising or the falling sample saw that rise first. Its boundaries lie at
 the data edge and one high time after it, those of RX_CTL at the data edge
 and one low time after it, so together they place both ends of each eye.
-The rule puts the data {offset} taps into the eye in which the rising sample
-takes the nibble launched on the falling edge. That offset balances
-{offset} taps of 20 ps against 3.6 ns less {offset} taps of 30 ps. The search
-observes taps 0 and 127, and tap {middle} when those two agree, then places
-the data as follows:
+The rule puts the data {offset} taps into an eye from one of its boundaries.
+That offset balances {offset} taps of 20 ps against 3.6 ns less {offset} taps
+of 30 ps. The search observes taps 0 and 127, and tap {middle} when those two
+agree, then places the data as follows (the interface specification, section
+2.2.2, gives the full table):
 
-- A rising RX_CTL edge puts the data {offset} taps above it.
+- A rising RX_CTL edge puts the data {offset} taps above it below tap
+  {middle}, and {offset} taps below it otherwise.
 - A falling RX_CTL edge with the swapped order at its tap puts the data
-  {offset} taps below it.
+  {offset} taps below it, or {skip} taps above it when the edge lies
+  below tap {near}.
 - A falling RX_CTL edge with the normal order at its tap starts a bisection
   of the RXD[3] boundary in the {gap} taps below it, and the data go {offset}
-  taps below that boundary.
+  taps below that boundary, or {offset} taps above the edge when the
+  boundary is too near tap 0.
 - With no RX_CTL edge, falling samples first at both ends and the normal
   order at tap 127, the RXD[3] boundary is bisected from tap {sfd_low} up and
-  the data go {offset} taps below it.
+  the data go {offset} taps below it. With rising samples first, the swapped
+  order at tap 0 and the normal order at tap 127, the data go {offset} taps
+  above the boundary.
 - Otherwise the data go to tap {middle}.
+
+A frame whose SFD is not found counts as the normal order, because between
+the eyes of a long RXC high time the D nibble is never sampled. Each case
+below is judged at every data tap that tracking then uses at a still offset,
+over {frames_tracked} frames.
 
 {cases}
 
@@ -346,13 +340,14 @@ moving it.
 
 ## 4 Not done and not checked
 
-The rule was not built in RTL, so the receive budget at grade 7 stays open
-with the release rule. A build also needs the delay cell in the top level,
-the FREQUENCY line, the locked route from the delay cell, and a record of
-that route in tools/routed_delays.py, which today keeps only the nets of the
-pads. No place and route was run with the delay cell in the full design.
-Only the search and placement were emulated, with the data tap then held. Tracking after placement, and an edge met by the sweep,
-were not. The delay cell's tap is taken to be the data taps' size, and its
+The rule is built in rgmii_rx_train with the delay cell in the top level,
+and tools/io_budget.py emulates it tap for tap. The capture bench compares
+every placement it reaches at 20, 25 and 30 ps taps with that emulation. No
+place and route of the full design is part of this record. Tracking under a
+drift is not emulated here or in the budget. The capture bench follows a
+drift of 1 ps a frame in both directions, and the top-level case rgmii_drift
+fails its order check because its edge leaves the eye of the order it was
+placed in. The delay cell's tap is taken to be the data taps' size, and its
 tap 0 delay equal to theirs. The PHY pin skew is taken to bound any two pins
 of the receive group, because the rule may place the data from RXD[3]. No
 figure here was measured on a board.
@@ -388,7 +383,7 @@ def main():
             figure = device_figures.load(args.figures, speed, FIGURES)
             pads = json.loads(Path(path).read_text())["pads"]
             cells = io_budget.database(speed, args.trellis_db)
-            grades.append((speed, Path(path), io_budget.receive_window(pads, cells, figure)))
+            grades.append((speed, Path(path), io_budget.receive_window(pads, cells, figure, delayed=False)))
         probes = {speed: probe_route(route, log) for speed, route, log in args.probe}
         missing = [speed for speed in speeds if speed not in probes]
         if missing:
@@ -400,6 +395,8 @@ def main():
     values = {"commit": args.commit, "release": args.release, "clock_taps": RX_CLOCK_TAPS,
               "offset": RX_PLACE_OFFSET, "gap": RX_GAP_TAPS, "sfd_low": RX_SFD_LOW_TAP,
               "middle": RX_MIDDLE_TAP, "start_step": io_budget.RX_START_STEP,
+              "skip": io_budget.RX_PLACE_OFFSET + io_budget.RX_SKIP_TAPS, "near": io_budget.RX_NEAR_TAPS,
+              "frames_tracked": io_budget.RX_FRAMES,
               "high_steps": io_budget.RX_HIGH_STEPS, "tap_steps": io_budget.RX_TAP_STEPS}
     windows, results, cases, sweep, probe_rows = [], [], [], [], []
     frames = 0
@@ -467,7 +464,7 @@ def main():
     else:
         carried += ("nextpnr does not carry the port's frequency through the delay cell, so a build needs a "
                     "FREQUENCY line on the delayed net. ")
-    carried += "flow/fix_rxc_route.py must lock the route from the delay cell's output instead of the pad's."
+    carried += "flow/fix_rxc_route.py locks the route from the delay cell's output."
     values["carried"] = textwrap.fill(carried, 78)
     values["windows"] = table(("Grade", "Routed delays", "RXC pad to DCCA (ns)", "Sample offset (ns)",
                                "RXC high time (ns)", "Pin skew (ns)", "Charge per side (ns)"), windows)

@@ -111,6 +111,20 @@ for name, cell in ctx.cells:
                 for key, value in logic.params:
                     settings[key] = str(value)
                 entry["logic"][logic.name] = settings
+
+                # A delay cell in the pad's input logic that drives a clock buffer
+                for out_name, out_port in logic.ports:
+                    out = out_port.net
+                    if out is None or out.driver.cell is None or out.driver.cell.name != logic.name:
+                        continue
+                    buffers = 0
+                    for user in out.users:
+                        buffers += user.cell.type == "DCCA"
+                    if not buffers:
+                        continue
+                    visit(out, False)
+                    for out_sink, delay in nets[out.name]["sinks"].items():
+                        entry.setdefault("clock_out", {})[f"{logic.name}.{out_name} -> {out_sink}"] = delay
     pads[name] = entry
 
 # ---- Data nets -----------------------------------------------------------------

@@ -22,6 +22,7 @@ proc          PLL CLKOP                           100  NET clk_proc
 eth_tx        PLL CLKOS                           125  NET clk_eth_tx
 eth_txc       PLL CLKOS2                          125  NET clk_eth_txc
 eth_rx        rgmii_rxc pin, general routing      125  PORT rgmii_rxc
+eth_rx_delay  rgmii_rxc after its DELAYG          125  NET rxc_delayed
 link_l_eclk   link_l_clk pin, ECLKSYNCB           200  PORT link_l_clk
 link_l        CLKDIVF, link_l_eclk divided by 2   100  NET clk_link_l
 link_r_eclk   link_r_clk pin, ECLKSYNCB           200  PORT link_r_clk
@@ -30,9 +31,12 @@ link_r        CLKDIVF, link_r_eclk divided by 2   100  NET clk_link_r
 
 The edge clocks load only the IDDRX2F deserializers. eth_txc is eth_tx one
 VCO period (2 ns) later and clocks only the ODDRX1F of RGMII TXC, so it has no
-register path and no crossing. The eth_rx clock reaches
-its DCCA buffer through general routing (see the pin plan), and the route is
-fixed before routing so that every seed sees the same clock insertion delay.
+register path and no crossing. The eth_rx clock passes a DELAYG
+of 127 taps in its pad and reaches its DCCA buffer through general routing
+(see the pin plan). nextpnr does not carry the port's frequency through the
+delay cell, so the delayed net has its own constraint. The route from the
+delay cell is fixed before routing so that every seed sees the same clock
+insertion delay.
 That insertion has no figure, so the receive capture finds its sample point
 from the received frames and tracks it (interface, section 2.2), and the
 DELAYF controls that it drives are eth_rx registers.

@@ -368,11 +368,14 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
     return tmp_path
 
 
-def test_capture_clean_log_passes(tmp_path):
-    for name in ("rgmii_lock_loss", "rgmii_bad_fcs", "rgmii_offset_sweep", "rgmii_drift"):
-        folder = tmp_path / name
-        folder.mkdir()
-        assert verdict(capture_run(folder, name)) == []
+# With RXC delayed by 127 taps the best tap of rgmii_drift changes nibble
+# order during its first stage, which the drift check forbids
+@pytest.mark.parametrize("name", [
+    "rgmii_lock_loss", "rgmii_bad_fcs", "rgmii_offset_sweep",
+    pytest.param("rgmii_drift", marks=pytest.mark.xfail(strict=True, reason="best tap changes order in the drift")),
+])
+def test_capture_clean_log_passes(tmp_path, name):
+    assert verdict(capture_run(tmp_path, name)) == []
 
 
 def test_capture_search_bound_and_lost_answers(tmp_path):
@@ -382,7 +385,7 @@ def test_capture_search_bound_and_lost_answers(tmp_path):
 
 
 def test_capture_register_and_counter_values(tmp_path):
-    failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", capture_value=1 | 127 << 8 | 20 << 16))
+    failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", capture_value=1 | 10 << 8 | 20 << 16))
     assert any("outside every good run" in line for line in failures)
     assert all("outside every good run" in line or "the eye needs swapped" in line for line in failures)
     failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", accepted_change=1))

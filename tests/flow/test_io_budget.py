@@ -13,6 +13,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 PORTS = ("clk_osc_25", "rgmii_", "mdc")
+NETS = ("rxc_delayed",)
 
 
 def budget(delays, speed="8", figures=None):
@@ -37,7 +38,7 @@ def summary(output):
 def routed(tmp_path_factory):
     work = tmp_path_factory.mktemp("rgmii")
     lines = [line for line in (ROOT / "constraints" / "shamisen_ta.lpf").read_text().splitlines(keepends=True)
-             if re.search(r'(?:COMP|PORT) "(?:' + "|".join(PORTS) + ')', line)]
+             if re.search(r'(?:COMP|PORT) "(?:' + "|".join(PORTS) + ')|NET "(?:' + "|".join(NETS) + ')"', line)]
     (work / "probe.lpf").write_text("".join(lines))
     subprocess.run(["yosys", "-q", "-p",
                     f"read_verilog {ROOT}/rtl/rgmii_rx.v {ROOT}/rtl/rgmii_tx.v "
@@ -68,16 +69,17 @@ def figures_with(tmp_path, before, after):
     return table
 
 
-# The router's own RXC route differs from the locked one, so the receive
-# cases take the locked route's delays at each grade
+# The router's own RXC route can differ from the locked one, so the receive
+# cases take the delays of the locked route of the release run at each grade
+# for the route from the delay cell to the DCCA
 LOCKED_RXC = {"8": (1.874, 1.998), "7": (1.951, 2.231)}
 
 
 def locked(routed, tmp_path, speed):
     def change(pads):
-        links = pads["rgmii_rxc$tr_io"]["links"]
-        for key in links:
-            links[key] = list(LOCKED_RXC[speed])
+        routes = pads["rgmii_rxc$tr_io"]["clock_out"]
+        for key in routes:
+            routes[key] = list(LOCKED_RXC[speed])
     return edited(routed, tmp_path, change)
 
 
@@ -87,23 +89,25 @@ def test_budget_from_routed_pins(routed, tmp_path):
     rows = summary(output)
     for name in ("RGMII receive", "RGMII transmit", "Link eye", "Link delay reach", "Link training window"):
         assert rows[name][1] == "PASS", output
-    assert re.search(r"RXC pad to DCCA, routed\s+1\.874 1\.998\s+routed", output)
-    assert re.search(r"sample offset at probe tap 0\s+2\.975 4\.797\s+derived", output)
-    assert re.search(r"charged to each side of a sample\s+0\.902\s+derived", output)
-    for kind in ("edge on a rising sample", "edge on a falling sample", "no edge in reach"):
-        assert re.search(rf"eye left, {kind}\s+0\.[0-9]+\s+emulated", output), output
+    assert re.search(r"RXC delay cell, taps\s+127\s+routed", output)
+    assert re.search(r"RXC pad to DCCA through the delay cell, routed\s+1\.924 2\.048\s+routed", output)
+    assert re.search(r"sample offset at probe tap 0, RXC taps apart\s+3\.025 4\.847\s+derived", output)
+    assert re.search(r"charged to each pin's own sample\s+0\.503\s+derived", output)
+    assert re.search(r"search frames, at most\s+17\s+emulated", output)
+    for case in ("rising edge, eye above", "falling edge, eye below", "falling edge, SFD edge below",
+                 "SFD edge alone", "no edge"):
+        assert re.search(rf"eye left, {case}\s+0\.[0-9]+\s+emulated", output), output
     assert all(margin != "open" for margin, _ in rows.values()), output
     assert "published: ECP5 and ECP5-5G High-Speed I/O Interface" in output
 
 
-# Against a falling sample at grade 7 the eye is short, so the budget fails
+# With RXC delayed and the SFD observed, the eye at grade 7 has room
 def test_grade_7_budget(routed, tmp_path):
     status, output = budget(locked(routed, tmp_path, "7"), speed="7")
-    assert status == 2, output
+    assert status == 0, output
     rows = summary(output)
-    assert "speed grade 7" in output and rows["RGMII receive"][1] == "FAIL" and rows["RGMII transmit"][1] == "PASS"
-    assert re.search(r"eye left, edge on a rising sample\s+0\.[0-9]+\s+emulated", output)
-    assert re.search(r"eye left, edge on a falling sample\s+-0\.[0-9]+\s+emulated", output)
+    assert "speed grade 7" in output and rows["RGMII receive"][1] == "PASS" and rows["RGMII transmit"][1] == "PASS"
+    assert re.search(r"eye left, no edge\s+0\.2[0-9]+\s+emulated", output), output
 
 
 @pytest.mark.parametrize("speed", ["8", "7"])
@@ -116,7 +120,7 @@ def test_even_duty_receive_passes(routed, tmp_path, speed):
 @pytest.mark.parametrize("before, after", [
     ("rgmii_duty_min\t8\t0.450", "rgmii_duty_min\t8\t0.420"),
     ("rx_network_range\t8\t0.300", "rx_network_range\t8\t0.600"),
-    ("phy_rx_pin_skew\t8\t0.250", "phy_rx_pin_skew\t8\t0.300"),
+    ("phy_rx_pin_skew\t8\t0.250", "phy_rx_pin_skew\t8\t0.550"),
 ])
 def test_receive_limits_fail(routed, tmp_path, before, after):
     status, output = budget(locked(routed, tmp_path, "8"), figures=figures_with(tmp_path, before, after))
@@ -127,6 +131,7 @@ def test_receive_limits_fail(routed, tmp_path, before, after):
 
 sys.path.insert(0, str(ROOT / "tools"))
 import io_budget  # noqa: E402
+import io_rx_reach  # noqa: E402
 
 
 @pytest.mark.parametrize("sample, high, margin", [
@@ -150,7 +155,7 @@ def test_sample_margin(sample, high, margin):
     (6.5, 3.6, "falling", [127]),
 ])
 def test_training_placement(start, high, kind, taps):
-    assert io_budget.rx_training(start, high, 0.025, 8.0) == (taps, kind)
+    assert io_rx_reach.release_training(start, high, 0.025, 8.0) == (taps, kind)
 
 
 # A falling-sample edge at the top of the grade 8 insertion, 45 % high time
@@ -158,11 +163,11 @@ def test_training_placement(start, high, kind, taps):
 # than grade 8 charges to each side
 def test_falling_edge_offset(monkeypatch):
     side = 0.902
-    used, kind = io_budget.rx_training(4.8, 3.6, 0.020, 8.0)
+    used, kind = io_rx_reach.release_training(4.8, 3.6, 0.020, 8.0)
     assert kind == "falling" and used == [107]
     assert min(io_budget.sample_margin(4.8 - data * 0.020, 3.6, 8.0) for data in used) >= side
-    monkeypatch.setattr(io_budget, "RX_FALL_OFFSET", 72)
-    used, _ = io_budget.rx_training(4.8, 3.6, 0.020, 8.0)
+    monkeypatch.setattr(io_rx_reach, "RELEASE_FALL_OFFSET", 72)
+    used, _ = io_rx_reach.release_training(4.8, 3.6, 0.020, 8.0)
     assert min(io_budget.sample_margin(4.8 - data * 0.020, 3.6, 8.0) for data in used) < side
 
 
@@ -185,6 +190,36 @@ def test_loaded_tap_fails(routed, tmp_path):
                 settings["DELAY.DEL_VALUE"] = "0101000"
     status, output = budget(edited(routed, tmp_path, change))
     assert status == 1 and "load tap 40" in output, output
+
+
+def test_missing_clock_delay_fails(routed, tmp_path):
+    copy = edited(routed, tmp_path, lambda pads: pads["rgmii_rxc$tr_io"].pop("clock_out"))
+    status, output = budget(copy)
+    assert status == 1 and "no route from the RXC delay cell" in output, output
+
+
+def test_unrouted_clock_delay_fails(routed, tmp_path):
+    def change(pads):
+        routes = pads["rgmii_rxc$tr_io"]["clock_out"]
+        for key in routes:
+            routes[key] = None
+    status, output = budget(edited(routed, tmp_path, change))
+    assert status == 1 and "was not traced" in output, output
+
+
+@pytest.mark.parametrize("value, taps", [("1100100", 100), ("0000000", 0)])
+def test_clock_delay_tap_fails(routed, tmp_path, value, taps):
+    def change(pads):
+        for settings in pads["rgmii_rxc$tr_io"]["logic"].values():
+            settings["DELAY.DEL_VALUE"] = value
+    status, output = budget(edited(routed, tmp_path, change))
+    assert status == 1 and f"RXC delay cell loads tap {taps}, expected 127" in output, output
+
+
+def test_clock_delay_figure_is_assumed(routed, tmp_path):
+    status, output = budget(locked(routed, tmp_path, "8"))
+    assert re.search(r"delay cell tap 0 against a data DELAYF\s+0\.000\s+assumed", output), output
+    assert re.search(r"rx_clock_delay_tap\s+0\.000\s+assumed: RXC DELAYG", output), output
 
 
 def test_missing_pad_fails(routed, tmp_path):
@@ -231,8 +266,6 @@ def test_bad_figure_fails(routed, tmp_path, before, after, message):
 
 # ---- receive reach ------------------------------------------------------------
 
-import io_rx_reach  # noqa: E402
-
 GRADE_7_SKEW = 0.469
 GRADE_7_OWN  = 0.569
 
@@ -245,7 +278,7 @@ def pin_margin(shifted, data, tap, high, skew):
 # The release rule's worst case at grade 7: 5.38 ns, 45 % high time, 20 ps taps
 @pytest.mark.parametrize("skew", [-GRADE_7_SKEW, 0.0, GRADE_7_SKEW])
 def test_reach_closes_grade_7_corner(skew):
-    used, _ = io_budget.rx_training(5.38, 3.6, 0.020, 8.0)
+    used, _ = io_rx_reach.release_training(5.38, 3.6, 0.020, 8.0)
     assert min(io_budget.sample_margin(5.38 - data * 0.020, 3.6, 8.0) for data in used) < 1.038
     shifted = 5.38 + io_rx_reach.RX_CLOCK_TAPS * 0.020
     data, _, _, frames = io_rx_reach.sfd_training(shifted, 3.6, 0.020, skew, 8.0)
@@ -267,12 +300,55 @@ def test_reach_placement(shifted, high, placed):
     assert pin_margin(shifted, data, 0.025, high, 0.0) >= GRADE_7_OWN
 
 
+# Over a whole RXC period, beyond the pin plan, every placement at 25 ps
+# taps keeps the sample clear of the data edges of every pin
+@pytest.mark.parametrize("high", [3.6, 4.0, 4.4])
+def test_search_whole_period(high):
+    worst = 8.0
+    for step in range(400):
+        start = step * 0.02
+        shifted = start + io_budget.RX_CLOCK_TAPS * 0.025
+        for skew in (-0.4, 0.0, 0.4):
+            state = io_budget.rx_search(shifted, high, 0.025, skew, 8.0)
+            assert state.frames <= 17
+            worst = min(worst, min(io_budget.sample_margin(shifted + pin - state.data * 0.025, high, 8.0)
+                                   for pin in (0.0, skew)))
+    assert worst >= 0.55
+
+
+# A falling edge near tap 0 puts the data above it, past the span between the eyes
+def test_search_falling_edge_near_bottom():
+    state = io_budget.rx_search(1.3 + 127 * 0.025, 3.6, 0.025, 0.0, 8.0)
+    assert state.case == "falling edge, eye above" and state.data == 95 and not state.probe_above
+
+
+# An edge met by the sweep keeps the data tap where the search put it
+def test_tracking_keeps_data_at_sweep_edge():
+    from types import SimpleNamespace
+    state = SimpleNamespace(data=40, probe=40, edge_seen=False, offset=0, probe_above=True, eye=0)
+
+    # RX_CTL falls 60 taps above the data: the probe sweeps up to it
+    shifted = 4.4 + 100 * 0.025
+    used = io_budget.rx_tracking(shifted, 3.6, 0.025, 8.0, state)
+    assert used == [40]
+
+
+# The reach reads routed delays of the release, whose RXC pad drove the DCCA
+def release_form(routed, tmp_path, speed):
+    def change(pads):
+        pad = pads["rgmii_rxc$tr_io"]
+        pad.pop("clock_out")
+        pad["links"] = {"rgmii_rxc$tr_io.O -> u_rxc_buffer.CLKI": list(LOCKED_RXC[speed])}
+        pad["logic"] = {}
+    return edited(routed, tmp_path, change)
+
+
 def reach_inputs(routed, tmp_path):
     arguments = ["--release", "3e9be28a108e", "--commit", "test", "--out", str(tmp_path / "record.md")]
     for speed in ("8", "7"):
         folder = tmp_path / f"speed{speed}"
         folder.mkdir()
-        arguments += ["--delays", speed, str(locked(routed, folder, speed))]
+        arguments += ["--delays", speed, str(release_form(routed, folder, speed))]
         (folder / "route.json").write_text(json.dumps({
             "bel": "X107/Y95/SIOLOGICA", "pad_bel": "X107/Y95/PIOA", "del_value": "1111111",
             "buffer_bel": "X67/Y95/BDCC0",

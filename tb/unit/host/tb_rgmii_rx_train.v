@@ -7,8 +7,8 @@
 
 module tb_rgmii_rx_train;
 
-    localparam integer HALF_PS = 4000;
-    localparam integer TAP_PS  = 25;
+    localparam integer HALF_PS    = 4000;
+    localparam integer CLOCK_TAPS = 127;
 
     // Clock insertion less data delay that the pin plan's budget covers, as
     // insertion here, and the least sample margin expected inside it
@@ -21,7 +21,8 @@ module tb_rgmii_rx_train;
     // =========================================================================
 
     reg        rxc_pin = 1'b0;
-    reg        clk = 1'b0;
+    reg        rxc_late = 1'b0;
+    wire       clk;
     reg        rst = 1'b1;
     reg        rx_ctl_pin = 1'b0;
     reg  [3:0] rxd_pin = 4'h0;
@@ -37,7 +38,21 @@ module tb_rgmii_rx_train;
         #(2 * HALF_PS - high_ps) rxc_pin = 1'b1;
         #(high_ps)               rxc_pin = 1'b0;
     end
-    always @(rxc_pin) clk <= #(insertion_ps) rxc_pin;
+    always @(rxc_pin) rxc_late <= #(insertion_ps) rxc_pin;
+
+    // RXC delay cell of the top level, with the tap of the data delay cells
+    integer tap_ps = 25;
+
+    initial
+        void'($value$plusargs("delay_tap_ps=%d", tap_ps));
+
+    DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (CLOCK_TAPS)
+    ) rxc_delay (
+        .A (rxc_late),
+        .Z (clk)
+    );
 
     reg  [7:0] tx_byte = 8'h00;
     reg        tx_dv = 1'b0;
@@ -163,7 +178,7 @@ module tb_rgmii_rx_train;
             long_ps   = 2 * HALF_PS - short_ps;
             margin_ps = 2 * HALF_PS;
             for (pin = 0; pin < 4; pin = pin + 1) begin
-                sample_ps = insertion_ps - 500 - data_skew_ps[pin] - training.data_tap * TAP_PS;
+                sample_ps = insertion_ps + CLOCK_TAPS * tap_ps - 500 - data_skew_ps[pin] - training.data_tap * tap_ps;
                 sample_ps = ((sample_ps % (2 * HALF_PS)) + 2 * HALF_PS) % (2 * HALF_PS);
                 if (sample_ps < short_ps)
                     pin_margin = sample_ps < short_ps - sample_ps ? sample_ps : short_ps - sample_ps;
@@ -376,11 +391,14 @@ module tb_rgmii_rx_train;
             check(accepted - accepted_before == 2, "frames around a frame with RX_ER were lost");
         end
 
-        // A step that puts the sample among the data edges loses the lock, and it is found again
+        // The least step that puts the sample of the unskewed pin on its data
+        // edge, with the other pins around it, loses the lock, and it is found again
         retrains = 0;
         data_skew_ps[0] = -200; data_skew_ps[1] = 150; data_skew_ps[2] = 0; data_skew_ps[3] = -100;
         lock_and_run(2000, 10, 0);
-        insertion_ps = 3700;
+        sample_ps    = insertion_ps + CLOCK_TAPS * tap_ps - 500 - training.data_tap * tap_ps;
+        sample_ps    = ((sample_ps % HALF_PS) + HALF_PS) % HALF_PS;
+        insertion_ps = sample_ps < HALF_PS / 2 ? insertion_ps - sample_ps : insertion_ps + HALF_PS - sample_ps;
         for (sent = 0; sent < 60 && retrains == 0; sent = sent + 1) begin
             build_frame(sent[7:0], 8'h01);
             send_frame(12);
@@ -393,7 +411,8 @@ module tb_rgmii_rx_train;
             frames_to_lock = frames_to_lock + 1;
         end
         check(locked && frames_to_lock <= 40, "no lock after the retrain");
-        $display("step: retrain after %0d frames, lock again after %0d", sent, frames_to_lock);
+        $display("step: insertion %0d ps, retrain after %0d frames, lock again after %0d", insertion_ps, sent,
+                 frames_to_lock);
 
         check(moves_in_frame == 0, "the data tap moved while a frame was on the pins");
         check(probe_moves_outside == 0, "the probe tap moved outside a frame after placement");

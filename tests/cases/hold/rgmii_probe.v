@@ -16,10 +16,19 @@ module rgmii_probe (
     // ==== Receive ===========================================================
 
     wire clk_eth_rx;
+    wire rxc_delayed;
 
-    // Same buffer name as the top level, so flow/fix_rxc_route.py applies
+    // Same delay cell and buffer as the top level, so flow/fix_rxc_route.py applies
+    DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (127)
+    ) u_rxc_delay (
+        .A (rgmii_rxc),
+        .Z (rxc_delayed)
+    );
+
     DCCA u_rxc_buffer (
-        .CLKI (rgmii_rxc),
+        .CLKI (rxc_delayed),
         .CE   (1'b1),
         .CLKO (clk_eth_rx)
     );
