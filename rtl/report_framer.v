@@ -51,16 +51,20 @@ module report_framer #(
     reg         level_any_q;
     reg         level_full_q;
 
+    // Clears of the timer and stream registers are data terms, so every flop
+    // takes only the local reset at its LSR. A clear mapped to LSR can share
+    // a slice only with flops of the same clear, and byte_index was placed
+    // 36 to 39 columns from its logic.
+    wire timer_run     = !active && level_any_q;
+    wire prescale_wrap = prescale == CYCLES_PER_US - 1;
+
     always @(posedge clk) begin
-        if (rst_local || active || !level_any_q) begin
+        if (rst_local) begin
             prescale <= 7'd0;
             elapsed  <= 17'd0;
-        end else if (prescale == CYCLES_PER_US - 1) begin
-            prescale <= 7'd0;
-            if (!elapsed[16])
-                elapsed <= elapsed + 1'b1;
         end else begin
-            prescale <= prescale + 1'b1;
+            prescale <= (prescale + 1'b1) & {7{timer_run && !prescale_wrap}};
+            elapsed  <= (elapsed + (prescale_wrap && !elapsed[16])) & {17{timer_run}};
         end
     end
 
@@ -74,12 +78,12 @@ module report_framer #(
     // level register sits where the placer finds it between the report
     // RAMs and the framer (timing at grade 7)
     always @(posedge clk) begin
-        level_q      <= fifo_in_reset ? 6'd0 : fifo_level[5:0];
+        level_q      <= fifo_level[5:0] & {6{!fifo_in_reset}};
         level_any_q  <= !fifo_in_reset && fifo_level != 10'd0;
         level_full_q <= !fifo_in_reset && fifo_level >= BATCH_LIMIT;
         ready_q      <= !rst_local && !active && !fifo_in_reset && level_any_q &&
                         (level_full_q || elapsed >= {1'b0, flush_us});
-        count_q      <= level_full_q ? BATCH_LIMIT[5:0] : level_q;
+        count_q      <= (level_q & {6{!level_full_q}}) | (BATCH_LIMIT[5:0] & {6{level_full_q}});
     end
 
     assign batch_ready = ready_q && !active;
@@ -128,70 +132,69 @@ module report_framer #(
     assign byte_last  = aborting || batch_end;
     assign byte_abort = aborting;
 
+    wire batch_done  = byte_take && (aborting || batch_end);
+    wire stream_step = !rst_local && (active ? byte_take : batch_start);
+    wire shift_step  = !rst_local && active && byte_take;
+
+    wire [63:0] header_value = {8'h82, 8'h00, sequence_number, 10'd0, count_q, dropped};
+
+    // Abort and last byte
     always @(posedge clk) begin
         // A FIFO reset mid-batch ends the frame early with a bad FCS
-        if (!active)
-            aborting <= 1'b0;
-        else if (fifo_in_reset || (byte_take && load_next && !next_full))
-            aborting <= 1'b1;
+        aborting <= active && (aborting || fifo_in_reset || (byte_take && load_next && !next_full));
+        last_q   <= active && (byte_take ? !in_header && remaining == 6'd1 && byte_index == 5'd30 : last_q);
+    end
 
-        if (!active)
-            last_q <= 1'b0;
-        else if (byte_take)
-            last_q <= !in_header && remaining == 6'd1 && byte_index == 5'd30;
-
+    // Batch control
+    always @(posedge clk) begin
         if (rst_local) begin
             active          <= 1'b0;
             next_full       <= 1'b0;
             to_fetch        <= 6'd0;
             fetch_more      <= 1'b0;
             sequence_number <= 16'd0;
-        end else if (!active) begin
-            next_full <= 1'b0;
-            if (batch_start) begin
-                active          <= 1'b1;
-                in_header       <= 1'b1;
-                byte_index      <= 5'd0;
-                header_end      <= 1'b0;
-                report_end      <= 1'b0;
-                remaining       <= count_q;
-                to_fetch        <= count_q;
-                fetch_more      <= count_q != 6'd0;
-                header_shift    <= {8'h82, 8'h00, sequence_number, 10'd0, count_q, dropped};
-                sequence_number <= sequence_number + 1'b1;
-            end
         end else begin
-            if (fifo_pop) begin
-                next_report <= fifo_data;
-                next_full   <= 1'b1;
-                to_fetch    <= to_fetch - 1'b1;
-                fetch_more  <= to_fetch != 6'd1;
-            end
+            active    <= active ? !batch_done : batch_start;
+            next_full <= active && !(byte_take && load_next) && (fifo_pop || next_full);
 
-            if (byte_take) begin
-                if (aborting || batch_end) begin
-                    active     <= 1'b0;
-                    fetch_more <= 1'b0;
+            if (!active) begin
+                if (batch_start) begin
+                    to_fetch        <= count_q;
+                    fetch_more      <= count_q != 6'd0;
+                    sequence_number <= sequence_number + 1'b1;
                 end
-
-                byte_index   <= byte_index + 1'b1;
-                header_end   <= in_header && byte_index == 5'd6;
-                report_end   <= !in_header && byte_index == 5'd30;
-                header_shift <= {header_shift[55:0], 8'h00};
-                report_shift <= {report_shift[247:0], 8'h00};
-
-                if (load_next) begin
-                    report_shift <= next_report;
-                    next_full    <= 1'b0;
-                    byte_index   <= 5'd0;
-                    header_end   <= 1'b0;
-                    report_end   <= 1'b0;
-                    in_header    <= 1'b0;
-                end
-
-                if (report_end)
-                    remaining <= remaining - 1'b1;
+            end else begin
+                if (fifo_pop)
+                    to_fetch <= to_fetch - 1'b1;
+                fetch_more <= !batch_done && (fifo_pop ? to_fetch != 6'd1 : fetch_more);
             end
+        end
+    end
+
+    // Byte position
+    always @(posedge clk) begin
+        if (stream_step) begin
+            in_header    <= !active || (in_header && !load_next);
+            byte_index   <= (byte_index + 1'b1) & {5{active && !load_next}};
+            header_end   <= active && in_header && byte_index == 5'd6 && !load_next;
+            report_end   <= active && !in_header && byte_index == 5'd30 && !load_next;
+            header_shift <= (header_value & {64{!active}}) | ({header_shift[55:0], 8'h00} & {64{active}});
+        end
+
+        if (!rst_local && !active && batch_start)
+            remaining <= count_q;
+        else if (shift_step && report_end)
+            remaining <= remaining - 1'b1;
+    end
+
+    // Report bytes
+    always @(posedge clk) begin
+        if (!rst_local && active && fifo_pop)
+            next_report <= fifo_data;
+
+        if (shift_step) begin
+            report_shift[255:8] <= load_next ? next_report[255:8] : report_shift[247:0];
+            report_shift[7:0]   <= next_report[7:0] & {8{load_next}};
         end
     end
 
