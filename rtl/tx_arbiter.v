@@ -129,8 +129,8 @@ module tx_arbiter (
         // Queue reset clear as a data term, so the LSR takes only rst
         if (rst)
             frames_read <= 9'd0;
-        else
-            frames_read <= (frames_read + (resp_pop && head_last)) & {9{!resp_in_reset}};
+        else if (resp_in_reset || (resp_pop && head_last))
+            frames_read <= (frames_read + 1'b1) & {9{!resp_in_reset}};
 
         if (resp_load) begin
             word      <= resp_data[31:0];
