@@ -126,11 +126,10 @@ module tx_arbiter (
         head_tag     <= resp_data[34];
         head_last    <= resp_data[35];
 
-        // Queue reset clear as a data term, so the LSR takes only rst
-        if (rst)
+        if (rst || resp_in_reset)
             frames_read <= 9'd0;
-        else if (resp_in_reset || (resp_pop && head_last))
-            frames_read <= (frames_read + 1'b1) & {9{!resp_in_reset}};
+        else if (resp_pop && head_last)
+            frames_read <= frames_read + 1'b1;
 
         if (resp_load) begin
             word      <= resp_data[31:0];
@@ -150,10 +149,15 @@ module tx_arbiter (
                         state           <= S_HEADER;
                         body_is_report  <= pick_report;
                         last_was_report <= pick_report;
+                        header_shift    <= {host_mac, engine_mac, ETHER_TYPE};
+                        header_count    <= 4'd0;
+                        byte_index      <= 2'd0;
                     end
 
                 S_HEADER:
                     if (out_ready) begin
+                        header_shift <= {header_shift[103:0], 8'h00};
+                        header_count <= header_count + 1'b1;
                         if (header_count == 4'd13) begin
                             state       <= body_is_report ? S_REPORT : S_RESPONSE;
                             report_body <= body_is_report;
@@ -162,6 +166,7 @@ module tx_arbiter (
 
                 S_RESPONSE:
                     if (out_ready) begin
+                        byte_index <= byte_index + 1'b1;
                         if (resp_aborting || resp_word_last)
                             state <= S_IDLE;
                     end
@@ -173,23 +178,6 @@ module tx_arbiter (
                     end
             endcase
         end
-    end
-
-    // Header and byte counters
-    wire frame_start   = state == S_IDLE && (pick_report || pick_resp);
-    wire header_step   = !rst && (frame_start || (state == S_HEADER && out_ready));
-    wire response_step = !rst && (frame_start || (state == S_RESPONSE && out_ready));
-
-    // The loads at a frame start are data terms, so the LSR takes only rst
-    always @(posedge clk) begin
-        if (header_step) begin
-            header_shift <= ({host_mac, engine_mac, ETHER_TYPE} & {112{state == S_IDLE}}) |
-                            ({header_shift[103:0], 8'h00} & {112{state != S_IDLE}});
-            header_count <= (header_count + 1'b1) & {4{state != S_IDLE}};
-        end
-
-        if (response_step)
-            byte_index <= (byte_index + 1'b1) & {2{state != S_IDLE}};
     end
 
 endmodule
