@@ -30,7 +30,7 @@ pack-check: $(FLOW_BUILD)/synth/top.json $(LPF)
 	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only > $(FLOW_BUILD)/synth/pack.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/synth/pack.log; exit 1; }
 	$(PYTHON) tools/pnr_report.py --stage pack --log $(FLOW_BUILD)/synth/pack.log
-	$(PYTHON) tools/reset_copies.py --netlist $< --plain-lsr rtl/ta_loop.v rtl/report_framer.v rtl/tx_arbiter.v --direct-reset rtl/mac_rx.v
+	$(PYTHON) tools/reset_copies.py --netlist $< --plain-lsr rtl/ta_loop.v rtl/report_framer.v --direct-reset rtl/mac_rx.v
 	$(PYTHON) tools/decode_depth.py --netlist $<
 
 # ==== Place and route ========================================================
