@@ -85,9 +85,9 @@ register, the same arc that limits seed 1:
 The block RAM read has no output register, so its 4.10 to 4.26 ns
 clock-to-output leaves 1.76 to 1.92 ns for the route at 166 MHz, and
 `word` is placed 19 rows from the RAM on seed 1 and 14 rows in the seed 2
-trial. Three seeds at 166 MHz are likely to need both the second `rd_hold`
-and a `word` register placed beside the response FIFO's RAM. Neither is in
-this commit.
+trial. The trial is not in the branch. The arbiter change was later
+withdrawn, and the framer change alone meets 166 MHz on seeds 1 to 5
+(`host_if-91d61b79213d.md`).
 
 ## Not checked
 
