@@ -5,6 +5,7 @@
 ALIGN_MODEL_BUILD := $(BUILD)/align/model
 ALIGN_MODEL       := formal/link_align.m
 ALIGN_RUMUR_FLAGS := --deadlock-detection stuck --counterexample-trace full --threads 4
+ALIGN_PLANT_FLAGS := --deadlock-detection stuck --counterexample-trace full --threads 1
 ALIGN_CFLAGS      := -O2 -mcx16
 
 MODEL_TARGETS += model-align model-align-planted
@@ -32,6 +33,9 @@ model-align:
 #   5  admission hold ends at the skew limit, without the header crossing
 #   6  a FIFO reset returns a running link to admission instead of down
 #   7  a link that drops without a FIFO reset waits for one before rejoining
+# The planted copies run on one thread, so the first error found, whose name
+# is checked, does not depend on thread timing. In the release run of 1896ccc
+# four threads found fault 2 first by the partial or mixed symbol check.
 ALIGN_PLANTED := 1:admission.hold 2:discarded.words 3:partial.or.mixed 4:partial.symbol \
                  5:left.out 6:stranded 7:stranded
 
@@ -41,7 +45,7 @@ model-align-planted:
 	  bug=$${entry%%:*}; expect=$${entry#*:}; \
 	  sed "s/^  BUG    : 0;/  BUG    : $$bug;/" $(ALIGN_MODEL) > $(ALIGN_MODEL_BUILD)/planted$$bug.m; \
 	  grep -q "BUG    : $$bug;" $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
-	  rumur $(ALIGN_RUMUR_FLAGS) --output $(ALIGN_MODEL_BUILD)/planted$$bug.c $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
+	  rumur $(ALIGN_PLANT_FLAGS) --output $(ALIGN_MODEL_BUILD)/planted$$bug.c $(ALIGN_MODEL_BUILD)/planted$$bug.m || exit 1; \
 	  gcc $(ALIGN_CFLAGS) -o $(ALIGN_MODEL_BUILD)/planted$$bug $(ALIGN_MODEL_BUILD)/planted$$bug.c -lpthread || exit 1; \
 	  if timeout $(MODEL_TIME_LIMIT) $(ALIGN_MODEL_BUILD)/planted$$bug > $(ALIGN_MODEL_BUILD)/planted$$bug.log 2>&1; then \
 	    echo "planted fault $$bug not caught"; exit 1; fi; \
