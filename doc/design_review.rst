@@ -1432,7 +1432,131 @@ R2).
        late the data tap keeps 12 to 14 taps to the end of the data eye,
        because it is placed from the RX_CTL edge alone.
      - minor
-     - Open. The budget assumes 0.25 ns between the PHY's pins, and a PHY
-       that uses the whole RGMII skew of 0.5 ns on each pin in opposite
-       directions leaves less (known issue 4).
-     - ``rgmii_skew_margin`` (listed miss)
+     - Open at 2.0. The budget assumes 0.25 ns between the PHY's pins, and
+       a PHY that uses the whole RGMII skew of 0.5 ns on each pin in
+       opposite directions leaves less. With the delayed RXC and the search
+       of U6 the case passes at 2.1.
+     - ``rgmii_skew_margin`` (listed miss at 2.0, passes at f521127)
+
+**********************************
+13 Findings on Release 2.0
+**********************************
+
+The grade 7 and grade 8 run records of release 2.0 at 3e9be28, the
+out-of-context record of host_if and the receive budget were read again, and
+the findings U1 to U6 below were raised. Each names the run of 2.0 that shows
+it. Release 2.1 at 1896ccc holds every fix below, and its release run
+covers each of them.
+
+.. list-table:: Findings on release 2.0
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - Grade 7 seed 1 missed clk_eth_rx at 121.26 MHz. The eth_rx domain
+       reset ran 3.82 ns from its register and through five LUT levels into
+       the LSR of the receive MAC's FIFO word, because the MAC had no local
+       reset copy.
+     - major
+     - The receive MAC takes a local copy of the eth_rx reset, placed beside
+       its loads, and its strobes and FIFO word are written as data terms, so
+       no reset reaches an LSR of the MAC through logic (abc647c, 04ffdbf).
+       The MAC with the copy bypassed is proved register-equal to 2.0.
+     - ``make pack-check`` with ``--direct-reset rtl/mac_rx.v`` (fails on the
+       2.0 netlist with 15 flops), ``test_reset_through_logic_fails``, grade 7
+       seed 1 at 62e16ab (146.05 MHz), the release run at 1896ccc
+       (136.44 MHz on seed 1, every grade 7 seed above 132 MHz)
+   * - U2
+     - Grade 7 seed 4 missed clk_proc at 96.00 MHz. The timing loop's
+       ``confirm_first`` took a logic clear at its LSR, so it could share a
+       slice only with flops of that clear and was placed 30 columns from
+       its logic.
+     - major
+     - Every clear, strobe and report mask of the timing loop is a data
+       term, and each flop of ta_loop takes only the unit reset at its LSR
+       (cfff98e). The loop is proved register-equal to 2.0.
+     - ``make pack-check`` with ``--plain-lsr`` (fails on the 2.0 netlist
+       with 23 flops), ``test_logic_clear_in_plain_unit_fails``,
+       runs/ooc/ta_loop-cfff98e80f64.md, grade 7 seed 4 at 0ef4e42
+       (112.21 MHz), the release run at 1896ccc (103.01 to 113.08 MHz)
+   * - U3
+     - host_if alone missed 166 MHz on eth_tx at grade 8 on two of three
+       seeds. The report FIFO's read-side reset copy was placed between the
+       FIFO's read logic and the framer, up to 26 rows from the framer, and
+       the framer's ``byte_index`` took the batch start at its LSR through
+       three LUT levels, 36 to 39 columns from the arbiter.
+     - minor
+     - The read-side copy is split in two, one for the read logic and one
+       for the status that the framer reads, each placed beside its loads
+       (f5445c9). The framer's clears are data terms (91d61b7), proved
+       register-equal with a planted fault refuted. A rewrite of the
+       transmit arbiter in the same way spread its shared clock enable and
+       was withdrawn (748138d).
+     - runs/ooc/host_if-0ef4e4248cfd.md, runs/ooc/host_if-91d61b79213d.md
+       (eth_tx 172.95 to 180.41 MHz on seeds 1 to 5), ``--plain-lsr
+       rtl/report_framer.v`` (fails on 177eddc with 88 flops)
+   * - U4
+     - Grade 8 seed 2 failed the routed reset copy check: the right event
+       FIFO's read copy was 7 tiles from its loads against a limit of 6,
+       because no free plain flop site lay within the limit.
+     - minor
+     - A copy whose nearest legal site lies beyond the limit clears a site
+       within it by moving up to two flops aside (bd6256b). On the first run
+       with it a moved flop was followed by an unroutable data input, so
+       only flops fed from outside their tile are moved (62e16ab), and under
+       that rule seed 2 of 2.0 places the copy 7 tiles away again. The first
+       stage of each copy now stays where the placer put it (0ef4e42), which
+       cured an unroutable constant input of the MAC copy.
+     - ``test_crowded_copy_makes_room``, ``test_flops_fed_in_their_tile_stay``,
+       ``test_first_stage_stays`` (each fails on the old rule), the routed
+       reset copy check of every seed of the release run at 1896ccc, which
+       fails on grade 8 seed 3 and grade 7 seed 4 with copies 7 tiles away
+       (open, known issue 2)
+   * - U5
+     - The hold repair left 20 to 42 arcs a seed below its margin at grade 7
+       and listed distributed RAM write arcs that the summary's table did not
+       show.
+     - major
+     - The cause is the input multiplexer of the sink: for 16 of the 19
+       arcs left on seed 1, every wire uphill of the sink's input but the
+       one in use was held by another net. The repair now lends a wire
+       within two pips of the sink or branch from a neighbouring register
+       net and routes that net again at no less hold and within its setup,
+       or undoes the move (e3a4cba). An arc into RAMW is judged at each RAM
+       write input with its own hold figure and the route inside the slice,
+       as the summary does (6970d4c). Replayed on the four grade 7 routes of
+       2.0, the repair mends 47 of the 130 arcs left, and 3 to 12 a seed
+       stay below zero. Moving a neighbour that drives logic, or the capture
+       register, is not built (known issue 2).
+     - ``test_ram_write_arcs_judged_as_in_summary`` (fails on the old code),
+       runs/hold-replay-3e9be28a108e-speed7/, the release run at 1896ccc
+       (grade 8 passes on every seed; grade 7 leaves 2 to 10 arcs a seed
+       below zero, worst -0.008 ns, open)
+   * - U6
+     - The receive budget missed at grade 7 by 0.278 ns after two placement
+       rules (E1). At the top of the grade 7 offset range with 20 ps taps no
+       data tap reaches the eye, -0.158 ns even with the offset, the RXC high
+       time and the tap size known, so no placement rule can close it.
+     - critical
+     - RXC passes a DELAYG of 127 taps before its DCCA, which moves the whole
+       offset range by 127 taps of the die's own tap size, and the search adds
+       the SFD's RXD[3] rise, launched on the falling RXC edge, seen through
+       the nibble order with the data taps on the probe tap. Its boundary and
+       the RX_CTL edge place both ends of the eye, and the data go 72 taps
+       into it (2aacac0, restored in f521127). The budget reads the delay cell
+       from the routed design and emulates the new rule. It passed on the
+       seed 1 runs of 3f200b6 with 0.263 ns at grade 8 and 0.222 ns at
+       grade 7. ``rgmii_skew_margin`` now passes. ``rgmii_drift`` and one
+       search of ``rgmii_offset_sweep`` fail the order check with every
+       request answered, because the delayed clock moves their offsets
+       across a change of the better nibble order (known issue 4).
+     - ``make io-reach`` (runs/io-rx-reach-397a8b84534f.md),
+       ``test_grade_7_budget`` (fails on the 2.0 rule), the capture bench at
+       20, 25 and 30 ps with every placement compared with the emulation,
+       the ``rgmii_`` cases, the release run at 1896ccc (0.263 and
+       0.222 ns on every seed)
