@@ -133,6 +133,9 @@ tried as RXC at speed grade 8, and the routed delay from the pad to the clock
 buffer is listed below. RXC is placed on AA22, which gives the shortest path,
 and the receive data and control take the five pins next to it. The route
 found for AA22 is fixed by the pre-route script so that every seed uses it.
+The delays below were found before RXC had its delay cell. The locked route
+now starts at the delay cell in the pad's input logic and ends at the same
+buffer.
 
 =====  ===========  ==========
 Pin    Buffer       Delay (ns)
@@ -157,7 +160,7 @@ I/O timing budgets
 ------------------
 
 Every budget below is computed by ``tools/io_budget.py`` from the routed
-delays of a run, at grade 8 from the run itself and at grade 7 from ``make
+delays of a run, at each grade from a run at that grade or from ``make
 pnr-retime``, and the tool fails on a figure that is missing for the grade. The
 figures it reads are kept in ``flow/device_figures.tsv`` with their basis and
 source. The device figures are listed below. The data sheet's rows for clock
@@ -177,8 +180,9 @@ IDDRX2F setup at the pins, centred         0.320         published  *ECP5 and EC
                                                                     example at 400 MHz
 IDDRX2F hold at the pins, centred          0.320         published  same example
 IDDRX2F setup and hold at grade 7                 0.370  assumed    grade 8 figure plus 15 %
-DELAYF tap                                 0.020  0.020  assumed    lower end of one tap
+DELAYF and DELAYG tap                      0.020  0.020  assumed    lower end of one tap
                                            0.030  0.030             upper end of one tap
+RXC DELAYG tap 0 against a data DELAYF     0.000  0.000  assumed    same tap 0 delay and tap size
 DCCA to IDDRX1F, receive network           2.000  2.300  assumed    sets the receive clock insertion
 Receive network, either way                0.300  0.300  assumed    about the figure above
 Receive network spread over five cells     0.100  0.120  assumed
@@ -208,10 +212,10 @@ The transmit and link figures in the tables of this section are from seed 1
 of the routed run at 070e6c0d2d5e, read with the tools at 81c5d57. Seeds 3
 and 4 give the same figures, because the RGMII cells sit at fixed sites and
 the RXC route is locked. The run record is in ``runs/io-070e6c0d2d5e/``. The
-receive figures are from seed 1 of the routed run at 97ada0da42bd, at grade 7
-through ``make pnr-retime`` (``runs/pnr-97ada0da42bd/``), read with the tools
-at b725705. Its transmit and link figures are the same as those of
-070e6c0d2d5e.
+receive figures are from the I/O budgets of seed 1 of the place-and-route
+runs of 3f200b687dd6 at grade 8 and at grade 7, which have the receive
+capture, the RXC delay cell and the RXC route of release 2.1. Their transmit
+and link figures are the same as those of 070e6c0d2d5e.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -256,94 +260,141 @@ RGMII receive
 ~~~~~~~~~~~~~
 
 The PHY sends RXC edge-aligned with the data, with its receive clock delay
-off. RXC reaches its DCCA over the locked route above and then the primary
-network to the five IDDRX1F cells, and each of RXD[3:0] and RX_CTL passes a
-DELAYF on its way in. The training (interface, section 2.2) finds the probe
-tap e at which the RX_CTL rise at a frame start crosses an RXC sample, and
-it knows whether that sample is a rising or a falling one. It places the
-data tap 65 taps below an edge against a rising sample and 87 taps above an
-edge against a falling sample, at tap 87 with no edge in reach, and then
-keeps the data tap at that offset from the probe as the insertion drifts.
+off. RXC passes a DELAYG at 127 taps, which nextpnr packs into the pad's input
+logic, and then reaches its DCCA over the locked route above and the primary
+network to the five IDDRX1F cells. Each of RXD[3:0] and RX_CTL passes a DELAYF
+on its way in. The four data pins share one tap setting (the data tap), and
+RX_CTL has its own (the probe tap). The training finds the sample point from
+the frames it receives and tracks it (interface, section 2.2).
 
-An edge against a rising sample lies on the data edges launched on either
-RXC edge. An edge against a falling sample lies on the data edges launched
-on the falling RXC edge only when the RXC high and low times are equal. With
-a 45 % least high or low time those data edges lie up to 0.8 ns to either
-side of it, on a side that RX_CTL cannot show, so the data must be placed at
-least 0.8 ns beyond the side charge from the edge, and within 3.6 ns less the
-side charge. An offset of m taps spans 0.020 m to 0.030 m ns. Placed in the
-middle of the tap range, the edge leaves at most 63 taps (1.27 ns at the
-shortest tap) on either side, which is less than the 0.8 ns and the side
-charge together at both grades. The receive budget therefore cannot close for
-every clock insertion, and it rests on the insertion of this plan instead.
+The sample offset is the time from a data edge launched on the rising RXC
+edge to the rising sample of RX_CTL at probe tap 0, with the taps of the RXC
+delay cell left out. Each tap of the RXC delay cell moves the sample one tap
+later against the data, and each data tap moves it one tap earlier. The offset
+is taken from the routed RXC route through the delay cell, the global network
+figure with an assumed 0.3 ns either way, the routed data route, the PHY's
+skew against RXC and the pad spread.
 
-The insertion is taken from the routed RXC route, the global network figure
-with an assumed 0.3 ns either way, the routed data route, the PHY's skew
-against RXC and the pad spread. From these the sample offset at probe tap 0,
-the time from the RX_CTL rise to the rising sample, lies between 2.975 and
-4.797 ns at grade 8 and between 3.302 and 5.380 ns at grade 7. The budget
-tool emulates the search, the placement, the tracking and the sweep of the
-training tap for tap over that range in 0.02 ns steps, nine RXC high times
-from 3.6 to 4.4 ns and eleven tap sizes from 0.020 to 0.030 ns, and takes
-the least distance from any data sample in use after placement to a data
-edge. The same emulation gives the data tap that the capture testbench locks
-to at every one of its 80 cases at 45 and 55 % high time (with 25 ps taps),
-apart from ties where a data edge falls exactly on a sample.
+Without the delay cell the sample offset lies between 2.975 and 4.797 ns at
+grade 8 and between 3.302 and 5.380 ns at grade 7, from the routed delays of
+seed 1 of the release 2.0 runs at 3e9be28a108e. At the top of the grade 7
+range with 0.020 ns taps the sample lies between the eyes of the two nibble
+orders, and 127 data taps reach 2.54 ns, which is less than the distance from
+the eye of one order to that of the other. The best data tap, chosen with the
+offset, the RXC high time, the tap size and every skew known, then leaves
+-0.158 ns at grade 7, so no placement rule can close the budget while the data
+taps alone move the sample. A static delay of 127 taps on RXC moves the whole
+offset range by 127 taps of the same size, because the delay cells of one die
+are taken to share one tap size. The reach of each rule was emulated by
+``tools/io_rx_reach.py`` on those routed delays, and its least eye left is
+listed below (run record *RGMII receive reach, run at 397a8b84534f*,
+section 2).
 
-A data sample needs the IDDRX1F setup after the data edge before it and the
-hold before the data edge after it. The probe's own IDDRX1F decides where
-the RX_CTL edge is, and its decision point can lie anywhere inside its setup
-and hold window, so the edge found is uncertain by that window. Each side of
-a data sample therefore carries the setup and the hold together, the data
-cell's own figure and the probe's, besides every term that differs between
-RX_CTL and the data pins. The terms and the emulated margins are listed
-below.
+=============================================  =======  =======
+Rule, eye left (ns)                            Grade 8  Grade 7
+=============================================  =======  =======
+Release 2.0 rule on the RX_CTL edge, no delay  0.041    -0.278
+Best tap, everything known, no delay           0.441    -0.158
+Best tap, everything known, RXC 127 taps       0.213    0.404
+Best rule on the RX_CTL edge alone             0.053    -0.097
+RX_CTL and SFD rule, no delay                  0.094    -0.258
+RX_CTL and SFD rule, RXC 127 taps              0.213    0.223
+=============================================  =======  =======
+
+The rule on the RX_CTL edge alone was tried with RXC delays of 0 to 127 taps,
+and its best grade 7 figure is at 112 taps. An edge found against a falling
+sample lies one RXC high time from the data edges, so the eye lies on one side
+of it when the high time is under half a period and on the other side when it
+is over, and RX_CTL cannot show which. The SFD resolves this. Its nibble
+changes from 0x5 to 0xD, so only RXD[3] moves, and it rises on the falling RXC
+edge.
+
+In the search the data tap stands on the probe tap, and each frame gives two
+measurements at one tap: the RXC edge whose sample first sees RX_CTL high,
+and the nibble order of the SFD. The RX_CTL measurement changes at a data
+edge and one RXC low time after it, and the SFD order at a data edge and one
+high time after it, so together they mark both ends of each eye. The search
+measures taps 0 and 127, and tap 64 when those two agree. It then bisects the
+RX_CTL edge and, where the placement needs it, the RXD[3] boundary, and puts
+the data 72 taps into an eye from one of them. The full placement table is in
+the interface specification, section 2.2.2. The search takes at most 17
+measurements. The offset of 72 taps balances 72 taps of 0.020 ns against the
+least RXC high or low time of 3.6 ns less 72 taps of 0.030 ns, which are both
+1.44 ns. After a placement from the RX_CTL edge the probe stays on that edge
+and the data tap keeps its distance from the probe. A placement from the
+RXD[3] boundary alone, or at tap 64 with no boundary in reach, has no edge to
+follow, so the probe sweeps until it meets one (interface, section 2.2.3).
+
+The budget tool emulates the search, the placement and the tracking tap for
+tap as the RTL runs them, with RXC delayed by 127 taps of the data taps' size.
+The grid is the sample offset in 0.02 ns steps, nine RXC high times from 3.6
+to 4.4 ns, eleven tap sizes from 0.020 to 0.030 ns and five RXD[3] skews over
+the group skew. At each point tracking runs for 300 frames at a still offset,
+and every data tap that it uses is judged. Every data pin lies within the
+group skew of RX_CTL and of RXD[3], and each pin is judged at both ends of
+that span. Each side of a sample is charged the IDDRX1F setup and hold
+together and the drift between two frames. A boundary that the probe finds
+anywhere inside its own setup and hold window is therefore covered. The eye
+left is the least distance from a sample to a data edge less that charge,
+and it is given for each case of the placement. The capture testbench of
+``make test-host`` compares the data tap that it locks to in each of its 80
+placement cases (40 insertions at 45 and 55 % high time) with this
+emulation, at taps of 0.020, 0.025 and 0.030 ns. Tracking under a drift is
+not emulated, and the capture testbench follows a drift of 1 ps a frame in
+both directions.
+
+The receive terms and the emulated margins are listed below.
 
 =========================================  ================  ================
 Receive term (ns)                          Grade 8           Grade 7
 =========================================  ================  ================
-RXC pad to DCCA, routed                    1.874 to 1.998    1.951 to 2.231
+RXC delay cell, taps                       127               127
+RXC pad to DCCA through the delay cell     1.924 to 2.048    2.001 to 2.281
 DCCA to IDDRX1F, assumed                   1.700 to 2.300    2.000 to 2.600
 Data pad to IDDRX1F, routed                0.050             0.050
 PHY skew against RXC                       0.500             0.500
-Sample offset at probe tap 0               2.975 to 4.797    3.302 to 5.380
+Pad to PADDI, LVCMOS33, spread             0.049             0.099
+Sample offset at probe tap 0               3.025 to 4.847    3.352 to 5.430
+RXC high time                              3.600 to 4.400    3.600 to 4.400
+Tap of every delay cell                    0.020 to 0.030    0.020 to 0.030
 IDDRX1F setup, after a data edge           0.305             0.353
 IDDRX1F hold, before a data edge           0.197             0.215
-Probe decision, the other of the two       0.197 or 0.305    0.215 or 0.353
+Drift between two frames                   0.001             0.001
+Charged to each side of a sample           0.503             0.569
 PHY skew between pins                      0.250             0.250
-Pad to PADDI, LVCMOS33, spread             0.049             0.099
 Data pad to IDDRX1F, routed, spread        0.000             0.000
 Receive network spread                     0.100             0.120
-Drift between two frames                   0.001             0.001
-Charged to each side of a sample           0.902             1.038
-Eye left, edge on a rising sample          0.645             0.620
-Eye left, edge on a falling sample         0.041             -0.278
-Eye left, no edge in reach                 0.041             -0.079
+Group skew, either sign                    0.399             0.469
+Search measurements, at most               17                17
+Eye left, falling edge, eye below          0.263             0.393
+Eye left, falling edge, SFD edge below     0.263             0.383
+Eye left, no edge                          0.363             0.222
+Eye left, rising edge, eye above           0.514             0.372
+Eye left, SFD edge alone                   0.523             0.382
 =========================================  ================  ================
 
-The receive budget closes at grade 8 with 0.041 ns and fails at grade 7 by
-0.278 ns. The grade 7 case is an edge against a falling sample at the top of
-the insertion range (sample offset 5.38 ns, 45 % high time, 0.020 ns taps).
-The edge is found at tap 49, the data tap is clipped to tap 127, 1.56 ns
-above it, and the data needs 0.8 + 1.038 = 1.838 ns. Where the offset fits,
-grade 7 still falls 0.079 ns short, because the eye between the 0.8 ns of
-duty distortion and the next data edge is 2.8 - 2 x 1.038 = 0.724 ns wide,
-and 87 taps span 0.87 ns over the tap range. The term that stops grade 7 is
-the setup and hold charged twice. Without the probe's decision point, which
-no figure bounds more closely than its window, the emulated margin would be
-0.075 ns at grade 7. At 49 % least high time grade 7 closes with 0.022 ns.
-The grade 8 margin holds for a network figure up to 0.4 ns either way.
-Beyond the insertion range the placement can keep less than the fixed
-72-tap offset of 13f8d37 did. With an ideal sampler and 25 ps taps, the
-capture testbench finds a data sample 0.275 ns from a data edge at 7.0 ns of
-insertion and 45 % high time. An emulation of the rule of 13f8d37 in the
-same conditions keeps at least 0.78 ns at every insertion.
+The group skew is the sum of the PHY skew between pins, the board mismatch,
+the pad spread, the routed data spread and the network spread. The receive
+budget closes with 0.263 ns at grade 8 and 0.222 ns at grade 7. The grade 8
+case is a falling RX_CTL edge with its eye below, at the bottom of the offset
+range (3.03 ns, 3.6 ns high time, 0.020 ns taps), where the data tap is
+clipped to tap 0 and RXD[3] is 0.399 ns early. The grade 7 case has no
+boundary in reach and places the data at tap 64 (3.93 ns, 4.4 ns high time,
+0.020 ns taps, RXD[3] 0.469 ns late).
 
-The insertion from the RXC pad to the IDDRX1F is 4.968 ns at grade 8 and
-5.586 ns at grade 7 at the network figure. Its drift after training, at the
-assumed 5 % of the inserted delay, is 0.248 and 0.279 ns, which tracking
-follows at one tap a frame as long as the data tap's place stays in reach
-(interface, section 2.2.3).
+The insertion from the RXC pad to the IDDRX1F is 8.828 ns at grade 8 and
+9.446 ns at grade 7, at the longest pad, route and tap delays and the network
+figure. Its drift after training, at the assumed 5 % of the inserted delay,
+is 0.441 and 0.472 ns. Tracking follows it at up to one tap a frame and keeps
+the data in the eye of the nibble order it was placed in, for as long as the
+place that the distance to the probe gives stays in the tap range. A drift
+that carries the RX_CTL edge far enough makes the other order's eye the wider
+one, and tracking does not move to it (verification, section 8.14).
+
+The delay cell's tap 0 delay is taken to equal that of a data DELAYF at tap 0,
+and its tap to equal theirs. The PHY pin skew is taken to bound any two pins
+of the receive group, because the placement may start from RXD[3]. No figure
+in this section was measured on a board.
 
 Link pairs after deskew
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,11 +440,11 @@ change without a new review of these budgets:
   above
 * the link structure of a PCLK clock pair, ECLKSYNCB, CLKDIVF, and one DELAYF
   and IDDRX2F per pair with the deskew of the link section
-* the RGMII receive structure of RXC through the locked route to the DCCA at
-  the bottom DCC0, and on each of RXD[3:0] and RX_CTL a DELAYF (loaded tap 0)
-  into an IDDRX1F on eth_rx, with one tap setting shared by RXD[3:0], a tap
-  of its own on RX_CTL, and every DELAYF control driven from eth_rx by the
-  receive capture training
+* the RGMII receive structure of RXC through a DELAYG at 127 taps and the
+  locked route from it to the DCCA at the bottom DCC0, and on each of
+  RXD[3:0] and RX_CTL a DELAYF (loaded tap 0) into an IDDRX1F on eth_rx, with
+  one tap setting shared by RXD[3:0], a tap of its own on RX_CTL, and every
+  DELAYF control driven from eth_rx by the receive capture training
 * the RGMII transmit structure of ODDRX1F cells on eth_tx for data and TX_CTL
   and on eth_txc for TXC, with eth_txc one VCO period after eth_tx
 * the PHY straps, with both clock delays off
