@@ -78,7 +78,9 @@ RXC edges. The clock insertion from the RXC pad through the DCCA and the
 primary network to the IDDRX1F cells has no published figure, and it is
 modelled at the pins as the clock-to-data offset: each data edge leaves the
 PHY that long ahead of the RXC edge that launches it, so the IDDRX1F sees its
-clock that much later than its data. Each of the five pins adds a static
+clock that much later than its data. The offset leaves out the 127 taps of
+the RXC delay cell, which the DELAYG model of the top level adds (3.175 ns at
+the default tap). Each of the five pins adds a static
 skew within the PHY skew of the pin plan (0.5 ns either way). A pin that
 toggles reads a random bit from the IDDRX1F hold time before its edge to the
 setup time after it (197 ps and 305 ps, the grade 8 figures of the receive
@@ -167,9 +169,11 @@ behaviour that the RTL relies on is given below.
    CLKDIVF       DIV 2.0 or 4.0, CDIVX rises with an ECLK rising edge, ALIGNWD slips one cycle
    ECLKSYNCB     ECLKO follows ECLKI, STOP taken while the clock is low
    DCCA          CLKO follows CLKI, CE taken while the clock is low
-   DELAYF        25 ps per tap, taps 0 to 127 from DEL_VALUE, MOVE rising edge steps one tap
-                 (DIRECTION 0 adds delay), LOADN reloads DEL_VALUE, CFLAG at either end
-   DELAYG        DEL_VALUE x 25 ps in USER_DEFINED mode, no delay in the other modes
+   DELAYF        25 ps per tap, or ``+delay_tap_ps`` for every delay cell of a run, taps 0 to
+                 127 from DEL_VALUE, MOVE rising edge steps one tap (DIRECTION 0 adds delay),
+                 LOADN reloads DEL_VALUE, CFLAG at either end
+   DELAYG        DEL_VALUE taps of the DELAYF tap in USER_DEFINED mode, no delay in the other
+                 modes
    EHXPLLL       outputs at the VCO frequency over their dividers, LOCK after 64 steady
                  input cycles
    OSCG          310 MHz over DIV
@@ -980,7 +984,9 @@ answered one must be answered. Each such request reads RX_CAPTURE and
 RX_CAPTURE_RETRAINS, and each phase ends with a read of the four Ethernet
 counters, RX_CAPTURE and RX_CAPTURE_RETRAINS. A case selects its builder in
 ``model/capture.py`` with the ``kind`` of its ``[capture]`` table. The cases
-are listed below, and all of them run in CI.
+are listed below, and all of them run in CI. Two of them are listed misses
+of the order check on the capture with the delayed RXC, and both still
+answer every request.
 
 .. table:: Receive capture cases
 
@@ -990,20 +996,26 @@ are listed below, and all of them run in CI.
    ``rgmii_offset_sweep``    18 searches, each after an eth_rx reset, at offsets from -0.25 to
                              8.25 ns in steps of 0.5 ns, with three sets of pin skews in turn
                              (none, and two sets with a spread of 1.0 and 0.9 ns). Both nibble
-                             orders must be seen, and each where the eye needs it
+                             orders must be seen, and each where the eye needs it. Listed miss:
+                             the search at 6.25 ns takes the normal order where the eye needs
+                             the swapped one (8.14)
    ``rgmii_lock_bound``      four searches from an eth_rx reset, at 0.3, 3.95, 5.6 and 7.7 ns,
                              with 30 to 38 fillers of 64 or 1,518 bytes back to back and
                              requests 1 us apart, and one search measured by requests 6 us
                              apart alone. The first answer must come by the 41st frame
    ``rgmii_skew_margin``     the search at 2.1 ns with 300-byte fillers, RX_CTL 0.3 ns early and
                              RXD[0] 0.5 ns late, which was the second search of
-                             ``rgmii_lock_bound``. Known miss on the RTL of 97ada0d (8.12.4)
+                             ``rgmii_lock_bound``. Known miss on the RTL of 97ada0d (8.12.4),
+                             passes with the delayed RXC (8.14)
    ``rgmii_drift``           250 requests, each followed by three fillers back to back, while
                              the offset falls by 1 ps at the end of every frame (1 ns in all),
-                             then 180 while it rises by 1 ps per us (0.7 ps a frame). The RX_CTL
-                             edge starts at tap 120 and stays inside the range. Every request
-                             is answered and the data tap follows the offset. The width is not
-                             judged, because it is that of the search before the drift
+                             then 180 while it rises by 1 ps per us (0.7 ps a frame). With the
+                             delayed RXC the RX_CTL edge falls from tap 89 to 49 in the first
+                             stage. Every request is answered and the data tap follows the
+                             offset. The width is not judged, because it is that of the search
+                             before the drift. Listed miss: the eye that the model requires
+                             changes order during the first stage, and the drift check forbids
+                             an order change (8.14)
    ``rgmii_bad_fcs``         twelve writes of EPOCH_SLOT in a search, every other one with
                              a bad FCS, then runs of 1, 3 and 7 writes with a bad FCS after lock,
                              each between good writes. No broken or searched write is answered
@@ -1019,7 +1031,8 @@ are listed below, and all of them run in CI.
 The checker replays the PHY's receive timing from the case's settings, the
 host's ``phy`` lines and the end of every frame, so it knows the offset and
 the pin skews at the time of every read. A tap is good for a nibble order
-when, with the tap's delay added to every data pin, each RXD pin is sampled
+when, with 127 taps added to RXC for its delay cell and the tap's delay added
+to every data pin, each RXD pin is sampled
 at the rising edge outside its setup and hold window and all four show the
 same launch edge. A rising launch is the normal order and a falling launch
 the swapped one. The eye of an order is a run of good taps, taken beyond the
@@ -1082,6 +1095,41 @@ point, and only frames that start while the capture is LOCKED. In SEARCH the
 capture moves its taps under frames and drops those frames without counting
 them, and RX_CTL's own delay line is the probe that tracks the RX_CTL edge.
 
+The capture testbench of ``make test-host`` (``tb/unit/host/tb_rgmii_rx_train.v``)
+drives ``rgmii_rx``, ``rgmii_rx_train`` and ``mac_rx`` from an edge-aligned
+PHY model with 66-byte frames and 12-byte gaps. RXC passes the DELAYG model at
+127 taps, and the clock insertion before it is swept. The testbench runs at
+taps of 20, 25 and 30 ps side by side, for every delay cell at once. After
+each run ``tb/unit/host/check_placement.py`` emulates the search, the
+placement and the tracking of each of the 80 margin cases with the functions
+of the I/O budget, and fails unless the testbench's data tap is one that the
+emulation uses, or if the log holds no placement. Its checks are listed
+below.
+
+.. table:: Checks of the capture testbench
+
+   ==============================================  ===============================================
+   Check                                           Cases
+   ==============================================  ===============================================
+   the search locks within 40 frames               every case below
+   every frame after the lock is accepted intact,  every case below, 2 to 20 frames a case and
+   none fails and the lock holds                   1,500 in each drift case
+   every data sample keeps 0.95 ns to a data edge  40 insertions 200 ps apart at 45 and 55 % high
+   at insertions of 3.4 to 5.9 ns                  time (the 80 margin cases)
+   the data tap is one that the budget's           the 80 margin cases
+   emulation uses
+   (``check_placement.py``)
+   locks and stays locked at other duties and      32 insertions at 50 %, 16 at 45 %, 8 with pin
+   skews                                           skews of up to 0.2 ns, 4 at a 3.05 ns high time
+   tracks a drift                                  1 ps a frame up and down
+   a frame with RX_ER is counted as bad and the    8 insertions
+   frames around it are kept
+   a step onto a data edge retrains once, and the  one step
+   search locks again within 40 frames
+   no data tap move while a frame is on the pins,  all of the above
+   no probe move outside a frame after placement
+   ==============================================  ===============================================
+
 ***************************
 6 Review Findings Covered
 ***************************
@@ -1140,10 +1188,11 @@ of the flow, and have no top-level case. X4 has no case yet.
             ``latency_step_backlog``
    Q6       ``release_report_in_flight``                    ready
 
-   E1       ``rgmii_offset_sweep``, ``rgmii_lock_bound``,   ready
-            ``rgmii_drift``, ``rgmii_bad_fcs``,
-            ``rgmii_lock_loss``, and the power-up
-            training of every case
+   E1       ``rgmii_offset_sweep``, ``rgmii_lock_bound``,   ready, miss
+            ``rgmii_skew_margin``, ``rgmii_drift``,
+            ``rgmii_bad_fcs``, ``rgmii_lock_loss``, the
+            power-up training of every case, and the
+            capture testbench
    =======  ==============================================  ========
 
 ****************
@@ -1931,6 +1980,11 @@ tb-full``.
 8.12 Receive Capture Cases
 ==========================
 
+This section is the record of the capture up to release 2.0, which had no
+delay cell on RXC and placed the data from the RX_CTL edge alone. Release 2.1
+delays RXC by 127 taps and adds the SFD's nibble order to the search, and
+its results are in 8.14.
+
 8.12.1 PHY model against the static capture
 -------------------------------------------
 
@@ -1997,7 +2051,8 @@ The data tap of every search of the sweep is listed below with its eye. The
 margin is the tap's distance to the nearer end of its eye in the last read
 of the search, and the best margin is that of the best tap of the order.
 Where no RX_CTL edge lies within the taps (width 128), the capture holds the
-data at tap 64.
+data at tap 64. With the delayed RXC the sweep takes the other nibble order at
+16 of these 18 offsets, and the search at 6.25 ns is a listed miss (8.14).
 
 .. table:: Searches of ``rgmii_offset_sweep`` at 7e80e82
 
@@ -2044,7 +2099,8 @@ in the build folder whose MOVE does nothing, built into its own simulator
 with the RTL and testbench of 9173f38. The moved offset is a copy of a
 finished run's ``expected.json`` and ``phy`` lines with the offset shifted,
 checked again with ``tb/top/check.py``, on the logs of the ``make test`` run
-at 7e80e82.
+at 7e80e82. Of these bad inputs only the written logs run again in every
+``make test``, and the others were not repeated with the delayed RXC.
 
 .. table:: Capture checks on bad inputs
 
@@ -2124,7 +2180,8 @@ early against the data pins here, so the cause lies in the RTL's placement
 and not in the check. The search was moved unchanged into
 ``rgmii_skew_margin``, a known miss, where it fails alone with the same
 messages, and the four other searches of ``rgmii_lock_bound`` pass on
-97ada0d. ``make test`` was not run again on 97ada0d. The Icarus run, which
+97ada0d. With the delayed RXC of release 2.1 ``rgmii_skew_margin`` passes
+(8.14). ``make test`` was not run again on 97ada0d. The Icarus run, which
 that run did not reach, passed alone at 91284f8 with 14,618 checks.
 
 8.13 Release 2.0
@@ -2134,7 +2191,9 @@ The release run of 3e9be28 (``make release`` from a clean clone, record in
 ``runs/release-3e9be28a108e/``) gave the results below. The RTL is that of
 a1b8283, and 3e9be28 adds only the scenario and flow test fixes that the
 first release run's CI step showed. ``.ci/run`` was also run on a clean
-clone of 8c1d217 with an empty HOME and passed in 15 minutes.
+clone of 8c1d217 with an empty HOME and passed in 15 minutes. Since then
+``rgmii_skew_margin`` passes, and ``rgmii_drift`` and ``rgmii_offset_sweep``
+are listed misses of the capture with the delayed RXC (8.14).
 
 .. table:: Results of the release run of 3e9be28
 
@@ -2152,3 +2211,102 @@ clone of 8c1d217 with an empty HOME and passed in 15 minutes.
    ``make model``             both models passed (9,279,899 and 29,518,364 states)
    ``make accuracy``          45 points missed, as at f45be81
    =========================  ==================================================================
+
+8.14 Receive Capture with the Delayed RXC
+=========================================
+
+The capture of release 2.1 delays RXC by 127 taps of DELAYG and searches on
+the RX_CTL edge and the SFD's nibble order with the data taps on the probe
+tap (pin plan, RGMII receive). It was built at e93d786 and 3f200b6, compared
+with the budget's emulation at 2af0b81 and merged with the receive MAC's
+local reset copy at f521127. The capture RTL of f521127 is that of release
+2.1 (1896ccc). The runs made on this capture are listed below.
+
+.. table:: Runs on the capture with the delayed RXC
+
+   ==============================  ========  ===================================================
+   Run                             Commit    Result
+   ==============================  ========  ===================================================
+   capture testbench               f521127   801 checks, 0 failed, at each of 20, 25 and 30 ps;
+   (``make test-host``)                      worst lock 32, 31 and 32 frames; after the step
+                                             the search locked again in 20, 20 and 22 frames
+   ``check_placement.py``          f521127   80 of 80 placements equal to the emulation at
+                                             each tap
+   host testbench                  f521127   808 passed, 0 failed
+   ``tb-top-ci``                   f521127   47 passed, 0 failed, 2 listed misses
+                                             (``rgmii_drift``, ``rgmii_offset_sweep``)
+   rest of ``make test``           f521127   passed: Icarus run 14,618 checks, 576 constraint
+                                             checks, 171 flow tests, 223 model tests and 2
+                                             listed misses, 5 of 5 planted faults caught
+   place and route, seed 1,        3f200b6   receive budget 0.263 ns, clk_eth_rx 155.42 MHz
+   grade 8
+   place and route, seed 1,        3f200b6   receive budget 0.222 ns, clk_eth_rx 132.14 MHz
+   grade 7
+   ==============================  ========  ===================================================
+
+The place-and-route runs of 3f200b6 have the capture, the delay cell and the
+locked RXC route of release 2.1, but not the host changes merged after it,
+so only their I/O budgets are taken here. The full-length, randomized,
+coverage and netlist runs were not made on this capture for this section.
+They are steps of the release run of 1896ccc.
+
+The capture cases of that ``tb-top-ci`` run gave the figures below.
+
+.. table:: Capture cases in ``make test`` at f521127
+
+   ========================  ===========  ======  ================================================
+   Case                      Result       Time    Figures
+   ========================  ===========  ======  ================================================
+   ``rgmii_offset_sweep``    listed miss  30 s    first answer at frame 10 to 24 of every search,
+                                                  normal order from -0.25 to 2.25 ns, at 6.25 ns
+                                                  and from 7.25 to 8.25 ns, swapped from 2.75 to
+                                                  5.75 ns and at 6.75 ns; the 12 reads at 6.25 ns
+                                                  fail the order check
+   ``rgmii_lock_bound``      pass         22 s    first answer at frames 31, 9, 36 and 39
+   ``rgmii_skew_margin``     pass         3 s     first answer at frame 31, normal order
+   ``rgmii_drift``           listed miss  26 s    432 responses, none lost; the last 12 reads of
+                                                  the first stage fail the order check
+   ``rgmii_bad_fcs``         pass         5 s     no broken or searched write answered or stored
+   ``rgmii_lock_loss``       pass         4 s     first answer at frame 20 after each loss of
+                                                  lock
+   ========================  ===========  ======  ================================================
+
+In every case of the run the data delay lines changed no tap inside a frame
+while the capture was LOCKED. The two misses fail only the order check.
+
+In ``rgmii_drift`` the RX_CTL edge falls from tap 89 to 49 during the first
+stage, and the eye that the model requires changes order on the way: swapped
+at 3.05 ns (best margin 60 taps against 22) and normal from 2.28 ns (52
+against 36). Tracking keeps the data in the eye of the order it was placed
+in, and the drift check forbids an order change, so no placement can pass
+both checks at taps of 20 to 30 ps. The last reads of the stage hold the data
+tap at 0 in the swapped order, with the probe on the edge at taps 48 to 56,
+as the first and last failing lines show::
+
+   capture: RX_CAPTURE 0x3853002d in response 182 at offset 2327 ps: nibble order swapped, the eye needs normal
+   capture: RX_CAPTURE 0x3653002d in response 193 at offset 2283 ps: nibble order swapped, the eye needs normal
+
+In ``rgmii_offset_sweep`` the search at 6.25 ns has data pins 0.5 ns either
+side of RX_CTL, beyond the PHY skew between pins that the receive budget
+assumes (0.25 ns). The rising RX_CTL edge is found at tap 64, and the
+placement puts the data 72 taps below it, clipped to tap 0, in the normal
+order. Tracking then holds the data tap at 0 or 1 (RX_CAPTURE 0x3f400009 has
+the probe at tap 63, width 64 and the data at tap 0). The swapped eye above
+keeps 42 taps against 24, so the order check fails on all 12 reads of that
+search. The other 17 searches pass. Both reasons are kept in the case files.
+
+The placement comparison was seen to fail on bad inputs. With the tools of
+1896ccc on the testbench logs of the f521127 run, the results below were
+found.
+
+.. table:: ``check_placement.py`` on bad inputs
+
+   ==========================================  ===========================================
+   Input                                       Result
+   ==========================================  ===========================================
+   the three logs as written                   pass, 80 of 80 at each tap
+   the 25 ps log with tap 52 in place of tap   fail, 2 of 80 placements differ (both high
+   51 at 400 ps of insertion                   times at that insertion)
+   the 25 ps log checked as a 30 ps run        fail, 74 of 80 placements differ
+   the 25 ps log without its placement lines   fail, no placement lines
+   ==========================================  ===========================================
