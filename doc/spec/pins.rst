@@ -301,8 +301,8 @@ RX_CTL and SFD rule, no delay                  0.094    -0.258
 RX_CTL and SFD rule, RXC 127 taps              0.213    0.223
 =============================================  =======  =======
 
-The rule on the RX_CTL edge alone was tried with RXC delays of 0 to 127 taps,
-and its best grade 7 figure is at 112 taps. An edge found against a falling
+The rule on the RX_CTL edge alone was tried with six RXC delays from 0 to 127
+taps, and its best grade 7 figure is at 112 taps. An edge found against a falling
 sample lies one RXC high time from the data edges, so the eye lies on one side
 of it when the high time is under half a period and on the other side when it
 is over, and RX_CTL cannot show which. The SFD resolves this. Its nibble
@@ -378,7 +378,7 @@ the pad spread, the routed data spread and the network spread. The receive
 budget closes with 0.263 ns at grade 8 and 0.222 ns at grade 7. The grade 8
 case is a falling RX_CTL edge with its eye below, at the bottom of the offset
 range (3.03 ns, 3.6 ns high time, 0.020 ns taps), where the data tap is
-clipped to tap 0 and RXD[3] is 0.399 ns early. The grade 7 case has no
+placed at tap 0 and RXD[3] is 0.399 ns early. The grade 7 case has no
 boundary in reach and places the data at tap 64 (3.93 ns, 4.4 ns high time,
 0.020 ns taps, RXD[3] 0.469 ns late).
 
