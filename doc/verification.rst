@@ -2254,7 +2254,8 @@ local reset copy at f521127. The capture RTL of f521127 is that of release
 
 The place-and-route runs of 3f200b6 have the capture, the delay cell and the
 locked RXC route of release 2.1, but not the host changes merged after it,
-so only their I/O budgets are taken here. The full-length, randomized,
+so only their I/O budgets are taken here, with clk_eth_rx to show that the
+delayed RXC net is timed against its 125 MHz target. The full-length, randomized,
 coverage and netlist runs were not made on this capture for this section.
 They are steps of the release run of 1896ccc.
 
