@@ -2250,6 +2250,9 @@ local reset copy at f521127. The capture RTL of f521127 is that of release
    grade 8
    place and route, seed 1,        3f200b6   receive budget 0.222 ns, clk_eth_rx 132.14 MHz
    grade 7
+   place and route, seeds 1 to 4,  1896ccc   receive budget 0.263 ns at grade 8 and 0.222 ns at
+   both grades (release run)                 grade 7 on every seed, each budget of seed 1 equal
+                                             to that of 3f200b6
    ==============================  ========  ===================================================
 
 The place-and-route runs of 3f200b6 have the capture, the delay cell and the

@@ -212,10 +212,11 @@ The transmit and link figures in the tables of this section are from seed 1
 of the routed run at 070e6c0d2d5e, read with the tools at 81c5d57. Seeds 3
 and 4 give the same figures, because the RGMII cells sit at fixed sites and
 the RXC route is locked. The run record is in ``runs/io-070e6c0d2d5e/``. The
-receive figures are from the I/O budgets of seed 1 of the place-and-route
-runs of 3f200b687dd6 at grade 8 and at grade 7, which have the receive
-capture, the RXC delay cell and the RXC route of release 2.1. Their transmit
-and link figures are the same as those of 070e6c0d2d5e.
+receive figures are from the I/O budgets of seed 1 of the release run of
+1896ccceee91 at grade 8 and at grade 7 (``runs/pnr-1896ccceee91/`` and
+``runs/pnr-1896ccceee91-speed7/``). Seeds 2 to 4 give the same receive
+figures, and seed 1 of 3f200b687dd6 gave the same budgets at both grades.
+Their transmit and link figures are the same as those of 070e6c0d2d5e.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
