@@ -240,7 +240,7 @@ def check(args):
     rxc_header = ("Pin", "Buffer", "Delay (ns)")
     budget_headers = {("Assumed figure", "Value", "Applies to"), ("Receive term (ns)", "Grade 8", "Grade 7"),
                       ("Transmit term (ns)", "Grade 8", "Grade 7"), ("Link term (ns)", "Grade 8", "Grade 7"),
-                      ("Device figure (ns)", "8", "7", "Basis", "Source")}
+                      ("Device figure (ns)", "8", "7", "Basis", "Source"), ("Rule, eye left (ns)", "Grade 8", "Grade 7")}
     known_tables(pins_tables, {device_header, bank_header, pin_header,
                                candidate_header, rxc_header} | budget_headers, args.pins)
 
