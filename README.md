@@ -73,13 +73,14 @@ writes the clears of the timing loop and the report framer as data terms
 (U2, U3); splits the report FIFO's read-side reset copy (U3); and lets the
 hold repair borrow a wire of a neighbouring register net and judge RAM write
 arcs as the run summary does (U5). RELEASE reads 2.1. The later commits
-change documents, run records and the model target (6a0a5f2, the planted
-copies of the alignment model on one thread). Every
+change documents, run records, the model target (6a0a5f2, the planted
+copies of the alignment model on one thread) and the constraints check's
+list of tables (7646bc3). Every
 figure below names the commit and run that made it.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | `make test`, the command that `.ci/run` calls, passed in the release's clean clone of 1896ccc in about 17 minutes: 47 of 49 top-level cases with 2 listed misses, the capture bench at three tap sizes, 171 flow tests, 576 constraint checks, the reset copy, plain-LSR and decode depth checks and 5 of 5 planted faults caught | CI step of the release at 1896ccc |
+| CI (`.ci/run`) | passed on a clean clone of 7646bc3 with an empty HOME in about 12 minutes: 47 of 49 top-level cases with 2 listed misses, the capture bench at three tap sizes, 171 flow tests, 576 constraint checks, the reset copy, plain-LSR and decode depth checks and 5 of 5 planted faults caught; the run at 0fcc93a failed on a pin plan table that the constraints check did not read | `bash .ci/run` at 7646bc3 |
 | Top-level testbench, CI cases | 47 of 49 cases match the model on every report byte, register response and counter; 2 listed misses of the receive capture's order check (`rgmii_drift`, `rgmii_offset_sweep`, known issue 4), both with every request answered; every case trains the receive capture from power-up with 40 filler frames | CI step of the release at 1896ccc |
 | Receive capture | the capture bench passes its 801 checks at 20, 25 and 30 ps taps and every one of its 80 placements at each tap equals the budget's emulation; worst lock 32 frames of the 40 allowed; `rgmii_skew_margin` now passes; no bad frame is ever taken | CI step of the release at 1896ccc |
 | Top-level testbench, full-length cases | 19 of 20 match the model, 1 listed miss (`latency_step_backlog`, known issue 6), among them `pps_glitch_lock` and `pps_lock_tolerance` over a whole simulated second, both forms of `latency_step_512`, `latency_null_drain` (464.2 us) and `latency_null_fifth` (891.6 us) | `make tb-full` in the release at 1896ccc |
