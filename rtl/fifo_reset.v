@@ -32,9 +32,9 @@ module fifo_reset #(
     // from a local copy that path starts beside the FIFO. The copy's first
     // flop asserts with the domain reset, without a clock, and its second is
     // a plain flop placed beside the FIFO logic after placement. That side
-    // therefore becomes busy at the edge at which the units around it take
-    // their reset, and leaves it two cycles after them, which lengthens the
-    // handshake by two of its cycles. Only a
+    // becomes busy with the domain reset, and leaves it two cycles after the
+    // units around it, which lengthens the handshake by two of its cycles.
+    // Only a
     // reset straight from a synchronizer register may be given to a local
     // side, because the copy takes it as an asynchronous assertion; a reset
     // with synchronous terms, such as the abort of the register bridge, stays

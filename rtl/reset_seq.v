@@ -13,18 +13,21 @@ module reset_seq #(
     input  wire pll_lock,
     input  wire clk_link_l,
     input  wire clk_link_r,
-    output reg  rst_ctrl_request,
-    output reg  rst_proc_request,
-    output reg  rst_eth_tx_request,
-    output reg  rst_eth_rx_request,
-    output reg  rst_link_l_request,
-    output reg  rst_link_r_request,
+    // Every request is asserted from configuration
+    /* verilator lint_off PROCASSINIT */
+    output reg  rst_ctrl_request   = 1'b1,
+    output reg  rst_proc_request   = 1'b1,
+    output reg  rst_eth_tx_request = 1'b1,
+    output reg  rst_eth_rx_request = 1'b1,
+    output reg  rst_link_l_request = 1'b1,
+    output reg  rst_link_r_request = 1'b1,
+    /* verilator lint_on PROCASSINIT */
     output wire pll_locked
 );
 
     // ---- Power-on count --------------------------------------------------
 
-    // Power-up values come from the configuration's global reset, the only ones in the design
+    // Power-up values come from the configuration's global reset
     /* verilator lint_off PROCASSINIT */
     reg [POWER_ON_BITS-1:0] power_on_count = {POWER_ON_BITS{1'b0}};
     reg                     power_on_done  = 1'b0;

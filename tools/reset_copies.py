@@ -14,7 +14,9 @@ driver fails the check.
 The netlist check also reads the LSR of every flop from the files given
 with --plain-lsr and --direct-reset. A --plain-lsr flop takes at its LSR only
 a reset (a reset synchronizer register or a top-level rst input) or a
-constant, so any clear mapped to LSR fails. A --direct-reset flop may take a
+constant, so any clear mapped to LSR fails. The output of a local copy, the
+OR of its two flops, counts as a reset, and so does any LUT fed only by
+resets and constants. A --direct-reset flop may take a
 clear from logic at its LSR, but a reset must not reach it through that
 logic, because such a path starts at a reset register that serves many cells.
 
@@ -78,6 +80,25 @@ def check_lsr(top, plain_files, direct_files):
     for name, cell in top["cells"].items():
         if cell["type"] == "TRELLIS_FF" and source_file(cell) == "reset_sync.v":
             resets.update(cell["connections"].get("Q", []))
+
+    # A local copy's output is the OR of its two flops. Synthesis may repeat
+    # the OR in a load's LUT, so a LUT fed by resets and constants only is a
+    # reset as well.
+    for name, net in top["netnames"].items():
+        if name.endswith(".local_stage.either"):
+            resets.update(net["bits"])
+    grown = True
+    while grown:
+        grown = False
+        for name, cell in top["cells"].items():
+            if cell["type"] != "LUT4":
+                continue
+            output = cell["connections"]["Z"][0]
+            inputs = [bit for port in "ABCD" for bit in cell["connections"].get(port, [])
+                      if not isinstance(bit, str)]
+            if output not in resets and inputs and all(bit in resets for bit in inputs):
+                resets.add(output)
+                grown = True
 
     # Reset reached through combinational cells, stopping at every flop
     def reaches_reset(bit):

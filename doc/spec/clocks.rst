@@ -126,14 +126,25 @@ unit, because one register cannot reach every unit of a domain within a
 cycle. Every unit of a domain therefore leaves reset in the same cycle, five
 edges after the request ends. Four FIFO sides (the host receive FIFO's
 write side, both sides of the report FIFO and the read side of each link
-FIFO) and the report framer take one more two-stage copy of their domain
-reset. Its first flop asserts without a clock and its second is a plain flop,
-so they enter reset one edge after the units around them and leave it two
-edges after them (see the crossings section, Dual-clock FIFO reset). The
-plain flop of each of these eight copies is moved after placement to the
+FIFO), the report framer and the receive MAC take one more two-stage copy of
+their domain reset, a local copy. Its first flop asserts without a clock and
+its second is a plain flop, and its output is the OR of the two. A local copy
+therefore asserts together with the reset it copies, also while its clock is
+stopped, and releases two edges after it (see the crossings section,
+Dual-clock FIFO reset). The OR never carries the release from the first flop,
+because the plain flop is still set on the edge after the first flop falls.
+The plain flop of each of these eight copies is moved after placement to the
 legal flop site nearest the cells it drives, and every routed run fails if
 one lies more than six tiles from them (floorplan section, Local Reset
 Copies).
+
+Every reset request of the sequencer and every flop of a synchronizer or copy
+comes out of configuration set. Every domain is therefore in reset from
+configuration until its sequence releases it, and on the first edge of every
+clock, after configuration or after the clock has stopped during a reset, the
+logic behind each port is already in reset. The logic of a unit whose clock
+stops outside a reset keeps its state and goes on from it when the clock
+returns.
 
 The reset sequencer runs on ctrl. A power-on counter holds every domain in
 reset for 256 ctrl cycles after configuration. The PLL lock output is then
@@ -160,8 +171,8 @@ link_r  link_r  rst_link_r  PLL not stable, or link_r clock not running for 256 
 Release from power-up therefore takes 256 ctrl cycles, the PLL lock time and a
 further 256 ctrl cycles, plus three cycles of the domain's own clock (five in
 proc and the link domains). The
-power-on counter and its done flag are the only registers that take a value
-from configuration.
+power-on counter and its done flag are, besides the reset flops above, the
+only registers that take a value from configuration.
 
 Reset of One Domain
 -------------------

@@ -325,6 +325,7 @@ A FIFO side can be built with a local reset (``LOCAL_WR_RESET``,
 ``LOCAL_RD_RESET``), and that side then takes its domain reset through a
 two-stage copy of its own, whose first flop asserts without a clock and whose
 second is a plain flop, so that it can be placed beside the FIFO logic. The
+copy's output is the OR of the two stages. The
 domain reset register serves many units and may be placed far from the FIFO,
 while the side's busy term runs through the push, pop and full logic in the
 same cycle. At grade 7 that path was the worst of clk_eth_rx on every seed of
@@ -334,11 +335,11 @@ Reset Copies). The sides built so are the write side of the host receive
 FIFO, both sides of the report FIFO and the read side of both FIFOs of each
 link receiver. The read side of the report FIFO also has a second copy of
 the same timing (``SPLIT_RD_RESET``) for the busy, valid and level outputs,
-so that the copy that the framer reads is placed beside the framer. Such a side becomes busy at the first edge at which the units
-around it take the domain reset, so it can still accept a transfer offered
-in the cycle before that edge, as any side can, and none after it. It
-releases busy two cycles after those units, which only lengthens the
-handshake. The
+so that the copy that the framer reads is placed beside the framer. Such a
+side becomes busy as soon as the domain reset asserts, with or without its
+clock, as a direct side does, so it takes no transfer on the first edge of a
+clock that returns during a reset. It releases busy two cycles after the
+units around it, which only lengthens the handshake. The
 read side of the receive FIFO stays direct, because a frame whose preamble
 starts in the first cycle after a ctrl reset must be received, and with a
 local copy there the handshake still held the write side when that frame

@@ -141,8 +141,9 @@ than six tiles from the cells they drive, up to 22 tiles. Moving those copies
 after placement did not help, because the nearest legal site was where they
 already were (four of the eight copies 7 to 21 tiles from their loads on
 seed 3 at grade 7 with the RTL of b4667c0). The last stage of each copy is
-therefore a plain flop (``reset_sync`` with ``LOCAL``), which enters reset one
-cycle after the domain reset and is legal in most slices.
+therefore a plain flop (``reset_sync`` with ``LOCAL``), legal in most slices.
+The copy's output is the OR of its two stages, so it asserts with the domain
+reset and needs no clock to do so.
 
 ``flow/place_beside.py`` runs after placement (``--pre-route``, before the
 RXC route is fixed). For each copy it takes the median column and row of the

@@ -105,10 +105,17 @@ def lsr_netlist(path, loop_lsr, mac_lsr):
         "reset_lut":     cell("LUT4", "mac_rx.v", {"A": [30], "B": [11]}, {"Z": [20]}),
         "reset_lut_2":   cell("LUT4", "mac_rx.v", {"A": [20], "B": [31]}, {"Z": [21]}),
         "state_lut":     cell("LUT4", "mac_rx.v", {"A": [30], "B": [31]}, {"Z": [22]}),
+        # A local copy: its OR through a kept net, and the OR repeated in a LUT
+        "u_mac.copy.stage": cell("TRELLIS_FF", "reset_sync.v", {"LSR": [11]}, {"Q": [12]}),
+        "u_mac.copy.held":  cell("TRELLIS_FF", "reset_sync.v", {"DI": [12]}, {"Q": [13]}),
+        "either_lut":       cell("LUT4", "mac_rx.v", {"C": [12], "D": [13]}, {"Z": [14]}),
+        "repeat_lut":       cell("LUT4", "mac_rx.v", {"C": [12], "D": [13]}, {"Z": [15]}),
+        "mixed_lut":        cell("LUT4", "mac_rx.v", {"C": [12], "D": [30]}, {"Z": [16]}),
         "u_loop.confirm_first": cell("TRELLIS_FF", "ta_loop.v", {"LSR": [loop_lsr]}, {"Q": [40]}),
         "u_mac.fifo_data":      cell("TRELLIS_FF", "mac_rx.v", {"LSR": [mac_lsr]}, {"Q": [41]}),
     }
-    netnames = {"rst_a": {"bits": [10]}, "rst_b": {"bits": [11]}}
+    netnames = {"rst_a": {"bits": [10]}, "rst_b": {"bits": [11]},
+                "u_mac.copy.local_stage.either": {"bits": [14]}}
     design = {"modules": {"top": {"attributes": {"top": 1}, "ports": {}, "cells": cells, "netnames": netnames}}}
     path.write_text(json.dumps(design))
     (path.parent / "top.v").write_text(LSR_TOP)
@@ -127,6 +134,19 @@ def test_unit_reset_at_lsr_passes(tmp_path):
     status, output = check_lsr(lsr_netlist(tmp_path / "top.json", 10, 11))
     assert status == 0, output
     assert "PASS: 3 flops" in output
+
+
+# A local copy's OR, kept or repeated by synthesis, is a reset
+@pytest.mark.parametrize("lsr", [14, 15])
+def test_local_copy_or_at_lsr_passes(tmp_path, lsr):
+    status, output = check_lsr(lsr_netlist(tmp_path / "top.json", lsr, lsr))
+    assert status == 0, output
+
+
+# The copy's stage with a state flop is logic, not a reset
+def test_copy_stage_with_state_in_plain_unit_fails(tmp_path):
+    status, output = check_lsr(lsr_netlist(tmp_path / "top.json", 16, 11))
+    assert status == 1 and "confirm_first (ta_loop.v): LSR from logic" in output
 
 
 # A direct-reset unit may take a clear from its own state at LSR
