@@ -53,6 +53,9 @@ TAIL_NS = 60000.0
 # somewhere in its setup and hold window (20 taps).
 WIDTH_TOLERANCE_TAPS = 22
 ORDER_MARGIN_TAPS = 12
+# A data tap may rest at an end of the range while its eye's centre lies
+# this far beyond it, which is the randomness of the edge search
+END_TOLERANCE_TAPS = 10
 
 
 # ---- PHY settings ------------------------------------------------------------------------
@@ -156,7 +159,19 @@ def best_margin(runs):
     return best
 
 
-def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS, centred=True, sized=True):
+def best_tap(runs):
+    """The tap inside the range that keeps the margin of best_margin, or None."""
+    best, chosen = -1, None
+    for run in runs:
+        low, high = max(run[0], 0), min(run[1], TAPS - 1)
+        middle = min(max((run[0] + run[1]) // 2, low), high)
+        if margin(middle, run) > best:
+            best, chosen = margin(middle, run), middle
+    return chosen
+
+
+def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS, centred=True, sized=True,
+                  drifting=False):
     """Problems of one RX_CAPTURE value against the eye at offset_ps.
 
     The tap must be good for its nibble order. Where centred, it must keep
@@ -164,6 +179,13 @@ def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS
     that order has, less half the setup and hold window, and the order must
     be the one with the clearly larger best margin. Where sized, the width must match the run of RX_CTL at the
     tap, which is the run that the search measures.
+
+    Tracking leaves an eye before the data tap reaches the end of the range,
+    which in a drift is earlier than the margins alone would choose. While
+    drifting the order is therefore free, and the tap must keep at least
+    half the margin of the best tap of either order, less the whole window.
+    Outside a drift the tap must not rest at an end with its eye's centre
+    more than END_TOLERANCE_TAPS beyond it.
     """
     problems = []
     state = value & 0x3
@@ -175,7 +197,7 @@ def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS
     if state != STATE_LOCKED:
         problems.append(f"state {state}, should be LOCKED")
     runs = eye_runs(offset_ps, skews_ps, setup_ps, hold_ps)
-    if centred:
+    if centred and not drifting:
         required = required_order(offset_ps, skews_ps, setup_ps, hold_ps)
         if required is not None and swapped != required:
             problems.append(f"nibble order {order}, the eye needs {'swapped' if required else 'normal'}")
@@ -191,6 +213,15 @@ def judge_capture(value, offset_ps, skews_ps, setup_ps=SETUP_PS, hold_ps=HOLD_PS
         if margin(tap, inside[0]) < best / 2 - window / 2:
             problems.append(f"tap {tap} keeps {margin(tap, inside[0])} taps to the nearer end of its eye "
                             f"{inside[0]}, the best tap of that order keeps {best}")
+        either = max(best_margin(runs[False]), best_margin(runs[True]))
+        if drifting and margin(tap, inside[0]) < either / 2 - window:
+            problems.append(f"tap {tap} in {order} order keeps {margin(tap, inside[0])} taps to the nearer end "
+                            f"of its eye {inside[0]}, the best tap of either order keeps {either}")
+        centre = (inside[0][0] + inside[0][1]) / 2.0
+        if not drifting and (tap == 0 and centre < -END_TOLERANCE_TAPS or
+                             tap == TAPS - 1 and centre > TAPS - 1 + END_TOLERANCE_TAPS):
+            problems.append(f"tap {tap} in {order} order rests at the end of the range, and the centre of its "
+                            f"eye {inside[0]} lies beyond it")
     if sized:
         control = good_runs(offset_ps, [skews_ps[DATA_PINS]] * DATA_PINS, setup_ps, hold_ps)[swapped]
         around = [run for run in control if run[0] <= tap <= run[1]]
@@ -262,6 +293,7 @@ class CaptureBuilder:
         self.retrains = 0
         self.centred = True
         self.sized = True
+        self.drifting = False
         self.queued_ns = 0.0
 
     # ---- host lines ----------------------------------------------------------------------
@@ -288,7 +320,7 @@ class CaptureBuilder:
         for position, entry in enumerate(entries):
             if entry.op == hp.OP_READ and entry.address == REG_RX_CAPTURE:
                 self.reads.append({"sequence": sequence, "entry": position, "phase": capture_at,
-                                   "centred": self.centred, "sized": self.sized})
+                                   "centred": self.centred, "sized": self.sized, "drifting": self.drifting})
             if entry.op == hp.OP_READ and entry.address == REG_FRAMES_ACCEPTED:
                 self.counter_reads.append({"sequence": sequence, "entry": position, "accepted": self.accepted,
                                            "plus_answered": [s for burst in self.open_bursts for s in burst]})
@@ -416,10 +448,11 @@ class CaptureBuilder:
             self.search_phase(phase.get("name", f"phase {number}"), phase)
 
     def drift(self):
-        """Requests, each followed by filler frames, while the offset drifts,
-        first by a step per frame, then by a rate in time. Each request reads
-        RX_CAPTURE, whose width is that of the search before the drift."""
+        """Requests, each followed by filler frames, while the offset drifts
+        in stages, each by a step per frame or a rate in time. Each request
+        reads RX_CAPTURE, whose width is that of the search before the drift."""
         self.sized = False
+        self.drifting = True
         for number, stage in enumerate(self.config["stage"]):
             self.set_phy(drift_frame_ps=stage.get("drift_frame_ps", 0.0),
                          drift_us_ps=stage.get("drift_us_ps", 0.0))
@@ -439,6 +472,7 @@ class CaptureBuilder:
             self.line(f"wait {sequences[-1]} {scenario_timeout() + self.queued_ns:.0f}", REQUEST_NS)
             self.queued_ns = 0.0
             self.phases.append({"name": f"drift stage {number}", "drift": sequences})
+        self.drifting = False
         self.set_phy(drift_frame_ps=0.0, drift_us_ps=0.0)
         self.read_counters()
 

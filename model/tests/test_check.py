@@ -273,10 +273,13 @@ def test_flush_timed_from_its_slot_end_item(run):
     assert any("no slot-end flush report" in line for line in verdict(path))
 
 # ---- receive capture checks ----------------------------------------------------------
-def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_change=0, retrains_change=0):
+def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_change=0, retrains_change=0,
+                switch_taps=0, switch=True, bad_frames=()):
     """A capture case with a frame log written from its host program: the
     requests of every search are answered from the answer_from-th on, and
-    RX_CAPTURE reads the centre of the eye's widest run."""
+    RX_CAPTURE reads the centre of the eye's widest run. In a drift the
+    order changes when the centre comes within switch_taps of an end, or
+    never without switch. The frames numbered in bad_frames fail their FCS."""
     from model import capture
 
     case = scenario.load_case(os.path.join(ROOT, "tests", "cases", "top", f"{name}.toml"))
@@ -299,11 +302,26 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
     drift_frame, drift_us = settings["drift_frame_ps"], settings["drift_us_ps"]
     filler = hp.ethernet_frame("02:00:5e:10:00:fe", scenario.HOST_MAC, bytes(46))
 
+    # In a drift the order is kept until the centre of its eye has left
+    # the range and still moves away, as tracking does
+    tracked = {"order": None, "centre": None}
+    low, high = switch_taps, capture.TAPS - 1 - switch_taps
+
     def capture_data():
         runs = capture.eye_runs(offset, skews)
         order = capture.required_order(offset, skews)
         if order is None:
             order = capture.best_margin(runs[True]) > capture.best_margin(runs[False])
+        if drift_frame or drift_us:
+            if tracked["order"] is not None and runs[tracked["order"]]:
+                first, last = max(runs[tracked["order"]], key=lambda run: capture.best_margin([run]))
+                centre = (first + last) / 2.0
+                leaving = switch and ((centre < low and centre < tracked["centre"]) or
+                                      (centre > high and centre > tracked["centre"]))
+                order = not tracked["order"] if leaving else tracked["order"]
+            tracked["order"] = order
+            first, last = max(runs[order], key=lambda run: capture.best_margin([run]))
+            tracked["centre"] = (first + last) / 2.0
         first, last = max(runs[order], key=lambda run: capture.best_margin([run]))
         tap = min(max((first + last) // 2, 0), capture.TAPS - 1)
         control = capture.good_runs(offset, [skews[capture.DATA_PINS]] * capture.DATA_PINS)[order]
@@ -339,7 +357,9 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
         elif words[0] in ("train", "send"):
             frames = [filler] * int(words[1]) if words[0] == "train" else [bytes.fromhex(words[1])]
             for frame in frames:
-                lines += [f"sent {time_ns * 1000.0:.0f} {frame.hex()}", f"rx {time_ns * 1000.0:.0f}"]
+                lines += [f"sent {time_ns * 1000.0:.0f} {frame.hex()}", f"rx {time_ns * 1000.0:.0f}",
+                          f"rxresult {(time_ns + len(frame) * 8.0 + 50.0) * 1000.0:.0f} "
+                          f"{int(sum(line.startswith('rx ') for line in lines) - 1 not in bad_frames)}"]
                 offset += drift_us * (len(frame) + 12) * 8.0 / 1000.0 + drift_frame
                 time_ns += (len(frame) + 12) * 8.0
                 before_ns = time_ns
@@ -368,12 +388,7 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
     return tmp_path
 
 
-# With RXC delayed by 127 taps the best tap of rgmii_drift changes nibble
-# order during its first stage, which the drift check forbids
-@pytest.mark.parametrize("name", [
-    "rgmii_lock_loss", "rgmii_bad_fcs", "rgmii_offset_sweep",
-    pytest.param("rgmii_drift", marks=pytest.mark.xfail(strict=True, reason="best tap changes order in the drift")),
-])
+@pytest.mark.parametrize("name", ["rgmii_lock_loss", "rgmii_bad_fcs", "rgmii_offset_sweep", "rgmii_drift"])
 def test_capture_clean_log_passes(tmp_path, name):
     assert verdict(capture_run(tmp_path, name)) == []
 
@@ -421,6 +436,34 @@ def test_capture_order_and_drift(tmp_path):
     assert any("the eye needs swapped" in line for line in failures)
     failures = verdict(capture_run(tmp_path, "rgmii_drift", capture_value=1 | 60 << 8 | 100 << 16))
     assert sum("the data tap moved 0.0 taps" in line for line in failures) == 2
+    assert any("the eye of that order left the range" in line for line in failures)
+
+
+def test_capture_drift_held_at_an_end(tmp_path):
+    failures = verdict(capture_run(tmp_path, "rgmii_drift", switch=False))
+    assert any("drift stage 0: the data tap stayed at tap 0" in line for line in failures)
+    assert any("drift stage 2: the data tap stayed at tap 127" in line for line in failures)
+    assert any("the best tap of either order keeps" in line for line in failures)
+
+
+def test_capture_drift_frame_lost(tmp_path):
+    path = capture_run(tmp_path, "rgmii_drift")
+    with open(path / "tb_frames.txt") as handle:
+        lines = handle.read().splitlines()
+    fillers = [number for number, line in enumerate(lines) if line.startswith("rxresult")][1000:1001]
+    with open(path / "tb_frames.txt", "w") as handle:
+        handle.write("\n".join(line for number, line in enumerate(lines) if number not in fillers) + "\n")
+    failures = verdict(path)
+    assert len(failures) == 1 and "the drift sent 4150 frames, fillers included, and the capture judged 4149" \
+        in failures[0]
+    failures = verdict(capture_run(tmp_path, "rgmii_drift", bad_frames=(700,)))
+    assert len(failures) == 1 and "judged 4150, 1 of them with a bad FCS" in failures[0]
+
+
+def test_capture_drift_order_change_too_early(tmp_path):
+    failures = verdict(capture_run(tmp_path, "rgmii_drift", switch_taps=25))
+    assert failures and all("the best tap of either order keeps" in line for line in failures)
+    assert verdict(capture_run(tmp_path, "rgmii_drift", switch_taps=5)) == []
 
 
 def test_capture_tap_moved_under_a_frame(tmp_path):
@@ -436,3 +479,20 @@ def test_capture_tap_moved_under_a_frame(tmp_path):
 def test_capture_retrain_count(tmp_path):
     failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", retrains_change=1))
     assert failures and all("RX_CAPTURE_RETRAINS read" in line for line in failures)
+
+
+def test_capture_tap_resting_at_an_end():
+    from model import capture
+    skews = [-500.0, 500.0, -250.0, 250.0, 0.0]
+
+    def problems(offset, swapped, tap):
+        value = 1 | int(swapped) << 2 | tap << 8
+        return capture.judge_capture(value, offset, skews, sized=False)[0]
+
+    # At 6.25 ns the swapped eye's centre lies 7.5 taps beyond tap 127,
+    # within the tolerance, and the normal eye's 25.5 taps below tap 0
+    assert problems(6250.0, True, 127) == []
+    assert problems(6250.0, False, 10) == ["nibble order normal, the eye needs swapped"]
+    assert problems(6250.0, False, 0) == [
+        "nibble order normal, the eye needs swapped",
+        "tap 0 in normal order rests at the end of the range, and the centre of its eye (-75, 24) lies beyond it"]

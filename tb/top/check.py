@@ -93,7 +93,7 @@ class Checker:
                 elif parts[0] in ("pps", "note"):
                     pass
                 # ---- receive capture lines ----
-                elif parts[0] in ("train", "phy", "rxready", "tap", "locked"):
+                elif parts[0] in ("train", "phy", "rxready", "tap", "locked", "rxresult"):
                     self.capture_lines.append((parts[0], float(parts[1]) / 1000.0, parts[2:]))
                 elif parts[0] == "loop" and len(parts) == 5:
                     self.loop_events.append((float(parts[1]) / 1000.0, parts[2], int(parts[3]), int(parts[4])))

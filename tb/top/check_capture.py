@@ -154,14 +154,15 @@ def run(checker, responses):
         offset, skews = timeline.at(time_ns)
         problems, fields = capture.judge_capture(answer.data, offset, skews, settings["setup_ps"],
                                                  settings["hold_ps"], item.get("centred", True),
-                                                 item.get("sized", True))
+                                                 item.get("sized", True), item.get("drifting", False))
         where = f"capture: RX_CAPTURE 0x{answer.data:08x} in response {item['sequence']} at offset {offset:.0f} ps"
         for problem in problems:
             checker.fail(f"{where}: {problem}")
         item_phase = item.get("phase")
         if item_phase is not None:
             orders.setdefault(round(offset), set()).add(fields["swapped"])
-        fields.update({"offset": offset, "time_ns": time_ns, "phase": item_phase})
+        fields.update({"offset": offset, "skews": skews, "time_ns": time_ns, "phase": item_phase,
+                       "sequence": item["sequence"]})
         item["fields"] = fields
     if expected.get("both_orders"):
         seen = {order for values in orders.values() for order in values}
@@ -180,7 +181,10 @@ def run(checker, responses):
         if "search" in phase:
             check_search(checker, phase, responses, frame_sequences, ready, limit)
         if "drift" in phase:
-            check_drift(checker, phase, expected["reads"])
+            check_drift(checker, phase, expected["reads"], settings)
+    drift = {sequence for phase in expected["phases"] for sequence in phase.get("drift", [])}
+    if drift:
+        check_drift_frames(checker, drift, frame_sequences)
 
     # ---- Ethernet counters --------------------------------------------------------------------
     for item in expected["counter_reads"]:
@@ -239,32 +243,107 @@ def check_search(checker, phase, responses, frame_sequences, ready, limit):
 
 
 # The data tap follows an RX_CTL edge that the probe finds anywhere in its
-# setup and hold window, so each end of a drift stage is taken as the mean
-# of this many reads, and the move is allowed this many taps and a quarter
+# setup and hold window, so each end of a run of reads is taken as the mean
+# of this many reads, and the move is allowed this many taps and a quarter.
+# A data tap may rest at the end of the range that the drift carries the eye
+# towards for END_TOLERANCE_TAPS of drift, and no longer.
 DRIFT_READS = 20
 DRIFT_TOLERANCE_TAPS = 10
 
 
-def check_drift(checker, phase, reads):
-    """The data tap follows the drift of the offset."""
+def check_drift(checker, phase, reads, settings):
+    """The data tap follows the drift of the offset, moving to the other
+    nibble order instead of resting at the end of the range."""
+    name = phase["name"]
     fields = [item["fields"] for item in reads if item["sequence"] in phase["drift"] and "fields" in item]
     if len(fields) < 2 * DRIFT_READS:
-        checker.fail(f"capture: {phase['name']}: only {len(fields)} RX_CAPTURE reads were answered")
+        checker.fail(f"capture: {name}: only {len(fields)} RX_CAPTURE reads were answered")
         return
-    if len({item["swapped"] for item in fields}) != 1:
-        checker.fail(f"capture: {phase['name']}: the nibble order changed during the drift")
+    direction = 1 if fields[-1]["offset"] > fields[0]["offset"] else -1
+    leading = capture.TAPS - 1 if direction > 0 else 0
+
+    def best(item):
+        runs = capture.eye_runs(item["offset"], item["skews"], settings["setup_ps"], settings["hold_ps"])
+        return capture.best_tap(runs[item["swapped"]])
+
+    def mean(items, value):
+        return sum(value(item) for item in items) / len(items)
+
+    # ---- runs of reads in one nibble order --------------------------------------------
+    runs = [[fields[0]]]
+    for item in fields[1:]:
+        if item["swapped"] == runs[-1][-1]["swapped"]:
+            runs[-1].append(item)
+        else:
+            runs.append([item])
+    changes = [f"{'swapped' if run[0]['swapped'] else 'normal'} from {run[0]['offset']:.0f} ps "
+               f"(response {run[0]['sequence']})" for run in runs[1:]]
+    checker.info.append(f"capture: {name}: {len(runs) - 1} nibble order changes" +
+                        (": " + ", ".join(changes) if changes else ""))
+
+    # ---- data tap resting at the leading end --------------------------------------------
+    pinned = []
+    for run in runs:
+        first = next((item for item in run if item["tap"] == leading), None)
+        if first is None:
+            continue
+        limit = first["offset"] + direction * capture.END_TOLERANCE_TAPS * capture.TAP_PS
+        pinned += [(first, item) for item in run
+                   if item["tap"] == leading and (item["offset"] - limit) * direction > 0]
+    if pinned:
+        (first, start), (_, end) = pinned[0], pinned[-1]
+        checker.fail(f"capture: {name}: the data tap stayed at tap {leading} in {len(pinned)} reads from "
+                     f"response {start['sequence']} at {start['offset']:.0f} ps to response {end['sequence']} at "
+                     f"{end['offset']:.0f} ps, while the eye drifted on from {first['offset']:.0f} ps where it "
+                     f"reached that end")
+
+    # ---- tap against the best tap of its order ---------------------------------------------
+    judged = [run for run in runs if len(run) >= 2 * DRIFT_READS]
+    if not judged:
+        checker.fail(f"capture: {name}: no {2 * DRIFT_READS} reads in a row kept one nibble order")
+    for run in judged:
+        first, last = run[:DRIFT_READS], run[-DRIFT_READS:]
+        order = "swapped" if run[0]["swapped"] else "normal"
+        if any(best(item) is None for item in first + last):
+            checker.fail(f"capture: {name}: in {order} order from response {run[0]['sequence']} to "
+                         f"{run[-1]['sequence']} the eye of that order left the range")
+            continue
+        wanted = mean(last, best) - mean(first, best)
+        moved = mean(last, lambda item: item["tap"]) - mean(first, lambda item: item["tap"])
+        drifted = (mean(last, lambda item: item["offset"]) - mean(first, lambda item: item["offset"])) / capture.TAP_PS
+        allowed = DRIFT_TOLERANCE_TAPS + 0.25 * abs(wanted)
+        summary = (f"in {order} order from response {run[0]['sequence']} to {run[-1]['sequence']} the data tap "
+                   f"moved {moved:.1f} taps (mean of {DRIFT_READS} reads, "
+                   f"{mean(first, lambda item: item['tap']):.1f} to {mean(last, lambda item: item['tap']):.1f}) "
+                   f"while the best tap of that order moved {wanted:.1f} and the offset drifted {drifted:.1f}")
+        if abs(moved - wanted) > allowed or (abs(wanted) > DRIFT_TOLERANCE_TAPS and moved * wanted <= 0):
+            checker.fail(f"capture: {name}: {summary}")
+        else:
+            checker.info.append(f"capture: {name}: {summary}")
+
+
+def check_drift_frames(checker, drift, frame_sequences):
+    """Every frame of a drift, fillers included, reaches the capture and
+    passes its FCS check."""
+    positions = [k for k, sequence in enumerate(frame_sequences) if sequence in drift]
+    if not positions or positions[-1] >= len(checker.rx_starts):
+        checker.fail("capture: the requests of the drift are not in the frame log")
         return
+    first, last = positions[0], positions[-1]
+    while last + 1 < len(checker.rx_starts) and frame_sequences[last + 1] is None:
+        last += 1
 
-    def mean(items, name):
-        return sum(item[name] for item in items) / len(items)
-
-    first, last = fields[:DRIFT_READS], fields[-DRIFT_READS:]
-    wanted = (mean(last, "offset") - mean(first, "offset")) / capture.TAP_PS
-    moved = mean(last, "tap") - mean(first, "tap")
-    allowed = DRIFT_TOLERANCE_TAPS + 0.25 * abs(wanted)
-    summary = (f"the data tap moved {moved:.1f} taps (mean of {DRIFT_READS} reads, {mean(first, 'tap'):.1f} to "
-               f"{mean(last, 'tap'):.1f}) while the offset drifted {wanted:.1f} taps")
-    if abs(moved - wanted) > allowed or moved * wanted <= 0:
-        checker.fail(f"capture: {phase['name']}: {summary}")
+    # Each frame's result comes after its end and before the next request
+    # that follows the drift, which the host sends only after an answer
+    start_ns = checker.rx_starts[first]
+    end_ns = checker.rx_starts[last + 1] if last + 1 < len(checker.rx_starts) else float("inf")
+    results = [fields[0] for kind, time_ns, fields in checker.capture_lines
+               if kind == "rxresult" and start_ns <= time_ns < end_ns]
+    count = last - first + 1
+    bad = sum(1 for value in results if value != "1")
+    summary = (f"the drift sent {count} frames, fillers included, and the capture judged {len(results)}, "
+               f"{bad} of them with a bad FCS or without SFD")
+    if len(results) != count or bad:
+        checker.fail(f"capture: {summary}")
     else:
-        checker.info.append(f"capture: {phase['name']}: {summary}")
+        checker.info.append(f"capture: {summary}")

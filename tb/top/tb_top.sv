@@ -219,6 +219,14 @@ module tb_top;
 
     always @(dut.u_host_if.rx_training.locked)
         $fdisplay(log_file, "locked %0.0f %0d", $realtime, dut.u_host_if.rx_training.locked);
+
+    // Every frame that the capture judges, with its FCS result, so that a
+    // lost filler is seen as well as a lost request
+    always @(posedge dut.u_host_if.rx_training.clk)
+        if (dut.u_host_if.rx_training.fcs_done
+                || (dut.u_host_if.rx_training.frame_end && !dut.u_host_if.rx_training.frame_sfd))
+            $fdisplay(log_file, "rxresult %0.0f %0d", $realtime,
+                      dut.u_host_if.rx_training.fcs_done && dut.u_host_if.rx_training.fcs_good);
 `endif
 
     // ---- host program -------------------------------------------------------------------
