@@ -984,9 +984,10 @@ answered one must be answered. Each such request reads RX_CAPTURE and
 RX_CAPTURE_RETRAINS, and each phase ends with a read of the four Ethernet
 counters, RX_CAPTURE and RX_CAPTURE_RETRAINS. A case selects its builder in
 ``model/capture.py`` with the ``kind`` of its ``[capture]`` table. The cases
-are listed below, and all of them run in CI. Two of them are listed misses
-of the order check on the capture with the delayed RXC, and both still
-answer every request.
+are listed below, and all of them run in CI. ``rgmii_offset_sweep`` is a
+listed miss of the order check on the capture with the delayed RXC.
+``rgmii_drift`` fails on that capture, which holds the data tap at an end of
+its range and loses lock (8.15).
 
 .. table:: Receive capture cases
 
@@ -996,9 +997,10 @@ answer every request.
    ``rgmii_offset_sweep``    18 searches, each after an eth_rx reset, at offsets from -0.25 to
                              8.25 ns in steps of 0.5 ns, with three sets of pin skews in turn
                              (none, and two sets with a spread of 1.0 and 0.9 ns). Both nibble
-                             orders must be seen, and each where the eye needs it. Listed miss:
-                             the search at 6.25 ns takes the normal order where the eye needs
-                             the swapped one (8.14)
+                             orders must be seen, and each where the eye needs it. The data tap
+                             must not rest at an end of the range past which its eye's centre
+                             lies. Listed miss: the searches at 6.25 and 6.75 ns take the order
+                             that the eye does not need (8.14, 8.15)
    ``rgmii_lock_bound``      four searches from an eth_rx reset, at 0.3, 3.95, 5.6 and 7.7 ns,
                              with 30 to 38 fillers of 64 or 1,518 bytes back to back and
                              requests 1 us apart, and one search measured by requests 6 us
@@ -1007,15 +1009,15 @@ answer every request.
                              RXD[0] 0.5 ns late, which was the second search of
                              ``rgmii_lock_bound``. Known miss on the RTL of 97ada0d (8.12.4),
                              passes with the delayed RXC (8.14)
-   ``rgmii_drift``           250 requests, each followed by three fillers back to back, while
-                             the offset falls by 1 ps at the end of every frame (1 ns in all),
-                             then 180 while it rises by 1 ps per us (0.7 ps a frame). With the
-                             delayed RXC the RX_CTL edge falls from tap 89 to 49 in the first
-                             stage. Every request is answered and the data tap follows the
-                             offset. The width is not judged, because it is that of the search
-                             before the drift. Listed miss: the eye that the model requires
-                             changes order during the first stage, and the drift check forbids
-                             an order change (8.14)
+   ``rgmii_drift``           requests, each followed by one filler back to back, in three
+                             stages of drift from 3.5 ns: down by 1 ps a frame to 1.3 ns (1,100
+                             requests), up by 6 ps per us (4 ps a frame) to 1.9 ns (75), and up
+                             by 1 ps a frame to 3.7 ns (900). The first stage carries the
+                             swapped eye out of the range below tap 0 and the third carries the
+                             normal eye out above tap 127, so tracking must move to the other
+                             order near each end. Every request is answered, no frame is
+                             counted bad and no loss of lock is counted. The width is not
+                             judged, because it is that of the search before the drift
    ``rgmii_bad_fcs``         twelve writes of EPOCH_SLOT in a search, every other one with
                              a bad FCS, then runs of 1, 3 and 7 writes with a bad FCS after lock,
                              each between good writes. No broken or searched write is answered
@@ -1061,17 +1063,31 @@ listed below, besides those of section 4.
    the setup and hold window (10 taps)
    the nibble order is the one whose best tap      value, offset and the order the eye needs
    keeps a margin more than 12 taps larger, where
-   there is one
+   there is one (outside a drift)
+   in a drift, the tap keeps at least half the     value, offset and the eye
+   margin of the best tap of either order, less
+   the setup and hold window (20 taps)
+   outside a drift, the data tap does not rest at  value, offset and the eye
+   tap 0 or 127 with its eye's centre more than
+   10 taps beyond it
    the width is within 22 taps of the run of       value, offset and the run of RX_CTL
    RX_CTL alone at the data tap, which is the run
    that the search measures from the RX_CTL edge
    to the end of the range (its setup and hold
    window is 20 taps)
    the sweep sees both nibble orders               the order seen
-   over a drift stage the data tap, as a mean of   both means and the drift in taps
-   20 reads at each end, moves with the offset's
-   drift over 25 ps, within 10 taps and a quarter
-   of the drift
+   over each run of at least 40 reads in one       order, responses, both means and the moves
+   nibble order in a drift stage, the data tap,
+   as a mean of 20 reads at each end, moves with
+   the best tap of that order, within 10 taps and
+   a quarter of that move
+   in a drift stage, the data tap does not stay    responses, offsets and the read count
+   at the end of the range that the drift carries
+   the eye towards once the offset has drifted
+   10 taps (250 ps) past the read that first
+   found it there
+   every frame of a drift, fillers included, is    frames sent, judged and failed
+   judged by the capture and passes its FCS check
    RX_CAPTURE_RETRAINS counts the losses of lock   phase, value and count
    0x0044 equals the requests answered since its   sequence, value and count
    last read, the reading request included, and
@@ -1084,12 +1100,24 @@ listed below, besides those of section 4.
    is LOCKED to 3.2 ns after its end (every case)
    ==============================================  ===============================================
 
+The eye of either order is 4 ns (160 taps) from the next, and the delay
+line holds 128 taps, so the data tap cannot follow one eye across the whole
+period. Tracking must move to the other order before the data tap reaches
+an end, and at that point the other eye's best tap within the range keeps
+less margin than the eye being left. In a drift the order check is
+therefore replaced by the margin bound against either order and by the
+check of the data tap at the end. The change of order itself is seen only
+through the other checks: no data tap move inside a frame, no lost request,
+no frame of the drift failed and no loss of lock.
+
 The testbench logs the end of every eth_rx reset (``rxready``), every
 setting change (``phy``), the start of every frame at the pins (``rx``, the
 time at which RX_CTL leaves the PHY) and every frame it queues (``sent``),
 fillers included, in the same order as the ``rx`` lines. A monitor bound to
-every DELAYF outside the links logs each tap change (``tap``), and the
-capture's lock state is logged as it changes (``locked``). The tap check
+every DELAYF outside the links logs each tap change (``tap``), the
+capture's lock state is logged as it changes (``locked``), and every frame
+that the capture judges is logged with its result (``rxresult``, 1 for a
+good FCS, 0 for a bad FCS or a frame without SFD). The tap check
 takes only the four data delay lines, whose shared tap is the data sampling
 point, and only frames that start while the capture is LOCKED. In SEARCH the
 capture moves its taps under frames and drops those frames without counting
@@ -2322,3 +2350,100 @@ found.
    the 25 ps log checked as a 30 ps run        fail, 74 of 80 placements differ
    the 25 ps log without its placement lines   fail, no placement lines
    ==========================================  ===========================================
+
+8.15 Drift Past the Ends of the Range
+=====================================
+
+Tracking must move the data to the other nibble order, or retrain, before
+the data tap reaches either end of its range. The move is made between
+frames, no frame is lost, no bad frame is taken, the data sampling point
+never moves while a frame is on the pins, and a drift of 1 ps a frame is
+followed. ``rgmii_drift`` was extended so that its drift carries each eye
+out of the range, once below tap 0 and once above tap 127, and its checks
+were changed as section 5.8 gives them. The stages and the best taps that
+the model gives at their ends are listed below, with the pin skews of the
+case (-200, 150, 250 and -100 ps on RXD, 50 ps on RX_CTL).
+
+.. table:: Stages of ``rgmii_drift``
+
+   =====  =====================  ========  ===============  ===================================
+   Stage  Drift                  Requests  Offset (ns)      Best taps of the model
+   =====  =====================  ========  ===============  ===================================
+   0      -1 ps a frame          1,100     3.50 to 1.30     swapped from 23 to 0, its centre
+                                                            below tap 0 from 2.93 ns and its
+                                                            eye out of the range below 1.40 ns.
+                                                            Normal at 127 until its centre
+                                                            enters at 2.10 ns, then down to 95
+   1      +6 ps per us           75        1.30 to 1.91     normal from 95 to 120
+          (4 ps a frame)
+   2      +1 ps a frame          900       1.91 to 3.72     normal from 120 to 127, its centre
+                                                            above tap 127 from 2.10 ns and its
+                                                            eye out of the range above 3.60 ns.
+                                                            Swapped at 0 until its centre
+                                                            enters at 2.93 ns, then up to 32
+   =====  =====================  ========  ===============  ===================================
+
+Each request is followed by one filler, so the stages send 4,150 frames.
+When the swapped eye's centre passes tap 0 at 2.93 ns, the normal eye keeps
+27 taps at tap 127 against 60 in the eye being left. The margin bound
+against either order (5.8) accepts a move once the centre of the eye being
+left is within about 17 taps of the end, and the check of the data tap at
+the end fails once the tap has stayed there over 10 taps of drift.
+
+The case was run on the capture of 3743419, whose tracking keeps the data
+in the eye it was placed in (interface, section 2.2.3). It must fail there,
+and it is not a listed miss. The results are compared below with those of
+the case before the change on the same capture.
+
+.. table:: ``rgmii_drift`` on the capture of 3743419
+
+   ============================  ==============================  ==================================
+   Figure                        Before (1 ns down, 0.5 ns up)   After (both ends)
+   ============================  ==============================  ==================================
+   verdict                       listed miss                     fail
+   requests answered             432 of 432                      2,050 of 2,077
+   frames judged bad             not checked                     37 of 4,150
+   RX_CAPTURE_RETRAINS           0                               2
+   data tap held at an end       tap 0, not checked              tap 0 over 658 reads, tap 127 over
+                                                                 718 reads
+   data tap moves in a frame     0                               0
+   run time                      25 s                            48 to 60 s
+   ============================  ==============================  ==================================
+
+In the first stage the data tap reaches tap 0 at 2.97 ns and stays there in
+the swapped order while the eye drifts below it. At 1.38 ns the swapped eye
+has left the range, eight frames in a row fail, the capture retrains, and
+requests 1063 to 1076 are lost. It locks again in the normal order at 1.35
+ns. The third stage repeats this at tap 127, losing requests 2029 to 2041
+and locking again in the swapped order at 3.63 ns. The drift lines of the
+report are these::
+
+   capture: drift stage 0: the data tap stayed at tap 0 in 658 reads from response 393 at 2715 ps to response 1062 at 1377 ps, while the eye drifted on from 2971 ps where it reached that end
+   capture: drift stage 2: the data tap stayed at tap 127 in 718 reads from response 1306 at 2171 ps to response 2023 at 3605 ps, while the eye drifted on from 1919 ps where it reached that end
+   capture: the drift sent 4150 frames, fillers included, and the capture judged 4150, 37 of them with a bad FCS or without SFD
+
+Besides these, 250 reads fail the margin bound against either order, 3
+reads have a data tap outside every good run, and 0x0044 reads 2050 where
+2077 requests were sent.
+
+``rgmii_offset_sweep`` has no drift, so its order check is kept. The new
+requirement adds the check that a data tap does not rest at an end with
+its eye's centre more than 10 taps beyond it. On 3743419 the searches at
+6.25 and 6.75 ns fail the order check on 34 reads each, and 11 reads at
+6.25 ns and one at 6.75 ns rest at an end. The 6.75 ns search failed the
+order check before this change as well. The runner prints only the first
+12 failures of a case, which hid it in 8.14.
+
+``make tb-pytest tb-top-ci TB_JOBS=4`` at b576c8b passed 65 generator,
+protocol, case builder and checker tests and 47 of 49 CI cases, with
+``rgmii_drift`` failing as above and ``rgmii_offset_sweep`` a listed miss, in
+7 min 25 s on a loaded machine. ``rgmii_drift`` took 48 s there and the
+longest case 78 s, so the case stays in CI without a longer form.
+
+The checks were seen to fail on built logs in ``model/tests/test_check.py``.
+A log that keeps one order through the drift fails the end check in both
+stages, one that moves 25 taps before the end fails the margin bound, and
+one that drops a single filler's result, or fails its FCS, fails the frame
+check. Moves at 12 and at -9 taps from the end pass. The capture with the
+new tracking was not available here, so the case has not yet been seen to
+pass on RTL.

@@ -280,11 +280,14 @@ below with its reason.
    delay cell having the data taps' tap size and tap 0 delay, on the PHY's
    0.25 ns pin skew bounding any two pins of the group, and on an emulation
    of tracking at a still offset only; drift is covered by the benches.
-   `rgmii_drift` and one search of `rgmii_offset_sweep` are listed misses of
-   the case checker's order check: the delayed clock moves their offsets
-   across a change of the better nibble order (at 2.3 ns in the drift and at
-   6.25 ns with the data pins spread over 1 ns), the capture keeps the other
-   order with less margin, and every request is answered. The search takes
+   Two searches of `rgmii_offset_sweep` (6.25 and 6.75 ns, data pins spread
+   over 1 ns and 0.9 ns) are listed misses of the case checker's order
+   check, and at 6.25 ns the data tap rests at tap 0. `rgmii_drift` now
+   carries its drift past both ends of the data tap's range and fails:
+   tracking keeps the data in the eye it was placed in, holds the data tap
+   at the end and loses lock twice, losing 27 requests. Tracking must move
+   to the other nibble order before the data tap reaches an end, which the
+   capture does not yet do (verification document, 8.15). The search takes
    up to 17 frames against about 9 before, and the bench locks within 32 of
    the 40 allowed. An RX_ER on the last byte of a frame alone can go unseen
    (the frame is then taken if its FCS is good), and RX_CTL must be low
