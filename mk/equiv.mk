@@ -2,25 +2,27 @@
 # equiv.mk  Equivalence of restructured RTL with its base commit
 # -----------------------------------------------------------------------------
 
-# Outside CI, because each check holds the current RTL to the fixed commit
-# EQUIV_BASE and fails once a later change alters the logic on purpose. The
-# register-matched checks take about a minute together, and the queue proof
-# 6 to 15 minutes, depending on the load of the machine.
+# Outside CI, because each check holds the current RTL to a fixed commit and
+# fails once a later change alters the logic on purpose. The register-matched
+# checks take about a minute together, and the queue proof 6 to 15 minutes,
+# depending on the load of the machine. A run past the time limit fails.
 EQUIV_BASE  ?= 2426e6f
 EQUIV_BUILD := $(BUILD)/equiv
+EQUIV_LIMIT := 1800
 EQUIV_LOG   := SAT proof finished - no model found: SUCCESS
 EQUIV_MISS  := SAT proof finished - model found: FAIL
 
 .PHONY: equiv equiv-align equiv-window-map equiv-receive-head equiv-deframer equiv-receive-queue \
-        equiv-planted
+        equiv-ta-loop equiv-mac-rx equiv-report-framer equiv-planted
 
-equiv: equiv-align equiv-window-map equiv-receive-head equiv-deframer equiv-receive-queue equiv-planted
+equiv: equiv-align equiv-window-map equiv-receive-head equiv-deframer equiv-receive-queue \
+       equiv-ta-loop equiv-mac-rx equiv-report-framer equiv-planted
 
 # $(call equiv_run,folder,top,base files,current files,names script,parameters)
 equiv_run = mkdir -p $(EQUIV_BUILD)/$(1) && \
     EQUIV_TOP=$(2) EQUIV_OUT=$(EQUIV_BUILD)/$(1) EQUIV_BASE_FILES="$(3)" EQUIV_CURRENT_FILES="$(4)" \
     EQUIV_NAMES="$(5)" EQUIV_PARAMS="$(6)" \
-    yosys -q -l $(EQUIV_BUILD)/$(1)/yosys.log -c formal/equiv/equiv.tcl > /dev/null 2>&1
+    timeout $(EQUIV_LIMIT) yosys -q -l $(EQUIV_BUILD)/$(1)/yosys.log -c formal/equiv/equiv.tcl > /dev/null 2>&1
 
 # One changed file of rtl/ against its base copy, with the other files the
 # same on both sides
@@ -29,7 +31,7 @@ define equiv_check
 mkdir -p $(EQUIV_BUILD)/base
 git show $(EQUIV_BASE):rtl/$(3) > $(EQUIV_BUILD)/base/$(3)
 $(call equiv_run,$(1),$(2),$(EQUIV_BUILD)/base/$(3) $(4),rtl/$(3) $(4),$(5),$(6)) \
-  || { grep ERROR $(EQUIV_BUILD)/$(1)/yosys.log; exit 1; }
+  || { grep ERROR $(EQUIV_BUILD)/$(1)/yosys.log || echo "$(1): no verdict from yosys"; exit 1; }
 grep -q "$(EQUIV_LOG)" $(EQUIV_BUILD)/$(1)/yosys.log
 @echo "$(1): $(2) equal to $(EQUIV_BASE)"
 endef
@@ -75,6 +77,51 @@ equiv-receive-queue:
 	grep -q "^PASS" $(RECEIVE_QUEUE_WORK)/link_receive/status
 	@echo "equiv-receive-queue: link_receive with HEAD_REGISTER 0 equal to $(EQUIV_BASE) under the credit rule"
 
+# ---- units changed for timing in release 2.1 ---------------------------------
+
+# Each unit is held to the commit before its change, with the other files the
+# same on both sides. The receive MAC and the report framer read
+# reset_bypass.v in place of their local reset copy, so their logic sees the
+# domain reset on both sides. The MAC's base has no copy to match, and the SAT
+# step cannot model the copy's flops, which are set without a clock. These
+# proofs therefore do not read reset_sync.v.
+# $(call unit_check,folder,top,changed file,base commit,other files,sed script)
+define unit_check
+mkdir -p $(EQUIV_BUILD)/$(1)/base
+git show $(4):rtl/$(3) > $(EQUIV_BUILD)/$(1)/base/$(3)
+sed -e '$(6)' rtl/$(3) > $(EQUIV_BUILD)/$(1)/$(3)
+$(if $(6),! cmp -s rtl/$(3) $(EQUIV_BUILD)/$(1)/$(3))
+$(call equiv_run,$(1),$(2),$(EQUIV_BUILD)/$(1)/base/$(3) $(5),$(EQUIV_BUILD)/$(1)/$(3) $(5),,) \
+  || { grep ERROR $(EQUIV_BUILD)/$(1)/yosys.log || echo "$(1): no verdict from yosys"; exit 1; }
+grep -q "$(EQUIV_LOG)" $(EQUIV_BUILD)/$(1)/yosys.log
+@echo "$(1): $(2) equal to $(4)"
+endef
+
+RESET_BYPASS := formal/equiv/reset_bypass.v
+
+# Command-order clears, strobes and report masks as data terms (cfff98e)
+TA_LOOP_BASE := 152d79f
+
+equiv-ta-loop:
+	$(call unit_check,ta_loop,ta_loop,ta_loop.v,$(TA_LOOP_BASE),,)
+
+# Strobes and FIFO word as data terms (abc647c, 04ffdbf). The word now loads
+# in reset too, where the base held it. The copy here takes the load back
+# under reset, because the word is read only with fifo_valid, which a reset
+# cycle clears, so every word that is read was loaded out of reset.
+MAC_RX_BASE  := cfff98e
+MAC_RX_RTL   := rtl/eth_crc32.v $(RESET_BYPASS)
+MAC_RX_GATE  := s/if (payload_word || flush_word || status_word) begin/if (!rst_local \&\& (payload_word || flush_word || status_word)) begin/
+
+equiv-mac-rx:
+	$(call unit_check,mac_rx,mac_rx,mac_rx.v,$(MAC_RX_BASE),$(MAC_RX_RTL),$(MAC_RX_GATE))
+
+# Batch, load and timer clears as data terms (91d61b7)
+FRAMER_BASE := 177eddc
+
+equiv-report-framer:
+	$(call unit_check,report_framer,report_framer,report_framer.v,$(FRAMER_BASE),$(RESET_BYPASS),)
+
 # ---- planted differences -----------------------------------------------------
 
 # Each check must refute a copy of the current RTL with one planted change,
@@ -100,10 +147,31 @@ PLANT_QUEUE    := s/filled <= (count > /filled <= (count >= /
 PLANT_RECEIVE  := s/\.rst       (rst || flush),/.rst       (rst),/
 PLANTED_QUEUE  := $(PLANTED_WORK)/receive_queue
 
-equiv-planted: equiv-align equiv-window-map equiv-deframer
+# $(call unit_planted,folder,top,changed file,check folder,other files,sed script,planted change)
+define unit_planted
+mkdir -p $(PLANTED_WORK)/$(1)
+sed -e '$(6)' -e '$(7)' rtl/$(3) > $(PLANTED_WORK)/$(1)/$(3)
+! cmp -s $(EQUIV_BUILD)/$(4)/$(3) $(PLANTED_WORK)/$(1)/$(3)
+if $(call equiv_run,$(1),$(2),$(EQUIV_BUILD)/$(4)/base/$(3) $(5),$(PLANTED_WORK)/$(1)/$(3) $(5),,); then \
+  echo "$(1): planted change in $(3) not caught"; exit 1; fi
+grep -q "$(EQUIV_MISS)" $(EQUIV_BUILD)/$(1)/yosys.log
+@echo "$(1): planted change in $(3) caught"
+endef
+
+# A confirmation taken from the hold that leaves the first-command flag set,
+# a dropped frame counted without the header test, and a byte index that
+# runs on across a report load
+PLANT_TA_LOOP  := s/!(ta_confirm_valid || take_confirm)/!ta_confirm_valid/
+PLANT_MAC_RX   := s/frame_dropped  <= header_done \&\& header_pass \&\& !room;/frame_dropped  <= header_done \&\& !room;/
+PLANT_FRAMER   := s/{5{active \&\& !load_next}}/{5{active}}/
+
+equiv-planted: equiv-align equiv-window-map equiv-deframer equiv-ta-loop equiv-mac-rx equiv-report-framer
 	$(call equiv_planted,planted_align,symbol_align,symbol_align.v,$(PLANT_ALIGN),$(ALIGN_EQUIV_RTL),$(ALIGN_NAMES))
 	$(call equiv_planted,planted_deframer,link_deframer,link_deframer.v,$(PLANT_DEFRAMER),rtl/link_crc32.v,)
 	$(call equiv_planted,planted_window_map,window_map,small_queue.v,$(PLANT_QUEUE),rtl/window_map.v,)
+	$(call unit_planted,planted_ta_loop,ta_loop,ta_loop.v,ta_loop,,,$(PLANT_TA_LOOP))
+	$(call unit_planted,planted_mac_rx,mac_rx,mac_rx.v,mac_rx,$(MAC_RX_RTL),$(MAC_RX_GATE),$(PLANT_MAC_RX))
+	$(call unit_planted,planted_report_framer,report_framer,report_framer.v,report_framer,$(RESET_BYPASS),,$(PLANT_FRAMER))
 	mkdir -p $(PLANTED_QUEUE)
 	sed '$(PLANT_RECEIVE)' rtl/link_receive.v > $(PLANTED_QUEUE)/link_receive.v
 	! cmp -s rtl/link_receive.v $(PLANTED_QUEUE)/link_receive.v
