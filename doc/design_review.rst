@@ -1466,11 +1466,14 @@ covers each of them.
      - The receive MAC takes a local copy of the eth_rx reset, placed beside
        its loads, and its strobes and FIFO word are written as data terms, so
        no reset reaches an LSR of the MAC through logic (abc647c, 04ffdbf).
-       The MAC with the copy bypassed is proved register-equal to 2.0.
+       The MAC with the copy passed through and the word load held in reset
+       is proved register-equal to its 2.0 code at cfff98e.
      - ``make pack-check`` with ``--direct-reset rtl/mac_rx.v`` (fails on the
        2.0 netlist with 15 flops), ``test_reset_through_logic_fails``, grade 7
        seed 1 at 62e16ab (146.05 MHz), the release run at 1896ccc
-       (136.44 MHz on seed 1, every grade 7 seed above 132 MHz)
+       (136.44 MHz on seed 1, every grade 7 seed above 132 MHz),
+       ``make equiv-mac-rx`` and its planted ``frame_dropped`` without the
+       header test, refuted in ``make equiv``
    * - U2
      - Grade 7 seed 4 missed clk_proc at 96.00 MHz. The timing loop's
        ``confirm_first`` took a logic clear at its LSR, so it could share a
@@ -1479,11 +1482,14 @@ covers each of them.
      - major
      - Every clear, strobe and report mask of the timing loop is a data
        term, and each flop of ta_loop takes only the unit reset at its LSR
-       (cfff98e). The loop is proved register-equal to 2.0.
+       (cfff98e). The loop is proved register-equal to its 2.0 code at
+       152d79f.
      - ``make pack-check`` with ``--plain-lsr`` (fails on the 2.0 netlist
        with 23 flops), ``test_logic_clear_in_plain_unit_fails``,
        runs/ooc/ta_loop-cfff98e80f64.md, grade 7 seed 4 at 0ef4e42
-       (112.21 MHz), the release run at 1896ccc (103.01 to 113.08 MHz)
+       (112.21 MHz), the release run at 1896ccc (103.01 to 113.08 MHz),
+       ``make equiv-ta-loop`` and its planted ``confirm_first`` that misses
+       ``take_confirm``, refuted in ``make equiv``
    * - U3
      - host_if alone missed 166 MHz on eth_tx at grade 8 on two of three
        seeds. The report FIFO's read-side reset copy was placed between the
@@ -1493,13 +1499,15 @@ covers each of them.
      - minor
      - The read-side copy is split in two, one for the read logic and one
        for the status that the framer reads, each placed beside its loads
-       (f5445c9). The framer's clears are data terms (91d61b7), proved
-       register-equal with a planted fault refuted. A rewrite of the
-       transmit arbiter in the same way spread its shared clock enable and
-       was withdrawn (748138d).
+       (f5445c9). The framer's clears are data terms (91d61b7). With its
+       reset copy passed through, the framer is proved register-equal to
+       its 2.0 code at 177eddc. A rewrite of the transmit arbiter in the
+       same way spread its shared clock enable and was withdrawn (748138d).
      - runs/ooc/host_if-0ef4e4248cfd.md, runs/ooc/host_if-91d61b79213d.md
        (eth_tx 172.95 to 180.41 MHz on seeds 1 to 5), ``--plain-lsr
-       rtl/report_framer.v`` (fails on 177eddc with 88 flops)
+       rtl/report_framer.v`` (fails on 177eddc with 88 flops),
+       ``make equiv-report-framer`` and its planted ``byte_index`` that
+       runs on across a report load, refuted in ``make equiv``
    * - U4
      - Grade 8 seed 2 failed the routed reset copy check: the right event
        FIFO's read copy was 7 tiles from its loads against a limit of 6,

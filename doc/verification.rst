@@ -1214,6 +1214,8 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
    ``coverage``          CI cases with line coverage, report of ``rtl/`` line coverage (target 90 %)
    ``release``           ``make test``, the runs above once, and seeds 1 to 4 at grades 8 and 7
                          side by side, recorded in ``runs/release-<commit>/`` (outside CI)
+   ``equiv``             proofs of restructured units against fixed base commits, and the planted
+                         differences that they must refute (outside CI, section 8.15)
    ====================  ===========================================================================
 
 The netlist run reads the flow's synthesis result, writes it as Verilog and
@@ -2322,3 +2324,77 @@ found.
    the 25 ps log checked as a 30 ps run        fail, 74 of 80 placements differ
    the 25 ps log without its placement lines   fail, no placement lines
    ==========================================  ===========================================
+
+8.15 Equivalence of the Units Changed in Release 2.1
+====================================================
+
+The timing loop, the receive MAC and the report framer were rewritten for
+timing in release 2.1, with their clears, strobes, masks and the MAC's FIFO
+word written as data terms. ``make equiv`` holds each unit to the commit
+before its change, whose file is that of release 2.0 (3e9be28). Every flop is
+cut into a pair of ports named after its register, and a SAT proof shows
+every next state and output equal for every state and input. No register
+was renamed, so these proofs need no name script.
+
+The MAC and the framer read ``formal/equiv/reset_bypass.v`` in place of
+``rtl/reset_sync.v``, which connects the domain reset straight to the unit's
+local reset. The copy is held out of the proof for three reasons. The MAC's
+base has no copy to match. The copy's flops are set without a clock, which
+the SAT step cannot model (with ``rtl/reset_sync.v`` on both sides the
+framer's proof stops with "No SAT model available for async FF cell").
+Without the copy the proofs do not depend on ``rtl/reset_sync.v``, so a
+change to the copy leaves them valid. The copy itself is exercised by the
+reset cases of the top-level testbench.
+
+The MAC's FIFO word now loads in reset as well, where the base held it. The
+proof's copy of the MAC takes that load back under ``rst_local``, and the
+target fails if the edit no longer applies. This is safe because the word is
+read only with ``fifo_valid``, which is set only at an edge that loads the
+word out of reset. Without the edit the proof fails on ``fifo_data`` with
+``rst`` asserted.
+
+The proofs and their times at 0ee7dc5 are listed below.
+
+.. table:: Proofs of the units changed in release 2.1
+
+   =========================  =================  ================  =======  ======  ======
+   Target                     Unit               Change            Base     Time    Result
+   =========================  =================  ================  =======  ======  ======
+   ``equiv-ta-loop``          ``ta_loop``        cfff98e           152d79f  22 s    equal
+   ``equiv-mac-rx``           ``mac_rx``         abc647c, 04ffdbf  cfff98e  0.4 s   equal
+   ``equiv-report-framer``    ``report_framer``  91d61b7           177eddc  2 s     equal
+   =========================  =================  ================  =======  ======  ======
+
+The ta_loop proof is the slowest because its 512-word state memory is mapped
+to registers on both sides. Each proof must also refute a copy of the current
+RTL with one planted difference, as the table below shows. Each of these runs
+is part of ``equiv-planted``.
+
+.. table:: Planted differences of the unit proofs
+
+   =========================  ===============================================  ============================
+   Proof                      Planted difference                               Result
+   =========================  ===============================================  ============================
+   ``equiv-ta-loop``          ``confirm_first`` cleared by                     refuted on ``confirm_first``
+                              ``ta_confirm_valid`` alone, so taking a held     in 22 s
+                              confirmation does not clear it
+   ``equiv-mac-rx``           ``frame_dropped`` set without                    refuted on ``frame_dropped``
+                              ``header_pass``, so a frame for another          in 0.4 s
+                              address or type counts as dropped
+   ``equiv-report-framer``    ``byte_index`` masked by ``active`` alone, so    refuted on ``byte_index``
+                              it runs on across a report load                  in 2 s
+   =========================  ===============================================  ============================
+
+``make equiv`` at 0ee7dc5 passed in 13 min 17 s. Every check was equal and
+all seven planted differences were refuted. The queue proof under the credit
+rule took 6 min 3 s of that time, and the three unit proofs with their
+planted differences about 45 s. The same make and formal files were also
+run before they were committed, with a ``rtl/reset_sync.v`` in which a LOCAL
+copy's output is the OR of its last asynchronous stage and its plain flop,
+both with an initial value of one. That run passed in 17 min 51 s with the
+same results, and none of its yosys logs reads ``rtl/reset_sync.v``. The runs
+are recorded in ``runs/equiv-0ee7dc5cbc8b.md``.
+
+The proofs compare each unit with its base alone. They say nothing about the
+local reset copies, whose placement is checked after routing, and they assume
+that the MAC's FIFO word is never read without ``fifo_valid``.
