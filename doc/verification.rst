@@ -1243,7 +1243,7 @@ The make targets below run the tests. ``test-tb`` is part of ``make test``.
    ``release``           ``make test``, the runs above once, and seeds 1 to 4 at grades 8 and 7
                          side by side, recorded in ``runs/release-<commit>/`` (outside CI)
    ``equiv``             proofs of restructured units against fixed base commits, and the planted
-                         differences that they must refute (outside CI, section 8.15)
+                         differences that they must refute (outside CI, section 8.16)
    ====================  ===========================================================================
 
 The netlist run reads the flow's synthesis result, writes it as Verilog and
