@@ -199,11 +199,14 @@ class LinkStream:
         self.records.append((RAW, (value & 0xFFFFFF) | (frame_rise << 25) | (frame_fall << 24)))
         self.position += 1
 
-    def symbol(self, symbol, start=None):
+    def symbol(self, symbol, start=None, until=None):
+        """Elements of one symbol, ended at element until if one is given."""
         if start is not None:
             self.idle_until(start)
         self.symbols.append((self.position, symbol))
         for kind, value in symbol.elements():
+            if until is not None and self.position >= until:
+                break
             if kind == IDLE:
                 self.idle(1)
             else:

@@ -120,6 +120,13 @@ CUT_ELEMENTS = 8
 
 # ---- host program timing ------------------------------------------------------------
 HOST_START_NS = 40000.0
+
+# RXC stops this long after the start of the first frame from its arming
+# time, inside a long filler frame, and training fillers follow the restart
+RXC_STOP_DELAY_NS = 1000.0
+RXC_STOP_FILLERS = 2
+RXC_STOP_FILLER_BYTES = 512
+RXC_RESTART_MARGIN_NS = 2000.0
 RESPONSE_TIMEOUT_NS = 400000.0
 FRAME_BUDGET_NS = 30000.0
 
@@ -176,6 +183,10 @@ class Case:
     random_access: list = field(default_factory=list)  # [(slot, offset_us, n), ...]
     actions: list = field(default_factory=list)
     stops: list = field(default_factory=list)          # [(side, slot, at_us, length_us), ...]
+    cuts: list = field(default_factory=list)           # [(side, slot, at_us, length_us, rejoin slot), ...] stops inside a symbol
+    restart_high_ps: float = 0.0                        # high time of the first clock pulse after a stop, 0 for a whole pulse
+    rxc_stops: list = field(default_factory=list)      # [(slot, at_us, length_us), ...] RXC stopped inside a frame
+    rxc_absent_us: float = 0.0                          # RXC absent from configuration until then
     resets: list = field(default_factory=list)         # [(domain, slot, at_us, length_us), ...]
     check_counters: bool = True
     rewrite: dict = field(default_factory=dict)        # commit_slot, write_slot, write_at_us
@@ -267,6 +278,8 @@ def load_case(path):
     case.crc_errors = [tuple(item) for item in case.crc_errors]
     case.random_access = [tuple(item) for item in case.random_access]
     case.stops = [tuple(item) for item in case.stops]
+    case.cuts = [tuple(item) for item in case.cuts]
+    case.rxc_stops = [tuple(item) for item in case.rxc_stops]
     case.resets = [tuple(item) for item in case.resets]
     case.glitches = [tuple(item) for item in case.glitches]
     return case
@@ -342,6 +355,7 @@ class Scenario:
         self.reports = []
         self.symbols_sent = []
         self.notes = []
+        self.rxc_stop_plan = []
         self.reset_address_windows = []
         self.cut_frames = []
         self.first_accesses = []
@@ -573,7 +587,19 @@ class Scenario:
                 return True
             if start_ns < stop_end and end_ns > stop_start:
                 raise ValueError(f"a symbol on link {side} at {start_ns:.0f} ns overlaps the edge of a clock stop")
+        for cut_side, slot, at_us, length_us, _ in self.case.cuts:
+            stop_start = self.slot_start_ns(slot) + at_us * 1000.0
+            if cut_side == side and start_ns >= stop_start and end_ns <= stop_start + length_us * 1000.0:
+                return True
         return False
+
+    def cut_element(self, side, start_ns, end_ns):
+        """First stopped element of a clock stop that starts inside the half, or None."""
+        for cut_side, slot, at_us, _, _ in self.case.cuts:
+            stop_ns = self.slot_start_ns(slot) + at_us * 1000.0
+            if cut_side == side and start_ns < stop_ns < end_ns:
+                return self.clock[side].element_at(stop_ns * 1000.0)
+        return None
 
     def send_symbol(self, slot, symbol, antennas):
         """Both halves of one symbol on the links, skipping a stopped link.
@@ -609,7 +635,10 @@ class Scenario:
             elif fault == "cut":
                 # ended by the next symbol's header, so that symbol follows at once
                 link_symbol.cut = CUT_ELEMENTS
-            end_element = self.stream[side].symbol(link_symbol, start=first)
+            # A clock that stops inside the half ends it there, and the link
+            # resumes with idle once its clock returns
+            cut = self.cut_element(side, when_ns, clock.edge_ps(first + link_symbol.length()) / 1000.0)
+            end_element = self.stream[side].symbol(link_symbol, start=first, until=cut)
             end_ns = max(end_ns, clock.edge_ps(end_element) / 1000.0)
             sides |= 1 << bit
             if self.link_reset_hits(side, slot, when_ns, clock.edge_ps(end_element) / 1000.0):
@@ -654,6 +683,10 @@ class Scenario:
                        for ra_slot, offset_us, n in case.random_access if ra_slot == slot]
             events += [(self.slot_start_ns(slot) + at_us * 1000.0, 3, (side, at_us, length_us))
                        for side, stop_slot, at_us, length_us in case.stops if stop_slot == slot]
+            events += [(self.slot_start_ns(slot) + at_us * 1000.0, 3, (side, at_us, length_us))
+                       for side, stop_slot, at_us, length_us, _ in case.cuts if stop_slot == slot]
+            events += [(self.slot_start_ns(slot) + at_us * 1000.0, 7, (at_us, length_us))
+                       for stop_slot, at_us, length_us in case.rxc_stops if stop_slot == slot]
             if case.rewrite and slot == case.rewrite["write_slot"]:
                 events.append((self.slot_start_ns(slot) + case.rewrite.get("write_at_us", 40.0) * 1000.0, 4, None))
             events += self.notice_events(slot)
@@ -673,6 +706,8 @@ class Scenario:
                     self.domain_reset(slot, item)
                 elif kind == 6:
                     self.reprogram(slot, item)
+                elif kind == 7:
+                    self.stop_rxc(slot, *item)
                 else:
                     self.rewrite(slot)
             if engine is self.engine and not self.engine_off:
@@ -782,6 +817,22 @@ class Scenario:
         self.stream[side].idle_until(first)
         self.stream[side].stop(last - first)
         self.notes.append(f"link {side} clock stopped in slot {slot} for {length_us} us")
+
+    def stop_rxc(self, slot, at_us, length_us):
+        """Frames on the receive pins across an RXC stop, and training after it.
+
+        The PHY stops RXC a set time into the first frame that starts after
+        the stop is armed, so long filler frames are queued just ahead. Their
+        tails arrive without a clock and the capture trains again on fillers
+        once RXC is back.
+        """
+        armed_ns = self.slot_start_ns(slot) + at_us * 1000.0
+        self.host_lines.append(f"at {armed_ns:.0f}")
+        self.host_lines.append(f"train {RXC_STOP_FILLERS} {RXC_STOP_FILLER_BYTES}")
+        restart_ns = armed_ns + RXC_STOP_DELAY_NS + RXC_RESTART_MARGIN_NS + length_us * 1000.0
+        self.host_lines += capture.training_lines(restart_ns)
+        self.rxc_stop_plan.append((armed_ns, length_us * 1000.0))
+        self.notes.append(f"RXC stopped in slot {slot} for {length_us} us inside a frame")
 
     def rewrite(self, slot):
         """Fill the idle bank with the new tables and commit it."""
@@ -1170,6 +1221,14 @@ class Scenario:
         """
         if any(absent_side == side and first <= slot < after for absent_side, first, after in self.case.absent):
             return True
+        for cut_side, cut_slot, at_us, _, rejoin_slot in self.case.cuts:
+            stop_ns = self.slot_start_ns(cut_slot) + at_us * 1000.0
+            if cut_side != side:
+                continue
+            if start_ns <= stop_ns <= end_ns + ELEMENT_PS / 1000.0:
+                return True
+            if stop_ns < start_ns and slot < rejoin_slot:
+                return True
         domain = "link_l" if side == "l" else "link_r"
         for item in self.case.reset:
             if item["domain"] != domain:
@@ -1462,6 +1521,19 @@ class Scenario:
             args += [f"+reset{number}_domain={domain}", f"+reset{number}_start_ns={start_ns:.0f}",
                      f"+reset{number}_length_ns={length_us * 1000.0:.0f}"]
         args += self.reset_plusargs(len(self.case.resets))
+        if self.case.restart_high_ps:
+            args += [f"+link_l_restart_high_ps={self.case.restart_high_ps:.0f}",
+                     f"+link_r_restart_high_ps={self.case.restart_high_ps:.0f}",
+                     f"+phy_rxc_first_high_ps={self.case.restart_high_ps:.0f}"]
+        if len(self.rxc_stop_plan) > 1:
+            raise ValueError("the PHY model takes one RXC stop per run")
+        for armed_ns, length_ns in self.rxc_stop_plan:
+            args += [f"+phy_rxc_stop_ns={armed_ns:.0f}", f"+phy_rxc_stop_delay_ns={RXC_STOP_DELAY_NS:.0f}",
+                     f"+phy_rxc_stop_length_ns={length_ns:.0f}"]
+        if self.case.rxc_absent_us:
+            if self.rxc_stop_plan:
+                raise ValueError("an RXC stop and an absent RXC in one run")
+            args.append(f"+phy_rxc_absent_ns={self.case.rxc_absent_us * 1000.0:.0f}")
         if self.case.underrun:
             item = self.case.underrun
             start_ns = self.slot_start_ns(item["slot"]) + item["at_us"] * 1000.0

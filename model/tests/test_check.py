@@ -50,6 +50,7 @@ def write_log(path, frames, ended=True, engine=scenario.ENGINE_MAC):
             raw = hp.ethernet_frame(scenario.HOST_MAC, engine, payload)
             handle.write(f"frame {time_ns * 1000.0:.0f} 0 {raw.hex()}\n")
         if ended:
+            handle.write("ports rx_fifo_write 2000 0\nports report_fifo_read 1500 0\n")
             handle.write("end 0 0 0 0 0\n")
 
 
@@ -362,6 +363,7 @@ def capture_run(tmp_path, name, answer_from=10, capture_value=None, accepted_cha
                                         hp.response_payload(sequence, entries))
                 lines.append(f"frame {(time_ns + 1000.0) * 1000.0:.0f} 0 {raw.hex()}")
         offset += drift_us * (time_ns - before_ns) / 1000.0
+    lines.append("ports rx_fifo_write 2000 0")
     lines.append(f"end {(time_ns + 10000.0) * 1000.0:.0f} 0 0 0 0")
     with open(tmp_path / "tb_frames.txt", "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -436,3 +438,47 @@ def test_capture_tap_moved_under_a_frame(tmp_path):
 def test_capture_retrain_count(tmp_path):
     failures = verdict(capture_run(tmp_path, "rgmii_lock_loss", retrains_change=1))
     assert failures and all("RX_CAPTURE_RETRAINS read" in line for line in failures)
+
+
+# ---- ports in reset --------------------------------------------------------------------
+def port_log(path, frames, port_lines):
+    write_log(path, frames)
+    with open(path / "tb_frames.txt") as handle:
+        text = handle.read()
+    with open(path / "tb_frames.txt", "w") as handle:
+        handle.write("\n".join(port_lines) + "\n" + text)
+
+
+def test_port_violation_is_named(run):
+    path, _, frames = run
+    port_log(path, frames, ["port 22300 rx_fifo_write clk_eth_rx 1 3 0001 1 0"])
+    with open(path / "tb_frames.txt") as handle:
+        text = handle.read().replace("ports rx_fifo_write 2000 0", "ports rx_fifo_write 2000 1")
+    with open(path / "tb_frames.txt", "w") as handle:
+        handle.write(text)
+    failures = verdict(path)
+    assert len(failures) == 1
+    assert "port rx_fifo_write" in failures[0] and "22.3 ns posedge clk_eth_rx" in failures[0]
+    assert "in reset by domain reset," in failures[0]
+
+
+def test_port_summary_missing_or_idle(run):
+    path, _, frames = run
+    write_log(path, frames)
+    with open(path / "tb_frames.txt") as handle:
+        lines = [line for line in handle if not line.startswith("ports ")]
+    with open(path / "tb_frames.txt", "w") as handle:
+        handle.writelines(lines)
+    assert verdict(path) == ["the testbench logged no port check summary"]
+
+    with open(path / "tb_frames.txt", "w") as handle:
+        handle.writelines(["ports link_l_event_read 0 0\n"] + lines)
+    failures = verdict(path)
+    assert len(failures) == 1 and "never seen in reset" in failures[0]
+
+
+def test_port_line_unparsed(run):
+    path, _, frames = run
+    port_log(path, frames, ["port 22300 rx_fifo_write clk_eth_rx 1"])
+    failures = verdict(path)
+    assert len(failures) == 1 and "not understood" in failures[0]

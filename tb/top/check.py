@@ -44,6 +44,9 @@ UNIT_HINTS = {
 # every 0.1 ns.
 LATEST_FRAME_NS = {"ctrl": 38.0, "eth_rx": 9.6}
 
+# Reset terms of a port check, lowest bit first
+PORT_RESET_TERMS = ("domain reset", "unit copy", "side copy", "configuration")
+
 # The batch counter is held in eth_tx and restarts only with that domain
 BATCH_DOMAINS = ("eth_tx",)
 
@@ -92,6 +95,13 @@ class Checker:
                     self.rx_starts.append(float(parts[1]) / 1000.0)
                 elif parts[0] in ("pps", "note"):
                     pass
+                elif parts[0] == "port" and len(parts) == 9:
+                    self.port_violations.append((float(parts[1]) / 1000.0, parts[2], parts[3], int(parts[4]),
+                                                 int(parts[5]), parts[6], parts[7], parts[8]))
+                elif parts[0] == "ports" and len(parts) == 4:
+                    self.port_summary[parts[1]] = (int(parts[2]), int(parts[3]))
+                elif parts[:2] == ["ports", "netlist"] and len(parts) == 2:
+                    self.port_summary = None
                 # ---- receive capture lines ----
                 elif parts[0] in ("train", "phy", "rxready", "tap", "locked"):
                     self.capture_lines.append((parts[0], float(parts[1]) / 1000.0, parts[2:]))
@@ -110,6 +120,38 @@ class Checker:
             self.fail("the simulation did not reach its end time (crash, fatal error or wall-clock timeout)")
         return frames, sent, ended
 
+    # ---- ports in reset -------------------------------------------------------------------
+    def check_ports(self):
+        """Ready, valid or a transfer at a port side whose logic is in reset.
+
+        Each logged violation gives the edge of the side's clock within the
+        reset (1 for the first edge at which a reset term is asserted) and
+        since the clock last started, and the reset terms (copy of the side,
+        unit copy, domain reset).
+        """
+        if self.port_summary is None:
+            self.info.append("port checks not run, the netlist has no FIFO hierarchy")
+            return
+        if not self.port_summary:
+            self.fail("the testbench logged no port check summary")
+            return
+        for name, (edges, violations) in sorted(self.port_summary.items()):
+            if edges == 0:
+                self.fail(f"port {name}: never seen in reset, so its check did not run")
+            if violations:
+                logged = [item for item in self.port_violations if item[1] == name]
+                shown = []
+                for time_ns, _, clock, in_reset, since_start, terms, ready, taken in logged[:4]:
+                    held = [label for bit, label in zip(reversed(terms), PORT_RESET_TERMS) if bit == "1"]
+                    shown.append(f"{time_ns:.1f} ns posedge {clock} {in_reset} of the reset and {since_start} "
+                                 f"since the clock started, in reset by {' and '.join(held)}, "
+                                 f"ready/valid {ready}, transfer {taken}")
+                self.fail(f"port {name}: {violations} edges in reset with ready, valid or a transfer; "
+                          + "; ".join(shown))
+        for item in self.port_violations:
+            if item[1] not in self.port_summary:
+                self.fail(f"port {item[1]}: violation logged for a port missing from the summary")
+
     # ---- frames ---------------------------------------------------------------------------
     def check(self):
         self.resets = []
@@ -121,7 +163,10 @@ class Checker:
         self.loop_events = []
         self.sent_frames = []
         self.capture_lines = []
+        self.port_violations = []
+        self.port_summary = {}
         frames, sent, _ = self.read_log()
+        self.check_ports()
         expected = self.expected
         host_mac = hp.mac_bytes(expected["host_mac"])
         engine_mac = hp.mac_bytes(expected["engine_mac"])

@@ -24,6 +24,7 @@ module link_driver #(
     real    ppm_per_ms = 0.0;
     integer skew_ps [PAIRS];
     bit     enabled = 1'b0;
+    real    restart_high_ps = 0.0;
 
     // ---- element buffer ---------------------------------------------------------
     // Each entry is {stopped, frame_rise, frame_fall, element[23:0]}
@@ -96,18 +97,32 @@ module link_driver #(
 
     // ---- forwarded clock ------------------------------------------------------------
     // The clock edge sits in the middle of each bit, one element per period
+    // The first pulse after a stop is high for restart_high_ps when that is
+    // given, a runt as a source may give it when its clock returns
     task automatic run_clock();
         longint k = 0;
         reg [26:0] entry;
+        bit        stopped = 1'b0;
+        real       half;
         forever begin
             ensure(k + 4);
             entry = element_buffer[k % BUFFER];
             if ($realtime < edge_time(k))
                 #(edge_time(k) - $realtime);
-            if (!entry[26])
+            half = (edge_time(k + 1) - edge_time(k)) / 2.0;
+            if (!entry[26]) begin
                 clk = 1'b1;
+                if (stopped && restart_high_ps > 0.0 && restart_high_ps < half) begin
+                    $fdisplay(tb_top.log_file, "note %0.0f %s clock back, first pulse high for %0.0f ps",
+                              $realtime, NAME, restart_high_ps);
+                    #(restart_high_ps);
+                    clk = 1'b0;
+                end
+            end
+            stopped = entry[26];
             elements_played = k;
-            #((edge_time(k + 1) - edge_time(k)) / 2.0);
+            if (edge_time(k) + half > $realtime)
+                #(edge_time(k) + half - $realtime);
             clk = 1'b0;
             k = k + 1;
         end
@@ -174,6 +189,7 @@ module link_driver #(
         void'($value$plusargs({NAME, "_start_ps=%f"}, start_ps));
         void'($value$plusargs({NAME, "_ppm=%f"}, ppm));
         void'($value$plusargs({NAME, "_ppm_per_ms=%f"}, ppm_per_ms));
+        void'($value$plusargs({NAME, "_restart_high_ps=%f"}, restart_high_ps));
         for (integer pair = 0; pair < PAIRS; pair++) begin
             skew_ps[pair] = 0;
             if ($value$plusargs($sformatf("%s_skew%0d=%%d", NAME, pair), value))

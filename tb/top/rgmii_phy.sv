@@ -107,13 +107,62 @@ module rgmii_phy (
     endfunction
 
     // ---- receive clock ---------------------------------------------------------------
+    // RXC can be absent from configuration (phy_rxc_absent_ns) or stop once
+    // inside a frame: armed at phy_rxc_stop_ns, it stops phy_rxc_stop_delay_ns
+    // after the next rise of RX_CTL for phy_rxc_stop_length_ns. The pulses in
+    // between are left out while the data pins run on. The first pulse after
+    // either is high for phy_rxc_first_high_ps if that is given.
+    real    rxc_gap_start_ps = -1.0;
+    real    rxc_gap_end_ps = -1.0;
+    real    rxc_first_high_ps = 0.0;
+
     initial begin
+        real absent_ns;
+        real armed_ns;
+        real delay_ns;
+        real length_ns;
+        if ($value$plusargs("phy_rxc_absent_ns=%f", absent_ns)) begin
+            rxc_gap_start_ps = 0.0;
+            rxc_gap_end_ps   = absent_ns * 1000.0;
+        end else if ($value$plusargs("phy_rxc_stop_ns=%f", armed_ns)) begin
+            delay_ns  = 0.0;
+            length_ns = 0.0;
+            void'($value$plusargs("phy_rxc_stop_delay_ns=%f", delay_ns));
+            void'($value$plusargs("phy_rxc_stop_length_ns=%f", length_ns));
+            #(armed_ns * 1000.0);
+
+            // Polled, because an event control on this output did not wake
+            while (rx_ctl !== 1'b1)
+                #500;
+            #(delay_ns * 1000.0);
+            rxc_gap_start_ps = $realtime;
+            rxc_gap_end_ps   = $realtime + length_ns * 1000.0;
+            $fdisplay(tb_top.log_file, "note %0.0f RXC stopped for %0.0f ns", $realtime, length_ns);
+        end
+    end
+
+    initial begin
+        bit  resumed;
+        real high_ps;
+        resumed = 1'b0;
         void'($value$plusargs("phy_ppm=%f", rx_ppm));
         void'($value$plusargs("phy_start_ps=%f", rx_start_ps));
+        void'($value$plusargs("phy_rxc_first_high_ps=%f", rxc_first_high_ps));
         forever begin
             #(rx_edge(cycle) - $realtime);
+            if (rxc_gap_start_ps >= 0.0 && $realtime >= rxc_gap_start_ps && $realtime < rxc_gap_end_ps) begin
+                resumed = 1'b1;
+                cycle   = cycle + 1;
+                continue;
+            end
+            high_ps = NOMINAL_PS / 2.0;
+            if (resumed && rxc_first_high_ps > 0.0)
+                high_ps = rxc_first_high_ps;
+            if (resumed)
+                $fdisplay(tb_top.log_file, "note %0.0f RXC back, first pulse high for %0.0f ps", $realtime, high_ps);
+            resumed = 1'b0;
             rxc = 1'b1;
-            #(rx_edge(cycle) + NOMINAL_PS / 2.0 - $realtime);
+            #(rx_edge(cycle) + high_ps - $realtime);
             rxc = 1'b0;
             cycle = cycle + 1;
         end

@@ -16,6 +16,10 @@ from model import scenario  # noqa: E402
 from tb.top.check import Checker  # noqa: E402
 
 
+# A planted run needs only the power-up resets
+PLANT_END_NS = 5000.0
+
+
 def run_one(path, args):
     case = scenario.load_case(path)
     work = os.path.join(args.work, case.name)
@@ -64,6 +68,56 @@ def run_one(path, args):
     return case, verdict, messages + [f"info: {line}" for line in checker.info], time.time() - started
 
 
+def plant_ports(path, args):
+    """Force each port's ready or valid for one edge of its power-up reset.
+
+    The run ends early, and it passes only if every port's check reports
+    its planted edge.
+    """
+    case = scenario.load_case(path)
+    work = os.path.join(args.work, case.name + "_planted")
+    os.makedirs(work, exist_ok=True)
+    built = scenario.Scenario(case)
+    built.build()
+    built.write(work)
+
+    # The first plusarg of a name is the one taken, so the early end goes ahead
+    command = [args.sim, f"+end_ns={PLANT_END_NS:.0f}", f"+plant_ports={args.plant_ports}"]
+    command += built.plusargs(work) + [f"+verilator+seed+{case.seed}", "+verilator+rand+reset+0"]
+    with open(os.path.join(work, "sim.log"), "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+
+    summary, violations = read_ports(os.path.join(work, "tb_frames.txt"))
+    missed = []
+    for name in sorted(summary):
+        edges = [edge for port, edge in violations if port == name]
+        caught = args.plant_ports in edges
+        print(f"{'CAUGHT' if caught else 'MISSED':10s} {name} (violations at reset edges {edges[:6]})")
+        if not caught:
+            missed.append(name)
+    if not summary:
+        print("FAIL the planted run logged no port summary")
+        return 1
+    print(f"{len(summary) - len(missed)} ports caught, {len(missed)} missed")
+    return 1 if missed else 0
+
+
+def read_ports(path):
+    """Port summary and (port, edge in reset) of each logged violation."""
+    summary = {}
+    violations = []
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if parts[:1] == ["ports"] and len(parts) == 4:
+                summary[parts[1]] = int(parts[3])
+            elif parts[:1] == ["port"] and len(parts) == 9:
+                violations.append((parts[2], int(parts[4])))
+    return summary, violations
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run top-level testbench cases")
     parser.add_argument("cases", nargs="+")
@@ -73,12 +127,17 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--select", choices=["ci", "full", "all"], default="ci")
     parser.add_argument("--coverage", action="store_true")
+    parser.add_argument("--plant-ports", type=int, default=0,
+                        help="force every port's ready or valid at this edge of its power-up reset")
     args = parser.parse_args()
 
     if not os.path.exists(args.sim):
         print(f"FAIL simulator {args.sim} was not built")
         print("0 passed, 1 failed")
         return 1
+
+    if args.plant_ports:
+        return max(plant_ports(path, args) for path in args.cases)
 
     selected = []
     for path in sorted(args.cases):
@@ -96,8 +155,10 @@ def main():
             case, verdict, messages, seconds = future.result()
             results.append((case, verdict))
             print(f"{verdict.upper():10s} {case.name} ({seconds:.0f} s) {case.title}")
+            # Every port in reset is listed, other findings up to twelve
             limit = 12 if verdict != "pass" else 0
-            shown = [line for line in messages if not line.startswith("info:")][:limit]
+            shown = [line for line in messages if line.startswith("port ")]
+            shown += [line for line in messages if not line.startswith(("info:", "port "))][:limit]
             for line in shown + [line for line in messages if line.startswith("info:")]:
                 print(f"           {line}")
             if verdict in ("open", "known-miss") and case.reason:

@@ -579,6 +579,322 @@ module tb_top;
     end
 `endif
 
+    // ---- ports in reset ------------------------------------------------------------------
+    // At every rising edge of a port side's clock at which the reset of the
+    // logic behind it is asserted (the domain reset, the unit's own copy or
+    // the FIFO side's copy), the side must show no ready or valid and take
+    // no transfer. The netlist has no such hierarchy, so these checks run on
+    // the RTL alone.
+    localparam integer PORTS = 33;
+
+    string  port_names [PORTS];
+    longint port_edges [PORTS];
+    longint port_violations [PORTS];
+    integer plant_edge = 0;
+    bit [PORTS-1:0] plant_on = '0;
+    bit [PORTS-1:0] plant_applied = '0;
+
+`ifndef TB_NETLIST
+    initial void'($value$plusargs("plant_ports=%d", plant_edge));
+
+    port_check #(.INDEX( 0), .NAME("rx_fifo_write"), .CLOCK("clk_eth_rx")) check_rx_fifo_write (
+        .clk    (dut.clk_eth_rx),
+        .resets ({dut.u_host_if.rx_fifo.reset_handshake.wr_rst_local, dut.u_host_if.receive_mac.rst_local, dut.rst_eth_rx}),
+        .shown  (dut.u_host_if.rx_fifo.wr_ready),
+        .taken  (dut.u_host_if.rx_fifo.wr_push));
+
+    port_check #(.INDEX( 1), .NAME("mac_rx_write"), .CLOCK("clk_eth_rx")) check_mac_rx_write (
+        .clk    (dut.clk_eth_rx),
+        .resets ({dut.u_host_if.rx_fifo.reset_handshake.wr_rst_local, dut.u_host_if.receive_mac.rst_local, dut.rst_eth_rx}),
+        .shown  (dut.u_host_if.receive_mac.fifo_valid),
+        .taken  (dut.u_host_if.rx_fifo.wr_push));
+
+    port_check #(.INDEX( 2), .NAME("rx_fifo_read"), .CLOCK("clk_ctrl")) check_rx_fifo_read (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.rx_fifo.rd_valid),
+        .taken  (dut.u_host_if.rx_fifo.rd_pop));
+
+    port_check #(.INDEX( 3), .NAME("response_fifo_write"), .CLOCK("clk_ctrl")) check_response_fifo_write (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.response_fifo.wr_ready),
+        .taken  (dut.u_host_if.response_fifo.wr_push));
+
+    port_check #(.INDEX( 4), .NAME("response_fifo_read"), .CLOCK("clk_eth_tx")) check_response_fifo_read (
+        .clk    (dut.clk_eth_tx),
+        .resets ({1'b0, 1'b0, dut.rst_eth_tx}),
+        .shown  (dut.u_host_if.response_fifo.rd_valid),
+        .taken  (dut.u_host_if.response_fifo.rd_pop));
+
+    port_check #(.INDEX( 5), .NAME("report_fifo_write"), .CLOCK("clk_proc")) check_report_fifo_write (
+        .clk    (dut.clk_proc),
+        .resets ({dut.u_host_if.report_fifo.reset_handshake.wr_rst_local, dut.rst_proc_host, dut.rst_proc}),
+        .shown  (dut.u_host_if.report_fifo.wr_ready),
+        .taken  (dut.u_host_if.report_fifo.wr_push));
+
+    port_check #(.INDEX( 6), .NAME("report_fifo_read"), .CLOCK("clk_eth_tx")) check_report_fifo_read (
+        .clk    (dut.clk_eth_tx),
+        .resets ({dut.u_host_if.report_fifo.reset_handshake.rd_rst_local | dut.u_host_if.report_fifo.reset_handshake.rd_status_local, dut.u_host_if.framer.rst_local, dut.rst_eth_tx}),
+        .shown  (dut.u_host_if.report_fifo.rd_valid),
+        .taken  (dut.u_host_if.report_fifo.rd_pop));
+
+    port_check #(.INDEX( 7), .NAME("link_l_symbol_write"), .CLOCK("clk_link_l")) check_link_l_symbol_write (
+        .clk    (dut.clk_link_l),
+        .resets ({1'b0, dut.rst_link_l_core, dut.rst_link_l}),
+        .shown  (dut.u_link_l.core.symbol_fifo.wr_record_free != 0),
+        .taken  (dut.u_link_l.core.symbol_fifo.wr_accept | dut.u_link_l.core.symbol_fifo.wr_record_push));
+
+    port_check #(.INDEX( 8), .NAME("link_l_symbol_read"), .CLOCK("clk_proc")) check_link_l_symbol_read (
+        .clk    (dut.clk_proc),
+        .resets ({dut.u_link_l.core.symbol_fifo.reset_handshake.rd_rst_local, dut.rst_proc_link_l, dut.rst_proc}),
+        .shown  (dut.u_link_l.core.symbol_fifo.rd_data_valid | dut.u_link_l.core.symbol_fifo.rd_record_valid),
+        .taken  (dut.u_link_l.core.symbol_fifo.rd_pop | (dut.u_link_l.core.symbol_fifo.rd_record_valid & dut.u_link_l.core.symbol_fifo.rd_record_ready)));
+
+    port_check #(.INDEX( 9), .NAME("link_l_event_write"), .CLOCK("clk_link_l")) check_link_l_event_write (
+        .clk    (dut.clk_link_l),
+        .resets ({1'b0, dut.rst_link_l_core, dut.rst_link_l}),
+        .shown  (dut.u_link_l.core.event_fifo.wr_ready),
+        .taken  (dut.u_link_l.core.event_fifo.wr_push));
+
+    port_check #(.INDEX(10), .NAME("link_l_event_read"), .CLOCK("clk_proc")) check_link_l_event_read (
+        .clk    (dut.clk_proc),
+        .resets ({dut.u_link_l.core.event_fifo.reset_handshake.rd_rst_local, dut.rst_proc_link_l, dut.rst_proc}),
+        .shown  (dut.u_link_l.core.event_fifo.rd_valid),
+        .taken  (dut.u_link_l.core.event_fifo.rd_pop));
+
+    port_check #(.INDEX(11), .NAME("link_r_symbol_write"), .CLOCK("clk_link_r")) check_link_r_symbol_write (
+        .clk    (dut.clk_link_r),
+        .resets ({1'b0, dut.rst_link_r_core, dut.rst_link_r}),
+        .shown  (dut.u_link_r.core.symbol_fifo.wr_record_free != 0),
+        .taken  (dut.u_link_r.core.symbol_fifo.wr_accept | dut.u_link_r.core.symbol_fifo.wr_record_push));
+
+    port_check #(.INDEX(12), .NAME("link_r_symbol_read"), .CLOCK("clk_proc")) check_link_r_symbol_read (
+        .clk    (dut.clk_proc),
+        .resets ({dut.u_link_r.core.symbol_fifo.reset_handshake.rd_rst_local, dut.rst_proc_link_r, dut.rst_proc}),
+        .shown  (dut.u_link_r.core.symbol_fifo.rd_data_valid | dut.u_link_r.core.symbol_fifo.rd_record_valid),
+        .taken  (dut.u_link_r.core.symbol_fifo.rd_pop | (dut.u_link_r.core.symbol_fifo.rd_record_valid & dut.u_link_r.core.symbol_fifo.rd_record_ready)));
+
+    port_check #(.INDEX(13), .NAME("link_r_event_write"), .CLOCK("clk_link_r")) check_link_r_event_write (
+        .clk    (dut.clk_link_r),
+        .resets ({1'b0, dut.rst_link_r_core, dut.rst_link_r}),
+        .shown  (dut.u_link_r.core.event_fifo.wr_ready),
+        .taken  (dut.u_link_r.core.event_fifo.wr_push));
+
+    port_check #(.INDEX(14), .NAME("link_r_event_read"), .CLOCK("clk_proc")) check_link_r_event_read (
+        .clk    (dut.clk_proc),
+        .resets ({dut.u_link_r.core.event_fifo.reset_handshake.rd_rst_local, dut.rst_proc_link_r, dut.rst_proc}),
+        .shown  (dut.u_link_r.core.event_fifo.rd_valid),
+        .taken  (dut.u_link_r.core.event_fifo.rd_pop));
+
+    port_check #(.INDEX(15), .NAME("proc_bridge_start"), .CLOCK("clk_ctrl")) check_proc_bridge_start (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.proc_bridge.ready),
+        .taken  (dut.u_host_if.registers.proc_bridge.request_push));
+
+    port_check #(.INDEX(16), .NAME("proc_bridge_request_write"), .CLOCK("clk_ctrl")) check_proc_bridge_request_write (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.proc_bridge.request_fifo.wr_ready),
+        .taken  (dut.u_host_if.registers.proc_bridge.request_fifo.wr_push));
+
+    port_check #(.INDEX(17), .NAME("proc_bridge_request_read"), .CLOCK("clk_proc")) check_proc_bridge_request_read (
+        .clk    (dut.clk_proc),
+        .resets ({1'b0, dut.rst_proc_host, dut.rst_proc}),
+        .shown  (dut.u_host_if.registers.proc_bridge.request_fifo.rd_valid),
+        .taken  (dut.u_host_if.registers.proc_bridge.request_fifo.rd_pop));
+
+    port_check #(.INDEX(18), .NAME("proc_bridge_target"), .CLOCK("clk_proc")) check_proc_bridge_target (
+        .clk    (dut.clk_proc),
+        .resets ({1'b0, dut.rst_proc_host, dut.rst_proc}),
+        .shown  (dut.u_host_if.registers.proc_bridge.target_req),
+        .taken  (dut.u_host_if.registers.proc_bridge.response_push));
+
+    port_check #(.INDEX(19), .NAME("proc_bridge_response_write"), .CLOCK("clk_proc")) check_proc_bridge_response_write (
+        .clk    (dut.clk_proc),
+        .resets ({1'b0, dut.rst_proc_host, dut.rst_proc}),
+        .shown  (dut.u_host_if.registers.proc_bridge.response_fifo.wr_ready),
+        .taken  (dut.u_host_if.registers.proc_bridge.response_fifo.wr_push));
+
+    port_check #(.INDEX(20), .NAME("proc_bridge_response_read"), .CLOCK("clk_ctrl")) check_proc_bridge_response_read (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.proc_bridge.response_fifo.rd_valid),
+        .taken  (dut.u_host_if.registers.proc_bridge.response_fifo.rd_pop));
+
+    port_check #(.INDEX(21), .NAME("link_l_bridge_start"), .CLOCK("clk_ctrl")) check_link_l_bridge_start (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.link_l_bridge.ready),
+        .taken  (dut.u_host_if.registers.link_l_bridge.request_push));
+
+    port_check #(.INDEX(22), .NAME("link_l_bridge_request_write"), .CLOCK("clk_ctrl")) check_link_l_bridge_request_write (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.link_l_bridge.request_fifo.wr_ready),
+        .taken  (dut.u_host_if.registers.link_l_bridge.request_fifo.wr_push));
+
+    port_check #(.INDEX(23), .NAME("link_l_bridge_request_read"), .CLOCK("clk_link_l")) check_link_l_bridge_request_read (
+        .clk    (dut.clk_link_l),
+        .resets ({1'b0, dut.rst_link_l_host, dut.rst_link_l}),
+        .shown  (dut.u_host_if.registers.link_l_bridge.request_fifo.rd_valid),
+        .taken  (dut.u_host_if.registers.link_l_bridge.request_fifo.rd_pop));
+
+    port_check #(.INDEX(24), .NAME("link_l_bridge_target"), .CLOCK("clk_link_l")) check_link_l_bridge_target (
+        .clk    (dut.clk_link_l),
+        .resets ({1'b0, dut.rst_link_l_host, dut.rst_link_l}),
+        .shown  (dut.u_host_if.registers.link_l_bridge.target_req),
+        .taken  (dut.u_host_if.registers.link_l_bridge.response_push));
+
+    port_check #(.INDEX(25), .NAME("link_l_bridge_response_write"), .CLOCK("clk_link_l")) check_link_l_bridge_response_write (
+        .clk    (dut.clk_link_l),
+        .resets ({1'b0, dut.rst_link_l_host, dut.rst_link_l}),
+        .shown  (dut.u_host_if.registers.link_l_bridge.response_fifo.wr_ready),
+        .taken  (dut.u_host_if.registers.link_l_bridge.response_fifo.wr_push));
+
+    port_check #(.INDEX(26), .NAME("link_l_bridge_response_read"), .CLOCK("clk_ctrl")) check_link_l_bridge_response_read (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.link_l_bridge.response_fifo.rd_valid),
+        .taken  (dut.u_host_if.registers.link_l_bridge.response_fifo.rd_pop));
+
+    port_check #(.INDEX(27), .NAME("link_r_bridge_start"), .CLOCK("clk_ctrl")) check_link_r_bridge_start (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.link_r_bridge.ready),
+        .taken  (dut.u_host_if.registers.link_r_bridge.request_push));
+
+    port_check #(.INDEX(28), .NAME("link_r_bridge_request_write"), .CLOCK("clk_ctrl")) check_link_r_bridge_request_write (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.link_r_bridge.request_fifo.wr_ready),
+        .taken  (dut.u_host_if.registers.link_r_bridge.request_fifo.wr_push));
+
+    port_check #(.INDEX(29), .NAME("link_r_bridge_request_read"), .CLOCK("clk_link_r")) check_link_r_bridge_request_read (
+        .clk    (dut.clk_link_r),
+        .resets ({1'b0, dut.rst_link_r_host, dut.rst_link_r}),
+        .shown  (dut.u_host_if.registers.link_r_bridge.request_fifo.rd_valid),
+        .taken  (dut.u_host_if.registers.link_r_bridge.request_fifo.rd_pop));
+
+    port_check #(.INDEX(30), .NAME("link_r_bridge_target"), .CLOCK("clk_link_r")) check_link_r_bridge_target (
+        .clk    (dut.clk_link_r),
+        .resets ({1'b0, dut.rst_link_r_host, dut.rst_link_r}),
+        .shown  (dut.u_host_if.registers.link_r_bridge.target_req),
+        .taken  (dut.u_host_if.registers.link_r_bridge.response_push));
+
+    port_check #(.INDEX(31), .NAME("link_r_bridge_response_write"), .CLOCK("clk_link_r")) check_link_r_bridge_response_write (
+        .clk    (dut.clk_link_r),
+        .resets ({1'b0, dut.rst_link_r_host, dut.rst_link_r}),
+        .shown  (dut.u_host_if.registers.link_r_bridge.response_fifo.wr_ready),
+        .taken  (dut.u_host_if.registers.link_r_bridge.response_fifo.wr_push));
+
+    port_check #(.INDEX(32), .NAME("link_r_bridge_response_read"), .CLOCK("clk_ctrl")) check_link_r_bridge_response_read (
+        .clk    (dut.clk_ctrl),
+        .resets ({1'b0, 1'b0, dut.rst_ctrl}),
+        .shown  (dut.u_host_if.registers.link_r_bridge.response_fifo.rd_valid),
+        .taken  (dut.u_host_if.registers.link_r_bridge.response_fifo.rd_pop));
+
+    // Planted run: the shown signal of each port is forced for one edge of
+    // its first reset, at that reset's edge plant_edge
+    task automatic plant_force(input integer index);
+        case (index)
+             0: force dut.u_host_if.rx_fifo.wr_ready = 1'b1;
+             1: force dut.u_host_if.receive_mac.fifo_valid = 1'b1;
+             2: force dut.u_host_if.rx_fifo.rd_valid = 1'b1;
+             3: force dut.u_host_if.response_fifo.wr_ready = 1'b1;
+             4: force dut.u_host_if.response_fifo.rd_valid = 1'b1;
+             5: force dut.u_host_if.report_fifo.wr_ready = 1'b1;
+             6: force dut.u_host_if.report_fifo.rd_valid = 1'b1;
+             7: force dut.u_link_l.core.symbol_fifo.wr_record_free = 1;
+             8: force dut.u_link_l.core.symbol_fifo.rd_data_valid = 1'b1;
+             9: force dut.u_link_l.core.event_fifo.wr_ready = 1'b1;
+            10: force dut.u_link_l.core.event_fifo.rd_valid = 1'b1;
+            11: force dut.u_link_r.core.symbol_fifo.wr_record_free = 1;
+            12: force dut.u_link_r.core.symbol_fifo.rd_data_valid = 1'b1;
+            13: force dut.u_link_r.core.event_fifo.wr_ready = 1'b1;
+            14: force dut.u_link_r.core.event_fifo.rd_valid = 1'b1;
+            15: force dut.u_host_if.registers.proc_bridge.ready = 1'b1;
+            16: force dut.u_host_if.registers.proc_bridge.request_fifo.wr_ready = 1'b1;
+            17: force dut.u_host_if.registers.proc_bridge.request_fifo.rd_valid = 1'b1;
+            18: force dut.u_host_if.registers.proc_bridge.target_req = 1'b1;
+            19: force dut.u_host_if.registers.proc_bridge.response_fifo.wr_ready = 1'b1;
+            20: force dut.u_host_if.registers.proc_bridge.response_fifo.rd_valid = 1'b1;
+            21: force dut.u_host_if.registers.link_l_bridge.ready = 1'b1;
+            22: force dut.u_host_if.registers.link_l_bridge.request_fifo.wr_ready = 1'b1;
+            23: force dut.u_host_if.registers.link_l_bridge.request_fifo.rd_valid = 1'b1;
+            24: force dut.u_host_if.registers.link_l_bridge.target_req = 1'b1;
+            25: force dut.u_host_if.registers.link_l_bridge.response_fifo.wr_ready = 1'b1;
+            26: force dut.u_host_if.registers.link_l_bridge.response_fifo.rd_valid = 1'b1;
+            27: force dut.u_host_if.registers.link_r_bridge.ready = 1'b1;
+            28: force dut.u_host_if.registers.link_r_bridge.request_fifo.wr_ready = 1'b1;
+            29: force dut.u_host_if.registers.link_r_bridge.request_fifo.rd_valid = 1'b1;
+            30: force dut.u_host_if.registers.link_r_bridge.target_req = 1'b1;
+            31: force dut.u_host_if.registers.link_r_bridge.response_fifo.wr_ready = 1'b1;
+            32: force dut.u_host_if.registers.link_r_bridge.response_fifo.rd_valid = 1'b1;
+            default: fail($sformatf("no planted force for port %0d", index));
+        endcase
+    endtask
+
+    task automatic plant_release(input integer index);
+        case (index)
+             0: release dut.u_host_if.rx_fifo.wr_ready;
+             1: release dut.u_host_if.receive_mac.fifo_valid;
+             2: release dut.u_host_if.rx_fifo.rd_valid;
+             3: release dut.u_host_if.response_fifo.wr_ready;
+             4: release dut.u_host_if.response_fifo.rd_valid;
+             5: release dut.u_host_if.report_fifo.wr_ready;
+             6: release dut.u_host_if.report_fifo.rd_valid;
+             7: release dut.u_link_l.core.symbol_fifo.wr_record_free;
+             8: release dut.u_link_l.core.symbol_fifo.rd_data_valid;
+             9: release dut.u_link_l.core.event_fifo.wr_ready;
+            10: release dut.u_link_l.core.event_fifo.rd_valid;
+            11: release dut.u_link_r.core.symbol_fifo.wr_record_free;
+            12: release dut.u_link_r.core.symbol_fifo.rd_data_valid;
+            13: release dut.u_link_r.core.event_fifo.wr_ready;
+            14: release dut.u_link_r.core.event_fifo.rd_valid;
+            15: release dut.u_host_if.registers.proc_bridge.ready;
+            16: release dut.u_host_if.registers.proc_bridge.request_fifo.wr_ready;
+            17: release dut.u_host_if.registers.proc_bridge.request_fifo.rd_valid;
+            18: release dut.u_host_if.registers.proc_bridge.target_req;
+            19: release dut.u_host_if.registers.proc_bridge.response_fifo.wr_ready;
+            20: release dut.u_host_if.registers.proc_bridge.response_fifo.rd_valid;
+            21: release dut.u_host_if.registers.link_l_bridge.ready;
+            22: release dut.u_host_if.registers.link_l_bridge.request_fifo.wr_ready;
+            23: release dut.u_host_if.registers.link_l_bridge.request_fifo.rd_valid;
+            24: release dut.u_host_if.registers.link_l_bridge.target_req;
+            25: release dut.u_host_if.registers.link_l_bridge.response_fifo.wr_ready;
+            26: release dut.u_host_if.registers.link_l_bridge.response_fifo.rd_valid;
+            27: release dut.u_host_if.registers.link_r_bridge.ready;
+            28: release dut.u_host_if.registers.link_r_bridge.request_fifo.wr_ready;
+            29: release dut.u_host_if.registers.link_r_bridge.request_fifo.rd_valid;
+            30: release dut.u_host_if.registers.link_r_bridge.target_req;
+            31: release dut.u_host_if.registers.link_r_bridge.response_fifo.wr_ready;
+            32: release dut.u_host_if.registers.link_r_bridge.response_fifo.rd_valid;
+            default: ;
+        endcase
+    endtask
+
+    always @(plant_on)
+        for (integer k = 0; k < PORTS; k++)
+            if (plant_on[k] != plant_applied[k]) begin
+                if (plant_on[k])
+                    plant_force(k);
+                else
+                    plant_release(k);
+                plant_applied[k] = plant_on[k];
+            end
+`endif
+
+    task automatic log_ports;
+`ifdef TB_NETLIST
+        $fdisplay(log_file, "ports netlist");
+`else
+        for (integer k = 0; k < PORTS; k++)
+            $fdisplay(log_file, "ports %s %0d %0d", port_names[k], port_edges[k], port_violations[k]);
+`endif
+    endtask
+
     // ---- forced underruns on both links -------------------------------------------------------
     // Both links' underrun strobes are forced high in the same proc cycles,
     // from underrun_start_ns for underrun_cycles cycles, to drive the held
@@ -711,6 +1027,7 @@ module tb_top;
         if (phy.mdio_errors > 0)
             fail($sformatf("%0d MDIO frame errors", phy.mdio_errors));
         log_monitors();
+        log_ports();
         $fdisplay(log_file, "end %0.0f %0d %0d %0d %0d", $realtime, responses, reports, batches, other_frames);
         $fclose(log_file);
         $display("tb_top: %0d responses, %0d reports in %0d batches, %0d other frames, %0d errors",
@@ -748,5 +1065,81 @@ module delay_watch (
     always @(taps)
         if (logged && tb_top.log_file != 0)
             $fdisplay(tb_top.log_file, "tap %0.0f %s %0d", $realtime, path, taps);
+
+endmodule
+
+
+// -----------------------------------------------------------------------------
+// port_check  No ready, valid or transfer while in reset
+// -----------------------------------------------------------------------------
+module port_check #(
+    parameter integer INDEX = 0,
+    parameter string  NAME  = "",
+    parameter string  CLOCK = ""
+) (
+    input wire       clk,
+    input wire [2:0] resets,
+    input wire       shown,
+    input wire       taken
+);
+
+    localparam integer LOGGED = 20;
+
+    // Edges are counted in the current reset and since the clock last
+    // started, a gap of over three periods counting as a stop
+    integer in_reset = 0;
+    integer since_start = 0;
+    integer resets_seen = 0;
+    real    last_edge = -1.0;
+    real    period = 0.0;
+    bit     planted = 1'b0;
+    bit     powered = 1'b0;
+    bit [3:0] terms;
+
+    initial begin
+        tb_top.port_names[INDEX]      = NAME;
+        tb_top.port_edges[INDEX]      = 0;
+        tb_top.port_violations[INDEX] = 0;
+    end
+
+    always @(posedge clk) begin
+        if (last_edge < 0.0 || (period > 0.0 && $realtime - last_edge > 3.0 * period))
+            since_start = 1;
+        else begin
+            period = $realtime - last_edge;
+            since_start = since_start + 1;
+        end
+        last_edge = $realtime;
+
+        // Configuration leaves every domain in reset until its power-up
+        // reset, so edges ahead of the first assertion count as in reset
+        if (resets[0] === 1'b1)
+            powered = 1'b1;
+        terms = {!powered, resets};
+
+        if (terms !== 4'b0000) begin
+            in_reset = in_reset + 1;
+            if (in_reset == 1)
+                resets_seen = resets_seen + 1;
+            tb_top.port_edges[INDEX] = tb_top.port_edges[INDEX] + 1;
+            if (shown !== 1'b0 || taken !== 1'b0) begin
+                tb_top.port_violations[INDEX] = tb_top.port_violations[INDEX] + 1;
+                if (tb_top.port_violations[INDEX] <= LOGGED)
+                    $fdisplay(tb_top.log_file, "port %0.0f %s %s %0d %0d %b %b %b", $realtime, NAME, CLOCK,
+                              in_reset, since_start, terms, shown, taken);
+            end
+        end else
+            in_reset = 0;
+
+        // The force goes on just after the edge before the planted one
+        if (planted) begin
+            tb_top.plant_on[INDEX] = 1'b0;
+            planted = 1'b0;
+        end
+        if (tb_top.plant_edge > 1 && resets_seen == 1 && in_reset == tb_top.plant_edge - 1) begin
+            tb_top.plant_on[INDEX] = 1'b1;
+            planted = 1'b1;
+        end
+    end
 
 endmodule
