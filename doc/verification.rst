@@ -69,6 +69,14 @@ moves a pair's bit offset, which the receiver must find in training. Idle
 elements alternate between the two training words by absolute element
 number, so the idle pattern is continuous through stalls and gaps.
 
+A stopped clock is a run of element periods without a rising edge, with the
+data pairs held. Where a case gives ``restart_high_ps``, the first pulse after
+a stop is high for that long only (1 ns in the restart cases), as a source
+may give a runt pulse when its clock returns. A stop in ``cuts`` may start
+inside a symbol. That half then ends at the stop, the link sends idle once
+its clock returns, and the case builder leaves the half and every later half
+of that link out of the releases until the rejoin slot of the stop.
+
 2.2 Ethernet PHY and host
 =========================
 
@@ -108,6 +116,26 @@ CI cases train at offsets spread over the whole period.
    ``+phy_hold_ps``          ``hold_ps``               window before a pin edge, 197 ps
    ``+phy_ppm``              ``phy_ppm`` in ``links``  RXC frequency offset in ppm
    ========================  ========================  ============================================
+
+RXC can also be held off from configuration or stopped once inside a frame,
+with the plusargs below, which the case builder sets from ``rxc_absent_us``
+and ``rxc_stops``. While RXC is stopped the data pins run on. For a stop the
+builder queues two 512-byte filler frames at the arming time, so that RXC
+stops 1 us into the first of them, and 40 training fillers 2 us after RXC is
+back. The first pulse after a stop or after the absence is high for
+``restart_high_ps`` when the case gives it.
+
+.. table:: RXC stop settings
+
+   ============================  ================================================================
+   Plusarg                       Meaning
+   ============================  ================================================================
+   ``+phy_rxc_absent_ns``        no RXC edge from configuration until this time
+   ``+phy_rxc_stop_ns``          time from which the stop waits for RX_CTL to rise
+   ``+phy_rxc_stop_delay_ns``    time from that rise to the stop
+   ``+phy_rxc_stop_length_ns``   length of the stop
+   ``+phy_rxc_first_high_ps``    high time of the first pulse after the stop or absence
+   ============================  ================================================================
 
 The receive capture drops every frame of its search, which takes up to 40
 frames after a reset of eth_rx or a loss of lock. The host program therefore
@@ -197,7 +225,8 @@ testbench reads them.
    ``pps.txt``         PPS pulses, rise and fall time in ns per line
    ``plusargs.txt``    simulator arguments: stream files, clock offsets, skews, end time
    ``expected.json``   expected responses and reports, report deadlines, MAC addresses
-   ``tb_frames.txt``   written by the testbench: every frame sent and received, errors, end
+   ``tb_frames.txt``   written by the testbench: every frame sent and received, errors, port
+                       checks in reset (section 4.1), end
    ==================  ===========================================================================
 
 A link stream record is one of the four kinds below.
@@ -246,6 +275,13 @@ listed below.
    Field                       Meaning
    ==========================  ======================================================================
    ``stops``                   a link clock stopped in a slot for a time
+   ``cuts``                    a link clock stopped in a slot for a time, which may start inside a
+                               symbol, with the slot from which the link is expected back
+   ``restart_high_ps``         high time of the first clock pulse after a stop of a link clock or
+                               RXC, a whole pulse when 0
+   ``rxc_stops``               RXC stopped inside a frame, by slot, arming time and length (one a
+                               run)
+   ``rxc_absent_us``           RXC absent from configuration until this time
    ``absent``                  slots in which a link that runs again is still training and is left
                                out of every release
    ``crc_errors``              a symbol half with a bad CRC
@@ -437,6 +473,8 @@ A case passes only if every check below holds.
    a command with ``meets_mark`` reaches the loop  user, command, the times of the mark, the
    between the mark and the report, and the        command and the report
    user's reports follow one of the two orders
+   no port side in reset shows ready or valid or   port, time, clock, edge within the reset and
+   takes a transfer (section 4.1)                  since the clock started, reset terms, values
    ==============================================  ===============================================
 
 The last pilot of a period is the end of the user's last symbol for close
@@ -458,6 +496,76 @@ compared with a tolerance, of 6 units of 5 ns. The capture stamp is taken
 from a tick count passed through a two-flop synchronizer (one tick, 2 units),
 the slot grid starts after the PPS synchronizer (one tick, 2 units), and the
 clock phases of the link, oscillator and PPS give up to one more tick.
+
+4.1 Ports in Reset
+==================
+
+Every dual-clock FIFO side, both halves of each register bridge and the
+receive MAC's write into the host receive FIFO are watched at every rising
+edge of their own clock. A side is in reset at an edge where its domain reset
+(the synchronizer output in ``rtl/top.v``), the reset copy of the unit on
+either end of the port or the side's own local copy is asserted. It is also
+in reset from configuration until its domain reset first asserts, because
+the specification holds every domain in reset from configuration
+(*shamisen-ta Specification*, clocks section, Resets). At such an edge the
+side must show neither ready nor valid, and the FIFO must neither push nor
+pop. The checks run in every case on the RTL. The netlist has no FIFO
+hierarchy, so the netlist run logs that they were not run and the checker
+says so in its output.
+
+Each violation is logged with its time and clock, the number of the edge
+within the reset (1 for the first edge at which a term is asserted), the
+number of the edge since the clock last started (after a gap of more than
+three periods), the reset terms and the values seen. The first 20
+violations of a port are logged and all are counted. The checker fails the
+case on any violation, on a port that was never in reset, on a missing port
+summary and on a port line that it cannot read.
+
+The ports are listed below. X stands for ``l`` and ``r``, and B for the
+bridges ``proc``, ``link_l`` and ``link_r``, whose targets run on proc with
+``rst_proc_host`` and on each link with ``rst_link_X_host``. Copy means the
+side's own local copy in ``fifo_reset.v``.
+
+.. table:: Ports checked in reset
+
+   ============================  ==========  ======================================  ===========================  ==============================
+   Port                          Clock       Reset terms                             Ready or valid               Transfer
+   ============================  ==========  ======================================  ===========================  ==============================
+   ``rx_fifo_write``             eth_rx      ``rst_eth_rx``, MAC copy, copy          ``wr_ready``                 push
+   ``mac_rx_write``              eth_rx      ``rst_eth_rx``, MAC copy, copy          MAC ``fifo_valid``           push
+   ``rx_fifo_read``              ctrl        ``rst_ctrl``                            ``rd_valid``                 pop
+   ``response_fifo_write``       ctrl        ``rst_ctrl``                            ``wr_ready``                 push
+   ``response_fifo_read``        eth_tx      ``rst_eth_tx``                          ``rd_valid``                 pop
+   ``report_fifo_write``         proc        ``rst_proc``, ``rst_proc_host``, copy   ``wr_ready``                 push
+   ``report_fifo_read``          eth_tx      ``rst_eth_tx``, framer copy, read and   ``rd_valid``                 pop
+                                             status copies
+   ``link_X_symbol_write``       link_X      ``rst_link_X``, ``rst_link_X_core``     ``wr_record_free`` above 0   word or record taken
+   ``link_X_symbol_read``        proc        ``rst_proc``, ``rst_proc_link_X``,      data or record valid         data pop or record taken
+                                             copy
+   ``link_X_event_write``        link_X      ``rst_link_X``, ``rst_link_X_core``     ``wr_ready``                 push
+   ``link_X_event_read``         proc        ``rst_proc``, ``rst_proc_link_X``,      ``rd_valid``                 pop
+                                             copy
+   ``B_bridge_start``            ctrl        ``rst_ctrl``                            ``ready``                    request pushed
+   ``B_bridge_request_write``    ctrl        ``rst_ctrl``                            request FIFO ``wr_ready``    push
+   ``B_bridge_request_read``     target      target domain reset and unit copy       request FIFO ``rd_valid``    pop
+   ``B_bridge_target``           target      target domain reset and unit copy       ``target_req``               response pushed
+   ``B_bridge_response_write``   target      target domain reset and unit copy       response FIFO ``wr_ready``   push
+   ``B_bridge_response_read``    ctrl        ``rst_ctrl``                            response FIFO ``rd_valid``   pop
+   ============================  ==========  ======================================  ===========================  ==============================
+
+The bridge's synchronous abort is not a reset term, because it is no reset of
+the logic behind either side.
+
+Each check was seen to fail on a planted input. With ``--plant-ports N`` the
+runner plays a case to 5 us and forces the ready or valid of every port for
+one edge, the N-th of its power-up reset, and it passes only if each of the
+33 checks reports that edge, for example::
+
+   $(PYTHON) tb/top/run_cases.py --plant-ports 16 --sim build/tb/top/obj/Vtb_top \
+       --work build/tb/plant tests/cases/top/short_stalls.toml
+
+The planted run is not part of ``make test``. The checker's reading of the
+port lines is tested in ``model/tests/test_check.py``, which is.
 
 ********************
 5 Tests
@@ -497,6 +605,16 @@ cause, and does not fail the run.
                                                  effect in the middle of a period, user moves by the step
    ``link_clock_stop``           CI      ready   left link clock stopped for 100 us: its register read and
                                                  write refused, the right link answered, left link back
+   ``link_clock_restart``        CI      ready   each link clock stopped 4 us into a symbol's payload for
+                                                 20 us and back with a 1 ns first pulse: reduced symbol,
+                                                 link reset by the clock monitor, retrained and rejoined,
+                                                 its registers refused and then answered
+   ``rxc_stop_frame``            CI      ready   RXC stopped 1 us into a frame for 20 us and back with a
+                                                 1 ns first pulse, capture trained again, requests and
+                                                 reports as before
+   ``rxc_late_start``            CI      ready   RXC absent until 11 us, after the power-on count, then a
+                                                 1 ns first pulse, every eth_rx port watched from its
+                                                 first edge
    ``quiet_resets``              CI      ready   link_l, link_r, eth_rx and eth_tx each reset alone in a
                                                  gap of the traffic, a register access 2 to 3 us after each
    ``link_rejoin_2us``           CI      ready   right link 2 us behind dropped for 300 us: reports of the
@@ -1155,9 +1273,15 @@ of the flow, and have no top-level case. X4 has no case yet.
    R7       ``map_rewrite``                                 ready
    R8       ``crc_null``, ``missing_symbols``               ready
    R9       ``link_clock_stop``, ``domain_resets_link``,    ready, miss
-            ``domain_resets_proc``, ``domain_resets_host``
+            ``domain_resets_proc``,
+            ``domain_resets_host``,
+            ``link_clock_restart``, ``rxc_stop_frame``,
+            ``rxc_late_start`` and the port checks
    R10      ``quiet_resets``, ``domain_resets_link``,       ready, miss
-            ``domain_resets_proc``, ``domain_resets_host``
+            ``domain_resets_proc``,
+            ``domain_resets_host``,
+            ``link_clock_restart``, ``rxc_stop_frame``,
+            ``rxc_late_start`` and the port checks
    R11      ``full_scale_ci``, ``full_scale_16``            ready
    C1       ``pps_holdover``                                ready
    W3       ``late_release``                                ready
@@ -2322,3 +2446,78 @@ found.
    the 25 ps log checked as a 30 ps run        fail, 74 of 80 placements differ
    the 25 ps log without its placement lines   fail, no placement lines
    ==========================================  ===========================================
+
+8.15 Ports in Reset
+===================
+
+The port checks of section 4.1 and the three restart cases were run at
+60b98a7 on the RTL of 3743419, which they do not change. ``make tb-top-ci``
+with eight jobs took 7 minutes and gave 0 passed, 50 failed and the 2 listed
+misses (``rgmii_drift``, ``rgmii_offset_sweep``). Every failure is a port
+check, and no other check failed in any case. The planted run on
+``short_stalls`` caught 33 of 33 ports at edge 16.
+
+Every case fails at power-up on the 19 ports below. The domain resets read
+deasserted until the first ctrl edge at 20 ns, because the reset sequencer's
+requests and the synchronizer stages start at 0 from configuration, so the
+write sides show ready from their cleared full flags and the bridges show
+ready at that edge. The request FIFO of each link bridge reads as not empty
+from configuration and passes a word to the target at the second link edge,
+which then shows ``target_req`` at the third, where the link reset is
+asserted. The receive FIFO's write side and the report FIFO's write side
+take their domain reset through a local copy that asserts one edge late, so
+they show ready at the first edge of the domain reset.
+
+.. table:: Power-up violations in every case at 60b98a7
+
+   ====================================  ==========  ===================================
+   Ports                                 Edges       In reset by
+   ====================================  ==========  ===================================
+   ``link_X_event_write``                1 and 2     configuration
+   ``link_X_bridge_response_write``      1 and 2     configuration
+   ``link_X_symbol_write``               2           configuration
+   ``link_X_bridge_request_read``        2           configuration, with a transfer
+   ``link_X_bridge_target``              3           ``rst_link_X`` and its unit copy
+   ``B_bridge_start``                    1           configuration (first ctrl edge)
+   ``B_bridge_request_write``            1           configuration (first ctrl edge)
+   ``response_fifo_write``               1           configuration (first ctrl edge)
+   ``rx_fifo_write``                     1 and 2     configuration
+   ``rx_fifo_write``                     3           ``rst_eth_rx`` alone
+   ``report_fifo_write``                 1           ``rst_proc`` and ``rst_proc_host``
+   ====================================  ==========  ===================================
+
+Later in the run the same lag of the local copies shows at every domain
+reset with its clock running: ``rx_fifo_write`` at the first eth_rx edge of
+each eth_rx reset (``domain_resets_host``, ``quiet_resets`` and the capture
+cases), ``report_fifo_read`` at the first eth_tx edge of an eth_tx reset
+(``domain_resets_host``) and ``report_fifo_write`` at the first proc edge of
+a proc reset (``domain_resets_proc``, ``slot_load_jump``). Where the host
+program forces an eth_rx reset in the time step of an RXC edge
+(``rgmii_lock_bound``, ``rgmii_offset_sweep``) the check counts that edge
+as the first, and the copies follow one edge later, so two edges are
+reported.
+
+The three restart cases gave the results below.
+
+.. table:: Restart cases at 60b98a7
+
+   ========================  ======  ================================================================
+   Case                      Time    Result
+   ========================  ======  ================================================================
+   ``rxc_late_start``        26 s    fails at power-up as above, and at 11,014.3 ns on
+                                     ``rx_fifo_write``: the first RXC edge, edge 1 of the reset and
+                                     of the clock, ``rst_eth_rx`` asserted, both local copies still
+                                     deasserted from configuration, ``wr_ready`` 1, no push. Reports
+                                     6 of 6, requests answered.
+   ``rxc_stop_frame``        39 s    fails at power-up only. An RXC stop asserts no reset, so no
+                                     eth_rx port is in reset around it. Reports 6 of 6, requests
+                                     answered after the restart.
+   ``link_clock_restart``    45 s    fails at power-up only. The link resets of both stops held about
+                                     1,050 link edges each without a violation, the local
+                                     copies being on the proc side. Reports 9 of 9, reduced symbols,
+                                     both links rejoined, registers refused and answered.
+   ========================  ======  ================================================================
+
+No RTL was changed for this section, so no run after a fix is recorded. The
+netlist run, the coverage run and the full cases were not made with the port
+checks.
