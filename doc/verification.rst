@@ -509,7 +509,9 @@ in reset from configuration until its domain reset first asserts, because
 the specification holds every domain in reset from configuration
 (*shamisen-ta Specification*, clocks section, Resets). At such an edge the
 side must show neither ready nor valid, and the FIFO must neither push nor
-pop. The checks run in every case on the RTL. The netlist has no FIFO
+pop. An edge in the same time step as the assertion of a reset races that
+assertion, as an asynchronous assertion does in the device, and is not
+counted as in reset. The checks run in every case on the RTL. The netlist has no FIFO
 hierarchy, so the netlist run logs that they were not run and the checker
 says so in its output.
 

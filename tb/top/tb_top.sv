@@ -1103,6 +1103,16 @@ module port_check #(
     bit     planted = 1'b0;
     bit     powered = 1'b0;
     bit [3:0] terms;
+    real    asserted_at = -1.0;
+
+    // A reset that asserts in the time step of an edge races that edge, as
+    // an asynchronous assertion does in the device, so such an edge is not
+    // counted as in reset
+    always @(resets)
+        if (resets !== 3'b000 && asserted_at < 0.0)
+            asserted_at = $realtime;
+        else if (resets === 3'b000)
+            asserted_at = -1.0;
 
     initial begin
         tb_top.port_names[INDEX]      = NAME;
@@ -1124,6 +1134,8 @@ module port_check #(
         if (resets[0] === 1'b1)
             powered = 1'b1;
         terms = {!powered, resets};
+        if (powered && in_reset == 0 && (asserted_at < 0.0 || asserted_at == $realtime))
+            terms = 4'b0000;
 
         if (terms !== 4'b0000) begin
             in_reset = in_reset + 1;
