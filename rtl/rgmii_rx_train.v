@@ -12,7 +12,8 @@ module rgmii_rx_train #(
     parameter [6:0] SKIP_TAPS    = 7'd20,
     parameter [6:0] RISE_SPLIT   = 7'd64,
     parameter [3:0] CONFIRM_GOOD = 4'd4,
-    parameter [3:0] LOSS_BAD     = 4'd8
+    parameter [3:0] LOSS_BAD     = 4'd8,
+    parameter [6:0] END_TAPS     = 7'd32
 ) (
     input  wire       clk,
     input  wire       rst,
@@ -79,6 +80,8 @@ module rgmii_rx_train #(
     reg  [6:0] midpoint;
     reg  [6:0] offset;
     reg  [6:0] follow;
+    reg        past_end;
+    reg        leave_pending;
     reg        edge_seen;
     reg        edge_falling;
     reg  [7:0] width;
@@ -144,8 +147,12 @@ module rgmii_rx_train #(
     wire [7:0] sweep_raw = probe_above ? {1'b0, probe_tap} - {1'b0, data_tap} - 8'd1
                                        : {1'b0, data_tap} - {1'b0, probe_tap} - 8'd1;
 
+    // The place lies END_TAPS or more beyond the end of the range that the
+    // data tap is held at
     always @(posedge clk) begin
         follow        <= follow_raw[7] ? (probe_above ? 7'd0 : LAST_TAP) : follow_raw[6:0];
+        past_end      <= follow_raw[7] && (probe_above ? follow_raw[6:0] <= 7'd0 - END_TAPS
+                                                       : follow_raw[6:0] >= END_TAPS - 7'd1);
         probe_settled <= probe_quiet == 4'd15 && probe_tap == probe_target && !control_move;
         probe_top     <= probe_tap == LAST_TAP;
         probe_bottom  <= probe_tap == 7'd0;
@@ -153,6 +160,9 @@ module rgmii_rx_train #(
 
     wire in_eye    = start_phase == phase_eye;
     wire probe_end = probe_above ? probe_top : probe_bottom;
+
+    // A change of eye waits for the gap after the frame that asked for it
+    wire leaving = leave_pending && data_window != 3'd0 && !data_move;
 
     // =========================================================================
     // Search, lock and tracking
@@ -169,18 +179,20 @@ module rgmii_rx_train #(
             edge_seen     <= 1'b0;
             edge_falling  <= 1'b0;
             probe_above   <= 1'b1;
+            leave_pending <= 1'b0;
         end else begin
             case (state)
                 S_LOAD: begin
-                    locked       <= 1'b0;
-                    data_target  <= 7'd0;
-                    probe_target <= 7'd0;
-                    placing      <= 1'b1;
-                    edge_seen    <= 1'b0;
-                    good_count   <= 4'd0;
-                    bad_count    <= 4'd0;
-                    frame_clean  <= 1'b0;
-                    state        <= S_LOW;
+                    locked        <= 1'b0;
+                    leave_pending <= 1'b0;
+                    data_target   <= 7'd0;
+                    probe_target  <= 7'd0;
+                    placing       <= 1'b1;
+                    edge_seen     <= 1'b0;
+                    good_count    <= 4'd0;
+                    bad_count     <= 4'd0;
+                    frame_clean   <= 1'b0;
+                    state         <= S_LOW;
                 end
 
                 // ---- Both ends, and the middle when they agree ----------------
@@ -373,6 +385,14 @@ module rgmii_rx_train #(
                             // step across the edge does not move it
                             if (in_eye)
                                 data_target <= follow;
+
+                            // Held at an end of the range, the data leaves
+                            // for the eye across the edge
+                            if (in_eye && past_end && !leave_pending) begin
+                                leave_pending <= 1'b1;
+                                offset        <= probe_tap - 7'd1;
+                                edge_tap      <= probe_tap + 7'd1;
+                            end
                         end else if (!in_eye) begin
                             edge_seen    <= 1'b1;
                             edge_falling <= phase_eye;
@@ -388,12 +408,34 @@ module rgmii_rx_train #(
                     if (!edge_seen)
                         probe_above <= probe_tap >= data_tap;
 
+                    // Change of eye, in the gap. From above the edge the data
+                    // tap is loaded to tap 0 below it. From below, the way up
+                    // crosses the data edge and takes more than a gap, so the
+                    // capture drops its lock while the data tap moves at full
+                    // rate to the placement offset above the edge.
+                    if (leaving) begin
+                        leave_pending <= 1'b0;
+                        probe_above   <= !probe_above;
+                        phase_eye     <= !phase_eye;
+                        if (probe_above) begin
+                            locked      <= 1'b0;
+                            placing     <= 1'b1;
+                            data_target <= edge_above;
+                            offset      <= edge_above - edge_tap;
+                        end else begin
+                            data_target <= 7'd0;
+                        end
+                    end
+
                     // Clean frames start with both taps in place
                     if (start_valid)
                         frame_clean <= probe_settled && !placing && data_tap == data_target;
 
-                    if (placing && data_tap == data_target && probe_tap == probe_target)
+                    if (placing && data_tap == data_target && probe_tap == probe_target) begin
                         placing <= 1'b0;
+                        if (state == S_LOCKED)
+                            locked <= 1'b1;
+                    end
 
                     if (result && frame_clean) begin
                         if (state == S_CONFIRM) begin
@@ -460,9 +502,12 @@ module rgmii_rx_train #(
             data_window   <= 3'd0;
             probe_window  <= 3'd0;
         end else begin
-            if (!data_move) begin
+            if (leaving && !probe_above) begin
+                data_loadn <= 1'b0;
+                data_tap   <= 7'd0;
+            end else if (!data_move) begin
                 data_direction <= data_down;
-                if (data_tap != data_goal && data_direction == data_down && data_free) begin
+                if (data_tap != data_goal && data_direction == data_down && data_free && !leave_pending) begin
                     data_move <= 1'b1;
                     data_tap  <= data_down ? data_tap - 1'b1 : data_tap + 1'b1;
                 end

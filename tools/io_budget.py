@@ -30,6 +30,7 @@ RX_MIDDLE_TAP   = 64      # third observation, and the data tap with no boundary
 RX_RISE_SPLIT   = 64      # a rising edge below this tap puts the data above it
 RX_NEAR_TAPS    = 40      # a falling edge below this tap puts the data above it
 RX_SKIP_TAPS    = 20      # taps added above such an edge for the span between the eyes
+RX_END_TAPS     = 32      # place beyond an end of the range that changes the eye
 RX_DRIFT        = 0.001   # ns of clock-to-data drift per frame that tracking follows
 RX_FRAMES       = 300     # frames emulated after placement, enough for a sweep and a pull
 
@@ -304,13 +305,14 @@ def rx_tracking(shifted, high, tap, period, state, frames=RX_FRAMES):
     used = set()
     seen = set()
     for _ in range(frames):
-        key = (data, target, probe, edge_seen, offset, probe_above)
+        key = (data, target, probe, edge_seen, offset, probe_above, eye)
         if key in seen:
             break
         seen.add(key)
         used.add(data)
         in_eye = phase(probe) == eye
         moved = probe
+        leave = False
         if edge_seen:
             if not in_eye:
                 moved = probe - 1 if probe_above else probe + 1
@@ -319,13 +321,28 @@ def rx_tracking(shifted, high, tap, period, state, frames=RX_FRAMES):
             else:
                 moved = probe + 1 if probe_above else probe - 1
             if in_eye:
-                target = min(max(probe - offset if probe_above else probe + offset, 0), last)
+                place = probe - offset if probe_above else probe + offset
+                target = min(max(place, 0), last)
+                leave = place <= -RX_END_TAPS if probe_above else place >= last + RX_END_TAPS
         elif not in_eye:
             # An edge met by the sweep keeps the data tap where it is
             edge_seen = True
             offset = max(probe - 1 - data if probe_above else data - probe - 1, 0)
         else:
             moved = probe + 1 if probe < last else 0
+
+        # Held at an end, the data is loaded across to tap 0 from above the
+        # edge, and moves straight to its offset above the edge from below it
+        if leave and probe_above:
+            edge = probe + 1
+            data = target = min(edge + RX_PLACE_OFFSET, last)
+            offset = target - edge
+        elif leave:
+            data = target = 0
+            offset = probe - 1
+        if leave:
+            probe_above = not probe_above
+            eye = 1 - eye
         for _ in range(2):
             if data != target:
                 data += 1 if target > data else -1

@@ -333,6 +333,34 @@ def test_tracking_keeps_data_at_sweep_edge():
     assert used == [40]
 
 
+# A rising RX_CTL edge just below the given tap, at 0.025 ns taps
+def rising_edge_at(edge):
+    return edge * 0.025 - 0.001
+
+
+# Held at tap 127, 32 taps short of its place, the data is loaded across to
+# tap 0 below the edge
+def test_tracking_loads_across_at_top():
+    from types import SimpleNamespace
+    state = SimpleNamespace(data=127, probe=100, edge_seen=True, offset=58, probe_above=False, eye=1)
+    used = io_budget.rx_tracking(rising_edge_at(100), 4.0, 0.025, 8.0, state)
+    assert used == [127]
+    state.offset = 59
+    used = io_budget.rx_tracking(rising_edge_at(100), 4.0, 0.025, 8.0, state)
+    assert used == [0, 127]
+
+
+# Held at tap 0, the data moves across to 72 taps above the edge
+def test_tracking_moves_across_at_bottom():
+    from types import SimpleNamespace
+    state = SimpleNamespace(data=0, probe=39, edge_seen=True, offset=70, probe_above=True, eye=0)
+    used = io_budget.rx_tracking(rising_edge_at(40), 4.0, 0.025, 8.0, state)
+    assert used == [0]
+    state.offset = 71
+    used = io_budget.rx_tracking(rising_edge_at(40), 4.0, 0.025, 8.0, state)
+    assert used == [0, 112]
+
+
 # The reach reads routed delays of the release, whose RXC pad drove the DCCA
 def release_form(routed, tmp_path, speed):
     def change(pads):

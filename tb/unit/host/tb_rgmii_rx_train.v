@@ -142,9 +142,24 @@ module tb_rgmii_rx_train;
         if (tracking_now && (tx_dv || $time < dv_fall + 12000))
             moves_in_frame = moves_in_frame + 1;
 
+    always @(negedge data_loadn)
+        if (tracking_now && (tx_dv || $time < dv_fall + 12000))
+            moves_in_frame = moves_in_frame + 1;
+
     always @(posedge control_move or negedge control_loadn)
         if (tracking_now && !tx_dv && !rst)
             probe_moves_outside = probe_moves_outside + 1;
+
+    // Changes of eye at an end of the tap range
+    integer loads_across = 0, moves_across = 0;
+
+    always @(posedge clk)
+        if (training.leaving) begin
+            if (training.probe_above)
+                moves_across = moves_across + 1;
+            else
+                loads_across = loads_across + 1;
+        end
 
     // Payload words carry a running count, so a corrupted word is seen at once
     always @(posedge clk)
@@ -262,7 +277,8 @@ module tb_rgmii_rx_train;
 
     integer offset_index, frames_to_lock, sent, accepted_before, errors_before, worst_lock, step;
     integer duty_index;
-    integer drift_ps;
+    integer drift_ps, end_drift_ps;
+    integer loads_before, moves_before, retrains_before, lost;
 
     task restart(input integer insertion);
         begin
@@ -305,6 +321,46 @@ module tb_rgmii_rx_train;
             check(errors == errors_before, "a frame failed after the lock");
             check(locked, "lock lost");
             check(words_wrong == 0, "a payload word was corrupted");
+        end
+    endtask
+
+    // Lock, then drift until 200 frames after the first change of eye
+    integer changes, changed_at;
+
+    task drift_to_end(input integer insertion, input integer drift);
+        begin
+            restart(insertion);
+            frames_to_lock = 0;
+            while (!locked && frames_to_lock < 200) begin
+                build_frame(frames_to_lock[7:0], 8'h01);
+                send_frame(12);
+                frames_to_lock = frames_to_lock + 1;
+            end
+            loads_before    = loads_across;
+            moves_before    = moves_across;
+            retrains_before = retrains;
+            accepted_before = accepted;
+            errors_before   = errors;
+            changed_at      = 0;
+            worst_margin    = 2 * HALF_PS;
+            for (sent = 0; sent < 4000 && (changed_at == 0 || sent < changed_at + 200 || !locked);
+                 sent = sent + 1) begin
+                build_frame(sent[7:0], 8'h01);
+                send_frame(12);
+                insertion_ps = insertion_ps + drift;
+                if (insertion_ps >= 2 * HALF_PS) insertion_ps = insertion_ps - 2 * HALF_PS;
+                if (insertion_ps < 0) insertion_ps = insertion_ps + 2 * HALF_PS;
+                changes = loads_across - loads_before + moves_across - moves_before;
+                if (changed_at == 0 && changes != 0)
+                    changed_at = sent;
+                if (locked) begin
+                    sample_margin;
+                    if (margin_ps < worst_margin)
+                        worst_margin = margin_ps;
+                end
+            end
+            repeat (20) send_byte(8'h00, 1'b0, 1'b0);
+            lost = sent - (accepted - accepted_before);
         end
     endtask
 
@@ -371,6 +427,32 @@ module tb_rgmii_rx_train;
         $display("drift up: status %08h", status);
         lock_and_run(900, drift_ps, -1);
         $display("drift down: status %08h", status);
+
+        // Drift past each end of the tap range, 200 frames on from the first
+        // change of eye. Above its edge the data is loaded across to tap 0
+        // and no frame is lost. From below it the data moves across at one
+        // tap every two cycles, 2.03 us for the whole range, which at most
+        // four frames of 688 ns can overlap.
+        if (!$value$plusargs("end_drift=%d", end_drift_ps))
+            end_drift_ps = 4;
+        drift_to_end(3300, end_drift_ps);
+        $display("end up: %0d frames, %0d loads across, %0d moves across, %0d lost, %0d errors",
+                 sent, loads_across - loads_before, moves_across - moves_before, lost, errors - errors_before);
+        $display("end up: worst sample margin %0d ps", worst_margin);
+        check(loads_across > loads_before, "no load across at the top of the range");
+        check(moves_across == moves_before, "a move across on the way up");
+        check(lost == 0, "a frame was lost on the way up");
+
+        drift_to_end(900, -end_drift_ps);
+        $display("end down: %0d frames, %0d moves across, %0d loads across, %0d lost, %0d errors",
+                 sent, moves_across - moves_before, loads_across - loads_before, lost, errors - errors_before);
+        $display("end down: worst sample margin %0d ps", worst_margin);
+        check(moves_across > moves_before, "no move across at the bottom of the range");
+        check(lost <= 4 * (moves_across - moves_before), "more frames lost than the moves across overlap");
+
+        check(errors == errors_before, "a frame failed past an end of the range");
+        check(retrains == retrains_before, "lock lost past an end of the range");
+        check(locked, "no lock after the end of the range");
 
         // RX_ER inside a frame drops it as a bad frame at every insertion,
         // whichever side of the data tap the probe is on
