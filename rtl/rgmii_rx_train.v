@@ -80,8 +80,11 @@ module rgmii_rx_train #(
     reg  [6:0] midpoint;
     reg  [6:0] offset;
     reg  [6:0] follow;
+    reg  [7:0] place;
     reg        past_end;
     reg        leave_pending;
+    reg        changed;
+    reg        load_across;
     reg        edge_seen;
     reg        edge_falling;
     reg  [7:0] width;
@@ -137,6 +140,7 @@ module rgmii_rx_train #(
     wire [6:0] edge_below      = edge_tap >= PLACE_OFFSET ? edge_tap - PLACE_OFFSET : 7'd0;
     wire [6:0] boundary_below  = boundary_tap >= PLACE_OFFSET ? boundary_tap - PLACE_OFFSET : 7'd0;
     wire [6:0] edge_room       = LAST_TAP - edge_tap < PLACE_OFFSET ? LAST_TAP - edge_tap : PLACE_OFFSET;
+    wire [6:0] place_offset    = place_below ? edge_tap - 7'd1 - data_target : data_target - edge_tap;
 
     // Tracking offsets count from the probe tap inside the eye, which is the
     // tap below the edge when the data is below it
@@ -147,12 +151,12 @@ module rgmii_rx_train #(
     wire [7:0] sweep_raw = probe_above ? {1'b0, probe_tap} - {1'b0, data_tap} - 8'd1
                                        : {1'b0, data_tap} - {1'b0, probe_tap} - 8'd1;
 
-    // The place lies END_TAPS or more beyond the end of the range that the
-    // data tap is held at
+    // The end test takes a second stage, off the probe's path. The probe
+    // tap and the offset stand still for many cycles before a start uses it.
     always @(posedge clk) begin
         follow        <= follow_raw[7] ? (probe_above ? 7'd0 : LAST_TAP) : follow_raw[6:0];
-        past_end      <= follow_raw[7] && (probe_above ? follow_raw[6:0] <= 7'd0 - END_TAPS
-                                                       : follow_raw[6:0] >= END_TAPS - 7'd1);
+        place         <= follow_raw;
+        past_end      <= place[7] && (probe_above ? place[6:0] <= 7'd0 - END_TAPS : place[6:0] >= END_TAPS - 7'd1);
         probe_settled <= probe_quiet == 4'd15 && probe_tap == probe_target && !control_move;
         probe_top     <= probe_tap == LAST_TAP;
         probe_bottom  <= probe_tap == 7'd0;
@@ -180,11 +184,13 @@ module rgmii_rx_train #(
             edge_falling  <= 1'b0;
             probe_above   <= 1'b1;
             leave_pending <= 1'b0;
+            changed       <= 1'b0;
         end else begin
             case (state)
                 S_LOAD: begin
                     locked        <= 1'b0;
                     leave_pending <= 1'b0;
+                    changed       <= 1'b0;
                     data_target   <= 7'd0;
                     probe_target  <= 7'd0;
                     placing       <= 1'b1;
@@ -355,7 +361,7 @@ module rgmii_rx_train #(
                         probe_target <= edge_tap;
                         probe_above  <= place_below;
                         phase_eye    <= place_below ? low_phase : !low_phase;
-                        offset       <= place_below ? edge_tap - 7'd1 - data_target : data_target - edge_tap;
+                        offset       <= place_offset;
                         width        <= place_below ? {1'b0, edge_tap} : 8'd128 - {1'b0, edge_tap};
                         edge_falling <= low_phase;
                     end else begin
@@ -370,6 +376,13 @@ module rgmii_rx_train #(
                 // ---- Lock and tracking ----------------------------------------
 
                 default: begin
+                    // The new side's offset comes from the placement sum
+                    // on the cycle after a change of eye
+                    if (changed) begin
+                        changed <= 1'b0;
+                        offset  <= place_offset;
+                    end
+
                     // Tracking at each settled start
                     if (observe && tracking && !placing) begin
                         if (edge_seen) begin
@@ -390,8 +403,7 @@ module rgmii_rx_train #(
                             // for the eye across the edge
                             if (in_eye && past_end && !leave_pending) begin
                                 leave_pending <= 1'b1;
-                                offset        <= probe_tap - 7'd1;
-                                edge_tap      <= probe_tap + 7'd1;
+                                edge_tap      <= probe_above ? probe_tap + 7'd1 : probe_tap;
                             end
                         end else if (!in_eye) begin
                             edge_seen    <= 1'b1;
@@ -415,13 +427,14 @@ module rgmii_rx_train #(
                     // rate to the placement offset above the edge.
                     if (leaving) begin
                         leave_pending <= 1'b0;
+                        changed       <= 1'b1;
                         probe_above   <= !probe_above;
+                        place_below   <= !probe_above;
                         phase_eye     <= !phase_eye;
                         if (probe_above) begin
                             locked      <= 1'b0;
                             placing     <= 1'b1;
                             data_target <= edge_above;
-                            offset      <= edge_above - edge_tap;
                         end else begin
                             data_target <= 7'd0;
                         end
@@ -493,6 +506,9 @@ module rgmii_rx_train #(
         else if (probe_window != 3'd0)
             probe_window <= probe_window - 1'b1;
 
+        // Registered off the stepper's path, a cycle after the change
+        load_across <= leaving && !probe_above && !rst && state != S_LOAD;
+
         if (rst || state == S_LOAD) begin
             data_loadn    <= 1'b0;
             control_loadn <= 1'b0;
@@ -502,12 +518,12 @@ module rgmii_rx_train #(
             data_window   <= 3'd0;
             probe_window  <= 3'd0;
         end else begin
-            if (leaving && !probe_above) begin
+            if (load_across) begin
                 data_loadn <= 1'b0;
                 data_tap   <= 7'd0;
             end else if (!data_move) begin
                 data_direction <= data_down;
-                if (data_tap != data_goal && data_direction == data_down && data_free && !leave_pending) begin
+                if (data_tap != data_goal && data_direction == data_down && data_free) begin
                     data_move <= 1'b1;
                     data_tap  <= data_down ? data_tap - 1'b1 : data_tap + 1'b1;
                 end
