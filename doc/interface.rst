@@ -229,7 +229,7 @@ the period.
 
 Once the taps are placed, and in LOCKED, the probe tap follows e and the
 data tap follows the probe, so a drift of the insertion delay is tracked
-without losing a frame.
+without losing a frame, except at the lower end of the range (section 2.2.4).
 At each start measured with the probe still, the probe moves one tap away
 from the data tap when the measurement matches the phase of the data tap's
 eye and one tap toward it otherwise, so it settles within one tap of e. The
@@ -239,8 +239,13 @@ tap is given the place that the offset from the probe tap gives it, and it
 moves there by at most two taps in the four cycles after the end of a frame
 has been decoded. The probe's step across the edge therefore never moves the
 data tap, and the data sampling point never moves while a frame is on the
-pins. One tap a frame is far more than the 1 ps a frame that tracking must
-follow.
+pins. The probe moves up to one tap a frame and the data tap up to two, far
+more than the 1 ps a frame that tracking must follow. The data tap stands still
+while the probe sweeps (below) and while it is held at an end of the range
+(section 2.2.4), so tracking is specified to follow up to 4 ps a frame. The
+capture testbench runs 1 ps a frame in both directions and 4 ps a frame past
+each end of the range with no frame in error. At 8 ps a frame its sample
+comes within a few ps of a data edge.
 
 A placement from an RX_CTL edge leaves the probe on that edge, with the data
 tap at the distance the placement gave. A placement from the SFD order alone,
@@ -250,16 +255,62 @@ eye, the edge has left the range and the probe sweeps as well. It steps up
 one tap per frame, returns from tap 127 to tap 0 through LOADN, and holds the
 data tap where it is. When it meets an edge, tracking resumes at the distance
 between the probe and the data tap at that frame, so the data tap does not
-move. Tracking keeps the data in the eye it was placed in, and it holds for as
-long as the place that the distance gives stays inside the range. A drift
-that carries the edge far enough makes the eye of the other nibble order the
-wider one in the range, and tracking does not move to it.
+move.
 
 Eight frames in a row in LOCKED that started with the taps in place and
 failed their FCS check or had no SFD are a loss of lock. The capture returns
 to SEARCH and RX_CAPTURE_RETRAINS counts one. Frames that fail the FCS check
 are never accepted, in SEARCH or in LOCKED. The state of the capture is read
 in RX_CAPTURE (section 4.2).
+
+2.2.4 Ends of the Tap Range
+---------------------------
+
+When the edge drifts toward the end of the range on the data tap's side, the
+place that the distance gives runs past that end, and the data tap is held
+there. When the place lies 32 taps or more beyond the end, at a start
+measured in the eye, the data leaves for the eye of the other nibble order on
+the far side of the edge. The change is made in the data tap's window after
+that frame, as listed below.
+
+.. table:: Change of eye at an end of the range
+
+   ===========================  ===============================================================
+   Data tap held at             Change in the window after the frame
+   ===========================  ===============================================================
+   tap 127, above the edge      LOADN returns the data tap to tap 0, below the edge. Tracking
+                                goes on from the distance between tap 0 and the probe's tap
+                                inside the new eye, so the data tap stays at 0 until the edge
+                                has moved that far. No frame is lost.
+   tap 0, below the edge        LOCKED is cleared, and the data tap moves at one tap every two
+                                eth_rx cycles to 72 taps above the edge, or to tap 127.
+                                LOCKED is set again when it gets there, and tracking goes on
+                                above the edge.
+   ===========================  ===============================================================
+
+The way up from tap 0 crosses the data edge, and DELAYF moves one tap for each
+MOVE pulse, so it cannot be made in one gap. The data tap therefore moves
+while frames are on the pins, at most 2.03 us for the whole range, and the
+frames that start in that time are dropped (four at most with 64-byte
+frames back to back). No bad frame is taken, because a frame whose header
+arrives while LOCKED is clear is dropped by the receive MAC, and a frame
+that starts while a tap moves is not counted toward a loss of lock. A change
+of eye is not a loss of lock and is not counted in RX_CAPTURE_RETRAINS.
+RX_CAPTURE keeps its fields through a change, except that bit 4 and the taps
+follow the new side and the state reads SEARCH while LOCKED is clear.
+
+The threshold of 32 taps keeps the change clear of the probe's own noise. A
+probe inside the IDDRX1F setup and hold window of RX_CTL (0.568 ns at grade
+7, 28.4 taps of 0.020 ns) reads either phase, so the probe's tap in the eye
+and the edge that the search found can each lie anywhere in that window. A
+data tap that the placement clipped to an end has its place at that end, so
+at a still offset the place never lies 32 taps beyond it. With the data 72
+taps from its edge, the change comes when the edge is 40 taps from the end
+that the data tap is held at, and with a clipped placement it comes 32 taps
+of drift after the place reached the end. Near a falling RX_CTL edge the
+data edge can lie up to the difference of the RXC high and low times from the
+RX_CTL edge (0.8 ns at 45 % high time), so the new place can be that much
+nearer a data edge than the offset of 72 taps gives.
 
 2.3 MDIO
 ========

@@ -340,9 +340,10 @@ left is the least distance from a sample to a data edge less that charge,
 and it is given for each case of the placement. The capture testbench of
 ``make test-host`` compares the data tap that it locks to in each of its 80
 placement cases (40 insertions at 45 and 55 % high time) with this
-emulation, at taps of 0.020, 0.025 and 0.030 ns. Tracking under a drift is
-not emulated, and the capture testbench follows a drift of 1 ps a frame in
-both directions.
+emulation, at taps of 0.020, 0.025 and 0.030 ns. The emulation holds the
+offset still, where the change of eye at an end of the tap range never
+comes. The capture testbench follows a drift of 1 ps a frame in both
+directions and drives the eye past each end of the range at 4 ps a frame.
 
 The receive terms and the emulated margins are listed below.
 
@@ -386,11 +387,18 @@ boundary in reach and places the data at tap 64 (3.93 ns, 4.4 ns high time,
 The insertion from the RXC pad to the IDDRX1F is 8.828 ns at grade 8 and
 9.446 ns at grade 7, at the longest pad, route and tap delays and the network
 figure. Its drift after training, at the assumed 5 % of the inserted delay,
-is 0.441 and 0.472 ns. Tracking follows it at up to one tap a frame and keeps
-the data in the eye of the nibble order it was placed in, for as long as the
-place that the distance to the probe gives stays in the tap range. A drift
-that carries the RX_CTL edge far enough makes the other order's eye the wider
-one, and tracking does not move to it (verification, section 8.14).
+is 0.441 and 0.472 ns. Tracking follows up to 4 ps a frame. When the place
+that the distance to the probe gives lies 32 taps beyond an end of the tap
+range, the data changes to the eye of the other nibble order across the
+RX_CTL edge. From above the edge it is loaded to tap 0 in one gap. From below
+it moves up across the data edge in at most 2.03 us with the lock dropped,
+and the frames that start meanwhile are lost (interface, section 2.2.4). The
+threshold clears the probe's setup and hold window of 28.4 taps at grade 7,
+so no change comes at a still offset. Before a change the held data tap comes
+within 40 taps of the RX_CTL edge, which at 0.020 ns taps (0.80 ns) is less
+than the group skew and the charge of each side together (0.902 ns at grade
+8), so the eye left under drift near an end of the range is not covered by
+this budget.
 
 The delay cell's tap 0 delay is taken to equal that of a data DELAYF at tap 0,
 and its tap to equal theirs. The PHY pin skew is taken to bound any two pins

@@ -283,8 +283,15 @@ below with its reason.
    `rgmii_drift` and one search of `rgmii_offset_sweep` are listed misses of
    the case checker's order check: the delayed clock moves their offsets
    across a change of the better nibble order (at 2.3 ns in the drift and at
-   6.25 ns with the data pins spread over 1 ns), the capture keeps the other
-   order with less margin, and every request is answered. The search takes
+   6.25 ns with the data pins spread over 1 ns). In the sweep the capture
+   keeps the other order with less margin, and every request is answered. In
+   the drift the data tap is held at tap 0 until its place lies 32 taps
+   below the range, and it then moves across the edge to the normal order at
+   2.18 ns, so the reads from 2.33 to 2.18 ns fail the order check, the drift
+   check fails on the change of order, and the one request that meets the
+   move is lost. Every change of eye from below the edge drops the frames
+   that start while the data tap crosses the data edge (four at most),
+   because DELAYF moves one tap per pulse and a gap holds six. The search takes
    up to 17 frames against about 9 before, and the bench locks within 32 of
    the 40 allowed. An RX_ER on the last byte of a frame alone can go unseen
    (the frame is then taken if its FCS is good), and RX_CTL must be low
