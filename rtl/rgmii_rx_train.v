@@ -12,7 +12,8 @@ module rgmii_rx_train #(
     parameter [6:0] SKIP_TAPS    = 7'd20,
     parameter [6:0] RISE_SPLIT   = 7'd64,
     parameter [3:0] CONFIRM_GOOD = 4'd4,
-    parameter [3:0] LOSS_BAD     = 4'd8
+    parameter [3:0] LOSS_BAD     = 4'd8,
+    parameter [6:0] END_TAPS     = 7'd32
 ) (
     input  wire       clk,
     input  wire       rst,
@@ -79,6 +80,11 @@ module rgmii_rx_train #(
     reg  [6:0] midpoint;
     reg  [6:0] offset;
     reg  [6:0] follow;
+    reg  [7:0] place;
+    reg        past_end;
+    reg        leave_pending;
+    reg        changed;
+    reg        load_across;
     reg        edge_seen;
     reg        edge_falling;
     reg  [7:0] width;
@@ -134,6 +140,7 @@ module rgmii_rx_train #(
     wire [6:0] edge_below      = edge_tap >= PLACE_OFFSET ? edge_tap - PLACE_OFFSET : 7'd0;
     wire [6:0] boundary_below  = boundary_tap >= PLACE_OFFSET ? boundary_tap - PLACE_OFFSET : 7'd0;
     wire [6:0] edge_room       = LAST_TAP - edge_tap < PLACE_OFFSET ? LAST_TAP - edge_tap : PLACE_OFFSET;
+    wire [6:0] place_offset    = place_below ? edge_tap - 7'd1 - data_target : data_target - edge_tap;
 
     // Tracking offsets count from the probe tap inside the eye, which is the
     // tap below the edge when the data is below it
@@ -144,8 +151,12 @@ module rgmii_rx_train #(
     wire [7:0] sweep_raw = probe_above ? {1'b0, probe_tap} - {1'b0, data_tap} - 8'd1
                                        : {1'b0, data_tap} - {1'b0, probe_tap} - 8'd1;
 
+    // The end test takes a second stage, off the probe's path. The probe
+    // tap and the offset stand still for many cycles before a start uses it.
     always @(posedge clk) begin
         follow        <= follow_raw[7] ? (probe_above ? 7'd0 : LAST_TAP) : follow_raw[6:0];
+        place         <= follow_raw;
+        past_end      <= place[7] && (probe_above ? place[6:0] <= 7'd0 - END_TAPS : place[6:0] >= END_TAPS - 7'd1);
         probe_settled <= probe_quiet == 4'd15 && probe_tap == probe_target && !control_move;
         probe_top     <= probe_tap == LAST_TAP;
         probe_bottom  <= probe_tap == 7'd0;
@@ -153,6 +164,9 @@ module rgmii_rx_train #(
 
     wire in_eye    = start_phase == phase_eye;
     wire probe_end = probe_above ? probe_top : probe_bottom;
+
+    // A change of eye waits for the gap after the frame that asked for it
+    wire leaving = leave_pending && data_window != 3'd0 && !data_move;
 
     // =========================================================================
     // Search, lock and tracking
@@ -169,18 +183,22 @@ module rgmii_rx_train #(
             edge_seen     <= 1'b0;
             edge_falling  <= 1'b0;
             probe_above   <= 1'b1;
+            leave_pending <= 1'b0;
+            changed       <= 1'b0;
         end else begin
             case (state)
                 S_LOAD: begin
-                    locked       <= 1'b0;
-                    data_target  <= 7'd0;
-                    probe_target <= 7'd0;
-                    placing      <= 1'b1;
-                    edge_seen    <= 1'b0;
-                    good_count   <= 4'd0;
-                    bad_count    <= 4'd0;
-                    frame_clean  <= 1'b0;
-                    state        <= S_LOW;
+                    locked        <= 1'b0;
+                    leave_pending <= 1'b0;
+                    changed       <= 1'b0;
+                    data_target   <= 7'd0;
+                    probe_target  <= 7'd0;
+                    placing       <= 1'b1;
+                    edge_seen     <= 1'b0;
+                    good_count    <= 4'd0;
+                    bad_count     <= 4'd0;
+                    frame_clean   <= 1'b0;
+                    state         <= S_LOW;
                 end
 
                 // ---- Both ends, and the middle when they agree ----------------
@@ -343,7 +361,7 @@ module rgmii_rx_train #(
                         probe_target <= edge_tap;
                         probe_above  <= place_below;
                         phase_eye    <= place_below ? low_phase : !low_phase;
-                        offset       <= place_below ? edge_tap - 7'd1 - data_target : data_target - edge_tap;
+                        offset       <= place_offset;
                         width        <= place_below ? {1'b0, edge_tap} : 8'd128 - {1'b0, edge_tap};
                         edge_falling <= low_phase;
                     end else begin
@@ -358,6 +376,13 @@ module rgmii_rx_train #(
                 // ---- Lock and tracking ----------------------------------------
 
                 default: begin
+                    // The new side's offset comes from the placement sum
+                    // on the cycle after a change of eye
+                    if (changed) begin
+                        changed <= 1'b0;
+                        offset  <= place_offset;
+                    end
+
                     // Tracking at each settled start
                     if (observe && tracking && !placing) begin
                         if (edge_seen) begin
@@ -373,6 +398,13 @@ module rgmii_rx_train #(
                             // step across the edge does not move it
                             if (in_eye)
                                 data_target <= follow;
+
+                            // Held at an end of the range, the data leaves
+                            // for the eye across the edge
+                            if (in_eye && past_end && !leave_pending) begin
+                                leave_pending <= 1'b1;
+                                edge_tap      <= probe_above ? probe_tap + 7'd1 : probe_tap;
+                            end
                         end else if (!in_eye) begin
                             edge_seen    <= 1'b1;
                             edge_falling <= phase_eye;
@@ -388,12 +420,35 @@ module rgmii_rx_train #(
                     if (!edge_seen)
                         probe_above <= probe_tap >= data_tap;
 
+                    // Change of eye, in the gap. From above the edge the data
+                    // tap is loaded to tap 0 below it. From below, the way up
+                    // crosses the data edge and takes more than a gap, so the
+                    // capture drops its lock while the data tap moves at full
+                    // rate to the placement offset above the edge.
+                    if (leaving) begin
+                        leave_pending <= 1'b0;
+                        changed       <= 1'b1;
+                        probe_above   <= !probe_above;
+                        place_below   <= !probe_above;
+                        phase_eye     <= !phase_eye;
+                        if (probe_above) begin
+                            locked      <= 1'b0;
+                            placing     <= 1'b1;
+                            data_target <= edge_above;
+                        end else begin
+                            data_target <= 7'd0;
+                        end
+                    end
+
                     // Clean frames start with both taps in place
                     if (start_valid)
                         frame_clean <= probe_settled && !placing && data_tap == data_target;
 
-                    if (placing && data_tap == data_target && probe_tap == probe_target)
+                    if (placing && data_tap == data_target && probe_tap == probe_target) begin
                         placing <= 1'b0;
+                        if (state == S_LOCKED)
+                            locked <= 1'b1;
+                    end
 
                     if (result && frame_clean) begin
                         if (state == S_CONFIRM) begin
@@ -451,6 +506,9 @@ module rgmii_rx_train #(
         else if (probe_window != 3'd0)
             probe_window <= probe_window - 1'b1;
 
+        // Registered off the stepper's path, a cycle after the change
+        load_across <= leaving && !probe_above && !rst && state != S_LOAD;
+
         if (rst || state == S_LOAD) begin
             data_loadn    <= 1'b0;
             control_loadn <= 1'b0;
@@ -460,7 +518,10 @@ module rgmii_rx_train #(
             data_window   <= 3'd0;
             probe_window  <= 3'd0;
         end else begin
-            if (!data_move) begin
+            if (load_across) begin
+                data_loadn <= 1'b0;
+                data_tap   <= 7'd0;
+            end else if (!data_move) begin
                 data_direction <= data_down;
                 if (data_tap != data_goal && data_direction == data_down && data_free) begin
                     data_move <= 1'b1;
