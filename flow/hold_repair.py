@@ -18,6 +18,7 @@ SPEED       = os.environ.get("HOLD_REPAIR_SPEED")
 FIGURES     = os.environ.get("HOLD_REPAIR_FIGURES")
 ROUTED_LOG  = os.environ.get("HOLD_REPAIR_ROUTED_LOG")
 MARGIN      = float(os.environ.get("HOLD_REPAIR_MARGIN", "0.05"))
+STEPS       = os.environ.get("HOLD_REPAIR_STEPS", "detour,move").split(",")
 SETUP_GUARD = 0.10
 SEARCHES    = ((0.15, 400), (0.3, 4000), (1.0, 25000), (2.0, 50000))
 BRANCH_DEPTH = 8
@@ -527,6 +528,9 @@ for listed, name, cell_name, port, net, user in sorted(candidates, key=lambda it
     setup_slack = min(check[1] for check in checks)
     clock = checks[0][2]
     label = f"{name} -> {cell_name}.{port}"
+    if "detour" not in STEPS:
+        misses.append((label, clock, hold_slack, "no detour tried"))
+        continue
     if setup_slack <= 0:
         misses.append((label, clock, hold_slack, f"setup slack {setup_slack:.3f} ns before repair"))
         continue
@@ -631,14 +635,7 @@ for listed, name, cell_name, port, net, user in sorted(candidates, key=lambda it
         continue
     repaired += 1
 
-print(f"hold_repair: speed grade {SPEED}, margin {MARGIN:.3f} ns, least delays, {checked} arcs checked, "
-      f"{len(candidates)} below margin, {repaired} repaired, {len(misses)} missed")
 for label in untraced[:10]:
     print(f"hold_repair: route not traced: {label}")
 if untraced:
     fail(f"{len(untraced)} register arcs without a traceable route")
-
-# An arc left short is a miss of the run, not a stop. nextpnr goes on to
-# write its timing report, and the run summary lists each miss and fails.
-for label, clock, slack, reason in misses:
-    print(f"hold_repair: not repaired: {label} {clock} hold {slack:+.3f} ns: {reason}")

@@ -2,6 +2,7 @@
 # post_route.py  Hold repair, routed delays and source identification
 # -----------------------------------------------------------------------------
 
+import json
 import os
 import re
 from pathlib import Path
@@ -18,6 +19,29 @@ exec(compile((flow / "hold_repair.py").read_text(), str(flow / "hold_repair.py")
 if repaired:
     ctx.route()
     exec(compile((tools / "routed_delays.py").read_text(), str(tools / "routed_delays.py"), "exec"))
+
+# Registers moved for the arcs still short
+moved = 0
+if misses and "move" in STEPS:
+    tree = json.loads(Path(os.environ["ROUTED_DELAYS_OUT"]).read_text())
+    clock_pins, earliest, roots = pnr_report.clock_arrivals(tree, lut_delay)
+    exec(compile((flow / "hold_move.py").read_text(), str(flow / "hold_move.py"), "exec"))
+    moved_labels, move_reasons, move_lines = move_repair([miss[:3] for miss in misses])
+    for line in move_lines:
+        print(line)
+    moved = len(moved_labels)
+    repaired += moved
+    misses = [(label, clock, slack, reason + "; " + move_reasons.get(label, ["no move tried"])[-1])
+              for label, clock, slack, reason in misses if label not in moved_labels]
+
+print(f"hold_repair: speed grade {SPEED}, margin {MARGIN:.3f} ns, least delays, {checked} arcs checked, "
+      f"{len(candidates)} below margin, {repaired} repaired, {len(misses)} missed")
+print(f"hold_move: {moved} arcs repaired by moving a register")
+
+# An arc left short is a miss of the run, not a stop. nextpnr goes on to
+# write its timing report, and the run summary lists each miss and fails.
+for label, clock, slack, reason in misses:
+    print(f"hold_repair: not repaired: {label} {clock} hold {slack:+.3f} ns: {reason}")
 
 # Source identification
 # Every identification LUT keeps the netlist's constant until here, so the
