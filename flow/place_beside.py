@@ -16,6 +16,11 @@
 # router found no route for one arc of the constant net, so host_if failed
 # to route on all three seeds. Left in place, all three routed.
 #
+# A copy whose output is the OR of its two flops drives its loads from the
+# OR's LUT (the kept net local_stage.either), and the plain flop drives that
+# LUT. The LUT is then placed as the last stage was, and the plain flop at
+# the nearest legal flop site to the LUT.
+#
 # The landing flops of a paced FIFO read take a block RAM output, 4.1 ns
 # after the clock at grade 8, and feed only the output register. Placed
 # between the two they left too little of an eth_tx cycle for the route from
@@ -62,25 +67,29 @@ if not copies:
     fail("no local reset copy found")
 
 flop_sites = {}
+lut_sites = {}
 for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "TRELLIS_FF":
         flop_sites.setdefault(location(bel), []).append(bel)
+    elif str(ctx.getBelType(bel)) == "TRELLIS_COMB":
+        lut_sites.setdefault(location(bel), []).append(bel)
 
 def apart(one, other):
     return abs(one[0] - other[0]) + abs(one[1] - other[1])
 
 
-def by_distance(target, reach):
-    for site in sorted(flop_sites, key=lambda site: (apart(site, target), site)):
+def by_distance(target, reach, sites=flop_sites):
+    for site in sorted(sites, key=lambda site: (apart(site, target), site)):
         if apart(site, target) > reach:
             break
         yield site
 
 
-# Nearest free flop site to the target where the cell is legal
+# Nearest free site to the target where the cell is legal
 def nearest(target, cell, reach=SEARCH):
-    for site in by_distance(target, reach):
-        for bel in flop_sites[site]:
+    sites = lut_sites if str(cell.type) == "TRELLIS_COMB" else flop_sites
+    for site in by_distance(target, reach, sites):
+        for bel in sites[site]:
             if not ctx.checkBelAvail(bel):
                 continue
             ctx.bindBel(bel, cell, STRENGTH_LOCKED)
@@ -162,17 +171,39 @@ def make_room(target, cell):
 
 # ---- Moves ---------------------------------------------------------------------
 
+def either_of(copy):
+    name = f"{copy}.local_stage.either"
+    if name not in ctx.nets:
+        return None
+    net = ctx.nets[name]
+    gate = net.driver.cell
+    if gate is None or str(gate.type) != "TRELLIS_COMB":
+        fail(f"{name} is not driven by a LUT")
+    return net, gate
+
+
 for copy, flops in sorted(copies.items()):
     if len(flops) != 2:
         fail(f"{copy} has {len(flops)} flops, not 2")
 
     # The last stage drives cells outside the copy, the first stage only it
-    outside = {name: [user for user in output_users(ctx.cells[name]) if user not in flops]
-               for name in flops}
-    last = [name for name in flops if outside[name]]
-    if len(last) != 1:
-        fail(f"{copy}: cannot tell the last stage from the first")
-    last = last[0]
+    either = either_of(copy)
+    plain = None
+    if either is not None:
+        net, gate = either
+        plain = [name for name in flops if ".local_stage.held" in name]
+        if len(plain) != 1:
+            fail(f"{copy}: no single plain flop beside {net.name}")
+        plain = plain[0]
+        last = gate.name
+        outside = {last: [str(user.cell.name) for user in net.users]}
+    else:
+        outside = {name: [user for user in output_users(ctx.cells[name]) if user not in flops]
+                   for name in flops}
+        last = [name for name in flops if outside[name]]
+        if len(last) != 1:
+            fail(f"{copy}: cannot tell the last stage from the first")
+        last = last[0]
 
     loads = [ctx.cells[user] for user in outside[last]]
     if any(load.bel is None for load in loads):
@@ -187,7 +218,7 @@ for copy, flops in sorted(copies.items()):
     # Without a legal site in SEARCH the last stage goes back where it was
     last_bel = nearest(target, ctx.cells[last])
     moved = 0
-    if last_bel is not None and apart(location(last_bel), target) > REACH:
+    if last_bel is not None and apart(location(last_bel), target) > REACH and plain is None:
         ctx.unbindBel(last_bel)
         cleared, moved = make_room(target, ctx.cells[last])
         if cleared is None:
@@ -203,6 +234,17 @@ for copy, flops in sorted(copies.items()):
     note = "" if distance <= REACH else f", beyond {REACH} tiles"
     if moved:
         note += f", {moved} flops moved aside"
+
+    # The plain flop goes beside the OR, which it alone drives
+    if plain is not None:
+        flop = ctx.cells[plain]
+        home = flop.bel
+        ctx.unbindBel(home)
+        plain_bel = nearest(after, flop)
+        if plain_bel is None:
+            plain_bel = home
+            ctx.bindBel(home, flop, STRENGTH_LOCKED)
+        note += f", plain flop {apart(location(plain_bel), after)} tiles from the OR"
     print(f"place_beside: {copy} from X{before[0]}/Y{before[1]} to X{after[0]}/Y{after[1]}, "
           f"{distance} tiles from the median of {len(loads)} loads{note}")
 

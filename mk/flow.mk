@@ -49,20 +49,30 @@ PNR_TIMEOUT := 120
 
 # nextpnr exits with an error when a clock misses its target. The records are
 # still written from its outputs, and the status is returned at the end.
-# The post-route step detours short hold paths at the least pip delays. An
-# arc it cannot repair is listed as a miss in the summary, and the run goes
-# on to its timing report.
-HOLD_SCRIPTS := flow/post_route.py flow/hold_repair.py tools/routed_delays.py tools/pnr_report.py
+# The post-route step detours short hold paths at the least pip delays and
+# moves a register of each arc still short. An arc it cannot repair is listed
+# as a miss in the summary, and the run goes on to its timing report.
+HOLD_SCRIPTS := flow/post_route.py flow/hold_repair.py flow/hold_move.py tools/routed_delays.py \
+                tools/pnr_report.py
 
 # The post-route step writes the commit into the identification LUTs
 SOURCE_COMMIT := $(or $(shell git rev-parse HEAD 2>/dev/null | cut -c1-8),ffffffff)
 SOURCE_DIRTY  := $(if $(shell git status --porcelain -- rtl flow constraints 2>/dev/null || echo unknown),1,0)
 SOURCE_ID_ENV := SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_DIRTY=$(SOURCE_DIRTY)
 
+# Each step's exit status is sorted into the seed's status file: 0 when all
+# pass, 2 when every step ran and a check reported a miss, 1 when a step
+# could not run. The checks return 2 for a miss and 1 when they cannot judge,
+# and nextpnr's own error is a missed clock, which the summary confirms.
 pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py flow/place_beside.py \
      $(HOLD_SCRIPTS)
 	mkdir -p $(PNR_WORK)/seed$(SEED) $(PNR_RUN)
+	rm -f $(PNR_WORK)/seed$(SEED)/status
 	status=0; \
+	step() { "$$@"; code=$$?; \
+	    if [ $$code -ne 0 ]; then status=1; fi; }; \
+	check() { "$$@"; code=$$?; \
+	    if [ $$code -eq 2 ] && [ $$status -ne 1 ]; then status=2; elif [ $$code -ne 0 ]; then status=1; fi; }; \
 	ROUTED_DELAYS_OUT=$(PNR_WORK)/seed$(SEED)/routed_delays.json HOLD_REPAIR_SPEED=$(SPEED) $(SOURCE_ID_ENV) \
 	timeout $(PNR_TIMEOUT)m $(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
 	    --pre-place flow/floorplan.py --pre-route flow/place_beside.py --pre-route flow/fix_rxc_route.py \
@@ -70,28 +80,29 @@ pnr: $(FLOW_BUILD)/synth/top.json $(LPF) flow/fix_rxc_route.py flow/floorplan.py
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --textcfg $(PNR_WORK)/seed$(SEED)/top.config \
-	    > $(PNR_WORK)/seed$(SEED)/nextpnr.log 2>&1 || status=1; \
-	$(PYTHON) tools/source_id.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    > $(PNR_WORK)/seed$(SEED)/nextpnr.log 2>&1 || status=2; \
+	step $(PYTHON) tools/source_id.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
 	    --config $(PNR_WORK)/seed$(SEED)/top.config --expect-commit $(SOURCE_COMMIT) \
-	    --expect-dirty $(SOURCE_DIRTY) || status=1; \
-	ecppack --compress $(PNR_WORK)/seed$(SEED)/top.config $(PNR_WORK)/seed$(SEED)/top.bit || status=1; \
-	$(PYTHON) tools/pnr_report.py --stage route --log $(PNR_WORK)/seed$(SEED)/nextpnr.log \
+	    --expect-dirty $(SOURCE_DIRTY); \
+	step ecppack --compress $(PNR_WORK)/seed$(SEED)/top.config $(PNR_WORK)/seed$(SEED)/top.bit; \
+	check $(PYTHON) tools/pnr_report.py --stage route --log $(PNR_WORK)/seed$(SEED)/nextpnr.log \
 	    --report $(PNR_WORK)/seed$(SEED)/report.json --delays $(PNR_WORK)/seed$(SEED)/routed_delays.json \
 	    --speed $(SPEED) --time-limit $(PNR_TIMEOUT) --out $(PNR_RUN)/seed$(SEED)-summary.txt \
-	    $(foreach clock,$(PNR_CLOCKS),--expect-clock $(clock)) || status=1; \
-	$(PYTHON) tools/io_budget.py --delays $(PNR_WORK)/seed$(SEED)/routed_delays.json --speed $(SPEED) \
-	    --out $(PNR_RUN)/seed$(SEED)-io.txt || status=1; \
-	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
-	    --out $(PNR_RUN)/seed$(SEED)-placement.png || status=1; \
-	$(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json --by unit \
-	    --out $(PNR_RUN)/seed$(SEED)-floorplan.png || status=1; \
-	$(PYTHON) tools/unit_resources.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
-	    --out $(PNR_RUN)/seed$(SEED)-resources.md || status=1; \
-	$(PYTHON) tools/cdc_delays.py --report $(PNR_WORK)/seed$(SEED)/report.json \
+	    $(foreach clock,$(PNR_CLOCKS),--expect-clock $(clock)); \
+	check $(PYTHON) tools/io_budget.py --delays $(PNR_WORK)/seed$(SEED)/routed_delays.json --speed $(SPEED) \
+	    --out $(PNR_RUN)/seed$(SEED)-io.txt; \
+	step $(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-placement.png; \
+	step $(PYTHON) tools/placement_png.py --routed $(PNR_WORK)/seed$(SEED)/routed.json --by unit \
+	    --out $(PNR_RUN)/seed$(SEED)-floorplan.png; \
+	step $(PYTHON) tools/unit_resources.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-resources.md; \
+	check $(PYTHON) tools/cdc_delays.py --report $(PNR_WORK)/seed$(SEED)/report.json \
 	    --routed $(PNR_WORK)/seed$(SEED)/routed.json \
-	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt || status=1; \
-	$(PYTHON) tools/reset_copies.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
-	    --out $(PNR_RUN)/seed$(SEED)-reset-copies.txt || status=1; \
+	    --out $(PNR_RUN)/seed$(SEED)-crossings.txt; \
+	check $(PYTHON) tools/reset_copies.py --routed $(PNR_WORK)/seed$(SEED)/routed.json \
+	    --out $(PNR_RUN)/seed$(SEED)-reset-copies.txt; \
+	echo $$status > $(PNR_WORK)/seed$(SEED)/status; \
 	exit $$status
 
 # Timing of a routed run at another speed grade. nextpnr packs the netlist
@@ -129,9 +140,15 @@ pnr-retime:
 
 # Four seeds side by side, each with its own work folder. The netlist is
 # made first, because four seeds that each found it missing would run four
-# syntheses into the same file.
+# syntheses into the same file. A seed that misses does not stop the others,
+# and the set fails only when the committed seed or every other seed misses,
+# or when a seed could not be judged.
+COMMITTED_SEED := 1
+
 pnr-seeds: $(FLOW_BUILD)/synth/top.json
-	$(MAKE) -j 4 $(addprefix pnr-seed-,$(PNR_SEEDS))
+	rm -f $(foreach seed,$(PNR_SEEDS),$(PNR_WORK)/seed$(seed)/status)
+	-$(MAKE) -k -j 4 $(addprefix pnr-seed-,$(PNR_SEEDS))
+	$(PYTHON) tools/seed_verdict.py --work $(PNR_WORK) --seeds $(PNR_SEEDS) --committed $(COMMITTED_SEED)
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*

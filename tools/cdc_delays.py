@@ -110,7 +110,7 @@ def main():
     if not pairs:
         print("cdc_delays: FAIL: no crossing found, which a multi-clock design cannot have")
         return 1
-    return 1 if failures else 0
+    return 2 if failures else 0
 
 
 if __name__ == "__main__":

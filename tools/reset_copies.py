@@ -22,9 +22,12 @@ logic, because such a path starts at a reset register that serves many cells.
 
 With --routed the last stage of every local reset copy of a FIFO side or of
 the report framer must lie within --limit tiles (row plus column distance) of
-the median of the cells that it drives. The distance of the first stage from
-the last is listed. A copy without a placed flop or load, a copy of other than
-two flops, or a design without copies fails the check.
+the median of the cells that it drives. Where the copy's output is the OR of
+its two flops (the net local_stage.either), the OR's LUT is the last stage
+and the loads are those of that net. The distances of the first stage and of
+the plain flop from the last are listed. A copy out of place is a miss
+(exit status 2). A copy without a placed cell or load, a copy of other than
+two flops, or a design without copies cannot be judged (exit status 1).
 """
 
 import argparse
@@ -228,28 +231,53 @@ def check_routed(routed, limit):
                 for bit in bits:
                     readers.setdefault(bit, set()).add(name)
 
+    writers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    writers[bit] = name
+    netnames = tops[0].get("netnames", {})
+
     lines = [f"Local reset copies, placement (limit {limit} tiles)",
-             f"  {'copy':64s} {'last':>9s} {'loads':>5s} {'median':>9s} {'distance':>8s} {'first':>5s}  result"]
-    failed = 0
+             f"  {'copy':64s} {'last':>9s} {'loads':>5s} {'median':>9s} {'distance':>8s} {'first':>5s} "
+             f"{'plain':>5s}  result"]
+    failed = far = 0
     for copy, flops in sorted(copies.items()):
         problem = None
+        plain = None
         if len(flops) != 2:
             problem = f"{len(flops)} flops"
         loads = {}
-        for flop in flops:
-            outside = set()
-            for bit in cells[flop]["connections"].get("Q", []):
-                outside |= readers.get(bit, set()) - set(flops)
-            loads[flop] = outside
-        last = [flop for flop in flops if loads[flop]]
+        either = netnames.get(f"{copy}.local_stage.either")
+        if either is not None:
+            # The loads take the OR of the two flops, and its LUT is the last stage
+            bit = either["bits"][0]
+            last = [writers[bit]] if bit in writers else []
+            if last:
+                loads[last[0]] = readers.get(bit, set())
+            held = [flop for flop in flops if ".local_stage.held" in flop]
+            if problem is None and len(held) != 1:
+                problem = "no single plain flop"
+            elif problem is None:
+                plain = held[0]
+                flops = [flop for flop in flops if flop != plain] + last
+        else:
+            for flop in flops:
+                outside = set()
+                for bit in cells[flop]["connections"].get("Q", []):
+                    outside |= readers.get(bit, set()) - set(flops)
+                loads[flop] = outside
+            last = [flop for flop in flops if loads[flop]]
         if problem is None and len(last) != 1:
             problem = "no single last stage"
         if problem is None:
             last = last[0]
             first = [flop for flop in flops if flop != last][0]
             spots = [place(cells[load]) for load in sorted(loads[last])]
-            if place(cells[last]) is None or place(cells[first]) is None or None in spots:
-                problem = "unplaced cell"
+            if place(cells[last]) is None or place(cells[first]) is None or None in spots or not spots \
+                    or plain is not None and place(cells[plain]) is None:
+                problem = "unplaced cell or no load"
         if problem is not None:
             failed += 1
             lines.append(f"  {copy:64s} {problem}  FAIL")
@@ -260,14 +288,18 @@ def check_routed(routed, limit):
         here, there = place(cells[last]), place(cells[first])
         distance = abs(here[0] - median[0]) + abs(here[1] - median[1])
         apart = abs(here[0] - there[0]) + abs(here[1] - there[1])
+        beside = "-"
+        if plain is not None:
+            beside = str(abs(here[0] - place(cells[plain])[0]) + abs(here[1] - place(cells[plain])[1]))
         verdict = "PASS" if distance <= limit else "FAIL"
         if verdict == "FAIL":
             failed += 1
+            far += 1
         lines.append(f"  {copy:64s} {'X%d/Y%d' % here:>9s} {len(spots):5d} {'X%d/Y%d' % median:>9s} "
-                     f"{distance:8d} {apart:5d}  {verdict}")
+                     f"{distance:8d} {apart:5d} {beside:>5s}  {verdict}")
     if failed:
         lines.append(f"reset_copies: FAIL: {failed} of {len(copies)} local reset copies out of place")
-        return 1, lines
+        return 2 if failed == far else 1, lines
     lines.append(f"reset_copies: PASS: {len(copies)} local reset copies within {limit} tiles of their loads")
     return 0, lines
 

@@ -124,7 +124,7 @@ def test_crossings_fail_over_period(run):
     copy = run / "fast-report.json"
     copy.write_text(json.dumps(report))
     status, output = tool("cdc_delays.py", "--report", copy, "--routed", run / "routed.json")
-    assert status == 1 and "FAIL" in output
+    assert status == 2 and "FAIL" in output
 
 
 def test_picture(run):

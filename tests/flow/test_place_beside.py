@@ -32,6 +32,7 @@ class Fabric:
         self.bels = [(x, y, index) for x in range(size) for y in range(size) for index in range(self.FLOPS + 1)]
         self.bound = {}
         self.cells = Pairs()
+        self.nets = Pairs()
 
     def getBels(self):
         return self.bels
@@ -73,12 +74,15 @@ class Fabric:
         self.bindBel(bel, cell, strength)
         return cell
 
-    def connect(self, driver, loads):
-        net = SimpleNamespace(users=[], driver=SimpleNamespace(cell=driver))
+    def connect(self, driver, loads, name=None):
+        net = SimpleNamespace(name=name, users=[], driver=SimpleNamespace(cell=driver))
+        if name:
+            self.nets[name] = net
         driver.ports[f"Q{len(driver.ports)}"] = SimpleNamespace(net=net, type=PORT_OUT)
         for load in loads:
             net.users.append(SimpleNamespace(cell=load))
             load.ports[f"I{len(load.ports)}"] = SimpleNamespace(net=net, type=PORT_IN)
+        return net
 
 
 def run(fabric):
@@ -189,3 +193,46 @@ def test_flops_fed_in_their_tile_stay(capsys):
     run(fabric)
     assert "beyond 6 tiles" in capsys.readouterr().out
     assert fabric.cells["u_proc.flop_10_10"].bel == (10, 10, 1)
+
+
+# ==== Copy whose output is an OR ============================================
+
+# The set flop and the plain flop both feed the OR's LUT, whose net
+# local_stage.either drives the nine loads around X10/Y10
+def copy_with_or(fabric, gate_kind="TRELLIS_COMB", plain=True):
+    stage = fabric.add(f"{COPY}.stage_TRELLIS_FF_Q", (2, 2, 0), lsr="rst_proc")
+    name = f"{COPY}.local_stage.held_TRELLIS_FF_Q" if plain else f"{COPY}.stage_TRELLIS_FF_Q_1"
+    held = fabric.add(name, (25, 25, 0))
+    gate = fabric.add(f"{COPY}.local_stage.either_LUT4_Z", (25, 24, Fabric.FLOPS), kind=gate_kind)
+    spots = [(8, 9), (9, 10), (10, 10), (10, 11), (11, 10), (10, 9), (12, 12), (9, 8), (11, 11)]
+    loads = [fabric.add(f"load_{index}", (x, y, Fabric.FLOPS), kind="TRELLIS_COMB")
+             for index, (x, y) in enumerate(spots)]
+    fabric.connect(stage, [held, gate])
+    fabric.connect(held, [gate])
+    fabric.connect(gate, loads, f"{COPY}.local_stage.either")
+    return stage, held, gate
+
+
+def test_or_and_plain_flop_move_beside_the_loads(capsys):
+    fabric = Fabric()
+    stage, held, gate = copy_with_or(fabric)
+    run(fabric)
+    output = capsys.readouterr().out
+    assert distance(gate.bel, (10, 10)) <= 2, output
+    assert distance(held.bel, gate.bel) == 0, output
+    assert stage.bel == (2, 2, 0)
+    assert "from the median of 9 loads" in output and "plain flop 0 tiles from the OR" in output, output
+
+
+def test_or_not_driven_by_a_lut_fails():
+    fabric = Fabric()
+    copy_with_or(fabric, gate_kind="TRELLIS_RAMW")
+    with pytest.raises(SystemExit, match="is not driven by a LUT"):
+        run(fabric)
+
+
+def test_or_without_plain_flop_fails():
+    fabric = Fabric()
+    copy_with_or(fabric, plain=False)
+    with pytest.raises(SystemExit, match="no single plain flop"):
+        run(fabric)

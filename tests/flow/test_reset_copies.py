@@ -39,6 +39,27 @@ def routed(path, last="X75/Y89/SLICEA.FF0", first="X75/Y89/SLICEA.FF1", load="X7
     return path
 
 
+# A copy whose output is the OR of its set flop and its plain flop, through
+# the kept net local_stage.either, with the three loads on the OR's output
+def routed_either(path, gate="X74/Y89/SLICEB.LUT1", held="X74/Y89/SLICEB.FF1", plain=True):
+    cells = {
+        f"{COPY}.stage_TRELLIS_FF_Q": flop("X85/Y56/SLICEA.FF1", "0", 2),
+        f"{COPY}.local_stage.either_LUT4_Z": {
+            "type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": gate},
+            "port_directions": {"A": "input", "B": "input", "F": "output"},
+            "connections": {"A": [2], "B": [3], "F": [4]}},
+        "u_host_if.rx_fifo.wr_busy_LUT4_Z": lut("X73/Y90/SLICEB.LUT0", 4, 10),
+        "u_host_if.rx_fifo.reset_handshake.wr_pending_LUT4_Z": lut("X74/Y89/SLICEC.LUT0", 4, 11),
+        "u_host_if.receive_mac.fifo_in_reset_LUT4_Z": lut("X76/Y88/SLICEA.LUT1", 4, 12),
+    }
+    name = f"{COPY}.local_stage.held_TRELLIS_FF_Q" if plain else f"{COPY}.stage_TRELLIS_FF_Q_1"
+    cells[name] = flop(held, 2, 3)
+    netnames = {f"{COPY}.local_stage.either": {"bits": [4]}}
+    design = {"modules": {"top": {"attributes": {"top": "1"}, "cells": cells, "netnames": netnames}}}
+    path.write_text(json.dumps(design))
+    return path
+
+
 def check(path, *arguments):
     result = subprocess.run([sys.executable, str(ROOT / "tools" / "reset_copies.py"),
                              "--routed", str(path), *arguments], capture_output=True, text=True)
@@ -56,7 +77,7 @@ def test_copy_beside_its_fifo_passes(tmp_path):
 def test_copy_far_from_its_fifo_fails(tmp_path):
     status, output = check(routed(tmp_path / "routed.json", last="X85/Y56/SLICEA.FF0",
                                   first="X85/Y56/SLICEA.FF1"))
-    assert status == 1 and "out of place" in output
+    assert status == 2 and "out of place" in output
 
 
 # The first stage sets without a clock and may lie where its slice allows
@@ -70,7 +91,7 @@ def test_unplaced_load_fails(tmp_path):
     assert status == 1 and "unplaced cell" in output
 
 
-@pytest.mark.parametrize("limit, status", [("4", 0), ("0", 1)])
+@pytest.mark.parametrize("limit, status", [("4", 0), ("0", 2)])
 def test_limit_option(tmp_path, limit, status):
     assert check(routed(tmp_path / "routed.json"), "--limit", limit)[0] == status
 
@@ -173,3 +194,23 @@ def test_named_unit_missing_fails(tmp_path):
                              "--top", str(tmp_path / "top.v"), "--plain-lsr", "rtl/estimator.v"],
                             capture_output=True, text=True)
     assert result.returncode == 1 and "no flop from estimator.v" in result.stdout
+
+
+# ==== Copies that end in an OR ================================================
+
+def test_or_beside_its_loads_passes(tmp_path):
+    status, output = check(routed_either(tmp_path / "routed.json"))
+    assert status == 0, output
+    assert f"{COPY}" in output and "X74/Y89" in output, output
+
+
+# The plain flop beside the loads does not make up for an OR placed far away,
+# because the OR's net is the one that reaches the loads
+def test_or_far_from_its_loads_fails(tmp_path):
+    status, output = check(routed_either(tmp_path / "routed.json", gate="X85/Y60/SLICEA.LUT0"))
+    assert status == 2 and "out of place" in output, output
+
+
+def test_or_without_plain_flop_fails(tmp_path):
+    status, output = check(routed_either(tmp_path / "routed.json", plain=False))
+    assert status == 1 and "no single plain flop" in output, output
