@@ -9,6 +9,8 @@
 # again. Every arc left short so far had the sink's input multiplexer held by
 # other nets, and only a sink in another tile gives the route a new way in.
 
+sys.setrecursionlimit(20000)
+
 MOVE_REACH  = 3
 MOVE_ROUNDS = 3
 MOVE_SITES  = 40
@@ -247,6 +249,14 @@ def hold_around(cell):
                 slack = data - late - pin_hold - network_for(root, driver, sink_cell)
                 holds[sink] = min(holds.get(sink, slack), slack)
     return holds
+
+
+# A cone that the routed delays cannot follow refuses the move
+def traced(judge, cell):
+    try:
+        return judge(cell)
+    except (pnr_report.ParseError, KeyError, TypeError, RecursionError):
+        return None
 
 
 # ==== Sites ====================================================================
@@ -504,10 +514,10 @@ def move_repair(pending):
                     continue
                 if cell.name in taken:
                     continue
-                setup_before = setup_through(cell.name)
-                hold_before = hold_around(cell.name)
+                setup_before = traced(setup_through, cell.name)
+                hold_before = traced(hold_around, cell.name)
                 if setup_before is None or hold_before is None:
-                    reasons.setdefault(label, []).append(f"{role} has a cone beyond {CONE_LIMIT} nets")
+                    reasons.setdefault(label, []).append(f"{role} cone not traced within {CONE_LIMIT} nets")
                     continue
                 far = location(other.bel) if other is not None and other.bel is not None else location(cell.bel)
                 for bel in sites(cell, far, round_number + 1):
@@ -542,8 +552,8 @@ def move_repair(pending):
         for change in changes:
             cell = change["cell"]
             arc = arc_hold(change["net"], change["sink_cell"], change["port"])
-            setup_after = setup_through(cell.name)
-            hold_after = hold_around(cell.name)
+            setup_after = traced(setup_through, cell.name)
+            hold_after = traced(hold_around, cell.name)
             problem = None
             if arc is None:
                 problem = "arc not traced after the move"

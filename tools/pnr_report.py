@@ -30,6 +30,9 @@ PATH_OTHER_LINE = re.compile(r"^Info:\s+(type curr\s+total name|Sink \S+|Defined
 REPAIR_COUNT_LINE = re.compile(r"^hold_repair: speed grade (\d), margin ([0-9.]+) ns, least delays, (\d+) arcs checked, "
                                r"(\d+) below margin, (\d+) repaired, (\d+) missed$")
 REPAIR_MISS_LINE = re.compile(r"^hold_repair: not repaired: (\S+ -> \S+) (\S+) hold ([-+][0-9.]+) ns: (.+)$")
+MOVE_COUNT_LINE = re.compile(r"^hold_move: (\d+) arcs repaired by moving a register$")
+MOVE_LINE = re.compile(r"^hold_move: (\S+ -> \S+) (\S+) hold ([-+][0-9.]+) -> ([-+][0-9.]+) ns, (capture|launch) "
+                       r"(\S+) moved (X\d+/Y\d+) to (X\d+/Y\d+), setup through it ([-0-9.]+) -> ([-0-9.]+) ns$")
 RXC_LINE = re.compile(r"^fix_rxc_route: (\d+) pips, ([0-9.]+) ns, path ([0-9a-f]+), \d+ wires searched$")
 FATAL_WARNINGS = ("does not exist in design", "ignoring clock constraint", "unconstrained")
 
@@ -531,7 +534,22 @@ def read_repair(lines):
     count = counts[0]
     if int(count.group(6)) != len(misses):
         raise ParseError(f"hold repair counts {count.group(6)} misses, {len(misses)} listed")
-    return count, misses
+
+    # Moves are counted when the move step ran, and each must be listed
+    moves = []
+    move_counts = [MOVE_COUNT_LINE.match(line.rstrip()) for line in lines
+                   if line.startswith("hold_move: ") and "arcs repaired by moving" in line]
+    for line in lines:
+        if line.startswith("hold_move: ") and "arcs repaired by moving" not in line:
+            match = MOVE_LINE.match(line.rstrip())
+            if not match:
+                raise ParseError(f"unparsed hold move line: {line!r}")
+            moves.append(match.groups())
+    if len(move_counts) > 1 or None in move_counts:
+        raise ParseError(f"expected at most one hold move count line, found {len(move_counts)}")
+    if move_counts and int(move_counts[0].group(1)) != len(moves):
+        raise ParseError(f"hold move counts {move_counts[0].group(1)} moves, {len(moves)} listed")
+    return count, misses, moves
 
 
 def read_rxc(lines):
@@ -721,11 +739,15 @@ def main():
                 status = 2
             # An out-of-context run has no repair step unless it was given one
             if not args.ooc or any(line.startswith("hold_repair: speed grade") for line in lines):
-                count, misses = read_repair(lines)
+                count, misses, moves = read_repair(lines)
                 out.append("")
                 out.append("Hold repair")
                 out.append(f"  {count.group(4)} arcs below the {float(count.group(2)):.3f} ns margin at the least delays, "
                            f"{count.group(5)} repaired, {count.group(6)} missed")
+                out.append(f"  {len(moves)} of the repaired arcs by moving a register")
+                for label, clock, before, after, role, cell, old, new, setup_before, setup_after in moves:
+                    out.append(f"  moved   {clock_name(clock)}  {before} -> {after}  {label}: {role} {old} to {new}, "
+                               f"setup through it {setup_before} -> {setup_after} ns")
                 for label, clock, slack, reason in misses:
                     out.append(f"  missed  {clock}  {slack:+.3f}  {label}: {reason}")
             out.append("")

@@ -80,8 +80,9 @@ def read_summary(path):
         if not match:
             raise RecordError(f"{path}: unparsed hold repair line {body[0]!r}")
         repair = (int(match.group(1)), int(match.group(3)), int(match.group(4)))
-        if len(body) - 1 != repair[2]:
-            raise RecordError(f"{path}: hold repair counts {repair[2]} misses, lists {len(body) - 1}")
+        listed = [line for line in body[1:] if line.startswith("  missed  ")]
+        if len(listed) != repair[2]:
+            raise RecordError(f"{path}: hold repair counts {repair[2]} misses, lists {len(listed)}")
     return grade, fmax, hold, basis, repair
 
 

@@ -133,10 +133,10 @@ therefore asserts together with the reset it copies, also while its clock is
 stopped, and releases two edges after it (see the crossings section,
 Dual-clock FIFO reset). The OR never carries the release from the first flop,
 because the plain flop is still set on the edge after the first flop falls.
-The plain flop of each of these eight copies is moved after placement to the
-legal flop site nearest the cells it drives, and every routed run fails if
-one lies more than six tiles from them (floorplan section, Local Reset
-Copies).
+The OR's LUT of each of these copies is moved after placement to the legal
+LUT site nearest the cells it drives, and the plain flop beside it, and every
+routed run fails if an OR lies more than six tiles from them (floorplan
+section, Local Reset Copies).
 
 Every reset request of the sequencer and every flop of a synchronizer or copy
 comes out of configuration set. Every domain is therefore in reset from

@@ -484,8 +484,41 @@ least delays are a few tens of ps and the wide searches take seconds each.
 nextpnr then routes again, which routes no arc, so the timing report covers
 the detours.
 
-An arc that still cannot be detoured, or whose setup slack is already
-negative, is a miss of the run and not a stop. The repair prints it with its
+At grade 7 the detours leave a few arcs a seed short, nearly all of them a
+register feeding a register of its own tile, where every other wire into the
+sink's input multiplexer belongs to another net. For each of these arcs the
+capture register, or the launch register when the capture cannot move, is
+moved after the detours (``flow/hold_move.py``) to a free flop site in
+another tile, within three tiles of its own and at least one tile from the
+other register of the arc, and its nets are routed again. Only a slice flop
+on a global clock is moved, never one placed by the floorplan or the reset
+copy step, nor one fed by a LUT of its own slice. A site is taken only where
+every flop of the tile half has the same clock, LSR and clock enable nets and
+nextpnr finds the placement legal. Sites that add the fewest tiles to the
+register's other connections are tried first, and each later round asks for
+one more tile between the two registers.
+
+A move is kept when, after routing, the arc reaches the margin, the hold of
+every other input of the register and of every endpoint that it reaches
+through logic stays at the margin or at least where it was, and the least
+setup slack of every path into or out of the register stays above the guard
+or at least where it was. Hold is taken as in the run summary, from the
+least arrivals of the routed delays. Setup is taken from the largest route
+and cell delays, with the network skew charged as for the detours. Every
+clock must also keep nextpnr's Fmax at its target. A move that fails any of
+these is undone, its old routes are bound again where their wires are still
+free, and the rest is routed again. Up to three rounds are run, with all
+pending arcs moved together in each, so a round costs one routing pass and
+one write of the routed delays, and one more of each when a move is undone.
+
+A move is made after routing, not by keeping room at placement for the arcs
+that the repair leaves, because those arcs are known only once the design is
+routed and differ from seed to seed, and about 45 % of the flop sites are
+free. Room kept at placement would have to be kept for every short register
+arc of the design, and a new placement changes the routes and so the arcs.
+
+An arc that still cannot be detoured or moved, or whose setup slack is
+already negative, is a miss of the run and not a stop. The repair prints it with its
 clock and hold slack, nextpnr writes its timing report, routed design and
 configuration, and the run summary lists every miss under its hold repair
 counts. The verdict is the summary's hold table, which checks every input
@@ -503,6 +536,9 @@ Setup guard          0.100 ns                    least setup slack left on a rep
 Search spans         0.15, 0.3, 1.0 and 2.0 ns   route delay allowed beyond the need
 Search sizes         400, 4,000, 25,000, 50,000  wires explored from each end, per span
 Branch depth         8 pips                      shared route tried back from the branch point
+Move reach           3 tiles                     farthest site from the register's own tile
+Move rounds          3                           routing passes for the moves, one tile more each
+Move cone            20,000 nets                 largest cone traced through the moved register
 ===================  ==========================  ==============================================
 
 The repair was applied at 34ad34f to the routed designs of 070e6c0d2d5e,
@@ -532,3 +568,11 @@ SHA-256 of the seed 1 bitstream at each grade. A seed fails the record when
 a clock misses its target, hold fails at the least delays or its summary is
 not at the least delays. The arcs that the repair missed are counted beside
 each seed.
+
+Every seed of ``make pnr`` writes a status to its work folder. It is 0 when
+every check passed, 2 when every step ran and a check reported a miss (a
+clock, hold, an I/O budget, a crossing bound or a reset copy's placement),
+and 1 when a step could not run or a check could not judge. ``make
+pnr-seeds`` runs all four seeds to the end and then fails only when seed 1,
+the committed seed, did not pass, when none of the other three passed, or
+when any seed has no status or a status of 1 (``tools/seed_verdict.py``).

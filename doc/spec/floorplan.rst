@@ -146,9 +146,15 @@ The copy's output is the OR of its two stages, so it asserts with the domain
 reset and needs no clock to do so.
 
 ``flow/place_beside.py`` runs after placement (``--pre-route``, before the
-RXC route is fixed). For each copy it takes the median column and row of the
-cells that the last stage drives and binds the last stage to the nearest
-free flop site where nextpnr finds it legal. It searches up to 30 tiles,
+RXC route is fixed). The loads of a copy are driven by the LUT of its OR
+(the kept net ``local_stage.either``), which is the copy's last stage, and
+the plain flop drives that LUT. For each copy the script takes the median
+column and row of the cells on the OR's net and binds the LUT to the nearest
+free LUT site where nextpnr finds it legal, and then the plain flop to the
+nearest legal flop site to the LUT. Free LUT sites are far more common than
+plain flop sites near the loads, so the copy no longer waits on a flop site
+that a dense tile can refuse. A copy without the OR's net is handled as
+before, with the last flop bound to the nearest free flop site. It searches up to 30 tiles,
 leaves the last stage where the placer put it when no nearer site is legal,
 and stops the run only when a copy is not two flops or its loads are not
 placed. The first stage stays where the placer put it, because its data
@@ -172,9 +178,13 @@ site within six could be cleared under it, so that copy still fails the
 check on that seed.
 ``tools/reset_copies.py --routed`` then reads the routed design of every
 ``make pnr`` run and fails when a last stage lies more than six tiles
-(columns plus rows) from the median of its loads. It writes
-``seedN-reset-copies.txt`` into the run folder, with the distance of each
-first stage from its last for information. ``make ooc-host`` uses the same
+(columns plus rows) from the median of its loads. For a copy with the OR the
+last stage is the OR's LUT and the loads are those of its net, which is the
+net that reaches the FIFO or unit logic. It writes
+``seedN-reset-copies.txt`` into the run folder, with the distances of the
+first stage and of the plain flop from the last for information. A copy out
+of place is a miss of the seed (exit status 2), and a design it cannot read
+stops the check (exit status 1). ``make ooc-host`` uses the same
 placement step. The copies are listed below.
 
 .. table:: Local reset copies
