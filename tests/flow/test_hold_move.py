@@ -144,23 +144,23 @@ def test_moved_flops_share_their_controls(moved):
 
 # ==== A move that costs setup ==================================================
 
-# At 455 MHz each added tile costs about as much setup as it gains hold, so
-# every move that reaches the margin leaves less setup through the register
-# than the guard, and each is undone. The arcs stay listed as misses.
+# At 800 MHz, with the forced figure charged to setup as well, the paths
+# through each chain flop keep little more setup slack than the guard, and
+# every tile added by a move takes more than that. Each move is undone for
+# setup and the arcs stay listed as misses.
 def test_move_that_breaks_setup_is_undone(netlist, tmp_path):
     lpf = tmp_path / "fast.lpf"
-    lpf.write_text((PROBE / "hold_probe.lpf").read_text().replace("10 MHz", "455 MHz"))
-    figures = figure_table(tmp_path, "1.000")
+    lpf.write_text((PROBE / "hold_probe.lpf").read_text().replace("10 MHz", "800 MHz"))
+    figures = figure_table(tmp_path, FORCED_SKEW)
     status, log = place_and_route(tmp_path, netlist, figures, lpf=lpf)
     assert "hold_repair: FAIL" not in log, log
     assert not [line for line in log.splitlines() if MOVE_LINE.match(line)], log
     misses = [line for line in log.splitlines() if line.startswith("hold_repair: not repaired:")]
-    assert misses and all("setup" in line or "no legal free site" in line for line in misses), log
-    assert any("setup" in line for line in misses), log
+    assert misses and all("setup" in line.split("; ")[-1] for line in misses), log
 
     status, output = summary(tmp_path, figures)
     assert status == 2 and "missed  global_clock" in output, output
-    assert re.search(r"global_clock\s+[0-9.]+\s+455\.00\s+PASS", output), output
+    assert re.search(r"global_clock\s+[0-9.]+\s+800\.00\s+PASS", output), output
 
 
 # ==== Sites with other controls ===============================================
@@ -171,11 +171,17 @@ def test_move_that_breaks_setup_is_undone(netlist, tmp_path):
 SITE_SCRIPT = """
 import os
 from pathlib import Path
+import sys
 root = Path(os.environ["PROJECT_ROOT"])
+sys.path.insert(0, str(root / "tools"))
 for script in ("tools/routed_delays.py", "flow/hold_repair.py", "flow/hold_move.py"):
     exec(compile((root / script).read_text(), str(root / script), "exec"))
 
-flops = sorted(name for name, cell in ctx.cells if cell.type == "TRELLIS_FF")
+flops = []
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        flops.append(name)
+flops.sort()
 mover, holder = ctx.cells[flops[0]], ctx.cells[flops[1]]
 place = ctx.getBelLocation(holder.bel)
 half = [bel for bel in flop_tiles[(place.x, place.y)]
