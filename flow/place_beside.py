@@ -171,15 +171,45 @@ def make_room(target, cell):
 
 # ---- Moves ---------------------------------------------------------------------
 
-def either_of(copy):
+def output_nets(cell):
+    nets = []
+    for port_name, port in cell.ports:
+        if port.net is not None and port.type == PortType.PORT_OUT:
+            nets.append(port.net)
+    return nets
+
+
+def input_drivers(cell):
+    drivers = set()
+    for port_name, port in cell.ports:
+        if port.net is not None and port.type == PortType.PORT_IN and port.net.driver.cell is not None:
+            drivers.add(str(port.net.driver.cell.name))
+    return drivers
+
+
+# The OR's net keeps its name through synthesis, but nextpnr may name it by
+# another alias, so the LUT is also found as the one fed by both flops. Of
+# several such LUTs the one with the most loads is the OR.
+def either_of(copy, flops):
     name = f"{copy}.local_stage.either"
-    if name not in ctx.nets:
+    if name in ctx.nets:
+        net = ctx.nets[name]
+        gate = net.driver.cell
+        if gate is None or str(gate.type) != "TRELLIS_COMB":
+            fail(f"{name} is not driven by a LUT")
+        return net, gate
+    found = []
+    for flop in flops:
+        for net in output_nets(ctx.cells[flop]):
+            for user in net.users:
+                gate = user.cell
+                if str(gate.type) == "TRELLIS_COMB" and set(flops) <= input_drivers(gate):
+                    for out in output_nets(gate):
+                        found.append((len(out.users), str(gate.name), out, gate))
+    if not found:
         return None
-    net = ctx.nets[name]
-    gate = net.driver.cell
-    if gate is None or str(gate.type) != "TRELLIS_COMB":
-        fail(f"{name} is not driven by a LUT")
-    return net, gate
+    found.sort(key=lambda item: (-item[0], item[1]))
+    return found[0][2], found[0][3]
 
 
 for copy, flops in sorted(copies.items()):
@@ -187,7 +217,7 @@ for copy, flops in sorted(copies.items()):
         fail(f"{copy} has {len(flops)} flops, not 2")
 
     # The last stage drives cells outside the copy, the first stage only it
-    either = either_of(copy)
+    either = either_of(copy, flops)
     plain = None
     if either is not None:
         net, gate = either

@@ -207,6 +207,27 @@ def place(cell):
     return (int(match[1]), int(match[2])) if match else None
 
 
+# The OR's net may be written under another alias, so its LUT is also found
+# as the one fed by both flops, the one with the most loads of several
+def gate_output(cells, flops, readers):
+    outputs = [bit for flop in flops for bit in cells[flop]["connections"].get("Q", [])]
+    found = []
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_COMB":
+            continue
+        inputs = {bit for port, bits in cell["connections"].items()
+                  if cell.get("port_directions", {}).get(port) == "input" for bit in bits}
+        if not set(outputs) <= inputs:
+            continue
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    found.append((len(readers.get(bit, ())), name, bit))
+    if not found:
+        return None
+    return sorted(found, key=lambda item: (-item[0], item[1]))[0][2]
+
+
 def check_routed(routed, limit):
     with open(routed) as handle:
         design = json.load(handle)
@@ -250,9 +271,9 @@ def check_routed(routed, limit):
             problem = f"{len(flops)} flops"
         loads = {}
         either = netnames.get(f"{copy}.local_stage.either")
-        if either is not None:
+        bit = either["bits"][0] if either is not None else gate_output(cells, flops, readers)
+        if bit is not None:
             # The loads take the OR of the two flops, and its LUT is the last stage
-            bit = either["bits"][0]
             last = [writers[bit]] if bit in writers else []
             if last:
                 loads[last[0]] = readers.get(bit, set())

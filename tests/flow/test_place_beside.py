@@ -199,7 +199,7 @@ def test_flops_fed_in_their_tile_stay(capsys):
 
 # The set flop and the plain flop both feed the OR's LUT, whose net
 # local_stage.either drives the nine loads around X10/Y10
-def copy_with_or(fabric, gate_kind="TRELLIS_COMB", plain=True):
+def copy_with_or(fabric, gate_kind="TRELLIS_COMB", plain=True, net_name=f"{COPY}.local_stage.either"):
     stage = fabric.add(f"{COPY}.stage_TRELLIS_FF_Q", (2, 2, 0), lsr="rst_proc")
     name = f"{COPY}.local_stage.held_TRELLIS_FF_Q" if plain else f"{COPY}.stage_TRELLIS_FF_Q_1"
     held = fabric.add(name, (25, 25, 0))
@@ -209,7 +209,7 @@ def copy_with_or(fabric, gate_kind="TRELLIS_COMB", plain=True):
              for index, (x, y) in enumerate(spots)]
     fabric.connect(stage, [held, gate])
     fabric.connect(held, [gate])
-    fabric.connect(gate, loads, f"{COPY}.local_stage.either")
+    fabric.connect(gate, loads, net_name)
     return stage, held, gate
 
 
@@ -236,3 +236,12 @@ def test_or_without_plain_flop_fails():
     copy_with_or(fabric, plain=False)
     with pytest.raises(SystemExit, match="no single plain flop"):
         run(fabric)
+
+
+# nextpnr may keep another alias of the OR's net, such as the unit's rst_local
+def test_or_found_by_its_inputs_under_another_name(capsys):
+    fabric = Fabric()
+    stage, held, gate = copy_with_or(fabric, net_name="u_link_r.core.event_fifo.rd_rst_local")
+    run(fabric)
+    output = capsys.readouterr().out
+    assert distance(gate.bel, (10, 10)) <= 2 and distance(held.bel, gate.bel) == 0, output

@@ -41,7 +41,8 @@ def routed(path, last="X75/Y89/SLICEA.FF0", first="X75/Y89/SLICEA.FF1", load="X7
 
 # A copy whose output is the OR of its set flop and its plain flop, through
 # the kept net local_stage.either, with the three loads on the OR's output
-def routed_either(path, gate="X74/Y89/SLICEB.LUT1", held="X74/Y89/SLICEB.FF1", plain=True):
+def routed_either(path, gate="X74/Y89/SLICEB.LUT1", held="X74/Y89/SLICEB.FF1", plain=True,
+                  net=f"{COPY}.local_stage.either"):
     cells = {
         f"{COPY}.stage_TRELLIS_FF_Q": flop("X85/Y56/SLICEA.FF1", "0", 2),
         f"{COPY}.local_stage.either_LUT4_Z": {
@@ -54,7 +55,7 @@ def routed_either(path, gate="X74/Y89/SLICEB.LUT1", held="X74/Y89/SLICEB.FF1", p
     }
     name = f"{COPY}.local_stage.held_TRELLIS_FF_Q" if plain else f"{COPY}.stage_TRELLIS_FF_Q_1"
     cells[name] = flop(held, 2, 3)
-    netnames = {f"{COPY}.local_stage.either": {"bits": [4]}}
+    netnames = {net: {"bits": [4]}}
     design = {"modules": {"top": {"attributes": {"top": "1"}, "cells": cells, "netnames": netnames}}}
     path.write_text(json.dumps(design))
     return path
@@ -214,3 +215,12 @@ def test_or_far_from_its_loads_fails(tmp_path):
 def test_or_without_plain_flop_fails(tmp_path):
     status, output = check(routed_either(tmp_path / "routed.json", plain=False))
     assert status == 1 and "no single plain flop" in output, output
+
+
+# The routed design may name the OR's net by another alias
+def test_or_found_by_its_inputs_under_another_name(tmp_path):
+    status, output = check(routed_either(tmp_path / "routed.json", net="u_host_if.rx_fifo.wr_rst_local"))
+    assert status == 0 and "X74/Y89" in output, output
+    status, output = check(routed_either(tmp_path / "far.json", gate="X85/Y60/SLICEA.LUT0",
+                                         net="u_host_if.rx_fifo.wr_rst_local"))
+    assert status == 2 and "out of place" in output, output
