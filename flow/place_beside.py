@@ -226,7 +226,9 @@ for copy, flops in sorted(copies.items()):
             fail(f"{copy}: no single plain flop beside {net.name}")
         plain = plain[0]
         last = gate.name
-        outside = {last: [str(user.cell.name) for user in net.users]}
+        outside = {last: []}
+        for user in net.users:
+            outside[last].append(str(user.cell.name))
     else:
         outside = {name: [user for user in output_users(ctx.cells[name]) if user not in flops]
                    for name in flops}
