@@ -404,6 +404,68 @@ def detach(cell):
     return saved
 
 
+# nextpnr's router rips up other nets when the moved register's arcs meet
+# congestion, and routes ripped that way lose their hold detours. Each arc of
+# a moved register is therefore routed here over free wires alone, from the
+# sink back to the nearest wire of its own net, at the largest pip delays.
+# The clock pin is left to the global router.
+def route_arc(net, sink, cap=60000):
+    own = set()
+    for wire, binding in net.wires:
+        own.add(str(wire))
+    if str(sink) in own:
+        return True
+    best = {str(sink): 0.0}
+    previous = {}
+    frontier = [(0.0, str(sink), sink)]
+    explored = 0
+    while frontier and explored < cap:
+        delay, name, wire = heapq.heappop(frontier)
+        if delay > best[name]:
+            continue
+        explored += 1
+        for pip in ctx.getPipsUphill(wire):
+            if not ctx.checkPipAvail(pip):
+                continue
+            before = ctx.getPipSrcWire(pip)
+            before_name = str(before)
+            if before_name in own:
+                path = [pip]
+                while name != str(sink):
+                    step, name = previous[name]
+                    path.append(step)
+                for step in path:
+                    ctx.bindPip(step, net, STRENGTH_STRONG)
+                return True
+            if not ctx.checkWireAvail(before):
+                continue
+            total = delay + ns(ctx.getPipDelay(pip).maxDelay())
+            if total < best.get(before_name, float("inf")):
+                best[before_name] = total
+                previous[before_name] = (pip, name)
+                heapq.heappush(frontier, (total, before_name, before))
+    return False
+
+
+def route_moved(cell):
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or str(port_name) == "CLK":
+            continue
+        if port.type == PortType.PORT_OUT:
+            source = ctx.getBelPinWire(cell.bel, str(port_name))
+            if ctx.getBoundWireNet(source) is None:
+                if not ctx.checkWireAvail(source):
+                    return False
+                ctx.bindWire(source, net, STRENGTH_STRONG)
+            for user in net.users:
+                if user.cell.bel is not None and not route_arc(net, ctx.getBelPinWire(user.cell.bel, user.port)):
+                    return False
+        elif net.driver.cell is not None and not route_arc(net, ctx.getBelPinWire(cell.bel, str(port_name))):
+            return False
+    return True
+
+
 def move(cell, bel):
     old = cell.bel
     strength = cell.belStrength
@@ -540,8 +602,18 @@ def move_repair(pending):
                           setup_before=setup_before, hold_before=hold_before,
                           net=net_name, sink_cell=cell_name, port=port)
             changes.append(change)
+        # Arcs that find no free path are undone before nextpnr routes
+        routed = []
+        for change in changes:
+            if route_moved(change["cell"]):
+                routed.append(change)
+            else:
+                reasons.setdefault(change["label"], []).append(
+                    f"{change['role']} to {change['new']}: no free route for its nets, undone")
+                undo(change)
+        changes = routed
         if not changes:
-            break
+            continue
 
         route()
         refresh()

@@ -486,9 +486,13 @@ the detours.
 
 At grade 7 the detours leave a few arcs a seed short, nearly all of them a
 register feeding a register of its own tile, where every other wire into the
-sink's input multiplexer belongs to another net. For each of these arcs the
+sink's input multiplexer belongs to another net. A second step
+(``flow/hold_move.py``) moves a register of each such arc instead. It runs
+only when ``HOLD_REPAIR_STEPS`` names it (``detour,move``), because its
+routing pass can rip up other nets, as described at the end of this section.
+For each of these arcs the
 capture register, or the launch register when the capture cannot move, is
-moved after the detours (``flow/hold_move.py``) to a free flop site in
+moved after the detours to a free flop site in
 another tile, within three tiles of its own and at least one tile from the
 other register of the arc, and its nets are routed again. Only a slice flop
 on a global clock is moved, never one placed by the floorplan or the reset
@@ -497,6 +501,13 @@ every flop of the tile half has the same clock, LSR and clock enable nets and
 nextpnr finds the placement legal. Sites that add the fewest tiles to the
 register's other connections are tried first, and each later round asks for
 one more tile between the two registers.
+
+Every arc of a moved register but its clock is routed by the step itself,
+over free wires only, from the sink back to the nearest wire of its own net
+at the least total of the largest pip delays. A register whose arcs find no
+free path goes back to its site before nextpnr routes. The clock pin is left
+to the global router, so nextpnr's own routing pass has nothing else to
+route and no reason to rip up another net.
 
 A move is kept when, after routing, the arc reaches the margin, the hold of
 every other input of the register and of every endpoint that it reaches
@@ -516,6 +527,18 @@ that the repair leaves, because those arcs are known only once the design is
 routed and differ from seed to seed, and about 45 % of the flop sites are
 free. Room kept at placement would have to be kept for every short register
 arc of the design, and a new placement changes the routes and so the arcs.
+
+On the kept grade 7 routes of 1896ccceee91 the moves repaired 8 to 18 arcs
+a seed, every one to the margin, but nextpnr's router ripped up other nets to
+route the moved registers, and the run summary then found 226 to 319
+endpoints a seed below zero, against 2 to 10 before (run record
+``runs/hold-move-replay-1896ccceee91-speed7``). The check of a move covers
+only the register's own cone, so it did not see those nets. A replay of seed
+1 with the detours alone left the release figures unchanged, so the rip-up
+came from the routing pass of the moves. The moved registers are now routed
+over free wires by the step itself, as described above. The step stays out
+of ``make pnr`` until that version has been replayed on every kept seed and
+run in full.
 
 An arc that still cannot be detoured or moved, or whose setup slack is
 already negative, is a miss of the run and not a stop. The repair prints it with its
