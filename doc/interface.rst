@@ -564,7 +564,7 @@ applied by a reset of the register's domain.
    0x0009          HOST_MAC_HI          ctrl    RW      0x0000_FFFF
    0x000A          HOST_MAC_LO          ctrl    RW      0xFFFF_FFFF
    0x000B          SLOT_NUMBER          proc    RO      -
-   0x000E          RELEASE              ctrl    RO      0x0000_0201   4.2
+   0x000E          RELEASE              ctrl    RO      0x0000_0202   4.2
    0x000F          SOURCE_COMMIT        ctrl    RO      see 4.2       4.2
    0x0010-0x001F   counters             proc    RC      0             4.3
    0x0020          TA_CONFIRM           proc    WO      -             4.2
@@ -635,7 +635,7 @@ reset does not change them. Their fields are given below.
    =============  ======  ==============================================================
    Register       Bits    Field
    =============  ======  ==============================================================
-   RELEASE        7:0     minor release number, 1
+   RELEASE        7:0     minor release number, 2
    RELEASE        15:8    major release number, 2
    RELEASE        16      the sources in rtl, flow or constraints had uncommitted
                           changes when the design was placed and routed
@@ -655,8 +655,8 @@ give the commit and dirty bit of the checkout. A run outside a git checkout
 writes SOURCE_COMMIT as 0xFFFF_FFFF with the dirty bit set.
 
 Simulation of the RTL and of the synthesized netlist reads RELEASE as
-0x0001_0201 and SOURCE_COMMIT as 0xFFFF_FFFF. A bitstream built from a clean
-checkout reads RELEASE as 0x0000_0201.
+0x0001_0202 and SOURCE_COMMIT as 0xFFFF_FFFF. A bitstream built from a clean
+checkout reads RELEASE as 0x0000_0202.
 
 DETECT_THRESHOLD and TA_STEP_THRESHOLD act as given in the specification,
 sections "SINR and Detection" and "Timing Loop Arithmetic". Their reset values

@@ -81,7 +81,7 @@ module reg_bus #(
 
     localparam [31:0] ID            = 32'h53544101;
     localparam [7:0]  RELEASE_MAJOR = 8'd2;
-    localparam [7:0]  RELEASE_MINOR = 8'd1;
+    localparam [7:0]  RELEASE_MINOR = 8'd2;
 
     // =========================================================================
     // Source identification
