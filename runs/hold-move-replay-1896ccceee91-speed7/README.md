@@ -30,7 +30,7 @@ the repair's arcs below the 0.050 ns margin, repaired (by moves) and missed.
 
 | Seed | Release run | Moves, 13573de | Detours alone | Moves, 11fd877 |
 |---|---|---|---|---|
-| 1 | 3 failing, -0.00 ns; 3017 / 3007 / 10 | 297 failing, -0.01 ns; 10 / 8 (8) / 2 | 3 failing, -0.00 ns; 10 / 0 / 10 | see section 4 |
+| 1 | 3 failing, -0.00 ns; 3017 / 3007 / 10 | 297 failing, -0.01 ns; 10 / 8 (8) / 2 | 3 failing, -0.00 ns; 10 / 0 / 10 | 0 failing, +0.03 ns; 10 / 6 (6) / 4 |
 | 2 | 9 failing, -0.01 ns; 2898 / 2875 / 23 | 226 failing, -0.17 ns; 23 / 18 (18) / 5 | not run | not run |
 | 3 | 2 failing, -0.00 ns; 2884 / 2873 / 11 | 269 failing, -0.17 ns; 11 / 8 (8) / 3 | not run | not run |
 | 4 | 10 failing, -0.01 ns; 2935 / 2912 / 23 | 319 failing, -0.01 ns; 23 / 13 (13) / 10 | not run | not run |
@@ -73,6 +73,21 @@ clock over free wires itself, from the sink back to the nearest wire of the
 net, and undoes a move whose arcs find no free path before nextpnr routes.
 nextpnr's pass then has only the clock pins, which the global router takes.
 On the skew probe the pass routed one arc after each round.
+
+On seed 1 the replay with 11fd877 moved six registers, and nextpnr's pass
+routed one arc in 7 s. Hold then passes on every clock in the summary, with
+the worst slack +0.03 ns on clk_eth_rx and clk_proc (two arcs above zero that
+stay below the margin), and the Fmax of every clock equals the release run's.
+The four arcs left are all above zero. The routes that the step found are
+longer than they need be, because it takes the free path of least delay to
+the nearest wire of the net and not the least detour, so setup through a
+moved register fell by up to 2.3 ns and hold rose by up to 1.6 ns:
+
+```
+hold_move: u_profile_acc.chain[167] -> u_profile_acc.chain_TRELLIS_FF_Q_60.M clk_proc hold -0.002 -> +1.610 ns, capture u_profile_acc.chain_TRELLIS_FF_Q_60 moved X71/Y52 to X69/Y53, setup through it 6.326 -> 4.030 ns
+```
+
+Every such move kept its setup above the 0.100 ns guard.
 
 The move step stays out of `make pnr` (`HOLD_REPAIR_STEPS` must name it)
 until this version has been replayed on all four seeds and run in full.
