@@ -536,9 +536,11 @@ endpoints a seed below zero, against 2 to 10 before (run record
 only the register's own cone, so it did not see those nets. A replay of seed
 1 with the detours alone left the release figures unchanged, so the rip-up
 came from the routing pass of the moves. The moved registers are now routed
-over free wires by the step itself, as described above. The step stays out
-of ``make pnr`` until that version has been replayed on every kept seed and
-run in full.
+over free wires by the step itself, as described above. Replayed on seed 1,
+that version moved six registers and left no endpoint below zero (worst
++0.03 ns, four arcs between zero and the margin), with every clock's Fmax as
+released. The step stays out of ``make pnr`` until it has been replayed on
+every kept seed and run in full.
 
 An arc that still cannot be detoured or moved, or whose setup slack is
 already negative, is a miss of the run and not a stop. The repair prints it with its
