@@ -560,6 +560,9 @@ def move_repair(pending):
         before_fmax = fmax_now()
         changes = []
         taken = set()
+
+        # A site left by a register of this round is kept for its undo
+        vacated = set()
         for label, clock, slack in pending:
             if label in repaired_labels:
                 continue
@@ -583,7 +586,7 @@ def move_repair(pending):
                     continue
                 far = location(other.bel) if other is not None and other.bel is not None else location(cell.bel)
                 for bel in sites(cell, far, round_number + 1):
-                    if str(bel) in tried.setdefault(cell.name, set()):
+                    if str(bel) in tried.setdefault(cell.name, set()) or str(bel) in vacated:
                         continue
                     if site_refusal(cell, bel) is None:
                         choice = (role, cell, bel, setup_before, hold_before)
@@ -597,6 +600,7 @@ def move_repair(pending):
             tried[cell.name].add(str(bel))
             taken.add(cell.name)
             before = location(cell.bel)
+            vacated.add(str(cell.bel))
             change = move(cell, bel)
             change.update(label=label, clock=clock, slack=slack, role=role, before=before,
                           setup_before=setup_before, hold_before=hold_before,

@@ -94,7 +94,20 @@ until this version has been replayed on all four seeds and run in full.
 
 ## 5 Not done
 
-The replay of 11fd877 was run on seed 1 only. Seeds 2 to 4 were not
+The replay of 11fd877 on seed 4 stopped in the move step: a move that was
+undone could not go back to its site, because another register of the same
+round had been moved onto it.
+
+```
+  File "/work/wt/holdplace/flow/hold_move.py", line 508, in undo
+    ctx.bindBel(change["old"], cell, change["strength"])
+AssertionError: Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+The sites left in a round are now kept free for their undo, and the move
+tests pass with that change, but seed 4 was not replayed again. The replay
+of seed 2 with 11fd877 was started too late to finish, and seed 3 was not
+replayed with it. Seeds 2 to 4 were not
 replayed with it or with the detours alone. The route of the 13573de
 moves was not compared wire by wire with the release routes, so the number
 of nets ripped up is not known. Keeping room at placement for the short
