@@ -36,9 +36,9 @@ The worst arc is a block RAM data input that no detour could reach:
   missed  clk_proc  -0.173  u_profile_acc.write_data[141] -> u_profile_acc.bank[48].ram.store.0.0.DIB15: no detour of at ...
 ```
 
-The detours left 13 arcs below the margin. The move step would not help this
-arc as written, because it moves only slice flops and the launch register
-is the one it could move. `flow/place_beside.py` put every reset copy's OR 0
+The detours left 13 arcs below the margin. The move step was not run. For
+this arc it could move only the launch register, because the capture is a
+block RAM. `flow/place_beside.py` put every reset copy's OR 0
 to 2 tiles from the median of its loads on both seeds, for example on
 seed 4, on which two copies lay 7 tiles away at 1896ccc:
 
