@@ -1568,3 +1568,77 @@ covers each of them.
        20, 25 and 30 ps with every placement compared with the emulation,
        the ``rgmii_`` cases, the release run at 1896ccc (0.263 and
        0.222 ns on every seed)
+
+**********************************
+14 Findings on Release 2.1
+**********************************
+
+Release 2.1 at 1896ccc was read again for the behaviour of its local reset
+copies when a clock stops, for the grade 7 hold misses that route repairs
+left, and for the receive capture at the ends of its tap range, and the
+findings Y1 to Y4 below were raised. Release 2.2 holds every fix below.
+
+.. list-table:: Findings on release 2.1
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Y1
+     - A local reset copy ended in a plain flop with no value from
+       configuration, so it read deasserted after configuration and kept its
+       last value while its clock was stopped. With RXC absent until the
+       power-on count has ended, the first RXC edge found ``rst_eth_rx``
+       asserted while the receive MAC's copy and the receive FIFO's write
+       copy still read 0, and the FIFO's write side showed ready. The same
+       copies asserted one edge after their domain reset while the clock
+       ran, and every domain read out of reset from configuration until the
+       first ctrl edge. Note that an RXC stop asserts no reset in the
+       specification, so the stop inside a frame reaches a copy only through
+       a reset that is already asserted.
+     - major
+     - A local copy's output is the OR of its set flop and its plain flop,
+       through a kept net, so it asserts with the reset it copies, with or
+       without its clock. Every reset request, synchronizer stage and copy
+       flop comes out of configuration set. The plain flop and the OR's LUT
+       are both moved beside the cells that the copy drives, and the routed
+       check judges the OR's net (a1ddf71, c1e503d, 722c470).
+     - Port checks at every edge of every FIFO side, register bridge and the
+       MAC's write, in every top-level case (all 50 CI cases failed them on
+       3743419, every one passes on 9f00008); ``rxc_late_start`` (fails on
+       3743419 at the first RXC edge), ``rxc_stop_frame`` and
+       ``link_clock_restart``; ``test_local_copy_or_at_lsr_passes`` and
+       ``test_copy_stage_with_state_in_plain_unit_fails``
+   * - Y3
+     - In ``rgmii_drift`` tracking held the data tap at tap 0 in the order it
+       was placed in while the eye drifted on. Further drift in the same
+       direction cost eight bad frames and a retrain, and the commands sent
+       meanwhile were lost (27 requests and two retrains on 3743419 in the
+       extended case).
+     - major
+     - Once the data tap is held at an end and the place that the probe
+       gives lies 32 taps beyond it, tracking changes to the eye of the other
+       nibble order between frames. From tap 127 one LOADN puts the data tap
+       at 0 and no frame is lost. From tap 0 the data tap crosses the data
+       edge at one tap a pulse with LOCKED cleared, so the frames that start
+       meanwhile are dropped (7b7db3e, 4f106a1). The 32-tap threshold keeps
+       the probe's wander inside the setup and hold window from changing the
+       eye back and forth. Open: the change waits past the end, and the
+       change from below drops a frame (known issue 4).
+     - ``rgmii_drift`` extended past both ends (listed miss: 1 request lost,
+       the data tap rests at an end for 307 and 237 reads), the capture
+       bench's drift section at 20, 25 and 30 ps, ``test_io_budget``
+   * - Y4
+     - The register-equal proofs of the timing loop, the receive MAC and the
+       report framer for release 2.1 were run by hand and had no make
+       target, so a later change could not be held to them.
+     - minor
+     - ``make equiv`` runs the three proofs against the code before their
+       change (152d79f, cfff98e and 177eddc), with a planted difference for
+       each that it must refute, and a limit of 1,800 s on every yosys run
+       (0ee7dc5). The local reset copy is held out of the comparison.
+     - ``make equiv`` at 0ee7dc5 (13 min 17 s, every check equal, seven
+       planted differences refuted), ``runs/equiv-0ee7dc5cbc8b.md``

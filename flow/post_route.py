@@ -26,7 +26,16 @@ if misses and "move" in STEPS:
     tree = json.loads(Path(os.environ["ROUTED_DELAYS_OUT"]).read_text())
     clock_pins, earliest, roots = pnr_report.clock_arrivals(tree, lut_delay)
     exec(compile((flow / "hold_move.py").read_text(), str(flow / "hold_move.py"), "exec"))
-    moved_labels, move_reasons, move_lines = move_repair([miss[:3] for miss in misses])
+
+    # A move step that stops leaves its arcs as misses. The router then
+    # completes any net that the step left open, and the delays are read again.
+    try:
+        moved_labels, move_reasons, move_lines = move_repair([miss[:3] for miss in misses])
+    except Exception as error:
+        print(f"hold_move: stopped: {type(error).__name__}: {error}")
+        moved_labels, move_reasons, move_lines = set(), {}, []
+        ctx.route()
+        exec(compile((tools / "routed_delays.py").read_text(), str(tools / "routed_delays.py"), "exec"))
     for line in move_lines:
         print(line)
     moved = len(moved_labels)

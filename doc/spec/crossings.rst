@@ -488,8 +488,9 @@ At grade 7 the detours leave a few arcs a seed short, nearly all of them a
 register feeding a register of its own tile, where every other wire into the
 sink's input multiplexer belongs to another net. A second step
 (``flow/hold_move.py``) moves a register of each such arc instead. It runs
-only when ``HOLD_REPAIR_STEPS`` names it (``detour,move``), because its
-routing pass can rip up other nets, as described at the end of this section.
+in every routed run unless ``HOLD_REPAIR_STEPS`` leaves it out (``detour``).
+A move step that stops on an error leaves its arcs as misses, and nextpnr
+then routes any net that it left open before the delays are read again.
 For each of these arcs the
 capture register, or the launch register when the capture cannot move, is
 moved after the detours to a free flop site in
