@@ -2572,9 +2572,30 @@ The checks were seen to fail on built logs in ``model/tests/test_check.py``.
 A log that keeps one order through the drift fails the end check in both
 stages, one that moves 25 taps before the end fails the margin bound, and
 one that drops a single filler's result, or fails its FCS, fails the frame
-check. Moves at 12 and at -9 taps from the end pass. The capture with the
-new tracking was not available here, so the case has not yet been seen to
-pass on RTL.
+check. Moves at 12 and at -9 taps from the end pass.
+
+With the tracking of release 2.2 (interface, section 2.2.4) the case was run
+in the CI step of the release at 8b0e228 and is a listed miss. The capture
+changes eye once from below the edge and once from above it, and the
+figures are these.
+
+.. table:: ``rgmii_drift`` on the capture of 8b0e228
+
+   ============================  ==================================================
+   Figure                        Result
+   ============================  ==================================================
+   requests answered             2,076 of 2,077 (request 713 lost in the change
+                                 from below the edge)
+   frames judged bad             2 of 4,150
+   data tap held at an end       tap 0 over 307 reads, tap 127 over 237 reads
+   data tap moves in a frame     0
+   ============================  ==================================================
+
+The change waits until the place that the probe gives lies 32 taps beyond
+the end, which the check of the data tap at the end does not allow, and the
+change from below crosses the data edge one tap a pulse, so the frame that
+meets it is dropped. ``rgmii_offset_sweep`` fails at 6.25 and 6.75 ns as on
+3743419, because the change of eye is not made at a still offset.
 
 8.16 Equivalence of the Units Changed in Release 2.1
 ====================================================
@@ -2721,6 +2742,10 @@ The three restart cases gave the results below.
                                      both links rejoined, registers refused and answered.
    ========================  ======  ================================================================
 
-No RTL was changed for this section, so no run after a fix is recorded. The
-netlist run, the coverage run and the full cases were not made with the port
-checks.
+With the local copies asserting through their OR and every reset flop set
+from configuration (a1ddf71), and an edge in the time step of a reset's
+assertion counted as racing it (section 4.1), every CI case passes the port
+checks: 50 passed with the 2 listed misses in the CI step of the release at
+8b0e228, ``rxc_late_start``, ``rxc_stop_frame`` and ``link_clock_restart``
+among them. The netlist run has no FIFO hierarchy and does not make the
+port checks. The coverage run and the full cases of the release make them.

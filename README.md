@@ -280,18 +280,25 @@ below with its reason.
    delay cell having the data taps' tap size and tap 0 delay, on the PHY's
    0.25 ns pin skew bounding any two pins of the group, and on an emulation
    of tracking at a still offset only; drift is covered by the benches.
-   `rgmii_drift` and one search of `rgmii_offset_sweep` are listed misses of
-   the case checker's order check: the delayed clock moves their offsets
-   across a change of the better nibble order (at 2.3 ns in the drift and at
-   6.25 ns with the data pins spread over 1 ns). In the sweep the capture
-   keeps the other order with less margin, and every request is answered. In
-   the drift the data tap is held at tap 0 until its place lies 32 taps
-   below the range, and it then moves across the edge to the normal order at
-   2.18 ns, so the reads from 2.33 to 2.18 ns fail the order check, the drift
-   check fails on the change of order, and the one request that meets the
-   move is lost. Every change of eye from below the edge drops the frames
-   that start while the data tap crosses the data edge (four at most),
-   because DELAYF moves one tap per pulse and a gap holds six. The search takes
+   Tracking now changes to the eye of the other nibble order once the data
+   tap is held at an end of its range and the place that the probe gives lies
+   32 taps beyond it (review Y3). From tap 127 the change is one LOADN and
+   loses nothing. From tap 0 the data tap must cross the data edge at one
+   tap a pulse, and a gap holds six, so the frames that start during the
+   change are dropped (2 or 3 in the capture bench). `rgmii_drift`, extended
+   past both ends of the range, is a listed miss: the data tap rests at
+   tap 0 for 307 reads and at tap 127 for 237 reads, against 10 taps of
+   drift that the case allows, and request 713 is lost in the change from
+   below. The 32-tap threshold keeps the probe's wander inside the setup and
+   hold window (up to 28 taps) from changing the eye back and forth, and the
+   eye-left figures of the budget do not cover the data tap that close to the
+   edge before a change. `rgmii_offset_sweep` is a listed miss at two
+   offsets: at 6.25 ns (data pins spread over 1 ns) the rising RX_CTL edge is
+   found at tap 64, the data go to tap 0 in the normal order while the
+   swapped eye keeps 42 taps against 24, and the reads rest at tap 0 with the
+   eye's centre 25 taps below; at 6.75 ns the capture takes the swapped order
+   at taps 123 to 127 where the normal eye keeps 48 against 24. Every request
+   is answered in the sweep. The search takes
    up to 17 frames against about 9 before, and the bench locks within 32 of
    the 40 allowed. An RX_ER on the last byte of a frame alone can go unseen
    (the frame is then taken if its FCS is good), and RX_CTL must be low
@@ -371,8 +378,9 @@ below with its reason.
     path now starts at the response FIFO's block RAM, which has no output
     register. The transmit arbiter's frame-start clears stay at LSR, because
     writing them as data terms spread its shared clock enable and missed
-    166 MHz on two seeds. host_if alone at grade 7 was not run at the
-    release RTL. symbol_align alone reaches 131.49 to 142.55 MHz at grade 8
+    166 MHz on two seeds. host_if alone at grade 7 reaches 140.55 to
+    141.82 MHz on eth_rx on seeds 1 to 3 with the new tracking
+    (`runs/ooc/host_if-4f106a1a5e0a.md`, before the reset copy change). symbol_align alone reaches 131.49 to 142.55 MHz at grade 8
     and 115.83 to 119.63 MHz at grade 7 (`runs/ooc/symbol_align-9d8e214c0856.md`),
     below the 133 MHz aim, on the walker's slot compare, and its record
     queue count is the worst whole-design clk_proc path at grade 7 on
@@ -400,6 +408,4 @@ below with its reason.
     `link_fifo.v`, `io_budget.py` and `pnr_report.py`), the tracking loop
     that `io_rx_reach.py` keeps to emulate the release 2.0 rule beside the
     one in `io_budget.py`, and the RXC delay probe's instance beside the one
-    in `top.v`. None were folded before the final runs. The register-equal
-    proofs of the timing loop, the receive MAC and the report framer were
-    run by hand with a pass-through reset copy and have no make target.
+    in `top.v`. None were folded before the final runs.
