@@ -485,6 +485,14 @@ def move_neighbours(path, net, lent):
 
     lines = []
     placed = []
+
+    def undo():
+        for pip in placed + path:
+            ctx.unbindWire(ctx.getPipDstWire(pip))
+        for other_net, _, other_saved, _, _ in evicted:
+            for saved_pip, strength in other_saved:
+                ctx.bindPip(saved_pip, other_net, strength)
+
     for other, users, saved, parent, wire in evicted:
         for user, (old_path, old_route, old_hold, old_setup) in users:
             index = next(index for index, pip in enumerate(old_path) if str(ctx.getPipSrcWire(pip)) == str(parent))
@@ -498,16 +506,17 @@ def move_neighbours(path, net, lent):
                 if found is not None:
                     break
             if found is None:
-                for pip in placed + path:
-                    ctx.unbindWire(ctx.getPipDstWire(pip))
-                for other_net, _, other_saved, _, _ in evicted:
-                    for saved_pip, strength in other_saved:
-                        ctx.bindPip(saved_pip, other_net, strength)
+                undo()
                 return None
             for pip in found:
                 ctx.bindPip(pip, other, STRENGTH_STRONG)
             placed += found
+
+            # A new route that the timing view cannot follow is undone
             state = arc_state(other, user)
+            if state is None:
+                undo()
+                return None
             lines.append(f"hold_repair: moved {other.name} -> {user.cell.name}.{user.port} off {wire}, "
                          f"hold {old_hold:+.3f} -> {state[2]:+.3f} ns, setup {old_setup:.3f} -> {state[3]:.3f} ns")
     return lines
