@@ -31,7 +31,7 @@ if misses and "move" in STEPS:
     # completes any net that the step left open, and the delays are read again.
     try:
         moved_labels, move_reasons, move_lines = move_repair([miss[:3] for miss in misses])
-    except Exception as error:
+    except (Exception, SystemExit) as error:
         print(f"hold_move: stopped: {type(error).__name__}: {error}")
         moved_labels, move_reasons, move_lines = set(), {}, []
         ctx.route()
