@@ -32,7 +32,7 @@ if misses and "move" in STEPS:
     try:
         moved_labels, move_reasons, move_lines = move_repair([miss[:3] for miss in misses])
     except (Exception, SystemExit) as error:
-        print(f"hold_move: stopped: {type(error).__name__}: {error}")
+        print(f"hold_repair: move step stopped: {type(error).__name__}: {error}")
         moved_labels, move_reasons, move_lines = set(), {}, []
         ctx.route()
         exec(compile((tools / "routed_delays.py").read_text(), str(tools / "routed_delays.py"), "exec"))
