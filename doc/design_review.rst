@@ -1612,6 +1612,32 @@ findings Y1 to Y4 below were raised. Release 2.2 holds every fix below.
        3743419 at the first RXC edge), ``rxc_stop_frame`` and
        ``link_clock_restart``; ``test_local_copy_or_at_lsr_passes`` and
        ``test_copy_stage_with_state_in_plain_unit_fails``
+   * - Y2
+     - At grade 7 the hold check missed on every seed of 1896ccc by up to
+       0.01 ns (seed 1: ``u_profile_acc.chain[167]`` into
+       ``chain_TRELLIS_FF_Q_60``, -0.002 ns), where every wire into the
+       sink's input multiplexer but the one in use belongs to another net.
+       The three repairs tried changed routes only.
+     - minor
+     - After the detours, the capture or launch register of each arc still
+       short is moved to a free flop site within three tiles with the same
+       clock, LSR and clock enable, and its nets are routed over free wires
+       by the step itself; a move is kept only when the arc reaches the
+       margin and no hold, setup or Fmax through the register gets worse
+       (``flow/hold_move.py``, 349b75b, 11fd877, 750968a). On the kept
+       routes of 1896ccc seed 1 it passed hold on every clock. In the
+       release run at 8b0e228 it moved 12 registers on seed 3, which still
+       misses by 0.01 ns on clk_proc (6 endpoints), and on seed 2 the
+       routing pass after the moves left 290 endpoints below zero (worst
+       -0.17 ns). Seed 4 stopped in the move step on a distributed RAM's
+       write address, and seed 1 in the neighbour-wire repair; both stops
+       are handled since 2c0e290 and 42f73a5. Open (known issue 2). The
+       reset copy check passes on every seed that reached it, and
+       ``make pnr-seeds`` fails only when seed 1 misses, no other seed
+       passes, or a seed cannot be judged (``tools/seed_verdict.py``).
+     - ``test_hold_move`` (5 tests, each seen to fail with its check taken
+       out), ``test_seed_verdict``, runs/hold-move-replay-1896ccceee91-speed7/,
+       the release run at 8b0e228 and the seed 1 runs at 2c0e290
    * - Y3
      - In ``rgmii_drift`` tracking held the data tap at tap 0 in the order it
        was placed in while the eye drifted on. Further drift in the same

@@ -61,149 +61,135 @@ Every generated file goes to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Release 2.1 is commit 1896ccceee91. Its long results were run from a clean
-clone of that commit with `make release`, which placed and routed four seeds
-at grade 8 and four at grade 7 beside the simulations (record in
-`runs/release-1896ccceee91/`, with the SHA-256 of the seed 1 bitstream of
-each grade). Against release 2.0 (3e9be28) it delays RXC by a DELAYG of 127
-taps and adds the SFD's RXD[3] rise to the receive capture's search, so the
-receive budget closes at both grades (review U6); gives the receive MAC a
-local reset copy and writes its strobes and FIFO word as data terms (U1);
-writes the clears of the timing loop and the report framer as data terms
-(U2, U3); splits the report FIFO's read-side reset copy (U3); and lets the
-hold repair borrow a wire of a neighbouring register net and judge RAM write
-arcs as the run summary does (U5). RELEASE reads 2.1. The later commits
-change documents, run records, the model target (6a0a5f2, the planted
-copies of the alignment model on one thread) and the constraints check's
-list of tables (7646bc3). Every
+Release 2.2 is commit 2c0e290. Its long results come from `make release`
+run from a clean clone of 8b0e228 (record in `runs/release-2c0e29077da0/`),
+which placed and routed four seeds at each grade beside the simulations, and
+from seed 1 at both grades placed and routed again by `make pnr` in a clean
+clone of 2c0e290, whose only change against 8b0e228 is that the hold
+repair undoes a neighbour-wire loan that its timing view cannot follow
+(grade 7 seed 1 of 8b0e228 stopped there). The seed 1 bitstream digests are
+in `runs/release-2c0e29077da0/`. Against release 2.1 (1896ccc) a local
+reset copy asserts with the reset it copies, also while its clock is
+stopped, and every reset flop comes out of configuration set (review Y1);
+the receive capture changes to the eye of the other nibble order at an end
+of its tap range (Y3); the hold repair moves a register after its detours
+(Y2); and `make equiv` runs the register-equal proofs of the timing loop,
+the receive MAC and the report framer (Y4). RELEASE reads 2.2. Commits
+after 2c0e290 change the move step's error handling (42f73a5, 470de70, not
+yet through a full run at both grades), documents and run records. Every
 figure below names the commit and run that made it.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | passed on a clean clone of 7646bc3 with an empty HOME in about 12 minutes: 47 of 49 top-level cases with 2 listed misses, the capture bench at three tap sizes, 171 flow tests, 576 constraint checks, the reset copy, plain-LSR and decode depth checks and 5 of 5 planted faults caught; the run at 0fcc93a failed on a pin plan table that the constraints check did not read | `bash .ci/run` at 7646bc3 |
-| Top-level testbench, CI cases | 47 of 49 cases match the model on every report byte, register response and counter; 2 listed misses of the receive capture's order check (`rgmii_drift`, `rgmii_offset_sweep`, known issue 4), both with every request answered; every case trains the receive capture from power-up with 40 filler frames | CI step of the release at 1896ccc |
-| Receive capture | the capture bench passes its 801 checks at 20, 25 and 30 ps taps and every one of its 80 placements at each tap equals the budget's emulation; worst lock 32 frames of the 40 allowed; `rgmii_skew_margin` now passes; no bad frame is ever taken | CI step of the release at 1896ccc |
-| Top-level testbench, full-length cases | 19 of 20 match the model, 1 listed miss (`latency_step_backlog`, known issue 6), among them `pps_glitch_lock` and `pps_lock_tolerance` over a whole simulated second, both forms of `latency_step_512`, `latency_null_drain` (464.2 us) and `latency_null_fifth` (891.6 us) | `make tb-full` in the release at 1896ccc |
-| Sustained rate | 704 symbols of N = 1,024 on both links in 16 slots of 1 ms (360.4 M pilot elements/s), none dropped, 8,192 reports equal to the model | `full_rate_16` in the release at 1896ccc |
-| Randomized cases | 99 of 100 seeds equal to the model, 1 listed miss (seed 39, known issue 5) | `make tb-random` in the release at 1896ccc |
-| Four-state run (Icarus) | 14,618 checks, no unknown control output after reset | CI step of the release at 1896ccc |
-| Line coverage of the CI cases | 95.6 % of the RTL lines (4,394 of 4,597) | `make coverage` in the release at 1896ccc |
-| Functions hit by the checked cases | every register, counter, close reason, report flag and fault mode tabled against the 44 passing CI cases, 19 items hit by none of them (listed) | `make coverage` in the release at 1896ccc, table in the verification document |
-| Netlist smoke test | 4 of 4 cases equal to the model on the synthesized netlist | `make tb-netlist` in the release at 1896ccc |
-| Murphi models | accumulator model: 9,279,899 states, no error, planted fault caught; alignment model: 29,518,364 states, no error, 7 planted faults each caught by its named check | `make model` at 6a0a5f2 (the release's model step failed on planted fault 2, known issue 8) |
-| Accuracy, N = 1,024, 16 users | delay 0.021 bin RMS at 0 dB, SINR 0.27 to 0.54 dB RMS from -5 to 20 dB; 45 points of narrow or sparse pilots missed (known issue 7) | `make accuracy` in the release at 1896ccc |
-| Planted-bug check | 5 of 5 drawn faults caught, 2 equivalent rows listed | CI step of the release at 1896ccc |
-| Constraints and flow checks | 576 constraint checks, 0 mismatches, 171 flow tests | CI step of the release at 1896ccc |
-| Equivalence of the changed units | the timing loop, the receive MAC (copy bypassed) and the report framer proved register-equal to the code before their change, each with a planted difference refuted; the folded aligner, queue and deframer equal to 2426e6f | proofs at cfff98e, abc647c and 91d61b7 (no make target), `make equiv` at d501c9b |
+| CI (`.ci/run`) | passed on a clean clone of 2c0e290 with an empty HOME in 15 minutes | `bash .ci/run` at 2c0e290 |
+| Top-level testbench, CI cases | 50 of 52 cases match the model on every report byte, register response and counter, with the port checks of every FIFO side, register bridge and the receive MAC's write (33 ports) on in every case; 2 listed misses of the receive capture (`rgmii_drift`, `rgmii_offset_sweep`, known issue 4); `rxc_late_start`, `rxc_stop_frame` and `link_clock_restart` pass | CI step of the release at 8b0e228 |
+| Receive capture | the capture bench passes its 809 checks at 20, 25 and 30 ps taps, every one of its 80 placements at each tap equals the budget's emulation, worst lock 32 frames of the 40 allowed; its drift past tap 0 changes eye once with 2 frames lost and none bad | CI step of the release at 8b0e228 |
+| Top-level testbench, full-length cases | 18 of 20 had finished when this was written: 17 match the model and `latency_step_backlog` is a listed miss (known issue 6); `pps_glitch_lock` and `pps_lock_tolerance`, a simulated second each, were still running | `make tb-full` in the release at 8b0e228 |
+| Randomized cases | 99 of 100 seeds equal to the model, 1 listed miss (seed 39, known issue 5) | `make tb-random` in the release at 8b0e228 |
+| Four-state run (Icarus) | 14,618 checks, no unknown control output after reset | CI step of the release at 8b0e228 |
+| Line coverage of the CI cases | 95.6 % of the RTL lines (4,433 of 4,636) | `make coverage` in the release at 8b0e228 |
+| Functions hit by the checked cases | tabled against the 47 passing CI cases, 19 items hit by none of them (listed) | `make coverage` in the release at 8b0e228, table in the verification document |
+| Netlist smoke test | 4 of 4 cases equal to the model on the synthesized netlist | `make tb-netlist` in the release at 8b0e228 |
+| Murphi models | accumulator model: 9,279,899 states, no error, planted fault caught; alignment model: 29,518,364 states, no error, 7 planted faults each caught by its named check | `make model` in the release at 8b0e228 |
+| Accuracy, N = 1,024, 16 users | 45 points of narrow or sparse pilots missed (known issue 7), the other bars met | `make accuracy` in the release at 8b0e228 |
+| Planted-bug check | 5 of 5 drawn faults caught | CI step of the release at 8b0e228 |
+| Constraints and flow checks | 576 constraint checks, 0 mismatches, 198 flow tests | CI step of the release at 8b0e228 |
+| Equivalence | the folded aligner, queue and deframer equal to 2426e6f, the timing loop, the receive MAC and the report framer equal to the code before their 2.1 change, seven planted differences refuted | `make equiv` at 8b0e228 in a work tree (21 min 23 s) |
 
 ### Place and route
 
-The release runs `make pnr-seeds` at both grades on one synthesis of
-1896ccc (`--placer static`, seeds 1 to 4, a 120-minute limit per seed, the
-hold repair after routing), recorded in `runs/pnr-1896ccceee91/` and
-`runs/pnr-1896ccceee91-speed7/`. Every seed at both grades finished with a
-timing report. Hold is taken at the least pip and cell delays with the
-assumed clock network skew charged (review E2). At grade 8 every clock meets
-setup and hold on every seed. At grade 7 every clock meets setup on every
-seed, so the release bar holds at both grades for setup. Hold at grade 7 is
-missed by up to 0.01 ns on every seed (known issue 2). The local reset copy
-check fails on grade 8 seed 3 and grade 7 seed 4 by one tile (known issue 2),
-so `make pnr-seeds` returned an error at both grades. Routed Fmax in MHz,
-grade 8, 1896ccc:
+The release ran `make pnr-seeds` at both grades on one synthesis of
+8b0e228 (`--placer static`, seeds 1 to 4, a 120-minute limit per seed, the
+detours and the register moves after routing), recorded in
+`runs/pnr-8b0e228797f3/` and `runs/pnr-8b0e228797f3-speed7/`. At grade 8
+every clock meets setup and hold on every seed, every reset copy lies within
+six tiles of its loads, and `make pnr-seeds` passed. Seed 1 at 2c0e290
+(`runs/pnr-2c0e29077da0/`) gives the same figures as seed 1 of 8b0e228.
+Routed Fmax and hold, grade 8, 8b0e228:
+
+Fmax at speed grade 8 (MHz)
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| clk_eth_rx | 125 | 161.81 | 155.71 | 159.03 | 153.92 |
-| clk_eth_tx | 125 | 170.74 | 165.07 | 160.44 | 161.92 |
-| clk_link_l | 100 | 145.14 | 146.20 | 138.60 | 141.62 |
-| clk_link_r | 100 | 144.09 | 127.75 | 142.90 | 141.92 |
-| clk_osc_25 | 25 | 93.40 | 88.42 | 88.51 | 97.16 |
-| clk_proc | 100 | 128.65 | 121.40 | 117.88 | 113.46 |
+| clk_eth_rx | 125 | 160.72 | 147.56 | 160.21 | 149.25 |
+| clk_eth_tx | 125 | 139.35 | 140.67 | 158.20 | 161.03 |
+| clk_link_l | 100 | 145.56 | 146.35 | 151.81 | 143.99 |
+| clk_link_r | 100 | 133.44 | 141.14 | 142.84 | 145.94 |
+| clk_osc_25 | 25 | 81.54 | 98.65 | 88.61 | 84.51 |
+| clk_proc | 100 | 121.61 | 120.51 | 127.47 | 122.41 |
 
-Worst hold slack in ns at the least delays with the skew term, grade 8,
-1896ccc (each seed's repair leaves 6 to 9 arcs between 0 and the 0.05 ns
-margin, listed in its summary):
+Worst hold slack at the least delays with the clock network skew, speed grade 8 (ns)
 
 | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|
 | clk_eth_rx | 0.05 | 0.05 | 0.05 | 0.05 |
 | clk_eth_tx | 0.05 | 0.05 | 0.05 | 0.05 |
-| clk_link_l | 0.05 | 0.05 | 0.01 | 0.05 |
-| clk_link_r | 0.05 | 0.01 | 0.01 | 0.05 |
-| clk_osc_25 | 0.05 | 0.05 | 0.05 | 0.05 |
-| clk_proc | 0.01 | 0.01 | 0.01 | 0.01 |
+| clk_link_l | 0.05 | 0.05 | 0.05 | 0.05 |
+| clk_link_r | 0.05 | 0.05 | 0.05 | 0.05 |
+| clk_osc_25 | 0.05 | 0.05 | 0.05 | 0.01 |
+| clk_proc | 0.01 | 0.05 | 0.05 | 0.01 |
 
-Routed Fmax in MHz, grade 7, 1896ccc:
+At grade 7 every clock meets setup on the seeds that finished, and hold is
+missed on every one (known issues 1 and 2). Seed 1 of 8b0e228 stopped in the
+hold repair's neighbour-wire step and seed 4 in the move step, each without
+a timing report; seed 4's routed Fmax before the repair met every clock
+(clk_proc 100.12 MHz). The rerun of seed 1 at 2c0e290 was lost when its
+process ended before its timing report. On seed 2 the routing pass after
+the register moves left 290 endpoints below zero. `make pnr-seeds`
+returned 2 at grade 7. Grade 7, 8b0e228:
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---:|---:|---:|---:|---:|
-| clk_eth_rx | 125 | 136.44 | 143.23 | 137.93 | 132.66 |
-| clk_eth_tx | 125 | 128.32 | 141.78 | 141.50 | 138.68 |
-| clk_link_l | 100 | 122.68 | 132.36 | 120.88 | 124.86 |
-| clk_link_r | 100 | 119.55 | 122.64 | 123.14 | 124.41 |
-| clk_osc_25 | 25 | 84.13 | 82.58 | 80.70 | 87.38 |
-| clk_proc | 100 | 106.03 | 103.01 | 111.94 | 113.08 |
+Fmax at speed grade 7 (MHz)
 
-Worst hold slack in ns at the least delays with the skew term, grade 7,
-1896ccc:
+| Clock | Target | Seed 2 | Seed 3 |
+|---|---:|---:|---:|
+| clk_eth_rx | 125 | 135.43 | 136.76 |
+| clk_eth_tx | 125 | 129.52 | 137.55 |
+| clk_link_l | 100 | 132.00 | 126.84 |
+| clk_link_r | 100 | 122.59 | 128.35 |
+| clk_osc_25 | 25 | 80.24 | 78.04 |
+| clk_proc | 100 | 111.61 | 105.19 |
 
-| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---:|---:|---:|---:|
-| clk_eth_rx | 0.03 | 0.06 | 0.06 | 0.06 |
-| clk_eth_tx | 0.06 | 0.06 | 0.06 | -0.00 (1 failing) |
-| clk_link_l | -0.00 (1 failing) | 0.06 | 0.06 | 0.00 |
-| clk_link_r | -0.00 (1 failing) | 0.06 | 0.06 | -0.01 (1 failing) |
-| clk_osc_25 | 0.06 | 0.06 | 0.06 | 0.05 |
-| clk_proc | -0.00 (1 failing) | -0.01 (9 failing) | -0.00 (2 failing) | -0.00 (8 failing) |
+Worst hold slack at the least delays with the clock network skew, speed grade 7 (ns)
 
-Resources at 1896ccc against release 1.1 (seed 1 summaries of both runs)
-grow by 3.7 % in LUT4 and 3.6 % in flip-flops, within the tenth allowed, and
+| Clock | Seed 2 | Seed 3 |
+|---|---:|---:|
+| clk_eth_rx | -0.01 (2 failing) | 0.06 |
+| clk_eth_tx | -0.01 (10 failing) | 0.13 |
+| clk_link_l | -0.00 (3 failing) | 0.05 |
+| clk_link_r | -0.17 (19 failing) | 0.06 |
+| clk_osc_25 | -0.01 (3 failing) | 0.06 |
+| clk_proc | -0.17 (252 failing) | -0.01 (6 failing) |
+
+Resources at 8b0e228 against release 1.1 (seed 1 summaries of both runs)
+grow by 3.9 % in LUT4 and 3.6 % in flip-flops, within the tenth allowed, and
 keep the same block RAMs and multipliers:
 
-| Resource | f45be81 (1.1) | 1896ccc (2.1) | Growth |
+| Resource | f45be81 (1.1) | 8b0e228 (2.2) | Growth |
 |---|---:|---:|---:|
-| LUT4 | 45,805 | 47,494 | 3.7 % |
-| TRELLIS_FF | 44,544 | 46,129 | 3.6 % |
+| LUT4 | 45,805 | 47,607 | 3.9 % |
+| TRELLIS_FF | 44,544 | 46,131 | 3.6 % |
 | DP16KD | 182 | 182 | 0 |
 | MULT18X18D | 101 | 101 | 0 |
 
-The rates, pins and report format are those of release 1.1. `git diff
-f45be81 1896ccc -- constraints/` adds one line, the 125 MHz frequency of the
-delayed RXC net (`FREQUENCY NET "rxc_delayed" 125 MHz;`) that nextpnr does
-not carry through the delay cell. Every other clock frequency, every pin
-location and every I/O standard is unchanged. The field table, close reason
-codes and flags of the report format section are unchanged since release
-1.1 (only the meaning of close reason 4 also names a step announced from a
-PPS candidate, since 2.0).
-
-Earlier four-seed runs, each folder with a README giving its tables and the
-cause of each miss:
-
-| Run | Grade 8 | Grade 7 |
-|---|---|---|
-| f45be81 (release 1.1) | clk_proc missed on seeds 3 and 4 (88.17, 96.24 MHz) | not run |
-| 5fe6a51 (store quads moved) | clk_proc 94.47 MHz and a MOVE hold arc (-0.15 ns) missed on seed 3 | not run |
-| 579dbbc (reset copies kept, I/O logic arcs repaired) | every clock on every seed | clk_eth_rx missed on every seed, clk_proc on seeds 1 and 3; seed 2 stopped on a hold arc |
-| 4960eb6 (local FIFO resets on every side; not kept) | clk_eth_tx missed on seed 1 (111.67 MHz) | every clock on seeds 1, 2 and 4; clk_proc 82.47 MHz on seed 3 |
-| c0cfa90 (local resets on the failing FIFO sides) | every clock on every seed | every clock on seeds 3 and 4 |
-| 28f253b (bar of release 1.1, hold at the largest delays) | every clock on every seed | every clock on seeds 1 and 2; seeds 3 and 4 stopped in the hold repair |
-| 3e9be28 (release 2.0, hold at the least delays) | every clock on every seed; the receive budget 0.041 ns | setup on seeds 2 and 3 (clk_eth_rx 121.26 MHz on seed 1, clk_proc 96.00 MHz on seed 4); hold missed by 0.01 ns; the receive budget -0.278 ns |
+The rates, pins and report format are those of release 1.1. The constraints
+are unchanged since release 2.1, whose one added line is the 125 MHz
+frequency of the delayed RXC net. The field table, close reason codes and
+flags of the report format section are unchanged since release 1.1.
 
 Every unit that the requirements name for grade 7 was placed and routed
-alone at grade 7 on three seeds against 133 MHz: fft1024 137.61 to 147.06,
-lane 140.37 to 146.22, profile_acc 140.02 to 143.49, the estimator 137.95 to
-147.21 and its divider 190.33 to 224.06 MHz (`runs/ooc/grade7-a19f87b.md`),
-and ta_loop 153.96 to 155.64 MHz after its clears became data terms
-(`runs/ooc/ta_loop-cfff98e80f64.md`); window_map 144.76 to 151.33 and
-timebase 138.06 to 143.66 MHz (`runs/ooc/window_map-timebase-fc49fc2da32e.md`).
-host_if alone meets 166 MHz at grade 8 on every clock on seeds 1 to 3 and on
-eth_tx on seeds 1 to 5 (`runs/ooc/host_if-91d61b79213d.md`); symbol_align
-keeps less than its aim alone (known issue 12).
+alone at grade 7 on three seeds against 133 MHz (`runs/ooc/grade7-a19f87b.md`,
+`runs/ooc/ta_loop-cfff98e80f64.md`,
+`runs/ooc/window_map-timebase-fc49fc2da32e.md`); host_if alone reaches
+140.55 to 141.82 MHz on eth_rx at grade 7 with the new tracking
+(`runs/ooc/host_if-4f106a1a5e0a.md`), and symbol_align keeps less than its
+aim alone (known issue 12). Earlier four-seed runs are listed in the
+records of releases 2.1 and earlier under `runs/`.
 
 ### I/O budgets
 
-From `runs/pnr-1896ccceee91/seedN-io.txt` and
-`runs/pnr-1896ccceee91-speed7/seedN-io.txt`, the same on every seed, with
+From `runs/pnr-8b0e228797f3/seedN-io.txt` and
+`runs/pnr-8b0e228797f3-speed7/seedN-io.txt`, the same on every seed that
+wrote one, with
 the sources and assumed figures named in the pin and bank plan:
 
 | Budget (ns of margin) | Grade 8 | Grade 7 |
@@ -215,55 +201,55 @@ the sources and assumed figures named in the pin and bank plan:
 | LVDS training window beyond the shortest run | 1.080 | 0.980 |
 
 Met: the whole function at full size under the testbench, with every fault
-case of the top level, the sustained rate and 512 users in one slot at 1 ms
-and at 0.125 ms, holdover steering at full load, the randomized cases,
-coverage above 90 %, the netlist smoke test, the planted-bug and
-constraints checks, the integration guide and the release identification
-registers; every clock at setup on every seed at both grades, hold at the
-least delays on every grade 8 seed, and every I/O budget at both grades.
-Open: hold at the least delays at grade 7 (missed by up to 0.01 ns on every
-seed), the local reset copy check on one seed of each grade, and the items
-below.
+case of the top level and the port checks in reset, the sustained rate and
+512 users in one slot, the randomized cases, coverage above 90 %, the
+netlist smoke test, the planted-bug, constraints and equivalence checks;
+every clock at setup and hold on every grade 8 seed with the reset copy
+check, setup on every grade 7 seed that finished, and every I/O budget at
+both grades. Open: hold at the least delays at grade 7 (every finished seed
+misses, worst -0.01 ns on seed 3 and -0.17 ns on seed 2), grade 7 seeds 1
+and 4 without a timing report, the capture's change of eye at the ends of
+its range, and the items below.
 
 ## Known issues
 
 Each missed target, failing test, unchecked result and unbuilt part is listed
 below with its reason.
 
-1. **Speed grade 7 hold and reset copy placement.** At 1896ccc (release
-   2.1, `runs/pnr-1896ccceee91-speed7/`) every clock meets setup at grade 7
-   on all four seeds, after the receive MAC's local reset copy (121.26 MHz
-   at 3e9be28 on seed 1, 136.44 MHz now) and the timing loop's data-path
-   clears (96.00 MHz at 3e9be28 on seed 4, 113.08 MHz now). Hold at the
-   least delays is still missed by up to 0.01 ns on every grade 7 seed
-   (known issue 2), so the grade 7 bar holds for setup only. The pins and
-   I/O structures are the same at both grades.
+1. **Speed grade 7 release bar not met.** In the release run at 8b0e228
+   (`runs/pnr-8b0e228797f3-speed7/`) every clock meets setup on seeds 2
+   and 3, and seed 4 met every clock before its hold repair stopped. Hold
+   misses on both finished seeds (known issue 2), and seeds 1 and 4 have no
+   timing report: seed 1 stopped in the neighbour-wire step, whose fix
+   (2c0e290) was run again on seed 1 but ended before its report, and seed
+   4 stopped in the move step on a distributed RAM's write address, which
+   42f73a5 turns into a listed miss but which has not been run again. The
+   bar of every clock at setup and hold on seed 1 and one other seed is
+   therefore not met at grade 7. The pins and I/O structures are the same at
+   both grades.
 
-2. **Hold at the least delays misses on short register arcs at grade 7.**
-   Hold is checked at the least pip and cell delays with the assumed network
-   skew (review E2). The repair detours about 1,900 to 3,000 arcs a seed.
-   At grade 7 it leaves 10 to 23 arcs a seed below its margin, 2 to 10 of
-   them below zero (worst -0.008 ns in its list, -0.01 ns in the summary's
-   table), in the profile accumulator's chain, the estimator's carries, the
-   window map's distributed RAM outputs and the link deskew. The cause
-   (review U5): every wire into the sink's input multiplexer but the one in
-   use is held by another net. Three repairs were tried: a detour search at
-   the least delays (93c13ab), detours from every earlier branch point of
-   the route (c99012d) and borrowing a wire from a neighbouring register
-   net that is routed again within its own
-   hold and setup (e3a4cba), which mends about a third of the arcs left
-   (47 of 130 on the replayed routes of 3e9be28,
-   `runs/hold-replay-3e9be28a108e-speed7/`). Moving a neighbour that drives
-   logic, moving the capture register to another slice, or a hold-aware
-   router are not built. At grade 8 every seed passes, the worst listed arc
-   at +0.007 ns. The repair and the summary now judge RAM write arcs alike.
-   The local reset copy check fails on grade 8 seed 3 (the framer's copy,
-   with 54 loads, 7 tiles from their median) and grade 7 seed 4 (two copies
-   at 7 tiles) against a limit of 6; every clock meets setup on both seeds.
-   A rule that moves up to two flops aside to free a nearer site placed the
-   copy of 2.0's grade 8 seed 2 at one tile, but was narrowed to flops fed
-   from outside their tile after a run with it failed to route a capture
-   flop's data input (review U4).
+2. **Hold at the least delays misses at grade 7.** Hold is checked at the
+   least pip and cell delays with the assumed network skew (review E2). The
+   detours mend about 3,000 arcs a seed and leave about 9, in the profile
+   accumulator's chain, the window map and the timing loop, where every wire
+   into the sink's input multiplexer but the one in use is held by another
+   net (review U5). Three route repairs were tried before (93c13ab, c99012d,
+   e3a4cba). The fourth attempt, of another kind, moves the capture or
+   launch register of each arc left to a free flop site and routes its nets
+   over free wires (review Y2). On the kept routes of 1896ccc seed 1 it
+   passed hold on every clock
+   (`runs/hold-move-replay-1896ccceee91-speed7/`). In the release run it
+   moved 12 registers on seed 3, which still misses by 0.01 ns on clk_proc
+   (6 endpoints, the launch having no legal free site within three tiles or
+   the moved register no free route), and on seed 2 the router's pass after
+   the moves ripped up other nets and left 290 endpoints below zero (worst
+   -0.17 ns), against 2 to 10 with the detours alone at 1896ccc. The move
+   step stays in the flow because it is the only repair that reaches these
+   arcs, but its routing pass must be kept from ripping up other nets.
+   At grade 8 every seed passes. The local reset copy check passes on every
+   seed that reached it at both grades (the OR of each copy within two tiles
+   of its loads), and `make pnr-seeds` now fails only when seed 1 misses,
+   no other seed passes, or a seed cannot be judged.
 
 3. **Device figures are assumed.** The clock network skew, the generic DDR X1
    input figures, the delay tap (20 to 30 ps) and the PLL phase rows of the
@@ -339,13 +325,15 @@ below with its reason.
 8. **Murphi models are cut down and time-limited.** The models check the
    accumulator pipeline and the link alignment protocol on reduced sizes
    described in the verification document, with a 20-minute limit. In the
-   release run at 1896ccc both models passed, but the step failed because
-   the alignment model's planted fault 2 was found first by another check
-   on four threads. The planted copies now run on one thread (6a0a5f2), and
-   `make model` passed at 6a0a5f2 with every planted fault found by its
+   release run at 8b0e228 both passed with every planted fault found by its
    named check (9,279,899 and 29,518,364 states).
 
-9. **Checked by reasoning only.** The window of the seven-cycle steady rule
+9. **Checked by reasoning only.** An RXC stop asserts no reset, so the
+   receive MAC goes on from its state when RXC returns; `rxc_stop_frame`
+   checks the ports and that every request after the restart is answered. The path from a local
+   copy's set flop through its OR is timed as any path, and that it never
+   carries a release rests on reasoning. The port checks do not run on the
+   netlist. The window of the seven-cycle steady rule
    of the link inputs (review L2) has no targeted case, because the case
    builder cannot place a drain to the cycle. `overflow_count` rests on a
    100-word overflow margin of one symbol.
@@ -358,8 +346,8 @@ below with its reason.
     `pps_lock_tolerance` is not run, because the testbench's +100 ppm is
     +100.01 ppm, which leaves a 980 ns late edge one tick from the window.
 
-11. **Resources above the estimate.** At 1896ccc (seed 1, `runs/pnr-1896ccceee91/seed1-resources.md`)
-    the design uses 47,494 LUT4, 51,051 TRELLIS_COMB, 46,129 FF, 182 of 208
+11. **Resources above the estimate.** At 8b0e228 (seed 1, `runs/pnr-8b0e228797f3/seed1-resources.md`)
+    the design uses 47,607 LUT4, 51,172 TRELLIS_COMB, 46,131 FF, 182 of 208
     DP16KD and 101 of 156 MULT18X18D, against the requirements' estimate of
     46,400 LUTs, 146 block RAMs and 100 multipliers. The link receivers (34
     block RAMs against 8), the window map and power stage (22 against 8) and
