@@ -1608,7 +1608,8 @@ findings Y1 to Y4 below were raised. Release 2.2 holds every fix below.
        check judges the OR's net (a1ddf71, c1e503d, 722c470).
      - Port checks at every edge of every FIFO side, register bridge and the
        MAC's write, in every top-level case (all 50 CI cases failed them on
-       3743419, every one passes on 9f00008); ``rxc_late_start`` (fails on
+       3743419, every one passes in the release run at 8b0e228);
+       ``rxc_late_start`` (fails on
        3743419 at the first RXC edge), ``rxc_stop_frame`` and
        ``link_clock_restart``; ``test_local_copy_or_at_lsr_passes`` and
        ``test_copy_stage_with_state_in_plain_unit_fails``
