@@ -315,7 +315,6 @@ module symbol_align_link #(
                         skip <= 1'b1;
                 end else if (drop_record) begin
                     record_ready <= 1'b1;
-                    count_late   <= stale_record && expected_valid && state != DOWN;
                 end else if (admit_now) begin
                     state       <= RUN;
                     count_admit <= 1'b1;
