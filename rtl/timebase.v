@@ -575,8 +575,9 @@ module timebase #(
 
                 case (state)
                     FREE: begin
-                        step_now <= 1'b1;
-                        state    <= ACQUIRE;
+                        phase_error <= edge_error;
+                        step_now    <= 1'b1;
+                        state       <= ACQUIRE;
                     end
 
                     ACQUIRE: begin
@@ -590,7 +591,8 @@ module timebase #(
                             frequency_known <= 1'b1;
                             state           <= LOCKED;
                         end else if (edge_confirmed) begin
-                            step_now <= 1'b1;
+                            phase_error <= edge_error;
+                            step_now    <= 1'b1;
                         end
                     end
 
@@ -612,6 +614,7 @@ module timebase #(
                         // to keep, so its end steps the grid and acquires
                         // again.
                         if (edge_used && !frequency_known) begin
+                            phase_error      <= edge_error;
                             step_now         <= 1'b1;
                             state            <= ACQUIRE;
                             holdover_seconds <= 16'd0;
