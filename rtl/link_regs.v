@@ -16,6 +16,7 @@ module link_regs #(
     input  wire [31:0]        reg_wdata,
     output reg                reg_ack,
     output reg  [31:0]        reg_rdata,
+    output reg                reg_error,
 
     input  wire               trained,
     input  wire               training,
@@ -97,9 +98,11 @@ module link_regs #(
         if (rst) begin
             reg_ack   <= 1'b0;
             reg_rdata <= 32'd0;
+            reg_error <= 1'b0;
             retrain   <= 1'b0;
         end else begin
-            reg_ack <= reg_req;
+            reg_ack   <= reg_req;
+            reg_error <= reg_we && reg_addr != ADDR_CONTROL;
             retrain <= reg_req && reg_we && reg_addr == ADDR_CONTROL && reg_wdata[0];
             if (reg_req)
                 reg_rdata <= reg_we ? reg_wdata : read_value;

@@ -20,6 +20,7 @@ module link_rx #(
     input  wire [31:0] reg_wdata,
     output wire        reg_ack,
     output wire [31:0] reg_rdata,
+    output wire        reg_error,
 
     input  wire        clk_proc,
     input  wire        rst_proc,
@@ -139,6 +140,7 @@ module link_rx #(
         .reg_wdata         (reg_wdata),
         .reg_ack           (reg_ack),
         .reg_rdata         (reg_rdata),
+        .reg_error         (reg_error),
         .clk_proc          (clk_proc),
         .rst_proc          (rst_proc),
         .tick_gray         (tick_gray),

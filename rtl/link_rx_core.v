@@ -22,6 +22,7 @@ module link_rx_core #(
     input  wire [31:0] reg_wdata,
     output wire        reg_ack,
     output wire [31:0] reg_rdata,
+    output wire        reg_error,
 
     input  wire        clk_proc,
     input  wire        rst_proc,
@@ -168,6 +169,7 @@ module link_rx_core #(
         .reg_wdata      (reg_wdata),
         .reg_ack        (reg_ack),
         .reg_rdata      (reg_rdata),
+        .reg_error      (reg_error),
         .trained        (link_trained),
         .training       (training),
         .frame_locked   (link_frame_locked),

@@ -269,6 +269,7 @@ module top (
     wire [31:0]  link_l_reg_wdata;
     wire         link_l_reg_ack;
     wire [31:0]  link_l_reg_rdata;
+    wire         link_l_reg_error;
 
     link_rx u_link_l (
         .lvds_clk          (link_l_clk),
@@ -282,6 +283,7 @@ module top (
         .reg_wdata         (link_l_reg_wdata),
         .reg_ack           (link_l_reg_ack),
         .reg_rdata         (link_l_reg_rdata),
+        .reg_error         (link_l_reg_error),
         .clk_proc          (clk_proc),
         .rst_proc          (rst_proc_link_l),
         .tick_gray         (tick_gray),
@@ -341,6 +343,7 @@ module top (
     wire [31:0]  link_r_reg_wdata;
     wire         link_r_reg_ack;
     wire [31:0]  link_r_reg_rdata;
+    wire         link_r_reg_error;
 
     link_rx u_link_r (
         .lvds_clk          (link_r_clk),
@@ -354,6 +357,7 @@ module top (
         .reg_wdata         (link_r_reg_wdata),
         .reg_ack           (link_r_reg_ack),
         .reg_rdata         (link_r_reg_rdata),
+        .reg_error         (link_r_reg_error),
         .clk_proc          (clk_proc),
         .rst_proc          (rst_proc_link_r),
         .tick_gray         (tick_gray),
@@ -382,10 +386,6 @@ module top (
         .frame_locked      (link_r_frame_locked),
         .link_up           (link_r_up)
     );
-
-    // The link register target has no address error, so BAD_ADDRESS is never returned for it
-    wire link_l_reg_error = 1'b0;
-    wire link_r_reg_error = 1'b0;
 
     // =========================================================================
     // Symbol alignment
