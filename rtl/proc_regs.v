@@ -84,13 +84,15 @@ module proc_regs (
     wire hit_detect       = bus_addr == 16'h0024;
     wire hit_ta_step      = bus_addr == 16'h0025;
     wire hit_timebase     = bus_addr[15:4] == 12'h003;
+    wire timebase_rw      = bus_addr[3:0] == 4'd0 || bus_addr[3:0] == 4'd4 ||
+                            bus_addr[3:0] == 4'd5 || bus_addr[3:0] == 4'd8;
 
     wire read_ok  = hit_control | hit_slot_cfg | hit_commit | hit_epoch | hit_flush |
                     hit_slot | hit_counter | hit_confirm_slot | hit_detect | hit_ta_step |
                     hit_timebase;
     wire write_ok = hit_control | hit_slot_cfg | hit_commit | hit_epoch | hit_flush |
                     hit_confirm | hit_cancel | hit_release | hit_confirm_slot | hit_detect |
-                    hit_ta_step | hit_timebase;
+                    hit_ta_step | (hit_timebase && timebase_rw);
 
     assign timebase_addr  = bus_addr[3:0];
     assign timebase_wdata = bus_wdata;
@@ -185,7 +187,7 @@ module proc_regs (
                         epoch_slot <= bus_wdata[15:0];
                     // Longer flush times break the 1 ms report budget
                     if (hit_flush) begin
-                        flush_us       <= (bus_wdata > {16'd0, FLUSH_LIMIT}) ? FLUSH_LIMIT : bus_wdata[15:0];
+                        flush_us       <= (bus_wdata[15:0] > FLUSH_LIMIT) ? FLUSH_LIMIT : bus_wdata[15:0];
                         flush_us_write <= 1'b1;
                     end
                     if (hit_commit && bus_wdata[16]) begin
@@ -218,7 +220,7 @@ module proc_regs (
                         user_release_valid <= 1'b1;
                         user_release_user  <= bus_wdata[8:0];
                     end
-                    timebase_we <= hit_timebase;
+                    timebase_we <= hit_timebase && timebase_rw;
                 end else begin
                     if (!read_ok)
                         stage_status <= BAD_ADDRESS;
