@@ -91,7 +91,9 @@ def main():
         count = nets.get(pair, [0])[0]
         limit = min(period[pair[0]], period[pair[1]])
         margin = limit - delay
-        result = "PASS" if margin > 0 else "FAIL"
+        # A crossing net driven by logic can glitch into the other domain,
+        # whatever its delay, so it fails the pair
+        result = "PASS" if margin > 0 and pair not in unregistered else "FAIL"
         failures += result == "FAIL"
         lines.append(f"{pair[0]:<16}{pair[1]:<16}{count:>6}{delay:>10.2f}{period[pair[1]]:>9.2f}{limit:>10.2f}"
                      f"{margin:>11.2f}  {result}")
@@ -101,7 +103,7 @@ def main():
         for item in sorted(unregistered.get(pair, ())):
             lines.append(f"    logic, not a register, drives {item}")
     hazards = sum(len(items) for items in unregistered.values())
-    lines.append(f"{len(pairs)} crossings, {failures} over their limit, "
+    lines.append(f"{len(pairs)} crossings, {failures} failed, "
                  f"{hazards} crossing nets driven by logic")
     text = "\n".join(lines) + "\n"
     if args.out:

@@ -127,6 +127,20 @@ def test_crossings_fail_over_period(run):
     assert status == 2 and "FAIL" in output
 
 
+def test_crossings_fail_on_logic_driver(tmp_path):
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {ROOT}/tests/cases/crossing/logic_crossing.v; "
+                    f"synth_ecp5 -nowidelut -top logic_crossing -json {tmp_path}/top.json"], check=True)
+    with open(tmp_path / "nextpnr.log", "w") as log:
+        subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+                        "--out-of-context", "--freq", "100", "--json", tmp_path / "top.json",
+                        "--report", tmp_path / "report.json", "--detailed-timing-report",
+                        "--write", tmp_path / "routed.json"], stdout=log, stderr=subprocess.STDOUT, check=True)
+    status, output = tool("cdc_delays.py", "--report", tmp_path / "report.json", "--routed", tmp_path / "routed.json")
+    assert status == 2, output
+    assert "logic, not a register, drives" in output and "1 failed" in output
+
+
 def test_picture(run):
     picture = run / "placement.png"
     status, output = tool("placement_png.py", "--routed", run / "routed.json", "--out", picture)
