@@ -123,7 +123,7 @@ def build_case():
         (W, 0x0005, 0x42, OK, 0x42), (R, 0x0005, 0, OK, 0x42),
         (W, 0x0006, 3, OK, 3), (R, 0x0006, 0, OK, 3),
         (R, 0x000B, 0, OK, 0x1234),
-        (W, 0x0031, 0xCAFE0001, OK, 0xCAFE0001), (R, 0x0031, 0, OK, 0xCAFE0001),
+        (W, 0x0038, 0xCAFE0001, OK, 0xCAFE0001), (R, 0x0038, 0, OK, 0xCAFE0001), (W, 0x0031, 1, BAD, 1),
         (W, 0x0105, 0x11112222, OK, 0x11112222), (R, 0x0105, 0, OK, 0x11112222),
         (W, 0x02A0, 0x33334444, OK, 0x33334444), (R, 0x02A0, 0, OK, 0x33334444),
         (R, 0x000C, 0, BAD, 0), (W, 0x0000, 5, BAD, 5), (0x07, 0x0001, 9, BAD, 0),
@@ -295,12 +295,13 @@ def build_case():
         (W, 0x000E, 0, BAD, 0), (W, 0x000F, 0x12345678, BAD, 0x12345678),
     ], ENGINE_DEFAULT, reply=default_reply)
 
-    # REPORT_FLUSH_US is clamped to 150, and one report then waits 150 us
+    # REPORT_FLUSH_US is clamped to 150 on bits 15:0, and one report then waits 150 us
     case.request(None, 0x0130, [
         (W, 0x0006, 151, OK, 151), (R, 0x0006, 0, OK, FLUSH_LIMIT),
         (W, 0x0006, 150, OK, 150), (R, 0x0006, 0, OK, FLUSH_LIMIT),
+        (W, 0x0006, 0x00010000, OK, 0x00010000), (R, 0x0006, 0, OK, 0),
+        (W, 0x0006, 0x00010005, OK, 0x00010005), (R, 0x0006, 0, OK, 5),
         (W, 0x0006, 0xFFFFFFFF, OK, 0xFFFFFFFF), (R, 0x0006, 0, OK, FLUSH_LIMIT),
-        (W, 0x0006, 0x00010000, OK, 0x00010000), (R, 0x0006, 0, OK, FLUSH_LIMIT),
     ], ENGINE_DEFAULT, reply=default_reply)
     case.flush_report_us = case.cursor + 5
     case.reports += [(case.flush_report_us, 1)]
