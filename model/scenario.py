@@ -212,6 +212,7 @@ class Case:
     links_stopped: bool = False                         # both link clocks stopped over the whole run
     grid_last_slot: int = None                          # last slot start that check_grid compares
     flush_within_us: float = None                       # slot-end flush reports after their logged slot-end item
+    pps_pairs: list = field(default_factory=list)      # [(slot, ticks), ...] PPS edge and its confirmation a slot later
 
     # ---- receive capture, see model/capture.py ----
     phy: dict = field(default_factory=dict)            # PHY receive timing, drawn from the seed where not given
@@ -510,6 +511,8 @@ class Scenario:
             self.plan_holdover()
         if self.case.pps_lock:
             self.plan_lock()
+        if self.case.pps_pairs:
+            self.plan_pairs()
         self.plan_notices()
 
     def slot_start_ns(self, slot):
@@ -916,12 +919,16 @@ class Scenario:
                 self.responses[-1]["entries"][0]["min"] = action["data_min"]
             if "data_range" in action:
                 self.responses[-1]["entries"][0]["signed_range"] = list(action["data_range"])
+            if "edge_phase" in action:
+                self.responses[-1]["entries"][0]["grid_phase"] = self.edge_phase_rule(action)
         elif self.host_sync(action):
             pass
         elif kind == "write":
             status = hp.STATUS_NAMES_BY_TEXT[action.get("status", "OK")]
             self.request([hp.Entry(hp.OP_WRITE, action["address"], action.get("data", 0))],
                          expect={0: (action.get("data", 0), 0xFFFFFFFF, status)})
+        elif kind == "writes":
+            self.write_request(action)
         elif kind == "threshold":
             # new thresholds apply to every report decided after the write
             if "detect" in action:
@@ -1134,6 +1141,54 @@ class Scenario:
         self.lock_slot = slot
         self.notes.append(f"PPS locks at {edge_ns:.0f} ns, which starts slot {slot}")
 
+    def plan_pairs(self):
+        """PPS edges in pairs one slot apart while the timebase acquires.
+
+        The first edge of a pair lies the given ticks after the planned
+        start of its slot, outside the one-second window, so it is held as
+        the candidate. The second repeats its grid phase one slot later and
+        confirms it, and the grid steps to the slot start nearest that edge,
+        which is the slot after the candidate's.
+        """
+        if self.case.holdover or self.case.pps_lock:
+            raise ValueError("PPS pairs are planned in the acquire state only")
+        slot_ticks = SLOT_TICKS[self.case.slot_setting]
+        self.pair_edges = []
+        last_slot = self.origin_slot
+        for slot, ticks in self.case.pps_pairs:
+            if slot <= last_slot + 1:
+                raise ValueError(f"the PPS pair in slot {slot} does not follow the step before it")
+            if not REPEAT_LIMIT_TICKS < abs(ticks) < slot_ticks // 2 - REPEAT_LIMIT_TICKS:
+                raise ValueError(f"the PPS pair {ticks} ticks from a slot start is too close to a slot start "
+                                 f"or to the middle of the slot")
+            candidate_ns = self.slot_start_ns(slot) + ticks * self.tick_ns
+            confirm_ns = candidate_ns + self.slot_ns
+            self.pps_edges += [candidate_ns, confirm_ns]
+            self.grid_segments.append((slot + 1, confirm_ns + PPS_LATENCY_NS))
+            self.pair_edges.append((candidate_ns, confirm_ns))
+            self.notes.append(f"PPS pair at {candidate_ns:.0f} and {confirm_ns:.0f} ns steps slot {slot + 1}")
+            last_slot = slot + 1
+
+    def edge_phase_rule(self, action):
+        """Read of PPS_PHASE_ERROR against the logged grid at one PPS edge.
+
+        The phase of the free-running grid at the first edge cannot be
+        planned, because it depends on when proc left its reset. The checker
+        takes it from the slot starts in the log, between the grid before the
+        edge and the grid that the edge's step sets.
+        """
+        edges = sorted(self.pps_edges)
+        return {"edge_ns": edges[action["edge_phase"]], "slot_ns": self.slot_ns, "tick_ns": self.tick_ns}
+
+    def write_request(self, action):
+        """One request of writes, with a status for every entry."""
+        entries = [hp.Entry(hp.OP_WRITE, address, data) for address, data in action["entries"]]
+        statuses = action.get("statuses", [action.get("status", "OK")] * len(entries))
+        if len(statuses) != len(entries):
+            raise ValueError("a writes action needs one status for each entry")
+        self.request(entries, expect={position: (entry.data, 0xFFFFFFFF, hp.STATUS_NAMES_BY_TEXT[name])
+                                      for position, (entry, name) in enumerate(zip(entries, statuses))})
+
     def plan_notices(self):
         """Step notices of the PPS candidates, as (time in ns, slot kept).
 
@@ -1145,6 +1200,7 @@ class Scenario:
         whose start lies nearest the edge itself.
         """
         edges = list(self.glitch_edges())
+        edges += [candidate_ns for candidate_ns, _ in getattr(self, "pair_edges", [])]
         if self.case.pps_lock:
             # a candidate taken while locked is slewed, not stepped
             edges = [edge for edge in edges if edge < self.pps_edges[-1]]

@@ -542,3 +542,26 @@ def test_port_line_unparsed(run):
     port_log(path, frames, ["port 22300 rx_fifo_write clk_eth_rx 1"])
     failures = verdict(path)
     assert len(failures) == 1 and "not understood" in failures[0]
+
+
+def test_phase_error_against_the_logged_grid(run):
+    path, expected, frames = run
+    position = len(expected["responses"]) - 1
+    request = expected["responses"][position]
+    request["entries"] = [{"op": hp.OP_READ, "address": 0x0032, "data": None, "mask": 0, "status": hp.STATUS_OK,
+                           "grid_phase": {"edge_ns": 900000.0, "slot_ns": 125000.0, "tick_ns": 10.0}}]
+    rewrite_expected(path, responses=expected["responses"])
+    slots = ["slot 750000000 3 0 0", "slot 875000000 4 0 0", "slot 900080000 100 1 0", "slot 1025060000 101 0 0"]
+    for value, passes in ((2506, True), (2505, False), ((-2506) & 0xFFFFFFFF, False)):
+        payload = hp.response_payload(request["sequence"], [hp.Entry(hp.OP_READ, 0x0032, value, hp.STATUS_OK)])
+        frames[position] = (frames[position][0], payload)
+        write_log(path, frames)
+        append_log(path, slots)
+        failures = verdict(path)
+        assert (failures == []) == passes
+        if not passes:
+            assert any("should be 2506" in line for line in failures)
+    # the grid before the edge must run slots of the case's setting
+    write_log(path, frames)
+    append_log(path, ["slot 800000000 3 0 0"] + slots[1:])
+    assert any("not the case's setting" in line for line in verdict(path))

@@ -141,3 +141,43 @@ def test_link_reset_cuts_its_half():
     reduced = {(item["user"], item["slot"]) for item in result.reports if item["fields"]["flags"] & 2}
     assert {(250, 9), (251, 9), (250, 13), (251, 13)} <= reduced
     assert not any(slot in (8, 12, 16, 17) and user == 250 for user, slot in reduced)
+
+
+# ---- PPS pairs and register statuses ---------------------------------------------------
+def test_pps_pairs_step_the_grid():
+    case = scenario.load_case(os.path.join(CASES, "pps_phase_error.toml"))
+    result = scenario.Scenario(case)
+    result.build()
+    tick_ns = result.tick_ns
+    assert len(result.pps_edges) == 1 + 2 * len(case.pps_pairs)
+    for (slot, ticks), (candidate_ns, confirm_ns) in zip(case.pps_pairs, result.pair_edges):
+        assert confirm_ns - candidate_ns == pytest.approx(result.slot_ns)
+        assert result.slot_start_ns(slot + 1) == pytest.approx(confirm_ns + scenario.PPS_LATENCY_NS)
+        assert candidate_ns - result.slot_start_ns(slot) == pytest.approx(ticks * tick_ns)
+    # every candidate is announced, naming the slot whose start lies nearest it
+    assert [kept for _, kept in result.notices] == [slot for slot, _ in case.pps_pairs]
+    reads = [entry for request in result.responses for entry in request["entries"] if "grid_phase" in entry]
+    assert [entry["grid_phase"]["edge_ns"] for entry in reads][:2] == [result.pps_ns, result.pps_ns]
+
+
+def test_pps_pair_refused_near_mid_slot():
+    case = scenario.load_case(os.path.join(CASES, "pps_phase_error.toml"))
+    case.pps_pairs = [[103, 6200]]
+    with pytest.raises(ValueError, match="too close"):
+        scenario.Scenario(case).build()
+
+
+def test_write_request_statuses():
+    case = scenario.load_case(os.path.join(CASES, "read_only_writes.toml"))
+    result = scenario.Scenario(case)
+    result.build()
+    requests = [request["entries"] for request in result.responses
+                if request["entries"][0]["address"] in (0x0031, 0x0030)
+                and request["entries"][0]["op"] == hp.OP_WRITE]
+    refused, taken = requests
+    assert len(refused) == 15 and all(entry["status"] == hp.STATUS_BAD_ADDRESS for entry in refused)
+    assert all(entry["data"] == 0xFFFFFFFF for entry in refused)
+    assert all(entry["status"] == hp.STATUS_OK for entry in taken)
+    case.actions[0] = dict(case.actions[0], statuses=["OK"])
+    with pytest.raises(ValueError, match="one status for each entry"):
+        scenario.Scenario(case).build()

@@ -509,6 +509,8 @@ class Checker:
                         self.fail(f"{where}: {value}, should be from {low} to {high}")
                     else:
                         self.info.append(f"{where}: {value}, model range {low} to {high}")
+                if "grid_phase" in want and got.status == hp.STATUS_OK:
+                    self.check_grid_phase(where, got.data, want["grid_phase"])
         lost = set(self.expected.get("lost_responses", []))
         for sequence in sorted(lost & set(responses)):
             self.fail(f"response {sequence} arrived, but its request was cut by a reset and must not be answered")
@@ -527,6 +529,37 @@ class Checker:
             if last > self.expected["pps_ns"]:
                 self.fail(f"the host program ended at {last:.0f} ns, after the PPS edge at "
                           f"{self.expected['pps_ns']:.0f} ns that its slot numbers rely on")
+
+    def check_grid_phase(self, where, data, rule):
+        """PPS_PHASE_ERROR against the phase of the logged grid at one edge.
+
+        The grid that the edge sets is taken one slot before the first slot
+        start after its step, and the grid before it from the last two slot
+        starts ahead of the step. All three are ordinary slot starts, which
+        the testbench logs at the same point of the slot. The phase is
+        wrapped into half a slot either way.
+        """
+        value = data - (1 << 32) if data & 0x80000000 else data
+        starts = self.slot_starts
+        step = next((number for number, item in enumerate(starts) if item[2] and item[0] > rule["edge_ns"]), None)
+        if step is None or step + 1 >= len(starts) or starts[step + 1][2] or step < 2:
+            self.fail(f"{where}: the log has no step after the PPS edge at {rule['edge_ns']:.0f} ns with a slot "
+                      f"start on each side")
+            return
+        before, earlier, after = starts[step - 1][0], starts[step - 2][0], starts[step + 1][0]
+        if abs(before - earlier - rule["slot_ns"]) > rule["tick_ns"] / 2.0:
+            self.fail(f"{where}: the grid before the PPS edge at {rule['edge_ns']:.0f} ns ran slots of "
+                      f"{before - earlier:.0f} ns, not the case's setting")
+            return
+        slot_ticks = round(rule["slot_ns"] / rule["tick_ns"])
+        phase = round((after - rule["slot_ns"] - before) / rule["tick_ns"]) % slot_ticks
+        if phase >= slot_ticks // 2:
+            phase -= slot_ticks
+        if value != phase:
+            self.fail(f"{where}: {value}, should be {phase}, the logged grid phase at the PPS edge at "
+                      f"{rule['edge_ns']:.0f} ns")
+        else:
+            self.info.append(f"{where}: {value}, logged grid phase {phase} at the PPS edge")
 
     def check_batches(self, numbers):
         # The batch counter starts again at zero after a reset of the domains
