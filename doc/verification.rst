@@ -302,6 +302,9 @@ listed below.
                                start nearest it
    ``links_stopped``           both link clocks stopped over the whole run, for cases without
                                symbols
+   ``pps_pairs``               PPS edges by slot and ticks after its planned start, each followed
+                               one slot later by an edge that confirms it while the timebase
+                               acquires and steps the grid to the slot after the first edge's
    ``control_first``           in a proc ``[[reset]]``, CONTROL written before the slot setting and
                                SLOT_LOAD when the engine is programmed again
    ==========================  ======================================================================
@@ -364,6 +367,17 @@ that time of the first logged slot-end item of its closing slot. A read
 action can give ``mask``, and a ``[load]`` group can give ``also_after``,
 which puts each of its users in the same window of the symbol that many
 places later as well.
+
+A read action can also give ``data_range``, the signed range of the value,
+or ``edge_phase``, the number of a PPS edge in time order (0 for the first).
+The value must then equal the grid phase at that edge, taken from the
+logged slot starts and wrapped into half a slot either way. The grid before
+the edge is the last slot start ahead of the edge's step, and the slot
+before it must have the case's length. The grid that the step sets lies one
+slot before the first slot start after the step, because the testbench logs
+a step later in its slot than an ordinary slot start. A ``writes`` action
+sends one request of writes, given as address and data pairs in ``entries``,
+with ``status`` for every entry or ``statuses`` for each.
 
 A release sent with ``after_sizing`` waits until ``window_map`` has sized a
 slot-end item ahead of it. The case builder flushes a release at the first
@@ -698,6 +712,15 @@ cause, and does not fail the run.
                                                  in one of the two orders the interface allows (B6)
    ``underrun_both_links``       CI      ready   underrun strobes of both links forced in the same 5,000
                                                  cycles, 0x0019 reads 9,095 (held counts at 4,095)
+   ``pps_phase_error``           CI      ready   PPS_PHASE_ERROR after the first edge against the logged
+                                                 free grid, kept over each candidate, and loaded by four
+                                                 edges confirmed while acquiring (d of +150, -900, +900
+                                                 and -150 ticks), PPS_STATE and SLOT_NUMBER read
+   ``read_only_writes``          CI      ready   writes to 15 read-only timebase and link registers
+                                                 answered BAD_ADDRESS, the writable ones written with
+                                                 their values answered OK, values read back
+   ``flush_field_bits``          CI      ready   REPORT_FLUSH_US written with bits above 15 set stores
+                                                 bits 15:0, clamped to 150
    ``load_512_short``            full    miss    all 512 users closing in one 0.125 ms slot at N = 64,
                                                  31 symbols queued for the lanes, section 5.5
    ``latency_null_16``           full    miss    null pass of 16 users behind 31 queued symbols of
