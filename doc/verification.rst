@@ -2772,3 +2772,48 @@ checks: 50 passed with the 2 listed misses in the CI step of the release at
 8b0e228, ``rxc_late_start``, ``rxc_stop_frame`` and ``link_clock_restart``
 among them. The netlist run has no FIFO hierarchy and does not make the
 port checks. The coverage run and the full cases of the release make them.
+
+8.18 Timebase and Link Register Faults
+======================================
+
+The RTL of eacbbc3 loaded PPS_PHASE_ERROR only at an edge that locked the
+timebase or was used while locked, and at the end of a holdover with a
+frequency, so the first edge after a reset and an edge confirmed while
+acquiring left it at 0. It
+answered OK to a write to a read-only timebase register and to any link
+register, and it clamped REPORT_FLUSH_US by comparing the whole written
+word with 150. These faults are fixed at c9c0fe1. The three cases below were
+run on both simulators with ``tb/top/run_cases.py --select all``, three at a
+time, and the results are listed below with the wall-clock time of the run
+on c9c0fe1.
+
+.. table:: Register fault cases on the RTL of eacbbc3 and c9c0fe1
+
+   ====================  =======  =======  =====  ===============================================
+   Case                  eacbbc3  c9c0fe1  Time   Result
+   ====================  =======  =======  =====  ===============================================
+   ``pps_phase_error``   fail     pass     89 s   eacbbc3 reads 0 after the first edge, where the
+                                                  logged grid phase is 3,441, and 0 after every
+                                                  confirmed edge ("should be from 154 to 155").
+                                                  c9c0fe1 reads 3,441 twice, then 155, -896, 905
+                                                  and -146, each equal to the logged grid phase
+   ``read_only_writes``  fail     pass     32 s   eacbbc3 answers OK to all 15 writes ("status
+                                                  OK, should be BAD_ADDRESS"). c9c0fe1 answers
+                                                  BAD_ADDRESS, the six writes of held values OK,
+                                                  and every value read back is unchanged
+   ``flush_field_bits``  fail     pass     23 s   eacbbc3 reads 150 after 0x0001_0000,
+                                                  0x0001_0005 and 0x8000_0000. c9c0fe1 reads 0, 5
+                                                  and 0, and 150 after 151 and 0x0000_FFFF
+   ====================  =======  =======  =====  ===============================================
+
+Every CI case writes REPORT_FLUSH_US and SLOT_LOAD in its host program, so
+the whole CI set and the three randomized CI cases were run again on
+c9c0fe1 with five jobs. They gave 53 passed, 0 failed and the 2 listed
+misses (``rgmii_drift``, ``rgmii_offset_sweep``) in 9 min 48 s, with the
+machine shared. ``pps_phase_error`` took 80 s in that run. The full cases,
+among them ``pps_glitch_lock`` and ``pps_lock_tolerance``, were not run.
+
+A first form of ``pps_phase_error`` stopped both link clocks, as the PPS
+lock cases do. It failed the port checks of section 4.1 on the ten link
+ports, which are never in reset without a link clock, so the case runs its
+links idle. The full PPS lock cases stop their link clocks in the same way.
