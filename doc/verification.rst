@@ -302,6 +302,9 @@ listed below.
                                start nearest it
    ``links_stopped``           both link clocks stopped over the whole run, for cases without
                                symbols
+   ``pps_pairs``               PPS edges by slot and ticks after its planned start, each followed
+                               one slot later by an edge that confirms it while the timebase
+                               acquires and steps the grid to the slot after the first edge's
    ``control_first``           in a proc ``[[reset]]``, CONTROL written before the slot setting and
                                SLOT_LOAD when the engine is programmed again
    ==========================  ======================================================================
@@ -364,6 +367,17 @@ that time of the first logged slot-end item of its closing slot. A read
 action can give ``mask``, and a ``[load]`` group can give ``also_after``,
 which puts each of its users in the same window of the symbol that many
 places later as well.
+
+A read action can also give ``data_range``, the signed range of the value,
+or ``edge_phase``, the number of a PPS edge in time order (0 for the first).
+The value must then equal the grid phase at that edge, taken from the
+logged slot starts and wrapped into half a slot either way. The grid before
+the edge is the last slot start ahead of the edge's step, and the slot
+before it must have the case's length. The grid that the step sets lies one
+slot before the first slot start after the step, because the testbench logs
+a step later in its slot than an ordinary slot start. A ``writes`` action
+sends one request of writes, given as address and data pairs in ``entries``,
+with ``status`` for every entry or ``statuses`` for each.
 
 A release sent with ``after_sizing`` waits until ``window_map`` has sized a
 slot-end item ahead of it. The case builder flushes a release at the first
@@ -698,6 +712,15 @@ cause, and does not fail the run.
                                                  in one of the two orders the interface allows (B6)
    ``underrun_both_links``       CI      ready   underrun strobes of both links forced in the same 5,000
                                                  cycles, 0x0019 reads 9,095 (held counts at 4,095)
+   ``pps_phase_error``           CI      ready   PPS_PHASE_ERROR after the first edge against the logged
+                                                 free grid, kept over each candidate, and loaded by four
+                                                 edges confirmed while acquiring (d of +150, -900, +900
+                                                 and -150 ticks), PPS_STATE and SLOT_NUMBER read
+   ``read_only_writes``          CI      ready   writes to 15 read-only timebase and link registers
+                                                 answered BAD_ADDRESS, the writable ones written with
+                                                 their values answered OK, values read back
+   ``flush_field_bits``          CI      ready   REPORT_FLUSH_US written with bits above 15 set stores
+                                                 bits 15:0, clamped to 150
    ``load_512_short``            full    miss    all 512 users closing in one 0.125 ms slot at N = 64,
                                                  31 symbols queued for the lanes, section 5.5
    ``latency_null_16``           full    miss    null pass of 16 users behind 31 queued symbols of
@@ -2749,3 +2772,48 @@ checks: 50 passed with the 2 listed misses in the CI step of the release at
 8b0e228, ``rxc_late_start``, ``rxc_stop_frame`` and ``link_clock_restart``
 among them. The netlist run has no FIFO hierarchy and does not make the
 port checks. The coverage run and the full cases of the release make them.
+
+8.18 Timebase and Link Register Faults
+======================================
+
+The RTL of eacbbc3 loaded PPS_PHASE_ERROR only at an edge that locked the
+timebase or was used while locked, and at the end of a holdover with a
+frequency, so the first edge after a reset and an edge confirmed while
+acquiring left it at 0. It
+answered OK to a write to a read-only timebase register and to any link
+register, and it clamped REPORT_FLUSH_US by comparing the whole written
+word with 150. These faults are fixed at c9c0fe1. The three cases below were
+run on both simulators with ``tb/top/run_cases.py --select all``, three at a
+time, and the results are listed below with the wall-clock time of the run
+on c9c0fe1.
+
+.. table:: Register fault cases on the RTL of eacbbc3 and c9c0fe1
+
+   ====================  =======  =======  =====  ===============================================
+   Case                  eacbbc3  c9c0fe1  Time   Result
+   ====================  =======  =======  =====  ===============================================
+   ``pps_phase_error``   fail     pass     89 s   eacbbc3 reads 0 after the first edge, where the
+                                                  logged grid phase is 3,441, and 0 after every
+                                                  confirmed edge ("should be from 154 to 155").
+                                                  c9c0fe1 reads 3,441 twice, then 155, -896, 905
+                                                  and -146, each equal to the logged grid phase
+   ``read_only_writes``  fail     pass     32 s   eacbbc3 answers OK to all 15 writes ("status
+                                                  OK, should be BAD_ADDRESS"). c9c0fe1 answers
+                                                  BAD_ADDRESS, the six writes of held values OK,
+                                                  and every value read back is unchanged
+   ``flush_field_bits``  fail     pass     23 s   eacbbc3 reads 150 after 0x0001_0000,
+                                                  0x0001_0005 and 0x8000_0000. c9c0fe1 reads 0, 5
+                                                  and 0, and 150 after 151 and 0x0000_FFFF
+   ====================  =======  =======  =====  ===============================================
+
+Every CI case writes REPORT_FLUSH_US and SLOT_LOAD in its host program, so
+the whole CI set and the three randomized CI cases were run again on
+c9c0fe1 with five jobs. They gave 53 passed, 0 failed and the 2 listed
+misses (``rgmii_drift``, ``rgmii_offset_sweep``) in 9 min 48 s, with the
+machine shared. ``pps_phase_error`` took 80 s in that run. The full cases,
+among them ``pps_glitch_lock`` and ``pps_lock_tolerance``, were not run.
+
+A first form of ``pps_phase_error`` stopped both link clocks, as the PPS
+lock cases do. It failed the port checks of section 4.1 on the ten link
+ports, which are never in reset without a link clock, so the case runs its
+links idle. The full PPS lock cases stop their link clocks in the same way.
