@@ -143,6 +143,11 @@ The host waits for the levels below in STATUS for each link it uses.
    10        11         link register bridge ready
    ========  =========  ================================
 
+Bits 2 and 4 are valid only while bit 1 or 3 is set. While a link clock is
+stopped, bits 2, 4, 10 and 11 keep their last value and the clock monitor
+refuses the link's accesses. Only a reset of the bridge from the ctrl side (a
+ctrl reset or a TIMEOUT) then clears bit 10 or 11.
+
 The link STATUS register (offset 0x00) shows trained, frame locked, link up
 and training, and PAIR_STATUS (offsets 0x10 to 0x1C) gives the delay tap, the
 bit offset and the width of the good run of each pair (specification, section

@@ -684,6 +684,11 @@ synchronizer into ctrl, so it lags its source by up to three ctrl cycles.
    11    right link bridge ready
    ====  =========================================================
 
+Bits 2 and 4 are valid only while bit 1 or 3 is set. While a link clock is
+stopped, bits 2, 4, 10 and 11 keep their last value and the clock monitor
+refuses the link's accesses. Only a reset of the bridge from the ctrl side (a
+ctrl reset or a TIMEOUT) then clears bit 10 or 11.
+
 The MDIO registers are given below. A write to MDIO_COMMAND starts a
 transaction and is answered BUSY while the previous one runs. One transaction
 takes 65 MDC periods, 26 us at the default divider.
@@ -795,7 +800,8 @@ link counters wrap and are not cleared by a read.
                       bit offset [11:8], delay tap [6:0]
    =========  ======  ========================================================
 
-Unmapped link offsets read as zero.
+Unmapped link offsets read as zero with status OK. A write to any offset
+other than 0x01 is answered with BAD_ADDRESS and has no effect.
 
 4.5 Timebase Registers
 ======================
@@ -969,7 +975,10 @@ back through a bridge made of two one-word dual-clock FIFOs, one for the
 request and one for the answer. Only one access is in flight on the whole bus
 at a time. Both FIFOs are reset as one unit, so a reset of either side clears
 both halves of the handshake, and the bridge reports ready only when both
-sides are out of reset and the reset handshake has completed.
+sides are out of reset and the reset handshake has completed. The handshake
+of a link bridge waits for the link clock, so while that clock is stopped the
+bridge keeps its ready level unless the ctrl side resets it (STATUS, section
+4.2).
 
 An access is answered REFUSED at once when its bridge is not ready, and an
 access to a link is also refused when the clock monitor in proc reports that
@@ -1159,8 +1168,8 @@ unit that enforces the rule.
    close of a user's period and the report     or after the report of that period, and the report's flags  window_map
    of that period                              3, 4 and 7, step and sequence follow the order taken.
    A register access against a link reset      REFUSED when the reset comes before or during the access,   host_if
-                                               OK when the access completes first. A write refused in
-                                               flight may or may not have taken effect.
+                                               its usual answer when the access completes first. A write
+                                               refused in flight may or may not have taken effect.
    A data word refused by the full link FIFO   The symbol is rolled back whatever its CRC. Its record      link_rx,
    and a CRC match at the symbol's trailer     carries the overflow bit, and proc gives the symbol a null  symbol_align
                                                pass counted in 0x001F, not in 0x0015 or 0x0016.

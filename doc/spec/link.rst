@@ -94,6 +94,7 @@ Port                   Width  Direction  Function
 ``reg_wdata``          32     in         write data
 ``reg_ack``            1      out        high for one cycle, one cycle after ``reg_req``
 ``reg_rdata``          32     out        read data with ``reg_ack``, or the write data
+``reg_error``          1      out        with ``reg_ack``, a write to an offset other than CONTROL
 ``clk_proc``           1      in         proc clock
 ``rst_proc``           1      in         proc reset
 ``tick_gray``          32     in         proc tick count, Gray coded, from a register
@@ -178,11 +179,13 @@ start of the symbol, with idle elements dropped. A header of fewer or more
 than four elements, or one interrupted by an idle element, is a header error.
 An interrupted header counts once for each of its fragments.
 
-Header word 0 is judged when word 1 has arrived. A header with a bad type, a
-comb code of 3 or N outside 1 to 1,024 counts as a header error and the words
-up to the next header are ignored. A good header sets frame lock. A pilot
-symbol is accepted if the record and header event FIFOs have room and no FIFO
-is in reset. The FIFO write status (free counts and reset) reaches the
+Header word 0 is judged when word 1 has arrived. A fifth header element is
+seen before that judgement or after it, depending on where it falls in the
+deserialized word, so its symbol is either refused whole or accepted at word 1
+and then cut short. A header with a bad type, a comb code of 3 or N outside 1
+to 1,024 counts as a header error and the words up to the next header are
+ignored. A good header sets frame lock. A pilot symbol is accepted if the
+record and header event FIFOs have room and no FIFO is in reset. The FIFO write status (free counts and reset) reaches the
 deframer through a register stage, and room is judged in the cycle before
 header word 1. The free counts can then miss the pushes of the last three
 cycles, which hold at most two records (the symbol before, and the one before
@@ -380,14 +383,15 @@ Registers
 The registers below sit at 0x0100 plus the offset for the left link and at
 0x0200 plus the offset for the right link. They are read and written on the
 link clock, and an access is acknowledged one link cycle after its request.
-Unmapped offsets read as zero, and writes to them are ignored. The counters
+Unmapped offsets read as zero. A write to any offset other than CONTROL is
+answered with BAD_ADDRESS (``reg_error``) and has no effect. The counters
 are 32 bits wide, wrap, and are cleared only by a link reset.
 
 ===========  ================  ======  ===================================================
 Offset       Name              Access  Contents
 ===========  ================  ======  ===================================================
 0x00         STATUS            RO      [0] trained, [1] frame_locked, [2] link_up, [3] training
-0x01         CONTROL           WO      [0] write 1 to start training
+0x01         CONTROL           RW      [0] write 1 to start training, reads 0
 0x02         CRC_ERRORS        RO      CRC errors
 0x03         HEADER_ERRORS     RO      header errors
 0x04         ACCESS_SYMBOLS    RO      random-access symbols
