@@ -435,7 +435,9 @@ growth calls for. The events are those of the interface, section 4.3.
    0x0014   header of an unscheduled symbol            set bit 24 of that index's control word, or stop
                                                        the front end sending it
    0x0015   CRC-failed symbol given a null pass        read CRC_ERRORS and PAIR_STATUS of the links, and
-   0x0016   CRC-failed half of a symbol dropped        retrain a link whose good runs are short
+                                                       retrain a link whose good runs are short
+   0x0016   good half of a symbol dropped because the  as 0x0015
+            other half failed its CRC
    0x0017   link admitted                              none, pairs with 0x0018
    0x0018   link dropped                               read STATUS and the link counters
    0x0019   link FIFO underrun                         the symbol was summed from the other link alone

@@ -415,8 +415,8 @@ entry, in the same order.
    0      operation, copied from the request
    1      status (table below)
    2-3    register address, copied from the request
-   4-7    read data for a read, the write data for a write, 0 for an entry
-          that was not executed or a read that failed
+   4-7    the write data for every write, whatever its status; for a read,
+          the read data, or 0 when it failed; 0 for an unknown operation
    =====  =================================================================
 
 The status codes are listed below.
@@ -754,7 +754,8 @@ counted.
    0x0013   proc    symbol_align     late header dropped
    0x0014   proc    symbol_align     header of an unscheduled symbol
    0x0015   proc    symbol_align     CRC-failed symbol given a null pass
-   0x0016   proc    symbol_align     CRC-failed half of a symbol dropped
+   0x0016   proc    symbol_align     good half of a symbol dropped because the
+                                     other half failed its CRC
    0x0017   proc    symbol_align     link admitted
    0x0018   proc    symbol_align     link dropped
    0x0019   proc    symbol_align     link FIFO underrun
@@ -766,7 +767,8 @@ counted.
    0x001E   proc    ta_loop          TA_CANCEL ignored, sequence not pending
    0x001F   proc    symbol_align     symbol given a null pass because a half was
                                      rolled back for link FIFO overflow
-   0x0044   ctrl    host_if          frame accepted by the receive MAC
+   0x0044   ctrl    host_if          frame accepted by the receive MAC and
+                                     written to the receive queue
    0x0045   ctrl    host_if          frame for the engine with a bad FCS, a
                                      receive error, under 64 bytes or with a
                                      message over 520 bytes
@@ -774,6 +776,17 @@ counted.
                                      receive queue was full
    0x0047   ctrl    host_if          accepted frame with a malformed request
    =======  ======  ===============  ==============================================
+
+0x0013 counts one per header event that the aligner drops as late or behind
+the expected symbol, but only one when both links drop one in the same cycle.
+The record of such a header and a drop at the trailer limit are not counted,
+and a header whose symbol is not one of the last four scheduled symbols is
+counted in 0x0014 instead (specification, section 8.2). A USER_RELEASE
+counted in 0x001B makes no release report and leaves the period open, but it
+still clears the user's loop state. The receive MAC judges the room in the
+receive queue at the end of a frame's header, and a frame for the engine
+without room is dropped and counted in 0x0046 only, whatever its FCS or
+length.
 
 4.4 Link Registers
 ==================

@@ -96,12 +96,16 @@ holds a later symbol, or its header for this symbol was late) or pending
    running link at all this happens ``HEADER_CROSSING`` ticks after the
    deadline.
 
-A header or record behind the expected symbol is stale. Its header event is
-dropped and counted, and its record is dropped together with its words, if
-any. A waiting link whose record does not come within the trailer limit is
-skipped for that symbol. Every comparison with the head of a FIFO is taken
-from the head itself, because an empty FIFO shows the stale stamp of an old
-entry.
+A header or record behind the expected symbol is stale, and so are a late
+header of the expected symbol and its record. A stale header event is
+dropped and, on a link that is not down, counted once, in 0x0013 when its
+symbol is one of the last four scheduled symbols walked and in 0x0014
+otherwise. Stale header events of both links dropped in one cycle count once.
+A stale record is dropped together with its words, if any, and not counted.
+A waiting link whose record does not come within the trailer limit is skipped
+for that symbol, and that drop is not counted. Every comparison with the head
+of a FIFO is taken from the head itself, because an empty FIFO shows the stale
+stamp of an old entry.
 
 Each link's word reader keeps a queue of four jobs, one per record taken or
 dropped, in record order. A job for a release is read in its lane frames and

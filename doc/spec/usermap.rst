@@ -162,9 +162,11 @@ state is cleared. A pending period takes no updates in between, so the record
 is the one the close would have had at once. The slot-end walk reads all 512
 users at one per cycle and marks without waiting for the update stream.
 
-Releases wait in a queue of four, and a strobe that finds it full is dropped
-and counted. The release queue and the null-pass list of section 7.5 are two
-instances of one queue module (``small_queue``). A slot-end item flushes, ahead
+Releases wait in a queue of four. A strobe that finds it full is dropped and
+counted: it makes no release report and leaves the period open, but it still
+clears the user's loop state (section 10). The release queue and the
+null-pass list of section 7.5 are two instances of one queue module
+(``small_queue``). A slot-end item flushes, ahead
 of its walk, the releases that were queued when it was sized, or when it was
 taken if it was not sized ahead. A release that arrives after the sizing waits for the next slot-end
 item, because the symbol behind the sized item may already be released and
