@@ -821,8 +821,10 @@ other than 0x01 is answered with BAD_ADDRESS and has no effect.
 
 The host interface forwards every address from 0x0030 to 0x003F to the
 timebase unit, which holds the registers below. A read of 0x0039 to 0x003F
-returns 0 and a write there has no effect. Tick counts are proc ticks of
-10 ns, and signed fields are in two's complement.
+returns 0 with status OK. Only 0x0030, 0x0034, 0x0035 and 0x0038 take
+writes, and a write to any other address of the unit is answered with
+BAD_ADDRESS and has no effect. Tick counts are proc ticks of 10 ns, and
+signed fields are in two's complement.
 
 .. table:: Timebase registers
 

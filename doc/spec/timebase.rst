@@ -38,9 +38,10 @@ the grid (section 9.2). The free-running grid never takes it, so the host can
 load it at any time before the first PPS edge, and the slot of that number
 begins at the grid start that the edge sets. A pending load also makes the next
 edge used step the grid in the locked state and at the end of a holdover,
-where that edge would otherwise be slewed. The period counters advance by one
-at a loaded step, as at any slot start, and follow the loaded number again
-from the next slot numbered EPOCH_SLOT.
+where that edge would otherwise be slewed. The period counters take a loaded
+step as any slot start: they restart at 0 when the loaded slot equals
+EPOCH_SLOT and otherwise advance by one, and they follow the loaded number
+again from the next slot numbered EPOCH_SLOT.
 
 A write with bit 16 set is refused while the engine is enabled (CONTROL bit 0),
 because neither the walk of ``symbol_align`` nor the period counters can
@@ -117,7 +118,8 @@ slot.
 ======================
 
 Only an edge that is used can step or slew the grid, measure the frequency or
-end a holdover. The rules below make sure that a single spurious edge (a
+end a holdover. Every edge used, in every state, loads its grid phase into
+PPS_PHASE_ERROR. The rules below make sure that a single spurious edge (a
 glitch) cannot step the grid or end a holdover. An edge that is not used
 becomes the candidate and replaces any earlier one, and an edge that is used
 clears the candidate. An edge is confirmed by the candidate when one of the
@@ -312,7 +314,9 @@ error of one slot earlier. With that delay the poles of the loop lie at
 9.6 Registers
 =============
 
-The timebase registers sit at 0x0030 + offset and are listed below.
+The timebase registers sit at 0x0030 + offset and are listed below. A write
+to a read-only offset or to offsets 9 to 15 is answered with BAD_ADDRESS and
+has no effect, and a read of offsets 9 to 15 returns 0.
 
 .. table:: Timebase registers
 
@@ -322,7 +326,8 @@ The timebase registers sit at 0x0030 + offset and are listed below.
    0       PPS_CONTROL       RW      [0] PPS enable (1), [1] steering enable (1)
    1       PPS_STATE         RO      [1:0] state, [2] PPS valid, [3] holdover,
                                      [15:8] ignored edges, saturating
-   2       PPS_PHASE_ERROR   RO      grid phase at the last edge, signed ticks
+   2       PPS_PHASE_ERROR   RO      grid phase at the last edge used, signed
+                                     ticks
    3       PPS_FREQ_ERROR    RO      averaged ticks per second minus 10^8,
                                      signed
    4       SLOT_LOAD         RW      write [16] go, [15:0] slot; read [17]

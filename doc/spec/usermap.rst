@@ -184,6 +184,14 @@ later slots after it, so no period holds symbols from both sides of a step
 to the next number. The period that follows ends at the user's final position
 and can be shorter than P.
 
+At a step that takes a SLOT_LOAD the kept slot is the loaded slot less one.
+Where no slot-end item of an earlier slot follows the step (the engine enabled
+after it, or the walk started again at the loaded slot, section 8.1), the
+first slot-end item at or after the kept slot is that of the first slot
+walked, the loaded slot unless the engine is enabled later, so the periods
+opened in that slot close at its end, with reason 4 unless it is their final
+slot.
+
 A step that restarts slot S keeps the number S (section 9.2), so the kept
 slot is S - 1, whose slot-end item has usually been taken already.
 ``symbol_align`` therefore issues the slot-end item of S - 1 a second time
