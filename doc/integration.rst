@@ -287,16 +287,16 @@ The registers below set the slot grid and the decisions of the engine.
                                     log2 units (2,048 is four times the floor)
    TA_STEP_THRESHOLD   1,024        smallest filtered error that gives a proposal, Q6.10
                                     bins (1,024 is one bin)
-   REPORT_FLUSH_US     100          time from the first unbatched report to the start of
-                                    its batch, us, clamped to 150
+   REPORT_FLUSH_US     100          wait of the oldest unbatched report before its batch
+                                    starts, us, clamped to 150 (section 5.1)
    ==================  ===========  ======================================================
 
 The latency bound of the specification counts the flush timer in full. At
 every allowed setting, every report of a close that the engine decides
-leaves within 1 ms: at 150 us a final close within 892.77 us of its last
-pilot symbol, a null pass within 902.46 us of the time its missing pilot
+leaves within 1 ms: at 150 us a final close within 904.67 us of its last
+pilot symbol, a null pass within 914.36 us of the time its missing pilot
 was due, and a slot-end flush or grid step of 512 users at full load within
-938.88 us of its slot-end item (specification, section 11, "Report
+950.78 us of its slot-end item (specification, section 11, "Report
 Latency"). A period that the host's schedule leaves open is closed by the
 slot-end flush of its final slot with close reason 2, which can be more than
 1 ms after its last pilot.
@@ -323,7 +323,8 @@ symbol is measured with a mixture of the two banks.
 
 Reports leave in batches of 1 to 45 without being requested, in message type
 0x82 (interface, section 3.5). A batch starts when 45 reports are queued or
-when the oldest unbatched report has waited REPORT_FLUSH_US. Its header
+when the oldest unbatched report has waited REPORT_FLUSH_US. A report queued
+while a batch is sent starts to wait when that batch's frame ends. Its header
 carries the values below.
 
 .. table:: Batch header fields

@@ -446,11 +446,12 @@ started, including one that is cut short.
 A batch starts when 45 reports are queued, or when REPORT_FLUSH_US
 microseconds have passed since the first report that is not in a batch was
 seen in the queue. A batch takes every queued report up to 45. The flush
-timer starts again when a batch starts. With REPORT_FLUSH_US = 0 every report
-leaves as soon as the transmitter is free. The register holds at most 150,
-because a longer wait would break the 1 ms report budget of the
-specification for a flush of 512 users at the lane limit (section "Report
-Latency").
+timer stands at zero while a batch is sent, so a report queued meanwhile is
+seen when the batch's frame ends and can wait up to REPORT_FLUSH_US plus one
+frame of 45 reports. With REPORT_FLUSH_US = 0 every report leaves as soon as
+the transmitter is free. The register holds at most 150, because a longer
+wait would break the 1 ms report budget of the specification for a flush of
+512 users at the lane limit (section "Report Latency").
 
 The dropped-report counter in bytes 6-7 is the number of reports lost to a
 full report queue since the queue was last reset (section 5.3), saturating at
@@ -484,8 +485,9 @@ groups below.
    ==========================  ====================================================
    The release report (close   Flags 3, 4 and 7 clear, a zero step, sequence and
    reason 3), and a report     effective slot as held after the strobe. The filter
-   closed in a slot before     and every other field of the state are left as
-   the strobe's slot           they are.
+   closed in the strobe's      and every other field of the state are left as
+   slot or up to 255 slots     they are.
+   before it
    Any other report            Runs the loop from the cleared state, so the filter
                                starts from zero and a proposal can carry sequence
                                1. A proposal confirmed after the strobe restarts
@@ -494,10 +496,10 @@ groups below.
    ==========================  ====================================================
 
 The loop tells the two groups apart by the closing slot in word 0. A report
-whose slot is 1 to 255 slots before the slot of the strobe, taken while the slot
-counter is less than 256 slots past that strobe, belongs to the first group.
-Until the first report after the strobe, the loop keeps the strobe's slot in
-place of the effective slot, and reports show an effective slot of 0.
+closed in the strobe's slot or up to 255 slots before it, taken while the
+slot counter is less than 256 slots past that strobe, belongs to the first
+group. Until the first report after the strobe, the loop keeps the strobe's
+slot in place of the effective slot, and reports show an effective slot of 0.
 
 The outcome of a confirmation or cancellation depends on the loop state of the
 user when the strobe arrives, as listed below. The loop arithmetic is given in
@@ -613,7 +615,8 @@ The fields of the control registers are given below.
    COMMIT             16      on read, active bank
    COMMIT             17      on read, commit pending
    EPOCH_SLOT         15:0    slot at which the period counters restart
-   REPORT_FLUSH_US    15:0    flush time in us, 0 to 150, a write above 150 stores 150
+   REPORT_FLUSH_US    15:0    flush time in us, 0 to 150, a write whose bits 15:0 exceed
+                              150 stores 150
    SLOT_NUMBER        15:0    current slot
    TA_CONFIRM         8:0     user
    TA_CONFIRM         23:16   sequence of the proposal confirmed

@@ -70,6 +70,12 @@ The flags in word 1 are listed below.
    7     A confirmed timing command took effect in this period
    ====  ===================================================================
 
+The mean link latency in word 5 is the mean over the period's symbols of each
+symbol's latency: the header's capture stamp less ``STAMP_LATENCY`` after the
+symbol's expected arrival, from the left link or from the right one when the
+left is absent, held to 0 to 65,535 units of 5 ns. The mean is rounded down,
+and it is 0 for a period without symbols.
+
 The delay is measured from the front end's FFT window, whose offset in
 front-end samples is carried in word 5. The host combines the two, because
 the capture stamp is too coarse to reference a sub-bin delay at the shorter
@@ -84,7 +90,10 @@ symbol, every hold that the aligner can put on a release at the largest
 register settings, the deepest lane queue that the front end may cause and
 the longest flush timer. The register that moves it is the flush timer
 (``REPORT_FLUSH_US``, T below), which is clamped to 150 us for this reason.
-The slot setting changes no term.
+The flush timer stands at zero while a batch is sent, so for a report queued
+meanwhile it starts only when that batch's frame ends, and the transmit stage
+counts that frame of 45 reports as well as the report's own frame and one
+response. The slot setting changes no term.
 
 The lane queue is the term that matters. A symbol waits in the link FIFO
 while the symbols ahead of it pass the lanes at 20.48 us each. The FIFO of
@@ -120,8 +129,8 @@ The bound of a period that closes on its final-flagged row is given below.
    Estimator, one batch of 16 users                 20.48 us
    Timing loop and report FIFO                      1.00 us
    Batch flush timer                                T
-   Transmit, one report frame and one response      16.40 us
-   Total                                            742.77 us + T
+   Transmit, two report frames and one response     28.30 us
+   Total                                            754.67 us + T
    ===============================================  ==============
 
 The missing-symbol timeout and the admission hold do not add in practice,
@@ -142,7 +151,7 @@ null item waits in the order FIFO behind at most 31 symbols, and its rows
 leave at most 40.96 us after it is taken, because its users are listed ahead
 of every other pending row. A slot-end flush, a grid step and a release are
 bounded from the slot-end item that closes them, and their rows wait for the
-walk and the sweep. The last five stages of the table (38.08 us + T) follow
+walk and the sweep. The last five stages of the table (49.98 us + T) follow
 the row in every case.
 
 .. table:: Bounds of closes sent from the close-pending state
@@ -150,11 +159,11 @@ the row in every case.
    =============================================  =========  =================
    Close                                          Row wait   Total
    =============================================  =========  =================
-   Null pass of up to 16 users, from the          40.96 us   752.46 us + T
+   Null pass of up to 16 users, from the          40.96 us   764.36 us + T
    expected arrival of its final symbol
-   Flush of 512 users, update stream idle, from   346.70 us  384.78 us + T
+   Flush of 512 users, update stream idle, from   346.70 us  396.68 us + T
    the slot-end item
-   Flush of 512 users at the lane limit, from     750.80 us  788.88 us + T
+   Flush of 512 users at the lane limit, from     750.80 us  800.78 us + T
    the slot-end item
    =============================================  =========  =================
 
@@ -170,13 +179,13 @@ worst case of each close at the flush timer settings is given below.
    Close                                           T = 0       T = 100 us  T = 150 us
                                                                (default)   (largest)
    ==============================================  ==========  ==========  ==========
-   Final close (reason 0)                          742.77 us   842.77 us   892.77 us
-   Null pass (reason 1)                            752.46 us   852.46 us   902.46 us
-   Flush, grid step or release of 512 periods at   788.88 us   888.88 us   938.88 us
+   Final close (reason 0)                          754.67 us   854.67 us   904.67 us
+   Null pass (reason 1)                            764.36 us   864.36 us   914.36 us
+   Flush, grid step or release of 512 periods at   800.78 us   900.78 us   950.78 us
    the lane limit (reasons 2, 3, 4)
    ==============================================  ==========  ==========  ==========
 
-Every close in the table meets 1 ms at every setting, with 61.12 us to spare
+Every close in the table meets 1 ms at every setting, with 49.22 us to spare
 in the worst case. The flush rows rest on the rate measured in the unit test
 over 448 users at the lane limit, scaled to 512. At the top level a grid step
 that closes 512 periods at full load, with the flush timer written as 250 and
@@ -184,11 +193,11 @@ held at 150, sent its last report 871.1 us after that user's last pilot
 (``latency_step_512`` at 3d7056e).
 
 A period cut short on its row of the announced slot K (section 7.4) leaves
-like a final close, within 742.77 us + T of that row's pilot. A period cut
+like a final close, within 754.67 us + T of that row's pilot. A period cut
 short at the slot-end item of K or of a step has its last pilot in an
-earlier slot or early in the kept slot, and its report leaves 38.08 us + T
+earlier slot or early in the kept slot, and its report leaves 49.98 us + T
 after its row at the earliest. Measured from that pilot it meets 1 ms only
-where the pilot lies less than 961.92 us - T before the slot-end item. This
+where the pilot lies less than 950.02 us - T before the slot-end item. This
 holds for a user that sounds in K, when the notice came before K's items. It
 fails for a user whose last pilot before the step lies in a slot before K, for
 a pilot that was decided before the notice, and for every period cut by a
@@ -197,7 +206,7 @@ ahead of its step, but the notice closes only at K, and the engine cannot tell
 from the user map which users will not sound again before K. At the 0.5 ms
 setting a user that sounds in slot K - 3 and not in K - 2 to K has its last
 pilot at least 1,500 us before the end of K, so its report leaves at least
-1,538.08 us + T after it (1,944.0 us in random seed 39 at f57c6b6, whose
+1,549.98 us + T after it (1,944.0 us in random seed 39 at f57c6b6, whose
 candidate comes one slot before the step and 410 us after the deadline).
 
 Three closes have bounds above 1 ms. Each row wait rests on the rates of
@@ -211,12 +220,12 @@ below.
    =============================================  ===========  =================
    Close                                          Row wait     Total
    =============================================  ===========  =================
-   Null pass of 16 users whose rows wait behind   675.84 us    1,387.34 us + T
+   Null pass of 16 users whose rows wait behind   675.84 us    1,399.24 us + T
    the drains of a flush of 496 users, from the
    expected arrival of its final symbol
-   Fifth null pass marked while four are          745.20 us    1,456.70 us + T
+   Fifth null pass marked while four are          745.20 us    1,468.60 us + T
    listed, from the same point
-   Grid step or notice closing a period at the    750.80 us    L + 1,423.76 us
+   Grid step or notice closing a period at the    750.80 us    L + 1,435.66 us
    slot-end item of the kept slot, from a last                 + T
    pilot in that slot, lanes backed up
    =============================================  ===========  =================
@@ -231,10 +240,10 @@ user-order sweep, and leave at the latest with the last of 512 pending
 rows. A grid step counts from the last pilot of a period that its slot-end
 item closes. That pilot can lie a whole slot (L) before the item, which then
 waits behind 31 symbols (634.88 us), walks all users (5.60 us) and sends up
-to 512 rows (745.20 us) before the last five stages. This is 2,423.76 us + T
-at the 1 ms setting and 1,548.76 us + T at 0.125 ms. A user that sounds in
+to 512 rows (745.20 us) before the last five stages. This is 2,435.66 us + T
+at the 1 ms setting and 1,560.66 us + T at 0.125 ms. A user that sounds in
 the kept slot after a step notice closes on its own row instead, within
-742.77 us + T of its pilot.
+754.67 us + T of its pilot.
 
 None of the three meets 1 ms at any flush timer setting, and the RTL was
 not changed for them. The null rows could only go ahead of a drain in an
