@@ -185,6 +185,11 @@ also keeps its FIFOs from filling while the engine is disabled, and it enters
 admission as soon as ``link_up`` is high and the link and the engine are
 enabled.
 
+While CONTROL bit 0 (engine enable) is clear, the walk of the schedule stops:
+no symbol is taken or declared missing and no slot-end item is issued, so the
+periods open at that moment stay open. Setting the bit again starts the walk
+at the slot then current.
+
 A link that goes down without a FIFO reset is drained. Its header events are
 dropped, and its records with their words, until 32 proc cycles
 (``DROP_SETTLE``) have passed since it went down and its event FIFO is empty.
