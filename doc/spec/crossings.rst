@@ -201,12 +201,13 @@ most one report every four cycles, and the framer takes one every 32 or
 more. A report reaches the framer one eth_tx cycle later than without the
 landing register.
 
-Bounds A, C, D and F are checked on the routed design against the
-destination period by the crossing report of the place-and-route run, which
-also lists any crossing net driven by logic rather than a register. Bound A
-is tighter than that check where the source is faster than the destination,
-which is the case for eth_rx and eth_tx into ctrl (8 ns against 40 ns), so
-those pointer nets must be read against 8 ns in the report.
+Bounds A, C, D and F are checked on the routed design by the crossing
+report of the place-and-route run (``tools/cdc_delays.py``). For each pair of
+source and destination clocks it takes the longest path that nextpnr times
+from the one clock to the other and fails the pair unless that path is
+shorter than the period of the faster of the two clocks, which is at least as
+tight as each of those bounds (8 ns for eth_rx and eth_tx into ctrl). A
+crossing net whose driver is logic rather than a register fails the check.
 
 Header event latency
 --------------------
