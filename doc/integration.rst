@@ -143,6 +143,11 @@ The host waits for the levels below in STATUS for each link it uses.
    10        11         link register bridge ready
    ========  =========  ================================
 
+Bits 2 and 4 are valid only while bit 1 or 3 is set. While a link clock is
+stopped, bits 2, 4, 10 and 11 keep their last value and the clock monitor
+refuses the link's accesses. Only a reset of the bridge from the ctrl side (a
+ctrl reset or a TIMEOUT) then clears bit 10 or 11.
+
 The link STATUS register (offset 0x00) shows trained, frame locked, link up
 and training, and PAIR_STATUS (offsets 0x10 to 0x1C) gives the delay tap, the
 bit offset and the width of the good run of each pair (specification, section
@@ -282,16 +287,16 @@ The registers below set the slot grid and the decisions of the engine.
                                     log2 units (2,048 is four times the floor)
    TA_STEP_THRESHOLD   1,024        smallest filtered error that gives a proposal, Q6.10
                                     bins (1,024 is one bin)
-   REPORT_FLUSH_US     100          time from the first unbatched report to the start of
-                                    its batch, us, clamped to 150
+   REPORT_FLUSH_US     100          wait of the oldest unbatched report before its batch
+                                    starts, us, clamped to 150 (section 5.1)
    ==================  ===========  ======================================================
 
 The latency bound of the specification counts the flush timer in full. At
 every allowed setting, every report of a close that the engine decides
-leaves within 1 ms: at 150 us a final close within 892.77 us of its last
-pilot symbol, a null pass within 902.46 us of the time its missing pilot
+leaves within 1 ms: at 150 us a final close within 904.67 us of its last
+pilot symbol, a null pass within 914.36 us of the time its missing pilot
 was due, and a slot-end flush or grid step of 512 users at full load within
-938.88 us of its slot-end item (specification, section 11, "Report
+950.78 us of its slot-end item (specification, section 11, "Report
 Latency"). A period that the host's schedule leaves open is closed by the
 slot-end flush of its final slot with close reason 2, which can be more than
 1 ms after its last pilot.
@@ -318,7 +323,8 @@ symbol is measured with a mixture of the two banks.
 
 Reports leave in batches of 1 to 45 without being requested, in message type
 0x82 (interface, section 3.5). A batch starts when 45 reports are queued or
-when the oldest unbatched report has waited REPORT_FLUSH_US. Its header
+when the oldest unbatched report has waited REPORT_FLUSH_US. A report queued
+while a batch is sent starts to wait when that batch's frame ends. Its header
 carries the values below.
 
 .. table:: Batch header fields
@@ -430,7 +436,9 @@ growth calls for. The events are those of the interface, section 4.3.
    0x0014   header of an unscheduled symbol            set bit 24 of that index's control word, or stop
                                                        the front end sending it
    0x0015   CRC-failed symbol given a null pass        read CRC_ERRORS and PAIR_STATUS of the links, and
-   0x0016   CRC-failed half of a symbol dropped        retrain a link whose good runs are short
+                                                       retrain a link whose good runs are short
+   0x0016   good half of a symbol dropped because the  as 0x0015
+            other half failed its CRC
    0x0017   link admitted                              none, pairs with 0x0018
    0x0018   link dropped                               read STATUS and the link counters
    0x0019   link FIFO underrun                         the symbol was summed from the other link alone

@@ -415,8 +415,8 @@ entry, in the same order.
    0      operation, copied from the request
    1      status (table below)
    2-3    register address, copied from the request
-   4-7    read data for a read, the write data for a write, 0 for an entry
-          that was not executed or a read that failed
+   4-7    the write data for every write, whatever its status; for a read,
+          the read data, or 0 when it failed; 0 for an unknown operation
    =====  =================================================================
 
 The status codes are listed below.
@@ -446,11 +446,12 @@ started, including one that is cut short.
 A batch starts when 45 reports are queued, or when REPORT_FLUSH_US
 microseconds have passed since the first report that is not in a batch was
 seen in the queue. A batch takes every queued report up to 45. The flush
-timer starts again when a batch starts. With REPORT_FLUSH_US = 0 every report
-leaves as soon as the transmitter is free. The register holds at most 150,
-because a longer wait would break the 1 ms report budget of the
-specification for a flush of 512 users at the lane limit (section "Report
-Latency").
+timer stands at zero while a batch is sent, so a report queued meanwhile is
+seen when the batch's frame ends and can wait up to REPORT_FLUSH_US plus one
+frame of 45 reports. With REPORT_FLUSH_US = 0 every report leaves as soon as
+the transmitter is free. The register holds at most 150, because a longer
+wait would break the 1 ms report budget of the specification for a flush of
+512 users at the lane limit (section "Report Latency").
 
 The dropped-report counter in bytes 6-7 is the number of reports lost to a
 full report queue since the queue was last reset (section 5.3), saturating at
@@ -484,8 +485,9 @@ groups below.
    ==========================  ====================================================
    The release report (close   Flags 3, 4 and 7 clear, a zero step, sequence and
    reason 3), and a report     effective slot as held after the strobe. The filter
-   closed in a slot before     and every other field of the state are left as
-   the strobe's slot           they are.
+   closed in the strobe's      and every other field of the state are left as
+   slot or up to 255 slots     they are.
+   before it
    Any other report            Runs the loop from the cleared state, so the filter
                                starts from zero and a proposal can carry sequence
                                1. A proposal confirmed after the strobe restarts
@@ -494,10 +496,10 @@ groups below.
    ==========================  ====================================================
 
 The loop tells the two groups apart by the closing slot in word 0. A report
-whose slot is 1 to 255 slots before the slot of the strobe, taken while the slot
-counter is less than 256 slots past that strobe, belongs to the first group.
-Until the first report after the strobe, the loop keeps the strobe's slot in
-place of the effective slot, and reports show an effective slot of 0.
+closed in the strobe's slot or up to 255 slots before it, taken while the
+slot counter is less than 256 slots past that strobe, belongs to the first
+group. Until the first report after the strobe, the loop keeps the strobe's
+slot in place of the effective slot, and reports show an effective slot of 0.
 
 The outcome of a confirmation or cancellation depends on the loop state of the
 user when the strobe arrives, as listed below. The loop arithmetic is given in
@@ -613,7 +615,8 @@ The fields of the control registers are given below.
    COMMIT             16      on read, active bank
    COMMIT             17      on read, commit pending
    EPOCH_SLOT         15:0    slot at which the period counters restart
-   REPORT_FLUSH_US    15:0    flush time in us, 0 to 150, a write above 150 stores 150
+   REPORT_FLUSH_US    15:0    flush time in us, 0 to 150, a write whose bits 15:0 exceed
+                              150 stores 150
    SLOT_NUMBER        15:0    current slot
    TA_CONFIRM         8:0     user
    TA_CONFIRM         23:16   sequence of the proposal confirmed
@@ -684,6 +687,11 @@ synchronizer into ctrl, so it lags its source by up to three ctrl cycles.
    11    right link bridge ready
    ====  =========================================================
 
+Bits 2 and 4 are valid only while bit 1 or 3 is set. While a link clock is
+stopped, bits 2, 4, 10 and 11 keep their last value and the clock monitor
+refuses the link's accesses. Only a reset of the bridge from the ctrl side (a
+ctrl reset or a TIMEOUT) then clears bit 10 or 11.
+
 The MDIO registers are given below. A write to MDIO_COMMAND starts a
 transaction and is answered BUSY while the previous one runs. One transaction
 takes 65 MDC periods, 26 us at the default divider.
@@ -749,7 +757,8 @@ counted.
    0x0013   proc    symbol_align     late header dropped
    0x0014   proc    symbol_align     header of an unscheduled symbol
    0x0015   proc    symbol_align     CRC-failed symbol given a null pass
-   0x0016   proc    symbol_align     CRC-failed half of a symbol dropped
+   0x0016   proc    symbol_align     good half of a symbol dropped because the
+                                     other half failed its CRC
    0x0017   proc    symbol_align     link admitted
    0x0018   proc    symbol_align     link dropped
    0x0019   proc    symbol_align     link FIFO underrun
@@ -761,7 +770,8 @@ counted.
    0x001E   proc    ta_loop          TA_CANCEL ignored, sequence not pending
    0x001F   proc    symbol_align     symbol given a null pass because a half was
                                      rolled back for link FIFO overflow
-   0x0044   ctrl    host_if          frame accepted by the receive MAC
+   0x0044   ctrl    host_if          frame accepted by the receive MAC and
+                                     written to the receive queue
    0x0045   ctrl    host_if          frame for the engine with a bad FCS, a
                                      receive error, under 64 bytes or with a
                                      message over 520 bytes
@@ -769,6 +779,17 @@ counted.
                                      receive queue was full
    0x0047   ctrl    host_if          accepted frame with a malformed request
    =======  ======  ===============  ==============================================
+
+0x0013 counts one per header event that the aligner drops as late or behind
+the expected symbol, but only one when both links drop one in the same cycle.
+The record of such a header and a drop at the trailer limit are not counted,
+and a header whose symbol is not one of the last four scheduled symbols is
+counted in 0x0014 instead (specification, section 8.2). A USER_RELEASE
+counted in 0x001B makes no release report and leaves the period open, but it
+still clears the user's loop state. The receive MAC judges the room in the
+receive queue at the end of a frame's header, and a frame for the engine
+without room is dropped and counted in 0x0046 only, whatever its FCS or
+length.
 
 4.4 Link Registers
 ==================
@@ -795,15 +816,18 @@ link counters wrap and are not cleared by a read.
                       bit offset [11:8], delay tap [6:0]
    =========  ======  ========================================================
 
-Unmapped link offsets read as zero.
+Unmapped link offsets read as zero with status OK. A write to any offset
+other than 0x01 is answered with BAD_ADDRESS and has no effect.
 
 4.5 Timebase Registers
 ======================
 
 The host interface forwards every address from 0x0030 to 0x003F to the
 timebase unit, which holds the registers below. A read of 0x0039 to 0x003F
-returns 0 and a write there has no effect. Tick counts are proc ticks of
-10 ns, and signed fields are in two's complement.
+returns 0 with status OK. Only 0x0030, 0x0034, 0x0035 and 0x0038 take
+writes, and a write to any other address of the unit is answered with
+BAD_ADDRESS and has no effect. Tick counts are proc ticks of 10 ns, and
+signed fields are in two's complement.
 
 .. table:: Timebase registers
 
@@ -969,7 +993,10 @@ back through a bridge made of two one-word dual-clock FIFOs, one for the
 request and one for the answer. Only one access is in flight on the whole bus
 at a time. Both FIFOs are reset as one unit, so a reset of either side clears
 both halves of the handshake, and the bridge reports ready only when both
-sides are out of reset and the reset handshake has completed.
+sides are out of reset and the reset handshake has completed. The handshake
+of a link bridge waits for the link clock, so while that clock is stopped the
+bridge keeps its ready level unless the ctrl side resets it (STATUS, section
+4.2).
 
 An access is answered REFUSED at once when its bridge is not ready, and an
 access to a link is also refused when the clock monitor in proc reports that
@@ -1159,8 +1186,8 @@ unit that enforces the rule.
    close of a user's period and the report     or after the report of that period, and the report's flags  window_map
    of that period                              3, 4 and 7, step and sequence follow the order taken.
    A register access against a link reset      REFUSED when the reset comes before or during the access,   host_if
-                                               OK when the access completes first. A write refused in
-                                               flight may or may not have taken effect.
+                                               its usual answer when the access completes first. A write
+                                               refused in flight may or may not have taken effect.
    A data word refused by the full link FIFO   The symbol is rolled back whatever its CRC. Its record      link_rx,
    and a CRC match at the symbol's trailer     carries the overflow bit, and proc gives the symbol a null  symbol_align
                                                pass counted in 0x001F, not in 0x0015 or 0x0016.

@@ -162,9 +162,11 @@ state is cleared. A pending period takes no updates in between, so the record
 is the one the close would have had at once. The slot-end walk reads all 512
 users at one per cycle and marks without waiting for the update stream.
 
-Releases wait in a queue of four, and a strobe that finds it full is dropped
-and counted. The release queue and the null-pass list of section 7.5 are two
-instances of one queue module (``small_queue``). A slot-end item flushes, ahead
+Releases wait in a queue of four. A strobe that finds it full is dropped and
+counted: it makes no release report and leaves the period open, but it still
+clears the user's loop state (section 10). The release queue and the
+null-pass list of section 7.5 are two instances of one queue module
+(``small_queue``). A slot-end item flushes, ahead
 of its walk, the releases that were queued when it was sized, or when it was
 taken if it was not sized ahead. A release that arrives after the sizing waits for the next slot-end
 item, because the symbol behind the sized item may already be released and
@@ -181,6 +183,14 @@ of the slots before the step are taken ahead of that item and all items of
 later slots after it, so no period holds symbols from both sides of a step
 to the next number. The period that follows ends at the user's final position
 and can be shorter than P.
+
+At a step that takes a SLOT_LOAD the kept slot is the loaded slot less one.
+Where no slot-end item of an earlier slot follows the step (the engine enabled
+after it, or the walk started again at the loaded slot, section 8.1), the
+first slot-end item at or after the kept slot is that of the first slot
+walked, the loaded slot unless the engine is enabled later, so the periods
+opened in that slot close at its end, with reason 4 unless it is their final
+slot.
 
 A step that restarts slot S keeps the number S (section 9.2), so the kept
 slot is S - 1, whose slot-end item has usually been taken already.
