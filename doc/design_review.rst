@@ -1034,7 +1034,7 @@ before its fix and fails there, unless the row says otherwise.
        250 us flush timer took 1,023.43 us.
      - major
      - Null-pass users go first on a 64-entry list, and REPORT_FLUSH_US is
-       clamped to 150 us. The bound is 902.46 us.
+       clamped to 150 us. The bound is 914.36 us.
      - window map unit test (null pass inside a flush), ``latency_null_16``
    * - M3
      - A slot-end flush or grid step of 512 open periods at full load ended
@@ -1043,7 +1043,7 @@ before its fix and fails there, unless the row says otherwise.
      - major
      - A batch of pending rows starts as soon as an estimator half is free,
        the sweep runs through a symbol's release, and the flush timer is
-       clamped to 150 us. The bound is 938.88 us after the slot-end item.
+       clamped to 150 us. The bound is 950.78 us after the slot-end item.
      - ``latency_step_512`` (858.1 us), window map unit test flush rates
    * - M4
      - With a backlog of items the sweep never ran, so pending rows waited
@@ -1059,9 +1059,9 @@ before its fix and fails there, unless the row says otherwise.
        the slot-end item's wait in the order FIFO.
      - major
      - Bounds in the reports section, all over 1 ms: a null pass behind the
-       drains of a flush 1,387.34 us + T, a fifth listed null pass 1,456.70 us
+       drains of a flush 1,399.24 us + T, a fifth listed null pass 1,468.60 us
        + T, a grid step counted from its last pilot with the lanes backed up L
-       + 1,423.76 us + T. A bound within 1 ms needs update windows that hold
+       + 1,435.66 us + T. A bound within 1 ms needs update windows that hold
        the next release, which were not built.
      - ``latency_null_drain`` (464.2 us), ``latency_null_fifth`` (891.5 us),
        ``latency_step_backlog`` (listed miss, 1,453.6 us) in ``make tb-full``
@@ -1288,7 +1288,7 @@ from the cases written for the one-header steering.
      - A merge cut the close-pending bounds and the table of worst-case
        latency at each flush timer setting from the reports section.
      - major
-     - Restored, with the null pass at 752.46 us + T after the registered
+     - Restored, with the null pass at 764.36 us + T after the registered
        link inputs.
      - reports section
    * - S4

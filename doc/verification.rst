@@ -1013,9 +1013,9 @@ the slot-end item of slot 5 is taken about 250 us after the slot ends and
 finds the 24 symbols of slot 6 queued behind it. It flushes 48 users that
 sound in none of them, so no drain sends their rows, and the sweep must send
 them during the releases of the queued symbols, 14 rows in each gap. The
-case gives ``flush_within_us`` of 166.08 us from the slot-end item, which is
+case gives ``flush_within_us`` of 177.98 us from the slot-end item, which is
 five gaps of 20.48 us (four for 48 rows and one for the registered window
-test), the 5.60 us walk, the 38.08 us of the last five latency stages and
+test), the 5.60 us walk, the 49.98 us of the last five latency stages and
 the 20 us flush timer.
 
 ``latency_null_drain`` and ``latency_null_fifth`` measure two closes that

@@ -185,9 +185,9 @@ deserialized word, so its symbol is either refused whole or accepted at word 1
 and then cut short. A header with a bad type, a comb code of 3 or N outside 1
 to 1,024 counts as a header error and the words up to the next header are
 ignored. A good header sets frame lock. A pilot symbol is accepted if the
-record and header event FIFOs have room and no FIFO is in reset. The FIFO write status (free counts and reset) reaches the
-deframer through a register stage, and room is judged in the cycle before
-header word 1. The free counts can then miss the pushes of the last three
+record and header event FIFOs have room and no FIFO is in reset. The FIFO
+write status (free counts and reset) reaches the deframer through a register
+stage, and room is judged in the cycle before header word 1. The free counts can then miss the pushes of the last three
 cycles, which hold at most two records (the symbol before, and the one before
 that when it was cut short at once) and one event. Two entries of each FIFO
 are therefore kept in hand. An accepted symbol pushes its header event at word

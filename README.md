@@ -303,9 +303,9 @@ below with its reason.
    stay closed if the candidate is never confirmed.
 
 6. **Latency limits of deferred closes** (review M5). The reports section
-   now bounds a null pass behind the drains of a flush (1,387.34 us + T), a
-   fifth listed null pass (1,456.70 us + T) and a grid step counted from its
-   last pilot with the lanes backed up (L + 1,423.76 us + T). All three are
+   now bounds a null pass behind the drains of a flush (1,399.24 us + T), a
+   fifth listed null pass (1,468.60 us + T) and a grid step counted from its
+   last pilot with the lanes backed up (L + 1,435.66 us + T). All three are
    over 1 ms, and no RTL change was made: meeting 1 ms needs update windows
    that hold the next release. `latency_step_backlog` is a listed miss at
    1,453.6 us; `latency_null_drain` (464.2 us) and `latency_null_fifth`
