@@ -43,8 +43,22 @@ endef
 ALIGN_EQUIV_RTL := rtl/symbol_align_link.v rtl/link_receive.v rtl/small_queue.v
 ALIGN_NAMES     := formal/equiv/symbol_align_names.tcl
 
+# The late and unscheduled header counts were changed on purpose after the
+# base, so that each link's dropped header is sorted and counted by its own
+# key. Both copies have those two counts tied to zero, which leaves their
+# logic out of the comparison, and the top-level late-header cases cover it.
+ALIGN_COUNTS := -e 's/^\( *count_inc\[[12]\] *<=\).*;/\1 0;/'
+ALIGN_WORK   := $(EQUIV_BUILD)/align
 equiv-align:
-	$(call equiv_check,align,symbol_align,symbol_align.v,$(ALIGN_EQUIV_RTL),$(ALIGN_NAMES),)
+	mkdir -p $(ALIGN_WORK)/base
+	git show $(EQUIV_BASE):rtl/symbol_align.v | sed $(ALIGN_COUNTS) > $(ALIGN_WORK)/base/symbol_align.v
+	sed $(ALIGN_COUNTS) rtl/symbol_align.v > $(ALIGN_WORK)/symbol_align.v
+	test $$(grep -c "count_inc\[[12]\] *<= 0;" $(ALIGN_WORK)/base/symbol_align.v) -eq 2
+	test $$(grep -c "count_inc\[[12]\] *<= 0;" $(ALIGN_WORK)/symbol_align.v) -eq 2
+	$(call equiv_run,align,symbol_align,$(ALIGN_WORK)/base/symbol_align.v $(ALIGN_EQUIV_RTL),$(ALIGN_WORK)/symbol_align.v $(ALIGN_EQUIV_RTL),$(ALIGN_NAMES),) \
+	  || { grep ERROR $(ALIGN_WORK)/yosys.log || echo "align: no verdict from yosys"; exit 1; }
+	grep -q "$(EQUIV_LOG)" $(ALIGN_WORK)/yosys.log
+	@echo "align: symbol_align equal to $(EQUIV_BASE) but for the late and unscheduled counts"
 
 # Both queues of the window map, with the base and the current queue module
 equiv-window-map:

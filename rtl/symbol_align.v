@@ -1081,16 +1081,12 @@ module symbol_align #(
     reg         steer_taken;
     reg  [21:0] steer_key;
     reg  [31:0] steer_tick;
-    reg         late_taken;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             steer_taken <= 1'b0;
-            late_taken  <= 1'b0;
-        end else begin
+        else
             steer_taken <= |popped_valid;
-            late_taken  <= |count_late;
-        end
         steer_key  <= popped_valid[0] ? popped_key[21:0] : popped_key[43:22];
         steer_tick <= popped_valid[0] ? popped_tick[31:0] : popped_tick[63:32];
     end
@@ -1112,7 +1108,6 @@ module symbol_align #(
 
     reg         steer_found;
     reg         steer_popped;
-    reg         late_popped;
     reg  [31:0] steer_raw;
     reg  [31:0] steer_base;
     reg  [31:0] steer_at;
@@ -1122,7 +1117,6 @@ module symbol_align #(
         if (rst) begin
             steer_found  <= 1'b0;
             steer_popped <= 1'b0;
-            late_popped  <= 1'b0;
             steer_raw    <= 32'd0;
             steer_base   <= 32'd0;
             steer_at     <= 32'd0;
@@ -1132,7 +1126,6 @@ module symbol_align #(
         end else begin
             steer_found  <= match;
             steer_popped <= steer_taken;
-            late_popped  <= late_taken;
             steer_base   <= match_tick;
             steer_at     <= steer_tick;
             steer_ready  <= steer_popped && steer_found;
@@ -1149,26 +1142,72 @@ module symbol_align #(
     end
 
     // =========================================================================
+    // Late and unscheduled headers
+    // =========================================================================
+
+    // Each link's dropped header is sorted by its own key, because both
+    // links can drop a stale header in the same cycle.
+    reg  [1:0]  late_taken;
+    reg  [43:0] late_key;
+    reg  [1:0]  late_match;
+    reg  [1:0]  late_popped;
+    reg  [1:0]  late_found;
+    integer     k;
+
+    always @(posedge clk) begin
+        if (rst)
+            late_taken <= 2'b00;
+        else
+            late_taken <= count_late;
+        late_key <= popped_key;
+    end
+
+    always @(*) begin
+        late_match = 2'b00;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (history_valid[k] && history_key[k] == late_key[21:0])
+                late_match[0] = 1'b1;
+            if (history_valid[k] && history_key[k] == late_key[43:22])
+                late_match[1] = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            late_popped <= 2'b00;
+        else
+            late_popped <= late_taken;
+        late_found <= late_match;
+    end
+
+    wire [1:0] late_scheduled   = late_popped & late_found;
+    wire [1:0] late_unscheduled = late_popped & ~late_found;
+
+    // =========================================================================
     // Counts
     // =========================================================================
 
     // The counters take one increment per cycle. When both links count in
     // the same cycle, the second count is owed and sent in the next cycle
-    // in which neither link counts. Admissions and drops of one link are at
-    // least two cycles apart, so one owed bit each is enough. Underruns can
-    // come from both links in every cycle of a release, and up to 4,095 are
-    // held.
-    reg         admit_owed, drop_owed;
+    // in which neither link counts. Admissions, drops and dropped headers of
+    // one link are at least two cycles apart, so one owed bit each is
+    // enough. Underruns can come from both links in every cycle of a
+    // release, and up to 4,095 are held.
+    reg         admit_owed, drop_owed, late_owed, unscheduled_owed;
     reg  [11:0] underrun_owed;
 
     always @(posedge clk) begin
         if (rst) begin
-            admit_owed    <= 1'b0;
-            drop_owed     <= 1'b0;
-            underrun_owed <= 12'd0;
+            admit_owed       <= 1'b0;
+            drop_owed        <= 1'b0;
+            late_owed        <= 1'b0;
+            unscheduled_owed <= 1'b0;
+            underrun_owed    <= 12'd0;
         end else begin
-            admit_owed <= &count_admit || (admit_owed && |count_admit);
-            drop_owed  <= &count_drop || (drop_owed && |count_drop);
+            admit_owed       <= &count_admit || (admit_owed && |count_admit);
+            drop_owed        <= &count_drop || (drop_owed && |count_drop);
+            late_owed        <= &late_scheduled || (late_owed && |late_scheduled);
+            unscheduled_owed <= &late_unscheduled || (unscheduled_owed && |late_unscheduled);
             if (&count_underrun) begin
                 if (underrun_owed != 12'hFFF)
                     underrun_owed <= underrun_owed + 12'd1;
@@ -1184,8 +1223,8 @@ module symbol_align #(
             count_overflow <= 1'b0;
         end else begin
             count_inc[0] <= issuing && null_q && ready_run_q == 2'b00;
-            count_inc[1] <= late_popped && steer_found;
-            count_inc[2] <= late_popped && !steer_found;
+            count_inc[1] <= |late_scheduled || late_owed;
+            count_inc[2] <= |late_unscheduled || unscheduled_owed;
             count_inc[3] <= issuing && (ready_run_q & crc_failed) != 2'b00;
             count_inc[4] <= issuing && (ready_run_q & crc_ok) != 2'b00 && (ready_run_q & crc_failed) != 2'b00;
             count_inc[5] <= |count_admit || admit_owed;
