@@ -91,6 +91,12 @@ REPORT_MARGIN_NS = 100000.0
 # limit and the 4 us margin, so the engine has already declared it missing
 LATE_SYMBOL_NS = 12000.0
 
+# A late half must clear its deadline, and a stretched half's record the
+# trailer limit, by this margin, so the crossing delays cannot move the
+# decision to the other side
+TRAILER_LIMIT_NS = 30000.0
+HALF_FAULT_MARGIN_NS = 1000.0
+
 # Domain resets in mid-traffic. A reset waits at most this long for its
 # trigger, and the host waits as long for a reset to start or end.
 RESET_WAIT_NS = 200000.0
@@ -191,6 +197,8 @@ class Case:
     check_counters: bool = True
     rewrite: dict = field(default_factory=dict)        # commit_slot, write_slot, write_at_us
     missing: list = field(default_factory=list)        # [(slot, index, "skip", "bad_header", "late", "overflow" or "cut"), ...]
+    late_halves: list = field(default_factory=list)    # [(slot, index, "l" or "r", late_us), ...] one half past its deadline
+    stretched: list = field(default_factory=list)      # [(slot, index, "l" or "r", idle_us), ...] record past the trailer limit
     new_users: list = field(default_factory=list)
     reset: list = field(default_factory=list)          # [[reset]] tables, see domain_reset
     absent: list = field(default_factory=list)         # [(side, first slot, slot after), ...] still training
@@ -626,6 +634,11 @@ class Scenario:
                                          antennas=antennas[first_antenna:first_antenna + 4],
                                          stalls=stalls, crc_error=crc_error)
             when_ns = start_ns + (self.right_lag_ns(slot) if side == "r" else 0.0)
+            half_late_ns, half_idle = self.half_fault(slot, symbol, side)
+            when_ns += half_late_ns
+            if half_idle:
+                middle = 2 * symbol.n
+                link_symbol.stalls = {**stalls, middle: stalls.get(middle, 0) + half_idle}
             clock = self.clock[side]
             first = clock.element_at(when_ns * 1000.0)
             if self.stopped(side, when_ns, clock.edge_ps(first + link_symbol.length()) / 1000.0):
@@ -643,7 +656,7 @@ class Scenario:
             sides |= 1 << bit
             if self.link_reset_hits(side, slot, when_ns, clock.edge_ps(end_element) / 1000.0):
                 continue
-            if fault is None:
+            if fault is None and not (half_late_ns or half_idle):
                 headers[side] = clock.edge_ps(first) / 1000.0
                 present |= 1 << bit
         first_header = headers.get("l", headers.get("r", start_ns))
@@ -757,6 +770,8 @@ class Scenario:
         case = self.case
         duration_ns = (4 * symbol.n + 6 + 2 * symbol.stalls * 3) * ELEMENT_PS / 1000.0
         last_ns = symbol.offset_us * 1000.0 + case.late_ns + self.right_delay_ns + duration_ns
+        last_ns += max(late_ns + idle * ELEMENT_PS / 1000.0
+                       for late_ns, idle in (self.half_fault(slot, symbol, side) for side in "lr"))
         if case.straddle:
             last_ns -= duration_ns
         if symbol.offset_us * 1000.0 < GUARD_NS or last_ns > self.slot_ns - GUARD_NS:
@@ -1015,6 +1030,33 @@ class Scenario:
         """Lag of the right link's symbols, which may change by a step per slot."""
         step_ns = self.case.links.get("right_delay_step_ns", 0.0)
         return self.right_delay_ns + step_ns * (slot - self.case.first_slot)
+
+    # ---- late and stretched halves ---------------------------------------------------------
+    def half_fault(self, slot, symbol, side):
+        """Delay in ns and idle elements added to one half of a symbol.
+
+        A half in late_halves is sent late_us later than usual, past its
+        deadline. A half in stretched carries idle_us of idle elements in the
+        middle of its payload, so its record comes after the trailer limit.
+        Either half is left out of the release, and the engine drops its
+        header event and its record as stale.
+        """
+        case = self.case
+        key = (slot, symbol.index, side)
+        late_ns = sum(late_us * 1000.0 for *where, late_us in case.late_halves if tuple(where) == key)
+        idle_ns = sum(idle_us * 1000.0 for *where, idle_us in case.stretched if tuple(where) == key)
+        if not late_ns and not idle_ns:
+            return 0.0, 0
+        if case.holdover:
+            raise ValueError("the steering model does not follow a late or stretched half")
+        lateness_ns = case.late_ns + (self.right_lag_ns(slot) if side == "r" else 0.0) + late_ns
+        if late_ns and lateness_ns < MISSING_AFTER_NS + HALF_FAULT_MARGIN_NS:
+            raise ValueError(f"the {side} half of symbol {symbol.index} in slot {slot} is too close to its deadline")
+        record_ns = (4 * symbol.n + 6) * ELEMENT_PS / 1000.0 + idle_ns
+        if idle_ns and record_ns < TRAILER_LIMIT_NS + HALF_FAULT_MARGIN_NS:
+            raise ValueError(f"the {side} record of symbol {symbol.index} in slot {slot} is too close to the "
+                             f"trailer limit")
+        return late_ns, int(round(idle_ns * 1000.0 / ELEMENT_PS))
 
     # ---- PPS holdover ----------------------------------------------------------------------
     def plan_holdover(self):

@@ -141,3 +141,42 @@ def test_link_reset_cuts_its_half():
     reduced = {(item["user"], item["slot"]) for item in result.reports if item["fields"]["flags"] & 2}
     assert {(250, 9), (251, 9), (250, 13), (251, 13)} <= reduced
     assert not any(slot in (8, 12, 16, 17) and user == 250 for user, slot in reduced)
+
+
+# ---- late and stretched halves ------------------------------------------------------------
+def test_late_half_is_left_out_of_its_release(tmp_path):
+    case, result = scenario.build_case(os.path.join(CASES, "late_header_count.toml"), str(tmp_path))
+    reduced = {(item["user"], item["slot"]) for item in result.reports if item["fields"]["flags"] & 2}
+    assert reduced == {(110, 9), (111, 9)}
+    nulled = [(item["user"], item["slot"]) for item in result.reports if item["reason"] == report.REASON_NULL]
+    assert nulled == [(111, 10)]
+
+    # the late half's header comes its lateness after the left one's
+    headers = {}
+    for side in ("l", "r"):
+        found = linkgen.deframe(linkgen.expand(read_stream(os.path.join(str(tmp_path), f"link_{side}.hex"))))
+        headers[side] = {(item["slot"], item["index"]): result.clock[side].edge_ps(item["position"]) / 1000.0
+                         for item in found}
+    assert headers["r"][(9, 2)] - headers["l"][(9, 2)] == pytest.approx(11500.0, abs=10.0)
+    assert headers["r"][(8, 2)] - headers["l"][(8, 2)] == pytest.approx(0.0, abs=10.0)
+
+
+def test_stretched_half_is_left_out_of_its_release():
+    case = scenario.load_case(os.path.join(CASES, "trailer_limit_drop.toml"))
+    result = scenario.Scenario(case)
+    result.build()
+    reduced = {(item["user"], item["slot"]) for item in result.reports if item["fields"]["flags"] & 2}
+    assert reduced == {(130, 9), (131, 9)}
+    stretched = next(item for item in result.symbols_sent if (item["slot"], item["index"]) == (9, 2))
+    assert stretched["end_ns"] - stretched["start_ns"] > scenario.TRAILER_LIMIT_NS
+
+
+def test_half_faults_near_their_limits_are_refused():
+    case = scenario.load_case(os.path.join(CASES, "trailer_limit_drop.toml"))
+    case.stretched = [[9, 2, "r", 29.5]]
+    with pytest.raises(ValueError, match="trailer limit"):
+        scenario.Scenario(case).build()
+    case = scenario.load_case(os.path.join(CASES, "late_header_count.toml"))
+    case.late_halves = [[9, 2, "r", 8.0]]
+    with pytest.raises(ValueError, match="deadline"):
+        scenario.Scenario(case).build()
