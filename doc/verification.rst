@@ -288,6 +288,11 @@ listed below.
    ``missing``                 a symbol skipped, sent with a bad header type or sent 12 us late, or
                                sent whole and rolled back by both link FIFOs for overflow, which the
                                model nulls
+   ``late_halves``             one link's half of a symbol sent a given time late, at least 1 us past
+                               its deadline, and left out of the release
+   ``stretched``               one link's half of a symbol with a given time of idle elements in the
+                               middle of its payload, so its record comes at least 1 us after the
+                               trailer limit, and left out of the release
    ``[[reset]]``               a domain reset: domain, slot, time, trigger, delay, release mode,
                                length, ``hold_up_ns``, the rejoin slot of a link, the symbol whose
                                burst a proc reset hits and the slots at which traffic resumes
@@ -645,6 +650,15 @@ cause, and does not fail the run.
                                                  committed while a symbol is still in the pipeline
    ``missing_symbols``           CI      ready   final symbol skipped, sent with a bad header type, or sent
                                                  12 us late: null pass (reason 1) within the deadline
+   ``late_header_count``         CI      ready   right half 11.9 us late, released from the left alone,
+                                                 then both halves 11.0 and 12.8 us late and nulled, 0x0012
+                                                 reads 1, 0x0013 reads 3 and 0x0014 reads 0
+   ``late_at_admission``         CI      ready   first scheduled symbol 10.3 and 12.7 us late with both
+                                                 links in admission, nulled, 0x0012 reads 1, 0x0013 reads
+                                                 2, 0x0014 reads 0, both links admitted at the next symbol
+   ``trailer_limit_drop``        CI      ready   on-time headers whose records come 33 to 35 us later, past
+                                                 the trailer limit, on one link and then on both, 0x0012
+                                                 reads 1, 0x0013 and 0x0014 read 0
    ``pps_holdover``              CI      ready   PPS lost before lock with PPS_TIMEOUT shortened, holdover
                                                  flag, steering against a front end 2,000 ppm fast, grid
                                                  step and periods restarted when PPS returns
