@@ -23,7 +23,9 @@ FAULT_MODES = [
     ("CRC-failed symbol half",              lambda raw, kinds: bool(raw.get("crc_errors"))),
     ("missing symbol",                      lambda raw, kinds: any(item[-1] == "skip" for item in raw.get("missing", []))),
     ("bad header",                          lambda raw, kinds: any(item[-1] == "bad_header" for item in raw.get("missing", []))),
-    ("late header",                         lambda raw, kinds: any(item[-1] == "late" for item in raw.get("missing", []))),
+    ("late header",                         lambda raw, kinds: any(item[-1] == "late" for item in raw.get("missing", []))
+                                                               or bool(raw.get("late_halves"))),
+    ("record past the trailer limit",       lambda raw, kinds: bool(raw.get("stretched"))),
     ("random-access symbol",                lambda raw, kinds: bool(raw.get("random_access"))),
     ("link FIFO overflow",                  lambda raw, kinds: bool(raw.get("fifo_overflow"))),
     ("PPS loss and holdover",               lambda raw, kinds: bool(raw.get("holdover"))),
