@@ -1669,3 +1669,70 @@ findings Y1 to Y4 below were raised. Release 2.2 holds every fix below.
        (0ee7dc5). The local reset copy is held out of the comparison.
      - ``make equiv`` at 0ee7dc5 (13 min 17 s, every check equal, seven
        planted differences refuted), ``runs/equiv-0ee7dc5cbc8b.md``
+
+15 Findings on Release 2.2
+**************************
+
+Release 2.2 at 2c0e290 was read again against the counter, timebase and
+register rules of the interface and for the crossing check of the flow, and
+the findings Z1 to Z5 below were raised. Each fix is in the RTL and flow of
+the release run named in the verification document, section 8.19.
+
+.. list-table:: Findings on release 2.2
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Z1
+     - A late header on one link and both late halves of a later symbol
+       read 6 in 0x0013 against 3. The first symbol after enable, late on
+       both links in admission, read 3 in 0x0013 and 1 in 0x0014 against 2
+       and 0, and a record past the trailer limit added 1 to 0x0013. The
+       link raised its late strobe at the drop of the stale record as well
+       as of the header event, and a record drop sets no key. With that
+       mended, both links drop the warm-up header in the same cycle and
+       0x0014 counted it once.
+     - minor
+     - Only a header event drop raises the strobe (a6a7430). Each link's
+       strobe is sorted into 0x0013 or 0x0014 by its own key, and a second
+       count in the same cycle is owed to the next free cycle, as for
+       admissions and drops (e7b9a02).
+     - ``late_header_count``, ``late_at_admission``,
+       ``trailer_limit_drop`` (each fails on eacbbc3),
+       ``unscheduled_both_links`` and ``strand_full_batch`` (each fails on
+       c9c0fe1), ``make equiv`` with the two counts tied to zero
+   * - Z2
+     - PPS_PHASE_ERROR read 0 after the first edge and after an edge
+       confirmed while acquiring, where it must hold the grid phase at the
+       last edge used.
+     - minor
+     - The free state, the confirmed edge in acquire and the end of a
+       holdover entered before lock load the edge's phase (5563a9d).
+     - ``pps_phase_error`` (fails on eacbbc3)
+   * - Z3
+     - Writes to PPS_STATE, the error registers, HOLDOVER_SECONDS,
+       STEER_ERROR and the link STATUS, counter and pair registers were
+       answered OK.
+     - minor
+     - The timebase takes writes at offsets 0, 4, 5 and 8 only, and
+       ``link_regs`` flags a write to any offset but CONTROL, which the
+       bridge answers with BAD_ADDRESS (56a295d, c84ce93).
+     - ``read_only_writes`` (fails on eacbbc3), the host_if unit case
+   * - Z4
+     - A write of 0x0001_0000 to REPORT_FLUSH_US read back 150 against 0,
+       because the clamp compared the whole word with 150.
+     - minor
+     - The clamp acts on bits 15:0 (c84ce93).
+     - ``flush_field_bits`` (fails on eacbbc3), the host_if unit case
+   * - Z5
+     - The crossing check printed a crossing net driven by logic and still
+       passed, so a glitch-prone crossing added later would pass
+       ``make pnr``.
+     - minor
+     - Such a net fails its pair and the check returns 2 (c9c0fe1).
+     - ``test_crossings_fail_on_logic_driver`` on a two-clock netlist whose
+       gate drives the crossing, the crossing report of every release seed

@@ -673,7 +673,7 @@ cause, and does not fail the run.
    ``trailer_limit_drop``        CI      ready   on-time headers whose records come 33 to 35 us later, past
                                                  the trailer limit, on one link and then on both, 0x0012
                                                  reads 1, 0x0013 and 0x0014 read 0
-   ``unscheduled_both_links``    CI      miss    warm-up header dropped by both links in one cycle, 0x0014
+   ``unscheduled_both_links``    CI      ready   warm-up header dropped by both links in one cycle, 0x0014
                                                  reads 2
    ``pps_holdover``              CI      ready   PPS lost before lock with PPS_TIMEOUT shortened, holdover
                                                  flag, steering against a front end 2,000 ppm fast, grid

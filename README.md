@@ -398,15 +398,3 @@ below with its reason.
     one in `io_budget.py`, and the RXC delay probe's instance beside the one
     in `top.v`. None were folded before the final runs.
 
-16. **Stale headers of both links in one cycle count once.** symbol_align
-    adds one to 0x0013 or 0x0014 in a cycle in which either link drops a
-    stale header event, so two links that drop in the same cycle count
-    once, where the model counts one per link. Both links hold an
-    unscheduled header at their heads until the walk leaves its slot and then
-    drop it together, as with the warm-up pilot ahead of the traffic.
-    `unscheduled_both_links` is a listed miss (0x0014 reads 1 against 2),
-    and the full-length case `strand_full_batch` fails its counter read
-    after the traffic the same way at c9c0fe1. Before a stale record stopped
-    adding to 0x0013, each link's record gave the second count and both
-    cases read 2. The other full-length cases that read these counters were
-    not run after that change.

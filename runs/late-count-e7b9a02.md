@@ -1,4 +1,4 @@
-# Late and unscheduled header counts, run at c9c0fe1
+# Late and unscheduled header counts, runs at c9c0fe1 and e7b9a02
 
 The aligner counted a late header twice. `symbol_align_link` raised its
 late strobe at the drop of a stale header event and again at the drop of the
@@ -68,3 +68,19 @@ same link streams, host program and expected results as before, and
 read the load counters (`flush_48_full_load`, `flush_64_full_load`,
 `full_rate_16`, `load_512_short`, `load_512_users`, `strand_lead_three_frame`)
 were not run.
+
+The second fault is fixed at e7b9a02. `symbol_align` now sorts each link's
+strobe into 0x0013 or 0x0014 by that link's own key, and when both links
+count in the same cycle the second count is owed to the next cycle in which
+neither counts, as for admissions and drops. The same run also mends a
+right-link drop that was sorted by the left link's key when the left link
+took a symbol in the same cycle. At b0968f7 (the RTL of e7b9a02 with the
+cases) all eight cases below pass, run eight at a time, and
+`unscheduled_both_links` is no longer a listed miss.
+
+| Case | Result at b0968f7 |
+|---|---|
+| `late_header_count`, `late_at_admission`, `trailer_limit_drop` | pass |
+| `unscheduled_both_links` | pass, 0x0014 reads 2 |
+| `strand_full_batch` | pass (196 s) |
+| `pps_phase_error`, `read_only_writes`, `flush_field_bits` | pass |
