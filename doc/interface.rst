@@ -739,12 +739,12 @@ RX_CAPTURE_RETRAINS is held in ctrl and restarts only with a ctrl reset.
 ============
 
 Every counter is 32 bits, counts one per event, saturates at 0xFFFF_FFFF and
-is cleared by a read. Counters 0x0017 to 0x0019 count each link's event. When
-both links count in the same cycle, the second count is added in the next
-cycle in which neither link counts, and at most 4,095 such underrun counts
-are held. The counters are listed below. The Ethernet counters take their events
-from eth_rx, and an event that falls in a reset of the receive queue is not
-counted.
+is cleared by a read. Counters 0x0013, 0x0014 and 0x0017 to 0x0019 count
+each link's event. When both links count in the same cycle, the second count
+is added in the next cycle in which neither link counts, and at most 4,095
+such underrun counts are held. The counters are listed below. The Ethernet
+counters take their events from eth_rx, and an event that falls in a reset of
+the receive queue is not counted.
 
 .. table:: Counters
 
@@ -781,10 +781,9 @@ counted.
    =======  ======  ===============  ==============================================
 
 0x0013 counts one per header event that the aligner drops as late or behind
-the expected symbol, but only one when both links drop one in the same cycle.
-The record of such a header and a drop at the trailer limit are not counted,
-and a header whose symbol is not one of the last four scheduled symbols is
-counted in 0x0014 instead (specification, section 8.2). A USER_RELEASE
+the expected symbol. The record of such a header and a drop at the trailer
+limit are not counted, and a header whose symbol is not one of the last four
+scheduled symbols is counted in 0x0014 instead (specification, section 8.2). A USER_RELEASE
 counted in 0x001B makes no release report and leaves the period open, but it
 still clears the user's loop state. The receive MAC judges the room in the
 receive queue at the end of a frame's header, and a frame for the engine

@@ -100,7 +100,8 @@ A header or record behind the expected symbol is stale, and so are a late
 header of the expected symbol and its record. A stale header event is
 dropped and, on a link that is not down, counted once, in 0x0013 when its
 symbol is one of the last four scheduled symbols walked and in 0x0014
-otherwise. Stale header events of both links dropped in one cycle count once.
+otherwise, each by its own key. A second count in the same cycle is added in
+the next cycle in which neither link counts.
 A stale record is dropped together with its words, if any, and not counted.
 A waiting link whose record does not come within the trailer limit is skipped
 for that symbol, and that drop is not counted. Every comparison with the head
