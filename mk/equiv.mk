@@ -47,12 +47,12 @@ ALIGN_NAMES     := formal/equiv/symbol_align_names.tcl
 # base, so that each link's dropped header is sorted and counted by its own
 # key. Both copies have those two counts tied to zero, which leaves their
 # logic out of the comparison, and the top-level late-header cases cover it.
-ALIGN_COUNTS := -e 's/^\( *count_inc\[[12]\] *<=\).*;/\1 0;/'
-ALIGN_WORK   := $(EQUIV_BUILD)/align
+ALIGN_COUNT_TIE := s/^\( *count_inc\[[12]\] *<=\).*;/\1 0;/
+ALIGN_WORK      := $(EQUIV_BUILD)/align
 equiv-align:
 	mkdir -p $(ALIGN_WORK)/base
-	git show $(EQUIV_BASE):rtl/symbol_align.v | sed $(ALIGN_COUNTS) > $(ALIGN_WORK)/base/symbol_align.v
-	sed $(ALIGN_COUNTS) rtl/symbol_align.v > $(ALIGN_WORK)/symbol_align.v
+	git show $(EQUIV_BASE):rtl/symbol_align.v | sed -e '$(ALIGN_COUNT_TIE)' > $(ALIGN_WORK)/base/symbol_align.v
+	sed -e '$(ALIGN_COUNT_TIE)' rtl/symbol_align.v > $(ALIGN_WORK)/symbol_align.v
 	test $$(grep -c "count_inc\[[12]\] *<= 0;" $(ALIGN_WORK)/base/symbol_align.v) -eq 2
 	test $$(grep -c "count_inc\[[12]\] *<= 0;" $(ALIGN_WORK)/symbol_align.v) -eq 2
 	$(call equiv_run,align,symbol_align,$(ALIGN_WORK)/base/symbol_align.v $(ALIGN_EQUIV_RTL),$(ALIGN_WORK)/symbol_align.v $(ALIGN_EQUIV_RTL),$(ALIGN_NAMES),) \
@@ -180,7 +180,13 @@ PLANT_MAC_RX   := s/frame_dropped  <= header_done \&\& header_pass \&\& !room;/f
 PLANT_FRAMER   := s/{5{active \&\& !load_next}}/{5{active}}/
 
 equiv-planted: equiv-align equiv-window-map equiv-deframer equiv-ta-loop equiv-mac-rx equiv-report-framer
-	$(call equiv_planted,planted_align,symbol_align,symbol_align.v,$(PLANT_ALIGN),$(ALIGN_EQUIV_RTL),$(ALIGN_NAMES))
+	mkdir -p $(PLANTED_WORK)/align
+	sed -e '$(ALIGN_COUNT_TIE)' -e '$(PLANT_ALIGN)' rtl/symbol_align.v > $(PLANTED_WORK)/align/symbol_align.v
+	! cmp -s $(ALIGN_WORK)/symbol_align.v $(PLANTED_WORK)/align/symbol_align.v
+	if $(call equiv_run,planted_align,symbol_align,$(ALIGN_WORK)/base/symbol_align.v $(ALIGN_EQUIV_RTL),$(PLANTED_WORK)/align/symbol_align.v $(ALIGN_EQUIV_RTL),$(ALIGN_NAMES),); then \
+	  echo "planted_align: planted change in symbol_align.v not caught"; exit 1; fi
+	grep -q "$(EQUIV_MISS)" $(EQUIV_BUILD)/planted_align/yosys.log
+	@echo "planted_align: planted change in symbol_align.v caught"
 	$(call equiv_planted,planted_deframer,link_deframer,link_deframer.v,$(PLANT_DEFRAMER),rtl/link_crc32.v,)
 	$(call equiv_planted,planted_window_map,window_map,small_queue.v,$(PLANT_QUEUE),rtl/window_map.v,)
 	$(call unit_planted,planted_ta_loop,ta_loop,ta_loop.v,ta_loop,,,$(PLANT_TA_LOOP))
