@@ -2833,3 +2833,36 @@ A first form of ``pps_phase_error`` stopped both link clocks, as the PPS
 lock cases do. It failed the port checks of section 4.1 on the ten link
 ports, which are never in reset without a link clock, so the case runs its
 links idle. The full PPS lock cases stop their link clocks in the same way.
+
+8.19 Counter, Register and Crossing-Check Faults of Release 2.2
+===============================================================
+
+The faults Z1 to Z5 of the design review were fixed at a6a7430 to c9c0fe1
+and e7b9a02, and ``make release`` was run from a clean clone of 40207a1,
+which holds every fix and the cases of section 8.18 and of the late-header
+record (``runs/late-count-e7b9a02.md``). The late-header cases were run on
+the simulators of eacbbc3, c9c0fe1 and b0968f7, whose RTL is that of
+40207a1. Their results are listed below.
+
+.. table:: Late-header cases on the RTL before and after each fix
+
+   ==========================  =======  =======  =======  =============================================
+   Case                        eacbbc3  c9c0fe1  b0968f7  Reads at b0968f7
+   ==========================  =======  =======  =======  =============================================
+   ``late_header_count``       fail     pass     pass     0x0013 reads 3, 6 on eacbbc3
+   ``late_at_admission``       fail     pass     pass     0x0013 and 0x0014 read 2 and 0, 3 and 1 on
+                                                          eacbbc3
+   ``trailer_limit_drop``      fail     pass     pass     0x0013 reads 0, 3 on eacbbc3
+   ``unscheduled_both_links``  pass     fail     pass     0x0014 reads 2, 1 on c9c0fe1
+   ``strand_full_batch``       pass     fail     pass     0x0014 reads 2 after the traffic, 1 on c9c0fe1
+   ==========================  =======  =======  =======  =============================================
+
+In the release run the CI step gave 57 passed, 0 failed and the 2 listed
+misses, with the seven fault cases among the passes. The crossing check
+failed the two-clock netlist whose gate drives the crossing
+(``test_crossings_fail_on_logic_driver``) and passed every seed of both
+grades with 16 crossings and no net driven by logic. The host interface's
+unit case, whose round trip through the timebase window and flush-time
+writes were built on the old answers, was changed at f837a9f to write
+PPS_TIMEOUT, to expect BAD_ADDRESS on a write to PPS_STATE and bits 15:0 of
+REPORT_FLUSH_US, and passes its 808 checks.

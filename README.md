@@ -55,68 +55,62 @@ SHA-256 of the seed 1 bitstream of each grade, to `runs/release-<commit>/`.
 | `make tb-netlist` | Four top-level cases on the synthesized netlist |
 | `make ooc UNIT=<module> SEED=<n> [SPEED=7]` | Out-of-context place and route of one unit |
 | `make ooc-host HOST_OOC_SEED=<n> [HOST_OOC_SPEED=7]` | Out-of-context place and route of host_if with its I/O cells |
-| `make equiv` | Equivalence of the folded aligner, queue and deframer RTL with 2426e6f, and the planted differences it must refute |
+| `make equiv` | Equivalence of the folded aligner (with its two header counts tied on both sides), queue and deframer RTL with 2426e6f, of the timing loop, receive MAC and report framer with the code before their 2.1 change, and the planted differences it must refute |
 
 Every generated file goes to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Release 2.2 is commit 2c0e290. Its long results come from `make release`
-run from a clean clone of 8b0e228 (record in `runs/release-2c0e29077da0/`),
-which placed and routed four seeds at each grade beside the simulations, and
-from seed 1 at both grades placed and routed again by `make pnr` in a clean
-clone of 2c0e290, whose only change against 8b0e228 is that the hold
-repair undoes a neighbour-wire loan that its timing view cannot follow
-(grade 7 seed 1 of 8b0e228 stopped there). The seed 1 bitstream digests are
-in `runs/release-2c0e29077da0/`. Against release 2.1 (1896ccc) a local
-reset copy asserts with the reset it copies, also while its clock is
-stopped, and every reset flop comes out of configuration set (review Y1);
-the receive capture changes to the eye of the other nibble order at an end
-of its tap range (Y3); the hold repair moves a register after its detours
-(Y2); and `make equiv` runs the register-equal proofs of the timing loop,
-the receive MAC and the report framer (Y4). RELEASE reads 2.2. Commits
-after 2c0e290 change the move step's error handling (42f73a5, 470de70, not
-yet through a full run at both grades), documents and run records. Every
-figure below names the commit and run that made it.
+The figures below come from `make release` run from a clean clone of
+40207a1 (record in `runs/release-40207a1142a3/`), which placed and routed
+four seeds at each grade beside the simulations. Against release 2.2
+(2c0e290) the aligner counts each link's dropped header once, by its own
+key and with an owed second count (review Z1), the timebase loads
+PPS_PHASE_ERROR at every edge used (Z2), writes to read-only timebase and
+link registers are answered BAD_ADDRESS (Z3), REPORT_FLUSH_US is clamped on
+bits 15:0 (Z4), and the crossing check fails a crossing net driven by logic
+(Z5). RELEASE still reads 2.2, and SOURCE_COMMIT tells the two apart.
+Commits after 40207a1 change documents, run records and the equivalence
+target only. Every figure below names the commit and run that made it.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | passed on a clean clone of 2c0e290 with an empty HOME in 15 minutes | `bash .ci/run` at 2c0e290 |
-| Top-level testbench, CI cases | 50 of 52 cases match the model on every report byte, register response and counter, with the port checks of every FIFO side, register bridge and the receive MAC's write (33 ports) on in every case; 2 listed misses of the receive capture (`rgmii_drift`, `rgmii_offset_sweep`, known issue 4); `rxc_late_start`, `rxc_stop_frame` and `link_clock_restart` pass | CI step of the release at 8b0e228 |
-| Receive capture | the capture bench passes its 809 checks at 20, 25 and 30 ps taps, every one of its 80 placements at each tap equals the budget's emulation, worst lock 32 frames of the 40 allowed; its drift past tap 0 changes eye once with 2 frames lost and none bad | CI step of the release at 8b0e228 |
-| Top-level testbench, full-length cases | 18 of 20 had finished when this was written: 17 match the model and `latency_step_backlog` is a listed miss (known issue 6); `pps_glitch_lock` and `pps_lock_tolerance`, a simulated second each, were still running | `make tb-full` in the release at 8b0e228 |
-| Randomized cases | 99 of 100 seeds equal to the model, 1 listed miss (seed 39, known issue 5) | `make tb-random` in the release at 8b0e228 |
-| Four-state run (Icarus) | 14,618 checks, no unknown control output after reset | CI step of the release at 8b0e228 |
-| Line coverage of the CI cases | 95.6 % of the RTL lines (4,433 of 4,636) | `make coverage` in the release at 8b0e228 |
-| Functions hit by the checked cases | tabled against the 47 passing CI cases, 19 items hit by none of them (listed) | `make coverage` in the release at 8b0e228, table in the verification document |
-| Netlist smoke test | 4 of 4 cases equal to the model on the synthesized netlist | `make tb-netlist` in the release at 8b0e228 |
-| Murphi models | accumulator model: 9,279,899 states, no error, planted fault caught; alignment model: 29,518,364 states, no error, 7 planted faults each caught by its named check | `make model` in the release at 8b0e228 |
-| Accuracy, N = 1,024, 16 users | 45 points of narrow or sparse pilots missed (known issue 7), the other bars met | `make accuracy` in the release at 8b0e228 |
-| Planted-bug check | 5 of 5 drawn faults caught | CI step of the release at 8b0e228 |
-| Constraints and flow checks | 576 constraint checks, 0 mismatches, 198 flow tests | CI step of the release at 8b0e228 |
-| Equivalence | the folded aligner, queue and deframer equal to 2426e6f, the timing loop, the receive MAC and the report framer equal to the code before their 2.1 change, seven planted differences refuted | `make equiv` at 8b0e228 in a work tree (21 min 23 s) |
+| CI (`.ci/run`) | see the closing line of this section | `bash .ci/run` |
+| Top-level testbench, CI cases | 57 of 59 cases match the model on every report byte, register response and counter, with the port checks of 33 ports on in every case; 2 listed misses of the receive capture (`rgmii_drift`, `rgmii_offset_sweep`, known issue 4); the seven fault cases of Z1 to Z4 pass, and each fails on the RTL before its fix | CI step of the release at 40207a1 |
+| Receive capture | the capture bench passes its 809 checks at 20, 25 and 30 ps taps, every one of its 80 placements at each tap equals the budget's emulation, worst lock 32 frames of the 40 allowed; its drift past tap 0 changes eye once with 2 frames lost and none bad | CI step of the release at 40207a1 |
+| Top-level testbench, full-length cases | 18 of 20 had finished when this was written: 17 match the model and `latency_step_backlog` is a listed miss (known issue 6); `pps_glitch_lock` and `pps_lock_tolerance`, a simulated second each, were still running | `make tb-full` in the release at 40207a1 |
+| Randomized cases | 99 of 100 seeds equal to the model, 1 listed miss (seed 39, known issue 5) | `make tb-random` in the release at 40207a1 |
+| Four-state run (Icarus) | 14,618 checks, no unknown control output after reset | CI step of the release at 40207a1 |
+| Line coverage of the CI cases | 95.9 % of the RTL lines (4,465 of 4,656) | `make coverage` in the release at 40207a1 |
+| Functions hit by the checked cases | tabled against the 54 passing CI cases, 6 items hit by none of them (listed) | `make coverage` in the release at 40207a1, table in the verification document |
+| Netlist smoke test | 4 of 4 cases equal to the model on the synthesized netlist | `make tb-netlist` in the release at 40207a1 |
+| Murphi models | accumulator model: 9,279,899 states, no error, planted fault caught; alignment model: 29,518,364 states, no error, 7 planted faults each caught by its named check | `make model` in the release at 40207a1 |
+| Accuracy, N = 1,024, 16 users | 45 points of narrow or sparse pilots missed (known issue 7), the other bars met | `make accuracy` in the release at 40207a1 |
+| Planted-bug check | 5 of 5 drawn faults caught | CI step of the release at 40207a1 |
+| Constraints and flow checks | 576 constraint checks, 0 mismatches, 199 flow tests, among them the crossing check failing on a gate-driven crossing | CI step of the release at 40207a1 |
+| Equivalence | the folded aligner (its two header counts tied on both sides), queue and deframer equal to 2426e6f, the timing loop, the receive MAC and the report framer equal to the code before their 2.1 change, seven planted differences refuted | `make equiv` at ef334c7 in a work tree (15 min 25 s, `runs/equiv-ef334c7.md`) |
 
 ### Place and route
 
 The release ran `make pnr-seeds` at both grades on one synthesis of
-8b0e228 (`--placer static`, seeds 1 to 4, a 120-minute limit per seed, the
+40207a1 (`--placer static`, seeds 1 to 4, a 120-minute limit per seed, the
 detours and the register moves after routing), recorded in
-`runs/pnr-8b0e228797f3/` and `runs/pnr-8b0e228797f3-speed7/`. At grade 8
+`runs/pnr-40207a1142a3/` and `runs/pnr-40207a1142a3-speed7/`. At grade 8
 every clock meets setup and hold on every seed, every reset copy lies within
-six tiles of its loads, and `make pnr-seeds` passed. Seed 1 at 2c0e290
-(`runs/pnr-2c0e29077da0/`) gives the same figures as seed 1 of 8b0e228.
-Routed Fmax and hold, grade 8, 8b0e228:
+six tiles of its loads, every crossing report lists 16 crossings with none
+failed and no crossing net driven by logic, and `make pnr-seeds` passed.
+Routed Fmax and hold, grade 8, 40207a1:
 
 Fmax at speed grade 8 (MHz)
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
-| clk_eth_rx | 125 | 160.72 | 147.56 | 160.21 | 149.25 |
-| clk_eth_tx | 125 | 139.35 | 140.67 | 158.20 | 161.03 |
-| clk_link_l | 100 | 145.56 | 146.35 | 151.81 | 143.99 |
-| clk_link_r | 100 | 133.44 | 141.14 | 142.84 | 145.94 |
-| clk_osc_25 | 25 | 81.54 | 98.65 | 88.61 | 84.51 |
-| clk_proc | 100 | 121.61 | 120.51 | 127.47 | 122.41 |
+| clk_eth_rx | 125 | 147.28 | 145.67 | 143.86 | 140.29 |
+| clk_eth_tx | 125 | 149.30 | 149.86 | 148.13 | 146.03 |
+| clk_link_l | 100 | 119.42 | 143.35 | 143.53 | 136.74 |
+| clk_link_r | 100 | 140.98 | 136.52 | 135.54 | 126.17 |
+| clk_osc_25 | 25 | 91.00 | 102.33 | 86.85 | 91.79 |
+| clk_proc | 100 | 122.41 | 112.03 | 123.72 | 123.44 |
 
 Worst hold slack at the least delays with the clock network skew, speed grade 8 (ns)
 
@@ -126,48 +120,38 @@ Worst hold slack at the least delays with the clock network skew, speed grade 8 
 | clk_eth_tx | 0.05 | 0.05 | 0.05 | 0.05 |
 | clk_link_l | 0.05 | 0.05 | 0.05 | 0.05 |
 | clk_link_r | 0.05 | 0.05 | 0.05 | 0.05 |
-| clk_osc_25 | 0.05 | 0.05 | 0.05 | 0.01 |
-| clk_proc | 0.01 | 0.05 | 0.05 | 0.01 |
+| clk_osc_25 | 0.05 | 0.05 | 0.05 | 0.05 |
+| clk_proc | 0.05 | 0.01 | 0.01 | 0.01 |
 
-At grade 7 every clock meets setup on the seeds that finished, and hold is
-missed on every one (known issues 1 and 2). Seed 1 of 8b0e228 stopped in the
-hold repair's neighbour-wire step and seed 4 in the move step, each without
-a timing report; seed 4's routed Fmax before the repair met every clock
-(clk_proc 100.12 MHz). The rerun of seed 1 at 2c0e290 was lost when its
-process ended before its timing report. On seed 2 the routing pass after
-the register moves left 290 endpoints below zero. `make pnr-seeds`
-returned 2 at grade 7. Grade 7, 8b0e228:
+At grade 7 the release bar is not met (known issues 1 and 2). Seed 2
+finished its report and misses setup on clk_proc (95.72 MHz) and hold on
+one clk_proc endpoint (-0.00 ns). Seeds 1, 3 and 4 reached the 120-minute
+limit after routing, in the hold repair's last steps, without a timing
+report. The last timing that nextpnr printed for them misses clk_eth_rx on
+seed 1 (118.54 MHz) and clk_proc on seed 4 (95.96 MHz), and meets every
+clock on seed 3 (clk_proc 108.47 MHz, clk_eth_rx 127.93 MHz).
+`make pnr-seeds` returned 2 at grade 7.
 
-Fmax at speed grade 7 (MHz)
+Fmax at speed grade 7, 40207a1 (MHz, seed 2 from its summary, seeds 1, 3
+and 4 from the last timing in their logs)
 
-| Clock | Target | Seed 2 | Seed 3 |
-|---|---:|---:|---:|
-| clk_eth_rx | 125 | 135.43 | 136.76 |
-| clk_eth_tx | 125 | 129.52 | 137.55 |
-| clk_link_l | 100 | 132.00 | 126.84 |
-| clk_link_r | 100 | 122.59 | 128.35 |
-| clk_osc_25 | 25 | 80.24 | 78.04 |
-| clk_proc | 100 | 111.61 | 105.19 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_eth_rx | 125 | 118.54 | 131.01 | 127.93 | 129.80 |
+| clk_eth_tx | 125 | 136.97 | 148.74 | 135.23 | 142.69 |
+| clk_link_l | 100 | 126.97 | 122.96 | 125.63 | 121.55 |
+| clk_link_r | 100 | 123.89 | 121.24 | 114.65 | 115.86 |
+| clk_osc_25 | 25 | 83.54 | 87.59 | 70.72 | 80.46 |
+| clk_proc | 100 | 105.78 | 95.72 | 108.47 | 95.96 |
 
-Worst hold slack at the least delays with the clock network skew, speed grade 7 (ns)
-
-| Clock | Seed 2 | Seed 3 |
-|---|---:|---:|
-| clk_eth_rx | -0.01 (2 failing) | 0.06 |
-| clk_eth_tx | -0.01 (10 failing) | 0.13 |
-| clk_link_l | -0.00 (3 failing) | 0.05 |
-| clk_link_r | -0.17 (19 failing) | 0.06 |
-| clk_osc_25 | -0.01 (3 failing) | 0.06 |
-| clk_proc | -0.17 (252 failing) | -0.01 (6 failing) |
-
-Resources at 8b0e228 against release 1.1 (seed 1 summaries of both runs)
-grow by 3.9 % in LUT4 and 3.6 % in flip-flops, within the tenth allowed, and
+Resources at 40207a1 against release 1.1 (seed 1 summaries of both runs)
+grow by 4.3 % in LUT4 and 3.7 % in flip-flops, within the tenth allowed, and
 keep the same block RAMs and multipliers:
 
-| Resource | f45be81 (1.1) | 8b0e228 (2.2) | Growth |
+| Resource | f45be81 (1.1) | 40207a1 | Growth |
 |---|---:|---:|---:|
-| LUT4 | 45,805 | 47,607 | 3.9 % |
-| TRELLIS_FF | 44,544 | 46,131 | 3.6 % |
+| LUT4 | 45,805 | 47,753 | 4.3 % |
+| TRELLIS_FF | 44,544 | 46,197 | 3.7 % |
 | DP16KD | 182 | 182 | 0 |
 | MULT18X18D | 101 | 101 | 0 |
 
@@ -183,14 +167,14 @@ alone at grade 7 on three seeds against 133 MHz (`runs/ooc/grade7-a19f87b.md`,
 140.55 to 141.82 MHz on eth_rx at grade 7 with the new tracking
 (`runs/ooc/host_if-4f106a1a5e0a.md`), and symbol_align keeps less than its
 aim alone (known issue 12). Earlier four-seed runs are listed in the
-records of releases 2.1 and earlier under `runs/`.
+records of releases 2.2 and earlier under `runs/`.
 
 ### I/O budgets
 
-From `runs/pnr-8b0e228797f3/seedN-io.txt` and
-`runs/pnr-8b0e228797f3-speed7/seedN-io.txt`, the same on every seed that
-wrote one, with
-the sources and assumed figures named in the pin and bank plan:
+From `runs/pnr-40207a1142a3/seedN-io.txt` and
+`runs/pnr-40207a1142a3-speed7/seedN-io.txt`, the same on every seed at both
+grades (each written from the seed's routed delays), with the sources and
+assumed figures named in the pin and bank plan:
 
 | Budget (ns of margin) | Grade 8 | Grade 7 |
 |---|---:|---:|
@@ -204,11 +188,10 @@ Met: the whole function at full size under the testbench, with every fault
 case of the top level and the port checks in reset, the sustained rate and
 512 users in one slot, the randomized cases, coverage above 90 %, the
 netlist smoke test, the planted-bug, constraints and equivalence checks;
-every clock at setup and hold on every grade 8 seed with the reset copy
-check, setup on every grade 7 seed that finished, and every I/O budget at
-both grades. Open: hold at the least delays at grade 7 (every finished seed
-misses, worst -0.01 ns on seed 3 and -0.17 ns on seed 2), grade 7 seeds 1
-and 4 without a timing report, the capture's change of eye at the ends of
+every clock at setup and hold on every grade 8 seed with the reset copy and
+crossing checks, and every I/O budget at both grades. Open: the grade 7
+release bar (setup missed on seeds 1, 2 and 4, hold on seed 2, seeds 1, 3
+and 4 without a timing report), the capture's change of eye at the ends of
 its range, and the items below.
 
 ## Known issues
@@ -216,17 +199,19 @@ its range, and the items below.
 Each missed target, failing test, unchecked result and unbuilt part is listed
 below with its reason.
 
-1. **Speed grade 7 release bar not met.** In the release run at 8b0e228
-   (`runs/pnr-8b0e228797f3-speed7/`) every clock meets setup on seeds 2
-   and 3, and seed 4 met every clock before its hold repair stopped. Hold
-   misses on both finished seeds (known issue 2), and seeds 1 and 4 have no
-   timing report: seed 1 stopped in the neighbour-wire step, whose fix
-   (2c0e290) was run again on seed 1 but ended before its report, and seed
-   4 stopped in the move step on a distributed RAM's write address, which
-   42f73a5 turns into a listed miss but which has not been run again. The
-   bar of every clock at setup and hold on seed 1 and one other seed is
-   therefore not met at grade 7. The pins and I/O structures are the same at
-   both grades.
+1. **Speed grade 7 release bar not met.** In the release run at 40207a1
+   (`runs/pnr-40207a1142a3-speed7/`) seed 2 misses setup on clk_proc
+   (95.72 MHz) and hold on one clk_proc endpoint (-0.00 ns). Seeds 1, 3 and
+   4 reached the 120-minute limit in the hold repair's last steps, with eight
+   place-and-route runs and the long simulations sharing the machine, and
+   wrote no timing report. Their last printed timing misses clk_eth_rx on
+   seed 1 (118.54 MHz) and clk_proc on seed 4 (95.96 MHz). Seed 3 meets
+   every clock there (clk_proc 108.47 MHz). At 8b0e228 setup was met on
+   seeds 2 and 3, so the margin at grade 7 moves by more than 5 % from
+   seed to seed and netlist to netlist. The paths were not traced for this
+   run. The bar of every clock at setup and hold on seed 1 and one other
+   seed is therefore not met at grade 7. The pins and I/O structures are
+   the same at both grades.
 
 2. **Hold at the least delays misses at grade 7.** Hold is checked at the
    least pip and cell delays with the assumed network skew (review E2). The
@@ -238,15 +223,17 @@ below with its reason.
    launch register of each arc left to a free flop site and routes its nets
    over free wires (review Y2). On the kept routes of 1896ccc seed 1 it
    passed hold on every clock
-   (`runs/hold-move-replay-1896ccceee91-speed7/`). In the release run it
-   moved 12 registers on seed 3, which still misses by 0.01 ns on clk_proc
-   (6 endpoints, the launch having no legal free site within three tiles or
-   the moved register no free route), and on seed 2 the router's pass after
-   the moves ripped up other nets and left 290 endpoints below zero (worst
-   -0.17 ns), against 2 to 10 with the detours alone at 1896ccc. The move
-   step stays in the flow because it is the only repair that reaches these
-   arcs, but its routing pass must be kept from ripping up other nets.
-   At grade 8 every seed passes. The local reset copy check passes on every
+   (`runs/hold-move-replay-1896ccceee91-speed7/`). In the release run at
+   8b0e228 it moved 12 registers on seed 3, which still missed by 0.01 ns on
+   clk_proc, and on seed 2 the router's pass after the moves ripped up other
+   nets and left 290 endpoints below zero (-0.17 ns). In the release run at
+   40207a1 it moved 8 registers on seed 2, which ends with one clk_proc
+   endpoint at -0.00 ns (`g_lane[0].u_lane.u_power_combine.valid_3`, no
+   detour from its one branch point), and the other three seeds ran out of
+   time in its last steps (known issue 1). The move step stays in the flow
+   because it is the only repair that reaches these arcs, but its routing
+   pass must still be kept from ripping up other nets, and its run time
+   bounded. At grade 8 every seed passes. The local reset copy check passes on every
    seed that reached it at both grades (the OR of each copy within two tiles
    of its loads), and `make pnr-seeds` now fails only when seed 1 misses,
    no other seed passes, or a seed cannot be judged.
@@ -325,7 +312,7 @@ below with its reason.
 8. **Murphi models are cut down and time-limited.** The models check the
    accumulator pipeline and the link alignment protocol on reduced sizes
    described in the verification document, with a 20-minute limit. In the
-   release run at 8b0e228 both passed with every planted fault found by its
+   release run at 40207a1 both passed with every planted fault found by its
    named check (9,279,899 and 29,518,364 states).
 
 9. **Checked by reasoning only.** An RXC stop asserts no reset, so the
@@ -346,8 +333,8 @@ below with its reason.
     `pps_lock_tolerance` is not run, because the testbench's +100 ppm is
     +100.01 ppm, which leaves a 980 ns late edge one tick from the window.
 
-11. **Resources above the estimate.** At 8b0e228 (seed 1, `runs/pnr-8b0e228797f3/seed1-resources.md`)
-    the design uses 47,607 LUT4, 51,172 TRELLIS_COMB, 46,131 FF, 182 of 208
+11. **Resources above the estimate.** At 40207a1 (seed 1, `runs/pnr-40207a1142a3/seed1-resources.md`)
+    the design uses 47,753 LUT4, 51,326 TRELLIS_COMB, 46,197 FF, 182 of 208
     DP16KD and 101 of 156 MULT18X18D, against the requirements' estimate of
     46,400 LUTs, 146 block RAMs and 100 multipliers. The link receivers (34
     block RAMs against 8), the window map and power stage (22 against 8) and

@@ -1,6 +1,6 @@
 # Accuracy study
 
-The bit-exact model was run on synthetic pilots by `make accuracy` at commit 8b0e228, on 15 worker processes in 36 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
+The bit-exact model was run on synthetic pilots by `make accuracy` at commit 40207a1, on 15 worker processes in 75 s. The scenarios and bars are fixed in `model/accuracy.py`. Each point accumulates whole periods of the listed scenario through ref_corr (with the taper), the transform, power combining, the per-user shift, the accumulator and the estimator.
 
 The bound column is the Cramer-Rao bound of the delay for an untapered pilot of the scenario's widths and ports at the combined SINR of the row. The received pilot is not tapered, so this is the physical limit. The taper is applied in the receiver, and a peak search on the tapered profile cannot do better than 1.30 times that bound (the ratio sqrt(sum w^2 n^2 sum n^2) / sum w n^2 of the taper weights w about the pilot centre). That figure is listed as the tapered bound.
 
