@@ -75,10 +75,10 @@ target only. Every figure below names the commit and run that made it.
 
 | Area | Result | Run |
 |---|---|---|
-| CI (`.ci/run`) | see the closing line of this section | `bash .ci/run` |
+| CI (`.ci/run`) | passed on a clean clone of ddf7a3b with an empty HOME in 26 minutes, with a place-and-route seed and two simulations sharing the machine (15 to 16 minutes on an idle machine at 2c0e290) | `bash .ci/run` at ddf7a3b |
 | Top-level testbench, CI cases | 57 of 59 cases match the model on every report byte, register response and counter, with the port checks of 33 ports on in every case; 2 listed misses of the receive capture (`rgmii_drift`, `rgmii_offset_sweep`, known issue 4); the seven fault cases of Z1 to Z4 pass, and each fails on the RTL before its fix | CI step of the release at 40207a1 |
 | Receive capture | the capture bench passes its 809 checks at 20, 25 and 30 ps taps, every one of its 80 placements at each tap equals the budget's emulation, worst lock 32 frames of the 40 allowed; its drift past tap 0 changes eye once with 2 frames lost and none bad | CI step of the release at 40207a1 |
-| Top-level testbench, full-length cases | 18 of 20 had finished when this was written: 17 match the model and `latency_step_backlog` is a listed miss (known issue 6); `pps_glitch_lock` and `pps_lock_tolerance`, a simulated second each, were still running | `make tb-full` in the release at 40207a1 |
+| Top-level testbench, full-length cases | 18 of 20 had finished when this was written: 17 match the model, among them `strand_full_batch` and the load cases that read the header counters, and `latency_step_backlog` is a listed miss (known issue 6); `pps_glitch_lock` and `pps_lock_tolerance`, a simulated second each, had reached 545 ms after 2 h 27 min and were still running (known issue 10) | `make tb-full` in the release at 40207a1 |
 | Randomized cases | 99 of 100 seeds equal to the model, 1 listed miss (seed 39, known issue 5) | `make tb-random` in the release at 40207a1 |
 | Four-state run (Icarus) | 14,618 checks, no unknown control output after reset | CI step of the release at 40207a1 |
 | Line coverage of the CI cases | 95.9 % of the RTL lines (4,465 of 4,656) | `make coverage` in the release at 40207a1 |
@@ -329,7 +329,7 @@ below with its reason.
     within SLEW_LIMIT of the expected edge while locked, is taken as the
     edge, and a PPS phase move in lock is followed through about 1 s of
     holdover. The window and PPS_TIMEOUT now allow a stated PPS edge error of
-    1 us beyond 100 ppm of a second (review N1). `pps_glitch_lock` (two edges one second apart, a glitch in lock ignored and counted, 1,003 slot starts within 40 ns of the plan) and `pps_lock_tolerance` (the oscillator at -100 ppm and the edge 980 ns early) pass at full length in the releases at 3e9be28 and 1896ccc, after the rate correction was made arithmetic (review R1). The +100 ppm side of
+    1 us beyond 100 ppm of a second (review N1). `pps_glitch_lock` (two edges one second apart, a glitch in lock ignored and counted, 1,003 slot starts within 40 ns of the plan) and `pps_lock_tolerance` (the oscillator at -100 ppm and the edge 980 ns early) pass at full length in the releases at 3e9be28 and 1896ccc, after the rate correction was made arithmetic (review R1). In the releases at 8b0e228 and 40207a1 they had not finished when the records were written, and the port checks added since expect every port to be seen in reset, which a link port whose clock is stopped over the whole run never is, so both may fail that check. The +100 ppm side of
     `pps_lock_tolerance` is not run, because the testbench's +100 ppm is
     +100.01 ppm, which leaves a 980 ns late edge one tick from the window.
 
