@@ -2860,8 +2860,9 @@ the simulators of eacbbc3, c9c0fe1 and b0968f7, whose RTL is that of
 In the release run the CI step gave 57 passed, 0 failed and the 2 listed
 misses, with the seven fault cases among the passes. The crossing check
 failed the two-clock netlist whose gate drives the crossing
-(``test_crossings_fail_on_logic_driver``) and passed every seed of both
-grades with 16 crossings and no net driven by logic. The host interface's
+(``test_crossings_fail_on_logic_driver``) and passed every grade 8 seed
+and grade 7 seed 2 with 16 crossings and no net driven by logic. Grade 7
+seeds 1, 3 and 4 stopped at the time limit before their crossing reports. The host interface's
 unit case, whose round trip through the timebase window and flush-time
 writes were built on the old answers, was changed at f837a9f to write
 PPS_TIMEOUT, to expect BAD_ADDRESS on a write to PPS_STATE and bits 15:0 of
